@@ -1,0 +1,124 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by reviewers who had no part in
+it. Each finding below is a failing case that they worked through the plan, and
+each has a fix in the specification and a test or run that covers it. R1 to R9
+came from the first review of the architecture; S1 and S2 from a second reading
+of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - A divider clocked as an ordinary clk_core sink at about 3.5 ns puts the
+       clk_half leaves at 4.45 to 5.4 ns at ss, past the 4.0 ns insertion target,
+       and 0.95 to 1.9 ns after the clk_core gearbox registers, past the 0.6 ns
+       crossing skew.
+     - high
+     - The divider is an early tap of the clk_core trunk (about 1.8 ns), placed
+       with the clk_half mux beside the gearbox; its clock pin is left out of the
+       clk_core skew figure.
+     - Post-tree latency report at ss and ff for the divider pin, clk_half
+       leaves and gearbox registers, and the skew script (first full pass).
+   * - R2
+     - With a second synchronizer on hresetn, a write whose address phase follows
+       the release is answered OKAY while the subordinate is still in reset and
+       is lost.
+     - high
+     - hresetn is used directly in hclk, timed for recovery and removal; only its
+       copy into clk_core is synchronized.
+     - Testbench run ``test=reset_ahb``: write in the first hclk cycle after
+       release, then read back.
+   * - R3
+     - A 12 ns bound on the response FIFO's read pointer lets bit 0 (late launch,
+       long path) and bit 1 (early launch, short path) arrive out of order, so
+       hclk reads a pointer value that never existed and pops an unwritten word.
+     - medium
+     - Pointer bits bounded by ``set_max_delay -ignore_clock_latency`` of 6 ns;
+       FIFO words at 12 ns.
+     - Max-delay report of every Gray pointer bit at ss and ff with launch
+       latency (first full pass).
+   * - R4
+     - The other domain's reset clearing a FIFO side asynchronously under a
+       running clock can return a wrong word or leave a register metastable.
+     - medium
+     - Each reset enters the other domain through a two-flop synchronizer and
+       clears that side synchronously.
+     - Testbench run ``test=reset_both``: each reset at its minimum length in
+       every cycle of a pending transfer, alone and together.
+   * - R5
+     - An asynchronous clear of the divider 0.2 ns after a clk_half edge gives a
+       sub-nanosecond east_clk pulse and east outputs that change inside the
+       formatter's hold time.
+     - medium
+     - The reset reaches the divider and east registers through clk_core; the
+       east registers clear on a clk_half edge and the divider finishes its high
+       phase and stops low.
+     - Testbench run ``test=reset_core``: core_rst_n swept across a clk_half
+       period, every east_clk phase one clk_core period long.
+   * - R6
+     - One blocks-per-line register cannot serve subswaths of 1,600, 2,048 and
+       1,800 samples: lines end early or leave samples with no line.
+     - medium
+     - Blocks per line is a field of each sequence entry, taken at reseed.
+     - Testbench runs ``test=workload`` and ``test=tags`` with 200, 256 and 225
+       blocks per line.
+   * - R7
+     - With 1 block per line the second line's slope reads a run-table word that
+       nothing wrote; subswath 3 selects the unmapped half of the b macros.
+     - medium
+     - Blocks per line 2 to 256 and subswath 0 to 2 only; other entry values are
+       refused with ERROR and change nothing.
+     - Testbench run ``test=ahb`` (refused loads) and ``test=tags`` (a burst of 2
+       blocks per line).
+   * - R8
+     - Slot 0 is loaded and launched on clk_half edges, so L0 is even; with a
+       2-cycle gearbox one added stage already breaks the budget.
+     - medium
+     - Gearbox budgeted at 3 cycles, L0 = 14, 2 spare cycles, stages added in
+       pairs.
+     - Testbench run ``test=gaps`` with line starts on both clk_half phases, and
+       the FIGURE latency lines of ``test=workload``.
+   * - R9
+     - In shift at ss scan_clk reaches the clk_core, clk_half and hclk leaves at
+       about 3.4, 2.5 and 2.9 ns, and the crossing paths between the trees are
+       still checked for hold.
+     - medium
+     - scan_clk's branches to the clk_half and hclk roots are delayed so the
+       trees arrive within 0.6 ns; lockup latches stay.
+     - Shift-mode latency report per tree at ss and ff, and the shift lines of
+       the per-class hold report (first full pass).
+   * - S1
+     - After six table writes a four-deep command FIFO has both pointers at 6.
+       hresetn alone clears the write pointer; if the cleared pointer reaches
+       clk_core a cycle before the reset copy does, the core sees 0 against 6,
+       takes the FIFO as not empty and re-executes an old command, so a table
+       word silently reverts. The same holds for a stale response after
+       core_rst_n alone.
+     - high
+     - Every received pointer passes two more register stages than the received
+       reset, so the reset is always seen first; no push or pop while the other
+       side's reset is seen.
+     - Unit bench ``tb/fifo`` with synchronizers that resolve a random cycle
+       late, and testbench run ``test=reset_both`` (table words checked after
+       each reset).
+   * - S2
+     - With an asynchronous core reset, an assertion just before a clock edge can
+       clear some address bits of a table load while the write enable is still
+       active, so a wrong start-table word is written and survives every later
+       burst; the east registers can capture a valid beat with partly cleared
+       data.
+     - high
+     - The core reset is applied synchronously in clk_core and clk_half, and
+       every SRAM chip select is inactive while it is asserted. The
+       specification states that the tables and sequence entries survive a core
+       reset.
+     - Testbench run ``test=reset_core`` (tables read back after core resets
+       during loads, east beats checked across the reset).

@@ -1,0 +1,360 @@
+Nautical-BSYNC specification
+============================
+
+Nautical-BSYNC is the burst synchronizer of a dual-polarization spaceborne SAR
+receive chip. It takes range lines from the range decimator on the west edge,
+multiplies every sample of both polarizations by one phase that deramps the TOPS
+azimuth spectrum and moves each burst onto the common Doppler grid, and hands the
+result to the block-adaptive quantizer and formatter on the east edge. Tables are
+loaded over AHB-Lite from the north, and scan enters and leaves on the south. The
+block is one flat hardened partition in sky130 (sky130_fd_sc_hd and the kit's
+SRAM macros), clocked at 83.33 MHz.
+
+Ports, registers, the memory map and every rule that a testbench checks are in
+:doc:`interface`. The floorplan and power grid are derived in :doc:`floorplan`.
+
+Function
+--------
+
+A receive line holds up to 2,048 range samples per polarization, one line per
+pulse repetition interval. Samples are grouped in range blocks of 8. A line of a
+burst has ``nb`` blocks (2 to 256), set by the burst's sequence entry, so it
+carries ``8 * nb`` samples per polarization.
+
+For every range block the phase follows a second-order recursion from line to
+line, and within the block the phase is interpolated linearly between the node
+of the block and the node of the next block. The same phase is applied to the H
+and V samples of one range position.
+
+Number formats
+~~~~~~~~~~~~~~
+
+===================  ========  ===================================================
+quantity             bits      format
+===================  ========  ===================================================
+node phase P         32        unsigned fraction of a turn, 2\ :sup:`32` = 1 turn
+rate R, curvature C  32        two's complement, turns per line (per line squared)
+phase offset         32        as P
+rate offset          32        as R
+block slope D        32        two's complement, turns per 8 samples
+sample phase         35        unsigned fraction of a turn, 2\ :sup:`35` = 1 turn
+converter angle      20        unsigned fraction of a turn, 2\ :sup:`20` = 1 turn
+cos, sin             16        two's complement, 32,767 close to 1.0
+input and output     16 + 16   two's complement I and Q
+===================  ========  ===================================================
+
+All phase, rate and curvature arithmetic is modulo 2\ :sup:`32`; the sample phase
+is modulo 2\ :sup:`35`.
+
+Phase recursion
+~~~~~~~~~~~~~~~
+
+Let a burst use subswath ``s`` with phase offset ``PO`` and rate offset ``RO``,
+and let ``n`` count its lines from 0. For every block ``b < nb`` of line ``n``:
+
+* line 0 (reseed): ``P = SP[s][b] + PO`` and ``R = SR[s][b] + RO``, from the start
+  phase and start rate tables;
+* later lines: ``P = RP[b]`` and ``R = RR[b]``, from the run tables.
+
+The node phase of the block is ``P(b) = P``. The engine writes back
+``RP[b] = P + R`` and ``RR[b] = R + C[s][b]``. Blocks at or above ``nb`` are not
+read and not written.
+
+Interpolation
+~~~~~~~~~~~~~
+
+The slope of block ``b`` is ``D(b) = P(b+1) - P(b)`` modulo 2\ :sup:`32`, read as
+a signed number. The last block of a line repeats the slope of the block before
+it: ``D(nb-1) = D(nb-2)``. Sample ``k`` (0 to 7) of block ``b`` gets the sample
+phase
+
+``phase = 8 * P(b) + k * D(b)`` modulo 2\ :sup:`35`
+
+which is exact: with three more fraction bits no rounding is needed. The
+converter angle is the top 20 bits, ``a = phase >> 15``.
+
+Phase to cosine and sine
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+One converter serves both polarizations. It is a rotation-mode CORDIC of 16
+iterations after an exact quadrant fold, defined to the bit as follows.
+
+1. The quadrant is ``q = a >> 18`` and the residual angle ``r = a mod 2^18``
+   (0 to just under a quarter turn).
+2. The residual is held in a signed angle register in units of 2\ :sup:`-24`
+   turn: ``z0 = r * 16``. The vector starts at ``x0 = 318,000`` and ``y0 = 0``,
+   both signed 21-bit.
+3. For ``i`` = 0 to 15, with ``d = +1`` if ``z >= 0`` and ``d = -1`` otherwise:
+   ``x' = x - d * (y >> i)``, ``y' = y + d * (x >> i)``, ``z' = z - d * A[i]``,
+   where ``>>`` is an arithmetic shift (toward minus infinity) and ``A[i]`` is
+   ``atan(2^-i) / (2 pi) * 2^24`` rounded to the nearest integer.
+4. ``c = sat16((x + 8) >> 4)`` and ``s = sat16((y + 8) >> 4)``, where ``sat16``
+   clamps to -32,768 and 32,767.
+5. The quadrant rotates the result exactly: q = 0 gives (c, s), 1 gives (-s, c),
+   2 gives (-c, -s) and 3 gives (s, -c).
+
+The arctangent constants are:
+
+==  ==========  ==  ==========  ==  ==========  ==  ==========
+i   A[i]        i   A[i]        i   A[i]        i   A[i]
+==  ==========  ==  ==========  ==  ==========  ==  ==========
+0   2,097,152   4   166,669     8   10,430      12  652
+1   1,238,021   5   83,416      9   5,215       13  326
+2   654,136     6   41,718      10  2,608       14  163
+3   332,050     7   20,860      11  1,304       15  81
+==  ==========  ==  ==========  ==  ==========  ==  ==========
+
+The starting magnitude 318,000 leaves the CORDIC gain (1.64676) below full scale,
+so the largest output is about 32,730 and the saturation is a guard only.
+
+Rotator
+~~~~~~~
+
+Each polarization has its own rotator. For an input ``I + jQ`` and the pair
+``(c, s)`` it forms
+
+``I' = sat16((I*c - Q*s + 2^14) >> 15)`` and
+``Q' = sat16((I*s + Q*c + 2^14) >> 15)``
+
+with exact products and sums (rounding half up), so the output is the input
+turned by the sample phase.
+
+Sequence, bursts and lines
+--------------------------
+
+The scheduler runs a sequence of bursts from a table of ``SEQ_DEPTH`` entries.
+``SEQ_LEN`` of them are used, in order, and the sequence repeats. An entry holds:
+
+================  =====  =========================================================
+field             bits   meaning
+================  =====  =========================================================
+SUBSWATH          2      subswath 0 to 2 (3 is refused)
+BLOCKS            9      blocks per line, 2 to 256 (others are refused)
+LINES             16     burst length in lines, 1 to 65,535 (0 is refused)
+OVERLAP_START     12     lines at the burst start tagged as overlap
+OVERLAP_END       12     lines at the burst end tagged as overlap
+PHASE_OFFSET      32     added to the start phase at reseed
+RATE_OFFSET       32     added to the start rate at reseed
+================  =====  =========================================================
+
+BLOCKS is stored as ``nb - 1`` in 8 bits, so an entry holds 114 bits.
+
+The first accepted line start after RUN is set begins a burst with entry 0. A
+burst begins with a reseed line and ends after LINES accepted lines; the next
+line start then begins a burst with the next entry, and entry ``SEQ_LEN - 1`` is
+followed by entry 0. The scheduler copies the entry's fields when the burst's
+first line start is accepted. A table load that rewrites an entry during its own
+burst therefore takes effect at the entry's next use.
+
+Line start and samples
+~~~~~~~~~~~~~~~~~~~~~~
+
+``west_line_start`` leads the first sample of its line by exactly 8 cycles: when
+it is captured at input-register edge T, sample 0 is expected at edge T+8. From
+T+8 the line is open until ``8 * nb`` valid samples have been counted.
+``west_valid`` may drop inside a line; the sample index counts valid samples
+only, and the engine waits for them.
+
+A line start is accepted when RUN is 1, no accepted line start lies in the seven
+edges before it, and the open line, if any, has at most 8 samples still to come.
+Such a line start closes the open line at T+8: valid samples before T+8 belong
+to the old line, and from T+8 on to the new one. If the old line then still
+lacks samples it ends short and SHORT_LINE is set. Any other line start is
+ignored and sets LINE_START_IGNORED, except that with RUN at 0 line starts are
+ignored without a flag. A valid sample outside an open line is dropped (its
+east slot stays invalid), and with RUN at 1 it sets ORPHAN_SAMPLE. A line that
+is open when RUN is cleared runs to its end.
+
+Pipeline and latency
+--------------------
+
+A sample's latency is counted in clk_core cycles from the edge that loads it into
+the west input register to the clk_core edge that coincides with the clk_half
+edge launching its beat. Input-register edges that coincide with a rising
+clk_half edge carry slot 0 samples, and the next edge slot 1 samples, so every
+beat holds two consecutive input cycles whatever the line structure.
+
+====  ==========================================================  ======
+edge  stage                                                       cycles
+====  ==========================================================  ======
+E0    west input register                                         0
+E1    sample phase (node plus k times slope)                      1
+E7    cos/sin converter output                                    6
+E11   rotator output (multiply, add, round and saturate)          4
+E12   slot 0 holding register                                     1
+E13   slot 1 holding register (slot 1 sample, loaded at E1)       1
+E14   clk_half edge launches the beat                             1
+====  ==========================================================  ======
+
+The slot 0 latency is L0 = 14 and the slot 1 latency 13, for every line, burst,
+subswath and table state. L0 must be even, because slot 0 is loaded at a
+clk_half edge and launched at a later one; a stage added anywhere therefore
+costs two cycles, and the limit of 16 leaves exactly one such pair spare. No
+slip of clk_half is used.
+
+Line-start notice
+~~~~~~~~~~~~~~~~~
+
+The 8 cycles between a line start and its sample 0 cover the scheduler's
+decision, the reads of blocks 0 and 1 and the first slope:
+
+====  ===============================================================
+edge  step
+====  ===============================================================
+T     line start in the input register
+T+1   acceptance, entry selected (new burst or next line)
+T+2   entry fields and line attributes registered
+T+3   block 0 read on the run, start and curvature tables
+T+4   block 1 read; block 0 read data registered (half a cycle late)
+T+5   block 1 read data registered; P(0) formed (reseed adds the offset)
+T+6   P(1) formed
+T+7   slope D(0) registered, node queue ready
+T+8   sample 0 in the input register; its phase is formed for E1
+====  ===============================================================
+
+The SRAMs give read data after the falling edge; it is registered on the next
+rising edge. In steady state the engine works one block ahead: when the first
+sample of block ``b`` is taken, it reads block ``b + 2`` and writes it back a
+few cycles later. At full rate it therefore needs one read and one write on
+each run table, and one read on the curvature table (and at reseed on the start
+tables), in every 8 cycles. Table loads and read-back use the other cycles.
+
+Memories
+--------
+
+Each SRAM is used through port 0 only; port 1 is tied off.
+
+=====================  ==========  ============================================
+instance               macro       contents
+=====================  ==========  ============================================
+``u_run_phase``        256 x 32    RP[b] of the current burst
+``u_run_rate``         256 x 32    RR[b] of the current burst
+``u_start_phase_a``    512 x 32    SP of subswaths 0 and 1, address {s[0], b}
+``u_start_rate_a``     512 x 32    SR of subswaths 0 and 1
+``u_curv_a``           512 x 32    C of subswaths 0 and 1
+``u_start_phase_b``    512 x 32    SP of subswath 2, lower half
+``u_start_rate_b``     512 x 32    SR of subswath 2, lower half
+``u_curv_b``           512 x 32    C of subswath 2, lower half
+=====================  ==========  ============================================
+
+The engine has priority on every macro. A table access from AHB that meets an
+engine access on the same macro waits, so the engine always reads the word that
+was there before the load. The upper half of the subswath 2 macros is not
+mapped. The run tables are read-only from AHB. No memory is cleared by a reset.
+
+Clocks
+------
+
+==========  ========  ==========================================================
+clock       period    source and sinks
+==========  ========  ==========================================================
+clk_core    12.0 ns   port; datapath, engine, scheduler, tables, all SRAM clocks
+clk_half    24.0 ns   divider on clk_core; gearbox output registers, east port
+east_clk    24.0 ns   forwarded from the clk_half root on the east edge
+hclk        20.0 ns   port; AHB subordinate, hclk sides of both FIFOs
+scan_clk    50.0 ns   port; every register in shift mode
+==========  ========  ==========================================================
+
+clk_core and clk_half are synchronous and timed both ways without exception.
+The divider is clocked from an early tap of the clk_core trunk beside the
+gearbox, so that the clk_half leaves land within 4.0 ns of the clk_core port and
+within 0.6 ns of the clk_core registers they exchange data with. The divider's
+clock pin is left out of the clk_core skew figure. clk_half is generated on the
+buffer after the divider register, and ``east_clk`` is generated on its output
+port from the clk_half root, not from a leaf. hclk is asynchronous to both.
+
+In shift mode ``test_mode`` selects scan_clk at the three roots (clk_core,
+clk_half and hclk). scan_clk's branches to the clk_half and hclk roots are
+delayed in the layout so that the three trees arrive within 0.6 ns of each
+other, since functional hold checks between the trees still apply in shift.
+
+Clock gates (sky130_fd_sc_hd__sdlclkp, test enable from ``scan_en``) sit on the
+sequence-table entries (one per entry), on the table write-data register, and on
+each rotator's pipeline.
+
+Resets
+------
+
+``core_rst_n`` resets the clk_core and clk_half logic and ``hresetn`` the hclk
+logic. Both are active low.
+
+The core reset enters through a two-flop synchronizer on clk_core and is applied
+synchronously, both when it asserts and when it releases. No clk_core register
+clears asynchronously, so an assertion close to a clock edge cannot leave an
+SRAM with a partly cleared address or write enable, and the east registers cannot
+capture a half-cleared beat. While the synchronized reset is asserted every SRAM
+chip select is inactive. Within two clk_core cycles of the synchronizer output
+the pipeline is clear, ``east_valid`` is low and the east outputs are zero,
+cleared on a clk_half edge; the divider then finishes its high phase and stays
+low, so ``east_clk`` never carries a short pulse. After release the divider
+restarts with a fixed phase: the first rising clk_half edge comes at a fixed
+number of clk_core edges after the synchronizer output releases.
+
+``hresetn`` is released by the AHB system on an hclk edge. It is used directly
+in the hclk domain, asynchronous on assertion and timed for recovery and removal
+on release, so the first transfer after it is served. Only its copy into
+clk_core is synchronized.
+
+Each domain's reset enters the other domain through a plain two-flop
+synchronizer, assertion included, and clears that side of both FIFOs
+synchronously. Every received Gray pointer passes four register stages, two more
+than the received reset, so the reset is always seen before the pointer that it
+cleared. While a side sees the other side's reset it neither pushes nor pops.
+An asynchronous clear comes only from a domain's own reset (hresetn in hclk).
+
+==============  ===================================  ==========================
+reset           what it clears                        what survives
+==============  ===================================  ==========================
+core_rst_n      scheduler, engine, pipeline, gearbox, sequence table, all SRAMs,
+                registers, east outputs, core sides   the hclk logic
+                of both FIFOs, the divider
+hresetn         AHB subordinate, hclk sides of both   everything in clk_core
+                FIFOs                                 except a pending command
+==============  ===================================  ==========================
+
+Each reset must be held low for at least 300 ns, which is 25 clk_core cycles
+and 15 hclk cycles. That covers the synchronizer on either side (3 cycles), the
+four-stage pointer path (5 cycles of the receiving clock), the gearbox and the
+divider's stop (4 clk_core cycles). The two resets may be asserted and released
+in any order and at any time relative to each other and to transfers between
+the clocks.
+
+Crossings
+---------
+
+Table loads and read-back cross between hclk and clk_core through two Gray-coded
+FIFOs of four words: commands from hclk to clk_core and responses back. Each
+pointer is synchronized in four stages (two-flop synchronizer plus two
+registers). Pointer bits are bounded by ``set_max_delay -ignore_clock_latency``
+of 6 ns, because a 12 ns bound plus launch skew lets two bits of a clk_core
+pointer arrive out of order; the FIFO words they qualify are bounded at 12 ns
+(see "FPGA Debugging from Guesswork to Science", section 2.3, and "FPGA and DSP
+System Bus Interface Design", section 6). The reset copies cross through
+two-flop synchronizers with the same 12 ns bound.
+
+The only other crossing is the synchronous one between clk_core and clk_half:
+the gearbox's holding registers feed the clk_half output registers, and the
+count of lines sent east returns to the status registers. Both are timed as
+ordinary paths with the clk_half tree balanced against clk_core.
+
+Scan
+----
+
+Full scan is inserted after the floorplan by the flow: every register except
+the synchronizers' first stages becomes a scan register, stitched by location
+into eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, ordered by clock
+domain with a lockup latch wherever a chain passes from one tree to another. No
+chain ends on a synchronizer's first stage. In shift mode ``test_mode`` and
+``scan_en`` are 1, scan_clk drives every tree, and the reset synchronizers are
+bypassed. In the RTL the scan outputs are driven low.
+
+Verification figures
+--------------------
+
+The workload run of the testbench prints
+
+* ``FIGURE samples_per_cycle X``: complex samples of both polarizations leaving
+  east, over the clk_core cycles of the lines' input windows (2.0 at full rate);
+* ``FIGURE latency_cycles N``: the largest sample latency (14);
+* ``FIGURE latency_spread_cycles M``: the maximum minus the minimum, over all
+  samples, of latency plus slot index (0 when the latency is fixed).
