@@ -75,9 +75,10 @@ east_tag[6:5]   subswath of the burst
 east_tag[7]     burst end: the line is the last line of its burst
 ==============  ===============================================================
 
-Tag bits 7 to 2 describe the line of the newest valid sample output so far
-(slot 1 is newer than slot 0 of the same beat). They hold through beats without
-a valid sample and are zero after reset.
+Tag bits 7 to 2 describe the line of the newest valid sample output so far,
+this beat included (slot 1 is newer than slot 0 of the same beat). They hold
+through beats without a valid sample and are zero after reset. OVERLAP_END is
+compared without wrap, so OVERLAP_END at or above LINES tags every line.
 
 Slot 0 of a beat holds the sample that entered the input register at the
 clk_core edge 14 cycles before the clk_half edge launching the beat, and slot 1
@@ -150,8 +151,11 @@ offset  name            acc   reset   fields
 0x00    CTRL            RW    0       [0] RUN
 0x04    SEQ_LEN         RW    1       [6:0] entries in the sequence, 1 to SEQ_DEPTH
 0x08    STATUS          RO    0       [5:0] entry of the current burst,
-                                      [8] a line is open, [31:16] line index
-                                      within the burst
+                                      [8] a line is open (from its sample 0
+                                      edge until its last sample or its
+                                      close), [31:16] line index within the
+                                      burst; entry and index change when a
+                                      line start is accepted
 0x0C    ERROR           W1C   0       [0] LINE_START_IGNORED, [1] SHORT_LINE,
                                       [2] ORPHAN_SAMPLE
 0x10    LINE_COUNT      RO    0       accepted line starts, modulo 2^32

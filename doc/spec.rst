@@ -82,7 +82,7 @@ iterations after an exact quadrant fold, defined to the bit as follows.
 1. The quadrant is ``q = a >> 18`` and the residual angle ``r = a mod 2^18``
    (0 to just under a quarter turn).
 2. The residual is held in a signed angle register in units of 2\ :sup:`-24`
-   turn: ``z0 = r * 16``. The vector starts at ``x0 = 318,000`` and ``y0 = 0``,
+   turn, 24 bits signed: ``z0 = r * 16``. The vector starts at ``x0 = 318,000`` and ``y0 = 0``,
    both signed 21-bit.
 3. For ``i`` = 0 to 15, with ``d = +1`` if ``z >= 0`` and ``d = -1`` otherwise:
    ``x' = x - d * (y >> i)``, ``y' = y + d * (x >> i)``, ``z' = z - d * A[i]``,
@@ -93,7 +93,8 @@ iterations after an exact quadrant fold, defined to the bit as follows.
 5. The quadrant rotates the result exactly: q = 0 gives (c, s), 1 gives (-s, c),
    2 gives (-c, -s) and 3 gives (s, -c).
 
-The arctangent constants are:
+The arctangent constants are (the iterations keep x and y within 21 bits and z
+within 24 bits, so nothing wraps):
 
 ==  ==========  ==  ==========  ==  ==========  ==  ==========
 i   A[i]        i   A[i]        i   A[i]        i   A[i]
@@ -142,7 +143,9 @@ BLOCKS is stored as ``nb - 1`` in 8 bits, so an entry holds 114 bits.
 The first accepted line start after RUN is set begins a burst with entry 0. A
 burst begins with a reseed line and ends after LINES accepted lines; the next
 line start then begins a burst with the next entry, and entry ``SEQ_LEN - 1`` is
-followed by entry 0. The scheduler copies the entry's fields when the burst's
+followed by entry 0. SEQ_LEN is read when the next burst's first line start is
+accepted, and an entry at or above it is followed by entry 0. The scheduler
+copies the entry's fields when the burst's
 first line start is accepted. A table load that rewrites an entry during its own
 burst therefore takes effect at the entry's next use.
 
@@ -156,7 +159,10 @@ T+8 the line is open until ``8 * nb`` valid samples have been counted.
 only, and the engine waits for them.
 
 A line start is accepted when RUN is 1, no accepted line start lies in the seven
-edges before it, and the open line, if any, has at most 8 samples still to come.
+edges before it, and the open line, if any, has at most 8 samples still to come,
+counting the valid samples captured before edge T (those at T to T+7 can still
+complete it). A line whose line start was accepted counts as open from T on for
+this rule, so RUN cleared during its notice does not stop it.
 Such a line start closes the open line at T+8: valid samples before T+8 belong
 to the old line, and from T+8 on to the new one. If the old line then still
 lacks samples it ends short and SHORT_LINE is set. Any other line start is
