@@ -202,21 +202,28 @@ Line-start notice
 ~~~~~~~~~~~~~~~~~
 
 The 8 cycles between a line start and its sample 0 cover the scheduler's
-decision, the reads of blocks 0 and 1 and the first slope:
+decision, the reads of blocks 0 and 1 and the first slope. The SRAM pins are
+driven from registers, so a read's address is loaded one edge before the macro
+takes it:
 
 ====  ===============================================================
 edge  step
 ====  ===============================================================
 T     line start in the input register
 T+1   acceptance, entry selected (new burst or next line)
-T+2   entry fields and line attributes registered
-T+3   block 0 read on the run, start and curvature tables
-T+4   block 1 read; block 0 read data registered (half a cycle late)
-T+5   block 1 read data registered; P(0) formed (reseed adds the offset)
-T+6   P(1) formed
-T+7   slope D(0) registered, node queue ready
-T+8   sample 0 in the input register; its phase is formed for E1
+T+2   entry fields and line attributes registered, line_begin
+T+3   block 0 address in the pin registers of the run, start and
+      curvature tables
+T+4   block 0 read by the macros; block 1 address in the pin registers
+T+5   block 0 read data registered; block 1 read by the macros
+T+6   P(0) formed (reseed adds the offset); block 1 read data registered
+T+7   P(1) formed; block 0 write-back in the pin registers
+T+8   slope D(0) registered; sample 0 in the input register
+T+9   sample 0's phase, 8 P(0), in the E1 register
 ====  ===============================================================
+
+Sample 0 needs only P(0). The slope is first used by sample 1, whose phase is
+formed at T+10 at the earliest, so the notice closes with one cycle to spare.
 
 The SRAMs give read data after the falling edge; it is registered on the next
 rising edge. In steady state the engine works one block ahead: when the first
@@ -288,8 +295,9 @@ The core reset enters through a two-flop synchronizer on clk_core and is applied
 synchronously, both when it asserts and when it releases. No clk_core register
 clears asynchronously, so an assertion close to a clock edge cannot leave an
 SRAM with a partly cleared address or write enable, and the east registers cannot
-capture a half-cleared beat. While the synchronized reset is asserted every SRAM
-chip select is inactive. Within two clk_core cycles of the synchronizer output
+capture a half-cleared beat. The SRAM pins are driven from registers that take
+an inactive chip select at the first edge that sees the synchronized reset, so
+an access loaded before that edge completes whole and no later one starts. Within two clk_core cycles of the synchronizer output
 the pipeline is clear, ``east_valid`` is low and the east outputs are zero,
 cleared on a clk_half edge; the divider then finishes its high phase and stays
 low, so ``east_clk`` never carries a short pulse. After release the divider

@@ -1,0 +1,24 @@
+module bsync_sram_512x32 (
+  input  logic        clk,
+  input  logic        csb,
+  input  logic        web,
+  input  logic [8:0]  addr,
+  input  logic [31:0] din,
+  output logic [31:0] dout
+);
+
+  sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
+    .clk0   (clk),
+    .csb0   (csb),
+    .web0   (web),
+    .wmask0 (4'hf),
+    .addr0  (addr),
+    .din0   (din),
+    .dout0  (dout),
+    .clk1   (clk),
+    .csb1   (1'b1),
+    .addr1  (9'd0),
+    .dout1  ()
+  );
+
+endmodule
