@@ -86,8 +86,10 @@ the one that entered 13 cycles before it. A clk_core edge is a clk_half edge
 when ``east_clk`` is high after it. The launching edge is the one just before
 the formatter's capture edge.
 
-While the core is in reset ``east_valid``, ``east_tag`` and ``east_data`` are
-zero and ``east_clk`` is low. Every high and low phase of ``east_clk`` lasts one
+While the core is in reset ``east_clk`` stops low and ``east_valid``,
+``east_tag`` and ``east_data`` are zero from the first ``east_clk`` edge after
+the reset is seen. At power-up no such edge may occur, and the east outputs are
+then unknown until the first ``east_clk`` edge after release, which clears them. Every high and low phase of ``east_clk`` lasts one
 clk_core period, also across a reset.
 
 AHB-Lite port

@@ -301,8 +301,12 @@ an access loaded before that edge completes whole and no later one starts. Withi
 the pipeline is clear, ``east_valid`` is low and the east outputs are zero,
 cleared on a clk_half edge; the divider then finishes its high phase and stays
 low, so ``east_clk`` never carries a short pulse. After release the divider
-restarts with a fixed phase: the first rising clk_half edge comes at a fixed
-number of clk_core edges after the synchronizer output releases.
+restarts with a fixed phase: the first rising clk_half edge comes three clk_core
+edges after the synchronizer output releases, and the east registers are
+cleared again at that edge. At power-up the divider can start stopped, so that
+no clk_half edge occurs during the reset; the east outputs are then unknown
+while ``east_clk`` is low and are zero from that first edge, before any sample
+can reach them.
 
 ``hresetn`` is released by the AHB system on an hclk edge. It is used directly
 in the hclk domain, asynchronous on assertion and timed for recovery and removal
