@@ -423,7 +423,6 @@ module bsync #(
 
   // ahb and crossings
   logic        cmd_push;
-  logic        cmd_full;
   logic [46:0] cmd_write_data;
   logic        cmd_pop;
   logic        cmd_empty;
@@ -444,8 +443,6 @@ module bsync #(
     .htrans          (htrans),
     .hwrite          (hwrite),
     .hsize           (hsize),
-    .hburst          (hburst),
-    .hprot           (hprot),
     .hwdata          (hwdata),
     .hready          (hready),
     .hreadyout       (hreadyout),
@@ -453,7 +450,6 @@ module bsync #(
     .hrdata          (hrdata),
     .core_reset_seen (core_reset_seen),
     .cmd_push        (cmd_push),
-    .cmd_full        (cmd_full),
     .cmd_data        (cmd_write_data),
     .rsp_pop         (rsp_pop),
     .rsp_empty       (rsp_empty),
@@ -501,7 +497,6 @@ module bsync #(
     .out_line_count      (out_line_count)
   );
 
-  // fifo port names follow bsync_cdc_fifo
   bsync_cdc_fifo #(
     .WIDTH (47)
   ) u_cmd_fifo (
@@ -510,15 +505,17 @@ module bsync #(
     .write_srst     (1'b0),
     .write_peer_rst (core_reset),
     .push           (cmd_push),
-    .full           (cmd_full),
     .write_data     (cmd_write_data),
+    .full           (),
+    .write_peer_reset_seen (core_reset_seen),
     .read_clk       (clk_core_root),
     .read_arst_n    (1'b1),
     .read_srst      (core_reset),
     .read_peer_rst  (~hresetn),
     .pop            (cmd_pop),
     .empty          (cmd_empty),
-    .read_data      (cmd_data)
+    .read_data      (cmd_data),
+    .read_peer_reset_seen  ()
   );
 
   bsync_cdc_fifo #(
@@ -529,15 +526,17 @@ module bsync #(
     .write_srst     (core_reset),
     .write_peer_rst (~hresetn),
     .push           (rsp_push),
-    .full           (rsp_full),
     .write_data     (rsp_data),
+    .full           (rsp_full),
+    .write_peer_reset_seen (),
     .read_clk       (hclk_root),
     .read_arst_n    (hresetn),
     .read_srst      (1'b0),
     .read_peer_rst  (core_reset),
     .pop            (rsp_pop),
     .empty          (rsp_empty),
-    .read_data      (rsp_read_data)
+    .read_data      (rsp_read_data),
+    .read_peer_reset_seen  ()
   );
 
   assign scan_out = 8'h00;
