@@ -111,7 +111,8 @@ A transfer gets ERROR when:
 * it writes a sequence entry with SUBSWATH 3, BLOCKS outside 2 to 256 or LINES 0,
   or SEQ_LEN outside 1 to SEQ_DEPTH;
 * the core is in reset as seen from hclk, which lasts from the assertion of
-  ``core_rst_n`` until at most 4 hclk cycles after its release. A transfer that
+  ``core_rst_n`` until at most 6 hclk cycles after its release (two
+  synchronizers, each of which can resolve one edge late). A transfer that
   is waiting for the core when the core reset is seen ends with ERROR.
 
 Every transfer takes effect in the order in which it completes on the bus. A

@@ -319,6 +319,11 @@ synchronously. Every received Gray pointer passes four register stages, two more
 than the received reset, so the reset is always seen before the pointer that it
 cleared. While a side sees the other side's reset it neither pushes nor pops.
 An asynchronous clear comes only from a domain's own reset (hresetn in hclk).
+A side that sees the other side's reset drops a push rather than holding it,
+so that no word from before the reset is delivered after it. This relies on
+the core answering a popped command within 22 clk_core cycles; the register
+block answers within 10 (a table access waits at most 3 cycles for the engine
+and reads back 3 cycles after its grant).
 
 ==============  ===================================  ==========================
 reset           what it clears                        what survives

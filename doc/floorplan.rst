@@ -1,0 +1,119 @@
+Floorplan and power grid
+========================
+
+The block is a rectangle of 1.6:1 with its long side west to east, following the data from the
+range decimator on the west edge to the formatter on the east edge. The eight SRAMs stand in two
+rows along the north and south core edges, and the logic fills the central band between them in
+data order. ``flow/floorplan.tcl`` derives every size below from the netlist at run time and finds
+the macros and ports by name, so the figures in this page follow the netlist.
+
+Outline
+-------
+
+The core is sized so that the standard-cell area of the scan-inserted netlist plus the SRAM area
+fills 46% of it. The cell area counts each flop at the size of its scan twin, since the flops are
+swapped after the floorplan.
+
+===========================================  ==================
+Item                                         Value
+===========================================  ==================
+Standard cells after scan insertion          0.521 mm2
+SRAMs (6 x 683.10 x 416.54 + 2 x 479.78 x
+397.50 um)                                   2.089 mm2
+Core area at 46%                             5.673 mm2
+Core (width x height)                        3018.52 x 1879.52 um
+Aspect ratio                                 1.606
+Rows (2.72 um)                               691
+Margin, core to die: west and east           18.86 um
+Margin, core to die: south                   19.04 um (7 rows)
+Margin, core to die: north                   19.00 um
+Die                                          3056.24 x 1917.56 um
+Central band (core height less two SRAMs)    1046.44 um
+===========================================  ==================
+
+The width is the core area divided by the height and rounded to the 0.46 um site, so the aspect
+ratio lands within 0.5% of 1.6. The margins outside the core carry the wires to the port 1 pins
+(``clk1``, ``addr1``, ``csb1``) on the far edges of the SRAMs, which face the die edge.
+
+SRAM rows
+---------
+
+Port 0 of every SRAM has its data pins on the macro's bottom edge and its address and control
+pins on the west edge. The north row is placed in orientation N and the south row in FS, so that
+both port 0 data edges face the band. The run tables and curvature tables stand in the middle of
+the rows beside the phase engine, and the start tables, read only at reseed, stand at the ends.
+
+=====  =======================================================================
+Row    West to east
+=====  =======================================================================
+North  ``u_start_phase_a``, ``u_run_phase``, AHB gap, ``u_run_rate``,
+       ``u_start_phase_b``
+South  ``u_start_rate_a``, ``u_curv_a``, scan and clock gap, ``u_curv_b``,
+       ``u_start_rate_b``
+=====  =======================================================================
+
+The two short run tables go north together, so that every top edge sits 0.8 um above a multiple
+of 6.9 um, the offset at which columns of these SRAMs routed. The north edges share the core's top
+edge, which is chosen among the row counts near the target, and the south edges follow from the
+bottom margin. When the core is too narrow for four tall SRAMs in the south row with a 60 um pin
+gap, each row takes one run table instead, and the short one in the south row then misses the
+offset by 1.7 um.
+
+Each row leaves 20 um between the outer SRAMs and the core edge and 60 um between neighbours. The
+rest of the row is the gap in the middle: 532.76 um in the north row for the AHB pins and logic,
+and 126.12 um in the south row for the scan ports and the clocks. Rows of cells stop 20 um short
+of the west and east sides of each SRAM, where the address and port 1 pins are, and 10 um short of
+the band side, where the data pins are. Soft placement blockages cover the 60 um channels between
+neighbours, so that only repair buffers can stand there and the channel mouths keep their routing.
+
+Pins
+----
+
+All signal pins are on met2 (north and south) or met3 (west and east), so that signals route on
+met1 to met4 only.
+
+=====  =====  =================================================================================
+Edge   Pins   Placement
+=====  =====  =================================================================================
+West   66     ``west_*``, within 200 um of the middle of the band
+East   139    ``east_*``, slot 0 bits below and slot 1 bits above ``east_clk``, which sits at the
+              middle of the band
+North  99     AHB ports and ``hclk``, in the gap of the north row
+South  21     ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``, ``core_rst_n``, and
+              ``clk_core`` and ``scan_clk`` side by side at the middle of the gap
+=====  =====  =================================================================================
+
+Clock roots
+-----------
+
+The three root multiplexers follow their clocks' pins: ``u_clk_mux_core`` stands in the south gap
+beside ``clk_core`` and ``scan_clk``, and ``u_clk_mux_hclk`` in the north gap beside ``hclk``.
+After global placement the divider ``u_clk_div`` and ``u_clk_mux_half`` are moved 20 um west of
+the centre of the registers that clk_half clocks, which stand at the east edge, so that the
+clk_half tree starts beside its sinks and the divider can take an early tap of the clk_core
+trunk there.
+
+Power grid
+----------
+
+The supplies are ``vccd1`` and ``vssd1``, the names of the SRAMs' own rings.
+
+=======  ==========  ==========  ==========  =============================================
+Layer    Direction   Width       Pitch       Role
+=======  ==========  ==========  ==========  =============================================
+met1     horizontal  0.48 um     2.72 um     rails on the cell rows
+met4     vertical    1.60 um     54.40 um    straps from the rails to met5, between SRAMs
+met5     horizontal  3.20 um     60.00 um    straps over the whole core, the block's pins
+=======  ==========  ==========  ==========  =============================================
+
+The met5 straps run from the west to the east die edge, where the chip feeds them, and they are
+the block's supply pins. Where a met5 strap crosses the met4 sides of an SRAM ring it joins the
+ring with vias, so that each SRAM takes its supply from the straps above it.
+
+The static drop is estimated for the met5 straps, which dominate. The placed netlist draws
+150 mW at the typical corner with every net switching at a tenth of the clock rate, and the eight
+SRAMs 5 mW each, so each net carries about 106 mA. About 31 straps of each net share it, 3.4 mA
+each, drawn evenly along a strap of 3056 um fed at both ends. With 0.0285 ohm per square a strap
+has 27 ohm, and the largest drop, in the middle, is a current times resistance over 8, 12 mV.
+The met1 rails between met4 straps add under 0.1 mV, so the estimate is about 0.7% of 1.80 V,
+against the 3% limit.
