@@ -11,24 +11,24 @@ Outline
 -------
 
 The core is sized so that the standard-cell area of the scan-inserted netlist plus the SRAM area
-fills 46% of it. The cell area counts each flop at the size of its scan twin, since the flops are
+fills 46% of it. The figures below are those of ``SEQ_DEPTH`` = 64. The cell area counts each flop at the size of its scan twin, since the flops are
 swapped after the floorplan.
 
 ===========================================  ==================
 Item                                         Value
 ===========================================  ==================
-Standard cells after scan insertion          0.521 mm2
+Standard cells after scan insertion          0.445 mm2
 SRAMs (6 x 683.10 x 416.54 + 2 x 479.78 x
 397.50 um)                                   2.089 mm2
-Core area at 46%                             5.673 mm2
-Core (width x height)                        3018.52 x 1879.52 um
+Core area at 46%                             5.509 mm2
+Core (width x height)                        2973.90 x 1852.32 um
 Aspect ratio                                 1.606
-Rows (2.72 um)                               691
+Rows (2.72 um)                               681
 Margin, core to die: west and east           18.86 um
 Margin, core to die: south                   19.04 um (7 rows)
 Margin, core to die: north                   19.00 um
-Die                                          3056.24 x 1917.56 um
-Central band (core height less two SRAMs)    1046.44 um
+Die                                          3011.62 x 1890.36 um
+Central band (core height less two SRAMs)    1019.24 um
 ===========================================  ==================
 
 The width is the core area divided by the height and rounded to the 0.46 um site, so the aspect
@@ -52,16 +52,17 @@ South  ``u_start_rate_a``, ``u_curv_a``, scan and clock gap, ``u_curv_b``,
        ``u_start_rate_b``
 =====  =======================================================================
 
-The two short run tables go north together, so that every top edge sits 0.8 um above a multiple
-of 6.9 um, the offset at which columns of these SRAMs routed. The north edges share the core's top
+The two short run tables go north together, so that every top edge sits near 0.8 um above a
+multiple of 6.9 um, the offset at which columns of these SRAMs routed (0.66 um from it in the
+north row and 0.08 um in the south row). The north edges share the core's top
 edge, which is chosen among the row counts near the target, and the south edges follow from the
 bottom margin. When the core is too narrow for four tall SRAMs in the south row with a 60 um pin
 gap, each row takes one run table instead, and the short one in the south row then misses the
 offset by 1.7 um.
 
 Each row leaves 20 um between the outer SRAMs and the core edge and 60 um between neighbours. The
-rest of the row is the gap in the middle: 532.76 um in the north row for the AHB pins and logic,
-and 126.12 um in the south row for the scan ports and the clocks. Rows of cells stop 20 um short
+rest of the row is the gap in the middle: 488.14 um in the north row for the AHB pins and logic,
+and 81.50 um in the south row for the scan ports and the clocks. Rows of cells stop 20 um short
 of the west and east sides of each SRAM, where the address and port 1 pins are, and 10 um short of
 the band side, where the data pins are. Soft placement blockages cover the 60 um channels between
 neighbours, so that only repair buffers can stand there and the channel mouths keep their routing.
@@ -111,9 +112,9 @@ the block's supply pins. Where a met5 strap crosses the met4 sides of an SRAM ri
 ring with vias, so that each SRAM takes its supply from the straps above it.
 
 The static drop is estimated for the met5 straps, which dominate. The placed netlist draws
-150 mW at the typical corner with every net switching at a tenth of the clock rate, and the eight
-SRAMs 5 mW each, so each net carries about 106 mA. About 31 straps of each net share it, 3.4 mA
-each, drawn evenly along a strap of 3056 um fed at both ends. With 0.0285 ohm per square a strap
-has 27 ohm, and the largest drop, in the middle, is a current times resistance over 8, 12 mV.
-The met1 rails between met4 straps add under 0.1 mV, so the estimate is about 0.7% of 1.80 V,
-against the 3% limit.
+190 mW at the typical corner with every net switching at a tenth of the clock rate, and the eight
+SRAMs 5 mW each, so each net carries about 127 mA. About 31 straps of each net share it, 4.1 mA
+each, drawn evenly along a strap of 3012 um fed at both ends. With 0.0285 ohm per square a strap
+has 27 ohm, and the largest drop, in the middle, is the current times the resistance over 8,
+14 mV. The met1 rails between met4 straps add under 0.1 mV, so the estimate is about 0.8% of
+1.80 V, against the 3% limit.

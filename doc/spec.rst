@@ -140,6 +140,14 @@ RATE_OFFSET       32     added to the start rate at reseed
 
 BLOCKS is stored as ``nb - 1`` in 8 bits, so an entry holds 114 bits.
 
+``SEQ_DEPTH`` is 64. The table depth sets the area most: each entry costs about
+282 synthesized cells, 114 of them registers, and the first synthesis at the
+slow corner gave 23,475 cells at 32 entries and 32,642 at 64 (run
+``seq_depth`` in runs/). 64 is the depth nearest the 36,000 cells first
+planned, so the planned size is corrected to about 32,600 synthesized cells
+(about 40,000 placed, with scan and repair). Throughput does not depend on the
+depth.
+
 The first accepted line start after RUN is set begins a burst with entry 0. A
 burst begins with a reseed line and ends after LINES accepted lines; the next
 line start then begins a burst with the next entry, and entry ``SEQ_LEN - 1`` is

@@ -1,5 +1,5 @@
 module bsync #(
-  parameter int SEQ_DEPTH = 32
+  parameter int SEQ_DEPTH = 64
 ) (
   input  logic         clk_core,
   input  logic         hclk,

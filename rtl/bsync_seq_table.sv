@@ -1,5 +1,5 @@
 module bsync_seq_table #(
-  parameter int SEQ_DEPTH = 32
+  parameter int SEQ_DEPTH = 64
 ) (
   input  logic        clk,
   input  logic        scan_en,

@@ -1,0 +1,82 @@
+# clk_core
+create_clock -name clk_core -period 12.0 [get_ports clk_core]
+set_clock_uncertainty -setup 0.36 [get_clocks clk_core]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
+
+# clk_half
+# the divider's register feeds a buffer, and the clock starts on the buffer's output so that the tree builder sees a plain cell
+create_generated_clock -name clk_half -source [get_ports clk_core] -master_clock clk_core -divide_by 2 [get_pins u_clk_div.u_buf/X]
+set_clock_uncertainty -setup 0.72 [get_clocks clk_half]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_half]
+
+# east_clk
+# clk_half forwarded at the east port, so that the formatter's data count from this pin
+create_generated_clock -name east_clk -source [get_pins u_clk_div.u_buf/X] -master_clock clk_half -divide_by 1 [get_ports east_clk]
+set_clock_uncertainty -setup 0.72 [get_clocks east_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks east_clk]
+
+# hclk
+create_clock -name hclk -period 20.0 [get_ports hclk]
+set_clock_uncertainty -setup 0.60 [get_clocks hclk]
+set_clock_uncertainty -hold 0.05 [get_clocks hclk]
+
+# drivers and loads
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+set_max_transition 1.5 [current_design]
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# the memories have a typical view only, so they take twice the derate of the cells
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/sky130_sram_1kbyte_1rw1r_32x256_8 */sky130_sram_2kbyte_1rw1r_32x512_8}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/sky130_sram_1kbyte_1rw1r_32x256_8 */sky130_sram_2kbyte_1rw1r_32x512_8}]
+
+source /opt/signoff/sdc.tcl
+
+# west interface
+set west_inputs [get_ports {west_valid west_line_start west_data_h[*] west_data_v[*]}]
+set core_outside [at_mean_arrival clk_core]
+set_input_delay {*}$core_outside -max 4.8 $west_inputs
+set_input_delay {*}$core_outside -min 1.0 $west_inputs
+
+# east interface
+set east_outputs [get_ports {east_data[*] east_valid[*] east_tag[*]}]
+set_output_delay -clock east_clk -max 10.8 $east_outputs
+set_output_delay -clock east_clk -min -1.0 $east_outputs
+
+# ahb interface
+set ahb_inputs [get_ports {hresetn hsel hwrite hready haddr[*] htrans[*] hsize[*] hburst[*] hprot[*] hwdata[*]}]
+set ahb_outputs [get_ports {hreadyout hresp hrdata[*]}]
+set ahb_outside [at_mean_arrival hclk]
+set_input_delay {*}$ahb_outside -max 10.0 $ahb_inputs
+set_input_delay {*}$ahb_outside -min 0.0 $ahb_inputs
+set_output_delay {*}$ahb_outside -max 10.0 $ahb_outputs
+set_output_delay {*}$ahb_outside -min 0.0 $ahb_outputs
+
+# crossings between hclk and clk_core
+# Gray pointer bits: 6 ns from the launching register, clock latency aside, so that two bits of
+# one pointer step cannot reach the far domain out of order
+set pointer_launch [get_cells {u_cmd_fifo.write_pointer_gray* u_cmd_fifo.read_pointer_gray* u_rsp_fifo.write_pointer_gray* u_rsp_fifo.read_pointer_gray*}]
+set pointer_capture [get_pins {u_cmd_fifo.u_sync_write_pointer.stage1*/D u_cmd_fifo.u_sync_read_pointer.stage1*/D u_rsp_fifo.u_sync_write_pointer.stage1*/D u_rsp_fifo.u_sync_read_pointer.stage1*/D}]
+set_max_delay -ignore_clock_latency 6.0 -from $pointer_launch -to $pointer_capture
+# the synchronizers give hold; only the bound above matters
+set_false_path -hold -from $pointer_launch -to $pointer_capture
+
+# FIFO words: the read side takes a word a pointer step after it was written, within one clk_core period
+set command_words [get_cells {u_cmd_fifo.storage*}]
+set response_words [get_cells {u_rsp_fifo.storage*}]
+set_max_delay -ignore_clock_latency 12.0 -from $command_words -to [get_clocks clk_core]
+set_max_delay -ignore_clock_latency 12.0 -from $response_words -to [get_clocks hclk]
+# a word is stable for a pointer step and two synchronizer stages before it is read
+set_false_path -hold -from $command_words -to [get_clocks clk_core]
+set_false_path -hold -from $response_words -to [get_clocks hclk]
+
+# reset crossings: core_rst_n is asserted asynchronously and enters the core through its
+# synchronizer, and each domain's reset enters the other through a two-flop synchronizer
+set reset_capture [get_pins {u_core_rst_sync.u_sync.stage1*/D u_cmd_fifo.u_sync_write_peer_reset.stage1*/D u_cmd_fifo.u_sync_read_peer_reset.stage1*/D u_rsp_fifo.u_sync_write_peer_reset.stage1*/D u_rsp_fifo.u_sync_read_peer_reset.stage1*/D}]
+set_max_delay -ignore_clock_latency 12.0 -to $reset_capture
+# reset assertion is asynchronous to the capturing clock; the synchronizer gives hold
+set_false_path -hold -to $reset_capture

@@ -1,0 +1,17 @@
+# func mode: the test controls are held low, so every root mux passes its functional clock and
+# every scan flop takes its data input
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+# scan_clk and the scan inputs are idle outside test
+set_case_analysis 0 [get_ports scan_clk]
+set_case_analysis 0 [get_ports {scan_in[*]}]
+
+source constraints/bsync_common.sdc
+
+# scan outputs
+# the chains end on functional flops, which toggle these ports in this mode; a small budget
+# keeps the paths timed although nothing captures them
+set_output_delay {*}$core_outside -max 1.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
+
+source constraints/bsync_lockups.sdc

@@ -1,0 +1,34 @@
+# shift mode: test_mode hands all three roots to scan_clk and scan_en selects the chains
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# scan_clk
+create_clock -name scan_clk -period 50.0 [get_ports scan_clk]
+set_clock_uncertainty -setup 1.50 [get_clocks scan_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
+
+# drivers and loads
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+set_max_transition 1.5 [current_design]
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# the memories have a typical view only, so they take twice the derate of the cells
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/sky130_sram_1kbyte_1rw1r_32x256_8 */sky130_sram_2kbyte_1rw1r_32x512_8}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/sky130_sram_1kbyte_1rw1r_32x256_8 */sky130_sram_2kbyte_1rw1r_32x512_8}]
+
+source /opt/signoff/sdc.tcl
+source constraints/bsync_scan_ports.sdc
+
+# other ports
+# the tester holds them still while it shifts; a fifth of the period bounds them all the same
+set held_inputs [get_ports {core_rst_n hresetn hsel hwrite hready haddr[*] htrans[*] hsize[*] hburst[*] hprot[*] hwdata[*] west_*}]
+set held_outputs [get_ports {east_clk east_data[*] east_valid[*] east_tag[*] hreadyout hresp hrdata[*]}]
+set_input_delay {*}$scan_outside -max 10.0 $held_inputs
+set_input_delay {*}$scan_outside -min 0.0 $held_inputs
+set_output_delay {*}$scan_outside -max 10.0 $held_outputs
+set_output_delay {*}$scan_outside -min 0.0 $held_outputs

@@ -1,0 +1,89 @@
+{
+  "top": "bsync",
+  "files": [
+    "rtl/bsync_sync2.sv",
+    "rtl/bsync_rst_sync.sv",
+    "rtl/bsync_icg.sv",
+    "rtl/bsync_clk_mux.sv",
+    "rtl/bsync_clk_div2.sv",
+    "rtl/bsync_sram_256x32.sv",
+    "rtl/bsync_sram_512x32.sv",
+    "rtl/bsync_cdc_fifo.sv",
+    "rtl/bsync_ahb.sv",
+    "rtl/bsync_regs.sv",
+    "rtl/bsync_seq_table.sv",
+    "rtl/bsync_sched.sv",
+    "rtl/bsync_phase_engine.sv",
+    "rtl/bsync_sincos.sv",
+    "rtl/bsync_rotator.sv",
+    "rtl/bsync_gearbox.sv",
+    "rtl/bsync.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 12.0,
+      "target_ns": 12.0
+    },
+    {
+      "port": "hclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "bsync_tb",
+    "files": [
+      "tb/bsync_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/bsync_model.py",
+  "macros": [
+    "sky130_sram_1kbyte_1rw1r_32x256_8",
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
+  "platform": "sky130hd",
+  "flow": {
+    "config": "flow/setup.tcl",
+    "sdc": [
+      "constraints/bsync_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_latency_cycles",
+    "claimed": 14
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,210 @@
+source flow/setup.tcl
+
+read_verilog build/bsync/synth/bsync.v
+link_design bsync
+read_sdc constraints/bsync_flow.sdc
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+proc um {value} { expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])} }
+proc master_area {master} { expr {[um [$master getWidth]] * [um [$master getHeight]]} }
+
+# area of the scan-inserted netlist
+set cell_area 0.0
+set sram_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set sram_area [expr {$sram_area + [master_area $master]}]
+        continue
+    }
+    set name [$master getName]
+    if {[dict exists $scan_twin $name]} {
+        set master [$db findMaster [dict get $scan_twin $name]]
+    }
+    set cell_area [expr {$cell_area + [master_area $master]}]
+}
+
+# core outline: 46% utilization, 1.6:1 with the long side west to east
+set utilization 0.46
+set aspect 1.6
+set row_height 2.72
+set site_width 0.46
+set core_area [expr {($cell_area + $sram_area) / $utilization}]
+set core_width [expr {sqrt($core_area * $aspect)}]
+set core_height [expr {$core_width / $aspect}]
+
+# memory top edges sit 0.8 um above a multiple of 6.9 um, which routed best beside these macros;
+# the core's edges lie on the row grid, so the bottom margin and the row count are picked for that
+set grid_pitch 6.9
+set grid_offset 0.8
+set tall_sram [um [[$db findMaster sky130_sram_2kbyte_1rw1r_32x512_8] getHeight]]
+proc grid_miss {y} {
+    upvar grid_pitch pitch grid_offset offset
+    set miss [expr {fmod($y - $offset + 1000 * $pitch, $pitch)}]
+    expr {min($miss, $pitch - $miss)}
+}
+set best 1e9
+for {set count 6} {$count <= 12} {incr count} {
+    set miss [grid_miss [expr {$count * $row_height + $tall_sram}]]
+    if {$miss < $best - 1e-6} { set best $miss; set margin_rows $count }
+}
+set margin_bottom [expr {$margin_rows * $row_height}]
+
+set target_rows [expr {round($core_height / $row_height)}]
+set best 1e9
+for {set count [expr {$target_rows - 3}]} {$count <= $target_rows + 3} {incr count} {
+    set miss [grid_miss [expr {$margin_bottom + $count * $row_height}]]
+    if {$miss < $best - 1e-6} { set best $miss; set rows $count }
+}
+set core_height [expr {$rows * $row_height}]
+set sites [expr {round($core_area / $core_height / $site_width)}]
+set core_width [expr {$sites * $site_width}]
+
+set margin_side [expr {41 * $site_width}]
+set margin_top 19.0
+set core_lx $margin_side
+set core_ly $margin_bottom
+set core_ux [expr {$core_lx + $core_width}]
+set core_uy [expr {$core_ly + $core_height}]
+set die_ux [expr {$core_ux + $margin_side}]
+set die_uy [expr {$core_uy + $margin_top}]
+
+puts [format "floorplan: cells %.0f um2, srams %.0f um2, core %.2f x %.2f um (%d rows), utilization %.1f%%" \
+    $cell_area $sram_area $core_width $core_height $rows \
+    [expr {100.0 * ($cell_area + $sram_area) / ($core_width * $core_height)}]]
+
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_ux $die_uy] \
+    -core_area [list $core_lx $core_ly $core_ux $core_uy]
+make_tracks
+
+# memories
+proc sram_of {name} {
+    set inst [[ord::get_db_block] findInst $name.u_macro]
+    if {$inst eq "NULL"} { error "no memory $name.u_macro" }
+    return $inst
+}
+
+proc row_width {names} {
+    set total 0.0
+    foreach name $names { set total [expr {$total + [um [[[sram_of $name] getMaster] getWidth]]}] }
+    return $total
+}
+
+set end_gap 20.0
+set channel 60.0
+set least_pin_gap 60.0
+
+# west to east: run and curvature tables in the middle beside the engine, start tables at the
+# ends; the short run tables both go north when the south row still leaves a pin gap, so that
+# every top edge keeps the grid offset, else each row takes one
+set north_row {u_start_phase_a u_run_phase u_run_rate u_start_phase_b}
+set south_row {u_start_rate_a u_curv_a u_curv_b u_start_rate_b}
+if {$core_width - [row_width $south_row] - 2 * $end_gap - 2 * $channel < $least_pin_gap} {
+    set north_row {u_start_phase_a u_run_phase u_curv_a u_start_phase_b}
+    set south_row {u_start_rate_a u_run_rate u_curv_b u_start_rate_b}
+}
+
+# each row: end gap, macro, channel, macro, pin gap, macro, channel, macro, end gap
+proc place_row {names orient flush pin_gap_name} {
+    upvar core_lx core_lx core_ux core_ux core_ly core_ly core_uy core_uy
+    upvar end_gap end_gap channel channel least_pin_gap least_pin_gap
+    set free [expr {$core_ux - $core_lx - [row_width $names] - 2 * $end_gap - 2 * $channel}]
+    if {$free < $least_pin_gap} { error "row [join $names] leaves $free um for its pins" }
+    upvar $pin_gap_name pin_gap
+    set x [expr {$core_lx + $end_gap}]
+    set index 0
+    foreach name $names {
+        set inst [sram_of $name]
+        set height [um [[$inst getMaster] getHeight]]
+        set y [expr {$flush eq "north" ? $core_uy - $height : $core_ly}]
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+        $inst setPlacementStatus FIRM
+        set x [expr {$x + [um [[$inst getMaster] getWidth]]}]
+        incr index
+        if {$index == 2} {
+            set pin_gap [list $x [expr {$x + $free}]]
+            set x [expr {$x + $free}]
+        } elseif {$index < 4} {
+            set x [expr {$x + $channel}]
+        }
+    }
+}
+
+place_row $north_row R0 north ahb_gap
+place_row $south_row MX south scan_gap
+
+# rows stop short of the memories' pin edges
+set halo_x 20.0
+set halo_y 10.0
+tapcell -distance 14 -tapcell_master $tap_master -halo_width_x $halo_x -halo_width_y $halo_y
+
+# channels between memories take no logic; repair buffers may still go there
+proc soft_blockage {lx ly ux uy} {
+    set box [list [expr {round($lx * 1000)}] [expr {round($ly * 1000)}] [expr {round($ux * 1000)}] [expr {round($uy * 1000)}]]
+    set blockage [odb::dbBlockage_create [ord::get_db_block] {*}$box]
+    $blockage setSoft
+}
+
+foreach row [list $north_row $south_row] {
+    set spans {}
+    foreach name $row {
+        set box [[sram_of $name] getBBox]
+        lappend spans [list [um [$box xMin]] [um [$box xMax]] [um [$box yMin]] [um [$box yMax]]]
+    }
+    foreach i {0 2} {
+        lassign [lindex $spans $i] - west_ux west_ly west_uy
+        lassign [lindex $spans [expr {$i + 1}]] east_lx - east_ly east_uy
+        set low [expr {max($core_ly, min($west_ly, $east_ly) - $halo_y)}]
+        set high [expr {min($core_uy, max($west_uy, $east_uy) + $halo_y)}]
+        soft_blockage $west_ux $low $east_lx $high
+    }
+}
+
+# central band between the rows
+set band_ly [expr {$core_ly + $tall_sram}]
+set band_uy [expr {$core_uy - $tall_sram}]
+set band_mid [expr {($band_ly + $band_uy) / 2}]
+
+# pins: west and east on the band, ahb in the north gap, scan and clk_core in the south gap
+proc ports_named {patterns} {
+    set names {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set name [$bterm getName]
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} { lappend names $name; break }
+        }
+    }
+    return $names
+}
+
+set west_pins [ports_named {west_*}]
+# east data in two halves, slot 0 below east_clk and slot 1 above it
+set east_low {}
+set east_high {}
+foreach name [ports_named {east_data* east_valid* east_tag*}] {
+    regexp {\[(\d+)\]} $name -> bit
+    set width [dict get {east_data 128 east_valid 2 east_tag 8} [lindex [split $name \[] 0]]
+    if {$bit < $width / 2} { lappend east_low $name } else { lappend east_high $name }
+}
+set ahb_pins [ports_named {hclk hresetn hsel hwrite hready haddr* htrans* hsize* hburst* hprot* hwdata* hreadyout hresp hrdata*}]
+set south_pins [ports_named {scan_in* scan_out* scan_en test_mode core_rst_n}]
+
+set_io_pin_constraint -pin_names $west_pins -region left:[expr {$band_mid - 200}]-[expr {$band_mid + 200}]
+set_io_pin_constraint -pin_names $east_low -region right:[expr {$band_mid - 360}]-[expr {$band_mid - 4}]
+set_io_pin_constraint -pin_names $east_high -region right:[expr {$band_mid + 4}]-[expr {$band_mid + 360}]
+lassign $ahb_gap ahb_lx ahb_ux
+set_io_pin_constraint -pin_names $ahb_pins -region top:[expr {$ahb_lx + 20}]-[expr {$ahb_ux - 20}]
+lassign $scan_gap scan_lx scan_ux
+set scan_mid [expr {($scan_lx + $scan_ux) / 2}]
+set_io_pin_constraint -pin_names $south_pins -region bottom:[expr {$scan_lx + 8}]-[expr {$scan_ux - 8}]
+
+# clocks at fixed places on the met2 and met3 tracks: clk_core and scan_clk mid-gap, east_clk mid-data
+place_pin -pin_name clk_core -layer met2 -location [list [expr {round(($scan_mid - 2) / 0.46) * 0.46 + 0.23}] 0.5]
+place_pin -pin_name scan_clk -layer met2 -location [list [expr {round(($scan_mid + 2) / 0.46) * 0.46 + 0.23}] 0.5]
+place_pin -pin_name east_clk -layer met3 -location [list [expr {$die_ux - 0.5}] [expr {round($band_mid / 0.68) * 0.68 + 0.34}]] -force_to_die_boundary
+
+place_pins -hor_layers met3 -ver_layers met2 -min_distance 2 -min_distance_in_tracks -corner_avoidance 20
+
+save_stage 2_1_floorplan

@@ -1,0 +1,449 @@
+#!/usr/bin/env python3
+"""Hold a placed bsync layout and the flow's settings to the floorplan and scan targets.
+
+usage: check_floorplan.py PLACED.def FLOORPLAN.log SCAN_CHAINS.txt
+
+Exits 1 on the first run that finds a fault, and also when an input is missing or unreadable.
+"""
+import os
+import re
+import sys
+
+PDK = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A", "libs.ref")
+CELL_LEF = os.path.join(PDK, "sky130_fd_sc_hd", "lef", "sky130_fd_sc_hd.lef")
+SRAM_LEFS = [
+    os.path.join(PDK, "sky130_sram_macros", "lef", name + ".lef")
+    for name in ("sky130_sram_1kbyte_1rw1r_32x256_8", "sky130_sram_2kbyte_1rw1r_32x512_8")
+]
+
+UTILIZATION = 46.0
+UTILIZATION_TOLERANCE = 0.5
+ASPECT = 1.6
+ASPECT_TOLERANCE = 0.02
+SRAM_SPACING = 60.0
+HALO_X = 20.0
+HALO_Y = 10.0
+GRID_PITCH = 6.9
+GRID_OFFSET = 0.8
+GRID_TOLERANCE = 1.0
+CHAINS = 8
+ROUTING_LAYERS = {"met1", "met2", "met3", "met4"}
+SUPPLY_LAYERS = {"met1", "met4", "met5"}
+NORTH_ROW = {"u_start_phase_a", "u_run_phase", "u_run_rate", "u_start_phase_b", "u_curv_a"}
+SOUTH_ROW = {"u_start_rate_a", "u_curv_a", "u_curv_b", "u_start_rate_b", "u_run_rate"}
+BUFFER = re.compile(r"__(buf|bufbuf|clkbuf|dlygate4sd\d|dlymetal6s\d+s|clkdlybuf4s\d+)_\d+$")
+INVERTER = re.compile(r"__(inv|clkinv|clkinvlp|bufinv)_\d+$")
+TREE_ROOTS = ["u_clk_mux_hclk.u_cell", "u_clk_mux_core.u_cell", "u_clk_mux_half.u_cell"]
+FLOW_SETTINGS = [
+    ("flow/floorplan.tcl", r"set utilization 0\.46\b"),
+    ("flow/floorplan.tcl", r"set aspect 1\.6\b"),
+    ("flow/place.tcl", r"set_routing_layers -signal met1-met4\b"),
+    ("flow/detail_place.tcl", r"set_routing_layers -signal met1-met4\b"),
+    ("flow/pdn.tcl", r"add_pdn_stripe -grid cells -layer met4\b"),
+    ("flow/pdn.tcl", r"add_pdn_stripe -grid cells -layer met5\b"),
+    ("flow/pdn.tcl", r"define_pdn_grid -name cells .*-pins met5\b"),
+]
+
+faults = []
+
+
+def fault(message):
+    faults.append(message)
+    print("FAIL " + message)
+
+
+def read_lef(paths):
+    """Size and pin directions of each macro in the LEF files."""
+    masters = {}
+    for path in paths:
+        text = open(path).read()
+        for match in re.finditer(r"^MACRO (\S+)(.*?)^END\s+\1", text, re.S | re.M):
+            name, body = match.group(1), match.group(2)
+            size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
+            pins = {}
+            for pin in re.finditer(r"PIN (\S+)(.*?)END \1", body, re.S):
+                direction = re.search(r"DIRECTION (\w+)", pin.group(2))
+                pins[pin.group(1)] = direction.group(1) if direction else "INOUT"
+            masters[name] = (float(size.group(1)), float(size.group(2)), pins)
+    return masters
+
+
+def read_def(path):
+    text = open(path).read()
+    design = {}
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    design["units"] = units
+    die = [float(v) / units for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+    design["die"] = die
+
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M).group(1)
+    components = {}
+    for entry in section.split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry, re.S)
+        if match:
+            name, master, status, x, y, orient = match.groups()
+            components[name] = (master, float(x) / units, float(y) / units, orient, status)
+        elif re.search(r"-\s+\S+\s+\S+", entry):
+            name = re.search(r"-\s+(\S+)", entry).group(1)
+            components[name] = (re.search(r"-\s+\S+\s+(\S+)", entry).group(1), None, None, None, "UNPLACED")
+    design["components"] = components
+
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M).group(1)
+    pins = {}
+    for entry in section.split(";"):
+        name = re.search(r"-\s+(\S+)\s+\+\s+NET", entry)
+        if not name:
+            continue
+        layer = re.search(r"LAYER (\S+)", entry)
+        place = re.search(r"(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        use = re.search(r"\+ USE (\w+)", entry)
+        pins[name.group(1)] = (
+            layer.group(1) if layer else None,
+            float(place.group(2)) / units if place else None,
+            float(place.group(3)) / units if place else None,
+            use.group(1) if use else "SIGNAL",
+        )
+    design["pins"] = pins
+
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M).group(1)
+    nets = {}
+    for entry in section.split(";\n"):
+        name = re.search(r"-\s+(\S+)", entry)
+        if not name:
+            continue
+        nets[name.group(1)] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry.split("+")[0])
+    design["nets"] = nets
+
+    section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.S | re.M)
+    # wires only: via stacks and their fill patches name the lower layer of each cut
+    layers = set()
+    top_vias = {}
+    for net_text in re.split(r"^\s*- ", section.group(1) if section else "", flags=re.M)[1:]:
+        net = net_text.split()[0]
+        for segment in re.split(r"\b(?:ROUTED|NEW)\s+", net_text)[1:]:
+            words = segment.split()
+            if len(words) < 2 or "DRCFILL" in segment:
+                continue
+            point = re.search(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(via\S+)", segment)
+            if words[1] == "0":
+                if words[0] == "met4" and point:
+                    top_vias.setdefault(net, []).append((float(point.group(1)) / units, float(point.group(2)) / units))
+                continue
+            layers.add(words[0])
+    design["supply_layers"] = layers
+    design["top_vias"] = top_vias
+    core = re.findall(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+)", text, re.M)
+    return design, core
+
+
+def check_settings():
+    for path, pattern in FLOW_SETTINGS:
+        if not os.path.exists(path) or not re.search(pattern, open(path).read(), re.M):
+            fault(f"setting '{pattern}' not found in {path}")
+
+
+def check_outline(design, rows, log_path, masters):
+    units = design["units"]
+    if not rows:
+        fault("no rows in the layout")
+        return None
+    row_height = masters["sky130_fd_sc_hd__tapvpwrvgnd_1"][1]
+    core_lx = min(float(r[0]) for r in rows) / units
+    core_ly = min(float(r[1]) for r in rows) / units
+    core_ux = max(float(r[0]) + float(r[2]) * float(r[3]) for r in rows) / units
+    core_uy = max(float(r[1]) for r in rows) / units + row_height
+    width, height = core_ux - core_lx, core_uy - core_ly
+    aspect = width / height
+    print(f"core {width:.2f} x {height:.2f} um, aspect {aspect:.3f}")
+    if width <= height or abs(aspect - ASPECT) > ASPECT_TOLERANCE:
+        fault(f"core aspect {aspect:.3f} against {ASPECT} with the long side west to east")
+
+    line = None
+    if os.path.exists(log_path):
+        for text in open(log_path):
+            if text.startswith("floorplan:"):
+                line = text
+    if not line:
+        fault(f"no floorplan line in {log_path}")
+    else:
+        match = re.search(r"cells ([\d.]+) um2, srams ([\d.]+) um2, core ([\d.]+) x ([\d.]+) um", line)
+        cells, srams, log_width, log_height = (float(v) for v in match.groups())
+        utilization = 100.0 * (cells + srams) / (width * height)
+        print(f"utilization of the scan netlist and memories {utilization:.2f}%")
+        if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
+            fault(f"utilization {utilization:.2f}% against {UTILIZATION}%")
+        if abs(log_width - width) > 0.5 or abs(log_height - height) > 0.5:
+            fault(f"core {width:.2f} x {height:.2f} differs from the floorplan's {log_width} x {log_height}")
+
+    placed_area = 0.0
+    for name, (master, x, y, orient, status) in design["components"].items():
+        if master in masters and "tapvpwrvgnd" not in master and "fill" not in master:
+            placed_area += masters[master][0] * masters[master][1]
+    print(f"placed utilization {100.0 * placed_area / (width * height):.2f}% (cells, buffers and memories)")
+    return core_lx, core_ly, core_ux, core_uy
+
+
+def sram_boxes(design, masters):
+    boxes = {}
+    for name, (master, x, y, orient, status) in design["components"].items():
+        if not master.startswith("sky130_sram_"):
+            continue
+        width, height, _ = masters[master]
+        boxes[name.split(".")[0]] = (x, y, x + width, y + height, orient, status)
+    return boxes
+
+
+def check_macros(design, core, masters):
+    core_lx, core_ly, core_ux, core_uy = core
+    boxes = sram_boxes(design, masters)
+    if len(boxes) != 8:
+        fault(f"{len(boxes)} memories placed, 8 expected")
+    rows = {"north": [], "south": []}
+    for name, (lx, ly, ux, uy, orient, status) in sorted(boxes.items()):
+        if status not in ("FIXED", "FIRM", "COVER"):
+            fault(f"{name} is {status}, not fixed")
+        if abs(uy - core_uy) < 0.01:
+            row, wanted = "north", "N"
+        elif abs(ly - core_ly) < 0.01:
+            row, wanted = "south", "FS"
+        else:
+            fault(f"{name} is flush with neither the north nor the south core edge")
+            continue
+        allowed = NORTH_ROW if row == "north" else SOUTH_ROW
+        if name not in allowed:
+            fault(f"{name} stands in the {row} row")
+        if orient != wanted:
+            fault(f"{name} in the {row} row has orientation {orient}, not {wanted}")
+        if lx < core_lx or ux > core_ux:
+            fault(f"{name} leaves the core")
+        miss = (uy - GRID_OFFSET) % GRID_PITCH
+        miss = min(miss, GRID_PITCH - miss)
+        print(f"{name:16s} {row} {orient:2s} ({lx:.2f}, {ly:.2f}) top edge {miss:.2f} um off the {GRID_PITCH} um grid offset")
+        if miss > GRID_TOLERANCE:
+            print(f"note: {name} top edge is {miss:.2f} um from the grid offset")
+        rows[row].append((lx, ux, name))
+    for row, spans in rows.items():
+        spans.sort()
+        for (_, west_ux, west), (east_lx, _, east) in zip(spans, spans[1:]):
+            if east_lx - west_ux < SRAM_SPACING - 0.01:
+                fault(f"{west} and {east} stand {east_lx - west_ux:.2f} um apart, under {SRAM_SPACING}")
+    return boxes, rows
+
+
+def check_keepouts(design, boxes, masters):
+    halos = [(lx - HALO_X, ly - HALO_Y, ux + HALO_X, uy + HALO_Y, name) for name, (lx, ly, ux, uy, *_) in boxes.items()]
+    count = 0
+    for name, (master, x, y, orient, status) in design["components"].items():
+        if master.startswith("sky130_sram_") or x is None or master not in masters:
+            continue
+        width, height, _ = masters[master]
+        for lx, ly, ux, uy, sram in halos:
+            if x < ux and x + width > lx and y < uy and y + height > ly:
+                count += 1
+                if count <= 5:
+                    fault(f"{name} lies in the keep-out of {sram}")
+    if count > 5:
+        fault(f"{count} cells lie in memory keep-outs in all")
+    unplaced = [name for name, entry in design["components"].items() if entry[4] == "UNPLACED"]
+    if unplaced:
+        fault(f"{len(unplaced)} cells unplaced, such as {unplaced[0]}")
+
+
+def check_pins(design, core, rows):
+    die_lx, die_ly, die_ux, die_uy = design["die"]
+    core_lx, core_ly, core_ux, core_uy = core
+    pins = design["pins"]
+
+    def side(name):
+        layer, x, y, use = pins[name]
+        if x is None:
+            return None
+        edges = {"west": x - die_lx, "east": die_ux - x, "south": y - die_ly, "north": die_uy - y}
+        return min(edges, key=edges.get)
+
+    def gap(row):
+        spans = sorted(rows[row])
+        widest = max(zip(spans, spans[1:]), key=lambda pair: pair[1][0] - pair[0][1], default=None)
+        return (widest[0][1], widest[1][0]) if widest else (core_lx, core_ux)
+
+    north_gap, south_gap = gap("north"), gap("south")
+    band = (core_ly + 416.54, core_uy - 416.54)
+    groups = [
+        ("west", lambda n: n.startswith("west_"), "west", band),
+        ("east", lambda n: n.startswith("east_"), "east", band),
+        ("ahb", lambda n: n.startswith("h"), "north", north_gap),
+        ("south", lambda n: n.startswith("scan_") or n in ("test_mode", "clk_core", "core_rst_n"), "south", south_gap),
+    ]
+    for name, (layer, x, y, use) in pins.items():
+        if use in ("POWER", "GROUND"):
+            continue
+        if layer not in ROUTING_LAYERS:
+            fault(f"pin {name} on {layer}")
+        for group, member, wanted, (low, high) in groups:
+            if not member(name):
+                continue
+            where = side(name)
+            if where != wanted:
+                fault(f"pin {name} ({group}) on the {where} edge, not {wanted}")
+                break
+            position = y if wanted in ("west", "east") else x
+            if not low <= position <= high:
+                fault(f"pin {name} at {position:.1f} lies outside {low:.1f} to {high:.1f} on the {wanted} edge")
+            break
+        else:
+            fault(f"pin {name} belongs to no interface")
+    data = [pins[n][2] for n in pins if n.startswith("east_") and n != "east_clk" and pins[n][2] is not None]
+    if "east_clk" in pins and data:
+        below = sum(1 for y in data if y < pins["east_clk"][2])
+        if abs(2 * below - len(data)) > 2:
+            fault(f"east_clk has {below} of its {len(data)} data pins below it, not half")
+    counts = {}
+    for name in pins:
+        if pins[name][3] not in ("POWER", "GROUND"):
+            counts[side(name)] = counts.get(side(name), 0) + 1
+    print("pins per edge " + ", ".join(f"{edge} {count}" for edge, count in sorted(counts.items())))
+
+
+def check_grid(design, boxes):
+    for net in ("vccd1", "vssd1"):
+        vias = design["top_vias"].get(net, [])
+        for name, (lx, ly, ux, uy, *_) in sorted(boxes.items()):
+            count = sum(1 for x, y in vias if lx <= x <= ux and ly <= y <= uy)
+            if count < 2:
+                fault(f"{name}: {count} vias join its {net} ring to met5")
+    layers = design["supply_layers"]
+    if not layers:
+        fault("no supply wires")
+    wrong = sorted(layer for layer in layers if layer not in SUPPLY_LAYERS)
+    if wrong:
+        fault(f"supply wires on {wrong}")
+    for net in ("vccd1", "vssd1"):
+        layer = design["pins"].get(net, (None,))[0]
+        if layer != "met5":
+            fault(f"supply pin {net} on {layer}, not met5")
+
+
+def check_chains(design, chain_path, masters):
+    if not os.path.exists(chain_path):
+        fault(f"no chain list {chain_path}")
+        return
+    components = design["components"]
+    driver = {}
+    loads = {}
+    net_of = {}
+    for net, members in design["nets"].items():
+        for component, pin in members:
+            net_of[(component, pin)] = net
+            master = components.get(component, (None,))[0]
+            direction = masters.get(master, (0, 0, {}))[2].get(pin) if master else None
+            if component == "PIN":
+                loads.setdefault(net, []).append((component, pin))
+            elif direction == "OUTPUT":
+                driver[net] = (component, pin)
+            else:
+                loads.setdefault(net, []).append((component, pin))
+
+    def tree_of(component):
+        pin = "CLK"
+        for _ in range(32):
+            net = net_of.get((component, pin))
+            if net is None or net not in driver:
+                return None
+            component = driver[net][0]
+            if component in TREE_ROOTS:
+                return TREE_ROOTS.index(component)
+            master = components[component][0]
+            pin = "CLK" if "CLK" in masters[master][2] else "A"
+        return None
+
+    def source_of(net):
+        """The chain element that drives a net through buffers and inverters, and whether it arrives inverted."""
+        inverted = False
+        for _ in range(16):
+            if net not in driver:
+                return None, inverted
+            component, pin = driver[net]
+            master = components[component][0]
+            if BUFFER.search(master) or INVERTER.search(master):
+                inverted ^= bool(INVERTER.search(master))
+                net = net_of.get((component, "A"))
+                continue
+            return component, inverted
+        return None, inverted
+
+    scan_flops = {name for name, entry in components.items() if re.search(r"__s(e)?df\w+_\d$", entry[0])}
+    seen = set()
+    lengths = []
+    for line in open(chain_path):
+        words = line.split()
+        if len(words) < 3 or words[0] != "chain":
+            continue
+        index, members = int(words[1]), words[3:]
+        flops = [m for m in members if m in scan_flops]
+        lengths.append(len(flops))
+        seen.update(flops)
+        if members and re.search(r"\.stage1\b|\.stage1\\?\[", members[-1]):
+            fault(f"chain {index} ends on the synchronizer stage {members[-1]}")
+        previous = "PIN"
+        previous_tree = None
+        head_net = net_of.get(("PIN", f"scan_in[{index}]"))
+        for member in members:
+            master = components[member][0]
+            net = net_of.get((member, "SCD" if member in scan_flops else "D"))
+            source, inverted = source_of(net) if net else (None, False)
+            if previous == "PIN":
+                through = net
+                while through in driver and components[driver[through][0]][0] != "PIN":
+                    through = net_of.get((driver[through][0], "A"))
+                if through != head_net or inverted:
+                    fault(f"chain {index} starts at {member}, which scan_in[{index}] does not feed")
+            elif source != previous or inverted:
+                fault(f"chain {index}: {member} takes {source}{' inverted' if inverted else ''}, not {previous}")
+            if member in scan_flops:
+                tree = tree_of(member)
+                if tree is None:
+                    fault(f"chain {index}: {member} hangs on no clock root")
+                elif previous_tree is not None and tree != previous_tree and "lockup" not in previous:
+                    fault(f"chain {index} passes from tree {TREE_ROOTS[previous_tree]} to {TREE_ROOTS[tree]} at {member} without a lockup latch")
+                previous_tree = tree
+            elif "dlxtn" not in master:
+                fault(f"chain {index}: {member} is neither a scan flop nor a lockup latch")
+            previous = member
+        tail = net_of.get(("PIN", f"scan_out[{index}]"))
+        if tail is None or source_of(tail) != (previous, False):
+            fault(f"chain {index} does not end at scan_out[{index}]")
+    if len(lengths) != CHAINS:
+        fault(f"{len(lengths)} chains, {CHAINS} expected")
+    elif max(lengths) - min(lengths) > 1:
+        fault(f"chain lengths {min(lengths)} to {max(lengths)} differ by more than one")
+    missing = scan_flops - seen
+    if missing:
+        fault(f"{len(missing)} scan flops on no chain, such as {sorted(missing)[0]}")
+    print(f"chains {len(lengths)}, flops per chain {min(lengths, default=0)} to {max(lengths, default=0)}")
+
+
+def main():
+    if len(sys.argv) != 4:
+        print(__doc__)
+        return 2
+    def_path, log_path, chain_path = sys.argv[1:]
+    try:
+        masters = read_lef([CELL_LEF] + SRAM_LEFS)
+        design, rows = read_def(def_path)
+    except (OSError, AttributeError) as error:
+        print(f"FAIL cannot read the inputs: {error}")
+        return 1
+    check_settings()
+    core = check_outline(design, rows, log_path, masters)
+    if core:
+        boxes, sram_rows = check_macros(design, core, masters)
+        check_keepouts(design, boxes, masters)
+        check_pins(design, core, sram_rows)
+        check_grid(design, boxes)
+    check_chains(design, chain_path, masters)
+    print(f"{0 if faults else 1} passed, {1 if faults else 0} failed")
+    return 1 if faults else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
