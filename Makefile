@@ -1,4 +1,5 @@
 include tools/tools.mk
+include tools/sim.mk
 
 PYTHON ?= python3
 SEQ_DEPTH ?=

@@ -52,17 +52,31 @@
   "bench": {
     "top": "bsync_tb",
     "files": [
+      "tb/bsync_tb_pkg.sv",
+      "tb/bsync_tb_ahb.sv",
+      "tb/bsync_tb_west.sv",
+      "tb/bsync_tb_east.sv",
+      "tb/bsync_tb_score.sv",
       "tb/bsync_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "seconds": 7,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=sequence +seed=1",
+      "+test=lines +seed=2",
+      "+test=ahb +seed=3",
+      "+test=core_reset +seed=4",
+      "+test=bus_reset +seed=5",
+      "+test=reset_length +seed=6",
+      "+test=test_mode +seed=7",
+      "+test=vectors",
+      "+test=lines +seed=11",
+      "+test=reset_length +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

@@ -133,7 +133,7 @@ word.
 ================  ========  ====  =================================================
 range             name      acc   contents
 ================  ========  ====  =================================================
-0x0000 - 0x001F   registers RW/RO control and status, below
+0x0000 - 0x001F   registers RW    control and status, below (some read-only)
 0x1000 + 16 e     entry e   RW    sequence entry e, 4 words, e below SEQ_DEPTH
 0x4000 + 0x400 s  SP[s][b]  RW    start phase, s = 0 to 2, word b
 0x5000 + 0x400 s  SR[s][b]  RW    start rate

@@ -333,15 +333,21 @@ the core answering a popped command within 22 clk_core cycles; the register
 block answers within 10 (a table access waits at most 3 cycles for the engine
 and reads back 3 cycles after its grant).
 
-==============  ===================================  ==========================
-reset           what it clears                        what survives
-==============  ===================================  ==========================
-core_rst_n      scheduler, engine, pipeline, gearbox, sequence table, all SRAMs,
-                registers, east outputs, core sides   the hclk logic
-                of both FIFOs, the divider
-hresetn         AHB subordinate, hclk sides of both   everything in clk_core
-                FIFOs                                 except a pending command
-==============  ===================================  ==========================
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - reset
+     - what it clears
+     - what survives
+   * - core_rst_n
+     - scheduler, engine, pipeline, gearbox, registers, east outputs, the core
+       sides of both FIFOs, the divider
+     - sequence table, all SRAMs, the hclk logic
+   * - hresetn
+     - AHB subordinate, the hclk sides of both FIFOs, a command not yet
+       executed by the core
+     - everything else in clk_core
 
 Each reset must be held low for at least 300 ns, which is 25 clk_core cycles
 and 15 hclk cycles. That covers the synchronizer on either side (3 cycles), the
