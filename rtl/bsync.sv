@@ -410,6 +410,7 @@ module bsync #(
     .clk            (clk_core_root),
     .clk_half       (clk_half_root),
     .core_reset     (core_reset),
+    .test_mode      (test_mode),
     .take_e1        (take_e1),
     .first_e1       (first_e1),
     .attr_e1        (attr_e1),

@@ -2,6 +2,7 @@ module bsync_gearbox (
   input  logic         clk,
   input  logic         clk_half,
   input  logic         core_reset,
+  input  logic         test_mode,
   input  logic         take_e1,
   input  logic         first_e1,
   input  logic   [5:0] attr_e1,
@@ -106,6 +107,19 @@ module bsync_gearbox (
 
   assign east_clear = core_reset | clear_pending;
 
+  // the same power-on case leaves the east registers unknown through the whole
+  // reset, so they are also cleared asynchronously once the divider is stopped.
+  // in any other reset they are already zero by then, and the clear releases
+  // two clk_core cycles before the first clk_half edge. scan shift never clears.
+  logic stopped_clear;
+  logic east_clear_n;
+
+  always_ff @(posedge clk) begin
+    stopped_clear <= core_reset & stop;
+  end
+
+  assign east_clear_n = ~(stopped_clear & ~test_mode);
+
   // east registers
   logic line_first0;
   logic line_first1;
@@ -113,8 +127,13 @@ module bsync_gearbox (
   assign line_first0 = beat_take0 & beat_first0;
   assign line_first1 = beat_take1 & beat_first1;
 
-  always_ff @(posedge clk_half) begin
-    if (east_clear) begin
+  always_ff @(posedge clk_half or negedge east_clear_n) begin
+    if (!east_clear_n) begin
+      east_data <= '0;
+      east_valid <= '0;
+      east_tag <= '0;
+      out_line_count <= '0;
+    end else if (east_clear) begin
       east_data <= '0;
       east_valid <= '0;
       east_tag <= '0;
