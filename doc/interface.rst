@@ -87,9 +87,9 @@ when ``east_clk`` is high after it. The launching edge is the one just before
 the formatter's capture edge.
 
 While the core is in reset ``east_clk`` stops low and ``east_valid``,
-``east_tag`` and ``east_data`` are zero from the first ``east_clk`` edge after
-the reset is seen. At power-up no such edge may occur, and the east outputs are
-then unknown until the first ``east_clk`` edge after release, which clears them. Every high and low phase of ``east_clk`` lasts one
+``east_tag`` and ``east_data`` are zero, from the first ``east_clk`` edge after
+the reset is seen, or at power-up within 6 clk_core cycles of the reset's
+assertion. Every high and low phase of ``east_clk`` lasts one
 clk_core period, also across a reset.
 
 AHB-Lite port

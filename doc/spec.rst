@@ -301,7 +301,7 @@ logic. Both are active low.
 
 The core reset enters through a two-flop synchronizer on clk_core and is applied
 synchronously, both when it asserts and when it releases. No clk_core register
-clears asynchronously, so an assertion close to a clock edge cannot leave an
+clears asynchronously (the east registers' power-up clear below aside), so an assertion close to a clock edge cannot leave an
 SRAM with a partly cleared address or write enable, and the east registers cannot
 capture a half-cleared beat. The SRAM pins are driven from registers that take
 an inactive chip select at the first edge that sees the synchronized reset, so
@@ -312,9 +312,12 @@ low, so ``east_clk`` never carries a short pulse. After release the divider
 restarts with a fixed phase: the first rising clk_half edge comes three clk_core
 edges after the synchronizer output releases, and the east registers are
 cleared again at that edge. At power-up the divider can start stopped, so that
-no clk_half edge occurs during the reset; the east outputs are then unknown
-while ``east_clk`` is low and are zero from that first edge, before any sample
-can reach them.
+no clk_half edge occurs during the reset. The east registers therefore also
+have an asynchronous clear, driven by a clk_core register that is set only
+while the reset is seen and the divider is stopped. In a reset during operation
+they are already zero when it sets, and it releases two clk_core cycles before
+the first clk_half edge, so the east outputs still change only at clk_half
+edges. The clear is held off in test mode, so that scan shift never clears.
 
 ``hresetn`` is released by the AHB system on an hclk edge. It is used directly
 in the hclk domain, asynchronous on assertion and timed for recovery and removal
