@@ -14,7 +14,7 @@ SRAM_VIEWS := $(foreach macro,$(SRAMS),$(VIEWS)/$(macro).lef $(VIEWS)/$(macro)_T
 
 export TMPDIR := /tmp
 
-.PHONY: all synth floorplan place ci-flow ci-equivalence early clean FORCE
+.PHONY: all synth floorplan place ci ci-model ci-function ci-flow ci-equivalence ci-early early clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -104,6 +104,20 @@ ci-equivalence: $(BUILD)/eq_netlist.v $(NETLIST)
 # sign-off on the placed design, constraints and taps only
 early: $(BUILD)/3_3_place.odb
 	signoff run signoff/bsync.toml --early $(BUILD)/3_3_place.def
+
+# continuous integration
+# the model's own tests, the function checks of sign-off, the unit and four-state simulations,
+# the flow through placement with its checks, equivalence and the early sign-off
+ci: ci-model ci-function sim-fifo sim-fifo-bad sim-xcheck ci-flow ci-equivalence ci-early
+
+ci-model:
+	$(PYTHON) -m pytest -q model/test_model.py
+
+ci-function: $(SRAM_VIEWS)
+	signoff run signoff/bsync.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
+
+ci-early: $(BUILD)/3_3_place.odb
+	signoff run signoff/bsync.toml --early $(BUILD)/3_3_place.def --out build/signoff/ci-early
 
 clean:
 	rm -rf $(BUILD) $(VIEWS)
