@@ -1,11 +1,8 @@
-# testbench simulations: Verilator builds and runs, and the four-state run in Poppy
-# works alone (make -f tools/sim.mk sim) or included by the Makefile
-
 PYTHON ?= python3
 VERILATOR ?= verilator
 POPPY ?= poppy
 SIM_THREADS ?= 4
-SIM := build/sim
+SIM_DIR := build/sim
 
 design_key = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); v = $(1); print(" ".join(v) if isinstance(v, list) else v)')
 DESIGN_FILES := $(call design_key,d["files"])
@@ -27,52 +24,52 @@ VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -W
 sim: sim-runs sim-fifo sim-fifo-bad sim-xcheck
 
 # top-level bench, one log per run of design.json
-$(SIM)/bench/V$(BENCH_TOP): design.json $(DESIGN_FILES) $(BENCH_FILES)
-	mkdir -p $(SIM)/bench
-	$(VERILATOR) $(VERILATOR_FLAGS) --top-module $(BENCH_TOP) -Mdir $(SIM)/bench \
-	    $(KIT_MODELS) $(DESIGN_FILES) $(BENCH_FILES) > $(SIM)/bench/build.log 2>&1
+$(SIM_DIR)/bench/V$(BENCH_TOP): design.json $(DESIGN_FILES) $(BENCH_FILES)
+	mkdir -p $(SIM_DIR)/bench
+	$(VERILATOR) $(VERILATOR_FLAGS) --top-module $(BENCH_TOP) -Mdir $(SIM_DIR)/bench \
+	    $(KIT_MODELS) $(DESIGN_FILES) $(BENCH_FILES) > $(SIM_DIR)/bench/build.log 2>&1
 
-sim-build: $(SIM)/bench/V$(BENCH_TOP)
+sim-build: $(SIM_DIR)/bench/V$(BENCH_TOP)
 
-sim-runs: $(SIM)/bench/V$(BENCH_TOP)
+sim-runs: $(SIM_DIR)/bench/V$(BENCH_TOP)
 	$(PYTHON) -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]' | \
 	while read -r args; do \
 	    name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
 	    start=$$(date +%s%N); \
-	    $(SIM)/bench/V$(BENCH_TOP) $$args +period_ns=12 > $(SIM)/$$name.log 2>&1; \
+	    $(SIM_DIR)/bench/V$(BENCH_TOP) $$args +period_ns=12 > $(SIM_DIR)/$$name.log 2>&1; \
 	    end=$$(date +%s%N); \
-	    verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $(SIM)/$$name.log | tail -1); \
+	    verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $(SIM_DIR)/$$name.log | tail -1); \
 	    printf '%-32s %5d ms  %s\n' "$$name" $$(( (end - start) / 1000000 )) "$${verdict:-no verdict}"; \
-	done | tee $(SIM)/runs.txt
-	! grep -v 'BENCH PASS$$' $(SIM)/runs.txt
+	done | tee $(SIM_DIR)/runs.txt
+	! grep -v 'BENCH PASS$$' $(SIM_DIR)/runs.txt
 
 # unit bench of the clock-domain FIFO, with a synchronizer that takes a changing bit a cycle late
 FIFO_FILES := tb/fifo/bsync_cdc_fifo_tb.sv tb/fifo/bsync_sync2.sv rtl/bsync_cdc_fifo.sv
 FIFO_SEEDS ?= 1 2 3 4 5 6 7 8
 
-$(SIM)/fifo/Vbsync_cdc_fifo_tb: $(FIFO_FILES)
-	mkdir -p $(SIM)/fifo
-	$(VERILATOR) $(VERILATOR_FLAGS) --top-module bsync_cdc_fifo_tb -Mdir $(SIM)/fifo $(FIFO_FILES) \
-	    > $(SIM)/fifo/build.log 2>&1
+$(SIM_DIR)/fifo/Vbsync_cdc_fifo_tb: $(FIFO_FILES)
+	mkdir -p $(SIM_DIR)/fifo
+	$(VERILATOR) $(VERILATOR_FLAGS) --top-module bsync_cdc_fifo_tb -Mdir $(SIM_DIR)/fifo $(FIFO_FILES) \
+	    > $(SIM_DIR)/fifo/build.log 2>&1
 
-sim-fifo: $(SIM)/fifo/Vbsync_cdc_fifo_tb
+sim-fifo: $(SIM_DIR)/fifo/Vbsync_cdc_fifo_tb
 	for seed in $(FIFO_SEEDS); do \
-	    $(SIM)/fifo/Vbsync_cdc_fifo_tb +seed=$$seed > $(SIM)/fifo/seed$$seed.log 2>&1; \
-	    echo "fifo seed $$seed: $$(grep -E '^BENCH (PASS|FAIL)$$' $(SIM)/fifo/seed$$seed.log)"; \
-	done | tee $(SIM)/fifo/runs.txt
-	! grep -v 'BENCH PASS$$' $(SIM)/fifo/runs.txt
+	    $(SIM_DIR)/fifo/Vbsync_cdc_fifo_tb +seed=$$seed > $(SIM_DIR)/fifo/seed$$seed.log 2>&1; \
+	    echo "fifo seed $$seed: $$(grep -E '^BENCH (PASS|FAIL)$$' $(SIM_DIR)/fifo/seed$$seed.log)"; \
+	done | tee $(SIM_DIR)/fifo/runs.txt
+	! grep -v 'BENCH PASS$$' $(SIM_DIR)/fifo/runs.txt
 
 # the bad input: peer resets two cycles late reach a side after the pointers they cleared,
 # and the bench must report replayed words
-sim-fifo-bad: $(SIM)/fifo/Vbsync_cdc_fifo_tb
-	$(SIM)/fifo/Vbsync_cdc_fifo_tb +seed=1 +reset_lag=2 > $(SIM)/fifo/reset_lag.log 2>&1; true
-	grep -m 1 'popped again' $(SIM)/fifo/reset_lag.log
-	grep -qx 'BENCH FAIL' $(SIM)/fifo/reset_lag.log
+sim-fifo-bad: $(SIM_DIR)/fifo/Vbsync_cdc_fifo_tb
+	$(SIM_DIR)/fifo/Vbsync_cdc_fifo_tb +seed=1 +reset_lag=2 > $(SIM_DIR)/fifo/reset_lag.log 2>&1; true
+	grep -m 1 'popped again' $(SIM_DIR)/fifo/reset_lag.log
+	grep -qx 'BENCH FAIL' $(SIM_DIR)/fifo/reset_lag.log
 
 # four-state run: no control output unknown once the resets have acted
 sim-xcheck: design.json $(DESIGN_FILES) $(BENCH_FILES)
-	mkdir -p $(SIM)/xcheck
+	mkdir -p $(SIM_DIR)/xcheck
 	$(POPPY) sim --top $(BENCH_TOP) --timescale 1ns/1ps --threads $(SIM_THREADS) $(KIT_DEFINES) \
-	    $(KIT_MODELS) $(DESIGN_FILES) $(BENCH_FILES) +test=xcheck +period_ns=12 > $(SIM)/xcheck/run.log 2>&1; \
-	    status=$$?; grep -E 'TB ERROR|^east:|^BENCH' $(SIM)/xcheck/run.log | head -20; \
-	    test $$status -eq 0 && grep -qx 'BENCH PASS' $(SIM)/xcheck/run.log && ! grep -q 'BENCH FAIL' $(SIM)/xcheck/run.log
+	    $(KIT_MODELS) $(DESIGN_FILES) $(BENCH_FILES) +test=xcheck +period_ns=12 > $(SIM_DIR)/xcheck/run.log 2>&1; \
+	    status=$$?; grep -E 'TB ERROR|^east:|^BENCH' $(SIM_DIR)/xcheck/run.log | head -20; \
+	    test $$status -eq 0 && grep -qx 'BENCH PASS' $(SIM_DIR)/xcheck/run.log && ! grep -q 'BENCH FAIL' $(SIM_DIR)/xcheck/run.log
