@@ -68,6 +68,7 @@
     "plusargs": [
       "+test=workload",
       "+test=sequence +seed=1",
+      "+test=long_burst +seed=13",
       "+test=lines +seed=2",
       "+test=ahb +seed=3",
       "+test=core_reset +seed=4",

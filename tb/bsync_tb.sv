@@ -354,7 +354,7 @@ module bsync_tb;
     case (test_name)
       "workload": watchdog_us = 2000.0;
       "vectors": watchdog_us = 2500.0;
-      "ahb", "reset_length", "core_reset": watchdog_us = 1200.0;
+      "ahb", "reset_length", "core_reset", "long_burst": watchdog_us = 1200.0;
       default: watchdog_us = 400.0;
     endcase
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
@@ -364,6 +364,7 @@ module bsync_tb;
     case (test_name)
       "workload": run_workload();
       "sequence": run_sequence();
+      "long_burst": run_long_burst();
       "lines": run_lines();
       "ahb": run_ahb();
       "core_reset": run_core_reset();
@@ -497,6 +498,71 @@ module bsync_tb;
     check_run_tables(3);
     if (u_score.model.count_orphan != 0 || u_score.model.count_ignored != 0 || u_score.model.count_short != 0)
       fail("the sequence traffic did not follow the entries");
+  endtask
+
+  // long bursts at full rate: line indices and counters past 256, 512 and 1024
+  int tagged_starts = 0;
+  int tagged_ends = 0;
+
+  task automatic count_burst_tags();
+    forever begin
+      @(posedge core_clock);
+      #1;
+      if (east_clk === 1'b1 && east_tag[1:0] != 2'b00) begin
+        if (east_tag[2])
+          tagged_starts++;
+        if (east_tag[7])
+          tagged_ends++;
+      end
+    end
+  endtask
+
+  task automatic run_long_burst();
+    load_tables(0, 2);
+    load_tables(1, 3);
+    load_tables(2, 2);
+    load_entry(0, 0, 2, 600, 300, 270, random32(), random32());
+    load_entry(1, 1, 3, 2, 1, 1, random32(), random32());
+    load_entry(2, 2, 2, 300, 257, 44, random32(), random32());
+    load_entry(3, 1, 2, 1025, 1000, 4095, random32(), random32());
+    start(4);
+    fork
+      count_burst_tags();
+    join_none
+
+    // entry 0, stopped at line indices 256 and 598 for the registers
+    u_west.plan.lines_full_rate(257, 16, 0);
+    wait_quiet();
+    check_registers();
+    u_west.plan.lines_full_rate(342, 16, 0);
+    wait_quiet();
+    check_registers();
+
+    // its last line, then entries 1 and 2 back to back
+    u_west.plan.lines_full_rate(1, 16, 0);
+    u_west.plan.lines_full_rate(2, 24, 1);
+    u_west.plan.lines_full_rate(300, 16, 1);
+    wait_quiet();
+    check_registers();
+
+    // entry 3 up to index 1023, then its last line and the wrap into entry 0
+    u_west.plan.lines_full_rate(1024, 16, 0);
+    wait_quiet();
+    check_registers();
+    u_west.plan.lines_full_rate(1, 16, 0);
+    u_west.plan.lines_full_rate(1, 16, 1);
+    wait_quiet();
+    disable fork;
+    check_registers();
+    check_entries(0, 4);
+    check_run_tables(2);
+    if (u_score.model.count_accepted != 1928 || u_score.model.count_reseed != 5
+        || u_score.model.count_ignored != 0 || u_score.model.count_short != 0 || u_score.model.count_orphan != 0)
+      fail($sformatf("long bursts: %0d lines in %0d bursts accepted, expected 1928 in 5",
+                     u_score.model.count_accepted, u_score.model.count_reseed));
+    if (tagged_starts != 5 || tagged_ends != 4)
+      fail($sformatf("long bursts: %0d lines tagged burst start and %0d burst end, expected 5 and 4",
+                     tagged_starts, tagged_ends));
   endtask
 
   // gaps, short lines, ignored line starts, orphans, RUN cleared in a line
@@ -737,6 +803,30 @@ module bsync_tb;
     submit(1, CTRL, 32'hFFFF_FFFE);
     submit(0, CTRL, '0);
     collect();
+
+    // every value of SEQ_LEN[6:0] under random unused bits, in a scrambled order so that a
+    // refused write meets many held values
+    begin
+      int first;
+      logic [31:0] seq_len_probes[$];
+      seq_len_probes = '{32'd96, 32'd127, 32'h0000_00E0, 32'hFFFF_FFE0, 32'h8000_0060, 32'h0000_0FFF,
+                         32'h0000_0170, 32'h0000_0141, 32'hFFFF_FFC1};
+      first = random_range(0, 127);
+      for (int n = 0; n < 128; n++) begin
+        int value;
+        value = (first + 37 * n) % 128;
+        submit(1, SEQ_LEN, (random32() & 32'hFFFF_FF80) | 32'(value));
+        submit(0, SEQ_LEN, '0);
+        if (u_ahb.bus.outstanding.size() > 16)
+          collect();
+      end
+      foreach (seq_len_probes[i]) begin
+        submit(1, SEQ_LEN, 32'(random_range(1, depth)));
+        submit(1, SEQ_LEN, seq_len_probes[i]);
+        submit(0, SEQ_LEN, '0);
+      end
+      collect();
+    end
 
     // idle and busy transfers, other subordinates and their wait states
     submit(1, SEQ_LEN, 32'd3);
