@@ -34,7 +34,7 @@ of the plan.
      - high
      - hresetn is used directly in hclk, timed for recovery and removal; only its
        copy into clk_core is synchronized.
-     - Testbench run ``test=reset_ahb``: write in the first hclk cycle after
+     - Testbench run ``test=bus_reset``: write in the first hclk cycle after
        release, then read back.
    * - R3
      - A 12 ns bound on the response FIFO's read pointer lets bit 0 (late launch,
@@ -51,7 +51,7 @@ of the plan.
      - medium
      - Each reset enters the other domain through a two-flop synchronizer and
        clears that side synchronously.
-     - Testbench run ``test=reset_both``: each reset at its minimum length in
+     - Testbench run ``test=reset_length``: each reset at its minimum length in
        every cycle of a pending transfer, alone and together.
    * - R5
      - An asynchronous clear of the divider 0.2 ns after a clk_half edge gives a
@@ -61,14 +61,14 @@ of the plan.
      - The reset reaches the divider and east registers through clk_core; the
        east registers clear on a clk_half edge and the divider finishes its high
        phase and stops low.
-     - Testbench run ``test=reset_core``: core_rst_n swept across a clk_half
+     - Testbench run ``test=core_reset``: core_rst_n swept across a clk_half
        period, every east_clk phase one clk_core period long.
    * - R6
      - One blocks-per-line register cannot serve subswaths of 1,600, 2,048 and
        1,800 samples: lines end early or leave samples with no line.
      - medium
      - Blocks per line is a field of each sequence entry, taken at reseed.
-     - Testbench runs ``test=workload`` and ``test=tags`` with 200, 256 and 225
+     - Testbench runs ``test=workload`` and ``test=sequence`` with 200, 256 and 225
        blocks per line.
    * - R7
      - With 1 block per line the second line's slope reads a run-table word that
@@ -76,7 +76,7 @@ of the plan.
      - medium
      - Blocks per line 2 to 256 and subswath 0 to 2 only; other entry values are
        refused with ERROR and change nothing.
-     - Testbench run ``test=ahb`` (refused loads) and ``test=tags`` (a burst of 2
+     - Testbench run ``test=ahb`` (refused loads) and ``test=sequence`` (a burst of 2
        blocks per line).
    * - R8
      - Slot 0 is loaded and launched on clk_half edges, so L0 is even; with a
@@ -84,7 +84,7 @@ of the plan.
      - medium
      - Gearbox budgeted at 3 cycles, L0 = 14, 2 spare cycles, stages added in
        pairs.
-     - Testbench run ``test=gaps`` with line starts on both clk_half phases, and
+     - Testbench run ``test=lines`` with line starts on both clk_half phases, and
        the FIGURE latency lines of ``test=workload``.
    * - R9
      - In shift at ss scan_clk reaches the clk_core, clk_half and hclk leaves at
@@ -107,7 +107,7 @@ of the plan.
        reset, so the reset is always seen first; no push or pop while the other
        side's reset is seen.
      - Unit bench ``tb/fifo`` with synchronizers that resolve a random cycle
-       late, and testbench run ``test=reset_both`` (table words checked after
+       late, and testbench run ``test=reset_length`` (table words checked after
        each reset).
    * - S2
      - With an asynchronous core reset, an assertion just before a clock edge can
@@ -120,5 +120,5 @@ of the plan.
        every SRAM chip select is inactive while it is asserted. The
        specification states that the tables and sequence entries survive a core
        reset.
-     - Testbench run ``test=reset_core`` (tables read back after core resets
+     - Testbench run ``test=core_reset`` (tables read back after core resets
        during loads, east beats checked across the reset).
