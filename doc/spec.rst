@@ -322,7 +322,10 @@ edges. The clear is held off in test mode, so that scan shift never clears.
 ``hresetn`` is released by the AHB system on an hclk edge. It is used directly
 in the hclk domain, asynchronous on assertion and timed for recovery and removal
 on release, so the first transfer after it is served. Only its copy into
-clk_core is synchronized.
+clk_core is synchronized. That copy starts at an hclk register that asserts with
+``hresetn`` and releases on the next hclk edge, so that the crossing's 12 ns
+bound counts from a register and not from the port, whose 10 ns input delay
+would leave it no time.
 
 Each domain's reset enters the other domain through a plain two-flop
 synchronizer, assertion included, and clears that side of both FIFOs

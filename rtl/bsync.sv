@@ -435,6 +435,7 @@ module bsync #(
   logic        rsp_empty;
   logic [32:0] rsp_read_data;
   logic        core_reset_seen;
+  logic        bus_reset;
 
   bsync_ahb u_ahb (
     .hclk            (hclk_root),
@@ -454,7 +455,8 @@ module bsync #(
     .cmd_data        (cmd_write_data),
     .rsp_pop         (rsp_pop),
     .rsp_empty       (rsp_empty),
-    .rsp_data        (rsp_read_data)
+    .rsp_data        (rsp_read_data),
+    .bus_reset       (bus_reset)
   );
 
   bsync_regs #(
@@ -512,7 +514,7 @@ module bsync #(
     .read_clk       (clk_core_root),
     .read_arst_n    (1'b1),
     .read_srst      (core_reset),
-    .read_peer_rst  (~hresetn),
+    .read_peer_rst  (bus_reset),
     .pop            (cmd_pop),
     .empty          (cmd_empty),
     .read_data      (cmd_data),
@@ -525,7 +527,7 @@ module bsync #(
     .write_clk      (clk_core_root),
     .write_arst_n   (1'b1),
     .write_srst     (core_reset),
-    .write_peer_rst (~hresetn),
+    .write_peer_rst (bus_reset),
     .push           (rsp_push),
     .write_data     (rsp_data),
     .full           (rsp_full),

@@ -18,8 +18,20 @@ module bsync_ahb (
   output logic [46:0] cmd_data,
   output logic        rsp_pop,
   input  logic        rsp_empty,
-  input  logic [32:0] rsp_data
+  input  logic [32:0] rsp_data,
+  output logic        bus_reset
 );
+
+  // copy of hresetn for the core's synchronizers: it asserts with hresetn and
+  // releases on the next hclk edge, so the crossing starts at a register and
+  // not at the port, whose input delay would use up the crossing's bound
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      bus_reset <= 1'b1;
+    end else begin
+      bus_reset <= 1'b0;
+    end
+  end
 
   logic        sending;
   logic        waiting;
