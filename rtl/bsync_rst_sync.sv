@@ -6,17 +6,26 @@ module bsync_rst_sync (
 );
 
   logic synced;
+  logic raw;
+
+  assign raw = ~raw_n;
 
   // no clear on either stage: assertion and release both follow clk
   bsync_sync2 u_sync (
     .clk    (clk),
     .arst_n (1'b1),
     .srst   (1'b0),
-    .d      (~raw_n),
+    .d      (raw),
     .q      (synced)
   );
 
-  // scan bypass
-  assign reset = test_mode ? ~raw_n : synced;
+  // scan bypass, a kit mux so that the bypass stays one cell that case
+  // analysis on test_mode can follow
+  sky130_fd_sc_hd__mux2_1 u_bypass (
+    .A0 (synced),
+    .A1 (raw),
+    .S  (test_mode),
+    .X  (reset)
+  );
 
 endmodule

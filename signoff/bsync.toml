@@ -30,8 +30,45 @@ reason = "scan flops, chains and lockup latches are added by the layout flow aft
 
 [[allow]]
 what = "unread_input"
-names = ["hburst", "hprot"]
-reason = "AHB-Lite burst and protection attributes are accepted and not used, since every transfer is a single word"
+names = ["hburst", "hprot", "htrans[0]"]
+reason = "AHB-Lite burst and protection attributes are accepted and not used, since every transfer is a single word, and HTRANS bit 0 only tells SEQ from NONSEQ and BUSY from IDLE, which are served alike"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cmd_fifo.read_pointer_gray", "u_cmd_fifo.write_pointer_gray", "u_rsp_fifo.read_pointer_gray", "u_rsp_fifo.write_pointer_gray"]
+reason = "Gray-coded FIFO pointers, each through a two-flop synchronizer and two more registers"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ahb.bus_reset", "u_core_rst_sync.u_sync.stage2"]
+reason = "each domain's reset enters the other through a two-flop synchronizer and clears that side of the FIFOs synchronously"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cmd_fifo.storage"]
+to = ["u_regs.command_address", "u_regs.command_data", "u_regs.command_write"]
+reason = "command words are read only once the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rsp_fifo.storage"]
+to = ["u_ahb.hrdata", "u_ahb.hreadyout", "u_ahb.hresp"]
+reason = "response words are read only once the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and enters clk_core through its two-flop synchronizer"
+
+[[timing.macro_pin]]
+name = ["u_*.u_macro/addr0*", "u_*.u_macro/addr1*", "u_*.u_macro/wmask0*"]
+reason = "the SRAM views limit address and mask slew to 0.04 ns, which no cell meets; the constraints' transition limit applies"
 
 [[timing.port]]
 name = ["scan_out*"]
@@ -43,3 +80,11 @@ name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
+
+[power]
+workload = "test=workload"
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"
+# feed points at both ends of every met5 strap, written by scripts/power_sources.py
+sources.vccd1 = [["met5", 1.00, 79.04], ["met5", 1.00, 139.04], ["met5", 1.00, 199.04], ["met5", 1.00, 259.04], ["met5", 1.00, 319.04], ["met5", 1.00, 379.04], ["met5", 1.00, 439.04], ["met5", 1.00, 499.04], ["met5", 1.00, 559.04], ["met5", 1.00, 619.04], ["met5", 1.00, 679.04], ["met5", 1.00, 739.04], ["met5", 1.00, 799.04], ["met5", 1.00, 859.04], ["met5", 1.00, 919.04], ["met5", 1.00, 979.04], ["met5", 1.00, 1039.04], ["met5", 1.00, 1099.04], ["met5", 1.00, 1159.04], ["met5", 1.00, 1219.04], ["met5", 1.00, 1279.04], ["met5", 1.00, 1339.04], ["met5", 1.00, 1399.04], ["met5", 1.00, 1459.04], ["met5", 1.00, 1519.04], ["met5", 1.00, 1579.04], ["met5", 1.00, 1639.04], ["met5", 1.00, 1699.04], ["met5", 1.00, 1759.04], ["met5", 1.00, 1819.04], ["met5", 1.00, 1879.04], ["met5", 2991.76, 79.04], ["met5", 2991.76, 139.04], ["met5", 2991.76, 199.04], ["met5", 2991.76, 259.04], ["met5", 2991.76, 319.04], ["met5", 2991.76, 379.04], ["met5", 2991.76, 439.04], ["met5", 2991.76, 499.04], ["met5", 2991.76, 559.04], ["met5", 2991.76, 619.04], ["met5", 2991.76, 679.04], ["met5", 2991.76, 739.04], ["met5", 2991.76, 799.04], ["met5", 2991.76, 859.04], ["met5", 2991.76, 919.04], ["met5", 2991.76, 979.04], ["met5", 2991.76, 1039.04], ["met5", 2991.76, 1099.04], ["met5", 2991.76, 1159.04], ["met5", 2991.76, 1219.04], ["met5", 2991.76, 1279.04], ["met5", 2991.76, 1339.04], ["met5", 2991.76, 1399.04], ["met5", 2991.76, 1459.04], ["met5", 2991.76, 1519.04], ["met5", 2991.76, 1579.04], ["met5", 2991.76, 1639.04], ["met5", 2991.76, 1699.04], ["met5", 2991.76, 1759.04], ["met5", 2991.76, 1819.04], ["met5", 2991.76, 1879.04]]
+sources.vssd1 = [["met5", 1.00, 49.04], ["met5", 1.00, 109.04], ["met5", 1.00, 169.04], ["met5", 1.00, 229.04], ["met5", 1.00, 289.04], ["met5", 1.00, 349.04], ["met5", 1.00, 409.04], ["met5", 1.00, 469.04], ["met5", 1.00, 529.04], ["met5", 1.00, 589.04], ["met5", 1.00, 649.04], ["met5", 1.00, 709.04], ["met5", 1.00, 769.04], ["met5", 1.00, 829.04], ["met5", 1.00, 889.04], ["met5", 1.00, 949.04], ["met5", 1.00, 1009.04], ["met5", 1.00, 1069.04], ["met5", 1.00, 1129.04], ["met5", 1.00, 1189.04], ["met5", 1.00, 1249.04], ["met5", 1.00, 1309.04], ["met5", 1.00, 1369.04], ["met5", 1.00, 1429.04], ["met5", 1.00, 1489.04], ["met5", 1.00, 1549.04], ["met5", 1.00, 1609.04], ["met5", 1.00, 1669.04], ["met5", 1.00, 1729.04], ["met5", 1.00, 1789.04], ["met5", 1.00, 1849.04], ["met5", 2991.76, 49.04], ["met5", 2991.76, 109.04], ["met5", 2991.76, 169.04], ["met5", 2991.76, 229.04], ["met5", 2991.76, 289.04], ["met5", 2991.76, 349.04], ["met5", 2991.76, 409.04], ["met5", 2991.76, 469.04], ["met5", 2991.76, 529.04], ["met5", 2991.76, 589.04], ["met5", 2991.76, 649.04], ["met5", 2991.76, 709.04], ["met5", 2991.76, 769.04], ["met5", 2991.76, 829.04], ["met5", 2991.76, 889.04], ["met5", 2991.76, 949.04], ["met5", 2991.76, 1009.04], ["met5", 2991.76, 1069.04], ["met5", 2991.76, 1129.04], ["met5", 2991.76, 1189.04], ["met5", 2991.76, 1249.04], ["met5", 2991.76, 1309.04], ["met5", 2991.76, 1369.04], ["met5", 2991.76, 1429.04], ["met5", 2991.76, 1489.04], ["met5", 2991.76, 1549.04], ["met5", 2991.76, 1609.04], ["met5", 2991.76, 1669.04], ["met5", 2991.76, 1729.04], ["met5", 2991.76, 1789.04], ["met5", 2991.76, 1849.04]]
