@@ -14,7 +14,7 @@ SRAM_VIEWS := $(foreach macro,$(SRAMS),$(VIEWS)/$(macro).lef $(VIEWS)/$(macro)_T
 
 export TMPDIR := /tmp
 
-.PHONY: all synth floorplan place ci ci-model ci-function ci-flow ci-equivalence ci-early early clean FORCE
+.PHONY: all synth floorplan place signoff ci ci-model ci-function ci-flow ci-equivalence ci-early early clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -121,3 +121,11 @@ ci-early: $(BUILD)/3_3_place.odb
 
 clean:
 	rm -rf $(BUILD) $(VIEWS)
+
+# clock trees, routing, ECO, final views and reports
+include flow/backend.mk
+
+# the whole sign-off: the command on the final layout, then the project's own checks
+signoff: final
+	signoff run signoff/bsync.toml --out build/signoff/bsync; status=$$?; \
+	    $(MAKE) reports sim-xcheck sim-fifo sim-fifo-bad || status=1; exit $$status

@@ -10,3 +10,8 @@ d64-synth,synth,-0.27,,,,,380638,32642
 d32-place,detail_place,0.600,0.000,-0.760,,,335611,27173
 d64-place-norepair,detail_place,-1.190,-43.080,-0.760,,,482558,38037
 d64-place,detail_place,0.680,0.000,-0.760,,,490148,40147
+backend-1-cts,cts,0.840,0.000,0.090,,,521469,43229
+backend-1-route,detail_route,0.650,0.000,0.110,0,0,529223,44402
+backend-6-cts,cts,0.970,0.000,-2.110,,,536721,43440
+backend-6-route,detail_route,0.910,0.000,-2.130,0,0,550806,46477
+backend-13-final,final,-1.909,-3.815,0.039,0,0,579221,50315

@@ -1,0 +1,88 @@
+include tools/backend.mk
+
+HANDOFF := $(BUILD)/handoff
+REPORTS := $(BUILD)/reports
+FINAL := $(BUILD)/final
+CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS := $(foreach macro,$(SRAMS),$(SRAM_KIT)/gds/$(macro).gds)
+GDS_TECH := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+GDS_LEFS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
+    $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef $(filter %.lef,$(SRAM_VIEWS))
+VIEW_CORNERS := ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80
+REPORT_CORNERS := ss_100C_1v60 ff_n40C_1v95
+MODES := func shift
+
+.PHONY: cts route eco final reports
+
+# clock trees, then setup and hold repair against them
+$(eval $(call stamp,4_1_cts,$(BUILD)/3_3_place.odb flow/cts.tcl flow/report_timing.tcl $(FLOW_COMMON),$(CTS_TOOL_OPTIONS)))
+$(BUILD)/4_1_cts.odb: $(BUILD)/4_1_cts.sum
+	$(call LAYOUT_WITH,CTS_TOOL_OPTIONS="$(CTS_TOOL_OPTIONS)",$(BUILD)/4_1_cts.log,flow/cts.tcl)
+
+cts: $(BUILD)/4_1_cts.odb
+
+# global route with repair on its wires, antennas, detailed route
+$(eval $(call stamp,5_1_route,$(BUILD)/4_1_cts.odb flow/route.tcl flow/report_timing.tcl $(FLOW_COMMON)))
+$(BUILD)/5_1_route.odb: $(BUILD)/5_1_route.sum
+	$(LAYOUT) $(BUILD)/5_1_route.log flow/route.tcl > /dev/null
+
+route: $(BUILD)/5_1_route.odb
+
+# repair on extracted wires, in func and then in shift
+$(eval $(call stamp,5_2_eco,$(BUILD)/5_1_route.odb flow/eco.tcl $(FLOW_COMMON),func))
+$(BUILD)/5_2_eco.odb: $(BUILD)/5_2_eco.sum
+	$(call LAYOUT_WITH,ECO_MODE=func,$(BUILD)/5_2_eco.log,flow/eco.tcl)
+
+$(eval $(call stamp,5_3_eco,$(BUILD)/5_2_eco.odb flow/eco.tcl $(FLOW_COMMON),shift))
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco.sum
+	$(call LAYOUT_WITH,ECO_MODE=shift,$(BUILD)/5_3_eco.log,flow/eco.tcl)
+
+eco: $(BUILD)/5_3_eco.odb
+
+# fill, final database, DEF and netlists
+$(eval $(call stamp,6_final,$(BUILD)/5_3_eco.odb flow/finish.tcl $(FLOW_COMMON)))
+$(BUILD)/6_final.odb: $(BUILD)/6_final.sum
+	$(LAYOUT) $(BUILD)/6_final.log flow/finish.tcl > /dev/null
+
+$(FINAL)/bsync.def $(FINAL)/bsync.v: $(BUILD)/6_final.odb
+
+$(FINAL)/bsync.gds: $(FINAL)/bsync.def flow/stream_gds.py $(CELL_GDS) $(SRAM_GDS)
+	$(STREAM) flow/stream_gds.py -rd def=$(FINAL)/bsync.def -rd gds=$@ -rd lyt=$(GDS_TECH) \
+	    -rd lefs="$(abspath $(GDS_LEFS))" -rd layouts="$(CELL_GDS) $(SRAM_GDS)" > $(FINAL)/stream_gds.log 2>&1
+
+# hand-off views, each corner in a session of its own
+$(HANDOFF)/bsync_%.lib: $(BUILD)/6_final.odb flow/views.tcl flow/one_corner.tcl $(CONSTRAINTS) | $(HANDOFF)
+	$(call LAYOUT_WITH,VIEW_CORNER=$* VIEW_MODE=func,$(HANDOFF)/views_$*.log,flow/views.tcl)
+
+$(HANDOFF)/bsync_shift.sdc: $(BUILD)/6_final.odb flow/views.tcl flow/one_corner.tcl $(CONSTRAINTS) | $(HANDOFF)
+	$(call LAYOUT_WITH,VIEW_CORNER=tt_025C_1v80 VIEW_MODE=shift,$(HANDOFF)/views_shift.log,flow/views.tcl)
+
+$(HANDOFF)/bsync.lef $(HANDOFF)/bsync_func.sdc: $(HANDOFF)/bsync_tt_025C_1v80.lib
+
+$(HANDOFF)/bsync.gds: $(FINAL)/bsync.gds | $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/bsync.v: $(FINAL)/bsync.v | $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF) $(REPORTS):
+	mkdir -p $@
+
+final: $(FINAL)/bsync.gds $(HANDOFF)/bsync.gds $(HANDOFF)/bsync.v $(HANDOFF)/bsync.lef \
+    $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/bsync_$(corner).lib) $(HANDOFF)/bsync_func.sdc $(HANDOFF)/bsync_shift.sdc
+
+# clock and hold reports from the final layout, each mode and corner in its own session
+FIGURES := $(foreach mode,$(MODES),$(foreach corner,$(REPORT_CORNERS),$(REPORTS)/figures_$(mode)_$(corner).txt))
+
+$(REPORTS)/figures_%.txt: $(BUILD)/6_final.odb flow/dump_figures.tcl flow/one_corner.tcl $(CONSTRAINTS) | $(REPORTS)
+	$(call LAYOUT_WITH,DUMP_DB=$(BUILD)/6_final.odb DUMP_MODE=$(word 1,$(subst _, ,$*)) \
+	    DUMP_CORNER=$(subst $(word 1,$(subst _, ,$*))_,,$*) DUMP_OUT=$@.new \
+	    DUMP_HOLD_CELLS=$(BUILD)/5_3_eco.hold_cells.txt,$(REPORTS)/figures_$*.log,flow/dump_figures.tcl)
+	mv $@.new $@
+
+# each report is kept and shown, and its script's status ends the recipe
+reports: $(FIGURES)
+	$(PYTHON) scripts/hold_report.py $(FIGURES) > $(REPORTS)/hold_report.txt; status=$$?; \
+	    cat $(REPORTS)/hold_report.txt; exit $$status
+	$(PYTHON) scripts/clock_report.py $(foreach sdc,$(CONSTRAINTS),--sdc $(sdc)) $(FIGURES) > $(REPORTS)/clock_report.txt; \
+	    status=$$?; cat $(REPORTS)/clock_report.txt; exit $$status

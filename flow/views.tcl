@@ -1,0 +1,32 @@
+set corner $::env(VIEW_CORNER)
+source flow/one_corner.tcl
+read_db build/bsync/6_final.odb
+set mode $::env(VIEW_MODE)
+set handoff build/bsync/handoff
+
+# parasitics of this corner alone, so that the model takes this corner's clock-to-output; they
+# come before the constraints, whose port budgets take the mean clock arrival when they are read
+extract_parasitics -ext_model_file $rc_rule_file($corner)
+write_spef $handoff/bsync_${mode}_$corner.spef
+read_spef $handoff/bsync_${mode}_$corner.spef
+
+# The views carry no driving cell on the inputs, since the chip gives its own drivers and one
+# named here would be counted into every arc of the timing model.
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {}
+set ::clock_tree_built 1
+read_sdc constraints/bsync_$mode.sdc
+set_propagated_clock [all_clocks]
+
+if {$mode eq "shift"} {
+    write_sdc $handoff/bsync_shift.sdc
+    file delete $handoff/bsync_${mode}_$corner.spef
+    exit
+}
+file rename -force $handoff/bsync_${mode}_$corner.spef $handoff/bsync_$corner.spef
+write_timing_model -library_name bsync_$corner $handoff/bsync_$corner.lib
+
+if {$corner eq "tt_025C_1v80"} {
+    write_sdc $handoff/bsync_func.sdc
+    write_abstract_lef -bloat_occupied_layers $handoff/bsync.lef
+}

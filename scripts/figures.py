@@ -1,0 +1,118 @@
+"""Reader of the figure files that flow/dump_figures.tcl writes, one per mode and corner."""
+
+import re
+import sys
+
+CORNERS = {"ss_100C_1v60": "ss", "ff_n40C_1v95": "ff"}
+
+FIELDS = {
+    "tree": 5,
+    "sink": 7,
+    "crossing": 5,
+    "hold": 6,
+    "hold_cell": None,
+    "cell_area": 2,
+}
+
+
+class FigureError(Exception):
+    pass
+
+
+def read(path):
+    """Return a dict with the records of one figure file; any line out of form is an error."""
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise FigureError(f"{path}: {error.strerror}")
+    if not lines:
+        raise FigureError(f"{path}: empty")
+    head = lines[0].split()
+    if len(head) != 4 or head[0] != "figures" or head[2] not in CORNERS:
+        raise FigureError(f"{path}:1: not a figure file: {lines[0]!r}")
+    figures = {
+        "path": path,
+        "mode": head[1],
+        "corner": CORNERS[head[2]],
+        "parasitics": head[3],
+        "tree": [],
+        "sink": [],
+        "crossing": [],
+        "hold": [],
+        "hold_cell": [],
+        "cell_area": None,
+    }
+    ended = False
+    for number, line in enumerate(lines[1:], 2):
+        # the database escapes brackets in names and the timer does not
+        words = line.replace("\\", "").split()
+        where = f"{path}:{number}"
+        if ended:
+            raise FigureError(f"{where}: text after the end line")
+        if words == ["end"]:
+            ended = True
+            continue
+        if not words or words[0] not in FIELDS:
+            raise FigureError(f"{where}: cannot parse {line!r}")
+        kind = words[0]
+        count = FIELDS[kind]
+        if count is not None and len(words) != count:
+            raise FigureError(f"{where}: {kind} needs {count} fields: {line!r}")
+        try:
+            if kind == "tree":
+                figures["tree"].append((words[1], words[2], float(words[3]), float(words[4])))
+            elif kind == "sink":
+                figures["sink"].append(
+                    (words[1], words[2], words[3], float(words[4]), float(words[5]), float(words[6])))
+            elif kind == "crossing":
+                figures["crossing"].append(tuple(words[1:]))
+            elif kind == "hold":
+                figures["hold"].append((words[1], words[2], words[3], words[4], float(words[5])))
+            elif kind == "hold_cell":
+                if len(words) < 5:
+                    raise FigureError(f"{where}: hold cell without an endpoint: {line!r}")
+                figures["hold_cell"].append((words[1], words[2], float(words[3]), words[4:]))
+            elif kind == "cell_area":
+                figures["cell_area"] = float(words[1])
+        except ValueError:
+            raise FigureError(f"{where}: not a number in {line!r}")
+    if not ended:
+        raise FigureError(f"{path}: no end line, the dump was cut short")
+    if figures["cell_area"] is None or figures["cell_area"] <= 0:
+        raise FigureError(f"{path}: no cell area")
+    return figures
+
+
+def read_all(paths):
+    result = {}
+    for path in paths:
+        figures = read(path)
+        key = (figures["mode"], figures["corner"])
+        if key in result:
+            raise FigureError(f"{path}: {key[0]} at {key[1]} given twice")
+        result[key] = figures
+    for mode in ("func", "shift"):
+        for corner in ("ss", "ff"):
+            if (mode, corner) not in result:
+                raise FigureError(f"no figures for {mode} at {corner}")
+    return result
+
+
+def clock_slew_limit(sdc_paths):
+    """The clock-path transition limit that the constraints set, or None."""
+    limit = None
+    for path in sdc_paths:
+        for line in open(path):
+            line = line.split("#")[0]
+            if "set_max_transition" in line and "-clock_path" in line:
+                match = re.search(r"set_max_transition\s+(?:-\S+\s+)*([0-9.]+)", line)
+                if not match:
+                    raise FigureError(f"{path}: cannot read the limit in {line.strip()!r}")
+                value = float(match.group(1))
+                limit = value if limit is None else min(limit, value)
+    return limit
+
+
+def fail(message):
+    print(f"error: {message}", file=sys.stderr)
+    sys.exit(2)
