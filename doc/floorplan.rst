@@ -60,12 +60,18 @@ bottom margin. When the core is too narrow for four tall SRAMs in the south row 
 gap, each row takes one run table instead, and the short one in the south row then misses the
 offset by 1.7 um.
 
-Each row leaves 20 um between the outer SRAMs and the core edge and 60 um between neighbours. The
-rest of the row is the gap in the middle: 488.14 um in the north row for the AHB pins and logic,
-and 81.50 um in the south row for the scan ports and the clocks. Rows of cells stop 20 um short
-of the west and east sides of each SRAM, where the address and port 1 pins are, and 10 um short of
-the band side, where the data pins are. Soft placement blockages cover the 60 um channels between
-neighbours, so that only repair buffers can stand there and the channel mouths keep their routing.
+Each row leaves 20 um between the west SRAM and the core edge, 36.10 um between the east SRAM and
+the core edge, and 60 um between neighbours. The rest of the row is the gap in the middle:
+472.04 um in the north row for the AHB pins and logic, and 65.40 um in the south row for the scan
+ports and the clocks. Rows of cells stop 20 um short of the west and east sides of each SRAM, where
+the address and port 1 pins are, and 10 um short of the band side, where the data pins are. Soft
+placement blockages cover the 60 um channels between neighbours, so that only repair buffers can
+stand there and the channel mouths keep their routing.
+
+The port 1 pins of the two east SRAMs face the core's east edge. The 16.10 um strip of rows between
+their halo and the core edge holds the tie cells and diodes of those pins, which otherwise stand
+about 400 um away in the band, on met4 wires over the antenna ratio. A soft blockage keeps the
+logic out of the strip.
 
 Pins
 ----
@@ -106,6 +112,9 @@ met1     horizontal  0.48 um     2.72 um     rails on the cell rows
 met4     vertical    1.60 um     54.40 um    straps from the rails to met5, between SRAMs
 met5     horizontal  3.20 um     60.00 um    straps over the whole core, the block's pins
 =======  ==========  ==========  ==========  =============================================
+
+The east strip is narrower than the met4 pitch, so a net whose regular strap misses it gets one
+met4 strap of its own there (``flow/pdn.tcl``), at least 4 um from the other net's strap.
 
 The met5 straps run from the west to the east die edge, where the chip feeds them, and they are
 the block's supply pins. Where a met5 strap crosses the met4 sides of an SRAM ring it joins the

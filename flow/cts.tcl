@@ -221,8 +221,10 @@ foreach bterm [$block getBTerms] {
     set core [$block getCoreArea]
     set x [expr {min(max($pin_x, [$core xMin] + 5000), [$core xMax] - 5000) / 1000.0}]
     set y [expr {min(max($pin_y, [$core yMin] + 5000), [$core yMax] - 5000) / 1000.0}]
+    # plain names, since a bus index inside an instance name breaks the match of the parasitics
+    set name port_[string map {[ _ ] _} [$bterm getName]]
     set buffer [insert_buffer -buffer_cell $buffer_master -net $net -location [list $x $y] \
-        -buffer_name port_[$bterm getName] -net_name port_[$bterm getName]]
+        -buffer_name $name -net_name $name]
     # kept through the repairs, which would otherwise drive the long wire from the pin again
     set_dont_touch $buffer
 }

@@ -92,7 +92,14 @@ proc row_width {names} {
     return $total
 }
 
+# The port 1 pins of the two east SRAMs face the core's east edge, so the east end gap also holds
+# a strip of rows outside the halo for their ties and diodes. Without it the ties stood 400 um
+# away in the band, on met4 wires over the antenna ratio.
+set halo_x 20.0
+set halo_y 10.0
 set end_gap 20.0
+set east_strip 16.1
+set east_gap [expr {$halo_x + $east_strip}]
 set channel 60.0
 set least_pin_gap 60.0
 
@@ -101,16 +108,16 @@ set least_pin_gap 60.0
 # every top edge keeps the grid offset, else each row takes one
 set north_row {u_start_phase_a u_run_phase u_run_rate u_start_phase_b}
 set south_row {u_start_rate_a u_curv_a u_curv_b u_start_rate_b}
-if {$core_width - [row_width $south_row] - 2 * $end_gap - 2 * $channel < $least_pin_gap} {
+if {$core_width - [row_width $south_row] - $end_gap - $east_gap - 2 * $channel < $least_pin_gap} {
     set north_row {u_start_phase_a u_run_phase u_curv_a u_start_phase_b}
     set south_row {u_start_rate_a u_run_rate u_curv_b u_start_rate_b}
 }
 
-# each row: end gap, macro, channel, macro, pin gap, macro, channel, macro, end gap
+# each row: end gap, macro, channel, macro, pin gap, macro, channel, macro, east gap
 proc place_row {names orient flush pin_gap_name} {
     upvar core_lx core_lx core_ux core_ux core_ly core_ly core_uy core_uy
-    upvar end_gap end_gap channel channel least_pin_gap least_pin_gap
-    set free [expr {$core_ux - $core_lx - [row_width $names] - 2 * $end_gap - 2 * $channel}]
+    upvar end_gap end_gap east_gap east_gap channel channel least_pin_gap least_pin_gap
+    set free [expr {$core_ux - $core_lx - [row_width $names] - $end_gap - $east_gap - 2 * $channel}]
     if {$free < $least_pin_gap} { error "row [join $names] leaves $free um for its pins" }
     upvar $pin_gap_name pin_gap
     set x [expr {$core_lx + $end_gap}]
@@ -136,8 +143,6 @@ place_row $north_row R0 north ahb_gap
 place_row $south_row MX south scan_gap
 
 # rows stop short of the memories' pin edges
-set halo_x 20.0
-set halo_y 10.0
 tapcell -distance 14 -tapcell_master $tap_master -halo_width_x $halo_x -halo_width_y $halo_y
 
 # channels between memories take no logic; repair buffers may still go there
@@ -160,6 +165,12 @@ foreach row [list $north_row $south_row] {
         set high [expr {min($core_uy, max($west_uy, $east_uy) + $halo_y)}]
         soft_blockage $west_ux $low $east_lx $high
     }
+}
+
+# the east strip takes only ties, diodes and repair buffers
+foreach name [list [lindex $north_row end] [lindex $south_row end]] {
+    set box [[sram_of $name] getBBox]
+    soft_blockage [expr {[um [$box xMax]] + $halo_x}] [um [$box yMin]] $core_ux [um [$box yMax]]
 }
 
 # central band between the rows

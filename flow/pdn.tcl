@@ -13,6 +13,56 @@ define_pdn_grid -name cells -voltage_domains Core -pins met5
 add_pdn_stripe -grid cells -layer met1 -width 0.48 -followpins
 add_pdn_stripe -grid cells -layer met4 -width 1.6 -pitch 54.4 -offset 27.2
 add_pdn_stripe -grid cells -layer met5 -width 3.2 -pitch 60.0 -offset 30.0 -extend_to_boundary
+
+# east strip
+# The strip of rows east of the east SRAMs is narrower than the strap pitch, so a net whose
+# regular strap misses it gets one strap of its own there, 4 um or more from the other net's.
+set block [ord::get_db_block]
+set core_lx [expr {[[$block getCoreArea] xMin] / 1000.0}]
+set sram_ux 0.0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { set sram_ux [expr {max($sram_ux, [[$inst getBBox] xMax] / 1000.0)}] }
+}
+set strip_lx 1e9
+set strip_ux 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] / 1000.0 < $sram_ux} continue
+    set strip_lx [expr {min($strip_lx, [$box xMin] / 1000.0)}]
+    set strip_ux [expr {max($strip_ux, [$box xMax] / 1000.0)}]
+}
+
+# regular strap centres near the strip, ground first
+set centres {}
+foreach {net first} {vssd1 27.2 vccd1 54.4} {
+    dict set centres $net {}
+    for {set x [expr {$core_lx + $first}]} {$x < $strip_ux + 54.4} {set x [expr {$x + 54.4}]} {
+        if {$x > $strip_lx - 27.2} { dict lappend centres $net $x }
+    }
+}
+
+set candidates [list [expr {round(($strip_lx + $strip_ux) * 10) / 20.0}] \
+    [expr {round($strip_lx * 20) / 20.0 + 2}] [expr {round($strip_ux * 20) / 20.0 - 2}]]
+foreach {net other} {vssd1 vccd1 vccd1 vssd1} {
+    if {$strip_ux <= $strip_lx} break
+    set inside 0
+    foreach x [dict get $centres $net] {
+        if {$x - 0.8 >= $strip_lx && $x + 0.8 <= $strip_ux} { set inside 1 }
+    }
+    if {$inside} continue
+    foreach x $candidates {
+        set clear 1
+        foreach other_x [dict get $centres $other] {
+            if {abs($x - $other_x) < 4.0} { set clear 0 }
+        }
+        if {$clear} break
+    }
+    add_pdn_stripe -grid cells -layer met4 -width 1.6 -pitch 54.4 -offset [expr {$x - $core_lx}] \
+        -number_of_straps 1 -nets $net
+    dict lappend centres $net $x
+    puts [format "pdn: %s strap at %.2f um in the east strip" $net $x]
+}
+
 add_pdn_connect -grid cells -layers {met1 met4}
 add_pdn_connect -grid cells -layers {met4 met5}
 

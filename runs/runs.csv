@@ -15,3 +15,5 @@ backend-1-route,detail_route,0.650,0.000,0.110,0,0,529223,44402
 backend-6-cts,cts,0.970,0.000,-2.110,,,536721,43440
 backend-6-route,detail_route,0.910,0.000,-2.130,0,0,550806,46477
 backend-13-final,final,-1.909,-3.815,0.039,0,0,579221,50315
+backend-14-final,final,0.680,0.000,0.068,,0,567294,47611
+backend-15-final,final,1.018,0.000,0.134,,0,578007,51691
