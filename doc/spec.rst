@@ -401,3 +401,11 @@ The workload run of the testbench prints
 * ``FIGURE latency_cycles N``: the largest sample latency (14);
 * ``FIGURE latency_spread_cycles M``: the maximum minus the minimum, over all
   samples, of latency plus slot index (0 when the latency is fixed).
+
+RTL freeze
+----------
+
+The RTL is frozen. Its synthesis sizes the outline at 46% utilization to a die
+of 3012.08 x 1890.36 um (5.694 mm2) around a core of 2974.36 x 1852.32 um, so
+the aspect ratio is 1.606 with the long side west to east. A later change of the
+RTL needs a reason from a report, a review or a failing test.
