@@ -31,7 +31,7 @@ rerun on the layout with the flow fixes, runs/backend-fixes.rst).
 | skew clk_core to clk_half at the crossing | 0.6 ns | 0.17 ns (`0eb1baa`) | `make reports` |
 | insertion delay at ss, clk_core and hclk | 3.5 ns | **5.49 ns** clk_core (missed), 2.50 ns hclk (`0eb1baa`) | `make reports` |
 | insertion delay at ss, clk_half from clk_core's port | 4.0 ns | **5.21 ns** (missed, `0eb1baa`) | `make reports` |
-| static IR drop | 3% per rail | not yet measured by sign-off; estimate 0.8% | doc/floorplan.rst |
+| static IR drop | 3% per rail | 0.42% (7.5 mV, `0eb1baa`) | signoff `ir` |
 | power, workload | | 113.8 mW (`0eb1baa`) | signoff `power` |
 | outline | 1.6:1, 46% | die 3012.08 x 1890.36 um, core 2974.36 x 1852.32 um (1.606), 46.0% | doc/floorplan.rst |
 | coverage | 90% lines and branches | 99.4% lines, 98.9% branches | runs/function_checks.rst |
@@ -42,8 +42,8 @@ rerun on the layout with the flow fixes, runs/backend-fixes.rst).
 Open work: the two insertion targets (six clock-tree attempts in
 runs/backend-clock-trees.rst; the 64 gated sequence-table branches are spread
 over about 900 by 500 um), the npc.2 markers where cells abut, a whole sign-off
-run on the layout with the flow fixes (IR drop included), and the scan shift
-simulation through every chain.
+run on the layout with the flow fixes, and the scan shift simulation through
+every chain.
 
 ## RTL freeze
 
