@@ -1,5 +1,6 @@
 include tools/tools.mk
 include tools/sim.mk
+include tools/scan.mk
 
 PYTHON ?= python3
 SEQ_DEPTH ?=
@@ -128,4 +129,4 @@ include flow/backend.mk
 # the whole sign-off: the command on the final layout, then the project's own checks
 signoff: final
 	signoff run signoff/bsync.toml --out build/signoff/bsync; status=$$?; \
-	    $(MAKE) reports sim-xcheck sim-fifo sim-fifo-bad || status=1; exit $$status
+	    $(MAKE) reports sim-xcheck sim-fifo sim-fifo-bad sim-scan sim-scan-bad || status=1; exit $$status

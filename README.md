@@ -41,9 +41,10 @@ rerun on the layout with the flow fixes, runs/backend-fixes.rst).
 
 Open work: the two insertion targets (six clock-tree attempts in
 runs/backend-clock-trees.rst; the 64 gated sequence-table branches are spread
-over about 900 by 500 um), the npc.2 markers where cells abut, a whole sign-off
-run on the layout with the flow fixes, and the scan shift simulation through
-every chain.
+over about 900 by 500 um), the npc.2 markers where cells abut, and a whole
+sign-off run on the layout with the flow fixes. The scan shift simulation
+(`make sim-scan`) passes all eight chains (1,291 to 1,292 flops) on that layout
+and fails on a copy with a broken chain 3 (`make sim-scan-bad`).
 
 ## RTL freeze
 
