@@ -25,8 +25,9 @@ of the plan.
      - The divider is an early tap of the clk_core trunk (about 1.8 ns), placed
        with the clk_half mux beside the gearbox; its clock pin is left out of the
        clk_core skew figure.
-     - Post-tree latency report at ss and ff for the divider pin, clk_half
-       leaves and gearbox registers, and the skew script (first full pass).
+     - ``make reports`` (scripts/clock_report.py) at ss and ff, and the tree
+       runs in runs/backend-clock-trees.rst: crossing skew 0.17 ns; the
+       clk_half insertion target is still missed (signoff/pending).
    * - R2
      - With a second synchronizer on hresetn, a write whose address phase follows
        the release is answered OKAY while the subordinate is still in reset and
@@ -43,8 +44,9 @@ of the plan.
      - medium
      - Pointer bits bounded by ``set_max_delay -ignore_clock_latency`` of 6 ns;
        FIFO words at 12 ns.
-     - Max-delay report of every Gray pointer bit at ss and ff with launch
-       latency (first full pass).
+     - Sign-off's slack check times every 6 ns pointer bound at each corner
+       in both whole runs (runs/signoff_full_2.rst); a report that lists each
+       pointer bit with its launch latency is not yet written.
    * - R4
      - The other domain's reset clearing a FIFO side asynchronously under a
        running clock can return a wrong word or leave a register metastable.
@@ -93,8 +95,8 @@ of the plan.
      - medium
      - scan_clk's branches to the clk_half and hclk roots are delayed so the
        trees arrive within 0.6 ns; lockup latches stay.
-     - Shift-mode latency report per tree at ss and ff, and the shift lines of
-       the per-class hold report (first full pass).
+     - Shift lines of ``make reports`` (scan_clk over the three trees within
+       0.31 ns at ss) and the scan-shift class of the per-class hold report.
    * - S1
      - After six table writes a four-deep command FIFO has both pointers at 6.
        hresetn alone clears the write pointer; if the cleared pointer reaches
