@@ -56,3 +56,16 @@ Not run here
 
 Gate-level simulation, which needs the final netlist, was not part of these
 runs.
+
+After the RTL freeze
+--------------------
+
+The reset bypass became a kit mux (``u_core_rst_sync.u_bypass``), and the
+mutation draw on commit ``e0d98a4`` then placed a mutant on its select:
+``test_mode`` inverted at that mux, so that the core takes ``core_rst_n``
+without its synchronizer. It survived, because the bench sees only a reset that
+asserts and releases two cycles earlier. That leaves 26 of 30 caught over all
+modules (bar 26) and 20 of 20 in control logic. A better test is still owed:
+one that checks the exact number of clk_core edges from the release of
+``core_rst_n`` to the first clk_half edge (three after the synchronizer, as the
+specification states) would catch it.
