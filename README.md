@@ -35,7 +35,7 @@ rerun on the layout with the flow fixes, runs/backend-fixes.rst).
 | power, workload | | 113.8 mW (`0eb1baa`) | signoff `power` |
 | outline | 1.6:1, 46% | die 3012.08 x 1890.36 um, core 2974.36 x 1852.32 um (1.606), 46.0% | doc/floorplan.rst |
 | coverage | 90% lines and branches | 99.4% lines, 98.9% branches | runs/function_checks.rst |
-| mutants | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | runs/function_checks.rst |
+| mutants | 26 of 30, 14 of 20 control | 26 of 30, 20 of 20 (`e0d98a4`; one survivor on the reset bypass still owed a test) | runs/function_checks.rst |
 | DRC | no marker | **4 npc.2 markers** (`fb3e18f`), 3 (`0eb1baa`) | signoff `drc` |
 | LVS | clean | 212 of 212 items (`fb3e18f`) | signoff `lvs` |
 
