@@ -1,6 +1,7 @@
 kind = "block"
 kit = "sky130hd"
-cells = 72000
+# ceiling on synthesis: twice the planned 32,600 synthesized cells at SEQ_DEPTH 64
+cells = 65200
 
 [[corner]]
 name = "ss_100C_1v60"
@@ -26,7 +27,8 @@ sky130_sram_1kbyte_1rw1r_32x256_8 = 5.0
 sky130_sram_2kbyte_1rw1r_32x512_8 = 5.0
 
 [timing]
-# gray pointers and reset release between hclk and clk_core settle within one clk_core period
+# no max-delay bound on a crossing between hclk and clk_core exceeds one clk_core period;
+# the Gray pointer bits are bounded tighter, at half of it, by the constraints
 max_delay_ns = 12.0
 
 [[timing.clock]]
@@ -87,3 +89,8 @@ max = 16
 [[goal]]
 figure = "bench_latency_spread_cycles"
 max = 0
+
+# outline fixed at RTL freeze: die 3012.08 x 1890.36 um, 1.6:1 west to east, 46% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 5694000
