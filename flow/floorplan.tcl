@@ -25,42 +25,16 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [master_area $master]}]
 }
 
-# core outline: 46% utilization, 1.6:1 with the long side west to east
-set utilization 0.46
-set aspect 1.6
+# outline fixed at RTL freeze
+# The core was sized once, from the frozen RTL's synthesis at 46% utilization and 1.6:1, and is
+# now a constant: 6466 sites by 681 rows. The bottom margin of seven rows puts the memory top edges
+# 0.8 um above a multiple of 6.9 um, which routed best beside these macros.
 set row_height 2.72
 set site_width 0.46
-set core_area [expr {($cell_area + $sram_area) / $utilization}]
-set core_width [expr {sqrt($core_area * $aspect)}]
-set core_height [expr {$core_width / $aspect}]
-
-# memory top edges sit 0.8 um above a multiple of 6.9 um, which routed best beside these macros;
-# the core's edges lie on the row grid, so the bottom margin and the row count are picked for that
-set grid_pitch 6.9
-set grid_offset 0.8
-set tall_sram [um [[$db findMaster sky130_sram_2kbyte_1rw1r_32x512_8] getHeight]]
-proc grid_miss {y} {
-    upvar grid_pitch pitch grid_offset offset
-    set miss [expr {fmod($y - $offset + 1000 * $pitch, $pitch)}]
-    expr {min($miss, $pitch - $miss)}
-}
-set best 1e9
-for {set count 6} {$count <= 12} {incr count} {
-    set miss [grid_miss [expr {$count * $row_height + $tall_sram}]]
-    if {$miss < $best - 1e-6} { set best $miss; set margin_rows $count }
-}
-set margin_bottom [expr {$margin_rows * $row_height}]
-
-set target_rows [expr {round($core_height / $row_height)}]
-set best 1e9
-for {set count [expr {$target_rows - 3}]} {$count <= $target_rows + 3} {incr count} {
-    set miss [grid_miss [expr {$margin_bottom + $count * $row_height}]]
-    if {$miss < $best - 1e-6} { set best $miss; set rows $count }
-}
+set core_width [expr {6466 * $site_width}]
+set rows 681
 set core_height [expr {$rows * $row_height}]
-set sites [expr {round($core_area / $core_height / $site_width)}]
-set core_width [expr {$sites * $site_width}]
-
+set margin_bottom [expr {7 * $row_height}]
 set margin_side [expr {41 * $site_width}]
 set margin_top 19.0
 set core_lx $margin_side
@@ -69,10 +43,14 @@ set core_ux [expr {$core_lx + $core_width}]
 set core_uy [expr {$core_ly + $core_height}]
 set die_ux [expr {$core_ux + $margin_side}]
 set die_uy [expr {$core_uy + $margin_top}]
+set tall_sram [um [[$db findMaster sky130_sram_2kbyte_1rw1r_32x512_8] getHeight]]
 
-puts [format "floorplan: cells %.0f um2, srams %.0f um2, core %.2f x %.2f um (%d rows), utilization %.1f%%" \
-    $cell_area $sram_area $core_width $core_height $rows \
-    [expr {100.0 * ($cell_area + $sram_area) / ($core_width * $core_height)}]]
+set utilization [expr {100.0 * ($cell_area + $sram_area) / ($core_width * $core_height)}]
+puts [format "floorplan: cells %.0f um2, srams %.0f um2, die %.2f x %.2f um, core %.2f x %.2f um (%d rows), utilization %.1f%%" \
+    $cell_area $sram_area $die_ux $die_uy $core_width $core_height $rows $utilization]
+if {$utilization < 45.0 || $utilization > 47.0} {
+    error [format "floorplan: the netlist fills %.1f%% of the frozen core, outside 45 to 47%%" $utilization]
+}
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_ux $die_uy] \
@@ -103,15 +81,9 @@ set east_gap [expr {$halo_x + $east_strip}]
 set channel 60.0
 set least_pin_gap 60.0
 
-# west to east: run and curvature tables in the middle beside the engine, start tables at the
-# ends; the short run tables both go north when the south row still leaves a pin gap, so that
-# every top edge keeps the grid offset, else each row takes one
+# west to east: start tables at the ends, run and curvature tables in the middle beside the engine
 set north_row {u_start_phase_a u_run_phase u_run_rate u_start_phase_b}
 set south_row {u_start_rate_a u_curv_a u_curv_b u_start_rate_b}
-if {$core_width - [row_width $south_row] - $end_gap - $east_gap - 2 * $channel < $least_pin_gap} {
-    set north_row {u_start_phase_a u_run_phase u_curv_a u_start_phase_b}
-    set south_row {u_start_rate_a u_run_rate u_curv_b u_start_rate_b}
-}
 
 # each row: end gap, macro, channel, macro, pin gap, macro, channel, macro, east gap
 proc place_row {names orient flush pin_gap_name} {

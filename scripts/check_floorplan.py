@@ -29,14 +29,14 @@ GRID_TOLERANCE = 1.0
 CHAINS = 8
 ROUTING_LAYERS = {"met1", "met2", "met3", "met4"}
 SUPPLY_LAYERS = {"met1", "met4", "met5"}
-NORTH_ROW = {"u_start_phase_a", "u_run_phase", "u_run_rate", "u_start_phase_b", "u_curv_a"}
-SOUTH_ROW = {"u_start_rate_a", "u_curv_a", "u_curv_b", "u_start_rate_b", "u_run_rate"}
+NORTH_ROW = ["u_start_phase_a", "u_run_phase", "u_run_rate", "u_start_phase_b"]
+SOUTH_ROW = ["u_start_rate_a", "u_curv_a", "u_curv_b", "u_start_rate_b"]
 BUFFER = re.compile(r"__(buf|bufbuf|clkbuf|dlygate4sd\d|dlymetal6s\d+s|clkdlybuf4s\d+)_\d+$")
 INVERTER = re.compile(r"__(inv|clkinv|clkinvlp|bufinv)_\d+$")
 TREE_ROOTS = ["u_clk_mux_hclk.u_cell", "u_clk_mux_core.u_cell", "u_clk_mux_half.u_cell"]
 FLOW_SETTINGS = [
-    ("flow/floorplan.tcl", r"set utilization 0\.46\b"),
-    ("flow/floorplan.tcl", r"set aspect 1\.6\b"),
+    ("flow/floorplan.tcl", r"set core_width \[expr \{6466 \* \$site_width\}\]"),
+    ("flow/floorplan.tcl", r"set rows 681\b"),
     ("flow/place.tcl", r"set_routing_layers -signal met1-met4\b"),
     ("flow/detail_place.tcl", r"set_routing_layers -signal met1-met4\b"),
     ("flow/pdn.tcl", r"add_pdn_stripe -grid cells -layer met4\b"),
@@ -166,7 +166,7 @@ def check_outline(design, rows, log_path, masters):
     if not line:
         fault(f"no floorplan line in {log_path}")
     else:
-        match = re.search(r"cells ([\d.]+) um2, srams ([\d.]+) um2, core ([\d.]+) x ([\d.]+) um", line)
+        match = re.search(r"cells ([\d.]+) um2, srams ([\d.]+) um2, .*core ([\d.]+) x ([\d.]+) um", line)
         cells, srams, log_width, log_height = (float(v) for v in match.groups())
         utilization = 100.0 * (cells + srams) / (width * height)
         print(f"utilization of the scan netlist and memories {utilization:.2f}%")
@@ -224,6 +224,10 @@ def check_macros(design, core, masters):
         rows[row].append((lx, ux, name))
     for row, spans in rows.items():
         spans.sort()
+        expected = NORTH_ROW if row == "north" else SOUTH_ROW
+        order = [name for _, _, name in spans]
+        if order != expected:
+            fault(f"{row} row holds {' '.join(order)} west to east, not {' '.join(expected)}")
         for (_, west_ux, west), (east_lx, _, east) in zip(spans, spans[1:]):
             if east_lx - west_ux < SRAM_SPACING - 0.01:
                 fault(f"{west} and {east} stand {east_lx - west_ux:.2f} um apart, under {SRAM_SPACING}")

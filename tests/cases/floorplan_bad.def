@@ -9,9 +9,9 @@ ROW ROW_685 unithd 18860 1882240 FS DO 6440 BY 1 STEP 460 0 ;
 
 COMPONENTS 8 ;
     - u_curv_a.u_macro sky130_sram_2kbyte_1rw1r_32x512_8 + FIXED ( 781960 19040 ) N ;
-    - u_curv_b.u_macro sky130_sram_2kbyte_1rw1r_32x512_8 + FIXED ( 1480000 19040 ) FS ;
+    - u_run_rate.u_macro sky130_sram_2kbyte_1rw1r_32x512_8 + FIXED ( 1480000 19040 ) FS ;
     - u_run_phase.u_macro sky130_sram_1kbyte_1rw1r_32x256_8 + FIXED ( 781960 1487460 ) N ;
-    - u_run_rate.u_macro sky130_sram_1kbyte_1rw1r_32x256_8 + FIXED ( 1738380 1487460 ) N ;
+    - u_curv_b.u_macro sky130_sram_1kbyte_1rw1r_32x256_8 + FIXED ( 1738380 1487460 ) N ;
     - u_start_phase_a.u_macro sky130_sram_2kbyte_1rw1r_32x512_8 + FIXED ( 38860 1468420 ) N ;
     - u_start_phase_b.u_macro sky130_sram_2kbyte_1rw1r_32x512_8 + FIXED ( 2278160 1468420 ) N ;
     - u_start_rate_a.u_macro sky130_sram_2kbyte_1rw1r_32x512_8 + FIXED ( 38860 19040 ) FS ;
