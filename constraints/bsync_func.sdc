@@ -8,6 +8,12 @@ set_case_analysis 0 [get_ports {scan_in[*]}]
 
 source constraints/bsync_common.sdc
 
+# scan inputs
+# The library's hold checks on SCD have no condition on the scan enable, so they stay timed with
+# scan_en held at 0, where the flops take D. They carry nothing here, which the equivalence proof
+# with scan_en at 0 shows, and are repaired in shift against scan_clk.
+set_false_path -hold -to [get_pins */SCD]
+
 # scan outputs
 # the chains end on functional flops, which toggle these ports in this mode; a small budget
 # keeps the paths timed although nothing captures them

@@ -17,9 +17,14 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# the memories have a typical view only, so they take twice the derate of the cells
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/sky130_sram_1kbyte_1rw1r_32x256_8 */sky130_sram_2kbyte_1rw1r_32x512_8}]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/sky130_sram_1kbyte_1rw1r_32x256_8 */sky130_sram_2kbyte_1rw1r_32x512_8}]
+# The memories have a typical view only, so their delays and their setup and hold checks take
+# twice the derate of the cells. Their hold values are negative, so the early factor below one
+# raises the hold requirement.
+set memories [get_lib_cells {*/sky130_sram_1kbyte_1rw1r_32x256_8 */sky130_sram_2kbyte_1rw1r_32x512_8}]
+set_timing_derate -early 0.90 -cell_delay $memories
+set_timing_derate -late 1.10 -cell_delay $memories
+set_timing_derate -early 0.90 -cell_check $memories
+set_timing_derate -late 1.10 -cell_check $memories
 
 source /opt/signoff/sdc.tcl
 source constraints/bsync_scan_ports.sdc

@@ -391,6 +391,15 @@ chain ends on a synchronizer's first stage. In shift mode ``test_mode`` and
 ``scan_en`` are 1, scan_clk drives every tree, and the reset synchronizers are
 bypassed. In the RTL the scan outputs are driven low.
 
+In functional mode ``scan_en`` is 0, so every scan register takes its data
+input and the scan inputs (SCD) and the lockup latches carry nothing. The
+library's checks on SCD carry no condition on the scan enable, so the functional
+constraints remove their hold checks, and the lockup latches' paths into the
+functional clocks keep only a one-period bound. Both exceptions rest on the
+equivalence proof of the stitched netlist against the RTL with ``scan_en`` held
+at 0 (``make ci-equivalence``), which covers every scan input and lockup latch.
+Those paths are timed and repaired in shift mode, against scan_clk.
+
 Verification figures
 --------------------
 
