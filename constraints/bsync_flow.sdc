@@ -9,3 +9,8 @@ set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
 set_clock_groups -logically_exclusive -group {scan_clk} -group {clk_core clk_half east_clk hclk}
 
 source constraints/bsync_scan_ports.sdc
+
+# scan inputs
+# the functional rounds of repair leave the scan inputs to the shift rounds, which time them
+# against scan_clk's own tree
+set_false_path -hold -to [get_pins */SCD]

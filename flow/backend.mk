@@ -19,10 +19,13 @@ $(eval $(call stamp,4_1_cts,$(BUILD)/3_3_place.odb flow/cts.tcl flow/report_timi
 $(BUILD)/4_1_cts.odb: $(BUILD)/4_1_cts.sum
 	$(call LAYOUT_WITH,CTS_TOOL_OPTIONS="$(CTS_TOOL_OPTIONS)",$(BUILD)/4_1_cts.log,flow/cts.tcl)
 
-cts: $(BUILD)/4_1_cts.odb
+# hold of the scan inputs in shift, against scan_clk
+$(eval $(call stage,4_2_shift_hold,flow/shift_hold.tcl,$(BUILD)/4_1_cts.odb))
+
+cts: $(BUILD)/4_2_shift_hold.odb
 
 # global route with repair on its wires, antennas, detailed route
-$(eval $(call stamp,5_1_route,$(BUILD)/4_1_cts.odb flow/route.tcl flow/report_timing.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,5_1_route,$(BUILD)/4_2_shift_hold.odb flow/route.tcl flow/report_timing.tcl $(FLOW_COMMON)))
 $(BUILD)/5_1_route.odb: $(BUILD)/5_1_route.sum
 	$(LAYOUT) $(BUILD)/5_1_route.log flow/route.tcl > /dev/null
 

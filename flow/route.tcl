@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_db build/bsync/4_1_cts.odb
+read_db build/bsync/4_2_shift_hold.odb
 set ::clock_tree_built 1
 read_sdc constraints/bsync_flow.sdc
 read_sdc constraints/bsync_lockups.sdc
@@ -32,7 +32,7 @@ set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 8
 set hold_cells [open build/bsync/5_1_route.hold_cells.txt w]
-puts -nonewline $hold_cells [read [open build/bsync/4_1_cts.hold_cells.txt]]
+puts -nonewline $hold_cells [read [open build/bsync/4_2_shift_hold.hold_cells.txt]]
 foreach inst [$block getInsts] {
     if {![dict exists $before [$inst getName]]} { puts $hold_cells [$inst getName] }
 }
