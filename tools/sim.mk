@@ -19,9 +19,9 @@ KIT_DEFINES := -DFUNCTIONAL -DUNIT_DELAY=
 VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     --build-jobs $(SIM_THREADS) $(KIT_DEFINES)
 
-.PHONY: sim sim-build sim-runs sim-fifo sim-fifo-bad sim-xcheck
+.PHONY: sim sim-build sim-runs sim-reset-bad sim-fifo sim-fifo-bad sim-xcheck
 
-sim: sim-runs sim-fifo sim-fifo-bad sim-xcheck
+sim: sim-runs sim-reset-bad sim-fifo sim-fifo-bad sim-xcheck
 
 # top-level bench, one log per run of design.json
 $(SIM_DIR)/bench/V$(BENCH_TOP): design.json $(DESIGN_FILES) $(BENCH_FILES)
@@ -42,6 +42,29 @@ sim-runs: $(SIM_DIR)/bench/V$(BENCH_TOP)
 	    printf '%-32s %5d ms  %s\n' "$$name" $$(( (end - start) / 1000000 )) "$${verdict:-no verdict}"; \
 	done | tee $(SIM_DIR)/runs.txt
 	! grep -v 'BENCH PASS$$' $(SIM_DIR)/runs.txt
+
+# the bad input: the reset bypass selected outside test mode, so that the core takes core_rst_n
+# without its synchronizer; every release must then fail the count of clk_core edges to clk_half
+RESET_BAD_DIR := $(SIM_DIR)/reset_bad
+RESET_BAD_FILES := $(patsubst rtl/bsync_rst_sync.sv,$(RESET_BAD_DIR)/bsync_rst_sync.sv,$(DESIGN_FILES))
+
+$(RESET_BAD_DIR)/bsync_rst_sync.sv: rtl/bsync_rst_sync.sv tests/cases/reset_bypass_inverted.py
+	mkdir -p $(@D)
+	$(PYTHON) tests/cases/reset_bypass_inverted.py $< $@
+
+$(RESET_BAD_DIR)/V$(BENCH_TOP): design.json $(RESET_BAD_FILES) $(BENCH_FILES)
+	$(VERILATOR) $(VERILATOR_FLAGS) --top-module $(BENCH_TOP) -Mdir $(RESET_BAD_DIR) \
+	    $(KIT_MODELS) $(RESET_BAD_FILES) $(BENCH_FILES) > $(RESET_BAD_DIR)/build.log 2>&1
+
+sim-reset-bad: $(RESET_BAD_DIR)/V$(BENCH_TOP)
+	$(RESET_BAD_DIR)/V$(BENCH_TOP) +test=core_reset +seed=4 +period_ns=12 > $(RESET_BAD_DIR)/core_reset.log 2>&1; true
+	grep -m 1 'TB ERROR' $(RESET_BAD_DIR)/core_reset.log
+	grep -E '^east: ' $(RESET_BAD_DIR)/core_reset.log
+	grep -q 'first clk_half edge at clk_core edge 3 after the release of core_rst_n at .* expected 5$$' \
+	    $(RESET_BAD_DIR)/core_reset.log
+	grep -qE '^east: [1-9][0-9]* releases, 0 with the first clk_half edge at clk_core edge 5$$' \
+	    $(RESET_BAD_DIR)/core_reset.log
+	grep -qx 'BENCH FAIL' $(RESET_BAD_DIR)/core_reset.log
 
 # unit bench of the clock-domain FIFO, with a synchronizer that takes a changing bit a cycle late
 FIFO_FILES := tb/fifo/bsync_cdc_fifo_tb.sv tb/fifo/bsync_sync2.sv rtl/bsync_cdc_fifo.sv
