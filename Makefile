@@ -107,9 +107,10 @@ early: $(BUILD)/3_3_place.odb
 	signoff run signoff/bsync.toml --early $(BUILD)/3_3_place.def
 
 # continuous integration
-# the model's own tests, the function checks of sign-off, the unit and four-state simulations,
-# the flow through placement with its checks, equivalence and the early sign-off
-ci: ci-model ci-function sim-fifo sim-fifo-bad sim-xcheck ci-flow ci-equivalence ci-early
+# the model's own tests, the function checks of sign-off, the bench on a bad reset synchronizer,
+# the unit and four-state simulations, the flow through placement with its checks, equivalence
+# and the early sign-off
+ci: ci-model ci-function sim-reset-bad sim-fifo sim-fifo-bad sim-xcheck ci-flow ci-equivalence ci-early
 
 ci-model:
 	$(PYTHON) -m pytest -q model/test_model.py
@@ -129,4 +130,4 @@ include flow/backend.mk
 # the whole sign-off: the command on the final layout, then the project's own checks
 signoff: final
 	signoff run signoff/bsync.toml --out build/signoff/bsync; status=$$?; \
-	    $(MAKE) reports sim-xcheck sim-fifo sim-fifo-bad sim-scan sim-scan-bad || status=1; exit $$status
+	    $(MAKE) reports sim-xcheck sim-reset-bad sim-fifo sim-fifo-bad sim-scan sim-scan-bad || status=1; exit $$status

@@ -311,9 +311,12 @@ cleared on a clk_half edge; the divider then finishes its high phase and stays
 low, so ``east_clk`` never carries a short pulse. After release the divider
 restarts with a fixed phase: the first rising clk_half edge comes three clk_core
 edges after the synchronizer output releases, and the east registers are
-cleared again at that edge. At power-up the divider can start stopped, so that
-no clk_half edge occurs during the reset. The east registers therefore also
-have an asynchronous clear, driven by a clk_core register that is set only
+cleared again at that edge. Counted from the port, that edge is the fifth
+clk_core edge from the release of ``core_rst_n``, counting as the first the
+edge at which the synchronizer's first stage takes the released level. At
+power-up the divider can start stopped, so that no clk_half edge occurs during
+the reset. The east registers therefore also have an asynchronous clear,
+driven by a clk_core register that is set only
 while the reset is seen and the divider is stopped. In a reset during operation
 they are already zero when it sets, and it releases two clk_core cycles before
 the first clk_half edge, so the east outputs still change only at clk_half

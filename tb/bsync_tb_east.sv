@@ -20,10 +20,12 @@ module bsync_tb_east (
   bit reset_seen_since_rise = 0;
   realtime change_times[$];
 
-  // first clk_half edge after a release, counted in clk_core edges
-  int release_edges = -1;
-  int release_counts[$];
+  // clk_core edges from a release of core_rst_n to the first clk_half edge
+  int release_edges = 0;
+  int releases_checked = 0;
+  int releases_wrong = 0;
   bit counting_release = 0;
+  realtime last_clk_edge = -1.0e9;
 
   bit armed = 0;
   int rises = 0;
@@ -41,17 +43,19 @@ module bsync_tb_east (
   always @(negedge core_rst_n) begin
     reset_fall = $realtime;
     reset_seen_since_rise = 1;
+    if (counting_release && !test_mode && armed)
+      fail($sformatf("core_rst_n fell at %0.3f ns, before the first clk_half edge after its release at %0.3f ns",
+                     reset_fall, reset_rise));
+    counting_release = 0;
   end
 
-  // a release within a quarter nanosecond of a clk_core edge may be taken on either side of it
-  realtime last_clk_edge = -1.0e9;
-  bit release_near_edge = 0;
-
+  // A rise at the same instant as a clk_core edge is taken by the synchronizer at that edge,
+  // because the design's clock passes its root mux after the port has changed. That edge is
+  // then the first counted, whichever of these two blocks runs first.
   always @(posedge core_rst_n) begin
     reset_rise = $realtime;
-    release_edges = 0;
+    release_edges = last_clk_edge == $realtime ? 1 : 0;
     counting_release = 1;
-    release_near_edge = $realtime - last_clk_edge < 0.25;
   end
 
   always @(posedge east_clk) begin
@@ -68,8 +72,12 @@ module bsync_tb_east (
     end
     if (counting_release && !test_mode && armed) begin
       counting_release = 0;
-      if (!release_near_edge)
-        release_counts.push_back(release_edges);
+      releases_checked++;
+      if (release_edges != RELEASE_EDGES) begin
+        releases_wrong++;
+        fail($sformatf("first clk_half edge at clk_core edge %0d after the release of core_rst_n at %0.3f ns, expected %0d",
+                       release_edges, reset_rise, RELEASE_EDGES));
+      end
     end
     previous_rise = last_rise;
     last_rise = $realtime;
@@ -92,8 +100,6 @@ module bsync_tb_east (
     change_times.push_back($realtime);
 
   always @(posedge clk) begin
-    if (counting_release && release_edges == 0 && $realtime - reset_rise < 0.25)
-      release_near_edge = 1;
     last_clk_edge = $realtime;
     if (counting_release)
       release_edges++;
@@ -124,18 +130,23 @@ module bsync_tb_east (
   end
 
   function automatic void report();
-    int distinct[$];
     if (uncleared_count != 0)
       fail($sformatf("east outputs not cleared at %0d clk_core edges of core reset", uncleared_count));
     if (unknown_count != 0)
       $display("east: control outputs unknown at %0d clk_core edges, the last at %0.1f ns (core_rst_n last rose at %0.1f ns)",
                unknown_count, unknown_last, reset_rise);
-    distinct = release_counts.unique();
-    if (distinct.size() > 1)
-      fail($sformatf("first clk_half edge after release moves: %p clk_core edges", distinct));
-    if (release_counts.size() != 0)
-      $display("east: %0d releases, first clk_half edge %p clk_core edges after core_rst_n rises",
-               release_counts.size(), distinct);
+
+    // clk_half comes from scan_clk in test mode, so the release count holds in function mode only
+    if (test_mode) begin
+      $display("east: release count not checked in test mode");
+    end else begin
+      if (counting_release)
+        fail($sformatf("no clk_half edge after the release of core_rst_n at %0.3f ns", reset_rise));
+      if (releases_checked == 0)
+        fail("no release of core_rst_n was checked");
+      $display("east: %0d releases, %0d with the first clk_half edge at clk_core edge %0d", releases_checked,
+               releases_checked - releases_wrong, RELEASE_EDGES);
+    end
   endfunction
 
 endmodule

@@ -2,6 +2,7 @@ package bsync_tb_pkg;
 
   localparam int LATENCY = 14;
   localparam int NOTICE = 8;
+  localparam int RELEASE_EDGES = 5;
 
   localparam logic [15:0] CTRL = 16'h0000;
   localparam logic [15:0] SEQ_LEN = 16'h0004;
