@@ -1,8 +1,10 @@
 set corner $::env(VIEW_CORNER)
 source flow/one_corner.tcl
-read_db build/bsync/6_final.odb
+set build [expr {[info exists ::env(VIEW_BUILD)] ? $::env(VIEW_BUILD) : "build/bsync"}]
+read_db $build/6_final.odb
 set mode $::env(VIEW_MODE)
-set handoff build/bsync/handoff
+set handoff [expr {[info exists ::env(VIEW_HANDOFF)] ? $::env(VIEW_HANDOFF) : "$build/handoff"}]
+file mkdir $handoff
 
 # parasitics of this corner alone, so that the model takes this corner's clock-to-output; they
 # come before the constraints, whose port budgets take the mean clock arrival when they are read
@@ -25,8 +27,15 @@ if {$mode eq "shift"} {
 }
 file rename -force $handoff/bsync_${mode}_$corner.spef $handoff/bsync_$corner.spef
 write_timing_model -library_name bsync_$corner $handoff/bsync_$corner.lib
+write_sdf -compute_unused_arcs $handoff/bsync_$corner.sdf
 
 if {$corner eq "tt_025C_1v80"} {
     write_sdc $handoff/bsync_func.sdc
     write_abstract_lef -bloat_occupied_layers $handoff/bsync.lef
 }
+
+# clock insertion for the log, without the derates, as the timing model carries it; the derates
+# go only after every view is written, because the SDC above keeps them
+unset_timing_derate
+puts "clock insertion $corner"
+report_clock_latency -clock {clk_core hclk} -digits 4
