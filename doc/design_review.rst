@@ -1,11 +1,13 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by reviewers who had no part in
-it. Each finding below is a failing case that they worked through the plan, and
-each has a fix in the specification and a test or run that covers it. R1 to R9
-came from the first review of the architecture; S1 and S2 from a second reading
-of the plan.
+The plan was read against the requirements for failing cases in three
+directions: area and pin counts against the floorplan, timing budgets across
+boundaries and corners, and the clock and power plans together with the
+design's own hazards. Its budgets were recomputed, and every fault found is
+recorded below with the case that fails, a fix in the specification and a test
+or run that covers it. R1 to R9 came from the first reading of the
+architecture, and S1 and S2 from a second reading of the plan.
 
 .. list-table::
    :header-rows: 1
