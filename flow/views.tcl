@@ -39,3 +39,4 @@ if {$corner eq "tt_025C_1v80"} {
 unset_timing_derate
 puts "clock insertion $corner"
 report_clock_latency -clock {clk_core hclk} -digits 4
+puts "east_clk leaves at [format %.4f [get_property [get_ports east_clk] arrival_max_rise]] ns"
