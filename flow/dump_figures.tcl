@@ -1,5 +1,10 @@
 set corner $::env(DUMP_CORNER)
 set mode $::env(DUMP_MODE)
+
+# a missing hold-cell list stops the dump, since an absent list would read as no hold cells
+set hold_cell_list $::env(DUMP_HOLD_CELLS)
+if {![file readable $hold_cell_list]} { error "no hold-cell list $hold_cell_list" }
+
 source flow/one_corner.tcl
 read_db $::env(DUMP_DB)
 
@@ -24,6 +29,7 @@ set_propagated_clock [all_clocks]
 
 set out [open $::env(DUMP_OUT) w]
 puts $out "figures $mode $corner [expr {$routed ? {extracted} : {placed}}]"
+puts $out "layout [file normalize $::env(DUMP_DB)]"
 set block [ord::get_db_block]
 
 proc ns {value} { format %.4f [expr {$value}] }
@@ -109,57 +115,77 @@ if {$mode eq "func"} {
     }
 }
 
-# hold at every endpoint, with its clocks
+# hold at every endpoint, the worst path of each pair of launch and capture clocks
+proc endpoint_kind {end} {
+    if {[get_property $end is_port]} { return port }
+    set inst [[ord::get_db_block] findInst [get_full_name [get_property $end instance]]]
+    if {$inst ne "NULL" && [[$inst getMaster] isBlock]} { return macro }
+    if {[get_property $end lib_pin_name] in {SCD SCE}} { return scan }
+    return pin
+}
+
+proc clock_name {clock} { expr {$clock eq "" ? "none" : [get_name $clock]} }
+
+set hold_paths {}
+proc keep_hold {key kind slack} {
+    upvar #0 hold_paths hold_paths
+    if {[dict exists $hold_paths $key] && [lindex [dict get $hold_paths $key] 1] <= $slack} return
+    dict set hold_paths $key [list $kind $slack]
+}
+
+foreach launch [all_clocks] {
+    foreach capture [all_clocks] {
+        foreach path [find_timing_paths -from $launch -to $capture -path_delay min \
+                          -group_path_count 1000000 -endpoint_path_count 1] {
+            set end [get_property $path endpoint]
+            keep_hold [list [get_full_name $end] [get_name $launch] [get_name $capture]] \
+                [endpoint_kind $end] [get_property $path slack]
+        }
+    }
+}
+
+# the plain search catches a path that no clock pair gave, such as one without a launch clock
 foreach path [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1] {
     set end [get_property $path endpoint]
-    set launch [get_property $path startpoint_clock]
-    set capture [get_property $path endpoint_clock]
-    set launch_name [expr {$launch eq "" ? "none" : [get_name $launch]}]
-    set capture_name [expr {$capture eq "" ? "none" : [get_name $capture]}]
-    set end_name [get_full_name $end]
-    set kind pin
-    if {[get_property $end is_port]} {
-        set kind port
-    } else {
-        set inst [$block findInst [get_full_name [get_property $end instance]]]
-        if {$inst ne "NULL" && [[$inst getMaster] isBlock]} { set kind macro }
-        if {[get_property $end lib_pin_name] in {SCD SCE}} { set kind scan }
-    }
-    puts $out "hold $launch_name $capture_name $kind $end_name [ns [get_property $path slack]]"
+    set key [list [get_full_name $end] [clock_name [get_property $path startpoint_clock]] \
+                 [clock_name [get_property $path endpoint_clock]]]
+    if {![dict exists $hold_paths $key]} { keep_hold $key [endpoint_kind $end] [get_property $path slack] }
 }
 
-# hold cells and the endpoints behind each
-proc fanout_ends {inst depth} {
-    set ends {}
-    if {$depth > 8} { return $ends }
-    foreach output [$inst getITerms] {
-        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-        foreach iterm [[$output getNet] getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set next [$iterm getInst]
-            set sequential [expr {[[$next getMaster] isBlock] || [$next findITerm CLK] ne "NULL" || [$next findITerm GATE_N] ne "NULL"}]
-            if {$sequential} {
-                lappend ends [$next getName]/[[$iterm getMTerm] getName]
-            } else {
-                lappend ends {*}[fanout_ends $next [expr {$depth + 1}]]
-            }
-        }
-        foreach bterm [[$output getNet] getBTerms] { lappend ends [$bterm getName] }
-    }
-    return [lsort -unique $ends]
+dict for {key value} $hold_paths {
+    lassign $key end_name launch_name capture_name
+    lassign $value kind slack
+    puts $out "hold $launch_name $capture_name $kind $end_name [ns $slack]"
 }
 
+# hold cells: the clocks whose data reach each, and the endpoints behind it
+set listed [lsearch -all -inline -not -exact [lsort -unique [split [read [open $hold_cell_list]] \n]] {}]
 set hold_cells {}
-if {[file exists $::env(DUMP_HOLD_CELLS)]} {
-    foreach name [split [string trim [read [open $::env(DUMP_HOLD_CELLS)]]] \n] {
-        if {$name ne "" && [$block findInst $name] ne "NULL"} { dict set hold_cells $name 1 }
-    }
+foreach name $listed {
+    if {[$block findInst $name] ne "NULL"} { lappend hold_cells $name }
 }
-foreach name [dict keys $hold_cells] {
+puts $out "hold_cell_list [file normalize $hold_cell_list] [llength $listed] [llength $hold_cells]"
+
+foreach name $hold_cells {
     set inst [$block findInst $name]
     set master [$inst getMaster]
     set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
-    puts $out "hold_cell $name [$master getName] [format %.4f $area] [join [lsort -unique [fanout_ends $inst 0]]]"
+    set clocks {}
+    set ends {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL"} continue
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        if {[$iterm isInputSignal]} {
+            with_output_to_variable text [list report_arrival $pin]
+            foreach line [split $text \n] {
+                if {[regexp {^\((\S+) [\^v]\)} $line -> clock]} { lappend clocks $clock }
+            }
+        } elseif {[$iterm isOutputSignal]} {
+            foreach end [get_fanout -from $pin -endpoints_only -flat] { lappend ends [get_full_name $end] }
+        }
+    }
+    set clocks [expr {[llength $clocks] ? [join [lsort -unique $clocks] ,] : "-"}]
+    puts $out "hold_cell $name [$master getName] [format %.4f $area] $clocks [join [lsort -unique $ends]]"
 }
 
 # standard-cell area, taps and fill aside

@@ -4,12 +4,15 @@ import re
 import sys
 
 CORNERS = {"ss_100C_1v60": "ss", "ff_n40C_1v95": "ff"}
+MODES = ("func", "shift")
 
 FIELDS = {
+    "layout": 2,
     "tree": 5,
     "sink": 7,
     "crossing": 5,
     "hold": 6,
+    "hold_cell_list": 4,
     "hold_cell": None,
     "cell_area": 2,
 }
@@ -28,17 +31,19 @@ def read(path):
     if not lines:
         raise FigureError(f"{path}: empty")
     head = lines[0].split()
-    if len(head) != 4 or head[0] != "figures" or head[2] not in CORNERS:
+    if len(head) != 4 or head[0] != "figures" or head[1] not in MODES or head[2] not in CORNERS:
         raise FigureError(f"{path}:1: not a figure file: {lines[0]!r}")
     figures = {
         "path": path,
         "mode": head[1],
         "corner": CORNERS[head[2]],
         "parasitics": head[3],
+        "layout": None,
         "tree": [],
         "sink": [],
         "crossing": [],
         "hold": [],
+        "hold_cell_list": None,
         "hold_cell": [],
         "cell_area": None,
     }
@@ -59,7 +64,9 @@ def read(path):
         if count is not None and len(words) != count:
             raise FigureError(f"{where}: {kind} needs {count} fields: {line!r}")
         try:
-            if kind == "tree":
+            if kind == "layout":
+                figures["layout"] = words[1]
+            elif kind == "tree":
                 figures["tree"].append((words[1], words[2], float(words[3]), float(words[4])))
             elif kind == "sink":
                 figures["sink"].append(
@@ -67,11 +74,14 @@ def read(path):
             elif kind == "crossing":
                 figures["crossing"].append(tuple(words[1:]))
             elif kind == "hold":
-                figures["hold"].append((words[1], words[2], words[3], words[4], float(words[5])))
+                figures["hold"].append((words[1], words[2], words[3], words[4], float(words[5]), number))
+            elif kind == "hold_cell_list":
+                figures["hold_cell_list"] = (words[1], int(words[2]), int(words[3]))
             elif kind == "hold_cell":
                 if len(words) < 5:
-                    raise FigureError(f"{where}: hold cell without an endpoint: {line!r}")
-                figures["hold_cell"].append((words[1], words[2], float(words[3]), words[4:]))
+                    raise FigureError(f"{where}: hold cell without its clocks: {line!r}")
+                clocks = [] if words[4] == "-" else words[4].split(",")
+                figures["hold_cell"].append((words[1], words[2], float(words[3]), clocks, words[5:]))
             elif kind == "cell_area":
                 figures["cell_area"] = float(words[1])
         except ValueError:
@@ -83,7 +93,8 @@ def read(path):
     return figures
 
 
-def read_all(paths):
+def read_all(paths, modes=MODES):
+    """Figures by (mode, corner); every mode asked for must be there at ss and at ff."""
     result = {}
     for path in paths:
         figures = read(path)
@@ -91,8 +102,8 @@ def read_all(paths):
         if key in result:
             raise FigureError(f"{path}: {key[0]} at {key[1]} given twice")
         result[key] = figures
-    for mode in ("func", "shift"):
-        for corner in ("ss", "ff"):
+    for mode in modes:
+        for corner in CORNERS.values():
             if (mode, corner) not in result:
                 raise FigureError(f"no figures for {mode} at {corner}")
     return result
