@@ -103,14 +103,20 @@ foreach {clock source} $clock_sources {
     }
 }
 
-# registers that exchange data between clk_core and clk_half
+# registers that exchange data between clk_core and clk_half: every startpoint behind each
+# endpoint of a crossing path, in both directions
 if {$mode eq "func"} {
     foreach {from to} {clk_core clk_half clk_half clk_core} {
+        set ends {}
         foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
-                          -group_path_count 100000 -endpoint_path_count 1] {
-            set start [get_full_name [get_property $path startpoint]]
-            set end [get_full_name [get_property $path endpoint]]
-            puts $out "crossing $from $to $start $end"
+                          -group_path_count 1000000 -endpoint_path_count 1] {
+            set end [get_property $path endpoint]
+            dict set ends [get_full_name $end] $end
+        }
+        dict for {end_name end} $ends {
+            foreach start [get_fanin -to $end -startpoints_only -flat] {
+                puts $out "crossing $from $to [get_full_name $start] $end_name"
+            }
         }
     }
 }

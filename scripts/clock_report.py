@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Insertion delay, skew and clock slew of the layout against the clock targets."""
+"""Insertion delay and skew of the layout's clocks, and the skew between clk_core and clk_half
+at every register pair of their crossing."""
 
 import argparse
 import sys
@@ -9,25 +10,59 @@ import figures
 INSERTION_LIMIT = {"clk_core": 3.5, "hclk": 3.5, "clk_half": 4.0}
 SKEW_LIMIT = 0.6
 LEAVES = {"register", "macro", "latch"}
+CROSSINGS = (("clk_core", "clk_half"), ("clk_half", "clk_core"))
+CLOCK_PINS = {"CLK", "GATE", "GATE_N", "clk0", "clk1"}
 
 
 def spread(values):
     return max(values) - min(values)
 
 
+def crossing_pairs(func, launch_clock, capture_clock, tree_of):
+    """Clock pins of every launching and capturing register pair of one direction of the crossing."""
+    pairs = set()
+    for launch, capture, start, end in func["crossing"]:
+        if (launch, capture) != (launch_clock, capture_clock):
+            continue
+        # ports and ties start no register path; scan inputs and lockup latches carry no data in func
+        if "/" not in start or "/" not in end:
+            continue
+        start_instance, start_pin = start.rsplit("/", 1)
+        end_instance, end_pin = end.rsplit("/", 1)
+        if start_instance.startswith("scan_lockup_") or end_pin in ("SCD", "SCE"):
+            continue
+        if start not in tree_of:
+            if start_pin in CLOCK_PINS:
+                figures.fail(f"{func['path']}: crossing register {start} has no clock arrival")
+            continue
+        if tree_of[start] != launch_clock:
+            continue
+        end_clock = end_instance + "/CLK"
+        if tree_of.get(end_clock) != capture_clock:
+            figures.fail(f"{func['path']}: crossing endpoint {end} has no {capture_clock} clock arrival")
+        pairs.add((start, end_clock))
+    return pairs
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--sdc", action="append", default=[], help="constraints read for a clock-path slew limit")
+    parser.add_argument("--sdc", action="append", default=[], help="constraints, read for a clock-path slew limit")
     parser.add_argument("files", nargs="+", help="figure files, func and shift at ss and ff")
     arguments = parser.parse_args()
     try:
         data = figures.read_all(arguments.files)
-        slew_limit = figures.clock_slew_limit(arguments.sdc)
+        slew_limits = figures.clock_slew_limits(arguments.sdc)
     except figures.FigureError as error:
         figures.fail(str(error))
+    # no constraint limits clock-path slew, so the report measures none; a new limit must not pass unseen
+    if slew_limits:
+        path, number, text = slew_limits[0]
+        figures.fail(f"{path}:{number}: the constraints limit clock-path slew ({text!r}), "
+                     f"which this report does not measure")
 
     misses = []
     rows = []
+    crossings = []
     for corner in ("ss", "ff"):
         func = data[("func", corner)]
         leaves = {}
@@ -48,27 +83,19 @@ def main():
                 misses.append(f"{clock} skew {skew:.3f} ns at {corner} over {SKEW_LIMIT}")
             rows.append(("func", corner, clock, len(leaves[clock]), min(leaves[clock]), insertion, skew))
 
-        if not func["crossing"]:
-            figures.fail(f"{func['path']}: no registers between clk_core and clk_half")
-        worst = 0.0
-        crossings = 0
-        for launch_clock, capture_clock, start, end in func["crossing"]:
-            # scan paths from lockup latches and into scan inputs carry no functional data
-            if "/" not in start or "/" not in end:
-                continue
-            if start.startswith("scan_lockup_") or end.rsplit("/", 1)[1] in ("SCD", "SCE"):
-                continue
-            crossings += 1
-            start_pin = start.rsplit("/", 1)[0] + "/CLK"
-            end_pin = end.rsplit("/", 1)[0] + "/CLK"
-            if start_pin not in arrival or end_pin not in arrival:
-                figures.fail(f"{func['path']}: crossing {start} to {end} has no clock arrival")
-            worst = max(worst, abs(arrival[start_pin] - arrival[end_pin]))
-        if not crossings:
-            figures.fail(f"{func['path']}: no functional paths between clk_core and clk_half")
-        if worst > SKEW_LIMIT:
-            misses.append(f"clk_core to clk_half skew {worst:.3f} ns at {corner} over {SKEW_LIMIT}")
-        rows.append(("func", corner, "clk_core/clk_half", crossings, None, None, worst))
+        tree_of = {pin: clock for clock, kind, pin, early, late, slew in func["sink"]}
+        for launch_clock, capture_clock in CROSSINGS:
+            pairs = crossing_pairs(func, launch_clock, capture_clock, tree_of)
+            if not pairs:
+                figures.fail(f"{func['path']}: no register pairs from {launch_clock} to {capture_clock}")
+            differences = {pair: arrival[pair[1]] - arrival[pair[0]] for pair in pairs}
+            (start, end), difference = max(differences.items(), key=lambda item: (abs(item[1]), item[0]))
+            if abs(difference) > SKEW_LIMIT:
+                misses.append(f"{launch_clock} to {capture_clock} skew {abs(difference):.3f} ns at {corner} "
+                              f"over {SKEW_LIMIT}, {start} to {end}")
+            crossings.append((corner, launch_clock, capture_clock, len(pairs),
+                              len({start for start, _ in pairs}), len({end for _, end in pairs}),
+                              difference, start, end))
 
         shift = data[("shift", corner)]
         trees = {}
@@ -85,25 +112,15 @@ def main():
             misses.append(f"scan_clk skew {skew:.3f} ns at {corner} in shift over {SKEW_LIMIT}")
         rows.append(("shift", corner, "scan_clk", len(everything), min(everything), max(everything), skew))
 
-        if slew_limit is not None:
-            for record in (func, shift):
-                for clock, pin, late, slew in record["tree"]:
-                    if slew > slew_limit:
-                        misses.append(f"{pin} slew {slew:.3f} ns in {record['mode']} at {corner} over {slew_limit}")
-                for clock, kind, pin, early, late, slew in record["sink"]:
-                    if slew > slew_limit:
-                        misses.append(f"{pin} slew {slew:.3f} ns in {record['mode']} at {corner} over {slew_limit}")
-
     print(f"{'mode':6} {'corner':6} {'clock':22} {'sinks':>6} {'earliest':>9} {'latest':>9} {'skew':>7}")
     for mode, corner, clock, count, first, last, skew in rows:
-        first_text = "" if first is None else f"{first:.3f}"
-        last_text = "" if last is None else f"{last:.3f}"
-        print(f"{mode:6} {corner:6} {clock:22} {count:6d} {first_text:>9} {last_text:>9} {skew:7.3f}")
-    if slew_limit is None:
-        print("the constraints set no clock-path slew limit, so clock slew is left to sign-off")
-    else:
-        worst_slew = max(slew for record in data.values() for *_, slew in record["tree"])
-        print(f"clock-path slew limit {slew_limit:.3f} ns, worst tree pin {worst_slew:.3f} ns")
+        print(f"{mode:6} {corner:6} {clock:22} {count:6d} {first:9.3f} {last:9.3f} {skew:7.3f}")
+    print()
+    print(f"{'crossing':20} {'corner':6} {'pairs':>6} {'launch':>7} {'capture':>8} {'skew':>7}  worst pair")
+    for corner, launch_clock, capture_clock, count, launches, captures, difference, start, end in crossings:
+        print(f"{launch_clock + ' to ' + capture_clock:20} {corner:6} {count:6d} {launches:7d} {captures:8d} "
+              f"{difference:7.3f}  {start} to {end}")
+    print("the constraints set no clock-path slew limit, so the report measures no clock slew")
     for miss in misses:
         print(f"FAIL {miss}")
     if misses:

@@ -109,19 +109,19 @@ def read_all(paths, modes=MODES):
     return result
 
 
-def clock_slew_limit(sdc_paths):
-    """The clock-path transition limit that the constraints set, or None."""
-    limit = None
+def clock_slew_limits(sdc_paths):
+    """Every set_max_transition on clock paths in the constraints, as (file, line, text)."""
+    found = []
     for path in sdc_paths:
-        for line in open(path):
-            line = line.split("#")[0]
-            if "set_max_transition" in line and "-clock_path" in line:
-                match = re.search(r"set_max_transition\s+(?:-\S+\s+)*([0-9.]+)", line)
-                if not match:
-                    raise FigureError(f"{path}: cannot read the limit in {line.strip()!r}")
-                value = float(match.group(1))
-                limit = value if limit is None else min(limit, value)
-    return limit
+        try:
+            lines = open(path).read().splitlines()
+        except OSError as error:
+            raise FigureError(f"{path}: {error.strerror}")
+        for number, line in enumerate(lines, 1):
+            text = line.split("#")[0]
+            if re.search(r"\bset_max_transition\b", text) and "-clock_path" in text:
+                found.append((path, number, text.strip()))
+    return found
 
 
 def fail(message):
