@@ -194,6 +194,11 @@ foreach name $hold_cells {
     puts $out "hold_cell $name [$master getName] [format %.4f $area] $clocks [join [lsort -unique $ends]]"
 }
 
+# Gray pointer bits of the clock-domain FIFOs against their bound
+if {$mode eq "func"} {
+    source flow/gray_paths.tcl
+}
+
 # standard-cell area, taps and fill aside
 set area 0.0
 foreach inst [$block getInsts] {

@@ -14,6 +14,8 @@ FIELDS = {
     "hold": 6,
     "hold_cell_list": 4,
     "hold_cell": None,
+    "gray_paths": 2,
+    "gray": 10,
     "cell_area": 2,
 }
 
@@ -45,6 +47,8 @@ def read(path):
         "hold": [],
         "hold_cell_list": None,
         "hold_cell": [],
+        "gray_paths": None,
+        "gray": [],
         "cell_area": None,
     }
     ended = False
@@ -82,6 +86,11 @@ def read(path):
                     raise FigureError(f"{where}: hold cell without its clocks: {line!r}")
                 clocks = [] if words[4] == "-" else words[4].split(",")
                 figures["hold_cell"].append((words[1], words[2], float(words[3]), clocks, words[5:]))
+            elif kind == "gray_paths":
+                figures["gray_paths"] = int(words[1])
+            elif kind == "gray":
+                figures["gray"].append(
+                    (words[1], words[2], int(words[3]), words[4], words[5], *map(float, words[6:])))
             elif kind == "cell_area":
                 figures["cell_area"] = float(words[1])
         except ValueError:
