@@ -1,17 +1,64 @@
-.PHONY: reports
+.PHONY: reports reports-bad
 
-# clock and hold reports from the final layout, each mode and corner in its own session
+# the layout the reports read; DUMP_DB and REPORTS on the command line point them at another folder
+DUMP_DB ?= $(BUILD)/6_final.odb
+HOLD_CELLS ?= $(dir $(DUMP_DB))5_3_eco.hold_cells.txt
+REPORT_NETLIST ?= $(dir $(DUMP_DB))final/bsync.v
+
+# clock, hold and Gray pointer reports from the final layout, each mode and corner in its own session
 FIGURES := $(foreach mode,$(MODES),$(foreach corner,$(REPORT_CORNERS),$(REPORTS)/figures_$(mode)_$(corner).txt))
+FIGURE_SCRIPTS := flow/dump_figures.tcl flow/gray_paths.tcl flow/one_corner.tcl
+REPORT_SCRIPTS := scripts/figures.py scripts/hold_report.py scripts/clock_report.py scripts/gray_report.py
 
-$(REPORTS)/figures_%.txt: $(BUILD)/6_final.odb flow/dump_figures.tcl flow/one_corner.tcl $(CONSTRAINTS) | $(REPORTS)
-	$(call LAYOUT_WITH,DUMP_DB=$(BUILD)/6_final.odb DUMP_MODE=$(word 1,$(subst _, ,$*)) \
+HOLD_REPORT = $(PYTHON) scripts/hold_report.py
+CLOCK_REPORT = $(PYTHON) scripts/clock_report.py $(foreach sdc,$(CONSTRAINTS),--sdc $(sdc))
+GRAY_REPORT = $(PYTHON) scripts/gray_report.py $(foreach source,$(SOURCES),--rtl $(source)) \
+    --sdc constraints/bsync_func.sdc --sdc constraints/bsync_common.sdc
+
+$(REPORTS)/figures_%.txt: $(DUMP_DB) $(HOLD_CELLS) $(FIGURE_SCRIPTS) $(CONSTRAINTS) | $(REPORTS)
+	$(call LAYOUT_WITH,DUMP_DB=$(DUMP_DB) DUMP_MODE=$(word 1,$(subst _, ,$*)) \
 	    DUMP_CORNER=$(subst $(word 1,$(subst _, ,$*))_,,$*) DUMP_OUT=$@.new \
-	    DUMP_HOLD_CELLS=$(BUILD)/5_3_eco.hold_cells.txt,$(REPORTS)/figures_$*.log,flow/dump_figures.tcl)
+	    DUMP_HOLD_CELLS=$(HOLD_CELLS),$(REPORTS)/figures_$*.log,flow/dump_figures.tcl)
 	mv $@.new $@
 
-# each report is kept and shown, and its script's status ends the recipe
-reports: $(FIGURES)
-	$(PYTHON) scripts/hold_report.py $(FIGURES) > $(REPORTS)/hold_report.txt; status=$$?; \
-	    cat $(REPORTS)/hold_report.txt; exit $$status
-	$(PYTHON) scripts/clock_report.py $(foreach sdc,$(CONSTRAINTS),--sdc $(sdc)) $(FIGURES) > $(REPORTS)/clock_report.txt; \
-	    status=$$?; cat $(REPORTS)/clock_report.txt; exit $$status
+# every report is kept and shown, and the recipe fails after the last if any of them failed
+define show_report
+$(2) > $(REPORTS)/$(1).txt 2>&1 || status=1; cat $(REPORTS)/$(1).txt;
+endef
+
+reports: $(FIGURES) $(REPORT_SCRIPTS) $(REPORT_NETLIST)
+	@status=0; \
+	$(call show_report,hold_report,$(HOLD_REPORT) $(FIGURES)) \
+	$(call show_report,clock_report,$(CLOCK_REPORT) $(FIGURES)) \
+	$(call show_report,gray_report,$(GRAY_REPORT) --netlist $(REPORT_NETLIST) $(FIGURES)) \
+	exit $$status
+
+# bad inputs: each check must stop on its own fault with the status and message given, which
+# are looked for in the command's output or in the log named last
+BAD := $(REPORTS)/bad
+FAULTY = $$($(PYTHON) tests/cases/figures_faults.py $(1) $(BAD) $(FIGURES))
+
+define bad_input
+	@$(3) > $(BAD)/$(1).txt 2>&1; status=$$?; \
+	if test $$status $(2) && grep -qF -- '$(4)' $(or $(5),$(BAD)/$(1).txt); then \
+	    echo "$(1): exit $$status, $$(grep -m 1 -F -- '$(4)' $(or $(5),$(BAD)/$(1).txt))"; \
+	else echo "$(1): exit $$status, wanted $(2) and '$(4)'"; cat $(or $(5),$(BAD)/$(1).txt); exit 1; fi
+endef
+
+reports-bad: $(FIGURES) $(REPORT_SCRIPTS) tests/cases/figures_faults.py | $(REPORTS)
+	@mkdir -p $(BAD)
+	$(call bad_input,cut_short,-eq 2,$(HOLD_REPORT) tests/cases/figures_cut_short.txt,no end line)
+	$(call bad_input,bad_number,-eq 2,$(CLOCK_REPORT) tests/cases/figures_bad_number.txt,not a number)
+	$(call bad_input,missing_corner,-eq 2,$(HOLD_REPORT) $(filter-out %_shift_ff_n40C_1v95.txt,$(FIGURES)),no figures for shift at ff)
+	$(call bad_input,hold_unclassed,-eq 2,$(HOLD_REPORT) $(call FAULTY,hold_unclassed),cannot class the hold path)
+	$(call bad_input,hold_empty_class,-eq 2,$(HOLD_REPORT) $(call FAULTY,hold_empty_class),no hold paths in the class macro pins at ss)
+	$(call bad_input,hold_no_list,-eq 2,$(HOLD_REPORT) $(call FAULTY,hold_no_list),no hold-cell list)
+	$(call bad_input,hold_negative,-ne 2,$(HOLD_REPORT) $(call FAULTY,hold_negative),misses hold by 0.012 ns at ff)
+	$(call bad_input,slew_limit,-eq 2,$(CLOCK_REPORT) --sdc tests/cases/clock_path_slew.sdc $(FIGURES),limit clock-path slew)
+	$(call bad_input,crossing_one_way,-eq 2,$(CLOCK_REPORT) $(call FAULTY,crossing_one_way),no register pairs from clk_half to clk_core)
+	$(call bad_input,gray_netlist,-eq 2,$(GRAY_REPORT) --netlist tests/cases/gray_netlist_short.v $(FIGURES),missing u_rsp_fifo.write_pointer_gray[2])
+	$(call bad_input,gray_missing_bit,-eq 2,$(GRAY_REPORT) $(call FAULTY,gray_missing_bit),missing u_rsp_fifo.read_pointer_gray[1])
+	$(call bad_input,gray_no_section,-eq 2,$(GRAY_REPORT) $(call FAULTY,gray_no_section),no Gray pointer section)
+	$(call bad_input,gray_out_of_order,-eq 1,$(GRAY_REPORT) $(call FAULTY,gray_out_of_order),FAIL u_cmd_fifo.write_pointer_gray bits land)
+	$(call bad_input,dump_no_list,-ne 0,$(call LAYOUT_WITH,DUMP_DB=$(DUMP_DB) DUMP_MODE=func DUMP_CORNER=ff_n40C_1v95 \
+	    DUMP_OUT=$(BAD)/dump_no_list.out DUMP_HOLD_CELLS=$(BAD)/no_such_list.txt,$(BAD)/dump_no_list.log,flow/dump_figures.tcl),no hold-cell list,$(BAD)/dump_no_list.log)
