@@ -7,6 +7,8 @@ sed -i 's/^threads: .*/threads: $(EQ_FINAL_THREADS)/' $(1)
 grep -qx 'threads: $(EQ_FINAL_THREADS)' $(1)
 endef
 
-# what the checker ends with on a netlist that differs: exit 1 and its verdict line; 2 is no answer
+# what the checker ends with on a netlist that differs: exit 1, its verdict line and the output
+# where it found the difference; 2 is no answer
 EQ_DIFFERS_STATUS = 1
-EQ_DIFFERS_VERDICT = 'Verdict: NOT EQUIVALENT'
+EQ_DIFFERS_VERDICT = 'Verdict: NOT-EQUIVALENT (exit 1)'
+eq_difference_at = 'Found difference for PO: $(1) ('
