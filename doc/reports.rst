@@ -1,0 +1,228 @@
+Layout reports
+==============
+
+The layout reports judge the final layout against the project's hold, clock and crossing targets.
+``flow/dump_figures.tcl`` reads the layout once for each mode (func, shift) and corner
+(ss_100C_1v60 with the kit's max RC rules, ff_n40C_1v95 with its min rules), each in a session of
+the layout tool of its own. A session extracts the parasitics, then reads the mode's constraints,
+so that the port budgets take the mean clock arrival of the extracted trees, and writes one figure
+file. Three scripts read the figure files and print the reports:
+
+========================  ==============================================================
+Script                    Report
+========================  ==============================================================
+scripts/hold_report.py    worst hold of each path class, hold-buffer area of each class
+scripts/clock_report.py   insertion delay and skew of each clock, skew at the register
+                          pairs between clk_core and clk_half
+scripts/gray_report.py    launch latency, path delay and slack of each Gray pointer bit
+========================  ==============================================================
+
+``make reports`` runs the four sessions and the three scripts, keeps each report in
+``build/bsync/reports`` and shows it, and fails after the last report if any of them failed.
+``make signoff`` runs it after the sign-off. Another layout is read with its database and a
+report folder of its own::
+
+    make reports DUMP_DB=/var/cache/bsync-ref/6_final.odb REPORTS=/var/cache/NAME/reports THREADS=4
+
+The hold-cell list and the netlist are then taken from the database's folder
+(``5_3_eco.hold_cells.txt``, ``final/bsync.v``), unless ``HOLD_CELLS`` and ``REPORT_NETLIST``
+name others. Clock arrivals are the timer's late arrivals, with the constraints' 5% derate.
+
+Figure files
+------------
+
+A figure file starts with ``figures MODE CORNER PARASITICS`` and ends with ``end``. Every line in
+between is one record, and a reader stops on any line it cannot parse.
+
+==================  ===========================================================================
+Record              Contents
+==================  ===========================================================================
+``layout``          the database read
+``tree``            a pin of a clock tree, its clock, late arrival and slew
+``sink``            a clock sink (register, latch, macro, clock gate, divider), its early and
+                    late arrival and slew
+``crossing``        func only: a startpoint behind an endpoint of a path from clk_core to
+                    clk_half or back
+``hold``            launch clock, capture clock, endpoint kind (pin, port, macro, scan),
+                    endpoint and slack of the worst hold path of one clock pair at one endpoint
+``hold_cell_list``  the hold-cell list, the names it holds and how many of them the layout has
+``hold_cell``       a hold cell, its master and area, the clocks whose data reach its input
+                    and the endpoints that its output reaches
+``gray_paths``      func only: the number of Gray pointer registers found
+``gray``            func only: one pointer bit with its clocks, launch and capture latency,
+                    path delay and slack
+``cell_area``       standard-cell area without taps, fill and decaps
+==================  ===========================================================================
+
+Hold by path class
+------------------
+
+A timed hold path is one record: the worst hold or removal path of one pair of launch and
+capture clocks at one endpoint, in one mode at one corner. The dump searches every pair of the
+mode's clocks in turn, so an endpoint that two clocks reach (a gearbox or tag register, say)
+gives a path of each pair. A search without clocks follows, and adds any endpoint whose worst
+path no pair gave. Paths from inputs without an input delay carry no hold check and are not
+timed.
+
+Each path takes the class of the first rule that it meets:
+
+=====  =====================================================  ==============
+Rule   Path                                                   Class
+=====  =====================================================  ==============
+1      launch clock and capture clock differ                  cross-domain
+2      shift mode, or launched by scan_clk                    scan shift
+3      endpoint is a pin of an SRAM macro                     macro pins
+4      endpoint is the SCD or SCE pin of a scan flop          scan shift
+5      every other path                                       same-domain
+=====  =====================================================  ==============
+
+The rules are tried in order and the last one takes what is left, so every timed hold path
+falls in exactly one class. A path without a launch or a capture clock meets no rule and stops
+the report. east_clk is a clock of its own, so the east port's paths from clk_half are
+cross-domain, as are the gearbox paths between clk_core and clk_half. In func the constraints
+take the scan inputs out of hold, so rule 4 finds nothing there on the present constraints.
+
+The report gives, for each class and corner, the number of paths and the worst slack, and the
+worst path of each class with its mode, clocks and endpoint. A negative slack is printed as it
+is, with a note that the hold verdict is the sign-off's, and does not fail the report.
+
+Each hold cell is charged to one class, that of the tightest hold path that it sits on at ff.
+A cell sits on a path when the path's endpoint is among those that the cell's output reaches
+and the path's launch clock is among those whose data reach the cell's input. Func paths are
+tried first, because a cell that serves a functional path also serves the scan path beside it.
+A cell on no func hold path (on a scan chain, or on a port path that only shift times) is
+charged by the shift paths, so to scan shift. A cell on no timed path at all is listed as
+``no hold path``. The report gives the count and area of the cells of each class and their share
+of the standard-cell area. The whole share must stay under 8%, or the report fails.
+
+The report fails with exit status 2 on an unreadable or incomplete figure file, a missing mode
+or corner, an endpoint and clock pair given twice, a path that it cannot class, a class without
+paths at a corner, a figure file without its hold-cell list record, and a list with names that
+the layout lacks. The dump itself stops when the hold-cell list is missing, so that no layout is
+reported with a hold-buffer area of zero. A share over the budget gives exit status 1.
+
+Clock report
+------------
+
+For each clock in func and for scan_clk over the three trees in shift, the report gives the
+number of sinks (registers, latches and macros), the earliest and latest arrival and their
+difference as skew. Insertion is judged at ss against the specification's 3.5 ns for clk_core
+and hclk and 4.0 ns for clk_half. Skew is judged at both corners against 0.6 ns.
+
+The crossing between clk_core and clk_half is measured at every register pair, in each
+direction. The dump takes every endpoint of a path from one clock to the other and every
+startpoint in the fan-in of that endpoint. The report keeps the startpoints that are register
+clock pins of the launching tree, and leaves out lockup latches, scan inputs, ports and ties,
+which carry no data in func. The skew of a pair is the capture register's arrival less the launch
+register's. The report gives the number of pairs, launching and capturing registers, and the
+pair whose skew is largest in size, in each direction at each corner, and judges it against
+0.6 ns. A direction without pairs at a corner stops the report, as does a crossing register
+without a clock arrival.
+
+No constraint file limits slew on clock paths (``set_max_transition -clock_path``). The only
+transition limit is the design-wide 1.5 ns, so the report measures no clock slew, and clock-pin
+slew is left to the sign-off's clock check. The report reads the constraints and stops if one of
+them sets such a limit, which it would otherwise not judge.
+
+Gray pointers
+-------------
+
+The FIFOs between hclk and clk_core synchronize their write and read pointers in Gray code, and
+the constraints bound each pointer bit from its launching register to the first synchronizer
+stage at 6 ns, clock latency aside. The report lists every bit at ss and ff with its launch and
+capture clock, the late arrival at the launching register (latency), the path delay from the
+launching edge, their sum (arrival), the late arrival at the capturing register, and the slack
+against the bound. The bound is read from the constraints.
+
+The expected bits are those that the RTL declares, the pointer widths of ``bsync_cdc_fifo``
+times its instances. The netlist's pointer registers must be the same set. At each corner
+every expected bit must appear exactly once, or the report stops and names the missing or extra
+bits. A func figure file without the Gray section stops it too.
+
+For each pointer the report gives the spread of its bits' arrivals at their capturing registers
+(arrival less capture latency). Two bits of successive pointer steps change a launch period
+apart, so a spread of one launch period or more could deliver them out of order, and fails the
+report. A negative slack against the bound is printed with a note and left to the sign-off's
+slack check.
+
+Bad inputs
+----------
+
+``make reports-bad`` shows every check failing once. It runs the scripts on the static bad
+inputs in ``tests/cases`` and on copies of the layout's own figure files that
+``tests/cases/figures_faults.py`` alters in one place each, and passes only where each check
+ends with the status and message below.
+
+====================  ============  ==========================================================
+Bad input             Exit status   Message
+====================  ============  ==========================================================
+cut_short             2             no end line, the dump was cut short
+bad_number            2             not a number in a sink line
+missing_corner        2             no figures for shift at ff
+hold_unclassed        2             cannot class the hold path (no launch clock)
+hold_empty_class      2             no hold paths in the class macro pins at ss
+hold_no_list          2             no hold-cell list
+hold_negative         not 2         the note that same-domain misses hold by 0.012 ns
+slew_limit            2             the constraints limit clock-path slew
+crossing_one_way      2             no register pairs from clk_half to clk_core
+gray_netlist          2             netlist registers differ from the RTL
+gray_missing_bit      2             u_rsp_fifo.read_pointer_gray[1] missing at ss
+gray_no_section       2             no Gray pointer section
+gray_out_of_order     1             the bits of one pointer land a period apart
+dump_no_list          not 0         the dump stops on a missing hold-cell list
+====================  ============  ==========================================================
+
+Differences from the sign-off
+-----------------------------
+
+The reports and the sign-off time the same constraints on the same layout with two timers and
+two extractions. Their hold figures on port paths differ for the reasons below, measured on the
+frozen layout of commit ``af3474f``'s flow. The sign-off figures are those of its slack check on
+that layout's DEF with the constraints of that commit, the reports' those of ``make reports`` at
+commit ``a68d9d1`` on the same layout. None of the differences is a fault of the reports, so the reports were left as
+they are.
+
+Output ports against a reference register. The port budgets count from a reference register
+near the mean clock arrival (``at_mean_arrival``). For an output's hold the layout tool takes the
+reference register's late arrival, less the credit for the clock path that it shares with the
+launching register. The sign-off's figures follow the reference register's early arrival. The
+reports are therefore tighter by the derate on the reference register's own branch, up to 10%
+of its latency. In shift every output counts from scan_clk's reference register. In func the AHB
+outputs count from hclk's and the scan outputs from clk_core's, while the east outputs count
+from east_clk, which is a generated clock at the port and has no reference register.
+
+==============================  =====  =======  ========  ================
+Outputs, mode, corner           Count  Worst,   Worst,    Sign-off less
+                                       reports  sign-off  reports
+==============================  =====  =======  ========  ================
+every output, shift, ff         181    0.054    0.210     0.085 to 0.203
+every output, shift, ss         181    0.224    0.697     0.255 to 0.570
+AHB and scan outputs, func, ff  42     0.369    0.387     -0.008 to 0.166
+AHB and scan outputs, func, ss  42     1.253    1.313     0.009 to 0.324
+east outputs, func, ff          138    0.636    0.623     -0.021 to 0.016
+east outputs, func, ss          138    3.918    3.865     -0.103 to -0.005
+==============================  =====  =======  ========  ================
+
+Figures are in ns. The worst output in shift is ``east_clk`` at both corners. With the
+sign-off's SPEF read into the layout tool, so that only the timers differ, ``east_clk`` in shift
+at ff gives 0.023 ns against the sign-off's 0.210 ns, and ``hrdata[0]`` in func at ss 1.275 ns
+against 1.371 ns. The reference register of the latter arrives at 2.522 ns late, and the credit
+for its shared path is 0.144 ns.
+
+Input ports against a reference register. Both launch at the reference register's early arrival
+and give no credit for a shared clock path, so they agree. From ``west_data_v[8]`` into
+``u_rot_v`` in shift at ff the reports give 0.360 ns and the sign-off 0.357 ns.
+
+Extraction. The reports take the layout tool's own extraction and the sign-off OpenROAD's, both
+from the kit's rules. At ff the reports' wire capacitance is 3.8% higher and their resistance
+2.3% lower, and their clock arrivals are 0.012 to 0.073 ns earlier (0.039 ns on average). At ss
+they are 0.004 ns later to 0.125 ns earlier. With the sign-off's SPEF read into the layout tool,
+its arrivals at every register clock pin match the sign-off's within 1 ps at ff and 4 ps at ss.
+
+The 0.10 ns of the earlier record. ``runs/backend-final.rst`` set the sign-off's worst hold,
+0.039 ns in shift at ff from ``west_data_v[19]`` (0.044 ns from ``west_data_v[8]``), against the
+reports' 0.139 ns. The sign-off's SPEF of that layout had no parasitics on the nets of the port
+buffers, whose instance names held brackets, so it timed those wires as empty and the path as
+too short (``runs/backend-fixes.rst``). The 0.139 ns was the reports' worst scan shift figure
+at ff, which lies on another path. The flow's port buffers have plain names since, and the same
+path now agrees within 3 ps.
