@@ -190,7 +190,7 @@ for {set stage 0} {$stage < 8} {incr stage} {
 puts [format "cts: east_clk leaves %.3f ns in shift against %.3f at the registers, after %d delay cells" \
     [get_property [get_pins [$east_buffer getName]/X] arrival_max_rise] [mean_arrival $all_sinks] $stage]
 unset_case_analysis [get_ports test_mode]
-set_placement_padding -masters $tie_master -left 1 -right 1
+set_placement_padding -masters $npc_edge_masters -left 1 -right 1
 detailed_placement
 
 # constraints against the built tree
@@ -228,7 +228,7 @@ foreach bterm [$block getBTerms] {
     # kept through the repairs, which would otherwise drive the long wire from the pin again
     set_dont_touch $buffer
 }
-set_placement_padding -masters $tie_master -left 1 -right 1
+set_placement_padding -masters $npc_edge_masters -left 1 -right 1
 detailed_placement
 
 # setup, then hold at ss and ff

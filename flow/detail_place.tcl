@@ -12,7 +12,7 @@ repair_design
 repair_tie_fanout -separation 5 $tie_master/LO
 repair_tie_fanout -separation 5 $tie_master/HI
 
-set_placement_padding -masters $tie_master -left 1 -right 1
+set_placement_padding -masters $npc_edge_masters -left 1 -right 1
 detailed_placement
 
 # setup repair on placed wires; hold waits for the clock tree

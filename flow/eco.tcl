@@ -79,7 +79,7 @@ foreach inst [$block getInsts] {
     }
 }
 puts "eco: [llength $changed] new or resized cells"
-set_placement_padding -masters $tie_master -left 1 -right 1
+set_placement_padding -masters $npc_edge_masters -left 1 -right 1
 detailed_placement
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }

@@ -7,8 +7,8 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 # every switching port gets its own buffer
 buffer_ports -inputs -outputs -buffer_cell $buffer_master
 
-# tie cells keep a site free on each side, since conb_1 beside some cells breaks npc.2
-set_placement_padding -masters $tie_master -left 1 -right 1
+# cells with NPC near their edges keep a site free on each side (npc.2)
+set_placement_padding -masters $npc_edge_masters -left 1 -right 1
 
 # the band holds the logic at about 15% of its area, so the target density keeps neighbours close
 # rather than spreading them over the band

@@ -16,7 +16,7 @@ set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 
-set_placement_padding -masters $tie_master -left 1 -right 1
+set_placement_padding -masters $npc_edge_masters -left 1 -right 1
 global_route -congestion_iterations 100 -congestion_report_file build/bsync/5_1_route.congestion.rpt
 
 # repair on the global routes; the constraints are read again on these wires, since their port

@@ -50,6 +50,9 @@ foreach {plain scan} {
 set site unithd
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set tie_master sky130_fd_sc_hd__conb_1
+# The NPC shapes of these cells end 0.16 um inside the cell edge, beside neighbours whose NPC
+# reaches the edge, which breaks npc.2 where they abut. A free site on each side keeps them apart.
+set npc_edge_masters [list $tie_master sky130_fd_sc_hd__and2_0]
 set lockup_master sky130_fd_sc_hd__dlxtn_1
 set buffer_master sky130_fd_sc_hd__buf_4
 set fill_masters {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}

@@ -30,7 +30,7 @@ foreach inst [$block getInsts] {
 close $hold_cells
 puts "shift_hold: $added hold cells"
 
-set_placement_padding -masters $tie_master -left 1 -right 1
+set_placement_padding -masters $npc_edge_masters -left 1 -right 1
 detailed_placement
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
