@@ -86,7 +86,7 @@ set north_row {u_start_phase_a u_run_phase u_run_rate u_start_phase_b}
 set south_row {u_start_rate_a u_curv_a u_curv_b u_start_rate_b}
 
 # each row: end gap, macro, channel, macro, pin gap, macro, channel, macro, east gap
-proc place_row {names orient flush pin_gap_name} {
+proc place_row {names orients flush pin_gap_name} {
     upvar core_lx core_lx core_ux core_ux core_ly core_ly core_uy core_uy
     upvar end_gap end_gap east_gap east_gap channel channel least_pin_gap least_pin_gap
     set free [expr {$core_ux - $core_lx - [row_width $names] - $end_gap - $east_gap - 2 * $channel}]
@@ -94,7 +94,7 @@ proc place_row {names orient flush pin_gap_name} {
     upvar $pin_gap_name pin_gap
     set x [expr {$core_lx + $end_gap}]
     set index 0
-    foreach name $names {
+    foreach name $names orient $orients {
         set inst [sram_of $name]
         set height [um [[$inst getMaster] getHeight]]
         set y [expr {$flush eq "north" ? $core_uy - $height : $core_ly}]
@@ -111,8 +111,10 @@ proc place_row {names orient flush pin_gap_name} {
     }
 }
 
-place_row $north_row R0 north ahb_gap
-place_row $south_row MX south scan_gap
+# The western two of each row are mirrored, so that every macro's port 0 clock and control edge
+# faces the middle of the band; their data edge still faces the band.
+place_row $north_row {MY MY R0 R0} north ahb_gap
+place_row $south_row {R180 R180 MX MX} south scan_gap
 
 # rows stop short of the memories' pin edges
 tapcell -distance 14 -tapcell_master $tap_master -halo_width_x $halo_x -halo_width_y $halo_y

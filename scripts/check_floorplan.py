@@ -31,6 +31,11 @@ ROUTING_LAYERS = {"met1", "met2", "met3", "met4"}
 SUPPLY_LAYERS = {"met1", "met4", "met5"}
 NORTH_ROW = ["u_start_phase_a", "u_run_phase", "u_run_rate", "u_start_phase_b"]
 SOUTH_ROW = ["u_start_rate_a", "u_curv_a", "u_curv_b", "u_start_rate_b"]
+# the western two of each row are mirrored so that their port 0 clock edge faces the middle
+ORIENTATION = {
+    "u_start_phase_a": "FN", "u_run_phase": "FN", "u_run_rate": "N", "u_start_phase_b": "N",
+    "u_start_rate_a": "S", "u_curv_a": "S", "u_curv_b": "FS", "u_start_rate_b": "FS",
+}
 BUFFER = re.compile(r"__(buf|bufbuf|clkbuf|dlygate4sd\d|dlymetal6s\d+s|clkdlybuf4s\d+)_\d+$")
 INVERTER = re.compile(r"__(inv|clkinv|clkinvlp|bufinv)_\d+$")
 TREE_ROOTS = ["u_clk_mux_hclk.u_cell", "u_clk_mux_core.u_cell", "u_clk_mux_half.u_cell"]
@@ -203,15 +208,16 @@ def check_macros(design, core, masters):
         if status not in ("FIXED", "FIRM", "COVER"):
             fault(f"{name} is {status}, not fixed")
         if abs(uy - core_uy) < 0.01:
-            row, wanted = "north", "N"
+            row = "north"
         elif abs(ly - core_ly) < 0.01:
-            row, wanted = "south", "FS"
+            row = "south"
         else:
             fault(f"{name} is flush with neither the north nor the south core edge")
             continue
         allowed = NORTH_ROW if row == "north" else SOUTH_ROW
         if name not in allowed:
             fault(f"{name} stands in the {row} row")
+        wanted = ORIENTATION.get(name)
         if orient != wanted:
             fault(f"{name} in the {row} row has orientation {orient}, not {wanted}")
         if lx < core_lx or ux > core_ux:
