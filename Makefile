@@ -1,6 +1,8 @@
 include tools/tools.mk
 include tools/sim.mk
 include tools/scan.mk
+include tools/gatesim.mk
+include tools/eqfinal.mk
 
 PYTHON ?= python3
 SEQ_DEPTH ?=

@@ -75,3 +75,4 @@ final: $(FINAL)/bsync.gds $(HANDOFF)/bsync.gds $(HANDOFF)/bsync.v $(HANDOFF)/bsy
     $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/bsync_$(corner).lib) $(HANDOFF)/bsync_func.sdc $(HANDOFF)/bsync_shift.sdc
 
 include flow/reports.mk
+include flow/handoff.mk

@@ -1,0 +1,128 @@
+HANDOFF_BUILD ?= $(BUILD)
+HANDOFF_VIEWS ?= $(HANDOFF_BUILD)/handoff
+HANDOFF_WORK ?= build/handoff_checks
+HANDOFF_NETLIST := $(HANDOFF_BUILD)/final/bsync.v
+
+.PHONY: eq-final eq-final-bad gate-sim gate-sim-bad handoff-views handoff-check handoff-check-bad final-checks
+
+final-checks: eq-final eq-final-bad gate-sim gate-sim-bad handoff-check handoff-check-bad
+
+# SDF views, written in each corner's Liberty session
+$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/bsync_$(corner).sdf): $(HANDOFF)/bsync_%.sdf: $(HANDOFF)/bsync_%.lib
+
+final: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/bsync_$(corner).sdf)
+
+# views of another build folder, written beside the checks; layout and netlist are linked, not copied
+handoff-views:
+	mkdir -p $(HANDOFF_WORK)/views
+	$(foreach corner,$(VIEW_CORNERS),$(call LAYOUT_WITH,VIEW_CORNER=$(corner) VIEW_MODE=func VIEW_BUILD=$(HANDOFF_BUILD) \
+	    VIEW_HANDOFF=$(HANDOFF_WORK)/views,$(HANDOFF_WORK)/views/views_$(corner).log,flow/views.tcl) &&) true
+	$(call LAYOUT_WITH,VIEW_CORNER=tt_025C_1v80 VIEW_MODE=shift VIEW_BUILD=$(HANDOFF_BUILD) \
+	    VIEW_HANDOFF=$(HANDOFF_WORK)/views,$(HANDOFF_WORK)/views/views_shift.log,flow/views.tcl)
+	ln -sf $(abspath $(HANDOFF_BUILD)/handoff/bsync.gds) $(abspath $(HANDOFF_BUILD)/handoff/bsync.v) $(HANDOFF_WORK)/views/
+
+# routed netlist against the RTL
+EQ_FINAL := $(HANDOFF_WORK)/eq
+
+# The copy for the check has no fill, tap, decap or diode cells, and its scan outputs become
+# plain wires, because the reference has none. Every cell of those kinds sits on one line.
+define netlist_for_equivalence
+mkdir -p $(dir $(2))
+sed -e '/^ sky130_fd_sc_hd__\(fill\|tapvpwrvgnd\|decap\|diode\)_[0-9]* [^ ]*  *(.*);$$/d' \
+    -e '/^    scan_out,$$/d' -e 's/^ output \[7:0\] scan_out;$$/ wire [7:0] scan_out;/' $(1) > $(2)
+! grep -qE '^ *sky130_fd_sc_hd__(fill|tapvpwrvgnd|decap|diode)_' $(2)
+grep -qx ' wire \[7:0\] scan_out;' $(2) && ! grep -qE '^ *(output|input).* scan_out' $(2)
+endef
+
+# one check in its own folder: FOLDER, NETLIST
+define final_equivalence
+rm -rf $(1) && mkdir -p $(1)/in
+cp $(EQ_FINAL)/reference/ref.v $(EQ_FINAL)/reference/ref.v.boxes $(1)/in/
+cp $(2) $(1)/in/net.v
+cp -r $(HANDOFF_BUILD)/synth/stages $(1)/in/stages
+$(call final_equivalence_job,$(1)/job.yaml,$(filter %.lib,$(SRAM_VIEWS)))
+endef
+
+$(EQ_FINAL)/reference/ref.v: design.json $(SOURCES) $(SRAM_VIEWS)
+	mkdir -p $(@D)
+	$(call reference_model,$@,$(PARAMETERS),$(filter %.lib,$(SRAM_VIEWS)),$(SOURCES)) > $(@D)/reference.log 2>&1
+	test -f $@.boxes
+
+eq-final: $(EQ_FINAL)/reference/ref.v $(HANDOFF_NETLIST)
+	$(call netlist_for_equivalence,$(HANDOFF_NETLIST),$(EQ_FINAL)/netlist/routed.v)
+	$(call final_equivalence,$(EQ_FINAL)/routed,$(EQ_FINAL)/netlist/routed.v)
+	$(call equivalence,$(EQ_FINAL)/routed)
+
+# the bad input: the buffer on hresp turned into an inverter, which the check must find
+eq-final-bad: $(EQ_FINAL)/reference/ref.v $(HANDOFF_NETLIST) tests/cases/netlist_invert_port.py
+	$(call netlist_for_equivalence,$(HANDOFF_NETLIST),$(EQ_FINAL)/netlist/routed.v)
+	$(PYTHON) tests/cases/netlist_invert_port.py $(EQ_FINAL)/netlist/routed.v $(EQ_FINAL)/netlist/inverted.v hresp
+	$(call final_equivalence,$(EQ_FINAL)/inverted,$(EQ_FINAL)/netlist/inverted.v)
+	( $(call equivalence,$(EQ_FINAL)/inverted) ); status=$$?; echo "exit $$status"; test $$status -eq $(EQ_DIFFERS_STATUS)
+	grep -qF $(EQ_DIFFERS_VERDICT) $(EQ_FINAL)/inverted/equivalence.log
+	grep -qF $(call eq_difference_at,hresp) $(EQ_FINAL)/inverted/equivalence.log
+
+# bench runs on the routed netlist against the same runs on the RTL
+GATE_DIR := $(HANDOFF_WORK)/gatesim
+GATE_RUNS := workload ahb core_reset
+GATE_MODELS := $(SCAN_FLOPS) $(SCAN_SRAM_MODELS) $(KIT_CELLS)/primitives.v $(KIT_CELLS)/sky130_fd_sc_hd.v
+
+# each run of design.json's bench whose test is named: FOLDER, DESIGN FILES, TESTS
+define gate_runs
+rm -rf $(1) && mkdir -p $(1)
+for run in $(3); do \
+    args=$$($(PYTHON) -c 'import json, sys; print(next(p for p in json.load(open("design.json"))["bench"]["plusargs"] if p.split()[0] == "+test=" + sys.argv[1]))' $$run) || exit 1; \
+    $(call gate_sim,$(GATE_MODELS) $(2) $(BENCH_FILES) $$args +period_ns=12,$(1)/$$run.log); \
+    grep '^FIGURE ' $(1)/$$run.log > $(1)/$$run.figures; \
+    printf '%-56s %-8s %s\n' "$(1) $$args" "$$(tail -1 $(1)/$$run.log)" "$$(grep -E '^BENCH (PASS|FAIL)$$' $(1)/$$run.log | tail -1)"; \
+done
+endef
+
+gate_passed = grep -qx 'exit 0' $(1) && grep -qx 'BENCH PASS' $(1) && ! grep -q 'BENCH FAIL' $(1)
+
+gate-sim: $(HANDOFF_NETLIST) $(GATE_MODELS) design.json $(DESIGN_FILES) $(BENCH_FILES)
+	$(call gate_runs,$(GATE_DIR)/rtl,$(DESIGN_FILES),$(GATE_RUNS))
+	$(call gate_runs,$(GATE_DIR)/routed,$(HANDOFF_NETLIST),$(GATE_RUNS))
+	status=0; for run in $(GATE_RUNS); do \
+	    for design in rtl routed; do \
+	        { $(call gate_passed,$(GATE_DIR)/$$design/$$run.log) && test -s $(GATE_DIR)/$$design/$$run.figures; } || \
+	            { echo "$$design $$run: no pass"; status=1; }; \
+	    done; \
+	    if cmp -s $(GATE_DIR)/rtl/$$run.figures $(GATE_DIR)/routed/$$run.figures; then \
+	        echo "$$run: $$(wc -l < $(GATE_DIR)/routed/$$run.figures) FIGURE lines alike"; \
+	    else \
+	        echo "$$run: FIGURE lines differ"; diff $(GATE_DIR)/rtl/$$run.figures $(GATE_DIR)/routed/$$run.figures; status=1; \
+	    fi; \
+	done; exit $$status
+
+# the bad input: the netlist with an inverted hresp, on which the bus run must fail
+gate-sim-bad: $(HANDOFF_NETLIST) $(GATE_MODELS) tests/cases/netlist_invert_port.py
+	mkdir -p $(GATE_DIR)/netlist
+	$(PYTHON) tests/cases/netlist_invert_port.py $(HANDOFF_NETLIST) $(GATE_DIR)/netlist/inverted.v hresp
+	$(call gate_runs,$(GATE_DIR)/inverted,$(GATE_DIR)/netlist/inverted.v,ahb)
+	grep -m 3 'TB ERROR' $(GATE_DIR)/inverted/ahb.log
+	! { $(call gate_passed,$(GATE_DIR)/inverted/ahb.log); } && grep -qx 'BENCH FAIL' $(GATE_DIR)/inverted/ahb.log
+
+# hand-off views against the netlist, layout and reports
+handoff-check: scripts/check_handoff.py
+	mkdir -p $(HANDOFF_WORK)
+	$(PYTHON) scripts/check_handoff.py $(HANDOFF_BUILD) --views $(HANDOFF_VIEWS) > $(HANDOFF_WORK)/handoff_check.txt; \
+	    status=$$?; cat $(HANDOFF_WORK)/handoff_check.txt; exit $$status
+
+# the bad input: a LEF copy with hresp renamed; the check must fail on the pin names and on
+# nothing that it does not find in the folder's own LEF
+handoff-check-bad: scripts/check_handoff.py tests/cases/lef_rename_pin.py
+	mkdir -p $(HANDOFF_WORK)/renamed
+	$(PYTHON) tests/cases/lef_rename_pin.py $(HANDOFF_VIEWS)/bsync.lef $(HANDOFF_WORK)/renamed/bsync.lef hresp hresp_n
+	$(PYTHON) scripts/check_handoff.py $(HANDOFF_BUILD) --views $(HANDOFF_VIEWS) > $(HANDOFF_WORK)/renamed/as_built.txt; true
+	$(PYTHON) scripts/check_handoff.py $(HANDOFF_BUILD) --views $(HANDOFF_VIEWS) --lef $(HANDOFF_WORK)/renamed/bsync.lef \
+	    > $(HANDOFF_WORK)/renamed/handoff_check.txt; test $$? -eq 1
+	grep '^FAIL' $(HANDOFF_WORK)/renamed/as_built.txt | sort > $(HANDOFF_WORK)/renamed/as_built.fail
+	grep '^FAIL' $(HANDOFF_WORK)/renamed/handoff_check.txt | sort > $(HANDOFF_WORK)/renamed/renamed.fail
+	comm -13 $(HANDOFF_WORK)/renamed/as_built.fail $(HANDOFF_WORK)/renamed/renamed.fail | tee $(HANDOFF_WORK)/renamed/added.fail
+	grep -qE "^FAIL  LEF signal pins are the netlist's ports \([0-9]+ and [0-9]+\): LEF only hresp_n; netlist only hresp$$" \
+	    $(HANDOFF_WORK)/renamed/added.fail
+	grep -qE '^FAIL  GDS pin labels are the LEF pins \([0-9]+ and [0-9]+\): GDS only hresp; LEF only hresp_n$$' \
+	    $(HANDOFF_WORK)/renamed/added.fail
+	test $$(wc -l < $(HANDOFF_WORK)/renamed/added.fail) -eq 2
+	test -z "$$(comm -23 $(HANDOFF_WORK)/renamed/as_built.fail $(HANDOFF_WORK)/renamed/renamed.fail)"
