@@ -64,6 +64,7 @@ if {$mode eq "func"} {
 }
 
 # in shift every tree carries scan_clk, and each sink is named by the root mux it hangs on
+set sink_pins {}
 set root_trees {u_clk_mux_core.u_cell clk_core u_clk_mux_half.u_cell clk_half u_clk_mux_hclk.u_cell hclk}
 foreach {clock source} $clock_sources {
     set queue [list [list $source $clock]]
@@ -87,6 +88,7 @@ foreach {clock source} $clock_sources {
             }
             if {$kind ne ""} {
                 puts $out "sink $tree $kind $name [ns $early] [ns $arrival] [ns $slew]"
+                lappend sink_pins [list $tree $name]
                 if {$kind ne "gate"} continue
             } else {
                 puts $out "tree $tree $name [ns $arrival] [ns $slew]"
@@ -208,5 +210,16 @@ foreach inst [$block getInsts] {
     set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
 }
 puts $out "cell_area [format %.1f $area]"
+
+# clock arrivals without the derates, which the insertion targets are judged by; this comes last,
+# since every figure above takes the derates
+set_timing_derate -early 1.0 -cell_delay
+set_timing_derate -late 1.0 -cell_delay
+set_timing_derate -early 1.0 -net_delay
+set_timing_derate -late 1.0 -net_delay
+foreach entry $sink_pins {
+    lassign $entry tree name
+    puts $out "nominal $tree $name [ns [get_property [get_pins $name] arrival_max_rise]]"
+}
 puts $out "end"
 close $out

@@ -62,26 +62,34 @@ def main():
 
     misses = []
     rows = []
+    insertions = []
     crossings = []
     for corner in ("ss", "ff"):
         func = data[("func", corner)]
         leaves = {}
         arrival = {}
+        nominal = {}
         for clock, kind, pin, early, late, slew in func["sink"]:
             if kind in LEAVES:
                 leaves.setdefault(clock, []).append(late)
+                if pin not in func["nominal"]:
+                    figures.fail(f"{func['path']}: no arrival without derates at {pin}")
+                nominal.setdefault(clock, []).append(func["nominal"][pin])
             arrival[pin] = late
         for clock in ("clk_core", "hclk", "clk_half"):
             if not leaves.get(clock):
                 figures.fail(f"{func['path']}: no sinks of {clock}")
             insertion = max(leaves[clock])
+            underated = max(nominal[clock])
             skew = spread(leaves[clock])
             judged = corner == "ss"
-            if judged and insertion > INSERTION_LIMIT[clock]:
-                misses.append(f"{clock} insertion {insertion:.3f} ns at {corner} over {INSERTION_LIMIT[clock]}")
+            if judged and underated > INSERTION_LIMIT[clock]:
+                misses.append(f"{clock} insertion {underated:.3f} ns at {corner} without derates "
+                              f"({insertion:.3f} with them) over {INSERTION_LIMIT[clock]}")
             if skew > SKEW_LIMIT:
                 misses.append(f"{clock} skew {skew:.3f} ns at {corner} over {SKEW_LIMIT}")
             rows.append(("func", corner, clock, len(leaves[clock]), min(leaves[clock]), insertion, skew))
+            insertions.append((corner, clock, underated, insertion))
 
         tree_of = {pin: clock for clock, kind, pin, early, late, slew in func["sink"]}
         for launch_clock, capture_clock in CROSSINGS:
@@ -115,6 +123,10 @@ def main():
     print(f"{'mode':6} {'corner':6} {'clock':22} {'sinks':>6} {'earliest':>9} {'latest':>9} {'skew':>7}")
     for mode, corner, clock, count, first, last, skew in rows:
         print(f"{mode:6} {corner:6} {clock:22} {count:6d} {first:9.3f} {last:9.3f} {skew:7.3f}")
+    print()
+    print(f"{'insertion':10} {'corner':6} {'without derates':>16} {'with them':>10} {'limit':>6}")
+    for corner, clock, underated, insertion in insertions:
+        print(f"{clock:10} {corner:6} {underated:16.3f} {insertion:10.3f} {INSERTION_LIMIT[clock]:6.1f}")
     print()
     print(f"{'crossing':20} {'corner':6} {'pairs':>6} {'launch':>7} {'capture':>8} {'skew':>7}  worst pair")
     for corner, launch_clock, capture_clock, count, launches, captures, difference, start, end in crossings:

@@ -10,6 +10,7 @@ FIELDS = {
     "layout": 2,
     "tree": 5,
     "sink": 7,
+    "nominal": 4,
     "crossing": 5,
     "hold": 6,
     "hold_cell_list": 4,
@@ -43,6 +44,7 @@ def read(path):
         "layout": None,
         "tree": [],
         "sink": [],
+        "nominal": {},
         "crossing": [],
         "hold": [],
         "hold_cell_list": None,
@@ -75,6 +77,8 @@ def read(path):
             elif kind == "sink":
                 figures["sink"].append(
                     (words[1], words[2], words[3], float(words[4]), float(words[5]), float(words[6])))
+            elif kind == "nominal":
+                figures["nominal"][words[2]] = float(words[3])
             elif kind == "crossing":
                 figures["crossing"].append(tuple(words[1:]))
             elif kind == "hold":
