@@ -7,10 +7,13 @@ HANDOFF_NETLIST := $(HANDOFF_BUILD)/final/bsync.v
 
 final-checks: eq-final eq-final-bad gate-sim gate-sim-bad handoff-check handoff-check-bad
 
-# SDF views, written in each corner's Liberty session
+# SDF views, written in each corner's Liberty session, and the scan chain order
 $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/bsync_$(corner).sdf): $(HANDOFF)/bsync_%.sdf: $(HANDOFF)/bsync_%.lib
 
-final: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/bsync_$(corner).sdf)
+$(HANDOFF)/scan_chains.txt: $(BUILD)/3_2_scan_stitch.odb | $(HANDOFF)
+	cp $(BUILD)/scan_chains.txt $@
+
+final: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/bsync_$(corner).sdf) $(HANDOFF)/scan_chains.txt
 
 # views of another build folder, written beside the checks; layout and netlist are linked, not copied
 handoff-views:
@@ -19,7 +22,8 @@ handoff-views:
 	    VIEW_HANDOFF=$(HANDOFF_WORK)/views,$(HANDOFF_WORK)/views/views_$(corner).log,flow/views.tcl) &&) true
 	$(call LAYOUT_WITH,VIEW_CORNER=tt_025C_1v80 VIEW_MODE=shift VIEW_BUILD=$(HANDOFF_BUILD) \
 	    VIEW_HANDOFF=$(HANDOFF_WORK)/views,$(HANDOFF_WORK)/views/views_shift.log,flow/views.tcl)
-	ln -sf $(abspath $(HANDOFF_BUILD)/handoff/bsync.gds) $(abspath $(HANDOFF_BUILD)/handoff/bsync.v) $(HANDOFF_WORK)/views/
+	ln -sf $(abspath $(HANDOFF_BUILD)/handoff/bsync.gds) $(abspath $(HANDOFF_BUILD)/handoff/bsync.v) \
+	    $(abspath $(HANDOFF_BUILD)/scan_chains.txt) $(HANDOFF_WORK)/views/
 
 # routed netlist against the RTL
 EQ_FINAL := $(HANDOFF_WORK)/eq

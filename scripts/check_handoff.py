@@ -579,7 +579,7 @@ def read_sdf(path):
 
 # checks
 def check_presence(views, findings):
-    wanted = ["bsync.gds", "bsync.lef", "bsync.v", "bsync_func.sdc", "bsync_shift.sdc"]
+    wanted = ["bsync.gds", "bsync.lef", "bsync.v", "bsync_func.sdc", "bsync_shift.sdc", "scan_chains.txt"]
     for corner in CORNERS:
         wanted += [f"bsync_{corner}.lib", f"bsync_{corner}.spef", f"bsync_{corner}.sdf", f"views_{corner}.log"]
     missing = {name for name in wanted if not (views / name).is_file() or (views / name).stat().st_size == 0}
@@ -801,6 +801,24 @@ def check_sdf(views, corners, instances, findings):
         findings.failed("SDF delays missing in some corner")
 
 
+def check_scan_chains(path, ports, instances, findings):
+    chains = {}
+    members = []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split()
+        if words[:1] != ["chain"] or len(words) < 4 or not words[1].isdigit() or not words[2].isdigit() \
+                or int(words[2]) != len(words) - 3:
+            raise Unparsed(f"{path}:{number}: {line[:60]}")
+        chains[int(words[1])] = [word.replace("\\", "") for word in words[3:]]
+        members += chains[int(words[1])]
+    scan_inputs = sum(1 for port in ports if port.startswith("scan_in["))
+    unknown = [name for name in members if name not in instances]
+    lengths = ", ".join(str(len(chains[chain])) for chain in sorted(chains))
+    findings.expect(sorted(chains) == list(range(scan_inputs)) and not unknown and len(set(members)) == len(members),
+                    f"scan order: {len(chains)} chains of {lengths} members, each a netlist instance, none twice",
+                    f"{scan_inputs} scan inputs, unknown {short(unknown)}")
+
+
 def check_spef(views, corners, findings):
     for corner in corners:
         path = views / f"bsync_{corner}.spef"
@@ -846,6 +864,11 @@ def main():
     present = [corner for corner in CORNERS if f"bsync_{corner}.sdf" not in missing]
     if present:
         check_sdf(views, present, instances, findings)
+    if "scan_chains.txt" not in missing:
+        try:
+            check_scan_chains(views / "scan_chains.txt", ports, instances, findings)
+        except Unparsed as error:
+            findings.failed(f"scan order unreadable: {error}")
     present = [corner for corner in CORNERS if f"bsync_{corner}.spef" not in missing]
     check_spef(views, present, findings)
 
