@@ -15,7 +15,7 @@ MODES := func shift
 .PHONY: cts route eco final
 
 # clock trees, then setup and hold repair against them
-$(eval $(call stamp,4_1_cts,$(BUILD)/3_3_place.odb flow/cts.tcl flow/report_timing.tcl $(FLOW_COMMON),$(CTS_TOOL_OPTIONS)))
+$(eval $(call stamp,4_1_cts,$(BUILD)/3_3_place.odb flow/cts.tcl flow/clock_procs.tcl flow/report_timing.tcl $(FLOW_COMMON),$(CTS_TOOL_OPTIONS)))
 $(BUILD)/4_1_cts.odb: $(BUILD)/4_1_cts.sum
 	$(call LAYOUT_WITH,CTS_TOOL_OPTIONS="$(CTS_TOOL_OPTIONS)",$(BUILD)/4_1_cts.log,flow/cts.tcl)
 
@@ -32,11 +32,11 @@ $(BUILD)/5_1_route.odb: $(BUILD)/5_1_route.sum
 route: $(BUILD)/5_1_route.odb
 
 # repair on extracted wires, in func and then in shift
-$(eval $(call stamp,5_2_eco,$(BUILD)/5_1_route.odb flow/eco.tcl $(FLOW_COMMON),func))
+$(eval $(call stamp,5_2_eco,$(BUILD)/5_1_route.odb flow/eco.tcl flow/clock_procs.tcl $(FLOW_COMMON),func))
 $(BUILD)/5_2_eco.odb: $(BUILD)/5_2_eco.sum
 	$(call LAYOUT_WITH,ECO_MODE=func,$(BUILD)/5_2_eco.log,flow/eco.tcl)
 
-$(eval $(call stamp,5_3_eco,$(BUILD)/5_2_eco.odb flow/eco.tcl $(FLOW_COMMON),shift))
+$(eval $(call stamp,5_3_eco,$(BUILD)/5_2_eco.odb flow/eco.tcl flow/clock_procs.tcl $(FLOW_COMMON),shift))
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco.sum
 	$(call LAYOUT_WITH,ECO_MODE=shift,$(BUILD)/5_3_eco.log,flow/eco.tcl)
 

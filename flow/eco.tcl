@@ -8,6 +8,7 @@ set stage [dict get {func 5_2_eco shift 5_3_eco} $mode]
 read_db build/bsync/$from.odb
 set_routing_layers -signal met1-met4 -clock met3-met4
 set block [ord::get_db_block]
+source flow/clock_procs.tcl
 
 # extracted wires at the slow corner's rules for setup, the fast one's for hold; they are read
 # before the constraints, whose port budgets take the mean clock arrival when they are read
@@ -33,6 +34,48 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
+
+# clock balance on extracted wires
+# The tree builder leaves some SRAM clock pins and the whole clk_half tree early against the
+# latest clk_core registers. Each SRAM clock pin that leads them by over 0.45 ns gets a clkbuf_2
+# beside it, and the clk_half root gets clkbuf_2 cells until its leaves lie within 0.15 ns of the
+# mean clk_core crossing register, so that neither skew passes its 0.6 ns target.
+if {$mode eq "func"} {
+    set_case_analysis 0 [get_ports test_mode]
+    set core_root [[[$block findInst u_clk_mux_core.u_cell] findITerm X] getNet]
+    set half_root [[[$block findInst u_clk_mux_half.u_cell] findITerm X] getNet]
+    set core_registers {}
+    set macro_pins {}
+    foreach pin [tree_sinks $core_root] {
+        if {[[[$block findInst [file dirname $pin]] getMaster] isBlock]} { lappend macro_pins $pin } else { lappend core_registers $pin }
+    }
+    set latest [max_arrival $core_registers]
+    set delayed 0
+    foreach pin $macro_pins {
+        if {[get_property [get_pins $pin] arrival_max_rise] >= $latest - 0.45} continue
+        set iterm [[$block findInst [file dirname $pin]] findITerm [file tail $pin]]
+        set box [$iterm getBBox]
+        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins [get_pins $pin] \
+            -location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]] \
+            -buffer_name sram_clock_delay -net_name sram_clock_delay
+        incr delayed
+    }
+    set crossing_core [crossing_registers]
+    set half_sinks [tree_sinks $half_root]
+    set mux [$block findInst u_clk_mux_half.u_cell]
+    lassign [$mux getLocation] x y
+    for {set count 0} {$count < 4} {incr count} {
+        set gap [expr {[mean_arrival $crossing_core] - [mean_arrival $half_sinks]}]
+        if {$gap < 0.15} break
+        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins [get_pins u_clk_mux_half.u_cell/A0] \
+            -location [list [expr {$x / 1000.0 - 6}] [expr {$y / 1000.0}]] \
+            -buffer_name half_delay_$count -net_name half_delay_$count
+    }
+    puts [format "eco: %d SRAM clock pins delayed, clk_half %.3f ns behind its crossing registers after %d cells" \
+        $delayed $gap $count]
+    unset_case_analysis [get_ports test_mode]
+}
+
 # a margin on loads, since the antenna diodes that follow add to them
 if {$mode eq "func"} {
     repair_design -cap_margin 20 -slew_margin 10
