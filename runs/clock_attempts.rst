@@ -1,0 +1,122 @@
+Clock insertion: three structural attempts
+==========================================
+
+The insertion targets are 3.5 ns for clk_core and hclk and 4.0 ns for clk_half, at ss without the
+derate. doc/clocks.rst gives the budget: the floor that distance sets is 2.90 ns for clk_core (the
+north-east SRAM's port 1 clock pin, 3,303 um from the port), 1.99 ns for hclk, and 4.42 ns for
+clk_half while the divider stays beside the gearbox on the east side (3.83 ns with it beside the
+clk_core root). The frozen layout of the earlier runs reached 5.229 ns (clk_core) and 4.960 ns
+(clk_half), and lost most of it in a seven-hop trunk whose first buffer drives 2.1 mm, and in three
+tree levels behind each sequence-table clock gate, whose 114 registers the placer spreads over
+about 990 by 500 um.
+
+Each attempt below was judged at the clock stage, on placed wires at ss with the derates, by one
+scratch run of the tree builder with the flow's options (``-load_ratio 1.2 -max_sink_slew 0.2
+-max_skew 0.25 -no_tree_balance``), and the ones that looked better were taken to global route.
+The figures of this section are therefore comparable with each other, not with the extracted
+figures of the final layout. The scratch script built the tree and printed the 20 latest clk_core
+sinks and the clock path to the latest; it is not part of the flow.
+
+=============================  ==========  ==========  ===============  =============================
+attempt                        latest      earliest    global route     latest sinks
+=============================  ==========  ==========  ===============  =============================
+flow at commit 814cbd7         4.866       4.589       routes           corner SRAM clk0, entry 28
+1, placement by clock gate     4.159       3.763       16% over, fails  rotator rot_v registers
+2, designed trunk              6.908       4.010       not tried        entry 56
+2, designed trunk, with 1      5.868       3.884       not tried        rot_v ``sample_delay``
+3, mirrored western SRAMs      4.691       4.360       routes           entries 59, 52 and 25
+=============================  ==========  ==========  ===============  =============================
+
+Times are in ns, at ss with the 5% late derate, on placed wires. hclk stayed between 2.11 and
+3.06 ns in every attempt.
+
+Attempt 1: registers held to their clock gate
+---------------------------------------------
+
+Commit 125e699 (flow/place.tcl) held each clock gate and its registers to a box sized for the
+registers at 45% density after a first global placement: the 64 sequence-table entries in a
+16 by 4 array along the top of the band, 80 by 84 um each in entry order, and the two rotator
+gates and the AHB data gate at the centres the first placement gave their registers
+(runs/pictures/clock_attempt1_place.png). Each gated branch then needed one or two levels, and
+the latest sink moved from the sequence table to the rotator ``u_rot_v``, 0.71 ns earlier::
+
+    latest path, clock stage (ns: slew, delay, arrival)
+    0.051 0.215 0.265 clkbuf_0_clk_core/X (clkbuf_16)
+    0.209 0.412 0.677 u_clk_mux_core.u_cell/X (mux2_8)
+    0.338 0.517 1.194 clkbuf_0__00513_/X (clkbuf_16)
+    0.147 0.460 1.654 clkbuf_2_1_0__00513_/X (clkbuf_16)
+    0.275 0.443 2.098 clkbuf_3_5__f__00513_/X (clkbuf_16)
+    0.225 0.470 2.567 clkbuf_leaf_13__00513_/X (clkbuf_16)
+    0.158 0.467 3.034 u_rot_v.u_icg.u_cell/GCLK (sdlclkp_4)
+    then three levels to 4.159 at u_rot_v.in_phase_e8[10] (1796.8, 897.6)
+
+The 20 latest sinks were all ``u_rot_v`` registers between (1796, 895) and (1834, 979), within
+1 ps of 4.159 ns. The price was in the data wires. Each bit of the 64-to-1 read multiplexer now
+gathers its 64 inputs from boxes spread over 1,460 um west to east, so the placement repair added
+11,200 buffers (51,066 cells against 39,848, 554,345 against 486,151 um2) and global routing
+failed with 16% of the die over capacity, the overflow in horizontal edges across the array
+(y 1,000 to 1,200 um) and up to 237% near (690, 1463) um. With attempt 3 added it failed the same
+way (13%, up to 205%). The boxes were taken out again in commit 6620b8f.
+
+Attempt 2: a designed trunk
+---------------------------
+
+The root mux drove one clkbuf_16 beside it, which drove a second at the top of the south pin
+channel where the band begins (1,498, 448 um), and the tree builder was given only that net, the
+clk_half and hclk roots and the nets behind the clock gates (``-clk_nets``), with no buffer on the
+port. The trunk itself did what the budget asked, reaching the band at 1.08 ns against 1.19 ns for
+the builder's root buffer alone::
+
+    0.054 0.030 0.030 clk_core (in)
+    0.116 0.328 0.358 u_clk_mux_core.u_cell/X (mux2_2)
+    0.130 0.311 0.668 clk_core_trunk/X (clkbuf_16)
+    0.218 0.407 1.076 clk_core_band/X (clkbuf_16)
+    0.095 0.350 1.425 clkbuf_0__00513_/X (clkbuf_16)
+    ...   six more levels of clkbuf_16 and clkbuf_8 ...
+    0.139 0.386 4.042 clkbuf_leaf_162__00513_/X (clkbuf_8)
+    0.400 0.531 4.573 u_rot_v.u_icg.u_cell/GCLK (sdlclkp_1)
+    then three levels to 5.868 at u_rot_v.sample_delay[5][7] (1748.0, 960.2)
+
+Below the given net, however, the builder built seven levels to the gates where it had built four,
+and it left the gates at the netlist's sdlclkp_1 (0.53 ns), since nets behind gates given to it
+are built as they stand. The latest sink came 1.0 to 2.0 ns later than without the trunk, on both
+placements, so the attempt went no further. A first variant that split the trunk into a branch for
+the 67 clock gates and one for the 1,862 ungated sinks came to 4.78 ns on the flow's placement
+(without the flow's tree options) and spread the sinks over 1.15 ns.
+
+Attempt 3: the western SRAMs mirrored
+-------------------------------------
+
+The two western SRAMs of each row were mirrored (FN in the north row, S in the south row), so that
+their port 0 clock and control edge faces the middle, and their data edge still faces the band
+(runs/pictures/clock_attempt3_place.png). Before, the corner macros' clk0 pins were the latest
+sinks (4.866 ns, at 38.9 um from the west edge). After, the latest were sequence-table registers
+again, 0.18 ns earlier::
+
+    0.048 0.211 0.261 clkbuf_0_clk_core/X (clkbuf_16)
+    0.159 0.384 0.645 u_clk_mux_core.u_cell/X (mux2_4)
+    0.263 0.433 1.078 clkbuf_0__00513_/X (clkbuf_16)
+    0.338 0.573 1.651 clkbuf_2_0_0__00513_/X (clkbuf_8)
+    0.179 0.457 2.109 clkbuf_3_2__f__00513_/X (clkbuf_8)
+    0.244 0.436 2.544 clkbuf_leaf_3__00513_/X (clkbuf_8)
+    0.115 0.403 2.947 u_seq_table.entries[59].u_icg.u_cell/GCLK (sdlclkp_2)
+    then three levels to 4.691 at u_seq_table.entries[59].fields[62] (1127.0, 981.9)
+
+The 20 latest were registers of entries 59 (12), 52 (7) and 25 (1), between (1030, 607) and
+(1408, 1091) um, at 4.687 to 4.691 ns. This layout routes, and it was taken through detailed
+routing as the final layout (runs/backend-closure.rst). The west input registers were not drawn
+in from the west edge: the budget puts them at a 1.93 ns floor, far below the others, so nothing
+would be gained.
+
+What limits the figure
+----------------------
+
+None of the three reached the targets. On the final layout clk_core is 5.385 ns and clk_half
+4.560 ns at ss without the derate (runs/backend-closure.rst). Against the budget's floors of 2.90
+and 4.42 ns, the losses are where the budget put them: seven to ten trunk levels where the
+distance needs five, three levels behind each sequence-table gate where one would serve if its
+registers lay together, and, for clk_half, the divider on the east side. Keeping the entries
+together costs more routing than the band has in its present placement, so the next attempt would
+keep the bit-sliced placement of the table and give each entry's gate copies per cluster of its
+registers (the builder's ``-clone_clock_gates``, which the equivalence check must prove), together
+with a trunk that the builder does not rebuild below its taps.
