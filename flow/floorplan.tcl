@@ -111,10 +111,10 @@ proc place_row {names orients flush pin_gap_name} {
     }
 }
 
-# The western two of each row are mirrored, so that every macro's port 0 clock and control edge
-# faces the middle of the band; their data edge still faces the band.
-place_row $north_row {MY MY R0 R0} north ahb_gap
-place_row $south_row {R180 R180 MX MX} south scan_gap
+# every data edge faces the band; the port 1 pins of the western macros then face their east
+# channel, whose rows take the ties and diodes of those pins
+place_row $north_row {R0 R0 R0 R0} north ahb_gap
+place_row $south_row {MX MX MX MX} south scan_gap
 
 # rows stop short of the memories' pin edges
 tapcell -distance 14 -tapcell_master $tap_master -halo_width_x $halo_x -halo_width_y $halo_y

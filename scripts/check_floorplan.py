@@ -31,10 +31,9 @@ ROUTING_LAYERS = {"met1", "met2", "met3", "met4"}
 SUPPLY_LAYERS = {"met1", "met4", "met5"}
 NORTH_ROW = ["u_start_phase_a", "u_run_phase", "u_run_rate", "u_start_phase_b"]
 SOUTH_ROW = ["u_start_rate_a", "u_curv_a", "u_curv_b", "u_start_rate_b"]
-# the western two of each row are mirrored so that their port 0 clock edge faces the middle
 ORIENTATION = {
-    "u_start_phase_a": "FN", "u_run_phase": "FN", "u_run_rate": "N", "u_start_phase_b": "N",
-    "u_start_rate_a": "S", "u_curv_a": "S", "u_curv_b": "FS", "u_start_rate_b": "FS",
+    "u_start_phase_a": "N", "u_run_phase": "N", "u_run_rate": "N", "u_start_phase_b": "N",
+    "u_start_rate_a": "FS", "u_curv_a": "FS", "u_curv_b": "FS", "u_start_rate_b": "FS",
 }
 BUFFER = re.compile(r"__(buf|bufbuf|clkbuf|dlygate4sd\d|dlymetal6s\d+s|clkdlybuf4s\d+)_\d+$")
 INVERTER = re.compile(r"__(inv|clkinv|clkinvlp|bufinv)_\d+$")
