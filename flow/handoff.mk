@@ -52,14 +52,16 @@ $(EQ_FINAL)/reference/ref.v: design.json $(SOURCES) $(SRAM_VIEWS)
 	$(call reference_model,$@,$(PARAMETERS),$(filter %.lib,$(SRAM_VIEWS)),$(SOURCES)) > $(@D)/reference.log 2>&1
 	test -f $@.boxes
 
-eq-final: $(EQ_FINAL)/reference/ref.v $(HANDOFF_NETLIST)
-	$(call netlist_for_equivalence,$(HANDOFF_NETLIST),$(EQ_FINAL)/netlist/routed.v)
+# written again on every call, so that a netlist of another build folder is never mistaken for it
+$(EQ_FINAL)/netlist/routed.v: $(HANDOFF_NETLIST) FORCE
+	$(call netlist_for_equivalence,$(HANDOFF_NETLIST),$@)
+
+eq-final: $(EQ_FINAL)/reference/ref.v $(EQ_FINAL)/netlist/routed.v
 	$(call final_equivalence,$(EQ_FINAL)/routed,$(EQ_FINAL)/netlist/routed.v)
 	$(call equivalence,$(EQ_FINAL)/routed)
 
 # the bad input: the buffer on hresp turned into an inverter, which the check must find
-eq-final-bad: $(EQ_FINAL)/reference/ref.v $(HANDOFF_NETLIST) tests/cases/netlist_invert_port.py
-	$(call netlist_for_equivalence,$(HANDOFF_NETLIST),$(EQ_FINAL)/netlist/routed.v)
+eq-final-bad: $(EQ_FINAL)/reference/ref.v $(EQ_FINAL)/netlist/routed.v tests/cases/netlist_invert_port.py
 	$(PYTHON) tests/cases/netlist_invert_port.py $(EQ_FINAL)/netlist/routed.v $(EQ_FINAL)/netlist/inverted.v hresp
 	$(call final_equivalence,$(EQ_FINAL)/inverted,$(EQ_FINAL)/netlist/inverted.v)
 	( $(call equivalence,$(EQ_FINAL)/inverted) ); status=$$?; echo "exit $$status"; test $$status -eq $(EQ_DIFFERS_STATUS)
