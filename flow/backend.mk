@@ -49,7 +49,9 @@ $(BUILD)/6_final.odb: $(BUILD)/6_final.sum
 
 $(FINAL)/bsync.def $(FINAL)/bsync.v: $(BUILD)/6_final.odb
 
-$(FINAL)/bsync.gds: $(FINAL)/bsync.def flow/stream_gds.py $(CELL_GDS) $(SRAM_GDS)
+# the database is named beside the DEF, since make does not look at the date of a file that a
+# rule without a recipe leaves, and would keep an older GDS
+$(FINAL)/bsync.gds: $(FINAL)/bsync.def $(BUILD)/6_final.odb flow/stream_gds.py $(CELL_GDS) $(SRAM_GDS)
 	$(STREAM) flow/stream_gds.py -rd def=$(FINAL)/bsync.def -rd gds=$@ -rd lyt=$(GDS_TECH) \
 	    -rd lefs="$(abspath $(GDS_LEFS))" -rd layouts="$(CELL_GDS) $(SRAM_GDS)" > $(FINAL)/stream_gds.log 2>&1
 
@@ -65,7 +67,7 @@ $(HANDOFF)/bsync.lef $(HANDOFF)/bsync_func.sdc: $(HANDOFF)/bsync_tt_025C_1v80.li
 $(HANDOFF)/bsync.gds: $(FINAL)/bsync.gds | $(HANDOFF)
 	cp $< $@
 
-$(HANDOFF)/bsync.v: $(FINAL)/bsync.v | $(HANDOFF)
+$(HANDOFF)/bsync.v: $(FINAL)/bsync.v $(BUILD)/6_final.odb | $(HANDOFF)
 	cp $< $@
 
 $(HANDOFF) $(REPORTS):
