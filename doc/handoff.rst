@@ -1,0 +1,309 @@
+Nautical-BSYNC hand-off
+=======================
+
+``bsync`` is delivered to the chip as one hard macro of 3012.08 x 1890.36 um with 325 signal
+pins and two supplies. ``make final`` writes its views into ``build/bsync/handoff`` from the
+final layout. Each timing corner is written in a layout-tool session of its own, with its own
+extraction, so that no view carries another corner's delays.
+
+Figures on this page come from the reference layout, the one whose results the README gives
+under commit ``0eb1baa``, with its views written again by ``make handoff-views`` at commit
+``cf4de30``. They will be refreshed from the final run.
+
+Views
+-----
+
+=======================  ==================================================  =====================================
+file                     contents and how it is made                         checked by
+=======================  ==================================================  =====================================
+``bsync.gds``            layout with the kit's cells and the SRAMs merged,   ``handoff-check`` (labels), sign-off
+                         pins on datatypes 16 and 20; streamed from the      (DRC, LVS)
+                         final DEF
+``bsync.lef``            abstract: pins, obstructions on every layer         ``handoff-check``
+                         (``write_abstract_lef -bloat_occupied_layers``,
+                         typical session)
+``bsync_<corner>.lib``   timing model of the corner                          ``handoff-check``
+                         (``write_timing_model``), no input driving cell
+``bsync_<corner>.sdf``   delays of every cell and net of ``bsync.v`` for     ``handoff-check``
+                         gate-level simulation, every arc with a value
+                         (``write_sdf -compute_unused_arcs``)
+``bsync_<corner>.spef``  parasitics of the corner, extracted in its session  ``handoff-check`` (header)
+``bsync.v``              routed netlist, scan stitched, fill cells removed   ``eq-final``, ``gate-sim``,
+                                                                             ``handoff-check`` (ports)
+``bsync_func.sdc``,      the constraints as the views read them (no input    presence only
+``bsync_shift.sdc``      driving cells)
+``scan_chains.txt``      scan order, one line per chain                      ``handoff-check``
+``views_<corner>.log``   session log with the clock insertion without        read by ``handoff-check``
+                         derates and the arrival of ``east_clk``
+=======================  ==================================================  =====================================
+
+================  ===========  =======  ==================================
+corner            temperature  supply   extraction rules
+================  ===========  =======  ==================================
+``ss_100C_1v60``  100 C        1.60 V   maximum
+``tt_025C_1v80``  25 C         1.80 V   nominal
+``ff_n40C_1v95``  -40 C        1.95 V   minimum
+================  ===========  =======  ==================================
+
+The SRAMs have a typical view only, which the constraints derate by 10% at every corner. The
+timing model carries the clock tree without the on-chip-variation derates of the constraints
+(5% on cells and nets), so the chip applies its own. The model writer leaves out path exceptions
+with ``-through`` or ``-to``, so it times the ports behind them as ordinary synchronous ones: the
+setup and hold of ``core_rst_n`` below stand for a synchronizer input whose hold the constraints
+cut. In the SDF 6,165 IOPATH rows of non-unate cells (such as ``xor2``)
+repeat the pins of an arc of the other sense, and a simulator may take only the later row.
+
+Ports
+-----
+
+=========================================  =====  =====  =====  ================
+ports                                      bits   edge   layer  clock
+=========================================  =====  =====  =====  ================
+``west_valid``, ``west_line_start``,       66     west   met3   clk_core
+``west_data_h``, ``west_data_v``
+``east_clk``                               1      east   met3   forwarded clk_half
+``east_data``, ``east_valid``,             138    east   met3   east_clk
+``east_tag``
+``hclk``, ``hresetn`` and the AHB-Lite     99     north  met2   hclk
+inputs and outputs
+``clk_core``, ``core_rst_n``               2      south  met2
+``test_mode``, ``scan_clk``, ``scan_en``,  19     south  met2   scan_clk
+``scan_in``, ``scan_out``
+``vccd1``, ``vssd1``                       2      east   met5
+                                                  and
+                                                  west
+=========================================  =====  =====  =====  ================
+
+Functions and widths are in the interface description (Nautical-BSYNC interface, section Ports).
+``hburst``, ``hprot`` and ``htrans[0]`` drive nothing, so the timing model gives them no arc.
+
+Supplies
+--------
+
+``vccd1`` and ``vssd1`` are the met5 straps of the block, 3.20 um wide, horizontal and running the
+whole die width from the west to the east edge, where the chip feeds them at both ends. ``vccd1``
+has 30 straps at y = 79.04 + 60 k um (to 1819.04 um) and ``vssd1`` 31 at y = 49.04 + 60 k um (to
+1849.04 um). The LEF obstructs met5 over the whole block as well, pins included, so the chip's
+supply wires meet the straps at the die edges.
+
+The drop analysis of the grid (Floorplan and power grid, section Power grid) takes 190 mW for the
+cells at the typical corner and 5 mW for each of the eight SRAMs, about 127 mA per net. A chip
+that runs the SRAMs harder than 5 mW each must repeat it. Sign-off measured a static drop of
+0.42% (7.5 mV, limit 3%) and 113.8 mW in the workload run on this layout.
+
+Clocks
+------
+
+==========  ========  ===========================================================================
+clock       period    relationship
+==========  ========  ===========================================================================
+clk_core    12.0 ns   port; every SRAM and the datapath
+clk_half    24.0 ns   divided by 2 on the block from an early tap of the clk_core trunk,
+                      synchronous to clk_core and timed both ways
+east_clk    24.0 ns   clk_half forwarded from its root to the east port
+hclk        20.0 ns   port, asynchronous to clk_core and clk_half
+scan_clk    50.0 ns   port, drives all three trees in shift mode only (``test_mode`` 1)
+==========  ========  ===========================================================================
+
+The chip balances its clock pins to the insertion below. The first table gives what the timing
+model carries: rise edges, without derates, from a clock edge at the pin with no transition.
+The minimum of clk_core is the divider's early tap and that of hclk the lockup latch of chain 0.
+``east_clk`` is the arrival at the east port after the clk_core edge.
+
+================  ===========  ============  ===========  ============  ===========
+corner            clk_core     clk_core      hclk         hclk          east_clk
+                  min (ns)     max (ns)      min (ns)     max (ns)      (ns)
+================  ===========  ============  ===========  ============  ===========
+``ss_100C_1v60``  1.569        5.146         2.264        2.308         5.587
+``tt_025C_1v80``  0.826        2.772         1.219        1.251         2.943
+``ff_n40C_1v95``  0.540        1.819         0.803        0.835         1.906
+================  ===========  ============  ===========  ============  ===========
+
+The second table gives the late arrival at the registers from ``make reports``, with the 5%
+derate and the input driving cell of the constraints (``buf_4``). There is no report at tt.
+
+================  ==============  ==============  ==============  ==================
+corner            clk_core (ns)   clk_half (ns)   hclk (ns)       scan_clk, shift (ns)
+================  ==============  ==============  ==============  ==================
+``ss_100C_1v60``  5.192 - 5.491   5.147 - 5.208   2.455 - 2.501   5.263 - 5.574
+``ff_n40C_1v95``  1.829 - 1.940   1.742 - 1.768   0.871 - 0.904   1.853 - 1.974
+================  ==============  ==============  ==============  ==================
+
+The timing model has no arc from clk_core to ``east_clk``, because the model writer does not
+carry a clock generated on an output. The chip must therefore give the generated east_clk at the
+pin the source latency of the first table, or its east interface is timed about 5.6 ns wrong at
+ss. ``handoff-check`` fails on this in every corner.
+
+Reset sequence
+--------------
+
+Both resets are active low and must be held for at least 300 ns (25 clk_core and 15 hclk cycles).
+They may be asserted and released in any order (Nautical-BSYNC specification, section Resets).
+
+1. ``core_rst_n`` enters through a two-flop synchronizer on clk_core and is applied synchronously
+   on assertion and release. SRAM accesses already loaded complete and no new one starts.
+2. Within two clk_core cycles of the synchronizer output the pipeline is clear, ``east_valid`` is
+   low and the east outputs are zero, cleared on a clk_half edge. The divider finishes its high
+   phase and stops low, so ``east_clk`` never carries a short pulse. At power-up the east
+   registers are also cleared asynchronously once the divider is stopped.
+3. After release the first rising clk_half edge comes three clk_core edges after the synchronizer
+   output releases, and the east registers are cleared again at that edge.
+4. ``hresetn`` is released by the AHB system on an hclk edge and acts directly in the hclk domain
+   (asynchronous assertion, recovery and removal timed). The first transfer after it is served.
+5. Each domain's reset reaches the other through a two-flop synchronizer and clears that side of
+   both FIFOs. AHB transfers get ERROR while the core is seen in reset, which lasts until at most
+   6 hclk cycles after ``core_rst_n`` rises.
+
+Timing at the pins
+------------------
+
+The constraints give the budgets of the neighbours. Input and output delays count from the mean
+clock arrival at the block's own registers, so the chip's clock must reach its neighbours with
+the same insertion.
+
+================  ============================================  ========================  ========  ========
+interface         ports                                         reference                 max (ns)  min (ns)
+================  ============================================  ========================  ========  ========
+west inputs       ``west_*``                                    clk_core                  4.8       1.0
+AHB inputs        ``hresetn``, ``hsel`` ... ``hwdata``          hclk                      10.0      0.0
+AHB outputs       ``hreadyout``, ``hresp``, ``hrdata``          hclk                      10.0      0.0
+east outputs      ``east_data``, ``east_valid``, ``east_tag``   ``east_clk`` at its port  10.8      -1.0
+scan (shift)      ``scan_in``, ``scan_en``, ``scan_out``        scan_clk                  10.0      0.0
+================  ============================================  ========================  ========  ========
+
+The setup uncertainty is 0.36 ns on clk_core, 0.60 ns on hclk, 0.72 ns on clk_half and east_clk
+and 1.50 ns on scan_clk, with 0.05 ns for hold on each. The east outputs change only just after
+a rising edge of ``east_clk`` and the formatter captures them at the next one (Nautical-BSYNC
+interface, section East port).
+
+The timing model gives the figures below at 0.020 pF and a clock edge of zero transition, from
+the clock edge at the block's pin: the largest setup and hold, and the range of clock to output,
+over each group.
+
+==========================================  ==================  ================  ================
+figure                                      ss (ns)             tt (ns)           ff (ns)
+==========================================  ==================  ================  ================
+west setup, hold                            0.335, 3.825        0.027, 2.121      -0.090, 1.425
+``core_rst_n`` setup, hold                  -2.577, 3.915       -1.485, 2.156     -1.016, 1.449
+AHB input setup, hold                       2.205, 0.311        1.185, 0.263      0.840, 0.185
+AHB clock to output                         3.632 - 3.987       1.906 - 2.124     1.247 - 1.394
+east clock to output from clk_core          10.826 - 12.071     5.667 - 6.242     3.679 - 4.059
+east outputs after ``east_clk`` leaves      5.239 - 6.484       2.724 - 3.299     1.773 - 2.153
+==========================================  ==================  ================  ================
+
+Test mode and scan
+------------------
+
+In shift ``test_mode`` and ``scan_en`` are 1 and scan_clk drives the three clock roots. The reset
+synchronizers are bypassed, the east registers' clear is held off and ``scan_en`` is the test
+enable of every clock gate. Outside test the chip holds ``test_mode``, ``scan_en``, ``scan_clk``
+and ``scan_in`` low.
+
+Every register except the synchronizers' first stages is a scan register. ``flow/scan_stitch.tcl``
+orders them by clock tree (hclk, clk_core, clk_half), each tree in columns of 100 um from west to
+east, up and down in turn, cuts the list into eight chains of equal length, and places a lockup
+latch where a chain passes from one tree to the next. No chain ends on a synchronizer's first
+stage. ``scan_chains.txt`` lists each chain from ``scan_in[N]`` to ``scan_out[N]`` as
+``chain N MEMBERS NAME ...``, lockup latches included. The shift length of a chain is its
+number of flops.
+
+=====  =======  =====  ===================================================================
+chain  members  flops  trees
+=====  =======  =====  ===================================================================
+0      1292     1291   274 hclk flops, ``scan_lockup_0_0``, then clk_core
+1      1291     1291   clk_core
+2      1291     1291   clk_core
+3      1292     1292   clk_core
+4      1291     1291   clk_core
+5      1291     1291   clk_core
+6      1291     1291   clk_core
+7      1293     1292   clk_core, ``scan_lockup_7_1``, then the 170 clk_half flops
+=====  =======  =====  ===================================================================
+
+``make sim-scan`` shifts a pattern through every chain of the final netlist and
+``make sim-scan-bad`` fails on a copy with chain 3 one flop short.
+
+Checks
+------
+
+``HANDOFF_BUILD`` names the build folder (``build/bsync`` by default), ``HANDOFF_VIEWS`` its views
+(``HANDOFF_BUILD/handoff``) and ``HANDOFF_WORK`` the folder of the results
+(``build/handoff_checks``). ``make handoff-views`` writes the views of another build into
+``HANDOFF_WORK/views`` with ``flow/views.tcl`` (``VIEW_BUILD``, ``VIEW_HANDOFF``) and links its
+GDS, netlist and scan order there. ``make final-checks`` runs every check and its bad input.
+
+==================  ===================================================  ========================================
+target              proves                                               bad input (target)
+==================  ===================================================  ========================================
+``eq-final``        the routed netlist, without fill, tap, decap and     ``hresp``'s buffer made an inverter; the
+                    diode cells and with the scan outputs as plain       checker must answer not equivalent at
+                    wires, is equivalent to the RTL with ``scan_en`` 0;  ``hresp`` (``eq-final-bad``)
+                    only exit 0 passes
+``gate-sim``        the bench's workload, ahb and core_reset runs pass   the same netlist copy; the ahb run must
+                    on the routed netlist and print the same FIGURE      end ``BENCH FAIL`` (``gate-sim-bad``)
+                    lines as on the RTL
+``handoff-check``   every view present; LEF pins are the netlist's       a LEF copy with ``hresp`` renamed; it
+                    ports and the GDS labels, on their pin shapes;       must add exactly the two pin failures
+                    obstructions cover met1 to met4; the power pins are  (``handoff-check-bad``)
+                    the met5 straps of the DEF; each Liberty has every
+                    port, supply pins, arcs on every port that func
+                    does not hold and that something loads, its clock
+                    tree paths equal to the session's insertion (to
+                    1 ps) and to the figures report (to 0.15 ns, which
+                    covers the input driving cell there); ff
+                    clock-to-output below 0.75 of ss with tt between;
+                    each SDF parses whole, names its corner's voltage
+                    and temperature, matches the netlist's instances
+                    and orders ss, tt and ff; SPEF headers; scan order
+==================  ===================================================  ========================================
+
+The equivalence check runs with ``control_rule`` off, since the block has several clocks, so
+glitches on clocks and resets are left to the timing and crossing checks. The gate-level runs use
+the kit's functional cell models without delays, the testbench's register models with
+nonblocking updates (so that a flop on a short clock branch cannot pass its new value on within
+the same edge) and the kit's SRAM models made quiet, as in the scan simulation. Every register
+and memory of ``bsync`` starts from a random two-state value (``GATE_SEED``, 1 by default). The
+ahb and core_reset runs print only ``FIGURE cycles``, so for them the bench's own judgement of
+every response and beat carries the comparison. The SDF is not annotated in these runs.
+
+Results on the reference layout, from ``make -k final-checks THREADS=4`` at commit ``cf4de30``
+with ``HANDOFF_BUILD`` set to the layout's folder and ``HANDOFF_VIEWS`` to the views that
+``handoff-views`` wrote from it (7 minutes in all):
+
+==========================  ===================================================================
+target                      result
+==========================  ===================================================================
+``eq-final``                equivalent, exit 0, 75 s on 4 threads (8 SRAMs compared at their
+                            pins)
+``eq-final-bad``            not equivalent, exit 1, difference found at ``hresp``
+``gate-sim``                all six runs ``BENCH PASS``; FIGURE lines alike (workload 6 lines:
+                            2.000 samples per cycle, latency 14, spread 0; ahb and core_reset
+                            1 line each); also alike with ``GATE_SEED=2``
+``gate-sim-bad``            ``BENCH FAIL``, first error ``hreadyout 1 hresp 1 while hresetn
+                            is low``
+``handoff-check``           3 failures: no arc on ``east_clk`` in each Liberty; every other
+                            check passes
+``handoff-check-bad``       the two LEF pin failures added, nothing else changed
+==========================  ===================================================================
+
+The views of the reference layout's own hand-off folder predate the SDF and the insertion in the
+view logs, and ``handoff-check`` on that folder fails on both as well.
+
+Open items
+----------
+
+=======================================  ===================================================
+item                                     figure
+=======================================  ===================================================
+clk_core insertion at ss                 5.49 ns against 3.5 ns; six tree attempts, limited
+                                         by 64 gated sequence-table branches over about
+                                         900 by 500 um
+clk_half insertion at ss, from the       5.21 ns against 4.0 ns
+clk_core port
+DRC                                      3 npc.2 markers where an ``o21ai`` abuts an
+                                         ``and2_0`` in the band (one at 2234.76, 787.68 um)
+sign-off record                          the recorded figures are from the run before the
+                                         flow fixes
+no timing arc to ``east_clk``            the chip must set the latency of the first clock
+                                         table; ``handoff-check`` fails on it
+=======================================  ===================================================
