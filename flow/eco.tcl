@@ -113,20 +113,20 @@ if {$mode eq "func"} {
     }
 }
 set changed {}
+set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
         lappend changed $inst
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
+        lappend locked $inst
     }
 }
 puts "eco: [llength $changed] new or resized cells"
 set_placement_padding -masters $npc_edge_masters -left 1 -right 1
 detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
-}
+foreach inst $locked { $inst setPlacementStatus PLACED }
 
 # wires of every net whose pins changed are routed again
 foreach inst $changed {

@@ -12,9 +12,13 @@ read_sdc constraints/bsync_shift.sdc
 set_propagated_clock [all_clocks]
 
 set before {}
+set locked {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
-    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
 }
 repair_timing -hold -hold_margin 0.1 -max_buffer_percent 8
 
@@ -32,9 +36,8 @@ puts "shift_hold: $added hold cells"
 
 set_placement_padding -masters $npc_edge_masters -left 1 -right 1
 detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
-}
+# only the cells locked above are freed again, so that the taps stay where they stand
+foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
 estimate_parasitics -placement
