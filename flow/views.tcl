@@ -40,3 +40,37 @@ unset_timing_derate
 puts "clock insertion $corner"
 report_clock_latency -clock {clk_core hclk} -digits 4
 puts "east_clk leaves at [format %.4f [get_property [get_ports east_clk] arrival_max_rise]] ns"
+
+# east_clk arc
+# The timing model gives the forwarded clock no arc, so one from the rising edge of clk_core is
+# added to the view, with this corner's arrival and slew at the port. Both edges of east_clk follow
+# a rising edge of clk_core through the divider, so that the chip can time the east interface.
+set port [get_ports east_clk]
+set values {}
+foreach kind {arrival_max_rise arrival_max_fall slew_max_rise slew_max_fall} {
+    lappend values [format %.4f [get_property $port $kind]]
+}
+lassign $values rise fall rise_slew fall_slew
+# the falling edge comes a clk_core period after the rising one, each from its own clk_core edge
+set period [get_property [get_clocks clk_core] period]
+set fall [format %.4f [expr {$fall - $period * floor($fall / $period)}]]
+set arc [join [list \
+    "      timing () \{" \
+    "        related_pin : \"clk_core\";" \
+    "        timing_type : rising_edge;" \
+    "        timing_sense : non_unate;" \
+    "        cell_rise (scalar) \{ values (\"$rise\"); \}" \
+    "        rise_transition (scalar) \{ values (\"$rise_slew\"); \}" \
+    "        cell_fall (scalar) \{ values (\"$fall\"); \}" \
+    "        fall_transition (scalar) \{ values (\"$fall_slew\"); \}" \
+    "      \}"] \n]
+set file [open $handoff/bsync_$corner.lib]
+set text [read $file]
+close $file
+set start [string first "pin(\"east_clk\") \{" $text]
+set end [string first "\n    \}\n" $text $start]
+if {$start < 0 || $end < 0} { error "views: no east_clk pin in $handoff/bsync_$corner.lib" }
+set file [open $handoff/bsync_$corner.lib w]
+puts -nonewline $file "[string range $text 0 $end]$arc[string range $text $end end]"
+close $file
+puts "east_clk arc: rise $rise ns, fall $fall ns, slews $rise_slew and $fall_slew ns"
