@@ -132,4 +132,5 @@ include flow/backend.mk
 # the whole sign-off: the command on the final layout, then the project's own checks
 signoff: final
 	signoff run signoff/bsync.toml --out build/signoff/bsync; status=$$?; \
-	    $(MAKE) reports sim-xcheck sim-reset-bad sim-fifo sim-fifo-bad sim-scan sim-scan-bad || status=1; exit $$status
+	    $(MAKE) reports reports-bad risk-paths final-checks sim-xcheck sim-reset-bad sim-fifo sim-fifo-bad \
+	    sim-scan sim-scan-bad || status=1; exit $$status

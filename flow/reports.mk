@@ -1,4 +1,4 @@
-.PHONY: reports reports-bad
+.PHONY: reports reports-bad risk-paths
 
 # the layout the reports read; DUMP_DB and REPORTS on the command line point them at another folder
 DUMP_DB ?= $(BUILD)/6_final.odb
@@ -62,3 +62,15 @@ reports-bad: $(FIGURES) $(REPORT_SCRIPTS) tests/cases/figures_faults.py | $(REPO
 	$(call bad_input,gray_out_of_order,-eq 1,$(GRAY_REPORT) $(call FAULTY,gray_out_of_order),FAIL u_cmd_fifo.write_pointer_gray bits land)
 	$(call bad_input,dump_no_list,-ne 0,$(call LAYOUT_WITH,DUMP_DB=$(DUMP_DB) DUMP_MODE=func DUMP_CORNER=ff_n40C_1v95 \
 	    DUMP_OUT=$(BAD)/dump_no_list.out DUMP_HOLD_CELLS=$(BAD)/no_such_list.txt,$(BAD)/dump_no_list.log,flow/dump_figures.tcl),no hold-cell list,$(BAD)/dump_no_list.log)
+
+# worst paths of the known risks (doc/closure.rst), each mode and corner in its own session
+RISK_PATHS := $(foreach mode,$(MODES),$(foreach corner,$(REPORT_CORNERS),$(REPORTS)/paths_$(mode)_$(corner).txt))
+
+$(REPORTS)/paths_%.txt: $(DUMP_DB) flow/closure_paths.tcl flow/one_corner.tcl $(CONSTRAINTS) | $(REPORTS)
+	$(call LAYOUT_WITH,PATHS_DB=$(DUMP_DB) PATHS_MODE=$(word 1,$(subst _, ,$*)) \
+	    PATHS_CORNER=$(subst $(word 1,$(subst _, ,$*))_,,$*) PATHS_OUT=$@.new,$(REPORTS)/paths_$*.log,flow/closure_paths.tcl)
+	grep -qx end $@.new
+	mv $@.new $@
+
+risk-paths: $(RISK_PATHS)
+	cat $(RISK_PATHS)
