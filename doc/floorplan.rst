@@ -4,35 +4,37 @@ Floorplan and power grid
 The block is a rectangle of 1.6:1 with its long side west to east, following the data from the
 range decimator on the west edge to the formatter on the east edge. The eight SRAMs stand in two
 rows along the north and south core edges, and the logic fills the central band between them in
-data order. ``flow/floorplan.tcl`` derives every size below from the netlist at run time and finds
-the macros and ports by name, so the figures in this page follow the netlist.
+data order. ``flow/floorplan.tcl`` finds the macros and ports by name. The outline was fixed at
+RTL freeze and is a constant of the script.
 
 Outline
 -------
 
-The core is sized so that the standard-cell area of the scan-inserted netlist plus the SRAM area
-fills 46% of it. The figures below are those of ``SEQ_DEPTH`` = 64. The cell area counts each flop at the size of its scan twin, since the flops are
-swapped after the floorplan.
+The core was sized at RTL freeze so that the standard-cell area of the scan-inserted netlist of
+``SEQ_DEPTH`` = 64 plus the SRAM area fills 46% of it, with each flop counted at the size of its
+scan twin, since the flops are swapped after the floorplan. The floorplan stage reports the
+utilization that the netlist gives in this outline and fails outside 45 to 47%. The figures are
+those of the floorplan stage at commit ``0f50d61`` (runs/backend-closure.rst).
 
 ===========================================  ==================
 Item                                         Value
 ===========================================  ==================
-Standard cells after scan insertion          0.445 mm2
+Standard cells after scan insertion          0.446 mm2
 SRAMs (6 x 683.10 x 416.54 + 2 x 479.78 x
 397.50 um)                                   2.089 mm2
-Core area at 46%                             5.509 mm2
-Core (width x height)                        2973.90 x 1852.32 um
+Core (6466 sites x 681 rows)                 2974.36 x 1852.32 um
+Core area                                    5.510 mm2
+Utilization                                  46.0%
 Aspect ratio                                 1.606
-Rows (2.72 um)                               681
 Margin, core to die: west and east           18.86 um
 Margin, core to die: south                   19.04 um (7 rows)
 Margin, core to die: north                   19.00 um
-Die                                          3011.62 x 1890.36 um
+Die                                          3012.08 x 1890.36 um (5.694 mm2)
 Central band (core height less two SRAMs)    1019.24 um
 ===========================================  ==================
 
-The width is the core area divided by the height and rounded to the 0.46 um site, so the aspect
-ratio lands within 0.5% of 1.6. The margins outside the core carry the wires to the port 1 pins
+The width is a whole number of 0.46 um sites, so the aspect ratio lands within 0.5% of 1.6. The
+margins outside the core carry the wires to the port 1 pins
 (``clk1``, ``addr1``, ``csb1``) on the far edges of the SRAMs, which face the die edge.
 
 SRAM rows
@@ -54,15 +56,17 @@ South  ``u_start_rate_a``, ``u_curv_a``, scan and clock gap, ``u_curv_b``,
 
 The two short run tables go north together, so that every top edge sits near 0.8 um above a
 multiple of 6.9 um, the offset at which columns of these SRAMs routed (0.66 um from it in the
-north row and 0.08 um in the south row). The north edges share the core's top
-edge, which is chosen among the row counts near the target, and the south edges follow from the
-bottom margin. When the core is too narrow for four tall SRAMs in the south row with a 60 um pin
-gap, each row takes one run table instead, and the short one in the south row then misses the
-offset by 1.7 um.
+north row and 0.08 um in the south row). The north edges share the core's top edge, and the
+bottom margin of seven rows sets the south edges.
+
+The western SRAMs were once mirrored, so that their port 0 clock pins faced the middle
+(runs/clock_attempts.rst). Their port 1 address pins then faced the die's west corners, where no
+row can take a tie cell or a diode, and four of those nets broke the antenna rule, so every SRAM
+keeps the orientation of its row.
 
 Each row leaves 20 um between the west SRAM and the core edge, 36.10 um between the east SRAM and
 the core edge, and 60 um between neighbours. The rest of the row is the gap in the middle:
-472.04 um in the north row for the AHB pins and logic, and 65.40 um in the south row for the scan
+472.50 um in the north row for the AHB pins and logic, and 65.86 um in the south row for the scan
 ports and the clocks. Rows of cells stop 20 um short of the west and east sides of each SRAM, where
 the address and port 1 pins are, and 10 um short of the band side, where the data pins are. Soft
 placement blockages cover the 60 um channels between neighbours, so that only repair buffers can
