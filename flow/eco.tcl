@@ -36,10 +36,11 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # clock balance on extracted wires
-# The tree builder leaves some SRAM clock pins and the whole clk_half tree early against the
-# latest clk_core registers. Each SRAM clock pin that leads them by over 0.45 ns gets a clkbuf_2
-# beside it, and the clk_half root gets clkbuf_2 cells until its leaves lie within 0.15 ns of the
-# mean clk_core crossing register, so that neither skew passes its 0.6 ns target.
+# The tree builder leaves some SRAM clock pins, some leaf buffers and the whole clk_half tree
+# early against the latest clk_core registers. Clock pins that lead them by over 0.40 ns get a
+# buffer ahead, the whole leaf where all its loads are early, and the clk_half root gets clkbuf_2
+# cells until its leaves lie within 0.15 ns of the mean clk_core crossing register, so that no
+# skew passes its 0.6 ns target.
 if {$mode eq "func"} {
     set_case_analysis 0 [get_ports test_mode]
     set core_root [[[$block findInst u_clk_mux_core.u_cell] findITerm X] getNet]
@@ -49,17 +50,50 @@ if {$mode eq "func"} {
     foreach pin [tree_sinks $core_root] {
         if {[[[$block findInst [file dirname $pin]] getMaster] isBlock]} { lappend macro_pins $pin } else { lappend core_registers $pin }
     }
-    set latest [max_arrival $core_registers]
+    # three passes, each on the arrivals that the cells of the last one give
     set delayed 0
-    foreach pin $macro_pins {
-        if {[get_property [get_pins $pin] arrival_max_rise] >= $latest - 0.45} continue
-        set iterm [[$block findInst [file dirname $pin]] findITerm [file tail $pin]]
-        set box [$iterm getBBox]
-        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins [get_pins $pin] \
-            -location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]] \
-            -buffer_name sram_clock_delay -net_name sram_clock_delay
-        incr delayed
+    for {set pass 0} {$pass < 3} {incr pass} {
+        set latest [max_arrival $core_registers]
+        set early_pins {}
+        foreach pin [concat $core_registers $macro_pins] {
+            if {[get_property [get_pins $pin] arrival_max_rise] < $latest - 0.40} { lappend early_pins $pin }
+        }
+        if {![llength $early_pins]} break
+        set groups {}
+        foreach pin $early_pins {
+            set driver [driver_of [[[$block findInst [file dirname $pin]] findITerm [file tail $pin]] getNet]]
+            dict lappend groups [[$driver getInst] getName] $pin
+        }
+        dict for {driver pins} $groups {
+            set inst [$block findInst $driver]
+            set loads -1
+            if {[string match *clkbuf* [[$inst getMaster] getName]]} {
+                set loads 0
+                foreach iterm [[[$inst findITerm X] getNet] getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+            }
+            if {$loads == [llength $pins]} {
+                # every load of the leaf is early: the leaf itself waits
+                lassign [$inst getLocation] x y
+                insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -load_pins [get_pins $driver/A] \
+                    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0 + 2.72}]] \
+                    -buffer_name clock_delay -net_name clock_delay
+            } else {
+                set sum_x 0.0
+                set sum_y 0.0
+                foreach pin $pins {
+                    set box [[[$block findInst [file dirname $pin]] findITerm [file tail $pin]] getBBox]
+                    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2000.0}]
+                    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2000.0}]
+                }
+                insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins [get_pins $pins] \
+                    -location [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]] \
+                    -buffer_name clock_delay -net_name clock_delay
+            }
+            incr delayed
+        }
+        puts [format "eco: pass %d, %d clock pins over 0.40 ns ahead of the latest at %.3f ns" $pass [llength $early_pins] $latest]
     }
+
     set crossing_core [crossing_registers]
     set half_sinks [tree_sinks $half_root]
     set mux [$block findInst u_clk_mux_half.u_cell]
@@ -71,7 +105,7 @@ if {$mode eq "func"} {
             -location [list [expr {$x / 1000.0 - 6}] [expr {$y / 1000.0}]] \
             -buffer_name half_delay_$count -net_name half_delay_$count
     }
-    puts [format "eco: %d SRAM clock pins delayed, clk_half %.3f ns behind its crossing registers after %d cells" \
+    puts [format "eco: %d clock delay cells, clk_half %.3f ns behind its crossing registers after %d cells" \
         $delayed $gap $count]
     unset_case_analysis [get_ports test_mode]
 }
