@@ -129,8 +129,9 @@ clean:
 # clock trees, routing, ECO, final views and reports
 include flow/backend.mk
 
-# the whole sign-off: the command on the final layout, then the project's own checks
+# the whole sign-off: the command on the final layout, then the project's own checks, each run
+# whatever the others give
 signoff: final
 	signoff run signoff/bsync.toml --out build/signoff/bsync; status=$$?; \
-	    $(MAKE) reports reports-bad risk-paths final-checks sim-xcheck sim-reset-bad sim-fifo sim-fifo-bad \
+	    $(MAKE) -k reports reports-bad risk-paths final-checks sim-xcheck sim-reset-bad sim-fifo sim-fifo-bad \
 	    sim-scan sim-scan-bad || status=1; exit $$status
