@@ -124,6 +124,22 @@ foreach inst [$block getInsts] {
     if {![dict exists $before_hold [$inst getName]]} { lappend new_hold [$inst getName] }
 }
 
+# A hold cell on a port's own net goes beside the pin, so that the wire from the pin stays short,
+# since sign-off's antenna check counts no diode at a pin of the block.
+set core [$block getCoreArea]
+foreach name $new_hold {
+    set inst [$block findInst $name]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set bterms [[$iterm getNet] getBTerms]
+        if {![llength $bterms]} continue
+        set box [[lindex $bterms 0] getBBox]
+        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + 5000), [$core xMax] - 5000)}]
+        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 5000), [$core yMax] - 5000)}]
+        $inst setLocation $x $y
+    }
+}
+
 # SRAM inputs
 # The delay cells of the macro-pin hold repair drive the last wire into the SRAMs with edges of
 # up to 1.6 ns at ss, so a buffer beside each pin whose edge is slower than 0.5 ns takes that
