@@ -46,9 +46,10 @@ architecture, and S1 and S2 from a second reading of the plan.
      - medium
      - Pointer bits bounded by ``set_max_delay -ignore_clock_latency`` of 6 ns;
        FIFO words at 12 ns.
-     - Sign-off's slack check times every 6 ns pointer bound at each corner
-       in both whole runs (runs/signoff_full_2.rst); a report that lists each
-       pointer bit with its launch latency is not yet written.
+     - Sign-off's slack check times every 6 ns pointer bound at each corner;
+       ``make reports`` lists each of the 12 pointer bits with its launch
+       latency, path delay and slack at ss and ff, and fails on a missing bit
+       (``scripts/gray_report.py``, doc/reports.rst; runs/backend-closure.rst).
    * - R4
      - The other domain's reset clearing a FIFO side asynchronously under a
        running clock can return a wrong word or leave a register metastable.

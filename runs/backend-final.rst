@@ -60,7 +60,9 @@ Clock figures are late arrivals with the 5% derate, extracted wires and one corn
 (``scripts/clock_report.py``). The constraints set no clock-path slew limit, so that check of
 the script does not apply; sign-off's 150 ps at the typical corner passed. Sign-off's worst hold,
 0.039 ns on a shift port path from ``west_data_v[8]`` into ``u_rot_v``, is lower than the
-project's, whose extraction differs. Paths into the SRAMs rest on their typical-only views and are
+project's because the port buffers of that layout had bracketed names, so their nets got no
+parasitics in the sign-off's SPEF, and the project's figure was its worst scan-shift path, on
+another path (doc/reports.rst, "Differences from the sign-off"). Paths into the SRAMs rest on their typical-only views and are
 estimates. The final layout has 50,315 cells besides fill and taps, 579,221 um2 of them.
 
 Checks of the report scripts
