@@ -120,3 +120,102 @@ together costs more routing than the band has in its present placement, so the n
 keep the bit-sliced placement of the table and give each entry's gate copies per cluster of its
 registers (the builder's ``-clone_clock_gates``, which the equivalence check must prove), together
 with a trunk that the builder does not rebuild below its taps.
+
+The 20 latest sinks
+-------------------
+
+Arrival at ss with the derates on placed wires (ns), pin and location (um), from the scratch run
+of each attempt.
+
+Flow at commit 814cbd7::
+
+    4.866  u_start_rate_a.u_macro/clk0                          (38.9, 19.0)
+    4.865  u_start_phase_a.u_macro/clk0                         (38.9, 1454.8)
+    4.855  u_seq_table.entries[28].fields[113]$_DFF_P_/CLK  (1416.8, 886.7)
+    4.854  u_seq_table.entries[28].fields[62]$_DFF_P_/CLK   (1487.2, 881.3)
+    4.854  u_seq_table.entries[28].fields[82]$_DFF_P_/CLK   (1503.7, 884.0)
+    4.854  u_seq_table.entries[28].fields[89]$_DFF_P_/CLK   (1576.9, 881.3)
+    4.854  u_seq_table.entries[28].fields[55]$_DFF_P_/CLK   (1557.1, 878.6)
+    4.854  u_seq_table.entries[28].fields[86]$_DFF_P_/CLK   (1543.3, 881.3)
+    4.850  u_seq_table.entries[28].fields[74]$_DFF_P_/CLK   (1974.8, 1041.8)
+    4.849  u_seq_table.entries[28].fields[78]$_DFF_P_/CLK   (1967.9, 1009.1)
+    4.849  u_seq_table.entries[28].fields[108]$_DFF_P_/CLK  (1949.0, 900.3)
+    4.849  u_seq_table.entries[28].fields[22]$_DFF_P_/CLK   (1965.1, 916.6)
+    4.849  u_seq_table.entries[28].fields[106]$_DFF_P_/CLK  (1972.5, 992.8)
+    4.848  u_seq_table.entries[28].fields[111]$_DFF_P_/CLK  (1965.1, 949.3)
+    4.848  u_seq_table.entries[28].fields[104]$_DFF_P_/CLK  (1963.3, 957.4)
+    4.847  u_seq_table.entries[28].fields[112]$_DFF_P_/CLK  (1730.5, 881.3)
+    4.847  u_seq_table.entries[28].fields[87]$_DFF_P_/CLK   (1709.4, 881.3)
+    4.847  u_seq_table.entries[28].fields[5]$_DFF_P_/CLK    (1593.0, 878.6)
+    4.847  u_seq_table.entries[28].fields[50]$_DFF_P_/CLK   (1623.8, 878.6)
+    4.846  u_seq_table.entries[28].fields[25]$_DFF_P_/CLK   (1676.7, 884.0)
+
+Attempt 1, placement by clock gate::
+
+    4.159  u_rot_v.in_phase_e8[10]$_DFF_P_/CLK                (1796.8, 897.6)
+    4.159  u_rot_v.in_phase_e8[1]$_DFF_P_/CLK                 (1806.9, 894.9)
+    4.159  u_rot_v.in_phase_e8[8]$_DFF_P_/CLK                 (1806.0, 900.3)
+    4.159  u_rot_v.out_e9[6]$_DFF_P_/CLK                      (1828.5, 979.2)
+    4.159  u_rot_v.sample_delay[7][11]$_DFF_P_/CLK          (1830.3, 973.8)
+    4.159  u_rot_v.out_e11[13]$_DFF_P_/CLK                    (1833.6, 971.0)
+    4.159  u_rot_v.quadrature_e8[10]$_DFF_P_/CLK              (1821.1, 903.0)
+    4.159  u_rot_v.out_e10[13]$_DFF_P_/CLK                    (1826.2, 968.3)
+    4.159  u_rot_v.out_e9[10]$_DFF_P_/CLK                     (1813.8, 965.6)
+    4.159  u_rot_v.in_phase_e8[17]$_DFF_P_/CLK                (1811.5, 905.8)
+    4.159  u_rot_v.out_e10[12]$_DFF_P_/CLK                    (1807.3, 949.3)
+    4.159  u_rot_v.out_e11[12]$_DFF_P_/CLK                    (1813.3, 946.6)
+    4.159  u_rot_v.out_e9[12]$_DFF_P_/CLK                     (1808.7, 943.8)
+    4.159  u_rot_v.out_e9[13]$_DFF_P_/CLK                     (1823.9, 962.9)
+    4.159  u_rot_v.in_phase_e8[7]$_DFF_P_/CLK                 (1806.0, 911.2)
+    4.159  u_rot_v.out_e11[9]$_DFF_P_/CLK                     (1815.6, 957.4)
+    4.159  u_rot_v.out_e9[9]$_DFF_P_/CLK                      (1807.8, 954.7)
+    4.159  u_rot_v.sample_delay[7][29]$_DFF_P_/CLK          (1832.6, 960.2)
+    4.159  u_rot_v.quadrature_e8[17]$_DFF_P_/CLK              (1815.6, 911.2)
+    4.158  u_rot_v.quadrature_e8[3]$_DFF_P_/CLK               (1830.8, 952.0)
+
+Attempt 2, designed trunk, on the flow's placement::
+
+    6.908  u_seq_table.entries[56].fields[29]$_DFF_P_/CLK   (1078.7, 1360.0)
+    6.908  u_seq_table.entries[56].fields[69]$_DFF_P_/CLK   (1068.1, 1360.0)
+    6.908  u_seq_table.entries[56].fields[43]$_DFF_P_/CLK   (1055.7, 1351.8)
+    6.908  u_seq_table.entries[56].fields[47]$_DFF_P_/CLK   (1045.1, 1349.1)
+    6.907  u_seq_table.entries[56].fields[11]$_DFF_P_/CLK   (1054.8, 1180.5)
+    6.907  u_seq_table.entries[56].fields[28]$_DFF_P_/CLK   (1050.6, 1207.7)
+    6.907  u_seq_table.entries[56].fields[34]$_DFF_P_/CLK   (1049.7, 1229.4)
+    6.906  u_seq_table.entries[56].fields[4]$_DFF_P_/CLK    (1394.3, 1357.3)
+    6.906  u_seq_table.entries[56].fields[30]$_DFF_P_/CLK   (1374.0, 1357.3)
+    6.906  u_seq_table.entries[56].fields[44]$_DFF_P_/CLK   (1353.8, 1354.6)
+    6.906  u_seq_table.entries[56].fields[45]$_DFF_P_/CLK   (1334.5, 1357.3)
+    6.906  u_seq_table.entries[56].fields[77]$_DFF_P_/CLK   (1314.7, 1357.3)
+    6.906  u_seq_table.entries[56].fields[101]$_DFF_P_/CLK  (1250.7, 1360.0)
+    6.906  u_seq_table.entries[56].fields[93]$_DFF_P_/CLK   (1271.0, 1360.0)
+    6.906  u_seq_table.entries[56].fields[91]$_DFF_P_/CLK   (1290.8, 1360.0)
+    6.906  u_seq_table.entries[56].fields[64]$_DFF_P_/CLK   (1912.2, 971.0)
+    6.905  u_seq_table.entries[56].fields[24]$_DFF_P_/CLK   (1055.7, 1166.9)
+    6.905  u_seq_table.entries[56].fields[109]$_DFF_P_/CLK  (1215.8, 1354.6)
+    6.905  u_seq_table.entries[56].fields[103]$_DFF_P_/CLK  (1055.7, 1156.0)
+    6.905  u_seq_table.entries[56].fields[38]$_DFF_P_/CLK   (1230.5, 1362.7)
+
+Attempt 3, mirrored western SRAMs::
+
+    4.691  u_seq_table.entries[59].fields[62]$_DFF_P_/CLK   (1127.0, 981.9)
+    4.691  u_seq_table.entries[59].fields[4]$_DFF_P_/CLK    (1073.6, 973.8)
+    4.690  u_seq_table.entries[59].fields[30]$_DFF_P_/CLK   (1075.9, 952.0)
+    4.690  u_seq_table.entries[59].fields[34]$_DFF_P_/CLK   (1217.6, 641.9)
+    4.690  u_seq_table.entries[59].fields[11]$_DFF_P_/CLK   (1204.3, 633.8)
+    4.690  u_seq_table.entries[59].fields[44]$_DFF_P_/CLK   (1070.9, 903.0)
+    4.690  u_seq_table.entries[59].fields[28]$_DFF_P_/CLK   (1265.0, 606.6)
+    4.690  u_seq_table.entries[59].fields[77]$_DFF_P_/CLK   (1072.3, 913.9)
+    4.690  u_seq_table.entries[59].fields[47]$_DFF_P_/CLK   (1206.6, 622.9)
+    4.690  u_seq_table.entries[59].fields[31]$_DFF_P_/CLK   (1252.1, 612.0)
+    4.690  u_seq_table.entries[59].fields[41]$_DFF_P_/CLK   (1222.7, 612.0)
+    4.689  u_seq_table.entries[59].fields[67]$_DFF_P_/CLK   (1074.1, 930.2)
+    4.689  u_seq_table.entries[52].fields[55]$_DFF_P_/CLK   (1397.9, 1090.7)
+    4.689  u_seq_table.entries[52].fields[7]$_DFF_P_/CLK    (1407.1, 1071.7)
+    4.689  u_seq_table.entries[52].fields[86]$_DFF_P_/CLK   (1404.8, 1044.5)
+    4.689  u_seq_table.entries[52].fields[85]$_DFF_P_/CLK   (1385.5, 971.0)
+    4.689  u_seq_table.entries[52].fields[60]$_DFF_P_/CLK   (1390.6, 976.5)
+    4.688  u_seq_table.entries[52].fields[8]$_DFF_P_/CLK    (1390.6, 992.8)
+    4.688  u_seq_table.entries[52].fields[113]$_DFF_P_/CLK  (1395.2, 1009.1)
+    4.687  u_seq_table.entries[25].fields[16]$_DFF_P_/CLK   (1029.9, 1017.3)
+
