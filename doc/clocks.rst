@@ -25,6 +25,10 @@ that arrive last, the stage delays that the slow corner's Liberty gives for the 
 least insertion that the distance from the port to each sink allows (the floor), and where the
 present trees spend their time against that floor.
 
+The "present layout" of this page is the one before the three structural attempts of
+runs/clock_attempts.rst. The final layout reaches 5.077 ns for clk_core and 4.947 ns for clk_half
+without the derate (runs/backend-closure.rst), so both targets stay open.
+
 Figures
 -------
 
