@@ -6,9 +6,8 @@ pins and two supplies. ``make final`` writes its views into ``build/bsync/handof
 final layout. Each timing corner is written in a layout-tool session of its own, with its own
 extraction, so that no view carries another corner's delays.
 
-Figures on this page come from the reference layout, the one whose results the README gives
-under commit ``0eb1baa``, with its views written again by ``make handoff-views`` at commit
-``cf4de30``. They will be refreshed from the final run.
+Figures on this page come from the final layout, built by ``make final`` in a clean checkout of
+commit ``e928fd8``, and from the reports and checks run on that build (runs/backend-closure.rst).
 
 Views
 -----
@@ -23,7 +22,8 @@ file                     contents and how it is made                         che
                          (``write_abstract_lef -bloat_occupied_layers``,
                          typical session)
 ``bsync_<corner>.lib``   timing model of the corner                          ``handoff-check``
-                         (``write_timing_model``), no input driving cell
+                         (``write_timing_model``), no input driving cell,
+                         with the ``east_clk`` arc added
 ``bsync_<corner>.sdf``   delays of every cell and net of ``bsync.v`` for     ``handoff-check``
                          gate-level simulation, every arc with a value
                          (``write_sdf -compute_unused_arcs``)
@@ -34,7 +34,7 @@ file                     contents and how it is made                         che
 ``bsync_shift.sdc``      driving cells)
 ``scan_chains.txt``      scan order, one line per chain                      ``handoff-check``
 ``views_<corner>.log``   session log with the clock insertion without        read by ``handoff-check``
-                         derates and the arrival of ``east_clk``
+                         derates and the ``east_clk`` arrival and arc
 =======================  ==================================================  =====================================
 
 ================  ===========  =======  ==================================
@@ -50,7 +50,7 @@ timing model carries the clock tree without the on-chip-variation derates of the
 (5% on cells and nets), so the chip applies its own. The model writer leaves out path exceptions
 with ``-through`` or ``-to``, so it times the ports behind them as ordinary synchronous ones: the
 setup and hold of ``core_rst_n`` below stand for a synchronizer input whose hold the constraints
-cut. In the SDF 6,165 IOPATH rows of non-unate cells (such as ``xor2``)
+cut. In the SDF 6,128 IOPATH rows of non-unate cells (such as ``xor2``)
 repeat the pins of an arc of the other sense, and a simulator may take only the later row.
 
 Ports
@@ -88,8 +88,8 @@ supply wires meet the straps at the die edges.
 
 The drop analysis of the grid (Floorplan and power grid, section Power grid) takes 190 mW for the
 cells at the typical corner and 5 mW for each of the eight SRAMs, about 127 mA per net. A chip
-that runs the SRAMs harder than 5 mW each must repeat it. Sign-off measured a static drop of
-0.42% (7.5 mV, limit 3%) and 113.8 mW in the workload run on this layout.
+that runs the SRAMs harder than 5 mW each must repeat it. Sign-off of the final layout measured
+a static drop of 0.42% (7.5 mV on vccd1, limit 3%) and 114.4 mW in the workload run.
 
 Clocks
 ------
@@ -107,16 +107,16 @@ scan_clk    50.0 ns   port, drives all three trees in shift mode only (``test_mo
 
 The chip balances its clock pins to the insertion below. The first table gives what the timing
 model carries: rise edges, without derates, from a clock edge at the pin with no transition.
-The minimum of clk_core is the divider's early tap and that of hclk the lockup latch of chain 0.
+The minimum of clk_core is the divider register (``u_clk_div.divided$_DFF_P_``) at every corner.
 ``east_clk`` is the arrival at the east port after the clk_core edge.
 
 ================  ===========  ============  ===========  ============  ===========
 corner            clk_core     clk_core      hclk         hclk          east_clk
                   min (ns)     max (ns)      min (ns)     max (ns)      (ns)
 ================  ===========  ============  ===========  ============  ===========
-``ss_100C_1v60``  1.569        5.146         2.264        2.308         5.587
-``tt_025C_1v80``  0.826        2.772         1.219        1.251         2.943
-``ff_n40C_1v95``  0.540        1.819         0.803        0.835         1.906
+``ss_100C_1v60``  2.411        4.996         2.330        2.387         5.534
+``tt_025C_1v80``  1.320        2.711         1.257        1.289         2.984
+``ff_n40C_1v95``  0.871        1.786         0.833        0.849         1.964
 ================  ===========  ============  ===========  ============  ===========
 
 The second table gives the late arrival at the registers from ``make reports``, with the 5%
@@ -125,14 +125,28 @@ derate and the input driving cell of the constraints (``buf_4``). There is no re
 ================  ==============  ==============  ==============  ==================
 corner            clk_core (ns)   clk_half (ns)   hclk (ns)       scan_clk, shift (ns)
 ================  ==============  ==============  ==============  ==================
-``ss_100C_1v60``  5.192 - 5.491   5.147 - 5.208   2.455 - 2.501   5.263 - 5.574
-``ff_n40C_1v95``  1.829 - 1.940   1.742 - 1.768   0.871 - 0.904   1.853 - 1.974
+``ss_100C_1v60``  4.929 - 5.330   5.069 - 5.195   2.525 - 2.585   5.015 - 5.439
+``ff_n40C_1v95``  1.764 - 1.904   1.795 - 1.838   0.903 - 0.919   1.777 - 1.933
 ================  ==============  ==============  ==============  ==================
 
-The timing model has no arc from clk_core to ``east_clk``, because the model writer does not
-carry a clock generated on an output. The chip must therefore give the generated east_clk at the
-pin the source latency of the first table, or its east interface is timed about 5.6 ns wrong at
-ss. ``handoff-check`` fails on this in every corner.
+The model writer does not carry a clock generated on an output, so ``flow/views.tcl`` adds an arc
+to the ``east_clk`` pin of each Liberty after the model is written. The arc runs from the rising
+edge of clk_core (``rising_edge``, ``non_unate``) and holds the corner's arrival and transition
+at the port, without derates, as the view log prints them. Both edges of ``east_clk`` count from
+the clk_core edge that launches them through the divider, the falling one launched a clk_core
+period after the rising one. A clock that the chip generates on the pin therefore takes its latency
+from the arc, and none has to be set by hand. The values are scalars taken at the 0.020 pF load
+of the constraints, so they follow neither the chip's load on ``east_clk`` nor the transition of
+its clk_core.
+
+================  ===========  ===========  ===============  ===============
+corner            rise (ns)    fall (ns)    rise transition  fall transition
+                                            (ns)             (ns)
+================  ===========  ===========  ===============  ===============
+``ss_100C_1v60``  5.5344       5.7214       0.1252           0.0850
+``tt_025C_1v80``  2.9840       3.0828       0.0760           0.0479
+``ff_n40C_1v95``  1.9643       2.0059       0.0556           0.0350
+================  ===========  ===========  ===============  ===============
 
 Reset sequence
 --------------
@@ -178,17 +192,17 @@ interface, section East port).
 
 The timing model gives the figures below at 0.020 pF and a clock edge of zero transition, from
 the clock edge at the block's pin: the largest setup and hold, and the range of clock to output,
-over each group.
+over each group. The last row subtracts the rise value of the ``east_clk`` arc.
 
 ==========================================  ==================  ================  ================
 figure                                      ss (ns)             tt (ns)           ff (ns)
 ==========================================  ==================  ================  ================
-west setup, hold                            0.335, 3.825        0.027, 2.121      -0.090, 1.425
-``core_rst_n`` setup, hold                  -2.577, 3.915       -1.485, 2.156     -1.016, 1.449
-AHB input setup, hold                       2.205, 0.311        1.185, 0.263      0.840, 0.185
-AHB clock to output                         3.632 - 3.987       1.906 - 2.124     1.247 - 1.394
-east clock to output from clk_core          10.826 - 12.071     5.667 - 6.242     3.679 - 4.059
-east outputs after ``east_clk`` leaves      5.239 - 6.484       2.724 - 3.299     1.773 - 2.153
+west setup, hold                            0.101, 3.635        -0.099, 2.054     -0.144, 1.397
+``core_rst_n`` setup, hold                  -2.317, 3.674       -1.365, 2.023     -0.954, 1.371
+AHB input setup, hold                       1.305, 0.897        0.527, 0.512      0.382, 0.359
+AHB clock to output                         3.922 - 4.762       2.052 - 2.496     1.341 - 1.661
+east clock to output from clk_core          10.856 - 11.938     5.714 - 6.230     3.744 - 4.063
+east outputs after ``east_clk`` leaves      5.321 - 6.403       2.730 - 3.246     1.780 - 2.099
 ==========================================  ==================  ================  ================
 
 Test mode and scan
@@ -221,7 +235,10 @@ chain  members  flops  trees
 =====  =======  =====  ===================================================================
 
 ``make sim-scan`` shifts a pattern through every chain of the final netlist and
-``make sim-scan-bad`` fails on a copy with chain 3 one flop short.
+``make sim-scan-bad`` fails on a copy with chain 3 one flop short. On the final layout every
+chain passed in two-state and four-state simulation, and the short copy failed as intended, its
+pattern leaving chain 3 after 1291 cycles instead of 1292. Both ran in the same call as the
+check results below.
 
 Checks
 ------
@@ -266,44 +283,48 @@ and memory of ``bsync`` starts from a random two-state value (``GATE_SEED``, 1 b
 ahb and core_reset runs print only ``FIGURE cycles``, so for them the bench's own judgement of
 every response and beat carries the comparison. The SDF is not annotated in these runs.
 
-Results on the reference layout, from ``make -k final-checks THREADS=4`` at commit ``cf4de30``
-with ``HANDOFF_BUILD`` set to the layout's folder and ``HANDOFF_VIEWS`` to the views that
-``handoff-views`` wrote from it (7 minutes in all):
+Results on the final layout, from ``make -k sim-scan sim-scan-bad final-checks THREADS=4`` in
+the clean checkout of commit ``e928fd8`` with the default ``HANDOFF_BUILD`` and
+``HANDOFF_VIEWS``, so on the views that ``make final`` wrote into the layout's own hand-off
+folder. The call took about 9 minutes and ended with exit 0. The synthesized reference of
+``eq-final`` was kept from an earlier call in the same checkout, as the RTL had not changed.
 
 ==========================  ===================================================================
 target                      result
 ==========================  ===================================================================
-``eq-final``                equivalent, exit 0, 75 s on 4 threads (8 SRAMs compared at their
+``eq-final``                equivalent, exit 0, 123 s on 4 threads (8 SRAMs compared at their
                             pins)
 ``eq-final-bad``            not equivalent, exit 1, difference found at ``hresp``
-``gate-sim``                all six runs ``BENCH PASS``; FIGURE lines alike (workload 6 lines:
-                            2.000 samples per cycle, latency 14, spread 0; ahb and core_reset
-                            1 line each); also alike with ``GATE_SEED=2``
+``gate-sim``                all six runs ``BENCH PASS``, FIGURE lines alike (workload 6 lines
+                            with 2.000 samples per cycle, latency 14 and spread 0, ahb and
+                            core_reset 1 line each)
 ``gate-sim-bad``            ``BENCH FAIL``, first error ``hreadyout 1 hresp 1 while hresetn
                             is low``
-``handoff-check``           3 failures: no arc on ``east_clk`` in each Liberty; every other
-                            check passes
+``handoff-check``           0 failures, ``east_clk`` included among the ports with arcs in
+                            each Liberty
 ``handoff-check-bad``       the two LEF pin failures added, nothing else changed
 ==========================  ===================================================================
 
-The views of the reference layout's own hand-off folder predate the SDF and the insertion in the
-view logs, and ``handoff-check`` on that folder fails on both as well.
+The gate-level runs were not repeated with ``GATE_SEED=2`` on this layout.
 
 Open items
 ----------
 
+Both open items are insertion targets of the clock report at ss, without derates, and stand in
+signoff/pending. The report drives the clock ports through the input driving cell of the
+constraints, which the timing model leaves out, so its clk_core figure lies above the 4.996 ns of
+the first clock table.
+
 =======================================  ===================================================
 item                                     figure
 =======================================  ===================================================
-clk_core insertion at ss                 5.49 ns against 3.5 ns; six tree attempts, limited
-                                         by 64 gated sequence-table branches over about
-                                         900 by 500 um
-clk_half insertion at ss, from the       5.21 ns against 4.0 ns
-clk_core port
-DRC                                      3 npc.2 markers where an ``o21ai`` abuts an
-                                         ``and2_0`` in the band (one at 2234.76, 787.68 um)
-sign-off record                          the recorded figures are from the run before the
-                                         flow fixes
-no timing arc to ``east_clk``            the chip must set the latency of the first clock
-                                         table; ``handoff-check`` fails on it
+clk_core insertion at ss                 5.077 ns against 3.5 ns. Three structural attempts
+                                         missed it (runs/clock_attempts.rst). The trees take
+                                         seven to ten levels where the distance needs five
+                                         (floor 2.90 ns), and three behind each of the
+                                         spread sequence-table gates.
+clk_half insertion at ss, from the       4.947 ns against 4.0 ns. With the divider beside
+clk_core port                            the gearbox on the east side the floor is 4.42 ns
+                                         (Clocks, section Floor), and the clk_half leaves are
+                                         balanced to the clk_core crossing registers.
 =======================================  ===================================================
