@@ -192,7 +192,8 @@ interface, section East port).
 
 The timing model gives the figures below at 0.020 pF and a clock edge of zero transition, from
 the clock edge at the block's pin: the largest setup and hold, and the range of clock to output,
-over each group. The last row subtracts the rise value of the ``east_clk`` arc.
+over each group, as ``python3 scripts/pin_timing.py build/bsync/handoff`` lists them. The last
+row subtracts the rise value of the ``east_clk`` arc.
 
 ==========================================  ==================  ================  ================
 figure                                      ss (ns)             tt (ns)           ff (ns)
