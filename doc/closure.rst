@@ -3,7 +3,7 @@ Closure of the known risks
 
 Each risk that the requirements name is answered below by a figure of the final layout. The
 figures come from ``make reports risk-paths`` on the layout that ``make final`` builds at commit
-``a8d4117`` (runs/backend-closure.rst): the hold and clock reports of doc/reports.rst, and the worst
+``e928fd8`` (runs/backend-closure.rst): the hold and clock reports of doc/reports.rst, and the worst
 paths of ``flow/closure_paths.tcl``, each mode and corner in a session of its own with extracted
 wires and the constraints' derates. Slacks are in ns. Paths that touch an SRAM rest on its
 typical-only view, derated by 10%, and are estimates.
@@ -21,7 +21,7 @@ direction                       slack ff  path                                  
 ==============================  ========  ==========================================  ===============
 clk_core to clk_half, gearbox   0.472      ``beat_data`` to ``east_data``               1.832, 1.815
 clk_core to clk_half, reset     0.680      ``stopped_clear`` to a reset pin            1.852, 1.818
-clk_half to clk_core, tags      0.533      ``out_line_count`` to ``response_data``      1.838, 1.843
+clk_half to clk_core, tags      0.533      ``out_line_count`` to ``response_data``      1.837, 1.873
 ==============================  ========  ==========================================  ===============
 
 Clock arrivals are at the launching and capturing register, at ff. The skew between the two
@@ -35,7 +35,7 @@ The SRAM pins are driven from registers beside the macros, so their hold paths a
 worst hold slack at ff is 0.208 ns (``u_run_phase.u_macro/din0[10]``), and 11 hold cells (97.6 um2) were
 spent on them. Read data leaves the macro after the falling edge and is registered on the next
 rising edge. Its worst setup slack at ss is 1.152 ns (``u_curv_b.u_macro/dout0[19]`` to ``u_engine.table_read_data[19]``), and the worst setup into
-the macros' inputs is 1.481 ns.
+the macros' inputs is 1.480 ns.
 
 Line-start notice
 -----------------
@@ -51,10 +51,10 @@ ss:
 ============================================  ========
 stage (endpoints)                             slack ss
 ============================================  ========
-scheduler decision (``u_sched``)              1.302
-pin registers (address, chip select)          1.913
+scheduler decision (``u_sched``)              1.300
+pin registers (address, chip select)          1.914
 table read data                               1.152
-first phase (``node_phase``, ``start_node``)  1.646
+first phase (``node_phase``, ``start_node``)  1.645
 slope (``slope``)                             5.212
 ============================================  ========
 
@@ -67,13 +67,15 @@ one tree to another through a lockup latch. Two chains cross trees:
 ===================  =========================  ============  =============
 latch                crossing                   into it, ff   out of it, ff
 ===================  =========================  ============  =============
-``scan_lockup_0_0``  hclk tree to clk_core      1.422         24.998
-``scan_lockup_7_1``  clk_core tree to clk_half  1.075         24.968
+``scan_lockup_0_0``  hclk tree to clk_core      1.421         24.998
+``scan_lockup_7_1``  clk_core tree to clk_half  1.074         24.969
 ===================  =========================  ============  =============
 
 The worst scan-shift hold of all at ff is 0.051 ns, and scan_clk's skew over the three trees is
-0.425 ns at ss. ``make sim-scan`` shifts a pattern through every chain of the final netlist in
-the simulator and compares it at the scan outputs (@SIM_SCAN@).
+0.424 ns at ss. ``make sim-scan`` shifts a pattern through every chain of the final netlist in
+the simulator and compares it at the scan outputs: all eight chains (1,291 to 1,292 flops) pass
+in both the two-state and the four-state run, and a copy with chain 3 broken fails (``make
+sim-scan-bad``).
 
 Fixed latency
 -------------

@@ -17,3 +17,9 @@ backend-6-route,detail_route,0.910,0.000,-2.130,0,0,550806,46477
 backend-13-final,final,-1.909,-3.815,0.039,0,0,579221,50315
 backend-14-final,final,0.680,0.000,0.068,,0,567294,47611
 backend-15-final,final,1.018,0.000,0.134,,0,578007,51691
+clock-attempt1-route,global_route,,,,16%,,554345,51066
+clock-c1-route,global_route,,,,13%,,,
+clock-attempt3-route,detail_route,,,,0,,,
+closure-c2-final,final,1.150,0.000,0.123,,,,
+closure-rel-final,final,1.149,0.000,0.133,,0,565780,
+closure-final,final,1.136,0.000,0.105,0,0,568680,49728

@@ -1,0 +1,68 @@
+Release 1.0
+===========
+
+Nautical-BSYNC 1.0 is the burst synchronizer of the dual-polarization SAR receive chip, hardened
+as one flat block in sky130 (sky130_fd_sc_hd) with eight SRAMs and 64 sequence-table entries. It
+multiplies every range sample of both polarizations by a phase that deramps the TOPS azimuth
+spectrum and moves each burst onto the common Doppler grid, two complex samples per clk_core
+cycle at 83.33 MHz, at a fixed latency of 14 cycles, and hands the result to the formatter
+through a 2:1 gearbox on the forwarded clock ``east_clk``. Its tables are loaded over AHB-Lite.
+The version number stands in the file ``VERSION``.
+
+The release is the layout that ``make final`` builds at commit ``e928fd8``, judged by the
+sign-off and the project's checks at the same commit (runs/backend-closure.rst). The sign-off
+says SIGNOFF PASS at bsync, with DRC and LVS clean. The block is not signed off, because the
+project's clock report misses the two insertion targets below.
+
+Figures
+-------
+
+===========================================  ===============  ==============================
+Figure                                       Limit            Result
+===========================================  ===============  ==============================
+throughput                                   2 per cycle      2.000 samples per cycle
+latency                                      16, constant     14 cycles, spread 0
+setup, ss, func and shift                    0 ps             +1.136 ns
+hold, ss and ff, func and shift              0 ps             +0.105 ns
+hold buffers                                 8% of cells      4.98%
+skew in each domain                          0.6 ns           0.424 ns at most
+skew clk_core to clk_half at the crossing    0.6 ns           0.134 ns
+insertion at ss, clk_core                    3.5 ns           5.077 ns, missed
+insertion at ss, hclk                        3.5 ns           2.462 ns
+insertion at ss, clk_half from clk_core      4.0 ns           4.947 ns, missed
+static IR drop                               3% per rail      0.418%
+power, workload                              none             114.4 mW
+die                                          1.6:1, 46%       3012.08 x 1890.36 um, 46.0%
+===========================================  ===============  ==============================
+
+Insertion is given without the 5% late derate, as the targets are judged. Paths through the
+SRAMs rest on their typical-only views, derated by 10%, and are estimates.
+
+Views
+-----
+
+``make final`` writes the hand-off views to ``build/bsync/handoff``, and ``make
+handoff-check`` checks them as doc/handoff.rst describes: the GDS, the abstract LEF, the netlist,
+Liberty, SDF and SPEF for ss_100C_1v60, ff_n40C_1v95 and tt_025C_1v80, the SDC of the func and
+shift modes and the scan chain order. Each corner's Liberty carries an arc from clk_core to
+``east_clk`` at that corner's arrival, since the timing model writer gives the forwarded clock
+none.
+
+Open items
+----------
+
+=====================  ==========  ===========================================================
+Item                   Figure      Reason
+=====================  ==========  ===========================================================
+clk_core insertion     5.077 ns    The tree builder's trees take seven to ten levels where the
+                                   distance needs five (floor 2.90 ns, doc/clocks.rst), and
+                                   three behind each sequence-table gate, whose registers the
+                                   placer spreads over the table. Three structural attempts
+                                   missed (runs/clock_attempts.rst).
+clk_half insertion     4.947 ns    The divider stands beside the gearbox on the east side,
+                                   which sets a floor of 4.42 ns, and the clk_half leaves are
+                                   balanced to the clk_core crossing registers.
+=====================  ==========  ===========================================================
+
+The version is marked by ``VERSION`` on the release commit. The repository also carries a tag
+``v1.0`` on that commit; a landing that takes only the main branch does not carry it.

@@ -9,42 +9,52 @@ Phase tables are loaded over AHB-Lite. The block is one flat hardened partition
 in sky130 (sky130_fd_sc_hd) with eight SRAM macros and SEQ_DEPTH = 64 sequence
 entries.
 
-![routed layout](runs/pictures/final_routed.png)
+![routed layout](runs/pictures/backend-closure.png)
 
-**Status: not signed off.** The design is built at full size from RTL to GDS
-with its hand-off views, and the last whole sign-off run passed 23 checks,
-LVS among them. Open items are listed in signoff/pending and below. The RTL is
-frozen (see below). Figures come from commit `fb3e18f` (whole sign-off run,
-runs/signoff_full_2.rst) and, where marked, from commit `0eb1baa` (checks
-rerun on the layout with the flow fixes, runs/backend-fixes.rst).
+**Status: not signed off.** Release 1.0 (doc/release.rst). The whole sign-off
+run of the final layout says SIGNOFF PASS at bsync (28 checks pass). The design
+is not signed off because the
+project's clock report misses the two insertion targets, which three structural
+attempts did not reach (runs/clock_attempts.rst); both stand in signoff/pending
+with their figures. Every figure below comes from the layout that `make final`
+builds at commit `e928fd8` and from the sign-off run and the project's checks
+on it at the same commit (runs/backend-closure.rst), unless the row names
+another run.
 
 ## Targets and results
 
 | target | limit | result | run |
 |---|---|---|---|
 | throughput | 2 samples per cycle | 2.000 | bench `test=workload` |
-| latency | at most 16, constant | 14, spread 0 | bench `test=workload` |
-| setup, ss 1.60 V 100 C, 5% OCV, func and shift | 0 ps | +1.018 ns (`0eb1baa`), +0.680 ns (`fb3e18f`) | signoff `slack` |
-| hold, ss and ff, func and shift | 0 ps | +0.134 ns (`0eb1baa`), +0.068 ns (`fb3e18f`) | signoff `slack` |
-| hold buffers | under 8% of cell area | 5.96% (`0eb1baa`), 4.32% (`fb3e18f`) | `make reports` |
-| skew in each domain, func and shift | 0.6 ns | 0.30 clk_core, 0.05 hclk, 0.06 clk_half, 0.31 scan_clk (`0eb1baa`) | `make reports` |
-| skew clk_core to clk_half at the crossing | 0.6 ns | 0.17 ns (`0eb1baa`) | `make reports` |
-| insertion delay at ss, clk_core and hclk | 3.5 ns | **5.49 ns** clk_core (missed), 2.50 ns hclk (`0eb1baa`) | `make reports` |
-| insertion delay at ss, clk_half from clk_core's port | 4.0 ns | **5.21 ns** (missed, `0eb1baa`) | `make reports` |
-| static IR drop | 3% per rail | 0.42% (7.5 mV, `0eb1baa`) | signoff `ir` |
-| power, workload | | 113.8 mW (`0eb1baa`) | signoff `power` |
-| outline | 1.6:1, 46% | die 3012.08 x 1890.36 um, core 2974.36 x 1852.32 um (1.606), 46.0% | doc/floorplan.rst |
-| coverage | 90% lines and branches | 99.4% lines, 98.9% branches | runs/function_checks.rst |
-| mutants | 26 of 30, 14 of 20 control | 26 of 30, 20 of 20 (`e0d98a4`; one survivor on the reset bypass still owed a test) | runs/function_checks.rst |
-| DRC | no marker | **4 npc.2 markers** (`fb3e18f`), 3 (`0eb1baa`) | signoff `drc` |
-| LVS | clean | 212 of 212 items (`fb3e18f`) | signoff `lvs` |
+| latency | at most 16, constant | 14, spread 0 | bench `test=workload`, also on the routed netlist (`make gate-sim`) |
+| setup, ss 1.60 V 100 C, 5% OCV, func and shift | 0 ps | +1.136 ns (func, ss), +12.25 ns (shift, ss) | signoff `slack` |
+| hold, ss and ff, func and shift | 0 ps | +0.105 ns (ff, func and shift), +0.506 ns at ss | signoff `slack` |
+| hold buffers | under 8% of cell area | 4.98% (5,092 cells, 28,297 um2) | `make reports` |
+| skew in each domain, func and shift | 0.6 ns | 0.402 clk_core, 0.060 hclk, 0.125 clk_half, 0.424 scan_clk | `make reports` |
+| skew clk_core to clk_half at the crossing | 0.6 ns | 0.134 ns | `make reports` |
+| insertion delay at ss, clk_core and hclk | 3.5 ns | **5.077 ns** clk_core (missed), 2.462 ns hclk, without derates | `make reports` |
+| insertion delay at ss, clk_half from clk_core's port | 4.0 ns | **4.947 ns** (missed), without derates | `make reports` |
+| Gray pointer bits, hclk and clk_core | 6 ns | all 12 bits within it | `make reports` |
+| static IR drop | 3% per rail | 0.418% (7.5 mV) | signoff `ir` |
+| power, workload | | 114.4 mW | signoff `power` |
+| outline | 1.6:1, 46% | die 3012.08 x 1890.36 um, core 2974.36 x 1852.32 um (1.606), 46.0% | floorplan stage, doc/floorplan.rst |
+| coverage | 90% lines and branches | 99.4% lines, 98.9% branches | runs/function_checks.rst (`b157fa6`) |
+| mutants | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | runs/function_checks.rst (`b157fa6`) |
+| DRC | no marker | no marker | signoff `drc` |
+| LVS | clean | 211 of 211 items | signoff `lvs` |
 
-Open work: the two insertion targets (six clock-tree attempts in
-runs/backend-clock-trees.rst; the 64 gated sequence-table branches are spread
-over about 900 by 500 um), the npc.2 markers where cells abut, and a whole
-sign-off run on the layout with the flow fixes. The scan shift simulation
-(`make sim-scan`) passes all eight chains (1,291 to 1,292 flops) on that layout
-and fails on a copy with a broken chain 3 (`make sim-scan-bad`).
+Insertion figures are without the 5% late derate, as the targets are judged;
+with it they are 5.330 ns (clk_core) and 5.195 ns (clk_half). Paths through the
+SRAMs rest on their typical-only views, derated by 10%, and are estimates.
+
+Closed: setup and hold in both modes at ss and ff, hold buffers, skews within
+each domain and at the crossing, IR drop, DRC, LVS, antennas and the rest of
+the sign-off; the known risks of the requirements are answered with figures in
+doc/closure.rst. Open: the clk_core and clk_half insertion targets
+(signoff/pending). The scan shift simulation (`make sim-scan`) passes all eight chains (1,291 to 1,292 flops) in both the two-state and the four-state run, and
+the routed netlist is proved equal to the RTL with scan_en at 0 and runs the
+bench's workload, ahb and core_reset runs with the same figures as the RTL
+(`make final-checks`: all six pass, the bad inputs failing as they must).
 
 ## RTL freeze
 
@@ -57,10 +67,10 @@ report, a review or a failing test.
 
 | folder | contents |
 |---|---|
-| doc/ | specification, interface, floorplan and power grid, design review |
+| doc/ | specification, interface, floorplan and power grid, clocks, layout reports, closure of the known risks, hand-off, design review, release notes |
 | rtl/ | SystemVerilog, one module per file |
 | model/ | bit-exact Python reference model and its tests |
-| tb/ | self-checking top-level testbench, FIFO unit bench |
+| tb/ | self-checking top-level testbench, FIFO unit bench, scan shift bench |
 | tests/cases/ | vectors written by the model, bad inputs of the project's checks |
 | constraints/ | SDC by clock and interface, per mode (func, shift) |
 | flow/ | Tcl flow library, one file per stage |
@@ -78,6 +88,7 @@ and the sky130A PDK in `$PDK_ROOT`. `build/` may be a link to a cache folder.
     make ci            # the test command: model tests, bench, mutants, coverage,
                        # simulations, flow through placement, equivalence, early sign-off
     make final         # RTL to GDS and the hand-off views in build/bsync/handoff
-    make signoff       # the whole sign-off and the project's own checks
+    make signoff       # the whole sign-off and the project's own checks:
+                       # reports, reports-bad, risk-paths, final-checks and the simulations
 
 .ci/run installs pytest and runs `make ci`.
