@@ -42,6 +42,15 @@ script ends with ``0 passed, 1 failed`` and exit 1 after these faults::
     FAIL no supply wires
     FAIL no chain list tests/cases/no_such_chains.txt
 
+Since the outline was fixed (commit ``1c880f3``) the script holds each SRAM to its row, its place
+west to east and its row's orientation, and the bad layout has ``u_run_rate`` and ``u_curv_b``
+swapped between the rows. It then also reports::
+
+    FAIL core 2962.40 x 1865.92 differs from the floorplan's 2974.36 x 1852.32
+    FAIL u_curv_b stands in the north row
+    FAIL u_run_rate stands in the south row
+    FAIL north row holds u_start_phase_a u_run_phase u_curv_b u_start_phase_b west to east, not u_start_phase_a u_run_phase u_run_rate u_start_phase_b
+
 While it was written, the script also failed on the good layout twice, on findings that were
 the script's own: vias of the supply stacks counted as met2 and met3 wires, and inverter pairs
 that setup repair put into the chains read as breaks. It now skips via stacks and follows
