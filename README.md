@@ -13,10 +13,9 @@ entries.
 
 **Status: not signed off.** Release 1.0 (doc/release.rst). The whole sign-off
 run of the final layout says SIGNOFF PASS at bsync (28 checks pass). The design
-is not signed off because the
-project's clock report misses the two insertion targets, which three structural
-attempts did not reach (runs/clock_attempts.rst); both stand in signoff/pending
-with their figures. Every figure below comes from the layout that `make final`
+is not signed off because the project's clock report misses the two insertion
+targets, which three structural attempts did not reach
+(runs/clock_attempts.rst); both stand in signoff/pending with their figures. Every figure below comes from the layout that `make final`
 builds at commit `e928fd8` and from the sign-off run and the project's checks
 on it at the same commit (runs/backend-closure.rst), unless the row names
 another run.
@@ -38,8 +37,8 @@ another run.
 | static IR drop | 3% per rail | 0.418% (7.5 mV) | signoff `ir` |
 | power, workload | | 114.4 mW | signoff `power` |
 | outline | 1.6:1, 46% | die 3012.08 x 1890.36 um, core 2974.36 x 1852.32 um (1.606), 46.0% | floorplan stage, doc/floorplan.rst |
-| coverage | 90% lines and branches | 99.4% lines, 98.9% branches | runs/function_checks.rst (`b157fa6`) |
-| mutants | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | runs/function_checks.rst (`b157fa6`) |
+| coverage | 90% lines and branches | 99.4% lines, 98.9% branches | signoff `coverage`, runs/function_checks.rst |
+| mutants | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | signoff `mutants`, runs/function_checks.rst |
 | DRC | no marker | no marker | signoff `drc` |
 | LVS | clean | 211 of 211 items | signoff `lvs` |
 
@@ -51,8 +50,9 @@ Closed: setup and hold in both modes at ss and ff, hold buffers, skews within
 each domain and at the crossing, IR drop, DRC, LVS, antennas and the rest of
 the sign-off; the known risks of the requirements are answered with figures in
 doc/closure.rst. Open: the clk_core and clk_half insertion targets
-(signoff/pending). The scan shift simulation (`make sim-scan`) passes all eight chains (1,291 to 1,292 flops) in both the two-state and the four-state run, and
-the routed netlist is proved equal to the RTL with scan_en at 0 and runs the
+(signoff/pending). The scan shift simulation (`make sim-scan`) passes all
+eight chains (1,291 to 1,292 flops) in both the two-state and the four-state
+run, and the routed netlist is proved equal to the RTL with scan_en at 0 and runs the
 bench's workload, ahb and core_reset runs with the same figures as the RTL
 (`make final-checks`: all six pass, the bad inputs failing as they must).
 
