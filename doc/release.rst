@@ -9,8 +9,9 @@ cycle at 83.33 MHz, at a fixed latency of 14 cycles, and hands the result to the
 through a 2:1 gearbox on the forwarded clock ``east_clk``. Its tables are loaded over AHB-Lite.
 The version number stands in the file ``VERSION``.
 
-The release is the layout that ``make final`` builds at commit ``e928fd8``, judged by the
-sign-off and the project's checks at the same commit (runs/backend-closure.rst). The sign-off
+The release is commit ``8521569``. ``make signoff`` in a fresh clone of it rebuilt the layout of
+commit ``e928fd8`` (whose flow it keeps) and ran the sign-off and the project's checks
+(runs/backend-closure.rst, "Release run"). The sign-off
 says SIGNOFF PASS at bsync, with DRC and LVS clean. The block is not signed off, because the
 project's clock report misses the two insertion targets below.
 

@@ -130,3 +130,24 @@ The project's checks ran on the same build: ``make reports`` fails on the two in
 only, ``make risk-paths`` gives the figures of doc/closure.rst, and ``make sim-scan sim-scan-bad
 final-checks`` all passed, the bad inputs failing as they must. ``make signoff`` as one command
 was not run on this commit; its parts were run one by one as above.
+
+Release run
+-----------
+
+``make signoff`` then ran as one command in a fresh clone of commit ``8521569``, which adds only
+documents and records to ``e928fd8``, with an empty home folder. It rebuilt everything from the
+committed files, and the final netlist came out byte for byte that of the run above. The sign-off
+gave the same figures, and its record check compared them with runs/signoff.csv::
+
+    PASS  slack        48 of 48 items passed, 158 s
+    PASS  lvs          211 of 211 items passed, 1621 s
+    PASS  drc          3 of 3 items passed, 1722 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS bsync: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Of the project's checks that ``make signoff`` runs after it, ``reports`` failed on the two
+insertion targets alone, as above, and ``reports-bad``, ``risk-paths``, ``final-checks``,
+``sim-xcheck``, ``sim-reset-bad``, ``sim-fifo``, ``sim-fifo-bad``, ``sim-scan`` and
+``sim-scan-bad`` passed, so the command ended with status 2. The lock check is not applicable in
+a clone outside the project's folder, as in the run above.
+

@@ -17,8 +17,9 @@ is not signed off because the project's clock report misses the two insertion
 targets, which three structural attempts did not reach
 (runs/clock_attempts.rst); both stand in signoff/pending with their figures. Every figure below comes from the layout that `make final`
 builds at commit `e928fd8` and from the sign-off run and the project's checks
-on it at the same commit (runs/backend-closure.rst), unless the row names
-another run.
+on it (runs/backend-closure.rst), unless the row names another run. `make
+signoff` in a fresh clone of the release commit `8521569` rebuilt the same
+netlist and gave the same figures (SIGNOFF PASS, 29 checks).
 
 ## Targets and results
 
