@@ -27,9 +27,10 @@ architecture, and S1 and S2 from a second reading of the plan.
      - The divider is an early tap of the clk_core trunk (about 1.8 ns), placed
        with the clk_half mux beside the gearbox; its clock pin is left out of the
        clk_core skew figure.
-     - ``make reports`` (scripts/clock_report.py) at ss and ff, and the tree
-       runs in runs/backend-clock-trees.rst: crossing skew 0.17 ns; the
-       clk_half insertion target is still missed (signoff/pending).
+     - ``make reports`` (scripts/clock_report.py) at ss and ff over every
+       register pair that crosses: 0.134 ns on the final layout
+       (runs/backend-closure.rst); the clk_half insertion target is still
+       missed (signoff/pending).
    * - R2
      - With a second synchronizer on hresetn, a write whose address phase follows
        the release is answered OKAY while the subordinate is still in reset and

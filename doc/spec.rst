@@ -278,8 +278,10 @@ scan_clk    50.0 ns   port; every register in shift mode
 
 clk_core and clk_half are synchronous and timed both ways without exception.
 The divider is clocked from an early tap of the clk_core trunk beside the
-gearbox, so that the clk_half leaves land within 4.0 ns of the clk_core port and
-within 0.6 ns of the clk_core registers they exchange data with. The divider's
+gearbox, and the clk_half root takes delay cells after routing, so that the
+clk_half leaves land within 0.6 ns of the clk_core registers they exchange data
+with. The 4.0 ns insertion target of clk_half is not met by the layout (see the
+README). The divider's
 clock pin is left out of the clk_core skew figure. clk_half is generated on the
 buffer after the divider register, and ``east_clk`` is generated on its output
 port from the clk_half root, not from a leaf. hclk is asynchronous to both.
