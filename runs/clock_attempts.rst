@@ -81,7 +81,7 @@ Below the given net, however, the builder built seven levels to the gates where 
 and it left the gates at the netlist's sdlclkp_1 (0.53 ns), since nets behind gates given to it
 are built as they stand. The latest sink came 1.0 to 2.0 ns later than without the trunk, on both
 placements, so the attempt went no further. It left the placement as the flow made it, so it has
-no picture of its own; the trunk's three cells sit in the south pin channel below the band. A first variant that split the trunk into a branch for
+no picture of its own; the trunk's two buffers sit in the south pin channel below the band. A first variant that split the trunk into a branch for
 the 67 clock gates and one for the 1,862 ungated sinks came to 4.78 ns on the flow's placement
 (without the flow's tree options) and spread the sinks over 1.15 ns.
 
