@@ -15,9 +15,9 @@ MODES := func shift
 .PHONY: cts route eco final
 
 # clock trees, then setup and hold repair against them
-$(eval $(call stamp,4_1_cts,$(BUILD)/3_3_place.odb flow/cts.tcl flow/clock_procs.tcl flow/report_timing.tcl $(FLOW_COMMON),$(CTS_TOOL_OPTIONS)))
+$(eval $(call stamp,4_1_cts,$(BUILD)/3_3_place.odb flow/cts.tcl flow/clock_procs.tcl flow/clock_tree.tcl flow/gate_copies.tcl flow/clock_figures.tcl flow/report_timing.tcl $(FLOW_COMMON)))
 $(BUILD)/4_1_cts.odb: $(BUILD)/4_1_cts.sum
-	$(call LAYOUT_WITH,CTS_TOOL_OPTIONS="$(CTS_TOOL_OPTIONS)",$(BUILD)/4_1_cts.log,flow/cts.tcl)
+	$(LAYOUT) $(BUILD)/4_1_cts.log flow/cts.tcl > /dev/null
 
 # hold of the scan inputs in shift, against scan_clk
 $(eval $(call stage,4_2_shift_hold,flow/shift_hold.tcl,$(BUILD)/4_1_cts.odb))
@@ -25,18 +25,18 @@ $(eval $(call stage,4_2_shift_hold,flow/shift_hold.tcl,$(BUILD)/4_1_cts.odb))
 cts: $(BUILD)/4_2_shift_hold.odb
 
 # global route with repair on its wires, antennas, detailed route
-$(eval $(call stamp,5_1_route,$(BUILD)/4_2_shift_hold.odb flow/route.tcl flow/report_timing.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,5_1_route,$(BUILD)/4_2_shift_hold.odb flow/route.tcl flow/report_timing.tcl flow/clock_procs.tcl flow/clock_figures.tcl $(FLOW_COMMON)))
 $(BUILD)/5_1_route.odb: $(BUILD)/5_1_route.sum
 	$(LAYOUT) $(BUILD)/5_1_route.log flow/route.tcl > /dev/null
 
 route: $(BUILD)/5_1_route.odb
 
 # repair on extracted wires, in func and then in shift
-$(eval $(call stamp,5_2_eco,$(BUILD)/5_1_route.odb flow/eco.tcl flow/clock_procs.tcl $(FLOW_COMMON),func))
+$(eval $(call stamp,5_2_eco,$(BUILD)/5_1_route.odb flow/eco.tcl flow/clock_procs.tcl flow/clock_tree.tcl $(FLOW_COMMON),func))
 $(BUILD)/5_2_eco.odb: $(BUILD)/5_2_eco.sum
 	$(call LAYOUT_WITH,ECO_MODE=func,$(BUILD)/5_2_eco.log,flow/eco.tcl)
 
-$(eval $(call stamp,5_3_eco,$(BUILD)/5_2_eco.odb flow/eco.tcl flow/clock_procs.tcl $(FLOW_COMMON),shift))
+$(eval $(call stamp,5_3_eco,$(BUILD)/5_2_eco.odb flow/eco.tcl flow/clock_procs.tcl flow/clock_tree.tcl $(FLOW_COMMON),shift))
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco.sum
 	$(call LAYOUT_WITH,ECO_MODE=shift,$(BUILD)/5_3_eco.log,flow/eco.tcl)
 

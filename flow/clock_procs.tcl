@@ -52,8 +52,9 @@ proc crossing_registers {} {
     set block [ord::get_db_block]
     set registers {}
     foreach {from to side} {clk_core clk_half start clk_half clk_core end} {
+        # every launching register of each endpoint, not only the worst one
         foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
-                          -group_path_count 100000 -endpoint_path_count 1] {
+                          -group_path_count 100000 -endpoint_path_count 1000 -unique_paths_to_endpoint] {
             set pin [get_property $path [expr {$side eq "start" ? "startpoint" : "endpoint"}]]
             set inst [get_full_name [get_property $pin instance]]
             if {[$block findInst $inst] ne "NULL" && [[$block findInst $inst] findITerm CLK] ne "NULL"} {

@@ -8,97 +8,135 @@ set block [ord::get_db_block]
 
 source flow/clock_procs.tcl
 
-# divider off the tree
-# Its register joins the clk_core trunk as an early tap once the tree stands, so that clk_half
-# starts a divider delay ahead and its leaves land beside the clk_core registers (R1). The
-# divider's reset and stop registers stay ordinary sinks, since in shift they lie on port paths
-# and must sit near the mean arrival.
-set divider [$block findInst {u_clk_div.divided$_DFF_P_}]
-set divider_clock [$divider findITerm CLK]
-$divider_clock disconnect
+# gate copies
+source flow/gate_copies.tcl
+copy_clock_gates 12 300
 
 # trees
-# scan_clk feeds only the three root muxes; its branches are built below by hand
-set_cts_config -skip_nets scan_clk
-# the divider's buffer drives the clk_half mux beside it directly
-set_cts_config -skip_nets [[[[$block findInst u_clk_div.u_buf] findITerm X] getNet] getName]
-set tree_options [expr {[info exists ::env(CTS_TOOL_OPTIONS)] ? $::env(CTS_TOOL_OPTIONS) : {}}]
-clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
-    -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-    -sink_clustering_size 30 -sink_clustering_max_diameter 250 {*}$tree_options
-estimate_parasitics -placement
-
+# The divider stays on the clk_core root beside it as an early, unbalanced sink, so that clk_half
+# starts a divider delay after the root and its tree runs from the south pin gap to its sinks.
+source flow/clock_tree.tcl
+set divider {u_clk_div.divided$_DFF_P_}
 set core_root [[[$block findInst u_clk_mux_core.u_cell] findITerm X] getNet]
 set half_root [[[$block findInst u_clk_mux_half.u_cell] findITerm X] getNet]
 set hclk_root [[[$block findInst u_clk_mux_hclk.u_cell] findITerm X] getNet]
+
+set registers {}
+set gates {}
+set memories {}
+foreach sink [take_sinks $core_root [list $divider]] {
+    set master [[[lindex $sink 2] getInst] getMaster]
+    if {[$master isBlock]} {
+        lappend memories $sink
+    } elseif {[string match *sdlclkp* [$master getName]]} {
+        lappend gates $sink
+    } else {
+        lappend registers $sink
+    }
+}
+# leaves: the ungated registers in groups, and each memory clock pin on a buffer of its own, so
+# that they stand at the level of the gate copies
+# the root muxes, the divider and its buffer at their largest sizes, since each drives a root
+foreach {name cell} {
+    u_clk_mux_core.u_cell mux2_8 u_clk_mux_half.u_cell mux2_8 u_clk_mux_hclk.u_cell mux2_8
+    u_clk_div.divided$_DFF_P_ sdfxtp_4 u_clk_div.u_buf clkbuf_8
+} {
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$cell]
+}
+set level_one [tree_level $registers 16 150 clk_core_leaf]
+foreach memory $memories {
+    lappend level_one {*}[tree_level [list $memory] 1 0 clk_core_memory_[llength $level_one]]
+}
+build_tree $core_root [concat $level_one $gates] {{10 300} {10 600}} clk_core_tree 1200
+build_tree $half_root [take_sinks $half_root] {{16 150} {8 600}} clk_half_tree 1200
+build_tree $hclk_root [take_sinks $hclk_root] {{16 150} {8 600}} hclk_tree 1200
+set_placement_padding -masters $npc_edge_masters -left 1 -right 1
+detailed_placement
+set_propagated_clock [all_clocks]
+
+# balance
+# Hubs whose sinks end early wait at their inputs. Then the clk_core registers that exchange
+# data with clk_half wait on cells of their own until they lie about as late as the clk_half
+# sinks, which start a divider and a trunk later, but never past clk_core's latest register.
+set_case_analysis 0 [get_ports test_mode]
+foreach tree {clk_core_tree clk_half_tree hclk_tree} {
+    balance_hubs $tree 0.12
+}
+estimate_parasitics -placement
+set crossing_core [crossing_registers]
+set half_sinks [tree_sinks $half_root]
+set core_limit [max_arrival [tree_sinks $core_root]]
+for {set pass 0} {$pass < 3} {incr pass} {
+    set aim [expr {min([mean_arrival $half_sinks], $core_limit)}]
+    set groups {}
+    foreach pin $crossing_core {
+        set gap [expr {$aim - [get_property [get_pins $pin] arrival_max_rise]}]
+        if {$gap < 0.15} continue
+        set driver [driver_of [[[$block findInst [file dirname $pin]] findITerm [file tail $pin]] getNet]]
+        dict lappend groups [[$driver getInst] getName] $pin
+        dict set gaps [[$driver getInst] getName] $gap
+    }
+    if {![dict size $groups]} break
+    dict for {driver pins} $groups {
+        set gap [dict get $gaps $driver]
+        set cell [expr {[llength $pins] > 4 ? "clkbuf_4" : [delay_cell $gap]}]
+        lassign [[$block findInst [file dirname [lindex $pins 0]]] getLocation] x y
+        insert_buffer -buffer_cell sky130_fd_sc_hd__$cell -load_pins [get_pins $pins] \
+            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0 + 2.72}]] \
+            -buffer_name crossing_delay -net_name crossing_delay
+    }
+    estimate_parasitics -placement
+    puts [format "cts: crossing pass %d, %d leaves of clk_core crossing registers wait for %.3f ns" $pass [dict size $groups] $aim]
+}
+unset_case_analysis [get_ports test_mode]
+set_placement_padding -masters $npc_edge_masters -left 1 -right 1
+detailed_placement
+foreach root [list $core_root $half_root $hclk_root] { keep_tree $root }
+estimate_parasitics -placement
+
 set core_sinks [tree_sinks $core_root]
 set half_sinks [tree_sinks $half_root]
 set hclk_sinks [tree_sinks $hclk_root]
-
-# clk_core registers that exchange data with clk_half
 set crossing_core [crossing_registers]
-puts "cts: [llength $core_sinks] clk_core, [llength $half_sinks] clk_half, [llength $hclk_sinks] hclk sinks, [llength $crossing_core] clk_core crossing registers"
-
-# early tap
-# The twelve clk_core tree nets nearest the divider among those that reach 0.8 to 2.2 ns are
-# tried as its clock, and the one that brings the mean clk_half leaf nearest the mean clk_core
-# crossing register is kept.
 set_case_analysis 0 [get_ports test_mode]
-lassign [$divider getLocation] divider_x divider_y
-set candidates {}
-foreach net [$block getNets] {
-    set driver [driver_of $net]
-    if {$driver eq "NULL" || $net eq $core_root} continue
-    set inst [$driver getInst]
-    if {![string match *clkbuf* [[$inst getMaster] getName]]} continue
-    set tap_arrival [get_property [get_pins [$inst getName]/X] arrival_max_rise]
-    if {$tap_arrival < 0.8 || $tap_arrival > 2.2} continue
-    if {[lsearch -exact $core_sinks [lindex [tree_sinks $net] 0]] < 0} continue
-    lassign [$inst getLocation] x y
-    lappend candidates [list [expr {abs($x - $divider_x) + abs($y - $divider_y)}] $net]
-}
-set core_mean [mean_arrival $crossing_core]
-set best ""
-set best_gap 1e9
-foreach entry [lrange [lsort -integer -index 0 $candidates] 0 11] {
-    set net [lindex $entry 1]
-    $divider_clock connect $net
-    estimate_parasitics -placement
-    set half_mean [mean_arrival $half_sinks]
-    set gap [expr {abs($half_mean - $core_mean)}]
-    puts [format "cts: tap %s gives clk_half leaves %.3f ns" [$net getName] $half_mean]
-    if {$gap < $best_gap} {
-        set best $net
-        set best_gap $gap
-    }
-    $divider_clock disconnect
-}
-if {$best eq ""} { error "no clk_core tree net for the divider" }
-$divider_clock connect $best
-# a buffer beside the divider keeps the long tap wire off its clock pin
-insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins [get_pins {u_clk_div.divided$_DFF_P_/CLK}] \
-    -location [list [expr {$divider_x / 1000.0}] [expr {$divider_y / 1000.0 + 5.44}]] \
-    -buffer_name divider_tap -net_name divider_tap
-estimate_parasitics -placement
-puts [format "cts: divider on %s, clk_half leaves %.3f ns mean against %.3f for clk_core, %.3f latest" \
-    [$best getName] [mean_arrival $half_sinks] $core_mean [max_arrival $half_sinks]]
+puts [format "cts: %d clk_core sinks %.3f to %.3f ns, %d clk_half %.3f to %.3f, %d hclk %.3f to %.3f, crossing registers %.3f to %.3f" \
+    [llength $core_sinks] [min_arrival $core_sinks] [max_arrival $core_sinks] \
+    [llength $half_sinks] [min_arrival $half_sinks] [max_arrival $half_sinks] \
+    [llength $hclk_sinks] [min_arrival $hclk_sinks] [max_arrival $hclk_sinks] \
+    [min_arrival $crossing_core] [max_arrival $crossing_core]]
+unset_case_analysis [get_ports test_mode]
 
 # scan_clk branches
-# In shift scan_clk reaches the clk_half and hclk muxes directly while clk_core's tree is the
-# deepest, so those two branches get delay cells beside their muxes until the mean arrivals of
-# the three trees agree (R9).
+# In shift scan_clk reaches the three root muxes from its port in the south pin gap. The clk_core
+# and clk_half muxes stand beside it, and the hclk mux at the north gap is reached by a trunk of
+# clkbuf_16 repeaters at most 1,200 um apart. The clk_half and hclk branches then get delay cells
+# beside their muxes until the mean arrivals of the three trees agree (R9).
 set scan_port [$block findBTerm scan_clk]
 set port_x [expr {[[$scan_port getBBox] xMin] / 1000.0}]
 set port_y [expr {[[$scan_port getBBox] yMin] / 1000.0 + 12}]
 lassign [[$block findInst u_clk_mux_core.u_cell] getLocation] x y
 insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins [get_pins u_clk_mux_core.u_cell/A1] \
     -location [list [expr {$x / 1000.0 - 6}] [expr {$y / 1000.0}]] -buffer_name scan_clk_core -net_name scan_clk_core
-foreach mux {u_clk_mux_half.u_cell u_clk_mux_hclk.u_cell} {
-    set name [lindex [split $mux .] 0]
-    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [get_pins $mux/A1] \
-        -location [list $port_x $port_y] -buffer_name scan_drive_$name -net_name scan_drive_$name
+insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [get_pins u_clk_mux_half.u_cell/A1] \
+    -location [list $port_x $port_y] -buffer_name scan_drive_u_clk_mux_half -net_name scan_drive_u_clk_mux_half
+lassign [[$block findInst u_clk_mux_hclk.u_cell] getLocation] x y
+set mux_x [expr {$x / 1000.0}]
+set mux_y [expr {$y / 1000.0 - 6}]
+set vertical [expr {abs($mux_y - $port_y)}]
+set length [expr {$vertical + abs($mux_x - $port_x)}]
+set repeaters [expr {int(ceil($length / 1200.0))}]
+set load [get_pins u_clk_mux_hclk.u_cell/A1]
+for {set step [expr {$repeaters - 1}]} {$step >= 0} {incr step -1} {
+    set along [expr {$length * $step / $repeaters}]
+    if {$along <= $vertical} {
+        set here [list $port_x [expr {$port_y + ($mux_y > $port_y ? 1 : -1) * $along}]]
+    } else {
+        set here [list [expr {$port_x + ($mux_x > $port_x ? 1 : -1) * ($along - $vertical)}] $mux_y]
+    }
+    set repeater [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $load -location $here \
+        -buffer_name scan_trunk_hclk_$step -net_name scan_trunk_hclk_$step]
+    set load [get_pins [get_full_name $repeater]/A]
 }
-unset_case_analysis [get_ports test_mode]
 set_case_analysis 1 [get_ports test_mode]
 set stage_count 0
 foreach {mux sinks} [list u_clk_mux_half.u_cell $half_sinks u_clk_mux_hclk.u_cell $hclk_sinks] {
@@ -127,6 +165,7 @@ puts "cts: $stage_count cells on the scan_clk branches"
 # 4.5 ns at ss, and 0.25 ns are kept in hand.
 set all_sinks [concat $core_sinks $half_sinks $hclk_sinks]
 set east_buffer [[driver_of [[$block findBTerm east_clk] getNet]] getInst]
+unset_dont_touch [get_nets -of_objects [get_pins [$east_buffer getName]/A]]
 lassign [$east_buffer getLocation] x y
 for {set stage 0} {$stage < 8} {incr stage} {
     estimate_parasitics -placement
@@ -138,8 +177,18 @@ for {set stage 0} {$stage < 8} {incr stage} {
 puts [format "cts: east_clk leaves %.3f ns in shift against %.3f at the registers, after %d delay cells" \
     [get_property [get_pins [$east_buffer getName]/X] arrival_max_rise] [mean_arrival $all_sinks] $stage]
 unset_case_analysis [get_ports test_mode]
+
+# the scan_clk branches and the east_clk delay cells stay as built
+foreach inst [$block getInsts] {
+    if {![regexp {^(scan_clk_core|scan_drive_|scan_trunk_|scan_delay_|east_clk_delay_)} [$inst getName]]} continue
+    set_dont_touch [get_cells [$inst getName]]
+    set_dont_touch [get_nets -of_objects [get_pins [$inst getName]/X]]
+}
 set_placement_padding -masters $npc_edge_masters -left 1 -right 1
 detailed_placement
+
+# the roots and the divider stay as sized
+set_dont_touch [get_cells {u_clk_mux_core.u_cell u_clk_mux_half.u_cell u_clk_mux_hclk.u_cell u_clk_div.divided$_DFF_P_ u_clk_div.u_buf}]
 
 # constraints against the built tree
 # the port budgets follow the mean arrival at the registers only once the tree is marked built
@@ -202,5 +251,7 @@ report_clock_latency -corner ss_100C_1v60
 report_clock_latency -corner ff_n40C_1v95
 source flow/report_timing.tcl
 report_stage_timing build/bsync/4_1_cts
+source flow/clock_figures.tcl
+report_clock_figures build/bsync/4_1_cts.clock_figures.txt "4_1_cts, placed wires"
 
 save_stage 4_1_cts

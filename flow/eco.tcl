@@ -36,12 +36,17 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # clock balance on extracted wires
-# The tree builder leaves some SRAM clock pins, some leaf buffers and the whole clk_half tree
-# early against the latest clk_core registers. Clock pins that lead them by over 0.40 ns get a
-# buffer ahead, the whole leaf where all its loads are early, and the clk_half root gets clkbuf_2
-# cells until its leaves lie within 0.15 ns of the mean clk_core crossing register, so that no
-# skew passes its 0.6 ns target.
+# Clock pins that lead the latest clk_core register by over 0.40 ns on the routed trees get a
+# buffer ahead, the whole leaf where all its loads are early, so that no skew passes its 0.6 ns
+# target. The trees are freed for it and kept again after.
 if {$mode eq "func"} {
+    source flow/clock_tree.tcl
+    foreach net [$block getNets] {
+        if {[$net isDoNotTouch] && [$net getSigType] eq "CLOCK"} { $net setDoNotTouch 0 }
+    }
+    foreach inst [$block getInsts] {
+        if {[$inst isDoNotTouch] && [string match *clk*buf* [[$inst getMaster] getName]]} { $inst setDoNotTouch 0 }
+    }
     set_case_analysis 0 [get_ports test_mode]
     set core_root [[[$block findInst u_clk_mux_core.u_cell] findITerm X] getNet]
     set half_root [[[$block findInst u_clk_mux_half.u_cell] findITerm X] getNet]
@@ -96,13 +101,16 @@ if {$mode eq "func"} {
         puts [format "eco: pass %d, %d clock pins over 0.40 ns ahead of the latest at %.3f ns" $pass [llength $early_pins] $latest]
     }
 
+    # The clk_half root waits only where clk_half leads its crossing registers by 0.15 ns or
+    # more, and never past 3.8 ns with the derates, which keeps 0.2 ns of the 4.0 ns target in
+    # hand; the tree stage brings those registers level with clk_half instead.
     set crossing_core [crossing_registers]
     set half_sinks [tree_sinks $half_root]
     set mux [$block findInst u_clk_mux_half.u_cell]
     lassign [$mux getLocation] x y
     for {set count 0} {$count < 4} {incr count} {
         set gap [expr {[mean_arrival $crossing_core] - [mean_arrival $half_sinks]}]
-        if {$gap < 0.15} break
+        if {$gap < 0.15 || [max_arrival $half_sinks] + 0.25 > 3.8} break
         insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins [get_pins u_clk_mux_half.u_cell/A0] \
             -location [list [expr {$x / 1000.0 - 6}] [expr {$y / 1000.0}]] \
             -buffer_name half_delay_$count -net_name half_delay_$count
@@ -110,6 +118,9 @@ if {$mode eq "func"} {
     puts [format "eco: %d clock delay cells, clk_half %.3f ns behind its crossing registers after %d cells" \
         $delayed $gap $count]
     unset_case_analysis [get_ports test_mode]
+    foreach root [list $core_root $half_root [[[$block findInst u_clk_mux_hclk.u_cell] findITerm X] getNet]] {
+        keep_tree $root
+    }
 }
 
 # a margin on loads, since the antenna diodes that follow add to them

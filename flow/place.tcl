@@ -14,26 +14,20 @@ set_placement_padding -masters $npc_edge_masters -left 1 -right 1
 # rather than spreading them over the band
 global_placement -timing_driven -density 0.55 -pad_left 1 -pad_right 1
 
-# the divider and the clk_half root mux go beside the registers that clk_half clocks, so that
-# its tree starts where its sinks are; the divider's clock then comes as an early tap of clk_core
+# the divider, its buffer and the clk_half root mux go beside the clk_core root mux, so that the
+# divider's clock is the root net itself and clk_half's tree starts on a shortest way to its sinks
 set block [ord::get_db_block]
-set half_root [[$block findInst u_clk_mux_half.u_cell] findITerm X]
-set sum_x 0
-set sum_y 0
-set count 0
-foreach iterm [[$half_root getNet] getITerms] {
-    if {![$iterm isInputSignal]} continue
-    lassign [[$iterm getInst] getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-    incr count
-}
-set near_x [expr {$sum_x / $count - 20000}]
-set near_y [expr {$sum_y / $count}]
+lassign [[$block findInst u_clk_mux_core.u_cell] getLocation] root_x root_y
+set divider_cells [list [$block findInst u_clk_mux_half.u_cell]]
 foreach inst [$block getInsts] {
-    if {[string match u_clk_div.* [$inst getName]] || [$inst getName] eq "u_clk_mux_half.u_cell"} {
-        $inst setLocation $near_x $near_y
-    }
+    if {[string match u_clk_div.* [$inst getName]]} { lappend divider_cells $inst }
+}
+# the divider's next-state gate too, since its output is the divider's own input
+foreach iterm [[[[$block findInst {u_clk_div.divided$_DFF_P_}] findITerm D] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { lappend divider_cells [$iterm getInst] }
+}
+foreach inst $divider_cells {
+    $inst setLocation [expr {$root_x + 8000}] [expr {$root_y + 5440}]
 }
 
 save_stage 3_1_global_place

@@ -43,6 +43,11 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 source flow/report_timing.tcl
 report_stage_timing build/bsync/5_1_global_route
+source flow/clock_procs.tcl
+source flow/clock_figures.tcl
+report_clock_figures build/bsync/5_1_global_route.clock_figures.txt "5_1_route, global routes"
+read_sdc constraints/bsync_flow.sdc
+read_sdc constraints/bsync_lockups.sdc
 
 # antennas: a quarter of the ratios, since sign-off's check of the routed layout finds long met4 wires
 # on small gates over their side-area ratio where the router's own check passes them
