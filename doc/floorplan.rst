@@ -60,9 +60,10 @@ north row and 0.08 um in the south row). The north edges share the core's top ed
 bottom margin of seven rows sets the south edges.
 
 The western SRAMs were once mirrored, so that their port 0 clock pins faced the middle
-(runs/clock_attempts.rst). Their port 1 address pins then faced the die's west corners, where no
-row can take a tie cell or a diode, and four of those nets broke the antenna rule, so every SRAM
-keeps the orientation of its row.
+("Clock insertion: three structural attempts", attempt 3). Their port 1 address pins then faced the die's west corners,
+where no row can take a tie cell or a diode, and four of those nets broke the antenna rule in the
+whole sign-off of layout c3 (built by the flow of commit ``ac49a4e``), so every SRAM keeps the
+orientation of its row from commit ``8612b4d`` on, the final layout included.
 
 Each row leaves 20 um between the west SRAM and the core edge, 36.10 um between the east SRAM and
 the core edge, and 60 um between neighbours. The rest of the row is the gap in the middle:

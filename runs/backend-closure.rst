@@ -40,9 +40,10 @@ Changes since the layout of commit 0eb1baa
   cells that differ).
 * Each corner's Liberty gets an arc from clk_core to ``east_clk`` with that corner's arrival.
 * Three structural attempts at the insertion targets are recorded in runs/clock_attempts.rst. The
-  mirrored western SRAMs of attempt 3 were built to the end and then taken back: their port 1
-  address pins faced the die corners, where no row takes a tie or diode, and four of those nets
-  broke the antenna rule.
+  mirrored western SRAMs of attempt 3 were built to the end in layouts c2 and c3 below and then
+  taken back (commit 8612b4d): their port 1 address pins faced the die corners, where no row takes
+  a tie or diode, and four of those nets broke the antenna rule in c3's sign-off. The final layout
+  keeps every SRAM in its row's orientation.
 
 Runs
 ----
@@ -53,15 +54,18 @@ layout    commit    clk_core    clk_half    clk_core  crossing  hold     sign-of
 ========  ========  ==========  ==========  ========  ========  =======  ================================
 earlier   0eb1baa   5.229       4.960       0.299     0.170     5.96%    drc (3), record
 c2        6620b8f   5.385       4.560       0.691     0.676     4.16%    not run (skews over 0.6)
-c3        997ae3f   5.386       5.088       0.485     0.139     4.15%    antenna (4), taps, lvs, sdc
+c3        ac49a4e   5.386       5.088       0.485     0.139     4.15%    antenna (4), taps, lvs, sdc
 rel       0f50d61   5.076       4.998       0.753     0.591     4.92%    none, but pending rows stale
 v1        a8d4117   5.085       4.947       0.410     0.134     4.98%    antenna (scan_in[3]), clock slew
 final     e928fd8   5.077       4.947       0.402     0.134     4.98%    none, SIGNOFF PASS
 ========  ========  ==========  ==========  ========  ========  =======  ================================
 
 Insertion is at ss without the derates, skews at ss with them, in ns; hold cells are a share of
-the standard-cell area. c2 and c3 had the mirrored western SRAMs. The commits named for c2 and c3
-are those whose flow built them; c3's GDS was an older one, which is why its LVS failed.
+the standard-cell area. c2 and c3 had the mirrored western SRAMs of attempt 3 of the clock
+attempts record. The commits named for c2 and c3 are those whose flow built them. c3's ECO log shows
+the one-pass clock balance of ac49a4e (11 SRAM clock pins delayed, clk_half 0.082 ns behind its
+crossing registers), not the three passes of 997ae3f. c3's GDS was an older one, which is why its
+LVS failed.
 
 Final figures
 -------------

@@ -104,16 +104,37 @@ again, 0.18 ns earlier::
     then three levels to 4.691 at u_seq_table.entries[59].fields[62] (1127.0, 981.9)
 
 The 20 latest were registers of entries 59 (12), 52 (7) and 25 (1), between (1030, 607) and
-(1408, 1091) um, at 4.687 to 4.691 ns. This layout routes, and it was taken through detailed
-routing as the final layout (runs/backend-closure.rst). The west input registers were not drawn
-in from the west edge: the budget puts them at a 1.93 ns floor, far below the others, so nothing
-would be gained.
+(1408, 1091) um, at 4.687 to 4.691 ns. This placement routes without overflow (run
+clock-attempt3-route of the run table). The west input registers were not drawn in from the west
+edge: the budget puts them at a 1.93 ns floor, far below the others, so nothing would be gained.
+
+The mirrored SRAMs stayed in the flow when the boxes of attempt 1 went (commit 6620b8f), and two
+layouts were built with them to the end, c2 and c3 of the closure record. Neither kept the
+0.18 ns of the clock stage:
+
+======  ========  ===========  ==========  ==========  ======================================
+layout  flow      western      clk_core    clk_half    sign-off misses
+                  SRAMs
+======  ========  ===========  ==========  ==========  ======================================
+c2      6620b8f   mirrored     5.385       4.560       not run (skews 0.691 and 0.676 ns)
+c3      ac49a4e   mirrored     5.386       5.088       antenna (4), taps, lvs, sdc
+rel     0f50d61   as the row   5.076       4.998       none, but pending rows stale
+final   e928fd8   as the row   5.077       4.947       none, SIGNOFF PASS
+======  ========  ===========  ==========  ==========  ======================================
+
+Insertion is at ss without the derates, in ns, from the clock report of each layout
+("Closure of the final layout", Runs). The whole sign-off of c3 found four nets at the port 1
+address pins of the two corner SRAMs (``u_start_rate_a``, ``u_start_phase_a``) over the antenna
+ratio, since those pins faced the west end gap, where no row takes a tie or diode. Commit 8612b4d
+turned the western SRAMs back, so every layout from rel on, the final one included, keeps each
+SRAM in its row's orientation ("Floorplan and power grid", SRAM rows).
 
 What limits the figure
 ----------------------
 
-None of the three reached the targets. On the final layout clk_core is 5.385 ns and clk_half
-4.560 ns at ss without the derate (runs/backend-closure.rst). Against the budget's floors of 2.90
+None of the three reached the targets. On the final layout (``make final`` and ``make reports``
+at commit e928fd8) clk_core is 5.077 ns and clk_half 4.947 ns at ss without the derate
+("Closure of the final layout", Final figures). Against the budget's floors of 2.90
 and 4.42 ns, the losses are where the budget put them: seven to ten trunk levels where the
 distance needs five, three levels behind each sequence-table gate where one would serve if its
 registers lay together, and, for clk_half, the divider on the east side. Keeping the entries
