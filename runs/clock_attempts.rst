@@ -11,8 +11,8 @@ tree levels behind each sequence-table clock gate, whose 114 registers the place
 about 990 by 500 um.
 
 Each attempt below was judged at the clock stage, on placed wires at ss with the derates, by one
-scratch run of the tree builder with the flow's options (``-load_ratio 1.2 -max_sink_slew 0.2
--max_skew 0.25 -no_tree_balance``), and the ones that looked better were taken to global route.
+scratch run of the tree builder with the flow's options (tools/backend.mk, described in the tool
+notes), and the ones that looked better were taken to global route.
 The figures of this section are therefore comparable with each other, not with the extracted
 figures of the final layout. The scratch script built the tree and printed the 20 latest clk_core
 sinks and the clock path to the latest; it is not part of the flow.
@@ -140,7 +140,8 @@ distance needs five, three levels behind each sequence-table gate where one woul
 registers lay together, and, for clk_half, the divider on the east side. Keeping the entries
 together costs more routing than the band has in its present placement, so the next attempt would
 keep the bit-sliced placement of the table and give each entry's gate copies per cluster of its
-registers (the builder's ``-clone_clock_gates``, which the equivalence check must prove), together
+registers (the tree builder can clone gates, as the tool notes say, and the equivalence check must
+prove the copies), together
 with a trunk that the builder does not rebuild below its taps.
 
 The 20 latest sinks

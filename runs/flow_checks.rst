@@ -10,11 +10,10 @@ Constraint that matches nothing
 
 ``tests/cases/bsync_func_unmatched.sdc`` is the func constraints plus a false path to a
 synchronizer stage that the design lacks. Run with
-``CHECK_SDC=tests/cases/bsync_func_unmatched.sdc make ci-flow``, the search of the log that
-follows the func checks stops the target::
-
-    [WARNING STA-0363] pin 'u_cmd_fifo.u_sync_write_pointer.stage3*/D' not found.
-    [WARNING STA-0473] set_false_path does nothing: one of its lists is empty.
+``CHECK_SDC=tests/cases/bsync_func_unmatched.sdc make ci-flow``, the timer warns that the pin
+``u_cmd_fifo.u_sync_write_pointer.stage3*/D`` is not found and that the false path does nothing,
+and the search of the log that follows the func checks stops the target. The two log lines are
+quoted in the tool notes.
 
 Spoiled layout
 --------------
