@@ -24,7 +24,7 @@ Figure                                       Limit            Result
 throughput                                   2 per cycle      2.000 samples per cycle
 latency                                      16, constant     14 cycles, spread 0
 setup, ss, func and shift                    0 ps             +1.136 ns
-hold, ss and ff, func and shift              0 ps             +0.105 ns
+hold, ss and ff, func and shift              0 ps             +0.105 ns at ff, table below
 hold buffers                                 8% of cells      4.98%
 skew in each domain                          0.6 ns           0.424 ns at most
 skew clk_core to clk_half at the crossing    0.6 ns           0.134 ns
@@ -38,6 +38,22 @@ die                                          1.6:1, 46%       3012.08 x 1890.36 
 
 Insertion is given without the 5% late derate, as the targets are judged. Paths through the
 SRAMs rest on their typical-only views, derated by 10%, and are estimates.
+
+The sign-off's worst hold slack in each mode and corner comes from its slack check in the whole
+sign-off run of commit ``e928fd8`` ("Closure of the final layout"), and the release run of
+``8521569`` gave the same figures:
+
+=====  =========  =========  =========
+Mode   ss         tt         ff
+=====  =========  =========  =========
+func   +0.526 ns  +0.220 ns  +0.105 ns
+shift  +0.506 ns  +0.220 ns  +0.105 ns
+=====  =========  =========  =========
+
+At tt and ff the worst path of both modes runs from ``u_rot_v.sample_delay[2][30]`` to
+``[3][30]``, and at ss in shift it ends at a scan input of the sequence table. The project's hold
+report gives 0.051 ns for scan shift at ff, on the ``east_clk`` output, which the sign-off times at
+0.201 ns. "Layout reports" explains the gap under "Differences from the sign-off".
 
 Views
 -----

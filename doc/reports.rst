@@ -226,3 +226,31 @@ buffers, whose instance names held brackets, so it timed those wires as empty an
 too short (``runs/backend-fixes.rst``). The 0.139 ns was the reports' worst scan shift figure
 at ff, which lies on another path. The flow's port buffers have plain names since, and the same
 path now agrees within 3 ps.
+
+The final layout. On the layout that ``make final`` builds at commit ``e928fd8``, ``make reports``
+gives 0.051 ns as its worst hold (scan shift at ff), and the whole sign-off of the same build gives
+0.105 ns (func and shift at ff). The two figures lie on different paths. Every path of shift mode
+falls in the scan shift class (rule 2), so that class's worst is an output port, ``east_clk``,
+and not a path of the scan chains:
+
+============================================================  =======  ========
+Path, shift at ff                                             Reports  Sign-off
+============================================================  =======  ========
+output ``east_clk``, the reports' worst                       0.051    0.201
+output ``hrdata[5]``, the next in both                        0.224    0.405
+``u_rot_v.sample_delay[2][30]`` to ``[3][30]`` (D), the
+sign-off's worst                                              0.111    0.105
+``u_rot_v.sample_delay[2][12]`` to ``[3][12]`` (SCD), the
+worst scan chain path of both                                 0.117    0.115
+============================================================  =======  ========
+
+Figures are hold slack in ns. On the register paths the two agree within 6 ps, the difference of
+the two extractions: over the 10,332 sinks of shift at ff the sign-off's clock arrivals are 0.006
+to 0.062 ns later than the reports' (0.043 ns on average). The outputs differ by 0.150 and
+0.181 ns, about the spread of scan_clk's reference register ``u_engine.sram_run_phase_din[10]``
+in the reports, which arrives at 1.684 ns early and 1.862 ns late (1.773 ns without the derates).
+The reports take its late arrival for an output's hold, as above, and so are lower. The other
+possible causes are the same in both: the constraints of the mode with their 0.05 ns hold
+uncertainty and 5% derates, propagated clocks, the ff corner, and the netlist with the shift
+stage's hold cells. The reports' figure is therefore not a fault of the layout, and the hold
+verdict stays the sign-off's.

@@ -28,7 +28,7 @@ netlist and gave the same figures (SIGNOFF PASS, 29 checks).
 | throughput | 2 samples per cycle | 2.000 | bench `test=workload` |
 | latency | at most 16, constant | 14, spread 0 | bench `test=workload`, also on the routed netlist (`make gate-sim`) |
 | setup, ss 1.60 V 100 C, 5% OCV, func and shift | 0 ps | +1.136 ns (func, ss), +12.25 ns (shift, ss) | signoff `slack` |
-| hold, ss and ff, func and shift | 0 ps | +0.105 ns (ff, func and shift), +0.506 ns at ss | signoff `slack` |
+| hold, ss and ff, func and shift | 0 ps | +0.105 ns at ff in both modes, table below | signoff `slack` |
 | hold buffers | under 8% of cell area | 4.98% (5,092 cells, 28,297 um2) | `make reports` |
 | skew in each domain, func and shift | 0.6 ns | 0.402 clk_core, 0.060 hclk, 0.125 clk_half, 0.424 scan_clk | `make reports` |
 | skew clk_core to clk_half at the crossing | 0.6 ns | 0.134 ns | `make reports` |
@@ -42,6 +42,19 @@ netlist and gave the same figures (SIGNOFF PASS, 29 checks).
 | mutants | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | signoff `mutants`, runs/function_checks.rst |
 | DRC | no marker | no marker | signoff `drc` |
 | LVS | clean | 211 of 211 items | signoff `lvs` |
+
+The sign-off's worst hold slack per mode and corner, from its slack check in
+the whole sign-off run of `e928fd8` (the release run of `8521569` gave the same):
+
+| mode | ss | tt | ff |
+|---|---|---|---|
+| func | +0.526 ns | +0.220 ns | +0.105 ns |
+| shift | +0.506 ns | +0.220 ns | +0.105 ns |
+
+The project's hold report (`make reports`) gives a lower worst figure, 0.051 ns
+for scan shift at ff, on the `east_clk` output, which the sign-off times at
+0.201 ns, for the reason that "Layout reports" gives under "Differences from the
+sign-off".
 
 Insertion figures are without the 5% late derate, as the targets are judged;
 with it they are 5.330 ns (clk_core) and 5.195 ns (clk_half). Paths through the
