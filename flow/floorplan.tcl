@@ -78,6 +78,7 @@ set halo_y 10.0
 set end_gap 20.0
 set east_strip 16.1
 set east_gap [expr {$halo_x + $east_strip}]
+# a channel is two side halos with 20 um of rows between them for repair buffers
 set channel 60.0
 set least_pin_gap 60.0
 
@@ -176,6 +177,7 @@ foreach name [ports_named {east_data* east_valid* east_tag*}] {
 set ahb_pins [ports_named {hclk hresetn hsel hwrite hready haddr* htrans* hsize* hburst* hprot* hwdata* hreadyout hresp hrdata*}]
 set south_pins [ports_named {scan_in* scan_out* scan_en test_mode core_rst_n}]
 
+# windows keep 4 um beside east_clk free and the ahb pins clear of the memories' halos
 set_io_pin_constraint -pin_names $west_pins -region left:[expr {$band_mid - 200}]-[expr {$band_mid + 200}]
 set_io_pin_constraint -pin_names $east_low -region right:[expr {$band_mid - 360}]-[expr {$band_mid - 4}]
 set_io_pin_constraint -pin_names $east_high -region right:[expr {$band_mid + 4}]-[expr {$band_mid + 360}]

@@ -11,6 +11,7 @@ set_voltage_domain -name Core -power vccd1 -ground vssd1
 # run to the west and east die edges, where the chip feeds them
 define_pdn_grid -name cells -voltage_domains Core -pins met5
 add_pdn_stripe -grid cells -layer met1 -width 0.48 -followpins
+# the two nets alternate every 27.2 um, so each 60 um channel between memories holds both
 add_pdn_stripe -grid cells -layer met4 -width 1.6 -pitch 54.4 -offset 27.2
 add_pdn_stripe -grid cells -layer met5 -width 3.2 -pitch 60.0 -offset 30.0 -extend_to_boundary
 
