@@ -44,14 +44,20 @@ $(BUILD)/$(1).odb: $(BUILD)/$(1).sum
 endef
 
 # memory views
-# Run-time copies: antenna gate area on every input pin, so that the router protects the nets
-# into the macros, and no 0.04 ns slew limit on the address and mask pins, which no cell meets
-# (the constraints set the transition limit instead).
+# Run-time copies. The kit's LEF has no antenna data, so every input pin gets a gate area, and
+# the router then protects the nets into the macros. The kit's 0.04 ns slew limit on the address
+# and mask pins, which no cell meets, gives way to SRAM_PIN_SLEW on every input but the clocks,
+# which the repairs then hold; the clock pins are left to the tree builder.
+SRAM_PIN_SLEW := 0.20
+
+$(eval $(call stamp,sram_views,$(foreach macro,$(SRAMS),$(SRAM_KIT)/lib/$(macro)_TT_1p8V_25C.lib),$(SRAM_PIN_SLEW)))
+
 $(VIEWS)/%.lef: $(SRAM_KIT)/lef/%.lef | $(VIEWS)
 	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
 
-$(VIEWS)/%_TT_1p8V_25C.lib: $(SRAM_KIT)/lib/%_TT_1p8V_25C.lib | $(VIEWS)
-	sed '/max_transition *: *0\.04 *;/d' $< > $@
+$(VIEWS)/%_TT_1p8V_25C.lib: $(SRAM_KIT)/lib/%_TT_1p8V_25C.lib $(BUILD)/sram_views.sum | $(VIEWS)
+	awk -v limit=$(SRAM_PIN_SLEW) '/^ *(bus|pin) *\(/ { group = $$0 } /max_transition *: *0\.04 *;/ { next } { print } \
+	    /direction *: *input *;/ && group !~ /clk/ && !(group in limited) { limited[group]; print "        max_transition : " limit " ;" }' $< > $@
 
 # synthesis
 # SEQ_DEPTH=N on the command line overrides the RTL's default, for trials of the table depth.
