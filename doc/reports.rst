@@ -1,12 +1,14 @@
 Layout reports
 ==============
 
-The layout reports judge the final layout against the project's hold, clock and crossing targets.
+The layout reports judge the final layout against the project's hold, clock and crossing targets
+and the slew limit at the SRAM inputs.
 ``flow/dump_figures.tcl`` reads the layout once for each mode (func, shift) and corner
 (ss_100C_1v60 with the kit's max RC rules, ff_n40C_1v95 with its min rules), each in a session of
 the layout tool of its own. A session extracts the parasitics, then reads the mode's constraints,
 so that the port budgets take the mean clock arrival of the extracted trees, and writes one figure
-file. Three scripts read the figure files and print the reports:
+file. Three scripts read the figure files, a fourth reads the SRAM pin figures (section SRAM
+input slew), and each prints a report:
 
 ========================  ==============================================================
 Script                    Report
@@ -15,10 +17,12 @@ scripts/hold_report.py    worst hold of each path class, hold-buffer area of eac
 scripts/clock_report.py   insertion delay and skew of each clock, skew at the register
                           pairs between clk_core and clk_half
 scripts/gray_report.py    launch latency, path delay and slack of each Gray pointer bit
+scripts/sram_report.py    worst slew at the SRAM inputs by pin kind and corner
 ========================  ==============================================================
 
-``make reports`` runs the four sessions and the three scripts, keeps each report in
-``build/bsync/reports`` and shows it, and fails after the last report if any of them failed.
+``make reports`` runs the four sessions, three more for the SRAM pins, and the four scripts,
+keeps each report in ``build/bsync/reports`` and shows it, and fails after the last report if any
+of them failed.
 ``make signoff`` runs it after the sign-off. Another layout is read with its database and a
 report folder of its own::
 
@@ -145,6 +149,29 @@ apart, so a spread of one launch period or more could deliver them out of order,
 report. A negative slack against the bound is printed with a note and left to the sign-off's
 slack check.
 
+SRAM input slew
+---------------
+
+``flow/sram_pins.tcl`` reads the layout once for each corner (ss_100C_1v60, tt_025C_1v80 and
+ff_n40C_1v95), each in a session of its own, extracts the parasitics with that corner's rules and
+reads the func constraints. It writes ``sram_pins_CORNER.txt``, which starts with ``sram_pins func
+CORNER extracted`` and ends with ``end``. Between them, a ``macro`` record names each SRAM
+instance and its master, and a ``pin`` record gives each connected input of it, with its late
+rise and fall slew and the master of its driver. A layout without routed wires stops the session.
+
+``scripts/sram_report.py`` takes the larger of the rise and fall slew of each pin and gives, for
+each corner and pin kind (``addr``, ``din``, ``wmask``, ``csb``, ``web`` and ``clk``, both ports),
+the number of pins, the worst slew with its pin and driver, and the limit. The limits are the
+``max_transition`` of each input in the run-time SRAM views that the flow reads, so the report
+judges the value that the repairs were given. Every pin but the clock pins is judged. The clock
+pins are shown for reference only, since their slew is set by the tree builder and judged by the
+sign-off's clock check. A pin over its limit at any corner fails the report with exit status 1,
+and the ten worst of those pins are listed.
+
+The report stops with exit status 2 on an unreadable or incomplete figure file, a missing corner,
+corners that list different pins, a macro without pins of every kind, a master without a view,
+and a judged pin without a limit in its view.
+
 Bad inputs
 ----------
 
@@ -170,6 +197,11 @@ gray_missing_bit      2             u_rsp_fifo.read_pointer_gray[1] missing at s
 gray_no_section       2             no Gray pointer section
 gray_out_of_order     1             the bits of one pointer land a period apart
 dump_no_list          not 0         the dump stops on a missing hold-cell list
+sram_limit_low        1             SRAM pin slews over their limit, with views whose limit
+                                    is set to 0.10 ns
+sram_kit_views        2             no transition limit on a data pin, with the kit's views
+sram_missing_corner   2             no SRAM pin figures at ff_n40C_1v95
+sram_not_routed       not 0         the session stops on the placed layout, which is not routed
 ====================  ============  ==========================================================
 
 Differences from the sign-off

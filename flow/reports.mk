@@ -21,16 +21,27 @@ $(REPORTS)/figures_%.txt: $(DUMP_DB) $(HOLD_CELLS) $(FIGURE_SCRIPTS) $(CONSTRAIN
 	    DUMP_HOLD_CELLS=$(HOLD_CELLS),$(REPORTS)/figures_$*.log,flow/dump_figures.tcl)
 	mv $@.new $@
 
+# slew at the SRAM inputs, each corner in its own session, against the limits of the run-time views
+SRAM_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+SRAM_PINS := $(foreach corner,$(SRAM_CORNERS),$(REPORTS)/sram_pins_$(corner).txt)
+SRAM_LIBERTY := $(filter %.lib,$(SRAM_VIEWS))
+SRAM_REPORT = $(PYTHON) scripts/sram_report.py
+
+$(REPORTS)/sram_pins_%.txt: $(DUMP_DB) flow/sram_pins.tcl flow/one_corner.tcl $(CONSTRAINTS) $(SRAM_VIEWS) | $(REPORTS)
+	$(call LAYOUT_WITH,SRAM_DB=$(DUMP_DB) SRAM_CORNER=$* SRAM_OUT=$@.new,$(REPORTS)/sram_pins_$*.log,flow/sram_pins.tcl)
+	mv $@.new $@
+
 # every report is kept and shown, and the recipe fails after the last if any of them failed
 define show_report
 $(2) > $(REPORTS)/$(1).txt 2>&1 || status=1; cat $(REPORTS)/$(1).txt;
 endef
 
-reports: $(FIGURES) $(REPORT_SCRIPTS) $(REPORT_NETLIST)
+reports: $(FIGURES) $(SRAM_PINS) $(REPORT_SCRIPTS) scripts/sram_report.py $(REPORT_NETLIST)
 	@status=0; \
 	$(call show_report,hold_report,$(HOLD_REPORT) $(FIGURES)) \
 	$(call show_report,clock_report,$(CLOCK_REPORT) $(FIGURES)) \
 	$(call show_report,gray_report,$(GRAY_REPORT) --netlist $(REPORT_NETLIST) $(FIGURES)) \
+	$(call show_report,sram_report,$(SRAM_REPORT) $(foreach lib,$(SRAM_LIBERTY),--liberty $(lib)) $(SRAM_PINS)) \
 	exit $$status
 
 # bad inputs: each check must stop on its own fault with the status and message given, which
@@ -45,7 +56,7 @@ define bad_input
 	else echo "$(1): exit $$status, wanted $(2) and '$(4)'"; cat $(or $(5),$(BAD)/$(1).txt); exit 1; fi
 endef
 
-reports-bad: $(FIGURES) $(REPORT_SCRIPTS) tests/cases/figures_faults.py | $(REPORTS)
+reports-bad: $(FIGURES) $(SRAM_PINS) $(REPORT_SCRIPTS) scripts/sram_report.py tests/cases/figures_faults.py | $(REPORTS)
 	@mkdir -p $(BAD)
 	$(call bad_input,cut_short,-eq 2,$(HOLD_REPORT) tests/cases/figures_cut_short.txt,no end line)
 	$(call bad_input,bad_number,-eq 2,$(CLOCK_REPORT) tests/cases/figures_bad_number.txt,not a number)
@@ -60,6 +71,12 @@ reports-bad: $(FIGURES) $(REPORT_SCRIPTS) tests/cases/figures_faults.py | $(REPO
 	$(call bad_input,gray_missing_bit,-eq 2,$(GRAY_REPORT) $(call FAULTY,gray_missing_bit),missing u_rsp_fifo.read_pointer_gray[1])
 	$(call bad_input,gray_no_section,-eq 2,$(GRAY_REPORT) $(call FAULTY,gray_no_section),no Gray pointer section)
 	$(call bad_input,gray_out_of_order,-eq 1,$(GRAY_REPORT) $(call FAULTY,gray_out_of_order),FAIL u_cmd_fifo.write_pointer_gray bits land)
+	@$(foreach lib,$(SRAM_LIBERTY),sed 's/max_transition : $(SRAM_PIN_SLEW) ;/max_transition : 0.10 ;/' $(lib) > $(BAD)/$(notdir $(lib));)
+	$(call bad_input,sram_limit_low,-eq 1,$(SRAM_REPORT) $(foreach lib,$(SRAM_LIBERTY),--liberty $(BAD)/$(notdir $(lib))) $(SRAM_PINS),SRAM pin slews over their limit)
+	$(call bad_input,sram_kit_views,-eq 2,$(SRAM_REPORT) $(foreach macro,$(SRAMS),--liberty $(SRAM_KIT)/lib/$(macro)_TT_1p8V_25C.lib) $(SRAM_PINS),no transition limit on)
+	$(call bad_input,sram_missing_corner,-eq 2,$(SRAM_REPORT) $(foreach lib,$(SRAM_LIBERTY),--liberty $(lib)) $(filter-out %_ff_n40C_1v95.txt,$(SRAM_PINS)),no SRAM pin figures at ff_n40C_1v95)
+	$(call bad_input,sram_not_routed,-ne 0,$(call LAYOUT_WITH,SRAM_DB=$(dir $(DUMP_DB))3_3_place.odb SRAM_CORNER=ss_100C_1v60 \
+	    SRAM_OUT=$(BAD)/sram_not_routed.out,$(BAD)/sram_not_routed.log,flow/sram_pins.tcl),is not routed,$(BAD)/sram_not_routed.log)
 	$(call bad_input,dump_no_list,-ne 0,$(call LAYOUT_WITH,DUMP_DB=$(DUMP_DB) DUMP_MODE=func DUMP_CORNER=ff_n40C_1v95 \
 	    DUMP_OUT=$(BAD)/dump_no_list.out DUMP_HOLD_CELLS=$(BAD)/no_such_list.txt,$(BAD)/dump_no_list.log,flow/dump_figures.tcl),no hold-cell list,$(BAD)/dump_no_list.log)
 
