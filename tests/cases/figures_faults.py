@@ -16,7 +16,7 @@ CASES = {
     "gray_missing_bit": ("func_ss", r"^gray u_rsp_fifo read 1 ", None),
     "gray_no_section": ("func_ff", r"^gray(_paths)? ", None),
     "gray_out_of_order": ("func_ss", None, (r"^(gray u_cmd_fifo write 0 \S+ \S+) (\S+)",
-                                            lambda match: f"{match.group(1)} {float(match.group(2)) + 20.0:.4f}")),
+                                            lambda match: f"{match.group(1)} {float(match.group(2)) + 25.0:.4f}")),
 }
 
 
