@@ -263,6 +263,78 @@ engine access on the same macro waits, so the engine always reads the word that
 was there before the load. The upper half of the subswath 2 macros is not
 mapped. The run tables are read-only from AHB. No memory is cleared by a reset.
 
+Memory timing
+~~~~~~~~~~~~~
+
+The kit gives both macros a typical view only (TT_1p8V_25C), so every timing figure of a path
+into or out of an SRAM is an estimate. Its tables are flat: clock to output 0.339 to 0.529 ns by
+load, setup 0.103 ns and hold -0.056 ns on every input, for input slews of 0.00125 to 0.04 ns.
+The timer extrapolates beyond 0.04 ns, and with flat tables that keeps the same values.
+
+The only corner data for these memories is that of an older macro from the same compiler in
+the kit (``sram_1rw1r_32_256_8_sky130``), with seven views. Its setup (0.165 ns) and hold
+(-0.052 ns) are the same in every view, so the compiler characterized its checks at one point
+only. Its clock to output at the largest load:
+
+==================  =========  ==============
+view                delay ns   ratio to TT
+==================  =========  ==============
+TT 1.8 V 25 C       0.595      1.00
+SS 1.8 V 25 C       0.654      1.10
+FF 1.8 V 25 C       0.535      0.90
+TT 1.7 V 25 C       0.630      1.06
+TT 1.9 V 25 C       0.563      0.95
+TT 1.8 V 0 C        0.455      0.76
+TT 1.8 V 100 C      7.834      13.2
+==================  =========  ==============
+
+The 100 C view is out of line with the others and is not used. The cells of the kit spread far
+wider over the block's corners, because those add supply and temperature to process. Delays at
+0.1 ns input slew and 0.01 pF, as ratios to tt_025C_1v80:
+
+=========================  ===============  ===============
+cell and arc               ss_100C_1v60     ff_n40C_1v95
+=========================  ===============  ===============
+buf_4, clkbuf_4, nand2_1   1.64 to 1.65     0.71 to 0.73
+mux2_1                     1.99             0.61
+dfxtp_1, clock to Q        1.91             0.65
+dfxtp_1 hold, D rising     2.10 (-0.074)    0.58 (-0.021)
+dfxtp_1 hold, D falling    1.71 (-0.109)    0.88 (-0.056)
+=========================  ===============  ===============
+
+The hold values in parentheses are in ns, against -0.035 and -0.064 ns at tt. The constraints
+take the margins below at every corner, since the timer applies one derate to all the corners
+of a session.
+
+* Late derate 1.10 on the delays and setup checks of the macros, and early derate 0.90 on their
+  delays: the compiler's own process spread (SS and FF against TT), twice the cells' 5%, which
+  is also what the sign-off asks of an instance with a typical view only. It does not cover
+  supply and temperature. If the macros slowed like the register (1.91 at ss), read data would
+  leave them up to 0.43 ns later than timed and their setup would grow by 0.08 ns. That part
+  is held as setup slack at ss, not as derate: with a late derate of 1.90 in place of 1.10 the
+  final layout keeps positive slack on every path out of and into the macros (Closure of the
+  known risks, section SRAM views and input slew). The early derate does not bind, since read
+  data leave after the falling edge and are captured on the next rising edge.
+* Hold uncertainty 0.056 ns on the macro clock pins, in place of the clock's 0.05 ns there. A
+  factor below 1 on a negative hold value loosens it, so the hold is held by an uncertainty.
+  The register's hold at ff is 0.58 of its typical value at worst, so the macros' -0.056 ns may
+  read -0.032 ns at ff, 0.024 ns later than the view, which asks for 0.075 ns (0.05 ns and
+  0.024 ns, rounded up). The constraints keep 0.056 ns, and the paths into the macros must keep
+  the difference, 0.019 ns, as hold slack at ff. With 0.075 ns the hold repair put delay cells
+  on the data pins whose slew then passed the limit below.
+
+Input slew of the macros
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every data and control input of the macros (``addr``, ``din``, ``wmask``, ``csb``, ``web``) is
+held to a transition of 0.20 ns, the slew that the tree builder holds at their clock pins at ss,
+which one buf_4 meets on the longest channel wires (about 250 um with the pin, 0.045 pF, 0.21 ns
+at ss) and buf_6 or buf_8 with room to spare. The kit's own limit of 0.04 ns on the address and
+mask pins is met by no cell at ss (buf_8 gives 0.05 ns into 0.01 pF). Each input ends on a
+register in the macro, and at 0.20 ns against 0.04 ns the kit's dfxtp_1 at ss needs 0.04 to
+0.07 ns more setup and less hold, which the setup slack above covers. The clock pins are left
+to the tree builder and the sign-off's clock check.
+
 Clocks
 ------
 
