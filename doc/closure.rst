@@ -37,6 +37,50 @@ spent on them. Read data leaves the macro after the falling edge and is register
 rising edge. Its worst setup slack at ss is 1.152 ns (``u_curv_b.u_macro/dout0[19]`` to ``u_engine.table_read_data[19]``), and the worst setup into
 the macros' inputs is 1.480 ns.
 
+SRAM views and input slew
+-------------------------
+
+The macros are timed with the kit's typical view at every corner, with the margins of the
+specification (section Memory timing), and their input slew is held to 0.20 ns by the run-time
+Liberty copies (section Input slew of the macros). The kit's tables stop at 0.04 ns, so every
+SRAM setup, hold and clock-to-output figure below is extrapolated from flat tables and is an
+estimate.
+
+Worst slew at the macro inputs of the extracted final layout, in ns, from ``make reports``
+(``scripts/sram_report.py``, func): before, the flow of commit ``56a6757`` rebuilt in the same
+checkout, with no limit on those pins; after, the flow of commit ``7d19542``:
+
+================  ===========  ===========  ===============================================
+corner            before       after        worst pin after
+================  ===========  ===========  ===============================================
+``ss_100C_1v60``  0.607 (csb)  0.254 (addr) ``u_start_phase_a.u_macro/addr0[6]``, over 0.20
+``tt_025C_1v80``  0.352 (csb)  0.154 (addr) the same pin
+``ff_n40C_1v95``  0.253 (csb)  0.114 (addr) the same pin
+================  ===========  ===========  ===============================================
+
+Of the 342 data and control pins, 90 were over 0.20 ns at ss before and one is after. The
+repairs buffer every such net, but the antenna repair of the shift ECO round then adds a
+clkinv_8 as gate area on the net of ``addr0[6]``, so that pin ends at 0.254 ns. The report fails
+on it. Each kind at ss after: ``addr`` 0.254, ``din`` 0.148, ``csb`` 0.115, ``web`` 0.127 ns; the
+mask pins are tied, and the clock pins reach 0.183 ns.
+
+On the same two layouts, each read with the constraints of the specification's margins and the
+hold uncertainty raised to 0.075 ns, the worst slacks at the macros, in ns:
+
+===================================================  ========  ========
+path                                                 before    after
+===================================================  ========  ========
+read data to its register, setup at ss               1.152     0.929
+the same with a late derate of 1.90 on the macros    0.823     0.604
+into the macro inputs, setup at ss                   1.480     1.135
+the same with a late derate of 1.90 on the macros    1.398     1.052
+into the macro inputs, hold at ff                    0.189     0.206
+===================================================  ========  ========
+
+Elsewhere the after layout moved by the noise of a new placement: worst clk_core setup at ss
+0.910 to 0.858 ns (at ``scan_out[7]``), worst hold at ff 0.111 to 0.151 ns in func and 0.050 to
+0.094 ns in shift, and hold buffers 4.98% to 3.92% of the cell area.
+
 Line-start notice
 -----------------
 

@@ -53,6 +53,32 @@ setup and hold of ``core_rst_n`` below stand for a synchronizer input whose hold
 cut. In the SDF 6,128 IOPATH rows of non-unate cells (such as ``xor2``)
 repeat the pins of an arc of the other sense, and a simulator may take only the later row.
 
+SRAM views
+----------
+
+The flow and the reports read run-time copies of the kit's SRAM views, which the Makefile
+writes into ``build/views`` with two edits, and the sign-off reads the LEF copy:
+
+==============  ========================================================================
+view            edit and reason
+==============  ========================================================================
+LEF             ``ANTENNAGATEAREA 0.06`` on every input pin. The kit's LEF has no antenna
+                data, so without it the router sees no gate at the macro pins and leaves
+                their nets unprotected. The input register that each pin drives has
+                0.60 um2 of gate in the kit's netlist, so 0.06 um2 overstates the ratio
+                tenfold.
+Liberty         the kit's ``max_transition`` of 0.04 ns on the address and mask pins, which
+                no cell meets, is replaced by 0.20 ns on every input but the clock pins
+                (Nautical-BSYNC specification, section Input slew of the macros), so the
+                repairs buffer those nets. Timing, setup and hold are the kit's.
+==============  ========================================================================
+
+The sign-off times the macros with the kit's Liberty, so it excepts the address and mask pins
+from its slew check and holds them to the constraints' design-wide 1.5 ns. The kit's tables
+stop at 0.04 ns of input slew, and the layout reaches up to 0.254 ns at ss, so every SRAM setup,
+hold and clock-to-output figure of the block is extrapolated from flat typical tables and is an
+estimate.
+
 Ports
 -----
 
