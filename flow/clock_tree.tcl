@@ -77,7 +77,7 @@ proc tree_level {sinks limit span prefix} {
 # buffer of the last level is a hub that its own trunk joins to the root driver, with repeaters
 # at most trunk_step um apart along a vertical and then a horizontal run; where the root would
 # drive over eight trunks, buffers beside it share them out
-proc build_tree {root sinks levels prefix trunk_step} {
+proc build_tree {root sinks levels prefix trunk_step {hubless 0}} {
     global tree_master
     set level 1
     foreach limits $levels {
@@ -126,7 +126,21 @@ proc build_tree {root sinks levels prefix trunk_step} {
             [$repeater findITerm A] connect $net
             set net [[$repeater findITerm X] getNet]
         }
-        $iterm connect $net
+        if {$hubless} {
+            # the last repeater drives the hub's loads itself, which saves a stage on long trunks
+            set hub [$iterm getInst]
+            set hub_net [[$hub findITerm X] getNet]
+            foreach load [$hub_net getITerms] {
+                if {[$load isInputSignal]} {
+                    $load disconnect
+                    $load connect $net
+                }
+            }
+            odb::dbInst_destroy $hub
+            odb::dbNet_destroy $hub_net
+        } else {
+            $iterm connect $net
+        }
         incr index
     }
     set repeaters "[tcl::mathfunc::min {*}$hub_repeaters] to [tcl::mathfunc::max {*}$hub_repeaters]"
@@ -174,23 +188,21 @@ proc delay_cell {gap} {
 # hubs of a tree that end early get delay cells at their inputs until their latest sink lies
 # within tolerance of the tree's latest; returns the cells added
 proc balance_hubs {prefix tolerance} {
-    set block [ord::get_db_block]
-    set hubs {}
-    foreach inst [$block getInsts] {
-        if {[regexp "^${prefix}_l(\\d+)_\\d+\$" [$inst getName]]} { lappend hubs $inst }
-    }
     set top 0
-    foreach hub $hubs {
-        regexp {_l(\d+)_\d+$} [$hub getName] -> level
-        set top [expr {max($top, $level)}]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp "^${prefix}_l(\\d+)_\\d+\$" [$inst getName] -> level]} { set top [expr {max($top, $level)}] }
     }
-    set top_hubs {}
-    foreach hub $hubs {
-        if {[string match ${prefix}_l${top}_* [$hub getName]]} { lappend top_hubs $hub }
+    return [balance_level $prefix $top $tolerance]
+}
+
+# the buffers of one level of a tree, each delayed at its input until its latest sink lies within
+# tolerance of the aim, by default the latest of the whole level before any delay; returns the aim
+proc balance_level {prefix level tolerance {target ""}} {
+    set hubs {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp "^${prefix}_l${level}_\\d+\$" [$inst getName]]} { lappend hubs $inst }
     }
-    set hubs $top_hubs
     set added 0
-    set target ""
     for {set pass 0} {$pass < 6} {incr pass} {
         estimate_parasitics -placement
         set latest {}
@@ -209,7 +221,7 @@ proc balance_hubs {prefix tolerance} {
         dict for {hub arrival} $latest {
             set gap [expr {$target - $arrival}]
             if {$gap <= $tolerance} continue
-            set cell [delay_cell $gap]
+            set cell [delay_cell [expr {$gap - $tolerance / 2}]]
             lassign [$hub getLocation] x y
             insert_buffer -buffer_cell sky130_fd_sc_hd__$cell -load_pins [get_pins [$hub getName]/A] \
                 -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0 + 2.72}]] \
@@ -220,5 +232,5 @@ proc balance_hubs {prefix tolerance} {
         puts [format "balance %s pass %d: %d of %d hubs over %.2f ns ahead of %.3f ns" $prefix $pass $count [llength $hubs] $tolerance $target]
         if {$count == 0} break
     }
-    return $added
+    return $target
 }

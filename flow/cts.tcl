@@ -10,7 +10,7 @@ source flow/clock_procs.tcl
 
 # gate copies
 source flow/gate_copies.tcl
-copy_clock_gates 12 300
+copy_clock_gates 8 250
 
 # trees
 # The divider stays on the clk_core root beside it as an early, unbalanced sink, so that clk_half
@@ -47,27 +47,28 @@ set level_one [tree_level $registers 16 150 clk_core_leaf]
 foreach memory $memories {
     lappend level_one {*}[tree_level [list $memory] 1 0 clk_core_memory_[llength $level_one]]
 }
-build_tree $core_root [concat $level_one $gates] {{10 300} {10 600}} clk_core_tree 1200
-build_tree $half_root [take_sinks $half_root] {{16 150} {8 600}} clk_half_tree 1200
+build_tree $core_root [concat $level_one $gates] {{10 300} {10 600}} clk_core_tree 1200 1
+build_tree $half_root [take_sinks $half_root] {{16 150} {8 600}} clk_half_tree 1200 1
 build_tree $hclk_root [take_sinks $hclk_root] {{16 150} {8 600}} hclk_tree 1200
 set_placement_padding -masters $npc_edge_masters -left 1 -right 1
 detailed_placement
 set_propagated_clock [all_clocks]
 
 # balance
-# Hubs whose sinks end early wait at their inputs. Then the clk_core registers that exchange
-# data with clk_half wait on cells of their own until they lie about as late as the clk_half
-# sinks, which start a divider and a trunk later, but never past clk_core's latest register.
+# Hubs whose sinks end early wait at their inputs, and so do clk_core's first-level buffers. Then
+# the clk_core registers that exchange data with clk_half wait on cells of their own until they
+# lie 0.1 ns ahead of the mean clk_half sink, which starts a divider later, but never more than
+# 0.25 ns after clk_core's other registers, so that both skews keep within 0.6 ns.
 set_case_analysis 0 [get_ports test_mode]
 foreach tree {clk_core_tree clk_half_tree hclk_tree} {
-    balance_hubs $tree 0.12
+    dict set aims $tree [balance_hubs $tree 0.12]
 }
+balance_level clk_core_tree 1 0.15 [dict get $aims clk_core_tree]
 estimate_parasitics -placement
 set crossing_core [crossing_registers]
 set half_sinks [tree_sinks $half_root]
-set core_limit [max_arrival [tree_sinks $core_root]]
-for {set pass 0} {$pass < 3} {incr pass} {
-    set aim [expr {min([mean_arrival $half_sinks], $core_limit)}]
+set aim [expr {min([mean_arrival $half_sinks] - 0.1, [dict get $aims clk_core_tree] + 0.25)}]
+for {set pass 0} {$pass < 4} {incr pass} {
     set groups {}
     foreach pin $crossing_core {
         set gap [expr {$aim - [get_property [get_pins $pin] arrival_max_rise]}]
@@ -75,15 +76,26 @@ for {set pass 0} {$pass < 3} {incr pass} {
         set driver [driver_of [[[$block findInst [file dirname $pin]] findITerm [file tail $pin]] getNet]]
         dict lappend groups [[$driver getInst] getName] $pin
         dict set gaps [[$driver getInst] getName] $gap
+        dict set outputs [[$driver getInst] getName] [[$driver getInst] getName]/[[$driver getMTerm] getName]
     }
     if {![dict size $groups]} break
+    # A leaf whose loads all wait gets its delay cell ahead of it; other groups get a leaf of
+    # their own first, which the next pass delays, so that each delay cell drives one input as
+    # delay_cell reckons.
     dict for {driver pins} $groups {
         set gap [dict get $gaps $driver]
-        set cell [expr {[llength $pins] > 4 ? "clkbuf_4" : [delay_cell $gap]}]
+        set inst [$block findInst $driver]
+        set loads [llength [get_pins -quiet -of_objects [get_nets -of_objects [get_pins [dict get $outputs $driver]]] -filter "direction == input"]]
         lassign [[$block findInst [file dirname [lindex $pins 0]]] getLocation] x y
-        insert_buffer -buffer_cell sky130_fd_sc_hd__$cell -load_pins [get_pins $pins] \
-            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0 + 2.72}]] \
-            -buffer_name crossing_delay -net_name crossing_delay
+        set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0 + 2.72}]]
+        if {$loads == [llength $pins] && [string match *clk*buf* [[$inst getMaster] getName]]} {
+            insert_buffer -buffer_cell sky130_fd_sc_hd__[delay_cell [expr {$gap - 0.08}]] -load_pins [get_pins $driver/A] \
+                -location $location -buffer_name crossing_delay -net_name crossing_delay
+        } else {
+            set cell [expr {[llength $pins] > 1 ? "clkbuf_4" : [delay_cell [expr {$gap - 0.08}]]}]
+            insert_buffer -buffer_cell sky130_fd_sc_hd__$cell -load_pins [get_pins $pins] \
+                -location $location -buffer_name crossing_delay -net_name crossing_delay
+        }
     }
     estimate_parasitics -placement
     puts [format "cts: crossing pass %d, %d leaves of clk_core crossing registers wait for %.3f ns" $pass [dict size $groups] $aim]
@@ -143,14 +155,12 @@ foreach {mux sinks} [list u_clk_mux_half.u_cell $half_sinks u_clk_mux_hclk.u_cel
     set select [$block findInst $mux]
     lassign [$select getLocation] x y
     set here [list [expr {$x / 1000.0 - 6}] [expr {$y / 1000.0}]]
-    set cell sky130_fd_sc_hd__clkbuf_8
     for {set stage 0} {$stage < 16} {incr stage} {
         estimate_parasitics -placement
         set gap [expr {[mean_arrival $core_sinks] - [mean_arrival $sinks]}]
-        if {$stage > 0 && $gap < 0.15} break
-        insert_buffer -buffer_cell $cell -load_pins [get_pins $mux/A1] -location $here \
+        if {$gap < 0.12} break
+        insert_buffer -buffer_cell sky130_fd_sc_hd__[delay_cell [expr {$gap - 0.06}]] -load_pins [get_pins $mux/A1] -location $here \
             -buffer_name scan_delay_[lindex [split $mux .] 0]_$stage -net_name scan_delay_[lindex [split $mux .] 0]_$stage
-        set cell sky130_fd_sc_hd__clkdlybuf4s25_2
         incr stage_count
     }
     estimate_parasitics -placement

@@ -56,9 +56,10 @@ if {$mode eq "func"} {
         if {[[[$block findInst [file dirname $pin]] getMaster] isBlock]} { lappend macro_pins $pin } else { lappend core_registers $pin }
     }
     # three passes, each on the arrivals that the cells of the last one give
+    # the aim is the latest register before any cell, so that no pass chases one that overshot
     set delayed 0
+    set latest [max_arrival $core_registers]
     for {set pass 0} {$pass < 3} {incr pass} {
-        set latest [max_arrival $core_registers]
         set early_pins {}
         foreach pin [concat $core_registers $macro_pins] {
             if {[get_property [get_pins $pin] arrival_max_rise] < $latest - 0.40} { lappend early_pins $pin }
@@ -154,25 +155,23 @@ foreach name $new_hold {
 }
 
 # SRAM inputs
-# The delay cells of the macro-pin hold repair drive the last wire into the SRAMs with edges of
-# up to 1.6 ns at ss, so a buffer beside each pin whose edge is slower than 0.5 ns takes that
-# wire over.
-if {$mode eq "func"} {
-    estimate_parasitics -placement
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        lassign [$inst getLocation] macro_x macro_y
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-            set name [$inst getName]/[[$iterm getMTerm] getName]
-            if {![regexp {/(addr0|din0|wmask0|csb0|web0)} $name]} continue
-            if {[get_property [get_pins $name] slew_max_rise] <= 0.5} continue
-            set box [$iterm getBBox]
-            set pin_x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
-            set pin_y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
-            insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -load_pins [get_pins $name] \
-                -location [list $pin_x $pin_y] -buffer_name sram_pin -net_name sram_pin
-        }
+# The delay cells of the macro-pin hold repair drive the last wire into the SRAMs with slow edges,
+# so a buffer beside each pin whose edge is slower than 0.18 ns, under the views' 0.20 ns limit,
+# takes that wire over; in both rounds, since the shift round's hold repair reaches those pins too.
+estimate_parasitics -placement
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    lassign [$inst getLocation] macro_x macro_y
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set name [$inst getName]/[[$iterm getMTerm] getName]
+        if {![regexp {/(addr|din|wmask|csb|web)[01]} $name]} continue
+        if {[get_property [get_pins $name] slew_max_rise] <= 0.18} continue
+        set box [$iterm getBBox]
+        set pin_x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -load_pins [get_pins $name] \
+            -location [list $pin_x $pin_y] -buffer_name sram_pin -net_name sram_pin
     }
 }
 set changed {}
