@@ -26,7 +26,7 @@ file                     contents and how it is made                         che
                          with the ``east_clk`` arc added
 ``bsync_<corner>.sdf``   delays of every cell and net of ``bsync.v`` for     ``handoff-check``
                          gate-level simulation, every arc with a value
-                         (``write_sdf -compute_unused_arcs``)
+                         (the timer's option for it is in the tool notes)
 ``bsync_<corner>.spef``  parasitics of the corner, extracted in its session  ``handoff-check`` (header)
 ``bsync.v``              routed netlist, scan stitched, fill cells removed   ``eq-final``, ``gate-sim``,
                                                                              ``handoff-check`` (ports)

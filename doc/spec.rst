@@ -315,25 +315,24 @@ of a session.
   final layout keeps positive slack on every path out of and into the macros (Closure of the
   known risks, section SRAM views and input slew). The early derate does not bind, since read
   data leave after the falling edge and are captured on the next rising edge.
-* Hold uncertainty 0.056 ns on the macro clock pins, in place of the clock's 0.05 ns there. A
+* Hold uncertainty 0.075 ns on the macro clock pins, in place of the clock's 0.05 ns there. A
   factor below 1 on a negative hold value loosens it, so the hold is held by an uncertainty.
   The register's hold at ff is 0.58 of its typical value at worst, so the macros' -0.056 ns may
   read -0.032 ns at ff, 0.024 ns later than the view, which asks for 0.075 ns (0.05 ns and
-  0.024 ns, rounded up). The constraints keep 0.056 ns, and the paths into the macros must keep
-  the difference, 0.019 ns, as hold slack at ff. With 0.075 ns the hold repair put delay cells
-  on the data pins whose slew then passed the limit below.
+  0.024 ns, rounded up). The hold cells that this brings onto the data pins are followed by a
+  buffer beside any pin whose slew would pass the limit below.
 
 Input slew of the macros
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every data and control input of the macros (``addr``, ``din``, ``wmask``, ``csb``, ``web``) is
-held to a transition of 0.20 ns, the slew that the tree builder holds at their clock pins at ss,
-which one buf_4 meets on the longest channel wires (about 250 um with the pin, 0.045 pF, 0.21 ns
+held to a transition of 0.20 ns, about the slew of the clock trees' buffers at their clock pins
+at ss, which one buf_4 meets on the longest channel wires (about 250 um with the pin, 0.045 pF, 0.21 ns
 at ss) and buf_6 or buf_8 with room to spare. The kit's own limit of 0.04 ns on the address and
 mask pins is met by no cell at ss (buf_8 gives 0.05 ns into 0.01 pF). Each input ends on a
 register in the macro, and at 0.20 ns against 0.04 ns the kit's dfxtp_1 at ss needs 0.04 to
 0.07 ns more setup and less hold, which the setup slack above covers. The clock pins are left
-to the tree builder and the sign-off's clock check.
+to the clock trees and the sign-off's clock check.
 
 Clocks
 ------

@@ -57,10 +57,10 @@ $(FINAL)/bsync.gds: $(FINAL)/bsync.def $(BUILD)/6_final.odb flow/stream_gds.py $
 
 # hand-off views, each corner in a session of its own
 $(HANDOFF)/bsync_%.lib: $(BUILD)/6_final.odb flow/views.tcl flow/one_corner.tcl $(CONSTRAINTS) | $(HANDOFF)
-	$(call LAYOUT_WITH,VIEW_CORNER=$* VIEW_MODE=func,$(HANDOFF)/views_$*.log,flow/views.tcl)
+	$(call LAYOUT_WITH,VIEW_CORNER=$* VIEW_MODE=func SDF_OPTIONS="$(SDF_OPTIONS)",$(HANDOFF)/views_$*.log,flow/views.tcl)
 
 $(HANDOFF)/bsync_shift.sdc: $(BUILD)/6_final.odb flow/views.tcl flow/one_corner.tcl $(CONSTRAINTS) | $(HANDOFF)
-	$(call LAYOUT_WITH,VIEW_CORNER=tt_025C_1v80 VIEW_MODE=shift,$(HANDOFF)/views_shift.log,flow/views.tcl)
+	$(call LAYOUT_WITH,VIEW_CORNER=tt_025C_1v80 VIEW_MODE=shift SDF_OPTIONS="$(SDF_OPTIONS)",$(HANDOFF)/views_shift.log,flow/views.tcl)
 
 $(HANDOFF)/bsync.lef $(HANDOFF)/bsync_func.sdc: $(HANDOFF)/bsync_tt_025C_1v80.lib
 

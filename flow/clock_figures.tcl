@@ -1,6 +1,7 @@
-# clock figures of a stage: for each functional tree, the 20 latest sinks with and without the
-# derates, the earliest sink, the skew, the latest sink's path hop by hop, and the skew between
-# clk_core's crossing registers and the clk_half sinks; test_mode is held at 0 while they are taken
+# clock figures of a stage: for each tree, the 20 latest sinks with and without the derates, the
+# earliest sink, the skew, the latest sink's path hop by hop, and in func the skew between
+# clk_core's crossing registers and the clk_half sinks; test_mode holds the mode while they are
+# taken, so that in shift each tree carries scan_clk
 
 proc figure_root_net {mux} {
     [[[ord::get_db_block] findInst $mux] findITerm X] getNet
@@ -71,9 +72,9 @@ proc figure_path {pin} {
     return [lreverse $hops]
 }
 
-proc report_clock_figures {file title} {
+proc report_clock_figures {file title {mode func}} {
     set block [ord::get_db_block]
-    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis [expr {$mode eq "func" ? 0 : 1}] [get_ports test_mode]
     set out [open $file w]
     puts $out "clock figures, $title"
 
@@ -86,8 +87,7 @@ proc report_clock_figures {file title} {
         dict set sink_lists $clock $sinks
         dict set derated $clock [figure_arrivals $sinks]
     }
-    set crossing [crossing_registers]
-    set crossing_derated [figure_arrivals $crossing]
+    if {$mode eq "func"} { set crossing [crossing_registers] }
 
     # the same arrivals without the derates
     foreach kind {-early -late} {
@@ -122,6 +122,11 @@ proc report_clock_figures {file title} {
     }
 
     # crossing: clk_core registers that exchange data with clk_half against the clk_half sinks
+    if {$mode ne "func"} {
+        close $out
+        unset_case_analysis [get_ports test_mode]
+        return
+    }
     set core_plain [figure_arrivals $crossing]
     set half_plain [figure_arrivals [dict get $sink_lists clk_half]]
     set core_values [dict values $core_plain]

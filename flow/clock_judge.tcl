@@ -1,4 +1,5 @@
 set corner $::env(JUDGE_CORNER)
+set mode $::env(JUDGE_MODE)
 source flow/one_corner.tcl
 read_db $::env(JUDGE_DB)
 source flow/clock_procs.tcl
@@ -19,7 +20,7 @@ if {$routed} {
     estimate_parasitics -placement
 }
 set ::clock_tree_built 1
-read_sdc constraints/bsync_func.sdc
+read_sdc constraints/bsync_$mode.sdc
 set_propagated_clock [all_clocks]
 
 proc driver_of {net} {
@@ -28,4 +29,4 @@ proc driver_of {net} {
     }
     return NULL
 }
-report_clock_figures $::env(JUDGE_OUT) "[file tail $::env(JUDGE_DB)] $corner [expr {$routed ? {extracted} : {placed}}]"
+report_clock_figures $::env(JUDGE_OUT) "[file tail $::env(JUDGE_DB)] $mode $corner [expr {$routed ? {extracted} : {placed}}]" $mode

@@ -39,7 +39,8 @@ proc tree_cell {master name x y} {
     lassign [tree_spot $x $y] x y
     $inst setLocation [expr {int($x) - [$master getWidth] / 2}] [expr {int($y)}]
     $inst setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
+    # a net never shares its instance's name, which the sign-off's parasitics would take for the cell
+    set net [odb::dbNet_create $block clknet_$name]
     $net setSigType CLOCK
     [$inst findITerm X] connect $net
     return $inst
@@ -233,4 +234,47 @@ proc balance_level {prefix level tolerance {target ""}} {
         if {$count == 0} break
     }
     return $target
+}
+
+# pins that end more than tolerance ahead of the aim wait: a leaf whose loads all wait gets a delay
+# cell ahead of it, any other group a leaf of its own first, which the next pass delays, so that
+# each delay cell drives one input as delay_cell reckons; the parasitics are estimated again
+# after each pass where the layout is placed only
+proc delay_pins {pins aim tolerance name {placed 1}} {
+    set block [ord::get_db_block]
+    set added 0
+    for {set pass 0} {$pass < 4} {incr pass} {
+        set groups {}
+        set gaps {}
+        set outputs {}
+        foreach pin $pins {
+            set gap [expr {$aim - [get_property [get_pins $pin] arrival_max_rise]}]
+            if {$gap < $tolerance} continue
+            set driver [driver_of [[[$block findInst [file dirname $pin]] findITerm [file tail $pin]] getNet]]
+            set key [[$driver getInst] getName]
+            dict lappend groups $key $pin
+            dict set gaps $key [expr {[dict exists $gaps $key] ? min([dict get $gaps $key], $gap) : $gap}]
+            dict set outputs $key $key/[[$driver getMTerm] getName]
+        }
+        if {![dict size $groups]} break
+        dict for {driver group} $groups {
+            set gap [dict get $gaps $driver]
+            set inst [$block findInst $driver]
+            set loads [llength [get_pins -quiet -of_objects [get_nets -of_objects [get_pins [dict get $outputs $driver]]] -filter "direction == input"]]
+            lassign [[$block findInst [file dirname [lindex $group 0]]] getLocation] x y
+            set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0 + 2.72}]]
+            if {$loads == [llength $group] && [string match *clk*buf* [[$inst getMaster] getName]]} {
+                insert_buffer -buffer_cell sky130_fd_sc_hd__[delay_cell $gap] -load_pins [get_pins $driver/A] \
+                    -location $location -buffer_name $name -net_name $name
+            } else {
+                set cell [expr {[llength $group] > 1 ? "clkbuf_4" : [delay_cell $gap]}]
+                insert_buffer -buffer_cell sky130_fd_sc_hd__$cell -load_pins [get_pins $group] \
+                    -location $location -buffer_name $name -net_name $name
+            }
+            incr added
+        }
+        if {$placed} { estimate_parasitics -placement }
+        puts [format "delay %s pass %d: %d groups of pins over %.2f ns ahead of %.3f ns" $name $pass [dict size $groups] $tolerance $aim]
+    }
+    return $added
 }

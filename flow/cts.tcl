@@ -68,38 +68,7 @@ estimate_parasitics -placement
 set crossing_core [crossing_registers]
 set half_sinks [tree_sinks $half_root]
 set aim [expr {min([mean_arrival $half_sinks] - 0.1, [dict get $aims clk_core_tree] + 0.25)}]
-for {set pass 0} {$pass < 4} {incr pass} {
-    set groups {}
-    foreach pin $crossing_core {
-        set gap [expr {$aim - [get_property [get_pins $pin] arrival_max_rise]}]
-        if {$gap < 0.15} continue
-        set driver [driver_of [[[$block findInst [file dirname $pin]] findITerm [file tail $pin]] getNet]]
-        dict lappend groups [[$driver getInst] getName] $pin
-        dict set gaps [[$driver getInst] getName] $gap
-        dict set outputs [[$driver getInst] getName] [[$driver getInst] getName]/[[$driver getMTerm] getName]
-    }
-    if {![dict size $groups]} break
-    # A leaf whose loads all wait gets its delay cell ahead of it; other groups get a leaf of
-    # their own first, which the next pass delays, so that each delay cell drives one input as
-    # delay_cell reckons.
-    dict for {driver pins} $groups {
-        set gap [dict get $gaps $driver]
-        set inst [$block findInst $driver]
-        set loads [llength [get_pins -quiet -of_objects [get_nets -of_objects [get_pins [dict get $outputs $driver]]] -filter "direction == input"]]
-        lassign [[$block findInst [file dirname [lindex $pins 0]]] getLocation] x y
-        set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0 + 2.72}]]
-        if {$loads == [llength $pins] && [string match *clk*buf* [[$inst getMaster] getName]]} {
-            insert_buffer -buffer_cell sky130_fd_sc_hd__[delay_cell [expr {$gap - 0.08}]] -load_pins [get_pins $driver/A] \
-                -location $location -buffer_name crossing_delay -net_name crossing_delay
-        } else {
-            set cell [expr {[llength $pins] > 1 ? "clkbuf_4" : [delay_cell [expr {$gap - 0.08}]]}]
-            insert_buffer -buffer_cell sky130_fd_sc_hd__$cell -load_pins [get_pins $pins] \
-                -location $location -buffer_name crossing_delay -net_name crossing_delay
-        }
-    }
-    estimate_parasitics -placement
-    puts [format "cts: crossing pass %d, %d leaves of clk_core crossing registers wait for %.3f ns" $pass [dict size $groups] $aim]
-}
+delay_pins $crossing_core $aim 0.1 crossing_delay
 unset_case_analysis [get_ports test_mode]
 set_placement_padding -masters $npc_edge_masters -left 1 -right 1
 detailed_placement

@@ -55,8 +55,8 @@ if {$mode eq "func"} {
     foreach pin [tree_sinks $core_root] {
         if {[[[$block findInst [file dirname $pin]] getMaster] isBlock]} { lappend macro_pins $pin } else { lappend core_registers $pin }
     }
-    # three passes, each on the arrivals that the cells of the last one give
-    # the aim is the latest register before any cell, so that no pass chases one that overshot
+    # three passes, each on the arrivals that the cells of the last one give, all aimed at the
+    # latest register before any cell, so that no pass chases one that overshot
     set delayed 0
     set latest [max_arrival $core_registers]
     for {set pass 0} {$pass < 3} {incr pass} {
@@ -102,10 +102,16 @@ if {$mode eq "func"} {
         puts [format "eco: pass %d, %d clock pins over 0.40 ns ahead of the latest at %.3f ns" $pass [llength $early_pins] $latest]
     }
 
+    # A clk_core register that exchanges data with clk_half also waits where it leads the latest
+    # clk_half sink by over 0.45 ns, but no closer than 0.15 ns to the latest clk_core register,
+    # so that neither the crossing skew nor clk_core's insertion passes its target.
+    set crossing_core [crossing_registers]
+    set half_latest [max_arrival [tree_sinks $half_root]]
+    incr delayed [delay_pins $crossing_core [expr {min($half_latest - 0.45, $latest - 0.15)}] 0.1 crossing_wait 0]
+
     # The clk_half root waits only where clk_half leads its crossing registers by 0.15 ns or
     # more, and never past 3.8 ns with the derates, which keeps 0.2 ns of the 4.0 ns target in
     # hand; the tree stage brings those registers level with clk_half instead.
-    set crossing_core [crossing_registers]
     set half_sinks [tree_sinks $half_root]
     set mux [$block findInst u_clk_mux_half.u_cell]
     lassign [$mux getLocation] x y

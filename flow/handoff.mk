@@ -18,9 +18,9 @@ final: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/bsync_$(corner).sdf) $(HANDOF
 # views of another build folder, written beside the checks; layout and netlist are linked, not copied
 handoff-views:
 	mkdir -p $(HANDOFF_WORK)/views
-	$(foreach corner,$(VIEW_CORNERS),$(call LAYOUT_WITH,VIEW_CORNER=$(corner) VIEW_MODE=func VIEW_BUILD=$(HANDOFF_BUILD) \
+	$(foreach corner,$(VIEW_CORNERS),$(call LAYOUT_WITH,VIEW_CORNER=$(corner) VIEW_MODE=func SDF_OPTIONS="$(SDF_OPTIONS)" VIEW_BUILD=$(HANDOFF_BUILD) \
 	    VIEW_HANDOFF=$(HANDOFF_WORK)/views,$(HANDOFF_WORK)/views/views_$(corner).log,flow/views.tcl) &&) true
-	$(call LAYOUT_WITH,VIEW_CORNER=tt_025C_1v80 VIEW_MODE=shift VIEW_BUILD=$(HANDOFF_BUILD) \
+	$(call LAYOUT_WITH,VIEW_CORNER=tt_025C_1v80 VIEW_MODE=shift SDF_OPTIONS="$(SDF_OPTIONS)" VIEW_BUILD=$(HANDOFF_BUILD) \
 	    VIEW_HANDOFF=$(HANDOFF_WORK)/views,$(HANDOFF_WORK)/views/views_shift.log,flow/views.tcl)
 	ln -sf $(abspath $(HANDOFF_BUILD)/handoff/bsync.gds) $(abspath $(HANDOFF_BUILD)/handoff/bsync.v) \
 	    $(abspath $(HANDOFF_BUILD)/scan_chains.txt) $(HANDOFF_WORK)/views/

@@ -1,4 +1,4 @@
-.PHONY: reports reports-bad risk-paths
+.PHONY: reports reports-bad risk-paths clock-figures
 
 # the layout the reports read; DUMP_DB and REPORTS on the command line point them at another folder
 DUMP_DB ?= $(BUILD)/6_final.odb
@@ -91,3 +91,15 @@ $(REPORTS)/paths_%.txt: $(DUMP_DB) flow/closure_paths.tcl flow/one_corner.tcl $(
 
 risk-paths: $(RISK_PATHS)
 	cat $(RISK_PATHS)
+
+# clock figures of the layout for each mode at the three corners: the 20 latest sinks of each tree,
+# the latest path hop by hop, skews and the crossing, each in a session of its own
+CLOCK_FIGURES := $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(REPORTS)/clock_figures_$(mode)_$(corner).txt))
+
+$(REPORTS)/clock_figures_%.txt: $(DUMP_DB) flow/clock_judge.tcl flow/clock_figures.tcl flow/clock_procs.tcl flow/one_corner.tcl $(CONSTRAINTS) | $(REPORTS)
+	$(call LAYOUT_WITH,JUDGE_DB=$(DUMP_DB) JUDGE_MODE=$(word 1,$(subst _, ,$*)) \
+	    JUDGE_CORNER=$(subst $(word 1,$(subst _, ,$*))_,,$*) JUDGE_OUT=$@.new,$(REPORTS)/clock_figures_$*.log,flow/clock_judge.tcl)
+	mv $@.new $@
+
+clock-figures: $(CLOCK_FIGURES)
+	@grep -h -e '^clock figures' -e '^[a-z_]*: [0-9]* sinks' -e '^crossing' $(CLOCK_FIGURES)

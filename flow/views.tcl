@@ -27,7 +27,7 @@ if {$mode eq "shift"} {
 }
 file rename -force $handoff/bsync_${mode}_$corner.spef $handoff/bsync_$corner.spef
 write_timing_model -library_name bsync_$corner $handoff/bsync_$corner.lib
-write_sdf -compute_unused_arcs $handoff/bsync_$corner.sdf
+write_sdf {*}$::env(SDF_OPTIONS) $handoff/bsync_$corner.sdf
 
 if {$corner eq "tt_025C_1v80"} {
     write_sdc $handoff/bsync_func.sdc
