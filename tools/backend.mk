@@ -3,5 +3,8 @@
 # one layout stage with its own environment: LAYOUT_WITH "VAR=value ..." LOG SCRIPT
 LAYOUT_WITH = env $(1) $(LAYOUT) $(2) $(3) > /dev/null
 
+# delay files with a value on every arc, also those that no condition of the cell uses
+SDF_OPTIONS = -compute_unused_arcs
+
 # GDS: klayout in batch mode on a Python script with named values
 STREAM = klayout -zz -r
