@@ -10,7 +10,7 @@ source flow/clock_procs.tcl
 
 # gate copies
 source flow/gate_copies.tcl
-copy_clock_gates 8 250
+copy_clock_gates 6 150
 
 # trees
 # The divider stays on the clk_core root beside it as an early, unbalanced sink, so that clk_half
@@ -57,8 +57,9 @@ set_propagated_clock [all_clocks]
 # balance
 # Hubs whose sinks end early wait at their inputs, and so do clk_core's first-level buffers. Then
 # the clk_core registers that exchange data with clk_half wait on cells of their own until they
-# lie 0.1 ns ahead of the mean clk_half sink, which starts a divider later, but never more than
-# 0.25 ns after clk_core's other registers, so that both skews keep within 0.6 ns.
+# lie 0.1 ns ahead of the mean clk_half sink, which starts a divider later, but never past
+# 3.48 ns with the derates: clk_core's 3.5 ns target is 3.675 ns with them, and the routed tree
+# and the delay cells' steps take up to 0.1 ns each.
 set_case_analysis 0 [get_ports test_mode]
 foreach tree {clk_core_tree clk_half_tree hclk_tree} {
     dict set aims $tree [balance_hubs $tree 0.12]
@@ -67,7 +68,7 @@ balance_level clk_core_tree 1 0.15 [dict get $aims clk_core_tree]
 estimate_parasitics -placement
 set crossing_core [crossing_registers]
 set half_sinks [tree_sinks $half_root]
-set aim [expr {min([mean_arrival $half_sinks] - 0.1, [dict get $aims clk_core_tree] + 0.25)}]
+set aim [expr {min([mean_arrival $half_sinks] - 0.1, 3.48)}]
 delay_pins $crossing_core $aim 0.1 crossing_delay
 unset_case_analysis [get_ports test_mode]
 set_placement_padding -masters $npc_edge_masters -left 1 -right 1

@@ -103,11 +103,11 @@ if {$mode eq "func"} {
     }
 
     # A clk_core register that exchanges data with clk_half also waits where it leads the latest
-    # clk_half sink by over 0.45 ns, but no closer than 0.15 ns to the latest clk_core register,
-    # so that neither the crossing skew nor clk_core's insertion passes its target.
+    # clk_half sink by over 0.48 ns, but not past 3.52 ns with the derates, so that neither the
+    # crossing skew nor clk_core's insertion passes its target.
     set crossing_core [crossing_registers]
     set half_latest [max_arrival [tree_sinks $half_root]]
-    incr delayed [delay_pins $crossing_core [expr {min($half_latest - 0.45, $latest - 0.15)}] 0.1 crossing_wait 0]
+    incr delayed [delay_pins $crossing_core [expr {min($half_latest - 0.48, 3.52)}] 0.1 crossing_wait 0]
 
     # The clk_half root waits only where clk_half leads its crossing registers by 0.15 ns or
     # more, and never past 3.8 ns with the derates, which keeps 0.2 ns of the 4.0 ns target in
@@ -127,6 +127,47 @@ if {$mode eq "func"} {
     unset_case_analysis [get_ports test_mode]
     foreach root [list $core_root $half_root [[[$block findInst u_clk_mux_hclk.u_cell] findITerm X] getNet]] {
         keep_tree $root
+    }
+}
+
+# scan_clk branches
+# The func round's clock balance moves each tree's mean, so the shift round aligns the branches
+# again: a tree whose mean arrival lies over 0.12 ns ahead of the latest tree's mean gets delay
+# cells ahead of its root mux, sized to the gap (R9).
+if {$mode eq "shift"} {
+    source flow/clock_tree.tcl
+    set roots {}
+    foreach mux {u_clk_mux_core.u_cell u_clk_mux_half.u_cell u_clk_mux_hclk.u_cell} {
+        dict set roots $mux [tree_sinks [[[$block findInst $mux] findITerm X] getNet]]
+    }
+    set added 0
+    for {set pass 0} {$pass < 4} {incr pass} {
+        set means {}
+        dict for {mux sinks} $roots { dict set means $mux [mean_arrival $sinks] }
+        set aim [tcl::mathfunc::max {*}[dict values $means]]
+        set count 0
+        dict for {mux mean} $means {
+            set gap [expr {$aim - $mean}]
+            if {$gap < 0.12} continue
+            set input [[$block findInst $mux] findITerm A1]
+            [$input getNet] setDoNotTouch 0
+            [$block findInst $mux] setDoNotTouch 0
+            lassign [[$block findInst $mux] getLocation] x y
+            set cell [insert_buffer -buffer_cell sky130_fd_sc_hd__[delay_cell [expr {$gap - 0.06}]] -load_pins [get_pins $mux/A1] \
+                -location [list [expr {$x / 1000.0 - 6}] [expr {$y / 1000.0}]] -buffer_name scan_delay -net_name scan_delay]
+            set_dont_touch $cell
+            [$block findInst $mux] setDoNotTouch 1
+            incr count
+        }
+        incr added $count
+        puts [format "eco: shift pass %d, %d trees over 0.12 ns ahead of the latest mean %.3f ns" $pass $count $aim]
+        if {!$count} break
+    }
+    foreach inst [$block getInsts] {
+        if {[string match scan_delay* [$inst getName]]} {
+            [[$inst findITerm X] getNet] setDoNotTouch 1
+            [[$inst findITerm A] getNet] setDoNotTouch 1
+        }
     }
 }
 

@@ -30,4 +30,10 @@ foreach inst $divider_cells {
     $inst setLocation [expr {$root_x + 8000}] [expr {$root_y + 5440}]
 }
 
+# the hclk root mux goes beside its port at the north gap, so that the port drives one short wire
+# and the chip's driver sees the mux alone
+set hclk_box [[$block findBTerm hclk] getBBox]
+set core [$block getCoreArea]
+[$block findInst u_clk_mux_hclk.u_cell] setLocation [$hclk_box xMin] [expr {[$core yMax] - 10880}]
+
 save_stage 3_1_global_place

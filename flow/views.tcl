@@ -38,7 +38,7 @@ if {$corner eq "tt_025C_1v80"} {
 # go only after every view is written, because the SDC above keeps them
 unset_timing_derate
 puts "clock insertion $corner"
-report_clock_latency -clock {clk_core hclk} -digits 4
+report_clock_latency -clock {clk_core clk_half hclk} -digits 4
 puts "east_clk leaves at [format %.4f [get_property [get_ports east_clk] arrival_max_rise]] ns"
 
 # east_clk arc

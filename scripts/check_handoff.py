@@ -27,6 +27,9 @@ UNTIMED_MASTERS = re.compile(r"sky130_fd_sc_hd__conb_\d+$")
 # 0.08 ns at ss before the first clock buffer; the views carry none.
 FIGURE_TOLERANCE_NS = 0.15
 LOG_TOLERANCE_NS = 0.001
+# the views carry no driving cell on the clock ports, the figures the SDC's buf_4, which at ss
+# reaches the root mux up to this much later with its own delay and slew
+DRIVER_OFFSET_NS = 0.2
 # the fast view's clock-to-output must stay below this share of the slow view's
 FAST_SHARE = 0.75
 
@@ -406,7 +409,7 @@ def port_patterns(line):
 
 
 def sdc_facts(lines):
-    constant_ports, clocks, derate = [], {}, {}
+    constant_ports, clocks, derate, masters = [], {}, {}, {}
     for line in lines:
         if line.startswith("set_case_analysis"):
             constant_ports.extend(port_patterns(line))
@@ -414,6 +417,11 @@ def sdc_facts(lines):
             name = re.search(r"-name\s+(\S+)", line)
             for port in port_patterns(line):
                 clocks[port] = name.group(1) if name else port
+        elif line.startswith("create_generated_clock"):
+            name = re.search(r"-name\s+(\S+)", line)
+            master = re.search(r"-master_clock\s+(?:\[get_clocks\s+\{?([^}\]\s]+)\}?\s*\]|(\S+))", line)
+            if name and master:
+                masters[name.group(1)] = master.group(1) or master.group(2)
         elif line.startswith("set_timing_derate"):
             words = line.split()[1:]
             kind = "early" if "-early" in words else "late"
@@ -421,7 +429,15 @@ def sdc_facts(lines):
             objects = [word for word in words if not word.startswith("-") and word != value]
             if "-cell_delay" in words and not objects:
                 derate[kind] = float(value)
-    return constant_ports, clocks, derate
+    # a port's clock tree paths in the timing model reach the sinks of the clocks generated from it
+    family = {clock: [clock] for clock in clocks.values()}
+    for clock in clocks.values():
+        generated = [name for name, master in masters.items() if master == clock]
+        while generated:
+            name = generated.pop()
+            family[clock].append(name)
+            generated += [other for other, master in masters.items() if master == name]
+    return constant_ports, clocks, derate, family
 
 
 # reports and logs
@@ -651,7 +667,7 @@ def same_rect(one, other, margin=1e-6):
     return all(abs(a - b) < margin for a, b in zip(one, other))
 
 
-def check_liberty(views, corners, netlist_ports, references, constants, clocks, derate, reports, findings):
+def check_liberty(views, corners, netlist_ports, references, constants, clocks, derate, family, reports, findings):
     exempt_constant = {port for port in netlist_ports for pattern in constants
                        if fnmatch.fnmatchcase(port, pattern.replace("[", "[[]"))}
     unloaded = {port for port, direction in netlist_ports.items() if direction == "input" and port not in references}
@@ -695,7 +711,7 @@ def check_liberty(views, corners, netlist_ports, references, constants, clocks, 
         if timed_anyway:
             findings.note(f"Liberty {corner}: arcs on ports that func holds or nothing loads: {short(timed_anyway)}")
 
-        check_clock_pins(corner, pins, clocks, derate, views, reports, findings)
+        check_clock_pins(corner, pins, clocks, derate, family, views, reports, findings)
 
         for name in netlist_ports:
             if netlist_ports[name] != "output" or name not in pins:
@@ -709,7 +725,14 @@ def check_liberty(views, corners, netlist_ports, references, constants, clocks, 
     check_fast_view(clock_to_output, findings)
 
 
-def check_clock_pins(corner, pins, clocks, derate, views, reports, findings):
+def family_range(found, family, key=lambda clock: clock):
+    ranges = [found[key(clock)] for clock in family if key(clock) in found]
+    if not ranges:
+        return None
+    return min(low for low, _ in ranges), max(high for _, high in ranges)
+
+
+def check_clock_pins(corner, pins, clocks, derate, family, views, reports, findings):
     try:
         session = log_insertion(views / f"views_{corner}.log", corner)
     except Unparsed as error:
@@ -734,7 +757,10 @@ def check_clock_pins(corner, pins, clocks, derate, views, reports, findings):
         if session is not None:
             off = []
             for edge, table in (("rise", "cell_rise"), ("fall", "cell_fall")):
-                low, high = session.get((clock, edge), (math.nan, math.nan))
+                if (clock, edge) not in session:
+                    off.append(f"{edge} missing")
+                    continue
+                low, high = family_range(session, family[clock], lambda member: (member, edge))
                 if not (abs(tree["min"][table] - low) <= LOG_TOLERANCE_NS and abs(tree["max"][table] - high) <= LOG_TOLERANCE_NS):
                     off.append(f"{edge} {low}/{high}")
             findings.expect(not off, f"Liberty {corner}: {port} insertion ns rise/fall {text} is the view session's",
@@ -743,12 +769,13 @@ def check_clock_pins(corner, pins, clocks, derate, views, reports, findings):
             if clock not in figures or {"early", "late"} - set(derate):
                 findings.failed(f"Liberty {corner}: no figures or no derates for {clock}")
                 continue
-            early, late = figures[clock]
+            early, late = family_range(figures, family[clock])
             low = tree["min"]["cell_rise"] * derate["early"]
             high = tree["max"]["cell_rise"] * derate["late"]
-            findings.expect(abs(low - early) <= FIGURE_TOLERANCE_NS and abs(high - late) <= FIGURE_TOLERANCE_NS,
+            offset = early - low
+            findings.expect(0 <= offset <= DRIVER_OFFSET_NS and abs(high + offset - late) <= FIGURE_TOLERANCE_NS,
                             f"Liberty {corner}: {port} insertion with the derates {low:.3f} to {high:.3f} ns, "
-                            f"figures report {early:.3f} to {late:.3f} ns")
+                            f"figures report {early:.3f} to {late:.3f} ns, {offset:.3f} ns later at the first sink")
 
 
 def check_fast_view(clock_to_output, findings):
@@ -842,7 +869,7 @@ def main():
     try:
         ports, instances, references = read_netlist(views / "bsync.v")
         findings.passed(f"netlist: {len(ports)} ports, {len(instances)} instances")
-        constants, clocks, derate = sdc_facts(read_sdc(arguments.sdc))
+        constants, clocks, derate, family = sdc_facts(read_sdc(arguments.sdc))
         if not clocks or not constants:
             raise Unparsed(f"{arguments.sdc}: no clocks or no constant ports")
     except (Unparsed, OSError) as error:
@@ -860,7 +887,7 @@ def main():
 
     present = [corner for corner in CORNERS if f"bsync_{corner}.lib" not in missing]
     if present:
-        check_liberty(views, present, ports, references, constants, clocks, derate, arguments.build / "reports", findings)
+        check_liberty(views, present, ports, references, constants, clocks, derate, family, arguments.build / "reports", findings)
     present = [corner for corner in CORNERS if f"bsync_{corner}.sdf" not in missing]
     if present:
         check_sdf(views, present, instances, findings)
