@@ -91,8 +91,9 @@ if {$mode eq "func"} {
                     set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2000.0}]
                     set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2000.0}]
                 }
-                # sized for the typical corner's 150 ps limit on clock slew
-                set cell [expr {[llength $pins] <= 2 ? "clkbuf_2" : [llength $pins] <= 4 ? "clkbuf_4" : "clkbuf_8"}]
+                # sized for sign-off's 150 ps limit on clock slew at tt, since the pins of a gate
+                # copy lie up to 150 um apart
+                set cell [expr {[llength $pins] <= 2 ? "clkbuf_4" : [llength $pins] <= 6 ? "clkbuf_8" : "clkbuf_16"}]
                 insert_buffer -buffer_cell sky130_fd_sc_hd__$cell -load_pins [get_pins $pins] \
                     -location [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]] \
                     -buffer_name clock_delay -net_name clock_delay
