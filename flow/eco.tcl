@@ -248,7 +248,16 @@ foreach inst $changed {
     }
 }
 global_route -end_incremental
+# the clock nets are freed for the antenna repair alone, since diodes on them change no tree cell
+set kept_nets {}
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch] && [$net getSigType] eq "CLOCK"} {
+        $net setDoNotTouch 0
+        lappend kept_nets $net
+    }
+}
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 75
+foreach net $kept_nets { $net setDoNotTouch 1 }
 detailed_route -output_drc build/bsync/$stage.drc.rpt -verbose 1
 check_antennas -report_file build/bsync/$stage.antenna.rpt
 

@@ -7,8 +7,9 @@ foreach master {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x51
 }
 read_def $::env(PICTURE_DEF)
 
-# cells and signal wires; the grid would cover everything else
-save_image -resolution 6 \
-    -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    -display_option {Misc/Instances/Names false} \
-    $::env(PICTURE_PNG)
+# cells and wires, or the clock wires alone; the grid would cover everything else
+set options {-display_option {Nets/Power false} -display_option {Nets/Ground false} -display_option {Misc/Instances/Names false}}
+if {[info exists ::env(PICTURE_NETS)] && $::env(PICTURE_NETS) eq "clock"} {
+    lappend options -display_option {Nets/Signal false}
+}
+save_image -resolution 6 {*}$options $::env(PICTURE_PNG)
