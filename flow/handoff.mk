@@ -3,9 +3,9 @@ HANDOFF_VIEWS ?= $(HANDOFF_BUILD)/handoff
 HANDOFF_WORK ?= build/handoff_checks
 HANDOFF_NETLIST := $(HANDOFF_BUILD)/final/bsync.v
 
-.PHONY: eq-final eq-final-bad gate-sim gate-sim-bad handoff-views handoff-check handoff-check-bad final-checks
+.PHONY: eq-final eq-final-bad eq-merge-bad gate-sim gate-sim-bad handoff-views handoff-check handoff-check-bad final-checks
 
-final-checks: eq-final eq-final-bad gate-sim gate-sim-bad handoff-check handoff-check-bad
+final-checks: eq-final eq-final-bad eq-merge-bad gate-sim gate-sim-bad handoff-check handoff-check-bad
 
 # SDF views, written in each corner's Liberty session, and the scan chain order
 $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/bsync_$(corner).sdf): $(HANDOFF)/bsync_%.sdf: $(HANDOFF)/bsync_%.lib
@@ -29,13 +29,17 @@ handoff-views:
 EQ_FINAL := $(HANDOFF_WORK)/eq
 
 # The copy for the check has no fill, tap, decap or diode cells, and its scan outputs become
-# plain wires, because the reference has none. Every cell of those kinds sits on one line.
+# plain wires, because the reference has none. Every cell of those kinds sits on one line. The
+# layout's clock-gate copies are merged back into their gates once their enable, test enable
+# and clock are shown to be the gate's through buffers, since the check reads each copy as a
+# register without a partner.
 define netlist_for_equivalence
 mkdir -p $(dir $(2))
 sed -e '/^ sky130_fd_sc_hd__\(fill\|tapvpwrvgnd\|decap\|diode\)_[0-9]* [^ ]*  *(.*);$$/d' \
-    -e '/^    scan_out,$$/d' -e 's/^ output \[7:0\] scan_out;$$/ wire [7:0] scan_out;/' $(1) > $(2)
-! grep -qE '^ *sky130_fd_sc_hd__(fill|tapvpwrvgnd|decap|diode)_' $(2)
-grep -qx ' wire \[7:0\] scan_out;' $(2) && ! grep -qE '^ *(output|input).* scan_out' $(2)
+    -e '/^    scan_out,$$/d' -e 's/^ output \[7:0\] scan_out;$$/ wire [7:0] scan_out;/' $(1) > $(2).copies
+! grep -qE '^ *sky130_fd_sc_hd__(fill|tapvpwrvgnd|decap|diode)_' $(2).copies
+grep -qx ' wire \[7:0\] scan_out;' $(2).copies && ! grep -qE '^ *(output|input).* scan_out' $(2).copies
+$(PYTHON) scripts/merge_gate_copies.py $(2).copies $(2)
 endef
 
 # one check in its own folder: FOLDER, NETLIST
@@ -53,7 +57,7 @@ $(EQ_FINAL)/reference/ref.v: design.json $(SOURCES) $(SRAM_VIEWS)
 	test -f $@.boxes
 
 # written again on every call, so that a netlist of another build folder is never mistaken for it
-$(EQ_FINAL)/netlist/routed.v: $(HANDOFF_NETLIST) FORCE
+$(EQ_FINAL)/netlist/routed.v: $(HANDOFF_NETLIST) scripts/merge_gate_copies.py FORCE
 	$(call netlist_for_equivalence,$(HANDOFF_NETLIST),$@)
 
 eq-final: $(EQ_FINAL)/reference/ref.v $(EQ_FINAL)/netlist/routed.v
@@ -67,6 +71,13 @@ eq-final-bad: $(EQ_FINAL)/reference/ref.v $(EQ_FINAL)/netlist/routed.v tests/cas
 	( $(call equivalence,$(EQ_FINAL)/inverted) ); status=$$?; echo "exit $$status"; test $$status -eq $(EQ_DIFFERS_STATUS)
 	grep -qF $(EQ_DIFFERS_VERDICT) $(EQ_FINAL)/inverted/equivalence.log
 	grep -qF $(call eq_difference_at,hresp) $(EQ_FINAL)/inverted/equivalence.log
+
+# the bad input of the merge: a gate copy whose test enable is another gate's enable
+eq-merge-bad: $(EQ_FINAL)/netlist/routed.v tests/cases/netlist_rewire_copy.py scripts/merge_gate_copies.py
+	$(PYTHON) tests/cases/netlist_rewire_copy.py $(EQ_FINAL)/netlist/routed.v.copies $(EQ_FINAL)/netlist/rewired.v
+	$(PYTHON) scripts/merge_gate_copies.py $(EQ_FINAL)/netlist/rewired.v $(EQ_FINAL)/netlist/rewired_merged.v \
+	    > $(EQ_FINAL)/netlist/rewired.txt 2>&1; status=$$?; cat $(EQ_FINAL)/netlist/rewired.txt; test $$status -eq 2
+	grep -qF 'SCE from' $(EQ_FINAL)/netlist/rewired.txt
 
 # bench runs on the routed netlist against the same runs on the RTL
 GATE_DIR := $(HANDOFF_WORK)/gatesim
