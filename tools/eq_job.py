@@ -22,10 +22,6 @@ lines = [
     "clock: ['clk_core', 'hclk', 'scan_clk']",
     # several clocks: pulses and crossings are left to the timing and crossing checks
     "control_rule: off",
-    # the layout copies clock gates by location: a library clock gate is read as its enable, and
-    # registers may take copies of their gate
-    "clock_gates: as_enables",
-    "cloned_gates: allow",
     "constants: {scan_en: 0}",
     "reset: {core_rst_n: 0, hresetn: 0}",
     "reset_cycles: 4",
