@@ -6,31 +6,233 @@ north AHB gap, and each passes a root mux that selects scan_clk in shift mode. c
 from clk_core by the divider register ``u_clk_div.divided$_DFF_P_``, whose output is buffered by
 ``u_clk_div.u_buf`` and passes its own root mux. The specification (section Clocks) sets the
 insertion delay at ss_100C_1v60, without the constraints' 5% late derate, at 3.5 ns for clk_core and
-hclk and at 4.0 ns for clk_half, counted from the clk_core port through the divider.
+hclk and at 4.0 ns for clk_half, counted from the clk_core port through the divider, and the skew
+at 0.6 ns in each domain and between clk_core and clk_half at every crossing pair.
 
-==========  ==============================  =========================================  ================
-Clock       Root mux (cell in the netlist)  Sinks on the present layout                Insertion target
-==========  ==============================  =========================================  ================
-clk_core    ``u_clk_mux_core.u_cell``,      9,885 registers, 67 clock gates, 16        3.5 ns
-            mux2_4                          memory clock pins, 1 lockup latch
-hclk        ``u_clk_mux_hclk.u_cell``,      274 registers, 1 lockup latch              3.5 ns
-            mux2_4
-clk_half    ``u_clk_mux_half.u_cell``,      170 registers                              4.0 ns
-            mux2_8
-==========  ==============================  =========================================  ================
+==========  ==============================  ==================================================  ================
+Clock       Root mux (cell in the netlist)  Sinks                                               Insertion target
+==========  ==============================  ==================================================  ================
+clk_core    ``u_clk_mux_core.u_cell``       9,885 registers, 67 clock gates of the netlist, 16  3.5 ns
+                                            memory clock pins, 1 lockup latch
+hclk        ``u_clk_mux_hclk.u_cell``       274 registers, 1 lockup latch                       3.5 ns
+clk_half    ``u_clk_mux_half.u_cell``       170 registers                                       4.0 ns
+==========  ==============================  ==================================================  ================
 
-The present layout misses two of the targets, with 5.23 ns for clk_core and 4.96 ns for clk_half
-(5.49 and 5.21 ns with the derate). This page is the budget for the next trees. It lists the sinks
-that arrive last, the stage delays that the slow corner's Liberty gives for the planned loads, the
-least insertion that the distance from the port to each sink allows (the floor), and where the
-present trees spend their time against that floor.
+The trees are built by the flow's clock stage (``flow/cts.tcl`` with ``flow/gate_copies.tcl`` and
+``flow/clock_tree.tcl``), not by the layout tool's tree builder, whose binary trees of six to ten
+levels set the insertion of release 1.0 (section Budget of the release 1.0 trees below).
 
-The "present layout" of this page is the one before the three structural attempts of
-runs/clock_attempts.rst. The final layout reaches 5.077 ns for clk_core and 4.947 ns for clk_half
-without the derate (runs/backend-closure.rst), so both targets stay open.
+Structure
+---------
+
+Each tree is built from its sinks up. A level groups the sinks below it by location, splitting a
+group along its longer side into shares of whole groups until it holds at most a count of sinks
+within a half-perimeter span, and places a clkbuf_16 at each group's centroid. The groups of the
+top level are hubs. Each hub is joined to the root by a trunk of its own: clkbuf_16 repeaters at
+most 1,200 um apart along a vertical and then a horizontal run from the root, the first beside the
+root. The last repeater of a trunk drives the hub's loads itself, so the hub needs no buffer of its
+own. Where a root would drive more than eight trunks, fan buffers beside it share them out.
+
+=====================  =================================  ============  ============================
+Level                  Cell                               Group limit   clk_core on the final layout
+=====================  =================================  ============  ============================
+root mux               mux2_8 (resized from the netlist)  -             1
+fan                    clkbuf_16                          8 trunks      7
+trunk repeaters        clkbuf_16, 1,200 um apart at most  1 to 3        96 on 54 trunks
+first level            clkbuf_16                          10 in 300 um  266, in 54 hub groups of 10
+                                                                        in 600 um
+gate copies            sdlclkp_4                          6 in 150 um   2,052 (the 67 gates of the
+                                                                        netlist and 1,985 copies)
+leaves                 clkbuf_16                          16 in 150 um  191, and 16 beside the
+                                                                        memory clock pins
+=====================  =================================  ============  ============================
+
+clk_half and hclk have the same levels without the gate copies: leaves of 16 registers in 150 um,
+hubs of 8 leaves in 600 um, and trunks from their roots. The clk_half root mux has six trunks and
+hclk's six, so neither has fan buffers. The root muxes, the divider and its buffer are resized to
+mux2_8, sdfxtp_4 and clkbuf_8, since each drives a root, and every cell and net of the trees is
+marked dont_touch once built, so that the repairs that follow leave them as they stand.
+
+The group limits follow from the stage delays below. A clkbuf_16 stays near 0.45 ns at ss up to
+about 0.15 pF, which ten clkbuf_16 or gate copy inputs with 300 um of wire reach. A gate copy
+(sdlclkp_4) drives six registers in 150 um, at most about 0.05 pF, which keeps their clock slew
+under the sign-off's 150 ps at tt; copies of eight registers in 250 um (0.09 pF at most) left
+1,272 register clock pins at up to 224 ps (runs/clock_trees.rst). The trunk spacing of 1,200 um is the longest whose slew stays near 0.4 ns: fewer,
+longer segments are faster than more short ones, since each stage costs about 0.25 ns before
+any wire (table repeated clkbuf_16 trunk under Budget of the release 1.0 trees). The hub span of
+600 um bounds the wire that the last repeater drives beyond its segment.
+
+Gate copies
+~~~~~~~~~~~
+
+The sequence table's 64 entries each have 114 registers, which the placement interleaves with
+the other entries' across the read multiplexer's bit slices, about 1,000 by 600 um apart. The
+rotators' two gates have 356 registers each along the band, and the register file's data gate 32.
+Before the trees are built, each of the 67 gates is copied once per cluster of at most 6 of its
+registers within 150 um, on the same enable and test enable, at the cluster's centroid, and every
+copy and the original are sized to sdlclkp_4. A gated register then sits one gate copy behind a
+first-level buffer, as an ungated register sits one leaf behind it. The copies are ordinary cells
+of the netlist (``gate_copy_N_<gate>``). The sign-off's equiv and rtl checks prove clock gates as
+enables. For the project's own proof of the routed netlist against the RTL with scan_en at 0,
+``scripts/merge_gate_copies.py`` merges the copies back into their gates in the check's copy of
+the netlist, once it has shown that each copy's enable, test enable and clock are its gate's
+through buffers and pairs of inverters.
+
+Balance
+~~~~~~~
+
+The trees are balanced at the clock stage on placed wires and once more on the routed database.
+
+1. The lowest level of each tree that has buffers above the leaves, the first level, since the
+   hubs have none: a buffer whose latest sink ends more than 0.12 ns ahead of the latest of its
+   tree gets a delay cell at its input, chosen by the gap from clkbuf_1, clkdlybuf4s15_1,
+   clkdlybuf4s25_1 and clkdlybuf4s50_1 (0.23, 0.41, 0.55 and 0.88 ns at ss into one clock buffer),
+   the largest under the gap. The aim is the latest before any delay, so that no pass chases a buffer that
+   overshot.
+2. The 179 clk_core registers that exchange data with clk_half are aimed 0.1 ns ahead of the mean
+   clk_half sink, so that the crossing skew keeps within 0.6 ns. The aim is never past 3.48 ns
+   with the derates, since clk_core's 3.5 ns target is 3.675 ns with them and the routed tree and the
+   delay cells' steps take up to 0.1 ns each. A leaf whose loads all wait gets its delay cell
+   ahead of it, and other groups get a leaf of their own first.
+3. On the routed database (``flow/eco.tcl``, func round), every clk_core clock pin more than
+   0.40 ns ahead of the latest register gets a buffer ahead of it, the whole leaf where all its
+   loads are early, aimed at the latest register before any cell; such a cell is a clkbuf_4,
+   clkbuf_8 or clkbuf_16 by its load, for the 150 ps clock slew at tt. A clk_core crossing
+   register that leads the latest clk_half sink by over 0.48 ns waits too, but not past 3.52 ns
+   with the derates. On the final layout this round adds 3,359 cells, since a first-level
+   buffer drives gate copies and leaves whose registers end up to 0.3 ns apart. The clk_half root
+   waits only where clk_half leads its crossing registers by 0.15 ns or more, and never past
+   3.8 ns with the derates, which keeps 0.2 ns of its target in hand.
+4. The shift round realigns the three trees for scan_clk, whose means the func round has moved.
+
+clk_half and east_clk
+~~~~~~~~~~~~~~~~~~~~~
+
+The divider, its next-state gate, its buffer and the clk_half root mux are placed beside the
+clk_core root mux in the south pin gap, so that the divider's clock pin is the clk_core root net
+itself (an early, unbalanced sink, 0.49 ns from the port at ss) and the clk_half trunks start on a
+shortest way to their sinks. The divider's output then crosses the band once, on the clk_half
+trunks. The forwarded ``east_clk`` port hangs on the clk_half tree like a register, so it leaves
+the block within the clk_half tree's spread, and in shift it gets delay cells until it lies 0.7 ns
+after the mean register arrival, for hold at the port. Its arc in each hand-off Liberty view is
+described in the hand-off notes.
+
+scan_clk in shift
+~~~~~~~~~~~~~~~~~
+
+In shift scan_clk reaches the three root muxes from its port in the south pin gap. The clk_core
+and clk_half muxes stand beside it, and the hclk mux at the north gap is reached by a trunk of two
+clkbuf_16 repeaters. The clk_half and hclk branches get delay cells beside their muxes, sized to
+the gap, until the mean arrival of each tree lies within 0.12 ns of clk_core's (R9).
+
+Planned paths
+-------------
+
+The planned stage delays come from ``sky130_fd_sc_hd__ss_100C_1v60.lib`` by the model of the
+budget below (lumped load, Elmore wire delay), with the extracted clock-net wire figures of 0.432
+ohm/um and 0.192 fF/um, and a group's net taken as 1.3 times its span. Each path takes one trunk
+segment of 1,200 um and a hub at its full span. The tables are the unedited output of::
+
+    python3 scripts/clock_plan.py --liberty $lib/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+        --ohm-per-um 0.432 --ff-per-um 0.192
+
+.. table:: planned path, clk_core, gated register, ss_100C_1v60, one trunk segment
+
+=============================================  =========  =======  =======  =======  =====  =====  =====  =======
+stage                                          cell       wire um  load pF  slew in  cell   wire   slew   arrival
+=============================================  =========  =======  =======  =======  =====  =====  =====  =======
+port into the root mux                         buf_4      20       0.0089   0.000    0.040  0.000  0.067  0.040
+root mux to the fan buffers and the divider    mux2_8     90       0.0664   0.067    0.399  0.002  0.211  0.441
+fan buffer to the first repeaters of 8 trunks  clkbuf_16  90       0.0804   0.211    0.359  0.003  0.154  0.803
+trunk repeater, one segment                    clkbuf_16  1200     0.2383   0.154    0.502  0.064  0.401  1.369
+last repeater to a hub's first-level buffers   clkbuf_16  1380     0.3439   0.401    0.717  0.126  0.597  2.211
+first-level buffer to gate copies              clkbuf_16  390      0.1171   0.597    0.559  0.013  0.211  2.784
+gate copy to its registers                     sdlclkp_4  325      0.0761   0.211    0.592  0.006  0.370  3.382
+=============================================  =========  =======  =======  =======  =====  =====  =====  =======
+
+.. table:: planned path, clk_core, ungated register, ss_100C_1v60, one trunk segment
+
+=============================================  =========  =======  =======  =======  =====  =====  =====  =======
+stage                                          cell       wire um  load pF  slew in  cell   wire   slew   arrival
+=============================================  =========  =======  =======  =======  =====  =====  =====  =======
+port into the root mux                         buf_4      20       0.0089   0.000    0.040  0.000  0.067  0.040
+root mux to the fan buffers and the divider    mux2_8     90       0.0664   0.067    0.399  0.002  0.211  0.441
+fan buffer to the first repeaters of 8 trunks  clkbuf_16  90       0.0804   0.211    0.359  0.003  0.154  0.803
+trunk repeater, one segment                    clkbuf_16  1200     0.2383   0.154    0.502  0.064  0.401  1.369
+last repeater to a hub's first-level buffers   clkbuf_16  1380     0.3439   0.401    0.717  0.126  0.597  2.211
+first-level buffer to leaf buffers             clkbuf_16  390      0.1538   0.597    0.600  0.020  0.262  2.831
+leaf buffer to its registers                   clkbuf_16  195      0.0649   0.262    0.364  0.004  0.133  3.199
+=============================================  =========  =======  =======  =======  =====  =====  =====  =======
+
+.. table:: planned path, clk_half, register, ss_100C_1v60, one trunk segment
+
+====================================================  =========  =======  =======  =======  =====  =====  =====  =======
+stage                                                 cell       wire um  load pF  slew in  cell   wire   slew   arrival
+====================================================  =========  =======  =======  =======  =====  =====  =====  =======
+port into the root mux                                buf_4      20       0.0089   0.000    0.040  0.000  0.067  0.040
+root mux to the fan buffers and the divider           mux2_8     90       0.0664   0.067    0.399  0.002  0.211  0.441
+divider, clock to output                              sdfxtp_4   75       0.0220   0.211    0.827  0.000  0.133  1.268
+divider buffer to the clk_half root mux               clkbuf_8   60       0.0166   0.133    0.257  0.000  0.078  1.525
+clk_half root mux to the first repeaters of 6 trunks  mux2_8     80       0.0627   0.078    0.397  0.002  0.202  1.924
+trunk repeater, one segment                           clkbuf_16  1200     0.2383   0.202    0.524  0.064  0.401  2.512
+last repeater to a hub's leaf buffers                 clkbuf_16  1380     0.3281   0.401    0.700  0.117  0.567  3.329
+leaf buffer to its registers                          clkbuf_16  195      0.0649   0.567    0.489  0.004  0.137  3.822
+====================================================  =========  =======  =======  =======  =====  =====  =====  =======
+
+A trunk of two segments adds about 0.5 ns, which the hubs that need only one make up as balance
+delay. The plan thus puts the latest clk_core register near 3.4 ns and the latest clk_half register
+near 3.8 ns, under their targets but with little in hand: clk_core's path has no stage to spare,
+and clk_half's carries the divider's 1.1 ns of clock to output, buffer and root mux.
+
+Figures of the final layout
+---------------------------
+
+The figures come from the final layout of commit ``0217bdd`` (``make final``, then ``make
+clock-figures``, which runs ``flow/clock_judge.tcl`` for each mode and corner in a session of its
+own on extracted wires). Times are ns from the clk_core port (from the hclk port for hclk, and from
+the scan_clk port in shift), without the derates unless marked. In shift each tree carries
+scan_clk.
+
+.. table:: clock arrival at the sinks, final layout of 0217bdd
+
+   =====  ============  ========  ======  =======  ========  =====
+   mode   corner        tree      latest  derated  earliest  skew
+   =====  ============  ========  ======  =======  ========  =====
+   func   ss_100C_1v60  clk_core  3.373   3.542    3.029     0.344
+   func   ss_100C_1v60  clk_half  3.735   3.921    3.549     0.186
+   func   ss_100C_1v60  hclk      1.969   2.067    1.805     0.163
+   func   tt_025C_1v80  clk_core  1.891   1.985    1.639     0.251
+   func   tt_025C_1v80  clk_half  1.995   2.095    1.897     0.098
+   func   tt_025C_1v80  hclk      1.073   1.127    0.990     0.083
+   func   ff_n40C_1v95  clk_core  1.261   1.325    1.071     0.190
+   func   ff_n40C_1v95  clk_half  1.304   1.369    1.238     0.066
+   func   ff_n40C_1v95  hclk      0.720   0.756    0.661     0.059
+   shift  ss_100C_1v60  clk_core  3.663   3.846    3.319     0.344
+   shift  ss_100C_1v60  clk_half  3.485   3.659    3.299     0.186
+   shift  ss_100C_1v60  hclk      3.689   3.873    3.526     0.163
+   shift  tt_025C_1v80  clk_core  2.049   2.152    1.798     0.251
+   shift  tt_025C_1v80  clk_half  1.888   1.982    1.790     0.098
+   shift  tt_025C_1v80  hclk      2.007   2.108    1.924     0.083
+   shift  ff_n40C_1v95  clk_core  1.366   1.434    1.176     0.190
+   shift  ff_n40C_1v95  clk_half  1.240   1.301    1.174     0.066
+   shift  ff_n40C_1v95  hclk      1.329   1.395    1.270     0.059
+   =====  ============  ========  ======  =======  ========  =====
+
+The crossing registers of clk_core lie between 3.193 and 3.373 ns at ss and the clk_half sinks
+between 3.549 and 3.735 ns, so no pair is more than 0.541 ns apart without the derates; with them
+the clock report (``make reports``) gives 0.551 ns (clk_core to clk_half) and 0.512 ns (clk_half
+to clk_core), and 0.410 ns over the three trees in shift.
+
+Budget of the release 1.0 trees
+-------------------------------
+
+The rest of this page is the budget that led to the structure above. It was made on the final
+layout of the trees that the tree builder built, before the three structural attempts of
+runs/clock_attempts.rst, where clk_core reached 5.23 ns and clk_half 4.96 ns (5.49 and 5.21 ns
+with the derate); the final layout of release 1.0 reached 5.077 and 4.947 ns without the derate.
 
 Figures
--------
+~~~~~~~
 
 Every table below was made from the frozen copy of the layout built by the flow at commit
 ``af3474f`` (its final database ``6_final.odb``), in one ss session with the parasitics extracted
@@ -58,7 +260,7 @@ are Manhattan distances in um from the clk_core port (1496.15, 0.50), or from th
 (1505.35, 1890.12) for hclk. Locations are those of the clock pins.
 
 Latest sinks
-------------
+~~~~~~~~~~~~
 
 The 20 latest clk_core sinks are all registers behind the clock gates of sequence-table entries 19
 and 18, between 796 and 1,231 um from the port. Distance does not set them: the latest register
@@ -175,7 +377,7 @@ behind the gate of its entry.
    ========  =======================  =====  ==============================================  ========  ===========  ===============
 
 Stage delays at ss
-------------------
+~~~~~~~~~~~~~~~~~~
 
 The wire figures are those that the extraction gave the present clock nets of 500 um or more driven
 by clkbuf_16, which run on met3 and met4 at the minimum width with the clock nets' doubled spacing.
@@ -271,7 +473,7 @@ the clk_core root the lumped load overstates the delay by 73 ps, since the timer
 resistance shield part of its capacitance. The floors below are therefore slightly pessimistic.
 
 Floor
------
+~~~~~
 
 The floor of a sink is the insertion of a path built for it alone: the driving cell into the root
 mux placed beside the port, the root mux (the netlist's cell), a clkbuf_16 trunk over the Manhattan
@@ -408,7 +610,7 @@ The paths of the classes within 0.3 ns of each clock's highest floor follow.
    =========================  =====================================  =======  =======  =====  =====  =====  =======
 
 Present trees against the floor
--------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each table is the clock path of the latest sink, hop by hop, without the derate. A hop is a driver
 and the net it drives. "Cell" is the timer's delay from the driver's input to its output and
@@ -494,7 +696,7 @@ slew within 0.30 ns.
    ========  =========================  ============  =======  ============  =====  ======
 
 Clock gates and memory pins
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each of the 64 sequence-table gates drives 114 registers, and the rotators' two gates 356 each. The
 spread is the width and height of the box around a gate's registers. The last column but one is the
@@ -532,7 +734,7 @@ turn of the macro that brings it nearest the clk_core port, with the floor of th
    =======================  ===========  ===================  =======  =====  ======================  ================  ==============
 
 Conclusions
------------
+~~~~~~~~~~~
 
 The floor that distance sets is well under the clk_core and hclk targets. clk_core's is 2.90 ns,
 0.60 ns under 3.5 ns, and two classes of sinks set it within 5 ps of each other: the clock pin
@@ -580,7 +782,7 @@ In principle the three changes save the following.
   memories away from the band, which the floorplan chose to face it.
 
 Limits of the budget
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 No tree was built for this page, and no floor was checked by one. The floor uses Manhattan
 distances with no detour round the memories, leaves skew balancing out, and assumes trunk buffers

@@ -3,7 +3,7 @@ Closure of the known risks
 
 Each risk that the requirements name is answered below by a figure of the final layout. The
 figures come from ``make reports risk-paths`` on the layout that ``make final`` builds at commit
-``e928fd8`` (runs/backend-closure.rst): the hold and clock reports of doc/reports.rst, and the worst
+``0217bdd`` (runs/clock_trees.rst): the hold and clock reports of doc/reports.rst, and the worst
 paths of ``flow/closure_paths.tcl``, each mode and corner in a session of its own with extracted
 wires and the constraints' derates. Slacks are in ns. Paths that touch an SRAM rest on its
 typical-only view, derated by 10%, and are estimates.
@@ -12,30 +12,22 @@ clk_half behind clk_core
 ------------------------
 
 clk_half is divided on the block, so its tree starts a divider delay behind clk_core. The divider
-is clocked from an early tap of the clk_core tree, and the ECO round delays the clk_half root
-until its leaves lie within 0.15 ns of the clk_core registers they exchange data with. The worst
-hold at ff in each direction:
+register sits on the clk_core root beside the root mux, and the clk_half trunks start there, so
+clk_half ends about 0.4 ns after clk_core's other registers. The tree stage and the ECO bring the
+179 clk_core registers that exchange data with clk_half toward it with delay cells of their own
+(Clocks, section Balance). The worst hold at ff in each direction:
 
 ==============================  ========  ==========================================  ===============
 direction                       slack ff  path                                        clock arrivals
 ==============================  ========  ==========================================  ===============
-clk_core to clk_half, gearbox   0.472      ``beat_data`` to ``east_data``               1.832, 1.815
-clk_core to clk_half, reset     0.680      ``stopped_clear`` to a reset pin            1.852, 1.818
-clk_half to clk_core, tags      0.533      ``out_line_count`` to ``response_data``      1.837, 1.873
+clk_core to clk_half, gearbox   0.149      ``beat_data`` to ``east_data``               1.280, 1.358
+clk_core to clk_half, reset     0.275      ``stopped_clear`` to a reset pin            1.232, 1.350
+clk_half to clk_core, tags      0.457      ``out_line_count`` to ``response_data``      1.348, 1.275
 ==============================  ========  ==========================================  ===============
 
 Clock arrivals are at the launching and capturing register, at ff. The skew between the two
-trees over every register pair that exchanges data is 0.134 ns at ss and 0.057 ns at ff,
-against 0.6 ns.
-
-SRAM address and write-data pins
---------------------------------
-
-The SRAM pins are driven from registers beside the macros, so their hold paths are short. Their
-worst hold slack at ff is 0.208 ns (``u_run_phase.u_macro/din0[10]``), and 11 hold cells (97.6 um2) were
-spent on them. Read data leaves the macro after the falling edge and is registered on the next
-rising edge. Its worst setup slack at ss is 1.152 ns (``u_curv_b.u_macro/dout0[19]`` to ``u_engine.table_read_data[19]``), and the worst setup into
-the macros' inputs is 1.480 ns.
+trees over every register pair that exchanges data is 0.551 ns at ss and 0.138 ns at ff,
+against 0.6 ns, with the derates.
 
 SRAM views and input slew
 -------------------------
@@ -64,8 +56,12 @@ clkinv_8 as gate area on the net of ``addr0[6]``, so that pin ends at 0.254 ns. 
 on it. Each kind at ss after: ``addr`` 0.254, ``din`` 0.148, ``csb`` 0.115, ``web`` 0.127 ns; the
 mask pins are tied, and the clock pins reach 0.183 ns.
 
-On the same two layouts, each read with the constraints of the specification's margins and the
-hold uncertainty raised to 0.075 ns, the worst slacks at the macros, in ns:
+On the final layout of 1.1 (commit ``0217bdd``) no pin is over the limit: the worst at ss are
+``addr`` 0.128, ``din`` 0.161, ``csb`` 0.130 and ``web`` 0.119 ns, at ff 0.067 ns, and the clock pins
+reach 0.084 ns.
+
+On the two layouts of the limit's change, each read with the constraints of the specification's
+margins and the hold uncertainty raised to 0.075 ns, the worst slacks at the macros, in ns:
 
 ===================================================  ========  ========
 path                                                 before    after
@@ -76,6 +72,20 @@ into the macro inputs, setup at ss                   1.480     1.135
 the same with a late derate of 1.90 on the macros    1.398     1.052
 into the macro inputs, hold at ff                    0.189     0.206
 ===================================================  ========  ========
+
+On the final layout of 1.1, whose trees put the macros' clock pins level with the registers
+(``make risk-paths``, and the same paths with the macros' late derate at 1.90 in a copy of the
+constraints):
+
+===================================================  ========
+path                                                 1.1
+===================================================  ========
+read data to its register, setup at ss               0.587
+the same with a late derate of 1.90 on the macros    0.256
+into the macro inputs, setup at ss                   0.283
+the same with a late derate of 1.90 on the macros    0.201
+into the macro inputs, hold at ff                    0.187
+===================================================  ========
 
 Elsewhere the after layout moved by the noise of a new placement: worst clk_core setup at ss
 0.910 to 0.858 ns (at ``scan_out[7]``), worst hold at ff 0.111 to 0.151 ns in func and 0.050 to
@@ -95,11 +105,11 @@ ss:
 ============================================  ========
 stage (endpoints)                             slack ss
 ============================================  ========
-scheduler decision (``u_sched``)              1.300
-pin registers (address, chip select)          1.914
-table read data                               1.152
-first phase (``node_phase``, ``start_node``)  1.645
-slope (``slope``)                             5.212
+scheduler decision (``u_sched``)              0.821
+pin registers (address, chip select)          1.382
+table read data                               0.587
+first phase (``node_phase``, ``start_node``)  0.760
+slope (``slope``)                             5.381
 ============================================  ========
 
 Scan chains across three trees
@@ -111,15 +121,15 @@ one tree to another through a lockup latch. Two chains cross trees:
 ===================  =========================  ============  =============
 latch                crossing                   into it, ff   out of it, ff
 ===================  =========================  ============  =============
-``scan_lockup_0_0``  hclk tree to clk_core      1.421         24.998
-``scan_lockup_7_1``  clk_core tree to clk_half  1.074         24.969
+``scan_lockup_0_0``  hclk tree to clk_core      0.764         25.137
+``scan_lockup_7_1``  clk_core tree to clk_half  1.259         25.188
 ===================  =========================  ============  =============
 
-The worst scan-shift hold of all at ff is 0.051 ns, and scan_clk's skew over the three trees is
-0.424 ns at ss. ``make sim-scan`` shifts a pattern through every chain of the final netlist in
-the simulator and compares it at the scan outputs: all eight chains (1,291 to 1,292 flops) pass
-in both the two-state and the four-state run, and a copy with chain 3 broken fails (``make
-sim-scan-bad``).
+The worst scan-shift hold of all at ff is 0.066 ns, at the ``east_clk`` port, and scan_clk's skew
+over the three trees is 0.410 ns at ss. ``make sim-scan`` shifts a pattern through every chain of
+the final netlist in the simulator and compares it at the scan outputs: all eight chains (1,291
+to 1,292 flops) pass in both the two-state and the four-state run, and a copy with chain 3 broken
+fails (``make sim-scan-bad``).
 
 Fixed latency
 -------------

@@ -6,8 +6,9 @@ pins and two supplies. ``make final`` writes its views into ``build/bsync/handof
 final layout. Each timing corner is written in a layout-tool session of its own, with its own
 extraction, so that no view carries another corner's delays.
 
-Figures on this page come from the final layout, built by ``make final`` in a clean checkout of
-commit ``e928fd8``, and from the reports and checks run on that build (runs/backend-closure.rst).
+Figures on this page come from the final layout, built by ``make final`` at commit ``0217bdd``,
+and from the reports and checks run on that build (runs/clock_trees.rst). The figures outside
+the clock section are those of release 1.0 where this page says so.
 
 Views
 -----
@@ -124,36 +125,44 @@ Clocks
 clock       period    relationship
 ==========  ========  ===========================================================================
 clk_core    12.0 ns   port; every SRAM and the datapath
-clk_half    24.0 ns   divided by 2 on the block from an early tap of the clk_core trunk,
-                      synchronous to clk_core and timed both ways
-east_clk    24.0 ns   clk_half forwarded from its root to the east port
+clk_half    24.0 ns   divided by 2 on the block by a register on the clk_core root, beside the
+                      root mux; synchronous to clk_core and timed both ways
+east_clk    24.0 ns   clk_half forwarded from its tree to the east port
 hclk        20.0 ns   port, asynchronous to clk_core and clk_half
 scan_clk    50.0 ns   port, drives all three trees in shift mode only (``test_mode`` 1)
 ==========  ========  ===========================================================================
 
 The chip balances its clock pins to the insertion below. The first table gives what the timing
-model carries: rise edges, without derates, from a clock edge at the pin with no transition.
-The minimum of clk_core is the divider register (``u_clk_div.divided$_DFF_P_``) at every corner.
-``east_clk`` is the arrival at the east port after the clk_core edge.
+model carries: rise edges, without derates, from a clock edge at the pin with no transition. The
+clk_core pin's clock tree paths take in the clk_half registers, which the divider clocks from it,
+so its maximum is the latest clk_half register; its minimum is the divider register
+(``u_clk_div.divided$_DFF_P_``) at every corner. ``east_clk`` is the arrival at the east port after
+the clk_core edge.
 
 ================  ===========  ============  ===========  ============  ===========
 corner            clk_core     clk_core      hclk         hclk          east_clk
                   min (ns)     max (ns)      min (ns)     max (ns)      (ns)
 ================  ===========  ============  ===========  ============  ===========
-``ss_100C_1v60``  2.411        4.996         2.330        2.387         5.534
-``tt_025C_1v80``  1.320        2.711         1.257        1.289         2.984
-``ff_n40C_1v95``  0.871        1.786         0.833        0.849         1.964
+``ss_100C_1v60``  0.372        3.589         1.714        1.877         4.299
+``tt_025C_1v80``  0.211        1.919         0.941        1.025         2.310
+``ff_n40C_1v95``  0.145        1.255         0.630        0.689         1.513
 ================  ===========  ============  ===========  ============  ===========
 
-The second table gives the late arrival at the registers from ``make reports``, with the 5%
-derate and the input driving cell of the constraints (``buf_4``). There is no report at tt.
+The views carry no driving cell on the clock ports. With the constraints' ``buf_4`` at the port
+each clock arrives about 0.14 ns later at ss, which the second table includes. It gives each
+tree's latest register in each mode and corner from ``make clock-figures``, without the derates
+and with them, from the clk_core port (the hclk port for hclk, the scan_clk port in shift):
 
-================  ==============  ==============  ==============  ==================
-corner            clk_core (ns)   clk_half (ns)   hclk (ns)       scan_clk, shift (ns)
-================  ==============  ==============  ==============  ==================
-``ss_100C_1v60``  4.929 - 5.330   5.069 - 5.195   2.525 - 2.585   5.015 - 5.439
-``ff_n40C_1v95``  1.764 - 1.904   1.795 - 1.838   0.903 - 0.919   1.777 - 1.933
-================  ==============  ==============  ==============  ==================
+================  =====  ==============  ==============  ==============
+corner            mode   clk_core (ns)   clk_half (ns)   hclk (ns)
+================  =====  ==============  ==============  ==============
+``ss_100C_1v60``  func   3.373 / 3.542   3.735 / 3.921   1.969 / 2.067
+``ss_100C_1v60``  shift  3.663 / 3.846   3.485 / 3.659   3.689 / 3.873
+``tt_025C_1v80``  func   1.891 / 1.985   1.995 / 2.095   1.073 / 1.127
+``tt_025C_1v80``  shift  2.049 / 2.152   1.888 / 1.982   2.007 / 2.108
+``ff_n40C_1v95``  func   1.261 / 1.325   1.304 / 1.369   0.720 / 0.756
+``ff_n40C_1v95``  shift  1.366 / 1.434   1.240 / 1.301   1.329 / 1.395
+================  =====  ==============  ==============  ==============
 
 The model writer does not carry a clock generated on an output, so ``flow/views.tcl`` adds an arc
 to the ``east_clk`` pin of each Liberty after the model is written. The arc runs from the rising
@@ -163,15 +172,16 @@ the clk_core edge that launches them through the divider, the falling one launch
 period after the rising one. A clock that the chip generates on the pin therefore takes its latency
 from the arc, and none has to be set by hand. The values are scalars taken at the 0.020 pF load
 of the constraints, so they follow neither the chip's load on ``east_clk`` nor the transition of
-its clk_core.
+its clk_core. The port leaves about 0.5 ns after the clk_half registers at ss, since the tree
+stage delays it for hold at the port in shift mode (Clocks, section clk_half and east_clk).
 
 ================  ===========  ===========  ===============  ===============
 corner            rise (ns)    fall (ns)    rise transition  fall transition
                                             (ns)             (ns)
 ================  ===========  ===========  ===============  ===============
-``ss_100C_1v60``  5.5344       5.7214       0.1252           0.0850
-``tt_025C_1v80``  2.9840       3.0828       0.0760           0.0479
-``ff_n40C_1v95``  1.9643       2.0059       0.0556           0.0350
+``ss_100C_1v60``  4.2990       4.4214       0.1419           0.0925
+``tt_025C_1v80``  2.3100       2.3930       0.0856           0.0518
+``ff_n40C_1v95``  1.5126       1.5578       0.0621           0.0374
 ================  ===========  ===========  ===============  ===============
 
 Reset sequence

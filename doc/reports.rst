@@ -128,6 +128,21 @@ transition limit is the design-wide 1.5 ns, so the report measures no clock slew
 slew is left to the sign-off's clock check. The report reads the constraints and stops if one of
 them sets such a limit, which it would otherwise not judge.
 
+Clock figures
+-------------
+
+``make clock-figures`` runs ``flow/clock_judge.tcl`` on the final layout for each mode at ss, tt
+and ff, each in a session of its own on extracted wires, and writes
+``clock_figures_MODE_CORNER.txt`` beside the reports. For each tree it gives the 20 latest sinks
+with their arrivals without and with the derates and their places, the earliest sink, the skew,
+and the latest sink's clock path hop by hop (driver, cell, fanout, the span of its net, slew,
+delay and arrival), and in func the range of clk_core's crossing registers against the clk_half
+sinks. Arrivals count from the clk_core port, from the hclk port for hclk, and from the scan_clk
+port in shift, where ``test_mode`` is held at 1. The clock stage and the route stage write the
+same figures of their own database (``4_1_cts.clock_figures.txt`` on placed wires,
+``5_1_global_route.clock_figures.txt`` on the global routes), so that a change to the trees is
+judged at both before detailed routing. The figures judge nothing; the clock report above does.
+
 Gray pointers
 -------------
 
