@@ -68,7 +68,7 @@ reason = "the core reset is asserted asynchronously and enters clk_core through 
 
 [[timing.macro_pin]]
 name = ["u_*.u_macro/addr0*", "u_*.u_macro/addr1*", "u_*.u_macro/wmask0*"]
-reason = "the SRAM views limit address and mask slew to 0.04 ns, which no cell meets; the constraints' transition limit applies"
+reason = "the kit's SRAM views limit address and mask slew to 0.04 ns, which no cell meets; the run-time views hold every SRAM input to 0.20 ns, which the flow repairs and the project's SRAM slew report judges"
 
 [[timing.port]]
 name = ["scan_out*"]

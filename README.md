@@ -9,17 +9,15 @@ Phase tables are loaded over AHB-Lite. The block is one flat hardened partition
 in sky130 (sky130_fd_sc_hd) with eight SRAM macros and SEQ_DEPTH = 64 sequence
 entries.
 
-![routed layout](runs/pictures/backend-closure.png)
+![routed layout](runs/pictures/clock-trees-final.png)
 
-**Status: not signed off.** Release 1.0 (doc/release.rst). The whole sign-off
-run of the final layout says SIGNOFF PASS at bsync (28 checks pass). The design
-is not signed off because the project's clock report misses the two insertion
-targets, which three structural attempts did not reach
-(runs/clock_attempts.rst); both stand in signoff/pending with their figures. Every figure below comes from the layout that `make final`
-builds at commit `e928fd8` and from the sign-off run and the project's checks
-on it (runs/backend-closure.rst), unless the row names another run. `make
-signoff` in a fresh clone of the release commit `8521569` rebuilt the same
-netlist and gave the same figures (SIGNOFF PASS, 29 checks).
+**Status: signed off.** Release 1.1 (doc/release.rst). The whole sign-off run
+of the final layout says SIGNOFF PASS at bsync (29 checks pass, the lock check
+among them), and every project check passes, the clock report included. Every
+figure below comes from the layout that `make final` builds with the flow of
+commit `0217bdd` and from the sign-off run and the project's checks on it
+(runs/clock_trees.rst), unless the row names another run. `make signoff` in a
+fresh clone of the release commit is recorded in doc/release.rst.
 
 ## Targets and results
 
@@ -27,48 +25,62 @@ netlist and gave the same figures (SIGNOFF PASS, 29 checks).
 |---|---|---|---|
 | throughput | 2 samples per cycle | 2.000 | bench `test=workload` |
 | latency | at most 16, constant | 14, spread 0 | bench `test=workload`, also on the routed netlist (`make gate-sim`) |
-| setup, ss 1.60 V 100 C, 5% OCV, func and shift | 0 ps | +1.136 ns (func, ss), +12.25 ns (shift, ss) | signoff `slack` |
-| hold, ss and ff, func and shift | 0 ps | +0.105 ns at ff in both modes, table below | signoff `slack` |
-| hold buffers | under 8% of cell area | 4.98% (5,092 cells, 28,297 um2) | `make reports` |
-| skew in each domain, func and shift | 0.6 ns | 0.402 clk_core, 0.060 hclk, 0.125 clk_half, 0.424 scan_clk | `make reports` |
-| skew clk_core to clk_half at the crossing | 0.6 ns | 0.134 ns | `make reports` |
-| insertion delay at ss, clk_core and hclk | 3.5 ns | **5.077 ns** clk_core (missed), 2.462 ns hclk, without derates | `make reports` |
-| insertion delay at ss, clk_half from clk_core's port | 4.0 ns | **4.947 ns** (missed), without derates | `make reports` |
+| setup, ss 1.60 V 100 C, 5% OCV, func and shift | 0 ps | +0.116 ns (func, ss), +12.70 ns (shift, ss) | signoff `slack` |
+| hold, ss and ff, func and shift | 0 ps | +0.108 ns at ff in both modes, table below | signoff `slack` |
+| hold buffers | under 8% of cell area | 2.54% (3,059 cells, 15,914 um2) | `make reports` |
+| skew in each domain, func and shift | 0.6 ns | 0.361 clk_core, 0.171 hclk, 0.195 clk_half, 0.410 scan_clk | `make reports` |
+| skew clk_core to clk_half at the crossing | 0.6 ns | 0.551 ns (clk_core to clk_half), 0.512 ns (back) | `make reports` |
+| insertion delay at ss, clk_core and hclk | 3.5 ns | 3.373 ns clk_core, 1.969 ns hclk, without derates | `make reports` |
+| insertion delay at ss, clk_half from clk_core's port | 4.0 ns | 3.735 ns, without derates | `make reports` |
 | Gray pointer bits, hclk and clk_core | 6 ns | all 12 bits within it | `make reports` |
-| static IR drop | 3% per rail | 0.418% (7.5 mV) | signoff `ir` |
-| power, workload | | 114.4 mW | signoff `power` |
-| outline | 1.6:1, 46% | die 3012.08 x 1890.36 um, core 2974.36 x 1852.32 um (1.606), 46.0% | floorplan stage, doc/floorplan.rst |
+| SRAM input slew | 0.20 ns (run-time views) | 0.161 ns at ss | `make reports` |
+| static IR drop | 3% per rail | 0.609% (11.0 mV) | signoff `ir` |
+| power, workload | | 135.4 mW (31.5 mW of it in the clocks) | signoff `power` |
+| outline | 1.6:1, 46% | die 3012.08 x 1890.36 um, core 2974.36 x 1852.32 um (1.606), 46.0% at the floorplan, 50.3% final | floorplan stage, doc/floorplan.rst |
 | coverage | 90% lines and branches | 99.4% lines, 98.9% branches | signoff `coverage`, runs/function_checks.rst |
 | mutants | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | signoff `mutants`, runs/function_checks.rst |
 | DRC | no marker | no marker | signoff `drc` |
-| LVS | clean | 211 of 211 items | signoff `lvs` |
+| LVS | clean | 216 of 216 items | signoff `lvs` |
 
 The sign-off's worst hold slack per mode and corner, from its slack check in
-the whole sign-off run of `e928fd8` (the release run of `8521569` gave the same):
+the whole sign-off run of the flow of `0217bdd`:
 
 | mode | ss | tt | ff |
 |---|---|---|---|
-| func | +0.526 ns | +0.220 ns | +0.105 ns |
-| shift | +0.506 ns | +0.220 ns | +0.105 ns |
+| func | +0.464 ns | +0.225 ns | +0.108 ns |
+| shift | +0.521 ns | +0.220 ns | +0.108 ns |
 
-The project's hold report (`make reports`) gives a lower worst figure, 0.051 ns
-for scan shift at ff, on the `east_clk` output, which the sign-off times at
-0.201 ns, for the reason that "Layout reports" gives under "Differences from the
-sign-off".
+The project's hold report (`make reports`) gives a lower worst figure, 0.066 ns
+for scan shift at ff, on the `east_clk` output, for the reason that "Layout
+reports" gives under "Differences from the sign-off".
 
 Insertion figures are without the 5% late derate, as the targets are judged;
-with it they are 5.330 ns (clk_core) and 5.195 ns (clk_half). Paths through the
-SRAMs rest on their typical-only views, derated by 10%, and are estimates.
+with it they are 3.542 ns (clk_core) and 3.921 ns (clk_half). The crossing skew
+is judged with the derates and has 0.049 ns in hand. Each clock's insertion at
+ss, tt and ff in both modes is in doc/handoff.rst. Paths through the SRAMs rest
+on their typical-only views, derated by 10%, and are estimates.
 
-Closed: setup and hold in both modes at ss and ff, hold buffers, skews within
-each domain and at the crossing, IR drop, DRC, LVS, antennas and the rest of
-the sign-off; the known risks of the requirements are answered with figures in
-doc/closure.rst. Open: the clk_core and clk_half insertion targets
-(signoff/pending). The scan shift simulation (`make sim-scan`) passes all
-eight chains (1,291 to 1,292 flops) in both the two-state and the four-state
-run, and the routed netlist is proved equal to the RTL with scan_en at 0 and runs the
-bench's workload, ahb and core_reset runs with the same figures as the RTL
-(`make final-checks`: all six pass, the bad inputs failing as they must).
+Closed: every target above; the clock trees are built by the flow's own stage
+(doc/clocks.rst), with copies of the clock gates by location, trunks from the
+root to each hub and the divider beside the clk_core root. The scan shift
+simulation (`make sim-scan`) passes all eight chains (1,291 to 1,292 flops) in
+both the two-state and the four-state run, and the routed netlist, with its
+clock-gate copies merged back into their gates, is proved equal to the RTL with
+scan_en at 0 and runs the bench's workload, ahb and core_reset runs with the
+same figures as the RTL (`make final-checks`: all seven pass, the bad inputs
+failing as they must). The known risks are answered with figures in
+doc/closure.rst.
+
+Open (weaknesses, none a target): the crossing skew and clk_core's insertion
+keep only 0.05 and 0.13 ns in hand; the ECO adds 3,359 clock delay cells to
+lift early clock pins, because a first-level buffer drives gate copies and
+leaves whose registers end up to 0.3 ns apart; setup at ss fell from +1.136 to
++0.116 ns (a lockup latch in func) and +0.351 ns on register paths, since the
+gate copies see their clock a gate's delay before their registers; three
+mutants survive that the ports cannot reach; hold cells are charged to a class
+by estimate; the ahb and core_reset gate-level runs print only a cycle FIGURE,
+so their BENCH verdict judges them; the LEF obstructs all of met5; every SRAM
+timing figure rests on the kit's typical-only views.
 
 ## RTL freeze
 
@@ -104,5 +116,6 @@ and the sky130A PDK in `$PDK_ROOT`. `build/` may be a link to a cache folder.
     make final         # RTL to GDS and the hand-off views in build/bsync/handoff
     make signoff       # the whole sign-off and the project's own checks:
                        # reports, reports-bad, risk-paths, final-checks and the simulations
+    make clock-figures # each clock tree's latest sinks and paths, per mode and corner
 
 .ci/run installs pytest and runs `make ci`.
