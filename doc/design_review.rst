@@ -24,13 +24,13 @@ architecture, and S1 and S2 from a second reading of the plan.
        and 0.95 to 1.9 ns after the clk_core gearbox registers, past the 0.6 ns
        crossing skew.
      - high
-     - The divider is an early tap of the clk_core trunk (about 1.8 ns), placed
-       with the clk_half mux beside the gearbox; its clock pin is left out of the
-       clk_core skew figure.
+     - The divider sits on the clk_core root beside the root mux (0.49 ns from
+       the port at ss), with the clk_half mux beside it, and the clk_core
+       registers that exchange data with clk_half are delayed toward it; its
+       clock pin is left out of the clk_core skew figure.
      - ``make reports`` (scripts/clock_report.py) at ss and ff over every
-       register pair that crosses: 0.134 ns on the final layout
-       (runs/backend-closure.rst); the clk_half insertion target is still
-       missed (signoff/pending).
+       register pair that crosses: 0.551 ns on the final layout of 1.1 and
+       clk_half's insertion 3.735 ns (runs/clock_trees.rst).
    * - R2
      - With a second synchronizer on hresetn, a write whose address phase follows
        the release is answered OKAY while the subordinate is still in reset and

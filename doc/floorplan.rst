@@ -131,11 +131,11 @@ Clock roots
 -----------
 
 The three root multiplexers follow their clocks' pins: ``u_clk_mux_core`` stands in the south gap
-beside ``clk_core`` and ``scan_clk``, and ``u_clk_mux_hclk`` in the north gap beside ``hclk``.
-After global placement the divider ``u_clk_div`` and ``u_clk_mux_half`` are moved 20 um west of
-the centre of the registers that clk_half clocks, which stand at the east edge, so that the
-clk_half tree starts beside its sinks and the divider can take an early tap of the clk_core
-trunk there.
+beside ``clk_core`` and ``scan_clk``, and after global placement ``u_clk_mux_hclk`` is moved beside
+``hclk`` at the top of the north gap, so that each port drives one short wire. The divider
+``u_clk_div``, its next-state gate and ``u_clk_mux_half`` are moved beside ``u_clk_mux_core``, so
+that the divider's clock is the clk_core root net itself and the clk_half trunks start on a
+shortest way to their sinks (Clocks, section clk_half and east_clk).
 
 Power grid
 ----------

@@ -179,7 +179,7 @@ each corner and pin kind (``addr``, ``din``, ``wmask``, ``csb``, ``web`` and ``c
 the number of pins, the worst slew with its pin and driver, and the limit. The limits are the
 ``max_transition`` of each input in the run-time SRAM views that the flow reads, so the report
 judges the value that the repairs were given. Every pin but the clock pins is judged. The clock
-pins are shown for reference only, since their slew is set by the tree builder and judged by the
+pins are shown for reference only, since their slew is set by the clock trees and judged by the
 sign-off's clock check. A pin over its limit at any corner fails the report with exit status 1,
 and the ten worst of those pins are listed.
 

@@ -342,20 +342,18 @@ clock       period    source and sinks
 ==========  ========  ==========================================================
 clk_core    12.0 ns   port; datapath, engine, scheduler, tables, all SRAM clocks
 clk_half    24.0 ns   divider on clk_core; gearbox output registers, east port
-east_clk    24.0 ns   forwarded from the clk_half root on the east edge
+east_clk    24.0 ns   forwarded from the clk_half tree on the east edge
 hclk        20.0 ns   port; AHB subordinate, hclk sides of both FIFOs
 scan_clk    50.0 ns   port; every register in shift mode
 ==========  ========  ==========================================================
 
 clk_core and clk_half are synchronous and timed both ways without exception.
-The divider is clocked from an early tap of the clk_core trunk beside the
-gearbox, and the clk_half root takes delay cells after routing, so that the
-clk_half leaves land within 0.6 ns of the clk_core registers they exchange data
-with. The 4.0 ns insertion target of clk_half is not met by the layout (see the
-README). The divider's
-clock pin is left out of the clk_core skew figure. clk_half is generated on the
-buffer after the divider register, and ``east_clk`` is generated on its output
-port from the clk_half root, not from a leaf. hclk is asynchronous to both.
+The divider is clocked from the clk_core root beside the root mux, and the
+clk_core registers that exchange data with clk_half are delayed in the layout
+so that the clk_half leaves land within 0.6 ns of them. The divider's clock pin
+is left out of the clk_core skew figure. clk_half is generated on the buffer
+after the divider register, and ``east_clk`` is generated on its output port,
+which hangs on the clk_half tree like a register. hclk is asynchronous to both.
 
 In shift mode ``test_mode`` selects scan_clk at the three roots (clk_core,
 clk_half and hclk). scan_clk's branches to the clk_half and hclk roots are
