@@ -6,7 +6,9 @@
 
 set tree_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 
-# a site for a tree cell: inside the core and clear of the memories and their halos
+# a site for a tree cell: inside the core, a clkbuf_16's width and a row or two from its edges,
+# and 12 um from the memories, past their 10 um halo on the band side, so that the legalizer
+# moves it little
 proc tree_spot {x y} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]

@@ -26,6 +26,7 @@ foreach inst [$block getInsts] {
 foreach iterm [[[[$block findInst {u_clk_div.divided$_DFF_P_}] findITerm D] getNet] getITerms] {
     if {[$iterm isOutputSignal]} { lappend divider_cells [$iterm getInst] }
 }
+# two rows up and a few sites east of the root mux; the legalizer spreads them from there
 foreach inst $divider_cells {
     $inst setLocation [expr {$root_x + 8000}] [expr {$root_y + 5440}]
 }
@@ -34,6 +35,7 @@ foreach inst $divider_cells {
 # and the chip's driver sees the mux alone
 set hclk_box [[$block findBTerm hclk] getBBox]
 set core [$block getCoreArea]
+# four rows below the core's top edge, under the pin
 [$block findInst u_clk_mux_hclk.u_cell] setLocation [$hclk_box xMin] [expr {[$core yMax] - 10880}]
 
 save_stage 3_1_global_place
