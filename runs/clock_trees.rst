@@ -63,7 +63,10 @@ run  change                                                     clock stage     
 ===  =========================================================  =================  ===============  =====================
 
 Runs 0 and 1 give the clock stage's figure as the layout tool's clock latency report, with the
-derates; the others the judging procedure's, without them.
+derates; the others the judging procedure's, without them. The full figures of the final flow, the
+20 latest sinks of each tree with their places and the latest paths hop by hop at the clock stage,
+after global route and on the final layout, are in runs/clock_trees_figures.txt; of the earlier
+runs only the figures above and the paths quoted below are kept.
 
 What each change gained
 -----------------------
