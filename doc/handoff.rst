@@ -234,13 +234,16 @@ row subtracts the rise value of the ``east_clk`` arc.
 ==========================================  ==================  ================  ================
 figure                                      ss (ns)             tt (ns)           ff (ns)
 ==========================================  ==================  ================  ================
-west setup, hold                            0.101, 3.635        -0.099, 2.054     -0.144, 1.397
-``core_rst_n`` setup, hold                  -2.317, 3.674       -1.365, 2.023     -0.954, 1.371
-AHB input setup, hold                       1.305, 0.897        0.527, 0.512      0.382, 0.359
-AHB clock to output                         3.922 - 4.762       2.052 - 2.496     1.341 - 1.661
-east clock to output from clk_core          10.856 - 11.938     5.714 - 6.230     3.744 - 4.063
-east outputs after ``east_clk`` leaves      5.321 - 6.403       2.730 - 3.246     1.780 - 2.099
+west setup, hold                            2.832, 1.826        1.285, 0.998      0.684, 0.665
+``core_rst_n`` setup, hold                  -0.454, 1.351       -0.390, 0.797     -0.289, 0.524
+AHB input setup, hold                       1.807, 0.705        0.964, 0.412      0.652, 0.314
+AHB clock to output                         2.775 - 3.612       1.496 - 1.915     0.987 - 1.253
+east clock to output from clk_core          9.594 - 10.984      5.045 - 5.702     3.293 - 3.754
+east outputs after ``east_clk`` leaves      5.295 - 6.685       2.735 - 3.392     1.780 - 2.241
 ==========================================  ==================  ================  ================
+
+The west setup grew and its hold shrank against release 1.0 (0.101 and 3.635 ns at ss), since
+the clk_core registers now see their clock about 1.7 ns earlier.
 
 Test mode and scan
 ------------------
