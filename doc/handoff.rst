@@ -116,7 +116,7 @@ supply wires meet the straps at the die edges.
 The drop analysis of the grid (Floorplan and power grid, section Power grid) takes 190 mW for the
 cells at the typical corner and 5 mW for each of the eight SRAMs, about 127 mA per net. A chip
 that runs the SRAMs harder than 5 mW each must repeat it. Sign-off of the final layout measured
-a static drop of 0.42% (7.5 mV on vccd1, limit 3%) and 114.4 mW in the workload run.
+a static drop of 0.609% (11.0 mV, limit 3%) and 135.4 mW in the workload run.
 
 Clocks
 ------
@@ -323,23 +323,24 @@ and memory of ``bsync`` starts from a random two-state value (``GATE_SEED``, 1 b
 ahb and core_reset runs print only ``FIGURE cycles``, so for them the bench's own judgement of
 every response and beat carries the comparison. The SDF is not annotated in these runs.
 
-Results on the final layout, from ``make -k sim-scan sim-scan-bad final-checks THREADS=4`` in
-the clean checkout of commit ``e928fd8`` with the default ``HANDOFF_BUILD`` and
-``HANDOFF_VIEWS``, so on the views that ``make final`` wrote into the layout's own hand-off
-folder. The call took about 9 minutes and ended with exit 0. The synthesized reference of
-``eq-final`` was kept from an earlier call in the same checkout, as the RTL had not changed.
+Results on the final layout of 1.1, from ``make -k reports reports-bad risk-paths final-checks
+sim-xcheck sim-reset-bad sim-fifo sim-fifo-bad sim-scan sim-scan-bad clock-figures THREADS=4`` on
+the build of the flow of commit ``0217bdd`` with the default ``HANDOFF_BUILD`` and
+``HANDOFF_VIEWS``, so on the views that ``make final`` wrote into the layout's own hand-off folder.
+The call ended with exit 0.
 
 ==========================  ===================================================================
 target                      result
 ==========================  ===================================================================
-``eq-final``                equivalent, exit 0, 123 s on 4 threads (8 SRAMs compared at their
-                            pins)
+``eq-final``                equivalent, exit 0, on the netlist with its 1,985 clock-gate copies
+                            merged into their 67 gates (8 SRAMs compared at their pins)
 ``eq-final-bad``            not equivalent, exit 1, difference found at ``hresp``
-``gate-sim``                all six runs ``BENCH PASS``, FIGURE lines alike (workload 6 lines
-                            with 2.000 samples per cycle, latency 14 and spread 0, ahb and
+``eq-merge-bad``            the merge stops with exit 2 on a copy whose test enable is another
+                            gate's enable
+``gate-sim``                all six runs ``BENCH PASS``, FIGURE lines alike (workload with
+                            2.000 samples per cycle, latency 14 and spread 0, ahb and
                             core_reset 1 line each)
-``gate-sim-bad``            ``BENCH FAIL``, first error ``hreadyout 1 hresp 1 while hresetn
-                            is low``
+``gate-sim-bad``            ``BENCH FAIL``
 ``handoff-check``           0 failures, ``east_clk`` included among the ports with arcs in
                             each Liberty
 ``handoff-check-bad``       the two LEF pin failures added, nothing else changed
@@ -350,21 +351,9 @@ The gate-level runs were not repeated with ``GATE_SEED=2`` on this layout.
 Open items
 ----------
 
-Both open items are insertion targets of the clock report at ss, without derates, and stand in
-signoff/pending. The report drives the clock ports through the input driving cell of the
-constraints, which the timing model leaves out, so its clk_core figure lies above the 4.996 ns of
+No target is open. The crossing skew between clk_core and clk_half keeps 0.049 ns to its 0.6 ns
+target and clk_core's insertion 0.127 ns to its 3.5 ns, so a chip-level change to the clock
+ports' drivers or loads should be checked against them (Clocks, section Figures of the final
+layout). The clock report drives the clock ports through the input driving cell of the
+constraints, which the timing model leaves out, so its figures lie about 0.14 ns above those of
 the first clock table.
-
-=======================================  ===================================================
-item                                     figure
-=======================================  ===================================================
-clk_core insertion at ss                 5.077 ns against 3.5 ns. Three structural attempts
-                                         missed it (runs/clock_attempts.rst). The trees take
-                                         seven to ten levels where the distance needs five
-                                         (floor 2.90 ns), and three behind each of the
-                                         spread sequence-table gates.
-clk_half insertion at ss, from the       4.947 ns against 4.0 ns. With the divider beside
-clk_core port                            the gearbox on the east side the floor is 4.42 ns
-                                         (Clocks, section Floor), and the clk_half leaves are
-                                         balanced to the clk_core crossing registers.
-=======================================  ===================================================
