@@ -144,6 +144,9 @@ registers (the tree builder can clone gates, as the tool notes say, and the equi
 prove the copies), together
 with a trunk that the builder does not rebuild below its taps.
 
+Release 1.1 took these changes with trees that the flow builds itself, and met both targets
+(runs/clock_trees.rst).
+
 The 20 latest sinks
 -------------------
 
