@@ -69,7 +69,20 @@ Paths through the SRAMs rest on their typical-only views, derated by 10%, and ar
 Release run
 -----------
 
-RELEASE_RUN
+The release is commit ``fbf786d``. ``make signoff`` in a fresh clone of it, beside the project's
+locked limits and with an empty ``HOME``, rebuilt the layout from the RTL in 41 minutes on 8
+threads and ended with exit 0. The sign-off said::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS bsync: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+and every project check passed: the clock report says "clock targets met" with the figures of the
+table above, the hold buffers are 2.54%, the SRAM input slews are within their limit, the merged
+routed netlist is equivalent to the RTL, the gate-level runs pass, the hand-off check has no
+failure, and every bad input fails as it must. The synthesized and the routed netlists are
+byte for byte those of the build of ``0217bdd`` whose figures this page gives. The block is signed
+off. The commits after the release change documents and comments only.
 
 Release 1.0
 -----------

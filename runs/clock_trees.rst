@@ -222,3 +222,12 @@ sim-xcheck sim-reset-bad sim-fifo sim-fifo-bad sim-scan sim-scan-bad clock-figur
 the clock report says "clock targets met", the hold buffers are 2.54% of the cell area (3,059
 cells), the SRAM input slews are within 0.20 ns at every corner, the merged routed netlist is
 proved equal to the RTL, and the gate-level runs print the RTL's figures.
+
+Release run
+-----------
+
+``make signoff`` in a fresh clone of the release commit fbf786d, beside the locked limits and with
+an empty ``HOME``, took 41 minutes on 8 threads and ended with exit 0: ``SIGNOFF PASS bsync: 30
+passed`` (the record check 21 of 21 within 2% of runs/signoff.csv), the clock report's "clock
+targets met" with the figures above, and every other project check passing. Its synthesized and
+routed netlists are byte for byte those of the build above.

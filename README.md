@@ -11,13 +11,15 @@ entries.
 
 ![routed layout](runs/pictures/clock-trees-final.png)
 
-**Status: signed off.** Release 1.1 (doc/release.rst). The whole sign-off run
-of the final layout says SIGNOFF PASS at bsync (29 checks pass, the lock check
-among them), and every project check passes, the clock report included. Every
-figure below comes from the layout that `make final` builds with the flow of
-commit `0217bdd` and from the sign-off run and the project's checks on it
-(runs/clock_trees.rst), unless the row names another run. `make signoff` in a
-fresh clone of the release commit is recorded in doc/release.rst.
+**Status: signed off.** Release 1.1 (doc/release.rst). `make signoff` in a
+fresh clone of the release commit `fbf786d` rebuilt the layout, and the sign-off
+said SIGNOFF PASS at bsync (30 checks, the lock and record checks among them)
+while every project check passed, the clock report included. Every figure below
+comes from the layout that `make final` builds with the flow of commit `0217bdd`
+(byte for byte the release run's netlist) and from the whole sign-off run and
+the project's checks on it (runs/clock_trees.rst), unless the row names another
+run. Release 1.0 (`8521569`) missed the insertion targets; its figures are in
+doc/release.rst.
 
 ## Targets and results
 
