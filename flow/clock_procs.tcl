@@ -5,8 +5,51 @@ proc driver_of {net} {
     return NULL
 }
 
+# clock cells by query
+# The root muxes are the cells of the clock mux wrappers, and the divider is the register behind
+# the clk_half mux's functional input, through the buffer on which clk_half is defined. A query
+# that finds none or several stops the stage.
+proc clock_mux {clock} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match u_clk_mux_$clock.* [$inst getName]]} { lappend found $inst }
+    }
+    if {[llength $found] != 1} {
+        error "clock cells: [llength $found] cells in the wrapper u_clk_mux_$clock, where one is expected"
+    }
+    return [lindex $found 0]
+}
+
+proc clock_root {clock} {
+    [[clock_mux $clock] findITerm X] getNet
+}
+
+proc clock_divider {} {
+    set inst [clock_mux half]
+    set term A0
+    set buffers {}
+    while {1} {
+        set driver [driver_of [[$inst findITerm $term] getNet]]
+        if {$driver eq "NULL"} {
+            error "clock cells: nothing drives [$inst getName]/$term on the way to the divider"
+        }
+        set inst [$driver getInst]
+        if {[$inst findITerm Q] ne "NULL"} break
+        if {[$inst findITerm A] eq "NULL" || [llength $buffers] > 8} {
+            error "clock cells: [$inst getName] on the way from the clk_half mux is neither a buffer nor a register"
+        }
+        lappend buffers $inst
+        set term A
+    }
+    if {![llength $buffers]} {
+        error "clock cells: the divider [$inst getName] has no buffer ahead of the clk_half mux"
+    }
+    return [list $inst [lindex $buffers end]]
+}
+
 # clock sinks behind a root net, through buffers and clock gates; the divider stays out
 proc tree_sinks {net} {
+    if {![info exists ::clock_divider_name]} { set ::clock_divider_name [[lindex [clock_divider] 0] getName] }
     set sinks {}
     set queue [list $net]
     while {[llength $queue]} {
@@ -16,7 +59,7 @@ proc tree_sinks {net} {
             if {[$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
             set master [$inst getMaster]
-            if {[$inst getName] eq {u_clk_div.divided$_DFF_P_}} continue
+            if {[$inst getName] eq $::clock_divider_name} continue
             if {[$master isBlock] || [$inst findITerm Q] ne "NULL" || [string match *dlxtn* [$master getName]]} {
                 lappend sinks [$inst getName]/[[$iterm getMTerm] getName]
                 continue

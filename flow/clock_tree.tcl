@@ -1,10 +1,19 @@
 # clock trees built level by level from the sinks up
-# Each level groups the sinks below it by location, with a count and a span that keep one
-# clkbuf_16 within about 0.45 ns at ss, and puts a buffer at each group's centroid. The level
-# above groups those buffers in turn, until one buffer is left, which a repeated trunk joins to
-# the root mux. Every sink of a tree thus passes the same number of buffers.
+# Each level groups the cells below it by location and puts a clock buffer at each group's
+# centroid, sized to its load. Every sink of a tree passes the same number of stages: a gated
+# register a gate copy and a leaf, an ungated one a first-level buffer and a leaf. The hubs above
+# them join the root through trunks of a fixed number of repeaters, shared by the hubs of a region.
 
-set tree_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+# largest load of each size within the stage aim at ss (doc/clocks.rst, Cell sizes)
+set clock_sizes {
+    clkbuf {clkbuf_4 0.035 clkbuf_8 0.070 clkbuf_16 1e9}
+    sdlclkp {sdlclkp_2 0.030 sdlclkp_4 1e9}
+}
+# extracted clock wire, pF per um, and the wire of a group as a multiple of its half-perimeter
+set clock_wire_cap 0.000192
+set clock_wire_spread 1.3
+
+set clock_cell_count {}
 
 # a site for a tree cell: inside the core, a clkbuf_16's width and a row or two from its edges,
 # and 12 um from the memories, past their 10 um halo on the band side, so that the legalizer
@@ -35,7 +44,11 @@ proc tree_spot {x y} {
     list $x $y
 }
 
-proc tree_cell {master name x y} {
+# a new tree cell at a place, named prefix_N, driving a net of its own
+proc tree_cell {master prefix x y} {
+    global clock_cell_count
+    dict incr clock_cell_count $prefix
+    set name ${prefix}_[expr {[dict get $clock_cell_count $prefix] - 1}]
     set block [ord::get_db_block]
     set inst [odb::dbInst_create $block $master $name]
     lassign [tree_spot $x $y] x y
@@ -44,110 +57,103 @@ proc tree_cell {master name x y} {
     # a net never shares its instance's name, which the sign-off's parasitics would take for the cell
     set net [odb::dbNet_create $block clknet_$name]
     $net setSigType CLOCK
-    [$inst findITerm X] connect $net
+    [$inst findITerm [output_term $inst]] connect $net
     return $inst
 }
 
-# one level: the sinks {x y iterm} grouped, each group on a new buffer; returns the buffers' inputs
-proc tree_level {sinks limit span prefix} {
-    global tree_master
+proc output_term {inst} {
+    expr {[string match *sdlclkp* [[$inst getMaster] getName]] ? "GCLK" : "X"}
+}
+
+proc input_term {inst} {
+    expr {[string match *sdlclkp* [[$inst getMaster] getName]] ? "CLK" : "A"}
+}
+
+# input capacitance of a pin, from the Liberty
+proc pin_cap {iterm} {
+    global pin_caps
+    set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+    if {![info exists pin_caps($key)]} {
+        set pin_caps($key) [get_property [lindex [get_lib_pins */$key] 0] capacitance]
+    }
+    return $pin_caps($key)
+}
+
+# a cell's load: its loads' pins and a wire of spread times the half-perimeter of them all
+proc cell_load {inst} {
+    global clock_wire_cap clock_wire_spread
+    set net [[$inst findITerm [output_term $inst]] getNet]
+    set box [$inst getBBox]
+    set lx [$box xMin]; set hx [$box xMax]; set ly [$box yMin]; set hy [$box yMax]
+    set pins 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set pins [expr {$pins + [pin_cap $iterm]}]
+        set box [$iterm getBBox]
+        set lx [expr {min($lx, [$box xMin])}]; set hx [expr {max($hx, [$box xMax])}]
+        set ly [expr {min($ly, [$box yMin])}]; set hy [expr {max($hy, [$box yMax])}]
+    }
+    expr {$pins + $clock_wire_spread * (($hx - $lx) + ($hy - $ly)) / 1000.0 * $clock_wire_cap}
+}
+
+# the smallest size of the cell's family whose load limit holds its load
+proc size_cell {inst} {
+    global clock_sizes
+    set family [expr {[string match *sdlclkp* [[$inst getMaster] getName]] ? "sdlclkp" : "clkbuf"}]
+    set load [cell_load $inst]
+    foreach {size limit} [dict get $clock_sizes $family] {
+        if {$load <= $limit} break
+    }
+    $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$size]
+    return $load
+}
+
+proc centroid {items} {
+    set sum_x 0
+    set sum_y 0
+    foreach item $items {
+        incr sum_x [lindex $item 0]
+        incr sum_y [lindex $item 1]
+    }
+    list [expr {$sum_x / [llength $items]}] [expr {$sum_y / [llength $items]}]
+}
+
+# clusters of at most limit items within a half-perimeter span, split along the longer side
+# into groups of whole shares
+proc gate_clusters {items limit span} {
+    set count [llength $items]
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$count <= $limit && $width + $height <= $span} { return [list $items] }
+    if {$count < 2} { return [list $items] }
+    set parts [expr {max(2, ($count + $limit - 1) / $limit)}]
+    set left [expr {max(1, min($count - 1, round(double($count) * ($parts / 2) / $parts)))}]
+    set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $items]
+    concat [gate_clusters [lrange $sorted 0 [expr {$left - 1}]] $limit $span] \
+        [gate_clusters [lrange $sorted $left end] $limit $span]
+}
+
+# one level: the items {x y iterm} grouped, each group on a new buffer sized to its load;
+# returns the buffers' inputs as items
+proc tree_level {items limit span prefix {sized 1}} {
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
     set inputs {}
-    set index 0
-    foreach group [gate_clusters $sinks $limit [expr {$span * 1000}]] {
-        set sum_x 0
-        set sum_y 0
-        foreach item $group {
-            incr sum_x [lindex $item 0]
-            incr sum_y [lindex $item 1]
-        }
-        set x [expr {$sum_x / [llength $group]}]
-        set y [expr {$sum_y / [llength $group]}]
-        set buffer [tree_cell $tree_master ${prefix}_$index $x $y]
+    foreach group [gate_clusters $items $limit [expr {$span * 1000}]] {
+        lassign [centroid $group] x y
+        set buffer [tree_cell $master $prefix $x $y]
         set net [[$buffer findITerm X] getNet]
         foreach item $group {
             set iterm [lindex $item 2]
             $iterm disconnect
             $iterm connect $net
         }
+        if {$sized} { size_cell $buffer }
         lassign [$buffer getLocation] bx by
         lappend inputs [list $bx $by [$buffer findITerm A]]
-        incr index
     }
     return $inputs
-}
-
-# a whole tree below a root net: levels is a list of {count span} from the sinks up, and each
-# buffer of the last level is a hub that its own trunk joins to the root driver, with repeaters
-# at most trunk_step um apart along a vertical and then a horizontal run; where the root would
-# drive over eight trunks, buffers beside it share them out
-proc build_tree {root sinks levels prefix trunk_step {hubless 0}} {
-    global tree_master
-    set level 1
-    foreach limits $levels {
-        lassign $limits limit span
-        set sinks [tree_level $sinks $limit $span ${prefix}_l$level]
-        puts "tree $prefix level $level: [llength $sinks] buffers"
-        incr level
-    }
-    set driver [driver_of $root]
-    lassign [[$driver getInst] getLocation] root_x root_y
-
-    # fan: the root drives a few buffers beside it, each of which drives the first repeaters of
-    # up to eight trunks, so that the root mux sees a light load
-    set count [llength $sinks]
-    set ordered [lsort -integer -index 0 $sinks]
-    set fans [list $root]
-    set fan_count 1
-    if {$count > 8} {
-        set fans {}
-        set fan_count [expr {($count + 7) / 8}]
-        for {set fan 0} {$fan < $fan_count} {incr fan} {
-            set buffer [tree_cell $tree_master ${prefix}_fan_$fan $root_x [expr {$root_y + 5440}]]
-            [$buffer findITerm A] connect $root
-            lappend fans [[$buffer findITerm X] getNet]
-        }
-    }
-    set index 0
-    set hub_repeaters {}
-    foreach hub $ordered {
-        lassign $hub x y iterm
-        set vertical [expr {abs($y - $root_y)}]
-        set length [expr {$vertical + abs($x - $root_x)}]
-        set repeaters [expr {max(1, int(ceil($length / 1000.0 / $trunk_step)))}]
-        lappend hub_repeaters $repeaters
-        set net [lindex $fans [expr {$index * $fan_count / $count}]]
-        for {set step 0} {$step < $repeaters} {incr step} {
-            set along [expr {$length * $step / ($repeaters + 0.0)}]
-            if {$along <= $vertical} {
-                set px $root_x
-                set py [expr {$root_y + ($y > $root_y ? 1 : -1) * $along}]
-            } else {
-                set px [expr {$root_x + ($x > $root_x ? 1 : -1) * ($along - $vertical)}]
-                set py $y
-            }
-            set repeater [tree_cell $tree_master ${prefix}_trunk_${index}_$step $px $py]
-            [$repeater findITerm A] connect $net
-            set net [[$repeater findITerm X] getNet]
-        }
-        if {$hubless} {
-            # the last repeater drives the hub's loads itself, which saves a stage on long trunks
-            set hub [$iterm getInst]
-            set hub_net [[$hub findITerm X] getNet]
-            foreach load [$hub_net getITerms] {
-                if {[$load isInputSignal]} {
-                    $load disconnect
-                    $load connect $net
-                }
-            }
-            odb::dbInst_destroy $hub
-            odb::dbNet_destroy $hub_net
-        } else {
-            $iterm connect $net
-        }
-        incr index
-    }
-    set repeaters "[tcl::mathfunc::min {*}$hub_repeaters] to [tcl::mathfunc::max {*}$hub_repeaters]"
-    puts "tree $prefix: [llength $sinks] hubs, $repeaters repeaters on each trunk"
 }
 
 # the sinks on a net as {x y iterm}, taken off it
@@ -163,6 +169,185 @@ proc take_sinks {net {skip {}}} {
     return $sinks
 }
 
+# gated subtrees
+# Each clock gate is copied once per group of its registers, on the same enable and test enable,
+# and each copy drives leaves of its own group, so that the gate stands a leaf above its
+# registers like a first-level buffer; the first group keeps the gate of the netlist. Returns the
+# inputs of the gates and copies as items.
+proc gated_subtrees {gates copy_limit copy_span leaf_limit leaf_span prefix} {
+    set block [ord::get_db_block]
+    set inputs {}
+    set copies 0
+    foreach gate $gates {
+        set gated [[$gate findITerm GCLK] getNet]
+        set registers [take_sinks $gated]
+        if {![llength $registers]} continue
+        set flat [string map {. _ [ _ ] _ \\ {}} [$gate getName]]
+        set index 0
+        foreach group [gate_clusters $registers $copy_limit [expr {$copy_span * 1000}]] {
+            set leaves [tree_level $group $leaf_limit $leaf_span ${prefix}_leaf]
+            if {$index == 0} {
+                set copy $gate
+                set net $gated
+            } else {
+                set copy [odb::dbInst_create $block [$gate getMaster] gate_copy_${index}_$flat]
+                foreach pin {GATE SCE} {
+                    [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+                }
+                set net [odb::dbNet_create $block gated_copy_${index}_$flat]
+                $net setSigType CLOCK
+                [$copy findITerm GCLK] connect $net
+                incr copies
+            }
+            foreach leaf $leaves {
+                [lindex $leaf 2] connect $net
+            }
+            lassign [tree_spot {*}[centroid $leaves]] x y
+            $copy setLocation [expr {$x - [[$copy getMaster] getWidth] / 2}] $y
+            $copy setPlacementStatus PLACED
+            size_cell $copy
+            lassign [$copy getLocation] cx cy
+            lappend inputs [list $cx $cy [$copy findITerm CLK]]
+            incr index
+        }
+    }
+    puts "tree $prefix: [llength $gates] gates, $copies copies of at most $copy_limit registers within $copy_span um"
+    return $inputs
+}
+
+# trunks
+# The loads below are grouped into regions, and each region is joined to the root by a repeater
+# beside the root driver whose wire runs to the region and drives the region's loads itself.
+proc build_trunks {root loads region_limit region_span prefix} {
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+    set driver [driver_of $root]
+    lassign [[$driver getInst] getLocation] root_x root_y
+    set regions [gate_clusters $loads $region_limit [expr {$region_span * 1000}]]
+    foreach group $regions {
+        set repeater [tree_cell $master ${prefix}_trunk $root_x $root_y]
+        [$repeater findITerm A] connect $root
+        foreach item $group {
+            [lindex $item 2] connect [[$repeater findITerm X] getNet]
+        }
+    }
+    puts "tree $prefix: [llength $regions] regions"
+}
+
+# sectors
+# The hubs are split into sectors by location. Each sector has one repeater beside the root
+# driver, whose wire runs to the sector's centroid, where one branch repeater for each hub of the
+# sector stands, driving that hub. Every sink thus passes two repeaters between the root and
+# its hub. They stay clkbuf_16 until the balance, which slows the near sectors by their size.
+proc build_sectors {root hubs sectors prefix} {
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+    set driver [driver_of $root]
+    lassign [[$driver getInst] getLocation] root_x root_y
+    set limit [expr {([llength $hubs] + $sectors - 1) / $sectors}]
+    set sector 0
+    set repeaters {}
+    foreach group [gate_clusters $hubs $limit 1e12] {
+        lassign [centroid $group] x y
+        set trunk [tree_cell $master ${prefix}_trunk_$sector $root_x $root_y]
+        [$trunk findITerm A] connect $root
+        foreach hub $group {
+            set branch [tree_cell $master ${prefix}_trunk_${sector}_branch $x $y]
+            [$branch findITerm A] connect [[$trunk findITerm X] getNet]
+            [lindex $hub 2] connect [[$branch findITerm X] getNet]
+            lappend repeaters $branch
+        }
+        incr sector
+    }
+    puts "tree $prefix: $sector sectors, [llength $hubs] hubs"
+}
+
+# balance by size
+# From the root down, a tree cell whose sinks all end more than tolerance ahead of the aim is
+# resized to the size of its family that brings its latest sink closest to the aim without
+# passing it, as long as its output slew stays within the limit: the leaves' limit where it
+# drives registers or memories, the tree's elsewhere. Smaller cells are slower on the same load,
+# so near branches wait on their own weaker drivers rather than on delay cells.
+set balance_sizes {
+    clkbuf {clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16}
+    sdlclkp {sdlclkp_1 sdlclkp_2 sdlclkp_4}
+}
+
+proc tree_cells_down {root} {
+    set cells {}
+    set queue [list $root]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {![string match *clkbuf* $master] && ![string match *sdlclkp* $master]} continue
+            lappend cells $inst
+            lappend queue [[$inst findITerm [output_term $inst]] getNet]
+        }
+    }
+    return $cells
+}
+
+proc balance_sizes {root aim tolerance leaf_slew tree_slew} {
+    global balance_sizes
+    set changed 0
+    foreach inst [tree_cells_down $root] {
+        set output [[$inst findITerm [output_term $inst]] getNet]
+        set sinks [tree_sinks $output]
+        if {![llength $sinks]} continue
+        set latest [max_arrival $sinks]
+        if {$aim - $latest <= $tolerance} continue
+        set limit $tree_slew
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal] && ([[[$iterm getInst] getMaster] isBlock] || [[$iterm getInst] findITerm Q] ne "NULL")} {
+                set limit $leaf_slew
+            }
+        }
+        set family [expr {[string match *sdlclkp* [[$inst getMaster] getName]] ? "sdlclkp" : "clkbuf"}]
+        set pin [get_pins [$inst getName]/[output_term $inst]]
+        set original [[$inst getMaster] getName]
+        set best $original
+        set best_gap [expr {$aim - $latest}]
+        foreach size [dict get $balance_sizes $family] {
+            $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$size]
+            set arrival [max_arrival $sinks]
+            set gap [expr {$aim - $arrival}]
+            if {$gap >= 0 && $gap < $best_gap && [get_property $pin slew_max_rise] <= $limit} {
+                set best sky130_fd_sc_hd__$size
+                set best_gap $gap
+            }
+        }
+        $inst swapMaster [[ord::get_db] findMaster $best]
+        if {$best ne $original} { incr changed }
+    }
+    return $changed
+}
+
+# first-level cells, the gate copies and first-level buffers below the hubs, whose sinks all end
+# more than tolerance ahead of the aim get a delay cell at their input, chosen by the gap
+proc pad_first_level {root aim tolerance name} {
+    set block [ord::get_db_block]
+    set padded 0
+    foreach inst [tree_cells_down $root] {
+        if {![regexp {_hub_\d+$} [$inst getName]]} continue
+        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set cell [$iterm getInst]
+            set sinks [tree_sinks [[$cell findITerm [output_term $cell]] getNet]]
+            if {![llength $sinks]} continue
+            set gap [expr {$aim - [max_arrival $sinks]}]
+            if {$gap <= $tolerance} continue
+            lassign [$cell getLocation] x y
+            insert_buffer -buffer_cell sky130_fd_sc_hd__[delay_cell [expr {$gap - $tolerance / 2}]] \
+                -load_pins [get_pins [$cell getName]/[input_term $cell]] \
+                -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0 + 2.72}]] -buffer_name $name -net_name $name
+            incr padded
+        }
+    }
+    return $padded
+}
+
 # the built trees are kept as they stand by the repairs that follow
 proc keep_tree {root} {
     set queue [list $root]
@@ -176,7 +361,7 @@ proc keep_tree {root} {
             set master [[$inst getMaster] getName]
             if {![string match *clk*buf* $master] && ![string match *sdlclkp* $master]} continue
             set_dont_touch [get_cells [$inst getName]]
-            set output [[$inst findITerm [expr {[string match *sdlclkp* $master] ? "GCLK" : "X"}]] getNet]
+            set output [[$inst findITerm [output_term $inst]] getNet]
             if {$output ne "NULL"} { lappend queue $output }
         }
     }
@@ -188,61 +373,32 @@ proc delay_cell {gap} {
     expr {$gap > 0.95 ? "clkdlybuf4s50_1" : $gap > 0.6 ? "clkdlybuf4s25_1" : $gap > 0.45 ? "clkdlybuf4s15_1" : "clkbuf_1"}
 }
 
-# hubs of a tree that end early get delay cells at their inputs until their latest sink lies
-# within tolerance of the tree's latest; returns the cells added
-proc balance_hubs {prefix tolerance} {
-    set top 0
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[regexp "^${prefix}_l(\\d+)_\\d+\$" [$inst getName] -> level]} { set top [expr {max($top, $level)}] }
+# a delay cell whose loads then end past the cap is made stronger, and taken out again where
+# even a clkbuf_16 passes it; returns whether the cell stays
+proc settle_delay {cell pins cap} {
+    foreach size {clkbuf_8 clkbuf_16} {
+        if {[max_arrival $pins] <= $cap} { return 1 }
+        set master [[ord::get_db] findMaster sky130_fd_sc_hd__$size]
+        if {[[$cell getMaster] getArea] < [$master getArea]} { $cell swapMaster $master }
     }
-    return [balance_level $prefix $top $tolerance]
-}
-
-# the buffers of one level of a tree, each delayed at its input until its latest sink lies within
-# tolerance of the aim, by default the latest of the whole level before any delay; returns the aim
-proc balance_level {prefix level tolerance {target ""}} {
-    set hubs {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[regexp "^${prefix}_l${level}_\\d+\$" [$inst getName]]} { lappend hubs $inst }
+    if {[max_arrival $pins] <= $cap} { return 1 }
+    set input [[$cell findITerm A] getNet]
+    set output [[$cell findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+        if {![$iterm isInputSignal]} continue
+        $iterm disconnect
+        $iterm connect $input
     }
-    set added 0
-    for {set pass 0} {$pass < 6} {incr pass} {
-        estimate_parasitics -placement
-        set latest {}
-        foreach hub $hubs {
-            dict set latest $hub [max_arrival [tree_sinks [[$hub findITerm X] getNet]]]
-        }
-        # the aim is the latest hub before any delay, so that no cell chases one that overshot
-        if {$target eq ""} {
-            set target [tcl::mathfunc::max {*}[dict values $latest]]
-            foreach {hub arrival} [lrange [lsort -real -decreasing -stride 2 -index 1 $latest] 0 5] {
-                lassign [$hub getLocation] x y
-                puts [format "balance %s: hub %s at (%.0f, %.0f) ends at %.3f ns" $prefix [$hub getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}] $arrival]
-            }
-        }
-        set count 0
-        dict for {hub arrival} $latest {
-            set gap [expr {$target - $arrival}]
-            if {$gap <= $tolerance} continue
-            set cell [delay_cell [expr {$gap - $tolerance / 2}]]
-            lassign [$hub getLocation] x y
-            insert_buffer -buffer_cell sky130_fd_sc_hd__$cell -load_pins [get_pins [$hub getName]/A] \
-                -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0 + 2.72}]] \
-                -buffer_name ${prefix}_delay -net_name ${prefix}_delay
-            incr count
-        }
-        incr added $count
-        puts [format "balance %s pass %d: %d of %d hubs over %.2f ns ahead of %.3f ns" $prefix $pass $count [llength $hubs] $tolerance $target]
-        if {$count == 0} break
-    }
-    return $target
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $output
+    return 0
 }
 
 # pins that end more than tolerance ahead of the aim wait: a leaf whose loads all wait gets a delay
 # cell ahead of it, any other group a leaf of its own first, which the next pass delays, so that
 # each delay cell drives one input as delay_cell reckons; the parasitics are estimated again
 # after each pass where the layout is placed only
-proc delay_pins {pins aim tolerance name {placed 1}} {
+proc delay_pins {pins aim tolerance name {placed 1} {cap ""}} {
     set block [ord::get_db_block]
     set added 0
     for {set pass 0} {$pass < 4} {incr pass} {
@@ -266,14 +422,14 @@ proc delay_pins {pins aim tolerance name {placed 1}} {
             lassign [[$block findInst [file dirname [lindex $group 0]]] getLocation] x y
             set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0 + 2.72}]]
             if {$loads == [llength $group] && [string match *clk*buf* [[$inst getMaster] getName]]} {
-                insert_buffer -buffer_cell sky130_fd_sc_hd__[delay_cell $gap] -load_pins [get_pins $driver/A] \
-                    -location $location -buffer_name $name -net_name $name
+                set cell [insert_buffer -buffer_cell sky130_fd_sc_hd__[delay_cell $gap] -load_pins [get_pins $driver/A] \
+                    -location $location -buffer_name $name -net_name $name]
             } else {
-                set cell [expr {[llength $group] > 1 ? "clkbuf_4" : [delay_cell $gap]}]
-                insert_buffer -buffer_cell sky130_fd_sc_hd__$cell -load_pins [get_pins $group] \
-                    -location $location -buffer_name $name -net_name $name
+                set size [expr {[llength $group] > 1 ? "clkbuf_4" : [delay_cell $gap]}]
+                set cell [insert_buffer -buffer_cell sky130_fd_sc_hd__$size -load_pins [get_pins $group] \
+                    -location $location -buffer_name $name -net_name $name]
             }
-            incr added
+            if {$cap eq "" || [settle_delay [$block findInst [get_full_name $cell]] $group $cap]} { incr added }
         }
         if {$placed} { estimate_parasitics -placement }
         puts [format "delay %s pass %d: %d groups of pins over %.2f ns ahead of %.3f ns" $name $pass [dict size $groups] $tolerance $aim]

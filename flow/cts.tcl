@@ -7,73 +7,96 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 set block [ord::get_db_block]
 
 source flow/clock_procs.tcl
-
-# gate copies
-source flow/gate_copies.tcl
-copy_clock_gates 6 150
-
-# trees
-# The divider stays on the clk_core root beside it as an early, unbalanced sink, so that clk_half
-# starts a divider delay after the root and its tree runs from the south pin gap to its sinks.
 source flow/clock_tree.tcl
-set divider {u_clk_div.divided$_DFF_P_}
-set core_root [[[$block findInst u_clk_mux_core.u_cell] findITerm X] getNet]
-set half_root [[[$block findInst u_clk_mux_half.u_cell] findITerm X] getNet]
-set hclk_root [[[$block findInst u_clk_mux_hclk.u_cell] findITerm X] getNet]
 
+# clock cells
+set core_mux [clock_mux core]
+set half_mux [clock_mux half]
+set hclk_mux [clock_mux hclk]
+lassign [clock_divider] divider divider_buffer
+set core_root [clock_root core]
+set half_root [clock_root half]
+set hclk_root [clock_root hclk]
+
+# the root muxes, the divider and its buffer at their largest sizes, since each drives a root
+foreach {inst cell} [list $core_mux mux2_8 $half_mux mux2_8 $hclk_mux mux2_8 $divider sdfxtp_4 $divider_buffer clkbuf_8] {
+    $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$cell]
+}
+
+# clk_core registers that exchange data with clk_half
+set_case_analysis 0 [get_ports test_mode]
+set crossing_pins [crossing_registers]
+unset_case_analysis [get_ports test_mode]
+
+# clk_core sinks
+# The divider stays on the root beside it as an early, unbalanced sink, so that clk_half starts a
+# divider delay after the root.
 set registers {}
+set crossing {}
 set gates {}
 set memories {}
-foreach sink [take_sinks $core_root [list $divider]] {
-    set master [[[lindex $sink 2] getInst] getMaster]
+foreach sink [take_sinks $core_root [list [$divider getName]]] {
+    set inst [[lindex $sink 2] getInst]
+    set master [$inst getMaster]
     if {[$master isBlock]} {
         lappend memories $sink
     } elseif {[string match *sdlclkp* [$master getName]]} {
-        lappend gates $sink
+        lappend gates $inst
+    } elseif {"[$inst getName]/[[[lindex $sink 2] getMTerm] getName]" in $crossing_pins} {
+        lappend crossing $sink
     } else {
         lappend registers $sink
     }
 }
-# leaves: the ungated registers in groups, and each memory clock pin on a buffer of its own, so
-# that they stand at the level of the gate copies
-# the root muxes, the divider and its buffer at their largest sizes, since each drives a root
-foreach {name cell} {
-    u_clk_mux_core.u_cell mux2_8 u_clk_mux_half.u_cell mux2_8 u_clk_mux_hclk.u_cell mux2_8
-    u_clk_div.divided$_DFF_P_ sdfxtp_4 u_clk_div.u_buf clkbuf_8
-} {
-    [$block findInst $name] swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$cell]
-}
-set level_one [tree_level $registers 16 150 clk_core_leaf]
+
+# clk_core tree
+# Gated registers sit behind a gate copy and a leaf, ungated ones behind a first-level buffer and
+# a leaf, each memory clock pin on a leaf of its own. The crossing registers get leaves, first-level
+# buffers and hubs of their own, so that their branch can be sized for the crossing.
+set copies [gated_subtrees $gates 24 400 12 250 clk_core_tree]
+set leaves [tree_level $registers 16 150 clk_core_tree_leaf]
 foreach memory $memories {
-    lappend level_one {*}[tree_level [list $memory] 1 0 clk_core_memory_[llength $level_one]]
+    lappend leaves {*}[tree_level [list $memory] 1 0 clk_core_tree_leaf]
 }
-build_tree $core_root [concat $level_one $gates] {{10 300} {10 600}} clk_core_tree 1200 1
-build_tree $half_root [take_sinks $half_root] {{16 150} {8 600}} clk_half_tree 1200 1
-build_tree $hclk_root [take_sinks $hclk_root] {{16 150} {8 600}} hclk_tree 1200
+set firsts [tree_level $leaves 8 400 clk_core_tree_first]
+set crossing_hubs [tree_level [tree_level [tree_level $crossing 16 150 clk_core_tree_leaf] 8 400 clk_core_tree_first] \
+    12 300 clk_core_tree_hub 0]
+set hubs [concat [tree_level [concat $copies $firsts] 12 300 clk_core_tree_hub 0] $crossing_hubs]
+build_sectors $core_root $hubs 8 clk_core_tree
+
+# clk_half and hclk trees
+# Each has leaves and one repeater beside its root for each region of leaves, so clk_half has
+# three stages fewer than clk_core, which the divider takes up.
+build_trunks $half_root [tree_level [take_sinks $half_root] 16 150 clk_half_tree_leaf] 8 600 clk_half_tree
+build_trunks $hclk_root [tree_level [take_sinks $hclk_root] 16 150 hclk_tree_leaf] 8 600 hclk_tree
 set_placement_padding -masters $npc_edge_masters -left 1 -right 1
 detailed_placement
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
 # balance
-# Hubs whose sinks end early wait at their inputs, and so do clk_core's first-level buffers. Then
-# the clk_core registers that exchange data with clk_half wait on cells of their own until they
-# lie 0.1 ns ahead of the mean clk_half sink, which starts a divider later, but never past
-# 3.48 ns with the derates: clk_core's 3.5 ns target is 3.675 ns with them, and the routed tree
-# and the delay cells' steps take up to 0.1 ns each.
+# Each tree is balanced by size toward an aim 0.1 ns ahead of its latest sink, since weaker cells
+# lose more than the strong ones on the routed wires. The crossing registers' hubs then aim at the
+# mean clk_half sink, but never past the rest of clk_core, so that the crossing takes no insertion
+# from clk_core. First-level cells that still end early wait on a delay cell.
 set_case_analysis 0 [get_ports test_mode]
-foreach tree {clk_core_tree clk_half_tree hclk_tree} {
-    dict set aims $tree [balance_hubs $tree 0.12]
+set crossing_cells [lmap hub $crossing_hubs {[lindex $hub 2] getInst}]
+foreach root [list $core_root $half_root $hclk_root] {
+    set aim [expr {[max_arrival [tree_sinks $root]] - 0.1}]
+    dict set aims $root $aim
+    set changed [balance_sizes $root $aim [expr {$root eq $core_root ? 0.1 : 0.03}] 0.25 0.45]
+    puts [format "balance: %d cells resized toward %.3f ns" $changed $aim]
 }
-balance_level clk_core_tree 1 0.15 [dict get $aims clk_core_tree]
-estimate_parasitics -placement
-set crossing_core [crossing_registers]
 set half_sinks [tree_sinks $half_root]
-set aim [expr {min([mean_arrival $half_sinks] - 0.1, 3.48)}]
-delay_pins $crossing_core $aim 0.1 crossing_delay
+set crossing_aim [expr {min([mean_arrival $half_sinks], [dict get $aims $core_root])}]
+set changed 0
+foreach hub $crossing_cells {
+    incr changed [balance_sizes [[$hub findITerm A] getNet] $crossing_aim 0.05 0.25 0.45]
+}
+puts [format "balance: %d crossing cells resized toward %.3f ns" $changed $crossing_aim]
+set padded [pad_first_level $core_root [dict get $aims $core_root] 0.15 clk_core_tree_delay]
+puts "balance: $padded first-level cells wait on a delay cell"
 unset_case_analysis [get_ports test_mode]
-set_placement_padding -masters $npc_edge_masters -left 1 -right 1
-detailed_placement
-foreach root [list $core_root $half_root $hclk_root] { keep_tree $root }
 estimate_parasitics -placement
 
 set core_sinks [tree_sinks $core_root]
@@ -96,18 +119,18 @@ unset_case_analysis [get_ports test_mode]
 set scan_port [$block findBTerm scan_clk]
 set port_x [expr {[[$scan_port getBBox] xMin] / 1000.0}]
 set port_y [expr {[[$scan_port getBBox] yMin] / 1000.0 + 12}]
-lassign [[$block findInst u_clk_mux_core.u_cell] getLocation] x y
-insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins [get_pins u_clk_mux_core.u_cell/A1] \
+lassign [$core_mux getLocation] x y
+insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins [get_pins [$core_mux getName]/A1] \
     -location [list [expr {$x / 1000.0 - 6}] [expr {$y / 1000.0}]] -buffer_name scan_clk_core -net_name scan_clk_core
-insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [get_pins u_clk_mux_half.u_cell/A1] \
-    -location [list $port_x $port_y] -buffer_name scan_drive_u_clk_mux_half -net_name scan_drive_u_clk_mux_half
-lassign [[$block findInst u_clk_mux_hclk.u_cell] getLocation] x y
+insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [get_pins [$half_mux getName]/A1] \
+    -location [list $port_x $port_y] -buffer_name scan_drive_clk_half -net_name scan_drive_clk_half
+lassign [$hclk_mux getLocation] x y
 set mux_x [expr {$x / 1000.0}]
 set mux_y [expr {$y / 1000.0 - 6}]
 set vertical [expr {abs($mux_y - $port_y)}]
 set length [expr {$vertical + abs($mux_x - $port_x)}]
 set repeaters [expr {int(ceil($length / 1200.0))}]
-set load [get_pins u_clk_mux_hclk.u_cell/A1]
+set load [get_pins [$hclk_mux getName]/A1]
 for {set step [expr {$repeaters - 1}]} {$step >= 0} {incr step -1} {
     set along [expr {$length * $step / $repeaters}]
     if {$along <= $vertical} {
@@ -121,7 +144,7 @@ for {set step [expr {$repeaters - 1}]} {$step >= 0} {incr step -1} {
 }
 set_case_analysis 1 [get_ports test_mode]
 set stage_count 0
-foreach {mux sinks} [list u_clk_mux_half.u_cell $half_sinks u_clk_mux_hclk.u_cell $hclk_sinks] {
+foreach {mux sinks} [list [$half_mux getName] $half_sinks [$hclk_mux getName] $hclk_sinks] {
     set select [$block findInst $mux]
     lassign [$select getLocation] x y
     set here [list [expr {$x / 1000.0 - 6}] [expr {$y / 1000.0}]]
@@ -138,29 +161,54 @@ foreach {mux sinks} [list u_clk_mux_half.u_cell $half_sinks u_clk_mux_hclk.u_cel
 }
 puts "cts: $stage_count cells on the scan_clk branches"
 
-# east_clk in shift
-# The port hangs on the clk_half root, ahead of the tree, and in shift its hold is judged
-# against the mean scan_clk arrival at the registers, so it gets delay cells until its late
-# arrival lies 0.7 ns after that mean. The early and late derates part the two by 10% of about
-# 4.5 ns at ss, and 0.25 ns are kept in hand.
+# east_clk
+# The port buffer gives way to a mux on test_mode, beside the port, fed by the net of the clk_half
+# trunk that drives the leaf the buffer hung on, so that east_clk leaves with the clk_half
+# registers. In func the mux takes that net directly and in shift through delay cells, since
+# there the port's hold is judged against the mean scan_clk arrival at the registers; the delay
+# never reaches the formatter's interface. The shift branch waits until the port's late arrival
+# lies after the mean by a tenth of the mean (the 5% late and early derates), the 0.05 ns hold
+# uncertainty, and 0.15 ns kept in hand for the routed wires.
 set all_sinks [concat $core_sinks $half_sinks $hclk_sinks]
-set east_buffer [[driver_of [[$block findBTerm east_clk] getNet]] getInst]
-unset_dont_touch [get_nets -of_objects [get_pins [$east_buffer getName]/A]]
+set east_net [[$block findBTerm east_clk] getNet]
+set east_buffer [[driver_of $east_net] getInst]
+set east_leaf [[driver_of [[$east_buffer findITerm A] getNet]] getInst]
+set east_trunk [[$east_leaf findITerm A] getNet]
 lassign [$east_buffer getLocation] x y
+odb::dbInst_destroy $east_buffer
+# a leaf left without loads goes too
+if {[llength [[[$east_leaf findITerm X] getNet] getITerms]] == 1} {
+    set net [[$east_leaf findITerm X] getNet]
+    odb::dbInst_destroy $east_leaf
+    odb::dbNet_destroy $net
+}
+set east_mux [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__mux2_8] east_clk_select]
+$east_mux setLocation $x $y
+$east_mux setPlacementStatus PLACED
+[$east_mux findITerm X] connect $east_net
+[$east_mux findITerm A0] connect $east_trunk
+[$east_mux findITerm A1] connect $east_trunk
+[$east_mux findITerm S] connect [[$half_mux findITerm S] getNet]
+set east_pin [get_pins east_clk_select/X]
+set_case_analysis 1 [get_ports test_mode]
 for {set stage 0} {$stage < 8} {incr stage} {
     estimate_parasitics -placement
-    set shortfall [expr {[mean_arrival $all_sinks] + 0.7 - [get_property [get_pins [$east_buffer getName]/X] arrival_max_rise]}]
+    set mean [mean_arrival $all_sinks]
+    set shortfall [expr {1.1 * $mean + 0.2 - [get_property $east_pin arrival_max_rise]}]
     if {$shortfall <= 0} break
-    insert_buffer -buffer_cell sky130_fd_sc_hd__clkdlybuf4s25_2 -load_pins [get_pins [$east_buffer getName]/A] \
-        -location [list [expr {$x / 1000.0 - 6}] [expr {$y / 1000.0}]] -buffer_name east_clk_delay_$stage -net_name east_clk_delay_$stage
+    insert_buffer -buffer_cell sky130_fd_sc_hd__[delay_cell $shortfall] -load_pins [get_pins east_clk_select/A1] \
+        -location [list [expr {$x / 1000.0 - 12}] [expr {$y / 1000.0}]] -buffer_name east_clk_delay_$stage -net_name east_clk_delay_$stage
 }
-puts [format "cts: east_clk leaves %.3f ns in shift against %.3f at the registers, after %d delay cells" \
-    [get_property [get_pins [$east_buffer getName]/X] arrival_max_rise] [mean_arrival $all_sinks] $stage]
+puts [format "cts: east_clk leaves %.3f ns in shift against a mean of %.3f at the registers, after %d delay cells" \
+    [get_property $east_pin arrival_max_rise] [mean_arrival $all_sinks] $stage]
+set_case_analysis 0 [get_ports test_mode]
+puts [format "cts: east_clk leaves %.3f ns in func, clk_half registers %.3f to %.3f" \
+    [get_property $east_pin arrival_max_rise] [min_arrival $half_sinks] [max_arrival $half_sinks]]
 unset_case_analysis [get_ports test_mode]
 
 # the scan_clk branches and the east_clk delay cells stay as built
 foreach inst [$block getInsts] {
-    if {![regexp {^(scan_clk_core|scan_drive_|scan_trunk_|scan_delay_|east_clk_delay_)} [$inst getName]]} continue
+    if {![regexp {^(scan_clk_core|scan_drive_|scan_trunk_|scan_delay_|east_clk_delay_|east_clk_select)} [$inst getName]]} continue
     set_dont_touch [get_cells [$inst getName]]
     set_dont_touch [get_nets -of_objects [get_pins [$inst getName]/X]]
 }
@@ -168,7 +216,7 @@ set_placement_padding -masters $npc_edge_masters -left 1 -right 1
 detailed_placement
 
 # the roots and the divider stay as sized
-set_dont_touch [get_cells {u_clk_mux_core.u_cell u_clk_mux_half.u_cell u_clk_mux_hclk.u_cell u_clk_div.divided$_DFF_P_ u_clk_div.u_buf}]
+set_dont_touch [get_cells [lmap inst [list $core_mux $half_mux $hclk_mux $divider $divider_buffer] {$inst getName}]]
 
 # constraints against the built tree
 # the port budgets follow the mean arrival at the registers only once the tree is marked built

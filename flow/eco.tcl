@@ -36,9 +36,13 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # clock balance on extracted wires
-# Clock pins that lead the latest clk_core register by over 0.40 ns on the routed trees get a
-# buffer ahead, the whole leaf where all its loads are early, so that no skew passes its 0.6 ns
-# target. The trees are freed for it and kept again after.
+# A clk_core clock pin that leads the latest register by more than the window gets a buffer ahead
+# of it, the whole leaf where all its loads are early. Arrivals carry the 5% late derate, as the
+# clock report's skew does, and the window is the 0.6 ns skew target less 0.25 ns kept in hand
+# (doc/clocks.rst, Balance). A crossing register that leads the latest clk_half sink by more than
+# the crossing window, the same target with 0.15 ns in hand, waits as well, but never past the
+# latest clk_core register. The trees are
+# freed for it and kept again after.
 if {$mode eq "func"} {
     source flow/clock_tree.tcl
     foreach net [$block getNets] {
@@ -47,9 +51,11 @@ if {$mode eq "func"} {
     foreach inst [$block getInsts] {
         if {[$inst isDoNotTouch] && [string match *clk*buf* [[$inst getMaster] getName]]} { $inst setDoNotTouch 0 }
     }
+    set window [expr {0.6 - 0.25}]
+    set crossing_window [expr {0.6 - 0.15}]
     set_case_analysis 0 [get_ports test_mode]
-    set core_root [[[$block findInst u_clk_mux_core.u_cell] findITerm X] getNet]
-    set half_root [[[$block findInst u_clk_mux_half.u_cell] findITerm X] getNet]
+    set core_root [clock_root core]
+    set half_root [clock_root half]
     set core_registers {}
     set macro_pins {}
     foreach pin [tree_sinks $core_root] {
@@ -58,11 +64,15 @@ if {$mode eq "func"} {
     # three passes, each on the arrivals that the cells of the last one give, all aimed at the
     # latest register before any cell, so that no pass chases one that overshot
     set delayed 0
+    set removed 0
     set latest [max_arrival $core_registers]
+    foreach pin [lrange [lsort -real -decreasing -index 1 [lmap pin $core_registers {list $pin [get_property [get_pins $pin] arrival_max_rise]}]] 0 9] {
+        puts "eco: late register $pin"
+    }
     for {set pass 0} {$pass < 3} {incr pass} {
         set early_pins {}
         foreach pin [concat $core_registers $macro_pins] {
-            if {[get_property [get_pins $pin] arrival_max_rise] < $latest - 0.40} { lappend early_pins $pin }
+            if {[get_property [get_pins $pin] arrival_max_rise] < $latest - $window} { lappend early_pins $pin }
         }
         if {![llength $early_pins]} break
         set groups {}
@@ -80,54 +90,32 @@ if {$mode eq "func"} {
             if {$loads == [llength $pins]} {
                 # every load of the leaf is early: the leaf itself waits
                 lassign [$inst getLocation] x y
-                insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -load_pins [get_pins $driver/A] \
+                set cell [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -load_pins [get_pins $driver/A] \
                     -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0 + 2.72}]] \
-                    -buffer_name clock_delay -net_name clock_delay
+                    -buffer_name clock_delay -net_name clock_delay]
             } else {
-                set sum_x 0.0
-                set sum_y 0.0
-                foreach pin $pins {
+                lassign [centroid [lmap pin $pins {
                     set box [[[$block findInst [file dirname $pin]] findITerm [file tail $pin]] getBBox]
-                    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2000.0}]
-                    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2000.0}]
-                }
-                # sized for sign-off's 150 ps limit on clock slew at tt, since the pins of a gate
-                # copy lie up to 150 um apart
-                set cell [expr {[llength $pins] <= 2 ? "clkbuf_4" : [llength $pins] <= 6 ? "clkbuf_8" : "clkbuf_16"}]
-                insert_buffer -buffer_cell sky130_fd_sc_hd__$cell -load_pins [get_pins $pins] \
-                    -location [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]] \
-                    -buffer_name clock_delay -net_name clock_delay
+                    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+                }]] x y
+                # sized for sign-off's 150 ps limit on clock slew at tt
+                set size [expr {[llength $pins] <= 2 ? "clkbuf_4" : [llength $pins] <= 6 ? "clkbuf_8" : "clkbuf_16"}]
+                set cell [insert_buffer -buffer_cell sky130_fd_sc_hd__$size -load_pins [get_pins $pins] \
+                    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+                    -buffer_name clock_delay -net_name clock_delay]
             }
-            incr delayed
+            if {[settle_delay [$block findInst [get_full_name $cell]] $pins $latest]} { incr delayed } else { incr removed }
         }
-        puts [format "eco: pass %d, %d clock pins over 0.40 ns ahead of the latest at %.3f ns" $pass [llength $early_pins] $latest]
+        puts [format "eco: pass %d, %d clock pins over %.3f ns ahead of the latest at %.3f ns" $pass [llength $early_pins] $window $latest]
     }
-
-    # A clk_core register that exchanges data with clk_half also waits where it leads the latest
-    # clk_half sink by over 0.48 ns, but not past 3.52 ns with the derates, so that neither the
-    # crossing skew nor clk_core's insertion passes its target.
     set crossing_core [crossing_registers]
     set half_latest [max_arrival [tree_sinks $half_root]]
-    incr delayed [delay_pins $crossing_core [expr {min($half_latest - 0.48, 3.52)}] 0.1 crossing_wait 0]
-
-    # The clk_half root waits only where clk_half leads its crossing registers by 0.15 ns or
-    # more, and never past 3.8 ns with the derates, which keeps 0.2 ns of the 4.0 ns target in
-    # hand; the tree stage brings those registers level with clk_half instead.
-    set half_sinks [tree_sinks $half_root]
-    set mux [$block findInst u_clk_mux_half.u_cell]
-    lassign [$mux getLocation] x y
-    for {set count 0} {$count < 4} {incr count} {
-        set gap [expr {[mean_arrival $crossing_core] - [mean_arrival $half_sinks]}]
-        if {$gap < 0.15 || [max_arrival $half_sinks] + 0.25 > 3.8} break
-        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins [get_pins u_clk_mux_half.u_cell/A0] \
-            -location [list [expr {$x / 1000.0 - 6}] [expr {$y / 1000.0}]] \
-            -buffer_name half_delay_$count -net_name half_delay_$count
-    }
-    puts [format "eco: %d clock delay cells, clk_half %.3f ns behind its crossing registers after %d cells" \
-        $delayed $gap $count]
+    set crossing_delayed [delay_pins $crossing_core [expr {min($half_latest - $crossing_window, $latest)}] 0.05 crossing_wait 0 $latest]
+    puts [format "eco: %d clock cells for balance, %d taken back for passing the latest, %d for the crossing, clk_half latest %.3f ns" \
+        $delayed $removed $crossing_delayed $half_latest]
     unset_case_analysis [get_ports test_mode]
-    foreach root [list $core_root $half_root [[[$block findInst u_clk_mux_hclk.u_cell] findITerm X] getNet]] {
-        keep_tree $root
+    foreach clock {core half hclk} {
+        keep_tree [clock_root $clock]
     }
 }
 
@@ -138,8 +126,8 @@ if {$mode eq "func"} {
 if {$mode eq "shift"} {
     source flow/clock_tree.tcl
     set roots {}
-    foreach mux {u_clk_mux_core.u_cell u_clk_mux_half.u_cell u_clk_mux_hclk.u_cell} {
-        dict set roots $mux [tree_sinks [[[$block findInst $mux] findITerm X] getNet]]
+    foreach clock {core half hclk} {
+        dict set roots [[clock_mux $clock] getName] [tree_sinks [clock_root $clock]]
     }
     set added 0
     for {set pass 0} {$pass < 4} {incr pass} {

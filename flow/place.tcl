@@ -17,13 +17,12 @@ global_placement -timing_driven -density 0.55 -pad_left 1 -pad_right 1
 # the divider, its buffer and the clk_half root mux go beside the clk_core root mux, so that the
 # divider's clock is the root net itself and clk_half's tree starts on a shortest way to its sinks
 set block [ord::get_db_block]
-lassign [[$block findInst u_clk_mux_core.u_cell] getLocation] root_x root_y
-set divider_cells [list [$block findInst u_clk_mux_half.u_cell]]
-foreach inst [$block getInsts] {
-    if {[string match u_clk_div.* [$inst getName]]} { lappend divider_cells $inst }
-}
+source flow/clock_procs.tcl
+lassign [[clock_mux core] getLocation] root_x root_y
+lassign [clock_divider] divider divider_buffer
+set divider_cells [list [clock_mux half] $divider $divider_buffer]
 # the divider's next-state gate too, since its output is the divider's own input
-foreach iterm [[[[$block findInst {u_clk_div.divided$_DFF_P_}] findITerm D] getNet] getITerms] {
+foreach iterm [[[$divider findITerm D] getNet] getITerms] {
     if {[$iterm isOutputSignal]} { lappend divider_cells [$iterm getInst] }
 }
 # two rows up and a few sites east of the root mux; the legalizer spreads them from there
@@ -36,6 +35,6 @@ foreach inst $divider_cells {
 set hclk_box [[$block findBTerm hclk] getBBox]
 set core [$block getCoreArea]
 # four rows below the core's top edge, under the pin
-[$block findInst u_clk_mux_hclk.u_cell] setLocation [$hclk_box xMin] [expr {[$core yMax] - 10880}]
+[clock_mux hclk] setLocation [$hclk_box xMin] [expr {[$core yMax] - 10880}]
 
 save_stage 3_1_global_place
