@@ -27,8 +27,9 @@ judged at the clock stage (``4_1_cts``, placed wires) by the clock figures that 
 ``flow/clock_judge.tcl`` on the stage's database), and on the final layout by ``make reports``
 (extracted wires). From commit 772ce23 on, the route stage writes the same figures after global
 route (``5_1_global_route.clock_figures.txt``). Figures are ns at ss without the derates, the
-latest sink of each clock. The runs before 772ce23 were scratch states of the flow files that
-were not committed one by one; the table says what each changed.
+latest sink of each clock. Runs 1 to 6 were uncommitted states of the flow files between 56a6757
+and 772ce23, marked so in the table, and their figures cannot be repeated from a commit. The
+changes kept from them are in 772ce23 (run 7).
 
 ===  =========================================================  =================  ===============  =====================
 run  change                                                     clock stage        final layout     crossing skew, final
@@ -36,14 +37,17 @@ run  change                                                     clock stage     
 ===  =========================================================  =================  ===============  =====================
 0    release 1.0 flow rebuilt (56a6757)                         5.11 (derated)     5.077 / 4.947    0.134 / 0.125
 1    tree builder's own clock-gate copies (its documented       4.42 (derated)     4.427 / 4.522    0.404 / 0.374
-     option; 28 copies)
+     option; 28 copies) (uncommitted)
 2    gates copied by the flow's script (12 registers, 300 um),  4.336 / 4.403      not routed       -
-     tree builder above
+     tree builder above (uncommitted)
 3    trees built by the flow from the sinks up, trunks of 700   4.430 / 4.748      not routed       -
-     um from the root, divider beside the root
+     um from the root, divider beside the root (uncommitted)
 4    one trunk per hub, repeaters as the farthest hub needs     3.869 / 4.705      not routed       -
+     (uncommitted)
 5    fan buffers at the root, repeaters per hub's distance      2.876 / 4.096      not routed       -
+     (uncommitted)
 6    divider sdfxtp_4 with its next-state gate beside it        2.861 / 3.655      not routed       -
+     (uncommitted)
 7    hub and crossing balance, scan_clk trunk (772ce23)         3.300 / 3.626      3.509 / 3.748    0.486 / 0.453
 8    root mux at the top of the pin gap, copies of 8 in 250 um  3.758 / 3.914      3.825 / 3.828    0.329 / 0.276
      (taken back: the port's wire cost more than the trunk)
@@ -74,22 +78,31 @@ What each change gained
 * Clock-gate copies. The tree builder's own copies (run 1) gained 0.65 ns on clk_core, but it made
   only 28 and still built three levels behind most gates. Copies by the flow (run 2) gained
   nothing while the tree builder built above them, since it resized them to sdlclkp_1, built two
-  levels behind each and eight above. Together with the flow's own trees they give each gated
-  register one gate copy behind a first-level buffer, like an ungated register behind its leaf.
+  levels behind each and eight above. Both runs were uncommitted states, so these figures cannot
+  be repeated. Together with the flow's own trees, first committed in 772ce23 (run 7), the copies
+  give each gated register one gate copy behind a first-level buffer, like an ungated register
+  behind its leaf.
   Smaller copies (run 12: 6 registers in 150 um, 1,985 copies) took clk_core from 3.411 to 3.262
   ns and held the register clock slew under sign-off's 150 ps at tt, where copies of 8 in 250 um
   had left 1,272 pins at up to 224 ps.
 * Trunks that no builder rebuilds. A repeated trunk from the root to each hub, with fan buffers
-  at the root (run 5), took the clock stage from 4.336 to 2.876 ns. The root mux alone could not
-  drive 42 trunks (0.90 ns with a 0.91 ns slew in run 4). Letting the last repeater drive the
-  hub's loads (run 10) saved a stage: the clk_core hubs' aim fell from 3.482 to 3.232 ns and
-  clk_half's from 3.949 to 3.743 ns with the derates. A wide, double-spaced rule on the trunks
-  (run 14) made them slower, 0.18 ns on both clocks, because the wider wire adds more capacitance
-  than its lower resistance saves at these lengths, so the trunks keep the default rule.
+  at the root, took the clock stage from 4.336 ns (run 2) to 2.876 ns (run 5), and the root mux
+  alone could not drive 42 trunks (0.90 ns with a 0.91 ns slew in run 4). These figures come
+  from uncommitted states and cannot be repeated. The first commit with the trunks and fan
+  buffers, 772ce23 (run 7), gave clk_core 3.300 ns at the clock stage and 3.509 ns on the final
+  layout against 5.077 ns for run 0, with every change kept from runs 2 to 6 together. Letting
+  the last repeater drive the hub's loads (run 10) saved a stage: the clk_core hubs' aim fell
+  from 3.482 to 3.232 ns and clk_half's from 3.949 to 3.743 ns with the derates. A wide,
+  double-spaced rule on the trunks (run 14) made them slower, 0.18 ns on both clocks, because the
+  wider wire adds more capacitance than its lower resistance saves at these lengths, so the
+  trunks keep the default rule.
 * clk_half from beside the clk_core root. The divider beside the root (from run 3) alone left
   clk_half at 4.1 ns, since its next-state gate stayed 720 um away and the sdfxtp_1 took 1.04 ns
   to drive it. With the gate beside it and the divider at sdfxtp_4 (run 6) clk_half came to
-  3.655 ns at the clock stage. The final clk_half is 3.731 ns, 0.27 ns under its target.
+  3.655 ns at the clock stage. Runs 3 to 6 were uncommitted states, so these figures cannot be
+  repeated. The divider at sdfxtp_4 with its gate beside it was first committed in 772ce23 (run
+  7), which gave clk_half 3.626 ns at the clock stage and 3.748 ns on the final layout, against
+  4.947 ns for run 0. The final clk_half is 3.731 ns, 0.27 ns under its target.
 
 Balance and crossing
 --------------------
@@ -115,8 +128,9 @@ Faults found on the way
       PASS  slack        48 of 48 items passed, 128 s                        run 11
 
 * Repairs after the tree resized the root muxes to mux2_2 and put max-length buffers on the scan_clk
-  wire to the north mux (run 3); every tree cell and net is now dont_touch once built, and scan_clk
-  reaches the hclk mux on a trunk of its own.
+  wire to the north mux (run 3, an uncommitted state that cannot be repeated). Since 772ce23 (run
+  7) every tree cell and net is dont_touch once built, and scan_clk reaches the hclk mux on a
+  trunk of its own.
 * The shift skew rose to 0.699 ns once the func round's balance had moved clk_core's mean; the
   shift round now realigns the three trees (0.374 ns on the final layout).
 * The hand-off check read clk_core's insertion in the Liberty view against clk_core's own
