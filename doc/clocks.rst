@@ -243,9 +243,10 @@ sink with its location and arrival, with and without the derate, the clock path 
 of each clock hop by hop, and the clock nets' parasitics. ``scripts/clock_budget.py`` reads that
 file, the Liberty tables and the technology LEF and prints the tables of this page, which are its
 unedited output. The session ran through the layout tool's stage command (``LAYOUT`` in
-``tools/tools.mk``) with ``THREADS=4``::
+``tools/tools.mk``) with ``THREADS=4``, on the final database of ``make final`` in a clone of
+commit ``af3474f`` (``$REF``)::
 
-    env SINKS_DB=/var/cache/bsync-ref/6_final.odb SINKS_OUT=$OUT/sinks_ss.txt \
+    env SINKS_DB=$REF/build/bsync/6_final.odb SINKS_OUT=$OUT/sinks_ss.txt \
         $LAYOUT $OUT/clock_sinks.log flow/clock_sinks.tcl
     lib=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd
     python3 scripts/clock_budget.py --liberty $lib/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \

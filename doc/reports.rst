@@ -24,9 +24,10 @@ scripts/sram_report.py    worst slew at the SRAM inputs by pin kind and corner
 keeps each report in ``build/bsync/reports`` and shows it, and fails after the last report if any
 of them failed.
 ``make signoff`` runs it after the sign-off. Another layout is read with its database and a
-report folder of its own::
+report folder of its own, here the final database of ``make final`` in a clone of commit
+``af3474f`` (``$REF``)::
 
-    make reports DUMP_DB=/var/cache/bsync-ref/6_final.odb REPORTS=/var/cache/NAME/reports THREADS=4
+    make reports DUMP_DB=$REF/build/bsync/6_final.odb REPORTS=$OUT/reports THREADS=4
 
 The hold-cell list and the netlist are then taken from the database's folder
 (``5_3_eco.hold_cells.txt``, ``final/bsync.v``), unless ``HOLD_CELLS`` and ``REPORT_NETLIST``
