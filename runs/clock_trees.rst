@@ -132,7 +132,8 @@ Faults found on the way
   7) every tree cell and net is dont_touch once built, and scan_clk reaches the hclk mux on a
   trunk of its own.
 * The shift skew rose to 0.699 ns once the func round's balance had moved clk_core's mean; the
-  shift round now realigns the three trees (0.374 ns on the final layout).
+  shift round now realigns the three trees. It gave 0.375 ns in run 13 (0b952b3), where it came
+  in, and the clock report gives 0.410 ns over the three trees on the final layout.
 * The hand-off check read clk_core's insertion in the Liberty view against clk_core's own
   registers, while the view's clock tree path takes in clk_half's, now the latest. It now takes a
   port's generated clocks and the offset of the SDC's driving cell at the first sink.
