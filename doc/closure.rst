@@ -125,8 +125,11 @@ latch                crossing                   into it, ff   out of it, ff
 ``scan_lockup_7_1``  clk_core tree to clk_half  1.259         25.188
 ===================  =========================  ============  =============
 
-The worst scan-shift hold of all at ff is 0.066 ns, at the ``east_clk`` port, and scan_clk's skew
-over the three trees is 0.410 ns at ss. ``make sim-scan`` shifts a pattern through every chain of
+The worst scan-shift hold of all at ff is 0.066 ns in the hold report, at the ``east_clk`` port,
+while the sign-off's slack check gives +0.108 ns in shift at ff. The report is lower because it
+times the ``east_clk`` output against the late arrival of scan_clk's reference register where the
+sign-off takes the early one (Layout reports, section Differences from the sign-off). scan_clk's
+skew over the three trees is 0.410 ns at ss. ``make sim-scan`` shifts a pattern through every chain of
 the final netlist in the simulator and compares it at the scan outputs: all eight chains (1,291
 to 1,292 flops) pass in both the two-state and the four-state run, and a copy with chain 3 broken
 fails (``make sim-scan-bad``).

@@ -42,7 +42,9 @@ Figure                                       Limit            Result
 throughput                                   2 per cycle      2.000 samples per cycle
 latency                                      16, constant     14 cycles, spread 0
 setup, ss, func and shift                    0 ps             +0.116 ns (func), +12.70 ns (shift)
-hold, ss and ff, func and shift              0 ps             +0.108 ns at ff, table below
+hold, ss and ff, func and shift              0 ps             +0.108 ns at ff (sign-off),
+                                                              0.066 ns in shift at ff (report),
+                                                              table below
 hold buffers                                 8% of cells      2.54%
 skew in each domain                          0.6 ns           0.410 ns at most (scan_clk)
 skew clk_core to clk_half at the crossing    0.6 ns           0.551 ns
@@ -55,12 +57,24 @@ power, workload                              none             135.4 mW
 die                                          1.6:1, 46%       3012.08 x 1890.36 um, 46.0%
 ===========================================  ===============  ==================================
 
-=====  =========  =========  =========
-Mode   ss         tt         ff
-=====  =========  =========  =========
-func   +0.464 ns  +0.225 ns  +0.108 ns
-shift  +0.521 ns  +0.220 ns  +0.108 ns
-=====  =========  =========  =========
+The worst hold slack of each mode and corner comes from the sign-off's slack check and from the
+project's hold report (``make reports``) on the same build, which times ss and ff only:
+
+=====  ======  =========  ================
+Mode   Corner  Sign-off   Project's report
+=====  ======  =========  ================
+func   ss      +0.464 ns  0.521 ns
+func   tt      +0.225 ns  not timed
+func   ff      +0.108 ns  0.108 ns
+shift  ss      +0.521 ns  0.310 ns
+shift  tt      +0.220 ns  not timed
+shift  ff      +0.108 ns  0.066 ns
+=====  ======  =========  ================
+
+The project's report is lower in shift because its worst path there is the ``east_clk`` output,
+which it times against the late arrival of scan_clk's reference register where the sign-off takes
+the early one ("Layout reports", section "Differences from the sign-off"). In func at ss its
+worst path, a crossing into ``u_gearbox.east_tag[5]``, keeps more slack than the sign-off's worst.
 
 Insertion is given without the 5% late derate, as the targets are judged (3.542 and 3.921 ns
 with it). The crossing skew keeps 0.049 ns and clk_core's insertion 0.127 ns to their targets.

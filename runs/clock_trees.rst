@@ -217,7 +217,8 @@ Its figures against release 1.0 (e928fd8):
 figure                                 1.0          1.1
 =====================================  ===========  ============
 setup slack, func at ss                +1.136 ns    +0.116 ns
-hold slack, ff (func and shift)        +0.105 ns    +0.108 ns
+hold slack, ff, sign-off               +0.105 ns    +0.108 ns
+hold slack, ff, shift, project report  0.051 ns     0.066 ns
 standard-cell area                     568,680 um2  626,924 um2
 cells, fill, taps and decaps aside     49,728       52,884
 power, workload                        114.4 mW     135.4 mW
@@ -231,6 +232,25 @@ gearbox register, with 5.45 ns that the latch could borrow unused; the worst reg
 0.394 ns, since a gate copy's clock arrives a gate's delay before its registers'. The standard
 cells grew by 58,000 um2 and the power by 21 mW: the gate copies take 44,700 um2 and the ECO's
 clock delay cells 36,500 um2, while the hold cells fell from 28,300 to 15,900 um2.
+
+The worst hold slack of 1.1 in each mode and corner, from the sign-off's slack check and from the
+project's hold report (``make reports``), which times ss and ff only:
+
+=====  ======  =========  ==============
+mode   corner  sign-off   project report
+=====  ======  =========  ==============
+func   ss      +0.464 ns  0.521 ns
+func   tt      +0.225 ns  not timed
+func   ff      +0.108 ns  0.108 ns
+shift  ss      +0.521 ns  0.310 ns
+shift  tt      +0.220 ns  not timed
+shift  ff      +0.108 ns  0.066 ns
+=====  ======  =========  ==============
+
+The project's report is lower in shift because its worst path there is the ``east_clk`` output,
+which it times against the late arrival of scan_clk's reference register where the sign-off takes
+the early one ("Layout reports", section "Differences from the sign-off"). In func at ss its
+worst path, a crossing into ``u_gearbox.east_tag[5]``, keeps more slack than the sign-off's worst.
 
 The project's checks on the same build (``make reports reports-bad risk-paths final-checks
 sim-xcheck sim-reset-bad sim-fifo sim-fifo-bad sim-scan sim-scan-bad clock-figures``) all passed:

@@ -28,7 +28,7 @@ doc/release.rst.
 | throughput | 2 samples per cycle | 2.000 | bench `test=workload` |
 | latency | at most 16, constant | 14, spread 0 | bench `test=workload`, also on the routed netlist (`make gate-sim`) |
 | setup, ss 1.60 V 100 C, 5% OCV, func and shift | 0 ps | +0.116 ns (func, ss), +12.70 ns (shift, ss) | signoff `slack` |
-| hold, ss and ff, func and shift | 0 ps | +0.108 ns at ff in both modes, table below | signoff `slack` |
+| hold, ss and ff, func and shift | 0 ps | +0.108 ns at ff in both modes (sign-off), 0.066 ns in shift at ff (project's report), table below | signoff `slack`, `make reports` |
 | hold buffers | under 8% of cell area | 2.54% (3,059 cells, 15,914 um2) | `make reports` |
 | skew in each domain, func and shift | 0.6 ns | 0.361 clk_core, 0.171 hclk, 0.195 clk_half, 0.410 scan_clk | `make reports` |
 | skew clk_core to clk_half at the crossing | 0.6 ns | 0.551 ns (clk_core to clk_half), 0.512 ns (back) | `make reports` |
@@ -44,17 +44,25 @@ doc/release.rst.
 | DRC | no marker | no marker | signoff `drc` |
 | LVS | clean | 216 of 216 items | signoff `lvs` |
 
-The sign-off's worst hold slack per mode and corner, from its slack check in
-the whole sign-off run of the flow of `0217bdd`:
+The worst hold slack per mode and corner, from the sign-off's slack check in
+the whole sign-off run of the flow of `0217bdd` and from the project's hold
+report (`make reports`) on the same build, which times ss and ff only:
 
-| mode | ss | tt | ff |
+| mode | corner | sign-off | project's report |
 |---|---|---|---|
-| func | +0.464 ns | +0.225 ns | +0.108 ns |
-| shift | +0.521 ns | +0.220 ns | +0.108 ns |
+| func | ss | +0.464 ns | 0.521 ns |
+| func | tt | +0.225 ns | not timed |
+| func | ff | +0.108 ns | 0.108 ns |
+| shift | ss | +0.521 ns | 0.310 ns |
+| shift | tt | +0.220 ns | not timed |
+| shift | ff | +0.108 ns | 0.066 ns |
 
-The project's hold report (`make reports`) gives a lower worst figure, 0.066 ns
-for scan shift at ff, on the `east_clk` output, for the reason that "Layout
-reports" gives under "Differences from the sign-off".
+The project's report is lower in shift because its worst path there is the
+`east_clk` output, which it times against the late arrival of scan_clk's
+reference register where the sign-off takes the early one ("Layout reports",
+section "Differences from the sign-off"). In func at ss its worst path, a
+crossing into `u_gearbox.east_tag[5]`, keeps more slack than the sign-off's
+worst.
 
 Insertion figures are without the 5% late derate, as the targets are judged;
 with it they are 3.542 ns (clk_core) and 3.921 ns (clk_half). The crossing skew
