@@ -8,3 +8,7 @@ SDF_OPTIONS = -compute_unused_arcs
 
 # GDS: klayout in batch mode on a Python script with named values
 STREAM = klayout -zz -r
+
+# pictures of a DEF: KLayout in batch mode on a Python script with named values, since the
+# layout tool draws none
+DRAW = klayout -zz -r
