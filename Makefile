@@ -133,6 +133,7 @@ clean:
 	rm -rf $(BUILD) $(VIEWS)
 
 # clock trees, routing, ECO, final views and reports
+include tools/activity.mk
 include flow/backend.mk
 
 # the whole sign-off: the command on the final layout, then the project's own checks, each run

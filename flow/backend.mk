@@ -25,7 +25,7 @@ $(eval $(call stage,4_2_shift_hold,flow/shift_hold.tcl,$(BUILD)/4_1_cts.odb))
 cts: $(BUILD)/4_2_shift_hold.odb
 
 # global route with repair on its wires, antennas, detailed route
-$(eval $(call stamp,5_1_route,$(BUILD)/4_2_shift_hold.odb flow/route.tcl flow/report_timing.tcl flow/clock_procs.tcl flow/clock_figures.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,5_1_route,$(BUILD)/4_2_shift_hold.odb flow/route.tcl flow/report_timing.tcl flow/clock_procs.tcl flow/clock_figures.tcl flow/run_figures.tcl $(ACTIVITY) $(FLOW_COMMON)))
 $(BUILD)/5_1_route.odb: $(BUILD)/5_1_route.sum
 	$(LAYOUT) $(BUILD)/5_1_route.log flow/route.tcl > /dev/null
 

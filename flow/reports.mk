@@ -103,3 +103,32 @@ $(REPORTS)/clock_figures_%.txt: $(DUMP_DB) flow/clock_judge.tcl flow/clock_figur
 
 clock-figures: $(CLOCK_FIGURES)
 	@grep -h -e '^clock figures' -e '^[a-z_]*: [0-9]* sinks' -e '^crossing' $(CLOCK_FIGURES)
+
+# figures of a trial run of the clock trees on the final layout, extracted at each corner, as the
+# clock stage and the route stage write them of their own databases
+.PHONY: run-figures run-figures-bad clock-picture
+RUN_FIGURES := $(REPORTS)/6_final.run_figures.txt
+RUN_SCRIPTS := flow/run_judge.tcl flow/run_figures.tcl flow/clock_figures.tcl flow/clock_procs.tcl flow/setup.tcl
+
+$(RUN_FIGURES): $(DUMP_DB) $(HOLD_CELLS) $(ACTIVITY) $(RUN_SCRIPTS) $(CONSTRAINTS) | $(REPORTS)
+	$(call LAYOUT_WITH,RUN_DB=$(DUMP_DB) RUN_PREFIX=$(REPORTS)/6_final RUN_HOLD_CELLS=$(HOLD_CELLS) \
+	    RUN_ACTIVITY=$(ACTIVITY),$(REPORTS)/6_final.run_figures.log,flow/run_judge.tcl)
+
+run-figures: $(RUN_FIGURES)
+	@sed -n '/^insertion/,/^crossing clk_half/p;/^power:/p;/^clock cells:/p;/^standard-cell/p;/^hold cells/p;/^setup/p;/^hold ff/p' $<
+
+# the figures stop on a missing activity file, and do not read it as no power
+run-figures-bad: $(DUMP_DB) $(HOLD_CELLS) $(RUN_SCRIPTS) | $(REPORTS)
+	@mkdir -p $(BAD)
+	$(call bad_input,run_no_activity,-ne 0,$(call LAYOUT_WITH,RUN_DB=$(DUMP_DB) RUN_PREFIX=$(BAD)/run_no_activity \
+	    RUN_HOLD_CELLS=$(HOLD_CELLS) RUN_ACTIVITY=$(BAD)/no_such_activity.saif,$(BAD)/run_no_activity.log,flow/run_judge.tcl),no workload activity,$(BAD)/run_no_activity.log)
+	@test ! -e $(BAD)/run_no_activity.run_figures.txt
+
+# the clock nets alone of a stage's DEF, each as lines from its driver to its loads, so that a
+# placed stage shows its trees too: make clock-picture PICTURE_STAGE=4_1_cts
+PICTURE_STAGE ?= 6_final
+PICTURE_DIR := $(BUILD)/pictures
+
+clock-picture: $(BUILD)/$(PICTURE_STAGE).def scripts/clock_picture.py $(filter %.lef,$(SRAM_VIEWS))
+	mkdir -p $(PICTURE_DIR)
+	$(DRAW) scripts/clock_picture.py -rd def=$< -rd png=$(PICTURE_DIR)/$(PICTURE_STAGE)-clock-nets.png

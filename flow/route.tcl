@@ -45,6 +45,8 @@ source flow/report_timing.tcl
 report_stage_timing build/bsync/5_1_global_route
 source flow/clock_procs.tcl
 source flow/clock_figures.tcl
+source flow/run_figures.tcl
+report_run_figures build/bsync/5_1_global_route "5_1_route, global routes" build/bsync/5_1_route.hold_cells.txt
 report_clock_figures build/bsync/5_1_global_route.clock_figures.txt "5_1_route, global routes"
 read_sdc constraints/bsync_flow.sdc
 read_sdc constraints/bsync_lockups.sdc
