@@ -143,6 +143,129 @@ same figures of their own database (``4_1_cts.clock_figures.txt`` on placed wire
 ``5_1_global_route.clock_figures.txt`` on the global routes), so that a change to the trees is
 judged at both before detailed routing. The figures judge nothing; the clock report above does.
 
+Run figures
+-----------
+
+A trial of the clock trees is judged by ``report_run_figures PREFIX LABEL HOLD_CELLS``
+(``flow/run_figures.tcl``) on the database of the session. It needs the three corners of
+``flow/setup.tcl`` and the constraints that the stage has read, and writes
+``PREFIX.run_figures.txt``, which ends with ``end``:
+
+=================  ===========================================================================
+Section            Contents
+=================  ===========================================================================
+clock cells        count and area of the clock network's cells by tree (clk_core, clk_half,
+                   hclk, and the scan_clk branches) and kind, with the total and its share of
+                   the standard-cell area
+hold cells         count and area of the cells of the hold-cell list that the layout holds
+slack              worst setup slack at ss_100C_1v60 and worst hold slack at ff_n40C_1v95,
+                   func mode, with the derates
+power              workload power at tt_025C_1v80 by group, clock, sequential, combinational
+                   and macro, and the total
+insertion          latest and earliest sink and skew of each tree at ss without the derates,
+                   and the register pair of largest skew from clk_core to clk_half and back
+clock figures      the clock figures of the section above, latest paths hop by hop included
+=================  ===========================================================================
+
+Func mode is held by the case values of the func constraints on ``test_mode``, ``scan_en``,
+``scan_clk`` and ``scan_in``, which are taken off again. The clock figures leave the
+derates at 1.0, so the procedure puts the constraints' own back afterwards.
+
+Each tree is walked from its root mux, the one cell inside ``u_clk_mux_core``,
+``u_clk_mux_half`` or ``u_clk_mux_hclk`` (the procedure stops if a wrapper holds none or
+several), forward through buffers, delay cells and clock gates to the registers, latches and
+macros, and back from the mux's functional input to its port or to the divider. The scan_clk
+branches are walked back from the muxes' scan inputs. The kind comes from the name:
+
+==========  ==================================================================================
+Kind        Cells
+==========  ==================================================================================
+root        the root muxes, and the divider with its buffer on clk_half
+trunk       ``*_trunk_*``
+fan         ``*_fan_*`` (release 1.1)
+hub         ``*_hub_*``, and the top level ``<tree>_l<N>_*`` of release 1.1 where N is above 1
+first       ``*_first_*``, and ``clk_core_tree_l1_*`` of release 1.1
+leaf        ``*_leaf_*``, ``clk_core_memory_*``, and ``<tree>_l1_*`` of release 1.1 trees
+            without leaves of their own name
+gate_copy   clock gates named ``gate_copy_*``
+gate        the netlist's own clock gates
+delay       ``*delay*`` (``clock_delay*``, ``scan_delay*``, ``east_clk_delay_*``) and
+            ``crossing_*``
+other       any other cell on a clock net, listed by master and name
+==========  ==================================================================================
+
+On the final layout of 1.1 the other cells are the antenna diodes and load cells on the clock
+nets and the ``east_clk`` port buffer on clk_half, and the two scan_clk drivers beside the muxes.
+
+Workload activity
+~~~~~~~~~~~~~~~~~
+
+``make activity`` writes ``build/sim/activity/workload.saif``. The bench's workload run
+(``+test=workload``) is simulated on the synthesized netlist without cell delays, with the scan
+runs' register models, wrapped in ``scripts/workload_activity.sv``, which records the activity
+of ``bsync`` from ``traffic_start_ns`` to ``traffic_end_ns`` and ends the run there. A whole run
+before it gives the window and must end ``BENCH PASS``. ``scripts/activity_saif.py`` keeps the
+window's toggles and high time of each net under the flat names of the netlist. The procedure
+gives each net that the layout holds to its driver's output pin, since the power tool takes
+activity at pins only, and the tool propagates the rest (buffers and gate copies of the layout,
+the clock nets from the clocks). The synthesized netlist is the same for every trial while the
+RTL is frozen, so one activity file serves every run. A missing activity file stops the
+procedure, and so does a file that names no net of the layout.
+
+The macros' Liberty gives only their clock pins' internal power. The sign-off adds 5.0 mW per
+SRAM (``power.macro_mw`` of its locked limits, which the procedure reads), and the macro group
+and the total include that allowance, as the sign-off's figures do.
+
+Estimate against the sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the final layout of 1.1 (``make run-figures``, extracted at each corner) against the power
+figures of that build's whole sign-off:
+
+==============  ========  ========  ==========
+Group           Estimate  Sign-off  Difference
+==============  ========  ========  ==========
+clock           31.48     31.53     -0.05
+sequential      13.61     13.55     +0.06
+combinational   17.26     16.13     +1.13
+macro           74.15     74.15     0.00
+total           136.5     135.4     +1.1
+==============  ========  ========  ==========
+
+Figures are mW. The estimate is 1.1 mW (0.8%) high, all of it combinational. The activity
+annotates 33,489 of the layout's 52,810 nets, and the rest, chiefly the repair buffers, hold
+cells and clock cells that the synthesized netlist lacks, carry the tool's propagated activity,
+which is the likely source; the difference was not traced further. A trial's estimate is
+therefore read against 1.1's 136.5 mW, so the 120.0 mW goal corresponds to an estimate of
+about 121 mW. The insertion figures are those of
+``make clock-figures`` (3.373, 3.735 and 1.969 ns). The hold slack, +0.108 ns at ff, is the
+sign-off's. The setup slack, +0.084 ns at ss on ``u_regs.response_data[17]``, is 32 ps under
+the sign-off's +0.116 ns, since the stages' constraints and extraction are not the sign-off's.
+The crossing pairs give 0.525 ns (clk_core to clk_half) and 0.488 ns (back) without the
+derates, where the clock report gives 0.551 and 0.512 ns with them.
+
+On the clock stage's database of 1.1 (``4_1_cts.odb``, placed wires) the procedure gives
+134.3 mW (clock 29.1 mW), 3,127 clock cells of 64,646 um2 in 566,418 um2 of standard cells, and
+clk_core 3.399 ns, clk_half 3.737 ns and hclk 1.953 ns. These arrivals lie 2 to 29 ps after
+the figures that the stage wrote in its own session (3.384, 3.708 and 1.951 ns), since a
+session that reads the database back estimates the wires anew.
+
+The route stage calls the procedure on its own database
+(``5_1_global_route.run_figures.txt`` on the global routes), before its clock figures; the
+clock stage is to call it as ``report_run_figures build/bsync/4_1_cts "4_1_cts, placed wires"
+build/bsync/4_1_cts.hold_cells.txt``, with ``flow/run_figures.tcl`` and the activity file in
+that stage's stamp. ``make run-figures`` writes ``6_final.run_figures.txt`` beside the reports.
+It takes about 3 s in a stage. Another database is judged by hand with
+``flow/run_judge.tcl``, which estimates or extracts as ``make clock-figures`` does::
+
+    env RUN_DB=build/bsync/4_1_cts.odb RUN_PREFIX=/tmp/4_1_cts \
+        RUN_HOLD_CELLS=build/bsync/4_1_cts.hold_cells.txt $LAYOUT /tmp/4_1_cts.log flow/run_judge.tcl
+
+``make clock-picture PICTURE_STAGE=STAGE`` draws the clock nets of ``STAGE.def`` as lines from
+each driver to its loads, over the die and the macros, into
+``build/bsync/pictures/STAGE-clock-nets.png``. Macro loads are drawn to the macro's origin.
+``make run-figures-bad`` shows the procedure stopping on a missing activity file.
+
 Gray pointers
 -------------
 
@@ -217,6 +340,7 @@ sram_limit_low        1             SRAM pin slews over their limit, with views 
 sram_kit_views        2             no transition limit on a data pin, with the kit's views
 sram_missing_corner   2             no SRAM pin figures at ff_n40C_1v95
 sram_not_routed       not 0         the session stops on the placed layout, which is not routed
+run_no_activity       not 0         the run figures stop on a missing activity file
 ====================  ============  ==========================================================
 
 Differences from the sign-off

@@ -119,5 +119,8 @@ and the sky130A PDK in `$PDK_ROOT`. `build/` may be a link to a cache folder.
     make signoff       # the whole sign-off and the project's own checks:
                        # reports, reports-bad, risk-paths, final-checks and the simulations
     make clock-figures # each clock tree's latest sinks and paths, per mode and corner
+    make activity      # the workload's switching activity for the power estimates
+    make run-figures   # clock cells, slack, workload power and clock figures of the final layout
+    make clock-picture PICTURE_STAGE=4_1_cts   # a stage's clock nets as a picture
 
 .ci/run installs pytest and runs `make ci`.
