@@ -29,7 +29,7 @@ report folder of its own::
     make reports DUMP_DB=/var/cache/bsync-ref/6_final.odb REPORTS=/var/cache/NAME/reports THREADS=4
 
 The hold-cell list and the netlist are then taken from the database's folder
-(``5_3_eco.hold_cells.txt``, ``final/bsync.v``), unless ``HOLD_CELLS`` and ``REPORT_NETLIST``
+(``5_4_power.hold_cells.txt``, ``final/bsync.v``), unless ``HOLD_CELLS`` and ``REPORT_NETLIST``
 name others. Clock arrivals are the timer's late arrivals, with the constraints' 5% derate.
 
 Figure files

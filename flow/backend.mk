@@ -12,7 +12,7 @@ VIEW_CORNERS := ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80
 REPORT_CORNERS := ss_100C_1v60 ff_n40C_1v95
 MODES := func shift
 
-.PHONY: cts route eco final
+.PHONY: cts route eco power final
 
 # clock trees, then setup and hold repair against them
 $(eval $(call stamp,4_1_cts,$(BUILD)/3_3_place.odb flow/cts.tcl flow/clock_procs.tcl flow/clock_tree.tcl flow/gate_copies.tcl flow/clock_figures.tcl flow/report_timing.tcl $(FLOW_COMMON)))
@@ -42,8 +42,21 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco.sum
 
 eco: $(BUILD)/5_3_eco.odb
 
+# power recovery on the closed layout, then setup and hold in each mode at ss and ff, each in a
+# session of its own on its own extraction; a negative slack fails the stage and removes its
+# database
+$(eval $(call stamp,5_4_power,$(BUILD)/5_3_eco.odb flow/power.tcl flow/power_check.tcl flow/clock_procs.tcl flow/one_corner.tcl $(FLOW_COMMON),$(RECOVERY_OPTIONS)))
+$(BUILD)/5_4_power.odb: $(BUILD)/5_4_power.sum
+	$(call LAYOUT_WITH,RECOVERY_OPTIONS="$(RECOVERY_OPTIONS)",$(BUILD)/5_4_power.log,flow/power.tcl)
+	@status=0; for mode in $(MODES); do for corner in $(REPORT_CORNERS); do \
+	    $(call LAYOUT_WITH,RECHECK_DB=$@ RECHECK_MODE=$$mode RECHECK_CORNER=$$corner,$(BUILD)/5_4_power.$$mode.$$corner.log,flow/power_check.tcl) \
+	        || status=1; grep -h '^recheck' $(BUILD)/5_4_power.$$mode.$$corner.log; \
+	done; done; exit $$status
+
+power: $(BUILD)/5_4_power.odb
+
 # fill, final database, DEF and netlists
-$(eval $(call stamp,6_final,$(BUILD)/5_3_eco.odb flow/finish.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,6_final,$(BUILD)/5_4_power.odb flow/finish.tcl $(FLOW_COMMON)))
 $(BUILD)/6_final.odb: $(BUILD)/6_final.sum
 	$(LAYOUT) $(BUILD)/6_final.log flow/finish.tcl > /dev/null
 

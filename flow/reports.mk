@@ -2,7 +2,7 @@
 
 # the layout the reports read; DUMP_DB and REPORTS on the command line point them at another folder
 DUMP_DB ?= $(BUILD)/6_final.odb
-HOLD_CELLS ?= $(dir $(DUMP_DB))5_3_eco.hold_cells.txt
+HOLD_CELLS ?= $(dir $(DUMP_DB))5_4_power.hold_cells.txt
 REPORT_NETLIST ?= $(dir $(DUMP_DB))final/bsync.v
 
 # clock, hold and Gray pointer reports from the final layout, each mode and corner in its own session
@@ -56,7 +56,8 @@ define bad_input
 	else echo "$(1): exit $$status, wanted $(2) and '$(4)'"; cat $(or $(5),$(BAD)/$(1).txt); exit 1; fi
 endef
 
-reports-bad: $(FIGURES) $(SRAM_PINS) $(REPORT_SCRIPTS) scripts/sram_report.py tests/cases/figures_faults.py | $(REPORTS)
+reports-bad: $(FIGURES) $(SRAM_PINS) $(REPORT_SCRIPTS) scripts/sram_report.py tests/cases/figures_faults.py \
+    flow/power_check.tcl tests/cases/recheck_tight.sdc | $(REPORTS)
 	@mkdir -p $(BAD)
 	$(call bad_input,cut_short,-eq 2,$(HOLD_REPORT) tests/cases/figures_cut_short.txt,no end line)
 	$(call bad_input,bad_number,-eq 2,$(CLOCK_REPORT) tests/cases/figures_bad_number.txt,not a number)
@@ -79,6 +80,10 @@ reports-bad: $(FIGURES) $(SRAM_PINS) $(REPORT_SCRIPTS) scripts/sram_report.py te
 	    SRAM_OUT=$(BAD)/sram_not_routed.out,$(BAD)/sram_not_routed.log,flow/sram_pins.tcl),is not routed,$(BAD)/sram_not_routed.log)
 	$(call bad_input,dump_no_list,-ne 0,$(call LAYOUT_WITH,DUMP_DB=$(DUMP_DB) DUMP_MODE=func DUMP_CORNER=ff_n40C_1v95 \
 	    DUMP_OUT=$(BAD)/dump_no_list.out DUMP_HOLD_CELLS=$(BAD)/no_such_list.txt,$(BAD)/dump_no_list.log,flow/dump_figures.tcl),no hold-cell list,$(BAD)/dump_no_list.log)
+	$(call bad_input,recheck_negative,-ne 0,$(call LAYOUT_WITH,RECHECK_DB=$(DUMP_DB) RECHECK_MODE=func RECHECK_CORNER=ss_100C_1v60 \
+	    RECHECK_SDC=tests/cases/recheck_tight.sdc,$(BAD)/recheck_negative.log,flow/power_check.tcl),negative slack in func,$(BAD)/recheck_negative.log)
+	$(call bad_input,recheck_not_routed,-ne 0,$(call LAYOUT_WITH,RECHECK_DB=$(dir $(DUMP_DB))3_3_place.odb RECHECK_MODE=func \
+	    RECHECK_CORNER=ss_100C_1v60,$(BAD)/recheck_not_routed.log,flow/power_check.tcl),is not routed,$(BAD)/recheck_not_routed.log)
 
 # worst paths of the known risks (doc/closure.rst), each mode and corner in its own session
 RISK_PATHS := $(foreach mode,$(MODES),$(foreach corner,$(REPORT_CORNERS),$(REPORTS)/paths_$(mode)_$(corner).txt))

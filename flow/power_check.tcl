@@ -1,0 +1,40 @@
+set corner $::env(RECHECK_CORNER)
+set mode $::env(RECHECK_MODE)
+source flow/one_corner.tcl
+read_db $::env(RECHECK_DB)
+set_routing_layers -signal met1-met4 -clock met3-met4
+
+# only a routed layout is judged, on its own extraction at this corner
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL" && ![$net isSpecial]} { set routed 1; break }
+}
+if {!$routed} { error "recheck: [file tail $::env(RECHECK_DB)] is not routed" }
+extract_parasitics -ext_model_file $rc_rule_file($corner)
+write_spef /tmp/power_check_[pid].spef
+read_spef /tmp/power_check_[pid].spef
+file delete /tmp/power_check_[pid].spef
+set ::clock_tree_built 1
+read_sdc constraints/bsync_$mode.sdc
+if {[info exists ::env(RECHECK_SDC)]} { read_sdc $::env(RECHECK_SDC) }
+set_propagated_clock [all_clocks]
+
+report_checks -path_delay max -group_path_count 3 -digits 3
+report_checks -path_delay min -group_path_count 3 -digits 3
+set failed 0
+foreach delay {max min} {
+    set paths [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $paths]} { error "recheck: no $delay paths in $mode at $corner" }
+    set worst 1e9
+    foreach path $paths { set worst [expr {min($worst, [get_property $path slack])}] }
+    set check [dict get {max setup min hold} $delay]
+    puts [format "recheck %s %s %s worst %.3f ns" $mode $corner $check $worst]
+    if {$worst < 0} { set failed 1 }
+}
+if {$failed} { error "recheck: negative slack in $mode at $corner" }
+
+# slew and load limits, the SRAM inputs' 0.20 ns among them
+report_check_types -max_slew -max_capacitance -violators
+set over [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "recheck $mode $corner pins over a slew or load limit $over"
+if {$over} { error "recheck: $over pins over a slew or load limit in $mode at $corner" }
