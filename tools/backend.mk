@@ -6,5 +6,8 @@ LAYOUT_WITH = env $(1) $(LAYOUT) $(2) $(3) > /dev/null
 # delay files with a value on every arc, also those that no condition of the cell uses
 SDF_OPTIONS = -compute_unused_arcs
 
+# power recovery by cell sizes alone
+RECOVERY_OPTIONS = -sequence size
+
 # GDS: klayout in batch mode on a Python script with named values
 STREAM = klayout -zz -r
