@@ -141,3 +141,33 @@ exactly one such pair is spare. The workload run of the testbench measures a lat
 cycles with a spread of 0 over every sample of three bursts (``FIGURE latency_cycles 14``,
 ``FIGURE latency_spread_cycles 0``), and the gate-level run of the routed netlist prints the same
 figures (``make gate-sim``).
+
+Power recovery
+--------------
+
+Once the ECO rounds have closed timing, the stage ``5_4_power`` (``flow/power.tcl``) gives spare
+setup slack back as smaller cells. It reads the routed database with the wires extracted at each
+corner's own rules and the flow's func constraints, downsizes cells on paths with slack, locks
+every unchanged cell around the legalization, reroutes the nets of the resized cells, repairs
+antennas and routes in detail. Cells that drive any part of a clock's network, the divider, the
+cells on a port's net, the cells on an SRAM pin's net and the cell ahead of each SRAM input's
+driver keep their size, and so do the hold and delay cells, since the smallest buffer would count
+as a smaller delay cell.
+
+A resized path keeps at least 0.25 ns of setup slack at ss in the flow's timing. The worst path
+that the ECO leaves reads 0.085 ns there (+0.116 ns at sign-off). The flow's slack on extracted
+wires has come within 0.05 ns of sign-off's, and the rerouted nets of resized cells may cost up
+to 0.05 ns more, so a recovered path has to stay above 0.19 ns to never become the block's worst.
+The margin is rounded up to 0.25 ns, about 2% of the clk_core period. The layout tool withdraws
+its whole result when more endpoints end under the margin than before, so the stage then tries
+0.30, 0.35 and 0.40 ns in turn and keeps the first result that stands (0.35 ns on the 1.1
+layout). While it downsizes, the
+macros' late derate is 1.90 in place of 1.10, so paths through the typical-only SRAM views keep
+the margin that the risk paths above are judged with.
+
+Each mode is then rechecked at ss and at ff (``flow/power_check.tcl``), one session for each mode
+and corner, on that corner's own extraction and the sign-off constraints. A negative setup or
+hold slack, or any pin over its slew or load limit, fails the stage and removes its database.
+The hold repair runs only if func hold at ff went negative, with no margin. Power is compared at
+tt with the timer's default switching activity, the same before and after, so only the relative
+change is meaningful. Sign-off's workload figure judges the absolute power.

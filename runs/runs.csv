@@ -26,3 +26,4 @@ closure-final,final,1.136,0.000,0.105,0,0,568680,49728
 release-1.0,final,1.136,0.000,0.105,0,0,568680,49728
 clock-trees-final-0217bdd,final,0.116,0.000,0.108,0,0,626924,52884
 release-1.1,final,0.116,0.000,0.108,0,0,626924,52884
+power-recovery-5_4,final,0.122,0.000,0.108,0,0,,
