@@ -3,10 +3,6 @@
 # clk_core's crossing registers and the clk_half sinks; test_mode holds the mode while they are
 # taken, so that in shift each tree carries scan_clk
 
-proc figure_root_net {mux} {
-    [[[ord::get_db_block] findInst $mux] findITerm X] getNet
-}
-
 proc figure_arrivals {pins} {
     set result {}
     foreach pin $pins {
@@ -78,9 +74,7 @@ proc report_clock_figures {file title {mode func}} {
     set out [open $file w]
     puts $out "clock figures, $title"
 
-    set trees [list clk_core [figure_root_net u_clk_mux_core.u_cell] \
-                   clk_half [figure_root_net u_clk_mux_half.u_cell] \
-                   hclk [figure_root_net u_clk_mux_hclk.u_cell]]
+    set trees [list clk_core [clock_root core] clk_half [clock_root half] hclk [clock_root hclk]]
     set derated {}
     foreach {clock root} $trees {
         set sinks [tree_sinks $root]

@@ -281,5 +281,7 @@ source flow/report_timing.tcl
 report_stage_timing build/bsync/4_1_cts
 source flow/clock_figures.tcl
 report_clock_figures build/bsync/4_1_cts.clock_figures.txt "4_1_cts, placed wires"
+source flow/run_figures.tcl
+report_run_figures build/bsync/4_1_cts "4_1_cts, placed wires" build/bsync/4_1_cts.hold_cells.txt
 
 save_stage 4_1_cts

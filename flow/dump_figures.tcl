@@ -42,12 +42,16 @@ proc driver_of {net} {
     return NULL
 }
 
+source flow/clock_procs.tcl
+lassign [clock_divider] divider divider_buffer
+set divider_name [$divider getName]
+
 proc sink_kind {iterm} {
     set inst [$iterm getInst]
     set master [$inst getMaster]
     set pin [[$iterm getMTerm] getName]
     if {[$master isBlock]} { return macro }
-    if {[$inst getName] eq {u_clk_div.divided$_DFF_P_} && $pin eq "CLK"} { return divider }
+    if {[$inst getName] eq $::divider_name && $pin eq "CLK"} { return divider }
     if {[string match *sdlclkp* [$master getName]]} { return gate }
     if {[string match *dlxtn* [$master getName]]} { return latch }
     if {$pin eq "CLK" && [$inst findITerm Q] ne "NULL"} { return register }
@@ -58,14 +62,14 @@ set clock_sources {}
 if {$mode eq "func"} {
     lappend clock_sources clk_core [[$block findBTerm clk_core] getNet]
     lappend clock_sources hclk [[$block findBTerm hclk] getNet]
-    lappend clock_sources clk_half [[[$block findInst u_clk_div.u_buf] findITerm X] getNet]
+    lappend clock_sources clk_half [[$divider_buffer findITerm X] getNet]
 } else {
     lappend clock_sources scan_clk [[$block findBTerm scan_clk] getNet]
 }
 
 # in shift every tree carries scan_clk, and each sink is named by the root mux it hangs on
 set sink_pins {}
-set root_trees {u_clk_mux_core.u_cell clk_core u_clk_mux_half.u_cell clk_half u_clk_mux_hclk.u_cell hclk}
+set root_trees [list [[clock_mux core] getName] clk_core [[clock_mux half] getName] clk_half [[clock_mux hclk] getName] hclk]
 foreach {clock source} $clock_sources {
     set queue [list [list $source $clock]]
     set seen {}
