@@ -128,6 +128,9 @@ foreach setup_margin {0.25 0.30 0.35 0.40} {
 set_timing_derate -late 1.10 -cell_delay $memories
 set_timing_derate -late 1.10 -cell_check $memories
 
+# slew and load limits, also where the routed wires of the rounds before broke one
+repair_design -slew_margin 10 -cap_margin 10
+
 # hold that the smaller loads broke is repaired in func here; shift is judged by the rechecks
 set hold_cells {}
 if {[worst_slack min ff_n40C_1v95] < 0} {
