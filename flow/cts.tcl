@@ -162,34 +162,36 @@ foreach {mux sinks} [list [$half_mux getName] $half_sinks [$hclk_mux getName] $h
 puts "cts: $stage_count cells on the scan_clk branches"
 
 # east_clk
-# The port buffer gives way to a mux on test_mode, beside the port, fed by the net of the clk_half
-# trunk that drives the leaf the buffer hung on, so that east_clk leaves with the clk_half
-# registers. In func the mux takes that net directly and in shift through delay cells, since
-# there the port's hold is judged against the mean scan_clk arrival at the registers; the delay
-# never reaches the formatter's interface. The shift branch waits until the port's late arrival
-# lies after the mean by a tenth of the mean (the 5% late and early derates), the 0.05 ns hold
-# uncertainty, and 0.15 ns kept in hand for the routed wires.
+# A mux on test_mode goes ahead of the port buffer, fed by the net of the clk_half trunk that
+# drives the leaf the buffer hung on, so that east_clk leaves with the clk_half registers. In func
+# the mux takes that net directly and in shift through delay cells, since there the port's hold
+# is judged against the mean scan_clk arrival at the registers; the delay never reaches the
+# formatter's interface. The shift branch waits until the port's late arrival lies after the
+# mean by a tenth of the mean (the 5% late and early derates), the 0.05 ns hold uncertainty, and
+# 0.15 ns kept in hand for the routed wires.
 set all_sinks [concat $core_sinks $half_sinks $hclk_sinks]
-set east_net [[$block findBTerm east_clk] getNet]
-set east_buffer [[driver_of $east_net] getInst]
+set east_buffer [[driver_of [[$block findBTerm east_clk] getNet]] getInst]
 set east_leaf [[driver_of [[$east_buffer findITerm A] getNet]] getInst]
 set east_trunk [[$east_leaf findITerm A] getNet]
 lassign [$east_buffer getLocation] x y
-odb::dbInst_destroy $east_buffer
+[$east_buffer findITerm A] disconnect
 # a leaf left without loads goes too
 if {[llength [[[$east_leaf findITerm X] getNet] getITerms]] == 1} {
     set net [[$east_leaf findITerm X] getNet]
     odb::dbInst_destroy $east_leaf
     odb::dbNet_destroy $net
 }
-set east_mux [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__mux2_8] east_clk_select]
-$east_mux setLocation $x $y
+set east_mux [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__mux2_4] east_clk_select]
+$east_mux setLocation [expr {$x - 6000}] $y
 $east_mux setPlacementStatus PLACED
-[$east_mux findITerm X] connect $east_net
+set east_select [odb::dbNet_create $block clknet_east_clk_select]
+$east_select setSigType CLOCK
+[$east_mux findITerm X] connect $east_select
+[$east_buffer findITerm A] connect $east_select
 [$east_mux findITerm A0] connect $east_trunk
 [$east_mux findITerm A1] connect $east_trunk
 [$east_mux findITerm S] connect [[$half_mux findITerm S] getNet]
-set east_pin [get_pins east_clk_select/X]
+set east_pin [get_pins [$east_buffer getName]/X]
 set_case_analysis 1 [get_ports test_mode]
 for {set stage 0} {$stage < 8} {incr stage} {
     estimate_parasitics -placement

@@ -36,13 +36,13 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # clock balance on extracted wires
-# A clk_core clock pin that leads the latest register by more than the window gets a buffer ahead
-# of it, the whole leaf where all its loads are early. Arrivals carry the 5% late derate, as the
-# clock report's skew does, and the window is the 0.6 ns skew target less 0.25 ns kept in hand
-# (doc/clocks.rst, Balance). A crossing register that leads the latest clk_half sink by more than
-# the crossing window, the same target with 0.15 ns in hand, waits as well, but never past the
-# latest clk_core register. The trees are
-# freed for it and kept again after.
+# A clock pin that leads the latest register of its tree by more than the tree's window gets a
+# buffer ahead of it, the whole leaf where all its loads are early. Arrivals carry the 5% late
+# derate, as the clock report's skew does. clk_core's window is the 0.6 ns skew target less
+# 0.3 ns kept in hand; clk_half and hclk, with a few hundred sinks each, take a quarter of the
+# target (doc/clocks.rst, Balance). A crossing register that leads the latest clk_half sink by
+# more than the crossing window, the target less 0.15 ns, waits as well, but never past the
+# latest clk_core register. The trees are freed for it and kept again after.
 if {$mode eq "func"} {
     source flow/clock_tree.tcl
     foreach net [$block getNets] {
@@ -51,66 +51,62 @@ if {$mode eq "func"} {
     foreach inst [$block getInsts] {
         if {[$inst isDoNotTouch] && [string match *clk*buf* [[$inst getMaster] getName]]} { $inst setDoNotTouch 0 }
     }
-    set window [expr {0.6 - 0.25}]
     set crossing_window [expr {0.6 - 0.15}]
     set_case_analysis 0 [get_ports test_mode]
-    set core_root [clock_root core]
-    set half_root [clock_root half]
-    set core_registers {}
-    set macro_pins {}
-    foreach pin [tree_sinks $core_root] {
-        if {[[[$block findInst [file dirname $pin]] getMaster] isBlock]} { lappend macro_pins $pin } else { lappend core_registers $pin }
-    }
-    # three passes, each on the arrivals that the cells of the last one give, all aimed at the
-    # latest register before any cell, so that no pass chases one that overshot
     set delayed 0
     set removed 0
-    set latest [max_arrival $core_registers]
-    foreach pin [lrange [lsort -real -decreasing -index 1 [lmap pin $core_registers {list $pin [get_property [get_pins $pin] arrival_max_rise]}]] 0 9] {
-        puts "eco: late register $pin"
-    }
-    for {set pass 0} {$pass < 3} {incr pass} {
-        set early_pins {}
-        foreach pin [concat $core_registers $macro_pins] {
-            if {[get_property [get_pins $pin] arrival_max_rise] < $latest - $window} { lappend early_pins $pin }
-        }
-        if {![llength $early_pins]} break
-        set groups {}
-        foreach pin $early_pins {
-            set driver [driver_of [[[$block findInst [file dirname $pin]] findITerm [file tail $pin]] getNet]]
-            dict lappend groups [[$driver getInst] getName] $pin
-        }
-        dict for {driver pins} $groups {
-            set inst [$block findInst $driver]
-            set loads -1
-            if {[string match *clkbuf* [[$inst getMaster] getName]]} {
-                set loads 0
-                foreach iterm [[[$inst findITerm X] getNet] getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+    foreach {clock window} [list core [expr {0.6 - 0.3}] half [expr {0.6 / 4}] hclk [expr {0.6 / 4}]] {
+        set pins [tree_sinks [clock_root $clock]]
+        set registers [lmap pin $pins {expr {[[[$block findInst [file dirname $pin]] getMaster] isBlock] ? [continue] : $pin}}]
+        # three passes, each on the arrivals that the cells of the last one give, all aimed at the
+        # latest register before any cell, so that no pass chases one that overshot
+        set latest [max_arrival $registers]
+        dict set latests $clock $latest
+        for {set pass 0} {$pass < 3} {incr pass} {
+            set early_pins {}
+            foreach pin $pins {
+                if {[get_property [get_pins $pin] arrival_max_rise] < $latest - $window} { lappend early_pins $pin }
             }
-            if {$loads == [llength $pins]} {
-                # every load of the leaf is early: the leaf itself waits
-                lassign [$inst getLocation] x y
-                set cell [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -load_pins [get_pins $driver/A] \
-                    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0 + 2.72}]] \
-                    -buffer_name clock_delay -net_name clock_delay]
-            } else {
-                lassign [centroid [lmap pin $pins {
-                    set box [[[$block findInst [file dirname $pin]] findITerm [file tail $pin]] getBBox]
-                    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-                }]] x y
-                # sized for sign-off's 150 ps limit on clock slew at tt
-                set size [expr {[llength $pins] <= 2 ? "clkbuf_4" : [llength $pins] <= 6 ? "clkbuf_8" : "clkbuf_16"}]
-                set cell [insert_buffer -buffer_cell sky130_fd_sc_hd__$size -load_pins [get_pins $pins] \
-                    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-                    -buffer_name clock_delay -net_name clock_delay]
+            if {![llength $early_pins]} break
+            set groups {}
+            foreach pin $early_pins {
+                set driver [driver_of [[[$block findInst [file dirname $pin]] findITerm [file tail $pin]] getNet]]
+                dict lappend groups [[$driver getInst] getName] $pin
             }
-            if {[settle_delay [$block findInst [get_full_name $cell]] $pins $latest]} { incr delayed } else { incr removed }
+            dict for {driver group} $groups {
+                set inst [$block findInst $driver]
+                set loads -1
+                if {[string match *clkbuf* [[$inst getMaster] getName]]} {
+                    set loads 0
+                    foreach iterm [[[$inst findITerm X] getNet] getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+                }
+                if {$loads == [llength $group]} {
+                    # every load of the leaf is early: the leaf itself waits
+                    lassign [$inst getLocation] x y
+                    set cell [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -load_pins [get_pins $driver/A] \
+                        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0 + 2.72}]] \
+                        -buffer_name clock_delay -net_name clock_delay]
+                } else {
+                    lassign [centroid [lmap pin $group {
+                        set box [[[$block findInst [file dirname $pin]] findITerm [file tail $pin]] getBBox]
+                        list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+                    }]] x y
+                    # sized for sign-off's 150 ps limit on clock slew at tt
+                    set size [expr {[llength $group] <= 2 ? "clkbuf_4" : [llength $group] <= 6 ? "clkbuf_8" : "clkbuf_16"}]
+                    set cell [insert_buffer -buffer_cell sky130_fd_sc_hd__$size -load_pins [get_pins $group] \
+                        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+                        -buffer_name clock_delay -net_name clock_delay]
+                }
+                if {[settle_delay [$block findInst [get_full_name $cell]] $group $latest]} { incr delayed } else { incr removed }
+            }
+            puts [format "eco: clk_%s pass %d, %d clock pins over %.3f ns ahead of the latest at %.3f ns" \
+                $clock $pass [llength $early_pins] $window $latest]
         }
-        puts [format "eco: pass %d, %d clock pins over %.3f ns ahead of the latest at %.3f ns" $pass [llength $early_pins] $window $latest]
     }
     set crossing_core [crossing_registers]
-    set half_latest [max_arrival [tree_sinks $half_root]]
-    set crossing_delayed [delay_pins $crossing_core [expr {min($half_latest - $crossing_window, $latest)}] 0.05 crossing_wait 0 $latest]
+    set half_latest [max_arrival [tree_sinks [clock_root half]]]
+    set core_latest [dict get $latests core]
+    set crossing_delayed [delay_pins $crossing_core [expr {min($half_latest - $crossing_window, $core_latest)}] 0.05 crossing_wait 0 $core_latest]
     puts [format "eco: %d clock cells for balance, %d taken back for passing the latest, %d for the crossing, clk_half latest %.3f ns" \
         $delayed $removed $crossing_delayed $half_latest]
     unset_case_analysis [get_ports test_mode]
@@ -120,9 +116,9 @@ if {$mode eq "func"} {
 }
 
 # scan_clk branches
-# The func round's clock balance moves each tree's mean, so the shift round aligns the branches
-# again: a tree whose mean arrival lies over 0.12 ns ahead of the latest tree's mean gets delay
-# cells ahead of its root mux, sized to the gap (R9).
+# The func round's clock balance moves each tree, so the shift round aligns the branches again:
+# a tree whose midpoint, halfway between its earliest and latest sink, lies over 0.12 ns ahead of
+# the latest tree's midpoint gets delay cells ahead of its root mux, sized to the gap (R9).
 if {$mode eq "shift"} {
     source flow/clock_tree.tcl
     set roots {}
@@ -132,7 +128,7 @@ if {$mode eq "shift"} {
     set added 0
     for {set pass 0} {$pass < 4} {incr pass} {
         set means {}
-        dict for {mux sinks} $roots { dict set means $mux [mean_arrival $sinks] }
+        dict for {mux sinks} $roots { dict set means $mux [expr {([min_arrival $sinks] + [max_arrival $sinks]) / 2}] }
         set aim [tcl::mathfunc::max {*}[dict values $means]]
         set count 0
         dict for {mux mean} $means {
@@ -149,7 +145,7 @@ if {$mode eq "shift"} {
             incr count
         }
         incr added $count
-        puts [format "eco: shift pass %d, %d trees over 0.12 ns ahead of the latest mean %.3f ns" $pass $count $aim]
+        puts [format "eco: shift pass %d, %d trees over 0.12 ns ahead of the latest midpoint %.3f ns" $pass $count $aim]
         if {!$count} break
     }
     foreach inst [$block getInsts] {
@@ -160,10 +156,12 @@ if {$mode eq "shift"} {
     }
 }
 
-# a margin on loads, since the antenna diodes that follow add to them
+# a margin on loads, since the antenna diodes that follow add to them, and on setup, since the
+# clock cells above reach their registers only through the wires routed below; 0.2 ns covered
+# the gate enables, whose copies are clocked a gate and a leaf ahead of their registers
 if {$mode eq "func"} {
     repair_design -cap_margin 20 -slew_margin 10
-    repair_timing -setup -setup_margin 0.0
+    repair_timing -setup -setup_margin 0.2
 }
 set before_hold {}
 foreach inst [$block getInsts] { dict set before_hold [$inst getName] 1 }

@@ -129,7 +129,7 @@ set_timing_derate -late 1.10 -cell_delay $memories
 set_timing_derate -late 1.10 -cell_check $memories
 
 # slew and load limits, also where the routed wires of the rounds before broke one
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 30 -cap_margin 30
 
 # hold that the smaller loads broke is repaired in func here; shift is judged by the rechecks
 set hold_cells {}
