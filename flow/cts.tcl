@@ -84,14 +84,14 @@ set crossing_cells [lmap hub $crossing_hubs {[lindex $hub 2] getInst}]
 foreach root [list $core_root $half_root $hclk_root] {
     set aim [expr {[max_arrival [tree_sinks $root]] - 0.1}]
     dict set aims $root $aim
-    set changed [balance_sizes $root $aim [expr {$root eq $core_root ? 0.1 : 0.03}] 0.25 0.45]
+    set changed [balance_sizes $root $aim [expr {$root eq $core_root ? 0.1 : 0.03}] 0.2 0.4]
     puts [format "balance: %d cells resized toward %.3f ns" $changed $aim]
 }
 set half_sinks [tree_sinks $half_root]
 set crossing_aim [expr {min([mean_arrival $half_sinks], [dict get $aims $core_root])}]
 set changed 0
 foreach hub $crossing_cells {
-    incr changed [balance_sizes [[$hub findITerm A] getNet] $crossing_aim 0.05 0.25 0.45]
+    incr changed [balance_sizes [[$hub findITerm A] getNet] $crossing_aim 0.05 0.2 0.4]
 }
 puts [format "balance: %d crossing cells resized toward %.3f ns" $changed $crossing_aim]
 set padded [pad_first_level $core_root [dict get $aims $core_root] 0.15 clk_core_tree_delay]

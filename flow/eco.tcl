@@ -39,8 +39,7 @@ global_route -start_incremental
 # A clock pin that leads the latest register of its tree by more than the tree's window gets a
 # buffer ahead of it, the whole leaf where all its loads are early. Arrivals carry the 5% late
 # derate, as the clock report's skew does. clk_core's window is the 0.6 ns skew target less
-# 0.3 ns kept in hand; clk_half and hclk, with a few hundred sinks each, take a quarter of the
-# target (doc/clocks.rst, Balance). A crossing register that leads the latest clk_half sink by
+# 0.25 ns kept in hand (doc/clocks.rst, Balance); clk_half and hclk keep their tree stage balance. A crossing register that leads the latest clk_half sink by
 # more than the crossing window, the target less 0.15 ns, waits as well, but never past the
 # latest clk_core register. The trees are freed for it and kept again after.
 if {$mode eq "func"} {
@@ -55,7 +54,7 @@ if {$mode eq "func"} {
     set_case_analysis 0 [get_ports test_mode]
     set delayed 0
     set removed 0
-    foreach {clock window} [list core [expr {0.6 - 0.3}] half [expr {0.6 / 4}] hclk [expr {0.6 / 4}]] {
+    foreach {clock window} [list core [expr {0.6 - 0.25}]] {
         set pins [tree_sinks [clock_root $clock]]
         set registers [lmap pin $pins {expr {[[[$block findInst [file dirname $pin]] getMaster] isBlock] ? [continue] : $pin}}]
         # three passes, each on the arrivals that the cells of the last one give, all aimed at the
@@ -157,11 +156,11 @@ if {$mode eq "shift"} {
 }
 
 # a margin on loads, since the antenna diodes that follow add to them, and on setup, since the
-# clock cells above reach their registers only through the wires routed below; 0.2 ns covered
+# clock cells above reach their registers only through the wires routed below; 0.1 ns covered
 # the gate enables, whose copies are clocked a gate and a leaf ahead of their registers
 if {$mode eq "func"} {
     repair_design -cap_margin 20 -slew_margin 10
-    repair_timing -setup -setup_margin 0.2
+    repair_timing -setup -setup_margin 0.1
 }
 set before_hold {}
 foreach inst [$block getInsts] { dict set before_hold [$inst getName] 1 }
