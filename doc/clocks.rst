@@ -18,104 +18,149 @@ hclk        ``u_clk_mux_hclk.u_cell``       274 registers, 1 lockup latch       
 clk_half    ``u_clk_mux_half.u_cell``       170 registers                                       4.0 ns
 ==========  ==============================  ==================================================  ================
 
-The trees are built by the flow's clock stage (``flow/cts.tcl`` with ``flow/gate_copies.tcl`` and
-``flow/clock_tree.tcl``), not by the layout tool's tree builder, whose binary trees of six to ten
-levels set the insertion of release 1.0 (section Budget of the release 1.0 trees below).
+The trees are built by the flow's clock stage (``flow/cts.tcl`` with ``flow/clock_tree.tcl``), not
+by the layout tool's tree builder, whose binary trees of six to ten levels set the insertion of
+release 1.0 (section Budget of the release 1.0 trees below). Release 1.1 met the insertion targets
+with separate trunks to 54 hubs, 1,985 clock-gate copies of six registers each and 3,359 balance
+cells from the routed ECO, at 31.5 mW of clock power on the workload. The structure below shares
+the trunks, gates high and balances by cell size, and the section Planned paths and clock power
+derives its stage delays and power.
 
 Structure
 ---------
 
-Each tree is built from its sinks up. A level groups the sinks below it by location, splitting a
-group along its longer side into shares of whole groups until it holds at most a count of sinks
-within a half-perimeter span, and places a clkbuf_16 at each group's centroid. The groups of the
-top level are hubs. Each hub is joined to the root by a trunk of its own: clkbuf_16 repeaters at
-most 1,200 um apart along a vertical and then a horizontal run from the root, the first beside the
-root. The last repeater of a trunk drives the hub's loads itself, so the hub needs no buffer of its
-own. Where a root would drive more than eight trunks, fan buffers beside it share them out.
+Each tree is built from its sinks up. A level groups the cells below it by location, splitting a
+group along its longer side into shares of whole groups until it holds at most a count of cells
+within a half-perimeter span, and places a buffer at each group's centroid, sized to its load
+(Cell sizes). Every clk_core register passes the same number of stages between the root and
+itself: a gated register a gate copy and a leaf, an ungated one a first-level buffer and a leaf.
 
-=====================  =================================  ============  ============================
-Level                  Cell                               Group limit   clk_core on the final layout
-=====================  =================================  ============  ============================
-root mux               mux2_8 (resized from the netlist)  -             1
-fan                    clkbuf_16                          8 trunks      7
-trunk repeaters        clkbuf_16, 1,200 um apart at most  1 to 3        96 on 54 trunks
-first level            clkbuf_16                          10 in 300 um  266, in 54 hub groups of 10
-                                                                        in 600 um
-gate copies            sdlclkp_4                          6 in 150 um   2,052 (the 67 gates of the
-                                                                        netlist and 1,985 copies)
-leaves                 clkbuf_16                          16 in 150 um  191, and 16 beside the
-                                                                        memory clock pins
-=====================  =================================  ============  ============================
+=========================  =================================  ======================  ==================
+Level                      Cell                               Group limit             clk_core, final
+=========================  =================================  ======================  ==================
+root mux                   mux2_8 (resized from the netlist)  -                       1
+sector trunk               clkbuf_16, beside the root         8 sectors of hubs       8
+branch repeater            clkbuf_16 before balance           one for each hub        131
+hub                        clkbuf_16 before balance           12 cells in 300 um      131
+gate copy                  sdlclkp_2 or sdlclkp_4 by load     24 registers in 400 um  623 copies and the
+                                                                                      67 netlist gates
+first-level buffer         clkbuf_4, 8 or 16 by load          8 leaves in 400 um      64
+leaf, gated                clkbuf_4, 8 or 16 by load          12 registers in 250 um  1,215
+leaf, ungated              clkbuf_4, 8 or 16 by load          16 registers in 150 um  203, 16 of them
+                                                                                      beside the memory
+                                                                                      clock pins
+=========================  =================================  ======================  ==================
 
-clk_half and hclk have the same levels without the gate copies: leaves of 16 registers in 150 um,
-hubs of 8 leaves in 600 um, and trunks from their roots. The clk_half root mux has six trunks and
-hclk's six, so neither has fan buffers. The root muxes, the divider and its buffer are resized to
-mux2_8, sdfxtp_4 and clkbuf_8, since each drives a root, and every cell and net of the trees is
-marked dont_touch once built, so that the repairs that follow leave them as they stand.
+Sectors. The hubs are split into eight sectors of equal count by location. Each sector has one
+trunk repeater beside the root mux, whose wire runs to the sector's centroid. There one branch
+repeater for each hub of the sector stands, driving that hub's wire. Every hub thus sits two
+repeaters from the root, and the trunk wire from the root to a sector is shared by its 14 to 18
+hubs, where release 1.1 ran a trunk of its own to each. Eight sectors keep the root mux's load
+to eight trunk inputs and the divider, so that it needs no fan buffers.
 
-The group limits follow from the stage delays below. A clkbuf_16 stays near 0.45 ns at ss up to
-about 0.15 pF, which ten clkbuf_16 or gate copy inputs with 300 um of wire reach. A gate copy
-(sdlclkp_4) drives six registers in 150 um, at most about 0.05 pF, which keeps their clock slew
-under the sign-off's 150 ps at tt; copies of eight registers in 250 um (0.09 pF at most) left
-1,272 register clock pins at up to 224 ps (runs/clock_trees.rst). The trunk spacing of 1,200 um is the longest whose slew stays near 0.4 ns: fewer,
-longer segments are faster than more short ones, since each stage costs about 0.25 ns before
-any wire (table repeated clkbuf_16 trunk under Budget of the release 1.0 trees). The hub span of
-600 um bounds the wire that the last repeater drives beyond its segment.
+Gating high. Each of the 67 clock gates is copied once per group of at most 24 of its registers
+within 400 um, on the same enable and test enable, and each copy drives leaves of its own group.
+The tree above a gate runs every cycle, and below it only while the gate is enabled. The
+sequence table's 64 gates, with 7,296 registers behind them, are enabled only while the table is
+loaded, which the workload does before its traffic, so most of the 1,215 gated leaves are idle
+while the clocks above them run. Gating higher than one copy per 400 um group made the copy's stage too
+slow: groups of 32 registers in 500 um gave 509 copies and took clk_core to 3.503 ns on the final
+layout. The copies are ordinary cells of the netlist (``gate_copy_N_<gate>``). For the project's
+own proof of the routed netlist against the RTL, ``scripts/merge_gate_copies.py`` merges the copies
+back into their gates in the check's copy of the netlist, once it has shown that each copy's
+enable, test enable and clock are its gate's.
 
-Gate copies
-~~~~~~~~~~~
+Gated and ungated registers. A hub drives gate copies and first-level buffers alike, and both
+drive leaves, so a gated register and an ungated one pass the same stages. The crossing
+registers, the 179 clk_core registers that exchange data with clk_half, get leaves, first-level
+buffers and hubs of their own, so that their branch can be sized for the crossing.
 
-The sequence table's 64 entries each have 114 registers, which the placement interleaves with
-the other entries' across the read multiplexer's bit slices, about 1,000 by 600 um apart. The
-rotators' two gates have 356 registers each along the band, and the register file's data gate 32.
-Before the trees are built, each of the 67 gates is copied once per cluster of at most 6 of its
-registers within 150 um, on the same enable and test enable, at the cluster's centroid, and every
-copy and the original are sized to sdlclkp_4. A gated register then sits one gate copy behind a
-first-level buffer, as an ungated register sits one leaf behind it. The copies are ordinary cells
-of the netlist (``gate_copy_N_<gate>``). The sign-off's equiv and rtl checks prove clock gates as
-enables. For the project's own proof of the routed netlist against the RTL with scan_en at 0,
-``scripts/merge_gate_copies.py`` merges the copies back into their gates in the check's copy of
-the netlist, once it has shown that each copy's enable, test enable and clock are its gate's
-through buffers and pairs of inverters.
+clk_half and hclk have leaves of 16 registers in 150 um and one trunk repeater beside their root
+mux for each region of at most 8 leaves in 600 um, whose wire drives the region's leaves. clk_half
+thus has three stages fewer than clk_core between its root mux and its registers, which the
+divider's clock to output, its buffer and the clk_half root mux take up. The root muxes, the
+divider and its buffer are resized to mux2_8, sdfxtp_4 and clkbuf_8, since each drives a root.
+The stages find the root muxes as the cells of the clock mux wrappers and the divider as the
+register behind the clk_half mux's functional input, and stop with a message where such a query
+finds none or several. Every cell and net of the trees is marked dont_touch once built.
+
+Cell sizes
+~~~~~~~~~~
+
+A tree cell's load is the input capacitance of its loads from the Liberty and a wire of 1.3 times
+the half-perimeter of the cell and its loads at the extracted 0.192 fF/um of the clock nets. The
+size is the smallest whose delay at ss stays near 0.4 ns at that load (ss Liberty, 0.2 ns input
+slew):
+
+=========  =================  ===================================
+Family     Size               Largest load
+=========  =================  ===================================
+clkbuf     clkbuf_4           0.035 pF (0.39 ns)
+clkbuf     clkbuf_8           0.070 pF (0.39 ns)
+clkbuf     clkbuf_16          beyond (0.44 ns at 0.16 pF)
+sdlclkp    sdlclkp_2          0.030 pF (0.49 ns)
+sdlclkp    sdlclkp_4          beyond
+=========  =================  ===================================
+
+A leaf of 16 registers in 150 um (about 0.065 pF) thus is a clkbuf_8, where release 1.1 used a
+clkbuf_16 for every leaf. The trunk, branch and hub cells start as clkbuf_16 and are sized by the
+balance.
 
 Balance
 ~~~~~~~
 
-The trees are balanced at the clock stage on placed wires and once more on the routed database.
+The trees are balanced at the clock stage on placed wires, and clk_core once more on the routed
+database. The aims follow from the targets (specification, section Clocks): insertion 3.5 ns for
+clk_core and hclk and 4.0 ns for clk_half at ss without the derates, skew 0.6 ns. The clock
+report measures skew on arrivals with the 5% late derate.
 
-1. The lowest level of each tree that has buffers above the leaves, the first level, since the
-   hubs have none: a buffer whose latest sink ends more than 0.12 ns ahead of the latest of its
-   tree gets a delay cell at its input, chosen by the gap from clkbuf_1, clkdlybuf4s15_1,
-   clkdlybuf4s25_1 and clkdlybuf4s50_1 (0.23, 0.41, 0.55 and 0.88 ns at ss into one clock buffer),
-   the largest under the gap. The aim is the latest before any delay, so that no pass chases a buffer that
-   overshot.
-2. The 179 clk_core registers that exchange data with clk_half are aimed 0.1 ns ahead of the mean
-   clk_half sink, so that the crossing skew keeps within 0.6 ns. The aim is never past 3.48 ns
-   with the derates, since clk_core's 3.5 ns target is 3.675 ns with them and the routed tree and the
-   delay cells' steps take up to 0.1 ns each. A leaf whose loads all wait gets its delay cell
-   ahead of it, and other groups get a leaf of their own first.
-3. On the routed database (``flow/eco.tcl``, func round), every clk_core clock pin more than
-   0.40 ns ahead of the latest register gets a buffer ahead of it, the whole leaf where all its
-   loads are early, aimed at the latest register before any cell; such a cell is a clkbuf_4,
-   clkbuf_8 or clkbuf_16 by its load, for the 150 ps clock slew at tt. A clk_core crossing
-   register that leads the latest clk_half sink by over 0.48 ns waits too, but not past 3.52 ns
-   with the derates. On the final layout this round adds 3,359 cells, since a first-level
-   buffer drives gate copies and leaves whose registers end up to 0.3 ns apart. The clk_half root
-   waits only where clk_half leads its crossing registers by 0.15 ns or more, and never past
-   3.8 ns with the derates, which keeps 0.2 ns of its target in hand.
-4. The shift round realigns the three trees for scan_clk, whose means the func round has moved.
+1. Size. Each tree is balanced toward an aim 0.1 ns ahead of its latest sink, since weaker cells
+   lose more than strong ones on the routed wires. From the root down, a cell whose sinks all end
+   more than the tolerance ahead of the aim (0.1 ns on clk_core, 0.03 ns on the smaller trees) is
+   resized within its family (clkbuf_2 to clkbuf_16, sdlclkp_1 to sdlclkp_4) to the size that
+   brings its latest sink closest to the aim without passing it, while its output slew stays
+   within 0.20 ns at ss where it drives registers or memories, for sign-off's 150 ps register clock
+   slew at tt, and within 0.40 ns elsewhere. Near sectors thus wait on their own weaker drivers.
+   This resized 1,031 clk_core cells on the final layout.
+2. Crossing. The crossing registers' hubs then aim at the mean clk_half sink, but never past the
+   rest of clk_core, so that the crossing takes no insertion from clk_core.
+3. First level. A gate copy or first-level buffer whose sinks still end more than 0.15 ns ahead
+   of the aim waits on a delay cell at its input (292 on the final layout). No trunk, branch or
+   hub has one.
+4. Routed ECO (``flow/eco.tcl``, func round). A clk_core clock pin that leads the latest register
+   by more than the window gets a buffer ahead of it, the whole leaf where all its loads are early.
+   The window is the 0.6 ns target less 0.25 ns kept in hand for the routing and the cell steps,
+   0.35 ns on derated arrivals. A cell whose loads then end past the latest register is resized
+   to a clkbuf_8 or clkbuf_16, and taken out where even that passes it. A crossing register that
+   leads the latest clk_half sink by more than 0.45 ns, the target less 0.15 ns, waits as well,
+   but never past the latest clk_core register. On the final layout this round adds 1,003 cells
+   and none for the crossing. They are the leaves whose sinks the routed wires left more than
+   0.35 ns ahead: the balance by size cannot slow a leaf with a light load, and the tree stage
+   judges placed wires, on which a weak driver's long net reads faster than it routes.
+5. Shift. The shift round realigns the three trees for scan_clk (scan_clk in shift).
+
+No aim of the stages rests on one layout: the numbers above are the targets less the margins
+stated with them.
 
 clk_half and east_clk
 ~~~~~~~~~~~~~~~~~~~~~
 
 The divider, its next-state gate, its buffer and the clk_half root mux are placed beside the
 clk_core root mux in the south pin gap, so that the divider's clock pin is the clk_core root net
-itself (an early, unbalanced sink, 0.49 ns from the port at ss) and the clk_half trunks start on a
-shortest way to their sinks. The divider's output then crosses the band once, on the clk_half
-trunks. The forwarded ``east_clk`` port hangs on the clk_half tree like a register, so it leaves
-the block within the clk_half tree's spread, and in shift it gets delay cells until it lies 0.7 ns
-after the mean register arrival, for hold at the port. Its arc in each hand-off Liberty view is
-described in the hand-off notes.
+itself (an early, unbalanced sink) and the clk_half trunks start on a shortest way to their sinks.
+The divider's output then crosses the band once, on the clk_half trunks.
+
+The forwarded ``east_clk`` port is driven by its port buffer, which in func takes the clk_half
+trunk net that drives the leaf the buffer first hung on, through a mux on test_mode beside it
+(``east_clk_select``). east_clk thus leaves with the clk_half registers, a mux and the port buffer
+after the trunk where the registers have a leaf. In shift the mux takes the same net through delay
+cells, since there the port's hold is judged against the mean scan_clk arrival at the registers
+(``at_mean_arrival`` in the shift constraints). The port's earliest arrival is its late arrival
+less 10% (the 5% late and 5% early derates), and it must follow the mean by the 0.05 ns hold
+uncertainty, so the shift branch waits until the late arrival lies after the mean by a tenth of
+the mean, 0.05 ns, and 0.15 ns kept in hand for the routed wires. The delay cells are selected
+in shift only and never reach the formatter's interface. Release 1.1 put them on the port
+buffer's input in both modes, so east_clk left 0.56 ns after the clk_half registers in func.
 
 scan_clk in shift
 ~~~~~~~~~~~~~~~~~
@@ -123,105 +168,171 @@ scan_clk in shift
 In shift scan_clk reaches the three root muxes from its port in the south pin gap. The clk_core
 and clk_half muxes stand beside it, and the hclk mux at the north gap is reached by a trunk of two
 clkbuf_16 repeaters. The clk_half and hclk branches get delay cells beside their muxes, sized to
-the gap, until the mean arrival of each tree lies within 0.12 ns of clk_core's (R9).
+the gap, until the mean arrival of each tree lies within 0.12 ns of clk_core's at the clock stage.
+The ECO's shift round aligns them again after the func round has moved the trees, this time by
+their midpoints, halfway between each tree's earliest and latest sink, so that the spread over the
+three trees stays near that of the widest (R9).
 
-Planned paths
--------------
+Planned paths and clock power
+-----------------------------
 
 The planned stage delays come from ``sky130_fd_sc_hd__ss_100C_1v60.lib`` by the model of the
 budget below (lumped load, Elmore wire delay), with the extracted clock-net wire figures of 0.432
-ohm/um and 0.192 fF/um, and a group's net taken as 1.3 times its span. Each path takes one trunk
-segment of 1,200 um and a hub at its full span. The tables are the unedited output of::
+ohm/um and 0.192 fF/um, and every group taken at its full limit with a net of 1.3 times its span.
+The clock power takes the internal energy of each cell from ``sky130_fd_sc_hd__tt_025C_1v80.lib``
+at its slew and load and the switching power of the wire and pins it drives, at 1.8 V and each
+clock's frequency. Levels below the sequence-table gates count as idle, and the rotator and
+register-file gates as enabled. The tables are the unedited output of::
 
-    python3 scripts/clock_plan.py --liberty $lib/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
-        --ohm-per-um 0.432 --ff-per-um 0.192
+    lib=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib
+    python3 scripts/clock_plan.py --liberty $lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+        --tt-liberty $lib/sky130_fd_sc_hd__tt_025C_1v80.lib --ohm-per-um 0.432 --ff-per-um 0.192
 
-.. table:: planned path, clk_core, gated register, ss_100C_1v60, one trunk segment
-
-=============================================  =========  =======  =======  =======  =====  =====  =====  =======
-stage                                          cell       wire um  load pF  slew in  cell   wire   slew   arrival
-=============================================  =========  =======  =======  =======  =====  =====  =====  =======
-port into the root mux                         buf_4      20       0.0089   0.000    0.040  0.000  0.067  0.040
-root mux to the fan buffers and the divider    mux2_8     90       0.0664   0.067    0.399  0.002  0.211  0.441
-fan buffer to the first repeaters of 8 trunks  clkbuf_16  90       0.0804   0.211    0.359  0.003  0.154  0.803
-trunk repeater, one segment                    clkbuf_16  1200     0.2383   0.154    0.502  0.064  0.401  1.369
-last repeater to a hub's first-level buffers   clkbuf_16  1380     0.3439   0.401    0.717  0.126  0.597  2.211
-first-level buffer to gate copies              clkbuf_16  390      0.1171   0.597    0.559  0.013  0.211  2.784
-gate copy to its registers                     sdlclkp_4  325      0.0761   0.211    0.592  0.006  0.370  3.382
-=============================================  =========  =======  =======  =======  =====  =====  =====  =======
-
-.. table:: planned path, clk_core, ungated register, ss_100C_1v60, one trunk segment
+.. table:: planned path, clk_core, gated register, far sector (1900 um trunk), ss_100C_1v60
 
 =============================================  =========  =======  =======  =======  =====  =====  =====  =======
 stage                                          cell       wire um  load pF  slew in  cell   wire   slew   arrival
 =============================================  =========  =======  =======  =======  =====  =====  =====  =======
 port into the root mux                         buf_4      20       0.0089   0.000    0.040  0.000  0.067  0.040
-root mux to the fan buffers and the divider    mux2_8     90       0.0664   0.067    0.399  0.002  0.211  0.441
-fan buffer to the first repeaters of 8 trunks  clkbuf_16  90       0.0804   0.211    0.359  0.003  0.154  0.803
-trunk repeater, one segment                    clkbuf_16  1200     0.2383   0.154    0.502  0.064  0.401  1.369
-last repeater to a hub's first-level buffers   clkbuf_16  1380     0.3439   0.401    0.717  0.126  0.597  2.211
-first-level buffer to leaf buffers             clkbuf_16  390      0.1538   0.597    0.600  0.020  0.262  2.831
-leaf buffer to its registers                   clkbuf_16  195      0.0649   0.262    0.364  0.004  0.133  3.199
+root mux to the sector trunks and the divider  mux2_8     90       0.0821   0.067    0.430  0.003  0.247  0.472
+sector trunk to the branch repeaters           clkbuf_16  1900     0.4990   0.247    0.812  0.260  0.943  1.544
+branch repeater to its hub                     clkbuf_16  600      0.1231   0.943    0.665  0.017  0.225  2.226
+hub to gate copies                             clkbuf_16  390      0.1256   0.225    0.415  0.015  0.219  2.656
+gate copy to its leaves                        sdlclkp_4  520      0.1156   0.219    0.720  0.015  0.540  3.391
+leaf to its registers                          clkbuf_16  325      0.0830   0.540    0.498  0.007  0.162  3.896
 =============================================  =========  =======  =======  =======  =====  =====  =====  =======
 
-.. table:: planned path, clk_half, register, ss_100C_1v60, one trunk segment
+.. table:: planned path, clk_core, ungated register, far sector (1900 um trunk), ss_100C_1v60
 
-====================================================  =========  =======  =======  =======  =====  =====  =====  =======
-stage                                                 cell       wire um  load pF  slew in  cell   wire   slew   arrival
-====================================================  =========  =======  =======  =======  =====  =====  =====  =======
-port into the root mux                                buf_4      20       0.0089   0.000    0.040  0.000  0.067  0.040
-root mux to the fan buffers and the divider           mux2_8     90       0.0664   0.067    0.399  0.002  0.211  0.441
-divider, clock to output                              sdfxtp_4   75       0.0220   0.211    0.827  0.000  0.133  1.268
-divider buffer to the clk_half root mux               clkbuf_8   60       0.0166   0.133    0.257  0.000  0.078  1.525
-clk_half root mux to the first repeaters of 6 trunks  mux2_8     80       0.0627   0.078    0.397  0.002  0.202  1.924
-trunk repeater, one segment                           clkbuf_16  1200     0.2383   0.202    0.524  0.064  0.401  2.512
-last repeater to a hub's leaf buffers                 clkbuf_16  1380     0.3281   0.401    0.700  0.117  0.567  3.329
-leaf buffer to its registers                          clkbuf_16  195      0.0649   0.567    0.489  0.004  0.137  3.822
-====================================================  =========  =======  =======  =======  =====  =====  =====  =======
+=============================================  =========  =======  =======  =======  =====  =====  =====  =======
+stage                                          cell       wire um  load pF  slew in  cell   wire   slew   arrival
+=============================================  =========  =======  =======  =======  =====  =====  =====  =======
+port into the root mux                         buf_4      20       0.0089   0.000    0.040  0.000  0.067  0.040
+root mux to the sector trunks and the divider  mux2_8     90       0.0821   0.067    0.430  0.003  0.247  0.472
+sector trunk to the branch repeaters           clkbuf_16  1900     0.4990   0.247    0.812  0.260  0.943  1.544
+branch repeater to its hub                     clkbuf_16  600      0.1231   0.943    0.665  0.017  0.225  2.226
+hub to first-level buffers                     clkbuf_16  390      0.1696   0.225    0.463  0.022  0.282  2.711
+first-level buffer to leaves                   clkbuf_16  520      0.1330   0.282    0.447  0.019  0.231  3.177
+leaf to its registers                          clkbuf_8   195      0.0649   0.231    0.398  0.004  0.195  3.579
+=============================================  =========  =======  =======  =======  =====  =====  =====  =======
 
-A trunk of two segments adds about 0.5 ns, which the hubs that need only one make up as balance
-delay. The plan thus puts the latest clk_core register near 3.4 ns and the latest clk_half register
-near 3.8 ns, under their targets but with little in hand: clk_core's path has no stage to spare,
-and clk_half's carries the divider's 1.1 ns of clock to output, buffer and root mux.
+.. table:: planned path, clk_core, gated register, near sector (500 um trunk), ss_100C_1v60
+
+=============================================  =========  =======  =======  =======  =====  =====  =====  =======
+stage                                          cell       wire um  load pF  slew in  cell   wire   slew   arrival
+=============================================  =========  =======  =======  =======  =====  =====  =====  =======
+port into the root mux                         buf_4      20       0.0089   0.000    0.040  0.000  0.067  0.040
+root mux to the sector trunks and the divider  mux2_8     90       0.0821   0.067    0.430  0.003  0.247  0.472
+sector trunk to the branch repeaters           clkbuf_16  500      0.2302   0.247    0.535  0.039  0.375  1.047
+branch repeater to its hub                     clkbuf_16  600      0.1231   0.375    0.474  0.017  0.218  1.538
+hub to gate copies                             clkbuf_16  390      0.1256   0.218    0.412  0.015  0.219  1.964
+gate copy to its leaves                        sdlclkp_4  520      0.1156   0.219    0.720  0.015  0.540  2.699
+leaf to its registers                          clkbuf_16  325      0.0830   0.540    0.498  0.007  0.162  3.204
+=============================================  =========  =======  =======  =======  =====  =====  =====  =======
+
+.. table:: planned path, clk_half, register, ss_100C_1v60
+
+=============================================  =========  =======  =======  =======  =====  =====  =====  =======
+stage                                          cell       wire um  load pF  slew in  cell   wire   slew   arrival
+=============================================  =========  =======  =======  =======  =====  =====  =====  =======
+port into the root mux                         buf_4      20       0.0089   0.000    0.040  0.000  0.067  0.040
+root mux to the sector trunks and the divider  mux2_8     90       0.0821   0.067    0.430  0.003  0.247  0.472
+divider, clock to output                       sdfxtp_4   75       0.0220   0.247    0.842  0.000  0.133  1.315
+divider buffer to the clk_half root mux        clkbuf_8   60       0.0166   0.133    0.257  0.000  0.078  1.572
+clk_half root mux to the region repeaters      mux2_8     80       0.0627   0.078    0.397  0.002  0.202  1.971
+region repeater to its leaves                  clkbuf_16  3080     0.6246   0.202    0.922  0.438  1.338  3.330
+leaf to its registers                          clkbuf_8   195      0.0649   1.338    0.767  0.004  0.213  4.100
+=============================================  =========  =======  =======  =======  =====  =====  =====  =======
+
+.. table:: planned path, hclk, register, ss_100C_1v60
+
+================================  =========  =======  =======  =======  =====  =====  =====  =======
+stage                             cell       wire um  load pF  slew in  cell   wire   slew   arrival
+================================  =========  =======  =======  =======  =====  =====  =====  =======
+port into the root mux            buf_4      20       0.0089   0.000    0.040  0.000  0.067  0.040
+root mux to the region repeaters  mux2_8     80       0.0627   0.067    0.392  0.002  0.203  0.434
+region repeater to its leaves     clkbuf_16  1080     0.2406   0.203    0.527  0.064  0.404  1.024
+leaf to its registers             clkbuf_8   195      0.0649   0.404    0.471  0.004  0.197  1.499
+================================  =========  =======  =======  =======  =====  =====  =====  =======
+
+.. table:: planned clock power, tt_025C_1v80, 1.8 V, clk_core 83.33 MHz, clk_half 41.67 MHz, hclk 50 MHz
+
+========  ================================  =========  =====  =======  ======  =======  =======  =======  =================  ===========  ============  ========
+clock     level                             cell       cells  running  fanout  wire um  load pF  slew in  internal fJ/cycle  internal uW  switching uW  total uW
+========  ================================  =========  =====  =======  ======  =======  =======  =======  =================  ===========  ============  ========
+clk_core  root mux                          mux2_8     1      yes      9.0     90       0.0823   0.039    114.1              9.5          22.2          31.7
+clk_core  sector trunk                      clkbuf_16  8      yes      16.4    1200     0.3597   0.155    183.6              122.4        776.8         899.2
+clk_core  branch repeater                   clkbuf_16  131    yes      1.0     600      0.1231   0.461    177.2              1934.8       4353.7        6288.5
+clk_core  hub                               clkbuf_16  131    yes      5.8     390      0.1024   0.149    181.9              1986.1       3620.5        5606.6
+clk_core  first-level buffer                clkbuf_16  64     yes      2.6     520      0.1106   0.123    183.1              976.4        1910.4        2886.8
+clk_core  gate, rotators and register file  sdlclkp_4  42     yes      1.8     520      0.1139   0.123    81.2               284.0        1292.0        1576.0
+clk_core  gate, sequence table              sdlclkp_4  648    no       1.8     520      0.1142   0.123    27.3               1476.6       0.0           1476.6
+clk_core  leaf, ungated                     clkbuf_8   165    yes      11.2    195      0.0582   0.132    90.5               1244.5       2593.4        3837.9
+clk_core  leaf, rotators and register file  clkbuf_16  75     yes      9.9     325      0.0808   0.337    175.3              1095.5       1636.8        2732.3
+clk_core  leaf, sequence table              clkbuf_16  1,180  no       6.2     325      0.0739   0.338    0.0                0.0          0.0           0.0
+clk_half  divider                           sdfxtp_4   1      yes      3.0     75       0.0223   0.155    152.6              6.4          3.0           9.4
+clk_half  divider buffer                    clkbuf_8   1      yes      1.0     60       0.0166   0.081    86.8               3.6          2.2           5.9
+clk_half  clk_half root mux                 mux2_8     1      yes      6.0     80       0.0627   0.048    111.5              4.6          8.5           13.1
+clk_half  clk_half region repeater          clkbuf_16  6      yes      3.2     3080     0.6045   0.126    180.8              45.2         489.7         534.9
+clk_half  clk_half leaf                     clkbuf_8   19     yes      8.9     195      0.0541   1.087    90.5               71.7         138.7         210.4
+hclk      hclk root mux                     mux2_8     1      yes      6.0     80       0.0627   0.039    111.5              5.6          10.2          15.7
+hclk      hclk region repeater              clkbuf_16  6      yes      3.7     1080     0.2226   0.126    183.5              55.1         216.4         271.4
+hclk      hclk leaf                         clkbuf_8   22     yes      12.5    195      0.0606   0.266    88.8               97.7         215.9         313.6
+clk_core  total                                                                                                                                         25335.6
+clk_half  total                                                                                                                                         773.6
+hclk      total                                                                                                                                         600.8
+all       total                                                                                                                                         26710.0
+========  ================================  =========  =====  =======  ======  =======  =======  =======  =================  ===========  ============  ========
+
+The plan is an upper bound. It takes every group at its full span, where the final layout's mean
+half-perimeters are 307 um for a branch net, 105 um for a hub and 136 um for a leaf, and its
+ramp-plus-Elmore slew overstates long wires: the 1,512 um trunk net of the clock stage reached
+0.47 ns of slew where the model gives 0.94 ns for 1,900 um. It therefore puts the far gated
+clk_core register at 3.896 ns and clk_half at 4.100 ns, where the clock stage built them at 3.07
+and 3.23 ns and the final layout has 3.279 and 3.274 ns. Its use is the comparison of levels: the
+branch and hub levels and the running leaves carry most of the clock power, the idle sequence
+table leaves none, and a gate copy costs its internal power whether enabled or not, which is why
+the copies are fewer and the trunks shared.
 
 Figures of the final layout
 ---------------------------
 
-The figures come from the final layout of commit ``0217bdd`` (``make final``, then ``make
-clock-figures``, which runs ``flow/clock_judge.tcl`` for each mode and corner in a session of its
-own on extracted wires). Times are ns from the clk_core port (from the hclk port for hclk, and from
-the scan_clk port in shift), without the derates unless marked. In shift each tree carries
-scan_clk.
+The figures come from the final layout built by the flow of commit ``111e402`` (``make final``,
+then ``make clock-figures``, which runs ``flow/clock_judge.tcl`` for each mode and corner in a
+session of its own on extracted wires). Times are ns from the clk_core port (from the hclk port
+for hclk, and from the scan_clk port in shift), without the derates unless marked. In shift each
+tree carries scan_clk.
 
-.. table:: clock arrival at the sinks, final layout of 0217bdd
+.. table:: clock arrival at the sinks, final layout of the flow of 111e402
 
    =====  ============  ========  ======  =======  ========  =====
    mode   corner        tree      latest  derated  earliest  skew
    =====  ============  ========  ======  =======  ========  =====
-   func   ss_100C_1v60  clk_core  3.373   3.542    3.029     0.344
-   func   ss_100C_1v60  clk_half  3.735   3.921    3.549     0.186
-   func   ss_100C_1v60  hclk      1.969   2.067    1.805     0.163
-   func   tt_025C_1v80  clk_core  1.891   1.985    1.639     0.251
-   func   tt_025C_1v80  clk_half  1.995   2.095    1.897     0.098
-   func   tt_025C_1v80  hclk      1.073   1.127    0.990     0.083
-   func   ff_n40C_1v95  clk_core  1.261   1.325    1.071     0.190
-   func   ff_n40C_1v95  clk_half  1.304   1.369    1.238     0.066
-   func   ff_n40C_1v95  hclk      0.720   0.756    0.661     0.059
-   shift  ss_100C_1v60  clk_core  3.663   3.846    3.319     0.344
-   shift  ss_100C_1v60  clk_half  3.485   3.659    3.299     0.186
-   shift  ss_100C_1v60  hclk      3.689   3.873    3.526     0.163
-   shift  tt_025C_1v80  clk_core  2.049   2.152    1.798     0.251
-   shift  tt_025C_1v80  clk_half  1.888   1.982    1.790     0.098
-   shift  tt_025C_1v80  hclk      2.007   2.108    1.924     0.083
-   shift  ff_n40C_1v95  clk_core  1.366   1.434    1.176     0.190
-   shift  ff_n40C_1v95  clk_half  1.240   1.301    1.174     0.066
-   shift  ff_n40C_1v95  hclk      1.329   1.395    1.270     0.059
+   func   ss_100C_1v60  clk_core  3.279   3.443    2.933     0.346
+   func   ss_100C_1v60  clk_half  3.274   3.438    2.941     0.333
+   func   ss_100C_1v60  hclk      1.413   1.484    1.083     0.330
+   func   tt_025C_1v80  clk_core  1.773   1.862    1.568     0.205
+   func   tt_025C_1v80  clk_half  1.749   1.837    1.569     0.180
+   func   tt_025C_1v80  hclk      0.772   0.811    0.582     0.191
+   func   ff_n40C_1v95  clk_core  1.170   1.229    1.015     0.155
+   func   ff_n40C_1v95  clk_half  1.148   1.205    1.030     0.118
+   func   ff_n40C_1v95  hclk      0.506   0.532    0.384     0.122
+   shift  ss_100C_1v60  clk_core  3.589   3.768    3.243     0.346
+   shift  ss_100C_1v60  clk_half  3.633   3.814    3.300     0.333
+   shift  ss_100C_1v60  hclk      3.508   3.683    3.178     0.330
+   shift  tt_025C_1v80  clk_core  1.942   2.039    1.737     0.205
+   shift  tt_025C_1v80  clk_half  2.012   2.113    1.832     0.180
+   shift  tt_025C_1v80  hclk      1.903   1.999    1.713     0.191
+   shift  ff_n40C_1v95  clk_core  1.282   1.346    1.127     0.155
+   shift  ff_n40C_1v95  clk_half  1.333   1.399    1.215     0.118
+   shift  ff_n40C_1v95  hclk      1.247   1.309    1.125     0.122
    =====  ============  ========  ======  =======  ========  =====
 
-The crossing registers of clk_core lie between 3.193 and 3.373 ns at ss and the clk_half sinks
-between 3.549 and 3.735 ns, so no pair is more than 0.541 ns apart without the derates; with them
-the clock report (``make reports``) gives 0.551 ns (clk_core to clk_half) and 0.512 ns (clk_half
-to clk_core), and 0.410 ns over the three trees in shift.
+The crossing registers of clk_core lie between 2.952 and 3.163 ns at ss and the clk_half sinks
+between 2.941 and 3.274 ns. The clock report (``make reports``) gives the crossing skew on derated
+arrivals as 0.317 ns (clk_core to clk_half) and 0.220 ns (clk_half to clk_core) at ss, and the
+skews as 0.363 ns (clk_core), 0.350 ns (clk_half), 0.346 ns (hclk) and 0.477 ns over the three
+trees in shift.
 
 Budget of the release 1.0 trees
 -------------------------------

@@ -324,13 +324,14 @@ proc balance_sizes {root aim tolerance leaf_slew tree_slew} {
     return $changed
 }
 
-# first-level cells, the gate copies and first-level buffers below the hubs, whose sinks all end
-# more than tolerance ahead of the aim get a delay cell at their input, chosen by the gap
-proc pad_first_level {root aim tolerance name} {
+# first-level cells, the gate copies and first-level buffers below the hubs (or the cells below
+# another level), whose sinks all end more than tolerance ahead of the aim get a delay cell at
+# their input, chosen by the gap
+proc pad_first_level {root aim tolerance name {above {_hub_\d+$}}} {
     set block [ord::get_db_block]
     set padded 0
     foreach inst [tree_cells_down $root] {
-        if {![regexp {_hub_\d+$} [$inst getName]]} continue
+        if {![regexp $above [$inst getName]]} continue
         foreach iterm [[[$inst findITerm X] getNet] getITerms] {
             if {![$iterm isInputSignal]} continue
             set cell [$iterm getInst]

@@ -78,7 +78,9 @@ estimate_parasitics -placement
 # Each tree is balanced by size toward an aim 0.1 ns ahead of its latest sink, since weaker cells
 # lose more than the strong ones on the routed wires. The crossing registers' hubs then aim at the
 # mean clk_half sink, but never past the rest of clk_core, so that the crossing takes no insertion
-# from clk_core. First-level cells that still end early wait on a delay cell.
+# from clk_core. First-level cells that still end early wait on a delay cell, and so do the
+# leaves of clk_half, whose tree has no level between the trunks and the leaves. hclk's leaves
+# do not: near its port they lead by less than the smallest delay cell.
 set_case_analysis 0 [get_ports test_mode]
 set crossing_cells [lmap hub $crossing_hubs {[lindex $hub 2] getInst}]
 foreach root [list $core_root $half_root $hclk_root] {
@@ -96,6 +98,8 @@ foreach hub $crossing_cells {
 puts [format "balance: %d crossing cells resized toward %.3f ns" $changed $crossing_aim]
 set padded [pad_first_level $core_root [dict get $aims $core_root] 0.15 clk_core_tree_delay]
 puts "balance: $padded first-level cells wait on a delay cell"
+set padded [pad_first_level $half_root [dict get $aims $half_root] 0.05 clk_half_tree_delay {_trunk_\d+$}]
+puts "balance: $padded clk_half leaves wait on a delay cell"
 unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
 
