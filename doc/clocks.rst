@@ -126,14 +126,16 @@ report measures skew on arrivals with the 5% late derate.
    rest of clk_core, so that the crossing takes no insertion from clk_core.
 3. First level. A gate copy or first-level buffer whose sinks still end more than 0.15 ns ahead
    of the aim waits on a delay cell at its input (292 on the final layout). No trunk, branch or
-   hub has one.
+   hub has one. The clk_half leaves, which sit right below its trunks, wait likewise where they
+   end more than 0.05 ns ahead (6 leaves). hclk's leaves do not: near its port they lead by less
+   than the smallest delay cell, which took hclk's skew from 0.35 to 0.50 ns when tried.
 4. Routed ECO (``flow/eco.tcl``, func round). A clk_core clock pin that leads the latest register
    by more than the window gets a buffer ahead of it, the whole leaf where all its loads are early.
    The window is the 0.6 ns target less 0.25 ns kept in hand for the routing and the cell steps,
    0.35 ns on derated arrivals. A cell whose loads then end past the latest register is resized
    to a clkbuf_8 or clkbuf_16, and taken out where even that passes it. A crossing register that
    leads the latest clk_half sink by more than 0.45 ns, the target less 0.15 ns, waits as well,
-   but never past the latest clk_core register. On the final layout this round adds 1,003 cells
+   but never past the latest clk_core register. On the final layout this round adds 1,160 cells
    and none for the crossing. They are the leaves whose sinks the routed wires left more than
    0.35 ns ahead: the balance by size cannot slow a leaf with a light load, and the tree stage
    judges placed wires, on which a weak driver's long net reads faster than it routes.
@@ -289,7 +291,7 @@ half-perimeters are 307 um for a branch net, 105 um for a hub and 136 um for a l
 ramp-plus-Elmore slew overstates long wires: the 1,512 um trunk net of the clock stage reached
 0.47 ns of slew where the model gives 0.94 ns for 1,900 um. It therefore puts the far gated
 clk_core register at 3.896 ns and clk_half at 4.100 ns, where the clock stage built them at 3.07
-and 3.23 ns and the final layout has 3.279 and 3.274 ns. Its use is the comparison of levels: the
+and 3.23 ns and the final layout has 3.304 and 3.255 ns. Its use is the comparison of levels: the
 branch and hub levels and the running leaves carry most of the clock power, the idle sequence
 table leaves none, and a gate copy costs its internal power whether enabled or not, which is why
 the copies are fewer and the trunks shared.
@@ -297,42 +299,44 @@ the copies are fewer and the trunks shared.
 Figures of the final layout
 ---------------------------
 
-The figures come from the final layout built by the flow of commit ``111e402`` (``make final``,
+The figures come from the final layout built by the flow of commit ``a539a08`` (``make final``,
 then ``make clock-figures``, which runs ``flow/clock_judge.tcl`` for each mode and corner in a
 session of its own on extracted wires). Times are ns from the clk_core port (from the hclk port
 for hclk, and from the scan_clk port in shift), without the derates unless marked. In shift each
 tree carries scan_clk.
 
-.. table:: clock arrival at the sinks, final layout of the flow of 111e402
+.. table:: clock arrival at the sinks, final layout of the flow of a539a08
 
    =====  ============  ========  ======  =======  ========  =====
    mode   corner        tree      latest  derated  earliest  skew
    =====  ============  ========  ======  =======  ========  =====
-   func   ss_100C_1v60  clk_core  3.279   3.443    2.933     0.346
-   func   ss_100C_1v60  clk_half  3.274   3.438    2.941     0.333
-   func   ss_100C_1v60  hclk      1.413   1.484    1.083     0.330
-   func   tt_025C_1v80  clk_core  1.773   1.862    1.568     0.205
-   func   tt_025C_1v80  clk_half  1.749   1.837    1.569     0.180
-   func   tt_025C_1v80  hclk      0.772   0.811    0.582     0.191
-   func   ff_n40C_1v95  clk_core  1.170   1.229    1.015     0.155
-   func   ff_n40C_1v95  clk_half  1.148   1.205    1.030     0.118
-   func   ff_n40C_1v95  hclk      0.506   0.532    0.384     0.122
-   shift  ss_100C_1v60  clk_core  3.589   3.768    3.243     0.346
-   shift  ss_100C_1v60  clk_half  3.633   3.814    3.300     0.333
-   shift  ss_100C_1v60  hclk      3.508   3.683    3.178     0.330
-   shift  tt_025C_1v80  clk_core  1.942   2.039    1.737     0.205
-   shift  tt_025C_1v80  clk_half  2.012   2.113    1.832     0.180
-   shift  tt_025C_1v80  hclk      1.903   1.999    1.713     0.191
-   shift  ff_n40C_1v95  clk_core  1.282   1.346    1.127     0.155
-   shift  ff_n40C_1v95  clk_half  1.333   1.399    1.215     0.118
-   shift  ff_n40C_1v95  hclk      1.247   1.309    1.125     0.122
+   func   ss_100C_1v60  clk_core  3.304   3.469    2.966     0.338
+   func   ss_100C_1v60  clk_half  3.255   3.418    3.072     0.183
+   func   ss_100C_1v60  hclk      1.411   1.482    1.081     0.331
+   func   tt_025C_1v80  clk_core  1.792   1.881    1.585     0.207
+   func   tt_025C_1v80  clk_half  1.744   1.831    1.638     0.106
+   func   tt_025C_1v80  hclk      0.772   0.811    0.580     0.192
+   func   ff_n40C_1v95  clk_core  1.180   1.239    1.024     0.156
+   func   ff_n40C_1v95  clk_half  1.143   1.200    1.070     0.073
+   func   ff_n40C_1v95  hclk      0.506   0.531    0.383     0.123
+   shift  ss_100C_1v60  clk_core  3.611   3.791    3.272     0.338
+   shift  ss_100C_1v60  clk_half  3.604   3.784    3.421     0.183
+   shift  ss_100C_1v60  hclk      3.572   3.750    3.241     0.331
+   shift  tt_025C_1v80  clk_core  1.959   2.057    1.753     0.207
+   shift  tt_025C_1v80  clk_half  2.002   2.103    1.897     0.106
+   shift  tt_025C_1v80  hclk      1.937   2.034    1.745     0.192
+   shift  ff_n40C_1v95  clk_core  1.292   1.356    1.135     0.156
+   shift  ff_n40C_1v95  clk_half  1.325   1.391    1.252     0.073
+   shift  ff_n40C_1v95  hclk      1.267   1.330    1.144     0.123
    =====  ============  ========  ======  =======  ========  =====
 
-The crossing registers of clk_core lie between 2.952 and 3.163 ns at ss and the clk_half sinks
-between 2.941 and 3.274 ns. The clock report (``make reports``) gives the crossing skew on derated
-arrivals as 0.317 ns (clk_core to clk_half) and 0.220 ns (clk_half to clk_core) at ss, and the
-skews as 0.363 ns (clk_core), 0.350 ns (clk_half), 0.346 ns (hclk) and 0.477 ns over the three
-trees in shift.
+The crossing registers of clk_core lie between 2.994 and 3.212 ns at ss and the clk_half sinks
+between 3.072 and 3.255 ns. The clock report (``make reports``) gives, on derated arrivals at ss,
+the crossing skew as 0.266 ns (clk_core to clk_half) and 0.088 ns (clk_half to clk_core), and the
+skews as 0.355 ns (clk_core), 0.192 ns (clk_half), 0.347 ns (hclk) and 0.388 ns over the three
+trees in shift. hclk's skew is larger than release 1.1's 0.171 ns: its leaves near the port lead
+by less than the smallest delay cell, and the balance by size cannot slow a light leaf
+(runs/clock_trees_1_2.rst).
 
 Budget of the release 1.0 trees
 -------------------------------
