@@ -2,8 +2,9 @@ Closure of the known risks
 ==========================
 
 Each risk that the requirements name is answered below by a figure of the final layout. The
-figures come from ``make reports risk-paths`` on the layout that ``make final`` builds at commit
-``0217bdd`` (runs/clock_trees.rst): the hold and clock reports of doc/reports.rst, and the worst
+figures come from ``make reports risk-paths`` on the layout that ``make final`` builds with the
+flow of commit ``a539a08`` (runs/clock_trees_1_2.rst), except where a section names release 1.1's
+layout: the hold and clock reports of doc/reports.rst, and the worst
 paths of ``flow/closure_paths.tcl``, each mode and corner in a session of its own with extracted
 wires and the constraints' derates. Slacks are in ns. Paths that touch an SRAM rest on its
 typical-only view, derated by 10%, and are estimates.
@@ -12,22 +13,23 @@ clk_half behind clk_core
 ------------------------
 
 clk_half is divided on the block, so its tree starts a divider delay behind clk_core. The divider
-register sits on the clk_core root beside the root mux, and the clk_half trunks start there, so
-clk_half ends about 0.4 ns after clk_core's other registers. The tree stage and the ECO bring the
-179 clk_core registers that exchange data with clk_half toward it with delay cells of their own
-(Clocks, section Balance). The worst hold at ff in each direction:
+register sits on the clk_core root beside the root mux, and clk_half's tree has three stages fewer
+than clk_core's below its root, which the divider's delay takes up, so clk_half ends with
+clk_core's registers. The 179 clk_core registers that exchange data with clk_half have a branch of
+their own, aimed at the mean clk_half sink (Clocks, section Balance); none needed a delay cell in
+the ECO. The worst hold at ff in each direction:
 
 ==============================  ========  ==========================================  ===============
 direction                       slack ff  path                                        clock arrivals
 ==============================  ========  ==========================================  ===============
-clk_core to clk_half, gearbox   0.149      ``beat_data`` to ``east_data``               1.280, 1.358
-clk_core to clk_half, reset     0.275      ``stopped_clear`` to a reset pin            1.232, 1.350
-clk_half to clk_core, tags      0.457      ``out_line_count`` to ``response_data``      1.348, 1.275
+clk_core to clk_half, gearbox   0.249      ``beat_data`` to ``east_data``               1.190, 1.197
+clk_core to clk_half, reset     0.343      ``stopped_clear`` to a reset pin            1.183, 1.145
+clk_half to clk_core, tags      0.304      ``out_line_count`` to ``response_data``      1.136, 1.201
 ==============================  ========  ==========================================  ===============
 
 Clock arrivals are at the launching and capturing register, at ff. The skew between the two
-trees over every register pair that exchanges data is 0.551 ns at ss and 0.138 ns at ff,
-against 0.6 ns, with the derates.
+trees over every register pair that exchanges data is 0.266 ns at ss (0.088 ns the other way)
+and 0.064 ns at ff, against 0.6 ns, with the derates; release 1.1 had 0.551 ns at ss.
 
 SRAM views and input slew
 -------------------------

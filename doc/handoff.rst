@@ -6,9 +6,9 @@ pins and two supplies. ``make final`` writes its views into ``build/bsync/handof
 final layout. Each timing corner is written in a layout-tool session of its own, with its own
 extraction, so that no view carries another corner's delays.
 
-Figures on this page come from the final layout, built by ``make final`` at commit ``0217bdd``,
-and from the reports and checks run on that build (runs/clock_trees.rst). The figures outside
-the clock section are those of release 1.0 where this page says so.
+Figures on this page come from the final layout, built by ``make final`` with the flow of commit
+``a539a08``, and from the whole sign-off run, the reports and the checks on that build
+(runs/clock_trees_1_2.rst).
 
 Views
 -----
@@ -116,7 +116,8 @@ supply wires meet the straps at the die edges.
 The drop analysis of the grid (Floorplan and power grid, section Power grid) takes 190 mW for the
 cells at the typical corner and 5 mW for each of the eight SRAMs, about 127 mA per net. A chip
 that runs the SRAMs harder than 5 mW each must repeat it. Sign-off of the final layout measured
-a static drop of 0.609% (11.0 mV, limit 3%) and 135.4 mW in the workload run.
+a static drop of 0.471% (8.5 mV, limit 3%) and 119.99 mW in the workload run, 16.6 mW of it in
+the clock trees and 74.1 mW in the SRAMs (their Liberty and the 5 mW each that the limits add).
 
 Clocks
 ------
@@ -134,18 +135,18 @@ scan_clk    50.0 ns   port, drives all three trees in shift mode only (``test_mo
 
 The chip balances its clock pins to the insertion below. The first table gives what the timing
 model carries: rise edges, without derates, from a clock edge at the pin with no transition. The
-clk_core pin's clock tree paths take in the clk_half registers, which the divider clocks from it,
-so its maximum is the latest clk_half register; its minimum is the divider register
-(``u_clk_div.divided$_DFF_P_``) at every corner. ``east_clk`` is the arrival at the east port after
-the clk_core edge.
+clk_core pin's clock tree paths take in the clk_half registers, which the divider clocks from it;
+clk_half now ends ahead of clk_core's latest register, so the maximum is a clk_core register, and
+the minimum is the divider register (``u_clk_div.divided$_DFF_P_``) at every corner. ``east_clk``
+is the arrival at the east port after the clk_core edge.
 
 ================  ===========  ============  ===========  ============  ===========
 corner            clk_core     clk_core      hclk         hclk          east_clk
                   min (ns)     max (ns)      min (ns)     max (ns)      (ns)
 ================  ===========  ============  ===========  ============  ===========
-``ss_100C_1v60``  0.372        3.589         1.714        1.877         4.299
-``tt_025C_1v80``  0.211        1.919         0.941        1.025         2.310
-``ff_n40C_1v95``  0.145        1.255         0.630        0.689         1.513
+``ss_100C_1v60``  0.396        3.239         0.991        1.321         3.406
+``tt_025C_1v80``  0.226        1.758         0.532        0.724         1.798
+``ff_n40C_1v95``  0.155        1.159         0.353        0.475         1.172
 ================  ===========  ============  ===========  ============  ===========
 
 The views carry no driving cell on the clock ports. With the constraints' ``buf_4`` at the port
@@ -156,12 +157,12 @@ and with them, from the clk_core port (the hclk port for hclk, the scan_clk port
 ================  =====  ==============  ==============  ==============
 corner            mode   clk_core (ns)   clk_half (ns)   hclk (ns)
 ================  =====  ==============  ==============  ==============
-``ss_100C_1v60``  func   3.373 / 3.542   3.735 / 3.921   1.969 / 2.067
-``ss_100C_1v60``  shift  3.663 / 3.846   3.485 / 3.659   3.689 / 3.873
-``tt_025C_1v80``  func   1.891 / 1.985   1.995 / 2.095   1.073 / 1.127
-``tt_025C_1v80``  shift  2.049 / 2.152   1.888 / 1.982   2.007 / 2.108
-``ff_n40C_1v95``  func   1.261 / 1.325   1.304 / 1.369   0.720 / 0.756
-``ff_n40C_1v95``  shift  1.366 / 1.434   1.240 / 1.301   1.329 / 1.395
+``ss_100C_1v60``  func   3.304 / 3.469   3.255 / 3.418   1.411 / 1.482
+``ss_100C_1v60``  shift  3.611 / 3.791   3.604 / 3.784   3.572 / 3.750
+``tt_025C_1v80``  func   1.792 / 1.881   1.744 / 1.831   0.772 / 0.811
+``tt_025C_1v80``  shift  1.959 / 2.057   2.002 / 2.103   1.937 / 2.034
+``ff_n40C_1v95``  func   1.180 / 1.239   1.143 / 1.200   0.506 / 0.531
+``ff_n40C_1v95``  shift  1.292 / 1.356   1.325 / 1.391   1.267 / 1.330
 ================  =====  ==============  ==============  ==============
 
 The model writer does not carry a clock generated on an output, so ``flow/views.tcl`` adds an arc
@@ -172,16 +173,19 @@ the clk_core edge that launches them through the divider, the falling one launch
 period after the rising one. A clock that the chip generates on the pin therefore takes its latency
 from the arc, and none has to be set by hand. The values are scalars taken at the 0.020 pF load
 of the constraints, so they follow neither the chip's load on ``east_clk`` nor the transition of
-its clk_core. The port leaves about 0.5 ns after the clk_half registers at ss, since the tree
-stage delays it for hold at the port in shift mode (Clocks, section clk_half and east_clk).
+its clk_core. In func the port leaves 0.15 ns after the latest clk_half register at ss (3.406
+against 3.072 to 3.255 ns), a mux and the port buffer after the clk_half trunk where the registers
+have a leaf. The delay for hold at the port in shift mode sits on the mux's test_mode branch, which
+func never selects (Clocks, section clk_half and east_clk); in release 1.1 it delayed the port in
+both modes, to 4.299 ns at ss.
 
 ================  ===========  ===========  ===============  ===============
 corner            rise (ns)    fall (ns)    rise transition  fall transition
                                             (ns)             (ns)
 ================  ===========  ===========  ===============  ===============
-``ss_100C_1v60``  4.2990       4.4214       0.1419           0.0925
-``tt_025C_1v80``  2.3100       2.3930       0.0856           0.0518
-``ff_n40C_1v95``  1.5126       1.5578       0.0621           0.0374
+``ss_100C_1v60``  3.4061       3.7146       0.1197           0.0841
+``tt_025C_1v80``  1.7975       2.0121       0.0719           0.0463
+``ff_n40C_1v95``  1.1722       1.2808       0.0528           0.0340
 ================  ===========  ===========  ===============  ===============
 
 Reset sequence
@@ -323,16 +327,17 @@ and memory of ``bsync`` starts from a random two-state value (``GATE_SEED``, 1 b
 ahb and core_reset runs print only ``FIGURE cycles``, so for them the bench's own judgement of
 every response and beat carries the comparison. The SDF is not annotated in these runs.
 
-Results on the final layout of 1.1, from ``make -k reports reports-bad risk-paths final-checks
-sim-xcheck sim-reset-bad sim-fifo sim-fifo-bad sim-scan sim-scan-bad clock-figures THREADS=4`` on
-the build of the flow of commit ``0217bdd`` with the default ``HANDOFF_BUILD`` and
+Results on the final layout of 1.2, from ``make -k reports reports-bad risk-paths final-checks
+sim-xcheck sim-reset-bad sim-fifo sim-fifo-bad sim-scan sim-scan-bad clock-figures run-figures
+run-figures-bad eq-final eq-merge-bad`` on the build of the flow of commit ``a539a08`` with the
+default ``HANDOFF_BUILD`` and
 ``HANDOFF_VIEWS``, so on the views that ``make final`` wrote into the layout's own hand-off folder.
 The call ended with exit 0.
 
 ==========================  ===================================================================
 target                      result
 ==========================  ===================================================================
-``eq-final``                equivalent, exit 0, on the netlist with its 1,985 clock-gate copies
+``eq-final``                equivalent, exit 0, on the netlist with its 623 clock-gate copies
                             merged into their 67 gates (8 SRAMs compared at their pins)
 ``eq-final-bad``            not equivalent, exit 1, difference found at ``hresp``
 ``eq-merge-bad``            the merge stops with exit 2 on a copy whose test enable is another
@@ -351,9 +356,10 @@ The gate-level runs were not repeated with ``GATE_SEED=2`` on this layout.
 Open items
 ----------
 
-No target is open. The crossing skew between clk_core and clk_half keeps 0.049 ns to its 0.6 ns
-target and clk_core's insertion 0.127 ns to its 3.5 ns, so a chip-level change to the clock
-ports' drivers or loads should be checked against them (Clocks, section Figures of the final
-layout). The clock report drives the clock ports through the input driving cell of the
-constraints, which the timing model leaves out, so its figures lie about 0.14 ns above those of
-the first clock table.
+hclk's skew keeps less margin to its 0.6 ns target than in release 1.1 (0.347 ns at ss against
+0.171 ns), and clk_half's at ff (0.077 against 0.069 ns); both are met. The crossing skew between
+clk_core and clk_half keeps 0.33 ns to its target and clk_core's insertion 0.20 ns to its 3.5 ns,
+so a chip-level change to the clock ports' drivers or loads has room (Clocks, section Figures of
+the final layout). The clock report drives the clock ports through the input driving cell of the
+constraints, which the timing model leaves out, so its figures lie above those of the first clock
+table.

@@ -46,7 +46,7 @@ run  commit   change                                        insertion ss     ske
               hclk a quarter of the target), taken back     1.671                                                                   (estimate 121.5)
 4    111e402  leaf slew within 0.20 ns at ss; ECO window    3.279/3.274/     0.363/0.350/0.346   0.317/0.220    0.477  1,003        119.7 mW
               on clk_core alone                             1.413
-5    a539a08  clk_half leaves wait at the tree stage        3.304/3.255/     0.355/0.192/0.347   0.266/0.088    0.388  1,160        120.0 mW
+5    a539a08  clk_half leaves wait at the tree stage        3.304/3.255/     0.355/0.192/0.347   0.266/0.088    0.388  1,160        119.99 mW
                                                             1.411
 ===  =======  ============================================  ===============  ==================  =============  =====  ===========  =================
 
@@ -127,7 +127,7 @@ Run figures at the three points (workload power at tt is the layout tool's estim
 ================================  ===============  ===============  ===============
 figure                            clock stage      global route     final layout
 ================================  ===============  ===============  ===============
-power, estimate (sign-off)        121.0 mW         121.2 mW         121.3 (120.0) mW
+power, estimate (sign-off)        121.0 mW         121.2 mW         121.3 (119.99) mW
 clock power, estimate             15.6 mW          15.5 mW          16.6 mW
 clock cells                       2,811            2,811            4,098
 clock cell area                   40,524 um2       40,524 um2       50,502 um2
@@ -193,7 +193,7 @@ with the locked limits in reach, wrote the figures of runs/signoff.csv::
 =====================================  ============  ============
 figure                                 1.1           1.2
 =====================================  ============  ============
-power, workload                        135.4 mW      120.0 mW
+power, workload                        135.4 mW      119.99 mW
 clock power, workload                  31.5 mW       16.6 mW
 standard-cell area                     626,924 um2   565,635 um2
 cells, fill, taps and decaps aside     52,884        49,893
