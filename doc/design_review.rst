@@ -24,13 +24,14 @@ architecture, and S1 and S2 from a second reading of the plan.
        and 0.95 to 1.9 ns after the clk_core gearbox registers, past the 0.6 ns
        crossing skew.
      - high
-     - The divider sits on the clk_core root beside the root mux (0.49 ns from
-       the port at ss), with the clk_half mux beside it, and the clk_core
-       registers that exchange data with clk_half are delayed toward it; its
+     - The divider sits on the clk_core root beside the root mux, with the
+       clk_half mux beside it; clk_half's tree has three stages fewer than
+       clk_core's, which the divider takes up, and the clk_core registers that
+       exchange data with clk_half have a branch of their own aimed at it; its
        clock pin is left out of the clk_core skew figure.
      - ``make reports`` (scripts/clock_report.py) at ss and ff over every
-       register pair that crosses: 0.551 ns on the final layout of 1.1 and
-       clk_half's insertion 3.735 ns (runs/clock_trees.rst).
+       register pair that crosses: 0.266 ns on the final layout of 1.2 (0.551 ns
+       in 1.1) and clk_half's insertion 3.255 ns (runs/clock_trees_1_2.rst).
    * - R2
      - With a second synchronizer on hresetn, a write whose address phase follows
        the release is answered OKAY while the subordinate is still in reset and

@@ -251,11 +251,13 @@ clk_core 3.399 ns, clk_half 3.737 ns and hclk 1.953 ns. These arrivals lie 2 to 
 the figures that the stage wrote in its own session (3.384, 3.708 and 1.951 ns), since a
 session that reads the database back estimates the wires anew.
 
-The route stage calls the procedure on its own database
-(``5_1_global_route.run_figures.txt`` on the global routes), before its clock figures; the
-clock stage is to call it as ``report_run_figures build/bsync/4_1_cts "4_1_cts, placed wires"
-build/bsync/4_1_cts.hold_cells.txt``, with ``flow/run_figures.tcl`` and the activity file in
-that stage's stamp. ``make run-figures`` writes ``6_final.run_figures.txt`` beside the reports.
+On the final layout of 1.2 (flow of commit a539a08) the estimate gives 121.3 mW, clock
+16.6 mW, where that build's whole sign-off gives 119.99 mW and 16.6 mW: 1.3 mW high, again in the
+combinational group.
+
+The clock stage and the route stage call the procedure on their own databases
+(``4_1_cts.run_figures.txt`` on placed wires, ``5_1_global_route.run_figures.txt`` on the global
+routes), with ``flow/run_figures.tcl`` and the activity file in their stamps. ``make run-figures`` writes ``6_final.run_figures.txt`` beside the reports.
 It takes about 3 s in a stage. Another database is judged by hand with
 ``flow/run_judge.tcl``, which estimates or extracts as ``make clock-figures`` does::
 
