@@ -50,6 +50,38 @@ run  commit   change                                        insertion ss     ske
                                                             1.411
 ===  =======  ============================================  ===============  ==================  =============  =====  ===========  =================
 
+Runs 1, 2 and 4 were rebuilt from their commits at the end, each in a checkout of its own on 8
+threads, and gave the clock report figures above again to the last digit; the table below
+comes from those rebuilds. Run 1 predates the run figures, so they were taken with the
+procedure of run 5 on its clock-stage and final databases (``flow/run_judge.tcl``); runs 2, 4
+and 5 wrote them in their own stages. Run 3 was not rebuilt, so of it only the figures above are
+kept. Powers are the tool's estimate at tt on the workload (sign-off's in parentheses), areas um2.
+
+====  ==================  ==============  ================  =================  ============  ===============
+run   point               power / clock   clock cells       standard cells     hold cells    setup, func ss
+====  ==================  ==============  ================  =================  ============  ===============
+1     clock stage         120.1 / 15.2    2,768 / 37,941    536,705            513 / 4,497   +0.290 ns
+1     final               120.4 / 16.0    3,695 / 45,113    564,834            2,436 /       +0.179 ns
+                                                                               13,041
+2     clock stage         120.1 / 15.2    2,768 / 37,941    536,705            513 / 4,497   +0.789 ns
+2     global route        120.0 / 15.2    2,768 / 37,941    537,174            741 / 6,326   +0.299 ns
+2     final               120.2 / 16.0    3,695 / 45,113    559,129            2,436 /       +0.213 ns
+                          (118.86)                                             13,041
+4     clock stage         121.1 / 15.6    2,805 / 40,501    540,969            466 / 4,294   +1.548 ns
+4     global route        121.2 / 15.6    2,805 / 40,501    543,739            755 / 6,290   +0.834 ns
+4     final               121.1 / 16.4    3,958 / 49,276    563,552            2,739 /       +0.146 ns
+                          (119.69)                                             14,136
+5     clock stage         121.0 / 15.6    2,811 / 40,524    540,605            467 / 4,298   +1.548 ns
+5     global route        121.2 / 15.5    2,811 / 40,524    543,342            749 / 6,269   +0.839 ns
+5     final               121.3 / 16.6    4,098 / 50,502    565,635            2,828 /       +0.354 ns
+                          (119.99)                                             14,536        (sign-off)
+====  ==================  ==============  ================  =================  ============  ===============
+
+Runs 1 and 2 have the same trees and ECO; run 2's power stage downsized 2,950 cells and its
+final area is that stage's. The clock nets of the final layouts of runs 1, 2 and 4 are in
+pictures/clock-trees-1-2-run1-clock-nets.png, -run2- and -run4-; the latest paths hop by hop
+stand in each rebuild's ``make clock-figures`` output, and that of run 5 below.
+
 Three trials were scratch states of the flow files and cannot be repeated from a commit; no
 change rests on them alone. Leaf delay cells on hclk as well as clk_half took hclk's skew to
 0.502 ns, since its leaves near the port lead by less than the smallest delay cell. Hubs of 16 in
