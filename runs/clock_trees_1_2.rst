@@ -40,7 +40,7 @@ run  commit   change                                        insertion ss     ske
 1    cfcc6b4  sectors, gate copies of 24 registers in       3.272/3.281/     0.386/0.302/0.335   0.367/0.256    0.521  789          not run
               400 um with leaves, sizing and balance by     1.397
               size, east_clk mux
-2    19e9ee8  run figures at the clock stage, power         3.283/3.289/     0.396/0.304/0.339   0.380/0.241    0.533  873          118.9 mW
+2    19e9ee8  run figures at the clock stage, power         3.283/3.289/     0.396/0.304/0.339   0.380/0.241    0.533  789          118.9 mW
               recovery stage                                1.400
 3    51c22dd  ECO windows on every tree (clk_half and       3.406/3.307/     0.389/0.201/0.445   0.251/0.189    0.510  1,592        not run
               hclk a quarter of the target), taken back     1.671                                                                   (estimate 121.5)
