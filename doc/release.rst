@@ -76,6 +76,17 @@ figures are the sign-off's slack check and the project's hold report, which is l
 because it times the ``east_clk`` output against the late arrival of scan_clk's reference register
 where the sign-off takes the early one.
 
+Release run
+-----------
+
+``make signoff`` in a fresh clone of the release commit ``7f5a697``, beside the locked limits and
+with an empty ``HOME``, took 42 minutes on 8 threads and ended with exit 0: ``SIGNOFF PASS bsync:
+30 passed`` (the record check 21 of 21 within 2% of runs/signoff.csv, the goals check 6 of 6), the
+clock report's "clock targets met" and every other project check passing. Its synthesized and
+routed netlists are byte for byte those of the build of a539a08's flow above, and its power and
+area are the same 119.99 mW and 565,635 um2. ``.ci/run`` passed in another fresh clone with an
+empty ``HOME`` in 5 minutes 37 seconds.
+
 Open items
 ----------
 

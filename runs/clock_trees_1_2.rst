@@ -241,3 +241,17 @@ run-figures-bad eq-final eq-merge-bad``) all passed (exit 0): the clock report s
 met", the hold buffers are 2.57% of the cell area (2,828 cells), the SRAM input slews are within
 0.20 ns at every corner (0.137 ns worst at ss), the routed netlist with its 623 copies merged into
 their 67 gates is proved equal to the RTL, and the gate-level runs print the RTL's figures.
+
+Release run
+-----------
+
+``make signoff`` in a fresh clone of the release commit 7f5a697, beside the locked limits and with
+an empty ``HOME``, took 42 minutes on 8 threads and ended with exit 0::
+
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS bsync: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with "clock targets met" in the clock report and every other project check passing. Its
+synthesized and routed netlists are byte for byte those of the build above (power 119.99 mW,
+cell area 565,635 um2, setup +0.354 ns, hold +0.101 ns).

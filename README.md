@@ -11,12 +11,14 @@ entries.
 
 ![final layout](runs/pictures/clock-trees-1-2-final.png)
 
-**Status: signed off, release 1.2 in preparation** (doc/release.rst). The whole
-sign-off of the layout that `make final` builds with the flow of commit
-`a539a08` said SIGNOFF PASS at bsync (29 checks, the lock and the project's
-power and area goals among them), and every project check passed on the same
-build (runs/clock_trees_1_2.rst). Every figure below comes from that build and
-run, unless the row names another. Release 1.1 (`fbf786d`) and 1.0 (`8521569`)
+**Status: signed off.** Release 1.2 (doc/release.rst). `make signoff` in a
+fresh clone of the release commit `7f5a697` rebuilt the layout, and the
+sign-off said SIGNOFF PASS at bsync (30 checks, the lock, record and goals
+checks among them) while every project check passed, the clock report included.
+Every figure below comes from the layout that `make final` builds with the flow
+of commit `a539a08` (byte for byte the release run's netlists) and from the
+whole sign-off run and the project's checks on it (runs/clock_trees_1_2.rst),
+unless the row names another run. Releases 1.1 (`fbf786d`) and 1.0 (`8521569`)
 are described in doc/release.rst.
 
 ## Targets and results
