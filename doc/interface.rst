@@ -175,6 +175,31 @@ flag that is set by the core in the same cycle as a write of 1 to it stays set.
 The counters move on the cycle of their event; a read returns the value at the
 cycle in which the core executes it.
 
+Counters at a restart (release 1.3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.3 a restart, the write of CTRL with RUN at 1 while RUN is 0, also
+clears LINE_COUNT, BURST_COUNT and OUT_LINE_COUNT, so that the counts of each
+acquisition start from zero without a read at its start. Nothing else changes,
+neither another register or flag nor a port, and the latency and throughput stay
+as they are. Release 1.2 and earlier keep counting across a restart.
+
+Let W be the clk_core cycle in which the core executes the restart.
+
+==================  ==========================================================
+counter             clear
+==================  ==========================================================
+LINE_COUNT          at the end of cycle W, so that it reads 0 from W+1 until
+                    the next accepted line start is counted
+BURST_COUNT         at the end of cycle W, as LINE_COUNT
+OUT_LINE_COUNT      at the first clk_half edge after W (the end of W or of
+                    W+1), since the counter is in the clk_half domain
+==================  ==========================================================
+
+A clear takes priority over an event that is counted at the same edge, so that
+the event is lost with the earlier run's counts. A line start accepted at T is
+counted at the end of T+1, when the scheduler's notice of it begins.
+
 Sequence entry
 ~~~~~~~~~~~~~~
 
@@ -211,6 +236,19 @@ valid sample with no open line                       dropped, ORPHAN_SAMPLE set 
 line start with RUN at 0                             ignored without a flag
 write of RUN 0 while a line is open                  the line runs to its end
 core flag set and W1C write in the same cycle        the flag stays set
+restart in the cycle that counts an accepted line    the line start is not counted (it belongs
+start (accepted at W-1 while RUN was still 1)        to the earlier run); LINE_COUNT reads 0
+restart in the cycle that counts a begun burst      the burst is not counted; BURST_COUNT reads 0
+restart at the clk_half edge at which a line's      that line is not counted; OUT_LINE_COUNT
+first sample leaves east                            reads 0
+line start accepted in W+1, the first cycle with    accepted as entry 0 of a new burst and counted
+RUN at 1 after the restart                          once in LINE_COUNT and once in BURST_COUNT
+restart while lines of the earlier run are still    those lines leave east as before and each is
+in the pipeline                                     counted in OUT_LINE_COUNT if its first sample
+                                                    leaves after the clear; drain for L0 cycles
+                                                    first where only the new run is to be counted
+restart in the first cycle after the core reset     executed as any restart; the counters are
+ends                                                already 0 and stay 0 until their next event
 any AHB access while the core is in reset            ERROR, nothing changes
 AHB access in the first cycle after hresetn rises    served normally
 AHB access in progress when hresetn asserts          may or may not take effect; its response is
