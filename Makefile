@@ -136,6 +136,9 @@ clean:
 include tools/activity.mk
 include flow/backend.mk
 
+# release 1.3 change on a patched copy of the sources
+include eco/eco.mk
+
 # the whole sign-off: the command on the final layout, then the project's own checks, each run
 # whatever the others give
 signoff: final
