@@ -192,13 +192,19 @@ counter             clear
 LINE_COUNT          at the end of cycle W, so that it reads 0 from W+1 until
                     the next accepted line start is counted
 BURST_COUNT         at the end of cycle W, as LINE_COUNT
-OUT_LINE_COUNT      at the first clk_half edge after W (the end of W or of
-                    W+1), since the counter is in the clk_half domain
+OUT_LINE_COUNT      at the first clk_half edge after W+1 (the end of W+1 or
+                    of W+2), since the counter is in the clk_half domain
 ==================  ==========================================================
 
 A clear takes priority over an event that is counted at the same edge, so that
 the event is lost with the earlier run's counts. A line start accepted at T is
 counted at the end of T+1, when the scheduler's notice of it begins.
+
+OUT_LINE_COUNT takes its clear from a clk_core register that loads only at the
+clk_core edges between clk_half edges, as the gearbox's beat registers do, so
+that nothing that clk_half captures changes at a clk_half edge. The register
+loads the restart at the edge that ends W or W+1, whichever falls between
+clk_half edges, and the counter clears at the clk_half edge that follows.
 
 Sequence entry
 ~~~~~~~~~~~~~~
