@@ -49,21 +49,26 @@
      end else begin
        east_data[63:0] <= beat_take0 ? beat_data[63:0] : 64'd0;
        east_data[127:64] <= beat_take1 ? beat_data[127:64] : 64'd0;
-@@ -148,6 +148,24 @@
+@@ -148,6 +148,29 @@
        end else if (beat_take0) begin
          east_tag[7:2] <= beat_attr0;
        end
 +    end
 +  end
 +
-+  // a restart clears the count. the write is decoded in the cycle that executes it and the
-+  // restart register is high in the next, so exactly one clk_half edge takes the clear. where
-+  // clk_half rises as that cycle begins, the clear changes at clk_half edges, unlike the beat
-+  // registers: timing then has a same-edge path, and the simulator takes the clear one clk_half
-+  // edge early, since clk_half comes from a register.
++  // a restart clears the count. the request loads only between clk_half edges, as the beat
++  // registers do: the decode where it falls in a cycle with half high, else the restart
++  // register in the next cycle, so that exactly one clk_half edge takes it
++  logic count_clear_request;
 +  logic count_clear;
 +
-+  assign count_clear = east_clear | restart_write | restart;
++  always_ff @(posedge clk) begin
++    if (half) begin
++      count_clear_request <= restart_write | restart;
++    end
++  end
++
++  assign count_clear = east_clear | count_clear_request;
 +
 +  always_ff @(posedge clk_half or negedge east_clear_n) begin
 +    if (!east_clear_n) begin
