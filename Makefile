@@ -138,6 +138,7 @@ include flow/backend.mk
 
 # release 1.3 change on a patched copy of the sources
 include eco/eco.mk
+include eco/bench.mk
 
 # the whole sign-off: the command on the final layout, then the project's own checks, each run
 # whatever the others give
