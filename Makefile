@@ -116,9 +116,9 @@ early: $(BUILD)/3_3_place.odb
 
 # continuous integration
 # the model's own tests, the function checks of sign-off, the bench on a bad reset synchronizer,
-# the unit and four-state simulations, the flow through placement with its checks, equivalence
-# and the early sign-off
-ci: ci-model ci-function sim-reset-bad sim-fifo sim-fifo-bad sim-xcheck ci-flow ci-equivalence ci-early
+# the unit and four-state simulations, the flow through placement with its checks, equivalence,
+# the early sign-off, and the release 1.3 change on its patched copy (eco/bench.mk)
+ci: ci-model ci-function sim-reset-bad sim-fifo sim-fifo-bad sim-xcheck ci-flow ci-equivalence ci-early ci-eco
 
 ci-model:
 	$(PYTHON) -m pytest -q model/test_model.py
