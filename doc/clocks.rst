@@ -179,123 +179,205 @@ three trees stays near that of the widest (R9).
 Planned paths and clock power
 -----------------------------
 
-The planned stage delays come from ``sky130_fd_sc_hd__ss_100C_1v60.lib`` by the model of the
-budget below (lumped load, Elmore wire delay), with the extracted clock-net wire figures of 0.432
-ohm/um and 0.192 fF/um, and every group taken at its full limit with a net of 1.3 times its span.
+The planned stage delays come from ``sky130_fd_sc_hd__ss_100C_1v60.lib`` and a wire model fitted
+to the final layout of release 1.2 (flow of commit ``a539a08``). A net's load is its pins and its
+wire, at one capacitance per um under 1 mm and a lower one on the longer trunks, which run on the
+upper layers with less coupling. The cell's output slew takes the whole load, and its delay the
+load less the share of the wire that the wire's resistance shields. The wire delay and the
+far-end slew term are the Elmore delay times a fitted scale each. Each level takes the mean routed
+wire of its nets on that layout, the far and near sectors its longest and shortest trunk, and
+every cell is sized by its load as the clock stage sizes it before the balance. The plan thus
+gives the structure's own paths, without the slowing of the balance and the ECO's delay cells.
+
 The clock power takes the internal energy of each cell from ``sky130_fd_sc_hd__tt_025C_1v80.lib``
 at its slew and load and the switching power of the wire and pins it drives, at 1.8 V and each
-clock's frequency. Levels below the sequence-table gates count as idle, and the rotator and
-register-file gates as enabled. The tables are the unedited output of::
+clock's frequency, with the same wire model. Levels below the sequence-table gates count as idle,
+and the rotator and register-file gates as enabled. The built layout is read from the output of
+``flow/clock_arrivals.tcl`` on ``6_final.odb`` (section Derivation of the flow's figures), and
+the tables are the unedited output of::
 
     lib=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib
     python3 scripts/clock_plan.py --liberty $lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
-        --tt-liberty $lib/sky130_fd_sc_hd__tt_025C_1v80.lib --ohm-per-um 0.432 --ff-per-um 0.192
+        --tt-liberty $lib/sky130_fd_sc_hd__tt_025C_1v80.lib --ohm-per-um 0.432 --ff-per-um 0.192 \
+        --built build/arrivals/a539a08_final.txt
 
-.. table:: planned path, clk_core, gated register, far sector (1900 um trunk), ss_100C_1v60
+The first three tables check the model against the timer on the built layout, at ss without the
+derate. The second and third replay built nets and paths with their own wires and loads, so they
+isolate the wire model, and set the uncalibrated model of release 1.2's plan (lumped load, Elmore
+wire delay, ln 9 times the Elmore delay in the slew, 0.192 fF/um) beside the calibrated one.
 
-=============================================  =========  =======  =======  =======  =====  =====  =====  =======
-stage                                          cell       wire um  load pF  slew in  cell   wire   slew   arrival
-=============================================  =========  =======  =======  =======  =====  =====  =====  =======
-port into the root mux                         buf_4      20       0.0089   0.000    0.040  0.000  0.067  0.040
-root mux to the sector trunks and the divider  mux2_8     90       0.0821   0.067    0.430  0.003  0.247  0.472
-sector trunk to the branch repeaters           clkbuf_16  1900     0.4990   0.247    0.812  0.260  0.943  1.544
-branch repeater to its hub                     clkbuf_16  600      0.1231   0.943    0.665  0.017  0.225  2.226
-hub to gate copies                             clkbuf_16  390      0.1256   0.225    0.415  0.015  0.219  2.656
-gate copy to its leaves                        sdlclkp_4  520      0.1156   0.219    0.720  0.015  0.540  3.391
-leaf to its registers                          clkbuf_16  325      0.0830   0.540    0.498  0.007  0.162  3.896
-=============================================  =========  =======  =======  =======  =====  =====  =====  =======
+.. table:: wire model fitted to the 1,844 clock nets of 100 um or more of the built layout
 
-.. table:: planned path, clk_core, ungated register, far sector (1900 um trunk), ss_100C_1v60
+   =========================================  ============  ==========
+   figure                                     uncalibrated  calibrated
+   =========================================  ============  ==========
+   wire capacitance under 1000 um, fF/um      0.192         0.196
+   wire capacitance from 1000 um on, fF/um    0.192         0.148
+   wire delay, times the Elmore delay         1.000         0.624
+   far-end slew term, times the Elmore delay  2.197         1.132
+   shielding length, um                       none          4400
+   =========================================  ============  ==========
 
-=============================================  =========  =======  =======  =======  =====  =====  =====  =======
-stage                                          cell       wire um  load pF  slew in  cell   wire   slew   arrival
-=============================================  =========  =======  =======  =======  =====  =====  =====  =======
-port into the root mux                         buf_4      20       0.0089   0.000    0.040  0.000  0.067  0.040
-root mux to the sector trunks and the divider  mux2_8     90       0.0821   0.067    0.430  0.003  0.247  0.472
-sector trunk to the branch repeaters           clkbuf_16  1900     0.4990   0.247    0.812  0.260  0.943  1.544
-branch repeater to its hub                     clkbuf_16  600      0.1231   0.943    0.665  0.017  0.225  2.226
-hub to first-level buffers                     clkbuf_16  390      0.1696   0.225    0.463  0.022  0.282  2.711
-first-level buffer to leaves                   clkbuf_16  520      0.1330   0.282    0.447  0.019  0.231  3.177
-leaf to its registers                          clkbuf_8   195      0.0649   0.231    0.398  0.004  0.195  3.579
-=============================================  =========  =======  =======  =======  =====  =====  =====  =======
+.. table:: each level of the built trees, stage delay (cell and wire) and far-end slew at ss without the derate, timer against the model on the same slew in, wire and loads, worst error
 
-.. table:: planned path, clk_core, gated register, near sector (500 um trunk), ss_100C_1v60
+   ================  ====  =============  =============  ============  =========================  ========================  =======================  ======================
+   level             nets  wire um, mean  delay, median  slew, median  delay error, uncalibrated  slew error, uncalibrated  delay error, calibrated  slew error, calibrated
+   ================  ====  =============  =============  ============  =========================  ========================  =======================  ======================
+   ECO delay         1160  8              0.292          0.061         +0.002                     +0.004                    -0.001                   +0.004
+   branch            131   310            0.538          0.278         +0.040                     +0.020                    -0.010                   +0.006
+   first-level       64    165            0.269          0.125         +0.019                     +0.007                    +0.007                   +0.005
+   gate copy         623   122            0.468          0.220         +0.006                     +0.006                    +0.002                   +0.006
+   hub               131   121            0.398          0.195         +0.009                     +0.005                    +0.004                   +0.005
+   leaf, gated       1213  146            0.300          0.138         +0.006                     +0.005                    -0.003                   +0.005
+   leaf, ungated     205   94             0.294          0.145         +0.004                     -0.033                    +0.002                   -0.033
+   netlist gate      66    124            0.486          0.266         +0.003                     +0.006                    +0.001                   +0.006
+   sector trunk      8     1536           0.618          0.457         +0.116                     +0.060                    +0.032                   +0.009
+   tree-stage delay  292   6              0.253          0.121         -0.000                     +0.005                    -0.000                   +0.005
+   clk_half delay    6     3              0.281          0.082         -0.000                     +0.004                    -0.000                   +0.004
+   clk_half leaf     19    76             0.442          0.181         +0.002                     +0.005                    -0.001                   +0.005
+   clk_half trunk    6     2050           0.656          0.544         +0.141                     +0.100                    -0.021                   -0.004
+   hclk leaf         22    90             0.378          0.148         +0.002                     +0.005                    +0.001                   +0.005
+   hclk trunk        6     573            0.430          0.273         +0.082                     +0.043                    +0.010                   +0.005
+   ================  ====  =============  =============  ============  =========================  ========================  =======================  ======================
 
-=============================================  =========  =======  =======  =======  =====  =====  =====  =======
-stage                                          cell       wire um  load pF  slew in  cell   wire   slew   arrival
-=============================================  =========  =======  =======  =======  =====  =====  =====  =======
-port into the root mux                         buf_4      20       0.0089   0.000    0.040  0.000  0.067  0.040
-root mux to the sector trunks and the divider  mux2_8     90       0.0821   0.067    0.430  0.003  0.247  0.472
-sector trunk to the branch repeaters           clkbuf_16  500      0.2302   0.247    0.535  0.039  0.375  1.047
-branch repeater to its hub                     clkbuf_16  600      0.1231   0.375    0.474  0.017  0.218  1.538
-hub to gate copies                             clkbuf_16  390      0.1256   0.218    0.412  0.015  0.219  1.964
-gate copy to its leaves                        sdlclkp_4  520      0.1156   0.219    0.720  0.015  0.540  2.699
-leaf to its registers                          clkbuf_16  325      0.0830   0.540    0.498  0.007  0.162  3.204
-=============================================  =========  =======  =======  =======  =====  =====  =====  =======
+.. table:: latest sink of each tree, built path from the root net down replayed by the model, arrival at ss without the derate
 
-.. table:: planned path, clk_half, register, ss_100C_1v60
+   ========  ==============================================  =====  =======  =====  ===========================  ========================  =========================  ======================
+   tree      sink                                            cells  arrival  slew   arrival error, uncalibrated  slew error, uncalibrated  arrival error, calibrated  slew error, calibrated
+   ========  ==============================================  =====  =======  =====  ===========================  ========================  =========================  ======================
+   clk_core  u_seq_table.entries[43].fields[60]$_DFF_P_/CLK  6      3.304    0.147  +0.133                       +0.004                    +0.045                     +0.004
+   clk_half  u_gearbox.east_data[121]$_DFF_PP0_/CLK          2      3.255    0.197  +0.175                       +0.006                    -0.021                     +0.004
+   hclk      scan_lockup_0_0/GATE_N                          2      1.411    0.056  +0.100                       +0.002                    +0.011                     +0.001
+   ========  ==============================================  =====  =======  =====  ===========================  ========================  =========================  ======================
 
-=============================================  =========  =======  =======  =======  =====  =====  =====  =======
-stage                                          cell       wire um  load pF  slew in  cell   wire   slew   arrival
-=============================================  =========  =======  =======  =======  =====  =====  =====  =======
-port into the root mux                         buf_4      20       0.0089   0.000    0.040  0.000  0.067  0.040
-root mux to the sector trunks and the divider  mux2_8     90       0.0821   0.067    0.430  0.003  0.247  0.472
-divider, clock to output                       sdfxtp_4   75       0.0220   0.247    0.842  0.000  0.133  1.315
-divider buffer to the clk_half root mux        clkbuf_8   60       0.0166   0.133    0.257  0.000  0.078  1.572
-clk_half root mux to the region repeaters      mux2_8     80       0.0627   0.078    0.397  0.002  0.202  1.971
-region repeater to its leaves                  clkbuf_16  3080     0.6246   0.202    0.922  0.438  1.338  3.330
-leaf to its registers                          clkbuf_8   195      0.0649   1.338    0.767  0.004  0.213  4.100
-=============================================  =========  =======  =======  =======  =====  =====  =====  =======
+.. table:: planned path, clk_core, gated register, far sector (1952 um trunk), ss_100C_1v60
 
-.. table:: planned path, hclk, register, ss_100C_1v60
+   =============================================  =========  =======  =======  =======  =====  =====  =====  =======
+   stage                                          cell       wire um  load pF  slew in  cell   wire   slew   arrival
+   =============================================  =========  =======  =======  =======  =====  =====  =====  =======
+   port into the root mux                         buf_4      20       0.0090   0.000    0.040  0.000  0.068  0.040
+   root mux to the sector trunks and the divider  mux2_8     90       0.0825   0.068    0.430  0.002  0.248  0.472
+   sector trunk to the branch repeaters           clkbuf_16  1952     0.3600   0.248    0.620  0.113  0.588  1.206
+   branch repeater to its hub                     clkbuf_8   310      0.0687   0.588    0.555  0.003  0.208  1.764
+   hub to gate copies                             clkbuf_16  121      0.0745   0.208    0.352  0.002  0.145  2.118
+   gate copy to its leaves                        sdlclkp_4  122      0.0323   0.145    0.424  0.001  0.187  2.543
+   leaf to its registers                          clkbuf_8   146      0.0493   0.187    0.349  0.001  0.157  2.893
+   =============================================  =========  =======  =======  =======  =====  =====  =====  =======
 
-================================  =========  =======  =======  =======  =====  =====  =====  =======
-stage                             cell       wire um  load pF  slew in  cell   wire   slew   arrival
-================================  =========  =======  =======  =======  =====  =====  =====  =======
-port into the root mux            buf_4      20       0.0089   0.000    0.040  0.000  0.067  0.040
-root mux to the region repeaters  mux2_8     80       0.0627   0.067    0.392  0.002  0.203  0.434
-region repeater to its leaves     clkbuf_16  1080     0.2406   0.203    0.527  0.064  0.404  1.024
-leaf to its registers             clkbuf_8   195      0.0649   0.404    0.471  0.004  0.197  1.499
-================================  =========  =======  =======  =======  =====  =====  =====  =======
+.. table:: planned path, clk_core, ungated register, far sector (1952 um trunk), ss_100C_1v60
+
+   =============================================  =========  =======  =======  =======  =====  =====  =====  =======
+   stage                                          cell       wire um  load pF  slew in  cell   wire   slew   arrival
+   =============================================  =========  =======  =======  =======  =====  =====  =====  =======
+   port into the root mux                         buf_4      20       0.0090   0.000    0.040  0.000  0.068  0.040
+   root mux to the sector trunks and the divider  mux2_8     90       0.0825   0.068    0.430  0.002  0.248  0.472
+   sector trunk to the branch repeaters           clkbuf_16  1952     0.3600   0.248    0.620  0.113  0.588  1.206
+   branch repeater to its hub                     clkbuf_8   310      0.0687   0.588    0.555  0.003  0.208  1.764
+   hub to first-level buffers                     clkbuf_16  121      0.0736   0.208    0.351  0.002  0.144  2.117
+   first-level buffer to leaves                   clkbuf_8   165      0.0655   0.144    0.359  0.002  0.196  2.478
+   leaf to its registers                          clkbuf_8   94       0.0460   0.196    0.347  0.001  0.149  2.827
+   =============================================  =========  =======  =======  =======  =====  =====  =====  =======
+
+.. table:: planned path, clk_core, gated register, near sector (1001 um trunk), ss_100C_1v60
+
+   =============================================  =========  =======  =======  =======  =====  =====  =====  =======
+   stage                                          cell       wire um  load pF  slew in  cell   wire   slew   arrival
+   =============================================  =========  =======  =======  =======  =====  =====  =====  =======
+   port into the root mux                         buf_4      20       0.0090   0.000    0.040  0.000  0.068  0.040
+   root mux to the sector trunks and the divider  mux2_8     90       0.0825   0.068    0.430  0.002  0.248  0.472
+   sector trunk to the branch repeaters           clkbuf_16  1001     0.2190   0.248    0.517  0.039  0.356  1.028
+   branch repeater to its hub                     clkbuf_8   310      0.0687   0.356    0.457  0.003  0.206  1.488
+   hub to gate copies                             clkbuf_16  121      0.0745   0.206    0.351  0.002  0.145  1.841
+   gate copy to its leaves                        sdlclkp_4  122      0.0323   0.145    0.424  0.001  0.187  2.266
+   leaf to its registers                          clkbuf_8   146      0.0493   0.187    0.349  0.001  0.157  2.616
+   =============================================  =========  =======  =======  =======  =====  =====  =====  =======
+
+.. table:: planned path, clk_half, register, longest region (2483 um), ss_100C_1v60
+
+   =============================================  =========  =======  =======  =======  =====  =====  =====  =======
+   stage                                          cell       wire um  load pF  slew in  cell   wire   slew   arrival
+   =============================================  =========  =======  =======  =======  =====  =====  =====  =======
+   port into the root mux                         buf_4      20       0.0090   0.000    0.040  0.000  0.068  0.040
+   root mux to the sector trunks and the divider  mux2_8     90       0.0825   0.068    0.430  0.002  0.248  0.472
+   divider, clock to output                       sdfxtp_4   75       0.0223   0.248    0.844  0.000  0.134  1.316
+   divider buffer to the clk_half root mux        clkbuf_8   60       0.0169   0.134    0.258  0.000  0.079  1.575
+   clk_half root mux to the region repeaters      mux2_8     80       0.0631   0.079    0.398  0.001  0.203  1.973
+   region repeater to its leaves                  clkbuf_16  2483     0.4014   0.203    0.601  0.145  0.665  2.720
+   leaf to its registers                          clkbuf_8   76       0.0425   0.665    0.534  0.001  0.147  3.254
+   =============================================  =========  =======  =======  =======  =====  =====  =====  =======
+
+.. table:: planned path, hclk, register, longest region (1772 um), ss_100C_1v60
+
+   ================================  =========  =======  =======  =======  =====  =====  =====  =======
+   stage                             cell       wire um  load pF  slew in  cell   wire   slew   arrival
+   ================================  =========  =======  =======  =======  =====  =====  =====  =======
+   port into the root mux            buf_4      20       0.0090   0.000    0.040  0.000  0.068  0.040
+   root mux to the region repeaters  mux2_8     80       0.0631   0.068    0.393  0.001  0.203  0.434
+   region repeater to its leaves     clkbuf_16  1772     0.2960   0.203    0.546  0.079  0.481  1.059
+   leaf to its registers             clkbuf_8   90       0.0451   0.481    0.466  0.001  0.150  1.526
+   ================================  =========  =======  =======  =======  =====  =====  =====  =======
+
+.. table:: planned paths against the sinks behind the built trunk of the same length, ss without the derate
+
+   ======================================================  ===================  =================  ================  =================================  =====================
+   path                                                    trunk slew, planned  trunk slew, built  arrival, planned  built, earliest / median / latest  planned less earliest
+   ======================================================  ===================  =================  ================  =================================  =====================
+   clk_core, gated register, far sector (1952 um trunk)    0.588                0.528              2.893             2.981 / 3.060 / 3.258              -0.088
+   clk_core, ungated register, far sector (1952 um trunk)  0.588                0.528              2.827             2.981 / 3.060 / 3.258              -0.155
+   clk_core, gated register, near sector (1001 um trunk)   0.356                0.306              2.616             2.975 / 3.076 / 3.293              -0.359
+   clk_half, register, longest region (2483 um)            0.665                0.592              3.254             3.240 / 3.245 / 3.255              +0.015
+   hclk, register, longest region (1772 um)                0.481                0.495              1.526             1.411 / 1.411 / 1.411              +0.114
+   ======================================================  ===================  =================  ================  =================================  =====================
 
 .. table:: planned clock power, tt_025C_1v80, 1.8 V, clk_core 83.33 MHz, clk_half 41.67 MHz, hclk 50 MHz
 
-========  ================================  =========  =====  =======  ======  =======  =======  =======  =================  ===========  ============  ========
-clock     level                             cell       cells  running  fanout  wire um  load pF  slew in  internal fJ/cycle  internal uW  switching uW  total uW
-========  ================================  =========  =====  =======  ======  =======  =======  =======  =================  ===========  ============  ========
-clk_core  root mux                          mux2_8     1      yes      9.0     90       0.0823   0.039    114.1              9.5          22.2          31.7
-clk_core  sector trunk                      clkbuf_16  8      yes      16.4    1200     0.3597   0.155    183.6              122.4        776.8         899.2
-clk_core  branch repeater                   clkbuf_16  131    yes      1.0     600      0.1231   0.461    177.2              1934.8       4353.7        6288.5
-clk_core  hub                               clkbuf_16  131    yes      5.8     390      0.1024   0.149    181.9              1986.1       3620.5        5606.6
-clk_core  first-level buffer                clkbuf_16  64     yes      2.6     520      0.1106   0.123    183.1              976.4        1910.4        2886.8
-clk_core  gate, rotators and register file  sdlclkp_4  42     yes      1.8     520      0.1139   0.123    81.2               284.0        1292.0        1576.0
-clk_core  gate, sequence table              sdlclkp_4  648    no       1.8     520      0.1142   0.123    27.3               1476.6       0.0           1476.6
-clk_core  leaf, ungated                     clkbuf_8   165    yes      11.2    195      0.0582   0.132    90.5               1244.5       2593.4        3837.9
-clk_core  leaf, rotators and register file  clkbuf_16  75     yes      9.9     325      0.0808   0.337    175.3              1095.5       1636.8        2732.3
-clk_core  leaf, sequence table              clkbuf_16  1,180  no       6.2     325      0.0739   0.338    0.0                0.0          0.0           0.0
-clk_half  divider                           sdfxtp_4   1      yes      3.0     75       0.0223   0.155    152.6              6.4          3.0           9.4
-clk_half  divider buffer                    clkbuf_8   1      yes      1.0     60       0.0166   0.081    86.8               3.6          2.2           5.9
-clk_half  clk_half root mux                 mux2_8     1      yes      6.0     80       0.0627   0.048    111.5              4.6          8.5           13.1
-clk_half  clk_half region repeater          clkbuf_16  6      yes      3.2     3080     0.6045   0.126    180.8              45.2         489.7         534.9
-clk_half  clk_half leaf                     clkbuf_8   19     yes      8.9     195      0.0541   1.087    90.5               71.7         138.7         210.4
-hclk      hclk root mux                     mux2_8     1      yes      6.0     80       0.0627   0.039    111.5              5.6          10.2          15.7
-hclk      hclk region repeater              clkbuf_16  6      yes      3.7     1080     0.2226   0.126    183.5              55.1         216.4         271.4
-hclk      hclk leaf                         clkbuf_8   22     yes      12.5    195      0.0606   0.266    88.8               97.7         215.9         313.6
-clk_core  total                                                                                                                                         25335.6
-clk_half  total                                                                                                                                         773.6
-hclk      total                                                                                                                                         600.8
-all       total                                                                                                                                         26710.0
-========  ================================  =========  =====  =======  ======  =======  =======  =======  =================  ===========  ============  ========
+   ========  ================================  =========  =====  =======  ======  =======  =======  =======  =================  ===========  ============  ========
+   clock     level                             cell       cells  running  fanout  wire um  load pF  slew in  internal fJ/cycle  internal uW  switching uW  total uW
+   ========  ================================  =========  =====  =======  ======  =======  =======  =======  =================  ===========  ============  ========
+   clk_core  root mux                          mux2_8     1      yes      9.0     90       0.0827   0.040    114.1              9.5          22.3          31.8
+   clk_core  sector trunk                      clkbuf_16  8      yes      16.4    1536     0.2959   0.156    183.2              122.2        639.2         761.4
+   clk_core  branch repeater                   clkbuf_8   131    yes      1.0     310      0.0650   0.336    88.8               969.3        2299.4        3268.7
+   clk_core  hub                               clkbuf_8   131    yes      5.8     121      0.0495   0.126    89.8               980.6        1749.9        2730.4
+   clk_core  first-level buffer                clkbuf_8   64     yes      2.6     165      0.0430   0.100    89.8               478.9        743.7         1222.6
+   clk_core  gate, rotators and register file  sdlclkp_4  42     yes      1.8     122      0.0314   0.100    80.8               282.8        356.6         639.4
+   clk_core  gate, sequence table              sdlclkp_4  648    no       1.8     122      0.0316   0.100    27.3               1475.1       0.0           1475.1
+   clk_core  leaf, ungated                     clkbuf_8   165    yes      11.2    94       0.0393   0.089    89.7               1233.1       1751.6        2984.7
+   clk_core  leaf, rotators and register file  clkbuf_8   75     yes      9.9     146      0.0472   0.109    90.0               562.2        955.3         1517.5
+   clk_core  leaf, sequence table              clkbuf_8   1,180  no       6.2     146      0.0402   0.110    0.0                0.0          0.0           0.0
+   clk_half  divider                           sdfxtp_4   1      yes      3.0     75       0.0226   0.156    152.6              6.4          3.1           9.4
+   clk_half  divider buffer                    clkbuf_8   1      yes      1.0     60       0.0168   0.082    86.9               3.6          2.3           5.9
+   clk_half  clk_half root mux                 mux2_8     1      yes      6.0     80       0.0631   0.048    111.5              4.6          8.5           13.2
+   clk_half  clk_half region repeater          clkbuf_16  6      yes      3.2     2050     0.3111   0.126    184.0              46.0         252.0         298.0
+   clk_half  clk_half leaf                     clkbuf_4   19     yes      8.9     76       0.0316   0.358    45.3               35.8         81.2          117.0
+   hclk      hclk root mux                     mux2_8     1      yes      6.0     80       0.0631   0.040    111.6              5.6          10.2          15.8
+   hclk      hclk region repeater              clkbuf_16  6      yes      3.7     573      0.1279   0.126    183.1              54.9         124.3         179.2
+   hclk      hclk leaf                         clkbuf_8   22     yes      12.5    90       0.0408   0.146    88.9               97.7         145.3         243.0
+   clk_core  total                                                                                                                                         14631.6
+   clk_half  total                                                                                                                                         443.5
+   hclk      total                                                                                                                                         438.0
+   all       total                                                                                                                                         15513.0
+   ========  ================================  =========  =====  =======  ======  =======  =======  =======  =================  ===========  ============  ========
 
-The plan is an upper bound. It takes every group at its full span, where the final layout's mean
-half-perimeters are 307 um for a branch net, 105 um for a hub and 136 um for a leaf, and its
-ramp-plus-Elmore slew overstates long wires: the 1,512 um trunk net of the clock stage reached
-0.47 ns of slew where the model gives 0.94 ns for 1,900 um. It therefore puts the far gated
-clk_core register at 3.896 ns and clk_half at 4.100 ns, where the clock stage built them at 3.07
-and 3.23 ns and the final layout has 3.304 and 3.255 ns. Its use is the comparison of levels: the
-branch and hub levels and the running leaves carry most of the clock power, the idle sequence
-table leaves none, and a gate copy costs its internal power whether enabled or not, which is why
-the copies are fewer and the trunks shared.
+Errors of the plan. On each built net, with the timer's input slew and the net's own wire and
+loads, the calibrated model gives every level's stage delay within 0.032 ns and its far-end slew
+within 0.033 ns, where the uncalibrated model was up to 0.141 ns and 0.100 ns high on the trunks.
+Replayed along the built path of each tree's latest sink, it gives the arrival within 0.045 ns
+and the slew within 0.004 ns (uncalibrated up to 0.175 ns). The planned paths themselves, on mean
+wires and cells sized by load, give the trunk slews within 0.073 ns of the built trunks of the
+same length (0.588 ns against 0.528 ns at 1,952 um, where the uncalibrated plan gave 0.943 ns at
+1,900 um) and stay under every target: clk_core 2.893 ns on the far gated path, clk_half 3.254 ns
+and hclk 1.526 ns, where release 1.2's plan gave 3.896, 4.100 and 1.499 ns. The built sinks behind
+the far trunk arrive 0.088 to 0.365 ns later than the planned path, since the ECO holds them
+within its window of the latest sink, and the near sector's 0.359 to 0.677 ns later, since the
+balance slows it to the far sectors. The longest hclk region drives a single lockup latch, which
+arrives 0.114 ns before the planned path with its eight leaves.
+
+The planned clock power is 15.5 mW against the sign-off's 16.61 mW on the final layout (power
+check). The plan leaves out the 1,160 ECO delay cells, the 292
+tree-stage delay cells and the scan_clk and east_clk branches. Its use remains the comparison of
+levels: the branch and hub levels and the running leaves carry most of the clock power, the idle
+sequence table leaves none, and a gate copy costs its internal power whether enabled or not,
+which is why the copies are fewer and the trunks shared.
 
 Figures of the final layout
 ---------------------------

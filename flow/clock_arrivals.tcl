@@ -56,7 +56,8 @@ foreach clock {core half hclk} {
 }
 
 # every cell of the trees, and of the scan_clk and east_clk branches, with its input and output
-# slews, the capacitance that it drives and its delay
+# slews, the capacitance that it drives, its delay, its output arrival, the cell that drives it,
+# and the fanout, half-perimeter and routed length of its output net in um
 set seen {}
 foreach clock {core half hclk} {
     set queue [list [clock_root $clock]]
@@ -91,9 +92,18 @@ dict for {name clock} $seen {
         if {[$candidate isOutputSignal] && [$candidate getNet] ne "NULL"} { set output $candidate }
     }
     set output_pin [get_pins $name/[[$output getMTerm] getName]]
-    puts $out [format "cell %s %s %s %.4f %.4f %.5f %s" $clock $name [[$inst getMaster] getName] \
+    set net [$output getNet]
+    set parent [driver_of [$input getNet]]
+    set parent [expr {$parent eq "NULL" ? "-" : [[$parent getInst] getName]}]
+    set box [$net getTermBBox]
+    set fanout [expr {[llength [$net getITerms]] - 1}]
+    set length [expr {[$net getWire] eq "NULL" ? 0 : [[$net getWire] getLength] / 1000.0}]
+    set arrival [get_property $output_pin arrival_max_rise]
+    if {[catch {format %.4f $arrival} arrival]} { set arrival - }
+    puts $out [format "cell %s %s %s %.4f %.4f %.5f %s %s %s %d %.1f %.1f" $clock $name [[$inst getMaster] getName] \
         [get_property [get_pins $name/[[$input getMTerm] getName]] slew_max_rise] [get_property $output_pin slew_max_rise] \
-        [get_property [get_nets [[$output getNet] getName]] capacitance] [delay_of $inst $input $output]]
+        [get_property [get_nets [$net getName]] capacitance] [delay_of $inst $input $output] $arrival $parent $fanout \
+        [expr {([$box dx] + [$box dy]) / 1000.0}] $length]
 }
 
 # endpoints within 1 ns of failing, setup and hold, with their worst slack
