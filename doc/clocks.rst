@@ -42,7 +42,10 @@ root mux                   mux2_8 (resized from the netlist)  -                 
 sector trunk               clkbuf_16, beside the root         8 sectors of hubs       8
 branch repeater            clkbuf_16 before balance           one for each hub        131
 hub                        clkbuf_16 before balance           12 cells in 300 um      131
-gate copy                  sdlclkp_2 or sdlclkp_4 by load     24 registers in 400 um  623 copies and the
+gate copy                  sdlclkp_2 or sdlclkp_4 by load,    24 registers in 400 um  623 copies (344
+                           sdlclkp_1 to sdlclkp_4 after the                           sdlclkp_4, 175
+                           balance                                                    sdlclkp_2, 104
+                                                                                      sdlclkp_1) and the
                                                                                       67 netlist gates
 first-level buffer         clkbuf_4, 8 or 16 by load          8 leaves in 400 um      64
 leaf, gated                clkbuf_4, 8 or 16 by load          12 registers in 250 um  1,215
@@ -127,8 +130,10 @@ report measures skew on arrivals with the 5% late derate.
 3. First level. A gate copy or first-level buffer whose sinks still end more than 0.15 ns ahead
    of the aim waits on a delay cell at its input (292 on the final layout). No trunk, branch or
    hub has one. The clk_half leaves, which sit right below its trunks, wait likewise where they
-   end more than 0.05 ns ahead (6 leaves). hclk's leaves do not: near its port they lead by less
-   than the smallest delay cell, which took hclk's skew from 0.35 to 0.50 ns when tried.
+   end more than 0.05 ns ahead (6 leaves). Their 6 delay cells and the 2 of the east_clk shift
+   branch are the 8 delay cells that the run figures count on clk_half. hclk's leaves do not: near
+   its port they lead by less than the smallest delay cell, which took hclk's skew from 0.35 to
+   0.50 ns when tried.
 4. Routed ECO (``flow/eco.tcl``, func round). A clk_core clock pin that leads the latest register
    by more than the window gets a buffer ahead of it, the whole leaf where all its loads are early.
    The window is the 0.6 ns target less 0.25 ns kept in hand for the routing and the cell steps,
@@ -370,7 +375,10 @@ and hclk 1.526 ns, where release 1.2's plan gave 3.896, 4.100 and 1.499 ns. The 
 the far trunk arrive 0.088 to 0.365 ns later than the planned path, since the ECO holds them
 within its window of the latest sink, and the near sector's 0.359 to 0.677 ns later, since the
 balance slows it to the far sectors. The longest hclk region drives a single lockup latch, which
-arrives 0.114 ns before the planned path with its eight leaves.
+arrives 0.114 ns before the planned path with its eight leaves. The planned cells are those that
+the load chooses, so the planned gate copy is an sdlclkp_4. The balance then slows the near
+branches by size, down to sdlclkp_1 on 104 copies, among them the copy on the latest clk_core
+path (section Structure gives the final mix).
 
 The planned clock power is 15.5 mW against the sign-off's 16.61 mW on the final layout (power
 check). The plan leaves out the 1,160 ECO delay cells, the 292

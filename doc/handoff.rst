@@ -116,8 +116,20 @@ supply wires meet the straps at the die edges.
 The drop analysis of the grid (Floorplan and power grid, section Power grid) takes 190 mW for the
 cells at the typical corner and 5 mW for each of the eight SRAMs, about 127 mA per net. A chip
 that runs the SRAMs harder than 5 mW each must repeat it. Sign-off of the final layout measured
-a static drop of 0.471% (8.5 mV, limit 3%) and 119.99 mW in the workload run, 16.6 mW of it in
-the clock trees and 74.1 mW in the SRAMs (their Liberty and the 5 mW each that the limits add).
+a static drop of 0.471% (8.5 mV, limit 3%), and its power check gave 119.99 mW in the workload
+run:
+
+=============  =========
+group          sign-off
+=============  =========
+clock          16.61 mW
+sequential     13.44 mW
+combinational  15.79 mW
+SRAMs          74.15 mW
+=============  =========
+
+Of the total, 58.43 mW is internal, 21.43 mW switching and 0.13 mW leakage power, and 40 mW the
+5 mW for each SRAM that the limits add to their Liberty.
 
 Clocks
 ------

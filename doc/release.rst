@@ -45,7 +45,7 @@ on the same build (runs/clock_trees_1_2.rst).
 Figure                                       Limit            1.1              1.2
 ===========================================  ===============  ===============  ===============
 power, workload                              120.0 mW (goal)  135.4 mW         119.99 mW
-clock power, workload                        -                31.5 mW          16.6 mW
+clock power, workload (sign-off)             -                31.5 mW          16.61 mW
 standard-cell area                           585,000 um2      626,924 um2      565,635 um2
 cells, fill, taps and decaps aside           -                52,884           49,893
 throughput                                   2 per cycle      2.000            2.000

@@ -251,9 +251,20 @@ clk_core 3.399 ns, clk_half 3.737 ns and hclk 1.953 ns. These arrivals lie 2 to 
 the figures that the stage wrote in its own session (3.384, 3.708 and 1.951 ns), since a
 session that reads the database back estimates the wires anew.
 
-On the final layout of 1.2 (flow of commit a539a08) the estimate gives 121.3 mW, clock
-16.6 mW, where that build's whole sign-off gives 119.99 mW and 16.6 mW: 1.3 mW high, again in the
-combinational group.
+On the final layout of 1.2 (flow of commit a539a08, ``make run-figures``) against the power
+check of that build's whole sign-off:
+
+==============  ========  ========  ==========
+Group           Estimate  Sign-off  Difference
+==============  ========  ========  ==========
+clock           16.59     16.61     -0.02
+sequential      13.50     13.44     +0.06
+combinational   17.04     15.79     +1.25
+macro           74.15     74.15     0.00
+total           121.3     119.99    +1.3
+==============  ========  ========  ==========
+
+Figures are mW. The estimate is again 1.3 mW high, all of it combinational.
 
 The clock stage and the route stage call the procedure on their own databases
 (``4_1_cts.run_figures.txt`` on placed wires, ``5_1_global_route.run_figures.txt`` on the global

@@ -172,7 +172,8 @@ clk_core latest / skew (plain)    3.069 / 0.460    3.118 / 0.514    3.304 / 0.33
 Clock cells of the final layout by kind (``make run-figures``): 139 trunk and branch repeaters,
 131 hubs, 64 first-level buffers, 1,418 leaves, 623 gate copies and the 67 netlist gates, 292
 tree-stage and 1,160 ECO delay cells on clk_core, 6 trunks, 19 leaves and 8 delay cells on
-clk_half, 6 trunks and 22 leaves on hclk. Latest clk_core path at ss (extracted)::
+clk_half (6 tree-stage cells at its leaves and 2 on the east_clk shift branch), 6 trunks and 22
+leaves on hclk. Latest clk_core path at ss (extracted)::
 
     driver                                          cell       fanout  span um  delay  arrival
     clk_core                                        port            1       28  0.000    0.000

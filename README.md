@@ -27,7 +27,7 @@ are described in doc/release.rst.
 |---|---|---|---|
 | throughput | 2 samples per cycle | 2.000 | bench `test=workload` |
 | latency | at most 16, constant | 14, spread 0 | bench `test=workload`, also on the routed netlist (`make gate-sim`) |
-| power, workload (project goal) | at most 120.0 mW | 119.99 mW (16.6 mW of it in the clocks; 135.4 mW in 1.1) | signoff `power`, `goals` |
+| power, workload (project goal) | at most 120.0 mW | 119.99 mW (16.61 mW of it in the clocks by sign-off's power check; 135.4 mW in 1.1) | signoff `power`, `goals` |
 | standard-cell area (project goal) | at most 585,000 um2 | 565,635 um2 (626,924 in 1.1) | signoff `goals` |
 | setup, ss 1.60 V 100 C, 5% OCV, func and shift | 0 ps | +0.354 ns (func, ss), +12.58 ns (shift, ss) | signoff `slack` |
 | hold, ss and ff, func and shift | 0 ps | +0.101 ns (shift, ff) and +0.113 ns (func, ff) by sign-off; table below | signoff `slack`, `make reports` |
