@@ -658,12 +658,15 @@ clk_core's skew at 1.2's 0.355 ns or under.
 
 Setup and hold margins. The ECO repairs setup and hold while its new cells have no wires, so
 endpoints lose slack once those cells are routed. The setup drop reaches 0.055 ns in runs 4 and 5
-(0.040 ns at a gate copy's enable) and 0.233 ns in run 2, at a gate copy after weak leaves of
-0.25 ns. The sign-off reads setup 0.141 ns above the flow on 1.2's worst endpoint
+(0.040 ns at a gate copy's enable) and 0.233 ns in run 2, at a gate copy's enable, on the trees
+of 0.25 ns leaves. The sign-off reads setup 0.141 ns above the flow on 1.2's worst endpoint
 (``scan_lockup_7_1/D``, 0.354 against 0.213 ns) and 0.032 ns above it on 1.1 (Layout reports,
 section Estimate against the sign-off), so the timers add nothing to the setup margin. The hold
-drop is that of the func round's own routed result. The shift round's hold repair lifted the
-same endpoints again on every run, which the func margin does not count on. The sign-off's func
+drop is that of the func round's own routed result. After the shift round the worst func hold is
+back at 0.120 to 0.122 ns on every run, which the func margin does not count on. The sessions time
+the func constraints, as the clock report does, where the ECO repairs on the flow's, so their
+worst slacks differ from the ECO's log (0.121 against 0.062 ns of hold on run 5); the drops
+compare each endpoint with itself. The sign-off's func
 hold at ff is 0.007 ns under the flow's on 1.2 (0.113 against 0.120 ns), and 0.006 ns on the
 register paths of the layout of Layout reports, section Differences from the sign-off.
 
