@@ -442,9 +442,9 @@ their loads in ``sky130_fd_sc_hd__ss_100C_1v60.lib``.
 run  commit   leaf / tree slew, ss   note
 ===  =======  =====================  ==========================================================
 2    19e9ee8  0.25 / 0.45 ns         the trees of run 1 (cfcc6b4), which gives the same figures
-                                     up to the ECO; ECO setup margin 0
+                                     up to the ECO, and an ECO setup margin of 0
 4    111e402  0.20 / 0.40 ns         no delay cells at the clk_half leaves
-5    a539a08  0.20 / 0.40 ns         release 1.2; the rebuild of the release commit 7f5a697
+5    a539a08  0.20 / 0.40 ns         release 1.2, whose rebuild from the release commit 7f5a697
                                      repeats every figure to the last digit
 ===  =======  =====================  ==========================================================
 
@@ -602,8 +602,9 @@ rounded to 0.01 ns, margins and limits toward the safe side.
 figure                              flow           derived                      basis
 ==================================  =============  ===========================  =====================================================
 aim ahead of the latest sink        0.1 on every   clk_core 0.07, clk_half      The worst shift of a sink past its tree's latest sink
-(clock stage)                       tree           0.20, hclk 0.00; 0.20 if     from the clock stage to the routed layout: 0.066,
-                                                   one value serves all trees   0.192 and 0.000 ns.
+(clock stage)                       tree           0.20, hclk 0.00, or 0.20     from the clock stage to the routed layout: 0.066,
+                                                   where one value serves all   0.192 and 0.000 ns.
+                                                   trees
 balance tolerance, clk_core         0.1            0.07                         The deviation of clk_core's placed-to-routed shifts,
                                                                                 0.063 to 0.070 ns, within which a placed gap does not
                                                                                 foretell the routed one.
@@ -646,8 +647,8 @@ latest for clk_core), but the ECO judges the detailed routes.
 
 Pads. A clk_core first-level cell that leads the aim by less than a clkbuf_1 pad ends past the
 aim, and by the aim's own figure past the latest sink once routed. On the clock stage of 1.2, 28
-of the 292 pads went to cells that led by less than 0.25 ns; the derived value leaves those to the
-ECO's window. clk_half has no balance after the clock stage, so its pads aim at the nearest
+of the 292 pads went to cells that led by less than 0.25 ns, and the derived value leaves those to
+the ECO's window. clk_half has no balance after the clock stage, so its pads aim at the nearest
 arrival instead. The six leaves padded on 1.2 led by 0.29 to 0.37 ns, so 0.14 ns pads the same
 six.
 
@@ -665,7 +666,7 @@ section Estimate against the sign-off), so the timers add nothing to the setup m
 drop is that of the func round's own routed result. After the shift round the worst func hold is
 back at 0.120 to 0.122 ns on every run, which the func margin does not count on. The sessions time
 the func constraints, as the clock report does, where the ECO repairs on the flow's, so their
-worst slacks differ from the ECO's log (0.121 against 0.062 ns of hold on run 5); the drops
+worst slacks differ from the ECO's log (0.121 against 0.062 ns of hold on run 5). The drops
 compare each endpoint with itself. The sign-off's func
 hold at ff is 0.007 ns under the flow's on 1.2 (0.113 against 0.120 ns), and 0.006 ns on the
 register paths of the layout of Layout reports, section Differences from the sign-off.
