@@ -72,7 +72,7 @@ index bc940c1..b32700b 100644
          if self.pending is not None and self.pending.open_cycle == t:
              if self.line is not None:
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index a2f5a48..094a4c2 100644
+index a2f5a48..128b399 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -9,6 +9,9 @@ import bsync_model as bsync  # noqa: E402
@@ -178,7 +178,7 @@ index a2f5a48..094a4c2 100644
          for kind, lines in files.items():
              (directory / f"{self.name}_{kind}.hex").write_text("\n".join(lines) + "\n")
  
-@@ -274,7 +338,121 @@ def corners(rng, module=bsync):
+@@ -274,7 +338,125 @@ def corners(rng, module=bsync):
      return scenario
  
  
@@ -213,11 +213,15 @@ index a2f5a48..094a4c2 100644
 +    cycle = scenario.full_rate_line(start, 3)
 +    cycle = scenario.full_rate_line(cycle, 3) + 8 + 2 * bsync.LATENCY
 +
-+    # RUN written 1 while it is 1 clears nothing
++    # RUN written 1 while it is 1 clears nothing, nor do RUN cleared, RUN written 0 while it is 0,
++    # or other writes with bit 0 set while RUN is 0, a refused one among them
 +    scenario.at(cycle, 1, bsync.CTRL, 1)
 +    cycle = read_at(scenario, cycle + SPACING, COUNTERS)
-+    scenario.at(cycle, 1, bsync.CTRL, 0)
-+    cycle += SPACING
++    for address, data in ((bsync.CTRL, 0), (bsync.CTRL, 0), (bsync.SEQ_LEN, 3), (bsync.ERROR_FLAGS, 1),
++                          (bsync.LINE_COUNT, 1)):
++        scenario.at(cycle, 1, address, data)
++        cycle += SPACING
++    cycle = read_at(scenario, cycle, COUNTERS)
 +
 +    # a restart with the west port idle: the counters read 0, the flags and STATUS stay
 +    scenario.at(cycle, 1, bsync.CTRL, 1)
@@ -406,10 +410,10 @@ index 45a1b28..c1f73bb 100644
  
  def check_decode_errors(model):
 diff --git a/tests/cases/README.rst b/tests/cases/README.rst
-index edb94ac..7a036ae 100644
+index edb94ac..34a8fbf 100644
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
-@@ -13,26 +13,47 @@ The generator is deterministic (default seed 20240, ``--seed`` to change it), an
+@@ -13,26 +13,49 @@ The generator is deterministic (default seed 20240, ``--seed`` to change it), an
  Scenarios
  ---------
  
@@ -456,7 +460,9 @@ index edb94ac..7a036ae 100644
 +                SEQ_LEN 2 wrapping over three bursts; all three ERROR flags end up
 +                set
 +restart         two bursts with an orphan and an ignored line start, then RUN
-+                written 1 while it is 1 (the counters keep counting), RUN cleared,
++                written 1 while it is 1, RUN cleared, RUN written 0 while it is 0,
++                SEQ_LEN and ERROR written with bit 0 set and a refused write of
++                LINE_COUNT (the counters keep their counts through all of these),
 +                a restart with the west port idle (the three counters read 0,
 +                ERROR and STATUS keep their values), RUN cleared and ERROR
 +                cleared, and a restart whose first cycle with RUN at 1 holds the
@@ -477,7 +483,7 @@ index edb94ac..7a036ae 100644
  
  ================  ===========================================================
  kind              contents
-@@ -45,8 +66,12 @@ kind              contents
+@@ -45,8 +68,12 @@ kind              contents
  ``NAME_east``     one word per beat of expected east outputs
  ``NAME_check``    AHB accesses made after the west stream, in order, with the
                    expected read data
@@ -490,7 +496,7 @@ index edb94ac..7a036ae 100644
  West inputs
  ~~~~~~~~~~~
  
-@@ -109,6 +134,17 @@ accesses are made after the last west cycle, when the block is idle, so the
+@@ -109,6 +136,17 @@ accesses are made after the last west cycle, when the block is idle, so the
  counters, STATUS and run tables read back exactly. PARAMS is not read, because
  it depends on SEQ_DEPTH; every entry used lies below 16.
  
