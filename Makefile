@@ -83,6 +83,9 @@ $(eval $(call stage,3_1_global_place,flow/place.tcl,$(BUILD)/2_3_scan.odb))
 $(eval $(call stage,3_2_scan_stitch,flow/scan_stitch.tcl,$(BUILD)/3_1_global_place.odb))
 $(eval $(call stage,3_3_place,flow/detail_place.tcl,$(BUILD)/3_2_scan_stitch.odb))
 
+# spare cells, placed after the chains are stitched and the placement is repaired
+$(eval $(call stage,3_4_spares,flow/spares.tcl,$(BUILD)/3_3_place.odb))
+
 place: $(BUILD)/3_3_place.odb
 
 # checks on the flow through global placement

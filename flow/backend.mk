@@ -15,7 +15,7 @@ MODES := func shift
 .PHONY: cts route eco power final
 
 # clock trees, then setup and hold repair against them
-$(eval $(call stamp,4_1_cts,$(BUILD)/3_3_place.odb flow/cts.tcl flow/clock_procs.tcl flow/clock_tree.tcl flow/clock_figures.tcl flow/run_figures.tcl $(ACTIVITY) flow/report_timing.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,4_1_cts,$(BUILD)/3_4_spares.odb flow/cts.tcl flow/clock_procs.tcl flow/clock_tree.tcl flow/clock_figures.tcl flow/run_figures.tcl $(ACTIVITY) flow/report_timing.tcl $(FLOW_COMMON)))
 $(BUILD)/4_1_cts.odb: $(BUILD)/4_1_cts.sum
 	$(LAYOUT) $(BUILD)/4_1_cts.log flow/cts.tcl > /dev/null
 

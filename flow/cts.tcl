@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_db build/bsync/3_3_place.odb
+read_db build/bsync/3_4_spares.odb
 read_sdc constraints/bsync_flow.sdc
 read_sdc constraints/bsync_lockups.sdc
 
