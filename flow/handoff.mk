@@ -31,15 +31,18 @@ EQ_FINAL := $(HANDOFF_WORK)/eq
 # The copy for the check has no fill, tap, decap or diode cells, and its scan outputs become
 # plain wires, because the reference has none. Every cell of those kinds sits on one line. The
 # layout's clock-gate copies are merged back into their gates once their enable, test enable
-# and clock are shown to be the gate's through buffers, since the check reads each copy as a
-# register without a partner.
+# and clock are shown to be the gate's, through buffers or through a cone that the repairs
+# rebuilt from the same nets, since the check reads each copy as a register without a partner.
+# The spare cells stay, since nothing reads their outputs.
+CELL_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+
 define netlist_for_equivalence
 mkdir -p $(dir $(2))
 sed -e '/^ sky130_fd_sc_hd__\(fill\|tapvpwrvgnd\|decap\|diode\)_[0-9]* [^ ]*  *(.*);$$/d' \
     -e '/^    scan_out,$$/d' -e 's/^ output \[7:0\] scan_out;$$/ wire [7:0] scan_out;/' $(1) > $(2).copies
 ! grep -qE '^ *sky130_fd_sc_hd__(fill|tapvpwrvgnd|decap|diode)_' $(2).copies
 grep -qx ' wire \[7:0\] scan_out;' $(2).copies && ! grep -qE '^ *(output|input).* scan_out' $(2).copies
-$(PYTHON) scripts/merge_gate_copies.py $(2).copies $(2)
+$(PYTHON) scripts/merge_gate_copies.py $(2).copies $(2) --liberty $(CELL_LIBERTY)
 endef
 
 # one check in its own folder: FOLDER, NETLIST
@@ -72,12 +75,18 @@ eq-final-bad: $(EQ_FINAL)/reference/ref.v $(EQ_FINAL)/netlist/routed.v tests/cas
 	grep -qF $(EQ_DIFFERS_VERDICT) $(EQ_FINAL)/inverted/equivalence.log
 	grep -qF $(call eq_difference_at,hresp) $(EQ_FINAL)/inverted/equivalence.log
 
-# the bad input of the merge: a gate copy whose test enable is another gate's enable
-eq-merge-bad: $(EQ_FINAL)/netlist/routed.v tests/cases/netlist_rewire_copy.py scripts/merge_gate_copies.py
+# the bad inputs of the merge: a gate copy whose test enable is another gate's enable, and one
+# whose enable is a NOR gate of its gate's enable, a cone of the same net with another function
+eq-merge-bad: $(EQ_FINAL)/netlist/routed.v tests/cases/netlist_rewire_copy.py tests/cases/netlist_reshape_copy.py \
+    scripts/merge_gate_copies.py
 	$(PYTHON) tests/cases/netlist_rewire_copy.py $(EQ_FINAL)/netlist/routed.v.copies $(EQ_FINAL)/netlist/rewired.v
-	$(PYTHON) scripts/merge_gate_copies.py $(EQ_FINAL)/netlist/rewired.v $(EQ_FINAL)/netlist/rewired_merged.v \
+	$(PYTHON) scripts/merge_gate_copies.py $(EQ_FINAL)/netlist/rewired.v $(EQ_FINAL)/netlist/rewired_merged.v --liberty $(CELL_LIBERTY) \
 	    > $(EQ_FINAL)/netlist/rewired.txt 2>&1; status=$$?; cat $(EQ_FINAL)/netlist/rewired.txt; test $$status -eq 2
 	grep -qF 'SCE from' $(EQ_FINAL)/netlist/rewired.txt
+	$(PYTHON) tests/cases/netlist_reshape_copy.py $(EQ_FINAL)/netlist/routed.v.copies $(EQ_FINAL)/netlist/reshaped.v
+	$(PYTHON) scripts/merge_gate_copies.py $(EQ_FINAL)/netlist/reshaped.v $(EQ_FINAL)/netlist/reshaped_merged.v --liberty $(CELL_LIBERTY) \
+	    > $(EQ_FINAL)/netlist/reshaped.txt 2>&1; status=$$?; cat $(EQ_FINAL)/netlist/reshaped.txt; test $$status -eq 2
+	grep -qF "GATE from ('reshaped_enable', False)" $(EQ_FINAL)/netlist/reshaped.txt
 
 # bench runs on the routed netlist against the same runs on the RTL
 GATE_DIR := $(HANDOFF_WORK)/gatesim
