@@ -1,2 +1,3 @@
-# half a nanosecond more setup uncertainty on clk_core, which the power stage's recheck must refuse
-set_clock_uncertainty -setup 0.86 [get_clocks clk_core]
+# two nanoseconds more setup uncertainty on clk_core, more than the slack of any path, which the
+# power stage's recheck must refuse
+set_clock_uncertainty -setup 2.36 [get_clocks clk_core]
