@@ -3,9 +3,10 @@ HANDOFF_VIEWS ?= $(HANDOFF_BUILD)/handoff
 HANDOFF_WORK ?= build/handoff_checks
 HANDOFF_NETLIST := $(HANDOFF_BUILD)/final/bsync.v
 
-.PHONY: eq-final eq-final-bad eq-merge-bad gate-sim gate-sim-bad handoff-views handoff-check handoff-check-bad final-checks
+.PHONY: eq-final eq-final-bad eq-merge-bad spare-islands spare-islands-bad gate-sim gate-sim-bad handoff-views handoff-check handoff-check-bad final-checks
 
-final-checks: eq-final eq-final-bad eq-merge-bad gate-sim gate-sim-bad handoff-check handoff-check-bad
+final-checks: eq-final eq-final-bad eq-merge-bad gate-sim gate-sim-bad handoff-check handoff-check-bad \
+    spare-islands spare-islands-bad
 
 # SDF views, written in each corner's Liberty session, and the scan chain order
 $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/bsync_$(corner).sdf): $(HANDOFF)/bsync_%.sdf: $(HANDOFF)/bsync_%.lib
@@ -152,3 +153,21 @@ handoff-check-bad: scripts/check_handoff.py tests/cases/lef_rename_pin.py
 	    $(HANDOFF_WORK)/renamed/added.fail
 	test $$(wc -l < $(HANDOFF_WORK)/renamed/added.fail) -eq 2
 	test -z "$$(comm -23 $(HANDOFF_WORK)/renamed/as_built.fail $(HANDOFF_WORK)/renamed/renamed.fail)"
+
+# spare islands of the final DEF: every unit within reach of one, every spare input tied and no
+# spare output used. SPARE_DOC=doc/handoff.rst also writes the tables into that file's generated
+# block, naming the commit SPARE_COMMIT as the flow that built the layout.
+SPARE_DOC ?=
+SPARE_COMMIT ?= $(shell git rev-parse --short HEAD)
+
+spare-islands: $(HANDOFF_BUILD)/final/bsync.def scripts/spare_islands.py
+	mkdir -p $(HANDOFF_WORK)
+	$(PYTHON) scripts/spare_islands.py $(HANDOFF_BUILD)/final/bsync.def $(if $(SPARE_DOC),--doc $(SPARE_DOC) --commit $(SPARE_COMMIT)) \
+	    > $(HANDOFF_WORK)/spare_islands.txt; status=$$?; cat $(HANDOFF_WORK)/spare_islands.txt; exit $$status
+
+# the bad input: a layout whose only island stands far from one unit's cells
+spare-islands-bad: scripts/spare_islands.py tests/cases/spares_far.def
+	mkdir -p $(HANDOFF_WORK)
+	$(PYTHON) scripts/spare_islands.py tests/cases/spares_far.def > $(HANDOFF_WORK)/spares_far.txt; \
+	    status=$$?; cat $(HANDOFF_WORK)/spares_far.txt; test $$status -eq 1
+	grep -qE '^FAIL  u_far: a cell [0-9]+ um from the nearest island, over 400 um$$' $(HANDOFF_WORK)/spares_far.txt
