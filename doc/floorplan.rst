@@ -137,6 +137,154 @@ beside ``clk_core`` and ``scan_clk``, and after global placement ``u_clk_mux_hcl
 that the divider's clock is the clk_core root net itself and the clk_half trunks start on a
 shortest way to their sinks (Clocks, section clk_half and east_clk).
 
+Spare cells
+-----------
+
+Islands of spare cells stand among the logic, so that a later change of function can be made in
+metal alone. The stage ``3_4_spares`` (``flow/spares.tcl``) adds them to the detailed placement of
+``3_3_place``, and the clock stage starts from its database. A spare is named
+``spare_<island>_<kind>_<n>``, an island's tie cells ``spare_<island>_tie_<n>`` and their nets
+``spare_<island>_low_<n>``. The islands as built, with the units each serves, are listed in the
+hand-off description (Nautical-BSYNC hand-off, section Spare cells).
+
+Every island holds the mix below, the registers island beside ``u_regs`` and ``u_sched`` twice
+over. The sizes are those that drive the wire to the farthest cell that an island serves (see
+Reach below).
+
+=========  =====================  =====  ==========================================================
+kind       cell                   count  use
+=========  =====================  =====  ==========================================================
+``inv``    ``inv_4``              3      inversions, and in pairs a further buffer
+``buf``    ``buf_4``              4      fan-out of a new net, repeaters on a long one
+``nand2``  ``nand2_2``            3      logic
+``nor2``   ``nor2_2``             3      logic
+``and2``   ``and2_2``             2      logic
+``or2``    ``or2_2``              3      logic, such as a clear joined to an existing one
+``xor2``   ``xor2_2``             1      a compare or a parity
+``mux2``   ``mux2_2``             2      a select
+``dly``    ``dlygate4sd3_1``      1      hold on a new short path (the kit's only size)
+``sdff``   ``sdfxtp_2``           2      a new register
+``sdffr``  ``sdfrtp_2``           1      a new register with an asynchronous reset
+``tie``    ``conb_1``             5      one for every five gates of the island
+=========  =====================  =====  ==========================================================
+
+An island is 25 gates and 5 tie cells, 30 cells of 275.3 um2, about 30 um across.
+
+Reach
+~~~~~
+
+The distance from a unit's logic to its island is measured from every cell that carries the
+unit's name (``u_<unit>.``), the macros, their tie cells and the clock cells (root muxes, divider
+and its buffer) aside, to the island's centre, in x plus y. The unit regions of the placed
+database (``3_3_place``, which the spares leave as it was in release 1.2) are:
+
+===================  =====  ===============  ==========================
+unit                 cells  centroid (um)    box, x by y (um)
+===================  =====  ===============  ==========================
+``u_seq_table``      7360   1465, 1114       908-2059 by 728-1470
+``u_engine``         709    1627, 955        963-1994 by 649-1478
+``u_gearbox``        471    2632, 960        1507-2985 by 763-1217
+``u_rot_h``          400    1528, 818        690-2683 by 700-902
+``u_rot_v``          400    1705, 959        705-2697 by 700-1078
+``u_sincos``         271    2057, 760        1805-2394 by 627-926
+``u_cmd_fifo``       222    1500, 1627       1428-1593 by 1511-1710
+``u_sched``          181    1510, 1061       1090-2069 by 709-1337
+``u_rsp_fifo``       166    1550, 1524       1456-1634 by 1473-1576
+``u_regs``           160    1521, 1274       1433-1622 by 850-1587
+``u_ahb``            52     1554, 1694       1454-1637 by 1500-1816
+``u_core_rst_sync``  3      1518, 668        1516-1519 by 665-670
+``u_clk_div``        2      1526, 744        1524-1528 by 741-747
+===================  =====  ===============  ==========================
+
+The samples pass from the west pins through the rotators to the gearbox at the east pins, with
+phases from the sequence table, the phase engine and the sine and cosine stage, and most units
+stretch over much of the band.
+Their cells in the band span 690 to 2985 um from west to east and 627 to 1454 um from south to
+north. The bound is 400 um. At that distance the wire and a few pins load a gate with about
+0.085 pF (the flow's extracted 0.19 fF per um), which an ``or2_2`` or ``nand2_2`` drives with a
+slew of 0.68 ns at ss and a ``buf_4`` or ``inv_4`` with 0.37 ns, against the limit of 1.5 ns.
+A ``nor2_2`` reaches 1.46 ns there, so a long net from a spare NOR gate needs a spare buffer.
+
+The stage lays a grid over the band's unit cells, with the fewest rectangles whose every point
+lies within 380 um of the rectangle's centre, which keeps 20 um of the bound for the spread of an
+island's own cells. That is two rows of 413 um and seven columns of 328 um (164 + 207 = 371 um),
+and an island stands at the centre of each rectangle that holds ten unit cells or more. The
+north-east rectangle holds none, which leaves 13 islands, ``s1`` to ``s7`` in the south row and
+``n1`` to ``n6`` in the north row, from west to east. The unit cells in the north pin gap (those
+of ``u_ahb`` and the FIFOs, and some of ``u_regs`` and ``u_seq_table``) get the island
+``north`` at their centroid, and the island ``regs`` stands at the centroid of ``u_regs`` and
+``u_sched``. The south pin gap holds no unit cell but clock cells. With 15 islands the farthest
+unit cell lies 367 um from its island (``u_seq_table``) on the final layout.
+
+The counters of the release 1.3 change (LINE_COUNT, BURST_COUNT and OUT_LINE_COUNT) stand near
+the register block's read path. On the final layout 95 of their 96 registers lie within 150 um
+of the ``regs`` island, whose neighbour ``n3`` stands 93 um north of it, and the last, bit 0 of
+OUT_LINE_COUNT, lies 210 um from ``s5``. That change takes about three OR gates and two buffers
+for the 32 clear pins of each counter, 3 ``or2`` and 6 ``buf``. The two islands hold 9 ``or2``,
+12 ``buf`` and 9 ``inv``, so the region takes a change of that size twice over.
+
+Count and cost
+~~~~~~~~~~~~~~
+
+The islands hold 480 cells, 0.95% of the 50,730 standard cells of the final layout (taps and
+fill aside), where about 1% is customary. The count follows from the bound and the mix rather
+than from that share: each island holds about one change of the size above, and a bound of 300 um
+would take about 26 islands. The figures below are those of the build of the flow at commit
+``7d10f26``.
+
+======================================  ========================================================
+item                                    value
+======================================  ========================================================
+cells                                   480 (400 gates, 80 tie cells)
+area                                    4,404.2 um2, 0.76% of the 583,019 um2 of standard cells
+leakage at tt (the timer, inputs tied)  2.16 nW
+======================================  ========================================================
+
+The stages after the spares place their own cells around the islands, so a layout with them
+ends with other figures than one without, none of them set by the spares' own cells. Against
+release 1.2 the build above grew by 12,980 um2 besides the spares and drew 120.81 mW on the
+workload against 119.99 mW, since its power recovery took its whole result back (run record
+Spare cells in the base layout).
+
+Ties, clocks and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+Every input of a spare, a flop's clock, data, scan data, scan enable and reset included, is tied
+low by the LO output of one of its island's tie cells, and every output is left open. A spare
+``sdfrtp_2`` is therefore held in reset. An ECO takes the pins that it uses off the tie net and
+clears the dont_touch flag of the cells and nets that it changes.
+
+The spare flops' clock pins are on tie nets, so the clock stage, which builds its trees from the
+sinks that it finds behind the root nets, never reaches them, and the timer sees no clock at
+them. They are neither setup nor hold endpoints, and no hold repair or report sees them. The
+scan chains are stitched in ``3_2_scan_stitch``, before the spares exist, so no spare flop is on
+a chain.
+
+The spare cells, their tie cells and the tie nets are dont_touch in the database, so that the
+later repairs (``repair_design``, ``repair_timing`` for setup and hold, the power recovery and the
+antenna repair) neither use, resize nor buffer them.
+
+Sites
+~~~~~
+
+The stage finds the free sites nearest each island's centre by query. Every row keeps the spans
+of its placed cells and placement blockages, with a free site beside each cell of
+``$npc_edge_masters``, and every spare tie cell keeps a free site on each side as well, since
+``conb_1`` beside some cells breaks npc.2. Each spare goes to the free span nearest the centre
+in x plus y. The stage then legalizes with every other cell locked, as the ECO rounds do, and
+with the padding of ``$npc_edge_masters``, so no design cell moves.
+
+The spares go in at placement, before the clock trees, rather than into the routed layout's
+filler space. Placed with the full build, they are in every later stage's database, the final
+netlist, DEF and GDS, and in every check and sign-off of the base layout from its first build,
+their tie nets routed with the rest, while the clock trees and the repairs place their own cells
+around them. In the routed layout's fill the islands could take only the gaps that fill happens
+to leave, spread over many rows rather than grouped, and every tie net would need a route on the
+signed-off layout, which ``make final`` would then no longer rebuild. They go in after
+``3_3_place`` rather than with global placement, so that the scan stitch cannot take the spare
+flops into a chain and the placement repairs never see them, and ``3_3_place`` and the checks
+on it stay those of release 1.2.
+
 Power grid
 ----------
 
