@@ -29,3 +29,4 @@ release-1.1,final,0.116,0.000,0.108,0,0,626924,52884
 power-recovery-5_4,final,0.122,0.000,0.108,0,0,,
 clock-trees-1-2-a539a08,final,0.354,0.000,0.101,0,0,565635,49893
 release-1.2,final,0.354,0.000,0.101,0,0,565635,49893
+spares-7d10f26,final,0.509,0.000,0.111,,0,583019,50730
