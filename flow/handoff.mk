@@ -3,9 +3,10 @@ HANDOFF_VIEWS ?= $(HANDOFF_BUILD)/handoff
 HANDOFF_WORK ?= build/handoff_checks
 HANDOFF_NETLIST := $(HANDOFF_BUILD)/final/bsync.v
 
-.PHONY: eq-final eq-final-bad eq-merge-bad gate-sim gate-sim-bad handoff-views handoff-check handoff-check-bad final-checks
+.PHONY: eq-final eq-final-bad eq-merge-bad spare-islands spare-islands-bad gate-sim gate-sim-bad handoff-views handoff-check handoff-check-bad final-checks
 
-final-checks: eq-final eq-final-bad eq-merge-bad gate-sim gate-sim-bad handoff-check handoff-check-bad
+final-checks: eq-final eq-final-bad eq-merge-bad gate-sim gate-sim-bad handoff-check handoff-check-bad \
+    spare-islands spare-islands-bad
 
 # SDF views, written in each corner's Liberty session, and the scan chain order
 $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/bsync_$(corner).sdf): $(HANDOFF)/bsync_%.sdf: $(HANDOFF)/bsync_%.lib
@@ -31,15 +32,18 @@ EQ_FINAL := $(HANDOFF_WORK)/eq
 # The copy for the check has no fill, tap, decap or diode cells, and its scan outputs become
 # plain wires, because the reference has none. Every cell of those kinds sits on one line. The
 # layout's clock-gate copies are merged back into their gates once their enable, test enable
-# and clock are shown to be the gate's through buffers, since the check reads each copy as a
-# register without a partner.
+# and clock are shown to be the gate's, through buffers or through a cone that the repairs
+# rebuilt from the same nets, since the check reads each copy as a register without a partner.
+# The spare cells stay, since nothing reads their outputs.
+CELL_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+
 define netlist_for_equivalence
 mkdir -p $(dir $(2))
 sed -e '/^ sky130_fd_sc_hd__\(fill\|tapvpwrvgnd\|decap\|diode\)_[0-9]* [^ ]*  *(.*);$$/d' \
     -e '/^    scan_out,$$/d' -e 's/^ output \[7:0\] scan_out;$$/ wire [7:0] scan_out;/' $(1) > $(2).copies
 ! grep -qE '^ *sky130_fd_sc_hd__(fill|tapvpwrvgnd|decap|diode)_' $(2).copies
 grep -qx ' wire \[7:0\] scan_out;' $(2).copies && ! grep -qE '^ *(output|input).* scan_out' $(2).copies
-$(PYTHON) scripts/merge_gate_copies.py $(2).copies $(2)
+$(PYTHON) scripts/merge_gate_copies.py $(2).copies $(2) --liberty $(CELL_LIBERTY)
 endef
 
 # one check in its own folder: FOLDER, NETLIST
@@ -72,12 +76,18 @@ eq-final-bad: $(EQ_FINAL)/reference/ref.v $(EQ_FINAL)/netlist/routed.v tests/cas
 	grep -qF $(EQ_DIFFERS_VERDICT) $(EQ_FINAL)/inverted/equivalence.log
 	grep -qF $(call eq_difference_at,hresp) $(EQ_FINAL)/inverted/equivalence.log
 
-# the bad input of the merge: a gate copy whose test enable is another gate's enable
-eq-merge-bad: $(EQ_FINAL)/netlist/routed.v tests/cases/netlist_rewire_copy.py scripts/merge_gate_copies.py
+# the bad inputs of the merge: a gate copy whose test enable is another gate's enable, and one
+# whose enable is a NOR gate of its gate's enable, a cone of the same net with another function
+eq-merge-bad: $(EQ_FINAL)/netlist/routed.v tests/cases/netlist_rewire_copy.py tests/cases/netlist_reshape_copy.py \
+    scripts/merge_gate_copies.py
 	$(PYTHON) tests/cases/netlist_rewire_copy.py $(EQ_FINAL)/netlist/routed.v.copies $(EQ_FINAL)/netlist/rewired.v
-	$(PYTHON) scripts/merge_gate_copies.py $(EQ_FINAL)/netlist/rewired.v $(EQ_FINAL)/netlist/rewired_merged.v \
+	$(PYTHON) scripts/merge_gate_copies.py $(EQ_FINAL)/netlist/rewired.v $(EQ_FINAL)/netlist/rewired_merged.v --liberty $(CELL_LIBERTY) \
 	    > $(EQ_FINAL)/netlist/rewired.txt 2>&1; status=$$?; cat $(EQ_FINAL)/netlist/rewired.txt; test $$status -eq 2
 	grep -qF 'SCE from' $(EQ_FINAL)/netlist/rewired.txt
+	$(PYTHON) tests/cases/netlist_reshape_copy.py $(EQ_FINAL)/netlist/routed.v.copies $(EQ_FINAL)/netlist/reshaped.v
+	$(PYTHON) scripts/merge_gate_copies.py $(EQ_FINAL)/netlist/reshaped.v $(EQ_FINAL)/netlist/reshaped_merged.v --liberty $(CELL_LIBERTY) \
+	    > $(EQ_FINAL)/netlist/reshaped.txt 2>&1; status=$$?; cat $(EQ_FINAL)/netlist/reshaped.txt; test $$status -eq 2
+	grep -qF "GATE from ('reshaped_enable', False)" $(EQ_FINAL)/netlist/reshaped.txt
 
 # bench runs on the routed netlist against the same runs on the RTL
 GATE_DIR := $(HANDOFF_WORK)/gatesim
@@ -143,3 +153,21 @@ handoff-check-bad: scripts/check_handoff.py tests/cases/lef_rename_pin.py
 	    $(HANDOFF_WORK)/renamed/added.fail
 	test $$(wc -l < $(HANDOFF_WORK)/renamed/added.fail) -eq 2
 	test -z "$$(comm -23 $(HANDOFF_WORK)/renamed/as_built.fail $(HANDOFF_WORK)/renamed/renamed.fail)"
+
+# spare islands of the final DEF: every unit within reach of one, every spare input tied and no
+# spare output used. SPARE_DOC=doc/handoff.rst also writes the tables into that file's generated
+# block, naming the commit SPARE_COMMIT as the flow that built the layout.
+SPARE_DOC ?=
+SPARE_COMMIT ?= $(shell git rev-parse --short HEAD)
+
+spare-islands: $(HANDOFF_BUILD)/final/bsync.def scripts/spare_islands.py
+	mkdir -p $(HANDOFF_WORK)
+	$(PYTHON) scripts/spare_islands.py $(HANDOFF_BUILD)/final/bsync.def $(if $(SPARE_DOC),--doc $(SPARE_DOC) --commit $(SPARE_COMMIT)) \
+	    > $(HANDOFF_WORK)/spare_islands.txt; status=$$?; cat $(HANDOFF_WORK)/spare_islands.txt; exit $$status
+
+# the bad input: a layout whose only island stands far from one unit's cells
+spare-islands-bad: scripts/spare_islands.py tests/cases/spares_far.def
+	mkdir -p $(HANDOFF_WORK)
+	$(PYTHON) scripts/spare_islands.py tests/cases/spares_far.def > $(HANDOFF_WORK)/spares_far.txt; \
+	    status=$$?; cat $(HANDOFF_WORK)/spares_far.txt; test $$status -eq 1
+	grep -qE '^FAIL  u_far: a cell [0-9]+ um from the nearest island, over 400 um$$' $(HANDOFF_WORK)/spares_far.txt
