@@ -1,9 +1,14 @@
 source flow/setup.tcl
-read_db build/bsync/5_3_eco.odb
+
+# two rounds, as in the ECO: func recovers power and repairs on the flow's constraints, then shift
+# repairs the scan inputs' hold on its own
+set mode $::env(POWER_MODE)
+set from [dict get {func 5_3_eco shift 5_4_power_func} $mode]
+set stage [dict get {func 5_4_power_func shift 5_4_power} $mode]
+read_db build/bsync/$from.odb
 set_routing_layers -signal met1-met4 -clock met3-met4
 set block [ord::get_db_block]
 source flow/clock_procs.tcl
-set stage 5_4_power
 set corner_names {ss_100C_1v60 ss ff_n40C_1v95 ff tt_025C_1v80 tt}
 
 # extracted wires, each corner on its own rules
@@ -14,6 +19,19 @@ proc extract_corners {stage} {
         write_spef build/bsync/$stage.$short.spef
         read_spef -corner $corner build/bsync/$stage.$short.spef
     }
+}
+
+# the mode's constraints, read after the wires, since the port budgets take the mean clock
+# arrival when they are read
+proc read_constraints {mode} {
+    set ::clock_tree_built 1
+    if {$mode eq "func"} {
+        read_sdc constraints/bsync_flow.sdc
+        read_sdc constraints/bsync_lockups.sdc
+    } else {
+        read_sdc constraints/bsync_shift.sdc
+    }
+    set_propagated_clock [all_clocks]
 }
 
 proc worst_slack {delay corner} {
@@ -38,110 +56,126 @@ proc cell_area {inst} {
     expr {[$master getWidth] * [$master getHeight] / 1e6}
 }
 
+proc read_names {file} {
+    set names {}
+    set in [open $file]
+    foreach name [split [read $in] \n] { if {$name ne ""} { lappend names $name } }
+    close $in
+    return $names
+}
+
 extract_corners $stage.before
-set ::clock_tree_built 1
-read_sdc constraints/bsync_flow.sdc
-read_sdc constraints/bsync_lockups.sdc
-set_propagated_clock [all_clocks]
+read_constraints $mode
 
 # The power figures take the timer's default switching activity, the same before and after,
 # so only their ratio means anything; the workload's power is sign-off's.
 puts "power: activity is the timer's default, for the change within this stage only"
 set power_before [total_power]
-set setup_before [worst_slack max ss_100C_1v60]
-set hold_before [worst_slack min ff_n40C_1v95]
-
-# cells that keep their size
-# Every cell that drives part of a clock's network, the divider, the cells on a port's net and
-# those on an SRAM pin's net are set dont_touch, so that insertion, skew, port timing and the
-# macros' input slew stay as the earlier stages left them. Hold cells are kept too, since the
-# smallest buffer counts as a smaller delay cell, and the flow's constraints leave the scan
-# inputs out of hold, so a swap there shows only in shift.
-set hold_list [open build/bsync/5_3_eco.hold_cells.txt]
-set earlier_hold {}
-foreach name [split [read $hold_list] \n] { if {$name ne ""} { dict set earlier_hold $name 1 } }
-close $hold_list
-set kept {}
-foreach inst [$block getInsts] {
-    if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
-    set keep [expr {[string match u_clk_div.* [$inst getName]] || [dict exists $earlier_hold [$inst getName]]
-                    || [string match *dly* [[$inst getMaster] getName]]}]
-    foreach iterm [$inst getITerms] {
-        if {$keep} break
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        if {[$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"} { set keep 1 }
-        if {[llength [$net getBTerms]]} { set keep 1 }
-        foreach other [$net getITerms] {
-            if {[[[$other getInst] getMaster] isBlock]} { set keep 1; break }
-        }
-    }
-    if {$keep} {
-        $inst setDoNotTouch 1
-        lappend kept $inst
-    }
+set worst_before {}
+foreach corner [dict keys $corner_names] {
+    dict set worst_before $corner [list [worst_slack max $corner] [worst_slack min $corner]]
 }
-
-# The cell ahead of an SRAM pin's driver sets that driver's input slew, so it stays too: a
-# smaller one there took a write enable 0.01 ns over the views' 0.20 ns limit.
-foreach macro [$block getInsts] {
-    if {![[$macro getMaster] isBlock]} continue
-    foreach pin [$macro getITerms] {
-        if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} continue
-        set driver [driver_of [$pin getNet]]
-        if {$driver eq "NULL"} continue
-        foreach input [[$driver getInst] getITerms] {
-            if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
-            set ahead [driver_of [$input getNet]]
-            if {$ahead eq "NULL" || [[$ahead getInst] isDoNotTouch]} continue
-            [$ahead getInst] setDoNotTouch 1
-            lappend kept [$ahead getInst]
-        }
-    }
-}
-puts "power: [llength $kept] more cells kept at their size"
 
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
-
-# downsizing
-# Slack is given away down to 0.25 ns at ss (Closure of the known risks, section Power
-# recovery). The repair takes its whole result back where it leaves more ends under the margin
-# than it found, so a larger margin is tried after each result it drops. The macros' late derate
-# is raised from 1.10 to 1.90 meanwhile, so that paths through the typical-only SRAM views keep
-# the margin that the risk paths are judged with.
-set memories [get_lib_cells {*/sky130_sram_1kbyte_1rw1r_32x256_8 */sky130_sram_2kbyte_1rw1r_32x512_8}]
-set_timing_derate -late 1.90 -cell_delay $memories
-set_timing_derate -late 1.90 -cell_check $memories
+set earlier_hold [read_names build/bsync/$from.hold_cells.txt]
 global_route -start_incremental
-foreach setup_margin {0.25 0.30 0.35 0.40} {
-    repair_timing -recover_power 100 -setup_margin $setup_margin {*}$::env(RECOVERY_OPTIONS)
-    set resized 0
-    foreach inst [$block getInsts] {
-        if {[dict get $before [$inst getName]] ne [[$inst getMaster] getName]} { incr resized }
+
+# cells that keep their size
+# Every cell that drives part of a clock's network, the root muxes, the divider and its buffer,
+# the cells on a port's net and those on an SRAM pin's net are set dont_touch, so that insertion,
+# skew, port timing and the macros' input slew stay as the earlier stages left them. Hold cells
+# are kept too, since the smallest buffer counts as a smaller delay cell, and the flow's
+# constraints leave the scan inputs out of hold, so a swap there shows only in shift.
+set kept {}
+set recovery_floor 0.45
+if {$mode eq "func"} {
+    set clock_cells {}
+    foreach inst [list [clock_mux core] [clock_mux half] [clock_mux hclk] {*}[clock_divider]] {
+        dict set clock_cells [$inst getName] 1
     }
-    puts "power: margin $setup_margin ns, $resized cells resized"
-    if {$resized} break
+    set hold_names {}
+    foreach name $earlier_hold { dict set hold_names $name 1 }
+    foreach inst [$block getInsts] {
+        if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
+        set keep [expr {[dict exists $clock_cells [$inst getName]] || [dict exists $hold_names [$inst getName]]
+                        || [string match *dly* [[$inst getMaster] getName]]}]
+        foreach iterm [$inst getITerms] {
+            if {$keep} break
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            if {[$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"} { set keep 1 }
+            if {[llength [$net getBTerms]]} { set keep 1 }
+            foreach other [$net getITerms] {
+                if {[[[$other getInst] getMaster] isBlock]} { set keep 1; break }
+            }
+        }
+        if {$keep} {
+            $inst setDoNotTouch 1
+            lappend kept $inst
+        }
+    }
+
+    # The cell ahead of an SRAM pin's driver sets that driver's input slew, so it stays too: a
+    # smaller one there took a write enable 0.01 ns over the views' 0.20 ns limit.
+    foreach macro [$block getInsts] {
+        if {![[$macro getMaster] isBlock]} continue
+        foreach pin [$macro getITerms] {
+            if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} continue
+            set driver [driver_of [$pin getNet]]
+            if {$driver eq "NULL"} continue
+            foreach input [[$driver getInst] getITerms] {
+                if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+                set ahead [driver_of [$input getNet]]
+                if {$ahead eq "NULL" || [[$ahead getInst] isDoNotTouch]} continue
+                [$ahead getInst] setDoNotTouch 1
+                lappend kept [$ahead getInst]
+            }
+        }
+    }
+    puts "power: [llength $kept] more cells kept at their size"
+
+    # downsizing
+    # Slack is given away down to the recovery floor at ss (Closure of the known risks, section
+    # Power recovery). The repair takes its whole result back where it leaves more ends under the
+    # floor than it found, so a higher floor is tried after each result it drops. The macros'
+    # late derate is raised from 1.10 to 1.90 meanwhile, so that paths through the typical-only
+    # SRAM views keep the margin that the risk paths are judged with.
+    set memories [get_lib_cells {*/sky130_sram_1kbyte_1rw1r_32x256_8 */sky130_sram_2kbyte_1rw1r_32x512_8}]
+    set_timing_derate -late 1.90 -cell_delay $memories
+    set_timing_derate -late 1.90 -cell_check $memories
+    foreach floor [list $recovery_floor [expr {$recovery_floor + 0.05}] [expr {$recovery_floor + 0.1}] [expr {$recovery_floor + 0.15}]] {
+        repair_timing -recover_power 100 -setup_margin $floor {*}$::env(RECOVERY_OPTIONS)
+        set resized 0
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {[dict exists $before $name] && [dict get $before $name] ne [[$inst getMaster] getName]} { incr resized }
+        }
+        puts "power: floor $floor ns, $resized cells resized"
+        if {$resized} break
+    }
+    set recovery_floor $floor
+    set_timing_derate -late 1.10 -cell_delay $memories
+    set_timing_derate -late 1.10 -cell_check $memories
+
+    # slew and load limits, also where the routed wires of the rounds before broke one
+    repair_design -slew_margin 30 -cap_margin 30
+    foreach inst $kept { $inst setDoNotTouch 0 }
+
+    # setup at the ECO's margin, should the recovery or the limits have left a path under it
+    repair_timing -setup -setup_margin 0.1
 }
-set_timing_derate -late 1.10 -cell_delay $memories
-set_timing_derate -late 1.10 -cell_check $memories
 
-# slew and load limits, also where the routed wires of the rounds before broke one
-repair_design -slew_margin 30 -cap_margin 30
-
-# hold that the smaller loads broke is repaired in func here; shift is judged by the rechecks
+# hold at the ECO's margin of the mode, at ends that miss it
+set before_hold {}
+foreach inst [$block getInsts] { dict set before_hold [$inst getName] 1 }
+repair_timing -hold -hold_margin [dict get {func 0.03 shift 0.06} $mode] -hold_missed_only -max_buffer_percent 8
 set hold_cells {}
-if {[worst_slack min ff_n40C_1v95] < 0} {
-    set before_hold {}
-    foreach inst [$block getInsts] { dict set before_hold [$inst getName] 1 }
-    repair_timing -hold -hold_margin 0.0 -hold_missed_only
-    foreach inst [$block getInsts] {
-        if {![dict exists $before_hold [$inst getName]]} { lappend hold_cells [$inst getName] }
-    }
+foreach inst [$block getInsts] {
+    if {![dict exists $before_hold [$inst getName]]} { lappend hold_cells [$inst getName] }
 }
-foreach inst $kept { $inst setDoNotTouch 0 }
 
 # changed cells, area and legalization with the others locked
 set changed {}
@@ -163,17 +197,22 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-set removed 0
+set removed {}
 dict for {name master} $before {
-    if {[$block findInst $name] eq "NULL"} { incr removed }
+    if {[$block findInst $name] eq "NULL"} {
+        lappend removed $name
+        set old [[ord::get_db] findMaster $master]
+        set area_before [expr {$area_before + [$old getWidth] * [$old getHeight] / 1e6}]
+    }
 }
 puts [format "power: %d cells changed, %d hold cells, %d removed, cell area %+.1f um2" \
-    [llength $changed] [llength $hold_cells] $removed [expr {$area_after - $area_before}]]
+    [llength $changed] [llength $hold_cells] [llength $removed] [expr {$area_after - $area_before}]]
 set_placement_padding -masters $npc_edge_masters -left 1 -right 1
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
-# wires of every net whose pins changed are routed again
+# wires of every net whose pins changed are routed again; the nets that a removed cell joined
+# lost theirs already
 foreach inst $changed {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -189,26 +228,30 @@ check_antennas -report_file build/bsync/$stage.antenna.rpt
 
 # timing and power on the new wires
 extract_corners $stage
-read_sdc constraints/bsync_flow.sdc
-read_sdc constraints/bsync_lockups.sdc
-set_propagated_clock [all_clocks]
+read_constraints $mode
 set power_after [total_power]
-set setup_after [worst_slack max ss_100C_1v60]
-set hold_after [worst_slack min ff_n40C_1v95]
 
 set summary [open build/bsync/$stage.power.txt w]
-puts $summary [format "cells changed %d (hold cells %d, removed %d)" [llength $changed] [llength $hold_cells] $removed]
-puts $summary [format "cell area of the changed cells %.1f um2 before, %.1f after, %+.1f" \
+puts $summary "round $mode"
+puts $summary [format "cells changed %d (hold cells %d new, %d removed)" \
+    [llength $changed] [llength $hold_cells] [llength $removed]]
+puts $summary [format "cell area of the changed and removed cells %.1f um2 before, %.1f after, %+.1f" \
     $area_before $area_after [expr {$area_after - $area_before}]]
 puts $summary [format "power at tt, default activity: %.2f mW before, %.2f after, %+.2f%%" \
     [expr {$power_before * 1e3}] [expr {$power_after * 1e3}] [expr {($power_after / $power_before - 1) * 100}]]
-puts $summary [format "func worst setup at ss: %.3f ns before, %.3f after, margin %.2f" $setup_before $setup_after $setup_margin]
-puts $summary [format "func worst hold at ff: %.3f ns before, %.3f after" $hold_before $hold_after]
+if {$mode eq "func"} { puts $summary [format "recovery floor %.2f ns at ss" $recovery_floor] }
+dict for {corner short} $corner_names {
+    lassign [dict get $worst_before $corner] setup hold
+    puts $summary [format "%s worst setup at %s: %.3f ns before, %.3f after" $mode $short $setup [worst_slack max $corner]]
+    puts $summary [format "%s worst hold at %s: %.3f ns before, %.3f after" $mode $short $hold [worst_slack min $corner]]
+}
 close $summary
 puts [read [open build/bsync/$stage.power.txt]]
 
 set hold_list [open build/bsync/$stage.hold_cells.txt w]
-foreach name [concat [dict keys $earlier_hold] $hold_cells] { puts $hold_list $name }
+foreach name [concat $earlier_hold $hold_cells] {
+    if {[$block findInst $name] ne "NULL"} { puts $hold_list $name }
+}
 close $hold_list
 
 save_stage $stage

@@ -21,6 +21,10 @@ set_propagated_clock [all_clocks]
 
 report_checks -path_delay max -group_path_count 3 -digits 3
 report_checks -path_delay min -group_path_count 3 -digits 3
+
+# margins for the differences between the flow's timing and the sign-off's (Layout reports,
+# section Power recovery)
+set margins {max 0.06 min 0.03}
 set failed 0
 foreach delay {max min} {
     set paths [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
@@ -28,10 +32,10 @@ foreach delay {max min} {
     set worst 1e9
     foreach path $paths { set worst [expr {min($worst, [get_property $path slack])}] }
     set check [dict get {max setup min hold} $delay]
-    puts [format "recheck %s %s %s worst %.3f ns" $mode $corner $check $worst]
-    if {$worst < 0} { set failed 1 }
+    puts [format "recheck %s %s %s worst %.3f ns, margin %.2f" $mode $corner $check $worst [dict get $margins $delay]]
+    if {$worst < [dict get $margins $delay]} { set failed 1 }
 }
-if {$failed} { error "recheck: negative slack in $mode at $corner" }
+if {$failed} { error "recheck: negative slack in $mode at $corner once the margins are taken off" }
 
 # slew and load limits, the SRAM inputs' 0.20 ns among them
 report_check_types -max_slew -max_capacitance -violators
