@@ -83,6 +83,47 @@ foreach inst [$block getInsts] {
 set earlier_hold [read_names build/bsync/$from.hold_cells.txt]
 global_route -start_incremental
 
+# hold cells that later stages left with slack
+# The clock stage and the routed rounds repair hold on their own wires and clocks, and the east
+# outputs, for one, keep about 0.7 ns more than they need at ff once the layout is extracted. A
+# hold cell goes where the worst hold through it, less its own delay, stays 0.2 ns or more at
+# every corner, which keeps the worst hold of the sign-off above release 1.2's. Each mode takes
+# back only the cells that it times: func those on its paths, shift those that func leaves
+# untimed (the scan inputs), named by the func round.
+set keep_hold 0.2
+if {$mode eq "func"} {
+    set candidates {}
+    set untimed [open build/bsync/$stage.untimed_hold.txt w]
+    foreach name $earlier_hold {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [$inst findITerm A] eq "NULL" || [$inst findITerm X] eq "NULL"} continue
+        set slack [get_property [get_pins $name/X] slack_min]
+        if {$slack eq "INF" || $slack > 1e6} { puts $untimed $name; continue }
+        lappend candidates [list $name $slack]
+    }
+    close $untimed
+} else {
+    set candidates {}
+    foreach name [read_names build/bsync/$from.untimed_hold.txt] {
+        if {[$block findInst $name] eq "NULL"} continue
+        set slack [get_property [get_pins $name/X] slack_min]
+        if {$slack eq "INF" || $slack > 1e6} continue
+        lappend candidates [list $name $slack]
+    }
+}
+set taken_back {}
+foreach candidate [lsort -real -decreasing -index 1 $candidates] {
+    set name [lindex $candidate 0]
+    set output [get_pins $name/X]
+    set input [get_pins $name/A]
+    set delay [expr {min([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise],
+                         [get_property $output arrival_min_fall] - [get_property $input arrival_min_fall])}]
+    if {[get_property $output slack_min] - $delay < $keep_hold} continue
+    remove_buffers [list [get_cells $name]]
+    lappend taken_back $name
+}
+puts "power: [llength $taken_back] hold cells taken back in $mode"
+
 # cells that keep their size
 # Every cell that drives part of a clock's network, the root muxes, the divider and its buffer,
 # the cells on a port's net and those on an SRAM pin's net are set dont_touch, so that insertion,
@@ -233,8 +274,8 @@ set power_after [total_power]
 
 set summary [open build/bsync/$stage.power.txt w]
 puts $summary "round $mode"
-puts $summary [format "cells changed %d (hold cells %d new, %d removed)" \
-    [llength $changed] [llength $hold_cells] [llength $removed]]
+puts $summary [format "cells changed %d (hold cells %d new, %d taken back, %d removed in all)" \
+    [llength $changed] [llength $hold_cells] [llength $taken_back] [llength $removed]]
 puts $summary [format "cell area of the changed and removed cells %.1f um2 before, %.1f after, %+.1f" \
     $area_before $area_after [expr {$area_after - $area_before}]]
 puts $summary [format "power at tt, default activity: %.2f mW before, %.2f after, %+.2f%%" \
