@@ -6,7 +6,7 @@ SCAN_SEED ?= 1
 SCAN_BUILD ?= build/bsync
 SCAN_NETLIST ?= $(SCAN_BUILD)/final/bsync.v
 SCAN_CHAINS ?= $(SCAN_BUILD)/scan_chains.txt
-SCAN_DIR := build/sim/scan
+SCAN_DIR ?= build/sim/scan
 SCAN_INPUT := $(SCAN_DIR)/input
 
 SCAN_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
