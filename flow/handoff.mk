@@ -3,6 +3,12 @@ HANDOFF_VIEWS ?= $(HANDOFF_BUILD)/handoff
 HANDOFF_WORK ?= build/handoff_checks
 HANDOFF_NETLIST := $(HANDOFF_BUILD)/final/bsync.v
 
+# the RTL that the routed netlist is proved and simulated against, the base's by default
+EQ_SOURCES ?= $(SOURCES)
+GATE_DESIGN ?= design.json
+GATE_DESIGN_FILES ?= $(DESIGN_FILES)
+GATE_BENCH_FILES ?= $(BENCH_FILES)
+
 .PHONY: eq-final eq-final-bad eq-merge-bad gate-sim gate-sim-bad handoff-views handoff-check handoff-check-bad final-checks
 
 final-checks: eq-final eq-final-bad eq-merge-bad gate-sim gate-sim-bad handoff-check handoff-check-bad
@@ -51,9 +57,9 @@ cp -r $(HANDOFF_BUILD)/synth/stages $(1)/in/stages
 $(call final_equivalence_job,$(1)/job.yaml,$(filter %.lib,$(SRAM_VIEWS)))
 endef
 
-$(EQ_FINAL)/reference/ref.v: design.json $(SOURCES) $(SRAM_VIEWS)
+$(EQ_FINAL)/reference/ref.v: design.json $(EQ_SOURCES) $(SRAM_VIEWS)
 	mkdir -p $(@D)
-	$(call reference_model,$@,$(PARAMETERS),$(filter %.lib,$(SRAM_VIEWS)),$(SOURCES)) > $(@D)/reference.log 2>&1
+	$(call reference_model,$@,$(PARAMETERS),$(filter %.lib,$(SRAM_VIEWS)),$(EQ_SOURCES)) > $(@D)/reference.log 2>&1
 	test -f $@.boxes
 
 # written again on every call, so that a netlist of another build folder is never mistaken for it
@@ -81,15 +87,15 @@ eq-merge-bad: $(EQ_FINAL)/netlist/routed.v tests/cases/netlist_rewire_copy.py sc
 
 # bench runs on the routed netlist against the same runs on the RTL
 GATE_DIR := $(HANDOFF_WORK)/gatesim
-GATE_RUNS := workload ahb core_reset
+GATE_RUNS ?= workload ahb core_reset
 GATE_MODELS := $(SCAN_FLOPS) $(SCAN_SRAM_MODELS) $(KIT_CELLS)/primitives.v $(KIT_CELLS)/sky130_fd_sc_hd.v
 
-# each run of design.json's bench whose test is named: FOLDER, DESIGN FILES, TESTS
+# each run of the design file's bench whose test is named: FOLDER, DESIGN FILES, TESTS
 define gate_runs
 rm -rf $(1) && mkdir -p $(1)
 for run in $(3); do \
-    args=$$($(PYTHON) -c 'import json, sys; print(next(p for p in json.load(open("design.json"))["bench"]["plusargs"] if p.split()[0] == "+test=" + sys.argv[1]))' $$run) || exit 1; \
-    $(call gate_sim,$(GATE_MODELS) $(2) $(BENCH_FILES) $$args +period_ns=12,$(1)/$$run.log); \
+    args=$$($(PYTHON) -c 'import json, sys; print(next(p for p in json.load(open("$(GATE_DESIGN)"))["bench"]["plusargs"] if p.split()[0] == "+test=" + sys.argv[1]))' $$run) || exit 1; \
+    $(call gate_sim,$(GATE_MODELS) $(2) $(GATE_BENCH_FILES) $$args +period_ns=12,$(1)/$$run.log); \
     grep '^FIGURE ' $(1)/$$run.log > $(1)/$$run.figures; \
     printf '%-56s %-8s %s\n' "$(1) $$args" "$$(tail -1 $(1)/$$run.log)" "$$(grep -E '^BENCH (PASS|FAIL)$$' $(1)/$$run.log | tail -1)"; \
 done
@@ -97,8 +103,8 @@ endef
 
 gate_passed = grep -qx 'exit 0' $(1) && grep -qx 'BENCH PASS' $(1) && ! grep -q 'BENCH FAIL' $(1)
 
-gate-sim: $(HANDOFF_NETLIST) $(GATE_MODELS) design.json $(DESIGN_FILES) $(BENCH_FILES)
-	$(call gate_runs,$(GATE_DIR)/rtl,$(DESIGN_FILES),$(GATE_RUNS))
+gate-sim: $(HANDOFF_NETLIST) $(GATE_MODELS) $(GATE_DESIGN) $(GATE_DESIGN_FILES) $(GATE_BENCH_FILES)
+	$(call gate_runs,$(GATE_DIR)/rtl,$(GATE_DESIGN_FILES),$(GATE_RUNS))
 	$(call gate_runs,$(GATE_DIR)/routed,$(HANDOFF_NETLIST),$(GATE_RUNS))
 	status=0; for run in $(GATE_RUNS); do \
 	    for design in rtl routed; do \
