@@ -139,10 +139,13 @@ include flow/backend.mk
 # release 1.3 change on a patched copy of the sources
 include eco/eco.mk
 include eco/bench.mk
+include flow/spare_eco.mk
 
-# the whole sign-off: the command on the final layout, then the project's own checks, each run
-# whatever the others give
-signoff: final
+# the whole sign-off: the command on the final layout of the base and of the release 1.3 change,
+# then the project's own checks on each, each run whatever the others give
+signoff: final eco-final
 	signoff run signoff/bsync.toml --out build/signoff/bsync; status=$$?; \
 	    $(MAKE) -k reports reports-bad risk-paths final-checks sim-xcheck sim-reset-bad sim-fifo sim-fifo-bad \
-	    sim-scan sim-scan-bad || status=1; exit $$status
+	    sim-scan sim-scan-bad || status=1; \
+	    signoff run signoff/bsync_eco.toml --out build/signoff/bsync_eco || status=1; \
+	    $(MAKE) eco-checks || status=1; exit $$status
