@@ -148,4 +148,4 @@ signoff: final eco-final
 	    $(MAKE) -k reports reports-bad risk-paths final-checks sim-xcheck sim-reset-bad sim-fifo sim-fifo-bad \
 	    sim-scan sim-scan-bad || status=1; \
 	    signoff run signoff/bsync_eco.toml --out build/signoff/bsync_eco || status=1; \
-	    $(MAKE) eco-checks || status=1; exit $$status
+	    $(MAKE) -k eco-checks eco-bad || status=1; exit $$status

@@ -93,3 +93,26 @@ eco-checks: eco-final $(ECO_DESIGN) $(ECO_BUILD)/scan_chains.txt $(ECO_BUILD)/ho
 
 # the bench runs of the base, and the restart runs of the patched bench
 ECO_GATE_RUNS := workload ahb core_reset lines,restart reset_length,restart
+
+# bad inputs: the edits stop on a base without spare cells, the stage on a pin that is not on the
+# net the edit names and on a cell that is no spare, and the restart run of the patched bench
+# fails on the base's routed netlist, whose counters keep counting across a restart
+ECO_BAD := $(ECO_BUILD)/bad
+
+.PHONY: eco-bad
+
+eco-bad: $(ECO_BUILD)/6_final.odb $(FINAL)/bsync.v $(ECO_DESIGN) $(GATE_MODELS) tests/cases/spare_eco_no_spares.v \
+    tests/cases/spare_eco_no_spares.def tests/cases/spare_eco_wrong_net.tcl tests/cases/spare_eco_not_spare.tcl
+	@mkdir -p $(ECO_BAD)/wrong_net $(ECO_BAD)/not_spare $(BAD)
+	$(call bad_input,eco_no_spares,-eq 2,$(PYTHON) scripts/spare_eco.py tests/cases/spare_eco_no_spares.v \
+	    tests/cases/spare_eco_no_spares.def --lef $(CELL_LEF) --edits $(ECO_BAD)/no_spares.tcl \
+	    --report $(ECO_BAD)/no_spares.txt,no free spare cells)
+	$(call bad_input,eco_wrong_net,-ne 0,$(call LAYOUT_WITH,ECO_BASE=$(ECO_BASE) ECO_OUT=$(ECO_BAD)/wrong_net \
+	    ECO_EDITS=tests/cases/spare_eco_wrong_net.tcl,$(ECO_BAD)/wrong_net.log,flow/spare_eco.tcl),is not on u_regs.run,$(ECO_BAD)/wrong_net.log)
+	$(call bad_input,eco_not_spare,-ne 0,$(call LAYOUT_WITH,ECO_BASE=$(ECO_BASE) ECO_OUT=$(ECO_BAD)/not_spare \
+	    ECO_EDITS=tests/cases/spare_eco_not_spare.tcl,$(ECO_BAD)/not_spare.log,flow/spare_eco.tcl),no spare cell,$(ECO_BAD)/not_spare.log)
+	args=$$($(PYTHON) -c 'import json; print(next(p for p in json.load(open("$(ECO_DESIGN)"))["bench"]["plusargs"] if p.split()[0] == "+test=lines,restart"))') && \
+	    $(call gate_sim,$(GATE_MODELS) $(ECO_BASE)/final/bsync.v $(ECO_BENCH_KEY) $$args +period_ns=12,$(ECO_BAD)/base_restart.log)
+	grep -m 3 'TB ERROR' $(ECO_BAD)/base_restart.log
+	grep -qE 'read 00(10|14|18) at edge [0-9]+ returned 0*[1-9a-f][0-9a-f]*, the model says 00000000$$' $(ECO_BAD)/base_restart.log
+	grep -qx 'BENCH FAIL' $(ECO_BAD)/base_restart.log

@@ -116,7 +116,7 @@ proc eco_route {round} {
 
 set routed {}
 global_route -start_incremental
-source $out/edits.tcl
+source [expr {[info exists ::env(ECO_EDITS)] ? $::env(ECO_EDITS) : "$out/edits.tcl"}]
 eco_apply_takes
 eco_apply_moves
 eco_route 0
