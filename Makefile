@@ -146,7 +146,7 @@ include flow/spare_eco.mk
 
 # the whole sign-off: the command on the final layout of the base and of the release 1.3 change,
 # then the project's own checks on each, each run whatever the others give
-signoff: final eco-final
+signoff: final eco-final $(ECO_NETLIST)
 	signoff run signoff/bsync.toml --out build/signoff/bsync; status=$$?; \
 	    $(MAKE) -k reports reports-bad risk-paths final-checks sim-xcheck sim-reset-bad sim-fifo sim-fifo-bad \
 	    sim-scan sim-scan-bad || status=1; \

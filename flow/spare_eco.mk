@@ -81,10 +81,11 @@ eco-final: $(ECO_FINAL)/bsync.gds $(ECO_HANDOFF)/bsync.gds $(ECO_HANDOFF)/bsync.
 ECO_DESIGN_KEY = $$($(PYTHON) -c 'import json, sys; print(" ".join(json.load(open("$(ECO_DESIGN)"))[sys.argv[1]]))' $(1))
 ECO_BENCH_KEY = $$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["bench"]["files"]))')
 
-eco-checks: eco-final $(ECO_DESIGN) $(ECO_BUILD)/scan_chains.txt $(ECO_BUILD)/hold_cells.txt
+eco-checks: eco-final $(ECO_DESIGN) $(ECO_NETLIST) $(ECO_BUILD)/scan_chains.txt $(ECO_BUILD)/hold_cells.txt
 	@status=0; \
 	$(MAKE) reports DUMP_DB=$(ECO_BUILD)/6_final.odb REPORTS=$(ECO_REPORTS) HOLD_CELLS=$(ECO_BUILD)/hold_cells.txt || status=1; \
 	$(MAKE) sim-scan SCAN_BUILD=$(ECO_BUILD) SCAN_DIR=build/sim/scan_eco || status=1; \
+	$(MAKE) eco-paths || status=1; \
 	$(MAKE) -k eq-final gate-sim handoff-check HANDOFF_BUILD=$(ECO_BUILD) HANDOFF_WORK=build/handoff_checks_eco \
 	    EQ_SOURCES="$(call ECO_DESIGN_KEY,files)" GATE_DESIGN=$(ECO_DESIGN) \
 	    GATE_DESIGN_FILES="$(call ECO_DESIGN_KEY,files)" GATE_BENCH_FILES="$(ECO_BENCH_KEY)" \
@@ -116,3 +117,18 @@ eco-bad: $(ECO_BUILD)/6_final.odb $(FINAL)/bsync.v $(ECO_DESIGN) $(GATE_MODELS) 
 	grep -m 3 'TB ERROR' $(ECO_BAD)/base_restart.log
 	grep -qE 'read 00(10|14|18) at edge [0-9]+ returned 0*[1-9a-f][0-9a-f]*, the model says 00000000$$' $(ECO_BAD)/base_restart.log
 	grep -qx 'BENCH FAIL' $(ECO_BAD)/base_restart.log
+
+# the worst setup and hold through the taken spares, each mode and corner in a session of its own
+ECO_PATHS := $(foreach mode,$(MODES),$(foreach corner,$(REPORT_CORNERS),$(ECO_REPORTS)/spare_paths_$(mode)_$(corner).txt))
+
+.PHONY: eco-paths
+
+$(ECO_REPORTS)/spare_paths_%.txt: $(ECO_BUILD)/6_final.odb flow/spare_eco_paths.tcl flow/one_corner.tcl $(CONSTRAINTS)
+	mkdir -p $(@D)
+	$(call LAYOUT_WITH,PATHS_DB=$< PATHS_MODE=$(word 1,$(subst _, ,$*)) PATHS_CORNER=$(subst $(word 1,$(subst _, ,$*))_,,$*) \
+	    PATHS_OUT=$@.new,$(ECO_REPORTS)/spare_paths_$*.log,flow/spare_eco_paths.tcl)
+	grep -qx end $@.new
+	mv $@.new $@
+
+eco-paths: $(ECO_PATHS)
+	@grep -h -e '^spare_eco paths' -e '^setup' -e '^hold' $(ECO_PATHS)

@@ -57,7 +57,7 @@ PREFERENCE_UM = 20
 
 PREFIX = "sky130_fd_sc_hd__"
 BUFFERS = ("buf_", "clkbuf_", "dlygate", "dlymetal", "clkdlybuf")
-INVERTERS = ("inv_", "clkinv_")
+INVERTERS = ("inv_", "clkinv_", "bufinv_", "clkinvlp_")
 SEQUENTIAL = ("df", "sdf", "edf", "sedf", "dl", "sdl")
 SIZES = (2, 4, 1)
 
