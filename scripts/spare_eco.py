@@ -477,14 +477,18 @@ def main():
         for index, ((source, inverted), pins) in enumerate(sorted(by_source.items())):
             driver = nl.driver.get(source, ("a port",))[0]
             taps = group.taps(source)
+            lines.append(f"  {len(pins)} pins on {source} ({short(nl.master.get(driver, driver))} {driver})"
+                         f"{', inverted' if inverted else ''}:")
+            for net, count in sorted(collections.Counter(net for inst, pin, net in pins).items()):
+                net_driver = nl.driver[net][0]
+                lines.append(f"    {count:>3} on {net} ({short(nl.master[net_driver])} {net_driver})")
             for part, chunk in enumerate(split(pins, places)):
                 function = "nor" if inverted else "or"
                 label = f"{group.name}_{index}{'_n' if inverted else ''}_{part}"
                 loads = [editor.where(inst) for inst, pin, net in chunk]
                 clears = [new_nets[term] if term in new_nets else nl.resolve(term) for term in group.clears]
                 output = editor.gate(function, [taps] + clears, loads, label)
-                lines.append(f"  {len(chunk)} pins on {source} ({short(nl.master.get(driver, driver))} {driver})"
-                             f"{', inverted' if inverted else ''}: {function} on {editor.takes[-1][0]} -> {output}")
+                lines.append(f"    {len(chunk)} to {function} on {editor.takes[-1][0]} -> {output}")
                 for inst, pin, net in chunk:
                     editor.move(inst, pin, net, output)
 
