@@ -1,8 +1,25 @@
 include = "signoff/bsync_eco.limits.toml"
 design = "build/eco/design.json"
 
+# the base layout that the change starts from
+[vars]
+base = "build/bsync"
+
 [files]
 synth = "build/bsync_eco/synth/bsync.v"
+def = "build/bsync_eco/final/bsync.def"
+gds = "build/bsync_eco/final/bsync.gds"
+
+# The change rewires spare cells and base pins on met1 to met4 alone. Its pin-access vias reach
+# the cells' li1 pins, so li1 and mcon change with them; via4 and the met5 grid must not.
+[frozen]
+start = "$base/final/bsync.def"
+keep = ["ports", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["via4", "met5"]
+reason = "release 1.3 is a metal-only change of the base layout, on its spare cells"
+# The clear request register of release 1.3 is a spare scan flop, which joins a clk_core leaf; the
+# edits take the free spare flop nearest the counters, so the pattern names spare flops alone.
+except = ["spare_*_sdff_*"]
 
 [[mode]]
 name = "func"
