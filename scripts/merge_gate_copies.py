@@ -12,6 +12,8 @@ COPY = re.compile(r"^gate_copy_\d+_(\S+)$")
 # cells that pass a signal on from A, unchanged to X or inverted to Y
 PASSING = re.compile(r"^sky130_fd_sc_hd__(clkbuf|clkdlybuf4s\d+|buf|dlygate4sd\d|dlymetal6s\ds)_\d+$")
 INVERTING = re.compile(r"^sky130_fd_sc_hd__(inv|clkinv)_\d+$")
+# AND and OR gates and their inverting twins, which the repairs may swap with an inverter
+TWINS = re.compile(r"^sky130_fd_sc_hd__(n?)(and|or)([234])_\d+$")
 
 
 class MergeError(Exception):
@@ -77,6 +79,23 @@ def main():
             net = pins["A"].strip()
         return net, inverted
 
+    def alike(first, second):
+        # two roots carry the same signal: the same net in the same sense, or an AND (OR) and
+        # its inverting twin of the same inputs, in the opposite sense
+        if first == second:
+            return True
+        (first_net, first_inverted), (second_net, second_inverted) = first, second
+        if first_net not in driver or second_net not in driver:
+            return False
+        first_cell, second_cell = cells[driver[first_net]], cells[driver[second_net]]
+        first_kind, second_kind = TWINS.match(first_cell[1]), TWINS.match(second_cell[1])
+        if not first_kind or not second_kind or first_kind.group(2, 3) != second_kind.group(2, 3):
+            return False
+        if (first_inverted != second_inverted) != (first_kind.group(1) != second_kind.group(1)):
+            return False
+        inputs = lambda pins: sorted(root(net.strip()) for pin, net in pins.items() if pin in "ABCD")
+        return inputs(first_cell[2]) == inputs(second_cell[2])
+
     gates = {}
     copies = {}
     for name, (index, master, pins) in cells.items():
@@ -98,10 +117,10 @@ def main():
         _, _, copy_pins = cells[name]
         _, _, gate_pins = cells[original]
         # the enable, test enable and clock of a copy are its gate's, through buffers and pairs of
-        # inverters alone
+        # inverters, or from the inverting twin of the gate's driver
         for pin in ("GATE", "SCE", "CLK"):
             copy_root, gate_root = root(copy_pins[pin].strip()), root(gate_pins[pin].strip())
-            if copy_root != gate_root:
+            if not alike(copy_root, gate_root):
                 raise MergeError(f"{name}: {pin} from {copy_root}, its gate's from {gate_root}")
         merged[cells[name][0]] = f" assign {copy_pins['GCLK'].strip()} = {gate_pins['GCLK'].strip()};"
 
