@@ -29,3 +29,4 @@ release-1.1,final,0.116,0.000,0.108,0,0,626924,52884
 power-recovery-5_4,final,0.122,0.000,0.108,0,0,,
 clock-trees-1-2-a539a08,final,0.354,0.000,0.101,0,0,565635,49893
 release-1.2,final,0.354,0.000,0.101,0,0,565635,49893
+eco-1-3-ee65a1c,eco_final,0.506,0.000,0.111,0,0,583020,

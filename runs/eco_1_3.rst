@@ -1,0 +1,107 @@
+Release 1.3 ECO on the base with spares
+=======================================
+
+The base was built by ``make final`` with the spare islands of stage ``3_4_spares``, and the change
+by ``make eco-final`` on its final database, with the flow of commit ``ee65a1c``. The sign-off of
+``signoff/bsync_eco.toml`` was run by groups (logic, then layout and decks, then timing), and
+``make eco-checks`` and ``make eco-bad`` on the same build. doc/eco.rst describes the change.
+
+Before the real base existed, the stage was written on a scratch base: a copy of the 1.2 build with
+a few islands placed by hand on its power stage database and finished as a final one. Two things
+that it taught are in the flow. The decode is taken by a copy of its gate on a spare rather than
+from the gate's output: with five spare inputs and their wires on it, the ``nor3_1`` that loads
+``restart`` took 2.03 ns at ss and missed its slew limit, and a setup path through the counters
+missed by 1.13 ns. And the clear of ``out_line_count`` comes from a register next to the pins it
+drives, as the patched RTL now has it, so that the decode no longer crosses to the gearbox.
+
+Result
+------
+
+``scripts/spare_eco.py`` took 11 spares, all from island ``regs``, and moved 64 pins of base
+cells. The first route left one changed net over the slew limit at ss, the NOR that drives 11 of
+the line and burst counters' pins, and the repair round gave its farther 5 loads a ``buf_4`` of
+island ``n3``. The second round found nothing to repair. The stage ends with no antenna fault,
+router violation or wiring fault, and with every cell of the base, fill and unused spares
+included, of the same master in the same place.
+
+From the stage's log::
+
+    spare_eco: round 0, 31 nets changed in all
+    [INFO GRT-0012] Found 2 antenna violations.
+    [INFO GRT-0302] Inserted 2 jumpers for 2 nets.
+    spare_eco: spare_n3_buf_1 (sky130_fd_sc_hd__buf_4) takes 5 loads of eco_line_burst_3_n_0
+    spare_eco: round 1, 33 nets changed in all
+    [INFO ANT-0002] Found 0 net violations.
+
+The rechecks of the base's power stage and of the change, worst slack in ns, each mode and corner
+in a session of its own:
+
+===========  ======  ======  ======  ======
+check        func    func    shift   shift
+             ss      ff      ss      ff
+===========  ======  ======  ======  ======
+setup, base  0.538   3.924   12.194  13.072
+setup, ECO   0.535   3.923   12.195  13.072
+hold, base   0.537   0.113   0.203   0.037
+hold, ECO    0.537   0.113   0.202   0.037
+===========  ======  ======  ======  ======
+
+The worst setup path in func at ss, from ``u_regs.command_address[15]`` to the enable of a
+clock-gate copy, is the base's; it passes no net of the change and lost 3 ps to wires that the
+router moved beside it. Through the taken spares alone
+(``make eco-paths``), the worst setup is +0.951 ns at ss in func, from ``u_regs.command_data[3]``
+to ``line_count[31]`` through the decode copy, and the worst hold +0.296 ns at ff in shift, from
+the request register to ``out_line_count[20]``. Pins over a slew or load limit: none, in either
+mode at ss or ff.
+
+The project's reports on the two layouts (``make reports``) differ only where the change adds a
+register: clk_core has 9,903 sinks against 9,902, the crossing from clk_core to clk_half 956
+register pairs against 924, and the scan shift hold at ff reads 0.036 against 0.037 ns. Skews,
+insertion delays and the hold cells' share (2.83%) are the base's.
+
+Sign-off
+--------
+
+================  ========  ==================================================================
+group             verdict   figures
+================  ========  ==================================================================
+logic             PASS      size, structure, crossings, equiv, frozen and rtl; 10,331 of 10,331
+                            registers proved equal to the patched synthesis; ``cells_added``,
+                            ``cells_removed``, ``cells_resized`` and ``cells_moved`` 0,
+                            ``nets_rerouted`` 67
+layout, decks     PASS      placement, grid, macros, antenna, routing, power, ir, lvs (218
+                            items) and drc; 583,020 um2 of cells, 120.83 mW on the workload
+timing            PASS      parasitics, corners, electrical, slack (48 items), clocks,
+                            constrained, exceptions and sdc; setup +0.506 ns, hold +0.111 ns
+================  ========  ==================================================================
+
+``frozen`` counts 67 rerouted nets where the stage changed 33: the router moved wires of
+neighbouring nets to make way, on met1 to met4, and no via4 or met5 shape changed. Its clock tree
+item sees the request register's spare flop join ``clknet_clk_core_tree_leaf_1263``, which the
+configuration's ``except`` allows; without it the item failed with that one change.
+
+Project checks
+--------------
+
+``make eco-checks``: the reports passed (clock targets met, every Gray pointer bit timed, every
+SRAM pin within its limit), scan shift passed all eight chains of 1,291 to 1,292 flops in both
+simulators, and the gate-level runs of workload, ahb, core_reset and both restart runs passed on
+the routed netlist with the same FIGURE lines as the patched RTL. The hand-off check found no
+failure. The proof of the routed netlist against the patched RTL first stopped in the gate-copy
+merge, on a copy whose enable the base's repair had rebuilt as a NAND and an inverter; once the
+merge took the inverting twin of the gate's driver (commit ``cb33370``), the proof ended EQUIVALENT.
+
+``make eco-bad``: the edits stop on a netlist without spares (exit 2), the stage on a pin that is
+not on the net its edit names and on a cell that is no spare, and the patched bench's restart run
+fails on the base's routed netlist, which reads non-zero counters after a restart.
+
+Not checked
+-----------
+
+The whole sign-off of the ECO in one run, and ``make signoff`` from a clean checkout, were not run
+here, so the lock, design, bench, coverage, mutants, gatesim, goals and record checks of
+``bsync_eco`` were left out. The workload power of 120.83 mW is over the configuration's goal of
+119.0 mW; the base with its spares reads 120.81 mW by the same check (``signoff/bsync.toml``,
+``--only power``), so the change adds 0.02 mW, and the goals check will fail until the base meets
+the goal. The base's own sign-off and checks on the
+base with spares were not run either.
