@@ -26,9 +26,9 @@ eco-edits: $(ECO_BUILD)/edits.tcl
 # edits, routing and the spare-cell repair on the base's final database, then setup, hold and the
 # pin limits in each mode at ss and ff, each in a session of its own; a negative slack or a pin
 # over its limit fails the stage and removes its database
-$(eval $(call eco_stamp,6_final,$(ECO_BASE)/6_final.odb $(ECO_BASE)/5_4_power.hold_cells.txt $(ECO_BUILD)/edits.tcl flow/spare_eco.tcl $(FLOW_COMMON)))
+$(eval $(call eco_stamp,6_final,$(ECO_BASE)/6_final.odb $(ECO_BASE)/5_4_power.hold_cells.txt $(ECO_BUILD)/edits.tcl flow/spare_eco.tcl $(FLOW_COMMON),$(ECO_ROUTE_OPTIONS)))
 $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/6_final.sum
-	$(call LAYOUT_WITH,ECO_BASE=$(ECO_BASE) ECO_OUT=$(ECO_BUILD),$(ECO_BUILD)/6_final.log,flow/spare_eco.tcl)
+	$(call LAYOUT_WITH,ECO_BASE=$(ECO_BASE) ECO_OUT=$(ECO_BUILD) ECO_ROUTE_OPTIONS="$(ECO_ROUTE_OPTIONS)",$(ECO_BUILD)/6_final.log,flow/spare_eco.tcl)
 	@status=0; for mode in $(MODES); do for corner in $(REPORT_CORNERS); do \
 	    $(call LAYOUT_WITH,RECHECK_DB=$@ RECHECK_MODE=$$mode RECHECK_CORNER=$$corner,$(ECO_BUILD)/6_final.$$mode.$$corner.log,flow/power_check.tcl) \
 	        || status=1; grep -h '^recheck' $(ECO_BUILD)/6_final.$$mode.$$corner.log; \
