@@ -144,12 +144,12 @@ The stage
 2. ``flow/spare_eco.tcl`` on ``build/bsync/6_final.odb``, the routed and filled base. It applies
    the edits, checking that each pin is on the net that its edit names and that each cell taken
    is a free spare, takes up the wires of every net that gained or lost a pin, routes them again
-   incrementally, globally and in detail, and cures antenna faults with bridges on upper layers,
-   since no diode may be added. It then times the layout in func at ss and ff on its own
+   incrementally, globally and in detail, and cures antenna faults with metal bridges alone (the
+   router's option is in the tool notes), since no diode may be added. It then times the layout in func at ss and ff on its own
    extraction: a changed net over a slew or load limit gets a spare buffer for its farther half of
    loads, and a path through the change with under 0.05 ns of hold slack a spare delay cell ahead
-   of its end, for up to three rounds. It stops on an antenna fault, a router violation, a wiring
-   fault, and any cell added, removed, moved or resized, then connects the supplies and writes the
+   of its end, for up to three rounds. It stops on an antenna fault, a violation left by the
+   router, and any cell added, removed, moved or resized, then connects the supplies and writes the
    database, DEF and netlists.
 3. Setup, hold and the pin limits in func and shift at ss and ff, each in a session of its own on
    its own extraction, as for the base's power stage; a miss removes the database.

@@ -20,9 +20,10 @@ Result
 ``scripts/spare_eco.py`` took 11 spares, all from island ``regs``, and moved 64 pins of base
 cells. The first route left one changed net over the slew limit at ss, the NOR that drives 11 of
 the line and burst counters' pins, and the repair round gave its farther 5 loads a ``buf_4`` of
-island ``n3``. The second round found nothing to repair. The stage ends with no antenna fault,
-router violation or wiring fault, and with every cell of the base, fill and unused spares
-included, of the same master in the same place.
+island ``n3``. The second round found nothing to repair. The stage ends with no antenna fault or
+router violation, and with every cell of the base, fill and unused spares included, of the same
+master in the same place. Built again with the flow of commit ``655abe8``, where the routing option
+moved to the back-end options, the change is byte for byte the same netlist and DEF.
 
 From the stage's log::
 
