@@ -14,6 +14,10 @@ $(ECO_BUILD)/$(1).sum: $(2) FORCE | $(ECO_BUILD)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
+# files of the base that its stages leave beside their databases
+$(BUILD)/5_4_power.hold_cells.txt: $(BUILD)/5_4_power.odb
+$(BUILD)/scan_chains.txt: $(BUILD)/3_2_scan_stitch.odb
+
 # the edits, from the base's routed netlist and the places of its cells
 $(eval $(call eco_stamp,edits,$(ECO_BASE)/final/bsync.v $(ECO_BASE)/final/bsync.def scripts/spare_eco.py $(CELL_LEF)))
 $(ECO_BUILD)/edits.tcl: $(ECO_BUILD)/edits.sum
