@@ -74,28 +74,30 @@ a polarity; the entry pins are moved to a spare OR of the source and the clear, 
 where the pin reads the source inverted. The source is read from the nearest net that carries it
 in its own polarity.
 
-=========================  ====================  =====================  ======================
-group and source           nets of the base      pins moved             spare
-=========================  ====================  =====================  ======================
-line and burst, core       ``net2199`` (8),      12                     or2 of reset and decode
-reset                      ``net5502`` (4)
-the same, inverted         ``net7365`` (6),      7                      nor2 of the same
-                           ``_01751_`` (1)
-line and burst,            ``_01762_``           15                     or2 of ``_01762_`` and
-``or2b`` of reset and                                                   decode
-``notice[0]``
-the same, inverted         ``_01763_``           11                     nor2 of the same
-out line, east clear       ``net6407`` (11),     13                     or2 of east clear and
-                           ``net14755`` (2)                             request, twice
-the same, inverted         ``net14221``          6                      nor2 of the same
-=========================  ====================  =====================  ======================
+==================================  ====================  =====  ==============================
+pins that read                      nets of the base      pins   spare
+==================================  ====================  =====  ==============================
+core reset (line, burst)            ``net2199`` (8),      12     or2 of reset and decode
+                                    ``net5502`` (4)
+core reset inverted (line, burst)   ``net7365`` (6),      7      nor2 of the same
+                                    ``_01751_`` (1)
+``_01762_`` (line, burst)           ``_01762_``           15     or2 of ``_01762_`` and decode
+``_01762_`` inverted (line, burst)  ``_01763_``           11     nor2 of the same
+east clear (out line)               ``net6407`` (11),     13     or2 of east clear and request,
+                                    ``net14755`` (2)             twice
+east clear inverted (out line)      ``net14221``          6      nor2 of the same
+==================================  ====================  =====  ==============================
+
+``_01762_`` is an ``or2b`` of the core reset and the inverse of ``u_sched.notice[0]``, so it is
+high whenever the reset is, and OR with the decode gives the reset or the decode there too.
 
 Two more parts are built from spares:
 
 - The decode. The gate that loads ``restart`` (``_46171_``, ``nor3_1``) is the NOR of ``run``,
   the core reset and the rest of the decode. A spare ``nor2`` of its two inputs other than the
-  reset gives ``restart_write`` itself, and leaves the weak ``nor3_1`` with one load more, on a
-  short wire. OR of the reset and the decode is the reset or ``restart_write``, as in the RTL.
+  reset gives ``restart_write`` itself. The weak ``nor3_1`` keeps its one load, and the two
+  drivers of its inputs take one load more each. OR of the reset and the decode is the reset or
+  ``restart_write``, as in the RTL.
 - The request register, a spare ``sdfxtp_2`` with its scan inputs left tied low. A spare ``mux2``
   loads it with a spare ``or2`` of the decode and ``restart`` where ``u_gearbox.half`` is high,
   and holds it otherwise. Its clock pin joins the nearest clk_core leaf whose root is that of

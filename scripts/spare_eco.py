@@ -4,9 +4,8 @@ A counter group is cleared where its reset reaches it. The gates that feed only 
 registers (its own gates) read the reset from buffer trees that also serve other logic, so every
 own pin on such a tree is moved to a spare OR (or NOR, where the pin reads the reset inverted) of
 the tree's source and the group's clear. The restart decode is copied onto a spare without its
-reset input, which leaves the decode's own gate with one more load at most, and a register that
-the change adds is a spare flop behind a spare mux. The edits are written as Tcl for the layout
-stage.
+reset input, so that the decode's own gate keeps its load, and a register that the change adds
+is a spare flop behind a spare mux. The edits are written as Tcl for the layout stage.
 """
 
 import argparse
