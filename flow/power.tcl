@@ -178,26 +178,33 @@ if {$mode eq "func"} {
     }
     puts "power: [llength $kept] more cells kept at their size"
 
+    # setup at the floor first, so that no path leaves the stage under it
+    repair_timing -setup -setup_margin $recovery_floor
+
     # downsizing
-    # Slack is given away down to the recovery floor at ss (Closure of the known risks, section
-    # Power recovery). The repair takes its whole result back where it leaves more ends under the
-    # floor than it found, so a higher floor is tried after each result it drops. The macros'
-    # late derate is raised from 1.10 to 1.90 meanwhile, so that paths through the typical-only
-    # SRAM views keep the margin that the risk paths are judged with.
+    # Slack is given away down to the recovery floor at ss (Layout reports, section Power
+    # recovery). The repair takes its whole result back where an end finishes under the worst
+    # slack that it started from, and its estimates of the resized cells ran up to 0.06 ns short,
+    # so it gives slack away in steps from 0.4 ns over the floor down to the floor, each step
+    # kept only where it stands. The macros' late derate is raised from 1.10 to 1.90 meanwhile,
+    # so that paths through the typical-only SRAM views keep the margin that the risk paths are
+    # judged with.
     set memories [get_lib_cells {*/sky130_sram_1kbyte_1rw1r_32x256_8 */sky130_sram_2kbyte_1rw1r_32x512_8}]
     set_timing_derate -late 1.90 -cell_delay $memories
     set_timing_derate -late 1.90 -cell_check $memories
-    foreach floor [list $recovery_floor [expr {$recovery_floor + 0.05}] [expr {$recovery_floor + 0.1}] [expr {$recovery_floor + 0.15}]] {
+    set lowest none
+    foreach step {0.4 0.3 0.2 0.1 0.0} {
+        set floor [expr {$recovery_floor + $step}]
+        set sizes {}
+        foreach inst [$block getInsts] { dict set sizes [$inst getName] [[$inst getMaster] getName] }
         repair_timing -recover_power 100 -setup_margin $floor {*}$::env(RECOVERY_OPTIONS)
         set resized 0
         foreach inst [$block getInsts] {
-            set name [$inst getName]
-            if {[dict exists $before $name] && [dict get $before $name] ne [[$inst getMaster] getName]} { incr resized }
+            if {[dict get $sizes [$inst getName]] ne [[$inst getMaster] getName]} { incr resized }
         }
-        puts "power: floor $floor ns, $resized cells resized"
-        if {$resized} break
+        puts [format "power: floor %.2f ns, %d cells resized" $floor $resized]
+        if {$resized} { set lowest $floor }
     }
-    set recovery_floor $floor
     set_timing_derate -late 1.10 -cell_delay $memories
     set_timing_derate -late 1.10 -cell_check $memories
 
@@ -205,8 +212,8 @@ if {$mode eq "func"} {
     repair_design -slew_margin 30 -cap_margin 30
     foreach inst $kept { $inst setDoNotTouch 0 }
 
-    # setup at the ECO's margin, should the recovery or the limits have left a path under it
-    repair_timing -setup -setup_margin 0.1
+    # setup at the floor again, should the recovery or the limits have left a path under it
+    repair_timing -setup -setup_margin $recovery_floor
 }
 
 # hold at the ECO's margin of the mode, at ends that miss it
@@ -280,7 +287,7 @@ puts $summary [format "cell area of the changed and removed cells %.1f um2 befor
     $area_before $area_after [expr {$area_after - $area_before}]]
 puts $summary [format "power at tt, default activity: %.2f mW before, %.2f after, %+.2f%%" \
     [expr {$power_before * 1e3}] [expr {$power_after * 1e3}] [expr {($power_after / $power_before - 1) * 100}]]
-if {$mode eq "func"} { puts $summary [format "recovery floor %.2f ns at ss" $recovery_floor] }
+if {$mode eq "func"} { puts $summary "recovery floor $recovery_floor ns at ss, lowest step kept $lowest" }
 dict for {corner short} $corner_names {
     lassign [dict get $worst_before $corner] setup hold
     puts $summary [format "%s worst setup at %s: %.3f ns before, %.3f after" $mode $short $setup [worst_slack max $corner]]
