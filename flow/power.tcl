@@ -87,23 +87,28 @@ global_route -start_incremental
 # The clock stage and the routed rounds repair hold on their own wires and clocks, and the east
 # outputs, for one, keep about 0.7 ns more than they need at ff once the layout is extracted. A
 # hold cell goes where the worst hold through it, less its own delay, stays 0.2 ns or more at
-# every corner, which keeps the worst hold of the sign-off above release 1.2's. Each mode takes
-# back only the cells that it times: func those on its paths, shift those that func leaves
-# untimed (the scan inputs), named by the func round.
+# every corner in both modes, which keeps the worst hold of the sign-off above release 1.2's.
+# Func judges the cells on its paths on its own timing and on the shift hold that the survey
+# found before the stage, less the cells already taken from the same chain; shift judges those
+# that func leaves untimed (the scan inputs), named by the func round.
 set keep_hold 0.2
+set candidates {}
+set shift_hold {}
 if {$mode eq "func"} {
-    set candidates {}
+    set survey [open build/bsync/5_4_power.shift_hold.txt]
+    foreach {name slack delay} [read $survey] { dict set shift_hold $name $slack }
+    close $survey
     set untimed [open build/bsync/$stage.untimed_hold.txt w]
     foreach name $earlier_hold {
         set inst [$block findInst $name]
         if {$inst eq "NULL" || [$inst findITerm A] eq "NULL" || [$inst findITerm X] eq "NULL"} continue
         set slack [get_property [get_pins $name/X] slack_min]
         if {$slack eq "INF" || $slack > 1e6} { puts $untimed $name; continue }
+        if {![dict exists $shift_hold $name]} continue
         lappend candidates [list $name $slack]
     }
     close $untimed
 } else {
-    set candidates {}
     foreach name [read_names build/bsync/$from.untimed_hold.txt] {
         if {[$block findInst $name] eq "NULL"} continue
         set slack [get_property [get_pins $name/X] slack_min]
@@ -111,6 +116,36 @@ if {$mode eq "func"} {
         lappend candidates [list $name $slack]
     }
 }
+
+# hold cells in series with this one, each driving the next alone; antenna diodes aside
+proc signal_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![string match *diode* [[[$iterm getInst] getMaster] getName]]} { lappend loads $iterm }
+    }
+    return $loads
+}
+proc hold_chain {inst hold_names} {
+    set chain {}
+    set here $inst
+    while {1} {
+        set net [[$here findITerm A] getNet]
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || ![dict exists $hold_names [[$driver getInst] getName]] || [llength [signal_loads $net]] != 1} break
+        set here [$driver getInst]
+        lappend chain [$here getName]
+    }
+    set here $inst
+    while {1} {
+        set loads [signal_loads [[$here findITerm X] getNet]]
+        if {[llength $loads] != 1 || ![dict exists $hold_names [[[lindex $loads 0] getInst] getName]]} break
+        set here [[lindex $loads 0] getInst]
+        lappend chain [$here getName]
+    }
+    return $chain
+}
+set hold_names {}
+foreach name $earlier_hold { dict set hold_names $name 1 }
 set taken_back {}
 foreach candidate [lsort -real -decreasing -index 1 $candidates] {
     set name [lindex $candidate 0]
@@ -119,6 +154,15 @@ foreach candidate [lsort -real -decreasing -index 1 $candidates] {
     set delay [expr {min([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise],
                          [get_property $output arrival_min_fall] - [get_property $input arrival_min_fall])}]
     if {[get_property $output slack_min] - $delay < $keep_hold} continue
+    if {$mode eq "func"} {
+        set shift_slack [dict get $shift_hold $name]
+        if {$shift_slack ne "INF" && $shift_slack - $delay < $keep_hold} continue
+        foreach other [hold_chain [$block findInst $name] $hold_names] {
+            if {[dict exists $shift_hold $other] && [dict get $shift_hold $other] ne "INF"} {
+                dict set shift_hold $other [expr {[dict get $shift_hold $other] - $delay}]
+            }
+        }
+    }
     remove_buffers [list [get_cells $name]]
     lappend taken_back $name
 }
@@ -137,8 +181,6 @@ if {$mode eq "func"} {
     foreach inst [list [clock_mux core] [clock_mux half] [clock_mux hclk] {*}[clock_divider]] {
         dict set clock_cells [$inst getName] 1
     }
-    set hold_names {}
-    foreach name $earlier_hold { dict set hold_names $name 1 }
     foreach inst [$block getInsts] {
         if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
         set keep [expr {[dict exists $clock_cells [$inst getName]] || [dict exists $hold_names [$inst getName]]
@@ -216,33 +258,98 @@ if {$mode eq "func"} {
     repair_timing -setup -setup_margin $recovery_floor
 }
 
-# hold at the ECO's margin of the mode, at ends that miss it
+# hold at the margin of the mode, at ends that miss it
+# The ECO's margins (0.03 ns in func, 0.06 ns in shift) keep the sign-off's hold positive. The
+# worst hold of release 1.2 is kept too, which needs its figure plus the most that the sign-off
+# read under the flow near the margins (Layout reports, section Power recovery).
+set hold_margins {func 0.13 shift 0.14}
 set before_hold {}
 foreach inst [$block getInsts] { dict set before_hold [$inst getName] 1 }
-repair_timing -hold -hold_margin [dict get {func 0.03 shift 0.06} $mode] -hold_missed_only -max_buffer_percent 8
+repair_timing -hold -hold_margin [dict get $hold_margins $mode] -hold_missed_only -max_buffer_percent 8
 set hold_cells {}
 foreach inst [$block getInsts] {
     if {![dict exists $before_hold [$inst getName]]} { lappend hold_cells [$inst getName] }
 }
 
-# changed cells, area and legalization with the others locked
-set changed {}
-set locked {}
+# changed cells, area and legalization with the others locked, then the wires of every net whose
+# pins changed are routed again; the nets that a removed cell joined lost theirs already
+proc route_changes {sizes stage} {
+    global npc_edge_masters
+    set block [ord::get_db_block]
+    set changed {}
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $sizes $name] || [dict get $sizes $name] ne [[$inst getMaster] getName]} {
+            lappend changed $inst
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set_placement_padding -masters $npc_edge_masters -left 1 -right 1
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+    }
+    global_route -end_incremental
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 75
+    detailed_route -output_drc build/bsync/$stage.drc.rpt -verbose 1
+
+    # antennas again on the detailed routes, whose met4 runs came out longer than the global
+    # routes that the repair above judged: two nets passed there and broke sign-off's side-area
+    # rule
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 75
+    detailed_route -output_drc build/bsync/$stage.drc.rpt -verbose 1
+    check_antennas -report_file build/bsync/$stage.antenna.rpt
+    return [llength $changed]
+}
+
+proc all_sizes {} {
+    set sizes {}
+    foreach inst [[ord::get_db_block] getInsts] { dict set sizes [$inst getName] [[$inst getMaster] getName] }
+    return $sizes
+}
+
+route_changes $before $stage
+extract_corners $stage
+read_constraints $mode
+
+# The new routes and diodes cost up to 0.14 ns on the SRAM read paths, so setup is repaired to
+# the floor again where a path came out under what keeps release 1.2's setup, 0.42 ns, and the
+# changes are routed once more, at most three times.
+if {$mode eq "func"} {
+    for {set pass 0} {$pass < 3} {incr pass} {
+        set worst [worst_slack max ss_100C_1v60]
+        puts [format "power: worst setup at ss %.3f ns on the new routes" $worst]
+        if {$worst >= 0.42} break
+        set sizes [all_sizes]
+        global_route -start_incremental
+        repair_timing -setup -setup_margin $recovery_floor
+        route_changes $sizes $stage
+        extract_corners $stage
+        read_constraints $mode
+    }
+}
+
+# changed cells and area against the stage's start
+set changed 0
 set area_before 0.0
 set area_after 0.0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    set master [[$inst getMaster] getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne $master} {
-        lappend changed $inst
-        set area_after [expr {$area_after + [cell_area $inst]}]
-        if {[dict exists $before $name]} {
-            set old [[ord::get_db] findMaster [dict get $before $name]]
-            set area_before [expr {$area_before + [$old getWidth] * [$old getHeight] / 1e6}]
-        }
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} continue
+    incr changed
+    set area_after [expr {$area_after + [cell_area $inst]}]
+    if {[dict exists $before $name]} {
+        set old [[ord::get_db] findMaster [dict get $before $name]]
+        set area_before [expr {$area_before + [$old getWidth] * [$old getHeight] / 1e6}]
     }
 }
 set removed {}
@@ -253,36 +360,14 @@ dict for {name master} $before {
         set area_before [expr {$area_before + [$old getWidth] * [$old getHeight] / 1e6}]
     }
 }
-puts [format "power: %d cells changed, %d hold cells, %d removed, cell area %+.1f um2" \
-    [llength $changed] [llength $hold_cells] [llength $removed] [expr {$area_after - $area_before}]]
-set_placement_padding -masters $npc_edge_masters -left 1 -right 1
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-
-# wires of every net whose pins changed are routed again; the nets that a removed cell joined
-# lost theirs already
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-}
-global_route -end_incremental
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 75
-detailed_route -output_drc build/bsync/$stage.drc.rpt -verbose 1
-check_antennas -report_file build/bsync/$stage.antenna.rpt
 
 # timing and power on the new wires
-extract_corners $stage
-read_constraints $mode
 set power_after [total_power]
 
 set summary [open build/bsync/$stage.power.txt w]
 puts $summary "round $mode"
 puts $summary [format "cells changed %d (hold cells %d new, %d taken back, %d removed in all)" \
-    [llength $changed] [llength $hold_cells] [llength $taken_back] [llength $removed]]
+    $changed [llength $hold_cells] [llength $taken_back] [llength $removed]]
 puts $summary [format "cell area of the changed and removed cells %.1f um2 before, %.1f after, %+.1f" \
     $area_before $area_after [expr {$area_after - $area_before}]]
 puts $summary [format "power at tt, default activity: %.2f mW before, %.2f after, %+.2f%%" \
