@@ -318,6 +318,69 @@ proc all_sizes {} {
 }
 
 route_changes $before $stage
+
+# met4 along a routed net, in microns
+proc met4_length {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return 0.0 }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set length 0
+    set layer ""
+    set last ""
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
+            set layer [[$decoder getLayer] getName]
+            set last ""
+        } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+            set point [$decoder getPoint]
+            if {$last ne "" && $layer eq "met4"} {
+                set length [expr {$length + abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
+            }
+            set last $point
+        } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+            set layer [[[$decoder getTechVia] getTopLayer] getName]
+            set last ""
+        } elseif {$op == $odb::dbWireDecoder_VIA} {
+            set layer [[[$decoder getVia] getTopLayer] getName]
+            set last ""
+        }
+    }
+    expr {$length / 1000.0}
+}
+
+# SRAM inputs at the end of long met4 runs
+# The SRAM views give each input 0.06 um2 of gate, so sign-off's side-area rule on met4 allows
+# only about 140 um of it with a strong driver and one diode (147 um into addr0[2] of
+# u_start_rate_a read 3,942 against 3,843), and the router's own check reads such a pin eight
+# times too low to repair it. A net that brings more than 90 um of met4 to an SRAM input gets two
+# more diodes, whose diffusion raises the allowed ratio by about 170 each.
+if {$mode eq "shift"} {
+    set sizes [all_sizes]
+    global_route -start_incremental
+    set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+    set diodes 0
+    foreach macro [$block getInsts] {
+        if {![[$macro getMaster] isBlock]} continue
+        foreach iterm [$macro getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            if {![regexp {^(addr|din|wmask|csb|web)[01]} [[$iterm getMTerm] getName]]} continue
+            set net [$iterm getNet]
+            if {[met4_length $net] <= 90} continue
+            set driver [driver_of $net]
+            if {$driver eq "NULL"} continue
+            lassign [[$driver getInst] getLocation] x y
+            for {set count 0} {$count < 2} {incr count} {
+                set diode [odb::dbInst_create $block $diode_master sram_antenna_[incr diodes]]
+                $diode setLocation $x $y
+                $diode setPlacementStatus PLACED
+                [$diode findITerm DIODE] connect $net
+            }
+        }
+    }
+    puts "power: $diodes diodes on the nets of SRAM inputs at the end of long met4 runs"
+    route_changes $sizes $stage
+}
 extract_corners $stage
 read_constraints $mode
 
