@@ -235,7 +235,7 @@ if {$mode eq "func"} {
     set_timing_derate -late 1.90 -cell_delay $memories
     set_timing_derate -late 1.90 -cell_check $memories
     set lowest none
-    foreach step {0.4 0.3 0.2 0.1 0.0} {
+    foreach step {0.4 0.3 0.25 0.2 0.15 0.1 0.05 0.0} {
         set floor [expr {$recovery_floor + $step}]
         set sizes {}
         foreach inst [$block getInsts] { dict set sizes [$inst getName] [[$inst getMaster] getName] }
