@@ -87,23 +87,28 @@ global_route -start_incremental
 # The clock stage and the routed rounds repair hold on their own wires and clocks, and the east
 # outputs, for one, keep about 0.7 ns more than they need at ff once the layout is extracted. A
 # hold cell goes where the worst hold through it, less its own delay, stays 0.2 ns or more at
-# every corner, which keeps the worst hold of the sign-off above release 1.2's. Each mode takes
-# back only the cells that it times: func those on its paths, shift those that func leaves
-# untimed (the scan inputs), named by the func round.
+# every corner in both modes, which keeps the worst hold of the sign-off above release 1.2's.
+# Func judges the cells on its paths on its own timing and on the shift hold that the survey
+# found before the stage, less the cells already taken from the same chain; shift judges those
+# that func leaves untimed (the scan inputs), named by the func round.
 set keep_hold 0.2
+set candidates {}
+set shift_hold {}
 if {$mode eq "func"} {
-    set candidates {}
+    set survey [open build/bsync/5_4_power.shift_hold.txt]
+    foreach {name slack delay} [read $survey] { dict set shift_hold $name $slack }
+    close $survey
     set untimed [open build/bsync/$stage.untimed_hold.txt w]
     foreach name $earlier_hold {
         set inst [$block findInst $name]
         if {$inst eq "NULL" || [$inst findITerm A] eq "NULL" || [$inst findITerm X] eq "NULL"} continue
         set slack [get_property [get_pins $name/X] slack_min]
         if {$slack eq "INF" || $slack > 1e6} { puts $untimed $name; continue }
+        if {![dict exists $shift_hold $name]} continue
         lappend candidates [list $name $slack]
     }
     close $untimed
 } else {
-    set candidates {}
     foreach name [read_names build/bsync/$from.untimed_hold.txt] {
         if {[$block findInst $name] eq "NULL"} continue
         set slack [get_property [get_pins $name/X] slack_min]
@@ -111,6 +116,36 @@ if {$mode eq "func"} {
         lappend candidates [list $name $slack]
     }
 }
+
+# hold cells in series with this one, each driving the next alone; antenna diodes aside
+proc signal_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![string match *diode* [[[$iterm getInst] getMaster] getName]]} { lappend loads $iterm }
+    }
+    return $loads
+}
+proc hold_chain {inst hold_names} {
+    set chain {}
+    set here $inst
+    while {1} {
+        set net [[$here findITerm A] getNet]
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || ![dict exists $hold_names [[$driver getInst] getName]] || [llength [signal_loads $net]] != 1} break
+        set here [$driver getInst]
+        lappend chain [$here getName]
+    }
+    set here $inst
+    while {1} {
+        set loads [signal_loads [[$here findITerm X] getNet]]
+        if {[llength $loads] != 1 || ![dict exists $hold_names [[[lindex $loads 0] getInst] getName]]} break
+        set here [[lindex $loads 0] getInst]
+        lappend chain [$here getName]
+    }
+    return $chain
+}
+set hold_names {}
+foreach name $earlier_hold { dict set hold_names $name 1 }
 set taken_back {}
 foreach candidate [lsort -real -decreasing -index 1 $candidates] {
     set name [lindex $candidate 0]
@@ -119,6 +154,15 @@ foreach candidate [lsort -real -decreasing -index 1 $candidates] {
     set delay [expr {min([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise],
                          [get_property $output arrival_min_fall] - [get_property $input arrival_min_fall])}]
     if {[get_property $output slack_min] - $delay < $keep_hold} continue
+    if {$mode eq "func"} {
+        set shift_slack [dict get $shift_hold $name]
+        if {$shift_slack ne "INF" && $shift_slack - $delay < $keep_hold} continue
+        foreach other [hold_chain [$block findInst $name] $hold_names] {
+            if {[dict exists $shift_hold $other] && [dict get $shift_hold $other] ne "INF"} {
+                dict set shift_hold $other [expr {[dict get $shift_hold $other] - $delay}]
+            }
+        }
+    }
     remove_buffers [list [get_cells $name]]
     lappend taken_back $name
 }
@@ -137,8 +181,6 @@ if {$mode eq "func"} {
     foreach inst [list [clock_mux core] [clock_mux half] [clock_mux hclk] {*}[clock_divider]] {
         dict set clock_cells [$inst getName] 1
     }
-    set hold_names {}
-    foreach name $earlier_hold { dict set hold_names $name 1 }
     foreach inst [$block getInsts] {
         if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
         set keep [expr {[dict exists $clock_cells [$inst getName]] || [dict exists $hold_names [$inst getName]]
@@ -178,26 +220,33 @@ if {$mode eq "func"} {
     }
     puts "power: [llength $kept] more cells kept at their size"
 
+    # setup at the floor first, so that no path leaves the stage under it
+    repair_timing -setup -setup_margin $recovery_floor
+
     # downsizing
-    # Slack is given away down to the recovery floor at ss (Closure of the known risks, section
-    # Power recovery). The repair takes its whole result back where it leaves more ends under the
-    # floor than it found, so a higher floor is tried after each result it drops. The macros'
-    # late derate is raised from 1.10 to 1.90 meanwhile, so that paths through the typical-only
-    # SRAM views keep the margin that the risk paths are judged with.
+    # Slack is given away down to the recovery floor at ss (Layout reports, section Power
+    # recovery). The repair takes its whole result back where an end finishes under the worst
+    # slack that it started from, and its estimates of the resized cells ran up to 0.06 ns short,
+    # so it gives slack away in steps from 0.4 ns over the floor down to the floor, each step
+    # kept only where it stands. The macros' late derate is raised from 1.10 to 1.90 meanwhile,
+    # so that paths through the typical-only SRAM views keep the margin that the risk paths are
+    # judged with.
     set memories [get_lib_cells {*/sky130_sram_1kbyte_1rw1r_32x256_8 */sky130_sram_2kbyte_1rw1r_32x512_8}]
     set_timing_derate -late 1.90 -cell_delay $memories
     set_timing_derate -late 1.90 -cell_check $memories
-    foreach floor [list $recovery_floor [expr {$recovery_floor + 0.05}] [expr {$recovery_floor + 0.1}] [expr {$recovery_floor + 0.15}]] {
+    set lowest none
+    foreach step {0.4 0.3 0.25 0.2 0.15 0.1 0.05 0.0} {
+        set floor [expr {$recovery_floor + $step}]
+        set sizes {}
+        foreach inst [$block getInsts] { dict set sizes [$inst getName] [[$inst getMaster] getName] }
         repair_timing -recover_power 100 -setup_margin $floor {*}$::env(RECOVERY_OPTIONS)
         set resized 0
         foreach inst [$block getInsts] {
-            set name [$inst getName]
-            if {[dict exists $before $name] && [dict get $before $name] ne [[$inst getMaster] getName]} { incr resized }
+            if {[dict get $sizes [$inst getName]] ne [[$inst getMaster] getName]} { incr resized }
         }
-        puts "power: floor $floor ns, $resized cells resized"
-        if {$resized} break
+        puts [format "power: floor %.2f ns, %d cells resized" $floor $resized]
+        if {$resized} { set lowest $floor }
     }
-    set recovery_floor $floor
     set_timing_derate -late 1.10 -cell_delay $memories
     set_timing_derate -late 1.10 -cell_check $memories
 
@@ -205,37 +254,165 @@ if {$mode eq "func"} {
     repair_design -slew_margin 30 -cap_margin 30
     foreach inst $kept { $inst setDoNotTouch 0 }
 
-    # setup at the ECO's margin, should the recovery or the limits have left a path under it
-    repair_timing -setup -setup_margin 0.1
+    # setup at the floor again, should the recovery or the limits have left a path under it
+    repair_timing -setup -setup_margin $recovery_floor
 }
 
-# hold at the ECO's margin of the mode, at ends that miss it
+# hold at the margin of the mode, at ends that miss it
+# The ECO's margins (0.03 ns in func, 0.06 ns in shift) keep the sign-off's hold positive. The
+# worst hold of release 1.2 is kept too, which needs its figure plus the most that the sign-off
+# read under the flow near the margins (Layout reports, section Power recovery).
+set hold_margins {func 0.13 shift 0.14}
 set before_hold {}
 foreach inst [$block getInsts] { dict set before_hold [$inst getName] 1 }
-repair_timing -hold -hold_margin [dict get {func 0.03 shift 0.06} $mode] -hold_missed_only -max_buffer_percent 8
+repair_timing -hold -hold_margin [dict get $hold_margins $mode] -hold_missed_only -max_buffer_percent 8
 set hold_cells {}
 foreach inst [$block getInsts] {
     if {![dict exists $before_hold [$inst getName]]} { lappend hold_cells [$inst getName] }
 }
 
-# changed cells, area and legalization with the others locked
-set changed {}
-set locked {}
+# changed cells, area and legalization with the others locked, then the wires of every net whose
+# pins changed are routed again; the nets that a removed cell joined lost theirs already
+proc route_changes {sizes stage} {
+    global npc_edge_masters
+    set block [ord::get_db_block]
+    set changed {}
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $sizes $name] || [dict get $sizes $name] ne [[$inst getMaster] getName]} {
+            lappend changed $inst
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set_placement_padding -masters $npc_edge_masters -left 1 -right 1
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+    }
+    global_route -end_incremental
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 75
+    detailed_route -output_drc build/bsync/$stage.drc.rpt -verbose 1
+
+    # antennas again on the detailed routes, whose met4 runs came out longer than the global
+    # routes that the repair above judged: two nets passed there and broke sign-off's side-area
+    # rule
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 75
+    detailed_route -output_drc build/bsync/$stage.drc.rpt -verbose 1
+    check_antennas -report_file build/bsync/$stage.antenna.rpt
+    return [llength $changed]
+}
+
+proc all_sizes {} {
+    set sizes {}
+    foreach inst [[ord::get_db_block] getInsts] { dict set sizes [$inst getName] [[$inst getMaster] getName] }
+    return $sizes
+}
+
+route_changes $before $stage
+
+# met4 along a routed net, in microns
+proc met4_length {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return 0.0 }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set length 0
+    set layer ""
+    set last ""
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
+            set layer [[$decoder getLayer] getName]
+            set last ""
+        } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+            set point [$decoder getPoint]
+            if {$last ne "" && $layer eq "met4"} {
+                set length [expr {$length + abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
+            }
+            set last $point
+        } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+            set layer [[[$decoder getTechVia] getTopLayer] getName]
+            set last ""
+        } elseif {$op == $odb::dbWireDecoder_VIA} {
+            set layer [[[$decoder getVia] getTopLayer] getName]
+            set last ""
+        }
+    }
+    expr {$length / 1000.0}
+}
+
+# SRAM inputs at the end of long met4 runs
+# The SRAM views give each input 0.06 um2 of gate, so sign-off's side-area rule on met4 allows
+# only about 140 um of it with a strong driver and one diode (147 um into addr0[2] of
+# u_start_rate_a read 3,942 against 3,843), and the router's own check reads such a pin eight
+# times too low to repair it. A net that brings more than 90 um of met4 to an SRAM input gets two
+# more diodes, whose diffusion raises the allowed ratio by about 170 each.
+if {$mode eq "shift"} {
+    set sizes [all_sizes]
+    global_route -start_incremental
+    set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+    set diodes 0
+    foreach macro [$block getInsts] {
+        if {![[$macro getMaster] isBlock]} continue
+        foreach iterm [$macro getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            if {![regexp {^(addr|din|wmask|csb|web)[01]} [[$iterm getMTerm] getName]]} continue
+            set net [$iterm getNet]
+            if {[met4_length $net] <= 90} continue
+            set driver [driver_of $net]
+            if {$driver eq "NULL"} continue
+            lassign [[$driver getInst] getLocation] x y
+            for {set count 0} {$count < 2} {incr count} {
+                set diode [odb::dbInst_create $block $diode_master sram_antenna_[incr diodes]]
+                $diode setLocation $x $y
+                $diode setPlacementStatus PLACED
+                [$diode findITerm DIODE] connect $net
+            }
+        }
+    }
+    puts "power: $diodes diodes on the nets of SRAM inputs at the end of long met4 runs"
+    route_changes $sizes $stage
+}
+extract_corners $stage
+read_constraints $mode
+
+# The new routes and diodes cost up to 0.14 ns on the SRAM read paths, so setup is repaired to
+# the floor again where a path came out under what keeps release 1.2's setup, 0.42 ns, and the
+# changes are routed once more, at most three times.
+if {$mode eq "func"} {
+    for {set pass 0} {$pass < 3} {incr pass} {
+        set worst [worst_slack max ss_100C_1v60]
+        puts [format "power: worst setup at ss %.3f ns on the new routes" $worst]
+        if {$worst >= 0.42} break
+        set sizes [all_sizes]
+        global_route -start_incremental
+        repair_timing -setup -setup_margin $recovery_floor
+        route_changes $sizes $stage
+        extract_corners $stage
+        read_constraints $mode
+    }
+}
+
+# changed cells and area against the stage's start
+set changed 0
 set area_before 0.0
 set area_after 0.0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    set master [[$inst getMaster] getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne $master} {
-        lappend changed $inst
-        set area_after [expr {$area_after + [cell_area $inst]}]
-        if {[dict exists $before $name]} {
-            set old [[ord::get_db] findMaster [dict get $before $name]]
-            set area_before [expr {$area_before + [$old getWidth] * [$old getHeight] / 1e6}]
-        }
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} continue
+    incr changed
+    set area_after [expr {$area_after + [cell_area $inst]}]
+    if {[dict exists $before $name]} {
+        set old [[ord::get_db] findMaster [dict get $before $name]]
+        set area_before [expr {$area_before + [$old getWidth] * [$old getHeight] / 1e6}]
     }
 }
 set removed {}
@@ -246,41 +423,19 @@ dict for {name master} $before {
         set area_before [expr {$area_before + [$old getWidth] * [$old getHeight] / 1e6}]
     }
 }
-puts [format "power: %d cells changed, %d hold cells, %d removed, cell area %+.1f um2" \
-    [llength $changed] [llength $hold_cells] [llength $removed] [expr {$area_after - $area_before}]]
-set_placement_padding -masters $npc_edge_masters -left 1 -right 1
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-
-# wires of every net whose pins changed are routed again; the nets that a removed cell joined
-# lost theirs already
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-}
-global_route -end_incremental
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 75
-detailed_route -output_drc build/bsync/$stage.drc.rpt -verbose 1
-check_antennas -report_file build/bsync/$stage.antenna.rpt
 
 # timing and power on the new wires
-extract_corners $stage
-read_constraints $mode
 set power_after [total_power]
 
 set summary [open build/bsync/$stage.power.txt w]
 puts $summary "round $mode"
 puts $summary [format "cells changed %d (hold cells %d new, %d taken back, %d removed in all)" \
-    [llength $changed] [llength $hold_cells] [llength $taken_back] [llength $removed]]
+    $changed [llength $hold_cells] [llength $taken_back] [llength $removed]]
 puts $summary [format "cell area of the changed and removed cells %.1f um2 before, %.1f after, %+.1f" \
     $area_before $area_after [expr {$area_after - $area_before}]]
 puts $summary [format "power at tt, default activity: %.2f mW before, %.2f after, %+.2f%%" \
     [expr {$power_before * 1e3}] [expr {$power_after * 1e3}] [expr {($power_after / $power_before - 1) * 100}]]
-if {$mode eq "func"} { puts $summary [format "recovery floor %.2f ns at ss" $recovery_floor] }
+if {$mode eq "func"} { puts $summary "recovery floor $recovery_floor ns at ss, lowest step kept $lowest" }
 dict for {corner short} $corner_names {
     lassign [dict get $worst_before $corner] setup hold
     puts $summary [format "%s worst setup at %s: %.3f ns before, %.3f after" $mode $short $setup [worst_slack max $corner]]
