@@ -1,68 +1,18 @@
 source flow/setup.tcl
 
-# two rounds, as in the ECO: func recovers power and repairs on the flow's constraints, then shift
-# repairs the scan inputs' hold on its own
+# two rounds after a survey of func hold: shift takes back and repairs hold on its own
+# constraints, then func recovers power and repairs on its own, last, so that nothing after it
+# takes from the setup that it keeps
 set mode $::env(POWER_MODE)
-set from [dict get {func 5_3_eco shift 5_4_power_func} $mode]
-set stage [dict get {func 5_4_power_func shift 5_4_power} $mode]
+set from [dict get {shift 5_3_eco func 5_4_power_shift} $mode]
+set stage [dict get {shift 5_4_power_shift func 5_4_power} $mode]
+set other [dict get {shift func func shift} $mode]
 read_db build/bsync/$from.odb
 set_routing_layers -signal met1-met4 -clock met3-met4
 set block [ord::get_db_block]
 source flow/clock_procs.tcl
+source flow/power_procs.tcl
 set corner_names {ss_100C_1v60 ss ff_n40C_1v95 ff tt_025C_1v80 tt}
-
-# extracted wires, each corner on its own rules
-proc extract_corners {stage} {
-    global corner_names rc_rule_file
-    dict for {corner short} $corner_names {
-        extract_parasitics -ext_model_file $rc_rule_file($corner)
-        write_spef build/bsync/$stage.$short.spef
-        read_spef -corner $corner build/bsync/$stage.$short.spef
-    }
-}
-
-# the mode's constraints, read after the wires, since the port budgets take the mean clock
-# arrival when they are read
-proc read_constraints {mode} {
-    set ::clock_tree_built 1
-    if {$mode eq "func"} {
-        read_sdc constraints/bsync_flow.sdc
-        read_sdc constraints/bsync_lockups.sdc
-    } else {
-        read_sdc constraints/bsync_shift.sdc
-    }
-    set_propagated_clock [all_clocks]
-}
-
-proc worst_slack {delay corner} {
-    set paths [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1 -endpoint_path_count 1]
-    set worst 1e9
-    foreach path $paths { set worst [expr {min($worst, [get_property $path slack])}] }
-    return $worst
-}
-
-# total power at tt in watts
-proc total_power {} {
-    with_output_to_variable text { report_power -corner tt_025C_1v80 -digits 4 }
-    if {![regexp -line {^Total\s+\S+\s+\S+\s+\S+\s+(\S+)} $text -> total]} {
-        error "power: no total in the power report"
-    }
-    puts $text
-    return $total
-}
-
-proc cell_area {inst} {
-    set master [$inst getMaster]
-    expr {[$master getWidth] * [$master getHeight] / 1e6}
-}
-
-proc read_names {file} {
-    set names {}
-    set in [open $file]
-    foreach name [split [read $in] \n] { if {$name ne ""} { lappend names $name } }
-    close $in
-    return $names
-}
 
 extract_corners $stage.before
 read_constraints $mode
@@ -76,76 +26,32 @@ foreach corner [dict keys $corner_names] {
     dict set worst_before $corner [list [worst_slack max $corner] [worst_slack min $corner]]
 }
 
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
-}
+set before [all_sizes]
 set earlier_hold [read_names build/bsync/$from.hold_cells.txt]
+set hold_names {}
+foreach name $earlier_hold { dict set hold_names $name 1 }
 global_route -start_incremental
 
 # hold cells that later stages left with slack
 # The clock stage and the routed rounds repair hold on their own wires and clocks, and the east
 # outputs, for one, keep about 0.7 ns more than they need at ff once the layout is extracted. A
 # hold cell goes where the worst hold through it, less its own delay, stays 0.2 ns or more at
-# every corner in both modes, which keeps the worst hold of the sign-off above release 1.2's.
-# Func judges the cells on its paths on its own timing and on the shift hold that the survey
-# found before the stage, less the cells already taken from the same chain; shift judges those
-# that func leaves untimed (the scan inputs), named by the func round.
+# every corner in both modes, which keeps the worst hold of the sign-off above release 1.2's
+# (Layout reports, section Power recovery). Each round judges on its own timing and on the other
+# mode's hold from the round or survey before it, less the cells already taken from the same
+# chain.
 set keep_hold 0.2
+set other_hold {}
+set survey [open build/bsync/5_4_power.${other}_hold.txt]
+foreach {name slack delay} [read $survey] { dict set other_hold $name $slack }
+close $survey
 set candidates {}
-set shift_hold {}
-if {$mode eq "func"} {
-    set survey [open build/bsync/5_4_power.shift_hold.txt]
-    foreach {name slack delay} [read $survey] { dict set shift_hold $name $slack }
-    close $survey
-    set untimed [open build/bsync/$stage.untimed_hold.txt w]
-    foreach name $earlier_hold {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL" || [$inst findITerm A] eq "NULL" || [$inst findITerm X] eq "NULL"} continue
-        set slack [get_property [get_pins $name/X] slack_min]
-        if {$slack eq "INF" || $slack > 1e6} { puts $untimed $name; continue }
-        if {![dict exists $shift_hold $name]} continue
-        lappend candidates [list $name $slack]
-    }
-    close $untimed
-} else {
-    foreach name [read_names build/bsync/$from.untimed_hold.txt] {
-        if {[$block findInst $name] eq "NULL"} continue
-        set slack [get_property [get_pins $name/X] slack_min]
-        if {$slack eq "INF" || $slack > 1e6} continue
-        lappend candidates [list $name $slack]
-    }
+foreach name $earlier_hold {
+    if {![dict exists $other_hold $name]} continue
+    set slack [get_property [get_pins $name/X] slack_min]
+    if {$slack eq "INF" || $slack > 1e6} continue
+    lappend candidates [list $name $slack]
 }
-
-# hold cells in series with this one, each driving the next alone; antenna diodes aside
-proc signal_loads {net} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && ![string match *diode* [[[$iterm getInst] getMaster] getName]]} { lappend loads $iterm }
-    }
-    return $loads
-}
-proc hold_chain {inst hold_names} {
-    set chain {}
-    set here $inst
-    while {1} {
-        set net [[$here findITerm A] getNet]
-        set driver [driver_of $net]
-        if {$driver eq "NULL" || ![dict exists $hold_names [[$driver getInst] getName]] || [llength [signal_loads $net]] != 1} break
-        set here [$driver getInst]
-        lappend chain [$here getName]
-    }
-    set here $inst
-    while {1} {
-        set loads [signal_loads [[$here findITerm X] getNet]]
-        if {[llength $loads] != 1 || ![dict exists $hold_names [[[lindex $loads 0] getInst] getName]]} break
-        set here [[lindex $loads 0] getInst]
-        lappend chain [$here getName]
-    }
-    return $chain
-}
-set hold_names {}
-foreach name $earlier_hold { dict set hold_names $name 1 }
 set taken_back {}
 foreach candidate [lsort -real -decreasing -index 1 $candidates] {
     set name [lindex $candidate 0]
@@ -154,13 +60,11 @@ foreach candidate [lsort -real -decreasing -index 1 $candidates] {
     set delay [expr {min([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise],
                          [get_property $output arrival_min_fall] - [get_property $input arrival_min_fall])}]
     if {[get_property $output slack_min] - $delay < $keep_hold} continue
-    if {$mode eq "func"} {
-        set shift_slack [dict get $shift_hold $name]
-        if {$shift_slack ne "INF" && $shift_slack - $delay < $keep_hold} continue
-        foreach other [hold_chain [$block findInst $name] $hold_names] {
-            if {[dict exists $shift_hold $other] && [dict get $shift_hold $other] ne "INF"} {
-                dict set shift_hold $other [expr {[dict get $shift_hold $other] - $delay}]
-            }
+    set other_slack [dict get $other_hold $name]
+    if {$other_slack ne "INF" && $other_slack - $delay < $keep_hold} continue
+    foreach chained [hold_chain [$block findInst $name] $hold_names] {
+        if {[dict exists $other_hold $chained] && [dict get $other_hold $chained] ne "INF"} {
+            dict set other_hold $chained [expr {[dict get $other_hold $chained] - $delay}]
         }
     }
     remove_buffers [list [get_cells $name]]
@@ -172,10 +76,11 @@ puts "power: [llength $taken_back] hold cells taken back in $mode"
 # Every cell that drives part of a clock's network, the root muxes, the divider and its buffer,
 # the cells on a port's net and those on an SRAM pin's net are set dont_touch, so that insertion,
 # skew, port timing and the macros' input slew stay as the earlier stages left them. Hold cells
-# are kept too, since the smallest buffer counts as a smaller delay cell, and the flow's
-# constraints leave the scan inputs out of hold, so a swap there shows only in shift.
+# are kept to the end of the round, since the smallest buffer counts as a smaller delay cell and a
+# setup repair would take out what shift needs.
 set kept {}
 set recovery_floor 0.45
+set lowest none
 if {$mode eq "func"} {
     set clock_cells {}
     foreach inst [list [clock_mux core] [clock_mux half] [clock_mux hclk] {*}[clock_divider]] {
@@ -225,20 +130,17 @@ if {$mode eq "func"} {
 
     # downsizing
     # Slack is given away down to the recovery floor at ss (Layout reports, section Power
-    # recovery). The repair takes its whole result back where an end finishes under the worst
-    # slack that it started from, and its estimates of the resized cells ran up to 0.06 ns short,
-    # so it gives slack away in steps from 0.4 ns over the floor down to the floor, each step
-    # kept only where it stands. The macros' late derate is raised from 1.10 to 1.90 meanwhile,
-    # so that paths through the typical-only SRAM views keep the margin that the risk paths are
-    # judged with.
+    # recovery). The repair keeps or drops each call whole, and drops it where an end finishes
+    # under the worst slack that it started from, which its estimates of the resized cells let
+    # happen by up to 0.06 ns, so it gives slack away in steps from 0.4 ns over the floor down to
+    # the floor. The macros' late derate is raised from 1.10 to 1.90 meanwhile, so that paths
+    # through the typical-only SRAM views keep the margin that the risk paths are judged with.
     set memories [get_lib_cells {*/sky130_sram_1kbyte_1rw1r_32x256_8 */sky130_sram_2kbyte_1rw1r_32x512_8}]
     set_timing_derate -late 1.90 -cell_delay $memories
     set_timing_derate -late 1.90 -cell_check $memories
-    set lowest none
     foreach step {0.4 0.3 0.25 0.2 0.15 0.1 0.05 0.0} {
         set floor [expr {$recovery_floor + $step}]
-        set sizes {}
-        foreach inst [$block getInsts] { dict set sizes [$inst getName] [[$inst getMaster] getName] }
+        set sizes [all_sizes]
         repair_timing -recover_power 100 -setup_margin $floor {*}$::env(RECOVERY_OPTIONS)
         set resized 0
         foreach inst [$block getInsts] {
@@ -250,11 +152,12 @@ if {$mode eq "func"} {
     set_timing_derate -late 1.10 -cell_delay $memories
     set_timing_derate -late 1.10 -cell_check $memories
 
-    # slew and load limits, also where the routed wires of the rounds before broke one
-    repair_design -slew_margin 30 -cap_margin 30
-    foreach inst $kept { $inst setDoNotTouch 0 }
-
+    # slew and load limits, also where the routed wires of the rounds before broke one; then
     # setup at the floor again, should the recovery or the limits have left a path under it
+    repair_design -slew_margin 30 -cap_margin 30
+    foreach inst $kept {
+        if {![dict exists $hold_names [$inst getName]]} { $inst setDoNotTouch 0 }
+    }
     repair_timing -setup -setup_margin $recovery_floor
 }
 
@@ -268,86 +171,13 @@ foreach inst [$block getInsts] { dict set before_hold [$inst getName] 1 }
 repair_timing -hold -hold_margin [dict get $hold_margins $mode] -hold_missed_only -max_buffer_percent 8
 set hold_cells {}
 foreach inst [$block getInsts] {
-    if {![dict exists $before_hold [$inst getName]]} { lappend hold_cells [$inst getName] }
-}
-
-# changed cells, area and legalization with the others locked, then the wires of every net whose
-# pins changed are routed again; the nets that a removed cell joined lost theirs already
-proc route_changes {sizes stage} {
-    global npc_edge_masters
-    set block [ord::get_db_block]
-    set changed {}
-    set locked {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $sizes $name] || [dict get $sizes $name] ne [[$inst getMaster] getName]} {
-            lappend changed $inst
-        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
+    if {![dict exists $before_hold [$inst getName]]} {
+        lappend hold_cells [$inst getName]
+        dict set hold_names [$inst getName] 1
     }
-    set_placement_padding -masters $npc_edge_masters -left 1 -right 1
-    detailed_placement
-    foreach inst $locked { $inst setPlacementStatus PLACED }
-    foreach inst $changed {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial]} continue
-            set wire [$net getWire]
-            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-        }
-    }
-    global_route -end_incremental
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 75
-    detailed_route -output_drc build/bsync/$stage.drc.rpt -verbose 1
-
-    # antennas again on the detailed routes, whose met4 runs came out longer than the global
-    # routes that the repair above judged: two nets passed there and broke sign-off's side-area
-    # rule
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 75
-    detailed_route -output_drc build/bsync/$stage.drc.rpt -verbose 1
-    check_antennas -report_file build/bsync/$stage.antenna.rpt
-    return [llength $changed]
-}
-
-proc all_sizes {} {
-    set sizes {}
-    foreach inst [[ord::get_db_block] getInsts] { dict set sizes [$inst getName] [[$inst getMaster] getName] }
-    return $sizes
 }
 
 route_changes $before $stage
-
-# met4 along a routed net, in microns
-proc met4_length {net} {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} { return 0.0 }
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    set length 0
-    set layer ""
-    set last ""
-    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-        if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
-            set layer [[$decoder getLayer] getName]
-            set last ""
-        } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
-            set point [$decoder getPoint]
-            if {$last ne "" && $layer eq "met4"} {
-                set length [expr {$length + abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
-            }
-            set last $point
-        } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
-            set layer [[[$decoder getTechVia] getTopLayer] getName]
-            set last ""
-        } elseif {$op == $odb::dbWireDecoder_VIA} {
-            set layer [[[$decoder getVia] getTopLayer] getName]
-            set last ""
-        }
-    }
-    expr {$length / 1000.0}
-}
 
 # SRAM inputs at the end of long met4 runs
 # The SRAM views give each input 0.06 um2 of gate, so sign-off's side-area rule on met4 allows
@@ -355,7 +185,7 @@ proc met4_length {net} {
 # u_start_rate_a read 3,942 against 3,843), and the router's own check reads such a pin eight
 # times too low to repair it. A net that brings more than 90 um of met4 to an SRAM input gets two
 # more diodes, whose diffusion raises the allowed ratio by about 170 each.
-if {$mode eq "shift"} {
+if {$mode eq "func"} {
     set sizes [all_sizes]
     global_route -start_incremental
     set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
@@ -384,10 +214,16 @@ if {$mode eq "shift"} {
 extract_corners $stage
 read_constraints $mode
 
-# The new routes and diodes cost up to 0.14 ns on the SRAM read paths, so setup is repaired to
+# The new routes and diodes cost up to 0.17 ns on the SRAM read paths, so setup is repaired to
 # the floor again where a path came out under what keeps release 1.2's setup, 0.42 ns, and the
-# changes are routed once more, at most three times.
+# changes are routed once more, at most three times. Hold cells stay as they are.
 if {$mode eq "func"} {
+    foreach inst [$block getInsts] {
+        if {[dict exists $hold_names [$inst getName]] && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend kept $inst
+        }
+    }
     for {set pass 0} {$pass < 3} {incr pass} {
         set worst [worst_slack max ss_100C_1v60]
         puts [format "power: worst setup at ss %.3f ns on the new routes" $worst]
@@ -400,6 +236,7 @@ if {$mode eq "func"} {
         read_constraints $mode
     }
 }
+foreach inst $kept { $inst setDoNotTouch 0 }
 
 # changed cells and area against the stage's start
 set changed 0
@@ -449,5 +286,8 @@ foreach name [concat $earlier_hold $hold_cells] {
     if {[$block findInst $name] ne "NULL"} { puts $hold_list $name }
 }
 close $hold_list
+
+# shift hold after this round, for the func round that follows
+if {$mode eq "shift"} { hold_survey [read_names build/bsync/$stage.hold_cells.txt] build/bsync/5_4_power.shift_hold.txt }
 
 save_stage $stage

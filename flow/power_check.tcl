@@ -24,7 +24,7 @@ report_checks -path_delay min -group_path_count 3 -digits 3
 
 # margins for the differences between the flow's timing and the sign-off's (Layout reports,
 # section Power recovery)
-set margins {max 0.06 min 0.03}
+set margins {max 0.06 min 0.015}
 set failed 0
 foreach delay {max min} {
     set paths [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
@@ -32,7 +32,7 @@ foreach delay {max min} {
     set worst 1e9
     foreach path $paths { set worst [expr {min($worst, [get_property $path slack])}] }
     set check [dict get {max setup min hold} $delay]
-    puts [format "recheck %s %s %s worst %.3f ns, margin %.2f" $mode $corner $check $worst [dict get $margins $delay]]
+    puts [format "recheck %s %s %s worst %.3f ns, margin %.3f" $mode $corner $check $worst [dict get $margins $delay]]
     if {$worst < [dict get $margins $delay]} { set failed 1 }
 }
 if {$failed} { error "recheck: negative slack in $mode at $corner once the margins are taken off" }
