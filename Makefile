@@ -80,11 +80,11 @@ floorplan: $(BUILD)/2_3_scan.odb
 
 # placement and scan chains
 $(eval $(call stage,3_1_global_place,flow/place.tcl,$(BUILD)/2_3_scan.odb))
-$(eval $(call stage,3_2_scan_stitch,flow/scan_stitch.tcl,$(BUILD)/3_1_global_place.odb))
+$(eval $(call stage,3_2_scan_stitch,flow/scan_stitch.tcl,$(BUILD)/3_1_global_place.odb flow/clock_procs.tcl))
 $(eval $(call stage,3_3_place,flow/detail_place.tcl,$(BUILD)/3_2_scan_stitch.odb))
 
 # spare cells, placed after the chains are stitched and the placement is repaired
-$(eval $(call stage,3_4_spares,flow/spares.tcl,$(BUILD)/3_3_place.odb))
+$(eval $(call stage,3_4_spares,flow/spares.tcl,$(BUILD)/3_3_place.odb flow/clock_procs.tcl))
 
 place: $(BUILD)/3_3_place.odb
 
