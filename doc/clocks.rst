@@ -3,11 +3,11 @@ Clocks
 
 Nautical-BSYNC has three functional clocks. clk_core enters at the south pin gap and hclk at the
 north AHB gap, and each passes a root mux that selects scan_clk in shift mode. clk_half is divided
-from clk_core by the divider register ``u_clk_div.divided$_DFF_P_``, whose output is buffered by
-``u_clk_div.u_buf`` and passes its own root mux. The specification (section Clocks) sets the
-insertion delay at ss_100C_1v60, without the constraints' 5% late derate, at 3.5 ns for clk_core and
-hclk and at 4.0 ns for clk_half, counted from the clk_core port through the divider, and the skew
-at 0.6 ns in each domain and between clk_core and clk_half at every crossing pair.
+from clk_core by the divider register, whose output is buffered and passes its own root mux. The
+specification (section Clocks) sets the insertion delay at ss_100C_1v60, without the constraints' 5%
+late derate, at 3.5 ns for clk_core and hclk and at 4.0 ns for clk_half, counted from the clk_core
+port through the divider, and the skew at 0.6 ns in each domain and between clk_core and clk_half at
+every crossing pair.
 
 ==========  ==============================  ==================================================  ================
 Clock       Root mux (cell in the netlist)  Sinks                                               Insertion target

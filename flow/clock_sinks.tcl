@@ -19,12 +19,9 @@ puts $out "sinks [file tail $::env(SINKS_DB)] $corner extracted"
 proc um {value} { format %.2f [expr {$value / 1000.0}] }
 proc ns {value} { format %.4f $value }
 
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return $iterm }
-    }
-    return NULL
-}
+source flow/clock_procs.tcl
+lassign [clock_divider] divider divider_buffer
+set divider_name [$divider getName]
 
 proc iterm_name {iterm} { return [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
 
@@ -36,7 +33,7 @@ proc sink_kind {iterm} {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     if {[[$inst getMaster] isBlock]} { return macro }
-    if {[$inst getName] eq {u_clk_div.divided$_DFF_P_}} { return divider }
+    if {[$inst getName] eq $::divider_name} { return divider }
     if {[string match *sdlclkp* $master]} { return gate }
     if {[string match *dlxtn* $master]} { return latch }
     if {[[$iterm getMTerm] getName] eq "CLK" && [$inst findITerm Q] ne "NULL"} { return register }
@@ -48,17 +45,17 @@ foreach port {clk_core hclk} {
     set box [[$block findBTerm $port] getBBox]
     puts $out "port $port [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]"
 }
-foreach {clock mux} {clk_core u_clk_mux_core.u_cell hclk u_clk_mux_hclk.u_cell clk_half u_clk_mux_half.u_cell} {
-    set inst [$block findInst $mux]
+foreach {clock wrapper} {clk_core core hclk hclk clk_half half} {
+    set inst [clock_mux $wrapper]
     lassign [iterm_xy [$inst findITerm X]] x y
-    puts $out "root $clock $mux [[$inst getMaster] getName] [um $x] [um $y]"
+    puts $out "root $clock [$inst getName] [[$inst getMaster] getName] [um $x] [um $y]"
 }
 
 # sinks of each tree, with the clock gate each hangs behind
 set sources [list \
     clk_core [[$block findBTerm clk_core] getNet] \
     hclk [[$block findBTerm hclk] getNet] \
-    clk_half [[[$block findInst u_clk_div.u_buf] findITerm X] getNet]]
+    clk_half [[$divider_buffer findITerm X] getNet]]
 set sinks {}
 foreach {clock source} $sources {
     set queue [list [list $source -]]

@@ -6,14 +6,8 @@ set block [ord::get_db_block]
 set chain_count 8
 
 # clock trees, in chain order: each root mux picks scan_clk in shift
-set tree_roots {u_clk_mux_hclk.u_cell u_clk_mux_core.u_cell u_clk_mux_half.u_cell}
-
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return $iterm }
-    }
-    return NULL
-}
+source flow/clock_procs.tcl
+set tree_roots [lmap clock {hclk core half} {[clock_mux $clock] getName}]
 
 # the root mux behind a clock pin, through buffers, inverters and clock gates
 proc tree_of {iterm} {

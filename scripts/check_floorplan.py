@@ -37,7 +37,8 @@ ORIENTATION = {
 }
 BUFFER = re.compile(r"__(buf|bufbuf|clkbuf|dlygate4sd\d|dlymetal6s\d+s|clkdlybuf4s\d+)_\d+$")
 INVERTER = re.compile(r"__(inv|clkinv|clkinvlp|bufinv)_\d+$")
-TREE_ROOTS = ["u_clk_mux_hclk.u_cell", "u_clk_mux_core.u_cell", "u_clk_mux_half.u_cell"]
+MUX = re.compile(r"__mux2i?_\d+$")
+REGISTER = re.compile(r"__s?(e)?df\w+_\d+$")
 FLOW_SETTINGS = [
     ("flow/floorplan.tcl", r"set core_width \[expr \{6466 \* \$site_width\}\]"),
     ("flow/floorplan.tcl", r"set rows 681\b"),
@@ -332,25 +333,70 @@ def check_grid(design, boxes):
             fault(f"supply pin {net} on {layer}, not met5")
 
 
-def check_chains(design, chain_path, masters):
-    if not os.path.exists(chain_path):
-        fault(f"no chain list {chain_path}")
-        return
+def connectivity(design, masters):
+    """The driving cell pin of each net and the net on each cell pin."""
     components = design["components"]
     driver = {}
-    loads = {}
     net_of = {}
     for net, members in design["nets"].items():
         for component, pin in members:
             net_of[(component, pin)] = net
             master = components.get(component, (None,))[0]
-            direction = masters.get(master, (0, 0, {}))[2].get(pin) if master else None
-            if component == "PIN":
-                loads.setdefault(net, []).append((component, pin))
-            elif direction == "OUTPUT":
+            if component != "PIN" and masters.get(master, (0, 0, {}))[2].get(pin) == "OUTPUT":
                 driver[net] = (component, pin)
-            else:
-                loads.setdefault(net, []).append((component, pin))
+    return driver, net_of
+
+
+def tree_roots(design, driver, net_of):
+    """The root muxes of hclk, clk_core and clk_half, by connectivity: each mux whose scan input
+    comes from the scan_clk port through buffers alone, and whose functional input comes so from
+    the hclk or clk_core port, or from a register, the clock divider. None or several for a clock
+    is a fault."""
+    components = design["components"]
+
+    def source(net):
+        for _ in range(16):
+            if net is None:
+                return None
+            if net not in driver:
+                ports = [pin for component, pin in design["nets"].get(net, []) if component == "PIN"]
+                return ("port", ports[0]) if len(ports) == 1 else None
+            component, pin = driver[net]
+            master = components[component][0]
+            if BUFFER.search(master):
+                net = net_of.get((component, "A"))
+                continue
+            return ("register", component) if REGISTER.search(master) else ("cell", component)
+        return None
+
+    found = {"hclk": [], "clk_core": [], "clk_half": []}
+    for name, entry in components.items():
+        if not MUX.search(entry[0]) or source(net_of.get((name, "A1"))) != ("port", "scan_clk"):
+            continue
+        functional = source(net_of.get((name, "A0")))
+        if functional in (("port", "hclk"), ("port", "clk_core")):
+            found[functional[1]].append(name)
+        elif functional and functional[0] == "register":
+            found["clk_half"].append(name)
+    roots = []
+    for clock, muxes in found.items():
+        if len(muxes) != 1:
+            fault(f"{len(muxes)} root muxes of {clock} take scan_clk and the functional clock, where one is expected")
+            return None
+        roots.append(muxes[0])
+    return roots
+
+
+def check_chains(design, chain_path, masters):
+    if not os.path.exists(chain_path):
+        fault(f"no chain list {chain_path}")
+        return
+    components = design["components"]
+    driver, net_of = connectivity(design, masters)
+    roots = tree_roots(design, driver, net_of)
+    if roots is None:
+        return
+    print(f"clock roots {' '.join(roots)}")
 
     def tree_of(component):
         pin = "CLK"
@@ -359,8 +405,8 @@ def check_chains(design, chain_path, masters):
             if net is None or net not in driver:
                 return None
             component = driver[net][0]
-            if component in TREE_ROOTS:
-                return TREE_ROOTS.index(component)
+            if component in roots:
+                return roots.index(component)
             master = components[component][0]
             pin = "CLK" if "CLK" in masters[master][2] else "A"
         return None
@@ -413,7 +459,7 @@ def check_chains(design, chain_path, masters):
                 if tree is None:
                     fault(f"chain {index}: {member} hangs on no clock root")
                 elif previous_tree is not None and tree != previous_tree and "lockup" not in previous:
-                    fault(f"chain {index} passes from tree {TREE_ROOTS[previous_tree]} to {TREE_ROOTS[tree]} at {member} without a lockup latch")
+                    fault(f"chain {index} passes from tree {roots[previous_tree]} to {roots[tree]} at {member} without a lockup latch")
                 previous_tree = tree
             elif "dlxtn" not in master:
                 fault(f"chain {index}: {member} is neither a scan flop nor a lockup latch")

@@ -589,10 +589,14 @@ def main():
               "arrival", "slew", "section"], rows)
 
     # floors
+    # the divider buffer is the cell that drives the clk_half root mux's functional input
+    half_input = data["root"]["clk_half"][0] + "/A0"
+    buffers = [hop["master"] for hop in data["hop"][("plain", "clk_half")] if hop["load"] == half_input]
+    if len(buffers) != 1:
+        raise BudgetError(f"{len(buffers)} cells drive {half_input} on the clk_half path, where one is expected")
     divider_masters = (
         next(hop["master"] for hop in data["hop"][("plain", "clk_half")] if family(hop["master"]) == "sdfxtp"),
-        next(hop["master"] for hop in data["hop"][("plain", "clk_half")] if hop["driver"].startswith("u_clk_div.u_buf/")),
-        half_mux)
+        buffers[0], half_mux)
     divider_at = next((hop["x"], hop["y"]) for hop in data["hop"][("plain", "clk_half")]
                       if family(hop["master"]) == "sdfxtp")
     half_root = data["root"]["clk_half"][2:4]
