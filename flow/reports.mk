@@ -1,4 +1,4 @@
-.PHONY: reports reports-bad risk-paths clock-figures
+.PHONY: reports reports-bad crossing-bad risk-paths clock-figures
 
 # the layout the reports read; DUMP_DB and REPORTS on the command line point them at another folder
 DUMP_DB ?= $(BUILD)/6_final.odb
@@ -31,15 +31,24 @@ $(REPORTS)/sram_pins_%.txt: $(DUMP_DB) flow/sram_pins.tcl flow/one_corner.tcl $(
 	$(call LAYOUT_WITH,SRAM_DB=$(DUMP_DB) SRAM_CORNER=$* SRAM_OUT=$@.new,$(REPORTS)/sram_pins_$*.log,flow/sram_pins.tcl)
 	mv $@.new $@
 
+# the clock path of every clk_core crossing register, up to its root mux
+CROSSING_PATHS := $(REPORTS)/crossing_paths.txt
+CROSSING_REPORT = $(PYTHON) scripts/crossing_report.py
+
+$(CROSSING_PATHS): $(DUMP_DB) flow/crossing_paths.tcl flow/clock_procs.tcl flow/one_corner.tcl $(CONSTRAINTS) | $(REPORTS)
+	$(call LAYOUT_WITH,CROSSING_DB=$(DUMP_DB) CROSSING_OUT=$@.new,$(REPORTS)/crossing_paths.log,flow/crossing_paths.tcl)
+	mv $@.new $@
+
 # every report is kept and shown, and the recipe fails after the last if any of them failed
 define show_report
 $(2) > $(REPORTS)/$(1).txt 2>&1 || status=1; cat $(REPORTS)/$(1).txt;
 endef
 
-reports: $(FIGURES) $(SRAM_PINS) $(REPORT_SCRIPTS) scripts/sram_report.py $(REPORT_NETLIST)
+reports: $(FIGURES) $(SRAM_PINS) $(CROSSING_PATHS) $(REPORT_SCRIPTS) scripts/sram_report.py scripts/crossing_report.py $(REPORT_NETLIST)
 	@status=0; \
 	$(call show_report,hold_report,$(HOLD_REPORT) $(FIGURES)) \
 	$(call show_report,clock_report,$(CLOCK_REPORT) $(FIGURES)) \
+	$(call show_report,crossing_report,$(CROSSING_REPORT) $(CROSSING_PATHS)) \
 	$(call show_report,gray_report,$(GRAY_REPORT) --netlist $(REPORT_NETLIST) $(FIGURES)) \
 	$(call show_report,sram_report,$(SRAM_REPORT) $(foreach lib,$(SRAM_LIBERTY),--liberty $(lib)) $(SRAM_PINS)) \
 	exit $$status
@@ -57,7 +66,7 @@ define bad_input
 endef
 
 reports-bad: $(FIGURES) $(SRAM_PINS) $(REPORT_SCRIPTS) scripts/sram_report.py tests/cases/figures_faults.py \
-    flow/power_check.tcl tests/cases/recheck_tight.sdc | $(REPORTS)
+    flow/power_check.tcl tests/cases/recheck_tight.sdc crossing-bad | $(REPORTS)
 	@mkdir -p $(BAD)
 	$(call bad_input,cut_short,-eq 2,$(HOLD_REPORT) tests/cases/figures_cut_short.txt,no end line)
 	$(call bad_input,bad_number,-eq 2,$(CLOCK_REPORT) tests/cases/figures_bad_number.txt,not a number)
@@ -84,6 +93,17 @@ reports-bad: $(FIGURES) $(SRAM_PINS) $(REPORT_SCRIPTS) scripts/sram_report.py te
 	    RECHECK_SDC=tests/cases/recheck_tight.sdc,$(BAD)/recheck_negative.log,flow/power_check.tcl),negative slack in func,$(BAD)/recheck_negative.log)
 	$(call bad_input,recheck_not_routed,-ne 0,$(call LAYOUT_WITH,RECHECK_DB=$(dir $(DUMP_DB))3_3_place.odb RECHECK_MODE=func \
 	    RECHECK_CORNER=ss_100C_1v60,$(BAD)/recheck_not_routed.log,flow/power_check.tcl),is not routed,$(BAD)/recheck_not_routed.log)
+
+# the crossing report on a layout with two delay cells in the crossing branch, and on its own
+# file cut short
+crossing-bad: $(DUMP_DB) $(CROSSING_PATHS) tests/cases/crossing_delay_cell.tcl flow/crossing_paths.tcl scripts/crossing_report.py | $(REPORTS)
+	@mkdir -p $(BAD)
+	$(call LAYOUT_WITH,BAD_DB=$(DUMP_DB) BAD_OUT=$(BAD)/crossing_delay.odb,$(BAD)/crossing_delay_cell.log,tests/cases/crossing_delay_cell.tcl)
+	$(call LAYOUT_WITH,CROSSING_DB=$(BAD)/crossing_delay.odb CROSSING_OUT=$(BAD)/crossing_delay_paths.txt,$(BAD)/crossing_delay_paths.log,flow/crossing_paths.tcl)
+	$(call bad_input,crossing_delay,-eq 1,$(CROSSING_REPORT) $(BAD)/crossing_delay_paths.txt,FAIL 2 of)
+	@head -n 3 $(CROSSING_PATHS) > $(BAD)/crossing_paths_cut_short.txt
+	$(call bad_input,crossing_cut_short,-eq 2,$(CROSSING_REPORT) $(BAD)/crossing_paths_cut_short.txt,no end line)
+	@rm -f $(BAD)/crossing_delay.odb
 
 # worst paths of the known risks (doc/closure.rst), each mode and corner in its own session
 RISK_PATHS := $(foreach mode,$(MODES),$(foreach corner,$(REPORT_CORNERS),$(REPORTS)/paths_$(mode)_$(corner).txt))
