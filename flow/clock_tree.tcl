@@ -250,7 +250,8 @@ proc build_sectors {root hubs sectors prefix} {
         set trunk [tree_cell $master ${prefix}_trunk_$sector $root_x $root_y]
         [$trunk findITerm A] connect $root
         foreach hub $group {
-            set branch [tree_cell $master ${prefix}_trunk_${sector}_branch $x $y]
+            set kind [expr {[string match *_crossing_* [[[lindex $hub 2] getInst] getName]] ? "crossing_branch" : "branch"}]
+            set branch [tree_cell $master ${prefix}_trunk_${sector}_$kind $x $y]
             [$branch findITerm A] connect [[$trunk findITerm X] getNet]
             [lindex $hub 2] connect [[$branch findITerm X] getNet]
             lappend repeaters $branch
@@ -261,7 +262,7 @@ proc build_sectors {root hubs sectors prefix} {
 }
 
 # balance by size
-# From the root down, a tree cell whose sinks all end more than tolerance ahead of the aim is
+# From the root down (the cells in the order given), a tree cell whose sinks all end more than tolerance ahead of the aim is
 # resized to the size of its family that brings its latest sink closest to the aim without
 # passing it, as long as its output slew stays within the limit: the leaves' limit where it
 # drives registers or memories, the tree's elsewhere. Smaller cells are slower on the same load,
@@ -289,10 +290,10 @@ proc tree_cells_down {root} {
     return $cells
 }
 
-proc balance_sizes {root aim tolerance leaf_slew tree_slew} {
+proc balance_sizes {cells aim tolerance leaf_slew tree_slew} {
     global balance_sizes
     set changed 0
-    foreach inst [tree_cells_down $root] {
+    foreach inst $cells {
         set output [[$inst findITerm [output_term $inst]] getNet]
         set sinks [tree_sinks $output]
         if {![llength $sinks]} continue
@@ -326,7 +327,8 @@ proc balance_sizes {root aim tolerance leaf_slew tree_slew} {
 
 # first-level cells, the gate copies and first-level buffers below the hubs (or the cells below
 # another level), whose sinks all end more than tolerance ahead of the aim get a delay cell at
-# their input, chosen by the gap
+# their input, chosen by the gap; a crossing cell below a hub, or a cell that a crossing cell hangs
+# on, never does
 proc pad_first_level {root aim tolerance name {above {_hub_\d+$}}} {
     set block [ord::get_db_block]
     set padded 0
@@ -335,6 +337,12 @@ proc pad_first_level {root aim tolerance name {above {_hub_\d+$}}} {
         foreach iterm [[[$inst findITerm X] getNet] getITerms] {
             if {![$iterm isInputSignal]} continue
             set cell [$iterm getInst]
+            if {[string match *_crossing_* [$cell getName]]} continue
+            set hosting 0
+            foreach load [[[$cell findITerm [output_term $cell]] getNet] getITerms] {
+                if {[string match *_crossing_* [[$load getInst] getName]]} { set hosting 1 }
+            }
+            if {$hosting} continue
             set sinks [tree_sinks [[$cell findITerm [output_term $cell]] getNet]]
             if {![llength $sinks]} continue
             set gap [expr {$aim - [max_arrival $sinks]}]
@@ -347,6 +355,79 @@ proc pad_first_level {root aim tolerance name {above {_hub_\d+$}}} {
         }
     }
     return $padded
+}
+
+# whether a tree cell hangs below another
+proc below {inst above} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set driver [driver_of [[$inst findITerm [input_term $inst]] getNet]]
+        if {$driver eq "NULL"} { return 0 }
+        set inst [$driver getInst]
+        if {$inst eq $above} { return 1 }
+        if {[$inst findITerm A] eq "NULL" && [$inst findITerm CLK] eq "NULL"} { return 0 }
+    }
+    return 0
+}
+
+# lowering
+# A crossing cell whose sinks end ahead of the aim is tried on the outputs of the clkbuf_8 and
+# clkbuf_16 cells of the host levels within reach, which one more load slows little: the six that
+# would bring its latest sink nearest the aim without passing it, in that order. It stays on the
+# first where its sinks end by the aim and the host's sinks by the cap, the latest sink of the tree.
+# Crossing drivers left without loads then go. Returns the number of cells moved.
+proc lower_crossing {cells levels aim cap reach} {
+    set block [ord::get_db_block]
+    set hosts {}
+    foreach inst [$block getInsts] {
+        foreach pattern $levels {
+            if {[regexp $pattern [$inst getName]]} { lappend hosts $inst }
+        }
+    }
+    set moved 0
+    set drivers {}
+    foreach cell $cells {
+        lassign [$cell getLocation] x y
+        set input [$cell findITerm [input_term $cell]]
+        set original [$input getNet]
+        set latest [max_arrival [tree_sinks [[$cell findITerm [output_term $cell]] getNet]]]
+        set arrival [get_property [get_pins [$cell getName]/[input_term $cell]] arrival_max_rise]
+        set fits {}
+        foreach host $hosts {
+            lassign [$host getLocation] hx hy
+            if {$host eq $cell || abs($hx - $x) + abs($hy - $y) > $reach * 1000 || [below $host $cell]} continue
+            if {![regexp {clkbuf_(8|16)$} [[$host getMaster] getName]]} continue
+            set later [expr {[get_property [get_pins [$host getName]/X] arrival_max_rise] - $arrival}]
+            if {$later > 0 && $latest + $later <= $aim} { lappend fits [list [expr {$latest + $later}] $host] }
+        }
+        foreach fit [lrange [lsort -real -decreasing -index 0 $fits] 0 5] {
+            set host [lindex $fit 1]
+            set host_net [[$host findITerm X] getNet]
+            $input disconnect
+            $input connect $host_net
+            estimate_parasitics -placement
+            if {[max_arrival [tree_sinks [[$cell findITerm [output_term $cell]] getNet]]] <= $aim
+                && [max_arrival [tree_sinks $host_net]] <= $cap} {
+                lappend drivers [[[driver_of $original] getInst] getName]
+                incr moved
+                break
+            }
+            $input disconnect
+            $input connect $original
+            estimate_parasitics -placement
+        }
+    }
+    foreach name [lsort -unique $drivers] {
+        set driver [$block findInst $name]
+        while {$driver ne "NULL" && [string match *_crossing_* [$driver getName]]} {
+            set net [[$driver findITerm [output_term $driver]] getNet]
+            if {[llength [$net getITerms]] > 1} break
+            set above [[driver_of [[$driver findITerm [input_term $driver]] getNet]] getInst]
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $net
+            set driver $above
+        }
+    }
+    return $moved
 }
 
 # the built trees are kept as they stand by the repairs that follow

@@ -52,15 +52,16 @@ foreach sink [take_sinks $core_root [list [$divider getName]]] {
 # clk_core tree
 # Gated registers sit behind a gate copy and a leaf, ungated ones behind a first-level buffer and
 # a leaf, each memory clock pin on a leaf of its own. The crossing registers get leaves, first-level
-# buffers and hubs of their own, so that their branch can be sized for the crossing.
+# buffers, hubs and branch repeaters of their own, named clk_core_crossing_*, so that their branch
+# is sized for the crossing alone and never waits on a delay cell.
 set copies [gated_subtrees $gates 24 400 12 250 clk_core_tree]
 set leaves [tree_level $registers 16 150 clk_core_tree_leaf]
 foreach memory $memories {
     lappend leaves {*}[tree_level [list $memory] 1 0 clk_core_tree_leaf]
 }
 set firsts [tree_level $leaves 8 400 clk_core_tree_first]
-set crossing_hubs [tree_level [tree_level [tree_level $crossing 16 150 clk_core_tree_leaf] 8 400 clk_core_tree_first] \
-    12 300 clk_core_tree_hub 0]
+set crossing_hubs [tree_level [tree_level [tree_level $crossing 16 150 clk_core_crossing_leaf] 8 400 clk_core_crossing_first] \
+    12 300 clk_core_crossing_hub 0]
 set hubs [concat [tree_level [concat $copies $firsts] 12 300 clk_core_tree_hub 0] $crossing_hubs]
 build_sectors $core_root $hubs 8 clk_core_tree
 
@@ -76,27 +77,35 @@ estimate_parasitics -placement
 
 # balance
 # Each tree is balanced by size toward an aim 0.1 ns ahead of its latest sink, since weaker cells
-# lose more than the strong ones on the routed wires. The crossing registers' hubs then aim at the
-# mean clk_half sink, but never past the rest of clk_core, so that the crossing takes no insertion
-# from clk_core. First-level cells that still end early wait on a delay cell, and so do the
-# leaves of clk_half, whose tree has no level between the trunks and the leaves. hclk's leaves
-# do not: near its port they lead by less than the smallest delay cell.
+# lose more than the strong ones on the routed wires. The crossing branch is left out of it. Its
+# hubs, then its first-level buffers, that lead by more than a stage hang below the nearest hub or
+# first-level buffer of the rest of clk_core, and its cells are then sized toward the mean clk_half sink, but never past the rest of clk_core, so
+# that the crossing takes no insertion from clk_core. First-level cells of the rest of clk_core
+# that still end early wait on a delay cell, and so do the leaves of clk_half, whose tree has no
+# level between the trunks and the leaves. hclk's leaves do not: near its port they lead by less
+# than the smallest delay cell.
 set_case_analysis 0 [get_ports test_mode]
 set crossing_cells [lmap hub $crossing_hubs {[lindex $hub 2] getInst}]
 foreach root [list $core_root $half_root $hclk_root] {
     set aim [expr {[max_arrival [tree_sinks $root]] - 0.1}]
     dict set aims $root $aim
-    set changed [balance_sizes $root $aim [expr {$root eq $core_root ? 0.1 : 0.03}] 0.2 0.4]
+    set cells [lmap inst [tree_cells_down $root] {expr {[string match *_crossing_* [$inst getName]] ? [continue] : $inst}}]
+    set changed [balance_sizes $cells $aim [expr {$root eq $core_root ? 0.1 : 0.03}] 0.2 0.4]
     puts [format "balance: %d cells resized toward %.3f ns" $changed $aim]
 }
 set half_sinks [tree_sinks $half_root]
 set crossing_aim [expr {min([mean_arrival $half_sinks], [dict get $aims $core_root])}]
-set changed 0
-foreach hub $crossing_cells {
-    incr changed [balance_sizes [[$hub findITerm A] getNet] $crossing_aim 0.05 0.2 0.4]
-}
-puts [format "balance: %d crossing cells resized toward %.3f ns" $changed $crossing_aim]
-set padded [pad_first_level $core_root [dict get $aims $core_root] 0.15 clk_core_tree_delay]
+set core_latest [max_arrival [tree_sinks $core_root]]
+set lowered [lower_crossing $crossing_cells {{^clk_core_(tree|crossing)_hub_\d+$} {^clk_core_(tree|crossing)_first_\d+$}} $crossing_aim $core_latest 300]
+set crossing_firsts [lmap inst [tree_cells_down $core_root] {expr {[string match *_crossing_first_* [$inst getName]] ? $inst : [continue]}}]
+incr lowered [lower_crossing $crossing_firsts {{^clk_core_(tree|crossing)_hub_\d+$} {^clk_core_(tree|crossing)_first_\d+$}} $crossing_aim $core_latest 300]
+set crossing_leaves [lmap inst [tree_cells_down $core_root] {expr {[string match *_crossing_leaf_* [$inst getName]] ? $inst : [continue]}}]
+incr lowered [lower_crossing $crossing_leaves {{^clk_core_(tree|crossing)_hub_\d+$} {^clk_core_(tree|crossing)_first_\d+$}} $crossing_aim $core_latest 300]
+estimate_parasitics -placement
+set cells [lmap inst [tree_cells_down $core_root] {expr {[string match *_crossing_* [$inst getName]] ? $inst : [continue]}}]
+set changed [balance_sizes $cells $crossing_aim 0.05 0.2 0.4]
+puts [format "balance: %d crossing cells lowered, %d resized toward %.3f ns" $lowered $changed $crossing_aim]
+set padded [pad_first_level $core_root [dict get $aims $core_root] 0.15 clk_core_tree_delay {_tree_hub_\d+$}]
 puts "balance: $padded first-level cells wait on a delay cell"
 set padded [pad_first_level $half_root [dict get $aims $half_root] 0.05 clk_half_tree_delay {_trunk_\d+$}]
 puts "balance: $padded clk_half leaves wait on a delay cell"

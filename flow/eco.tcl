@@ -39,9 +39,9 @@ global_route -start_incremental
 # A clock pin that leads the latest register of its tree by more than the tree's window gets a
 # buffer ahead of it, the whole leaf where all its loads are early. Arrivals carry the 5% late
 # derate, as the clock report's skew does. clk_core's window is the 0.6 ns skew target less
-# 0.25 ns kept in hand (doc/clocks.rst, Balance); clk_half and hclk keep their tree stage balance. A crossing register that leads the latest clk_half sink by
-# more than the crossing window, the target less 0.15 ns, waits as well, but never past the
-# latest clk_core register. The trees are freed for it and kept again after.
+# 0.25 ns kept in hand (doc/clocks.rst, Balance); clk_half and hclk keep their tree stage balance,
+# and so does the crossing branch, whose registers never wait on a delay cell. The trees are freed
+# for it and kept again after.
 if {$mode eq "func"} {
     source flow/clock_tree.tcl
     foreach net [$block getNets] {
@@ -50,17 +50,17 @@ if {$mode eq "func"} {
     foreach inst [$block getInsts] {
         if {[$inst isDoNotTouch] && [string match *clk*buf* [[$inst getMaster] getName]]} { $inst setDoNotTouch 0 }
     }
-    set crossing_window [expr {0.6 - 0.15}]
     set_case_analysis 0 [get_ports test_mode]
+    set crossing_core [crossing_registers]
     set delayed 0
     set removed 0
     foreach {clock window} [list core [expr {0.6 - 0.25}]] {
-        set pins [tree_sinks [clock_root $clock]]
-        set registers [lmap pin $pins {expr {[[[$block findInst [file dirname $pin]] getMaster] isBlock] ? [continue] : $pin}}]
+        set sinks [tree_sinks [clock_root $clock]]
+        set registers [lmap pin $sinks {expr {[[[$block findInst [file dirname $pin]] getMaster] isBlock] ? [continue] : $pin}}]
+        set pins [lmap pin $sinks {expr {$pin in $crossing_core ? [continue] : $pin}}]
         # three passes, each on the arrivals that the cells of the last one give, all aimed at the
         # latest register before any cell, so that no pass chases one that overshot
         set latest [max_arrival $registers]
-        dict set latests $clock $latest
         for {set pass 0} {$pass < 3} {incr pass} {
             set early_pins {}
             foreach pin $pins {
@@ -102,12 +102,13 @@ if {$mode eq "func"} {
                 $clock $pass [llength $early_pins] $window $latest]
         }
     }
-    set crossing_core [crossing_registers]
-    set half_latest [max_arrival [tree_sinks [clock_root half]]]
-    set core_latest [dict get $latests core]
-    set crossing_delayed [delay_pins $crossing_core [expr {min($half_latest - $crossing_window, $core_latest)}] 0.05 crossing_wait 0 $core_latest]
-    puts [format "eco: %d clock cells for balance, %d taken back for passing the latest, %d for the crossing, clk_half latest %.3f ns" \
-        $delayed $removed $crossing_delayed $half_latest]
+
+    # The crossing branch, left out above, is balanced by size once more, on the extracted arrivals,
+    # toward 0.1 ns ahead of the latest register.
+    set cells [lmap inst [tree_cells_down [clock_root core]] {expr {[string match *_crossing_* [$inst getName]] ? $inst : [continue]}}]
+    set resized [balance_sizes $cells [expr {$latest - 0.1}] 0.05 0.2 0.4]
+    puts [format "eco: %d clock cells for balance, %d taken back for passing the latest, %d crossing cells resized" \
+        $delayed $removed $resized]
     unset_case_analysis [get_ports test_mode]
     foreach clock {core half hclk} {
         keep_tree [clock_root $clock]
@@ -147,8 +148,32 @@ if {$mode eq "shift"} {
         puts [format "eco: shift pass %d, %d trees over 0.12 ns ahead of the latest midpoint %.3f ns" $pass $count $aim]
         if {!$count} break
     }
+
+    # east_clk in shift
+    # The realigned trees move the register that east_clk's hold in shift is judged against, and
+    # the tree stage sized its shift branch at ss alone, so the branch waits again on delay cells
+    # until that hold at ff keeps the round's 0.06 ns hold margin.
+    set east_select [$block findInst east_clk_select]
+    set east_pin [get_ports east_clk]
+    for {set pass 0} {$pass < 4} {incr pass} {
+        set slack [get_property [find_timing_paths -to $east_pin -path_delay min -corner ff_n40C_1v95] slack]
+        if {$slack >= 0.06} break
+        # the delay cells are chosen by their delays at ss
+        set scale [expr {[get_property [lindex [find_timing_paths -to $east_pin -path_delay min -corner ss_100C_1v60] 0] arrival] \
+            / [get_property [lindex [find_timing_paths -to $east_pin -path_delay min -corner ff_n40C_1v95] 0] arrival]}]
+        set input [$east_select findITerm A1]
+        [$input getNet] setDoNotTouch 0
+        $east_select setDoNotTouch 0
+        lassign [$east_select getLocation] x y
+        set cell [insert_buffer -buffer_cell sky130_fd_sc_hd__[delay_cell [expr {(0.06 - $slack) * $scale}]] \
+            -load_pins [get_pins east_clk_select/A1] -location [list [expr {$x / 1000.0 - 12}] [expr {$y / 1000.0}]] \
+            -buffer_name east_clk_delay -net_name east_clk_delay]
+        set_dont_touch $cell
+        $east_select setDoNotTouch 1
+        puts [format "eco: east_clk hold in shift at ff %.3f ns, one more delay cell" $slack]
+    }
     foreach inst [$block getInsts] {
-        if {[string match scan_delay* [$inst getName]]} {
+        if {[string match scan_delay* [$inst getName]] || [string match east_clk_delay* [$inst getName]]} {
             [[$inst findITerm X] getNet] setDoNotTouch 1
             [[$inst findITerm A] getNet] setDoNotTouch 1
         }
