@@ -80,9 +80,12 @@ if {$mode eq "func"} {
                     foreach iterm [[[$inst findITerm X] getNet] getITerms] { if {[$iterm isInputSignal]} { incr loads } }
                 }
                 if {$loads == [llength $group]} {
-                    # every load of the leaf is early: the leaf itself waits
+                    # Every load of the leaf is early, so the leaf itself waits, on the delay cell
+                    # that its gap chooses: it drives the leaf's input alone, and a clkbuf_1 takes a
+                    # third of a clkbuf_4's internal energy.
                     lassign [$inst getLocation] x y
-                    set cell [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -load_pins [get_pins $driver/A] \
+                    set cell [insert_buffer -buffer_cell sky130_fd_sc_hd__[delay_cell [expr {$latest - [max_arrival $group]}]] \
+                        -load_pins [get_pins $driver/A] \
                         -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0 + 2.72}]] \
                         -buffer_name clock_delay -net_name clock_delay]
                 } else {
@@ -91,7 +94,7 @@ if {$mode eq "func"} {
                         list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
                     }]] x y
                     # sized for sign-off's 150 ps limit on clock slew at tt
-                    set size [expr {[llength $group] <= 2 ? "clkbuf_4" : [llength $group] <= 6 ? "clkbuf_8" : "clkbuf_16"}]
+                    set size [expr {[llength $group] <= 2 ? "clkbuf_2" : [llength $group] <= 6 ? "clkbuf_8" : "clkbuf_16"}]
                     set cell [insert_buffer -buffer_cell sky130_fd_sc_hd__$size -load_pins [get_pins $group] \
                         -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
                         -buffer_name clock_delay -net_name clock_delay]
