@@ -217,25 +217,14 @@ proc gated_subtrees {gates copy_limit copy_span leaf_limit leaf_span prefix} {
 
 # trunks
 # The loads below are grouped into regions, and each region is joined to the root by a repeater
-# beside the root driver whose wire runs to the region and drives the region's loads itself. With
-# at_centroid one trunk beside the root drives a repeater at each region's centroid instead, so
-# that every region's loads hang on a short wire of their own.
-proc build_trunks {root loads region_limit region_span prefix {at_centroid 0}} {
+# beside the root driver whose wire runs to the region and drives the region's loads itself.
+proc build_trunks {root loads region_limit region_span prefix} {
     set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
     set driver [driver_of $root]
     lassign [[$driver getInst] getLocation] root_x root_y
     set regions [gate_clusters $loads $region_limit [expr {$region_span * 1000}]]
-    if {$at_centroid} {
-        set trunk [tree_cell $master ${prefix}_trunk $root_x $root_y]
-        [$trunk findITerm A] connect $root
-        set root [[$trunk findITerm X] getNet]
-    }
     foreach group $regions {
-        if {$at_centroid} {
-            set repeater [tree_cell $master ${prefix}_trunk_0_branch {*}[centroid $group]]
-        } else {
-            set repeater [tree_cell $master ${prefix}_trunk $root_x $root_y]
-        }
+        set repeater [tree_cell $master ${prefix}_trunk $root_x $root_y]
         [$repeater findITerm A] connect $root
         foreach item $group {
             [lindex $item 2] connect [[$repeater findITerm X] getNet]

@@ -69,9 +69,7 @@ build_sectors $core_root $hubs 8 clk_core_tree
 # Each has leaves and one repeater beside its root for each region of leaves, so clk_half has
 # three stages fewer than clk_core, which the divider takes up.
 build_trunks $half_root [tree_level [take_sinks $half_root] 16 150 clk_half_tree_leaf] 8 600 clk_half_tree
-# hclk's region repeaters stand at their regions behind one trunk, since beside the root the near
-# region's short wire led the far regions on the routed layout
-build_trunks $hclk_root [tree_level [take_sinks $hclk_root] 16 150 hclk_tree_leaf] 8 600 hclk_tree 1
+build_trunks $hclk_root [tree_level [take_sinks $hclk_root] 16 150 hclk_tree_leaf] 8 600 hclk_tree
 set_placement_padding -masters $npc_edge_masters -left 1 -right 1
 detailed_placement
 set_propagated_clock [all_clocks]
