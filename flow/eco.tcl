@@ -80,11 +80,12 @@ if {$mode eq "func"} {
                     foreach iterm [[[$inst findITerm X] getNet] getITerms] { if {[$iterm isInputSignal]} { incr loads } }
                 }
                 if {$loads == [llength $group]} {
-                    # Every load of the leaf is early, so the leaf itself waits, on the delay cell
-                    # that its gap chooses: it drives the leaf's input alone, and a clkbuf_1 takes a
-                    # third of a clkbuf_4's internal energy.
+                    # Every load of the leaf is early, so the leaf itself waits, on a clkbuf_2: it
+                    # drives the leaf's input alone, and takes 60% of a clkbuf_4's internal energy
+                    # for a little more delay. Cells chosen by the gap passed the latest register
+                    # once routed.
                     lassign [$inst getLocation] x y
-                    set cell [insert_buffer -buffer_cell sky130_fd_sc_hd__[delay_cell [expr {$latest - [max_arrival $group]}]] \
+                    set cell [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 \
                         -load_pins [get_pins $driver/A] \
                         -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0 + 2.72}]] \
                         -buffer_name clock_delay -net_name clock_delay]
