@@ -76,21 +76,25 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # balance
-# Each tree is balanced by size toward an aim 0.1 ns ahead of its latest sink, since weaker cells
-# lose more than the strong ones on the routed wires. The crossing branch is left out of it. Its
-# hubs, then its first-level buffers, that lead by more than a stage hang below the nearest hub or
-# first-level buffer of the rest of clk_core, and its cells are then sized toward the mean clk_half sink, but never past the rest of clk_core, so
-# that the crossing takes no insertion from clk_core. First-level cells of the rest of clk_core
-# that still end early wait on a delay cell, and so do the leaves of clk_half, whose tree has no
-# level between the trunks and the leaves. hclk's leaves do not: near its port they lead by less
-# than the smallest delay cell.
+# Each tree is balanced by size toward an aim ahead of its latest sink, by the most that a sink of
+# the tree moved past the latest from placed to routed wires, since weaker cells lose more than the
+# strong ones there. The crossing branch is left out of it: its hubs, first-level buffers and
+# leaves that lead hang lower on the rest of clk_core where that lands them by the aim, and are
+# then sized toward the mean clk_half sink, but never past the rest of clk_core, so that the
+# crossing takes no insertion from clk_core. First-level cells of the rest of clk_core that still
+# end early wait on a delay cell, and so do the leaves of clk_half, whose tree has no level between
+# the trunks and the leaves. hclk's leaves do not: near its port they lead by less than the
+# smallest delay cell.
 set_case_analysis 0 [get_ports test_mode]
 set crossing_cells [lmap hub $crossing_hubs {[lindex $hub 2] getInst}]
+# aims, tolerances and pads as derived in Clocks, section Derivation of the flow's figures
+set leads [dict create $core_root 0.07 $half_root 0.20 $hclk_root 0.0]
+set tolerances [dict create $core_root 0.07 $half_root 0.03 $hclk_root 0.03]
 foreach root [list $core_root $half_root $hclk_root] {
-    set aim [expr {[max_arrival [tree_sinks $root]] - 0.1}]
+    set aim [expr {[max_arrival [tree_sinks $root]] - [dict get $leads $root]}]
     dict set aims $root $aim
     set cells [lmap inst [tree_cells_down $root] {expr {[string match *_crossing_* [$inst getName]] ? [continue] : $inst}}]
-    set changed [balance_sizes $cells $aim [expr {$root eq $core_root ? 0.1 : 0.03}] 0.2 0.4]
+    set changed [balance_sizes $cells $aim [dict get $tolerances $root] 0.2 0.4]
     puts [format "balance: %d cells resized toward %.3f ns" $changed $aim]
 }
 set half_sinks [tree_sinks $half_root]
@@ -105,9 +109,9 @@ estimate_parasitics -placement
 set cells [lmap inst [tree_cells_down $core_root] {expr {[string match *_crossing_* [$inst getName]] ? $inst : [continue]}}]
 set changed [balance_sizes $cells $crossing_aim 0.05 0.2 0.4]
 puts [format "balance: %d crossing cells lowered, %d resized toward %.3f ns" $lowered $changed $crossing_aim]
-set padded [pad_first_level $core_root [dict get $aims $core_root] 0.15 clk_core_tree_delay {_tree_hub_\d+$}]
+set padded [pad_first_level $core_root [dict get $aims $core_root] 0.26 clk_core_tree_delay {_tree_hub_\d+$}]
 puts "balance: $padded first-level cells wait on a delay cell"
-set padded [pad_first_level $half_root [dict get $aims $half_root] 0.05 clk_half_tree_delay {_trunk_\d+$}]
+set padded [pad_first_level $half_root [dict get $aims $half_root] 0.14 clk_half_tree_delay {_trunk_\d+$}]
 puts "balance: $padded clk_half leaves wait on a delay cell"
 unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
@@ -164,7 +168,7 @@ foreach {mux sinks} [list [$half_mux getName] $half_sinks [$hclk_mux getName] $h
     for {set stage 0} {$stage < 16} {incr stage} {
         estimate_parasitics -placement
         set gap [expr {[mean_arrival $core_sinks] - [mean_arrival $sinks]}]
-        if {$gap < 0.12} break
+        if {$gap < 0.11} break
         insert_buffer -buffer_cell sky130_fd_sc_hd__[delay_cell [expr {$gap - 0.06}]] -load_pins [get_pins $mux/A1] -location $here \
             -buffer_name scan_delay_[lindex [split $mux .] 0]_$stage -net_name scan_delay_[lindex [split $mux .] 0]_$stage
         incr stage_count

@@ -38,10 +38,10 @@ global_route -start_incremental
 # clock balance on extracted wires
 # A clock pin that leads the latest register of its tree by more than the tree's window gets a
 # buffer ahead of it, the whole leaf where all its loads are early. Arrivals carry the 5% late
-# derate, as the clock report's skew does. clk_core's window is the 0.6 ns skew target less
-# 0.25 ns kept in hand (doc/clocks.rst, Balance); clk_half and hclk keep their tree stage balance,
-# and so does the crossing branch, whose registers never wait on a delay cell. The trees are freed
-# for it and kept again after.
+# derate, as the clock report's skew does. clk_core's window is the 0.6 ns skew target less the
+# 0.26 ns reserve derived in Clocks, section Derivation of the flow's figures. clk_half and hclk
+# keep their tree stage balance, and so does the crossing branch, whose registers never wait on a
+# delay cell. The trees are freed for it and kept again after.
 if {$mode eq "func"} {
     source flow/clock_tree.tcl
     foreach net [$block getNets] {
@@ -54,7 +54,7 @@ if {$mode eq "func"} {
     set crossing_core [crossing_registers]
     set delayed 0
     set removed 0
-    foreach {clock window} [list core [expr {0.6 - 0.25}]] {
+    foreach {clock window} [list core [expr {0.6 - 0.26}]] {
         set sinks [tree_sinks [clock_root $clock]]
         set registers [lmap pin $sinks {expr {[[[$block findInst [file dirname $pin]] getMaster] isBlock] ? [continue] : $pin}}]
         set pins [lmap pin $sinks {expr {$pin in $crossing_core ? [continue] : $pin}}]
@@ -184,16 +184,17 @@ if {$mode eq "shift"} {
     }
 }
 
-# a margin on loads, since the antenna diodes that follow add to them, and on setup, since the
-# clock cells above reach their registers only through the wires routed below; 0.1 ns covered
-# the gate enables, whose copies are clocked a gate and a leaf ahead of their registers
+# a margin on loads, since the antenna diodes that follow add to them, and on setup and hold, since
+# the clock cells above reach their registers only through the wires routed below; the setup and
+# func hold margins are the worst drops of an endpoint from this view to the routed result, derived
+# in Clocks, section Derivation of the flow's figures
 if {$mode eq "func"} {
     repair_design -cap_margin 20 -slew_margin 10
-    repair_timing -setup -setup_margin 0.1
+    repair_timing -setup -setup_margin 0.06
 }
 set before_hold {}
 foreach inst [$block getInsts] { dict set before_hold [$inst getName] 1 }
-repair_timing -hold -hold_margin [dict get {func 0.03 shift 0.06} $mode] -max_buffer_percent 8
+repair_timing -hold -hold_margin [dict get {func 0.05 shift 0.06} $mode] -max_buffer_percent 8
 
 set new_hold {}
 foreach inst [$block getInsts] {
