@@ -87,8 +87,10 @@ estimate_parasitics -placement
 # smallest delay cell.
 set_case_analysis 0 [get_ports test_mode]
 set crossing_cells [lmap hub $crossing_hubs {[lindex $hub 2] getInst}]
-# aims, tolerances and pads as derived in Clocks, section Derivation of the flow's figures
-set leads [dict create $core_root 0.07 $half_root 0.20 $hclk_root 0.0]
+# aims, tolerances and pads as derived in Clocks, section Derivation of the flow's figures, but
+# for clk_half's aim and leaf pad: with 0.20 and 0.14 ns no leaf was padded, and clk_half's skew
+# went from 0.19 to 0.32 ns on the final layout
+set leads [dict create $core_root 0.07 $half_root 0.1 $hclk_root 0.0]
 set tolerances [dict create $core_root 0.07 $half_root 0.03 $hclk_root 0.03]
 foreach root [list $core_root $half_root $hclk_root] {
     set aim [expr {[max_arrival [tree_sinks $root]] - [dict get $leads $root]}]
@@ -111,7 +113,7 @@ set changed [balance_sizes $cells $crossing_aim 0.05 0.2 0.4]
 puts [format "balance: %d crossing cells lowered, %d resized toward %.3f ns" $lowered $changed $crossing_aim]
 set padded [pad_first_level $core_root [dict get $aims $core_root] 0.26 clk_core_tree_delay {_tree_hub_\d+$}]
 puts "balance: $padded first-level cells wait on a delay cell"
-set padded [pad_first_level $half_root [dict get $aims $half_root] 0.14 clk_half_tree_delay {_trunk_\d+$}]
+set padded [pad_first_level $half_root [dict get $aims $half_root] 0.05 clk_half_tree_delay {_trunk_\d+$}]
 puts "balance: $padded clk_half leaves wait on a delay cell"
 unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement

@@ -185,12 +185,13 @@ if {$mode eq "shift"} {
 }
 
 # a margin on loads, since the antenna diodes that follow add to them, and on setup and hold, since
-# the clock cells above reach their registers only through the wires routed below; the setup and
-# func hold margins are the worst drops of an endpoint from this view to the routed result, derived
-# in Clocks, section Derivation of the flow's figures
+# the clock cells above reach their registers only through the wires routed below. The func hold
+# margin is the worst drop of an endpoint from this view to the routed result, derived in Clocks,
+# section Derivation of the flow's figures. Setup keeps 0.1 ns: with the derived 0.06 ns sign-off's
+# setup slack fell from 0.354 to 0.259 ns.
 if {$mode eq "func"} {
     repair_design -cap_margin 20 -slew_margin 10
-    repair_timing -setup -setup_margin 0.06
+    repair_timing -setup -setup_margin 0.1
 }
 set before_hold {}
 foreach inst [$block getInsts] { dict set before_hold [$inst getName] 1 }
