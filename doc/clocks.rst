@@ -71,9 +71,13 @@ back into their gates in the check's copy of the netlist, once it has shown that
 enable, test enable and clock are its gate's.
 
 Gated and ungated registers. A hub drives gate copies and first-level buffers alike, and both
-drive leaves, so a gated register and an ungated one pass the same stages. The crossing
-registers, the 179 clk_core registers that exchange data with clk_half, get leaves, first-level
-buffers and hubs of their own, so that their branch can be sized for the crossing.
+drive leaves, so a gated register and an ungated one pass the same stages.
+
+Crossing branch. The crossing registers, the 179 clk_core registers that exchange data with
+clk_half, get leaves, first-level buffers, hubs and branch repeaters of their own, named
+``clk_core_crossing_*``. No crossing register waits on a delay cell: the branch is timed by its
+structure and sizes alone (Balance, step 2), and the crossing report of ``make reports`` fails on
+any delay cell in its clock paths.
 
 clk_half and hclk have leaves of 16 registers in 150 um and one trunk repeater beside their root
 mux for each region of at most 8 leaves in 600 um, whose wire drives the region's leaves. clk_half
@@ -122,21 +126,25 @@ report measures skew on arrivals with the 5% late derate.
    within 0.20 ns at ss where it drives registers or memories, for sign-off's 150 ps register clock
    slew at tt, and within 0.40 ns elsewhere. Near sectors thus wait on their own weaker drivers.
    This resized 1,031 clk_core cells on the final layout.
-2. Crossing. The crossing registers' hubs then aim at the mean clk_half sink, but never past the
-   rest of clk_core, so that the crossing takes no insertion from clk_core.
+2. Crossing. The crossing branch is left out of step 1. Its hubs, then its first-level buffers,
+   then its leaves, where they lead the aim, hang instead on the output of a hub or first-level
+   buffer (clkbuf_8 or clkbuf_16) of the rest of clk_core or of the branch within 300 um, the one
+   that brings their latest register nearest the aim without passing it, provided no sink of that
+   cell then ends past the latest sink of clk_core. Crossing cells left without loads are removed.
+   The branch is then sized toward the mean clk_half sink, but never past the rest of clk_core, so
+   that the crossing takes no insertion from clk_core, and sized once more in the routed ECO.
 3. First level. A gate copy or first-level buffer whose sinks still end more than 0.15 ns ahead
    of the aim waits on a delay cell at its input (292 on the final layout). No trunk, branch or
-   hub has one. The clk_half leaves, which sit right below its trunks, wait likewise where they
+   hub has one, nor any cell on which a crossing cell hangs. The clk_half leaves, which sit right below its trunks, wait likewise where they
    end more than 0.05 ns ahead (6 leaves). hclk's leaves do not: near its port they lead by less
    than the smallest delay cell, which took hclk's skew from 0.35 to 0.50 ns when tried.
 4. Routed ECO (``flow/eco.tcl``, func round). A clk_core clock pin that leads the latest register
-   by more than the window gets a buffer ahead of it, the whole leaf where all its loads are early.
+   by more than the window gets a buffer ahead of it, the whole leaf where all its loads are early,
+   on a clkbuf_2, which spends 60% of a clkbuf_4's internal energy; crossing registers never do.
    The window is the 0.6 ns target less 0.25 ns kept in hand for the routing and the cell steps,
    0.35 ns on derated arrivals. A cell whose loads then end past the latest register is resized
-   to a clkbuf_8 or clkbuf_16, and taken out where even that passes it. A crossing register that
-   leads the latest clk_half sink by more than 0.45 ns, the target less 0.15 ns, waits as well,
-   but never past the latest clk_core register. On the final layout this round adds 1,160 cells
-   and none for the crossing. They are the leaves whose sinks the routed wires left more than
+   to a clkbuf_8 or clkbuf_16, and taken out where even that passes it. On the final layout of
+   release 1.2 this round added 1,160 cells. They are the leaves whose sinks the routed wires left more than
    0.35 ns ahead: the balance by size cannot slow a leaf with a light load, and the tree stage
    judges placed wires, on which a weak driver's long net reads faster than it routes.
 5. Shift. The shift round realigns the three trees for scan_clk (scan_clk in shift).
@@ -163,6 +171,10 @@ uncertainty, so the shift branch waits until the late arrival lies after the mea
 the mean, 0.05 ns, and 0.15 ns kept in hand for the routed wires. The delay cells are selected
 in shift only and never reach the formatter's interface. Release 1.1 put them on the port
 buffer's input in both modes, so east_clk left 0.56 ns after the clk_half registers in func.
+
+The clock stage sizes the shift branch at ss alone, and the ECO's shift round moves the register
+that the port's hold is judged against. That round therefore adds delay cells to the shift branch
+until east_clk's hold in shift at ff keeps the round's 0.06 ns hold margin.
 
 scan_clk in shift
 ~~~~~~~~~~~~~~~~~
