@@ -29,3 +29,7 @@ release-1.1,final,0.116,0.000,0.108,0,0,626924,52884
 power-recovery-5_4,final,0.122,0.000,0.108,0,0,,
 clock-trees-1-2-a539a08,final,0.354,0.000,0.101,0,0,565635,49893
 release-1.2,final,0.354,0.000,0.101,0,0,565635,49893
+clock-trees-1-3-c8b13ad,final,0.302,0.000,0.117,,,564439,
+clock-trees-1-3-4cf171a,final,0.373,0.000,0.106,,,574148,
+clock-trees-1-3-8bacdba,final,0.259,0.000,0.113,,,565426,
+clock-trees-1-3-d2db8aa,final,0.805,0.000,0.111,,,566641,
