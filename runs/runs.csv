@@ -31,3 +31,7 @@ clock-trees-1-2-a539a08,final,0.354,0.000,0.101,0,0,565635,49893
 release-1.2,final,0.354,0.000,0.101,0,0,565635,49893
 spares-7d10f26,final,0.509,0.000,0.111,,0,583019,50730
 eco-1-3-ee65a1c,eco_final,0.506,0.000,0.111,0,0,583020,
+clock-trees-1-3-c8b13ad,final,0.302,0.000,0.117,,,564439,
+clock-trees-1-3-4cf171a,final,0.373,0.000,0.106,,,574148,
+clock-trees-1-3-8bacdba,final,0.259,0.000,0.113,,,565426,
+clock-trees-1-3-d2db8aa,final,0.805,0.000,0.111,,,566641,
