@@ -5,16 +5,35 @@ bsync,bench_latency_spread_cycles,0
 bsync,bench_samples_per_cycle,2
 bsync,bench_traffic_end_ns,672445
 bsync,bench_traffic_start_ns,456604
-bsync,cell_area_um2,565635
+bsync,cell_area_um2,568528
 bsync,core_area_um2,5.50947e+06
 bsync,die_area_um2,5.69392e+06
 bsync,excepted_endpoints,10522
 bsync,exceptions,17
-bsync,hold_slack_ns,0.101168
+bsync,hold_slack_ns,0.116118
 bsync,max_delays_ns,18
 bsync,period_ns,12
-bsync,power_mw,119.988
-bsync,setup_slack_ns,0.353623
+bsync,power_mw,119.818
+bsync,setup_slack_ns,0.451955
 bsync,synth_cells,32847
 bsync,timed_endpoints,45851
-bsync,wire_length_um,3.51654e+06
+bsync,wire_length_um,3.48796e+06
+bsync_eco,bench_cycles,56704
+bsync_eco,bench_latency_cycles,14
+bsync_eco,bench_latency_spread_cycles,0
+bsync_eco,bench_samples_per_cycle,2
+bsync_eco,bench_traffic_end_ns,672445
+bsync_eco,bench_traffic_start_ns,456604
+bsync_eco,cell_area_um2,568528
+bsync_eco,core_area_um2,5.50947e+06
+bsync_eco,die_area_um2,5.69392e+06
+bsync_eco,excepted_endpoints,10522
+bsync_eco,exceptions,17
+bsync_eco,hold_slack_ns,0.116072
+bsync_eco,max_delays_ns,18
+bsync_eco,period_ns,12
+bsync_eco,power_mw,119.847
+bsync_eco,setup_slack_ns,0.452053
+bsync_eco,synth_cells,33119
+bsync_eco,timed_endpoints,45853
+bsync_eco,wire_length_um,3.4908e+06

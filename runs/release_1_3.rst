@@ -1,0 +1,114 @@
+Release 1.3 base and ECO layout
+===============================
+
+The base of release 1.3 is the 1.2 flow with the spare-cell islands (stage ``3_4_spares``), the
+power stage of ``flow/power.tcl`` as reworked for the findings (hold repaired in both modes,
+hold cells taken back where both modes can spare them, recovery in steps, rechecks at ss, tt and
+ff), clock cells found by query and the crossing check in ``make reports``. The release's change
+is the metal-only ECO of ``flow/spare_eco.tcl`` on that base (doc/eco.rst, runs/eco_1_3.rst).
+Both were built with ``make final eco-final`` at 8 threads in one build folder, and each had a
+whole ``signoff run --record``.
+
+.. image:: pictures/release-1-3-base.png
+   :width: 600
+
+Integration runs
+----------------
+
+==========  ==========================================  ==========  ==========  ==============
+run         flow                                        estimate    sign-off    result
+==========  ==========================================  ==========  ==========  ==============
+int1        spares, first power stage (``90b682f``)     121.8 mW    120.52 mW   power only
+int2        power stage with shift survey (``aef0a8a``) -           -           recheck failed
+int3        shift round first, func last (``50bfba4``)  121.0 mW    119.82 mW   released
+==========  ==========================================  ==========  ==========  ==============
+
+In int1 the recovery took back every result at each floor (RSZ-9930, WNS 0.428 ns under the
+0.45 ns floor on three endpoints of ``u_rot_h``), so the data path kept the sizes of the repairs.
+int2 stopped in the power stage's recheck with shift hold at ff of 0.017 ns against its 0.030 ns
+margin, since the func round's setup repairs ran after the shift round's hold repairs. int3 runs
+the shift round first and the func round last, on the sign-off's func constraints, with a recheck
+hold margin of 15 ps (Closure of the known risks, section Power recovery), and passed. The
+estimate is the layout tool's at tt (``make run-figures``), which reads 1.1 to 1.3 mW above
+the sign-off's.
+
+Power attempts
+--------------
+
+The 119.0 mW goal was missed. The spares' own cells switch nothing (2.16 nW of leakage), but the
+stages after them were built on a new placement, which in the first build cost 0.82 mW over 1.2
+(runs/spares.rst). Three changes aimed at the power's causes in the sign-off's per-instance
+breakdown:
+
+* Data path (power stage, ``1a9b788`` to ``9a7eeed``): hold cells taken back where both modes keep
+  0.2 ns, recovery in steps so that the repair keeps each step that stands, two more diodes on
+  long met4 nets into SRAM inputs, and 450 um in place of 300 um as the clock stage's wire length
+  limit. Hold cells fell from 2,828 to 2,096 (2.57% to 1.83%) and the workload power from 120.52
+  to 119.82 mW.
+* Clock cells of the ECO (``4cf171a``, ``07c820c``, runs/clock_trees_1_3.rst): a leaf whose loads
+  all lead waits on a clkbuf_2 or the delay cell that its gap picks. Built without the spares, the
+  clock branch reached 119.59 mW, but with clk_core's skew at 0.482 ns (0.355 in 1.2) and the
+  crossing at 0.401 ns, so the base did not take it.
+* Recovery with the paths near the floor kept (trials on int1's ``5_3_eco`` database, scripts not
+  committed): floors of 0.40 and 0.45 ns, 18 to 68 cells on the paths within 0.15 to 0.30 ns of
+  the floor held, a share of 30 to 100% of the paths, and buffer removal allowed. The repair took
+  back every result (WNS 0.344 to 0.429 ns under its floor), since it overshoots by 0.02 to
+  0.05 ns at a few endpoints and then drops the whole step.
+
+What limits the goal: the SRAMs' clock pins draw 34.2 mW whatever their selects, as their Liberty
+gives one energy per clock edge, and 40.0 mW is the macros' fixed allowance of the sign-off
+limits. The standard cells carry 45.7 mW, of which the clocks 16.46 mW and the registers
+13.49 mW.
+
+Sign-off
+--------
+
+Base, ``signoff run signoff/bsync.toml --record`` on int3::
+
+    PASS  slack        48 of 48 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  power        4 of 4 items passed
+    PASS  lvs          209 of 209 items passed
+    PASS  drc          3 of 3 items passed
+    FAIL  goals        5 of 6 items passed
+       power_mw | 119.82 (at most 119)
+    SIGNOFF FAIL bsync (not signed off): 28 passed; failed: goals
+
+The goals row is listed in signoff/pending, so that the same run gives SIGNOFF OPEN.
+
+ECO layout, ``signoff run signoff/bsync_eco.toml --record``: see runs/eco_1_3.rst.
+
+Margins against release 1.2
+---------------------------
+
+=========================================  ===============  ===============
+figure                                     1.2              1.3 base
+=========================================  ===============  ===============
+power, workload (sign-off)                 119.99 mW        119.82 mW
+clock power, workload (sign-off)           16.61 mW         16.46 mW
+standard-cell area                         565,635 um2      568,528 um2
+setup, func, ss (sign-off)                 +0.354 ns        +0.452 ns
+setup, shift, ss (sign-off)                +12.58 ns        +12.72 ns
+hold, func, ss / tt / ff (sign-off)        0.450 / 0.227 /  0.527 / 0.249 /
+                                           0.113 ns         0.134 ns
+hold, shift, ss / tt / ff (sign-off)       0.450 / 0.220 /  0.430 / 0.208 /
+                                           0.101 ns         0.116 ns
+hold, ff, func / shift (project report)    0.120 / 0.057    0.141 / 0.017
+hold buffers                               2.57%            1.83%
+insertion at ss, clk_core / clk_half /     3.304 / 3.255 /  3.281 / 3.247 /
+hclk                                       1.411 ns         1.447 ns
+skew at ss, clk_core / clk_half / hclk     0.355 / 0.192 /  0.353 / 0.163 /
+                                           0.347 ns         0.359 ns
+skew at ff, clk_core / clk_half / hclk     0.164 / 0.077 /  0.153 / 0.080 /
+                                           0.129 ns         0.126 ns
+skew in shift, ss                          0.388 ns         0.360 ns
+crossing skew at ss, to clk_half / back    0.266 / -0.088   0.271 / -0.137
+register clock slew at tt                  143.7 ps         141.6 ps
+static IR drop                             0.471%           0.471%
+=========================================  ===============  ===============
+
+Skews are the clock report's on derated arrivals, insertion without the derates (``make
+reports``). The rows where the base keeps less than 1.2 stand in signoff/pending as
+``base_margins``. Its project checks: ``make reports`` fails on the crossing check alone (162 of
+179 crossing registers wait on a delay cell, as in 1.2, row ``crossing_delay_cells``);
+``reports-bad`` and ``risk-paths`` pass.
