@@ -9,94 +9,103 @@ Phase tables are loaded over AHB-Lite. The block is one flat hardened partition
 in sky130 (sky130_fd_sc_hd) with eight SRAM macros and SEQ_DEPTH = 64 sequence
 entries.
 
-![final layout](runs/pictures/clock-trees-1-2-final.png)
+![final layout of the 1.3 base](runs/pictures/release-1-3-base.png)
 
-**Status: signed off.** Release 1.2 (doc/release.rst). `make signoff` in a
-fresh clone of the release commit `7f5a697` rebuilt the layout, and the
-sign-off said SIGNOFF PASS at bsync (30 checks, the lock, record and goals
-checks among them) while every project check passed, the clock report included.
-Every figure below comes from the layout that `make final` builds with the flow
-of commit `a539a08` (byte for byte the release run's netlists) and from the
-whole sign-off run and the project's checks on it (runs/clock_trees_1_2.rst),
-unless the row names another run. Releases 1.1 (`fbf786d`) and 1.0 (`8521569`)
-are described in doc/release.rst.
+**Status: not signed off.** Release 1.3 (doc/release.rst) has two layouts: the
+base, the 1.2 flow with spare-cell islands and the reworked power stage, and
+the ECO layout, in which a restart also clears the three event counters
+(doc/interface.rst, section "Counters at a restart (release 1.3)"), made in
+metal alone from the base's spares (doc/eco.rst). The whole sign-off of each
+fails on one item only, the project's power goal of 119.0 mW (119.82 mW on
+the base, 119.85 mW on the ECO layout), which stands in signoff/pending, so
+that the runs read SIGNOFF OPEN. `make reports` fails on the new crossing
+check on both layouts, also listed. Every figure below comes from the layouts
+that `make final eco-final` builds with the flow of the release commit
+`68f08ec` and from the whole `signoff run --record` of each configuration on
+them (runs/release_1_3.rst, runs/eco_1_3.rst), unless the row names another
+run. The release run of `make signoff` in a fresh clone is in
+doc/release.rst. Releases 1.2 (`7f5a697`, signed off), 1.1 and 1.0 are
+described there too.
 
 ## Targets and results
 
-| target | limit | result | run |
-|---|---|---|---|
-| throughput | 2 samples per cycle | 2.000 | bench `test=workload` |
-| latency | at most 16, constant | 14, spread 0 | bench `test=workload`, also on the routed netlist (`make gate-sim`) |
-| power, workload (project goal) | at most 120.0 mW | 119.99 mW (16.61 mW of it in the clocks by sign-off's power check; 135.4 mW in 1.1) | signoff `power`, `goals` |
-| standard-cell area (project goal) | at most 585,000 um2 | 565,635 um2 (626,924 in 1.1) | signoff `goals` |
-| setup, ss 1.60 V 100 C, 5% OCV, func and shift | 0 ps | +0.354 ns (func, ss), +12.58 ns (shift, ss) | signoff `slack` |
-| hold, ss and ff, func and shift | 0 ps | +0.101 ns (shift, ff) and +0.113 ns (func, ff) by sign-off; table below | signoff `slack`, `make reports` |
-| hold buffers | under 8% of cell area | 2.57% (2,828 cells, 14,536 um2) | `make reports` |
-| skew in each domain, func and shift | 0.6 ns | 0.355 clk_core, 0.347 hclk, 0.192 clk_half, 0.388 scan_clk at ss | `make reports` |
-| skew clk_core to clk_half at the crossing | 0.6 ns | 0.266 ns (clk_core to clk_half), 0.088 ns (back) at ss | `make reports` |
-| insertion delay at ss, clk_core and hclk | 3.5 ns | 3.304 ns clk_core, 1.411 ns hclk, without derates | `make reports` |
-| insertion delay at ss, clk_half from clk_core's port | 4.0 ns | 3.255 ns, without derates | `make reports` |
-| register clock slew at every corner | 150 ps | 143.7 ps worst (tt) | signoff `clocks` |
-| Gray pointer bits, hclk and clk_core | 6 ns | all 12 bits within it | `make reports` |
-| SRAM input slew | 0.20 ns (run-time views) | 0.137 ns at ss | `make reports` |
-| static IR drop | 3% per rail | 0.471% (8.5 mV) | signoff `ir` |
-| outline | 1.6:1, 46% | die 3012.08 x 1890.36 um, core 2974.36 x 1852.32 um (1.606), 46.0% at the floorplan, 49.2% final | floorplan stage, doc/floorplan.rst |
-| coverage | 90% lines and branches | 99.4% lines, 98.9% branches | signoff `coverage`, runs/function_checks.rst |
-| mutants | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | signoff `mutants`, runs/function_checks.rst |
-| DRC | no marker | no marker | signoff `drc` |
-| LVS | clean | 200 of 200 items | signoff `lvs` |
+| target | limit | base | ECO layout | run |
+|---|---|---|---|---|
+| throughput | 2 samples per cycle | 2.000 | 2.000 | bench `test=workload` |
+| latency | at most 16, constant | 14, spread 0 | 14, spread 0 | bench `test=workload`, also on the routed netlists |
+| restart clears LINE_COUNT, BURST_COUNT, OUT_LINE_COUNT | release 1.3 function | not in the base (1.2 function) | 12 of 12 bench runs, restart runs included, on RTL and routed netlist | signoff `bench`, `gatesim`, `make eco-checks` |
+| power, workload (project goal) | at most 119.0 mW | **119.82 mW, missed** | **119.85 mW, missed** | signoff `power`, `goals` |
+| clock power, workload | - | 16.46 mW | 16.46 mW | signoff `power` breakdown |
+| standard-cell area (project goal) | at most 585,000 um2 | 568,528 um2 (4,404 of it spares) | 568,528 um2 | signoff `goals` |
+| setup, ss, func and shift | 0 ps | +0.452 ns (func), +12.72 ns (shift) | +0.452 ns, +12.72 ns | signoff `slack` |
+| hold, ss/tt/ff, func and shift | 0 ps | +0.116 ns worst (shift, ff); table below | +0.116 ns (shift, ff) | signoff `slack`, `make reports` |
+| hold buffers | under 8% of cell area | 1.83% (2,096 cells, 10,429 um2) | 1.83% | `make reports` |
+| skew in each domain, func and shift | 0.6 ns | 0.353 clk_core, 0.359 hclk, 0.163 clk_half, 0.360 scan_clk at ss | the same | `make reports` |
+| skew clk_core to clk_half at the crossing | 0.6 ns | 0.271 ns, -0.137 ns back, at ss | 0.271 ns, -0.139 ns | `make reports` |
+| insertion at ss, clk_core and hclk | 3.5 ns | 3.281 ns clk_core, 1.447 ns hclk | the same | `make reports` |
+| insertion at ss, clk_half from clk_core's port | 4.0 ns | 3.247 ns | 3.247 ns | `make reports` |
+| register clock slew at every corner | 150 ps | 141.6 ps (tt) | 141.6 ps | signoff `clocks` |
+| no delay cell on a crossing register's clock path | project check | **162 of 179 wait, failed** | **failed** | `make reports` (crossing) |
+| Gray pointer bits, hclk and clk_core | 6 ns | all 12 bits within it | the same | `make reports` |
+| SRAM input slew | 0.20 ns (run-time views) | 0.175 ns at ss | the same | `make reports` |
+| static IR drop | 3% per rail | 0.471% (8.5 mV) | 0.471% | signoff `ir` |
+| metal-only change | only met1 to met4 and vias, spares only | - | 0 cells added, removed, moved or resized; 12 spares; 71 nets rerouted | signoff `frozen` |
+| equivalence | netlist equal to its RTL | 10,330 registers | 10,331 registers, against the patched RTL | signoff `equiv`, `make final-checks`, `make eco-checks` |
+| outline | 1.6:1, 46% | die 3012.08 x 1890.36 um, 49.2% final | the same | floorplan stage, doc/floorplan.rst |
+| coverage | 90% lines and branches | 99.4% lines, 98.9% branches | 99.4%, 98.9% (patched RTL) | signoff `coverage` |
+| mutants | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | signoff `mutants` |
+| DRC | no marker | no marker | no marker | signoff `drc` |
+| LVS | clean | 209 of 209 items | 209 of 209 items | signoff `lvs` |
 
 The worst hold slack per mode and corner, from the sign-off's slack check and
-from the project's hold report (`make reports`) on the same build, which times
-ss and ff only:
+from the project's hold report (`make reports`), which times ss and ff only,
+on the base (the ECO layout differs by under 1 ps):
 
-| mode | corner | sign-off | project's report |
-|---|---|---|---|
-| func | ss | +0.450 ns | 0.489 ns |
-| func | tt | +0.227 ns | not timed |
-| func | ff | +0.113 ns | 0.120 ns |
-| shift | ss | +0.450 ns | 0.269 ns |
-| shift | tt | +0.220 ns | not timed |
-| shift | ff | +0.101 ns | 0.057 ns |
+| mode | corner | sign-off | project's report | 1.2, sign-off / report |
+|---|---|---|---|---|
+| func | ss | +0.527 ns | 0.571 ns | +0.450 / 0.489 |
+| func | tt | +0.249 ns | not timed | +0.227 |
+| func | ff | +0.134 ns | 0.141 ns | +0.113 / 0.120 |
+| shift | ss | +0.430 ns | 0.141 ns | +0.450 / 0.269 |
+| shift | tt | +0.208 ns | not timed | +0.220 |
+| shift | ff | +0.116 ns | 0.017 ns | +0.101 / 0.057 |
 
 The project's report is lower in shift because its worst path there is the
 `east_clk` output, which it times against the late arrival of scan_clk's
 reference register where the sign-off takes the early one ("Layout reports",
-section "Differences from the sign-off").
+section "Differences from the sign-off"). Insertion figures are without the 5%
+late derate, as the targets are judged, and skews are the clock report's on
+derated arrivals. Paths through the SRAMs rest on their typical-only views,
+derated by 10%, and are estimates.
 
-Insertion figures are without the 5% late derate, as the targets are judged;
-with it they are 3.469 ns (clk_core) and 3.418 ns (clk_half). Skews are the
-clock report's, on derated arrivals. Each clock's insertion at ss, tt and ff in
-both modes is in doc/handoff.rst. Paths through the SRAMs rest on their
-typical-only views, derated by 10%, and are estimates.
+Closed: the release 1.3 function as a metal-only ECO on the base's routed
+database, with only spare cells (12 of 480) and wires on met1 to met4, proved
+equal to the patched RTL and checked by the patched bench on RTL and routed
+netlist, scan shift through all eight chains and the project's reports
+(doc/eco.rst); the spare islands (doc/floorplan.rst, doc/handoff.rst); the
+power stage repairs and rechecks both modes at ss, tt and ff with margins
+derived from the flow-to-sign-off differences; clock cells found by query
+everywhere; the clock stage's and the ECO's figures derived from committed
+runs (doc/clocks.rst), and the clock plan's wire model calibrated to the
+built trees; the records' clock-power attribution. Every target of the table
+above is met but those marked missed or failed.
 
-Closed: every target above. The clock trees (doc/clocks.rst) share eight sector
-trunks from the root, gate high with 623 gate copies that drive leaves of their
-own, size every cell to its load and balance by size; the routed ECO adds 1,160
-clock cells against 3,359 in 1.1, and no crossing register waits on a delay
-cell. east_clk leaves with the clk_half registers in func (3.406 ns against
-3.072 to 3.255 ns at ss), its shift delay on a test_mode branch of its own. A
-power recovery stage downsizes cells with slack and rechecks setup, hold and
-the slew limits at ss and ff in both modes (doc/closure.rst). The scan shift
-simulation (`make sim-scan`) passes all eight chains, and the routed netlist,
-with its clock-gate copies merged back into their gates, is proved equal to the
-RTL with scan_en at 0 and runs the bench's workload, ahb and core_reset runs
-with the same figures as the RTL (`make final-checks`). The known risks are
-answered with figures in doc/closure.rst.
-
-Open: hclk's skew margin (0.347 ns at ss, 0.129 ns at ff) and clk_half's at
-ff (0.077 ns) are smaller than release 1.1's (0.171, 0.061 and 0.069 ns), after
-three attempts recorded in runs/clock_trees_1_2.rst, which stays in
-signoff/pending as the project's own row `margins:skew:hclk` (no sign-off check
-fails). Weaknesses: the power goal is met by 0.012 mW only;
-the routed ECO still adds 1,160 clock cells at leaves that no size can slow;
-the clock plan of doc/clocks.rst is an upper bound that puts the far paths over
-their targets; the power recovery stage saves little on the workload (its
-figures are in runs/power_recovery.rst); three mutants survive that the ports
-cannot reach; hold cells are charged to a class by estimate; the ahb and
-core_reset gate-level runs print only a cycle FIGURE, so their BENCH verdict
-judges them; the LEF obstructs all of met5; every SRAM timing figure rests on
-the kit's typical-only views.
+Open (signoff/pending): the power goal of 119.0 mW on both layouts, after
+three attempts (runs/release_1_3.rst), limited by the SRAMs' clock pins (34.2
+mW whatever their selects) and the macros' fixed 40.0 mW; the crossing check,
+since 162 of the 179 crossing registers still wait on delay cells, as they did
+in 1.2, and a crossing branch of all of them without pads cost 0.2 ns of
+clk_core skew (runs/clock_trees_1_3.rst); hclk's skew margin, short of 1.1's;
+and the base's margins that are smaller than 1.2's (hold in shift at ss and tt
+and in the project's report, hclk insertion and skew, clk_half skew at ff,
+the crossing back to clk_core, SRAM input slew, cell area). Weaknesses: the estimate reads 1.1
+to 1.3 mW above the sign-off; three mutants survive that the ports cannot
+reach, and a drawn mutant that loads the clear request at clk_half edges
+changes only timing, which no bench run sees; a LINE_COUNT or BURST_COUNT
+event in the restart's own cycle cannot be made from the bus and is checked in
+the model's tests only; hold cells are charged to a class by estimate; the LEF
+obstructs all of met5; every SRAM timing figure rests on the kit's
+typical-only views.
 
 ## RTL freeze
 
@@ -117,6 +126,7 @@ report, a review or a failing test.
 | constraints/ | SDC by clock and interface, per mode (func, shift) |
 | flow/ | Tcl flow library, one file per stage |
 | scripts/ | the project's own checks and pictures |
+| eco/ | the release 1.3 change as patches to the RTL, model, vectors, bench and design file, applied to a copy in build/eco |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
 | signoff/ | sign-off configuration, locked limits, open items |
 | runs/ | run table, run records and pictures |
@@ -128,10 +138,13 @@ listed in tools/README.rst, OpenROAD, Verilator, KLayout, Python 3 with pytest,
 and the sky130A PDK in `$PDK_ROOT`. `build/` may be a link to a cache folder.
 
     make ci            # the test command: model tests, bench, mutants, coverage,
-                       # simulations, flow through placement, equivalence, early sign-off
-    make final         # RTL to GDS and the hand-off views in build/bsync/handoff
-    make signoff       # the whole sign-off and the project's own checks:
-                       # reports, reports-bad, risk-paths, final-checks and the simulations
+                       # simulations, flow through placement, equivalence, early sign-off,
+                       # and the patched copy's model, vectors and bench (ci-eco)
+    make final         # RTL to GDS and the hand-off views of the base in build/bsync/handoff
+    make eco-final     # the release 1.3 change on the base's routed database, views in
+                       # build/bsync_eco/handoff
+    make signoff       # the whole sign-off of the base and of the ECO layout, and the project's
+                       # own checks on each
     make clock-figures # each clock tree's latest sinks and paths, per mode and corner
     make activity      # the workload's switching activity for the power estimates
     make run-figures   # clock cells, slack, workload power and clock figures of the final layout
