@@ -96,7 +96,7 @@ Open items
   selects and 40.0 mW is the macros' fixed allowance, so the goal rests on the 45.7 mW of the
   standard cells.
 * The crossing check: 162 of 179 crossing registers wait on tree pads or ECO cells, as in 1.2. A
-  crossing branch of all of them without pads raised clk_core's skew to 0.48 to 0.56 ns at ss
+  crossing branch of all of them without pads left clk_core's skew at 0.44 to 0.56 ns at ss
   (runs/clock_trees_1_3.rst), so the base keeps 1.2's balance.
 * hclk's skew margin, short of 1.1's (``hclk_skew_margin``), and the base's margins under 1.2's
   (``base_margins``): shift hold at ss and tt and in the project's report, hclk insertion and skew,

@@ -94,8 +94,8 @@ Open (signoff/pending): the power goal of 119.0 mW on both layouts, after
 three attempts (runs/release_1_3.rst), limited by the SRAMs' clock pins (34.2
 mW whatever their selects) and the macros' fixed 40.0 mW; the crossing check,
 since 162 of the 179 crossing registers still wait on delay cells, as they did
-in 1.2, and a crossing branch of all of them without pads cost 0.2 ns of
-clk_core skew (runs/clock_trees_1_3.rst); hclk's skew margin, short of 1.1's;
+in 1.2, and a crossing branch of all of them without pads left clk_core's
+skew at 0.44 to 0.56 ns (runs/clock_trees_1_3.rst); hclk's skew margin, short of 1.1's;
 and the base's margins that are smaller than 1.2's (hold in shift at ss and tt
 and in the project's report, hclk insertion and skew, clk_half skew at ff,
 the crossing back to clk_core, SRAM input slew, cell area). Weaknesses: the estimate reads 1.1
