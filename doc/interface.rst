@@ -242,9 +242,10 @@ valid sample with no open line                       dropped, ORPHAN_SAMPLE set 
 line start with RUN at 0                             ignored without a flag
 write of RUN 0 while a line is open                  the line runs to its end
 core flag set and W1C write in the same cycle        the flag stays set
-restart in the cycle that counts an accepted line    the line start is not counted (it belongs
-start (accepted at W-1 while RUN was still 1)        to the earlier run); LINE_COUNT reads 0
-restart in the cycle that counts a begun burst      the burst is not counted; BURST_COUNT reads 0
+restart in the cycle that counts an accepted line    the clear wins and the line start is not
+start or a begun burst (accepted at W-1)             counted; this needs writes of RUN 0 and RUN 1
+                                                     in consecutive cycles, which never happens,
+                                                     since each access waits for its response
 restart at the clk_half edge at which a line's      that line is not counted; OUT_LINE_COUNT
 first sample leaves east                            reads 0
 line start accepted in W+1, the first cycle with    accepted as entry 0 of a new burst and counted
