@@ -2,13 +2,15 @@ Nautical-BSYNC hand-off
 =======================
 
 ``bsync`` is delivered to the chip as one hard macro of 3012.08 x 1890.36 um with 325 signal
-pins and two supplies. ``make final`` writes its views into ``build/bsync/handoff`` from the
-final layout. Each timing corner is written in a layout-tool session of its own, with its own
-extraction, so that no view carries another corner's delays.
+pins and two supplies. The chip takes the ECO layout of release 1.3, the metal-only change made
+on the routed base (Release 1.3 metal-only change). ``make eco-final`` writes its views into
+``build/bsync_eco/handoff``. Each timing corner is written in a layout-tool session of its own, with
+its own extraction, so that no view carries another corner's delays. ``make final`` still writes
+the base's views into ``build/bsync/handoff``, and they are not delivered.
 
-Figures on this page come from the final layout, built by ``make final`` with the flow of commit
-``a539a08``, and from the whole sign-off run, the reports and the checks on that build
-(runs/clock_trees_1_2.rst).
+Figures on this page come from the ECO layout built by ``make eco-final`` with the flow of the
+release commit ``68f08ec``, from its whole sign-off run and from the project's checks on that build
+(``make eco-checks``), unless a figure names another run.
 
 Views
 -----
@@ -18,7 +20,7 @@ file                     contents and how it is made                         che
 =======================  ==================================================  =====================================
 ``bsync.gds``            layout with the kit's cells and the SRAMs merged,   ``handoff-check`` (labels), sign-off
                          pins on datatypes 16 and 20; streamed from the      (DRC, LVS)
-                         final DEF
+                         ECO layout's final DEF
 ``bsync.lef``            abstract: pins, obstructions on every layer         ``handoff-check``
                          (``write_abstract_lef -bloat_occupied_layers``,
                          typical session)
@@ -33,7 +35,8 @@ file                     contents and how it is made                         che
                                                                              ``handoff-check`` (ports)
 ``bsync_func.sdc``,      the constraints as the views read them (no input    presence only
 ``bsync_shift.sdc``      driving cells)
-``scan_chains.txt``      scan order, one line per chain                      ``handoff-check``
+``scan_chains.txt``      scan order, one line per chain, copied from the     ``handoff-check``
+                         base, since the change adds no scan register
 ``views_<corner>.log``   session log with the clock insertion without        read by ``handoff-check``
                          derates and the ``east_clk`` arrival and arc
 =======================  ==================================================  =====================================
@@ -51,7 +54,7 @@ timing model carries the clock tree without the on-chip-variation derates of the
 (5% on cells and nets), so the chip applies its own. The model writer leaves out path exceptions
 with ``-through`` or ``-to``, so it times the ports behind them as ordinary synchronous ones: the
 setup and hold of ``core_rst_n`` below stand for a synchronizer input whose hold the constraints
-cut. In the SDF 6,128 IOPATH rows of non-unate cells (such as ``xor2``)
+cut. In the SDF 6,111 IOPATH rows of non-unate cells (such as ``xor2``)
 repeat the pins of an arc of the other sense, and a simulator may take only the later row.
 
 SRAM views
