@@ -118,21 +118,24 @@ supply wires meet the straps at the die edges.
 
 The drop analysis of the grid (Floorplan and power grid, section Power grid) takes 190 mW for the
 cells at the typical corner and 5 mW for each of the eight SRAMs, about 127 mA per net. A chip
-that runs the SRAMs harder than 5 mW each must repeat it. Sign-off of the final layout measured
-a static drop of 0.471% (8.5 mV, limit 3%), and its power check gave 119.99 mW in the workload
-run:
+that runs the SRAMs harder than 5 mW each must repeat it. The sign-off of the ECO layout measured
+a static drop of 0.471% on ``vccd1`` (8.48 mV, limit 3%) and 0.315% on ``vssd1`` (5.67 mV), and its
+power check gave 119.85 mW in the workload run at the typical corner, above the 119.0 mW goal of
+release 1.3, which stays open (Release notes, section Release 1.3, Open items):
 
-=============  =========
-group          sign-off
-=============  =========
-clock          16.61 mW
-sequential     13.44 mW
-combinational  15.79 mW
-SRAMs          74.15 mW
-=============  =========
+=============  ===========  ===========
+group          1.3 (mW)     1.2 (mW)
+=============  ===========  ===========
+clock          16.46        16.61
+sequential     13.51        13.44
+combinational  15.72        15.79
+SRAMs          74.15        74.15
+total          119.85       119.99
+=============  ===========  ===========
 
-Of the total, 58.43 mW is internal, 21.43 mW switching and 0.13 mW leakage power, and 40 mW the
-5 mW for each SRAM that the limits add to their Liberty.
+Of the 1.3 total, 58.33 mW is internal, 21.39 mW switching and 0.13 mW leakage power, and 40 mW the
+5 mW for each SRAM that the limits add to their Liberty. The 1.2 column is the sign-off of release
+1.2 (commit ``7f5a697``).
 
 Clocks
 ------
