@@ -162,25 +162,29 @@ is the arrival at the east port after the clk_core edge.
 corner            clk_core     clk_core      hclk         hclk          east_clk
                   min (ns)     max (ns)      min (ns)     max (ns)      (ns)
 ================  ===========  ============  ===========  ============  ===========
-``ss_100C_1v60``  0.396        3.239         0.991        1.321         3.406
-``tt_025C_1v80``  0.226        1.758         0.532        0.724         1.798
-``ff_n40C_1v95``  0.155        1.159         0.353        0.475         1.172
+``ss_100C_1v60``  0.392        3.213         1.015        1.357         3.388
+``tt_025C_1v80``  0.224        1.739         0.553        0.744         1.788
+``ff_n40C_1v95``  0.154        1.141         0.368        0.488         1.167
 ================  ===========  ============  ===========  ============  ===========
 
 The views carry no driving cell on the clock ports. With the constraints' ``buf_4`` at the port
-each clock arrives about 0.14 ns later at ss, which the second table includes. It gives each
-tree's latest register in each mode and corner from ``make clock-figures``, without the derates
-and with them, from the clk_core port (the hclk port for hclk, the scan_clk port in shift):
+each tree's latest register sees its clock 0.07 to 0.09 ns later at ss, which the second table
+includes. It gives each tree's latest register in each mode and corner, without the derates and
+with them, from the clk_core port (the hclk port for hclk, the scan_clk port in shift). The ECO
+build's own reports hold no such figures, since ``make eco-checks`` does not run the clock
+judging, so the table comes from ``make clock-figures DUMP_DB=... REPORTS=...`` on a copy of the ECO
+layout's ``6_final.odb``. Its func figures at ss and ff agree with the ECO build's clock report to
+1 ps.
 
 ================  =====  ==============  ==============  ==============
 corner            mode   clk_core (ns)   clk_half (ns)   hclk (ns)
 ================  =====  ==============  ==============  ==============
-``ss_100C_1v60``  func   3.304 / 3.469   3.255 / 3.418   1.411 / 1.482
-``ss_100C_1v60``  shift  3.611 / 3.791   3.604 / 3.784   3.572 / 3.750
-``tt_025C_1v80``  func   1.792 / 1.881   1.744 / 1.831   0.772 / 0.811
-``tt_025C_1v80``  shift  1.959 / 2.057   2.002 / 2.103   1.937 / 2.034
-``ff_n40C_1v95``  func   1.180 / 1.239   1.143 / 1.200   0.506 / 0.531
-``ff_n40C_1v95``  shift  1.292 / 1.356   1.325 / 1.391   1.267 / 1.330
+``ss_100C_1v60``  func   3.282 / 3.446   3.247 / 3.409   1.447 / 1.520
+``ss_100C_1v60``  shift  3.565 / 3.743   3.383 / 3.553   3.563 / 3.741
+``tt_025C_1v80``  func   1.775 / 1.864   1.742 / 1.830   0.792 / 0.832
+``tt_025C_1v80``  shift  1.930 / 2.026   1.892 / 1.986   1.934 / 2.031
+``ff_n40C_1v95``  func   1.165 / 1.223   1.145 / 1.202   0.519 / 0.545
+``ff_n40C_1v95``  shift  1.268 / 1.331   1.258 / 1.321   1.266 / 1.329
 ================  =====  ==============  ==============  ==============
 
 The model writer does not carry a clock generated on an output, so ``flow/views.tcl`` adds an arc
@@ -191,8 +195,8 @@ the clk_core edge that launches them through the divider, the falling one launch
 period after the rising one. A clock that the chip generates on the pin therefore takes its latency
 from the arc, and none has to be set by hand. The values are scalars taken at the 0.020 pF load
 of the constraints, so they follow neither the chip's load on ``east_clk`` nor the transition of
-its clk_core. In func the port leaves 0.15 ns after the latest clk_half register at ss (3.406
-against 3.072 to 3.255 ns), a mux and the port buffer after the clk_half trunk where the registers
+its clk_core. In func the port leaves 0.21 ns after the latest clk_half register at ss (3.388
+against 3.023 to 3.178 ns), a mux and the port buffer after the clk_half trunk where the registers
 have a leaf. The delay for hold at the port in shift mode sits on the mux's test_mode branch, which
 func never selects (Clocks, section clk_half and east_clk); in release 1.1 it delayed the port in
 both modes, to 4.299 ns at ss.
@@ -201,9 +205,9 @@ both modes, to 4.299 ns at ss.
 corner            rise (ns)    fall (ns)    rise transition  fall transition
                                             (ns)             (ns)
 ================  ===========  ===========  ===============  ===============
-``ss_100C_1v60``  3.4061       3.7146       0.1197           0.0841
-``tt_025C_1v80``  1.7975       2.0121       0.0719           0.0463
-``ff_n40C_1v95``  1.1722       1.2808       0.0528           0.0340
+``ss_100C_1v60``  3.3880       3.6982       0.1341           0.0890
+``tt_025C_1v80``  1.7883       2.0012       0.0812           0.0500
+``ff_n40C_1v95``  1.1670       1.2741       0.0592           0.0363
 ================  ===========  ===========  ===============  ===============
 
 Reset sequence
