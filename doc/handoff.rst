@@ -254,22 +254,23 @@ interface, section East port).
 
 The timing model gives the figures below at 0.020 pF and a clock edge of zero transition, from
 the clock edge at the block's pin: the largest setup and hold, and the range of clock to output,
-over each group, as ``python3 scripts/pin_timing.py build/bsync/handoff`` lists them. The last
+over each group, as ``python3 scripts/pin_timing.py build/bsync_eco/handoff`` lists them. The last
 row subtracts the rise value of the ``east_clk`` arc.
 
 ==========================================  ==================  ================  ================
 figure                                      ss (ns)             tt (ns)           ff (ns)
 ==========================================  ==================  ================  ================
-west setup, hold                            2.832, 1.826        1.285, 0.998      0.684, 0.665
-``core_rst_n`` setup, hold                  -0.454, 1.351       -0.390, 0.797     -0.289, 0.524
-AHB input setup, hold                       1.807, 0.705        0.964, 0.412      0.652, 0.314
-AHB clock to output                         2.775 - 3.612       1.496 - 1.915     0.987 - 1.253
-east clock to output from clk_core          9.594 - 10.984      5.045 - 5.702     3.293 - 3.754
-east outputs after ``east_clk`` leaves      5.295 - 6.685       2.735 - 3.392     1.780 - 2.241
+west setup, hold                            1.579, 1.918        0.713, 1.045      0.339, 0.697
+``core_rst_n`` setup, hold                  -1.281, 2.084       -0.793, 1.169     -0.554, 0.785
+AHB input setup, hold                       2.064, 0.262        0.919, 0.138      0.519, 0.115
+AHB clock to output                         2.171 - 2.885       1.154 - 1.536     0.753 - 1.007
+east clock to output from clk_core          7.073 - 8.915       3.743 - 4.626     2.445 - 3.033
+east outputs after ``east_clk`` leaves      3.685 - 5.527       1.955 - 2.838     1.278 - 1.866
 ==========================================  ==================  ================  ================
 
-The west setup grew and its hold shrank against release 1.0 (0.101 and 3.635 ns at ss), since
-the clk_core registers now see their clock about 1.7 ns earlier.
+The base's views give the same figures to 1 ps. The page of release 1.2 still carried the
+figures of the release 1.1 views here (west setup and hold 2.832 and 1.826 ns, east clock to
+output 9.594 to 10.984 ns at ss), so no 1.2 figures of this table exist to set beside these.
 
 Test mode and scan
 ------------------
