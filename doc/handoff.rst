@@ -302,10 +302,10 @@ chain  members  flops  trees
 =====  =======  =====  ===================================================================
 
 ``make sim-scan`` shifts a pattern through every chain of the final netlist and
-``make sim-scan-bad`` fails on a copy with chain 3 one flop short. On the final layout every
-chain passed in two-state and four-state simulation, and the short copy failed as intended, its
-pattern leaving chain 3 after 1291 cycles instead of 1292. Both ran in the same call as the
-check results below.
+``make sim-scan-bad`` fails on a copy with chain 3 one flop short. On the ECO layout's netlist
+(``make eco-checks``) every chain passed in two-state and four-state simulation. The short copy
+was not run on the 1.3 builds; on the final layout of 1.2 it failed as intended, its pattern
+leaving chain 3 after 1291 cycles instead of 1292.
 
 Spare cells
 -----------
@@ -393,6 +393,23 @@ unit                 cells  farthest cell from an island (um)
 ===================  =====  =================================
 
 .. spare islands: generated text ends
+
+The ECO layout keeps these islands and took 12 of their spares for release 1.3 (Release 1.3
+metal-only change, section Mapping onto the layout). A taken spare drives a net of the change and
+is no longer free, so the islands' free cells are these:
+
+==========  ===================================================  ====================================
+island      taken by release 1.3                                 still free of those kinds
+==========  ===================================================  ====================================
+``regs``    ``nor2_0``, ``nor2_1``, ``nor2_2``, ``nor2_5``,      ``nor2_3``, ``nor2_4``, ``or2_0``,
+            ``or2_1`` to ``or2_5``, ``mux2_1``, ``sdff_2``       ``mux2_0``, ``mux2_2``, ``mux2_3``,
+                                                                 ``sdff_0``, ``sdff_1``, ``sdff_3``
+``n3``      ``buf_1``                                            ``buf_0``, ``buf_2``, ``buf_3``
+==========  ===================================================  ====================================
+
+Every other spare of these two islands and every spare of the other 13 is free. ``make
+spare-islands`` reads the base's DEF; on the ECO layout's DEF it would report the taken spares'
+outputs as used.
 
 Checks
 ------
