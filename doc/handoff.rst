@@ -408,8 +408,8 @@ island      taken by release 1.3                                 still free of t
 ==========  ===================================================  ====================================
 
 Every other spare of these two islands and every spare of the other 13 is free. ``make
-spare-islands`` reads the base's DEF; on the ECO layout's DEF it would report the taken spares'
-outputs as used.
+spare-islands`` reads the base's DEF. On the ECO layout's DEF it fails, as it must, on every net
+that joins a taken spare to the design.
 
 Checks
 ------
@@ -418,7 +418,10 @@ Checks
 (``HANDOFF_BUILD/handoff``) and ``HANDOFF_WORK`` the folder of the results
 (``build/handoff_checks``). ``make handoff-views`` writes the views of another build into
 ``HANDOFF_WORK/views`` with ``flow/views.tcl`` (``VIEW_BUILD``, ``VIEW_HANDOFF``) and links its
-GDS, netlist and scan order there. ``make final-checks`` runs every check and its bad input.
+GDS, netlist and scan order there. ``make final-checks`` runs every check and its bad input. ``make eco-checks`` runs ``eq-final``,
+``gate-sim`` and ``handoff-check`` with ``HANDOFF_BUILD=build/bsync_eco`` and
+``HANDOFF_WORK=build/handoff_checks_eco``, against the patched RTL and bench, with the two restart
+runs added to ``gate-sim``.
 
 ==================  ===================================================  ========================================
 target              proves                                               bad input (target)
@@ -457,39 +460,45 @@ and memory of ``bsync`` starts from a random two-state value (``GATE_SEED``, 1 b
 ahb and core_reset runs print only ``FIGURE cycles``, so for them the bench's own judgement of
 every response and beat carries the comparison. The SDF is not annotated in these runs.
 
-Results on the final layout of 1.2, from ``make -k reports reports-bad risk-paths final-checks
-sim-xcheck sim-reset-bad sim-fifo sim-fifo-bad sim-scan sim-scan-bad clock-figures run-figures
-run-figures-bad eq-final eq-merge-bad`` on the build of the flow of commit ``a539a08`` with the
-default ``HANDOFF_BUILD`` and
-``HANDOFF_VIEWS``, so on the views that ``make final`` wrote into the layout's own hand-off folder.
-The call ended with exit 0.
+Results on the ECO layout of ``68f08ec``, from ``make eco-checks`` on the release build, so on
+the views that ``make eco-final`` wrote into ``build/bsync_eco/handoff``:
 
 ==========================  ===================================================================
 target                      result
 ==========================  ===================================================================
-``eq-final``                equivalent, exit 0, on the netlist with its 623 clock-gate copies
-                            merged into their 67 gates (8 SRAMs compared at their pins)
-``eq-final-bad``            not equivalent, exit 1, difference found at ``hresp``
-``eq-merge-bad``            the merge stops with exit 2 on a copy whose test enable is another
-                            gate's enable
-``gate-sim``                all six runs ``BENCH PASS``, FIGURE lines alike (workload with
-                            2.000 samples per cycle, latency 14 and spread 0, ahb and
-                            core_reset 1 line each)
-``gate-sim-bad``            ``BENCH FAIL``
+``eq-final``                equivalent to the patched RTL, exit 0, on the netlist with its 623
+                            clock-gate copies merged into their 67 gates (8 SRAMs compared at
+                            their pins)
+``gate-sim``                all ten runs ``BENCH PASS``, FIGURE lines alike (workload with
+                            2.000 samples per cycle, latency 14 and spread 0, ahb, core_reset
+                            and both restart runs 1 line each)
 ``handoff-check``           0 failures, ``east_clk`` included among the ports with arcs in
                             each Liberty
-``handoff-check-bad``       the two LEF pin failures added, nothing else changed
+``eco-bad``                 the restart run of the patched bench ends ``BENCH FAIL`` on the
+                            base's netlist (counters read back nonzero after a restart), and
+                            the stage stops on a pin off its named net and on a cell that is no
+                            spare
 ==========================  ===================================================================
 
-The gate-level runs were not repeated with ``GATE_SEED=2`` on this layout.
+``make eco-checks`` runs none of ``eq-final-bad``, ``eq-merge-bad``, ``gate-sim-bad`` and
+``handoff-check-bad``, and they were not run on the 1.3 builds. On the final layout of 1.2 (flow of
+commit ``a539a08``) the first failed at ``hresp`` with exit 1, the merge stopped with exit 2, the
+ahb run ended ``BENCH FAIL`` and the renamed LEF added exactly the two pin failures. The whole
+sign-off run of the ECO layout proved 10,331 registers and 173 outputs equal to the patched
+synthesis, passed LVS and DRC, and found no change to the frozen ports, cells, clock tree, pins,
+outline, via4 or met5. The gate-level runs were not repeated with ``GATE_SEED=2`` on this layout.
 
 Open items
 ----------
 
-hclk's skew keeps less margin to its 0.6 ns target than in release 1.1 (0.347 ns at ss against
-0.171 ns), and clk_half's at ff (0.077 against 0.069 ns); both are met. The crossing skew between
-clk_core and clk_half keeps 0.33 ns to its target and clk_core's insertion 0.20 ns to its 3.5 ns,
-so a chip-level change to the clock ports' drivers or loads has room (Clocks, section Figures of
-the final layout). The clock report drives the clock ports through the input driving cell of the
-constraints, which the timing model leaves out, so its figures lie above those of the first clock
-table.
+The workload power of 119.85 mW misses the 119.0 mW goal of release 1.3, and the ECO can change
+nothing but the spares' wiring, so the base's power stage limits it. ``make reports`` fails its
+crossing check on the base and the ECO layout, since 162 of the 179 clk_core registers that
+exchange data with clk_half reach their root mux through delay cells, as in release 1.2.
+
+hclk's skew keeps less margin to its 0.6 ns target than in release 1.1 (0.359 ns at ss against
+0.171 ns), and clk_half's at ff (0.080 against 0.069 ns). Both are met. The crossing skew between
+clk_core and clk_half keeps 0.33 ns to its 0.6 ns target (0.271 ns at ss) and clk_core's insertion
+0.22 ns to its 3.5 ns (3.281 ns at ss), so a chip-level change to the clock ports' drivers or loads
+has room. These are the ECO build's clock report, which drives the clock ports through the input
+driving cell of the constraints, so its figures lie above those of the first clock table.
