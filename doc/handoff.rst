@@ -2,13 +2,15 @@ Nautical-BSYNC hand-off
 =======================
 
 ``bsync`` is delivered to the chip as one hard macro of 3012.08 x 1890.36 um with 325 signal
-pins and two supplies. ``make final`` writes its views into ``build/bsync/handoff`` from the
-final layout. Each timing corner is written in a layout-tool session of its own, with its own
-extraction, so that no view carries another corner's delays.
+pins and two supplies. The chip takes the ECO layout of release 1.3, the metal-only change made
+on the routed base (Release 1.3 metal-only change). ``make eco-final`` writes its views into
+``build/bsync_eco/handoff``. Each timing corner is written in a layout-tool session of its own, with
+its own extraction, so that no view carries another corner's delays. ``make final`` still writes
+the base's views into ``build/bsync/handoff``, and they are not delivered.
 
-Figures on this page come from the final layout, built by ``make final`` with the flow of commit
-``a539a08``, and from the whole sign-off run, the reports and the checks on that build
-(runs/clock_trees_1_2.rst).
+Figures on this page come from the ECO layout built by ``make eco-final`` with the flow of the
+release commit ``68f08ec``, from its whole sign-off run and from the project's checks on that build
+(``make eco-checks``), unless a figure names another run.
 
 Views
 -----
@@ -18,7 +20,7 @@ file                     contents and how it is made                         che
 =======================  ==================================================  =====================================
 ``bsync.gds``            layout with the kit's cells and the SRAMs merged,   ``handoff-check`` (labels), sign-off
                          pins on datatypes 16 and 20; streamed from the      (DRC, LVS)
-                         final DEF
+                         ECO layout's final DEF
 ``bsync.lef``            abstract: pins, obstructions on every layer         ``handoff-check``
                          (``write_abstract_lef -bloat_occupied_layers``,
                          typical session)
@@ -33,7 +35,8 @@ file                     contents and how it is made                         che
                                                                              ``handoff-check`` (ports)
 ``bsync_func.sdc``,      the constraints as the views read them (no input    presence only
 ``bsync_shift.sdc``      driving cells)
-``scan_chains.txt``      scan order, one line per chain                      ``handoff-check``
+``scan_chains.txt``      scan order, one line per chain, copied from the     ``handoff-check``
+                         base, since the change adds no scan register
 ``views_<corner>.log``   session log with the clock insertion without        read by ``handoff-check``
                          derates and the ``east_clk`` arrival and arc
 =======================  ==================================================  =====================================
@@ -51,7 +54,7 @@ timing model carries the clock tree without the on-chip-variation derates of the
 (5% on cells and nets), so the chip applies its own. The model writer leaves out path exceptions
 with ``-through`` or ``-to``, so it times the ports behind them as ordinary synchronous ones: the
 setup and hold of ``core_rst_n`` below stand for a synchronizer input whose hold the constraints
-cut. In the SDF 6,128 IOPATH rows of non-unate cells (such as ``xor2``)
+cut. In the SDF 6,111 IOPATH rows of non-unate cells (such as ``xor2``)
 repeat the pins of an arc of the other sense, and a simulator may take only the later row.
 
 SRAM views
@@ -115,21 +118,24 @@ supply wires meet the straps at the die edges.
 
 The drop analysis of the grid (Floorplan and power grid, section Power grid) takes 190 mW for the
 cells at the typical corner and 5 mW for each of the eight SRAMs, about 127 mA per net. A chip
-that runs the SRAMs harder than 5 mW each must repeat it. Sign-off of the final layout measured
-a static drop of 0.471% (8.5 mV, limit 3%), and its power check gave 119.99 mW in the workload
-run:
+that runs the SRAMs harder than 5 mW each must repeat it. The sign-off of the ECO layout measured
+a static drop of 0.471% on ``vccd1`` (8.48 mV, limit 3%) and 0.315% on ``vssd1`` (5.67 mV), and its
+power check gave 119.85 mW in the workload run at the typical corner, above the 119.0 mW goal of
+release 1.3, which stays open (Release notes, section Release 1.3, Open items):
 
-=============  =========
-group          sign-off
-=============  =========
-clock          16.61 mW
-sequential     13.44 mW
-combinational  15.79 mW
-SRAMs          74.15 mW
-=============  =========
+=============  ===========  ===========
+group          1.3 (mW)     1.2 (mW)
+=============  ===========  ===========
+clock          16.46        16.61
+sequential     13.51        13.44
+combinational  15.72        15.79
+SRAMs          74.15        74.15
+total          119.85       119.99
+=============  ===========  ===========
 
-Of the total, 58.43 mW is internal, 21.43 mW switching and 0.13 mW leakage power, and 40 mW the
-5 mW for each SRAM that the limits add to their Liberty.
+Of the 1.3 total, 58.33 mW is internal, 21.39 mW switching and 0.13 mW leakage power, and 40 mW the
+5 mW for each SRAM that the limits add to their Liberty. The 1.2 column is the sign-off of release
+1.2 (commit ``7f5a697``).
 
 Clocks
 ------
@@ -156,25 +162,29 @@ is the arrival at the east port after the clk_core edge.
 corner            clk_core     clk_core      hclk         hclk          east_clk
                   min (ns)     max (ns)      min (ns)     max (ns)      (ns)
 ================  ===========  ============  ===========  ============  ===========
-``ss_100C_1v60``  0.396        3.239         0.991        1.321         3.406
-``tt_025C_1v80``  0.226        1.758         0.532        0.724         1.798
-``ff_n40C_1v95``  0.155        1.159         0.353        0.475         1.172
+``ss_100C_1v60``  0.392        3.213         1.015        1.357         3.388
+``tt_025C_1v80``  0.224        1.739         0.553        0.744         1.788
+``ff_n40C_1v95``  0.154        1.141         0.368        0.488         1.167
 ================  ===========  ============  ===========  ============  ===========
 
 The views carry no driving cell on the clock ports. With the constraints' ``buf_4`` at the port
-each clock arrives about 0.14 ns later at ss, which the second table includes. It gives each
-tree's latest register in each mode and corner from ``make clock-figures``, without the derates
-and with them, from the clk_core port (the hclk port for hclk, the scan_clk port in shift):
+each tree's latest register sees its clock 0.07 to 0.09 ns later at ss, which the second table
+includes. It gives each tree's latest register in each mode and corner, without the derates and
+with them, from the clk_core port (the hclk port for hclk, the scan_clk port in shift). The ECO
+build's own reports hold no such figures, since ``make eco-checks`` does not run the clock
+judging, so the table comes from ``make clock-figures DUMP_DB=... REPORTS=...`` on a copy of the ECO
+layout's ``6_final.odb``. Its func figures at ss and ff agree with the ECO build's clock report to
+1 ps.
 
 ================  =====  ==============  ==============  ==============
 corner            mode   clk_core (ns)   clk_half (ns)   hclk (ns)
 ================  =====  ==============  ==============  ==============
-``ss_100C_1v60``  func   3.304 / 3.469   3.255 / 3.418   1.411 / 1.482
-``ss_100C_1v60``  shift  3.611 / 3.791   3.604 / 3.784   3.572 / 3.750
-``tt_025C_1v80``  func   1.792 / 1.881   1.744 / 1.831   0.772 / 0.811
-``tt_025C_1v80``  shift  1.959 / 2.057   2.002 / 2.103   1.937 / 2.034
-``ff_n40C_1v95``  func   1.180 / 1.239   1.143 / 1.200   0.506 / 0.531
-``ff_n40C_1v95``  shift  1.292 / 1.356   1.325 / 1.391   1.267 / 1.330
+``ss_100C_1v60``  func   3.282 / 3.446   3.247 / 3.409   1.447 / 1.520
+``ss_100C_1v60``  shift  3.565 / 3.743   3.383 / 3.553   3.563 / 3.741
+``tt_025C_1v80``  func   1.775 / 1.864   1.742 / 1.830   0.792 / 0.832
+``tt_025C_1v80``  shift  1.930 / 2.026   1.892 / 1.986   1.934 / 2.031
+``ff_n40C_1v95``  func   1.165 / 1.223   1.145 / 1.202   0.519 / 0.545
+``ff_n40C_1v95``  shift  1.268 / 1.331   1.258 / 1.321   1.266 / 1.329
 ================  =====  ==============  ==============  ==============
 
 The model writer does not carry a clock generated on an output, so ``flow/views.tcl`` adds an arc
@@ -185,8 +195,8 @@ the clk_core edge that launches them through the divider, the falling one launch
 period after the rising one. A clock that the chip generates on the pin therefore takes its latency
 from the arc, and none has to be set by hand. The values are scalars taken at the 0.020 pF load
 of the constraints, so they follow neither the chip's load on ``east_clk`` nor the transition of
-its clk_core. In func the port leaves 0.15 ns after the latest clk_half register at ss (3.406
-against 3.072 to 3.255 ns), a mux and the port buffer after the clk_half trunk where the registers
+its clk_core. In func the port leaves 0.21 ns after the latest clk_half register at ss (3.388
+against 3.023 to 3.178 ns), a mux and the port buffer after the clk_half trunk where the registers
 have a leaf. The delay for hold at the port in shift mode sits on the mux's test_mode branch, which
 func never selects (Clocks, section clk_half and east_clk); in release 1.1 it delayed the port in
 both modes, to 4.299 ns at ss.
@@ -195,9 +205,9 @@ both modes, to 4.299 ns at ss.
 corner            rise (ns)    fall (ns)    rise transition  fall transition
                                             (ns)             (ns)
 ================  ===========  ===========  ===============  ===============
-``ss_100C_1v60``  3.4061       3.7146       0.1197           0.0841
-``tt_025C_1v80``  1.7975       2.0121       0.0719           0.0463
-``ff_n40C_1v95``  1.1722       1.2808       0.0528           0.0340
+``ss_100C_1v60``  3.3880       3.6982       0.1341           0.0890
+``tt_025C_1v80``  1.7883       2.0012       0.0812           0.0500
+``ff_n40C_1v95``  1.1670       1.2741       0.0592           0.0363
 ================  ===========  ===========  ===============  ===============
 
 Reset sequence
@@ -244,22 +254,23 @@ interface, section East port).
 
 The timing model gives the figures below at 0.020 pF and a clock edge of zero transition, from
 the clock edge at the block's pin: the largest setup and hold, and the range of clock to output,
-over each group, as ``python3 scripts/pin_timing.py build/bsync/handoff`` lists them. The last
+over each group, as ``python3 scripts/pin_timing.py build/bsync_eco/handoff`` lists them. The last
 row subtracts the rise value of the ``east_clk`` arc.
 
 ==========================================  ==================  ================  ================
 figure                                      ss (ns)             tt (ns)           ff (ns)
 ==========================================  ==================  ================  ================
-west setup, hold                            2.832, 1.826        1.285, 0.998      0.684, 0.665
-``core_rst_n`` setup, hold                  -0.454, 1.351       -0.390, 0.797     -0.289, 0.524
-AHB input setup, hold                       1.807, 0.705        0.964, 0.412      0.652, 0.314
-AHB clock to output                         2.775 - 3.612       1.496 - 1.915     0.987 - 1.253
-east clock to output from clk_core          9.594 - 10.984      5.045 - 5.702     3.293 - 3.754
-east outputs after ``east_clk`` leaves      5.295 - 6.685       2.735 - 3.392     1.780 - 2.241
+west setup, hold                            1.579, 1.918        0.713, 1.045      0.339, 0.697
+``core_rst_n`` setup, hold                  -1.281, 2.084       -0.793, 1.169     -0.554, 0.785
+AHB input setup, hold                       2.064, 0.262        0.919, 0.138      0.519, 0.115
+AHB clock to output                         2.171 - 2.885       1.154 - 1.536     0.753 - 1.007
+east clock to output from clk_core          7.073 - 8.915       3.743 - 4.626     2.445 - 3.033
+east outputs after ``east_clk`` leaves      3.685 - 5.527       1.955 - 2.838     1.278 - 1.866
 ==========================================  ==================  ================  ================
 
-The west setup grew and its hold shrank against release 1.0 (0.101 and 3.635 ns at ss), since
-the clk_core registers now see their clock about 1.7 ns earlier.
+The base's views give the same figures to 1 ps. The page of release 1.2 still carried the
+figures of the release 1.1 views here (west setup and hold 2.832 and 1.826 ns, east clock to
+output 9.594 to 10.984 ns at ss), so no 1.2 figures of this table exist to set beside these.
 
 Test mode and scan
 ------------------
@@ -291,10 +302,10 @@ chain  members  flops  trees
 =====  =======  =====  ===================================================================
 
 ``make sim-scan`` shifts a pattern through every chain of the final netlist and
-``make sim-scan-bad`` fails on a copy with chain 3 one flop short. On the final layout every
-chain passed in two-state and four-state simulation, and the short copy failed as intended, its
-pattern leaving chain 3 after 1291 cycles instead of 1292. Both ran in the same call as the
-check results below.
+``make sim-scan-bad`` fails on a copy with chain 3 one flop short. On the ECO layout's netlist
+(``make eco-checks``) every chain passed in two-state and four-state simulation. The short copy
+was not run on the 1.3 builds; on the final layout of 1.2 it failed as intended, its pattern
+leaving chain 3 after 1291 cycles instead of 1292.
 
 Spare cells
 -----------
@@ -316,7 +327,7 @@ origin of a unit's cell, and a unit is served by the island nearest to each of i
 
 .. spare islands: generated text begins
 
-Generated by ``scripts/spare_islands.py`` from the final DEF of the flow at commit ``7d10f26``: 480
+Generated by ``scripts/spare_islands.py`` from the final DEF of the flow at commit ``68f08ec``: 480
 spare cells in 15 islands.
 
 =========  ================  =====  ==========================================================
@@ -324,26 +335,26 @@ island     centre x, y (um)  cells  units served, farthest cell (um)
 =========  ================  =====  ==========================================================
 ``s1``     852.0, 832.3      30     u_seq_table 353, u_rot_v 289, u_rot_h 196
 ``n1``     852.2, 1245.1     30     u_seq_table 367, u_engine 261
-``n2``     1181.3, 1245.7    30     u_seq_table 353, u_engine 324, u_sched 298
-``s2``     1181.7, 833.9     30     u_seq_table 364, u_engine 303, u_sched 276, u_rot_v 265,
+``s2``     1181.0, 832.9     30     u_seq_table 365, u_engine 303, u_sched 278, u_rot_v 265,
                                     u_rot_h 228
-``n3``     1505.9, 1243.2    30     u_seq_table 322, u_engine 302, u_sched 195, u_regs 160,
-                                    u_gearbox 74
-``s3``     1508.3, 831.9     30     u_engine 325, u_seq_table 321, u_rot_v 290, u_rot_h 277,
-                                    u_sched 231, u_core_rst_sync 182, u_regs 131, u_clk_div 99
-``regs``   1514.2, 1159.0    60     u_seq_table 329, u_engine 313, u_sched 268, u_regs 170,
+``n2``     1181.3, 1246.0    30     u_seq_table 353, u_engine 324, u_sched 299
+``n3``     1506.1, 1242.9    30     u_seq_table 322, u_engine 302, u_sched 202, u_regs 160,
+                                    u_gearbox 75
+``s3``     1508.5, 831.9     30     u_engine 324, u_seq_table 321, u_rot_v 289, u_rot_h 277,
+                                    u_sched 231, u_core_rst_sync 181, u_regs 131, u_clk_div 99
+``regs``   1514.1, 1158.9    60     u_seq_table 329, u_engine 313, u_sched 269, u_regs 171,
                                     u_gearbox 99
-``north``  1516.6, 1564.5    30     u_seq_table 326, u_ahb 304, u_engine 265, u_cmd_fifo 217,
+``north``  1517.0, 1564.3    30     u_seq_table 326, u_ahb 305, u_engine 264, u_cmd_fifo 218,
                                     u_regs 185, u_rsp_fifo 180
-``s4``     1837.3, 833.5     30     u_seq_table 353, u_engine 335, u_sched 311, u_sincos 302,
+``s4``     1837.4, 833.5     30     u_seq_table 353, u_engine 335, u_sched 311, u_sincos 291,
                                     u_gearbox 234, u_rot_v 183, u_rot_h 165
-``n4``     1837.6, 1244.8    30     u_seq_table 358, u_engine 299, u_sched 220
-``s5``     2162.5, 830.8     30     u_seq_table 355, u_sincos 317, u_gearbox 276, u_rot_v 254,
+``n4``     1837.6, 1244.8    30     u_seq_table 358, u_engine 299, u_sched 219
+``s5``     2162.6, 830.8     30     u_seq_table 355, u_sincos 317, u_gearbox 276, u_rot_v 255,
                                     u_rot_h 206
-``n5``     2163.2, 1244.5    30     u_seq_table 357, u_gearbox 313, u_sched 245
-``n6``     2489.8, 1244.9    30     u_rot_v 273
-``s6``     2490.5, 835.6     30     u_rot_v 360, u_sincos 223, u_rot_h 219
-``s7``     2818.8, 832.8     30     u_rot_v 364, u_gearbox 353, u_rot_h 228
+``n5``     2163.2, 1244.5    30     u_seq_table 358, u_gearbox 311, u_sched 249
+``n6``     2489.7, 1244.9    30     u_rot_v 275
+``s6``     2491.0, 835.9     30     u_rot_v 363, u_sincos 224, u_rot_h 219
+``s7``     2818.8, 832.8     30     u_rot_v 358, u_gearbox 354, u_rot_h 228
 =========  ================  =====  ==========================================================
 
 =========  =================  ===========  =================
@@ -366,15 +377,15 @@ kind       cell               each island  islands with more
 ===================  =====  =================================
 unit                 cells  farthest cell from an island (um)
 ===================  =====  =================================
-``u_ahb``            52     304
+``u_ahb``            52     305
 ``u_clk_div``        2      99
-``u_cmd_fifo``       222    217
-``u_core_rst_sync``  3      182
+``u_cmd_fifo``       222    218
+``u_core_rst_sync``  3      181
 ``u_engine``         709    335
-``u_gearbox``        471    353
+``u_gearbox``        471    354
 ``u_regs``           160    185
 ``u_rot_h``          400    277
-``u_rot_v``          400    364
+``u_rot_v``          400    363
 ``u_rsp_fifo``       166    180
 ``u_sched``          181    311
 ``u_seq_table``      7360   367
@@ -383,6 +394,23 @@ unit                 cells  farthest cell from an island (um)
 
 .. spare islands: generated text ends
 
+The ECO layout keeps these islands and took 12 of their spares for release 1.3 (Release 1.3
+metal-only change, section Mapping onto the layout). A taken spare drives a net of the change and
+is no longer free, so the islands' free cells are these:
+
+==========  ===================================================  ====================================
+island      taken by release 1.3                                 still free of those kinds
+==========  ===================================================  ====================================
+``regs``    ``nor2_0``, ``nor2_1``, ``nor2_2``, ``nor2_5``,      ``nor2_3``, ``nor2_4``, ``or2_0``,
+            ``or2_1`` to ``or2_5``, ``mux2_1``, ``sdff_2``       ``mux2_0``, ``mux2_2``, ``mux2_3``,
+                                                                 ``sdff_0``, ``sdff_1``, ``sdff_3``
+``n3``      ``buf_1``                                            ``buf_0``, ``buf_2``, ``buf_3``
+==========  ===================================================  ====================================
+
+Every other spare of these two islands and every spare of the other 13 is free. ``make
+spare-islands`` reads the base's DEF. On the ECO layout's DEF it fails, as it must, on every net
+that joins a taken spare to the design.
+
 Checks
 ------
 
@@ -390,7 +418,10 @@ Checks
 (``HANDOFF_BUILD/handoff``) and ``HANDOFF_WORK`` the folder of the results
 (``build/handoff_checks``). ``make handoff-views`` writes the views of another build into
 ``HANDOFF_WORK/views`` with ``flow/views.tcl`` (``VIEW_BUILD``, ``VIEW_HANDOFF``) and links its
-GDS, netlist and scan order there. ``make final-checks`` runs every check and its bad input.
+GDS, netlist and scan order there. ``make final-checks`` runs every check and its bad input. ``make eco-checks`` runs ``eq-final``,
+``gate-sim`` and ``handoff-check`` with ``HANDOFF_BUILD=build/bsync_eco`` and
+``HANDOFF_WORK=build/handoff_checks_eco``, against the patched RTL and bench, with the two restart
+runs added to ``gate-sim``.
 
 ==================  ===================================================  ========================================
 target              proves                                               bad input (target)
@@ -429,39 +460,45 @@ and memory of ``bsync`` starts from a random two-state value (``GATE_SEED``, 1 b
 ahb and core_reset runs print only ``FIGURE cycles``, so for them the bench's own judgement of
 every response and beat carries the comparison. The SDF is not annotated in these runs.
 
-Results on the final layout of 1.2, from ``make -k reports reports-bad risk-paths final-checks
-sim-xcheck sim-reset-bad sim-fifo sim-fifo-bad sim-scan sim-scan-bad clock-figures run-figures
-run-figures-bad eq-final eq-merge-bad`` on the build of the flow of commit ``a539a08`` with the
-default ``HANDOFF_BUILD`` and
-``HANDOFF_VIEWS``, so on the views that ``make final`` wrote into the layout's own hand-off folder.
-The call ended with exit 0.
+Results on the ECO layout of ``68f08ec``, from ``make eco-checks`` on the release build, so on
+the views that ``make eco-final`` wrote into ``build/bsync_eco/handoff``:
 
 ==========================  ===================================================================
 target                      result
 ==========================  ===================================================================
-``eq-final``                equivalent, exit 0, on the netlist with its 623 clock-gate copies
-                            merged into their 67 gates (8 SRAMs compared at their pins)
-``eq-final-bad``            not equivalent, exit 1, difference found at ``hresp``
-``eq-merge-bad``            the merge stops with exit 2 on a copy whose test enable is another
-                            gate's enable
-``gate-sim``                all six runs ``BENCH PASS``, FIGURE lines alike (workload with
-                            2.000 samples per cycle, latency 14 and spread 0, ahb and
-                            core_reset 1 line each)
-``gate-sim-bad``            ``BENCH FAIL``
+``eq-final``                equivalent to the patched RTL, exit 0, on the netlist with its 623
+                            clock-gate copies merged into their 67 gates (8 SRAMs compared at
+                            their pins)
+``gate-sim``                all ten runs ``BENCH PASS``, FIGURE lines alike (workload with
+                            2.000 samples per cycle, latency 14 and spread 0, ahb, core_reset
+                            and both restart runs 1 line each)
 ``handoff-check``           0 failures, ``east_clk`` included among the ports with arcs in
                             each Liberty
-``handoff-check-bad``       the two LEF pin failures added, nothing else changed
+``eco-bad``                 the restart run of the patched bench ends ``BENCH FAIL`` on the
+                            base's netlist (counters read back nonzero after a restart), and
+                            the stage stops on a pin off its named net and on a cell that is no
+                            spare
 ==========================  ===================================================================
 
-The gate-level runs were not repeated with ``GATE_SEED=2`` on this layout.
+``make eco-checks`` runs none of ``eq-final-bad``, ``eq-merge-bad``, ``gate-sim-bad`` and
+``handoff-check-bad``, and they were not run on the 1.3 builds. On the final layout of 1.2 (flow of
+commit ``a539a08``) the first failed at ``hresp`` with exit 1, the merge stopped with exit 2, the
+ahb run ended ``BENCH FAIL`` and the renamed LEF added exactly the two pin failures. The whole
+sign-off run of the ECO layout proved 10,331 registers and 173 outputs equal to the patched
+synthesis, passed LVS and DRC, and found no change to the frozen ports, cells, clock tree, pins,
+outline, via4 or met5. The gate-level runs were not repeated with ``GATE_SEED=2`` on this layout.
 
 Open items
 ----------
 
-hclk's skew keeps less margin to its 0.6 ns target than in release 1.1 (0.347 ns at ss against
-0.171 ns), and clk_half's at ff (0.077 against 0.069 ns); both are met. The crossing skew between
-clk_core and clk_half keeps 0.33 ns to its target and clk_core's insertion 0.20 ns to its 3.5 ns,
-so a chip-level change to the clock ports' drivers or loads has room (Clocks, section Figures of
-the final layout). The clock report drives the clock ports through the input driving cell of the
-constraints, which the timing model leaves out, so its figures lie above those of the first clock
-table.
+The workload power of 119.85 mW misses the 119.0 mW goal of release 1.3, and the ECO can change
+nothing but the spares' wiring, so the base's power stage limits it. ``make reports`` fails its
+crossing check on the base and the ECO layout, since 162 of the 179 clk_core registers that
+exchange data with clk_half reach their root mux through delay cells, as in release 1.2.
+
+hclk's skew keeps less margin to its 0.6 ns target than in release 1.1 (0.359 ns at ss against
+0.171 ns), and clk_half's at ff (0.080 against 0.069 ns). Both are met. The crossing skew between
+clk_core and clk_half keeps 0.33 ns to its 0.6 ns target (0.271 ns at ss) and clk_core's insertion
+0.22 ns to its 3.5 ns (3.281 ns at ss), so a chip-level change to the clock ports' drivers or loads
+has room. These are the ECO build's clock report, which drives the clock ports through the input
+driving cell of the constraints, so its figures lie above those of the first clock table.
