@@ -12,8 +12,11 @@ The main tree keeps the 1.2 RTL. The change is ``eco/rtl.patch``, which make app
 ``build/eco``, and its synthesis (``make eco-synth``) is the reference that the changed layout is
 proved against. The layout of the change is built in ``build/bsync_eco`` by ``make eco-final``.
 
-Figures on this page come from the base built by ``make final`` and the change built by ``make
-eco-final`` with the flow of commit ``ee65a1c`` (runs/eco_1_3.rst).
+Figures on this page come from the base and the change that ``make final eco-final`` builds with
+the flow of the release commit ``68f08ec``, and from the whole sign-off run of
+``signoff/bsync_eco.toml`` on them (runs/eco_1_3.rst). The comparison of the synthesized netlists
+was made on the earlier build of ``ee65a1c``, and the patch and the synthesis script have not
+changed since.
 
 The function
 ------------
@@ -79,13 +82,14 @@ pins that read                      nets of the base      pins   spare
 ==================================  ====================  =====  ==============================
 core reset (line, burst)            ``net2199`` (8),      12     or2 of reset and decode
                                     ``net5502`` (4)
-core reset inverted (line, burst)   ``net7365`` (6),      7      nor2 of the same
+core reset inverted (line, burst)   ``net12908`` (4),     7      nor2 of the same
+                                    ``net7365`` (2),
                                     ``_01751_`` (1)
 ``_01762_`` (line, burst)           ``_01762_``           15     or2 of ``_01762_`` and decode
 ``_01762_`` inverted (line, burst)  ``_01763_``           11     nor2 of the same
 east clear (out line)               ``net6407`` (11),     13     or2 of east clear and request,
-                                    ``net14755`` (2)             twice
-east clear inverted (out line)      ``net14221``          6      nor2 of the same
+                                    ``net13543`` (2)             twice
+east clear inverted (out line)      ``net12799``          6      nor2 of the same
 ==================================  ====================  =====  ==============================
 
 ``_01762_`` is an ``or2b`` of the core reset and the inverse of ``u_sched.notice[0]``, so it is
@@ -117,16 +121,16 @@ spare                  cell      function                                       
 ``spare_regs_sdff_2``  sdfxtp_2  ``u_gearbox.count_clear_request``              4     6 to 41
 ``spare_regs_or2_4``   or2_2     core reset or decode                           12    47 to 113
 ``spare_regs_nor2_5``  nor2_2    the same, inverted                             7     44 to 88
-``spare_regs_or2_1``   or2_2     ``_01762_`` or decode                          15    9 to 116
+``spare_regs_or2_1``   or2_2     ``_01762_`` or decode                          15    10 to 116
 ``spare_regs_nor2_0``  nor2_2    the same, inverted                             11    27 to 109
 ``spare_regs_or2_5``   or2_2     east clear or request                          12    7 to 96
-``spare_regs_or2_2``   or2_2     the same, for ``out_line_count[0]``            1     731
-``spare_regs_nor2_2``  nor2_2    the same, inverted                             6     25 to 90
-``spare_n3_buf_1``     buf_4     repair: the farther 5 of the 11 loads of       5     57 to 154
+``spare_regs_or2_2``   or2_2     the same, for ``out_line_count[0]``            1     727
+``spare_regs_nor2_2``  nor2_2    the same, inverted                             6     26 to 85
+``spare_n3_buf_1``     buf_4     repair: the farther 5 of the 11 loads of       5     55 to 154
                                  ``spare_regs_nor2_0``
 =====================  ========  =============================================  ====  ============
 
-``out_line_count[0]`` has its adder gate at the gearbox's east end, 731 um from the island. Its pin
+``out_line_count[0]`` has its adder gate at the gearbox's east end, 727 um from the island. Its pin
 gets a spare OR of its own, which keeps that wire off the ten other pins' net; an island near the
 pin would have needed the request register's output on the same long wire. The last row is the
 repair of the stage below, which took a buffer of island ``n3`` for the farther half of the loads
@@ -170,8 +174,11 @@ Sign-off
 --------
 
 ``signoff/bsync_eco.toml`` holds the patched design file and synthesis, the changed layout, and
-the table ``[frozen]`` against the base's final DEF. It keeps the ports, the base's layers (the
-same cells in the same places, fill too), the clock tree, the pins, their order and the outline,
-and holds via4 and met5 unchanged. li1 and mcon are not held: every new way into a cell pin puts a
-via on the pin's li1. The spare flop of the request register joins a clock leaf, which the clock
-tree item lists as a change, so ``except`` names the spare flops.
+the table ``[frozen]`` against the base's final DEF. Its ``keep`` list holds the ports, the base's
+cells (the same masters in the same places, fill included), the clock tree, the pins, their order
+and the outline. Its ``layers`` list names the layers that must stay as the base has them, which is
+how the sign-off's frozen check reads the key, and these are via4 and met5. The change itself is
+on met1 to met4 and their vias, and on li1 and mcon, because every new way into a cell pin puts a
+via on the pin's li1, so none of these is listed. The spare flop of the request register joins a
+clock leaf, which the clock tree item counts as a change, so ``except`` names the spare flops
+(``spare_*_sdff_*``).
