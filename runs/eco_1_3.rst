@@ -1,10 +1,128 @@
 Release 1.3 ECO on the base with spares
 =======================================
 
-The base was built by ``make final`` with the spare islands of stage ``3_4_spares``, and the change
-by ``make eco-final`` on its final database, with the flow of commit ``ee65a1c``. The sign-off of
-``signoff/bsync_eco.toml`` was run by groups (logic, then layout and decks, then timing), and
-``make eco-checks`` and ``make eco-bad`` on the same build. doc/eco.rst describes the change.
+The change of release 1.3 is made by ``make eco-final`` on the final database of the base, which
+``make final`` builds with the spare islands of stage ``3_4_spares``. The page "Release 1.3
+metal-only change" describes the change. The release build comes first below, and the earlier build of commit ``ee65a1c`` follows
+as history.
+
+Release build (68f08ec)
+-----------------------
+
+The base and the change were built by ``make final eco-final`` at 8 threads in one build folder
+with the flow of the release commit ``68f08ec``. On that build the whole ``signoff run
+signoff/bsync_eco.toml --record`` was run, and then ``make eco-checks eco-bad``.
+
+The edits took 11 spares, all from island ``regs``, and moved 64 pins of base cells. The entry
+pins are those of the earlier build, but the power stage of the release base gave some of them
+other buffers, so three entry nets have new names ("Release 1.3 metal-only change", section
+Mapping onto the layout).
+The incremental route of the 32 changed nets first left overflow on a few edges, so the router
+routed them again with the nets around the congestion, and it bridged one antenna fault with a
+jumper. The repair round then found the same NOR as in the earlier build over the slew limit at
+ss, and gave its farther 5 loads a ``buf_4`` of island ``n3``. The second round found nothing to
+repair. The stage ends with no antenna fault or router violation.
+
+From ``edits.txt`` and the stage's log::
+
+    spares taken 11, pins moved 64
+    spare_eco: round 0, 32 nets changed in all
+    spare_eco: spare_n3_buf_1 (sky130_fd_sc_hd__buf_4) takes 5 loads of eco_line_burst_3_n_0
+    spare_eco: spare_n3_buf_1 (sky130_fd_sc_hd__buf_4) drives eco_repair_1 from eco_line_burst_3_n_0
+    spare_eco: round 1, 34 nets changed in all
+
+The rechecks of the base's power stage (``5_4_power``) and of the change (``6_final``), worst
+slack in ns, each mode and corner in a session of its own:
+
+===========  ======  ======  ======  ======
+check        func    func    shift   shift
+             ss      ff      ss      ff
+===========  ======  ======  ======  ======
+setup, base  0.441   3.779   12.292  13.106
+setup, ECO   0.428   3.778   12.293  13.106
+hold, base   0.566   0.141   0.141   0.017
+hold, ECO    0.571   0.141   0.140   0.016
+===========  ======  ======  ======  ======
+
+No pin is over a slew or load limit in either layout. The worst setup path in func at ss, from
+``u_start_rate_b.u_macro`` (``dout0[16]``) to ``u_engine.table_read_data[16]``, is the same in
+both. It passes no net of the change and lost 13 ps to wires that the router moved beside it,
+while the sign-off reads +0.452 ns on both layouts. Shift hold at ff keeps 1 ps over the
+recheck's 15 ps margin. Through the taken spares alone (``make eco-paths``, 97 endpoints), the
+worst setup is +0.628 ns in func at ss, from ``u_regs.command_address[7]`` to
+``u_regs.line_count[28]``, and the worst hold +0.335 ns at ff, from the request register to its
+own input through the spare mux.
+
+The project's reports on the two layouts differ where the change adds a register: clk_core has
+9,903 sinks against 9,902, the crossing from clk_core to clk_half 956 register pairs against 924,
+and the crossing back to clk_core reads -0.139 against -0.137 ns at ss. Skews, insertion delays
+and the hold cells' share (1.83%) are the base's.
+
+Sign-off of the release build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every check passed but goals, and rebuilt, levels, faults and record had nothing to judge. The
+verdict is SIGNOFF FAIL with 29 checks passed, on the power goal alone, and its row
+``bsync_eco:goals:power_mw`` stands in signoff/pending. The checks that bear on the change:
+
+================  ========  ==================================================================
+check             verdict   figures
+================  ========  ==================================================================
+frozen            PASS      9 of 9 items; ``cells_added``, ``cells_removed``,
+                            ``cells_resized`` and ``cells_moved`` 0, ``nets_rerouted`` 71;
+                            via4 and met5 unchanged; one clock tree change, allowed by
+                            ``except``
+equiv             PASS      10,331 of 10,331 registers and 173 of 173 outputs proved equal to
+                            the patched synthesis
+rtl               PASS      7 of 7 items, against the patched RTL
+slack             PASS      48 of 48 items; setup +0.452 ns (func, ss), hold +0.116 ns
+                            (shift, ff, the ``east_clk`` output)
+power             PASS      119.85 mW on the workload; clocks 16.46, registers 13.51,
+                            combinational 15.72, macros 74.15 mW
+lvs               PASS      209 of 209 items
+drc               PASS      3 of 3 items, no marker
+goals             FAIL      5 of 6 items; ``power_mw`` 119.85 against at most 119.0
+================  ========  ==================================================================
+
+``frozen`` counts 71 rerouted nets where the stage changed 34. The router moved wires of
+neighbouring nets, on met1 to met4, to clear the congestion of the first route. The workload
+power is the base's 119.82 mW with the ECO's spares switching, so the ECO layout can meet the
+goal only once the base does.
+
+Project checks of the release build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-checks`` passed everything but the new crossing check of ``make reports``, so it ended
+with a failure. The crossing check fails on the ECO layout as on the base: 163 of 180 crossing
+registers wait on a delay cell, the base's 162 of 179 and the request register, whose spare flop
+joins leaf 1263 below ``clock_delay21012``. The row ``crossing_delay_cells`` of signoff/pending
+lists it. The rest passed:
+
+* the clock, hold, Gray pointer and SRAM reports (clock targets met, every Gray pointer bit timed,
+  every SRAM pin within its limit),
+* the paths through the spares above,
+* scan shift through all eight chains of 1,291 to 1,292 flops, in both simulator runs,
+* the proof of the routed netlist against the patched RTL (EQUIVALENT),
+* the gate-level runs of workload, ahb, core_reset and both restart runs, with the same FIGURE
+  lines as the patched RTL,
+* the hand-off check, with no failure.
+
+``make eco-bad``: each bad input failed as intended. The edits stopped on a netlist without spares
+(exit 2, no free spare cells), the stage on a pin that is not on the net its edit names
+(``u_regs.restart`` D, not on ``u_regs.run``) and on a cell that is no spare, and the patched
+bench's restart run failed on the base's routed netlist, which read LINE_COUNT, BURST_COUNT and
+OUT_LINE_COUNT as 5, 2 and 5 after a restart where the model gives 0.
+
+``make signoff`` in a fresh clone of ``68f08ec`` is not part of this record ("Release 1.3",
+section Release run).
+
+Earlier build (ee65a1c, history)
+--------------------------------
+
+This section records the build with the flow of commit ``ee65a1c``, before the release base. Its
+base had the power stage of that time, so its figures differ from the release build's. The
+sign-off of ``signoff/bsync_eco.toml`` was run by groups (logic, then layout and decks, then
+timing), and ``make eco-checks`` and ``make eco-bad`` on the same build.
 
 Before the real base existed, the stage was written on a scratch base: a copy of the 1.2 build with
 a few islands placed by hand on its power stage database and finished as a final one. Two things
@@ -15,7 +133,7 @@ missed by 1.13 ns. And the clear of ``out_line_count`` comes from a register nex
 drives, as the patched RTL now has it, so that the decode no longer crosses to the gearbox.
 
 Result
-------
+~~~~~~
 
 ``scripts/spare_eco.py`` took 11 spares, all from island ``regs``, and moved 64 pins of base
 cells. The first route left one changed net over the slew limit at ss, the NOR that drives 11 of
@@ -25,14 +143,12 @@ router violation, and with every cell of the base, fill and unused spares includ
 master in the same place. Built again with the flow of commit ``655abe8``, where the routing option
 moved to the back-end options, the change is byte for byte the same netlist and DEF.
 
-From the stage's log::
+The router bridged two antenna faults with jumpers in the first round, and the final antenna
+check found none. From the stage's log::
 
     spare_eco: round 0, 31 nets changed in all
-    [INFO GRT-0012] Found 2 antenna violations.
-    [INFO GRT-0302] Inserted 2 jumpers for 2 nets.
     spare_eco: spare_n3_buf_1 (sky130_fd_sc_hd__buf_4) takes 5 loads of eco_line_burst_3_n_0
     spare_eco: round 1, 33 nets changed in all
-    [INFO ANT-0002] Found 0 net violations.
 
 The rechecks of the base's power stage and of the change, worst slack in ns, each mode and corner
 in a session of its own:
@@ -61,7 +177,7 @@ register pairs against 924, and the scan shift hold at ff reads 0.036 against 0.
 insertion delays and the hold cells' share (2.83%) are the base's.
 
 Sign-off
---------
+~~~~~~~~
 
 ================  ========  ==================================================================
 group             verdict   figures
@@ -82,7 +198,7 @@ item sees the request register's spare flop join ``clknet_clk_core_tree_leaf_126
 configuration's ``except`` allows; without it the item failed with that one change.
 
 Project checks
---------------
+~~~~~~~~~~~~~~
 
 ``make eco-checks``: the reports passed (clock targets met, every Gray pointer bit timed, every
 SRAM pin within its limit), scan shift passed all eight chains of 1,291 to 1,292 flops in both
@@ -97,7 +213,7 @@ not on the net its edit names and on a cell that is no spare, and the patched be
 fails on the base's routed netlist, which reads non-zero counters after a restart.
 
 Not checked
------------
+~~~~~~~~~~~
 
 The whole sign-off of the ECO in one run, and ``make signoff`` from a clean checkout, were not run
 here, so the lock, design, bench, coverage, mutants, gatesim, goals and record checks of
