@@ -35,3 +35,5 @@ clock-trees-1-3-c8b13ad,final,0.302,0.000,0.117,,,564439,
 clock-trees-1-3-4cf171a,final,0.373,0.000,0.106,,,574148,
 clock-trees-1-3-8bacdba,final,0.259,0.000,0.113,,,565426,
 clock-trees-1-3-d2db8aa,final,0.805,0.000,0.111,,,566641,
+release-1.3-base-68f08ec,final,0.452,0.000,0.116,0,0,568528,48556
+eco-1-3-68f08ec,eco_final,0.452,0.000,0.116,0,0,568528,48556
