@@ -130,17 +130,17 @@ Memory map
 Addresses are byte addresses on ``haddr[15:0]``; every location is one 32-bit
 word.
 
-================  ========  ====  =================================================
-range             name      acc   contents
-================  ========  ====  =================================================
-0x0000 - 0x001F   registers RW    control and status, below (some read-only)
-0x1000 + 16 e     entry e   RW    sequence entry e, 4 words, e below SEQ_DEPTH
-0x4000 + 0x400 s  SP[s][b]  RW    start phase, s = 0 to 2, word b
-0x5000 + 0x400 s  SR[s][b]  RW    start rate
-0x6000 + 0x400 s  C[s][b]   RW    curvature
-0x7000            RP[b]     RO    run phase, 256 words
-0x7400            RR[b]     RO    run rate, 256 words
-================  ========  ====  =================================================
+================  =========  ====  =================================================
+range             name       acc   contents
+================  =========  ====  =================================================
+0x0000 - 0x001F   registers  RW    control and status, below (some read-only)
+0x1000 + 16 e     entry e    RW    sequence entry e, 4 words, e below SEQ_DEPTH
+0x4000 + 0x400 s  SP[s][b]   RW    start phase, s = 0 to 2, word b
+0x5000 + 0x400 s  SR[s][b]   RW    start rate
+0x6000 + 0x400 s  C[s][b]    RW    curvature
+0x7000            RP[b]      RO    run phase, 256 words
+0x7400            RR[b]      RO    run rate, 256 words
+================  =========  ====  =================================================
 
 Every other address, including 0x4C00 to 0x4FFF, 0x5C00 to 0x5FFF and 0x6C00 to
 0x6FFF (subswath 3), is unmapped.
@@ -246,16 +246,16 @@ restart in the cycle that counts an accepted line    the clear wins and the line
 start or a begun burst (accepted at W-1)             counted; this needs writes of RUN 0 and RUN 1
                                                      in consecutive cycles, which never happens,
                                                      since each access waits for its response
-restart at the clk_half edge at which a line's      that line is not counted; OUT_LINE_COUNT
-first sample leaves east                            reads 0
-line start accepted in W+1, the first cycle with    accepted as entry 0 of a new burst and counted
-RUN at 1 after the restart                          once in LINE_COUNT and once in BURST_COUNT
-restart while lines of the earlier run are still    those lines leave east as before and each is
-in the pipeline                                     counted in OUT_LINE_COUNT if its first sample
-                                                    leaves after the clear; drain for L0 cycles
-                                                    first where only the new run is to be counted
-restart in the first cycle after the core reset     executed as any restart; the counters are
-ends                                                already 0 and stay 0 until their next event
+restart at the clk_half edge at which a line's       that line is not counted; OUT_LINE_COUNT
+first sample leaves east                             reads 0
+line start accepted in W+1, the first cycle with     accepted as entry 0 of a new burst and counted
+RUN at 1 after the restart                           once in LINE_COUNT and once in BURST_COUNT
+restart while lines of the earlier run are still     those lines leave east as before and each is
+in the pipeline                                      counted in OUT_LINE_COUNT if its first sample
+                                                     leaves after the clear; drain for L0 cycles
+                                                     first where only the new run is to be counted
+restart in the first cycle after the core reset      executed as any restart; the counters are
+ends                                                 already 0 and stay 0 until their next event
 any AHB access while the core is in reset            ERROR, nothing changes
 AHB access in the first cycle after hresetn rises    served normally
 AHB access in progress when hresetn asserts          may or may not take effect; its response is

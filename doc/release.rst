@@ -69,7 +69,8 @@ skew at ff, clk_core / clk_half / hclk       0.6 ns           0.164 / 0.077 /  0
                                                               0.129 ns         0.126 ns
 skew in shift over the three trees, ss       0.6 ns           0.388 ns         0.360 ns
 crossing skew at ss, to clk_half / back      0.6 ns           0.266 / -0.088   0.271 / -0.137
-crossing registers on a delay cell           none (check)     162 of 179       162 of 179
+crossing registers on a delay cell           none (check)     162 of 179       162 of 179 /
+                                                                               163 of 180
 register clock slew at tt                    150 ps           143.7 ps         141.6 ps
 SRAM input slew at ss                        0.20 ns          0.137 ns         0.175 ns
 static IR drop                               3% per rail      0.471%           0.471%

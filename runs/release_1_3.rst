@@ -15,13 +15,13 @@ whole ``signoff run --record``.
 Integration runs
 ----------------
 
-==========  ==========================================  ==========  ==========  ==============
-run         flow                                        estimate    sign-off    result
-==========  ==========================================  ==========  ==========  ==============
-int1        spares, first power stage (``90b682f``)     121.8 mW    120.52 mW   power only
-int2        power stage with shift survey (``aef0a8a``) -           -           recheck failed
-int3        shift round first, func last (``50bfba4``)  121.0 mW    119.82 mW   released
-==========  ==========================================  ==========  ==========  ==============
+==========  ============================================  ==========  ==========  ==============
+run         flow                                          estimate    sign-off    result
+==========  ============================================  ==========  ==========  ==============
+int1        spares, first power stage (``90b682f``)       121.8 mW    120.52 mW   power only
+int2        power stage with shift survey (``aef0a8a``)   -           -           recheck failed
+int3        shift round first, func last (``50bfba4``)    121.0 mW    119.82 mW   released
+==========  ============================================  ==========  ==========  ==============
 
 In int1 the recovery took back every result at each floor (RSZ-9930, WNS 0.428 ns under the
 0.45 ns floor on three endpoints of ``u_rot_h``), so the data path kept the sizes of the repairs.

@@ -45,7 +45,7 @@ described there too.
 | insertion at ss, clk_core and hclk | 3.5 ns | 3.281 ns clk_core, 1.447 ns hclk | the same | `make reports` |
 | insertion at ss, clk_half from clk_core's port | 4.0 ns | 3.247 ns | 3.247 ns | `make reports` |
 | register clock slew at every corner | 150 ps | 141.6 ps (tt) | 141.6 ps | signoff `clocks` |
-| no delay cell on a crossing register's clock path | project check | **162 of 179 wait, failed** | **failed** | `make reports` (crossing) |
+| no delay cell on a crossing register's clock path | project check | **162 of 179 wait, failed** | **163 of 180 wait (the request register too), failed** | `make reports` (crossing) |
 | Gray pointer bits, hclk and clk_core | 6 ns | all 12 bits within it | the same | `make reports` |
 | SRAM input slew | 0.20 ns (run-time views) | 0.175 ns at ss | the same | `make reports` |
 | static IR drop | 3% per rail | 0.471% (8.5 mV) | 0.471% | signoff `ir` |
