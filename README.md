@@ -39,7 +39,7 @@ described there too.
 | standard-cell area (project goal) | at most 585,000 um2 | 568,528 um2 (4,404 of it spares) | 568,528 um2 | signoff `goals` |
 | setup, ss, func and shift | 0 ps | +0.452 ns (func), +12.72 ns (shift) | +0.452 ns, +12.72 ns | signoff `slack` |
 | hold, ss/tt/ff, func and shift | 0 ps | +0.116 ns worst (shift, ff); table below | +0.116 ns (shift, ff) | signoff `slack`, `make reports` |
-| hold buffers | under 8% of cell area | 1.83% (2,096 cells, 10,429 um2) | 1.83% | `make reports` |
+| hold buffers | under 8% of cell area | 1.83% (2,096 cells, 10,429 um2), 1.85% of the area without the spares | 1.83% | `make reports` |
 | skew in each domain, func and shift | 0.6 ns | 0.353 clk_core, 0.359 hclk, 0.163 clk_half, 0.360 scan_clk at ss | the same | `make reports` |
 | skew clk_core to clk_half at the crossing | 0.6 ns | 0.271 ns, -0.137 ns back, at ss | 0.271 ns, -0.139 ns | `make reports` |
 | insertion at ss, clk_core and hclk | 3.5 ns | 3.281 ns clk_core, 1.447 ns hclk | the same | `make reports` |
