@@ -8,21 +8,24 @@ and the slew limit at the SRAM inputs.
 the layout tool of its own. A session extracts the parasitics, then reads the mode's constraints,
 so that the port budgets take the mean clock arrival of the extracted trees, and writes one figure
 file. Three scripts read the figure files, a fourth reads the SRAM pin figures (section SRAM
-input slew), and each prints a report:
+input slew), a fifth the clock paths of the crossing registers (section Crossing clock paths), and
+each prints a report:
 
-========================  ==============================================================
-Script                    Report
-========================  ==============================================================
-scripts/hold_report.py    worst hold of each path class, hold-buffer area of each class
-scripts/clock_report.py   insertion delay and skew of each clock, skew at the register
-                          pairs between clk_core and clk_half
-scripts/gray_report.py    launch latency, path delay and slack of each Gray pointer bit
-scripts/sram_report.py    worst slew at the SRAM inputs by pin kind and corner
-========================  ==============================================================
+==========================  ============================================================
+Script                      Report
+==========================  ============================================================
+scripts/hold_report.py      worst hold of each path class, hold-buffer area of each class
+scripts/clock_report.py     insertion delay and skew of each clock, skew at the register
+                            pairs between clk_core and clk_half
+scripts/gray_report.py      launch latency, path delay and slack of each Gray pointer bit
+scripts/sram_report.py      worst slew at the SRAM inputs by pin kind and corner
+scripts/crossing_report.py  the clk_core crossing registers that reach their root mux
+                            through a delay cell
+==========================  ============================================================
 
-``make reports`` runs the four sessions, three more for the SRAM pins, and the four scripts,
-keeps each report in ``build/bsync/reports`` and shows it, and fails after the last report if any
-of them failed.
+``make reports`` runs the four sessions, three more for the SRAM pins, one for the crossing clock
+paths, and the five scripts, keeps each report in ``build/bsync/reports`` and shows it, and fails
+after the last report if any of them failed.
 ``make signoff`` runs it after the sign-off. Another layout is read with its database and a
 report folder of its own, here the final database of ``make final`` in a clone of commit
 ``af3474f`` (``$REF``)::
@@ -128,6 +131,39 @@ No constraint file limits slew on clock paths (``set_max_transition -clock_path`
 transition limit is the design-wide 1.5 ns, so the report measures no clock slew, and clock-pin
 slew is left to the sign-off's clock check. The report reads the constraints and stops if one of
 them sets such a limit, which it would otherwise not judge.
+
+Crossing clock paths
+--------------------
+
+A clk_core register that exchanges data with clk_half must reach the clk_core root mux without a
+delay cell, so that its balance against clk_half comes from the tree's own stages. The report
+holds the layout to that rule. ``flow/crossing_paths.tcl`` reads the layout at ss with the func
+constraints and takes the crossing registers from the clock procedures (``crossing_registers``:
+every register that launches a path from clk_core to clk_half or captures one from clk_half). From
+each register's clock pin it walks back, driver by driver, through the clock or ``A`` input of
+each cell, up to the clk_core root mux, and writes ``crossing_paths.txt``: a line ``crossing
+paths DATABASE``, one ``path`` line for each register with every cell on its way and its master,
+and ``end``. The session stops where no register crosses, where a path has no driver before the
+root mux, and where it passes a cell without a clock input or more than 32 cells.
+
+``scripts/crossing_report.py`` counts a cell as a delay cell when its master is one of the kit's
+delay families (``clkdlybuf4s``, ``dlygate4sd``, ``dlybuf4s``, ``dlymetal6s``) or its name holds
+``delay`` or ``wait``, as the buffers that the flow adds only to delay do: the clock stage's
+first-level pads (``clk_core_tree_delay*``) and the ECO's cells (``clock_delay*``,
+``crossing_wait*``). It lists each register that waits with its delay cells, then the count of
+registers and the depth of their paths. Any waiting register gives exit status 1. A missing,
+malformed or cut-short file, or one without registers, gives 2.
+
+On the base of release 1.3 (release commit ``68f08ec``) the report fails::
+
+    crossing clock paths: 179 clk_core registers, 5 to 8 cells below the root mux
+    FAIL 162 of 179 crossing registers wait on a delay cell
+
+The 162 registers wait on first-level pads, on ECO cells or on both, since the base keeps release
+1.2's crossing balance (Clocks, section Balance). On the ECO layout the added clear request
+register crosses as well, and the report gives 163 of 180. ``make reports`` therefore ends with
+exit status 1 on both layouts, while its other four reports pass. The item
+``crossing_delay_cells`` of ``signoff/pending`` keeps the failure open.
 
 Clock figures
 -------------
@@ -266,6 +302,23 @@ total           121.3     119.99    +1.3
 
 Figures are mW. The estimate is again 1.3 mW high, all of it combinational.
 
+On the base of release 1.3 (release commit ``68f08ec``, ``make run-figures``) against the power
+check of its whole sign-off run:
+
+==============  ========  ========  ==========
+Group           Estimate  Sign-off  Difference
+==============  ========  ========  ==========
+clock           16.46     16.46     0.00
+sequential      13.54     13.49     +0.05
+combinational   16.89     15.72     +1.17
+macro           74.15     74.15     0.00
+total           121.0     119.82    +1.2
+==============  ========  ========  ==========
+
+Figures are mW, and the difference again lies in the combinational group. The same run gives
+4,022 clock cells of 49,882 um2, 8.77% of the 568,528 um2 of standard cells, and 2,096 hold
+cells (1.83%).
+
 The clock stage and the route stage call the procedure on their own databases
 (``4_1_cts.run_figures.txt`` on placed wires, ``5_1_global_route.run_figures.txt`` on the global
 routes), with ``flow/run_figures.tcl`` and the activity file in their stamps. ``make run-figures`` writes ``6_final.run_figures.txt`` beside the reports.
@@ -324,13 +377,61 @@ The report stops with exit status 2 on an unreadable or incomplete figure file, 
 corners that list different pins, a macro without pins of every kind, a master without a view,
 and a judged pin without a limit in its view.
 
+Spare islands
+-------------
+
+``make spare-islands``, one of ``make final-checks``, runs ``scripts/spare_islands.py`` on the
+final DEF. The script finds the spares by their names (``spare_<island>_<kind>_<n>``), and lists
+each island's centre, its cells and the units that it serves with the distance of each unit's
+farthest cell, then the mix of each island and, for each unit, its farthest cell from the nearest
+island. Distances are in x plus y, from the island's centre to each cell named after a unit
+(``u_<unit>.``), macros, tie cells and clock cells aside. The check fails with exit status 1
+where a unit cell lies more than 400 um from every island, a spare name breaks the pattern, a
+kind stands in more than one master (a repair resized a spare), or a net on a spare pin reaches
+a cell that is no spare or is not driven by the LO output of one spare tie cell alone. An unreadable DEF, or one without spares,
+gives exit status 2. With ``SPARE_DOC=doc/handoff.rst`` the script also writes its tables into
+that file's generated block, naming the commit ``SPARE_COMMIT`` as the flow that built the layout.
+
+On the base of release 1.3 (release commit ``68f08ec``) it passes with 480 spare cells in 15
+islands, the farthest unit cell 367 um from its island (``u_seq_table``). It judges the base
+only. On the ECO layout the taken spares' pins are joined to the logic, and the script lists
+those nets as faults.
+
+ECO layout
+----------
+
+The ECO layout (``flow/spare_eco.mk``) has checks of its own, which ``make signoff`` runs after
+the ECO's sign-off:
+
+================  ==============================================================================
+Target            Work
+================  ==============================================================================
+``eco-checks``    ``make reports`` on the ECO's database and hold-cell list, with its own report
+                  folder (``build/bsync_eco/reports``), the scan shift of every chain, ``eco-paths``,
+                  and the proof of the routed netlist, the bench runs at gate level and the
+                  hand-off check, all three against the patched RTL and bench; each runs whatever
+                  the others give
+``eco-paths``     the worst setup and hold through the outputs of the taken spares, each mode at
+                  ss and ff in a session of its own (``flow/spare_eco_paths.tcl``), into
+                  ``spare_paths_MODE_CORNER.txt``; a report, which fails only on a session that
+                  does not end
+``eco-bad``       the bad inputs of the stage (section Bad inputs)
+================  ==============================================================================
+
+The stage itself (``make eco-route``) rechecks setup, hold and the pin limits of each mode at ss
+and ff with ``flow/power_check.tcl`` and removes its database on a failure. On the ECO layout of
+the release commit ``68f08ec`` the 12 taken spares reach 97 endpoints, with setup +0.628 ns at ss
+and hold +0.335 ns at ff in func (the worst hold is the spare flop's own loop), and the ECO's
+reports give the base's figures but for the crossing check above.
+
 Bad inputs
 ----------
 
 ``make reports-bad`` shows every check failing once. It runs the scripts on the static bad
 inputs in ``tests/cases`` and on copies of the layout's own figure files that
 ``tests/cases/figures_faults.py`` alters in one place each, and passes only where each check
-ends with the status and message below.
+ends with the status and message below. It runs ``make crossing-bad`` first, and
+``make run-figures-bad`` gives the last row.
 
 ====================  ============  ==========================================================
 Bad input             Exit status   Message
@@ -354,8 +455,73 @@ sram_limit_low        1             SRAM pin slews over their limit, with views 
 sram_kit_views        2             no transition limit on a data pin, with the kit's views
 sram_missing_corner   2             no SRAM pin figures at ff_n40C_1v95
 sram_not_routed       not 0         the session stops on the placed layout, which is not routed
+recheck_negative      not 0         the power stage's recheck finds negative slack in func at
+                                    ss, with ``tests/cases/recheck_tight.sdc`` (2 ns more
+                                    setup uncertainty on clk_core)
+recheck_not_routed    not 0         the recheck stops on the placed layout, which is not routed
+crossing_delay        1             ``FAIL 2 of 179``: the layout that
+                                    ``tests/cases/crossing_delay_cell.tcl`` writes, with a
+                                    clkdlybuf4s25_1 under a plain name and a clkbuf_1 named as
+                                    a delay ahead of two crossing registers
+crossing_cut_short    2             no end line, with the layout's own crossing path file cut
+                                    to three lines
 run_no_activity       not 0         the run figures stop on a missing activity file
 ====================  ============  ==========================================================
+
+``crossing_delay`` was made on a layout whose crossing registers wait on no delay cell, the
+clock branch's. The base of release 1.3 keeps 162 waiting registers, and the two that the case
+delays are among them, so the report ends with ``FAIL 162 of 179`` and exit status 1, and the
+case fails for want of its message. ``make crossing-bad`` then stops ``make reports-bad`` before
+its other cases. The case holds again once the base's crossing registers wait on nothing.
+
+``make spare-islands-bad`` runs the spare islands check on ``tests/cases/spares_far.def``, a DEF
+of a near and a far unit cell and one island of three spares, and passes only where it ends
+with exit status 1 and ``FAIL  u_far: a cell 2025 um from the nearest island, over 400 um``.
+
+``make eco-bad`` holds the ECO's steps to their bad inputs:
+
+====================  ============  ==========================================================
+Bad input             Exit status   Message
+====================  ============  ==========================================================
+eco_no_spares         2             ``no free spare cells``: the edits on
+                                    ``tests/cases/spare_eco_no_spares.v`` and ``.def``, a
+                                    netlist and layout without spares
+eco_wrong_net         not 0         ``is not on u_regs.run``: the stage with
+                                    ``tests/cases/spare_eco_wrong_net.tcl``, which moves a pin
+                                    off a net that it is not on
+eco_not_spare         not 0         ``no spare cell``: the stage with
+                                    ``tests/cases/spare_eco_not_spare.tcl``, which takes a
+                                    design register as a spare
+base_restart          -             ``BENCH FAIL``, with a read of LINE_COUNT, BURST_COUNT or
+                                    OUT_LINE_COUNT after a restart that returns non-zero where
+                                    the model says 0: the patched bench's restart run on the
+                                    base's routed netlist
+====================  ============  ==========================================================
+
+Power recovery
+--------------
+
+The power stage (Closure of the known risks, section Power recovery) rechecks its result with the
+layout tool on its own extraction and takes margins for the sign-off's different timer and
+extraction. On the base of release 1.3 (release commit ``68f08ec``) the stage's rechecks
+(``5_4_power.MODE.CORNER.log``) and the slack check of the whole sign-off run read:
+
+=====  ======  ==============  ===============  =============  ==============
+mode   corner  setup, recheck  setup, sign-off  hold, recheck  hold, sign-off
+=====  ======  ==============  ===============  =============  ==============
+func   ss      0.441           0.452            0.566          0.527
+func   tt      2.828           2.775            0.263          0.249
+func   ff      3.779           3.721            0.141          0.134
+shift  ss      12.292          12.723           0.141          0.430
+shift  tt      12.828          13.070           0.058          0.208
+shift  ff      13.106          13.264           0.017          0.116
+=====  ======  ==============  ===============  =============  ==============
+
+Slacks are in ns. The recheck fails a mode and corner under 0.06 ns of setup or 0.015 ns of hold.
+At the worst setup the sign-off reads 0.011 ns above the recheck, and the func hold at ff 0.007 ns
+under it. The shift hold of the recheck lies at the ``east_clk`` output, which the recheck times
+against the late arrival of scan_clk's reference register (section Differences from the
+sign-off), so the recheck keeps 2 ps over its margin at ff where the sign-off reads 0.116 ns.
 
 Differences from the sign-off
 -----------------------------
