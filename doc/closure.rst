@@ -15,9 +15,11 @@ clk_half behind clk_core
 clk_half is divided on the block, so its tree starts a divider delay behind clk_core. The divider
 register sits on the clk_core root beside the root mux, and clk_half's tree has three stages fewer
 than clk_core's below its root, which the divider's delay takes up, so clk_half ends with
-clk_core's registers. The 179 clk_core registers that exchange data with clk_half have a branch of
-their own, aimed at the mean clk_half sink (Clocks, section Balance); none needed a delay cell in
-the ECO. The worst hold at ff in each direction:
+clk_core's registers. Of the 179 clk_core registers that exchange data with clk_half, the seven
+without a bus index have a branch of their own, aimed at the mean clk_half sink (Clocks, section
+Balance). 162 of the 179 reach their root mux through a first-level pad or an ECO cell, in 1.2 as
+on the 1.3 base, which the crossing check of ``make reports`` fails. The worst hold at ff in each
+direction:
 
 ==============================  ========  ==========================================  ===============
 direction                       slack ff  path                                        clock arrivals
@@ -150,29 +152,44 @@ figures (``make gate-sim``).
 Power recovery
 --------------
 
-Once the ECO rounds have closed timing, the stage ``5_4_power`` (``flow/power.tcl``) gives spare
-setup slack back as smaller cells. It reads the routed database with the wires extracted at each
-corner's own rules and the flow's func constraints, downsizes cells on paths with slack, locks
-every unchanged cell around the legalization, reroutes the nets of the resized cells, repairs
-antennas and routes in detail. Cells that drive any part of a clock's network, the divider, the
-cells on a port's net, the cells on an SRAM pin's net and the cell ahead of each SRAM input's
-driver keep their size, and so do the hold and delay cells, since the smallest buffer would count
-as a smaller delay cell.
+Once the ECO rounds have closed timing, the stage ``5_4_power`` (``flow/power.tcl``) takes back
+hold cells that neither mode needs and gives spare setup slack back as smaller cells. It runs in
+three sessions on the routed database, each with the wires extracted at ss, tt and ff by each
+corner's own rules:
 
-A resized path keeps at least 0.25 ns of setup slack at ss in the flow's timing. The worst path
-that the ECO leaves reads 0.085 ns there (+0.116 ns at sign-off). The flow's slack on extracted
-wires has come within 0.05 ns of sign-off's, and the rerouted nets of resized cells may cost up
-to 0.05 ns more, so a recovered path has to stay above 0.19 ns to never become the block's worst.
-The margin is rounded up to 0.25 ns, about 2% of the clk_core period. The layout tool withdraws
-its whole result when more endpoints end under the margin than before, so the stage then tries
-0.30, 0.35 and 0.40 ns in turn and keeps the first result that stands (0.35 ns on the 1.1
-layout). While it downsizes, the
-macros' late derate is 1.90 in place of 1.10, so paths through the typical-only SRAM views keep
-the margin that the risk paths above are judged with.
+1. Survey. The func hold through every hold cell, with the cell's own delay, is written down on
+   the ECO's layout with the func constraints (``flow/power_survey.tcl``).
+2. Shift round, on the shift constraints. A hold cell is taken back where the worst hold through
+   it, less its own delay, stays 0.2 ns or more in shift and in the survey's func timing, less the
+   cells already taken from the same chain. Hold is then repaired where it misses 0.14 ns, the
+   changes are routed, and the shift hold through every hold cell is surveyed for the func round.
+3. Func round, last, on the sign-off's func constraints, so that no later repair takes from func
+   setup. It takes back hold cells as the shift round does, against the shift survey. Cells that
+   drive any part of a clock's network, the root muxes, the divider and its buffer, the cells on a
+   port's or an SRAM pin's net, the cell ahead of each SRAM input's driver, the hold cells and the
+   delay cells keep their size. Setup is repaired to the recovery floor of 0.45 ns at ss, power is
+   recovered in steps at 0.85, 0.75, 0.70, 0.65, 0.60, 0.55, 0.50 and 0.45 ns, and each step that
+   resizes cells is kept, since the layout tool withdraws a step whole where an end finishes under
+   its start. The macros' late derate is 1.90 in place of 1.10 meanwhile, so that paths through
+   the typical-only SRAM views keep the margin that the risk paths above are judged with. Slew and
+   load limits and setup to the floor are repaired once more, then hold where it misses 0.13 ns.
+   A net that brings more than 90 um of met4 to an SRAM input gets two more diodes. Where the new
+   routes leave setup at ss under 0.42 ns, setup is repaired to the floor and routed again, up to
+   three times, with the hold cells fixed.
 
-Each mode is then rechecked at ss and at ff (``flow/power_check.tcl``), one session for each mode
-and corner, on that corner's own extraction and the sign-off constraints. A negative setup or
-hold slack, or any pin over its slew or load limit, fails the stage and removes its database.
-The hold repair runs only if func hold at ff went negative, with no margin. Power is compared at
-tt with the timer's default switching activity, the same before and after, so only the relative
-change is meaningful. Sign-off's workload figure judges the absolute power.
+Each mode is then rechecked at ss, tt and ff (``flow/power_check.tcl``), one session for each mode
+and corner, on that corner's own extraction and the sign-off's constraints. A setup slack under
+0.06 ns, a hold slack under 0.015 ns, or any pin over its slew or load limit fails the stage and
+removes its database. The margins cover the differences between the stage's timing and the
+sign-off's (Layout reports, section Power recovery). Power is compared at tt with the timer's
+default switching activity, the same before and after, so only the relative change is
+meaningful, and sign-off's workload figure judges the absolute power.
+
+On the base of release 1.3 (release commit ``68f08ec``) the shift round took back 506 hold cells
+and added 43, and the func round took back 4 and added 2. The func round started from a worst
+setup of -0.237 ns at ss and a worst hold of -0.097 ns at ff on the sign-off's constraints, where
+the ECO repairs on the flow's own, and ended at +0.441 and +0.141 ns. No recovery step resized a cell. The
+layout ends with 2,096 hold cells of 10,429 um2, 1.83% of the standard-cell area (2,828 and
+2.57% in release 1.2), and the sign-off's power check reads 119.82 mW on the workload (clock
+16.46, sequential 13.49, combinational 15.72 and macros 74.15 mW) against the goal of 119.0 mW.
+Every recheck passed, the closest being shift hold at ff, 0.017 ns at the ``east_clk`` output.
