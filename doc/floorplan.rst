@@ -226,25 +226,30 @@ for the 32 clear pins of each counter, 3 ``or2`` and 6 ``buf``. The two islands 
 Count and cost
 ~~~~~~~~~~~~~~
 
-The islands hold 480 cells, 0.95% of the 50,730 standard cells of the final layout (taps and
-fill aside), where about 1% is customary. The count follows from the bound and the mix rather
-than from that share: each island holds about one change of the size above, and a bound of 300 um
-would take about 26 islands. The figures below are those of the build of the flow at commit
-``7d10f26``.
+The islands hold 480 cells, about 1% of the standard cells, which is customary. The count follows
+from the bound and the mix rather than from that share: each island holds about one change of the
+size above, and a bound of 300 um would take about 26 islands. The figures below are those of the
+base of release 1.3 (release commit ``68f08ec``): count and area from its final DEF, leakage from
+the per-instance figures of its whole sign-off run's power check. The first build with the spares
+(flow of commit ``7d10f26``) gave the same count, area and leakage, 0.95% of its 50,730 cells
+and 0.76% of its 583,019 um2.
 
 ======================================  ========================================================
 item                                    value
 ======================================  ========================================================
-cells                                   480 (400 gates, 80 tie cells)
-area                                    4,404.2 um2, 0.76% of the 583,019 um2 of standard cells
-leakage at tt (the timer, inputs tied)  2.16 nW
+cells                                   480 (400 gates, 80 tie cells), 0.99% of the 48,556
+                                        standard cells (taps, fill and decaps aside)
+area                                    4,404.2 um2, 0.77% of the 568,528 um2 of standard cells
+leakage at tt (inputs tied)             2.16 nW
 ======================================  ========================================================
 
 The stages after the spares place their own cells around the islands, so a layout with them
 ends with other figures than one without, none of them set by the spares' own cells. Against
-release 1.2 the build above grew by 12,980 um2 besides the spares and drew 120.81 mW on the
-workload against 119.99 mW, since its power recovery took its whole result back (run record
-Spare cells in the base layout).
+release 1.2 the first build with them (``7d10f26``) grew by 12,980 um2 besides the spares and drew
+120.81 mW on the workload against 119.99 mW, since its power recovery took its whole result back
+(run record Spare cells in the base layout). The 1.3 base, whose power stage
+takes hold cells back, has 1,511 um2 less than release 1.2 besides the spares (568,528 against
+565,635 um2 in all) and draws 119.82 mW.
 
 Ties, clocks and scan
 ~~~~~~~~~~~~~~~~~~~~~
