@@ -459,20 +459,20 @@ recheck_negative      not 0         the power stage's recheck finds negative sla
                                     ss, with ``tests/cases/recheck_tight.sdc`` (2 ns more
                                     setup uncertainty on clk_core)
 recheck_not_routed    not 0         the recheck stops on the placed layout, which is not routed
-crossing_delay        1             ``FAIL 2 of 179``: the layout that
-                                    ``tests/cases/crossing_delay_cell.tcl`` writes, with a
+crossing_delay        1             ``bad_crossing_cell (clkdlybuf4s25_1)`` among the cells
+                                    that a register waits on, in the layout that
+                                    ``tests/cases/crossing_delay_cell.tcl`` writes with a
                                     clkdlybuf4s25_1 under a plain name and a clkbuf_1 named as
                                     a delay ahead of two crossing registers
+crossing_delay_named  1             ``bad_crossing_delay (clkbuf_1)``, on the same layout
 crossing_cut_short    2             no end line, with the layout's own crossing path file cut
                                     to three lines
 run_no_activity       not 0         the run figures stop on a missing activity file
 ====================  ============  ==========================================================
 
-``crossing_delay`` was made on a layout whose crossing registers wait on no delay cell, the
-clock branch's. The base of release 1.3 keeps 162 waiting registers, and the two that the case
-delays are among them, so the report ends with ``FAIL 162 of 179`` and exit status 1, and the
-case fails for want of its message. ``make crossing-bad`` then stops ``make reports-bad`` before
-its other cases. The case holds again once the base's crossing registers wait on nothing.
+The two ``crossing_delay`` cases want each added cell named on its register's line, whatever else
+waits there, since on the base of release 1.3 the two registers that the case delays already wait
+on tree pads or ECO cells and the report's count alone does not move.
 
 ``make spare-islands-bad`` runs the spare islands check on ``tests/cases/spares_far.def``, a DEF
 of a near and a far unit cell and one island of three spares, and passes only where it ends

@@ -94,13 +94,15 @@ reports-bad: $(FIGURES) $(SRAM_PINS) $(REPORT_SCRIPTS) scripts/sram_report.py te
 	$(call bad_input,recheck_not_routed,-ne 0,$(call LAYOUT_WITH,RECHECK_DB=$(dir $(DUMP_DB))3_3_place.odb RECHECK_MODE=func \
 	    RECHECK_CORNER=ss_100C_1v60,$(BAD)/recheck_not_routed.log,flow/power_check.tcl),is not routed,$(BAD)/recheck_not_routed.log)
 
-# the crossing report on a layout with two delay cells in the crossing branch, and on its own
+# the crossing report on a layout with two delay cells in the crossing branch, each of which it
+# must name whatever else waits there, and on its own
 # file cut short
 crossing-bad: $(DUMP_DB) $(CROSSING_PATHS) tests/cases/crossing_delay_cell.tcl flow/crossing_paths.tcl scripts/crossing_report.py | $(REPORTS)
 	@mkdir -p $(BAD)
 	$(call LAYOUT_WITH,BAD_DB=$(DUMP_DB) BAD_OUT=$(BAD)/crossing_delay.odb,$(BAD)/crossing_delay_cell.log,tests/cases/crossing_delay_cell.tcl)
 	$(call LAYOUT_WITH,CROSSING_DB=$(BAD)/crossing_delay.odb CROSSING_OUT=$(BAD)/crossing_delay_paths.txt,$(BAD)/crossing_delay_paths.log,flow/crossing_paths.tcl)
-	$(call bad_input,crossing_delay,-eq 1,$(CROSSING_REPORT) $(BAD)/crossing_delay_paths.txt,FAIL 2 of)
+	$(call bad_input,crossing_delay,-eq 1,$(CROSSING_REPORT) $(BAD)/crossing_delay_paths.txt,bad_crossing_cell (clkdlybuf4s25_1))
+	$(call bad_input,crossing_delay_named,-eq 1,$(CROSSING_REPORT) $(BAD)/crossing_delay_paths.txt,bad_crossing_delay (clkbuf_1))
 	@head -n 3 $(CROSSING_PATHS) > $(BAD)/crossing_paths_cut_short.txt
 	$(call bad_input,crossing_cut_short,-eq 2,$(CROSSING_REPORT) $(BAD)/crossing_paths_cut_short.txt,no end line)
 	@rm -f $(BAD)/crossing_delay.odb
