@@ -41,8 +41,9 @@ What changed
 Figures
 -------
 
-Every 1.3 figure comes from the layouts that ``make final eco-final`` builds with the flow of the
-release commit ``68f08ec``, the whole ``signoff run --record`` of each configuration on them, and
+Every 1.3 figure comes from the layouts that ``make final eco-final`` builds with the flow of
+commit ``68f08ec``, which the release commit ``26b5414`` keeps unchanged (later commits change
+documents, records and a bad input of the crossing check only), the whole ``signoff run --record`` of each configuration on them, and
 the project's checks on the same build (runs/release_1_3.rst, runs/eco_1_3.rst). The ECO layout
 gives the base's figures but where its column says otherwise.
 
@@ -86,7 +87,7 @@ without a bus index only.
 Release run
 -----------
 
-``make signoff`` in a fresh clone of the release commit ``68f08ec``, beside the locked limits and
+``make signoff`` in a fresh clone of the release commit ``26b5414``, beside the locked limits and
 with an empty ``HOME``, is recorded below when it ends.
 
 Open items

@@ -20,9 +20,9 @@ fails on one item only, the project's power goal of 119.0 mW (119.82 mW on
 the base, 119.85 mW on the ECO layout), which stands in signoff/pending, so
 that the runs read SIGNOFF OPEN. `make reports` fails on the new crossing
 check on both layouts, also listed. Every figure below comes from the layouts
-that `make final eco-final` builds with the flow of the release commit
-`68f08ec` and from the whole `signoff run --record` of each configuration on
-them (runs/release_1_3.rst, runs/eco_1_3.rst), unless the row names another
+that `make final eco-final` builds with the flow of commit `68f08ec`, which
+the release commit `26b5414` keeps unchanged, and from the whole `signoff run
+--record` of each configuration on them (runs/release_1_3.rst, runs/eco_1_3.rst), unless the row names another
 run. The release run of `make signoff` in a fresh clone is in
 doc/release.rst. Releases 1.2 (`7f5a697`, signed off), 1.1 and 1.0 are
 described there too.
