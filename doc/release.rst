@@ -18,8 +18,8 @@ What changed
   register, a clear request that loads only between clk_half edges, so that simulation and timing
   take the clear at the same edge.
 * Spare cells (Floorplan and power grid, section Spare cells). Stage ``3_4_spares`` places 15
-  islands of 25 spare gates, scan flops and tie cells (the island beside ``u_regs`` and
-  ``u_sched`` twice over), 480 cells and 4,404 um2, at free sites found by query after detailed
+  islands, each of 25 spare gates and scan flops with 5 tie cells (the island beside ``u_regs``
+  and ``u_sched`` twice over), 480 cells and 4,404 um2, at free sites found by query after detailed
   placement. doc/handoff.rst lists the islands.
 * The ECO (doc/eco.rst). ``flow/spare_eco.tcl`` takes 12 spares and moves 64 pins of base cells on
   the base's routed database, routes the changed nets again on met1 to met4 and repairs slew with
