@@ -7,7 +7,9 @@ boundaries and corners, and the clock and power plans together with the
 design's own hazards. Its budgets were recomputed, and every fault found is
 recorded below with the case that fails, a fix in the specification and a test
 or run that covers it. R1 to R9 came from the first reading of the
-architecture, and S1 and S2 from a second reading of the plan.
+architecture, and S1 and S2 from a second reading of the plan. E1 and E2 came
+from the reading of the release 1.3 change (a restart clears the counters) and
+of its spare-cell plan.
 
 .. list-table::
    :header-rows: 1
@@ -129,3 +131,31 @@ architecture, and S1 and S2 from a second reading of the plan.
        reset.
      - Testbench run ``test=core_reset`` (tables read back after core resets
        during loads, east beats checked across the reset).
+   * - E1
+     - The restart decode in the cycle W that executes it, ORed with the restart
+       register of W+1, clears OUT_LINE_COUNT in clk_half. Where clk_half rises
+       as W begins, that clear changes at clk_half edges: simulation, whose
+       clk_half comes from a register, takes it one edge early at the start of
+       W, silicon at the end of W+1, so a line leaving east at the end of W+1
+       is counted in one and not the other, and timing has a same-edge path
+       from clk_core.
+     - high
+     - A clear request register in clk_core loads the decode or the restart
+       register only between clk_half edges, as the gearbox's beat registers
+       do, and the counter clears at the clk_half edge after W+1
+       (Interface, section "Counters at a restart"). It costs one register,
+       a spare scan flop in the metal-only change.
+     - The patched bench's restart runs, whose restarts with lines in flight
+       fail on the first patch and pass on the second (runs/eco_function.rst).
+   * - E2
+     - A change in metal alone needs gates and a register near the counters,
+       whose 96 bits sit beside ``u_regs`` and ``u_gearbox``; spares spread
+       evenly leave the nearest OR 300 um or more from most of the pins, and a
+       spare flop on a clock leaf counts as a changed tree.
+     - medium
+     - Islands placed by the units' cells, every unit cell within 400 um of
+       one, the island beside ``u_regs`` and ``u_sched`` twice over; the flop
+       joins an existing clk_core leaf, which the ECO's frozen check allows by
+       name.
+     - ``make spare-islands`` on the base; the ECO's sign-off (frozen, equiv)
+       and ``make eco-checks`` (doc/eco.rst, runs/eco_1_3.rst).
