@@ -37,3 +37,5 @@ clock-trees-1-3-8bacdba,final,0.259,0.000,0.113,,,565426,
 clock-trees-1-3-d2db8aa,final,0.805,0.000,0.111,,,566641,
 release-1.3-base-68f08ec,final,0.452,0.000,0.116,0,0,568528,48556
 eco-1-3-68f08ec,eco_final,0.452,0.000,0.116,0,0,568528,48556
+int1-spares-power-90b682f,final,0.538,0.000,0.113,,,579112,
+int2-power-aef0a8a,power,,,,,,,
