@@ -35,12 +35,12 @@ global_route -start_incremental
 # hold cells that later stages left with slack
 # The clock stage and the routed rounds repair hold on their own wires and clocks, and the east
 # outputs, for one, keep about 0.7 ns more than they need at ff once the layout is extracted. A
-# hold cell goes where the worst hold through it, less its own delay, stays 0.2 ns or more at
+# hold cell goes where the worst hold through it, less its own delay, stays 0.17 ns or more at
 # every corner in both modes, which keeps the worst hold of the sign-off above release 1.2's
 # (Layout reports, section Power recovery). Each round judges on its own timing and on the other
 # mode's hold from the round or survey before it, less the cells already taken from the same
 # chain.
-set keep_hold 0.2
+set keep_hold 0.17
 set other_hold {}
 set survey [open build/bsync/5_4_power.${other}_hold.txt]
 foreach {name slack delay} [read $survey] { dict set other_hold $name $slack }
@@ -138,7 +138,7 @@ if {$mode eq "func"} {
     set memories [get_lib_cells {*/sky130_sram_1kbyte_1rw1r_32x256_8 */sky130_sram_2kbyte_1rw1r_32x512_8}]
     set_timing_derate -late 1.90 -cell_delay $memories
     set_timing_derate -late 1.90 -cell_check $memories
-    foreach step {0.4 0.3 0.25 0.2 0.15 0.1 0.05 0.0} {
+    foreach step {0.4 0.35 0.3 0.25 0.2 0.15 0.1 0.05 0.0} {
         set floor [expr {$recovery_floor + $step}]
         set sizes [all_sizes]
         repair_timing -recover_power 100 -setup_margin $floor {*}$::env(RECOVERY_OPTIONS)
