@@ -232,11 +232,9 @@ read_sdc constraints/bsync_lockups.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# long wires get repeaters while nothing is routed, sized for slew by the repair. The limit is
-# set by the side-area antenna rule on met4, which sign-off reads and the router's own check
-# undercounts: a 632 um met4 run into an inv_1 with one diode read 4,096 against 2,952, so
-# about 450 um is the longest run that the smallest gate bears.
-repair_design -max_wire_length 450
+# long wires get repeaters while nothing is routed: runs of over a millimetre on met4 broke
+# the side-area antenna rule that sign-off reads, which diodes alone did not cure
+repair_design -max_wire_length 300
 
 # an input port whose first load stands far off gets a buffer beside the pin, for the same rule
 foreach bterm [$block getBTerms] {

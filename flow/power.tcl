@@ -141,7 +141,18 @@ if {$mode eq "func"} {
     foreach step {0.4 0.35 0.3 0.25 0.2 0.15 0.1 0.05 0.0} {
         set floor [expr {$recovery_floor + $step}]
         set sizes [all_sizes]
+        set near {}
+        foreach path [find_timing_paths -path_delay max -slack_max [expr {$floor + 0.1}] \
+                          -group_path_count 100000 -endpoint_path_count 10] {
+            foreach point [get_property $path points] {
+                set inst [$block findInst [get_full_name [get_property [get_property $point pin] instance]]]
+                if {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
+                $inst setDoNotTouch 1
+                lappend near $inst
+            }
+        }
         repair_timing -recover_power 100 -setup_margin $floor {*}$::env(RECOVERY_OPTIONS)
+        foreach inst $near { $inst setDoNotTouch 0 }
         set resized 0
         foreach inst [$block getInsts] {
             if {[dict get $sizes [$inst getName]] ne [[$inst getMaster] getName]} { incr resized }
