@@ -130,11 +130,13 @@ if {$mode eq "func"} {
 
     # downsizing
     # Slack is given away down to the recovery floor at ss (Layout reports, section Power
-    # recovery). The repair keeps or drops each call whole, and drops it where an end finishes
-    # under the worst slack that it started from, which its estimates of the resized cells let
-    # happen by up to 0.06 ns, so it gives slack away in steps from 0.4 ns over the floor down to
-    # the floor. The macros' late derate is raised from 1.10 to 1.90 meanwhile, so that paths
-    # through the typical-only SRAM views keep the margin that the risk paths are judged with.
+    # recovery). The repair keeps or drops each call whole, and drops it where an end that started
+    # over the call's floor finishes under it, which its estimates of the resized cells let happen
+    # by up to 0.06 ns. It therefore gives slack away in steps from 0.4 ns over the floor down to
+    # the floor, and the cells of the ten worst paths of each end within 0.1 ns of a step keep
+    # their size during that step. The macros' late derate is raised from 1.10 to 1.90 meanwhile,
+    # so that paths through the typical-only SRAM views keep the margin that the risk paths are
+    # judged with.
     set memories [get_lib_cells {*/sky130_sram_1kbyte_1rw1r_32x256_8 */sky130_sram_2kbyte_1rw1r_32x512_8}]
     set_timing_derate -late 1.90 -cell_delay $memories
     set_timing_derate -late 1.90 -cell_check $memories
