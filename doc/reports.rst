@@ -428,3 +428,78 @@ possible causes are the same in both: the constraints of the mode with their 0.0
 uncertainty and 5% derates, propagated clocks, the ff corner, and the netlist with the shift
 stage's hold cells. The reports' figure is therefore not a fault of the layout, and the hold
 verdict stays the sign-off's.
+
+Power recovery
+--------------
+
+The power stage (``flow/power.tcl``) works on the layout that the ECO rounds closed, in three
+sessions and on the sign-off's constraints of each mode. A survey records the func hold through
+every hold cell. The shift round takes back hold cells that both modes can spare, repairs shift
+hold and routes the changed nets. The func round then takes back more hold cells, repairs setup up
+to the recovery floor, downsizes cells with setup to spare, repairs the slew and load limits,
+setup again and func hold, gives more diodes to the nets that bring long met4 runs to SRAM inputs,
+and routes, repairing setup again while the new routes leave a path short. The func round comes
+last, so that no later repair takes from the setup that it keeps, and hold cells keep their size
+through its setup repairs. ``flow/power_check.tcl`` then times each mode at ss, tt and ff in a
+session of its own, and the stage fails if any of them finds a slack under its margin or a pin
+over a slew or load limit.
+
+The margins rest on the differences between the flow's timing and the sign-off's, taken endpoint
+by endpoint on the final layout of release 1.2 (flow of commit ``a539a08``). The flow's slack
+comes from a session of the recheck's kind (one corner, the layout tool's extraction, the mode's
+constraints), the sign-off's from the timing tables of its slack check. For the endpoints that
+the flow put under a bound, the table gives the most by which the sign-off read less than the
+flow:
+
+=====  ======  =====  ==========  =========  ==================
+Mode   Corner  Check  Flow under  Endpoints  Sign-off less by
+=====  ======  =====  ==========  =========  ==================
+func   ss      setup  1.5 ns      385        0.059 ns
+func   tt      setup  3.5 ns      31         0.069 ns
+func   ff      hold   0.15 ns     23         0.013 ns
+func   ff      hold   0.25 ns     785        0.035 ns
+func   tt      hold   0.25 ns     2          0.015 ns
+shift  ff      hold   0.12 ns     2          0.012 ns
+shift  ff      hold   0.15 ns     133        0.032 ns
+shift  ff      hold   0.25 ns     8,415      0.061 ns
+shift  tt      hold   0.25 ns     11         0.023 ns
+=====  ======  =====  ==========  =========  ==================
+
+The worst setup endpoint at ss within 1.5 ns of the flow's worst reads 0.059 ns lower at sign-off
+(``u_engine.table_read_data[18]``, an SRAM read path). On most paths the sign-off reads more: by
+0.29 ns on the median of those setup endpoints, and by 0.11 ns on the ``east_clk`` output in
+shift at ff, which the flow times against the late arrival of its reference register (section
+Differences from the sign-off).
+
+The stage keeps the sign-off figures of release 1.2, +0.354 ns of setup in func at ss, +0.113 ns
+of hold in func at ff and +0.101 ns in shift at ff, and its recheck keeps the sign-off's slack
+positive:
+
+======================  ======  ==================================================================
+Margin                  Value   Derivation
+======================  ======  ==================================================================
+setup after the routes  0.42    0.354 + 0.059 ns, rounded up
+recovery floor          0.45    0.42 ns and 0.03 ns for the new routes of the resized cells
+hold repair, func       0.13    0.113 + 0.013 ns, the difference under 0.15 ns
+hold repair, shift      0.14    0.101 + 0.032 ns, the difference under 0.15 ns
+hold cell take-back     0.17    0.101 + 0.061 ns in shift and 0.113 + 0.035 ns in func, the
+                                differences under 0.25 ns, where a cell that goes leaves its path
+recheck, setup          0.06    above 0.059 ns and the 0.05 ns of the closure pages
+recheck, hold           0.015   above the 0.012 and 0.013 ns found at the lowest ends
+======================  ======  ==================================================================
+
+Values are ns of slack in the flow's timing. The setup margins hold at tt as well, where the worst
+setup is near 3 ns. The recheck's hold margin lies under the repairs', since the worst hold end in
+shift is the ``east_clk`` output, which no cell of the data path can delay and which the flow
+reads at 0.03 to 0.06 ns where the sign-off reads 0.11 ns more.
+
+While it downsizes, the stage raises the macros' late derate from 1.10 to 1.90, so that paths
+through the typical-only SRAM views keep the margin that the risk paths are judged with (Closure
+of the known risks). The layout tool's recovery keeps or drops each call whole, and drops it when
+an end that started above the call's floor finishes under it, which its own estimates of the
+resized cells let happen by 0.012 to 0.06 ns. The stage therefore recovers in steps of 0.05 ns
+from 0.85 ns down to the floor, keeps the cells of the ten worst paths of each end within 0.1 ns
+of a step at their size during that step, and keeps each step that stands. The new routes of the
+resized cells and the diodes of the antenna repair cost up to 0.17 ns on SRAM read paths, so the
+stage repairs setup to the floor again, up to three times, while the worst setup at ss is under
+0.42 ns.
