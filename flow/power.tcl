@@ -96,8 +96,8 @@ if {$mode eq "func"} {
             if {$net eq "NULL" || [$net isSpecial]} continue
             if {[$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"} { set keep 1 }
             if {[llength [$net getBTerms]]} { set keep 1 }
-            foreach other [$net getITerms] {
-                if {[[[$other getInst] getMaster] isBlock]} { set keep 1; break }
+            foreach peer [$net getITerms] {
+                if {[[[$peer getInst] getMaster] isBlock]} { set keep 1; break }
             }
         }
         if {$keep} {
