@@ -1,4 +1,4 @@
-run,stage,wns_ns,tns_ns,worst_hold_ns,overflow,drc,cell_area_um2,cells
+run,stage,wns_ns,tns_ns,worst_hold_ns,overflow,drc,cell_area_um2,cells,power_mw
 trial-d32-place-norepair,detail_place,-1.490,-64.250,-0.760,,,,
 trial-d32-place,detail_place,0.480,0.000,,,,,
 trial-d64-place,detail_place,0.610,0.000,-0.760,,,564553,39812
@@ -29,3 +29,10 @@ release-1.1,final,0.116,0.000,0.108,0,0,626924,52884
 power-recovery-5_4,final,0.122,0.000,0.108,0,0,,
 clock-trees-1-2-a539a08,final,0.354,0.000,0.101,0,0,565635,49893
 release-1.2,final,0.354,0.000,0.101,0,0,565635,49893
+power-1-3-trial-1000um,final,0.834,0.000,0.113,,,,,119.09
+power-1-3-3671162,final,0.392,0.000,0.072,,,,,119.14
+power-1-3-7b73bd2,final,0.406,0.000,0.117,,,,,119.17
+power-1-3-cc8c19e,final,0.406,0.000,0.117,,,,,119.17
+power-1-3-9a7eeed,final,0.371,0.000,0.120,,0,556960,48284,119.03
+power-1-3-c4e495a,final,0.321,0.000,0.119,,,556775,,119.02
+power-1-3-d1bdabd,final,0.641,0.000,0.116,,0,560276,49134,119.53
