@@ -116,8 +116,8 @@ Run  Commit   Change                                          Power   Clock  Seq
 Powers and slacks are the sign-off's, in mW and ns. Runs 1 to 6 have the 450 um or 1,000 um
 repeaters, whose 0.5 mW lower clock power came from the ECO's balance (fewer clock cells, larger
 skew), not from the data path. Runs 2 and 6 miss 1.2's setup or hold, and runs 1 to 3 break the
-antenna rule. Run 7 (``d1bdabd``, whose layout the later commits of the power stage build byte for byte) is the candidate.
-Its estimate is 120.8 mW against 1.2's 121.3.
+antenna rule. Run 7 (``d1bdabd``) is the candidate, and the later commits of the power stage
+build its layout byte for byte. Its estimate is 120.8 mW against 1.2's 121.3.
 
 Release 1.2 against run 7
 -------------------------
