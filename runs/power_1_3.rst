@@ -41,24 +41,24 @@ put back 916 slew buffers and some 1,800 buffers of their own, the data path cam
 0.1 mW of the same flow without it in the estimate, and the flow's setup fell to 0.309 ns.
 
 Repeaters. The 300 um limit of ``repair_design -max_wire_length`` was set for the met4 side-area
-antenna rule (runs/backend-antenna.rst), not for slew: the repair sizes each repeater, and a
-buf_4 meets the 1.5 ns limit less 30% at ss over about 1,300 um. With the repeaters and the tree
-in, the clock stage's setup repair started from -2.6 ns (the placed layout had +0.7 ns) and
-mended it by growing 11,859 cells and taking out 4,220 buffers. At 450 um the stage added 2,100 repeaters in place of 4,480 and grew
-7,485 cells, and the repeaters' power fell from 0.91 to 0.50 mW, though the port buffers then
-drove the long wires themselves (+0.24 mW). At 1,000 um a 632 um met4 run into an inv_1 broke the
-side-area rule (4,096 against 2,952), which put the limit at about 450 um. The 450 um layout was
-not kept either: sign-off read its SRAM read paths up to 0.175 ns under the flow (0.321 ns of
-setup at ss against the flow's 0.492, on wires that now ran longer between repeaters), and the
-routed ECO's clock balance came out with 752 cells in place of 1,160, which took the crossing
-skew from 0.266 to 0.419 ns. The limit stays at 300 um.
+antenna rule (runs/backend-antenna.rst), not for slew: the repair sizes each repeater, and a buf_4
+meets the 1.5 ns limit less 30% at ss over about 1,300 um. With the repeaters and the tree in, the
+clock stage's setup repair started from -2.6 ns (the placed layout had +0.7 ns) and mended it by
+growing 11,859 cells and taking out 4,220 buffers. At 450 um the stage added 2,100 repeaters in
+place of 4,480 and grew 7,485 cells, and the repeaters' power fell from 0.91 to 0.50 mW, though the
+port buffers then drove the long wires themselves (+0.24 mW). At 1,000 um a 632 um met4 run into an
+inv_1 broke the side-area rule (4,096 against 2,952), which put the limit at about 450 um. The 450
+um layout was not kept either: sign-off read its SRAM read paths up to 0.175 ns under the flow
+(0.321 ns of setup at ss against the flow's 0.492, on wires that now ran longer between repeaters),
+and the routed ECO's clock balance came out with 752 cells in place of 1,160, which took the
+crossing skew from 0.266 to 0.419 ns. The limit stays at 300 um.
 
 Hold cells. The clock stage's 467 hold cells sit mostly on the east outputs, in chains of delay
-cells, and 431 of them end on paths with 0.4 to 1.0 ns of hold at ff. The east outputs keep
-0.73 ns more than they need once the layout is extracted and east_clk leaves earlier. The shift ECO round added 1,971 cells for 59 failing ends, since its
-repair also pads ends that meet narrowly; 1,447 of them end between 0.15 and 0.25 ns at ff. The
-clock stage's 0.1 ns margin is not what over-repairs: its cells on other paths end 0.15 to 0.4 ns
-at ff.
+cells, and 431 of them end on paths with 0.4 to 1.0 ns of hold at ff. The east outputs keep 0.73 ns
+more than they need once the layout is extracted and east_clk leaves earlier. The shift ECO round
+added 1,971 cells for 59 failing ends, since its repair also pads ends that meet narrowly; 1,447 of
+them end between 0.15 and 0.25 ns at ff. The clock stage's 0.1 ns margin is not what over-repairs:
+its cells on other paths end 0.15 to 0.4 ns at ff.
 
 The power stage
 ---------------
