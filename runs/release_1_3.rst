@@ -55,6 +55,10 @@ breakdown:
   back every result (WNS 0.344 to 0.429 ns under its floor), since it overshoots by 0.02 to
   0.05 ns at a few endpoints and then drops the whole step.
 
+Built without the spares on their own branches, the power stage's later candidate reached
+119.53 mW (``d1bdabd``, runs/power_1_3.rst) and the clock branch 119.31 to 119.59 mW (``8bacdba``,
+``d2db8aa``), each with margins smaller than 1.2's, and none 119.0 mW.
+
 What limits the goal: the SRAMs' clock pins draw 34.2 mW whatever their selects, as their Liberty
 gives one energy per clock edge, and 40.0 mW is the macros' fixed allowance of the sign-off
 limits. The standard cells carry 45.7 mW, of which the clocks 16.46 mW and the registers
