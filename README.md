@@ -86,8 +86,9 @@ netlist, scan shift through all eight chains and the project's reports
 power stage repairs and rechecks both modes at ss, tt and ff with margins
 derived from the flow-to-sign-off differences; clock cells found by query
 everywhere; the clock stage's and the ECO's figures derived from committed
-runs (doc/clocks.rst), and the clock plan's wire model calibrated to the
-built trees; the records' clock-power attribution. Every target of the table
+runs (doc/clocks.rst; the flow keeps 1.2's values, since the derived ones cost
+setup or skew margin in their runs), and the clock plan's wire model
+calibrated to the built trees; the records' clock-power attribution. Every target of the table
 above is met but those marked missed or failed.
 
 Open (signoff/pending): the power goal of 119.0 mW on both layouts, after
