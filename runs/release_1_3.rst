@@ -23,7 +23,7 @@ int2        power stage with shift survey (``aef0a8a``)   -           -         
 int3        shift round first, func last (``50bfba4``)    121.0 mW    119.82 mW   released
 ==========  ============================================  ==========  ==========  ==============
 
-In int1 the recovery took back every result at each floor (RSZ-9930, WNS 0.428 ns under the
+In int1 the recovery took back every result at each floor (WNS 0.428 ns under the
 0.45 ns floor on three endpoints of ``u_rot_h``), so the data path kept the sizes of the repairs.
 int2 stopped in the power stage's recheck with shift hold at ff of 0.017 ns against its 0.030 ns
 margin, since the func round's setup repairs ran after the shift round's hold repairs. int3 runs
