@@ -88,7 +88,21 @@ Release run
 -----------
 
 ``make signoff`` in a fresh clone of the release commit ``26b5414``, beside the locked limits and
-with an empty ``HOME``, is recorded below when it ends.
+with an empty ``HOME``, took 77 minutes on 8 threads (10 GB at most) and ended with exit 2. Both
+sign-off runs said SIGNOFF OPEN, with the power goal as the one open item and every other check
+passing, the record check 21 of 21 within 2% of runs/signoff.csv among them::
+
+    SIGNOFF OPEN bsync (not signed off): 29 passed; open: goals
+    SIGNOFF OPEN bsync_eco (not signed off): 30 passed; open: goals
+
+Of the project's checks, ``make reports`` failed on the crossing check on both layouts (162 of
+179 and 163 of 180 crossing registers wait on a delay cell), as signoff/pending lists it; every
+other report, every bad input of ``reports-bad``, ``final-checks`` and ``eco-bad``, the risk
+paths, the simulations, scan shift through all eight chains on both layouts, the routed
+netlists' proofs (base against the RTL, ECO against the patched RTL), the gate-level runs and the
+hand-off checks passed. The synthesized, routed and ECO netlists and both DEFs are byte for byte
+those of the recorded build, with 119.82 and 119.85 mW of workload power. ``.ci/run`` passed in a
+fresh clone of ``68f08ec`` with an empty ``HOME`` in 6 minutes 39 seconds.
 
 Open items
 ----------

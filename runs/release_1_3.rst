@@ -116,3 +116,12 @@ reports``). The rows where the base keeps less than 1.2 stand in signoff/pending
 ``base_margins``. Its project checks: ``make reports`` fails on the crossing check alone (162 of
 179 crossing registers wait on a delay cell, as in 1.2, row ``crossing_delay_cells``);
 ``reports-bad`` and ``risk-paths`` pass.
+
+Release run
+-----------
+
+``make signoff`` in a fresh clone of the release commit ``26b5414`` with an empty ``HOME`` took
+77 minutes and ended with exit 2: SIGNOFF OPEN at bsync (29 passed, goals open) and at bsync_eco
+(30 passed, goals open), the record check 21 of 21 in each, and ``make reports`` failing on the
+crossing check of both layouts alone. Its netlists and DEFs equal those above byte for byte.
+

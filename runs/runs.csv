@@ -39,3 +39,4 @@ release-1.3-base-68f08ec,final,0.452,0.000,0.116,0,0,568528,48556
 eco-1-3-68f08ec,eco_final,0.452,0.000,0.116,0,0,568528,48556
 int1-spares-power-90b682f,final,0.538,0.000,0.113,,,579112,
 int2-power-aef0a8a,power,,,,,,,
+release-1.3-make-signoff-26b5414,eco_final,0.452,0.000,0.116,0,0,568528,48556

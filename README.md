@@ -23,8 +23,10 @@ check on both layouts, also listed. Every figure below comes from the layouts
 that `make final eco-final` builds with the flow of commit `68f08ec`, which
 the release commit `26b5414` keeps unchanged, and from the whole `signoff run
 --record` of each configuration on them (runs/release_1_3.rst, runs/eco_1_3.rst), unless the row names another
-run. The release run of `make signoff` in a fresh clone is in
-doc/release.rst. Releases 1.2 (`7f5a697`, signed off), 1.1 and 1.0 are
+run. `make signoff` in a fresh clone of `26b5414` rebuilt both layouts byte
+for byte and gave SIGNOFF OPEN for each (29 and 30 checks passed, the power
+goal open) with every project check passing but the crossing check
+(doc/release.rst, section Release run). Releases 1.2 (`7f5a697`, signed off), 1.1 and 1.0 are
 described there too.
 
 ## Targets and results
