@@ -120,8 +120,8 @@ early: $(BUILD)/3_3_place.odb
 # continuous integration
 # the model's own tests, the function checks of sign-off, the bench on a bad reset synchronizer,
 # the unit and four-state simulations, the flow through placement with its checks, equivalence,
-# the early sign-off, and the release 1.3 change on its patched copy (eco/bench.mk)
-ci: ci-model ci-function sim-reset-bad sim-fifo sim-fifo-bad sim-xcheck ci-flow ci-equivalence ci-early ci-eco
+# and the early sign-off
+ci: ci-model ci-function sim-reset-bad sim-fifo sim-fifo-bad sim-xcheck ci-flow ci-equivalence ci-early
 
 ci-model:
 	$(PYTHON) -m pytest -q model/test_model.py
@@ -139,16 +139,9 @@ clean:
 include tools/activity.mk
 include flow/backend.mk
 
-# release 1.3 change on a patched copy of the sources
-include eco/eco.mk
-include eco/bench.mk
-include flow/spare_eco.mk
-
-# the whole sign-off: the command on the final layout of the base and of the release 1.3 change,
-# then the project's own checks on each, each run whatever the others give
-signoff: final eco-final $(ECO_NETLIST)
+# the whole sign-off: the command on the final layout, then the project's own checks, each run
+# whatever the others give
+signoff: final
 	signoff run signoff/bsync.toml --out build/signoff/bsync; status=$$?; \
 	    $(MAKE) -k reports reports-bad risk-paths final-checks sim-xcheck sim-reset-bad sim-fifo sim-fifo-bad \
-	    sim-scan sim-scan-bad || status=1; \
-	    signoff run signoff/bsync_eco.toml --out build/signoff/bsync_eco || status=1; \
-	    $(MAKE) -k eco-checks eco-bad || status=1; exit $$status
+	    sim-scan sim-scan-bad || status=1; exit $$status

@@ -1,3 +1,26 @@
+Release 1.4
+===========
+
+Nautical-BSYNC 1.4 is the block's next full-layer revision. It takes release 1.3's restart clear
+into the RTL and rebuilds the layout from the new netlist.
+
+What changed
+------------
+
+The RTL, model, vectors, testbench and design file now carry release 1.3's restart clear, as its
+patches gave it (doc/interface.rst, section "Counters at a restart (release 1.3)"). The request
+register that loads OUT_LINE_COUNT's clear between clk_half edges is kept as 1.3 drew it, since it
+is the register that the clear needs in any form. It is now an ordinary scan register on the
+clk_core tree rather than a spare flop.
+
+The files that served only the 1.3 metal change left the tree: the patches and their make
+targets (eco/), the change's sign-off configuration, the spare-cell ECO stage and its edit and
+path scripts, and their bad inputs. A metal change rebuilds its database from the frozen design,
+and once the change is in the RTL that database is the 1.4 layout, so they have nothing left to
+patch. Release 1.3 still builds from its commit ``26b5414``. The spare-cell stage and its islands
+stay for the next metal change, and the locked limits of the 1.3 configuration stay copied in
+beside the others.
+
 Release 1.3
 ===========
 

@@ -258,6 +258,8 @@ class Bsync:
         self.slot0 = None
         self.tag_attributes = 0
         self.launches = []
+        self.counts = []
+        self.out_clear = None
         self.beats = []
         self.events = []
 
@@ -300,6 +302,7 @@ class Bsync:
             run = data & 1
             if run and not self.run:
                 self.restart = True
+                self._clear_counters()
             self.run = run
             return OKAY
         if offset == SEQ_LEN:
@@ -341,6 +344,16 @@ class Bsync:
 
     # scheduler and engine
 
+    # A restart executed in cycle W clears the clk_core counters at the end of W and
+    # OUT_LINE_COUNT at the first clk_half edge after W+1. A count due at either edge is lost.
+    def _clear_counters(self):
+        t = self.cycle
+        self.line_count = 0
+        self.burst_count = 0
+        self.counts = []
+        self.out_clear = t + 1 if (t + 1) % 2 == self.phase else t + 2
+        self.events.append((t, "restart"))
+
     def _flag(self, bit, kind):
         self.error |= bit
         self.events.append((self.cycle, kind))
@@ -371,11 +384,13 @@ class Bsync:
             self.restart = False
             self.burst = entry_fields(self.entries[self.entry])
             self.line_index = 0
-            self.burst_count = (self.burst_count + 1) & MASK32
+            begins_burst = True
             self.events.append((t, "burst"))
         else:
             self.line_index += 1
-        self.line_count = (self.line_count + 1) & MASK32
+            begins_burst = False
+        # counted at the end of the next cycle, as the notice begins
+        self.counts.append((t + 2, begins_burst))
         self.last_accept = t
         nodes = self._engine(self.burst, self.line_index == 0)
         self.pending = Line(self.burst, self.line_index, nodes, t + NOTICE)
@@ -400,9 +415,18 @@ class Bsync:
 
     def step(self, valid, line_start, data_h=0, data_v=0):
         t = self.cycle
+        if self.out_clear == t:
+            self.launches = [launch for launch in self.launches if launch > t]
+            self.out_line_count = 0
+            self.out_clear = None
         while self.launches and self.launches[0] <= t:
             self.launches.pop(0)
             self.out_line_count = (self.out_line_count + 1) & MASK32
+        while self.counts and self.counts[0][0] <= t:
+            _, begins_burst = self.counts.pop(0)
+            self.line_count = (self.line_count + 1) & MASK32
+            if begins_burst:
+                self.burst_count = (self.burst_count + 1) & MASK32
 
         if self.pending is not None and self.pending.open_cycle == t:
             if self.line is not None:

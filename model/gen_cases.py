@@ -9,6 +9,9 @@ import bsync_model as bsync  # noqa: E402
 DEFAULT_SEED = 20240
 CASES = pathlib.Path(__file__).resolve().parents[1] / "tests" / "cases"
 
+# how far an access made during the stream is moved to find the cycles that give the same vectors
+WINDOW_SPAN = 40
+
 
 class Scenario:
     def __init__(self, name, rng, phase=0, module=bsync):
@@ -19,6 +22,8 @@ class Scenario:
         self.setup = []
         self.check = []
         self.cycles = []
+        self.timed = []
+        self.responses = []
 
     # bus accesses
 
@@ -75,13 +80,65 @@ class Scenario:
             self.place(cycle, valid=1)
         return start + 8 * blocks
 
+    # accesses during the stream, executed by the core before the west input of their cycle
+
+    def at(self, cycle, write, address, data=0):
+        if self.timed and cycle <= self.timed[-1][0]:
+            raise ValueError("accesses during the stream must come in order, one per cycle")
+        self.timed.append((cycle, write, address, data))
+
+    def timing(self, cycles):
+        accesses = {}
+        for cycle, (_, write, address, data) in zip(cycles, self.timed):
+            accesses.setdefault(cycle, []).append((write, address, data))
+        return accesses
+
     # run and save
 
     def run(self, tail=2 * bsync.LATENCY):
+        if self.timed:
+            self.place(self.timed[-1][0])
         self.place(len(self.cycles) + tail - 1)
         if len(self.cycles) % 2:
             self.place(len(self.cycles))
-        self.module.simulate(self.model, [tuple(cycle) for cycle in self.cycles])
+        nominal = [cycle for cycle, *_ in self.timed]
+        self.responses = self.module.simulate(self.model, [tuple(cycle) for cycle in self.cycles],
+                                              self.timing(nominal))
+
+    # every beat and response, with the accesses during the stream at the given cycles
+    def outcome(self, cycles):
+        model = self.module.Bsync(phase=self.model.phase)
+        for _, write, size, address, value in self.setup:
+            model.ahb(write, address, value if write else 0, size)
+        responses = self.module.simulate(model, [tuple(cycle) for cycle in self.cycles], self.timing(cycles))
+        checks = [model.ahb(write, address, value if write else 0, size)
+                  for _, write, size, address, value in self.check]
+        beats = [(beat["cycle"], beat["valid"], beat["tag"], beat["data"]) for beat in model.beats]
+        return beats, [response[1:] for response in responses], checks
+
+    # the cycles around each access that leave the vectors unchanged, between its neighbours
+    def windows(self):
+        nominal = [cycle for cycle, *_ in self.timed]
+        expected = self.outcome(nominal)
+        result = []
+        for index, cycle in enumerate(nominal):
+            low = nominal[index - 1] + 1 if index > 0 else 0
+            high = nominal[index + 1] - 1 if index + 1 < len(nominal) else len(self.cycles) - 1
+            bounds = []
+            for step in (-1, 1):
+                edge = cycle
+                while abs(edge + step - cycle) <= WINDOW_SPAN and low <= edge + step <= high:
+                    moved = list(nominal)
+                    moved[index] = edge + step
+                    if self.outcome(moved) != expected:
+                        break
+                    edge += step
+                bounds.append(edge)
+            result.append((bounds[0], cycle, bounds[1]))
+        for side in (0, 2):
+            if self.outcome([window[side] for window in result]) != expected:
+                raise ValueError(f"{self.name}: the windows of the accesses during the stream interact")
+        return result
 
     def read(self, address):
         return self.access(self.check, 0, address)
@@ -105,8 +162,15 @@ class Scenario:
             "setup": [access_line(record) for record in self.setup],
             "east": east,
             "check": [access_line(record) for record in self.check],
-            "sizes": [f"{size:08x}" for size in sizes],
         }
+        if self.timed:
+            sizes.append(len(self.timed))
+            files["timed"] = [
+                f"{earliest:04x}{nominal:04x}{latest:04x}"
+                + access_line((response, write, 2, address, data if write else value))
+                for (earliest, nominal, latest), (_, write, address, data), (*_, response, value)
+                in zip(self.windows(), self.timed, self.responses)]
+        files["sizes"] = [f"{size:08x}" for size in sizes]
         for kind, lines in files.items():
             (directory / f"{self.name}_{kind}.hex").write_text("\n".join(lines) + "\n")
 
@@ -274,7 +338,125 @@ def corners(rng, module=bsync):
     return scenario
 
 
-SCENARIOS = {"workload": workload, "gaps": gaps, "corners": corners}
+# restarts during the stream; every access there is a transfer of its own, and the accesses lie
+# far enough apart for the bus to make them one after the other
+SPACING = 40
+COUNTERS = (bsync.LINE_COUNT, bsync.BURST_COUNT, bsync.OUT_LINE_COUNT)
+
+
+def read_at(scenario, cycle, addresses):
+    for address in addresses:
+        scenario.at(cycle, 0, address)
+        cycle += SPACING
+    return cycle
+
+
+def restart(rng, module=bsync):
+    scenario = Scenario("restart", rng, module=module)
+    scenario.load_tables({0: 2, 1: 3})
+    scenario.load_entry(0, 0, 2, 3, 1, 1, rng.getrandbits(32), rng.getrandbits(32))
+    scenario.load_entry(1, 1, 3, 2, 0, 1, rng.getrandbits(32), rng.getrandbits(32))
+    scenario.start(2)
+
+    # entry 0 at full rate, an orphan, then entry 1 with a line start inside its first notice
+    cycle = 4
+    for _ in range(3):
+        cycle = scenario.full_rate_line(cycle, 2)
+    scenario.place(cycle + 12, valid=1)
+    start = cycle + 20
+    scenario.place(start + 3, line_start=1)
+    cycle = scenario.full_rate_line(start, 3)
+    cycle = scenario.full_rate_line(cycle, 3) + 8 + 2 * bsync.LATENCY
+
+    # RUN written 1 while it is 1 clears nothing, nor do RUN cleared, RUN written 0 while it is 0,
+    # or other writes with bit 0 set while RUN is 0, a refused one among them
+    scenario.at(cycle, 1, bsync.CTRL, 1)
+    cycle = read_at(scenario, cycle + SPACING, COUNTERS)
+    for address, data in ((bsync.CTRL, 0), (bsync.CTRL, 0), (bsync.SEQ_LEN, 3), (bsync.ERROR_FLAGS, 1),
+                          (bsync.LINE_COUNT, 1)):
+        scenario.at(cycle, 1, address, data)
+        cycle += SPACING
+    cycle = read_at(scenario, cycle, COUNTERS)
+
+    # a restart with the west port idle: the counters read 0, the flags and STATUS stay
+    scenario.at(cycle, 1, bsync.CTRL, 1)
+    cycle = read_at(scenario, cycle + SPACING, COUNTERS + (bsync.ERROR_FLAGS, bsync.STATUS))
+    scenario.at(cycle, 1, bsync.CTRL, 0)
+    scenario.at(cycle + SPACING, 1, bsync.ERROR_FLAGS, 7)
+    cycle += 2 * SPACING
+
+    # line starts in every cycle up to the restart's: only the one in the first cycle with RUN
+    # at 1 is accepted, as entry 0 of a new burst, and each later one in its notice would set
+    # LINE_START_IGNORED
+    for t in range(cycle - 3, cycle + 1):
+        scenario.place(t, line_start=1)
+    scenario.at(cycle, 1, bsync.CTRL, 1)
+    for t in range(cycle + bsync.NOTICE, cycle + bsync.NOTICE + 16):
+        scenario.place(t, valid=1)
+    scenario.full_rate_line(cycle + 16, 2)
+    scenario.run()
+
+    scenario.read_registers()
+    return scenario
+
+
+def restart_near(rng, module=bsync):
+    scenario = Scenario("restart_near", rng, module=module)
+    scenario.load_tables({2: 2})
+    scenario.load_entry(0, 2, 2, 1, 0, 0, rng.getrandbits(32), rng.getrandbits(32))
+    scenario.start(1)
+
+    # one-line bursts; the last line start lies in the last cycle with RUN at 1, and the one after
+    # it would be flagged if RUN were still 1
+    cycle = 4
+    for _ in range(3):
+        cycle = scenario.full_rate_line(cycle, 2)
+    last = cycle + 8 + 2 * bsync.LATENCY
+    scenario.place(last, line_start=1)
+    scenario.place(last + 1, line_start=1)
+    scenario.at(last + 1, 1, bsync.CTRL, 0)
+
+    # the restart follows as soon as the bus allows; the line leaves east after the clear
+    scenario.at(last + 2, 1, bsync.CTRL, 1)
+    cycle = read_at(scenario, last + 2 + SPACING, COUNTERS)
+    first = cycle + 2 * SPACING
+    for t in range(first, first + 16):
+        scenario.place(t, valid=1)
+    scenario.run()
+
+    scenario.read_registers()
+    return scenario
+
+
+def restart_flight(rng, module=bsync):
+    scenario = Scenario("restart_flight", rng, module=module)
+    scenario.load_tables({1: 2})
+    scenario.load_entry(0, 1, 2, 4, 1, 1, rng.getrandbits(32), rng.getrandbits(32))
+    scenario.start(1)
+
+    # Two lines back to back, the first sample of the second one held back. The restart's clear
+    # lands one clk_half edge before that sample leaves, at the same edge, or one edge after it.
+    # A restart made before the input of an even cycle clears at the clk_half edge two cycles on.
+    cycle = 4
+    for offset, slot in ((2, 0), (0, 1), (-2, 0), (0, 0)):
+        second = scenario.full_rate_line(cycle, 2)
+        scenario.place(second, line_start=1)
+        run_stop = second + SPACING
+        restart_cycle = run_stop + 2 * SPACING
+        first = restart_cycle + 2 + offset - bsync.LATENCY + slot
+        for t in range(first, first + 16):
+            scenario.place(t, valid=1)
+        scenario.at(run_stop, 1, bsync.CTRL, 0)
+        scenario.at(restart_cycle, 1, bsync.CTRL, 1)
+        cycle = read_at(scenario, restart_cycle + SPACING, COUNTERS) + SPACING
+    scenario.run()
+
+    scenario.read_registers()
+    return scenario
+
+
+SCENARIOS = {"workload": workload, "gaps": gaps, "corners": corners, "restart": restart,
+             "restart_near": restart_near, "restart_flight": restart_flight}
 
 
 def main():

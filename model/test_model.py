@@ -477,6 +477,99 @@ def check_counters(model):
     assert status[13] == 0x100 and status[39] == 0x100
 
 
+# counters at a restart
+
+COUNTERS = ("LINE_COUNT", "BURST_COUNT", "OUT_LINE_COUNT")
+
+
+def read_counters(responses, model, cycle):
+    addresses = [getattr(model, name) for name in COUNTERS]
+    return [data for at, write, address, _, data in responses
+            if at == cycle and not write and address in addresses]
+
+
+def counter_reads(model, cycles):
+    return {t: [(0, getattr(model, name), 0) for name in COUNTERS] for t in cycles}
+
+
+def check_restart_counters(model):
+    device, _ = make_device(model, [(0, 2, 2), (2, 2, 1)], seq_len=2)
+    starts = [4, 21, 37, 53, 130]
+    samples = [t for start in starts for t in full_rate(start, 2)]
+    accesses = counter_reads(model, range(85, 175))
+    accesses[85].insert(0, (1, model.CTRL, 1))
+    accesses[90].insert(0, (1, model.CTRL, 0))
+    accesses[100].insert(0, (1, model.CTRL, 1))
+    responses = run(model, device, stream(175, starts, samples), accesses)
+    assert kinds(device, "restart") == [0, 100]
+    assert read_counters(responses, model, 99) == [4, 3, 4]
+    # the clk_core counters read 0 at once, OUT_LINE_COUNT from the clk_half edge 102 on
+    for t in range(100, 103):
+        assert read_counters(responses, model, t) == [0, 0, 4], t
+    for t in range(103, 133):
+        assert read_counters(responses, model, t) == [0, 0, 0], t
+    assert read_counters(responses, model, 133) == [1, 1, 0]
+    assert read_counters(responses, model, 152) == [1, 1, 0]
+    assert read_counters(responses, model, 153) == [1, 1, 1]
+    assert device.register(model.STATUS) & 0x3F == 0
+    assert device.error == 0
+
+
+def check_restart_same_cycle(model):
+    # the line start at 40 is counted at the end of cycle 41, in which the restart executes
+    entries = [(0, 2, 1)]
+    device, _ = make_device(model, entries)
+    accesses = counter_reads(model, range(42, 60))
+    accesses[41] = [(1, model.CTRL, 0)]
+    accesses[42].append((1, model.CTRL, 1))
+    responses = run(model, device, stream(60, [4, 40], full_rate(4, 2)), accesses)
+    assert kinds(device, "accept") == [4, 40]
+    assert read_counters(responses, model, 42)[:2] == [1, 1]
+    for t in range(43, 60):
+        assert read_counters(responses, model, t)[:2] == [0, 0], t
+
+    # the first sample of the line leaves at edge 26; a restart in cycle W clears at W+2 or W+3
+    for restart, expected in ((22, 1), (23, 1), (24, 0), (25, 0), (26, 0)):
+        device, _ = make_device(model, entries)
+        accesses = {10: [(1, model.CTRL, 0)], restart: [(1, model.CTRL, 1)]}
+        run(model, device, stream(60, [4], full_rate(4, 2)), accesses)
+        assert device.register(model.OUT_LINE_COUNT) == expected, restart
+        assert device.register(model.LINE_COUNT) == 0
+        assert sorted(outputs(device)) == full_rate(4, 2)
+
+
+def check_restart_in_flight(model):
+    entries = [(1, 2, 4)]
+    reference, _ = make_device(model, entries)
+    starts = [4, 20]
+    samples = full_rate(4, 2) + full_rate(20, 2)
+    run(model, reference, stream(80, starts, samples))
+    device, _ = make_device(model, entries)
+    run(model, device, stream(80, starts, samples), {30: [(1, model.CTRL, 0)], 36: [(1, model.CTRL, 1)]})
+    assert device.beats == reference.beats
+    assert device.register(model.LINE_COUNT) == 0
+    assert device.register(model.BURST_COUNT) == 0
+    assert device.register(model.OUT_LINE_COUNT) == 1
+    assert reference.register(model.OUT_LINE_COUNT) == 2
+
+
+def check_restart_after_reset(model):
+    entries = [(0, 2, 3)]
+    device, _ = make_device(model, entries)
+    run(model, device, stream(5, [4]))
+    device.reset()
+    assert device.ahb(0, model.CTRL) == (0, 0)
+    assert device.ahb(1, model.CTRL, 1) == (0, 0)
+    run(model, device, stream(60, [0], full_rate(0, 2)))
+    reference, _ = make_device(model, entries)
+    run(model, reference, stream(60, [0], full_rate(0, 2)))
+    assert kinds(device, "restart") == [0]
+    assert kinds(device, "accept") == kinds(reference, "accept") == [0]
+    assert kinds(device, "burst") == [0]
+    assert device.beats == reference.beats
+    assert [device.register(getattr(model, name)) for name in COUNTERS] == [1, 1, 1]
+
+
 # register map
 
 def check_decode_errors(model):

@@ -84,6 +84,7 @@ module bsync #(
   // scheduler and sequence table
   logic        run;
   logic        restart;
+  logic        restart_write;
   logic [6:0]  seq_len;
   logic [5:0]  entry_index;
   logic [1:0]  entry_subswath;
@@ -411,6 +412,8 @@ module bsync #(
     .clk_half       (clk_half_root),
     .core_reset     (core_reset),
     .test_mode      (test_mode),
+    .restart_write  (restart_write),
+    .restart        (restart),
     .take_e1        (take_e1),
     .first_e1       (first_e1),
     .attr_e1        (attr_e1),
@@ -473,6 +476,7 @@ module bsync #(
     .rsp_data            (rsp_data),
     .run                 (run),
     .restart             (restart),
+    .restart_write       (restart_write),
     .seq_len             (seq_len),
     .status_entry        (status_entry),
     .status_line_open    (status_line_open),

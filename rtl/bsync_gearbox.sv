@@ -3,6 +3,8 @@ module bsync_gearbox (
   input  logic         clk_half,
   input  logic         core_reset,
   input  logic         test_mode,
+  input  logic         restart_write,
+  input  logic         restart,
   input  logic         take_e1,
   input  logic         first_e1,
   input  logic   [5:0] attr_e1,
@@ -132,12 +134,10 @@ module bsync_gearbox (
       east_data <= '0;
       east_valid <= '0;
       east_tag <= '0;
-      out_line_count <= '0;
     end else if (east_clear) begin
       east_data <= '0;
       east_valid <= '0;
       east_tag <= '0;
-      out_line_count <= '0;
     end else begin
       east_data[63:0] <= beat_take0 ? beat_data[63:0] : 64'd0;
       east_data[127:64] <= beat_take1 ? beat_data[127:64] : 64'd0;
@@ -148,6 +148,29 @@ module bsync_gearbox (
       end else if (beat_take0) begin
         east_tag[7:2] <= beat_attr0;
       end
+    end
+  end
+
+  // a restart clears the count. the request loads only between clk_half edges, as the beat
+  // registers do: the decode where it falls in a cycle with half high, else the restart
+  // register in the next cycle, so that exactly one clk_half edge takes it
+  logic count_clear_request;
+  logic count_clear;
+
+  always_ff @(posedge clk) begin
+    if (half) begin
+      count_clear_request <= restart_write | restart;
+    end
+  end
+
+  assign count_clear = east_clear | count_clear_request;
+
+  always_ff @(posedge clk_half or negedge east_clear_n) begin
+    if (!east_clear_n) begin
+      out_line_count <= '0;
+    end else if (count_clear) begin
+      out_line_count <= '0;
+    end else begin
       out_line_count <= out_line_count + 32'(line_first0) + 32'(line_first1);
     end
   end

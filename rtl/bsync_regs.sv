@@ -14,6 +14,7 @@ module bsync_regs #(
 
   output logic        run,
   output logic        restart,
+  output logic        restart_write,
   output logic [6:0]  seq_len,
 
   input  logic [5:0]  status_entry,
@@ -148,6 +149,7 @@ module bsync_regs #(
   logic [31:0] burst_count;
 
   assign register_write = state == EXECUTE && register_hit && command_write && !refused;
+  assign restart_write = register_write && register_offset == REG_CTRL && command_data[0] && !run;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -155,10 +157,9 @@ module bsync_regs #(
       restart <= 1'b0;
       seq_len <= 7'd1;
     end else begin
-      restart <= 1'b0;
+      restart <= restart_write;
       if (register_write && register_offset == REG_CTRL) begin
         run <= command_data[0];
-        restart <= command_data[0] && !run;
       end
       if (register_write && register_offset == REG_SEQ_LEN) begin
         seq_len <= command_data[6:0];
@@ -177,8 +178,9 @@ module bsync_regs #(
     end
   end
 
+  // a restart clears the counts ahead of an event at the same edge
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (core_reset || restart_write) begin
       line_count <= 32'd0;
       burst_count <= 32'd0;
     end else begin

@@ -338,8 +338,29 @@ module bsync_tb;
   // runs
 
   string test_name = "workload";
+  string tests[$];
   int unsigned seed = 1;
   real watchdog_us = 0;
+
+  // +test=a,b runs a, then b, after one power-up
+  function automatic void split_tests();
+    int from;
+    from = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        tests.push_back(test_name.substr(from, i - 1));
+        from = i + 1;
+      end
+  endfunction
+
+  function automatic real test_watchdog_us(string name);
+    case (name)
+      "workload": return 2000.0;
+      "vectors": return 2500.0;
+      "ahb", "reset_length", "core_reset", "long_burst": return 1200.0;
+      default: return 400.0;
+    endcase
+  endfunction
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -349,32 +370,31 @@ module bsync_tb;
     Bench::seed(seed);
     u_score.model.trace = $test$plusargs("trace");
     bus_phase = 0.5 + real'(random_range(0, 180)) / 10.0;
+    split_tests();
     if (test_name == "test_mode")
       test_mode = 1'b1;
-    case (test_name)
-      "workload": watchdog_us = 2000.0;
-      "vectors": watchdog_us = 2500.0;
-      "ahb", "reset_length", "core_reset", "long_burst": watchdog_us = 1200.0;
-      default: watchdog_us = 400.0;
-    endcase
+    foreach (tests[i])
+      watchdog_us += test_watchdog_us(tests[i]);
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
     $display("bsync_tb: test %s seed %0d clk_core %0.2f ns hclk %0.2f ns", test_name, seed, core_period, bus_period);
 
     power_up();
-    case (test_name)
-      "workload": run_workload();
-      "sequence": run_sequence();
-      "long_burst": run_long_burst();
-      "lines": run_lines();
-      "ahb": run_ahb();
-      "core_reset": run_core_reset();
-      "bus_reset": run_bus_reset();
-      "reset_length": run_reset_length();
-      "test_mode": run_test_mode();
-      "vectors": run_vectors();
-      "xcheck": run_xcheck();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (tests[i])
+      case (tests[i])
+        "workload": run_workload();
+        "sequence": run_sequence();
+        "long_burst": run_long_burst();
+        "lines": run_lines();
+        "ahb": run_ahb();
+        "core_reset": run_core_reset();
+        "bus_reset": run_bus_reset();
+        "reset_length": run_reset_length();
+        "test_mode": run_test_mode();
+        "vectors": run_vectors();
+        "restart": run_restart();
+        "xcheck": run_xcheck();
+        default: fail($sformatf("unknown test %s", tests[i]));
+      endcase
     finish();
   end
 
@@ -1164,23 +1184,50 @@ module bsync_tb;
       fail($sformatf("%s: read %h returned %h, the model says %h", where, address, read_data, data));
   endtask
 
+  // The vectors lie in the tests/cases of the tree that holds this file, so that a patched copy
+  // of the sources reads its own. A bench compiled from elsewhere reads them from the project.
+  function automatic string cases_folder(string name);
+    string file;
+    string tail;
+    string folder;
+    int fd;
+    file = `__FILE__;
+    tail = "tb/bsync_tb.sv";
+    folder = "tests/cases/";
+    if (file.len() > tail.len() && file.substr(file.len() - tail.len(), file.len() - 1) == tail) begin
+      folder = {file.substr(0, file.len() - tail.len() - 1), folder};
+      fd = $fopen({folder, name, "_sizes.hex"}, "r");
+      if (fd == 0)
+        folder = "tests/cases/";
+      else
+        $fclose(fd);
+    end
+    return folder;
+  endfunction
+
   task automatic run_case(input string name);
+    string folder;
     logic [139:0] sizes[$];
     logic [139:0] setup[$];
     logic [139:0] west[$];
     logic [139:0] east[$];
     logic [139:0] checks[$];
+    logic [139:0] timed[$];
     int phase;
     longint first_edge;
     int beat;
     int mismatches;
-    read_hex({"tests/cases/", name, "_sizes.hex"}, sizes);
-    read_hex({"tests/cases/", name, "_setup.hex"}, setup);
-    read_hex({"tests/cases/", name, "_west.hex"}, west);
-    read_hex({"tests/cases/", name, "_east.hex"}, east);
-    read_hex({"tests/cases/", name, "_check.hex"}, checks);
+    folder = cases_folder(name);
+    read_hex({folder, name, "_sizes.hex"}, sizes);
+    read_hex({folder, name, "_setup.hex"}, setup);
+    read_hex({folder, name, "_west.hex"}, west);
+    read_hex({folder, name, "_east.hex"}, east);
+    read_hex({folder, name, "_check.hex"}, checks);
+    if (sizes.size() > 5)
+      read_hex({folder, name, "_timed.hex"}, timed);
     if (sizes.size() < 5 || west.size() != int'(sizes[0]) || setup.size() != int'(sizes[1])
-        || east.size() != int'(sizes[2]) || checks.size() != int'(sizes[3])) begin
+        || east.size() != int'(sizes[2]) || checks.size() != int'(sizes[3])
+        || timed.size() != (sizes.size() > 5 ? int'(sizes[5]) : 0)) begin
       fail($sformatf("vectors of %s are incomplete", name));
       return;
     end
@@ -1193,38 +1240,274 @@ module bsync_tb;
     foreach (setup[i])
       case_access(setup[i], {name, " setup"});
 
+    if (timed.size() != 0) begin
+      start_aimed_stream(name, west, timed, phase, first_edge);
+    end else begin
+      u_west.wait_slot = phase == 0 ? 0 : 1;
+      foreach (west[i])
+        u_west.plan.push_data(west[i][64], west[i][65], west[i][31:0], west[i][63:32]);
+      while (u_west.wait_slot >= 0)
+        @(posedge core_clock);
+      first_edge = u_west.start_edge;
+    end
+
+    fork
+      // beat b starts at cycle 2b + phase and is launched LATENCY edges later
+      begin
+        beat = 0;
+        mismatches = 0;
+        while (beat < east.size()) begin
+          longint n;
+          @(posedge core_clock);
+          #1;
+          n = u_score.model.edge_count - 1;
+          if (east_clk === 1'b1 && n >= first_edge + longint'(LATENCY + phase)) begin
+            logic [139:0] expected;
+            expected = east[beat];
+            if ({east_valid, east_tag, east_data} !== expected[137:0] && mismatches < 10) begin
+              mismatches++;
+              fail($sformatf("%s beat %0d: valid %b tag %h data %h, the model says valid %b tag %h data %h",
+                             name, beat, east_valid, east_tag, east_data, expected[137:136],
+                             expected[135:128], expected[127:0]));
+            end
+            beat++;
+          end
+        end
+      end
+      // model cycle c is scoreboard edge first_edge + c, and the core executes the access in
+      // the cycle before it
+      foreach (timed[i])
+        aimed_access(timed[i], first_edge + longint'(timed[i][103:88]) - 1,
+                     first_edge + longint'(timed[i][87:72]) - 1, first_edge + longint'(timed[i][71:56]) - 1,
+                     {name, " stream"});
+    join
+    wait_quiet();
+    foreach (checks[i])
+      case_access(checks[i], {name, " check"});
+    $display("vectors %s: %0d cycles, %0d beats, %0d accesses, %0d of them aimed", name, west.size(),
+             east.size(), setup.size() + checks.size() + timed.size(), timed.size());
+  endtask
+
+  // The core executes a write at a fixed number of clk_core cycles from the address phase, which
+  // depends only on where the hclk edge falls in the 60 ns that the two clocks take to line up
+  // again. calibrate measures it for each of the three hclk edges there, so that a write
+  // submitted at hclk edge n executes in the cycle of scoreboard edge aim_base[n % 3] + 5 n / 3.
+  longint aim_base[3];
+  bit calibrated = 0;
+
+  function automatic longint bus_edge_index();
+    return longint'($rtoi(($realtime - 1.0 - bus_phase) / bus_period + 0.5));
+  endfunction
+
+  function automatic longint aimed_edge(longint n);
+    return aim_base[int'(n % 3)] + 5 * (n / 3);
+  endfunction
+
+  // whether some hclk edge from n on makes an access execute between the two edges
+  function automatic bit reachable(longint low, longint high, longint n);
+    for (longint k = n; aimed_edge(k) <= high + 5; k++)
+      if (aimed_edge(k) >= low && aimed_edge(k) <= high)
+        return 1;
+    return 0;
+  endfunction
+
+  // input edge of the first valid sample seen east
+  task automatic first_sample_edge(output longint edge_index);
+    edge_index = -1;
+    repeat (400) begin
+      @(posedge core_clock);
+      #1;
+      if (east_clk === 1'b1 && east_valid !== 2'b00) begin
+        edge_index = u_score.model.edge_count - 1 - LATENCY + (east_valid[0] === 1'b1 ? 0 : 1);
+        return;
+      end
+    end
+  endtask
+
+  // A restart from each hclk edge of the 60 ns, twice, with a line start and a sample in every
+  // cycle: the first line start with RUN at 1 is accepted, and its sample 0 leaves east. The
+  // scoreboard stands aside meanwhile, and a core reset ends every trial.
+  task automatic calibrate();
+    if (core_period * 5.0 - bus_period * 3.0 > 0.001 || bus_period * 3.0 - core_period * 5.0 > 0.001) begin
+      fail($sformatf("aimed writes need clk_core and hclk periods of 3 to 5 (%0.3f and %0.3f ns)",
+                     core_period, bus_period));
+      return;
+    end
+    random_offset();
+    core_reset(300.0);
+    bus_cycles(8);
+    load_tables(0, 2);
+    load_entry(0, 0, 2, 1, 0, 0, random32(), random32());
+    u_score.model.blind = 1;
+    for (int trial = 0; trial < 6; trial++) begin
+      longint n;
+      longint first;
+      longint base;
+      @(posedge bus_clock);
+      while (int'(bus_edge_index() % 3) != trial % 3)
+        @(posedge bus_clock);
+      n = bus_edge_index();
+      repeat (120) u_west.plan.push(1, 1);
+      submit(1, CTRL, 32'd1);
+      first_sample_edge(first);
+      collect();
+      if (first < 0) begin
+        fail("calibration: no sample left east after a restart");
+        base = 0;
+      end else begin
+        base = first - NOTICE - 1 - 5 * (n / 3);
+      end
+      if (trial < 3)
+        aim_base[trial] = base;
+      else if (aim_base[trial % 3] != base)
+        fail($sformatf("calibration: a restart from hclk edge %0d executed %0d cycles away from the first",
+                       n, base - aim_base[trial % 3]));
+      u_west.plan.schedule.delete();
+      core_reset(300.0);
+      bus_cycles(8);
+    end
+    u_score.model.blind = 0;
+    u_score.model.forget_run_tables();
+    calibrated = 1;
+    $display("restart: a write from hclk edge n executes in the cycle of clk_core edge %0d, %0d or %0d + 5 n / 3",
+             aim_base[0], aim_base[1], aim_base[2]);
+  endtask
+
+  // the stream starts at the first edge of its clk_half phase from which every access can be
+  // made inside its window
+  task automatic start_aimed_stream(input string name, input logic [139:0] west[$], input logic [139:0] timed[$],
+                                    input int phase, output longint first_edge);
+    longint edge_index;
+    bit fits;
+    if (!calibrated)
+      calibrate();
+    edge_index = u_score.model.edge_count + 8;
+    if ((edge_index - u_score.half_edge) % 2 != longint'(phase))
+      edge_index++;
+    fits = 0;
+    for (int k = 0; k < 40 && !fits; k++) begin
+      fits = 1;
+      foreach (timed[i])
+        if (!reachable(edge_index + longint'(timed[i][103:88]) - 1, edge_index + longint'(timed[i][71:56]) - 1,
+                       bus_edge_index() + 1))
+          fits = 0;
+      if (!fits)
+        edge_index += 2;
+    end
+    if (!fits)
+      fail($sformatf("%s: no start of the stream lets every access meet its window", name));
+
+    // pushed after the driver's last idle pop, so that the first cycle enters at edge_index
+    while (u_west.edges < edge_index - 1) begin
+      @(posedge core_clock);
+      #(u_west.drive_delay + 1.0);
+    end
     u_west.wait_slot = phase == 0 ? 0 : 1;
     foreach (west[i])
       u_west.plan.push_data(west[i][64], west[i][65], west[i][31:0], west[i][63:32]);
     while (u_west.wait_slot >= 0)
       @(posedge core_clock);
     first_edge = u_west.start_edge;
+    if (first_edge != edge_index)
+      fail($sformatf("%s: stream started at edge %0d, not %0d", name, first_edge, edge_index));
+  endtask
 
-    // beat b starts at cycle 2b + phase and is launched LATENCY edges later
-    beat = 0;
-    mismatches = 0;
-    while (beat < east.size()) begin
-      longint n;
-      @(posedge core_clock);
-      #1;
-      n = u_score.model.edge_count - 1;
-      if (east_clk === 1'b1 && n >= first_edge + longint'(LATENCY + phase)) begin
-        logic [139:0] expected;
-        expected = east[beat];
-        if ({east_valid, east_tag, east_data} !== expected[137:0] && mismatches < 10) begin
-          mismatches++;
-          fail($sformatf("%s beat %0d: valid %b tag %h data %h, the model says valid %b tag %h data %h",
-                         name, beat, east_valid, east_tag, east_data, expected[137:136],
-                         expected[135:128], expected[127:0]));
-        end
-        beat++;
+  // an access that the core executes between two edges, as near the target as the bus allows
+  task automatic aimed_access(input logic [139:0] line, input longint low, input longint target,
+                              input longint high, input string where);
+    request_t q;
+    result_t r;
+    longint n;
+    longint chosen;
+    longint distance;
+    bit expect_error;
+    bit is_write;
+    logic [15:0] address;
+    logic [31:0] data;
+    expect_error = line[53];
+    is_write = line[52];
+    address = line[47:32];
+    data = line[31:0];
+    collect();
+    @(posedge bus_clock);
+    n = bus_edge_index();
+    chosen = -1;
+    distance = 0;
+    for (longint k = n; aimed_edge(k) <= high; k++)
+      if (aimed_edge(k) >= low && (chosen < 0 || (aimed_edge(k) > target ? aimed_edge(k) - target
+                                                                          : target - aimed_edge(k)) < distance)) begin
+        chosen = k;
+        distance = aimed_edge(k) > target ? aimed_edge(k) - target : target - aimed_edge(k);
       end
+    if (chosen < 0) begin
+      fail($sformatf("%s: %s %h cannot execute between edges %0d and %0d (hclk edge %0d gives %0d)", where,
+                     is_write ? "write" : "read", address, low, high, n, aimed_edge(n)));
+      chosen = n;
     end
+    while (bus_edge_index() < chosen)
+      @(posedge bus_clock);
+    void'(u_ahb.bus.submit(is_write, address, data, 3'd2, 2'd2, 1, 0));
+    q = u_ahb.bus.outstanding.pop_front();
+    if (is_write && address < 16'h0020)
+      u_score.model.aim_write(q.id, aimed_edge(chosen), int'(address[4:2]), data);
+    if (u_score.model.trace)
+      $display("trace %0.1f ns: %s %h aimed at edge %0d, window %0d to %0d", $realtime,
+               is_write ? "write" : "read", address, aimed_edge(chosen), low, high);
+    while (!u_ahb.bus.done(q.id))
+      @(posedge bus_clock);
+    r = u_ahb.bus.take(q.id);
+    u_score.model.judge(q, r);
+    if (r.error != expect_error)
+      fail($sformatf("%s: %s %h answered %s, the model says %s", where, is_write ? "write" : "read",
+                     address, r.error ? "ERROR" : "OKAY", expect_error ? "ERROR" : "OKAY"));
+    else if (!is_write && !r.error && r.read_data !== data)
+      fail($sformatf("%s: read %h at edge %0d returned %h, the model says %h", where, address,
+                     aimed_edge(chosen), r.read_data, data));
+  endtask
+
+  // restarts: the model's vectors, then one as early as the bus allows after a core reset
+  task automatic run_restart();
+    string cases[$];
+    cases = '{"restart", "restart_near", "restart_flight"};
+    calibrate();
+    foreach (cases[i])
+      run_case(cases[i]);
+    restart_after_reset();
+  endtask
+
+  task automatic restart_after_reset();
+    int refused;
+    bit error;
+    logic [31:0] data;
+    load_tables(1, 3);
+    load_entry(0, 1, 3, 2, 1, 0, random32(), random32());
+    start(1);
+    u_west.plan.lines_full_rate(3, 24, 0);
+    core_cycles(random_range(10, 60));
+    u_west.plan.schedule.delete();
+    random_offset();
+    core_reset(300.0 + real'(random_range(0, 200)));
+
+    // the first transfer has its address phase in the first hclk cycle after the release, and
+    // each one answered ERROR is made again at once
+    refused = 0;
+    do begin
+      access(1, CTRL, 32'd1, error, data);
+      if (error)
+        refused++;
+    end while (error && refused < 12);
+    if (error)
+      fail("restart after a core reset: every write of CTRL answered ERROR");
+    check_registers();
+    u_west.plan.lines_full_rate(2, 24, 0);
+    u_west.plan.idle(5);
+    u_west.plan.lines_full_rate(1, 24, 0);
     wait_quiet();
-    foreach (checks[i])
-      case_access(checks[i], {name, " check"});
-    $display("vectors %s: %0d cycles, %0d beats, %0d accesses", name, west.size(), east.size(),
-             setup.size() + checks.size());
+    check_registers();
+    if (u_score.model.line_count != 3 || u_score.model.burst_count != 2 || u_score.model.out_line_count != 3)
+      fail($sformatf("restart after a core reset: %0d lines, %0d bursts, %0d lines out",
+                     u_score.model.line_count, u_score.model.burst_count, u_score.model.out_line_count));
+    $display("restart: after a core reset, %0d writes of CTRL answered ERROR before the restart", refused);
   endtask
 
   // four-state check: control outputs known from the reset on

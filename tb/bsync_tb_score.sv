@@ -51,6 +51,17 @@ package bsync_tb_score_pkg;
     int          line_index;
     bit          in_reset;
 
+    // a restart clears OUT_LINE_COUNT at the first clk_half edge from this edge on
+    bit          out_clear_pending;
+    longint      out_clear_edge;
+    bit          count_opens;
+
+    // register writes aimed at a known execution cycle, applied at the edge after it
+    bit          aimed[int];
+    longint      aimed_edge[$];
+    int          aimed_index[$];
+    logic [31:0] aimed_data[$];
+
     // burst copied from its entry
     bit          burst_valid;
     int          burst_subswath;
@@ -82,6 +93,7 @@ package bsync_tb_score_pkg;
     bit relaxed_cut;
     bit order_only;
     bit trace;
+    bit blind;
     logic [1:0] order_valid;
     logic [127:0] order_data;
     int order_matched;
@@ -127,6 +139,8 @@ package bsync_tb_score_pkg;
       relaxed = 0;
       relaxed_cut = 0;
       order_only = 0;
+      blind = 0;
+      count_opens = 1;
       order_valid = '0;
       order_data = '0;
       order_matched = 0;
@@ -267,6 +281,11 @@ package bsync_tb_score_pkg;
       line_count = '0;
       burst_count = '0;
       out_line_count = '0;
+      out_clear_pending = 0;
+      aimed.delete();
+      aimed_edge.delete();
+      aimed_index.delete();
+      aimed_data.delete();
       entry = 0;
       line_index = 0;
       burst_valid = 0;
@@ -303,8 +322,10 @@ package bsync_tb_score_pkg;
         $display("trace %0.1f ns: register %0d written %h", $realtime, index, data);
       case (index)
         0: begin
-          if (data[0] && !run)
+          if (data[0] && !run) begin
             restart = 1;
+            clear_counters();
+          end
           run = data[0];
         end
         1: seq_len = int'(data[6:0]);
@@ -312,6 +333,46 @@ package bsync_tb_score_pkg;
         default: ;
       endcase
       note_all();
+    endfunction
+
+    // a restart executed in cycle W, applied at edge W+1: the clk_core counters at once,
+    // OUT_LINE_COUNT at the first clk_half edge from W+2 on
+    function void clear_counters();
+      if (trace)
+        $display("trace %0.1f ns: restart, counters cleared at edge %0d", $realtime, edge_count);
+      line_count = '0;
+      burst_count = '0;
+      out_clear_pending = 1;
+      out_clear_edge = edge_count + 1;
+    endfunction
+
+    // a register write that the core executes in the cycle of the given edge
+    function void aim_write(int id, longint edge_index, int index, logic [31:0] data);
+      aimed[id] = 1;
+      aimed_edge.push_back(edge_index);
+      aimed_index.push_back(index);
+      aimed_data.push_back(data);
+    endfunction
+
+    function void apply_aimed();
+      while (aimed_edge.size() != 0 && aimed_edge[0] < edge_count) begin
+        if (aimed_edge[0] + 1 != edge_count)
+          fail($sformatf("register write aimed at edge %0d applied at edge %0d", aimed_edge[0], edge_count));
+        write_register(aimed_index[0], aimed_data[0]);
+        void'(aimed_edge.pop_front());
+        void'(aimed_index.pop_front());
+        void'(aimed_data.pop_front());
+      end
+    endfunction
+
+    // the run tables after a stretch in which the bench did not follow the lines
+    function void forget_run_tables();
+      for (int b = 0; b < 256; b++) begin
+        word_value.delete(int'(RUN_PHASE_BASE + 16'(4 * b)));
+        word_other.delete(int'(RUN_PHASE_BASE + 16'(4 * b)));
+        word_value.delete(int'(RUN_RATE_BASE + 16'(4 * b)));
+        word_other.delete(int'(RUN_RATE_BASE + 16'(4 * b)));
+      end
     endfunction
 
     // engine: node phases and slopes of a line, and the write-back
@@ -392,7 +453,8 @@ package bsync_tb_score_pkg;
       expected = '{valid: 0, opens: 0, attributes: '0, data_h: '0, data_v: '0};
       changed = 0;
 
-      if (!in_reset) begin
+      if (!in_reset && !blind) begin
+        apply_aimed();
         if (notice_line.valid && notice_line.open_edge == edge_count) begin
           if (open_line.valid) begin
             error_flags |= SHORT_LINE;
@@ -459,7 +521,17 @@ package bsync_tb_score_pkg;
       logic [7:0] expected_tag;
       logic opens0;
       logic opens1;
+      if (blind)
+        return;
       beats_checked++;
+      // a clear wins over a line whose first sample leaves at its edge
+      count_opens = 1;
+      if (out_clear_pending && n >= out_clear_edge) begin
+        out_line_count = '0;
+        out_clear_pending = 0;
+        count_opens = 0;
+        note_all();
+      end
       beat_attributes = tag_attributes;
       opens0 = check_slot(n, 0, east_valid[0], east_data[63:0]);
       opens1 = check_slot(n, 1, east_valid[1], east_data[127:64]);
@@ -496,7 +568,8 @@ package bsync_tb_score_pkg;
         beat_attributes = e.attributes;
         if (e.opens) begin
           first_in_slot[s]++;
-          out_line_count++;
+          if (count_opens)
+            out_line_count++;
           note_all();
         end
         return e.opens;
@@ -638,6 +711,12 @@ package bsync_tb_score_pkg;
 
     function void judge(request_t q, result_t r);
       int mode;
+      bit applied;
+      if (blind)
+        return;
+      applied = aimed.exists(q.id);
+      if (applied)
+        aimed.delete(q.id);
       if (r.aborted && r.accept_time < 0)
         return;
       if (!(q.select && q.trans[1]))
@@ -651,11 +730,12 @@ package bsync_tb_score_pkg;
       bus_transfers++;
       if (r.error)
         bus_errors++;
-      bus_check(q.write, q.address, q.data, q.size, r.error, r.read_data, mode, r.accept_time, r.done_time);
+      bus_check(q.write, q.address, q.data, q.size, r.error, r.read_data, mode, r.accept_time, r.done_time, applied);
     endfunction
 
     function void bus_check(bit write, logic [15:0] address, logic [31:0] data, logic [2:0] size,
-                            bit got_error, logic [31:0] got_data, int mode, realtime from, realtime till);
+                            bit got_error, logic [31:0] got_data, int mode, realtime from, realtime till,
+                            bit applied = 0);
       bit bad;
       region_t region;
       int index;
@@ -683,7 +763,7 @@ package bsync_tb_score_pkg;
 
       if (write) begin
         if (region == REGION_REGISTER) begin
-          if (!in_reset)
+          if (!in_reset && !applied)
             write_register(word_index, data);
         end else begin
           set_word(address, stored(address, data));
@@ -757,6 +837,7 @@ module bsync_tb_score (
 
   Scoreboard model = new;
   bit armed = 0;
+  longint half_edge = -1;
 
   always @(negedge core_rst_n)
     model.core_reset_fall(test_mode);
@@ -770,6 +851,8 @@ module bsync_tb_score (
   // east_clk high just after a clk_core edge marks it as a clk_half edge
   always @(posedge clk) begin
     #1;
+    if (east_clk === 1'b1)
+      half_edge = model.edge_count - 1;
     if (east_clk === 1'b1 && armed) begin
       if (model.order_only)
         model.check_order(east_valid, east_data);

@@ -1,115 +1,0 @@
-include = "signoff/bsync_eco.limits.toml"
-design = "build/eco/design.json"
-
-# the base layout that the change starts from
-[vars]
-base = "build/bsync"
-
-[files]
-synth = "build/bsync_eco/synth/bsync.v"
-def = "build/bsync_eco/final/bsync.def"
-gds = "build/bsync_eco/final/bsync.gds"
-
-# The change rewires spare cells and base pins on met1 to met4 alone. Its pin-access vias reach
-# the cells' li1 pins, so li1 and mcon change with them; via4 and the met5 grid must not.
-[frozen]
-start = "$base/final/bsync.def"
-keep = ["ports", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["via4", "met5"]
-reason = "release 1.3 is a metal-only change of the base layout, on its spare cells"
-# The clear request register of release 1.3 is a spare scan flop, which joins a clk_core leaf; the
-# edits take the free spare flop nearest the counters, so the pattern names spare flops alone.
-except = ["spare_*_sdff_*"]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/bsync_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/bsync_shift.sdc"]
-
-[[macro]]
-name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef = "build/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
-
-[[macro]]
-name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops, chains and lockup latches are added by the layout flow after the floorplan"
-
-[[allow]]
-what = "unread_input"
-names = ["hburst", "hprot", "htrans[0]"]
-reason = "AHB-Lite burst and protection attributes are accepted and not used, since every transfer is a single word, and HTRANS bit 0 only tells SEQ from NONSEQ and BUSY from IDLE, which are served alike"
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain passes from one clock tree to another"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_cmd_fifo.read_pointer_gray", "u_cmd_fifo.write_pointer_gray", "u_rsp_fifo.read_pointer_gray", "u_rsp_fifo.write_pointer_gray"]
-reason = "Gray-coded FIFO pointers, each through a two-flop synchronizer and two more registers"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_ahb.bus_reset", "u_core_rst_sync.u_sync.stage2"]
-reason = "each domain's reset enters the other through a two-flop synchronizer and clears that side of the FIFOs synchronously"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_cmd_fifo.storage"]
-to = ["u_regs.command_address", "u_regs.command_data", "u_regs.command_write"]
-reason = "command words are read only once the synchronized write pointer shows them"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_rsp_fifo.storage"]
-to = ["u_ahb.hrdata", "u_ahb.hreadyout", "u_ahb.hresp"]
-reason = "response words are read only once the synchronized write pointer shows them"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n"]
-modes = ["func"]
-reason = "the core reset is asserted asynchronously and enters clk_core through its two-flop synchronizer"
-
-[[timing.macro_pin]]
-name = ["u_*.u_macro/addr0*", "u_*.u_macro/addr1*", "u_*.u_macro/wmask0*"]
-reason = "the kit's SRAM views limit address and mask slew to 0.04 ns, which no cell meets; the run-time views hold every SRAM input to 0.20 ns, which the flow repairs and the project's SRAM slew report judges"
-
-[[timing.port]]
-name = ["scan_out*"]
-modes = ["func"]
-output_ns = [0.0, 1.0]
-
-[[timing.port]]
-name = ["*"]
-modes = ["shift"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
-
-[power]
-workload = "test=workload"
-from_ns = "traffic_start_ns"
-to_ns = "traffic_end_ns"
-# feed points at both ends of every met5 strap, written by scripts/power_sources.py
-sources.vccd1 = [["met5", 1.00, 79.04], ["met5", 1.00, 139.04], ["met5", 1.00, 199.04], ["met5", 1.00, 259.04], ["met5", 1.00, 319.04], ["met5", 1.00, 379.04], ["met5", 1.00, 439.04], ["met5", 1.00, 499.04], ["met5", 1.00, 559.04], ["met5", 1.00, 619.04], ["met5", 1.00, 679.04], ["met5", 1.00, 739.04], ["met5", 1.00, 799.04], ["met5", 1.00, 859.04], ["met5", 1.00, 919.04], ["met5", 1.00, 979.04], ["met5", 1.00, 1039.04], ["met5", 1.00, 1099.04], ["met5", 1.00, 1159.04], ["met5", 1.00, 1219.04], ["met5", 1.00, 1279.04], ["met5", 1.00, 1339.04], ["met5", 1.00, 1399.04], ["met5", 1.00, 1459.04], ["met5", 1.00, 1519.04], ["met5", 1.00, 1579.04], ["met5", 1.00, 1639.04], ["met5", 1.00, 1699.04], ["met5", 1.00, 1759.04], ["met5", 1.00, 1819.04], ["met5", 3011.08, 79.04], ["met5", 3011.08, 139.04], ["met5", 3011.08, 199.04], ["met5", 3011.08, 259.04], ["met5", 3011.08, 319.04], ["met5", 3011.08, 379.04], ["met5", 3011.08, 439.04], ["met5", 3011.08, 499.04], ["met5", 3011.08, 559.04], ["met5", 3011.08, 619.04], ["met5", 3011.08, 679.04], ["met5", 3011.08, 739.04], ["met5", 3011.08, 799.04], ["met5", 3011.08, 859.04], ["met5", 3011.08, 919.04], ["met5", 3011.08, 979.04], ["met5", 3011.08, 1039.04], ["met5", 3011.08, 1099.04], ["met5", 3011.08, 1159.04], ["met5", 3011.08, 1219.04], ["met5", 3011.08, 1279.04], ["met5", 3011.08, 1339.04], ["met5", 3011.08, 1399.04], ["met5", 3011.08, 1459.04], ["met5", 3011.08, 1519.04], ["met5", 3011.08, 1579.04], ["met5", 3011.08, 1639.04], ["met5", 3011.08, 1699.04], ["met5", 3011.08, 1759.04], ["met5", 3011.08, 1819.04]]
-sources.vssd1 = [["met5", 1.00, 49.04], ["met5", 1.00, 109.04], ["met5", 1.00, 169.04], ["met5", 1.00, 229.04], ["met5", 1.00, 289.04], ["met5", 1.00, 349.04], ["met5", 1.00, 409.04], ["met5", 1.00, 469.04], ["met5", 1.00, 529.04], ["met5", 1.00, 589.04], ["met5", 1.00, 649.04], ["met5", 1.00, 709.04], ["met5", 1.00, 769.04], ["met5", 1.00, 829.04], ["met5", 1.00, 889.04], ["met5", 1.00, 949.04], ["met5", 1.00, 1009.04], ["met5", 1.00, 1069.04], ["met5", 1.00, 1129.04], ["met5", 1.00, 1189.04], ["met5", 1.00, 1249.04], ["met5", 1.00, 1309.04], ["met5", 1.00, 1369.04], ["met5", 1.00, 1429.04], ["met5", 1.00, 1489.04], ["met5", 1.00, 1549.04], ["met5", 1.00, 1609.04], ["met5", 1.00, 1669.04], ["met5", 1.00, 1729.04], ["met5", 1.00, 1789.04], ["met5", 1.00, 1849.04], ["met5", 3011.08, 49.04], ["met5", 3011.08, 109.04], ["met5", 3011.08, 169.04], ["met5", 3011.08, 229.04], ["met5", 3011.08, 289.04], ["met5", 3011.08, 349.04], ["met5", 3011.08, 409.04], ["met5", 3011.08, 469.04], ["met5", 3011.08, 529.04], ["met5", 3011.08, 589.04], ["met5", 3011.08, 649.04], ["met5", 3011.08, 709.04], ["met5", 3011.08, 769.04], ["met5", 3011.08, 829.04], ["met5", 3011.08, 889.04], ["met5", 3011.08, 949.04], ["met5", 3011.08, 1009.04], ["met5", 3011.08, 1069.04], ["met5", 3011.08, 1129.04], ["met5", 3011.08, 1189.04], ["met5", 3011.08, 1249.04], ["met5", 3011.08, 1309.04], ["met5", 3011.08, 1369.04], ["met5", 3011.08, 1429.04], ["met5", 3011.08, 1489.04], ["met5", 3011.08, 1549.04], ["met5", 3011.08, 1609.04], ["met5", 3011.08, 1669.04], ["met5", 3011.08, 1729.04], ["met5", 3011.08, 1789.04], ["met5", 3011.08, 1849.04]]
-
-# the project's own goals beside the locked limits; power keeps 1.0 mW of the 120.0 mW goal in hand
-# against the movement seen between runs of release 1.2
-[[goal]]
-figure = "power_mw"
-max = 119.0
-
-[[goal]]
-figure = "cell_area_um2"
-max = 585000

@@ -11,23 +11,17 @@ entries.
 
 ![final layout of the 1.3 base](runs/pictures/release-1-3-base.png)
 
-**Status: not signed off.** Release 1.3 (doc/release.rst) has two layouts: the
-base, the 1.2 flow with spare-cell islands and the reworked power stage, and
-the ECO layout, in which a restart also clears the three event counters
-(doc/interface.rst, section "Counters at a restart (release 1.3)"), made in
-metal alone from the base's spares (doc/eco.rst). The whole sign-off of each
-fails on one item only, the project's power goal of 119.0 mW (119.82 mW on
-the base, 119.85 mW on the ECO layout), which stands in signoff/pending, so
-that the runs read SIGNOFF OPEN. `make reports` fails on the new crossing
-check on both layouts, also listed. Every figure below comes from the layouts
-that `make final eco-final` builds with the flow of commit `68f08ec`, which
-the release commit `26b5414` keeps unchanged, and from the whole `signoff run
---record` of each configuration on them (runs/release_1_3.rst, runs/eco_1_3.rst), unless the row names another
-run. `make signoff` in a fresh clone of `26b5414` rebuilt both layouts byte
-for byte and gave SIGNOFF OPEN for each (29 and 30 checks passed, the power
-goal open) with every project check passing but the crossing check
-(doc/release.rst, section Release run). Releases 1.2 (`7f5a697`, signed off), 1.1 and 1.0 are
-described there too.
+**Status: release 1.4 in progress, not signed off.** The main tree now holds
+release 1.3's restart clear in the RTL, model, vectors and bench (doc/interface.rst,
+section "Counters at a restart (release 1.3)"), and its layout has not yet
+been built; the figures below are those of release 1.3 (commit `26b5414`,
+flow of `68f08ec`), whose base and ECO layout missed the project's power goal
+of 119.0 mW (119.82 and 119.85 mW) and read SIGNOFF OPEN (doc/release.rst).
+Every figure below comes from the layouts that `make final eco-final` built
+with the flow of commit `68f08ec` and from the whole `signoff run --record` of
+each configuration on them (runs/release_1_3.rst, runs/eco_1_3.rst), unless
+the row names another run. Releases 1.2 (`7f5a697`, signed off), 1.1 and 1.0
+are described in doc/release.rst too.
 
 ## Targets and results
 
@@ -129,7 +123,6 @@ report, a review or a failing test.
 | constraints/ | SDC by clock and interface, per mode (func, shift) |
 | flow/ | Tcl flow library, one file per stage |
 | scripts/ | the project's own checks and pictures |
-| eco/ | the release 1.3 change as patches to the RTL, model, vectors, bench and design file, applied to a copy in build/eco |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
 | signoff/ | sign-off configuration, locked limits, open items |
 | runs/ | run table, run records and pictures |
@@ -141,13 +134,9 @@ listed in tools/README.rst, OpenROAD, Verilator, KLayout, Python 3 with pytest,
 and the sky130A PDK in `$PDK_ROOT`. `build/` may be a link to a cache folder.
 
     make ci            # the test command: model tests, bench, mutants, coverage,
-                       # simulations, flow through placement, equivalence, early sign-off,
-                       # and the patched copy's model, vectors and bench (ci-eco)
-    make final         # RTL to GDS and the hand-off views of the base in build/bsync/handoff
-    make eco-final     # the release 1.3 change on the base's routed database, views in
-                       # build/bsync_eco/handoff
-    make signoff       # the whole sign-off of the base and of the ECO layout, and the project's
-                       # own checks on each
+                       # simulations, flow through placement, equivalence, early sign-off
+    make final         # RTL to GDS and the hand-off views in build/bsync/handoff
+    make signoff       # the whole sign-off and the project's own checks
     make clock-figures # each clock tree's latest sinks and paths, per mode and corner
     make activity      # the workload's switching activity for the power estimates
     make run-figures   # clock cells, slack, workload power and clock figures of the final layout
