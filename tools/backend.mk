@@ -15,7 +15,3 @@ STREAM = klayout -zz -r
 # pictures of a DEF: KLayout in batch mode on a Python script with named values, since the
 # layout tool draws none
 DRAW = klayout -zz -r
-
-# detailed routing of the metal-only change: antenna faults are cured by metal bridges alone, so
-# that the router adds no cell
-ECO_ROUTE_OPTIONS = -bridge_antennas
