@@ -19,9 +19,9 @@ KIT_DEFINES := -DFUNCTIONAL -DUNIT_DELAY=
 VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     --build-jobs $(SIM_THREADS) $(KIT_DEFINES)
 
-.PHONY: sim sim-build sim-runs sim-reset-bad sim-fifo sim-fifo-bad sim-xcheck
+.PHONY: sim sim-build sim-runs sim-reset-bad sim-sram-clock-bad sim-fifo sim-fifo-bad sim-xcheck
 
-sim: sim-runs sim-reset-bad sim-fifo sim-fifo-bad sim-xcheck
+sim: sim-runs sim-reset-bad sim-sram-clock-bad sim-fifo sim-fifo-bad sim-xcheck
 
 # top-level bench, one log per run of design.json
 $(SIM_DIR)/bench/V$(BENCH_TOP): design.json $(DESIGN_FILES) $(BENCH_FILES)
@@ -65,6 +65,26 @@ sim-reset-bad: $(RESET_BAD_DIR)/V$(BENCH_TOP)
 	grep -qE '^east: [1-9][0-9]* releases, 0 with the first clk_half edge at clk_core edge 5$$' \
 	    $(RESET_BAD_DIR)/core_reset.log
 	grep -qx 'BENCH FAIL' $(RESET_BAD_DIR)/core_reset.log
+
+# the bad input: the curvature table's port 0 clock gate always enabled, so that clk0 pulses in
+# cycles without an access; the wrapper's check must stop the workload run at such an edge
+SRAM_CLOCK_BAD_DIR := $(SIM_DIR)/sram_clock_bad
+SRAM_CLOCK_BAD_FILES := $(patsubst rtl/bsync_sram_512x32.sv,$(SRAM_CLOCK_BAD_DIR)/bsync_sram_512x32.sv,$(DESIGN_FILES))
+
+$(SRAM_CLOCK_BAD_DIR)/bsync_sram_512x32.sv: rtl/bsync_sram_512x32.sv tests/cases/sram_clock_ungated.py
+	mkdir -p $(@D)
+	$(PYTHON) tests/cases/sram_clock_ungated.py $< $@
+
+$(SRAM_CLOCK_BAD_DIR)/V$(BENCH_TOP): design.json $(SRAM_CLOCK_BAD_FILES) $(BENCH_FILES)
+	$(VERILATOR) $(VERILATOR_FLAGS) --top-module $(BENCH_TOP) -Mdir $(SRAM_CLOCK_BAD_DIR) \
+	    $(KIT_MODELS) $(SRAM_CLOCK_BAD_FILES) $(BENCH_FILES) > $(SRAM_CLOCK_BAD_DIR)/build.log 2>&1
+
+sim-sram-clock-bad: $(SRAM_CLOCK_BAD_DIR)/V$(BENCH_TOP)
+	$(SRAM_CLOCK_BAD_DIR)/V$(BENCH_TOP) +test=workload +period_ns=12 > $(SRAM_CLOCK_BAD_DIR)/workload.log 2>&1; true
+	grep -m 1 'clk0 edge with csb high' $(SRAM_CLOCK_BAD_DIR)/workload.log
+	grep -qE 'u_(start_phase|start_rate|curv)_[ab]: clk0 edge with csb high' $(SRAM_CLOCK_BAD_DIR)/workload.log
+	! grep -qE 'u_run_(phase|rate): clk0 edge' $(SRAM_CLOCK_BAD_DIR)/workload.log
+	! grep -qx 'BENCH PASS' $(SRAM_CLOCK_BAD_DIR)/workload.log
 
 # unit bench of the clock-domain FIFO, with a synchronizer that takes a changing bit a cycle late
 FIFO_FILES := tb/fifo/bsync_cdc_fifo_tb.sv tb/fifo/bsync_sync2.sv rtl/bsync_cdc_fifo.sv
