@@ -298,75 +298,83 @@ module bsync #(
   );
 
   bsync_sram_256x32 u_run_phase (
-    .clk  (clk_core_root),
-    .csb  (run_phase_csb),
-    .web  (run_phase_web),
-    .addr (run_phase_addr),
-    .din  (run_phase_din),
-    .dout (run_phase_dout)
+    .clk     (clk_core_root),
+    .scan_en (scan_en),
+    .csb     (run_phase_csb),
+    .web     (run_phase_web),
+    .addr    (run_phase_addr),
+    .din     (run_phase_din),
+    .dout    (run_phase_dout)
   );
 
   bsync_sram_256x32 u_run_rate (
-    .clk  (clk_core_root),
-    .csb  (run_rate_csb),
-    .web  (run_rate_web),
-    .addr (run_rate_addr),
-    .din  (run_rate_din),
-    .dout (run_rate_dout)
+    .clk     (clk_core_root),
+    .scan_en (scan_en),
+    .csb     (run_rate_csb),
+    .web     (run_rate_web),
+    .addr    (run_rate_addr),
+    .din     (run_rate_din),
+    .dout    (run_rate_dout)
   );
 
   bsync_sram_512x32 u_start_phase_a (
-    .clk  (clk_core_root),
-    .csb  (start_phase_a_csb),
-    .web  (start_phase_a_web),
-    .addr (start_phase_a_addr),
-    .din  (start_phase_a_din),
-    .dout (start_phase_a_dout)
+    .clk     (clk_core_root),
+    .scan_en (scan_en),
+    .csb     (start_phase_a_csb),
+    .web     (start_phase_a_web),
+    .addr    (start_phase_a_addr),
+    .din     (start_phase_a_din),
+    .dout    (start_phase_a_dout)
   );
 
   bsync_sram_512x32 u_start_rate_a (
-    .clk  (clk_core_root),
-    .csb  (start_rate_a_csb),
-    .web  (start_rate_a_web),
-    .addr (start_rate_a_addr),
-    .din  (start_rate_a_din),
-    .dout (start_rate_a_dout)
+    .clk     (clk_core_root),
+    .scan_en (scan_en),
+    .csb     (start_rate_a_csb),
+    .web     (start_rate_a_web),
+    .addr    (start_rate_a_addr),
+    .din     (start_rate_a_din),
+    .dout    (start_rate_a_dout)
   );
 
   bsync_sram_512x32 u_curv_a (
-    .clk  (clk_core_root),
-    .csb  (curv_a_csb),
-    .web  (curv_a_web),
-    .addr (curv_a_addr),
-    .din  (curv_a_din),
-    .dout (curv_a_dout)
+    .clk     (clk_core_root),
+    .scan_en (scan_en),
+    .csb     (curv_a_csb),
+    .web     (curv_a_web),
+    .addr    (curv_a_addr),
+    .din     (curv_a_din),
+    .dout    (curv_a_dout)
   );
 
   bsync_sram_512x32 u_start_phase_b (
-    .clk  (clk_core_root),
-    .csb  (start_phase_b_csb),
-    .web  (start_phase_b_web),
-    .addr (start_phase_b_addr),
-    .din  (start_phase_b_din),
-    .dout (start_phase_b_dout)
+    .clk     (clk_core_root),
+    .scan_en (scan_en),
+    .csb     (start_phase_b_csb),
+    .web     (start_phase_b_web),
+    .addr    (start_phase_b_addr),
+    .din     (start_phase_b_din),
+    .dout    (start_phase_b_dout)
   );
 
   bsync_sram_512x32 u_start_rate_b (
-    .clk  (clk_core_root),
-    .csb  (start_rate_b_csb),
-    .web  (start_rate_b_web),
-    .addr (start_rate_b_addr),
-    .din  (start_rate_b_din),
-    .dout (start_rate_b_dout)
+    .clk     (clk_core_root),
+    .scan_en (scan_en),
+    .csb     (start_rate_b_csb),
+    .web     (start_rate_b_web),
+    .addr    (start_rate_b_addr),
+    .din     (start_rate_b_din),
+    .dout    (start_rate_b_dout)
   );
 
   bsync_sram_512x32 u_curv_b (
-    .clk  (clk_core_root),
-    .csb  (curv_b_csb),
-    .web  (curv_b_web),
-    .addr (curv_b_addr),
-    .din  (curv_b_din),
-    .dout (curv_b_dout)
+    .clk     (clk_core_root),
+    .scan_en (scan_en),
+    .csb     (curv_b_csb),
+    .web     (curv_b_web),
+    .addr    (curv_b_addr),
+    .din     (curv_b_din),
+    .dout    (curv_b_dout)
   );
 
   // converter and rotators
