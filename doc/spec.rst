@@ -243,7 +243,9 @@ tables), in every 8 cycles. Table loads and read-back use the other cycles.
 Memories
 --------
 
-Each SRAM is used through port 0 only; port 1 is tied off.
+Each SRAM is used through port 0 only. Port 1 is tied off, its select high and its clock held
+low by a tie cell. Port 0's clock passes through a clock gate enabled by the macro's select, so
+that the macro sees an edge only in a cycle with an access (Power).
 
 =====================  ==========  ============================================
 instance               macro       contents
@@ -333,6 +335,52 @@ mask pins is met by no cell at ss (buf_8 gives 0.05 ns into 0.01 pF). Each input
 register in the macro, and at 0.20 ns against 0.04 ns the kit's dfxtp_1 at ss needs 0.04 to
 0.07 ns more setup and less hold, which the setup slack above covers. The clock pins are left
 to the clock trees and the sign-off's clock check.
+
+Power
+-----
+
+Workload power is the sign-off's figure for the testbench's workload run over its traffic window
+(215.841 us, 17,987 clk_core cycles), with the macros' clock pins taken from their Liberty and
+every other part of each macro counted at the 5.0 mW a macro that the IR-drop target assumes.
+
+The macros' views charge each edge at a clock pin with the same energy whatever the select and
+write enable, 9.589 pJ for the 256 x 32 macro and 13.808 pJ for the 512 x 32 macro, at both edges
+of both ports. Clocked in every cycle at 12.0 ns, the eight macros' clock pins draw 34.0 mW, half
+of it at port 1, which the block never uses. The RTL accesses the tables as follows during line
+traffic:
+
+* each run table twice per 8-sample block, to read RP and RR and to write them back;
+* the active subswath's curvature table once per block;
+* the start tables once per block on the first line of a burst, where the phase is reseeded;
+* AHB loads only between runs in the workload, so none in its window.
+
+With port 1's clock held and port 0's clock gated by the select, a macro draws its clock energy
+only in the cycles in which it is selected. The cycles below are those with csb low over the
+workload window, from the synthesized netlist's activity (``make sram-clock-power`` on commit
+a1d8502):
+
+=====================  =====  ========  =========  ==========  =========
+instance               words  selected  share      before mW   after mW
+=====================  =====  ========  =========  ==========  =========
+``u_run_phase``        256    3605      20.04%     3.196       0.320
+``u_run_rate``         256    3605      20.04%     3.196       0.320
+``u_start_phase_a``    512    656       3.65%      4.603       0.084
+``u_start_rate_a``     512    656       3.65%      4.603       0.084
+``u_curv_a``           512    1568      8.72%      4.603       0.201
+``u_start_phase_b``    512    225       1.25%      4.603       0.029
+``u_start_rate_b``     512    225       1.25%      4.603       0.029
+``u_curv_b``           512    675       3.75%      4.603       0.086
+total                                              34.010      1.153
+=====================  =====  ========  =========  ==========  =========
+
+The run tables stand below the RTL's 25% of line cycles because the window also holds the gaps
+between lines and bursts. The change saves 17.0 mW at port 1 and 15.9 mW at port 0, so the
+release 1.3 base's 119.8 mW (34.2 mW of it at the macros' clock pins by the sign-off) becomes
+about 86.9 mW, before the eight clock gates and their enable nets (about 0.1 mW). The project's
+goal is 90.0 mW. It keeps 3.1 mW in hand, which covers the two movements that releases 1.2 and
+1.3 showed between an estimate and the sign-off: the estimate from the netlist's activity differed
+from the sign-off by 1.1 to 1.3 mW, and a placement change with its hold repair (the spare cells of
+1.3) added 1.5 mW.
 
 Clocks
 ------

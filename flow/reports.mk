@@ -151,6 +151,18 @@ run-figures-bad: $(DUMP_DB) $(HOLD_CELLS) $(RUN_SCRIPTS) | $(REPORTS)
 	    RUN_HOLD_CELLS=$(HOLD_CELLS) RUN_ACTIVITY=$(BAD)/no_such_activity.saif,$(BAD)/run_no_activity.log,flow/run_judge.tcl),no workload activity,$(BAD)/run_no_activity.log)
 	@test ! -e $(BAD)/run_no_activity.run_figures.txt
 
+# the SRAMs' clock power over the workload window, from the macros' energy per edge and the cycles
+# in which each is selected, before and after the gating of release 1.4 (doc/spec.rst, Power)
+.PHONY: sram-clock-power
+SRAM_CLOCK_POWER := $(REPORTS)/sram_clock_power.txt
+
+$(SRAM_CLOCK_POWER): $(ACTIVITY) scripts/sram_clock_power.py $(SRAM_LIBERTY) | $(REPORTS)
+	$(PYTHON) scripts/sram_clock_power.py $(ACTIVITY) $(addprefix --lib ,$(SRAM_LIBERTY)) > $@.new
+	mv $@.new $@
+
+sram-clock-power: $(SRAM_CLOCK_POWER)
+	@cat $<
+
 # the clock nets alone of a stage's DEF, each as lines from its driver to its loads, so that a
 # placed stage shows its trees too: make clock-picture PICTURE_STAGE=4_1_cts
 PICTURE_STAGE ?= 6_final

@@ -90,11 +90,12 @@ sources.vccd1 = [["met5", 1.00, 79.04], ["met5", 1.00, 139.04], ["met5", 1.00, 1
 sources.vssd1 = [["met5", 1.00, 49.04], ["met5", 1.00, 109.04], ["met5", 1.00, 169.04], ["met5", 1.00, 229.04], ["met5", 1.00, 289.04], ["met5", 1.00, 349.04], ["met5", 1.00, 409.04], ["met5", 1.00, 469.04], ["met5", 1.00, 529.04], ["met5", 1.00, 589.04], ["met5", 1.00, 649.04], ["met5", 1.00, 709.04], ["met5", 1.00, 769.04], ["met5", 1.00, 829.04], ["met5", 1.00, 889.04], ["met5", 1.00, 949.04], ["met5", 1.00, 1009.04], ["met5", 1.00, 1069.04], ["met5", 1.00, 1129.04], ["met5", 1.00, 1189.04], ["met5", 1.00, 1249.04], ["met5", 1.00, 1309.04], ["met5", 1.00, 1369.04], ["met5", 1.00, 1429.04], ["met5", 1.00, 1489.04], ["met5", 1.00, 1549.04], ["met5", 1.00, 1609.04], ["met5", 1.00, 1669.04], ["met5", 1.00, 1729.04], ["met5", 1.00, 1789.04], ["met5", 1.00, 1849.04], ["met5", 3011.08, 49.04], ["met5", 3011.08, 109.04], ["met5", 3011.08, 169.04], ["met5", 3011.08, 229.04], ["met5", 3011.08, 289.04], ["met5", 3011.08, 349.04], ["met5", 3011.08, 409.04], ["met5", 3011.08, 469.04], ["met5", 3011.08, 529.04], ["met5", 3011.08, 589.04], ["met5", 3011.08, 649.04], ["met5", 3011.08, 709.04], ["met5", 3011.08, 769.04], ["met5", 3011.08, 829.04], ["met5", 3011.08, 889.04], ["met5", 3011.08, 949.04], ["met5", 3011.08, 1009.04], ["met5", 3011.08, 1069.04], ["met5", 3011.08, 1129.04], ["met5", 3011.08, 1189.04], ["met5", 3011.08, 1249.04], ["met5", 3011.08, 1309.04], ["met5", 3011.08, 1369.04], ["met5", 3011.08, 1429.04], ["met5", 3011.08, 1489.04], ["met5", 3011.08, 1549.04], ["met5", 3011.08, 1609.04], ["met5", 3011.08, 1669.04], ["met5", 3011.08, 1729.04], ["met5", 3011.08, 1789.04], ["met5", 3011.08, 1849.04]]
 
 # the project's own goals beside the locked limits: standard-cell area of release 1.2, and
-# workload power at 119.0 mW from release 1.3, which keeps 1.0 mW of the 120.0 mW goal in hand
-# against the movement seen between runs of release 1.2 (0.3 mW for one small clock change)
+# workload power at 90.0 mW from release 1.4, whose gated SRAM clocks bring the estimate to about
+# 86.9 mW (doc/spec.rst, Power); the 3.1 mW in hand cover the estimate's 1.1 to 1.3 mW difference
+# from the sign-off and the 1.5 mW that a placement change with its hold repair added in 1.3
 [[goal]]
 figure = "power_mw"
-max = 119.0
+max = 90.0
 
 [[goal]]
 figure = "cell_area_um2"

@@ -1,0 +1,101 @@
+#!/usr/bin/env python3
+"""Clock power of the SRAM macros over the workload window, from the Liberty's energy per edge
+and the cycles in which each macro is selected, with both ports clocked in every cycle and with
+port 0 gated by its select and port 1 held."""
+import argparse
+import re
+import sys
+
+MACROS = {
+    'u_run_phase': 'sky130_sram_1kbyte_1rw1r_32x256_8',
+    'u_run_rate': 'sky130_sram_1kbyte_1rw1r_32x256_8',
+    'u_start_phase_a': 'sky130_sram_2kbyte_1rw1r_32x512_8',
+    'u_start_rate_a': 'sky130_sram_2kbyte_1rw1r_32x512_8',
+    'u_curv_a': 'sky130_sram_2kbyte_1rw1r_32x512_8',
+    'u_start_phase_b': 'sky130_sram_2kbyte_1rw1r_32x512_8',
+    'u_start_rate_b': 'sky130_sram_2kbyte_1rw1r_32x512_8',
+    'u_curv_b': 'sky130_sram_2kbyte_1rw1r_32x512_8',
+}
+
+
+def fail(message):
+    print(f'sram_clock_power: {message}', file=sys.stderr)
+    sys.exit(2)
+
+
+def edge_energy(path, pin):
+    """Energy in pJ of one edge at a clock pin: the largest rise or fall value of any condition."""
+    with open(path) as file:
+        text = file.read()
+    start = re.search(r'pin\s*\(\s*"?%s"?\s*\)\s*\{' % pin, text)
+    if not start:
+        fail(f'no pin {pin} in {path}')
+    end = re.search(r'\n\s*pin\s*\(', text[start.end():])
+    body = text[start.end():start.end() + end.start()] if end else text[start.end():]
+    values = [float(v) for v in re.findall(r'(?:rise|fall)_power\s*\(\s*\w*\s*\)\s*\{\s*values\s*\(\s*"([-0-9.eE+]+)"', body)]
+    if not values:
+        fail(f'no internal power on pin {pin} in {path}')
+    if re.search(r'capacitive_load_unit\s*\(\s*1\s*,\s*pf\s*\)', text, re.I) is None:
+        fail(f'{path}: capacitive load unit is not 1 pF, so the energy unit is not pJ')
+    return max(values)
+
+
+def selected_time(saif, instance):
+    """Time with csb0 low at the macro, and the window, in the SAIF's time unit."""
+    name = re.escape(f'{instance}\\.u_macro\\.csb0')
+    match = re.search(r'^\(%s \(T0 (\d+)\) \(T1 (\d+)\)' % name, saif, re.M)
+    if not match:
+        fail(f'no csb0 of {instance} in the activity file')
+    return int(match.group(1)), int(match.group(1)) + int(match.group(2))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('saif')
+    parser.add_argument('--lib', action='append', required=True, help='macro Liberty, once per macro')
+    parser.add_argument('--period-ns', type=float, default=12.0)
+    args = parser.parse_args()
+
+    with open(args.saif) as file:
+        saif = file.read()
+    scale = re.search(r'\(TIMESCALE 1(ps|ns)\)', saif)
+    duration = re.search(r'\(DURATION (\d+)\)', saif)
+    if not scale or not duration:
+        fail('no TIMESCALE of 1ps or 1ns, or no DURATION, in the activity file')
+    unit_ns = 1e-3 if scale.group(1) == 'ps' else 1.0
+
+    libs = {}
+    for path in args.lib:
+        for macro in set(MACROS.values()):
+            if macro in path:
+                libs[macro] = path
+    missing = set(MACROS.values()) - set(libs)
+    if missing:
+        fail(f'no Liberty for {", ".join(sorted(missing))}')
+
+    cycles_total = None
+    rows = []
+    totals = [0.0, 0.0]
+    for instance, macro in MACROS.items():
+        low, window = selected_time(saif, instance)
+        if window != int(duration.group(1)):
+            fail(f'{instance}: csb0 covers {window} of the window of {duration.group(1)}')
+        cycles_total = window * unit_ns / args.period_ns
+        selected = low * unit_ns / args.period_ns
+        energies = [edge_energy(libs[macro], pin) for pin in ('clk0', 'clk1')]
+        # two edges a cycle, pJ over ns gives mW
+        before = sum(2 * energy / args.period_ns for energy in energies)
+        after = 2 * energies[0] * selected / cycles_total / args.period_ns
+        totals[0] += before
+        totals[1] += after
+        rows.append((instance, re.search(r'32x(\d+)', macro).group(1), energies[0], selected, selected / cycles_total, before, after))
+
+    print(f'window {cycles_total:.0f} cycles of {args.period_ns:.2f} ns')
+    print(f'{"instance":18s} {"words":>5s} {"pJ/edge":>8s} {"selected":>9s} {"share":>7s} {"before mW":>10s} {"after mW":>9s}')
+    for instance, words, energy, selected, share, before, after in rows:
+        print(f'{instance:18s} {words:>5s} {energy:8.3f} {selected:9.0f} {share:7.2%} {before:10.3f} {after:9.3f}')
+    print(f'{"total":18s} {"":>5s} {"":>8s} {"":>9s} {"":>7s} {totals[0]:10.3f} {totals[1]:9.3f}')
+
+
+if __name__ == '__main__':
+    main()
