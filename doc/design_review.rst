@@ -9,7 +9,8 @@ recorded below with the case that fails, a fix in the specification and a test
 or run that covers it. R1 to R9 came from the first reading of the
 architecture, and S1 and S2 from a second reading of the plan. E1 and E2 came
 from the reading of the release 1.3 change (a restart clears the counters) and
-of its spare-cell plan.
+of its spare-cell plan, and G1 to G3 from the reading of the release 1.4 change
+(each SRAM's port 0 clock gated by its chip select, port 1's clock tied low).
 
 .. list-table::
    :header-rows: 1
@@ -159,3 +160,51 @@ of its spare-cell plan.
        name.
      - ``make spare-islands`` on the base; the ECO's sign-off (frozen, equiv)
        and ``make eco-checks`` (doc/eco.rst, runs/eco_1_3.rst).
+   * - G1
+     - After a reseed read of ``u_start_phase_a`` the macro sees no clk0 edge
+       until the next burst's reseed. In the kit's netlist of the macro
+       (``control_logic_rw``) the select is a register loaded at the rising
+       clk0 edge, and the word-line, sense and write enables are that select
+       ANDed with the inverted clock. With clk0 held low the last row's word
+       line therefore stays on, with precharge off after a read and the write
+       drivers on after a write. Ungated, the next edge (csb0 high) ends this
+       after 6 ns. Gated, it lasts the whole idle: a burst on the start tables,
+       every core reset (300 ns or more), and from power-up, with select and
+       write enable at random, until the first access. The typical view
+       characterizes none of it.
+     - medium
+     - The gate also passes the edge after each access (enable is !csb or a
+       register of !csb from the previous cycle), so that the macro samples
+       csb0 high once after every run of accesses and closes the row. The run
+       tables then see 4 edges in 8 cycles, against 2 now and 8 ungated.
+     - Needed: the wrapper check requires exactly one edge with csb high after
+       each access, in every run of ``make sim-runs``, and
+       ``make sim-sram-clock-bad`` also stops a copy without the closing edge.
+   * - G2
+     - In shift ``scan_en`` opens every SRAM gate, while chip select, write
+       enable, address and write data come from scan registers carrying chain
+       data. Every scan_clk edge with a macro's csb0 and web0 bits both 0
+       writes chain data into that macro. The specification says that the
+       tables survive a core reset, but not what they, the sequence entries
+       (scan registers) and the control registers hold after a shift or a
+       capture.
+     - low
+     - The specification's section Scan states that every SRAM word, sequence
+       entry and register is undefined after a shift or capture and must be
+       loaded again before RUN is set.
+     - None, a statement of the specification. ``make sim-scan`` checks the
+       chains only.
+   * - G3
+     - The plan still counts 67 netlist gates and 16 memory clock pins as
+       clk_core sinks (Clocks), and the specification's clock gates exclude
+       the SRAMs. The change gives 75 gates, 8 clk0 pins each behind its own
+       gate and leaf, and 8 clk1 pins on tie cells, which the timer lists as
+       unclocked register pins (``check_setup -no_clock``). The memory floor of
+       2.896 ns was set by a clk1 pin (``u_start_phase_b``, 3,303 um) that is
+       now tied.
+     - low
+     - The specification's section Clocks and the sink and floor tables of
+       Clocks name the SRAM gates and the tied clk1 pins, and the memory
+       floor is taken from the clk0 pins.
+     - ``make clock-figures`` on the next final layout, and the sign-off's
+       slack run on it for the unclocked pins.
