@@ -66,25 +66,32 @@ sim-reset-bad: $(RESET_BAD_DIR)/V$(BENCH_TOP)
 	    $(RESET_BAD_DIR)/core_reset.log
 	grep -qx 'BENCH FAIL' $(RESET_BAD_DIR)/core_reset.log
 
-# the bad input: the curvature table's port 0 clock gate always enabled, so that clk0 pulses in
-# cycles without an access; the wrapper's check must stop the workload run at such an edge
+# the bad inputs: a 32x512 wrapper whose port 0 clock gate is always enabled, and one whose gate
+# passes no edge after an access; the wrapper's check must stop the workload run at the first
+# edge too many or too few, in a 32x512 table alone
 SRAM_CLOCK_BAD_DIR := $(SIM_DIR)/sram_clock_bad
-SRAM_CLOCK_BAD_FILES := $(patsubst rtl/bsync_sram_512x32.sv,$(SRAM_CLOCK_BAD_DIR)/bsync_sram_512x32.sv,$(DESIGN_FILES))
+SRAM_CLOCK_BAD_KINDS := ungated unclosed
 
-$(SRAM_CLOCK_BAD_DIR)/bsync_sram_512x32.sv: rtl/bsync_sram_512x32.sv tests/cases/sram_clock_ungated.py
+$(SRAM_CLOCK_BAD_DIR)/%/bsync_sram_512x32.sv: rtl/bsync_sram_512x32.sv tests/cases/sram_clock_%.py
 	mkdir -p $(@D)
-	$(PYTHON) tests/cases/sram_clock_ungated.py $< $@
+	$(PYTHON) tests/cases/sram_clock_$*.py $< $@
 
-$(SRAM_CLOCK_BAD_DIR)/V$(BENCH_TOP): design.json $(SRAM_CLOCK_BAD_FILES) $(BENCH_FILES)
-	$(VERILATOR) $(VERILATOR_FLAGS) --top-module $(BENCH_TOP) -Mdir $(SRAM_CLOCK_BAD_DIR) \
-	    $(KIT_MODELS) $(SRAM_CLOCK_BAD_FILES) $(BENCH_FILES) > $(SRAM_CLOCK_BAD_DIR)/build.log 2>&1
+$(SRAM_CLOCK_BAD_DIR)/%/V$(BENCH_TOP): design.json $(SRAM_CLOCK_BAD_DIR)/%/bsync_sram_512x32.sv $(DESIGN_FILES) $(BENCH_FILES)
+	$(VERILATOR) $(VERILATOR_FLAGS) --top-module $(BENCH_TOP) -Mdir $(@D) $(KIT_MODELS) \
+	    $(patsubst rtl/bsync_sram_512x32.sv,$(@D)/bsync_sram_512x32.sv,$(DESIGN_FILES)) $(BENCH_FILES) \
+	    > $(@D)/build.log 2>&1
 
-sim-sram-clock-bad: $(SRAM_CLOCK_BAD_DIR)/V$(BENCH_TOP)
-	$(SRAM_CLOCK_BAD_DIR)/V$(BENCH_TOP) +test=workload +period_ns=12 > $(SRAM_CLOCK_BAD_DIR)/workload.log 2>&1; true
-	grep -m 1 'clk0 edge with csb high' $(SRAM_CLOCK_BAD_DIR)/workload.log
-	grep -qE 'u_(start_phase|start_rate|curv)_[ab]: clk0 edge with csb high' $(SRAM_CLOCK_BAD_DIR)/workload.log
-	! grep -qE 'u_run_(phase|rate): clk0 edge' $(SRAM_CLOCK_BAD_DIR)/workload.log
-	! grep -qx 'BENCH PASS' $(SRAM_CLOCK_BAD_DIR)/workload.log
+sim-sram-clock-bad: $(foreach kind,$(SRAM_CLOCK_BAD_KINDS),$(SRAM_CLOCK_BAD_DIR)/$(kind)/V$(BENCH_TOP))
+	$(SRAM_CLOCK_BAD_DIR)/ungated/V$(BENCH_TOP) +test=workload +period_ns=12 > $(SRAM_CLOCK_BAD_DIR)/ungated/workload.log 2>&1; true
+	grep -m 1 'clk0 edges where' $(SRAM_CLOCK_BAD_DIR)/ungated/workload.log
+	grep -qE 'u_(start_phase|start_rate|curv)_[ab]: 1 clk0 edges where 0 were due' $(SRAM_CLOCK_BAD_DIR)/ungated/workload.log
+	! grep -qE 'u_run_(phase|rate): [0-9]+ clk0 edges' $(SRAM_CLOCK_BAD_DIR)/ungated/workload.log
+	! grep -qx 'BENCH PASS' $(SRAM_CLOCK_BAD_DIR)/ungated/workload.log
+	$(SRAM_CLOCK_BAD_DIR)/unclosed/V$(BENCH_TOP) +test=workload +period_ns=12 > $(SRAM_CLOCK_BAD_DIR)/unclosed/workload.log 2>&1; true
+	grep -m 1 'clk0 edges where' $(SRAM_CLOCK_BAD_DIR)/unclosed/workload.log
+	grep -qE 'u_(start_phase|start_rate|curv)_[ab]: 0 clk0 edges where 1 were due' $(SRAM_CLOCK_BAD_DIR)/unclosed/workload.log
+	! grep -qE 'u_run_(phase|rate): [0-9]+ clk0 edges' $(SRAM_CLOCK_BAD_DIR)/unclosed/workload.log
+	! grep -qx 'BENCH PASS' $(SRAM_CLOCK_BAD_DIR)/unclosed/workload.log
 
 # unit bench of the clock-domain FIFO, with a synchronizer that takes a changing bit a cycle late
 FIFO_FILES := tb/fifo/bsync_cdc_fifo_tb.sv tb/fifo/bsync_sync2.sv rtl/bsync_cdc_fifo.sv
