@@ -9,13 +9,20 @@ module bsync_sram_512x32 (
 );
 
   // The macro draws its clock energy at every edge of each clock pin whether it is selected or
-  // not, so port 0 sees an edge only in a cycle with csb low and the unused port 1 none.
+  // not, so port 0 sees an edge only in a cycle with csb low and in the cycle after it, and the
+  // unused port 1 none. The edge after an access loads csb0 high, because the macro's word line,
+  // sense and write enables stay on while clk0 rests low after an access.
+  logic selected_last;
   logic clk0;
   logic clk1;
 
+  always_ff @(posedge clk) begin
+    selected_last <= !csb;
+  end
+
   bsync_icg u_clk0_icg (
     .clk     (clk),
-    .enable  (!csb),
+    .enable  (!csb || selected_last),
     .scan_en (scan_en),
     .gclk    (clk0)
   );
@@ -40,19 +47,28 @@ module bsync_sram_512x32 (
   );
 
 `ifndef SYNTHESIS
-  // edge at clk0 only in a selected cycle, outside scan shift, from the first falling edge on
-  logic selected;
-  logic armed = 1'b0;
-
-  always @(negedge clk) begin
-    selected <= !csb;
-    armed <= 1'b1;
-  end
+  // one clk0 edge in each cycle with an access or just after one and none elsewhere, outside scan
+  // shift, from the second falling edge on
+  int unsigned edges = 0;
+  int unsigned edges_checked = 0;
+  logic access_last = 1'b0;
+  logic edge_due = 1'b0;
+  logic shift_last = 1'b0;
+  int unsigned falls = 0;
 
   always @(posedge clk0) begin
-    if (armed && !scan_en && !selected) begin
-      $error("%m: clk0 edge with csb high");
+    edges <= edges + 1;
+  end
+
+  always @(negedge clk) begin
+    if (falls >= 2 && !scan_en && !shift_last && edges - edges_checked != 32'(edge_due)) begin
+      $error("%m: %0d clk0 edges where %0d were due", edges - edges_checked, edge_due);
     end
+    edges_checked <= edges;
+    edge_due <= !csb || access_last;
+    access_last <= !csb;
+    shift_last <= scan_en;
+    falls <= falls + 1;
   end
 `endif
 

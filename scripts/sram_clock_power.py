@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Clock power of the SRAM macros over the workload window, from the Liberty's energy per edge
-and the cycles in which each macro is selected, with both ports clocked in every cycle and with
-port 0 gated by its select and port 1 held."""
+and the cycles in which each macro is selected, with both ports clocked in every cycle, and with
+port 1 held and port 0 gated to the cycles with an access and the one after each run of them."""
 import argparse
 import re
 import sys
@@ -40,13 +40,13 @@ def edge_energy(path, pin):
     return max(values)
 
 
-def selected_time(saif, instance):
-    """Time with csb0 low at the macro, and the window, in the SAIF's time unit."""
-    name = re.escape(f'{instance}\\.u_macro\\.csb0')
-    match = re.search(r'^\(%s \(T0 (\d+)\) \(T1 (\d+)\)' % name, saif, re.M)
+def activity(saif, net):
+    """Time low, window and toggles of a net, in the SAIF's time unit."""
+    match = re.search(r'^\(%s \(T0 (\d+)\) \(T1 (\d+)\) \(TC (\d+)\)' % re.escape(net), saif, re.M)
     if not match:
-        fail(f'no csb0 of {instance} in the activity file')
-    return int(match.group(1)), int(match.group(1)) + int(match.group(2))
+        fail(f'no {net} in the activity file')
+    low, high, toggles = (int(group) for group in match.groups())
+    return low, low + high, toggles
 
 
 def main():
@@ -77,24 +77,32 @@ def main():
     rows = []
     totals = [0.0, 0.0]
     for instance, macro in MACROS.items():
-        low, window = selected_time(saif, instance)
+        low, window, toggles = activity(saif, f'{instance}\\.u_macro\\.csb0')
         if window != int(duration.group(1)):
             fail(f'{instance}: csb0 covers {window} of the window of {duration.group(1)}')
         cycles_total = window * unit_ns / args.period_ns
-        selected = low * unit_ns / args.period_ns
+        selected = round(low * unit_ns / args.period_ns)
+        # each run of accesses ends at a rise of csb0 and takes one more edge; a run still open
+        # at the window's end is counted as closed
+        runs = (toggles + 1) // 2
+        edges = selected + runs
+        gated = activity(saif, f'{instance}\\.u_clk0_icg\\.u_cell\\.GCLK')[2] // 2
         energies = [edge_energy(libs[macro], pin) for pin in ('clk0', 'clk1')]
         # two edges a cycle, pJ over ns gives mW
         before = sum(2 * energy / args.period_ns for energy in energies)
-        after = 2 * energies[0] * selected / cycles_total / args.period_ns
+        after = 2 * energies[0] * edges / cycles_total / args.period_ns
         totals[0] += before
         totals[1] += after
-        rows.append((instance, re.search(r'32x(\d+)', macro).group(1), energies[0], selected, selected / cycles_total, before, after))
+        rows.append((instance, re.search(r'32x(\d+)', macro).group(1), energies[0], selected, edges, gated,
+                     edges / cycles_total, before, after))
 
     print(f'window {cycles_total:.0f} cycles of {args.period_ns:.2f} ns')
-    print(f'{"instance":18s} {"words":>5s} {"pJ/edge":>8s} {"selected":>9s} {"share":>7s} {"before mW":>10s} {"after mW":>9s}')
-    for instance, words, energy, selected, share, before, after in rows:
-        print(f'{instance:18s} {words:>5s} {energy:8.3f} {selected:9.0f} {share:7.2%} {before:10.3f} {after:9.3f}')
-    print(f'{"total":18s} {"":>5s} {"":>8s} {"":>9s} {"":>7s} {totals[0]:10.3f} {totals[1]:9.3f}')
+    print(f'{"instance":18s} {"words":>5s} {"pJ/edge":>8s} {"selected":>9s} {"edges":>6s} {"gated":>6s} '
+          f'{"share":>7s} {"before mW":>10s} {"after mW":>9s}')
+    for instance, words, energy, selected, edges, gated, share, before, after in rows:
+        print(f'{instance:18s} {words:>5s} {energy:8.3f} {selected:9d} {edges:6d} {gated:6d} {share:7.2%} '
+              f'{before:10.3f} {after:9.3f}')
+    print(f'{"total":18s} {"":>5s} {"":>8s} {"":>9s} {"":>6s} {"":>6s} {"":>7s} {totals[0]:10.3f} {totals[1]:9.3f}')
 
 
 if __name__ == '__main__':

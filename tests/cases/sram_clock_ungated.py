@@ -3,7 +3,7 @@
 
 import sys
 
-ENABLE = ".enable  (!csb),"
+ENABLE = ".enable  (!csb || selected_last),"
 ALWAYS = ".enable  (1'b1),"
 
 

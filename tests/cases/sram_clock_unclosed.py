@@ -1,0 +1,22 @@
+#!/usr/bin/env python3
+"""Copy of an SRAM wrapper whose port 0 clock gate passes no edge after an access."""
+
+import sys
+
+ENABLE = ".enable  (!csb || selected_last),"
+UNCLOSED = ".enable  (!csb),"
+
+
+def main():
+    source_path, out_path = sys.argv[1:3]
+    with open(source_path) as file:
+        source = file.read()
+    if source.count(ENABLE) != 1:
+        sys.exit(f"sram_clock_unclosed: {ENABLE} occurs {source.count(ENABLE)} times in {source_path}")
+    with open(out_path, "w") as file:
+        file.write(source.replace(ENABLE, UNCLOSED))
+    print(f"{source_path}: {ENABLE} -> {UNCLOSED}")
+
+
+if __name__ == "__main__":
+    main()
