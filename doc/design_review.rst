@@ -173,13 +173,16 @@ of its spare-cell plan, and G1 to G3 from the reading of the release 1.4 change
        write enable at random, until the first access. The typical view
        characterizes none of it.
      - medium
-     - The gate also passes the edge after each access (enable is !csb or a
-       register of !csb from the previous cycle), so that the macro samples
-       csb0 high once after every run of accesses and closes the row. The run
-       tables then see 4 edges in 8 cycles, against 2 now and 8 ungated.
-     - Needed: the wrapper check requires exactly one edge with csb high after
-       each access, in every run of ``make sim-runs``, and
-       ``make sim-sram-clock-bad`` also stops a copy without the closing edge.
+     - The gate also passes the edge after each run of accesses (enable is
+       !csb or a register of !csb from the previous cycle), so that the macro
+       samples csb0 high once after every run and closes the row. The run
+       tables see 4 edges in 8 cycles, against 2 without it and 8 ungated, and
+       the SRAM clock estimate rises from 1.15 to 2.30 mW (Specification,
+       Power).
+     - The wrapper check counts exactly one clk0 edge in each cycle with an
+       access or just after one and none elsewhere, in every run of ``make
+       sim-runs`` and the signoff bench; ``make sim-sram-clock-bad`` stops a
+       copy without the closing edge and one with an always-enabled gate.
    * - G2
      - In shift ``scan_en`` opens every SRAM gate, while chip select, write
        enable, address and write data come from scan registers carrying chain
@@ -192,8 +195,8 @@ of its spare-cell plan, and G1 to G3 from the reading of the release 1.4 change
      - The specification's section Scan states that every SRAM word, sequence
        entry and register is undefined after a shift or capture and must be
        loaded again before RUN is set.
-     - None, a statement of the specification. ``make sim-scan`` checks the
-       chains only.
+     - None, a statement of the specification (section Scan). ``make
+       sim-scan`` checks the chains only.
    * - G3
      - The plan still counts 67 netlist gates and 16 memory clock pins as
        clk_core sinks (Clocks), and the specification's clock gates exclude

@@ -244,8 +244,11 @@ Memories
 --------
 
 Each SRAM is used through port 0 only. Port 1 is tied off, its select high and its clock held
-low by a tie cell. Port 0's clock passes through a clock gate enabled by the macro's select, so
-that the macro sees an edge only in a cycle with an access (Power).
+low by a tie cell. Port 0's clock passes through a clock gate enabled by the macro's select and
+by a register of the select from the cycle before, so that the macro sees an edge in each cycle
+with an access and in the cycle after each run of accesses, and in no other (Power). The edge
+after an access loads csb0 high, since the macro's word-line, sense and write enables are its
+registered select with the clock low, and would stay on while the clock rests low.
 
 =====================  ==========  ============================================
 instance               macro       contents
@@ -354,33 +357,35 @@ traffic:
 * the start tables once per block on the first line of a burst, where the phase is reseeded;
 * AHB loads only between runs in the workload, so none in its window.
 
-With port 1's clock held and port 0's clock gated by the select, a macro draws its clock energy
-only in the cycles in which it is selected. The cycles below are those with csb low over the
-workload window, from the synthesized netlist's activity (``make sram-clock-power`` on commit
-a1d8502):
+With port 1's clock held and port 0's clock gated, a macro draws its clock energy only in the
+cycles in which it is selected and at the edge after each run of them. The cycles below are
+those with csb low over the workload window, and the runs of them are counted by csb's rises,
+from the synthesized netlist's activity (``make sram-clock-power`` on commit ac23493, whose
+gated clocks pulse exactly the edges counted):
 
-=====================  =====  ========  =========  ==========  =========
-instance               words  selected  share      before mW   after mW
-=====================  =====  ========  =========  ==========  =========
-``u_run_phase``        256    3605      20.04%     3.196       0.320
-``u_run_rate``         256    3605      20.04%     3.196       0.320
-``u_start_phase_a``    512    656       3.65%      4.603       0.084
-``u_start_rate_a``     512    656       3.65%      4.603       0.084
-``u_curv_a``           512    1568      8.72%      4.603       0.201
-``u_start_phase_b``    512    225       1.25%      4.603       0.029
-``u_start_rate_b``     512    225       1.25%      4.603       0.029
-``u_curv_b``           512    675       3.75%      4.603       0.086
-total                                              34.010      1.153
-=====================  =====  ========  =========  ==========  =========
+=====================  =====  ========  ======  ======  ==========  =========
+instance               words  selected  edges   share   before mW   after mW
+=====================  =====  ========  ======  ======  ==========  =========
+``u_run_phase``        256    3605      7195    40.00%  3.196       0.639
+``u_run_rate``         256    3605      7195    40.00%  3.196       0.639
+``u_start_phase_a``    512    656       1310    7.28%   4.603       0.168
+``u_start_rate_a``     512    656       1310    7.28%   4.603       0.168
+``u_curv_a``           512    1568      3130    17.40%  4.603       0.400
+``u_start_phase_b``    512    225       450     2.50%   4.603       0.058
+``u_start_rate_b``     512    225       450     2.50%   4.603       0.058
+``u_curv_b``           512    675       1348    7.49%   4.603       0.172
+total                                                   34.010      2.302
+=====================  =====  ========  ======  ======  ==========  =========
 
-The run tables stand below the RTL's 25% of line cycles because the window also holds the gaps
-between lines and bursts. The change saves 17.0 mW at port 1 and 15.9 mW at port 0, so the
-release 1.3 base's 119.8 mW (34.2 mW of it at the macros' clock pins by the sign-off) becomes
-about 86.9 mW, before the eight clock gates and their enable nets (about 0.1 mW). The project's
-goal is 90.0 mW. It keeps 3.1 mW in hand, which covers the two movements that releases 1.2 and
-1.3 showed between an estimate and the sign-off: the estimate from the netlist's activity differed
-from the sign-off by 1.1 to 1.3 mW, and a placement change with its hold repair (the spare cells of
-1.3) added 1.5 mW.
+The run tables are selected in 20% of the window's cycles, below the RTL's 25% of line cycles,
+because the window also holds the gaps between lines and bursts. Nearly every access stands
+alone, so the edge after it doubles the edges. The change saves 17.0 mW at port 1 and 14.7 mW
+at port 0, so the release 1.3 base's 119.8 mW (34.2 mW of it at the macros' clock pins by the
+sign-off) becomes about 88.1 mW, before the eight clock gates and their enable registers (about
+0.1 mW). The project's goal is 90.0 mW. It keeps 1.9 mW in hand, which covers the two movements
+that releases 1.2 and 1.3 showed: the estimate from the netlist's activity differed from the
+sign-off by 1.1 to 1.3 mW, and one small change of the clock trees moved the sign-off's figure
+by 0.3 mW.
 
 Clocks
 ------
@@ -409,8 +414,10 @@ delayed in the layout so that the three trees arrive within 0.6 ns of each
 other, since functional hold checks between the trees still apply in shift.
 
 Clock gates (sky130_fd_sc_hd__sdlclkp, test enable from ``scan_en``) sit on the
-sequence-table entries (one per entry), on the table write-data register, and on
-each rotator's pipeline.
+sequence-table entries (one per entry), on the table write-data register, on
+each rotator's pipeline and on each SRAM's port 0 clock (``u_*.u_clk0_icg``),
+75 in the netlist. The SRAMs' port 1 clocks are held low by tie cells and carry
+no clock.
 
 Resets
 ------
@@ -512,6 +519,12 @@ domain with a lockup latch wherever a chain passes from one tree to another. No
 chain ends on a synchronizer's first stage. In shift mode ``test_mode`` and
 ``scan_en`` are 1, scan_clk drives every tree, and the reset synchronizers are
 bypassed. In the RTL the scan outputs are driven low.
+
+Scan changes the block's state. In shift ``scan_en`` opens every SRAM clock gate while the
+macros' select, write enable, address and write data come from scan registers that carry chain
+data, so a shift can write any word of any table. After a shift or a capture every SRAM word,
+sequence entry and register is undefined, and the tables, entries and control registers must be
+loaded again before RUN is set.
 
 In functional mode ``scan_en`` is 0, so every scan register takes its data
 input and the scan inputs (SCD) and the lockup latches carry nothing. The

@@ -91,8 +91,8 @@ sources.vssd1 = [["met5", 1.00, 49.04], ["met5", 1.00, 109.04], ["met5", 1.00, 1
 
 # the project's own goals beside the locked limits: standard-cell area of release 1.2, and
 # workload power at 90.0 mW from release 1.4, whose gated SRAM clocks bring the estimate to about
-# 86.9 mW (doc/spec.rst, Power); the 3.1 mW in hand cover the estimate's 1.1 to 1.3 mW difference
-# from the sign-off and the 1.5 mW that a placement change with its hold repair added in 1.3
+# 88.1 mW (doc/spec.rst, Power); the 1.9 mW in hand cover the estimate's 1.1 to 1.3 mW difference
+# from the sign-off and the 0.3 mW that one small clock change moved it in release 1.2
 [[goal]]
 figure = "power_mw"
 max = 90.0
