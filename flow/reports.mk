@@ -1,4 +1,4 @@
-.PHONY: reports reports-bad crossing-bad risk-paths clock-figures
+.PHONY: reports reports-bad crossing-bad scan-enable-bad risk-paths clock-figures
 
 # the layout the reports read; DUMP_DB and REPORTS on the command line point them at another folder
 DUMP_DB ?= $(BUILD)/6_final.odb
@@ -39,18 +39,30 @@ $(CROSSING_PATHS): $(DUMP_DB) flow/crossing_paths.tcl flow/clock_procs.tcl flow/
 	$(call LAYOUT_WITH,CROSSING_DB=$(DUMP_DB) CROSSING_OUT=$@.new,$(REPORTS)/crossing_paths.log,flow/crossing_paths.tcl)
 	mv $@.new $@
 
+# arrival and slew of the scan_en network at every scan enable pin, in shift at ss with the case
+# on scan_en taken off
+SCAN_ENABLE_PATHS := $(REPORTS)/scan_enable_paths.txt
+SCAN_ENABLE_REPORT = $(PYTHON) scripts/scan_enable_report.py --sdc constraints/bsync_shift.sdc \
+    --sdc constraints/bsync_scan_ports.sdc
+
+$(SCAN_ENABLE_PATHS): $(DUMP_DB) flow/scan_enable_paths.tcl flow/one_corner.tcl $(CONSTRAINTS) | $(REPORTS)
+	$(call LAYOUT_WITH,SCAN_ENABLE_DB=$(DUMP_DB) SCAN_ENABLE_OUT=$@.new,$(REPORTS)/scan_enable_paths.log,flow/scan_enable_paths.tcl)
+	mv $@.new $@
+
 # every report is kept and shown, and the recipe fails after the last if any of them failed
 define show_report
 $(2) > $(REPORTS)/$(1).txt 2>&1 || status=1; cat $(REPORTS)/$(1).txt;
 endef
 
-reports: $(FIGURES) $(SRAM_PINS) $(CROSSING_PATHS) $(REPORT_SCRIPTS) scripts/sram_report.py scripts/crossing_report.py $(REPORT_NETLIST)
+reports: $(FIGURES) $(SRAM_PINS) $(CROSSING_PATHS) $(SCAN_ENABLE_PATHS) $(REPORT_SCRIPTS) scripts/sram_report.py \
+    scripts/crossing_report.py scripts/scan_enable_report.py $(REPORT_NETLIST)
 	@status=0; \
 	$(call show_report,hold_report,$(HOLD_REPORT) $(FIGURES)) \
 	$(call show_report,clock_report,$(CLOCK_REPORT) $(FIGURES)) \
 	$(call show_report,crossing_report,$(CROSSING_REPORT) $(CROSSING_PATHS)) \
 	$(call show_report,gray_report,$(GRAY_REPORT) --netlist $(REPORT_NETLIST) $(FIGURES)) \
 	$(call show_report,sram_report,$(SRAM_REPORT) $(foreach lib,$(SRAM_LIBERTY),--liberty $(lib)) $(SRAM_PINS)) \
+	$(call show_report,scan_enable_report,$(SCAN_ENABLE_REPORT) --netlist $(REPORT_NETLIST) $(SCAN_ENABLE_PATHS)) \
 	exit $$status
 
 # bad inputs: each check must stop on its own fault with the status and message given, which
@@ -66,7 +78,7 @@ define bad_input
 endef
 
 reports-bad: $(FIGURES) $(SRAM_PINS) $(REPORT_SCRIPTS) scripts/sram_report.py tests/cases/figures_faults.py \
-    flow/power_check.tcl tests/cases/recheck_tight.sdc crossing-bad | $(REPORTS)
+    flow/power_check.tcl tests/cases/recheck_tight.sdc crossing-bad scan-enable-bad | $(REPORTS)
 	@mkdir -p $(BAD)
 	$(call bad_input,cut_short,-eq 2,$(HOLD_REPORT) tests/cases/figures_cut_short.txt,no end line)
 	$(call bad_input,bad_number,-eq 2,$(CLOCK_REPORT) tests/cases/figures_bad_number.txt,not a number)
@@ -106,6 +118,26 @@ crossing-bad: $(DUMP_DB) $(CROSSING_PATHS) tests/cases/crossing_delay_cell.tcl f
 	@head -n 3 $(CROSSING_PATHS) > $(BAD)/crossing_paths_cut_short.txt
 	$(call bad_input,crossing_cut_short,-eq 2,$(CROSSING_REPORT) $(BAD)/crossing_paths_cut_short.txt,no end line)
 	@rm -f $(BAD)/crossing_delay.odb
+
+# the scan_en report on a layout with a scan flop's enable tied low, on a session whose data cells
+# take an eightfold late derate, on its own file cut short and on a netlist with one scan flop
+# renamed, and its session on a layout that is not routed
+scan-enable-bad: $(DUMP_DB) $(SCAN_ENABLE_PATHS) $(REPORT_NETLIST) tests/cases/scan_enable_slow.sdc \
+    tests/cases/scan_enable_cut.tcl flow/scan_enable_paths.tcl scripts/scan_enable_report.py | $(REPORTS)
+	@mkdir -p $(BAD)
+	$(call LAYOUT_WITH,BAD_DB=$(DUMP_DB) BAD_OUT=$(BAD)/scan_enable_cut.odb,$(BAD)/scan_enable_cut.log,tests/cases/scan_enable_cut.tcl)
+	$(call LAYOUT_WITH,SCAN_ENABLE_DB=$(BAD)/scan_enable_cut.odb SCAN_ENABLE_OUT=$(BAD)/scan_enable_cut_paths.txt,$(BAD)/scan_enable_cut_paths.log,flow/scan_enable_paths.tcl)
+	@rm -f $(BAD)/scan_enable_cut.odb
+	$(call bad_input,scan_enable_cut,-eq 1,$(SCAN_ENABLE_REPORT) $(BAD)/scan_enable_cut_paths.txt,is not on the scan_en network)
+	$(call LAYOUT_WITH,SCAN_ENABLE_DB=$(DUMP_DB) SCAN_ENABLE_SDC=tests/cases/scan_enable_slow.sdc \
+	    SCAN_ENABLE_OUT=$(BAD)/scan_enable_slow_paths.txt,$(BAD)/scan_enable_slow_paths.log,flow/scan_enable_paths.tcl)
+	$(call bad_input,scan_enable_slow,-eq 1,$(SCAN_ENABLE_REPORT) $(BAD)/scan_enable_slow_paths.txt,scan enable pins arrive after 40.000 ns)
+	@head -n 100 $(SCAN_ENABLE_PATHS) > $(BAD)/scan_enable_paths_cut_short.txt
+	$(call bad_input,scan_enable_cut_short,-eq 2,$(SCAN_ENABLE_REPORT) $(BAD)/scan_enable_paths_cut_short.txt,no end line)
+	@sed '0,/^\( *sky130_fd_sc_hd__sdfxtp_[0-9]* \\\)u_/s//\1renamed_u_/' $(REPORT_NETLIST) > $(BAD)/scan_enable_netlist.v
+	$(call bad_input,scan_enable_netlist,-eq 2,$(SCAN_ENABLE_REPORT) --netlist $(BAD)/scan_enable_netlist.v $(SCAN_ENABLE_PATHS),differ from the file: 1 missing)
+	$(call bad_input,scan_enable_not_routed,-ne 0,$(call LAYOUT_WITH,SCAN_ENABLE_DB=$(dir $(DUMP_DB))3_3_place.odb \
+	    SCAN_ENABLE_OUT=$(BAD)/scan_enable_not_routed.out,$(BAD)/scan_enable_not_routed.log,flow/scan_enable_paths.tcl),is not routed,$(BAD)/scan_enable_not_routed.log)
 
 # worst paths of the known risks (doc/closure.rst), each mode and corner in its own session
 RISK_PATHS := $(foreach mode,$(MODES),$(foreach corner,$(REPORT_CORNERS),$(REPORTS)/paths_$(mode)_$(corner).txt))
