@@ -8,24 +8,27 @@ and the slew limit at the SRAM inputs.
 the layout tool of its own. A session extracts the parasitics, then reads the mode's constraints,
 so that the port budgets take the mean clock arrival of the extracted trees, and writes one figure
 file. Three scripts read the figure files, a fourth reads the SRAM pin figures (section SRAM
-input slew), a fifth the clock paths of the crossing registers (section Crossing clock paths), and
-each prints a report:
+input slew), a fifth the clock paths of the crossing registers (section Crossing clock paths), a
+sixth the arrivals of the scan_en network (section Scan enable network), and each prints a
+report:
 
-==========================  ============================================================
-Script                      Report
-==========================  ============================================================
-scripts/hold_report.py      worst hold of each path class, hold-buffer area of each class
-scripts/clock_report.py     insertion delay and skew of each clock, skew at the register
-                            pairs between clk_core and clk_half
-scripts/gray_report.py      launch latency, path delay and slack of each Gray pointer bit
-scripts/sram_report.py      worst slew at the SRAM inputs by pin kind and corner
-scripts/crossing_report.py  the clk_core crossing registers that reach their root mux
-                            through a delay cell
-==========================  ============================================================
+=============================  ============================================================
+Script                         Report
+=============================  ============================================================
+scripts/hold_report.py         worst hold of each path class, hold-buffer area of each class
+scripts/clock_report.py        insertion delay and skew of each clock, skew at the register
+                               pairs between clk_core and clk_half
+scripts/gray_report.py         launch latency, path delay and slack of each Gray pointer bit
+scripts/sram_report.py         worst slew at the SRAM inputs by pin kind and corner
+scripts/crossing_report.py     the clk_core crossing registers that reach their root mux
+                               through a delay cell
+scripts/scan_enable_report.py  worst arrival and slew of the scan_en network at the scan
+                               enable pins, against one scan_clk period less the port budget
+=============================  ============================================================
 
 ``make reports`` runs the four sessions, three more for the SRAM pins, one for the crossing clock
-paths, and the five scripts, keeps each report in ``build/bsync/reports`` and shows it, and fails
-after the last report if any of them failed.
+paths, one for the scan_en network, and the six scripts, keeps each report in
+``build/bsync/reports`` and shows it, and fails after the last report if any of them failed.
 ``make signoff`` runs it after the sign-off. Another layout is read with its database and a
 report folder of its own, here the final database of ``make final`` in a clone of commit
 ``af3474f`` (``$REF``)::
@@ -164,6 +167,73 @@ The 162 registers wait on first-level pads, on ECO cells or on both, since the b
 register crosses as well, and the report gives 163 of 180. ``make reports`` therefore ends with
 exit status 1 on both layouts, while its other four reports pass. The item
 ``crossing_delay_cells`` of ``signoff/pending`` keeps the failure open.
+
+Scan enable network
+-------------------
+
+``scan_en`` is held by case analysis in both modes (1 in shift, 0 in func), so neither mode times
+the network of buffers and inverters that carries it from its port to the scan enable (SCE) pin of
+every scan flop and clock gate. The report times that network on its own.
+``flow/scan_enable_paths.tcl`` reads the final layout at ss_100C_1v60, extracts it with the kit's
+max RC rules, reads the shift constraints and takes the case off ``scan_en``. The port keeps the
+scan ports' driver (buf_4) and their late budget, 10 ns after scan_clk at the reference register of
+the port budgets. The session walks the network from the port through buffers and inverters,
+passing over antenna diodes, and stops where it reaches any other pin. It then lists every SCE pin
+of the layout and writes ``scan_enable_paths.txt``, which starts with
+``scan_enable shift ss_100C_1v60 extracted`` and ends with ``end``:
+
+=============  ===================================================================================
+Record         Contents
+=============  ===================================================================================
+``layout``     the database read
+``port``       the time from which the port's arrivals count, the reference register with its
+               clock arrival, and the budget (the difference of the two)
+``stage``      the input of a buffer or inverter of the network, its master, depth and slew
+``pin``        an SCE pin that the network reaches, its kind (``flop`` or ``gate``), master and
+               depth, its arrival from the port, its slew and its setup slack with the budget
+``spare``      the SCE pin of a spare flop, tied low with the rest of its inputs
+``unreached``  an SCE pin off the network, with its net and that net's driver
+``untimed``    an SCE pin on the network without an arrival or a setup check
+=============  ===================================================================================
+
+Arrivals are the later and slews the larger of rise and fall, with the constraints' 5% derate. An
+arrival from the port includes the driver's own delay.
+
+A change of ``scan_en`` may come up to 10 ns after a scan_clk edge, the late input budget of the
+scan ports in shift, and must have reached every SCE pin by the next edge, one period of 50 ns
+later. The bound is therefore 50 - 10 = 40 ns from the port. ``scripts/scan_enable_report.py``
+takes the period and the budget from the shift constraints, and stops if the session timed the
+port with another budget. It gives the count, latest arrival (from the port and with the budget) and
+worst slew of each kind, the SCE pins of the netlist, the depth of the network and its worst slew
+at any input, and the wait that a tester must leave between a change of ``scan_en`` and the next
+scan_clk edge at the ports. That wait is the period less the port's arrival origin and the smallest
+setup slack, so it includes the capturing clock's latency, the setup time and the clock
+uncertainty. A pin later than the bound, a pin in an ``unreached`` or ``untimed`` record, or a
+network that reaches another pin is a failure. The report gives exit status 1 on a late, unreached
+or untimed pin, and 2 on a missing, malformed or cut-short file, a file without its port line or
+without flop or gate pins, a budget other than the constraints', and SCE pins other than those of
+the netlist (spares included). The session stops on a layout that is not routed.
+
+On the final layout of commit ``33adda7`` (``make final``, the flow of ``a1d8502``),
+``make reports`` gives:
+
+==========  =====  =========  ===========  =====
+Kind        Pins   From port  With budget  Slew
+==========  =====  =========  ===========  =====
+scan flop   10331  13.894     23.894       0.861
+clock gate  820    12.845     22.845       0.908
+all         11151  13.894     23.894       0.908
+==========  =====  =========  ===========  =====
+
+Figures are in ns against the bound of 40 ns from the port, so the report passes with 26.1 ns to
+spare. The latest pin is ``u_ahb.write_command`` (sedfxtp_1), 22 cells from the port, and the clock
+gates include the clock stage's gate copies. The netlist holds 11,214 SCE pins, of which 63 belong
+to spare flops. The network has 847 buffers and inverters, which the placement repairs built
+against a fanout bound of 24. The layout stages that read the flow's constraints time it against
+scan_clk, since those leave ``scan_en`` free, while the two modes of the power stage and of the
+sign-off do not. The smallest setup slack is 23.601 ns with the budget, at ``u_ahb.hrdata[15]``,
+which gives a tester's wait of 13.077 ns. The specification states the tester's wait from the
+arrival at the port (Nautical-BSYNC specification, section Scan).
 
 Clock figures
 -------------
@@ -430,45 +500,59 @@ Bad inputs
 ``make reports-bad`` shows every check failing once. It runs the scripts on the static bad
 inputs in ``tests/cases`` and on copies of the layout's own figure files that
 ``tests/cases/figures_faults.py`` alters in one place each, and passes only where each check
-ends with the status and message below. It runs ``make crossing-bad`` first, and
-``make run-figures-bad`` gives the last row.
+ends with the status and message below. It runs ``make crossing-bad`` and
+``make scan-enable-bad`` first, and ``make run-figures-bad`` gives the last row.
 
-====================  ============  ==========================================================
-Bad input             Exit status   Message
-====================  ============  ==========================================================
-cut_short             2             no end line, the dump was cut short
-bad_number            2             not a number in a sink line
-missing_corner        2             no figures for shift at ff
-hold_unclassed        2             cannot class the hold path (no launch clock)
-hold_empty_class      2             no hold paths in the class macro pins at ss
-hold_no_list          2             no hold-cell list
-hold_negative         not 2         the note that same-domain misses hold by 0.012 ns
-slew_limit            2             the constraints limit clock-path slew
-crossing_one_way      2             no register pairs from clk_half to clk_core
-gray_netlist          2             netlist registers differ from the RTL
-gray_missing_bit      2             u_rsp_fifo.read_pointer_gray[1] missing at ss
-gray_no_section       2             no Gray pointer section
-gray_out_of_order     1             the bits of one pointer land a period apart
-dump_no_list          not 0         the dump stops on a missing hold-cell list
-sram_limit_low        1             SRAM pin slews over their limit, with views whose limit
-                                    is set to 0.10 ns
-sram_kit_views        2             no transition limit on a data pin, with the kit's views
-sram_missing_corner   2             no SRAM pin figures at ff_n40C_1v95
-sram_not_routed       not 0         the session stops on the placed layout, which is not routed
-recheck_negative      not 0         the power stage's recheck finds negative slack in func at
-                                    ss, with ``tests/cases/recheck_tight.sdc`` (2 ns more
-                                    setup uncertainty on clk_core)
-recheck_not_routed    not 0         the recheck stops on the placed layout, which is not routed
-crossing_delay        1             ``bad_crossing_cell (clkdlybuf4s25_1)`` among the cells
-                                    that a register waits on, in the layout that
-                                    ``tests/cases/crossing_delay_cell.tcl`` writes with a
-                                    clkdlybuf4s25_1 under a plain name and a clkbuf_1 named as
-                                    a delay ahead of two crossing registers
-crossing_delay_named  1             ``bad_crossing_delay (clkbuf_1)``, on the same layout
-crossing_cut_short    2             no end line, with the layout's own crossing path file cut
-                                    to three lines
-run_no_activity       not 0         the run figures stop on a missing activity file
-====================  ============  ==========================================================
+======================  ============  ==========================================================
+Bad input               Exit status   Message
+======================  ============  ==========================================================
+cut_short               2             no end line, the dump was cut short
+bad_number              2             not a number in a sink line
+missing_corner          2             no figures for shift at ff
+hold_unclassed          2             cannot class the hold path (no launch clock)
+hold_empty_class        2             no hold paths in the class macro pins at ss
+hold_no_list            2             no hold-cell list
+hold_negative           not 2         the note that same-domain misses hold by 0.012 ns
+slew_limit              2             the constraints limit clock-path slew
+crossing_one_way        2             no register pairs from clk_half to clk_core
+gray_netlist            2             netlist registers differ from the RTL
+gray_missing_bit        2             u_rsp_fifo.read_pointer_gray[1] missing at ss
+gray_no_section         2             no Gray pointer section
+gray_out_of_order       1             the bits of one pointer land a period apart
+dump_no_list            not 0         the dump stops on a missing hold-cell list
+sram_limit_low          1             SRAM pin slews over their limit, with views whose limit
+                                      is set to 0.10 ns
+sram_kit_views          2             no transition limit on a data pin, with the kit's views
+sram_missing_corner     2             no SRAM pin figures at ff_n40C_1v95
+sram_not_routed         not 0         the session stops on the placed layout, which is not routed
+recheck_negative        not 0         the power stage's recheck finds negative slack in func at
+                                      ss, with ``tests/cases/recheck_tight.sdc`` (2 ns more
+                                      setup uncertainty on clk_core)
+recheck_not_routed      not 0         the recheck stops on the placed layout, which is not routed
+crossing_delay          1             ``bad_crossing_cell (clkdlybuf4s25_1)`` among the cells
+                                      that a register waits on, in the layout that
+                                      ``tests/cases/crossing_delay_cell.tcl`` writes with a
+                                      clkdlybuf4s25_1 under a plain name and a clkbuf_1 named as
+                                      a delay ahead of two crossing registers
+crossing_delay_named    1             ``bad_crossing_delay (clkbuf_1)``, on the same layout
+crossing_cut_short      2             no end line, with the layout's own crossing path file cut
+                                      to three lines
+scan_enable_cut         1             ``bad_scan_enable_flop/SCE`` is not on the scan_en network,
+                                      in a copy of the layout that
+                                      ``tests/cases/scan_enable_cut.tcl`` writes with the spare
+                                      flop ``spare_n1_sdff_0``, whose enable is tied low, under
+                                      a plain name
+scan_enable_slow        1             scan enable pins arrive after 40.000 ns, from a session
+                                      that reads ``tests/cases/scan_enable_slow.sdc`` (a late
+                                      derate of 8.0 on every data cell) after the constraints
+scan_enable_cut_short   2             no end line, with the layout's own scan_en file cut to
+                                      100 lines
+scan_enable_netlist     2             scan enable pins differ from the file, with a copy of the
+                                      netlist in which the first plain ``sdfxtp`` flop is renamed
+scan_enable_not_routed  not 0         the scan_en session stops on the placed layout, which is
+                                      not routed
+run_no_activity         not 0         the run figures stop on a missing activity file
+======================  ============  ==========================================================
 
 The two ``crossing_delay`` cases want each added cell named on its register's line, whatever else
 waits there, since on the base of release 1.3 the two registers that the case delays already wait
