@@ -256,3 +256,254 @@ an empty ``HOME``, took 42 minutes on 8 threads and ended with exit 0::
 with "clock targets met" in the clock report and every other project check passing. Its
 synthesized and routed netlists are byte for byte those of the build above (power 119.99 mW,
 cell area 565,635 um2, setup +0.354 ns, hold +0.101 ns).
+
+Planned paths and clock power
+-----------------------------
+
+The planned stage delays come from ``sky130_fd_sc_hd__ss_100C_1v60.lib`` and a wire model fitted
+to the final layout of release 1.2 (flow of commit ``a539a08``). That calibration, the first table
+below, is fitted by ``scripts/clock_plan.py`` to the 1,844 clock nets of 100 um or more of that
+layout, read from ``build/arrivals/a539a08_final.txt``, and was not fitted again on the 1.3
+base. A net's load is its pins and its
+wire, at one capacitance per um under 1 mm and a lower one on the longer trunks, which run on the
+upper layers with less coupling. The cell's output slew takes the whole load, and its delay the
+load less the share of the wire that the wire's resistance shields. The wire delay and the
+far-end slew term are the Elmore delay times a fitted scale each. Each level takes the mean routed
+wire of its nets on that layout, the far and near sectors its longest and shortest trunk, and
+every cell is sized by its load as the clock stage sizes it before the balance. The plan thus
+gives the structure's own paths, without the slowing of the balance and the ECO's delay cells.
+
+The clock power takes the internal energy of each cell from ``sky130_fd_sc_hd__tt_025C_1v80.lib`` at
+its slew and load and the switching power of the wire and pins it drives, at 1.8 V and each clock's
+frequency, with the same wire model. Levels below the sequence-table gates count as idle, and the
+rotator and register-file gates as enabled. The built layout is read from the output of
+``flow/clock_arrivals.tcl`` on ``6_final.odb`` (runs/clock_trees_1_3.rst, section Derivation of the
+clock figures), and the tables are the unedited output of::
+
+    lib=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib
+    python3 scripts/clock_plan.py --liberty $lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+        --tt-liberty $lib/sky130_fd_sc_hd__tt_025C_1v80.lib --ohm-per-um 0.432 --ff-per-um 0.192 \
+        --built build/arrivals/a539a08_final.txt
+
+The first three tables check the model against the timer on the built layout, at ss without the
+derate. The second and third replay built nets and paths with their own wires and loads, so they
+isolate the wire model, and set the uncalibrated model of release 1.2's plan (lumped load, Elmore
+wire delay, ln 9 times the Elmore delay in the slew, 0.192 fF/um) beside the calibrated one.
+
+.. table:: wire model fitted to the 1,844 clock nets of 100 um or more of the built layout
+
+   =========================================  ============  ==========
+   figure                                     uncalibrated  calibrated
+   =========================================  ============  ==========
+   wire capacitance under 1000 um, fF/um      0.192         0.196
+   wire capacitance from 1000 um on, fF/um    0.192         0.148
+   wire delay, times the Elmore delay         1.000         0.624
+   far-end slew term, times the Elmore delay  2.197         1.132
+   shielding length, um                       none          4400
+   =========================================  ============  ==========
+
+.. table:: each level of the built trees, stage delay (cell and wire) and far-end slew at ss without the derate, timer against the model on the same slew in, wire and loads, worst error
+
+   ================  ====  =============  =============  ============  =========================  ========================  =======================  ======================
+   level             nets  wire um, mean  delay, median  slew, median  delay error, uncalibrated  slew error, uncalibrated  delay error, calibrated  slew error, calibrated
+   ================  ====  =============  =============  ============  =========================  ========================  =======================  ======================
+   ECO delay         1160  8              0.292          0.061         +0.002                     +0.004                    -0.001                   +0.004
+   branch            131   310            0.538          0.278         +0.040                     +0.020                    -0.010                   +0.006
+   first-level       64    165            0.269          0.125         +0.019                     +0.007                    +0.007                   +0.005
+   gate copy         623   122            0.468          0.220         +0.006                     +0.006                    +0.002                   +0.006
+   hub               131   121            0.398          0.195         +0.009                     +0.005                    +0.004                   +0.005
+   leaf, gated       1213  146            0.300          0.138         +0.006                     +0.005                    -0.003                   +0.005
+   leaf, ungated     205   94             0.294          0.145         +0.004                     -0.033                    +0.002                   -0.033
+   netlist gate      66    124            0.486          0.266         +0.003                     +0.006                    +0.001                   +0.006
+   sector trunk      8     1536           0.618          0.457         +0.116                     +0.060                    +0.032                   +0.009
+   tree-stage delay  292   6              0.253          0.121         -0.000                     +0.005                    -0.000                   +0.005
+   clk_half delay    6     3              0.281          0.082         -0.000                     +0.004                    -0.000                   +0.004
+   clk_half leaf     19    76             0.442          0.181         +0.002                     +0.005                    -0.001                   +0.005
+   clk_half trunk    6     2050           0.656          0.544         +0.141                     +0.100                    -0.021                   -0.004
+   hclk leaf         22    90             0.378          0.148         +0.002                     +0.005                    +0.001                   +0.005
+   hclk trunk        6     573            0.430          0.273         +0.082                     +0.043                    +0.010                   +0.005
+   ================  ====  =============  =============  ============  =========================  ========================  =======================  ======================
+
+.. table:: latest sink of each tree, built path from the root net down replayed by the model, arrival at ss without the derate
+
+   ========  ==============================================  =====  =======  =====  ===========================  ========================  =========================  ======================
+   tree      sink                                            cells  arrival  slew   arrival error, uncalibrated  slew error, uncalibrated  arrival error, calibrated  slew error, calibrated
+   ========  ==============================================  =====  =======  =====  ===========================  ========================  =========================  ======================
+   clk_core  u_seq_table.entries[43].fields[60]$_DFF_P_/CLK  6      3.304    0.147  +0.133                       +0.004                    +0.045                     +0.004
+   clk_half  u_gearbox.east_data[121]$_DFF_PP0_/CLK          2      3.255    0.197  +0.175                       +0.006                    -0.021                     +0.004
+   hclk      scan_lockup_0_0/GATE_N                          2      1.411    0.056  +0.100                       +0.002                    +0.011                     +0.001
+   ========  ==============================================  =====  =======  =====  ===========================  ========================  =========================  ======================
+
+.. table:: planned path, clk_core, gated register, far sector (1952 um trunk), ss_100C_1v60
+
+   =============================================  =========  =======  =======  =======  =====  =====  =====  =======
+   stage                                          cell       wire um  load pF  slew in  cell   wire   slew   arrival
+   =============================================  =========  =======  =======  =======  =====  =====  =====  =======
+   port into the root mux                         buf_4      20       0.0090   0.000    0.040  0.000  0.068  0.040
+   root mux to the sector trunks and the divider  mux2_8     90       0.0825   0.068    0.430  0.002  0.248  0.472
+   sector trunk to the branch repeaters           clkbuf_16  1952     0.3600   0.248    0.620  0.113  0.588  1.206
+   branch repeater to its hub                     clkbuf_8   310      0.0687   0.588    0.555  0.003  0.208  1.764
+   hub to gate copies                             clkbuf_16  121      0.0745   0.208    0.352  0.002  0.145  2.118
+   gate copy to its leaves                        sdlclkp_4  122      0.0323   0.145    0.424  0.001  0.187  2.543
+   leaf to its registers                          clkbuf_8   146      0.0493   0.187    0.349  0.001  0.157  2.893
+   =============================================  =========  =======  =======  =======  =====  =====  =====  =======
+
+.. table:: planned path, clk_core, ungated register, far sector (1952 um trunk), ss_100C_1v60
+
+   =============================================  =========  =======  =======  =======  =====  =====  =====  =======
+   stage                                          cell       wire um  load pF  slew in  cell   wire   slew   arrival
+   =============================================  =========  =======  =======  =======  =====  =====  =====  =======
+   port into the root mux                         buf_4      20       0.0090   0.000    0.040  0.000  0.068  0.040
+   root mux to the sector trunks and the divider  mux2_8     90       0.0825   0.068    0.430  0.002  0.248  0.472
+   sector trunk to the branch repeaters           clkbuf_16  1952     0.3600   0.248    0.620  0.113  0.588  1.206
+   branch repeater to its hub                     clkbuf_8   310      0.0687   0.588    0.555  0.003  0.208  1.764
+   hub to first-level buffers                     clkbuf_16  121      0.0736   0.208    0.351  0.002  0.144  2.117
+   first-level buffer to leaves                   clkbuf_8   165      0.0655   0.144    0.359  0.002  0.196  2.478
+   leaf to its registers                          clkbuf_8   94       0.0460   0.196    0.347  0.001  0.149  2.827
+   =============================================  =========  =======  =======  =======  =====  =====  =====  =======
+
+.. table:: planned path, clk_core, gated register, near sector (1001 um trunk), ss_100C_1v60
+
+   =============================================  =========  =======  =======  =======  =====  =====  =====  =======
+   stage                                          cell       wire um  load pF  slew in  cell   wire   slew   arrival
+   =============================================  =========  =======  =======  =======  =====  =====  =====  =======
+   port into the root mux                         buf_4      20       0.0090   0.000    0.040  0.000  0.068  0.040
+   root mux to the sector trunks and the divider  mux2_8     90       0.0825   0.068    0.430  0.002  0.248  0.472
+   sector trunk to the branch repeaters           clkbuf_16  1001     0.2190   0.248    0.517  0.039  0.356  1.028
+   branch repeater to its hub                     clkbuf_8   310      0.0687   0.356    0.457  0.003  0.206  1.488
+   hub to gate copies                             clkbuf_16  121      0.0745   0.206    0.351  0.002  0.145  1.841
+   gate copy to its leaves                        sdlclkp_4  122      0.0323   0.145    0.424  0.001  0.187  2.266
+   leaf to its registers                          clkbuf_8   146      0.0493   0.187    0.349  0.001  0.157  2.616
+   =============================================  =========  =======  =======  =======  =====  =====  =====  =======
+
+.. table:: planned path, clk_half, register, longest region (2483 um), ss_100C_1v60
+
+   =============================================  =========  =======  =======  =======  =====  =====  =====  =======
+   stage                                          cell       wire um  load pF  slew in  cell   wire   slew   arrival
+   =============================================  =========  =======  =======  =======  =====  =====  =====  =======
+   port into the root mux                         buf_4      20       0.0090   0.000    0.040  0.000  0.068  0.040
+   root mux to the sector trunks and the divider  mux2_8     90       0.0825   0.068    0.430  0.002  0.248  0.472
+   divider, clock to output                       sdfxtp_4   75       0.0223   0.248    0.844  0.000  0.134  1.316
+   divider buffer to the clk_half root mux        clkbuf_8   60       0.0169   0.134    0.258  0.000  0.079  1.575
+   clk_half root mux to the region repeaters      mux2_8     80       0.0631   0.079    0.398  0.001  0.203  1.973
+   region repeater to its leaves                  clkbuf_16  2483     0.4014   0.203    0.601  0.145  0.665  2.720
+   leaf to its registers                          clkbuf_8   76       0.0425   0.665    0.534  0.001  0.147  3.254
+   =============================================  =========  =======  =======  =======  =====  =====  =====  =======
+
+.. table:: planned path, hclk, register, longest region (1772 um), ss_100C_1v60
+
+   ================================  =========  =======  =======  =======  =====  =====  =====  =======
+   stage                             cell       wire um  load pF  slew in  cell   wire   slew   arrival
+   ================================  =========  =======  =======  =======  =====  =====  =====  =======
+   port into the root mux            buf_4      20       0.0090   0.000    0.040  0.000  0.068  0.040
+   root mux to the region repeaters  mux2_8     80       0.0631   0.068    0.393  0.001  0.203  0.434
+   region repeater to its leaves     clkbuf_16  1772     0.2960   0.203    0.546  0.079  0.481  1.059
+   leaf to its registers             clkbuf_8   90       0.0451   0.481    0.466  0.001  0.150  1.526
+   ================================  =========  =======  =======  =======  =====  =====  =====  =======
+
+.. table:: planned paths against the sinks behind the built trunk of the same length, ss without the derate
+
+   ======================================================  ===================  =================  ================  =================================  =====================
+   path                                                    trunk slew, planned  trunk slew, built  arrival, planned  built, earliest / median / latest  planned less earliest
+   ======================================================  ===================  =================  ================  =================================  =====================
+   clk_core, gated register, far sector (1952 um trunk)    0.588                0.528              2.893             2.981 / 3.060 / 3.258              -0.088
+   clk_core, ungated register, far sector (1952 um trunk)  0.588                0.528              2.827             2.981 / 3.060 / 3.258              -0.155
+   clk_core, gated register, near sector (1001 um trunk)   0.356                0.306              2.616             2.975 / 3.076 / 3.293              -0.359
+   clk_half, register, longest region (2483 um)            0.665                0.592              3.254             3.240 / 3.245 / 3.255              +0.015
+   hclk, register, longest region (1772 um)                0.481                0.495              1.526             1.411 / 1.411 / 1.411              +0.114
+   ======================================================  ===================  =================  ================  =================================  =====================
+
+.. table:: planned clock power, tt_025C_1v80, 1.8 V, clk_core 83.33 MHz, clk_half 41.67 MHz, hclk 50 MHz
+
+   ========  ================================  =========  =====  =======  ======  =======  =======  =======  =================  ===========  ============  ========
+   clock     level                             cell       cells  running  fanout  wire um  load pF  slew in  internal fJ/cycle  internal uW  switching uW  total uW
+   ========  ================================  =========  =====  =======  ======  =======  =======  =======  =================  ===========  ============  ========
+   clk_core  root mux                          mux2_8     1      yes      9.0     90       0.0827   0.040    114.1              9.5          22.3          31.8
+   clk_core  sector trunk                      clkbuf_16  8      yes      16.4    1536     0.2959   0.156    183.2              122.2        639.2         761.4
+   clk_core  branch repeater                   clkbuf_8   131    yes      1.0     310      0.0650   0.336    88.8               969.3        2299.4        3268.7
+   clk_core  hub                               clkbuf_8   131    yes      5.8     121      0.0495   0.126    89.8               980.6        1749.9        2730.4
+   clk_core  first-level buffer                clkbuf_8   64     yes      2.6     165      0.0430   0.100    89.8               478.9        743.7         1222.6
+   clk_core  gate, rotators and register file  sdlclkp_4  42     yes      1.8     122      0.0314   0.100    80.8               282.8        356.6         639.4
+   clk_core  gate, sequence table              sdlclkp_4  648    no       1.8     122      0.0316   0.100    27.3               1475.1       0.0           1475.1
+   clk_core  leaf, ungated                     clkbuf_8   165    yes      11.2    94       0.0393   0.089    89.7               1233.1       1751.6        2984.7
+   clk_core  leaf, rotators and register file  clkbuf_8   75     yes      9.9     146      0.0472   0.109    90.0               562.2        955.3         1517.5
+   clk_core  leaf, sequence table              clkbuf_8   1,180  no       6.2     146      0.0402   0.110    0.0                0.0          0.0           0.0
+   clk_half  divider                           sdfxtp_4   1      yes      3.0     75       0.0226   0.156    152.6              6.4          3.1           9.4
+   clk_half  divider buffer                    clkbuf_8   1      yes      1.0     60       0.0168   0.082    86.9               3.6          2.3           5.9
+   clk_half  clk_half root mux                 mux2_8     1      yes      6.0     80       0.0631   0.048    111.5              4.6          8.5           13.2
+   clk_half  clk_half region repeater          clkbuf_16  6      yes      3.2     2050     0.3111   0.126    184.0              46.0         252.0         298.0
+   clk_half  clk_half leaf                     clkbuf_4   19     yes      8.9     76       0.0316   0.358    45.3               35.8         81.2          117.0
+   hclk      hclk root mux                     mux2_8     1      yes      6.0     80       0.0631   0.040    111.6              5.6          10.2          15.8
+   hclk      hclk region repeater              clkbuf_16  6      yes      3.7     573      0.1279   0.126    183.1              54.9         124.3         179.2
+   hclk      hclk leaf                         clkbuf_8   22     yes      12.5    90       0.0408   0.146    88.9               97.7         145.3         243.0
+   clk_core  total                                                                                                                                         14631.6
+   clk_half  total                                                                                                                                         443.5
+   hclk      total                                                                                                                                         438.0
+   all       total                                                                                                                                         15513.0
+   ========  ================================  =========  =====  =======  ======  =======  =======  =======  =================  ===========  ============  ========
+
+Errors of the plan. On each built net, with the timer's input slew and the net's own wire and
+loads, the calibrated model gives every level's stage delay within 0.032 ns and its far-end slew
+within 0.033 ns, where the uncalibrated model was up to 0.141 ns and 0.100 ns high on the trunks.
+Replayed along the built path of each tree's latest sink, it gives the arrival within 0.045 ns
+and the slew within 0.004 ns (uncalibrated up to 0.175 ns). The planned paths themselves, on mean
+wires and cells sized by load, give the trunk slews within 0.073 ns of the built trunks of the
+same length (0.588 ns against 0.528 ns at 1,952 um, where the uncalibrated plan gave 0.943 ns at
+1,900 um) and stay under every target: clk_core 2.893 ns on the far gated path, clk_half 3.254 ns
+and hclk 1.526 ns, where release 1.2's plan gave 3.896, 4.100 and 1.499 ns. The built sinks behind
+the far trunk arrive 0.088 to 0.365 ns later than the planned path, since the ECO holds them
+within its window of the latest sink, and the near sector's 0.359 to 0.677 ns later, since the
+balance slows it to the far sectors. The longest hclk region drives a single lockup latch, which
+arrives 0.114 ns before the planned path with its eight leaves. The planned cells are those that
+the load chooses, so the planned gate copy is an sdlclkp_4. The balance then slows the near
+branches by size, down to sdlclkp_1 on 104 copies, among them the copy on the latest clk_core
+path (344 sdlclkp_4, 175 sdlclkp_2 and 104 sdlclkp_1 on the final layout).
+
+The planned clock power is 15.5 mW against the sign-off's 16.61 mW on the final layout (power
+check). The plan leaves out the 1,160 ECO delay cells, the 292
+tree-stage delay cells and the scan_clk and east_clk branches. Its use remains the comparison of
+levels: the branch and hub levels and the running leaves carry most of the clock power, the idle
+sequence table leaves none, and a gate copy costs its internal power whether enabled or not,
+which is why the copies are fewer and the trunks shared.
+
+Clock figures by mode and corner
+--------------------------------
+
+The figures come from the final layout built by the flow of commit ``a539a08`` (``make final``,
+then ``make clock-figures``, which runs ``flow/clock_judge.tcl`` for each mode and corner in a
+session of its own on extracted wires). Times are ns from the clk_core port (from the hclk port
+for hclk, and from the scan_clk port in shift), without the derates unless marked. In shift each
+tree carries scan_clk.
+
+.. table:: clock arrival at the sinks, final layout of the flow of a539a08
+
+   =====  ============  ========  ======  =======  ========  =====
+   mode   corner        tree      latest  derated  earliest  skew
+   =====  ============  ========  ======  =======  ========  =====
+   func   ss_100C_1v60  clk_core  3.304   3.469    2.966     0.338
+   func   ss_100C_1v60  clk_half  3.255   3.418    3.072     0.183
+   func   ss_100C_1v60  hclk      1.411   1.482    1.081     0.331
+   func   tt_025C_1v80  clk_core  1.792   1.881    1.585     0.207
+   func   tt_025C_1v80  clk_half  1.744   1.831    1.638     0.106
+   func   tt_025C_1v80  hclk      0.772   0.811    0.580     0.192
+   func   ff_n40C_1v95  clk_core  1.180   1.239    1.024     0.156
+   func   ff_n40C_1v95  clk_half  1.143   1.200    1.070     0.073
+   func   ff_n40C_1v95  hclk      0.506   0.531    0.383     0.123
+   shift  ss_100C_1v60  clk_core  3.611   3.791    3.272     0.338
+   shift  ss_100C_1v60  clk_half  3.604   3.784    3.421     0.183
+   shift  ss_100C_1v60  hclk      3.572   3.750    3.241     0.331
+   shift  tt_025C_1v80  clk_core  1.959   2.057    1.753     0.207
+   shift  tt_025C_1v80  clk_half  2.002   2.103    1.897     0.106
+   shift  tt_025C_1v80  hclk      1.937   2.034    1.745     0.192
+   shift  ff_n40C_1v95  clk_core  1.292   1.356    1.135     0.156
+   shift  ff_n40C_1v95  clk_half  1.325   1.391    1.252     0.073
+   shift  ff_n40C_1v95  hclk      1.267   1.330    1.144     0.123
+   =====  ============  ========  ======  =======  ========  =====
+
+The crossing registers of clk_core lie between 2.994 and 3.212 ns at ss and the clk_half sinks
+between 3.072 and 3.255 ns. The clock report (``make reports``) gives, on derated arrivals at ss,
+the crossing skew as 0.266 ns (clk_core to clk_half) and 0.088 ns (clk_half to clk_core), and the
+skews as 0.355 ns (clk_core), 0.192 ns (clk_half), 0.347 ns (hclk) and 0.388 ns over the three
+trees in shift. hclk's skew is larger than release 1.1's 0.171 ns: its leaves near the port lead
+by less than the smallest delay cell, and the balance by size cannot slow a light leaf
+(section Weaknesses).
