@@ -123,8 +123,8 @@ its leaf.
 Every SRAM gate waits on a first-level pad at ``8b37f27``, since its pin still led the aim by
 more than 0.15 ns after the balance by size. A memory clock pin directly on the clk_core root would
 get a leaf of its own, but the wrappers leave none there. The placed cells below are those of
-``4_1_cts.def`` of ``make final`` at ``8b37f27``, in um, with distances Manhattan from the cell's
-origin to the pin.
+``4_1_cts.def`` of ``make final`` at ``8b37f27``, and ``6_final.def`` holds them at the same
+places. Locations are the cells' origins in um, and the distance is Manhattan.
 
 =======================  ===========  ===============  ==================  ==================  ===========
 memory                   orientation  clk0 pin         gate at             leaf at             gate to pin
@@ -354,24 +354,32 @@ u_start_rate_b.u_macro   FS           1172        2       1.444            1.762
    leaf               clkbuf_16 to the memory pin, 50 um      0.102    0.0165   0.231  0.000  0.064  2.869
    =================  ======================================  =======  =======  =====  =====  =====  =======
 
-Figures of the clock stage
---------------------------
+Figures of the layout
+---------------------
 
-The clock stage of ``make final`` at ``8b37f27`` writes these figures on placed wires at ss
-(``4_1_cts.clock_figures.txt`` and ``4_1_cts.run_figures.txt``). Times are ns from the clk_core
-port, or from the hclk port for hclk. The final layout's figures are those of ``make reports``
-and ``make clock-figures`` (Layout reports, sections Clock report and Crossing clock paths).
+The clock stage of ``make final`` at ``8b37f27`` writes its figures on placed wires
+(``4_1_cts.clock_figures.txt``), and ``make run-figures`` after ``make final`` at the same commit
+writes those of the final layout on extracted wires (``reports/6_final.run_figures.txt``). Times
+are ns at ss_100C_1v60 from the clk_core port, or from the hclk port for hclk, without the derate
+unless marked. The clock report of ``make reports`` gives the skews on derated arrivals (Layout
+reports, section Clock report).
 
-========  =====  ======  =======  ========  =====
-tree      sinks  latest  derated  earliest  skew
-========  =====  ======  =======  ========  =====
-clk_core  9,903  3.170   3.328    2.648     0.522
-clk_half  170    3.132   3.289    2.900     0.233
-hclk      275    1.296   1.361    1.080     0.216
-========  =====  ======  =======  ========  =====
+========  =====  ======================  ======  =======  ========  =====
+tree      sinks  point                   latest  derated  earliest  skew
+========  =====  ======================  ======  =======  ========  =====
+clk_core  9,903  clock stage, placed     3.170   3.328    2.648     0.522
+clk_core  9,903  final, extracted        3.471   3.644    3.056     0.415
+clk_half  170    clock stage, placed     3.132   3.289    2.900     0.233
+clk_half  170    final, extracted        3.347   3.514    2.882     0.465
+hclk      275    clock stage, placed     1.296   1.361    1.080     0.216
+hclk      275    final, extracted        1.390   1.459    1.083     0.307
+========  =====  ======================  ======  =======  ========  =====
 
-The 180 crossing registers lie between 2.648 and 3.123 ns and the clk_half sinks between 2.900 and
-3.132 ns. The balance resized 1,278 clk_core cells, 6 hclk cells and 2 cells of the crossing branch,
-and padded 647 clk_core first-level cells and 6 clk_half leaves. The scan_clk branches hold 6 delay
-cells and the east_clk shift branch 3. The clock cells number 3,488 (49,437 um2, 8.99% of the
-standard-cell area).
+On the final layout the 180 crossing registers lie between 3.078 and 3.304 ns and the clk_half
+sinks between 2.882 and 3.347 ns. At the clock stage the balance resized 1,278 clk_core cells, 6
+hclk cells and 2 cells of the crossing branch, and padded 647 clk_core first-level cells and 6
+clk_half leaves. The scan_clk branches hold 6 delay cells there and the east_clk shift branch 3.
+The ECO's func round added 1,571 clock cells for the clk_core window (``5_2_eco.log``), none of
+them for the crossing. Among them are one or two clkbuf_4 between the gate and the leaf of five
+memories (``u_curv_b``, ``u_run_phase``, ``u_start_phase_a``, ``u_start_phase_b`` and
+``u_start_rate_a``).
