@@ -55,7 +55,8 @@ What changed
   Hold cells fell from 2.57% to 1.83% of the cell area.
 * Clock flow. Clock cells are found by query in every stage and script; ``make reports`` checks
   that no clk_core register that crosses to clk_half waits on a delay cell; the clock stage's and
-  the ECO's figures are derived in doc/clocks.rst from committed runs, and the clock plan's wire
+  the ECO's figures are derived from committed runs (runs/clock_trees_1_3.rst,
+  section Derivation of the clock figures), and the clock plan's wire
   model predicts the built arrivals within the error that the page states.
 * Records. The clock power is quoted from the sign-off's breakdown, the clk_half delay cells and
   the gate copies' sizes agree with the layout, and the tool notes no longer name options that are
@@ -453,7 +454,7 @@ Open items of 1.0
 Item                   Figure      Reason
 =====================  ==========  ===========================================================
 clk_core insertion     5.077 ns    The tree builder's trees take seven to ten levels where the
-                                   distance needs five (floor 2.90 ns, doc/clocks.rst), and
+                                   distance needs five (floor 2.90 ns, runs/clock_budget_1_0.rst), and
                                    three behind each sequence-table gate, whose registers the
                                    placer spreads over the table. Three structural attempts
                                    missed (runs/clock_attempts.rst).

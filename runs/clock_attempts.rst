@@ -2,7 +2,7 @@ Clock insertion: three structural attempts
 ==========================================
 
 The insertion targets are 3.5 ns for clk_core and hclk and 4.0 ns for clk_half, at ss without the
-derate. doc/clocks.rst gives the budget: the floor that distance sets is 2.90 ns for clk_core (the
+derate. runs/clock_budget_1_0.rst gives the budget: the floor that distance sets is 2.90 ns for clk_core (the
 north-east SRAM's port 1 clock pin, 3,303 um from the port), 1.99 ns for hclk, and 4.42 ns for
 clk_half while the divider stays beside the gearbox on the east side (3.83 ns with it beside the
 clk_core root). The frozen layout of the earlier runs reached 5.229 ns (clk_core) and 4.960 ns

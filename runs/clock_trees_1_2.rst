@@ -3,8 +3,8 @@ Clock trees for power and area (release 1.2)
 
 Release 1.1 met the clock targets at 135.4 mW on the workload and 626,924 um2 of standard cells,
 31.5 mW of it in the clocks: 1,985 clock-gate copies, 54 separate trunks with 96 repeaters, and
-3,359 balance cells from the routed ECO. The runs below rebuilt the clock stage as doc/clocks.rst
-describes it (sectors, gating high, sizing by load, balance by size) with the RTL frozen, and the
+3,359 balance cells from the routed ECO. The runs below rebuilt the clock stage as the 1.2 clock plan
+(section Planned paths and clock power below) describes it (sectors, gating high, sizing by load, balance by size) with the RTL frozen, and the
 final layout meets the power and area goals with every insertion target and the crossing.
 
 .. image:: pictures/clock-trees-1-2-final.png
@@ -202,7 +202,7 @@ Weaknesses
 * The power margin is thin: sign-off's 119.988 mW lies 0.012 mW under the 120.0 mW goal. Run 4's
   flow gave 119.7 mW, but clk_half's skew of 0.350 ns and the shift skew of 0.477 ns there were
   further from release 1.1's 0.195 and 0.410 ns, so run 5 was taken.
-* The plan of doc/clocks.rst is an upper bound that puts the far paths over their targets; it
+* The 1.2 clock plan (Planned paths and clock power) is an upper bound that puts the far paths over their targets; it
   compares levels, and the built layout, not the plan, shows the targets met.
 
 Whole sign-off
