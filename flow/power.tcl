@@ -36,10 +36,11 @@ global_route -start_incremental
 # The clock stage and the routed rounds repair hold on their own wires and clocks, and the east
 # outputs, for one, keep about 0.7 ns more than they need at ff once the layout is extracted. A
 # hold cell goes where the worst hold through it, less its own delay, stays 0.2 ns or more at
-# every corner in both modes, which keeps the worst hold of the sign-off above release 1.2's
-# (Layout reports, section Power recovery). Each round judges on its own timing and on the other
-# mode's hold from the round or survey before it, less the cells already taken from the same
-# chain.
+# every corner in both modes. Each round judges on its own timing and on the other mode's hold
+# from the round or survey before it, less the cells already taken from the same chain. The
+# estimate leaves out the wires that the removal changes, and the other mode is not repaired
+# again in this round, so the figure keeps room over the hold margin for that (Closure of the
+# known risks, section Power recovery).
 set keep_hold 0.2
 set other_hold {}
 set survey [open build/bsync/5_4_power.${other}_hold.txt]
@@ -79,7 +80,6 @@ puts "power: [llength $taken_back] hold cells taken back in $mode"
 # are kept to the end of the round, since the smallest buffer counts as a smaller delay cell and a
 # setup repair would take out what shift needs.
 set kept {}
-set recovery_floor 0.45
 set lowest none
 if {$mode eq "func"} {
     set clock_cells {}
@@ -125,21 +125,25 @@ if {$mode eq "func"} {
     }
     puts "power: [llength $kept] more cells kept at their size"
 
-    # setup at the floor first, so that no path leaves the stage under it
-    repair_timing -setup -setup_margin $recovery_floor
+    # setup at the margin first, with the macros at their derate of the round
+    # From here to the last routes every setup repair and the recovery time the macros at 1.90,
+    # so that what the recovery gives away and what the new routes take stays over the margin on
+    # the paths through the macros too.
+    set start [worst_slack max ss_100C_1v60]
+    memory_derate $memory_late_derate
+    repair_timing -setup -setup_margin $setup_margin
 
     # downsizing
-    # Slack is given away down to the recovery floor at ss (Layout reports, section Power
-    # recovery). The repair keeps or drops each call whole, and drops it where an end finishes
-    # under the worst slack that it started from, which its estimates of the resized cells let
-    # happen by up to 0.06 ns, so it gives slack away in steps from 0.4 ns over the floor down to
-    # the floor. The macros' late derate is raised from 1.10 to 1.90 meanwhile, so that paths
-    # through the typical-only SRAM views keep the margin that the risk paths are judged with.
-    set memories [get_lib_cells {*/sky130_sram_1kbyte_1rw1r_32x256_8 */sky130_sram_2kbyte_1rw1r_32x512_8}]
-    set_timing_derate -late 1.90 -cell_delay $memories
-    set_timing_derate -late 1.90 -cell_check $memories
-    foreach step {0.4 0.3 0.25 0.2 0.15 0.1 0.05 0.0} {
-        set floor [expr {$recovery_floor + $step}]
+    # The repair keeps or drops each call whole, and drops it where an end finishes under the
+    # worst slack that it started from, which its estimates of the resized cells let happen by up
+    # to 0.06 ns, so slack is given away in steps of 0.05 ns from the round's worst at ss down to
+    # the margin.
+    set floors {}
+    for {set floor [expr {floor($start / 0.05) * 0.05}]} {$floor > $setup_margin + 1e-6} {set floor [expr {$floor - 0.05}]} {
+        lappend floors $floor
+    }
+    lappend floors $setup_margin
+    foreach floor $floors {
         set sizes [all_sizes]
         repair_timing -recover_power 100 -setup_margin $floor {*}$::env(RECOVERY_OPTIONS)
         set resized 0
@@ -149,26 +153,20 @@ if {$mode eq "func"} {
         puts [format "power: floor %.2f ns, %d cells resized" $floor $resized]
         if {$resized} { set lowest $floor }
     }
-    set_timing_derate -late 1.10 -cell_delay $memories
-    set_timing_derate -late 1.10 -cell_check $memories
 
     # slew and load limits, also where the routed wires of the rounds before broke one; then
-    # setup at the floor again, should the recovery or the limits have left a path under it
+    # setup at the margin again, should the recovery or the limits have left a path under it
     repair_design -slew_margin 30 -cap_margin 30
     foreach inst $kept {
         if {![dict exists $hold_names [$inst getName]]} { $inst setDoNotTouch 0 }
     }
-    repair_timing -setup -setup_margin $recovery_floor
+    repair_timing -setup -setup_margin $setup_margin
 }
 
-# hold at the margin of the mode, at ends that miss it
-# The ECO's margins (0.03 ns in func, 0.06 ns in shift) keep the sign-off's hold positive. The
-# worst hold of release 1.2 is kept too, which needs its figure plus the most that the sign-off
-# read under the flow near the margins (Layout reports, section Power recovery).
-set hold_margins {func 0.13 shift 0.14}
+# hold at the margin, at ends that miss it
 set before_hold {}
 foreach inst [$block getInsts] { dict set before_hold [$inst getName] 1 }
-repair_timing -hold -hold_margin [dict get $hold_margins $mode] -hold_missed_only -max_buffer_percent 8
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only -max_buffer_percent 8
 set hold_cells {}
 foreach inst [$block getInsts] {
     if {![dict exists $before_hold [$inst getName]]} {
@@ -215,8 +213,8 @@ extract_corners $stage
 read_constraints $mode
 
 # The new routes and diodes cost up to 0.17 ns on the SRAM read paths, so setup is repaired to
-# the floor again where a path came out under what keeps release 1.2's setup, 0.42 ns, and the
-# changes are routed once more, at most three times. Hold cells stay as they are.
+# the margin again, with the macros at 1.90, where a path came out under it, and the changes are
+# routed once more, at most three times. Hold cells stay as they are.
 if {$mode eq "func"} {
     foreach inst [$block getInsts] {
         if {[dict exists $hold_names [$inst getName]] && ![$inst isDoNotTouch]} {
@@ -224,17 +222,19 @@ if {$mode eq "func"} {
             lappend kept $inst
         }
     }
-    for {set pass 0} {$pass < 3} {incr pass} {
+    for {set pass 0} {1} {incr pass} {
+        memory_derate $memory_late_derate
         set worst [worst_slack max ss_100C_1v60]
-        puts [format "power: worst setup at ss %.3f ns on the new routes" $worst]
-        if {$worst >= 0.42} break
+        puts [format "power: worst setup at ss %.3f ns on the new routes, macros at %.2f" $worst $memory_late_derate]
+        if {$worst >= $setup_margin || $pass == 3} break
         set sizes [all_sizes]
         global_route -start_incremental
-        repair_timing -setup -setup_margin $recovery_floor
+        repair_timing -setup -setup_margin $setup_margin
         route_changes $sizes $stage
         extract_corners $stage
         read_constraints $mode
     }
+    memory_derate 1.10
 }
 foreach inst $kept { $inst setDoNotTouch 0 }
 
@@ -272,7 +272,7 @@ puts $summary [format "cell area of the changed and removed cells %.1f um2 befor
     $area_before $area_after [expr {$area_after - $area_before}]]
 puts $summary [format "power at tt, default activity: %.2f mW before, %.2f after, %+.2f%%" \
     [expr {$power_before * 1e3}] [expr {$power_after * 1e3}] [expr {($power_after / $power_before - 1) * 100}]]
-if {$mode eq "func"} { puts $summary "recovery floor $recovery_floor ns at ss, lowest step kept $lowest" }
+if {$mode eq "func"} { puts $summary "setup margin $setup_margin ns at ss with the macros at $memory_late_derate, lowest step kept $lowest" }
 dict for {corner short} $corner_names {
     lassign [dict get $worst_before $corner] setup hold
     puts $summary [format "%s worst setup at %s: %.3f ns before, %.3f after" $mode $short $setup [worst_slack max $corner]]

@@ -1,6 +1,7 @@
 set corner $::env(RECHECK_CORNER)
 set mode $::env(RECHECK_MODE)
 source flow/one_corner.tcl
+source flow/power_procs.tcl
 read_db $::env(RECHECK_DB)
 set_routing_layers -signal met1-met4 -clock met3-met4
 
@@ -22,18 +23,29 @@ set_propagated_clock [all_clocks]
 report_checks -path_delay max -group_path_count 3 -digits 3
 report_checks -path_delay min -group_path_count 3 -digits 3
 
-# margins for the differences between the flow's timing and the sign-off's (Layout reports,
-# section Power recovery)
-set margins {max 0.06 min 0.015}
-set failed 0
-foreach delay {max min} {
+proc worst_of {delay} {
     set paths [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
-    if {![llength $paths]} { error "recheck: no $delay paths in $mode at $corner" }
+    if {![llength $paths]} { error "recheck: no $delay paths in $::mode at $::corner" }
     set worst 1e9
     foreach path $paths { set worst [expr {min($worst, [get_property $path slack])}] }
-    set check [dict get {max setup min hold} $delay]
-    puts [format "recheck %s %s %s worst %.3f ns, margin %.3f" $mode $corner $check $worst [dict get $margins $delay]]
-    if {$worst < [dict get $margins $delay]} { set failed 1 }
+    return $worst
+}
+
+set failed 0
+set worst [worst_of max]
+puts [format "recheck %s %s setup worst %.3f ns, margin %.3f" $mode $corner $worst $setup_margin]
+if {$worst < $setup_margin} { set failed 1 }
+set worst [worst_of min]
+puts [format "recheck %s %s hold worst %.3f ns, margin %.3f" $mode $corner $worst $hold_margin]
+if {$worst < $hold_margin} { set failed 1 }
+
+# setup at ss once more with the macros at the power stage's derate
+if {$corner eq "ss_100C_1v60"} {
+    memory_derate $memory_late_derate
+    set worst [worst_of max]
+    puts [format "recheck %s %s setup, macros at %.2f, worst %.3f ns, margin %.3f" \
+        $mode $corner $memory_late_derate $worst $setup_margin]
+    if {$worst < $setup_margin} { set failed 1 }
 }
 if {$failed} { error "recheck: negative slack in $mode at $corner once the margins are taken off" }
 

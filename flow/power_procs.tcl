@@ -1,4 +1,21 @@
-# procedures of the power stage, sourced by flow/power.tcl and flow/power_survey.tcl
+# procedures of the power stage, sourced by flow/power.tcl, flow/power_survey.tcl and
+# flow/power_check.tcl
+
+# The most that the sign-off has read under the stage's own worst slack on the same layout, setup
+# and hold, in any mode and corner of the committed runs (Closure of the known risks, section
+# Power recovery). The stage repairs to these and its recheck judges by them.
+set setup_margin 0.18
+set hold_margin 0.04
+
+# The macros' late derate while setup is given away or repaired at ss. The specification keeps
+# the macros' supply and temperature spread (the register's 1.91 at ss) as setup slack, which the
+# sign-off's 1.10 does not see (section Memory timing).
+set memory_late_derate 1.90
+proc memory_derate {late} {
+    set memories [get_lib_cells {*/sky130_sram_1kbyte_1rw1r_32x256_8 */sky130_sram_2kbyte_1rw1r_32x512_8}]
+    set_timing_derate -late $late -cell_delay $memories
+    set_timing_derate -late $late -cell_check $memories
+}
 
 # extracted wires, each corner on its own rules
 proc extract_corners {stage} {
