@@ -134,10 +134,10 @@ if {$mode eq "func"} {
     repair_timing -setup -setup_margin $setup_margin
 
     # downsizing
-    # The repair keeps or drops each call whole, and drops it where an end finishes under the
-    # worst slack that it started from, which its estimates of the resized cells let happen by up
-    # to 0.06 ns, so slack is given away in steps of 0.05 ns from the round's worst at ss down to
-    # the margin.
+    # The repair takes a call back whole where it leaves more ends under the call's margin than
+    # it found, which its estimates of the resized cells let happen by up to 0.08 ns, so it is
+    # called at margins 0.05 ns apart from the round's worst at ss down to the setup margin, and
+    # each call that stands is kept.
     set floors {}
     for {set floor [expr {floor($start / 0.05) * 0.05}]} {$floor > $setup_margin + 1e-6} {set floor [expr {$floor - 0.05}]} {
         lappend floors $floor
