@@ -161,35 +161,112 @@ corner's own rules:
    the ECO's layout with the func constraints (``flow/power_survey.tcl``).
 2. Shift round, on the shift constraints. A hold cell is taken back where the worst hold through
    it, less its own delay, stays 0.2 ns or more in shift and in the survey's func timing, less the
-   cells already taken from the same chain. Hold is then repaired where it misses 0.14 ns, the
-   changes are routed, and the shift hold through every hold cell is surveyed for the func round.
+   cells already taken from the same chain. Hold is then repaired where it misses the hold margin
+   of 0.04 ns, the changes are routed, and the shift hold through every hold cell is surveyed for
+   the func round.
 3. Func round, last, on the sign-off's func constraints, so that no later repair takes from func
    setup. It takes back hold cells as the shift round does, against the shift survey. Cells that
    drive any part of a clock's network, the root muxes, the divider and its buffer, the cells on a
    port's or an SRAM pin's net, the cell ahead of each SRAM input's driver, the hold cells and the
-   delay cells keep their size. Setup is repaired to the recovery floor of 0.45 ns at ss, power is
-   recovered in steps at 0.85, 0.75, 0.70, 0.65, 0.60, 0.55, 0.50 and 0.45 ns, and each step that
-   resizes cells is kept, since the layout tool withdraws a step whole where an end finishes under
-   its start. The macros' late derate is 1.90 in place of 1.10 meanwhile, so that paths through
-   the typical-only SRAM views keep the margin that the risk paths above are judged with. Slew and
-   load limits and setup to the floor are repaired once more, then hold where it misses 0.13 ns.
-   A net that brings more than 90 um of met4 to an SRAM input gets two more diodes. Where the new
-   routes leave setup at ss under 0.42 ns, setup is repaired to the floor and routed again, up to
-   three times, with the hold cells fixed.
+   delay cells keep their size. With the macros' late derate at 1.90, setup is repaired to the
+   setup margin of 0.18 ns at ss, and power is recovered by calls at margins 0.05 ns apart, from
+   the round's worst setup at ss down to 0.18 ns. The layout tool takes a call back whole where it
+   leaves more ends under its margin than it found, so each call that stands is kept. Slew and
+   load limits and setup are repaired once more, then hold where it misses 0.04 ns. A net that
+   brings more than 90 um of met4 to an SRAM input gets two more diodes. Where the new routes
+   leave setup at ss under 0.18 ns with the macros at 1.90, setup is repaired and routed again, up
+   to three times, with the hold cells fixed.
 
 Each mode is then rechecked at ss, tt and ff (``flow/power_check.tcl``), one session for each mode
 and corner, on that corner's own extraction and the sign-off's constraints. A setup slack under
-0.06 ns, a hold slack under 0.015 ns, or any pin over its slew or load limit fails the stage and
-removes its database. The margins cover the differences between the stage's timing and the
-sign-off's (Layout reports, section Power recovery). Power is compared at tt with the timer's
-default switching activity, the same before and after, so only the relative change is
+0.18 ns (at ss also with the macros at 1.90), a hold slack under 0.04 ns, or any pin over its
+slew or load limit fails the stage and removes its database. Power is compared at tt with the
+timer's default switching activity, the same before and after, so only the relative change is
 meaningful, and sign-off's workload figure judges the absolute power.
 
-On the base of release 1.3 (release commit ``68f08ec``) the shift round took back 506 hold cells
-and added 43, and the func round took back 4 and added 2. The func round started from a worst
-setup of -0.237 ns at ss and a worst hold of -0.097 ns at ff on the sign-off's constraints, where
-the ECO repairs on the flow's own, and ended at +0.441 and +0.141 ns. No recovery step resized a cell. The
-layout ends with 2,096 hold cells of 10,429 um2, 1.83% of the standard-cell area (2,828 and
-2.57% in release 1.2), and the sign-off's power check reads 119.82 mW on the workload (clock
-16.46, sequential 13.49, combinational 15.72 and macros 74.15 mW) against the goal of 119.0 mW.
-Every recheck passed, the closest being shift hold at ff, 0.017 ns at the ``east_clk`` output.
+Margins
+~~~~~~~
+
+The stage times the layout with the layout tool on its own extraction, and the sign-off with
+OpenROAD on its own, after fill. Their worst slacks on the same layout, each mode and corner, are
+compared below as the sign-off's less the stage's recheck. A negative figure is what the sign-off
+read under the stage, and the stage's margins must cover the largest of those.
+
+.. table:: setup, sign-off less the stage's recheck, ns
+
+   ========================================  =======  =======  =======  ========  ========  ========
+   layout (commit)                           func ss  func tt  func ff  shift ss  shift tt  shift ff
+   ========================================  =======  =======  =======  ========  ========  ========
+   1.1 with the first stage (``04ed0da``)    -0.053   -        -        -         -         -
+   450 um repeaters (``c4e495a``)            -0.171   -        -        -         -         -
+   spare islands (``7d10f26``)               -0.029   -        -        -         -         -
+   1.3 base (``68f08ec``)                    +0.011   -0.053   -0.058   +0.431    +0.242    +0.158
+   1.4, stage of 1.3 (``a1d8502``)           +0.148   +0.010   +0.006   +0.406    +0.218    +0.141
+   1.4, this stage (``70e31df``)             +0.267   +0.013   +0.008   +0.408    +0.219    +0.142
+   ========================================  =======  =======  =======  ========  ========  ========
+
+.. table:: hold, sign-off less the stage's recheck, ns
+
+   ========================================  =======  =======  =======  ========  ========  ========
+   layout (commit)                           func ss  func tt  func ff  shift ss  shift tt  shift ff
+   ========================================  =======  =======  =======  ========  ========  ========
+   1.1 with the first stage (``04ed0da``)    -        -        -        -         -         +0.041
+   1.3 base (``68f08ec``)                    -0.039   -0.014   -0.007   +0.289    +0.150    +0.099
+   1.4, stage of 1.3 (``a1d8502``)           -0.020   -0.008   -0.006   +0.213    +0.092    +0.060
+   1.4, this stage (``70e31df``)             -0.025   +0.004   +0.011   +0.204    +0.093    +0.055
+   ========================================  =======  =======  =======  ========  ========  ========
+
+The figures come from the run records "Power recovery on the 1.1 layout" (``04ed0da``), "Data-path
+power and the power stage (release 1.3)", section Runs, run 6 (``c4e495a``, the flow's 0.492 ns
+against the sign-off's 0.321 ns), "Spare cells in the base layout" (``7d10f26``) and "Power stage
+margins (release 1.4)" (``a1d8502`` and ``70e31df``, each built by ``make final`` and read by the
+sign-off's slack check), and from Layout reports, section Power recovery (``68f08ec``). A dash
+marks a figure that the run did not record.
+
+Setup margin, 0.18 ns. The sign-off read 0.171 ns under the stage at func ss on ``c4e495a``, on
+the SRAM read paths, whose wires run long between the clock stage's 450 um repeaters, as they
+still do. A smaller margin would have let that layout pass the stage with negative sign-off slack,
+and 0.18 ns (0.171 ns rounded up to 10 ps) covers every run above. At tt and ff the sign-off reads
+at most 0.058 ns under the stage, and the slack there is over 2.8 ns, so one figure serves every
+corner. The same figure is the recovery's lowest margin, the repair's margin and the recheck's.
+
+Hold margin, 0.04 ns. The sign-off read 0.039 ns under the stage at func ss on ``68f08ec``, and at
+most 0.025 ns on the other runs. The stage repairs hold at every corner in one call, so the margin
+is the largest over the corners, though at ff, where hold is smallest, the sign-off read at most
+0.007 ns under the stage. In shift it always reads more, because the stage times the outputs
+against the late arrival of scan_clk's reference register (Layout reports, section Differences
+from the sign-off).
+
+The macros' late derate of 1.90. The specification (section Memory timing) holds the macros'
+spread over supply and temperature, which the 1.10 of the constraints and the sign-off does not
+cover, as setup slack at ss: every path into or out of the macros keeps positive slack with their
+late derate at 1.90 in place of 1.10. On the final layout of ``70e31df`` the worst read path has
+0.700 ns at 1.10 and 0.376 ns at 1.90, and the worst path into the macros 2.712 and 2.630 ns. A
+recovery at 1.10 down to 0.18 ns could give away the 0.32 ns between the two on the read paths
+and leave them at -0.14 ns at 1.90, and the new routes after the recovery cost the read paths up
+to 0.17 ns more. Every setup step of the func round, from the first repair to the last routes,
+therefore times the macros at 1.90, and the recheck at ss judges setup with them at 1.90 too.
+The 1.90 is the specification's figure, the register's clock-to-output ratio at ss (1.91).
+
+Take-back threshold, 0.2 ns. This is not a sign-off margin. Each round repairs its own mode to the
+hold margin after the take-back, and the recheck judges the other mode by it. On ``70e31df`` the
+shift round took back 464 cells and its hold repair added none, and the func round took back 6
+with shift hold at ff 0.067 ns in the recheck. The figure was not derived from the runs above,
+and a smaller one was not tried.
+
+Release 1.2's figures that the stage kept before (a recovery floor of 0.45 ns, a repair to it
+where the new routes left under 0.42 ns, hold at 0.13 ns in func and 0.14 ns in shift, and
+rechecks at 0.06 ns of setup and 0.015 ns of hold) are no longer used. The recheck's 0.06 ns did
+not cover the 0.171 ns of ``c4e495a``, nor its 0.015 ns the 0.039 ns of ``68f08ec``.
+
+Results
+~~~~~~~
+
+On the first layout of release 1.4 (commit ``70e31df``, ``make final``) the shift round took back
+464 hold cells and added none, and the func round took back 6 and added none. Its recovery
+calls at 0.45, 0.40 and 0.35 ns stood and resized 4,542 cells; the calls below were taken back.
+The new routes then left 0.180 ns at ss with the macros at 1.90, which one more repair took to
+0.182 ns. The layout ends with 1,658 hold cells of 8,536 um2, 1.53% of the standard-cell area.
+The sign-off's slack check reads +0.449 ns of setup at ss in func and +0.112 ns of hold at ff in
+func, +0.122 ns in shift, and the workload estimate of ``make run-figures`` is 86.5 mW against
+86.8 mW with the stage of 1.3 (run record "Power stage margins (release 1.4)").
