@@ -69,7 +69,7 @@ foreach candidate [lsort -real -decreasing -index 1 $candidates] {
         }
     }
     remove_buffers [list [get_cells $name]]
-    lappend taken_back $name
+    if {[$block findInst $name] eq "NULL"} { lappend taken_back $name }
 }
 puts "power: [llength $taken_back] hold cells taken back in $mode"
 
