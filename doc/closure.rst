@@ -250,9 +250,11 @@ The 1.90 is the specification's figure, the register's clock-to-output ratio at 
 
 Take-back threshold, 0.2 ns. This is not a sign-off margin. Each round repairs its own mode to the
 hold margin after the take-back, and the recheck judges the other mode by it. On ``70e31df`` the
-shift round took back 464 cells and its hold repair added none, and the func round took back 6
-with shift hold at ff 0.067 ns in the recheck. The figure was not derived from the runs above,
-and a smaller one was not tried.
+shift round took back 449 cells and its hold repair added none. After that round the func hold
+at every pin that a taken cell had fed was 0.128 ns or more, over the hold margin, where the
+survey less the cells' delays had given 0.216 ns or more. The func round took back 3 cells, with
+shift hold at ff 0.067 ns in the recheck. The figure was enough on this layout, but it was not
+derived from the runs above, and a smaller one was not tried.
 
 Release 1.2's figures that the stage kept before (a recovery floor of 0.45 ns, a repair to it
 where the new routes left under 0.42 ns, hold at 0.13 ns in func and 0.14 ns in shift, and
@@ -263,7 +265,8 @@ Results
 ~~~~~~~
 
 On the first layout of release 1.4 (commit ``70e31df``, ``make final``) the shift round took back
-464 hold cells and added none, and the func round took back 6 and added none. Its recovery
+449 hold cells and added none, and the func round took back 3 and added none. The layout tool
+would not remove 15 more clkbuf_1 hold cells that passed the threshold, which stay. Its recovery
 calls at 0.45, 0.40 and 0.35 ns stood and resized 4,542 cells; the calls below were taken back.
 The new routes then left 0.180 ns at ss with the macros at 1.90, which one more repair took to
 0.182 ns. The layout ends with 1,658 hold cells of 8,536 um2, 1.53% of the standard-cell area.

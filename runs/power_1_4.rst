@@ -21,11 +21,11 @@ Power recovery.
 Both layouts were built with ``make THREADS=8 final`` in one build folder, first at ``a1d8502``
 (main, the SRAM clock gates in, the stage of 1.3) from an empty folder, then at ``70e31df``, which
 rebuilt the power stage and what follows it. Each was read by ``signoff run signoff/bsync.toml
---only slack,electrical`` and ``make run-figures``. The later commits ``a5262dd`` and ``b1279a4``
-change comments and documents only, and built the final DEF and database of ``70e31df`` byte for
-byte, which the sign-off read with the same figures. The worst SRAM read path at 1.10 and 1.90
-comes from a session on the final database with the func constraints at ss and the derate set
-on the macros. From the func round of ``70e31df``::
+--only slack,electrical`` and ``make run-figures``. Commits ``a5262dd`` and ``f82e478`` change a
+comment and the stage's count of taken-back cells only, and build the final DEF and database of
+``70e31df`` byte for byte, which the sign-off read with the same figures. The worst SRAM read path
+at 1.10 and 1.90 comes from a session on the final database with the func constraints at ss and the
+derate set on the macros. From the func round of ``70e31df``::
 
     power: floor 0.45 ns, 2664 cells resized
     power: floor 0.40 ns, 1454 cells resized
@@ -38,8 +38,8 @@ on the macros. From the func round of ``70e31df``::
 
 The calls at 0.70 to 0.50 ns and 0.30 to 0.18 ns were taken back whole by the layout tool, each
 for leaving more ends under its margin than it found. The recovered paths are the rotators'
-(``u_sincos`` to ``u_rot_v.in_phase_e8``), which the stage reads at 0.172 ns on the final layout
-and the sign-off at 0.451 ns. The SRAM read paths did not move.
+(``u_sincos`` to ``u_rot_v.in_phase_e8``), which ``make run-figures`` reads at 0.172 ns on the
+final layout and the sign-off at 0.451 ns. The SRAM read paths did not move.
 
 ===========================================  ==================  ==================  ===============
 Figure                                       ``a1d8502``         ``70e31df``         target
@@ -61,8 +61,8 @@ setup func at ss, the stage's recheck        0.490 ns            0.182 ns       
 worst SRAM read path at ss, 1.10 / 1.90      0.704 / 0.380 ns    0.700 / 0.376 ns    over 0 at 1.90
 hold cells                                   1,677, 8,607 um2,   1,658, 8,536 um2,   under 8%
                                              1.54%               1.53%
-hold cells taken back / added, shift round   464 / 18            464 / 0             -
-hold cells taken back / added, func round    6 / 1               6 / 0               -
+hold cells taken back / added, shift round   449 / 18            449 / 0             -
+hold cells taken back / added, func round    3 / 1               3 / 0               -
 cells resized by the recovery                3,850               4,542               -
 standard-cell area                           559,802 um2         558,043 um2         585,000 um2
 clk_core skew at ss                          0.345 ns            0.336 ns            0.6 ns
@@ -70,8 +70,8 @@ crossing skew clk_core to clk_half at ss     0.392 ns            0.399 ns       
 ===========================================  ==================  ==================  ===============
 
 Slacks are the sign-off's unless the row names another source. Every target of the table holds
-on both layouts. The stage of ``70e31df`` gives 0.19 ns of sign-off setup at ss and 0.023 ns of func hold
-at ff away for 0.3 mW in the estimate, and needs no hold cell of its own.
+on both layouts. The stage of ``70e31df`` gives 0.19 ns of sign-off setup at ss and 0.023 ns of
+func hold at ff away for 0.3 mW in the estimate, and needs no hold cell of its own.
 
 Two trials on the flow of ``70e31df`` were built and not kept:
 
@@ -93,6 +93,12 @@ Not done or left open:
   LVS, antennas, IR drop, equivalence, ``make reports`` and the gate-level runs were not run on
   either layout.
 * The take-back threshold of 0.2 ns is not derived from the runs, and no smaller one was tried.
+  After the shift round of ``70e31df`` the func hold at every pin that a taken cell had fed read
+  0.128 ns or more (a session on ``5_4_power_shift.odb`` with the func constraints), where the
+  survey less the cells' delays gave 0.216 ns or more.
+* The stage's log counted 464 and 6 hold cells taken back on ``a1d8502`` and ``70e31df``, with 15
+  clkbuf_1 cells that the layout tool would not remove. Commit ``f82e478`` counts the removed
+  cells alone and builds the same layout.
 * The recheck's judgment with the macros at 1.90 has no bad input of its own; the bad input above
   fails it together with the judgment at 1.10.
 * The stage's recheck still reads the rotator paths 0.28 ns under the sign-off, and its hold in
