@@ -266,10 +266,11 @@ Results
 
 On the first layout of release 1.4 (commit ``70e31df``, ``make final``) the shift round took back
 449 hold cells and added none, and the func round took back 3 and added none. The layout tool
-would not remove 15 more clkbuf_1 hold cells that passed the threshold, which stay. Its recovery
-calls at 0.45, 0.40 and 0.35 ns stood and resized 4,542 cells; the calls below were taken back.
-The new routes then left 0.180 ns at ss with the macros at 1.90, which one more repair took to
-0.182 ns. The layout ends with 1,658 hold cells of 8,536 um2, 1.53% of the standard-cell area.
+would not remove 15 more clkbuf_1 hold cells that passed the threshold, which stay. The recovery
+calls at 0.45, 0.40 and 0.35 ns stood and resized 4,542 cells, those at 0.65 and 0.50 ns were
+taken back, and the others found nothing to resize, those below 0.35 ns with the worst path at
+0.354 ns. The new routes of the resized cells then cost the rotator paths 0.17 ns and left
+0.180 ns at ss with the macros at 1.90, which one more repair took to 0.182 ns. The layout ends with 1,658 hold cells of 8,536 um2, 1.53% of the standard-cell area.
 The sign-off's slack check reads +0.449 ns of setup at ss in func and +0.112 ns of hold at ff in
 func, +0.122 ns in shift, and the workload estimate of ``make run-figures`` is 86.5 mW against
 86.8 mW with the stage of 1.3 (run record "Power stage margins (release 1.4)").

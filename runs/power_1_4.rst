@@ -36,10 +36,13 @@ derate set on the macros. From the func round of ``70e31df``::
     recheck func ss_100C_1v60 setup, macros at 1.90, worst 0.182 ns, margin 0.180
     recheck shift ff_n40C_1v95 hold worst 0.067 ns, margin 0.040
 
-The calls at 0.70 to 0.50 ns and 0.30 to 0.18 ns were taken back whole by the layout tool, each
-for leaving more ends under its margin than it found. The recovered paths are the rotators'
-(``u_sincos`` to ``u_rot_v.in_phase_e8``), which ``make run-figures`` reads at 0.172 ns on the
-final layout and the sign-off at 0.451 ns. The SRAM read paths did not move.
+The layout tool took the calls at 0.65 and 0.50 ns back whole, each for leaving more ends under
+its margin than it found. The calls at 0.70, 0.60 and 0.55 ns found nothing to resize, nor did
+those under 0.35 ns, with the worst path at 0.354 ns, so the setup margin did not bind the
+recovery on this layout. It bound the repair after the new routes, which cost the recovered
+paths 0.17 ns. Those are the rotators' (``u_sincos`` to ``u_rot_v.in_phase_e8``), which ``make
+run-figures`` reads at 0.172 ns on the final layout and the sign-off at 0.451 ns. The SRAM read
+paths did not move.
 
 ===========================================  ==================  ==================  ===============
 Figure                                       ``a1d8502``         ``70e31df``         target
