@@ -601,7 +601,9 @@ shift  tt      12.828          13.070           0.058          0.208
 shift  ff      13.106          13.264           0.017          0.116
 =====  ======  ==============  ===============  =============  ==============
 
-Slacks are in ns. The recheck fails a mode and corner under 0.06 ns of setup or 0.015 ns of hold.
+Slacks are in ns. These rechecks failed a mode and corner under 0.06 ns of setup or 0.015 ns of hold.
+From release 1.4 the margins are 0.18 ns of setup, also at ss with the macros' late derate at 1.90,
+and 0.04 ns of hold (Closure of the known risks, section Power recovery).
 At the worst setup the sign-off reads 0.011 ns above the recheck, and the func hold at ff 0.007 ns
 under it. The shift hold of the recheck lies at the ``east_clk`` output, which the recheck times
 against the late arrival of scan_clk's reference register (section Differences from the
