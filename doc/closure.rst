@@ -154,7 +154,7 @@ Power recovery
 
 Once the ECO rounds have closed timing, the stage ``5_4_power`` (``flow/power.tcl``) takes back
 hold cells that neither mode needs and gives spare setup slack back as smaller cells. It runs in
-three sessions on the routed database, each with the wires extracted at ss, tt and ff by each
+four sessions on the routed database, each with the wires extracted at ss, tt and ff by each
 corner's own rules:
 
 1. Survey. The func hold through every hold cell, with the cell's own delay, is written down on
@@ -176,6 +176,14 @@ corner's own rules:
    brings more than 90 um of met4 to an SRAM input gets two more diodes. Where the new routes
    leave setup at ss under 0.18 ns with the macros at 1.90, setup is repaired and routed again, up
    to three times, with the hold cells fixed.
+4. Mend, on the shift constraints, which carry the same slew and load limits as func's
+   (``flow/power_mend.tcl``). The func round's downsizing and its new antenna diodes and loads can
+   leave a weak driver on a long net over a slew or load limit, and its take-back and resizing can
+   take a shift path under the hold margin, which it judges only by the survey made before it.
+   Where either is found, the design's rules are repaired, hold is repaired at the ends under
+   0.04 ns, and the changes are routed. On the 1.4 netlist the func round took the divider's scan
+   path from 0.088 to 0.025 ns of hold at ff, and one hold cell brought it to 0.081 ns (``make
+   final`` at ``b763e81``).
 
 Each mode is then rechecked at ss, tt and ff (``flow/power_check.tcl``), one session for each mode
 and corner, on that corner's own extraction and the sign-off's constraints. A setup slack under
