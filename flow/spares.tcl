@@ -18,36 +18,37 @@ set spare_mix {
     sdff  sdfxtp_2       2
     sdffr sdfrtp_2       1
 }
+# one tie cell for every five gates, and the reach and spread of an island (Floorplan and power
+# grid, section Spare cells)
 set gates_per_tie 5
-# every unit cell within the reach of an island's centre, less what the island's own cells spread
-set reach 400.0
-set spread 20.0
-set sparse_cells 10
+set reach 300.0
+set spread 40.0
 
 # unit logic
-# Cells named after a u_* module, without the macros, their tie cells and the clock cells, which
-# no change in metal takes from the spares.
+# Cells named after a u_* module, without the macros, their tie cells and the clock cells (root
+# muxes, divider and clock gates), which no change in metal takes from the spares. Places are
+# cell origins in um, as the spare islands check reads them from the DEF.
 set clock_cells [lmap inst [list [clock_mux core] [clock_mux half] [clock_mux hclk] {*}[clock_divider]] {$inst getName}]
-set south_top -1e9
-set north_bottom 1e9
-set core [$block getCoreArea]
-set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    if {[$box yMax] < $core_middle} {
-        set south_top [expr {max($south_top, [$box yMax])}]
-    } else {
-        set north_bottom [expr {min($north_bottom, [$box yMin])}]
-    }
-}
 set unit_cells {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getName] eq $tie_master || [$inst getName] in $clock_cells} continue
+    if {[string match sky130_fd_sc_hd__sdlclkp_* [$master getName]]} continue
     if {![regexp {^(u_[^.]+)\.} [$inst getName] -> unit]} continue
-    set box [$inst getBBox]
-    dict lappend unit_cells $unit [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+    lassign [$inst getLocation] x y
+    dict lappend unit_cells $unit [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+
+proc distance {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+proc nearest_distance {point centres} {
+    set nearest 1e9
+    foreach centre $centres {
+        set nearest [expr {min($nearest, [distance $point $centre])}]
+    }
+    return $nearest
 }
 
 proc centroid_of {points} {
@@ -60,65 +61,93 @@ proc centroid_of {points} {
     list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
 }
 
-# islands
-# A grid over the units' cells in the band between the SRAM rows, with the fewest islands that
-# keep every point of a grid rectangle within the reach of its centre, one island for the units'
-# cells in each pin gap, and one at the centroid of u_regs and u_sched with the mix twice.
-set band {}
-set gaps {}
-dict for {unit points} $unit_cells {
-    foreach point $points {
-        set y [expr {[lindex $point 1] * 1000}]
-        if {$y > $north_bottom} {
-            dict lappend gaps north $point
-        } elseif {$y < $south_top} {
-            dict lappend gaps south $point
-        } else {
-            lappend band $point
-        }
-    }
+# the median in x and in y, the point with the least wire in x plus y to the cells
+proc median_of {points} {
+    set middle [expr {[llength $points] / 2}]
+    list [lindex [lsort -real [lmap point $points {lindex $point 0}]] $middle] \
+        [lindex [lsort -real [lmap point $points {lindex $point 1}]] $middle]
 }
-set xs [lmap point $band {lindex $point 0}]
-set ys [lmap point $band {lindex $point 1}]
-set west [tcl::mathfunc::min {*}$xs]
-set east [tcl::mathfunc::max {*}$xs]
-set bottom [tcl::mathfunc::min {*}$ys]
-set top [tcl::mathfunc::max {*}$ys]
-set best {}
-for {set rows 1} {$rows <= 4} {incr rows} {
-    set half_height [expr {($top - $bottom) / $rows / 2}]
-    if {$half_height >= $reach - $spread} continue
-    set columns [expr {int(ceil(($east - $west) / (2 * ($reach - $spread - $half_height))))}]
-    if {$best eq "" || $rows * $columns < [lindex $best 0] * [lindex $best 1]} { set best [list $rows $columns] }
-}
-lassign $best rows columns
-set width [expr {($east - $west) / $columns}]
-set height [expr {($top - $bottom) / $rows}]
-puts [format "spares: band logic %.0f to %.0f um by %.0f to %.0f um, %d x %d rectangles of %.0f x %.0f um" \
-    $west $east $bottom $top $columns $rows $width $height]
 
-set islands {}
-for {set row 0} {$row < $rows} {incr row} {
-    for {set column 0} {$column < $columns} {incr column} {
-        set x [expr {$west + ($column + 0.5) * $width}]
-        set y [expr {$bottom + ($row + 0.5) * $height}]
-        set count 0
-        foreach point $band {
-            if {abs([lindex $point 0] - $x) <= $width / 2 && abs([lindex $point 1] - $y) <= $height / 2} { incr count }
+# Groups of cells, each within a radius of its median: one group to start with, then another
+# started at the cell farthest from every median, with the cells given again to their nearest
+# median until the medians stand still.
+proc cover {points radius} {
+    set medians [list [median_of $points]]
+    while {1} {
+        for {set round 0} {$round < 20} {incr round} {
+            array unset members
+            foreach point $points {
+                lassign $point x y
+                set best 0
+                set best_distance 1e9
+                set index 0
+                foreach median $medians {
+                    lassign $median mx my
+                    set d [expr {abs($x - $mx) + abs($y - $my)}]
+                    if {$d < $best_distance} {
+                        set best $index
+                        set best_distance $d
+                    }
+                    incr index
+                }
+                lappend members($best) $point
+            }
+            set moved {}
+            for {set index 0} {$index < [llength $medians]} {incr index} {
+                lappend moved [expr {[info exists members($index)] ? [median_of $members($index)] : [lindex $medians $index]}]
+            }
+            if {$moved eq $medians} break
+            set medians $moved
         }
-        set name [expr {$row < $rows / 2.0 ? "s" : "n"}][expr {$column + 1}]
-        if {$rows > 2} { set name r[expr {$row + 1}]c[expr {$column + 1}] }
-        if {$count < $sparse_cells} {
-            puts "spares: rectangle $name holds $count unit cells and gets no island"
-            continue
+        set farthest {}
+        set farthest_distance 0.0
+        foreach point $points {
+            set d [nearest_distance $point $medians]
+            if {$d > $farthest_distance} {
+                set farthest $point
+                set farthest_distance $d
+            }
         }
-        lappend islands [list $name $x $y 1]
+        if {$farthest_distance <= $radius} break
+        lappend medians $farthest
+    }
+    set result {}
+    for {set index 0} {$index < [llength $medians]} {incr index} {
+        if {[info exists members($index)]} { lappend result [list [lindex $medians $index] [llength $members($index)]] }
+    }
+    return $result
+}
+
+# islands
+# The registers island stands at the median of u_regs and u_sched with the mix twice. Then each
+# unit, the largest first, gets islands at the medians of its cells that no island reaches yet,
+# split so that every cell lies within the reach less the spread of one, since an island's centre
+# can stand up to the spread from the point it was aimed at.
+set islands [list [list regs {*}[median_of [concat [dict get $unit_cells u_regs] [dict get $unit_cells u_sched]]] 2]]
+set radius [expr {$reach - $spread}]
+set units [lsort -command {apply {{a b} {
+    set count [expr {[llength [dict get $::unit_cells $b]] - [llength [dict get $::unit_cells $a]]}]
+    expr {$count ? $count : [string compare $a $b]}
+}}} [dict keys $unit_cells]]
+foreach unit $units {
+    set targets [lmap island $islands {lrange $island 1 2}]
+    set points [dict get $unit_cells $unit]
+    set open {}
+    foreach point $points {
+        if {[nearest_distance $point $targets] > $radius} { lappend open $point }
+    }
+    if {![llength $open]} {
+        puts "spares: $unit, [llength $points] cells, within reach of the islands before it"
+        continue
+    }
+    set index 0
+    foreach group [cover $open $radius] {
+        lassign $group median count
+        set name [string map {_ {}} [string range $unit 2 end]][incr index]
+        lappend islands [list $name {*}$median 1]
+        puts [format "spares: island %-12s at %7.1f %7.1f um for %4d of the %4d cells of %s" $name {*}$median $count [llength $points] $unit]
     }
 }
-dict for {gap points} $gaps {
-    lappend islands [list $gap {*}[centroid_of $points] 1]
-}
-lappend islands [list regs {*}[centroid_of [concat [dict get $unit_cells u_regs] [dict get $unit_cells u_sched]]] 2]
 
 # free sites
 # Each row keeps the spans that cells and placement blockages take; a cell on the NPC list
@@ -261,35 +290,44 @@ detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
-# islands as placed, the reach of every unit, area and leakage at tt
+# islands as placed: spread, the reach of every unit, area and leakage at tt
 set placed {}
 foreach inst $spares {
     regexp {^spare_([^_]+)_} [$inst getName] -> name
-    set box [$inst getBBox]
-    dict lappend placed $name [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+    lassign [$inst getLocation] x y
+    dict lappend placed $name [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
 }
 set centres {}
+set faults 0
 dict for {name points} $placed {
-    lassign [centroid_of $points] x y
-    dict set centres $name [list $x $y]
-    puts [format "spares: island %-5s at %7.1f %7.1f um, %d cells" $name $x $y [llength $points]]
+    set centre [centroid_of $points]
+    dict set centres $name $centre
+    set widest 0.0
+    foreach point $points {
+        set widest [expr {max($widest, [distance $point $centre])}]
+    }
+    puts [format "spares: island %-12s at %7.1f %7.1f um, %d cells, spread %4.1f um" $name {*}$centre [llength $points] $widest]
+    if {$widest > $spread} {
+        puts "spares: island $name spreads [format %.1f $widest] um, over $spread um"
+        incr faults
+    }
 }
 dict for {unit points} $unit_cells {
     set xs [lmap point $points {lindex $point 0}]
     set ys [lmap point $points {lindex $point 1}]
-    lassign [centroid_of $points] x y
     set farthest 0.0
     foreach point $points {
-        set nearest 1e9
-        dict for {name centre} $centres {
-            set nearest [expr {min($nearest, abs([lindex $point 0] - [lindex $centre 0]) + abs([lindex $point 1] - [lindex $centre 1]))}]
-        }
-        set farthest [expr {max($farthest, $nearest)}]
+        set farthest [expr {max($farthest, [nearest_distance $point [dict values $centres]])}]
     }
     puts [format "spares: %-16s %5d cells, centroid %4.0f %4.0f um, box %4.0f to %4.0f by %4.0f to %4.0f um, farthest %3.0f um from an island" \
-        $unit [llength $points] $x $y [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] \
+        $unit [llength $points] {*}[centroid_of $points] [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] \
         [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys] $farthest]
+    if {$farthest > $reach} {
+        puts "spares: $unit has a cell [format %.0f $farthest] um from every island, over $reach um"
+        incr faults
+    }
 }
+if {$faults} { error "spares: $faults islands or units out of bounds" }
 set area 0.0
 foreach inst $spares {
     set area [expr {$area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / 1e6}]
