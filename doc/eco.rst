@@ -4,9 +4,10 @@ Release 1.3 metal-only change
 Release 1.3 clears LINE_COUNT, BURST_COUNT and OUT_LINE_COUNT at a restart (Interface, section
 "Counters at a restart (release 1.3)"). The change is made on the routed layout of the base, the
 1.2 flow with its spare-cell islands, and takes nothing but those spares: every cell of the base
-keeps its master and its place, fill included, and only wires and vias on met1 to met4 change,
-with the pin-access vias that reach the cells' li1 pins. Ports, pins, the outline, the clock tree's
-cells and the met5 grid stay as they are.
+keeps its master and its place, fill included. The stage routes on met1 to met4 and their vias,
+with the pin-access shapes on the cells' li1 pins, and leaves ports, pins, the outline, the clock
+tree's cells and the met5 grid as they are. Of the layers, the sign-off's frozen check held via4
+and met5 alone (section Sign-off).
 
 The main tree keeps the 1.2 RTL. The change is ``eco/rtl.patch``, which make applies to a copy in
 ``build/eco``, and its synthesis (``make eco-synth``) is the reference that the changed layout is
@@ -102,7 +103,8 @@ Two more parts are built from spares:
   reset gives ``restart_write`` itself. The weak ``nor3_1`` keeps its one load, and the two
   drivers of its inputs take one load more each. OR of the reset and the decode is the reset or
   ``restart_write``, as in the RTL.
-- The request register, a spare ``sdfxtp_2`` with its scan inputs left tied low. A spare ``mux2``
+- The request register, a spare ``sdfxtp_2`` with its scan inputs left tied low, so it is on no
+  scan chain and the scan test does not reach it. A spare ``mux2``
   loads it with a spare ``or2`` of the decode and ``restart`` where ``u_gearbox.half`` is high,
   and holds it otherwise. Its clock pin joins the nearest clk_core leaf whose root is that of
   ``u_gearbox.half``, ``clknet_clk_core_tree_leaf_1263``; no cell of the tree changes. Its output
@@ -130,8 +132,10 @@ spare                  cell      function                                       
                                  ``spare_regs_nor2_0``
 =====================  ========  =============================================  ====  ============
 
-``out_line_count[0]`` has its adder gate at the gearbox's east end, 727 um from the island. Its pin
-gets a spare OR of its own, which keeps that wire off the ten other pins' net; an island near the
+``out_line_count[0]`` has its adder gate at the gearbox's east end, 727 um from the island. Its
+net is 777.6 um long when routed and reads 0.166 pF and 1.32 ns at ss, within ``or2_2``'s limits
+but over twice the reach that the spare cells now derive (Floorplan and power grid, section Spare
+cells; runs/eco_1_3.rst, section Limits of the change). Its pin gets a spare OR of its own, which keeps that wire off the ten other pins' net; an island near the
 pin would have needed the request register's output on the same long wire. The last row is the
 repair of the stage below, which took a buffer of island ``n3`` for the farther half of the loads
 of the NOR that first missed the slew limit at ss.
@@ -177,8 +181,11 @@ Sign-off
 the table ``[frozen]`` against the base's final DEF. Its ``keep`` list holds the ports, the base's
 cells (the same masters in the same places, fill included), the clock tree, the pins, their order
 and the outline. Its ``layers`` list names the layers that must stay as the base has them, which is
-how the sign-off's frozen check reads the key, and these are via4 and met5. The change itself is
-on met1 to met4 and their vias, and on li1 and mcon, because every new way into a cell pin puts a
-via on the pin's li1, so none of these is listed. The spare flop of the request register joins a
-clock leaf, which the clock tree item counts as a change, so ``except`` names the spare flops
-(``spare_*_sdff_*``).
+how the sign-off's frozen check reads the key, and it holds via4 and met5 alone. The check
+therefore compared no shape on li1, mcon, met1 to met4 or via to via3, and that the change kept
+to met1 to met4, their vias and the pin access on li1 and mcon rests on the router's layer
+settings. The spare flop of the request register joins a clock leaf, which the clock tree item
+counts as a change. ``except`` allowed it by the pattern ``spare_*_sdff_*``, which names all 32
+spare flops where the change meant ``spare_regs_sdff_2`` alone, so it would have passed a clock
+change at any of them. A later change names each excepted instance and each held layer exactly
+(Nautical-BSYNC hand-off, section Spare cells).

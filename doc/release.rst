@@ -47,7 +47,7 @@ What changed
 * The ECO (doc/eco.rst). ``flow/spare_eco.tcl`` takes 12 spares and moves 64 pins of base cells on
   the base's routed database, routes the changed nets again on met1 to met4 and repairs slew with
   a spare buffer. ``signoff/bsync_eco.toml`` signs it off against the patched RTL, with a
-  ``[frozen]`` table on the base's final DEF.
+  ``[frozen]`` table on the base's final DEF, whose reach section Limits of the ECO gives.
 * Power stage (Closure of the known risks, section Power recovery). It runs a shift round and
   then a func round on the sign-off's constraints, takes back hold cells that both modes can
   spare, repairs hold in both modes and setup to the recovery floor, recovers in steps, and
@@ -131,7 +131,8 @@ Open items
 ----------
 
 * The power goal: 119.82 mW on the base and 119.85 mW on the ECO layout, against 119.0 mW, after
-  three attempts (runs/release_1_3.rst). The SRAMs' clock pins draw 34.2 mW whatever their
+  three attempts (runs/release_1_3.rst), the third of them trials on int1's routed database whose
+  scripts were not committed. The SRAMs' clock pins draw 34.2 mW whatever their
   selects and 40.0 mW is the macros' fixed allowance, so the goal rests on the 45.7 mW of the
   standard cells.
 * The crossing check: 162 of 179 crossing registers wait on tree pads or ECO cells, as in 1.2. A
@@ -140,6 +141,46 @@ Open items
 * hclk's skew margin, short of 1.1's (``hclk_skew_margin``), and the base's margins under 1.2's
   (``base_margins``): shift hold at ss and tt and in the project's report, hclk insertion and skew,
   clk_half skew at ff, the crossing back to clk_core, SRAM input slew and cell area.
+
+Limits of the ECO
+-----------------
+
+The sign-off of the ECO layout proved less than the notes of 1.3 claimed. Its ``[frozen]`` table
+held the ports, the base's cells and fill in their places, the clock tree, the pins, their order
+and the outline. Its ``layers`` key names the layers held unchanged, and it listed via4 and met5
+alone, so li1, mcon, met1 to met4 and via to via3 were not compared. That the change stayed on
+met1 to met4 and their vias, with pin-access shapes on li1 and mcon, rests on the router's layer
+settings and not on the check. Its ``except`` named every spare flop by the pattern
+``spare_*_sdff_*``, 32 flops, where the change meant one, ``spare_regs_sdff_2``, so a clock tree
+change at any of the other 31 would have passed too.
+
+The request register ``u_gearbox.count_clear_request`` is that spare flop, with its scan inputs
+tied low. It is on no scan chain, so the scan test neither loads nor observes it, nor the spare
+mux and OR gate ahead of it. Its clock pin joins ``clknet_clk_core_tree_leaf_1263`` behind the
+delay cell ``clock_delay21012``. One spare, ``spare_regs_or2_2``, drives the clear into
+``out_line_count[0]``'s adder gate 727 um away.
+
+=================================  ==========================  ====================================
+figure                             value                       source
+=================================  ==========================  ====================================
+registers proved, ECO layout       10,331                      sign-off ``equiv``
+flops in the scan chains           10,330, none of them        ``scan_chains.txt`` of the ECO
+                                   ``spare_regs_sdff_2``       layout, the base's
+request register's clock           leaf 1263, behind           ``edits.txt``; ``make reports``
+                                   ``clock_delay21012``        crossing check on the ECO layout
+``spare_regs_or2_2`` to its load   726.6 um in x plus y        ``edits.txt``
+its net, ``eco_out_line_0_1``      777.6 um routed, 0.166 pF,  ECO layout's DEF and ss SPEF
+                                   1.32 ns at ss (limit 1.5)
+=================================  ==========================  ====================================
+
+Every figure comes from the release build of ``68f08ec`` (``make final eco-final``, its whole
+sign-off run and ``make eco-checks``), and the net's figures from a timing session on its
+database and ss SPEF (runs/eco_1_3.rst, section Limits of the change). The net stays within
+``or2_2``'s 0.190 pF and 0.18 ns under the slew limit, but it is over twice the 300 um reach
+that the spare cells now derive (Floorplan and power grid, section Spare cells). Island ``s5``
+stood about 260 um from the gate, but an OR there would have needed the east clear and the
+request register's output on wires as long. Release 1.4 makes the request register an ordinary
+scan register.
 
 Release 1.2
 ===========

@@ -70,8 +70,9 @@ check             verdict   figures
 ================  ========  ==================================================================
 frozen            PASS      9 of 9 items; ``cells_added``, ``cells_removed``,
                             ``cells_resized`` and ``cells_moved`` 0, ``nets_rerouted`` 71;
-                            via4 and met5 unchanged; one clock tree change, allowed by
-                            ``except``
+                            via4 and met5 unchanged, the only layers held; one clock tree
+                            change, allowed by ``except`` (``spare_*_sdff_*``, all 32 spare
+                            flops)
 equiv             PASS      10,331 of 10,331 registers and 173 of 173 outputs proved equal to
                             the patched synthesis
 rtl               PASS      7 of 7 items, against the patched RTL
@@ -115,6 +116,52 @@ OUT_LINE_COUNT as 5, 2 and 5 after a restart where the model gives 0.
 
 ``make signoff`` in a fresh clone of ``68f08ec`` is not part of this record ("Release 1.3",
 section Release run).
+
+Limits of the change
+~~~~~~~~~~~~~~~~~~~~
+
+The frozen check held no layer but via4 and met5, so li1, mcon, met1 to met4 and via to via3
+went uncompared, and its ``except`` allowed a clock change at any of the 32 spare flops where one
+was meant. The request register is ``spare_regs_sdff_2``, its scan inputs tied low. The ECO
+layout's ``scan_chains.txt``, copied from the base by ``make eco-final``, lists 10,330 flops in
+eight chains, none of them that flop, against the 10,331 registers that ``equiv`` proved, so the
+scan test reaches neither the register nor the spare mux and OR ahead of it. Its clock pin is on
+``clknet_clk_core_tree_leaf_1263`` behind ``clock_delay21012`` (``edits.txt``, and the crossing
+check above).
+
+The spares' distances come from ``edits.txt``. The nets' figures come from a timing session of
+the layout tool on this build's database, func constraints and ss extraction, with commands that
+no script of the flow holds::
+
+    read_liberty sky130_fd_sc_hd__ss_100C_1v60.lib (and the SRAMs' run-time views)
+    read_db build/bsync_eco/6_final.odb
+    read_sdc constraints/bsync_func.sdc
+    read_spef build/bsync_eco/handoff/bsync_ss_100C_1v60.spef
+    report_net -digits 4 eco_out_line_0_1
+    report_check_types -max_slew -max_capacitance -verbose -net eco_out_line_0_1
+
+and the routed lengths from the wires of the ECO layout's DEF.
+
+=================================  ========  =====  ======  ===========  =========  ========
+net                                spare     loads  routed  farthest     load at    slew at
+                                                    (um)    load (um)    most (pF)  ss (ns)
+=================================  ========  =====  ======  ===========  =========  ========
+``eco_out_line_0_1``               or2_2     1      777.6   727          0.166      1.32
+``eco_line_burst_0_0``             or2_2     12     278.1   113          0.096      0.76
+``eco_line_burst_2_0``             or2_2     15     264.6   116          0.093      0.74
+``eco_line_burst_3_n_0``           nor2_2    7      262.0   109          0.073      1.26
+``eco_repair_1``                   buf_4     5      179.1   154          0.052      0.25
+``eco_line_burst_1_n_0``           nor2_2    7      161.5   88           0.051      0.89
+``eco_out_line_0_0``               or2_2     12     132.3   96           0.062      0.50
+``eco_out_line_1_n_0``             nor2_2    6      118.3   85           0.042      0.75
+``u_gearbox.count_clear_request``  sdfxtp_2  4      77.5    41           0.028      0.23
+``eco_decode``                     nor2_2    5      63.8    34           0.031      0.56
+=================================  ========  =====  ======  ===========  =========  ========
+
+Every net meets the 1.5 ns limit and its driver's load limit. ``eco_out_line_0_1`` keeps 0.18 ns
+of slew and 0.02 pF of ``or2_2``'s 0.19 pF, on 0.164 pF of wire, 0.211 fF per um. No ``xor2_2``
+or ``nor2_2`` of the islands could have driven it (0.081 and 0.086 pF). The NOR behind
+``eco_repair_1`` is at 1.26 ns with the seven loads that the repair left it.
 
 Earlier build (ee65a1c, history)
 --------------------------------
