@@ -19,7 +19,9 @@ while 0.17 ns stays) and the candidate ``d1bdabd`` (repeaters every 300 um again
 the sign-off read the SRAM read paths up to 0.175 ns below the flow on one run, and the cells
 near each recovery step kept at their size). On the 1.3 base the 450 um repeaters left sign-off
 setup at +0.452 ns and the crossing skew at 0.271 ns (runs/release_1_3.rst). The candidate's
-119.53 mW was not built with the spares.
+119.53 mW was not built with the spares. The third power attempt of the 1.3 base, recovery with
+the paths near the floor kept, is none of the runs below: it was tried by hand on int1's routed
+database with scripts that were not committed, and every trial took its result back.
 
 Where the data path spends its power
 ------------------------------------

@@ -37,8 +37,9 @@ Power attempts
 
 The 119.0 mW goal was missed. The spares' own cells switch nothing (2.16 nW of leakage), but the
 stages after them were built on a new placement, which in the first build cost 0.82 mW over 1.2
-(runs/spares.rst). Three changes aimed at the power's causes in the sign-off's per-instance
-breakdown:
+(runs/spares.rst). Three attempts aimed at the power's causes in the sign-off's per-instance
+breakdown. The first is the base's power stage and the second a committed clock branch. The third
+is trials alone, whose scripts were not committed, so it can be neither rebuilt nor checked:
 
 * Data path (power stage, ``1a9b788`` to ``9a7eeed``): hold cells taken back where both modes keep
   0.2 ns, recovery in steps so that the repair keeps each step that stands, two more diodes on
@@ -49,11 +50,15 @@ breakdown:
   all lead waits on a clkbuf_2 or the delay cell that its gap picks. Built without the spares, the
   clock branch reached 119.59 mW, but with clk_core's skew at 0.482 ns (0.355 in 1.2) and the
   crossing at 0.401 ns, so the base did not take it.
-* Recovery with the paths near the floor kept (trials on int1's ``5_3_eco`` database, scripts not
-  committed): floors of 0.40 and 0.45 ns, 18 to 68 cells on the paths within 0.15 to 0.30 ns of
-  the floor held, a share of 30 to 100% of the paths, and buffer removal allowed. The repair took
-  back every result (WNS 0.344 to 0.429 ns under its floor), since it overshoots by 0.02 to
-  0.05 ns at a few endpoints and then drops the whole step.
+* Recovery with the paths near the floor kept: trials run by hand on int1's routed database
+  (``5_3_eco`` of the flow of ``90b682f``), with scripts that were never committed, so their
+  figures below rest on those sessions alone. They tried floors of 0.40 and 0.45 ns, 18 to 68
+  cells on the paths within 0.15 to 0.30 ns of the floor held, a share of 30 to 100% of the
+  paths, and buffer removal allowed. The repair took back every result (WNS 0.344 to 0.429 ns
+  under its floor), since it overshoots by 0.02 to 0.05 ns at a few endpoints and then drops the
+  whole step. The attempt changed no flow and no figure of the base. The power stage's later
+  step-wise recovery with the cells near each step kept (``d1bdabd``, runs/power_1_3.rst) is
+  committed, but it was built on the power branch without the spares and not on int1.
 
 Built without the spares on their own branches, the power stage's later candidate reached
 119.53 mW (``d1bdabd``, runs/power_1_3.rst) and the clock branch 119.31 to 119.59 mW (``8bacdba``,
