@@ -319,11 +319,21 @@ cells and the tie nets are dont_touch in the database. A spare flop lies on no c
 scan chain, and the spare ``sdfrtp_2`` is held in reset by its tied ``RESET_B``.
 
 An ECO takes the pins that it uses off their tie net, clears the dont_touch flag of the cells
-and nets that it changes, and routes the new nets in metal. A centre below is the mean of the
-island's cell origins in the final DEF. A distance is in x plus y from that centre to the
-origin of a unit's cell, and a unit is served by the island nearest to each of its cells.
-``make spare-islands`` checks the final DEF against these rules and the 400 um bound, and with
-``SPARE_DOC=doc/handoff.rst`` writes the text between the two comments below again.
+and nets that it changes, and routes the new nets in metal. Its sign-off configuration names its
+exceptions exactly. The ``except`` list of its ``[frozen]`` table names each instance that may
+change by its full name (such as ``spare_regs_sdff_2``), never by a pattern that takes in other
+spares, and ``layers`` lists the layers held unchanged, li1 and mcon included wherever the change
+does not touch them. Release 1.3 held via4 and met5 alone and excepted every spare flop by
+pattern (Release notes, section Limits of the ECO).
+
+A centre below is the mean of the island's cell origins in the final DEF, and an island's spread
+the largest distance of its cells from that centre. A distance is in x plus y from the centre to
+the origin of a unit's cell, and a unit is served by the island nearest to each of its cells.
+``make spare-islands`` checks the final DEF against these rules and the 300 um reach (Floorplan
+and power grid, section Spare cells), and with ``SPARE_DOC=doc/handoff.rst`` writes the text
+between the two comments below again. The text below is that of the 1.4 flow, not of the 1.3 ECO
+layout: ``make spare-islands SPARE_DOC=doc/handoff.rst`` wrote it from the final DEF that ``make
+final`` built at the commit that it names.
 
 .. spare islands: generated text begins
 
@@ -394,9 +404,10 @@ unit                 cells  farthest cell from an island (um)
 
 .. spare islands: generated text ends
 
-The ECO layout keeps these islands and took 12 of their spares for release 1.3 (Release 1.3
-metal-only change, section Mapping onto the layout). A taken spare drives a net of the change and
-is no longer free, so the islands' free cells are these:
+The ECO layout of release 1.3 has the 15 islands of the 1.3 flow, 480 cells on a grid over the
+band (``s1`` to ``s7``, ``n1`` to ``n6``, ``north`` and ``regs``), and took 12 of their spares
+(Release 1.3 metal-only change, section Mapping onto the layout). A taken spare drives a net of
+the change and is no longer free, so the free cells of those two islands are these:
 
 ==========  ===================================================  ====================================
 island      taken by release 1.3                                 still free of those kinds
@@ -446,7 +457,7 @@ target              proves                                               bad inp
                     each SDF parses whole, names its corner's voltage
                     and temperature, matches the netlist's instances
                     and orders ss, tt and ff; SPEF headers; scan order
-``spare-islands``   every unit cell of the final DEF within 400 um of a  a layout whose only island stands
+``spare-islands``   every unit cell of the final DEF within 300 um of a  a layout whose only island stands
                     spare island, every spare input on a spare tie net,  2,025 um from a unit's cell
                     no spare output used and no spare resized            (``spare-islands-bad``)
 ==================  ===================================================  ========================================
