@@ -148,8 +148,8 @@ metal alone. The stage ``3_4_spares`` (``flow/spares.tcl``) adds them to the det
 hand-off description (Nautical-BSYNC hand-off, section Spare cells).
 
 Every island holds the mix below, the registers island beside ``u_regs`` and ``u_sched`` twice
-over. The sizes are those that drive the wire to the farthest cell that an island serves (see
-Reach below).
+over, since the register block is where a change of function most likely lands (release 1.3 took
+11 of its 12 spares there).
 
 =========  =====================  =====  ==========================================================
 kind       cell                   count  use
@@ -168,88 +168,156 @@ kind       cell                   count  use
 ``tie``    ``conb_1``             5      one for every five gates of the island
 =========  =====================  =====  ==========================================================
 
-An island is 25 gates and 5 tie cells, 30 cells of 275.3 um2, about 30 um across.
+An island is 25 gates and 5 tie cells, 30 cells of 275.3 um2.
+
+One tie cell serves five gates. Five gates of the mix have at most 22 inputs (three
+``sdfxtp_2`` of four and two ``sdfrtp_2`` of five, in the registers island), so every tie net
+stays within the fan-out bound of 24 that detailed placement sets for the other nets
+(``set_max_fanout``). The repairs cannot hold a tie net to that bound, since it is dont_touch, and
+six gates could have 26 inputs.
 
 Reach
 ~~~~~
 
-The distance from a unit's logic to its island is measured from every cell that carries the
-unit's name (``u_<unit>.``), the macros, their tie cells and the clock cells (root muxes, divider
-and its buffer) aside, to the island's centre, in x plus y. The unit regions of the placed
-database (``3_3_place``, which the spares leave as it was in release 1.2) are:
+The distance from a unit's logic to its island is measured in x plus y from the origin of every
+cell that carries the unit's name (``u_<unit>.``) to the island's centre, the mean of its cells'
+origins. The macros, their tie cells and the clock cells (root muxes, the divider and its buffer,
+and the clock gates) are left out, since no change in metal takes a spare for them. Every unit
+cell must lie within 300 um of an island. That is the wire that the weakest spare drives within
+the slew limit, with one load pin, less the spread of an island's own cells:
 
-===================  =====  ===============  ==========================
-unit                 cells  centroid (um)    box, x by y (um)
-===================  =====  ===============  ==========================
-``u_seq_table``      7360   1465, 1114       908-2059 by 728-1470
-``u_engine``         709    1627, 955        963-1994 by 649-1478
-``u_gearbox``        471    2632, 960        1507-2985 by 763-1217
-``u_rot_h``          400    1528, 818        690-2683 by 700-902
-``u_rot_v``          400    1705, 959        705-2697 by 700-1078
-``u_sincos``         271    2057, 760        1805-2394 by 627-926
-``u_cmd_fifo``       222    1500, 1627       1428-1593 by 1511-1710
-``u_sched``          181    1510, 1061       1090-2069 by 709-1337
-``u_rsp_fifo``       166    1550, 1524       1456-1634 by 1473-1576
-``u_regs``           160    1521, 1274       1433-1622 by 850-1587
-``u_ahb``            52     1554, 1694       1454-1637 by 1500-1816
-``u_core_rst_sync``  3      1518, 668        1516-1519 by 665-670
-``u_clk_div``        2      1526, 744        1524-1528 by 741-747
-===================  =====  ===============  ==========================
+=======================================  ==========  ==============================================
+item                                     value       source
+=======================================  ==========  ==============================================
+slew limit                               1.5 ns      constraints (``set_max_transition``), and the
+                                                     kit's ``default_max_transition``
+load of the weakest spare at that slew   0.0806 pF   ``xor2_2``, ``max_capacitance`` in the
+                                                     ss_100C_1v60 Liberty, where its rise
+                                                     transition reaches 1.5 ns
+one load pin                             0.0025 pF   ``nor2b_1`` input, the load of the 1.3 ECO's
+                                                     727 um net
+wire                                     0.0781 pF
+signal wire at ss                        0.21 fF/um  extraction, below
+routed wire                              372 um
+routed length over distance in x plus y  1.07        the 1.3 ECO's 727 um net, 777.6 um routed
+spare to load, x plus y                  348 um
+spread of an island about its centre     40 um       section Sites
+reach, centre to unit cell               300 um      308 um, rounded down
+=======================================  ==========  ==============================================
 
-The samples pass from the west pins through the rotators to the gearbox at the east pins, with
-phases from the sequence table, the phase engine and the sine and cosine stage, and most units
-stretch over much of the band.
-Their cells in the band span 690 to 2985 um from west to east and 627 to 1454 um from south to
-north. The bound is 400 um. At that distance the wire and a few pins load a gate with about
-0.085 pF (the flow's extracted 0.19 fF per um), which an ``or2_2`` or ``nand2_2`` drives with a
-slew of 0.68 ns at ss and a ``buf_4`` or ``inv_4`` with 0.37 ns, against the limit of 1.5 ns.
-A ``nor2_2`` reaches 1.46 ns there, so a long net from a spare NOR gate needs a spare buffer.
+The signal wire's capacitance is that of the ss extraction of release 1.3's ECO layout (its
+``bsync_ss_100C_1v60.spef`` in the release build of ``68f08ec``, ``make final eco-final``). Over
+the 2,320 signal nets of 300 to 600 um of routed wire it is 0.2085 fF per um at the median (0.145
+to 0.230 fF per um from the tenth to the ninetieth percentile), and the 727 um net has 0.211. The
+clock stage's ``clock_wire_cap`` of 0.192 fF per um is that of the clock wires. The same sum gives
+the other kinds longer wires, so the reach is set by the weakest:
 
-The stage lays a grid over the band's unit cells, with the fewest rectangles whose every point
-lies within 380 um of the rectangle's centre, which keeps 20 um of the bound for the spread of an
-island's own cells. That is two rows of 413 um and seven columns of 328 um (164 + 207 = 371 um),
-and an island stands at the centre of each rectangle that holds ten unit cells or more. The
-north-east rectangle holds none, which leaves 13 islands, ``s1`` to ``s7`` in the south row and
-``n1`` to ``n6`` in the north row, from west to east. The unit cells in the north pin gap (those
-of ``u_ahb`` and the FIFOs, and some of ``u_regs`` and ``u_seq_table``) get the island
-``north`` at their centroid, and the island ``regs`` stands at the centroid of ``u_regs`` and
-``u_sched``. The south pin gap holds no unit cell but clock cells. With 15 islands the farthest
-unit cell lies 367 um from its island (``u_seq_table``) on the final layout.
+==============  ==================  =======================================
+cell            load at 1.5 ns      spare to load, x plus y, less 40 um
+==============  ==================  =======================================
+``xor2_2``      0.0806 pF           308 um
+``nor2_2``      0.0861 pF           332 um
+``nand2_2``     0.1840 pF           768 um
+``mux2_2``      0.1868 pF           780 um
+``or2_2``       0.1904 pF           796 um
+``sdfxtp_2``    0.1941 pF           813 um
+``buf_4``       0.3534 pF           1,522 um
+==============  ==================  =======================================
 
-The counters of the release 1.3 change (LINE_COUNT, BURST_COUNT and OUT_LINE_COUNT) stand near
-the register block's read path. On the final layout 95 of their 96 registers lie within 150 um
-of the ``regs`` island, whose neighbour ``n3`` stands 93 um north of it, and the last, bit 0 of
-OUT_LINE_COUNT, lies 210 um from ``s5``. That change takes about three OR gates and two buffers
-for the 32 clear pins of each counter, 3 ``or2`` and 6 ``buf``. The two islands hold 9 ``or2``,
-12 ``buf`` and 9 ``inv``, so the region takes a change of that size twice over.
+A load of several pins takes their capacitance from the wire, about 2 fF each, so a spare that
+drives many pins near its reach needs a spare buffer.
+
+The nets of the release 1.3 change bear this out (runs/eco_1_3.rst, section Limits of the change).
+Its other nine nets, up to 278 um of routed wire and 15 loads, carried at most 0.096 pF and read
+0.23 to 1.26 ns at ss. The one NOR that missed the limit before the repair drove 11 loads within 109
+um, so its pins and not its distance overloaded it. The net from ``spare_regs_or2_2`` to
+``out_line_count[0]``'s adder gate, 727 um away, carried 0.166 pF and read 1.32 ns, within
+``or2_2``'s 0.190 pF but beyond what an ``xor2_2`` or ``nor2_2`` could drive.
+
+The stage of 1.3 bounded the reach at 400 um, with 20 um of spread and 0.19 fF per um and no detour.
+At 400 um and 20 um of spread, with the detour, the weakest spare would see about 0.097 pF and miss
+the limit, and the islands of 1.3 spread up to 34.9 um, so that bound could not be derived and is
+now 300 um.
+
+Islands
+~~~~~~~
+
+The stage places the islands by the units' cells as placement left them. The registers island
+goes first, at the median in x and y of the cells of ``u_regs`` and ``u_sched``, the point with
+the least wire in x plus y to them. Then each unit, the largest first, takes those of its cells
+that no island reaches yet and groups them. One group at their median starts, and while a cell
+lies farther than 260 um from every median, a new group starts at that cell and the cells go again
+to their nearest median until the medians stand still. The 260 um is the reach less the spread,
+since an island's centre can stand up to the spread from the point it was aimed at. Each group
+gets an island at its median, named after the unit and a number (``seqtable1``). The stage then
+places the cells, and fails if an island spreads over 40 um or a unit cell lies over 300 um from
+every island.
+
+The 1.3 stage drew a grid over the band between the SRAM rows instead, and gave no island to a
+rectangle of fewer than ten unit cells, a number that nothing derived. Every group now gets an
+island, however few its cells, since the check holds every unit cell to the reach.
+
+The unit regions of the placed database (``3_3_place`` of ``make final`` at ``1585b95``), from
+the stage's log, with the islands placed for each. ``u_regs`` and ``u_sched`` have the registers
+island, and the other units with none lie within reach of those before them.
+
+===================  =====  ===============  ========================  ====================
+unit                 cells  centroid (um)    box, x by y (um)          islands of its own
+===================  =====  ===============  ========================  ====================
+``u_seq_table``      7296   1524, 1098       960-2118 by 724-1469      11
+``u_engine``         709    1623, 997        1110-1919 by 481-1618     5
+``u_gearbox``        472    2675, 965        1530-2976 by 732-1161     4
+``u_rot_h``          399    1625, 803        787-2660 by 688-895       3
+``u_rot_v``          399    1639, 959        786-2669 by 702-1066      1
+``u_sincos``         271    2030, 708        1749-2322 by 571-919      1
+``u_cmd_fifo``       222    1545, 1644       1466-1631 by 1515-1730    0
+``u_sched``          181    1536, 1102       1266-2123 by 707-1316     0
+``u_rsp_fifo``       166    1558, 1524       1479-1618 by 1469-1588    0
+``u_regs``           159    1530, 1278       1451-1629 by 1025-1599    0
+``u_ahb``            52     1582, 1761       1484-1615 by 1496-1855    1
+``u_core_rst_sync``  3      1514, 650        1513-1517 by 647-653      0
+``u_clk_div``        2      1492, 718        1488-1497 by 718-718      0
+===================  =====  ===============  ========================  ====================
 
 Count and cost
 ~~~~~~~~~~~~~~
 
-The islands hold 480 cells, about 1% of the standard cells, which is customary. The count follows
-from the bound and the mix rather than from that share: each island holds about one change of the
-size above, and a bound of 300 um would take about 26 islands. The figures below are those of the
-base of release 1.3 (release commit ``68f08ec``): count and area from its final DEF, leakage from
-the per-instance figures of its whole sign-off run's power check. The first build with the spares
-(flow of commit ``7d10f26``) gave the same count, area and leakage, 0.95% of its 50,730 cells
-and 0.76% of its 583,019 um2.
+================================  ==============================  ==============================
+item                              1.3 (``68f08ec``)               1.4 flow (``1585b95``)
+================================  ==============================  ==============================
+islands                           15, on a grid                   27, at the units' medians
+spare cells                       480 (400 gates, 80 tie cells)   840 (700 gates, 140 tie cells)
+spare area                        4,404.2 um2                     7,707.4 um2
+share of the standard cells       0.99% of 48,556                 1.74% of 48,265
+share of the standard-cell area   0.77% of 568,528 um2            1.34% of 575,436 um2
+leakage at tt                     2.16 nW                         3.78 nW
+farthest unit cell                367 um                          247 um
+widest island                     34.9 um                         34.7 um
+================================  ==============================  ==============================
 
-======================================  ========================================================
-item                                    value
-======================================  ========================================================
-cells                                   480 (400 gates, 80 tie cells), 0.99% of the 48,556
-                                        standard cells (taps, fill and decaps aside)
-area                                    4,404.2 um2, 0.77% of the 568,528 um2 of standard cells
-leakage at tt (inputs tied)             2.16 nW
-======================================  ========================================================
+The 1.3 column is that of its release build (``make final eco-final``): counts and area from its
+final DEF, leakage from the per-instance figures of its whole sign-off run, distances from
+``make spare-islands``. The 1.4 column is ``make final`` at ``1585b95``, which stopped in the power
+stage's recheck (Nautical-BSYNC hand-off, section Spare cells): islands and leakage from the log of
+``3_4_spares``, counts, area and distances from the DEF of ``5_3_eco``, the last database that the
+run kept. Taps, fill and decaps are left out of the counts and areas. The 1.3 stage on the same
+placement (``make final`` with the ``flow/spares.tcl`` of ``a1d8502`` in place of ``1585b95``'s, a
+run that passed) placed 20 islands, 630 cells and 5,780.5 um2, and left a unit cell 371 um from
+every island, so ``make spare-islands`` failed it on seven units at the 300 um reach.
+
+The islands cost about 1.7% of the cells, above the customary 1%, because the derived reach is
+shorter than the 1.3 bound and a unit with cells that no island reaches gets one of its own. The
+registers island holds a change of the size of release 1.3's (11 spares: 5 ``or2``, 4 ``nor2``,
+a mux and a flop) and every other island about half of one, so the count follows from the reach
+and the mix rather than from a share.
 
 The stages after the spares place their own cells around the islands, so a layout with them
 ends with other figures than one without, none of them set by the spares' own cells. Against
 release 1.2 the first build with them (``7d10f26``) grew by 12,980 um2 besides the spares and drew
 120.81 mW on the workload against 119.99 mW, since its power recovery took its whole result back
-(run record Spare cells in the base layout). The 1.3 base, whose power stage
-takes hold cells back, has 1,511 um2 less than release 1.2 besides the spares (568,528 against
-565,635 um2 in all) and draws 119.82 mW.
+(run record Spare cells in the base layout). The 1.3 base, whose power stage takes hold cells
+back, has 1,511 um2 less than release 1.2 besides the spares (568,528 against 565,635 um2 in all)
+and draws 119.82 mW.
 
 Ties, clocks and scan
 ~~~~~~~~~~~~~~~~~~~~~
@@ -272,12 +340,17 @@ antenna repair) neither use, resize nor buffer them.
 Sites
 ~~~~~
 
-The stage finds the free sites nearest each island's centre by query. Every row keeps the spans
-of its placed cells and placement blockages, with a free site beside each cell of
+The stage finds the free sites nearest each island's target point by query. Every row keeps the
+spans of its placed cells and placement blockages, with a free site beside each cell of
 ``$npc_edge_masters``, and every spare tie cell keeps a free site on each side as well, since
-``conb_1`` beside some cells breaks npc.2. Each spare goes to the free span nearest the centre
-in x plus y. The stage then legalizes with every other cell locked, as the ECO rounds do, and
+``conb_1`` beside some cells breaks npc.2. Each spare goes to the free span nearest the point in
+x plus y. The stage then legalizes with every other cell locked, as the ECO rounds do, and
 with the padding of ``$npc_edge_masters``, so no design cell moves.
+
+The spread of an island is the largest distance in x plus y of its cells' origins from its
+centre. The islands of 1.3 spread 15.7 to 34.9 um in the final DEF of its release build
+(``68f08ec``), 12 of the 15 over the 20 um that its stage allowed for. The bound is now 40 um,
+the widest of 1.3 with 5 um to spare, and the stage fails an island that spreads further.
 
 The spares go in at placement, before the clock trees, rather than into the routed layout's
 filler space. Placed with the full build, they are in every later stage's database, the final
