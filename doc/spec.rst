@@ -243,7 +243,12 @@ tables), in every 8 cycles. Table loads and read-back use the other cycles.
 Memories
 --------
 
-Each SRAM is used through port 0 only; port 1 is tied off.
+Each SRAM is used through port 0 only. Port 1 is tied off, its select high and its clock held
+low by a tie cell. Port 0's clock passes through a clock gate enabled by the macro's select and
+by a register of the select from the cycle before, so that the macro sees an edge in each cycle
+with an access and in the cycle after each run of accesses, and in no other (Power). The edge
+after an access loads csb0 high, since the macro's word-line, sense and write enables are its
+registered select with the clock low, and would stay on while the clock rests low.
 
 =====================  ==========  ============================================
 instance               macro       contents
@@ -334,6 +339,54 @@ register in the macro, and at 0.20 ns against 0.04 ns the kit's dfxtp_1 at ss ne
 0.07 ns more setup and less hold, which the setup slack above covers. The clock pins are left
 to the clock trees and the sign-off's clock check.
 
+Power
+-----
+
+Workload power is the sign-off's figure for the testbench's workload run over its traffic window
+(215.841 us, 17,987 clk_core cycles), with the macros' clock pins taken from their Liberty and
+every other part of each macro counted at the 5.0 mW a macro that the IR-drop target assumes.
+
+The macros' views charge each edge at a clock pin with the same energy whatever the select and
+write enable, 9.589 pJ for the 256 x 32 macro and 13.808 pJ for the 512 x 32 macro, at both edges
+of both ports. Clocked in every cycle at 12.0 ns, the eight macros' clock pins draw 34.0 mW, half
+of it at port 1, which the block never uses. The RTL accesses the tables as follows during line
+traffic:
+
+* each run table twice per 8-sample block, to read RP and RR and to write them back;
+* the active subswath's curvature table once per block;
+* the start tables once per block on the first line of a burst, where the phase is reseeded;
+* AHB loads only between runs in the workload, so none in its window.
+
+With port 1's clock held and port 0's clock gated, a macro draws its clock energy only in the
+cycles in which it is selected and at the edge after each run of them. The cycles below are
+those with csb low over the workload window, and the runs of them are counted by csb's rises,
+from the synthesized netlist's activity (``make sram-clock-power`` on commit ac23493, whose
+gated clocks pulse exactly the edges counted):
+
+=====================  =====  ========  ======  ======  ==========  =========
+instance               words  selected  edges   share   before mW   after mW
+=====================  =====  ========  ======  ======  ==========  =========
+``u_run_phase``        256    3605      7195    40.00%  3.196       0.639
+``u_run_rate``         256    3605      7195    40.00%  3.196       0.639
+``u_start_phase_a``    512    656       1310    7.28%   4.603       0.168
+``u_start_rate_a``     512    656       1310    7.28%   4.603       0.168
+``u_curv_a``           512    1568      3130    17.40%  4.603       0.400
+``u_start_phase_b``    512    225       450     2.50%   4.603       0.058
+``u_start_rate_b``     512    225       450     2.50%   4.603       0.058
+``u_curv_b``           512    675       1348    7.49%   4.603       0.172
+total                                                   34.010      2.302
+=====================  =====  ========  ======  ======  ==========  =========
+
+The run tables are selected in 20% of the window's cycles, below the RTL's 25% of line cycles,
+because the window also holds the gaps between lines and bursts. Nearly every access stands
+alone, so the edge after it doubles the edges. The change saves 17.0 mW at port 1 and 14.7 mW
+at port 0, so the release 1.3 base's 119.8 mW (34.2 mW of it at the macros' clock pins by the
+sign-off) becomes about 88.1 mW, before the eight clock gates and their enable registers (about
+0.1 mW). The project's goal is 90.0 mW. It keeps 1.9 mW in hand, which covers the two movements
+that releases 1.2 and 1.3 showed: the estimate from the netlist's activity differed from the
+sign-off by 1.1 to 1.3 mW, and one small change of the clock trees moved the sign-off's figure
+by 0.3 mW.
+
 Clocks
 ------
 
@@ -361,8 +414,10 @@ delayed in the layout so that the three trees arrive within 0.6 ns of each
 other, since functional hold checks between the trees still apply in shift.
 
 Clock gates (sky130_fd_sc_hd__sdlclkp, test enable from ``scan_en``) sit on the
-sequence-table entries (one per entry), on the table write-data register, and on
-each rotator's pipeline.
+sequence-table entries (one per entry), on the table write-data register, on
+each rotator's pipeline and on each SRAM's port 0 clock (``u_*.u_clk0_icg``),
+75 in the netlist. The SRAMs' port 1 clocks are held low by tie cells and carry
+no clock.
 
 Resets
 ------
@@ -465,6 +520,12 @@ chain ends on a synchronizer's first stage. In shift mode ``test_mode`` and
 ``scan_en`` are 1, scan_clk drives every tree, and the reset synchronizers are
 bypassed. In the RTL the scan outputs are driven low.
 
+Scan changes the block's state. In shift ``scan_en`` opens every SRAM clock gate while the
+macros' select, write enable, address and write data come from scan registers that carry chain
+data, so a shift can write any word of any table. After a shift or a capture every SRAM word,
+sequence entry and register is undefined, and the tables, entries and control registers must be
+loaded again before RUN is set.
+
 In functional mode ``scan_en`` is 0, so every scan register takes its data
 input and the scan inputs (SCD) and the lockup latches carry nothing. The
 library's checks on SCD carry no condition on the scan enable, so the functional
@@ -473,6 +534,19 @@ functional clocks keep only a one-period bound. Both exceptions rest on the
 equivalence proof of the stitched netlist against the RTL with ``scan_en`` held
 at 0 (``make ci-equivalence``), which covers every scan input and lockup latch.
 Those paths are timed and repaired in shift mode, against scan_clk.
+
+``scan_en`` changes between shift and capture, and a change must reach the scan
+enable pin of every scan flop and clock gate before the scan_clk edge that is to
+see it. Neither mode times that network, because each holds ``scan_en`` still,
+so a report of its own times it at ss_100C_1v60 on the extracted layout and holds
+it to the scan_clk period less the scan ports' input budget (Layout reports,
+section Scan enable network). The tester must change ``scan_en`` at least
+13.894 ns before the next scan_clk edge, which is the latest arrival of a change
+at a scan enable pin, counted from the port. It was measured by
+``make reports`` at commit ``33adda7`` on the layout that ``make final`` builds
+there. With the capturing clock's latency, the setup time and the clock
+uncertainty the same run needs 13.077 ns, so the figure from the port keeps a
+margin.
 
 Verification figures
 --------------------
