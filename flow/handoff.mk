@@ -176,4 +176,4 @@ spare-islands-bad: scripts/spare_islands.py tests/cases/spares_far.def
 	mkdir -p $(HANDOFF_WORK)
 	$(PYTHON) scripts/spare_islands.py tests/cases/spares_far.def > $(HANDOFF_WORK)/spares_far.txt; \
 	    status=$$?; cat $(HANDOFF_WORK)/spares_far.txt; test $$status -eq 1
-	grep -qE '^FAIL  u_far: a cell [0-9]+ um from the nearest island, over 400 um$$' $(HANDOFF_WORK)/spares_far.txt
+	grep -qE '^FAIL  u_far: a cell [0-9]+ um from the nearest island, over 300 um$$' $(HANDOFF_WORK)/spares_far.txt
