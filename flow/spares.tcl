@@ -3,24 +3,24 @@ read_db build/bsync/3_3_place.odb
 set block [ord::get_db_block]
 source flow/clock_procs.tcl
 
-# island mix by kind, cell and count, twice over in the registers island (Floorplan and power grid,
-# section Spare cells)
+# island mix by kind, cell and count, in every island and in the registers island (Floorplan and
+# power grid, section Spare cells)
 set spare_mix {
-    inv   inv_4          3
-    buf   buf_4          4
-    nand2 nand2_2        3
-    nor2  nor2_2         3
-    and2  and2_2         2
-    or2   or2_2          3
-    xor2  xor2_2         1
-    mux2  mux2_2         2
-    dly   dlygate4sd3_1  1
-    sdff  sdfxtp_2       2
-    sdffr sdfrtp_2       1
+    inv   inv_4          1  1
+    buf   buf_4          1  1
+    nand2 nand2_2        1  1
+    nor2  nor2_2         1  5
+    and2  and2_2         1  1
+    or2   or2_2          1  6
+    xor2  xor2_2         1  1
+    mux2  mux2_2         1  2
+    dly   dlygate4sd3_1  1  1
+    sdff  sdfxtp_2       1  2
+    sdffr sdfrtp_2       1  1
 }
-# one tie cell for every five gates, and the reach and spread of an island (Floorplan and power
+# one tie cell for every seven gates, and the reach and spread of an island (Floorplan and power
 # grid, section Spare cells)
-set gates_per_tie 5
+set gates_per_tie 7
 set reach 300.0
 set spread 40.0
 
@@ -119,11 +119,11 @@ proc cover {points radius} {
 }
 
 # islands
-# The registers island stands at the median of u_regs and u_sched with the mix twice. Then each
+# The registers island stands at the median of u_regs and u_sched with its own mix. Then each
 # unit, the largest first, gets islands at the medians of its cells that no island reaches yet,
 # split so that every cell lies within the reach less the spread of one, since an island's centre
 # can stand up to the spread from the point it was aimed at.
-set islands [list [list regs {*}[median_of [concat [dict get $unit_cells u_regs] [dict get $unit_cells u_sched]]] 2]]
+set islands [list [list regs {*}[median_of [concat [dict get $unit_cells u_regs] [dict get $unit_cells u_sched]]] 1]]
 set radius [expr {$reach - $spread}]
 set units [lsort -command {apply {{a b} {
     set count [expr {[llength [dict get $::unit_cells $b]] - [llength [dict get $::unit_cells $a]]}]
@@ -144,7 +144,7 @@ foreach unit $units {
     foreach group [cover $open $radius] {
         lassign $group median count
         set name [string map {_ {}} [string range $unit 2 end]][incr index]
-        lappend islands [list $name {*}$median 1]
+        lappend islands [list $name {*}$median 0]
         puts [format "spares: island %-12s at %7.1f %7.1f um for %4d of the %4d cells of %s" $name {*}$median $count [llength $points] $unit]
     }
 }
@@ -245,12 +245,13 @@ set db [ord::get_db]
 set spares {}
 set low_nets {}
 foreach island $islands {
-    lassign $island name x y copies
+    lassign $island name x y registers
     set x [expr {int($x * 1000)}]
     set y [expr {int($y * 1000)}]
     set gates {}
-    foreach {kind cell count} $spare_mix {
-        for {set index 0} {$index < $count * $copies} {incr index} {
+    foreach {kind cell count registers_count} $spare_mix {
+        if {$registers} { set count $registers_count }
+        for {set index 0} {$index < $count} {incr index} {
             lappend gates [list spare_${name}_${kind}_$index sky130_fd_sc_hd__$cell]
         }
     }
