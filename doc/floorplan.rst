@@ -147,34 +147,36 @@ metal alone. The stage ``3_4_spares`` (``flow/spares.tcl``) adds them to the det
 ``spare_<island>_low_<n>``. The islands as built, with the units each serves, are listed in the
 hand-off description (Nautical-BSYNC hand-off, section Spare cells).
 
-Every island holds the mix below, the registers island beside ``u_regs`` and ``u_sched`` twice
-over, since the register block is where a change of function most likely lands (release 1.3 took
-11 of its 12 spares there).
+Every island holds one gate of each kind below, and the registers island beside ``u_regs`` and
+``u_sched`` holds the counts of its own column, since the register block is where a change of
+function most likely lands. Both columns are derived in section Mix.
 
-=========  =====================  =====  ==========================================================
-kind       cell                   count  use
-=========  =====================  =====  ==========================================================
-``inv``    ``inv_4``              3      inversions, and in pairs a further buffer
-``buf``    ``buf_4``              4      fan-out of a new net, repeaters on a long one
-``nand2``  ``nand2_2``            3      logic
-``nor2``   ``nor2_2``             3      logic
-``and2``   ``and2_2``             2      logic
-``or2``    ``or2_2``              3      logic, such as a clear joined to an existing one
-``xor2``   ``xor2_2``             1      a compare or a parity
-``mux2``   ``mux2_2``             2      a select
-``dly``    ``dlygate4sd3_1``      1      hold on a new short path (the kit's only size)
-``sdff``   ``sdfxtp_2``           2      a new register
-``sdffr``  ``sdfrtp_2``           1      a new register with an asynchronous reset
-``tie``    ``conb_1``             5      one for every five gates of the island
-=========  =====================  =====  ==========================================================
+=========  =================  ======  =========  =============================================
+kind       cell               island  registers  use
+=========  =================  ======  =========  =============================================
+``inv``    ``inv_4``          1       1          inversions, and in pairs a further buffer
+``buf``    ``buf_4``          1       1          fan-out of a new net, repeaters on a long one
+``nand2``  ``nand2_2``        1       1          logic
+``nor2``   ``nor2_2``         1       5          logic
+``and2``   ``and2_2``         1       1          logic
+``or2``    ``or2_2``          1       6          logic, such as a clear joined to an existing
+                                                 one
+``xor2``   ``xor2_2``         1       1          a compare or a parity
+``mux2``   ``mux2_2``         1       2          a select
+``dly``    ``dlygate4sd3_1``  1       1          hold on a new short path (the kit's only size)
+``sdff``   ``sdfxtp_2``       1       2          a new register
+``sdffr``  ``sdfrtp_2``       1       1          a new register with an asynchronous reset
+``tie``    ``conb_1``         2       4          one for every seven gates of the island
+=========  =================  ======  =========  =============================================
 
-An island is 25 gates and 5 tie cells, 30 cells of 275.3 um2.
+An island is 11 gates and 2 tie cells, 13 cells of 145.1 um2. The registers island is 22 gates
+and 4 tie cells, 26 cells of 247.7 um2.
 
-One tie cell serves five gates. Five gates of the mix have at most 22 inputs (three
-``sdfxtp_2`` of four and two ``sdfrtp_2`` of five, in the registers island), so every tie net
-stays within the fan-out bound of 24 that detailed placement sets for the other nets
-(``set_max_fanout``). The repairs cannot hold a tie net to that bound, since it is dont_touch, and
-six gates could have 26 inputs.
+One tie cell serves seven gates. Seven gates of the registers island have at most 23 inputs (the
+``sdfrtp_2`` of five, two ``sdfxtp_2`` of four, two ``mux2_2`` of three and two gates of two), so
+every tie net stays within the fan-out bound of 24 that detailed placement sets for the other
+nets (``set_max_fanout``). The repairs cannot hold a tie net to that bound, since it is
+dont_touch, and eight gates could have 25 inputs. The other islands' tie nets have at most 16.
 
 Reach
 ~~~~~
@@ -227,17 +229,57 @@ cell            load at 1.5 ns      spare to load, x plus y, less 40 um
 A load of several pins takes their capacitance from the wire, about 2 fF each, so a spare that
 drives many pins near its reach needs a spare buffer.
 
-The nets of the release 1.3 change bear this out (runs/eco_1_3.rst, section Limits of the change).
-Its other nine nets, up to 278 um of routed wire and 15 loads, carried at most 0.096 pF and read
-0.23 to 1.26 ns at ss. The one NOR that missed the limit before the repair drove 11 loads within 109
-um, so its pins and not its distance overloaded it. The net from ``spare_regs_or2_2`` to
-``out_line_count[0]``'s adder gate, 727 um away, carried 0.166 pF and read 1.32 ns, within
-``or2_2``'s 0.190 pF but beyond what an ``xor2_2`` or ``nor2_2`` could drive.
+The nets of the release 1.3 change bear this out (run record Release 1.3 ECO on the base with
+spares, section Limits of the change). Its other nine nets, up to 278 um of routed wire and 15
+loads, carried at most 0.096 pF and read 0.23 to 1.26 ns at ss. The one NOR that missed the
+limit before the repair drove 11 loads within 109 um, so its pins and not its distance overloaded
+it. The net from ``spare_regs_or2_2`` to ``out_line_count[0]``'s adder gate, 727 um away, carried
+0.166 pF and read 1.32 ns, within ``or2_2``'s 0.190 pF but beyond what an ``xor2_2`` or
+``nor2_2`` could drive.
 
 The stage of 1.3 bounded the reach at 400 um, with 20 um of spread and 0.19 fF per um and no detour.
 At 400 um and 20 um of spread, with the detour, the weakest spare would see about 0.097 pF and miss
 the limit, and the islands of 1.3 spread up to 34.9 um, so that bound could not be derived and is
 now 300 um.
+
+Mix
+~~~
+
+The mix is sized by what one change takes from one island. The change of release 1.3 took 12
+spares from the 1.3 islands, which stood about 400 um apart and held 25 gates each, 50 in the
+registers island (run record Release 1.3 ECO on the base with spares, section Release build):
+
+==============  ============================================================  =====
+island          spares taken                                                  gates
+==============  ============================================================  =====
+``regs``        5 ``or2_2``, 4 ``nor2_2``, 1 ``mux2_2``, 1 ``sdfxtp_2``       11
+``n3``          1 ``buf_4``, which the repair round put on a NOR's farther     1
+                loads
+the other 13    none                                                          0
+==============  ============================================================  =====
+
+The registers island gave the change all its logic, and every load but one lay within 116 um of
+it. The one farther load, 727 um away, was within the reach of an ``or2_2`` alone (section
+Reach). A change of a register's function takes its logic from this island whatever the reach of
+the others, so its count does not shrink with the region. The island holds the 1.3 change by kind
+and one gate of every kind besides, so that after a change of that size every kind is still there
+for a second change or a repair: 6 ``or2_2``, 5 ``nor2_2``, 2 ``mux2_2``, 2 ``sdfxtp_2`` and one
+of each of the other seven kinds, 22 gates.
+
+The other 14 islands of 1.3 gave one gate in all, a buffer. A 1.4 island serves the region within
+300 um of it against 400 um, about (300/400)^2 = 0.56 of the area, so at the same rate of change
+it would give 0.56 of a gate. Demand therefore calls for no kind twice, and the mix is set by
+coverage instead: one gate of each of the 11 kinds, so that every unit cell has every kind within
+its reach and a change of any function can be made in metal alone wherever it lands. The
+``buf_4`` serves a repeater as in 1.3. A change of 1.3's size that lands away from the registers
+finds one gate of a kind in each island, so it takes its logic from several islands and needs
+longer wires than it would from the registers island.
+
+With the tie cells this comes to 13 cells an island and 26 in the registers island. On the 26
+islands of the 1.4 flow that is 351 cells of 3,876.2 um2, under the 480 cells and 4,404.2 um2 of
+1.3 (section Count and cost), so no count above the derived one is needed. 1.3's 25 gates scaled by
+the region would be 14 an island and 16 cells with their ties, 426 cells on the same islands,
+more than the mix derived from demand and coverage, with no use found for them.
 
 Islands
 ~~~~~~~
@@ -257,27 +299,37 @@ The 1.3 stage drew a grid over the band between the SRAM rows instead, and gave 
 rectangle of fewer than ten unit cells, a number that nothing derived. Every group now gets an
 island, however few its cells, since the check holds every unit cell to the reach.
 
-The unit regions of the placed database (``3_3_place`` of ``make final`` at ``1585b95``), from
+The unit regions of the placed database (``3_3_place`` of ``make final`` at ``8aacef2``), from
 the stage's log, with the islands placed for each. ``u_regs`` and ``u_sched`` have the registers
-island, and the other units with none lie within reach of those before them.
+island, and the other units with none lie within reach of those before them. Each SRAM wrapper is
+a unit of one cell, the register ``selected_last`` that holds the select for its clock gate, and
+three of them lie too far from the islands of the larger units and get one of their own.
 
-===================  =====  ===============  ========================  ====================
+===================  =====  ===============  ========================  ==================
 unit                 cells  centroid (um)    box, x by y (um)          islands of its own
-===================  =====  ===============  ========================  ====================
-``u_seq_table``      7296   1524, 1098       960-2118 by 724-1469      11
-``u_engine``         709    1623, 997        1110-1919 by 481-1618     5
-``u_gearbox``        472    2675, 965        1530-2976 by 732-1161     4
-``u_rot_h``          399    1625, 803        787-2660 by 688-895       3
-``u_rot_v``          399    1639, 959        786-2669 by 702-1066      1
-``u_sincos``         271    2030, 708        1749-2322 by 571-919      1
-``u_cmd_fifo``       222    1545, 1644       1466-1631 by 1515-1730    0
-``u_sched``          181    1536, 1102       1266-2123 by 707-1316     0
-``u_rsp_fifo``       166    1558, 1524       1479-1618 by 1469-1588    0
-``u_regs``           159    1530, 1278       1451-1629 by 1025-1599    0
-``u_ahb``            52     1582, 1761       1484-1615 by 1496-1855    1
-``u_core_rst_sync``  3      1514, 650        1513-1517 by 647-653      0
-``u_clk_div``        2      1492, 718        1488-1497 by 718-718      0
-===================  =====  ===============  ========================  ====================
+===================  =====  ===============  ========================  ==================
+``u_seq_table``      7296   1313, 1033       889-1762 by 549-1550      12
+``u_engine``         709    1772, 1246       885-2079 by 555-1477      2
+``u_gearbox``        472    2575, 974        1500-2947 by 816-1142     2
+``u_rot_h``          399    2231, 963        1789-2693 by 881-1074     3
+``u_rot_v``          399    2253, 829        1769-2680 by 707-1001     2
+``u_sincos``         271    2110, 1069       1927-2447 by 860-1297     0
+``u_cmd_fifo``       222    1479, 1746       1407-1584 by 1659-1828    1
+``u_sched``          181    1517, 1066       1014-1841 by 808-1398     0
+``u_rsp_fifo``       166    1524, 1602       1460-1591 by 1542-1659    0
+``u_regs``           159    1505, 1308       1362-1642 by 1047-1684    0
+``u_ahb``            52     1520, 1783       1448-1573 by 1656-1852    0
+``u_core_rst_sync``  3      1786, 1025       1784-1787 by 1020-1031    0
+``u_clk_div``        2      1712, 1104       1708-1717 by 1104         0
+``u_curv_a``         1      951, 460         one cell                  1
+``u_curv_b``         1      1526, 558        one cell                  0
+``u_run_phase``      1      875, 1455        one cell                  1
+``u_run_rate``       1      1734, 1428       one cell                  0
+``u_start_phase_a``  1      874, 1444        one cell                  0
+``u_start_phase_b``  1      2243, 1254       one cell                  1
+``u_start_rate_a``   1      958, 457         one cell                  0
+``u_start_rate_b``   1      2249, 797        one cell                  0
+===================  =====  ===============  ========================  ==================
 
 Count and cost
 ~~~~~~~~~~~~~~

@@ -313,7 +313,7 @@ Spare cells
 The layout holds spare gates, scan flops and tie cells in islands for changes in metal alone
 (Floorplan and power grid, section Spare cells). A spare is named ``spare_<island>_<kind>_<n>``.
 Each island's tie cells ``spare_<island>_tie_<n>`` drive from their LO output the nets
-``spare_<island>_low_<n>``, each of which ties every input of up to five spares, clock and reset
+``spare_<island>_low_<n>``, each of which ties every input of up to seven spares, clock and reset
 pins included, and their HI outputs are open. No spare output is connected. The spares, their tie
 cells and the tie nets are dont_touch in the database. A spare flop lies on no clock tree and no
 scan chain, and the spare ``sdfrtp_2`` is held in reset by its tied ``RESET_B``.
