@@ -176,7 +176,7 @@ One tie cell serves seven gates. Seven gates of the registers island have at mos
 ``sdfrtp_2`` of five, two ``sdfxtp_2`` of four, two ``mux2_2`` of three and two gates of two), so
 every tie net stays within the fan-out bound of 24 that detailed placement sets for the other
 nets (``set_max_fanout``). The repairs cannot hold a tie net to that bound, since it is
-dont_touch, and eight gates could have 25 inputs. The other islands' tie nets have at most 16.
+dont_touch, and eight gates could have 25 inputs.
 
 Reach
 ~~~~~
@@ -276,10 +276,10 @@ finds one gate of a kind in each island, so it takes its logic from several isla
 longer wires than it would from the registers island.
 
 With the tie cells this comes to 13 cells an island and 26 in the registers island. On the 26
-islands of the 1.4 flow that is 351 cells of 3,876.2 um2, under the 480 cells and 4,404.2 um2 of
-1.3 (section Count and cost), so no count above the derived one is needed. 1.3's 25 gates scaled by
-the region would be 14 an island and 16 cells with their ties, 426 cells on the same islands,
-more than the mix derived from demand and coverage, with no use found for them.
+islands that ``make final`` placed at ``8aacef2`` that is 351 cells of 3,876.2 um2, under the 480
+cells and 4,404.2 um2 of 1.3 (section Count and cost), so no count above the derived one is
+needed. 1.3's 25 gates scaled by the region would be 14 an island and 16 cells with their ties,
+426 cells on the same islands, 75 more than demand and coverage call for.
 
 Islands
 ~~~~~~~
@@ -335,33 +335,35 @@ Count and cost
 ~~~~~~~~~~~~~~
 
 ================================  ==============================  ==============================
-item                              1.3 (``68f08ec``)               1.4 flow (``1585b95``)
+item                              1.3 (``68f08ec``)               1.4 flow (``8aacef2``)
 ================================  ==============================  ==============================
-islands                           15, on a grid                   27, at the units' medians
-spare cells                       480 (400 gates, 80 tie cells)   840 (700 gates, 140 tie cells)
-spare area                        4,404.2 um2                     7,707.4 um2
-share of the standard cells       0.99% of 48,556                 1.74% of 48,265
-share of the standard-cell area   0.77% of 568,528 um2            1.34% of 575,436 um2
-leakage at tt                     2.16 nW                         3.78 nW
-farthest unit cell                367 um                          247 um
-widest island                     34.9 um                         34.7 um
+islands                           15, on a grid                   26, at the units' medians
+spare cells                       480 (400 gates, 80 tie cells)   351 (297 gates, 54 tie cells)
+spare area                        4,404.2 um2                     3,876.2 um2
+share of the standard cells       0.99% of 48,556                 0.68% of 51,679
+share of the standard-cell area   0.77% of 568,528 um2            0.67% of 582,057 um2
+leakage at tt                     2.16 nW                         1.89 nW
+farthest unit cell                367 um                          251 um
+widest island                     34.9 um                         29.2 um
 ================================  ==============================  ==============================
 
 The 1.3 column is that of its release build (``make final eco-final``): counts and area from its
 final DEF, leakage from the per-instance figures of its whole sign-off run, distances from
-``make spare-islands``. The 1.4 column is ``make final`` at ``1585b95``, which stopped in the power
-stage's recheck (Nautical-BSYNC hand-off, section Spare cells): islands and leakage from the log of
-``3_4_spares``, counts, area and distances from the DEF of ``5_3_eco``, the last database that the
-run kept. Taps, fill and decaps are left out of the counts and areas. The 1.3 stage on the same
-placement (``make final`` with the ``flow/spares.tcl`` of ``a1d8502`` in place of ``1585b95``'s, a
-run that passed) placed 20 islands, 630 cells and 5,780.5 um2, and left a unit cell 371 um from
-every island, so ``make spare-islands`` failed it on seven units at the 300 um reach.
+``make spare-islands``. The 1.4 column is ``make final`` at ``8aacef2``, which stopped in the power
+stage's recheck (Nautical-BSYNC hand-off, section Spare cells). Its islands and leakage come from
+the log of ``3_4_spares``, and its distances and spread from the DEF of ``5_3_eco``, the last
+database that the run kept. Its shares come from the power stage's DEF, written ahead of the
+recheck with every spare where ``5_3_eco`` has it, since ``5_3_eco`` precedes the power recovery
+and holds 52,120 cells of 599,968 um2. Taps, fill and decaps are left out of the counts and areas,
+as in the layout figures of ``make reports``. On the placement of ``1585b95``, the 1.3 stage
+(``make final`` with the ``flow/spares.tcl`` of ``a1d8502`` in place of ``1585b95``'s, a run that
+passed) placed 20 islands, 630 cells and 5,780.5 um2, and left a unit cell 371 um from every
+island, so ``make spare-islands`` failed it on seven units at the 300 um reach.
 
-The islands cost about 1.7% of the cells, above the customary 1%, because the derived reach is
-shorter than the 1.3 bound and a unit with cells that no island reaches gets one of its own. The
-registers island holds a change of the size of release 1.3's (11 spares: 5 ``or2``, 4 ``nor2``,
-a mux and a flop) and every other island about half of one, so the count follows from the reach
-and the mix rather than from a share.
+The 1.4 islands are more than 1.3's but smaller, so they cost less: 0.67% of the standard-cell
+area against 0.77%. With them the power stage's layout holds 582,057 um2 of standard cells, under
+the 585,000 um2 of the specification. Three of the 26 islands, 39 cells of 435.4 um2, were placed
+for the one register of an SRAM wrapper each (section Islands).
 
 The stages after the spares place their own cells around the islands, so a layout with them
 ends with other figures than one without, none of them set by the spares' own cells. Against
