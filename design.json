@@ -57,7 +57,8 @@
       "tb/bsync_tb_west.sv",
       "tb/bsync_tb_east.sv",
       "tb/bsync_tb_score.sv",
-      "tb/bsync_tb.sv"
+      "tb/bsync_tb.sv",
+      "tb/bsync_tb_sram_clock.sv"
     ],
     "inc": [],
     "data": [
