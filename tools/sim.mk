@@ -19,9 +19,9 @@ KIT_DEFINES := -DFUNCTIONAL -DUNIT_DELAY=
 VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     --build-jobs $(SIM_THREADS) $(KIT_DEFINES)
 
-.PHONY: sim sim-build sim-runs sim-reset-bad sim-sram-clock-bad sim-fifo sim-fifo-bad sim-xcheck
+.PHONY: sim sim-build sim-runs sim-reset-bad sim-sram-clock-bad sim-sram-clock-bench-bad sim-fifo sim-fifo-bad sim-xcheck
 
-sim: sim-runs sim-reset-bad sim-sram-clock-bad sim-fifo sim-fifo-bad sim-xcheck
+sim: sim-runs sim-reset-bad sim-sram-clock-bad sim-sram-clock-bench-bad sim-fifo sim-fifo-bad sim-xcheck
 
 # top-level bench, one log per run of design.json
 $(SIM_DIR)/bench/V$(BENCH_TOP): design.json $(DESIGN_FILES) $(BENCH_FILES)
@@ -92,6 +92,46 @@ sim-sram-clock-bad: $(foreach kind,$(SRAM_CLOCK_BAD_KINDS),$(SRAM_CLOCK_BAD_DIR)
 	grep -qE 'u_(start_phase|start_rate|curv)_[ab]: 0 clk0 edges where 1 were due' $(SRAM_CLOCK_BAD_DIR)/unclosed/workload.log
 	! grep -qE 'u_run_(phase|rate): [0-9]+ clk0 edges' $(SRAM_CLOCK_BAD_DIR)/unclosed/workload.log
 	! grep -qx 'BENCH PASS' $(SRAM_CLOCK_BAD_DIR)/unclosed/workload.log
+
+# the same two bad wrappers and a 32x256 one whose selected_last takes csb, so that its gate
+# passes the edges of idle cycles, all built with SYNTHESIS defined: without the wrappers' own
+# check the bench's bound check alone must stop each workload run
+SRAM_BENCH_BAD_DIR := $(SIM_DIR)/sram_clock_bench_bad
+
+define sram_bench_bad
+$(SRAM_BENCH_BAD_DIR)/$(1)/bsync_sram_$(2).sv: rtl/bsync_sram_$(2).sv tests/cases/sram_clock_$(1).py
+	mkdir -p $$(@D)
+	$(PYTHON) tests/cases/sram_clock_$(1).py $$< $$@
+
+$(SRAM_BENCH_BAD_DIR)/$(1)/V$(BENCH_TOP): design.json $(SRAM_BENCH_BAD_DIR)/$(1)/bsync_sram_$(2).sv $(DESIGN_FILES) $(BENCH_FILES)
+	$(VERILATOR) $(VERILATOR_FLAGS) -DSYNTHESIS --top-module $(BENCH_TOP) -Mdir $$(@D) $(KIT_MODELS) \
+	    $(patsubst rtl/bsync_sram_$(2).sv,$(SRAM_BENCH_BAD_DIR)/$(1)/bsync_sram_$(2).sv,$(DESIGN_FILES)) $(BENCH_FILES) \
+	    > $$(@D)/build.log 2>&1
+
+endef
+
+$(eval $(call sram_bench_bad,ungated,512x32))
+$(eval $(call sram_bench_bad,unclosed,512x32))
+$(eval $(call sram_bench_bad,inverted,256x32))
+
+# one workload run on a bad copy: KIND, its check's message
+define sram_bench_bad_run
+$(SRAM_BENCH_BAD_DIR)/$(1)/V$(BENCH_TOP) +test=workload +period_ns=12 > $(SRAM_BENCH_BAD_DIR)/$(1)/workload.log 2>&1; \
+    echo "exit $$?" >> $(SRAM_BENCH_BAD_DIR)/$(1)/workload.log
+grep -m 1 'u_clock_check' $(SRAM_BENCH_BAD_DIR)/$(1)/workload.log
+grep -qE '$(2)' $(SRAM_BENCH_BAD_DIR)/$(1)/workload.log
+! grep -q 'clk0 edges where' $(SRAM_BENCH_BAD_DIR)/$(1)/workload.log
+! grep -qx 'BENCH PASS' $(SRAM_BENCH_BAD_DIR)/$(1)/workload.log
+! grep -qx 'exit 0' $(SRAM_BENCH_BAD_DIR)/$(1)/workload.log
+endef
+
+SRAM_512_CHECK := u_(start_phase|start_rate|curv)_[ab]\.u_macro\.u_clock_check(\.expect_edge)?
+SRAM_256_CHECK := u_run_(phase|rate)\.u_macro\.u_clock_check(\.expect_edge)?
+
+sim-sram-clock-bench-bad: $(foreach kind,ungated unclosed inverted,$(SRAM_BENCH_BAD_DIR)/$(kind)/V$(BENCH_TOP))
+	$(call sram_bench_bad_run,ungated,$(SRAM_512_CHECK): clk0 edge at [0-9.]+ ns without an access)
+	$(call sram_bench_bad_run,unclosed,$(SRAM_512_CHECK): no clk0 edge one period after the access)
+	$(call sram_bench_bad_run,inverted,$(SRAM_256_CHECK): clk0 edge at [0-9.]+ ns without an access)
 
 # unit bench of the clock-domain FIFO, with a synchronizer that takes a changing bit a cycle late
 FIFO_FILES := tb/fifo/bsync_cdc_fifo_tb.sv tb/fifo/bsync_sync2.sv rtl/bsync_cdc_fifo.sv
