@@ -6,7 +6,9 @@ SIM_DIR := build/sim
 
 design_key = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); v = $(1); print(" ".join(v) if isinstance(v, list) else v)')
 DESIGN_FILES := $(call design_key,d["files"])
-BENCH_FILES := $(call design_key,d["bench"]["files"])
+# The SRAM clock check is bound to the macro models, so it reaches inside the design, which the
+# sign-off's bench may not; it runs in the project's own simulations alone.
+BENCH_FILES := $(call design_key,d["bench"]["files"]) tb/bsync_tb_sram_clock.sv
 BENCH_TOP := $(call design_key,d["bench"]["top"])
 
 # kit models of the macros and of the cells that the RTL instantiates
