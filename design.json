@@ -57,8 +57,7 @@
       "tb/bsync_tb_west.sv",
       "tb/bsync_tb_east.sv",
       "tb/bsync_tb_score.sv",
-      "tb/bsync_tb.sv",
-      "tb/bsync_tb_sram_clock.sv"
+      "tb/bsync_tb.sv"
     ],
     "inc": [],
     "data": [
