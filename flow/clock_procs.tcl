@@ -99,9 +99,10 @@ proc crossing_registers {} {
         foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
                           -group_path_count 100000 -endpoint_path_count 1000 -unique_paths_to_endpoint] {
             set pin [get_property $path [expr {$side eq "start" ? "startpoint" : "endpoint"}]]
-            set inst [get_full_name [get_property $pin instance]]
-            if {[$block findInst $inst] ne "NULL" && [[$block findInst $inst] findITerm CLK] ne "NULL"} {
-                lappend registers $inst/CLK
+            # the database's own name, whose brackets are escaped where the timer's are not
+            set inst [$block findInst [get_full_name [get_property $pin instance]]]
+            if {$inst ne "NULL" && [$inst findITerm CLK] ne "NULL"} {
+                lappend registers [$inst getName]/CLK
             }
         }
     }
