@@ -289,10 +289,10 @@ proc tree_cells_down {root} {
     return $cells
 }
 
-proc balance_sizes {root aim tolerance leaf_slew tree_slew} {
+proc balance_sizes {cells aim tolerance leaf_slew tree_slew} {
     global balance_sizes
     set changed 0
-    foreach inst [tree_cells_down $root] {
+    foreach inst $cells {
         set output [[$inst findITerm [output_term $inst]] getNet]
         set sinks [tree_sinks $output]
         if {![llength $sinks]} continue
@@ -320,6 +320,47 @@ proc balance_sizes {root aim tolerance leaf_slew tree_slew} {
         }
         $inst swapMaster [[ord::get_db] findMaster $best]
         if {$best ne $original} { incr changed }
+    }
+    return $changed
+}
+
+# branch sizes
+# A branch without delay cells is brought to its aim by its cells' sizes alone: from the root down,
+# each cell takes the size, clkbuf_1 included, whose sinks land nearest the aim on either side
+# within the slew limits, judged by their latest arrival, or by their mean where a cell feeds
+# several regions. Since a cell's size changes the load and so the arrival of the cells above it,
+# the passes repeat until no cell changes.
+proc size_branch {cells aim leaf_slew tree_slew {figure max_arrival} {passes 4}} {
+    set changed 0
+    for {set pass 0} {$pass < $passes} {incr pass} {
+        set count 0
+        foreach inst $cells {
+            set output [[$inst findITerm X] getNet]
+            set sinks [tree_sinks $output]
+            if {![llength $sinks]} continue
+            set limit $tree_slew
+            foreach iterm [$output getITerms] {
+                if {[$iterm isInputSignal] && ([[[$iterm getInst] getMaster] isBlock] || [[$iterm getInst] findITerm Q] ne "NULL")} {
+                    set limit $leaf_slew
+                }
+            }
+            set pin [get_pins [$inst getName]/X]
+            set original [[$inst getMaster] getName]
+            set best $original
+            set best_gap [expr {abs([$figure $sinks] - $aim)}]
+            foreach size {clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16} {
+                $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$size]
+                set gap [expr {abs([$figure $sinks] - $aim)}]
+                if {$gap < $best_gap - 0.005 && [get_property $pin slew_max_rise] <= $limit} {
+                    set best sky130_fd_sc_hd__$size
+                    set best_gap $gap
+                }
+            }
+            $inst swapMaster [[ord::get_db] findMaster $best]
+            if {$best ne $original} { incr count }
+        }
+        incr changed $count
+        if {!$count} break
     }
     return $changed
 }
@@ -393,47 +434,4 @@ proc settle_delay {cell pins cap} {
     odb::dbInst_destroy $cell
     odb::dbNet_destroy $output
     return 0
-}
-
-# pins that end more than tolerance ahead of the aim wait: a leaf whose loads all wait gets a delay
-# cell ahead of it, any other group a leaf of its own first, which the next pass delays, so that
-# each delay cell drives one input as delay_cell reckons; the parasitics are estimated again
-# after each pass where the layout is placed only
-proc delay_pins {pins aim tolerance name {placed 1} {cap ""}} {
-    set block [ord::get_db_block]
-    set added 0
-    for {set pass 0} {$pass < 4} {incr pass} {
-        set groups {}
-        set gaps {}
-        set outputs {}
-        foreach pin $pins {
-            set gap [expr {$aim - [get_property [get_pins $pin] arrival_max_rise]}]
-            if {$gap < $tolerance} continue
-            set driver [driver_of [[[$block findInst [file dirname $pin]] findITerm [file tail $pin]] getNet]]
-            set key [[$driver getInst] getName]
-            dict lappend groups $key $pin
-            dict set gaps $key [expr {[dict exists $gaps $key] ? min([dict get $gaps $key], $gap) : $gap}]
-            dict set outputs $key $key/[[$driver getMTerm] getName]
-        }
-        if {![dict size $groups]} break
-        dict for {driver group} $groups {
-            set gap [dict get $gaps $driver]
-            set inst [$block findInst $driver]
-            set loads [llength [get_pins -quiet -of_objects [get_nets -of_objects [get_pins [dict get $outputs $driver]]] -filter "direction == input"]]
-            lassign [[$block findInst [file dirname [lindex $group 0]]] getLocation] x y
-            set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0 + 2.72}]]
-            if {$loads == [llength $group] && [string match *clk*buf* [[$inst getMaster] getName]]} {
-                set cell [insert_buffer -buffer_cell sky130_fd_sc_hd__[delay_cell $gap] -load_pins [get_pins $driver/A] \
-                    -location $location -buffer_name $name -net_name $name]
-            } else {
-                set size [expr {[llength $group] > 1 ? "clkbuf_4" : [delay_cell $gap]}]
-                set cell [insert_buffer -buffer_cell sky130_fd_sc_hd__$size -load_pins [get_pins $group] \
-                    -location $location -buffer_name $name -net_name $name]
-            }
-            if {$cap eq "" || [settle_delay [$block findInst [get_full_name $cell]] $group $cap]} { incr added }
-        }
-        if {$placed} { estimate_parasitics -placement }
-        puts [format "delay %s pass %d: %d groups of pins over %.2f ns ahead of %.3f ns" $name $pass [dict size $groups] $tolerance $aim]
-    }
-    return $added
 }

@@ -24,9 +24,15 @@ foreach {inst cell} [list $core_mux mux2_8 $half_mux mux2_8 $hclk_mux mux2_8 $di
 }
 
 # clk_core registers that exchange data with clk_half
+# 180 in this RTL: the gearbox's 128 beat data, 12 beat attribute, 4 beat take and first,
+# clear_pending, stopped_clear and count_clear_request registers, the 32 response_data registers
+# of the register file, and the second stage of the clk_core reset synchronizer.
 set_case_analysis 0 [get_ports test_mode]
 set crossing_pins [crossing_registers]
 unset_case_analysis [get_ports test_mode]
+if {[llength $crossing_pins] != 180} {
+    error "cts: [llength $crossing_pins] clk_core registers exchange data with clk_half, where 180 are expected"
+}
 
 # clk_core sinks
 # The divider stays on the root beside it as an early, unbalanced sink, so that clk_half starts a
@@ -51,18 +57,32 @@ foreach sink [take_sinks $core_root [list [$divider getName]]] {
 
 # clk_core tree
 # Gated registers sit behind a gate copy and a leaf, ungated ones behind a first-level buffer and
-# a leaf, each memory clock pin on a leaf of its own. The crossing registers get leaves, first-level
-# buffers and hubs of their own, so that their branch can be sized for the crossing.
+# a leaf, each memory clock pin on a leaf of its own.
 set copies [gated_subtrees $gates 24 400 12 250 clk_core_tree]
 set leaves [tree_level $registers 16 150 clk_core_tree_leaf]
 foreach memory $memories {
     lappend leaves {*}[tree_level [list $memory] 1 0 clk_core_tree_leaf]
 }
 set firsts [tree_level $leaves 8 400 clk_core_tree_first]
-set crossing_hubs [tree_level [tree_level [tree_level $crossing 16 150 clk_core_tree_leaf] 8 400 clk_core_tree_first] \
-    12 300 clk_core_tree_hub 0]
-set hubs [concat [tree_level [concat $copies $firsts] 12 300 clk_core_tree_hub 0] $crossing_hubs]
+set hubs [tree_level [concat $copies $firsts] 12 300 clk_core_tree_hub 0]
 build_sectors $core_root $hubs 8 clk_core_tree
+
+# crossing branch
+# The crossing registers hang on a branch of their own, tapped from the clk_core root beside the
+# divider. Three taps there stand for the divider, its buffer and the clk_half root mux, and
+# trunks and leaves follow as on clk_half, so that the branch passes as many stages as clk_half's
+# path and tracks it over the corners. It never gets a delay cell.
+lassign [$divider getLocation] x y
+set tap_net $core_root
+for {set stage 0} {$stage < 3} {incr stage} {
+    set tap [tree_cell [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] clk_core_crossing_tap $x [expr {$y + 2720 * ($stage + 1)}]]
+    [$tap findITerm A] connect $tap_net
+    set tap_net [[$tap findITerm X] getNet]
+}
+build_trunks $tap_net [tree_level $crossing 16 150 clk_core_crossing_leaf] 8 1200 clk_core_crossing
+if {[llength [tree_sinks $tap_net]] != [llength $crossing_pins]} {
+    error "cts: the crossing branch holds [llength [tree_sinks $tap_net]] of the [llength $crossing_pins] crossing registers"
+}
 
 # clk_half and hclk trees
 # Each has leaves and one repeater beside its root for each region of leaves, so clk_half has
@@ -76,26 +96,33 @@ estimate_parasitics -placement
 
 # balance
 # Each tree is balanced by size toward an aim 0.1 ns ahead of its latest sink, since weaker cells
-# lose more than the strong ones on the routed wires. The crossing registers' hubs then aim at the
-# mean clk_half sink, but never past the rest of clk_core, so that the crossing takes no insertion
-# from clk_core. First-level cells that still end early wait on a delay cell, and so do the
-# leaves of clk_half, whose tree has no level between the trunks and the leaves. hclk's leaves
-# do not: near its port they lead by less than the smallest delay cell.
+# lose more than the strong ones on the routed wires. The crossing branch is left out of it and
+# then sized toward the mean clk_half sink, but never past the rest of clk_core's aim, so that the
+# crossing takes no insertion from clk_core: the taps first bring the mean crossing register to
+# the aim, then each trunk and leaf its own latest register, and the taps once more. Its trunks
+# may slew to 0.8 ns, so that a weak trunk can slow a near region.
+# First-level cells of the rest of clk_core that still end early wait on a delay cell, and so do
+# the leaves of clk_half, whose tree has no level between the trunks and the leaves. hclk's
+# leaves do not: near its port they lead by less than the smallest delay cell.
 set_case_analysis 0 [get_ports test_mode]
-set crossing_cells [lmap hub $crossing_hubs {[lindex $hub 2] getInst}]
+set region_cells [tree_cells_down $tap_net]
+set tap_cells [lmap inst [tree_cells_down $core_root] {expr {[string match clk_core_crossing_tap_* [$inst getName]] ? $inst : [continue]}}]
+set crossing_cells [concat $tap_cells $region_cells]
 foreach root [list $core_root $half_root $hclk_root] {
     set aim [expr {[max_arrival [tree_sinks $root]] - 0.1}]
     dict set aims $root $aim
-    set changed [balance_sizes $root $aim [expr {$root eq $core_root ? 0.1 : 0.03}] 0.2 0.4]
+    set cells [lmap inst [tree_cells_down $root] {expr {$inst in $crossing_cells ? [continue] : $inst}}]
+    set changed [balance_sizes $cells $aim [expr {$root eq $core_root ? 0.1 : 0.03}] 0.2 0.4]
     puts [format "balance: %d cells resized toward %.3f ns" $changed $aim]
 }
 set half_sinks [tree_sinks $half_root]
 set crossing_aim [expr {min([mean_arrival $half_sinks], [dict get $aims $core_root])}]
 set changed 0
-foreach hub $crossing_cells {
-    incr changed [balance_sizes [[$hub findITerm A] getNet] $crossing_aim 0.05 0.2 0.4]
+foreach {cells figure} [list $tap_cells mean_arrival $region_cells max_arrival $tap_cells mean_arrival] {
+    incr changed [size_branch $cells $crossing_aim 0.2 0.8 $figure]
 }
-puts [format "balance: %d crossing cells resized toward %.3f ns" $changed $crossing_aim]
+puts [format "balance: %d crossing cells resized toward %.3f ns, crossing registers %.3f to %.3f" \
+    $changed $crossing_aim [min_arrival $crossing_pins] [max_arrival $crossing_pins]]
 set padded [pad_first_level $core_root [dict get $aims $core_root] 0.15 clk_core_tree_delay]
 puts "balance: $padded first-level cells wait on a delay cell"
 set padded [pad_first_level $half_root [dict get $aims $half_root] 0.05 clk_half_tree_delay {_trunk_\d+$}]
@@ -106,13 +133,12 @@ estimate_parasitics -placement
 set core_sinks [tree_sinks $core_root]
 set half_sinks [tree_sinks $half_root]
 set hclk_sinks [tree_sinks $hclk_root]
-set crossing_core [crossing_registers]
 set_case_analysis 0 [get_ports test_mode]
 puts [format "cts: %d clk_core sinks %.3f to %.3f ns, %d clk_half %.3f to %.3f, %d hclk %.3f to %.3f, crossing registers %.3f to %.3f" \
     [llength $core_sinks] [min_arrival $core_sinks] [max_arrival $core_sinks] \
     [llength $half_sinks] [min_arrival $half_sinks] [max_arrival $half_sinks] \
     [llength $hclk_sinks] [min_arrival $hclk_sinks] [max_arrival $hclk_sinks] \
-    [min_arrival $crossing_core] [max_arrival $crossing_core]]
+    [min_arrival $crossing_pins] [max_arrival $crossing_pins]]
 unset_case_analysis [get_ports test_mode]
 
 # scan_clk branches

@@ -39,9 +39,12 @@ global_route -start_incremental
 # A clock pin that leads the latest register of its tree by more than the tree's window gets a
 # buffer ahead of it, the whole leaf where all its loads are early. Arrivals carry the 5% late
 # derate, as the clock report's skew does. clk_core's window is the 0.6 ns skew target less
-# 0.25 ns kept in hand (doc/clocks.rst, Balance); clk_half and hclk keep their tree stage balance. A crossing register that leads the latest clk_half sink by
-# more than the crossing window, the target less 0.15 ns, waits as well, but never past the
-# latest clk_core register. The trees are freed for it and kept again after.
+# 0.25 ns kept in hand (doc/clocks.rst, Balance). The crossing registers are left out of it:
+# their branch is sized again, as at the clock stage, toward the mean clk_half sink but never past
+# the latest of the other clk_core registers, less 0.03 ns, and never gets a delay cell. clk_half
+# and hclk keep their tree stage balance, but a clk_half pad that the routed trunks carried past
+# the latest unpadded clk_half sink is made stronger or taken out. The trees are freed for it and
+# kept again after.
 if {$mode eq "func"} {
     source flow/clock_tree.tcl
     foreach net [$block getNets] {
@@ -50,12 +53,15 @@ if {$mode eq "func"} {
     foreach inst [$block getInsts] {
         if {[$inst isDoNotTouch] && [string match *clk*buf* [[$inst getMaster] getName]]} { $inst setDoNotTouch 0 }
     }
-    set crossing_window [expr {0.6 - 0.15}]
     set_case_analysis 0 [get_ports test_mode]
+    set crossing_core [crossing_registers]
+    if {[llength $crossing_core] != 180} {
+        error "eco: [llength $crossing_core] clk_core registers exchange data with clk_half, where 180 are expected"
+    }
     set delayed 0
     set removed 0
     foreach {clock window} [list core [expr {0.6 - 0.25}]] {
-        set pins [tree_sinks [clock_root $clock]]
+        set pins [lmap pin [tree_sinks [clock_root $clock]] {expr {$pin in $crossing_core ? [continue] : $pin}}]
         set registers [lmap pin $pins {expr {[[[$block findInst [file dirname $pin]] getMaster] isBlock] ? [continue] : $pin}}]
         # three passes, each on the arrivals that the cells of the last one give, all aimed at the
         # latest register before any cell, so that no pass chases one that overshot
@@ -102,12 +108,39 @@ if {$mode eq "func"} {
                 $clock $pass [llength $early_pins] $window $latest]
         }
     }
-    set crossing_core [crossing_registers]
-    set half_latest [max_arrival [tree_sinks [clock_root half]]]
-    set core_latest [dict get $latests core]
-    set crossing_delayed [delay_pins $crossing_core [expr {min($half_latest - $crossing_window, $core_latest)}] 0.05 crossing_wait 0 $core_latest]
-    puts [format "eco: %d clock cells for balance, %d taken back for passing the latest, %d for the crossing, clk_half latest %.3f ns" \
-        $delayed $removed $crossing_delayed $half_latest]
+    # a clk_half leaf whose pad the routed trunks carried past the latest unpadded leaf gets a
+    # stronger pad, or none
+    set half_pads {}
+    foreach inst [tree_cells_down [clock_root half]] {
+        if {[string match clk_half_tree_delay* [$inst getName]]} { lappend half_pads $inst }
+    }
+    set padded_sinks {}
+    foreach pad $half_pads { lappend padded_sinks {*}[tree_sinks [[$pad findITerm X] getNet]] }
+    set half_cap [max_arrival [lmap pin [tree_sinks [clock_root half]] {expr {$pin in $padded_sinks ? [continue] : $pin}}]]
+    set half_kept 0
+    foreach pad $half_pads {
+        incr half_kept [settle_delay $pad [tree_sinks [[$pad findITerm X] getNet]] $half_cap]
+    }
+    puts [format "eco: %d of %d clk_half pads kept within the latest unpadded clk_half sink at %.3f ns" \
+        $half_kept [llength $half_pads] $half_cap]
+
+    set tap_cells {}
+    set region_cells {}
+    foreach inst [tree_cells_down [clock_root core]] {
+        if {[string match clk_core_crossing_tap_* [$inst getName]]} {
+            lappend tap_cells $inst
+        } elseif {[string match clk_core_crossing_* [$inst getName]]} {
+            lappend region_cells $inst
+        }
+    }
+    set half_mean [mean_arrival [tree_sinks [clock_root half]]]
+    set crossing_aim [expr {min($half_mean, [dict get $latests core]) - 0.03}]
+    set resized 0
+    foreach {cells figure} [list $tap_cells mean_arrival $region_cells max_arrival $tap_cells mean_arrival] {
+        incr resized [size_branch $cells $crossing_aim 0.2 0.8 $figure]
+    }
+    puts [format "eco: %d clock cells for balance, %d taken back for passing the latest, %d crossing cells resized toward %.3f ns, crossing registers %.3f to %.3f" \
+        $delayed $removed $resized $crossing_aim [min_arrival $crossing_core] [max_arrival $crossing_core]]
     unset_case_analysis [get_ports test_mode]
     foreach clock {core half hclk} {
         keep_tree [clock_root $clock]
