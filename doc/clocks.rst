@@ -720,679 +720,6 @@ margin on placed wires (0.1 ns), which no measurement above bounds. The worst ra
 rests on the layout tool's extraction at tt, which lies 0.3% (run 5, at the divider) to 1.4%
 (run 2, worst register) under the sign-off's.
 
-Budget of the release 1.0 trees below). Release 1.1 met the insertion targets
-with separate trunks to 54 hubs, 1,985 clock-gate copies of six registers each and 3,359 balance
-cells from the routed ECO, at 31.5 mW of clock power on the workload. The structure below shares
-the trunks, gates high and balances by cell size, and the section Planned paths and clock power
-derives its stage delays and power.
-
-Structure
----------
-
-Each tree is built from its sinks up. A level groups the cells below it by location, splitting a
-group along its longer side into shares of whole groups until it holds at most a count of cells
-within a half-perimeter span, and places a buffer at each group's centroid, sized to its load
-(Cell sizes). Every clk_core register passes the same number of stages between the root and
-itself: a gated register a gate copy and a leaf, an ungated one a first-level buffer and a leaf.
-
-=========================  =================================  ======================  ==================
-Level                      Cell                               Group limit             clk_core, final
-=========================  =================================  ======================  ==================
-root mux                   mux2_8 (resized from the netlist)  -                       1
-sector trunk               clkbuf_16, beside the root         8 sectors of hubs       8
-branch repeater            clkbuf_16 before balance           one for each hub        131
-hub                        clkbuf_16 before balance           12 cells in 300 um      131
-gate copy                  sdlclkp_2 or sdlclkp_4 by load,    24 registers in 400 um  623 copies (344
-                           sdlclkp_1 to sdlclkp_4 after the                           sdlclkp_4, 175
-                           balance                                                    sdlclkp_2, 104
-                                                                                      sdlclkp_1) and the
-                                                                                      67 netlist gates
-first-level buffer         clkbuf_4, 8 or 16 by load          8 leaves in 400 um      64
-leaf, gated                clkbuf_4, 8 or 16 by load          12 registers in 250 um  1,215
-leaf, ungated              clkbuf_4, 8 or 16 by load          16 registers in 150 um  203, 16 of them
-                                                                                      beside the memory
-                                                                                      clock pins
-=========================  =================================  ======================  ==================
-
-Sectors. The hubs are split into eight sectors of equal count by location. Each sector has one
-trunk repeater beside the root mux, whose wire runs to the sector's centroid. There one branch
-repeater for each hub of the sector stands, driving that hub's wire. Every hub thus sits two
-repeaters from the root, and the trunk wire from the root to a sector is shared by its 14 to 18
-hubs, where release 1.1 ran a trunk of its own to each. Eight sectors keep the root mux's load
-to eight trunk inputs and the divider, so that it needs no fan buffers.
-
-Gating high. Each of the 67 clock gates is copied once per group of at most 24 of its registers
-within 400 um, on the same enable and test enable, and each copy drives leaves of its own group.
-The tree above a gate runs every cycle, and below it only while the gate is enabled. The
-sequence table's 64 gates, with 7,296 registers behind them, are enabled only while the table is
-loaded, which the workload does before its traffic, so most of the 1,215 gated leaves are idle
-while the clocks above them run. Gating higher than one copy per 400 um group made the copy's stage too
-slow: groups of 32 registers in 500 um gave 509 copies and took clk_core to 3.503 ns on the final
-layout. The copies are ordinary cells of the netlist (``gate_copy_N_<gate>``). For the project's
-own proof of the routed netlist against the RTL, ``scripts/merge_gate_copies.py`` merges the copies
-back into their gates in the check's copy of the netlist, once it has shown that each copy's
-enable, test enable and clock are its gate's.
-
-Gated and ungated registers. A hub drives gate copies and first-level buffers alike, and both
-drive leaves, so a gated register and an ungated one pass the same stages. The crossing
-registers are the 179 clk_core registers that exchange data with clk_half. The clock stage gives
-a branch of its own (leaves, first-level buffers and hubs, sized for the crossing) only to those
-whose names the timer gives as the database holds them, the seven without a bus index, since the
-timer's names carry unescaped brackets. The other 172 hang on ordinary leaves, as in release 1.2.
-On the base of release 1.3 (release commit ``68f08ec``) 162 of the 179 reach the root mux
-through a first-level pad, an ECO cell or both, which the crossing check of ``make reports``
-fails (Layout reports, section Crossing clock paths), and ``signoff/pending`` lists it open as
-``crossing_delay_cells``. A branch of all 179 without delay cells was built on the clock branch
-of the work and not taken (runs/clock_trees_1_3.rst).
-
-clk_half and hclk have leaves of 16 registers in 150 um and one trunk repeater beside their root
-mux for each region of at most 8 leaves in 600 um, whose wire drives the region's leaves. clk_half
-thus has three stages fewer than clk_core between its root mux and its registers, which the
-divider's clock to output, its buffer and the clk_half root mux take up. The root muxes, the
-divider and its buffer are resized to mux2_8, sdfxtp_4 and clkbuf_8, since each drives a root.
-The stages find the root muxes as the cells of the clock mux wrappers and the divider as the
-register behind the clk_half mux's functional input, and stop with a message where such a query
-finds none or several. Every cell and net of the trees is marked dont_touch once built.
-
-Cell sizes
-~~~~~~~~~~
-
-A tree cell's load is the input capacitance of its loads from the Liberty and a wire of 1.3 times
-the half-perimeter of the cell and its loads at the extracted 0.192 fF/um of the clock nets. The
-size is the smallest whose delay at ss stays near 0.4 ns at that load (ss Liberty, 0.2 ns input
-slew):
-
-=========  =================  ===================================
-Family     Size               Largest load
-=========  =================  ===================================
-clkbuf     clkbuf_4           0.035 pF (0.39 ns)
-clkbuf     clkbuf_8           0.070 pF (0.39 ns)
-clkbuf     clkbuf_16          beyond (0.44 ns at 0.16 pF)
-sdlclkp    sdlclkp_2          0.030 pF (0.49 ns)
-sdlclkp    sdlclkp_4          beyond
-=========  =================  ===================================
-
-A leaf of 16 registers in 150 um (about 0.065 pF) thus is a clkbuf_8, where release 1.1 used a
-clkbuf_16 for every leaf. The trunk, branch and hub cells start as clkbuf_16 and are sized by the
-balance.
-
-Balance
-~~~~~~~
-
-The trees are balanced at the clock stage on placed wires, and clk_core once more on the routed
-database. The aims follow from the targets (specification, section Clocks): insertion 3.5 ns for
-clk_core and hclk and 4.0 ns for clk_half at ss without the derates, skew 0.6 ns. The clock
-report measures skew on arrivals with the 5% late derate.
-
-1. Size. Each tree is balanced toward an aim 0.1 ns ahead of its latest sink, since weaker cells
-   lose more than strong ones on the routed wires. From the root down, a cell whose sinks all end
-   more than the tolerance ahead of the aim (0.1 ns on clk_core, 0.03 ns on the smaller trees) is
-   resized within its family (clkbuf_2 to clkbuf_16, sdlclkp_1 to sdlclkp_4) to the size that
-   brings its latest sink closest to the aim without passing it, while its output slew stays
-   within 0.20 ns at ss where it drives registers or memories, for sign-off's 150 ps register clock
-   slew at tt, and within 0.40 ns elsewhere. Near sectors thus wait on their own weaker drivers.
-   This resized 1,031 clk_core cells on the final layout of 1.2 (flow of ``a539a08``) and 1,067 on
-   the base of 1.3 (``68f08ec``).
-2. Crossing. The hubs of the crossing branch then aim at the mean clk_half sink, but never past
-   the rest of clk_core, so that the crossing takes no insertion from clk_core. On the 1.3 base
-   this resized 4 cells.
-3. First level. A gate copy or first-level buffer whose sinks still end more than 0.15 ns ahead
-   of the aim waits on a delay cell at its input (292 on the final layout of 1.2, 288 on the 1.3
-   base). The crossing branch is not exempt. No trunk, branch or
-   hub has one. The clk_half leaves, which sit right below its trunks, wait likewise where they
-   end more than 0.05 ns ahead (6 leaves). Their 6 delay cells and the 2 of the east_clk shift
-   branch are the 8 delay cells that the run figures count on clk_half. hclk's leaves do not: near
-   its port they lead by less than the smallest delay cell, which took hclk's skew from 0.35 to
-   0.50 ns when tried.
-4. Routed ECO (``flow/eco.tcl``, func round). A clk_core clock pin that leads the latest register
-   by more than the window gets a buffer ahead of it, the whole leaf where all its loads are early.
-   The window is the 0.6 ns target less 0.25 ns kept in hand for the routing and the cell steps,
-   0.35 ns on derated arrivals. A cell whose loads then end past the latest register is resized
-   to a clkbuf_8 or clkbuf_16, and taken out where even that passes it. A crossing register that
-   leads the latest clk_half sink by more than 0.45 ns, the target less 0.15 ns, waits as well,
-   but never past the latest clk_core register. On the final layout of 1.2 this round adds 1,160
-   cells, on the 1.3 base 1,091, and none for the crossing on either, while the balance cells wait
-   ahead of crossing registers too. They are the leaves whose sinks the routed wires left more than
-   0.35 ns ahead: the balance by size cannot slow a leaf with a light load, and the tree stage
-   judges placed wires, on which a weak driver's long net reads faster than it routes.
-5. Shift. The shift round realigns the three trees for scan_clk (scan_clk in shift).
-
-No aim of the stages rests on one layout: the numbers above are the targets less the margins
-stated with them. These are the flow's figures on the base of release 1.3, unchanged from release
-1.2. The section Derivation of the flow's figures derives other values from the committed runs,
-which the flow does not use.
-
-clk_half and east_clk
-~~~~~~~~~~~~~~~~~~~~~
-
-The divider, its next-state gate, its buffer and the clk_half root mux are placed beside the
-clk_core root mux in the south pin gap, so that the divider's clock pin is the clk_core root net
-itself (an early, unbalanced sink) and the clk_half trunks start on a shortest way to their sinks.
-The divider's output then crosses the band once, on the clk_half trunks.
-
-The forwarded ``east_clk`` port is driven by its port buffer, which in func takes the clk_half
-trunk net that drives the leaf the buffer first hung on, through a mux on test_mode beside it
-(``east_clk_select``). east_clk thus leaves with the clk_half registers, a mux and the port buffer
-after the trunk where the registers have a leaf. In shift the mux takes the same net through delay
-cells, since there the port's hold is judged against the mean scan_clk arrival at the registers
-(``at_mean_arrival`` in the shift constraints). The port's earliest arrival is its late arrival
-less 10% (the 5% late and 5% early derates), and it must follow the mean by the 0.05 ns hold
-uncertainty, so the shift branch waits until the late arrival lies after the mean by a tenth of
-the mean, 0.05 ns, and 0.15 ns kept in hand for the routed wires. The delay cells are selected
-in shift only and never reach the formatter's interface. Release 1.1 put them on the port
-buffer's input in both modes, so east_clk left 0.56 ns after the clk_half registers in func.
-
-scan_clk in shift
-~~~~~~~~~~~~~~~~~
-
-In shift scan_clk reaches the three root muxes from its port in the south pin gap. The clk_core
-and clk_half muxes stand beside it, and the hclk mux at the north gap is reached by a trunk of two
-clkbuf_16 repeaters. The clk_half and hclk branches get delay cells beside their muxes, sized to
-the gap, until the mean arrival of each tree lies within 0.12 ns of clk_core's at the clock stage.
-The ECO's shift round aligns them again after the func round has moved the trees, this time by
-their midpoints, halfway between each tree's earliest and latest sink, so that the spread over the
-three trees stays near that of the widest (R9).
-
-Planned paths and clock power
------------------------------
-
-The planned stage delays come from ``sky130_fd_sc_hd__ss_100C_1v60.lib`` and a wire model fitted
-to the final layout of release 1.2 (flow of commit ``a539a08``). That calibration, the first table
-below, is fitted by ``scripts/clock_plan.py`` to the 1,844 clock nets of 100 um or more of that
-layout, read from ``build/arrivals/a539a08_final.txt``, and was not fitted again on the 1.3
-base. A net's load is its pins and its
-wire, at one capacitance per um under 1 mm and a lower one on the longer trunks, which run on the
-upper layers with less coupling. The cell's output slew takes the whole load, and its delay the
-load less the share of the wire that the wire's resistance shields. The wire delay and the
-far-end slew term are the Elmore delay times a fitted scale each. Each level takes the mean routed
-wire of its nets on that layout, the far and near sectors its longest and shortest trunk, and
-every cell is sized by its load as the clock stage sizes it before the balance. The plan thus
-gives the structure's own paths, without the slowing of the balance and the ECO's delay cells.
-
-The clock power takes the internal energy of each cell from ``sky130_fd_sc_hd__tt_025C_1v80.lib``
-at its slew and load and the switching power of the wire and pins it drives, at 1.8 V and each
-clock's frequency, with the same wire model. Levels below the sequence-table gates count as idle,
-and the rotator and register-file gates as enabled. The built layout is read from the output of
-``flow/clock_arrivals.tcl`` on ``6_final.odb`` (section Derivation of the flow's figures), and
-the tables are the unedited output of::
-
-    lib=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib
-    python3 scripts/clock_plan.py --liberty $lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
-        --tt-liberty $lib/sky130_fd_sc_hd__tt_025C_1v80.lib --ohm-per-um 0.432 --ff-per-um 0.192 \
-        --built build/arrivals/a539a08_final.txt
-
-The first three tables check the model against the timer on the built layout, at ss without the
-derate. The second and third replay built nets and paths with their own wires and loads, so they
-isolate the wire model, and set the uncalibrated model of release 1.2's plan (lumped load, Elmore
-wire delay, ln 9 times the Elmore delay in the slew, 0.192 fF/um) beside the calibrated one.
-
-.. table:: wire model fitted to the 1,844 clock nets of 100 um or more of the built layout
-
-   =========================================  ============  ==========
-   figure                                     uncalibrated  calibrated
-   =========================================  ============  ==========
-   wire capacitance under 1000 um, fF/um      0.192         0.196
-   wire capacitance from 1000 um on, fF/um    0.192         0.148
-   wire delay, times the Elmore delay         1.000         0.624
-   far-end slew term, times the Elmore delay  2.197         1.132
-   shielding length, um                       none          4400
-   =========================================  ============  ==========
-
-.. table:: each level of the built trees, stage delay (cell and wire) and far-end slew at ss without the derate, timer against the model on the same slew in, wire and loads, worst error
-
-   ================  ====  =============  =============  ============  =========================  ========================  =======================  ======================
-   level             nets  wire um, mean  delay, median  slew, median  delay error, uncalibrated  slew error, uncalibrated  delay error, calibrated  slew error, calibrated
-   ================  ====  =============  =============  ============  =========================  ========================  =======================  ======================
-   ECO delay         1160  8              0.292          0.061         +0.002                     +0.004                    -0.001                   +0.004
-   branch            131   310            0.538          0.278         +0.040                     +0.020                    -0.010                   +0.006
-   first-level       64    165            0.269          0.125         +0.019                     +0.007                    +0.007                   +0.005
-   gate copy         623   122            0.468          0.220         +0.006                     +0.006                    +0.002                   +0.006
-   hub               131   121            0.398          0.195         +0.009                     +0.005                    +0.004                   +0.005
-   leaf, gated       1213  146            0.300          0.138         +0.006                     +0.005                    -0.003                   +0.005
-   leaf, ungated     205   94             0.294          0.145         +0.004                     -0.033                    +0.002                   -0.033
-   netlist gate      66    124            0.486          0.266         +0.003                     +0.006                    +0.001                   +0.006
-   sector trunk      8     1536           0.618          0.457         +0.116                     +0.060                    +0.032                   +0.009
-   tree-stage delay  292   6              0.253          0.121         -0.000                     +0.005                    -0.000                   +0.005
-   clk_half delay    6     3              0.281          0.082         -0.000                     +0.004                    -0.000                   +0.004
-   clk_half leaf     19    76             0.442          0.181         +0.002                     +0.005                    -0.001                   +0.005
-   clk_half trunk    6     2050           0.656          0.544         +0.141                     +0.100                    -0.021                   -0.004
-   hclk leaf         22    90             0.378          0.148         +0.002                     +0.005                    +0.001                   +0.005
-   hclk trunk        6     573            0.430          0.273         +0.082                     +0.043                    +0.010                   +0.005
-   ================  ====  =============  =============  ============  =========================  ========================  =======================  ======================
-
-.. table:: latest sink of each tree, built path from the root net down replayed by the model, arrival at ss without the derate
-
-   ========  ==============================================  =====  =======  =====  ===========================  ========================  =========================  ======================
-   tree      sink                                            cells  arrival  slew   arrival error, uncalibrated  slew error, uncalibrated  arrival error, calibrated  slew error, calibrated
-   ========  ==============================================  =====  =======  =====  ===========================  ========================  =========================  ======================
-   clk_core  u_seq_table.entries[43].fields[60]$_DFF_P_/CLK  6      3.304    0.147  +0.133                       +0.004                    +0.045                     +0.004
-   clk_half  u_gearbox.east_data[121]$_DFF_PP0_/CLK          2      3.255    0.197  +0.175                       +0.006                    -0.021                     +0.004
-   hclk      scan_lockup_0_0/GATE_N                          2      1.411    0.056  +0.100                       +0.002                    +0.011                     +0.001
-   ========  ==============================================  =====  =======  =====  ===========================  ========================  =========================  ======================
-
-.. table:: planned path, clk_core, gated register, far sector (1952 um trunk), ss_100C_1v60
-
-   =============================================  =========  =======  =======  =======  =====  =====  =====  =======
-   stage                                          cell       wire um  load pF  slew in  cell   wire   slew   arrival
-   =============================================  =========  =======  =======  =======  =====  =====  =====  =======
-   port into the root mux                         buf_4      20       0.0090   0.000    0.040  0.000  0.068  0.040
-   root mux to the sector trunks and the divider  mux2_8     90       0.0825   0.068    0.430  0.002  0.248  0.472
-   sector trunk to the branch repeaters           clkbuf_16  1952     0.3600   0.248    0.620  0.113  0.588  1.206
-   branch repeater to its hub                     clkbuf_8   310      0.0687   0.588    0.555  0.003  0.208  1.764
-   hub to gate copies                             clkbuf_16  121      0.0745   0.208    0.352  0.002  0.145  2.118
-   gate copy to its leaves                        sdlclkp_4  122      0.0323   0.145    0.424  0.001  0.187  2.543
-   leaf to its registers                          clkbuf_8   146      0.0493   0.187    0.349  0.001  0.157  2.893
-   =============================================  =========  =======  =======  =======  =====  =====  =====  =======
-
-.. table:: planned path, clk_core, ungated register, far sector (1952 um trunk), ss_100C_1v60
-
-   =============================================  =========  =======  =======  =======  =====  =====  =====  =======
-   stage                                          cell       wire um  load pF  slew in  cell   wire   slew   arrival
-   =============================================  =========  =======  =======  =======  =====  =====  =====  =======
-   port into the root mux                         buf_4      20       0.0090   0.000    0.040  0.000  0.068  0.040
-   root mux to the sector trunks and the divider  mux2_8     90       0.0825   0.068    0.430  0.002  0.248  0.472
-   sector trunk to the branch repeaters           clkbuf_16  1952     0.3600   0.248    0.620  0.113  0.588  1.206
-   branch repeater to its hub                     clkbuf_8   310      0.0687   0.588    0.555  0.003  0.208  1.764
-   hub to first-level buffers                     clkbuf_16  121      0.0736   0.208    0.351  0.002  0.144  2.117
-   first-level buffer to leaves                   clkbuf_8   165      0.0655   0.144    0.359  0.002  0.196  2.478
-   leaf to its registers                          clkbuf_8   94       0.0460   0.196    0.347  0.001  0.149  2.827
-   =============================================  =========  =======  =======  =======  =====  =====  =====  =======
-
-.. table:: planned path, clk_core, gated register, near sector (1001 um trunk), ss_100C_1v60
-
-   =============================================  =========  =======  =======  =======  =====  =====  =====  =======
-   stage                                          cell       wire um  load pF  slew in  cell   wire   slew   arrival
-   =============================================  =========  =======  =======  =======  =====  =====  =====  =======
-   port into the root mux                         buf_4      20       0.0090   0.000    0.040  0.000  0.068  0.040
-   root mux to the sector trunks and the divider  mux2_8     90       0.0825   0.068    0.430  0.002  0.248  0.472
-   sector trunk to the branch repeaters           clkbuf_16  1001     0.2190   0.248    0.517  0.039  0.356  1.028
-   branch repeater to its hub                     clkbuf_8   310      0.0687   0.356    0.457  0.003  0.206  1.488
-   hub to gate copies                             clkbuf_16  121      0.0745   0.206    0.351  0.002  0.145  1.841
-   gate copy to its leaves                        sdlclkp_4  122      0.0323   0.145    0.424  0.001  0.187  2.266
-   leaf to its registers                          clkbuf_8   146      0.0493   0.187    0.349  0.001  0.157  2.616
-   =============================================  =========  =======  =======  =======  =====  =====  =====  =======
-
-.. table:: planned path, clk_half, register, longest region (2483 um), ss_100C_1v60
-
-   =============================================  =========  =======  =======  =======  =====  =====  =====  =======
-   stage                                          cell       wire um  load pF  slew in  cell   wire   slew   arrival
-   =============================================  =========  =======  =======  =======  =====  =====  =====  =======
-   port into the root mux                         buf_4      20       0.0090   0.000    0.040  0.000  0.068  0.040
-   root mux to the sector trunks and the divider  mux2_8     90       0.0825   0.068    0.430  0.002  0.248  0.472
-   divider, clock to output                       sdfxtp_4   75       0.0223   0.248    0.844  0.000  0.134  1.316
-   divider buffer to the clk_half root mux        clkbuf_8   60       0.0169   0.134    0.258  0.000  0.079  1.575
-   clk_half root mux to the region repeaters      mux2_8     80       0.0631   0.079    0.398  0.001  0.203  1.973
-   region repeater to its leaves                  clkbuf_16  2483     0.4014   0.203    0.601  0.145  0.665  2.720
-   leaf to its registers                          clkbuf_8   76       0.0425   0.665    0.534  0.001  0.147  3.254
-   =============================================  =========  =======  =======  =======  =====  =====  =====  =======
-
-.. table:: planned path, hclk, register, longest region (1772 um), ss_100C_1v60
-
-   ================================  =========  =======  =======  =======  =====  =====  =====  =======
-   stage                             cell       wire um  load pF  slew in  cell   wire   slew   arrival
-   ================================  =========  =======  =======  =======  =====  =====  =====  =======
-   port into the root mux            buf_4      20       0.0090   0.000    0.040  0.000  0.068  0.040
-   root mux to the region repeaters  mux2_8     80       0.0631   0.068    0.393  0.001  0.203  0.434
-   region repeater to its leaves     clkbuf_16  1772     0.2960   0.203    0.546  0.079  0.481  1.059
-   leaf to its registers             clkbuf_8   90       0.0451   0.481    0.466  0.001  0.150  1.526
-   ================================  =========  =======  =======  =======  =====  =====  =====  =======
-
-.. table:: planned paths against the sinks behind the built trunk of the same length, ss without the derate
-
-   ======================================================  ===================  =================  ================  =================================  =====================
-   path                                                    trunk slew, planned  trunk slew, built  arrival, planned  built, earliest / median / latest  planned less earliest
-   ======================================================  ===================  =================  ================  =================================  =====================
-   clk_core, gated register, far sector (1952 um trunk)    0.588                0.528              2.893             2.981 / 3.060 / 3.258              -0.088
-   clk_core, ungated register, far sector (1952 um trunk)  0.588                0.528              2.827             2.981 / 3.060 / 3.258              -0.155
-   clk_core, gated register, near sector (1001 um trunk)   0.356                0.306              2.616             2.975 / 3.076 / 3.293              -0.359
-   clk_half, register, longest region (2483 um)            0.665                0.592              3.254             3.240 / 3.245 / 3.255              +0.015
-   hclk, register, longest region (1772 um)                0.481                0.495              1.526             1.411 / 1.411 / 1.411              +0.114
-   ======================================================  ===================  =================  ================  =================================  =====================
-
-.. table:: planned clock power, tt_025C_1v80, 1.8 V, clk_core 83.33 MHz, clk_half 41.67 MHz, hclk 50 MHz
-
-   ========  ================================  =========  =====  =======  ======  =======  =======  =======  =================  ===========  ============  ========
-   clock     level                             cell       cells  running  fanout  wire um  load pF  slew in  internal fJ/cycle  internal uW  switching uW  total uW
-   ========  ================================  =========  =====  =======  ======  =======  =======  =======  =================  ===========  ============  ========
-   clk_core  root mux                          mux2_8     1      yes      9.0     90       0.0827   0.040    114.1              9.5          22.3          31.8
-   clk_core  sector trunk                      clkbuf_16  8      yes      16.4    1536     0.2959   0.156    183.2              122.2        639.2         761.4
-   clk_core  branch repeater                   clkbuf_8   131    yes      1.0     310      0.0650   0.336    88.8               969.3        2299.4        3268.7
-   clk_core  hub                               clkbuf_8   131    yes      5.8     121      0.0495   0.126    89.8               980.6        1749.9        2730.4
-   clk_core  first-level buffer                clkbuf_8   64     yes      2.6     165      0.0430   0.100    89.8               478.9        743.7         1222.6
-   clk_core  gate, rotators and register file  sdlclkp_4  42     yes      1.8     122      0.0314   0.100    80.8               282.8        356.6         639.4
-   clk_core  gate, sequence table              sdlclkp_4  648    no       1.8     122      0.0316   0.100    27.3               1475.1       0.0           1475.1
-   clk_core  leaf, ungated                     clkbuf_8   165    yes      11.2    94       0.0393   0.089    89.7               1233.1       1751.6        2984.7
-   clk_core  leaf, rotators and register file  clkbuf_8   75     yes      9.9     146      0.0472   0.109    90.0               562.2        955.3         1517.5
-   clk_core  leaf, sequence table              clkbuf_8   1,180  no       6.2     146      0.0402   0.110    0.0                0.0          0.0           0.0
-   clk_half  divider                           sdfxtp_4   1      yes      3.0     75       0.0226   0.156    152.6              6.4          3.1           9.4
-   clk_half  divider buffer                    clkbuf_8   1      yes      1.0     60       0.0168   0.082    86.9               3.6          2.3           5.9
-   clk_half  clk_half root mux                 mux2_8     1      yes      6.0     80       0.0631   0.048    111.5              4.6          8.5           13.2
-   clk_half  clk_half region repeater          clkbuf_16  6      yes      3.2     2050     0.3111   0.126    184.0              46.0         252.0         298.0
-   clk_half  clk_half leaf                     clkbuf_4   19     yes      8.9     76       0.0316   0.358    45.3               35.8         81.2          117.0
-   hclk      hclk root mux                     mux2_8     1      yes      6.0     80       0.0631   0.040    111.6              5.6          10.2          15.8
-   hclk      hclk region repeater              clkbuf_16  6      yes      3.7     573      0.1279   0.126    183.1              54.9         124.3         179.2
-   hclk      hclk leaf                         clkbuf_8   22     yes      12.5    90       0.0408   0.146    88.9               97.7         145.3         243.0
-   clk_core  total                                                                                                                                         14631.6
-   clk_half  total                                                                                                                                         443.5
-   hclk      total                                                                                                                                         438.0
-   all       total                                                                                                                                         15513.0
-   ========  ================================  =========  =====  =======  ======  =======  =======  =======  =================  ===========  ============  ========
-
-Errors of the plan. On each built net, with the timer's input slew and the net's own wire and
-loads, the calibrated model gives every level's stage delay within 0.032 ns and its far-end slew
-within 0.033 ns, where the uncalibrated model was up to 0.141 ns and 0.100 ns high on the trunks.
-Replayed along the built path of each tree's latest sink, it gives the arrival within 0.045 ns
-and the slew within 0.004 ns (uncalibrated up to 0.175 ns). The planned paths themselves, on mean
-wires and cells sized by load, give the trunk slews within 0.073 ns of the built trunks of the
-same length (0.588 ns against 0.528 ns at 1,952 um, where the uncalibrated plan gave 0.943 ns at
-1,900 um) and stay under every target: clk_core 2.893 ns on the far gated path, clk_half 3.254 ns
-and hclk 1.526 ns, where release 1.2's plan gave 3.896, 4.100 and 1.499 ns. The built sinks behind
-the far trunk arrive 0.088 to 0.365 ns later than the planned path, since the ECO holds them
-within its window of the latest sink, and the near sector's 0.359 to 0.677 ns later, since the
-balance slows it to the far sectors. The longest hclk region drives a single lockup latch, which
-arrives 0.114 ns before the planned path with its eight leaves. The planned cells are those that
-the load chooses, so the planned gate copy is an sdlclkp_4. The balance then slows the near
-branches by size, down to sdlclkp_1 on 104 copies, among them the copy on the latest clk_core
-path (section Structure gives the final mix).
-
-The planned clock power is 15.5 mW against the sign-off's 16.61 mW on the final layout (power
-check). The plan leaves out the 1,160 ECO delay cells, the 292
-tree-stage delay cells and the scan_clk and east_clk branches. Its use remains the comparison of
-levels: the branch and hub levels and the running leaves carry most of the clock power, the idle
-sequence table leaves none, and a gate copy costs its internal power whether enabled or not,
-which is why the copies are fewer and the trunks shared.
-
-Figures of the final layout
----------------------------
-
-The figures come from the final layout built by the flow of commit ``a539a08`` (``make final``,
-then ``make clock-figures``, which runs ``flow/clock_judge.tcl`` for each mode and corner in a
-session of its own on extracted wires). Times are ns from the clk_core port (from the hclk port
-for hclk, and from the scan_clk port in shift), without the derates unless marked. In shift each
-tree carries scan_clk.
-
-.. table:: clock arrival at the sinks, final layout of the flow of a539a08
-
-   =====  ============  ========  ======  =======  ========  =====
-   mode   corner        tree      latest  derated  earliest  skew
-   =====  ============  ========  ======  =======  ========  =====
-   func   ss_100C_1v60  clk_core  3.304   3.469    2.966     0.338
-   func   ss_100C_1v60  clk_half  3.255   3.418    3.072     0.183
-   func   ss_100C_1v60  hclk      1.411   1.482    1.081     0.331
-   func   tt_025C_1v80  clk_core  1.792   1.881    1.585     0.207
-   func   tt_025C_1v80  clk_half  1.744   1.831    1.638     0.106
-   func   tt_025C_1v80  hclk      0.772   0.811    0.580     0.192
-   func   ff_n40C_1v95  clk_core  1.180   1.239    1.024     0.156
-   func   ff_n40C_1v95  clk_half  1.143   1.200    1.070     0.073
-   func   ff_n40C_1v95  hclk      0.506   0.531    0.383     0.123
-   shift  ss_100C_1v60  clk_core  3.611   3.791    3.272     0.338
-   shift  ss_100C_1v60  clk_half  3.604   3.784    3.421     0.183
-   shift  ss_100C_1v60  hclk      3.572   3.750    3.241     0.331
-   shift  tt_025C_1v80  clk_core  1.959   2.057    1.753     0.207
-   shift  tt_025C_1v80  clk_half  2.002   2.103    1.897     0.106
-   shift  tt_025C_1v80  hclk      1.937   2.034    1.745     0.192
-   shift  ff_n40C_1v95  clk_core  1.292   1.356    1.135     0.156
-   shift  ff_n40C_1v95  clk_half  1.325   1.391    1.252     0.073
-   shift  ff_n40C_1v95  hclk      1.267   1.330    1.144     0.123
-   =====  ============  ========  ======  =======  ========  =====
-
-The crossing registers of clk_core lie between 2.994 and 3.212 ns at ss and the clk_half sinks
-between 3.072 and 3.255 ns. The clock report (``make reports``) gives, on derated arrivals at ss,
-the crossing skew as 0.266 ns (clk_core to clk_half) and 0.088 ns (clk_half to clk_core), and the
-skews as 0.355 ns (clk_core), 0.192 ns (clk_half), 0.347 ns (hclk) and 0.388 ns over the three
-trees in shift. hclk's skew is larger than release 1.1's 0.171 ns: its leaves near the port lead
-by less than the smallest delay cell, and the balance by size cannot slow a light leaf
-(runs/clock_trees_1_2.rst).
-
-Derivation of the flow's figures
---------------------------------
-
-The margins and tolerances of the clock stage and of the routed ECO are derived here from three
-kinds of measurement: the shift of each sink's clock arrival from one stage to the next in the
-committed runs, the change of setup and hold slack from the ECO to the layouts after it together
-with the differences to the sign-off that the records give, and the delay steps of the cells at
-their loads in ``sky130_fd_sc_hd__ss_100C_1v60.lib``.
-
-===  =======  =====================  ==========================================================
-run  commit   leaf / tree slew, ss   note
-===  =======  =====================  ==========================================================
-2    19e9ee8  0.25 / 0.45 ns         the trees of run 1 (cfcc6b4), which gives the same figures
-                                     up to the ECO, and an ECO setup margin of 0
-4    111e402  0.20 / 0.40 ns         no delay cells at the clk_half leaves
-5    a539a08  0.20 / 0.40 ns         release 1.2, whose rebuild from the release commit 7f5a697
-                                     repeats every figure to the last digit
-===  =======  =====================  ==========================================================
-
-Runs 4 and 5 carry the present tree settings and are the basis of every derived value. Run 2 is
-given for comparison, since its weaker leaves moved more on the routed wires.
-
-``flow/clock_arrivals.tcl`` reads one stage database in a session of its own at ss, with the
-func constraints and their 5% late derate, as the clock report takes them. It writes the arrival
-and slew of every sink of the three trees, the slews, load and delay of every tree cell and of the
-scan_clk and east_clk branches, and the worst slack of every endpoint within 1 ns of failing. The
-points of each run and their wires:
-
-======================  ========================  ==============================================
-point                   database                  wires
-======================  ========================  ==============================================
-clock stage             ``4_1_cts.odb``           placement estimate by the slow corner's rules
-global route            ``4_2_shift_hold.odb``    global routes with the route stage's settings
-routed                  ``5_1_route.odb``         the ECO's extraction of it (``5_2_eco.ss.spef``)
-ECO's view              ``5_2_eco.odb``           the same extraction, so the ECO's new cells have
-                                                  no wires, as the ECO saw them when it repaired
-after the ECO           ``5_2_eco.odb``           the shift round's extraction (``5_3_eco.ss.spef``)
-before the power stage  ``5_3_eco.odb``           ``5_4_power.before.ss.spef``
-final                   ``6_final.odb``           extracted in the session
-======================  ========================  ==============================================
-
-The ECO's view and the points after it were also taken at ff for hold, the final layout at tt for
-the register clock slew, and the clock stage and the final layout in shift for the scan_clk
-branches. A session that reads the clock stage's database back estimates its wires anew, so its
-latest clk_core arrival is 3.249 ns where the stage wrote 3.223 ns (run 5, derated). On the final
-layout the sessions repeat the clock report's skews of every run.
-
-``ARRIVALS_WIRES`` takes ``placed``, ``global``, ``extract`` or a SPEF file, and
-``ARRIVALS_CORNER`` and ``ARRIVALS_MODE`` default to ss and func. The files are named by run and
-point (``cts``, ``global``, ``routed``, ``ecoview``, ``eco``, ``shiftround``, ``final``, the same
-with ``_ff``, ``final_tt``, ``cts_shift`` and ``final_shift``), for example::
-
-    env ARRIVALS_DB=$RUN/build/bsync/5_2_eco.odb ARRIVALS_WIRES=$RUN/build/bsync/5_2_eco.ff.spef \
-        ARRIVALS_CORNER=ff_n40C_1v95 ARRIVALS_OUT=build/arrivals/a539a08_ecoview_ff.txt \
-        $LAYOUT build/arrivals/a539a08_ecoview_ff.log flow/clock_arrivals.tcl
-
-where ``$RUN`` is a clone of the run's commit after ``make final``. The tables below are the
-unedited output of::
-
-    lib=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib
-    python3 scripts/clock_derivation.py --arrivals build/arrivals --run 5=a539a08 --run 4=111e402 \
-        --run 2=19e9ee8 --liberty $lib/sky130_fd_sc_hd__ss_100C_1v60.lib
-
-.. table:: arrival shifts of the same sinks, run 5, ss_100C_1v60 with the late derate, ns
-
-   ========  ===========================  =====  ======  ================  ======  ======  ===========  =============
-   tree      step                         sinks  mean    5% to 95%         least   most    latest sink  worst past it
-   ========  ===========================  =====  ======  ================  ======  ======  ===========  =============
-   clk_core  clock stage to global route  9,902  +0.026  -0.054 to +0.074  -0.096  +0.146  +0.015       0.131
-   clk_core  clock stage to routed        9,902  +0.033  -0.091 to +0.169  -0.127  +0.282  +0.216       0.066
-   clk_core  routed to ECO                9,902  +0.173  +0.002 to +0.404  -0.035  +0.657  +0.004       0.654
-   clk_core  ECO to final                 9,902  +0.005  -0.004 to +0.014  -0.017  +0.113  -0.002       0.115
-   clk_half  clock stage to global route  170    +0.018  -0.026 to +0.042  -0.046  +0.125  +0.023       0.102
-   clk_half  clock stage to routed        170    +0.009  -0.013 to +0.048  -0.042  +0.048  -0.012       0.060
-   clk_half  routed to ECO                170    +0.008  +0.007 to +0.010  +0.006  +0.010  +0.007       0.004
-   clk_half  ECO to final                 170    +0.007  +0.002 to +0.012  +0.000  +0.013  +0.005       0.008
-   hclk      clock stage to global route  275    -0.001  -0.006 to +0.005  -0.015  +0.058  +0.058       0.000
-   hclk      clock stage to routed        275    -0.015  -0.026 to -0.004  -0.026  +0.107  +0.107       0.000
-   hclk      routed to ECO                275    +0.002  +0.000 to +0.002  +0.000  +0.002  +0.001       0.001
-   hclk      ECO to final                 275    -0.000  -0.003 to +0.001  -0.003  +0.001  +0.000       0.001
-   ========  ===========================  =====  ======  ================  ======  ======  ===========  =============
-
-.. table:: worst shift past the latest sink, scatter and skew of each run, ns
-
-   ===  ========  =======================  =============================  =================  ================  ==================  ===========
-   run  tree      past the latest, routed  past the latest, global route  deviation, routed  skew, ECO's view  skew after the ECO  skew, final
-   ===  ========  =======================  =============================  =================  ================  ==================  ===========
-   5    clk_core  0.066                    0.131                          0.070              0.354             0.351               0.355
-   5    clk_half  0.060                    0.102                          0.019              0.187             0.187               0.192
-   5    hclk      0.000                    0.000                          0.010              0.346             0.346               0.347
-   4    clk_core  0.048                    0.133                          0.063              0.351             0.352               0.363
-   4    clk_half  0.192                    0.104                          0.028              0.346             0.346               0.350
-   4    hclk      0.000                    0.000                          0.010              0.349             0.350               0.346
-   2    clk_core  0.126                    0.186                          0.066              0.350             0.369               0.396
-   2    clk_half  0.060                    0.021                          0.023              0.299             0.298               0.304
-   2    hclk      0.000                    0.000                          0.008              0.334             0.335               0.339
-   ===  ========  =======================  =============================  =================  ================  ==================  ===========
-
-.. table:: size steps at the median loads and input slews of the clock stage of run 5, sky130_fd_sc_hd__ss_100C_1v60, ns
-
-   ==================  =====  =======  =======  =====================================  =============================
-   cells               count  load pF  slew in  delay, size 1 up to the largest        step, each size to the next
-   ==================  =====  =======  =======  =====================================  =============================
-   clk_core leaf       1,418  0.0380   0.232    0.673 / 0.449 / 0.416 / 0.348 / 0.321  0.225 / 0.033 / 0.067 / 0.027
-   clk_half leaf       19     0.0411   0.522    0.793 / 0.577 / 0.553 / 0.476 / 0.444  0.216 / 0.024 / 0.077 / 0.032
-   hclk leaf           22     0.0494   0.274    0.832 / 0.530 / 0.471 / 0.388 / 0.352  0.301 / 0.059 / 0.084 / 0.035
-   clk_core gate copy  623    0.0384   0.156    0.648 / 0.517 / 0.448                  0.131 / 0.069
-   ==================  =====  =======  =======  =====================================  =============================
-
-.. table:: delay cells of run 5 at ss with the late derate, ns
-
-   ======================  ===============  =====  ===============  ===============  ============================  ======================
-   place                   cell             count  load pF, median  slew in, median  delay, least / median / most  Liberty at the medians
-   ======================  ===============  =====  ===============  ===============  ============================  ======================
-   clk_core first level    clkbuf_1         263    0.0056           0.223            0.150 / 0.262 / 0.324         0.251
-   clk_core first level    clkdlybuf4s15_1  20     0.0051           0.159            0.337 / 0.420 / 0.483         0.390
-   clk_core first level    clkdlybuf4s25_1  9      0.0034           0.049            0.479 / 0.485 / 0.549         0.459
-   clk_half leaves         clkbuf_1         6      0.0031           0.343            0.255 / 0.273 / 0.281         0.252
-   scan_clk branches       clkbuf_1         3      0.0071           0.071            0.150 / 0.214 / 0.227         0.208
-   scan_clk branches       clkdlybuf4s15_1  1      0.0046           0.078            0.366 / 0.366 / 0.366         0.349
-   scan_clk branches       clkdlybuf4s25_1  1      0.0026           0.301            0.583 / 0.583 / 0.583         0.555
-   scan_clk branches       clkdlybuf4s50_1  1      0.0032           0.051            0.829 / 0.829 / 0.829         0.789
-   scan_clk branches, ECO  clkbuf_1         2      0.0083           0.101            0.229 / 0.247 / 0.266         0.236
-   ======================  ===============  =====  ===============  ===============  ============================  ======================
-
-.. table:: leaves by their output slew at ss on placed wires, against the register clock slew at tt on the final layout
-
-   ===  =====================  ======  ===========  ===========================
-   run  leaf slew, placed, ss  leaves  worst ratio  worst register slew, tt, ps
-   ===  =====================  ======  ===========  ===========================
-   5    0.00 to 0.15           879     0.707        97.9
-   5    0.15 to 0.18           350     0.728        123.9
-   5    0.18 to 0.20           184     0.678        128.0
-   5    0.20 to 0.22           23      0.620        127.1
-   5    0.22 to 0.30           7       0.604        134.7
-   4    0.00 to 0.15           868     0.702        99.2
-   4    0.15 to 0.18           362     0.702        118.7
-   4    0.18 to 0.20           182     0.720        131.8
-   4    0.20 to 0.22           24      0.648        129.9
-   4    0.22 to 0.30           7       0.584        132.4
-   2    0.00 to 0.15           664     0.726        97.6
-   2    0.15 to 0.18           324     0.718        119.0
-   2    0.18 to 0.20           200     0.708        129.0
-   2    0.20 to 0.22           134     0.724        158.6
-   2    0.22 to 0.30           121     0.680        167.3
-   ===  =====================  ======  ===========  ===========================
-
-.. table:: worst setup at ss and hold at ff from the ECO's own view to the routed layout, ns
-
-   ===  =================  =========================  ================  =========================  ================  =======================  ============================  ========================
-   run  setup, ECO's view  setup, before power stage  worst setup drop  worst drop at a gate copy  hold, ECO's view  hold, func round routed  worst hold drop under 0.2 ns  hold, before power stage
-   ===  =================  =========================  ================  =========================  ================  =======================  ============================  ========================
-   5    0.805              0.768                      0.055             0.040                      0.121             0.101                    0.037                         0.120
-   4    0.629              0.580                      0.048             0.040                      0.118             0.096                    0.034                         0.120
-   2    0.241              0.180                      0.233             0.233                      0.113             0.107                    0.027                         0.122
-   ===  =================  =========================  ================  =========================  ================  =======================  ============================  ========================
-
-The sinks that the routed wires carry furthest past the latest sink hang on light leaves of weak
-drivers. In run 4 two clk_half leaves on clkbuf_4 moved 0.175 ns while the latest clk_half sink
-moved back 0.017 ns. In run 5, whose early clk_half leaves wait on delay cells, the worst
-clk_half sink moved 0.060 ns past the latest. hclk's latest sink moves the most of its tree in
-every run. The step from routed to the ECO is the ECO's own balance.
-
-Derived values
-~~~~~~~~~~~~~~
-
-Each value follows from the tables above, with runs 4 and 5 as the basis. Values are in ns,
-rounded to 0.01 ns, margins and limits toward the safe side.
-
-==================================  =============  ===========================  =====================================================
-figure                              flow           derived                      basis
-==================================  =============  ===========================  =====================================================
-aim ahead of the latest sink        0.1 on every   clk_core 0.07, clk_half      The worst shift of a sink past its tree's latest sink
-(clock stage)                       tree           0.20, hclk 0.00, or 0.20     from the clock stage to the routed layout: 0.066,
-                                                   where one value serves all   0.192 and 0.000 ns.
-                                                   trees
-balance tolerance, clk_core         0.1            0.07                         The deviation of clk_core's placed-to-routed shifts,
-                                                                                0.063 to 0.070 ns, within which a placed gap does not
-                                                                                foretell the routed one.
-balance tolerance, clk_half and     0.03           0.03                         The smallest size step on their leaf loads, 0.024 to
-hclk                                                                            0.035 ns, which exceeds their deviation (0.010 to
-                                                                                0.028 ns).
-leaf slew at ss, placed             0.20           0.20                         Sign-off's 150 ps at tt divided by the worst ratio of
-                                                                                routed tt to placed ss slew, 0.728, and by 1.014 for
-                                                                                sign-off's extraction, gives 0.203 ns.
-tree slew at ss, placed             0.40           0.40, bound by no            A leaf's output slew changes by less than 0.01 ns for
-                                                   measured figure              input slews of 0.2 to 0.6 ns, the shift past the
-                                                                                latest shows no trend with the slew into a leaf, and
-                                                                                routed tree slews stay under 0.7 ns (0.673 ns,
-                                                                                run 4) against sign-off's 1.5 ns.
-first-level pad, clk_core           0.15           0.26                         The median clkbuf_1 pad, 0.262 ns: a cell that leads
-                                                                                the aim by less is carried past the latest sink once
-                                                                                the aim equals the worst shift past it.
-leaf pad, clk_half                  0.05           0.14                         Half the clkbuf_1 pad at a clk_half leaf, 0.273 ns:
-                                                                                a leaf that leads by less ends farther from the aim
-                                                                                with the pad than without it.
-scan_clk branch, stop               0.12           0.11 at the clock stage,     Half the median clkbuf_1 at the root mux inputs,
-                                                   0.12 in the ECO's shift      0.214 ns at the clock stage and 0.247 ns in the
-                                                   round                        ECO, since no cell narrows a smaller gap.
-scan_clk branch, cell choice        0.06           0.06                         Half the stop band, so that the residual gap lands
-                                                                                in its middle.
-ECO reserve (window 0.6 less it)    0.25           0.26 (window 0.34)           1.2's clk_core skew margin, 0.245 ns, which the base
-                                                                                layout keeps, and the worst growth of the skew over
-                                                                                the window up to the final layout, 0.013 ns.
-ECO setup margin                    0.1            0.06                         The worst setup drop of an endpoint from the ECO's
-                                                                                view to the layout before the power stage, 0.055 ns.
-ECO hold margin, func               0.03           0.05                         The worst hold drop at ff of an endpoint under
-                                                                                0.2 ns, 0.037 ns, and 0.007 ns by which sign-off's
-                                                                                func hold at ff lies under the flow's on 1.2.
-==================================  =============  ===========================  =====================================================
-
-Aim. The aim covers the worst shift past the latest sink, so that no balanced sink passes the
-latest once routed. With 0.1 ns, run 4's two clk_half leaves passed the latest by 0.028 ns
-(3.433 against 3.406 ns routed). The global routes move the sinks differently (0.131 ns past the
-latest for clk_core), but the ECO judges the detailed routes.
-
-Pads. A clk_core first-level cell that leads the aim by less than a clkbuf_1 pad ends past the
-aim, and by the aim's own figure past the latest sink once routed. On the clock stage of 1.2, 28
-of the 292 pads went to cells that led by less than 0.25 ns, and the derived value leaves those to
-the ECO's window. clk_half has no balance after the clock stage, so its pads aim at the nearest
-arrival instead. The six leaves padded on 1.2 led by 0.29 to 0.37 ns, so 0.14 ns pads the same
-six.
-
-ECO reserve. The ECO ends each run at most 0.004 ns over its window in its own view, and the
-skew then grows by 0.001 ns (run 5) and 0.012 ns (run 4) to the final layout, 0.046 ns in run 2.
-The routed wires and the cell steps therefore need 0.013 ns. The rest of the reserve keeps
-clk_core's skew at 1.2's 0.355 ns or under.
-
-Setup and hold margins. The ECO repairs setup and hold while its new cells have no wires, so
-endpoints lose slack once those cells are routed. The setup drop reaches 0.055 ns in runs 4 and 5
-(0.040 ns at a gate copy's enable) and 0.233 ns in run 2, at a gate copy's enable, on the trees
-of 0.25 ns leaves. The sign-off reads setup 0.141 ns above the flow on 1.2's worst endpoint
-(``scan_lockup_7_1/D``, 0.354 against 0.213 ns) and 0.032 ns above it on 1.1 (Layout reports,
-section Estimate against the sign-off), so the timers add nothing to the setup margin. The hold
-drop is that of the func round's own routed result. After the shift round the worst func hold is
-back at 0.120 to 0.122 ns on every run, which the func margin does not count on. The sessions time
-the func constraints, as the clock report does, where the ECO repairs on the flow's, so their
-worst slacks differ from the ECO's log (0.121 against 0.062 ns of hold on run 5). The drops
-compare each endpoint with itself. The sign-off's func
-hold at ff is 0.007 ns under the flow's on 1.2 (0.113 against 0.120 ns), and 0.006 ns on the
-register paths of the layout of Layout reports, section Differences from the sign-off.
-
-The derived values were not built. Before they replace the flow's, a build with them must pass the
-clock report and the sign-off with no margin under 1.2's. Not derived here are the shift round's
-hold margin (0.06 ns), the crossing window (0.15 ns) and the clock stage's hold margin on placed
-wires (0.1 ns), which no measurement above bounds. The worst ratio of the slews rests on the
-layout tool's extraction at tt, which lies 0.3% (run 5, at the divider) to 1.4% (run 2, worst
-register) under the sign-off's.
-
 Budget of the release 1.0 trees
 -------------------------------
 
