@@ -43,8 +43,8 @@ global_route -start_incremental
 # their branch is sized again, as at the clock stage, toward the mean clk_half sink but never past
 # the latest of the other clk_core registers, less 0.03 ns, and never gets a delay cell. clk_half
 # and hclk keep their tree stage balance, but a clk_half pad that the routed trunks carried past
-# the latest unpadded clk_half sink is made stronger or taken out. The trees are freed for it and
-# kept again after.
+# the latest unpadded clk_half sink is made stronger or taken out, and a clk_half leaf that ends
+# late is sized again. The trees are freed for it and kept again after.
 if {$mode eq "func"} {
     source flow/clock_tree.tcl
     foreach net [$block getNets] {
@@ -123,6 +123,17 @@ if {$mode eq "func"} {
     }
     puts [format "eco: %d of %d clk_half pads kept within the latest unpadded clk_half sink at %.3f ns" \
         $half_kept [llength $half_pads] $half_cap]
+
+    # a clk_half leaf whose registers the routed trunks carried more than 0.1 ns past the mean
+    # clk_half sink is sized toward that bound, since its trunk has no size left to give
+    set half_bound [expr {[mean_arrival [tree_sinks [clock_root half]]] + 0.1}]
+    set late_leaves {}
+    foreach inst [tree_cells_down [clock_root half]] {
+        if {![string match clk_half_tree_leaf_* [$inst getName]]} continue
+        if {[max_arrival [tree_sinks [[$inst findITerm X] getNet]]] > $half_bound} { lappend late_leaves $inst }
+    }
+    set late_resized [size_branch $late_leaves $half_bound 0.2 0.8]
+    puts [format "eco: %d of %d clk_half leaves past %.3f ns resized" $late_resized [llength $late_leaves] $half_bound]
 
     set tap_cells {}
     set region_cells {}
