@@ -74,16 +74,45 @@ back into their gates in the check's copy of the netlist, once it has shown that
 enable, test enable and clock are its gate's.
 
 Gated and ungated registers. A hub drives gate copies and first-level buffers alike, and both
-drive leaves, so a gated register and an ungated one pass the same stages. The crossing
-registers are the 179 clk_core registers that exchange data with clk_half. The clock stage gives
-a branch of its own (leaves, first-level buffers and hubs, sized for the crossing) only to those
-whose names the timer gives as the database holds them, the seven without a bus index, since the
-timer's names carry unescaped brackets. The other 172 hang on ordinary leaves, as in release 1.2.
-On the base of release 1.3 (release commit ``68f08ec``) 162 of the 179 reach the root mux
-through a first-level pad, an ECO cell or both, which the crossing check of ``make reports``
-fails (Layout reports, section Crossing clock paths), and ``signoff/pending`` lists it open as
-``crossing_delay_cells``. A branch of all 179 without delay cells was built on the clock branch
-of the work and not taken (runs/clock_trees_1_3.rst).
+drive leaves, so a gated register and an ungated one pass the same stages.
+
+Crossing branch. The crossing registers are the clk_core registers that exchange data with
+clk_half, 180 in the RTL of release 1.4:
+
+==================================================  =========  ==============================
+registers                                           count      place
+==================================================  =========  ==============================
+gearbox beat data and beat attributes               140        east, beside the clk_half
+                                                               east registers
+gearbox beat take and first, clear_pending,         7          gearbox, west part
+stopped_clear, count_clear_request
+register file ``response_data``                     32         centre, beside
+                                                               ``out_line_count``
+second stage of the clk_core reset synchronizer     1          near the root mux
+==================================================  =========  ==============================
+
+The clock stage and the ECO take them from the timer by the database's names and stop where the
+count is not 180. They hang on a branch of their own, tapped from the clk_core root net beside
+the divider, which never gets a delay cell:
+
+=============  ===========================================  ============================
+level          cell                                         group limit
+=============  ===========================================  ============================
+tap, 3 stages  clkbuf_1 to clkbuf_16, beside the divider    one chain
+trunk          clkbuf_1 to clkbuf_16, beside the last tap   8 leaves in 1,200 um
+leaf           clkbuf_1 to clkbuf_16 by load                16 registers in 150 um
+=============  ===========================================  ============================
+
+The three taps stand for the divider, its buffer and the clk_half root mux, and the trunks and
+leaves are built as clk_half's, so that a crossing register passes as many stages from the
+clk_core root as a clk_half register and the two track over the corners. The near regions
+(the reset synchronizer, the west gearbox registers, the register file) lead the east gearbox
+on the same taps, and no size slows a cell with a light load. Each region therefore has a trunk
+of its own, which the balance may weaken to a slew of 0.8 ns on its long wire, rather than a
+place on a hub of the rest of clk_core. Two earlier branches failed. Release 1.2's took only the
+seven registers whose names matched unescaped, and the first branch of all 179
+(runs/clock_trees_1_3.rst) hung its leading cells on hubs of the rest of clk_core, which left
+clk_core's skew at 0.44 to 0.56 ns. The record of this one is runs/crossing_1_4.rst.
 
 clk_half and hclk have leaves of 16 registers in 150 um and one trunk repeater beside their root
 mux for each region of at most 8 leaves in 600 um, whose wire drives the region's leaves. clk_half
@@ -133,34 +162,39 @@ report measures skew on arrivals with the 5% late derate.
    slew at tt, and within 0.40 ns elsewhere. Near sectors thus wait on their own weaker drivers.
    This resized 1,031 clk_core cells on the final layout of 1.2 (flow of ``a539a08``) and 1,067 on
    the base of 1.3 (``68f08ec``).
-2. Crossing. The hubs of the crossing branch then aim at the mean clk_half sink, but never past
-   the rest of clk_core, so that the crossing takes no insertion from clk_core. On the 1.3 base
-   this resized 4 cells.
-3. First level. A gate copy or first-level buffer whose sinks still end more than 0.15 ns ahead
-   of the aim waits on a delay cell at its input (292 on the final layout of 1.2, 288 on the 1.3
-   base). The crossing branch is not exempt. No trunk, branch or
-   hub has one. The clk_half leaves, which sit right below its trunks, wait likewise where they
-   end more than 0.05 ns ahead (6 leaves). Their 6 delay cells and the 2 of the east_clk shift
-   branch are the 8 delay cells that the run figures count on clk_half. hclk's leaves do not: near
-   its port they lead by less than the smallest delay cell, which took hclk's skew from 0.35 to
-   0.50 ns when tried.
+2. Crossing. The crossing branch is left out of the size balance and sized on its own toward
+   the mean clk_half sink, but never past the rest of clk_core's aim. The taps take the size
+   that brings the mean crossing register nearest the aim, then each trunk and leaf the size that
+   brings its own latest register nearest it, clkbuf_1 included and on either side, and then the
+   taps once more. Each of these passes repeats until no cell changes.
+3. First level. A gate copy or first-level buffer of the rest of clk_core whose sinks still end
+   more than 0.15 ns ahead of the aim waits on a delay cell at its input (292 on the final layout
+   of 1.2, 288 on the 1.3 base, 393 on the flow of ``425a023``). No trunk, branch or hub has
+   one, and the crossing branch has none. The clk_half leaves, which sit right below its trunks,
+   wait likewise where they end more than 0.05 ns ahead (6 leaves). Their delay cells and those of
+   the east_clk shift branch are the delay cells that the run figures count on clk_half. hclk's
+   leaves do not: near its port they lead by less than the smallest delay cell, which took hclk's
+   skew from 0.35 to 0.50 ns when tried.
 4. Routed ECO (``flow/eco.tcl``, func round). A clk_core clock pin that leads the latest register
    by more than the window gets a buffer ahead of it, the whole leaf where all its loads are early.
    The window is the 0.6 ns target less 0.25 ns kept in hand for the routing and the cell steps,
    0.35 ns on derated arrivals. A cell whose loads then end past the latest register is resized
-   to a clkbuf_8 or clkbuf_16, and taken out where even that passes it. A crossing register that
-   leads the latest clk_half sink by more than 0.45 ns, the target less 0.15 ns, waits as well,
-   but never past the latest clk_core register. On the final layout of 1.2 this round adds 1,160
-   cells, on the 1.3 base 1,091, and none for the crossing on either, while the balance cells wait
-   ahead of crossing registers too. They are the leaves whose sinks the routed wires left more than
-   0.35 ns ahead: the balance by size cannot slow a leaf with a light load, and the tree stage
-   judges placed wires, on which a weak driver's long net reads faster than it routes.
+   to a clkbuf_8 or clkbuf_16, and taken out where even that passes it. The crossing registers
+   are left out of it. A clk_half pad that the routed trunks carried past the latest unpadded
+   clk_half sink is made stronger or taken out, and a clk_half leaf whose registers end more than
+   0.1 ns past the mean clk_half sink is sized toward that bound, since its trunk is a clkbuf_16
+   already. The crossing branch is then sized again as at the clock stage, toward the mean
+   clk_half sink but never past the latest of the other clk_core registers, less 0.03 ns. On the
+   final layout of the flow of ``425a023`` the round adds 528 cells, none on the crossing branch,
+   and resizes 46 crossing cells. The balance cells are the leaves whose sinks the routed wires
+   left more than 0.35 ns ahead: the balance by size cannot slow a leaf with a light load, and the
+   tree stage judges placed wires, on which a weak driver's long net reads faster than it routes.
 5. Shift. The shift round realigns the three trees for scan_clk (scan_clk in shift).
 
 No aim of the stages rests on one layout: the numbers above are the targets less the margins
-stated with them. These are the flow's figures on the base of release 1.3, unchanged from release
-1.2. The section Derivation of the flow's figures derives other values from the committed runs,
-which the flow does not use.
+stated with them. Apart from the crossing branch and the clk_half steps of the ECO, these are the
+flow's figures on the base of release 1.3, unchanged from release 1.2. The section Derivation of
+the flow's figures derives other values from the committed runs, which the flow does not use.
 
 clk_half and east_clk
 ~~~~~~~~~~~~~~~~~~~~~
