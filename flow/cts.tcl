@@ -99,8 +99,9 @@ estimate_parasitics -placement
 # lose more than the strong ones on the routed wires. The crossing branch is left out of it and
 # then sized toward the mean clk_half sink, but never past the rest of clk_core's aim, so that the
 # crossing takes no insertion from clk_core: the taps first bring the mean crossing register to
-# the aim, then each trunk and leaf its own latest register, and the taps once more. Its trunks
-# may slew to 0.8 ns, so that a weak trunk can slow a near region.
+# the aim, then each trunk and leaf its own latest register, and the taps at last the latest
+# crossing register, so that no trunk sized before them passes the aim. Its trunks may slew to
+# 0.8 ns, so that a weak trunk can slow a near region.
 # First-level cells of the rest of clk_core that still end early wait on a delay cell, and so do
 # the leaves of clk_half, whose tree has no level between the trunks and the leaves. hclk's
 # leaves do not: near its port they lead by less than the smallest delay cell.
@@ -118,7 +119,7 @@ foreach root [list $core_root $half_root $hclk_root] {
 set half_sinks [tree_sinks $half_root]
 set crossing_aim [expr {min([mean_arrival $half_sinks], [dict get $aims $core_root])}]
 set changed 0
-foreach {cells figure} [list $tap_cells mean_arrival $region_cells max_arrival $tap_cells mean_arrival] {
+foreach {cells figure} [list $tap_cells mean_arrival $region_cells max_arrival $tap_cells max_arrival] {
     incr changed [size_branch $cells $crossing_aim 0.2 0.8 $figure]
 }
 puts [format "balance: %d crossing cells resized toward %.3f ns, crossing registers %.3f to %.3f" \

@@ -147,7 +147,7 @@ if {$mode eq "func"} {
     set half_mean [mean_arrival [tree_sinks [clock_root half]]]
     set crossing_aim [expr {min($half_mean, [dict get $latests core]) - 0.03}]
     set resized 0
-    foreach {cells figure} [list $tap_cells mean_arrival $region_cells max_arrival $tap_cells mean_arrival] {
+    foreach {cells figure} [list $tap_cells mean_arrival $region_cells max_arrival $tap_cells max_arrival] {
         incr resized [size_branch $cells $crossing_aim 0.2 0.8 $figure]
     }
     puts [format "eco: %d clock cells for balance, %d taken back for passing the latest, %d crossing cells resized toward %.3f ns, crossing registers %.3f to %.3f" \
