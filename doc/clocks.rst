@@ -165,11 +165,12 @@ report measures skew on arrivals with the 5% late derate.
 2. Crossing. The crossing branch is left out of the size balance and sized on its own toward
    the mean clk_half sink, but never past the rest of clk_core's aim. The taps take the size
    that brings the mean crossing register nearest the aim, then each trunk and leaf the size that
-   brings its own latest register nearest it, clkbuf_1 included and on either side, and then the
-   taps once more. Each of these passes repeats until no cell changes.
+   brings its own latest register nearest it, clkbuf_1 included and on either side, and at last
+   the taps the latest crossing register, so that no trunk sized before them passes the aim. Each
+   of these passes repeats until no cell changes.
 3. First level. A gate copy or first-level buffer of the rest of clk_core whose sinks still end
    more than 0.15 ns ahead of the aim waits on a delay cell at its input (292 on the final layout
-   of 1.2, 288 on the 1.3 base, 393 on the flow of ``425a023``). No trunk, branch or hub has
+   of 1.2, 288 on the 1.3 base, 390 on the flow of ``7734a86``). No trunk, branch or hub has
    one, and the crossing branch has none. The clk_half leaves, which sit right below its trunks,
    wait likewise where they end more than 0.05 ns ahead (6 leaves). Their delay cells and those of
    the east_clk shift branch are the delay cells that the run figures count on clk_half. hclk's
@@ -185,8 +186,8 @@ report measures skew on arrivals with the 5% late derate.
    0.1 ns past the mean clk_half sink is sized toward that bound, since its trunk is a clkbuf_16
    already. The crossing branch is then sized again as at the clock stage, toward the mean
    clk_half sink but never past the latest of the other clk_core registers, less 0.03 ns. On the
-   final layout of the flow of ``425a023`` the round adds 528 cells, none on the crossing branch,
-   and resizes 46 crossing cells. The balance cells are the leaves whose sinks the routed wires
+   final layout of the flow of ``7734a86`` the round adds 262 cells, none on the crossing branch,
+   and resizes 25 crossing cells. The balance cells are the leaves whose sinks the routed wires
    left more than 0.35 ns ahead: the balance by size cannot slow a leaf with a light load, and the
    tree stage judges placed wires, on which a weak driver's long net reads faster than it routes.
 5. Shift. The shift round realigns the three trees for scan_clk (scan_clk in shift).

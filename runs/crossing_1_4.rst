@@ -1,0 +1,139 @@
+Crossing by construction in release 1.4
+=======================================
+
+The crossing check of ``make reports`` fails where a clk_core register that exchanges data with
+clk_half reaches its root mux through a delay cell. Release 1.2 and 1.3 failed it (162 of 179
+registers) because ``crossing_registers`` returned the timer's names, whose brackets are not
+escaped, so that only seven registers got the crossing branch and the other 172 waited on
+first-level pads and ECO cells like any early pin. A first branch of all 179 without pads
+(``c8b13ad``, runs/clock_trees_1_3.rst) hung its leading cells on hubs of the rest of clk_core
+and left clk_core's skew at 0.44 to 0.56 ns, so release 1.3 kept the 1.2 balance. The 1.4 base
+(``a1d8502``, the main tree with the SRAM clock gates) still had the name fault and failed the
+check with 49 of 180 registers.
+
+Every figure below was built with ``make THREADS=4 final`` in one build folder from the commit
+named, and read with ``make reports``, ``make clock-figures`` and ``make run-figures``. Sign-off
+figures come from ``signoff run signoff/bsync.toml --only slack,electrical`` on the final layout.
+Skews are the clock report's on derated arrivals, insertion is without the derates, and the
+power is the layout tool's estimate at tt.
+
+Crossing registers
+------------------
+
+``crossing_registers`` now returns the database's names (``90b2dd9``), and the clock stage and
+the ECO stop unless they find exactly 180. The 1.3 base had 179. The 1.4 RTL adds the gearbox's
+``count_clear_request``, a clk_core register whose output clears ``out_line_count`` at clk_half.
+
+=====================================================  =====
+registers                                              count
+=====================================================  =====
+gearbox beat data and beat attributes                  140
+gearbox beat take and first, ``clear_pending``,        7
+``stopped_clear``, ``count_clear_request``
+register file ``response_data``                        32
+clk_core reset synchronizer, second stage              1
+=====================================================  =====
+
+Structure
+---------
+
+The crossing registers hang on a branch of their own (``25eca18``), tapped from the clk_core root
+net beside the divider. Three taps stand for the divider, its buffer and the clk_half root mux,
+and trunks and leaves follow as on clk_half, so that every crossing register sits five cells below
+the clk_core root mux, as a clk_half register does below it. The branch gets no delay cell. It is
+sized by cell size alone toward the mean clk_half sink, never past the rest of clk_core: the taps
+by the mean crossing register, each trunk and leaf by its own latest register, then the taps by
+the latest crossing register (``7734a86``). The near regions (the reset synchronizer, the west
+gearbox registers and the register file) have trunks of their own, which may slew to 0.8 ns on
+their long wires, in place of the hubs of the rest of clk_core that the first attempt hung them
+on. The first-level pads stay on the rest of clk_core, whose leaves hold no crossing register.
+The ECO leaves the crossing registers out of its delay cells and sizes the branch again on
+extracted wires. It also makes a clk_half pad stronger or takes it out where the routed trunks
+carried it past the latest unpadded clk_half sink, and (``425a023``) sizes a clk_half leaf that
+ends more than 0.1 ns past the mean clk_half sink, since that leaf's trunk is a clkbuf_16
+already.
+
+The crossing report on the final layout of ``7734a86``::
+
+    crossing clock paths: 180 clk_core registers, 5 to 5 cells below the root mux
+    no crossing register waits on a delay cell
+
+and the clock report::
+
+    clk_core to clk_half ss        956     148      170   0.292  u_gearbox.beat_attr0[3]$_DFFE_PP_/CLK to u_gearbox.east_tag[5]$_DFFE_PP0P_/CLK
+    clk_half to clk_core ss         32      32       32   0.185  u_gearbox.out_line_count[0]$_DFF_PP0_/CLK to u_regs.response_data[0]$_DFFE_PP_/CLK
+    clock targets met
+
+The branch tracks clk_half over the corners (``make clock-figures``, without the derates): the
+crossing registers end at 3.007 to 3.205 ns at ss, 1.626 to 1.723 ns at tt and 1.068 to 1.130 ns
+at ff, the clk_half sinks at 3.013 to 3.340, 1.588 to 1.767 and 1.032 to 1.150 ns.
+
+The eight SRAM clock gates stay clk_core tree cells, each 23 to 74 um from its macro's clock pin,
+and the clock pins end at 2.94 to 3.06 ns at ss without the derates (limit 3.5 ns).
+
+Figures
+-------
+
+=====================================  =========  =========  =========  =========  =========  =========
+figure                                 1.3 base   c8b13ad    1.4 base   25eca18    425a023    7734a86
+                                       68f08ec               a1d8502
+=====================================  =========  =========  =========  =========  =========  =========
+crossing registers on a delay cell     162/179    0/179      49/180     0/180      0/180      0/180
+skew ss, clk_core                      0.353      0.538      0.362      0.391      0.380      0.365
+skew ss, clk_half                      0.163      0.185      0.198      0.390      0.355      0.343
+skew ss, hclk                          0.359      0.270      0.380      0.334      0.336      0.326
+skew ss, scan_clk in shift             0.360      0.538      0.462      0.466      0.439      0.410
+skew ff, clk_core                      0.153      -          0.164      0.175      0.165      0.155
+skew ff, clk_half                      0.080      0.095      0.095      0.144      0.127      0.124
+skew ff, hclk                          0.126      0.088      0.131      0.116      0.116      0.116
+skew ff, scan_clk in shift             0.153      -          0.177      0.195      0.177      0.190
+crossing ss, to clk_half               0.271      0.380      0.411      0.366      0.387      0.292
+crossing ss, back                      -0.137     -0.273     -0.393     0.118      -0.171     0.185
+crossing ff, to clk_half               -0.071     -          0.113      -0.101     -0.092     0.085
+crossing ff, back                      0.044      -          -0.087     0.085      0.081      0.096
+insertion ss, clk_core                 3.281      3.293      3.110      3.271      3.260      3.205
+insertion ss, clk_half                 3.247      3.257      3.181      3.386      3.356      3.340
+insertion ss, hclk                     1.447      1.431      1.368      1.370      1.373      1.364
+setup, func ss                         +0.452     +0.302     +0.638     +0.532     +0.783     +0.739
+hold, func ff                          +0.134     +0.117     +0.135     +0.128     +0.127     +0.131
+setup, shift ss                        +12.72     -          +12.58     +12.49     +12.49     +12.43
+hold, shift ff                         +0.116     -          +0.125     +0.123     +0.120     +0.113
+sign-off electrical                    pass       not run    pass       fail       fail       pass
+ECO clock cells (clk_core)             1,091      899        235        528        528        262
+clock power, estimate (mW)             -          -          15.4       15.9       15.9       15.6
+power, estimate (mW)                   121.0      120.9      86.8       87.6       87.9       87.3
+clock cells                            -          3,884      3,340      3,726      3,726      3,449
+hold cells                             2,096      2,814      1,677      2,071      2,089      1,944
+=====================================  =========  =========  =========  =========  =========  =========
+
+Skews, crossing skews and insertion are in ns, setup and hold in ns by the sign-off. The 1.3 base
+figures are those of runs/release_1_3.rst and ``signoff/pending``, from a layout without the SRAM
+clock gates, so that its power does not compare with 1.4's. ``c8b13ad`` was built on the 1.3
+placement without the spares, and its setup and hold are the flow's. ``25eca18`` was built before
+its comments were reworded, and its clock stage gave the same database byte for byte under
+``425a023``.
+
+What failed
+-----------
+
+The sign-off's electrical check failed on the builds of ``25eca18`` and ``425a023``, on one
+data-path net at ss in both modes: ``max_length16427/X`` drove 82.05 fF (at most 81.49), and
+``rebuffer809/A`` and ``antload495/A`` saw 1.505 and 1.504 ns (at most 1.5). The buffer was a
+buf_2 up to the ECO. The power stage's recovery made it a clkbuf_1 and its antenna repair then
+added an inv_16 load, after the stage's last repair of slew and load limits, and the stage's own
+recheck, on the layout tool's extraction, read no violation. On the first build of the branch
+the recheck itself stopped the power stage on a buf_2 at 0.08 pF (``max_length15362``). The 1.4
+base passes with its worst pin at 78.25 of 81.49 fF (``max_length15630/X``), and so does
+``7734a86``, but the power stage leaves no margin on those limits for the sign-off's extraction.
+
+At the clock stage of ``425a023`` the crossing branch ended at 3.109 to 3.487 ns (derated)
+against its aim of 3.210 ns, since the taps' last pass on the mean crossing register carried the
+register file's weak trunk past the aim. ``7734a86`` sizes the taps last by the latest register
+(2.801 to 3.177 ns), which also halved the ECO's balance cells (262, against 235 on the 1.4
+base, whose clock stage padded 320 first-level cells to this branch's 390). clk_half's skew
+(0.343 ns at ss) stays above the 1.4 base's 0.198 ns: the trunk of the gearbox's east tag
+registers runs 2,127 um at a 0.68 ns slew once routed, past what the clock stage's leaf pads
+foresaw, and the ECO's pad and leaf sizing takes back only part of it.
+
+Not run: the whole sign-off, its clocks check (register clock slew at tt) and its power check.
+The rest of clk_core keeps its hubs and first-level pads as in release 1.3.
