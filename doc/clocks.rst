@@ -142,20 +142,44 @@ u_start_rate_b.u_macro   FS           2274.6, 393.9    2245.7, 397.1       2244.
 Crossing branch
 ~~~~~~~~~~~~~~~
 
-``crossing_registers`` (``flow/clock_procs.tcl``) returns the clock pins of the clk_core registers
-that launch to or capture from clk_half on the timer's func paths, and keeps only those whose
-names the database holds. The timer's names carry unescaped bus brackets, so only registers
-without a bus index are kept: 8 of the 180 crossing registers at ``8b37f27``. The clock stage
-gives these their own leaves (16 registers in 150 um), first-level buffers (8 leaves in 400 um)
-and hubs (12 cells in 300 um), which join the sectors with the other hubs. At ``8b37f27`` that is
-4 leaves, 3 first-level buffers and 2 hubs. The other 172 crossing registers hang on ordinary
-leaves.
+The crossing registers are the clk_core registers that exchange data with clk_half, 180 in the
+RTL of release 1.4:
 
-The balance aims the branch's hubs at the mean clk_half sink, but never past the aim of the rest
-of clk_core (Balance, step 2). The first-level pads and the ECO's cells reach the branch as any
-other. ``make reports`` runs the crossing check (Layout reports, section Crossing clock paths),
-which fails where a crossing register reaches its root mux through a delay cell, and ``make
-crossing-bad`` shows it failing on a layout with two delay cells added.
+==================================================  =========  ==============================
+registers                                           count      place
+==================================================  =========  ==============================
+gearbox beat data and beat attributes               140        east, beside the clk_half
+                                                               east registers
+gearbox beat take and first, clear_pending,         7          gearbox, west part
+stopped_clear, count_clear_request
+register file ``response_data``                     32         centre, beside
+                                                               ``out_line_count``
+second stage of the clk_core reset synchronizer     1          near the root mux
+==================================================  =========  ==============================
+
+``crossing_registers`` (``flow/clock_procs.tcl``) takes them from the timer's func paths and
+returns each by the database's name, bus brackets escaped. The clock stage and the ECO stop where
+the count is not 180. The registers hang on a branch of their own, tapped from the clk_core root
+net beside the divider, which never gets a delay cell:
+
+=============  ===========================================  ============================
+level          cell                                         group limit
+=============  ===========================================  ============================
+tap, 3 stages  clkbuf_1 to clkbuf_16, beside the divider    one chain
+trunk          clkbuf_1 to clkbuf_16, beside the last tap   8 leaves in 1,200 um
+leaf           clkbuf_1 to clkbuf_16 by load                16 registers in 150 um
+=============  ===========================================  ============================
+
+The three taps stand for the divider, its buffer and the clk_half root mux, and the trunks and
+leaves are built as clk_half's, so that a crossing register passes as many stages from the
+clk_core root as a clk_half register and the two track over the corners. The near regions (the
+reset synchronizer, the west gearbox registers, the register file) lead the east gearbox on the
+same taps, and no size slows a cell with a light load, so each region has a trunk of its own,
+which the balance may weaken to a slew of 0.8 ns on its long wire, rather than a place on a hub
+of the rest of clk_core. ``make reports`` runs the crossing check (Layout reports, section
+Crossing clock paths), which fails where a crossing register reaches its root mux through a delay
+cell, and ``make crossing-bad`` shows it failing on a layout with two delay cells added. The
+record of the branch and of the two earlier ones is runs/crossing_1_4.rst.
 
 clk_half and east_clk
 ~~~~~~~~~~~~~~~~~~~~~
@@ -224,21 +248,27 @@ the 5% late derate.
    passing it. Its output slew must stay within 0.20 ns at ss where it drives registers or
    memories, for the sign-off's 150 ps register clock slew at tt, and within 0.40 ns elsewhere.
    Near sectors thus wait on their own weaker drivers.
-2. Crossing. The crossing branch, from its hubs down, is then sized toward the mean clk_half
-   sink, but never past the aim of the rest of clk_core, so that the crossing takes no insertion
-   from clk_core.
-3. First level. A gate, gate copy or first-level buffer below a hub whose sinks still end more
-   than 0.15 ns ahead of the aim waits on a delay cell at its input. No trunk, branch or hub has
-   one. The clk_half leaves, which sit right below its trunks, wait likewise where they end more
-   than 0.05 ns ahead. hclk's leaves do not, since near its port they lead by less than the
-   smallest delay cell.
+2. Crossing. The crossing branch is left out of the size balance and sized on its own toward
+   the mean clk_half sink, but never past the rest of clk_core's aim. The taps take the size that
+   brings the mean crossing register nearest the aim, then each trunk and leaf the size that
+   brings its own latest register nearest it, clkbuf_1 included and on either side, and at last
+   the taps the latest crossing register, so that no trunk sized before them passes the aim. Each
+   of these passes repeats until no cell changes.
+3. First level. A gate, gate copy or first-level buffer of the rest of clk_core whose sinks still
+   end more than 0.15 ns ahead of the aim waits on a delay cell at its input. No trunk, branch or
+   hub has one, and the crossing branch has none. The clk_half leaves, which sit right below its
+   trunks, wait likewise where they end more than 0.05 ns ahead. hclk's leaves do not, since near
+   its port they lead by less than the smallest delay cell.
 4. Routed ECO (``flow/eco.tcl``, func round). A clk_core clock pin, memory pins included, that
    leads the latest register by more than the window gets a buffer ahead of it, the whole leaf
    where all its loads are early. Three passes aim at the latest register as it stood before the
    first. A cell whose loads then end past the latest register is resized to a clkbuf_8 or
-   clkbuf_16, and taken out where even that passes it. A register of the crossing branch that
-   still leads the crossing aim, the latest clk_half sink less 0.45 ns, by 0.05 ns or more waits
-   on a cell of its own (``crossing_wait``), but never past the latest clk_core register.
+   clkbuf_16, and taken out where even that passes it. The crossing registers are left out of
+   it. A clk_half pad that the routed trunks carried past the latest unpadded clk_half sink is
+   made stronger or taken out, and a clk_half leaf whose registers end more than 0.1 ns past the
+   mean clk_half sink is sized toward that bound, since its trunk is a clkbuf_16 already. The
+   crossing branch is then sized again as at the clock stage, toward the mean clk_half sink but
+   never past the latest of the other clk_core registers less 0.03 ns.
 5. Shift. The ECO's shift round realigns the three trees for scan_clk (section scan_clk in shift).
 
 A delay cell is the largest whose delay at ss into one clock buffer stays under the gap it is to
@@ -254,9 +284,10 @@ clkdlybuf4s25_1     0.55 ns              0.60 to 0.95 ns
 clkdlybuf4s50_1     0.88 ns              over 0.95 ns
 ==================  ===================  ==================
 
-The aims, tolerances and margins of the clock stage and of the ECO follow. They are release
-1.2's, kept since the values derived from the runs of 1.2 lost setup or skew margin when they were
-built (runs/clock_trees_1_3.rst, sections Clock power and Derivation of the clock figures).
+The aims, tolerances and margins of the clock stage and of the ECO follow. Apart from the
+crossing branch and the clk_half steps of the ECO, they are release 1.2's, kept since the values
+derived from the runs of 1.2 lost setup or skew margin when they were built
+(runs/clock_trees_1_3.rst, sections Clock power and Derivation of the clock figures).
 
 =================================================  ==========  ================================
 figure                                             value       stage
@@ -264,7 +295,6 @@ figure                                             value       stage
 aim ahead of the latest sink                       0.1 ns      clock stage, every tree
 balance tolerance, clk_core                        0.1 ns      clock stage
 balance tolerance, clk_half and hclk               0.03 ns     clock stage
-balance tolerance, crossing branch                 0.05 ns     clock stage
 output slew at ss, cells driving registers or      0.20 ns     clock stage, placed wires
 memories
 output slew at ss, other tree cells                0.40 ns     clock stage, placed wires
@@ -274,8 +304,10 @@ scan_clk branch, stop                              0.12 ns     clock stage and E
 hold margin / setup margin, placed wires           0.1 / 0 ns  clock stage
 longest wire before routing                        450 um      clock stage
 clk_core window (0.6 ns target less 0.25 ns)       0.35 ns     ECO func round, derated
-crossing aim (0.6 ns target less 0.15 ns) /        0.45 /      ECO func round, derated
-tolerance                                          0.05 ns
+crossing branch, below the other clk_core          0.03 ns     ECO func round
+registers' latest
+clk_half leaf past the mean clk_half sink          0.1 ns      ECO func round
+crossing trunk slew at ss                          0.8 ns      clock stage and ECO
 setup margin                                       0.1 ns      ECO func round
 hold margin, func / shift                          0.03 /      ECO rounds
                                                    0.06 ns
