@@ -324,6 +324,35 @@ proc balance_sizes {cells aim tolerance leaf_slew tree_slew} {
     return $changed
 }
 
+# slew on the routed wires
+# The route stage's antenna repair hangs load gates and repeaters on clock nets as on any other,
+# so a tree cell can end past its slew limit once routed. Such a cell takes the smallest larger
+# size of its family that meets the limit, or the largest.
+proc mend_slews {cells leaf_slew tree_slew} {
+    global balance_sizes
+    set changed 0
+    foreach inst $cells {
+        set output [[$inst findITerm [output_term $inst]] getNet]
+        set limit $tree_slew
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal] && ([[[$iterm getInst] getMaster] isBlock] || [[$iterm getInst] findITerm Q] ne "NULL")} {
+                set limit $leaf_slew
+            }
+        }
+        set pin [get_pins [$inst getName]/[output_term $inst]]
+        if {[get_property $pin slew_max] <= $limit} continue
+        set family [expr {[string match *sdlclkp* [[$inst getMaster] getName]] ? "sdlclkp" : "clkbuf"}]
+        set sizes [dict get $balance_sizes $family]
+        set index [lsearch $sizes [string map {sky130_fd_sc_hd__ {}} [[$inst getMaster] getName]]]
+        foreach size [lrange $sizes [expr {$index + 1}] end] {
+            $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$size]
+            if {[get_property $pin slew_max] <= $limit} break
+        }
+        incr changed
+    }
+    return $changed
+}
+
 # branch sizes
 # A branch without delay cells is brought to its aim by its cells' sizes alone: from the root down,
 # each cell takes the size, clkbuf_1 included, whose sinks land nearest the aim on either side

@@ -58,6 +58,18 @@ if {$mode eq "func"} {
     if {[llength $crossing_core] != 180} {
         error "eco: [llength $crossing_core] clk_core registers exchange data with clk_half, where 180 are expected"
     }
+
+    # slew on the routed wires, at ss, with the clock stage's limits: 0.20 ns at a cell that
+    # drives registers or memories, 0.40 ns elsewhere and 0.80 ns on the crossing branch's trunks
+    set branch {}
+    set rest {}
+    foreach root [list [clock_root core] [clock_root half] [clock_root hclk]] {
+        foreach inst [tree_cells_down $root] {
+            if {[string match clk_core_crossing_* [$inst getName]]} { lappend branch $inst } else { lappend rest $inst }
+        }
+    }
+    set mended [expr {[mend_slews $rest 0.2 0.4] + [mend_slews $branch 0.2 0.8]}]
+    puts "eco: $mended clock cells made stronger for their slew on the routed wires"
     set delayed 0
     set removed 0
     foreach {clock window} [list core [expr {0.6 - 0.25}]] {
