@@ -11,6 +11,11 @@ architecture, and S1 and S2 from a second reading of the plan. E1 and E2 came
 from the reading of the release 1.3 change (a restart clears the counters) and
 of its spare-cell plan, and G1 to G3 from the reading of the release 1.4 change
 (each SRAM's port 0 clock gated by its chip select, port 1's clock tied low).
+The reading of the release 1.4 crossing branch (the 180 clk_core registers
+that exchange data with clk_half, on a branch of their own tapped beside the
+divider) added no row, since every case worked through its final layout stayed
+within the specification's skew, insertion, setup and hold targets at ss and
+ff.
 
 .. list-table::
    :header-rows: 1
