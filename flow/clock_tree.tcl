@@ -326,10 +326,12 @@ proc balance_sizes {cells aim tolerance leaf_slew tree_slew} {
 
 # slew on the routed wires
 # The route stage's antenna repair hangs load gates and repeaters on clock nets as on any other,
-# so a tree cell can end past its slew limit once routed. Such a cell takes the smallest larger
-# size of its family that meets the limit, or the largest.
-proc mend_slews {cells leaf_slew tree_slew} {
-    global balance_sizes
+# and the ECO's balance cells drive leaf wires that are not routed yet, so a tree cell can end past
+# its slew limit once routed. A cell whose timed slew passes the limit, or, for cells on unrouted
+# nets, whose load by the clock stage's wire model passes the load limit of its size (Cell
+# sizes), takes the smallest larger size of its family that meets both, or the largest.
+proc mend_slews {cells leaf_slew tree_slew {unrouted 0}} {
+    global balance_sizes clock_sizes
     set changed 0
     foreach inst $cells {
         set output [[$inst findITerm [output_term $inst]] getNet]
@@ -340,17 +342,28 @@ proc mend_slews {cells leaf_slew tree_slew} {
             }
         }
         set pin [get_pins [$inst getName]/[output_term $inst]]
-        if {[get_property $pin slew_max] <= $limit} continue
         set family [expr {[string match *sdlclkp* [[$inst getMaster] getName]] ? "sdlclkp" : "clkbuf"}]
+        set load [expr {$unrouted ? [cell_load $inst] : 0.0}]
+        set fits [expr {[get_property $pin slew_max] <= $limit && [load_fits $inst $family $load]}]
+        if {$fits} continue
         set sizes [dict get $balance_sizes $family]
         set index [lsearch $sizes [string map {sky130_fd_sc_hd__ {}} [[$inst getMaster] getName]]]
         foreach size [lrange $sizes [expr {$index + 1}] end] {
             $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$size]
-            if {[get_property $pin slew_max] <= $limit} break
+            if {[get_property $pin slew_max] <= $limit && [load_fits $inst $family $load]} break
         }
         incr changed
     }
     return $changed
+}
+
+# the load limit of a cell's size in the table of Cell sizes; sizes below the table have none
+proc load_fits {inst family load} {
+    global clock_sizes
+    set size [string map {sky130_fd_sc_hd__ {}} [[$inst getMaster] getName]]
+    set limits [dict get $clock_sizes $family]
+    if {![dict exists $limits $size]} { return 1 }
+    expr {$load <= [dict get $limits $size]}
 }
 
 # branch sizes

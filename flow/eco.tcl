@@ -165,14 +165,15 @@ if {$mode eq "func"} {
     puts [format "eco: %d clock cells for balance, %d taken back for passing the latest, %d crossing cells resized toward %.3f ns, crossing registers %.3f to %.3f" \
         $delayed $removed $resized $crossing_aim [min_arrival $crossing_core] [max_arrival $crossing_core]]
 
-    # the balance cells drive routed leaf wires too, so their slew is judged as the tree's
-    set rest {}
+    # the balance cells drive leaf wires that are routed only below, so they are judged by their
+    # timed slew and by the wire model's load
+    set added {}
     foreach root [list [clock_root core] [clock_root half] [clock_root hclk]] {
         foreach inst [tree_cells_down $root] {
-            if {![string match clk_core_crossing_* [$inst getName]]} { lappend rest $inst }
+            if {![dict exists $before [$inst getName]]} { lappend added $inst }
         }
     }
-    puts "eco: [mend_slews $rest 0.2 0.4] clock cells made stronger for their slew after the balance"
+    puts "eco: [mend_slews $added 0.2 0.4 1] of [llength $added] balance cells made stronger for their slew"
     unset_case_analysis [get_ports test_mode]
     foreach clock {core half hclk} {
         keep_tree [clock_root $clock]
