@@ -259,7 +259,9 @@ the 5% late derate.
    hub has one, and the crossing branch has none. The clk_half leaves, which sit right below its
    trunks, wait likewise where they end more than 0.05 ns ahead. hclk's leaves do not, since near
    its port they lead by less than the smallest delay cell.
-4. Routed ECO (``flow/eco.tcl``, func round). A clk_core clock pin, memory pins included, that
+4. Routed ECO (``flow/eco.tcl``, func round). First, a tree cell that the route stage's antenna
+   repair (load gates and repeaters on clock nets too) left past its output slew limit at ss is
+   made stronger within its family. A clk_core clock pin, memory pins included, that
    leads the latest register by more than the window gets a buffer ahead of it, the whole leaf
    where all its loads are early. Three passes aim at the latest register as it stood before the
    first. A cell whose loads then end past the latest register is resized to a clkbuf_8 or
@@ -268,7 +270,9 @@ the 5% late derate.
    made stronger or taken out, and a clk_half leaf whose registers end more than 0.1 ns past the
    mean clk_half sink is sized toward that bound, since its trunk is a clkbuf_16 already. The
    crossing branch is then sized again as at the clock stage, toward the mean clk_half sink but
-   never past the latest of the other clk_core registers less 0.03 ns.
+   never past the latest of the other clk_core registers less 0.03 ns. Last, a balance cell whose
+   slew, or whose load by the wire model of Cell sizes on its wire that is not yet routed, passes
+   its limit is made stronger.
 5. Shift. The ECO's shift round realigns the three trees for scan_clk (section scan_clk in shift).
 
 A delay cell is the largest whose delay at ss into one clock buffer stays under the gap it is to
