@@ -15,23 +15,28 @@ clk_half behind clk_core
 clk_half is divided on the block, so its tree starts a divider delay behind clk_core. The divider
 register sits on the clk_core root beside the root mux, and clk_half's tree has three stages fewer
 than clk_core's below its root, which the divider's delay takes up, so clk_half ends with
-clk_core's registers. Of the 179 clk_core registers that exchange data with clk_half, the seven
-without a bus index have a branch of their own, aimed at the mean clk_half sink (Clocks, section
-Balance). 162 of the 179 reach their root mux through a first-level pad or an ECO cell, in 1.2 as
-on the 1.3 base, which the crossing check of ``make reports`` fails. The worst hold at ff in each
-direction:
+clk_core's registers. The 180 clk_core registers that exchange data with clk_half hang on a branch
+of their own, tapped from the clk_core root beside the divider through three taps that stand for
+the divider, its buffer and the clk_half root mux, then trunks and leaves as on clk_half, so that
+they pass as many stages as a clk_half register and track it over the corners (Clocks, section
+Crossing branch). The branch is sized toward the mean clk_half sink and never gets a delay cell,
+which the crossing check of ``make reports`` holds. The worst hold at ff in each direction, on the
+release build of ``e3325b7`` (``make reports``, ``paths_func_ff_n40C_1v95.txt``):
 
 ==============================  ========  ==========================================  ===============
 direction                       slack ff  path                                        clock arrivals
 ==============================  ========  ==========================================  ===============
-clk_core to clk_half, gearbox   0.249      ``beat_data`` to ``east_data``               1.190, 1.197
-clk_core to clk_half, reset     0.343      ``stopped_clear`` to a reset pin            1.183, 1.145
-clk_half to clk_core, tags      0.304      ``out_line_count`` to ``response_data``      1.136, 1.201
+clk_core to clk_half, gearbox   0.254      ``beat_attr0`` to ``east_tag``               1.142, 1.152
+clk_core to clk_half, reset     0.225      ``stopped_clear`` to a reset pin            1.093, 1.152
+clk_half to clk_core, tags      0.411      ``out_line_count`` to ``response_data``      1.139, 1.119
 ==============================  ========  ==========================================  ===============
 
 Clock arrivals are at the launching and capturing register, at ff. The skew between the two
-trees over every register pair that exchanges data is 0.266 ns at ss (0.088 ns the other way)
-and 0.064 ns at ff, against 0.6 ns, with the derates; release 1.1 had 0.551 ns at ss.
+trees over every register pair that exchanges data is 0.412 ns at ss (0.292 ns the other way)
+and 0.118 ns at ff (0.081 ns the other way), against 0.6 ns, with the derates; release 1.3 had
+0.271 and 0.137 ns at ss. The branch's east gearbox registers lead its latest by about 0.25 ns at
+ss, since no size of their clkbuf_16 trunk and clkbuf_8 leaves slows them within the slew limits,
+which takes the crossing skew and clk_core's skew above 1.3's (runs/crossing_1_4.rst).
 
 SRAM views and input slew
 -------------------------

@@ -157,16 +157,19 @@ first-level pads (``clk_core_tree_delay*``) and the ECO's cells (``clock_delay*`
 registers and the depth of their paths. Any waiting register gives exit status 1. A missing,
 malformed or cut-short file, or one without registers, gives 2.
 
-On the base of release 1.3 (release commit ``68f08ec``) the report fails::
+On the base of release 1.3 (release commit ``68f08ec``) the report failed::
 
     crossing clock paths: 179 clk_core registers, 5 to 8 cells below the root mux
     FAIL 162 of 179 crossing registers wait on a delay cell
 
-The 162 registers wait on first-level pads, on ECO cells or on both, since the base keeps release
-1.2's crossing balance (Clocks, section Balance). On the ECO layout the added clear request
-register crosses as well, and the report gives 163 of 180. ``make reports`` therefore ends with
-exit status 1 on both layouts, while its other four reports pass. The item
-``crossing_delay_cells`` of ``signoff/pending`` keeps the failure open.
+since that base kept release 1.2's crossing balance, in which only seven registers had a branch
+of their own. On the release build of ``e3325b7`` the 180 crossing registers hang on the crossing
+branch of release 1.4 (Clocks, section Crossing branch), and the report passes::
+
+    crossing clock paths: 180 clk_core registers, 5 to 5 cells below the root mux
+    no crossing register waits on a delay cell
+
+``make crossing-bad`` still fails the layout with two delay cells added, as it must.
 
 Scan enable network
 -------------------
