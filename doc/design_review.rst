@@ -214,5 +214,6 @@ ff.
      - The specification's section Clocks and the sink and floor tables of
        Clocks name the SRAM gates and the tied clk1 pins, and the memory
        floor is taken from the clk0 pins.
-     - ``make clock-figures`` on the next final layout, and the sign-off's
-       slack run on it for the unclocked pins.
+     - Clocks, sections SRAM clock gates and Insertion floor, on the release
+       build of ``e3325b7`` (``make clock-figures``); the sign-off's slack and
+       clocks checks pass on it with the clk1 pins tied.
