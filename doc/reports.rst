@@ -217,26 +217,27 @@ or untimed pin, and 2 on a missing, malformed or cut-short file, a file without 
 without flop or gate pins, a budget other than the constraints', and SCE pins other than those of
 the netlist (spares included). The session stops on a layout that is not routed.
 
-On the final layout of commit ``33adda7`` (``make final``, the flow of ``a1d8502``),
-``make reports`` gives:
+On the release build of commit ``e3325b7`` (``make final``), ``make reports`` gives:
 
 ==========  =====  =========  ===========  =====
 Kind        Pins   From port  With budget  Slew
 ==========  =====  =========  ===========  =====
-scan flop   10331  13.894     23.894       0.861
-clock gate  820    12.845     22.845       0.908
-all         11151  13.894     23.894       0.908
+scan flop   10339  13.424     23.424       0.828
+clock gate  863    16.033     26.033       1.046
+all         11202  16.033     26.033       1.046
 ==========  =====  =========  ===========  =====
 
-Figures are in ns against the bound of 40 ns from the port, so the report passes with 26.1 ns to
-spare. The latest pin is ``u_ahb.write_command`` (sedfxtp_1), 22 cells from the port, and the clock
-gates include the clock stage's gate copies. The netlist holds 11,214 SCE pins, of which 63 belong
-to spare flops. The network has 847 buffers and inverters, which the placement repairs built
-against a fanout bound of 24. The layout stages that read the flow's constraints time it against
-scan_clk, since those leave ``scan_en`` free, while the two modes of the power stage and of the
-sign-off do not. The smallest setup slack is 23.601 ns with the budget, at ``u_ahb.hrdata[15]``,
-which gives a tester's wait of 13.077 ns. The specification states the tester's wait from the
-arrival at the port (Nautical-BSYNC specification, section Scan).
+Figures are in ns against the bound of 40 ns from the port, so the report passes with 24.0 ns to
+spare. The latest pin is the test enable of a sequence-table gate copy, and the clock gates
+include the clock stage's gate copies and the eight SRAM clock gates. The netlist holds 11,255 SCE
+pins, of which 53 belong to spare flops, tied low. The network has 904 buffers and inverters, up
+to 24 from the port, which the placement repairs built against a fanout bound of 24. The layout
+stages that read the flow's constraints time it against scan_clk, since those leave ``scan_en``
+free, while the two modes of the power stage and of the sign-off do not. The smallest setup slack
+is 20.900 ns with the budget, which gives a tester's wait of 15.586 ns. The specification states
+the tester's wait from the arrival at the port (Nautical-BSYNC specification, section Scan). On
+the first layout with the report (commit ``33adda7``, flow of ``a1d8502``) the latest arrival was
+13.894 ns.
 
 Clock figures
 -------------

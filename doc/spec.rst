@@ -541,12 +541,11 @@ see it. Neither mode times that network, because each holds ``scan_en`` still,
 so a report of its own times it at ss_100C_1v60 on the extracted layout and holds
 it to the scan_clk period less the scan ports' input budget (Layout reports,
 section Scan enable network). The tester must change ``scan_en`` at least
-13.894 ns before the next scan_clk edge, which is the latest arrival of a change
+16.033 ns before the next scan_clk edge, which is the latest arrival of a change
 at a scan enable pin, counted from the port. It was measured by
-``make reports`` at commit ``33adda7`` on the layout that ``make final`` builds
-there. With the capturing clock's latency, the setup time and the clock
-uncertainty the same run needs 13.077 ns, so the figure from the port keeps a
-margin.
+``make reports`` on the release build of commit ``e3325b7``. With the capturing
+clock's latency, the setup time and the clock uncertainty the same run needs
+15.586 ns, so the figure from the port keeps a margin.
 
 Verification figures
 --------------------
