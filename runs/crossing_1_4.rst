@@ -137,3 +137,36 @@ foresaw, and the ECO's pad and leaf sizing takes back only part of it.
 
 Not run: the whole sign-off, its clocks check (register clock slew at tt) and its power check.
 The rest of clk_core keeps its hubs and first-level pads as in release 1.3.
+
+On the release netlist
+----------------------
+
+Merged on main, the branch met the release netlist: the SRAM gates' closing-edge registers, the
+spare islands placed by the units' medians and the power stage's mend step. The release build of
+``e3325b7`` (``make final`` at 8 threads, ``make reports``) passes the crossing check, with all 180
+registers 5 cells below the root mux, but two skews keep less than 0.1 ns under the 0.6 ns
+target:
+
+============================================  ==============  ==============
+figure (ns, at ss, derated)                   ``7734a86``     ``e3325b7``
+============================================  ==============  ==============
+skew clk_core / clk_half / hclk               0.365 / 0.343   0.515 / 0.341
+                                              / 0.326         / 0.318
+skew in shift over the three trees            0.410           0.525
+crossing to clk_half / back                   0.292 / 0.185   0.412 / -0.292
+crossing registers (plain)                    -               2.842 to 3.096
+============================================  ==============  ==============
+
+The branch's 90 east gearbox registers lead its latest by about 0.25 ns at ss. Their trunk is a
+clkbuf_16 on a 1,400 um wire and their leaves clkbuf_8 of 15 registers, and no smaller size keeps
+the trunk within 0.8 ns or a leaf within 0.20 ns of slew, so the sizing cannot slow them, and
+clk_core's skew runs from them to the main tree's latest register.
+
+A trial on the branch ``int14`` sized the regions once more toward the earliest region's latest
+register after their own sizing, and then the taps to the aim. At the ECO the crossing registers
+spread over 2.886 to 3.178 ns (derated) against 2.987 to 3.249 ns without it, so the spread did not
+narrow, and the build stopped in the power stage's recheck on the shift hold at ``east_clk``
+(0.021 ns against 0.04 ns), the recheck's known reading against the late scan_clk reference
+(Layout reports, section Power recovery). The trial was not taken. The two skews stay open in
+``signoff/pending`` as ``crossing_skew_hand``, with the first attempt (``c8b13ad``, 0.44 to
+0.56 ns) and this one, and a third, structurally different attempt is still to be made.
