@@ -6,8 +6,11 @@ source flow/one_corner.tcl
 read_db $::env(BAD_DB)
 set block [ord::get_db_block]
 
-set flop [$block findInst spare_n1_sdff_0]
-if {$flop eq "NULL"} { error "scan enable cut case: no spare flop spare_n1_sdff_0" }
+set flop NULL
+foreach inst [$block getInsts] {
+    if {[string match spare_*_sdff_* [$inst getName]]} { set flop $inst; break }
+}
+if {$flop eq "NULL"} { error "scan enable cut case: no spare flop" }
 $flop rename bad_scan_enable_flop
 
 write_db $::env(BAD_OUT)
