@@ -8,7 +8,8 @@ design_key = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json"
 DESIGN_FILES := $(call design_key,d["files"])
 # The SRAM clock check is bound to the macro models, so it reaches inside the design, which the
 # sign-off's bench may not; it runs in the project's own simulations alone.
-BENCH_FILES := $(call design_key,d["bench"]["files"]) tb/bsync_tb_sram_clock.sv
+SIGNOFF_BENCH_FILES := $(call design_key,d["bench"]["files"])
+BENCH_FILES := $(SIGNOFF_BENCH_FILES) tb/bsync_tb_sram_clock.sv
 BENCH_TOP := $(call design_key,d["bench"]["top"])
 
 # kit models of the macros and of the cells that the RTL instantiates
@@ -69,8 +70,8 @@ sim-reset-bad: $(RESET_BAD_DIR)/V$(BENCH_TOP)
 	grep -qx 'BENCH FAIL' $(RESET_BAD_DIR)/core_reset.log
 
 # the bad inputs: a 32x512 wrapper whose port 0 clock gate is always enabled, and one whose gate
-# passes no edge after an access; the wrapper's check must stop the workload run at the first
-# edge too many or too few, in a 32x512 table alone
+# passes no edge after an access; the wrapper's check, without the bench's, must stop the workload
+# run at the first edge too many or too few, in a 32x512 table alone
 SRAM_CLOCK_BAD_DIR := $(SIM_DIR)/sram_clock_bad
 SRAM_CLOCK_BAD_KINDS := ungated unclosed
 
@@ -78,9 +79,9 @@ $(SRAM_CLOCK_BAD_DIR)/%/bsync_sram_512x32.sv: rtl/bsync_sram_512x32.sv tests/cas
 	mkdir -p $(@D)
 	$(PYTHON) tests/cases/sram_clock_$*.py $< $@
 
-$(SRAM_CLOCK_BAD_DIR)/%/V$(BENCH_TOP): design.json $(SRAM_CLOCK_BAD_DIR)/%/bsync_sram_512x32.sv $(DESIGN_FILES) $(BENCH_FILES)
+$(SRAM_CLOCK_BAD_DIR)/%/V$(BENCH_TOP): design.json $(SRAM_CLOCK_BAD_DIR)/%/bsync_sram_512x32.sv $(DESIGN_FILES) $(SIGNOFF_BENCH_FILES)
 	$(VERILATOR) $(VERILATOR_FLAGS) --top-module $(BENCH_TOP) -Mdir $(@D) $(KIT_MODELS) \
-	    $(patsubst rtl/bsync_sram_512x32.sv,$(@D)/bsync_sram_512x32.sv,$(DESIGN_FILES)) $(BENCH_FILES) \
+	    $(patsubst rtl/bsync_sram_512x32.sv,$(@D)/bsync_sram_512x32.sv,$(DESIGN_FILES)) $(SIGNOFF_BENCH_FILES) \
 	    > $(@D)/build.log 2>&1
 
 sim-sram-clock-bad: $(foreach kind,$(SRAM_CLOCK_BAD_KINDS),$(SRAM_CLOCK_BAD_DIR)/$(kind)/V$(BENCH_TOP))
