@@ -40,8 +40,9 @@ within a half-perimeter span, and places a buffer at each group's centroid, size
 (Cell sizes). Every clk_core register and memory pin passes the same number of stages between the
 root and itself: a gated one a gate and a leaf, an ungated one a first-level buffer and a leaf.
 
-The last column counts the cells of each level after the balance at the clock stage of ``make
-final`` at ``8b37f27``.
+The last column counts the cells of each level after the balance at the clock stage of the
+release build of ``e3325b7`` (``make final``, ``4_1_cts.def``). The crossing branch (section
+Crossing branch) keeps the same cells to the final DEF.
 
 ==================  =========================  ======================  =============================
 Level               Cell as built              Group limit             clk_core, clock stage
@@ -49,28 +50,34 @@ Level               Cell as built              Group limit             clk_core,
 root mux            mux2_8 (resized from the   -                       1
                     netlist)
 sector trunk        clkbuf_16 beside the root  8 sectors of hubs       8 clkbuf_16
-branch repeater     clkbuf_16, sized by the    one for each hub        109 (4 clkbuf_16, 14 clkbuf_8,
-                    balance                                            48 clkbuf_4, 43 clkbuf_2)
-hub                 clkbuf_16, sized by the    12 cells in 300 um      109 (19 clkbuf_16, 53
-                    balance                                            clkbuf_8, 26 clkbuf_4, 11
+branch repeater     clkbuf_16, sized by the    one for each hub        110 (8 clkbuf_16, 14 clkbuf_8,
+                    balance                                            47 clkbuf_4, 41 clkbuf_2)
+hub                 clkbuf_16, sized by the    12 cells in 300 um      110 (24 clkbuf_16, 49
+                    balance                                            clkbuf_8, 28 clkbuf_4, 9
                                                                        clkbuf_2)
-first-level pad     clkbuf_1 or clkdlybuf4s    one ahead of an early   647 (526 clkbuf_1, 88
-                    by the gap                 gate or first-level     clkdlybuf4s15_1, 33
+first-level pad     clkbuf_1 or clkdlybuf4s    one ahead of an early   645 (524 clkbuf_1, 99
+                    by the gap                 gate or first-level     clkdlybuf4s15_1, 22
                                                buffer                  clkdlybuf4s25_1)
 register gate       sdlclkp_2 or sdlclkp_4 by  24 registers in 400 um  67 netlist gates and 788
-and its copies      load, sized by the                                 copies (377 sdlclkp_4, 286
-                    balance                                            sdlclkp_2, 192 sdlclkp_1)
-SRAM gate           sdlclkp_2 or sdlclkp_4 by  its one clk0 pin        8 sdlclkp_4
+and its copies      load, sized by the                                 copies (385 sdlclkp_4, 276
+                    balance                                            sdlclkp_2, 194 sdlclkp_1)
+SRAM gate           sdlclkp_2 or sdlclkp_4 by  its one clk0 pin        8 (6 sdlclkp_4, 2 sdlclkp_1)
                     load, sized by the
                     balance
 first-level buffer  clkbuf_4, 8 or 16 by load  8 leaves in 400 um      39
 leaf, gated         clkbuf_4, 8 or 16 by load  12 registers in 250 um  1,421
 leaf, SRAM          clkbuf_4, 8 or 16 by load  its one clk0 pin        8 (6 clkbuf_16, 2 clkbuf_4)
-leaf, ungated       clkbuf_4, 8 or 16 by load  16 registers in 150 um  206
+leaf, ungated       clkbuf_4, 8 or 16 by load  16 registers in 150 um  189
+crossing tap        clkbuf_1 to clkbuf_16,     one chain               3 (2 clkbuf_1, 1 clkbuf_16)
+                    beside the divider
+crossing trunk      clkbuf_1 to clkbuf_16,     8 leaves in 1,200 um    4 (3 clkbuf_16, 1 clkbuf_8)
+                    beside the last tap
+crossing leaf       clkbuf_1 to clkbuf_16 by   16 registers in 150 um  25 (15 clkbuf_4, 10 clkbuf_8)
+                    load
 ==================  =========================  ======================  =============================
 
-Sectors. The hubs are split into eight sectors of equal count by location (13 or 14 hubs each at
-``8b37f27``). Each sector has one trunk repeater beside the root mux, whose wire runs to the
+Sectors. The hubs are split into eight sectors of equal count by location (13 or 14 hubs each in
+the release build). Each sector has one trunk repeater beside the root mux, whose wire runs to the
 sector's centroid. There one branch repeater for each hub of the sector stands and drives that
 hub's wire. Every hub thus sits two repeaters from the root, and the root mux drives only the
 eight trunk inputs and the divider, so that it needs no fan buffers.
@@ -88,11 +95,11 @@ the netlist, once it has shown that each copy's enable, test enable and clock ar
 Ungated registers. A hub drives gates and first-level buffers alike, and both drive leaves, so a
 gated register and an ungated one pass the same stages.
 
-clk_half and hclk have leaves of 16 registers in 150 um and one trunk repeater beside their root
-mux for each region of at most 8 leaves in 600 um, whose wire drives the region's leaves (5
-regions and 18 leaves on clk_half, 6 regions and 24 leaves on hclk at ``8b37f27``). clk_half thus
-has three stages fewer than clk_core between its root mux and its registers, which the divider's
-clock to output, its buffer and the clk_half root mux take up.
+clk_half and hclk have leaves of 16 registers in 150 um and one trunk repeater beside their root mux
+for each region of at most 8 leaves in 600 um, whose wire drives the region's leaves (5 regions and
+18 leaves on clk_half, 6 regions and 24 leaves on hclk in the release build). clk_half thus has
+three stages fewer than clk_core between its root mux and its registers, which the divider's clock
+to output, its buffer and the clk_half root mux take up.
 
 Clock cells. The stages find the root muxes as the cells of the clock mux wrappers and the divider
 as the register behind the clk_half mux's functional input, and stop with a message where such a
@@ -120,24 +127,28 @@ gate, so that a memory pin passes the same levels as a gated register: the root 
 trunk, a branch repeater, a hub, a first-level pad where the balance adds one, the SRAM gate and
 its leaf.
 
-Every SRAM gate waits on a first-level pad at ``8b37f27``, since its pin still led the aim by
-more than 0.15 ns after the balance by size. A memory clock pin directly on the clk_core root would
-get a leaf of its own, but the wrappers leave none there. The placed cells below are those of
-``4_1_cts.def`` of ``make final`` at ``8b37f27``, and ``6_final.def`` holds them at the same
-places. Locations are the cells' origins in um, and the distance is Manhattan.
+Every SRAM gate waits on a first-level pad in the release build of ``e3325b7``, since its pin
+still led the aim by more than 0.15 ns after the balance by size. A memory clock pin directly on
+the clk_core root would get a leaf of its own, but the wrappers leave none there. The placed cells
+below are those of ``4_1_cts.def`` of that build (``make final``), and its final DEF holds them at
+the same places. Locations are the cells' origins in um, and the distance is Manhattan.
 
 =======================  ===========  ===============  ==================  ==================  ===========
 memory                   orientation  clk0 pin         gate at             leaf at             gate to pin
 =======================  ===========  ===============  ==================  ==================  ===========
 u_curv_a.u_macro         FS           782.5, 393.9     753.5, 386.2        752.6, 391.7        36.7
-u_curv_b.u_macro         FS           1531.5, 393.9    1502.4, 394.4       1497.3, 391.7       29.6
-u_run_phase.u_macro      N            811.4, 1474.4    800.9, 1457.9       809.1, 1457.9       27.0
-u_run_rate.u_macro       N            1763.7, 1474.4   1754.9, 1460.6      1763.6, 1460.6      22.5
-u_start_phase_a.u_macro  N            39.4, 1496.5     20.2, 1441.6        28.5, 1441.6        74.0
-u_start_phase_b.u_macro  N            2274.6, 1496.5   2245.7, 1490.6      2244.8, 1496.0      34.8
-u_start_rate_a.u_macro   FS           39.4, 393.9      18.9, 446.1         27.1, 446.1         72.7
-u_start_rate_b.u_macro   FS           2274.6, 393.9    2245.7, 397.1       2244.8, 391.7       32.0
+u_curv_b.u_macro         FS           1531.5, 393.9    1495.0, 462.4       1501.4, 391.7       104.9
+u_run_phase.u_macro      N            811.4, 1474.4    800.4, 1457.9       808.7, 1457.9       27.5
+u_run_rate.u_macro       N            1763.7, 1474.4   1777.9, 1422.6      1754.0, 1460.6      66.1
+u_start_phase_a.u_macro  N            39.4, 1496.5     24.4, 1441.6        33.1, 1441.6        69.9
+u_start_phase_b.u_macro  N            2274.6, 1496.5   2239.7, 1493.3      2244.8, 1496.0      38.0
+u_start_rate_a.u_macro   FS           39.4, 393.9      19.3, 446.1         29.9, 446.1         72.2
+u_start_rate_b.u_macro   FS           2274.6, 393.9    2245.7, 386.2       2244.8, 391.7       36.5
 =======================  ===========  ===============  ==================  ==================  ===========
+
+The gates of ``u_curv_b`` and ``u_run_rate``, which the balance weakened to sdlclkp_1, stand 77.1
+and 61.9 um from their leaves, away from the macro's edge, while their leaves stand beside the
+clk0 pin as the site rule places them.
 
 Crossing branch
 ~~~~~~~~~~~~~~~
@@ -393,29 +404,38 @@ u_start_rate_b.u_macro   FS           1172        2       1.444            1.762
 Figures of the layout
 ---------------------
 
-The clock stage of ``make final`` at ``8b37f27`` writes its figures on placed wires
-(``4_1_cts.clock_figures.txt``), and ``make run-figures`` after ``make final`` at the same commit
-writes those of the final layout on extracted wires (``reports/6_final.run_figures.txt``). Times
-are ns at ss_100C_1v60 from the clk_core port, or from the hclk port for hclk, without the derate
-unless marked. The clock report of ``make reports`` gives the skews on derated arrivals (Layout
-reports, section Clock report).
+The figures are those of the release build of ``e3325b7``. Its clock stage (``make final``) writes
+them on placed wires (``4_1_cts.clock_figures.txt``), and ``make clock-figures`` writes those of the
+final layout on extracted wires (``reports/clock_figures_func_ss_100C_1v60.txt``, the same as
+``make run-figures`` gives in ``reports/6_final.run_figures.txt``). Times are ns at ss_100C_1v60
+from the clk_core port, or from the hclk port for hclk, without the derate unless marked.
 
 ========  =====  ======================  ======  =======  ========  =====
 tree      sinks  point                   latest  derated  earliest  skew
 ========  =====  ======================  ======  =======  ========  =====
-clk_core  9,903  clock stage, placed     3.170   3.328    2.648     0.522
-clk_core  9,903  final, extracted        3.471   3.644    3.056     0.415
-clk_half  170    clock stage, placed     3.132   3.289    2.900     0.233
-clk_half  170    final, extracted        3.347   3.514    2.882     0.465
-hclk      275    clock stage, placed     1.296   1.361    1.080     0.216
-hclk      275    final, extracted        1.390   1.459    1.083     0.307
+clk_core  9,903  clock stage, placed     3.166   3.324    2.682     0.484
+clk_core  9,903  final, extracted        3.332   3.499    2.842     0.491
+clk_half  170    clock stage, placed     3.146   3.303    2.920     0.226
+clk_half  170    final, extracted        3.301   3.466    2.976     0.325
+hclk      275    clock stage, placed     1.364   1.432    1.142     0.221
+hclk      275    final, extracted        1.440   1.512    1.137     0.303
 ========  =====  ======================  ======  =======  ========  =====
 
-On the final layout the 180 crossing registers lie between 3.078 and 3.304 ns and the clk_half
-sinks between 2.882 and 3.347 ns. At the clock stage the balance resized 1,278 clk_core cells, 6
-hclk cells and 2 cells of the crossing branch, and padded 647 clk_core first-level cells and 6
-clk_half leaves. The scan_clk branches hold 6 delay cells there and the east_clk shift branch 3.
-The ECO's func round added 1,571 clock cells for the clk_core window (``5_2_eco.log``), none of
-them for the crossing. Among them are one or two clkbuf_4 between the gate and the leaf of five
-memories (``u_curv_b``, ``u_run_phase``, ``u_start_phase_a``, ``u_start_phase_b`` and
-``u_start_rate_a``).
+The clock report of ``make reports`` on the same build gives the skews on derated arrivals
+(Layout reports, section Clock report): 0.515 ns on clk_core, 0.341 ns on clk_half and 0.318 ns
+on hclk at ss, and 0.412 ns between clk_core and clk_half over 956 register pairs (0.178, 0.130,
+0.110 and 0.118 ns at ff). Its crossing check finds no crossing register behind a delay cell, each
+of the 180 passing 5 cells below the root mux.
+
+On the final layout the 180 crossing registers lie between 2.842 and 3.096 ns and the clk_half
+sinks between 2.976 and 3.301 ns. At the clock stage the balance resized 1,319 clk_core cells,
+8 hclk cells, 3 cells of the crossing branch and no clk_half cell, and padded 645 clk_core
+first-level cells and 6 clk_half leaves. The scan_clk branches hold 6 delay cells there and the
+east_clk shift branch 3.
+
+The ECO's func round (``5_2_eco.log``) first made 95 tree cells stronger for their slew on the
+routed wires. It then added 710 clock cells for the clk_core window in three passes, on 3,761, 918
+and 53 early pins, took none back and resized no cell of the crossing branch. It kept all 6
+clk_half pads and found no clk_half leaf past its bound. The slew check after the balance made 1
+of its 587 balance cells stronger. Among the added cells are one or two clkbuf_4 between the gate
+and the leaf of seven memories, every one but ``u_run_rate``, with two at ``u_start_phase_b``.
