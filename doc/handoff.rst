@@ -2,15 +2,13 @@ Nautical-BSYNC hand-off
 =======================
 
 ``bsync`` is delivered to the chip as one hard macro of 3012.08 x 1890.36 um with 325 signal
-pins and two supplies. The chip takes the ECO layout of release 1.3, the metal-only change made
-on the routed base (Release 1.3 metal-only change). ``make eco-final`` writes its views into
-``build/bsync_eco/handoff``. Each timing corner is written in a layout-tool session of its own, with
-its own extraction, so that no view carries another corner's delays. ``make final`` still writes
-the base's views into ``build/bsync/handoff``, and they are not delivered.
+pins and two supplies. The chip takes the layout of release 1.4, whose views ``make final``
+writes into ``build/bsync/handoff``. Each timing corner is written in a layout-tool session of its
+own, with its own extraction, so that no view carries another corner's delays.
 
-Figures on this page come from the ECO layout built by ``make eco-final`` with the flow of the
-release commit ``68f08ec``, from its whole sign-off run and from the project's checks on that build
-(``make eco-checks``), unless a figure names another run.
+Figures on this page come from the release build of ``e3325b7`` (``make final`` at 8 threads),
+from the reports that ``make reports``, ``make clock-figures`` and ``make run-figures`` wrote on it
+and from its whole sign-off run, unless a figure names another run.
 
 Views
 -----
@@ -20,7 +18,7 @@ file                     contents and how it is made                         che
 =======================  ==================================================  =====================================
 ``bsync.gds``            layout with the kit's cells and the SRAMs merged,   ``handoff-check`` (labels), sign-off
                          pins on datatypes 16 and 20; streamed from the      (DRC, LVS)
-                         ECO layout's final DEF
+                         final DEF
 ``bsync.lef``            abstract: pins, obstructions on every layer         ``handoff-check``
                          (``write_abstract_lef -bloat_occupied_layers``,
                          typical session)
@@ -36,7 +34,7 @@ file                     contents and how it is made                         che
 ``bsync_func.sdc``,      the constraints as the views read them (no input    presence only
 ``bsync_shift.sdc``      driving cells)
 ``scan_chains.txt``      scan order, one line per chain, copied from the     ``handoff-check``
-                         base, since the change adds no scan register
+                         scan stitch stage
 ``views_<corner>.log``   session log with the clock insertion without        read by ``handoff-check``
                          derates and the ``east_clk`` arrival and arc
 =======================  ==================================================  =====================================
@@ -54,7 +52,7 @@ timing model carries the clock tree without the on-chip-variation derates of the
 (5% on cells and nets), so the chip applies its own. The model writer leaves out path exceptions
 with ``-through`` or ``-to``, so it times the ports behind them as ordinary synchronous ones: the
 setup and hold of ``core_rst_n`` below stand for a synchronizer input whose hold the constraints
-cut. In the SDF 6,111 IOPATH rows of non-unate cells (such as ``xor2``)
+cut. In the SDF 6,037 IOPATH rows of non-unate cells (such as ``xor2``)
 repeat the pins of an arc of the other sense, and a simulator may take only the later row.
 
 SRAM views
@@ -79,9 +77,9 @@ Liberty         the kit's ``max_transition`` of 0.04 ns on the address and mask 
 
 The sign-off times the macros with the kit's Liberty, so it excepts the address and mask pins
 from its slew check and holds them to the constraints' design-wide 1.5 ns. The kit's tables
-stop at 0.04 ns of input slew, and the layout reaches up to 0.254 ns at ss, so every SRAM setup,
-hold and clock-to-output figure of the block is extrapolated from flat typical tables and is an
-estimate.
+stop at 0.04 ns of input slew, and the layout reaches up to 0.146 ns at ss (SRAM slew report of
+``make reports``), so every SRAM setup, hold and clock-to-output figure of the block is
+extrapolated from flat typical tables and is an estimate.
 
 Ports
 -----
@@ -118,24 +116,26 @@ supply wires meet the straps at the die edges.
 
 The drop analysis of the grid (Floorplan and power grid, section Power grid) takes 190 mW for the
 cells at the typical corner and 5 mW for each of the eight SRAMs, about 127 mA per net. A chip
-that runs the SRAMs harder than 5 mW each must repeat it. The sign-off of the ECO layout measured
-a static drop of 0.471% on ``vccd1`` (8.48 mV, limit 3%) and 0.315% on ``vssd1`` (5.67 mV), and its
-power check gave 119.85 mW in the workload run at the typical corner, above the 119.0 mW goal of
-release 1.3, which stays open (Release notes, section Release 1.3, Open items):
+that runs the SRAMs harder than 5 mW each must repeat it. The sign-off of the release build
+measured a static drop of 0.347% on ``vccd1`` (6.25 mV, limit 3%) and 0.262% on ``vssd1``
+(4.71 mV), and its power check gave 88.23 mW in the workload run at the typical corner, under the
+90.0 mW goal of release 1.4 (Nautical-BSYNC specification, section Power). The SRAMs draw
+31.71 mW less than in release 1.3, since port 0's clock is gated and port 1's is tied low (section
+Clocks):
 
 =============  ===========  ===========
-group          1.3 (mW)     1.2 (mW)
+group          1.4 (mW)     1.3 (mW)
 =============  ===========  ===========
-clock          16.46        16.61
-sequential     13.51        13.44
-combinational  15.72        15.79
-SRAMs          74.15        74.15
-total          119.85       119.99
+clock          17.36        16.46
+sequential     13.37        13.49
+combinational  15.06        15.72
+SRAMs          42.44        74.15
+total          88.23        119.82
 =============  ===========  ===========
 
-Of the 1.3 total, 58.33 mW is internal, 21.39 mW switching and 0.13 mW leakage power, and 40 mW the
-5 mW for each SRAM that the limits add to their Liberty. The 1.2 column is the sign-off of release
-1.2 (commit ``7f5a697``).
+Of the 1.4 total, 26.90 mW is internal, 21.20 mW switching and 0.13 mW leakage power, and 40 mW the
+5 mW for each SRAM that the limits add to their Liberty. The 1.3 column is the sign-off of the
+release 1.3 base (``make final`` at ``68f08ec``).
 
 Clocks
 ------
@@ -143,7 +143,7 @@ Clocks
 ==========  ========  ===========================================================================
 clock       period    relationship
 ==========  ========  ===========================================================================
-clk_core    12.0 ns   port; every SRAM and the datapath
+clk_core    12.0 ns   port; the datapath and, each through its own clock gate, the SRAMs
 clk_half    24.0 ns   divided by 2 on the block by a register on the clk_core root, beside the
                       root mux; synchronous to clk_core and timed both ways
 east_clk    24.0 ns   clk_half forwarded from its tree to the east port
@@ -151,63 +151,69 @@ hclk        20.0 ns   port, asynchronous to clk_core and clk_half
 scan_clk    50.0 ns   port, drives all three trees in shift mode only (``test_mode`` 1)
 ==========  ========  ===========================================================================
 
+Each SRAM takes clk_core at its port 0 clock pin (``clk0``) through a clock gate of its own
+wrapper, which passes the edges of the cycles in which the macro is selected and the edge after
+each run of them, with ``scan_en`` as test enable. Port 1's clock pin (``clk1``) is tied low, so
+port 1 is never clocked. The gates and their leaves are part of the clk_core tree (Clocks, section
+SRAM clock gates).
+
 The chip balances its clock pins to the insertion below. The first table gives what the timing
-model carries: rise edges, without derates, from a clock edge at the pin with no transition. The
-clk_core pin's clock tree paths take in the clk_half registers, which the divider clocks from it;
-clk_half now ends ahead of clk_core's latest register, so the maximum is a clk_core register, and
-the minimum is the divider register (``u_clk_div.divided$_DFF_P_``) at every corner. ``east_clk``
-is the arrival at the east port after the clk_core edge.
+model carries: rise edges, without derates, from a clock edge at the pin with no transition, as
+each corner's view session prints them (``views_<corner>.log``). The clk_core pin's clock tree
+paths take in the clk_half registers, which the divider clocks from it. clk_half ends ahead of
+clk_core's latest register, so the maximum is a clk_core register, and the minimum is the divider
+register (``u_clk_div.divided$_DFF_P_``) at every corner. hclk's maximum is the lockup latch
+``scan_lockup_0_0``, which has a leaf of its own. ``east_clk`` is the arrival at the east port
+after the clk_core edge.
 
 ================  ===========  ============  ===========  ============  ===========
 corner            clk_core     clk_core      hclk         hclk          east_clk
                   min (ns)     max (ns)      min (ns)     max (ns)      (ns)
 ================  ===========  ============  ===========  ============  ===========
-``ss_100C_1v60``  0.392        3.213         1.015        1.357         3.388
-``tt_025C_1v80``  0.224        1.739         0.553        0.744         1.788
-``ff_n40C_1v95``  0.154        1.141         0.368        0.488         1.167
+``ss_100C_1v60``  0.3913       3.2644        1.0368       1.3398        3.3956
+``tt_025C_1v80``  0.2242       1.7539        0.5635       0.7314        1.7972
+``ff_n40C_1v95``  0.1549       1.1474        0.3716       0.4768        1.1717
 ================  ===========  ============  ===========  ============  ===========
 
 The views carry no driving cell on the clock ports. With the constraints' ``buf_4`` at the port
-each tree's latest register sees its clock 0.07 to 0.09 ns later at ss, which the second table
-includes. It gives each tree's latest register in each mode and corner, without the derates and
-with them, from the clk_core port (the hclk port for hclk, the scan_clk port in shift). The ECO
-build's own reports hold no such figures, since ``make eco-checks`` does not run the clock
-judging, so the table comes from ``make clock-figures DUMP_DB=... REPORTS=...`` on a copy of the ECO
-layout's ``6_final.odb``. Its func figures at ss and ff agree with the ECO build's clock report to
-1 ps.
+each tree's latest sink sees its clock 0.07 to 0.10 ns later at ss, which the second table
+includes. It gives each tree's latest sink in each mode and corner, without the derates and with
+them, from the clk_core port (the hclk port for hclk, the scan_clk port in shift), as ``make
+clock-figures`` wrote them (``reports/clock_figures_<mode>_<corner>.txt``). Its func figures at ss
+and ff are those of the clock report of ``make reports``.
 
 ================  =====  ==============  ==============  ==============
 corner            mode   clk_core (ns)   clk_half (ns)   hclk (ns)
 ================  =====  ==============  ==============  ==============
-``ss_100C_1v60``  func   3.282 / 3.446   3.247 / 3.409   1.447 / 1.520
-``ss_100C_1v60``  shift  3.565 / 3.743   3.383 / 3.553   3.563 / 3.741
-``tt_025C_1v80``  func   1.775 / 1.864   1.742 / 1.830   0.792 / 0.832
-``tt_025C_1v80``  shift  1.930 / 2.026   1.892 / 1.986   1.934 / 2.031
-``ff_n40C_1v95``  func   1.165 / 1.223   1.145 / 1.202   0.519 / 0.545
-``ff_n40C_1v95``  shift  1.268 / 1.331   1.258 / 1.321   1.266 / 1.329
+``ss_100C_1v60``  func   3.332 / 3.499   3.301 / 3.466   1.440 / 1.512
+``ss_100C_1v60``  shift  3.616 / 3.797   3.626 / 3.807   3.491 / 3.665
+``tt_025C_1v80``  func   1.790 / 1.879   1.746 / 1.833   0.784 / 0.823
+``tt_025C_1v80``  shift  1.945 / 2.042   1.993 / 2.093   1.899 / 1.994
+``ff_n40C_1v95``  func   1.170 / 1.229   1.139 / 1.196   0.510 / 0.536
+``ff_n40C_1v95``  shift  1.274 / 1.337   1.313 / 1.378   1.236 / 1.298
 ================  =====  ==============  ==============  ==============
 
-The model writer does not carry a clock generated on an output, so ``flow/views.tcl`` adds an arc
-to the ``east_clk`` pin of each Liberty after the model is written. The arc runs from the rising
-edge of clk_core (``rising_edge``, ``non_unate``) and holds the corner's arrival and transition
-at the port, without derates, as the view log prints them. Both edges of ``east_clk`` count from
-the clk_core edge that launches them through the divider, the falling one launched a clk_core
-period after the rising one. A clock that the chip generates on the pin therefore takes its latency
-from the arc, and none has to be set by hand. The values are scalars taken at the 0.020 pF load
-of the constraints, so they follow neither the chip's load on ``east_clk`` nor the transition of
-its clk_core. In func the port leaves 0.21 ns after the latest clk_half register at ss (3.388
-against 3.023 to 3.178 ns), a mux and the port buffer after the clk_half trunk where the registers
-have a leaf. The delay for hold at the port in shift mode sits on the mux's test_mode branch, which
-func never selects (Clocks, section clk_half and east_clk); in release 1.1 it delayed the port in
-both modes, to 4.299 ns at ss.
+The model writer does not carry a clock generated on an output, so ``flow/views.tcl`` adds an arc to
+the ``east_clk`` pin of each Liberty after the model is written. The arc runs from the rising edge
+of clk_core (``rising_edge``, ``non_unate``) and holds the corner's arrival and transition at the
+port, without derates, as the view log prints them. Both edges of ``east_clk`` count from the
+clk_core edge that launches them through the divider, the falling one launched a clk_core period
+after the rising one. A clock that the chip generates on the pin therefore takes its latency from
+the arc, and none has to be set by hand. The values are scalars taken at the 0.020 pF load of the
+constraints, so they follow neither the chip's load on ``east_clk`` nor the transition of its
+clk_core. In func the port leaves 0.16 ns after the latest clk_half register at ss (3.396 against
+2.908 to 3.233 ns in the view session), a mux and the port buffer after the clk_half trunk where the
+registers have a leaf. The delay for hold at the port in shift mode sits on the mux's test_mode
+branch, which func never selects (Clocks, section clk_half and east_clk); in release 1.1 it delayed
+the port in both modes, to 4.299 ns at ss.
 
 ================  ===========  ===========  ===============  ===============
 corner            rise (ns)    fall (ns)    rise transition  fall transition
                                             (ns)             (ns)
 ================  ===========  ===========  ===============  ===============
-``ss_100C_1v60``  3.3880       3.6982       0.1341           0.0890
-``tt_025C_1v80``  1.7883       2.0012       0.0812           0.0500
-``ff_n40C_1v95``  1.1670       1.2741       0.0592           0.0363
+``ss_100C_1v60``  3.3956       3.6911       0.1565           0.0991
+``tt_025C_1v80``  1.7972       2.0016       0.0945           0.0556
+``ff_n40C_1v95``  1.1717       1.2724       0.0683           0.0398
 ================  ===========  ===========  ===============  ===============
 
 Reset sequence
@@ -254,23 +260,19 @@ interface, section East port).
 
 The timing model gives the figures below at 0.020 pF and a clock edge of zero transition, from
 the clock edge at the block's pin: the largest setup and hold, and the range of clock to output,
-over each group, as ``python3 scripts/pin_timing.py build/bsync_eco/handoff`` lists them. The last
+over each group, as ``python3 scripts/pin_timing.py build/bsync/handoff`` lists them. The last
 row subtracts the rise value of the ``east_clk`` arc.
 
 ==========================================  ==================  ================  ================
 figure                                      ss (ns)             tt (ns)           ff (ns)
 ==========================================  ==================  ================  ================
-west setup, hold                            1.579, 1.918        0.713, 1.045      0.339, 0.697
-``core_rst_n`` setup, hold                  -1.281, 2.084       -0.793, 1.169     -0.554, 0.785
-AHB input setup, hold                       2.064, 0.262        0.919, 0.138      0.519, 0.115
-AHB clock to output                         2.171 - 2.885       1.154 - 1.536     0.753 - 1.007
-east clock to output from clk_core          7.073 - 8.915       3.743 - 4.626     2.445 - 3.033
-east outputs after ``east_clk`` leaves      3.685 - 5.527       1.955 - 2.838     1.278 - 1.866
+west setup, hold                            1.732, 1.290        0.769, 0.710      0.379, 0.503
+``core_rst_n`` setup, hold                  -0.849, 1.506       -0.544, 0.855     -0.389, 0.577
+AHB input setup, hold                       2.530, 0.366        1.443, 0.138      0.987, 0.127
+AHB clock to output                         2.214 - 2.713       1.164 - 1.445     0.761 - 0.942
+east clock to output from clk_core          7.193 - 8.871       3.766 - 4.583     2.476 - 3.011
+east outputs after ``east_clk`` leaves      3.797 - 5.475       1.969 - 2.786     1.304 - 1.839
 ==========================================  ==================  ================  ================
-
-The base's views give the same figures to 1 ps. The page of release 1.2 still carried the
-figures of the release 1.1 views here (west setup and hold 2.832 and 1.826 ns, east clock to
-output 9.594 to 10.984 ns at ss), so no 1.2 figures of this table exist to set beside these.
 
 Test mode and scan
 ------------------
@@ -280,32 +282,32 @@ synchronizers are bypassed, the east registers' clear is held off and ``scan_en`
 enable of every clock gate. Outside test the chip holds ``test_mode``, ``scan_en``, ``scan_clk``
 and ``scan_in`` low.
 
-Every register except the synchronizers' first stages and the spare flops is a scan register. ``flow/scan_stitch.tcl``
-orders them by clock tree (hclk, clk_core, clk_half), each tree in columns of 100 um from west to
-east, up and down in turn, cuts the list into eight chains of equal length, and places a lockup
-latch where a chain passes from one tree to the next. No chain ends on a synchronizer's first
-stage. ``scan_chains.txt`` lists each chain from ``scan_in[N]`` to ``scan_out[N]`` as
-``chain N MEMBERS NAME ...``, lockup latches included. The shift length of a chain is its
-number of flops.
+Every register of the netlist is a scan register, the 17 first stages of the synchronizers included,
+and only the spare flops are not. ``flow/scan_stitch.tcl`` orders them by clock tree (hclk,
+clk_core, clk_half), each tree in columns of 100 um from west to east, up and down in turn, cuts the
+list into eight chains of equal length, and places a lockup latch where a chain passes from one tree
+to the next. No chain ends on a synchronizer's first stage, but in the release build the hclk part
+of chain 0 does, on ``u_rsp_fifo.u_sync_write_pointer.stage1[0]`` ahead of ``scan_lockup_0_0`` (Open
+items). ``scan_chains.txt`` lists each chain from ``scan_in[N]`` to ``scan_out[N]`` as ``chain N
+MEMBERS NAME ...``, lockup latches included. The shift length of a chain is its number of flops.
 
 =====  =======  =====  ===================================================================
 chain  members  flops  trees
 =====  =======  =====  ===================================================================
-0      1292     1291   274 hclk flops, ``scan_lockup_0_0``, then clk_core
-1      1291     1291   clk_core
-2      1291     1291   clk_core
+0      1293     1292   274 hclk flops, ``scan_lockup_0_0``, then clk_core
+1      1292     1292   clk_core
+2      1293     1293   clk_core
 3      1292     1292   clk_core
-4      1291     1291   clk_core
-5      1291     1291   clk_core
-6      1291     1291   clk_core
-7      1293     1292   clk_core, ``scan_lockup_7_1``, then the 170 clk_half flops
+4      1292     1292   clk_core
+5      1293     1293   clk_core
+6      1292     1292   clk_core
+7      1294     1293   clk_core, ``scan_lockup_7_1``, then the 170 clk_half flops
 =====  =======  =====  ===================================================================
 
 ``make sim-scan`` shifts a pattern through every chain of the final netlist and
-``make sim-scan-bad`` fails on a copy with chain 3 one flop short. On the ECO layout's netlist
-(``make eco-checks``) every chain passed in two-state and four-state simulation. The short copy
-was not run on the 1.3 builds; on the final layout of 1.2 it failed as intended, its pattern
-leaving chain 3 after 1291 cycles instead of 1292.
+``make sim-scan-bad`` fails on a copy with chain 3 one flop short. On the netlist of the release
+build of ``e3325b7`` every chain passed in two-state and four-state simulation, and the short
+copy failed in both as intended, its pattern leaving chain 3 after 1291 cycles instead of 1292.
 
 Spare cells
 -----------
@@ -333,58 +335,50 @@ the origin of a unit's cell, and a unit is served by the island nearest to each 
 and power grid, section Spare cells), and with ``SPARE_DOC=doc/handoff.rst`` writes the text
 between the two comments below again.
 
-The text below is that of the 1.4 flow at commit ``8aacef2``, not of the 1.3 ECO layout. ``make
-final`` on that commit placed the islands and routed the layout, but stopped in the power stage's
-recheck at ss in both modes, on one net whose box holds no spare. The power stage had resized
-its driver ``rebuffer17463`` from ``buf_2`` to ``clkbuf_1`` and its load ``antbuf22700`` from
-``buf_16`` to ``clkbuf_1``, and the antenna repair after the stage's reroute hung an ``inv_16``
-and a diode on it. The driver then read 1.54 ns at its output and three load pins and 0.08 pF,
-against 1.5 ns and its own 0.08 pF, over 356.6 um of routed wire. So there is no final DEF, and
-the script wrote the text from the last database that the run kept, ``5_3_eco``
-(``scripts/spare_islands.py build/bsync/5_3_eco.def --commit 8aacef2 --doc doc/handoff.rst``). The
-power stage's DEF, written ahead of the recheck, has every spare where ``5_3_eco`` has it. The
-clock and route stages had moved 60 spares by up to 14.7 um from where ``3_4_spares`` put them.
+The text below is that of the release build of ``e3325b7``, written by
+``scripts/spare_islands.py`` on its final DEF as ``make spare-islands`` runs it, which found every
+rule met.
 
 .. spare islands: generated text begins
 
-Generated by ``scripts/spare_islands.py`` from ``build/bsync/5_3_eco.def``, built by the flow of
-commit ``8aacef2``: 351 spare cells in 26 islands.
+Generated by ``scripts/spare_islands.py`` from ``build/bsync/final/bsync.def``, built by the flow of
+commit ``e3325b7``: 351 spare cells in 26 islands.
 
-================  ================  =====  ===========  ===========================================================
+================  ================  =====  ===========  ============================================================
 island            centre x, y (um)  cells  spread (um)  units served, farthest cell (um)
-================  ================  =====  ===========  ===========================================================
-``runphase1``     873.5, 1450.4     13     15.6         u_seq_table 201, u_run_phase 7, u_start_phase_a 7
-``curva1``        946.1, 459.5      13     14.4         u_start_rate_a 15, u_curv_a 8
-``seqtable4``     969.3, 1141.4     13     29.2         u_seq_table 206, u_sched 167, u_engine 91
-``seqtable2``     985.3, 886.9      13     15.8         u_seq_table 207, u_sched 161
-``seqtable12``    1040.4, 1337.4    13     14.5         u_seq_table 221, u_sched 133
-``seqtable1``     1137.8, 714.1     13     17.3         u_seq_table 231, u_sched 220, u_engine 106
-``seqtable7``     1185.4, 1011.0    13     21.4         u_sched 230, u_seq_table 226, u_regs 225, u_engine 206
-``seqtable5``     1217.5, 1295.8    13     15.4         u_seq_table 222, u_sched 156, u_engine 89
-``seqtable8``     1353.7, 613.5     13     17.9         u_seq_table 212, u_engine 119
-``seqtable6``     1388.5, 1461.9    13     20.3         u_rsp_fifo 231, u_regs 226, u_seq_table 221, u_sched 176,
-                                                        u_engine 148
-``seqtable11``    1441.4, 790.5     13     18.2         u_sched 234, u_engine 227, u_seq_table 224
-``cmdfifo1``      1473.7, 1741.6    13     12.5         u_rsp_fifo 246, u_cmd_fifo 185, u_regs 176, u_ahb 164
-``regs``          1496.6, 1153.6    26     27.0         u_engine 245, u_seq_table 234, u_sched 225, u_regs 215,
-                                                        u_gearbox 132
-``seqtable9``     1593.0, 703.0     13     19.6         u_seq_table 214, u_curv_b 212, u_engine 110
-``seqtable10``    1612.8, 1388.2    13     18.5         u_rsp_fifo 244, u_seq_table 220, u_engine 204, u_sched 180,
-                                                        u_regs 164, u_run_rate 161
-``seqtable3``     1678.5, 910.6     13     16.7         u_engine 251, u_sched 249, u_rot_h 245, u_clk_div 232,
-                                                        u_core_rst_sync 228, u_seq_table 228, u_rot_v 209
-``engine1``       1840.5, 1252.0    13     17.5         u_engine 251, u_sched 251, u_gearbox 236, u_seq_table 219,
-                                                        u_sincos 210
-``roth3``         1987.3, 885.5     13     13.8         u_rot_v 206, u_rot_h 170
-``engine2``       2067.6, 1076.3    13     15.3         u_gearbox 234, u_sincos 196, u_rot_h 169, u_engine 110
-``rotv2``         2155.3, 787.3     13     16.2         u_rot_h 152, u_rot_v 140, u_sincos 135, u_start_rate_b 104
-``startphaseb1``  2241.8, 1252.9    13     12.6         u_sincos 193, u_start_phase_b 3
-``roth2``         2259.9, 955.6     13     16.3         u_sincos 203, u_rot_h 167, u_gearbox 143, u_rot_v 140
-``gearbox2``      2400.3, 1085.9    13     11.1         u_sincos 238, u_rot_h 167, u_gearbox 5
-``rotv1``         2536.7, 729.4     13     16.2         u_rot_v 192
-``roth1``         2653.6, 999.3     13     20.1         u_rot_v 195, u_rot_h 169, u_gearbox 131
-``gearbox1``      2884.4, 934.6     13     19.5         u_gearbox 152
-================  ================  =====  ===========  ===========================================================
+================  ================  =====  ===========  ============================================================
+``runphase1``     874.8, 1452.7     13     21.9         u_seq_table 197, u_start_phase_a 14, u_run_phase 11
+``curva1``        944.8, 459.7      13     14.7         u_start_rate_a 16, u_curv_a 14
+``seqtable4``     969.5, 1141.1     13     29.6         u_seq_table 205, u_sched 168, u_engine 84
+``seqtable2``     983.4, 889.4      13     18.7         u_seq_table 204, u_sched 161
+``seqtable12``    1039.4, 1337.8    13     14.8         u_seq_table 222, u_sched 133
+``seqtable1``     1137.4, 713.7     13     19.6         u_seq_table 234, u_sched 218, u_engine 104
+``seqtable7``     1186.9, 1010.8    13     17.8         u_sched 235, u_seq_table 227, u_regs 225, u_engine 202
+``seqtable5``     1218.3, 1296.0    13     23.7         u_seq_table 225, u_sched 157, u_engine 82
+``seqtable8``     1354.6, 613.7     13     19.9         u_seq_table 208, u_engine 118
+``seqtable6``     1388.6, 1463.2    13     20.5         u_rsp_fifo 232, u_regs 219, u_seq_table 214, u_sched 180,
+                                                        u_engine 147
+``seqtable11``    1440.9, 791.3     13     16.8         u_sched 233, u_seq_table 223, u_engine 218
+``cmdfifo1``      1474.2, 1742.7    13     14.9         u_rsp_fifo 244, u_cmd_fifo 186, u_regs 181, u_ahb 165
+``regs``          1496.9, 1153.0    26     28.5         u_engine 241, u_seq_table 238, u_sched 227, u_regs 215,
+                                                        u_gearbox 128
+``seqtable9``     1593.6, 702.8     13     20.0         u_seq_table 223, u_curv_b 214, u_engine 109
+``seqtable10``    1611.9, 1389.1    13     18.2         u_rsp_fifo 245, u_seq_table 211, u_engine 200, u_sched 182,
+                                                        u_regs 171, u_run_rate 162
+``seqtable3``     1678.8, 911.6     13     20.1         u_engine 250, u_sched 248, u_rot_h 243, u_core_rst_sync 229,
+                                                        u_clk_div 228, u_seq_table 226, u_rot_v 205
+``engine1``       1839.6, 1252.2    13     16.3         u_sched 251, u_engine 248, u_gearbox 235, u_seq_table 220,
+                                                        u_sincos 207
+``roth3``         1985.9, 886.3     13     13.3         u_rot_v 201, u_rot_h 185
+``engine2``       2067.1, 1077.1    13     15.8         u_gearbox 235, u_sincos 197, u_engine 190, u_rot_h 171
+``rotv2``         2154.8, 787.3     13     16.7         u_rot_h 151, u_rot_v 141, u_sincos 136, u_start_rate_b 104
+``startphaseb1``  2242.7, 1252.0    13     15.9         u_sincos 176, u_start_phase_b 6
+``roth2``         2261.3, 956.8     13     20.2         u_sincos 197, u_rot_h 168, u_rot_v 147, u_gearbox 143
+``gearbox2``      2399.0, 1086.1    13     14.0         u_sincos 238, u_rot_h 169, u_gearbox 6
+``rotv1``         2537.5, 728.8     13     15.0         u_rot_v 192
+``roth1``         2652.6, 999.9     13     18.8         u_rot_v 192, u_rot_h 165, u_gearbox 130
+``gearbox1``      2883.4, 934.4     13     20.6         u_gearbox 144
+================  ================  =====  ===========  ============================================================
 
 =========  =================  ===========  =================
 kind       cell               each island  islands with more
@@ -406,48 +400,34 @@ kind       cell               each island  islands with more
 ===================  =====  ===========================  ===================  ==================  ================
 unit                 cells  island nearest the centroid  centroid to it (um)  farthest cell (um)  its island
 ===================  =====  ===========================  ===================  ==================  ================
-``u_ahb``            52     ``cmdfifo1``                 88                   164                 ``cmdfifo1``
-``u_clk_div``        2      ``seqtable3``                228                  232                 ``seqtable3``
-``u_cmd_fifo``       222    ``cmdfifo1``                 9                    185                 ``cmdfifo1``
-``u_core_rst_sync``  3      ``seqtable3``                222                  228                 ``seqtable3``
-``u_curv_a``         1      ``curva1``                   8                    8                   ``curva1``
-``u_curv_b``         1      ``seqtable9``                212                  212                 ``seqtable9``
-``u_engine``         709    ``engine1``                  74                   251                 ``engine1``
-``u_gearbox``        472    ``roth1``                    105                  236                 ``engine1``
-``u_regs``           159    ``regs``                     163                  226                 ``seqtable6``
-``u_rot_h``          399    ``roth2``                    36                   245                 ``seqtable3``
-``u_rot_v``          399    ``roth2``                    134                  209                 ``seqtable3``
-``u_rsp_fifo``       166    ``cmdfifo1``                 190                  246                 ``cmdfifo1``
-``u_run_phase``      1      ``runphase1``                7                    7                   ``runphase1``
-``u_run_rate``       1      ``seqtable10``               161                  161                 ``seqtable10``
-``u_sched``          181    ``regs``                     108                  251                 ``engine1``
-``u_seq_table``      7296   ``seqtable7``                150                  234                 ``regs``
+``u_ahb``            52     ``cmdfifo1``                 85                   165                 ``cmdfifo1``
+``u_clk_div``        2      ``seqtable3``                226                  228                 ``seqtable3``
+``u_cmd_fifo``       222    ``cmdfifo1``                 8                    186                 ``cmdfifo1``
+``u_core_rst_sync``  3      ``seqtable3``                220                  229                 ``seqtable3``
+``u_curv_a``         1      ``curva1``                   14                   14                  ``curva1``
+``u_curv_b``         1      ``seqtable9``                214                  214                 ``seqtable9``
+``u_engine``         709    ``engine1``                  74                   250                 ``seqtable3``
+``u_gearbox``        472    ``roth1``                    104                  235                 ``engine1``
+``u_regs``           159    ``regs``                     162                  225                 ``seqtable7``
+``u_rot_h``          399    ``roth2``                    36                   243                 ``seqtable3``
+``u_rot_v``          399    ``roth2``                    136                  205                 ``seqtable3``
+``u_rsp_fifo``       166    ``cmdfifo1``                 190                  245                 ``seqtable10``
+``u_run_phase``      1      ``runphase1``                11                   11                  ``runphase1``
+``u_run_rate``       1      ``seqtable10``               162                  162                 ``seqtable10``
+``u_sched``          181    ``regs``                     106                  251                 ``engine1``
+``u_seq_table``      7296   ``seqtable7``                148                  238                 ``regs``
 ``u_sincos``         271    ``engine2``                  50                   238                 ``gearbox2``
-``u_start_phase_a``  1      ``runphase1``                7                    7                   ``runphase1``
-``u_start_phase_b``  1      ``startphaseb1``             3                    3                   ``startphaseb1``
-``u_start_rate_a``   1      ``curva1``                   15                   15                  ``curva1``
+``u_start_phase_a``  1      ``runphase1``                14                   14                  ``runphase1``
+``u_start_phase_b``  1      ``startphaseb1``             6                    6                   ``startphaseb1``
+``u_start_rate_a``   1      ``curva1``                   16                   16                  ``curva1``
 ``u_start_rate_b``   1      ``rotv2``                    104                  104                 ``rotv2``
 ===================  =====  ===========================  ===================  ==================  ================
 
 .. spare islands: generated text ends
 
-The ECO layout of release 1.3 has the 15 islands of the 1.3 flow, 480 cells on a grid over the
-band (``s1`` to ``s7``, ``n1`` to ``n6``, ``north`` and ``regs``), and took 12 of their spares
-(Release 1.3 metal-only change, section Mapping onto the layout). A taken spare drives a net of
-the change and is no longer free, so the free cells of those two islands are these:
-
-==========  ===================================================  ====================================
-island      taken by release 1.3                                 still free of those kinds
-==========  ===================================================  ====================================
-``regs``    ``nor2_0``, ``nor2_1``, ``nor2_2``, ``nor2_5``,      ``nor2_3``, ``nor2_4``, ``or2_0``,
-            ``or2_1`` to ``or2_5``, ``mux2_1``, ``sdff_2``       ``mux2_0``, ``mux2_2``, ``mux2_3``,
-                                                                 ``sdff_0``, ``sdff_1``, ``sdff_3``
-``n3``      ``buf_1``                                            ``buf_0``, ``buf_2``, ``buf_3``
-==========  ===================================================  ====================================
-
-Every other spare of these two islands and every spare of the other 13 is free. ``make
-spare-islands`` reads the base's DEF. On the ECO layout's DEF it fails, as it must, on every net
-that joins a taken spare to the design.
+No change has taken a spare of the 1.4 layout, so every spare is free. ``make spare-islands``
+reads the final DEF of the build, and on the DEF of a layout whose change has taken spares it
+fails, as it must, on every net that joins a taken spare to the design.
 
 Checks
 ------
@@ -456,10 +436,7 @@ Checks
 (``HANDOFF_BUILD/handoff``) and ``HANDOFF_WORK`` the folder of the results
 (``build/handoff_checks``). ``make handoff-views`` writes the views of another build into
 ``HANDOFF_WORK/views`` with ``flow/views.tcl`` (``VIEW_BUILD``, ``VIEW_HANDOFF``) and links its
-GDS, netlist and scan order there. ``make final-checks`` runs every check and its bad input. ``make eco-checks`` runs ``eq-final``,
-``gate-sim`` and ``handoff-check`` with ``HANDOFF_BUILD=build/bsync_eco`` and
-``HANDOFF_WORK=build/handoff_checks_eco``, against the patched RTL and bench, with the two restart
-runs added to ``gate-sim``.
+GDS, netlist and scan order there. ``make final-checks`` runs every check and its bad input.
 
 ==================  ===================================================  ========================================
 target              proves                                               bad input (target)
@@ -498,45 +475,44 @@ and memory of ``bsync`` starts from a random two-state value (``GATE_SEED``, 1 b
 ahb and core_reset runs print only ``FIGURE cycles``, so for them the bench's own judgement of
 every response and beat carries the comparison. The SDF is not annotated in these runs.
 
-Results on the ECO layout of ``68f08ec``, from ``make eco-checks`` on the release build, so on
-the views that ``make eco-final`` wrote into ``build/bsync_eco/handoff``:
+Results of ``make final-checks`` on the release build of ``e3325b7``, so on the views that ``make
+final`` wrote into ``build/bsync/handoff``:
 
 ==========================  ===================================================================
 target                      result
 ==========================  ===================================================================
-``eq-final``                equivalent to the patched RTL, exit 0, on the netlist with its 623
+``eq-final``                equivalent to the RTL, exit 0, on the netlist with its 788
                             clock-gate copies merged into their 67 gates (8 SRAMs compared at
                             their pins)
-``gate-sim``                all ten runs ``BENCH PASS``, FIGURE lines alike (workload with
-                            2.000 samples per cycle, latency 14 and spread 0, ahb, core_reset
-                            and both restart runs 1 line each)
-``handoff-check``           0 failures, ``east_clk`` included among the ports with arcs in
-                            each Liberty
-``eco-bad``                 the restart run of the patched bench ends ``BENCH FAIL`` on the
-                            base's netlist (counters read back nonzero after a restart), and
-                            the stage stops on a pin off its named net and on a cell that is no
-                            spare
+``gate-sim``                all six runs ``BENCH PASS``, FIGURE lines alike (workload with
+                            2.000 samples per cycle, latency 14 and spread 0, ahb and
+                            core_reset 1 line each)
+``handoff-check``           0 failures, ``east_clk`` among the ports with arcs in each Liberty
+``spare-islands``           every rule met, farthest unit cell 251 um from its island
 ==========================  ===================================================================
 
-``make eco-checks`` runs none of ``eq-final-bad``, ``eq-merge-bad``, ``gate-sim-bad`` and
-``handoff-check-bad``, and they were not run on the 1.3 builds. On the final layout of 1.2 (flow of
-commit ``a539a08``) the first failed at ``hresp`` with exit 1, the merge stopped with exit 2, the
-ahb run ended ``BENCH FAIL`` and the renamed LEF added exactly the two pin failures. The whole
-sign-off run of the ECO layout proved 10,331 registers and 173 outputs equal to the patched
-synthesis, passed LVS and DRC, and found no change to the frozen ports, cells, clock tree, pins,
-outline, via4 or met5. The gate-level runs were not repeated with ``GATE_SEED=2`` on this layout.
+Each bad input failed as intended: ``eq-final-bad`` answered not equivalent at ``hresp`` with exit
+1, ``eq-merge-bad`` stopped the merge with exit 2 on a copy with its test enable rewired and on one
+with its enable reshaped, the ahb run of ``gate-sim-bad`` ended ``BENCH FAIL``, the renamed LEF of
+``handoff-check-bad`` added exactly the two pin failures, and ``spare-islands-bad`` failed on a unit
+cell 2,025 um from its island. The whole sign-off run of the release build proved 173 outputs and
+the next states of 10,347 registers equal to the synthesized netlist and passed LVS and DRC (0
+violations). The gate-level runs were not repeated with ``GATE_SEED=2`` on this layout.
 
 Open items
 ----------
 
-The workload power of 119.85 mW misses the 119.0 mW goal of release 1.3, and the ECO can change
-nothing but the spares' wiring, so the base's power stage limits it. ``make reports`` fails its
-crossing check on the base and the ECO layout, since 162 of the 179 clk_core registers that
-exchange data with clk_half reach their root mux through delay cells, as in release 1.2.
+The whole sign-off run of the release build ends FAIL on two of its checks. The crossings check
+finds that ``u_rsp_fifo.u_sync_write_pointer.stage1[0]``, the first stage of a synchronizer, feeds
+the lockup latch ``scan_lockup_0_0`` besides its second stage, since the scan stitch ends the hclk
+part of chain 0 on it. The goals check passes every goal, the workload power of 88.23 mW against
+90.0 mW among them, and fails only the sign-off's pending entry for the power goal, which no
+longer fails and must be taken out of the pending list.
 
-hclk's skew keeps less margin to its 0.6 ns target than in release 1.1 (0.359 ns at ss against
-0.171 ns), and clk_half's at ff (0.080 against 0.069 ns). Both are met. The crossing skew between
-clk_core and clk_half keeps 0.33 ns to its 0.6 ns target (0.271 ns at ss) and clk_core's insertion
-0.22 ns to its 3.5 ns (3.281 ns at ss), so a chip-level change to the clock ports' drivers or loads
-has room. These are the ECO build's clock report, which drives the clock ports through the input
-driving cell of the constraints, so its figures lie above those of the first clock table.
+Every clock target is met, but clk_core's skew keeps only 0.085 ns to its 0.6 ns target (0.515 ns at
+ss with the late derate, 0.178 ns at ff). The crossing skew between clk_core and clk_half keeps 0.19
+ns to its 0.6 ns target (0.412 ns at ss), and clk_core's insertion 0.17 ns to its 3.5 ns (3.332 ns
+at ss without the derate, 3.499 ns with it). A chip-level change to the clock ports' drivers or
+loads therefore has little room on clk_core's skew. These are the clock report of ``make reports``
+on the release build, which drives the clock ports through the input driving cell of the
+constraints, so its figures lie above those of the first clock table.
