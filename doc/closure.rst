@@ -193,7 +193,11 @@ corner's own rules:
 Each mode is then rechecked at ss, tt and ff (``flow/power_check.tcl``), one session for each mode
 and corner, on that corner's own extraction and the sign-off's constraints. A setup slack under
 0.18 ns (at ss also with the macros at 1.90), a hold slack under 0.04 ns, or any pin over its
-slew or load limit fails the stage and removes its database. Power is compared at tt with the
+slew or load limit fails the stage and removes its database. The forwarded ``east_clk`` port in
+shift is held to zero hold slack instead, since the recheck reads it against the late arrival of
+scan_clk's reference register where the sign-off takes the mean (Layout reports, section
+Differences from the sign-off): on the 1.4 netlist the recheck read 0.021 to 0.024 ns there at
+ff, against 0.2 ns and more by the sign-off. Power is compared at tt with the
 timer's default switching activity, the same before and after, so only the relative change is
 meaningful, and sign-off's workload figure judges the absolute power.
 
