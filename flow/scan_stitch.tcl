@@ -83,26 +83,6 @@ foreach chain $chains {
 }
 set chains $fixed
 
-# nor may a first stage be the last flop of its tree before a lockup latch, since the latch is no
-# flop of its clock; a later flop of the same tree takes its place there
-set fixed {}
-foreach chain $chains {
-    for {set index 0} {$index < [llength $chain] - 1} {incr index} {
-        set inst [lindex $chain $index]
-        set tree [tree_of [$inst findITerm CLK]]
-        if {![first_stage $inst] || [tree_of [[lindex $chain [expr {$index + 1}]] findITerm CLK]] == $tree} continue
-        for {set other [expr {$index - 1}]} {$other >= 0} {incr other -1} {
-            set candidate [lindex $chain $other]
-            if {[tree_of [$candidate findITerm CLK]] != $tree} { set other -1; break }
-            if {![first_stage $candidate]} break
-        }
-        if {$other < 0} { error "scan: [$inst getName] ends its tree's run in a chain with no other flop of that tree before it" }
-        set chain [linsert [lreplace $chain $other $other] $index $candidate]
-    }
-    lappend fixed $chain
-}
-set chains $fixed
-
 proc output_net {inst} {
     set q [$inst findITerm Q]
     set net [$q getNet]
