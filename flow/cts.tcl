@@ -73,10 +73,10 @@ build_sectors $core_root $hubs 8 clk_core_tree
 # clk_half root mux and its trunk, so that a crossing register passes as many cells from the
 # clk_core root as a clk_half register and tracks it over the corners. The branch never gets a
 # delay cell.
-# Each region of leaves has a repeater at its centroid, and the regions are joined in groups by
-# direction to one trunk beside the taps, whose wire all the region repeaters of the group share.
-# The regions' own wires are then short and alike, and a repeater can be slowed by its size where
-# a trunk on a long wire could not.
+# Each region of leaves has a repeater at its centroid, driven by a trunk of its own beside the
+# taps. The trunk alone drives the long wire and the repeater the region's short ones, so that the
+# repeater can slow a far region by its size where a trunk on a long wire has none to give. A
+# trunk shared by the regions of one direction left a near trunk's far regions early.
 lassign [$divider getLocation] x y
 set tap_net $core_root
 for {set stage 0} {$stage < 2} {incr stage} {
