@@ -291,6 +291,9 @@ recovery toward its 0.18 ns margin. ``make run-figures`` gives 4,368 clock cells
 and 17.3 mW for the clock (estimate at tt), where ``7734a86`` had 3,449 cells and 15.6 mW. The
 ECO added 697 balance cells here and 262 there.
 
+A rebuild at ``0a8204d``, which changes comments only, gave the same clock stage, ECO and clock
+report lines, and ``make crossing-bad`` still fails on its two delay cells and its cut file.
+
 Not checked: the release build's run figures (power, clock cells) for a like comparison, the whole
 sign-off, and ``make ci`` and ``make final-checks`` on this branch. The row ``crossing_skew_hand``
 of ``signoff/pending`` and the crossing text of Closure (three taps, the release build's skews)
