@@ -502,12 +502,13 @@ violations). The gate-level runs were not repeated with ``GATE_SEED=2`` on this 
 Open items
 ----------
 
-The whole sign-off run of the release build ends FAIL on two of its checks. The crossings check
-finds that ``u_rsp_fifo.u_sync_write_pointer.stage1[0]``, the first stage of a synchronizer, feeds
-the lockup latch ``scan_lockup_0_0`` besides its second stage, since the scan stitch ends the hclk
-part of chain 0 on it. The goals check passes every goal, the workload power of 88.23 mW against
-90.0 mW among them, and fails only the sign-off's pending entry for the power goal, which no
-longer fails and must be taken out of the pending list.
+One item of the sign-off stays open (signoff/pending). Its crossings check finds that
+``u_rsp_fifo.u_sync_write_pointer.stage1[0]``, the first stage of a synchronizer, feeds the lockup
+latch ``scan_lockup_0_0`` besides its second stage, since the scan stitch ends the hclk part of
+chain 0 on it. The latch opens only while hclk is low and carries chain data in shift alone, but
+it loads the first stage's net. A stitch that puts a later hclk flop in that place was built and
+taken back for this release, because its layout's clock trees missed their skew target (Release
+notes, section Release 1.4).
 
 Every clock target is met, but clk_core's skew keeps only 0.085 ns to its 0.6 ns target (0.515 ns at
 ss with the late derate, 0.178 ns at ff). The crossing skew between clk_core and clk_half keeps 0.19

@@ -2,24 +2,114 @@ Release 1.4
 ===========
 
 Nautical-BSYNC 1.4 is the block's next full-layer revision. It takes release 1.3's restart clear
-into the RTL and rebuilds the layout from the new netlist.
+into the RTL, clocks each SRAM only where it is accessed, hangs the crossing registers on a branch
+of their own and rebuilds the layout from the new netlist. The version number stands in the file
+``VERSION``, and release 1.3 stays buildable from its commit ``26b5414``.
 
 What changed
 ------------
 
-The RTL, model, vectors, testbench and design file now carry release 1.3's restart clear, as its
-patches gave it (doc/interface.rst, section "Counters at a restart (release 1.3)"). The request
-register that loads OUT_LINE_COUNT's clear between clk_half edges is kept as 1.3 drew it, since it
-is the register that the clear needs in any form. It is now an ordinary scan register on the
-clk_core tree rather than a spare flop.
+* Restart clear. The RTL, model, vectors, testbench and design file carry release 1.3's restart
+  clear as its patches gave it (Interface, section "Counters at a restart (release 1.3)"). The
+  request register that loads OUT_LINE_COUNT's clear between clk_half edges is kept as 1.3 drew
+  it, since the clear needs it in any form, and is now an ordinary scan register of the clk_core
+  tree rather than a spare flop.
+* Files of the 1.3 metal change. The patches and their make targets (``eco/``), the change's
+  sign-off configuration, the spare-cell ECO stage and its edit and path scripts, and their bad
+  inputs left the tree. A metal change rebuilds its database from the frozen design, and once the
+  change is in the RTL that database is the 1.4 layout, so they have nothing left to patch. The
+  spare-cell stage and its islands stay for the next metal change, and the locked limits of the
+  1.3 configuration stay copied in beside the others.
+* SRAM clocks (Specification, sections Memories and Power; Design review, G1 to G3). Each
+  wrapper ties port 1's clock low through a tie cell and passes port 0's clock through a clock
+  gate enabled by the select and by a register of the select from the cycle before, with the
+  common scan enable, so that a macro sees an edge in each cycle with an access and in the cycle
+  after each run of accesses, which loads csb0 high and closes the macro's row. The gates are
+  clk_core tree cells beside their macros' clock pins (Clocks, section SRAM clock gates). A
+  wrapper check and a bench check count the edges, and bad wrappers show both failing. The
+  project's power goal becomes 90.0 mW on the specification's estimate.
+* Crossing branch (Clocks, section Crossing branch; runs/crossing_1_4.rst). The 180 crossing
+  registers, found by query with their count asserted, hang on a branch tapped beside the divider
+  with as many stages as clk_half's path, sized by cell size and never padded, and the balance
+  pads only the rest of clk_core. ``make reports``' crossing check passes.
+* Scan enable network (Layout reports, section Scan enable network). ``make reports`` times the
+  network from the scan_en port to every SCE pin at ss and fails over the scan_clk period less
+  the port budget; the specification gives the tester's wait.
+* Flow. The power stage's margins are derived from the flow-to-sign-off differences of committed
+  runs, and a mend step after its func round repairs slew, load and shift hold that the round
+  took past a limit (Closure of the known risks, section Power recovery). The clock ECO makes
+  tree cells stronger where the routed wires or its own balance cells leave them past their slew
+  limit. The spare islands stand at the medians of each unit's cells, with a reach and mix
+  derived in the floorplan (Floorplan and power grid, section Spare cells).
+* Records. The clock document is written once as the reference of the 1.4 trees, the earlier
+  derivations and budgets moved to the run records, and the 1.3 notes below corrected.
 
-The files that served only the 1.3 metal change left the tree: the patches and their make
-targets (eco/), the change's sign-off configuration, the spare-cell ECO stage and its edit and
-path scripts, and their bad inputs. A metal change rebuilds its database from the frozen design,
-and once the change is in the RTL that database is the 1.4 layout, so they have nothing left to
-patch. Release 1.3 still builds from its commit ``26b5414``. The spare-cell stage and its islands
-stay for the next metal change, and the locked limits of the 1.3 configuration stay copied in
-beside the others.
+Figures
+-------
+
+Every 1.4 figure comes from the release build of commit ``e3325b7`` (``make final`` at 8
+threads), the whole ``signoff run --record`` on it and the project's checks on the same build
+(runs/release_1_4.rst). The release commit's flow differs from ``e3325b7`` only in the power
+stage's recheck of ``east_clk`` (``0ef0767``) and in a scan stitch change made and taken back
+(``12380f1``, ``ba1385c``), and rebuilds the same layout (section Release run).
+
+===========================================  ===============  ===============  ===============
+Figure                                       Limit            1.3 base         1.4
+===========================================  ===============  ===============  ===============
+power, workload                              90.0 mW (goal;   119.82 mW        88.23 mW
+                                             119.0 in 1.3)
+SRAM clock pins, workload (sign-off)         -                34.15 mW         2.44 mW
+clock power, workload (sign-off)             -                16.46 mW         17.36 mW
+standard-cell area                           585,000 um2      568,528 um2      574,157 um2
+spare cells                                  -                480, 4,404 um2   351, 3,876 um2
+throughput                                   2 per cycle      2.000            2.000
+latency                                      16, constant     14, spread 0     14, spread 0
+setup, ss, func                              0 ps             +0.452 ns        +0.428 ns
+setup, ss, shift                             0 ps             +12.72 ns        +12.37 ns
+hold, ff, func (sign-off / report)           0 ps             +0.134 / 0.141   +0.130 / 0.133
+hold, ff, shift (sign-off / report)          0 ps             +0.116 / 0.017   +0.072 / 0.090
+hold buffers                                 8% of cells      1.83%            2.78%
+insertion at ss, clk_core                    3.5 ns           3.281 ns         3.332 ns
+insertion at ss, clk_half from clk_core      4.0 ns           3.247 ns         3.301 ns
+insertion at ss, hclk                        3.5 ns           1.447 ns         1.440 ns
+skew at ss, clk_core / clk_half / hclk       0.6 ns           0.353 / 0.163 /  0.515 / 0.341 /
+                                                              0.359 ns         0.318 ns
+skew at ff, clk_core / clk_half / hclk       0.6 ns           0.153 / 0.080 /  0.178 / 0.130 /
+                                                              0.126 ns         0.110 ns
+skew in shift over the three trees, ss       0.6 ns           0.360 ns         0.525 ns
+crossing skew at ss, to clk_half / back      0.6 ns           0.271 / -0.137   0.412 / -0.292
+crossing registers on a delay cell           none (check)     162 of 179       0 of 180
+register clock slew at tt                    150 ps           141.6 ps         141.4 ps
+SRAM input slew at ss                        0.20 ns          0.175 ns         0.146 ns
+scan_en, latest arrival from the port, ss    40 ns            -                16.033 ns
+static IR drop                               3% per rail      0.471%           0.347%
+LVS                                          clean            209 of 209       193 of 193
+===========================================  ===============  ===============  ===============
+
+Release run
+-----------
+
+``make signoff`` in a fresh clone of the release commit is under way; its result follows here.
+
+Open items
+----------
+
+* The sign-off's crossings check: the synchronizer first stage
+  ``u_rsp_fifo.u_sync_write_pointer.stage1[0]`` feeds the lockup latch ``scan_lockup_0_0`` as well
+  as its second stage, since the scan stitch ends the hclk part of chain 0 on it. The stitch that
+  puts a later hclk flop there (``12380f1``) rebuilt a layout whose clk_core skew (0.680 ns) and
+  crossing skew (0.659 ns) at ss missed the 0.6 ns target and whose estimated power rose to
+  91.4 mW, so it was taken back (``ba1385c``) and the item stands in signoff/pending.
+* The crossing branch's skews: clk_core 0.515 ns and the shift skew 0.525 ns at ss, within the
+  0.6 ns target but over the 0.5 ns that the branch was to keep, since its east gearbox registers
+  lead its latest by about 0.25 ns and no size slows them within the slew limits. A third
+  attempt (``bbeddc8``), with a repeater at each region's centroid behind two taps, kept every
+  skew within 0.5 ns on its own build, but its layout failed the sign-off's routing check on one
+  mcon at a spare island's tie cell, so it was not taken (runs/crossing_1_4.rst,
+  ``crossing_skew_hand``).
+* hclk's skew margin, short of release 1.1's (``hclk_skew_margin``).
+* Margins under release 1.2's: hold in shift, the skews and the crossing skew, insertion, hold
+  buffers, SRAM input slew and cell area (``margins_1_4``, runs/release_1_4.rst).
 
 Release 1.3
 ===========

@@ -170,3 +170,145 @@ narrow, and the build stopped in the power stage's recheck on the shift hold at 
 (Layout reports, section Power recovery). The trial was not taken. The two skews stay open in
 ``signoff/pending`` as ``crossing_skew_hand``, with the first attempt (``c8b13ad``, 0.44 to
 0.56 ns) and this one, and a third, structurally different attempt is still to be made.
+
+Third attempt
+-------------
+
+The east gearbox registers could not be slowed because the cell that could slow them, their trunk,
+drove the long wire itself. The third attempt moves the region's own cell to the far end of that
+wire. Each region of crossing leaves (8 leaves in 1,200 um) gets a repeater at its centroid
+(``clk_core_crossing_region_N``), driven by a trunk of its own beside the taps, and the tap chain
+is cut from three cells to two, so that a crossing register still passes five cells below the
+root mux: two taps, the trunk, the region repeater and the leaf, where a clk_half register passes
+the divider, its buffer, the root mux, its trunk and its leaf. The leaves group 16 registers
+within 300 um in place of 150 um. The trunk now carries the long wire to a single repeater pin,
+and the repeater drives its few leaves on short wires, so that it can be weakened to a clkbuf_2
+or clkbuf_4 within the branch's 0.8 ns slew limit. The balance passes (taps by the mean crossing
+register, then each trunk, repeater and leaf by its own latest register, then the taps by the
+latest) and the ECO's sizing of the branch are unchanged, and no cell of the branch is a delay
+cell or carries a delay name.
+
+Every variant was judged at the clock stage (``4_1_cts.log``, derated) of ``make cts`` on this
+branch, against the same stage built from main:
+
+===============================================  ================  ==================================
+clock stage                                      crossing          note
+                                                 registers
+===============================================  ================  ==================================
+main at ``976c53a`` (flow of ``e3325b7``),       2.975 to 3.207    the east gearbox registers at
+three taps, a trunk for each region                                2.963 to 2.980
+one trunk for each direction, sharing its wire   2.967 to 3.230    east gearbox 3.066 to 3.078, but
+with the region repeaters                                          the middle region's lone
+                                                                   registers 2.960
+as above, regions within 400 um                  2.632 to 3.206    regions of a single register
+                                                                   cannot be slowed
+as above, taps sized first by the earliest       2.967 to 3.230    no cell changed
+crossing register
+leaves within 300 um, a trunk for each           2.937 to 3.244    the middle region 2.920 to 3.017
+direction                                                          on the near regions' trunk
+leaves within 300 um, a trunk for each region    3.035 to 3.206    taken (``bbeddc8``)
+===============================================  ================  ==================================
+
+A cell on a light load is not slowed by a smaller size: on a region repeater with one register
+below it, clkbuf_1 to clkbuf_16 gave 2.596 to 2.645 ns at ss, and clkbuf_1 was among the fastest.
+Regions of one or two registers therefore have to share their repeater with heavier leaves, and
+a region that shares its trunk with a near region keeps no trunk size of its own, which is why the
+trunks are not shared. On the taken variant the clock stage reads::
+
+    tree clk_core_crossing: 3 regions
+    balance: 55 crossing cells resized toward 3.210 ns, crossing registers 3.035 to 3.206
+    cts: 9903 clk_core sinks 2.817 to 3.286 ns, 170 clk_half 3.056 to 3.295, 275 hclk 1.169 to 1.415, crossing registers 3.035 to 3.206
+
+and the east gearbox's 120 registers end at 3.177 to 3.191 ns on a clkbuf_4 region repeater
+(0.39 ns of slew). The ECO's func round reads::
+
+    eco: 697 clock cells for balance, 0 taken back for passing the latest, 15 crossing cells resized toward 3.313 ns, crossing registers 3.164 to 3.320
+
+against 2.987 to 3.249 ns on the release netlist.
+
+The first build stopped in the power stage's recheck, at 0.180 ns of setup against the 0.180 ns
+margin on a clk_core path inside the rotator (``u_sincos.cos_e7[4]`` to ``u_rot_h.in_phase_e8[16]``):
+the setup repair on the new routes had brought the path to the margin less a fraction of a
+picosecond three times over. ``5f21501`` aims that repair 0.01 ns over the margin, after which the
+recheck reads 0.194 ns. It changes no clock cell.
+
+The final layout of ``5f21501`` (``make final`` at 8 threads, ``make reports``, ``make
+clock-figures``) and the sign-off's slack, electrical and clocks checks, against the release build
+of ``e3325b7``:
+
+============================================  ==============  ==============
+figure                                        ``e3325b7``     ``5f21501``
+============================================  ==============  ==============
+skew ss, clk_core / clk_half / hclk           0.515 / 0.341   0.374 / 0.428
+                                              / 0.318         / 0.330
+skew ss, scan_clk in shift                    0.525           0.464
+skew ff, clk_core / clk_half / hclk           0.178 / 0.130   0.154 / 0.171
+                                              / 0.110         / 0.115
+skew ff, scan_clk in shift                    -               0.228
+crossing ss, to clk_half / back               0.412 / -0.292  0.348 / -0.169
+crossing ff, to clk_half / back               0.118 / 0.081   0.111 / 0.090
+crossing registers at ss (plain)              2.842 to 3.096  3.021 to 3.220
+crossing registers on a delay cell            0 of 180        0 of 180
+insertion ss, clk_core / clk_half / hclk      3.332 / 3.301   3.235 / 3.353
+                                              / 1.440         / 1.427
+setup, func ss (sign-off)                     +0.428          +0.229
+hold, func ss / tt / ff (sign-off)            0.490 / 0.241   0.534 / 0.228
+                                              / 0.130         / 0.121
+setup, shift ss (sign-off)                    +12.37          +12.46
+hold, shift ss / tt / ff (sign-off)           0.402 / 0.158   0.519 / 0.228
+                                              / 0.072         / 0.120
+============================================  ==============  ==============
+
+Skews are the clock report's, on derated arrivals, in ns. The clock report reads::
+
+    func   ss     clk_core                 9903     3.022     3.396   0.374
+    shift  ss     scan_clk                10348     3.322     3.786   0.464
+    clk_core to clk_half ss        956     148      170   0.348  u_gearbox.beat_data[59]$_DFFE_PP_/CLK to u_gearbox.east_data[59]$_DFF_PP0_/CLK
+    clk_half to clk_core ss         32      32       32  -0.169  u_gearbox.out_line_count[16]$_DFF_PP0_/CLK to u_regs.response_data[16]$_DFFE_PP_/CLK
+    clock targets met
+    crossing clock paths: 180 clk_core registers, 5 to 5 cells below the root mux
+    no crossing register waits on a delay cell
+
+The crossing registers no longer set clk_core's earliest sink, which is now a register of the
+rest of clk_core at 2.878 ns (plain), so clk_core's skew is the ECO's window and the main tree's
+spread again.
+
+The sign-off (``signoff run signoff/bsync.toml --only slack,electrical,clocks``) on the same
+layout::
+
+    PASS  electrical   19 of 19 items passed, 113 s
+    PASS  slack        48 of 48 items passed, 113 s
+    PASS  clocks       16 of 16 items passed, 259 s
+    figures: period_ns=12 setup_slack_ns=0.22873 hold_slack_ns=0.12034
+
+The attempt succeeded: every skew of the clock report is within 0.5 ns at ss and ff in both
+modes, no crossing register waits on a delay cell, and setup and hold are met. Two figures moved
+the other way. clk_half's skew at ss rose from 0.341 to 0.428 ns, with its latest sinks on the
+east trunk (``clk_half_tree_trunk_3``, 2,338 um of wire at 0.709 ns of slew), and the shift skew
+of 0.464 ns now runs from clk_core's earliest register to those sinks, so it keeps 0.036 ns to the
+0.5 ns bound. The sign-off's setup slack at ss fell from +0.428 to +0.229 ns, on the power stage's
+recovery toward its 0.18 ns margin. ``make run-figures`` gives 4,368 clock cells, 89.3 mW in all
+and 17.3 mW for the clock (estimate at tt), where ``7734a86`` had 3,449 cells and 15.6 mW. The
+ECO added 697 balance cells here and 262 there.
+
+A rebuild at ``0a8204d``, which changes comments only, gave the same clock stage, ECO and clock
+report lines, and ``make crossing-bad`` still fails on its two delay cells and its cut file.
+
+Not checked: the release build's run figures (power, clock cells) for a like comparison, the whole
+sign-off, and ``make ci`` and ``make final-checks`` on this branch. The row ``crossing_skew_hand``
+of ``signoff/pending`` and the crossing text of Closure (three taps, the release build's skews)
+describe main and are left as they are.
+
+The third attempt was not taken for release 1.4. Its layout, built by ``make final`` from
+``0a8204d`` and read by ``signoff run signoff/bsync.toml --only
+bench,size,placement,routing,power,slack,constrained,exceptions`` on main after the merge, failed
+the sign-off's routing check on one cut::
+
+    FAIL  routing
+        fail rules/Cut_Spacing/mcon: 1 in .../routing/violations.txt: spare_seqtable8_low_0 at 1359.070 607.920 um
+
+a tie cell of a spare island, which the router left one mcon too close to a neighbour. With no
+time left in the release to build and check a layout once more, the release keeps the second
+form, whose layout passed every sign-off check but the crossings item of the scan stitch
+(runs/release_1_4.rst), and ``crossing_skew_hand`` stays open with the third attempt as its
+candidate fix once its routing is clean.

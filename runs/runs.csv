@@ -40,3 +40,9 @@ eco-1-3-68f08ec,eco_final,0.452,0.000,0.116,0,0,568528,48556
 int1-spares-power-90b682f,final,0.538,0.000,0.113,,,579112,
 int2-power-aef0a8a,power,,,,,,,
 release-1.3-make-signoff-26b5414,eco_final,0.452,0.000,0.116,0,0,568528,48556
+release-1.4-b-ac23493,final,0.744,0.000,0.017,,,583740,
+release-1.4-c-abd2998,power,,,,,,,
+release-1.4-f-ad7cd3f,final,0.434,0.000,0.082,,,574382,
+release-1.4-h-e3325b7,final,0.428,0.000,0.072,0,0,574157,
+release-1.4-stitch-12380f1,final,0.665,0.000,0.024,,,594428,
+release-1.4-third-crossing-0a8204d,final,0.229,0.000,0.120,,1,571750,
