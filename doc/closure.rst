@@ -51,13 +51,13 @@ Worst slew at the macro inputs of the extracted final layout, in ns, from ``make
 (``scripts/sram_report.py``, func): before, the flow of commit ``56a6757`` rebuilt in the same
 checkout, with no limit on those pins; after, the flow of commit ``7d19542``:
 
-================  ===========  ===========  ===============================================
-corner            before       after        worst pin after
-================  ===========  ===========  ===============================================
-``ss_100C_1v60``  0.607 (csb)  0.254 (addr) ``u_start_phase_a.u_macro/addr0[6]``, over 0.20
-``tt_025C_1v80``  0.352 (csb)  0.154 (addr) the same pin
-``ff_n40C_1v95``  0.253 (csb)  0.114 (addr) the same pin
-================  ===========  ===========  ===============================================
+================  ===========  ============  ===============================================
+corner            before       after         worst pin after
+================  ===========  ============  ===============================================
+``ss_100C_1v60``  0.607 (csb)  0.254 (addr)  ``u_start_phase_a.u_macro/addr0[6]``, over 0.20
+``tt_025C_1v80``  0.352 (csb)  0.154 (addr)  the same pin
+``ff_n40C_1v95``  0.253 (csb)  0.114 (addr)  the same pin
+================  ===========  ============  ===============================================
 
 Of the 342 data and control pins, 90 were over 0.20 ns at ss before and one is after. The
 repairs buffer every such net, but the antenna repair of the shift ECO round then adds a

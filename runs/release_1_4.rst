@@ -21,11 +21,17 @@ run    flow                                                 sign-off    result
 b      gated SRAM clocks, 1.3 flow (``ac23493``)            88.17 mW    scan_clk skew 0.649 ns,
                                                                         crossing 180 of 180 wait
 c      power stage with derived margins (``abd2998``)       -           recheck: shift hold 0.025 ns
-d      shift hold mended after the func round (``b763e81``) -           scan_clk skew 0.652 ns
+d      shift hold mended after the func round               -           scan_clk skew 0.652 ns
+       (``b763e81``)
 f      crossing branch, spare islands by medians            88.07 mW    clock slew 159 ps at tt
        (``ad7cd3f``)
 g      routed slew mended in the clock ECO (``ee484f9``)    88.26 mW    clock slew 154 ps at tt
-h      balance cells judged by the wire model (``e3325b7``) 88.23 mW    released
+h      balance cells judged by the wire model               88.23 mW    released
+       (``e3325b7``)
+i      scan stitch kept off lockup latches (``12380f1``)    -           clk_core skew 0.680 ns,
+                                                                        taken back
+k      third crossing attempt (``0a8204d``)                 -           routing: one mcon cut,
+                                                                        not taken
 =====  ===================================================  ==========  ============================
 
 Run b built the 1.4 RTL with the 1.3 flow: the gated SRAM clocks took the workload power from
@@ -39,22 +45,22 @@ branch's builds. Runs f and g failed the sign-off's register clock slew at tt on
 in f a clkbuf_4 leaf with an ``inv_8`` load gate that the route stage's antenna repair hung on
 its clock net (159.32 ps), in g an ECO balance cell on a new, not yet routed net (154.33 ps),
 which the timer had read without its wire. The clock ECO now mends both, before and after the
-balance (``mend_slews``).
+balance (``mend_slews``). Runs i and k are described below and in runs/crossing_1_4.rst.
 
 Power
 -----
 
 The sign-off's power check on the workload, in mW:
 
-=============  ====================  ===================  ====================
+=============  ======================  ===================  =====================
 group          1.3 base (``68f08ec``)  run b (``ac23493``)  release (``e3325b7``)
-=============  ====================  ===================  ====================
-clock          16.46                 16.96                17.36
-sequential     13.49                 13.42                13.37
-combinational  15.72                 15.35                15.06
-macro          74.15                 42.44                42.44
-total          119.82                88.17                88.23
-=============  ====================  ===================  ====================
+=============  ======================  ===================  =====================
+clock          16.46                   16.96                17.36
+sequential     13.49                   13.42                13.37
+combinational  15.72                   15.35                15.06
+macro          74.15                   42.44                42.44
+total          119.82                  88.17                88.23
+=============  ======================  ===================  =====================
 
 The macros' group is the 40.0 mW that the limits give them (5 mW each) and their clock pins' own
 energy: 34.15 mW in 1.3 and 2.44 mW now, against the specification's estimate of 34.01 and
