@@ -89,7 +89,29 @@ LVS                                          clean            209 of 209       1
 Release run
 -----------
 
-``make signoff`` in a fresh clone of the release commit is under way; its result follows here.
+``make signoff`` ran in a fresh clone of the release commit ``b0e0b72``, beside the locked limits
+and with an empty ``HOME``, at 8 threads. Its first invocation stopped after 12 minutes at the
+GDS stream, because ``FLOW_HOME`` was not in its environment; the second, with it, went on from
+the stages that the first had built in the clone and ended after 41 minutes with exit 0. The
+sign-off said::
+
+    OPEN  crossings    6 of 7 items passed
+        fail synchroniser/u_cmd_fifo.read_pointer_gray: u_rsp_fifo.write_pointer_gray[0] to
+        u_rsp_fifo.u_sync_write_pointer.stage1[0]: stage 1 of 2 (...) must feed one flip-flop of
+        its own clock and nothing else
+    PASS  goals        6 of 6 items passed
+    PASS  record       21 of 21 items passed
+    SIGNOFF OPEN bsync (not signed off): 29 passed; open: crossings
+
+with every other check passing, among them slack 48 of 48, clocks 16 of 16, power (88.23 mW),
+ir, lvs 193 of 193 and drc. The synthesized netlist, the routed netlist and the final DEF are
+byte for byte those of the main build of the release flow, whose sign-off figures equal those of
+the recorded build of ``e3325b7``. Every project check passed: the reports with the crossing
+check and the scan_en report, every bad input of ``reports-bad``, the risk paths, ``final-checks``
+(the routed netlist's proof, the gate-level runs, the hand-off checks, the spare islands), the
+four-state run, the reset, SRAM clock and FIFO simulations with their bad inputs, and scan shift
+through all eight chains with its bad input. ``.ci/run`` passed in a fresh clone of
+``b0e0b72`` with an empty ``HOME`` in 9 minutes 47 seconds.
 
 Open items
 ----------

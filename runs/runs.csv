@@ -46,3 +46,4 @@ release-1.4-f-ad7cd3f,final,0.434,0.000,0.082,,,574382,
 release-1.4-h-e3325b7,final,0.428,0.000,0.072,0,0,574157,
 release-1.4-stitch-12380f1,final,0.665,0.000,0.024,,,594428,
 release-1.4-third-crossing-0a8204d,final,0.229,0.000,0.120,,1,571750,
+release-1.4-make-signoff-b0e0b72,final,0.428,0.000,0.072,0,0,574160,

@@ -11,9 +11,10 @@ entries.
 
 ![final layout of release 1.4](runs/pictures/release-1-4.png)
 
-**Status: release 1.4 (doc/release.rst).** The whole sign-off of the release
-build says SIGNOFF OPEN: every check passes but one item of the crossings check,
-which stands in signoff/pending. Release 1.4 folds release 1.3's restart clear into
+**Status: release 1.4 (doc/release.rst), not signed off.** `make signoff` in a
+fresh clone of the release commit `b0e0b72` says SIGNOFF OPEN (29 checks
+passed, record 21 of 21): every check passes but one item of the crossings
+check, which stands in signoff/pending, and every project check passes. Release 1.4 folds release 1.3's restart clear into
 the RTL, clocks each SRAM's port 0 only in the cycles with an access and the
 one after each run of them, with port 1's clock tied low, which takes the
 workload power from 119.82 to 88.23 mW against the project's goal of 90.0 mW,
