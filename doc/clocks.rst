@@ -173,24 +173,27 @@ returns each by the database's name, bus brackets escaped. The clock stage and t
 the count is not 180. The registers hang on a branch of their own, tapped from the clk_core root
 net beside the divider, which never gets a delay cell:
 
-=============  ===========================================  ============================
-level          cell                                         group limit
-=============  ===========================================  ============================
-tap, 3 stages  clkbuf_1 to clkbuf_16, beside the divider    one chain
-trunk          clkbuf_1 to clkbuf_16, beside the last tap   8 leaves in 1,200 um
-leaf           clkbuf_1 to clkbuf_16 by load                16 registers in 150 um
-=============  ===========================================  ============================
+==============  ==========================================  ===============================
+level           cell                                        group limit
+==============  ==========================================  ===============================
+tap, 2 stages   clkbuf_1 to clkbuf_16, beside the divider   one chain
+trunk           clkbuf_1 to clkbuf_16, beside the last tap  one region
+region          clkbuf_1 to clkbuf_16, at the region's      8 leaves in 1,200 um
+repeater        centroid
+leaf            clkbuf_1 to clkbuf_16 by load               16 registers in 300 um
+==============  ==========================================  ===============================
 
-The three taps stand for the divider, its buffer and the clk_half root mux, and the trunks and
-leaves are built as clk_half's, so that a crossing register passes as many stages from the
-clk_core root as a clk_half register and the two track over the corners. The near regions (the
-reset synchronizer, the west gearbox registers, the register file) lead the east gearbox on the
-same taps, and no size slows a cell with a light load, so each region has a trunk of its own,
-which the balance may weaken to a slew of 0.8 ns on its long wire, rather than a place on a hub
-of the rest of clk_core. ``make reports`` runs the crossing check (Layout reports, section
+The two taps, the trunk and the region repeater stand for the divider, its buffer, the clk_half
+root mux and the clk_half trunk, so that a crossing register passes as many cells from the
+clk_core root as a clk_half register (five below the root mux) and the two track over the
+corners. Each trunk drives the long wire to its region's repeater alone, and the repeater drives
+the region's leaves on short wires. A trunk on a long wire keeps no size in hand for its slew
+limit, and no size slows a cell with a light load, but a repeater with a few leaves on a short
+wire can be weakened to slow a far region, and the trunk of a near region to slow a near one
+(each to a slew of 0.8 ns). ``make reports`` runs the crossing check (Layout reports, section
 Crossing clock paths), which fails where a crossing register reaches its root mux through a delay
 cell, and ``make crossing-bad`` shows it failing on a layout with two delay cells added. The
-record of the branch and of the two earlier ones is runs/crossing_1_4.rst.
+record of the branch and of the three attempts is runs/crossing_1_4.rst.
 
 clk_half and east_clk
 ~~~~~~~~~~~~~~~~~~~~~
@@ -261,10 +264,10 @@ the 5% late derate.
    Near sectors thus wait on their own weaker drivers.
 2. Crossing. The crossing branch is left out of the size balance and sized on its own toward
    the mean clk_half sink, but never past the rest of clk_core's aim. The taps take the size that
-   brings the mean crossing register nearest the aim, then each trunk and leaf the size that
-   brings its own latest register nearest it, clkbuf_1 included and on either side, and at last
-   the taps the latest crossing register, so that no trunk sized before them passes the aim. Each
-   of these passes repeats until no cell changes.
+   brings the mean crossing register nearest the aim, then each trunk, region repeater and leaf
+   the size that brings its own latest register nearest it, clkbuf_1 included and on either side,
+   and at last the taps the latest crossing register, so that no cell sized before them passes
+   the aim. Each of these passes repeats until no cell changes.
 3. First level. A gate, gate copy or first-level buffer of the rest of clk_core whose sinks still
    end more than 0.15 ns ahead of the aim waits on a delay cell at its input. No trunk, branch or
    hub has one, and the crossing branch has none. The clk_half leaves, which sit right below its
@@ -322,7 +325,7 @@ clk_core window (0.6 ns target less 0.25 ns)       0.35 ns     ECO func round, d
 crossing branch, below the other clk_core          0.03 ns     ECO func round
 registers' latest
 clk_half leaf past the mean clk_half sink          0.1 ns      ECO func round
-crossing trunk slew at ss                          0.8 ns      clock stage and ECO
+crossing trunk and region repeater slew at ss      0.8 ns      clock stage and ECO
 setup margin                                       0.1 ns      ECO func round
 hold margin, func / shift                          0.03 /      ECO rounds
                                                    0.06 ns

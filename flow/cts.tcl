@@ -69,17 +69,23 @@ build_sectors $core_root $hubs 8 clk_core_tree
 
 # crossing branch
 # The crossing registers hang on a branch of their own, tapped from the clk_core root beside the
-# divider. Three taps there stand for the divider, its buffer and the clk_half root mux, and
-# trunks and leaves follow as on clk_half, so that the branch passes as many stages as clk_half's
-# path and tracks it over the corners. It never gets a delay cell.
+# divider. Two taps there, a trunk and a region repeater stand for the divider, its buffer, the
+# clk_half root mux and its trunk, so that a crossing register passes as many cells from the
+# clk_core root as a clk_half register and tracks it over the corners. The branch never gets a
+# delay cell.
+# Each region of leaves has a repeater at its centroid, driven by a trunk of its own beside the
+# taps. The trunk alone drives the long wire and the repeater the region's short ones, so that the
+# repeater can slow a far region by its size where a trunk on a long wire has none to give. A
+# trunk shared by the regions of one direction left a near trunk's far regions early.
 lassign [$divider getLocation] x y
 set tap_net $core_root
-for {set stage 0} {$stage < 3} {incr stage} {
+for {set stage 0} {$stage < 2} {incr stage} {
     set tap [tree_cell [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] clk_core_crossing_tap $x [expr {$y + 2720 * ($stage + 1)}]]
     [$tap findITerm A] connect $tap_net
     set tap_net [[$tap findITerm X] getNet]
 }
-build_trunks $tap_net [tree_level $crossing 16 150 clk_core_crossing_leaf] 8 1200 clk_core_crossing
+set crossing_leaves [tree_level $crossing 16 300 clk_core_crossing_leaf]
+build_trunks $tap_net [tree_level $crossing_leaves 8 1200 clk_core_crossing_region 0] 1 0 clk_core_crossing
 if {[llength [tree_sinks $tap_net]] != [llength $crossing_pins]} {
     error "cts: the crossing branch holds [llength [tree_sinks $tap_net]] of the [llength $crossing_pins] crossing registers"
 }

@@ -60,7 +60,8 @@ if {$mode eq "func"} {
     }
 
     # slew on the routed wires, at ss, with the clock stage's limits: 0.20 ns at a cell that
-    # drives registers or memories, 0.40 ns elsewhere and 0.80 ns on the crossing branch's trunks
+    # drives registers or memories, 0.40 ns elsewhere and 0.80 ns on the crossing branch's other
+    # cells (taps, trunks and region repeaters)
     set branch {}
     set rest {}
     foreach root [list [clock_root core] [clock_root half] [clock_root hclk]] {

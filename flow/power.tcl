@@ -214,7 +214,9 @@ read_constraints $mode
 
 # The new routes and diodes cost up to 0.17 ns on the SRAM read paths, so setup is repaired to
 # the margin again, with the macros at 1.90, where a path came out under it, and the changes are
-# routed once more, at most three times. Hold cells stay as they are.
+# routed once more, at most three times. Hold cells stay as they are. The repair aims 0.01 ns over
+# the margin, since aimed at the margin itself it left a path a fraction of a picosecond under it
+# on every pass, which the recheck then failed.
 if {$mode eq "func"} {
     foreach inst [$block getInsts] {
         if {[dict exists $hold_names [$inst getName]] && ![$inst isDoNotTouch]} {
@@ -229,7 +231,7 @@ if {$mode eq "func"} {
         if {$worst >= $setup_margin || $pass == 3} break
         set sizes [all_sizes]
         global_route -start_incremental
-        repair_timing -setup -setup_margin $setup_margin
+        repair_timing -setup -setup_margin [expr {$setup_margin + 0.01}]
         route_changes $sizes $stage
         extract_corners $stage
         read_constraints $mode
