@@ -36,7 +36,7 @@ $(eval $(call stamp,5_2_eco,$(BUILD)/5_1_route.odb flow/eco.tcl flow/clock_procs
 $(BUILD)/5_2_eco.odb: $(BUILD)/5_2_eco.sum
 	$(call LAYOUT_WITH,ECO_MODE=func,$(BUILD)/5_2_eco.log,flow/eco.tcl)
 
-$(eval $(call stamp,5_3_eco,$(BUILD)/5_2_eco.odb flow/eco.tcl flow/clock_procs.tcl flow/clock_tree.tcl $(FLOW_COMMON),shift))
+$(eval $(call stamp,5_3_eco,$(BUILD)/5_2_eco.odb flow/eco.tcl flow/scan_reorder.tcl flow/clock_procs.tcl flow/clock_tree.tcl $(FLOW_COMMON),shift))
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco.sum
 	$(call LAYOUT_WITH,ECO_MODE=shift,$(BUILD)/5_3_eco.log,flow/eco.tcl)
 

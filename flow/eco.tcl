@@ -35,6 +35,13 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# the shift round first mends the scan order where a synchronizer's first stage ends its run before
+# a lockup latch (flow/scan_reorder.tcl); its new links are then timed and repaired with the rest
+set reorder_nets {}
+if {$mode eq "shift"} {
+    source flow/scan_reorder.tcl
+}
+
 # clock balance on extracted wires
 # A clock pin that leads the latest register of its tree by more than the tree's window gets a
 # buffer ahead of it, the whole leaf where all its loads are early. Arrivals carry the 5% late
@@ -297,6 +304,12 @@ foreach inst $changed {
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
+}
+foreach name $reorder_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 global_route -end_incremental
 # the clock nets are freed for the antenna repair alone, since diodes on them change no tree cell

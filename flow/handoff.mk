@@ -14,11 +14,12 @@ GATE_BENCH_FILES ?= $(BENCH_FILES)
 final-checks: eq-final eq-final-bad eq-merge-bad gate-sim gate-sim-bad handoff-check handoff-check-bad \
     spare-islands spare-islands-bad
 
-# SDF views, written in each corner's Liberty session, and the scan chain order
+# SDF views, written in each corner's Liberty session, and the scan chain order as the shift
+# round of the ECO leaves it
 $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/bsync_$(corner).sdf): $(HANDOFF)/bsync_%.sdf: $(HANDOFF)/bsync_%.lib
 
-$(HANDOFF)/scan_chains.txt: $(BUILD)/3_2_scan_stitch.odb | $(HANDOFF)
-	cp $(BUILD)/scan_chains.txt $@
+$(HANDOFF)/scan_chains.txt: $(BUILD)/5_3_eco.odb | $(HANDOFF)
+	cp $(BUILD)/5_3_eco.scan_chains.txt $@
 
 final: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/bsync_$(corner).sdf) $(HANDOFF)/scan_chains.txt
 
