@@ -5,7 +5,7 @@ SCAN_THREADS ?= 4
 SCAN_SEED ?= 1
 SCAN_BUILD ?= build/bsync
 SCAN_NETLIST ?= $(SCAN_BUILD)/final/bsync.v
-SCAN_CHAINS ?= $(SCAN_BUILD)/scan_chains.txt
+SCAN_CHAINS ?= $(SCAN_BUILD)/5_3_eco.scan_chains.txt
 SCAN_DIR ?= build/sim/scan
 SCAN_INPUT := $(SCAN_DIR)/input
 
