@@ -512,11 +512,16 @@ ordinary paths with the clk_half tree balanced against clk_core.
 Scan
 ----
 
-Full scan is inserted after the floorplan by the flow: every register except
-the synchronizers' first stages becomes a scan register, stitched by location
-into eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, ordered by clock
-domain with a lockup latch wherever a chain passes from one tree to another. No
-chain ends on a synchronizer's first stage. In shift mode ``test_mode`` and
+Full scan is inserted after the floorplan by the flow: every register, the
+synchronizers' first stages included, becomes a scan register, stitched by
+location into eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, ordered by
+clock domain with a lockup latch wherever a chain passes from one tree to another.
+No chain ends on a synchronizer's first stage, and no first stage is the last flop
+of its tree ahead of a lockup latch, since the latch would then be a second load
+of the first stage beside its second stage. The stitch orders by place before the
+clock trees are built; the second rule is kept on the routed layout by the shift
+round of the ECO, which moves the nearest earlier flop of the same tree in behind
+the first stage (``flow/scan_reorder.tcl``). In shift mode ``test_mode`` and
 ``scan_en`` are 1, scan_clk drives every tree, and the reset synchronizers are
 bypassed. In the RTL the scan outputs are driven low.
 
