@@ -4,10 +4,13 @@ Release 1.4
 Release 1.4 rebuilds the layout from a new netlist: release 1.3's restart clear in the RTL, each
 SRAM's port 1 clock tied low and its port 0 clock gated by its select (with the edge after each
 access), the crossing branch of ``runs/crossing_1_4.rst``, the spare islands placed by the units'
-medians and the power stage's margins derived from committed runs. Every build below ran ``make
-final`` at 8 threads in the main build folder from the commit named, and was read with ``make
-reports``, ``make run-figures`` and ``signoff run signoff/bsync.toml --only
-slack,electrical,power,clocks``.
+medians and the power stage's margins derived from committed runs. Its layout is run m below:
+the crossing branch's third form, the scan order mended on the routed layout by the ECO's shift
+round, and a route mend stage after the power stage. Every build below ran ``make final`` at 8
+threads from the commit named, and was read with ``make reports``, ``make run-figures`` and
+``signoff run signoff/bsync.toml --only slack,electrical,power,clocks``. The picture is the final
+DEF of run m, drawn by ``python3 scripts/placement_picture.py build/bsync/final/bsync.def
+runs/pictures/release-1-4.png`` (cells coloured by unit).
 
 .. image:: pictures/release-1-4.png
    :width: 600
@@ -26,12 +29,16 @@ d      shift hold mended after the func round               -           scan_clk
 f      crossing branch, spare islands by medians            88.07 mW    clock slew 159 ps at tt
        (``ad7cd3f``)
 g      routed slew mended in the clock ECO (``ee484f9``)    88.26 mW    clock slew 154 ps at tt
-h      balance cells judged by the wire model               88.23 mW    released
-       (``e3325b7``)
+h      balance cells judged by the wire model               88.23 mW    first release candidate,
+       (``e3325b7``)                                                    crossings item open
 i      scan stitch kept off lockup latches (``12380f1``)    -           clk_core skew 0.680 ns,
                                                                         taken back
 k      third crossing attempt (``0a8204d``)                 -           routing: one mcon cut,
                                                                         not taken
+l      run h with the scan reorder of the ECO's shift       88.18 mW    SIGNOFF PASS, skew 0.505 ns
+       round (``5a2ffa6``)
+m      third crossing attempt, scan reorder and route       87.98 mW    SIGNOFF PASS, released
+       mend (``21f9e5f``)
 =====  ===================================================  ==========  ============================
 
 Run b built the 1.4 RTL with the 1.3 flow: the gated SRAM clocks took the workload power from
@@ -45,33 +52,56 @@ branch's builds. Runs f and g failed the sign-off's register clock slew at tt on
 in f a clkbuf_4 leaf with an ``inv_8`` load gate that the route stage's antenna repair hung on
 its clock net (159.32 ps), in g an ECO balance cell on a new, not yet routed net (154.33 ps),
 which the timer had read without its wire. The clock ECO now mends both, before and after the
-balance (``mend_slews``). Runs i and k are described below and in runs/crossing_1_4.rst.
+balance (``mend_slews``). Runs i, k, l and m are described below and in runs/crossing_1_4.rst.
 
 Power
 -----
 
 The sign-off's power check on the workload, in mW:
 
-=============  ======================  ===================  =====================
-group          1.3 base (``68f08ec``)  run b (``ac23493``)  release (``e3325b7``)
-=============  ======================  ===================  =====================
-clock          16.46                   16.96                17.36
-sequential     13.49                   13.42                13.37
-combinational  15.72                   15.35                15.06
-macro          74.15                   42.44                42.44
-total          119.82                  88.17                88.23
-=============  ======================  ===================  =====================
+=============  ======================  ===================  ===============  ===============
+group          1.3 base (``68f08ec``)  run b (``ac23493``)  run h            run m, release
+                                                            (``e3325b7``)    (``21f9e5f``)
+=============  ======================  ===================  ===============  ===============
+clock          16.46                   16.96                17.36            17.17
+sequential     13.49                   13.42                13.37            13.39
+combinational  15.72                   15.35                15.06            14.99
+macro          74.15                   42.44                42.44            42.44
+total          119.82                  88.17                88.23            87.98
+=============  ======================  ===================  ===============  ===============
 
 The macros' group is the 40.0 mW that the limits give them (5 mW each) and their clock pins' own
 energy: 34.15 mW in 1.3 and 2.44 mW now, against the specification's estimate of 34.01 and
-2.30 mW (section Power). The clock group rose by 0.9 mW with the crossing branch and the eight
-SRAM gates, and the data path fell by 0.8 mW with the power stage's recovery to 0.18 ns. The goal
-of 90.0 mW holds with 1.77 mW in hand.
+2.30 mW (section Power). The clock group rose by 0.7 mW over the 1.3 base with the crossing
+branch and the eight SRAM gates, and the data path fell by 0.8 mW with the power stage's recovery
+to 0.18 ns. The goal of 90.0 mW holds with 2.02 mW in hand.
 
 Sign-off
 --------
 
-``signoff run signoff/bsync.toml --record`` on the build of run h::
+``signoff run signoff/bsync.toml --record`` on the build of run m, the release layout::
+
+    PASS  crossings    7 of 7 items passed
+    PASS  slack        48 of 48 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  antenna      1 of 1 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  lvs          198 of 198 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  goals        6 of 6 items passed
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS bsync: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+with power 87.98 mW, setup +0.420 ns (func, ss), hold +0.120 ns (shift, ff), a standard-cell
+area of 572,112 um2 and 3,604,101 um of wire (runs/signoff.csv). The project's checks on the same
+build (``make reports`` and ``make -k reports-bad risk-paths final-checks sim-xcheck sim-reset-bad
+sim-sram-clock-bad sim-sram-clock-bench-bad sim-fifo sim-fifo-bad sim-scan sim-scan-bad``, as
+``make signoff`` runs them) all passed. The whole sign-off of run l, without ``--record``, also
+read SIGNOFF PASS (30 checks, record 21 of 21 against run h's figures).
+
+The earlier whole run, on the build of run h, read::
 
     PASS  slack        48 of 48 items passed
     PASS  clocks       16 of 16 items passed
@@ -88,47 +118,47 @@ Sign-off
     SIGNOFF FAIL bsync (not signed off): 27 passed; failed: crossings, goals
 
 The goals check failed only because the pending row of 1.3's power goal was still listed when the
-run began; every goal passed, and the row is gone. The crossings item is the scan stitch's (below)
-and stands in signoff/pending. The run's recorded figures were renewed by ``signoff run
-signoff/bsync.toml --only bench,size,placement,routing,power,slack,constrained,exceptions
---record`` on the layout that the release commit's flow rebuilds (runs/signoff.csv), with the
-same values (power 88.231 mW, setup 0.428 ns, hold 0.072 ns, cell area 574,160 um2, wire
-3,604,400 um).
+run began; every goal passed, and the row is gone. The crossings item is the scan stitch's
+(below), which run l closed.
 
 Margins against releases 1.2 and 1.3
 ------------------------------------
 
-=========================================  ===============  ===============  ===============
-figure                                     1.2              1.3 base         1.4
-=========================================  ===============  ===============  ===============
-power, workload (sign-off)                 119.99 mW        119.82 mW        88.23 mW
-clock power, workload (sign-off)           16.61 mW         16.46 mW         17.36 mW
-standard-cell area                         565,635 um2      568,528 um2      574,157 um2
-setup, func, ss (sign-off)                 +0.354 ns        +0.452 ns        +0.428 ns
-setup, shift, ss (sign-off)                +12.58 ns        +12.72 ns        +12.37 ns
-hold, func, ss / tt / ff (sign-off)        0.450 / 0.227 /  0.527 / 0.249 /  0.490 / 0.241 /
-                                           0.113 ns         0.134 ns         0.130 ns
-hold, shift, ss / tt / ff (sign-off)       0.450 / 0.220 /  0.430 / 0.208 /  0.402 / 0.158 /
-                                           0.101 ns         0.116 ns         0.072 ns
-hold, ff, func / shift (project report)    0.120 / 0.057    0.141 / 0.017    0.133 / 0.090
-hold buffers                               2.57%            1.83%            2.78%
-insertion at ss, clk_core / clk_half /     3.304 / 3.255 /  3.281 / 3.247 /  3.332 / 3.301 /
-hclk                                       1.411 ns         1.447 ns         1.440 ns
-skew at ss, clk_core / clk_half / hclk     0.355 / 0.192 /  0.353 / 0.163 /  0.515 / 0.341 /
-                                           0.347 ns         0.359 ns         0.318 ns
-skew at ff, clk_core / clk_half / hclk     0.164 / 0.077 /  0.153 / 0.080 /  0.178 / 0.130 /
-                                           0.129 ns         0.126 ns         0.110 ns
-skew in shift, ss                          0.388 ns         0.360 ns         0.525 ns
-crossing skew at ss, to clk_half / back    0.266 / -0.088   0.271 / -0.137   0.412 / -0.292
-crossing registers on a delay cell         162 of 179       162 of 179       0 of 180
-register clock slew at tt                  143.7 ps         141.6 ps         141.4 ps
-SRAM input slew at ss                      0.137 ns         0.175 ns         0.146 ns
-scan_en, latest arrival from the port      -                -                16.033 ns
-=========================================  ===============  ===============  ===============
+=========================================  ===============  ===============  ===============  ===============
+figure                                     1.2              1.3 base         run h            1.4 (run m)
+=========================================  ===============  ===============  ===============  ===============
+power, workload (sign-off)                 119.99 mW        119.82 mW        88.23 mW         87.98 mW
+clock power, workload (sign-off)           16.61 mW         16.46 mW         17.36 mW         17.17 mW
+standard-cell area                         565,635 um2      568,528 um2      574,157 um2      572,112 um2
+setup, func, ss (sign-off)                 +0.354 ns        +0.452 ns        +0.428 ns        +0.420 ns
+setup, shift, ss (sign-off)                +12.58 ns        +12.72 ns        +12.37 ns        +12.47 ns
+hold, func, ss / tt / ff (sign-off)        0.450 / 0.227 /  0.527 / 0.249 /  0.490 / 0.241 /  0.537 / 0.230 /
+                                           0.113 ns         0.134 ns         0.130 ns         0.123 ns
+hold, shift, ss / tt / ff (sign-off)       0.450 / 0.220 /  0.430 / 0.208 /  0.402 / 0.158 /  0.522 / 0.229 /
+                                           0.101 ns         0.116 ns         0.072 ns         0.120 ns
+hold, ff, func / shift (project report)    0.120 / 0.057    0.141 / 0.017    0.133 / 0.090    0.118 / 0.080
+hold buffers                               2.57%            1.83%            2.78%            2.52%
+insertion at ss, clk_core / clk_half /     3.304 / 3.255 /  3.281 / 3.247 /  3.332 / 3.301 /  3.232 / 3.351 /
+hclk                                       1.411 ns         1.447 ns         1.440 ns         1.426 ns
+skew at ss, clk_core / clk_half / hclk     0.355 / 0.192 /  0.353 / 0.163 /  0.515 / 0.341 /  0.370 / 0.421 /
+                                           0.347 ns         0.359 ns         0.318 ns         0.333 ns
+skew at ff, clk_core / clk_half / hclk     0.164 / 0.077 /  0.153 / 0.080 /  0.178 / 0.130 /  0.158 / 0.169 /
+                                           0.129 ns         0.126 ns         0.110 ns         0.116 ns
+skew in shift, ss / ff                     0.388 ns         0.360 ns         0.525 ns         0.468 / 0.232 ns
+crossing skew at ss, to clk_half / back    0.266 / -0.088   0.271 / -0.137   0.412 / -0.292   0.345 / -0.174
+crossing skew at ff, to clk_half / back    -                -                0.118 / 0.081    0.110 / 0.089
+crossing registers on a delay cell         162 of 179       162 of 179       0 of 180         0 of 180
+register clock slew at tt                  143.7 ps         141.6 ps         141.4 ps         142.5 ps
+SRAM input slew at ss                      0.137 ns         0.175 ns         0.146 ns         0.150 ns
+scan_en, latest arrival from the port      -                -                16.033 ns        16.091 ns
+=========================================  ===============  ===============  ===============  ===============
 
 Skews are the clock report's on derated arrivals and insertion is without the derates (``make
-reports``). The rows where 1.4 keeps less than 1.2 stand in ``signoff/pending`` as
-``margins_1_4`` with their causes, and the skews over 0.5 ns as ``crossing_skew_hand``.
+reports``, ``make run-figures``). Every skew of run m stays within 0.5 ns at ss and ff in both
+modes, the crossing branch's aim (runs/crossing_1_4.rst). The rows where 1.4 keeps less than 1.2
+stand in ``signoff/pending`` as ``margins_1_4`` with their causes: clk_half's east trunk carries
+its latest sinks, which sets clk_half's skew and insertion, the shift skew, the crossing skew and
+the output setup at ``east_clk`` in shift.
 
 Scan stitch
 -----------
@@ -152,13 +182,82 @@ hold cells                                 2.78%            2.98%
 =========================================  ===============  ===============
 
 Two skews over the 0.6 ns target and the power goal at risk outweigh the one crossing item, so
-the stitch was taken back (``ba1385c``) and the item stands in signoff/pending. How far a small
-change of the placement moves the trees is itself a finding of this release: runs b, f and the
-stitch differ in their netlists or chains by a few cells, and clk_core's skew at ss ranged over
-0.44 to 0.68 ns among them.
+the stitch was taken back (``ba1385c``). How far a small change of the placement moves the trees
+is itself a finding of this release: runs b, f and the stitch differ in their netlists or chains
+by a few cells, and clk_core's skew at ss ranged over 0.44 to 0.68 ns among them.
+
+The order is therefore mended on the routed layout instead, where the trees are built and routed
+already. The shift round of the ECO (``flow/scan_reorder.tcl``, stage ``5_3_eco``) finds each
+first stage that ends its run just ahead of a lockup latch and moves the nearest earlier flop of
+the same run in behind it. It moves only the heads of the routed scan links, so each scan input
+keeps its own link with its repeaters and hold cells, and the round's hold repair then times the
+new links with the rest. On runs l and m it read::
+
+    scan reorder: the link into u_rsp_fifo.u_sync_write_pointer.stage1\[2\]$_DFF_PN0_ (u_rsp_fifo.u_sync_write_pointer.stage1\[2\]$_DFF_PN0_/SCD) now leaves u_rsp_fifo.u_sync_write_pointer.stage2\[0\]$_DFF_PN0_
+    scan reorder: the link into u_rsp_fifo.u_sync_write_pointer.stage2\[2\]$_DFF_PN0_ (u_rsp_fifo.u_sync_write_pointer.stage2\[2\]$_DFF_PN0_/SCD) now leaves u_rsp_fifo.u_sync_write_pointer.stage1\[0\]$_DFF_PN0_
+    scan reorder: the link into scan_lockup_0_0 (max_length16617/A) now leaves u_rsp_fifo.u_sync_write_pointer.stage2\[2\]$_DFF_PN0_
+    scan reorder: 1 flops moved (...), 3 links with a new driver, 3 nets to route again
+
+The link into the latch is the route stage's repeater chain across the core (a buf_2 and two
+inv_2), which now starts at the second stage ``stage2[2]``, 24 um from the first stage. On run l the
+round added no hold cell (3,969 listed, as on run h), the clock ECO before it gave the same
+database byte for byte, and the sign-off's crossings check passed and asked for its pending row
+to go. ``make sim-scan`` shifted a pattern through all eight chains of the new netlist with the
+new chain list in two-state and four-state simulation, and ``make sim-scan-bad`` still failed on
+its short chain.
+
+Route mend
+----------
+
+Run m is run k's flow (the third crossing attempt) with the scan reorder. Its first build failed
+the sign-off's routing check on run k's mcon cut at ``spare_seqtable8_low_0`` and, newly read, its
+antenna check on one net::
+
+    FAIL  antenna      0 of 1 items passed
+        fail nets: 1 nets break an antenna rule: net15520 on met4 at rebuffer17383/A (ratio 3071.81, at most 2952.08)
+    FAIL  routing      5 of 6 items passed
+        fail rules/Cut_Spacing/mcon: 1 in .../routing/violations.txt: spare_seqtable8_low_0 at 1359.070 607.920 um
+
+The flow's own checks had passed both. The layout tool's antenna check reads net15520's met4
+side-area ratio as 1114.44 against the same 2952.08: it divides by the gate area of every pin on
+the net, the diode's listed 0.4347 um2 included, where the rule divides by the inv_1's 0.2475 um2
+alone and lets the diode only raise the allowed ratio (1114.44 x 0.6822 / 0.2475 = 3071.8). The
+mcon is the router's access to pin A of the spare ``xor2_2`` 0.17 um above the cell's own mcon of
+pin B, under the 0.19 um cut spacing, both on the tie net.
+
+A new stage ``5_5_mend`` (``flow/route_mend.tcl``) between the power stage and ``6_final`` repairs
+antennas once more on the detailed routes (11 diodes and load gates in its first pass, none in
+the second) and applies the remedies listed in ``flow/route_mend.txt``: a diode beside
+``rebuffer17383/A``, and the tie net routed again with mcon kept clear of the cell's cut grown by
+the spacing. The routing and antenna checks then passed (``signoff run --only routing,antenna``),
+and so did the whole sign-off above. The listed remedies name this layout's cells and nets: a
+change that moves the routes must be read again by the sign-off's routing and antenna checks.
+
+Run m against run l, the same flow without the third crossing attempt:
+
+=========================================  ===============  ===============
+figure                                     run l            run m
+=========================================  ===============  ===============
+skew at ss, clk_core / clk_half / hclk     0.505 / 0.350 /  0.370 / 0.421 /
+                                           0.318 ns         0.333 ns
+skew in shift at ss                        0.527 ns         0.468 ns
+crossing skew at ss, to clk_half / back    0.413 / -0.283   0.345 / -0.174
+power (sign-off)                           88.18 mW         87.98 mW
+setup, func, ss (sign-off)                 +0.420 ns        +0.420 ns
+hold, shift, ff (sign-off)                 0.070 ns         0.120 ns
+standard-cell area                         573,834 um2      572,112 um2
+=========================================  ===============  ===============
+
+Run m keeps every skew within 0.5 ns and is the release layout. Run l, which passed the whole
+sign-off too, stays the fallback that needs no listed remedy.
 
 What failed or was not run
 --------------------------
+
+Run m's listed remedies rest on the sign-off's reading of this one layout; the flow has no check
+of its own that applies the rule's antenna ratio or the cut spacing to a cell's own cuts, so a
+rebuilt layout with other routes can fail those two checks again without a flow stage noticing.
+``make ci`` and ``make final-checks`` were not repeated on run l.
 
 The spare branch's first two builds stopped in the power stage's recheck on a slew-repair buffer
 and on a resized buffer with an antenna load gate, both before the mend step. The equalizing trial
