@@ -299,7 +299,7 @@ sign-off, and ``make ci`` and ``make final-checks`` on this branch. The row ``cr
 of ``signoff/pending`` and the crossing text of Closure (three taps, the release build's skews)
 describe main and are left as they are.
 
-The third attempt was not taken for release 1.4. Its layout, built by ``make final`` from
+The third attempt was first not taken for release 1.4. Its layout, built by ``make final`` from
 ``0a8204d`` and read by ``signoff run signoff/bsync.toml --only
 bench,size,placement,routing,power,slack,constrained,exceptions`` on main after the merge, failed
 the sign-off's routing check on one cut::
@@ -307,8 +307,38 @@ the sign-off's routing check on one cut::
     FAIL  routing
         fail rules/Cut_Spacing/mcon: 1 in .../routing/violations.txt: spare_seqtable8_low_0 at 1359.070 607.920 um
 
-a tie cell of a spare island, which the router left one mcon too close to a neighbour. With no
-time left in the release to build and check a layout once more, the release keeps the second
-form, whose layout passed every sign-off check but the crossings item of the scan stitch
-(runs/release_1_4.rst), and ``crossing_skew_hand`` stays open with the third attempt as its
-candidate fix once its routing is clean.
+a tie cell's net in a spare island, where the router reached pin A of a spare ``xor2_2`` with an
+mcon too close to the cell's own mcon of pin B.
+
+Taken for the release
+---------------------
+
+The attempt was merged again (``bb690d2``) with the scan reorder of the ECO's shift round and
+built from scratch at 8 threads. Its clock stage and clock ECO repeated the lines above exactly.
+The sign-off's routing check failed again on the same cut, and its antenna check, which the first
+reading had not run, on one met4 net; the route mend stage (``21f9e5f``) mends both
+(runs/release_1_4.rst, section Route mend). That build, run m of the release record, is the 1.4
+layout, and the whole sign-off passed on it. ``make reports`` on it::
+
+    func   ss     clk_core                 9903     3.023     3.393   0.370
+    func   ss     hclk                      275     1.165     1.498   0.333
+    func   ss     clk_half                  170     3.097     3.518   0.421
+    shift  ss     scan_clk                10348     3.315     3.783   0.468
+    func   ff     clk_core                 9903     1.046     1.203   0.158
+    func   ff     hclk                      275     0.416     0.532   0.116
+    func   ff     clk_half                  170     1.057     1.226   0.169
+    shift  ff     scan_clk                10348     1.154     1.387   0.232
+    clk_core to clk_half ss        956     148      170   0.345  u_gearbox.beat_data[59]$_DFFE_PP_/CLK to u_gearbox.east_data[59]$_DFF_PP0_/CLK
+    clk_half to clk_core ss         32      32       32  -0.174  u_gearbox.out_line_count[16]$_DFF_PP0_/CLK to u_regs.response_data[16]$_DFFE_PP_/CLK
+    clk_core to clk_half ff        956     148      170   0.110  u_gearbox.beat_take1$_SDFFE_PP0P_/CLK to u_gearbox.east_data[111]$_DFF_PP0_/CLK
+    clk_half to clk_core ff         32      32       32   0.089  u_gearbox.out_line_count[0]$_DFF_PP0_/CLK to u_regs.response_data[0]$_DFFE_PP_/CLK
+    clock targets met
+    crossing clock paths: 180 clk_core registers, 5 to 5 cells below the root mux
+    no crossing register waits on a delay cell
+
+Every skew stays within 0.5 ns at ss and ff in both modes, with 0.032 ns to that bound at least
+(the shift skew at ss), and no crossing register waits on a delay cell, so the row
+``crossing_skew_hand`` has left ``signoff/pending``. clk_half's skew at ss (0.421 ns against the
+second form's 0.341) and the setup at ss, which the power stage's recovery takes toward its margin
+(+0.420 ns by the sign-off, where ``5f21501`` gave +0.229), are the figures that moved the other
+way; the first is listed with the margins under release 1.2's.
