@@ -30,8 +30,18 @@ What changed
   project's power goal becomes 90.0 mW on the specification's estimate.
 * Crossing branch (Clocks, section Crossing branch; runs/crossing_1_4.rst). The 180 crossing
   registers, found by query with their count asserted, hang on a branch tapped beside the divider
-  with as many stages as clk_half's path, sized by cell size and never padded, and the balance
-  pads only the rest of clk_core. ``make reports``' crossing check passes.
+  with as many stages as clk_half's path: two taps, a trunk for each region of crossing leaves and
+  a repeater at the region's centroid, sized by cell size and never padded, and the balance pads
+  only the rest of clk_core. ``make reports``' crossing check passes, and every skew stays within
+  0.5 ns at ss and ff in both modes.
+* Scan order (Specification, section Scan). The shift round of the ECO moves the nearest earlier
+  flop of the same tree in behind a synchronizer first stage that ends its run ahead of a lockup
+  latch, on the routed layout, so that the latch is no second load of the first stage and the
+  clock trees stay as built. The hand-off's chain list is the one that the round leaves.
+* Route mend (Closure of the known risks). A stage after the power stage repairs antennas once
+  more on the detailed routes and applies listed remedies for what the sign-off's antenna and
+  routing checks found and the flow's own checks did not: a diode on one met4 net and an mcon
+  keep-out on one spare tie net.
 * Scan enable network (Layout reports, section Scan enable network). ``make reports`` times the
   network from the scan_en port to every SCE pin at ss and fails over the scan_clk period less
   the port budget; the specification gives the tester's wait.
@@ -47,91 +57,65 @@ What changed
 Figures
 -------
 
-Every 1.4 figure comes from the release build of commit ``e3325b7`` (``make final`` at 8
-threads), the whole ``signoff run --record`` on it and the project's checks on the same build
-(runs/release_1_4.rst). The release commit's flow differs from ``e3325b7`` only in the power
-stage's recheck of ``east_clk`` (``0ef0767``) and in a scan stitch change made and taken back
-(``12380f1``, ``ba1385c``), and rebuilds the same layout (section Release run).
+Every 1.4 figure comes from the release build (``make final`` at 8 threads with the flow of
+``21f9e5f``), the whole ``signoff run --record`` on it and the project's checks on the same build
+(runs/release_1_4.rst, run m). The release commit's flow is that of ``21f9e5f`` and rebuilds the
+same layout (section Release run).
 
 ===========================================  ===============  ===============  ===============
 Figure                                       Limit            1.3 base         1.4
 ===========================================  ===============  ===============  ===============
-power, workload                              90.0 mW (goal;   119.82 mW        88.23 mW
+power, workload                              90.0 mW (goal;   119.82 mW        87.98 mW
                                              119.0 in 1.3)
 SRAM clock pins, workload (sign-off)         -                34.15 mW         2.44 mW
-clock power, workload (sign-off)             -                16.46 mW         17.36 mW
-standard-cell area                           585,000 um2      568,528 um2      574,157 um2
+clock power, workload (sign-off)             -                16.46 mW         17.17 mW
+standard-cell area                           585,000 um2      568,528 um2      572,112 um2
 spare cells                                  -                480, 4,404 um2   351, 3,876 um2
 throughput                                   2 per cycle      2.000            2.000
 latency                                      16, constant     14, spread 0     14, spread 0
-setup, ss, func                              0 ps             +0.452 ns        +0.428 ns
-setup, ss, shift                             0 ps             +12.72 ns        +12.37 ns
-hold, ff, func (sign-off / report)           0 ps             +0.134 / 0.141   +0.130 / 0.133
-hold, ff, shift (sign-off / report)          0 ps             +0.116 / 0.017   +0.072 / 0.090
-hold buffers                                 8% of cells      1.83%            2.78%
-insertion at ss, clk_core                    3.5 ns           3.281 ns         3.332 ns
-insertion at ss, clk_half from clk_core      4.0 ns           3.247 ns         3.301 ns
-insertion at ss, hclk                        3.5 ns           1.447 ns         1.440 ns
-skew at ss, clk_core / clk_half / hclk       0.6 ns           0.353 / 0.163 /  0.515 / 0.341 /
-                                                              0.359 ns         0.318 ns
-skew at ff, clk_core / clk_half / hclk       0.6 ns           0.153 / 0.080 /  0.178 / 0.130 /
-                                                              0.126 ns         0.110 ns
-skew in shift over the three trees, ss       0.6 ns           0.360 ns         0.525 ns
-crossing skew at ss, to clk_half / back      0.6 ns           0.271 / -0.137   0.412 / -0.292
+setup, ss, func                              0 ps             +0.452 ns        +0.420 ns
+setup, ss, shift                             0 ps             +12.72 ns        +12.47 ns
+hold, ff, func (sign-off / report)           0 ps             +0.134 / 0.141   +0.123 / 0.118
+hold, ff, shift (sign-off / report)          0 ps             +0.116 / 0.017   +0.120 / 0.080
+hold buffers                                 8% of cells      1.83%            2.52%
+insertion at ss, clk_core                    3.5 ns           3.281 ns         3.232 ns
+insertion at ss, clk_half from clk_core      4.0 ns           3.247 ns         3.351 ns
+insertion at ss, hclk                        3.5 ns           1.447 ns         1.426 ns
+skew at ss, clk_core / clk_half / hclk       0.6 ns           0.353 / 0.163 /  0.370 / 0.421 /
+                                                              0.359 ns         0.333 ns
+skew at ff, clk_core / clk_half / hclk       0.6 ns           0.153 / 0.080 /  0.158 / 0.169 /
+                                                              0.126 ns         0.116 ns
+skew in shift over the three trees, ss       0.6 ns           0.360 ns         0.468 ns
+crossing skew at ss, to clk_half / back      0.6 ns           0.271 / -0.137   0.345 / -0.174
 crossing registers on a delay cell           none (check)     162 of 179       0 of 180
-register clock slew at tt                    150 ps           141.6 ps         141.4 ps
-SRAM input slew at ss                        0.20 ns          0.175 ns         0.146 ns
-scan_en, latest arrival from the port, ss    40 ns            -                16.033 ns
-static IR drop                               3% per rail      0.471%           0.347%
-LVS                                          clean            209 of 209       193 of 193
+register clock slew at tt                    150 ps           141.6 ps         142.5 ps
+SRAM input slew at ss                        0.20 ns          0.175 ns         0.150 ns
+scan_en, latest arrival from the port, ss    40 ns            -                16.091 ns
+static IR drop                               3% per rail      0.471%           0.348%
+LVS                                          clean            209 of 209       198 of 198
 ===========================================  ===============  ===============  ===============
 
 Release run
 -----------
 
-``make signoff`` ran in a fresh clone of the release commit ``b0e0b72``, beside the locked limits
-and with an empty ``HOME``, at 8 threads. Its first invocation stopped after 12 minutes at the
-GDS stream, because ``FLOW_HOME`` was not in its environment; the second, with it, went on from
-the stages that the first had built in the clone and ended after 41 minutes with exit 0. The
-sign-off said::
+``make signoff`` in a fresh clone of the release commit, beside the locked limits and with an
+empty ``HOME``, at 8 threads, is recorded here once it has run.
 
-    OPEN  crossings    6 of 7 items passed
-        fail synchroniser/u_cmd_fifo.read_pointer_gray: u_rsp_fifo.write_pointer_gray[0] to
-        u_rsp_fifo.u_sync_write_pointer.stage1[0]: stage 1 of 2 (...) must feed one flip-flop of
-        its own clock and nothing else
-    PASS  goals        6 of 6 items passed
-    PASS  record       21 of 21 items passed
-    SIGNOFF OPEN bsync (not signed off): 29 passed; open: crossings
-
-with every other check passing, among them slack 48 of 48, clocks 16 of 16, power (88.23 mW),
-ir, lvs 193 of 193 and drc. The synthesized netlist, the routed netlist and the final DEF are
-byte for byte those of the main build of the release flow, whose sign-off figures equal those of
-the recorded build of ``e3325b7``. Every project check passed: the reports with the crossing
-check and the scan_en report, every bad input of ``reports-bad``, the risk paths, ``final-checks``
-(the routed netlist's proof, the gate-level runs, the hand-off checks, the spare islands), the
-four-state run, the reset, SRAM clock and FIFO simulations with their bad inputs, and scan shift
-through all eight chains with its bad input. ``.ci/run`` passed in a fresh clone of
-``b0e0b72`` with an empty ``HOME`` in 9 minutes 47 seconds.
+The first release candidate, the build of ``e3325b7`` with the crossing branch's second form, was
+read by ``make signoff`` in a fresh clone of ``b0e0b72`` and said SIGNOFF OPEN (29 checks passed,
+the crossings item of the scan stitch open, every project check passing). That commit did not
+land, and its layout is run h of runs/release_1_4.rst.
 
 Open items
 ----------
 
-* The sign-off's crossings check: the synchronizer first stage
-  ``u_rsp_fifo.u_sync_write_pointer.stage1[0]`` feeds the lockup latch ``scan_lockup_0_0`` as well
-  as its second stage, since the scan stitch ends the hclk part of chain 0 on it. The stitch that
-  puts a later hclk flop there (``12380f1``) rebuilt a layout whose clk_core skew (0.680 ns) and
-  crossing skew (0.659 ns) at ss missed the 0.6 ns target and whose estimated power rose to
-  91.4 mW, so it was taken back (``ba1385c``) and the item stands in signoff/pending.
-* The crossing branch's skews: clk_core 0.515 ns and the shift skew 0.525 ns at ss, within the
-  0.6 ns target but over the 0.5 ns that the branch was to keep, since its east gearbox registers
-  lead its latest by about 0.25 ns and no size slows them within the slew limits. A third
-  attempt (``bbeddc8``), with a repeater at each region's centroid behind two taps, kept every
-  skew within 0.5 ns on its own build, but its layout failed the sign-off's routing check on one
-  mcon at a spare island's tie cell, so it was not taken (runs/crossing_1_4.rst,
-  ``crossing_skew_hand``).
 * hclk's skew margin, short of release 1.1's (``hclk_skew_margin``).
-* Margins under release 1.2's: hold in shift, the skews and the crossing skew, insertion, hold
-  buffers, SRAM input slew and cell area (``margins_1_4``, runs/release_1_4.rst).
+* Margins under release 1.2's: clk_half's skew and insertion, the shift and crossing skews,
+  hclk's insertion, the output setup at ``east_clk`` in shift, func hold at ff in the project's
+  report, SRAM input slew and cell area (``margins_1_4``, runs/release_1_4.rst).
+* The route mend stage's two listed remedies name nets of this layout. A change that moves the
+  routes must be read again by the sign-off's antenna and routing checks, since the flow's own
+  checks did not see either finding (Closure of the known risks).
 
 Release 1.3
 ===========
