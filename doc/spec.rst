@@ -546,11 +546,11 @@ see it. Neither mode times that network, because each holds ``scan_en`` still,
 so a report of its own times it at ss_100C_1v60 on the extracted layout and holds
 it to the scan_clk period less the scan ports' input budget (Layout reports,
 section Scan enable network). The tester must change ``scan_en`` at least
-16.033 ns before the next scan_clk edge, which is the latest arrival of a change
+16.091 ns before the next scan_clk edge, which is the latest arrival of a change
 at a scan enable pin, counted from the port. It was measured by
-``make reports`` on the release build of commit ``e3325b7``. With the capturing
+``make reports`` on the release build (flow of ``21f9e5f``). With the capturing
 clock's latency, the setup time and the clock uncertainty the same run needs
-15.586 ns, so the figure from the port keeps a margin.
+15.767 ns, so the figure from the port keeps a margin.
 
 Verification figures
 --------------------
