@@ -1,4 +1,4 @@
-.PHONY: reports reports-bad crossing-bad scan-enable-bad risk-paths clock-figures
+.PHONY: reports reports-bad crossing-bad scan-enable-bad scan-reorder-bad risk-paths clock-figures
 
 # the layout the reports read; DUMP_DB and REPORTS on the command line point them at another folder
 DUMP_DB ?= $(BUILD)/6_final.odb
@@ -78,7 +78,7 @@ define bad_input
 endef
 
 reports-bad: $(FIGURES) $(SRAM_PINS) $(REPORT_SCRIPTS) scripts/sram_report.py tests/cases/figures_faults.py \
-    flow/power_check.tcl tests/cases/recheck_tight.sdc crossing-bad scan-enable-bad | $(REPORTS)
+    flow/power_check.tcl tests/cases/recheck_tight.sdc crossing-bad scan-enable-bad scan-reorder-bad | $(REPORTS)
 	@mkdir -p $(BAD)
 	$(call bad_input,cut_short,-eq 2,$(HOLD_REPORT) tests/cases/figures_cut_short.txt,no end line)
 	$(call bad_input,bad_number,-eq 2,$(CLOCK_REPORT) tests/cases/figures_bad_number.txt,not a number)
@@ -118,6 +118,16 @@ crossing-bad: $(DUMP_DB) $(CROSSING_PATHS) tests/cases/crossing_delay_cell.tcl f
 	@head -n 3 $(CROSSING_PATHS) > $(BAD)/crossing_paths_cut_short.txt
 	$(call bad_input,crossing_cut_short,-eq 2,$(CROSSING_REPORT) $(BAD)/crossing_paths_cut_short.txt,no end line)
 	@rm -f $(BAD)/crossing_delay.odb
+
+# the scan reorder of the ECO's shift round on a chain list with two flops swapped ahead of the
+# first stage that it moves a flop behind; the layout is the database that the round starts from
+scan-reorder-bad: $(dir $(DUMP_DB))5_2_eco.odb tests/cases/scan_reorder_bad.tcl tests/cases/scan_chain_swap.py \
+    flow/scan_reorder.tcl | $(REPORTS)
+	@rm -rf $(BAD)/scan_reorder && mkdir -p $(BAD)/scan_reorder/build/bsync
+	$(PYTHON) tests/cases/scan_chain_swap.py $(dir $(DUMP_DB))scan_chains.txt $(BAD)/scan_reorder/build/bsync/scan_chains.txt
+	$(call bad_input,scan_reorder_swap,-ne 0,$(call LAYOUT_WITH,BAD_DB=$(dir $(DUMP_DB))5_2_eco.odb BAD_DIR=$(BAD)/scan_reorder,\
+	    $(BAD)/scan_reorder.log,tests/cases/scan_reorder_bad.tcl),passes u_rsp_fifo.u_sync_write_pointer.stage2,$(BAD)/scan_reorder.log)
+	@test ! -e $(BAD)/scan_reorder/build/bsync/5_3_eco.scan_chains.txt
 
 # the scan_en report on a layout with a scan flop's enable tied low, on a session whose data cells
 # take an eightfold late derate, on its own file cut short and on a netlist with one scan flop
