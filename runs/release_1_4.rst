@@ -191,15 +191,16 @@ already. The shift round of the ECO (``flow/scan_reorder.tcl``, stage ``5_3_eco`
 first stage that ends its run just ahead of a lockup latch and moves the nearest earlier flop of
 the same run in behind it. It moves only the heads of the routed scan links, so each scan input
 keeps its own link with its repeaters and hold cells, and the round's hold repair then times the
-new links with the rest. On runs l and m it read::
+new links with the rest. On run m it read::
 
     scan reorder: the link into u_rsp_fifo.u_sync_write_pointer.stage1\[2\]$_DFF_PN0_ (u_rsp_fifo.u_sync_write_pointer.stage1\[2\]$_DFF_PN0_/SCD) now leaves u_rsp_fifo.u_sync_write_pointer.stage2\[0\]$_DFF_PN0_
     scan reorder: the link into u_rsp_fifo.u_sync_write_pointer.stage2\[2\]$_DFF_PN0_ (u_rsp_fifo.u_sync_write_pointer.stage2\[2\]$_DFF_PN0_/SCD) now leaves u_rsp_fifo.u_sync_write_pointer.stage1\[0\]$_DFF_PN0_
-    scan reorder: the link into scan_lockup_0_0 (max_length16617/A) now leaves u_rsp_fifo.u_sync_write_pointer.stage2\[2\]$_DFF_PN0_
+    scan reorder: the link into scan_lockup_0_0 (max_length16607/A) now leaves u_rsp_fifo.u_sync_write_pointer.stage2\[2\]$_DFF_PN0_
     scan reorder: 1 flops moved (...), 3 links with a new driver, 3 nets to route again
 
-The link into the latch is the route stage's repeater chain across the core (a buf_2 and two
-inv_2), which now starts at the second stage ``stage2[2]``, 24 um from the first stage. On run l the
+and run l the same, with ``max_length16617`` at the head of the latch's link. That link is the
+route stage's repeater chain across the core (on run m a buf_2, two inverters and an antenna
+buffer), which now starts at the second stage ``stage2[2]``, 24 um from the first stage. On run l the
 round added no hold cell (3,969 listed, as on run h), the clock ECO before it gave the same
 database byte for byte, and the sign-off's crossings check passed and asked for its pending row
 to go. ``make sim-scan`` shifted a pattern through all eight chains of the new netlist with the
