@@ -276,10 +276,10 @@ finds one gate of a kind in each island, so it takes its logic from several isla
 longer wires than it would from the registers island.
 
 With the tie cells this comes to 13 cells an island and 26 in the registers island. On the 26
-islands of the release build of ``e3325b7`` (``make final``) that is 351 cells of 3,876.2 um2, under
-the 480 cells and 4,404.2 um2 of 1.3 (section Count and cost), so no count above the derived one is
-needed. 1.3's 25 gates scaled by the region would be 14 an island and 16 cells with their ties, 426
-cells on the same islands, 75 more than demand and coverage call for.
+islands of the release build (flow of ``21f9e5f``, ``make final``) that is 351 cells of
+3,876.2 um2, under the 480 cells and 4,404.2 um2 of 1.3 (section Count and cost), so no count
+above the derived one is needed. 1.3's 25 gates scaled by the region would be 14 an island and 16
+cells with their ties, 426 cells on the same islands, 75 more than demand and coverage call for.
 
 Islands
 ~~~~~~~
@@ -299,8 +299,8 @@ The 1.3 stage drew a grid over the band between the SRAM rows instead, and gave 
 rectangle of fewer than ten unit cells, a number that nothing derived. Every group now gets an
 island, however few its cells, since the check holds every unit cell to the reach.
 
-The unit regions of the placed database (``3_3_place`` of the release build of ``e3325b7``, ``make
-final``), from the log of ``3_4_spares``, with the islands placed for each. ``u_regs`` and
+The unit regions of the placed database (``3_3_place`` of the release build, flow of ``21f9e5f``,
+``make final``), from the log of ``3_4_spares``, with the islands placed for each. ``u_regs`` and
 ``u_sched`` have the registers island, and the other units with none lie within reach of those
 before them. Each SRAM wrapper is a unit of one cell, the register ``selected_last`` that holds the
 select for its clock gate, and three of them lie too far from the islands of the larger units and
@@ -336,31 +336,31 @@ Count and cost
 ~~~~~~~~~~~~~~
 
 ================================  ==============================  ==============================
-item                              1.3 (``68f08ec``)               1.4 (``e3325b7``)
+item                              1.3 (``68f08ec``)               1.4 (``21f9e5f``)
 ================================  ==============================  ==============================
 islands                           15, on a grid                   26, at the units' medians
 spare cells                       480 (400 gates, 80 tie cells)   351 (297 gates, 54 tie cells)
 spare area                        4,404.2 um2                     3,876.2 um2
-share of the standard cells       0.99% of 48,556                 0.69% of 50,772
-share of the standard-cell area   0.77% of 568,528 um2            0.68% of 574,157 um2
+share of the standard cells       0.99% of 48,556                 0.70% of 50,147
+share of the standard-cell area   0.77% of 568,528 um2            0.68% of 572,112 um2
 leakage at tt                     2.16 nW                         1.89 nW
-farthest unit cell                367 um                          251 um
-widest island                     34.9 um                         29.6 um
+farthest unit cell                367 um                          252 um
+widest island                     34.9 um                         30.1 um
 ================================  ==============================  ==============================
 
 The 1.3 column is that of its release build (``make final eco-final``): counts and area from its
 final DEF, leakage from the per-instance figures of its whole sign-off run, distances from
-``make spare-islands``. The 1.4 column is the release build of ``e3325b7`` (``make final``): its
-leakage comes from the log of ``3_4_spares``, its counts, areas and spread from its final DEF,
-and its distances from ``scripts/spare_islands.py`` on that DEF, as ``make spare-islands`` runs
-it. Taps, fill and decaps are left out of the counts and areas, as in the layout figures of
-``make reports``. On the placement of ``1585b95``, the 1.3 stage (``make final`` with the
-``flow/spares.tcl`` of ``a1d8502`` in place of ``1585b95``'s, a run that passed) placed 20
-islands, 630 cells and 5,780.5 um2, and left a unit cell 371 um from every island, so ``make
+``make spare-islands``. The 1.4 column is the release build (flow of ``21f9e5f``, ``make
+final``): its leakage comes from the log of ``3_4_spares``, its counts, areas and spread from its
+final DEF, and its distances from ``scripts/spare_islands.py`` on that DEF, as ``make
+spare-islands`` runs it. Taps, fill and decaps are left out of the counts and areas, as in the
+layout figures of ``make reports``. On the placement of ``1585b95``, the 1.3 stage (``make final``
+with the ``flow/spares.tcl`` of ``a1d8502`` in place of ``1585b95``'s, a run that passed) placed
+20 islands, 630 cells and 5,780.5 um2, and left a unit cell 371 um from every island, so ``make
 spare-islands`` failed it on seven units at the 300 um reach.
 
 The 1.4 islands are more than 1.3's but smaller, so they cost less: 0.68% of the standard-cell
-area against 0.77%. With them the final layout of 1.4 holds 574,157 um2 of standard cells, under
+area against 0.77%. With them the final layout of 1.4 holds 572,112 um2 of standard cells, under
 the 585,000 um2 of the specification. Three of the 26 islands, 39 cells of 435.4 um2, were placed
 for the one register of an SRAM wrapper each (section Islands).
 

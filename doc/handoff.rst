@@ -6,9 +6,9 @@ pins and two supplies. The chip takes the layout of release 1.4, whose views ``m
 writes into ``build/bsync/handoff``. Each timing corner is written in a layout-tool session of its
 own, with its own extraction, so that no view carries another corner's delays.
 
-Figures on this page come from the release build of ``e3325b7`` (``make final`` at 8 threads),
-from the reports that ``make reports``, ``make clock-figures`` and ``make run-figures`` wrote on it
-and from its whole sign-off run, unless a figure names another run.
+Figures on this page come from the release build (flow of ``21f9e5f``, ``make final`` at 8
+threads), from the reports that ``make reports``, ``make clock-figures`` and ``make run-figures``
+wrote on it and from its whole sign-off run, unless a figure names another run.
 
 Views
 -----
@@ -34,7 +34,7 @@ file                     contents and how it is made                         che
 ``bsync_func.sdc``,      the constraints as the views read them (no input    presence only
 ``bsync_shift.sdc``      driving cells)
 ``scan_chains.txt``      scan order, one line per chain, copied from the     ``handoff-check``
-                         scan stitch stage
+                         chain list that the ECO's shift round leaves
 ``views_<corner>.log``   session log with the clock insertion without        read by ``handoff-check``
                          derates and the ``east_clk`` arrival and arc
 =======================  ==================================================  =====================================
@@ -52,7 +52,7 @@ timing model carries the clock tree without the on-chip-variation derates of the
 (5% on cells and nets), so the chip applies its own. The model writer leaves out path exceptions
 with ``-through`` or ``-to``, so it times the ports behind them as ordinary synchronous ones: the
 setup and hold of ``core_rst_n`` below stand for a synchronizer input whose hold the constraints
-cut. In the SDF 6,037 IOPATH rows of non-unate cells (such as ``xor2``)
+cut. In the SDF 6,031 IOPATH rows of non-unate cells (such as ``xor2``)
 repeat the pins of an arc of the other sense, and a simulator may take only the later row.
 
 SRAM views
@@ -77,7 +77,7 @@ Liberty         the kit's ``max_transition`` of 0.04 ns on the address and mask 
 
 The sign-off times the macros with the kit's Liberty, so it excepts the address and mask pins
 from its slew check and holds them to the constraints' design-wide 1.5 ns. The kit's tables
-stop at 0.04 ns of input slew, and the layout reaches up to 0.146 ns at ss (SRAM slew report of
+stop at 0.04 ns of input slew, and the layout reaches up to 0.150 ns at ss (SRAM slew report of
 ``make reports``), so every SRAM setup, hold and clock-to-output figure of the block is
 extrapolated from flat typical tables and is an estimate.
 
@@ -117,8 +117,8 @@ supply wires meet the straps at the die edges.
 The drop analysis of the grid (Floorplan and power grid, section Power grid) takes 190 mW for the
 cells at the typical corner and 5 mW for each of the eight SRAMs, about 127 mA per net. A chip
 that runs the SRAMs harder than 5 mW each must repeat it. The sign-off of the release build
-measured a static drop of 0.347% on ``vccd1`` (6.25 mV, limit 3%) and 0.262% on ``vssd1``
-(4.71 mV), and its power check gave 88.23 mW in the workload run at the typical corner, under the
+measured a static drop of 0.348% on ``vccd1`` (6.26 mV, limit 3%) and 0.261% on ``vssd1``
+(4.71 mV), and its power check gave 87.98 mW in the workload run at the typical corner, under the
 90.0 mW goal of release 1.4 (Nautical-BSYNC specification, section Power). The SRAMs draw
 31.71 mW less than in release 1.3, since port 0's clock is gated and port 1's is tied low (section
 Clocks):
@@ -126,14 +126,14 @@ Clocks):
 =============  ===========  ===========
 group          1.4 (mW)     1.3 (mW)
 =============  ===========  ===========
-clock          17.36        16.46
-sequential     13.37        13.49
-combinational  15.06        15.72
+clock          17.17        16.46
+sequential     13.39        13.49
+combinational  14.99        15.72
 SRAMs          42.44        74.15
-total          88.23        119.82
+total          87.98        119.82
 =============  ===========  ===========
 
-Of the 1.4 total, 26.90 mW is internal, 21.20 mW switching and 0.13 mW leakage power, and 40 mW the
+Of the 1.4 total, 26.71 mW is internal, 21.14 mW switching and 0.13 mW leakage power, and 40 mW the
 5 mW for each SRAM that the limits add to their Liberty. The 1.3 column is the sign-off of the
 release 1.3 base (``make final`` at ``68f08ec``).
 
@@ -160,37 +160,37 @@ SRAM clock gates).
 The chip balances its clock pins to the insertion below. The first table gives what the timing
 model carries: rise edges, without derates, from a clock edge at the pin with no transition, as
 each corner's view session prints them (``views_<corner>.log``). The clk_core pin's clock tree
-paths take in the clk_half registers, which the divider clocks from it. clk_half ends ahead of
-clk_core's latest register, so the maximum is a clk_core register, and the minimum is the divider
-register (``u_clk_div.divided$_DFF_P_``) at every corner. hclk's maximum is the lockup latch
-``scan_lockup_0_0``, which has a leaf of its own. ``east_clk`` is the arrival at the east port
-after the clk_core edge.
+paths take in the clk_half registers, which the divider clocks from it. clk_half's latest
+register comes after clk_core's, so the maximum is the clk_half register
+``u_gearbox.east_data[37]`` and the minimum the divider register (``u_clk_div.divided$_DFF_P_``) at
+every corner. hclk's maximum is the lockup latch ``scan_lockup_0_0``, which has a leaf of its own.
+``east_clk`` is the arrival at the east port after the clk_core edge.
 
 ================  ===========  ============  ===========  ============  ===========
 corner            clk_core     clk_core      hclk         hclk          east_clk
                   min (ns)     max (ns)      min (ns)     max (ns)      (ns)
 ================  ===========  ============  ===========  ============  ===========
-``ss_100C_1v60``  0.3913       3.2644        1.0368       1.3398        3.3956
-``tt_025C_1v80``  0.2242       1.7539        0.5635       0.7314        1.7972
-``ff_n40C_1v95``  0.1549       1.1474        0.3716       0.4768        1.1717
+``ss_100C_1v60``  0.3935       3.2804        1.0158       1.3327        3.3321
+``tt_025C_1v80``  0.2253       1.7524        0.5518       0.7272        1.7605
+``ff_n40C_1v95``  0.1554       1.1438        0.3646       0.4750        1.1514
 ================  ===========  ============  ===========  ============  ===========
 
 The views carry no driving cell on the clock ports. With the constraints' ``buf_4`` at the port
-each tree's latest sink sees its clock 0.07 to 0.10 ns later at ss, which the second table
+each tree's latest sink sees its clock 0.07 to 0.09 ns later at ss, which the second table
 includes. It gives each tree's latest sink in each mode and corner, without the derates and with
 them, from the clk_core port (the hclk port for hclk, the scan_clk port in shift), as ``make
 clock-figures`` wrote them (``reports/clock_figures_<mode>_<corner>.txt``). Its func figures at ss
-and ff are those of the clock report of ``make reports``.
+and ff agree with the clock report of ``make reports`` to 1 ps.
 
 ================  =====  ==============  ==============  ==============
 corner            mode   clk_core (ns)   clk_half (ns)   hclk (ns)
 ================  =====  ==============  ==============  ==============
-``ss_100C_1v60``  func   3.332 / 3.499   3.301 / 3.466   1.440 / 1.512
-``ss_100C_1v60``  shift  3.616 / 3.797   3.626 / 3.807   3.491 / 3.665
-``tt_025C_1v80``  func   1.790 / 1.879   1.746 / 1.833   0.784 / 0.823
-``tt_025C_1v80``  shift  1.945 / 2.042   1.993 / 2.093   1.899 / 1.994
-``ff_n40C_1v95``  func   1.170 / 1.229   1.139 / 1.196   0.510 / 0.536
-``ff_n40C_1v95``  shift  1.274 / 1.337   1.313 / 1.378   1.236 / 1.298
+``ss_100C_1v60``  func   3.232 / 3.394   3.351 / 3.518   1.426 / 1.498
+``ss_100C_1v60``  shift  3.517 / 3.693   3.603 / 3.783   3.474 / 3.648
+``tt_025C_1v80``  func   1.743 / 1.831   1.790 / 1.879   0.776 / 0.815
+``tt_025C_1v80``  shift  1.899 / 1.994   2.002 / 2.102   1.888 / 1.983
+``ff_n40C_1v95``  func   1.146 / 1.203   1.168 / 1.226   0.506 / 0.532
+``ff_n40C_1v95``  shift  1.250 / 1.312   1.321 / 1.387   1.231 / 1.293
 ================  =====  ==============  ==============  ==============
 
 The model writer does not carry a clock generated on an output, so ``flow/views.tcl`` adds an arc to
@@ -201,8 +201,8 @@ clk_core edge that launches them through the divider, the falling one launched a
 after the rising one. A clock that the chip generates on the pin therefore takes its latency from
 the arc, and none has to be set by hand. The values are scalars taken at the 0.020 pF load of the
 constraints, so they follow neither the chip's load on ``east_clk`` nor the transition of its
-clk_core. In func the port leaves 0.16 ns after the latest clk_half register at ss (3.396 against
-2.908 to 3.233 ns in the view session), a mux and the port buffer after the clk_half trunk where the
+clk_core. In func the port leaves 0.05 ns after the latest clk_half register at ss (3.332 against
+2.880 to 3.280 ns in the view session), a mux and the port buffer after the clk_half trunk where the
 registers have a leaf. The delay for hold at the port in shift mode sits on the mux's test_mode
 branch, which func never selects (Clocks, section clk_half and east_clk); in release 1.1 it delayed
 the port in both modes, to 4.299 ns at ss.
@@ -211,9 +211,9 @@ the port in both modes, to 4.299 ns at ss.
 corner            rise (ns)    fall (ns)    rise transition  fall transition
                                             (ns)             (ns)
 ================  ===========  ===========  ===============  ===============
-``ss_100C_1v60``  3.3956       3.6911       0.1565           0.0991
-``tt_025C_1v80``  1.7972       2.0016       0.0945           0.0556
-``ff_n40C_1v95``  1.1717       1.2724       0.0683           0.0398
+``ss_100C_1v60``  3.3321       3.6557       0.1526           0.0974
+``tt_025C_1v80``  1.7605       1.9763       0.0916           0.0544
+``ff_n40C_1v95``  1.1514       1.2593       0.0664           0.0390
 ================  ===========  ===========  ===============  ===============
 
 Reset sequence
@@ -266,12 +266,12 @@ row subtracts the rise value of the ``east_clk`` arc.
 ==========================================  ==================  ================  ================
 figure                                      ss (ns)             tt (ns)           ff (ns)
 ==========================================  ==================  ================  ================
-west setup, hold                            1.732, 1.290        0.769, 0.710      0.379, 0.503
-``core_rst_n`` setup, hold                  -0.849, 1.506       -0.544, 0.855     -0.389, 0.577
-AHB input setup, hold                       2.530, 0.366        1.443, 0.138      0.987, 0.127
-AHB clock to output                         2.214 - 2.713       1.164 - 1.445     0.761 - 0.942
-east clock to output from clk_core          7.193 - 8.871       3.766 - 4.583     2.476 - 3.011
-east outputs after ``east_clk`` leaves      3.797 - 5.475       1.969 - 2.786     1.304 - 1.839
+west setup, hold                            2.039, 1.467        0.942, 0.804      0.474, 0.574
+``core_rst_n`` setup, hold                  -0.308, 1.159       -0.259, 0.709     -0.232, 0.487
+AHB input setup, hold                       2.666, 0.239        1.454, 0.135      1.009, 0.117
+AHB clock to output                         2.182 - 2.940       1.146 - 1.548     0.750 - 1.008
+east clock to output from clk_core          7.117 - 8.968       3.725 - 4.637     2.457 - 2.995
+east outputs after ``east_clk`` leaves      3.785 - 5.636       1.964 - 2.876     1.305 - 1.844
 ==========================================  ==================  ================  ================
 
 Test mode and scan
@@ -286,10 +286,17 @@ Every register of the netlist is a scan register, the 17 first stages of the syn
 and only the spare flops are not. ``flow/scan_stitch.tcl`` orders them by clock tree (hclk,
 clk_core, clk_half), each tree in columns of 100 um from west to east, up and down in turn, cuts the
 list into eight chains of equal length, and places a lockup latch where a chain passes from one tree
-to the next. No chain ends on a synchronizer's first stage, but in the release build the hclk part
-of chain 0 does, on ``u_rsp_fifo.u_sync_write_pointer.stage1[0]`` ahead of ``scan_lockup_0_0`` (Open
-items). ``scan_chains.txt`` lists each chain from ``scan_in[N]`` to ``scan_out[N]`` as ``chain N
-MEMBERS NAME ...``, lockup latches included. The shift length of a chain is its number of flops.
+to the next. A synchronizer's first stage must not end its tree's run ahead of a lockup latch,
+since the latch would load its net. The shift round of the ECO (stage ``5_3_eco``) therefore
+reorders the routed chains: the nearest earlier flop of the same run is moved in behind such a
+first stage by moving the heads of the routed scan links, and the stitch and the clock trees stay
+as placed. On the release build the round made one move, in chain 0, where
+``u_rsp_fifo.u_sync_write_pointer.stage2[2]`` now follows
+``u_rsp_fifo.u_sync_write_pointer.stage1[0]`` ahead of ``scan_lockup_0_0`` and 3 scan links got a
+new driver. ``scan_chains.txt`` is the chain list that the round leaves
+(``5_3_eco.scan_chains.txt``) and gives each chain from ``scan_in[N]`` to ``scan_out[N]`` as
+``chain N MEMBERS NAME ...``, lockup latches included. The shift length of a chain is its number
+of flops.
 
 =====  =======  =====  ===================================================================
 chain  members  flops  trees
@@ -306,8 +313,9 @@ chain  members  flops  trees
 
 ``make sim-scan`` shifts a pattern through every chain of the final netlist and
 ``make sim-scan-bad`` fails on a copy with chain 3 one flop short. On the netlist of the release
-build of ``e3325b7`` every chain passed in two-state and four-state simulation, and the short
-copy failed in both as intended, its pattern leaving chain 3 after 1291 cycles instead of 1292.
+build, with the reordered chain list, every chain passed in two-state and four-state simulation,
+and the short copy failed in both as intended, its pattern leaving chain 3 after 1291 cycles
+instead of 1292.
 
 Spare cells
 -----------
@@ -335,50 +343,50 @@ the origin of a unit's cell, and a unit is served by the island nearest to each 
 and power grid, section Spare cells), and with ``SPARE_DOC=doc/handoff.rst`` writes the text
 between the two comments below again.
 
-The text below is that of the release build of ``e3325b7``, written by
+The text below is that of the release build (flow of ``21f9e5f``), written by
 ``scripts/spare_islands.py`` on its final DEF as ``make spare-islands`` runs it, which found every
 rule met.
 
 .. spare islands: generated text begins
 
 Generated by ``scripts/spare_islands.py`` from ``build/bsync/final/bsync.def``, built by the flow of
-commit ``e3325b7``: 351 spare cells in 26 islands.
+commit ``21f9e5f``: 351 spare cells in 26 islands.
 
-================  ================  =====  ===========  ============================================================
+================  ================  =====  ===========  ===========================================================
 island            centre x, y (um)  cells  spread (um)  units served, farthest cell (um)
-================  ================  =====  ===========  ============================================================
-``runphase1``     874.8, 1452.7     13     21.9         u_seq_table 197, u_start_phase_a 14, u_run_phase 11
-``curva1``        944.8, 459.7      13     14.7         u_start_rate_a 16, u_curv_a 14
-``seqtable4``     969.5, 1141.1     13     29.6         u_seq_table 205, u_sched 168, u_engine 84
-``seqtable2``     983.4, 889.4      13     18.7         u_seq_table 204, u_sched 161
-``seqtable12``    1039.4, 1337.8    13     14.8         u_seq_table 222, u_sched 133
-``seqtable1``     1137.4, 713.7     13     19.6         u_seq_table 234, u_sched 218, u_engine 104
-``seqtable7``     1186.9, 1010.8    13     17.8         u_sched 235, u_seq_table 227, u_regs 225, u_engine 202
-``seqtable5``     1218.3, 1296.0    13     23.7         u_seq_table 225, u_sched 157, u_engine 82
-``seqtable8``     1354.6, 613.7     13     19.9         u_seq_table 208, u_engine 118
-``seqtable6``     1388.6, 1463.2    13     20.5         u_rsp_fifo 232, u_regs 219, u_seq_table 214, u_sched 180,
-                                                        u_engine 147
-``seqtable11``    1440.9, 791.3     13     16.8         u_sched 233, u_seq_table 223, u_engine 218
-``cmdfifo1``      1474.2, 1742.7    13     14.9         u_rsp_fifo 244, u_cmd_fifo 186, u_regs 181, u_ahb 165
-``regs``          1496.9, 1153.0    26     28.5         u_engine 241, u_seq_table 238, u_sched 227, u_regs 215,
-                                                        u_gearbox 128
-``seqtable9``     1593.6, 702.8     13     20.0         u_seq_table 223, u_curv_b 214, u_engine 109
-``seqtable10``    1611.9, 1389.1    13     18.2         u_rsp_fifo 245, u_seq_table 211, u_engine 200, u_sched 182,
-                                                        u_regs 171, u_run_rate 162
-``seqtable3``     1678.8, 911.6     13     20.1         u_engine 250, u_sched 248, u_rot_h 243, u_core_rst_sync 229,
-                                                        u_clk_div 228, u_seq_table 226, u_rot_v 205
-``engine1``       1839.6, 1252.2    13     16.3         u_sched 251, u_engine 248, u_gearbox 235, u_seq_table 220,
-                                                        u_sincos 207
-``roth3``         1985.9, 886.3     13     13.3         u_rot_v 201, u_rot_h 185
-``engine2``       2067.1, 1077.1    13     15.8         u_gearbox 235, u_sincos 197, u_engine 190, u_rot_h 171
-``rotv2``         2154.8, 787.3     13     16.7         u_rot_h 151, u_rot_v 141, u_sincos 136, u_start_rate_b 104
-``startphaseb1``  2242.7, 1252.0    13     15.9         u_sincos 176, u_start_phase_b 6
-``roth2``         2261.3, 956.8     13     20.2         u_sincos 197, u_rot_h 168, u_rot_v 147, u_gearbox 143
-``gearbox2``      2399.0, 1086.1    13     14.0         u_sincos 238, u_rot_h 169, u_gearbox 6
-``rotv1``         2537.5, 728.8     13     15.0         u_rot_v 192
-``roth1``         2652.6, 999.9     13     18.8         u_rot_v 192, u_rot_h 165, u_gearbox 130
-``gearbox1``      2883.4, 934.4     13     20.6         u_gearbox 144
-================  ================  =====  ===========  ============================================================
+================  ================  =====  ===========  ===========================================================
+``runphase1``     875.6, 1453.3     13     23.4         u_seq_table 197, u_start_phase_a 12, u_run_phase 12
+``curva1``        944.7, 459.3      13     19.6         u_curv_a 16, u_start_rate_a 15
+``seqtable4``     969.6, 1140.7     13     30.1         u_seq_table 206, u_sched 97, u_engine 85
+``seqtable2``     984.7, 887.3      13     16.5         u_seq_table 207, u_sched 161
+``seqtable12``    1039.5, 1337.8    13     15.8         u_seq_table 223, u_sched 133
+``seqtable1``     1137.3, 713.7     13     18.3         u_seq_table 226, u_sched 221, u_engine 104
+``seqtable7``     1186.8, 1010.8    13     17.1         u_seq_table 231, u_sched 231, u_regs 225, u_engine 202
+``seqtable5``     1216.5, 1296.8    13     20.6         u_seq_table 220, u_sched 156, u_engine 84
+``seqtable8``     1352.2, 613.7     13     17.9         u_seq_table 209, u_engine 117
+``seqtable6``     1388.7, 1463.8    13     17.0         u_rsp_fifo 234, u_regs 218, u_seq_table 213, u_engine 209,
+                                                        u_sched 180
+``seqtable11``    1441.9, 791.1     13     17.1         u_seq_table 235, u_sched 234, u_engine 209
+``cmdfifo1``      1471.7, 1741.6    13     15.0         u_rsp_fifo 246, u_cmd_fifo 188, u_regs 176, u_ahb 166
+``regs``          1497.3, 1152.4    26     27.0         u_engine 247, u_seq_table 233, u_sched 216, u_regs 214,
+                                                        u_gearbox 126
+``seqtable9``     1593.0, 704.7     13     21.2         u_seq_table 227, u_curv_b 215, u_engine 118
+``seqtable10``    1611.1, 1388.5    13     19.4         u_rsp_fifo 246, u_seq_table 212, u_engine 200, u_sched 180,
+                                                        u_run_rate 165, u_regs 163
+``seqtable3``     1678.3, 911.4     13     18.3         u_engine 251, u_sched 248, u_rot_h 244, u_seq_table 229,
+                                                        u_clk_div 229, u_core_rst_sync 227, u_rot_v 208
+``engine1``       1840.6, 1254.3    13     23.4         u_engine 252, u_sched 248, u_gearbox 238, u_seq_table 222,
+                                                        u_sincos 204
+``roth3``         1984.3, 885.5     13     14.7         u_rot_v 204, u_rot_h 169
+``engine2``       2071.5, 1077.3    13     18.6         u_gearbox 239, u_sincos 201, u_engine 192, u_rot_h 166
+``rotv2``         2155.1, 786.5     13     15.9         u_rot_h 171, u_rot_v 141, u_sincos 136, u_start_rate_b 105
+``startphaseb1``  2241.0, 1252.2    13     11.8         u_sincos 191, u_start_phase_b 5
+``roth2``         2260.7, 956.2     13     17.9         u_sincos 196, u_rot_h 172, u_gearbox 143, u_rot_v 141
+``gearbox2``      2399.9, 1085.5    13     11.6         u_sincos 238, u_rot_h 167, u_gearbox 6
+``rotv1``         2537.0, 728.8     13     14.9         u_rot_v 193
+``roth1``         2653.1, 999.1     13     19.4         u_rot_v 193, u_rot_h 167, u_gearbox 134
+``gearbox1``      2882.6, 935.3     13     17.6         u_gearbox 149
+================  ================  =====  ===========  ===========================================================
 
 =========  =================  ===========  =================
 kind       cell               each island  islands with more
@@ -400,27 +408,27 @@ kind       cell               each island  islands with more
 ===================  =====  ===========================  ===================  ==================  ================
 unit                 cells  island nearest the centroid  centroid to it (um)  farthest cell (um)  its island
 ===================  =====  ===========================  ===================  ==================  ================
-``u_ahb``            52     ``cmdfifo1``                 85                   165                 ``cmdfifo1``
-``u_clk_div``        2      ``seqtable3``                226                  228                 ``seqtable3``
-``u_cmd_fifo``       222    ``cmdfifo1``                 8                    186                 ``cmdfifo1``
-``u_core_rst_sync``  3      ``seqtable3``                220                  229                 ``seqtable3``
-``u_curv_a``         1      ``curva1``                   14                   14                  ``curva1``
-``u_curv_b``         1      ``seqtable9``                214                  214                 ``seqtable9``
-``u_engine``         709    ``engine1``                  74                   250                 ``seqtable3``
-``u_gearbox``        472    ``roth1``                    104                  235                 ``engine1``
-``u_regs``           159    ``regs``                     162                  225                 ``seqtable7``
-``u_rot_h``          399    ``roth2``                    36                   243                 ``seqtable3``
-``u_rot_v``          399    ``roth2``                    136                  205                 ``seqtable3``
-``u_rsp_fifo``       166    ``cmdfifo1``                 190                  245                 ``seqtable10``
-``u_run_phase``      1      ``runphase1``                11                   11                  ``runphase1``
-``u_run_rate``       1      ``seqtable10``               162                  162                 ``seqtable10``
-``u_sched``          181    ``regs``                     106                  251                 ``engine1``
-``u_seq_table``      7296   ``seqtable7``                148                  238                 ``regs``
-``u_sincos``         271    ``engine2``                  50                   238                 ``gearbox2``
-``u_start_phase_a``  1      ``runphase1``                14                   14                  ``runphase1``
-``u_start_phase_b``  1      ``startphaseb1``             6                    6                   ``startphaseb1``
-``u_start_rate_a``   1      ``curva1``                   16                   16                  ``curva1``
-``u_start_rate_b``   1      ``rotv2``                    104                  104                 ``rotv2``
+``u_ahb``            52     ``cmdfifo1``                 89                   166                 ``cmdfifo1``
+``u_clk_div``        2      ``seqtable3``                227                  229                 ``seqtable3``
+``u_cmd_fifo``       222    ``cmdfifo1``                 11                   188                 ``cmdfifo1``
+``u_core_rst_sync``  3      ``seqtable3``                223                  227                 ``seqtable3``
+``u_curv_a``         1      ``curva1``                   16                   16                  ``curva1``
+``u_curv_b``         1      ``seqtable9``                215                  215                 ``seqtable9``
+``u_engine``         709    ``engine1``                  77                   252                 ``engine1``
+``u_gearbox``        472    ``roth1``                    104                  239                 ``engine2``
+``u_regs``           159    ``regs``                     163                  225                 ``seqtable7``
+``u_rot_h``          399    ``roth2``                    36                   244                 ``seqtable3``
+``u_rot_v``          399    ``roth2``                    135                  208                 ``seqtable3``
+``u_rsp_fifo``       166    ``cmdfifo1``                 192                  246                 ``seqtable10``
+``u_run_phase``      1      ``runphase1``                12                   12                  ``runphase1``
+``u_run_rate``       1      ``seqtable10``               165                  165                 ``seqtable10``
+``u_sched``          181    ``regs``                     105                  248                 ``seqtable3``
+``u_seq_table``      7296   ``seqtable7``                149                  235                 ``seqtable11``
+``u_sincos``         271    ``engine2``                  46                   238                 ``gearbox2``
+``u_start_phase_a``  1      ``runphase1``                12                   12                  ``runphase1``
+``u_start_phase_b``  1      ``startphaseb1``             5                    5                   ``startphaseb1``
+``u_start_rate_a``   1      ``curva1``                   15                   15                  ``curva1``
+``u_start_rate_b``   1      ``rotv2``                    105                  105                 ``rotv2``
 ===================  =====  ===========================  ===================  ==================  ================
 
 .. spare islands: generated text ends
@@ -475,8 +483,8 @@ and memory of ``bsync`` starts from a random two-state value (``GATE_SEED``, 1 b
 ahb and core_reset runs print only ``FIGURE cycles``, so for them the bench's own judgement of
 every response and beat carries the comparison. The SDF is not annotated in these runs.
 
-Results of ``make final-checks`` on the release build of ``e3325b7``, so on the views that ``make
-final`` wrote into ``build/bsync/handoff``:
+Results of ``make final-checks`` on the release build (flow of ``21f9e5f``), so on the views that
+``make final`` wrote into ``build/bsync/handoff``. Every check passed:
 
 ==========================  ===================================================================
 target                      result
@@ -488,32 +496,68 @@ target                      result
                             2.000 samples per cycle, latency 14 and spread 0, ahb and
                             core_reset 1 line each)
 ``handoff-check``           0 failures, ``east_clk`` among the ports with arcs in each Liberty
-``spare-islands``           every rule met, farthest unit cell 251 um from its island
+``spare-islands``           every rule met, farthest unit cell 252 um from its island
 ==========================  ===================================================================
 
-Each bad input failed as intended: ``eq-final-bad`` answered not equivalent at ``hresp`` with exit
-1, ``eq-merge-bad`` stopped the merge with exit 2 on a copy with its test enable rewired and on one
-with its enable reshaped, the ahb run of ``gate-sim-bad`` ended ``BENCH FAIL``, the renamed LEF of
-``handoff-check-bad`` added exactly the two pin failures, and ``spare-islands-bad`` failed on a unit
-cell 2,025 um from its island. The whole sign-off run of the release build proved 173 outputs and
-the next states of 10,347 registers equal to the synthesized netlist and passed LVS and DRC (0
-violations). The gate-level runs were not repeated with ``GATE_SEED=2`` on this layout.
+Each bad input failed as intended, with these lines:
+
+=======================  ========================================================================
+target                   what it printed
+=======================  ========================================================================
+``eq-final-bad``         the checker answered not equivalent with exit 1 and named the output
+                         ``hresp`` as the difference
+``eq-merge-bad``         exit 2 on both copies: ``gate_copy_10_u_rot_h_u_icg_u_cell: SCE from
+                         ('_02402_', False), its gate's from ('scan_en', False)`` (test enable
+                         rewired) and ``gate_copy_10_u_rot_h_u_icg_u_cell: GATE from
+                         ('reshaped_enable', False), its gate's from ('_02402_', False)`` (enable
+                         reshaped)
+``gate-sim-bad``         the ahb run ended ``BENCH FAIL`` after ``TB ERROR 24.0 ns: hreadyout 1
+                         hresp 1 while hresetn is low``
+``handoff-check-bad``    exactly two added failures, ``LEF signal pins are the netlist's ports
+                         (325 and 325): LEF only hresp_n; netlist only hresp`` and ``GDS pin
+                         labels are the LEF pins (327 and 327): GDS only hresp; LEF only
+                         hresp_n``
+``spare-islands-bad``    ``FAIL  u_far: a cell 2025 um from the nearest island, over 300 um``
+=======================  ========================================================================
+
+The whole sign-off run of the release build read SIGNOFF PASS with 29 checks passed. It proved
+173 outputs and the next states of 10,347 registers equal to the synthesized netlist, and passed
+LVS (198 of 198 items) and DRC (0 violations). The gate-level runs were not repeated with
+``GATE_SEED=2`` on this layout.
 
 Open items
 ----------
 
-One item of the sign-off stays open (signoff/pending). Its crossings check finds that
-``u_rsp_fifo.u_sync_write_pointer.stage1[0]``, the first stage of a synchronizer, feeds the lockup
-latch ``scan_lockup_0_0`` besides its second stage, since the scan stitch ends the hclk part of
-chain 0 on it. The latch opens only while hclk is low and carries chain data in shift alone, but
-it loads the first stage's net. A stitch that puts a later hclk flop in that place was built and
-taken back for this release, because its layout's clock trees missed their skew target (Release
-notes, section Release 1.4).
+The sign-off passes every check on the release build (SIGNOFF PASS, 29 checks), so none of its
+items is open. Its crossings check, which failed on the earlier build of ``e3325b7`` because the
+first stage ``u_rsp_fifo.u_sync_write_pointer.stage1[0]`` fed the lockup latch
+``scan_lockup_0_0``, passes since the ECO's shift round reorders chain 0 (section Test mode and
+scan).
 
-Every clock target is met, but clk_core's skew keeps only 0.085 ns to its 0.6 ns target (0.515 ns at
-ss with the late derate, 0.178 ns at ff). The crossing skew between clk_core and clk_half keeps 0.19
-ns to its 0.6 ns target (0.412 ns at ss), and clk_core's insertion 0.17 ns to its 3.5 ns (3.332 ns
-at ss without the derate, 3.499 ns with it). A chip-level change to the clock ports' drivers or
-loads therefore has little room on clk_core's skew. These are the clock report of ``make reports``
-on the release build, which drives the clock ports through the input driving cell of the
-constraints, so its figures lie above those of the first clock table.
+What remains are margins, which signoff/pending keeps as rows. Every clock target is met, and
+every skew of the clock report stays within 0.5 ns against the 0.6 ns target: at ss with the late
+derate clk_core has 0.370 ns, clk_half 0.421 ns and the three trees in shift 0.468 ns, so a
+chip-level change to the clock ports' drivers or loads has 0.13 ns of room on the shift skew.
+hclk's skew, 0.333 ns at ss and 0.116 ns at ff, is larger than release 1.1's 0.171 and 0.061 ns.
+clk_core's insertion keeps 0.27 ns to its 3.5 ns at ss (3.232 ns without the derate, 3.393 ns with
+it). These are the clock report of ``make reports`` on the release build, which drives the clock
+ports through the input driving cell of the constraints, so its figures lie above those of the
+first clock table. The SRAMs have a typical view only, so every SRAM figure at ss and ff is the
+typical one derated (section Views).
+
+For integration, note that the route mend stage (``5_5_mend``, between the power stage and
+``6_final``) repairs antennas once more on the detailed routes and then applies two remedies
+listed for this layout, each for a fault that the sign-off found and the flow's own checks passed:
+
+* A ``diode_2`` (``mend_diode_0``) beside ``rebuffer17383/A`` on ``net15520``. The sign-off read a
+  met4 side-area ratio of 3071.81 against 2952.08 at that inv_1. The layout tool's antenna check
+  divides by the gate area of every pin on the net, the diode's listed 0.4347 um2 included, and
+  read 1114 there.
+* The tie net ``spare_seqtable8_low_0`` routed again with mcon kept clear of the mcon of pin B of
+  ``spare_seqtable8_xor2_0``, grown by the 0.19 um cut spacing (1358.795, 607.475 to 1359.345,
+  608.025 um). The router had reached pin A of that ``xor2_2`` with an mcon 0.17 um from it.
+
+Both remedies name this layout's cells, nets and coordinates. A metal change that takes a spare
+of ``seqtable8`` or reroutes near ``net15520``, and any rebuilt layout, must therefore be read
+again by the sign-off's antenna and routing checks, because the layout tool's own checks pass
+both faults.
