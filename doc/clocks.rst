@@ -9,8 +9,8 @@ specification (section Clocks) sets the insertion delay at ss_100C_1v60, without
 clk_core port through the divider. It sets the skew at 0.6 ns in each domain and between clk_core
 and clk_half at every crossing pair.
 
-The sink counts are those of the clock stage of ``make final`` at commit ``8b37f27``
-(``4_1_cts.log`` and ``4_1_cts.def``).
+The sink counts are those of the clock stage of the release build (flow of ``21f9e5f``, ``make
+final`` at 8 threads, ``4_1_cts.log`` and ``4_1_cts.def``).
 
 ==========  ==============================  ===============================================  =========
 Clock       Root mux (cell in the netlist)  Sinks                                            Insertion
@@ -40,47 +40,71 @@ within a half-perimeter span, and places a buffer at each group's centroid, size
 (Cell sizes). Every clk_core register and memory pin passes the same number of stages between the
 root and itself: a gated one a gate and a leaf, an ungated one a first-level buffer and a leaf.
 
-The last column counts the cells of each level after the balance at the clock stage of the
-release build of ``e3325b7`` (``make final``, ``4_1_cts.def``). The crossing branch (section
-Crossing branch) keeps the same cells to the final DEF.
+The two last columns count the cells of each level in the release build (flow of ``21f9e5f``,
+``make final``): after the balance at the clock stage (``4_1_cts.def``) and in the final DEF
+(``final/bsync.def``), where the ECO's func round has added its balance cells and resized cells
+for slew and for the crossing aim. Sizes are listed from the largest down.
 
-==================  =========================  ======================  =============================
-Level               Cell as built              Group limit             clk_core, clock stage
-==================  =========================  ======================  =============================
-root mux            mux2_8 (resized from the   -                       1
-                    netlist)
-sector trunk        clkbuf_16 beside the root  8 sectors of hubs       8 clkbuf_16
-branch repeater     clkbuf_16, sized by the    one for each hub        110 (8 clkbuf_16, 14 clkbuf_8,
-                    balance                                            47 clkbuf_4, 41 clkbuf_2)
-hub                 clkbuf_16, sized by the    12 cells in 300 um      110 (24 clkbuf_16, 49
-                    balance                                            clkbuf_8, 28 clkbuf_4, 9
-                                                                       clkbuf_2)
-first-level pad     clkbuf_1 or clkdlybuf4s    one ahead of an early   645 (524 clkbuf_1, 99
-                    by the gap                 gate or first-level     clkdlybuf4s15_1, 22
-                                               buffer                  clkdlybuf4s25_1)
-register gate       sdlclkp_2 or sdlclkp_4 by  24 registers in 400 um  67 netlist gates and 788
-and its copies      load, sized by the                                 copies (385 sdlclkp_4, 276
-                    balance                                            sdlclkp_2, 194 sdlclkp_1)
-SRAM gate           sdlclkp_2 or sdlclkp_4 by  its one clk0 pin        8 (6 sdlclkp_4, 2 sdlclkp_1)
-                    load, sized by the
-                    balance
-first-level buffer  clkbuf_4, 8 or 16 by load  8 leaves in 400 um      39
-leaf, gated         clkbuf_4, 8 or 16 by load  12 registers in 250 um  1,421
-leaf, SRAM          clkbuf_4, 8 or 16 by load  its one clk0 pin        8 (6 clkbuf_16, 2 clkbuf_4)
-leaf, ungated       clkbuf_4, 8 or 16 by load  16 registers in 150 um  189
-crossing tap        clkbuf_1 to clkbuf_16,     one chain               3 (2 clkbuf_1, 1 clkbuf_16)
-                    beside the divider
-crossing trunk      clkbuf_1 to clkbuf_16,     8 leaves in 1,200 um    4 (3 clkbuf_16, 1 clkbuf_8)
-                    beside the last tap
-crossing leaf       clkbuf_1 to clkbuf_16 by   16 registers in 150 um  25 (15 clkbuf_4, 10 clkbuf_8)
-                    load
-==================  =========================  ======================  =============================
+====================  ======================  ======================  ======================  ======================
+Level                 Cell as built           Group limit             Clock stage             Final DEF
+====================  ======================  ======================  ======================  ======================
+root mux              mux2_8 (resized from    -                       1                       1
+                      the netlist)
+sector trunk          clkbuf_16 beside the    8 sectors of hubs       8 clkbuf_16             8 clkbuf_16
+                      root mux
+branch repeater       clkbuf_16, sized by     one for each hub        110 (8 clkbuf_16, 18    110 (9 clkbuf_16, 25
+                      the balance                                     clkbuf_8, 44 clkbuf_4,  clkbuf_8, 39 clkbuf_4,
+                                                                      40 clkbuf_2)            37 clkbuf_2)
+hub                   clkbuf_16, sized by     12 cells in 300 um      110 (21 clkbuf_16, 52   the same
+                      the balance                                     clkbuf_8, 28 clkbuf_4,
+                                                                      9 clkbuf_2)
+first-level pad       clkbuf_1 or             one ahead of an early   634 (519 clkbuf_1, 95   the same
+                      clkdlybuf4s by the gap  gate or first-level     clkdlybuf4s15_1, 20
+                                              buffer                  clkdlybuf4s25_1)
+register gate and     sdlclkp_2 or sdlclkp_4  24 registers in 400 um  67 netlist gates and    67 and 788 (406
+its copies            by load, sized by the                           788 copies (397         sdlclkp_4, 259
+                      balance                                         sdlclkp_4, 265          sdlclkp_2, 190
+                                                                      sdlclkp_2, 193          sdlclkp_1)
+                                                                      sdlclkp_1)
+SRAM gate             sdlclkp_2 or sdlclkp_4  its one clk0 pin        8 (6 sdlclkp_4, 2       the same
+                      by load, sized by the                           sdlclkp_1)
+                      balance
+first-level buffer    clkbuf_4, 8 or 16 by    8 leaves in 400 um      39 (2 clkbuf_16, 13     39 (2 clkbuf_16, 16
+                      load                                            clkbuf_8, 18 clkbuf_4,  clkbuf_8, 16 clkbuf_4,
+                                                                      6 clkbuf_2)             5 clkbuf_2)
+leaf, gated           clkbuf_4, 8 or 16 by    12 registers in 250 um  1,421 (465 clkbuf_16,   1,421 (473 clkbuf_16,
+                      load                                            425 clkbuf_8, 531       431 clkbuf_8, 517
+                                                                      clkbuf_4)               clkbuf_4)
+leaf, SRAM            clkbuf_4, 8 or 16 by    its one clk0 pin        8 (6 clkbuf_16, 2       the same
+                      load                                            clkbuf_4)
+leaf, ungated         clkbuf_4, 8 or 16 by    16 registers in 150 um  189 (30 clkbuf_16, 87   189 (32 clkbuf_16, 87
+                      load                                            clkbuf_8, 72 clkbuf_4)  clkbuf_8, 70 clkbuf_4)
+ECO balance cell      clkbuf_4, 8 or 16 by    ahead of a leaf or of   -                       697 (6 clkbuf_16, 8
+                      the early pins' count   its early pins                                  clkbuf_8, 683
+                                                                                              clkbuf_4)
+crossing tap          clkbuf_1 to clkbuf_16,  one chain of two        2 clkbuf_1              2 (1 clkbuf_2, 1
+                      beside the divider                                                      clkbuf_1)
+crossing trunk        clkbuf_1 to clkbuf_16,  one region              3 clkbuf_16             3 (2 clkbuf_16, 1
+                      beside the last tap                                                     clkbuf_8)
+crossing region       clkbuf_1 to clkbuf_16,  8 leaves in 1,200 um    3 (2 clkbuf_8, 1        the same
+repeater              at the region's                                 clkbuf_4)
+                      centroid
+crossing leaf         clkbuf_1 to clkbuf_16   16 registers in 300 um  24 (1 clkbuf_16, 9      24 (2 clkbuf_16, 13
+                      by load                                         clkbuf_8, 13 clkbuf_4,  clkbuf_8, 6 clkbuf_4,
+                                                                      1 clkbuf_2)             3 clkbuf_2)
+====================  ======================  ======================  ======================  ======================
+
+The final DEF also holds 40 antenna load gates (inverters without a load of their own) and 140
+antenna diodes on clk_core's clock nets, which the antenna repairs hang there as on any other
+net, and 2 load gates on clk_half's nets and 1 on hclk's. ``make run-figures`` counts 4,373 clock
+cells of 56,699 um2 in all, 9.91% of the standard-cell area, scan_clk branches and antenna cells
+included.
 
 Sectors. The hubs are split into eight sectors of equal count by location (13 or 14 hubs each in
 the release build). Each sector has one trunk repeater beside the root mux, whose wire runs to the
 sector's centroid. There one branch repeater for each hub of the sector stands and drives that
 hub's wire. Every hub thus sits two repeaters from the root, and the root mux drives only the
-eight trunk inputs and the divider, so that it needs no fan buffers.
+eight trunk inputs, the first crossing tap and the divider, so that it needs no fan buffers.
 
 Register gates. Each register gate of the netlist is copied once per group of at most 24 of its
 registers within 400 um, on the same enable and test enable, and each copy drives leaves of its
@@ -106,7 +130,8 @@ as the register behind the clk_half mux's functional input, and stop with a mess
 query finds none or several. The root muxes, the divider and its buffer are resized to mux2_8,
 sdfxtp_4 and clkbuf_8, since each drives a root, and are marked dont_touch at the clock stage with
 the scan_clk and east_clk branches. The other tree cells and nets are marked dont_touch by the
-ECO's func round once it has balanced them.
+ECO's func round once it has balanced them. The ECO's rounds and the route mend stage free the
+clock nets for their antenna repair alone, since a diode or a load gate changes no tree cell.
 
 SRAM clock gates
 ~~~~~~~~~~~~~~~~
@@ -127,45 +152,53 @@ gate, so that a memory pin passes the same levels as a gated register: the root 
 trunk, a branch repeater, a hub, a first-level pad where the balance adds one, the SRAM gate and
 its leaf.
 
-Every SRAM gate waits on a first-level pad in the release build of ``e3325b7``, since its pin
-still led the aim by more than 0.15 ns after the balance by size. A memory clock pin directly on
-the clk_core root would get a leaf of its own, but the wrappers leave none there. The placed cells
-below are those of ``4_1_cts.def`` of that build (``make final``), and its final DEF holds them at
-the same places. Locations are the cells' origins in um, and the distance is Manhattan.
+Every SRAM gate waits on a first-level pad in the release build (flow of ``21f9e5f``), since its
+pin still led the aim by more than 0.15 ns after the balance by size. The pad is a
+clkdlybuf4s15_1 at five memories and a clkbuf_1 at ``u_curv_b``, ``u_run_rate`` and
+``u_start_phase_b``. A memory clock pin directly on the clk_core root would get a leaf of its own,
+but the wrappers leave none there. The placed cells below are those of ``4_1_cts.def`` of the
+release build (``make final``), and its final DEF holds them at the same places. Locations are the
+cells' origins in um, and the distance is Manhattan.
 
 =======================  ===========  ===============  ==================  ==================  ===========
 memory                   orientation  clk0 pin         gate at             leaf at             gate to pin
 =======================  ===========  ===============  ==================  ==================  ===========
 u_curv_a.u_macro         FS           782.5, 393.9     753.5, 386.2        752.6, 391.7        36.7
-u_curv_b.u_macro         FS           1531.5, 393.9    1495.0, 462.4       1501.4, 391.7       104.9
-u_run_phase.u_macro      N            811.4, 1474.4    800.4, 1457.9       808.7, 1457.9       27.5
-u_run_rate.u_macro       N            1763.7, 1474.4   1777.9, 1422.6      1754.0, 1460.6      66.1
-u_start_phase_a.u_macro  N            39.4, 1496.5     24.4, 1441.6        33.1, 1441.6        69.9
+u_curv_b.u_macro         FS           1531.5, 393.9    1484.4, 473.3       1501.4, 391.7       126.4
+u_run_phase.u_macro      N            811.4, 1474.4    800.9, 1457.9       809.1, 1457.9       27.0
+u_run_rate.u_macro       N            1763.7, 1474.4   1776.5, 1422.6      1754.0, 1460.6      64.7
+u_start_phase_a.u_macro  N            39.4, 1496.5     24.4, 1438.9        35.9, 1441.6        72.6
 u_start_phase_b.u_macro  N            2274.6, 1496.5   2239.7, 1493.3      2244.8, 1496.0      38.0
-u_start_rate_a.u_macro   FS           39.4, 393.9      19.3, 446.1         29.9, 446.1         72.2
+u_start_rate_a.u_macro   FS           39.4, 393.9      21.2, 446.1         29.4, 446.1         70.4
 u_start_rate_b.u_macro   FS           2274.6, 393.9    2245.7, 386.2       2244.8, 391.7       36.5
 =======================  ===========  ===============  ==================  ==================  ===========
 
-The gates of ``u_curv_b`` and ``u_run_rate``, which the balance weakened to sdlclkp_1, stand 77.1
-and 61.9 um from their leaves, away from the macro's edge, while their leaves stand beside the
-clk0 pin as the site rule places them.
+The gates of ``u_curv_b`` and ``u_run_rate``, which the balance weakened to sdlclkp_1, stand 98.6
+and 60.6 um from their leaves, away from the macro's edge, while their leaves stand beside the
+clk0 pin as the site rule places them. The other six gates stand within 15 um of their leaves.
+The ECO's func round put a clkbuf_4 between the gate and the leaf of ``u_curv_a``,
+``u_run_phase``, ``u_start_phase_a`` and ``u_start_rate_a`` and two at ``u_start_phase_b``, and
+none at the other three memories.
 
 Crossing branch
 ~~~~~~~~~~~~~~~
 
 The crossing registers are the clk_core registers that exchange data with clk_half, 180 in the
-RTL of release 1.4:
+RTL of release 1.4. Their places are those of the release build's final DEF:
 
 ==================================================  =========  ==============================
 registers                                           count      place
 ==================================================  =========  ==============================
-gearbox beat data and beat attributes               140        east, beside the clk_half
-                                                               east registers
-gearbox beat take and first, clear_pending,         7          gearbox, west part
-stopped_clear, count_clear_request
+gearbox beat data                                   128        east, beside the clk_half
+                                                               east data registers
+gearbox beat attributes                             12         gearbox, beside the east tag
+                                                               registers
+gearbox ``stopped_clear``                           1          beside the beat attributes
+gearbox beat take and first, ``clear_pending``,     6          gearbox, west part
+``count_clear_request``
 register file ``response_data``                     32         centre, beside
                                                                ``out_line_count``
-second stage of the clk_core reset synchronizer     1          near the root mux
+second stage of the clk_core reset synchronizer     1          beside the gearbox's west part
 ==================================================  =========  ==============================
 
 ``crossing_registers`` (``flow/clock_procs.tcl``) takes them from the timer's func paths and
@@ -193,7 +226,27 @@ wire can be weakened to slow a far region, and the trunk of a near region to slo
 (each to a slew of 0.8 ns). ``make reports`` runs the crossing check (Layout reports, section
 Crossing clock paths), which fails where a crossing register reaches its root mux through a delay
 cell, and ``make crossing-bad`` shows it failing on a layout with two delay cells added. The
-record of the branch and of the three attempts is runs/crossing_1_4.rst.
+run record "Crossing by construction in release 1.4" gives the branch's three attempts, and its
+section Third attempt the variants tried for this form.
+
+The release build (flow of ``21f9e5f``) has three regions, each of 8 leaves. The distance is
+Manhattan from the trunk to its region's repeater, and the sizes are those of the trunk and the
+repeater (``4_1_cts.def`` and the final DEF):
+
+======  ================  ========  ==============================  =====================  =====================
+region  repeater at (um)  trunk to  registers                       clock stage            final DEF
+                          repeater
+======  ================  ========  ==============================  =====================  =====================
+0       1620.6, 1205.0    1,295 um  39: register file, gearbox      clkbuf_16, clkbuf_8    the same
+                                    west part, reset synchronizer
+1       2397.1, 1025.4    1,890 um  21: beat attributes,            clkbuf_16, clkbuf_8    clkbuf_8, clkbuf_8
+                                    ``stopped_clear``, 8 beat data
+2       2859.4, 927.5     2,249 um  120 beat data                   clkbuf_16, clkbuf_4    the same
+======  ================  ========  ==============================  =====================  =====================
+
+The east region's repeater is the weakest, a clkbuf_4, and slows the branch's 120 east
+registers. The taps are two clkbuf_1 at the clock stage, and the ECO's func round made the first
+a clkbuf_2.
 
 clk_half and east_clk
 ~~~~~~~~~~~~~~~~~~~~~
@@ -219,12 +272,12 @@ scan_clk in shift
 
 In shift scan_clk reaches the three root muxes from its port in the south pin gap. The clk_core
 and clk_half muxes stand beside it, and the hclk mux at the north gap is reached by a trunk of
-clkbuf_16 repeaters at most 1,200 um apart (two at ``8b37f27``). The clk_half and hclk branches get
-delay cells beside their muxes, sized to the gap, until the mean arrival of each tree lies within
-0.12 ns of clk_core's at the clock stage. The ECO's shift round aligns them again after the func
-round has moved the trees, this time by their midpoints, halfway between each tree's earliest and
-latest sink, so that the spread over the three trees stays near that of the widest (Design
-review, row R9).
+clkbuf_16 repeaters at most 1,200 um apart (two in the release build). The clk_half and hclk
+branches get delay cells beside their muxes, sized to the gap, until the mean arrival of each tree
+lies within 0.12 ns of clk_core's at the clock stage. The ECO's shift round aligns them again
+after the func round has moved the trees, this time by their midpoints, halfway between each
+tree's earliest and latest sink, so that the spread over the three trees stays near that of the
+widest (Design review, row R9).
 
 Cell sizes
 ----------
@@ -283,11 +336,13 @@ the 5% late derate.
    it. A clk_half pad that the routed trunks carried past the latest unpadded clk_half sink is
    made stronger or taken out, and a clk_half leaf whose registers end more than 0.1 ns past the
    mean clk_half sink is sized toward that bound, since its trunk is a clkbuf_16 already. The
-   crossing branch is then sized again as at the clock stage, toward the mean clk_half sink but
-   never past the latest of the other clk_core registers less 0.03 ns. Last, a balance cell whose
-   slew, or whose load by the wire model of Cell sizes on its wire that is not yet routed, passes
-   its limit is made stronger.
+   crossing branch is then sized again as at the clock stage, toward the mean clk_half sink or the
+   latest of the other clk_core registers, whichever is earlier, less 0.03 ns. Last, a balance
+   cell whose slew, or whose load by the wire model of Cell sizes on its wire that is not yet
+   routed, passes its limit is made stronger.
 5. Shift. The ECO's shift round realigns the three trees for scan_clk (section scan_clk in shift).
+   Its scan reorder changes scan links only and no clock cell (Closure of the known risks, section
+   Scan chains across three trees).
 
 A delay cell is the largest whose delay at ss into one clock buffer stays under the gap it is to
 fill. A pad fills its gap less half its tolerance, and a scan_clk branch cell its gap less
@@ -407,38 +462,65 @@ u_start_rate_b.u_macro   FS           1172        2       1.444            1.762
 Figures of the layout
 ---------------------
 
-The figures are those of the release build of ``e3325b7``. Its clock stage (``make final``) writes
-them on placed wires (``4_1_cts.clock_figures.txt``), and ``make clock-figures`` writes those of the
-final layout on extracted wires (``reports/clock_figures_func_ss_100C_1v60.txt``, the same as
-``make run-figures`` gives in ``reports/6_final.run_figures.txt``). Times are ns at ss_100C_1v60
-from the clk_core port, or from the hclk port for hclk, without the derate unless marked.
+The figures are those of the release build (flow of ``21f9e5f``, ``make final`` at 8 threads).
+Its clock stage writes them on placed wires (``4_1_cts.clock_figures.txt``), and ``make
+clock-figures`` writes those of the final layout on extracted wires
+(``reports/clock_figures_func_ss_100C_1v60.txt``, the same as ``make run-figures`` gives in
+``reports/6_final.run_figures.txt``). Times are ns at ss_100C_1v60 from the clk_core port, or from
+the hclk port for hclk, without the derate unless marked.
 
 ========  =====  ======================  ======  =======  ========  =====
 tree      sinks  point                   latest  derated  earliest  skew
 ========  =====  ======================  ======  =======  ========  =====
-clk_core  9,903  clock stage, placed     3.166   3.324    2.682     0.484
-clk_core  9,903  final, extracted        3.332   3.499    2.842     0.491
-clk_half  170    clock stage, placed     3.146   3.303    2.920     0.226
-clk_half  170    final, extracted        3.301   3.466    2.976     0.325
-hclk      275    clock stage, placed     1.364   1.432    1.142     0.221
-hclk      275    final, extracted        1.440   1.512    1.137     0.303
+clk_core  9,903  clock stage, placed     3.152   3.310    2.691     0.461
+clk_core  9,903  final, extracted        3.232   3.394    2.879     0.353
+clk_half  170    clock stage, placed     3.141   3.298    2.914     0.227
+clk_half  170    final, extracted        3.351   3.518    2.950     0.401
+hclk      275    clock stage, placed     1.345   1.412    1.116     0.229
+hclk      275    final, extracted        1.426   1.498    1.110     0.317
 ========  =====  ======================  ======  =======  ========  =====
 
+On the final layout the 180 crossing registers lie between 3.022 and 3.214 ns and the clk_half
+sinks between 2.950 and 3.351 ns. In shift the skew over the three trees runs from hclk's
+earliest sink to clk_half's latest.
+
 The clock report of ``make reports`` on the same build gives the skews on derated arrivals
-(Layout reports, section Clock report): 0.515 ns on clk_core, 0.341 ns on clk_half and 0.318 ns
-on hclk at ss, and 0.412 ns between clk_core and clk_half over 956 register pairs (0.178, 0.130,
-0.110 and 0.118 ns at ff). Its crossing check finds no crossing register behind a delay cell, each
-of the 180 passing 5 cells below the root mux.
+(Layout reports, section Clock report). Every skew is within 0.5 ns at ss and ff in both modes:
 
-On the final layout the 180 crossing registers lie between 2.842 and 3.096 ns and the clk_half
-sinks between 2.976 and 3.301 ns. At the clock stage the balance resized 1,319 clk_core cells,
-8 hclk cells, 3 cells of the crossing branch and no clk_half cell, and padded 645 clk_core
-first-level cells and 6 clk_half leaves. The scan_clk branches hold 6 delay cells there and the
-east_clk shift branch 3.
+==================================  ==========  ==========
+skew, ns                            ss          ff
+==================================  ==========  ==========
+clk_core                            0.370       0.158
+clk_half                            0.421       0.169
+hclk                                0.333       0.116
+scan_clk over the three trees       0.468       0.232
+crossing, clk_core to clk_half      0.345       0.110
+crossing, clk_half to clk_core      -0.174      0.089
+==================================  ==========  ==========
 
-The ECO's func round (``5_2_eco.log``) first made 95 tree cells stronger for their slew on the
-routed wires. It then added 710 clock cells for the clk_core window in three passes, on 3,761, 918
-and 53 early pins, took none back and resized no cell of the crossing branch. It kept all 6
-clk_half pads and found no clk_half leaf past its bound. The slew check after the balance made 1
-of its 587 balance cells stronger. Among the added cells are one or two clkbuf_4 between the gate
-and the leaf of seven memories, every one but ``u_run_rate``, with two at ``u_start_phase_b``.
+Each crossing row gives the skew of largest size, with its sign, over the 956 register pairs
+from clk_core to clk_half or the 32 pairs back. The report's derated insertion at ss is 3.393 ns on clk_core, 3.518 ns on clk_half and
+1.498 ns on hclk. Its crossing check finds no crossing register behind a delay cell, each of the
+180 passing 5 cells below the root mux.
+
+The clock stage (``4_1_cts.log``) resized 1,308 clk_core cells, 8 hclk cells, 55 cells of the
+crossing branch and no clk_half cell, and padded 634 clk_core first-level cells and 6 clk_half
+leaves. The scan_clk branches hold 6 delay cells there and the east_clk shift branch 3. Its
+summary line, on derated arrivals at the end of the balance::
+
+    cts: 9903 clk_core sinks 2.817 to 3.286 ns, 170 clk_half 3.056 to 3.295, 275 hclk 1.169 to 1.415, crossing registers 3.035 to 3.206
+
+The ECO's func round (``5_2_eco.log``) first made 104 tree cells stronger for their slew on the
+routed wires. It then added 697 clock cells for the clk_core window in three passes, on 3,573,
+806 and 30 early pins, and took none back. It kept all 6 clk_half pads, resized the 3 clk_half
+leaves that ended past 3.451 ns, and resized 15 cells of the crossing branch toward 3.313 ns,
+which left the crossing registers at 3.164 to 3.320 ns (derated). The slew check after the
+balance made none of its 579 balance cells stronger. The shift round (``5_3_eco.log``) added one
+clkbuf_1 to the scan_clk branch of clk_half.
+
+The sign-off's clocks check passes all 16 items on the same layout. Its register clock slew at tt
+is 142.5 ps against 150 ps, at the divider's clock pin on the clk_core root. Its port register
+skews at ss are 0.146 ns on clk_core (at most 0.5), 0.163 ns on clk_half (at most 0.72), 0.062 ns
+on hclk (at most 0.6) and 0.291 ns on scan_clk in shift (at most 1.5). ``make run-figures``
+estimates 17.3 mW for the clock network at tt on the workload, against 17.17 mW by the sign-off's
+power check.

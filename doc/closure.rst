@@ -16,27 +16,33 @@ clk_half is divided on the block, so its tree starts a divider delay behind clk_
 register sits on the clk_core root beside the root mux, and clk_half's tree has three stages fewer
 than clk_core's below its root, which the divider's delay takes up, so clk_half ends with
 clk_core's registers. The 180 clk_core registers that exchange data with clk_half hang on a branch
-of their own, tapped from the clk_core root beside the divider through three taps that stand for
-the divider, its buffer and the clk_half root mux, then trunks and leaves as on clk_half, so that
-they pass as many stages as a clk_half register and track it over the corners (Clocks, section
-Crossing branch). The branch is sized toward the mean clk_half sink and never gets a delay cell,
-which the crossing check of ``make reports`` holds. The worst hold at ff in each direction, on the
-release build of ``e3325b7`` (``make reports``, ``paths_func_ff_n40C_1v95.txt``):
+of their own, tapped from the clk_core root beside the divider. Two taps there feed a trunk for
+each region of crossing leaves, and the trunk drives a repeater at the region's centroid, which
+drives the region's leaves of up to 16 registers within 300 um. A crossing register thus passes
+five cells below the root mux, as a clk_half register passes the divider, its buffer, the clk_half
+root mux, a trunk and a leaf, and the two track over the corners (Clocks, section Crossing
+branch). The branch is sized toward the mean clk_half sink and never gets a delay cell, which the
+crossing check of ``make reports`` holds. The worst hold at ff in each direction, on the release
+build (flow of ``21f9e5f``, ``make risk-paths``, ``paths_func_ff_n40C_1v95.txt``):
 
 ==============================  ========  ==========================================  ===============
 direction                       slack ff  path                                        clock arrivals
 ==============================  ========  ==========================================  ===============
-clk_core to clk_half, gearbox   0.254      ``beat_attr0`` to ``east_tag``               1.142, 1.152
-clk_core to clk_half, reset     0.225      ``stopped_clear`` to a reset pin            1.093, 1.152
-clk_half to clk_core, tags      0.411      ``out_line_count`` to ``response_data``      1.139, 1.119
+clk_core to clk_half, gearbox   0.256     ``beat_data[92]`` to ``east_data[92]``      1.149, 1.167
+clk_core to clk_half, reset     0.525     ``stopped_clear`` to a reset pin            1.160, 1.144
+clk_half to clk_core, count     0.403     ``out_line_count`` to ``response_data``     1.164, 1.146
 ==============================  ========  ==========================================  ===============
 
 Clock arrivals are at the launching and capturing register, at ff. The skew between the two
-trees over every register pair that exchanges data is 0.412 ns at ss (0.292 ns the other way)
-and 0.118 ns at ff (0.081 ns the other way), against 0.6 ns, with the derates; release 1.3 had
-0.271 and 0.137 ns at ss. The branch's east gearbox registers lead its latest by about 0.25 ns at
-ss, since no size of their clkbuf_16 trunk and clkbuf_8 leaves slows them within the slew limits,
-which takes the crossing skew and clk_core's skew above 1.3's (runs/crossing_1_4.rst).
+trees over every register pair that exchanges data, with the derates, is 0.345 ns at ss from
+clk_core to clk_half and -0.174 ns back, and 0.110 and 0.089 ns at ff, against 0.6 ns (``make
+reports`` on the same build). Release 1.3 had 0.271 and -0.137 ns at ss. Every skew of the clock
+report is within 0.5 ns at ss and ff in both modes. The east region's repeater, a clkbuf_4 at the
+end of a 2.2 mm trunk, slows the 120 east gearbox registers, which led the rest of the branch by
+about 0.25 ns at ss while their trunk drove their leaves itself. Without the derates the crossing
+registers end at 3.022 to 3.214 ns at ss, within the clk_half sinks' 2.950 to 3.351 ns (``make
+clock-figures``). The run record "Crossing by construction in release 1.4" describes the earlier
+forms of the branch.
 
 SRAM views and input slew
 -------------------------
@@ -125,23 +131,34 @@ Scan chains across three trees
 ------------------------------
 
 In shift mode scan_clk drives all three trees through their root muxes, and a chain passes from
-one tree to another through a lockup latch. Two chains cross trees:
+one tree to another through a lockup latch. Two chains cross trees, with these hold slacks at ff
+on the release build (flow of ``21f9e5f``, ``make risk-paths``):
 
 ===================  =========================  ============  =============
 latch                crossing                   into it, ff   out of it, ff
 ===================  =========================  ============  =============
-``scan_lockup_0_0``  hclk tree to clk_core      0.764         25.137
-``scan_lockup_7_1``  clk_core tree to clk_half  1.259         25.188
+``scan_lockup_0_0``  hclk tree to clk_core      0.885         25.186
+``scan_lockup_7_1``  clk_core tree to clk_half  1.051         25.104
 ===================  =========================  ============  =============
 
-The worst scan-shift hold of all at ff is 0.066 ns in the hold report, at the ``east_clk`` port,
-while the sign-off's slack check gives +0.108 ns in shift at ff. The report is lower because it
-times the ``east_clk`` output against the late arrival of scan_clk's reference register where the
-sign-off takes the early one (Layout reports, section Differences from the sign-off). scan_clk's
-skew over the three trees is 0.410 ns at ss. ``make sim-scan`` shifts a pattern through every chain of
-the final netlist in the simulator and compares it at the scan outputs: all eight chains (1,291
-to 1,292 flops) pass in both the two-state and the four-state run, and a copy with chain 3 broken
-fails (``make sim-scan-bad``).
+A synchronizer's first stage that ends its tree's run just ahead of a lockup latch would load the
+latch beside its second stage, which the sign-off's crossings check refuses, and the stitch orders
+the chains by place before the trees are built. The ECO's shift round therefore reorders the
+routed chains (``flow/scan_reorder.tcl``): the nearest earlier flop of the same run moves to
+just after the first stage, between it and the latch, by moving the heads of the scan links
+alone, so that the placement and every clock tree stay as built. On the release build it moved
+``u_rsp_fifo.u_sync_write_pointer.stage2[2]`` after ``stage1[0]``, ahead of ``scan_lockup_0_0``,
+by giving 3 links a new driver, and the sign-off's crossings check passes.
+
+The worst scan-shift hold of all at ff is 0.080 ns in the hold report, at the ``east_clk`` port,
+where the sign-off's slack check gives +0.197 ns. The report is lower because it times the
+``east_clk`` output against the late arrival of scan_clk's reference register where the sign-off
+takes the early one (Layout reports, section Differences from the sign-off). The sign-off's worst
+shift hold at ff is +0.120 ns, on a scan input of ``u_rot_h``. scan_clk's skew over the three
+trees is 0.468 ns at ss. ``make sim-scan`` shifts a pattern through every chain of the final
+netlist in the simulator, in the order that the ECO's shift round leaves, and compares it at the
+scan outputs: all eight chains (1,292 to 1,293 flops) pass in both the two-state and the
+four-state run, and a copy with chain 3 broken fails (``make sim-scan-bad``).
 
 Fixed latency
 -------------
@@ -197,7 +214,8 @@ slew or load limit fails the stage and removes its database. The forwarded ``eas
 shift is held to zero hold slack instead, since the recheck reads it against the late arrival of
 scan_clk's reference register where the sign-off takes the mean (Layout reports, section
 Differences from the sign-off): on the 1.4 netlist the recheck read 0.021 to 0.024 ns there at
-ff, against 0.2 ns and more by the sign-off. Power is compared at tt with the
+ff, against 0.2 ns and more by the sign-off, and on the release build (flow of ``21f9e5f``)
+0.080 ns, against the sign-off's 0.197 ns. Power is compared at tt with the
 timer's default switching activity, the same before and after, so only the relative change is
 meaningful, and sign-off's workload figure judges the absolute power.
 
@@ -220,6 +238,7 @@ read under the stage, and the stage's margins must cover the largest of those.
    1.3 base (``68f08ec``)                    +0.011   -0.053   -0.058   +0.431    +0.242    +0.158
    1.4, stage of 1.3 (``a1d8502``)           +0.148   +0.010   +0.006   +0.406    +0.218    +0.141
    1.4, this stage (``70e31df``)             +0.267   +0.013   +0.008   +0.408    +0.219    +0.142
+   1.4 release build (``21f9e5f``)           +0.178   +0.000   -0.015   +0.384    +0.214    +0.139
    ========================================  =======  =======  =======  ========  ========  ========
 
 .. table:: hold, sign-off less the stage's recheck, ns
@@ -231,14 +250,19 @@ read under the stage, and the stage's margins must cover the largest of those.
    1.3 base (``68f08ec``)                    -0.039   -0.014   -0.007   +0.289    +0.150    +0.099
    1.4, stage of 1.3 (``a1d8502``)           -0.020   -0.008   -0.006   +0.213    +0.092    +0.060
    1.4, this stage (``70e31df``)             -0.025   +0.004   +0.011   +0.204    +0.093    +0.055
+   1.4 release build (``21f9e5f``)           +0.016   +0.008   +0.005   +0.001    +0.007    +0.002
    ========================================  =======  =======  =======  ========  ========  ========
 
 The figures come from the run records "Power recovery on the 1.1 layout" (``04ed0da``), "Data-path
 power and the power stage (release 1.3)", section Runs, run 6 (``c4e495a``, the flow's 0.492 ns
 against the sign-off's 0.321 ns), "Spare cells in the base layout" (``7d10f26``) and "Power stage
 margins (release 1.4)" (``a1d8502`` and ``70e31df``, each built by ``make final`` and read by the
-sign-off's slack check), and from Layout reports, section Power recovery (``68f08ec``). A dash
-marks a figure that the run did not record.
+sign-off's slack check), from Layout reports, section Power recovery (``68f08ec``), and from the
+release build (flow of ``21f9e5f``, ``make final`` at 8 threads), whose rechecks
+(``5_4_power.MODE.CORNER.log``) are set against its whole sign-off. A dash marks a figure that
+the run did not record. On the release build the sign-off reads the layout after the route mend
+stage (section Route mend), and the recheck's shift hold leaves out the ``east_clk`` output,
+which it judges on its own against zero, so that row compares register paths in shift.
 
 Setup margin, 0.18 ns. The sign-off read 0.171 ns under the stage at func ss on ``c4e495a``, on
 the SRAM read paths, whose wires run long between the clock stage's 450 um repeaters, as they
@@ -250,9 +274,10 @@ corner. The same figure is the recovery's lowest margin, the repair's margin and
 Hold margin, 0.04 ns. The sign-off read 0.039 ns under the stage at func ss on ``68f08ec``, and at
 most 0.025 ns on the other runs. The stage repairs hold at every corner in one call, so the margin
 is the largest over the corners, though at ff, where hold is smallest, the sign-off read at most
-0.007 ns under the stage. In shift it always reads more, because the stage times the outputs
-against the late arrival of scan_clk's reference register (Layout reports, section Differences
-from the sign-off).
+0.007 ns under the stage. In shift it always reads more. On the earlier runs the stage's worst
+shift hold lay at an output, which it times against the late arrival of scan_clk's reference
+register (Layout reports, section Differences from the sign-off), and on the register paths of
+the release build the sign-off still reads 1 to 7 ps more.
 
 The macros' late derate of 1.90. The specification (section Memory timing) holds the macros'
 spread over supply and temperature, which the 1.10 of the constraints and the sign-off does not
@@ -291,3 +316,48 @@ taken back, and the others found nothing to resize, those below 0.35 ns with the
 The sign-off's slack check reads +0.449 ns of setup at ss in func and +0.112 ns of hold at ff in
 func, +0.122 ns in shift, and the workload estimate of ``make run-figures`` is 86.5 mW against
 86.8 mW with the stage of 1.3 (run record "Power stage margins (release 1.4)").
+
+On the release build (flow of ``21f9e5f``, ``make final`` at 8 threads, ``5_4_power.log``) the
+shift round took back 619 hold cells and the func round 26, and neither added any. The recovery
+calls at 0.55 and 0.40 ns resized 2,278 and 665 cells. Their new routes left 0.130 ns of setup at
+ss with the macros at 1.90, which one more repair took to 0.242 ns. The mend step found no pin
+over a limit and the shift hold at 0.081 ns, and added nothing. The rechecks read 0.242 ns of
+setup at ss in func, the same with the macros at 1.90, 0.118 ns of hold at ff in both modes and
+0.080 ns at ``east_clk`` in shift. The layout keeps 3,042 hold cells of 14,399 um2, 2.52% of the
+standard-cell area (``make reports``). On the final layout, after the route mend, the sign-off's
+slack check reads +0.420 ns of setup at ss in func and +12.466 ns in shift, and hold of 0.537,
+0.230 and 0.123 ns in func and 0.522, 0.229 and 0.120 ns in shift at ss, tt and ff. Its power
+check gives 87.98 mW on the workload, where ``make run-figures`` estimates 89.4 mW.
+
+Route mend
+~~~~~~~~~~
+
+The stage ``5_5_mend`` (``flow/route_mend.tcl``) runs between the power stage and the final
+stage. It covers two of the sign-off's layout checks that the layout tool's own checks did not
+see on this flow's layout.
+
+Antenna ratio. The layout tool's antenna check divides a wire's area by the gate area of every
+pin on the net, the listed gate area of diode_2 (0.4347 um2) included, where the rule that the
+sign-off applies divides by the gates alone and lets a diode only raise the allowed ratio. Behind
+an inv_1 (0.2475 um2) with one diode the tool therefore reads 2.76 times under the rule. On
+``net15520``, 470 um of met4 from an inv_2 to the inv_1 ``rebuffer17383`` with its one diode
+beside the driver, the tool read 1114 where the sign-off read a side-area ratio of 3071.81
+against its limit of 2952.08. The antenna repairs of the earlier stages hold each net to a
+quarter of the allowed ratio by the tool's reading, which covers a reading up to four times low,
+but the last detailed route of a stage can carry a net past the rule after its repair. The stage
+therefore repairs antennas once more on the detailed routes, freeing the clock nets for it, and
+routes the changes, for up to three passes until one adds nothing. It then places a diode beside
+``rebuffer17383/A``.
+
+Cut spacing. The router reached pin A of the spare xor2_2 ``spare_seqtable8_xor2_0`` on the tie
+net ``spare_seqtable8_low_0`` with an mcon 0.17 um from the cell's own mcon of pin B, where the
+cut spacing is 0.19 um. The stage routes that net again with the mcon layer kept clear of that
+mcon grown by the spacing (1358.795, 607.475 to 1359.345, 608.025 um).
+
+The two remedies are listed in ``flow/route_mend.txt``, and the stage stops on a net, pin or layer
+that the layout lacks. They are specific to this layout. A rebuild that changes the routes can
+leave other nets over the antenna rule or other cuts too close, which the stage's listed remedies
+do not cover, so it must be checked again by the sign-off's routing and antenna checks. On the
+release build (flow of ``21f9e5f``, ``5_5_mend.log``) the first pass added 11 diodes and load
+gates and the second none, and the whole sign-off's routing check finds no violation and its
+antenna check no net over the rule.

@@ -215,5 +215,6 @@ ff.
        Clocks name the SRAM gates and the tied clk1 pins, and the memory
        floor is taken from the clk0 pins.
      - Clocks, sections SRAM clock gates and Insertion floor, on the release
-       build of ``e3325b7`` (``make clock-figures``); the sign-off's slack and
-       clocks checks pass on it with the clk1 pins tied.
+       build (flow of ``21f9e5f``, ``make final`` and ``make clock-figures``);
+       the sign-off's slack and clocks checks pass on it with the clk1 pins
+       tied.

@@ -163,8 +163,9 @@ On the base of release 1.3 (release commit ``68f08ec``) the report failed::
     FAIL 162 of 179 crossing registers wait on a delay cell
 
 since that base kept release 1.2's crossing balance, in which only seven registers had a branch
-of their own. On the release build of ``e3325b7`` the 180 crossing registers hang on the crossing
-branch of release 1.4 (Clocks, section Crossing branch), and the report passes::
+of their own. On the release build (flow of ``21f9e5f``, ``make final`` and ``make reports``) the
+180 crossing registers hang on the crossing branch of release 1.4 (Clocks, section Crossing
+branch), and the report passes::
 
     crossing clock paths: 180 clk_core registers, 5 to 5 cells below the root mux
     no crossing register waits on a delay cell
@@ -217,24 +218,24 @@ or untimed pin, and 2 on a missing, malformed or cut-short file, a file without 
 without flop or gate pins, a budget other than the constraints', and SCE pins other than those of
 the netlist (spares included). The session stops on a layout that is not routed.
 
-On the release build of commit ``e3325b7`` (``make final``), ``make reports`` gives:
+On the release build (flow of ``21f9e5f``, ``make final``), ``make reports`` gives:
 
 ==========  =====  =========  ===========  =====
 Kind        Pins   From port  With budget  Slew
 ==========  =====  =========  ===========  =====
-scan flop   10339  13.424     23.424       0.828
-clock gate  863    16.033     26.033       1.046
-all         11202  16.033     26.033       1.046
+scan flop   10339  13.421     23.422       0.886
+clock gate  863    16.091     26.091       1.069
+all         11202  16.091     26.091       1.069
 ==========  =====  =========  ===========  =====
 
-Figures are in ns against the bound of 40 ns from the port, so the report passes with 24.0 ns to
+Figures are in ns against the bound of 40 ns from the port, so the report passes with 23.9 ns to
 spare. The latest pin is the test enable of a sequence-table gate copy, and the clock gates
 include the clock stage's gate copies and the eight SRAM clock gates. The netlist holds 11,255 SCE
-pins, of which 53 belong to spare flops, tied low. The network has 904 buffers and inverters, up
+pins, of which 53 belong to spare flops, tied low. The network has 914 buffers and inverters, up
 to 24 from the port, which the placement repairs built against a fanout bound of 24. The layout
 stages that read the flow's constraints time it against scan_clk, since those leave ``scan_en``
 free, while the two modes of the power stage and of the sign-off do not. The smallest setup slack
-is 20.900 ns with the budget, which gives a tester's wait of 15.586 ns. The specification states
+is 20.749 ns with the budget, which gives a tester's wait of 15.767 ns. The specification states
 the tester's wait from the arrival at the port (Nautical-BSYNC specification, section Scan). On
 the first layout with the report (commit ``33adda7``, flow of ``a1d8502``) the latest arrival was
 13.894 ns.
