@@ -109,7 +109,8 @@ ff.
      - scan_clk's branches to the clk_half and hclk roots are delayed so the
        trees arrive within 0.6 ns; lockup latches stay.
      - Shift lines of ``make reports`` (scan_clk over the three trees within
-       0.31 ns at ss) and the scan-shift class of the per-class hold report.
+       0.468 ns at ss on the release build, flow of ``21f9e5f``) and the
+       scan-shift class of the per-class hold report.
    * - S1
      - After six table writes a four-deep command FIFO has both pointers at 6.
        hresetn alone clears the write pointer; if the cleared pointer reaches
