@@ -98,8 +98,29 @@ LVS                                          clean            209 of 209       1
 Release run
 -----------
 
-``make signoff`` in a fresh clone of the release commit, beside the locked limits and with an
-empty ``HOME``, at 8 threads, is recorded here once it has run.
+``make signoff`` ran in a fresh clone of the release commit ``c1ad74e``, beside the locked limits
+and with an empty ``HOME``, at 8 threads, and ended after 56 minutes with exit 0. The sign-off
+said::
+
+    PASS  crossings    7 of 7 items passed
+    PASS  slack        48 of 48 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  antenna      1 of 1 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  lvs          198 of 198 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  goals        6 of 6 items passed
+    PASS  record       21 of 21 items passed
+    SIGNOFF PASS bsync: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with the lock check passing and every other check too. The synthesized netlist, the routed
+netlist, the final DEF and the chain list are byte for byte those of the release build. Every
+project check passed: the reports with the crossing check and the scan_en report, every bad input
+of ``reports-bad`` (the scan reorder's swapped chain list among them), the risk paths,
+``final-checks`` (the routed netlist's proof, the gate-level runs, the hand-off checks, the spare
+islands), the four-state run, the reset, SRAM clock and FIFO simulations with their bad inputs,
+and scan shift through all eight chains with its bad input. ``.ci/run`` passed in a fresh clone of
+``c1ad74e`` with an empty ``HOME`` in 11 minutes 11 seconds.
 
 The first release candidate, the build of ``e3325b7`` with the crossing branch's second form, was
 read by ``make signoff`` in a fresh clone of ``b0e0b72`` and said SIGNOFF OPEN (29 checks passed,

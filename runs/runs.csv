@@ -50,3 +50,4 @@ release-1.4-make-signoff-b0e0b72,final,0.428,0.000,0.072,0,0,574160,
 release-1.4-l-reorder-5a2ffa6,final,0.420,0.000,0.070,0,0,573834,
 release-1.4-m-first-549fe64,final,0.420,0.000,0.120,,1,,
 release-1.4-m-21f9e5f,final,0.420,0.000,0.120,0,0,572112,
+release-1.4-make-signoff-c1ad74e,final,0.420,0.000,0.120,0,0,572112,

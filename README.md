@@ -11,10 +11,11 @@ entries.
 
 ![final layout of release 1.4](runs/pictures/release-1-4.png)
 
-**Status: release 1.4 (doc/release.rst), signed off.** The whole `signoff run
---record` on the release build says SIGNOFF PASS (29 checks), and every
-project check passes on it; the release run of `make signoff` in a fresh clone
-is recorded in doc/release.rst (section Release run). Release 1.4 folds
+**Status: release 1.4 (doc/release.rst), signed off.** `make signoff` in a
+fresh clone of the release commit `c1ad74e` says SIGNOFF PASS (30 checks,
+lock and record 21 of 21 included), and every project check passes; the
+whole `signoff run --record` on the release build said SIGNOFF PASS too
+(doc/release.rst, section Release run). Release 1.4 folds
 release 1.3's restart clear into the RTL, clocks each SRAM's port 0 only in the
 cycles with an access and the one after each run of them, with port 1's clock
 tied low, which takes the workload power from 119.82 to 87.98 mW against the
