@@ -9,6 +9,8 @@ SEQ_DEPTH ?=
 BUILD := build/bsync
 NETLIST := $(BUILD)/synth/bsync.v
 VIEWS := build/views
+# clk_core's period, the speed grade, stated once in design.json
+PERIOD_NS := $(shell $(PYTHON) -c 'import json; print(next(c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "clk_core"))')
 SOURCES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8

@@ -23,8 +23,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 12.0,
-      "target_ns": 12.0
+      "period_ns": 10.0,
+      "target_ns": 10.0
     },
     {
       "port": "hclk",

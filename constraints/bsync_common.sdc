@@ -1,5 +1,8 @@
 # clk_core
-create_clock -name clk_core -period 12.0 [get_ports clk_core]
+# The period is design.json's, the one place that states the speed grade; every bound below that
+# follows it is derived from clk_core_period.
+source constraints/bsync_period.sdc
+create_clock -name clk_core -period $clk_core_period [get_ports clk_core]
 set_clock_uncertainty -setup 0.36 [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 
@@ -55,19 +58,19 @@ set_output_delay {*}$ahb_outside -max 10.0 $ahb_outputs
 set_output_delay {*}$ahb_outside -min 0.0 $ahb_outputs
 
 # crossings between hclk and clk_core
-# Gray pointer bits: 6 ns from the launching register, clock latency aside, so that two bits of
-# one pointer step cannot reach the far domain out of order
+# Gray pointer bits: half a clk_core period from the launching register, clock latency aside, so
+# that two bits of one pointer step cannot reach the far domain out of order
 set pointer_launch [get_cells {u_cmd_fifo.write_pointer_gray* u_cmd_fifo.read_pointer_gray* u_rsp_fifo.write_pointer_gray* u_rsp_fifo.read_pointer_gray*}]
 set pointer_capture [get_pins {u_cmd_fifo.u_sync_write_pointer.stage1*/D u_cmd_fifo.u_sync_read_pointer.stage1*/D u_rsp_fifo.u_sync_write_pointer.stage1*/D u_rsp_fifo.u_sync_read_pointer.stage1*/D}]
-set_max_delay -ignore_clock_latency 6.0 -from $pointer_launch -to $pointer_capture
+set_max_delay -ignore_clock_latency [expr {$clk_core_period / 2.0}] -from $pointer_launch -to $pointer_capture
 # the synchronizers give hold; only the bound above matters
 set_false_path -hold -from $pointer_launch -to $pointer_capture
 
 # FIFO words: the read side takes a word a pointer step after it was written, within one clk_core period
 set command_words [get_cells {u_cmd_fifo.storage*}]
 set response_words [get_cells {u_rsp_fifo.storage*}]
-set_max_delay -ignore_clock_latency 12.0 -from $command_words -to [get_clocks clk_core]
-set_max_delay -ignore_clock_latency 12.0 -from $response_words -to [get_clocks hclk]
+set_max_delay -ignore_clock_latency $clk_core_period -from $command_words -to [get_clocks clk_core]
+set_max_delay -ignore_clock_latency $clk_core_period -from $response_words -to [get_clocks hclk]
 # a word is stable for a pointer step and two synchronizer stages before it is read
 set_false_path -hold -from $command_words -to [get_clocks clk_core]
 set_false_path -hold -from $response_words -to [get_clocks hclk]
@@ -75,6 +78,6 @@ set_false_path -hold -from $response_words -to [get_clocks hclk]
 # reset crossings: core_rst_n is asserted asynchronously and enters the core through its
 # synchronizer, and each domain's reset enters the other through a two-flop synchronizer
 set reset_capture [get_pins {u_core_rst_sync.u_sync.stage1*/D u_cmd_fifo.u_sync_write_peer_reset.stage1*/D u_cmd_fifo.u_sync_read_peer_reset.stage1*/D u_rsp_fifo.u_sync_write_peer_reset.stage1*/D u_rsp_fifo.u_sync_read_peer_reset.stage1*/D}]
-set_max_delay -ignore_clock_latency 12.0 -to $reset_capture
+set_max_delay -ignore_clock_latency $clk_core_period -to $reset_capture
 # reset assertion is asynchronous to the capturing clock; the synchronizer gives hold
 set_false_path -hold -to $reset_capture

@@ -4,5 +4,5 @@
 # one-period bound of a crossing, with hold left to shift mode; the equivalence proof with
 # scan_en at 0 covers the latches
 set lockups [get_cells scan_lockup_*]
-set_max_delay -ignore_clock_latency 12.0 -from $lockups -to [get_clocks {clk_core clk_half hclk}]
+set_max_delay -ignore_clock_latency $clk_core_period -from $lockups -to [get_clocks {clk_core clk_half hclk}]
 set_false_path -hold -from $lockups -to [get_clocks {clk_core clk_half hclk}]

@@ -106,7 +106,7 @@ define gate_runs
 rm -rf $(1) && mkdir -p $(1)
 for run in $(3); do \
     args=$$($(PYTHON) -c 'import json, sys; print(next(p for p in json.load(open("$(GATE_DESIGN)"))["bench"]["plusargs"] if p.split()[0] == "+test=" + sys.argv[1]))' $$run) || exit 1; \
-    $(call gate_sim,$(GATE_MODELS) $(2) $(GATE_BENCH_FILES) $$args +period_ns=12,$(1)/$$run.log); \
+    $(call gate_sim,$(GATE_MODELS) $(2) $(GATE_BENCH_FILES) $$args +period_ns=$(PERIOD_NS),$(1)/$$run.log); \
     grep '^FIGURE ' $(1)/$$run.log > $(1)/$$run.figures; \
     printf '%-56s %-8s %s\n' "$(1) $$args" "$$(tail -1 $(1)/$$run.log)" "$$(grep -E '^BENCH (PASS|FAIL)$$' $(1)/$$run.log | tail -1)"; \
 done
