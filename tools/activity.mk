@@ -13,7 +13,7 @@ ACTIVITY_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wn
     -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
 ACTIVITY_RUN = $(ACTIVITY_DIR)/obj/Vbsync_activity +verilator+rand+reset+2 +verilator+seed+$(ACTIVITY_SEED) \
     $$($(PYTHON) -c 'import json; print(next(p for p in json.load(open("design.json"))["bench"]["plusargs"] if p.split()[0] == "+test=workload"))') \
-    +period_ns=12
+    +period_ns=$(PERIOD_NS)
 
 .PHONY: activity
 

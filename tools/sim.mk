@@ -39,7 +39,7 @@ sim-runs: $(SIM_DIR)/bench/V$(BENCH_TOP)
 	while read -r args; do \
 	    name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
 	    start=$$(date +%s%N); \
-	    $(SIM_DIR)/bench/V$(BENCH_TOP) $$args +period_ns=12 > $(SIM_DIR)/$$name.log 2>&1; \
+	    $(SIM_DIR)/bench/V$(BENCH_TOP) $$args +period_ns=$(PERIOD_NS) > $(SIM_DIR)/$$name.log 2>&1; \
 	    end=$$(date +%s%N); \
 	    verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $(SIM_DIR)/$$name.log | tail -1); \
 	    printf '%-32s %5d ms  %s\n' "$$name" $$(( (end - start) / 1000000 )) "$${verdict:-no verdict}"; \
@@ -60,7 +60,7 @@ $(RESET_BAD_DIR)/V$(BENCH_TOP): design.json $(RESET_BAD_FILES) $(BENCH_FILES)
 	    $(KIT_MODELS) $(RESET_BAD_FILES) $(BENCH_FILES) > $(RESET_BAD_DIR)/build.log 2>&1
 
 sim-reset-bad: $(RESET_BAD_DIR)/V$(BENCH_TOP)
-	$(RESET_BAD_DIR)/V$(BENCH_TOP) +test=core_reset +seed=4 +period_ns=12 > $(RESET_BAD_DIR)/core_reset.log 2>&1; true
+	$(RESET_BAD_DIR)/V$(BENCH_TOP) +test=core_reset +seed=4 +period_ns=$(PERIOD_NS) > $(RESET_BAD_DIR)/core_reset.log 2>&1; true
 	grep -m 1 'TB ERROR' $(RESET_BAD_DIR)/core_reset.log
 	grep -E '^east: ' $(RESET_BAD_DIR)/core_reset.log
 	grep -q 'first clk_half edge at clk_core edge 3 after the release of core_rst_n at .* expected 5$$' \
@@ -85,12 +85,12 @@ $(SRAM_CLOCK_BAD_DIR)/%/V$(BENCH_TOP): design.json $(SRAM_CLOCK_BAD_DIR)/%/bsync
 	    > $(@D)/build.log 2>&1
 
 sim-sram-clock-bad: $(foreach kind,$(SRAM_CLOCK_BAD_KINDS),$(SRAM_CLOCK_BAD_DIR)/$(kind)/V$(BENCH_TOP))
-	$(SRAM_CLOCK_BAD_DIR)/ungated/V$(BENCH_TOP) +test=workload +period_ns=12 > $(SRAM_CLOCK_BAD_DIR)/ungated/workload.log 2>&1; true
+	$(SRAM_CLOCK_BAD_DIR)/ungated/V$(BENCH_TOP) +test=workload +period_ns=$(PERIOD_NS) > $(SRAM_CLOCK_BAD_DIR)/ungated/workload.log 2>&1; true
 	grep -m 1 'clk0 edges where' $(SRAM_CLOCK_BAD_DIR)/ungated/workload.log
 	grep -qE 'u_(start_phase|start_rate|curv)_[ab]: 1 clk0 edges where 0 were due' $(SRAM_CLOCK_BAD_DIR)/ungated/workload.log
 	! grep -qE 'u_run_(phase|rate): [0-9]+ clk0 edges' $(SRAM_CLOCK_BAD_DIR)/ungated/workload.log
 	! grep -qx 'BENCH PASS' $(SRAM_CLOCK_BAD_DIR)/ungated/workload.log
-	$(SRAM_CLOCK_BAD_DIR)/unclosed/V$(BENCH_TOP) +test=workload +period_ns=12 > $(SRAM_CLOCK_BAD_DIR)/unclosed/workload.log 2>&1; true
+	$(SRAM_CLOCK_BAD_DIR)/unclosed/V$(BENCH_TOP) +test=workload +period_ns=$(PERIOD_NS) > $(SRAM_CLOCK_BAD_DIR)/unclosed/workload.log 2>&1; true
 	grep -m 1 'clk0 edges where' $(SRAM_CLOCK_BAD_DIR)/unclosed/workload.log
 	grep -qE 'u_(start_phase|start_rate|curv)_[ab]: 0 clk0 edges where 1 were due' $(SRAM_CLOCK_BAD_DIR)/unclosed/workload.log
 	! grep -qE 'u_run_(phase|rate): [0-9]+ clk0 edges' $(SRAM_CLOCK_BAD_DIR)/unclosed/workload.log
@@ -119,7 +119,7 @@ $(eval $(call sram_bench_bad,inverted,256x32))
 
 # one workload run on a bad copy: KIND, its check's message
 define sram_bench_bad_run
-$(SRAM_BENCH_BAD_DIR)/$(1)/V$(BENCH_TOP) +test=workload +period_ns=12 > $(SRAM_BENCH_BAD_DIR)/$(1)/workload.log 2>&1; \
+$(SRAM_BENCH_BAD_DIR)/$(1)/V$(BENCH_TOP) +test=workload +period_ns=$(PERIOD_NS) > $(SRAM_BENCH_BAD_DIR)/$(1)/workload.log 2>&1; \
     echo "exit $$?" >> $(SRAM_BENCH_BAD_DIR)/$(1)/workload.log
 grep -m 1 'u_clock_check' $(SRAM_BENCH_BAD_DIR)/$(1)/workload.log
 grep -qE '$(2)' $(SRAM_BENCH_BAD_DIR)/$(1)/workload.log
@@ -163,6 +163,6 @@ sim-fifo-bad: $(SIM_DIR)/fifo/Vbsync_cdc_fifo_tb
 sim-xcheck: design.json $(DESIGN_FILES) $(BENCH_FILES)
 	mkdir -p $(SIM_DIR)/xcheck
 	$(POPPY) sim --top $(BENCH_TOP) --timescale 1ns/1ps --threads $(SIM_THREADS) $(KIT_DEFINES) \
-	    $(KIT_MODELS) $(DESIGN_FILES) $(BENCH_FILES) +test=xcheck +period_ns=12 > $(SIM_DIR)/xcheck/run.log 2>&1; \
+	    $(KIT_MODELS) $(DESIGN_FILES) $(BENCH_FILES) +test=xcheck +period_ns=$(PERIOD_NS) > $(SIM_DIR)/xcheck/run.log 2>&1; \
 	    status=$$?; grep -E 'TB ERROR|^east:|^BENCH' $(SIM_DIR)/xcheck/run.log | head -20; \
 	    test $$status -eq 0 && grep -qx 'BENCH PASS' $(SIM_DIR)/xcheck/run.log && ! grep -q 'BENCH FAIL' $(SIM_DIR)/xcheck/run.log

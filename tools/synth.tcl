@@ -34,7 +34,7 @@ if {$parameters ne "-"} {
 }
 read_rtl -top bsync {*}$sources
 link_design bsync
-read_sdc -read_dir /opt/signoff -read_dir constraints $sdc
+read_sdc -read_dir /opt/signoff -read_dir constraints -read_dir [file dirname [file normalize constraints]] $sdc
 
 synthesize -stages $stages
 report_results
