@@ -89,14 +89,21 @@ to_ns = "traffic_end_ns"
 sources.vccd1 = [["met5", 1.00, 79.04], ["met5", 1.00, 139.04], ["met5", 1.00, 199.04], ["met5", 1.00, 259.04], ["met5", 1.00, 319.04], ["met5", 1.00, 379.04], ["met5", 1.00, 439.04], ["met5", 1.00, 499.04], ["met5", 1.00, 559.04], ["met5", 1.00, 619.04], ["met5", 1.00, 679.04], ["met5", 1.00, 739.04], ["met5", 1.00, 799.04], ["met5", 1.00, 859.04], ["met5", 1.00, 919.04], ["met5", 1.00, 979.04], ["met5", 1.00, 1039.04], ["met5", 1.00, 1099.04], ["met5", 1.00, 1159.04], ["met5", 1.00, 1219.04], ["met5", 1.00, 1279.04], ["met5", 1.00, 1339.04], ["met5", 1.00, 1399.04], ["met5", 1.00, 1459.04], ["met5", 1.00, 1519.04], ["met5", 1.00, 1579.04], ["met5", 1.00, 1639.04], ["met5", 1.00, 1699.04], ["met5", 1.00, 1759.04], ["met5", 1.00, 1819.04], ["met5", 3011.08, 79.04], ["met5", 3011.08, 139.04], ["met5", 3011.08, 199.04], ["met5", 3011.08, 259.04], ["met5", 3011.08, 319.04], ["met5", 3011.08, 379.04], ["met5", 3011.08, 439.04], ["met5", 3011.08, 499.04], ["met5", 3011.08, 559.04], ["met5", 3011.08, 619.04], ["met5", 3011.08, 679.04], ["met5", 3011.08, 739.04], ["met5", 3011.08, 799.04], ["met5", 3011.08, 859.04], ["met5", 3011.08, 919.04], ["met5", 3011.08, 979.04], ["met5", 3011.08, 1039.04], ["met5", 3011.08, 1099.04], ["met5", 3011.08, 1159.04], ["met5", 3011.08, 1219.04], ["met5", 3011.08, 1279.04], ["met5", 3011.08, 1339.04], ["met5", 3011.08, 1399.04], ["met5", 3011.08, 1459.04], ["met5", 3011.08, 1519.04], ["met5", 3011.08, 1579.04], ["met5", 3011.08, 1639.04], ["met5", 3011.08, 1699.04], ["met5", 3011.08, 1759.04], ["met5", 3011.08, 1819.04]]
 sources.vssd1 = [["met5", 1.00, 49.04], ["met5", 1.00, 109.04], ["met5", 1.00, 169.04], ["met5", 1.00, 229.04], ["met5", 1.00, 289.04], ["met5", 1.00, 349.04], ["met5", 1.00, 409.04], ["met5", 1.00, 469.04], ["met5", 1.00, 529.04], ["met5", 1.00, 589.04], ["met5", 1.00, 649.04], ["met5", 1.00, 709.04], ["met5", 1.00, 769.04], ["met5", 1.00, 829.04], ["met5", 1.00, 889.04], ["met5", 1.00, 949.04], ["met5", 1.00, 1009.04], ["met5", 1.00, 1069.04], ["met5", 1.00, 1129.04], ["met5", 1.00, 1189.04], ["met5", 1.00, 1249.04], ["met5", 1.00, 1309.04], ["met5", 1.00, 1369.04], ["met5", 1.00, 1429.04], ["met5", 1.00, 1489.04], ["met5", 1.00, 1549.04], ["met5", 1.00, 1609.04], ["met5", 1.00, 1669.04], ["met5", 1.00, 1729.04], ["met5", 1.00, 1789.04], ["met5", 1.00, 1849.04], ["met5", 3011.08, 49.04], ["met5", 3011.08, 109.04], ["met5", 3011.08, 169.04], ["met5", 3011.08, 229.04], ["met5", 3011.08, 289.04], ["met5", 3011.08, 349.04], ["met5", 3011.08, 409.04], ["met5", 3011.08, 469.04], ["met5", 3011.08, 529.04], ["met5", 3011.08, 589.04], ["met5", 3011.08, 649.04], ["met5", 3011.08, 709.04], ["met5", 3011.08, 769.04], ["met5", 3011.08, 829.04], ["met5", 3011.08, 889.04], ["met5", 3011.08, 949.04], ["met5", 3011.08, 1009.04], ["met5", 3011.08, 1069.04], ["met5", 3011.08, 1129.04], ["met5", 3011.08, 1189.04], ["met5", 3011.08, 1249.04], ["met5", 3011.08, 1309.04], ["met5", 3011.08, 1369.04], ["met5", 3011.08, 1429.04], ["met5", 3011.08, 1489.04], ["met5", 3011.08, 1549.04], ["met5", 3011.08, 1609.04], ["met5", 3011.08, 1669.04], ["met5", 3011.08, 1729.04], ["met5", 3011.08, 1789.04], ["met5", 3011.08, 1849.04]]
 
-# the project's own goals beside the locked limits: standard-cell area of release 1.2, and
-# workload power at 90.0 mW from release 1.4, whose gated SRAM clocks bring the estimate to about
-# 88.1 mW (doc/spec.rst, Power); the 1.9 mW in hand cover the estimate's 1.1 to 1.3 mW difference
-# from the sign-off and the 0.3 mW that one small clock change moved it in release 1.2
+# the project's own goals beside the locked limits
+# speed grade: clk_core at 10.0 ns (100 MHz), clk_half and east_clk at 20.0 ns; the locked periods
+# are the longest allowed, and this grade runs the bench and the workload at design.json's period
+[[goal]]
+figure = "period_ns"
+max = 10.0
+
+# workload power at 104.0 mW: release 1.4's sign-off breakdown scaled to 10.0 ns gives about
+# 97.6 mW, and the registers and sizing that the retiming adds are allowed about 6 mW on top
+# (specification, section Power)
 [[goal]]
 figure = "power_mw"
-max = 90.0
+max = 104.0
 
+# standard-cell area: release 1.4's 572,112 um2 and about 5% for the retimed pipeline
 [[goal]]
 figure = "cell_area_um2"
-max = 585000
+max = 600000
