@@ -213,3 +213,21 @@ PICTURE_DIR := $(BUILD)/pictures
 clock-picture: $(BUILD)/$(PICTURE_STAGE).def scripts/clock_picture.py $(filter %.lef,$(SRAM_VIEWS))
 	mkdir -p $(PICTURE_DIR)
 	$(DRAW) scripts/clock_picture.py -rd def=$< -rd png=$(PICTURE_DIR)/$(PICTURE_STAGE)-clock-nets.png
+
+# setup at ss by path class and pipeline stage, for the speed grade's RTL: the placement ahead of
+# its setup repair, and the clock stage
+.PHONY: setup-classes
+SETUP_CLASSES := $(REPORTS)/setup_classes_placed.txt $(REPORTS)/setup_classes_cts.txt
+
+$(REPORTS)/setup_classes_placed.ends: $(BUILD)/3_2_scan_stitch.odb
+$(REPORTS)/setup_classes_cts.ends: $(BUILD)/4_1_cts.odb
+
+$(REPORTS)/setup_classes_%.ends: flow/setup_classes.tcl flow/one_corner.tcl $(CONSTRAINTS) | $(REPORTS)
+	$(call LAYOUT_WITH,CLASSES_POINT=$* CLASSES_DB=$(filter %.odb,$^) CLASSES_OUT=$@.new,$(REPORTS)/setup_classes_$*.log,flow/setup_classes.tcl)
+	mv $@.new $@
+
+$(REPORTS)/setup_classes_%.txt: $(REPORTS)/setup_classes_%.ends scripts/setup_classes.py
+	$(PYTHON) scripts/setup_classes.py $< > $@
+
+setup-classes: $(SETUP_CLASSES)
+	cat $(SETUP_CLASSES)
