@@ -75,9 +75,9 @@
       "+test=bus_reset +seed=5",
       "+test=reset_length +seed=6",
       "+test=test_mode +seed=7",
-      "+test=vectors",
-      "+test=lines,restart +seed=11",
-      "+test=reset_length,restart +seed=12"
+      "+test=vectors +hclk_ns=16.6667",
+      "+test=lines,restart +seed=11 +hclk_ns=16.6667",
+      "+test=reset_length,restart +seed=12 +hclk_ns=16.6667"
     ]
   },
   "spec": "doc/spec.rst",
