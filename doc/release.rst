@@ -127,13 +127,49 @@ read by ``make signoff`` in a fresh clone of ``b0e0b72`` and said SIGNOFF OPEN (
 the crossings item of the scan stitch open, every project check passing). That commit did not
 land, and its layout is run h of runs/release_1_4.rst.
 
+Margins
+-------
+
+Every target is met, but some figures of the release build keep less margin than the releases
+before it. The figures are those of ``make reports`` and the sign-off on the release build (flow
+of ``21f9e5f``, run m of the run record "Release 1.4").
+
+=======================================  ===============  ===============  ==========================
+Figure                                   1.4              earlier          cause
+=======================================  ===============  ===============  ==========================
+hclk skew, ss / ff                       0.333 / 0.116    0.171 / 0.061    see below
+                                         ns               ns (1.1)
+clk_core skew, ss                        0.370 ns         0.355 ns (1.2)   crossing branch's region
+                                                                           repeaters
+clk_half skew, ss / ff                   0.421 / 0.169    0.192 / 0.077    clk_half's east trunk
+                                         ns               ns (1.2)         carries its latest sinks
+skew in shift over the three trees, ss   0.468 ns         0.388 ns (1.2)   the same trunk
+crossing skew at ss, to clk_half / back  0.345 / -0.174   0.266 / -0.088   the same trunk, and the
+                                         ns               ns (1.2)         region repeaters, which
+                                                                           follow the mean clk_half
+                                                                           sink
+insertion at ss, clk_half                3.351 ns         3.255 ns (1.2)   the same trunk
+insertion at ss, hclk                    1.426 ns         1.411 ns (1.2)   not traced
+output setup at ``east_clk``, shift      12.466 ns        12.58 ns (1.2)   east_clk leaves with
+                                                                           clk_half
+func hold at ff, project's report        0.118 ns         0.120 ns (1.2)   not traced
+SRAM input slew, ss                      0.150 ns         0.137 ns (1.2)   an inv_12 into
+                                                                           ``u_start_phase_a``'s
+                                                                           ``addr0[7]``
+standard-cell area                       572,112 um2      565,635 um2      spares, crossing branch,
+                                                          (1.2)            balance and clock gates
+=======================================  ===============  ===============  ==========================
+
+Of the area's growth, the 351 spare cells are 3,876 um2, and the rest follows the crossing
+branch, the ECO's 697 balance cells and the eight SRAM clock gates. hclk's skew has kept less
+margin than in release 1.1 since release 1.2. Repeaters at the centroids of hclk's regions
+(``ed55ef8``, taken back in ``e7314a0``) gave 0.192 and 0.081 ns but took hclk's insertion from
+1.411 to 1.757 ns, and three earlier attempts are in the run record "Clock trees for power and
+area (release 1.2)".
+
 Open items
 ----------
 
-* hclk's skew margin, short of release 1.1's (``hclk_skew_margin``).
-* Margins under release 1.2's: clk_half's skew and insertion, the shift and crossing skews,
-  hclk's insertion, the output setup at ``east_clk`` in shift, func hold at ff in the project's
-  report, SRAM input slew and cell area (``margins_1_4``, runs/release_1_4.rst).
 * The route mend stage's two listed remedies name nets of this layout. A change that moves the
   routes must be read again by the sign-off's antenna and routing checks, since the flow's own
   checks did not see either finding (Closure of the known risks).
