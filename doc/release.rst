@@ -1,5 +1,47 @@
+Release notes
+=============
+
+Nautical-BSYNC is the burst synchronizer of a dual-polarization spaceborne SAR receive chip, one
+flat hardened block in sky130 (sky130_fd_sc_hd) with eight SRAM macros. A release is a commit of
+the main branch whose file ``VERSION`` gives its number. Releases are made for two speed grades:
+
+=======  =============  =======================================  ===========================
+Grade    Release        Clocks                                   State
+=======  =============  =======================================  ===========================
+12.0 ns  1.4            clk_core 12.0 ns (83.33 MHz), clk_half   signed off, commit
+                        and east_clk 24.0 ns                     ``c1ad74e``
+10.0 ns  1.5            clk_core 10.0 ns (100 MHz), clk_half     in progress
+                        and east_clk 20.0 ns
+=======  =============  =======================================  ===========================
+
+hclk (20.0 ns) and scan_clk (50.0 ns) are the same in both grades. Release 1.4 stays the
+signed-off release until release 1.5 is built and signed off.
+
+RTL and outline
+---------------
+
+The RTL was frozen at commit ``0eb1baa``. Its synthesis sizes the outline at 46% utilization to a
+die of 3012.08 x 1890.36 um (5.694 mm2) with a core of 2974.36 x 1852.32 um (1.606:1), which
+releases 1.1 to 1.4 keep. A later RTL change needs a reason from a report, a review or a failing
+test. Release 1.4 changed it for the restart clear of release 1.3 and for the SRAM clock power
+that the sign-off's power breakdown showed, and release 1.5 changes it for the retiming that the
+10.0 ns grade needs.
+
+Release 1.5 (in progress)
+-------------------------
+
+Release 1.5 moves clk_core to 10.0 ns (100 MHz), with clk_half and ``east_clk`` at 20.0 ns. The
+RTL is being retimed for it with its units and instance names kept. The design file states
+clk_core's period once, and the constraints read it there (``constraints/bsync_period.sdc``) and
+derive from it the Gray pointer bound (half a period) and the FIFO word, reset and lockup bounds
+(one period). The gate-level runs take their period from the same place. The project's goals in
+``signoff/bsync.toml`` become a period of at most 10.0 ns, a workload power of at most 104.0 mW
+and a standard-cell area of at most 600,000 um2, derived from release 1.4's figures
+(Specification, sections Clocks and Power). No figure of the 10.0 ns grade is given here until
+release 1.5 is built, and ``VERSION`` stays 1.4 until then.
+
 Release 1.4
-===========
+-----------
 
 Nautical-BSYNC 1.4 is the block's next full-layer revision. It takes release 1.3's restart clear
 into the RTL, clocks each SRAM only where it is accessed, hangs the crossing registers on a branch
@@ -7,7 +49,7 @@ of their own and rebuilds the layout from the new netlist. The version number st
 ``VERSION``, and release 1.3 stays buildable from its commit ``26b5414``.
 
 What changed
-------------
+~~~~~~~~~~~~
 
 * Restart clear. The RTL, model, vectors, testbench and design file carry release 1.3's restart
   clear as its patches gave it (Interface, section "Counters at a restart (release 1.3)"). The
@@ -37,7 +79,8 @@ What changed
 * Scan order (Specification, section Scan). The shift round of the ECO moves the nearest earlier
   flop of the same tree in behind a synchronizer first stage that ends its run ahead of a lockup
   latch, on the routed layout, so that the latch is no second load of the first stage and the
-  clock trees stay as built. The hand-off's chain list is the one that the round leaves.
+  clock trees stay as built, and the sign-off's crossings item passes. The hand-off's chain list
+  is the one that the round leaves.
 * Route mend (Closure of the known risks). A stage after the power stage repairs antennas once
   more on the detailed routes and applies listed remedies for what the sign-off's antenna and
   routing checks found and the flow's own checks did not: a diode on one met4 net and an mcon
@@ -55,7 +98,7 @@ What changed
   derivations and budgets moved to the run records, and the 1.3 notes below corrected.
 
 Figures
--------
+~~~~~~~
 
 Every 1.4 figure comes from the release build (``make final`` at 8 threads with the flow of
 ``21f9e5f``), the whole ``signoff run --record`` on it and the project's checks on the same build
@@ -93,10 +136,38 @@ SRAM input slew at ss                        0.20 ns          0.175 ns         0
 scan_en, latest arrival from the port, ss    40 ns            -                16.091 ns
 static IR drop                               3% per rail      0.471%           0.348%
 LVS                                          clean            209 of 209       198 of 198
+antenna, DRC                                 clean            clean            clean
+Gray pointer bits, hclk and clk_core         6 ns             12 of 12 within  12 of 12 within
+scan chains, sign-off's crossings item       passed           passed           passed
+restart clear of the three counters          1.3 function     ECO layout only  12 of 12 bench
+                                                                               runs, 3 gate-
+                                                                               level runs
+registers proved equivalent                  all              10,330           10,347
+coverage, lines / branches                   90%              99.4 / 98.9%     99.4 / 98.9%
+mutants stopped, all / control               26 of 30,        27 of 30,        26 of 30,
+                                             14 of 20         20 of 20         20 of 20
 ===========================================  ===============  ===============  ===============
 
+Insertion figures are without the 5% late derate, as the targets are judged, and skews are the
+clock report's on derated arrivals. Paths through the SRAMs rest on their typical-only views,
+derated by 10%, and are estimates. The restart rows are the bench's runs on the RTL and the
+gate-level runs on the routed netlist (``make final-checks``). The equivalence proof of 1.4 also
+compares 468 macro inputs. The worst hold slack of each mode and corner, from the sign-off's
+slack check and from the project's hold report (``make reports``), which times ss and ff only:
+
+=====  ======  =========  ================  ======================
+Mode   Corner  Sign-off   Project's report  1.2, sign-off / report
+=====  ======  =========  ================  ======================
+func   ss      +0.537 ns  0.521 ns          +0.450 / 0.489
+func   tt      +0.230 ns  not timed         +0.227
+func   ff      +0.123 ns  0.118 ns          +0.113 / 0.120
+shift  ss      +0.522 ns  0.298 ns          +0.450 / 0.269
+shift  tt      +0.229 ns  not timed         +0.220
+shift  ff      +0.120 ns  0.080 ns          +0.101 / 0.057
+=====  ======  =========  ================  ======================
+
 Release run
------------
+~~~~~~~~~~~
 
 ``make signoff`` ran in a fresh clone of the release commit ``c1ad74e``, beside the locked limits
 and with an empty ``HOME``, at 8 threads, and ended after 56 minutes with exit 0. The sign-off
@@ -128,7 +199,7 @@ the crossings item of the scan stitch open, every project check passing). That c
 land, and its layout is run h of runs/release_1_4.rst.
 
 Margins
--------
+~~~~~~~
 
 Every target is met, but some figures of the release build keep less margin than the releases
 before it. The figures are those of ``make reports`` and the sign-off on the release build (flow
@@ -168,14 +239,33 @@ margin than in release 1.1 since release 1.2. Repeaters at the centroids of hclk
 area (release 1.2)".
 
 Open items
-----------
+~~~~~~~~~~
 
-* The route mend stage's two listed remedies name nets of this layout. A change that moves the
-  routes must be read again by the sign-off's antenna and routing checks, since the flow's own
-  checks did not see either finding (Closure of the known risks).
+The pending list of the sign-off has no row for release 1.4. What remains open is a weakness of
+the flow or of the checks:
+
+* The route mend stage's two listed remedies (a diode on one met4 net, an mcon keep-out on one
+  spare tie net) name nets of this layout, because the layout tool's antenna check counts a
+  diode's listed gate area as gate area and its router does not keep its vias off a cell's own
+  cuts. A change that moves the routes must be read again by the sign-off's antenna and routing
+  checks, since the flow's own checks did not see either finding (Closure of the known risks).
+* The flow's clock results move a lot with small changes of the netlist or the scan chains.
+  clk_core's skew at ss ranged over 0.37 to 0.68 ns among this release's builds.
+* The power estimate of ``make run-figures`` reads 1.1 to 1.4 mW above the sign-off.
+* Three mutants survive that the ports cannot reach. A fourth, which only adds clk0 edges in
+  idle cycles, survives the sign-off's mutant runs, whose bench may not reach inside the design,
+  and the project's bench check stops it (``make sim-sram-clock-bench-bad``). A drawn mutant that
+  loads the clear request at clk_half edges changes only timing.
+* A LINE_COUNT or BURST_COUNT event in the restart's own cycle cannot be made from the bus and is
+  checked in the model's tests only.
+* The power stage's recheck reads the shift hold at ``east_clk`` against the late scan_clk
+  reference, which leaves its 0.04 ns margin tight in shift.
+* Hold cells are charged to a class by estimate.
+* The abstract LEF obstructs all of met5.
+* Every SRAM timing figure rests on the kit's typical-only views.
 
 Release 1.3
-===========
+-----------
 
 Nautical-BSYNC 1.3 makes a restart clear the three event counters, as a metal-only ECO on a base
 layout that now carries spare cells, and closes the findings of a reading of 1.2 in the clock and
@@ -184,7 +274,7 @@ power flows. The base is not signed off: its workload power misses the project's
 its commit ``7f5a697``.
 
 What changed
-------------
+~~~~~~~~~~~~
 
 * Function (Interface, section "Counters at a restart (release 1.3)"). A restart, the write of
   CTRL with RUN at 1 while RUN is 0, clears LINE_COUNT and BURST_COUNT at the end of its cycle and
@@ -216,7 +306,7 @@ What changed
   gone.
 
 Figures
--------
+~~~~~~~
 
 Every 1.3 figure comes from the layouts that ``make final eco-final`` builds with the flow of
 commit ``68f08ec``, which the release commit ``26b5414`` keeps unchanged (later commits change
@@ -262,7 +352,7 @@ no crossing register waited on a delay cell, because its crossing branch took th
 without a bus index only.
 
 Release run
------------
+~~~~~~~~~~~
 
 ``make signoff`` in a fresh clone of the release commit ``26b5414``, beside the locked limits and
 with an empty ``HOME``, took 77 minutes on 8 threads (10 GB at most) and ended with exit 2. Both
@@ -282,7 +372,7 @@ those of the recorded build, with 119.82 and 119.85 mW of workload power. ``.ci/
 fresh clone of ``68f08ec`` with an empty ``HOME`` in 6 minutes 39 seconds.
 
 Open items
-----------
+~~~~~~~~~~
 
 * The power goal: 119.82 mW on the base and 119.85 mW on the ECO layout, against 119.0 mW, after
   three attempts (runs/release_1_3.rst), the third of them trials on int1's routed database whose
@@ -297,7 +387,7 @@ Open items
   clk_half skew at ff, the crossing back to clk_core, SRAM input slew and cell area.
 
 Limits of the ECO
------------------
+~~~~~~~~~~~~~~~~~
 
 The sign-off of the ECO layout proved less than the notes of 1.3 claimed. Its ``[frozen]`` table
 held the ports, the base's cells and fill in their places, the clock tree, the pins, their order
@@ -337,14 +427,14 @@ request register's output on wires as long. Release 1.4 makes the request regist
 scan register.
 
 Release 1.2
-===========
+-----------
 
 Nautical-BSYNC 1.2 recovers the clock power and area that release 1.1's trees cost, with the RTL
 and the testbench unchanged and every 1.1 target kept. The version number stands in the file
 ``VERSION``.
 
 What changed
-------------
+~~~~~~~~~~~~
 
 * Clock structure (Clocks, sections Structure and Balance). Eight sector trunks from the root,
   each shared by its hubs through branch repeaters, replace the 54 separate trunks; each clock gate
@@ -373,7 +463,7 @@ What changed
   the locked files.
 
 Figures
--------
+~~~~~~~
 
 Every figure comes from the layout that the flow of commit ``a539a08`` builds, the whole sign-off
 run on it (SIGNOFF PASS, 29 checks, the lock and goals checks among them) and the project's checks
@@ -415,7 +505,7 @@ because it times the ``east_clk`` output against the late arrival of scan_clk's 
 where the sign-off takes the early one.
 
 Release run
------------
+~~~~~~~~~~~
 
 ``make signoff`` in a fresh clone of the release commit ``7f5a697``, beside the locked limits and
 with an empty ``HOME``, took 42 minutes on 8 threads and ended with exit 0: ``SIGNOFF PASS bsync:
@@ -426,7 +516,7 @@ area are the same 119.99 mW and 565,635 um2. ``.ci/run`` passed in another fresh
 empty ``HOME`` in 5 minutes 37 seconds.
 
 Open items
-----------
+~~~~~~~~~~
 
 hclk's skew (0.347 ns at ss, 0.129 ns at ff) and clk_half's at ff (0.077 ns) keep less margin to
 the 0.6 ns target than in release 1.1, after three attempts (runs/clock_trees_1_2.rst); the row
@@ -434,13 +524,13 @@ the 0.6 ns target than in release 1.1, after three attempts (runs/clock_trees_1_
 other target is met.
 
 Release 1.1
-===========
+-----------
 
 Nautical-BSYNC 1.1 closes the clock insertion targets that release 1.0 missed, with the RTL
 unchanged. The version number stands in the file ``VERSION``.
 
 What changed
-------------
+~~~~~~~~~~~~
 
 * The clock trees are built by the flow's own stage in place of the tree builder (Clocks,
   section Structure): each clock gate is copied once per cluster of at most six of its registers
@@ -465,7 +555,7 @@ What changed
   generated clocks.
 
 Figures
--------
+~~~~~~~
 
 Every figure comes from the layout that the flow of commit ``0217bdd`` builds, the whole sign-off
 run on it (SIGNOFF PASS, 29 checks, the lock check among them) and the project's checks on the
@@ -516,7 +606,7 @@ with it). The crossing skew keeps 0.049 ns and clk_core's insertion 0.127 ns to 
 Paths through the SRAMs rest on their typical-only views, derated by 10%, and are estimates.
 
 Release run
------------
+~~~~~~~~~~~
 
 The release is commit ``fbf786d``. ``make signoff`` in a fresh clone of it, beside the project's
 locked limits and with an empty ``HOME``, rebuilt the layout from the RTL in 41 minutes on 8
@@ -618,3 +708,37 @@ clk_half insertion     4.947 ns    The divider stands beside the gearbox on the 
 
 The version is marked by ``VERSION`` on the release commit. The repository also carries a tag
 ``v1.0`` on that commit; a landing that takes only the main branch does not carry it.
+
+Contents of a release
+---------------------
+
+==============  =================================================================================
+Folder          Contents
+==============  =================================================================================
+doc/            specification, interface, floorplan and power grid, clocks, layout reports, closure
+                of the known risks, hand-off, design review, release notes
+rtl/            SystemVerilog, one module per file
+model/          bit-exact Python reference model and its tests
+tb/             self-checking top-level testbench, FIFO unit bench, scan shift bench
+tests/cases/    vectors written by the model, bad inputs of the project's checks
+constraints/    SDC by clock and interface, per mode (func, shift)
+flow/           Tcl flow library, one file per stage
+scripts/        the project's own checks and pictures
+tools/          everything that names the synthesis, layout, simulation and equivalence tools,
+                with their versions
+signoff/        sign-off configuration, locked limits, pending list
+runs/           run table, run records and pictures
+==============  =================================================================================
+
+Besides the build and test targets that the README gives, these make targets serve the records:
+
+===============================================  ===========================================================
+Target                                           Result
+===============================================  ===========================================================
+``make clock-figures``                           each clock tree's latest sinks and paths, per mode and
+                                                 corner
+``make activity``                                the workload's switching activity for the power estimates
+``make run-figures``                             clock cells, slack, workload power and clock figures of the
+                                                 final layout
+``make clock-picture PICTURE_STAGE=4_1_cts``     a stage's clock nets as a picture
+===============================================  ===========================================================
