@@ -382,10 +382,32 @@ because the window also holds the gaps between lines and bursts. Nearly every ac
 alone, so the edge after it doubles the edges. The change saves 17.0 mW at port 1 and 14.7 mW
 at port 0, so the release 1.3 base's 119.8 mW (34.2 mW of it at the macros' clock pins by the
 sign-off) becomes about 88.1 mW, before the eight clock gates and their enable registers (about
-0.1 mW). The project's goal is 90.0 mW. It keeps 1.9 mW in hand, which covers the two movements
+0.1 mW). The project's goal of release 1.4 is 90.0 mW. It keeps 1.9 mW in hand, which covers the two movements
 that releases 1.2 and 1.3 showed: the estimate from the netlist's activity differed from the
 sign-off by 1.1 to 1.3 mW, and one small change of the clock trees moved the sign-off's figure
 by 0.3 mW.
+
+At the 10.0 ns grade of release 1.5 the workload power is estimated from release 1.4's sign-off
+breakdown (power check on the release build, flow of ``21f9e5f``, release commit ``c1ad74e``).
+The clock, sequential, combinational and macro clock pin groups are dynamic and scale with the
+frequency by 12.0 / 10.0 = 1.2. The 40.0 mW that the limits allow the eight macros for
+everything but their clock pins is fixed and does not scale. Values in mW:
+
+=========================  ============  ======  ============
+group                      1.4, 12.0 ns  factor  10.0 ns
+=========================  ============  ======  ============
+clock                      17.17         1.2     20.60
+sequential                 13.39         1.2     16.07
+combinational              14.99         1.2     17.99
+macros, clock pins         2.44          1.2     2.93
+macros, fixed allowance    40.00         1.0     40.00
+total                      87.98         -       97.59
+=========================  ============  ======  ============
+
+The macro group of the sign-off (42.44 mW) is split into its clock pins and the fixed allowance.
+The retimed RTL adds registers and sizing that this estimate does not hold, so the project's
+goal becomes 104.0 mW, about 6.4 mW above it. The standard-cell area goal becomes 600,000 um2,
+release 1.4's 572,112 um2 and about 5% for the retimed pipeline.
 
 Clocks
 ------
@@ -393,12 +415,20 @@ Clocks
 ==========  ========  ==========================================================
 clock       period    source and sinks
 ==========  ========  ==========================================================
-clk_core    12.0 ns   port; datapath, engine, scheduler, tables, all SRAM clocks
-clk_half    24.0 ns   divider on clk_core; gearbox output registers, east port
-east_clk    24.0 ns   forwarded from the clk_half tree on the east edge
+clk_core    10.0 ns   port; datapath, engine, scheduler, tables, all SRAM clocks
+clk_half    20.0 ns   divider on clk_core; gearbox output registers, east port
+east_clk    20.0 ns   forwarded from the clk_half tree on the east edge
 hclk        20.0 ns   port; AHB subordinate, hclk sides of both FIFOs
 scan_clk    50.0 ns   port; every register in shift mode
 ==========  ========  ==========================================================
+
+The table gives the 10.0 ns speed grade of release 1.5, whose clk_core period the design file
+states once. Release 1.4 serves the 12.0 ns grade, with clk_core at 12.0 ns (83.33 MHz) and
+clk_half and ``east_clk`` at 24.0 ns. hclk and scan_clk are the same in both grades. The setup
+uncertainties and the port budgets are locked in ns and kept, because the neighbours' timing
+does not scale with this block's clock. clk_core's setup uncertainty of 0.36 ns is therefore
+3.6% of its period, above the 3% that the requirements give, and clk_half's and ``east_clk``'s
+0.72 ns is 3.6% of 20.0 ns.
 
 clk_core and clk_half are synchronous and timed both ways without exception.
 The divider is clocked from the clk_core root beside the root mux, and the
