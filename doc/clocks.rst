@@ -27,9 +27,9 @@ clock pins (``clk1``) are held low by tie cells and carry no clock.
 
 The trees are built by the flow's clock stage (``flow/cts.tcl`` with ``flow/clock_tree.tcl`` and
 ``flow/clock_procs.tcl``) and balanced once more on the routed layout by ``flow/eco.tcl``. The
-records of earlier releases are in runs/: the 1.0 budget in runs/clock_budget_1_0.rst, the 1.2
-plan and final figures in runs/clock_trees_1_2.rst, and the derivation of the stage figures in
-runs/clock_trees_1_3.rst.
+records of earlier releases are run records: the 1.0 budget in "Clock budget of release 1.0",
+the 1.2 plan and final figures in "Clock trees for power and area (release 1.2)", and the
+derivation of the stage figures in "Clock trees of release 1.3".
 
 Structure
 ---------
@@ -360,7 +360,7 @@ clkdlybuf4s50_1     0.88 ns              over 0.95 ns
 The aims, tolerances and margins of the clock stage and of the ECO follow. Apart from the
 crossing branch and the clk_half steps of the ECO, they are release 1.2's, kept since the values
 derived from the runs of 1.2 lost setup or skew margin when they were built
-(runs/clock_trees_1_3.rst, sections Clock power and Derivation of the clock figures).
+(run record "Clock trees of release 1.3", sections Clock power and Derivation of the clock figures).
 
 =================================================  ==========  ================================
 figure                                             value       stage
@@ -406,7 +406,7 @@ The flow's mux2_8 takes 0.032 ns off a memory pin's floor.
 The memory rows were recomputed for this release from the clk0 pins of ``4_1_cts.def`` of ``make
 final`` at ``8b37f27``, with the script's stage model and the gate stage added. The script's own
 run needs a sink file of ``flow/clock_sinks.tcl``, which was not made on this layout. The other
-rows are those of the release 1.0 budget (final layout of ``af3474f``, runs/clock_budget_1_0.rst)
+rows are those of the release 1.0 budget (final layout of ``af3474f``, run record "Clock budget of release 1.0")
 and were not recomputed. Their registers have moved since, and the memory macros stand where they
 stood.
 

@@ -3,8 +3,8 @@ Closure of the known risks
 
 Each risk that the requirements name is answered below by a figure of the final layout. The
 figures come from ``make reports risk-paths`` on the layout that ``make final`` builds with the
-flow of commit ``a539a08`` (runs/clock_trees_1_2.rst), except where a section names release 1.1's
-layout: the hold and clock reports of doc/reports.rst, and the worst
+flow of commit ``a539a08`` (run record "Clock trees for power and area (release 1.2)"), except where a section names release 1.1's
+layout: the hold and clock reports of "Layout reports", and the worst
 paths of ``flow/closure_paths.tcl``, each mode and corner in a session of its own with extracted
 wires and the constraints' derates. Slacks are in ns. Paths that touch an SRAM rest on its
 typical-only view, derated by 10%, and are estimates.

@@ -39,7 +39,8 @@ ff.
        clock pin is left out of the clk_core skew figure.
      - ``make reports`` (scripts/clock_report.py) at ss and ff over every
        register pair that crosses: 0.266 ns on the final layout of 1.2 (0.551 ns
-       in 1.1) and clk_half's insertion 3.255 ns (runs/clock_trees_1_2.rst).
+       in 1.1) and clk_half's insertion 3.255 ns (run record "Clock trees for
+       power and area (release 1.2)").
    * - R2
      - With a second synchronizer on hresetn, a write whose address phase follows
        the release is answered OKAY while the subordinate is still in reset and
@@ -59,7 +60,8 @@ ff.
      - Sign-off's slack check times every 6 ns pointer bound at each corner;
        ``make reports`` lists each of the 12 pointer bits with its launch
        latency, path delay and slack at ss and ff, and fails on a missing bit
-       (``scripts/gray_report.py``, doc/reports.rst; runs/backend-closure.rst).
+       (``scripts/gray_report.py``, Layout reports; run record "Closure of the
+       final layout").
    * - R4
      - The other domain's reset clearing a FIFO side asynchronously under a
        running clock can return a wrong word or leave a register metastable.
@@ -153,7 +155,8 @@ ff.
        (Interface, section "Counters at a restart"). It costs one register,
        a spare scan flop in the metal-only change.
      - The patched bench's restart runs, whose restarts with lines in flight
-       fail on the first patch and pass on the second (runs/eco_function.rst).
+       fail on the first patch and pass on the second (run record "Function
+       checks of the restart change").
    * - E2
      - A change in metal alone needs gates and a register near the counters,
        whose 96 bits sit beside ``u_regs`` and ``u_gearbox``; spares spread
@@ -165,7 +168,8 @@ ff.
        joins an existing clk_core leaf, which the ECO's frozen check allows by
        name.
      - ``make spare-islands`` on the base; the ECO's sign-off (frozen, equiv)
-       and ``make eco-checks`` (doc/eco.rst, runs/eco_1_3.rst).
+       and ``make eco-checks`` (Release 1.3 metal-only change; run record
+       "Release 1.3 ECO on the base with spares").
    * - G1
      - After a reseed read of ``u_start_phase_a`` the macro sees no clk0 edge
        until the next burst's reseed. In the kit's netlist of the macro

@@ -15,9 +15,9 @@ proved against. The layout of the change is built in ``build/bsync_eco`` by ``ma
 
 Figures on this page come from the base and the change that ``make final eco-final`` builds with
 the flow of the release commit ``68f08ec``, and from the whole sign-off run of
-``signoff/bsync_eco.toml`` on them (runs/eco_1_3.rst). The comparison of the synthesized netlists
-was made on the earlier build of ``ee65a1c``, and the patch and the synthesis script have not
-changed since.
+``signoff/bsync_eco.toml`` on them (run record "Release 1.3 ECO on the base with spares"). The
+comparison of the synthesized netlists was made on the earlier build of ``ee65a1c``, and the patch
+and the synthesis script have not changed since.
 
 The function
 ------------
@@ -132,10 +132,11 @@ spare                  cell      function                                       
                                  ``spare_regs_nor2_0``
 =====================  ========  =============================================  ====  ============
 
-``out_line_count[0]`` has its adder gate at the gearbox's east end, 727 um from the island. Its
-net is 777.6 um long when routed and reads 0.166 pF and 1.32 ns at ss, within ``or2_2``'s limits
-but over twice the reach that the spare cells now derive (Floorplan and power grid, section Spare
-cells; runs/eco_1_3.rst, section Limits of the change). Its pin gets a spare OR of its own, which keeps that wire off the ten other pins' net; an island near the
+``out_line_count[0]`` has its adder gate at the gearbox's east end, 727 um from the island. Its net
+is 777.6 um long when routed and reads 0.166 pF and 1.32 ns at ss, within ``or2_2``'s limits but
+over twice the reach that the spare cells now derive (Floorplan and power grid, section Spare
+cells; run record "Release 1.3 ECO on the base with spares", section Limits of the change). Its pin
+gets a spare OR of its own, which keeps that wire off the ten other pins' net; an island near the
 pin would have needed the request register's output on the same long wire. The last row is the
 repair of the stage below, which took a buffer of island ``n3`` for the farther half of the loads
 of the NOR that first missed the slew limit at ss.

@@ -14,7 +14,7 @@ The core was sized at RTL freeze so that the standard-cell area of the scan-inse
 ``SEQ_DEPTH`` = 64 plus the SRAM area fills 46% of it, with each flop counted at the size of its
 scan twin, since the flops are swapped after the floorplan. The floorplan stage reports the
 utilization that the netlist gives in this outline and fails outside 45 to 47%. The figures are
-those of the floorplan stage at commit ``0f50d61`` (runs/backend-closure.rst).
+those of the floorplan stage at commit ``0f50d61`` (run record "Closure of the final layout").
 
 ===========================================  ==================
 Item                                         Value

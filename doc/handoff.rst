@@ -534,7 +534,8 @@ first stage ``u_rsp_fifo.u_sync_write_pointer.stage1[0]`` fed the lockup latch
 ``scan_lockup_0_0``, passes since the ECO's shift round reorders chain 0 (section Test mode and
 scan).
 
-What remains are margins, which signoff/pending keeps as rows. Every clock target is met, and
+What remains are margins smaller than release 1.2's, which the release notes list with their
+causes (Release notes, section Release 1.4, Margins). Every clock target is met, and
 every skew of the clock report stays within 0.5 ns against the 0.6 ns target: at ss with the late
 derate clk_core has 0.370 ns, clk_half 0.421 ns and the three trees in shift 0.468 ns, so a
 chip-level change to the clock ports' drivers or loads has 0.13 ns of room on the shift skew.

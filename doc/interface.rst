@@ -2,7 +2,7 @@ Nautical-BSYNC interface
 ========================
 
 This page gives what is seen at the ports and registers of ``bsync``. The
-function behind them is in :doc:`spec`.
+function behind them is in "Nautical-BSYNC specification".
 
 Ports
 -----

@@ -70,12 +70,12 @@ What changed
   clk_core tree cells beside their macros' clock pins (Clocks, section SRAM clock gates). A
   wrapper check and a bench check count the edges, and bad wrappers show both failing. The
   project's power goal becomes 90.0 mW on the specification's estimate.
-* Crossing branch (Clocks, section Crossing branch; runs/crossing_1_4.rst). The 180 crossing
-  registers, found by query with their count asserted, hang on a branch tapped beside the divider
-  with as many stages as clk_half's path: two taps, a trunk for each region of crossing leaves and
-  a repeater at the region's centroid, sized by cell size and never padded, and the balance pads
-  only the rest of clk_core. ``make reports``' crossing check passes, and every skew stays within
-  0.5 ns at ss and ff in both modes.
+* Crossing branch (Clocks, section Crossing branch; run record "Crossing by construction in release
+  1.4"). The 180 crossing registers, found by query with their count asserted, hang on a branch
+  tapped beside the divider with as many stages as clk_half's path: two taps, a trunk for each
+  region of crossing leaves and a repeater at the region's centroid, sized by cell size and never
+  padded, and the balance pads only the rest of clk_core. ``make reports``' crossing check passes,
+  and every skew stays within 0.5 ns at ss and ff in both modes.
 * Scan order (Specification, section Scan). The shift round of the ECO moves the nearest earlier
   flop of the same tree in behind a synchronizer first stage that ends its run ahead of a lockup
   latch, on the routed layout, so that the latch is no second load of the first stage and the
@@ -102,8 +102,8 @@ Figures
 
 Every 1.4 figure comes from the release build (``make final`` at 8 threads with the flow of
 ``21f9e5f``), the whole ``signoff run --record`` on it and the project's checks on the same build
-(runs/release_1_4.rst, run m). The release commit's flow is that of ``21f9e5f`` and rebuilds the
-same layout (section Release run).
+(run record "Release 1.4", run m). The release commit's flow is that of ``21f9e5f`` and rebuilds
+the same layout (section Release run).
 
 ===========================================  ===============  ===============  ===============
 Figure                                       Limit            1.3 base         1.4
@@ -196,7 +196,7 @@ and scan shift through all eight chains with its bad input. ``.ci/run`` passed i
 The first release candidate, the build of ``e3325b7`` with the crossing branch's second form, was
 read by ``make signoff`` in a fresh clone of ``b0e0b72`` and said SIGNOFF OPEN (29 checks passed,
 the crossings item of the scan stitch open, every project check passing). That commit did not
-land, and its layout is run h of runs/release_1_4.rst.
+land, and its layout is run h of the run record "Release 1.4".
 
 Margins
 ~~~~~~~
@@ -286,11 +286,12 @@ What changed
 * Spare cells (Floorplan and power grid, section Spare cells). Stage ``3_4_spares`` places 15
   islands, each of 25 spare gates and scan flops with 5 tie cells (the island beside ``u_regs``
   and ``u_sched`` twice over), 480 cells and 4,404 um2, at free sites found by query after detailed
-  placement. doc/handoff.rst lists the islands.
-* The ECO (doc/eco.rst). ``flow/spare_eco.tcl`` takes 12 spares and moves 64 pins of base cells on
-  the base's routed database, routes the changed nets again on met1 to met4 and repairs slew with
-  a spare buffer. ``signoff/bsync_eco.toml`` signs it off against the patched RTL, with a
-  ``[frozen]`` table on the base's final DEF, whose reach section Limits of the ECO gives.
+  placement. The hand-off lists the islands.
+* The ECO (Release 1.3 metal-only change). ``flow/spare_eco.tcl`` takes 12 spares and moves 64 pins
+  of base cells on the base's routed database, routes the changed nets again on met1 to met4 and
+  repairs slew with a spare buffer. ``signoff/bsync_eco.toml`` signs it off against the patched
+  RTL, with a ``[frozen]`` table on the base's final DEF, whose reach section Limits of the ECO
+  gives.
 * Power stage (Closure of the known risks, section Power recovery). It runs a shift round and
   then a func round on the sign-off's constraints, takes back hold cells that both modes can
   spare, repairs hold in both modes and setup to the recovery floor, recovers in steps, and
@@ -298,7 +299,7 @@ What changed
   Hold cells fell from 2.57% to 1.83% of the cell area.
 * Clock flow. Clock cells are found by query in every stage and script; ``make reports`` checks
   that no clk_core register that crosses to clk_half waits on a delay cell; the clock stage's and
-  the ECO's figures are derived from committed runs (runs/clock_trees_1_3.rst,
+  the ECO's figures are derived from committed runs (run record "Clock trees of release 1.3",
   section Derivation of the clock figures), and the clock plan's wire
   model predicts the built arrivals within the error that the page states.
 * Records. The clock power is quoted from the sign-off's breakdown, the clk_half delay cells and
@@ -310,9 +311,10 @@ Figures
 
 Every 1.3 figure comes from the layouts that ``make final eco-final`` builds with the flow of
 commit ``68f08ec``, which the release commit ``26b5414`` keeps unchanged (later commits change
-documents, records and a bad input of the crossing check only), the whole ``signoff run --record`` of each configuration on them, and
-the project's checks on the same build (runs/release_1_3.rst, runs/eco_1_3.rst). The ECO layout
-gives the base's figures but where its column says otherwise.
+documents, records and a bad input of the crossing check only), the whole ``signoff run --record``
+of each configuration on them, and the project's checks on the same build (run records "Release 1.3
+base and ECO layout" and "Release 1.3 ECO on the base with spares"). The ECO layout gives the
+base's figures but where its column says otherwise.
 
 ===========================================  ===============  ===============  ===============
 Figure                                       Limit            1.2              1.3 base / ECO
@@ -375,13 +377,13 @@ Open items
 ~~~~~~~~~~
 
 * The power goal: 119.82 mW on the base and 119.85 mW on the ECO layout, against 119.0 mW, after
-  three attempts (runs/release_1_3.rst), the third of them trials on int1's routed database whose
-  scripts were not committed. The SRAMs' clock pins draw 34.2 mW whatever their
-  selects and 40.0 mW is the macros' fixed allowance, so the goal rests on the 45.7 mW of the
+  three attempts (run record "Release 1.3 base and ECO layout"), the third of them trials on int1's
+  routed database whose scripts were not committed. The SRAMs' clock pins draw 34.2 mW whatever
+  their selects and 40.0 mW is the macros' fixed allowance, so the goal rests on the 45.7 mW of the
   standard cells.
 * The crossing check: 162 of 179 crossing registers wait on tree pads or ECO cells, as in 1.2. A
   crossing branch of all of them without pads left clk_core's skew at 0.44 to 0.56 ns at ss
-  (runs/clock_trees_1_3.rst), so the base keeps 1.2's balance.
+  (run record "Clock trees of release 1.3"), so the base keeps 1.2's balance.
 * hclk's skew margin, short of 1.1's (``hclk_skew_margin``), and the base's margins under 1.2's
   (``base_margins``): shift hold at ss and tt and in the project's report, hclk insertion and skew,
   clk_half skew at ff, the crossing back to clk_core, SRAM input slew and cell area.
@@ -418,13 +420,13 @@ its net, ``eco_out_line_0_1``      777.6 um routed, 0.166 pF,  ECO layout's DEF 
 =================================  ==========================  ====================================
 
 Every figure comes from the release build of ``68f08ec`` (``make final eco-final``, its whole
-sign-off run and ``make eco-checks``), and the net's figures from a timing session on its
-database and ss SPEF (runs/eco_1_3.rst, section Limits of the change). The net stays within
-``or2_2``'s 0.190 pF and 0.18 ns under the slew limit, but it is over twice the 300 um reach
-that the spare cells now derive (Floorplan and power grid, section Spare cells). Island ``s5``
-stood about 260 um from the gate, but an OR there would have needed the east clear and the
-request register's output on wires as long. Release 1.4 makes the request register an ordinary
-scan register.
+sign-off run and ``make eco-checks``), and the net's figures from a timing session on its database
+and ss SPEF (run record "Release 1.3 ECO on the base with spares", section Limits of the change).
+The net stays within ``or2_2``'s 0.190 pF and 0.18 ns under the slew limit, but it is over twice
+the 300 um reach that the spare cells now derive (Floorplan and power grid, section Spare cells).
+Island ``s5`` stood about 260 um from the gate, but an OR there would have needed the east clear
+and the request register's output on wires as long. Release 1.4 makes the request register an
+ordinary scan register.
 
 Release 1.2
 -----------
@@ -436,22 +438,23 @@ and the testbench unchanged and every 1.1 target kept. The version number stands
 What changed
 ~~~~~~~~~~~~
 
-* Clock structure (Clocks, sections Structure and Balance). Eight sector trunks from the root,
-  each shared by its hubs through branch repeaters, replace the 54 separate trunks; each clock gate
-  is copied once per group of 24 registers in 400 um and drives leaves of its own (623 copies
-  against 1,985), so the sequence table's gated leaves are idle over the traffic; every tree cell
-  is sized to its load and the trees are balanced by size before any delay cell; clk_half has
-  three stages fewer than clk_core, which the divider takes up, and the crossing registers have a
-  branch of their own. The routed ECO's window is the 0.6 ns target less 0.25 ns, and it adds 1,160
-  clock cells (3,359 in 1.1), none for the crossing. runs/clock_trees_1_2.rst records the runs.
+* Clock structure (Clocks, sections Structure and Balance). Eight sector trunks from the root, each
+  shared by its hubs through branch repeaters, replace the 54 separate trunks; each clock gate is
+  copied once per group of 24 registers in 400 um and drives leaves of its own (623 copies against
+  1,985), so the sequence table's gated leaves are idle over the traffic; every tree cell is sized
+  to its load and the trees are balanced by size before any delay cell; clk_half has three stages
+  fewer than clk_core, which the divider takes up, and the crossing registers have a branch of
+  their own. The routed ECO's window is the 0.6 ns target less 0.25 ns, and it adds 1,160 clock
+  cells (3,359 in 1.1), none for the crossing. The run record "Clock trees for power and area
+  (release 1.2)" holds the runs.
 * The stages write run figures at the clock stage, after global route and on the final layout:
   workload power from the synthesized netlist's workload activity, clock cells by kind, hold
   cells, slack and the clock figures (``flow/run_figures.tcl``, ``make run-figures``, ``make
   activity``), and ``make clock-picture`` draws a stage's clock nets.
 * A power recovery stage (``5_4_power``) downsizes cells with slack on the routed layout and
   rechecks setup, hold and the slew and load limits at ss and ff in both modes (Closure of the
-  known risks, section Power recovery; runs/power_recovery.rst). It saves 0.2 mW on the
-  workload, since most of the workload's power is in the clocks, registers and SRAMs.
+  known risks, section Power recovery; run record "Power recovery on the 1.1 layout"). It saves 0.2
+  mW on the workload, since most of the workload's power is in the clocks, registers and SRAMs.
 * Findings of a reading of 1.1: east_clk's shift delay sits on a test_mode branch of its own, so
   in func the port leaves with the clk_half registers (3.406 ns at ss against 4.299 ns in 1.1),
   and the delay is derived from the derates and the hold uncertainty (Clocks, section clk_half and
@@ -467,7 +470,7 @@ Figures
 
 Every figure comes from the layout that the flow of commit ``a539a08`` builds, the whole sign-off
 run on it (SIGNOFF PASS, 29 checks, the lock and goals checks among them) and the project's checks
-on the same build (runs/clock_trees_1_2.rst).
+on the same build (run record "Clock trees for power and area (release 1.2)").
 
 ===========================================  ===============  ===============  ===============
 Figure                                       Limit            1.1              1.2
@@ -519,9 +522,9 @@ Open items
 ~~~~~~~~~~
 
 hclk's skew (0.347 ns at ss, 0.129 ns at ff) and clk_half's at ff (0.077 ns) keep less margin to
-the 0.6 ns target than in release 1.1, after three attempts (runs/clock_trees_1_2.rst); the row
-``margins:skew:hclk`` of signoff/pending keeps it open. The power goal is met by 0.012 mW. Every
-other target is met.
+the 0.6 ns target than in release 1.1, after three attempts (run record "Clock trees for power and
+area (release 1.2)"); the row ``margins:skew:hclk`` of signoff/pending keeps it open. The power
+goal is met by 0.012 mW. Every other target is met.
 
 Release 1.1
 -----------
@@ -532,14 +535,14 @@ unchanged. The version number stands in the file ``VERSION``.
 What changed
 ~~~~~~~~~~~~
 
-* The clock trees are built by the flow's own stage in place of the tree builder (Clocks,
-  section Structure): each clock gate is copied once per cluster of at most six of its registers
-  within 150 um (1,985 copies), the trees are built from the sinks up, each hub is joined to the
-  root by a repeated trunk of its own whose last repeater drives the hub's loads, and the
-  divider, its next-state gate and the clk_half root mux stand beside the clk_core root mux.
-  The trees are balanced at the clock stage, the clk_core registers that exchange data with
-  clk_half are aimed at clk_half, and the ECO rounds balance once more on extracted wires and
-  realign the three trees for scan_clk. runs/clock_trees.rst records the 17 runs that judged
+* The clock trees are built by the flow's own stage in place of the tree builder (Clocks, section
+  Structure): each clock gate is copied once per cluster of at most six of its registers within 150
+  um (1,985 copies), the trees are built from the sinks up, each hub is joined to the root by a
+  repeated trunk of its own whose last repeater drives the hub's loads, and the divider, its
+  next-state gate and the clk_half root mux stand beside the clk_core root mux. The trees are
+  balanced at the clock stage, the clk_core registers that exchange data with clk_half are aimed at
+  clk_half, and the ECO rounds balance once more on extracted wires and realign the three trees for
+  scan_clk. The run record "Clock trees within the insertion targets" gives the 17 runs that judged
   each change at the clock stage, after global route and on the final layout.
 * Findings of a reading of 1.0: the clock attempts record agrees with the closure record and the
   README run by run; the clock figures are a committed stage output and a make target (``make
@@ -559,7 +562,7 @@ Figures
 
 Every figure comes from the layout that the flow of commit ``0217bdd`` builds, the whole sign-off
 run on it (SIGNOFF PASS, 29 checks, the lock check among them) and the project's checks on the
-same build (runs/clock_trees.rst).
+same build (run record "Clock trees within the insertion targets").
 
 ===========================================  ===============  ==================================
 Figure                                       Limit            Result
@@ -636,7 +639,7 @@ The version number stands in the file ``VERSION``.
 
 The release is commit ``8521569``. ``make signoff`` in a fresh clone of it rebuilt the layout of
 commit ``e928fd8`` (whose flow it keeps) and ran the sign-off and the project's checks
-(runs/backend-closure.rst, "Release run"). The sign-off
+(run record "Closure of the final layout", section Release run). The sign-off
 says SIGNOFF PASS at bsync, with DRC and LVS clean. The block is not signed off, because the
 project's clock report misses the two insertion targets below.
 
@@ -684,7 +687,7 @@ Views of 1.0
 ~~~~~~~~~~~~
 
 ``make final`` writes the hand-off views to ``build/bsync/handoff``, and ``make
-handoff-check`` checks them as doc/handoff.rst describes: the GDS, the abstract LEF, the netlist,
+handoff-check`` checks them as the hand-off describes: the GDS, the abstract LEF, the netlist,
 Liberty, SDF and SPEF for ss_100C_1v60, ff_n40C_1v95 and tt_025C_1v80, the SDC of the func and
 shift modes and the scan chain order. Each corner's Liberty carries an arc from clk_core to
 ``east_clk`` at that corner's arrival, since the timing model writer gives the forwarded clock
@@ -697,10 +700,11 @@ Open items of 1.0
 Item                   Figure      Reason
 =====================  ==========  ===========================================================
 clk_core insertion     5.077 ns    The tree builder's trees take seven to ten levels where the
-                                   distance needs five (floor 2.90 ns, runs/clock_budget_1_0.rst), and
-                                   three behind each sequence-table gate, whose registers the
-                                   placer spreads over the table. Three structural attempts
-                                   missed (runs/clock_attempts.rst).
+                                   distance needs five (floor 2.90 ns, run record "Clock
+                                   budget of release 1.0"), and three behind each
+                                   sequence-table gate, whose registers the placer spreads over
+                                   the table. Three structural attempts missed (run record
+                                   "Clock insertion: three structural attempts").
 clk_half insertion     4.947 ns    The divider stands beside the gearbox on the east side,
                                    which sets a floor of 4.42 ns, and the clk_half leaves are
                                    balanced to the clk_core crossing registers.
@@ -732,13 +736,14 @@ runs/           run table, run records and pictures
 
 Besides the build and test targets that the README gives, these make targets serve the records:
 
-===============================================  ===========================================================
-Target                                           Result
-===============================================  ===========================================================
-``make clock-figures``                           each clock tree's latest sinks and paths, per mode and
-                                                 corner
-``make activity``                                the workload's switching activity for the power estimates
-``make run-figures``                             clock cells, slack, workload power and clock figures of the
-                                                 final layout
-``make clock-picture PICTURE_STAGE=4_1_cts``     a stage's clock nets as a picture
-===============================================  ===========================================================
+=============================================  =================================================
+Target                                         Result
+=============================================  =================================================
+``make clock-figures``                         each clock tree's latest sinks and paths, per
+                                               mode and corner
+``make activity``                              the workload's switching activity for the power
+                                               estimates
+``make run-figures``                           clock cells, slack, workload power and clock
+                                               figures of the final layout
+``make clock-picture PICTURE_STAGE=4_1_cts``   a stage's clock nets as a picture
+=============================================  =================================================

@@ -661,11 +661,11 @@ from the kit's rules. At ff the reports' wire capacitance is 3.8% higher and the
 they are 0.004 ns later to 0.125 ns earlier. With the sign-off's SPEF read into the layout tool,
 its arrivals at every register clock pin match the sign-off's within 1 ps at ff and 4 ps at ss.
 
-The 0.10 ns of the earlier record. ``runs/backend-final.rst`` set the sign-off's worst hold,
+The 0.10 ns of the earlier record. The run record "Routed layout and hand-off views" set the sign-off's worst hold,
 0.039 ns in shift at ff from ``west_data_v[19]`` (0.044 ns from ``west_data_v[8]``), against the
 reports' 0.139 ns. The sign-off's SPEF of that layout had no parasitics on the nets of the port
 buffers, whose instance names held brackets, so it timed those wires as empty and the path as
-too short (``runs/backend-fixes.rst``). The 0.139 ns was the reports' worst scan shift figure
+too short (run record "Parasitics, SRAM tie antennas and shift hold on the final layout"). The 0.139 ns was the reports' worst scan shift figure
 at ff, which lies on another path. The flow's port buffers have plain names since, and the same
 path now agrees within 3 ps.
 

@@ -11,7 +11,7 @@ block is one flat hardened partition in sky130 (sky130_fd_sc_hd and the kit's
 SRAM macros), clocked at 83.33 MHz.
 
 Ports, registers, the memory map and every rule that a testbench checks are in
-:doc:`interface`. The floorplan and power grid are derived in :doc:`floorplan`.
+"Nautical-BSYNC interface". The floorplan and power grid are derived in "Floorplan and power grid".
 
 Function
 --------

@@ -58,9 +58,9 @@ Run    clk_core    clk_core    clk_half    crossing    shift        hclk
 12     5.25        0.33        4.99        0.18        0.33         1.94
 =====  ==========  ==========  ==========  ==========  ===========  ===========
 
-Times are in ns. Run 1 was measured on its detailed route, before the repair rounds. Run 12 is
-the last, with the repeaters of ``runs/backend-antenna.rst`` on the data wires. At ff its trees
-reach 1.86 (clk_core), 1.76 (clk_half) and 0.70 ns (hclk), with skews of 0.11 ns or less.
+Times are in ns. Run 1 was measured on its detailed route, before the repair rounds. Run 12 is the
+last, with the repeaters of the run record "Antennas on the routed layout" on the data wires. At ff
+its trees reach 1.86 (clk_core), 1.76 (clk_half) and 0.70 ns (hclk), with skews of 0.11 ns or less.
 
 What still fails
 ----------------

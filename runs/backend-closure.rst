@@ -39,11 +39,11 @@ Changes since the layout of commit 0eb1baa
   15 um from a tap), and make kept an older GDS after the final stage ran again (LVS found 1,596
   cells that differ).
 * Each corner's Liberty gets an arc from clk_core to ``east_clk`` with that corner's arrival.
-* Three structural attempts at the insertion targets are recorded in runs/clock_attempts.rst. The
-  mirrored western SRAMs of attempt 3 were built to the end in layouts c2 and c3 below and then
-  taken back (commit 8612b4d): their port 1 address pins faced the die corners, where no row takes
-  a tie or diode, and four of those nets broke the antenna rule in c3's sign-off. The final layout
-  keeps every SRAM in its row's orientation.
+* Three structural attempts at the insertion targets are recorded in the run record "Clock
+  insertion: three structural attempts". The mirrored western SRAMs of attempt 3 were built to the
+  end in layouts c2 and c3 below and then taken back (commit 8612b4d): their port 1 address pins
+  faced the die corners, where no row takes a tie or diode, and four of those nets broke the
+  antenna rule in c3's sign-off. The final layout keeps every SRAM in its row's orientation.
 
 Runs
 ----
@@ -129,11 +129,11 @@ The two insertion targets are missed (signoff/pending). The sign-off ran in a cl
 outside the project's folder, where its lock check has no locked limits to compare and is not
 applicable; in the project's folder the lock check passed (2 of 2, in the runs of this session).
 The record check wrote the run's figures to runs/signoff.csv, which is committed, so it compared
-nothing in this run. DRC notes that density was not checked and that the SRAMs are black boxes.
-The project's checks ran on the same build: ``make reports`` fails on the two insertion targets
-only, ``make risk-paths`` gives the figures of doc/closure.rst, and ``make sim-scan sim-scan-bad
-final-checks`` all passed, the bad inputs failing as they must. ``make signoff`` as one command
-was not run on this commit; its parts were run one by one as above.
+nothing in this run. DRC notes that density was not checked and that the SRAMs are black boxes. The
+project's checks ran on the same build: ``make reports`` fails on the two insertion targets only,
+``make risk-paths`` gives the figures of "Closure of the known risks", and ``make sim-scan
+sim-scan-bad final-checks`` all passed, the bad inputs failing as they must. ``make signoff`` as
+one command was not run on this commit; its parts were run one by one as above.
 
 Release run
 -----------

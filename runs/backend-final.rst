@@ -12,10 +12,10 @@ and fill.
 Routing
 -------
 
-Global routing on met1 to met4 left 1,055 gcell edges over the adjusted capacity by 1,179
-tracks, each with free tracks, so no real overflow. The router's checker ended each detailed
-route with no violation, and sign-off's routing check passed (6 of 6) with 3.55 m of wire.
-Sign-off's antenna check still fails on six SRAM tie nets (``runs/backend-antenna.rst``).
+Global routing on met1 to met4 left 1,055 gcell edges over the adjusted capacity by 1,179 tracks,
+each with free tracks, so no real overflow. The router's checker ended each detailed route with no
+violation, and sign-off's routing check passed (6 of 6) with 3.55 m of wire. Sign-off's antenna
+check still fails on six SRAM tie nets (run record "Antennas on the routed layout").
 
 Timing against sign-off
 -----------------------
@@ -27,7 +27,8 @@ Group                      Result
 =========================  ==================================================================
 slack                      46 of 48; only ``hresetn`` into the peer-reset synchronizers
                            misses setup, by 1.909 ns at ss and 0.060 ns at tt
-                           (``runs/backend-hold-eco.rst``)
+                           (run record "Hold repair and the repair
+                           rounds on extracted wires")
 electrical                 13 of 19; 74 SRAM ``addr0`` and ``addr1`` pins over the kit's
                            0.04 ns, at most 0.48 ns at ss
 clocks                     16 of 16
@@ -57,13 +58,14 @@ skew of scan_clk over the three trees           0.6 ns        0.33 ns      met
 ==============================================  ============  ===========  ========
 
 Clock figures are late arrivals with the 5% derate, extracted wires and one corner a session
-(``scripts/clock_report.py``). The constraints set no clock-path slew limit, so that check of
-the script does not apply; sign-off's 150 ps at the typical corner passed. Sign-off's worst hold,
-0.039 ns on a shift port path from ``west_data_v[8]`` into ``u_rot_v``, is lower than the
-project's because the port buffers of that layout had bracketed names, so their nets got no
-parasitics in the sign-off's SPEF, and the project's figure was its worst scan-shift path, on
-another path (doc/reports.rst, "Differences from the sign-off"). Paths into the SRAMs rest on their typical-only views and are
-estimates. The final layout has 50,315 cells besides fill and taps, 579,221 um2 of them.
+(``scripts/clock_report.py``). The constraints set no clock-path slew limit, so that check of the
+script does not apply; sign-off's 150 ps at the typical corner passed. Sign-off's worst hold, 0.039
+ns on a shift port path from ``west_data_v[8]`` into ``u_rot_v``, is lower than the project's
+because the port buffers of that layout had bracketed names, so their nets got no parasitics in the
+sign-off's SPEF, and the project's figure was its worst scan-shift path, on another path (Layout
+reports, section Differences from the sign-off). Paths into the SRAMs rest on their typical-only
+views and are estimates. The final layout has 50,315 cells besides fill and taps, 579,221 um2 of
+them.
 
 Checks of the report scripts
 ----------------------------

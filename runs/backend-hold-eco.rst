@@ -17,12 +17,12 @@ all removal checks from ``hresetn`` to the hclk registers::
     hold scan_clk scan_clk pin u_cmd_fifo.write_pointer_gray[2]$_DFFE_PN0P_/RESET_B -0.3224
     hold scan_clk scan_clk pin u_ahb.waiting$_DFF_PN0_/RESET_B -0.3188
 
-The hclk tree then arrived 0.3 to 0.4 ns after the mean scan_clk arrival that the shift port
-delays count from. Balancing the three trees in shift (``runs/backend-clock-trees.rst``) took
-that to -0.12 ns, left on ``east_clk``, whose port hangs on the clk_half root ahead of its tree.
-Delay cells in front of the port's buffer, sized in shift by the clock stage, cleared it. The
-last two misses, ``hresetn`` into the first stage of the peer-reset synchronizers (-0.06 ns at
-ff), need the shift constraints alone, so the repair on extracted wires runs twice: func on the
+The hclk tree then arrived 0.3 to 0.4 ns after the mean scan_clk arrival that the shift port delays
+count from. Balancing the three trees in shift (run record "Clock trees from the placed depth-64
+netlist") took that to -0.12 ns, left on ``east_clk``, whose port hangs on the clk_half root ahead
+of its tree. Delay cells in front of the port's buffer, sized in shift by the clock stage, cleared
+it. The last two misses, ``hresetn`` into the first stage of the peer-reset synchronizers (-0.06 ns
+at ff), need the shift constraints alone, so the repair on extracted wires runs twice: func on the
 flow's constraints and then shift on its own (``5_2_eco`` and ``5_3_eco``).
 
 =====================  ============  ============  ============

@@ -2,13 +2,13 @@ Clock insertion: three structural attempts
 ==========================================
 
 The insertion targets are 3.5 ns for clk_core and hclk and 4.0 ns for clk_half, at ss without the
-derate. runs/clock_budget_1_0.rst gives the budget: the floor that distance sets is 2.90 ns for clk_core (the
-north-east SRAM's port 1 clock pin, 3,303 um from the port), 1.99 ns for hclk, and 4.42 ns for
-clk_half while the divider stays beside the gearbox on the east side (3.83 ns with it beside the
-clk_core root). The frozen layout of the earlier runs reached 5.229 ns (clk_core) and 4.960 ns
-(clk_half), and lost most of it in a seven-hop trunk whose first buffer drives 2.1 mm, and in three
-tree levels behind each sequence-table clock gate, whose 114 registers the placer spreads over
-about 990 by 500 um.
+derate. The run record "Clock budget of release 1.0" gives the budget: the floor that distance sets
+is 2.90 ns for clk_core (the north-east SRAM's port 1 clock pin, 3,303 um from the port), 1.99 ns
+for hclk, and 4.42 ns for clk_half while the divider stays beside the gearbox on the east side
+(3.83 ns with it beside the clk_core root). The frozen layout of the earlier runs reached 5.229 ns
+(clk_core) and 4.960 ns (clk_half), and lost most of it in a seven-hop trunk whose first buffer
+drives 2.1 mm, and in three tree levels behind each sequence-table clock gate, whose 114 registers
+the placer spreads over about 990 by 500 um.
 
 Each attempt below was judged at the clock stage, on placed wires at ss with the derates, by one
 scratch run of the tree builder with the flow's options (tools/backend.mk, described in the tool
@@ -145,7 +145,7 @@ prove the copies), together
 with a trunk that the builder does not rebuild below its taps.
 
 Release 1.1 took these changes with trees that the flow builds itself, and met both targets
-(runs/clock_trees.rst).
+(run record "Clock trees within the insertion targets").
 
 The 20 latest sinks
 -------------------

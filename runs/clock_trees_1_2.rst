@@ -28,8 +28,8 @@ stage (placed wires) and after global route by the run figures that those stages
 clock cells by kind, insertion, skew and crossing, hold cells, setup and hold slack), and on the
 final layout by ``make reports``, ``make clock-figures`` and ``make run-figures``. The skews below
 are the clock report's, on arrivals with the 5% late derate; insertion is without it. The power
-estimate read 1.1 mW over sign-off's on the 1.1 layout (doc/reports.rst, Run figures), so sign-off's
-own power check judges each candidate.
+estimate read 1.1 mW over sign-off's on the 1.1 layout (Layout reports, section Run figures), so
+sign-off's own power check judges each candidate.
 
 ===  =======  ============================================  ===============  ==================  =============  =====  ===========  =================
 run  commit   change                                        insertion ss     skew ss             crossing ss    shift  ECO clock    power, workload
@@ -273,12 +273,12 @@ wire of its nets on that layout, the far and near sectors its longest and shorte
 every cell is sized by its load as the clock stage sizes it before the balance. The plan thus
 gives the structure's own paths, without the slowing of the balance and the ECO's delay cells.
 
-The clock power takes the internal energy of each cell from ``sky130_fd_sc_hd__tt_025C_1v80.lib`` at
-its slew and load and the switching power of the wire and pins it drives, at 1.8 V and each clock's
-frequency, with the same wire model. Levels below the sequence-table gates count as idle, and the
-rotator and register-file gates as enabled. The built layout is read from the output of
-``flow/clock_arrivals.tcl`` on ``6_final.odb`` (runs/clock_trees_1_3.rst, section Derivation of the
-clock figures), and the tables are the unedited output of::
+The clock power takes the internal energy of each cell from ``sky130_fd_sc_hd__tt_025C_1v80.lib``
+at its slew and load and the switching power of the wire and pins it drives, at 1.8 V and each
+clock's frequency, with the same wire model. Levels below the sequence-table gates count as idle,
+and the rotator and register-file gates as enabled. The built layout is read from the output of
+``flow/clock_arrivals.tcl`` on ``6_final.odb`` (run record "Clock trees of release 1.3", section
+Derivation of the clock figures), and the tables are the unedited output of::
 
     lib=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib
     python3 scripts/clock_plan.py --liberty $lib/sky130_fd_sc_hd__ss_100C_1v60.lib \

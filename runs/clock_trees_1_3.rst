@@ -11,13 +11,13 @@ signoff/bsync.toml --only power --out build/signoff/NAME``, with ``slack,clocks`
 arrivals, insertion is without the derate, and the power estimate is the layout tool's at tt, which
 reads 1.1 to 1.3 mW above sign-off's.
 
-The runs of this record were built without the spare-cell islands, on the clock branch of the
-work. The base of release 1.3 took the clock cells found by query (``477aa47``), the crossing
-check (``a00ab8a``) and the hclk attempt with its reversal (``eab569b``, ``5d98fcc``), and kept
-release 1.2's crossing balance, ECO cells and stage figures: with the crossing branch of all 179
-registers and the changes after it, clk_core's skew stayed at 0.44 to 0.56 ns and the crossing
-skew at 0.33 to 0.43 ns at ss, against 0.355 and 0.266 ns in 1.2, which release 1.3 may not give
-away. The crossing check therefore fails on the 1.3 base (runs/release_1_3.rst).
+The runs of this record were built without the spare-cell islands, on the clock branch of the work.
+The base of release 1.3 took the clock cells found by query (``477aa47``), the crossing check
+(``a00ab8a``) and the hclk attempt with its reversal (``eab569b``, ``5d98fcc``), and kept release
+1.2's crossing balance, ECO cells and stage figures: with the crossing branch of all 179 registers
+and the changes after it, clk_core's skew stayed at 0.44 to 0.56 ns and the crossing skew at 0.33
+to 0.43 ns at ss, against 0.355 and 0.266 ns in 1.2, which release 1.3 may not give away. The
+crossing check therefore fails on the 1.3 base (run record "Release 1.3 base and ECO layout").
 
 Crossing branch
 ---------------
@@ -91,30 +91,30 @@ setup margin left sign-off's setup at 0.259 ns; both went back to 1.2's figures 
 which keeps the other derived values. One shared pad at a hub's input, tried at the clock stage on
 the derived figures, gave 255 pads against 248 and was dropped.
 
-==========================  ==========  ==========  =============  ==========  ==========
-figure                      1.2         c8b13ad     eab569b,       8bacdba     d2db8aa
-                            a539a08     crossing    4cf171a        derived     final
-==========================  ==========  ==========  =============  ==========  ==========
-power, sign-off             119.99 mW   not run     119.81 mW      119.31 mW   119.59 mW
-clock power, sign-off       16.61 mW    not run     16.18 mW       15.71 mW    15.72 mW
-power, estimate             121.3 mW    120.9 mW    121.2 mW       120.4 mW    121.0 mW
-clock cells                 4,098       3,884       3,996          3,557       3,466
-clk_core pads / ECO cells   292 / 1,160 329 / 899   333 / 1,012    248 / 658   248 / 553
-insertion core/half/hclk    3.304/      3.293/      3.369/         3.260/      3.223/
-                            3.255/1.411 3.257/1.431 3.324/1.757    3.249/1.430 3.243/1.433
-skew ss core/half/hclk      0.355/      0.538/      0.590/         0.440/      0.482/
-                            0.192/0.347 0.185/0.270 0.202/0.192    0.319/0.262 0.182/0.252
-skew ff half/hclk           0.077/0.129 0.095/0.088 0.093/0.081    0.120/0.092 0.082/0.090
-shift skew, ss              0.388       0.538       0.590          0.573       0.482
-crossing to half/back, ss   0.266/      0.380/      0.451/         0.329/      0.401/
-                            -0.088      -0.273      -0.303         0.245       0.101
-setup, func ss              +0.354      +0.302      +0.373         +0.259      +0.805
-                            (sign-off)  (flow)      (flow)         (sign-off)  (sign-off)
-hold, ff worst              +0.101      +0.117      +0.106         +0.113      +0.111
-                            (sign-off)  (flow)      (flow)         (sign-off)  (sign-off)
-hold cells                  2,828       2,814       3,308          2,866       2,626
-standard-cell area, um2     565,635     564,439     574,148        565,426     566,641
-==========================  ==========  ==========  =============  ==========  ==========
+==========================  ============  ============  =============  ============  ============
+figure                      1.2           c8b13ad       eab569b,       8bacdba       d2db8aa
+                            a539a08       crossing      4cf171a        derived       final
+==========================  ============  ============  =============  ============  ============
+power, sign-off             119.99 mW     not run       119.81 mW      119.31 mW     119.59 mW
+clock power, sign-off       16.61 mW      not run       16.18 mW       15.71 mW      15.72 mW
+power, estimate             121.3 mW      120.9 mW      121.2 mW       120.4 mW      121.0 mW
+clock cells                 4,098         3,884         3,996          3,557         3,466
+clk_core pads / ECO cells   292/1,160     329/899       333/1,012      248/658       248/553
+insertion core/half/hclk    3.304/        3.293/        3.369/         3.260/        3.223/
+                            3.255/1.411   3.257/1.431   3.324/1.757    3.249/1.430   3.243/1.433
+skew ss core/half/hclk      0.355/        0.538/        0.590/         0.440/        0.482/
+                            0.192/0.347   0.185/0.270   0.202/0.192    0.319/0.262   0.182/0.252
+skew ff half/hclk           0.077/0.129   0.095/0.088   0.093/0.081    0.120/0.092   0.082/0.090
+shift skew, ss              0.388         0.538         0.590          0.573         0.482
+crossing to half/back, ss   0.266/        0.380/        0.451/         0.329/        0.401/
+                            -0.088        -0.273        -0.303         0.245         0.101
+setup, func ss              +0.354        +0.302        +0.373         +0.259        +0.805
+                            (sign-off)    (flow)        (flow)         (sign-off)    (sign-off)
+hold, ff worst              +0.101        +0.117        +0.106         +0.113        +0.111
+                            (sign-off)    (flow)        (flow)         (sign-off)    (sign-off)
+hold cells                  2,828         2,814         3,308          2,866         2,626
+standard-cell area, um2     565,635       564,439       574,148        565,426       566,641
+==========================  ============  ============  =============  ============  ============
 
 The sign-off power of ``d2db8aa`` by class: clock 15.72, sequential 13.42, combinational 16.31,
 macros 74.15 mW. Against 1.2 the clock lost 0.89 mW (ECO cells 0.66 mW against 1.28, tree pads 0.77

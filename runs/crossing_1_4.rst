@@ -6,10 +6,10 @@ clk_half reaches its root mux through a delay cell. Release 1.2 and 1.3 failed i
 registers) because ``crossing_registers`` returned the timer's names, whose brackets are not
 escaped, so that only seven registers got the crossing branch and the other 172 waited on
 first-level pads and ECO cells like any early pin. A first branch of all 179 without pads
-(``c8b13ad``, runs/clock_trees_1_3.rst) hung its leading cells on hubs of the rest of clk_core
-and left clk_core's skew at 0.44 to 0.56 ns, so release 1.3 kept the 1.2 balance. The 1.4 base
-(``a1d8502``, the main tree with the SRAM clock gates) still had the name fault and failed the
-check with 49 of 180 registers.
+(``c8b13ad``, run record "Clock trees of release 1.3") hung its leading cells on hubs of the rest
+of clk_core and left clk_core's skew at 0.44 to 0.56 ns, so release 1.3 kept the 1.2 balance. The
+1.4 base (``a1d8502``, the main tree with the SRAM clock gates) still had the name fault and failed
+the check with 49 of 180 registers.
 
 Every figure below was built with ``make THREADS=4 final`` in one build folder from the commit
 named, and read with ``make reports``, ``make clock-figures`` and ``make run-figures``. Sign-off
@@ -107,11 +107,11 @@ hold cells                             2,096      2,814      1,677      2,071   
 =====================================  =========  =========  =========  =========  =========  =========
 
 Skews, crossing skews and insertion are in ns, setup and hold in ns by the sign-off. The 1.3 base
-figures are those of runs/release_1_3.rst and ``signoff/pending``, from a layout without the SRAM
-clock gates, so that its power does not compare with 1.4's. ``c8b13ad`` was built on the 1.3
-placement without the spares, and its setup and hold are the flow's. ``25eca18`` was built before
-its comments were reworded, and its clock stage gave the same database byte for byte under
-``425a023``.
+figures are those of the run record "Release 1.3 base and ECO layout" and ``signoff/pending``, from
+a layout without the SRAM clock gates, so that its power does not compare with 1.4's. ``c8b13ad``
+was built on the 1.3 placement without the spares, and its setup and hold are the flow's.
+``25eca18`` was built before its comments were reworded, and its clock stage gave the same database
+byte for byte under ``425a023``.
 
 What failed
 -----------
@@ -317,7 +317,7 @@ The attempt was merged again (``bb690d2``) with the scan reorder of the ECO's sh
 built from scratch at 8 threads. Its clock stage and clock ECO repeated the lines above exactly.
 The sign-off's routing check failed again on the same cut, and its antenna check, which the first
 reading had not run, on one met4 net; the route mend stage (``21f9e5f``) mends both
-(runs/release_1_4.rst, section Route mend). That build, run m of the release record, is the 1.4
+(run record "Release 1.4", section Route mend). That build, run m of the release record, is the 1.4
 layout, and the whole sign-off passed on it. ``make reports`` on it::
 
     func   ss     clk_core                 9903     3.023     3.393   0.370

@@ -114,8 +114,8 @@ lists it. The rest passed:
 bench's restart run failed on the base's routed netlist, which read LINE_COUNT, BURST_COUNT and
 OUT_LINE_COUNT as 5, 2 and 5 after a restart where the model gives 0.
 
-``make signoff`` in a fresh clone of ``68f08ec`` is not part of this record ("Release 1.3",
-section Release run).
+``make signoff`` in a fresh clone of ``68f08ec`` is not part of this record (Release notes,
+section Release 1.3, Release run).
 
 Limits of the change
 ~~~~~~~~~~~~~~~~~~~~

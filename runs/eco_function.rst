@@ -34,12 +34,12 @@ mutants, control logic     20 of 20               20 of 20
 =========================  =====================  =====================
 
 Every new line and branch of the patched RTL is covered. The uncovered points
-and the three survivors are those of release 1.2 (runs/function_checks.rst):
+and the three survivors are those of release 1.2 (run record "Function checks"):
 the converter's saturation, which no angle reaches, and two FIFO pointer bits
 that feed only a full flag. The workload figures are unchanged
 (``bench_samples_per_cycle=2 bench_latency_cycles=14
 bench_latency_spread_cycles=0``). All twelve runs also pass in the simulator
-named in tools/README.rst.
+named in the tool notes (Tools).
 
 The first run, at commit ``7772c02`` with the RTL patch of ``2b2c806``, failed
 both restart runs on the ``restart_flight`` scenario. There the first sample of

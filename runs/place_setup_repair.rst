@@ -1,9 +1,9 @@
 Setup repair at placement
 =========================
 
-The first placement of the depth-32 trial netlist (the copy described in ``seq_depth.rst``) ran
-timing-driven global placement, slew and fanout repair and detailed placement, with ideal clocks
-at ss_100C_1v60, 5% derates and the setup uncertainty of each clock.
+The first placement of the depth-32 trial netlist (the copy described in the run record
+"Sequence-table depth") ran timing-driven global placement, slew and fanout repair and detailed
+placement, with ideal clocks at ss_100C_1v60, 5% derates and the setup uncertainty of each clock.
 
 clk_core missed by 1.49 ns on the rotator's first stage, from the converter's cosine register
 through a 16-bit partial-product array into the in-phase register of ``u_rot_v``::

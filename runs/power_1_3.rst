@@ -13,15 +13,15 @@ power,timing,antenna`` on the final layout. The per-instance figures come from t
 power table (``power/instances.tsv``), grouped by the name that the flow gives each kind of cell.
 
 The runs were built without the spare-cell islands, on the power branch of the work. The base of
-release 1.3 took the power stage as it stood at ``9a7eeed``, with repeaters every 450 um, since
-its flow was frozen and signed off before the later commits: ``c4e495a`` (hold cells taken back
-while 0.17 ns stays) and the candidate ``d1bdabd`` (repeaters every 300 um again, since at 450 um
-the sign-off read the SRAM read paths up to 0.175 ns below the flow on one run, and the cells
-near each recovery step kept at their size). On the 1.3 base the 450 um repeaters left sign-off
-setup at +0.452 ns and the crossing skew at 0.271 ns (runs/release_1_3.rst). The candidate's
-119.53 mW was not built with the spares. The third power attempt of the 1.3 base, recovery with
-the paths near the floor kept, is none of the runs below: it was tried by hand on int1's routed
-database with scripts that were not committed, and every trial took its result back.
+release 1.3 took the power stage as it stood at ``9a7eeed``, with repeaters every 450 um, since its
+flow was frozen and signed off before the later commits: ``c4e495a`` (hold cells taken back while
+0.17 ns stays) and the candidate ``d1bdabd`` (repeaters every 300 um again, since at 450 um the
+sign-off read the SRAM read paths up to 0.175 ns below the flow on one run, and the cells near each
+recovery step kept at their size). On the 1.3 base the 450 um repeaters left sign-off setup at
++0.452 ns and the crossing skew at 0.271 ns (run record "Release 1.3 base and ECO layout"). The
+candidate's 119.53 mW was not built with the spares. The third power attempt of the 1.3 base,
+recovery with the paths near the floor kept, is none of the runs below: it was tried by hand on
+int1's routed database with scripts that were not committed, and every trial took its result back.
 
 Where the data path spends its power
 ------------------------------------
@@ -52,17 +52,17 @@ put back 916 slew buffers and some 1,800 buffers of their own, the data path cam
 0.1 mW of the same flow without it in the estimate, and the flow's setup fell to 0.309 ns.
 
 Repeaters. The 300 um limit of ``repair_design -max_wire_length`` was set for the met4 side-area
-antenna rule (runs/backend-antenna.rst), not for slew: the repair sizes each repeater, and a buf_4
-meets the 1.5 ns limit less 30% at ss over about 1,300 um. With the repeaters and the tree in, the
-clock stage's setup repair started from -2.6 ns (the placed layout had +0.7 ns) and mended it by
-growing 11,859 cells and taking out 4,220 buffers. At 450 um the stage added 2,100 repeaters in
-place of 4,480 and grew 7,485 cells, and the repeaters' power fell from 0.91 to 0.50 mW, though the
-port buffers then drove the long wires themselves (+0.24 mW). At 1,000 um a 632 um met4 run into an
-inv_1 broke the side-area rule (4,096 against 2,952), which put the limit at about 450 um. The 450
-um layout was not kept either: sign-off read its SRAM read paths up to 0.175 ns under the flow
-(0.321 ns of setup at ss against the flow's 0.492, on wires that now ran longer between repeaters),
-and the routed ECO's clock balance came out with 752 cells in place of 1,160, which took the
-crossing skew from 0.266 to 0.419 ns. The limit stays at 300 um.
+antenna rule (run record "Antennas on the routed layout"), not for slew: the repair sizes each
+repeater, and a buf_4 meets the 1.5 ns limit less 30% at ss over about 1,300 um. With the repeaters
+and the tree in, the clock stage's setup repair started from -2.6 ns (the placed layout had +0.7
+ns) and mended it by growing 11,859 cells and taking out 4,220 buffers. At 450 um the stage added
+2,100 repeaters in place of 4,480 and grew 7,485 cells, and the repeaters' power fell from 0.91 to
+0.50 mW, though the port buffers then drove the long wires themselves (+0.24 mW). At 1,000 um a 632
+um met4 run into an inv_1 broke the side-area rule (4,096 against 2,952), which put the limit at
+about 450 um. The 450 um layout was not kept either: sign-off read its SRAM read paths up to 0.175
+ns under the flow (0.321 ns of setup at ss against the flow's 0.492, on wires that now ran longer
+between repeaters), and the routed ECO's clock balance came out with 752 cells in place of 1,160,
+which took the crossing skew from 0.266 to 0.419 ns. The limit stays at 300 um.
 
 Hold cells. The clock stage's 467 hold cells sit mostly on the east outputs, in chains of delay
 cells, and 431 of them end on paths with 0.4 to 1.0 ns of hold at ff. The east outputs keep 0.73 ns

@@ -2,12 +2,12 @@ Release 1.3 base and ECO layout
 ===============================
 
 The base of release 1.3 is the 1.2 flow with the spare-cell islands (stage ``3_4_spares``), the
-power stage of ``flow/power.tcl`` as reworked for the findings (hold repaired in both modes,
-hold cells taken back where both modes can spare them, recovery in steps, rechecks at ss, tt and
-ff), clock cells found by query and the crossing check in ``make reports``. The release's change
-is the metal-only ECO of ``flow/spare_eco.tcl`` on that base (doc/eco.rst, runs/eco_1_3.rst).
-Both were built with ``make final eco-final`` at 8 threads in one build folder, and each had a
-whole ``signoff run --record``.
+power stage of ``flow/power.tcl`` as reworked for the findings (hold repaired in both modes, hold
+cells taken back where both modes can spare them, recovery in steps, rechecks at ss, tt and ff),
+clock cells found by query and the crossing check in ``make reports``. The release's change is the
+metal-only ECO of ``flow/spare_eco.tcl`` on that base (Release 1.3 metal-only change; run record
+"Release 1.3 ECO on the base with spares"). Both were built with ``make final eco-final`` at 8
+threads in one build folder, and each had a whole ``signoff run --record``.
 
 .. image:: pictures/release-1-3-base.png
    :width: 600
@@ -37,32 +37,35 @@ Power attempts
 
 The 119.0 mW goal was missed. The spares' own cells switch nothing (2.16 nW of leakage), but the
 stages after them were built on a new placement, which in the first build cost 0.82 mW over 1.2
-(runs/spares.rst). Three attempts aimed at the power's causes in the sign-off's per-instance
-breakdown. The first is the base's power stage and the second a committed clock branch. The third
-is trials alone, whose scripts were not committed, so it can be neither rebuilt nor checked:
+(run record "Spare cells in the base layout"). Three attempts aimed at the power's causes in the
+sign-off's per-instance breakdown. The first is the base's power stage and the second a committed
+clock branch. The third is trials alone, whose scripts were not committed, so it can be neither
+rebuilt nor checked:
 
 * Data path (power stage, ``1a9b788`` to ``9a7eeed``): hold cells taken back where both modes keep
   0.2 ns, recovery in steps so that the repair keeps each step that stands, two more diodes on
   long met4 nets into SRAM inputs, and 450 um in place of 300 um as the clock stage's wire length
   limit. Hold cells fell from 2,828 to 2,096 (2.57% to 1.83%) and the workload power from 120.52
   to 119.82 mW.
-* Clock cells of the ECO (``4cf171a``, ``07c820c``, runs/clock_trees_1_3.rst): a leaf whose loads
-  all lead waits on a clkbuf_2 or the delay cell that its gap picks. Built without the spares, the
-  clock branch reached 119.59 mW, but with clk_core's skew at 0.482 ns (0.355 in 1.2) and the
-  crossing at 0.401 ns, so the base did not take it.
+* Clock cells of the ECO (``4cf171a``, ``07c820c``, run record "Clock trees of release 1.3"): a
+  leaf whose loads all lead waits on a clkbuf_2 or the delay cell that its gap picks. Built without
+  the spares, the clock branch reached 119.59 mW, but with clk_core's skew at 0.482 ns (0.355 in
+  1.2) and the crossing at 0.401 ns, so the base did not take it.
 * Recovery with the paths near the floor kept: trials run by hand on int1's routed database
   (``5_3_eco`` of the flow of ``90b682f``), with scripts that were never committed, so their
-  figures below rest on those sessions alone. They tried floors of 0.40 and 0.45 ns, 18 to 68
-  cells on the paths within 0.15 to 0.30 ns of the floor held, a share of 30 to 100% of the
-  paths, and buffer removal allowed. The repair took back every result (WNS 0.344 to 0.429 ns
-  under its floor), since it overshoots by 0.02 to 0.05 ns at a few endpoints and then drops the
-  whole step. The attempt changed no flow and no figure of the base. The power stage's later
-  step-wise recovery with the cells near each step kept (``d1bdabd``, runs/power_1_3.rst) is
-  committed, but it was built on the power branch without the spares and not on int1.
+  figures below rest on those sessions alone. They tried floors of 0.40 and 0.45 ns, 18 to 68 cells
+  on the paths within 0.15 to 0.30 ns of the floor held, a share of 30 to 100% of the paths, and
+  buffer removal allowed. The repair took back every result (WNS 0.344 to 0.429 ns under its
+  floor), since it overshoots by 0.02 to 0.05 ns at a few endpoints and then drops the whole step.
+  The attempt changed no flow and no figure of the base. The power stage's later step-wise recovery
+  with the cells near each step kept (``d1bdabd``, run record "Data-path power and the power stage
+  (release 1.3)") is committed, but it was built on the power branch without the spares and not on
+  int1.
 
-Built without the spares on their own branches, the power stage's later candidate reached
-119.53 mW (``d1bdabd``, runs/power_1_3.rst) and the clock branch 119.31 to 119.59 mW (``8bacdba``,
-``d2db8aa``), each with margins smaller than 1.2's, and none 119.0 mW.
+Built without the spares on their own branches, the power stage's later candidate reached 119.53 mW
+(``d1bdabd``, run record "Data-path power and the power stage (release 1.3)") and the clock branch
+119.31 to 119.59 mW (``8bacdba``, ``d2db8aa``), each with margins smaller than 1.2's, and none
+119.0 mW.
 
 What limits the goal: the SRAMs' clock pins draw 34.2 mW whatever their selects, as their Liberty
 gives one energy per clock edge, and 40.0 mW is the macros' fixed allowance of the sign-off
@@ -85,7 +88,8 @@ Base, ``signoff run signoff/bsync.toml --record`` on int3::
 
 The goals row is listed in signoff/pending, so that the same run gives SIGNOFF OPEN.
 
-ECO layout, ``signoff run signoff/bsync_eco.toml --record``: see runs/eco_1_3.rst.
+ECO layout, ``signoff run signoff/bsync_eco.toml --record``: see the run record "Release 1.3 ECO on
+the base with spares".
 
 Margins against release 1.2
 ---------------------------

@@ -3,14 +3,14 @@ Release 1.4
 
 Release 1.4 rebuilds the layout from a new netlist: release 1.3's restart clear in the RTL, each
 SRAM's port 1 clock tied low and its port 0 clock gated by its select (with the edge after each
-access), the crossing branch of ``runs/crossing_1_4.rst``, the spare islands placed by the units'
-medians and the power stage's margins derived from committed runs. Its layout is run m below:
-the crossing branch's third form, the scan order mended on the routed layout by the ECO's shift
-round, and a route mend stage after the power stage. Every build below ran ``make final`` at 8
-threads from the commit named, and was read with ``make reports``, ``make run-figures`` and
-``signoff run signoff/bsync.toml --only slack,electrical,power,clocks``. The picture is the final
-DEF of run m, drawn by ``python3 scripts/placement_picture.py build/bsync/final/bsync.def
-runs/pictures/release-1-4.png`` (cells coloured by unit).
+access), the crossing branch of the run record "Crossing by construction in release 1.4", the spare
+islands placed by the units' medians and the power stage's margins derived from committed runs. Its
+layout is run m below: the crossing branch's third form, the scan order mended on the routed layout
+by the ECO's shift round, and a route mend stage after the power stage. Every build below ran
+``make final`` at 8 threads from the commit named, and was read with ``make reports``, ``make
+run-figures`` and ``signoff run signoff/bsync.toml --only slack,electrical,power,clocks``. The
+picture is the final DEF of run m, drawn by ``python3 scripts/placement_picture.py
+build/bsync/final/bsync.def runs/pictures/release-1-4.png`` (cells coloured by unit).
 
 .. image:: pictures/release-1-4.png
    :width: 600
@@ -42,17 +42,17 @@ m      third crossing attempt, scan reorder and route       87.98 mW    SIGNOFF 
 =====  ===================================================  ==========  ============================
 
 Run b built the 1.4 RTL with the 1.3 flow: the gated SRAM clocks took the workload power from
-119.82 to 88.17 mW, but the new netlist gave clk_half a skew of 0.465 ns at ss, so that the
-three trees spread over 0.649 ns in shift, and the crossing check failed on every register.
-Run c stopped in the power stage's recheck at 0.025 ns of shift hold at ff, on the divider's scan
-path, which the func round had taken from 0.088 ns without judging shift again; the stage's mend
-step repairs it (one hold cell, 0.081 ns). The mend step also repairs slew and load, which a
-weak driver left by the recovery on a long net with new antenna loads had broken on the spare
-branch's builds. Runs f and g failed the sign-off's register clock slew at tt on two pins each:
-in f a clkbuf_4 leaf with an ``inv_8`` load gate that the route stage's antenna repair hung on
-its clock net (159.32 ps), in g an ECO balance cell on a new, not yet routed net (154.33 ps),
-which the timer had read without its wire. The clock ECO now mends both, before and after the
-balance (``mend_slews``). Runs i, k, l and m are described below and in runs/crossing_1_4.rst.
+119.82 to 88.17 mW, but the new netlist gave clk_half a skew of 0.465 ns at ss, so that the three
+trees spread over 0.649 ns in shift, and the crossing check failed on every register. Run c stopped
+in the power stage's recheck at 0.025 ns of shift hold at ff, on the divider's scan path, which the
+func round had taken from 0.088 ns without judging shift again; the stage's mend step repairs it
+(one hold cell, 0.081 ns). The mend step also repairs slew and load, which a weak driver left by
+the recovery on a long net with new antenna loads had broken on the spare branch's builds. Runs f
+and g failed the sign-off's register clock slew at tt on two pins each: in f a clkbuf_4 leaf with
+an ``inv_8`` load gate that the route stage's antenna repair hung on its clock net (159.32 ps), in
+g an ECO balance cell on a new, not yet routed net (154.33 ps), which the timer had read without
+its wire. The clock ECO now mends both, before and after the balance (``mend_slews``). Runs i, k, l
+and m are described below and in the run record "Crossing by construction in release 1.4".
 
 Power
 -----
@@ -155,8 +155,9 @@ scan_en, latest arrival from the port      -                -                16.
 
 Skews are the clock report's on derated arrivals and insertion is without the derates (``make
 reports``, ``make run-figures``). Every skew of run m stays within 0.5 ns at ss and ff in both
-modes, the crossing branch's aim (runs/crossing_1_4.rst). The rows where 1.4 keeps less than 1.2
-stand in ``signoff/pending`` as ``margins_1_4`` with their causes: clk_half's east trunk carries
+modes, the crossing branch's aim (run record "Crossing by construction in release 1.4"). The rows
+where 1.4 keeps less than 1.2 are given with their causes in the release notes (Release notes,
+section Release 1.4, Margins): clk_half's east trunk carries
 its latest sinks, which sets clk_half's skew and insertion, the shift skew, the crossing skew and
 the output setup at ``east_clk`` in shift.
 
@@ -268,7 +269,7 @@ driver's input ``rebuffer17382/A`` in place of the gate pin, on run m's power-st
 
 The spare branch's first two builds stopped in the power stage's recheck on a slew-repair buffer
 and on a resized buffer with an antenna load gate, both before the mend step. The equalizing trial
-of the crossing branch stopped in the power stage's recheck on the shift hold at ``east_clk``
-(runs/crossing_1_4.rst). The power stage's recheck reads that port against the late scan_clk
-reference and so sits well under the sign-off there (Closure of the known risks, section Power
-recovery), which leaves the 0.04 ns hold margin of the recheck tight in shift.
+of the crossing branch stopped in the power stage's recheck on the shift hold at ``east_clk`` (run
+record "Crossing by construction in release 1.4"). The power stage's recheck reads that port
+against the late scan_clk reference and so sits well under the sign-off there (Closure of the known
+risks, section Power recovery), which leaves the 0.04 ns hold margin of the recheck tight in shift.

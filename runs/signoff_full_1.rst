@@ -39,9 +39,9 @@ drc           npc.2, 1 marker at (2496.04, 776.80)            open: conb_1 paddi
 record        runs/signoff.csv has no row                     needs a run with --record
 ============  ==============================================  =====================================
 
-Before this run the sign-off setup check had failed by 1.86 ns on hresetn into
-the core's peer-reset synchronizers (``runs/backend-hold-eco.rst``); commit
-``6d4e79c`` starts that crossing at an hclk register, and the path now meets.
+Before this run the sign-off setup check had failed by 1.86 ns on hresetn into the core's
+peer-reset synchronizers (run record "Hold repair and the repair rounds on extracted wires");
+commit ``6d4e79c`` starts that crossing at an hclk register, and the path now meets.
 
 Figures
 -------

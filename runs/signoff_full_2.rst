@@ -72,11 +72,10 @@ Project checks on the same layout
     FAIL clk_core insertion 4.888 ns at ss over 3.5
     FAIL clk_half insertion 4.453 ns at ss over 4.0
 
-Hold buffers, skew in every domain and mode, and the clk_core to clk_half skew
-meet their targets; the two insertion delays do not (see
-runs/backend-clock-trees.rst for the six tree attempts and the cause: the 64
-sequence-table clock gates each drive registers spread over about 900 by 500
-um).
+Hold buffers, skew in every domain and mode, and the clk_core to clk_half skew meet their targets;
+the two insertion delays do not (see the run record "Clock trees from the placed depth-64 netlist"
+for the six tree attempts and the cause: the 64 sequence-table clock gates each drive registers
+spread over about 900 by 500 um).
 
 Not run
 -------
