@@ -261,11 +261,9 @@ of its own that applies the rule's antenna ratio or the cut spacing to a cell's 
 rebuilt layout with other routes can fail those two checks again without a flow stage noticing.
 ``make ci`` and ``make final-checks`` were not repeated on run l. The route mend stage's guard on
 its remedy list was seen to stop once, in a scratch copy of the flow whose list named the
-driver's input ``rebuffer17382/A`` in place of the gate pin, on run m's power-stage database::
-
-    Error: route_mend.tcl, 77 route mend: rebuffer17382/A is not on net15520
-
-(exit 1, no database written); that case is not a make target.
+driver's input ``rebuffer17382/A`` in place of the gate pin, on run m's power-stage database. The
+stage stopped with exit 1 at that remedy, naming the pin ``rebuffer17382/A`` as not on net
+``net15520``, and wrote no database. That case is not a make target.
 
 The spare branch's first two builds stopped in the power stage's recheck on a slew-repair buffer
 and on a resized buffer with an antenna load gate, both before the mend step. The equalizing trial
