@@ -474,8 +474,8 @@ target              proves                                               bad inp
                     no spare output used and no spare resized            (``spare-islands-bad``)
 ==================  ===================================================  ========================================
 
-The equivalence check does not judge control signals across clocks, since the block has several
-clocks, so glitches on clocks and resets are left to the timing and crossing checks. The gate-level runs use
+The equivalence check leaves glitches and crossings unchecked, since the block has several clocks,
+so glitches on clocks and resets are left to the timing and crossing checks. The gate-level runs use
 the kit's functional cell models without delays, the testbench's register models with
 nonblocking updates (so that a flop on a short clock branch cannot pass its new value on within
 the same edge) and the kit's SRAM models made quiet, as in the scan simulation. Every register
