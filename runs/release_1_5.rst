@@ -1,0 +1,50 @@
+Release 1.5
+===========
+
+Release 1.5 closes the block at the 10.0 ns grade (clk_core 100 MHz, clk_half and east_clk
+50 MHz). This record holds the trial of the 1.4 RTL at the new period, the builds of the release
+and their spread.
+
+Trial of the 1.4 RTL
+--------------------
+
+The 1.4 RTL (``c1ad74e``) was run through the clock stage with the 1.4 flow at both periods, with
+scan flops, clock gates, 5% OCV and the locked uncertainties, and without the power stage
+(``make build/bsync/4_1_cts.odb setup-classes`` at 4 threads for 12.0 ns and 8 threads for
+10.0 ns, from ``6d05bb1`` with design.json's period set to each value). ``make setup-classes``
+reports the worst setup slack at ss in func for each class of the specification's pipeline and
+line-start notice tables, twice: on the placement after its slew and load repair and ahead of its
+setup repair ("placed", ideal clocks), and on the clock stage's database after its repair ("tree").
+Slacks in ns; failing endpoints in parentheses; "> 2" means no path of the class within 2 ns of
+failing.
+
+======================================  ============  =========  ============  =========
+class                                   12.0 placed   12.0 tree  10.0 placed   10.0 tree
+======================================  ============  =========  ============  =========
+SRAM read data, half cycle              1.534         1.516      0.832         0.617
+rotator multiply, E7 to E8              -1.092 (61)   1.037      -1.261 (61)   0.456
+rotator, other stages                   > 2           > 2        > 2           0.631
+converter, E2 to E7                     0.279         1.010      -1.147 (30)   0.491
+sample phase, E1                        1.187         1.074      0.499         0.846
+notice: scheduler decision              1.368         1.187      0.634         0.682
+notice: pin registers                   0.621         1.205      0.754         0.671
+notice: first phase                     1.394         1.263      0.584         0.671
+notice: slope                           1.156         1.459      0.679         0.759
+register file read-back                 0.850         1.254      -0.253 (2)    0.681
+register file, other                    1.694         1.613      0.975         0.998
+clock gate enables                      > 2           1.858      > 2           0.923
+sequence table writes                   0.360         1.951      0.097         1.151
+lockup latches                          > 2           1.055      > 2           0.717
+SRAM inputs, gearbox, ports, AHB        > 2           > 2        > 2           > 2
+======================================  ============  =========  ============  =========
+
+The classes that fail at 10.0 ns ahead of repair are the rotator's multiply and add into
+``in_phase_e8`` and ``quadrature_e8``, the converter's fifth stage (three iterations into
+``y_e6``) and the register file's read-back into ``response_data``. The SRAM read data keep
+0.617 ns at the tree with the macros' late derate of 1.10; at the 1.90 of the specification's
+section Memory timing they would keep about 0.2 ns. The clock stage's own repair reaches positive
+slack at both periods, but at 10.0 ns it starts from 1,588 failing endpoints at -2.470 ns after
+the tree (60 at -0.707 ns at 12.0 ns), sizes 11,757 cells up against 6,735, and leaves 576,596
+um2 of cell area against 548,198 um2, which is above 1.4's final area before routing, hold and
+ECO have added anything. These paths are the reason for the RTL changes below: the flow must not
+close the grade by sizing alone.
