@@ -63,7 +63,7 @@
     "data": [
       "tests/cases"
     ],
-    "timescale": "1ns/1ps",
+    "timescale": "1ns/1fs",
     "seconds": 7,
     "plusargs": [
       "+test=workload",
@@ -75,9 +75,9 @@
       "+test=bus_reset +seed=5",
       "+test=reset_length +seed=6",
       "+test=test_mode +seed=7",
-      "+test=vectors +hclk_ns=16.6667",
-      "+test=lines,restart +seed=11 +hclk_ns=16.6667",
-      "+test=reset_length,restart +seed=12 +hclk_ns=16.6667"
+      "+test=vectors +hclk_ns=16.666666",
+      "+test=lines,restart +seed=11 +hclk_ns=16.666666",
+      "+test=reset_length,restart +seed=12 +hclk_ns=16.666666"
     ]
   },
   "spec": "doc/spec.rst",
