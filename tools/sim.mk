@@ -11,6 +11,7 @@ DESIGN_FILES := $(call design_key,d["files"])
 SIGNOFF_BENCH_FILES := $(call design_key,d["bench"]["files"])
 BENCH_FILES := $(SIGNOFF_BENCH_FILES) tb/bsync_tb_sram_clock.sv
 BENCH_TOP := $(call design_key,d["bench"]["top"])
+BENCH_TIMESCALE := $(call design_key,d["bench"]["timescale"])
 
 # kit models of the macros and of the cells that the RTL instantiates
 KIT_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
@@ -19,7 +20,7 @@ KIT_MODELS := $(KIT_SRAM)/sky130_sram_1kbyte_1rw1r_32x256_8.v $(KIT_SRAM)/sky130
     $(KIT_CELLS)/primitives.v $(KIT_CELLS)/sky130_fd_sc_hd.v
 KIT_DEFINES := -DFUNCTIONAL -DUNIT_DELAY=
 
-VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+VERILATOR_FLAGS := --binary --timing --timescale $(BENCH_TIMESCALE) -Wno-fatal -Wno-lint -Wno-style \
     --build-jobs $(SIM_THREADS) $(KIT_DEFINES)
 
 .PHONY: sim sim-build sim-runs sim-reset-bad sim-sram-clock-bad sim-sram-clock-bench-bad sim-fifo sim-fifo-bad sim-xcheck
@@ -162,7 +163,7 @@ sim-fifo-bad: $(SIM_DIR)/fifo/Vbsync_cdc_fifo_tb
 # four-state run: no control output unknown once the resets have acted
 sim-xcheck: design.json $(DESIGN_FILES) $(BENCH_FILES)
 	mkdir -p $(SIM_DIR)/xcheck
-	$(POPPY) sim --top $(BENCH_TOP) --timescale 1ns/1ps --threads $(SIM_THREADS) $(KIT_DEFINES) \
+	$(POPPY) sim --top $(BENCH_TOP) --timescale $(BENCH_TIMESCALE) --threads $(SIM_THREADS) $(KIT_DEFINES) \
 	    $(KIT_MODELS) $(DESIGN_FILES) $(BENCH_FILES) +test=xcheck +period_ns=$(PERIOD_NS) > $(SIM_DIR)/xcheck/run.log 2>&1; \
 	    status=$$?; grep -E 'TB ERROR|^east:|^BENCH' $(SIM_DIR)/xcheck/run.log | head -20; \
 	    test $$status -eq 0 && grep -qx 'BENCH PASS' $(SIM_DIR)/xcheck/run.log && ! grep -q 'BENCH FAIL' $(SIM_DIR)/xcheck/run.log
