@@ -75,7 +75,7 @@
       "+test=bus_reset +seed=5",
       "+test=reset_length +seed=6",
       "+test=test_mode +seed=7",
-      "+test=vectors +hclk_ns=16.666666",
+      "+test=vectors",
       "+test=lines,restart +seed=11 +hclk_ns=16.666666",
       "+test=reset_length,restart +seed=12 +hclk_ns=16.666666"
     ]
