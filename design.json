@@ -71,6 +71,7 @@
       "+test=long_burst +seed=13",
       "+test=lines +seed=2",
       "+test=ahb +seed=3",
+      "+test=ahb +seed=5",
       "+test=core_reset +seed=4",
       "+test=bus_reset +seed=5",
       "+test=reset_length +seed=6",
