@@ -378,16 +378,16 @@ module bsync #(
   );
 
   // converter and rotators
-  logic [15:0] cos_e7;
-  logic [15:0] sin_e7;
+  logic [15:0] cos_e8;
+  logic [15:0] sin_e8;
   logic [31:0] rot_h_e11;
   logic [31:0] rot_v_e11;
 
   bsync_sincos u_sincos (
     .clk      (clk_core_root),
     .angle_e1 (angle_e1),
-    .cos_e7   (cos_e7),
-    .sin_e7   (sin_e7)
+    .cos_e8   (cos_e8),
+    .sin_e8   (sin_e8)
   );
 
   bsync_rotator u_rot_h (
@@ -396,8 +396,8 @@ module bsync #(
     .scan_en    (scan_en),
     .west_valid (west_valid),
     .west_data  (west_data_h),
-    .cos_e7     (cos_e7),
-    .sin_e7     (sin_e7),
+    .cos_e8     (cos_e8),
+    .sin_e8     (sin_e8),
     .out_e11    (rot_h_e11)
   );
 
@@ -407,8 +407,8 @@ module bsync #(
     .scan_en    (scan_en),
     .west_valid (west_valid),
     .west_data  (west_data_v),
-    .cos_e7     (cos_e7),
-    .sin_e7     (sin_e7),
+    .cos_e8     (cos_e8),
+    .sin_e8     (sin_e8),
     .out_e11    (rot_v_e11)
   );
 

@@ -1,8 +1,8 @@
 module bsync_sincos (
   input  logic               clk,
   input  logic        [19:0] angle_e1,
-  output logic signed [15:0] cos_e7,
-  output logic signed [15:0] sin_e7
+  output logic signed [15:0] cos_e8,
+  output logic signed [15:0] sin_e8
 );
 
   // atan(2^-i) / (2 pi) * 2^24, rounded; iteration 0 is folded into the start angle
@@ -16,15 +16,15 @@ module bsync_sincos (
   // x and y never pass 523,671 in magnitude, so 20 bits carry them instead of 21
   localparam logic signed [19:0] START_X = 20'sd318000;
 
-  // iterations 0 to 5 depend only on five signs, so their result is a table
-  function automatic logic [39:0] early_vector(input logic [4:0] clockwise);
+  // iterations 0 to 6 depend only on six signs, so their result is a table
+  function automatic logic [39:0] early_vector(input logic [5:0] clockwise);
     logic signed [19:0] x;
     logic signed [19:0] y;
     logic signed [19:0] x_shifted;
     logic signed [19:0] y_shifted;
     x = START_X;
     y = 20'sd0;
-    for (int i = 0; i < 6; i++) begin
+    for (int i = 0; i < 7; i++) begin
       x_shifted = x >>> i;
       y_shifted = y >>> i;
       if (i > 0 && clockwise[i - 1]) begin
@@ -38,37 +38,41 @@ module bsync_sincos (
     return {x, y};
   endfunction
 
-  logic [39:0] early_table [32];
+  logic [39:0] early_table [64];
 
-  for (genvar t = 0; t < 32; t++) begin : early_entry
-    localparam logic [39:0] VECTOR = early_vector(5'(t));
+  for (genvar t = 0; t < 64; t++) begin : early_entry
+    localparam logic [39:0] VECTOR = early_vector(6'(t));
     assign early_table[t] = VECTOR;
   end
 
-  // angle chain, one stage ahead of the vector chain
+  // angle chain
+  // The angle after iteration i - 1 stays within ATAN[i - 1], so each register keeps only the
+  // bits that this bound leaves, and the signs a stage needs are registered a stage ahead.
   logic               [1:0] quadrant_e2;
   logic               [4:1] clockwise_e2;
   logic signed       [18:0] angle_e2;
   logic               [1:0] quadrant_e3;
-  logic               [7:6] clockwise_e3;
+  logic                     clockwise_7_e3;
   logic signed       [15:0] angle_e3;
   logic               [1:0] quadrant_e4;
-  logic              [10:9] clockwise_e4;
-  logic signed       [12:0] angle_e4;
+  logic                     clockwise_9_e4;
+  logic signed       [13:0] angle_e4;
   logic               [1:0] quadrant_e5;
-  logic             [13:12] clockwise_e5;
-  logic signed        [9:0] angle_e5;
+  logic                     clockwise_11_e5;
+  logic signed       [11:0] angle_e5;
   logic               [1:0] quadrant_e6;
-  logic                     clockwise_15_e6;
+  logic                     clockwise_13_e6;
+  logic signed        [9:0] angle_e6;
+  logic               [1:0] quadrant_e7;
+  logic                     clockwise_15_e7;
 
   logic signed       [21:0] angle_1 [1:5];
   logic               [4:1] clockwise_1;
   logic signed       [18:0] angle_2 [5:8];
   logic               [7:5] clockwise_2;
-  logic signed       [15:0] angle_3 [8:11];
-  logic              [10:8] clockwise_3;
-  logic signed       [12:0] angle_4 [11:14];
-  logic             [13:11] clockwise_4;
+  logic signed       [15:0] angle_3 [8:10];
+  logic signed       [13:0] angle_4 [10:12];
+  logic signed       [11:0] angle_5 [12:14];
   logic signed        [9:0] angle_15;
 
   // stage 1: fold, iterations 0 to 4
@@ -106,16 +110,15 @@ module bsync_sincos (
 
   always_ff @(posedge clk) begin
     quadrant_e3 <= quadrant_e2;
-    clockwise_e3 <= clockwise_2[7:6];
+    clockwise_7_e3 <= clockwise_2[7];
     angle_e3 <= angle_2[8][15:0];
   end
 
-  // stage 3: iterations 8 to 10
+  // stage 3: iterations 8 and 9
   always_comb begin
     angle_3[8] = angle_e3;
-    for (int i = 8; i < 11; i++) begin
-      clockwise_3[i] = angle_3[i][15];
-      if (clockwise_3[i]) begin
+    for (int i = 8; i < 10; i++) begin
+      if (angle_3[i][15]) begin
         angle_3[i + 1] = angle_3[i] + ATAN[i][15:0];
       end else begin
         angle_3[i + 1] = angle_3[i] - ATAN[i][15:0];
@@ -125,41 +128,58 @@ module bsync_sincos (
 
   always_ff @(posedge clk) begin
     quadrant_e4 <= quadrant_e3;
-    clockwise_e4 <= clockwise_3[10:9];
-    angle_e4 <= angle_3[11][12:0];
+    clockwise_9_e4 <= angle_3[9][15];
+    angle_e4 <= angle_3[10][13:0];
   end
 
-  // stage 4: iterations 11 to 13
+  // stage 4: iterations 10 and 11
   always_comb begin
-    angle_4[11] = angle_e4;
-    for (int i = 11; i < 14; i++) begin
-      clockwise_4[i] = angle_4[i][12];
-      if (clockwise_4[i]) begin
-        angle_4[i + 1] = angle_4[i] + ATAN[i][12:0];
+    angle_4[10] = angle_e4;
+    for (int i = 10; i < 12; i++) begin
+      if (angle_4[i][13]) begin
+        angle_4[i + 1] = angle_4[i] + ATAN[i][13:0];
       end else begin
-        angle_4[i + 1] = angle_4[i] - ATAN[i][12:0];
+        angle_4[i + 1] = angle_4[i] - ATAN[i][13:0];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     quadrant_e5 <= quadrant_e4;
-    clockwise_e5 <= clockwise_4[13:12];
-    angle_e5 <= angle_4[14][9:0];
+    clockwise_11_e5 <= angle_4[11][13];
+    angle_e5 <= angle_4[12][11:0];
   end
 
-  // stage 5: iteration 14, only its sign is kept
+  // stage 5: iterations 12 and 13
   always_comb begin
-    if (angle_e5[9]) begin
-      angle_15 = angle_e5 + ATAN[14][9:0];
-    end else begin
-      angle_15 = angle_e5 - ATAN[14][9:0];
+    angle_5[12] = angle_e5;
+    for (int i = 12; i < 14; i++) begin
+      if (angle_5[i][11]) begin
+        angle_5[i + 1] = angle_5[i] + ATAN[i][11:0];
+      end else begin
+        angle_5[i + 1] = angle_5[i] - ATAN[i][11:0];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     quadrant_e6 <= quadrant_e5;
-    clockwise_15_e6 <= angle_15[9];
+    clockwise_13_e6 <= angle_5[13][11];
+    angle_e6 <= angle_5[14][9:0];
+  end
+
+  // stage 6: iteration 14, only its sign is kept
+  always_comb begin
+    if (angle_e6[9]) begin
+      angle_15 = angle_e6 + ATAN[14][9:0];
+    end else begin
+      angle_15 = angle_e6 - ATAN[14][9:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    quadrant_e7 <= quadrant_e6;
+    clockwise_15_e7 <= angle_15[9];
   end
 
   // vector chain
@@ -171,92 +191,57 @@ module bsync_sincos (
   logic signed [19:0] y_e5;
   logic signed [19:0] x_e6;
   logic signed [19:0] y_e6;
+  logic signed [19:0] x_e7;
+  logic signed [19:0] y_e7;
 
-  logic signed [19:0] x_3 [6:9];
-  logic signed [19:0] y_3 [6:9];
-  logic               clockwise_vector_3 [6:8];
-  logic signed [19:0] x_4 [9:12];
-  logic signed [19:0] y_4 [9:12];
-  logic               clockwise_vector_4 [9:11];
-  logic signed [19:0] x_5 [12:15];
-  logic signed [19:0] y_5 [12:15];
-  logic               clockwise_vector_5 [12:14];
-
-  // stage 2: iterations 0 to 5 from the table
-  always_ff @(posedge clk) begin
-    {x_e3, y_e3} <= early_table[{angle_e2[18], clockwise_e2}];
-  end
-
-  // stage 3: iterations 6 to 8
-  always_comb begin
-    clockwise_vector_3[6] = clockwise_e3[6];
-    clockwise_vector_3[7] = clockwise_e3[7];
-    clockwise_vector_3[8] = angle_e3[15];
-    x_3[6] = x_e3;
-    y_3[6] = y_e3;
-    for (int i = 6; i < 9; i++) begin
-      if (clockwise_vector_3[i]) begin
-        x_3[i + 1] = x_3[i] + (y_3[i] >>> i);
-        y_3[i + 1] = y_3[i] - (x_3[i] >>> i);
+  // two iterations from a vector and two signs
+  function automatic logic [39:0] iterate_two(input logic [39:0] vector, input logic [1:0] clockwise,
+                                              input int first);
+    logic signed [19:0] x;
+    logic signed [19:0] y;
+    logic signed [19:0] x_shifted;
+    logic signed [19:0] y_shifted;
+    {x, y} = vector;
+    for (int k = 0; k < 2; k++) begin
+      x_shifted = x >>> (first + k);
+      y_shifted = y >>> (first + k);
+      if (clockwise[k]) begin
+        x = x + y_shifted;
+        y = y - x_shifted;
       end else begin
-        x_3[i + 1] = x_3[i] - (y_3[i] >>> i);
-        y_3[i + 1] = y_3[i] + (x_3[i] >>> i);
+        x = x - y_shifted;
+        y = y + x_shifted;
       end
     end
-  end
+    return {x, y};
+  endfunction
 
+  // stage 2: iterations 0 to 6 from the table, the sign of iteration 6 selecting last
   always_ff @(posedge clk) begin
-    x_e4 <= x_3[9];
-    y_e4 <= y_3[9];
+    {x_e3, y_e3} <= early_table[{clockwise_2[6:5], clockwise_e2}];
   end
 
-  // stage 4: iterations 9 to 11
-  always_comb begin
-    clockwise_vector_4[9] = clockwise_e4[9];
-    clockwise_vector_4[10] = clockwise_e4[10];
-    clockwise_vector_4[11] = angle_e4[12];
-    x_4[9] = x_e4;
-    y_4[9] = y_e4;
-    for (int i = 9; i < 12; i++) begin
-      if (clockwise_vector_4[i]) begin
-        x_4[i + 1] = x_4[i] + (y_4[i] >>> i);
-        y_4[i + 1] = y_4[i] - (x_4[i] >>> i);
-      end else begin
-        x_4[i + 1] = x_4[i] - (y_4[i] >>> i);
-        y_4[i + 1] = y_4[i] + (x_4[i] >>> i);
-      end
-    end
-  end
-
+  // stage 3: iterations 7 and 8
   always_ff @(posedge clk) begin
-    x_e5 <= x_4[12];
-    y_e5 <= y_4[12];
+    {x_e4, y_e4} <= iterate_two({x_e3, y_e3}, {angle_e3[15], clockwise_7_e3}, 7);
   end
 
-  // stage 5: iterations 12 to 14
-  always_comb begin
-    clockwise_vector_5[12] = clockwise_e5[12];
-    clockwise_vector_5[13] = clockwise_e5[13];
-    clockwise_vector_5[14] = angle_e5[9];
-    x_5[12] = x_e5;
-    y_5[12] = y_e5;
-    for (int i = 12; i < 15; i++) begin
-      if (clockwise_vector_5[i]) begin
-        x_5[i + 1] = x_5[i] + (y_5[i] >>> i);
-        y_5[i + 1] = y_5[i] - (x_5[i] >>> i);
-      end else begin
-        x_5[i + 1] = x_5[i] - (y_5[i] >>> i);
-        y_5[i + 1] = y_5[i] + (x_5[i] >>> i);
-      end
-    end
-  end
-
+  // stage 4: iterations 9 and 10
   always_ff @(posedge clk) begin
-    x_e6 <= x_5[15];
-    y_e6 <= y_5[15];
+    {x_e5, y_e5} <= iterate_two({x_e4, y_e4}, {angle_e4[13], clockwise_9_e4}, 9);
   end
 
-  // stage 6: iteration 15, quadrant, rounding and saturation
+  // stage 5: iterations 11 and 12
+  always_ff @(posedge clk) begin
+    {x_e6, y_e6} <= iterate_two({x_e5, y_e5}, {angle_e5[11], clockwise_11_e5}, 11);
+  end
+
+  // stage 6: iterations 13 and 14
+  always_ff @(posedge clk) begin
+    {x_e7, y_e7} <= iterate_two({x_e6, y_e6}, {angle_e6[9], clockwise_13_e6}, 13);
+  end
+
+  // stage 7: iteration 15, quadrant, rounding and saturation
   logic signed [19:0] x_final;
   logic signed [19:0] y_final;
   logic signed [19:0] cos_source;
@@ -267,18 +252,18 @@ module bsync_sincos (
   logic signed [15:0] sin_value;
 
   always_comb begin
-    if (clockwise_15_e6) begin
-      x_final = x_e6 + (y_e6 >>> 15);
-      y_final = y_e6 - (x_e6 >>> 15);
+    if (clockwise_15_e7) begin
+      x_final = x_e7 + (y_e7 >>> 15);
+      y_final = y_e7 - (x_e7 >>> 15);
     end else begin
-      x_final = x_e6 - (y_e6 >>> 15);
-      y_final = y_e6 + (x_e6 >>> 15);
+      x_final = x_e7 - (y_e7 >>> 15);
+      y_final = y_e7 + (x_e7 >>> 15);
     end
   end
 
   // a negated result is rounded as (~v + 8) >> 4, which equals -((v + 8) >> 4)
   always_comb begin
-    case (quadrant_e6)
+    case (quadrant_e7)
       2'd0: begin
         cos_source = x_final;
         sin_source = y_final;
@@ -314,8 +299,8 @@ module bsync_sincos (
   end
 
   always_ff @(posedge clk) begin
-    cos_e7 <= cos_value;
-    sin_e7 <= sin_value;
+    cos_e8 <= cos_value;
+    sin_e8 <= sin_value;
   end
 
 endmodule
