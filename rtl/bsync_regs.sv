@@ -49,6 +49,7 @@ module bsync_regs #(
   typedef enum logic [2:0] {
     IDLE,
     EXECUTE,
+    ANSWER,
     TABLE,
     READ_WAIT,
     RESPOND
@@ -236,11 +237,14 @@ module bsync_regs #(
   end
 
   // sequencing and response
+  // A register or entry read is taken at execution and answered a cycle later, so that the
+  // entry multiplexer has the whole cycle.
   logic        response_error;
   logic [31:0] response_data;
+  logic [31:0] response_word;
 
   assign rsp_push = state == RESPOND && !rsp_full;
-  assign rsp_data = {response_error, response_data};
+  assign rsp_data = {response_error, response_word};
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -255,9 +259,14 @@ module bsync_regs #(
         EXECUTE: begin
           if ((start_hit || run_hit) && !refused) begin
             state <= TABLE;
-          end else begin
+          end else if (refused || command_write) begin
             state <= RESPOND;
+          end else begin
+            state <= ANSWER;
           end
+        end
+        ANSWER: begin
+          state <= RESPOND;
         end
         TABLE: begin
           if (table_grant && command_write) begin
@@ -281,17 +290,17 @@ module bsync_regs #(
   end
 
   always_ff @(posedge clk) begin
+    response_data <= register_hit ? register_data : entry_read_data;
+  end
+
+  always_ff @(posedge clk) begin
     if (state == EXECUTE) begin
       response_error <= refused;
-      if (refused || command_write) begin
-        response_data <= 32'd0;
-      end else if (register_hit) begin
-        response_data <= register_data;
-      end else begin
-        response_data <= entry_read_data;
-      end
+      response_word <= 32'd0;
+    end else if (state == ANSWER) begin
+      response_word <= response_data;
     end else if (state == READ_WAIT) begin
-      response_data <= table_read_data;
+      response_word <= table_read_data;
     end
   end
 
