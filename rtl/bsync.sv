@@ -154,10 +154,9 @@ module bsync #(
   );
 
   logic        entry_write;
-  logic [5:0]  entry_write_index;
+  logic [SEQ_DEPTH-1:0] entry_select;
   logic [1:0]  entry_write_word;
   logic [31:0] entry_write_data;
-  logic [5:0]  entry_read_index;
   logic [1:0]  entry_read_word;
   logic [31:0] entry_read_data;
 
@@ -167,10 +166,9 @@ module bsync #(
     .clk                 (clk_core_root),
     .scan_en             (scan_en),
     .write               (entry_write),
-    .write_index         (entry_write_index),
+    .select              (entry_select),
     .write_word          (entry_write_word),
     .write_data          (entry_write_data),
-    .read_index          (entry_read_index),
     .read_word           (entry_read_word),
     .read_data           (entry_read_data),
     .entry_index         (entry_index),
@@ -378,16 +376,20 @@ module bsync #(
   );
 
   // converter and rotators
-  logic [15:0] cos_e8;
-  logic [15:0] sin_e8;
+  logic [15:0] cos_h_e8;
+  logic [15:0] sin_h_e8;
+  logic [15:0] cos_v_e8;
+  logic [15:0] sin_v_e8;
   logic [31:0] rot_h_e11;
   logic [31:0] rot_v_e11;
 
   bsync_sincos u_sincos (
     .clk      (clk_core_root),
     .angle_e1 (angle_e1),
-    .cos_e8   (cos_e8),
-    .sin_e8   (sin_e8)
+    .cos_h_e8 (cos_h_e8),
+    .sin_h_e8 (sin_h_e8),
+    .cos_v_e8 (cos_v_e8),
+    .sin_v_e8 (sin_v_e8)
   );
 
   bsync_rotator u_rot_h (
@@ -396,8 +398,8 @@ module bsync #(
     .scan_en    (scan_en),
     .west_valid (west_valid),
     .west_data  (west_data_h),
-    .cos_e8     (cos_e8),
-    .sin_e8     (sin_e8),
+    .cos_e8     (cos_h_e8),
+    .sin_e8     (sin_h_e8),
     .out_e11    (rot_h_e11)
   );
 
@@ -407,8 +409,8 @@ module bsync #(
     .scan_en    (scan_en),
     .west_valid (west_valid),
     .west_data  (west_data_v),
-    .cos_e8     (cos_e8),
-    .sin_e8     (sin_e8),
+    .cos_e8     (cos_v_e8),
+    .sin_e8     (sin_v_e8),
     .out_e11    (rot_v_e11)
   );
 
@@ -495,10 +497,9 @@ module bsync #(
     .event_line_accepted (event_line_accepted),
     .event_burst_begun   (event_burst_begun),
     .entry_write         (entry_write),
-    .entry_write_index   (entry_write_index),
+    .entry_select        (entry_select),
     .entry_write_word    (entry_write_word),
     .entry_write_data    (entry_write_data),
-    .entry_read_index    (entry_read_index),
     .entry_read_word     (entry_read_word),
     .entry_read_data     (entry_read_data),
     .table_request       (table_request),

@@ -27,10 +27,9 @@ module bsync_regs #(
   input  logic        event_burst_begun,
 
   output logic        entry_write,
-  output logic [5:0]  entry_write_index,
+  output logic [SEQ_DEPTH-1:0] entry_select,
   output logic [1:0]  entry_write_word,
   output logic [31:0] entry_write_data,
-  output logic [5:0]  entry_read_index,
   output logic [1:0]  entry_read_word,
   input  logic [31:0] entry_read_data,
 
@@ -73,10 +72,14 @@ module bsync_regs #(
 
   assign cmd_pop = state == IDLE && !cmd_empty;
 
+  // the entry is decoded as the command is taken, so that no table access waits for it
   always_ff @(posedge clk) begin
     if (cmd_pop) begin
       command_write <= cmd_data[46];
       command_address <= cmd_data[45:32];
+      for (int e = 0; e < SEQ_DEPTH; e++) begin
+        entry_select[e] <= cmd_data[39:34] == 6'(e);
+      end
     end
   end
 
@@ -212,10 +215,8 @@ module bsync_regs #(
 
   // sequence entries
   assign entry_write = state == EXECUTE && entry_hit && command_write && !refused;
-  assign entry_write_index = command_address[9:4];
   assign entry_write_word = command_address[3:2];
   assign entry_write_data = command_data;
-  assign entry_read_index = command_address[9:4];
   assign entry_read_word = command_address[3:2];
 
   // table requests, subswath 2 in the lower half of the b macros

@@ -5,11 +5,9 @@ module bsync_seq_table #(
   input  logic        scan_en,
 
   input  logic        write,
-  input  logic [5:0]  write_index,
+  input  logic [SEQ_DEPTH-1:0] select,
   input  logic [1:0]  write_word,
   input  logic [31:0] write_data,
-
-  input  logic [5:0]  read_index,
   input  logic [1:0]  read_word,
   output logic [31:0] read_data,
 
@@ -39,12 +37,15 @@ module bsync_seq_table #(
 
   // a write rewrites the whole entry, merging the new word into its
   // current fields, so the gated registers need no hold multiplexer
-  logic [INDEX_BITS-1:0] access_slot;
-  entry_t                selected;
-  entry_t                merged;
+  entry_t selected;
+  entry_t merged;
 
-  assign access_slot = write ? write_index[INDEX_BITS-1:0] : read_index[INDEX_BITS-1:0];
-  assign selected = stored[access_slot];
+  always_comb begin
+    selected = '0;
+    for (int e = 0; e < SEQ_DEPTH; e++) begin
+      selected = selected | (stored[e] & {$bits(entry_t){select[e]}});
+    end
+  end
 
   always_comb begin
     merged = selected;
@@ -69,7 +70,7 @@ module bsync_seq_table #(
     logic   gated_clk;
     entry_t fields;
 
-    assign enable = write && write_index == 6'(e);
+    assign enable = write && select[e];
 
     bsync_icg u_icg (
       .clk     (clk),
