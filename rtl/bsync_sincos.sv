@@ -1,8 +1,10 @@
 module bsync_sincos (
   input  logic               clk,
   input  logic        [19:0] angle_e1,
-  output logic signed [15:0] cos_e8,
-  output logic signed [15:0] sin_e8
+  output logic signed [15:0] cos_h_e8,
+  output logic signed [15:0] sin_h_e8,
+  output logic signed [15:0] cos_v_e8,
+  output logic signed [15:0] sin_v_e8
 );
 
   // atan(2^-i) / (2 pi) * 2^24, rounded; iteration 0 is folded into the start angle
@@ -298,9 +300,12 @@ module bsync_sincos (
     end
   end
 
+  // one copy for each rotator, since each bit drives the coefficient side of four multipliers
   always_ff @(posedge clk) begin
-    cos_e8 <= cos_value;
-    sin_e8 <= sin_value;
+    cos_h_e8 <= cos_value;
+    sin_h_e8 <= sin_value;
+    cos_v_e8 <= cos_value;
+    sin_v_e8 <= sin_value;
   end
 
 endmodule
