@@ -117,7 +117,10 @@ A transfer gets ERROR when:
 
 Every transfer takes effect in the order in which it completes on the bus. A
 transfer is served within 40 hclk cycles (the two crossings, up to three engine
-cycles on the target macro and the core's decode).
+cycles on the target macro and the core's decode). From release 1.5 the core
+takes the word of a register or sequence entry read in the cycle in which it
+executes the read and answers one clk_core cycle later, so such a read waits one
+clk_core cycle longer than a write.
 
 While ``hresetn`` is low ``hreadyout`` is high and ``hresp`` low. A transfer
 whose address phase is in the first hclk cycle after ``hresetn`` is released is

@@ -193,12 +193,30 @@ edge  stage                                                       cycles
 ====  ==========================================================  ======
 E0    west input register                                         0
 E1    sample phase (node plus k times slope)                      1
-E7    cos/sin converter output                                    6
-E11   rotator output (multiply, add, round and saturate)          4
+E8    cos/sin converter output, one copy for each rotator         7
+E9    rotator products, each coefficient by its two bytes         1
+E10   rotator sums, rounded                                       1
+E11   rotator output, saturated                                   1
 E12   slot 0 holding register                                     1
 E13   slot 1 holding register (slot 1 sample, loaded at E1)       1
 E14   clk_half edge launches the beat                             1
 ====  ==========================================================  ======
+
+The converter's angle chain runs one stage ahead of its vector chain, so that every sign a
+vector stage needs is registered:
+
+====  ===============================================================
+edge  converter stage
+====  ===============================================================
+E2    quadrant fold, angle iterations 0 to 4
+E3    vector iterations 0 to 6 from a table of their six signs, the
+      sign of iteration 6 formed in the same cycle
+E4    iterations 7 and 8
+E5    iterations 9 and 10
+E6    iterations 11 and 12
+E7    iterations 13 and 14
+E8    iteration 15, quadrant, rounding and saturation
+====  ===============================================================
 
 The slot 0 latency is L0 = 14 and the slot 1 latency 13, for every line, burst,
 subswath and table state. L0 must be even, because slot 0 is loaded at a
