@@ -27,10 +27,9 @@ module bsync_regs #(
   input  logic        event_burst_begun,
 
   output logic        entry_write,
-  output logic [5:0]  entry_write_index,
+  output logic [SEQ_DEPTH-1:0] entry_select,
   output logic [1:0]  entry_write_word,
   output logic [31:0] entry_write_data,
-  output logic [5:0]  entry_read_index,
   output logic [1:0]  entry_read_word,
   input  logic [31:0] entry_read_data,
 
@@ -49,6 +48,7 @@ module bsync_regs #(
   typedef enum logic [2:0] {
     IDLE,
     EXECUTE,
+    ANSWER,
     TABLE,
     READ_WAIT,
     RESPOND
@@ -72,10 +72,14 @@ module bsync_regs #(
 
   assign cmd_pop = state == IDLE && !cmd_empty;
 
+  // the entry is decoded as the command is taken, so that no table access waits for it
   always_ff @(posedge clk) begin
     if (cmd_pop) begin
       command_write <= cmd_data[46];
       command_address <= cmd_data[45:32];
+      for (int e = 0; e < SEQ_DEPTH; e++) begin
+        entry_select[e] <= cmd_data[39:34] == 6'(e);
+      end
     end
   end
 
@@ -211,10 +215,8 @@ module bsync_regs #(
 
   // sequence entries
   assign entry_write = state == EXECUTE && entry_hit && command_write && !refused;
-  assign entry_write_index = command_address[9:4];
   assign entry_write_word = command_address[3:2];
   assign entry_write_data = command_data;
-  assign entry_read_index = command_address[9:4];
   assign entry_read_word = command_address[3:2];
 
   // table requests, subswath 2 in the lower half of the b macros
@@ -236,11 +238,14 @@ module bsync_regs #(
   end
 
   // sequencing and response
+  // A register or entry read is taken at execution and answered a cycle later, so that the
+  // entry multiplexer has the whole cycle.
   logic        response_error;
   logic [31:0] response_data;
+  logic [31:0] response_word;
 
   assign rsp_push = state == RESPOND && !rsp_full;
-  assign rsp_data = {response_error, response_data};
+  assign rsp_data = {response_error, response_word};
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -255,9 +260,14 @@ module bsync_regs #(
         EXECUTE: begin
           if ((start_hit || run_hit) && !refused) begin
             state <= TABLE;
-          end else begin
+          end else if (refused || command_write) begin
             state <= RESPOND;
+          end else begin
+            state <= ANSWER;
           end
+        end
+        ANSWER: begin
+          state <= RESPOND;
         end
         TABLE: begin
           if (table_grant && command_write) begin
@@ -281,17 +291,17 @@ module bsync_regs #(
   end
 
   always_ff @(posedge clk) begin
+    response_data <= register_hit ? register_data : entry_read_data;
+  end
+
+  always_ff @(posedge clk) begin
     if (state == EXECUTE) begin
       response_error <= refused;
-      if (refused || command_write) begin
-        response_data <= 32'd0;
-      end else if (register_hit) begin
-        response_data <= register_data;
-      end else begin
-        response_data <= entry_read_data;
-      end
+      response_word <= 32'd0;
+    end else if (state == ANSWER) begin
+      response_word <= response_data;
     end else if (state == READ_WAIT) begin
-      response_data <= table_read_data;
+      response_word <= table_read_data;
     end
   end
 
