@@ -8,9 +8,10 @@ import sys
 CLASSES = [
     ("SRAM read data (half cycle)", None, r"u_macro/(clk0|dout)", "from_macro"),
     ("SRAM inputs", r"u_macro/", None, "all"),
-    ("rotator multiply, E7 to E8", r"^u_rot_[hv]\.(in_phase|quadrature)_e8", None, "all"),
+    ("rotator multiply", r"^u_rot_[hv]\.((in_phase|quadrature)_e8|\w+_(high|low)_e9)", None, "all"),
+    ("rotator sum and round", r"^u_rot_[hv]\.(in_phase|quadrature)_e10", None, "all"),
     ("rotator, other stages", r"^u_rot_[hv]\.", None, "all"),
-    ("converter E2 to E7", r"^u_sincos\.", None, "all"),
+    ("converter", r"^u_sincos\.", None, "all"),
     ("sample phase E1", r"^u_engine\.(angle_e1|sample_phase)", None, "all"),
     ("notice: scheduler decision", r"^u_sched\.", None, "all"),
     ("notice: pin registers", r"^u_engine\.(run_pin|source_pin|chip_select|sram_|source_din)", None, "all"),
