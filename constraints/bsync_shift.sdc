@@ -7,6 +7,14 @@ create_clock -name scan_clk -period 50.0 [get_ports scan_clk]
 set_clock_uncertainty -setup 1.50 [get_clocks scan_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
 
+# east_clk
+# test_mode hands the clk_half root to scan_clk, so the forwarded port carries scan_clk in this
+# mode as it carries clk_half in func. It is a clock here too, not data: the tester captures
+# nothing on it while it shifts, and the port takes no output budget.
+create_generated_clock -name east_clk -source [get_ports scan_clk] -master_clock scan_clk -divide_by 1 [get_ports east_clk]
+set_clock_uncertainty -setup 1.50 [get_clocks east_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks east_clk]
+
 # drivers and loads
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
@@ -25,7 +33,7 @@ source constraints/bsync_scan_ports.sdc
 # other ports
 # the tester holds them still while it shifts; a fifth of the period bounds them all the same
 set held_inputs [get_ports {core_rst_n hresetn hsel hwrite hready haddr[*] htrans[*] hsize[*] hburst[*] hprot[*] hwdata[*] west_*}]
-set held_outputs [get_ports {east_clk east_data[*] east_valid[*] east_tag[*] hreadyout hresp hrdata[*]}]
+set held_outputs [get_ports {east_data[*] east_valid[*] east_tag[*] hreadyout hresp hrdata[*]}]
 set_input_delay {*}$scan_outside -max 10.0 $held_inputs
 set_input_delay {*}$scan_outside -min 0.0 $held_inputs
 set_output_delay {*}$scan_outside -max 10.0 $held_outputs

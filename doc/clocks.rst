@@ -129,7 +129,7 @@ Clock cells. The stages find the root muxes as the cells of the clock mux wrappe
 as the register behind the clk_half mux's functional input, and stop with a message where such a
 query finds none or several. The root muxes, the divider and its buffer are resized to mux2_8,
 sdfxtp_4 and clkbuf_8, since each drives a root, and are marked dont_touch at the clock stage with
-the scan_clk and east_clk branches. The other tree cells and nets are marked dont_touch by the
+the scan_clk branches. The other tree cells and nets are marked dont_touch by the
 ECO's func round once it has balanced them. The ECO's rounds and the route mend stage free the
 clock nets for their antenna repair alone, since a diode or a load gate changes no tree cell.
 
@@ -256,16 +256,17 @@ clk_core root mux in the south pin gap, so that the divider's clock pin is the c
 itself (an early, unbalanced sink) and the clk_half trunks start on a shortest way to their sinks.
 The divider's output then crosses the band once, on the clk_half trunks.
 
-The forwarded ``east_clk`` port is driven by its port buffer, which in func takes the clk_half
-trunk net that drives the leaf the buffer first hung on, through a mux on test_mode beside it
-(``east_clk_select``). east_clk thus leaves with the clk_half registers, a mux and the port buffer
-after the trunk where the registers have a leaf. In shift the mux takes the same net through delay
-cells, since there the port's hold is judged against the mean scan_clk arrival at the registers
-(``at_mean_arrival`` in the shift constraints). The port's earliest arrival is its late arrival
-less 10% (the 5% late and 5% early derates), and it must follow the mean by the 0.05 ns hold
-uncertainty. The shift branch therefore waits until the late arrival lies after the mean by a
-tenth of the mean, 0.05 ns, and 0.15 ns kept in hand for the routed wires. The delay cells are
-selected in shift only and never reach the formatter's interface.
+The forwarded ``east_clk`` port is driven by its port buffer, which hangs on a clk_half leaf as
+the tree gives it, so east_clk leaves with the clk_half registers and the port buffer after them.
+In shift test_mode hands the clk_half root mux to scan_clk, and the port then carries scan_clk
+through the same cells. The shift constraints therefore make it a clock in that mode too, generated
+from scan_clk at the port, with no output budget. The tester captures nothing on it while it
+shifts, and a clock that leaves the block keeps no hold of its own against the registers.
+
+Up to release 1.4 the shift constraints timed ``east_clk`` as a data output against the mean
+scan_clk arrival, and the clock stage put a mux on test_mode (``east_clk_select``) and delay cells
+ahead of the port buffer, selected in shift only, to keep that output's hold. Neither is built
+any longer, so the port has the same cells in both modes and no cell that the RTL lacks.
 
 scan_clk in shift
 ~~~~~~~~~~~~~~~~~

@@ -199,55 +199,23 @@ foreach {mux sinks} [list [$half_mux getName] $half_sinks [$hclk_mux getName] $h
 puts "cts: $stage_count cells on the scan_clk branches"
 
 # east_clk
-# A mux on test_mode goes ahead of the port buffer, fed by the net of the clk_half trunk that
-# drives the leaf the buffer hung on, so that east_clk leaves with the clk_half registers. In func
-# the mux takes that net directly and in shift through delay cells, since there the port's hold
-# is judged against the mean scan_clk arrival at the registers; the delay never reaches the
-# formatter's interface. The shift branch waits until the port's late arrival lies after the
-# mean by a tenth of the mean (the 5% late and early derates), the 0.05 ns hold uncertainty, and
-# 0.15 ns kept in hand for the routed wires.
-set all_sinks [concat $core_sinks $half_sinks $hclk_sinks]
+# The port buffer stays on the clk_half leaf that the tree gave it, so east_clk leaves with the
+# clk_half registers in func and with scan_clk in shift, where the shift constraints make the port
+# a clock of its own and judge no hold there.
 set east_buffer [[driver_of [[$block findBTerm east_clk] getNet]] getInst]
-set east_leaf [[driver_of [[$east_buffer findITerm A] getNet]] getInst]
-set east_trunk [[$east_leaf findITerm A] getNet]
-lassign [$east_buffer getLocation] x y
-[$east_buffer findITerm A] disconnect
-# a leaf left without loads goes too
-if {[llength [[[$east_leaf findITerm X] getNet] getITerms]] == 1} {
-    set net [[$east_leaf findITerm X] getNet]
-    odb::dbInst_destroy $east_leaf
-    odb::dbNet_destroy $net
-}
-set east_mux [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__mux2_4] east_clk_select]
-$east_mux setLocation [expr {$x - 6000}] $y
-$east_mux setPlacementStatus PLACED
-set east_select [odb::dbNet_create $block clknet_east_clk_select]
-$east_select setSigType CLOCK
-[$east_mux findITerm X] connect $east_select
-[$east_buffer findITerm A] connect $east_select
-[$east_mux findITerm A0] connect $east_trunk
-[$east_mux findITerm A1] connect $east_trunk
-[$east_mux findITerm S] connect [[$half_mux findITerm S] getNet]
 set east_pin [get_pins [$east_buffer getName]/X]
 set_case_analysis 1 [get_ports test_mode]
-for {set stage 0} {$stage < 8} {incr stage} {
-    estimate_parasitics -placement
-    set mean [mean_arrival $all_sinks]
-    set shortfall [expr {1.1 * $mean + 0.2 - [get_property $east_pin arrival_max_rise]}]
-    if {$shortfall <= 0} break
-    insert_buffer -buffer_cell sky130_fd_sc_hd__[delay_cell $shortfall] -load_pins [get_pins east_clk_select/A1] \
-        -location [list [expr {$x / 1000.0 - 12}] [expr {$y / 1000.0}]] -buffer_name east_clk_delay_$stage -net_name east_clk_delay_$stage
-}
-puts [format "cts: east_clk leaves %.3f ns in shift against a mean of %.3f at the registers, after %d delay cells" \
-    [get_property $east_pin arrival_max_rise] [mean_arrival $all_sinks] $stage]
+estimate_parasitics -placement
+puts [format "cts: east_clk leaves %.3f ns in shift against a mean of %.3f at the registers" \
+    [get_property $east_pin arrival_max_rise] [mean_arrival [concat $core_sinks $half_sinks $hclk_sinks]]]
 set_case_analysis 0 [get_ports test_mode]
 puts [format "cts: east_clk leaves %.3f ns in func, clk_half registers %.3f to %.3f" \
     [get_property $east_pin arrival_max_rise] [min_arrival $half_sinks] [max_arrival $half_sinks]]
 unset_case_analysis [get_ports test_mode]
 
-# the scan_clk branches and the east_clk delay cells stay as built
+# the scan_clk branches stay as built
 foreach inst [$block getInsts] {
-    if {![regexp {^(scan_clk_core|scan_drive_|scan_trunk_|scan_delay_|east_clk_delay_|east_clk_select)} [$inst getName]]} continue
+    if {![regexp {^(scan_clk_core|scan_drive_|scan_trunk_|scan_delay_)} [$inst getName]]} continue
     set_dont_touch [get_cells [$inst getName]]
     set_dont_touch [get_nets -of_objects [get_pins [$inst getName]/X]]
 }

@@ -35,27 +35,9 @@ set failed 0
 set worst [worst_of max]
 puts [format "recheck %s %s setup worst %.3f ns, margin %.3f" $mode $corner $worst $setup_margin]
 if {$worst < $setup_margin} { set failed 1 }
-# The forwarded clock's port in shift is read here against the late arrival of scan_clk's
-# reference register, where the sign-off takes the mean arrival (Layout reports, section
-# Differences from the sign-off), so east_clk is held to a slack of zero and every other end to
-# the margin.
-set worst 1e9
-set port_worst 1e9
-foreach path [find_timing_paths -path_delay min -group_path_count 50 -endpoint_path_count 1] {
-    set slack [get_property $path slack]
-    if {[get_full_name [get_property $path endpoint]] eq "east_clk"} {
-        set port_worst [expr {min($port_worst, $slack)}]
-    } else {
-        set worst [expr {min($worst, $slack)}]
-    }
-}
-if {$worst == 1e9} { error "recheck: no min paths in $mode at $corner" }
+set worst [worst_of min]
 puts [format "recheck %s %s hold worst %.3f ns, margin %.3f" $mode $corner $worst $hold_margin]
 if {$worst < $hold_margin} { set failed 1 }
-if {$port_worst < 1e9} {
-    puts [format "recheck %s %s hold at east_clk %.3f ns, margin 0" $mode $corner $port_worst]
-    if {$port_worst < 0} { set failed 1 }
-}
 
 # setup at ss once more with the macros at the power stage's derate
 if {$corner eq "ss_100C_1v60"} {
