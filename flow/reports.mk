@@ -1,4 +1,5 @@
-.PHONY: reports reports-bad crossing-bad scan-enable-bad scan-reorder-bad risk-paths clock-figures
+.PHONY: reports reports-bad crossing-bad scan-enable-bad scan-reorder-bad risk-paths clock-figures \
+    lockup-proof lockup-proof-bad
 
 # the layout the reports read; DUMP_DB and REPORTS on the command line point them at another folder
 DUMP_DB ?= $(BUILD)/6_final.odb
@@ -49,13 +50,23 @@ $(SCAN_ENABLE_PATHS): $(DUMP_DB) flow/scan_enable_paths.tcl flow/one_corner.tcl 
 	$(call LAYOUT_WITH,SCAN_ENABLE_DB=$(DUMP_DB) SCAN_ENABLE_OUT=$@.new,$(REPORTS)/scan_enable_paths.log,flow/scan_enable_paths.tcl)
 	mv $@.new $@
 
+# the loads of every lockup latch, through buffers and hold cells, must be scan data pins, which
+# is what lets the func constraints leave the paths into the latches untimed
+LOCKUP_LOADS := $(REPORTS)/lockup_loads.txt
+
+$(LOCKUP_LOADS): $(DUMP_DB) flow/lockup_fanout.tcl | $(REPORTS)
+	$(call LAYOUT_WITH,LOCKUP_DB=$(DUMP_DB) LOCKUP_OUT=$@,$(REPORTS)/lockup_loads.log,flow/lockup_fanout.tcl)
+
+lockup-proof: $(LOCKUP_LOADS)
+	@cat $<
+
 # every report is kept and shown, and the recipe fails after the last if any of them failed
 define show_report
 $(2) > $(REPORTS)/$(1).txt 2>&1 || status=1; cat $(REPORTS)/$(1).txt;
 endef
 
 reports: $(FIGURES) $(SRAM_PINS) $(CROSSING_PATHS) $(SCAN_ENABLE_PATHS) $(REPORT_SCRIPTS) scripts/sram_report.py \
-    scripts/crossing_report.py scripts/scan_enable_report.py $(REPORT_NETLIST)
+    scripts/crossing_report.py scripts/scan_enable_report.py $(REPORT_NETLIST) $(LOCKUP_LOADS)
 	@status=0; \
 	$(call show_report,hold_report,$(HOLD_REPORT) $(FIGURES)) \
 	$(call show_report,clock_report,$(CLOCK_REPORT) $(FIGURES)) \
@@ -63,6 +74,7 @@ reports: $(FIGURES) $(SRAM_PINS) $(CROSSING_PATHS) $(SCAN_ENABLE_PATHS) $(REPORT
 	$(call show_report,gray_report,$(GRAY_REPORT) --netlist $(REPORT_NETLIST) $(FIGURES)) \
 	$(call show_report,sram_report,$(SRAM_REPORT) $(foreach lib,$(SRAM_LIBERTY),--liberty $(lib)) $(SRAM_PINS)) \
 	$(call show_report,scan_enable_report,$(SCAN_ENABLE_REPORT) --netlist $(REPORT_NETLIST) $(SCAN_ENABLE_PATHS)) \
+	$(call show_report,lockup_report,cat $(LOCKUP_LOADS)) \
 	exit $$status
 
 # bad inputs: each check must stop on its own fault with the status and message given, which
@@ -78,7 +90,8 @@ define bad_input
 endef
 
 reports-bad: $(FIGURES) $(SRAM_PINS) $(REPORT_SCRIPTS) scripts/sram_report.py tests/cases/figures_faults.py \
-    flow/power_check.tcl tests/cases/recheck_tight.sdc crossing-bad scan-enable-bad scan-reorder-bad | $(REPORTS)
+    flow/power_check.tcl tests/cases/recheck_tight.sdc crossing-bad scan-enable-bad scan-reorder-bad \
+    lockup-proof-bad | $(REPORTS)
 	@mkdir -p $(BAD)
 	$(call bad_input,cut_short,-eq 2,$(HOLD_REPORT) tests/cases/figures_cut_short.txt,no end line)
 	$(call bad_input,bad_number,-eq 2,$(CLOCK_REPORT) tests/cases/figures_bad_number.txt,not a number)
@@ -118,6 +131,16 @@ crossing-bad: $(DUMP_DB) $(CROSSING_PATHS) tests/cases/crossing_delay_cell.tcl f
 	@head -n 3 $(CROSSING_PATHS) > $(BAD)/crossing_paths_cut_short.txt
 	$(call bad_input,crossing_cut_short,-eq 2,$(CROSSING_REPORT) $(BAD)/crossing_paths_cut_short.txt,no end line)
 	@rm -f $(BAD)/crossing_delay.odb
+
+# the lockup proof on a layout in which the first latch also drives the D input of the flop
+# that it feeds by SCD
+lockup-proof-bad: $(DUMP_DB) tests/cases/lockup_functional.tcl flow/lockup_fanout.tcl | $(REPORTS)
+	@mkdir -p $(BAD)
+	$(call LAYOUT_WITH,BAD_DB=$(DUMP_DB) BAD_OUT=$(BAD)/lockup_functional.odb,$(BAD)/lockup_functional.log,tests/cases/lockup_functional.tcl)
+	$(call bad_input,lockup_functional,-ne 0,$(call LAYOUT_WITH,LOCKUP_DB=$(BAD)/lockup_functional.odb \
+	    LOCKUP_OUT=$(BAD)/lockup_functional.txt,$(BAD)/lockup_proof.log,flow/lockup_fanout.tcl),scan_lockup_0_0 reaches pin,$(BAD)/lockup_proof.log)
+	@test ! -e $(BAD)/lockup_functional.txt
+	@rm -f $(BAD)/lockup_functional.odb
 
 # the scan reorder of the ECO's shift round on a chain list with two flops swapped ahead of the
 # first stage that it moves a flop behind; the layout is the database that the round starts from
