@@ -66,7 +66,8 @@ $(2) > $(REPORTS)/$(1).txt 2>&1 || status=1; cat $(REPORTS)/$(1).txt;
 endef
 
 reports: $(FIGURES) $(SRAM_PINS) $(CROSSING_PATHS) $(SCAN_ENABLE_PATHS) $(REPORT_SCRIPTS) scripts/sram_report.py \
-    scripts/crossing_report.py scripts/scan_enable_report.py $(REPORT_NETLIST) $(LOCKUP_LOADS)
+    scripts/crossing_report.py scripts/scan_enable_report.py $(REPORT_NETLIST) $(LOCKUP_LOADS) \
+    design.json
 	@status=0; \
 	$(call show_report,hold_report,$(HOLD_REPORT) $(FIGURES)) \
 	$(call show_report,clock_report,$(CLOCK_REPORT) $(FIGURES)) \
@@ -221,7 +222,7 @@ run-figures-bad: $(DUMP_DB) $(HOLD_CELLS) $(RUN_SCRIPTS) | $(REPORTS)
 .PHONY: sram-clock-power
 SRAM_CLOCK_POWER := $(REPORTS)/sram_clock_power.txt
 
-$(SRAM_CLOCK_POWER): $(ACTIVITY) scripts/sram_clock_power.py $(SRAM_LIBERTY) | $(REPORTS)
+$(SRAM_CLOCK_POWER): $(ACTIVITY) scripts/sram_clock_power.py $(SRAM_LIBERTY) design.json | $(REPORTS)
 	$(PYTHON) scripts/sram_clock_power.py $(ACTIVITY) $(addprefix --lib ,$(SRAM_LIBERTY)) > $@.new
 	mv $@.new $@
 

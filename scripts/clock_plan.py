@@ -3,6 +3,7 @@
 model and the wire lengths calibrated on a built layout."""
 
 import argparse
+import json
 import math
 import re
 import statistics
@@ -56,7 +57,13 @@ HCLK_LEAVES = 22
 HCLK_REGISTERS = 274
 
 VOLTAGE = 1.8
-MHZ = {"clk_core": 83.33, "clk_half": 41.67, "hclk": 50.0}
+
+
+def frequencies(path):
+    """Clock frequencies in MHz from design.json's periods; clk_half is clk_core divided by two."""
+    periods = {clock["port"]: float(clock["period_ns"]) for clock in json.load(open(path))["clocks"]}
+    return {"clk_core": 1e3 / periods["clk_core"], "clk_half": 1e3 / (2 * periods["clk_core"]),
+            "hclk": 1e3 / periods["hclk"]}
 
 
 def sized(cell, load):
@@ -422,7 +429,9 @@ def main():
                         help="clock wire capacitance of the uncalibrated model, for the comparison")
     parser.add_argument("--built", required=True,
                         help="cells and sinks of a built layout at ss, as flow/clock_arrivals.tcl writes them")
+    parser.add_argument("--design", default="design.json", help="design.json, for the clock periods")
     arguments = parser.parse_args()
+    megahertz_of = frequencies(arguments.design)
 
     cells, sinks = read_built(arguments.built)
     calibrated, count = fit(cells, sinks, arguments.liberty, arguments.ohm_per_um)
@@ -548,7 +557,7 @@ def main():
         result = typical.stage(PREFIX + master, slew, item["wire"], pins(item, masters, typical))
         slews[item["name"]] = result["slew"]
         picojoules = cycle_energy(energy, master, slew, result["load"], item["running"], item["cycles"])
-        megahertz = MHZ[item["clock"]]
+        megahertz = megahertz_of[item["clock"]]
         internal = item["count"] * picojoules * megahertz
         switching = item["count"] * result["load"] * VOLTAGE ** 2 * megahertz if item["running"] else 0.0
         totals[item["clock"]] += internal + switching
@@ -559,8 +568,8 @@ def main():
     for clock, value in totals.items():
         rows.append([clock, "total", "", "", "", "", "", "", "", "", "", "", f"{value:.1f}"])
     rows.append(["all", "total", "", "", "", "", "", "", "", "", "", "", f"{sum(totals.values()):.1f}"])
-    frequencies = ", ".join(f"{clock} {value:g} MHz" for clock, value in MHZ.items())
-    show(f"planned clock power, tt_025C_1v80, {VOLTAGE:g} V, {frequencies}",
+    rates = ", ".join(f"{clock} {value:.2f} MHz" for clock, value in megahertz_of.items())
+    show(f"planned clock power, tt_025C_1v80, {VOLTAGE:g} V, {rates}",
          ["clock", "level", "cell", "cells", "running", "fanout", "wire um", "load pF", "slew in",
           "internal fJ/cycle", "internal uW", "switching uW", "total uW"], rows)
     return 0

@@ -2,6 +2,7 @@
 """Launch latency, path delay and slack of every Gray pointer bit of the clock-domain FIFOs."""
 
 import argparse
+import json
 import re
 import sys
 
@@ -49,7 +50,29 @@ def netlist_bits(path):
     return {(instance, pointer, int(bit)) for instance, pointer, bit in re.findall(pattern, text, re.M)}
 
 
-def constraints(paths):
+def clk_core_period(path):
+    """clk_core's period as design.json states it, which the constraints read."""
+    try:
+        clocks = json.load(open(path))["clocks"]
+        return float(next(clock["period_ns"] for clock in clocks if clock["port"] == "clk_core"))
+    except (OSError, ValueError, KeyError, StopIteration) as error:
+        figures.fail(f"{path}: no period_ns of clk_core ({error})")
+
+
+def number(text, period):
+    """A value of the constraints: a number, $clk_core_period, or one product or quotient of the two."""
+    text = text.replace("$clk_core_period", repr(period))
+    match = re.fullmatch(r"\[expr\s*\{\s*([0-9.]+)\s*([*/])\s*([0-9.]+)\s*\}\]", text)
+    try:
+        if match:
+            left, operator, right = float(match.group(1)), match.group(2), float(match.group(3))
+            return left * right if operator == "*" else left / right
+        return float(text)
+    except ValueError:
+        return None
+
+
+def constraints(paths, period):
     """The pointer bound and the clock periods that the constraints set."""
     bound = None
     periods = {}
@@ -59,11 +82,16 @@ def constraints(paths):
         except OSError as error:
             figures.fail(f"{path}: {error.strerror}")
         text = re.sub(r"#[^\n]*", "", text)
-        match = re.search(r"set_max_delay\s+-ignore_clock_latency\s+([0-9.]+)\s+-from\s+\$pointer_launch\b", text)
+        value = r"(\[expr\s*\{[^}]*\}\]|\S+)"
+        match = re.search(r"set_max_delay\s+-ignore_clock_latency\s+" + value + r"\s+-from\s+\$pointer_launch\b", text)
         if match:
-            bound = float(match.group(1))
-        for name, period in re.findall(r"create_clock\s+-name\s+(\S+)\s+-period\s+([0-9.]+)", text):
-            periods[name] = float(period)
+            bound = number(match.group(1), period)
+            if bound is None:
+                figures.fail(f"{path}: cannot read the pointer bound {match.group(1)!r}")
+        for name, written in re.findall(r"create_clock\s+-name\s+(\S+)\s+-period\s+" + value, text):
+            periods[name] = number(written, period)
+            if periods[name] is None:
+                figures.fail(f"{path}: cannot read the period {written!r} of {name}")
     if bound is None:
         figures.fail(f"no set_max_delay on $pointer_launch in {', '.join(paths)}")
     return bound, periods
@@ -78,6 +106,7 @@ def main():
     parser.add_argument("--rtl", action="append", required=True, help="RTL source that declares the FIFOs")
     parser.add_argument("--netlist", help="netlist of the layout, whose pointer registers must match the RTL")
     parser.add_argument("--sdc", action="append", required=True, help="constraints with the pointer bound")
+    parser.add_argument("--design", default="design.json", help="design.json, whose clk_core period the constraints read")
     parser.add_argument("files", nargs="+", help="figure files, func at ss and ff")
     arguments = parser.parse_args()
 
@@ -88,7 +117,7 @@ def main():
             figures.fail(f"{arguments.netlist}: pointer registers differ from the RTL: "
                          f"missing {describe(expected - present) or 'none'}, "
                          f"extra {describe(present - expected) or 'none'}")
-    bound, periods = constraints(arguments.sdc)
+    bound, periods = constraints(arguments.sdc, clk_core_period(arguments.design))
     try:
         data = figures.read_all(arguments.files, modes=("func",))
     except figures.FigureError as error:

@@ -3,6 +3,7 @@
 and the cycles in which each macro is selected, with both ports clocked in every cycle, and with
 port 1 held and port 0 gated to the cycles with an access and the one after each run of them."""
 import argparse
+import json
 import re
 import sys
 
@@ -53,8 +54,15 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('saif')
     parser.add_argument('--lib', action='append', required=True, help='macro Liberty, once per macro')
-    parser.add_argument('--period-ns', type=float, default=12.0)
+    parser.add_argument('--design', default='design.json', help="design.json, whose clk_core period is the default")
+    parser.add_argument('--period-ns', type=float, help='clk_core period in place of design.json\'s')
     args = parser.parse_args()
+    if args.period_ns is None:
+        try:
+            clocks = json.load(open(args.design))['clocks']
+            args.period_ns = float(next(clock['period_ns'] for clock in clocks if clock['port'] == 'clk_core'))
+        except (OSError, ValueError, KeyError, StopIteration):
+            fail(f'no period_ns of clk_core in {args.design}')
 
     with open(args.saif) as file:
         saif = file.read()
