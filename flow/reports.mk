@@ -1,5 +1,5 @@
 .PHONY: reports reports-bad crossing-bad scan-enable-bad scan-reorder-bad risk-paths clock-figures \
-    lockup-proof lockup-proof-bad
+    sram-paths-bad lockup-proof lockup-proof-bad
 
 # the layout the reports read; DUMP_DB and REPORTS on the command line point them at another folder
 DUMP_DB ?= $(BUILD)/6_final.odb
@@ -50,6 +50,17 @@ $(SCAN_ENABLE_PATHS): $(DUMP_DB) flow/scan_enable_paths.tcl flow/one_corner.tcl 
 	$(call LAYOUT_WITH,SCAN_ENABLE_DB=$(DUMP_DB) SCAN_ENABLE_OUT=$@.new,$(REPORTS)/scan_enable_paths.log,flow/scan_enable_paths.tcl)
 	mv $@.new $@
 
+# every setup path into and out of the SRAMs at ss, with the macros at the late derate of the
+# specification's Memory timing, each mode in its own session; the constraints take the period
+# from design.json
+SRAM_PATHS := $(foreach mode,$(MODES),$(REPORTS)/sram_paths_$(mode).txt)
+SRAM_PATH_REPORT = $(PYTHON) scripts/sram_path_report.py
+
+$(REPORTS)/sram_paths_%.txt: $(DUMP_DB) flow/sram_paths.tcl flow/power_procs.tcl flow/one_corner.tcl $(CONSTRAINTS) \
+    design.json $(SRAM_VIEWS) | $(REPORTS)
+	$(call LAYOUT_WITH,SRAM_PATHS_DB=$(DUMP_DB) SRAM_PATHS_MODE=$* SRAM_PATHS_OUT=$@.new,$(REPORTS)/sram_paths_$*.log,flow/sram_paths.tcl)
+	mv $@.new $@
+
 # the loads of every lockup latch, through buffers and hold cells, must be scan data pins, which
 # is what lets the func constraints leave the paths into the latches untimed
 LOCKUP_LOADS := $(REPORTS)/lockup_loads.txt
@@ -66,8 +77,8 @@ $(2) > $(REPORTS)/$(1).txt 2>&1 || status=1; cat $(REPORTS)/$(1).txt;
 endef
 
 reports: $(FIGURES) $(SRAM_PINS) $(CROSSING_PATHS) $(SCAN_ENABLE_PATHS) $(REPORT_SCRIPTS) scripts/sram_report.py \
-    scripts/crossing_report.py scripts/scan_enable_report.py $(REPORT_NETLIST) $(LOCKUP_LOADS) \
-    design.json
+    scripts/crossing_report.py scripts/scan_enable_report.py $(REPORT_NETLIST) $(SRAM_PATHS) scripts/sram_path_report.py \
+    $(LOCKUP_LOADS) design.json
 	@status=0; \
 	$(call show_report,hold_report,$(HOLD_REPORT) $(FIGURES)) \
 	$(call show_report,clock_report,$(CLOCK_REPORT) $(FIGURES)) \
@@ -75,6 +86,7 @@ reports: $(FIGURES) $(SRAM_PINS) $(CROSSING_PATHS) $(SCAN_ENABLE_PATHS) $(REPORT
 	$(call show_report,gray_report,$(GRAY_REPORT) --netlist $(REPORT_NETLIST) $(FIGURES)) \
 	$(call show_report,sram_report,$(SRAM_REPORT) $(foreach lib,$(SRAM_LIBERTY),--liberty $(lib)) $(SRAM_PINS)) \
 	$(call show_report,scan_enable_report,$(SCAN_ENABLE_REPORT) --netlist $(REPORT_NETLIST) $(SCAN_ENABLE_PATHS)) \
+	$(call show_report,sram_path_report,$(SRAM_PATH_REPORT) $(SRAM_PATHS)) \
 	$(call show_report,lockup_report,cat $(LOCKUP_LOADS)) \
 	exit $$status
 
@@ -91,7 +103,7 @@ define bad_input
 endef
 
 reports-bad: $(FIGURES) $(SRAM_PINS) $(REPORT_SCRIPTS) scripts/sram_report.py tests/cases/figures_faults.py \
-    flow/power_check.tcl tests/cases/recheck_tight.sdc crossing-bad scan-enable-bad scan-reorder-bad \
+    flow/power_check.tcl tests/cases/recheck_tight.sdc crossing-bad scan-enable-bad scan-reorder-bad sram-paths-bad \
     lockup-proof-bad | $(REPORTS)
 	@mkdir -p $(BAD)
 	$(call bad_input,cut_short,-eq 2,$(HOLD_REPORT) tests/cases/figures_cut_short.txt,no end line)
@@ -132,6 +144,16 @@ crossing-bad: $(DUMP_DB) $(CROSSING_PATHS) tests/cases/crossing_delay_cell.tcl f
 	@head -n 3 $(CROSSING_PATHS) > $(BAD)/crossing_paths_cut_short.txt
 	$(call bad_input,crossing_cut_short,-eq 2,$(CROSSING_REPORT) $(BAD)/crossing_paths_cut_short.txt,no end line)
 	@rm -f $(BAD)/crossing_delay.odb
+
+# the SRAM path report on a func session whose macros take a late derate of 10.0 after the
+# specification's, and on its own func file cut short
+sram-paths-bad: $(DUMP_DB) $(SRAM_PATHS) tests/cases/sram_paths_slow.sdc flow/sram_paths.tcl scripts/sram_path_report.py | $(REPORTS)
+	@mkdir -p $(BAD)
+	$(call LAYOUT_WITH,SRAM_PATHS_DB=$(DUMP_DB) SRAM_PATHS_MODE=func SRAM_PATHS_SDC=tests/cases/sram_paths_slow.sdc \
+	    SRAM_PATHS_OUT=$(BAD)/sram_paths_slow.txt,$(BAD)/sram_paths_slow.log,flow/sram_paths.tcl)
+	$(call bad_input,sram_paths_slow,-eq 1,$(SRAM_PATH_REPORT) $(BAD)/sram_paths_slow.txt $(REPORTS)/sram_paths_shift.txt,SRAM paths under zero slack)
+	@head -n 20 $(REPORTS)/sram_paths_func.txt > $(BAD)/sram_paths_cut_short.txt
+	$(call bad_input,sram_paths_cut_short,-eq 2,$(SRAM_PATH_REPORT) $(BAD)/sram_paths_cut_short.txt $(REPORTS)/sram_paths_shift.txt,no end line)
 
 # the lockup proof on a layout in which the first latch also drives the D input of the flop
 # that it feeds by SCD
