@@ -150,10 +150,10 @@ crossing-bad: $(DUMP_DB) $(CROSSING_PATHS) tests/cases/crossing_delay_cell.tcl f
 sram-paths-bad: $(DUMP_DB) $(SRAM_PATHS) tests/cases/sram_paths_slow.sdc flow/sram_paths.tcl scripts/sram_path_report.py | $(REPORTS)
 	@mkdir -p $(BAD)
 	$(call LAYOUT_WITH,SRAM_PATHS_DB=$(DUMP_DB) SRAM_PATHS_MODE=func SRAM_PATHS_SDC=tests/cases/sram_paths_slow.sdc \
-	    SRAM_PATHS_OUT=$(BAD)/sram_paths_slow.txt,$(BAD)/sram_paths_slow.log,flow/sram_paths.tcl)
-	$(call bad_input,sram_paths_slow,-eq 1,$(SRAM_PATH_REPORT) $(BAD)/sram_paths_slow.txt $(REPORTS)/sram_paths_shift.txt,SRAM paths under zero slack)
-	@head -n 20 $(REPORTS)/sram_paths_func.txt > $(BAD)/sram_paths_cut_short.txt
-	$(call bad_input,sram_paths_cut_short,-eq 2,$(SRAM_PATH_REPORT) $(BAD)/sram_paths_cut_short.txt $(REPORTS)/sram_paths_shift.txt,no end line)
+	    SRAM_PATHS_OUT=$(BAD)/sram_paths_slow_func.txt,$(BAD)/sram_paths_slow_func.log,flow/sram_paths.tcl)
+	$(call bad_input,sram_paths_slow,-eq 1,$(SRAM_PATH_REPORT) $(BAD)/sram_paths_slow_func.txt $(REPORTS)/sram_paths_shift.txt,SRAM paths under zero slack)
+	@head -n 20 $(REPORTS)/sram_paths_func.txt > $(BAD)/sram_paths_func_cut_short.txt
+	$(call bad_input,sram_paths_cut_short,-eq 2,$(SRAM_PATH_REPORT) $(BAD)/sram_paths_func_cut_short.txt $(REPORTS)/sram_paths_shift.txt,no end line)
 
 # the lockup proof on a layout in which the first latch also drives the D input of the flop
 # that it feeds by SCD
@@ -161,8 +161,8 @@ lockup-proof-bad: $(DUMP_DB) tests/cases/lockup_functional.tcl flow/lockup_fanou
 	@mkdir -p $(BAD)
 	$(call LAYOUT_WITH,BAD_DB=$(DUMP_DB) BAD_OUT=$(BAD)/lockup_functional.odb,$(BAD)/lockup_functional.log,tests/cases/lockup_functional.tcl)
 	$(call bad_input,lockup_functional,-ne 0,$(call LAYOUT_WITH,LOCKUP_DB=$(BAD)/lockup_functional.odb \
-	    LOCKUP_OUT=$(BAD)/lockup_functional.txt,$(BAD)/lockup_proof.log,flow/lockup_fanout.tcl),scan_lockup_0_0 reaches pin,$(BAD)/lockup_proof.log)
-	@test ! -e $(BAD)/lockup_functional.txt
+	    LOCKUP_OUT=$(BAD)/lockup_functional_loads.txt,$(BAD)/lockup_proof.log,flow/lockup_fanout.tcl),scan_lockup_0_0 reaches pin,$(BAD)/lockup_proof.log)
+	@test ! -e $(BAD)/lockup_functional_loads.txt
 	@rm -f $(BAD)/lockup_functional.odb
 
 # the scan reorder of the ECO's shift round on a chain list with two flops swapped ahead of the
