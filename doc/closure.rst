@@ -150,6 +150,20 @@ alone, so that the placement and every clock tree stay as built. On the release 
 ``u_rsp_fifo.u_sync_write_pointer.stage2[2]`` after ``stage1[0]``, ahead of ``scan_lockup_0_0``,
 by giving 3 links a new driver, and the sign-off's crossings check passes.
 
+In func the paths from the functional clocks into the latches are false
+(``constraints/bsync_lockups.sdc``). A latch is transparent while its clock is low, so a path from
+the flop before it is a half-cycle path of that clock: release 1.1's worst setup path of the
+sign-off was one, 0.1216 ns at ``scan_lockup_7_1/D`` at 12.0 ns, which half of 10.0 ns would leave
+about 0.9 ns short. On the layout of the run record "Constraints and reports of the 10.0 ns
+grade", read at 10.0 ns without the false path, the path from ``u_gearbox.beat_data[37]`` over six
+repeaters reaches the latch 0.481 ns after it opens. The latch's value matters only in shift, since it feeds nothing but the scan
+data input of the next flop, which scan_en at 0 leaves unread. ``make lockup-proof``
+(``flow/lockup_fanout.tcl``) proves that on the layout: it follows each latch's output through
+buffers and hold cells and fails on any load that is not an SCD pin or a ``scan_out`` port, which
+``make lockup-proof-bad`` shows on a copy with one latch wired to a flop's D input as well. The
+equivalence proof with scan_en at 0 covers the latches too. The paths out of the latches keep
+their one-period bound, and scan_clk's paths into them stay timed in shift.
+
 The worst scan-shift hold of all at ff is 0.080 ns in the hold report, at the ``east_clk`` port,
 where the sign-off's slack check gives +0.197 ns. The report is lower because it times the
 ``east_clk`` output against the late arrival of scan_clk's reference register where the sign-off
@@ -210,12 +224,10 @@ corner's own rules:
 Each mode is then rechecked at ss, tt and ff (``flow/power_check.tcl``), one session for each mode
 and corner, on that corner's own extraction and the sign-off's constraints. A setup slack under
 0.18 ns (at ss also with the macros at 1.90), a hold slack under 0.04 ns, or any pin over its
-slew or load limit fails the stage and removes its database. The forwarded ``east_clk`` port in
-shift is held to zero hold slack instead, since the recheck reads it against the late arrival of
-scan_clk's reference register where the sign-off takes the mean (Layout reports, section
-Differences from the sign-off): on the 1.4 netlist the recheck read 0.021 to 0.024 ns there at
-ff, against 0.2 ns and more by the sign-off, and on the release build (flow of ``21f9e5f``)
-0.080 ns, against the sign-off's 0.197 ns. Power is compared at tt with the
+slew or load limit fails the stage and removes its database. Every end is held to the same
+margins, since the forwarded ``east_clk`` port is a clock in shift as in func (Clocks, section
+clk_half and east_clk) and no longer an output that the recheck reads against the late arrival of
+scan_clk's reference register. Power is compared at tt with the
 timer's default switching activity, the same before and after, so only the relative change is
 meaningful, and sign-off's workload figure judges the absolute power.
 
@@ -288,7 +300,14 @@ recovery at 1.10 down to 0.18 ns could give away the 0.32 ns between the two on 
 and leave them at -0.14 ns at 1.90, and the new routes after the recovery cost the read paths up
 to 0.17 ns more. Every setup step of the func round, from the first repair to the last routes,
 therefore times the macros at 1.90, and the recheck at ss judges setup with them at 1.90 too.
-The 1.90 is the specification's figure, the register's clock-to-output ratio at ss (1.91).
+The 1.90 is the specification's figure, the register's clock-to-output ratio at ss (1.91). The
+final layout is judged at 1.90 by the SRAM path report of ``make reports``, which reads every path
+into and out of the macros at ss in func and shift, after the route mend stage, and fails under
+zero slack (Layout reports, section SRAM paths at the macros' derate). The recheck's 0.18 ns at
+1.90 is the floor that keeps that report over zero: it covers the route mend's new routes and the
+sign-off's extraction, which read up to 0.171 ns under the stage on these paths. The read paths
+are half-cycle paths, so at 10.0 ns they have 1.0 ns less than at 12.0 ns, and the report, whose
+constraints take the period from design.json, shows that directly.
 
 Take-back threshold, 0.2 ns. This is not a sign-off margin. Each round repairs its own mode to the
 hold margin after the take-back, and the recheck judges the other mode by it. On ``70e31df`` the

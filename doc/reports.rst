@@ -9,8 +9,9 @@ the layout tool of its own. A session extracts the parasitics, then reads the mo
 so that the port budgets take the mean clock arrival of the extracted trees, and writes one figure
 file. Three scripts read the figure files, a fourth reads the SRAM pin figures (section SRAM
 input slew), a fifth the clock paths of the crossing registers (section Crossing clock paths), a
-sixth the arrivals of the scan_en network (section Scan enable network), and each prints a
-report:
+sixth the arrivals of the scan_en network (section Scan enable network), a seventh the paths of
+the SRAMs at their late derate of 1.90 (section SRAM paths at the macros' derate), and each
+prints a report:
 
 =============================  ============================================================
 Script                         Report
@@ -24,10 +25,13 @@ scripts/crossing_report.py     the clk_core crossing registers that reach their 
                                through a delay cell
 scripts/scan_enable_report.py  worst arrival and slew of the scan_en network at the scan
                                enable pins, against one scan_clk period less the port budget
+scripts/sram_path_report.py    worst setup slack into and out of each SRAM at ss, with the
+                               macros' late derate at 1.90, in func and shift
 =============================  ============================================================
 
 ``make reports`` runs the four sessions, three more for the SRAM pins, one for the crossing clock
-paths, one for the scan_en network, and the six scripts, keeps each report in
+paths, one for the scan_en network, two for the SRAM paths, one for the loads of the lockup
+latches (section Lockup latch loads), and the seven scripts, keeps each report in
 ``build/bsync/reports`` and shows it, and fails after the last report if any of them failed.
 ``make signoff`` runs it after the sign-off. Another layout is read with its database and a
 report folder of its own, here the final database of ``make final`` in a clone of commit
@@ -413,10 +417,11 @@ Gray pointers
 
 The FIFOs between hclk and clk_core synchronize their write and read pointers in Gray code, and
 the constraints bound each pointer bit from its launching register to the first synchronizer
-stage at 6 ns, clock latency aside. The report lists every bit at ss and ff with its launch and
+stage at half a clk_core period, clock latency aside. The report lists every bit at ss and ff with its launch and
 capture clock, the late arrival at the launching register (latency), the path delay from the
 launching edge, their sum (arrival), the late arrival at the capturing register, and the slack
-against the bound. The bound is read from the constraints.
+against the bound. The bound and the periods are read from the constraints, with clk_core's
+period from design.json, which the constraints read.
 
 The expected bits are those that the RTL declares, the pointer widths of ``bsync_cdc_fifo``
 times its instances. The netlist's pointer registers must be the same set. At each corner
@@ -451,6 +456,89 @@ and the ten worst of those pins are listed.
 The report stops with exit status 2 on an unreadable or incomplete figure file, a missing corner,
 corners that list different pins, a macro without pins of every kind, a master without a view,
 and a judged pin without a limit in its view.
+
+SRAM paths at the macros' derate
+--------------------------------
+
+The constraints and the sign-off derate the macros' typical view by 1.10, the compiler's own
+process spread. The specification (section Memory timing) holds their spread over supply and
+temperature as setup slack at ss instead: every path into and out of a macro must keep zero slack
+or more with the macros' late derate at 1.90 on their delays and setup checks. This report judges
+that on the final layout.
+
+``flow/sram_paths.tcl`` reads the layout at ss_100C_1v60 in one session for each mode (func,
+shift), extracts it with the kit's max RC rules, reads the mode's constraints, and then sets the
+late derate of the power stage (``memory_late_derate`` of ``flow/power_procs.tcl``) on the
+macros. The constraints take clk_core's period from design.json, so the report follows the speed
+grade. The session writes ``sram_paths_MODE.txt``, which starts with ``sram_paths MODE CORNER
+DERATE extracted`` and ends with ``end``, with the layout read and one record for each path:
+
+=========  ===========================================================================
+Record     Contents
+=========  ===========================================================================
+``into``   the worst setup path to one connected macro input (address, data, select,
+           write enable, mask): startpoint, endpoint and slack
+``out``    for each macro, the worst setup path through its read data to one endpoint:
+           the read data pin where the timer starts it, the endpoint and slack
+=========  ===========================================================================
+
+``scripts/sram_path_report.py`` gives for each mode and macro the number of paths and the worst
+slack into it and out of it, and the worst path of each mode. A path under zero slack fails the
+report with exit status 1, and the ten worst such paths are listed. An unreadable or cut-short
+file, a mode missing or given twice, files of two layouts, and a mode without paths into the
+macros (or, in func, out of them) give exit status 2. The session stops on a layout that is not
+routed.
+
+Read data leave the macros after the falling edge of their clock and are captured at the next
+rising edge, so the read paths are half-cycle paths and their slack follows the period. The
+power stage's margins do not: its setup margin of 0.18 ns and hold margin of 0.04 ns are what the
+sign-off read under the stage's own timing of the same layout, and its take-back threshold and
+recovery steps are figures of the stage's estimates, none of them a share of a period (Closure of
+the known risks, section Power recovery). They stand as they are at 10.0 ns.
+
+The power stage's recovery floor rests on this report. Its func round repairs setup and recovers
+power with the macros at 1.90 down to the setup margin, and its recheck at ss fails a layout whose
+worst setup at 1.90 lies under it, on the stage's own extraction. This report then reads the
+layout at the same derate on the final database, after the route mend stage and the final stage.
+The 0.18 ns between the floor and the report's bound of zero covers the routes that the route
+mend stage changes and the distance to the sign-off's extraction, which read up to 0.171 ns under
+the stage on the SRAM read paths. The report judges the macros' paths alone, in both modes,
+where the floor binds every path of func.
+
+On the final layout of the flow of ``864be0b``, built with clk_core at 12.0 ns since the 1.4 RTL
+does not pass the power stage at 10.0 ns (run record "Constraints and reports of the 10.0 ns
+grade"), the report passes at both periods. Worst slacks in ns, each mode at ss with the macros at
+1.90:
+
+==========================  ========  ========
+Paths                       12.0 ns   10.0 ns
+==========================  ========  ========
+func, out of the macros     1.249     0.249
+func, into the macros       2.695     0.695
+shift, out of the macros    19.136    19.136
+shift, into the macros      39.555    39.555
+==========================  ========  ========
+
+The worst read path is ``u_start_phase_b.u_macro/dout0[18]`` to
+``u_engine.table_read_data[18]``, and the worst path into a macro ends at
+``u_start_rate_a.u_macro/din0[5]``. The read paths lose half the change of the period and the
+paths into the macros all of it.
+
+Lockup latch loads
+------------------
+
+The func constraints leave the paths from the functional clocks into the lockup latches untimed
+(``constraints/bsync_lockups.sdc``). Each latch hands a scan chain from one clock tree to the next,
+and drives only scan data pins, which scan_en at 0 leaves unread, so what it takes outside shift
+reaches no register. Timed, these would be half-cycle paths of the launching clock (release 1.1's
+worst setup path, 0.1216 ns at ``scan_lockup_7_1/D`` at 12.0 ns). ``flow/lockup_fanout.tcl``
+proves the premise on the layout. It follows the output of every ``scan_lockup_*`` latch through
+buffers, inverters and delay cells, passes over antenna diodes and over gates whose outputs are
+unused, and accepts only the SCD pin of a scan flop and a ``scan_out`` port. Any other pin, a latch
+that reaches nothing or has no output, and a layout without latches stop the session. It writes
+``lockup_loads.txt``: a line ``lockup fanout DATABASE``, one ``latch`` line for each pin or port
+reached, and ``end``. ``make lockup-proof`` runs it on the final database, and ``make reports``
+shows the file. With ``DUMP_DB`` it reads another database, the placement's among them.
 
 Spare islands
 -------------
@@ -505,8 +593,9 @@ Bad inputs
 ``make reports-bad`` shows every check failing once. It runs the scripts on the static bad
 inputs in ``tests/cases`` and on copies of the layout's own figure files that
 ``tests/cases/figures_faults.py`` alters in one place each, and passes only where each check
-ends with the status and message below. It runs ``make crossing-bad`` and
-``make scan-enable-bad`` first, and ``make run-figures-bad`` gives the last row.
+ends with the status and message below. It runs ``make crossing-bad``, ``make scan-enable-bad``,
+``make sram-paths-bad`` and ``make lockup-proof-bad`` first, and ``make run-figures-bad`` gives
+the last row.
 
 ======================  ============  ==========================================================
 Bad input               Exit status   Message
@@ -534,6 +623,15 @@ recheck_negative        not 0         the power stage's recheck finds negative s
                                       ss, with ``tests/cases/recheck_tight.sdc`` (2 ns more
                                       setup uncertainty on clk_core)
 recheck_not_routed      not 0         the recheck stops on the placed layout, which is not routed
+sram_paths_slow         1             SRAM paths under zero slack, from a func session that reads
+                                      ``tests/cases/sram_paths_slow.sdc`` (a late derate of 10.0
+                                      on the macros) after the specification's derate
+sram_paths_cut_short    2             no end line, with the layout's own func SRAM path file cut
+                                      to 20 lines
+lockup_functional       not 0         ``scan_lockup_0_0 reaches pin``, on a copy of the layout
+                                      that ``tests/cases/lockup_functional.tcl`` writes with the
+                                      D input of the flop that the latch feeds by SCD moved onto
+                                      the latch's output net
 crossing_delay          1             ``bad_crossing_cell (clkdlybuf4s25_1)`` among the cells
                                       that a register waits on, in the layout that
                                       ``tests/cases/crossing_delay_cell.tcl`` writes with a

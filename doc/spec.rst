@@ -317,9 +317,12 @@ of a session.
   supply and temperature. If the macros slowed like the register (1.91 at ss), read data would
   leave them up to 0.43 ns later than timed and their setup would grow by 0.08 ns. That part
   is held as setup slack at ss, not as derate: with a late derate of 1.90 in place of 1.10 the
-  final layout keeps positive slack on every path out of and into the macros (Closure of the
-  known risks, section SRAM views and input slew). The early derate does not bind, since read
-  data leave after the falling edge and are captured on the next rising edge.
+  final layout must keep zero slack or more on every path out of and into the macros, in func
+  and in shift. The project's SRAM path report judges that on the final layout and is part of
+  ``make reports`` (Layout reports, section SRAM paths at the macros' derate), and the power
+  stage repairs and recovers with the macros at 1.90 to keep it (Closure of the known risks,
+  section Power recovery). The early derate does not bind, since read data leave after the
+  falling edge and are captured on the next rising edge.
 * Hold uncertainty 0.075 ns on the macro clock pins, in place of the clock's 0.05 ns there. A
   factor below 1 on a negative hold value loosens it, so the hold is held by an uncertainty.
   The register's hold at ff is 0.58 of its typical value at worst, so the macros' -0.056 ns may
