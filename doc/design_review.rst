@@ -15,7 +15,9 @@ The reading of the release 1.4 crossing branch (the 180 clk_core registers
 that exchange data with clk_half, on a branch of their own tapped beside the
 divider) added no row, since every case worked through its final layout stayed
 within the specification's skew, insertion, setup and hold targets at ss and
-ff.
+ff. T1 to T3 came from the reading of the release 1.5 retiming for clk_core
+at 10.0 ns (merge ``37a5146``), and the cases of that reading which hold are
+listed in the section after the table.
 
 .. list-table::
    :header-rows: 1
@@ -223,3 +225,159 @@ ff.
        build (flow of ``21f9e5f``, ``make final`` and ``make clock-figures``);
        the sign-off's slack and clocks checks pass on it with the clk1 pins
        tied.
+   * - T1
+     - Every macro gives its read data after the falling edge of clk0, and the
+       engine registers them at the next rising edge, so these paths have
+       clk_core's high phase only, 5.0 ns at the 10.0 ns grade against 6.0 ns
+       at 12.0 ns. Neither the interface nor the constraints state a duty
+       cycle for clk_core, and the constraints take an ideal 50% waveform. On
+       the clock stage of the retimed RTL at ss the worst read path keeps
+       0.540 ns with the macros' late derate at 1.10 and 0.212 ns at
+       1.90 (specification, section Memory timing), so a high phase short by
+       more than that fails, and no check would see it. The retiming left these paths as they
+       were, and a read captured a cycle later would take the next access's
+       data, since reads of one macro follow each other at T+4 and T+5.
+     - medium
+     - Open. The interface states clk_core's duty cycle as a limit on its high
+       phase, to be agreed with the chip (for example at least 4.8 ns at the
+       10.0 ns grade), and the functional constraints take that high phase in
+       clk_core's waveform, so that every path from a macro's falling edge is
+       timed and repaired against it, the recheck at 1.90 included. No RTL
+       change is needed.
+     - Worst setup from the macros' clk0 pins at ss on the clock stage of
+       ``37a5146`` (``4_1_cts.odb``, estimated parasitics), at both derates.
+   * - T2
+     - Documents still give the 12.0 ns grade where they state a requirement:
+       the interface's port table has clk_core at 12.0 ns and ``east_clk`` at
+       24.0 ns, the specification's opening says 83.33 MHz, and its section
+       Resets converts 300 ns into 25 clk_core cycles (30 at 10.0 ns). The
+       specification's notice table also registers the line attributes at
+       T+2, where the scheduler does so at T+3 (they are first used at T+7).
+     - low
+     - Open. The port table and the opening name the 10.0 ns grade beside the
+       12.0 ns one, the reset section gives 30 cycles, and the notice table
+       puts the line attributes at T+3. Nothing else changes.
+     - Reading of the documents against ``design.json`` and the RTL, and a
+       cycle trace of a reseed line in the simulator (the attributes'
+       registers load at T+3).
+   * - T3
+     - The unit bench of the clock-domain FIFO (``tb/fifo``) runs clk_core at
+       a fixed 12.0 ns, so ``make sim-fifo`` and ``make sim-fifo-bad`` do not
+       exercise the 10.0 ns grade, where a clk_core pointer can step twice as
+       often as hclk samples it.
+     - low
+     - Open. The unit bench takes clk_core's period from ``+period_ns``, and
+       ``sim-fifo`` and ``sim-fifo-bad`` pass the design file's period, as the
+       other simulations do.
+     - A copy of the unit bench at 10.0 ns (hclk 18 to 22 ns) passed seeds 1
+       to 12 with 158 to 173 resets each, and its bad input (``+reset_lag=2``)
+       still failed with a word popped again.
+
+Retiming for 10.0 ns
+--------------------
+
+The retimed RTL registers the converter's output once for each rotator at E8,
+the rotators' sixteen-by-eight products at E9, their rounded sums at E10 and the
+saturated output at E11, takes a register or entry read at execution and answers
+it a cycle later, and selects the sequence table by a one-hot entry register
+loaded as the command is taken. The cases below were worked through the RTL of
+``37a5146`` at clk_core 10.0 ns and hold, but for the rows above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 53 25
+
+   * - case
+     - what was checked
+     - test or run
+   * - reseed line, notice of exactly 8 cycles
+     - Accepted at T+1, line_begin at T+2, block 0 in the start and curvature
+       pin registers at T+3 and read at T+4, block 1 read at T+5, P(0) at T+6
+       (start phase plus offset), P(1) at T+7 with block 0's write-back in the
+       run tables' pins, D(0) registered at T+8, 8 P(0) in the E1 register at
+       T+9 and the first sum with D(0) at T+10. The converter's output for
+       sample 0 changes at T+16 (E8), the rotator's at T+19 (E11), the beat
+       registers load at T+21 and slot 0 leaves at T+22 (14 cycles).
+     - Cycle trace of the RTL in the simulator, values against the tables
+       loaded; ``make sim-runs``, 13 of 13 pass, workload latency 14, spread 0,
+       2.000 samples per cycle.
+   * - back-to-back lines
+     - With lines of 4 blocks a line start at T+31 (9 samples to come) is
+       ignored and one at T+32 accepted; sample 0 of the second line at T+40
+       follows the last sample of the first at T+39 and leaves at T+54 tagged
+       as line start and burst end. The old line's last block takes its slope
+       and node before the new line's P(1) overwrites them at T'+8, and the old
+       line's last write-back is requested at T'-11 at the latest, 13 cycles
+       ahead of the new line's first read.
+     - Cycle trace in the simulator; ``test=lines`` and ``test=long_burst``
+       (lines of 2 and 3 blocks at full rate).
+   * - first line after RUN
+     - A line start taken in W+1, the cycle after the restart executes, is
+       accepted as entry 0 of a new burst and counted once in LINE_COUNT and
+       BURST_COUNT.
+     - Cycle trace in the simulator; ``test=lines,restart`` and
+       ``test=reset_length,restart`` pass at hclk 16.666666 ns.
+   * - table access during lines
+     - A curvature read that meets the engine's block 2 read at T+9 waits one
+       cycle and is granted at T+10; reads return the loaded words. A register
+       or entry read executes and is pushed two cycles later, a write one
+       cycle later, so a read waits one clk_core cycle more. The register
+       block still answers within the 10 cycles that the specification's
+       section Resets gives.
+     - Cycle trace in the simulator; ``test=ahb`` with seeds 3 and 5.
+   * - core reset in mid-line
+     - The synchronized reset clears the take pipeline in one cycle, the east
+       registers at the next clk_half edge, stops the divider a cycle later and
+       holds every chip select high. The new registers carry no reset; a
+       cleared valid pipeline stops the rotators' clock gate and the invalid
+       slots are zero.
+     - Cycle trace in the simulator; ``test=core_reset``,
+       ``test=reset_length``.
+   * - crossing from clk_core to clk_half
+     - The beat registers load at the clk_core edge between clk_half edges
+       and the clk_half edge after it launches the beat, so the paths have one
+       clk_core period, 10.0 ns. On the clock stage the beat registers into
+       the east registers keep 2.297 ns of setup at ss (the worst ends in the
+       line counter's adder) and 0.208 ns of hold at ff, and the line count
+       into ``response_data``, which now loads in every cycle, 4.896 ns and
+       0.250 ns. The clock stage found its 180 crossing registers.
+     - Timing of the clock stage of ``37a5146`` (``4_1_cts.odb``) at ss and
+       ff with propagated clocks; ``test=lines`` (line starts on both
+       clk_half phases).
+   * - hclk at half clk_core's rate
+     - Each side holds one transfer at a time, so the four-word FIFOs never
+       fill and neither side waits on a full one. Table reads during lines
+       followed each other every 14 hclk cycles in the trace, against the 40
+       that a transfer may take. The Gray pointer bits are bounded at 5.0 ns,
+       half the period, with 2.917 ns of slack at ss on the clock stage, and
+       the command words keep 3.948 ns into clk_core, where their worst path
+       now ends on the entry select register.
+     - Timing of the clock stage; ``make sim-fifo`` (12.0 ns, seeds 1 to 8)
+       and the copy at 10.0 ns of row T3.
+   * - converter and rotator arithmetic
+     - The retimed converter against the specification's definition at
+       every one of the 2^20 angles, seven cycles after the E1 register, both
+       copies alike, and the retimed rotator against the specification's
+       formula over two million random cycles with full-scale inputs and
+       coefficients mixed in, coefficients at E8 and output at E11.
+     - A unit harness of ``bsync_sincos`` and ``bsync_rotator`` in the
+       simulator (no difference); sign-off ``coverage`` (99.4% of lines,
+       98.9% of branches) and ``mutants`` (26 of 30, control 20 of 20)
+       pass.
+   * - scan
+     - Every one of the 10,840 registers, the new product, converter copy,
+       entry select and response registers included, is a scan register, in
+       eight chains of 1,355 flops with 2 lockup latches. The new rotator
+       registers sit behind the rotators' clock gates, whose test enable is
+       ``scan_en``. A pattern shifted through the stitched placement leaves
+       every chain after exactly 1,355 cycles in the two-state and the
+       four-state run. Shift timing was not judged: its hold is repaired by
+       the stage after the clock stage, which was not run.
+     - ``make sim-scan`` pointed at a netlist written from ``3_3_place.odb``
+       with its chain list; ``test=test_mode``.
+   * - equivalence
+     - The stitched netlist equals the RTL with ``scan_en`` at 0: 866 compare
+       points, 173 outputs and 468 macro pins, over 10,915 storage cells in
+       the RTL (10,840 registers and 75 clock gate latches) and 10,917 in the
+       netlist (the 2 lockup latches), in 105 s.
+     - ``make ci-equivalence`` on ``37a5146``.
