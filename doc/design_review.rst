@@ -254,9 +254,9 @@ listed in the section after the table.
        specification's notice table also registers the line attributes at
        T+2, where the scheduler does so at T+3 (they are first used at T+7).
      - low
-     - Open. The port table and the opening name the 10.0 ns grade beside the
-       12.0 ns one, the reset section gives 30 cycles, and the notice table
-       puts the line attributes at T+3. Nothing else changes.
+     - Closed. The port table gives the 10.0 ns grade, the opening names it
+       beside 1.4's 83.33 MHz, the reset section gives 30 cycles (25 at
+       12.0 ns), and the notice table puts the line attributes at T+3.
      - Reading of the documents against ``design.json`` and the RTL, and a
        cycle trace of a reseed line in the simulator (the attributes'
        registers load at T+3).

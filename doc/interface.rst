@@ -10,7 +10,7 @@ Ports
 =================  ===  =====  =========  =============================================
 port               dir  width  clock      function
 =================  ===  =====  =========  =============================================
-clk_core           in   1                 12.0 ns main clock
+clk_core           in   1                 10.0 ns main clock
 hclk               in   1                 20.0 ns AHB-Lite clock, asynchronous
 scan_clk           in   1                 50.0 ns, shift mode only
 core_rst_n         in   1      async      core reset, active low
@@ -19,7 +19,7 @@ west_valid         in   1      clk_core   sample valid on both polarizations
 west_line_start    in   1      clk_core   line start, 8 cycles before sample 0
 west_data_h        in   32     clk_core   H sample, {I[15:0], Q[15:0]}
 west_data_v        in   32     clk_core   V sample, {I[15:0], Q[15:0]}
-east_clk           out  1                 forwarded clk_half, 24.0 ns
+east_clk           out  1                 forwarded clk_half, 20.0 ns
 east_data          out  128    east_clk   two slots of {V, H}
 east_valid         out  2      east_clk   bit 0 slot 0, bit 1 slot 1
 east_tag           out  8      east_clk   line and burst tags

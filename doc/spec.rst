@@ -8,7 +8,7 @@ azimuth spectrum and moves each burst onto the common Doppler grid, and hands th
 result to the block-adaptive quantizer and formatter on the east edge. Tables are
 loaded over AHB-Lite from the north, and scan enters and leaves on the south. The
 block is one flat hardened partition in sky130 (sky130_fd_sc_hd and the kit's
-SRAM macros), clocked at 83.33 MHz.
+SRAM macros), clocked at 100 MHz from release 1.5 (83.33 MHz in release 1.4).
 
 Ports, registers, the memory map and every rule that a testbench checks are in
 "Nautical-BSYNC interface". The floorplan and power grid are derived in "Floorplan and power grid".
@@ -237,9 +237,9 @@ edge  step
 ====  ===============================================================
 T     line start in the input register
 T+1   acceptance, entry selected (new burst or next line)
-T+2   entry fields and line attributes registered, line_begin
-T+3   block 0 address in the pin registers of the run, start and
-      curvature tables
+T+2   entry fields registered, line_begin
+T+3   line attributes registered; block 0 address in the pin registers
+      of the run, start and curvature tables
 T+4   block 0 read by the macros; block 1 address in the pin registers
 T+5   block 0 read data registered; block 1 read by the macros
 T+6   P(0) formed (reseed adds the offset); block 1 read data registered
@@ -369,7 +369,7 @@ every other part of each macro counted at the 5.0 mW a macro that the IR-drop ta
 
 The macros' views charge each edge at a clock pin with the same energy whatever the select and
 write enable, 9.589 pJ for the 256 x 32 macro and 13.808 pJ for the 512 x 32 macro, at both edges
-of both ports. Clocked in every cycle at 12.0 ns, the eight macros' clock pins draw 34.0 mW, half
+of both ports. Clocked in every cycle at 10.0 ns, the eight macros' clock pins would draw 40.8 mW (34.0 mW at 12.0 ns), half
 of it at port 1, which the block never uses. The RTL accesses the tables as follows during line
 traffic:
 
@@ -535,7 +535,7 @@ and reads back 3 cycles after its grant).
        executed by the core
      - everything else in clk_core
 
-Each reset must be held low for at least 300 ns, which is 25 clk_core cycles
+Each reset must be held low for at least 300 ns, which is 30 clk_core cycles (25 at 12.0 ns)
 and 15 hclk cycles. That covers the synchronizer on either side (3 cycles), the
 four-stage pointer path (5 cycles of the receiving clock), the gearbox and the
 divider's stop (4 clk_core cycles). The two resets may be asserted and released
