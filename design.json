@@ -71,9 +71,8 @@
       "+test=long_burst +seed=13",
       "+test=lines +seed=2",
       "+test=ahb +seed=3",
-      "+test=ahb +seed=5",
+      "+test=ahb,bus_reset +seed=5",
       "+test=core_reset +seed=4",
-      "+test=bus_reset +seed=5",
       "+test=reset_length +seed=6",
       "+test=test_mode +seed=7",
       "+test=vectors",
