@@ -23,9 +23,11 @@ KIT_DEFINES := -DFUNCTIONAL -DUNIT_DELAY=
 VERILATOR_FLAGS := --binary --timing --timescale $(BENCH_TIMESCALE) -Wno-fatal -Wno-lint -Wno-style \
     --build-jobs $(SIM_THREADS) $(KIT_DEFINES)
 
-.PHONY: sim sim-build sim-runs sim-reset-bad sim-sram-clock-bad sim-sram-clock-bench-bad sim-fifo sim-fifo-bad sim-xcheck
+.PHONY: sim sim-build sim-runs sim-reset-bad sim-sram-clock-bad sim-sram-clock-bench-bad sim-fifo sim-fifo-bad sim-sincos \
+    sim-sincos-bad sim-xcheck
 
-sim: sim-runs sim-reset-bad sim-sram-clock-bad sim-sram-clock-bench-bad sim-fifo sim-fifo-bad sim-xcheck
+sim: sim-runs sim-reset-bad sim-sram-clock-bad sim-sram-clock-bench-bad sim-fifo sim-fifo-bad sim-sincos sim-sincos-bad \
+    sim-xcheck
 
 # top-level bench, one log per run of design.json
 $(SIM_DIR)/bench/V$(BENCH_TOP): design.json $(DESIGN_FILES) $(BENCH_FILES)
@@ -153,12 +155,72 @@ sim-fifo: $(SIM_DIR)/fifo/Vbsync_cdc_fifo_tb
 	done | tee $(SIM_DIR)/fifo/runs.txt
 	! grep -v 'BENCH PASS$$' $(SIM_DIR)/fifo/runs.txt
 
-# the bad input: peer resets two cycles late reach a side after the pointers they cleared,
-# and the bench must report replayed words
-sim-fifo-bad: $(SIM_DIR)/fifo/Vbsync_cdc_fifo_tb
+# bad copies of the FIFO whose write side sees one read pointer bit inverted, so that its full
+# flag fails once the FIFO holds four words, which the block never does
+FIFO_BAD_DIR := $(SIM_DIR)/fifo_bad
+.PRECIOUS: $(FIFO_BAD_DIR)/%/bsync_cdc_fifo.sv
+
+$(FIFO_BAD_DIR)/%/bsync_cdc_fifo.sv: rtl/bsync_cdc_fifo.sv tests/cases/fifo_full_pointer.py
+	mkdir -p $(@D)
+	$(PYTHON) tests/cases/fifo_full_pointer.py $* $< $@
+
+$(FIFO_BAD_DIR)/%/Vbsync_cdc_fifo_tb: $(FIFO_BAD_DIR)/%/bsync_cdc_fifo.sv tb/fifo/bsync_cdc_fifo_tb.sv tb/fifo/bsync_sync2.sv
+	$(VERILATOR) $(VERILATOR_FLAGS) --top-module bsync_cdc_fifo_tb -Mdir $(@D) \
+	    tb/fifo/bsync_cdc_fifo_tb.sv tb/fifo/bsync_sync2.sv $< > $(@D)/build.log 2>&1
+
+# one run on a bad copy: KIND, the channel that must fail, the one that must not
+define fifo_bad_run
+$(FIFO_BAD_DIR)/$(1)/Vbsync_cdc_fifo_tb +seed=1 > $(FIFO_BAD_DIR)/$(1)/seed1.log 2>&1; true
+grep -m 1 'TB ERROR' $(FIFO_BAD_DIR)/$(1)/seed1.log
+grep -qE 'TB ERROR .* $(2): word [0-9]+ popped again or out of order' $(FIFO_BAD_DIR)/$(1)/seed1.log
+! grep -q 'TB ERROR .* $(3): ' $(FIFO_BAD_DIR)/$(1)/seed1.log
+grep -qx 'BENCH FAIL' $(FIFO_BAD_DIR)/$(1)/seed1.log
+endef
+
+# the bad inputs: peer resets two cycles late reach a side after the pointers they cleared,
+# and the bench must report replayed words; and the two bad full flags, each of which must
+# overwrite an unread word of its own FIFO
+sim-fifo-bad: $(SIM_DIR)/fifo/Vbsync_cdc_fifo_tb $(FIFO_BAD_DIR)/command_stage3/Vbsync_cdc_fifo_tb \
+    $(FIFO_BAD_DIR)/response_sync/Vbsync_cdc_fifo_tb
 	$(SIM_DIR)/fifo/Vbsync_cdc_fifo_tb +seed=1 +reset_lag=2 > $(SIM_DIR)/fifo/reset_lag.log 2>&1; true
 	grep -m 1 'popped again' $(SIM_DIR)/fifo/reset_lag.log
 	grep -qx 'BENCH FAIL' $(SIM_DIR)/fifo/reset_lag.log
+	$(call fifo_bad_run,command_stage3,commands,responses)
+	$(call fifo_bad_run,response_sync,responses,commands)
+
+# unit bench of the converter: every angle against the bench's arithmetic, and no output at a
+# saturation value
+SINCOS_FILES := tb/bsync_tb_pkg.sv tb/sincos/bsync_sincos_tb.sv
+
+$(SIM_DIR)/sincos/Vbsync_sincos_tb: $(SINCOS_FILES) rtl/bsync_sincos.sv
+	mkdir -p $(@D)
+	$(VERILATOR) $(VERILATOR_FLAGS) --top-module bsync_sincos_tb -Mdir $(@D) $(SINCOS_FILES) rtl/bsync_sincos.sv \
+	    > $(@D)/build.log 2>&1
+
+sim-sincos: $(SIM_DIR)/sincos/Vbsync_sincos_tb
+	$(SIM_DIR)/sincos/Vbsync_sincos_tb +verilator+rand+reset+0 > $(SIM_DIR)/sincos/run.log 2>&1; true
+	grep -E '^sincos: ' $(SIM_DIR)/sincos/run.log
+	grep -qE '^sincos: 1048576 angles, largest magnitude [0-9]+, 0 saturated outputs$$' $(SIM_DIR)/sincos/run.log
+	! grep -q 'TB ERROR' $(SIM_DIR)/sincos/run.log
+	grep -qx 'BENCH PASS' $(SIM_DIR)/sincos/run.log
+
+# the bad input: a sine rounded with 1032 in place of 8 must reach the saturation
+SINCOS_BAD_DIR := $(SIM_DIR)/sincos_bad
+
+$(SINCOS_BAD_DIR)/bsync_sincos.sv: rtl/bsync_sincos.sv tests/cases/sincos_rounding_high.py
+	mkdir -p $(@D)
+	$(PYTHON) tests/cases/sincos_rounding_high.py $< $@
+
+$(SINCOS_BAD_DIR)/Vbsync_sincos_tb: $(SINCOS_FILES) $(SINCOS_BAD_DIR)/bsync_sincos.sv
+	$(VERILATOR) $(VERILATOR_FLAGS) --top-module bsync_sincos_tb -Mdir $(@D) $(SINCOS_FILES) \
+	    $(SINCOS_BAD_DIR)/bsync_sincos.sv > $(@D)/build.log 2>&1
+
+sim-sincos-bad: $(SINCOS_BAD_DIR)/Vbsync_sincos_tb
+	$(SINCOS_BAD_DIR)/Vbsync_sincos_tb +verilator+rand+reset+0 > $(SINCOS_BAD_DIR)/run.log 2>&1; true
+	grep -m 1 'the converter saturated' $(SINCOS_BAD_DIR)/run.log
+	grep -E '^sincos: ' $(SINCOS_BAD_DIR)/run.log
+	grep -qE '^sincos: 1048576 angles, largest magnitude 32767, [1-9][0-9]* saturated outputs$$' $(SINCOS_BAD_DIR)/run.log
+	grep -qx 'BENCH FAIL' $(SINCOS_BAD_DIR)/run.log
 
 # four-state run: no control output unknown once the resets have acted
 sim-xcheck: design.json $(DESIGN_FILES) $(BENCH_FILES)
