@@ -6,6 +6,7 @@ SIM_DIR := build/sim
 
 design_key = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); v = $(1); print(" ".join(v) if isinstance(v, list) else v)')
 DESIGN_FILES := $(call design_key,d["files"])
+PERIOD_NS ?= $(call design_key,next(c["period_ns"] for c in d["clocks"] if c["port"] == "clk_core"))
 # The SRAM clock check is bound to the macro models, so it reaches inside the design, which the
 # sign-off's bench may not; it runs in the project's own simulations alone.
 SIGNOFF_BENCH_FILES := $(call design_key,d["bench"]["files"])
