@@ -266,9 +266,11 @@ listed in the section after the table.
        exercise the 10.0 ns grade, where a clk_core pointer can step twice as
        often as hclk samples it.
      - low
-     - Open. The unit bench takes clk_core's period from ``+period_ns``, and
-       ``sim-fifo`` and ``sim-fifo-bad`` pass the design file's period, as the
-       other simulations do.
+     - Open. The unit bench is one of the locked files, so it cannot take a
+       period option and still runs clk_core at 12.0 ns. The FIFO's paths at
+       10.0 ns are judged by the locked top-level bench at 10.0 ns and by the
+       Gray pointer report on the layout; ``sim-fifo-bad`` now also fails
+       copies with a full flag or a response pointer inverted.
      - A copy of the unit bench at 10.0 ns (hclk 18 to 22 ns) passed seeds 1
        to 12 with 158 to 173 resets each, and its bad input (``+reset_lag=2``)
        still failed with a word popped again.
