@@ -60,11 +60,8 @@ $(BUILD)/5_4_power.odb: $(BUILD)/5_4_power.sum
 
 power: $(BUILD)/5_4_power.odb
 
-# antennas once more on the routes that the power stage left
-$(eval $(call stage,5_5_mend,flow/route_mend.tcl,$(BUILD)/5_4_power.odb flow/route_mend.txt))
-
 # fill, final database, DEF and netlists
-$(eval $(call stamp,6_final,$(BUILD)/5_5_mend.odb flow/finish.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,6_final,$(BUILD)/5_4_power.odb flow/finish.tcl $(FLOW_COMMON)))
 $(BUILD)/6_final.odb: $(BUILD)/6_final.sum
 	$(LAYOUT) $(BUILD)/6_final.log flow/finish.tcl > /dev/null
 

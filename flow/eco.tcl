@@ -321,9 +321,22 @@ foreach net [$block getNets] {
         lappend kept_nets $net
     }
 }
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 75
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 80
 foreach net $kept_nets { $net setDoNotTouch 1 }
 detailed_route -output_drc build/bsync/$stage.drc.rpt -verbose 1
+
+# antennas again on the detailed routes, until a pass adds nothing
+for {set pass 1} {$pass <= 4} {incr pass} {
+    foreach net $kept_nets { $net setDoNotTouch 0 }
+    set cell_count [llength [$block getInsts]]
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 80
+    set new_cells [expr {[llength [$block getInsts]] - $cell_count}]
+    foreach net $kept_nets { $net setDoNotTouch 1 }
+    puts "eco: antenna pass $pass on the detailed routes, $new_cells diodes and load gates"
+    if {!$new_cells} break
+    detailed_route -output_drc build/bsync/$stage.drc.rpt -verbose 1
+}
+if {$new_cells} { error "eco: antennas still over the margin after four passes" }
 check_antennas -report_file build/bsync/$stage.antenna.rpt
 
 set hold_cells [open build/bsync/$stage.hold_cells.txt w]

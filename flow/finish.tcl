@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_db build/bsync/5_5_mend.odb
+read_db build/bsync/5_4_power.odb
 
 # fill and supplies
 filler_placement $fill_masters

@@ -174,14 +174,20 @@ proc route_changes {sizes stage} {
         }
     }
     global_route -end_incremental
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 75
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 80
     detailed_route -output_drc build/bsync/$stage.drc.rpt -verbose 1
 
-    # antennas again on the detailed routes, whose met4 runs came out longer than the global
-    # routes that the repair above judged: two nets passed there and broke sign-off's side-area
-    # rule
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 75
-    detailed_route -output_drc build/bsync/$stage.drc.rpt -verbose 1
+    # antennas again on the detailed routes, whose met4 runs can come out longer than the global
+    # routes that the repair above judged, until a pass adds nothing
+    for {set pass 1} {$pass <= 4} {incr pass} {
+        set cell_count [llength [$block getInsts]]
+        repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 80
+        set new_cells [expr {[llength [$block getInsts]] - $cell_count}]
+        puts "$stage: antenna pass $pass on the detailed routes, $new_cells diodes and load gates"
+        if {!$new_cells} break
+        detailed_route -output_drc build/bsync/$stage.drc.rpt -verbose 1
+    }
+    if {$new_cells} { error "$stage: antennas still over the margin after four passes" }
     check_antennas -report_file build/bsync/$stage.antenna.rpt
     return [llength $changed]
 }

@@ -51,9 +51,9 @@ report_clock_figures build/bsync/5_1_global_route.clock_figures.txt "5_1_route, 
 read_sdc constraints/bsync_flow.sdc
 read_sdc constraints/bsync_lockups.sdc
 
-# antennas: a quarter of the ratios, since sign-off's check of the routed layout finds long met4 wires
-# on small gates over their side-area ratio where the router's own check passes them
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 75
+# antennas at a fifth of the allowed ratios, since the layout tool reads a net with diodes up to
+# five times under the rule (Closure of the known risks, section Route mend)
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 80
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
@@ -61,6 +61,18 @@ global_route -end_incremental
 
 # detailed route
 detailed_route -output_drc build/bsync/5_1_route.drc.rpt -verbose 1
+
+# The detailed routes can carry a net past the margin that its global route kept, so the repair
+# runs again on them, and the changes are routed, until a pass adds nothing.
+for {set pass 1} {$pass <= 4} {incr pass} {
+    set cell_count [llength [$block getInsts]]
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 80
+    set new_cells [expr {[llength [$block getInsts]] - $cell_count}]
+    puts "route: antenna pass $pass on the detailed routes, $new_cells diodes and load gates"
+    if {!$new_cells} break
+    detailed_route -output_drc build/bsync/5_1_route.drc.rpt -verbose 1
+}
+if {$new_cells} { error "route: antennas still over the margin after four passes" }
 check_antennas -report_file build/bsync/5_1_route.antenna.rpt
 
 save_stage 5_1_route
