@@ -179,35 +179,35 @@ route_changes $before $stage
 
 # SRAM inputs at the end of long met4 runs
 # The SRAM views give each input 0.06 um2 of gate, so sign-off's side-area rule on met4 allows
-# only about 140 um of it with a strong driver and one diode (147 um into addr0[2] of
-# u_start_rate_a read 3,942 against 3,843), and the router's own check reads such a pin eight
-# times too low to repair it. A net that brings more than 90 um of met4 to an SRAM input gets two
-# more diodes, whose diffusion raises the allowed ratio by about 170 each.
+# only about 100 um of it behind a small driver and 140 um behind a strong one, and the layout
+# tool reads such a pin with diodes far under the rule: 298.5 where the rule read 4624.27 against
+# 4016.96, on 164 um behind an inv_12 with two diodes. Each diode raises the allowed ratio by only
+# about 170, so a net that brings more than 90 um of met4 to an SRAM input gets a buf_2 beside the
+# pin in place of diodes. The long run then ends at the buffer's input, which the antenna repair's
+# margin covers. The buffers are kept from later repairs, which would take them out again.
 if {$mode eq "func"} {
     set sizes [all_sizes]
     global_route -start_incremental
-    set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
-    set diodes 0
+    set long_pins {}
     foreach macro [$block getInsts] {
         if {![[$macro getMaster] isBlock]} continue
         foreach iterm [$macro getITerms] {
             if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
             if {![regexp {^(addr|din|wmask|csb|web)[01]} [[$iterm getMTerm] getName]]} continue
-            set net [$iterm getNet]
-            if {[met4_length $net] <= 90} continue
-            set driver [driver_of $net]
-            if {$driver eq "NULL"} continue
-            lassign [[$driver getInst] getLocation] x y
-            for {set count 0} {$count < 2} {incr count} {
-                set diode [odb::dbInst_create $block $diode_master sram_antenna_[incr diodes]]
-                $diode setLocation $x $y
-                $diode setPlacementStatus PLACED
-                [$diode findITerm DIODE] connect $net
-            }
+            if {[met4_length [$iterm getNet]] <= 90} continue
+            set box [$iterm getBBox]
+            lappend long_pins [$macro getName]/[[$iterm getMTerm] getName] \
+                [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
         }
     }
-    puts "power: $diodes diodes on the nets of SRAM inputs at the end of long met4 runs"
+    set sram_buffers {}
+    foreach {name location} $long_pins {
+        lappend sram_buffers [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -load_pins [get_pins $name] \
+            -location $location -buffer_name sram_antenna -net_name sram_antenna]
+    }
+    puts "power: [llength $sram_buffers] buffers beside SRAM inputs at the end of long met4 runs"
     route_changes $sizes $stage
+    foreach buffer $sram_buffers { [$block findInst [get_full_name $buffer]] setDoNotTouch 1 }
 }
 extract_corners $stage
 read_constraints $mode
