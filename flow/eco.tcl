@@ -333,8 +333,8 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     set new_cells [expr {[llength [$block getInsts]] - $cell_count}]
     foreach net $kept_nets { $net setDoNotTouch 1 }
     puts "eco: antenna pass $pass on the detailed routes, $new_cells diodes and load gates"
-    if {!$new_cells} break
     detailed_route -output_drc build/bsync/$stage.drc.rpt -verbose 1
+    if {!$new_cells} break
 }
 if {$new_cells} { error "eco: antennas still over the margin after four passes" }
 check_antennas -report_file build/bsync/$stage.antenna.rpt

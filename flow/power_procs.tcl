@@ -184,8 +184,8 @@ proc route_changes {sizes stage} {
         repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 80
         set new_cells [expr {[llength [$block getInsts]] - $cell_count}]
         puts "$stage: antenna pass $pass on the detailed routes, $new_cells diodes and load gates"
-        if {!$new_cells} break
         detailed_route -output_drc build/bsync/$stage.drc.rpt -verbose 1
+        if {!$new_cells} break
     }
     if {$new_cells} { error "$stage: antennas still over the margin after four passes" }
     check_antennas -report_file build/bsync/$stage.antenna.rpt

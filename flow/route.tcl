@@ -63,14 +63,15 @@ global_route -end_incremental
 detailed_route -output_drc build/bsync/5_1_route.drc.rpt -verbose 1
 
 # The detailed routes can carry a net past the margin that its global route kept, so the repair
-# runs again on them, and the changes are routed, until a pass adds nothing.
+# runs again on them until a pass adds nothing. Each pass is routed, since the repair also draws
+# bridges on detailed routes without adding a cell.
 for {set pass 1} {$pass <= 4} {incr pass} {
     set cell_count [llength [$block getInsts]]
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 80
     set new_cells [expr {[llength [$block getInsts]] - $cell_count}]
     puts "route: antenna pass $pass on the detailed routes, $new_cells diodes and load gates"
-    if {!$new_cells} break
     detailed_route -output_drc build/bsync/5_1_route.drc.rpt -verbose 1
+    if {!$new_cells} break
 }
 if {$new_cells} { error "route: antennas still over the margin after four passes" }
 check_antennas -report_file build/bsync/5_1_route.antenna.rpt
