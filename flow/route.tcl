@@ -51,8 +51,8 @@ report_clock_figures build/bsync/5_1_global_route.clock_figures.txt "5_1_route, 
 read_sdc constraints/bsync_flow.sdc
 read_sdc constraints/bsync_lockups.sdc
 
-# antennas at a fifth of the allowed ratios, since the layout tool reads a net with diodes up to
-# five times under the rule (Closure of the known risks, section Route mend)
+# antennas at a fifth of the allowed ratios, which holds the rule where the layout tool reads a net
+# with diodes up to five times under it (Closure of the known risks, section Route mend)
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 80
 detailed_placement
 check_placement -verbose
