@@ -130,8 +130,8 @@ as the register behind the clk_half mux's functional input, and stop with a mess
 query finds none or several. The root muxes, the divider and its buffer are resized to mux2_8,
 sdfxtp_4 and clkbuf_8, since each drives a root, and are marked dont_touch at the clock stage with
 the scan_clk and east_clk branches. The other tree cells and nets are marked dont_touch by the
-ECO's func round once it has balanced them. The ECO's rounds and the route mend stage free the
-clock nets for their antenna repair alone, since a diode or a load gate changes no tree cell.
+ECO's func round once it has balanced them. The ECO's rounds free the clock nets for their
+antenna repairs alone, since a diode or a load gate changes no tree cell.
 
 SRAM clock gates
 ~~~~~~~~~~~~~~~~

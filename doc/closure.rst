@@ -332,32 +332,68 @@ check gives 87.98 mW on the workload, where ``make run-figures`` estimates 89.4 
 Route mend
 ~~~~~~~~~~
 
-The stage ``5_5_mend`` (``flow/route_mend.tcl``) runs between the power stage and the final
-stage. It covers two of the sign-off's layout checks that the layout tool's own checks did not
-see on this flow's layout.
+The final stage reads the power stage's database. Release 1.4 had a route mend stage between the
+two, which applied two remedies listed for its layout, each for a fault that the sign-off's layout
+checks found and the layout tool's own checks passed: a diode on one met4 net and an mcon keep-out
+on one spare tie net. The flow now meets the first fault at its cause and has no list. Both faults
+come from the cell LEF. The flow reads the kit's LEF, while the sign-off's antenna and routing
+checks read the platform's merged LEF, which lists no gate area on ``diode_2`` and draws the mcon
+cuts inside each cell.
 
-Antenna ratio. The layout tool's antenna check divides a wire's area by the gate area of every
-pin on the net, the listed gate area of diode_2 (0.4347 um2) included, where the rule that the
-sign-off applies divides by the gates alone and lets a diode only raise the allowed ratio. Behind
-an inv_1 (0.2475 um2) with one diode the tool therefore reads 2.76 times under the rule. On
-``net15520``, 470 um of met4 from an inv_2 to the inv_1 ``rebuffer17383`` with its one diode
-beside the driver, the tool read 1114 where the sign-off read a side-area ratio of 3071.81
-against its limit of 2952.08. The antenna repairs of the earlier stages hold each net to a
-quarter of the allowed ratio by the tool's reading, which covers a reading up to four times low,
-but the last detailed route of a stage can carry a net past the rule after its repair. The stage
-therefore repairs antennas once more on the detailed routes, freeing the clock nets for it, and
-routes the changes, for up to three passes until one adds nothing. It then places a diode beside
-``rebuffer17383/A``.
+Antenna margin. The layout tool's antenna check divides a wire's area by the gate area of every pin
+on the net, the listed 0.4347 um2 of ``diode_2`` included, where the rule divides by the gates
+alone and lets a diode only raise the allowed ratio. With n diodes on a net whose gates have G um2,
+the tool therefore reads the rule's ratio divided by k = (G + 0.4347 n) / G. On release 1.4's
+layout the sign-off read a met4 side-area ratio of 3071.81 against its limit of 2952.08 at an inv_1
+(G = 0.2475 um2) with one diode, where the tool read 1114.44, and 3071.8 / 1114.4 = 2.756 is k for
+n = 1. A repair that holds the tool's reading to (1 - m) of the allowed ratio holds the rule where
+(1 - m) k is at most 1, so that net needed a margin m of at least 1 - 1114.4 / 3071.8 = 63.7%. Each
+diode adds 0.4347 / G to k, 1.756 behind an inv_1 and 3.450 behind the smallest gates of the
+library (0.126 um2):
 
-Cut spacing. The router reached pin A of the spare xor2_2 ``spare_seqtable8_xor2_0`` on the tie
-net ``spare_seqtable8_low_0`` with an mcon 0.17 um from the cell's own mcon of pin B, where the
-cut spacing is 0.19 um. The stage routes that net again with the mcon layer kept clear of that
-mcon grown by the spacing (1358.795, 607.475 to 1359.345, 608.025 um).
+=====================================  ======  ==============
+gates and diodes                       k       least margin
+=====================================  ======  ==============
+inv_1, one diode (the finding)         2.756   63.7%
+0.126 um2, one diode                   4.450   77.5%
+inv_1, two diodes                      4.513   77.8%
+0.126 um2, two diodes                  7.900   87.3%
+SRAM input (0.06 um2), one diode       8.245   87.9%
+=====================================  ======  ==============
 
-The two remedies are listed in ``flow/route_mend.txt``, and the stage stops on a net, pin or layer
-that the layout lacks. They are specific to this layout. A rebuild that changes the routes can
-leave other nets over the antenna rule or other cuts too close, which the stage's listed remedies
-do not cover, so it must be checked again by the sign-off's routing and antenna checks. On the
-release build (flow of ``21f9e5f``, ``5_5_mend.log``) the first pass added 11 diodes and load
-gates and the second none, and the whole sign-off's routing check finds no violation and its
-antenna check no net over the rule.
+The repairs of the route, ECO and power stages hold the tool's ratios to a fifth of the allowed
+ones (a margin of 80%), which covers a reading up to five times under the rule, so one diode at any
+gate of the library and two at an inv_1 or a larger gate. Release 1.4's margin of 75% covered the
+finding's net, but each stage judged its last detailed routes by the tool's own check only, without
+the margin, after repairing on the global routes. Each of the three stages therefore repairs again
+on its detailed routes and routes the result, until a pass adds no cell, and stops with an error if
+the fourth pass still adds cells. Every pass is routed, since the repair also draws bridges on
+detailed routes without adding a cell. Two diodes at a 0.126 um2 gate lie outside the margin, and
+so do SRAM inputs. The power stage therefore puts a buf_2 beside every SRAM input that more than 90
+um of met4 reaches, so that the long run ends at a gate that the margin covers. Diodes there would
+not serve, since each raises the allowed ratio by only about 170, and an address pin with two of
+them on about 164 um of met4 read 4624.27 against 4016.96 by the rule and 298.53 by the tool. The
+sign-off's antenna check judges every build.
+
+Cut spacing. The router can keep its vias only off the cuts that the cell LEF draws, and the kit's
+LEF draws none inside a cell: a met1 pin is drawn without the mcons that join it to its li1. Where
+one net reaches an li1 pin and a met1 pin of the same cell, the router can therefore land its mcon
+on the li1 pin beside the other pin's hidden mcon. Release 1.4's router did so at pin A of a spare
+xor2_2 whose inputs share the island's tie net, 0.17 um from the mcon of pin B, where the cut
+spacing is 0.19 um. Neither the router nor its pin access has a setting that keeps a via off a cut
+that the LEF leaves out (the tools' README, section Notes), so this fault has no remedy in the
+flow. In the placed layout of run a1 of the run record "Route mend removed (release 1.5)", 298
+cells have two or more inputs on one net: the spare gates (xor2, or2, nor2, nand2, and2 and mux2)
+and spare flops, whose inputs share a tie net, and scan flops whose D and SCD share one. Such a cut
+is found by the sign-off's routing check alone. Reading the platform's merged LEF in the flow's
+setup would give the router the cells' cuts and the antenna check the rule's reading, and was not
+tried.
+
+On run b of the run record "Route mend removed (release 1.5)" (commit ``289fdb5``, ``make final``
+at 8 threads, clk_core at 10.0 ns on the 1.4 RTL), the route stage's repair on the global routes
+added 673 diodes, and its first pass on the detailed routes found 5,674 nets over the margin, drew
+7,571 bridges and added 950 cells. The first passes of the ECO rounds added 208 and 13 cells, and
+those of the power stage's rounds 2 and 12, with 4 buffers at SRAM inputs. The final layout holds
+1,130 diodes, 733 antenna load gates and 51 antenna buffers, and the sign-off's antenna and routing
+checks pass on it (``--only antenna,routing``) with no listed remedy. Run a3, commit ``c1b07af`` at
+4 threads, built the same final DEF byte for byte and passed both checks too.

@@ -545,9 +545,11 @@ ports through the input driving cell of the constraints, so its figures lie abov
 first clock table. The SRAMs have a typical view only, so every SRAM figure at ss and ff is the
 typical one derated (section Views).
 
-For integration, note that the route mend stage (``5_5_mend``, between the power stage and
-``6_final``) repairs antennas once more on the detailed routes and then applies two remedies
-listed for this layout, each for a fault that the sign-off found and the flow's own checks passed:
+For integration, note that release 1.4's layout went through a route mend stage (``5_5_mend``,
+between the power stage and ``6_final``), which repaired antennas once more on the detailed routes
+and then applied two remedies listed for this layout, each for a fault that the sign-off found and
+the flow's own checks passed. Later flows have no such stage (Closure of the known risks, section
+Route mend), but the release layout keeps both remedies:
 
 * A ``diode_2`` (``mend_diode_0``) beside ``rebuffer17383/A`` on ``net15520``. The sign-off read a
   met4 side-area ratio of 3071.81 against 2952.08 at that inv_1. The layout tool's antenna check
