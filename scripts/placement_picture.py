@@ -3,29 +3,58 @@ import struct
 import sys
 import zlib
 
-UNITS = [
-    ("u_seq_table", (230, 159, 0)),
-    ("u_sched", (0, 114, 178)),
-    ("u_engine", (213, 94, 0)),
-    ("u_sincos", (0, 158, 115)),
-    ("u_rot_h", (204, 121, 167)),
-    ("u_rot_v", (153, 79, 125)),
-    ("u_gearbox", (86, 180, 233)),
-    ("u_regs", (120, 120, 40)),
-    ("u_ahb", (40, 40, 40)),
-    ("u_cmd_fifo", (40, 40, 40)),
-    ("u_rsp_fifo", (40, 40, 40)),
-]
+import klayout.db
+
+from unit_spans import UNITS
+
+COLOURS = {
+    "west registers": (0, 0, 0),
+    "sample delay": (200, 0, 0),
+    "u_sched": (0, 114, 178),
+    "u_engine": (213, 94, 0),
+    "u_sincos": (0, 158, 115),
+    "u_rot_h": (204, 121, 167),
+    "u_rot_v": (153, 79, 125),
+    "u_gearbox": (86, 180, 233),
+    "u_seq_table": (230, 159, 0),
+    "u_regs": (120, 120, 40),
+    "u_ahb": (40, 40, 40),
+    "u_cmd_fifo": (40, 40, 40),
+    "u_rsp_fifo": (40, 40, 40),
+}
+PATTERNS = [(label, re.compile(pattern)) for label, pattern in UNITS]
 OTHER = (200, 200, 200)
 MACRO = (225, 225, 235)
 MACRO_EDGE = (90, 90, 120)
 
 
 def colour(name):
-    for prefix, rgb in UNITS:
-        if name.startswith(prefix):
-            return rgb
+    for label, pattern in PATTERNS:
+        if pattern.match(name):
+            return COLOURS[label]
     return OTHER
+
+
+def legend_entries():
+    entries = []
+    for label, _ in UNITS:
+        rgb = COLOURS[label]
+        if entries and entries[-1][1] == rgb:
+            entries[-1] = (entries[-1][0] + ", " + label, rgb)
+        else:
+            entries.append((label, rgb))
+    return entries + [("other cells", OTHER), ("sram", MACRO_EDGE)]
+
+
+def text_pixels(text, height):
+    """Pixels of a text line, height pixels high, as rows of booleans."""
+    generator = klayout.db.TextGenerator.default_generator()
+    region = generator.text(text, 0.001, 1.0)
+    box = region.bbox()
+    step = max(1, box.height() // height)
+    columns = box.width() // step + 1
+    raster = region.rasterize(klayout.db.Point(box.left, box.bottom), klayout.db.Vector(step, step), columns, height)
+    return [[area > 0.4 * step * step for area in row] for row in reversed(raster)]
 
 
 def write_png(path, width, height, pixels):
@@ -75,8 +104,28 @@ def main(def_path, png_path, width=900):
         elif not name.startswith("TAP") and "tap" not in master and "fill" not in master and "decap" not in master:
             put(x, y, colour(name.replace("\\", "")))
             count += 1
-    write_png(png_path, width, height, pixels)
-    print(f"{count} cells drawn in {width} x {height} pixels")
+    # legend below the die, a swatch and a name for each colour
+    text_height = 9
+    line_height = 16
+    entries = legend_entries()
+    columns = 3
+    column_width = width // columns
+    lines = (len(entries) + columns - 1) // columns
+    legend = bytearray([255] * (width * (lines * line_height + 8) * 3))
+    legend_height = lines * line_height + 8
+    for index, (label, rgb) in enumerate(entries):
+        left = 8 + (index // lines) * column_width
+        top = 4 + (index % lines) * line_height
+        for row in range(top + 2, top + 2 + text_height):
+            for column in range(left, left + 14):
+                legend[(row * width + column) * 3:(row * width + column) * 3 + 3] = bytes(rgb)
+        for row, bits in enumerate(text_pixels(label, text_height)):
+            for column, bit in enumerate(bits):
+                x = left + 20 + column
+                if bit and x < min(width, left + column_width - 4):
+                    legend[((top + 2 + row) * width + x) * 3:((top + 2 + row) * width + x) * 3 + 3] = b"\x00\x00\x00"
+    write_png(png_path, width, height + legend_height, pixels + legend)
+    print(f"{count} cells drawn in {width} x {height + legend_height} pixels")
 
 
 if __name__ == "__main__":
