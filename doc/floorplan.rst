@@ -34,14 +34,15 @@ Central band (core height less two SRAMs)    1019.24 um
 ===========================================  ==================
 
 The core area is the cell and SRAM area over 0.46, 5.509 mm2, and at 1.6:1 its height would be
-1855.6 um, or 682 rows. The row count was taken from the seven counts within three rows of that,
-as the one that puts the north SRAMs' top edges nearest 0.8 um above a multiple of 6.9 um (see
-SRAM rows): 681 rows leave them 0.66 um off, where 682 leaves 3.38 um and 683 leaves 0.80 um. The
-width is then the core area over the height, 6466 sites of 0.46 um, so the aspect ratio lands
-within 0.5% of 1.6. The south margin was picked the same way from six to twelve rows: seven rows
-put the 512-word SRAMs' top edges 0.08 um off, the best of the seven (twelve rows give 0.12 um).
-The north margin and the west and east margins take the same width of about 19 um, the sides in
-whole sites (41). The margins hold no rows. They carry the met5 straps to the west and east die
+1855.6 um, or 682 rows. The core has 681 rows, and the width is the core area over that height,
+6466 sites of 0.46 um, so the aspect ratio lands within 0.5% of 1.6. The south margin is seven
+rows. Both counts were chosen by a rule of thumb carried over from other designs, that a column of
+these SRAMs routes best with its top edge about 0.8 um above a multiple of 6.9 um, the global
+router's tile on this kit (the tiles of the congestion report of ``5_1_route``). No run of this
+design has compared other offsets, so the rule is no reason for the counts. They are kept because
+the outline is a constant of the frozen RTL: another count moves every SRAM, pin, strap and tap,
+and release 1.4 was routed and signed off on it. The north margin and the west and east margins
+take the same width of about 19 um, the sides in whole sites (41). The margins hold no rows. They carry the met5 straps to the west and east die
 edges, the pins' wires, and the wires to the port 1 pins on the SRAMs' far edges (``clk1``
 and two ``addr1`` bits), which face the die edge.
 
@@ -62,10 +63,9 @@ South  ``u_start_rate_a``, ``u_curv_a``, scan and clock gap, ``u_curv_b``,
        ``u_start_rate_b``
 =====  =======================================================================
 
-The two short run tables go north together, so that every top edge sits near 0.8 um above a
-multiple of 6.9 um, the offset at which columns of these SRAMs routed (0.66 um from it in the
-north row and 0.08 um in the south row). The north edges share the core's top edge, and the
-bottom margin of seven rows sets the south edges.
+The two short run tables go north together, beside the AHB gap, and the four tall tables fill the
+south row, whose pin gap then holds the scan ports and the clocks. The north edges share the core's
+top edge, and the bottom margin of seven rows sets the south edges.
 
 The western SRAMs were once mirrored, so that their port 0 clock pins faced the middle ("Clock
 insertion: three structural attempts", attempt 3). Their port 1 address pins then faced the die's

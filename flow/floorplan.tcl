@@ -27,8 +27,7 @@ foreach inst [$block getInsts] {
 
 # outline fixed at RTL freeze
 # The core was sized once, from the frozen RTL's synthesis at 46% utilization and 1.6:1, and is
-# now a constant: 6466 sites by 681 rows. The bottom margin of seven rows puts the memory top edges
-# 0.8 um above a multiple of 6.9 um, which routed best beside these macros.
+# now a constant: 6466 sites by 681 rows, seven rows above the die's south edge.
 set row_height 2.72
 set site_width 0.46
 set core_width [expr {6466 * $site_width}]
