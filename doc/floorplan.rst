@@ -127,6 +127,111 @@ gap's middle, and ``east_clk`` at the middle of the band, each on the nearest ro
 layer (met2 tracks at 0.23 um plus a multiple of 0.46 um, met3 tracks at 0.34 um plus a multiple
 of 0.68 um).
 
+Unit regions
+------------
+
+The logic is placed by unit in data order, west to east along the band. Global placement holds each
+unit in a box of its own, a placement region with the group of the unit's cells
+(``flow/place.tcl``). The west ports feed the input registers at the west edge, the sample delay
+carries the samples east along a lane at the south of the band, the phase engine stands between
+the run and curvature tables, and the converter, the rotators and the gearbox follow it to the east
+ports. The sequence table, with the register block that writes it and the scheduler that reads it,
+fills the band west of the tables, north of the lane and off the sample path, and the AHB logic and
+both FIFOs stand in the north gap under their pins.
+
+==============  ====================================  =============  =============  =======  =====
+Box             Cells found by name                   x (um)         y (um)         Area     Fill
+==============  ====================================  =============  =============  =======  =====
+``clock``       ``u_clk_mux_core.*``,                 1485.1-1510.9  19.0-435.6     106      1.0%
+                ``u_clk_mux_half.*``,
+                ``u_clk_div.*``
+``west``        ``u_rot_?.data_e0*``,                 18.9-78.9      745.2-1145.2   2,980    12.4%
+                ``u_rot_?.valid_stage*``,
+                ``u_sched.valid_e0*``,
+                ``u_sched.line_start_e0*``
+``delay_1`` to  ``u_rot_?.sample_delay[k]*``, stage   98.9-2454.0,   445.6-515.6    1,682    7.3%
+``delay_7``     k of 7                                a seventh                     each     each
+                                                      each
+``seq_table``   ``u_seq_table.*``, ``u_regs.*``,      98.9-772.0     535.6-1444.8   282,332  46.1%
+                ``u_sched.*``
+``engine``      ``u_engine.*``                        792.0-2204.0   535.6-1444.8   37,345   2.9%
+``sincos``      ``u_sincos.*``                        2224.0-2454.0  535.6-1444.8   72,621   34.7%
+``rotators``    ``u_rot_h.*``, ``u_rot_v.*``          2474.0-2833.2  445.6-1444.8   18,547   5.2%
+``gearbox``     ``u_gearbox.*``                       2853.2-2993.2  585.2-1305.2   17,846   17.7%
+``ahb``         ``u_ahb.*``, ``u_cmd_fifo.*``,        1281.7-1714.2  1464.8-1871.4  18,214   10.4%
+                ``u_rsp_fifo.*``
+==============  ====================================  =============  =============  =======  =====
+
+Area is in um2, that of the box's cells as placement starts, and fill is that area over the box's.
+A cell goes to the first box whose patterns match its name, in the order of the table. The edges
+come from the SRAMs and the core, found by query, and the figures are those that the log of
+``3_1_global_place`` prints for this floorplan. Each stage box ends 10 um short of the next.
+
+Only registers and clock gates keep their unit's name after synthesis, 10,393 of the netlist's
+35,756 cells. Every other cell joins the box whose named cells it reaches over the fewest nets, so
+that a unit's logic goes into its box with its registers. Nets of more than 24 pins (resets,
+enables, clocks) are not followed, and the reset synchronizer and the SRAM wrappers' registers
+stay outside every box. The sample delay's stages and the clock cells take no logic. The
+multipliers that the stages feed therefore go with the converter's output registers and the
+rotators' products, and the converter's box holds most of them.
+
+The placer keeps a box for its own group, whatever the region's type, so every cell of no group
+(port and clock cells, and the buffers that timing-driven placement adds) must find rows outside
+the boxes. Neighbouring boxes therefore stand a 20 um channel apart. The regions end with global
+placement. The repairs of ``3_3_place``, the clock stage and the ECO add buffers that join no
+group, and legalizing those around the boxes would move them away from their nets, so the database
+of ``3_1_global_place`` keeps the cells' places but no region.
+
+The boxes are derived as follows, from the data flow and from each unit's area as placement starts.
+
+* The clock box is the rows of the south gap, under ``clk_core``'s pin. It holds the root
+  multiplexers of clk_core and clk_half and the divider, so that global placement keeps them
+  together. Without it they followed ``east_clk``'s port east, the repairs of timing-driven
+  placement put buffers between the divider and the clk_half multiplexer, and those stayed behind
+  when the divider was moved beside the root (section Clock roots), so that clk_half reached its
+  multiplexer through eight cells and 2.9 mm of wire.
+* The west box is the west pin window, 400 um about the middle of the band, and 60 um deep, so that
+  each west port drives its buffer and register within 60 um. Its 88 registers fill it to 12%.
+* The sample delay has seven stages of 64 registers. The lane runs from the west box to the
+  rotators' box, 70 um high (25 rows) at the south of the band, so that one stage's registers fit
+  in a column three registers wide. It is cut into seven boxes in stage order, each a seventh of the
+  lane. Without the cut the placer gathers the stages at one end of the lane, since a chain
+  between two fixed ends has the same wire length however its stages are spread.
+* The sequence table is 7,360 registers and its read multiplexer, 282,332 um2 with the register
+  block and the scheduler. Placed at the placer's target density of 0.55 it needs about
+  513,000 um2. The band west of the tables, north of the lane, gives 673 by 909 um (612,000 um2, a
+  fill of 46%). The register block goes with it, since it writes the table. In the AHB gap it stood
+  up to 1.5 mm from the table's far entries, and 4,984 of its paths to the table missed setup
+  before the placement repair. The scheduler goes with it too, since its entry index selects the
+  table's read multiplexer and its line registers take the result in the same cycle. In the
+  engine's box those paths crossed the table's east edge, where global routing is most crowded,
+  and missed setup by up to 1.06 ns at global route. A
+  box that reached 220 um further east, past the west tables' west edge, filled only 33% but
+  crowded global routing more, since the engine's wires to those tables' address pins cross the
+  band there.
+* The engine takes the band between the tables' west and east edges (782.0 to 2214.0 um), where
+  the run tables' data pins face it from the north and the curvature tables' from the south. Its
+  box is set by the tables, not by its area, and is the least full.
+* East of the tables 779 um remain for the converter, the rotators and the gearbox. The gearbox
+  takes 150 um at the east pins, as high as the east pin window, and fills 18% of it. The
+  converter takes 250 um, which with the multipliers that join it stays under 35%, and the rotators
+  take the remaining 359 um.
+* The AHB logic and the FIFOs take the north gap less the SRAMs' 20 um side halos, under the AHB
+  pins.
+
+Every box stays under the placer's target density, with room for the buffers of timing-driven
+placement. The script fails if a box finds no cells.
+
+Unit spans
+~~~~~~~~~~
+
+``scripts/unit_spans.py`` gives the span of each unit in a placed DEF from the cells that carry its
+name: the count, the extent in x and y and the central 90% of it. With ``--lef`` it adds each
+unit's area, that of its named cells and that with the cells traced to it over the nets, by the
+rule above. ``make unit-spans`` runs it on the DEF of ``3_3_place``, and ``make unit-spans-bad``
+shows it failing on a DEF cut short. The spans before and after the regions are recorded in the
+run record Placement by unit, release 1.5.
+
 Clock roots
 -----------
 
