@@ -213,3 +213,17 @@ PICTURE_DIR := $(BUILD)/pictures
 clock-picture: $(BUILD)/$(PICTURE_STAGE).def scripts/clock_picture.py $(filter %.lef,$(SRAM_VIEWS))
 	mkdir -p $(PICTURE_DIR)
 	$(DRAW) scripts/clock_picture.py -rd def=$< -rd png=$(PICTURE_DIR)/$(PICTURE_STAGE)-clock-nets.png
+
+# span of each unit in the placed DEF, with the area traced to it, and the script on a DEF cut short
+# inside its components
+.PHONY: unit-spans unit-spans-bad
+UNIT_SPANS = $(PYTHON) scripts/unit_spans.py --lef $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+
+unit-spans: $(BUILD)/3_3_place.odb scripts/unit_spans.py
+	$(UNIT_SPANS) $(BUILD)/3_3_place.def > $(BUILD)/3_3_place.unit_spans.txt
+	@cat $(BUILD)/3_3_place.unit_spans.txt
+
+unit-spans-bad: $(BUILD)/3_3_place.odb scripts/unit_spans.py
+	@mkdir -p $(BAD)
+	@sed '/^END COMPONENTS/,$$d' $(BUILD)/3_3_place.def > $(BAD)/unit_spans_cut_short.def
+	$(call bad_input,unit_spans_cut_short,-eq 2,$(UNIT_SPANS) $(BAD)/unit_spans_cut_short.def,no complete COMPONENTS section)
