@@ -229,8 +229,11 @@ Unit spans
 name: the count, the extent in x and y and the central 90% of it. With ``--lef`` it adds each
 unit's area, that of its named cells and that with the cells traced to it over the nets, by the
 rule above. ``make unit-spans`` runs it on the DEF of ``3_3_place``, and ``make unit-spans-bad``
-shows it failing on a DEF cut short. The spans before and after the regions are recorded in the
-run record Placement by unit, release 1.5.
+shows it failing on a DEF cut short. ``3_3_place`` also writes ``3_3_place.unit_paths.txt``, the
+worst setup at ss on placed wires of the paths that the boxes shorten or lengthen: west ports to
+registers, registers to east ports, into the SRAMs, SRAM read data, from the sequence table, the
+crossings both ways and clk_core as a whole. The spans and paths before and after the regions are
+recorded in the run record Placement by unit, release 1.5.
 
 Clock roots
 -----------
