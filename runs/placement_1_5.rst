@@ -50,11 +50,11 @@ detailed route: wire, violations    3,723,162 um, 0       4,627,965 um, 0
 ==================================  ====================  ====================
 
 Every gcell edge over the adjusted capacity still had free tracks in both runs, detailed routing
-ended with no violation and the antenna check with none. Report lines of the after run::
+ended with no violation and the antenna check with none. Lines of the after run's region log,
+unit path report, global route timing and clock figures::
 
     unit region seq_table       98.9   535.6   772.0  1444.8  18275 cells   282332 um2  46.1%
     west_ports      3.656  west_valid -> u_rot_v.valid_stage[0]$_SDFF_PP0_/D
-    [INFO GRT-9010] 5102 gcell edges exceed the adjusted capacity by 6615 tracks; all have free tracks.
     max  ss_100C_1v60   clk_core   worst    0.010 total      0.000 endpoints 21600
     clk_core: 9903 sinks, latest 3.664 ns (3.847 derated), earliest 2.410, skew 1.254, depth 7 cells
 
