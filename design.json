@@ -63,7 +63,7 @@
     "data": [
       "tests/cases"
     ],
-    "timescale": "1ns/1ps",
+    "timescale": "1ns/1fs",
     "seconds": 7,
     "plusargs": [
       "+test=workload",
@@ -71,13 +71,14 @@
       "+test=long_burst +seed=13",
       "+test=lines +seed=2",
       "+test=ahb +seed=3",
+      "+test=ahb +seed=5",
       "+test=core_reset +seed=4",
       "+test=bus_reset +seed=5",
       "+test=reset_length +seed=6",
       "+test=test_mode +seed=7",
       "+test=vectors",
-      "+test=lines,restart +seed=11",
-      "+test=reset_length,restart +seed=12"
+      "+test=lines,restart +seed=11 +hclk_ns=16.666666",
+      "+test=reset_length,restart +seed=12 +hclk_ns=16.666666"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,5 +1,47 @@
+Release notes
+=============
+
+Nautical-BSYNC is the burst synchronizer of a dual-polarization spaceborne SAR receive chip, one
+flat hardened block in sky130 (sky130_fd_sc_hd) with eight SRAM macros. A release is a commit of
+the main branch whose file ``VERSION`` gives its number. Releases are made for two speed grades:
+
+=======  =============  =======================================  ===========================
+Grade    Release        Clocks                                   State
+=======  =============  =======================================  ===========================
+12.0 ns  1.4            clk_core 12.0 ns (83.33 MHz), clk_half   signed off, commit
+                        and east_clk 24.0 ns                     ``c1ad74e``
+10.0 ns  1.5            clk_core 10.0 ns (100 MHz), clk_half     in progress
+                        and east_clk 20.0 ns
+=======  =============  =======================================  ===========================
+
+hclk (20.0 ns) and scan_clk (50.0 ns) are the same in both grades. Release 1.4 stays the
+signed-off release until release 1.5 is built and signed off.
+
+RTL and outline
+---------------
+
+The RTL was frozen at commit ``0eb1baa``. Its synthesis sizes the outline at 46% utilization to a
+die of 3012.08 x 1890.36 um (5.694 mm2) with a core of 2974.36 x 1852.32 um (1.606:1), which
+releases 1.1 to 1.4 keep. A later RTL change needs a reason from a report, a review or a failing
+test. Release 1.4 changed it for the restart clear of release 1.3 and for the SRAM clock power
+that the sign-off's power breakdown showed, and release 1.5 changes it for the retiming that the
+10.0 ns grade needs.
+
+Release 1.5 (in progress)
+-------------------------
+
+Release 1.5 moves clk_core to 10.0 ns (100 MHz), with clk_half and ``east_clk`` at 20.0 ns. The
+RTL is being retimed for it with its units and instance names kept. The design file states
+clk_core's period once, and the constraints read it there (``constraints/bsync_period.sdc``) and
+derive from it the Gray pointer bound (half a period) and the FIFO word, reset and lockup bounds
+(one period). The gate-level runs take their period from the same place. The project's goals in
+``signoff/bsync.toml`` become a period of at most 10.0 ns, a workload power of at most 104.0 mW
+and a standard-cell area of at most 600,000 um2, derived from release 1.4's figures
+(Specification, sections Clocks and Power). No figure of the 10.0 ns grade is given here until
+release 1.5 is built, and ``VERSION`` stays 1.4 until then.
+
 Release 1.4
-===========
+-----------
 
 Nautical-BSYNC 1.4 is the block's next full-layer revision. It takes release 1.3's restart clear
 into the RTL, clocks each SRAM only where it is accessed, hangs the crossing registers on a branch
@@ -7,7 +49,7 @@ of their own and rebuilds the layout from the new netlist. The version number st
 ``VERSION``, and release 1.3 stays buildable from its commit ``26b5414``.
 
 What changed
-------------
+~~~~~~~~~~~~
 
 * Restart clear. The RTL, model, vectors, testbench and design file carry release 1.3's restart
   clear as its patches gave it (Interface, section "Counters at a restart (release 1.3)"). The
@@ -28,16 +70,17 @@ What changed
   clk_core tree cells beside their macros' clock pins (Clocks, section SRAM clock gates). A
   wrapper check and a bench check count the edges, and bad wrappers show both failing. The
   project's power goal becomes 90.0 mW on the specification's estimate.
-* Crossing branch (Clocks, section Crossing branch; runs/crossing_1_4.rst). The 180 crossing
-  registers, found by query with their count asserted, hang on a branch tapped beside the divider
-  with as many stages as clk_half's path: two taps, a trunk for each region of crossing leaves and
-  a repeater at the region's centroid, sized by cell size and never padded, and the balance pads
-  only the rest of clk_core. ``make reports``' crossing check passes, and every skew stays within
-  0.5 ns at ss and ff in both modes.
+* Crossing branch (Clocks, section Crossing branch; run record "Crossing by construction in release
+  1.4"). The 180 crossing registers, found by query with their count asserted, hang on a branch
+  tapped beside the divider with as many stages as clk_half's path: two taps, a trunk for each
+  region of crossing leaves and a repeater at the region's centroid, sized by cell size and never
+  padded, and the balance pads only the rest of clk_core. ``make reports``' crossing check passes,
+  and every skew stays within 0.5 ns at ss and ff in both modes.
 * Scan order (Specification, section Scan). The shift round of the ECO moves the nearest earlier
   flop of the same tree in behind a synchronizer first stage that ends its run ahead of a lockup
   latch, on the routed layout, so that the latch is no second load of the first stage and the
-  clock trees stay as built. The hand-off's chain list is the one that the round leaves.
+  clock trees stay as built, and the sign-off's crossings item passes. The hand-off's chain list
+  is the one that the round leaves.
 * Route mend (Closure of the known risks). A stage after the power stage repairs antennas once
   more on the detailed routes and applies listed remedies for what the sign-off's antenna and
   routing checks found and the flow's own checks did not: a diode on one met4 net and an mcon
@@ -55,12 +98,12 @@ What changed
   derivations and budgets moved to the run records, and the 1.3 notes below corrected.
 
 Figures
--------
+~~~~~~~
 
 Every 1.4 figure comes from the release build (``make final`` at 8 threads with the flow of
 ``21f9e5f``), the whole ``signoff run --record`` on it and the project's checks on the same build
-(runs/release_1_4.rst, run m). The release commit's flow is that of ``21f9e5f`` and rebuilds the
-same layout (section Release run).
+(run record "Release 1.4", run m). The release commit's flow is that of ``21f9e5f`` and rebuilds
+the same layout (section Release run).
 
 ===========================================  ===============  ===============  ===============
 Figure                                       Limit            1.3 base         1.4
@@ -93,10 +136,38 @@ SRAM input slew at ss                        0.20 ns          0.175 ns         0
 scan_en, latest arrival from the port, ss    40 ns            -                16.091 ns
 static IR drop                               3% per rail      0.471%           0.348%
 LVS                                          clean            209 of 209       198 of 198
+antenna, DRC                                 clean            clean            clean
+Gray pointer bits, hclk and clk_core         6 ns             12 of 12 within  12 of 12 within
+scan chains, sign-off's crossings item       passed           passed           passed
+restart clear of the three counters          1.3 function     ECO layout only  12 of 12 bench
+                                                                               runs, 3 gate-
+                                                                               level runs
+registers proved equivalent                  all              10,330           10,347
+coverage, lines / branches                   90%              99.4 / 98.9%     99.4 / 98.9%
+mutants stopped, all / control               26 of 30,        27 of 30,        26 of 30,
+                                             14 of 20         20 of 20         20 of 20
 ===========================================  ===============  ===============  ===============
 
+Insertion figures are without the 5% late derate, as the targets are judged, and skews are the
+clock report's on derated arrivals. Paths through the SRAMs rest on their typical-only views,
+derated by 10%, and are estimates. The restart rows are the bench's runs on the RTL and the
+gate-level runs on the routed netlist (``make final-checks``). The equivalence proof of 1.4 also
+compares 468 macro inputs. The worst hold slack of each mode and corner, from the sign-off's
+slack check and from the project's hold report (``make reports``), which times ss and ff only:
+
+=====  ======  =========  ================  ======================
+Mode   Corner  Sign-off   Project's report  1.2, sign-off / report
+=====  ======  =========  ================  ======================
+func   ss      +0.537 ns  0.521 ns          +0.450 / 0.489
+func   tt      +0.230 ns  not timed         +0.227
+func   ff      +0.123 ns  0.118 ns          +0.113 / 0.120
+shift  ss      +0.522 ns  0.298 ns          +0.450 / 0.269
+shift  tt      +0.229 ns  not timed         +0.220
+shift  ff      +0.120 ns  0.080 ns          +0.101 / 0.057
+=====  ======  =========  ================  ======================
+
 Release run
------------
+~~~~~~~~~~~
 
 ``make signoff`` ran in a fresh clone of the release commit ``c1ad74e``, beside the locked limits
 and with an empty ``HOME``, at 8 threads, and ended after 56 minutes with exit 0. The sign-off
@@ -125,21 +196,76 @@ and scan shift through all eight chains with its bad input. ``.ci/run`` passed i
 The first release candidate, the build of ``e3325b7`` with the crossing branch's second form, was
 read by ``make signoff`` in a fresh clone of ``b0e0b72`` and said SIGNOFF OPEN (29 checks passed,
 the crossings item of the scan stitch open, every project check passing). That commit did not
-land, and its layout is run h of runs/release_1_4.rst.
+land, and its layout is run h of the run record "Release 1.4".
+
+Margins
+~~~~~~~
+
+Every target is met, but some figures of the release build keep less margin than the releases
+before it. The figures are those of ``make reports`` and the sign-off on the release build (flow
+of ``21f9e5f``, run m of the run record "Release 1.4").
+
+=======================================  ===============  ===============  ==========================
+Figure                                   1.4              earlier          cause
+=======================================  ===============  ===============  ==========================
+hclk skew, ss / ff                       0.333 / 0.116    0.171 / 0.061    see below
+                                         ns               ns (1.1)
+clk_core skew, ss                        0.370 ns         0.355 ns (1.2)   crossing branch's region
+                                                                           repeaters
+clk_half skew, ss / ff                   0.421 / 0.169    0.192 / 0.077    clk_half's east trunk
+                                         ns               ns (1.2)         carries its latest sinks
+skew in shift over the three trees, ss   0.468 ns         0.388 ns (1.2)   the same trunk
+crossing skew at ss, to clk_half / back  0.345 / -0.174   0.266 / -0.088   the same trunk, and the
+                                         ns               ns (1.2)         region repeaters, which
+                                                                           follow the mean clk_half
+                                                                           sink
+insertion at ss, clk_half                3.351 ns         3.255 ns (1.2)   the same trunk
+insertion at ss, hclk                    1.426 ns         1.411 ns (1.2)   not traced
+output setup at ``east_clk``, shift      12.466 ns        12.58 ns (1.2)   east_clk leaves with
+                                                                           clk_half
+func hold at ff, project's report        0.118 ns         0.120 ns (1.2)   not traced
+SRAM input slew, ss                      0.150 ns         0.137 ns (1.2)   an inv_12 into
+                                                                           ``u_start_phase_a``'s
+                                                                           ``addr0[7]``
+standard-cell area                       572,112 um2      565,635 um2      spares, crossing branch,
+                                                          (1.2)            balance and clock gates
+=======================================  ===============  ===============  ==========================
+
+Of the area's growth, the 351 spare cells are 3,876 um2, and the rest follows the crossing
+branch, the ECO's 697 balance cells and the eight SRAM clock gates. hclk's skew has kept less
+margin than in release 1.1 since release 1.2. Repeaters at the centroids of hclk's regions
+(``ed55ef8``, taken back in ``e7314a0``) gave 0.192 and 0.081 ns but took hclk's insertion from
+1.411 to 1.757 ns, and three earlier attempts are in the run record "Clock trees for power and
+area (release 1.2)".
 
 Open items
-----------
+~~~~~~~~~~
 
-* hclk's skew margin, short of release 1.1's (``hclk_skew_margin``).
-* Margins under release 1.2's: clk_half's skew and insertion, the shift and crossing skews,
-  hclk's insertion, the output setup at ``east_clk`` in shift, func hold at ff in the project's
-  report, SRAM input slew and cell area (``margins_1_4``, runs/release_1_4.rst).
-* The route mend stage's two listed remedies name nets of this layout. A change that moves the
-  routes must be read again by the sign-off's antenna and routing checks, since the flow's own
-  checks did not see either finding (Closure of the known risks).
+The pending list of the sign-off has no row for release 1.4. What remains open is a weakness of
+the flow or of the checks:
+
+* The route mend stage's two listed remedies (a diode on one met4 net, an mcon keep-out on one
+  spare tie net) name nets of this layout, because the layout tool's antenna check counts a
+  diode's listed gate area as gate area and its router does not keep its vias off a cell's own
+  cuts. A change that moves the routes must be read again by the sign-off's antenna and routing
+  checks, since the flow's own checks did not see either finding (Closure of the known risks).
+* The flow's clock results move a lot with small changes of the netlist or the scan chains.
+  clk_core's skew at ss ranged over 0.37 to 0.68 ns among this release's builds.
+* The power estimate of ``make run-figures`` reads 1.1 to 1.4 mW above the sign-off.
+* Three mutants survive that the ports cannot reach. A fourth, which only adds clk0 edges in
+  idle cycles, survives the sign-off's mutant runs, whose bench may not reach inside the design,
+  and the project's bench check stops it (``make sim-sram-clock-bench-bad``). A drawn mutant that
+  loads the clear request at clk_half edges changes only timing.
+* A LINE_COUNT or BURST_COUNT event in the restart's own cycle cannot be made from the bus and is
+  checked in the model's tests only.
+* The power stage's recheck reads the shift hold at ``east_clk`` against the late scan_clk
+  reference, which leaves its 0.04 ns margin tight in shift.
+* Hold cells are charged to a class by estimate.
+* The abstract LEF obstructs all of met5.
+* Every SRAM timing figure rests on the kit's typical-only views.
 
 Release 1.3
-===========
+-----------
 
 Nautical-BSYNC 1.3 makes a restart clear the three event counters, as a metal-only ECO on a base
 layout that now carries spare cells, and closes the findings of a reading of 1.2 in the clock and
@@ -148,7 +274,7 @@ power flows. The base is not signed off: its workload power misses the project's
 its commit ``7f5a697``.
 
 What changed
-------------
+~~~~~~~~~~~~
 
 * Function (Interface, section "Counters at a restart (release 1.3)"). A restart, the write of
   CTRL with RUN at 1 while RUN is 0, clears LINE_COUNT and BURST_COUNT at the end of its cycle and
@@ -160,11 +286,12 @@ What changed
 * Spare cells (Floorplan and power grid, section Spare cells). Stage ``3_4_spares`` places 15
   islands, each of 25 spare gates and scan flops with 5 tie cells (the island beside ``u_regs``
   and ``u_sched`` twice over), 480 cells and 4,404 um2, at free sites found by query after detailed
-  placement. doc/handoff.rst lists the islands.
-* The ECO (doc/eco.rst). ``flow/spare_eco.tcl`` takes 12 spares and moves 64 pins of base cells on
-  the base's routed database, routes the changed nets again on met1 to met4 and repairs slew with
-  a spare buffer. ``signoff/bsync_eco.toml`` signs it off against the patched RTL, with a
-  ``[frozen]`` table on the base's final DEF, whose reach section Limits of the ECO gives.
+  placement. The hand-off lists the islands.
+* The ECO (Release 1.3 metal-only change). ``flow/spare_eco.tcl`` takes 12 spares and moves 64 pins
+  of base cells on the base's routed database, routes the changed nets again on met1 to met4 and
+  repairs slew with a spare buffer. ``signoff/bsync_eco.toml`` signs it off against the patched
+  RTL, with a ``[frozen]`` table on the base's final DEF, whose reach section Limits of the ECO
+  gives.
 * Power stage (Closure of the known risks, section Power recovery). It runs a shift round and
   then a func round on the sign-off's constraints, takes back hold cells that both modes can
   spare, repairs hold in both modes and setup to the recovery floor, recovers in steps, and
@@ -172,7 +299,7 @@ What changed
   Hold cells fell from 2.57% to 1.83% of the cell area.
 * Clock flow. Clock cells are found by query in every stage and script; ``make reports`` checks
   that no clk_core register that crosses to clk_half waits on a delay cell; the clock stage's and
-  the ECO's figures are derived from committed runs (runs/clock_trees_1_3.rst,
+  the ECO's figures are derived from committed runs (run record "Clock trees of release 1.3",
   section Derivation of the clock figures), and the clock plan's wire
   model predicts the built arrivals within the error that the page states.
 * Records. The clock power is quoted from the sign-off's breakdown, the clk_half delay cells and
@@ -180,13 +307,14 @@ What changed
   gone.
 
 Figures
--------
+~~~~~~~
 
 Every 1.3 figure comes from the layouts that ``make final eco-final`` builds with the flow of
 commit ``68f08ec``, which the release commit ``26b5414`` keeps unchanged (later commits change
-documents, records and a bad input of the crossing check only), the whole ``signoff run --record`` of each configuration on them, and
-the project's checks on the same build (runs/release_1_3.rst, runs/eco_1_3.rst). The ECO layout
-gives the base's figures but where its column says otherwise.
+documents, records and a bad input of the crossing check only), the whole ``signoff run --record``
+of each configuration on them, and the project's checks on the same build (run records "Release 1.3
+base and ECO layout" and "Release 1.3 ECO on the base with spares"). The ECO layout gives the
+base's figures but where its column says otherwise.
 
 ===========================================  ===============  ===============  ===============
 Figure                                       Limit            1.2              1.3 base / ECO
@@ -226,7 +354,7 @@ no crossing register waited on a delay cell, because its crossing branch took th
 without a bus index only.
 
 Release run
------------
+~~~~~~~~~~~
 
 ``make signoff`` in a fresh clone of the release commit ``26b5414``, beside the locked limits and
 with an empty ``HOME``, took 77 minutes on 8 threads (10 GB at most) and ended with exit 2. Both
@@ -246,22 +374,22 @@ those of the recorded build, with 119.82 and 119.85 mW of workload power. ``.ci/
 fresh clone of ``68f08ec`` with an empty ``HOME`` in 6 minutes 39 seconds.
 
 Open items
-----------
+~~~~~~~~~~
 
 * The power goal: 119.82 mW on the base and 119.85 mW on the ECO layout, against 119.0 mW, after
-  three attempts (runs/release_1_3.rst), the third of them trials on int1's routed database whose
-  scripts were not committed. The SRAMs' clock pins draw 34.2 mW whatever their
-  selects and 40.0 mW is the macros' fixed allowance, so the goal rests on the 45.7 mW of the
+  three attempts (run record "Release 1.3 base and ECO layout"), the third of them trials on int1's
+  routed database whose scripts were not committed. The SRAMs' clock pins draw 34.2 mW whatever
+  their selects and 40.0 mW is the macros' fixed allowance, so the goal rests on the 45.7 mW of the
   standard cells.
 * The crossing check: 162 of 179 crossing registers wait on tree pads or ECO cells, as in 1.2. A
   crossing branch of all of them without pads left clk_core's skew at 0.44 to 0.56 ns at ss
-  (runs/clock_trees_1_3.rst), so the base keeps 1.2's balance.
+  (run record "Clock trees of release 1.3"), so the base keeps 1.2's balance.
 * hclk's skew margin, short of 1.1's (``hclk_skew_margin``), and the base's margins under 1.2's
   (``base_margins``): shift hold at ss and tt and in the project's report, hclk insertion and skew,
   clk_half skew at ff, the crossing back to clk_core, SRAM input slew and cell area.
 
 Limits of the ECO
------------------
+~~~~~~~~~~~~~~~~~
 
 The sign-off of the ECO layout proved less than the notes of 1.3 claimed. Its ``[frozen]`` table
 held the ports, the base's cells and fill in their places, the clock tree, the pins, their order
@@ -292,40 +420,41 @@ its net, ``eco_out_line_0_1``      777.6 um routed, 0.166 pF,  ECO layout's DEF 
 =================================  ==========================  ====================================
 
 Every figure comes from the release build of ``68f08ec`` (``make final eco-final``, its whole
-sign-off run and ``make eco-checks``), and the net's figures from a timing session on its
-database and ss SPEF (runs/eco_1_3.rst, section Limits of the change). The net stays within
-``or2_2``'s 0.190 pF and 0.18 ns under the slew limit, but it is over twice the 300 um reach
-that the spare cells now derive (Floorplan and power grid, section Spare cells). Island ``s5``
-stood about 260 um from the gate, but an OR there would have needed the east clear and the
-request register's output on wires as long. Release 1.4 makes the request register an ordinary
-scan register.
+sign-off run and ``make eco-checks``), and the net's figures from a timing session on its database
+and ss SPEF (run record "Release 1.3 ECO on the base with spares", section Limits of the change).
+The net stays within ``or2_2``'s 0.190 pF and 0.18 ns under the slew limit, but it is over twice
+the 300 um reach that the spare cells now derive (Floorplan and power grid, section Spare cells).
+Island ``s5`` stood about 260 um from the gate, but an OR there would have needed the east clear
+and the request register's output on wires as long. Release 1.4 makes the request register an
+ordinary scan register.
 
 Release 1.2
-===========
+-----------
 
 Nautical-BSYNC 1.2 recovers the clock power and area that release 1.1's trees cost, with the RTL
 and the testbench unchanged and every 1.1 target kept. The version number stands in the file
 ``VERSION``.
 
 What changed
-------------
+~~~~~~~~~~~~
 
-* Clock structure (Clocks, sections Structure and Balance). Eight sector trunks from the root,
-  each shared by its hubs through branch repeaters, replace the 54 separate trunks; each clock gate
-  is copied once per group of 24 registers in 400 um and drives leaves of its own (623 copies
-  against 1,985), so the sequence table's gated leaves are idle over the traffic; every tree cell
-  is sized to its load and the trees are balanced by size before any delay cell; clk_half has
-  three stages fewer than clk_core, which the divider takes up, and the crossing registers have a
-  branch of their own. The routed ECO's window is the 0.6 ns target less 0.25 ns, and it adds 1,160
-  clock cells (3,359 in 1.1), none for the crossing. runs/clock_trees_1_2.rst records the runs.
+* Clock structure (Clocks, sections Structure and Balance). Eight sector trunks from the root, each
+  shared by its hubs through branch repeaters, replace the 54 separate trunks; each clock gate is
+  copied once per group of 24 registers in 400 um and drives leaves of its own (623 copies against
+  1,985), so the sequence table's gated leaves are idle over the traffic; every tree cell is sized
+  to its load and the trees are balanced by size before any delay cell; clk_half has three stages
+  fewer than clk_core, which the divider takes up, and the crossing registers have a branch of
+  their own. The routed ECO's window is the 0.6 ns target less 0.25 ns, and it adds 1,160 clock
+  cells (3,359 in 1.1), none for the crossing. The run record "Clock trees for power and area
+  (release 1.2)" holds the runs.
 * The stages write run figures at the clock stage, after global route and on the final layout:
   workload power from the synthesized netlist's workload activity, clock cells by kind, hold
   cells, slack and the clock figures (``flow/run_figures.tcl``, ``make run-figures``, ``make
   activity``), and ``make clock-picture`` draws a stage's clock nets.
 * A power recovery stage (``5_4_power``) downsizes cells with slack on the routed layout and
   rechecks setup, hold and the slew and load limits at ss and ff in both modes (Closure of the
-  known risks, section Power recovery; runs/power_recovery.rst). It saves 0.2 mW on the
-  workload, since most of the workload's power is in the clocks, registers and SRAMs.
+  known risks, section Power recovery; run record "Power recovery on the 1.1 layout"). It saves 0.2
+  mW on the workload, since most of the workload's power is in the clocks, registers and SRAMs.
 * Findings of a reading of 1.1: east_clk's shift delay sits on a test_mode branch of its own, so
   in func the port leaves with the clk_half registers (3.406 ns at ss against 4.299 ns in 1.1),
   and the delay is derived from the derates and the hold uncertainty (Clocks, section clk_half and
@@ -337,11 +466,11 @@ What changed
   the locked files.
 
 Figures
--------
+~~~~~~~
 
 Every figure comes from the layout that the flow of commit ``a539a08`` builds, the whole sign-off
 run on it (SIGNOFF PASS, 29 checks, the lock and goals checks among them) and the project's checks
-on the same build (runs/clock_trees_1_2.rst).
+on the same build (run record "Clock trees for power and area (release 1.2)").
 
 ===========================================  ===============  ===============  ===============
 Figure                                       Limit            1.1              1.2
@@ -379,7 +508,7 @@ because it times the ``east_clk`` output against the late arrival of scan_clk's 
 where the sign-off takes the early one.
 
 Release run
------------
+~~~~~~~~~~~
 
 ``make signoff`` in a fresh clone of the release commit ``7f5a697``, beside the locked limits and
 with an empty ``HOME``, took 42 minutes on 8 threads and ended with exit 0: ``SIGNOFF PASS bsync:
@@ -390,30 +519,30 @@ area are the same 119.99 mW and 565,635 um2. ``.ci/run`` passed in another fresh
 empty ``HOME`` in 5 minutes 37 seconds.
 
 Open items
-----------
+~~~~~~~~~~
 
 hclk's skew (0.347 ns at ss, 0.129 ns at ff) and clk_half's at ff (0.077 ns) keep less margin to
-the 0.6 ns target than in release 1.1, after three attempts (runs/clock_trees_1_2.rst); the row
-``margins:skew:hclk`` of signoff/pending keeps it open. The power goal is met by 0.012 mW. Every
-other target is met.
+the 0.6 ns target than in release 1.1, after three attempts (run record "Clock trees for power and
+area (release 1.2)"); the row ``margins:skew:hclk`` of signoff/pending keeps it open. The power
+goal is met by 0.012 mW. Every other target is met.
 
 Release 1.1
-===========
+-----------
 
 Nautical-BSYNC 1.1 closes the clock insertion targets that release 1.0 missed, with the RTL
 unchanged. The version number stands in the file ``VERSION``.
 
 What changed
-------------
+~~~~~~~~~~~~
 
-* The clock trees are built by the flow's own stage in place of the tree builder (Clocks,
-  section Structure): each clock gate is copied once per cluster of at most six of its registers
-  within 150 um (1,985 copies), the trees are built from the sinks up, each hub is joined to the
-  root by a repeated trunk of its own whose last repeater drives the hub's loads, and the
-  divider, its next-state gate and the clk_half root mux stand beside the clk_core root mux.
-  The trees are balanced at the clock stage, the clk_core registers that exchange data with
-  clk_half are aimed at clk_half, and the ECO rounds balance once more on extracted wires and
-  realign the three trees for scan_clk. runs/clock_trees.rst records the 17 runs that judged
+* The clock trees are built by the flow's own stage in place of the tree builder (Clocks, section
+  Structure): each clock gate is copied once per cluster of at most six of its registers within 150
+  um (1,985 copies), the trees are built from the sinks up, each hub is joined to the root by a
+  repeated trunk of its own whose last repeater drives the hub's loads, and the divider, its
+  next-state gate and the clk_half root mux stand beside the clk_core root mux. The trees are
+  balanced at the clock stage, the clk_core registers that exchange data with clk_half are aimed at
+  clk_half, and the ECO rounds balance once more on extracted wires and realign the three trees for
+  scan_clk. The run record "Clock trees within the insertion targets" gives the 17 runs that judged
   each change at the clock stage, after global route and on the final layout.
 * Findings of a reading of 1.0: the clock attempts record agrees with the closure record and the
   README run by run; the clock figures are a committed stage output and a make target (``make
@@ -429,11 +558,11 @@ What changed
   generated clocks.
 
 Figures
--------
+~~~~~~~
 
 Every figure comes from the layout that the flow of commit ``0217bdd`` builds, the whole sign-off
 run on it (SIGNOFF PASS, 29 checks, the lock check among them) and the project's checks on the
-same build (runs/clock_trees.rst).
+same build (run record "Clock trees within the insertion targets").
 
 ===========================================  ===============  ==================================
 Figure                                       Limit            Result
@@ -480,7 +609,7 @@ with it). The crossing skew keeps 0.049 ns and clk_core's insertion 0.127 ns to 
 Paths through the SRAMs rest on their typical-only views, derated by 10%, and are estimates.
 
 Release run
------------
+~~~~~~~~~~~
 
 The release is commit ``fbf786d``. ``make signoff`` in a fresh clone of it, beside the project's
 locked limits and with an empty ``HOME``, rebuilt the layout from the RTL in 41 minutes on 8
@@ -510,7 +639,7 @@ The version number stands in the file ``VERSION``.
 
 The release is commit ``8521569``. ``make signoff`` in a fresh clone of it rebuilt the layout of
 commit ``e928fd8`` (whose flow it keeps) and ran the sign-off and the project's checks
-(runs/backend-closure.rst, "Release run"). The sign-off
+(run record "Closure of the final layout", section Release run). The sign-off
 says SIGNOFF PASS at bsync, with DRC and LVS clean. The block is not signed off, because the
 project's clock report misses the two insertion targets below.
 
@@ -558,7 +687,7 @@ Views of 1.0
 ~~~~~~~~~~~~
 
 ``make final`` writes the hand-off views to ``build/bsync/handoff``, and ``make
-handoff-check`` checks them as doc/handoff.rst describes: the GDS, the abstract LEF, the netlist,
+handoff-check`` checks them as the hand-off describes: the GDS, the abstract LEF, the netlist,
 Liberty, SDF and SPEF for ss_100C_1v60, ff_n40C_1v95 and tt_025C_1v80, the SDC of the func and
 shift modes and the scan chain order. Each corner's Liberty carries an arc from clk_core to
 ``east_clk`` at that corner's arrival, since the timing model writer gives the forwarded clock
@@ -571,10 +700,11 @@ Open items of 1.0
 Item                   Figure      Reason
 =====================  ==========  ===========================================================
 clk_core insertion     5.077 ns    The tree builder's trees take seven to ten levels where the
-                                   distance needs five (floor 2.90 ns, runs/clock_budget_1_0.rst), and
-                                   three behind each sequence-table gate, whose registers the
-                                   placer spreads over the table. Three structural attempts
-                                   missed (runs/clock_attempts.rst).
+                                   distance needs five (floor 2.90 ns, run record "Clock
+                                   budget of release 1.0"), and three behind each
+                                   sequence-table gate, whose registers the placer spreads over
+                                   the table. Three structural attempts missed (run record
+                                   "Clock insertion: three structural attempts").
 clk_half insertion     4.947 ns    The divider stands beside the gearbox on the east side,
                                    which sets a floor of 4.42 ns, and the clk_half leaves are
                                    balanced to the clk_core crossing registers.
@@ -582,3 +712,38 @@ clk_half insertion     4.947 ns    The divider stands beside the gearbox on the 
 
 The version is marked by ``VERSION`` on the release commit. The repository also carries a tag
 ``v1.0`` on that commit; a landing that takes only the main branch does not carry it.
+
+Contents of a release
+---------------------
+
+==============  =================================================================================
+Folder          Contents
+==============  =================================================================================
+doc/            specification, interface, floorplan and power grid, clocks, layout reports, closure
+                of the known risks, hand-off, design review, release notes
+rtl/            SystemVerilog, one module per file
+model/          bit-exact Python reference model and its tests
+tb/             self-checking top-level testbench, FIFO unit bench, scan shift bench
+tests/cases/    vectors written by the model, bad inputs of the project's checks
+constraints/    SDC by clock and interface, per mode (func, shift)
+flow/           Tcl flow library, one file per stage
+scripts/        the project's own checks and pictures
+tools/          everything that names the synthesis, layout, simulation and equivalence tools,
+                with their versions
+signoff/        sign-off configuration, locked limits, pending list
+runs/           run table, run records and pictures
+==============  =================================================================================
+
+Besides the build and test targets that the README gives, these make targets serve the records:
+
+=============================================  =================================================
+Target                                         Result
+=============================================  =================================================
+``make clock-figures``                         each clock tree's latest sinks and paths, per
+                                               mode and corner
+``make activity``                              the workload's switching activity for the power
+                                               estimates
+``make run-figures``                           clock cells, slack, workload power and clock
+                                               figures of the final layout
+``make clock-picture PICTURE_STAGE=4_1_cts``   a stage's clock nets as a picture
+=============================================  =================================================

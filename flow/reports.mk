@@ -227,3 +227,21 @@ unit-spans-bad: $(BUILD)/3_3_place.odb scripts/unit_spans.py
 	@mkdir -p $(BAD)
 	@sed '/^END COMPONENTS/,$$d' $(BUILD)/3_3_place.def > $(BAD)/unit_spans_cut_short.def
 	$(call bad_input,unit_spans_cut_short,-eq 2,$(UNIT_SPANS) $(BAD)/unit_spans_cut_short.def,no complete COMPONENTS section)
+
+# setup at ss by path class and pipeline stage, for the speed grade's RTL: the placement ahead of
+# its setup repair, and the clock stage
+.PHONY: setup-classes
+SETUP_CLASSES := $(REPORTS)/setup_classes_placed.txt $(REPORTS)/setup_classes_cts.txt
+
+$(REPORTS)/setup_classes_placed.ends: $(BUILD)/3_2_scan_stitch.odb
+$(REPORTS)/setup_classes_cts.ends: $(BUILD)/4_1_cts.odb
+
+$(REPORTS)/setup_classes_%.ends: flow/setup_classes.tcl flow/one_corner.tcl $(CONSTRAINTS) | $(REPORTS)
+	$(call LAYOUT_WITH,CLASSES_POINT=$* CLASSES_DB=$(filter %.odb,$^) CLASSES_OUT=$@.new,$(REPORTS)/setup_classes_$*.log,flow/setup_classes.tcl)
+	mv $@.new $@
+
+$(REPORTS)/setup_classes_%.txt: $(REPORTS)/setup_classes_%.ends scripts/setup_classes.py
+	$(PYTHON) scripts/setup_classes.py $< > $@
+
+setup-classes: $(SETUP_CLASSES)
+	cat $(SETUP_CLASSES)
