@@ -131,13 +131,13 @@ Unit regions
 ------------
 
 The logic is placed by unit in data order, west to east along the band. Global placement holds each
-unit in a box of its own, a placement region with the group of the unit's cells
-(``flow/place.tcl``). The west ports feed the input registers at the west edge, the sample delay
-carries the samples east along a lane at the south of the band, the phase engine stands between
-the run and curvature tables, and the converter, the rotators and the gearbox follow it to the east
-ports. The sequence table, with the register block that writes it and the scheduler that reads it,
-fills the band west of the tables, north of the lane and off the sample path, and the AHB logic and
-both FIFOs stand in the north gap under their pins.
+unit but the engine in a placement region, with the group of the unit's cells
+(``flow/place.tcl``). The west ports feed the input registers at the west edge, and the sample
+delay carries the samples east along a lane at the south of the band. The sequence table, with the
+scheduler that reads it and the register block that writes it, stands in the middle of the band
+north of the lane, off the sample path. The engine is placed freely round the table, between the
+run and curvature tables whose pins face the band, and the converter, the rotators and the gearbox
+follow it to the east ports. The AHB logic and both FIFOs stand in the north gap under their pins.
 
 ==============  ====================================  =============  =============  =======  =====
 Box             Cells found by name                   x (um)         y (um)         Area     Fill
@@ -152,35 +152,35 @@ Box             Cells found by name                   x (um)         y (um)     
 ``delay_1`` to  ``u_rot_?.sample_delay[k]*``, stage   98.9-2454.0,   445.6-515.6    1,682    7.3%
 ``delay_7``     k of 7                                a seventh                     each     each
                                                       each
-``seq_table``   ``u_seq_table.*``, ``u_regs.*``,      98.9-772.0     535.6-1444.8   282,332  46.1%
-                ``u_sched.*``
-``engine``      ``u_engine.*``                        792.0-2204.0   535.6-1444.8   37,345   2.9%
-``sincos``      ``u_sincos.*``                        2224.0-2454.0  535.6-1444.8   72,621   34.7%
-``rotators``    ``u_rot_h.*``, ``u_rot_v.*``          2474.0-2833.2  445.6-1444.8   18,547   5.2%
-``gearbox``     ``u_gearbox.*``                       2853.2-2993.2  585.2-1305.2   17,846   17.7%
-``ahb``         ``u_ahb.*``, ``u_cmd_fifo.*``,        1281.7-1714.2  1464.8-1871.4  18,214   10.4%
+``seq_table``   ``u_seq_table.*``, ``u_sched.*``,     968.0-2028.0   615.6-1294.8   284,358  36.1%
+                ``u_regs.*``                          1271.7-1724.2  1294.8-1444.8
+(none)          ``u_engine.*``                        free           free           37,505   -
+``sincos``      ``u_sincos.*``                        2224.0-2454.0  745.2-1145.2   32,365   35.2%
+``rotators``    ``u_rot_h.*``, ``u_rot_v.*``          2474.0-2833.2  745.2-1145.2   61,642   42.9%
+``gearbox``     ``u_gearbox.*``,                      2853.2-2993.2  585.2-1305.2   17,876   17.7%
+                ``u_core_rst_sync.*``
+``ahb``         ``u_ahb.*``, ``u_cmd_fifo.*``,        1281.7-1714.2  1464.8-1871.4  18,290   10.4%
                 ``u_rsp_fifo.*``
 ==============  ====================================  =============  =============  =======  =====
 
-Area is in um2, that of the box's cells as placement starts, and fill is that area over the box's.
-A cell goes to the first box whose patterns match its name, in the order of the table. The edges
-come from the SRAMs and the core, found by query, and the figures are those that the log of
-``3_1_global_place`` prints for this floorplan. Each stage box ends 10 um short of the next.
+Area is in um2, that of the unit's cells as placement starts, and fill is that area over the
+area of the unit's boxes. A cell goes to the first unit whose patterns match its name, in the order
+of the table. The edges come from the SRAMs and the core, found by query, and the figures are
+those that the log of ``3_1_global_place`` prints for this floorplan.
 
-Only registers and clock gates keep their unit's name after synthesis, 10,393 of the netlist's
-35,756 cells. Every other cell joins the box whose named cells it reaches over the fewest nets, so
-that a unit's logic goes into its box with its registers. Nets of more than 24 pins (resets,
-enables, clocks) are not followed, and the reset synchronizer and the SRAM wrappers' registers
-stay outside every box. The sample delay's stages and the clock cells take no logic. The
-multipliers that the stages feed therefore go with the converter's output registers and the
-rotators' products, and the converter's box holds most of them.
+Only registers and clock gates keep their unit's name after synthesis, 10,903 of the netlist's
+34,727 cells without the tap cells. Every other cell joins the unit whose named cells it reaches over the fewest nets,
+so that a unit's logic goes into its box with its registers. Nets of more than 24 pins (resets,
+enables, clocks) are not followed, and the SRAM wrappers' registers join no unit. The sample
+delay's stages and the clock cells take no logic. The engine takes its logic by the same rule
+although it has no box, so that the converter's box does not draw the engine's output logic.
 
-The placer keeps a box for its own group, whatever the region's type, so every cell of no group
-(port and clock cells, and the buffers that timing-driven placement adds) must find rows outside
-the boxes. Neighbouring boxes therefore stand a 20 um channel apart. The regions end with global
-placement. The repairs of ``3_3_place``, the clock stage and the ECO add buffers that join no
-group, and legalizing those around the boxes would move them away from their nets, so the database
-of ``3_1_global_place`` keeps the cells' places but no region.
+The placer keeps a region's boxes for its own group, so every cell of no group (the engine, port
+and clock cells, and the buffers that timing-driven placement adds) must find rows outside the
+boxes. Neighbouring boxes of different units therefore stand a 20 um channel apart. The regions
+end with global placement. The repairs of ``3_3_place``, the clock stage and the ECO add buffers
+that join no group, and legalizing those around the boxes would move them away from their nets, so
+the database of ``3_1_global_place`` keeps the cells' places but no region.
 
 The boxes are derived as follows, from the data flow and from each unit's area as placement starts.
 
@@ -197,30 +197,43 @@ The boxes are derived as follows, from the data flow and from each unit's area a
   in a column three registers wide. It is cut into seven boxes in stage order, each a seventh of the
   lane. Without the cut the placer gathers the stages at one end of the lane, since a chain
   between two fixed ends has the same wire length however its stages are spread.
-* The sequence table is 7,360 registers and its read multiplexer, 282,332 um2 with the register
-  block and the scheduler. Placed at the placer's target density of 0.55 it needs about
-  513,000 um2. The band west of the tables, north of the lane, gives 673 by 909 um (612,000 um2, a
-  fill of 46%). The register block goes with it, since it writes the table. In the AHB gap it stood
-  up to 1.5 mm from the table's far entries, and 4,984 of its paths to the table missed setup
-  before the placement repair. The scheduler goes with it too, since its entry index selects the
-  table's read multiplexer and its line registers take the result in the same cycle. In the
-  engine's box those paths crossed the table's east edge, where global routing is most crowded,
-  and missed setup by up to 1.06 ns at global route. A
-  box that reached 220 um further east, past the west tables' west edge, filled only 33% but
-  crowded global routing more, since the engine's wires to those tables' address pins cross the
-  band there.
-* The engine takes the band between the tables' west and east edges (782.0 to 2214.0 um), where
-  the run tables' data pins face it from the north and the curvature tables' from the south. Its
-  box is set by the tables, not by its area, and is the least full.
+* The sequence table is 7,296 entry registers, their 64 clock gates and two read multiplexers.
+  With the scheduler and the register block it comes to 284,358 um2, over half the logic. Its box
+  is centred between the outer edges of the run and curvature tables (x 1498.0 um) and is
+  1,060 um wide. It starts 80 um above the lane and ends 150 um below the band's top edge, so that
+  the engine's logic finds rows beside the curvature tables' and the run tables' pins, and leaves
+  176 um columns at both ends for the engine's logic at the tables' outer pins. The fill of 36% is
+  that which the placement without boxes gives the table in the same place (x 916 to 2050 um and
+  y 857 to 1439 um for 90% of its cells). A box of 46% at the west end of the band crowded global
+  routing along its east edge.
+* The scheduler goes with the table, since its entry index selects the table's read multiplexer
+  and its line registers take the result in the same cycle. The register block goes with it too,
+  since it decodes the one-hot entry select, drives the write data of all 64 entries and takes the
+  read-back in one cycle. A second box of the table's region, 150 um high under the AHB gap less
+  the SRAMs' side halos, lets the register block stand next to the FIFOs that it serves. It joins
+  the main box without a channel. As a region of its own in that place, a channel apart, the
+  register block put the table's whole interface through the 20 um channel, and global routing
+  crowded there. In a column through the middle of the table it crowded the table's east-west
+  routes, and the read-back missed setup by 0.881 ns before the placement's repair.
+* The engine reads the run and curvature tables and writes the start tables at the four corners,
+  so its pins span the whole band on both edges. It therefore has no box and is placed round the
+  table, where timing-driven placement draws each part of it toward its own pins.
 * East of the tables 779 um remain for the converter, the rotators and the gearbox. The gearbox
   takes 150 um at the east pins, as high as the east pin window, and fills 18% of it. The
-  converter takes 250 um, which with the multipliers that join it stays under 35%, and the rotators
-  take the remaining 359 um.
+  converter takes 250 um and the rotators the remaining 359 um, both 400 um high about the middle
+  of the band, where the east pins are. With the multipliers that join them they fill 35% and 43%,
+  under the target density, so that each box is filled evenly rather than drawn into one cluster.
+* The reset synchronizer goes into the gearbox's box. Its second stage is a crossing register
+  (Clocks, section Crossing branch), and placed on its own it had a crossing leaf of its own,
+  which arrived 0.6 ns ahead of the east registers. The gearbox's box thus holds every crossing
+  register but the register block's 32 ``response_data`` registers, which stay with the table,
+  since they take the entry read-back in the cycle after the entry select.
 * The AHB logic and the FIFOs take the north gap less the SRAMs' 20 um side halos, under the AHB
   pins.
 
-Every box stays under the placer's target density, with room for the buffers of timing-driven
-placement. The script fails if a box finds no cells.
+Every box stays under the placer's target density of 0.55, with room for the buffers of
+timing-driven placement. The script fails if a unit finds no cells. The results of the boxes
+against the placement without them are recorded in the run record Placement by unit, release 1.5.
 
 Unit spans
 ~~~~~~~~~~
