@@ -133,3 +133,145 @@ the east. The SRAM inputs lose 1.4 ns: the engine gathers in the west of its box
 1353 um for 90% of its registers), 1 mm and more from the east start tables that it writes. The clock stage, the ECO, the power stage and the sign-off
 were not run on this placement, and hold was judged at global route only. The sizes of the
 converter, rotator and gearbox boxes and the 70 um lane were set once and not varied.
+
+Second attempt
+--------------
+
+The first form moved the west ports' registers to the west edge, but it gathered the sequence
+table at the west end of the band, where its read multiplexer crowded global routing, left the
+engine 1 mm from the east start tables that it writes, and put the clock-crossing registers at
+both ends of the band. The second form (``8b7755c``) keeps the data order of the sample path and
+changes the rest:
+
+* The sequence table, with the scheduler and the register block, takes a box of 36% between the
+  run and curvature tables, north of the lane, where the placement without boxes puts it too. The
+  engine keeps strips beside the tables' pins and columns at both ends of the box.
+* The register block stays in the table's region, which has a second box under the AHB gap, so
+  that it stands beside the FIFOs without a channel between it and the table.
+* The engine has no box and is placed round the table, toward each of its tables' pins.
+* The converter and the rotators take boxes 400 um high about the middle of the east pins, filled
+  to 35% and 43%.
+* The reset synchronizer joins the gearbox's box. Its second stage is a crossing register, and
+  placed alone it had a crossing leaf of its own.
+
+The boxes and their derivation are given in the floorplan description, section Unit regions.
+
+Runs
+~~~~
+
+The RTL of ``af04aed`` (main with the retiming for 10.0 ns) was built three times with ``make
+build/bsync/5_1_route.odb THREADS=4`` and ``make setup-classes THREADS=4``: with the placement
+script of release 1.4 (that of ``871680d``), with the first form (``e866124``) and with the second
+(``8b7755c``). The other stages are the same in all three. The placement paths are those of
+``3_3_place.unit_paths.txt`` (after the placement's repair), the classes those of
+``setup_classes_placed.txt`` (before the repair) and ``setup_classes_cts.txt``. The global route
+figures come from ``5_1_global_route.timing.txt``, ``.run_figures.txt`` and
+``.clock_figures.txt``, the count of crowded gcells from the congestion report of the last global
+route, and the edges over capacity from the first global route's log. Wire is the detailed
+route's.
+
+=====================================  =================  =================  =================
+item                                   1.4 placement      first form         second form
+=====================================  =================  =================  =================
+placement: west ports to registers     2.419 ns           3.796 ns           3.657 ns
+placement: registers to east ports     6.160 ns           6.800 ns           6.862 ns
+placement: into the SRAMs              2.814 ns           3.108 ns           2.868 ns
+placement: SRAM read data              0.567 ns           0.708 ns           0.967 ns
+placement: from the sequence table     2.761 ns           1.656 ns           1.997 ns
+placement: clk_core to clk_half        2.553 ns           2.359 ns           2.527 ns
+placement: clk_half to clk_core        5.278 ns           4.566 ns           4.600 ns
+placement: clk_core, worst             0.567 ns           0.708 ns           0.681 ns
+placement: cells, area                 40,321, 499,465    42,421, 511,404    42,019, 508,813
+                                       um2                um2                um2
+classes before repair: rotator         -0.203 ns (18)     -0.768 ns (51)     -0.315 ns (11)
+multiply
+classes before repair: converter       +0.140 ns          -0.218 ns (6)      -0.242 ns (6)
+classes before repair: read-back       +0.032 ns          -1.292 ns (6)      +0.001 ns
+classes before repair: SRAM read data  +1.204 ns          -0.010 ns (1)      +0.657 ns
+classes after clock stage: worst       +0.343 ns          not run            +0.514 ns
+global route: clk_core setup           +0.080 ns          -0.140 ns          +0.470 ns
+global route: clk_half setup           2.060 ns           2.810 ns           2.570 ns
+global route: clk_core hold at ff      0.110 ns           0.112 ns           0.121 ns
+global route: edges over capacity      520 (575 tracks)   6,017 (9,330)      1,868 (2,171)
+global route: crowded gcells           391                3,924              1,354
+global route: cell area                575,967 um2        586,436 um2        594,125 um2
+clk_core skew, global route            0.493 ns           1.201 ns           0.571 ns
+crossing skew bound, global route      0.213 ns           0.920 ns           0.140 ns
+detailed route: wire, violations       3,767,541 um, 0    4,516,998 um, 0    4,201,593 um, 0
+=====================================  =================  =================  =================
+
+Class figures are the worst slack with the failing endpoints in brackets. The worst class after
+the clock stage is the rotator's west input register for the 1.4 placement (from its port) and the
+rotator multiply for the second form. Lines of the second form's region log, unit path report,
+global route timing and clock figures::
+
+    unit region seq_table    18768 cells   284358 um2  36.1%
+    west_ports      3.657  west_valid -> u_sched.valid_e0$_SDFF_PP0_/D
+    max  ss_100C_1v60   clk_core   worst    0.470 total      0.000 endpoints 22965
+    clk_core: 10404 sinks, latest 3.527 ns (3.703 derated), earliest 2.956, skew 0.571, depth 7 cells
+    crossing: 180 clk_core registers 3.033 to 3.193, clk_half sinks 3.136 to 3.174, skew bound 0.140
+
+.. image:: pictures/placement_1_5_second.png
+   :width: 600
+
+The picture is ``python3 scripts/placement_picture.py`` on the second form's ``3_3_place.def``.
+The table fills its box evenly, the converter and the rotators fill theirs, and the west part of
+the band holds only the west registers and the lane, since the table and the engine need the
+middle.
+
+Against the first form, the second gains at global route in every figure but the area (+1.3%):
+clk_core setup from -0.140 to +0.470 ns, a third of the edges over capacity, 7% less wire, and the
+clk_core tree half as wide. The crossing registers now arrive within 0.160 ns of each other. The
+west ports keep 1.24 ns more than the 1.4 placement.
+
+Forms taken back
+~~~~~~~~~~~~~~~~
+
+Three other forms of the second attempt were built the same way and taken back:
+
+===================================================  =============  ==============  ================
+form                                                 clk_core at    edges over      crossing skew
+                                                     global route   capacity        bound
+===================================================  =============  ==============  ================
+register block in a box of its own under the AHB     +0.680 ns      2,716           0.711 ns
+gap, 20 um above the table's box
+register block in an 80 um column through the        +0.430 ns      3,206           0.898 ns
+middle of the table
+as the first, with the reset synchronizer in the     +0.150 ns      5,014           0.849 ns
+gearbox and routability-driven global placement
+===================================================  =============  ==============  ================
+
+With a box of its own the register block put the table's whole interface through the channel
+between the two boxes, and 1,308 of the 1,957 crowded gcells lay within 200 um of that channel
+(y 1100 to 1300 um). The column through the table crowded the table's east-west
+routes instead, and the read-back missed by 0.881 ns before the placement's repair. The
+routability-driven placement swelled the table's cells until they filled the box, which added
+13% wire, 1.7% area and more crowding. In the first two forms the worst crossing pair began at
+the reset synchronizer, which stood alone, 0.6 and 0.9 ns ahead of the east registers.
+
+Weaknesses
+~~~~~~~~~~
+
+The second form is better than the 1.4 placement at global route in setup (clk_core +0.470
+against +0.080 ns, and +0.514 against +0.343 ns for the worst class after the clock stage) and in
+the crossing skew (0.140 against 0.213 ns), and the west ports gain 1.24 ns. It is worse in
+congestion, area and wire: 1,868 gcell edges over the adjusted capacity against 520, 3.2% more
+cell area (594,125 against 575,967 um2) and 11.5% more wire. Every crowded gcell still has free
+tracks and detailed routing ends with no violation, but on congestion the boxes do not match the
+placement without them.
+
+The crowding lies where the table meets the engine: 507 of the 1,354 crowded gcells at x 1700 to
+1900 um and y 1100 to 1460 um, at the east end of the register block's box below
+``u_run_rate``'s address pins, and 214 at x 1500 to 1600 um, y 700 to 1100 um, inside the table. The engine
+has no box, so its logic crowds the 150 um strip under the run tables and the east column
+(90% of its registers at x 1294 to 2140 um, y 906 to 1455 um), while the 1.4 placement lets it
+mix with the table and take rows on both sides. The boxes' 20 um channels and the empty west part
+of the band lengthen the sample path and the multipliers' wires, and the repair buys that back with
+area. The rotator multiply and the converter fail before the repair by 0.315 and 0.242 ns (the
+1.4 placement's rotator multiply by 0.203 ns), and the clock stage closes them.
+
+The placement figures move by tenths of a nanosecond between forms that do not touch the path (the
+retiming record notes the same), so no single class figure above is firmer than that. The first
+form's classes after the clock stage were not rerun on this RTL. The ECO, the power stage and the
+sign-off were not run on any of the three, hold was judged at global route only, and the sizes of
+the east boxes, the lane and the strips were set once and not varied.
