@@ -200,17 +200,17 @@ The boxes are derived as follows, from the data flow and from each unit's area a
 * The sequence table is 7,296 entry registers, their 64 clock gates and two read multiplexers.
   With the scheduler and the register block it comes to 284,358 um2, over half the logic. Its box
   is centred between the outer edges of the run and curvature tables (x 1498.0 um) and is
-  1,060 um wide. It starts 80 um above the lane and ends 150 um below the band's top edge, so that
-  the engine's logic finds rows beside the curvature tables' and the run tables' pins, and leaves
-  176 um columns at both ends for the engine's logic at the tables' outer pins. The fill of 36% is
-  that which the placement without boxes gives the table in the same place (x 916 to 2050 um and
-  y 857 to 1439 um for 90% of its cells). A box of 46% at the west end of the band crowded global
-  routing along its east edge.
+  1,060 um wide. It starts 100 um above the lane and ends 150 um below the band's top edge, so
+  that the engine's logic finds rows beside the curvature tables' and the run tables' pins, and it
+  leaves 186 um columns at both ends for the engine's logic at the tables' outer pins. The
+  placement without boxes puts the table in the same place, 90% of its cells in 1,134 by 582 um.
+  The box is somewhat larger, so that the table fills it to 36%. A box of 46% at the west end of
+  the band crowded global routing along its east edge.
 * The scheduler goes with the table, since its entry index selects the table's read multiplexer
   and its line registers take the result in the same cycle. The register block goes with it too,
   since it decodes the one-hot entry select, drives the write data of all 64 entries and takes the
   read-back in one cycle. A second box of the table's region, 150 um high under the AHB gap less
-  the SRAMs' side halos, lets the register block stand next to the FIFOs that it serves. It joins
+  10 um at each side, lets the register block stand next to the FIFOs that it serves. It joins
   the main box without a channel. As a region of its own in that place, a channel apart, the
   register block put the table's whole interface through the 20 um channel, and global routing
   crowded there. In a column through the middle of the table it crowded the table's east-west

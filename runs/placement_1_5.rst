@@ -162,13 +162,15 @@ Runs
 The RTL of ``af04aed`` (main with the retiming for 10.0 ns) was built three times with ``make
 build/bsync/5_1_route.odb THREADS=4`` and ``make setup-classes THREADS=4``: with the placement
 script of release 1.4 (that of ``871680d``), with the first form (``e866124``) and with the second
-(``8b7755c``). The other stages are the same in all three. The placement paths are those of
+(``8b7755c``). The other stages are the same in all three. The first form's classes before the
+repair come from a second placement with the same script, and its classes after the clock stage
+were not taken. The placement paths are those of
 ``3_3_place.unit_paths.txt`` (after the placement's repair), the classes those of
 ``setup_classes_placed.txt`` (before the repair) and ``setup_classes_cts.txt``. The global route
 figures come from ``5_1_global_route.timing.txt``, ``.run_figures.txt`` and
 ``.clock_figures.txt``, the count of crowded gcells from the congestion report of the last global
 route, and the edges over capacity from the first global route's log. Wire is the detailed
-route's.
+route's, and each detailed route and antenna check ended with no violation.
 
 =====================================  =================  =================  =================
 item                                   1.4 placement      first form         second form
@@ -271,7 +273,6 @@ area. The rotator multiply and the converter fail before the repair by 0.315 and
 1.4 placement's rotator multiply by 0.203 ns), and the clock stage closes them.
 
 The placement figures move by tenths of a nanosecond between forms that do not touch the path (the
-retiming record notes the same), so no single class figure above is firmer than that. The first
-form's classes after the clock stage were not rerun on this RTL. The ECO, the power stage and the
+retiming record notes the same), so no single class figure above is firmer than that. The ECO, the power stage and the
 sign-off were not run on any of the three, hold was judged at global route only, and the sizes of
 the east boxes, the lane and the strips were set once and not varied.
