@@ -61,7 +61,7 @@ for {set stage 1} {$stage <= 7} {incr stage} {
 }
 
 # The table's box stands in the middle between the tables, with strips free for the engine's logic
-# at the tables' pins: 150 um under the run tables, 80 um over the lane and 176 um columns at each
+# at the tables' pins: 150 um under the run tables, 80 um over the lane and 186 um columns at each
 # end. A second box of the same region reaches up under the AHB gap, so that the register block can
 # stand beside the FIFOs it serves without a channel between it and the table it writes.
 set table_ly [expr {$lane_uy + $channel + 80.0}]
