@@ -221,6 +221,11 @@ The table fills its box evenly, the converter and the rotators fill theirs, and 
 the band holds only the west registers and the lane, since the table and the engine need the
 middle.
 
+The clock stage's own log gives clk_core sinks from 2.828 to 3.339 ns and crossing registers
+from 3.192 to 3.328 ns for the 1.4 placement, and 3.107 to 3.644 ns and 3.255 to 3.423 ns for
+the second form. The second form's tree ends 0.3 ns later. In both the latest sinks are sequence
+table registers behind a gate copy, and the cause of the difference was not traced.
+
 Against the first form, the second gains at global route in every figure but the area (+1.3%):
 clk_core setup from -0.140 to +0.470 ns, a third of the edges over capacity, 7% less wire, and the
 clk_core tree half as wide. The crossing registers now arrive within 0.160 ns of each other. The
