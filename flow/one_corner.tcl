@@ -10,7 +10,9 @@ foreach master $sram_masters {
     read_liberty $views/${master}_TT_1p8V_25C.lib
 }
 read_lef $cell_lib/techlef/sky130_fd_sc_hd__nom.tlef
-read_lef $cell_lib/lef/sky130_fd_sc_hd.lef
+# the platform's cell LEF, which the sign-off reads: it draws the cells' own cuts, which the
+# router must keep its vias clear of, and gives the diode no gate area, as the antenna rule counts
+read_lef $::env(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 foreach master $sram_masters {
     read_lef $views/$master.lef
 }
