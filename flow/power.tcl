@@ -126,20 +126,40 @@ if {$mode eq "func"} {
     puts "power: [llength $kept] more cells kept at their size"
 
     # setup at the margin first, with the macros at their derate of the round
-    # From here to the last routes every setup repair and the recovery time the macros at 1.90,
-    # so that what the recovery gives away and what the new routes take stays over the margin on
-    # the paths through the macros too.
-    set start [worst_slack max ss_100C_1v60]
+    # Every setup repair from here to the last routes times the macros at 1.90, so that what the
+    # new routes take stays over the margin on the paths through the macros too.
     memory_derate $memory_late_derate
     repair_timing -setup -setup_margin $setup_margin
+
+    # cells on the paths into and out of the macros
+    # At 1.90 the table read-back into u_engine sits at the margin after the repair, and the
+    # layout tool then took back every recovery call, at any margin, with those cells held too.
+    # The recovery therefore times the macros at the constraints' 1.10 and holds every cell on a
+    # path into or out of a macro at its size, so that those paths keep what they have at 1.90.
+    set memories [get_cells -filter "ref_name =~ sky130_sram_*" *]
+    set memory_paths [concat \
+        [get_fanout -from [get_pins -of_objects $memories -filter "direction == output"] -only_cells] \
+        [get_fanin -to [get_pins -of_objects $memories -filter "direction == input && name !~ clk*"] -only_cells]]
+    set held {}
+    foreach cell $memory_paths {
+        set inst [$block findInst [get_full_name $cell]]
+        if {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
+        $inst setDoNotTouch 1
+        lappend held $inst
+    }
+    puts "power: [llength $held] cells on the macros' paths held through the recovery"
+    memory_derate 1.10
 
     # downsizing
     # The repair takes a call back whole where it leaves more ends under the call's margin than
     # it found, which its estimates of the resized cells let happen by up to 0.08 ns, so it is
-    # called at margins 0.05 ns apart from the round's worst at ss down to the setup margin, and
-    # each call that stands is kept.
+    # called at margins 0.05 ns apart down to the setup margin, and each call that stands is
+    # kept. The calls start at 0.65 ns, or at the round's worst at ss if that is higher, since
+    # calls far over the worst end stood on the layouts of release 1.4 (Closure of the known
+    # risks, section Power recovery).
+    set start [expr {max(0.65, [worst_slack max ss_100C_1v60])}]
     set floors {}
-    for {set floor [expr {floor($start / 0.05) * 0.05}]} {$floor > $setup_margin + 1e-6} {set floor [expr {$floor - 0.05}]} {
+    for {set floor [expr {floor($start / 0.05 + 1e-6) * 0.05}]} {$floor > $setup_margin + 1e-6} {set floor [expr {$floor - 0.05}]} {
         lappend floors $floor
     }
     lappend floors $setup_margin
@@ -153,6 +173,10 @@ if {$mode eq "func"} {
         puts [format "power: floor %.2f ns, %d cells resized" $floor $resized]
         if {$resized} { set lowest $floor }
     }
+    memory_derate $memory_late_derate
+    foreach inst $held { $inst setDoNotTouch 0 }
+    puts [format "power: worst setup at ss %.3f ns after the recovery, macros at %.2f" \
+        [worst_slack max ss_100C_1v60] $memory_late_derate]
 
     # slew and load limits, also where the routed wires of the rounds before broke one; then
     # setup at the margin again, should the recovery or the limits have left a path under it
@@ -274,7 +298,9 @@ puts $summary [format "cell area of the changed and removed cells %.1f um2 befor
     $area_before $area_after [expr {$area_after - $area_before}]]
 puts $summary [format "power at tt, default activity: %.2f mW before, %.2f after, %+.2f%%" \
     [expr {$power_before * 1e3}] [expr {$power_after * 1e3}] [expr {($power_after / $power_before - 1) * 100}]]
-if {$mode eq "func"} { puts $summary "setup margin $setup_margin ns at ss with the macros at $memory_late_derate, lowest step kept $lowest" }
+if {$mode eq "func"} {
+    puts $summary "setup margin $setup_margin ns at ss with the macros at $memory_late_derate, recovery at 1.10 with [llength $held] cells held, lowest step kept $lowest"
+}
 dict for {corner short} $corner_names {
     lassign [dict get $worst_before $corner] setup hold
     puts $summary [format "%s worst setup at %s: %.3f ns before, %.3f after" $mode $short $setup [worst_slack max $corner]]
