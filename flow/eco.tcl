@@ -321,7 +321,7 @@ foreach net [$block getNets] {
         lappend kept_nets $net
     }
 }
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 80
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 10
 foreach net $kept_nets { $net setDoNotTouch 1 }
 detailed_route -output_drc build/bsync/$stage.drc.rpt -verbose 1
 
@@ -329,7 +329,7 @@ detailed_route -output_drc build/bsync/$stage.drc.rpt -verbose 1
 for {set pass 1} {$pass <= 4} {incr pass} {
     foreach net $kept_nets { $net setDoNotTouch 0 }
     set cell_count [llength [$block getInsts]]
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 80
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 10
     set new_cells [expr {[llength [$block getInsts]] - $cell_count}]
     foreach net $kept_nets { $net setDoNotTouch 1 }
     puts "eco: antenna pass $pass on the detailed routes, $new_cells diodes and load gates"

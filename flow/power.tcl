@@ -203,12 +203,11 @@ route_changes $before $stage
 
 # SRAM inputs at the end of long met4 runs
 # The SRAM views give each input 0.06 um2 of gate, so sign-off's side-area rule on met4 allows
-# only about 100 um of it behind a small driver and 140 um behind a strong one, and the layout
-# tool reads such a pin with diodes far under the rule: 298.5 where the rule read 4624.27 against
-# 4016.96, on about 164 um behind an inv_12 with two diodes. Each diode raises the allowed ratio by only
-# about 170, so a net that brings more than 90 um of met4 to an SRAM input gets a buf_2 beside the
-# pin in place of diodes. The long run then ends at the buffer's input, which the antenna repair's
-# margin covers. The buffers are kept from later repairs, which would take them out again.
+# only about 100 um of it behind a small driver and 140 um behind a strong one, and each diode
+# raises the allowed ratio by only about 170: an address pin with two diodes on about 164 um read
+# 4624.27 against 4016.96. A net that brings more than 90 um of met4 to an SRAM input therefore
+# gets a buf_2 beside the pin, and the long run ends at the buffer's input. The buffers are kept
+# from later repairs, which would take them out again.
 if {$mode eq "func"} {
     set sizes [all_sizes]
     global_route -start_incremental

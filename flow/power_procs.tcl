@@ -174,14 +174,14 @@ proc route_changes {sizes stage} {
         }
     }
     global_route -end_incremental
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 80
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 10
     detailed_route -output_drc build/bsync/$stage.drc.rpt -verbose 1
 
     # antennas again on the detailed routes, whose met4 runs can come out longer than the global
     # routes that the repair above judged, until a pass adds nothing
     for {set pass 1} {$pass <= 4} {incr pass} {
         set cell_count [llength [$block getInsts]]
-        repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 80
+        repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 10
         set new_cells [expr {[llength [$block getInsts]] - $cell_count}]
         puts "$stage: antenna pass $pass on the detailed routes, $new_cells diodes and load gates"
         detailed_route -output_drc build/bsync/$stage.drc.rpt -verbose 1

@@ -51,9 +51,10 @@ report_clock_figures build/bsync/5_1_global_route.clock_figures.txt "5_1_route, 
 read_sdc constraints/bsync_flow.sdc
 read_sdc constraints/bsync_lockups.sdc
 
-# antennas at a fifth of the allowed ratios, which holds the rule where the layout tool reads a net
-# with diodes up to five times under it (Closure of the known risks, section Route mend)
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 80
+# antennas at 90% of the allowed ratios; the layout tool reads the rule's ratios from the platform's
+# cell LEF, and the rest is room for the routes after the last pass (Closure of the known risks,
+# section Route mend)
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 10
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
@@ -67,7 +68,7 @@ detailed_route -output_drc build/bsync/5_1_route.drc.rpt -verbose 1
 # bridges on detailed routes without adding a cell.
 for {set pass 1} {$pass <= 4} {incr pass} {
     set cell_count [llength [$block getInsts]]
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 80
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 10
     set new_cells [expr {[llength [$block getInsts]] - $cell_count}]
     puts "route: antenna pass $pass on the detailed routes, $new_cells diodes and load gates"
     detailed_route -output_drc build/bsync/5_1_route.drc.rpt -verbose 1
