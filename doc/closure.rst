@@ -205,13 +205,16 @@ corner's own rules:
    drive any part of a clock's network, the root muxes, the divider and its buffer, the cells on a
    port's or an SRAM pin's net, the cell ahead of each SRAM input's driver, the hold cells and the
    delay cells keep their size. With the macros' late derate at 1.90, setup is repaired to the
-   setup margin of 0.18 ns at ss, and power is recovered by calls at margins 0.05 ns apart, from
-   the round's worst setup at ss down to 0.18 ns. The layout tool takes a call back whole where it
-   leaves more ends under its margin than it found, so each call that stands is kept. Slew and
-   load limits and setup are repaired once more, then hold where it misses 0.04 ns. A net that
-   brings more than 90 um of met4 to an SRAM input gets two more diodes. Where the new routes
-   leave setup at ss under 0.18 ns with the macros at 1.90, setup is repaired and routed again, up
-   to three times, with the hold cells fixed.
+   setup margin of 0.18 ns at ss. For the recovery the macros are timed at the constraints' 1.10,
+   and every cell on a path into or out of a macro keeps its size. Power is recovered by calls at
+   margins 0.05 ns apart, from 0.65 ns, or the round's worst setup at ss if that is higher, down to
+   0.18 ns. The layout tool takes a call back whole where it leaves more ends under its margin than
+   it found, so each call that stands is kept. The macros then return to 1.90 and their paths'
+   cells are freed. Slew and load limits and setup are repaired once more, then hold where it
+   misses 0.04 ns. A net that brings more than 90 um of met4 to an SRAM input gets a buf_2 beside
+   the pin (section Route mend). Where the new routes leave setup at ss under 0.18 ns with the
+   macros at 1.90, setup is repaired and routed again, up to three times, with the hold cells
+   fixed.
 4. Mend, on the shift constraints, which carry the same slew and load limits as func's
    (``flow/power_mend.tcl``). The func round's downsizing and its new antenna diodes and loads can
    leave a weak driver on a long net over a slew or load limit, and its take-back and resizing can
@@ -251,6 +254,7 @@ read under the stage, and the stage's margins must cover the largest of those.
    1.4, stage of 1.3 (``a1d8502``)           +0.148   +0.010   +0.006   +0.406    +0.218    +0.141
    1.4, this stage (``70e31df``)             +0.267   +0.013   +0.008   +0.408    +0.219    +0.142
    1.4 release build (``21f9e5f``)           +0.178   +0.000   -0.015   +0.384    +0.214    +0.139
+   1.5 retimed at 10.0 ns (``e2b5eb5``)      +0.045   +0.032   +0.002   +0.003    -0.039    -0.031
    ========================================  =======  =======  =======  ========  ========  ========
 
 .. table:: hold, sign-off less the stage's recheck, ns
@@ -263,6 +267,7 @@ read under the stage, and the stage's margins must cover the largest of those.
    1.4, stage of 1.3 (``a1d8502``)           -0.020   -0.008   -0.006   +0.213    +0.092    +0.060
    1.4, this stage (``70e31df``)             -0.025   +0.004   +0.011   +0.204    +0.093    +0.055
    1.4 release build (``21f9e5f``)           +0.016   +0.008   +0.005   +0.001    +0.007    +0.002
+   1.5 retimed at 10.0 ns (``e2b5eb5``)      -0.032   -0.021   -0.005   -0.026    -0.021    -0.014
    ========================================  =======  =======  =======  ========  ========  ========
 
 The figures come from the run records "Power recovery on the 1.1 layout" (``04ed0da``), "Data-path
@@ -274,7 +279,9 @@ release build (flow of ``21f9e5f``, ``make final`` at 8 threads), whose rechecks
 (``5_4_power.MODE.CORNER.log``) are set against its whole sign-off. A dash marks a figure that
 the run did not record. On the release build the sign-off reads the layout after the route mend
 stage (section Route mend), and the recheck's shift hold leaves out the ``east_clk`` output,
-which it judges on its own against zero, so that row compares register paths in shift.
+which it judges on its own against zero, so that row compares register paths in shift. The 1.5 row
+is the build of the run record "Power recovery at 10.0 ns (release 1.5)", its rechecks set against
+the sign-off's slack check (``--only slack``).
 
 Setup margin, 0.18 ns. The sign-off read 0.171 ns under the stage at func ss on ``c4e495a``, on
 the SRAM read paths, whose wires run long between the clock stage's 450 um repeaters, as they
@@ -284,12 +291,13 @@ at most 0.058 ns under the stage, and the slack there is over 2.8 ns, so one fig
 corner. The same figure is the recovery's lowest margin, the repair's margin and the recheck's.
 
 Hold margin, 0.04 ns. The sign-off read 0.039 ns under the stage at func ss on ``68f08ec``, and at
-most 0.025 ns on the other runs. The stage repairs hold at every corner in one call, so the margin
-is the largest over the corners, though at ff, where hold is smallest, the sign-off read at most
-0.007 ns under the stage. In shift it always reads more. On the earlier runs the stage's worst
-shift hold lay at an output, which it times against the late arrival of scan_clk's reference
-register (Layout reports, section Differences from the sign-off), and on the register paths of
-the release build the sign-off still reads 1 to 7 ps more.
+most 0.032 ns on the other runs (func ss on ``e2b5eb5``). The stage repairs hold at every corner in
+one call, so the margin is the largest over the corners, though at ff, where hold is smallest, the
+sign-off read at most 0.014 ns under the stage. In shift it read more on every run of release 1.4
+and up to 0.026 ns less on the 1.5 build. On the earlier runs the stage's worst shift hold lay at an
+output, which it times against the late arrival of scan_clk's reference register (Layout reports,
+section Differences from the sign-off), and on the register paths of the release build the
+sign-off still reads 1 to 7 ps more.
 
 The macros' late derate of 1.90. The specification (section Memory timing) holds the macros'
 spread over supply and temperature, which the 1.10 of the constraints and the sign-off does not
@@ -298,8 +306,15 @@ late derate at 1.90 in place of 1.10. On the final layout of ``70e31df`` the wor
 0.700 ns at 1.10 and 0.376 ns at 1.90, and the worst path into the macros 2.712 and 2.630 ns. A
 recovery at 1.10 down to 0.18 ns could give away the 0.32 ns between the two on the read paths
 and leave them at -0.14 ns at 1.90, and the new routes after the recovery cost the read paths up
-to 0.17 ns more. Every setup step of the func round, from the first repair to the last routes,
-therefore times the macros at 1.90, and the recheck at ss judges setup with them at 1.90 too.
+to 0.17 ns more. Every setup repair of the func round, from the first to the one after the last
+routes, therefore times the macros at 1.90, and the recheck at ss judges setup with them at 1.90
+too. The recovery itself times them at 1.10 and holds every cell on a path into or out of a macro at
+its size, so that it gives away nothing on those paths. A recovery at 1.90 gave nothing anywhere
+on the retimed netlist at 10.0 ns: the repair left the table read-back into ``u_engine.table_read_data``
+at 0.182 ns, and the layout tool took back every call at margins from 0.45 down to 0.18 ns, with
+those paths' cells held too (run record "Power recovery at 10.0 ns (release 1.5)"). The paths'
+new wires after the recovery are still judged at 1.90, by the repairs after the routes and by the
+recheck.
 The 1.90 is the specification's figure, the register's clock-to-output ratio at ss (1.91). The
 final layout is judged at 1.90 by the SRAM path report of ``make reports``, which reads every path
 into and out of the macros at ss in func and shift, after the route mend stage, and fails under
@@ -348,6 +363,16 @@ slack check reads +0.420 ns of setup at ss in func and +12.466 ns in shift, and 
 0.230 and 0.123 ns in func and 0.522, 0.229 and 0.120 ns in shift at ss, tt and ff. Its power
 check gives 87.98 mW on the workload, where ``make run-figures`` estimates 89.4 mW.
 
+On the retimed netlist at 10.0 ns (flow of ``e2b5eb5``, ``make final`` at 8 threads, run record
+"Power recovery at 10.0 ns (release 1.5)"), the shift round took back 607 hold cells and the func
+round 33. With 1,492 cells held on the macros' paths, the recovery calls at 0.25 and 0.20 ns
+resized 2,792 and 1,105 cells, and the others resized none. Their new routes left 0.126 ns of
+setup at ss with the macros at 1.90, which one more repair took to 0.192 ns. The rechecks read
+0.192 ns of setup at ss in func, the same with the macros at 1.90, and 0.119 and 0.097 ns of hold
+at ff in func and shift. The sign-off's power check gives 100.80 mW on the workload, where the
+same flow with the recovery at 1.90 gave 106.82 mW, and the recovery alone, with the antenna margin
+of 80%, 105.51 mW.
+
 Route mend
 ~~~~~~~~~~
 
@@ -355,44 +380,41 @@ The final stage reads the power stage's database. Release 1.4 had a route mend s
 two, which applied two remedies listed for its layout, each for a fault that the sign-off's layout
 checks found and the layout tool's own checks passed: a diode on one met4 net and an mcon keep-out
 on one spare tie net. The flow now meets the first fault at its cause and has no list. Both faults
-come from the cell LEF. The flow reads the kit's LEF, while the sign-off's antenna and routing
+come from the cell LEF. The flow read the kit's LEF, while the sign-off's antenna and routing
 checks read the platform's merged LEF, which lists no gate area on ``diode_2`` and draws the mcon
 cuts inside each cell.
 
-Antenna margin. The layout tool's antenna check divides a wire's area by the gate area of every pin
-on the net, the listed 0.4347 um2 of ``diode_2`` included, where the rule divides by the gates
-alone and lets a diode only raise the allowed ratio. With n diodes on a net whose gates have G um2,
-the tool therefore reads the rule's ratio divided by k = (G + 0.4347 n) / G. On release 1.4's
-layout the sign-off read a met4 side-area ratio of 3071.81 against its limit of 2952.08 at an inv_1
-(G = 0.2475 um2) with one diode, where the tool read 1114.44, and 3071.8 / 1114.4 = 2.756 is k for
-n = 1. A repair that holds the tool's reading to (1 - m) of the allowed ratio holds the rule where
-(1 - m) k is at most 1, so that net needed a margin m of at least 1 - 1114.4 / 3071.8 = 63.7%. Each
-diode adds 0.4347 / G to k, 1.756 behind an inv_1 and 3.450 behind the smallest gates of the
-library (0.126 um2):
+Antenna margin. With the kit's LEF the layout tool's antenna check divided a wire's area by the
+gate area of every pin on the net, the listed 0.4347 um2 of ``diode_2`` included, where the rule
+divides by the gates alone and lets a diode only raise the allowed ratio. With n diodes on a net
+whose gates have G um2, the tool read the rule's ratio divided by k = (G + 0.4347 n) / G, and a
+repair that holds the tool's reading to (1 - m) of the allowed ratio holds the rule where (1 - m) k
+is at most 1. On release 1.4's layout the sign-off read a met4 side-area ratio of 3071.81 against
+its limit of 2952.08 at an inv_1 with one diode, where the tool read 1114.44 (k = 2.756), and the
+flow kept a margin of 80%, which covered a reading up to five times under the rule.
 
-=====================================  ======  ==============
-gates and diodes                       k       least margin
-=====================================  ======  ==============
-inv_1, one diode (the finding)         2.756   63.7%
-0.126 um2, one diode                   4.450   77.5%
-inv_1, two diodes                      4.513   77.8%
-0.126 um2, two diodes                  7.900   87.3%
-SRAM input (0.06 um2), one diode       8.245   87.9%
-=====================================  ======  ==============
+The layout stages now read the platform's merged LEF, which lists no gate area on ``diode_2``, so k
+is 1. On the final layout of the build described in the run record "Power recovery at 10.0 ns
+(release 1.5)", section Antenna margin, the tool's verbose antenna check and the sign-off's read
+750,033 pin and layer ratios with a non-zero reading alike: the tool's was never under the
+sign-off's, equal on all but 4,755 and higher on those (mostly met1), and the allowed ratios were
+the same on every one. A margin of 0 therefore holds the rule on the routes that a repair judges.
+The repairs of the route, ECO and power stages keep a margin of 10% for the wires drawn after a
+stage's last pass, which only the sign-off's check judges. That figure was not derived from a
+finding. On the same build the final layout held 1,751 diodes and 1,470 antenna load gates with the
+margin at 80% and 119 and 34 with it at 10%, and the sign-off's antenna and routing checks pass on
+the latter.
 
-The repairs of the route, ECO and power stages hold the tool's ratios to a fifth of the allowed
-ones (a margin of 80%), which covers a reading up to five times under the rule, so one diode at any
-gate of the library and two at an inv_1 or a larger gate. Release 1.4's margin of 75% covered the
-finding's net, but each stage judged its last detailed routes by the tool's own check only, without
-the margin, after repairing on the global routes. Each of the three stages therefore repairs again
-on its detailed routes and routes the result, until a pass adds no cell, and stops with an error if
-the fourth pass still adds cells. Every pass is routed, since the repair also draws bridges on
-detailed routes without adding a cell. Two diodes at a 0.126 um2 gate lie outside the margin, and
-so do SRAM inputs. The power stage therefore puts a buf_2 beside every SRAM input that more than 90
-um of met4 reaches, so that the long run ends at a gate that the margin covers. Diodes there would
-not serve, since each raises the allowed ratio by only about 170, and an address pin with two of
-them on about 164 um of met4 read 4624.27 against 4016.96 by the rule and 298.53 by the tool. The
-sign-off's antenna check judges every build.
+In release 1.4 each stage judged its last detailed routes by the tool's own check only, after
+repairing on the global routes. Each of the three stages therefore repairs again on its detailed
+routes and routes the result, until a pass adds no cell, and stops with an error if the fourth pass
+still adds cells. Every pass is routed, since the repair also draws bridges on detailed routes
+without adding a cell. SRAM inputs are the exception. The run-time views give each input 0.06 um2
+of gate, so the rule allows only about 100 um of met4 behind a small driver and 140 um behind a
+strong one, and each diode raises the allowed ratio by only about 170: an address pin with two
+diodes on about 164 um of met4 read 4624.27 against 4016.96. The power stage therefore puts a buf_2
+beside every SRAM input that more than 90 um of met4 reaches, so that the long run ends at an
+ordinary gate. The sign-off's antenna check judges every build.
 
 Cut spacing. The router can keep its vias only off the cuts that the cell LEF draws, and the kit's
 LEF draws none inside a cell: a met1 pin is drawn without the mcons that join it to its li1. Where
