@@ -57,13 +57,14 @@ foreach sink [take_sinks $core_root [list [$divider getName]]] {
 
 # clk_core tree
 # Gated registers sit behind a gate copy and a leaf, ungated ones behind a first-level buffer and
-# a leaf, each memory clock pin on a leaf of its own.
-set copies [gated_subtrees $gates 24 400 12 250 clk_core_tree]
+# a leaf, each memory clock pin on a leaf of its own. Every gate copy and first-level buffer drives
+# one leaf, so that the first level carries the same load throughout.
+set copies [gated_subtrees $gates 12 250 12 250 clk_core_tree]
 set leaves [tree_level $registers 16 150 clk_core_tree_leaf]
 foreach memory $memories {
     lappend leaves {*}[tree_level [list $memory] 1 0 clk_core_tree_leaf]
 }
-set firsts [tree_level $leaves 8 400 clk_core_tree_first]
+set firsts [tree_level $leaves 1 0 clk_core_tree_first]
 set hubs [tree_level [concat $copies $firsts] 12 300 clk_core_tree_hub 0]
 build_sectors $core_root $hubs 8 clk_core_tree
 
@@ -101,13 +102,14 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # balance
-# Each tree is balanced by size toward an aim 0.1 ns ahead of its latest sink, since weaker cells
-# lose more than the strong ones on the routed wires. The crossing branch is left out of it and
-# then sized toward the mean clk_half sink, but never past the rest of clk_core's aim, so that the
-# crossing takes no insertion from clk_core: the taps first bring the mean crossing register to
-# the aim, then each trunk and leaf its own latest register, and the taps at last the latest
-# crossing register, so that no trunk sized before them passes the aim. Its trunks may slew to
-# 0.8 ns, so that a weak trunk can slow a near region.
+# clk_core's main tree is balanced from its leaves up, each cell's children brought to the latency
+# of the slowest (doc/clocks.rst, Balance). clk_half and hclk are balanced by size toward an aim
+# 0.1 ns ahead of their latest sink. The crossing branch is left out of both and then sized toward
+# the mean clk_half sink, but never past the rest of clk_core's aim, so that the crossing takes no
+# insertion from clk_core: the taps first bring the mean crossing register to the aim, then each
+# trunk and leaf its own latest register, and the taps at last the latest crossing register, so
+# that no trunk sized before them passes the aim. Its trunks may slew to 0.8 ns, so that a weak
+# trunk can slow a near region.
 # First-level cells of the rest of clk_core that still end early wait on a delay cell, and so do
 # the leaves of clk_half, whose tree has no level between the trunks and the leaves. hclk's
 # leaves do not: near its port they lead by less than the smallest delay cell.
@@ -115,11 +117,37 @@ set_case_analysis 0 [get_ports test_mode]
 set region_cells [tree_cells_down $tap_net]
 set tap_cells [lmap inst [tree_cells_down $core_root] {expr {[string match clk_core_crossing_tap_* [$inst getName]] ? $inst : [continue]}}]
 set crossing_cells [concat $tap_cells $region_cells]
+
+# clk_core's main tree, balanced from its leaves up
+set left [merge_tree $core_root 0.2 0.4 $crossing_cells]
+puts [format "balance: clk_core merged from the leaves up, %.3f ns left at worst" $left]
+
+# The main tree ends well ahead of clk_half, which starts a divider stage after the root, so delay
+# cells beside the root mux, one ahead of each sector trunk, hold its latest sink at the mean
+# clk_half sink. The crossing branch can then meet clk_half without passing the rest of clk_core.
+set sector_pins [lmap inst [tree_children $core_mux] {
+    expr {[regexp {^clk_core_tree_trunk_\d+_\d+$} [$inst getName]] ? [get_pins [$inst getName]/A] : [continue]}
+}]
+set main_pins [lmap pin [tree_sinks $core_root] {expr {$pin in $crossing_pins ? [continue] : $pin}}]
+lassign [$core_mux getLocation] x y
+for {set stage 0} {$stage < 4} {incr stage} {
+    set gap [expr {[mean_arrival [tree_sinks $half_root]] - [max_arrival $main_pins]}]
+    if {$gap < 0.12} break
+    set cell sky130_fd_sc_hd__[delay_cell [expr {$gap - 0.06}]]
+    foreach pin $sector_pins {
+        insert_buffer -buffer_cell $cell -load_pins $pin -location [list [expr {$x / 1000.0 + 6}] [expr {$y / 1000.0 + 2.72}]] \
+            -buffer_name clk_core_tree_wait -net_name clk_core_tree_wait
+    }
+    estimate_parasitics -placement
+}
+puts [format "balance: %d delay cells ahead of each sector trunk, main tree's latest sink %.3f ns, mean clk_half sink %.3f" \
+    $stage [max_arrival $main_pins] [mean_arrival [tree_sinks $half_root]]]
+
 foreach root [list $core_root $half_root $hclk_root] {
     set aim [expr {[max_arrival [tree_sinks $root]] - 0.1}]
     dict set aims $root $aim
-    set cells [lmap inst [tree_cells_down $root] {expr {$inst in $crossing_cells ? [continue] : $inst}}]
-    set changed [balance_sizes $cells $aim [expr {$root eq $core_root ? 0.1 : 0.03}] 0.2 0.4]
+    if {$root eq $core_root} continue
+    set changed [balance_sizes [tree_cells_down $root] $aim 0.03 0.2 0.4]
     puts [format "balance: %d cells resized toward %.3f ns" $changed $aim]
 }
 set half_sinks [tree_sinks $half_root]
