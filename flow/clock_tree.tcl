@@ -15,6 +15,10 @@ set clock_wire_spread 1.3
 
 set clock_cell_count {}
 
+# clk_core's window on routed wires: a clock pin that leads the latest register by more waits on a
+# buffer (doc/clocks.rst, Balance)
+set clock_window 0.40
+
 # a site for a tree cell: inside the core, a clkbuf_16's width and a row or two from its edges,
 # and 12 um from the memories, past their 10 um halo on the band side, so that the legalizer
 # moves it little

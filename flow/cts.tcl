@@ -102,25 +102,27 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # balance
-# clk_core's main tree is balanced from its leaves up, each cell's children brought to the latency
-# of the slowest (doc/clocks.rst, Balance). clk_half and hclk are balanced by size toward an aim
-# 0.1 ns ahead of their latest sink. The crossing branch is left out of both and then sized toward
-# the mean clk_half sink, but never past the rest of clk_core's aim, so that the crossing takes no
+# Each tree is balanced from its leaves up, each cell's children brought to the latency of the
+# slowest (doc/clocks.rst, Balance). The crossing branch is left out of it and then sized toward
+# the mean clk_half sink, but never past the rest of clk_core, so that the crossing takes no
 # insertion from clk_core: the taps first bring the mean crossing register to the aim, then each
 # trunk and leaf its own latest register, and the taps at last the latest crossing register, so
 # that no trunk sized before them passes the aim. Its trunks may slew to 0.8 ns, so that a weak
 # trunk can slow a near region.
-# First-level cells of the rest of clk_core that still end early wait on a delay cell, and so do
-# the leaves of clk_half, whose tree has no level between the trunks and the leaves. hclk's
-# leaves do not: near its port they lead by less than the smallest delay cell.
+# A first-level cell of the rest of clk_core whose sinks still end more than the routed balance's
+# window ahead of the latest waits on a delay cell, and so does a clk_half leaf that ends more than
+# half a clkbuf_1 pad (0.15 ns) ahead, since clk_half has no routed balance. hclk's leaves do not:
+# near its port they lead by less than the smallest delay cell.
 set_case_analysis 0 [get_ports test_mode]
 set region_cells [tree_cells_down $tap_net]
 set tap_cells [lmap inst [tree_cells_down $core_root] {expr {[string match clk_core_crossing_tap_* [$inst getName]] ? $inst : [continue]}}]
 set crossing_cells [concat $tap_cells $region_cells]
 
-# clk_core's main tree, balanced from its leaves up
-set left [merge_tree $core_root 0.2 0.4 $crossing_cells]
-puts [format "balance: clk_core merged from the leaves up, %.3f ns left at worst" $left]
+# every tree balanced from its leaves up, clk_core's crossing branch aside
+foreach {clock root skip} [list clk_core $core_root $crossing_cells clk_half $half_root {} hclk $hclk_root {}] {
+    set left [merge_tree $root 0.2 0.4 $skip]
+    puts [format "balance: %s merged from the leaves up, %.3f ns left at worst" $clock $left]
+}
 
 # The main tree ends well ahead of clk_half, which starts a divider stage after the root, so delay
 # cells beside the root mux, one ahead of each sector trunk, hold its latest sink at the mean
@@ -143,24 +145,17 @@ for {set stage 0} {$stage < 4} {incr stage} {
 puts [format "balance: %d delay cells ahead of each sector trunk, main tree's latest sink %.3f ns, mean clk_half sink %.3f" \
     $stage [max_arrival $main_pins] [mean_arrival [tree_sinks $half_root]]]
 
-foreach root [list $core_root $half_root $hclk_root] {
-    set aim [expr {[max_arrival [tree_sinks $root]] - 0.1}]
-    dict set aims $root $aim
-    if {$root eq $core_root} continue
-    set changed [balance_sizes [tree_cells_down $root] $aim 0.03 0.2 0.4]
-    puts [format "balance: %d cells resized toward %.3f ns" $changed $aim]
-}
 set half_sinks [tree_sinks $half_root]
-set crossing_aim [expr {min([mean_arrival $half_sinks], [dict get $aims $core_root])}]
+set crossing_aim [expr {min([mean_arrival $half_sinks], [max_arrival $main_pins])}]
 set changed 0
 foreach {cells figure} [list $tap_cells mean_arrival $region_cells max_arrival $tap_cells max_arrival] {
     incr changed [size_branch $cells $crossing_aim 0.2 0.8 $figure]
 }
 puts [format "balance: %d crossing cells resized toward %.3f ns, crossing registers %.3f to %.3f" \
     $changed $crossing_aim [min_arrival $crossing_pins] [max_arrival $crossing_pins]]
-set padded [pad_first_level $core_root [dict get $aims $core_root] 0.15 clk_core_tree_delay]
+set padded [pad_first_level $core_root [max_arrival $main_pins] $clock_window clk_core_tree_delay]
 puts "balance: $padded first-level cells wait on a delay cell"
-set padded [pad_first_level $half_root [dict get $aims $half_root] 0.05 clk_half_tree_delay {_trunk_\d+$}]
+set padded [pad_first_level $half_root [max_arrival $half_sinks] 0.15 clk_half_tree_delay {_trunk_\d+$}]
 puts "balance: $padded clk_half leaves wait on a delay cell"
 unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
