@@ -132,15 +132,35 @@ set sector_pins [lmap inst [tree_children $core_mux] {
 }]
 set main_pins [lmap pin [tree_sinks $core_root] {expr {$pin in $crossing_pins ? [continue] : $pin}}]
 lassign [$core_mux getLocation] x y
+set waits {}
 for {set stage 0} {$stage < 4} {incr stage} {
     set gap [expr {[mean_arrival [tree_sinks $half_root]] - [max_arrival $main_pins]}]
     if {$gap < 0.12} break
     set cell sky130_fd_sc_hd__[delay_cell [expr {$gap - 0.06}]]
+    set waits {}
     foreach pin $sector_pins {
-        insert_buffer -buffer_cell $cell -load_pins $pin -location [list [expr {$x / 1000.0 + 6}] [expr {$y / 1000.0 + 2.72}]] \
-            -buffer_name clk_core_tree_wait -net_name clk_core_tree_wait
+        set wait [insert_buffer -buffer_cell $cell -load_pins $pin -location [list [expr {$x / 1000.0 + 6}] [expr {$y / 1000.0 + 2.72}]] \
+            -buffer_name clk_core_tree_wait -net_name clk_core_tree_wait]
+        lappend waits [$block findInst [get_full_name $wait]]
     }
     estimate_parasitics -placement
+}
+
+# The last stage of delay cells then takes, all alike, the size of the merge's that lands the main
+# tree's latest sink nearest the mean clk_half sink, since the stop leaves up to 0.12 ns, which the
+# crossing branch, held below the rest of clk_core, would lose against clk_half.
+if {[llength $waits]} {
+    set best [[lindex $waits 0] getMaster]
+    set best_gap 1e9
+    foreach size [dict get $merge_sizes clkbuf] {
+        foreach wait $waits { $wait swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$size] }
+        set gap [expr {abs([max_arrival $main_pins] - [mean_arrival [tree_sinks $half_root]])}]
+        if {$gap < $best_gap} {
+            set best [[lindex $waits 0] getMaster]
+            set best_gap $gap
+        }
+    }
+    foreach wait $waits { $wait swapMaster $best }
 }
 puts [format "balance: %d delay cells ahead of each sector trunk, main tree's latest sink %.3f ns, mean clk_half sink %.3f" \
     $stage [max_arrival $main_pins] [mean_arrival [tree_sinks $half_root]]]
