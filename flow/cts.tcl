@@ -23,6 +23,19 @@ foreach {inst cell} [list $core_mux mux2_8 $half_mux mux2_8 $hclk_mux mux2_8 $di
     $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$cell]
 }
 
+# The divider's other loads, its next-state gate and its scan link, hang on a buffer beside it, so
+# that its clock to output is fixed before the trees are balanced. A scan link of 460 um that the
+# repair buffered only after the balance took clk_half 0.23 ns earlier on one placement.
+set divider_loads {}
+foreach iterm [[[$divider findITerm Q] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $divider_buffer} {
+        lappend divider_loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+}
+lassign [$divider getLocation] x y
+insert_buffer -buffer_cell $buffer_master -load_pins $divider_loads -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0 + 2.72}]] \
+    -buffer_name divider_loads -net_name divider_loads
+
 # clk_core registers that exchange data with clk_half
 # 180 in this RTL: the gearbox's 128 beat data, 12 beat attribute, 4 beat take and first,
 # clear_pending, stopped_clear and count_clear_request registers, the 32 response_data registers
