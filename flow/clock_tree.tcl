@@ -17,7 +17,7 @@ set clock_cell_count {}
 
 # clk_core's window on routed wires: a clock pin that leads the latest register by more waits on a
 # buffer (doc/clocks.rst, Balance)
-set clock_window 0.40
+set clock_window 0.35
 
 # a site for a tree cell: inside the core, a clkbuf_16's width and a row or two from its edges,
 # and 12 um from the memories, past their 10 um halo on the band side, so that the legalizer

@@ -120,8 +120,8 @@ estimate_parasitics -placement
 # the mean clk_half sink, but never past the rest of clk_core, so that the crossing takes no
 # insertion from clk_core: the taps first bring the mean crossing register to the aim, then each
 # trunk and leaf its own latest register, and the taps at last the latest crossing register, so
-# that no trunk sized before them passes the aim. Its trunks may slew to 0.8 ns, so that a weak
-# trunk can slow a near region.
+# that no trunk sized before them passes the aim. Its cells keep the trees' 0.4 ns of slew: at
+# 0.8 ns its weak trunks moved up to 0.35 ns once routed.
 # A first-level cell of the rest of clk_core whose sinks still end more than the routed balance's
 # window ahead of the latest waits on a delay cell, and so does a clk_half leaf that ends more than
 # half a clkbuf_1 pad (0.15 ns) ahead, since clk_half has no routed balance. hclk's leaves do not:
@@ -139,15 +139,21 @@ foreach {clock root skip} [list clk_core $core_root $crossing_cells clk_half $ha
 
 # The main tree ends well ahead of clk_half, which starts a divider stage after the root, so delay
 # cells beside the root mux, one ahead of each sector trunk, hold its latest sink at the mean
-# clk_half sink. The crossing branch can then meet clk_half without passing the rest of clk_core.
+# clk_half sink, or at the latest crossing register where the crossing branch, as built and at its
+# fastest, ends later. The crossing branch can then meet clk_half without passing the rest of
+# clk_core.
 set sector_pins [lmap inst [tree_children $core_mux] {
     expr {[regexp {^clk_core_tree_trunk_\d+_\d+$} [$inst getName]] ? [get_pins [$inst getName]/A] : [continue]}
 }]
 set main_pins [lmap pin [tree_sinks $core_root] {expr {$pin in $crossing_pins ? [continue] : $pin}}]
 lassign [$core_mux getLocation] x y
 set waits {}
+proc wait_aim {} {
+    upvar half_root half_root crossing_pins crossing_pins
+    expr {max([mean_arrival [tree_sinks $half_root]], [max_arrival $crossing_pins])}
+}
 for {set stage 0} {$stage < 4} {incr stage} {
-    set gap [expr {[mean_arrival [tree_sinks $half_root]] - [max_arrival $main_pins]}]
+    set gap [expr {[wait_aim] - [max_arrival $main_pins]}]
     if {$gap < 0.12} break
     set cell sky130_fd_sc_hd__[delay_cell [expr {$gap - 0.06}]]
     set waits {}
@@ -160,14 +166,14 @@ for {set stage 0} {$stage < 4} {incr stage} {
 }
 
 # The last stage of delay cells then takes, all alike, the size of the merge's that lands the main
-# tree's latest sink nearest the mean clk_half sink, since the stop leaves up to 0.12 ns, which the
-# crossing branch, held below the rest of clk_core, would lose against clk_half.
+# tree's latest sink nearest that aim, since the stop leaves up to 0.12 ns, which the crossing
+# branch, held below the rest of clk_core, would lose against clk_half.
 if {[llength $waits]} {
     set best [[lindex $waits 0] getMaster]
     set best_gap 1e9
     foreach size [dict get $merge_sizes clkbuf] {
         foreach wait $waits { $wait swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$size] }
-        set gap [expr {abs([max_arrival $main_pins] - [mean_arrival [tree_sinks $half_root]])}]
+        set gap [expr {abs([max_arrival $main_pins] - [wait_aim])}]
         if {$gap < $best_gap} {
             set best [[lindex $waits 0] getMaster]
             set best_gap $gap
@@ -182,7 +188,7 @@ set half_sinks [tree_sinks $half_root]
 set crossing_aim [expr {min([mean_arrival $half_sinks], [max_arrival $main_pins])}]
 set changed 0
 foreach {cells figure} [list $tap_cells mean_arrival $region_cells max_arrival $tap_cells max_arrival] {
-    incr changed [size_branch $cells $crossing_aim 0.2 0.8 $figure]
+    incr changed [size_branch $cells $crossing_aim 0.2 0.4 $figure]
 }
 puts [format "balance: %d crossing cells resized toward %.3f ns, crossing registers %.3f to %.3f" \
     $changed $crossing_aim [min_arrival $crossing_pins] [max_arrival $crossing_pins]]
