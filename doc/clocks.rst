@@ -28,8 +28,10 @@ clock pins (``clk1``) are held low by tie cells and carry no clock.
 The trees are built by the flow's clock stage (``flow/cts.tcl`` with ``flow/clock_tree.tcl`` and
 ``flow/clock_procs.tcl``) and balanced once more on the routed layout by ``flow/eco.tcl``. The
 records of earlier releases are in runs/: the 1.0 budget in runs/clock_budget_1_0.rst, the 1.2
-plan and final figures in runs/clock_trees_1_2.rst, and the derivation of the stage figures in
-runs/clock_trees_1_3.rst.
+plan and final figures in runs/clock_trees_1_2.rst, the derivation of the stage figures in
+runs/clock_trees_1_3.rst, and the structural balance of release 1.5 with its three builds in
+runs/clock_trees_1_5.rst. ``scripts/clock_levels.py`` splits the arrivals that
+``flow/clock_arrivals.tcl`` writes by the levels of the tree.
 
 Structure
 ---------
@@ -39,76 +41,76 @@ group along its longer side into shares of whole groups until it holds at most a
 within a half-perimeter span, and places a buffer at each group's centroid, sized to its load
 (Cell sizes). Every clk_core register and memory pin passes the same number of stages between the
 root and itself: a gated one a gate and a leaf, an ungated one a first-level buffer and a leaf.
+Every gate, gate copy and first-level buffer drives exactly one leaf, so that the first level
+carries the same load throughout, and the balance (section Balance) then evens out the leaves by
+their sizes.
 
-The two last columns count the cells of each level in the release build (flow of ``21f9e5f``,
-``make final``): after the balance at the clock stage (``4_1_cts.def``) and in the final DEF
-(``final/bsync.def``), where the ECO's func round has added its balance cells and resized cells
-for slew and for the crossing aim. Sizes are listed from the largest down.
+The two last columns count the cells of each level in build s1 of runs/clock_trees_1_5.rst (flow
+of ``e7567ee``, ``make final`` at 4 threads): after the balance at the clock stage
+(``4_1_cts.def``) and in the final DEF (``final/bsync.def``), where the ECO's func round has added
+its balance cells and resized cells for slew and for the crossing aim. Sizes are listed from the
+most used down.
 
 ====================  ======================  ======================  ======================  ======================
 Level                 Cell as built           Group limit             Clock stage             Final DEF
 ====================  ======================  ======================  ======================  ======================
 root mux              mux2_8 (resized from    -                       1                       1
                       the netlist)
+wait cell             by the gap, then sized  one for each sector     8 clkdlybuf4s18_2       the same
+                      by the merge            trunk
 sector trunk          clkbuf_16 beside the    8 sectors of hubs       8 clkbuf_16             8 clkbuf_16
                       root mux
-branch repeater       clkbuf_16, sized by     one for each hub        110 (8 clkbuf_16, 18    110 (9 clkbuf_16, 25
-                      the balance                                     clkbuf_8, 44 clkbuf_4,  clkbuf_8, 39 clkbuf_4,
-                                                                      40 clkbuf_2)            37 clkbuf_2)
-hub                   clkbuf_16, sized by     12 cells in 300 um      110 (21 clkbuf_16, 52   the same
-                      the balance                                     clkbuf_8, 28 clkbuf_4,
-                                                                      9 clkbuf_2)
-first-level pad       clkbuf_1 or             one ahead of an early   634 (519 clkbuf_1, 95   the same
-                      clkdlybuf4s by the gap  gate or first-level     clkdlybuf4s15_1, 20
-                                              buffer                  clkdlybuf4s25_1)
-register gate and     sdlclkp_2 or sdlclkp_4  24 registers in 400 um  67 netlist gates and    67 and 788 (406
-its copies            by load, sized by the                           788 copies (397         sdlclkp_4, 259
-                      balance                                         sdlclkp_4, 265          sdlclkp_2, 190
-                                                                      sdlclkp_2, 193          sdlclkp_1)
+branch repeater       clkbuf_16, sized by     one for each hub        162 (67 clkbuf_8, 30    162 (71 clkbuf_8, 32
+                      the merge                                       clkbuf_16, 26           clkbuf_16, 21
+                                                                      clkbuf_4, 20 clkbuf_2,  clkbuf_4, 20 clkbuf_2,
+                                                                      19 clkdlybuf4s15 and    18 clkdlybuf4s15 and
+                                                                      s18)                    s18)
+hub                   clkbuf_16, sized by     12 cells in 300 um      162 (103 clkbuf_16, 43  the same
+                      the merge                                       clkbuf_8, 12 clkbuf_4,
+                                                                      2 clkbuf_2, 2
+                                                                      clkbuf_1)
+first-level pad       clkbuf_1 or             one ahead of a          none                    none
+                      clkdlybuf4s by the gap  first-level cell past
+                                              the routed window
+register gate and     sdlclkp_2 or sdlclkp_4  12 registers in 250     67 netlist gates and    the same
+its copies            by load, sized by the   um, one leaf            1,261 copies (708
+                      merge                                           sdlclkp_2, 465
+                                                                      sdlclkp_4, 88
                                                                       sdlclkp_1)
-SRAM gate             sdlclkp_2 or sdlclkp_4  its one clk0 pin        8 (6 sdlclkp_4, 2       the same
-                      by load, sized by the                           sdlclkp_1)
-                      balance
-first-level buffer    clkbuf_4, 8 or 16 by    8 leaves in 400 um      39 (2 clkbuf_16, 13     39 (2 clkbuf_16, 16
-                      load                                            clkbuf_8, 18 clkbuf_4,  clkbuf_8, 16 clkbuf_4,
-                                                                      6 clkbuf_2)             5 clkbuf_2)
-leaf, gated           clkbuf_4, 8 or 16 by    12 registers in 250 um  1,421 (465 clkbuf_16,   1,421 (473 clkbuf_16,
-                      load                                            425 clkbuf_8, 531       431 clkbuf_8, 517
-                                                                      clkbuf_4)               clkbuf_4)
-leaf, SRAM            clkbuf_4, 8 or 16 by    its one clk0 pin        8 (6 clkbuf_16, 2       the same
-                      load                                            clkbuf_4)
-leaf, ungated         clkbuf_4, 8 or 16 by    16 registers in 150 um  189 (30 clkbuf_16, 87   189 (32 clkbuf_16, 87
-                      load                                            clkbuf_8, 72 clkbuf_4)  clkbuf_8, 70 clkbuf_4)
-ECO balance cell      clkbuf_4, 8 or 16 by    ahead of a leaf or of   -                       697 (6 clkbuf_16, 8
-                      the early pins' count   its early pins                                  clkbuf_8, 683
-                                                                                              clkbuf_4)
-crossing tap          clkbuf_1 to clkbuf_16,  one chain of two        2 clkbuf_1              2 (1 clkbuf_2, 1
-                      beside the divider                                                      clkbuf_1)
-crossing trunk        clkbuf_1 to clkbuf_16,  one region              3 clkbuf_16             3 (2 clkbuf_16, 1
-                      beside the last tap                                                     clkbuf_8)
-crossing region       clkbuf_1 to clkbuf_16,  8 leaves in 1,200 um    3 (2 clkbuf_8, 1        the same
-repeater              at the region's                                 clkbuf_4)
-                      centroid
-crossing leaf         clkbuf_1 to clkbuf_16   16 registers in 300 um  24 (1 clkbuf_16, 9      24 (2 clkbuf_16, 13
-                      by load                                         clkbuf_8, 13 clkbuf_4,  clkbuf_8, 6 clkbuf_4,
-                                                                      1 clkbuf_2)             3 clkbuf_2)
+SRAM gate             sdlclkp_2 or sdlclkp_4  its one clk0 pin        8                       the same
+                      by load, sized by the
+                      merge
+first-level buffer    clkbuf_4, 8 or 16 by    one leaf                205 (118 clkbuf_4, 79   the same
+                      load, sized by the                              clkdlybuf4s15 and s18,
+                      merge                                           6 clkbuf_1, 2
+                                                                      clkbuf_16)
+leaf, gated, SRAM     clkbuf_4, 8 or 16 by    12 registers in 250     1,541 (817 clkbuf_8,    1,541 (812 clkbuf_8,
+and ungated           load, sized by the      um gated, 16 in 150     437 clkbuf_4, 189       431 clkbuf_4, 200
+                      merge                   um ungated, one clk0    clkbuf_16, 96           clkbuf_16, 96
+                                              pin                     clkdlybuf4s15 and s18,  clkdlybuf4s15 and s18,
+                                                                      2 clkbuf_1)             2 clkbuf_1 and 2)
+ECO balance cell      clkbuf_4, 8 or 16 by    ahead of a leaf or of   -                       1 clkbuf_4
+                      the early pins' count   its early pins
+crossing tap,         clkbuf_1 to clkbuf_16   as in Crossing branch   39                      39
+trunk, region
+repeater and leaf
 ====================  ======================  ======================  ======================  ======================
 
-The final DEF also holds 40 antenna load gates (inverters without a load of their own) and 140
-antenna diodes on clk_core's clock nets, which the antenna repairs hang there as on any other
-net, and 2 load gates on clk_half's nets and 1 on hclk's. ``make run-figures`` counts 4,373 clock
-cells of 56,699 um2 in all, 9.91% of the standard-cell area, scan_clk branches and antenna cells
-included.
+The final DEF also holds the antenna repairs' load gates (inverters without a load of their own)
+and diodes on the clock nets, which the repairs hang there as on any other net. ``make
+run-figures`` counts 3,655 clock cells of 58,308 um2 in all, 9.75% of the standard-cell area,
+scan_clk branches and antenna cells included.
 
-Sectors. The hubs are split into eight sectors of equal count by location (13 or 14 hubs each in
-the release build). Each sector has one trunk repeater beside the root mux, whose wire runs to the
-sector's centroid. There one branch repeater for each hub of the sector stands and drives that
-hub's wire. Every hub thus sits two repeaters from the root, and the root mux drives only the
-eight trunk inputs, the first crossing tap and the divider, so that it needs no fan buffers.
+Sectors. The hubs are split into eight sectors of equal count by location. Each sector has one
+trunk repeater beside the root mux, whose wire runs to the sector's centroid. There one branch
+repeater for each hub of the sector stands and drives that hub's wire. Every hub thus sits two
+repeaters from the root. Each trunk repeater waits on a delay cell of its own beside the root mux
+(Balance, step 2), and the root mux drives only these eight, the first crossing tap and the
+divider, so that it needs no fan buffers.
 
-Register gates. Each register gate of the netlist is copied once per group of at most 24 of its
-registers within 400 um, on the same enable and test enable, and each copy drives leaves of its
-own group. The first group keeps the netlist's gate. The tree above a gate runs every cycle, and
+Register gates. Each register gate of the netlist is copied once per group of at most 12 of its
+registers within 250 um, on the same enable and test enable, and each copy drives the one leaf of
+its own group. The first group keeps the netlist's gate. The tree above a gate runs every cycle, and
 below it only while the gate is enabled. The sequence table's 64 gates, with 7,296 registers
 behind them, are enabled only while the table is loaded. The rotators' two gates drive 356
 registers each and the register file's gate 32. The copies are ordinary cells of the netlist
@@ -116,8 +118,15 @@ registers each and the register file's gate 32. The copies are ordinary cells of
 ``scripts/merge_gate_copies.py`` merges the copies back into their gates in the check's copy of
 the netlist, once it has shown that each copy's enable, test enable and clock are its gate's.
 
-Ungated registers. A hub drives gates and first-level buffers alike, and both drive leaves, so a
-gated register and an ungated one pass the same stages.
+Ungated registers. Each leaf of ungated registers has a first-level buffer of its own. A hub
+drives gates and first-level buffers alike, and each drives one leaf, so a gated register and an
+ungated one pass the same stages on the same loads.
+
+Release 1.4 grouped 24 registers in 400 um behind a gate copy and 8 leaves in 400 um behind a
+first-level buffer, so that a first-level cell drove one to eight leaves. Its latency then ranged
+over 0.51 to 1.17 ns on the 10.0 ns netlist, the sinks below one hub spread over 0.23 ns on
+average and 0.54 ns at worst, and no size of the cell could close that: the clock stage padded 576 first-level
+cells and the ECO added 974 balance cells (runs/clock_trees_1_5.rst).
 
 clk_half and hclk have leaves of 16 registers in 150 um and one trunk repeater beside their root mux
 for each region of at most 8 leaves in 600 um, whose wire drives the region's leaves (5 regions and
@@ -223,7 +232,8 @@ corners. Each trunk drives the long wire to its region's repeater alone, and the
 the region's leaves on short wires. A trunk on a long wire keeps no size in hand for its slew
 limit, and no size slows a cell with a light load, but a repeater with a few leaves on a short
 wire can be weakened to slow a far region, and the trunk of a near region to slow a near one
-(each to a slew of 0.8 ns). ``make reports`` runs the crossing check (Layout reports, section
+(each to a slew of 0.4 ns). Where the branch as built ends after the mean clk_half sink, the main
+tree waits for it instead (Balance, step 2). ``make reports`` runs the crossing check (Layout reports, section
 Crossing clock paths), which fails where a crossing register reaches its root mux through a delay
 cell, and ``make crossing-bad`` shows it failing on a layout with two delay cells added. The
 run record "Crossing by construction in release 1.4" gives the branch's three attempts, and its
@@ -254,7 +264,10 @@ clk_half and east_clk
 The divider, its next-state gate, its buffer and the clk_half root mux are placed beside the
 clk_core root mux in the south pin gap, so that the divider's clock pin is the clk_core root net
 itself (an early, unbalanced sink) and the clk_half trunks start on a shortest way to their sinks.
-The divider's output then crosses the band once, on the clk_half trunks.
+The divider's output then crosses the band once, on the clk_half trunks. Before the trees are
+built, the divider's next-state gate and scan link move onto a buffer beside it, so that its clock
+to output, and with it clk_half, no longer changes when the repairs after the balance buffer a
+long scan link (0.23 ns on one placement, runs/clock_trees_1_5.rst).
 
 The forwarded ``east_clk`` port is driven by its port buffer, which in func takes the clk_half
 trunk net that drives the leaf the buffer first hung on, through a mux on test_mode beside it
@@ -304,49 +317,64 @@ Balance
 -------
 
 The trees are balanced at the clock stage on placed wires, and clk_core once more on the routed
-layout. The aims follow from the targets: insertion 3.5 ns for clk_core and hclk and 4.0 ns for
-clk_half at ss without the derates, skew 0.6 ns. The clock report measures skew on arrivals with
-the 5% late derate.
+layout. The targets are insertion 3.5 ns for clk_core and hclk and 4.0 ns for clk_half at ss
+without the derates, and skew 0.6 ns. The builds of the 10.0 ns grade keep every skew within
+0.5 ns at ss and ff in both modes, so that a build differing only in thread count or placement
+keeps 0.1 ns to the target. The clock report measures skew on arrivals with the 5% late derate.
 
-1. Size. Each tree is balanced toward an aim 0.1 ns ahead of its latest sink, since weaker cells
-   lose more than strong ones on the routed wires. From the root down, a cell whose sinks all end
-   more than the tolerance ahead of the aim is resized within its family (clkbuf_2 to clkbuf_16,
-   sdlclkp_1 to sdlclkp_4) to the size that brings its latest sink closest to the aim without
-   passing it. Its output slew must stay within 0.20 ns at ss where it drives registers or
-   memories, for the sign-off's 150 ps register clock slew at tt, and within 0.40 ns elsewhere.
-   Near sectors thus wait on their own weaker drivers.
-2. Crossing. The crossing branch is left out of the size balance and sized on its own toward
-   the mean clk_half sink, but never past the rest of clk_core's aim. The taps take the size that
-   brings the mean crossing register nearest the aim, then each trunk, region repeater and leaf
-   the size that brings its own latest register nearest it, clkbuf_1 included and on either side,
-   and at last the taps the latest crossing register, so that no cell sized before them passes
-   the aim. Each of these passes repeats until no cell changes.
-3. First level. A gate, gate copy or first-level buffer of the rest of clk_core whose sinks still
-   end more than 0.15 ns ahead of the aim waits on a delay cell at its input. No trunk, branch or
-   hub has one, and the crossing branch has none. The clk_half leaves, which sit right below its
-   trunks, wait likewise where they end more than 0.05 ns ahead. hclk's leaves do not, since near
-   its port they lead by less than the smallest delay cell.
-4. Routed ECO (``flow/eco.tcl``, func round). First, a tree cell that the route stage's antenna
+1. Merge. Each tree is balanced from its leaves up. For every cell, the deepest first, the tree
+   cells that it drives are brought to the latency of the slowest of them, latency being the time
+   from a cell's input to its latest sink. A faster child is slowed by its own size, within
+   clkbuf_1 to clkbuf_16 and the clock delay buffers clkdlybuf4s15 to clkdlybuf4s50 (sizes 1 and
+   2), or sdlclkp_1 to sdlclkp_4 for a gate. What its size cannot take passes down alike to every
+   cell that it drives, as far as all of them can follow, since they were balanced before it. A
+   leaf of two registers thus takes a clkdlybuf4s15 or a clkbuf_2 and waits for a leaf of twelve
+   without a cell added, and a near sector waits on weaker branches. Steps under 0.02 ns, the
+   smallest size step on a leaf's load (0.024 ns, runs/clock_trees_1_3.rst), are not pursued.
+   Output slew stays within 0.20 ns at ss where a cell drives registers or memories, for the
+   sign-off's 150 ps register clock slew at tt, and within 0.40 ns elsewhere.
+2. Wait. The main clk_core tree ends about a divider stage ahead of clk_half, whose registers
+   the crossing registers must meet. Delay cells beside the root mux, one ahead of each sector
+   trunk, hold the main tree's latest sink at the mean clk_half sink, or at the latest crossing
+   register where the crossing branch, as built and at its fastest, ends later. They are chosen
+   by the gap
+   less 0.06 ns and added until the gap is under 0.12 ns, as on the scan_clk branches, and the
+   last of them then take, all alike, the size among the merge's that lands the latest sink
+   nearest that aim. The divider and the crossing taps stay on the root net itself.
+3. Crossing. The crossing branch is left out of the merge and sized on its own toward the mean
+   clk_half sink, but never past the latest register of the rest of clk_core. The taps take the
+   size that brings the mean crossing register nearest the aim, then each trunk, region repeater
+   and leaf the size that brings its own latest register nearest it, clkbuf_1 included and on
+   either side, and at last the taps the latest crossing register, so that no cell sized before
+   them passes the aim. Each of these passes repeats until no cell changes.
+4. Pads. A gate, gate copy or first-level buffer of the rest of clk_core whose sinks still end
+   more than the routed window (0.35 ns) ahead of the latest register waits on a delay cell at
+   its input, since the routed balance would give it one anyway. A clk_half leaf, which sits right
+   below its trunk and has no routed balance, waits on one where it ends more than 0.15 ns ahead.
+   hclk's leaves do not, since near its port they lead by less than the smallest delay cell.
+5. Routed ECO (``flow/eco.tcl``, func round). First, a tree cell that the route stage's antenna
    repair (load gates and repeaters on clock nets too) left past its output slew limit at ss is
-   made stronger within its family. A clk_core clock pin, memory pins included, that
-   leads the latest register by more than the window gets a buffer ahead of it, the whole leaf
-   where all its loads are early. Three passes aim at the latest register as it stood before the
-   first. A cell whose loads then end past the latest register is resized to a clkbuf_8 or
-   clkbuf_16, and taken out where even that passes it. The crossing registers are left out of
-   it. A clk_half pad that the routed trunks carried past the latest unpadded clk_half sink is
-   made stronger or taken out, and a clk_half leaf whose registers end more than 0.1 ns past the
-   mean clk_half sink is sized toward that bound, since its trunk is a clkbuf_16 already. The
-   crossing branch is then sized again as at the clock stage, toward the mean clk_half sink or the
-   latest of the other clk_core registers, whichever is earlier, less 0.03 ns. Last, a balance
-   cell whose slew, or whose load by the wire model of Cell sizes on its wire that is not yet
-   routed, passes its limit is made stronger.
-5. Shift. The ECO's shift round realigns the three trees for scan_clk (section scan_clk in shift).
+   made stronger, a clock delay buffer first to its own stronger twin. A clk_core clock pin,
+   memory pins included, that leads the latest register by more than the window gets a buffer
+   ahead of it, the whole leaf where all its loads are early. Three passes aim at the latest
+   register as it stood before the first. A cell whose loads then end past the latest register is
+   resized to a clkbuf_8 or clkbuf_16, and taken out where even that passes it. The crossing
+   registers are left out of it. A clk_half pad that the routed trunks carried past the latest
+   unpadded clk_half sink is made stronger or taken out, and a clk_half leaf whose registers end
+   more than 0.1 ns past the mean clk_half sink is sized toward that bound, since its trunk is a
+   clkbuf_16 already. The crossing branch is then sized again as at the clock stage, toward the
+   mean clk_half sink or the latest of the other clk_core registers, whichever is earlier, less
+   0.03 ns, but within 0.40 ns of slew: a resized cell's net is routed again only after the
+   judgement, and a region repeater weakened to a clkbuf_4 at 0.85 ns on a 543 um wire ended
+   0.19 ns later once routed. Last, a balance cell whose slew, or whose load by the wire model of
+   Cell sizes on its wire that is not yet routed, passes its limit is made stronger.
+6. Shift. The ECO's shift round realigns the three trees for scan_clk (section scan_clk in shift).
    Its scan reorder changes scan links only and no clock cell (Closure of the known risks, section
    Scan chains across three trees).
 
 A delay cell is the largest whose delay at ss into one clock buffer stays under the gap it is to
-fill. A pad fills its gap less half its tolerance, and a scan_clk branch cell its gap less
-0.06 ns.
+fill. A pad fills its gap less half its threshold, and a wait cell or scan_clk branch cell its
+gap less 0.06 ns.
 
 ==================  ===================  ==================
 cell                delay into a buffer  gap to fill
@@ -357,37 +385,52 @@ clkdlybuf4s25_1     0.55 ns              0.60 to 0.95 ns
 clkdlybuf4s50_1     0.88 ns              over 0.95 ns
 ==================  ===================  ==================
 
-The aims, tolerances and margins of the clock stage and of the ECO follow. Apart from the
-crossing branch and the clk_half steps of the ECO, they are release 1.2's, kept since the values
-derived from the runs of 1.2 lost setup or skew margin when they were built
-(runs/clock_trees_1_3.rst, sections Clock power and Derivation of the clock figures).
+The figures of the balance follow with their basis. Release 1.2's aim of 0.1 ns ahead of the
+latest sink and its tolerances of 0.1 ns (clk_core) and 0.03 ns (clk_half and hclk) are dropped,
+since the merge aims at the slowest child and needs neither. The build named is that of the first
+structure of this release (run t4a of runs/clock_trees_1_5.rst), whose clock stage, routed
+layout, ECO view and final layout were read by ``flow/clock_arrivals.tcl``.
 
-=================================================  ==========  ================================
-figure                                             value       stage
-=================================================  ==========  ================================
-aim ahead of the latest sink                       0.1 ns      clock stage, every tree
-balance tolerance, clk_core                        0.1 ns      clock stage
-balance tolerance, clk_half and hclk               0.03 ns     clock stage
-output slew at ss, cells driving registers or      0.20 ns     clock stage, placed wires
-memories
-output slew at ss, other tree cells                0.40 ns     clock stage, placed wires
-first-level pad, clk_core                          0.15 ns     clock stage
-leaf pad, clk_half                                 0.05 ns     clock stage
-scan_clk branch, stop                              0.12 ns     clock stage and ECO shift round
-hold margin / setup margin, placed wires           0.1 / 0 ns  clock stage
-longest wire before routing                        450 um      clock stage
-clk_core window (0.6 ns target less 0.25 ns)       0.35 ns     ECO func round, derated
-crossing branch, below the other clk_core          0.03 ns     ECO func round
-registers' latest
-clk_half leaf past the mean clk_half sink          0.1 ns      ECO func round
-crossing trunk and region repeater slew at ss      0.8 ns      clock stage and ECO
-setup margin                                       0.1 ns      ECO func round
-hold margin, func / shift                          0.03 /      ECO rounds
-                                                   0.06 ns
-=================================================  ==========  ================================
-
-The 450 um limit is set by the side-area antenna rule on met4, and the 0.25 ns reserve keeps
-clk_core's skew within the target after the routed wires and the cell steps.
+====================================  ========  ==================================================
+figure                                value     basis
+====================================  ========  ==================================================
+clk_core window on routed wires,      0.35 ns   The 0.5 ns bound of the grade's builds, less the
+derated (ECO func round, and the                largest growth of clk_core's skew from the ECO's
+threshold of the first-level pads)              own view to the final layout on record (0.11 ns
+                                                on build s2 of runs/clock_trees_1_5.rst, 0.033 ns
+                                                on s1, 0.009 ns on t4a), less the excess of the
+                                                shift skew over clk_core's (0.044 ns on the 1.4
+                                                flow at 10.0 ns), each rounded up to 0.05 ns.
+clk_half leaf pad                     0.15 ns   Half the median clkbuf_1 pad at a clk_half leaf
+                                                (0.296 ns on run t4a): a leaf that leads by less
+                                                ends farther from the latest with the pad than
+                                                without it.
+leaf slew at ss, placed               0.20 ns   Sign-off's 150 ps at tt over the worst ratio of
+                                                routed tt to placed ss slew (0.728) and 1.014 for
+                                                the sign-off's extraction (runs/clock_trees_1_3.rst).
+other tree cells' slew at ss, placed  0.40 ns   Kept from release 1.2 and not derived: the delay
+                                                shifts from placed to routed wires of run t4a show
+                                                no trend with the slew (up to 0.127 ns at 0.3 to
+                                                0.4 ns, 0.055 ns above).
+wait and scan_clk branch stop, and    0.12 ns,  Half the median clkbuf_1 at the root mux inputs
+the gap less which a cell is chosen   0.06 ns   (0.214 ns at the clock stage, 0.247 ns in the
+                                                ECO), since no cell narrows a smaller gap, and
+                                                half of that band (runs/clock_trees_1_3.rst).
+merge steps not pursued               0.02 ns   The smallest size step on a leaf's load.
+crossing branch, below the other      0.03 ns   Release 1.4 (Crossing by construction in release
+clk_core registers' latest (ECO)                1.4).
+clk_half leaf past the mean clk_half  0.1 ns    Release 1.4, as above.
+sink (ECO)
+crossing taps, trunks and region      0.40 ns   The tree cells' limit. Release 1.4's 0.8 ns let
+repeaters, slew at ss                           weak trunks on long wires move by up to 0.35 ns
+                                                once routed (runs/clock_trees_1_5.rst).
+hold margin / setup margin, placed    0.1 /     Timing repair margins, runs/clock_trees_1_3.rst
+wires; ECO setup margin; ECO hold     0 ns;     (section Derivation of the clock figures).
+margin, func / shift                  0.1 ns;
+                                      0.03 /
+                                      0.06 ns
+longest wire before routing           450 um    The side-area antenna rule on met4.
+====================================  ========  ==================================================
 
 Insertion floor
 ---------------
@@ -462,27 +505,27 @@ u_start_rate_b.u_macro   FS           1172        2       1.444            1.762
 Figures of the layout
 ---------------------
 
-The figures are those of the release build (flow of ``21f9e5f``, ``make final`` at 8 threads).
-Its clock stage writes them on placed wires (``4_1_cts.clock_figures.txt``), and ``make
-clock-figures`` writes those of the final layout on extracted wires
-(``reports/clock_figures_func_ss_100C_1v60.txt``, the same as ``make run-figures`` gives in
-``reports/6_final.run_figures.txt``). Times are ns at ss_100C_1v60 from the clk_core port, or from
-the hclk port for hclk, without the derate unless marked.
+The figures are those of build s1 of runs/clock_trees_1_5.rst (flow of ``e7567ee``, ``make final``
+at 4 threads, the 1.4 RTL at 10.0 ns). Its clock stage writes them on placed wires
+(``4_1_cts.clock_figures.txt``), and ``make clock-figures`` writes those of the final layout on
+extracted wires (``reports/clock_figures_func_ss_100C_1v60.txt``, the same as ``make run-figures``
+gives in ``reports/6_final.run_figures.txt``). Times are ns at ss_100C_1v60 from the clk_core
+port, or from the hclk port for hclk, without the derate unless marked.
 
 ========  =====  ======================  ======  =======  ========  =====
 tree      sinks  point                   latest  derated  earliest  skew
 ========  =====  ======================  ======  =======  ========  =====
-clk_core  9,903  clock stage, placed     3.152   3.310    2.691     0.461
-clk_core  9,903  final, extracted        3.232   3.394    2.879     0.353
-clk_half  170    clock stage, placed     3.141   3.298    2.914     0.227
-clk_half  170    final, extracted        3.351   3.518    2.950     0.401
-hclk      275    clock stage, placed     1.345   1.412    1.116     0.229
-hclk      275    final, extracted        1.426   1.498    1.110     0.317
+clk_core  9,903  clock stage, placed     3.073   3.227    2.723     0.350
+clk_core  9,903  final, extracted        3.140   3.297    2.758     0.382
+clk_half  170    clock stage, placed     3.086   3.240    2.933     0.153
+clk_half  170    final, extracted        3.097   3.252    2.934     0.163
+hclk      275    clock stage, placed     1.205   1.265    1.122     0.083
+hclk      275    final, extracted        1.325   1.391    1.116     0.209
 ========  =====  ======================  ======  =======  ========  =====
 
-On the final layout the 180 crossing registers lie between 3.022 and 3.214 ns and the clk_half
-sinks between 2.950 and 3.351 ns. In shift the skew over the three trees runs from hclk's
-earliest sink to clk_half's latest.
+On the final layout the 180 crossing registers lie between 2.822 and 3.057 ns and the clk_half
+sinks between 2.934 and 3.097 ns. clk_core's latest sink is a sequence-table register behind a
+clkbuf_4 branch repeater on a 245 um wire.
 
 The clock report of ``make reports`` on the same build gives the skews on derated arrivals
 (Layout reports, section Clock report). Every skew is within 0.5 ns at ss and ff in both modes:
@@ -490,37 +533,33 @@ The clock report of ``make reports`` on the same build gives the skews on derate
 ==================================  ==========  ==========
 skew, ns                            ss          ff
 ==================================  ==========  ==========
-clk_core                            0.370       0.158
-clk_half                            0.421       0.169
-hclk                                0.333       0.116
-scan_clk over the three trees       0.468       0.232
-crossing, clk_core to clk_half      0.345       0.110
-crossing, clk_half to clk_core      -0.174      0.089
+clk_core                            0.401       0.154
+clk_half                            0.171       0.087
+hclk                                0.219       0.076
+scan_clk over the three trees       0.401       0.156
+crossing, clk_core to clk_half      0.289       0.091
+crossing, clk_half to clk_core      -0.260      -0.060
 ==================================  ==========  ==========
 
 Each crossing row gives the skew of largest size, with its sign, over the 956 register pairs
-from clk_core to clk_half or the 32 pairs back. The report's derated insertion at ss is 3.393 ns on clk_core, 3.518 ns on clk_half and
-1.498 ns on hclk. Its crossing check finds no crossing register behind a delay cell, each of the
-180 passing 5 cells below the root mux.
+from clk_core to clk_half or the 32 pairs back. The report's insertion at ss without the derates
+is 3.140 ns on clk_core, 3.097 ns on clk_half and 1.325 ns on hclk. Its crossing check finds no
+crossing register behind a delay cell, each of the 180 passing 5 cells below the root mux.
 
-The clock stage (``4_1_cts.log``) resized 1,308 clk_core cells, 8 hclk cells, 55 cells of the
-crossing branch and no clk_half cell, and padded 634 clk_core first-level cells and 6 clk_half
-leaves. The scan_clk branches hold 6 delay cells there and the east_clk shift branch 3. Its
-summary line, on derated arrivals at the end of the balance::
+The clock stage (``4_1_cts.log``) left 0.115 ns at worst that the merge could not take in
+clk_core, 0.213 ns in clk_half and 0.055 ns in hclk, added one clkdlybuf4s18_2 ahead of each
+sector trunk, resized 54 cells of the crossing branch, padded no clk_core first-level cell and 2
+clk_half leaves. The scan_clk branches hold 4 delay cells there and the east_clk shift branch 2.
+Its summary line, on derated arrivals at the end of the balance::
 
-    cts: 9903 clk_core sinks 2.817 to 3.286 ns, 170 clk_half 3.056 to 3.295, 275 hclk 1.169 to 1.415, crossing registers 3.035 to 3.206
+    cts: 9903 clk_core sinks 2.864 to 3.215 ns, 170 clk_half 3.075 to 3.204, 275 hclk 1.178 to 1.265, crossing registers 3.017 to 3.215
 
-The ECO's func round (``5_2_eco.log``) first made 104 tree cells stronger for their slew on the
-routed wires. It then added 697 clock cells for the clk_core window in three passes, on 3,573,
-806 and 30 early pins, and took none back. It kept all 6 clk_half pads, resized the 3 clk_half
-leaves that ended past 3.451 ns, and resized 15 cells of the crossing branch toward 3.313 ns,
-which left the crossing registers at 3.164 to 3.320 ns (derated). The slew check after the
-balance made none of its 579 balance cells stronger. The shift round (``5_3_eco.log``) added one
-clkbuf_1 to the scan_clk branch of clk_half.
+The ECO's func round (``5_2_eco.log``) first made 41 tree cells stronger for their slew on the
+routed wires. It then found 16 pins past the window and added 1 clock cell, kept both clk_half
+pads, resized no clk_half leaf, and resized 29 cells of the crossing branch toward 3.256 ns, which
+left the crossing registers at 2.927 to 3.178 ns (derated). The shift round (``5_3_eco.log``)
+added no cell to the scan_clk branches.
 
-The sign-off's clocks check passes all 16 items on the same layout. Its register clock slew at tt
-is 142.5 ps against 150 ps, at the divider's clock pin on the clk_core root. Its port register
-skews at ss are 0.146 ns on clk_core (at most 0.5), 0.163 ns on clk_half (at most 0.72), 0.062 ns
-on hclk (at most 0.6) and 0.291 ns on scan_clk in shift (at most 1.5). ``make run-figures``
-estimates 17.3 mW for the clock network at tt on the workload, against 17.17 mW by the sign-off's
-power check.
+``make run-figures`` counts 3,655 clock cells of 58,308 um2, 9.75% of the standard-cell area,
+scan_clk branches and antenna cells included, and estimates 23.5 mW for the clock network at tt
+on the workload, 107.3 mW in all.

@@ -13,9 +13,9 @@ import sys
 
 # levels by cell name, in order from the root; the first match names the level
 LEVELS = (
+    ("wait", r"^clk_core_tree_wait"),
     ("sector trunk", r"^clk_core_tree_trunk_\d+_\d+$"),
     ("branch", r"_branch_\d+$"),
-    ("spine", r"^clk_core_tree_spine"),
     ("hub", r"^clk_core_tree_hub_\d+$"),
     ("pad", r"^clk_core_tree_delay"),
     ("first buffer", r"^clk_core_tree_first_\d+$"),
