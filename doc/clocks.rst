@@ -232,7 +232,7 @@ corners. Each trunk drives the long wire to its region's repeater alone, and the
 the region's leaves on short wires. A trunk on a long wire keeps no size in hand for its slew
 limit, and no size slows a cell with a light load, but a repeater with a few leaves on a short
 wire can be weakened to slow a far region, and the trunk of a near region to slow a near one
-(each to a slew of 0.4 ns). Where the branch as built ends after the mean clk_half sink, the main
+(each to a slew of 0.8 ns). Where the branch as built ends after the mean clk_half sink, the main
 tree waits for it instead (Balance, step 2). ``make reports`` runs the crossing check (Layout reports, section
 Crossing clock paths), which fails where a crossing register reaches its root mux through a delay
 cell, and ``make crossing-bad`` shows it failing on a layout with two delay cells added. The
@@ -421,9 +421,11 @@ crossing branch, below the other      0.03 ns   Release 1.4 (Crossing by constru
 clk_core registers' latest (ECO)                1.4).
 clk_half leaf past the mean clk_half  0.1 ns    Release 1.4, as above.
 sink (ECO)
-crossing taps, trunks and region      0.40 ns   The tree cells' limit. Release 1.4's 0.8 ns let
-repeaters, slew at ss                           weak trunks on long wires move by up to 0.35 ns
-                                                once routed (runs/clock_trees_1_5.rst).
+crossing taps, trunks and region      0.8 ns /  Release 1.4's 0.8 ns at the clock stage, since
+repeaters, slew at ss, clock stage /  0.40 ns   within 0.40 ns the branch ended up to 0.7 ns
+ECO                                             ahead of clk_half (runs/clock_trees_1_5.rst). The
+                                                ECO keeps the tree cells' limit, since its
+                                                resized nets are routed after the judgement.
 hold margin / setup margin, placed    0.1 /     Timing repair margins, runs/clock_trees_1_3.rst
 wires; ECO setup margin; ECO hold     0 ns;     (section Derivation of the clock figures).
 margin, func / shift                  0.1 ns;

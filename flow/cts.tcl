@@ -120,8 +120,9 @@ estimate_parasitics -placement
 # the mean clk_half sink, but never past the rest of clk_core, so that the crossing takes no
 # insertion from clk_core: the taps first bring the mean crossing register to the aim, then each
 # trunk and leaf its own latest register, and the taps at last the latest crossing register, so
-# that no trunk sized before them passes the aim. Its cells keep the trees' 0.4 ns of slew: at
-# 0.8 ns its weak trunks moved up to 0.35 ns once routed.
+# that no trunk sized before them passes the aim. Its trunks may slew to 0.8 ns, so that a weak
+# trunk can slow a near region; within the trees' 0.4 ns the branch ended up to 0.7 ns ahead of
+# clk_half.
 # A first-level cell of the rest of clk_core whose sinks still end more than the routed balance's
 # window ahead of the latest waits on a delay cell, and so does a clk_half leaf that ends more than
 # half a clkbuf_1 pad (0.15 ns) ahead, since clk_half has no routed balance. hclk's leaves do not:
@@ -188,7 +189,7 @@ set half_sinks [tree_sinks $half_root]
 set crossing_aim [expr {min([mean_arrival $half_sinks], [max_arrival $main_pins])}]
 set changed 0
 foreach {cells figure} [list $tap_cells mean_arrival $region_cells max_arrival $tap_cells max_arrival] {
-    incr changed [size_branch $cells $crossing_aim 0.2 0.4 $figure]
+    incr changed [size_branch $cells $crossing_aim 0.2 0.8 $figure]
 }
 puts [format "balance: %d crossing cells resized toward %.3f ns, crossing registers %.3f to %.3f" \
     $changed $crossing_aim [min_arrival $crossing_pins] [max_arrival $crossing_pins]]
