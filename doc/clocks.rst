@@ -45,8 +45,8 @@ Every gate, gate copy and first-level buffer drives exactly one leaf, so that th
 carries the same load throughout, and the balance (section Balance) then evens out the leaves by
 their sizes.
 
-The two last columns count the cells of each level in build s1 of runs/clock_trees_1_5.rst (flow
-of ``e7567ee``, ``make final`` at 4 threads): after the balance at the clock stage
+The two last columns count the cells of each level in build q1 of runs/clock_trees_1_5.rst (flow
+of ``15136b2``, ``make final`` at 4 threads): after the balance at the clock stage
 (``4_1_cts.def``) and in the final DEF (``final/bsync.def``), where the ECO's func round has added
 its balance cells and resized cells for slew and for the crossing aim. Sizes are listed from the
 most used down.
@@ -89,7 +89,7 @@ and ungated           load, sized by the      um gated, 16 in 150     437 clkbuf
                       merge                   um ungated, one clk0    clkbuf_16, 96           clkbuf_16, 96
                                               pin                     clkdlybuf4s15 and s18,  clkdlybuf4s15 and s18,
                                                                       2 clkbuf_1)             2 clkbuf_1 and 2)
-ECO balance cell      clkbuf_4, 8 or 16 by    ahead of a leaf or of   -                       1 clkbuf_4
+ECO balance cell      clkbuf_4, 8 or 16 by    ahead of a leaf or of   -                       7 clkbuf_4
                       the early pins' count   its early pins
 crossing tap,         clkbuf_1 to clkbuf_16   as in Crossing branch   39                      39
 trunk, region
@@ -98,7 +98,7 @@ repeater and leaf
 
 The final DEF also holds the antenna repairs' load gates (inverters without a load of their own)
 and diodes on the clock nets, which the repairs hang there as on any other net. ``make
-run-figures`` counts 3,655 clock cells of 58,308 um2 in all, 9.75% of the standard-cell area,
+run-figures`` counts 3,661 clock cells of 58,354 um2 in all, 9.76% of the standard-cell area,
 scan_clk branches and antenna cells included.
 
 Sectors. The hubs are split into eight sectors of equal count by location. Each sector has one
@@ -507,8 +507,8 @@ u_start_rate_b.u_macro   FS           1172        2       1.444            1.762
 Figures of the layout
 ---------------------
 
-The figures are those of build s1 of runs/clock_trees_1_5.rst (flow of ``e7567ee``, ``make final``
-at 4 threads, the 1.4 RTL at 10.0 ns). Its clock stage writes them on placed wires
+The figures are those of build q1 of runs/clock_trees_1_5.rst (flow of ``15136b2``, ``make final``
+at 4 threads, placement seed 1, the 1.4 RTL at 10.0 ns). Its clock stage writes them on placed wires
 (``4_1_cts.clock_figures.txt``), and ``make clock-figures`` writes those of the final layout on
 extracted wires (``reports/clock_figures_func_ss_100C_1v60.txt``, the same as ``make run-figures``
 gives in ``reports/6_final.run_figures.txt``). Times are ns at ss_100C_1v60 from the clk_core
@@ -518,15 +518,15 @@ port, or from the hclk port for hclk, without the derate unless marked.
 tree      sinks  point                   latest  derated  earliest  skew
 ========  =====  ======================  ======  =======  ========  =====
 clk_core  9,903  clock stage, placed     3.073   3.227    2.723     0.350
-clk_core  9,903  final, extracted        3.140   3.297    2.758     0.382
+clk_core  9,903  final, extracted        3.140   3.297    2.791     0.349
 clk_half  170    clock stage, placed     3.086   3.240    2.933     0.153
-clk_half  170    final, extracted        3.097   3.252    2.934     0.163
+clk_half  170    final, extracted        3.113   3.268    2.934     0.179
 hclk      275    clock stage, placed     1.205   1.265    1.122     0.083
 hclk      275    final, extracted        1.325   1.391    1.116     0.209
 ========  =====  ======================  ======  =======  ========  =====
 
 On the final layout the 180 crossing registers lie between 2.822 and 3.057 ns and the clk_half
-sinks between 2.934 and 3.097 ns. clk_core's latest sink is a sequence-table register behind a
+sinks between 2.934 and 3.113 ns. clk_core's latest sink is a sequence-table register behind a
 clkbuf_4 branch repeater on a 245 um wire.
 
 The clock report of ``make reports`` on the same build gives the skews on derated arrivals
@@ -535,17 +535,17 @@ The clock report of ``make reports`` on the same build gives the skews on derate
 ==================================  ==========  ==========
 skew, ns                            ss          ff
 ==================================  ==========  ==========
-clk_core                            0.401       0.154
-clk_half                            0.171       0.087
+clk_core                            0.367       0.155
+clk_half                            0.188       0.092
 hclk                                0.219       0.076
-scan_clk over the three trees       0.401       0.156
-crossing, clk_core to clk_half      0.289       0.091
-crossing, clk_half to clk_core      -0.260      -0.060
+scan_clk over the three trees       0.378       0.157
+crossing, clk_core to clk_half      0.306       0.096
+crossing, clk_half to clk_core      -0.259      -0.060
 ==================================  ==========  ==========
 
 Each crossing row gives the skew of largest size, with its sign, over the 956 register pairs
 from clk_core to clk_half or the 32 pairs back. The report's insertion at ss without the derates
-is 3.140 ns on clk_core, 3.097 ns on clk_half and 1.325 ns on hclk. Its crossing check finds no
+is 3.140 ns on clk_core, 3.113 ns on clk_half and 1.325 ns on hclk. Its crossing check finds no
 crossing register behind a delay cell, each of the 180 passing 5 cells below the root mux.
 
 The clock stage (``4_1_cts.log``) left 0.115 ns at worst that the merge could not take in
@@ -557,11 +557,13 @@ Its summary line, on derated arrivals at the end of the balance::
     cts: 9903 clk_core sinks 2.864 to 3.215 ns, 170 clk_half 3.075 to 3.204, 275 hclk 1.178 to 1.265, crossing registers 3.017 to 3.215
 
 The ECO's func round (``5_2_eco.log``) first made 41 tree cells stronger for their slew on the
-routed wires. It then found 16 pins past the window and added 1 clock cell, kept both clk_half
+routed wires. It then found 71 pins past the window and added 7 clock cells, kept both clk_half
 pads, resized no clk_half leaf, and resized 29 cells of the crossing branch toward 3.256 ns, which
 left the crossing registers at 2.927 to 3.178 ns (derated). The shift round (``5_3_eco.log``)
 added no cell to the scan_clk branches.
 
-``make run-figures`` counts 3,655 clock cells of 58,308 um2, 9.75% of the standard-cell area,
+``make run-figures`` counts 3,661 clock cells of 58,354 um2, 9.76% of the standard-cell area,
 scan_clk branches and antenna cells included, and estimates 23.5 mW for the clock network at tt
-on the workload, 107.3 mW in all.
+on the workload, 107.3 mW in all. The sign-off's clocks check, run on build s1 of the flow of
+``e7567ee``, whose clock stage is the same, passes all 16 items, with a register clock slew at tt
+of 123.6 ps against 150 ps.

@@ -5,7 +5,8 @@ Release 1.4 met its clock targets through balance cells rather than through the 
 themselves: its clock stage padded 634 first-level cells, the ECO's func round added 697 balance
 cells on the routed layout, and clk_core's skew at ss ranged over 0.37 to 0.68 ns among builds
 that differed by a few cells. At 10.0 ns the 0.6 ns skew target is 6% of the period. This record
-gives the cause, the structural fix and three builds of the fixed flow.
+gives the cause, the structural fix and two sets of three builds, of which neither keeps every
+skew within 0.5 ns on all three placements: the crossing branch misses on placement seed 2.
 
 Every build ran ``make final`` in a build folder of its own from the commit named, with the
 netlist, floorplan and power grid of one synthesis (the 1.4 RTL at 10.0 ns, commit ``98a31ce``),
@@ -14,18 +15,25 @@ insertion are the clock report's, skews on derated arrivals and insertion withou
 The route mend's remedies of release 1.4 name nets that this netlist lacks (``route mend: no net
 net15520``), so every build folder ran that stage with an empty remedy list.
 
-======  ==========  ================================================================  ========
-run     commit      flow                                                              seed
-======  ==========  ================================================================  ========
-base    ``98a31ce`` release 1.4's clock flow at 10.0 ns                               1
-t4a     ``65cac94`` first structure: one leaf per first-level cell, clk_core merged   1
-                    from its leaves up, wait cells ahead of the sector trunks
-t4b     ``4c1a3d3`` every tree merged, the aims of 1.2 gone, window 0.40 ns           1
-s1      ``e7567ee`` the flow of this record: wait cells sized, divider's loads        1
-                    buffered
-s2      ``e7567ee`` the same                                                          2
-s3      ``e7567ee`` the same                                                          3
-======  ==========  ================================================================  ========
+======  ===========  ==============================================================  ====
+run     commit       flow                                                            seed
+======  ===========  ==============================================================  ====
+base    ``98a31ce``  release 1.4's clock flow at 10.0 ns                             1
+t4a     ``65cac94``  first structure: one leaf per first-level cell, clk_core        1
+                     merged from its leaves up, wait cells ahead of the sector
+                     trunks
+t4b     ``4c1a3d3``  every tree merged, the aims of 1.2 gone, window 0.40 ns         1
+s1      ``e7567ee``  wait cells sized, divider's loads buffered                      1
+s2      ``e7567ee``  the same                                                        2
+s3      ``e7567ee``  the same                                                        3
+r1, r2  ``b97fc6e``  window 0.35 ns, the main tree waits for the crossing branch     1, 2
+                     too, crossing branch within 0.4 ns of slew; stopped at the
+                     clock stage
+q1      ``15136b2``  the flow of this record: as ``b97fc6e``, with the crossing      1
+                     branch at 0.8 ns of slew at the clock stage again
+q2      ``15136b2``  the same                                                        2
+q3      ``15136b2``  the same                                                        3
+======  ===========  ==============================================================  ====
 
 Every run used 4 threads. The seed is that of the global placement (``-random_seed``, 1 by
 default), given in the build folder's copy of ``flow/place.tcl`` for s2 and s3 and not committed.
@@ -205,32 +213,72 @@ clock power / total, estimate at tt      23.5 /        24.4 /        not run
 
 Build s3 stopped in the power stage's recheck, at func setup at ss of 0.000 ns against its 0.18 ns
 margin: ``u_gearbox.slot0_e12[36]`` reaches the lockup latch ``scan_lockup_7_1`` through 3.6 ns of
-buffered wire and borrows from the latch. Its column is the clock report, the crossing report and
-the ECO log of the ECO's last round (``5_3_eco.odb``, read with ``DUMP_DB``), so it has no run
-figures.
+buffered wire and borrows from the latch. Its column is the clock report and the crossing report
+of the ECO's last round (``5_3_eco.odb``, read with ``DUMP_DB``), so it has no run figures.
 
-Build s2 misses the 0.5 ns bound in three figures, and its crossing skew to clk_half comes within
-0.004 ns of the 0.6 ns target. Two causes were read from its arrivals:
+Build s2 missed the 0.5 ns bound in three figures, and its crossing skew to clk_half came within
+0.004 ns of the 0.6 ns target. Its arrivals gave two causes:
 
-* The crossing branch. At s2's clock stage the crossing registers sat 0.16 ns above the main
-  tree's latest sink (3.155 to 3.375 ns against 2.831 to 3.213 ns, derated), since the branch's
-  sizes cannot speed it to clk_half's mean (3.17 ns) on that placement, and clk_core's skew was
-  0.507 ns already there. The ECO then sized the branch toward 3.238 ns within 0.4 ns of slew and
-  left it at 2.864 to 3.105 ns, 0.37 ns under the aim at its earliest
-  (``u_regs.response_data[24]``, ``u_core_rst_sync.u_sync.stage2``), so that the reset
-  synchronizer's second stage ends 0.596 ns before ``u_gearbox.east_data[121]``. The branch has
-  no delay cell by rule, and its sizes on long trunk wires are both its balance and its
-  sensitivity to the routed wires (run t4a). It is the next structure to take up.
 * The routed window. The ECO's own view kept the main tree within 0.40 ns, but its resized and new
   cells' nets, routed again after the judgement, took clk_core's skew to 0.508 ns at the final
-  layout, a growth of about 0.11 ns against the 0.05 ns that the window keeps (0.033 ns on s1).
+  layout, a growth of about 0.11 ns against the 0.05 ns that the window kept (0.033 ns on s1).
   With s2's growth the window's derivation gives 0.35 ns.
+* The crossing branch. At s2's clock stage the crossing registers sat 0.16 ns above the main
+  tree's latest sink (3.155 to 3.375 ns against 2.831 to 3.213 ns, derated), and clk_core's skew
+  was 0.507 ns there already. The ECO then sized the branch toward 3.238 ns and left it at 2.864
+  to 3.105 ns, so that the reset synchronizer's second stage (``u_core_rst_sync.u_sync.stage2``)
+  ended 0.596 ns before ``u_gearbox.east_data[121]``.
 
+``b97fc6e`` took both: the window went to 0.35 ns, the main tree was to wait for the crossing
+branch as built where it ends after the mean clk_half sink, and the crossing branch kept the
+trees' 0.4 ns of slew at the clock stage too. Within 0.4 ns the branch could not be slowed: the
+clock stage of r1 left the crossing registers at 2.471 to 2.919 ns and that of r2 at 2.739 to
+3.086 ns against a mean clk_half sink of 3.171 ns, so both builds were stopped there, and
+``15136b2`` gave the clock stage its 0.8 ns back. The three builds of ``15136b2``:
+
+=======================================  ============  ============  ============
+figure                                   q1 (seed 1)   q2 (seed 2)   q3 (seed 3)
+=======================================  ============  ============  ============
+clk_core skew, clock stage, placed       0.350         0.495         0.404
+ECO pins past the window / cells added   71 / 7        33 / 10       192 / 34
+skew ss, clk_core                        0.367         0.472         0.380
+skew ss, clk_half                        0.188         0.444         0.213
+skew ss, hclk                            0.219         0.207         0.268
+skew ss, scan_clk in shift               0.378         0.476         0.381
+crossing skew ss, to clk_half / back     0.306 /       0.632 /       0.172 /
+                                         -0.259        -0.286        -0.144
+skew ff, clk_core / clk_half / hclk      0.155 /       0.155 /       0.141 /
+                                         0.092 /       0.164 /       0.102 /
+                                         0.076         0.072         0.100
+skew ff, scan_clk in shift               0.157         0.176         0.186
+crossing skew ff, to clk_half / back     0.096 /       0.167 /       -0.089 /
+                                         -0.060        0.068         0.065
+insertion ss, clk_core / clk_half /      3.140 /       3.181 /       3.064 /
+hclk                                     3.113 /       3.341 /       3.065 /
+                                         1.325         1.274         1.376
+crossing registers on a delay cell       0 of 180      0 of 180      0 of 180
+clock cells                              3,661         3,808         3,902
+clock power / total, estimate at tt      23.5 /        24.4 /        23.3 /
+                                         107.3 mW      107.1 mW      105.8 mW
+=======================================  ============  ============  ============
+
+Builds q1 and q3 keep every skew within 0.5 ns at ss and ff in both modes. Build q2 keeps
+clk_core at 0.472 ns, where s2 of the same placement had 0.508 ns, but its crossing skew to
+clk_half is 0.632 ns, over the 0.6 ns target, from ``u_gearbox.stopped_clear`` to
+``u_gearbox.east_data[121]``. Its arrivals show where: on the routed layout, before the ECO, the
+crossing registers lay at 3.204 to 3.449 ns against clk_half's 3.142 to 3.447 ns (mean 3.368 ns),
+and the ECO's crossing step, aiming at the latest of the other clk_core registers less 0.03 ns
+(3.217 ns), left them at 2.863 to 3.100 ns, while clk_half spread from 0.306 to 0.403 ns in the
+same round. On s1 and q1 the same step was needed, since the routed crossing registers reached
+3.618 ns, past the rest of clk_core. The crossing branch has no balance of its own below its
+taps: its region repeaters on long wires are its only means to meet clk_half, and they are also
+what the routed wires move. It is the next structure to take up, by a merge of its own within the
+buffer sizes (it may hold no delay cell), after which the ECO would need to move its taps alone.
 Not run
 -------
 
-* No build of a flow with the two corrections above; the window stays at 0.40 ns in
-  ``flow/clock_tree.tcl``, as built.
+* No flow reached the spread: q2 fails the crossing skew at ss (0.632 ns), and s2, of the flow
+  before, fails clk_core (0.508 ns) and the crossing (0.596 ns) against the 0.5 ns bound.
 * Sign-off was not run on these layouts but its clocks check on s1 (``signoff run signoff/bsync.toml
   --only clocks``): it passed all 16 items, with a register clock slew at tt of 123.6 ps against
   150 ps and a port register skew of 0.227 ns.
@@ -241,5 +289,9 @@ Not run
   section Balance).
 * The 1.4 RTL misses setup after the tree at 10.0 ns by the record of the grade; the run figures
   of these builds show positive setup at ss on the flow's own timing, which no sign-off confirmed.
-* Workload power by the estimate is 107.3 to 108.4 mW against the grade's goal of 104.0 mW (base
+* Workload power by the estimate is 105.8 to 108.4 mW against the grade's goal of 104.0 mW (base
   104.1 mW).
+* Thread counts spread nothing in this flow (4 and 6 threads gave the same layout), so the spread
+  was taken over placement seeds, by an edit of ``flow/place.tcl`` in the build folders that is
+  not committed.
+* The route mend stage ran with its remedy list emptied in every build folder.
