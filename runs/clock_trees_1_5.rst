@@ -4,12 +4,12 @@ Clock trees of release 1.5
 The structure recorded here was built on its own branch and is not part of release 1.5. Built
 with the retimed RTL, the data-order placement and the 10.0 ns grade (integration builds int15
 with release 1.4's clock flow and int15b with this structure, both ``make final`` at 8 threads
-before the power stage's changes of the run record "Power at the 10.0 ns grade"), it raised the
+before the power stage's changes of the run record "Power recovery at 10.0 ns (release 1.5)"), it raised the
 sign-off's workload power from 110.83 to 113.68 mW, clock power from 27.88 to 31.96 mW, against
 the grade's goal of 104.0 mW, and its crossing branch missed the 0.6 ns target on one placement
 seed. Release 1.5 keeps release 1.4's clock flow. Its post-route balance fell from 2,763 to 469
-cells once the antenna repair stopped loading the clock nets (run record "Power at the 10.0 ns
-grade"), and the spread of three builds of the release flow is in the run record "Release 1.5".
+cells once the antenna repair stopped loading the clock nets (run record "Power recovery at
+10.0 ns (release 1.5)"), and the spread of three builds of the release flow is in the run record "Release 1.5".
 
 
 Release 1.4 met its clock targets through balance cells rather than through the trees
