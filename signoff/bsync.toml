@@ -51,8 +51,8 @@ reason = "each domain's reset enters the other through a two-flop synchronizer a
 [[crossing]]
 scheme = "qualified"
 from = ["u_cmd_fifo.storage"]
-to = ["u_regs.command_address", "u_regs.command_data", "u_regs.command_write"]
-reason = "command words are read only once the synchronized write pointer shows them"
+to = ["u_regs.command_address", "u_regs.command_data", "u_regs.command_write", "u_regs.entry_select"]
+reason = "command words are read, and their entry decoded, only once the synchronized write pointer shows them"
 
 [[crossing]]
 scheme = "qualified"
