@@ -1,23 +1,23 @@
 name,figure,value
-bsync,bench_cycles,56704
+bsync,bench_cycles,60307
 bsync,bench_latency_cycles,14
 bsync,bench_latency_spread_cycles,0
 bsync,bench_samples_per_cycle,2
-bsync,bench_traffic_end_ns,672445
-bsync,bench_traffic_start_ns,456604
-bsync,cell_area_um2,572112
+bsync,bench_traffic_end_ns,595531
+bsync,bench_traffic_start_ns,415664
+bsync,cell_area_um2,598393
 bsync,core_area_um2,5.50947e+06
 bsync,die_area_um2,5.69392e+06
-bsync,excepted_endpoints,10531
-bsync,exceptions,17
-bsync,hold_slack_ns,0.120073
-bsync,max_delays_ns,18
-bsync,period_ns,12
-bsync,power_mw,87.9818
-bsync,setup_slack_ns,0.419595
-bsync,synth_cells,32934
-bsync,timed_endpoints,46235
-bsync,wire_length_um,3.6041e+06
+bsync,excepted_endpoints,11162
+bsync,exceptions,18
+bsync,hold_slack_ns,0.054651
+bsync,max_delays_ns,15
+bsync,period_ns,10
+bsync,power_mw,106.401
+bsync,setup_slack_ns,0.260314
+bsync,synth_cells,34727
+bsync,timed_endpoints,48758
+bsync,wire_length_um,4.2469e+06
 bsync_eco,bench_cycles,56704
 bsync_eco,bench_latency_cycles,14
 bsync_eco,bench_latency_spread_cycles,0
