@@ -130,7 +130,17 @@ of 0.68 um).
 Unit regions
 ------------
 
-The logic is placed by unit in data order, west to east along the band. Global placement holds each
+The release flow places the logic with one timing-driven global placement, as release 1.4 did, and
+the unit regions below are not part of it. They were built for release 1.5 (flow of ``8b7755c``)
+and taken to the final layout with the release's other changes: the west ports' registers moved
+to the west edge and every unit lay in data order, but the workload power rose from 100.80 to
+106.40 mW against the grade's goal of 104.0 mW (wire 3.80 to 4.25 m, clock power 21.98 to 25.70
+mW), and clk_core's insertion at ss reached 3.605 ns against 3.5 ns, partly because the clock box
+let the root mux stand 418 um from its pin. Two more placement seeds of that flow missed both the
+insertion target (3.631 and 3.751 ns) and the skew target (0.638 and 1.069 ns). The run records "Placement by unit,
+release 1.5" and "Release 1.5" give the builds. The regions are described here as built.
+
+In that flow the logic is placed by unit in data order, west to east along the band. Global placement holds each
 unit but the engine in a placement region, with the group of the unit's cells
 (``flow/place.tcl``). The west ports feed the input registers at the west edge, and the sample
 delay carries the samples east along a lane at the south of the band. The sequence table, with the
