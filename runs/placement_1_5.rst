@@ -281,3 +281,34 @@ The placement figures move by tenths of a nanosecond between forms that do not t
 retiming record notes the same), so no single class figure above is firmer than that. The ECO, the power stage and the
 sign-off were not run on any of the three, hold was judged at global route only, and the sizes of
 the east boxes, the lane and the strips were set once and not varied.
+
+Final layouts
+-------------
+
+The second form was then built to the final layout with the rest of release 1.5 (``make final
+THREADS=8`` from ``0d3a2d5``, run rc1 of the run record "Release 1.5"), read by the whole
+sign-off and by ``make reports``, and built again at placement seeds 2 and 3 (``-random_seed`` in
+the build folder's copy of ``flow/place.tcl``, 4 threads). Beside it, rc2 is the same with the
+clock structure of the run record "Clock trees of release 1.5", and ant1 is the release's flow
+with release 1.4's placement (run record "Power recovery at 10.0 ns (release 1.5)").
+
+================================  ===========  ===========  ===========  ===========  ===========
+item                              ant1         rc1          rc1 seed 2   rc1 seed 3   rc2
+================================  ===========  ===========  ===========  ===========  ===========
+placement                         1.4          second form  second form  second form  second form
+workload power, mW                100.80       106.40       -            -            110.60
+clock power, mW                   21.98        25.70        -            -            30.46
+wire, m                           3.80         4.25         -            -            -
+clk_core insertion at ss, ns      3.315        3.605        3.631        3.751        3.124
+clk_core skew at ss, ns           0.423        0.589        0.547        1.069        0.399
+scan_clk skew in shift at ss, ns  -            0.589        0.638        1.069        0.430
+================================  ===========  ===========  ===========  ===========  ===========
+
+The second form misses the grade's power goal of 104.0 mW by 2.4 mW with the release's clock flow
+and by 6.6 mW with the structural clock balance, and with the release's clock flow it misses the
+3.5 ns insertion target on every seed and the 0.6 ns skew target on two. Part of the insertion is
+the clock box's: it let ``u_clk_mux_core`` stand 418 um from the ``clk_core`` pin, and the
+constraints' driving cell on that wire adds about 0.32 ns against 0.07 to 0.09 ns in 1.4; moving
+the mux beside its pin, as is done for ``hclk``, was not built. The rest follows from the spread
+of the logic, which lengthens the wire by 12% and the clock tree with it. Release 1.5 therefore
+keeps release 1.4's placement, and the data order of the plan stays open.
