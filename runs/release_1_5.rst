@@ -48,3 +48,37 @@ the tree (60 at -0.707 ns at 12.0 ns), sizes 11,757 cells up against 6,735, and 
 um2 of cell area against 548,198 um2, which is above 1.4's final area before routing, hold and
 ECO have added anything. These paths are the reason for the RTL changes below: the flow must not
 close the grade by sizing alone.
+
+Integration builds
+------------------
+
+Every build ran ``make final`` at 8 threads in a build folder of its own and was read with
+``signoff run signoff/bsync.toml --only power,goals,slack`` (rc1 and the release build with the
+whole sign-off) and ``make reports``. Insertion and skew are the clock report's at ss, skew on
+derated arrivals; power is the sign-off's workload power.
+
+=======  ===========  =================================================  =======  =========  =====
+run      commit       flow                                               mW       insertion  skew
+=======  ===========  =================================================  =======  =========  =====
+base     ``33321a2``  retimed RTL, 1.4 placement and clock flow, the     106.82   -          -
+                      platform's cell LEF, no route mend stage
+ant1     ``e2b5eb5``  base with the recovery at 1.10 and the antenna     100.80   3.315      0.423
+                      margin of 10%
+int15    ``ee92380``  base with the data-order placement                 110.83   4.199      1.128
+int15b   ``fa74f81``  int15 with the structural clock balance            113.68   3.480      0.456
+rc1      ``0d3a2d5``  ant1 with the data-order placement                 106.40   3.605      0.589
+rc2      ``0d3a2d5``  rc1 with the structural clock balance              110.60   3.124      0.399
+release  ``36a76a4``  ant1's flow, 1.4 placement                         100.80   3.315      0.423
+=======  ===========  =================================================  =======  =========  =====
+
+The base build passed the sign-off's antenna and routing checks with no listed remedy (run record
+"Route mend removed (release 1.5)"), but its power stage recovered nothing and its workload took
+106.82 mW. The recovery at 1.10 with the macros' paths held and an antenna margin of 10%, which
+the platform's LEF allows since the layout tool then reads the rule's ratios, took it to 100.80
+mW (run record "Power recovery at 10.0 ns (release 1.5)"). The data-order placement cost 5.6 mW
+and missed the insertion target with either clock flow's power or skew (run record "Placement by
+unit, release 1.5", section Final layouts), and the structural clock balance cost 4 to 4.2 mW
+(run record "Clock trees of release 1.5"). rc1's whole sign-off also failed its crossings item on
+the register block's entry decode, which the retiming moved to the command's pop; the sign-off
+configuration lists it as a qualified destination since ``8245ebd``. The release build's final
+DEF is ant1's, byte for byte.
