@@ -67,7 +67,7 @@ ant1     ``e2b5eb5``  base with the recovery at 1.10 and the antenna     100.80 
 int15    ``ee92380``  base with the data-order placement                 110.83   4.199      1.128
 int15b   ``fa74f81``  int15 with the structural clock balance            113.68   3.480      0.456
 rc1      ``0d3a2d5``  ant1 with the data-order placement                 106.40   3.605      0.589
-rc2      ``0d3a2d5``  rc1 with the structural clock balance              110.60   3.124      0.399
+rc2      ``0a355a6``  rc1 with the structural clock balance              110.60   3.124      0.399
 release  ``36a76a4``  ant1's flow, 1.4 placement                         100.80   3.315      0.423
 =======  ===========  =================================================  =======  =========  =====
 
