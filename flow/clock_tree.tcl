@@ -15,6 +15,10 @@ set clock_wire_spread 1.3
 
 set clock_cell_count {}
 
+# clk_core's window on routed wires: a clock pin that leads the latest register by more waits on a
+# buffer (doc/clocks.rst, Balance)
+set clock_window 0.35
+
 # a site for a tree cell: inside the core, a clkbuf_16's width and a row or two from its edges,
 # and 12 um from the memories, past their 10 um halo on the band side, so that the legalizer
 # moves it little
@@ -281,7 +285,7 @@ proc tree_cells_down {root} {
             if {[$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {![string match *clkbuf* $master] && ![string match *sdlclkp* $master]} continue
+            if {![string match *clk*buf* $master] && ![string match *sdlclkp* $master]} continue
             lappend cells $inst
             lappend queue [[$inst findITerm [output_term $inst]] getNet]
         }
@@ -324,6 +328,148 @@ proc balance_sizes {cells aim tolerance leaf_slew tree_slew} {
     return $changed
 }
 
+# the output slew limit of a tree cell: the leaves' where it drives registers or memories, the
+# tree's elsewhere
+proc slew_limit {inst leaf_slew tree_slew} {
+    foreach iterm [[[$inst findITerm [output_term $inst]] getNet] getITerms] {
+        if {[$iterm isInputSignal] && ([[[$iterm getInst] getMaster] isBlock] || [[$iterm getInst] findITerm Q] ne "NULL")} {
+            return $leaf_slew
+        }
+    }
+    return $tree_slew
+}
+
+# bottom-up balance
+# From the deepest parents up, the tree cells that one cell drives are brought to the latency of
+# the slowest of them, latency being the time from a cell's input to its latest sink. A faster
+# child is slowed by its own size, and what its size cannot take is passed down to each cell that
+# it drives, which its own children share alike, since they were balanced before it. Buffers and
+# leaves may take the clock delay buffers as sizes, so that a leaf of one register can wait for a
+# leaf of sixteen without a cell added. Every size keeps the slew limit at its output.
+set merge_sizes {
+    clkbuf {clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16 clkdlybuf4s15_1 clkdlybuf4s15_2
+        clkdlybuf4s18_1 clkdlybuf4s18_2 clkdlybuf4s25_1 clkdlybuf4s25_2 clkdlybuf4s50_1 clkdlybuf4s50_2}
+    sdlclkp {sdlclkp_1 sdlclkp_2 sdlclkp_4}
+}
+
+proc tree_children {inst} {
+    set children {}
+    foreach iterm [[[$inst findITerm [output_term $inst]] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set child [$iterm getInst]
+        set master [[$child getMaster] getName]
+        if {[string match *clk*buf* $master] || [string match *sdlclkp* $master]} { lappend children $child }
+    }
+    return $children
+}
+
+proc cell_latency {inst sinks} {
+    expr {[max_arrival $sinks] - [get_property [get_pins [$inst getName]/[input_term $inst]] arrival_max_rise]}
+}
+
+# the latency that a subtree can add by its sizes within the slew limits: its own largest step
+# and the least that every one of its children can add; the sizes are left as they were
+proc slow_capacity {inst leaf_slew tree_slew} {
+    global merge_sizes
+    set sinks [tree_sinks [[$inst findITerm [output_term $inst]] getNet]]
+    if {![llength $sinks]} { return 0.0 }
+    set family [expr {[string match *sdlclkp* [[$inst getMaster] getName]] ? "sdlclkp" : "clkbuf"}]
+    set pin [get_pins [$inst getName]/[output_term $inst]]
+    set limit [slew_limit $inst $leaf_slew $tree_slew]
+    set original [$inst getMaster]
+    set start [cell_latency $inst $sinks]
+    set own 0.0
+    foreach size [dict get $merge_sizes $family] {
+        $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$size]
+        set step [expr {[cell_latency $inst $sinks] - $start}]
+        if {$step > $own && [get_property $pin slew_max_rise] <= $limit} { set own $step }
+    }
+    $inst swapMaster $original
+    set children [tree_children $inst]
+    if {![llength $children]} { return $own }
+    set below 1e9
+    foreach child $children {
+        set below [expr {min($below, [slow_capacity $child $leaf_slew $tree_slew])}]
+    }
+    expr {$own + $below}
+}
+
+# slows a subtree by gap ns at most, by its own size first and then alike in each of its
+# children, as far as all of them can follow; returns the part that it could not take
+proc slow_subtree {inst gap leaf_slew tree_slew} {
+    global merge_sizes
+    set sinks [tree_sinks [[$inst findITerm [output_term $inst]] getNet]]
+    if {![llength $sinks]} { return $gap }
+    set family [expr {[string match *sdlclkp* [[$inst getMaster] getName]] ? "sdlclkp" : "clkbuf"}]
+    set pin [get_pins [$inst getName]/[output_term $inst]]
+    set limit [slew_limit $inst $leaf_slew $tree_slew]
+    set start [cell_latency $inst $sinks]
+    set best [[$inst getMaster] getName]
+    set best_step 0.0
+    foreach size [dict get $merge_sizes $family] {
+        $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$size]
+        set step [expr {[cell_latency $inst $sinks] - $start}]
+        if {$step > $best_step && $step <= $gap + 0.01 && [get_property $pin slew_max_rise] <= $limit} {
+            set best sky130_fd_sc_hd__$size
+            set best_step $step
+        }
+    }
+    $inst swapMaster [[ord::get_db] findMaster $best]
+    set rest [expr {$gap - $best_step}]
+    set children [tree_children $inst]
+    if {$rest <= 0.02 || ![llength $children]} { return $rest }
+    set push $rest
+    foreach child $children {
+        set push [expr {min($push, [slow_capacity $child $leaf_slew $tree_slew])}]
+    }
+    if {$push <= 0.02} { return $rest }
+    set left 0.0
+    foreach child $children {
+        set left [expr {max($left, [slow_subtree $child $push $leaf_slew $tree_slew])}]
+    }
+    expr {$rest - $push + $left}
+}
+
+# the children of one cell brought to the latency of the slowest; returns the largest gap left
+proc merge_children {parent leaf_slew tree_slew {skip {}}} {
+    set children [lmap child [tree_children $parent] {expr {$child in $skip ? [continue] : $child}}]
+    if {[llength $children] < 2} { return 0.0 }
+    set latencies {}
+    foreach child $children {
+        set sinks [tree_sinks [[$child findITerm [output_term $child]] getNet]]
+        lappend latencies [expr {[llength $sinks] ? [cell_latency $child $sinks] : 0.0}]
+    }
+    set target [tcl::mathfunc::max {*}$latencies]
+    set left 0.0
+    foreach child $children latency $latencies {
+        if {$target - $latency <= 0.01} continue
+        set left [expr {max($left, [slow_subtree $child [expr {$target - $latency}] $leaf_slew $tree_slew])}]
+    }
+    return $left
+}
+
+# every parent of a tree, deepest first, from the cell that drives the root down
+proc merge_tree {root leaf_slew tree_slew {skip {}}} {
+    set depth [dict create [[driver_of $root] getInst] 0]
+    set order [list [[driver_of $root] getInst]]
+    set queue $order
+    while {[llength $queue]} {
+        set inst [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach child [tree_children $inst] {
+            if {$child in $skip || [dict exists $depth $child]} continue
+            dict set depth $child [expr {[dict get $depth $inst] + 1}]
+            lappend order $child
+            lappend queue $child
+        }
+    }
+    set worst 0.0
+    foreach inst [lreverse $order] {
+        set worst [expr {max($worst, [merge_children $inst $leaf_slew $tree_slew $skip])}]
+    }
+    return $worst
+}
+
 # slew on the routed wires
 # The route stage's antenna repair hangs load gates and repeaters on clock nets as on any other,
 # and the ECO's balance cells drive leaf wires that are not routed yet, so a tree cell can end past
@@ -346,9 +492,15 @@ proc mend_slews {cells leaf_slew tree_slew {unrouted 0}} {
         set load [expr {$unrouted ? [cell_load $inst] : 0.0}]
         set fits [expr {[get_property $pin slew_max] <= $limit && [load_fits $inst $family $load]}]
         if {$fits} continue
+        # a clock delay buffer first tries its own stronger twin, which keeps its delay
         set sizes [dict get $balance_sizes $family]
-        set index [lsearch $sizes [string map {sky130_fd_sc_hd__ {}} [[$inst getMaster] getName]]]
-        foreach size [lrange $sizes [expr {$index + 1}] end] {
+        set current [string map {sky130_fd_sc_hd__ {}} [[$inst getMaster] getName]]
+        if {[regexp {^(clkdlybuf4s\d+)_1$} $current -> delay]} {
+            set stronger [concat ${delay}_2 $sizes]
+        } else {
+            set stronger [lrange $sizes [expr {[lsearch $sizes $current] + 1}] end]
+        }
+        foreach size $stronger {
             $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$size]
             if {[get_property $pin slew_max] <= $limit && [load_fits $inst $family $load]} break
         }

@@ -23,6 +23,19 @@ foreach {inst cell} [list $core_mux mux2_8 $half_mux mux2_8 $hclk_mux mux2_8 $di
     $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$cell]
 }
 
+# The divider's other loads, its next-state gate and its scan link, hang on a buffer beside it, so
+# that its clock to output is fixed before the trees are balanced. A scan link of 460 um that the
+# repair buffered only after the balance took clk_half 0.23 ns earlier on one placement.
+set divider_loads {}
+foreach iterm [[[$divider findITerm Q] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $divider_buffer} {
+        lappend divider_loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+}
+lassign [$divider getLocation] x y
+insert_buffer -buffer_cell $buffer_master -load_pins $divider_loads -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0 + 2.72}]] \
+    -buffer_name divider_loads -net_name divider_loads
+
 # clk_core registers that exchange data with clk_half
 # 180 in this RTL: the gearbox's 128 beat data, 12 beat attribute, 4 beat take and first,
 # clear_pending, stopped_clear and count_clear_request registers, the 32 response_data registers
@@ -57,13 +70,14 @@ foreach sink [take_sinks $core_root [list [$divider getName]]] {
 
 # clk_core tree
 # Gated registers sit behind a gate copy and a leaf, ungated ones behind a first-level buffer and
-# a leaf, each memory clock pin on a leaf of its own.
-set copies [gated_subtrees $gates 24 400 12 250 clk_core_tree]
+# a leaf, each memory clock pin on a leaf of its own. Every gate copy and first-level buffer drives
+# one leaf, so that the first level carries the same load throughout.
+set copies [gated_subtrees $gates 12 250 12 250 clk_core_tree]
 set leaves [tree_level $registers 16 150 clk_core_tree_leaf]
 foreach memory $memories {
     lappend leaves {*}[tree_level [list $memory] 1 0 clk_core_tree_leaf]
 }
-set firsts [tree_level $leaves 8 400 clk_core_tree_first]
+set firsts [tree_level $leaves 1 0 clk_core_tree_first]
 set hubs [tree_level [concat $copies $firsts] 12 300 clk_core_tree_hub 0]
 build_sectors $core_root $hubs 8 clk_core_tree
 
@@ -101,38 +115,87 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # balance
-# Each tree is balanced by size toward an aim 0.1 ns ahead of its latest sink, since weaker cells
-# lose more than the strong ones on the routed wires. The crossing branch is left out of it and
-# then sized toward the mean clk_half sink, but never past the rest of clk_core's aim, so that the
-# crossing takes no insertion from clk_core: the taps first bring the mean crossing register to
-# the aim, then each trunk and leaf its own latest register, and the taps at last the latest
-# crossing register, so that no trunk sized before them passes the aim. Its trunks may slew to
-# 0.8 ns, so that a weak trunk can slow a near region.
-# First-level cells of the rest of clk_core that still end early wait on a delay cell, and so do
-# the leaves of clk_half, whose tree has no level between the trunks and the leaves. hclk's
-# leaves do not: near its port they lead by less than the smallest delay cell.
+# Each tree is balanced from its leaves up, each cell's children brought to the latency of the
+# slowest (doc/clocks.rst, Balance). The crossing branch is left out of it and then sized toward
+# the mean clk_half sink, but never past the rest of clk_core, so that the crossing takes no
+# insertion from clk_core: the taps first bring the mean crossing register to the aim, then each
+# trunk and leaf its own latest register, and the taps at last the latest crossing register, so
+# that no trunk sized before them passes the aim. Its trunks may slew to 0.8 ns, so that a weak
+# trunk can slow a near region; within the trees' 0.4 ns the branch ended up to 0.7 ns ahead of
+# clk_half.
+# A first-level cell of the rest of clk_core whose sinks still end more than the routed balance's
+# window ahead of the latest waits on a delay cell, and so does a clk_half leaf that ends more than
+# half a clkbuf_1 pad (0.15 ns) ahead, since clk_half has no routed balance. hclk's leaves do not:
+# near its port they lead by less than the smallest delay cell.
 set_case_analysis 0 [get_ports test_mode]
 set region_cells [tree_cells_down $tap_net]
 set tap_cells [lmap inst [tree_cells_down $core_root] {expr {[string match clk_core_crossing_tap_* [$inst getName]] ? $inst : [continue]}}]
 set crossing_cells [concat $tap_cells $region_cells]
-foreach root [list $core_root $half_root $hclk_root] {
-    set aim [expr {[max_arrival [tree_sinks $root]] - 0.1}]
-    dict set aims $root $aim
-    set cells [lmap inst [tree_cells_down $root] {expr {$inst in $crossing_cells ? [continue] : $inst}}]
-    set changed [balance_sizes $cells $aim [expr {$root eq $core_root ? 0.1 : 0.03}] 0.2 0.4]
-    puts [format "balance: %d cells resized toward %.3f ns" $changed $aim]
+
+# every tree balanced from its leaves up, clk_core's crossing branch aside
+foreach {clock root skip} [list clk_core $core_root $crossing_cells clk_half $half_root {} hclk $hclk_root {}] {
+    set left [merge_tree $root 0.2 0.4 $skip]
+    puts [format "balance: %s merged from the leaves up, %.3f ns left at worst" $clock $left]
 }
+
+# The main tree ends well ahead of clk_half, which starts a divider stage after the root, so delay
+# cells beside the root mux, one ahead of each sector trunk, hold its latest sink at the mean
+# clk_half sink, or at the latest crossing register where the crossing branch, as built and at its
+# fastest, ends later. The crossing branch can then meet clk_half without passing the rest of
+# clk_core.
+set sector_pins [lmap inst [tree_children $core_mux] {
+    expr {[regexp {^clk_core_tree_trunk_\d+_\d+$} [$inst getName]] ? [get_pins [$inst getName]/A] : [continue]}
+}]
+set main_pins [lmap pin [tree_sinks $core_root] {expr {$pin in $crossing_pins ? [continue] : $pin}}]
+lassign [$core_mux getLocation] x y
+set waits {}
+proc wait_aim {} {
+    upvar half_root half_root crossing_pins crossing_pins
+    expr {max([mean_arrival [tree_sinks $half_root]], [max_arrival $crossing_pins])}
+}
+for {set stage 0} {$stage < 4} {incr stage} {
+    set gap [expr {[wait_aim] - [max_arrival $main_pins]}]
+    if {$gap < 0.12} break
+    set cell sky130_fd_sc_hd__[delay_cell [expr {$gap - 0.06}]]
+    set waits {}
+    foreach pin $sector_pins {
+        set wait [insert_buffer -buffer_cell $cell -load_pins $pin -location [list [expr {$x / 1000.0 + 6}] [expr {$y / 1000.0 + 2.72}]] \
+            -buffer_name clk_core_tree_wait -net_name clk_core_tree_wait]
+        lappend waits [$block findInst [get_full_name $wait]]
+    }
+    estimate_parasitics -placement
+}
+
+# The last stage of delay cells then takes, all alike, the size of the merge's that lands the main
+# tree's latest sink nearest that aim, since the stop leaves up to 0.12 ns, which the crossing
+# branch, held below the rest of clk_core, would lose against clk_half.
+if {[llength $waits]} {
+    set best [[lindex $waits 0] getMaster]
+    set best_gap 1e9
+    foreach size [dict get $merge_sizes clkbuf] {
+        foreach wait $waits { $wait swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$size] }
+        set gap [expr {abs([max_arrival $main_pins] - [wait_aim])}]
+        if {$gap < $best_gap} {
+            set best [[lindex $waits 0] getMaster]
+            set best_gap $gap
+        }
+    }
+    foreach wait $waits { $wait swapMaster $best }
+}
+puts [format "balance: %d delay cells ahead of each sector trunk, main tree's latest sink %.3f ns, mean clk_half sink %.3f" \
+    $stage [max_arrival $main_pins] [mean_arrival [tree_sinks $half_root]]]
+
 set half_sinks [tree_sinks $half_root]
-set crossing_aim [expr {min([mean_arrival $half_sinks], [dict get $aims $core_root])}]
+set crossing_aim [expr {min([mean_arrival $half_sinks], [max_arrival $main_pins])}]
 set changed 0
 foreach {cells figure} [list $tap_cells mean_arrival $region_cells max_arrival $tap_cells max_arrival] {
     incr changed [size_branch $cells $crossing_aim 0.2 0.8 $figure]
 }
 puts [format "balance: %d crossing cells resized toward %.3f ns, crossing registers %.3f to %.3f" \
     $changed $crossing_aim [min_arrival $crossing_pins] [max_arrival $crossing_pins]]
-set padded [pad_first_level $core_root [dict get $aims $core_root] 0.15 clk_core_tree_delay]
+set padded [pad_first_level $core_root [max_arrival $main_pins] $clock_window clk_core_tree_delay]
 puts "balance: $padded first-level cells wait on a delay cell"
-set padded [pad_first_level $half_root [dict get $aims $half_root] 0.05 clk_half_tree_delay {_trunk_\d+$}]
+set padded [pad_first_level $half_root [max_arrival $half_sinks] 0.15 clk_half_tree_delay {_trunk_\d+$}]
 puts "balance: $padded clk_half leaves wait on a delay cell"
 unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement

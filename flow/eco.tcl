@@ -45,10 +45,12 @@ if {$mode eq "shift"} {
 # clock balance on extracted wires
 # A clock pin that leads the latest register of its tree by more than the tree's window gets a
 # buffer ahead of it, the whole leaf where all its loads are early. Arrivals carry the 5% late
-# derate, as the clock report's skew does. clk_core's window is the 0.6 ns skew target less
-# 0.25 ns kept in hand (doc/clocks.rst, Balance). The crossing registers are left out of it:
-# their branch is sized again, as at the clock stage, toward the mean clk_half sink but never past
-# the latest of the other clk_core registers, less 0.03 ns, and never gets a delay cell. clk_half
+# derate, as the clock report's skew does. clk_core's window is set in flow/clock_tree.tcl
+# (doc/clocks.rst, Balance). The crossing registers are left out of it: their branch is sized
+# again, as at the clock stage, toward the mean clk_half sink but never past the latest of the
+# other clk_core registers, less 0.03 ns, and never gets a delay cell. Its cells keep 0.4 ns of
+# slew here, since a resized cell's net is routed again only after this judgement, and a clkbuf_4
+# left at 0.85 ns on a 543 um region wire ended 0.19 ns later once routed. clk_half
 # and hclk keep their tree stage balance, but a clk_half pad that the routed trunks carried past
 # the latest unpadded clk_half sink is made stronger or taken out, and a clk_half leaf that ends
 # late is sized again. The trees are freed for it and kept again after.
@@ -80,7 +82,7 @@ if {$mode eq "func"} {
     puts "eco: $mended clock cells made stronger for their slew on the routed wires"
     set delayed 0
     set removed 0
-    foreach {clock window} [list core [expr {0.6 - 0.25}]] {
+    foreach {clock window} [list core $clock_window] {
         set pins [lmap pin [tree_sinks [clock_root $clock]] {expr {$pin in $crossing_core ? [continue] : $pin}}]
         set registers [lmap pin $pins {expr {[[[$block findInst [file dirname $pin]] getMaster] isBlock] ? [continue] : $pin}}]
         # three passes, each on the arrivals that the cells of the last one give, all aimed at the
@@ -168,7 +170,7 @@ if {$mode eq "func"} {
     set crossing_aim [expr {min($half_mean, [dict get $latests core]) - 0.03}]
     set resized 0
     foreach {cells figure} [list $tap_cells mean_arrival $region_cells max_arrival $tap_cells max_arrival] {
-        incr resized [size_branch $cells $crossing_aim 0.2 0.8 $figure]
+        incr resized [size_branch $cells $crossing_aim 0.2 0.4 $figure]
     }
     puts [format "eco: %d clock cells for balance, %d taken back for passing the latest, %d crossing cells resized toward %.3f ns, crossing registers %.3f to %.3f" \
         $delayed $removed $resized $crossing_aim [min_arrival $crossing_core] [max_arrival $crossing_core]]
