@@ -165,14 +165,15 @@ lockup-proof-bad: $(DUMP_DB) tests/cases/lockup_functional.tcl flow/lockup_fanou
 	@test ! -e $(BAD)/lockup_functional_loads.txt
 	@rm -f $(BAD)/lockup_functional.odb
 
-# the scan reorder of the ECO's shift round on a chain list with two flops swapped ahead of the
-# first stage that it moves a flop behind; the layout is the database that the round starts from
+# the scan reorder of the ECO's shift round on a chain list that puts a synchronizer's first stage
+# ahead of a lockup latch where the stitched links do not; the layout is the database that the
+# round starts from
 scan-reorder-bad: $(dir $(DUMP_DB))5_2_eco.odb tests/cases/scan_reorder_bad.tcl tests/cases/scan_chain_swap.py \
     flow/scan_reorder.tcl | $(REPORTS)
 	@rm -rf $(BAD)/scan_reorder && mkdir -p $(BAD)/scan_reorder/build/bsync
 	$(PYTHON) tests/cases/scan_chain_swap.py $(dir $(DUMP_DB))scan_chains.txt $(BAD)/scan_reorder/build/bsync/scan_chains.txt
 	$(call bad_input,scan_reorder_swap,-ne 0,$(call LAYOUT_WITH,BAD_DB=$(dir $(DUMP_DB))5_2_eco.odb BAD_DIR=$(BAD)/scan_reorder,\
-	    $(BAD)/scan_reorder.log,tests/cases/scan_reorder_bad.tcl),passes u_rsp_fifo.u_sync_write_pointer.stage2,$(BAD)/scan_reorder.log)
+	    $(BAD)/scan_reorder.log,tests/cases/scan_reorder_bad.tcl),scan reorder: the link from,$(BAD)/scan_reorder.log)
 	@test ! -e $(BAD)/scan_reorder/build/bsync/5_3_eco.scan_chains.txt
 
 # the scan_en report on a layout with a scan flop's enable tied low, on a session whose data cells
