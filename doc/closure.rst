@@ -1,13 +1,15 @@
 Closure of the known risks
 ==========================
 
-Each risk that the requirements name is answered below by a figure of the final layout. The
-figures come from ``make reports risk-paths`` on the layout that ``make final`` builds with the
-flow of commit ``a539a08`` (run record "Clock trees for power and area (release 1.2)"), except where a section names release 1.1's
-layout: the hold and clock reports of "Layout reports", and the worst
-paths of ``flow/closure_paths.tcl``, each mode and corner in a session of its own with extracted
-wires and the constraints' derates. Slacks are in ns. Paths that touch an SRAM rest on its
-typical-only view, derated by 10%, and are estimates.
+Each risk that the requirements name is answered below by a figure of the final layout. Unless
+a section names another run, the figures are those of the release build of 1.5 at the 10.0 ns
+grade (flow of ``80a7314``, ``make final`` at 8 threads), from ``make reports``, ``make
+risk-paths`` and ``make setup-classes`` on it: the hold, clock, crossing and SRAM reports of
+"Layout reports", and the worst paths of ``flow/closure_paths.tcl``, each mode and corner in a
+session of its own with extracted wires and the constraints' derates. Slacks are in ns. Paths
+that touch an SRAM rest on its typical-only view, derated by 10%, and are estimates. Release 1.4
+put a clock gate ahead of every SRAM clock pin, so the figures that earlier editions took from
+the layouts of ``a539a08`` and release 1.1 no longer describe the block and are replaced.
 
 clk_half behind clk_core
 ------------------------
@@ -22,27 +24,34 @@ drives the region's leaves of up to 16 registers within 300 um. A crossing regis
 five cells below the root mux, as a clk_half register passes the divider, its buffer, the clk_half
 root mux, a trunk and a leaf, and the two track over the corners (Clocks, section Crossing
 branch). The branch is sized toward the mean clk_half sink and never gets a delay cell, which the
-crossing check of ``make reports`` holds. The worst hold at ff in each direction, on the release
-build (flow of ``21f9e5f``, ``make risk-paths``, ``paths_func_ff_n40C_1v95.txt``):
+crossing check of ``make reports`` holds. The worst hold at ff in each direction
+(``paths_func_ff_n40C_1v95.txt``):
 
 ==============================  ========  ==========================================  ===============
 direction                       slack ff  path                                        clock arrivals
 ==============================  ========  ==========================================  ===============
-clk_core to clk_half, gearbox   0.256     ``beat_data[92]`` to ``east_data[92]``      1.149, 1.167
-clk_core to clk_half, reset     0.525     ``stopped_clear`` to a reset pin            1.160, 1.144
-clk_half to clk_core, count     0.403     ``out_line_count`` to ``response_data``     1.164, 1.146
+clk_core to clk_half, gearbox   0.308     ``beat_data[13]`` to ``east_data[13]``      1.247, 1.189
+clk_core to clk_half, reset     0.404     ``stopped_clear`` to a reset pin            1.189, 1.191
+clk_half to clk_core, count     0.481     ``out_line_count`` to ``response_data``     1.208, 1.221
 ==============================  ========  ==========================================  ===============
 
 Clock arrivals are at the launching and capturing register, at ff. The skew between the two
-trees over every register pair that exchanges data, with the derates, is 0.345 ns at ss from
-clk_core to clk_half and -0.174 ns back, and 0.110 and 0.089 ns at ff, against 0.6 ns (``make
-reports`` on the same build). Release 1.3 had 0.271 and -0.137 ns at ss. Every skew of the clock
-report is within 0.5 ns at ss and ff in both modes. The east region's repeater, a clkbuf_4 at the
-end of a 2.2 mm trunk, slows the 120 east gearbox registers, which led the rest of the branch by
-about 0.25 ns at ss while their trunk drove their leaves itself. Without the derates the crossing
-registers end at 3.022 to 3.214 ns at ss, within the clk_half sinks' 2.950 to 3.351 ns (``make
-clock-figures``). The run record "Crossing by construction in release 1.4" describes the earlier
-forms of the branch.
+trees over every register pair that exchanges data, with the derates, is 0.235 ns at ss from
+clk_core to clk_half and 0.107 ns back, and -0.077 and 0.054 ns at ff, against 0.6 ns (clock
+report of ``make reports``). The 1.4 release build had 0.345 and -0.174 ns at ss. Every skew of
+the clock report is within the 0.6 ns of the specification, but not within 0.5 ns as on 1.4:
+clk_core's is 0.589 ns at ss in both modes, and scan_clk's over the three trees the same. The
+branch now has four regions, whose repeaters are two clkbuf_16, a clkbuf_4 and a clkbuf_2
+(``make run-figures``). Without the derates the 180 crossing registers end at 3.045 to 3.333 ns
+at ss and the clk_half sinks at 3.178 to 3.268 ns, a skew bound of 0.223 ns (``make
+clock-figures``), so the branch spreads a little wider than clk_half's own tree on both sides.
+The crossing check finds each of the 180 registers 5 cells below the root mux and none behind a
+delay cell. The clock report itself fails on this build, on clk_core's insertion at ss: 3.605 ns
+without the derates and 3.786 ns with them, against the specification's 3.5 ns. It counts from a
+``buf_4`` driving the clk_core port, as the constraints set, and the port's net runs 418 um to the
+root mux, so clk_core's latest sink ends 0.32 ns later than the views' 3.288 ns without a driving
+cell (Nautical-BSYNC hand-off, section Clocks). The run record "Crossing by construction in release 1.4" describes the earlier forms
+of the branch.
 
 SRAM views and input slew
 -------------------------
@@ -53,102 +62,107 @@ Liberty copies (section Input slew of the macros). The kit's tables stop at 0.04
 SRAM setup, hold and clock-to-output figure below is extrapolated from flat tables and is an
 estimate.
 
-Worst slew at the macro inputs of the extracted final layout, in ns, from ``make reports``
-(``scripts/sram_report.py``, func): before, the flow of commit ``56a6757`` rebuilt in the same
-checkout, with no limit on those pins; after, the flow of commit ``7d19542``:
+Worst slew at the macro inputs of the extracted final layout, in ns, from the SRAM slew report of
+``make reports`` (``scripts/sram_report.py``, func, ``sram_pins_<corner>.txt``):
 
-================  ===========  ============  ===============================================
-corner            before       after         worst pin after
-================  ===========  ============  ===============================================
-``ss_100C_1v60``  0.607 (csb)  0.254 (addr)  ``u_start_phase_a.u_macro/addr0[6]``, over 0.20
-``tt_025C_1v80``  0.352 (csb)  0.154 (addr)  the same pin
-``ff_n40C_1v95``  0.253 (csb)  0.114 (addr)  the same pin
-================  ===========  ============  ===============================================
+================  ============  =============================================  ===========
+corner            worst         pin                                            clock pins
+================  ============  =============================================  ===========
+``ss_100C_1v60``  0.177 (addr)  ``u_start_phase_a.u_macro/addr0[5]``           0.130
+``tt_025C_1v80``  0.105 (addr)  the same pin                                   0.077
+``ff_n40C_1v95``  0.074 (addr)  the same pin                                   0.055
+================  ============  =============================================  ===========
 
-Of the 342 data and control pins, 90 were over 0.20 ns at ss before and one is after. The
-repairs buffer every such net, but the antenna repair of the shift ECO round then adds a
-clkinv_8 as gate area on the net of ``addr0[6]``, so that pin ends at 0.254 ns. The report fails
-on it. Each kind at ss after: ``addr`` 0.254, ``din`` 0.148, ``csb`` 0.115, ``web`` 0.127 ns; the
-mask pins are tied, and the clock pins reach 0.183 ns.
+No data or control pin is over 0.20 ns at any corner, and the report passes. Each kind at ss:
+``addr`` 0.177, ``din`` 0.153, ``csb`` 0.130 and ``web`` 0.126 ns; the mask pins are tied. The
+power stage's mend step found four address pins of ``u_start_phase_a`` and ``u_start_rate_a``
+over the limit, up to 0.42 ns at ``addr0[7]``, and buffered their nets (``5_4_power.mend.log``),
+and the same stage put 5 buffers beside SRAM inputs at the end of long met4 runs (section Route
+mend).
 
-On the final layout of 1.1 (commit ``0217bdd``) no pin is over the limit: the worst at ss are
-``addr`` 0.128, ``din`` 0.161, ``csb`` 0.130 and ``web`` 0.119 ns, at ff 0.067 ns, and the clock pins
-reach 0.084 ns.
+The worst slacks at the macros, in ns, with the constraints of the specification's margins (the
+SRAM hold uncertainty of 0.075 ns among them). The macros' late derate of 1.90 is that of the
+SRAM path report of ``make reports`` (``sram_paths_func.txt``), which reads every path into and
+out of the macros at ss. The other rows are ``make risk-paths``:
 
-On the two layouts of the limit's change, each read with the constraints of the specification's
-margins and the hold uncertainty raised to 0.075 ns, the worst slacks at the macros, in ns:
+===================================================  ========  ============================================
+path                                                 slack     worst path
+===================================================  ========  ============================================
+read data to its register, setup at ss               0.672     ``u_start_rate_b.u_macro/dout0[17]`` to
+                                                               ``u_engine.table_read_data[17]``
+the same with a late derate of 1.90 on the macros    0.354     the same path
+into the macro inputs, setup at ss                   1.289     ``u_engine.source_din[29]`` to
+                                                               ``u_start_phase_a.u_macro/din0[29]``
+the same with a late derate of 1.90 on the macros    1.207     into ``u_start_phase_a.u_macro``
+into the macro inputs, hold at ff                    0.240     ``u_engine.source_din[7]`` to
+                                                               ``u_curv_b.u_macro/din0[7]``
+===================================================  ========  ============================================
 
-===================================================  ========  ========
-path                                                 before    after
-===================================================  ========  ========
-read data to its register, setup at ss               1.152     0.929
-the same with a late derate of 1.90 on the macros    0.823     0.604
-into the macro inputs, setup at ss                   1.480     1.135
-the same with a late derate of 1.90 on the macros    1.398     1.052
-into the macro inputs, hold at ff                    0.189     0.206
-===================================================  ========  ========
-
-On the final layout of 1.1, whose trees put the macros' clock pins level with the registers
-(``make risk-paths``, and the same paths with the macros' late derate at 1.90 in a copy of the
-constraints):
-
-===================================================  ========
-path                                                 1.1
-===================================================  ========
-read data to its register, setup at ss               0.587
-the same with a late derate of 1.90 on the macros    0.256
-into the macro inputs, setup at ss                   0.283
-the same with a late derate of 1.90 on the macros    0.201
-into the macro inputs, hold at ff                    0.187
-===================================================  ========
-
-Elsewhere the after layout moved by the noise of a new placement: worst clk_core setup at ss
-0.910 to 0.858 ns (at ``scan_out[7]``), worst hold at ff 0.111 to 0.151 ns in func and 0.050 to
-0.094 ns in shift, and hold buffers 4.98% to 3.92% of the cell area.
+The read paths are half-cycle paths, so the 10.0 ns grade leaves them 1.0 ns less than 12.0 ns.
+Every path into and out of the macros keeps positive slack at 1.90, in func and in shift, and
+the report passes. Elsewhere the worst clk_core setup at ss is +0.173 ns at
+``u_rot_v.in_phase_cos_low_e9[23]`` (``make run-figures``). The worst hold at ff is 0.068 ns in
+func, at the ``east_data[25]`` port, and 0.125 ns in shift, and hold cells take 2.32% of the
+standard-cell area, 2,852 cells of 13,870.8 um2 (hold report of ``make reports``).
 
 Line-start notice
 -----------------
 
 A line start leads its first sample by exactly 8 cycles. The specification's table (section
 "Line-start notice") spends them on the scheduler's decision (T+1), the entry fields (T+2), the
-pin registers (T+3), two table reads with their data registered half a cycle after the macros'
+line attributes and the pin registers (T+3), two table reads with their data registered half a cycle after the macros'
 falling edge (T+4 to T+6), the first phase P(0) (T+6) and the slope D(0) (T+8), with one cycle to
 spare before the slope is first used. Every testbench run drives the notice at exactly 8 cycles,
 and ``+test=workload`` does so for every line at full rate. The worst setup slack of each stage at
-ss:
+ss, on placed wires before the placement's repair and at the clock stage (``make setup-classes``,
+``setup_classes_placed.txt`` and ``setup_classes_cts.txt``) and on the final layout (``make
+risk-paths``, ``paths_func_ss_100C_1v60.txt``):
 
-============================================  ========
-stage (endpoints)                             slack ss
-============================================  ========
-scheduler decision (``u_sched``)              0.821
-pin registers (address, chip select)          1.382
-table read data                               0.587
-first phase (``node_phase``, ``start_node``)  0.760
-slope (``slope``)                             5.381
-============================================  ========
+============================================  ======  ===========  =====
+stage (endpoints)                             placed  clock stage  final
+============================================  ======  ===========  =====
+scheduler decision (``u_sched``)              0.503   1.355        0.280
+pin registers (address, chip select)          0.831   0.333        0.736
+table read data                               0.519   0.591        0.672
+first phase (``node_phase``)                  1.079   0.666        0.574
+slope                                         0.489   0.615        1.838
+============================================  ======  ===========  =====
+
+The two reports group the endpoints by name and agree on every stage but the slope, whose class
+takes the next slope (``next_slope``) where the risk path takes the slope register's enable
+(``slope``). Every stage keeps positive slack at each point. Outside the notice the placement
+missed setup before its repair in four classes: the rotator's multiply (-0.183 ns, 8 endpoints),
+its sum and rounding (-0.115 ns), the converter (-0.035 ns) and the register file's read-back
+(-0.216 ns). At the clock stage every class passes, the least at the notice's pin registers.
 
 Scan chains across three trees
 ------------------------------
 
 In shift mode scan_clk drives all three trees through their root muxes, and a chain passes from
 one tree to another through a lockup latch. Two chains cross trees, with these hold slacks at ff
-on the release build (flow of ``21f9e5f``, ``make risk-paths``):
+(``make risk-paths``, ``paths_shift_ff_n40C_1v95.txt``):
 
 ===================  =========================  ============  =============
 latch                crossing                   into it, ff   out of it, ff
 ===================  =========================  ============  =============
-``scan_lockup_0_0``  hclk tree to clk_core      0.885         25.186
-``scan_lockup_7_1``  clk_core tree to clk_half  1.051         25.104
+``scan_lockup_0_0``  hclk tree to clk_core      1.051         25.089
+``scan_lockup_7_1``  clk_core tree to clk_half  0.255         25.093
 ===================  =========================  ============  =============
+
+The path into ``scan_lockup_7_1`` comes from the gearbox register ``u_gearbox.slot0_e12[5]`` and
+has 0.900 ns at ss, and the one into ``scan_lockup_0_0`` from ``u_ahb.hrdata[13]``.
 
 A synchronizer's first stage that ends its tree's run just ahead of a lockup latch would load the
 latch beside its second stage, which the sign-off's crossings check refuses, and the stitch orders
 the chains by place before the trees are built. The ECO's shift round therefore reorders the
 routed chains (``flow/scan_reorder.tcl``): the nearest earlier flop of the same run moves to
 just after the first stage, between it and the latch, by moving the heads of the scan links
-alone, so that the placement and every clock tree stay as built. On the release build it moved
-``u_rsp_fifo.u_sync_write_pointer.stage2[2]`` after ``stage1[0]``, ahead of ``scan_lockup_0_0``,
-by giving 3 links a new driver, and the sign-off's crossings check passes.
+alone, so that the placement and every clock tree stay as built. On the 1.4 release build it
+moved ``u_rsp_fifo.u_sync_write_pointer.stage2[2]`` after ``stage1[0]``, ahead of
+``scan_lockup_0_0``. On the 1.5 build no first stage ends a run ahead of a latch, and the round
+moved nothing (``5_3_eco.log``). ``make scan-reorder-bad`` therefore failed on this build: its
+bad input swaps two flops ahead of the first stage that the round moves, and with no such stage
+its script made no bad chain list, so the check was not seen to fail on this layout.
 
 In func the paths from the functional clocks into the latches are false
 (``constraints/bsync_lockups.sdc``). A latch is transparent while its clock is low, so a path from
@@ -160,19 +174,21 @@ repeaters reaches the latch 0.481 ns after it opens. The latch's value matters o
 data input of the next flop, which scan_en at 0 leaves unread. ``make lockup-proof``
 (``flow/lockup_fanout.tcl``) proves that on the layout: it follows each latch's output through
 buffers and hold cells and fails on any load that is not an SCD pin or a ``scan_out`` port, which
-``make lockup-proof-bad`` shows on a copy with one latch wired to a flop's D input as well. The
-equivalence proof with scan_en at 0 covers the latches too. The paths out of the latches keep
+``make lockup-proof-bad`` shows on a copy with one latch wired to a flop's D input as well. On
+the 1.5 build each latch loads one SCD pin alone (``u_start_rate_a.selected_last`` and
+``u_gearbox.out_line_count[3]``), and the bad copy failed as intended. The equivalence proof with scan_en at 0 covers the latches too. The paths out of the latches keep
 their one-period bound, and scan_clk's paths into them stay timed in shift.
 
-The worst scan-shift hold of all at ff is 0.080 ns in the hold report, at the ``east_clk`` port,
-where the sign-off's slack check gives +0.197 ns. The report is lower because it times the
-``east_clk`` output against the late arrival of scan_clk's reference register where the sign-off
-takes the early one (Layout reports, section Differences from the sign-off). The sign-off's worst
-shift hold at ff is +0.120 ns, on a scan input of ``u_rot_h``. scan_clk's skew over the three
-trees is 0.468 ns at ss. ``make sim-scan`` shifts a pattern through every chain of the final
-netlist in the simulator, in the order that the ECO's shift round leaves, and compares it at the
-scan outputs: all eight chains (1,292 to 1,293 flops) pass in both the two-state and the
-four-state run, and a copy with chain 3 broken fails (``make sim-scan-bad``).
+The worst scan-shift hold of all at ff is 0.125 ns in the hold report, at the scan input of
+``u_rot_h.sample_delay[4][17]``. ``east_clk`` is a clock in shift as in func, so the report no
+longer times the port as an output, where the 1.4 build read 0.080 ns against the late arrival of
+scan_clk's reference register (Layout reports, section Differences from the sign-off). The
+sign-off's worst shift hold at ff is +0.116 ns, at the same scan input. scan_clk's skew over the three trees is 0.589 ns at ss, against 0.468 ns on the 1.4 build.
+``make sim-scan`` shifts a pattern through every chain of the final netlist in the simulator, in
+the order that the ECO's shift round leaves, and compares it at the scan outputs, and ``make
+sim-scan-bad`` breaks chain 3. Neither was run on the 1.5 build, whose eight chains hold 1,355
+flops each. On the 1.4 release build all eight chains (1,292 to 1,293 flops) passed in both the
+two-state and the four-state run, and the broken copy failed.
 
 Fixed latency
 -------------
@@ -182,8 +198,9 @@ the west input register to the clk_half edge that launches the beat, against the
 stage added anywhere costs two cycles, since slot 0 is loaded and launched on clk_half edges, so
 exactly one such pair is spare. The workload run of the testbench measures a latency of 14
 cycles with a spread of 0 over every sample of three bursts (``FIGURE latency_cycles 14``,
-``FIGURE latency_spread_cycles 0``), and the gate-level run of the routed netlist prints the same
-figures (``make gate-sim``).
+``FIGURE latency_spread_cycles 0``). The retiming of release 1.5 spreads the converter over seven
+stages and the rotator's multiply over two without adding a cycle, and the gate-level run of the
+routed netlist of the 1.5 build, at 10.0 ns, prints the same figures (``make gate-sim``).
 
 Power recovery
 --------------
@@ -255,6 +272,7 @@ read under the stage, and the stage's margins must cover the largest of those.
    1.4, this stage (``70e31df``)             +0.267   +0.013   +0.008   +0.408    +0.219    +0.142
    1.4 release build (``21f9e5f``)           +0.178   +0.000   -0.015   +0.384    +0.214    +0.139
    1.5 retimed at 10.0 ns (``e2b5eb5``)      +0.045   +0.032   +0.002   +0.003    -0.039    -0.031
+   1.5 release build (``80a7314``)           +0.075   -0.036   -0.002   -0.025    -0.039    -0.004
    ========================================  =======  =======  =======  ========  ========  ========
 
 .. table:: hold, sign-off less the stage's recheck, ns
@@ -268,6 +286,7 @@ read under the stage, and the stage's margins must cover the largest of those.
    1.4, this stage (``70e31df``)             -0.025   +0.004   +0.011   +0.204    +0.093    +0.055
    1.4 release build (``21f9e5f``)           +0.016   +0.008   +0.005   +0.001    +0.007    +0.002
    1.5 retimed at 10.0 ns (``e2b5eb5``)      -0.032   -0.021   -0.005   -0.026    -0.021    -0.014
+   1.5 release build (``80a7314``)           -0.021   -0.007   -0.013   -0.010    -0.024    -0.009
    ========================================  =======  =======  =======  ========  ========  ========
 
 The figures come from the run records "Power recovery on the 1.1 layout" (``04ed0da``), "Data-path
@@ -281,7 +300,11 @@ the run did not record. On the release build the sign-off reads the layout after
 stage (section Route mend), and the recheck's shift hold leaves out the ``east_clk`` output,
 which it judges on its own against zero, so that row compares register paths in shift. The 1.5 row
 is the build of the run record "Power recovery at 10.0 ns (release 1.5)", its rechecks set against
-the sign-off's slack check (``--only slack``).
+the sign-off's slack check (``--only slack``). The last row is the release build of 1.5 (flow of
+``80a7314``, ``make final`` at 8 threads), its rechecks set against its whole sign-off run. Both
+modes' rechecks and the sign-off judge every end there, ports included, since ``east_clk`` is a
+clock in shift too. The sign-off read at most 0.039 ns under the stage in setup and 0.024 ns in
+hold (both in shift at tt), within both margins.
 
 Setup margin, 0.18 ns. The sign-off read 0.171 ns under the stage at func ss on ``c4e495a``, on
 the SRAM read paths, whose wires run long between the clock stage's 450 um repeaters, as they
@@ -373,6 +396,22 @@ at ff in func and shift. The sign-off's power check gives 100.80 mW on the workl
 same flow with the recovery at 1.90 gave 106.82 mW, and the recovery alone, with the antenna margin
 of 80%, 105.51 mW.
 
+On the release build of 1.5 (flow of ``80a7314``, ``make final`` at 8 threads, ``5_4_power.log``
+and ``5_4_power.shift_round.log``), the shift round took back 520 hold cells and the func round 11,
+and neither added any. With 1,446 cells held on the macros' paths, the recovery calls at 0.60,
+0.55 and 0.20 ns resized 2,287, 1,343 and 1,133 cells, and the others resized none. The recovery
+left 0.203 ns of setup at ss with the macros at 1.90 and the new routes 0.032 ns, which one more
+repair took to 0.185 ns. The mend step found four SRAM address pins over their slew limit, buffered
+them and added no hold cell. The rechecks read 0.185 ns of setup at ss in func, the same with the
+macros at 1.90, and 0.068 and 0.125 ns of hold at ff in func and shift. At tt with the timer's
+default activity the stage took the power from 141.65 to 136.38 mW (-3.72%). The layout keeps
+2,852 hold cells of 13,870.8 um2, 2.32% of the standard-cell area (``make reports``). The
+sign-off's slack check reads +0.260 ns of setup at ss in func and +19.263 ns in shift, and hold of
+0.590, 0.251 and 0.055 ns in func and 0.517, 0.215 and 0.116 ns in shift at ss, tt and ff. Its
+power check gives 106.40 mW on the workload, over the sign-off's goal of 104 mW, where ``make
+run-figures`` estimates 107.1 mW. The build of ``e2b5eb5`` gave 100.80 mW, and the reports of this
+build do not show where the 5.60 mW between the two come from.
+
 Route mend
 ~~~~~~~~~~
 
@@ -438,3 +477,10 @@ those of the power stage's rounds 2 and 12, with 4 buffers at SRAM inputs. The f
 1,130 diodes, 733 antenna load gates and 51 antenna buffers, and the sign-off's antenna and routing
 checks pass on it (``--only antenna,routing``) with no listed remedy. Run a3, commit ``c1b07af`` at
 4 threads, built the same final DEF byte for byte and passed both checks too.
+
+On the release build of 1.5 (flow of ``80a7314``, ``make final`` at 8 threads), with the platform's
+cell LEF and the margin of 10%, the route stage's first pass on the detailed routes added 29 diodes
+and load gates and its second none, the ECO rounds' passes added none, and the power stage's first
+pass added 4. The power stage put 5 buffers beside SRAM inputs at the end of long met4 runs. The
+final DEF holds 143 diodes and 31 antenna load gates, and the whole sign-off run passes its antenna
+and routing checks with no listed remedy.
