@@ -35,23 +35,22 @@ clk_core to clk_half, reset     0.404     ``stopped_clear`` to a reset pin      
 clk_half to clk_core, count     0.481     ``out_line_count`` to ``response_data``     1.208, 1.221
 ==============================  ========  ==========================================  ===============
 
-Clock arrivals are at the launching and capturing register, at ff. The skew between the two
-trees over every register pair that exchanges data, with the derates, is 0.235 ns at ss from
-clk_core to clk_half and 0.107 ns back, and -0.077 and 0.054 ns at ff, against 0.6 ns (clock
-report of ``make reports``). The 1.4 release build had 0.345 and -0.174 ns at ss. Every skew of
-the clock report is within the 0.6 ns of the specification, but not within 0.5 ns as on 1.4:
-clk_core's is 0.589 ns at ss in both modes, and scan_clk's over the three trees the same. The
-branch now has four regions, whose repeaters are two clkbuf_16, a clkbuf_4 and a clkbuf_2
-(``make run-figures``). Without the derates the 180 crossing registers end at 3.045 to 3.333 ns
-at ss and the clk_half sinks at 3.178 to 3.268 ns, a skew bound of 0.223 ns (``make
-clock-figures``), so the branch spreads a little wider than clk_half's own tree on both sides.
-The crossing check finds each of the 180 registers 5 cells below the root mux and none behind a
-delay cell. The clock report itself fails on this build, on clk_core's insertion at ss: 3.605 ns
-without the derates and 3.786 ns with them, against the specification's 3.5 ns. It counts from a
-``buf_4`` driving the clk_core port, as the constraints set, and the port's net runs 418 um to the
-root mux, so clk_core's latest sink ends 0.32 ns later than the views' 3.288 ns without a driving
-cell (Nautical-BSYNC hand-off, section Clocks). The run record "Crossing by construction in release 1.4" describes the earlier forms
-of the branch.
+Clock arrivals are at the launching and capturing register, at ff. The skew between the two trees
+over every register pair that exchanges data, with the derates, is 0.235 ns at ss from clk_core to
+clk_half and 0.107 ns back, and -0.077 and 0.054 ns at ff, against 0.6 ns (clock report of ``make
+reports``). The 1.4 release build had 0.345 and -0.174 ns at ss. Every skew of the clock report is
+within the 0.6 ns of the specification, but not within 0.5 ns as on 1.4: clk_core's is 0.589 ns at
+ss in both modes, and scan_clk's over the three trees the same. The branch now has four regions,
+whose repeaters are two clkbuf_16, a clkbuf_4 and a clkbuf_2 (``make run-figures``). Without the
+derates the 180 crossing registers end at 3.045 to 3.333 ns at ss and the clk_half sinks at 3.178 to
+3.268 ns, a skew bound of 0.223 ns (``make clock-figures``), so the branch spreads a little wider
+than clk_half's own tree on both sides. The crossing check finds each of the 180 registers 5 cells
+below the root mux and none behind a delay cell. The clock report itself fails on this build, on
+clk_core's insertion at ss: 3.605 ns without the derates and 3.786 ns with them, against the
+specification's 3.5 ns. It counts from a ``buf_4`` driving the clk_core port, as the constraints
+set, and the port's net runs 418 um to the root mux, so clk_core's latest sink ends 0.32 ns later
+than the views' 3.288 ns without a driving cell (Nautical-BSYNC hand-off, section Clocks). The run
+record "Crossing by construction in release 1.4" describes the earlier forms of the branch.
 
 SRAM views and input slew
 -------------------------
@@ -109,14 +108,14 @@ Line-start notice
 -----------------
 
 A line start leads its first sample by exactly 8 cycles. The specification's table (section
-"Line-start notice") spends them on the scheduler's decision (T+1), the entry fields (T+2), the
-line attributes and the pin registers (T+3), two table reads with their data registered half a cycle after the macros'
-falling edge (T+4 to T+6), the first phase P(0) (T+6) and the slope D(0) (T+8), with one cycle to
-spare before the slope is first used. Every testbench run drives the notice at exactly 8 cycles,
-and ``+test=workload`` does so for every line at full rate. The worst setup slack of each stage at
-ss, on placed wires before the placement's repair and at the clock stage (``make setup-classes``,
-``setup_classes_placed.txt`` and ``setup_classes_cts.txt``) and on the final layout (``make
-risk-paths``, ``paths_func_ss_100C_1v60.txt``):
+"Line-start notice") spends them on the scheduler's decision (T+1), the entry fields (T+2), the line
+attributes and the pin registers (T+3), two table reads with their data registered half a cycle
+after the macros' falling edge (T+4 to T+6), the first phase P(0) (T+6) and the slope D(0) (T+8),
+with one cycle to spare before the slope is first used. Every testbench run drives the notice at
+exactly 8 cycles, and ``+test=workload`` does so for every line at full rate. The worst setup slack
+of each stage at ss, on placed wires before the placement's repair and at the clock stage (``make
+setup-classes``, ``setup_classes_placed.txt`` and ``setup_classes_cts.txt``) and on the final layout
+(``make risk-paths``, ``paths_func_ss_100C_1v60.txt``):
 
 ============================================  ======  ===========  =====
 stage (endpoints)                             placed  clock stage  final
@@ -168,27 +167,29 @@ In func the paths from the functional clocks into the latches are false
 (``constraints/bsync_lockups.sdc``). A latch is transparent while its clock is low, so a path from
 the flop before it is a half-cycle path of that clock: release 1.1's worst setup path of the
 sign-off was one, 0.1216 ns at ``scan_lockup_7_1/D`` at 12.0 ns, which half of 10.0 ns would leave
-about 0.9 ns short. On the layout of the run record "Constraints and reports of the 10.0 ns
-grade", read at 10.0 ns without the false path, the path from ``u_gearbox.beat_data[37]`` over six
-repeaters reaches the latch 0.481 ns after it opens. The latch's value matters only in shift, since it feeds nothing but the scan
-data input of the next flop, which scan_en at 0 leaves unread. ``make lockup-proof``
-(``flow/lockup_fanout.tcl``) proves that on the layout: it follows each latch's output through
-buffers and hold cells and fails on any load that is not an SCD pin or a ``scan_out`` port, which
-``make lockup-proof-bad`` shows on a copy with one latch wired to a flop's D input as well. On
-the 1.5 build each latch loads one SCD pin alone (``u_start_rate_a.selected_last`` and
-``u_gearbox.out_line_count[3]``), and the bad copy failed as intended. The equivalence proof with scan_en at 0 covers the latches too. The paths out of the latches keep
-their one-period bound, and scan_clk's paths into them stay timed in shift.
+about 0.9 ns short. On the layout of the run record "Constraints and reports of the 10.0 ns grade",
+read at 10.0 ns without the false path, the path from ``u_gearbox.beat_data[37]`` over six repeaters
+reaches the latch 0.481 ns after it opens. The latch's value matters only in shift, since it feeds
+nothing but the scan data input of the next flop, which scan_en at 0 leaves unread. ``make
+lockup-proof`` (``flow/lockup_fanout.tcl``) proves that on the layout: it follows each latch's
+output through buffers and hold cells and fails on any load that is not an SCD pin or a ``scan_out``
+port, which ``make lockup-proof-bad`` shows on a copy with one latch wired to a flop's D input as
+well. On the 1.5 build each latch loads one SCD pin alone (``u_start_rate_a.selected_last`` and
+``u_gearbox.out_line_count[3]``), and the bad copy failed as intended. The equivalence proof with
+scan_en at 0 covers the latches too. The paths out of the latches keep their one-period bound, and
+scan_clk's paths into them stay timed in shift.
 
 The worst scan-shift hold of all at ff is 0.125 ns in the hold report, at the scan input of
 ``u_rot_h.sample_delay[4][17]``. ``east_clk`` is a clock in shift as in func, so the report no
 longer times the port as an output, where the 1.4 build read 0.080 ns against the late arrival of
 scan_clk's reference register (Layout reports, section Differences from the sign-off). The
-sign-off's worst shift hold at ff is +0.116 ns, at the same scan input. scan_clk's skew over the three trees is 0.589 ns at ss, against 0.468 ns on the 1.4 build.
-``make sim-scan`` shifts a pattern through every chain of the final netlist in the simulator, in
-the order that the ECO's shift round leaves, and compares it at the scan outputs, and ``make
-sim-scan-bad`` breaks chain 3. Neither was run on the 1.5 build, whose eight chains hold 1,355
-flops each. On the 1.4 release build all eight chains (1,292 to 1,293 flops) passed in both the
-two-state and the four-state run, and the broken copy failed.
+sign-off's worst shift hold at ff is +0.116 ns, at the same scan input. scan_clk's skew over the
+three trees is 0.589 ns at ss, against 0.468 ns on the 1.4 build. ``make sim-scan`` shifts a pattern
+through every chain of the final netlist in the simulator, in the order that the ECO's shift round
+leaves, and compares it at the scan outputs, and ``make sim-scan-bad`` breaks chain 3. Neither was
+run on the 1.5 build, whose eight chains hold 1,355 flops each. On the 1.4 release build all eight
+chains (1,292 to 1,293 flops) passed in both the two-state and the four-state run, and the broken
+copy failed.
 
 Fixed latency
 -------------
@@ -296,7 +297,7 @@ margins (release 1.4)" (``a1d8502`` and ``70e31df``, each built by ``make final`
 sign-off's slack check), from Layout reports, section Power recovery (``68f08ec``), and from the
 release build (flow of ``21f9e5f``, ``make final`` at 8 threads), whose rechecks
 (``5_4_power.MODE.CORNER.log``) are set against its whole sign-off. A dash marks a figure that
-the run did not record. On the release build the sign-off reads the layout after the route mend
+the run did not record. On the 1.4 release build the sign-off reads the layout after the route mend
 stage (section Route mend), and the recheck's shift hold leaves out the ``east_clk`` output,
 which it judges on its own against zero, so that row compares register paths in shift. The 1.5 row
 is the build of the run record "Power recovery at 10.0 ns (release 1.5)", its rechecks set against
@@ -319,7 +320,7 @@ one call, so the margin is the largest over the corners, though at ff, where hol
 sign-off read at most 0.014 ns under the stage. In shift it read more on every run of release 1.4
 and up to 0.026 ns less on the 1.5 build. On the earlier runs the stage's worst shift hold lay at an
 output, which it times against the late arrival of scan_clk's reference register (Layout reports,
-section Differences from the sign-off), and on the register paths of the release build the
+section Differences from the sign-off), and on the register paths of the 1.4 release build the
 sign-off still reads 1 to 7 ps more.
 
 The macros' late derate of 1.90. The specification (section Memory timing) holds the macros'

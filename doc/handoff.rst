@@ -299,18 +299,18 @@ Every register of the netlist is a scan register, the 17 first stages of the syn
 and only the spare flops are not. ``flow/scan_stitch.tcl`` orders them by clock tree (hclk,
 clk_core, clk_half), each tree in columns of 100 um from west to east, up and down in turn, cuts the
 list into eight chains of equal length, and places a lockup latch where a chain passes from one tree
-to the next. A synchronizer's first stage must not end its tree's run ahead of a lockup latch,
-since the latch would load its net. The shift round of the ECO (stage ``5_3_eco``) therefore
-reorders the routed chains: the nearest earlier flop of the same run is moved in behind such a
-first stage by moving the heads of the routed scan links, and the stitch and the clock trees stay
-as placed. On the release build of 1.5 no first stage ended a run ahead of a latch, and the round
-moved nothing (``5_3_eco.log``). Chain 0 reaches ``scan_lockup_0_0`` from the AHB output register
+to the next. A synchronizer's first stage must not end its tree's run ahead of a lockup latch, since
+the latch would load its net. The shift round of the ECO (stage ``5_3_eco``) therefore reorders the
+routed chains: the nearest earlier flop of the same run is moved in behind such a first stage by
+moving the heads of the routed scan links, and the stitch and the clock trees stay as placed. On the
+release build of 1.5 no first stage ended a run ahead of a latch, and the round moved nothing
+(``5_3_eco.log``). Chain 0 reaches ``scan_lockup_0_0`` from the AHB output register
 ``u_ahb.hrdata[13]``, and chain 7 reaches ``scan_lockup_7_1`` from the gearbox register
 ``u_gearbox.slot0_e12[5]``. On the 1.4 layout the round moved
-``u_rsp_fifo.u_sync_write_pointer.stage2[2]`` in behind ``stage1[0]`` in chain 0. ``scan_chains.txt`` is the chain list that the round leaves
-(``5_3_eco.scan_chains.txt``) and gives each chain from ``scan_in[N]`` to ``scan_out[N]`` as
-``chain N MEMBERS NAME ...``, lockup latches included. The shift length of a chain is its number
-of flops.
+``u_rsp_fifo.u_sync_write_pointer.stage2[2]`` in behind ``stage1[0]`` in chain 0.
+``scan_chains.txt`` is the chain list that the round leaves (``5_3_eco.scan_chains.txt``) and gives
+each chain from ``scan_in[N]`` to ``scan_out[N]`` as ``chain N MEMBERS NAME ...``, lockup latches
+included. The shift length of a chain is its number of flops.
 
 =====  =======  =====  ===================================================================
 chain  members  flops  trees
