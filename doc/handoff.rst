@@ -6,8 +6,8 @@ pins and two supplies. The chip takes the layout of release 1.5, the 10.0 ns gra
 ``make final`` writes into ``build/bsync/handoff``. Each timing corner is written in a layout-tool session of its
 own, with its own extraction, so that no view carries another corner's delays.
 
-Figures on this page come from the release build of 1.5 (flow of ``80a7314``, ``make final`` at 8
-threads), from its views, from the reports that ``make reports``, ``make clock-figures`` and ``make
+Figures on this page come from the release build of 1.5 (``make final THREADS=8`` from ``36a76a4``),
+from its views, from the reports that ``make reports``, ``make clock-figures`` and ``make
 run-figures`` wrote on it and from its whole sign-off run, unless a figure names another run.
 
 Views
@@ -52,7 +52,7 @@ timing model carries the clock tree without the on-chip-variation derates of the
 (5% on cells and nets), so the chip applies its own. The model writer leaves out path exceptions
 with ``-through`` or ``-to``, so it times the ports behind them as ordinary synchronous ones: the
 setup and hold of ``core_rst_n`` below stand for a synchronizer input whose hold the constraints
-cut. In the SDF 6,092 IOPATH rows of non-unate cells (such as ``xor2``)
+cut. In the SDF 5,785 IOPATH rows of non-unate cells (such as ``xor2``)
 repeat the pins of an arc of the other sense, and a simulator may take only the later row.
 
 SRAM views
@@ -77,7 +77,7 @@ Liberty         the kit's ``max_transition`` of 0.04 ns on the address and mask 
 
 The sign-off times the macros with the kit's Liberty, so it excepts the address and mask pins
 from its slew check and holds them to the constraints' design-wide 1.5 ns. The kit's tables
-stop at 0.04 ns of input slew, and the layout reaches up to 0.177 ns at ss (SRAM slew report of
+stop at 0.04 ns of input slew, and the layout reaches up to 0.159 ns at ss (SRAM slew report of
 ``make reports``), so every SRAM setup, hold and clock-to-output figure of the block is
 extrapolated from flat typical tables and is an estimate.
 
@@ -118,27 +118,26 @@ has 30 straps at y = 79.04 + 60 k um (to 1819.04 um) and ``vssd1`` 31 at y = 49.
 supply wires meet the straps at the die edges.
 
 The drop analysis of the grid (Floorplan and power grid, section Power grid) takes 190 mW for the
-cells at the typical corner and 5 mW for each of the eight SRAMs, about 127 mA per net. A chip
-that runs the SRAMs harder than 5 mW each must repeat it. The sign-off of the release build of 1.5
-measured a static drop of 0.324% on ``vccd1`` (5.82 mV, limit 3%) and 0.286% on ``vssd1``
-(5.15 mV). Its power check gave 106.40 mW in the workload run at the typical corner, over the
-104.0 mW goal of release 1.5 (Nautical-BSYNC specification, section Power), so the sign-off's
-goals check fails (section Open items). Against the 87.98 mW of release 1.4 at 12.0 ns, the clock,
-the registers and the logic draw more at 10.0 ns, and the SRAMs about the same:
+cells at the typical corner and 5 mW for each of the eight SRAMs, about 127 mA per net. A chip that
+runs the SRAMs harder than 5 mW each must repeat it. The sign-off of the release build of 1.5
+measured a static drop of 0.334% on ``vccd1`` (6.02 mV, limit 3%) and 0.324% on ``vssd1`` (5.83 mV).
+Its power check gave 100.80 mW in the workload run at the typical corner, under the 104.0 mW goal of
+release 1.5 (Nautical-BSYNC specification, section Power). Against the 87.98 mW of release 1.4 at
+12.0 ns, the clock, the registers and the logic draw more at 10.0 ns, and the SRAMs about the same:
 
 =============  ===========  ===========
 group          1.5 (mW)     1.4 (mW)
 =============  ===========  ===========
-clock          25.70        17.17
-sequential     19.83        13.39
-combinational  17.97        14.99
+clock          21.98        17.17
+sequential     19.21        13.39
+combinational  16.71        14.99
 SRAMs          42.90        42.44
-total          106.40       87.98
+total          100.80       87.98
 =============  ===========  ===========
 
-Of the 1.5 total, 36.71 mW is internal, 29.56 mW switching and 0.13 mW leakage power, and 40 mW the
-5 mW for each SRAM that the limits add to their Liberty. ``make run-figures`` estimates 107.1 mW on
-the same layout, 25.8 mW of it in the clock network. The 1.4 column is the sign-off of the 1.4
+Of the 1.5 total, 34.66 mW is internal, 26.01 mW switching and 0.13 mW leakage power, and 40 mW the
+5 mW for each SRAM that the limits add to their Liberty. ``make run-figures`` estimates 101.5 mW on
+the same layout, 22.1 mW of it in the clock network. The 1.4 column is the sign-off of the 1.4
 release build (flow of ``21f9e5f``).
 
 Clocks
@@ -165,11 +164,11 @@ SRAM clock gates).
 The chip balances its clock pins to the insertion below. The first table gives what the timing
 model carries: rise edges, without derates, from a clock edge at the pin with no transition, as
 each corner's view session prints them (``views_<corner>.log``). The session prints clk_half
-apart, counted from the clk_core port through the divider. Its registers end before clk_core's
-latest at every corner, so the maximum on the clk_core pin is a clk_core register
-(``u_seq_table.entries[40].fields[51]`` at ss and tt, ``u_gearbox.attr_stage[2][1]`` at ff) and
-the minimum the divider register (``u_clk_div.divided$_DFF_P_``). In release 1.4 the clk_half
-register ``u_gearbox.east_data[37]`` was the maximum. hclk's maximum is the lockup latch
+apart, counted from the clk_core port through the divider. The clk_core pin's clock tree paths
+take in the clk_half registers, and clk_half's latest register comes after clk_core's at every
+corner, so the maximum on that pin is the clk_half register ``u_gearbox.east_data[82]`` and the
+minimum the divider register (``u_clk_div.divided$_DFF_P_``). clk_core's own latest register is
+``u_gearbox.beat_data[73]``, a crossing register. hclk's maximum is the lockup latch
 ``scan_lockup_0_0``, which has a leaf of its own. ``east_clk`` is the arrival at the east port
 after the clk_core edge.
 
@@ -177,16 +176,14 @@ after the clk_core edge.
 corner            clk_core  clk_core  clk_half  clk_half  hclk      hclk      east_clk
                   min (ns)  max (ns)  min (ns)  max (ns)  min (ns)  max (ns)  (ns)
 ================  ========  ========  ========  ========  ========  ========  ========
-``ss_100C_1v60``  0.3907    3.2878    2.8605    2.9506    0.9746    1.4277    3.1612
-``tt_025C_1v80``  0.2243    1.7585    1.5386    1.5842    0.5355    0.7796    1.7029
-``ff_n40C_1v95``  0.1551    1.1362    1.0067    1.0377    0.3593    0.5148    1.1150
+``ss_100C_1v60``  0.3886    3.2167    3.0016    3.3700    1.0485    1.3201    3.5092
+``tt_025C_1v80``  0.2224    1.7382    1.5894    1.8076    0.5689    0.7241    1.8716
+``ff_n40C_1v95``  0.1536    1.1349    1.0278    1.1775    0.3748    0.4728    1.2166
 ================  ========  ========  ========  ========  ========  ========  ========
 
 The views carry no driving cell on the clock ports. With the constraints' ``buf_4`` at the port
-the latest sinks of clk_core and clk_half see their clock 0.32 ns later at ss and hclk's 0.07 ns
-later, which the second table includes. The clk_core port's net runs 418 um to the root mux, so
-the driving cell there costs far more than the 0.07 to 0.09 ns of release 1.4 (section Open
-items). It gives each tree's latest sink in each mode and corner, without the derates and with
+each tree's latest sink sees its clock 0.09 to 0.10 ns later at ss, which the second table
+includes. It gives each tree's latest sink in each mode and corner, without the derates and with
 them, from the clk_core port (the hclk port for hclk, the scan_clk port in shift), as ``make
 clock-figures`` wrote them (``reports/clock_figures_<mode>_<corner>.txt``). Its func figures at ss
 and ff agree with the clock report of ``make reports`` to 1 ps.
@@ -194,12 +191,12 @@ and ff agree with the clock report of ``make reports`` to 1 ps.
 ================  =====  ==============  ==============  ==============
 corner            mode   clk_core (ns)   clk_half (ns)   hclk (ns)
 ================  =====  ==============  ==============  ==============
-``ss_100C_1v60``  func   3.605 / 3.786   3.268 / 3.432   1.499 / 1.574
-``ss_100C_1v60``  shift  3.926 / 4.122   3.634 / 3.815   3.826 / 4.017
-``tt_025C_1v80``  func   1.932 / 2.028   1.757 / 1.845   0.817 / 0.858
-``tt_025C_1v80``  shift  2.104 / 2.210   2.029 / 2.131   2.137 / 2.244
-``ff_n40C_1v95``  func   1.249 / 1.312   1.151 / 1.208   0.539 / 0.566
-``ff_n40C_1v95``  shift  1.357 / 1.425   1.339 / 1.406   1.403 / 1.473
+``ss_100C_1v60``  func   3.315 / 3.481   3.468 / 3.642   1.407 / 1.477
+``ss_100C_1v60``  shift  3.601 / 3.781   3.576 / 3.755   3.473 / 3.647
+``tt_025C_1v80``  func   1.791 / 1.880   1.860 / 1.953   0.771 / 0.809
+``tt_025C_1v80``  shift  1.947 / 2.045   1.991 / 2.091   1.896 / 1.991
+``ff_n40C_1v95``  func   1.169 / 1.227   1.211 / 1.272   0.503 / 0.528
+``ff_n40C_1v95``  shift  1.273 / 1.337   1.317 / 1.383   1.235 / 1.297
 ================  =====  ==============  ==============  ==============
 
 The model writer does not carry a clock generated on an output, so ``flow/views.tcl`` adds an arc to
@@ -211,7 +208,7 @@ after the rising one. A clock that the chip generates on the pin therefore takes
 the arc, and none has to be set by hand. The values are scalars taken at the 0.020 pF load of the
 constraints, so they follow neither the chip's load on ``east_clk`` nor the transition of its
 clk_core. The port buffer (``output126``, a buf_4) hangs on a clk_half leaf, so the port leaves
-0.21 ns after the latest clk_half register at ss (3.161 against 2.861 to 2.951 ns in the view
+0.14 ns after the latest clk_half register at ss (3.509 against 3.002 to 3.370 ns in the view
 session). In shift test_mode hands the clk_half root to scan_clk, and the port carries scan_clk
 through the same cells. The shift constraints therefore make ``east_clk`` a clock generated from
 scan_clk at the port, with no output budget, as func makes it one generated from clk_half
@@ -224,9 +221,9 @@ east_clk).
 corner            rise (ns)    fall (ns)    rise transition  fall transition
                                             (ns)             (ns)
 ================  ===========  ===========  ===============  ===============
-``ss_100C_1v60``  3.1612       3.3224       0.1355           0.0895
-``tt_025C_1v80``  1.7029       1.8062       0.0825           0.0505
-``ff_n40C_1v95``  1.1150       1.1680       0.0600           0.0366
+``ss_100C_1v60``  3.5092       3.5255       0.1289           0.0867
+``tt_025C_1v80``  1.8716       1.9131       0.0781           0.0485
+``ff_n40C_1v95``  1.2166       1.2316       0.0571           0.0354
 ================  ===========  ===========  ===============  ===============
 
 Reset sequence
@@ -279,12 +276,12 @@ row subtracts the rise value of the ``east_clk`` arc.
 ==========================================  ==================  ================  ================
 figure                                      ss (ns)             tt (ns)           ff (ns)
 ==========================================  ==================  ================  ================
-west setup, hold                            -0.780, 2.159       -0.549, 1.184     -0.371, 0.778
-``core_rst_n`` setup, hold                  0.129, 0.612        -0.050, 0.410     -0.098, 0.314
-AHB input setup, hold                       3.119, -0.013       1.723, 0.051      1.124, 0.065
-AHB clock to output                         2.144 - 3.045       1.141 - 1.657     0.747 - 1.084
-east clock to output from clk_core          6.658 - 8.469       3.542 - 4.257     2.306 - 2.840
-east outputs after ``east_clk`` leaves      3.497 - 5.308       1.839 - 2.554     1.191 - 1.725
+west setup, hold                            1.484, 1.912        0.645, 1.024      0.338, 0.662
+``core_rst_n`` setup, hold                  -1.174, 1.841       -0.717, 1.027     -0.496, 0.697
+AHB input setup, hold                       2.526, 0.282        1.384, 0.137      0.941, 0.095
+AHB clock to output                         2.236 - 3.137       1.187 - 1.650     0.772 - 1.074
+east clock to output from clk_core          7.341 - 8.492       3.896 - 4.545     2.520 - 3.006
+east outputs after ``east_clk`` leaves      3.832 - 4.983       2.024 - 2.673     1.303 - 1.789
 ==========================================  ==================  ================  ================
 
 Test mode and scan
@@ -305,8 +302,8 @@ routed chains: the nearest earlier flop of the same run is moved in behind such 
 moving the heads of the routed scan links, and the stitch and the clock trees stay as placed. On the
 release build of 1.5 no first stage ended a run ahead of a latch, and the round moved nothing
 (``5_3_eco.log``). Chain 0 reaches ``scan_lockup_0_0`` from the AHB output register
-``u_ahb.hrdata[13]``, and chain 7 reaches ``scan_lockup_7_1`` from the gearbox register
-``u_gearbox.slot0_e12[5]``. On the 1.4 layout the round moved
+``u_ahb.hrdata[27]``, and chain 7 reaches ``scan_lockup_7_1`` from the gearbox register
+``u_gearbox.slot0_e12[32]``. On the 1.4 layout the round moved
 ``u_rsp_fifo.u_sync_write_pointer.stage2[2]`` in behind ``stage1[0]`` in chain 0.
 ``scan_chains.txt`` is the chain list that the round leaves (``5_3_eco.scan_chains.txt``) and gives
 each chain from ``scan_in[N]`` to ``scan_out[N]`` as ``chain N MEMBERS NAME ...``, lockup latches
@@ -357,64 +354,57 @@ the origin of a unit's cell, and a unit is served by the island nearest to each 
 and power grid, section Spare cells), and with ``SPARE_DOC=doc/handoff.rst`` writes the text
 between the two comments below again.
 
-The text below is that of the release build of 1.5 (flow of ``80a7314``), written by
-``scripts/spare_islands.py`` on its final DEF as ``make spare-islands`` runs it, which found every
-rule met. The placement by unit in data order (Floorplan and power grid, section Unit regions)
-moved the units, so the islands moved with them. The 1.4 layout had 351 spare cells in 26 islands,
-and its farthest unit cell stood 252 um from its island. The 1.5 layout has 468 cells in 35
-islands, 256 um at the farthest. The rotators' sample delay now runs along the lane at the south
-of the band, from the west box to the rotators' box. Five islands named after ``u_rot_h`` stand
-along it (``roth2``, ``roth3``, ``roth5``, ``roth8`` and ``roth9``) and two in the west box
-(``roth4`` and ``roth6``), and the AHB logic has an island of its own (``ahb1``) under its pins.
+The text below is that of the release build of 1.5 (``make final THREADS=8`` from ``36a76a4``),
+written by ``scripts/spare_islands.py`` on its final DEF as ``make spare-islands`` runs it, which
+found every rule met. The layout has 351 spare cells in 26 islands, as the 1.4 layout had, and its
+farthest unit cell stands 259 um from its island (a ``u_gearbox`` cell, served by ``engine5``),
+against 252 um on the 1.4 layout. Not every island stands where it stood in release 1.4, whose
+netlist was not retimed.
 
 .. spare islands: generated text begins
 
 Generated by ``scripts/spare_islands.py`` from ``build/bsync/final/bsync.def``, built by the flow of
-commit ``80a7314``: 468 spare cells in 35 islands.
+commit ``36a76a4``: 351 spare cells in 26 islands.
 
-================  ================  =====  ===========  ============================================================
-island            centre x, y (um)  cells  spread (um)  units served, farthest cell (um)
-================  ================  =====  ===========  ============================================================
-``roth4``         45.6, 759.1       13     14.4         u_rot_v 113, u_rot_h 39
-``startphasea1``  60.2, 1435.7      13     12.2         u_start_phase_a 10
-``roth6``         61.7, 1077.3      13     16.3         u_sched 69, u_rot_v 67, u_rot_h 27
-``startratea1``   83.3, 509.7       13     11.1         u_start_rate_a 6
-``roth8``         380.1, 504.9      13     20.9         u_rot_v 133, u_rot_h 45
-``roth2``         711.3, 500.5      13     17.9         u_rot_v 167, u_rot_h 78, u_curv_a 70
-``engine5``       927.2, 1278.6     13     11.4         u_run_phase 183, u_seq_table 169, u_engine 156
-``engine4``       1015.5, 527.1     13     12.3         u_rot_h 159, u_rot_v 154, u_engine 79
-``seqtable10``    1110.9, 1123.2    13     14.0         u_seq_table 216, u_sched 183, u_engine 164
-``seqtable1``     1139.5, 879.0     13     17.5         u_engine 256, u_seq_table 210, u_sched 164
-``engine3``       1249.0, 1450.8    13     11.2         u_seq_table 171, u_engine 166, u_regs 164, u_sched 156
-``roth5``         1263.3, 493.2     13     10.9         u_seq_table 186, u_rot_h 154, u_rot_v 114, u_engine 64
-``seqtable7``     1299.5, 1210.2    13     22.5         u_seq_table 212, u_sched 127
-``seqtable2``     1313.1, 705.9     13     21.1         u_seq_table 218, u_sched 159
-``seqtable3``     1391.6, 984.8     13     22.7         u_seq_table 218, u_regs 218, u_sched 212
-``ahb1``          1472.1, 1842.9    13     15.8         u_ahb 37
-``seqtable9``     1475.3, 1334.5    13     18.8         u_seq_table 216, u_sched 203, u_regs 197, u_cmd_fifo 179,
-                                                        u_engine 176
-``cmdfifo1``      1527.3, 1580.3    13     16.8         u_ahb 224, u_rsp_fifo 222, u_engine 193, u_regs 185,
-                                                        u_cmd_fifo 172
-``engine2``       1540.6, 524.8     13     14.4         u_seq_table 208, u_rot_h 168, u_engine 160, u_rot_v 145,
-                                                        u_clk_div 145, u_curv_b 142
-``seqtable4``     1573.2, 783.8     13     19.7         u_seq_table 228, u_sched 182
-``regs``          1690.1, 1125.9    26     29.6         u_seq_table 229, u_sched 218, u_regs 217
-``engine6``       1769.5, 1424.9    13     19.1         u_seq_table 206, u_rsp_fifo 195, u_regs 191, u_engine 179,
-                                                        u_sched 166, u_run_rate 56
-``seqtable5``     1789.9, 700.9     13     13.8         u_seq_table 229, u_engine 205, u_sched 172
-``roth9``         1884.0, 506.1     13     15.1         u_seq_table 155, u_engine 115, u_rot_v 100, u_rot_h 67
-``seqtable8``     1908.5, 1223.4    13     33.0         u_regs 256, u_seq_table 209, u_engine 166, u_sched 165
-``seqtable6``     1912.1, 899.3     13     18.4         u_regs 249, u_seq_table 240, u_engine 216, u_sched 210
-``engine1``       2048.3, 1408.5    13     15.1         u_engine 173, u_start_phase_b 168
-``engine7``       2119.1, 1305.8    13     21.9         u_engine 221, u_sched 143
-``roth3``         2164.5, 508.8     13     13.1         u_rot_v 195, u_start_rate_b 170, u_rot_h 169
-``sincos2``       2277.5, 860.6     13     10.7         u_sincos 185
-``sincos1``       2339.8, 1011.4    13     14.5         u_rot_v 218, u_sincos 211
-``roth7``         2560.9, 784.2     13     22.0         u_rot_v 219, u_sincos 212, u_rot_h 187
-``rotv1``         2624.7, 1085.5    13     28.2         u_rot_v 201, u_rot_h 182
-``roth1``         2784.1, 874.2     13     15.5         u_gearbox 209, u_rot_h 190, u_rot_v 185, u_core_rst_sync 101
-``gearbox1``      2915.2, 1053.1    13     21.2         u_gearbox 207, u_rot_v 192
-================  ================  =====  ===========  ============================================================
+==============  ================  =====  ===========  ============================================================
+island          centre x, y (um)  cells  spread (um)  units served, farthest cell (um)
+==============  ================  =====  ===========  ============================================================
+``curva1``      889.3, 459.9      13     12.5         u_start_rate_a 15, u_curv_a 12
+``seqtable3``   965.6, 1103.3     13     15.5         u_seq_table 225, u_sched 178, u_engine 169
+``seqtable11``  997.2, 1341.6     13     20.7         u_seq_table 220, u_run_phase 202, u_start_phase_a 192
+``seqtable1``   1071.9, 899.5     13     11.7         u_regs 233, u_seq_table 232, u_sched 218, u_engine 209
+``seqtable6``   1166.3, 1290.5    13     18.3         u_seq_table 219, u_sched 196, u_engine 150
+``engine4``     1193.1, 669.5     13     12.4         u_seq_table 174, u_sched 167, u_rot_h 155, u_engine 149
+``seqtable8``   1309.1, 868.3     13     18.5         u_seq_table 233, u_sched 224, u_engine 173, u_rot_h 140
+``seqtable9``   1340.4, 1423.6    13     12.6         u_seq_table 206, u_cmd_fifo 197, u_rsp_fifo 193, u_regs 188,
+                                                      u_engine 180
+``regs``        1432.0, 1148.3    26     21.5         u_regs 247, u_seq_table 223, u_clk_div 205, u_sched 205,
+                                                      u_engine 186, u_gearbox 149
+``engine3``     1509.9, 721.6     13     11.9         u_seq_table 224, u_sched 197, u_engine 196, u_core_rst_sync
+                                                      189, u_curv_b 172, u_rot_h 61
+``regs1``       1516.4, 1642.5    13     16.3         u_rsp_fifo 200, u_seq_table 200, u_engine 199, u_regs 198,
+                                                      u_ahb 196, u_cmd_fifo 192
+``engine1``     1601.9, 667.9     13     21.8         u_sched 195, u_engine 185, u_gearbox 76
+``seqtable4``   1645.5, 1363.1    13     15.2         u_seq_table 214, u_regs 204, u_rsp_fifo 203, u_ahb 202,
+                                                      u_engine 201, u_run_rate 180, u_sched 159
+``seqtable5``   1688.2, 954.9     13     16.7         u_sched 258, u_seq_table 247, u_gearbox 210, u_core_rst_sync
+                                                      208, u_clk_div 197, u_engine 184
+``engine5``     1727.3, 686.3     13     18.6         u_gearbox 259, u_rot_v 253, u_rot_h 252, u_sched 243,
+                                                      u_engine 223, u_sincos 221, u_seq_table 200
+``engine2``     1749.8, 1174.4    13     9.4          u_seq_table 206, u_sched 171, u_regs 171, u_engine 80
+``seqtable10``  1886.7, 1370.3    13     13.2         u_seq_table 214, u_sched 156
+``seqtable7``   1967.6, 965.2     13     20.8         u_rot_h 256, u_gearbox 255, u_seq_table 243, u_rot_v 237,
+                                                      u_sincos 217, u_engine 209, u_sched 200
+``sincos1``     1998.5, 692.1     13     17.4         u_rot_h 254, u_sincos 225
+``seqtable2``   2038.1, 1217.1    13     21.9         u_seq_table 197, u_sched 186, u_engine 148
+``roth3``       2204.2, 768.7     13     18.5         u_gearbox 215, u_sincos 206, u_start_rate_b 159, u_rot_h 135
+``rotv1``       2246.4, 1047.0    13     15.6         u_rot_v 233, u_seq_table 188, u_sincos 186, u_gearbox 186,
+                                                      u_start_phase_b 58
+``roth2``       2323.9, 744.9     13     21.0         u_sincos 249, u_rot_h 223
+``rotv2``       2502.4, 1084.4    13     22.8         u_sincos 258, u_rot_v 226
+``roth1``       2607.1, 817.3     13     16.6         u_rot_h 230, u_sincos 216, u_rot_v 214
+``gearbox1``    2812.3, 953.5     13     25.4         u_rot_v 211, u_gearbox 170, u_rot_h 168
+==============  ================  =====  ===========  ============================================================
 
 =========  =================  ===========  =================
 kind       cell               each island  islands with more
@@ -433,31 +423,31 @@ kind       cell               each island  islands with more
 ``tie``    ``conb_1``         2            ``regs`` 4
 =========  =================  ===========  =================
 
-===================  =====  ===========================  ===================  ==================  ================
+===================  =====  ===========================  ===================  ==================  ==============
 unit                 cells  island nearest the centroid  centroid to it (um)  farthest cell (um)  its island
-===================  =====  ===========================  ===================  ==================  ================
-``u_ahb``            52     ``cmdfifo1``                 155                  224                 ``cmdfifo1``
-``u_clk_div``        2      ``engine2``                  140                  145                 ``engine2``
-``u_cmd_fifo``       222    ``cmdfifo1``                 64                   179                 ``seqtable9``
-``u_core_rst_sync``  3      ``roth1``                    99                   101                 ``roth1``
-``u_curv_a``         1      ``roth2``                    70                   70                  ``roth2``
-``u_curv_b``         1      ``engine2``                  142                  142                 ``engine2``
-``u_engine``         709    ``seqtable8``                110                  256                 ``seqtable1``
-``u_gearbox``        472    ``gearbox1``                 80                   209                 ``roth1``
-``u_regs``           255    ``regs``                     130                  256                 ``seqtable8``
-``u_rot_h``          559    ``seqtable5``                152                  190                 ``roth1``
-``u_rot_v``          559    ``seqtable6``                111                  219                 ``roth7``
-``u_rsp_fifo``       166    ``cmdfifo1``                 119                  222                 ``cmdfifo1``
-``u_run_phase``      1      ``engine5``                  183                  183                 ``engine5``
-``u_run_rate``       1      ``engine6``                  56                   56                  ``engine6``
-``u_sched``          181    ``regs``                     77                   218                 ``regs``
-``u_seq_table``      7296   ``seqtable3``                115                  240                 ``seqtable6``
-``u_sincos``         356    ``sincos1``                  81                   212                 ``roth7``
-``u_start_phase_a``  1      ``startphasea1``             10                   10                  ``startphasea1``
-``u_start_phase_b``  1      ``engine1``                  168                  168                 ``engine1``
-``u_start_rate_a``   1      ``startratea1``              6                    6                   ``startratea1``
-``u_start_rate_b``   1      ``roth3``                    170                  170                 ``roth3``
-===================  =====  ===========================  ===================  ==================  ================
+===================  =====  ===========================  ===================  ==================  ==============
+``u_ahb``            52     ``regs1``                    37                   202                 ``seqtable4``
+``u_clk_div``        2      ``seqtable5``                188                  205                 ``regs``
+``u_cmd_fifo``       222    ``regs1``                    60                   197                 ``seqtable9``
+``u_core_rst_sync``  3      ``seqtable5``                164                  208                 ``seqtable5``
+``u_curv_a``         1      ``curva1``                   12                   12                  ``curva1``
+``u_curv_b``         1      ``engine3``                  172                  172                 ``engine3``
+``u_engine``         709    ``engine3``                  112                  223                 ``engine5``
+``u_gearbox``        472    ``rotv2``                    167                  259                 ``engine5``
+``u_regs``           255    ``regs``                     101                  247                 ``regs``
+``u_rot_h``          559    ``roth2``                    71                   256                 ``seqtable7``
+``u_rot_v``          559    ``rotv1``                    135                  253                 ``engine5``
+``u_rsp_fifo``       166    ``regs1``                    151                  203                 ``seqtable4``
+``u_run_phase``      1      ``seqtable11``               202                  202                 ``seqtable11``
+``u_run_rate``       1      ``seqtable4``                180                  180                 ``seqtable4``
+``u_sched``          181    ``regs``                     145                  258                 ``seqtable5``
+``u_seq_table``      7296   ``regs``                     38                   247                 ``seqtable5``
+``u_sincos``         356    ``roth3``                    99                   258                 ``rotv2``
+``u_start_phase_a``  1      ``seqtable11``               192                  192                 ``seqtable11``
+``u_start_phase_b``  1      ``rotv1``                    58                   58                  ``rotv1``
+``u_start_rate_a``   1      ``curva1``                   15                   15                  ``curva1``
+``u_start_rate_b``   1      ``roth3``                    159                  159                 ``roth3``
+===================  =====  ===========================  ===================  ==================  ==============
 
 .. spare islands: generated text ends
 
@@ -511,25 +501,24 @@ and memory of ``bsync`` starts from a random two-state value (``GATE_SEED``, 1 b
 ahb and core_reset runs print only ``FIGURE cycles``, so for them the bench's own judgement of
 every response and beat carries the comparison. The SDF is not annotated in these runs.
 
-Results of ``make final-checks`` on the release build of 1.5 (flow of ``80a7314``), so on the
-views that ``make final`` wrote into ``build/bsync/handoff``. Three checks passed and the hand-off
-check failed once:
+Results of ``make final-checks`` on the release build of 1.5 (``make final THREADS=8`` from
+``36a76a4``), so on the views that ``make final`` wrote into ``build/bsync/handoff``. Every check
+passed:
 
 ==========================  ===================================================================
 target                      result
 ==========================  ===================================================================
-``eq-final``                equivalent to the RTL, exit 0, on the netlist with its 1,017
+``eq-final``                equivalent to the RTL, exit 0, on the netlist with its 953
                             clock-gate copies merged into their 67 gates (8 SRAMs compared at
                             their pins)
 ``gate-sim``                all six runs ``BENCH PASS``, FIGURE lines alike (workload with
                             2.000 samples per cycle, latency 14 and spread 0, ahb and
                             core_reset 1 line each)
-``handoff-check``           1 failure: ``clk_core insertion with the derates 0.371 to 3.452 ns,
-                            figures report 0.673 to 3.786 ns, 0.302 ns later at the first
-                            sink`` at ss, over the 0.15 ns that the check allows for the input
-                            driving cell (section Open items); every other item passed,
-                            ``east_clk`` among the ports with arcs in each Liberty
-``spare-islands``           every rule met, farthest unit cell 256 um from its island
+``handoff-check``           0 failures, ``east_clk`` among the ports with arcs in each Liberty;
+                            the figures report's clk_core insertion at ss lies 0.093 ns after
+                            the Liberty's at the first sink, within the 0.15 ns allowed for
+                            the input driving cell
+``spare-islands``           every rule met, farthest unit cell 259 um from its island
 ==========================  ===================================================================
 
 Each bad input failed as intended, with these lines:
@@ -553,43 +542,29 @@ target                   what it printed
 ``spare-islands-bad``    ``FAIL  u_far: a cell 2025 um from the nearest island, over 300 um``
 =======================  ========================================================================
 
-The whole sign-off run of the release build of 1.5 read SIGNOFF FAIL: 27 checks passed and two
-failed, crossings and goals (section Open items). It proved 173 outputs and the next states of
-10,848 registers equal to the synthesized netlist, and passed LVS (197 of 197 items), DRC
-(0 violations), antenna, routing, slack and clocks. The gate-level runs were not repeated with
-``GATE_SEED=2`` on this layout.
+The whole sign-off run of the release build of 1.5 passed, with 29 checks passed and none
+failed. It proved 173 outputs and the next states of 10,848 registers equal to the synthesized
+netlist, and passed LVS (188 of 188 items), DRC (0 violations), antenna, routing, slack, clocks,
+crossings and goals. The gate-level runs were not repeated with ``GATE_SEED=2`` on this layout.
 
 Open items
 ----------
 
-The release build of 1.5 is not signed off. Two checks of its whole sign-off run fail:
+The release build of 1.5 passes its whole sign-off run, the reports of ``make reports`` and every
+check of ``make final-checks``. One bad input of the reports was not seen to fail: ``make
+scan-reorder-bad`` fails on this build because no synchronizer's first stage ends a run ahead of a
+lockup latch, so its script makes no bad chain list (Closure of the known risks, section Scan
+chains across three trees). ``make reports-bad`` therefore ends in an error. ``make sim-scan`` and
+``make sim-scan-bad`` were not run on this build.
 
-* Crossings. 1,536 crossings from the command FIFO's words (``u_cmd_fifo.storage``, hclk) to the
-  register block's one-hot entry select (``u_regs.entry_select``, clk_core) have no entry in the
-  sign-off configuration of ``80a7314``. The retiming decodes the entry as the register block
-  takes a command, so the command words now reach the entry select beside the command registers,
-  which the configuration lists. Commit ``8245ebd`` lists the entry select with them, and the
-  crossings check has not been run again on this build since.
-* Goals. The workload power is 106.40 mW against the goal of 104.0 mW (section Supplies). Every
-  other goal is met, the cell area with 598,393 um2 under 600,000 um2.
-
-The clock report of ``make reports`` fails on clk_core's insertion at ss: 3.605 ns without the
-derate and 3.786 ns with it, against the 3.5 ns of the specification (section Clocks). It drives
-the clock ports through the constraints' ``buf_4``, and the clk_core port's net runs 418 um to the
-root mux, so the latest sink ends 0.32 ns later than the 3.288 ns of the views, which have no
-driving cell. For the same reason the hand-off check fails on the Liberty of ss, whose first
-clk_core sink lies 0.302 ns before the figures report's, over the 0.15 ns that it allows for the
-driving cell (section Checks). The insertion that the chip sees therefore rests on its own driver
-of ``clk_core``. The sign-off's clocks check passes all 16 items.
-
-The skews of the clock report stay within the 0.6 ns target, but no longer within 0.5 ns as in
-release 1.4: at ss with the late derate clk_core has 0.589 ns in both modes, so the three trees in
-shift have 0.589 ns too and a chip-level change to the clock ports' drivers or loads has 0.011 ns
-of room there. clk_half has 0.095 ns and hclk 0.476 ns at ss (0.421 and 0.333 ns in release 1.4).
-The sign-off's least setup slack is 0.260 ns at ss in func, on the register block's read-back
-(``u_regs.command_address[2]`` to ``u_regs.response_data[4]``), and its least hold 0.055 ns at ff
-at the ``east_data[25]`` port. The SRAMs have a typical view only, so every SRAM figure at ss and
-ff is the typical one derated (section Views).
+The skews of the clock report stay within 0.5 ns as in release 1.4. At ss with the late derate
+clk_core has 0.423 ns in both modes, so the three trees in shift have 0.423 ns too, clk_half has
+0.387 ns and hclk 0.285 ns (0.421 and 0.333 ns in release 1.4). The crossing skew from clk_core to
+clk_half is 0.490 ns at ss, which leaves a chip-level change to the clock ports' drivers or loads
+0.110 ns of the 0.6 ns target. The sign-off's least setup slack is 0.237 ns at ss in func, from
+the ``west_data_v[11]`` port to ``u_rot_v.data_e0[11]``, and its least hold 0.083 ns at ff in
+shift, at the scan input of ``u_seq_table.entries[22].fields[76]``. The SRAMs have a typical view
+only, so every SRAM figure at ss and ff is the typical one derated (section Views).
 
 Release 1.4's layout went through a route mend stage (``5_5_mend``, between the power stage and
 ``6_final``), which applied two remedies listed for that layout, a diode on one met4 net and an
