@@ -3,7 +3,7 @@ Closure of the known risks
 
 Each risk that the requirements name is answered below by a figure of the final layout. Unless
 a section names another run, the figures are those of the release build of 1.5 at the 10.0 ns
-grade (flow of ``80a7314``, ``make final`` at 8 threads), from ``make reports``, ``make
+grade (``make final THREADS=8`` from ``36a76a4``), from ``make reports``, ``make
 risk-paths`` and ``make setup-classes`` on it: the hold, clock, crossing and SRAM reports of
 "Layout reports", and the worst paths of ``flow/closure_paths.tcl``, each mode and corner in a
 session of its own with extracted wires and the constraints' derates. Slacks are in ns. Paths
@@ -30,27 +30,23 @@ crossing check of ``make reports`` holds. The worst hold at ff in each direction
 ==============================  ========  ==========================================  ===============
 direction                       slack ff  path                                        clock arrivals
 ==============================  ========  ==========================================  ===============
-clk_core to clk_half, gearbox   0.308     ``beat_data[13]`` to ``east_data[13]``      1.247, 1.189
-clk_core to clk_half, reset     0.404     ``stopped_clear`` to a reset pin            1.189, 1.191
-clk_half to clk_core, count     0.481     ``out_line_count`` to ``response_data``     1.208, 1.221
+clk_core to clk_half, gearbox   0.225     ``beat_data[51]`` to ``east_data[51]``      1.214, 1.250
+clk_core to clk_half, reset     0.320     ``stopped_clear`` to a reset pin            1.113, 1.254
+clk_half to clk_core, count     0.308     ``out_line_count`` to ``response_data``     1.115, 1.135
 ==============================  ========  ==========================================  ===============
 
 Clock arrivals are at the launching and capturing register, at ff. The skew between the two trees
-over every register pair that exchanges data, with the derates, is 0.235 ns at ss from clk_core to
-clk_half and 0.107 ns back, and -0.077 and 0.054 ns at ff, against 0.6 ns (clock report of ``make
+over every register pair that exchanges data, with the derates, is 0.490 ns at ss from clk_core to
+clk_half and -0.236 ns back, and 0.159 and -0.084 ns at ff, against 0.6 ns (clock report of ``make
 reports``). The 1.4 release build had 0.345 and -0.174 ns at ss. Every skew of the clock report is
-within the 0.6 ns of the specification, but not within 0.5 ns as on 1.4: clk_core's is 0.589 ns at
-ss in both modes, and scan_clk's over the three trees the same. The branch now has four regions,
-whose repeaters are two clkbuf_16, a clkbuf_4 and a clkbuf_2 (``make run-figures``). Without the
-derates the 180 crossing registers end at 3.045 to 3.333 ns at ss and the clk_half sinks at 3.178 to
-3.268 ns, a skew bound of 0.223 ns (``make clock-figures``), so the branch spreads a little wider
-than clk_half's own tree on both sides. The crossing check finds each of the 180 registers 5 cells
-below the root mux and none behind a delay cell. The clock report itself fails on this build, on
-clk_core's insertion at ss: 3.605 ns without the derates and 3.786 ns with them, against the
-specification's 3.5 ns. It counts from a ``buf_4`` driving the clk_core port, as the constraints
-set, and the port's net runs 418 um to the root mux, so clk_core's latest sink ends 0.32 ns later
-than the views' 3.288 ns without a driving cell (Nautical-BSYNC hand-off, section Clocks). The run
-record "Crossing by construction in release 1.4" describes the earlier forms of the branch.
+within 0.5 ns at ss and ff in both modes, as on 1.4: clk_core's is 0.423 ns at ss in both modes,
+and scan_clk's over the three trees the same. The branch has four regions, whose repeaters are
+three clkbuf_8 and a clkbuf_2 (``make run-figures``). Without the derates the 180 crossing
+registers end at 2.973 to 3.315 ns at ss and the clk_half sinks at 3.100 to 3.468 ns, a skew bound
+of 0.495 ns (``make clock-figures``). The crossing check finds each of the 180 registers 5 cells
+below the root mux and none behind a delay cell. clk_core's insertion at ss is 3.315 ns without the
+derates and 3.481 ns with them, within the specification's 3.5 ns, and the clock report passes. The
+run record "Crossing by construction in release 1.4" describes the earlier forms of the branch.
 
 SRAM views and input slew
 -------------------------
@@ -67,17 +63,17 @@ Worst slew at the macro inputs of the extracted final layout, in ns, from the SR
 ================  ============  =============================================  ===========
 corner            worst         pin                                            clock pins
 ================  ============  =============================================  ===========
-``ss_100C_1v60``  0.177 (addr)  ``u_start_phase_a.u_macro/addr0[5]``           0.130
-``tt_025C_1v80``  0.105 (addr)  the same pin                                   0.077
-``ff_n40C_1v95``  0.074 (addr)  the same pin                                   0.055
+``ss_100C_1v60``  0.159 (addr)  ``u_start_rate_a.u_macro/addr0[3]``            0.136
+``tt_025C_1v80``  0.095 (addr)  ``u_start_phase_a.u_macro/addr0[8]``           0.081
+``ff_n40C_1v95``  0.069 (addr)  ``u_start_rate_a.u_macro/addr0[8]``            0.057
 ================  ============  =============================================  ===========
 
 No data or control pin is over 0.20 ns at any corner, and the report passes. Each kind at ss:
-``addr`` 0.177, ``din`` 0.153, ``csb`` 0.130 and ``web`` 0.126 ns; the mask pins are tied. The
-power stage's mend step found four address pins of ``u_start_phase_a`` and ``u_start_rate_a``
-over the limit, up to 0.42 ns at ``addr0[7]``, and buffered their nets (``5_4_power.mend.log``),
-and the same stage put 5 buffers beside SRAM inputs at the end of long met4 runs (section Route
-mend).
+``addr`` 0.159, ``din`` 0.144, ``csb`` 0.128 and ``web`` 0.124 ns; the mask pins are tied. The
+power stage's mend step found five address pins of ``u_start_phase_a`` and ``u_start_rate_a``
+over the limit, up to 0.34 ns at ``u_start_rate_a.u_macro/addr0[3]``, and buffered their nets
+(``5_4_power.mend.log``), and the same stage put 6 buffers beside SRAM inputs at the end of long
+met4 runs (section Route mend).
 
 The worst slacks at the macros, in ns, with the constraints of the specification's margins (the
 SRAM hold uncertainty of 0.075 ns among them). The macros' late derate of 1.90 is that of the
@@ -87,22 +83,23 @@ out of the macros at ss. The other rows are ``make risk-paths``:
 ===================================================  ========  ============================================
 path                                                 slack     worst path
 ===================================================  ========  ============================================
-read data to its register, setup at ss               0.672     ``u_start_rate_b.u_macro/dout0[17]`` to
-                                                               ``u_engine.table_read_data[17]``
-the same with a late derate of 1.90 on the macros    0.354     the same path
-into the macro inputs, setup at ss                   1.289     ``u_engine.source_din[29]`` to
-                                                               ``u_start_phase_a.u_macro/din0[29]``
-the same with a late derate of 1.90 on the macros    1.207     into ``u_start_phase_a.u_macro``
-into the macro inputs, hold at ff                    0.240     ``u_engine.source_din[7]`` to
-                                                               ``u_curv_b.u_macro/din0[7]``
+read data to its register, setup at ss               0.654     ``u_start_rate_b.u_macro/dout0[28]`` to
+                                                               ``u_engine.table_read_data[28]``
+the same with a late derate of 1.90 on the macros    0.318     ``u_start_rate_b.u_macro/dout0[27]`` to
+                                                               ``u_engine.table_read_data[27]``
+into the macro inputs, setup at ss                   1.734     ``u_engine.source_din[19]`` to
+                                                               ``u_start_phase_a.u_macro/din0[19]``
+the same with a late derate of 1.90 on the macros    1.652     into ``u_start_phase_a.u_macro``
+into the macro inputs, hold at ff                    0.336     ``u_engine.source_pin_address[3][1]`` to
+                                                               ``u_curv_b.u_macro/addr0[1]``
 ===================================================  ========  ============================================
 
 The read paths are half-cycle paths, so the 10.0 ns grade leaves them 1.0 ns less than 12.0 ns.
 Every path into and out of the macros keeps positive slack at 1.90, in func and in shift, and
-the report passes. Elsewhere the worst clk_core setup at ss is +0.173 ns at
-``u_rot_v.in_phase_cos_low_e9[23]`` (``make run-figures``). The worst hold at ff is 0.068 ns in
-func, at the ``east_data[25]`` port, and 0.125 ns in shift, and hold cells take 2.32% of the
-standard-cell area, 2,852 cells of 13,870.8 um2 (hold report of ``make reports``).
+the report passes. Elsewhere the worst clk_core setup at ss is +0.188 ns at
+``u_rot_v.in_phase_sin_high_e9[22]`` (``make run-figures``). The worst hold at ff is 0.119 ns in
+func, at ``u_rot_h.sample_delay[4][25]``, and 0.097 ns in shift, and hold cells take 1.44% of the
+standard-cell area, 1,441 cells of 8,250.4 um2 (hold report of ``make reports``).
 
 Line-start notice
 -----------------
@@ -120,19 +117,19 @@ setup-classes``, ``setup_classes_placed.txt`` and ``setup_classes_cts.txt``) and
 ============================================  ======  ===========  =====
 stage (endpoints)                             placed  clock stage  final
 ============================================  ======  ===========  =====
-scheduler decision (``u_sched``)              0.503   1.355        0.280
-pin registers (address, chip select)          0.831   0.333        0.736
-table read data                               0.519   0.591        0.672
-first phase (``node_phase``)                  1.079   0.666        0.574
-slope                                         0.489   0.615        1.838
+scheduler decision (``u_sched``)              0.318   0.749        0.318
+pin registers (address, chip select)          0.507   0.555        0.590
+table read data                               1.120   0.354        0.654
+first phase (``node_phase``)                  1.024   0.484        0.599
+slope                                         0.559   0.747        2.156
 ============================================  ======  ===========  =====
 
 The two reports group the endpoints by name and agree on every stage but the slope, whose class
 takes the next slope (``next_slope``) where the risk path takes the slope register's enable
 (``slope``). Every stage keeps positive slack at each point. Outside the notice the placement
-missed setup before its repair in four classes: the rotator's multiply (-0.183 ns, 8 endpoints),
-its sum and rounding (-0.115 ns), the converter (-0.035 ns) and the register file's read-back
-(-0.216 ns). At the clock stage every class passes, the least at the notice's pin registers.
+missed setup before its repair in one class, the rotator's multiply (-0.193 ns, 2 endpoints). At
+the clock stage every class passes, the least at the rotator's input register from its west port
+(0.301 ns).
 
 Scan chains across three trees
 ------------------------------
@@ -144,12 +141,12 @@ one tree to another through a lockup latch. Two chains cross trees, with these h
 ===================  =========================  ============  =============
 latch                crossing                   into it, ff   out of it, ff
 ===================  =========================  ============  =============
-``scan_lockup_0_0``  hclk tree to clk_core      1.051         25.089
-``scan_lockup_7_1``  clk_core tree to clk_half  0.255         25.093
+``scan_lockup_0_0``  hclk tree to clk_core      1.139         25.110
+``scan_lockup_7_1``  clk_core tree to clk_half  0.897         25.039
 ===================  =========================  ============  =============
 
-The path into ``scan_lockup_7_1`` comes from the gearbox register ``u_gearbox.slot0_e12[5]`` and
-has 0.900 ns at ss, and the one into ``scan_lockup_0_0`` from ``u_ahb.hrdata[13]``.
+The path into ``scan_lockup_7_1`` comes from the gearbox register ``u_gearbox.slot0_e12[32]`` and
+has 3.034 ns at ss, and the one into ``scan_lockup_0_0`` from ``u_ahb.hrdata[27]``.
 
 A synchronizer's first stage that ends its tree's run just ahead of a lockup latch would load the
 latch beside its second stage, which the sign-off's crossings check refuses, and the stitch orders
@@ -175,16 +172,16 @@ lockup-proof`` (``flow/lockup_fanout.tcl``) proves that on the layout: it follow
 output through buffers and hold cells and fails on any load that is not an SCD pin or a ``scan_out``
 port, which ``make lockup-proof-bad`` shows on a copy with one latch wired to a flop's D input as
 well. On the 1.5 build each latch loads one SCD pin alone (``u_start_rate_a.selected_last`` and
-``u_gearbox.out_line_count[3]``), and the bad copy failed as intended. The equivalence proof with
+``u_gearbox.out_line_count[28]``), and the bad copy failed as intended. The equivalence proof with
 scan_en at 0 covers the latches too. The paths out of the latches keep their one-period bound, and
 scan_clk's paths into them stay timed in shift.
 
-The worst scan-shift hold of all at ff is 0.125 ns in the hold report, at the scan input of
-``u_rot_h.sample_delay[4][17]``. ``east_clk`` is a clock in shift as in func, so the report no
-longer times the port as an output, where the 1.4 build read 0.080 ns against the late arrival of
+The worst scan-shift hold of all at ff is 0.097 ns in the hold report, at the scan input of
+``u_seq_table.entries[22].fields[76]``. ``east_clk`` is a clock in shift as in func, so the report
+no longer times the port as an output, where the 1.4 build read 0.080 ns against the late arrival of
 scan_clk's reference register (Layout reports, section Differences from the sign-off). The
-sign-off's worst shift hold at ff is +0.116 ns, at the same scan input. scan_clk's skew over the
-three trees is 0.589 ns at ss, against 0.468 ns on the 1.4 build. ``make sim-scan`` shifts a pattern
+sign-off's worst shift hold at ff is +0.083 ns, at the same scan input. scan_clk's skew over the
+three trees is 0.423 ns at ss, against 0.468 ns on the 1.4 build. ``make sim-scan`` shifts a pattern
 through every chain of the final netlist in the simulator, in the order that the ECO's shift round
 leaves, and compares it at the scan outputs, and ``make sim-scan-bad`` breaks chain 3. Neither was
 run on the 1.5 build, whose eight chains hold 1,355 flops each. On the 1.4 release build all eight
@@ -273,7 +270,7 @@ read under the stage, and the stage's margins must cover the largest of those.
    1.4, this stage (``70e31df``)             +0.267   +0.013   +0.008   +0.408    +0.219    +0.142
    1.4 release build (``21f9e5f``)           +0.178   +0.000   -0.015   +0.384    +0.214    +0.139
    1.5 retimed at 10.0 ns (``e2b5eb5``)      +0.045   +0.032   +0.002   +0.003    -0.039    -0.031
-   1.5 release build (``80a7314``)           +0.075   -0.036   -0.002   -0.025    -0.039    -0.004
+   1.5 release build (``36a76a4``)           +0.045   +0.032   +0.002   +0.003    -0.039    -0.031
    ========================================  =======  =======  =======  ========  ========  ========
 
 .. table:: hold, sign-off less the stage's recheck, ns
@@ -287,7 +284,7 @@ read under the stage, and the stage's margins must cover the largest of those.
    1.4, this stage (``70e31df``)             -0.025   +0.004   +0.011   +0.204    +0.093    +0.055
    1.4 release build (``21f9e5f``)           +0.016   +0.008   +0.005   +0.001    +0.007    +0.002
    1.5 retimed at 10.0 ns (``e2b5eb5``)      -0.032   -0.021   -0.005   -0.026    -0.021    -0.014
-   1.5 release build (``80a7314``)           -0.021   -0.007   -0.013   -0.010    -0.024    -0.009
+   1.5 release build (``36a76a4``)           -0.032   -0.021   -0.005   -0.026    -0.021    -0.014
    ========================================  =======  =======  =======  ========  ========  ========
 
 The figures come from the run records "Power recovery on the 1.1 layout" (``04ed0da``), "Data-path
@@ -301,11 +298,12 @@ the run did not record. On the 1.4 release build the sign-off reads the layout a
 stage (section Route mend), and the recheck's shift hold leaves out the ``east_clk`` output,
 which it judges on its own against zero, so that row compares register paths in shift. The 1.5 row
 is the build of the run record "Power recovery at 10.0 ns (release 1.5)", its rechecks set against
-the sign-off's slack check (``--only slack``). The last row is the release build of 1.5 (flow of
-``80a7314``, ``make final`` at 8 threads), its rechecks set against its whole sign-off run. Both
-modes' rechecks and the sign-off judge every end there, ports included, since ``east_clk`` is a
-clock in shift too. The sign-off read at most 0.039 ns under the stage in setup and 0.024 ns in
-hold (both in shift at tt), within both margins.
+the sign-off's slack check (``--only slack``). The last row is the release build of 1.5 (``make
+final THREADS=8`` from ``36a76a4``), its rechecks set against its whole sign-off run. Its final DEF
+is that of the row above byte for byte, and the whole run's slack check read the same figures as
+the slack check alone. Both modes' rechecks and the sign-off judge every end there, ports
+included, since ``east_clk`` is a clock in shift too. The sign-off read at most 0.039 ns under the
+stage in setup (shift tt) and 0.032 ns in hold (func ss), within both margins.
 
 Setup margin, 0.18 ns. The sign-off read 0.171 ns under the stage at func ss on ``c4e495a``, on
 the SRAM read paths, whose wires run long between the clock stage's 450 um repeaters, as they
@@ -397,21 +395,15 @@ at ff in func and shift. The sign-off's power check gives 100.80 mW on the workl
 same flow with the recovery at 1.90 gave 106.82 mW, and the recovery alone, with the antenna margin
 of 80%, 105.51 mW.
 
-On the release build of 1.5 (flow of ``80a7314``, ``make final`` at 8 threads, ``5_4_power.log``
-and ``5_4_power.shift_round.log``), the shift round took back 520 hold cells and the func round 11,
-and neither added any. With 1,446 cells held on the macros' paths, the recovery calls at 0.60,
-0.55 and 0.20 ns resized 2,287, 1,343 and 1,133 cells, and the others resized none. The recovery
-left 0.203 ns of setup at ss with the macros at 1.90 and the new routes 0.032 ns, which one more
-repair took to 0.185 ns. The mend step found four SRAM address pins over their slew limit, buffered
-them and added no hold cell. The rechecks read 0.185 ns of setup at ss in func, the same with the
-macros at 1.90, and 0.068 and 0.125 ns of hold at ff in func and shift. At tt with the timer's
-default activity the stage took the power from 141.65 to 136.38 mW (-3.72%). The layout keeps
-2,852 hold cells of 13,870.8 um2, 2.32% of the standard-cell area (``make reports``). The
-sign-off's slack check reads +0.260 ns of setup at ss in func and +19.263 ns in shift, and hold of
-0.590, 0.251 and 0.055 ns in func and 0.517, 0.215 and 0.116 ns in shift at ss, tt and ff. Its
-power check gives 106.40 mW on the workload, over the sign-off's goal of 104 mW, where ``make
-run-figures`` estimates 107.1 mW. The build of ``e2b5eb5`` gave 100.80 mW, and the reports of this
-build do not show where the 5.60 mW between the two come from.
+On the release build of 1.5 (``make final THREADS=8`` from ``36a76a4``), whose final DEF is that of
+the build of ``e2b5eb5`` byte for byte, the power stage's logs (``5_4_power.log``,
+``5_4_power.shift_round.log``) give the figures above. The mend step found five SRAM address pins
+over their slew limit, buffered them and added no hold cell. At tt with the timer's default activity
+the stage took the power from 132.02 to 125.82 mW (-4.70%). The layout keeps 1,441 hold cells of
+8,250.4 um2, 1.44% of the standard-cell area (``make reports``). The sign-off's slack check reads
++0.237 ns of setup at ss in func and +18.294 ns in shift, and hold of 0.501, 0.216 and 0.114 ns in
+func and 0.387, 0.157 and 0.083 ns in shift at ss, tt and ff. Its power check gives 100.80 mW on the
+workload, under the sign-off's goal of 104 mW, where ``make run-figures`` estimates 101.5 mW.
 
 Route mend
 ~~~~~~~~~~
@@ -479,9 +471,10 @@ those of the power stage's rounds 2 and 12, with 4 buffers at SRAM inputs. The f
 checks pass on it (``--only antenna,routing``) with no listed remedy. Run a3, commit ``c1b07af`` at
 4 threads, built the same final DEF byte for byte and passed both checks too.
 
-On the release build of 1.5 (flow of ``80a7314``, ``make final`` at 8 threads), with the platform's
-cell LEF and the margin of 10%, the route stage's first pass on the detailed routes added 29 diodes
-and load gates and its second none, the ECO rounds' passes added none, and the power stage's first
-pass added 4. The power stage put 5 buffers beside SRAM inputs at the end of long met4 runs. The
-final DEF holds 143 diodes and 31 antenna load gates, and the whole sign-off run passes its antenna
-and routing checks with no listed remedy.
+On the release build of 1.5 (``make final THREADS=8`` from ``36a76a4``), with the platform's cell
+LEF and the margin of 10%, the route stage's first pass on the detailed routes added 17 diodes and
+load gates and its second none, the first ECO round's first pass added 2 and its second none, the
+second round's pass none, and the power stage's shift round none and its func round 4 on its first
+pass. The power stage put 6 buffers beside SRAM inputs at the end of long met4 runs. The final DEF
+holds 119 diodes and 34 antenna load gates, and the whole sign-off run passes its antenna and
+routing checks with no listed remedy.
