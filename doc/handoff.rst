@@ -2,13 +2,13 @@ Nautical-BSYNC hand-off
 =======================
 
 ``bsync`` is delivered to the chip as one hard macro of 3012.08 x 1890.36 um with 325 signal
-pins and two supplies. The chip takes the layout of release 1.4, whose views ``make final``
-writes into ``build/bsync/handoff``. Each timing corner is written in a layout-tool session of its
+pins and two supplies. The chip takes the layout of release 1.5, the 10.0 ns grade, whose views
+``make final`` writes into ``build/bsync/handoff``. Each timing corner is written in a layout-tool session of its
 own, with its own extraction, so that no view carries another corner's delays.
 
-Figures on this page come from the release build (flow of ``21f9e5f``, ``make final`` at 8
-threads), from the reports that ``make reports``, ``make clock-figures`` and ``make run-figures``
-wrote on it and from its whole sign-off run, unless a figure names another run.
+Figures on this page come from the release build of 1.5 (``make final THREADS=8`` from ``36a76a4``),
+from its views, from the reports that ``make reports``, ``make clock-figures`` and ``make
+run-figures`` wrote on it and from its whole sign-off run, unless a figure names another run.
 
 Views
 -----
@@ -52,7 +52,7 @@ timing model carries the clock tree without the on-chip-variation derates of the
 (5% on cells and nets), so the chip applies its own. The model writer leaves out path exceptions
 with ``-through`` or ``-to``, so it times the ports behind them as ordinary synchronous ones: the
 setup and hold of ``core_rst_n`` below stand for a synchronizer input whose hold the constraints
-cut. In the SDF 6,031 IOPATH rows of non-unate cells (such as ``xor2``)
+cut. In the SDF 5,785 IOPATH rows of non-unate cells (such as ``xor2``)
 repeat the pins of an arc of the other sense, and a simulator may take only the later row.
 
 SRAM views
@@ -77,7 +77,7 @@ Liberty         the kit's ``max_transition`` of 0.04 ns on the address and mask 
 
 The sign-off times the macros with the kit's Liberty, so it excepts the address and mask pins
 from its slew check and holds them to the constraints' design-wide 1.5 ns. The kit's tables
-stop at 0.04 ns of input slew, and the layout reaches up to 0.150 ns at ss (SRAM slew report of
+stop at 0.04 ns of input slew, and the layout reaches up to 0.159 ns at ss (SRAM slew report of
 ``make reports``), so every SRAM setup, hold and clock-to-output figure of the block is
 extrapolated from flat typical tables and is an estimate.
 
@@ -103,6 +103,9 @@ inputs and outputs
 =========================================  =====  =====  =====  ================
 
 Functions and widths are in the interface description (Nautical-BSYNC interface, section Ports).
+From release 1.5 the core takes the word of a register or sequence entry read in the cycle in
+which it executes the read and answers one clk_core cycle later, so such a read holds ``hreadyout``
+low one clk_core cycle longer than a write (Nautical-BSYNC interface, section AHB-Lite port).
 ``hburst``, ``hprot`` and ``htrans[0]`` drive nothing, so the timing model gives them no arc.
 
 Supplies
@@ -115,27 +118,27 @@ has 30 straps at y = 79.04 + 60 k um (to 1819.04 um) and ``vssd1`` 31 at y = 49.
 supply wires meet the straps at the die edges.
 
 The drop analysis of the grid (Floorplan and power grid, section Power grid) takes 190 mW for the
-cells at the typical corner and 5 mW for each of the eight SRAMs, about 127 mA per net. A chip
-that runs the SRAMs harder than 5 mW each must repeat it. The sign-off of the release build
-measured a static drop of 0.348% on ``vccd1`` (6.26 mV, limit 3%) and 0.261% on ``vssd1``
-(4.71 mV), and its power check gave 87.98 mW in the workload run at the typical corner, under the
-90.0 mW goal of release 1.4 (Nautical-BSYNC specification, section Power). The SRAMs draw
-31.71 mW less than in release 1.3, since port 0's clock is gated and port 1's is tied low (section
-Clocks):
+cells at the typical corner and 5 mW for each of the eight SRAMs, about 127 mA per net. A chip that
+runs the SRAMs harder than 5 mW each must repeat it. The sign-off of the release build of 1.5
+measured a static drop of 0.334% on ``vccd1`` (6.02 mV, limit 3%) and 0.324% on ``vssd1`` (5.83 mV).
+Its power check gave 100.80 mW in the workload run at the typical corner, under the 104.0 mW goal of
+release 1.5 (Nautical-BSYNC specification, section Power). Against the 87.98 mW of release 1.4 at
+12.0 ns, the clock, the registers and the logic draw more at 10.0 ns, and the SRAMs about the same:
 
 =============  ===========  ===========
-group          1.4 (mW)     1.3 (mW)
+group          1.5 (mW)     1.4 (mW)
 =============  ===========  ===========
-clock          17.17        16.46
-sequential     13.39        13.49
-combinational  14.99        15.72
-SRAMs          42.44        74.15
-total          87.98        119.82
+clock          21.98        17.17
+sequential     19.21        13.39
+combinational  16.71        14.99
+SRAMs          42.90        42.44
+total          100.80       87.98
 =============  ===========  ===========
 
-Of the 1.4 total, 26.71 mW is internal, 21.14 mW switching and 0.13 mW leakage power, and 40 mW the
-5 mW for each SRAM that the limits add to their Liberty. The 1.3 column is the sign-off of the
-release 1.3 base (``make final`` at ``68f08ec``).
+Of the 1.5 total, 34.66 mW is internal, 26.01 mW switching and 0.13 mW leakage power, and 40 mW the
+5 mW for each SRAM that the limits add to their Liberty. ``make run-figures`` estimates 101.5 mW on
+the same layout, 22.1 mW of it in the clock network. The 1.4 column is the sign-off of the 1.4
+release build (flow of ``21f9e5f``).
 
 Clocks
 ------
@@ -143,10 +146,11 @@ Clocks
 ==========  ========  ===========================================================================
 clock       period    relationship
 ==========  ========  ===========================================================================
-clk_core    12.0 ns   port; the datapath and, each through its own clock gate, the SRAMs
-clk_half    24.0 ns   divided by 2 on the block by a register on the clk_core root, beside the
+clk_core    10.0 ns   port; the datapath and, each through its own clock gate, the SRAMs
+clk_half    20.0 ns   divided by 2 on the block by a register on the clk_core root, beside the
                       root mux; synchronous to clk_core and timed both ways
-east_clk    24.0 ns   clk_half forwarded from its tree to the east port
+east_clk    20.0 ns   clk_half forwarded from a clk_half leaf to the east port; in shift a clock
+                      generated from scan_clk at the port
 hclk        20.0 ns   port, asynchronous to clk_core and clk_half
 scan_clk    50.0 ns   port, drives all three trees in shift mode only (``test_mode`` 1)
 ==========  ========  ===========================================================================
@@ -159,24 +163,26 @@ SRAM clock gates).
 
 The chip balances its clock pins to the insertion below. The first table gives what the timing
 model carries: rise edges, without derates, from a clock edge at the pin with no transition, as
-each corner's view session prints them (``views_<corner>.log``). The clk_core pin's clock tree
-paths take in the clk_half registers, which the divider clocks from it. clk_half's latest
-register comes after clk_core's, so the maximum is the clk_half register
-``u_gearbox.east_data[37]`` and the minimum the divider register (``u_clk_div.divided$_DFF_P_``) at
-every corner. hclk's maximum is the lockup latch ``scan_lockup_0_0``, which has a leaf of its own.
-``east_clk`` is the arrival at the east port after the clk_core edge.
+each corner's view session prints them (``views_<corner>.log``). The session prints clk_half
+apart, counted from the clk_core port through the divider. The clk_core pin's clock tree paths
+take in the clk_half registers, and clk_half's latest register comes after clk_core's at every
+corner, so the maximum on that pin is the clk_half register ``u_gearbox.east_data[82]`` and the
+minimum the divider register (``u_clk_div.divided$_DFF_P_``). clk_core's own latest register is
+``u_gearbox.beat_data[73]``, a crossing register. hclk's maximum is the lockup latch
+``scan_lockup_0_0``, which has a leaf of its own. ``east_clk`` is the arrival at the east port
+after the clk_core edge.
 
-================  ===========  ============  ===========  ============  ===========
-corner            clk_core     clk_core      hclk         hclk          east_clk
-                  min (ns)     max (ns)      min (ns)     max (ns)      (ns)
-================  ===========  ============  ===========  ============  ===========
-``ss_100C_1v60``  0.3935       3.2804        1.0158       1.3327        3.3321
-``tt_025C_1v80``  0.2253       1.7524        0.5518       0.7272        1.7605
-``ff_n40C_1v95``  0.1554       1.1438        0.3646       0.4750        1.1514
-================  ===========  ============  ===========  ============  ===========
+================  ========  ========  ========  ========  ========  ========  ========
+corner            clk_core  clk_core  clk_half  clk_half  hclk      hclk      east_clk
+                  min (ns)  max (ns)  min (ns)  max (ns)  min (ns)  max (ns)  (ns)
+================  ========  ========  ========  ========  ========  ========  ========
+``ss_100C_1v60``  0.3886    3.2167    3.0016    3.3700    1.0485    1.3201    3.5092
+``tt_025C_1v80``  0.2224    1.7382    1.5894    1.8076    0.5689    0.7241    1.8716
+``ff_n40C_1v95``  0.1536    1.1349    1.0278    1.1775    0.3748    0.4728    1.2166
+================  ========  ========  ========  ========  ========  ========  ========
 
 The views carry no driving cell on the clock ports. With the constraints' ``buf_4`` at the port
-each tree's latest sink sees its clock 0.07 to 0.09 ns later at ss, which the second table
+each tree's latest sink sees its clock 0.09 to 0.10 ns later at ss, which the second table
 includes. It gives each tree's latest sink in each mode and corner, without the derates and with
 them, from the clk_core port (the hclk port for hclk, the scan_clk port in shift), as ``make
 clock-figures`` wrote them (``reports/clock_figures_<mode>_<corner>.txt``). Its func figures at ss
@@ -185,12 +191,12 @@ and ff agree with the clock report of ``make reports`` to 1 ps.
 ================  =====  ==============  ==============  ==============
 corner            mode   clk_core (ns)   clk_half (ns)   hclk (ns)
 ================  =====  ==============  ==============  ==============
-``ss_100C_1v60``  func   3.232 / 3.394   3.351 / 3.518   1.426 / 1.498
-``ss_100C_1v60``  shift  3.517 / 3.693   3.603 / 3.783   3.474 / 3.648
-``tt_025C_1v80``  func   1.743 / 1.831   1.790 / 1.879   0.776 / 0.815
-``tt_025C_1v80``  shift  1.899 / 1.994   2.002 / 2.102   1.888 / 1.983
-``ff_n40C_1v95``  func   1.146 / 1.203   1.168 / 1.226   0.506 / 0.532
-``ff_n40C_1v95``  shift  1.250 / 1.312   1.321 / 1.387   1.231 / 1.293
+``ss_100C_1v60``  func   3.315 / 3.481   3.468 / 3.642   1.407 / 1.477
+``ss_100C_1v60``  shift  3.601 / 3.781   3.576 / 3.755   3.473 / 3.647
+``tt_025C_1v80``  func   1.791 / 1.880   1.860 / 1.953   0.771 / 0.809
+``tt_025C_1v80``  shift  1.947 / 2.045   1.991 / 2.091   1.896 / 1.991
+``ff_n40C_1v95``  func   1.169 / 1.227   1.211 / 1.272   0.503 / 0.528
+``ff_n40C_1v95``  shift  1.273 / 1.337   1.317 / 1.383   1.235 / 1.297
 ================  =====  ==============  ==============  ==============
 
 The model writer does not carry a clock generated on an output, so ``flow/views.tcl`` adds an arc to
@@ -201,25 +207,29 @@ clk_core edge that launches them through the divider, the falling one launched a
 after the rising one. A clock that the chip generates on the pin therefore takes its latency from
 the arc, and none has to be set by hand. The values are scalars taken at the 0.020 pF load of the
 constraints, so they follow neither the chip's load on ``east_clk`` nor the transition of its
-clk_core. In func the port leaves 0.05 ns after the latest clk_half register at ss (3.332 against
-2.880 to 3.280 ns in the view session), a mux and the port buffer after the clk_half trunk where the
-registers have a leaf. The delay for hold at the port in shift mode sits on the mux's test_mode
-branch, which func never selects (Clocks, section clk_half and east_clk); in release 1.1 it delayed
-the port in both modes, to 4.299 ns at ss.
+clk_core. The port buffer (``output126``, a buf_4) hangs on a clk_half leaf, so the port leaves
+0.14 ns after the latest clk_half register at ss (3.509 against 3.002 to 3.370 ns in the view
+session). In shift test_mode hands the clk_half root to scan_clk, and the port carries scan_clk
+through the same cells. The shift constraints therefore make ``east_clk`` a clock generated from
+scan_clk at the port, with no output budget, as func makes it one generated from clk_half
+(``bsync_shift.sdc``). Release 1.4 timed the port in shift as a data output and kept its hold
+there with a test mux (``east_clk_select``) and delay cells ahead of the port buffer. Neither is
+built any longer, so the port has the same cells in both modes (Clocks, section clk_half and
+east_clk).
 
 ================  ===========  ===========  ===============  ===============
 corner            rise (ns)    fall (ns)    rise transition  fall transition
                                             (ns)             (ns)
 ================  ===========  ===========  ===============  ===============
-``ss_100C_1v60``  3.3321       3.6557       0.1526           0.0974
-``tt_025C_1v80``  1.7605       1.9763       0.0916           0.0544
-``ff_n40C_1v95``  1.1514       1.2593       0.0664           0.0390
+``ss_100C_1v60``  3.5092       3.5255       0.1289           0.0867
+``tt_025C_1v80``  1.8716       1.9131       0.0781           0.0485
+``ff_n40C_1v95``  1.2166       1.2316       0.0571           0.0354
 ================  ===========  ===========  ===============  ===============
 
 Reset sequence
 --------------
 
-Both resets are active low and must be held for at least 300 ns (25 clk_core and 15 hclk cycles).
+Both resets are active low and must be held for at least 300 ns (30 clk_core and 15 hclk cycles).
 They may be asserted and released in any order (Nautical-BSYNC specification, section Resets).
 
 1. ``core_rst_n`` enters through a two-flop synchronizer on clk_core and is applied synchronously
@@ -266,12 +276,12 @@ row subtracts the rise value of the ``east_clk`` arc.
 ==========================================  ==================  ================  ================
 figure                                      ss (ns)             tt (ns)           ff (ns)
 ==========================================  ==================  ================  ================
-west setup, hold                            2.039, 1.467        0.942, 0.804      0.474, 0.574
-``core_rst_n`` setup, hold                  -0.308, 1.159       -0.259, 0.709     -0.232, 0.487
-AHB input setup, hold                       2.666, 0.239        1.454, 0.135      1.009, 0.117
-AHB clock to output                         2.182 - 2.940       1.146 - 1.548     0.750 - 1.008
-east clock to output from clk_core          7.117 - 8.968       3.725 - 4.637     2.457 - 2.995
-east outputs after ``east_clk`` leaves      3.785 - 5.636       1.964 - 2.876     1.305 - 1.844
+west setup, hold                            1.484, 1.912        0.645, 1.024      0.338, 0.662
+``core_rst_n`` setup, hold                  -1.174, 1.841       -0.717, 1.027     -0.496, 0.697
+AHB input setup, hold                       2.526, 0.282        1.384, 0.137      0.941, 0.095
+AHB clock to output                         2.236 - 3.137       1.187 - 1.650     0.772 - 1.074
+east clock to output from clk_core          7.341 - 8.492       3.896 - 4.545     2.520 - 3.006
+east outputs after ``east_clk`` leaves      3.832 - 4.983       2.024 - 2.673     1.303 - 1.789
 ==========================================  ==================  ================  ================
 
 Test mode and scan
@@ -286,36 +296,37 @@ Every register of the netlist is a scan register, the 17 first stages of the syn
 and only the spare flops are not. ``flow/scan_stitch.tcl`` orders them by clock tree (hclk,
 clk_core, clk_half), each tree in columns of 100 um from west to east, up and down in turn, cuts the
 list into eight chains of equal length, and places a lockup latch where a chain passes from one tree
-to the next. A synchronizer's first stage must not end its tree's run ahead of a lockup latch,
-since the latch would load its net. The shift round of the ECO (stage ``5_3_eco``) therefore
-reorders the routed chains: the nearest earlier flop of the same run is moved in behind such a
-first stage by moving the heads of the routed scan links, and the stitch and the clock trees stay
-as placed. On the release build the round made one move, in chain 0, where
-``u_rsp_fifo.u_sync_write_pointer.stage2[2]`` now follows
-``u_rsp_fifo.u_sync_write_pointer.stage1[0]`` ahead of ``scan_lockup_0_0`` and 3 scan links got a
-new driver. ``scan_chains.txt`` is the chain list that the round leaves
-(``5_3_eco.scan_chains.txt``) and gives each chain from ``scan_in[N]`` to ``scan_out[N]`` as
-``chain N MEMBERS NAME ...``, lockup latches included. The shift length of a chain is its number
-of flops.
+to the next. A synchronizer's first stage must not end its tree's run ahead of a lockup latch, since
+the latch would load its net. The shift round of the ECO (stage ``5_3_eco``) therefore reorders the
+routed chains: the nearest earlier flop of the same run is moved in behind such a first stage by
+moving the heads of the routed scan links, and the stitch and the clock trees stay as placed. On the
+release build of 1.5 no first stage ended a run ahead of a latch, and the round moved nothing
+(``5_3_eco.log``). Chain 0 reaches ``scan_lockup_0_0`` from the AHB output register
+``u_ahb.hrdata[27]``, and chain 7 reaches ``scan_lockup_7_1`` from the gearbox register
+``u_gearbox.slot0_e12[32]``. On the 1.4 layout the round moved
+``u_rsp_fifo.u_sync_write_pointer.stage2[2]`` in behind ``stage1[0]`` in chain 0.
+``scan_chains.txt`` is the chain list that the round leaves (``5_3_eco.scan_chains.txt``) and gives
+each chain from ``scan_in[N]`` to ``scan_out[N]`` as ``chain N MEMBERS NAME ...``, lockup latches
+included. The shift length of a chain is its number of flops.
 
 =====  =======  =====  ===================================================================
 chain  members  flops  trees
 =====  =======  =====  ===================================================================
-0      1293     1292   274 hclk flops, ``scan_lockup_0_0``, then clk_core
-1      1292     1292   clk_core
-2      1293     1293   clk_core
-3      1292     1292   clk_core
-4      1292     1292   clk_core
-5      1293     1293   clk_core
-6      1292     1292   clk_core
-7      1294     1293   clk_core, ``scan_lockup_7_1``, then the 170 clk_half flops
+0      1356     1355   274 hclk flops, ``scan_lockup_0_0``, then 1,081 clk_core flops
+1      1355     1355   clk_core
+2      1355     1355   clk_core
+3      1355     1355   clk_core
+4      1355     1355   clk_core
+5      1355     1355   clk_core
+6      1355     1355   clk_core
+7      1356     1355   1,185 clk_core flops, ``scan_lockup_7_1``, then the 170 clk_half flops
 =====  =======  =====  ===================================================================
 
 ``make sim-scan`` shifts a pattern through every chain of the final netlist and
-``make sim-scan-bad`` fails on a copy with chain 3 one flop short. On the netlist of the release
-build, with the reordered chain list, every chain passed in two-state and four-state simulation,
-and the short copy failed in both as intended, its pattern leaving chain 3 after 1291 cycles
-instead of 1292.
+``make sim-scan-bad`` fails on a copy with chain 3 one flop short. Neither was run on the release
+build of 1.5. On the netlist of the 1.4 release build (flow of ``21f9e5f``), with its reordered
+chain list, every chain passed in two-state and four-state simulation, and the short copy failed
+in both as intended.
 
 Spare cells
 -----------
@@ -343,50 +354,57 @@ the origin of a unit's cell, and a unit is served by the island nearest to each 
 and power grid, section Spare cells), and with ``SPARE_DOC=doc/handoff.rst`` writes the text
 between the two comments below again.
 
-The text below is that of the release build (flow of ``21f9e5f``), written by
-``scripts/spare_islands.py`` on its final DEF as ``make spare-islands`` runs it, which found every
-rule met.
+The text below is that of the release build of 1.5 (``make final THREADS=8`` from ``36a76a4``),
+written by ``scripts/spare_islands.py`` on its final DEF as ``make spare-islands`` runs it, which
+found every rule met. The layout has 351 spare cells in 26 islands, as the 1.4 layout had, and its
+farthest unit cell stands 259 um from its island (a ``u_gearbox`` cell, served by ``engine5``),
+against 252 um on the 1.4 layout. Not every island stands where it stood in release 1.4, whose
+netlist was not retimed.
 
 .. spare islands: generated text begins
 
 Generated by ``scripts/spare_islands.py`` from ``build/bsync/final/bsync.def``, built by the flow of
-commit ``21f9e5f``: 351 spare cells in 26 islands.
+commit ``36a76a4``: 351 spare cells in 26 islands.
 
-================  ================  =====  ===========  ===========================================================
-island            centre x, y (um)  cells  spread (um)  units served, farthest cell (um)
-================  ================  =====  ===========  ===========================================================
-``runphase1``     875.6, 1453.3     13     23.4         u_seq_table 197, u_start_phase_a 12, u_run_phase 12
-``curva1``        944.7, 459.3      13     19.6         u_curv_a 16, u_start_rate_a 15
-``seqtable4``     969.6, 1140.7     13     30.1         u_seq_table 206, u_sched 97, u_engine 85
-``seqtable2``     984.7, 887.3      13     16.5         u_seq_table 207, u_sched 161
-``seqtable12``    1039.5, 1337.8    13     15.8         u_seq_table 223, u_sched 133
-``seqtable1``     1137.3, 713.7     13     18.3         u_seq_table 226, u_sched 221, u_engine 104
-``seqtable7``     1186.8, 1010.8    13     17.1         u_seq_table 231, u_sched 231, u_regs 225, u_engine 202
-``seqtable5``     1216.5, 1296.8    13     20.6         u_seq_table 220, u_sched 156, u_engine 84
-``seqtable8``     1352.2, 613.7     13     17.9         u_seq_table 209, u_engine 117
-``seqtable6``     1388.7, 1463.8    13     17.0         u_rsp_fifo 234, u_regs 218, u_seq_table 213, u_engine 209,
-                                                        u_sched 180
-``seqtable11``    1441.9, 791.1     13     17.1         u_seq_table 235, u_sched 234, u_engine 209
-``cmdfifo1``      1471.7, 1741.6    13     15.0         u_rsp_fifo 246, u_cmd_fifo 188, u_regs 176, u_ahb 166
-``regs``          1497.3, 1152.4    26     27.0         u_engine 247, u_seq_table 233, u_sched 216, u_regs 214,
-                                                        u_gearbox 126
-``seqtable9``     1593.0, 704.7     13     21.2         u_seq_table 227, u_curv_b 215, u_engine 118
-``seqtable10``    1611.1, 1388.5    13     19.4         u_rsp_fifo 246, u_seq_table 212, u_engine 200, u_sched 180,
-                                                        u_run_rate 165, u_regs 163
-``seqtable3``     1678.3, 911.4     13     18.3         u_engine 251, u_sched 248, u_rot_h 244, u_seq_table 229,
-                                                        u_clk_div 229, u_core_rst_sync 227, u_rot_v 208
-``engine1``       1840.6, 1254.3    13     23.4         u_engine 252, u_sched 248, u_gearbox 238, u_seq_table 222,
-                                                        u_sincos 204
-``roth3``         1984.3, 885.5     13     14.7         u_rot_v 204, u_rot_h 169
-``engine2``       2071.5, 1077.3    13     18.6         u_gearbox 239, u_sincos 201, u_engine 192, u_rot_h 166
-``rotv2``         2155.1, 786.5     13     15.9         u_rot_h 171, u_rot_v 141, u_sincos 136, u_start_rate_b 105
-``startphaseb1``  2241.0, 1252.2    13     11.8         u_sincos 191, u_start_phase_b 5
-``roth2``         2260.7, 956.2     13     17.9         u_sincos 196, u_rot_h 172, u_gearbox 143, u_rot_v 141
-``gearbox2``      2399.9, 1085.5    13     11.6         u_sincos 238, u_rot_h 167, u_gearbox 6
-``rotv1``         2537.0, 728.8     13     14.9         u_rot_v 193
-``roth1``         2653.1, 999.1     13     19.4         u_rot_v 193, u_rot_h 167, u_gearbox 134
-``gearbox1``      2882.6, 935.3     13     17.6         u_gearbox 149
-================  ================  =====  ===========  ===========================================================
+==============  ================  =====  ===========  ============================================================
+island          centre x, y (um)  cells  spread (um)  units served, farthest cell (um)
+==============  ================  =====  ===========  ============================================================
+``curva1``      889.3, 459.9      13     12.5         u_start_rate_a 15, u_curv_a 12
+``seqtable3``   965.6, 1103.3     13     15.5         u_seq_table 225, u_sched 178, u_engine 169
+``seqtable11``  997.2, 1341.6     13     20.7         u_seq_table 220, u_run_phase 202, u_start_phase_a 192
+``seqtable1``   1071.9, 899.5     13     11.7         u_regs 233, u_seq_table 232, u_sched 218, u_engine 209
+``seqtable6``   1166.3, 1290.5    13     18.3         u_seq_table 219, u_sched 196, u_engine 150
+``engine4``     1193.1, 669.5     13     12.4         u_seq_table 174, u_sched 167, u_rot_h 155, u_engine 149
+``seqtable8``   1309.1, 868.3     13     18.5         u_seq_table 233, u_sched 224, u_engine 173, u_rot_h 140
+``seqtable9``   1340.4, 1423.6    13     12.6         u_seq_table 206, u_cmd_fifo 197, u_rsp_fifo 193, u_regs 188,
+                                                      u_engine 180
+``regs``        1432.0, 1148.3    26     21.5         u_regs 247, u_seq_table 223, u_clk_div 205, u_sched 205,
+                                                      u_engine 186, u_gearbox 149
+``engine3``     1509.9, 721.6     13     11.9         u_seq_table 224, u_sched 197, u_engine 196, u_core_rst_sync
+                                                      189, u_curv_b 172, u_rot_h 61
+``regs1``       1516.4, 1642.5    13     16.3         u_rsp_fifo 200, u_seq_table 200, u_engine 199, u_regs 198,
+                                                      u_ahb 196, u_cmd_fifo 192
+``engine1``     1601.9, 667.9     13     21.8         u_sched 195, u_engine 185, u_gearbox 76
+``seqtable4``   1645.5, 1363.1    13     15.2         u_seq_table 214, u_regs 204, u_rsp_fifo 203, u_ahb 202,
+                                                      u_engine 201, u_run_rate 180, u_sched 159
+``seqtable5``   1688.2, 954.9     13     16.7         u_sched 258, u_seq_table 247, u_gearbox 210, u_core_rst_sync
+                                                      208, u_clk_div 197, u_engine 184
+``engine5``     1727.3, 686.3     13     18.6         u_gearbox 259, u_rot_v 253, u_rot_h 252, u_sched 243,
+                                                      u_engine 223, u_sincos 221, u_seq_table 200
+``engine2``     1749.8, 1174.4    13     9.4          u_seq_table 206, u_sched 171, u_regs 171, u_engine 80
+``seqtable10``  1886.7, 1370.3    13     13.2         u_seq_table 214, u_sched 156
+``seqtable7``   1967.6, 965.2     13     20.8         u_rot_h 256, u_gearbox 255, u_seq_table 243, u_rot_v 237,
+                                                      u_sincos 217, u_engine 209, u_sched 200
+``sincos1``     1998.5, 692.1     13     17.4         u_rot_h 254, u_sincos 225
+``seqtable2``   2038.1, 1217.1    13     21.9         u_seq_table 197, u_sched 186, u_engine 148
+``roth3``       2204.2, 768.7     13     18.5         u_gearbox 215, u_sincos 206, u_start_rate_b 159, u_rot_h 135
+``rotv1``       2246.4, 1047.0    13     15.6         u_rot_v 233, u_seq_table 188, u_sincos 186, u_gearbox 186,
+                                                      u_start_phase_b 58
+``roth2``       2323.9, 744.9     13     21.0         u_sincos 249, u_rot_h 223
+``rotv2``       2502.4, 1084.4    13     22.8         u_sincos 258, u_rot_v 226
+``roth1``       2607.1, 817.3     13     16.6         u_rot_h 230, u_sincos 216, u_rot_v 214
+``gearbox1``    2812.3, 953.5     13     25.4         u_rot_v 211, u_gearbox 170, u_rot_h 168
+==============  ================  =====  ===========  ============================================================
 
 =========  =================  ===========  =================
 kind       cell               each island  islands with more
@@ -405,35 +423,35 @@ kind       cell               each island  islands with more
 ``tie``    ``conb_1``         2            ``regs`` 4
 =========  =================  ===========  =================
 
-===================  =====  ===========================  ===================  ==================  ================
+===================  =====  ===========================  ===================  ==================  ==============
 unit                 cells  island nearest the centroid  centroid to it (um)  farthest cell (um)  its island
-===================  =====  ===========================  ===================  ==================  ================
-``u_ahb``            52     ``cmdfifo1``                 89                   166                 ``cmdfifo1``
-``u_clk_div``        2      ``seqtable3``                227                  229                 ``seqtable3``
-``u_cmd_fifo``       222    ``cmdfifo1``                 11                   188                 ``cmdfifo1``
-``u_core_rst_sync``  3      ``seqtable3``                223                  227                 ``seqtable3``
-``u_curv_a``         1      ``curva1``                   16                   16                  ``curva1``
-``u_curv_b``         1      ``seqtable9``                215                  215                 ``seqtable9``
-``u_engine``         709    ``engine1``                  77                   252                 ``engine1``
-``u_gearbox``        472    ``roth1``                    104                  239                 ``engine2``
-``u_regs``           159    ``regs``                     163                  225                 ``seqtable7``
-``u_rot_h``          399    ``roth2``                    36                   244                 ``seqtable3``
-``u_rot_v``          399    ``roth2``                    135                  208                 ``seqtable3``
-``u_rsp_fifo``       166    ``cmdfifo1``                 192                  246                 ``seqtable10``
-``u_run_phase``      1      ``runphase1``                12                   12                  ``runphase1``
-``u_run_rate``       1      ``seqtable10``               165                  165                 ``seqtable10``
-``u_sched``          181    ``regs``                     105                  248                 ``seqtable3``
-``u_seq_table``      7296   ``seqtable7``                149                  235                 ``seqtable11``
-``u_sincos``         271    ``engine2``                  46                   238                 ``gearbox2``
-``u_start_phase_a``  1      ``runphase1``                12                   12                  ``runphase1``
-``u_start_phase_b``  1      ``startphaseb1``             5                    5                   ``startphaseb1``
+===================  =====  ===========================  ===================  ==================  ==============
+``u_ahb``            52     ``regs1``                    37                   202                 ``seqtable4``
+``u_clk_div``        2      ``seqtable5``                188                  205                 ``regs``
+``u_cmd_fifo``       222    ``regs1``                    60                   197                 ``seqtable9``
+``u_core_rst_sync``  3      ``seqtable5``                164                  208                 ``seqtable5``
+``u_curv_a``         1      ``curva1``                   12                   12                  ``curva1``
+``u_curv_b``         1      ``engine3``                  172                  172                 ``engine3``
+``u_engine``         709    ``engine3``                  112                  223                 ``engine5``
+``u_gearbox``        472    ``rotv2``                    167                  259                 ``engine5``
+``u_regs``           255    ``regs``                     101                  247                 ``regs``
+``u_rot_h``          559    ``roth2``                    71                   256                 ``seqtable7``
+``u_rot_v``          559    ``rotv1``                    135                  253                 ``engine5``
+``u_rsp_fifo``       166    ``regs1``                    151                  203                 ``seqtable4``
+``u_run_phase``      1      ``seqtable11``               202                  202                 ``seqtable11``
+``u_run_rate``       1      ``seqtable4``                180                  180                 ``seqtable4``
+``u_sched``          181    ``regs``                     145                  258                 ``seqtable5``
+``u_seq_table``      7296   ``regs``                     38                   247                 ``seqtable5``
+``u_sincos``         356    ``roth3``                    99                   258                 ``rotv2``
+``u_start_phase_a``  1      ``seqtable11``               192                  192                 ``seqtable11``
+``u_start_phase_b``  1      ``rotv1``                    58                   58                  ``rotv1``
 ``u_start_rate_a``   1      ``curva1``                   15                   15                  ``curva1``
-``u_start_rate_b``   1      ``rotv2``                    105                  105                 ``rotv2``
-===================  =====  ===========================  ===================  ==================  ================
+``u_start_rate_b``   1      ``roth3``                    159                  159                 ``roth3``
+===================  =====  ===========================  ===================  ==================  ==============
 
 .. spare islands: generated text ends
 
-No change has taken a spare of the 1.4 layout, so every spare is free. ``make spare-islands``
+No change has taken a spare of the 1.5 layout, so every spare is free. ``make spare-islands``
 reads the final DEF of the build, and on the DEF of a layout whose change has taken spares it
 fails, as it must, on every net that joins a taken spare to the design.
 
@@ -483,20 +501,24 @@ and memory of ``bsync`` starts from a random two-state value (``GATE_SEED``, 1 b
 ahb and core_reset runs print only ``FIGURE cycles``, so for them the bench's own judgement of
 every response and beat carries the comparison. The SDF is not annotated in these runs.
 
-Results of ``make final-checks`` on the release build (flow of ``21f9e5f``), so on the views that
-``make final`` wrote into ``build/bsync/handoff``. Every check passed:
+Results of ``make final-checks`` on the release build of 1.5 (``make final THREADS=8`` from
+``36a76a4``), so on the views that ``make final`` wrote into ``build/bsync/handoff``. Every check
+passed:
 
 ==========================  ===================================================================
 target                      result
 ==========================  ===================================================================
-``eq-final``                equivalent to the RTL, exit 0, on the netlist with its 788
+``eq-final``                equivalent to the RTL, exit 0, on the netlist with its 953
                             clock-gate copies merged into their 67 gates (8 SRAMs compared at
                             their pins)
 ``gate-sim``                all six runs ``BENCH PASS``, FIGURE lines alike (workload with
                             2.000 samples per cycle, latency 14 and spread 0, ahb and
                             core_reset 1 line each)
-``handoff-check``           0 failures, ``east_clk`` among the ports with arcs in each Liberty
-``spare-islands``           every rule met, farthest unit cell 252 um from its island
+``handoff-check``           0 failures, ``east_clk`` among the ports with arcs in each Liberty;
+                            the figures report's clk_core insertion at ss lies 0.093 ns after
+                            the Liberty's at the first sink, within the 0.15 ns allowed for
+                            the input driving cell
+``spare-islands``           every rule met, farthest unit cell 259 um from its island
 ==========================  ===================================================================
 
 Each bad input failed as intended, with these lines:
@@ -507,9 +529,9 @@ target                   what it printed
 ``eq-final-bad``         the checker answered not equivalent with exit 1 and named the output
                          ``hresp`` as the difference
 ``eq-merge-bad``         exit 2 on both copies: ``gate_copy_10_u_rot_h_u_icg_u_cell: SCE from
-                         ('_02402_', False), its gate's from ('scan_en', False)`` (test enable
+                         ('_00898_', False), its gate's from ('scan_en', False)`` (test enable
                          rewired) and ``gate_copy_10_u_rot_h_u_icg_u_cell: GATE from
-                         ('reshaped_enable', False), its gate's from ('_02402_', False)`` (enable
+                         ('reshaped_enable', False), its gate's from ('_00898_', False)`` (enable
                          reshaped)
 ``gate-sim-bad``         the ahb run ended ``BENCH FAIL`` after ``TB ERROR 24.0 ns: hreadyout 1
                          hresp 1 while hresetn is low``
@@ -520,47 +542,36 @@ target                   what it printed
 ``spare-islands-bad``    ``FAIL  u_far: a cell 2025 um from the nearest island, over 300 um``
 =======================  ========================================================================
 
-The whole sign-off run of the release build read SIGNOFF PASS with 29 checks passed. It proved
-173 outputs and the next states of 10,347 registers equal to the synthesized netlist, and passed
-LVS (198 of 198 items) and DRC (0 violations). The gate-level runs were not repeated with
-``GATE_SEED=2`` on this layout.
+The whole sign-off run of the release build of 1.5 passed, with 29 checks passed and none
+failed. It proved 173 outputs and the next states of 10,848 registers equal to the synthesized
+netlist, and passed LVS (188 of 188 items), DRC (0 violations), antenna, routing, slack, clocks,
+crossings and goals. The gate-level runs were not repeated with ``GATE_SEED=2`` on this layout.
 
 Open items
 ----------
 
-The sign-off passes every check on the release build (SIGNOFF PASS, 29 checks), so none of its
-items is open. Its crossings check, which failed on the earlier build of ``e3325b7`` because the
-first stage ``u_rsp_fifo.u_sync_write_pointer.stage1[0]`` fed the lockup latch
-``scan_lockup_0_0``, passes since the ECO's shift round reorders chain 0 (section Test mode and
-scan).
+The release build of 1.5 passes its whole sign-off run, the reports of ``make reports`` and every
+check of ``make final-checks``. One bad input of the reports was not seen to fail: ``make
+scan-reorder-bad`` fails on this build because no synchronizer's first stage ends a run ahead of a
+lockup latch, so its script makes no bad chain list (Closure of the known risks, section Scan
+chains across three trees). ``make reports-bad`` therefore ends in an error. ``make sim-scan`` and
+``make sim-scan-bad`` were not run on this build.
 
-What remains are margins smaller than release 1.2's, which the release notes list with their
-causes (Release notes, section Release 1.4, Margins). Every clock target is met, and
-every skew of the clock report stays within 0.5 ns against the 0.6 ns target: at ss with the late
-derate clk_core has 0.370 ns, clk_half 0.421 ns and the three trees in shift 0.468 ns, so a
-chip-level change to the clock ports' drivers or loads has 0.13 ns of room on the shift skew.
-hclk's skew, 0.333 ns at ss and 0.116 ns at ff, is larger than release 1.1's 0.171 and 0.061 ns.
-clk_core's insertion keeps 0.27 ns to its 3.5 ns at ss (3.232 ns without the derate, 3.393 ns with
-it). These are the clock report of ``make reports`` on the release build, which drives the clock
-ports through the input driving cell of the constraints, so its figures lie above those of the
-first clock table. The SRAMs have a typical view only, so every SRAM figure at ss and ff is the
-typical one derated (section Views).
+The skews of the clock report stay within 0.5 ns as in release 1.4. At ss with the late derate
+clk_core has 0.423 ns in both modes, so the three trees in shift have 0.423 ns too, clk_half has
+0.387 ns and hclk 0.285 ns (0.421 and 0.333 ns in release 1.4). The crossing skew from clk_core to
+clk_half is 0.490 ns at ss, which leaves a chip-level change to the clock ports' drivers or loads
+0.110 ns of the 0.6 ns target. The sign-off's least setup slack is 0.237 ns at ss in func, from
+the ``west_data_v[11]`` port to ``u_rot_v.data_e0[11]``, and its least hold 0.083 ns at ff in
+shift, at the scan input of ``u_seq_table.entries[22].fields[76]``. The SRAMs have a typical view
+only, so every SRAM figure at ss and ff is the typical one derated (section Views).
 
-For integration, note that release 1.4's layout went through a route mend stage (``5_5_mend``,
-between the power stage and ``6_final``), which repaired antennas once more on the detailed routes
-and then applied two remedies listed for this layout, each for a fault that the sign-off found and
-the flow's own checks passed. Later flows have no such stage (Closure of the known risks, section
-Route mend), but the release layout keeps both remedies:
-
-* A ``diode_2`` (``mend_diode_0``) beside ``rebuffer17383/A`` on ``net15520``. The sign-off read a
-  met4 side-area ratio of 3071.81 against 2952.08 at that inv_1. The layout tool's antenna check
-  divides by the gate area of every pin on the net, the diode's listed 0.4347 um2 included, and
-  read 1114 there.
-* The tie net ``spare_seqtable8_low_0`` routed again with mcon kept clear of the mcon of pin B of
-  ``spare_seqtable8_xor2_0``, grown by the 0.19 um cut spacing (1358.795, 607.475 to 1359.345,
-  608.025 um). The router had reached pin A of that ``xor2_2`` with an mcon 0.17 um from it.
-
-Both remedies name this layout's cells, nets and coordinates. A metal change that takes a spare
-of ``seqtable8`` or reroutes near ``net15520``, and any rebuilt layout, must therefore be read
-again by the sign-off's antenna and routing checks, because the layout tool's own checks pass
-both faults.
+Release 1.4's layout went through a route mend stage (``5_5_mend``, between the power stage and
+``6_final``), which applied two remedies listed for that layout, a diode on one met4 net and an
+mcon keep-out on the tie net of one spare ``xor2_2``, each for a fault that the sign-off found and
+the layout tool's own checks passed. The flow of 1.5 has no such stage and no listed remedy. The
+layout stages read the platform's cell LEF, which the sign-off reads too, so the layout tool's
+antenna ratios are the rule's and the router keeps its vias clear of the cells' own cuts (Closure
+of the known risks, section Route mend). The sign-off's antenna and routing checks pass on the 1.5
+layout. Wires drawn after a stage's last repair are judged by those checks alone, so a metal
+change must be read by them again.
