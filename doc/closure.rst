@@ -156,9 +156,11 @@ just after the first stage, between it and the latch, by moving the heads of the
 alone, so that the placement and every clock tree stay as built. On the 1.4 release build it
 moved ``u_rsp_fifo.u_sync_write_pointer.stage2[2]`` after ``stage1[0]``, ahead of
 ``scan_lockup_0_0``. On the 1.5 build no first stage ends a run ahead of a latch, and the round
-moved nothing (``5_3_eco.log``). ``make scan-reorder-bad`` therefore failed on this build: its
-bad input swaps two flops ahead of the first stage that the round moves, and with no such stage
-its script made no bad chain list, so the check was not seen to fail on this layout.
+moved nothing (``5_3_eco.log``). The 1.4 form of ``make scan-reorder-bad``
+swapped two flops ahead of the first stage that the round moves and could not be made on this
+layout, so its chain list now puts a first stage ahead of a latch where the links do not, which
+gives the reorder a move on any layout; on the 1.5 build it stops on the first link that does not
+match the list.
 
 In func the paths from the functional clocks into the latches are false
 (``constraints/bsync_lockups.sdc``). A latch is transparent while its clock is low, so a path from

@@ -550,12 +550,12 @@ crossings and goals. The gate-level runs were not repeated with ``GATE_SEED=2`` 
 Open items
 ----------
 
-The release build of 1.5 passes its whole sign-off run, the reports of ``make reports`` and every
-check of ``make final-checks``. One bad input of the reports was not seen to fail: ``make
-scan-reorder-bad`` fails on this build because no synchronizer's first stage ends a run ahead of a
-lockup latch, so its script makes no bad chain list (Closure of the known risks, section Scan
-chains across three trees). ``make reports-bad`` therefore ends in an error. ``make sim-scan`` and
-``make sim-scan-bad`` were not run on this build.
+The release build of 1.5 passes its whole sign-off run, the reports of ``make reports``, every bad
+input of ``make reports-bad`` and every check of ``make final-checks``, and ``make sim-scan`` and
+``make sim-scan-bad`` pass on its netlist. The bad input of the scan reorder now moves a
+synchronizer's first stage ahead of a lockup latch in the chain list, since on this layout no first
+stage ends a run ahead of a latch and the 1.4 form of the case could not be made (Closure of the
+known risks, section Scan chains across three trees).
 
 The skews of the clock report stay within 0.5 ns as in release 1.4. At ss with the late derate
 clk_core has 0.423 ns in both modes, so the three trees in shift have 0.423 ns too, clk_half has
