@@ -8,71 +8,65 @@ the formatter through a 2:1 gearbox on a forwarded half-rate clock. Phase tables
 are loaded over AHB-Lite. The block is one flat hardened partition in sky130
 (sky130_fd_sc_hd) with eight SRAM macros and 64 sequence entries.
 
-![final layout of release 1.4](runs/pictures/release-1-4.png)
+![final layout of release 1.5, cells coloured by unit](runs/pictures/release-1-5.png)
 
 ## Releases
 
 | release | speed grade | state |
 |---|---|---|
-| 1.4, commit `c1ad74e` | clk_core 12.0 ns (83.33 MHz), clk_half and east_clk 24.0 ns | signed off |
-| 1.5 | clk_core 10.0 ns (100 MHz), clk_half and east_clk 20.0 ns | in progress |
+| 1.5, commit `c1bd5bf` | clk_core 10.0 ns (100 MHz), clk_half and east_clk 20.0 ns | signed off |
+| 1.4, commit `c1ad74e` | clk_core 12.0 ns (83.33 MHz), clk_half and east_clk 24.0 ns | signed off, builds from its commit |
 
-hclk (20.0 ns) and scan_clk (50.0 ns) are the same in both grades. Release 1.4
-stays the signed-off release until release 1.5 is built. The release notes give
-each release's changes, figures and open items.
+hclk (20.0 ns) and scan_clk (50.0 ns) are the same in both grades. The release
+notes give each release's changes, figures and open items.
 
 ## Targets and results
 
-Every figure below comes from the release build of 1.4, made by `make final`
-with the flow of `21f9e5f`, which the release commit `c1ad74e` keeps (run m of
-the run record "Release 1.4"), from the whole sign-off run with `--record` on
-it, and from the project's checks on the same build. `make signoff` in a fresh
-clone of `c1ad74e` rebuilt the same layout and said SIGNOFF PASS. The last
-column names the check that gives each figure.
+The 1.5 figures come from the release build of 1.5 (`make final` at 8 threads
+from `36a76a4`, whose flow and RTL the release commit `c1bd5bf` keeps; run record
+"Release 1.5"), from the whole `signoff run --record` on it (SIGNOFF PASS, 29
+checks) and from the project's checks on the same build. The 1.4 figures are
+those of its release build (run record "Release 1.4", run m). The last column
+names the check.
 
-| target | limit | 12.0 ns grade (1.4) | run |
-|---|---|---|---|
-| throughput | 2 samples per cycle | 2.000 | bench `test=workload` |
-| latency | at most 16, constant | 14, spread 0 | bench `test=workload`, also on the routed netlist |
-| restart clears LINE_COUNT, BURST_COUNT, OUT_LINE_COUNT | release 1.3 function | 12 of 12 bench runs, 3 gate-level runs | signoff `bench`, `gatesim`, `make final-checks` |
-| power, workload | at most 90.0 mW (goal of 1.4) | 87.98 mW | signoff `power`, `goals` |
-| standard-cell area | at most 585,000 um2 (goal of 1.4) | 572,112 um2 | signoff `goals` |
-| setup, ss, func and shift | 0 ps | +0.420 ns, +12.47 ns | signoff `slack` |
-| hold, ss/tt/ff, func and shift | 0 ps | +0.120 ns worst (shift, ff) | signoff `slack`, `make reports` |
-| hold buffers | under 8% of cell area | 2.52% (3,042 cells, 14,399 um2) | `make reports` |
-| skew in each domain, func and shift | 0.6 ns | 0.370 clk_core, 0.333 hclk, 0.421 clk_half, 0.468 scan_clk at ss | `make reports` |
-| skew clk_core to clk_half at the crossing | 0.6 ns | 0.345 ns, -0.174 ns back, at ss | `make reports` |
-| no delay cell on a crossing register's clock path | project check | 0 of 180 wait | `make reports` |
-| insertion at ss, clk_core and hclk | 3.5 ns | 3.232 ns, 1.426 ns | `make run-figures` |
-| insertion at ss, clk_half from clk_core's port | 4.0 ns | 3.351 ns | `make run-figures` |
-| register clock slew at every corner | 150 ps | 142.5 ps (tt) | signoff `clocks` |
-| Gray pointer bits, hclk and clk_core | half a clk_core period (6 ns) | all 12 bits within it | `make reports` |
-| SRAM input slew | 0.20 ns (run-time views) | 0.150 ns at ss | `make reports` |
-| scan_en network, latest arrival from the port at ss | 40 ns (50 ns less the 10 ns port budget) | 16.091 ns | `make reports` |
-| no scan chain ends on, or runs from a first stage into, a lockup latch | signoff `crossings` | passed | signoff `crossings` |
-| static IR drop | 3% per rail | 0.348% | signoff `ir` |
-| equivalence | netlist equal to its RTL | 10,347 registers, 468 macro inputs | signoff `equiv`, `make final-checks` |
-| outline | 1.6:1, 46% | die 3012.08 x 1890.36 um | floorplan stage |
-| coverage | 90% lines and branches | 99.4%, 98.9% | signoff `coverage` |
-| mutants | 26 of 30, 14 of 20 control | 26 of 30, 20 of 20 | signoff `mutants` |
-| antenna, DRC | no violation, no marker | clean | signoff `antenna`, `routing`, `drc` |
-| LVS | clean | 198 of 198 items | signoff `lvs` |
+| target | limit | 1.4, 12.0 ns | 1.5, 10.0 ns | check |
+|---|---|---|---|---|
+| throughput | 2 samples per cycle | 2.000 | 2.000 | bench `test=workload` |
+| latency | at most 16, constant | 14, spread 0 | 14, spread 0 | bench `test=workload` |
+| power, workload | goal of each grade: 90.0 / 104.0 mW | 87.98 mW | 100.80 mW | signoff `power`, `goals` |
+| standard-cell area | goal: 585,000 / 600,000 um2 | 572,112 um2 | 573,349 um2 | signoff `goals` |
+| setup, ss, func and shift | 0 ps | +0.420, +12.47 ns | +0.237, +18.29 ns | signoff `slack` |
+| hold, ss/tt/ff, func and shift | 0 ps | +0.120 ns | +0.083 ns (shift, ff) | signoff `slack` |
+| SRAM paths with the macros at 1.90 | 0 ps | - | +0.318 ns | `make reports` |
+| hold buffers | under 8% of cell area | 2.52% | 1.44% (1,441 cells) | `make reports` |
+| skew at ss, clk_core / clk_half / hclk / scan_clk | 0.6 ns | 0.370 / 0.421 / 0.333 / 0.468 | 0.423 / 0.387 / 0.285 / 0.423 | `make reports` |
+| crossing skew at ss, to clk_half / back | 0.6 ns | 0.345 / -0.174 | 0.490 / -0.236 | `make reports` |
+| insertion at ss, clk_core / hclk | 3.5 ns | 3.232 / 1.426 ns | 3.315 / 1.407 ns | `make reports` |
+| insertion at ss, clk_half from clk_core's port | 4.0 ns | 3.351 ns | 3.468 ns | `make reports` |
+| register clock slew | 150 ps | 142.5 ps | 140.5 ps | signoff `clocks` |
+| SRAM input slew at ss | 0.20 ns | 0.150 ns | 0.159 ns | `make reports` |
+| scan_en, latest arrival from the port at ss | 40 ns | 16.091 ns | 13.548 ns | `make reports` |
+| static IR drop | 3% per rail | 0.348% | 0.334% | signoff `ir` |
+| equivalence, registers | all | 10,347 | 10,840 | signoff `equiv` |
+| coverage, lines / branches | 90% | 99.4 / 98.9% | 99.4 / 98.9% | signoff `coverage` |
+| mutants, all / control | 26 of 30, 14 of 20 | 26, 20 | 26, 20 | signoff `mutants` |
+| antenna, DRC, LVS | clean | clean, 198 of 198 | clean, 188 of 188 | signoff `antenna`, `drc`, `lvs` |
 
-The goals of the 10.0 ns grade are a workload power of 104.0 mW and a
-standard-cell area of 600,000 um2 (specification, section Power). Its column
-joins the table once release 1.5 is built.
+Closed in 1.5: the RTL retimed for 10.0 ns with the latency of 14 and the
+notice of 8 kept; the period stated once in design.json; the route mend stage
+and its listed remedies gone, with the layout stages reading the platform's
+cell LEF; east_clk a clock in shift; the lockup latches' func paths excluded
+with a proof; a report of every SRAM path at the macros' 1.90 derate; three
+builds of the release flow at three placement seeds each keep every skew within
+0.5 ns at ss and ff in both modes. The sign-off's pending list is empty.
 
-Closed in 1.4: the restart clear in the RTL, the SRAM clocks gated to their
-accesses with the power goal met, the crossing branch with every skew within
-0.5 ns, the scan reorder on the routed layout that passes the sign-off's
-crossings item, and a report of the scan_en network. Every target above is met,
-and the sign-off's pending list is empty.
-
-Open: the 10.0 ns grade of release 1.5, for which the RTL is being retimed.
-Several margins of 1.4 are smaller than release 1.2's, and the route mend
-stage's two remedies name nets of this layout, so a rebuilt layout needs the
-sign-off's routing and antenna checks again. The release notes list each of
-these with its cause.
+Open: the placement by unit in data order was built to the final layout and
+missed the power goal (106.40 mW) and the insertion target (3.605 ns), so the
+release keeps 1.4's placement. The SRAM figures rest on typical-only views, and
+clk_core's duty cycle is not yet stated at the interface (design review T1).
+The release notes list these and the other weaknesses. At 10.0 ns the locked
+setup uncertainty of 0.36 ns is 3.6% of clk_core's period, above the 3% of the
+requirements, so the grade is judged more strictly than they ask.
 
 ## Build and test
 
