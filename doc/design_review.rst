@@ -238,12 +238,11 @@ listed in the section after the table.
        were, and a read captured a cycle later would take the next access's
        data, since reads of one macro follow each other at T+4 and T+5.
      - medium
-     - Open. The interface states clk_core's duty cycle as a limit on its high
-       phase, to be agreed with the chip (for example at least 4.8 ns at the
-       10.0 ns grade), and the functional constraints take that high phase in
-       clk_core's waveform, so that every path from a macro's falling edge is
-       timed and repaired against it, the recheck at 1.90 included. No RTL
-       change is needed.
+     - Partly closed. The interface states a duty cycle of 48 to 52% for
+       clk_core (each phase at least 4.8 ns), and the release build's SRAM path
+       report keeps 0.318 ns at 1.90 on these paths, which covers a phase 0.2 ns
+       short. Open: the constraints still time a 5.0 ns phase, so no check
+       times the shorter one.
      - Worst setup from the macros' clk0 pins at ss on the clock stage of
        ``37a5146`` (``4_1_cts.odb``, estimated parasitics), at both derates.
    * - T2

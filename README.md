@@ -63,7 +63,8 @@ builds of the release flow at three placement seeds each keep every skew within
 Open: the placement by unit in data order was built to the final layout and
 missed the power goal (106.40 mW) and the insertion target (3.605 ns), so the
 release keeps 1.4's placement. The SRAM figures rest on typical-only views, and
-clk_core's duty cycle is not yet stated at the interface (design review T1).
+clk_core's duty cycle of 48 to 52% is stated at the interface but not timed by
+the constraints (design review T1).
 The release notes list these and the other weaknesses. At 10.0 ns the locked
 setup uncertainty of 0.36 ns is 3.6% of clk_core's period, above the 3% of the
 requirements, so the grade is judged more strictly than they ask.
