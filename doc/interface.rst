@@ -45,8 +45,8 @@ clk_core must reach its pin with a duty cycle of 48 to 52%, so that each phase l
 4.8 ns at the 10.0 ns grade. The SRAMs give their read data after the falling edge of their clock,
 and the engine registers them at the next rising edge, so these paths have one phase of clk_core
 only. The constraints time that phase at 5.0 ns. On the release build of 1.5 the worst of these
-paths keeps 0.318 ns at ss with the macros' late derate of 1.90 (Nautical-BSYNC hand-off, section
-Timing at the pins), which covers a phase 0.2 ns short by 0.118 ns; the constraints do not time the
+paths keeps 0.318 ns at ss with the macros' late derate of 1.90 (Closure of the known risks, section
+SRAM views and input slew), which covers a phase 0.2 ns short by 0.118 ns; the constraints do not time the
 shorter phase itself.
 
 West port
