@@ -10,12 +10,12 @@ Grade    Release        Clocks                                   State
 =======  =============  =======================================  ===========================
 12.0 ns  1.4            clk_core 12.0 ns (83.33 MHz), clk_half   signed off, commit
                         and east_clk 24.0 ns                     ``c1ad74e``
-10.0 ns  1.5            clk_core 10.0 ns (100 MHz), clk_half     in progress
-                        and east_clk 20.0 ns
+10.0 ns  1.5            clk_core 10.0 ns (100 MHz), clk_half     signed off, commit
+                        and east_clk 20.0 ns                     ``c1bd5bf``
 =======  =============  =======================================  ===========================
 
-hclk (20.0 ns) and scan_clk (50.0 ns) are the same in both grades. Release 1.4 stays the
-signed-off release until release 1.5 is built and signed off.
+hclk (20.0 ns) and scan_clk (50.0 ns) are the same in both grades. Each release builds from its
+own commit.
 
 RTL and outline
 ---------------
@@ -27,18 +27,160 @@ test. Release 1.4 changed it for the restart clear of release 1.3 and for the SR
 that the sign-off's power breakdown showed, and release 1.5 changes it for the retiming that the
 10.0 ns grade needs.
 
-Release 1.5 (in progress)
--------------------------
+Release 1.5
+-----------
 
-Release 1.5 moves clk_core to 10.0 ns (100 MHz), with clk_half and ``east_clk`` at 20.0 ns. The
-RTL is being retimed for it with its units and instance names kept. The design file states
-clk_core's period once, and the constraints read it there (``constraints/bsync_period.sdc``) and
-derive from it the Gray pointer bound (half a period) and the FIFO word, reset and lockup bounds
-(one period). The gate-level runs take their period from the same place. The project's goals in
-``signoff/bsync.toml`` become a period of at most 10.0 ns, a workload power of at most 104.0 mW
-and a standard-cell area of at most 600,000 um2, derived from release 1.4's figures
-(Specification, sections Clocks and Power). No figure of the 10.0 ns grade is given here until
-release 1.5 is built, and ``VERSION`` stays 1.4 until then.
+Nautical-BSYNC 1.5 closes the block at the 10.0 ns grade: clk_core at 100 MHz, clk_half and
+``east_clk`` at 20.0 ns, with hclk and scan_clk as before. Function, ports, SEQ_DEPTH, the eight
+SRAMs, the outline, the latency of 14 cycles and the line-start notice of 8 cycles are those of
+1.4, which stays the 12.0 ns grade and builds from its commit ``c1ad74e``. The release commit is
+``c1bd5bf`` and ``VERSION`` says 1.5.
+
+What changed
+~~~~~~~~~~~~
+
+* Period. The design file states clk_core's period once, and the constraints read it there and
+  derive the Gray pointer bound (half a period), the FIFO word, reset and lockup bounds (one
+  period), the gate-level runs' period and the report scripts' figures from it. The locked
+  uncertainties and port budgets stay in ns, so clk_core's 0.36 ns is 3.6% of its period
+  (Specification, section Clocks). The project's goals are a period of at most 10.0 ns, a workload
+  power of at most 104.0 mW and a cell area of at most 600,000 um2 (Specification, section Power).
+* RTL. A trial of the 1.4 RTL through the clock stage at both periods (run record "Release 1.5")
+  showed the rotator's multiply (-1.261 ns placed), the converter's fifth stage (-1.147 ns) and
+  the register read-back (-0.253 ns) failing at 10.0 ns. The converter now runs over seven stages
+  with its output at E8 and one copy for each rotator, the rotator registers sixteen-by-eight
+  products at E9, rounded sums at E10 and the saturated output at E11, the register block decodes
+  a one-hot entry as it takes a command, and a register or entry read is answered one clk_core
+  cycle after its execution (Interface, section AHB-Lite port). The latency stays 14 and the
+  notice 8; the placed worst class is -0.193 ns on the release build (run record "Retiming for the
+  10.0 ns grade"). A review of the retimed pipeline is in the design review, rows T1 to T3.
+* Bench. The two restart runs take hclk at 16.666666 ns, since the bench aims its writes only
+  with clk_core and hclk in the ratio 3 to 5, and the bench runs at 1 fs, since at 1 ps hclk's
+  half period rounded and slid against clk_core. A run of the AHB test with another seed joins
+  the bus reset run and catches a sequence table bit that seed 3 no longer sets (Testbench).
+* Constraints and reports. ``east_clk`` is a clock generated from scan_clk in shift, so the
+  clock stage builds no test mux or delay cells into it. The lockup latches' paths from the
+  functional clocks are false in func, with ``make lockup-proof`` showing that each latch feeds
+  only scan data pins. ``make reports`` adds every path into and out of the SRAMs at ss with the
+  macros' late derate of 1.90, which the power stage's recovery floor rests on (Reports).
+* Layout. The route mend stage and its remedies that named 1.4's nets are gone. The layout stages
+  read the platform's cell LEF that the sign-off reads, so the router keeps its vias off a cell's
+  own cuts and the layout tool's antenna ratios are the rule's, and the antenna margin is 10%.
+  The power stage recovers with the macros at 1.10 and the cells of their paths held (run record
+  "Power recovery at 10.0 ns (release 1.5)").
+* Tried and left out: the placement by unit in data order (run record "Placement by unit, release
+  1.5") and the structural clock balance (run record "Clock trees of release 1.5"), each built to
+  the final layout, which missed the power goal and, for the placement, the insertion target.
+
+Figures
+~~~~~~~
+
+Every 1.5 figure comes from the release build (``make final`` at 8 threads from ``36a76a4``), the
+whole ``signoff run --record`` on it and the project's checks on the same build. Its final DEF is
+byte for byte that of run ant1 of the run record "Power recovery at 10.0 ns (release 1.5)".
+
+===========================================  ================  ===============  ===============
+Figure                                       Limit             1.4 (12.0 ns)    1.5 (10.0 ns)
+===========================================  ================  ===============  ===============
+power, workload                              90.0 / 104.0 mW   87.98 mW         100.80 mW
+clock / sequential / combinational / macro   -                 17.17 / 13.39 /  21.98 / 19.21 /
+power, mW                                                      14.99 / 42.44    16.71 / 42.90
+standard-cell area                           goal 585,000 /    572,112 um2      573,349 um2
+                                             600,000 um2
+registers                                    -                 10,347           10,840
+throughput                                   2 per cycle       2.000            2.000
+latency                                      16, constant      14, spread 0     14, spread 0
+setup, ss, func                              0 ps              +0.420 ns        +0.237 ns
+setup, ss, shift                             0 ps              +12.47 ns        +18.29 ns
+SRAM paths at ss, macros at 1.90             0 ps              -                +0.318 ns
+hold, ff, func (sign-off / report)           0 ps              +0.123 / 0.118   +0.114 / 0.119
+hold, ff, shift (sign-off / report)          0 ps              +0.120 / 0.080   +0.083 / 0.097
+hold buffers                                 8% of cells       2.52%            1.44%
+insertion at ss, clk_core                    3.5 ns            3.232 ns         3.315 ns
+insertion at ss, clk_half from clk_core      4.0 ns            3.351 ns         3.468 ns
+insertion at ss, hclk                        3.5 ns            1.426 ns         1.407 ns
+skew at ss, clk_core / clk_half / hclk       0.6 ns            0.370 / 0.421 /  0.423 / 0.387 /
+                                                               0.333 ns         0.285 ns
+skew at ff, clk_core / clk_half / hclk       0.6 ns            0.158 / 0.169 /  0.174 / 0.157 /
+                                                               0.116 ns         0.103 ns
+skew in shift over the three trees, ss       0.6 ns            0.468 ns         0.423 ns
+crossing skew at ss, to clk_half / back      0.6 ns            0.345 / -0.174   0.490 / -0.236
+crossing registers on a delay cell           none              0 of 180         0 of 180
+register clock slew                          150 ps            142.5 ps         140.5 ps
+SRAM input slew at ss                        0.20 ns           0.150 ns         0.159 ns
+scan_en, latest arrival from the port, ss    40 ns             16.091 ns        13.548 ns
+post-route balance cells                     -                 697              469
+static IR drop                               3% per rail       0.348%           0.334%
+LVS                                          clean             198 of 198       188 of 188
+antenna, DRC                                 clean             clean            clean
+coverage, lines / branches                   90%               99.4 / 98.9%     99.4 / 98.9%
+mutants stopped, all / control               26 of 30,         26 of 30,        26 of 30,
+                                             14 of 20          20 of 20         20 of 20
+===========================================  ================  ===============  ===============
+
+Insertion is without the 5% late derate, skews on derated arrivals (``make reports``). The
+power's split is the sign-off's. Paths through the SRAMs rest on their typical-only views.
+
+Spread of the release flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release flow was built three times, differing only in the placement seed (1 for the release
+build at 8 threads; 2 and 3 at 4 threads, set in the build folder's copy of ``flow/place.tcl``),
+and each was read by ``make reports``. Every skew stays within 0.5 ns at ss and ff in both modes
+(run record "Release 1.5", section Spread).
+
+Release mode
+~~~~~~~~~~~~
+
+RELEASE_MODE_TEXT
+
+Release run
+~~~~~~~~~~~
+
+RELEASE_RUN_TEXT
+
+Margins
+~~~~~~~
+
+Every target is met. These figures keep less margin than in release 1.4:
+
+===========================================  ===========  ===========  ================================
+Figure                                       1.4          1.5          cause
+===========================================  ===========  ===========  ================================
+setup, ss, func                              +0.420 ns    +0.237 ns    the recovery spends slack down to
+                                                                       its floor of 0.18 ns
+hold, ff, shift (sign-off)                   +0.120 ns    +0.083 ns    the recovery takes hold cells back
+                                                                       to 0.2 ns by the stage's timing
+clk_core skew, ss                            0.370 ns     0.423 ns     the retimed netlist's tree, with
+                                                                       608 first-level pads against 634
+crossing skew, ss, to clk_half / back        0.345 /      0.490 /      not traced; clk_half's insertion
+                                             -0.174 ns    -0.236 ns    grew by 0.117 ns
+insertion at ss, clk_core / clk_half         3.232 /      3.315 /      the same tree; not traced further
+                                             3.351 ns     3.468 ns
+SRAM input slew, ss                          0.150 ns     0.159 ns     a buf_6 into ``u_start_rate_a``'s
+                                                                       ``addr0[3]``
+standard-cell area                           572,112 um2  573,349 um2  493 more registers
+===========================================  ===========  ===========  ================================
+
+Open items
+~~~~~~~~~~
+
+The pending list of the sign-off is empty. What remains open is a weakness of the flow, of the
+checks or of the plan:
+
+* The plan's placement in data order is not in the release (section What changed).
+* clk_core's duty cycle of 48 to 52% is stated at the interface, and the SRAM read paths' 0.318 ns
+  at 1.90 covers a phase 0.2 ns short, but the constraints time a 5.0 ns phase (design review T1).
+* The FIFO unit bench is a locked file and runs clk_core at 12.0 ns only (design review T3).
+* Every seed of the locked bench starts hclk at the same phase, since its clock generator starts
+  before the seed draws the phase (Testbench, section Aimed writes).
+* The cell LEF's cut spacing is now seen by the router; 298 cells with two inputs on one net were
+  the risk, and only the sign-off's routing check judges it.
+* Four mutants survive the locked bench: a converter saturation that no angle reaches, an SRAM
+  clock edge in idle cycles that only changes power, and two FIFO pointer inversions that matter
+  only with three or more words in flight. Each is caught by a project bench (Testbench).
+* Every SRAM timing figure rests on the kit's typical-only views, and the abstract LEF obstructs
+  all of met5.
 
 Release 1.4
 -----------

@@ -82,3 +82,79 @@ unit, release 1.5", section Final layouts), and the structural clock balance cos
 the register block's entry decode, which the retiming moved to the command's pop; the sign-off
 configuration lists it as a qualified destination since ``8245ebd``. The release build's final
 DEF is ant1's, byte for byte.
+
+Release build
+-------------
+
+The release build is ``make final`` at 8 threads from ``36a76a4``, read by the whole ``signoff run
+signoff/bsync.toml --record`` and by ``make reports``, ``make reports-bad``, ``make risk-paths``,
+``make setup-classes``, ``make final-checks`` and the simulations. The picture is its final DEF,
+drawn by ``$PYTHON_EXE scripts/placement_picture.py build/bsync/final/bsync.def
+runs/pictures/release-1-5.png``.
+
+.. image:: pictures/release-1-5.png
+   :width: 600
+
+From the sign-off's run::
+
+    PASS  crossings    7 of 7 items passed
+    PASS  slack        48 of 48 items passed
+    PASS  power        4 of 4 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  lvs          188 of 188 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  goals        7 of 7 items passed
+    figures: ... power_mw=100.8 period_ns=10 setup_slack_ns=0.23654 hold_slack_ns=0.082969 ...
+    SIGNOFF PASS bsync: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+From the clock report::
+
+    insertion  corner  without derates  with them  limit
+    clk_core   ss                3.315      3.481    3.5
+    hclk       ss                1.407      1.477    3.5
+    clk_half   ss                3.468      3.642    4.0
+    clock targets met
+
+From the SRAM path report::
+
+    func   u_start_rate_b.u_macro       43     3.455        64     0.318
+
+From the setup classes on the placement ahead of its repair, the worst class::
+
+    rotator multiply                            -0.193        2  u_rot_h.in_phase_sin_low_e9[23]
+
+Its first run of ``make reports-bad`` failed at the scan reorder's bad input, which could not be
+made on this layout since no run ends on a synchronizer's first stage; the case now moves a first
+stage ahead of a lockup latch in the chain list (``0f0f849``) and fails as it should.
+
+Spread
+------
+
+The release flow was built three times, differing only in the global placement's seed: the
+release build (seed 1, 8 threads) and seeds 2 and 3 (4 threads, ``-random_seed`` in the build
+folder's copy of ``flow/place.tcl``, not committed). Skews in ns from ``make reports`` on each
+final layout, at ss with the late derate and at ff; balance cells from the clock stage's and the
+ECO's logs.
+
+=======================================  ===============  ===============  ===============
+figure                                   seed 1           seed 2           seed 3
+=======================================  ===============  ===============  ===============
+clk_core / clk_half / hclk skew, ss      0.423 / 0.387 /  0.368 / 0.224 /  0.378 / 0.214 /
+                                         0.285            0.262            0.359
+scan_clk skew in shift, ss               0.423            0.404            0.462
+crossing skew, ss, to clk_half / back    0.490 / -0.236   0.216 / -0.101   0.428 / -0.391
+clk_core / clk_half / hclk skew, ff      0.174 / 0.157 /  0.147 / 0.110 /  0.145 / 0.109 /
+                                         0.103            0.093            0.122
+scan_clk skew in shift, ff               0.220            0.177            0.171
+crossing skew, ff, to clk_half / back    0.159 / -0.084   -0.074 / -0.038  0.131 / -0.103
+insertion at ss, clk_core / clk_half     3.315 / 3.468    3.359 / 3.252    3.272 / 3.478
+first-level pads at the clock stage      608              773              468
+ECO balance cells                        469              737              364
+=======================================  ===============  ===============  ===============
+
+Every skew stays within 0.5 ns in all three builds. Release 1.4's builds ranged over 0.37 to 0.68
+ns of clk_core skew, and its ECO added 697 balance cells; with the antenna repair no longer
+loading the clock nets (run record "Power recovery at 10.0 ns (release 1.5)") the ECO adds 364 to
+737. The trees still take 468 to 773 first-level pads at the clock stage, so their balance is not
+yet one of structure alone (run record "Clock trees of release 1.5" for the structure that was
+tried).
