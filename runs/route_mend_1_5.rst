@@ -67,23 +67,20 @@ a2 placed 4 of them, and both checks passed::
     PASS  routing      6 of 6 items passed, 218 s
 
 ``289fdb5`` ends every pass on the detailed routes with a detailed route, also when the repair
-added no cell, since the repair also draws bridges there (``Inserted 4 jumpers for 306 nets`` in a
-pass of run a2's power stage that added none).
+added no cell, since the repair also draws bridges there (4 bridges on 306 nets in a pass of run
+a2's power stage that added no cell).
 
-From run a2's route stage, the repair on the global routes and the first pass on the detailed
-routes::
+In run a2's route stage the repair on the global routes found 2,229 nets over the margin and added
+673 diodes; the first pass on the detailed routes found 5,674, drew 7,571 bridges on them and added
+950 diodes. The stage's own lines::
 
-    [INFO GRT-0012] Found 2229 antenna violations.
-    [INFO GRT-0015] Inserted 673 diodes.
-    [INFO GRT-0012] Found 5674 antenna violations.
-    [INFO GRT-0302] Inserted 7571 jumpers for 5674 nets.
-    [INFO GRT-0015] Inserted 950 diodes.
     route: antenna pass 1 on the detailed routes, 950 diodes and load gates
     route: antenna pass 2 on the detailed routes, 0 diodes and load gates
 
 No router or pin-access setting of the layout tool keeps a via off a cut that the cell LEF leaves
-out (the tools' README, section Notes), so the cut spacing has no remedy in the flow. None of the
-runs above broke it.
+out (the tools' README, section Notes), and none of the runs above broke the spacing. The release
+flow therefore reads the platform's cell LEF, which draws those cuts, so that the router sees them
+(run record "Release 1.5").
 
 Results
 -------
