@@ -179,6 +179,8 @@ checks or of the plan:
 * Four mutants survive the locked bench: a converter saturation that no angle reaches, an SRAM
   clock edge in idle cycles that only changes power, and two FIFO pointer inversions that matter
   only with three or more words in flight. Each is caught by a project bench (Testbench).
+* The clock stage's aims and tolerances kept from release 1.2 are given with their history, not
+  derived (Clocks); the structural balance that drops them was not taken, for its power.
 * Every SRAM timing figure rests on the kit's typical-only views, and the abstract LEF obstructs
   all of met5.
 
