@@ -428,7 +428,10 @@ total                      87.98         -       97.59
 The macro group of the sign-off (42.44 mW) is split into its clock pins and the fixed allowance.
 The retimed RTL adds registers and sizing that this estimate does not hold, so the project's
 goal becomes 104.0 mW, about 6.4 mW above it. The standard-cell area goal becomes 600,000 um2,
-release 1.4's 572,112 um2 and about 5% for the retimed pipeline.
+release 1.4's 572,112 um2 and about 5% for the retimed pipeline. The release build of 1.5 reads
+100.80 mW by the sign-off (clock 21.98, sequential 19.21, combinational 16.71, macro 42.90 mW) and
+573,349 um2: the 493 registers that the retiming adds lie in the sequential part, 3.1 mW above the
+estimate, and the clock part is 1.4 mW above it (Release notes, section Release 1.5).
 
 Clocks
 ------
