@@ -132,12 +132,41 @@ and each was read by ``make reports``. Every skew stays within 0.5 ns at ss and 
 Release mode
 ~~~~~~~~~~~~
 
-RELEASE_MODE_TEXT
+``signoff run signoff/bsync.toml --release --out build/signoff/release`` on the release build, which
+holds the release bars with nothing open and counts no extra bench, said::
+
+    PASS  mutants      2 of 2 items passed
+    PASS  slack        48 of 48 items passed
+    PASS  lvs          188 of 188 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  goals        7 of 7 items passed
+    PASS  record       21 of 21 items passed
+    SIGNOFF PASS bsync: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+in 26 minutes 39 seconds, with every other check passing.
 
 Release run
 ~~~~~~~~~~~
 
-RELEASE_RUN_TEXT
+``make signoff`` ran in a fresh clone of the release commit ``c1bd5bf``, beside the locked limits
+and with an empty ``HOME``, at 8 threads, and ended after 56 minutes 46 seconds with exit 0. The
+sign-off said::
+
+    PASS  crossings    7 of 7 items passed
+    PASS  slack        48 of 48 items passed
+    PASS  lvs          188 of 188 items passed
+    PASS  goals        7 of 7 items passed
+    PASS  record       21 of 21 items passed
+    SIGNOFF PASS bsync: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with the lock check passing and every other check too. The synthesized netlist, the routed
+netlist, the final DEF and the chain list are byte for byte those of the release build. Every
+project check passed: the reports with the SRAM paths at 1.90 and the lockup proof, every bad input
+of ``reports-bad`` (the scan reorder's among them), the risk paths, ``final-checks`` (the routed
+netlist's proof, the gate-level runs, the hand-off checks, the spare islands), the four-state run,
+the reset, SRAM clock, FIFO and converter simulations with their bad inputs, and scan shift
+through all eight chains with its bad input. ``.ci/run`` passed in a fresh clone of ``b74457d``
+(records and documents after ``c1bd5bf``) with an empty ``HOME`` in 12 minutes 21 seconds.
 
 Margins
 ~~~~~~~

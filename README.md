@@ -25,7 +25,9 @@ notes give each release's changes, figures and open items.
 The 1.5 figures come from the release build of 1.5 (`make final` at 8 threads
 from `36a76a4`, whose flow and RTL the release commit `c1bd5bf` keeps; run record
 "Release 1.5"), from the whole `signoff run --record` on it (SIGNOFF PASS, 29
-checks) and from the project's checks on the same build. The 1.4 figures are
+checks) and from the project's checks on the same build. `make signoff` in a
+fresh clone of `c1bd5bf` rebuilt the same layout, said SIGNOFF PASS with 30
+checks and passed every project check. The 1.4 figures are
 those of its release build (run record "Release 1.4", run m). The last column
 names the check.
 
