@@ -33,8 +33,18 @@ source constraints/bsync_scan_ports.sdc
 # other ports
 # the tester holds them still while it shifts; a fifth of the period bounds them all the same
 set held_inputs [get_ports {core_rst_n hresetn hsel hwrite hready haddr[*] htrans[*] hsize[*] hburst[*] hprot[*] hwdata[*] west_*}]
-set held_outputs [get_ports {east_data[*] east_valid[*] east_tag[*] hreadyout hresp hrdata[*]}]
+set held_outputs [get_ports {hreadyout hresp hrdata[*]}]
 set_input_delay {*}$scan_outside -max 10.0 $held_inputs
 set_input_delay {*}$scan_outside -min 0.0 $held_inputs
 set_output_delay {*}$scan_outside -max 10.0 $held_outputs
 set_output_delay {*}$scan_outside -min 0.0 $held_outputs
+
+# east interface
+# The formatter captures east_data, east_valid and east_tag on east_clk as it arrives at the
+# block's pin, whatever the mode; in shift east_clk carries scan_clk down the same clk_half tree,
+# so the outputs keep func's budgets against that pin. A budget against scan_clk's mean arrival
+# would time them against a clock that the formatter never sees, and would leave their hold at
+# the pin, which the chip's timing reads in this mode, unchecked.
+set east_outputs [get_ports {east_data[*] east_valid[*] east_tag[*]}]
+set_output_delay -clock east_clk -max 10.8 $east_outputs
+set_output_delay -clock east_clk -min -1.0 $east_outputs

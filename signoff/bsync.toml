@@ -81,6 +81,13 @@ modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
+[[timing.port]]
+name = ["east_*"]
+modes = ["shift"]
+output_ns = [-1.0, 10.8]
+# the formatter captures on east_clk as it leaves the block, in shift as in func
+against = "pin"
+
 [power]
 workload = "test=workload"
 from_ns = "traffic_start_ns"
