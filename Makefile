@@ -81,7 +81,10 @@ $(eval $(call stage,2_3_scan,flow/scan_replace.tcl,$(BUILD)/2_2_pdn.odb))
 floorplan: $(BUILD)/2_3_scan.odb
 
 # placement and scan chains
-$(eval $(call stage,3_1_global_place,flow/place.tcl,$(BUILD)/2_3_scan.odb))
+# PLACE_SEED=N gives the global placement another seed, for the spread of a flow over placements
+$(eval $(call stamp,3_1_global_place,$(BUILD)/2_3_scan.odb flow/place.tcl flow/clock_procs.tcl $(FLOW_COMMON),$(PLACE_SEED)))
+$(BUILD)/3_1_global_place.odb: $(BUILD)/3_1_global_place.sum
+	$(call LAYOUT_WITH,PLACE_SEED=$(PLACE_SEED),$(BUILD)/3_1_global_place.log,flow/place.tcl)
 $(eval $(call stage,3_2_scan_stitch,flow/scan_stitch.tcl,$(BUILD)/3_1_global_place.odb flow/clock_procs.tcl))
 $(eval $(call stage,3_3_place,flow/detail_place.tcl,$(BUILD)/3_2_scan_stitch.odb))
 

@@ -10,31 +10,77 @@ buffer_ports -inputs -outputs -buffer_cell $buffer_master
 # cells with NPC near their edges keep a site free on each side (npc.2)
 set_placement_padding -masters $npc_edge_masters -left 1 -right 1
 
-# the band holds the logic at about 15% of its area, so the target density keeps neighbours close
-# rather than spreading them over the band
-global_placement -timing_driven -density 0.55 -pad_left 1 -pad_right 1
-
-# the divider, its buffer and the clk_half root mux go beside the clk_core root mux, so that the
-# divider's clock is the root net itself and clk_half's tree starts on a shortest way to its sinks
+# clock roots and port registers
+# They are set down before global placement and held there while it runs, so that the placer
+# builds the rest around them. The clk_core root mux stands beside its pin in the south gap, and
+# the divider, its buffer and the clk_half root mux beside it, so that the divider's clock is the
+# root net itself and clk_half's tree starts on a shortest way to its sinks. The hclk root mux
+# stands beside its pin at the north gap, so that the chip's driver sees the mux alone.
 set block [ord::get_db_block]
 source flow/clock_procs.tcl
-lassign [[clock_mux core] getLocation] root_x root_y
+set core [$block getCoreArea]
+set anchors {}
+
+set clk_core_box [[$block findBTerm clk_core] getBBox]
+set root_x [$clk_core_box xMin]
+set root_y [expr {[$core yMin] + 5440}]
+[clock_mux core] setLocation $root_x $root_y
+lappend anchors [clock_mux core]
+
 lassign [clock_divider] divider divider_buffer
 set divider_cells [list [clock_mux half] $divider $divider_buffer]
 # the divider's next-state gate too, since its output is the divider's own input
 foreach iterm [[[$divider findITerm D] getNet] getITerms] {
     if {[$iterm isOutputSignal]} { lappend divider_cells [$iterm getInst] }
 }
-# two rows up and a few sites east of the root mux; the legalizer spreads them from there
 foreach inst $divider_cells {
     $inst setLocation [expr {$root_x + 8000}] [expr {$root_y + 5440}]
+    lappend anchors $inst
 }
 
-# the hclk root mux goes beside its port at the north gap, so that the port drives one short wire
-# and the chip's driver sees the mux alone
 set hclk_box [[$block findBTerm hclk] getBBox]
-set core [$block getCoreArea]
-# four rows below the core's top edge, under the pin
 [clock_mux hclk] setLocation [$hclk_box xMin] [expr {[$core yMax] - 10880}]
+lappend anchors [clock_mux hclk]
+
+# The registers that take the west inputs stand at the band's west edge, each level with its
+# pin, so that a west port drives a short wire and the register-to-register path after it carries
+# the distance to the centre. The registers that drive the east outputs stand at the east edge.
+proc port_register_column {ports side} {
+    global block core anchors
+    set pin_of {}
+    foreach port $ports {
+        set name [get_full_name $port]
+        if {$side eq "west"} {
+            set registers [get_fanout -from $port -endpoints_only -flat -only_cells]
+        } else {
+            set registers [get_fanin -to $port -startpoints_only -flat -only_cells]
+        }
+        foreach register $registers {
+            if {![dict exists $pin_of [get_full_name $register]]} { dict set pin_of [get_full_name $register] $name }
+        }
+    }
+    dict for {name port} $pin_of {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || ![[$inst getMaster] isSequential]} { error "port registers: $name is not a register of the block" }
+        set box [[$block findBTerm $port] getBBox]
+        set x [expr {$side eq "west" ? [$core xMin] + 4000 : [$core xMax] - 4000 - [[$inst getMaster] getWidth]}]
+        $inst setLocation $x [$box yMin]
+        lappend anchors $inst
+    }
+    return [dict size $pin_of]
+}
+set west_ports [get_ports west_*]
+set east_ports [get_ports {east_data[*] east_valid[*] east_tag[*]}]
+puts "port registers: [port_register_column $west_ports west] west, [port_register_column $east_ports east] east"
+
+foreach inst $anchors { $inst setPlacementStatus FIRM }
+
+# the band holds the logic at about 15% of its area, so the target density keeps neighbours close
+# rather than spreading them over the band
+set seed [expr {[info exists ::env(PLACE_SEED)] && $::env(PLACE_SEED) ne "" ? [list -random_seed $::env(PLACE_SEED)] : {}}]
+global_placement -timing_driven -density 0.55 -pad_left 1 -pad_right 1 {*}$seed
+
+# the legalizer takes them from here
+foreach inst $anchors { $inst setPlacementStatus PLACED }
 
 save_stage 3_1_global_place
