@@ -238,7 +238,8 @@ if {$mode eq "func"} {
 }
 set before_hold {}
 foreach inst [$block getInsts] { dict set before_hold [$inst getName] 1 }
-repair_timing -hold -hold_margin [dict get {func 0.03 shift 0.06} $mode] -max_buffer_percent 8
+# the power stage's hold margin, so that the release keeps 0.10 ns at ff in each mode
+repair_timing -hold -hold_margin 0.12 -max_buffer_percent 8
 
 set new_hold {}
 foreach inst [$block getInsts] {

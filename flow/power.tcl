@@ -125,11 +125,10 @@ if {$mode eq "func"} {
     }
     puts "power: [llength $kept] more cells kept at their size"
 
-    # setup at the margin first, with the macros at their derate of the round
-    # Every setup repair from here to the last routes times the macros at 1.90, so that what the
-    # new routes take stays over the margin on the paths through the macros too.
-    memory_derate $memory_late_derate
-    repair_timing -setup -setup_margin $setup_margin
+    # setup at the margins first: the macros' paths at 1.90, then every path at the constraints'
+    # 1.10. Every setup repair from here to the last routes does the same, so that what the new
+    # routes take stays over the margins on the paths through the macros too.
+    repair_setup_margins
 
     # cells on the paths into and out of the macros
     # At 1.90 the table read-back into u_engine sits at the margin after the repair, and the
@@ -173,10 +172,9 @@ if {$mode eq "func"} {
         puts [format "power: floor %.2f ns, %d cells resized" $floor $resized]
         if {$resized} { set lowest $floor }
     }
-    memory_derate $memory_late_derate
     foreach inst $held { $inst setDoNotTouch 0 }
-    puts [format "power: worst setup at ss %.3f ns after the recovery, macros at %.2f" \
-        [worst_slack max ss_100C_1v60] $memory_late_derate]
+    puts [format "power: worst setup at ss %.3f ns after the recovery, %.3f with the macros at %.2f" \
+        [worst_slack max ss_100C_1v60] [memory_worst] $memory_late_derate]
 
     # slew and load limits, also where the routed wires of the rounds before broke one; then
     # setup at the margin again, should the recovery or the limits have left a path under it
@@ -184,7 +182,7 @@ if {$mode eq "func"} {
     foreach inst $kept {
         if {![dict exists $hold_names [$inst getName]]} { $inst setDoNotTouch 0 }
     }
-    repair_timing -setup -setup_margin $setup_margin
+    repair_setup_margins
 }
 
 # hold at the margin, at ends that miss it
@@ -249,17 +247,19 @@ if {$mode eq "func"} {
     }
     for {set pass 0} {1} {incr pass} {
         memory_derate $memory_late_derate
+        set memory_worst [worst_slack max ss_100C_1v60]
+        memory_derate 1.10
         set worst [worst_slack max ss_100C_1v60]
-        puts [format "power: worst setup at ss %.3f ns on the new routes, macros at %.2f" $worst $memory_late_derate]
-        if {$worst >= $setup_margin || $pass == 3} break
+        puts [format "power: worst setup at ss %.3f ns on the new routes, %.3f with the macros at %.2f" \
+            $worst $memory_worst $memory_late_derate]
+        if {($worst >= $setup_margin && $memory_worst >= $memory_setup_margin) || $pass == 3} break
         set sizes [all_sizes]
         global_route -start_incremental
-        repair_timing -setup -setup_margin [expr {$setup_margin + 0.01}]
+        repair_setup_margins 0.01
         route_changes $sizes $stage
         extract_corners $stage
         read_constraints $mode
     }
-    memory_derate 1.10
 }
 foreach inst $kept { $inst setDoNotTouch 0 }
 
@@ -298,7 +298,7 @@ puts $summary [format "cell area of the changed and removed cells %.1f um2 befor
 puts $summary [format "power at tt, default activity: %.2f mW before, %.2f after, %+.2f%%" \
     [expr {$power_before * 1e3}] [expr {$power_after * 1e3}] [expr {($power_after / $power_before - 1) * 100}]]
 if {$mode eq "func"} {
-    puts $summary "setup margin $setup_margin ns at ss with the macros at $memory_late_derate, recovery at 1.10 with [llength $held] cells held, lowest step kept $lowest"
+    puts $summary "setup margin $setup_margin ns at ss, $memory_setup_margin ns with the macros at $memory_late_derate, recovery at 1.10 with [llength $held] cells held, lowest step kept $lowest"
 }
 dict for {corner short} $corner_names {
     lassign [dict get $worst_before $corner] setup hold

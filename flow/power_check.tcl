@@ -44,8 +44,8 @@ if {$corner eq "ss_100C_1v60"} {
     memory_derate $memory_late_derate
     set worst [worst_of max]
     puts [format "recheck %s %s setup, macros at %.2f, worst %.3f ns, margin %.3f" \
-        $mode $corner $memory_late_derate $worst $setup_margin]
-    if {$worst < $setup_margin} { set failed 1 }
+        $mode $corner $memory_late_derate $worst $memory_setup_margin]
+    if {$worst < $memory_setup_margin} { set failed 1 }
 }
 if {$failed} { error "recheck: negative slack in $mode at $corner once the margins are taken off" }
 

@@ -1,11 +1,17 @@
 # procedures of the power stage, sourced by flow/power.tcl, flow/power_survey.tcl and
 # flow/power_check.tcl
 
-# The most that the sign-off has read under the stage's own worst slack on the same layout, setup
-# and hold, in any mode and corner of the committed runs (Closure of the known risks, section
-# Power recovery). The stage repairs to these and its recheck judges by them.
-set setup_margin 0.18
-set hold_margin 0.04
+# margins
+# The release keeps 0.35 ns of setup at ss in func and 0.10 ns of hold at ff in each mode by the
+# sign-off. Each margin adds the most that the sign-off has read under the stage's own worst slack
+# on the same layout in the committed runs (Closure of the known risks, section Power recovery):
+# 0.06 ns of setup away from the macros, 0.014 ns of hold at ff. The macros' paths keep the older
+# margin of 0.18 ns at their late derate of 1.90, which covers the 0.171 ns once read under the
+# stage on the SRAM read paths. The stage repairs to these, the recovery stops at them and the
+# recheck judges by them.
+set setup_margin 0.41
+set memory_setup_margin 0.18
+set hold_margin 0.12
 
 # The macros' late derate while setup is given away or repaired at ss. The specification keeps
 # the macros' supply and temperature spread (the register's 1.91 at ss) as setup slack, which the
@@ -15,6 +21,22 @@ proc memory_derate {late} {
     set memories [get_lib_cells {*/sky130_sram_1kbyte_1rw1r_32x256_8 */sky130_sram_2kbyte_1rw1r_32x512_8}]
     set_timing_derate -late $late -cell_delay $memories
     set_timing_derate -late $late -cell_check $memories
+}
+
+# worst setup at ss with the macros at 1.90, leaving them at the constraints' 1.10
+proc memory_worst {} {
+    memory_derate $::memory_late_derate
+    set worst [worst_slack max ss_100C_1v60]
+    memory_derate 1.10
+    return $worst
+}
+
+# setup repair to both margins, each raised by extra
+proc repair_setup_margins {{extra 0.0}} {
+    memory_derate $::memory_late_derate
+    repair_timing -setup -setup_margin [expr {$::memory_setup_margin + $extra}]
+    memory_derate 1.10
+    repair_timing -setup -setup_margin [expr {$::setup_margin + $extra}]
 }
 
 # extracted wires, each corner on its own rules
