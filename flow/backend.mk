@@ -47,11 +47,12 @@ eco: $(BUILD)/5_3_eco.odb
 # in each mode at ss, tt and ff, each in a session of its own on its own extraction; a slack under
 # the recheck's margins fails the stage and removes its database
 RECHECK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-$(eval $(call stamp,5_4_power,$(BUILD)/5_3_eco.odb flow/power.tcl flow/power_procs.tcl flow/power_survey.tcl flow/power_mend.tcl flow/power_check.tcl flow/clock_procs.tcl flow/one_corner.tcl $(FLOW_COMMON),$(RECOVERY_OPTIONS)))
+RECOVERY ?= on
+$(eval $(call stamp,5_4_power,$(BUILD)/5_3_eco.odb flow/power.tcl flow/power_procs.tcl flow/power_survey.tcl flow/power_mend.tcl flow/power_check.tcl flow/clock_procs.tcl flow/one_corner.tcl $(FLOW_COMMON),$(RECOVERY_OPTIONS) $(RECOVERY)))
 $(BUILD)/5_4_power.odb: $(BUILD)/5_4_power.sum
 	$(LAYOUT) $(BUILD)/5_4_power.survey.log flow/power_survey.tcl > /dev/null
-	$(call LAYOUT_WITH,POWER_MODE=shift RECOVERY_OPTIONS="$(RECOVERY_OPTIONS)",$(BUILD)/5_4_power.shift_round.log,flow/power.tcl)
-	$(call LAYOUT_WITH,POWER_MODE=func RECOVERY_OPTIONS="$(RECOVERY_OPTIONS)",$(BUILD)/5_4_power.log,flow/power.tcl)
+	$(call LAYOUT_WITH,POWER_MODE=shift RECOVERY=$(RECOVERY) RECOVERY_OPTIONS="$(RECOVERY_OPTIONS)",$(BUILD)/5_4_power.shift_round.log,flow/power.tcl)
+	$(call LAYOUT_WITH,POWER_MODE=func RECOVERY=$(RECOVERY) RECOVERY_OPTIONS="$(RECOVERY_OPTIONS)",$(BUILD)/5_4_power.log,flow/power.tcl)
 	$(LAYOUT) $(BUILD)/5_4_power.mend.log flow/power_mend.tcl > /dev/null
 	@status=0; for mode in $(MODES); do for corner in $(RECHECK_CORNERS); do \
 	    $(call LAYOUT_WITH,RECHECK_DB=$@ RECHECK_MODE=$$mode RECHECK_CORNER=$$corner,$(BUILD)/5_4_power.$$mode.$$corner.log,flow/power_check.tcl) \

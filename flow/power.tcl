@@ -54,6 +54,8 @@ foreach name $earlier_hold {
     lappend candidates [list $name $slack]
 }
 set taken_back {}
+# RECOVERY=off builds the stage without take-back and downsizing, to tell what they buy
+if {$::env(RECOVERY) eq "off"} { set candidates {} }
 foreach candidate [lsort -real -decreasing -index 1 $candidates] {
     set name [lindex $candidate 0]
     set output [get_pins $name/X]
@@ -162,6 +164,7 @@ if {$mode eq "func"} {
         lappend floors $floor
     }
     lappend floors $setup_margin
+    if {$::env(RECOVERY) eq "off"} { set floors {} }
     foreach floor $floors {
         set sizes [all_sizes]
         repair_timing -recover_power 100 -setup_margin $floor {*}$::env(RECOVERY_OPTIONS)
