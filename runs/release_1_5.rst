@@ -127,6 +127,10 @@ Its first run of ``make reports-bad`` failed at the scan reorder's bad input, wh
 made on this layout since no run ends on a synchronizer's first stage; the case now moves a first
 stage ahead of a lockup latch in the chain list (``0f0f849``) and fails as it should.
 
+``make signoff`` in a fresh clone of the release commit ``c1bd5bf`` rebuilt this layout, with the
+netlists, the final DEF and the chain list byte for byte the same, and its sign-off said SIGNOFF
+PASS with 30 checks, the record check 21 of 21 among them (Release notes, section Release 1.5).
+
 Spread
 ------
 
@@ -158,3 +162,41 @@ loading the clock nets (run record "Power recovery at 10.0 ns (release 1.5)") th
 737. The trees still take 468 to 773 first-level pads at the clock stage, so their balance is not
 yet one of structure alone (run record "Clock trees of release 1.5" for the structure that was
 tried).
+
+Run table
+---------
+
+The run table holds a row for every build of release 1.5 that the records name. The run name's
+first part gives the record:
+
+======================  ===========================================================
+rows                    record
+======================  ===========================================================
+``release-1.5-*``       this record, with base, rec1 and ant1 also in "Power recovery at
+                        10.0 ns (release 1.5)" and the rc1 seeds in "Placement by unit,
+                        release 1.5"
+``retiming-1-5-*``      "Retiming for the 10.0 ns grade"
+``constraints-1-5-*``   "Constraints and reports of the 10.0 ns grade"
+``route-mend-1-5-*``    "Route mend removed (release 1.5)"
+``placement-1-5-*``     "Placement by unit, release 1.5"
+``clock-trees-1-5-*``   "Clock trees of release 1.5"
+======================  ===========================================================
+
+The function checks of release 1.5 built no layout and have no row. The table has no written
+mark for an unknown figure, so a field that no record gives is left empty, as in the earlier
+rows. Many rows therefore hold only a name and a stage: the figures that decided those builds
+(power, insertion, skew) have no column and stand in the records' own tables.
+
+Setup and hold come from the sign-off's slack check where it ran (base, ant1, rc1, the release
+build and its release run), otherwise from the power stage's recheck at func ss (rec1, the
+constraints build at 12.0 ns, the route mend builds, and the stop of clock tree build s3) or
+from the run figures (clock tree builds). rc1's figures are those that ``36a76a4`` wrote to
+runs/signoff.csv from its whole sign-off run, and ant1's area is the release build's, whose final
+DEF is ant1's byte for byte. tns_ns is 0.000 only where the whole block's worst setup is positive.
+The stage ``route`` is the route stage (``5_1_route``): its rows give the worse of the clk_core and
+clk_half setup and the clk_core hold at ff on the stage's global route, with cells and area there,
+overflow 0 where every gcell edge over the adjusted capacity kept free tracks, and drc the
+detailed route's violations. drc is the sign-off's routing violations on final layouts. The
+trial of the 1.4 RTL at 10.0 ns (``6d05bb1``, 8 threads) and the retiming record's build before
+the change (``7886a5f``, 4 threads, the same flow and RTL) give the same figures and keep a row
+each.

@@ -51,3 +51,52 @@ release-1.4-l-reorder-5a2ffa6,final,0.420,0.000,0.070,0,0,573834,
 release-1.4-m-first-549fe64,final,0.420,0.000,0.120,,1,,
 release-1.4-m-21f9e5f,final,0.420,0.000,0.120,0,0,572112,
 release-1.4-make-signoff-c1ad74e,final,0.420,0.000,0.120,0,0,572112,
+release-1.5-trial-12ns-6d05bb1,cts,,,,,,548198,
+release-1.5-trial-10ns-6d05bb1,cts,,,,,,576596,
+retiming-1-5-before-7886a5f,cts,,,,,,576596,
+retiming-1-5-31b1fde,detail_place,,,,,,,
+retiming-1-5-4b92a7b,detail_place,,,,,,,
+retiming-1-5-after-d0c17f5,cts,,,,,,572921,
+constraints-1-5-864be0b-12ns,final,0.968,0.000,0.095,,,,
+route-mend-1-5-a1-d3df1c3,final,0.194,0.000,,,0,,
+route-mend-1-5-a2-e4a498e,final,0.194,0.000,,,0,,
+route-mend-1-5-b-289fdb5,final,0.194,0.000,,,0,,
+route-mend-1-5-a3-c1b07af,final,0.194,0.000,,,0,,
+placement-1-5-before-98a31ce,route,0.230,,0.100,0,0,575108,50648
+placement-1-5-after-5d89863,route,0.010,,0.110,0,0,594279,52283
+placement-1-5-first-regs-with-table,route,0.160,,,,,,
+placement-1-5-first-wide-table,route,-0.810,,,,,,
+placement-1-5-first-clock-south,route,-1.060,,,,,,
+placement-1-5-first-regs-ahb-gap,detail_place,,,,,,,
+placement-1-5-second-base-871680d,route,0.080,,0.110,,0,575967,
+placement-1-5-second-first-form-e866124,route,-0.140,,0.112,,0,586436,
+placement-1-5-second-first-form-classes-e866124,detail_place,,,,,,,
+placement-1-5-second-form-8b7755c,route,0.470,,0.121,0,0,594125,
+placement-1-5-second-regs-own-box,route,0.680,,,,,,
+placement-1-5-second-regs-column,route,0.430,,,,,,
+placement-1-5-second-routability,route,0.150,,,,,,
+clock-trees-1-5-base-98a31ce,final,0.194,0.000,,,,,
+clock-trees-1-5-t4a-65cac94,final,0.183,0.000,,,,,
+clock-trees-1-5-t4b-4c1a3d3,final,0.451,0.000,,,,,
+clock-trees-1-5-t4b-6-threads-4c1a3d3,eco,,,,,,,
+clock-trees-1-5-s1-e7567ee,final,0.233,0.000,,,,,
+clock-trees-1-5-s2-e7567ee,final,,,,,,,
+clock-trees-1-5-s3-e7567ee,power,0.000,,,,,,
+clock-trees-1-5-r1-b97fc6e,cts,,,,,,,
+clock-trees-1-5-r2-b97fc6e,cts,,,,,,,
+clock-trees-1-5-q1-15136b2,final,,,,,,,
+clock-trees-1-5-q2-15136b2,final,,,,,,,
+clock-trees-1-5-q3-15136b2,final,,,,,,,
+release-1.5-base-33321a2,final,0.482,0.000,,,0,,
+release-1.5-rec1-7d3cea5,final,0.208,0.000,,,,,
+release-1.5-ant1-e2b5eb5,final,0.237,0.000,0.083,,0,573349,
+release-1.5-int15-ee92380,final,,,,,,,
+release-1.5-int15b-fa74f81,final,,,,,,,
+release-1.5-rc1-0d3a2d5,final,0.260,0.000,0.055,,,598393,
+release-1.5-rc1-seed2-0d3a2d5,final,,,,,,,
+release-1.5-rc1-seed3-0d3a2d5,final,,,,,,,
+release-1.5-rc2-0a355a6,final,,,,,,,
+release-1.5-release-36a76a4,final,0.237,0.000,0.083,,0,573349,
+release-1.5-release-seed2-36a76a4,final,,,,,,,
+release-1.5-release-seed3-36a76a4,final,,,,,,,
+release-1.5-make-signoff-c1bd5bf,final,0.237,0.000,0.083,,0,573349,
