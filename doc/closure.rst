@@ -185,10 +185,9 @@ scan_clk's reference register (Layout reports, section Differences from the sign
 sign-off's worst shift hold at ff is +0.083 ns, at the same scan input. scan_clk's skew over the
 three trees is 0.423 ns at ss, against 0.468 ns on the 1.4 build. ``make sim-scan`` shifts a pattern
 through every chain of the final netlist in the simulator, in the order that the ECO's shift round
-leaves, and compares it at the scan outputs, and ``make sim-scan-bad`` breaks chain 3. Neither was
-run on the 1.5 build, whose eight chains hold 1,355 flops each. On the 1.4 release build all eight
-chains (1,292 to 1,293 flops) passed in both the two-state and the four-state run, and the broken
-copy failed.
+leaves, and compares it at the scan outputs, and ``make sim-scan-bad`` breaks chain 3. On the 1.5
+build all eight chains of 1,355 flops passed in both the two-state and the four-state run, and the
+broken copy failed in both.
 
 Fixed latency
 -------------

@@ -323,10 +323,10 @@ chain  members  flops  trees
 =====  =======  =====  ===================================================================
 
 ``make sim-scan`` shifts a pattern through every chain of the final netlist and
-``make sim-scan-bad`` fails on a copy with chain 3 one flop short. Neither was run on the release
-build of 1.5. On the netlist of the 1.4 release build (flow of ``21f9e5f``), with its reordered
-chain list, every chain passed in two-state and four-state simulation, and the short copy failed
-in both as intended.
+``make sim-scan-bad`` fails on a copy with chain 3 one flop short. On the netlist of the release
+build of 1.5, with the chain list of the ECO's shift round, every chain left its pattern after
+exactly 1,355 cycles in two-state and four-state simulation, and the short copy failed in both as
+intended (run record "Release 1.5", section Release build).
 
 Spare cells
 -----------

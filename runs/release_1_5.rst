@@ -123,6 +123,19 @@ From the setup classes on the placement ahead of its repair, the worst class::
 
     rotator multiply                            -0.193        2  u_rot_h.in_phase_sin_low_e9[23]
 
+From the sign-off's report of the run, the clocks check's item for the register clock slew at tt
+(its item in shift reads the same)::
+
+    slew/func/tt_025C_1v80  140.52 ps (at most 150), u_clk_div.divided$_DFF_P_/CLK; 0 of 10842 pins over
+
+From the scan enable report, the latest scan_en arrival from the port at ss::
+
+    kind          pins  from port  with budget    slew  latest pin
+    scan flop    10840     11.853       21.853   0.828  u_start_phase_b.selected_last$_DFF_P_/SCE
+    clock gate    1028     13.548       23.548   0.846  gate_copy_8_u_seq_table_entries_55__u_icg_u_cell/SCE
+    all          11868     13.548       23.548   0.846  gate_copy_8_u_seq_table_entries_55__u_icg_u_cell/SCE
+    PASS every scan enable pin within 40.000 ns of the port
+
 Its first run of ``make reports-bad`` failed at the scan reorder's bad input, which could not be
 made on this layout since no run ends on a synchronizer's first stage; the case now moves a first
 stage ahead of a lockup latch in the chain list (``0f0f849``) and fails as it should.
@@ -130,6 +143,31 @@ stage ahead of a lockup latch in the chain list (``0f0f849``) and fails as it sh
 ``make signoff`` in a fresh clone of the release commit ``c1bd5bf`` rebuilt this layout, with the
 netlists, the final DEF and the chain list byte for byte the same, and its sign-off said SIGNOFF
 PASS with 30 checks, the record check 21 of 21 among them (Release notes, section Release 1.5).
+
+``make sim-scan`` and ``make sim-scan-bad`` were run once more on this build after the release,
+with ``SCAN_BUILD`` at its folder, which they only read, and ``SCAN_DIR`` in a build folder of
+their own. Both read the routed netlist and the chain list of the ECO's shift round, whose sums
+they print (``scan input .../final/bsync.v: 05d59ad06975b8db b07c2c3136144890``). The chain
+lengths, and the lines of the two-state run, which the four-state run repeats line for line::
+
+    chain 0: 1356 members, 1 lockup latches, 1355 flops
+    chain 1: 1355 members, 0 lockup latches, 1355 flops
+    chain 7: 1356 members, 1 lockup latches, 1355 flops
+    shifting 4065 cycles into chains of 1355 to 1355 flops
+    chain 0: 1355 flops, pattern of 2710 bits seen after 1355 cycles
+    chain 7: 1355 flops, pattern of 2710 bits seen after 1355 cycles
+    BENCH PASS
+
+Chains 1 to 6 hold 1,355 flops and no latch, and each of them leaves its pattern after 1,355
+cycles too. The bad input breaks chain 3, and both runs stop on it alone, the other seven chains
+passing::
+
+    chain 3 member 677 u_rsp_fifo.storage[3][26]$_DFFE_PP_: SCD \u_rsp_fifo.storage[3][2] -> \u_rsp_fifo.storage[3][0]
+    TB ERROR chain 3: 1387 of 2710 bits wrong (0 unknown), the pattern leaves after 1354 cycles instead of 1355
+    BENCH FAIL
+
+Both targets ended with exit 0, ``sim-scan-bad`` because each run failed as it expects, in about
+100 s each at 4 threads.
 
 Spread
 ------
