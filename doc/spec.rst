@@ -337,16 +337,26 @@ of a session.
   is held as setup slack at ss, not as derate: with a late derate of 1.90 in place of 1.10 the
   final layout must keep zero slack or more on every path out of and into the macros, in func
   and in shift. The project's SRAM path report judges that on the final layout and is part of
-  ``make reports`` (Layout reports, section SRAM paths at the macros' derate), and the power
-  stage repairs and recovers with the macros at 1.90 to keep it (Closure of the known risks,
-  section Power recovery). The early derate does not bind, since read data leave after the
-  falling edge and are captured on the next rising edge.
+  ``make reports`` (Layout reports, section SRAM paths at the macros' derate). The early derate
+  does not bind, since read data leave after the falling edge and are captured on the next
+  rising edge.
 * Hold uncertainty 0.075 ns on the macro clock pins, in place of the clock's 0.05 ns there. A
   factor below 1 on a negative hold value loosens it, so the hold is held by an uncertainty.
   The register's hold at ff is 0.58 of its typical value at worst, so the macros' -0.056 ns may
   read -0.032 ns at ff, 0.024 ns later than the view, which asks for 0.075 ns (0.05 ns and
   0.024 ns, rounded up). The hold cells that this brings onto the data pins are followed by a
   buffer beside any pin whose slew would pass the limit below.
+
+The power stage keeps the 1.90 margin while it recovers power (Closure of the known risks,
+section Power recovery). It first repairs setup at ss to its margin of 0.18 ns with the macros at
+1.90. At that derate the table read-back out of the SRAMs sits at the margin, and the layout tool
+took back every recovery call. The recovery therefore times the macros at the constraints' 1.10
+and holds every cell on a path into or out of a macro at its size, so that those paths keep what
+they had at 1.90, and it calls the recovery at margins 0.05 ns apart from 0.65 ns, or the worst
+slack at ss if higher, down to 0.18 ns. The macros then return to 1.90 and the held cells are
+freed. Every later setup repair of the stage, after the slew and load repair and on the new
+routes (up to three passes), times the macros at 1.90 and repairs to the same margin, and the
+stage's recheck reads setup at ss with the macros at 1.90 as well as at 1.10.
 
 Input slew of the macros
 ~~~~~~~~~~~~~~~~~~~~~~~~
