@@ -412,10 +412,12 @@ Route mend
 The final stage reads the power stage's database. Release 1.4 had a route mend stage between the
 two, which applied two remedies listed for its layout, each for a fault that the sign-off's layout
 checks found and the layout tool's own checks passed: a diode on one met4 net and an mcon keep-out
-on one spare tie net. The flow now meets the first fault at its cause and has no list. Both faults
-come from the cell LEF. The flow read the kit's LEF, while the sign-off's antenna and routing
-checks read the platform's merged LEF, which lists no gate area on ``diode_2`` and draws the mcon
-cuts inside each cell.
+on one spare tie net. The flow now meets both faults at their cause and has no list. Both faults
+came from the cell LEF. Release 1.4's flow read the kit's LEF, while the sign-off's antenna and
+routing checks read the platform's merged LEF, which lists no gate area on ``diode_2`` and draws
+the mcon cuts inside each cell. The layout stages and the one-corner sessions of the rechecks,
+reports and views now read the merged LEF too
+(``$FLOW_HOME/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef``).
 
 Antenna margin. With the kit's LEF the layout tool's antenna check divided a wire's area by the
 gate area of every pin on the net, the listed 0.4347 um2 of ``diode_2`` included, where the rule
@@ -451,17 +453,17 @@ ordinary gate. The sign-off's antenna check judges every build.
 
 Cut spacing. The router can keep its vias only off the cuts that the cell LEF draws, and the kit's
 LEF draws none inside a cell: a met1 pin is drawn without the mcons that join it to its li1. Where
-one net reaches an li1 pin and a met1 pin of the same cell, the router can therefore land its mcon
-on the li1 pin beside the other pin's hidden mcon. Release 1.4's router did so at pin A of a spare
-xor2_2 whose inputs share the island's tie net, 0.17 um from the mcon of pin B, where the cut
+one net reaches an li1 pin and a met1 pin of the same cell, the router could therefore land its
+mcon on the li1 pin beside the other pin's hidden mcon. Release 1.4's router did so at pin A of a
+spare xor2_2 whose inputs share the island's tie net, 0.17 um from the mcon of pin B, where the cut
 spacing is 0.19 um. Neither the router nor its pin access has a setting that keeps a via off a cut
-that the LEF leaves out (the tools' README, section Notes), so this fault has no remedy in the
-flow. In the placed layout of run a1 of the run record "Route mend removed (release 1.5)", 298
-cells have two or more inputs on one net: the spare gates (xor2, or2, nor2, nand2, and2 and mux2)
-and spare flops, whose inputs share a tie net, and scan flops whose D and SCD share one. Such a cut
-is found by the sign-off's routing check alone. Reading the platform's merged LEF in the flow's
-setup would give the router the cells' cuts and the antenna check the rule's reading, and was not
-tried.
+that the LEF leaves out (the tools' README, section Notes), so the remedy is the LEF itself: the
+merged LEF draws each cell's mcons, and the router keeps its vias clear of them. In the placed
+layout of run a1 of the run record "Route mend removed (release 1.5)", 298 cells have two or more
+inputs on one net: the spare gates (xor2, or2, nor2, nand2, and2 and mux2) and spare flops, whose
+inputs share a tie net, and scan flops whose D and SCD share one. The runs of that record, still
+on the kit's LEF, and the release build of 1.5, on the merged LEF, all pass the sign-off's routing
+check, which remains the only check of such a cut.
 
 On run b of the run record "Route mend removed (release 1.5)" (commit ``289fdb5``, ``make final``
 at 8 threads, clk_core at 10.0 ns on the 1.4 RTL), the route stage's repair on the global routes

@@ -121,10 +121,11 @@ database, repaired antennas in two passes (50 cells, then none) and then stopped
 
     Error: route_mend.tcl, 77 route mend: no net net15520
 
-The cut spacing at a cell's own mcon is not held by the flow, and its absence here rests on these
-routes alone: 298 cells of the placement have two or more inputs on one net (run a1's
-``3_4_spares``). Reading the platform's merged LEF in the flow's setup would give the router the
-cells' cuts and the antenna check the rule's reading, and was not tried. A pass on the detailed
+The cut spacing at a cell's own mcon is not held by the flow of these runs, and its absence here
+rests on these routes alone: 298 cells of the placement have two or more inputs on one net (run
+a1's ``3_4_spares``). None of these runs read the platform's merged LEF, which gives the router the
+cells' cuts and the antenna check the rule's reading. The layout stages read it from ``33321a2``
+on (run record "Release 1.5"). A pass on the detailed
 routes that adds no cell does not mean that no net is over the margin: each stage's last pass
 still found about 300 nets over it (``Found 305 antenna violations``) that the repair left as
 they were, and a session of its own on run a2's power stage database, without the constraints
