@@ -40,10 +40,12 @@ within a half-perimeter span, and places a buffer at each group's centroid, size
 (Cell sizes). Every clk_core register and memory pin passes the same number of stages between the
 root and itself: a gated one a gate and a leaf, an ungated one a first-level buffer and a leaf.
 
-The two last columns count the cells of each level in the release build (flow of ``21f9e5f``,
-``make final``): after the balance at the clock stage (``4_1_cts.def``) and in the final DEF
-(``final/bsync.def``), where the ECO's func round has added its balance cells and resized cells
-for slew and for the crossing aim. Sizes are listed from the largest down.
+The two last columns count the cells of each level in release 1.4's release build (flow of
+``21f9e5f``, ``make final``): after the balance at the clock stage (``4_1_cts.def``) and in the
+final DEF (``final/bsync.def``), where the ECO's func round has added its balance cells and resized
+cells for slew and for the crossing aim. Sizes are listed from the largest down. The first-level
+pads are the clock stage's count on the release build of 1.5 (run record "Release 1.5", section
+Spread), whose final DEF was not counted by level.
 
 ====================  ======================  ======================  ======================  ======================
 Level                 Cell as built           Group limit             Clock stage             Final DEF
@@ -58,9 +60,9 @@ branch repeater       clkbuf_16, sized by     one for each hub        110 (8 clk
 hub                   clkbuf_16, sized by     12 cells in 300 um      110 (21 clkbuf_16, 52   the same
                       the balance                                     clkbuf_8, 28 clkbuf_4,
                                                                       9 clkbuf_2)
-first-level pad       clkbuf_1 or             one ahead of an early   634 (519 clkbuf_1, 95   the same
-                      clkdlybuf4s by the gap  gate or first-level     clkdlybuf4s15_1, 20
-                                              buffer                  clkdlybuf4s25_1)
+first-level pad       clkbuf_1 or             one ahead of an early   608 in release 1.5      not counted
+                      clkdlybuf4s by the gap  gate or first-level
+                                              buffer
 register gate and     sdlclkp_2 or sdlclkp_4  24 registers in 400 um  67 netlist gates and    67 and 788 (406
 its copies            by load, sized by the                           788 copies (397         sdlclkp_4, 259
                       balance                                         sdlclkp_4, 265          sdlclkp_2, 190
@@ -505,9 +507,8 @@ from clk_core to clk_half or the 32 pairs back. The report's derated insertion a
 180 passing 5 cells below the root mux.
 
 The clock stage (``4_1_cts.log``) resized 1,308 clk_core cells, 8 hclk cells, 55 cells of the
-crossing branch and no clk_half cell, and padded 634 clk_core first-level cells and 6 clk_half
-leaves. The scan_clk branches hold 6 delay cells there and the east_clk shift branch 3. Its
-summary line, on derated arrivals at the end of the balance::
+crossing branch and no clk_half cell, and padded 6 clk_half leaves. The scan_clk branches hold 6
+delay cells there. Its summary line, on derated arrivals at the end of the balance::
 
     cts: 9903 clk_core sinks 2.817 to 3.286 ns, 170 clk_half 3.056 to 3.295, 275 hclk 1.169 to 1.415, crossing registers 3.035 to 3.206
 
