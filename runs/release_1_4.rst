@@ -156,10 +156,9 @@ scan_en, latest arrival from the port      -                -                16.
 Skews are the clock report's on derated arrivals and insertion is without the derates (``make
 reports``, ``make run-figures``). Every skew of run m stays within 0.5 ns at ss and ff in both
 modes, the crossing branch's aim (run record "Crossing by construction in release 1.4"). The rows
-where 1.4 keeps less than 1.2 are given with their causes in the release notes (Release notes,
-section Release 1.4, Margins): clk_half's east trunk carries
-its latest sinks, which sets clk_half's skew and insertion, the shift skew, the crossing skew and
-the output setup at ``east_clk`` in shift.
+where 1.4 keeps less than 1.2 are given with their causes in section Margins and their causes:
+clk_half's east trunk carries its latest sinks, which sets clk_half's skew and insertion, the shift
+skew, the crossing skew and the output setup at ``east_clk`` in shift.
 
 Scan stitch
 -----------
@@ -252,6 +251,196 @@ standard-cell area                         573,834 um2      572,112 um2
 
 Run m keeps every skew within 0.5 ns and is the release layout. Run l, which passed the whole
 sign-off too, stays the fallback that needs no listed remedy.
+
+Changes of the release
+----------------------
+
+* Restart clear. The RTL, model, vectors, testbench and design file carry release 1.3's restart
+  clear as its patches gave it (Interface, section "Counters at a restart (release 1.3)"). The
+  request register that loads OUT_LINE_COUNT's clear between clk_half edges is kept as 1.3 drew
+  it, since the clear needs it in any form, and is now an ordinary scan register of the clk_core
+  tree rather than a spare flop.
+* Files of the 1.3 metal change. The patches and their make targets (``eco/``), the change's
+  sign-off configuration, the spare-cell ECO stage and its edit and path scripts, and their bad
+  inputs left the tree. A metal change rebuilds its database from the frozen design, and once the
+  change is in the RTL that database is the 1.4 layout, so they have nothing left to patch. The
+  spare-cell stage and its islands stay for the next metal change, and the locked limits of the
+  1.3 configuration stay copied in beside the others.
+* SRAM clocks (Specification, sections Memories and Power; Design review, G1 to G3). Each
+  wrapper ties port 1's clock low through a tie cell and passes port 0's clock through a clock
+  gate enabled by the select and by a register of the select from the cycle before, with the
+  common scan enable, so that a macro sees an edge in each cycle with an access and in the cycle
+  after each run of accesses, which loads csb0 high and closes the macro's row. The gates are
+  clk_core tree cells beside their macros' clock pins (Clocks, section SRAM clock gates). A
+  wrapper check and a bench check count the edges, and bad wrappers show both failing. The
+  project's power goal becomes 90.0 mW on the specification's estimate.
+* Crossing branch (Clocks, section Crossing branch; run record "Crossing by construction in release
+  1.4"). The 180 crossing registers, found by query with their count asserted, hang on a branch
+  tapped beside the divider with as many stages as clk_half's path: two taps, a trunk for each
+  region of crossing leaves and a repeater at the region's centroid, sized by cell size and never
+  padded, and the balance pads only the rest of clk_core. ``make reports``' crossing check passes,
+  and every skew stays within 0.5 ns at ss and ff in both modes.
+* Scan order (Specification, section Scan). The shift round of the ECO moves the nearest earlier
+  flop of the same tree in behind a synchronizer first stage that ends its run ahead of a lockup
+  latch, on the routed layout, so that the latch is no second load of the first stage and the
+  clock trees stay as built, and the sign-off's crossings item passes. The hand-off's chain list
+  is the one that the round leaves.
+* Route mend (Closure of the known risks). A stage after the power stage repairs antennas once
+  more on the detailed routes and applies listed remedies for what the sign-off's antenna and
+  routing checks found and the flow's own checks did not: a diode on one met4 net and an mcon
+  keep-out on one spare tie net.
+* Scan enable network (Layout reports, section Scan enable network). ``make reports`` times the
+  network from the scan_en port to every SCE pin at ss and fails over the scan_clk period less
+  the port budget; the specification gives the tester's wait.
+* Flow. The power stage's margins are derived from the flow-to-sign-off differences of committed
+  runs, and a mend step after its func round repairs slew, load and shift hold that the round
+  took past a limit (Closure of the known risks, section Power recovery). The clock ECO makes
+  tree cells stronger where the routed wires or its own balance cells leave them past their slew
+  limit. The spare islands stand at the medians of each unit's cells, with a reach and mix
+  derived in the floorplan (Floorplan and power grid, section Spare cells).
+* Records. The clock document is written once as the reference of the 1.4 trees, the earlier
+  derivations and budgets moved to the run records, and the release notes of 1.3 corrected.
+
+Release figures
+---------------
+
+Every 1.4 figure comes from the release build (``make final`` at 8 threads with the flow of
+``21f9e5f``), the whole ``signoff run --record`` on it and the project's checks on the same build
+(run m). The release commit's flow is that of ``21f9e5f`` and rebuilds
+the same layout (section Release runs).
+
+===========================================  ===============  ===============  ===============
+Figure                                       Limit            1.3 base         1.4
+===========================================  ===============  ===============  ===============
+power, workload                              90.0 mW (goal;   119.82 mW        87.98 mW
+                                             119.0 in 1.3)
+SRAM clock pins, workload (sign-off)         -                34.15 mW         2.44 mW
+clock power, workload (sign-off)             -                16.46 mW         17.17 mW
+standard-cell area                           585,000 um2      568,528 um2      572,112 um2
+spare cells                                  -                480, 4,404 um2   351, 3,876 um2
+throughput                                   2 per cycle      2.000            2.000
+latency                                      16, constant     14, spread 0     14, spread 0
+setup, ss, func                              0 ps             +0.452 ns        +0.420 ns
+setup, ss, shift                             0 ps             +12.72 ns        +12.47 ns
+hold, ff, func (sign-off / report)           0 ps             +0.134 / 0.141   +0.123 / 0.118
+hold, ff, shift (sign-off / report)          0 ps             +0.116 / 0.017   +0.120 / 0.080
+hold buffers                                 8% of cells      1.83%            2.52%
+insertion at ss, clk_core                    3.5 ns           3.281 ns         3.232 ns
+insertion at ss, clk_half from clk_core      4.0 ns           3.247 ns         3.351 ns
+insertion at ss, hclk                        3.5 ns           1.447 ns         1.426 ns
+skew at ss, clk_core / clk_half / hclk       0.6 ns           0.353 / 0.163 /  0.370 / 0.421 /
+                                                              0.359 ns         0.333 ns
+skew at ff, clk_core / clk_half / hclk       0.6 ns           0.153 / 0.080 /  0.158 / 0.169 /
+                                                              0.126 ns         0.116 ns
+skew in shift over the three trees, ss       0.6 ns           0.360 ns         0.468 ns
+crossing skew at ss, to clk_half / back      0.6 ns           0.271 / -0.137   0.345 / -0.174
+crossing registers on a delay cell           none (check)     162 of 179       0 of 180
+register clock slew at tt                    150 ps           141.6 ps         142.5 ps
+SRAM input slew at ss                        0.20 ns          0.175 ns         0.150 ns
+scan_en, latest arrival from the port, ss    40 ns            -                16.091 ns
+static IR drop                               3% per rail      0.471%           0.348%
+LVS                                          clean            209 of 209       198 of 198
+antenna, DRC                                 clean            clean            clean
+Gray pointer bits, hclk and clk_core         6 ns             12 of 12 within  12 of 12 within
+scan chains, sign-off's crossings item       passed           passed           passed
+restart clear of the three counters          1.3 function     ECO layout only  12 of 12 bench
+                                                                               runs, 3 gate-
+                                                                               level runs
+registers proved equivalent                  all              10,330           10,347
+coverage, lines / branches                   90%              99.4 / 98.9%     99.4 / 98.9%
+mutants stopped, all / control               26 of 30,        27 of 30,        26 of 30,
+                                             14 of 20         20 of 20         20 of 20
+===========================================  ===============  ===============  ===============
+
+Insertion figures are without the 5% late derate, as the targets are judged, and skews are the
+clock report's on derated arrivals. Paths through the SRAMs rest on their typical-only views,
+derated by 10%, and are estimates. The restart rows are the bench's runs on the RTL and the
+gate-level runs on the routed netlist (``make final-checks``). The equivalence proof of 1.4 also
+compares 468 macro inputs. The worst hold slack of each mode and corner, from the sign-off's
+slack check and from the project's hold report (``make reports``), which times ss and ff only:
+
+=====  ======  =========  ================  ======================
+Mode   Corner  Sign-off   Project's report  1.2, sign-off / report
+=====  ======  =========  ================  ======================
+func   ss      +0.537 ns  0.521 ns          +0.450 / 0.489
+func   tt      +0.230 ns  not timed         +0.227
+func   ff      +0.123 ns  0.118 ns          +0.113 / 0.120
+shift  ss      +0.522 ns  0.298 ns          +0.450 / 0.269
+shift  tt      +0.229 ns  not timed         +0.220
+shift  ff      +0.120 ns  0.080 ns          +0.101 / 0.057
+=====  ======  =========  ================  ======================
+
+Release runs
+------------
+
+``make signoff`` ran in a fresh clone of the release commit ``c1ad74e``, beside the locked limits
+and with an empty ``HOME``, at 8 threads, and ended after 56 minutes with exit 0. The sign-off
+said::
+
+    PASS  crossings    7 of 7 items passed
+    PASS  slack        48 of 48 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  antenna      1 of 1 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  lvs          198 of 198 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  goals        6 of 6 items passed
+    PASS  record       21 of 21 items passed
+    SIGNOFF PASS bsync: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with the lock check passing and every other check too. The synthesized netlist, the routed
+netlist, the final DEF and the chain list are byte for byte those of the release build. Every
+project check passed: the reports with the crossing check and the scan_en report, every bad input
+of ``reports-bad`` (the scan reorder's swapped chain list among them), the risk paths,
+``final-checks`` (the routed netlist's proof, the gate-level runs, the hand-off checks, the spare
+islands), the four-state run, the reset, SRAM clock and FIFO simulations with their bad inputs,
+and scan shift through all eight chains with its bad input. ``.ci/run`` passed in a fresh clone of
+``c1ad74e`` with an empty ``HOME`` in 11 minutes 11 seconds.
+
+The first release candidate, the build of ``e3325b7`` with the crossing branch's second form, was
+read by ``make signoff`` in a fresh clone of ``b0e0b72`` and said SIGNOFF OPEN (29 checks passed,
+the crossings item of the scan stitch open, every project check passing). That commit did not
+land, and its layout is run h.
+
+Margins and their causes
+------------------------
+
+Every target is met, but some figures of the release build keep less margin than the releases
+before it. The figures are those of ``make reports`` and the sign-off on the release build (flow
+of ``21f9e5f``, run m of the run record "Release 1.4").
+
+=======================================  ===============  ===============  ==========================
+Figure                                   1.4              earlier          cause
+=======================================  ===============  ===============  ==========================
+hclk skew, ss / ff                       0.333 / 0.116    0.171 / 0.061    see below
+                                         ns               ns (1.1)
+clk_core skew, ss                        0.370 ns         0.355 ns (1.2)   crossing branch's region
+                                                                           repeaters
+clk_half skew, ss / ff                   0.421 / 0.169    0.192 / 0.077    clk_half's east trunk
+                                         ns               ns (1.2)         carries its latest sinks
+skew in shift over the three trees, ss   0.468 ns         0.388 ns (1.2)   the same trunk
+crossing skew at ss, to clk_half / back  0.345 / -0.174   0.266 / -0.088   the same trunk, and the
+                                         ns               ns (1.2)         region repeaters, which
+                                                                           follow the mean clk_half
+                                                                           sink
+insertion at ss, clk_half                3.351 ns         3.255 ns (1.2)   the same trunk
+insertion at ss, hclk                    1.426 ns         1.411 ns (1.2)   not traced
+output setup at ``east_clk``, shift      12.466 ns        12.58 ns (1.2)   east_clk leaves with
+                                                                           clk_half
+func hold at ff, project's report        0.118 ns         0.120 ns (1.2)   not traced
+SRAM input slew, ss                      0.150 ns         0.137 ns (1.2)   an inv_12 into
+                                                                           ``u_start_phase_a``'s
+                                                                           ``addr0[7]``
+standard-cell area                       572,112 um2      565,635 um2      spares, crossing branch,
+                                                          (1.2)            balance and clock gates
+=======================================  ===============  ===============  ==========================
+
+Of the area's growth, the 351 spare cells are 3,876 um2, and the rest follows the crossing
+branch, the ECO's 697 balance cells and the eight SRAM clock gates. hclk's skew has kept less
+margin than in release 1.1 since release 1.2. Repeaters at the centroids of hclk's regions
+(``ed55ef8``, taken back in ``e7314a0``) gave 0.192 and 0.081 ns but took hclk's insertion from
+1.411 to 1.757 ns, and three earlier attempts are in the run record "Clock trees for power and
+area (release 1.2)".
 
 What failed or was not run
 --------------------------
