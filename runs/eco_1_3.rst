@@ -114,8 +114,8 @@ lists it. The rest passed:
 bench's restart run failed on the base's routed netlist, which read LINE_COUNT, BURST_COUNT and
 OUT_LINE_COUNT as 5, 2 and 5 after a restart where the model gives 0.
 
-``make signoff`` in a fresh clone of ``68f08ec`` is not part of this record (Release notes,
-section Release 1.3, Release run).
+``make signoff`` in a fresh clone of ``68f08ec`` is not part of this record (run record "Release
+1.3 base and ECO layout", section Release run).
 
 Limits of the change
 ~~~~~~~~~~~~~~~~~~~~
@@ -162,6 +162,16 @@ Every net meets the 1.5 ns limit and its driver's load limit. ``eco_out_line_0_1
 of slew and 0.02 pF of ``or2_2``'s 0.19 pF, on 0.164 pF of wire, 0.211 fF per um. No ``xor2_2``
 or ``nor2_2`` of the islands could have driven it (0.081 and 0.086 pF). The NOR behind
 ``eco_repair_1`` is at 1.26 ns with the seven loads that the repair left it.
+
+The frozen table held the ports, the base's cells and fill in their places, the clock tree, the
+pins, their order and the outline, and its ``except`` named the spare flops by the pattern
+``spare_*_sdff_*``. That the change stayed on met1 to met4 and their vias, with pin-access shapes
+on li1 and mcon, rests on the router's layer settings and not on the check. ``spare_regs_or2_2``
+drives the clear into ``out_line_count[0]``'s adder gate 726.6 um away in x plus y (``edits.txt``),
+over twice the 300 um reach that the spare cells now derive (Floorplan and power grid, section
+Spare cells). Island ``s5`` stood about 260 um from the gate, but an OR there would have needed the
+east clear and the request register's output on wires as long. Release 1.4 makes the request
+register an ordinary scan register.
 
 Earlier build (ee65a1c, history)
 --------------------------------

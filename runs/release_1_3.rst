@@ -126,11 +126,102 @@ reports``). The rows where the base keeps less than 1.2 stand in signoff/pending
 179 crossing registers wait on a delay cell, as in 1.2, row ``crossing_delay_cells``);
 ``reports-bad`` and ``risk-paths`` pass.
 
+Changes of the release
+----------------------
+
+* Function (Interface, section "Counters at a restart (release 1.3)"). A restart, the write of
+  CTRL with RUN at 1 while RUN is 0, clears LINE_COUNT and BURST_COUNT at the end of its cycle and
+  OUT_LINE_COUNT at the first clk_half edge after the next cycle, each ahead of an event at the
+  same edge. The main tree keeps the 1.2 RTL, model, bench and vectors; ``eco/`` holds the change
+  to each as a patch that make applies to a copy in ``build/eco``. The patched RTL adds one
+  register, a clear request that loads only between clk_half edges, so that simulation and timing
+  take the clear at the same edge.
+* Spare cells (Floorplan and power grid, section Spare cells). Stage ``3_4_spares`` places 15
+  islands, each of 25 spare gates and scan flops with 5 tie cells (the island beside ``u_regs``
+  and ``u_sched`` twice over), 480 cells and 4,404 um2, at free sites found by query after detailed
+  placement. The hand-off lists the islands.
+* The ECO (Release 1.3 metal-only change). ``flow/spare_eco.tcl`` takes 12 spares and moves 64 pins
+  of base cells on the base's routed database, routes the changed nets again on met1 to met4 and
+  repairs slew with a spare buffer. ``signoff/bsync_eco.toml`` signs it off against the patched
+  RTL, with a ``[frozen]`` table on the base's final DEF, whose reach the run record "Release 1.3
+  ECO on the base with spares" gives in section Limits of the change.
+* Power stage (Closure of the known risks, section Power recovery). It runs a shift round and
+  then a func round on the sign-off's constraints, takes back hold cells that both modes can
+  spare, repairs hold in both modes and setup to the recovery floor, recovers in steps, and
+  rechecks each mode at ss, tt and ff with margins taken from the flow-to-sign-off differences.
+  Hold cells fell from 2.57% to 1.83% of the cell area.
+* Clock flow. Clock cells are found by query in every stage and script; ``make reports`` checks
+  that no clk_core register that crosses to clk_half waits on a delay cell; the clock stage's and
+  the ECO's figures are derived from committed runs (run record "Clock trees of release 1.3",
+  section Derivation of the clock figures), and the clock plan's wire
+  model predicts the built arrivals within the error that the page states.
+* Records. The clock power is quoted from the sign-off's breakdown, the clk_half delay cells and
+  the gate copies' sizes agree with the layout, and the tool notes no longer name options that are
+  gone.
+
+Release figures
+---------------
+
+Every 1.3 figure comes from the layouts that ``make final eco-final`` builds with the flow of commit
+``68f08ec``, which the release commit ``26b5414`` keeps unchanged (later commits change documents,
+records and a bad input of the crossing check only), the whole ``signoff run --record`` of each
+configuration on them, and the project's checks on the same build (this record and the run record
+"Release 1.3 ECO on the base with spares"). The ECO layout gives the base's figures but where its
+column says otherwise.
+
+===========================================  ===============  ===============  ===============
+Figure                                       Limit            1.2              1.3 base / ECO
+===========================================  ===============  ===============  ===============
+power, workload                              119.0 mW (goal)  119.99 mW        119.82 / 119.85
+clock power, workload (sign-off)             -                16.61 mW         16.46 mW
+standard-cell area                           585,000 um2      565,635 um2      568,528 um2
+spare cells                                  -                -                480, 4,404 um2
+throughput                                   2 per cycle      2.000            2.000
+latency                                      16, constant     14, spread 0     14, spread 0
+setup, ss, func                              0 ps             +0.354 ns        +0.452 ns
+setup, ss, shift                             0 ps             +12.58 ns        +12.72 ns
+hold, ff, func (sign-off / report)           0 ps             +0.113 / 0.120   +0.134 / 0.141
+hold, ff, shift (sign-off / report)          0 ps             +0.101 / 0.057   +0.116 / 0.017
+hold buffers                                 8% of cells      2.57%            1.83%
+insertion at ss, clk_core                    3.5 ns           3.304 ns         3.281 ns
+insertion at ss, clk_half from clk_core      4.0 ns           3.255 ns         3.247 ns
+insertion at ss, hclk                        3.5 ns           1.411 ns         1.447 ns
+skew at ss, clk_core / clk_half / hclk       0.6 ns           0.355 / 0.192 /  0.353 / 0.163 /
+                                                              0.347 ns         0.359 ns
+skew at ff, clk_core / clk_half / hclk       0.6 ns           0.164 / 0.077 /  0.153 / 0.080 /
+                                                              0.129 ns         0.126 ns
+skew in shift over the three trees, ss       0.6 ns           0.388 ns         0.360 ns
+crossing skew at ss, to clk_half / back      0.6 ns           0.266 / -0.088   0.271 / -0.137
+crossing registers on a delay cell           none (check)     162 of 179       162 of 179 /
+                                                                               163 of 180
+register clock slew at tt                    150 ps           143.7 ps         141.6 ps
+SRAM input slew at ss                        0.20 ns          0.137 ns         0.175 ns
+static IR drop                               3% per rail      0.471%           0.471%
+LVS                                          clean            200 of 200       209 of 209
+ECO: cells added, removed, moved, resized    0                -                0 / 0 / 0 / 0
+ECO: spares taken, nets rerouted             -                -                12, 71
+===========================================  ===============  ===============  ===============
+
+The 1.2 column's crossing count is the new check on the 1.2 layout; release 1.2 had stated that
+no crossing register waited on a delay cell, because its crossing branch took the seven registers
+without a bus index only.
+
 Release run
 -----------
 
-``make signoff`` in a fresh clone of the release commit ``26b5414`` with an empty ``HOME`` took
-77 minutes and ended with exit 2: SIGNOFF OPEN at bsync (29 passed, goals open) and at bsync_eco
-(30 passed, goals open), the record check 21 of 21 in each, and ``make reports`` failing on the
-crossing check of both layouts alone. Its netlists and DEFs equal those above byte for byte.
+``make signoff`` in a fresh clone of the release commit ``26b5414``, beside the locked limits and
+with an empty ``HOME``, took 77 minutes on 8 threads (10 GB at most) and ended with exit 2. Both
+sign-off runs said SIGNOFF OPEN, with the power goal as the one open item and every other check
+passing, the record check 21 of 21 within 2% of runs/signoff.csv among them::
 
+    SIGNOFF OPEN bsync (not signed off): 29 passed; open: goals
+    SIGNOFF OPEN bsync_eco (not signed off): 30 passed; open: goals
+
+Of the project's checks, ``make reports`` failed on the crossing check on both layouts (162 of
+179 and 163 of 180 crossing registers wait on a delay cell), as signoff/pending lists it; every
+other report, every bad input of ``reports-bad``, ``final-checks`` and ``eco-bad``, the risk
+paths, the simulations, scan shift through all eight chains on both layouts, the routed
+netlists' proofs (base against the RTL, ECO against the patched RTL), the gate-level runs and the
+hand-off checks passed. The synthesized, routed and ECO netlists and both DEFs are byte for byte
+those of the recorded build, with 119.82 and 119.85 mW of workload power. ``.ci/run`` passed in a
+fresh clone of ``68f08ec`` with an empty ``HOME`` in 6 minutes 39 seconds.
