@@ -253,9 +253,81 @@ an empty ``HOME``, took 42 minutes on 8 threads and ended with exit 0::
     PASS  record       21 of 21 items passed, 0 s
     SIGNOFF PASS bsync: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-with "clock targets met" in the clock report and every other project check passing. Its
-synthesized and routed netlists are byte for byte those of the build above (power 119.99 mW,
-cell area 565,635 um2, setup +0.354 ns, hold +0.101 ns).
+with "clock targets met" in the clock report and every other project check passing. Its synthesized
+and routed netlists are byte for byte those of the build above (power 119.99 mW, cell area 565,635
+um2, setup +0.354 ns, hold +0.101 ns). ``.ci/run`` passed in another fresh clone with an empty
+``HOME`` in 5 minutes 37 seconds.
+
+Changes of the release
+----------------------
+
+* Clock structure (Clocks, sections Structure and Balance). Eight sector trunks from the root, each
+  shared by its hubs through branch repeaters, replace the 54 separate trunks; each clock gate is
+  copied once per group of 24 registers in 400 um and drives leaves of its own (623 copies against
+  1,985), so the sequence table's gated leaves are idle over the traffic; every tree cell is sized
+  to its load and the trees are balanced by size before any delay cell; clk_half has three stages
+  fewer than clk_core, which the divider takes up, and the crossing registers have a branch of
+  their own. The routed ECO's window is the 0.6 ns target less 0.25 ns, and it adds 1,160 clock
+  cells (3,359 in 1.1), none for the crossing. The runs above hold the steps.
+* The stages write run figures at the clock stage, after global route and on the final layout:
+  workload power from the synthesized netlist's workload activity, clock cells by kind, hold
+  cells, slack and the clock figures (``flow/run_figures.tcl``, ``make run-figures``, ``make
+  activity``), and ``make clock-picture`` draws a stage's clock nets.
+* A power recovery stage (``5_4_power``) downsizes cells with slack on the routed layout and
+  rechecks setup, hold and the slew and load limits at ss and ff in both modes (Closure of the
+  known risks, section Power recovery; run record "Power recovery on the 1.1 layout"). It saves 0.2
+  mW on the workload, since most of the workload's power is in the clocks, registers and SRAMs.
+* Findings of a reading of 1.1: east_clk's shift delay sits on a test_mode branch of its own, so
+  in func the port leaves with the clk_half registers (3.406 ns at ss against 4.299 ns in 1.1),
+  and the delay is derived from the derates and the hold uncertainty (Clocks, section clk_half and
+  east_clk); the clock and ECO stages find the divider and the root muxes by query and stop on
+  none or several; the clock records mark the uncommitted runs and name builds instead of cache
+  paths; hold is quoted per mode and corner from both the sign-off and the project's report.
+* The project's goals on workload power (at most 120.0 mW) and standard-cell area (at most
+  585,000 um2) stand in signoff/bsync.toml beside the locked limits, and the testbench is part of
+  the locked files.
+
+Release figures
+---------------
+
+Every figure comes from the layout that the flow of commit ``a539a08`` builds, the whole sign-off
+run on it (SIGNOFF PASS, 29 checks, the lock and goals checks among them) and the project's checks
+on the same build (sections Final layout and Whole sign-off).
+
+===========================================  ===============  ===============  ===============
+Figure                                       Limit            1.1              1.2
+===========================================  ===============  ===============  ===============
+power, workload                              120.0 mW (goal)  135.4 mW         119.99 mW
+clock power, workload (sign-off)             -                31.5 mW          16.61 mW
+standard-cell area                           585,000 um2      626,924 um2      565,635 um2
+cells, fill, taps and decaps aside           -                52,884           49,893
+throughput                                   2 per cycle      2.000            2.000
+latency                                      16, constant     14, spread 0     14, spread 0
+setup, ss, func                              0 ps             +0.116 ns        +0.354 ns
+setup, ss, shift                             0 ps             +12.70 ns        +12.58 ns
+hold, ff, func (sign-off / report)           0 ps             +0.108 / 0.108   +0.113 / 0.120
+hold, ff, shift (sign-off / report)          0 ps             +0.108 / 0.066   +0.101 / 0.057
+hold buffers                                 8% of cells      2.54%            2.57%
+insertion at ss, clk_core                    3.5 ns           3.373 ns         3.304 ns
+insertion at ss, clk_half from clk_core      4.0 ns           3.735 ns         3.255 ns
+insertion at ss, hclk                        3.5 ns           1.969 ns         1.411 ns
+skew at ss, clk_core / clk_half / hclk       0.6 ns           0.361 / 0.195 /  0.355 / 0.192 /
+                                                              0.171 ns         0.347 ns
+skew at ff, clk_core / clk_half / hclk       0.6 ns           0.200 / 0.069 /  0.164 / 0.077 /
+                                                              0.061 ns         0.129 ns
+skew in shift over the three trees, ss       0.6 ns           0.410 ns         0.388 ns
+crossing skew at ss, to clk_half / back      0.6 ns           0.551 / 0.512    0.266 / 0.088
+east_clk at its port, func, ss               -                4.299 ns         3.406 ns
+register clock slew at tt                    150 ps           -                143.7 ps
+SRAM input slew at ss                        0.20 ns          0.161 ns         0.137 ns
+static IR drop                               3% per rail      0.609%           0.471%
+LVS                                          clean            216 of 216       200 of 200
+===========================================  ===============  ===============  ===============
+
+Skews are the clock report's, on derated arrivals; insertion is without the derates. The hold
+figures are the sign-off's slack check and the project's hold report, which is lower in shift
+because it times the ``east_clk`` output against the late arrival of scan_clk's reference register
+where the sign-off takes the early one.
 
 Planned paths and clock power
 -----------------------------
