@@ -266,4 +266,63 @@ Release run
 an empty ``HOME``, took 41 minutes on 8 threads and ended with exit 0: ``SIGNOFF PASS bsync: 30
 passed`` (the record check 21 of 21 within 2% of runs/signoff.csv), the clock report's "clock
 targets met" with the figures above, and every other project check passing. Its synthesized and
-routed netlists are byte for byte those of the build above.
+routed netlists are byte for byte those of the build above. The lock check passed 2 of 2 items, and
+the commits after the release change documents and comments only.
+
+Changes of the release
+----------------------
+
+* The clock trees are built by the flow's own stage in place of the tree builder (Clocks, section
+  Structure): each clock gate is copied once per cluster of at most six of its registers within 150
+  um (1,985 copies), the trees are built from the sinks up, each hub is joined to the root by a
+  repeated trunk of its own whose last repeater drives the hub's loads, and the divider, its
+  next-state gate and the clk_half root mux stand beside the clk_core root mux. The trees are
+  balanced at the clock stage, the clk_core registers that exchange data with clk_half are aimed at
+  clk_half, and the ECO rounds balance once more on extracted wires and realign the three trees for
+  scan_clk. The 17 runs above judged each change at the clock stage, after global route and on
+  the final layout.
+* Findings of a reading of 1.0: the clock attempts record agrees with the closure record and the
+  README run by run; the clock figures are a committed stage output and a make target (``make
+  clock-figures``); the run-time SRAM views and the transition limit on the SRAM inputs (0.20 ns
+  in the views, 0.161 ns worst on the layout) are stated in the hand-off notes and the closure
+  page, with a report of the worst slew per corner; the SRAM margins are derived in the
+  specification (section Memory timing), and the SRAM hold uncertainty is now 0.075 ns as derived
+  there, in one constraints file that both modes read; the worst hold is given per mode and
+  corner; the records speak of the tree builder and point to the tool notes for its options; the
+  floorplan page derives the script's numbers, and the clock page the tree stage's.
+* The routed netlist's equivalence check merges the clock-gate copies back into their gates once
+  a script has shown their inputs to be the gate's, and the hand-off check counts a port's
+  generated clocks.
+
+Release figures
+---------------
+
+Every figure comes from the layout that the flow of commit ``0217bdd`` builds, the whole sign-off
+run on it (SIGNOFF PASS, 29 checks, the lock check among them) and the project's checks on the
+same build (sections Final layout and Whole sign-off).
+
+===========================================  ===============  ==================================
+Figure                                       Limit            Result
+===========================================  ===============  ==================================
+throughput                                   2 per cycle      2.000 samples per cycle
+latency                                      16, constant     14 cycles, spread 0
+setup, ss, func and shift                    0 ps             +0.116 ns (func), +12.70 ns (shift)
+hold, ss and ff, func and shift              0 ps             +0.108 ns at ff (sign-off),
+                                                              0.066 ns in shift at ff (report),
+                                                              section Whole sign-off
+hold buffers                                 8% of cells      2.54%
+skew in each domain                          0.6 ns           0.410 ns at most (scan_clk)
+skew clk_core to clk_half at the crossing    0.6 ns           0.551 ns
+insertion at ss, clk_core                    3.5 ns           3.373 ns
+insertion at ss, hclk                        3.5 ns           1.969 ns
+insertion at ss, clk_half from clk_core      4.0 ns           3.735 ns
+SRAM input slew at ss                        0.20 ns          0.161 ns
+static IR drop                               3% per rail      0.609%
+power, workload                              none             135.4 mW
+die                                          1.6:1, 46%       3012.08 x 1890.36 um, 46.0%
+===========================================  ===============  ==================================
+
+Insertion is given without the 5% late derate, as the targets are judged (3.542 and 3.921 ns with
+it). The crossing skew keeps 0.049 ns and clk_core's insertion 0.127 ns to their targets. Paths
+through the SRAMs rest on their typical-only views, derated by 10%, and are estimates. The worst
+hold of each mode and corner stands in section Whole sign-off.
