@@ -155,3 +155,50 @@ insertion targets alone, as above, and ``reports-bad``, ``risk-paths``, ``final-
 ``sim-scan-bad`` passed, so the command ended with status 2. The lock check is not applicable in
 a clone outside the project's folder, as in the run above.
 
+Release figures
+---------------
+
+Against the targets of release 1.0:
+
+===========================================  ===============  ==============================
+Figure                                       Limit            Result
+===========================================  ===============  ==============================
+throughput                                   2 per cycle      2.000 samples per cycle
+latency                                      16, constant     14 cycles, spread 0
+setup, ss, func and shift                    0 ps             +1.136 ns
+hold, ss and ff, func and shift              0 ps             +0.105 ns at ff, table below
+hold buffers                                 8% of cells      4.98%
+skew in each domain                          0.6 ns           0.424 ns at most
+skew clk_core to clk_half at the crossing    0.6 ns           0.134 ns
+insertion at ss, clk_core                    3.5 ns           5.077 ns, missed
+insertion at ss, hclk                        3.5 ns           2.462 ns
+insertion at ss, clk_half from clk_core      4.0 ns           4.947 ns, missed
+static IR drop                               3% per rail      0.418%
+power, workload                              none             114.4 mW
+die                                          1.6:1, 46%       3012.08 x 1890.36 um, 46.0%
+===========================================  ===============  ==============================
+
+Insertion is given without the 5% late derate, as the targets are judged. Paths through the
+SRAMs rest on their typical-only views, derated by 10%, and are estimates.
+
+The sign-off's worst hold slack in each mode and corner comes from its slack check in the whole
+sign-off run of commit ``e928fd8`` above, and the release run of ``8521569`` gave the same figures:
+
+=====  =========  =========  =========
+Mode   ss         tt         ff
+=====  =========  =========  =========
+func   +0.526 ns  +0.220 ns  +0.105 ns
+shift  +0.506 ns  +0.220 ns  +0.105 ns
+=====  =========  =========  =========
+
+At tt and ff the worst path of both modes runs from ``u_rot_v.sample_delay[2][30]`` to
+``[3][30]``, and at ss in shift it ends at a scan input of the sequence table. The project's hold
+report gives 0.051 ns for scan shift at ff, on the ``east_clk`` output, which the sign-off times at
+0.201 ns. "Layout reports" explains the gap under "Differences from the sign-off".
+
+``make final`` writes the hand-off views to ``build/bsync/handoff``, and ``make
+handoff-check`` checks them as the hand-off describes: the GDS, the abstract LEF, the netlist,
+Liberty, SDF and SPEF for ss_100C_1v60, ff_n40C_1v95 and tt_025C_1v80, the SDC of the func and
+shift modes and the scan chain order. Each corner's Liberty carries an arc from clk_core to
+``east_clk`` at that corner's arrival, since the timing model writer gives the forwarded clock
+none.
