@@ -339,13 +339,13 @@ pins included, and their HI outputs are open. No spare output is connected. The 
 cells and the tie nets are dont_touch in the database. A spare flop lies on no clock tree and no
 scan chain, and the spare ``sdfrtp_2`` is held in reset by its tied ``RESET_B``.
 
-An ECO takes the pins that it uses off their tie net, clears the dont_touch flag of the cells
-and nets that it changes, and routes the new nets in metal. Its sign-off configuration names its
+An ECO takes the pins that it uses off their tie net, clears the dont_touch flag of the cells and
+nets that it changes, and routes the new nets in metal. Its sign-off configuration names its
 exceptions exactly. The ``except`` list of its ``[frozen]`` table names each instance that may
 change by its full name (such as ``spare_regs_sdff_2``), never by a pattern that takes in other
 spares, and ``layers`` lists the layers held unchanged, li1 and mcon included wherever the change
-does not touch them. Release 1.3 held via4 and met5 alone and excepted every spare flop by
-pattern (Release notes, section Limits of the ECO).
+does not touch them. Release 1.3 held via4 and met5 alone and excepted every spare flop by pattern
+(run record "Release 1.3 ECO on the base with spares", section Limits of the change).
 
 A centre below is the mean of the island's cell origins in the final DEF, and an island's spread
 the largest distance of its cells from that centre. A distance is in x plus y from the centre to

@@ -213,203 +213,64 @@ checks or of the plan:
 * Every SRAM timing figure rests on the kit's typical-only views, and the abstract LEF obstructs
   all of met5.
 
+Release 1.4 came out before the duty cycle was stated. The SRAM read paths take the phase from the
+falling edge of clk0 to the next rising edge, and at one end of the interface's 48 to 52% that phase
+is 48% of the period. At 12.0 ns that is 5.76 ns in place of 6.0 ns, 2% of 12.0 ns or 0.24 ns less.
+The release build of 1.4 (run m) was not read for these paths (run record "Constraints and reports
+of the 10.0 ns grade", section Before and after). The nearest record is the final layout of
+``70e31df``, a 1.4 build at 12.0 ns ahead of the crossing branch, whose worst read path kept 0.376
+ns at ss with the macros' late derate of 1.90 and 0.700 ns at 1.10 (run record "Power stage margins
+(release 1.4)"). Less 0.24 ns, it keeps 0.136 ns at 1.90 and 0.460 ns at 1.10, so a 48% phase leaves
+those paths positive at both derates.
+
 Release 1.4
 -----------
 
-Nautical-BSYNC 1.4 is the block's next full-layer revision. It takes release 1.3's restart clear
-into the RTL, clocks each SRAM only where it is accessed, hangs the crossing registers on a branch
-of their own and rebuilds the layout from the new netlist. The version number stands in the file
-``VERSION``, and release 1.3 stays buildable from its commit ``26b5414``.
+Nautical-BSYNC 1.4 is the 12.0 ns grade's full-layer revision, release commit ``c1ad74e``. It
+takes release 1.3's restart clear into the RTL, clocks each SRAM only where it is accessed, hangs
+the crossing registers on a branch of their own and rebuilds the layout from the new netlist.
+``make signoff`` in a fresh clone of the release commit said SIGNOFF PASS with 30 checks, and
+every project check passed. The run record "Release 1.4" holds the builds, the whole figures, both
+release runs and the margins with their causes.
 
 What changed
 ~~~~~~~~~~~~
 
-* Restart clear. The RTL, model, vectors, testbench and design file carry release 1.3's restart
-  clear as its patches gave it (Interface, section "Counters at a restart (release 1.3)"). The
-  request register that loads OUT_LINE_COUNT's clear between clk_half edges is kept as 1.3 drew
-  it, since the clear needs it in any form, and is now an ordinary scan register of the clk_core
-  tree rather than a spare flop.
-* Files of the 1.3 metal change. The patches and their make targets (``eco/``), the change's
-  sign-off configuration, the spare-cell ECO stage and its edit and path scripts, and their bad
-  inputs left the tree. A metal change rebuilds its database from the frozen design, and once the
-  change is in the RTL that database is the 1.4 layout, so they have nothing left to patch. The
-  spare-cell stage and its islands stay for the next metal change, and the locked limits of the
-  1.3 configuration stay copied in beside the others.
-* SRAM clocks (Specification, sections Memories and Power; Design review, G1 to G3). Each
-  wrapper ties port 1's clock low through a tie cell and passes port 0's clock through a clock
-  gate enabled by the select and by a register of the select from the cycle before, with the
-  common scan enable, so that a macro sees an edge in each cycle with an access and in the cycle
-  after each run of accesses, which loads csb0 high and closes the macro's row. The gates are
-  clk_core tree cells beside their macros' clock pins (Clocks, section SRAM clock gates). A
-  wrapper check and a bench check count the edges, and bad wrappers show both failing. The
-  project's power goal becomes 90.0 mW on the specification's estimate.
-* Crossing branch (Clocks, section Crossing branch; run record "Crossing by construction in release
-  1.4"). The 180 crossing registers, found by query with their count asserted, hang on a branch
-  tapped beside the divider with as many stages as clk_half's path: two taps, a trunk for each
-  region of crossing leaves and a repeater at the region's centroid, sized by cell size and never
-  padded, and the balance pads only the rest of clk_core. ``make reports``' crossing check passes,
-  and every skew stays within 0.5 ns at ss and ff in both modes.
-* Scan order (Specification, section Scan). The shift round of the ECO moves the nearest earlier
-  flop of the same tree in behind a synchronizer first stage that ends its run ahead of a lockup
-  latch, on the routed layout, so that the latch is no second load of the first stage and the
-  clock trees stay as built, and the sign-off's crossings item passes. The hand-off's chain list
-  is the one that the round leaves.
-* Route mend (Closure of the known risks). A stage after the power stage repairs antennas once
-  more on the detailed routes and applies listed remedies for what the sign-off's antenna and
-  routing checks found and the flow's own checks did not: a diode on one met4 net and an mcon
-  keep-out on one spare tie net.
-* Scan enable network (Layout reports, section Scan enable network). ``make reports`` times the
-  network from the scan_en port to every SCE pin at ss and fails over the scan_clk period less
-  the port budget; the specification gives the tester's wait.
-* Flow. The power stage's margins are derived from the flow-to-sign-off differences of committed
-  runs, and a mend step after its func round repairs slew, load and shift hold that the round
-  took past a limit (Closure of the known risks, section Power recovery). The clock ECO makes
-  tree cells stronger where the routed wires or its own balance cells leave them past their slew
-  limit. The spare islands stand at the medians of each unit's cells, with a reach and mix
-  derived in the floorplan (Floorplan and power grid, section Spare cells).
-* Records. The clock document is written once as the reference of the 1.4 trees, the earlier
-  derivations and budgets moved to the run records, and the 1.3 notes below corrected.
+* The restart clear of release 1.3 is in the RTL, model, vectors and bench, and its request
+  register is an ordinary scan register. The patches, the spare-cell ECO stage, its sign-off
+  configuration and their bad inputs left the tree, and the spare islands stay.
+* Each SRAM's port 1 clock is tied low and port 0's is gated by the select and by the select of
+  the cycle before (Specification, sections Memories and Power). The project's power goal became
+  90.0 mW.
+* The 180 crossing registers hang on a branch of their own, never padded (Clocks, section Crossing
+  branch; run record "Crossing by construction in release 1.4").
+* The ECO's shift round moves a flop in behind a synchronizer first stage that ends its run ahead
+  of a lockup latch. A route mend stage applied two remedies listed for this layout.
+* ``make reports`` times the scan enable network, and the power stage's margins are derived from
+  committed runs (run record "Power stage margins (release 1.4)").
 
 Figures
 ~~~~~~~
 
-Every 1.4 figure comes from the release build (``make final`` at 8 threads with the flow of
-``21f9e5f``), the whole ``signoff run --record`` on it and the project's checks on the same build
-(run record "Release 1.4", run m). The release commit's flow is that of ``21f9e5f`` and rebuilds
-the same layout (section Release run).
+The release build is run m of the run record "Release 1.4" (``make final`` at 8 threads with the
+flow of ``21f9e5f``, which the release commit keeps).
 
-===========================================  ===============  ===============  ===============
-Figure                                       Limit            1.3 base         1.4
-===========================================  ===============  ===============  ===============
-power, workload                              90.0 mW (goal;   119.82 mW        87.98 mW
-                                             119.0 in 1.3)
-SRAM clock pins, workload (sign-off)         -                34.15 mW         2.44 mW
-clock power, workload (sign-off)             -                16.46 mW         17.17 mW
-standard-cell area                           585,000 um2      568,528 um2      572,112 um2
-spare cells                                  -                480, 4,404 um2   351, 3,876 um2
-throughput                                   2 per cycle      2.000            2.000
-latency                                      16, constant     14, spread 0     14, spread 0
-setup, ss, func                              0 ps             +0.452 ns        +0.420 ns
-setup, ss, shift                             0 ps             +12.72 ns        +12.47 ns
-hold, ff, func (sign-off / report)           0 ps             +0.134 / 0.141   +0.123 / 0.118
-hold, ff, shift (sign-off / report)          0 ps             +0.116 / 0.017   +0.120 / 0.080
-hold buffers                                 8% of cells      1.83%            2.52%
-insertion at ss, clk_core                    3.5 ns           3.281 ns         3.232 ns
-insertion at ss, clk_half from clk_core      4.0 ns           3.247 ns         3.351 ns
-insertion at ss, hclk                        3.5 ns           1.447 ns         1.426 ns
-skew at ss, clk_core / clk_half / hclk       0.6 ns           0.353 / 0.163 /  0.370 / 0.421 /
-                                                              0.359 ns         0.333 ns
-skew at ff, clk_core / clk_half / hclk       0.6 ns           0.153 / 0.080 /  0.158 / 0.169 /
-                                                              0.126 ns         0.116 ns
-skew in shift over the three trees, ss       0.6 ns           0.360 ns         0.468 ns
-crossing skew at ss, to clk_half / back      0.6 ns           0.271 / -0.137   0.345 / -0.174
-crossing registers on a delay cell           none (check)     162 of 179       0 of 180
-register clock slew at tt                    150 ps           141.6 ps         142.5 ps
-SRAM input slew at ss                        0.20 ns          0.175 ns         0.150 ns
-scan_en, latest arrival from the port, ss    40 ns            -                16.091 ns
-static IR drop                               3% per rail      0.471%           0.348%
-LVS                                          clean            209 of 209       198 of 198
-antenna, DRC                                 clean            clean            clean
-Gray pointer bits, hclk and clk_core         6 ns             12 of 12 within  12 of 12 within
-scan chains, sign-off's crossings item       passed           passed           passed
-restart clear of the three counters          1.3 function     ECO layout only  12 of 12 bench
-                                                                               runs, 3 gate-
-                                                                               level runs
-registers proved equivalent                  all              10,330           10,347
-coverage, lines / branches                   90%              99.4 / 98.9%     99.4 / 98.9%
-mutants stopped, all / control               26 of 30,        27 of 30,        26 of 30,
-                                             14 of 20         20 of 20         20 of 20
-===========================================  ===============  ===============  ===============
-
-Insertion figures are without the 5% late derate, as the targets are judged, and skews are the
-clock report's on derated arrivals. Paths through the SRAMs rest on their typical-only views,
-derated by 10%, and are estimates. The restart rows are the bench's runs on the RTL and the
-gate-level runs on the routed netlist (``make final-checks``). The equivalence proof of 1.4 also
-compares 468 macro inputs. The worst hold slack of each mode and corner, from the sign-off's
-slack check and from the project's hold report (``make reports``), which times ss and ff only:
-
-=====  ======  =========  ================  ======================
-Mode   Corner  Sign-off   Project's report  1.2, sign-off / report
-=====  ======  =========  ================  ======================
-func   ss      +0.537 ns  0.521 ns          +0.450 / 0.489
-func   tt      +0.230 ns  not timed         +0.227
-func   ff      +0.123 ns  0.118 ns          +0.113 / 0.120
-shift  ss      +0.522 ns  0.298 ns          +0.450 / 0.269
-shift  tt      +0.229 ns  not timed         +0.220
-shift  ff      +0.120 ns  0.080 ns          +0.101 / 0.057
-=====  ======  =========  ================  ======================
-
-Release run
-~~~~~~~~~~~
-
-``make signoff`` ran in a fresh clone of the release commit ``c1ad74e``, beside the locked limits
-and with an empty ``HOME``, at 8 threads, and ended after 56 minutes with exit 0. The sign-off
-said::
-
-    PASS  crossings    7 of 7 items passed
-    PASS  slack        48 of 48 items passed
-    PASS  clocks       16 of 16 items passed
-    PASS  antenna      1 of 1 items passed
-    PASS  routing      6 of 6 items passed
-    PASS  lvs          198 of 198 items passed
-    PASS  drc          3 of 3 items passed
-    PASS  goals        6 of 6 items passed
-    PASS  record       21 of 21 items passed
-    SIGNOFF PASS bsync: 30 passed; not applicable: frozen, rebuilt, levels, faults
-
-with the lock check passing and every other check too. The synthesized netlist, the routed
-netlist, the final DEF and the chain list are byte for byte those of the release build. Every
-project check passed: the reports with the crossing check and the scan_en report, every bad input
-of ``reports-bad`` (the scan reorder's swapped chain list among them), the risk paths,
-``final-checks`` (the routed netlist's proof, the gate-level runs, the hand-off checks, the spare
-islands), the four-state run, the reset, SRAM clock and FIFO simulations with their bad inputs,
-and scan shift through all eight chains with its bad input. ``.ci/run`` passed in a fresh clone of
-``c1ad74e`` with an empty ``HOME`` in 11 minutes 11 seconds.
-
-The first release candidate, the build of ``e3325b7`` with the crossing branch's second form, was
-read by ``make signoff`` in a fresh clone of ``b0e0b72`` and said SIGNOFF OPEN (29 checks passed,
-the crossings item of the scan stitch open, every project check passing). That commit did not
-land, and its layout is run h of the run record "Release 1.4".
-
-Margins
-~~~~~~~
-
-Every target is met, but some figures of the release build keep less margin than the releases
-before it. The figures are those of ``make reports`` and the sign-off on the release build (flow
-of ``21f9e5f``, run m of the run record "Release 1.4").
-
-=======================================  ===============  ===============  ==========================
-Figure                                   1.4              earlier          cause
-=======================================  ===============  ===============  ==========================
-hclk skew, ss / ff                       0.333 / 0.116    0.171 / 0.061    see below
-                                         ns               ns (1.1)
-clk_core skew, ss                        0.370 ns         0.355 ns (1.2)   crossing branch's region
-                                                                           repeaters
-clk_half skew, ss / ff                   0.421 / 0.169    0.192 / 0.077    clk_half's east trunk
-                                         ns               ns (1.2)         carries its latest sinks
-skew in shift over the three trees, ss   0.468 ns         0.388 ns (1.2)   the same trunk
-crossing skew at ss, to clk_half / back  0.345 / -0.174   0.266 / -0.088   the same trunk, and the
-                                         ns               ns (1.2)         region repeaters, which
-                                                                           follow the mean clk_half
-                                                                           sink
-insertion at ss, clk_half                3.351 ns         3.255 ns (1.2)   the same trunk
-insertion at ss, hclk                    1.426 ns         1.411 ns (1.2)   not traced
-output setup at ``east_clk``, shift      12.466 ns        12.58 ns (1.2)   east_clk leaves with
-                                                                           clk_half
-func hold at ff, project's report        0.118 ns         0.120 ns (1.2)   not traced
-SRAM input slew, ss                      0.150 ns         0.137 ns (1.2)   an inv_12 into
-                                                                           ``u_start_phase_a``'s
-                                                                           ``addr0[7]``
-standard-cell area                       572,112 um2      565,635 um2      spares, crossing branch,
-                                                          (1.2)            balance and clock gates
-=======================================  ===============  ===============  ==========================
-
-Of the area's growth, the 351 spare cells are 3,876 um2, and the rest follows the crossing
-branch, the ECO's 697 balance cells and the eight SRAM clock gates. hclk's skew has kept less
-margin than in release 1.1 since release 1.2. Repeaters at the centroids of hclk's regions
-(``ed55ef8``, taken back in ``e7314a0``) gave 0.192 and 0.081 ns but took hclk's insertion from
-1.411 to 1.757 ns, and three earlier attempts are in the run record "Clock trees for power and
-area (release 1.2)".
+===========================================  ================  ====================
+Figure                                       Limit             1.4
+===========================================  ================  ====================
+power, workload                              90.0 mW (goal)    87.98 mW
+standard-cell area                           585,000 um2       572,112 um2
+setup, ss, func / shift                      0 ps              +0.420 / +12.47 ns
+hold, ff, func / shift (sign-off)            0 ps              +0.123 / +0.120 ns
+hold buffers                                 8% of cells       2.52%
+insertion at ss, clk_core / clk_half / hclk  3.5 / 4.0 /       3.232 / 3.351 /
+                                             3.5 ns            1.426 ns
+skew at ss, clk_core / clk_half / hclk       0.6 ns            0.370 / 0.421 /
+                                                               0.333 ns
+crossing skew at ss, to clk_half / back      0.6 ns            0.345 / -0.174 ns
+register clock slew at tt                    150 ps            142.5 ps
+SRAM input slew at ss                        0.20 ns           0.150 ns
+===========================================  ================  ====================
 
 Open items
 ~~~~~~~~~~
@@ -440,111 +301,48 @@ the flow or of the checks:
 Release 1.3
 -----------
 
-Nautical-BSYNC 1.3 makes a restart clear the three event counters, as a metal-only ECO on a base
-layout that now carries spare cells, and closes the findings of a reading of 1.2 in the clock and
-power flows. The base is not signed off: its workload power misses the project's new goal of
-119.0 mW. The version number stands in the file ``VERSION``, and release 1.2 stays buildable from
-its commit ``7f5a697``.
+Nautical-BSYNC 1.3, release commit ``26b5414``, makes a restart clear the three event counters, as
+a metal-only ECO on a base layout that now carries spare cells, and closes the findings of a
+reading of 1.2 in the clock and power flows. It is not signed off: ``make signoff`` in a fresh
+clone said SIGNOFF OPEN at the base and at the ECO layout, with the power goal of 119.0 mW the one
+open item. The run records "Release 1.3 base and ECO layout" and "Release 1.3 ECO on the base with
+spares" hold the builds, the whole figures, the release run and the limits of the ECO.
 
 What changed
 ~~~~~~~~~~~~
 
-* Function (Interface, section "Counters at a restart (release 1.3)"). A restart, the write of
-  CTRL with RUN at 1 while RUN is 0, clears LINE_COUNT and BURST_COUNT at the end of its cycle and
-  OUT_LINE_COUNT at the first clk_half edge after the next cycle, each ahead of an event at the
-  same edge. The main tree keeps the 1.2 RTL, model, bench and vectors; ``eco/`` holds the change
-  to each as a patch that make applies to a copy in ``build/eco``. The patched RTL adds one
-  register, a clear request that loads only between clk_half edges, so that simulation and timing
-  take the clear at the same edge.
-* Spare cells (Floorplan and power grid, section Spare cells). Stage ``3_4_spares`` places 15
-  islands, each of 25 spare gates and scan flops with 5 tie cells (the island beside ``u_regs``
-  and ``u_sched`` twice over), 480 cells and 4,404 um2, at free sites found by query after detailed
-  placement. The hand-off lists the islands.
-* The ECO (Release 1.3 metal-only change). ``flow/spare_eco.tcl`` takes 12 spares and moves 64 pins
-  of base cells on the base's routed database, routes the changed nets again on met1 to met4 and
-  repairs slew with a spare buffer. ``signoff/bsync_eco.toml`` signs it off against the patched
-  RTL, with a ``[frozen]`` table on the base's final DEF, whose reach section Limits of the ECO
-  gives.
-* Power stage (Closure of the known risks, section Power recovery). It runs a shift round and
-  then a func round on the sign-off's constraints, takes back hold cells that both modes can
-  spare, repairs hold in both modes and setup to the recovery floor, recovers in steps, and
-  rechecks each mode at ss, tt and ff with margins taken from the flow-to-sign-off differences.
-  Hold cells fell from 2.57% to 1.83% of the cell area.
-* Clock flow. Clock cells are found by query in every stage and script; ``make reports`` checks
-  that no clk_core register that crosses to clk_half waits on a delay cell; the clock stage's and
-  the ECO's figures are derived from committed runs (run record "Clock trees of release 1.3",
-  section Derivation of the clock figures), and the clock plan's wire
-  model predicts the built arrivals within the error that the page states.
-* Records. The clock power is quoted from the sign-off's breakdown, the clk_half delay cells and
-  the gate copies' sizes agree with the layout, and the tool notes no longer name options that are
-  gone.
+* A restart clears LINE_COUNT and BURST_COUNT at the end of its cycle and OUT_LINE_COUNT at the
+  first clk_half edge after the next cycle (Interface, section "Counters at a restart (release
+  1.3)"). The change was kept as patches in ``eco/`` on the 1.2 RTL, model, bench and vectors.
+* Stage ``3_4_spares`` places 15 islands of spare gates, scan flops and tie cells, 480 cells and
+  4,404 um2 (Floorplan and power grid, section Spare cells).
+* ``flow/spare_eco.tcl`` takes 12 spares and moves 64 pins of the base's routed database, and
+  ``signoff/bsync_eco.toml`` signs the result off against the patched RTL.
+* The power stage runs a shift round and then a func round, takes back hold cells that both modes
+  can spare and rechecks each mode at ss, tt and ff. Hold cells fell from 2.57% to 1.83% of the
+  cell area.
+* Clock cells are found by query, ``make reports`` checks the crossing registers for delay cells,
+  and the clock stage's and the ECO's figures are derived from committed runs.
 
 Figures
 ~~~~~~~
 
-Every 1.3 figure comes from the layouts that ``make final eco-final`` builds with the flow of
-commit ``68f08ec``, which the release commit ``26b5414`` keeps unchanged (later commits change
-documents, records and a bad input of the crossing check only), the whole ``signoff run --record``
-of each configuration on them, and the project's checks on the same build (run records "Release 1.3
-base and ECO layout" and "Release 1.3 ECO on the base with spares"). The ECO layout gives the
-base's figures but where its column says otherwise.
-
-===========================================  ===============  ===============  ===============
-Figure                                       Limit            1.2              1.3 base / ECO
-===========================================  ===============  ===============  ===============
-power, workload                              119.0 mW (goal)  119.99 mW        119.82 / 119.85
-clock power, workload (sign-off)             -                16.61 mW         16.46 mW
-standard-cell area                           585,000 um2      565,635 um2      568,528 um2
-spare cells                                  -                -                480, 4,404 um2
-throughput                                   2 per cycle      2.000            2.000
-latency                                      16, constant     14, spread 0     14, spread 0
-setup, ss, func                              0 ps             +0.354 ns        +0.452 ns
-setup, ss, shift                             0 ps             +12.58 ns        +12.72 ns
-hold, ff, func (sign-off / report)           0 ps             +0.113 / 0.120   +0.134 / 0.141
-hold, ff, shift (sign-off / report)          0 ps             +0.101 / 0.057   +0.116 / 0.017
-hold buffers                                 8% of cells      2.57%            1.83%
-insertion at ss, clk_core                    3.5 ns           3.304 ns         3.281 ns
-insertion at ss, clk_half from clk_core      4.0 ns           3.255 ns         3.247 ns
-insertion at ss, hclk                        3.5 ns           1.411 ns         1.447 ns
-skew at ss, clk_core / clk_half / hclk       0.6 ns           0.355 / 0.192 /  0.353 / 0.163 /
-                                                              0.347 ns         0.359 ns
-skew at ff, clk_core / clk_half / hclk       0.6 ns           0.164 / 0.077 /  0.153 / 0.080 /
-                                                              0.129 ns         0.126 ns
-skew in shift over the three trees, ss       0.6 ns           0.388 ns         0.360 ns
-crossing skew at ss, to clk_half / back      0.6 ns           0.266 / -0.088   0.271 / -0.137
-crossing registers on a delay cell           none (check)     162 of 179       162 of 179 /
-                                                                               163 of 180
-register clock slew at tt                    150 ps           143.7 ps         141.6 ps
-SRAM input slew at ss                        0.20 ns          0.137 ns         0.175 ns
-static IR drop                               3% per rail      0.471%           0.471%
-LVS                                          clean            200 of 200       209 of 209
-ECO: cells added, removed, moved, resized    0                -                0 / 0 / 0 / 0
-ECO: spares taken, nets rerouted             -                -                12, 71
-===========================================  ===============  ===============  ===============
-
-The 1.2 column's crossing count is the new check on the 1.2 layout; release 1.2 had stated that
-no crossing register waited on a delay cell, because its crossing branch took the seven registers
-without a bus index only.
-
-Release run
-~~~~~~~~~~~
-
-``make signoff`` in a fresh clone of the release commit ``26b5414``, beside the locked limits and
-with an empty ``HOME``, took 77 minutes on 8 threads (10 GB at most) and ended with exit 2. Both
-sign-off runs said SIGNOFF OPEN, with the power goal as the one open item and every other check
-passing, the record check 21 of 21 within 2% of runs/signoff.csv among them::
-
-    SIGNOFF OPEN bsync (not signed off): 29 passed; open: goals
-    SIGNOFF OPEN bsync_eco (not signed off): 30 passed; open: goals
-
-Of the project's checks, ``make reports`` failed on the crossing check on both layouts (162 of
-179 and 163 of 180 crossing registers wait on a delay cell), as signoff/pending lists it; every
-other report, every bad input of ``reports-bad``, ``final-checks`` and ``eco-bad``, the risk
-paths, the simulations, scan shift through all eight chains on both layouts, the routed
-netlists' proofs (base against the RTL, ECO against the patched RTL), the gate-level runs and the
-hand-off checks passed. The synthesized, routed and ECO netlists and both DEFs are byte for byte
-those of the recorded build, with 119.82 and 119.85 mW of workload power. ``.ci/run`` passed in a
-fresh clone of ``68f08ec`` with an empty ``HOME`` in 6 minutes 39 seconds.
+===========================================  ================  ====================
+Figure                                       Limit             1.3 base / ECO
+===========================================  ================  ====================
+power, workload                              119.0 mW (goal)   119.82 / 119.85 mW
+standard-cell area                           585,000 um2       568,528 um2
+setup, ss, func / shift                      0 ps              +0.452 / +12.72 ns
+hold, ff, func / shift (sign-off)            0 ps              +0.134 / +0.116 ns
+hold buffers                                 8% of cells       1.83%
+insertion at ss, clk_core / clk_half / hclk  3.5 / 4.0 /       3.281 / 3.247 /
+                                             3.5 ns            1.447 ns
+skew at ss, clk_core / clk_half / hclk       0.6 ns            0.353 / 0.163 /
+                                                               0.359 ns
+crossing registers on a delay cell           none (check)      162 of 179 /
+                                                               163 of 180
+ECO: spares taken, nets rerouted             -                 12, 71
+===========================================  ================  ====================
 
 Open items
 ~~~~~~~~~~
@@ -560,136 +358,52 @@ Open items
 * hclk's skew margin, short of 1.1's (``hclk_skew_margin``), and the base's margins under 1.2's
   (``base_margins``): shift hold at ss and tt and in the project's report, hclk insertion and skew,
   clk_half skew at ff, the crossing back to clk_core, SRAM input slew and cell area.
-
-Limits of the ECO
-~~~~~~~~~~~~~~~~~
-
-The sign-off of the ECO layout proved less than the notes of 1.3 claimed. Its ``[frozen]`` table
-held the ports, the base's cells and fill in their places, the clock tree, the pins, their order
-and the outline. Its ``layers`` key names the layers held unchanged, and it listed via4 and met5
-alone, so li1, mcon, met1 to met4 and via to via3 were not compared. That the change stayed on
-met1 to met4 and their vias, with pin-access shapes on li1 and mcon, rests on the router's layer
-settings and not on the check. Its ``except`` named every spare flop by the pattern
-``spare_*_sdff_*``, 32 flops, where the change meant one, ``spare_regs_sdff_2``, so a clock tree
-change at any of the other 31 would have passed too.
-
-The request register ``u_gearbox.count_clear_request`` is that spare flop, with its scan inputs
-tied low. It is on no scan chain, so the scan test neither loads nor observes it, nor the spare
-mux and OR gate ahead of it. Its clock pin joins ``clknet_clk_core_tree_leaf_1263`` behind the
-delay cell ``clock_delay21012``. One spare, ``spare_regs_or2_2``, drives the clear into
-``out_line_count[0]``'s adder gate 727 um away.
-
-=================================  ==========================  ====================================
-figure                             value                       source
-=================================  ==========================  ====================================
-registers proved, ECO layout       10,331                      sign-off ``equiv``
-flops in the scan chains           10,330, none of them        ``scan_chains.txt`` of the ECO
-                                   ``spare_regs_sdff_2``       layout, the base's
-request register's clock           leaf 1263, behind           ``edits.txt``; ``make reports``
-                                   ``clock_delay21012``        crossing check on the ECO layout
-``spare_regs_or2_2`` to its load   726.6 um in x plus y        ``edits.txt``
-its net, ``eco_out_line_0_1``      777.6 um routed, 0.166 pF,  ECO layout's DEF and ss SPEF
-                                   1.32 ns at ss (limit 1.5)
-=================================  ==========================  ====================================
-
-Every figure comes from the release build of ``68f08ec`` (``make final eco-final``, its whole
-sign-off run and ``make eco-checks``), and the net's figures from a timing session on its database
-and ss SPEF (run record "Release 1.3 ECO on the base with spares", section Limits of the change).
-The net stays within ``or2_2``'s 0.190 pF and 0.18 ns under the slew limit, but it is over twice
-the 300 um reach that the spare cells now derive (Floorplan and power grid, section Spare cells).
-Island ``s5`` stood about 260 um from the gate, but an OR there would have needed the east clear
-and the request register's output on wires as long. Release 1.4 makes the request register an
-ordinary scan register.
+* The ECO's sign-off held via4 and met5 alone and excepted every spare flop by pattern, so it
+  proved less than the notes of 1.3 claimed, and the request register stood on no scan chain (run
+  record "Release 1.3 ECO on the base with spares", section Limits of the change).
 
 Release 1.2
 -----------
 
-Nautical-BSYNC 1.2 recovers the clock power and area that release 1.1's trees cost, with the RTL
-and the testbench unchanged and every 1.1 target kept. The version number stands in the file
-``VERSION``.
+Nautical-BSYNC 1.2, release commit ``7f5a697``, recovers the clock power and area that release
+1.1's trees cost, with the RTL and the testbench unchanged and every 1.1 target kept. ``make
+signoff`` in a fresh clone of the release commit said SIGNOFF PASS with 30 checks, and every
+project check passed. The run record "Clock trees for power and area (release 1.2)" holds the
+runs, the whole figures and the release run.
 
 What changed
 ~~~~~~~~~~~~
 
-* Clock structure (Clocks, sections Structure and Balance). Eight sector trunks from the root, each
-  shared by its hubs through branch repeaters, replace the 54 separate trunks; each clock gate is
-  copied once per group of 24 registers in 400 um and drives leaves of its own (623 copies against
-  1,985), so the sequence table's gated leaves are idle over the traffic; every tree cell is sized
-  to its load and the trees are balanced by size before any delay cell; clk_half has three stages
-  fewer than clk_core, which the divider takes up, and the crossing registers have a branch of
-  their own. The routed ECO's window is the 0.6 ns target less 0.25 ns, and it adds 1,160 clock
-  cells (3,359 in 1.1), none for the crossing. The run record "Clock trees for power and area
-  (release 1.2)" holds the runs.
-* The stages write run figures at the clock stage, after global route and on the final layout:
-  workload power from the synthesized netlist's workload activity, clock cells by kind, hold
-  cells, slack and the clock figures (``flow/run_figures.tcl``, ``make run-figures``, ``make
-  activity``), and ``make clock-picture`` draws a stage's clock nets.
-* A power recovery stage (``5_4_power``) downsizes cells with slack on the routed layout and
-  rechecks setup, hold and the slew and load limits at ss and ff in both modes (Closure of the
-  known risks, section Power recovery; run record "Power recovery on the 1.1 layout"). It saves 0.2
-  mW on the workload, since most of the workload's power is in the clocks, registers and SRAMs.
-* Findings of a reading of 1.1: east_clk's shift delay sits on a test_mode branch of its own, so
-  in func the port leaves with the clk_half registers (3.406 ns at ss against 4.299 ns in 1.1),
-  and the delay is derived from the derates and the hold uncertainty (Clocks, section clk_half and
-  east_clk); the clock and ECO stages find the divider and the root muxes by query and stop on
-  none or several; the clock records mark the uncommitted runs and name builds instead of cache
-  paths; hold is quoted per mode and corner from both the sign-off and the project's report.
-* The project's goals on workload power (at most 120.0 mW) and standard-cell area (at most
-  585,000 um2) stand in signoff/bsync.toml beside the locked limits, and the testbench is part of
-  the locked files.
+* Eight sector trunks replace the 54 separate trunks, each clock gate is copied once per group of
+  24 registers in 400 um (623 copies against 1,985), and the trees are balanced by size before any
+  delay cell (Clocks, sections Structure and Balance). The routed ECO adds 1,160 clock cells
+  against 3,359.
+* The stages write run figures at the clock stage, after global route and on the final layout.
+* A power recovery stage downsizes cells with slack on the routed layout (run record "Power
+  recovery on the 1.1 layout").
+* east_clk's shift delay sits on a test_mode branch of its own, so in func the port leaves with
+  the clk_half registers.
+* The goals on workload power (120.0 mW) and cell area (585,000 um2) stand in the sign-off's
+  configuration, and the testbench is a locked file.
 
 Figures
 ~~~~~~~
 
-Every figure comes from the layout that the flow of commit ``a539a08`` builds, the whole sign-off
-run on it (SIGNOFF PASS, 29 checks, the lock and goals checks among them) and the project's checks
-on the same build (run record "Clock trees for power and area (release 1.2)").
-
-===========================================  ===============  ===============  ===============
-Figure                                       Limit            1.1              1.2
-===========================================  ===============  ===============  ===============
-power, workload                              120.0 mW (goal)  135.4 mW         119.99 mW
-clock power, workload (sign-off)             -                31.5 mW          16.61 mW
-standard-cell area                           585,000 um2      626,924 um2      565,635 um2
-cells, fill, taps and decaps aside           -                52,884           49,893
-throughput                                   2 per cycle      2.000            2.000
-latency                                      16, constant     14, spread 0     14, spread 0
-setup, ss, func                              0 ps             +0.116 ns        +0.354 ns
-setup, ss, shift                             0 ps             +12.70 ns        +12.58 ns
-hold, ff, func (sign-off / report)           0 ps             +0.108 / 0.108   +0.113 / 0.120
-hold, ff, shift (sign-off / report)          0 ps             +0.108 / 0.066   +0.101 / 0.057
-hold buffers                                 8% of cells      2.54%            2.57%
-insertion at ss, clk_core                    3.5 ns           3.373 ns         3.304 ns
-insertion at ss, clk_half from clk_core      4.0 ns           3.735 ns         3.255 ns
-insertion at ss, hclk                        3.5 ns           1.969 ns         1.411 ns
-skew at ss, clk_core / clk_half / hclk       0.6 ns           0.361 / 0.195 /  0.355 / 0.192 /
-                                                              0.171 ns         0.347 ns
-skew at ff, clk_core / clk_half / hclk       0.6 ns           0.200 / 0.069 /  0.164 / 0.077 /
-                                                              0.061 ns         0.129 ns
-skew in shift over the three trees, ss       0.6 ns           0.410 ns         0.388 ns
-crossing skew at ss, to clk_half / back      0.6 ns           0.551 / 0.512    0.266 / 0.088
-east_clk at its port, func, ss               -                4.299 ns         3.406 ns
-register clock slew at tt                    150 ps           -                143.7 ps
-SRAM input slew at ss                        0.20 ns          0.161 ns         0.137 ns
-static IR drop                               3% per rail      0.609%           0.471%
-LVS                                          clean            216 of 216       200 of 200
-===========================================  ===============  ===============  ===============
-
-Skews are the clock report's, on derated arrivals; insertion is without the derates. The hold
-figures are the sign-off's slack check and the project's hold report, which is lower in shift
-because it times the ``east_clk`` output against the late arrival of scan_clk's reference register
-where the sign-off takes the early one.
-
-Release run
-~~~~~~~~~~~
-
-``make signoff`` in a fresh clone of the release commit ``7f5a697``, beside the locked limits and
-with an empty ``HOME``, took 42 minutes on 8 threads and ended with exit 0: ``SIGNOFF PASS bsync:
-30 passed`` (the record check 21 of 21 within 2% of runs/signoff.csv, the goals check 6 of 6), the
-clock report's "clock targets met" and every other project check passing. Its synthesized and
-routed netlists are byte for byte those of the build of a539a08's flow above, and its power and
-area are the same 119.99 mW and 565,635 um2. ``.ci/run`` passed in another fresh clone with an
-empty ``HOME`` in 5 minutes 37 seconds.
+===========================================  ================  ====================
+Figure                                       Limit             1.2
+===========================================  ================  ====================
+power, workload                              120.0 mW (goal)   119.99 mW
+clock power, workload (sign-off)             -                 16.61 mW
+standard-cell area                           585,000 um2       565,635 um2
+setup, ss, func / shift                      0 ps              +0.354 / +12.58 ns
+hold, ff, func / shift (sign-off)            0 ps              +0.113 / +0.101 ns
+hold buffers                                 8% of cells       2.57%
+insertion at ss, clk_core / clk_half / hclk  3.5 / 4.0 /       3.304 / 3.255 /
+                                             3.5 ns            1.411 ns
+skew at ss, clk_core / clk_half / hclk       0.6 ns            0.355 / 0.192 /
+                                                               0.347 ns
+crossing skew at ss, to clk_half             0.6 ns            0.266 ns
+===========================================  ================  ====================
 
 Open items
 ~~~~~~~~~~
@@ -702,172 +416,74 @@ goal is met by 0.012 mW. Every other target is met.
 Release 1.1
 -----------
 
-Nautical-BSYNC 1.1 closes the clock insertion targets that release 1.0 missed, with the RTL
-unchanged. The version number stands in the file ``VERSION``.
+Nautical-BSYNC 1.1, release commit ``fbf786d``, closes the clock insertion targets that release
+1.0 missed, with the RTL unchanged. ``make signoff`` in a fresh clone of the release commit said
+SIGNOFF PASS with 30 checks, and every project check passed. The run record "Clock trees within
+the insertion targets" holds the 17 runs, the whole figures and the release run.
 
 What changed
 ~~~~~~~~~~~~
 
-* The clock trees are built by the flow's own stage in place of the tree builder (Clocks, section
-  Structure): each clock gate is copied once per cluster of at most six of its registers within 150
-  um (1,985 copies), the trees are built from the sinks up, each hub is joined to the root by a
-  repeated trunk of its own whose last repeater drives the hub's loads, and the divider, its
-  next-state gate and the clk_half root mux stand beside the clk_core root mux. The trees are
-  balanced at the clock stage, the clk_core registers that exchange data with clk_half are aimed at
-  clk_half, and the ECO rounds balance once more on extracted wires and realign the three trees for
-  scan_clk. The run record "Clock trees within the insertion targets" gives the 17 runs that judged
-  each change at the clock stage, after global route and on the final layout.
-* Findings of a reading of 1.0: the clock attempts record agrees with the closure record and the
-  README run by run; the clock figures are a committed stage output and a make target (``make
-  clock-figures``); the run-time SRAM views and the transition limit on the SRAM inputs (0.20 ns
-  in the views, 0.161 ns worst on the layout) are stated in the hand-off notes and the closure
-  page, with a report of the worst slew per corner; the SRAM margins are derived in the
-  specification (section Memory timing), and the SRAM hold uncertainty is now 0.075 ns as derived
-  there, in one constraints file that both modes read; the worst hold is given per mode and
-  corner; the records speak of the tree builder and point to the tool notes for its options; the
-  floorplan page derives the script's numbers, and the clock page the tree stage's.
-* The routed netlist's equivalence check merges the clock-gate copies back into their gates once
-  a script has shown their inputs to be the gate's, and the hand-off check counts a port's
-  generated clocks.
+* The flow's own stage builds the clock trees in place of the tree builder: each clock gate is
+  copied once per cluster of at most six registers within 150 um (1,985 copies), each hub has a
+  repeated trunk of its own, and the divider and the clk_half root mux stand beside the clk_core
+  root mux (Clocks, section Structure).
+* The clock stage and the ECO rounds balance the trees, aim the crossing registers at clk_half
+  and realign the three trees for scan_clk.
+* The SRAM views, their input slew limit of 0.20 ns and the SRAM margins are stated and derived,
+  and the SRAM hold uncertainty is 0.075 ns (Specification, section Memory timing).
+* The routed netlist's equivalence check merges the clock-gate copies back into their gates.
 
 Figures
 ~~~~~~~
 
-Every figure comes from the layout that the flow of commit ``0217bdd`` builds, the whole sign-off
-run on it (SIGNOFF PASS, 29 checks, the lock check among them) and the project's checks on the
-same build (run record "Clock trees within the insertion targets").
+===========================================  ================  ====================
+Figure                                       Limit             1.1
+===========================================  ================  ====================
+power, workload                              none              135.4 mW
+setup, ss, func / shift                      0 ps              +0.116 / +12.70 ns
+hold, ff (sign-off)                          0 ps              +0.108 ns
+hold buffers                                 8% of cells       2.54%
+insertion at ss, clk_core / clk_half / hclk  3.5 / 4.0 /       3.373 / 3.735 /
+                                             3.5 ns            1.969 ns
+skew in each domain, ss                      0.6 ns            0.410 ns at most
+crossing skew at ss, to clk_half             0.6 ns            0.551 ns
+===========================================  ================  ====================
 
-===========================================  ===============  ==================================
-Figure                                       Limit            Result
-===========================================  ===============  ==================================
-throughput                                   2 per cycle      2.000 samples per cycle
-latency                                      16, constant     14 cycles, spread 0
-setup, ss, func and shift                    0 ps             +0.116 ns (func), +12.70 ns (shift)
-hold, ss and ff, func and shift              0 ps             +0.108 ns at ff (sign-off),
-                                                              0.066 ns in shift at ff (report),
-                                                              table below
-hold buffers                                 8% of cells      2.54%
-skew in each domain                          0.6 ns           0.410 ns at most (scan_clk)
-skew clk_core to clk_half at the crossing    0.6 ns           0.551 ns
-insertion at ss, clk_core                    3.5 ns           3.373 ns
-insertion at ss, hclk                        3.5 ns           1.969 ns
-insertion at ss, clk_half from clk_core      4.0 ns           3.735 ns
-SRAM input slew at ss                        0.20 ns          0.161 ns
-static IR drop                               3% per rail      0.609%
-power, workload                              none             135.4 mW
-die                                          1.6:1, 46%       3012.08 x 1890.36 um, 46.0%
-===========================================  ===============  ==================================
+Open items
+~~~~~~~~~~
 
-The worst hold slack of each mode and corner comes from the sign-off's slack check and from the
-project's hold report (``make reports``) on the same build, which times ss and ff only:
-
-=====  ======  =========  ================
-Mode   Corner  Sign-off   Project's report
-=====  ======  =========  ================
-func   ss      +0.464 ns  0.521 ns
-func   tt      +0.225 ns  not timed
-func   ff      +0.108 ns  0.108 ns
-shift  ss      +0.521 ns  0.310 ns
-shift  tt      +0.220 ns  not timed
-shift  ff      +0.108 ns  0.066 ns
-=====  ======  =========  ================
-
-The project's report is lower in shift because its worst path there is the ``east_clk`` output,
-which it times against the late arrival of scan_clk's reference register where the sign-off takes
-the early one ("Layout reports", section "Differences from the sign-off"). In func at ss its
-worst path, a crossing into ``u_gearbox.east_tag[5]``, keeps more slack than the sign-off's worst.
-
-Insertion is given without the 5% late derate, as the targets are judged (3.542 and 3.921 ns
-with it). The crossing skew keeps 0.049 ns and clk_core's insertion 0.127 ns to their targets.
-Paths through the SRAMs rest on their typical-only views, derated by 10%, and are estimates.
-
-Release run
-~~~~~~~~~~~
-
-The release is commit ``fbf786d``. ``make signoff`` in a fresh clone of it, beside the project's
-locked limits and with an empty ``HOME``, rebuilt the layout from the RTL in 41 minutes on 8
-threads and ended with exit 0. The sign-off said::
-
-    PASS  lock         2 of 2 items passed, 0 s
-    PASS  record       21 of 21 items passed, 0 s
-    SIGNOFF PASS bsync: 30 passed; not applicable: frozen, rebuilt, levels, faults
-
-and every project check passed: the clock report says "clock targets met" with the figures of the
-table above, the hold buffers are 2.54%, the SRAM input slews are within their limit, the merged
-routed netlist is equivalent to the RTL, the gate-level runs pass, the hand-off check has no
-failure, and every bad input fails as it must. The synthesized and the routed netlists are
-byte for byte those of the build of ``0217bdd`` whose figures this page gives. The block is signed
-off. The commits after the release change documents and comments only.
+Every target is met. The crossing skew keeps 0.049 ns and clk_core's insertion 0.127 ns to their
+targets, and the clocks take 31.5 mW of the workload's 135.4 mW, which release 1.2 recovered.
 
 Release 1.0
 -----------
 
-Nautical-BSYNC 1.0 is the burst synchronizer of the dual-polarization SAR receive chip, hardened
-as one flat block in sky130 (sky130_fd_sc_hd) with eight SRAMs and 64 sequence-table entries. It
-multiplies every range sample of both polarizations by a phase that deramps the TOPS azimuth
-spectrum and moves each burst onto the common Doppler grid, two complex samples per clk_core
-cycle at 83.33 MHz, at a fixed latency of 14 cycles, and hands the result to the formatter
-through a 2:1 gearbox on the forwarded clock ``east_clk``. Its tables are loaded over AHB-Lite.
-The version number stands in the file ``VERSION``.
+Nautical-BSYNC 1.0, release commit ``8521569``, is the first hardened release of the block at
+clk_core 83.33 MHz, with a fixed latency of 14 cycles. ``make signoff`` in a fresh clone of it
+rebuilt the layout of commit ``e928fd8`` and said SIGNOFF PASS at bsync, with DRC and LVS clean.
+The block is not signed off, because the project's clock report misses the two insertion targets.
+The run record "Closure of the final layout" holds the runs, the whole figures, the hold by mode
+and corner and the release run.
 
-The release is commit ``8521569``. ``make signoff`` in a fresh clone of it rebuilt the layout of
-commit ``e928fd8`` (whose flow it keeps) and ran the sign-off and the project's checks
-(run record "Closure of the final layout", section Release run). The sign-off
-says SIGNOFF PASS at bsync, with DRC and LVS clean. The block is not signed off, because the
-project's clock report misses the two insertion targets below.
+Figures
+~~~~~~~
 
-Figures of 1.0
-~~~~~~~~~~~~~~
+===========================================  ================  ====================
+Figure                                       Limit             1.0
+===========================================  ================  ====================
+power, workload                              none              114.4 mW
+setup, ss, func and shift                    0 ps              +1.136 ns
+hold, ff (sign-off)                          0 ps              +0.105 ns
+hold buffers                                 8% of cells       4.98%
+insertion at ss, clk_core / clk_half / hclk  3.5 / 4.0 /       5.077 / 4.947 /
+                                             3.5 ns            2.462 ns
+skew in each domain, ss                      0.6 ns            0.424 ns at most
+crossing skew at ss, to clk_half             0.6 ns            0.134 ns
+===========================================  ================  ====================
 
-===========================================  ===============  ==============================
-Figure                                       Limit            Result
-===========================================  ===============  ==============================
-throughput                                   2 per cycle      2.000 samples per cycle
-latency                                      16, constant     14 cycles, spread 0
-setup, ss, func and shift                    0 ps             +1.136 ns
-hold, ss and ff, func and shift              0 ps             +0.105 ns at ff, table below
-hold buffers                                 8% of cells      4.98%
-skew in each domain                          0.6 ns           0.424 ns at most
-skew clk_core to clk_half at the crossing    0.6 ns           0.134 ns
-insertion at ss, clk_core                    3.5 ns           5.077 ns, missed
-insertion at ss, hclk                        3.5 ns           2.462 ns
-insertion at ss, clk_half from clk_core      4.0 ns           4.947 ns, missed
-static IR drop                               3% per rail      0.418%
-power, workload                              none             114.4 mW
-die                                          1.6:1, 46%       3012.08 x 1890.36 um, 46.0%
-===========================================  ===============  ==============================
-
-Insertion is given without the 5% late derate, as the targets are judged. Paths through the
-SRAMs rest on their typical-only views, derated by 10%, and are estimates.
-
-The sign-off's worst hold slack in each mode and corner comes from its slack check in the whole
-sign-off run of commit ``e928fd8`` ("Closure of the final layout"), and the release run of
-``8521569`` gave the same figures:
-
-=====  =========  =========  =========
-Mode   ss         tt         ff
-=====  =========  =========  =========
-func   +0.526 ns  +0.220 ns  +0.105 ns
-shift  +0.506 ns  +0.220 ns  +0.105 ns
-=====  =========  =========  =========
-
-At tt and ff the worst path of both modes runs from ``u_rot_v.sample_delay[2][30]`` to
-``[3][30]``, and at ss in shift it ends at a scan input of the sequence table. The project's hold
-report gives 0.051 ns for scan shift at ff, on the ``east_clk`` output, which the sign-off times at
-0.201 ns. "Layout reports" explains the gap under "Differences from the sign-off".
-
-Views of 1.0
-~~~~~~~~~~~~
-
-``make final`` writes the hand-off views to ``build/bsync/handoff``, and ``make
-handoff-check`` checks them as the hand-off describes: the GDS, the abstract LEF, the netlist,
-Liberty, SDF and SPEF for ss_100C_1v60, ff_n40C_1v95 and tt_025C_1v80, the SDC of the func and
-shift modes and the scan chain order. Each corner's Liberty carries an arc from clk_core to
-``east_clk`` at that corner's arrival, since the timing model writer gives the forwarded clock
-none.
-
-Open items of 1.0
-~~~~~~~~~~~~~~~~~
+Open items
+~~~~~~~~~~
 
 =====================  ==========  ===========================================================
 Item                   Figure      Reason
