@@ -159,7 +159,7 @@ lengths, and the lines of the two-state run, which the four-state run repeats li
     BENCH PASS
 
 Chains 1 to 6 hold 1,355 flops and no latch, and each of them leaves its pattern after 1,355
-cycles too. The bad input breaks chain 3, and both runs stop on it alone, the other seven chains
+cycles too. The bad input breaks chain 3, and both runs fail on it alone, the other seven chains
 passing::
 
     chain 3 member 677 u_rsp_fifo.storage[3][26]$_DFFE_PP_: SCD \u_rsp_fifo.storage[3][2] -> \u_rsp_fifo.storage[3][0]
