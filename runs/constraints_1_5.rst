@@ -68,17 +68,17 @@ The clock stage's lines on the port (``4_1_cts.log``), in ns at ss on placed wir
 The final DEF holds no ``east_clk_select`` or ``east_clk_delay_*`` cell. The power stage's
 rechecks (``5_4_power.MODE.CORNER.log``, 12.0 ns) all passed:
 
-=====  ======  =====  =====  ===============
-mode   corner  setup  hold   setup, macros
-                             at 1.90
-=====  ======  =====  =====  ===============
-func   ss      0.968  0.510  0.968
-func   tt      3.406  0.215  -
-func   ff      4.129  0.095  -
-shift  ss      18.377 0.510  18.377
-shift  tt      20.833 0.215  -
-shift  ff      21.816 0.113  -
-=====  ======  =====  =====  ===============
+=====  ======  ======  =====  ===============
+mode   corner  setup   hold   setup, macros
+                              at 1.90
+=====  ======  ======  =====  ===============
+func   ss      0.968   0.510  0.968
+func   tt      3.406   0.215  -
+func   ff      4.129   0.095  -
+shift  ss      18.377  0.510  18.377
+shift  tt      20.833  0.215  -
+shift  ff      21.816  0.113  -
+=====  ======  ======  =====  ===============
 
 Slacks are in ns. The shift hold at ff is now on a register path, 0.113 ns at the SCD pin of
 ``u_seq_table.entries[8].fields[111]`` in the hold report, where release 1.4's lay at the

@@ -23,17 +23,17 @@ Causes
 Changes
 -------
 
-==========  ================================================================================
-commit      change
-==========  ================================================================================
-``cd420dd`` converter over seven stages: the table takes iterations 0 to 6, each later stage
-            two iterations, cos and sin at E8; the rotator registers sixteen-by-eight products
-            at E9, the rounded sums at E10 and the saturated output at E11
-``31b1fde`` a register or entry read is taken at execution and answered a cycle later
-``4b92a7b`` the register file decodes the entry as it takes a command, and the sequence table
-            is selected by that one-hot register
-``d0c17f5`` the converter's output register once for each rotator
-==========  ================================================================================
+===========  ================================================================================
+commit       change
+===========  ================================================================================
+``cd420dd``  converter over seven stages: the table takes iterations 0 to 6, each later stage
+             two iterations, cos and sin at E8; the rotator registers sixteen-by-eight products
+             at E9, the rounded sums at E10 and the saturated output at E11
+``31b1fde``  a register or entry read is taken at execution and answered a cycle later
+``4b92a7b``  the register file decodes the entry as it takes a command, and the sequence table
+             is selected by that one-hot register
+``d0c17f5``  the converter's output register once for each rotator
+===========  ================================================================================
 
 The latency stays 14 (slot 1 13) and the notice 8, because the converter's extra stage uses one
 of the rotator's two delay-only stages and the sum uses the other. The retimed converter was
