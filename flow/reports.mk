@@ -165,13 +165,19 @@ lockup-proof-bad: $(DUMP_DB) tests/cases/lockup_functional.tcl flow/lockup_fanou
 	@test ! -e $(BAD)/lockup_functional_loads.txt
 	@rm -f $(BAD)/lockup_functional.odb
 
-# the scan reorder of the ECO's shift round on a chain list that puts a synchronizer's first stage
-# ahead of a lockup latch where the stitched links do not; the layout is the database that the
-# round starts from
-scan-reorder-bad: $(dir $(DUMP_DB))5_2_eco.odb tests/cases/scan_reorder_bad.tcl tests/cases/scan_chain_swap.py \
-    flow/scan_reorder.tcl | $(REPORTS)
+# the scan reorder of the ECO's shift round on the database that the round starts from: on a
+# stitched copy in which a synchronizer's first stage ends its run ahead of a lockup latch, links
+# and chain list alike, where it must move a flop in behind the first stage, and on a chain list
+# that puts a first stage ahead of a latch where the links do not, where it must stop. The second
+# list is made from the chains as the first case traced them on the layout, so that the swap is
+# its only difference from the links.
+scan-reorder-bad: $(dir $(DUMP_DB))5_2_eco.odb tests/cases/scan_reorder_move.tcl tests/cases/scan_reorder_bad.tcl \
+    tests/cases/scan_chain_swap.py flow/scan_reorder.tcl flow/clock_procs.tcl | $(REPORTS)
+	@rm -rf $(BAD)/scan_reorder_move && mkdir -p $(BAD)/scan_reorder_move/build/bsync
+	$(call bad_input,scan_reorder_move,-eq 0,$(call LAYOUT_WITH,BAD_DB=$(dir $(DUMP_DB))5_2_eco.odb BAD_DIR=$(BAD)/scan_reorder_move,\
+	    $(BAD)/scan_reorder_move.log,tests/cases/scan_reorder_move.tcl),no longer ends its run,$(BAD)/scan_reorder_move.log)
 	@rm -rf $(BAD)/scan_reorder && mkdir -p $(BAD)/scan_reorder/build/bsync
-	$(PYTHON) tests/cases/scan_chain_swap.py $(dir $(DUMP_DB))scan_chains.txt $(BAD)/scan_reorder/build/bsync/scan_chains.txt
+	$(PYTHON) tests/cases/scan_chain_swap.py $(BAD)/scan_reorder_move/stitched_chains.txt $(BAD)/scan_reorder/build/bsync/scan_chains.txt
 	$(call bad_input,scan_reorder_swap,-ne 0,$(call LAYOUT_WITH,BAD_DB=$(dir $(DUMP_DB))5_2_eco.odb BAD_DIR=$(BAD)/scan_reorder,\
 	    $(BAD)/scan_reorder.log,tests/cases/scan_reorder_bad.tcl),scan reorder: the link from,$(BAD)/scan_reorder.log)
 	@test ! -e $(BAD)/scan_reorder/build/bsync/5_3_eco.scan_chains.txt
