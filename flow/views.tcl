@@ -74,3 +74,50 @@ set file [open $handoff/bsync_$corner.lib w]
 puts -nonewline $file "[string range $text 0 $end]$arc[string range $text $end end]"
 close $file
 puts "east_clk arc: rise $rise ns, fall $fall ns, slews $rise_slew and $fall_slew ns"
+
+# clk_core pulse width
+# The SRAMs launch read data at the falling edge of clk0 and the engine takes it at the next rising
+# edge, a half-cycle path that the timing model keeps nothing of. The view therefore holds each
+# phase of clk_core at the pin to 48% of the period (design.json's, through the constraints), high
+# and low, in place of the model's own pulse widths, which come from the cells alone and are far
+# shorter. Both the pin attributes and the min_pulse_width arc carry it, since chip timers differ
+# in which of the two they read.
+set width [format %.4f [expr {0.48 * $period}]]
+set file [open $handoff/bsync_$corner.lib]
+set text [read $file]
+close $file
+set start [string first "pin(\"clk_core\") \{" $text]
+set end [string first "\n    \}\n" $text $start]
+if {$start < 0 || $end < 0} { error "views: no clk_core pin in $handoff/bsync_$corner.lib" }
+set pin [string range $text $start $end]
+set arc [join [list \
+    "      timing() \{" \
+    "        related_pin : \"clk_core\";" \
+    "        timing_type : min_pulse_width;" \
+    "        rise_constraint (scalar) \{ values (\"$width\"); \}" \
+    "        fall_constraint (scalar) \{ values (\"$width\"); \}" \
+    "      \}" ""] \n]
+set type [string first "timing_type : min_pulse_width;" $pin]
+if {$type >= 0} {
+    set group_start [string last "\n      timing() \{" $pin $type]
+    set group_end [string first "\n      \}\n" $pin $type]
+    if {$group_start < 0 || $group_end < 0} { error "views: unreadable min_pulse_width arc at clk_core" }
+    foreach {- values} [regexp -all -inline {values\s*\("([^"]*)"\)} [string range $pin $group_start $group_end]] {
+        foreach value [split $values ,] {
+            if {$value > $width} { error "views: the cells' own pulse width at clk_core, $value ns, exceeds $width ns" }
+        }
+    }
+    set pin [string replace $pin [expr {$group_start + 1}] [expr {$group_end + 8}] $arc]
+} else {
+    set pin [string replace $pin end end "\n$arc"]
+}
+set clock_line "      clock : true;\n"
+set insert [string first $clock_line $pin]
+if {$insert < 0} { error "views: clk_core is no clock pin in $handoff/bsync_$corner.lib" }
+set insert [expr {$insert + [string length $clock_line]}]
+set pin [string cat [string range $pin 0 [expr {$insert - 1}]] \
+    "      min_pulse_width_high : $width;\n      min_pulse_width_low : $width;\n" [string range $pin $insert end]]
+set file [open $handoff/bsync_$corner.lib w]
+puts -nonewline $file [string replace $text $start $end $pin]
+close $file
+puts "clk_core pulse width: $width ns high and low"
