@@ -1,6 +1,7 @@
+# the checks read the views that handoff-views writes when it runs in the same call
 HANDOFF_BUILD ?= $(BUILD)
-HANDOFF_VIEWS ?= $(HANDOFF_BUILD)/handoff
 HANDOFF_WORK ?= build/handoff_checks
+HANDOFF_VIEWS ?= $(if $(filter handoff-views,$(MAKECMDGOALS)),$(HANDOFF_WORK)/views,$(HANDOFF_BUILD)/handoff)
 HANDOFF_NETLIST := $(HANDOFF_BUILD)/final/bsync.v
 
 # the RTL that the routed netlist is proved and simulated against, the base's by default
@@ -143,9 +144,10 @@ handoff-check: scripts/check_handoff.py
 	$(PYTHON) scripts/check_handoff.py $(HANDOFF_BUILD) --views $(HANDOFF_VIEWS) > $(HANDOFF_WORK)/handoff_check.txt; \
 	    status=$$?; cat $(HANDOFF_WORK)/handoff_check.txt; exit $$status
 
-# the bad input: a LEF copy with hresp renamed; the check must fail on the pin names and on
-# nothing that it does not find in the folder's own LEF
-handoff-check-bad: scripts/check_handoff.py tests/cases/lef_rename_pin.py
+# the bad inputs: a LEF copy with hresp renamed, and a views folder whose ss Liberty has no
+# minimum pulse width attributes at clk_core and whose ff Liberty holds clk_core's low phase to
+# 0.40 of the period; each must add exactly its own failures to those of the views as built
+handoff-check-bad: scripts/check_handoff.py tests/cases/lef_rename_pin.py tests/cases/liberty_pulse_width.py
 	mkdir -p $(HANDOFF_WORK)/renamed
 	$(PYTHON) tests/cases/lef_rename_pin.py $(HANDOFF_VIEWS)/bsync.lef $(HANDOFF_WORK)/renamed/bsync.lef hresp hresp_n
 	$(PYTHON) scripts/check_handoff.py $(HANDOFF_BUILD) --views $(HANDOFF_VIEWS) > $(HANDOFF_WORK)/renamed/as_built.txt; true
@@ -160,6 +162,21 @@ handoff-check-bad: scripts/check_handoff.py tests/cases/lef_rename_pin.py
 	    $(HANDOFF_WORK)/renamed/added.fail
 	test $$(wc -l < $(HANDOFF_WORK)/renamed/added.fail) -eq 2
 	test -z "$$(comm -23 $(HANDOFF_WORK)/renamed/as_built.fail $(HANDOFF_WORK)/renamed/renamed.fail)"
+	rm -rf $(HANDOFF_WORK)/pulse_width && mkdir -p $(HANDOFF_WORK)/pulse_width
+	ln -s $(abspath $(wildcard $(HANDOFF_VIEWS)/*)) $(HANDOFF_WORK)/pulse_width/
+	rm $(HANDOFF_WORK)/pulse_width/bsync_ss_100C_1v60.lib $(HANDOFF_WORK)/pulse_width/bsync_ff_n40C_1v95.lib
+	$(PYTHON) tests/cases/liberty_pulse_width.py $(HANDOFF_VIEWS)/bsync_ss_100C_1v60.lib $(HANDOFF_WORK)/pulse_width/bsync_ss_100C_1v60.lib missing
+	$(PYTHON) tests/cases/liberty_pulse_width.py $(HANDOFF_VIEWS)/bsync_ff_n40C_1v95.lib $(HANDOFF_WORK)/pulse_width/bsync_ff_n40C_1v95.lib short
+	$(PYTHON) scripts/check_handoff.py $(HANDOFF_BUILD) --views $(HANDOFF_WORK)/pulse_width \
+	    > $(HANDOFF_WORK)/pulse_width/handoff_check.txt; test $$? -eq 1
+	grep '^FAIL' $(HANDOFF_WORK)/pulse_width/handoff_check.txt | sort > $(HANDOFF_WORK)/pulse_width/pulse_width.fail
+	comm -13 $(HANDOFF_WORK)/renamed/as_built.fail $(HANDOFF_WORK)/pulse_width/pulse_width.fail | tee $(HANDOFF_WORK)/pulse_width/added.fail
+	grep -qE '^FAIL  Liberty ss_100C_1v60: clk_core minimum pulse width .*: high attribute missing; low attribute missing$$' \
+	    $(HANDOFF_WORK)/pulse_width/added.fail
+	grep -qE '^FAIL  Liberty ff_n40C_1v95: clk_core minimum pulse width .*: low attribute [0-9.]+; low arc [0-9.]+$$' \
+	    $(HANDOFF_WORK)/pulse_width/added.fail
+	test $$(wc -l < $(HANDOFF_WORK)/pulse_width/added.fail) -eq 2
+	test -z "$$(comm -23 $(HANDOFF_WORK)/renamed/as_built.fail $(HANDOFF_WORK)/pulse_width/pulse_width.fail)"
 
 # spare islands of the final DEF: every unit within reach of one, every spare input tied and no
 # spare output used. SPARE_DOC=doc/handoff.rst also writes the tables into that file's generated

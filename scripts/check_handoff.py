@@ -3,6 +3,7 @@
 
 import argparse
 import fnmatch
+import json
 import math
 import re
 import statistics
@@ -32,6 +33,10 @@ LOG_TOLERANCE_NS = 0.001
 DRIVER_OFFSET_NS = 0.2
 # the fast view's clock-to-output must stay below this share of the slow view's
 FAST_SHARE = 0.75
+# each phase of clk_core must last this share of its period at the pin, for the SRAM read paths
+# from the falling edge of clk0 to the next rising edge, which the timing model does not carry
+PULSE_SHARE = 0.48
+PULSE_TOLERANCE_NS = 0.0001
 
 
 class Findings:
@@ -667,7 +672,7 @@ def same_rect(one, other, margin=1e-6):
     return all(abs(a - b) < margin for a, b in zip(one, other))
 
 
-def check_liberty(views, corners, netlist_ports, references, constants, clocks, derate, family, reports, findings):
+def check_liberty(views, corners, netlist_ports, references, constants, clocks, derate, family, reports, period, findings):
     exempt_constant = {port for port in netlist_ports for pattern in constants
                        if fnmatch.fnmatchcase(port, pattern.replace("[", "[[]"))}
     unloaded = {port for port, direction in netlist_ports.items() if direction == "input" and port not in references}
@@ -712,6 +717,7 @@ def check_liberty(views, corners, netlist_ports, references, constants, clocks, 
             findings.note(f"Liberty {corner}: arcs on ports that func holds or nothing loads: {short(timed_anyway)}")
 
         check_clock_pins(corner, pins, clocks, derate, family, views, reports, findings)
+        check_pulse_width(corner, pins, period, findings)
 
         for name in netlist_ports:
             if netlist_ports[name] != "output" or name not in pins:
@@ -776,6 +782,44 @@ def check_clock_pins(corner, pins, clocks, derate, family, views, reports, findi
             findings.expect(0 <= offset <= DRIVER_OFFSET_NS and abs(high + offset - late) <= FIGURE_TOLERANCE_NS,
                             f"Liberty {corner}: {port} insertion with the derates {low:.3f} to {high:.3f} ns, "
                             f"figures report {early:.3f} to {late:.3f} ns, {offset:.3f} ns later at the first sink")
+
+
+def all_values(table_body):
+    values = []
+    for name, kind, arguments, _ in table_body:
+        if name == "values" and kind == "complex":
+            for row in arguments:
+                values += [float(value) for value in row.split(",")]
+    return values
+
+
+def check_pulse_width(corner, pins, period, findings):
+    width = PULSE_SHARE * period
+    if "clk_core" not in pins:
+        findings.failed(f"Liberty {corner}: no clk_core pin for its minimum pulse width")
+        return
+    pin = pins["clk_core"]
+    found = {}
+    for phase in ("high", "low"):
+        try:
+            found[f"{phase} attribute"] = [float(attributes(pin)[f"min_pulse_width_{phase}"])]
+        except (KeyError, ValueError):
+            found[f"{phase} attribute"] = []
+    arcs = [inner for name, kind, _, inner in pin
+            if kind == "group" and name == "timing" and attributes(inner).get("timing_type") == "min_pulse_width"]
+    for phase, table in (("high", "rise_constraint"), ("low", "fall_constraint")):
+        found[f"{phase} arc"] = [value for arc in arcs for name, kind, _, body in arc
+                                 if kind == "group" and name == table for value in all_values(body)]
+    off = []
+    for where, values in found.items():
+        if not values:
+            off.append(f"{where} missing")
+        elif any(abs(value - width) > PULSE_TOLERANCE_NS for value in values):
+            off.append(f"{where} {values[0]:g}" if len(values) == 1 else
+                       f"{where} {min(values):g} to {max(values):g} ns in {len(values)} values")
+    findings.expect(not off, f"Liberty {corner}: clk_core minimum pulse width {width:.3f} ns high and low, "
+                    f"{PULSE_SHARE} of the {period} ns period, in its attributes and its arc",
+                    f"{'; '.join(off)}")
 
 
 def check_fast_view(clock_to_output, findings):
@@ -861,6 +905,7 @@ def main():
     parser.add_argument("--views", type=Path, help="hand-off folder, BUILD/handoff by default")
     parser.add_argument("--lef", type=Path, help="LEF to check in place of the folder's")
     parser.add_argument("--sdc", type=Path, default=Path("constraints/bsync_func.sdc"), help="func constraints")
+    parser.add_argument("--design", type=Path, default=Path("design.json"), help="design file with clk_core's period")
     arguments = parser.parse_args()
     views = arguments.views or arguments.build / "handoff"
     findings = Findings()
@@ -872,8 +917,12 @@ def main():
         constants, clocks, derate, family = sdc_facts(read_sdc(arguments.sdc))
         if not clocks or not constants:
             raise Unparsed(f"{arguments.sdc}: no clocks or no constant ports")
-    except (Unparsed, OSError) as error:
-        findings.failed(f"unreadable netlist or constraints: {error}")
+        periods = [clock.get("period_ns") for clock in json.loads(arguments.design.read_text())["clocks"]
+                   if clock.get("port") == "clk_core"]
+        if len(periods) != 1 or not isinstance(periods[0], (int, float)):
+            raise Unparsed(f"{arguments.design}: no single period_ns for clk_core")
+    except (Unparsed, OSError, ValueError, KeyError) as error:
+        findings.failed(f"unreadable netlist, constraints or design file: {error}")
         print(f"handoff check: {findings.failures} failures")
         return 1
 
@@ -887,7 +936,8 @@ def main():
 
     present = [corner for corner in CORNERS if f"bsync_{corner}.lib" not in missing]
     if present:
-        check_liberty(views, present, ports, references, constants, clocks, derate, family, arguments.build / "reports", findings)
+        check_liberty(views, present, ports, references, constants, clocks, derate, family, arguments.build / "reports",
+                      float(periods[0]), findings)
     present = [corner for corner in CORNERS if f"bsync_{corner}.sdf" not in missing]
     if present:
         check_sdf(views, present, instances, findings)
