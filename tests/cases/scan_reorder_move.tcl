@@ -194,7 +194,7 @@ if {![case_same $case_traced [case_read build/bsync/5_3_eco.scan_chains.txt]]} {
 }
 set case_left [case_ends $case_traced]
 if {[llength $case_left]} {
-    error "scan reorder move: [llength $case_left] first stages still end their run ahead of a lockup latch, such as [lindex $case_left 0 1] ahead of [lindex $case_left 0 2] in chain [lindex $case_left 0 0]"
+    error "scan reorder move: [lindex $case_left 0 1] still ends its run ahead of [lindex $case_left 0 2] in chain [lindex $case_left 0 0] ([llength $case_left] first stages in all)"
 }
 set chain [lindex $case_traced $case_number]
 puts "scan reorder move: $case_first no longer ends its run, [lindex $chain [expr {[lsearch -exact $chain $case_latch] - 1}]] stands between it and $case_latch, and the links of all [llength $case_traced] chains are the list"
