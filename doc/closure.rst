@@ -156,11 +156,22 @@ just after the first stage, between it and the latch, by moving the heads of the
 alone, so that the placement and every clock tree stay as built. On the 1.4 release build it
 moved ``u_rsp_fifo.u_sync_write_pointer.stage2[2]`` after ``stage1[0]``, ahead of
 ``scan_lockup_0_0``. On the 1.5 build no first stage ends a run ahead of a latch, and the round
-moved nothing (``5_3_eco.log``). The 1.4 form of ``make scan-reorder-bad``
-swapped two flops ahead of the first stage that the round moves and could not be made on this
-layout, so its chain list now puts a first stage ahead of a latch where the links do not, which
-gives the reorder a move on any layout; on the 1.5 build it stops on the first link that does not
-match the list.
+moved nothing (``5_3_eco.log``).
+
+``make scan-reorder-bad`` runs the reorder on the database that the round starts from, in two
+cases. In the first it traces the chains from the links, rewires a copy so that the first stage
+nearest a lockup latch ends its run just ahead of it, and writes a chain list that agrees with the
+copy's links. The case passes only when the reorder has moved a flop in behind that first stage,
+no first stage ends a run ahead of a latch, and the links are the list that the reorder writes. On
+the 1.5 build it moves ``u_rsp_fifo.u_sync_write_pointer.stage1[0]`` from place 258 to 273 of
+chain 0, and the reorder puts ``u_ahb.hrdata[27]`` between it and ``scan_lockup_0_0``. With the
+move taken out of the reorder the case fails, since the first stage ``still ends its run ahead of
+scan_lockup_0_0 in chain 0``, and with the links left as they were it fails with ``the links after
+the reorder are not the chain list it wrote``. In the second case the chain list, made from the
+chains as the first case traced them, puts a first stage ahead of a latch where the links do not.
+The reorder must stop on the first link that does not match the list and write no list. On the
+1.5 build it stops at the link from ``u_ahb.hrdata[27]`` to
+``u_cmd_fifo.u_sync_write_peer_reset.stage1``, which passes another flop.
 
 In func the paths from the functional clocks into the latches are false
 (``constraints/bsync_lockups.sdc``). A latch is transparent while its clock is low, so a path from
