@@ -24,7 +24,8 @@ file                     contents and how it is made                         che
                          typical session)
 ``bsync_<corner>.lib``   timing model of the corner                          ``handoff-check``
                          (``write_timing_model``), no input driving cell,
-                         with the ``east_clk`` arc added
+                         with the ``east_clk`` arc and clk_core's minimum
+                         pulse width added
 ``bsync_<corner>.sdf``   delays of every cell and net of ``bsync.v`` for     ``handoff-check``
                          gate-level simulation, every arc with a value
                          (the timer's option for it is in the tool notes)
@@ -225,6 +226,19 @@ corner            rise (ns)    fall (ns)    rise transition  fall transition
 ``tt_025C_1v80``  1.8716       1.9131       0.0781           0.0485
 ``ff_n40C_1v95``  1.2166       1.2316       0.0571           0.0354
 ================  ===========  ===========  ===============  ===============
+
+The SRAMs launch their read data at the falling edge of ``clk0``, and the engine captures it at
+the next rising edge of clk_core, so these paths have one phase of clk_core only. clk_core may
+reach its pin with a duty cycle of 48 to 52% (Nautical-BSYNC interface, section Ports), and the
+constraints time these paths for the shorter phase. The timing model keeps no internal path, so
+chip timing cannot see them, and a chip clock with a shorter phase would pass unnoticed. Each
+Liberty therefore states a minimum pulse width of 4.8 ns, high and low, at the clk_core pin: 0.48
+of the period that design.json gives. ``flow/views.tcl`` writes it as ``min_pulse_width_high``
+and ``min_pulse_width_low`` and as the pin's ``min_pulse_width`` arc, since chip timers differ in
+which of the two they read. The arc replaces the model's own tables, which come from the cells
+alone (0.65 to 1.78 ns over the three corners of the 1.5 layout), and the session stops if one of
+those ever exceeds the stated width. Read by OpenSTA at tt, the view fails a clk_core of 10.0 ns
+with 4.7 ns high, or 4.7 ns low, by 0.10 ns in its pulse width check.
 
 Reset sequence
 --------------
@@ -462,7 +476,8 @@ Checks
 (``HANDOFF_BUILD/handoff``) and ``HANDOFF_WORK`` the folder of the results
 (``build/handoff_checks``). ``make handoff-views`` writes the views of another build into
 ``HANDOFF_WORK/views`` with ``flow/views.tcl`` (``VIEW_BUILD``, ``VIEW_HANDOFF``) and links its
-GDS, netlist and scan order there. ``make final-checks`` runs every check and its bad input.
+GDS, netlist and scan order there. When it runs in the same make call, the checks read those views
+by default. ``make final-checks`` runs every check and its bad input.
 
 ==================  ===================================================  ========================================
 target              proves                                               bad input (target)
@@ -475,18 +490,21 @@ target              proves                                               bad inp
                     on the routed netlist and print the same FIGURE      end ``BENCH FAIL`` (``gate-sim-bad``)
                     lines as on the RTL
 ``handoff-check``   every view present; LEF pins are the netlist's       a LEF copy with ``hresp`` renamed; it
-                    ports and the GDS labels, on their pin shapes;       must add exactly the two pin failures
-                    obstructions cover met1 to met4; the power pins are  (``handoff-check-bad``)
-                    the met5 straps of the DEF; each Liberty has every
-                    port, supply pins, arcs on every port that func
-                    does not hold and that something loads, its clock
-                    tree paths equal to the session's insertion (to
-                    1 ps) and to the figures report (to 0.15 ns, which
-                    covers the input driving cell there); ff
-                    clock-to-output below 0.75 of ss with tt between;
-                    each SDF parses whole, names its corner's voltage
-                    and temperature, matches the netlist's instances
-                    and orders ss, tt and ff; SPEF headers; scan order
+                    ports and the GDS labels, on their pin shapes;       must add exactly the two pin failures.
+                    obstructions cover met1 to met4; the power pins are  A views folder whose ss Liberty has no
+                    the met5 straps of the DEF; each Liberty has every   pulse width attributes at clk_core and
+                    port, supply pins, arcs on every port that func      whose ff Liberty holds its low phase
+                    does not hold and that something loads, its clock    to 0.40 of the period; it must add
+                    tree paths equal to the session's insertion (to      exactly those two failures
+                    1 ps) and to the figures report (to 0.15 ns, which   (``handoff-check-bad``)
+                    covers the input driving cell there), and at
+                    clk_core a minimum pulse width of 0.48 of
+                    design.json's period, high and low, in its
+                    attributes and its arc; ff clock-to-output below
+                    0.75 of ss with tt between; each SDF parses whole,
+                    names its corner's voltage and temperature, matches
+                    the netlist's instances and orders ss, tt and ff;
+                    SPEF headers; scan order
 ``spare-islands``   every unit cell of the final DEF within 300 um of a  a layout whose only island stands
                     spare island, every spare input on a spare tie net,  2,025 um from a unit's cell
                     no spare output used and no spare resized            (``spare-islands-bad``)
@@ -542,6 +560,19 @@ target                   what it printed
 ``spare-islands-bad``    ``FAIL  u_far: a cell 2025 um from the nearest island, over 300 um``
 =======================  ========================================================================
 
+The views of release 1.5 predate the pulse width at clk_core, so ``handoff-check`` now fails each
+of their three Liberty files, naming the missing attributes and the model's own arc values. On the
+layout of the 1.5 release build, ``make handoff-views handoff-check handoff-check-bad`` with
+``HANDOFF_BUILD`` at that build wrote new views whose sessions each printed ``clk_core pulse
+width: 4.8000 ns high and low``, and the check gave 0 failures with this line for each corner::
+
+    pass  Liberty ss_100C_1v60: clk_core minimum pulse width 4.800 ns high and low, 0.48 of the 10.0 ns period, in its attributes and its arc
+
+Its bad input added exactly the two pin failures above and these two::
+
+    FAIL  Liberty ff_n40C_1v95: clk_core minimum pulse width 4.800 ns high and low, 0.48 of the 10.0 ns period, in its attributes and its arc: low attribute 4; low arc 4
+    FAIL  Liberty ss_100C_1v60: clk_core minimum pulse width 4.800 ns high and low, 0.48 of the 10.0 ns period, in its attributes and its arc: high attribute missing; low attribute missing
+
 The whole sign-off run of the release build of 1.5 passed, with 29 checks passed and none
 failed. It proved 173 outputs and the next states of 10,848 registers equal to the synthesized
 netlist, and passed LVS (188 of 188 items), DRC (0 violations), antenna, routing, slack, clocks,
@@ -551,11 +582,11 @@ Open items
 ----------
 
 The release build of 1.5 passes its whole sign-off run, the reports of ``make reports``, every bad
-input of ``make reports-bad`` and every check of ``make final-checks``, and ``make sim-scan`` and
-``make sim-scan-bad`` pass on its netlist. The bad input of the scan reorder now moves a
-synchronizer's first stage ahead of a lockup latch in the chain list, since on this layout no first
-stage ends a run ahead of a latch and the 1.4 form of the case could not be made (Closure of the
-known risks, section Scan chains across three trees).
+input of ``make reports-bad`` and every check of ``make final-checks`` but the pulse width at
+clk_core, which its views predate (section Checks), and ``make sim-scan`` and ``make sim-scan-bad``
+pass on its netlist. On this layout no synchronizer's first stage ends a run ahead of a lockup
+latch, so the scan reorder's bad input makes a stitched copy in which one does and wants the
+reorder to mend it (Closure of the known risks, section Scan chains across three trees).
 
 The skews of the clock report stay within 0.5 ns as in release 1.4. At ss with the late derate
 clk_core has 0.423 ns in both modes, so the three trees in shift have 0.423 ns too, clk_half has
