@@ -306,6 +306,11 @@ synchronizers are bypassed, the east registers' clear is held off and ``scan_en`
 enable of every clock gate. Outside test the chip holds ``test_mode``, ``scan_en``, ``scan_clk``
 and ``scan_in`` low.
 
+In func ``scan_out`` toggles and carries nothing. The chains end on functional flops, whose
+outputs reach the ports whatever the mode, so the chip must not read ``scan_out`` outside shift.
+The func constraints keep these paths timed with an output budget of 1.0 ns against clk_core,
+which is why the timing model gives ``scan_out`` clock-to-output arcs from clk_core.
+
 Every register of the netlist is a scan register, the 17 first stages of the synchronizers included,
 and only the spare flops are not. ``flow/scan_stitch.tcl`` orders them by clock tree (hclk,
 clk_core, clk_half), each tree in columns of 100 um from west to east, up and down in turn, cuts the
