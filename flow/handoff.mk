@@ -32,7 +32,7 @@ handoff-views:
 	$(call LAYOUT_WITH,VIEW_CORNER=tt_025C_1v80 VIEW_MODE=shift SDF_OPTIONS="$(SDF_OPTIONS)" VIEW_BUILD=$(HANDOFF_BUILD) \
 	    VIEW_HANDOFF=$(HANDOFF_WORK)/views,$(HANDOFF_WORK)/views/views_shift.log,flow/views.tcl)
 	ln -sf $(abspath $(HANDOFF_BUILD)/handoff/bsync.gds) $(abspath $(HANDOFF_BUILD)/handoff/bsync.v) \
-	    $(abspath $(HANDOFF_BUILD)/scan_chains.txt) $(HANDOFF_WORK)/views/
+	    $(abspath $(HANDOFF_BUILD)/handoff/scan_chains.txt) $(HANDOFF_WORK)/views/
 
 # routed netlist against the RTL
 EQ_FINAL := $(HANDOFF_WORK)/eq
