@@ -5,7 +5,8 @@ module bsync_tb;
   real core_period = 12.0;
   real bus_period = 20.0;
   real scan_period = 50.0;
-  real bus_phase = 3.0;
+  real bus_phase;
+  bit bus_phase_drawn = 0;
 
   logic clk_core = 1'b0;
   logic hclk = 1'b0;
@@ -140,8 +141,13 @@ module bsync_tb;
     end
   end
 
+  // The start waits for the seed's draw of bus_phase, which another process makes at time 0,
+  // so that the delay is not read before it is set.
   initial begin
+    wait (bus_phase_drawn);
     #(1.0 + bus_phase);
+    if (bus_clock_on)
+      $display("bsync_tb: first hclk edge at %0.3f ns", $realtime);
     forever begin
       if (bus_clock_on)
         hclk = ~hclk;
@@ -370,6 +376,7 @@ module bsync_tb;
     Bench::seed(seed);
     u_score.model.trace = $test$plusargs("trace");
     bus_phase = 0.5 + real'(random_range(0, 180)) / 10.0;
+    bus_phase_drawn = 1;
     split_tests();
     if (test_name == "test_mode")
       test_mode = 1'b1;
