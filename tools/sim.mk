@@ -140,7 +140,8 @@ sim-sram-clock-bench-bad: $(foreach kind,ungated unclosed inverted,$(SRAM_BENCH_
 	$(call sram_bench_bad_run,unclosed,$(SRAM_512_CHECK): no clk0 edge one period after the access)
 	$(call sram_bench_bad_run,inverted,$(SRAM_256_CHECK): clk0 edge at [0-9.]+ ns without an access)
 
-# unit bench of the clock-domain FIFO, with a synchronizer that takes a changing bit a cycle late
+# unit bench of the clock-domain FIFO, with a synchronizer that takes a changing bit a cycle late,
+# clk_core at the grade of design.json and hclk drawn from the seed
 FIFO_FILES := tb/fifo/bsync_cdc_fifo_tb.sv tb/fifo/bsync_sync2.sv rtl/bsync_cdc_fifo.sv
 FIFO_SEEDS ?= 1 2 3 4 5 6 7 8
 
@@ -151,8 +152,9 @@ $(SIM_DIR)/fifo/Vbsync_cdc_fifo_tb: $(FIFO_FILES)
 
 sim-fifo: $(SIM_DIR)/fifo/Vbsync_cdc_fifo_tb
 	for seed in $(FIFO_SEEDS); do \
-	    $(SIM_DIR)/fifo/Vbsync_cdc_fifo_tb +seed=$$seed > $(SIM_DIR)/fifo/seed$$seed.log 2>&1; \
-	    echo "fifo seed $$seed: $$(grep -E '^BENCH (PASS|FAIL)$$' $(SIM_DIR)/fifo/seed$$seed.log)"; \
+	    $(SIM_DIR)/fifo/Vbsync_cdc_fifo_tb +seed=$$seed +period_ns=$(PERIOD_NS) > $(SIM_DIR)/fifo/seed$$seed.log 2>&1; \
+	    echo "fifo seed $$seed ($$(grep -m 1 -oE 'clk_core .* ns hclk .* ns' $(SIM_DIR)/fifo/seed$$seed.log)):" \
+	        "$$(grep -E '^BENCH (PASS|FAIL)$$' $(SIM_DIR)/fifo/seed$$seed.log)"; \
 	done | tee $(SIM_DIR)/fifo/runs.txt
 	! grep -v 'BENCH PASS$$' $(SIM_DIR)/fifo/runs.txt
 
@@ -171,7 +173,7 @@ $(FIFO_BAD_DIR)/%/Vbsync_cdc_fifo_tb: $(FIFO_BAD_DIR)/%/bsync_cdc_fifo.sv tb/fif
 
 # one run on a bad copy: KIND, the channel that must fail, the one that must not
 define fifo_bad_run
-$(FIFO_BAD_DIR)/$(1)/Vbsync_cdc_fifo_tb +seed=1 > $(FIFO_BAD_DIR)/$(1)/seed1.log 2>&1; true
+$(FIFO_BAD_DIR)/$(1)/Vbsync_cdc_fifo_tb +seed=1 +period_ns=$(PERIOD_NS) > $(FIFO_BAD_DIR)/$(1)/seed1.log 2>&1; true
 grep -m 1 'TB ERROR' $(FIFO_BAD_DIR)/$(1)/seed1.log
 grep -qE 'TB ERROR .* $(2): word [0-9]+ popped again or out of order' $(FIFO_BAD_DIR)/$(1)/seed1.log
 ! grep -q 'TB ERROR .* $(3): ' $(FIFO_BAD_DIR)/$(1)/seed1.log
@@ -183,7 +185,7 @@ endef
 # overwrite an unread word of its own FIFO
 sim-fifo-bad: $(SIM_DIR)/fifo/Vbsync_cdc_fifo_tb $(FIFO_BAD_DIR)/command_stage3/Vbsync_cdc_fifo_tb \
     $(FIFO_BAD_DIR)/response_sync/Vbsync_cdc_fifo_tb
-	$(SIM_DIR)/fifo/Vbsync_cdc_fifo_tb +seed=1 +reset_lag=2 > $(SIM_DIR)/fifo/reset_lag.log 2>&1; true
+	$(SIM_DIR)/fifo/Vbsync_cdc_fifo_tb +seed=1 +reset_lag=2 +period_ns=$(PERIOD_NS) > $(SIM_DIR)/fifo/reset_lag.log 2>&1; true
 	grep -m 1 'popped again' $(SIM_DIR)/fifo/reset_lag.log
 	grep -qx 'BENCH FAIL' $(SIM_DIR)/fifo/reset_lag.log
 	$(call fifo_bad_run,command_stage3,commands,responses)
