@@ -118,7 +118,7 @@ endpackage
 module bsync_cdc_fifo_tb;
   import bsync_fifo_tb_pkg::*;
 
-  real core_period = 12.0;
+  real core_period = 0.0;
   real bus_period = 20.0;
   logic clk_core = 1'b0;
   logic hclk = 1'b0;
@@ -314,9 +314,19 @@ module bsync_cdc_fifo_tb;
   initial begin
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("reset_lag=%d", Random::reset_lag));
+    void'($value$plusargs("period_ns=%f", core_period));
     Random::seed(seed);
-    core_period = 12.0;
     bus_period = 20.0 + real'(Random::range(-20, 20)) / 10.0;
+    $display("fifo: seed %0d clk_core %0.2f ns hclk %0.2f ns", seed, core_period, bus_period);
+
+    // Each side drives 1 ns after a rising edge and samples at the falling edge, so a clk_core
+    // period of 2 ns or less, or none, stops the run before clk_core starts at 1 ns.
+    if (core_period <= 2.0) begin
+      Random::fail($sformatf("clk_core period %0.2f ns, more than 2 ns needed (+period_ns)", core_period));
+      $display("BENCH FAIL");
+      $finish;
+    end
+
     commands.reset_begin();
     responses.reset_begin();
     #400;
