@@ -24,10 +24,10 @@ KIT_DEFINES := -DFUNCTIONAL -DUNIT_DELAY=
 VERILATOR_FLAGS := --binary --timing --timescale $(BENCH_TIMESCALE) -Wno-fatal -Wno-lint -Wno-style \
     --build-jobs $(SIM_THREADS) $(KIT_DEFINES)
 
-.PHONY: sim sim-build sim-runs sim-reset-bad sim-sram-clock-bad sim-sram-clock-bench-bad sim-fifo sim-fifo-bad sim-sincos \
+.PHONY: sim sim-build sim-runs sim-drift sim-reset-bad sim-sram-clock-bad sim-sram-clock-bench-bad sim-fifo sim-fifo-bad sim-sincos \
     sim-sincos-bad sim-xcheck
 
-sim: sim-runs sim-reset-bad sim-sram-clock-bad sim-sram-clock-bench-bad sim-fifo sim-fifo-bad sim-sincos sim-sincos-bad \
+sim: sim-runs sim-drift sim-reset-bad sim-sram-clock-bad sim-sram-clock-bench-bad sim-fifo sim-fifo-bad sim-sincos sim-sincos-bad \
     sim-xcheck
 
 # top-level bench, one log per run of design.json
@@ -49,6 +49,22 @@ sim-runs: $(SIM_DIR)/bench/V$(BENCH_TOP)
 	    printf '%-32s %5d ms  %s\n' "$$name" $$(( (end - start) / 1000000 )) "$${verdict:-no verdict}"; \
 	done | tee $(SIM_DIR)/runs.txt
 	! grep -v 'BENCH PASS$$' $(SIM_DIR)/runs.txt
+
+# hclk 0.1 ns off twice clk_core's period, slower and faster, so that its edges sweep the whole
+# clk_core period every 100 cycles and bus transfers execute in both clk_half phases
+DRIFT_RUNS := +test=ahb,+seed=3,+hclk_ns=20.1 +test=ahb,+seed=10,+hclk_ns=19.9 \
+    +test=workload,+seed=1,+hclk_ns=20.1 +test=workload,+seed=9,+hclk_ns=19.9
+
+sim-drift: $(SIM_DIR)/bench/V$(BENCH_TOP)
+	mkdir -p $(SIM_DIR)/drift
+	for run in $(DRIFT_RUNS); do \
+	    name=$$(echo "$$run" | tr -d '+'); \
+	    $(SIM_DIR)/bench/V$(BENCH_TOP) $$(echo "$$run" | tr ',' ' ') +period_ns=$(PERIOD_NS) \
+	        > $(SIM_DIR)/drift/$$name.log 2>&1; \
+	    verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $(SIM_DIR)/drift/$$name.log | tail -1); \
+	    printf '%-36s %s\n' "$$name" "$${verdict:-no verdict}"; \
+	done | tee $(SIM_DIR)/drift/runs.txt
+	! grep -v 'BENCH PASS$$' $(SIM_DIR)/drift/runs.txt
 
 # the bad input: the reset bypass selected outside test mode, so that the core takes core_rst_n
 # without its synchronizer; every release must then fail the count of clk_core edges to clk_half
