@@ -70,6 +70,13 @@ reason = "the core reset is asserted asynchronously and enters clk_core through 
 name = ["u_*.u_macro/addr0*", "u_*.u_macro/addr1*", "u_*.u_macro/wmask0*"]
 reason = "the kit's SRAM views limit address and mask slew to 0.04 ns, which no cell meets; the run-time views hold every SRAM input to 0.20 ns, which the flow repairs and the project's SRAM slew report judges"
 
+# east_clk carries scan_clk in shift, and the east outputs are timed against it at the pin
+[[timing.clock]]
+name = ["east_clk"]
+modes = ["shift"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 1.50]
+
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
@@ -80,13 +87,6 @@ name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
-
-[[timing.port]]
-name = ["east_*"]
-modes = ["shift"]
-output_ns = [-1.0, 10.8]
-# the formatter captures on east_clk as it leaves the block, in shift as in func
-against = "pin"
 
 [power]
 workload = "test=workload"
