@@ -385,8 +385,7 @@ registers' latest
 clk_half leaf past the mean clk_half sink          0.1 ns      ECO func round
 crossing trunk and region repeater slew at ss      0.8 ns      clock stage and ECO
 setup margin                                       0.1 ns      ECO func round
-hold margin, func / shift                          0.03 /      ECO rounds
-                                                   0.06 ns
+hold margin, func and shift                        0.12 ns     ECO rounds
 =================================================  ==========  ================================
 
 The 450 um limit is set by the side-area antenna rule on met4, and the 0.25 ns reserve keeps

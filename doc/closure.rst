@@ -225,35 +225,36 @@ corner's own rules:
 2. Shift round, on the shift constraints. A hold cell is taken back where the worst hold through
    it, less its own delay, stays 0.2 ns or more in shift and in the survey's func timing, less the
    cells already taken from the same chain. Hold is then repaired where it misses the hold margin
-   of 0.04 ns, the changes are routed, and the shift hold through every hold cell is surveyed for
+   of 0.12 ns, the changes are routed, and the shift hold through every hold cell is surveyed for
    the func round.
 3. Func round, last, on the sign-off's func constraints, so that no later repair takes from func
    setup. It takes back hold cells as the shift round does, against the shift survey. Cells that
    drive any part of a clock's network, the root muxes, the divider and its buffer, the cells on a
    port's or an SRAM pin's net, the cell ahead of each SRAM input's driver, the hold cells and the
-   delay cells keep their size. With the macros' late derate at 1.90, setup is repaired to the
-   setup margin of 0.18 ns at ss. For the recovery the macros are timed at the constraints' 1.10,
-   and every cell on a path into or out of a macro keeps its size. Power is recovered by calls at
-   margins 0.05 ns apart, from 0.65 ns, or the round's worst setup at ss if that is higher, down to
-   0.18 ns. The layout tool takes a call back whole where it leaves more ends under its margin than
-   it found, so each call that stands is kept. The macros then return to 1.90 and their paths'
-   cells are freed. Slew and load limits and setup are repaired once more, then hold where it
-   misses 0.04 ns. A net that brings more than 90 um of met4 to an SRAM input gets a buf_2 beside
-   the pin (section Route mend). Where the new routes leave setup at ss under 0.18 ns with the
-   macros at 1.90, setup is repaired and routed again, up to three times, with the hold cells
-   fixed.
+   delay cells keep their size. Setup is repaired at ss to the memory margin of 0.18 ns with the
+   macros' late derate at 1.90, then to the setup margin of 0.41 ns at the constraints' 1.10. For
+   the recovery the macros are timed at 1.10, and every cell on a path into or out of a macro keeps
+   its size. Power is recovered by calls at margins 0.05 ns apart, from 0.65 ns, or the round's
+   worst setup at ss if that is higher, down to 0.41 ns. The layout tool takes a call back whole
+   where it leaves more ends under its margin than it found, so each call that stands is kept. The
+   macros' paths' cells are then freed. Slew and load limits and setup at both margins are repaired
+   once more, then hold where it misses 0.12 ns. A net that brings more than 90 um of met4 to an
+   SRAM input gets a buf_2 beside the pin. Where the new routes leave setup at ss under either
+   margin, setup is repaired and routed again, up to three times, with the hold cells fixed.
+   ``RECOVERY=off`` builds the stage without take-back and downsizing, so that a build of each
+   kind from one ECO database tells what they buy.
 4. Mend, on the shift constraints, which carry the same slew and load limits as func's
    (``flow/power_mend.tcl``). The func round's downsizing and its new antenna diodes and loads can
    leave a weak driver on a long net over a slew or load limit, and its take-back and resizing can
    take a shift path under the hold margin, which it judges only by the survey made before it.
    Where either is found, the design's rules are repaired, hold is repaired at the ends under
-   0.04 ns, and the changes are routed. On the 1.4 netlist the func round took the divider's scan
+   0.12 ns, and the changes are routed. On the 1.4 netlist the func round took the divider's scan
    path from 0.088 to 0.025 ns of hold at ff, and one hold cell brought it to 0.081 ns (``make
    final`` at ``b763e81``).
 
 Each mode is then rechecked at ss, tt and ff (``flow/power_check.tcl``), one session for each mode
 and corner, on that corner's own extraction and the sign-off's constraints. A setup slack under
-0.18 ns (at ss also with the macros at 1.90), a hold slack under 0.04 ns, or any pin over its
+0.41 ns (under 0.18 ns at ss with the macros at 1.90), a hold slack under 0.12 ns, or any pin over its
 slew or load limit fails the stage and removes its database. Every end is held to the same
 margins, since the forwarded ``east_clk`` port is a clock in shift as in func (Clocks, section
 clk_half and east_clk) and no longer an output that the recheck reads against the late arrival of
@@ -317,17 +318,22 @@ the slack check alone. Both modes' rechecks and the sign-off judge every end the
 included, since ``east_clk`` is a clock in shift too. The sign-off read at most 0.039 ns under the
 stage in setup (shift tt) and 0.032 ns in hold (func ss), within both margins.
 
-Setup margin, 0.18 ns. The sign-off read 0.171 ns under the stage at func ss on ``c4e495a``, on
-the SRAM read paths, whose wires run long between the clock stage's 450 um repeaters, as they
-still do. A smaller margin would have let that layout pass the stage with negative sign-off slack,
-and 0.18 ns (0.171 ns rounded up to 10 ps) covers every run above. At tt and ff the sign-off reads
-at most 0.058 ns under the stage, and the slack there is over 2.8 ns, so one figure serves every
-corner. The same figure is the recovery's lowest margin, the repair's margin and the recheck's.
+Setup margins, 0.41 and 0.18 ns. From release 1.6 the release build keeps 0.35 ns of setup at ss
+in func by the sign-off. Away from the macros the sign-off read at most 0.058 ns under the stage
+(func ff on ``68f08ec``, 0.053 ns at func ss on ``04ed0da``), so the stage repairs and recovers to
+0.41 ns at the constraints' derates. The sign-off read 0.171 ns under the stage at func ss on
+``c4e495a``, on the SRAM read paths, whose wires run long between the clock stage's 450 um
+repeaters, as they still do. Those paths keep the memory margin of 0.18 ns (0.171 ns rounded up to
+10 ps) with the macros at 1.90, which leaves them about 0.4 ns more at 1.10 than at 1.90, so the
+0.35 ns holds on them too. Release 1.5 repaired and recovered to 0.18 ns everywhere, and its
+release build kept 0.237 ns. At tt and ff the slack is over 2 ns.
 
-Hold margin, 0.04 ns. The sign-off read 0.039 ns under the stage at func ss on ``68f08ec``, and at
-most 0.032 ns on the other runs (func ss on ``e2b5eb5``). The stage repairs hold at every corner in
-one call, so the margin is the largest over the corners, though at ff, where hold is smallest, the
-sign-off read at most 0.014 ns under the stage. In shift it read more on every run of release 1.4
+Hold margin, 0.12 ns. From release 1.6 the release build keeps 0.10 ns of hold at ff in func and
+in shift by the sign-off, and at ff the sign-off read at most 0.014 ns under the stage (shift ff on
+the 1.5 builds), so the stage and the ECO rounds repair hold to 0.12 ns. At ss and tt it read up
+to 0.039 ns under the stage (func ss on ``68f08ec``), where hold is over 0.25 ns. Release 1.5
+repaired to 0.04 ns in this stage and to 0.03 and 0.06 ns in the ECO, and its release build kept
+0.083 ns in shift at ff. In shift it read more on every run of release 1.4
 and up to 0.026 ns less on the 1.5 build. On the earlier runs the stage's worst shift hold lay at an
 output, which it times against the late arrival of scan_clk's reference register (Layout reports,
 section Differences from the sign-off), and on the register paths of the 1.4 release build the

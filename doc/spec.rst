@@ -348,15 +348,20 @@ of a session.
   buffer beside any pin whose slew would pass the limit below.
 
 The power stage keeps the 1.90 margin while it recovers power (Closure of the known risks,
-section Power recovery). It first repairs setup at ss to its margin of 0.18 ns with the macros at
-1.90. At that derate the table read-back out of the SRAMs sits at the margin, and the layout tool
-took back every recovery call. The recovery therefore times the macros at the constraints' 1.10
-and holds every cell on a path into or out of a macro at its size, so that those paths keep what
-they had at 1.90, and it calls the recovery at margins 0.05 ns apart from 0.65 ns, or the worst
-slack at ss if higher, down to 0.18 ns. The macros then return to 1.90 and the held cells are
-freed. Every later setup repair of the stage, after the slew and load repair and on the new
-routes (up to three passes), times the macros at 1.90 and repairs to the same margin, and the
-stage's recheck reads setup at ss with the macros at 1.90 as well as at 1.10.
+section Power recovery). It first repairs setup at ss to 0.18 ns with the macros at 1.90, then to
+0.41 ns at the constraints' 1.10. At 1.90 the table read-back out of the SRAMs sits near its
+margin, and the layout tool took back every recovery call timed that way. The recovery therefore
+times the macros at 1.10 and holds every cell on a path into or out of a macro at its size, so
+that those paths keep what they had at 1.90, and it calls the recovery at margins 0.05 ns apart
+from 0.65 ns, or the worst slack at ss if higher, down to 0.41 ns. The held cells are then freed.
+Every later setup repair of the stage, after the slew and load repair and on the new routes (up to
+three passes), repairs to both margins, and the stage's recheck reads setup at ss with the macros
+at 1.90 as well as at 1.10.
+
+The read paths are half-cycle paths, launched on the falling edge of ``clk0`` and captured on the
+next rising edge of clk_core, so the 48 to 52% duty cycle of clk_core (Interface, section Clocks)
+can take 2% of the period from them. The constraints add that loss as setup uncertainty between
+opposite edges of clk_core, 0.56 ns in place of 0.36 ns at 10.0 ns.
 
 Input slew of the macros
 ~~~~~~~~~~~~~~~~~~~~~~~~
