@@ -42,37 +42,6 @@ set hclk_box [[$block findBTerm hclk] getBBox]
 [clock_mux hclk] setLocation [$hclk_box xMin] [expr {[$core yMax] - 10880}]
 lappend anchors [clock_mux hclk]
 
-# The registers that take the west inputs stand at the band's west edge, each level with its
-# pin, so that a west port drives a short wire and the register-to-register path after it carries
-# the distance to the centre. The registers that drive the east outputs stand at the east edge.
-proc port_register_column {ports side} {
-    global block core anchors
-    set pin_of {}
-    foreach port $ports {
-        set name [get_full_name $port]
-        if {$side eq "west"} {
-            set registers [get_fanout -from $port -endpoints_only -flat -only_cells]
-        } else {
-            set registers [get_fanin -to $port -startpoints_only -flat -only_cells]
-        }
-        foreach register $registers {
-            if {![dict exists $pin_of [get_full_name $register]]} { dict set pin_of [get_full_name $register] $name }
-        }
-    }
-    dict for {name port} $pin_of {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL" || ![[$inst getMaster] isSequential]} { error "port registers: $name is not a register of the block" }
-        set box [[$block findBTerm $port] getBBox]
-        set x [expr {$side eq "west" ? [$core xMin] + 4000 : [$core xMax] - 4000 - [[$inst getMaster] getWidth]}]
-        $inst setLocation $x [$box yMin]
-        lappend anchors $inst
-    }
-    return [dict size $pin_of]
-}
-set west_ports [get_ports west_*]
-set east_ports [get_ports {east_data[*] east_valid[*] east_tag[*]}]
-puts "port registers: [port_register_column $west_ports west] west, [port_register_column $east_ports east] east"
-
 foreach inst $anchors { $inst setPlacementStatus FIRM }
 
 # the band holds the logic at about 15% of its area, so the target density keeps neighbours close
