@@ -9,8 +9,8 @@ x 1043 to 1912 um, the rotators lie east of it with their input registers strung
 at the west edge and the gearbox at the east edge.
 
 The flow of ``5d89863`` holds each unit in a placement region during global placement
-(``flow/place.tcl``). The boxes, their members and their derivation are given in the floorplan
-description, section Unit regions. The unnamed logic joins the unit whose registers it reaches
+(``flow/place.tcl``). The boxes, their members and their derivation are given in this
+record's section Unit regions as built. The unnamed logic joins the unit whose registers it reaches
 over the fewest nets, and the regions are removed once global placement ends, so that the repairs
 and the clock stage place their buffers freely.
 
@@ -154,7 +154,7 @@ changes the rest:
 * The reset synchronizer joins the gearbox's box. Its second stage is a crossing register, and
   placed alone it had a crossing leaf of its own.
 
-The boxes and their derivation are given in the floorplan description, section Unit regions.
+The boxes and their derivation are given in the section Unit regions as built.
 
 Runs
 ~~~~
@@ -312,3 +312,111 @@ constraints' driving cell on that wire adds about 0.32 ns against 0.07 to 0.09 n
 the mux beside its pin, as is done for ``hclk``, was not built. The rest follows from the spread
 of the logic, which lengthens the wire by 12% and the clock tree with it. Release 1.5 therefore
 keeps release 1.4's placement, and the data order of the plan stays open.
+
+Unit regions as built
+---------------------
+
+The flow of ``8b7755c`` places the logic by unit in data order, west to east along the band. Global placement holds each
+unit but the engine in a placement region, with the group of the unit's cells
+(``flow/place.tcl``). The west ports feed the input registers at the west edge, and the sample
+delay carries the samples east along a lane at the south of the band. The sequence table, with the
+scheduler that reads it and the register block that writes it, stands in the middle of the band
+north of the lane, off the sample path. The engine is placed freely round the table, between the
+run and curvature tables whose pins face the band, and the converter, the rotators and the gearbox
+follow it to the east ports. The AHB logic and both FIFOs stand in the north gap under their pins.
+
+==============  ====================================  =============  =============  =======  =====
+Box             Cells found by name                   x (um)         y (um)         Area     Fill
+==============  ====================================  =============  =============  =======  =====
+``clock``       ``u_clk_mux_core.*``,                 1485.1-1510.9  19.0-435.6     106      1.0%
+                ``u_clk_mux_half.*``,
+                ``u_clk_div.*``
+``west``        ``u_rot_?.data_e0*``,                 18.9-78.9      745.2-1145.2   2,980    12.4%
+                ``u_rot_?.valid_stage*``,
+                ``u_sched.valid_e0*``,
+                ``u_sched.line_start_e0*``
+``delay_1`` to  ``u_rot_?.sample_delay[k]*``, stage   98.9-2454.0,   445.6-515.6    1,682    7.3%
+``delay_7``     k of 7                                a seventh                     each     each
+                                                      each
+``seq_table``   ``u_seq_table.*``, ``u_sched.*``,     968.0-2028.0   615.6-1294.8   284,358  36.1%
+                ``u_regs.*``                          1271.7-1724.2  1294.8-1444.8
+(none)          ``u_engine.*``                        free           free           37,505   -
+``sincos``      ``u_sincos.*``                        2224.0-2454.0  745.2-1145.2   32,365   35.2%
+``rotators``    ``u_rot_h.*``, ``u_rot_v.*``          2474.0-2833.2  745.2-1145.2   61,642   42.9%
+``gearbox``     ``u_gearbox.*``,                      2853.2-2993.2  585.2-1305.2   17,876   17.7%
+                ``u_core_rst_sync.*``
+``ahb``         ``u_ahb.*``, ``u_cmd_fifo.*``,        1281.7-1714.2  1464.8-1871.4  18,290   10.4%
+                ``u_rsp_fifo.*``
+==============  ====================================  =============  =============  =======  =====
+
+Area is in um2, that of the unit's cells as placement starts, and fill is that area over the
+area of the unit's boxes. A cell goes to the first unit whose patterns match its name, in the order
+of the table. The edges come from the SRAMs and the core, found by query, and the figures are
+those that the log of ``3_1_global_place`` prints for this floorplan.
+
+Only registers and clock gates keep their unit's name after synthesis, 10,903 of the netlist's
+34,727 cells without the tap cells. Every other cell joins the unit whose named cells it reaches over the fewest nets,
+so that a unit's logic goes into its box with its registers. Nets of more than 24 pins (resets,
+enables, clocks) are not followed, and the SRAM wrappers' registers join no unit. The sample
+delay's stages and the clock cells take no logic. The engine takes its logic by the same rule
+although it has no box, so that the converter's box does not draw the engine's output logic.
+
+The placer keeps a region's boxes for its own group, so every cell of no group (the engine, port
+and clock cells, and the buffers that timing-driven placement adds) must find rows outside the
+boxes. Neighbouring boxes of different units therefore stand a 20 um channel apart. The regions
+end with global placement. The repairs of ``3_3_place``, the clock stage and the ECO add buffers
+that join no group, and legalizing those around the boxes would move them away from their nets, so
+the database of ``3_1_global_place`` keeps the cells' places but no region.
+
+The boxes are derived as follows, from the data flow and from each unit's area as placement starts.
+
+* The clock box is the rows of the south gap, under ``clk_core``'s pin. It holds the root
+  multiplexers of clk_core and clk_half and the divider, so that global placement keeps them
+  together. Without it they followed ``east_clk``'s port east, the repairs of timing-driven
+  placement put buffers between the divider and the clk_half multiplexer, and those stayed behind
+  when the divider was moved beside the root (Floorplan and power grid, section Clock roots), so that clk_half reached its
+  multiplexer through eight cells and 2.9 mm of wire.
+* The west box is the west pin window, 400 um about the middle of the band, and 60 um deep, so that
+  each west port drives its buffer and register within 60 um. Its 88 registers fill it to 12%.
+* The sample delay has seven stages of 64 registers. The lane runs from the west box to the
+  rotators' box, 70 um high (25 rows) at the south of the band, so that one stage's registers fit
+  in a column three registers wide. It is cut into seven boxes in stage order, each a seventh of the
+  lane. Without the cut the placer gathers the stages at one end of the lane, since a chain
+  between two fixed ends has the same wire length however its stages are spread.
+* The sequence table is 7,296 entry registers, their 64 clock gates and two read multiplexers.
+  With the scheduler and the register block it comes to 284,358 um2, over half the logic. Its box
+  is centred between the outer edges of the run and curvature tables (x 1498.0 um) and is
+  1,060 um wide. It starts 100 um above the lane and ends 150 um below the band's top edge, so
+  that the engine's logic finds rows beside the curvature tables' and the run tables' pins, and it
+  leaves 186 um columns at both ends for the engine's logic at the tables' outer pins. The
+  placement without boxes puts the table in the same place, 90% of its cells in 1,134 by 582 um.
+  The box is somewhat larger, so that the table fills it to 36%. A box of 46% at the west end of
+  the band crowded global routing along its east edge.
+* The scheduler goes with the table, since its entry index selects the table's read multiplexer
+  and its line registers take the result in the same cycle. The register block goes with it too,
+  since it decodes the one-hot entry select, drives the write data of all 64 entries and takes the
+  read-back in one cycle. A second box of the table's region, 150 um high under the AHB gap less
+  10 um at each side, lets the register block stand next to the FIFOs that it serves. It joins
+  the main box without a channel. As a region of its own in that place, a channel apart, the
+  register block put the table's whole interface through the 20 um channel, and global routing
+  crowded there. In a column through the middle of the table it crowded the table's east-west
+  routes, and the read-back missed setup by 0.881 ns before the placement's repair.
+* The engine reads the run and curvature tables and writes the start tables at the four corners,
+  so its pins span the whole band on both edges. It therefore has no box and is placed round the
+  table, where timing-driven placement draws each part of it toward its own pins.
+* East of the tables 779 um remain for the converter, the rotators and the gearbox. The gearbox
+  takes 150 um at the east pins, as high as the east pin window, and fills 18% of it. The
+  converter takes 250 um and the rotators the remaining 359 um, both 400 um high about the middle
+  of the band, where the east pins are. With the multipliers that join them they fill 35% and 43%,
+  under the target density, so that each box is filled evenly rather than drawn into one cluster.
+* The reset synchronizer goes into the gearbox's box. Its second stage is a crossing register
+  (Clocks, section Crossing branch), and placed on its own it had a crossing leaf of its own,
+  which arrived 0.6 ns ahead of the east registers. The gearbox's box thus holds every crossing
+  register but the register block's 32 ``response_data`` registers, which stay with the table,
+  since they take the entry read-back in the cycle after the entry select.
+* The AHB logic and the FIFOs take the north gap less the SRAMs' 20 um side halos, under the AHB
+  pins.
+
+Every box stays under the placer's target density of 0.55, with room for the buffers of
+timing-driven placement. The script fails if a unit finds no cells. The results of the boxes
+against the placement without them are recorded in the run record Placement by unit, release 1.5.
