@@ -17,7 +17,8 @@ divider) added no row, since every case worked through its final layout stayed
 within the specification's skew, insertion, setup and hold targets at ss and
 ff. T1 to T3 came from the reading of the release 1.5 retiming for clk_core
 at 10.0 ns (merge ``37a5146``), and the cases of that reading which hold are
-listed in the section after the table.
+listed in the section after the table. U1 to U9 came from the reading of the
+release 1.5 build for chip integration, before release 1.6.
 
 .. list-table::
    :header-rows: 1
@@ -228,23 +229,26 @@ listed in the section after the table.
    * - T1
      - Every macro gives its read data after the falling edge of clk0, and the
        engine registers them at the next rising edge, so these paths have
-       clk_core's high phase only, 5.0 ns at the 10.0 ns grade against 6.0 ns
-       at 12.0 ns. Neither the interface nor the constraints state a duty
+       clk_core's low phase only, 5.0 ns at the 10.0 ns grade against 6.0 ns
+       at 12.0 ns (this row first named it the high phase). Neither the interface nor the constraints state a duty
        cycle for clk_core, and the constraints take an ideal 50% waveform. On
        the clock stage of the retimed RTL at ss the worst read path keeps
        0.540 ns with the macros' late derate at 1.10 and 0.212 ns at
-       1.90 (specification, section Memory timing), so a high phase short by
+       1.90 (specification, section Memory timing), so a low phase short by
        more than that fails, and no check would see it. The retiming left these paths as they
        were, and a read captured a cycle later would take the next access's
        data, since reads of one macro follow each other at T+4 and T+5.
      - medium
-     - Partly closed. The interface states a duty cycle of 48 to 52% for
-       clk_core (each phase at least 4.8 ns), and the release build's SRAM path
-       report keeps 0.318 ns at 1.90 on these paths, which covers a phase 0.2 ns
-       short. Open: the constraints still time a 5.0 ns phase, so no check
-       times the shorter one.
+     - Closed in release 1.6. The interface states a duty cycle of 48 to 52%
+       for clk_core, the constraints add 2% of the period (0.20 ns) to the
+       setup uncertainty between opposite edges of clk_core (0.56 ns), and the
+       hand-off Liberty of every corner states a minimum pulse width of 4.8 ns
+       high and low at ``clk_core``, since the timing model hides the paths.
      - Worst setup from the macros' clk0 pins at ss on the clock stage of
        ``37a5146`` (``4_1_cts.odb``, estimated parasitics), at both derates.
+       Release 1.6: the sign-off's slack check and the SRAM path report at
+       1.90 on the release build (run record "Release 1.6", section Duty
+       cycle), ``handoff-check``.
    * - T2
      - Documents still give the 12.0 ns grade where they state a requirement:
        the interface's port table has clk_core at 12.0 ns and ``east_clk`` at
@@ -265,14 +269,116 @@ listed in the section after the table.
        exercise the 10.0 ns grade, where a clk_core pointer can step twice as
        often as hclk samples it.
      - low
-     - Open. The unit bench is one of the locked files, so it cannot take a
-       period option and still runs clk_core at 12.0 ns. The FIFO's paths at
+     - Closed in release 1.6 (row U7). Before it: the unit bench was one of
+       the locked files, so it could not take a period option and ran clk_core
+       at 12.0 ns. The FIFO's paths at
        10.0 ns are judged by the locked top-level bench at 10.0 ns and by the
        Gray pointer report on the layout; ``sim-fifo-bad`` now also fails
        copies with a full flag or a response pointer inverted.
      - A copy of the unit bench at 10.0 ns (hclk 18 to 22 ns) passed seeds 1
        to 12 with 158 to 173 resets each, and its bad input (``+reset_lag=2``)
        still failed with a word popped again.
+   * - U1
+     - The SRAM read paths are half-cycle paths (row T1), and clk_core may
+       reach its pin at 48 to 52%. The constraints timed an ideal 5.0 ns low
+       phase, and the hand-off timing model keeps no internal path, so neither
+       the block's sign-off nor chip timing would see a phase of 4.8 ns.
+     - medium
+     - Setup uncertainty of 0.36 ns plus 2% of design.json's period between
+       opposite edges of clk_core, fall to rise and rise to fall (0.56 ns);
+       hold keeps 0.05 ns. Every corner's Liberty states a minimum pulse width
+       of 4.8 ns high and low at ``clk_core``.
+     - Path listing on the release build (0.560 ns fall to rise, 0.360 ns rise
+       to rise); sign-off slack check; SRAM path report at 1.90 (@@SRAM@@ ns);
+       ``handoff-check`` and ``handoff-check-bad``.
+   * - U2
+     - The least setup slack of release 1.5 by the sign-off is a west port
+       whose register stands about 2 mm from its pin, and the clk_core root mux
+       stood where the placer left it, so clk_core's insertion and the
+       description of where the divider stands depended on the placement.
+     - low
+     - The root muxes and the divider are set beside their pins before global
+       placement. The port registers at the band's edges were built at three
+       seeds and not taken: two seeds missed the power goal (104.90 and
+       106.31 mW) and the cell area goal, since the trees must reach a register
+       column at each end of the band.
+     - Run record "Placement with the port registers at their pins, release
+       1.6"; the release build and two more seeds (run record "Release 1.6",
+       section Spread).
+   * - U3
+     - The power stage of release 1.5 recovered down to 0.18 ns of setup and
+       repaired hold to 0.04 ns, so its release build kept 0.237 ns of setup
+       at ss and 0.083 ns of shift hold at ff for about 1.3 mW.
+     - low
+     - The stage repairs and recovers to 0.41 ns of setup at 1.10 and 0.18 ns
+       on the macros' paths at 1.90, and the stage and the ECO rounds repair
+       hold to 0.12 ns, each the release's margin by the sign-off (0.35 and
+       0.10 ns) plus what the sign-off has read under the stage.
+     - Whole sign-off of the release build: setup @@SETUP@@ ns at ss in func,
+       hold @@HOLDF@@ ns (func) and @@HOLDS@@ ns (shift) at ff; the build
+       without recovery (run record "Release 1.6", section Power recovery).
+   * - U4
+     - The run table and several documents stopped at release 1.4: no row for
+       the builds of 1.5, the scan shift simulation said not run on the
+       release netlist, and figures of the README stood in no run record.
+     - low
+     - A row for each build of 1.5 and 1.6 that decided something, the scan
+       shift simulation quoted with its result lines, the register clock slew
+       and the scan_en arrival quoted from their reports.
+     - ``runs/runs.csv``; run records "Release 1.5" and "Release 1.6".
+   * - U5
+     - In shift the east outputs were timed against scan_clk's mean arrival,
+       a clock that the formatter never sees, so their hold at the pin, which
+       chip timing reads in that mode too, was not checked.
+     - low
+     - The shift constraints time ``east_data``, ``east_valid`` and
+       ``east_tag`` against ``east_clk`` at the pin with func's budgets. The
+       sign-off allows a pin entry only in the locked limits, so its port
+       check judges the shift budget by the entry for every port.
+     - Sign-off ``sdc`` (24 of 24) and ``slack`` in shift on the release
+       build; east output hold at ff in shift @@EASTSHIFT@@ ns.
+   * - U6
+     - The scan reorder's bad input failed only on a chain list that
+       disagreed with the stitched links, so a reorder that stopped moving a
+       synchronizer's first stage from ahead of a lockup latch would still
+       pass, and the sign-off's crossing check would fail after layout.
+     - medium
+     - A stitched copy whose links and list agree, with a first stage ending
+       a run ahead of a lockup latch, that expects the move; the mismatch case
+       stays as a second bad input.
+     - ``make scan-reorder-bad``; with the move disabled the first case fails
+       (``still ends its run ahead of scan_lockup_0_0``).
+   * - U7
+     - The FIFO unit bench ran clk_core at 12.0 ns (row T3), so it never ran
+       the 10.0 ns grade, where a clk_core pointer can step twice between hclk
+       samples.
+     - low
+     - The bench takes clk_core's period as a plusarg, which make passes from
+       design.json; hclk stays drawn from 18 to 22 ns.
+     - ``make sim-fifo`` at 10.0 ns (seeds 1 to 8, 161 to 173 resets each);
+       ``make sim-fifo-bad`` fails all three bad copies.
+   * - U8
+     - The top-level bench read hclk's start delay at time 0, before the
+       seeded draw, so every seed started hclk 4.0 ns in and met clk_core at
+       one phase.
+     - low
+     - The clock generator waits for the draw, which stays the first number
+       after the seed. Runs of the ahb and workload tests with hclk drifting
+       against clk_core (19.9 and 20.1 ns) join the project checks.
+     - ``+test=sequence`` seeds 1 and 3 start hclk at 16.400 and 15.000 ns;
+       ``make sim-drift`` (4 of 4 pass); the sign-off's bench (17 of 17).
+   * - U9
+     - The plan forwards ``east_clk`` from the clk_half root. The design takes
+       it from a clk_half leaf through its port buffer, so it leaves with the
+       clk_half registers, and the east outputs need delay cells to keep the
+       formatter's 1.0 ns hold at the pin at ff.
+     - low
+     - Kept, because a clock forwarded from the root would leave about 3 ns at
+       ss (1 ns at ff) ahead of the registers that launch the data, which
+       moves the window that the formatter sees by the insertion delay over
+       the corners. The east outputs' hold cells are repaired in both modes.
+     - Release build: ``east_clk`` leaves at @@EASTCLK@@; east output hold at ff
+       @@EASTHOLD@@ ns in func and @@EASTSHIFT@@ ns in shift.
 
 Retiming for 10.0 ns
 --------------------

@@ -22,8 +22,10 @@ foreach corner [dict keys $corner_names] { lappend worst [worst_slack min $corne
 set worst [tcl::mathfunc::min {*}$worst]
 puts [format "mend: %d pins over a slew or load limit, shift hold %.3f ns, margin %.3f" $over $worst $hold_margin]
 
+# A repaired net can still end over its limit once the changes are routed and extracted, so the
+# mend runs again on those, up to three passes.
 set added {}
-if {$over || $worst < $hold_margin} {
+for {set pass 1} {($over || $worst < $hold_margin) && $pass <= 3} {incr pass} {
     set sizes [all_sizes]
     global_route -start_incremental
     if {$over} { repair_design }
@@ -40,10 +42,13 @@ if {$over || $worst < $hold_margin} {
     read_constraints shift
     report_check_types -max_slew -max_capacitance -violators
     set over [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-    puts "mend: $over pins over a slew or load limit with the changes"
+    puts "mend: $over pins over a slew or load limit with the changes of pass $pass"
+    set worst {}
     foreach corner [dict keys $corner_names] {
+        lappend worst [worst_slack min $corner]
         puts [format "mend: shift hold %.3f ns at %s with the changes" [worst_slack min $corner] $corner]
     }
+    set worst [tcl::mathfunc::min {*}$worst]
 }
 puts "mend: [llength $added] hold cells"
 
