@@ -298,3 +298,10 @@ $(REPORTS)/setup_classes_%.txt: $(REPORTS)/setup_classes_%.ends scripts/setup_cl
 
 setup-classes: $(SETUP_CLASSES)
 	cat $(SETUP_CLASSES)
+
+# listing of the worst read path out of the macros (falling edge of clk0 to a rising edge of
+# clk_core) and the worst path between rising edges, each with its setup uncertainty, at ss
+.PHONY: duty-paths
+duty-paths: $(DUMP_DB) flow/duty_paths.tcl flow/one_corner.tcl $(CONSTRAINTS) | $(REPORTS)
+	$(call LAYOUT_WITH,DUTY_DB=$(DUMP_DB) DUTY_OUT=$(REPORTS)/duty_paths.txt,$(REPORTS)/duty_paths.log,flow/duty_paths.tcl)
+	@grep -E '^(fall|rise) to rise|Startpoint|Endpoint|uncertainty|slack \(' $(REPORTS)/duty_paths.txt
