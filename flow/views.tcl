@@ -31,6 +31,16 @@ write_sdf {*}$::env(SDF_OPTIONS) $handoff/bsync_$corner.sdf
 
 if {$corner eq "tt_025C_1v80"} {
     write_sdc $handoff/bsync_func.sdc
+    # The timer writes no uncertainty between clock edges, so the duty-cycle loss that the
+    # constraints add between opposite edges of clk_core is written after the rest.
+    if {![info exists ::duty_cycle_loss]} { error "views: the constraints set no duty-cycle loss for clk_core" }
+    set file [open $handoff/bsync_func.sdc a]
+    foreach edges {{-fall_from -rise_to} {-rise_from -fall_to}} {
+        lassign $edges from to
+        puts $file [format "set_clock_uncertainty -setup %.4f %s \[get_clocks clk_core\] %s \[get_clocks clk_core\]" \
+            [expr {0.36 + $::duty_cycle_loss}] $from $to]
+    }
+    close $file
     write_abstract_lef -bloat_occupied_layers $handoff/bsync.lef
 }
 
