@@ -166,10 +166,41 @@ if {$mode eq "func"} {
     }
     set half_mean [mean_arrival [tree_sinks [clock_root half]]]
     set crossing_aim [expr {min($half_mean, [dict get $latests core]) - 0.03}]
+
+    # The first tap hangs on the clk_core root net beside the divider, the one register there, so a
+    # larger tap loads that register's clock pin. On the release build of 1.6 a clkbuf_16 tap took
+    # it to 150.8 ps at tt against the specification's 150 ps, so a tap is stepped back down where
+    # the sizing takes a register pin on its input net past the leaf limit or past its slew before.
+    set tap_loads {}
+    foreach inst $tap_cells {
+        foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+            set load [$iterm getInst]
+            if {[$iterm isInputSignal] && [$load findITerm Q] ne "NULL"} {
+                lappend tap_loads [get_pins [$load getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    proc tap_load_slew {pins} {
+        set worst 0.0
+        foreach pin $pins { set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}] }
+        return $worst
+    }
+    set tap_bound [expr {max(0.2, [tap_load_slew $tap_loads])}]
+
     set resized 0
     foreach {cells figure} [list $tap_cells mean_arrival $region_cells max_arrival $tap_cells max_arrival] {
         incr resized [size_branch $cells $crossing_aim 0.2 0.8 $figure]
     }
+    set sizes {clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16}
+    foreach inst $tap_cells {
+        while {[tap_load_slew $tap_loads] > $tap_bound + 1e-4} {
+            set size [lsearch $sizes [string map {sky130_fd_sc_hd__ {}} [[$inst getMaster] getName]]]
+            if {$size <= 0} break
+            $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__[lindex $sizes [expr {$size - 1}]]]
+        }
+    }
+    puts [format "eco: crossing taps %s, register clock pins on their input nets %.3f ns at ss, bound %.3f" \
+        [join [lmap inst $tap_cells {[$inst getMaster] getName}]] [tap_load_slew $tap_loads] $tap_bound]
     puts [format "eco: %d clock cells for balance, %d taken back for passing the latest, %d crossing cells resized toward %.3f ns, crossing registers %.3f to %.3f" \
         $delayed $removed $resized $crossing_aim [min_arrival $crossing_core] [max_arrival $crossing_core]]
 
