@@ -311,11 +311,12 @@ its reach and a change of any function can be made in metal alone wherever it la
 finds one gate of a kind in each island, so it takes its logic from several islands and needs
 longer wires than it would from the registers island.
 
-With the tie cells this comes to 13 cells an island and 26 in the registers island. On the 26
-islands of the release build (flow of ``21f9e5f``, ``make final``) that is 351 cells of
-3,876.2 um2, under the 480 cells and 4,404.2 um2 of 1.3 (section Count and cost), so no count
-above the derived one is needed. 1.3's 25 gates scaled by the region would be 14 an island and 16
-cells with their ties, 426 cells on the same islands, 75 more than demand and coverage call for.
+With the tie cells this comes to 13 cells an island and 26 in the registers island. On the 29
+islands of the release build of 1.6 (flow of ``5e229fa``, ``make final THREADS=8``) that is 390
+cells of 4,311.6 um2, under the 480 cells and 4,404.2 um2 of 1.3 (section Count and cost), so no
+count above the derived one is needed. 1.3's 25 gates scaled by the region would be 14 an island
+and 16 cells with their ties, 474 cells on the same islands, 84 more than demand and coverage call
+for.
 
 Islands
 ~~~~~~~
@@ -335,61 +336,66 @@ The 1.3 stage drew a grid over the band between the SRAM rows instead, and gave 
 rectangle of fewer than ten unit cells, a number that nothing derived. Every group now gets an
 island, however few its cells, since the check holds every unit cell to the reach.
 
-The unit regions of the placed database (``3_3_place`` of the release build, flow of ``21f9e5f``,
-``make final``), from the log of ``3_4_spares``, with the islands placed for each. ``u_regs`` and
-``u_sched`` have the registers island, and the other units with none lie within reach of those
-before them. Each SRAM wrapper is a unit of one cell, the register ``selected_last`` that holds the
-select for its clock gate, and three of them lie too far from the islands of the larger units and
-get one of their own.
+The unit regions of the placed database (``3_3_place`` of the release build of 1.6), from the log
+of ``3_4_spares``, with the islands placed for each. ``u_regs`` and ``u_sched`` have the registers
+island, and ``u_regs`` one more for two of its cells. The other units with none lie within reach of
+those before them. Each SRAM wrapper is a unit of one cell, the register ``selected_last`` that
+holds the select for its clock gate, and three of them lie too far from the islands of the larger
+units and get one of their own. The two cells of ``u_clk_div`` are its ``stop`` and
+``reset_delay`` registers, since the divider and its buffer count as clock cells (section Reach).
+The ``stop`` register stands in the south pin gap, 68 um above the divider beside the clk_core root
+mux (section Clock roots), too far from the band's islands, so it gets an island of its own there
+(``clkdiv1``). The ``reset_delay`` register stands in the band.
 
 ===================  =====  ===============  ========================  ==================
 unit                 cells  centroid (um)    box, x by y (um)          islands of its own
 ===================  =====  ===============  ========================  ==================
-``u_seq_table``      7296   1313, 1033       889-1762 by 549-1550      12
-``u_engine``         709    1772, 1246       885-2079 by 555-1477      2
-``u_gearbox``        472    2575, 974        1500-2947 by 816-1142     2
-``u_rot_h``          399    2231, 963        1789-2693 by 881-1074     3
-``u_rot_v``          399    2253, 829        1769-2680 by 707-1001     2
-``u_sincos``         271    2110, 1069       1927-2447 by 860-1297     0
-``u_cmd_fifo``       222    1479, 1746       1407-1584 by 1659-1828    1
-``u_sched``          181    1517, 1066       1014-1841 by 808-1398     0
-``u_rsp_fifo``       166    1524, 1602       1460-1591 by 1542-1659    0
-``u_regs``           159    1505, 1308       1362-1642 by 1047-1684    0
-``u_ahb``            52     1520, 1783       1448-1573 by 1656-1852    0
-``u_core_rst_sync``  3      1786, 1025       1784-1787 by 1020-1031    0
-``u_clk_div``        2      1712, 1104       1708-1717 by 1104         0
-``u_curv_a``         1      951, 460         one cell                  1
-``u_curv_b``         1      1526, 558        one cell                  0
-``u_run_phase``      1      875, 1455        one cell                  1
-``u_run_rate``       1      1734, 1428       one cell                  0
-``u_start_phase_a``  1      874, 1444        one cell                  0
-``u_start_phase_b``  1      2243, 1254       one cell                  1
-``u_start_rate_a``   1      958, 457         one cell                  0
-``u_start_rate_b``   1      2249, 797        one cell                  0
+``u_seq_table``      7296   1415, 1008       906-1952 by 601-1436      10
+``u_engine``         709    1608, 1400       1041-1953 by 462-1610     3
+``u_rot_h``          559    2317, 850        1800-2657 by 713-1061     3
+``u_rot_v``          559    2364, 1059       1757-2735 by 917-1232     4
+``u_gearbox``        472    2587, 1004       1537-2929 by 832-1268     1
+``u_sincos``         356    2215, 1189       1950-2462 by 830-1409     2
+``u_regs``           255    1464, 1242       1159-1761 by 889-1659     1
+``u_cmd_fifo``       222    1454, 1629       1393-1520 by 1504-1716    0
+``u_sched``          181    1481, 1166       1112-1961 by 862-1452     0
+``u_rsp_fifo``       166    1569, 1583       1493-1655 by 1501-1640    0
+``u_ahb``            52     1549, 1703       1433-1656 by 1512-1860    0
+``u_core_rst_sync``  3      1955, 1025       1955-1956 by 1020-1028    0
+``u_clk_div``        2      1708, 534        1501-1916 by 98-971       1
+``u_curv_a``         1      889, 457         one cell                  1
+``u_curv_b``         1      1501, 408        one cell                  1
+``u_run_phase``      1      886, 1452        one cell                  1
+``u_run_rate``       1      1701, 1491       one cell                  0
+``u_start_phase_a``  1      895, 1452        one cell                  0
+``u_start_phase_b``  1      2200, 1455       one cell                  0
+``u_start_rate_a``   1      889, 460         one cell                  0
+``u_start_rate_b``   1      2256, 675        one cell                  0
 ===================  =====  ===============  ========================  ==================
 
 Count and cost
 ~~~~~~~~~~~~~~
 
-================================  ==============================  ==============================
-item                              1.3 (``68f08ec``)               1.4 (``21f9e5f``)
-================================  ==============================  ==============================
-islands                           15, on a grid                   26, at the units' medians
-spare cells                       480 (400 gates, 80 tie cells)   351 (297 gates, 54 tie cells)
-spare area                        4,404.2 um2                     3,876.2 um2
-share of the standard cells       0.99% of 48,556                 0.70% of 50,147
-share of the standard-cell area   0.77% of 568,528 um2            0.68% of 572,112 um2
-leakage at tt                     2.16 nW                         1.89 nW
-farthest unit cell                367 um                          252 um
-widest island                     34.9 um                         30.1 um
-================================  ==============================  ==============================
+================================  ==============================  ==============================  ==============================
+item                              1.3 (``68f08ec``)               1.4 (``21f9e5f``)               1.6 (``5e229fa``)
+================================  ==============================  ==============================  ==============================
+islands                           15, on a grid                   26, at the units' medians       29, at the units' medians
+spare cells                       480 (400 gates, 80 tie cells)   351 (297 gates, 54 tie cells)   390 (330 gates, 60 tie cells)
+spare area                        4,404.2 um2                     3,876.2 um2                     4,311.6 um2
+share of the standard cells       0.99% of 48,556                 0.70% of 50,147                 0.76% of 51,349
+share of the standard-cell area   0.77% of 568,528 um2            0.68% of 572,112 um2            0.73% of 594,274 um2
+leakage at tt                     2.16 nW                         1.89 nW                         2.10 nW
+farthest unit cell                367 um                          252 um                          258 um
+widest island                     34.9 um                         30.1 um                         25.5 um
+================================  ==============================  ==============================  ==============================
 
 The 1.3 column is that of its release build (``make final eco-final``): counts and area from its
 final DEF, leakage from the per-instance figures of its whole sign-off run, distances from
 ``make spare-islands``. The 1.4 column is the release build (flow of ``21f9e5f``, ``make
 final``): its leakage comes from the log of ``3_4_spares``, its counts, areas and spread from its
 final DEF, and its distances from ``scripts/spare_islands.py`` on that DEF, as ``make
-spare-islands`` runs it. Taps, fill and decaps are left out of the counts and areas, as in the
+spare-islands`` runs it. The 1.6 column is the release build of 1.6 (``make final THREADS=8``),
+taken in the same way. Taps, fill and decaps are left out of the counts and areas, as in the
 layout figures of ``make reports``. On the placement of ``1585b95``, the 1.3 stage (``make final``
 with the ``flow/spares.tcl`` of ``a1d8502`` in place of ``1585b95``'s, a run that passed) placed
 20 islands, 630 cells and 5,780.5 um2, and left a unit cell 371 um from every island, so ``make
@@ -398,7 +404,11 @@ spare-islands`` failed it on seven units at the 300 um reach.
 The 1.4 islands are more than 1.3's but smaller, so they cost less: 0.68% of the standard-cell
 area against 0.77%. With them the final layout of 1.4 holds 572,112 um2 of standard cells, under
 the 585,000 um2 of the specification. Three of the 26 islands, 39 cells of 435.4 um2, were placed
-for the one register of an SRAM wrapper each (section Islands).
+for the one register of an SRAM wrapper each (section Islands). The final layout of 1.6 holds
+594,274 um2 of standard cells, under the specification's goal of 600,000 um2 (Nautical-BSYNC
+specification, section Power). Three of its 29 islands, 39 cells of 435.4 um2, serve the one
+register of an SRAM wrapper each, and one of 13 cells and 145.1 um2 the divider's ``stop``
+register in the south gap (section Islands).
 
 The stages after the spares place their own cells around the islands, so a layout with them
 ends with other figures than one without, none of them set by the spares' own cells. Against
