@@ -3,19 +3,22 @@ Clocks
 
 Nautical-BSYNC has three functional clocks. clk_core enters at the south pin gap and hclk at the
 north AHB gap, and each passes a root mux that selects scan_clk in shift mode. clk_half is divided
-from clk_core by the divider register, whose output is buffered and passes its own root mux. The
-specification (section Clocks) sets the insertion delay at ss_100C_1v60, without the constraints'
-5% late derate, at 3.5 ns for clk_core and hclk and at 4.0 ns for clk_half, counted from the
-clk_core port through the divider. It sets the skew at 0.6 ns in each domain and between clk_core
-and clk_half at every crossing pair.
+from clk_core by the divider register, whose output is buffered and passes its own root mux. Each
+root mux is set beside its clock's pin before global placement, and the divider, its buffer, its
+next-state gate and the clk_half root mux beside the clk_core root mux in the south gap
+(Floorplan and power grid, section Clock roots). The specification (section Clocks) sets the
+insertion delay at ss_100C_1v60, without the constraints' 5% late derate, at 3.5 ns for clk_core
+and hclk and at 4.0 ns for clk_half, counted from the clk_core port through the divider. It sets
+the skew at 0.6 ns in each domain and between clk_core and clk_half at every crossing pair.
 
-The sink counts are those of the clock stage of the release build (flow of ``21f9e5f``, ``make
-final`` at 8 threads, ``4_1_cts.log`` and ``4_1_cts.def``).
+Every figure of a layout on this page comes from the release build of 1.6 (flow of ``5e229fa``,
+``make final THREADS=8``) unless it names another build. The sink counts are those of its clock
+stage (``4_1_cts.log`` and ``4_1_cts.def``), where clk_core's registers leave out the divider.
 
 ==========  ==============================  ===============================================  =========
 Clock       Root mux (cell in the netlist)  Sinks                                            Insertion
 ==========  ==============================  ===============================================  =========
-clk_core    ``u_clk_mux_core.u_cell``       9,894 registers, 75 clock gates (67 register     3.5 ns
+clk_core    ``u_clk_mux_core.u_cell``       10,395 registers, 75 clock gates (67 register    3.5 ns
                                             gates and 8 SRAM gates), 8 memory clock pins
                                             (``clk0``), 1 lockup latch
 hclk        ``u_clk_mux_hclk.u_cell``       274 registers, 1 lockup latch                    3.5 ns
@@ -40,12 +43,10 @@ within a half-perimeter span, and places a buffer at each group's centroid, size
 (Cell sizes). Every clk_core register and memory pin passes the same number of stages between the
 root and itself: a gated one a gate and a leaf, an ungated one a first-level buffer and a leaf.
 
-The two last columns count the cells of each level in release 1.4's release build (flow of
-``21f9e5f``, ``make final``): after the balance at the clock stage (``4_1_cts.def``) and in the
-final DEF (``final/bsync.def``), where the ECO's func round has added its balance cells and resized
-cells for slew and for the crossing aim. Sizes are listed from the largest down. The first-level
-pads are the clock stage's count on the release build of 1.5 (run record "Release 1.5", section
-Spread), whose final DEF was not counted by level.
+The two last columns count the cells of each level in the release build of 1.6: after the balance
+at the clock stage (``4_1_cts.def``) and in the final DEF (``final/bsync.def``), where the ECO's
+func round has added its balance cells and resized cells for slew and for the crossing aim. Sizes
+are listed from the largest down.
 
 ====================  ======================  ======================  ======================  ======================
 Level                 Cell as built           Group limit             Clock stage             Final DEF
@@ -54,55 +55,56 @@ root mux              mux2_8 (resized from    -                       1         
                       the netlist)
 sector trunk          clkbuf_16 beside the    8 sectors of hubs       8 clkbuf_16             8 clkbuf_16
                       root mux
-branch repeater       clkbuf_16, sized by     one for each hub        110 (8 clkbuf_16, 18    110 (9 clkbuf_16, 25
-                      the balance                                     clkbuf_8, 44 clkbuf_4,  clkbuf_8, 39 clkbuf_4,
-                                                                      40 clkbuf_2)            37 clkbuf_2)
-hub                   clkbuf_16, sized by     12 cells in 300 um      110 (21 clkbuf_16, 52   the same
-                      the balance                                     clkbuf_8, 28 clkbuf_4,
-                                                                      9 clkbuf_2)
-first-level pad       clkbuf_1 or             one ahead of an early   608 in release 1.5      not counted
-                      clkdlybuf4s by the gap  gate or first-level
-                                              buffer
-register gate and     sdlclkp_2 or sdlclkp_4  24 registers in 400 um  67 netlist gates and    67 and 788 (406
-its copies            by load, sized by the                           788 copies (397         sdlclkp_4, 259
-                      balance                                         sdlclkp_4, 265          sdlclkp_2, 190
-                                                                      sdlclkp_2, 193          sdlclkp_1)
+branch repeater       clkbuf_16, sized by     one for each hub        132 (22 clkbuf_16, 27   132 (23 clkbuf_16, 27
+                      the balance                                     clkbuf_8, 41 clkbuf_4,  clkbuf_8, 42 clkbuf_4,
+                                                                      42 clkbuf_2)            40 clkbuf_2)
+hub                   clkbuf_16, sized by     12 cells in 300 um      132 (40 clkbuf_16, 52   the same
+                      the balance                                     clkbuf_8, 26 clkbuf_4,
+                                                                      14 clkbuf_2)
+first-level pad       clkbuf_1 or             one ahead of an early   642 (2                  the same
+                      clkdlybuf4s by the gap  gate or first-level     clkdlybuf4s25_1, 60
+                                              buffer                  clkdlybuf4s15_1, 580
+                                                                      clkbuf_1)
+register gate and     sdlclkp_2 or sdlclkp_4  24 registers in 400 um  67 netlist gates and    67 and 1,013 (575
+its copies            by load, sized by the                           1,013 copies (522       sdlclkp_4, 421
+                      balance                                         sdlclkp_4, 471          sdlclkp_2, 84
+                                                                      sdlclkp_2, 87           sdlclkp_1)
                                                                       sdlclkp_1)
-SRAM gate             sdlclkp_2 or sdlclkp_4  its one clk0 pin        8 (6 sdlclkp_4, 2       the same
-                      by load, sized by the                           sdlclkp_1)
+SRAM gate             sdlclkp_2 or sdlclkp_4  its one clk0 pin        8 sdlclkp_4             the same
+                      by load, sized by the
                       balance
-first-level buffer    clkbuf_4, 8 or 16 by    8 leaves in 400 um      39 (2 clkbuf_16, 13     39 (2 clkbuf_16, 16
-                      load                                            clkbuf_8, 18 clkbuf_4,  clkbuf_8, 16 clkbuf_4,
-                                                                      6 clkbuf_2)             5 clkbuf_2)
-leaf, gated           clkbuf_4, 8 or 16 by    12 registers in 250 um  1,421 (465 clkbuf_16,   1,421 (473 clkbuf_16,
-                      load                                            425 clkbuf_8, 531       431 clkbuf_8, 517
+first-level buffer    clkbuf_4, 8 or 16 by    8 leaves in 400 um      32 (4 clkbuf_16, 19     32 (4 clkbuf_16, 21
+                      load                                            clkbuf_8, 8 clkbuf_4,   clkbuf_8, 6 clkbuf_4,
+                                                                      1 clkbuf_2)             1 clkbuf_2)
+leaf, gated           clkbuf_4, 8 or 16 by    12 registers in 250 um  1,901 (472 clkbuf_16,   1,901 (512 clkbuf_16,
+                      load                                            893 clkbuf_8, 536       874 clkbuf_8, 515
                                                                       clkbuf_4)               clkbuf_4)
 leaf, SRAM            clkbuf_4, 8 or 16 by    its one clk0 pin        8 (6 clkbuf_16, 2       the same
                       load                                            clkbuf_4)
-leaf, ungated         clkbuf_4, 8 or 16 by    16 registers in 150 um  189 (30 clkbuf_16, 87   189 (32 clkbuf_16, 87
-                      load                                            clkbuf_8, 72 clkbuf_4)  clkbuf_8, 70 clkbuf_4)
-ECO balance cell      clkbuf_4, 8 or 16 by    ahead of a leaf or of   -                       697 (6 clkbuf_16, 8
-                      the early pins' count   its early pins                                  clkbuf_8, 683
+leaf, ungated         clkbuf_4, 8 or 16 by    16 registers in 150 um  197 (12 clkbuf_16, 102  197 (13 clkbuf_16, 102
+                      load                                            clkbuf_8, 83 clkbuf_4)  clkbuf_8, 82 clkbuf_4)
+ECO balance cell      clkbuf_4, 8 or 16 by    ahead of a leaf or of   -                       565 (1 clkbuf_16, 8
+                      the early pins' count   its early pins                                  clkbuf_8, 556
                                                                                               clkbuf_4)
-crossing tap          clkbuf_1 to clkbuf_16,  one chain of two        2 clkbuf_1              2 (1 clkbuf_2, 1
-                      beside the divider                                                      clkbuf_1)
-crossing trunk        clkbuf_1 to clkbuf_16,  one region              3 clkbuf_16             3 (2 clkbuf_16, 1
-                      beside the last tap                                                     clkbuf_8)
-crossing region       clkbuf_1 to clkbuf_16,  8 leaves in 1,200 um    3 (2 clkbuf_8, 1        the same
-repeater              at the region's                                 clkbuf_4)
+crossing tap          clkbuf_1 to clkbuf_16,  one chain of two        2 (1 clkbuf_2, 1        2 (1 clkbuf_16, 1
+                      beside the divider                              clkbuf_1)               clkbuf_1)
+crossing trunk        clkbuf_1 to clkbuf_16,  one region              3 (2 clkbuf_16, 1       the same
+                      beside the last tap                             clkbuf_8)
+crossing region       clkbuf_1 to clkbuf_16,  8 leaves in 1,200 um    3 (2 clkbuf_16, 1       3 clkbuf_16
+repeater              at the region's                                 clkbuf_8)
                       centroid
-crossing leaf         clkbuf_1 to clkbuf_16   16 registers in 300 um  24 (1 clkbuf_16, 9      24 (2 clkbuf_16, 13
-                      by load                                         clkbuf_8, 13 clkbuf_4,  clkbuf_8, 6 clkbuf_4,
-                                                                      1 clkbuf_2)             3 clkbuf_2)
+crossing leaf         clkbuf_1 to clkbuf_16   16 registers in 300 um  24 (14 clkbuf_16, 4     24 (11 clkbuf_16, 2
+                      by load                                         clkbuf_8, 3 clkbuf_4,   clkbuf_8, 11 clkbuf_4)
+                                                                      3 clkbuf_2)
 ====================  ======================  ======================  ======================  ======================
 
-The final DEF also holds 40 antenna load gates (inverters without a load of their own) and 140
-antenna diodes on clk_core's clock nets, which the antenna repairs hang there as on any other
-net, and 2 load gates on clk_half's nets and 1 on hclk's. ``make run-figures`` counts 4,373 clock
-cells of 56,699 um2 in all, 9.91% of the standard-cell area, scan_clk branches and antenna cells
-included.
+The final DEF also holds 8 antenna load gates (seven buf_1 and one inv_1 without a load of their
+own) and 9 antenna diodes on clk_core's clock nets, which the antenna repairs hang there as on any
+other net, 1 load gate (a clkinv_2) on hclk's nets and none on clk_half's. ``make run-figures``
+counts 4,836 clock cells of 67,228 um2 in all, 11.31% of the standard-cell area, scan_clk branches
+and antenna cells included.
 
-Sectors. The hubs are split into eight sectors of equal count by location (13 or 14 hubs each in
+Sectors. The hubs are split into eight sectors of equal count by location (16 or 17 hubs each in
 the release build). Each sector has one trunk repeater beside the root mux, whose wire runs to the
 sector's centroid. There one branch repeater for each hub of the sector stands and drives that
 hub's wire. Every hub thus sits two repeaters from the root, and the root mux drives only the
@@ -112,7 +114,7 @@ Register gates. Each register gate of the netlist is copied once per group of at
 registers within 400 um, on the same enable and test enable, and each copy drives leaves of its
 own group. The first group keeps the netlist's gate. The tree above a gate runs every cycle, and
 below it only while the gate is enabled. The sequence table's 64 gates, with 7,296 registers
-behind them, are enabled only while the table is loaded. The rotators' two gates drive 356
+behind them, are enabled only while the table is loaded. The rotators' two gates drive 516
 registers each and the register file's gate 32. The copies are ordinary cells of the netlist
 (``gate_copy_N_<gate>``). For the project's own proof of the routed netlist against the RTL,
 ``scripts/merge_gate_copies.py`` merges the copies back into their gates in the check's copy of
@@ -123,17 +125,20 @@ gated register and an ungated one pass the same stages.
 
 clk_half and hclk have leaves of 16 registers in 150 um and one trunk repeater beside their root mux
 for each region of at most 8 leaves in 600 um, whose wire drives the region's leaves (5 regions and
-18 leaves on clk_half, 6 regions and 24 leaves on hclk in the release build). clk_half thus has
+17 leaves on clk_half, 7 regions and 29 leaves on hclk in the release build). clk_half thus has
 three stages fewer than clk_core between its root mux and its registers, which the divider's clock
 to output, its buffer and the clk_half root mux take up.
 
 Clock cells. The stages find the root muxes as the cells of the clock mux wrappers and the divider
 as the register behind the clk_half mux's functional input, and stop with a message where such a
-query finds none or several. The root muxes, the divider and its buffer are resized to mux2_8,
-sdfxtp_4 and clkbuf_8, since each drives a root, and are marked dont_touch at the clock stage with
-the scan_clk branches. The other tree cells and nets are marked dont_touch by the
-ECO's func round once it has balanced them. The ECO's rounds free the clock nets for their
-antenna repairs alone, since a diode or a load gate changes no tree cell.
+query finds none or several. Before global placement the placement stage sets the root muxes
+beside their clocks' pins, and the divider, its buffer and its next-state gate beside the clk_core
+root mux, and holds them there while the placer runs (Floorplan and power grid, section Clock
+roots). The root muxes, the divider and its buffer are resized to mux2_8, sdfxtp_4 and clkbuf_8,
+since each drives a root, and are marked dont_touch at the clock stage with the scan_clk branches.
+The other tree cells and nets are marked dont_touch by the ECO's func round once it has balanced
+them. The ECO's rounds free the clock nets for their antenna repairs alone, since a diode or a load
+gate changes no tree cell.
 
 SRAM clock gates
 ~~~~~~~~~~~~~~~~
@@ -154,39 +159,36 @@ gate, so that a memory pin passes the same levels as a gated register: the root 
 trunk, a branch repeater, a hub, a first-level pad where the balance adds one, the SRAM gate and
 its leaf.
 
-Every SRAM gate waits on a first-level pad in the release build (flow of ``21f9e5f``), since its
-pin still led the aim by more than 0.15 ns after the balance by size. The pad is a
-clkdlybuf4s15_1 at five memories and a clkbuf_1 at ``u_curv_b``, ``u_run_rate`` and
-``u_start_phase_b``. A memory clock pin directly on the clk_core root would get a leaf of its own,
-but the wrappers leave none there. The placed cells below are those of ``4_1_cts.def`` of the
-release build (``make final``), and its final DEF holds them at the same places. Locations are the
-cells' origins in um, and the distance is Manhattan.
+Every SRAM gate waits on a first-level pad in the release build, since its pin still led the aim
+by more than 0.15 ns after the balance by size. The pad is a clkdlybuf4s15_1 at ``u_curv_b`` and
+``u_start_rate_b`` and a clkbuf_1 at the other six memories. A memory clock pin directly on the
+clk_core root would get a leaf of its own, but the wrappers leave none there. The placed cells
+below are those of ``4_1_cts.def`` of the release build, and its final DEF holds them at the same
+places. Locations are the cells' origins in um, and the distance is Manhattan.
 
 =======================  ===========  ===============  ==================  ==================  ===========
 memory                   orientation  clk0 pin         gate at             leaf at             gate to pin
 =======================  ===========  ===============  ==================  ==================  ===========
 u_curv_a.u_macro         FS           782.5, 393.9     753.5, 386.2        752.6, 391.7        36.7
-u_curv_b.u_macro         FS           1531.5, 393.9    1484.4, 473.3       1501.4, 391.7       126.4
+u_curv_b.u_macro         FS           1531.5, 393.9    1501.0, 394.4       1501.4, 391.7       31.0
 u_run_phase.u_macro      N            811.4, 1474.4    800.9, 1457.9       809.1, 1457.9       27.0
-u_run_rate.u_macro       N            1763.7, 1474.4   1776.5, 1422.6      1754.0, 1460.6      64.7
-u_start_phase_a.u_macro  N            39.4, 1496.5     24.4, 1438.9        35.9, 1441.6        72.6
-u_start_phase_b.u_macro  N            2274.6, 1496.5   2239.7, 1493.3      2244.8, 1496.0      38.0
-u_start_rate_a.u_macro   FS           39.4, 393.9      21.2, 446.1         29.4, 446.1         70.4
+u_run_rate.u_macro       N            1763.7, 1474.4   1752.6, 1460.6      1763.6, 1460.6      24.8
+u_start_phase_a.u_macro  N            39.4, 1496.5     20.2, 1441.6        28.5, 1441.6        74.0
+u_start_phase_b.u_macro  N            2274.6, 1496.5   2245.7, 1490.6      2244.8, 1496.0      34.8
+u_start_rate_a.u_macro   FS           39.4, 393.9      18.9, 446.1         27.1, 446.1         72.7
 u_start_rate_b.u_macro   FS           2274.6, 393.9    2245.7, 386.2       2244.8, 391.7       36.5
 =======================  ===========  ===============  ==================  ==================  ===========
 
-The gates of ``u_curv_b`` and ``u_run_rate``, which the balance weakened to sdlclkp_1, stand 98.6
-and 60.6 um from their leaves, away from the macro's edge, while their leaves stand beside the
-clk0 pin as the site rule places them. The other six gates stand within 15 um of their leaves.
-The ECO's func round put a clkbuf_4 between the gate and the leaf of ``u_curv_a``,
-``u_run_phase``, ``u_start_phase_a`` and ``u_start_rate_a`` and two at ``u_start_phase_b``, and
-none at the other three memories.
+Every SRAM gate stays an sdlclkp_4 through the balance and stands within 11 um of its leaf. The
+ECO's func round put two clkbuf_4 between the gate and the leaf of ``u_curv_a``, one at
+``u_run_phase``, ``u_start_phase_a``, ``u_start_phase_b``, ``u_start_rate_a`` and
+``u_start_rate_b``, and none at ``u_curv_b`` and ``u_run_rate``.
 
 Crossing branch
 ~~~~~~~~~~~~~~~
 
-The crossing registers are the clk_core registers that exchange data with clk_half, 180 in the
-RTL of release 1.4. Their places are those of the release build's final DEF:
+The crossing registers are the clk_core registers that exchange data with clk_half, 180 in
+release 1.6 as in 1.4. Their places are those of the release build's final DEF:
 
 ==================================================  =========  ==============================
 registers                                           count      place
@@ -195,10 +197,11 @@ gearbox beat data                                   128        east, beside the 
                                                                east data registers
 gearbox beat attributes                             12         gearbox, beside the east tag
                                                                registers
-gearbox ``stopped_clear``                           1          beside the beat attributes
+gearbox ``stopped_clear``                           1          between the beat attributes
+                                                               and the beat data
 gearbox beat take and first, ``clear_pending``,     6          gearbox, west part
 ``count_clear_request``
-register file ``response_data``                     32         centre, beside
+register file ``response_data``                     32         centre, about
                                                                ``out_line_count``
 second stage of the clk_core reset synchronizer     1          beside the gearbox's west part
 ==================================================  =========  ==============================
@@ -231,7 +234,7 @@ cell, and ``make crossing-bad`` shows it failing on a layout with two delay cell
 run record "Crossing by construction in release 1.4" gives the branch's three attempts, and its
 section Third attempt the variants tried for this form.
 
-The release build (flow of ``21f9e5f``) has three regions, each of 8 leaves. The distance is
+The release build has three regions, each of 8 leaves. The distance is
 Manhattan from the trunk to its region's repeater, and the sizes are those of the trunk and the
 repeater (``4_1_cts.def`` and the final DEF):
 
@@ -239,24 +242,30 @@ repeater (``4_1_cts.def`` and the final DEF):
 region  repeater at (um)  trunk to  registers                       clock stage            final DEF
                           repeater
 ======  ================  ========  ==============================  =====================  =====================
-0       1620.6, 1205.0    1,295 um  39: register file, gearbox      clkbuf_16, clkbuf_8    the same
-                                    west part, reset synchronizer
-1       2397.1, 1025.4    1,890 um  21: beat attributes,            clkbuf_16, clkbuf_8    clkbuf_8, clkbuf_8
-                                    ``stopped_clear``, 8 beat data
-2       2859.4, 927.5     2,249 um  120 beat data                   clkbuf_16, clkbuf_4    the same
+0       1559.9, 1123.4    1,148 um  38: register file, gearbox      clkbuf_16, clkbuf_16   the same
+                                    west part
+1       2353.4, 1017.3    1,837 um  22: reset synchronizer, beat    clkbuf_16, clkbuf_8    clkbuf_16, clkbuf_16
+                                    attributes, ``stopped_clear``,
+                                    8 beat data
+2       2837.3, 952.0     2,269 um  120 beat data                   clkbuf_8, clkbuf_16    the same
 ======  ================  ========  ==============================  =====================  =====================
 
-The east region's repeater is the weakest, a clkbuf_4, and slows the branch's 120 east
-registers. The taps are two clkbuf_1 at the clock stage, and the ECO's func round made the first
-a clkbuf_2.
+The east region's trunk, on the longest wire, is the only trunk weaker than a clkbuf_16 (a
+clkbuf_8), and the middle region's repeater was a clkbuf_8 at the clock stage. The taps are a
+clkbuf_2 and a clkbuf_1 at the clock stage, and the ECO's func round made the first a clkbuf_16
+and the middle repeater a clkbuf_16. The final DEF also holds one antenna load gate on the middle
+region's trunk wire.
 
 clk_half and east_clk
 ~~~~~~~~~~~~~~~~~~~~~
 
 The divider, its next-state gate, its buffer and the clk_half root mux are placed beside the
-clk_core root mux in the south pin gap, so that the divider's clock pin is the clk_core root net
-itself (an early, unbalanced sink) and the clk_half trunks start on a shortest way to their sinks.
-The divider's output then crosses the band once, on the clk_half trunks.
+clk_core root mux in the south pin gap before global placement, so that the divider's clock pin is
+the clk_core root net itself (an early, unbalanced sink) and the clk_half trunks start on a
+shortest way to their sinks. The divider's output then crosses the band once, on the clk_half
+trunks. In the release build the divider's origin lies 10.9 um above the clk_core root mux's, and
+those of its buffer, its next-state gate and the clk_half root mux within 15.1 um of it in x plus
+y.
 
 The forwarded ``east_clk`` port is driven by its port buffer, which hangs on a clk_half leaf as
 the tree gives it, so east_clk leaves with the clk_half registers and the port buffer after them.
@@ -410,7 +419,9 @@ final`` at ``8b37f27``, with the script's stage model and the gate stage added. 
 run needs a sink file of ``flow/clock_sinks.tcl``, which was not made on this layout. The other
 rows are those of the release 1.0 budget (final layout of ``af3474f``, run record "Clock budget of release 1.0")
 and were not recomputed. Their registers have moved since, and the memory macros stand where they
-stood.
+stood. No floor was recomputed on the release build of 1.6. Its clk0 pins and clk_core port stand
+where the memory rows took them (section SRAM clock gates), and its root mux stands beside the port
+as the model has it.
 
 ========  =======================  ================================  ========  ======  =====  ======  =========
 clock     class                    sink with the highest floor       distance  trunk   floor  margin  layout
@@ -464,27 +475,30 @@ u_start_rate_b.u_macro   FS           1172        2       1.444            1.762
 Figures of the layout
 ---------------------
 
-The figures are those of the release build (flow of ``21f9e5f``, ``make final`` at 8 threads).
-Its clock stage writes them on placed wires (``4_1_cts.clock_figures.txt``), and ``make
-clock-figures`` writes those of the final layout on extracted wires
-(``reports/clock_figures_func_ss_100C_1v60.txt``, the same as ``make run-figures`` gives in
-``reports/6_final.run_figures.txt``). Times are ns at ss_100C_1v60 from the clk_core port, or from
-the hclk port for hclk, without the derate unless marked.
+The figures are those of the release build of 1.6. Its clock stage writes them on placed wires
+(``4_1_cts.clock_figures.txt``), the route stage on global routes
+(``5_1_global_route.clock_figures.txt``), and ``make run-figures`` those of the final layout on
+extracted wires (``reports/6_final.run_figures.txt``, the figures that ``make clock-figures``
+gives for func at ss). Times are ns at ss_100C_1v60 from the clk_core port, or from the hclk port
+for hclk, without the derate unless marked.
 
-========  =====  ======================  ======  =======  ========  =====
-tree      sinks  point                   latest  derated  earliest  skew
-========  =====  ======================  ======  =======  ========  =====
-clk_core  9,903  clock stage, placed     3.152   3.310    2.691     0.461
-clk_core  9,903  final, extracted        3.232   3.394    2.879     0.353
-clk_half  170    clock stage, placed     3.141   3.298    2.914     0.227
-clk_half  170    final, extracted        3.351   3.518    2.950     0.401
-hclk      275    clock stage, placed     1.345   1.412    1.116     0.229
-hclk      275    final, extracted        1.426   1.498    1.110     0.317
-========  =====  ======================  ======  =======  ========  =====
+========  ======  ======================  ======  =======  ========  =====
+tree      sinks   point                   latest  derated  earliest  skew
+========  ======  ======================  ======  =======  ========  =====
+clk_core  10,404  clock stage, placed     3.095   3.250    2.682     0.414
+clk_core  10,404  global route            3.159   3.317    2.655     0.503
+clk_core  10,404  final, extracted        3.228   3.389    2.880     0.347
+clk_half  170     clock stage, placed     3.124   3.280    2.812     0.312
+clk_half  170     global route            3.161   3.319    2.816     0.346
+clk_half  170     final, extracted        3.195   3.355    2.875     0.319
+hclk      275     clock stage, placed     1.400   1.470    1.085     0.315
+hclk      275     global route            1.379   1.448    1.084     0.296
+hclk      275     final, extracted        1.366   1.434    1.105     0.260
+========  ======  ======================  ======  =======  ========  =====
 
-On the final layout the 180 crossing registers lie between 3.022 and 3.214 ns and the clk_half
-sinks between 2.950 and 3.351 ns. In shift the skew over the three trees runs from hclk's
-earliest sink to clk_half's latest.
+On the final layout the 180 crossing registers lie between 2.894 and 3.064 ns and the clk_half
+sinks between 2.875 and 3.195 ns. In shift at ss the skew over the three trees runs from clk_half's
+earliest sink to clk_core's latest.
 
 The clock report of ``make reports`` on the same build gives the skews on derated arrivals
 (Layout reports, section Clock report). Every skew is within 0.5 ns at ss and ff in both modes:
@@ -492,36 +506,38 @@ The clock report of ``make reports`` on the same build gives the skews on derate
 ==================================  ==========  ==========
 skew, ns                            ss          ff
 ==================================  ==========  ==========
-clk_core                            0.370       0.158
-clk_half                            0.421       0.169
-hclk                                0.333       0.116
-scan_clk over the three trees       0.468       0.232
-crossing, clk_core to clk_half      0.345       0.110
-crossing, clk_half to clk_core      -0.174      0.089
+clk_core                            0.365       0.160
+clk_half                            0.336       0.153
+hclk                                0.273       0.095
+scan_clk over the three trees       0.449       0.162
+crossing, clk_core to clk_half      0.316       -0.106
+crossing, clk_half to clk_core      -0.085      0.077
 ==================================  ==========  ==========
 
 Each crossing row gives the skew of largest size, with its sign, over the 956 register pairs
-from clk_core to clk_half or the 32 pairs back. The report's derated insertion at ss is 3.393 ns on clk_core, 3.518 ns on clk_half and
-1.498 ns on hclk. Its crossing check finds no crossing register behind a delay cell, each of the
-180 passing 5 cells below the root mux.
+from clk_core to clk_half or the 32 pairs back. The report's derated insertion at ss is 3.389 ns
+on clk_core, 3.355 ns on clk_half and 1.434 ns on hclk. Its crossing check finds no crossing
+register behind a delay cell, each of the 180 passing 5 cells below the root mux.
 
-The clock stage (``4_1_cts.log``) resized 1,308 clk_core cells, 8 hclk cells, 55 cells of the
-crossing branch and no clk_half cell, and padded 6 clk_half leaves. The scan_clk branches hold 6
-delay cells there. Its summary line, on derated arrivals at the end of the balance::
+The clock stage (``4_1_cts.log``) resized 1,416 clk_core cells, 11 hclk cells, 26 cells of the
+crossing branch and no clk_half cell, put a first-level pad ahead of 642 cells and padded 7
+clk_half leaves. The scan_clk branches hold 5 delay cells there. Its summary line, on derated
+arrivals at the end of the balance::
 
-    cts: 9903 clk_core sinks 2.817 to 3.286 ns, 170 clk_half 3.056 to 3.295, 275 hclk 1.169 to 1.415, crossing registers 3.035 to 3.206
+    cts: 10404 clk_core sinks 2.812 to 3.243 ns, 170 clk_half 2.939 to 3.273, 275 hclk 1.145 to 1.473, crossing registers 2.937 to 3.120
 
-The ECO's func round (``5_2_eco.log``) first made 104 tree cells stronger for their slew on the
-routed wires. It then added 697 clock cells for the clk_core window in three passes, on 3,573,
-806 and 30 early pins, and took none back. It kept all 6 clk_half pads, resized the 3 clk_half
-leaves that ended past 3.451 ns, and resized 15 cells of the crossing branch toward 3.313 ns,
-which left the crossing registers at 3.164 to 3.320 ns (derated). The slew check after the
-balance made none of its 579 balance cells stronger. The shift round (``5_3_eco.log``) added one
-clkbuf_1 to the scan_clk branch of clk_half.
+The ECO's func round (``5_2_eco.log``) first made 198 tree cells stronger for their slew on the
+routed wires. It then added 565 clock cells for the clk_core window in three passes, on 2,243,
+366 and 8 early pins, and took none back. It kept all 7 clk_half pads, found no clk_half leaf past
+3.322 ns to resize, and resized 11 cells of the crossing branch toward 3.192 ns, which left the
+crossing registers at 3.004 to 3.192 ns (derated). The slew check after the balance made none of
+its 536 balance cells stronger. The shift round (``5_3_eco.log``) added one clkbuf_1 to the
+scan_clk branch of hclk.
 
-The sign-off's clocks check passes all 16 items on the same layout. Its register clock slew at tt
-is 142.5 ps against 150 ps, at the divider's clock pin on the clk_core root. Its port register
-skews at ss are 0.146 ns on clk_core (at most 0.5), 0.163 ns on clk_half (at most 0.72), 0.062 ns
-on hclk (at most 0.6) and 0.291 ns on scan_clk in shift (at most 1.5). ``make run-figures``
-estimates 17.3 mW for the clock network at tt on the workload, against 17.17 mW by the sign-off's
-power check.
+The sign-off's clocks check on the same layout fails 2 of its 16 items. Its register clock slew
+at tt is 150.8 ps against 150 ps, in func and in shift, at the divider's clock pin on the clk_core
+root, the one pin over of 10,842 (142.5 ps at the same pin in the release build of 1.4). Its port
+register skews at ss are 0.128 ns on clk_core (at most 0.5), 0.211 ns on clk_half (at most 0.6),
+0.147 ns on hclk (at most 0.6) and 0.233 ns on scan_clk in shift (at most 1.5). ``make
+run-figures`` estimates 23.0 mW for the clock network at tt on the workload, against 22.82 mW by
+the sign-off's power check.
