@@ -2,13 +2,15 @@ Nautical-BSYNC hand-off
 =======================
 
 ``bsync`` is delivered to the chip as one hard macro of 3012.08 x 1890.36 um with 325 signal
-pins and two supplies. The chip takes the layout of release 1.5, the 10.0 ns grade, whose views
-``make final`` writes into ``build/bsync/handoff``. Each timing corner is written in a layout-tool session of its
-own, with its own extraction, so that no view carries another corner's delays.
+pins and two supplies. The chip takes the layout of release 1.6, the 10.0 ns grade, whose views
+``make final`` writes into ``build/bsync/handoff``. Each timing corner is written in a layout-tool
+session of its own, with its own extraction, so that no view carries another corner's delays.
 
-Figures on this page come from the release build of 1.5 (``make final THREADS=8`` from ``36a76a4``),
-from its views, from the reports that ``make reports``, ``make clock-figures`` and ``make
-run-figures`` wrote on it and from its whole sign-off run, unless a figure names another run.
+Figures on this page come from the release build of 1.6 (``make final THREADS=8`` from
+``5e229fa``), from its views, from the reports that ``make reports`` and ``make run-figures``
+wrote on it, from its whole sign-off run and from ``make final-checks`` on it, unless a figure
+names another run. ``make clock-figures`` was not run on this build, and the figures that only it
+gives are marked where they are kept from release 1.5.
 
 Views
 -----
@@ -53,8 +55,8 @@ timing model carries the clock tree without the on-chip-variation derates of the
 (5% on cells and nets), so the chip applies its own. The model writer leaves out path exceptions
 with ``-through`` or ``-to``, so it times the ports behind them as ordinary synchronous ones: the
 setup and hold of ``core_rst_n`` below stand for a synchronizer input whose hold the constraints
-cut. In the SDF 5,785 IOPATH rows of non-unate cells (such as ``xor2``)
-repeat the pins of an arc of the other sense, and a simulator may take only the later row.
+cut. In the SDF 5,872 IOPATH rows of non-unate cells (such as ``xor2``) repeat the pins of an arc
+of the other sense, and a simulator may take only the later row.
 
 SRAM views
 ----------
@@ -78,7 +80,7 @@ Liberty         the kit's ``max_transition`` of 0.04 ns on the address and mask 
 
 The sign-off times the macros with the kit's Liberty, so it excepts the address and mask pins
 from its slew check and holds them to the constraints' design-wide 1.5 ns. The kit's tables
-stop at 0.04 ns of input slew, and the layout reaches up to 0.159 ns at ss (SRAM slew report of
+stop at 0.04 ns of input slew, and the layout reaches up to 0.173 ns at ss (SRAM slew report of
 ``make reports``), so every SRAM setup, hold and clock-to-output figure of the block is
 extrapolated from flat typical tables and is an estimate.
 
@@ -120,26 +122,26 @@ supply wires meet the straps at the die edges.
 
 The drop analysis of the grid (Floorplan and power grid, section Power grid) takes 190 mW for the
 cells at the typical corner and 5 mW for each of the eight SRAMs, about 127 mA per net. A chip that
-runs the SRAMs harder than 5 mW each must repeat it. The sign-off of the release build of 1.5
-measured a static drop of 0.334% on ``vccd1`` (6.02 mV, limit 3%) and 0.324% on ``vssd1`` (5.83 mV).
-Its power check gave 100.80 mW in the workload run at the typical corner, under the 104.0 mW goal of
-release 1.5 (Nautical-BSYNC specification, section Power). Against the 87.98 mW of release 1.4 at
-12.0 ns, the clock, the registers and the logic draw more at 10.0 ns, and the SRAMs about the same:
+runs the SRAMs harder than 5 mW each must repeat it. The sign-off of the release build of 1.6
+measured a static drop of 0.383% on ``vccd1`` (6.90 mV, limit 3%) and 0.317% on ``vssd1`` (5.71 mV).
+Its power check gave 102.02 mW in the workload run at the typical corner, under the 104.0 mW goal
+(Nautical-BSYNC specification, section Power). Against the 100.80 mW of release 1.5, the clock
+draws 0.84 mW more and the logic 0.33 mW more, and the registers and the SRAMs about the same:
 
 =============  ===========  ===========
-group          1.5 (mW)     1.4 (mW)
+group          1.6 (mW)     1.5 (mW)
 =============  ===========  ===========
-clock          21.98        17.17
-sequential     19.21        13.39
-combinational  16.71        14.99
-SRAMs          42.90        42.44
-total          100.80       87.98
+clock          22.82        21.98
+sequential     19.26        19.21
+combinational  17.04        16.71
+SRAMs          42.90        42.90
+total          102.02       100.80
 =============  ===========  ===========
 
-Of the 1.5 total, 34.66 mW is internal, 26.01 mW switching and 0.13 mW leakage power, and 40 mW the
-5 mW for each SRAM that the limits add to their Liberty. ``make run-figures`` estimates 101.5 mW on
-the same layout, 22.1 mW of it in the clock network. The 1.4 column is the sign-off of the 1.4
-release build (flow of ``21f9e5f``).
+Of the 1.6 total, 35.09 mW is internal, 26.80 mW switching and 0.13 mW leakage power, and 40 mW the
+5 mW for each SRAM that the limits add to their Liberty. ``make run-figures`` estimates 102.8 mW on
+the same layout, 23.0 mW of it in the clock network. The 1.5 column is the sign-off of the 1.5
+release build (flow of ``36a76a4``).
 
 Clocks
 ------
@@ -166,39 +168,44 @@ The chip balances its clock pins to the insertion below. The first table gives w
 model carries: rise edges, without derates, from a clock edge at the pin with no transition, as
 each corner's view session prints them (``views_<corner>.log``). The session prints clk_half
 apart, counted from the clk_core port through the divider. The clk_core pin's clock tree paths
-take in the clk_half registers, and clk_half's latest register comes after clk_core's at every
-corner, so the maximum on that pin is the clk_half register ``u_gearbox.east_data[82]`` and the
-minimum the divider register (``u_clk_div.divided$_DFF_P_``). clk_core's own latest register is
-``u_gearbox.beat_data[73]``, a crossing register. hclk's maximum is the lockup latch
-``scan_lockup_0_0``, which has a leaf of its own. ``east_clk`` is the arrival at the east port
-after the clk_core edge.
+take in the clk_half registers, but clk_core's latest register comes after clk_half's at every
+corner, so the maximum on that pin is a sequence-table register,
+``u_seq_table.entries[14].fields[29]`` at ss and ``fields[63]`` of the same entry at tt and ff,
+and the minimum the divider register (``u_clk_div.divided$_DFF_P_``). clk_half's latest register
+is ``u_gearbox.east_data[36]`` at ss and ``east_data[4]`` at tt and ff. hclk's maximum is the
+lockup latch ``scan_lockup_0_0``, which has a leaf of its own, at ss and tt, and
+``u_rsp_fifo.read_pointer_gray[0]`` at ff. ``east_clk`` is the arrival at the east port after the
+clk_core edge.
 
 ================  ========  ========  ========  ========  ========  ========  ========
 corner            clk_core  clk_core  clk_half  clk_half  hclk      hclk      east_clk
                   min (ns)  max (ns)  min (ns)  max (ns)  min (ns)  max (ns)  (ns)
 ================  ========  ========  ========  ========  ========  ========  ========
-``ss_100C_1v60``  0.3886    3.2167    3.0016    3.3700    1.0485    1.3201    3.5092
-``tt_025C_1v80``  0.2224    1.7382    1.5894    1.8076    0.5689    0.7241    1.8716
-``ff_n40C_1v95``  0.1536    1.1349    1.0278    1.1775    0.3748    0.4728    1.2166
+``ss_100C_1v60``  0.4076    3.1618    2.8094    3.1288    1.0344    1.2946    3.3548
+``tt_025C_1v80``  0.2336    1.7130    1.4815    1.6806    0.5598    0.7049    1.7949
+``ff_n40C_1v95``  0.1619    1.1349    0.9610    1.1067    0.3714    0.4622    1.1765
 ================  ========  ========  ========  ========  ========  ========  ========
 
 The views carry no driving cell on the clock ports. With the constraints' ``buf_4`` at the port
-each tree's latest sink sees its clock 0.09 to 0.10 ns later at ss, which the second table
+each tree's latest sink sees its clock 0.066 to 0.070 ns later at ss, which the second table
 includes. It gives each tree's latest sink in each mode and corner, without the derates and with
-them, from the clk_core port (the hclk port for hclk, the scan_clk port in shift), as ``make
-clock-figures`` wrote them (``reports/clock_figures_<mode>_<corner>.txt``). Its func figures at ss
-and ff agree with the clock report of ``make reports`` to 1 ps.
+them, from the clk_core port (the hclk port for hclk, the scan_clk port in shift). Its 1.6 rows
+come from the clock report of ``make reports``, which gives both figures in func and the derated
+one alone in shift, at ss and ff. The rest is what ``make clock-figures`` gives
+(``reports/clock_figures_<mode>_<corner>.txt``), which was not run on the 1.6 release build, so
+the tt rows are those of the release build of 1.5 and a dash stands for a shift figure without
+derates.
 
-================  =====  ==============  ==============  ==============
-corner            mode   clk_core (ns)   clk_half (ns)   hclk (ns)
-================  =====  ==============  ==============  ==============
-``ss_100C_1v60``  func   3.315 / 3.481   3.468 / 3.642   1.407 / 1.477
-``ss_100C_1v60``  shift  3.601 / 3.781   3.576 / 3.755   3.473 / 3.647
-``tt_025C_1v80``  func   1.791 / 1.880   1.860 / 1.953   0.771 / 0.809
-``tt_025C_1v80``  shift  1.947 / 2.045   1.991 / 2.091   1.896 / 1.991
-``ff_n40C_1v95``  func   1.169 / 1.227   1.211 / 1.272   0.503 / 0.528
-``ff_n40C_1v95``  shift  1.273 / 1.337   1.317 / 1.383   1.235 / 1.297
-================  =====  ==============  ==============  ==============
+================  =====  =======  ==============  ==============  ==============
+corner            mode   release  clk_core (ns)   clk_half (ns)   hclk (ns)
+================  =====  =======  ==============  ==============  ==============
+``ss_100C_1v60``  func   1.6      3.228 / 3.389   3.195 / 3.355   1.365 / 1.434
+``ss_100C_1v60``  shift  1.6      - / 3.718       - / 3.605       - / 3.611
+``ff_n40C_1v95``  func   1.6      1.157 / 1.215   1.129 / 1.186   0.486 / 0.511
+``ff_n40C_1v95``  shift  1.6      - / 1.334       - / 1.336       - / 1.281
+``tt_025C_1v80``  func   1.5      1.791 / 1.880   1.860 / 1.953   0.771 / 0.809
+``tt_025C_1v80``  shift  1.5      1.947 / 2.045   1.991 / 2.091   1.896 / 1.991
+================  =====  =======  ==============  ==============  ==============
 
 The model writer does not carry a clock generated on an output, so ``flow/views.tcl`` adds an arc to
 the ``east_clk`` pin of each Liberty after the model is written. The arc runs from the rising edge
@@ -209,7 +216,7 @@ after the rising one. A clock that the chip generates on the pin therefore takes
 the arc, and none has to be set by hand. The values are scalars taken at the 0.020 pF load of the
 constraints, so they follow neither the chip's load on ``east_clk`` nor the transition of its
 clk_core. The port buffer (``output126``, a buf_4) hangs on a clk_half leaf, so the port leaves
-0.14 ns after the latest clk_half register at ss (3.509 against 3.002 to 3.370 ns in the view
+0.23 ns after the latest clk_half register at ss (3.355 against 2.809 to 3.129 ns in the view
 session). In shift test_mode hands the clk_half root to scan_clk, and the port carries scan_clk
 through the same cells. The shift constraints therefore make ``east_clk`` a clock generated from
 scan_clk at the port, with no output budget, as func makes it one generated from clk_half
@@ -222,9 +229,9 @@ east_clk).
 corner            rise (ns)    fall (ns)    rise transition  fall transition
                                             (ns)             (ns)
 ================  ===========  ===========  ===============  ===============
-``ss_100C_1v60``  3.5092       3.5255       0.1289           0.0867
-``tt_025C_1v80``  1.8716       1.9131       0.0781           0.0485
-``ff_n40C_1v95``  1.2166       1.2316       0.0571           0.0354
+``ss_100C_1v60``  3.3548       3.5115       0.1179           0.0829
+``tt_025C_1v80``  1.7949       1.9115       0.0711           0.0460
+``ff_n40C_1v95``  1.1765       1.2388       0.0524           0.0339
 ================  ===========  ===========  ===============  ===============
 
 The SRAMs launch their read data at the falling edge of ``clk0``, and the engine captures it at
@@ -237,8 +244,8 @@ of the period that design.json gives. ``flow/views.tcl`` writes it as ``min_puls
 and ``min_pulse_width_low`` and as the pin's ``min_pulse_width`` arc, since chip timers differ in
 which of the two they read. The arc replaces the model's own tables, which come from the cells
 alone (0.65 to 1.78 ns over the three corners of the 1.5 layout), and the session stops if one of
-those ever exceeds the stated width. Read by OpenSTA at tt, the view fails a clk_core of 10.0 ns
-with 4.7 ns high, or 4.7 ns low, by 0.10 ns in its pulse width check.
+those ever exceeds the stated width. Read by OpenSTA at tt, the view (written on the 1.5 layout)
+fails a clk_core of 10.0 ns with 4.7 ns high, or 4.7 ns low, by 0.10 ns in its pulse width check.
 
 Reset sequence
 --------------
@@ -290,12 +297,12 @@ row subtracts the rise value of the ``east_clk`` arc.
 ==========================================  ==================  ================  ================
 figure                                      ss (ns)             tt (ns)           ff (ns)
 ==========================================  ==================  ================  ================
-west setup, hold                            1.484, 1.912        0.645, 1.024      0.338, 0.662
-``core_rst_n`` setup, hold                  -1.174, 1.841       -0.717, 1.027     -0.496, 0.697
-AHB input setup, hold                       2.526, 0.282        1.384, 0.137      0.941, 0.095
-AHB clock to output                         2.236 - 3.137       1.187 - 1.650     0.772 - 1.074
-east clock to output from clk_core          7.341 - 8.492       3.896 - 4.545     2.520 - 3.006
-east outputs after ``east_clk`` leaves      3.832 - 4.983       2.024 - 2.673     1.303 - 1.789
+west setup, hold                            1.230, 1.385        0.530, 0.779      0.258, 0.534
+``core_rst_n`` setup, hold                  0.520, 0.305        0.153, 0.285      0.024, 0.229
+AHB input setup, hold                       2.472, 0.249        1.362, 0.130      0.926, 0.101
+AHB clock to output                         2.315 - 3.141       1.208 - 1.645     0.789 - 1.062
+east clock to output from clk_core          7.254 - 8.806       3.791 - 4.450     2.487 - 2.920
+east outputs after ``east_clk`` leaves      3.899 - 5.451       1.996 - 2.655     1.310 - 1.743
 ==========================================  ==================  ================  ================
 
 Test mode and scan
@@ -319,10 +326,10 @@ to the next. A synchronizer's first stage must not end its tree's run ahead of a
 the latch would load its net. The shift round of the ECO (stage ``5_3_eco``) therefore reorders the
 routed chains: the nearest earlier flop of the same run is moved in behind such a first stage by
 moving the heads of the routed scan links, and the stitch and the clock trees stay as placed. On the
-release build of 1.5 no first stage ended a run ahead of a latch, and the round moved nothing
+release build of 1.6 no first stage ended a run ahead of a latch, and the round moved nothing
 (``5_3_eco.log``). Chain 0 reaches ``scan_lockup_0_0`` from the AHB output register
-``u_ahb.hrdata[27]``, and chain 7 reaches ``scan_lockup_7_1`` from the gearbox register
-``u_gearbox.slot0_e12[32]``. On the 1.4 layout the round moved
+``u_ahb.hrdata[7]``, and chain 7 reaches ``scan_lockup_7_1`` from the gearbox register
+``u_gearbox.beat_data[99]``. On the 1.4 layout the round moved
 ``u_rsp_fifo.u_sync_write_pointer.stage2[2]`` in behind ``stage1[0]`` in chain 0.
 ``scan_chains.txt`` is the chain list that the round leaves (``5_3_eco.scan_chains.txt``) and gives
 each chain from ``scan_in[N]`` to ``scan_out[N]`` as ``chain N MEMBERS NAME ...``, lockup latches
@@ -343,9 +350,10 @@ chain  members  flops  trees
 
 ``make sim-scan`` shifts a pattern through every chain of the final netlist and
 ``make sim-scan-bad`` fails on a copy with chain 3 one flop short. On the netlist of the release
-build of 1.5, with the chain list of the ECO's shift round, every chain left its pattern after
+build of 1.6, with the chain list of the ECO's shift round, every chain left its pattern after
 exactly 1,355 cycles in two-state and four-state simulation, and the short copy failed in both as
-intended (run record "Release 1.5", section Release build).
+intended, its chain 3 pattern leaving after 1,354 cycles (``make sim-scan sim-scan-bad``, run
+with ``make final-checks``).
 
 Spare cells
 -----------
