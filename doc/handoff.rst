@@ -541,24 +541,25 @@ and memory of ``bsync`` starts from a random two-state value (``GATE_SEED``, 1 b
 ahb and core_reset runs print only ``FIGURE cycles``, so for them the bench's own judgement of
 every response and beat carries the comparison. The SDF is not annotated in these runs.
 
-Results of ``make final-checks`` on the release build of 1.5 (``make final THREADS=8`` from
-``36a76a4``), so on the views that ``make final`` wrote into ``build/bsync/handoff``. Every check
+Results of ``make final-checks`` on the release build of 1.6 (``make final THREADS=8`` from
+``5e229fa``), so on the views that ``make final`` wrote into ``build/bsync/handoff``. Every check
 passed:
 
 ==========================  ===================================================================
 target                      result
 ==========================  ===================================================================
-``eq-final``                equivalent to the RTL, exit 0, on the netlist with its 953
+``eq-final``                equivalent to the RTL, exit 0, on the netlist with its 1,013
                             clock-gate copies merged into their 67 gates (8 SRAMs compared at
                             their pins)
 ``gate-sim``                all six runs ``BENCH PASS``, FIGURE lines alike (workload with
                             2.000 samples per cycle, latency 14 and spread 0, ahb and
                             core_reset 1 line each)
-``handoff-check``           0 failures, ``east_clk`` among the ports with arcs in each Liberty;
-                            the figures report's clk_core insertion at ss lies 0.093 ns after
-                            the Liberty's at the first sink, within the 0.15 ns allowed for
-                            the input driving cell
-``spare-islands``           every rule met, farthest unit cell 259 um from its island
+``handoff-check``           0 failures, ``east_clk`` among the ports with arcs in each Liberty,
+                            and at clk_core a minimum pulse width of 4.800 ns high and low in
+                            each; the figures report's clk_core insertion at ss lies 0.063 ns
+                            after the Liberty's at the first sink, within the 0.15 ns allowed
+                            for the input driving cell
+``spare-islands``           every rule met, farthest unit cell 258 um from its island
 ==========================  ===================================================================
 
 Each bad input failed as intended, with these lines:
@@ -569,62 +570,66 @@ target                   what it printed
 ``eq-final-bad``         the checker answered not equivalent with exit 1 and named the output
                          ``hresp`` as the difference
 ``eq-merge-bad``         exit 2 on both copies: ``gate_copy_10_u_rot_h_u_icg_u_cell: SCE from
-                         ('_00898_', False), its gate's from ('scan_en', False)`` (test enable
+                         ('_00952_', False), its gate's from ('scan_en', False)`` (test enable
                          rewired) and ``gate_copy_10_u_rot_h_u_icg_u_cell: GATE from
-                         ('reshaped_enable', False), its gate's from ('_00898_', False)`` (enable
+                         ('reshaped_enable', False), its gate's from ('_00952_', False)`` (enable
                          reshaped)
-``gate-sim-bad``         the ahb run ended ``BENCH FAIL`` after ``TB ERROR 24.0 ns: hreadyout 1
+``gate-sim-bad``         the ahb run ended ``BENCH FAIL`` after ``TB ERROR 35.0 ns: hreadyout 1
                          hresp 1 while hresetn is low``
-``handoff-check-bad``    exactly two added failures, ``LEF signal pins are the netlist's ports
-                         (325 and 325): LEF only hresp_n; netlist only hresp`` and ``GDS pin
-                         labels are the LEF pins (327 and 327): GDS only hresp; LEF only
-                         hresp_n``
+``handoff-check-bad``    exactly two added failures on the renamed pin, ``LEF signal pins are
+                         the netlist's ports (325 and 325): LEF only hresp_n; netlist only
+                         hresp`` and ``GDS pin labels are the LEF pins (327 and 327): GDS only
+                         hresp; LEF only hresp_n``, and exactly the two pulse width failures
+                         below
 ``spare-islands-bad``    ``FAIL  u_far: a cell 2025 um from the nearest island, over 300 um``
 =======================  ========================================================================
 
-The views of release 1.5 predate the pulse width at clk_core, so ``handoff-check`` now fails each
-of their three Liberty files, naming the missing attributes and the model's own arc values. On the
-layout of the 1.5 release build, ``make handoff-views handoff-check handoff-check-bad`` with
-``HANDOFF_BUILD`` at that build wrote new views whose sessions each printed ``clk_core pulse
-width: 4.8000 ns high and low``, and the check gave 0 failures with this line for each corner::
+The views of release 1.6 carry the pulse width at clk_core. Those of release 1.5 predate it and
+fail ``handoff-check`` on each of their three Liberty files. Each 1.6 view session printed
+``clk_core pulse width: 4.8000 ns high and low``, and the check passed each corner with a line
+such as::
 
     pass  Liberty ss_100C_1v60: clk_core minimum pulse width 4.800 ns high and low, 0.48 of the 10.0 ns period, in its attributes and its arc
 
-Its bad input added exactly the two pin failures above and these two::
+The pulse width bad input added exactly these two failures::
 
     FAIL  Liberty ff_n40C_1v95: clk_core minimum pulse width 4.800 ns high and low, 0.48 of the 10.0 ns period, in its attributes and its arc: low attribute 4; low arc 4
     FAIL  Liberty ss_100C_1v60: clk_core minimum pulse width 4.800 ns high and low, 0.48 of the 10.0 ns period, in its attributes and its arc: high attribute missing; low attribute missing
 
-The whole sign-off run of the release build of 1.5 passed, with 29 checks passed and none
-failed. It proved 173 outputs and the next states of 10,848 registers equal to the synthesized
-netlist, and passed LVS (188 of 188 items), DRC (0 violations), antenna, routing, slack, clocks,
-crossings and goals. The gate-level runs were not repeated with ``GATE_SEED=2`` on this layout.
+The whole sign-off run of the release build of 1.6 failed, with 28 checks passed and one failed,
+clocks (14 of its 16 items). Its register clock slew at tt is 150.8 ps against 150 ps, in func and
+in shift, at the divider's clock pin (``u_clk_div.divided$_DFF_P_/CLK``), the one pin over of
+10,842 (Clocks, section Figures of the layout). The run proved 173 outputs and the next states of
+10,848 registers equal to the synthesized netlist, and passed LVS (195 of 195 items), DRC (0
+violations), antenna, routing, slack, crossings, power, IR drop and goals. The gate-level runs were
+not repeated with ``GATE_SEED=2`` on this layout.
 
 Open items
 ----------
 
-The release build of 1.5 passes its whole sign-off run, the reports of ``make reports``, every bad
-input of ``make reports-bad`` and every check of ``make final-checks`` but the pulse width at
-clk_core, which its views predate (section Checks), and ``make sim-scan`` and ``make sim-scan-bad``
-pass on its netlist. On this layout no synchronizer's first stage ends a run ahead of a lockup
-latch, so the scan reorder's bad input makes a stitched copy in which one does and wants the
-reorder to mend it (Closure of the known risks, section Scan chains across three trees).
+The release build of 1.6 is not signed off: its sign-off run fails the clocks check on the
+register clock slew at the divider's clock pin, 150.8 ps at tt against 150 ps (section Checks). It
+passes the reports of ``make reports``, every bad input of ``make reports-bad`` and every check of
+``make final-checks``, and ``make sim-scan`` and ``make sim-scan-bad`` pass on its netlist. On this
+layout no synchronizer's first stage ends a run ahead of a lockup latch, so the scan reorder's bad
+input makes a stitched copy in which one does and wants the reorder to mend it (Closure of the
+known risks, section Scan chains across three trees).
 
-The skews of the clock report stay within 0.5 ns as in release 1.4. At ss with the late derate
-clk_core has 0.423 ns in both modes, so the three trees in shift have 0.423 ns too, clk_half has
-0.387 ns and hclk 0.285 ns (0.421 and 0.333 ns in release 1.4). The crossing skew from clk_core to
-clk_half is 0.490 ns at ss, which leaves a chip-level change to the clock ports' drivers or loads
-0.110 ns of the 0.6 ns target. The sign-off's least setup slack is 0.237 ns at ss in func, from
-the ``west_data_v[11]`` port to ``u_rot_v.data_e0[11]``, and its least hold 0.083 ns at ff in
-shift, at the scan input of ``u_seq_table.entries[22].fields[76]``. The SRAMs have a typical view
-only, so every SRAM figure at ss and ff is the typical one derated (section Views).
+The skews of the clock report stay within 0.5 ns as in release 1.5. At ss with the late derate
+clk_core has 0.365 ns in both modes, the three trees in shift 0.449 ns, clk_half 0.336 ns and
+hclk 0.273 ns (0.423, 0.423, 0.387 and 0.285 ns in release 1.5). The crossing skew from clk_core
+to clk_half is 0.316 ns at ss, which leaves a chip-level change to the clock ports' drivers or
+loads 0.284 ns of the 0.6 ns target. The sign-off's least setup slack is 0.414 ns at ss in func,
+from the ``west_data_h[24]`` port to ``u_rot_h.data_e0[24]``, and its least hold 0.146 ns at ff in
+func and in shift, at ``u_rot_v.sample_delay[7][22]``. The SRAMs have a typical view only, so
+every SRAM figure at ss and ff is the typical one derated (section Views).
 
 Release 1.4's layout went through a route mend stage (``5_5_mend``, between the power stage and
 ``6_final``), which applied two remedies listed for that layout, a diode on one met4 net and an
 mcon keep-out on the tie net of one spare ``xor2_2``, each for a fault that the sign-off found and
-the layout tool's own checks passed. The flow of 1.5 has no such stage and no listed remedy. The
-layout stages read the platform's cell LEF, which the sign-off reads too, so the layout tool's
-antenna ratios are the rule's and the router keeps its vias clear of the cells' own cuts (Closure
-of the known risks, section Route mend). The sign-off's antenna and routing checks pass on the 1.5
-layout. Wires drawn after a stage's last repair are judged by those checks alone, so a metal
-change must be read by them again.
+the layout tool's own checks passed. The flows of 1.5 and 1.6 have no such stage and no listed
+remedy. The layout stages read the platform's cell LEF, which the sign-off reads too, so the
+layout tool's antenna ratios are the rule's and the router keeps its vias clear of the cells' own
+cuts (Closure of the known risks, section Route mend). The sign-off's antenna and routing checks
+pass on the 1.6 layout. Wires drawn after a stage's last repair are judged by those checks alone,
+so a metal change must be read by them again.
