@@ -188,7 +188,8 @@ Crossing branch
 ~~~~~~~~~~~~~~~
 
 The crossing registers are the clk_core registers that exchange data with clk_half, 180 in
-release 1.6 as in 1.4. Their places are those of the release build's final DEF:
+release 1.6 by the crossing check of ``make reports``. Their places are those of the release
+build's final DEF:
 
 ==================================================  =========  ==============================
 registers                                           count      place
