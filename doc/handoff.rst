@@ -193,8 +193,9 @@ them, from the clk_core port (the hclk port for hclk, the scan_clk port in shift
 come from the clock report of ``make reports``, which gives both figures in func and the derated
 one alone in shift, at ss and ff. The rest is what ``make clock-figures`` gives
 (``reports/clock_figures_<mode>_<corner>.txt``), which was not run on the 1.6 release build, so
-the tt rows are those of the release build of 1.5 and a dash stands for a shift figure without
-derates.
+the tt rows are those of the release build of 1.5, and a dash marks a shift figure without
+derates that was not retaken. Release 1.5 gave those as 3.601, 3.576 and 3.473 ns at ss and 1.273,
+1.317 and 1.235 ns at ff, for clk_core, clk_half and hclk.
 
 ================  =====  =======  ==============  ==============  ==============
 corner            mode   release  clk_core (ns)   clk_half (ns)   hclk (ns)
