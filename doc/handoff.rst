@@ -2,13 +2,15 @@ Nautical-BSYNC hand-off
 =======================
 
 ``bsync`` is delivered to the chip as one hard macro of 3012.08 x 1890.36 um with 325 signal
-pins and two supplies. The chip takes the layout of release 1.5, the 10.0 ns grade, whose views
-``make final`` writes into ``build/bsync/handoff``. Each timing corner is written in a layout-tool session of its
-own, with its own extraction, so that no view carries another corner's delays.
+pins and two supplies. The chip takes the layout of release 1.6, the 10.0 ns grade, whose views
+``make final`` writes into ``build/bsync/handoff``. Each timing corner is written in a layout-tool
+session of its own, with its own extraction, so that no view carries another corner's delays.
 
-Figures on this page come from the release build of 1.5 (``make final THREADS=8`` from ``36a76a4``),
-from its views, from the reports that ``make reports``, ``make clock-figures`` and ``make
-run-figures`` wrote on it and from its whole sign-off run, unless a figure names another run.
+Figures on this page come from the release build of 1.6 (``make final THREADS=8`` from
+``5e229fa``), from its views, from the reports that ``make reports`` and ``make run-figures``
+wrote on it, from its whole sign-off run and from ``make final-checks`` on it, unless a figure
+names another run. ``make clock-figures`` was not run on this build, and the figures that only it
+gives are marked where they are kept from release 1.5.
 
 Views
 -----
@@ -53,8 +55,8 @@ timing model carries the clock tree without the on-chip-variation derates of the
 (5% on cells and nets), so the chip applies its own. The model writer leaves out path exceptions
 with ``-through`` or ``-to``, so it times the ports behind them as ordinary synchronous ones: the
 setup and hold of ``core_rst_n`` below stand for a synchronizer input whose hold the constraints
-cut. In the SDF 5,785 IOPATH rows of non-unate cells (such as ``xor2``)
-repeat the pins of an arc of the other sense, and a simulator may take only the later row.
+cut. In the SDF 5,872 IOPATH rows of non-unate cells (such as ``xor2``) repeat the pins of an arc
+of the other sense, and a simulator may take only the later row.
 
 SRAM views
 ----------
@@ -78,7 +80,7 @@ Liberty         the kit's ``max_transition`` of 0.04 ns on the address and mask 
 
 The sign-off times the macros with the kit's Liberty, so it excepts the address and mask pins
 from its slew check and holds them to the constraints' design-wide 1.5 ns. The kit's tables
-stop at 0.04 ns of input slew, and the layout reaches up to 0.159 ns at ss (SRAM slew report of
+stop at 0.04 ns of input slew, and the layout reaches up to 0.173 ns at ss (SRAM slew report of
 ``make reports``), so every SRAM setup, hold and clock-to-output figure of the block is
 extrapolated from flat typical tables and is an estimate.
 
@@ -120,26 +122,26 @@ supply wires meet the straps at the die edges.
 
 The drop analysis of the grid (Floorplan and power grid, section Power grid) takes 190 mW for the
 cells at the typical corner and 5 mW for each of the eight SRAMs, about 127 mA per net. A chip that
-runs the SRAMs harder than 5 mW each must repeat it. The sign-off of the release build of 1.5
-measured a static drop of 0.334% on ``vccd1`` (6.02 mV, limit 3%) and 0.324% on ``vssd1`` (5.83 mV).
-Its power check gave 100.80 mW in the workload run at the typical corner, under the 104.0 mW goal of
-release 1.5 (Nautical-BSYNC specification, section Power). Against the 87.98 mW of release 1.4 at
-12.0 ns, the clock, the registers and the logic draw more at 10.0 ns, and the SRAMs about the same:
+runs the SRAMs harder than 5 mW each must repeat it. The sign-off of the release build of 1.6
+measured a static drop of 0.383% on ``vccd1`` (6.90 mV, limit 3%) and 0.317% on ``vssd1`` (5.71 mV).
+Its power check gave 102.02 mW in the workload run at the typical corner, under the 104.0 mW goal
+(Nautical-BSYNC specification, section Power). Against the 100.80 mW of release 1.5, the clock
+draws 0.84 mW more and the logic 0.33 mW more, and the registers and the SRAMs about the same:
 
 =============  ===========  ===========
-group          1.5 (mW)     1.4 (mW)
+group          1.6 (mW)     1.5 (mW)
 =============  ===========  ===========
-clock          21.98        17.17
-sequential     19.21        13.39
-combinational  16.71        14.99
-SRAMs          42.90        42.44
-total          100.80       87.98
+clock          22.82        21.98
+sequential     19.26        19.21
+combinational  17.04        16.71
+SRAMs          42.90        42.90
+total          102.02       100.80
 =============  ===========  ===========
 
-Of the 1.5 total, 34.66 mW is internal, 26.01 mW switching and 0.13 mW leakage power, and 40 mW the
-5 mW for each SRAM that the limits add to their Liberty. ``make run-figures`` estimates 101.5 mW on
-the same layout, 22.1 mW of it in the clock network. The 1.4 column is the sign-off of the 1.4
-release build (flow of ``21f9e5f``).
+Of the 1.6 total, 35.09 mW is internal, 26.80 mW switching and 0.13 mW leakage power, and 40 mW the
+5 mW for each SRAM that the limits add to their Liberty. ``make run-figures`` estimates 102.8 mW on
+the same layout, 23.0 mW of it in the clock network. The 1.5 column is the sign-off of the 1.5
+release build (flow of ``36a76a4``).
 
 Clocks
 ------
@@ -166,39 +168,45 @@ The chip balances its clock pins to the insertion below. The first table gives w
 model carries: rise edges, without derates, from a clock edge at the pin with no transition, as
 each corner's view session prints them (``views_<corner>.log``). The session prints clk_half
 apart, counted from the clk_core port through the divider. The clk_core pin's clock tree paths
-take in the clk_half registers, and clk_half's latest register comes after clk_core's at every
-corner, so the maximum on that pin is the clk_half register ``u_gearbox.east_data[82]`` and the
-minimum the divider register (``u_clk_div.divided$_DFF_P_``). clk_core's own latest register is
-``u_gearbox.beat_data[73]``, a crossing register. hclk's maximum is the lockup latch
-``scan_lockup_0_0``, which has a leaf of its own. ``east_clk`` is the arrival at the east port
-after the clk_core edge.
+take in the clk_half registers, but clk_core's latest register comes after clk_half's at every
+corner, so the maximum on that pin is a sequence-table register,
+``u_seq_table.entries[14].fields[29]`` at ss and ``fields[63]`` of the same entry at tt and ff,
+and the minimum the divider register (``u_clk_div.divided$_DFF_P_``). clk_half's latest register
+is ``u_gearbox.east_data[36]`` at ss and ``east_data[4]`` at tt and ff. hclk's maximum is the
+lockup latch ``scan_lockup_0_0``, which has a leaf of its own, at ss and tt, and
+``u_rsp_fifo.read_pointer_gray[0]`` at ff. ``east_clk`` is the arrival at the east port after the
+clk_core edge.
 
 ================  ========  ========  ========  ========  ========  ========  ========
 corner            clk_core  clk_core  clk_half  clk_half  hclk      hclk      east_clk
                   min (ns)  max (ns)  min (ns)  max (ns)  min (ns)  max (ns)  (ns)
 ================  ========  ========  ========  ========  ========  ========  ========
-``ss_100C_1v60``  0.3886    3.2167    3.0016    3.3700    1.0485    1.3201    3.5092
-``tt_025C_1v80``  0.2224    1.7382    1.5894    1.8076    0.5689    0.7241    1.8716
-``ff_n40C_1v95``  0.1536    1.1349    1.0278    1.1775    0.3748    0.4728    1.2166
+``ss_100C_1v60``  0.4076    3.1618    2.8094    3.1288    1.0344    1.2946    3.3548
+``tt_025C_1v80``  0.2336    1.7130    1.4815    1.6806    0.5598    0.7049    1.7949
+``ff_n40C_1v95``  0.1619    1.1349    0.9610    1.1067    0.3714    0.4622    1.1765
 ================  ========  ========  ========  ========  ========  ========  ========
 
 The views carry no driving cell on the clock ports. With the constraints' ``buf_4`` at the port
-each tree's latest sink sees its clock 0.09 to 0.10 ns later at ss, which the second table
+each tree's latest sink sees its clock 0.066 to 0.070 ns later at ss, which the second table
 includes. It gives each tree's latest sink in each mode and corner, without the derates and with
-them, from the clk_core port (the hclk port for hclk, the scan_clk port in shift), as ``make
-clock-figures`` wrote them (``reports/clock_figures_<mode>_<corner>.txt``). Its func figures at ss
-and ff agree with the clock report of ``make reports`` to 1 ps.
+them, from the clk_core port (the hclk port for hclk, the scan_clk port in shift). Its 1.6 rows
+come from the clock report of ``make reports``, which gives both figures in func and the derated
+one alone in shift, at ss and ff. The rest is what ``make clock-figures`` gives
+(``reports/clock_figures_<mode>_<corner>.txt``), which was not run on the 1.6 release build, so
+the tt rows are those of the release build of 1.5, and a dash marks a shift figure without
+derates that was not retaken. Release 1.5 gave those as 3.601, 3.576 and 3.473 ns at ss and 1.273,
+1.317 and 1.235 ns at ff, for clk_core, clk_half and hclk.
 
-================  =====  ==============  ==============  ==============
-corner            mode   clk_core (ns)   clk_half (ns)   hclk (ns)
-================  =====  ==============  ==============  ==============
-``ss_100C_1v60``  func   3.315 / 3.481   3.468 / 3.642   1.407 / 1.477
-``ss_100C_1v60``  shift  3.601 / 3.781   3.576 / 3.755   3.473 / 3.647
-``tt_025C_1v80``  func   1.791 / 1.880   1.860 / 1.953   0.771 / 0.809
-``tt_025C_1v80``  shift  1.947 / 2.045   1.991 / 2.091   1.896 / 1.991
-``ff_n40C_1v95``  func   1.169 / 1.227   1.211 / 1.272   0.503 / 0.528
-``ff_n40C_1v95``  shift  1.273 / 1.337   1.317 / 1.383   1.235 / 1.297
-================  =====  ==============  ==============  ==============
+================  =====  =======  ==============  ==============  ==============
+corner            mode   release  clk_core (ns)   clk_half (ns)   hclk (ns)
+================  =====  =======  ==============  ==============  ==============
+``ss_100C_1v60``  func   1.6      3.228 / 3.389   3.195 / 3.355   1.365 / 1.434
+``ss_100C_1v60``  shift  1.6      - / 3.718       - / 3.605       - / 3.611
+``ff_n40C_1v95``  func   1.6      1.157 / 1.215   1.129 / 1.186   0.486 / 0.511
+``ff_n40C_1v95``  shift  1.6      - / 1.334       - / 1.336       - / 1.281
+``tt_025C_1v80``  func   1.5      1.791 / 1.880   1.860 / 1.953   0.771 / 0.809
+``tt_025C_1v80``  shift  1.5      1.947 / 2.045   1.991 / 2.091   1.896 / 1.991
+================  =====  =======  ==============  ==============  ==============
 
 The model writer does not carry a clock generated on an output, so ``flow/views.tcl`` adds an arc to
 the ``east_clk`` pin of each Liberty after the model is written. The arc runs from the rising edge
@@ -209,7 +217,7 @@ after the rising one. A clock that the chip generates on the pin therefore takes
 the arc, and none has to be set by hand. The values are scalars taken at the 0.020 pF load of the
 constraints, so they follow neither the chip's load on ``east_clk`` nor the transition of its
 clk_core. The port buffer (``output126``, a buf_4) hangs on a clk_half leaf, so the port leaves
-0.14 ns after the latest clk_half register at ss (3.509 against 3.002 to 3.370 ns in the view
+0.23 ns after the latest clk_half register at ss (3.355 against 2.809 to 3.129 ns in the view
 session). In shift test_mode hands the clk_half root to scan_clk, and the port carries scan_clk
 through the same cells. The shift constraints therefore make ``east_clk`` a clock generated from
 scan_clk at the port, with no output budget, as func makes it one generated from clk_half
@@ -222,9 +230,9 @@ east_clk).
 corner            rise (ns)    fall (ns)    rise transition  fall transition
                                             (ns)             (ns)
 ================  ===========  ===========  ===============  ===============
-``ss_100C_1v60``  3.5092       3.5255       0.1289           0.0867
-``tt_025C_1v80``  1.8716       1.9131       0.0781           0.0485
-``ff_n40C_1v95``  1.2166       1.2316       0.0571           0.0354
+``ss_100C_1v60``  3.3548       3.5115       0.1179           0.0829
+``tt_025C_1v80``  1.7949       1.9115       0.0711           0.0460
+``ff_n40C_1v95``  1.1765       1.2388       0.0524           0.0339
 ================  ===========  ===========  ===============  ===============
 
 The SRAMs launch their read data at the falling edge of ``clk0``, and the engine captures it at
@@ -237,8 +245,8 @@ of the period that design.json gives. ``flow/views.tcl`` writes it as ``min_puls
 and ``min_pulse_width_low`` and as the pin's ``min_pulse_width`` arc, since chip timers differ in
 which of the two they read. The arc replaces the model's own tables, which come from the cells
 alone (0.65 to 1.78 ns over the three corners of the 1.5 layout), and the session stops if one of
-those ever exceeds the stated width. Read by OpenSTA at tt, the view fails a clk_core of 10.0 ns
-with 4.7 ns high, or 4.7 ns low, by 0.10 ns in its pulse width check.
+those ever exceeds the stated width. Read by OpenSTA at tt, the view (written on the 1.5 layout)
+fails a clk_core of 10.0 ns with 4.7 ns high, or 4.7 ns low, by 0.10 ns in its pulse width check.
 
 Reset sequence
 --------------
@@ -290,12 +298,12 @@ row subtracts the rise value of the ``east_clk`` arc.
 ==========================================  ==================  ================  ================
 figure                                      ss (ns)             tt (ns)           ff (ns)
 ==========================================  ==================  ================  ================
-west setup, hold                            1.484, 1.912        0.645, 1.024      0.338, 0.662
-``core_rst_n`` setup, hold                  -1.174, 1.841       -0.717, 1.027     -0.496, 0.697
-AHB input setup, hold                       2.526, 0.282        1.384, 0.137      0.941, 0.095
-AHB clock to output                         2.236 - 3.137       1.187 - 1.650     0.772 - 1.074
-east clock to output from clk_core          7.341 - 8.492       3.896 - 4.545     2.520 - 3.006
-east outputs after ``east_clk`` leaves      3.832 - 4.983       2.024 - 2.673     1.303 - 1.789
+west setup, hold                            1.230, 1.385        0.530, 0.779      0.258, 0.534
+``core_rst_n`` setup, hold                  0.520, 0.305        0.153, 0.285      0.024, 0.229
+AHB input setup, hold                       2.472, 0.249        1.362, 0.130      0.926, 0.101
+AHB clock to output                         2.315 - 3.141       1.208 - 1.645     0.789 - 1.062
+east clock to output from clk_core          7.254 - 8.806       3.791 - 4.450     2.487 - 2.920
+east outputs after ``east_clk`` leaves      3.899 - 5.451       1.996 - 2.655     1.310 - 1.743
 ==========================================  ==================  ================  ================
 
 Test mode and scan
@@ -319,10 +327,10 @@ to the next. A synchronizer's first stage must not end its tree's run ahead of a
 the latch would load its net. The shift round of the ECO (stage ``5_3_eco``) therefore reorders the
 routed chains: the nearest earlier flop of the same run is moved in behind such a first stage by
 moving the heads of the routed scan links, and the stitch and the clock trees stay as placed. On the
-release build of 1.5 no first stage ended a run ahead of a latch, and the round moved nothing
+release build of 1.6 no first stage ended a run ahead of a latch, and the round moved nothing
 (``5_3_eco.log``). Chain 0 reaches ``scan_lockup_0_0`` from the AHB output register
-``u_ahb.hrdata[27]``, and chain 7 reaches ``scan_lockup_7_1`` from the gearbox register
-``u_gearbox.slot0_e12[32]``. On the 1.4 layout the round moved
+``u_ahb.hrdata[7]``, and chain 7 reaches ``scan_lockup_7_1`` from the gearbox register
+``u_gearbox.beat_data[99]``. On the 1.4 layout the round moved
 ``u_rsp_fifo.u_sync_write_pointer.stage2[2]`` in behind ``stage1[0]`` in chain 0.
 ``scan_chains.txt`` is the chain list that the round leaves (``5_3_eco.scan_chains.txt``) and gives
 each chain from ``scan_in[N]`` to ``scan_out[N]`` as ``chain N MEMBERS NAME ...``, lockup latches
@@ -343,9 +351,10 @@ chain  members  flops  trees
 
 ``make sim-scan`` shifts a pattern through every chain of the final netlist and
 ``make sim-scan-bad`` fails on a copy with chain 3 one flop short. On the netlist of the release
-build of 1.5, with the chain list of the ECO's shift round, every chain left its pattern after
+build of 1.6, with the chain list of the ECO's shift round, every chain left its pattern after
 exactly 1,355 cycles in two-state and four-state simulation, and the short copy failed in both as
-intended (run record "Release 1.5", section Release build).
+intended, its chain 3 pattern leaving after 1,354 cycles (``make sim-scan sim-scan-bad``, run
+with ``make final-checks``).
 
 Spare cells
 -----------
@@ -373,57 +382,64 @@ the origin of a unit's cell, and a unit is served by the island nearest to each 
 and power grid, section Spare cells), and with ``SPARE_DOC=doc/handoff.rst`` writes the text
 between the two comments below again.
 
-The text below is that of the release build of 1.5 (``make final THREADS=8`` from ``36a76a4``),
+The text below is that of the release build of 1.6 (``make final THREADS=8`` from ``5e229fa``),
 written by ``scripts/spare_islands.py`` on its final DEF as ``make spare-islands`` runs it, which
-found every rule met. The layout has 351 spare cells in 26 islands, as the 1.4 layout had, and its
-farthest unit cell stands 259 um from its island (a ``u_gearbox`` cell, served by ``engine5``),
-against 252 um on the 1.4 layout. Not every island stands where it stood in release 1.4, whose
-netlist was not retimed.
+found every rule met. The layout has 390 spare cells in 29 islands, against 351 in 26 on the 1.5
+layout, and its farthest unit cell stands 258 um from its island (a ``u_seq_table`` cell, served by
+``seqtable1``), against 259 um on the 1.5 layout. The islands follow the placement of 1.6, which
+sets the divider and the clk_half root mux beside the clk_core root mux in the south pin gap
+(Floorplan and power grid, section Clock roots). The divider's ``stop`` register stands in the gap
+too, 6 um from ``clkdiv1``, the island that the spares stage placed there for it, and
+``u_clk_div``'s other register, ``reset_delay``, is served from the band by ``seqtable10``. The
+divider itself and its buffer are clock cells and are not counted.
 
 .. spare islands: generated text begins
 
 Generated by ``scripts/spare_islands.py`` from ``build/bsync/final/bsync.def``, built by the flow of
-commit ``36a76a4``: 351 spare cells in 26 islands.
+commit ``5e229fa``: 390 spare cells in 29 islands.
 
-==============  ================  =====  ===========  ============================================================
+==============  ================  =====  ===========  ===========================================================
 island          centre x, y (um)  cells  spread (um)  units served, farthest cell (um)
-==============  ================  =====  ===========  ============================================================
-``curva1``      889.3, 459.9      13     12.5         u_start_rate_a 15, u_curv_a 12
-``seqtable3``   965.6, 1103.3     13     15.5         u_seq_table 225, u_sched 178, u_engine 169
-``seqtable11``  997.2, 1341.6     13     20.7         u_seq_table 220, u_run_phase 202, u_start_phase_a 192
-``seqtable1``   1071.9, 899.5     13     11.7         u_regs 233, u_seq_table 232, u_sched 218, u_engine 209
-``seqtable6``   1166.3, 1290.5    13     18.3         u_seq_table 219, u_sched 196, u_engine 150
-``engine4``     1193.1, 669.5     13     12.4         u_seq_table 174, u_sched 167, u_rot_h 155, u_engine 149
-``seqtable8``   1309.1, 868.3     13     18.5         u_seq_table 233, u_sched 224, u_engine 173, u_rot_h 140
-``seqtable9``   1340.4, 1423.6    13     12.6         u_seq_table 206, u_cmd_fifo 197, u_rsp_fifo 193, u_regs 188,
-                                                      u_engine 180
-``regs``        1432.0, 1148.3    26     21.5         u_regs 247, u_seq_table 223, u_clk_div 205, u_sched 205,
-                                                      u_engine 186, u_gearbox 149
-``engine3``     1509.9, 721.6     13     11.9         u_seq_table 224, u_sched 197, u_engine 196, u_core_rst_sync
-                                                      189, u_curv_b 172, u_rot_h 61
-``regs1``       1516.4, 1642.5    13     16.3         u_rsp_fifo 200, u_seq_table 200, u_engine 199, u_regs 198,
-                                                      u_ahb 196, u_cmd_fifo 192
-``engine1``     1601.9, 667.9     13     21.8         u_sched 195, u_engine 185, u_gearbox 76
-``seqtable4``   1645.5, 1363.1    13     15.2         u_seq_table 214, u_regs 204, u_rsp_fifo 203, u_ahb 202,
-                                                      u_engine 201, u_run_rate 180, u_sched 159
-``seqtable5``   1688.2, 954.9     13     16.7         u_sched 258, u_seq_table 247, u_gearbox 210, u_core_rst_sync
-                                                      208, u_clk_div 197, u_engine 184
-``engine5``     1727.3, 686.3     13     18.6         u_gearbox 259, u_rot_v 253, u_rot_h 252, u_sched 243,
-                                                      u_engine 223, u_sincos 221, u_seq_table 200
-``engine2``     1749.8, 1174.4    13     9.4          u_seq_table 206, u_sched 171, u_regs 171, u_engine 80
-``seqtable10``  1886.7, 1370.3    13     13.2         u_seq_table 214, u_sched 156
-``seqtable7``   1967.6, 965.2     13     20.8         u_rot_h 256, u_gearbox 255, u_seq_table 243, u_rot_v 237,
-                                                      u_sincos 217, u_engine 209, u_sched 200
-``sincos1``     1998.5, 692.1     13     17.4         u_rot_h 254, u_sincos 225
-``seqtable2``   2038.1, 1217.1    13     21.9         u_seq_table 197, u_sched 186, u_engine 148
-``roth3``       2204.2, 768.7     13     18.5         u_gearbox 215, u_sincos 206, u_start_rate_b 159, u_rot_h 135
-``rotv1``       2246.4, 1047.0    13     15.6         u_rot_v 233, u_seq_table 188, u_sincos 186, u_gearbox 186,
-                                                      u_start_phase_b 58
-``roth2``       2323.9, 744.9     13     21.0         u_sincos 249, u_rot_h 223
-``rotv2``       2502.4, 1084.4    13     22.8         u_sincos 258, u_rot_v 226
-``roth1``       2607.1, 817.3     13     16.6         u_rot_h 230, u_sincos 216, u_rot_v 214
-``gearbox1``    2812.3, 953.5     13     25.4         u_rot_v 211, u_gearbox 170, u_rot_h 168
-==============  ================  =====  ===========  ============================================================
+==============  ================  =====  ===========  ===========================================================
+``runphase1``   883.0, 1448.9     13     14.0         u_seq_table 201, u_engine 198, u_start_phase_a 16,
+                                                      u_run_phase 6
+``curva1``      884.7, 456.8      13     15.0         u_curv_a 7, u_start_rate_a 7
+``seqtable5``   1007.3, 1223.6    13     17.9         u_seq_table 230, u_regs 211, u_sched 178
+``seqtable4``   1012.9, 954.1     13     15.7         u_seq_table 228, u_engine 190, u_sched 183
+``seqtable3``   1201.4, 759.7     13     17.6         u_sched 250, u_seq_table 231
+``seqtable8``   1206.2, 1369.2    13     14.8         u_seq_table 227, u_sched 225, u_engine 223
+``seqtable7``   1242.4, 1028.4    13     20.0         u_seq_table 249, u_regs 248, u_sched 208, u_engine 145
+``engine2``     1267.5, 465.5     13     14.9         u_seq_table 232, u_engine 112
+``regs1``       1454.8, 1657.3    13     22.5         u_ahb 224, u_rsp_fifo 218, u_regs 170, u_engine 156,
+                                                      u_cmd_fifo 152
+``seqtable1``   1458.6, 739.2     13     18.8         u_seq_table 258, u_regs 251, u_sched 229, u_engine 207
+``regs``        1471.6, 1224.2    26     21.4         u_seq_table 217, u_engine 200, u_regs 197, u_sched 193,
+                                                      u_gearbox 160
+``curvb1``      1496.7, 406.7     13     14.3         u_curv_b 5
+``clkdiv1``     1497.7, 95.4      13     15.7         u_clk_div 6
+``engine3``     1550.9, 1481.8    13     19.3         u_engine 228, u_seq_table 228, u_sched 228, u_rsp_fifo 212,
+                                                      u_regs 197, u_cmd_fifo 133, u_ahb 94
+``seqtable9``   1631.6, 986.7     13     20.9         u_regs 239, u_seq_table 210, u_sched 200, u_engine 187,
+                                                      u_rot_v 148
+``engine1``     1676.8, 1424.0    13     22.2         u_engine 229, u_rsp_fifo 228, u_seq_table 202, u_sched 201,
+                                                      u_regs 192, u_run_rate 91
+``seqtable6``   1708.1, 731.9     13     25.5         u_seq_table 245, u_sched 194, u_engine 176
+``seqtable2``   1792.1, 1191.4    13     19.2         u_gearbox 220, u_engine 219, u_sched 218, u_seq_table 214,
+                                                      u_rot_v 181, u_regs 171
+``seqtable10``  1875.8, 963.1     13     19.3         u_engine 226, u_seq_table 218, u_sched 189, u_rot_h 180,
+                                                      u_core_rst_sync 144, u_clk_div 48
+``sincos1``     2067.3, 1353.9    13     24.0         u_sincos 181
+``rotv2``       2114.2, 1067.1    13     14.5         u_gearbox 236, u_rot_v 213, u_sincos 210, u_seq_table 207,
+                                                      u_engine 171, u_rot_h 168
+``sincos2``     2195.7, 1285.9    13     19.0         u_sincos 213, u_start_phase_b 173
+``roth1``       2195.8, 847.4     13     22.1         u_rot_v 236, u_start_rate_b 233, u_rot_h 222
+``roth3``       2391.4, 810.6     13     11.7         u_rot_h 206, u_sincos 144
+``rotv4``       2428.7, 1092.4    13     23.1         u_gearbox 234, u_rot_h 233, u_rot_v 227, u_sincos 213
+``roth2``       2566.3, 862.2     13     17.3         u_rot_h 206, u_rot_v 179
+``rotv1``       2586.8, 1159.3    13     16.5         u_rot_v 160
+``rotv3``       2697.4, 1044.5    13     13.3         u_gearbox 161, u_rot_v 155, u_rot_h 155
+``gearbox1``    2886.5, 906.4     13     16.6         u_gearbox 180
+==============  ================  =====  ===========  ===========================================================
 
 =========  =================  ===========  =================
 kind       cell               each island  islands with more
@@ -445,34 +461,36 @@ kind       cell               each island  islands with more
 ===================  =====  ===========================  ===================  ==================  ==============
 unit                 cells  island nearest the centroid  centroid to it (um)  farthest cell (um)  its island
 ===================  =====  ===========================  ===================  ==================  ==============
-``u_ahb``            52     ``regs1``                    37                   202                 ``seqtable4``
-``u_clk_div``        2      ``seqtable5``                188                  205                 ``regs``
-``u_cmd_fifo``       222    ``regs1``                    60                   197                 ``seqtable9``
-``u_core_rst_sync``  3      ``seqtable5``                164                  208                 ``seqtable5``
-``u_curv_a``         1      ``curva1``                   12                   12                  ``curva1``
-``u_curv_b``         1      ``engine3``                  172                  172                 ``engine3``
-``u_engine``         709    ``engine3``                  112                  223                 ``engine5``
-``u_gearbox``        472    ``rotv2``                    167                  259                 ``engine5``
-``u_regs``           255    ``regs``                     101                  247                 ``regs``
-``u_rot_h``          559    ``roth2``                    71                   256                 ``seqtable7``
-``u_rot_v``          559    ``rotv1``                    135                  253                 ``engine5``
-``u_rsp_fifo``       166    ``regs1``                    151                  203                 ``seqtable4``
-``u_run_phase``      1      ``seqtable11``               202                  202                 ``seqtable11``
-``u_run_rate``       1      ``seqtable4``                180                  180                 ``seqtable4``
-``u_sched``          181    ``regs``                     145                  258                 ``seqtable5``
-``u_seq_table``      7296   ``regs``                     38                   247                 ``seqtable5``
-``u_sincos``         356    ``roth3``                    99                   258                 ``rotv2``
-``u_start_phase_a``  1      ``seqtable11``               192                  192                 ``seqtable11``
-``u_start_phase_b``  1      ``rotv1``                    58                   58                  ``rotv1``
-``u_start_rate_a``   1      ``curva1``                   15                   15                  ``curva1``
-``u_start_rate_b``   1      ``roth3``                    159                  159                 ``roth3``
+``u_ahb``            52     ``regs1``                    140                  224                 ``regs1``
+``u_clk_div``        2      ``seqtable6``                198                  48                  ``seqtable10``
+``u_cmd_fifo``       222    ``regs1``                    29                   152                 ``regs1``
+``u_core_rst_sync``  3      ``seqtable10``               140                  144                 ``seqtable10``
+``u_curv_a``         1      ``curva1``                   7                    7                   ``curva1``
+``u_curv_b``         1      ``curvb1``                   5                    5                   ``curvb1``
+``u_engine``         709    ``engine1``                  93                   229                 ``engine1``
+``u_gearbox``        472    ``rotv3``                    151                  236                 ``rotv2``
+``u_regs``           255    ``regs``                     25                   251                 ``seqtable1``
+``u_rot_h``          559    ``roth3``                    113                  233                 ``rotv4``
+``u_rot_v``          559    ``rotv4``                    99                   236                 ``roth1``
+``u_rsp_fifo``       166    ``engine3``                  119                  228                 ``engine1``
+``u_run_phase``      1      ``runphase1``                6                    6                   ``runphase1``
+``u_run_rate``       1      ``engine1``                  91                   91                  ``engine1``
+``u_sched``          181    ``regs``                     68                   250                 ``seqtable3``
+``u_seq_table``      7296   ``seqtable7``                194                  258                 ``seqtable1``
+``u_sincos``         356    ``sincos2``                  116                  213                 ``sincos2``
+``u_start_phase_a``  1      ``runphase1``                16                   16                  ``runphase1``
+``u_start_phase_b``  1      ``sincos2``                  173                  173                 ``sincos2``
+``u_start_rate_a``   1      ``curva1``                   7                    7                   ``curva1``
+``u_start_rate_b``   1      ``roth1``                    233                  233                 ``roth1``
 ===================  =====  ===========================  ===================  ==================  ==============
 
 .. spare islands: generated text ends
 
-No change has taken a spare of the 1.5 layout, so every spare is free. ``make spare-islands``
+No change has taken a spare of the 1.6 layout, so every spare is free. ``make spare-islands``
 reads the final DEF of the build, and on the DEF of a layout whose change has taken spares it
-fails, as it must, on every net that joins a taken spare to the design.
+fails on every net that joins a taken spare to the design. That failure was seen on the ECO
+layout of release 1.3 (release commit ``68f08ec``, Layout reports, section Spare islands). No
+layout of 1.6 has taken a spare, so no 1.6 run repeats it.
 
 Checks
 ------
@@ -524,24 +542,25 @@ and memory of ``bsync`` starts from a random two-state value (``GATE_SEED``, 1 b
 ahb and core_reset runs print only ``FIGURE cycles``, so for them the bench's own judgement of
 every response and beat carries the comparison. The SDF is not annotated in these runs.
 
-Results of ``make final-checks`` on the release build of 1.5 (``make final THREADS=8`` from
-``36a76a4``), so on the views that ``make final`` wrote into ``build/bsync/handoff``. Every check
+Results of ``make final-checks`` on the release build of 1.6 (``make final THREADS=8`` from
+``5e229fa``), so on the views that ``make final`` wrote into ``build/bsync/handoff``. Every check
 passed:
 
 ==========================  ===================================================================
 target                      result
 ==========================  ===================================================================
-``eq-final``                equivalent to the RTL, exit 0, on the netlist with its 953
+``eq-final``                equivalent to the RTL, exit 0, on the netlist with its 1,013
                             clock-gate copies merged into their 67 gates (8 SRAMs compared at
                             their pins)
 ``gate-sim``                all six runs ``BENCH PASS``, FIGURE lines alike (workload with
                             2.000 samples per cycle, latency 14 and spread 0, ahb and
                             core_reset 1 line each)
-``handoff-check``           0 failures, ``east_clk`` among the ports with arcs in each Liberty;
-                            the figures report's clk_core insertion at ss lies 0.093 ns after
-                            the Liberty's at the first sink, within the 0.15 ns allowed for
-                            the input driving cell
-``spare-islands``           every rule met, farthest unit cell 259 um from its island
+``handoff-check``           0 failures, ``east_clk`` among the ports with arcs in each Liberty,
+                            and at clk_core a minimum pulse width of 4.800 ns high and low in
+                            each; the figures report's clk_core insertion at ss lies 0.063 ns
+                            after the Liberty's at the first sink, within the 0.15 ns allowed
+                            for the input driving cell
+``spare-islands``           every rule met, farthest unit cell 258 um from its island
 ==========================  ===================================================================
 
 Each bad input failed as intended, with these lines:
@@ -552,62 +571,66 @@ target                   what it printed
 ``eq-final-bad``         the checker answered not equivalent with exit 1 and named the output
                          ``hresp`` as the difference
 ``eq-merge-bad``         exit 2 on both copies: ``gate_copy_10_u_rot_h_u_icg_u_cell: SCE from
-                         ('_00898_', False), its gate's from ('scan_en', False)`` (test enable
+                         ('_00952_', False), its gate's from ('scan_en', False)`` (test enable
                          rewired) and ``gate_copy_10_u_rot_h_u_icg_u_cell: GATE from
-                         ('reshaped_enable', False), its gate's from ('_00898_', False)`` (enable
+                         ('reshaped_enable', False), its gate's from ('_00952_', False)`` (enable
                          reshaped)
-``gate-sim-bad``         the ahb run ended ``BENCH FAIL`` after ``TB ERROR 24.0 ns: hreadyout 1
+``gate-sim-bad``         the ahb run ended ``BENCH FAIL`` after ``TB ERROR 35.0 ns: hreadyout 1
                          hresp 1 while hresetn is low``
-``handoff-check-bad``    exactly two added failures, ``LEF signal pins are the netlist's ports
-                         (325 and 325): LEF only hresp_n; netlist only hresp`` and ``GDS pin
-                         labels are the LEF pins (327 and 327): GDS only hresp; LEF only
-                         hresp_n``
+``handoff-check-bad``    exactly two added failures on the renamed pin, ``LEF signal pins are
+                         the netlist's ports (325 and 325): LEF only hresp_n; netlist only
+                         hresp`` and ``GDS pin labels are the LEF pins (327 and 327): GDS only
+                         hresp; LEF only hresp_n``, and exactly the two pulse width failures
+                         below
 ``spare-islands-bad``    ``FAIL  u_far: a cell 2025 um from the nearest island, over 300 um``
 =======================  ========================================================================
 
-The views of release 1.5 predate the pulse width at clk_core, so ``handoff-check`` now fails each
-of their three Liberty files, naming the missing attributes and the model's own arc values. On the
-layout of the 1.5 release build, ``make handoff-views handoff-check handoff-check-bad`` with
-``HANDOFF_BUILD`` at that build wrote new views whose sessions each printed ``clk_core pulse
-width: 4.8000 ns high and low``, and the check gave 0 failures with this line for each corner::
+The views of release 1.6 carry the pulse width at clk_core. Those of release 1.5 predate it and
+fail ``handoff-check`` on each of their three Liberty files. Each 1.6 view session printed
+``clk_core pulse width: 4.8000 ns high and low``, and the check passed each corner with a line
+such as::
 
     pass  Liberty ss_100C_1v60: clk_core minimum pulse width 4.800 ns high and low, 0.48 of the 10.0 ns period, in its attributes and its arc
 
-Its bad input added exactly the two pin failures above and these two::
+The pulse width bad input added exactly these two failures::
 
     FAIL  Liberty ff_n40C_1v95: clk_core minimum pulse width 4.800 ns high and low, 0.48 of the 10.0 ns period, in its attributes and its arc: low attribute 4; low arc 4
     FAIL  Liberty ss_100C_1v60: clk_core minimum pulse width 4.800 ns high and low, 0.48 of the 10.0 ns period, in its attributes and its arc: high attribute missing; low attribute missing
 
-The whole sign-off run of the release build of 1.5 passed, with 29 checks passed and none
-failed. It proved 173 outputs and the next states of 10,848 registers equal to the synthesized
-netlist, and passed LVS (188 of 188 items), DRC (0 violations), antenna, routing, slack, clocks,
-crossings and goals. The gate-level runs were not repeated with ``GATE_SEED=2`` on this layout.
+The whole sign-off run of the release build of 1.6 failed, with 28 checks passed and one failed,
+clocks (14 of its 16 items). Its register clock slew at tt is 150.8 ps against 150 ps, in func and
+in shift, at the divider's clock pin (``u_clk_div.divided$_DFF_P_/CLK``), the one pin over of
+10,842 (Clocks, section Figures of the layout). The run proved 173 outputs and the next states of
+10,848 registers equal to the synthesized netlist, and passed LVS (195 of 195 items), DRC (0
+violations), antenna, routing, slack, crossings, power, IR drop and goals. The gate-level runs were
+not repeated with ``GATE_SEED=2`` on this layout.
 
 Open items
 ----------
 
-The release build of 1.5 passes its whole sign-off run, the reports of ``make reports``, every bad
-input of ``make reports-bad`` and every check of ``make final-checks`` but the pulse width at
-clk_core, which its views predate (section Checks), and ``make sim-scan`` and ``make sim-scan-bad``
-pass on its netlist. On this layout no synchronizer's first stage ends a run ahead of a lockup
-latch, so the scan reorder's bad input makes a stitched copy in which one does and wants the
-reorder to mend it (Closure of the known risks, section Scan chains across three trees).
+The release build of 1.6 is not signed off: its sign-off run fails the clocks check on the
+register clock slew at the divider's clock pin, 150.8 ps at tt against 150 ps (section Checks). It
+passes the reports of ``make reports``, every bad input of ``make reports-bad`` and every check of
+``make final-checks``, and ``make sim-scan`` and ``make sim-scan-bad`` pass on its netlist. On this
+layout no synchronizer's first stage ends a run ahead of a lockup latch, so the scan reorder's bad
+input makes a stitched copy in which one does and wants the reorder to mend it (Closure of the
+known risks, section Scan chains across three trees).
 
-The skews of the clock report stay within 0.5 ns as in release 1.4. At ss with the late derate
-clk_core has 0.423 ns in both modes, so the three trees in shift have 0.423 ns too, clk_half has
-0.387 ns and hclk 0.285 ns (0.421 and 0.333 ns in release 1.4). The crossing skew from clk_core to
-clk_half is 0.490 ns at ss, which leaves a chip-level change to the clock ports' drivers or loads
-0.110 ns of the 0.6 ns target. The sign-off's least setup slack is 0.237 ns at ss in func, from
-the ``west_data_v[11]`` port to ``u_rot_v.data_e0[11]``, and its least hold 0.083 ns at ff in
-shift, at the scan input of ``u_seq_table.entries[22].fields[76]``. The SRAMs have a typical view
-only, so every SRAM figure at ss and ff is the typical one derated (section Views).
+The skews of the clock report stay within 0.5 ns as in release 1.5. At ss with the late derate
+clk_core has 0.365 ns in both modes, the three trees in shift 0.449 ns, clk_half 0.336 ns and
+hclk 0.273 ns (0.423, 0.423, 0.387 and 0.285 ns in release 1.5). The crossing skew from clk_core
+to clk_half is 0.316 ns at ss, which leaves a chip-level change to the clock ports' drivers or
+loads 0.284 ns of the 0.6 ns target. The sign-off's least setup slack is 0.414 ns at ss in func,
+from the ``west_data_h[24]`` port to ``u_rot_h.data_e0[24]``, and its least hold 0.146 ns at ff in
+func and in shift, at ``u_rot_v.sample_delay[7][22]``. The SRAMs have a typical view only, so
+every SRAM figure at ss and ff is the typical one derated (section Views).
 
 Release 1.4's layout went through a route mend stage (``5_5_mend``, between the power stage and
 ``6_final``), which applied two remedies listed for that layout, a diode on one met4 net and an
 mcon keep-out on the tie net of one spare ``xor2_2``, each for a fault that the sign-off found and
-the layout tool's own checks passed. The flow of 1.5 has no such stage and no listed remedy. The
-layout stages read the platform's cell LEF, which the sign-off reads too, so the layout tool's
-antenna ratios are the rule's and the router keeps its vias clear of the cells' own cuts (Closure
-of the known risks, section Route mend). The sign-off's antenna and routing checks pass on the 1.5
-layout. Wires drawn after a stage's last repair are judged by those checks alone, so a metal
-change must be read by them again.
+the layout tool's own checks passed. The flows of 1.5 and 1.6 have no such stage and no listed
+remedy. The layout stages read the platform's cell LEF, which the sign-off reads too, so the
+layout tool's antenna ratios are the rule's and the router keeps its vias clear of the cells' own
+cuts (Closure of the known risks, section Route mend). The sign-off's antenna and routing checks
+pass on the 1.6 layout. Wires drawn after a stage's last repair are judged by those checks alone,
+so a metal change must be read by them again.
