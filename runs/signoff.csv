@@ -1,23 +1,23 @@
 name,figure,value
-bsync,bench_cycles,60307
+bsync,bench_cycles,60308
 bsync,bench_latency_cycles,14
 bsync,bench_latency_spread_cycles,0
 bsync,bench_samples_per_cycle,2
-bsync,bench_traffic_end_ns,595531
-bsync,bench_traffic_start_ns,415664
-bsync,cell_area_um2,573349
+bsync,bench_traffic_end_ns,595541
+bsync,bench_traffic_start_ns,415676
+bsync,cell_area_um2,594597
 bsync,core_area_um2,5.50947e+06
 bsync,die_area_um2,5.69392e+06
 bsync,excepted_endpoints,11162
 bsync,exceptions,18
-bsync,hold_slack_ns,0.082969
+bsync,hold_slack_ns,0.136107
 bsync,max_delays_ns,15
 bsync,period_ns,10
-bsync,power_mw,100.798
-bsync,setup_slack_ns,0.236536
-bsync,synth_cells,34727
-bsync,timed_endpoints,48630
-bsync,wire_length_um,3.79725e+06
+bsync,power_mw,102.013
+bsync,setup_slack_ns,0.365544
+bsync,synth_cells,34672
+bsync,timed_endpoints,48750
+bsync,wire_length_um,3.89399e+06
 bsync_eco,bench_cycles,56704
 bsync_eco,bench_latency_cycles,14
 bsync_eco,bench_latency_spread_cycles,0
