@@ -289,7 +289,7 @@ release 1.5 build for chip integration, before release 1.6.
        hold keeps 0.05 ns. Every corner's Liberty states a minimum pulse width
        of 4.8 ns high and low at ``clk_core``.
      - Path listing on the release build (0.560 ns fall to rise, 0.360 ns rise
-       to rise); sign-off slack check; SRAM path report at 1.90 (@@SRAM@@ ns);
+       to rise); sign-off slack check; SRAM path report at 1.90 (0.426 ns);
        ``handoff-check`` and ``handoff-check-bad``.
    * - U2
      - The least setup slack of release 1.5 by the sign-off is a west port
@@ -314,8 +314,8 @@ release 1.5 build for chip integration, before release 1.6.
        on the macros' paths at 1.90, and the stage and the ECO rounds repair
        hold to 0.12 ns, each the release's margin by the sign-off (0.35 and
        0.10 ns) plus what the sign-off has read under the stage.
-     - Whole sign-off of the release build: setup @@SETUP@@ ns at ss in func,
-       hold @@HOLDF@@ ns (func) and @@HOLDS@@ ns (shift) at ff; the build
+     - Whole sign-off of the release build: setup 0.366 ns at ss in func,
+       hold 0.149 ns (func) and 0.136 ns (shift) at ff; the build
        without recovery (run record "Release 1.6", section Power recovery).
    * - U4
      - The run table and several documents stopped at release 1.4: no row for
@@ -336,7 +336,7 @@ release 1.5 build for chip integration, before release 1.6.
        sign-off allows a pin entry only in the locked limits, so its port
        check judges the shift budget by the entry for every port.
      - Sign-off ``sdc`` (24 of 24) and ``slack`` in shift on the release
-       build; east output hold at ff in shift @@EASTSHIFT@@ ns.
+       build; east output hold at ff in shift 0.163 ns.
    * - U6
      - The scan reorder's bad input failed only on a chain list that
        disagreed with the stitched links, so a reorder that stopped moving a
@@ -377,8 +377,8 @@ release 1.5 build for chip integration, before release 1.6.
        ss (1 ns at ff) ahead of the registers that launch the data, which
        moves the window that the formatter sees by the insertion delay over
        the corners. The east outputs' hold cells are repaired in both modes.
-     - Release build: ``east_clk`` leaves at @@EASTCLK@@; east output hold at ff
-       @@EASTHOLD@@ ns in func and @@EASTSHIFT@@ ns in shift.
+     - Release build: ``east_clk`` leaves at 3.335 ns at ss and 1.168 ns at ff, with clk_half's latest register at 3.175 and 1.122 ns (all without derates); east output hold at ff
+       0.163 ns in func and 0.163 ns in shift.
 
 Retiming for 10.0 ns
 --------------------
