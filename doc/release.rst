@@ -10,8 +10,9 @@ Grade    Release        Clocks                                   State
 =======  =============  =======================================  ===========================
 12.0 ns  1.4            clk_core 12.0 ns (83.33 MHz), clk_half   signed off, commit
                         and east_clk 24.0 ns                     ``c1ad74e``
-10.0 ns  1.5            clk_core 10.0 ns (100 MHz), clk_half     signed off, commit
-                        and east_clk 20.0 ns                     ``c1bd5bf``
+10.0 ns  1.6            clk_core 10.0 ns (100 MHz), clk_half     signed off, commit
+                        and east_clk 20.0 ns                     ``7aa4cbb``; replaces 1.5
+                                                                 (``c1bd5bf``)
 =======  =============  =======================================  ===========================
 
 hclk (20.0 ns) and scan_clk (50.0 ns) are the same in both grades. Each release builds from its
@@ -26,6 +27,101 @@ releases 1.1 to 1.4 keep. A later RTL change needs a reason from a report, a rev
 test. Release 1.4 changed it for the restart clear of release 1.3 and for the SRAM clock power
 that the sign-off's power breakdown showed, and release 1.5 changes it for the retiming that the
 10.0 ns grade needs.
+
+Release 1.6
+-----------
+
+Nautical-BSYNC 1.6 is the 10.0 ns grade prepared for chip integration. RTL, ports, SEQ_DEPTH, the
+eight SRAMs, the outline, the latency of 14 cycles and the notice of 8 cycles are those of 1.5.
+The release commit is ``7aa4cbb`` and ``VERSION`` says 1.6. Release 1.4 stays the 12.0 ns grade.
+
+What changed
+~~~~~~~~~~~~
+
+* Duty cycle. The SRAM read paths run from the falling edge of ``clk0`` to the next rising edge of
+  clk_core, over its low phase, which the interface's 48 to 52% can shorten by 0.2 ns. The
+  constraints add 2% of the period to the setup uncertainty between opposite edges of clk_core
+  (0.56 ns), and every corner's hand-off Liberty states a minimum pulse width of 4.8 ns high and
+  low at ``clk_core``, since the timing model hides the block's half-cycle paths. The hand-off SDC
+  carries the edge uncertainty too (design review, rows T1 and U1).
+* Placement. The root multiplexers and the divider are set beside their pins before global
+  placement. The west and east port registers at the band's edges, the third form of a data order,
+  were built at three seeds and not taken: two seeds missed the power and area goals (run record
+  "Placement with the port registers at their pins, release 1.6").
+* Margins. The power stage repairs and recovers to 0.41 ns of setup at ss (0.18 ns on the macros'
+  paths at 1.90) and the stage and the ECO repair hold to 0.12 ns, so that the release keeps
+  0.35 ns of setup and 0.10 ns of hold by the sign-off. The recovery still buys 1.30 mW and is
+  kept. The ECO holds the crossing tap on the clk_core root net to the divider's clock slew, and
+  the power stage's mend repairs up to three times (run record "Release 1.6").
+* Shift mode. The east outputs are timed against ``east_clk`` at the pin in shift too.
+* Checks and bench. The scan reorder's bad inputs include a stitched copy that needs the move; the
+  FIFO unit bench runs at design.json's period; the top-level bench draws hclk's start phase from
+  the seed, and runs with hclk drifting against clk_core join the project checks.
+
+Figures
+~~~~~~~
+
+Every 1.6 figure comes from the release build (``make final`` at 8 threads from ``5ec4fce``, whose
+flow and RTL the release commit keeps), the whole ``signoff run --record`` on it (SIGNOFF PASS, 29
+checks) and the project's checks on the same build. The 1.5 figures are those of its release build.
+
+===========================================  ================  ===============  ===============
+Figure                                       Limit             1.5              1.6
+===========================================  ================  ===============  ===============
+power, workload                              goal 104.0 mW     100.80 mW        102.01 mW
+clock / sequential / combinational / macro   -                 21.98 / 19.21 /  22.79 / 19.27 /
+power, mW                                                      16.71 / 42.90    17.05 / 42.90
+standard-cell area                           goal 600,000 um2  573,349 um2      594,597 um2
+setup, ss, func                              0.35 ns (1.6)     +0.237 ns        +0.366 ns
+setup, ss, shift                             0 ps              +18.29 ns        +18.58 ns
+SRAM paths at ss, macros at 1.90             0 ps              +0.318 ns        +0.426 ns
+                                                               (no duty loss)
+hold, ff, func / shift (sign-off)            0.10 ns (1.6)     +0.114 /         +0.149 /
+                                                               +0.083 ns        +0.136 ns
+hold buffers                                 8% of cells       1.44%            3.45%
+insertion at ss, clk_core / clk_half / hclk  3.5 / 4.0 / 3.5   3.315 / 3.468 /  3.209 / 3.175 /
+                                             ns                1.407 ns         1.365 ns
+skew at ss, clk_core / clk_half / hclk       0.6 ns            0.423 / 0.387 /  0.363 / 0.336 /
+                                                               0.285 ns         0.276 ns
+skew in shift over the three trees, ss       0.6 ns            0.423 ns         0.431 ns
+crossing skew at ss, to clk_half / back      0.6 ns            0.490 / -0.236   0.274 / 0.116
+register clock slew                          150 ps            140.5 ps         141.9 ps
+SRAM input slew at ss                        0.20 ns           0.159 ns         0.173 ns
+scan_en budget at the ports, ss              40 ns             13.548 ns        13.088 ns
+static IR drop                               3% per rail       0.334%           0.382%
+LVS                                          clean             188 of 188       195 of 195
+throughput, latency                          2, 16 constant    2.000, 14        2.000, 14
+coverage, mutants                            90%, 85% / 70%    99.4 / 98.9%,    99.4 / 98.9%,
+                                                               26/30, 20/20     26/30, 20/20
+===========================================  ================  ===============  ===============
+
+The release flow's spread over three placement seeds, the build without the recovery and the
+first release build, whose crossing tap took the divider's clock pin to 150.8 ps, are in the run
+record "Release 1.6".
+
+Open items
+~~~~~~~~~~
+
+The pending list of the sign-off is empty. What remains open:
+
+* The data order is missed after three forms (two with unit regions, one with the port registers
+  at the band's edges). The best anchored build kept 102.58 mW, but two of three seeds missed the
+  power goal (104.90 and 106.31 mW) and the cell area goal, since the clock trees must reach a
+  register column at each end of the 3 mm band.
+* Seed 3 of the release flow misses the power goal by 0.45 mW (104.45 mW, 25.02 mW of clock
+  power), so the goal holds on two of three placements; the clock trees' balance still varies
+  with the placement.
+* The sign-off read 0.080 ns under the power stage at func ss on the west ports, more than the
+  0.06 ns that the setup margin allows for, and the release keeps 0.366 ns against its 0.35 ns.
+* The hold margin of 0.12 ns adds about 2,900 hold cells against release 1.5, mostly on scan
+  shift paths, and the cell area is within 1% of its goal.
+* The sign-off's lock check allows a pin-referenced port budget only in the locked limits, which
+  name it for func alone, so the east outputs' shift budget is timed against the pin by the
+  constraints but judged by the sign-off's port check with the entry for every port.
+* The FIFO unit bench still draws hclk's start phase before its seed is read, as the top-level
+  bench did; every FIFO run starts hclk at 8.2 ns.
+* The clock stage's aims kept from release 1.2 are not derived, every SRAM timing figure rests on
+  the kit's typical-only views, and the abstract LEF obstructs all of met5.
 
 Release 1.5
 -----------
@@ -119,77 +215,9 @@ mutants stopped, all / control               26 of 30,         26 of 30,        
 ===========================================  ================  ===============  ===============
 
 Insertion is without the 5% late derate, skews on derated arrivals (``make reports``). The
-power's split is the sign-off's. Paths through the SRAMs rest on their typical-only views.
-
-Spread of the release flow
-~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The release flow was built three times, differing only in the placement seed (1 for the release
-build at 8 threads; 2 and 3 at 4 threads, set in the build folder's copy of ``flow/place.tcl``),
-and each was read by ``make reports``. Every skew stays within 0.5 ns at ss and ff in both modes
-(run record "Release 1.5", section Spread).
-
-Release mode
-~~~~~~~~~~~~
-
-``signoff run signoff/bsync.toml --release --out build/signoff/release`` on the release build, which
-holds the release bars with nothing open and counts no extra bench, said::
-
-    PASS  mutants      2 of 2 items passed
-    PASS  slack        48 of 48 items passed
-    PASS  lvs          188 of 188 items passed
-    PASS  drc          3 of 3 items passed
-    PASS  goals        7 of 7 items passed
-    PASS  record       21 of 21 items passed
-    SIGNOFF PASS bsync: 30 passed; not applicable: frozen, rebuilt, levels, faults
-
-in 26 minutes 39 seconds, with every other check passing.
-
-Release run
-~~~~~~~~~~~
-
-``make signoff`` ran in a fresh clone of the release commit ``c1bd5bf``, beside the locked limits
-and with an empty ``HOME``, at 8 threads, and ended after 56 minutes 46 seconds with exit 0. The
-sign-off said::
-
-    PASS  crossings    7 of 7 items passed
-    PASS  slack        48 of 48 items passed
-    PASS  lvs          188 of 188 items passed
-    PASS  goals        7 of 7 items passed
-    PASS  record       21 of 21 items passed
-    SIGNOFF PASS bsync: 30 passed; not applicable: frozen, rebuilt, levels, faults
-
-with the lock check passing and every other check too. The synthesized netlist, the routed
-netlist, the final DEF and the chain list are byte for byte those of the release build. Every
-project check passed: the reports with the SRAM paths at 1.90 and the lockup proof, every bad input
-of ``reports-bad`` (the scan reorder's among them), the risk paths, ``final-checks`` (the routed
-netlist's proof, the gate-level runs, the hand-off checks, the spare islands), the four-state run,
-the reset, SRAM clock, FIFO and converter simulations with their bad inputs, and scan shift
-through all eight chains with its bad input. ``.ci/run`` passed in a fresh clone of ``b74457d``
-(records and documents after ``c1bd5bf``) with an empty ``HOME`` in 12 minutes 21 seconds.
-
-Margins
-~~~~~~~
-
-Every target is met. These figures keep less margin than in release 1.4:
-
-===========================================  ===========  ===========  ================================
-Figure                                       1.4          1.5          cause
-===========================================  ===========  ===========  ================================
-setup, ss, func                              +0.420 ns    +0.237 ns    the recovery spends slack down to
-                                                                       its floor of 0.18 ns
-hold, ff, shift (sign-off)                   +0.120 ns    +0.083 ns    the recovery takes hold cells back
-                                                                       to 0.2 ns by the stage's timing
-clk_core skew, ss                            0.370 ns     0.423 ns     the retimed netlist's tree, with
-                                                                       608 first-level pads against 634
-crossing skew, ss, to clk_half / back        0.345 /      0.490 /      not traced; clk_half's insertion
-                                             -0.174 ns    -0.236 ns    grew by 0.117 ns
-insertion at ss, clk_core / clk_half         3.232 /      3.315 /      the same tree; not traced further
-                                             3.351 ns     3.468 ns
-SRAM input slew, ss                          0.150 ns     0.159 ns     a buf_6 into ``u_start_rate_a``'s
-                                                                       ``addr0[3]``
-standard-cell area                           572,112 um2  573,349 um2  493 more registers
-===========================================  ===========  ===========  ================================
+power's split is the sign-off's. Paths through the SRAMs rest on their typical-only views. The
+spread over three placement seeds, the release mode, the release run and the margins against
+release 1.4 are in the run record "Release 1.5".
 
 Open items
 ~~~~~~~~~~

@@ -238,3 +238,65 @@ detailed route's violations. drc is the sign-off's routing violations on final l
 trial of the 1.4 RTL at 10.0 ns (``6d05bb1``, 8 threads) and the retiming record's build before
 the change (``7886a5f``, 4 threads, the same flow and RTL) give the same figures and keep a row
 each.
+
+Release mode
+------------
+
+``signoff run signoff/bsync.toml --release --out build/signoff/release`` on the release build, which
+holds the release bars with nothing open and counts no extra bench, said::
+
+    PASS  mutants      2 of 2 items passed
+    PASS  slack        48 of 48 items passed
+    PASS  lvs          188 of 188 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  goals        7 of 7 items passed
+    PASS  record       21 of 21 items passed
+    SIGNOFF PASS bsync: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+in 26 minutes 39 seconds, with every other check passing.
+
+Release run
+-----------
+
+``make signoff`` ran in a fresh clone of the release commit ``c1bd5bf``, beside the locked limits
+and with an empty ``HOME``, at 8 threads, and ended after 56 minutes 46 seconds with exit 0. The
+sign-off said::
+
+    PASS  crossings    7 of 7 items passed
+    PASS  slack        48 of 48 items passed
+    PASS  lvs          188 of 188 items passed
+    PASS  goals        7 of 7 items passed
+    PASS  record       21 of 21 items passed
+    SIGNOFF PASS bsync: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with the lock check passing and every other check too. The synthesized netlist, the routed
+netlist, the final DEF and the chain list are byte for byte those of the release build. Every
+project check passed: the reports with the SRAM paths at 1.90 and the lockup proof, every bad input
+of ``reports-bad`` (the scan reorder's among them), the risk paths, ``final-checks`` (the routed
+netlist's proof, the gate-level runs, the hand-off checks, the spare islands), the four-state run,
+the reset, SRAM clock, FIFO and converter simulations with their bad inputs, and scan shift
+through all eight chains with its bad input. ``.ci/run`` passed in a fresh clone of ``b74457d``
+(records and documents after ``c1bd5bf``) with an empty ``HOME`` in 12 minutes 21 seconds.
+
+Margins against release 1.4
+---------------------------
+
+Every target is met. These figures keep less margin than in release 1.4:
+
+===========================================  ===========  ===========  ================================
+Figure                                       1.4          1.5          cause
+===========================================  ===========  ===========  ================================
+setup, ss, func                              +0.420 ns    +0.237 ns    the recovery spends slack down to
+                                                                       its floor of 0.18 ns
+hold, ff, shift (sign-off)                   +0.120 ns    +0.083 ns    the recovery takes hold cells back
+                                                                       to 0.2 ns by the stage's timing
+clk_core skew, ss                            0.370 ns     0.423 ns     the retimed netlist's tree, with
+                                                                       608 first-level pads against 634
+crossing skew, ss, to clk_half / back        0.345 /      0.490 /      not traced; clk_half's insertion
+                                             -0.174 ns    -0.236 ns    grew by 0.117 ns
+insertion at ss, clk_core / clk_half         3.232 /      3.315 /      the same tree; not traced further
+                                             3.351 ns     3.468 ns
+SRAM input slew, ss                          0.150 ns     0.159 ns     a buf_6 into ``u_start_rate_a``'s
+                                                                       ``addr0[3]``
+standard-cell area                           572,112 um2  573,349 um2  493 more registers
+===========================================  ===========  ===========  ================================
