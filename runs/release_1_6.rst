@@ -222,3 +222,13 @@ and the lockup proof, every bad input of ``reports-bad`` (both scan reorder case
 the risk paths, ``final-checks`` (the routed netlist's proof, the gate-level runs, the hand-off
 checks with the pulse width, the spare islands), the four-state run, the drift runs, and the
 reset, SRAM clock, FIFO and converter simulations with their bad inputs.
+
+Run table
+---------
+
+The rows ``placement-1-6-*`` and ``release-1.6-*`` of the run table are the builds above. Setup
+and hold come from the sign-off's slack check where the whole run was made (build a and the
+release build) and otherwise from the power stage's recheck, setup at func ss and hold the worse
+of func and shift at ff. The cell area is the sign-off's or, for the port-register seeds,
+``flow/run_judge.tcl``'s on the final layout; it was not taken for norec and seeds 2 and 3, whose
+fields are empty.

@@ -100,3 +100,11 @@ release-1.5-release-36a76a4,final,0.237,0.000,0.083,,0,573349,
 release-1.5-release-seed2-36a76a4,final,,,,,,,
 release-1.5-release-seed3-36a76a4,final,,,,,,,
 release-1.5-make-signoff-c1bd5bf,final,0.237,0.000,0.083,,0,573349,
+placement-1-6-ports-seed1-e0a6e11,final,0.493,0.000,0.123,,,601874,
+placement-1-6-ports-seed2-e0a6e11,final,0.533,0.000,0.132,,,593365,
+placement-1-6-ports-seed3-e0a6e11,final,0.496,0.000,0.145,,,613948,
+release-1.6-a-5e229fa,final,0.414,0.000,0.146,,0,594274,
+release-1.6-norecovery-5ec4fce,final,0.608,0.000,0.150,,,,
+release-1.6-release-5ec4fce,final,0.366,0.000,0.136,,0,594597,
+release-1.6-seed2-5ec4fce,final,0.423,0.000,0.152,,,,
+release-1.6-seed3-5ec4fce,final,0.421,0.000,0.155,,,,
