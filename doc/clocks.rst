@@ -11,9 +11,12 @@ insertion delay at ss_100C_1v60, without the constraints' 5% late derate, at 3.5
 and hclk and at 4.0 ns for clk_half, counted from the clk_core port through the divider. It sets
 the skew at 0.6 ns in each domain and between clk_core and clk_half at every crossing pair.
 
-Every figure of a layout on this page comes from the release build of 1.6 (flow of ``5e229fa``,
-``make final THREADS=8``) unless it names another build. The sink counts are those of its clock
-stage (``4_1_cts.log`` and ``4_1_cts.def``), where clk_core's registers leave out the divider.
+Every figure of a layout on this page comes from the release build of 1.6 (flow of ``5ec4fce``,
+``make final THREADS=8``), which the whole sign-off run passed with 29 checks, unless it names
+another build. Its stages up to the route (``4_1_cts`` and ``5_1_route`` included) were made by the
+flow of ``5e229fa``, whose placement, clock stage and route ``5ec4fce`` leaves unchanged, and the
+ECO and every stage after it by ``5ec4fce``. The sink counts are those of its clock stage
+(``4_1_cts.log`` and ``4_1_cts.def``), where clk_core's registers leave out the divider.
 
 ==========  ==============================  ===============================================  =========
 Clock       Root mux (cell in the netlist)  Sinks                                            Insertion
@@ -86,7 +89,7 @@ leaf, ungated         clkbuf_4, 8 or 16 by    16 registers in 150 um  197 (12 cl
 ECO balance cell      clkbuf_4, 8 or 16 by    ahead of a leaf or of   -                       565 (1 clkbuf_16, 8
                       the early pins' count   its early pins                                  clkbuf_8, 556
                                                                                               clkbuf_4)
-crossing tap          clkbuf_1 to clkbuf_16,  one chain of two        2 (1 clkbuf_2, 1        2 (1 clkbuf_16, 1
+crossing tap          clkbuf_1 to clkbuf_16,  one chain of two        2 (1 clkbuf_2, 1        2 (1 clkbuf_4, 1
                       beside the divider                              clkbuf_1)               clkbuf_1)
 crossing trunk        clkbuf_1 to clkbuf_16,  one region              3 (2 clkbuf_16, 1       the same
                       beside the last tap                             clkbuf_8)
@@ -101,7 +104,7 @@ crossing leaf         clkbuf_1 to clkbuf_16   16 registers in 300 um  24 (14 clk
 The final DEF also holds 8 antenna load gates (seven buf_1 and one inv_1 without a load of their
 own) and 9 antenna diodes on clk_core's clock nets, which the antenna repairs hang there as on any
 other net, 1 load gate (a clkinv_2) on hclk's nets and none on clk_half's. ``make run-figures``
-counts 4,836 clock cells of 67,228 um2 in all, 11.31% of the standard-cell area, scan_clk branches
+counts 4,836 clock cells of 67,211 um2 in all, 11.30% of the standard-cell area, scan_clk branches
 and antenna cells included.
 
 Sectors. The hubs are split into eight sectors of equal count by location (16 or 17 hubs each in
@@ -253,9 +256,11 @@ region  repeater at (um)  trunk to  registers                       clock stage 
 
 The east region's trunk, on the longest wire, is the only trunk weaker than a clkbuf_16 (a
 clkbuf_8), and the middle region's repeater was a clkbuf_8 at the clock stage. The taps are a
-clkbuf_2 and a clkbuf_1 at the clock stage, and the ECO's func round made the first a clkbuf_16
-and the middle repeater a clkbuf_16. The final DEF also holds one antenna load gate on the middle
-region's trunk wire.
+clkbuf_2 and a clkbuf_1 at the clock stage. The ECO's func round made the middle repeater a
+clkbuf_16 and the first tap a clkbuf_4, the largest size that keeps the divider's clock pin, the
+one register on the tap's input net, within the slew it had before the sizing (0.232 ns at ss,
+``5_2_eco.log``). The final DEF also holds one antenna load gate on the middle region's trunk
+wire.
 
 clk_half and east_clk
 ~~~~~~~~~~~~~~~~~~~~~
@@ -350,9 +355,11 @@ the 5% late derate.
    made stronger or taken out, and a clk_half leaf whose registers end more than 0.1 ns past the
    mean clk_half sink is sized toward that bound, since its trunk is a clkbuf_16 already. The
    crossing branch is then sized again as at the clock stage, toward the mean clk_half sink or the
-   latest of the other clk_core registers, whichever is earlier, less 0.03 ns. Last, a balance
-   cell whose slew, or whose load by the wire model of Cell sizes on its wire that is not yet
-   routed, passes its limit is made stronger.
+   latest of the other clk_core registers, whichever is earlier, less 0.03 ns. A tap whose larger
+   input takes a register clock pin on its input net (the divider's) past 0.20 ns at ss, or past
+   that pin's slew before the sizing where this is more, is stepped back down a size at a time.
+   Last, a balance cell whose slew, or whose load by the wire model of Cell sizes on its wire that
+   is not yet routed, passes its limit is made stronger.
 5. Shift. The ECO's shift round realigns the three trees for scan_clk (section scan_clk in shift).
    Its scan reorder changes scan links only and no clock cell (Closure of the known risks, section
    Scan chains across three trees).
@@ -488,17 +495,17 @@ tree      sinks   point                   latest  derated  earliest  skew
 ========  ======  ======================  ======  =======  ========  =====
 clk_core  10,404  clock stage, placed     3.095   3.250    2.682     0.414
 clk_core  10,404  global route            3.159   3.317    2.655     0.503
-clk_core  10,404  final, extracted        3.228   3.389    2.880     0.347
+clk_core  10,404  final, extracted        3.209   3.370    2.864     0.346
 clk_half  170     clock stage, placed     3.124   3.280    2.812     0.312
 clk_half  170     global route            3.161   3.319    2.816     0.346
-clk_half  170     final, extracted        3.195   3.355    2.875     0.319
+clk_half  170     final, extracted        3.175   3.334    2.855     0.320
 hclk      275     clock stage, placed     1.400   1.470    1.085     0.315
 hclk      275     global route            1.379   1.448    1.084     0.296
-hclk      275     final, extracted        1.366   1.434    1.105     0.260
+hclk      275     final, extracted        1.365   1.433    1.103     0.262
 ========  ======  ======================  ======  =======  ========  =====
 
-On the final layout the 180 crossing registers lie between 2.894 and 3.064 ns and the clk_half
-sinks between 2.875 and 3.195 ns. In shift at ss the skew over the three trees runs from clk_half's
+On the final layout the 180 crossing registers lie between 2.914 and 3.082 ns and the clk_half
+sinks between 2.855 and 3.175 ns. In shift at ss the skew over the three trees runs from clk_half's
 earliest sink to clk_core's latest.
 
 The clock report of ``make reports`` on the same build gives the skews on derated arrivals
@@ -507,17 +514,17 @@ The clock report of ``make reports`` on the same build gives the skews on derate
 ==================================  ==========  ==========
 skew, ns                            ss          ff
 ==================================  ==========  ==========
-clk_core                            0.365       0.160
-clk_half                            0.336       0.153
-hclk                                0.273       0.095
-scan_clk over the three trees       0.449       0.162
-crossing, clk_core to clk_half      0.316       -0.106
-crossing, clk_half to clk_core      -0.085      0.077
+clk_core                            0.363       0.159
+clk_half                            0.336       0.154
+hclk                                0.276       0.098
+scan_clk over the three trees       0.431       0.170
+crossing, clk_core to clk_half      0.274       -0.114
+crossing, clk_half to clk_core      0.116       0.086
 ==================================  ==========  ==========
 
 Each crossing row gives the skew of largest size, with its sign, over the 956 register pairs
-from clk_core to clk_half or the 32 pairs back. The report's derated insertion at ss is 3.389 ns
-on clk_core, 3.355 ns on clk_half and 1.434 ns on hclk. Its crossing check finds no crossing
+from clk_core to clk_half or the 32 pairs back. The report's derated insertion at ss is 3.370 ns
+on clk_core, 3.334 ns on clk_half and 1.433 ns on hclk. Its crossing check finds no crossing
 register behind a delay cell, each of the 180 passing 5 cells below the root mux.
 
 The clock stage (``4_1_cts.log``) resized 1,416 clk_core cells, 11 hclk cells, 26 cells of the
@@ -531,14 +538,15 @@ The ECO's func round (``5_2_eco.log``) first made 198 tree cells stronger for th
 routed wires. It then added 565 clock cells for the clk_core window in three passes, on 2,243,
 366 and 8 early pins, and took none back. It kept all 7 clk_half pads, found no clk_half leaf past
 3.322 ns to resize, and resized 11 cells of the crossing branch toward 3.192 ns, which left the
-crossing registers at 3.004 to 3.192 ns (derated). The slew check after the balance made none of
-its 536 balance cells stronger. The shift round (``5_3_eco.log``) added one clkbuf_1 to the
-scan_clk branch of hclk.
+crossing registers at 3.014 to 3.203 ns (derated). The taps ended as a clkbuf_4 and a clkbuf_1,
+with the divider's clock pin at 0.232 ns at ss against a bound of 0.232 ns. The slew check after
+the balance made none of its 536 balance cells stronger. The shift round (``5_3_eco.log``) added
+one clkbuf_1 to the scan_clk branch of hclk.
 
-The sign-off's clocks check on the same layout fails 2 of its 16 items. Its register clock slew
-at tt is 150.8 ps against 150 ps, in func and in shift, at the divider's clock pin on the clk_core
-root, the one pin over of 10,842 (142.5 ps at the same pin in the release build of 1.4). Its port
-register skews at ss are 0.128 ns on clk_core (at most 0.5), 0.211 ns on clk_half (at most 0.6),
-0.147 ns on hclk (at most 0.6) and 0.233 ns on scan_clk in shift (at most 1.5). ``make
-run-figures`` estimates 23.0 mW for the clock network at tt on the workload, against 22.82 mW by
-the sign-off's power check.
+The sign-off's clocks check on the same layout passes all 16 of its items. Its register clock
+slew at tt (``clock_slew_ps`` of the report) is 141.854 ps against 150 ps, in func and in shift,
+at the divider's clock pin on the clk_core root, with none of the 10,842 pins over (142.5 ps at the
+same pin in the release build of 1.4). Its port register skews at ss are 0.126 ns on clk_core (at
+most 0.5), 0.210 ns on clk_half (at most 0.6), 0.163 ns on hclk (at most 0.6) and 0.216 ns on
+scan_clk in shift (at most 1.5). ``make run-figures`` estimates 23.0 mW for the clock network at
+tt on the workload, against 22.79 mW by the sign-off's power check.
