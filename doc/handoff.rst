@@ -7,10 +7,11 @@ pins and two supplies. The chip takes the layout of release 1.6, the 10.0 ns gra
 session of its own, with its own extraction, so that no view carries another corner's delays.
 
 Figures on this page come from the release build of 1.6 (``make final THREADS=8`` from
-``5e229fa``), from its views, from the reports that ``make reports`` and ``make run-figures``
-wrote on it, from its whole sign-off run and from ``make final-checks`` on it, unless a figure
-names another run. ``make clock-figures`` was not run on this build, and the figures that only it
-gives are marked where they are kept from release 1.5.
+``5ec4fce``, released as ``7aa4cbb``), from its views, from the reports that ``make reports`` and
+``make run-figures`` wrote on it, from its whole sign-off run, which said SIGNOFF PASS with 29
+checks, and from ``make final-checks`` on it, unless a figure names another run. ``make
+clock-figures`` was not run on this build, and the figures that only it gives are marked where
+they are kept from release 1.5.
 
 Views
 -----
@@ -123,22 +124,23 @@ supply wires meet the straps at the die edges.
 The drop analysis of the grid (Floorplan and power grid, section Power grid) takes 190 mW for the
 cells at the typical corner and 5 mW for each of the eight SRAMs, about 127 mA per net. A chip that
 runs the SRAMs harder than 5 mW each must repeat it. The sign-off of the release build of 1.6
-measured a static drop of 0.383% on ``vccd1`` (6.90 mV, limit 3%) and 0.317% on ``vssd1`` (5.71 mV).
-Its power check gave 102.02 mW in the workload run at the typical corner, under the 104.0 mW goal
-(Nautical-BSYNC specification, section Power). Against the 100.80 mW of release 1.5, the clock
-draws 0.84 mW more and the logic 0.33 mW more, and the registers and the SRAMs about the same:
+measured a static drop of 0.3821% on ``vccd1`` (6.88 mV, limit 3%) and 0.3175% on ``vssd1``
+(5.71 mV). Its power check gave 102.01 mW in the workload run at the typical corner, under the
+104.0 mW goal (Nautical-BSYNC specification, section Power). Against the 100.80 mW of release 1.5,
+the clock draws 0.81 mW more and the logic 0.34 mW more, and the registers and the SRAMs about the
+same:
 
 =============  ===========  ===========
 group          1.6 (mW)     1.5 (mW)
 =============  ===========  ===========
-clock          22.82        21.98
-sequential     19.26        19.21
-combinational  17.04        16.71
+clock          22.79        21.98
+sequential     19.27        19.21
+combinational  17.05        16.71
 SRAMs          42.90        42.90
-total          102.02       100.80
+total          102.01       100.80
 =============  ===========  ===========
 
-Of the 1.6 total, 35.09 mW is internal, 26.80 mW switching and 0.13 mW leakage power, and 40 mW the
+Of the 1.6 total, 35.10 mW is internal, 26.79 mW switching and 0.13 mW leakage power, and 40 mW the
 5 mW for each SRAM that the limits add to their Liberty. ``make run-figures`` estimates 102.8 mW on
 the same layout, 23.0 mW of it in the clock network. The 1.5 column is the sign-off of the 1.5
 release build (flow of ``36a76a4``).
@@ -170,7 +172,7 @@ each corner's view session prints them (``views_<corner>.log``). The session pri
 apart, counted from the clk_core port through the divider. The clk_core pin's clock tree paths
 take in the clk_half registers, but clk_core's latest register comes after clk_half's at every
 corner, so the maximum on that pin is a sequence-table register,
-``u_seq_table.entries[14].fields[29]`` at ss and ``fields[63]`` of the same entry at tt and ff,
+``u_seq_table.entries[22].fields[73]`` at ss and ``entries[14].fields[63]`` at tt and ff,
 and the minimum the divider register (``u_clk_div.divided$_DFF_P_``). clk_half's latest register
 is ``u_gearbox.east_data[36]`` at ss and ``east_data[4]`` at tt and ff. hclk's maximum is the
 lockup latch ``scan_lockup_0_0``, which has a leaf of its own, at ss and tt, and
@@ -181,13 +183,13 @@ clk_core edge.
 corner            clk_core  clk_core  clk_half  clk_half  hclk      hclk      east_clk
                   min (ns)  max (ns)  min (ns)  max (ns)  min (ns)  max (ns)  (ns)
 ================  ========  ========  ========  ========  ========  ========  ========
-``ss_100C_1v60``  0.4076    3.1618    2.8094    3.1288    1.0344    1.2946    3.3548
-``tt_025C_1v80``  0.2336    1.7130    1.4815    1.6806    0.5598    0.7049    1.7949
-``ff_n40C_1v95``  0.1619    1.1349    0.9610    1.1067    0.3714    0.4622    1.1765
+``ss_100C_1v60``  0.3965    3.1434    2.7887    3.1089    1.0319    1.2942    3.3349
+``tt_025C_1v80``  0.2271    1.7027    1.4704    1.6718    0.5583    0.7048    1.7835
+``ff_n40C_1v95``  0.1567    1.1272    0.9529    1.0999    0.3706    0.4637    1.1683
 ================  ========  ========  ========  ========  ========  ========  ========
 
 The views carry no driving cell on the clock ports. With the constraints' ``buf_4`` at the port
-each tree's latest sink sees its clock 0.066 to 0.070 ns later at ss, which the second table
+each tree's latest sink sees its clock 0.066 to 0.071 ns later at ss, which the second table
 includes. It gives each tree's latest sink in each mode and corner, without the derates and with
 them, from the clk_core port (the hclk port for hclk, the scan_clk port in shift). Its 1.6 rows
 come from the clock report of ``make reports``, which gives both figures in func and the derated
@@ -200,10 +202,10 @@ derates that was not retaken. Release 1.5 gave those as 3.601, 3.576 and 3.473 n
 ================  =====  =======  ==============  ==============  ==============
 corner            mode   release  clk_core (ns)   clk_half (ns)   hclk (ns)
 ================  =====  =======  ==============  ==============  ==============
-``ss_100C_1v60``  func   1.6      3.228 / 3.389   3.195 / 3.355   1.365 / 1.434
-``ss_100C_1v60``  shift  1.6      - / 3.718       - / 3.605       - / 3.611
-``ff_n40C_1v95``  func   1.6      1.157 / 1.215   1.129 / 1.186   0.486 / 0.511
-``ff_n40C_1v95``  shift  1.6      - / 1.334       - / 1.336       - / 1.281
+``ss_100C_1v60``  func   1.6      3.209 / 3.370   3.175 / 3.334   1.365 / 1.433
+``ss_100C_1v60``  shift  1.6      - / 3.699       - / 3.604       - / 3.614
+``ff_n40C_1v95``  func   1.6      1.150 / 1.207   1.122 / 1.179   0.488 / 0.512
+``ff_n40C_1v95``  shift  1.6      - / 1.326       - / 1.337       - / 1.284
 ``tt_025C_1v80``  func   1.5      1.791 / 1.880   1.860 / 1.953   0.771 / 0.809
 ``tt_025C_1v80``  shift  1.5      1.947 / 2.045   1.991 / 2.091   1.896 / 1.991
 ================  =====  =======  ==============  ==============  ==============
@@ -217,7 +219,7 @@ after the rising one. A clock that the chip generates on the pin therefore takes
 the arc, and none has to be set by hand. The values are scalars taken at the 0.020 pF load of the
 constraints, so they follow neither the chip's load on ``east_clk`` nor the transition of its
 clk_core. The port buffer (``output126``, a buf_4) hangs on a clk_half leaf, so the port leaves
-0.23 ns after the latest clk_half register at ss (3.355 against 2.809 to 3.129 ns in the view
+0.23 ns after the latest clk_half register at ss (3.335 against 2.789 to 3.109 ns in the view
 session). In shift test_mode hands the clk_half root to scan_clk, and the port carries scan_clk
 through the same cells. The shift constraints therefore make ``east_clk`` a clock generated from
 scan_clk at the port, with no output budget, as func makes it one generated from clk_half
@@ -230,9 +232,9 @@ east_clk).
 corner            rise (ns)    fall (ns)    rise transition  fall transition
                                             (ns)             (ns)
 ================  ===========  ===========  ===============  ===============
-``ss_100C_1v60``  3.3548       3.5115       0.1179           0.0829
-``tt_025C_1v80``  1.7949       1.9115       0.0711           0.0460
-``ff_n40C_1v95``  1.1765       1.2388       0.0524           0.0339
+``ss_100C_1v60``  3.3349       3.4923       0.1179           0.0829
+``tt_025C_1v80``  1.7835       1.9006       0.0711           0.0460
+``ff_n40C_1v95``  1.1683       1.2307       0.0524           0.0339
 ================  ===========  ===========  ===============  ===============
 
 The SRAMs launch their read data at the falling edge of ``clk0``, and the engine captures it at
@@ -298,12 +300,12 @@ row subtracts the rise value of the ``east_clk`` arc.
 ==========================================  ==================  ================  ================
 figure                                      ss (ns)             tt (ns)           ff (ns)
 ==========================================  ==================  ================  ================
-west setup, hold                            1.230, 1.385        0.530, 0.779      0.258, 0.534
-``core_rst_n`` setup, hold                  0.520, 0.305        0.153, 0.285      0.024, 0.229
-AHB input setup, hold                       2.472, 0.249        1.362, 0.130      0.926, 0.101
-AHB clock to output                         2.315 - 3.141       1.208 - 1.645     0.789 - 1.062
-east clock to output from clk_core          7.254 - 8.806       3.791 - 4.450     2.487 - 2.920
-east outputs after ``east_clk`` leaves      3.899 - 5.451       1.996 - 2.655     1.310 - 1.743
+west setup, hold                            1.281, 1.373        0.535, 0.766      0.296, 0.525
+``core_rst_n`` setup, hold                  0.625, 0.230        0.208, 0.249      0.058, 0.207
+AHB input setup, hold                       2.010, 0.200        1.112, 0.099      0.767, 0.088
+AHB clock to output                         2.316 - 3.043       1.209 - 1.587     0.790 - 1.025
+east clock to output from clk_core          7.236 - 8.784       3.780 - 4.437     2.476 - 2.910
+east outputs after ``east_clk`` leaves      3.901 - 5.449       1.996 - 2.653     1.308 - 1.742
 ==========================================  ==================  ================  ================
 
 Test mode and scan
