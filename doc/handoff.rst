@@ -545,7 +545,7 @@ ahb and core_reset runs print only ``FIGURE cycles``, so for them the bench's ow
 every response and beat carries the comparison. The SDF is not annotated in these runs.
 
 Results of ``make final-checks`` on the release build of 1.6 (``make final THREADS=8`` from
-``5e229fa``), so on the views that ``make final`` wrote into ``build/bsync/handoff``. Every check
+``5ec4fce``), so on the views that ``make final`` wrote into ``build/bsync/handoff``. Every check
 passed:
 
 ==========================  ===================================================================
@@ -599,32 +599,33 @@ The pulse width bad input added exactly these two failures::
     FAIL  Liberty ff_n40C_1v95: clk_core minimum pulse width 4.800 ns high and low, 0.48 of the 10.0 ns period, in its attributes and its arc: low attribute 4; low arc 4
     FAIL  Liberty ss_100C_1v60: clk_core minimum pulse width 4.800 ns high and low, 0.48 of the 10.0 ns period, in its attributes and its arc: high attribute missing; low attribute missing
 
-The whole sign-off run of the release build of 1.6 failed, with 28 checks passed and one failed,
-clocks (14 of its 16 items). Its register clock slew at tt is 150.8 ps against 150 ps, in func and
-in shift, at the divider's clock pin (``u_clk_div.divided$_DFF_P_/CLK``), the one pin over of
-10,842 (Clocks, section Figures of the layout). The run proved 173 outputs and the next states of
-10,848 registers equal to the synthesized netlist, and passed LVS (195 of 195 items), DRC (0
-violations), antenna, routing, slack, crossings, power, IR drop and goals. The gate-level runs were
-not repeated with ``GATE_SEED=2`` on this layout.
+The whole sign-off run of the release build of 1.6 (``signoff run --record``) said SIGNOFF PASS,
+with 29 checks passed and five not applicable (frozen, rebuilt, levels, faults and record). Its
+clocks check passed all 16 items, with a register clock slew at tt (``clock_slew_ps``) of
+141.854 ps against 150 ps at the divider's clock pin (``u_clk_div.divided$_DFF_P_/CLK``) and
+none of the 10,842 pins over (Clocks, section Figures of the layout). The run proved 173 outputs
+and the next states of 10,848 registers equal to the synthesized netlist, and passed LVS (195 of
+195 items), DRC (0 violations), antenna, routing, slack, crossings, power, IR drop and goals. The
+gate-level runs were not repeated with ``GATE_SEED=2`` on this layout.
 
 Open items
 ----------
 
-The release build of 1.6 is not signed off: its sign-off run fails the clocks check on the
-register clock slew at the divider's clock pin, 150.8 ps at tt against 150 ps (section Checks). It
-passes the reports of ``make reports``, every bad input of ``make reports-bad`` and every check of
-``make final-checks``, and ``make sim-scan`` and ``make sim-scan-bad`` pass on its netlist. On this
+The release build of 1.6 is signed off (section Checks). It passes the reports of ``make
+reports``, every bad input of ``make reports-bad`` and every check of ``make final-checks``, and
+``make sim-scan`` and ``make sim-scan-bad`` pass on its netlist. On this
 layout no synchronizer's first stage ends a run ahead of a lockup latch, so the scan reorder's bad
 input makes a stitched copy in which one does and wants the reorder to mend it (Closure of the
 known risks, section Scan chains across three trees).
 
 The skews of the clock report stay within 0.5 ns as in release 1.5. At ss with the late derate
-clk_core has 0.365 ns in both modes, the three trees in shift 0.449 ns, clk_half 0.336 ns and
-hclk 0.273 ns (0.423, 0.423, 0.387 and 0.285 ns in release 1.5). The crossing skew from clk_core
-to clk_half is 0.316 ns at ss, which leaves a chip-level change to the clock ports' drivers or
-loads 0.284 ns of the 0.6 ns target. The sign-off's least setup slack is 0.414 ns at ss in func,
-from the ``west_data_h[24]`` port to ``u_rot_h.data_e0[24]``, and its least hold 0.146 ns at ff in
-func and in shift, at ``u_rot_v.sample_delay[7][22]``. The SRAMs have a typical view only, so
+clk_core has 0.363 ns in both modes, the three trees in shift 0.431 ns, clk_half 0.336 ns and
+hclk 0.276 ns (0.423, 0.423, 0.387 and 0.285 ns in release 1.5). The crossing skew from clk_core
+to clk_half is 0.274 ns at ss, which leaves a chip-level change to the clock ports' drivers or
+loads 0.326 ns of the 0.6 ns target. The sign-off's least setup slack is 0.366 ns at ss in func,
+from the ``west_data_h[24]`` port to ``u_rot_h.data_e0[24]``. Its least hold is 0.136 ns at ff in
+shift, at the scan input of ``u_seq_table.entries[26].fields[95]``, and 0.149 ns at ff in func, at
+``u_rot_v.sample_delay[7][22]``. The SRAMs have a typical view only, so
 every SRAM figure at ss and ff is the typical one derated (section Views).
 
 Release 1.4's layout went through a route mend stage (``5_5_mend``, between the power stage and
