@@ -312,7 +312,7 @@ finds one gate of a kind in each island, so it takes its logic from several isla
 longer wires than it would from the registers island.
 
 With the tie cells this comes to 13 cells an island and 26 in the registers island. On the 29
-islands of the release build of 1.6 (flow of ``5e229fa``, ``make final THREADS=8``) that is 390
+islands of the release build of 1.6 (flow of ``5ec4fce``, ``make final THREADS=8``) that is 390
 cells of 4,311.6 um2, under the 480 cells and 4,404.2 um2 of 1.3 (section Count and cost), so no
 count above the derived one is needed. 1.3's 25 gates scaled by the region would be 14 an island
 and 16 cells with their ties, 474 cells on the same islands, 84 more than demand and coverage call
@@ -377,13 +377,13 @@ Count and cost
 ~~~~~~~~~~~~~~
 
 ================================  ==============================  ==============================  ==============================
-item                              1.3 (``68f08ec``)               1.4 (``21f9e5f``)               1.6 (``5e229fa``)
+item                              1.3 (``68f08ec``)               1.4 (``21f9e5f``)               1.6 (``5ec4fce``)
 ================================  ==============================  ==============================  ==============================
 islands                           15, on a grid                   26, at the units' medians       29, at the units' medians
 spare cells                       480 (400 gates, 80 tie cells)   351 (297 gates, 54 tie cells)   390 (330 gates, 60 tie cells)
 spare area                        4,404.2 um2                     3,876.2 um2                     4,311.6 um2
-share of the standard cells       0.99% of 48,556                 0.70% of 50,147                 0.76% of 51,349
-share of the standard-cell area   0.77% of 568,528 um2            0.68% of 572,112 um2            0.73% of 594,274 um2
+share of the standard cells       0.99% of 48,556                 0.70% of 50,147                 0.76% of 51,335
+share of the standard-cell area   0.77% of 568,528 um2            0.68% of 572,112 um2            0.73% of 594,597 um2
 leakage at tt                     2.16 nW                         1.89 nW                         2.10 nW
 farthest unit cell                367 um                          252 um                          258 um
 widest island                     34.9 um                         30.1 um                         25.5 um
@@ -395,17 +395,19 @@ final DEF, leakage from the per-instance figures of its whole sign-off run, dist
 final``): its leakage comes from the log of ``3_4_spares``, its counts, areas and spread from its
 final DEF, and its distances from ``scripts/spare_islands.py`` on that DEF, as ``make
 spare-islands`` runs it. The 1.6 column is the release build of 1.6 (``make final THREADS=8``),
-taken in the same way. Taps, fill and decaps are left out of the counts and areas, as in the
-layout figures of ``make reports``. On the placement of ``1585b95``, the 1.3 stage (``make final``
-with the ``flow/spares.tcl`` of ``a1d8502`` in place of ``1585b95``'s, a run that passed) placed
-20 islands, 630 cells and 5,780.5 um2, and left a unit cell 371 um from every island, so ``make
-spare-islands`` failed it on seven units at the 300 um reach.
+taken in the same way. Its placement and spares stages were run by the flow of ``5e229fa``, which
+``5ec4fce`` leaves unchanged up to the ECO, and its final DEF by ``5ec4fce``. Taps, fill and
+decaps are left out of the counts and areas, as in the layout figures of ``make reports``. On the
+placement of ``1585b95``, the 1.3 stage (``make final`` with the ``flow/spares.tcl`` of
+``a1d8502`` in place of ``1585b95``'s, a run that passed) placed 20 islands, 630 cells and
+5,780.5 um2, and left a unit cell 371 um from every island, so ``make spare-islands`` failed it on
+seven units at the 300 um reach.
 
 The 1.4 islands are more than 1.3's but smaller, so they cost less: 0.68% of the standard-cell
 area against 0.77%. With them the final layout of 1.4 holds 572,112 um2 of standard cells, under
 the 585,000 um2 of the specification. Three of the 26 islands, 39 cells of 435.4 um2, were placed
 for the one register of an SRAM wrapper each (section Islands). The final layout of 1.6 holds
-594,274 um2 of standard cells, under the specification's goal of 600,000 um2 (Nautical-BSYNC
+594,597 um2 of standard cells, under the specification's goal of 600,000 um2 (Nautical-BSYNC
 specification, section Power). Three of its 29 islands, 39 cells of 435.4 um2, serve the one
 register of an SRAM wrapper each, and one of 13 cells and 145.1 um2 the divider's ``stop``
 register in the south gap (section Islands).
