@@ -7,11 +7,10 @@ pins and two supplies. The chip takes the layout of release 1.6, the 10.0 ns gra
 session of its own, with its own extraction, so that no view carries another corner's delays.
 
 Figures on this page come from the release build of 1.6 (``make final THREADS=8`` from
-``5ec4fce``, released as ``7aa4cbb``), from its views, from the reports that ``make reports`` and
-``make run-figures`` wrote on it, from its whole sign-off run, which said SIGNOFF PASS with 29
-checks, and from ``make final-checks`` on it, unless a figure names another run. ``make
-clock-figures`` was not run on this build, and the figures that only it gives are marked where
-they are kept from release 1.5.
+``5ec4fce``, released as ``7aa4cbb``), from its views, from the reports that ``make reports``, ``make
+run-figures`` and ``make clock-figures`` wrote on it, from its whole sign-off run, which said
+SIGNOFF PASS with 29 checks, and from ``make final-checks`` on it, unless a figure names another
+run.
 
 Views
 -----
@@ -191,24 +190,21 @@ corner            clk_core  clk_core  clk_half  clk_half  hclk      hclk      ea
 The views carry no driving cell on the clock ports. With the constraints' ``buf_4`` at the port
 each tree's latest sink sees its clock 0.066 to 0.071 ns later at ss, which the second table
 includes. It gives each tree's latest sink in each mode and corner, without the derates and with
-them, from the clk_core port (the hclk port for hclk, the scan_clk port in shift). Its 1.6 rows
-come from the clock report of ``make reports``, which gives both figures in func and the derated
-one alone in shift, at ss and ff. The rest is what ``make clock-figures`` gives
-(``reports/clock_figures_<mode>_<corner>.txt``), which was not run on the 1.6 release build, so
-the tt rows are those of the release build of 1.5, and a dash marks a shift figure without
-derates that was not retaken. Release 1.5 gave those as 3.601, 3.576 and 3.473 ns at ss and 1.273,
-1.317 and 1.235 ns at ff, for clk_core, clk_half and hclk.
+them, from the clk_core port (the hclk port for hclk, the scan_clk port in shift). Every row
+comes from ``make clock-figures`` on the 1.6 release build
+(``reports/clock_figures_<mode>_<corner>.txt``), whose func rows at ss and ff equal the clock
+report's.
 
-================  =====  =======  ==============  ==============  ==============
-corner            mode   release  clk_core (ns)   clk_half (ns)   hclk (ns)
-================  =====  =======  ==============  ==============  ==============
-``ss_100C_1v60``  func   1.6      3.209 / 3.370   3.175 / 3.334   1.365 / 1.433
-``ss_100C_1v60``  shift  1.6      - / 3.699       - / 3.604       - / 3.614
-``ff_n40C_1v95``  func   1.6      1.150 / 1.207   1.122 / 1.179   0.488 / 0.512
-``ff_n40C_1v95``  shift  1.6      - / 1.326       - / 1.337       - / 1.284
-``tt_025C_1v80``  func   1.5      1.791 / 1.880   1.860 / 1.953   0.771 / 0.809
-``tt_025C_1v80``  shift  1.5      1.947 / 2.045   1.991 / 2.091   1.896 / 1.991
-================  =====  =======  ==============  ==============  ==============
+================  =====  ==============  ==============  ==============
+corner            mode   clk_core (ns)   clk_half (ns)   hclk (ns)
+================  =====  ==============  ==============  ==============
+``ss_100C_1v60``  func   3.209 / 3.370   3.175 / 3.334   1.365 / 1.433
+``ss_100C_1v60``  shift  3.523 / 3.699   3.433 / 3.604   3.442 / 3.614
+``ff_n40C_1v95``  func   1.150 / 1.207   1.122 / 1.179   0.488 / 0.512
+``ff_n40C_1v95``  shift  1.263 / 1.326   1.273 / 1.337   1.223 / 1.284
+``tt_025C_1v80``  func   1.738 / 1.824   1.707 / 1.792   0.742 / 0.779
+``tt_025C_1v80``  shift  1.909 / 2.004   1.917 / 2.013   1.873 / 1.966
+================  =====  ==============  ==============  ==============
 
 The model writer does not carry a clock generated on an output, so ``flow/views.tcl`` adds an arc to
 the ``east_clk`` pin of each Liberty after the model is written. The arc runs from the rising edge
