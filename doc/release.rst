@@ -95,9 +95,13 @@ coverage, mutants                            90%, 85% / 70%    99.4 / 98.9%,    
                                                                26/30, 20/20     26/30, 20/20
 ===========================================  ================  ===============  ===============
 
-The release flow's spread over three placement seeds, the build without the recovery and the
-first release build, whose crossing tap took the divider's clock pin to 150.8 ps, are in the run
-record "Release 1.6".
+``signoff run --release`` on the release build said SIGNOFF PASS with 30 checks. ``make signoff``
+in a fresh clone of the release commit with an empty ``HOME`` rebuilt the same netlists, DEF and
+chain list, said SIGNOFF PASS with 30 checks (lock and record 21 of 21 among them) and passed
+every project check, exit 0 in 56 minutes 40 seconds; CI passed on the release commit in 12
+minutes 19 seconds. The release flow's spread over three placement seeds, the build without the
+recovery and the first release build, whose crossing tap took the divider's clock pin to 150.8 ps,
+are in the run record "Release 1.6".
 
 Open items
 ~~~~~~~~~~

@@ -223,6 +223,48 @@ the risk paths, ``final-checks`` (the routed netlist's proof, the gate-level run
 checks with the pulse width, the spare islands), the four-state run, the drift runs, and the
 reset, SRAM clock, FIFO and converter simulations with their bad inputs.
 
+Release mode
+------------
+
+``signoff run signoff/bsync.toml --release --out build/signoff/release`` on the release build,
+which holds the release bars with nothing open, said::
+
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  mutants      2 of 2 items passed, 280 s
+    PASS  slack        48 of 48 items passed, 288 s
+    PASS  clocks       16 of 16 items passed, 464 s
+    PASS  lvs          195 of 195 items passed, 1400 s
+    PASS  drc          3 of 3 items passed, 1469 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS bsync: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+in 24 minutes 36 seconds, with every other check passing. CI (``.ci/run``) passed in a fresh
+clone of the release commit ``7aa4cbb`` with an empty ``HOME`` in 12 minutes 19 seconds.
+
+Release run
+-----------
+
+``make signoff`` ran in a fresh clone of the release commit ``7aa4cbb``, beside the locked limits
+and with an empty ``HOME``, at 8 threads, and ended after 56 minutes 40 seconds with exit 0. The
+sign-off said::
+
+    PASS  lock         3 of 3 items passed, 2 s
+    PASS  crossings    7 of 7 items passed, 96 s
+    PASS  slack        48 of 48 items passed, 152 s
+    PASS  clocks       16 of 16 items passed, 360 s
+    PASS  lvs          195 of 195 items passed, 1291 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS bsync: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with every other check passing. The synthesized netlist, the routed netlist, the final DEF, the
+chain list and the hand-off SDC are byte for byte those of the release build. Every project check
+passed: the reports with the SRAM paths at 1.90, every bad input of ``reports-bad`` (the scan
+reorder's move case said ``no longer ends its run``), the risk paths, ``final-checks`` (``handoff
+check: 0 failures``), the four-state run, the drift runs, the reset, SRAM clock, FIFO and converter
+simulations with their bad inputs, and scan shift through all eight chains with its bad input.
+
 Run table
 ---------
 

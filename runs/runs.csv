@@ -108,3 +108,4 @@ release-1.6-norecovery-5ec4fce,final,0.608,0.000,0.150,,,,
 release-1.6-release-5ec4fce,final,0.366,0.000,0.136,,0,594597,
 release-1.6-seed2-5ec4fce,final,0.423,0.000,0.152,,,,
 release-1.6-seed3-5ec4fce,final,0.421,0.000,0.155,,,,
+release-1.6-make-signoff-7aa4cbb,final,0.366,0.000,0.136,,0,594597,

@@ -28,8 +28,10 @@ The 1.6 figures come from the release build of 1.6 (`make final` at 8 threads
 from `5ec4fce`, whose flow and RTL the release commit `7aa4cbb` keeps; run
 record "Release 1.6"), from the whole `signoff run --record` on it (SIGNOFF
 PASS, 29 checks) and from the project's checks on the same build. The 1.5
-figures are those of its release build (run record "Release 1.5"). The last
-column names the check.
+figures are those of its release build (run record "Release 1.5"). `make
+signoff` in a fresh clone of `7aa4cbb` rebuilt the same layout, said SIGNOFF
+PASS with 30 checks and passed every project check. The last column names the
+check.
 
 | target | limit | 1.5, 10.0 ns | 1.6, 10.0 ns | check |
 |---|---|---|---|---|
