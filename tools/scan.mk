@@ -3,10 +3,10 @@ VERILATOR ?= verilator
 POPPY ?= poppy
 SCAN_THREADS ?= 4
 SCAN_SEED ?= 1
-SCAN_BUILD ?= build/bsync
+SCAN_BUILD ?= $(BUILD)
 SCAN_NETLIST ?= $(SCAN_BUILD)/final/bsync.v
 SCAN_CHAINS ?= $(SCAN_BUILD)/5_3_eco.scan_chains.txt
-SCAN_DIR ?= build/sim/scan
+SCAN_DIR ?= build/sim/scan$(OUTLINE_TAG)
 SCAN_INPUT := $(SCAN_DIR)/input
 
 SCAN_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
