@@ -6,8 +6,24 @@ include tools/eqfinal.mk
 
 PYTHON ?= python3
 SEQ_DEPTH ?=
+# outline: the block's own die, or the compact derivative's slot (make ... OUTLINE=compact); each
+# has its own build folder and sign-off configuration, and both start from one synthesis
+OUTLINE ?= block
+ifeq ($(OUTLINE),block)
 BUILD := build/bsync
-NETLIST := $(BUILD)/synth/bsync.v
+CONFIG := signoff/bsync.toml
+OUTLINE_TAG :=
+else ifeq ($(OUTLINE),compact)
+BUILD := build/compact
+CONFIG := signoff/bsync_compact.toml
+OUTLINE_TAG := -compact
+else
+$(error OUTLINE is block or compact, not $(OUTLINE))
+endif
+export OUTLINE
+export BUILD_DIR := $(BUILD)
+SYNTH := build/bsync/synth
+NETLIST := $(SYNTH)/bsync.v
 VIEWS := build/views
 # clk_core's period, the speed grade, stated once in design.json
 PERIOD_NS := $(shell $(PYTHON) -c 'import json; print(next(c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "clk_core"))')
@@ -24,7 +40,7 @@ export TMPDIR := /tmp
 
 all: place
 
-$(BUILD) $(VIEWS):
+$(BUILD) $(VIEWS) $(dir $(SYNTH)):
 	mkdir -p $@
 
 # content stamps
@@ -52,12 +68,14 @@ endef
 # which the repairs then hold; the clock pins are left to the tree builder.
 SRAM_PIN_SLEW := 0.20
 
-$(eval $(call stamp,sram_views,$(foreach macro,$(SRAMS),$(SRAM_KIT)/lib/$(macro)_TT_1p8V_25C.lib),$(SRAM_PIN_SLEW)))
+$(VIEWS)/sram_views.sum: $(foreach macro,$(SRAMS),$(SRAM_KIT)/lib/$(macro)_TT_1p8V_25C.lib) FORCE | $(VIEWS)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(SRAM_PIN_SLEW)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(VIEWS)/%.lef: $(SRAM_KIT)/lef/%.lef | $(VIEWS)
 	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
 
-$(VIEWS)/%_TT_1p8V_25C.lib: $(SRAM_KIT)/lib/%_TT_1p8V_25C.lib $(BUILD)/sram_views.sum | $(VIEWS)
+$(VIEWS)/%_TT_1p8V_25C.lib: $(SRAM_KIT)/lib/%_TT_1p8V_25C.lib $(VIEWS)/sram_views.sum | $(VIEWS)
 	awk -v limit=$(SRAM_PIN_SLEW) '/^ *(bus|pin) *\(/ { group = $$0 } /max_transition *: *0\.04 *;/ { next } { print } \
 	    /direction *: *input *;/ && group !~ /clk/ && !(group in limited) { limited[group]; print "        max_transition : " limit " ;" }' $< > $@
 
@@ -65,16 +83,19 @@ $(VIEWS)/%_TT_1p8V_25C.lib: $(SRAM_KIT)/lib/%_TT_1p8V_25C.lib $(BUILD)/sram_view
 # SEQ_DEPTH=N on the command line overrides the RTL's default, for trials of the table depth.
 PARAMETERS := $(if $(SEQ_DEPTH),SEQ_DEPTH=$(SEQ_DEPTH))
 
-$(eval $(call stamp,synth,design.json $(SOURCES) tools/synth.tcl $(CONSTRAINTS) $(SRAM_VIEWS),$(PARAMETERS)))
+# one synthesis in the block's folder serves both outlines
+$(SYNTH).sum: design.json $(SOURCES) tools/synth.tcl $(CONSTRAINTS) $(SRAM_VIEWS) FORCE | $(dir $(SYNTH))
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(PARAMETERS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(NETLIST): $(BUILD)/synth.sum
-	rm -rf $(BUILD)/synth && mkdir -p $(BUILD)/synth
-	$(SYNTHESIZE) $@ $(BUILD)/synth/stages constraints/bsync_flow.sdc $(or $(PARAMETERS),-) $(SOURCES) > $(BUILD)/synth/synth.log 2>&1
+$(NETLIST): $(SYNTH).sum
+	rm -rf $(SYNTH) && mkdir -p $(SYNTH)
+	$(SYNTHESIZE) $@ $(SYNTH)/stages constraints/bsync_flow.sdc $(or $(PARAMETERS),-) $(SOURCES) > $(SYNTH)/synth.log 2>&1
 
 synth: $(NETLIST)
 
 # floorplan, power grid and scan flops
-$(eval $(call stage,2_1_floorplan,flow/floorplan.tcl,$(NETLIST)))
+$(eval $(call stage,2_1_floorplan,flow/floorplan.tcl,$(NETLIST) flow/floorplan_$(OUTLINE).tcl))
 $(eval $(call stage,2_2_pdn,flow/pdn.tcl,$(BUILD)/2_1_floorplan.odb))
 $(eval $(call stage,2_3_scan,flow/scan_replace.tcl,$(BUILD)/2_2_pdn.odb))
 
@@ -114,13 +135,13 @@ ci-equivalence: $(BUILD)/eq_netlist.v $(NETLIST)
 	rm -rf $(EQ) && mkdir -p $(EQ)/in
 	$(call reference_model,$(EQ)/in/ref.v,$(PARAMETERS),$(filter %.lib,$(SRAM_VIEWS)),$(SOURCES)) > $(EQ)/reference.log 2>&1
 	cp $(BUILD)/eq_netlist.v $(EQ)/in/net.v
-	cp -r $(BUILD)/synth/stages $(EQ)/in/stages
+	cp -r $(SYNTH)/stages $(EQ)/in/stages
 	$(call equivalence_job,$(EQ)/job.yaml,$(filter %.lib,$(SRAM_VIEWS)))
 	$(call equivalence,$(EQ))
 
 # sign-off on the placed design, constraints and taps only
 early: $(BUILD)/3_3_place.odb
-	signoff run signoff/bsync.toml --early $(BUILD)/3_3_place.def
+	signoff run $(CONFIG) --early $(BUILD)/3_3_place.def
 
 # continuous integration
 # the model's own tests, the function checks of sign-off, the bench with hclk drifting, the bench
@@ -133,10 +154,10 @@ ci-model:
 	$(PYTHON) -m pytest -q model/test_model.py
 
 ci-function: $(SRAM_VIEWS)
-	signoff run signoff/bsync.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci-function$(OUTLINE_TAG)
 
 ci-early: $(BUILD)/3_3_place.odb
-	signoff run signoff/bsync.toml --early $(BUILD)/3_3_place.def --out build/signoff/ci-early
+	signoff run $(CONFIG) --early $(BUILD)/3_3_place.def --out build/signoff/ci-early$(OUTLINE_TAG)
 
 clean:
 	rm -rf $(BUILD) $(VIEWS)
@@ -148,6 +169,6 @@ include flow/backend.mk
 # the whole sign-off: the command on the final layout, then the project's own checks, each run
 # whatever the others give
 signoff: final
-	signoff run signoff/bsync.toml --out build/signoff/bsync; status=$$?; \
+	signoff run $(CONFIG) --out build/signoff/bsync$(OUTLINE_TAG); status=$$?; \
 	    $(MAKE) -k reports reports-bad risk-paths final-checks sim-xcheck sim-drift sim-reset-bad sim-sram-clock-bad sim-sram-clock-bench-bad sim-fifo sim-fifo-bad sim-sincos sim-sincos-bad \
 	    sim-scan sim-scan-bad || status=1; exit $$status

@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_db build/bsync/3_4_spares.odb
+read_db $::build/3_4_spares.odb
 read_sdc constraints/bsync_flow.sdc
 read_sdc constraints/bsync_lockups.sdc
 
@@ -272,7 +272,7 @@ repair_timing -setup -setup_margin 0.0
 set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 repair_timing -hold -hold_margin 0.1 -max_buffer_percent 8
-set hold_cells [open build/bsync/4_1_cts.hold_cells.txt w]
+set hold_cells [open $::build/4_1_cts.hold_cells.txt w]
 foreach inst [$block getInsts] {
     if {![dict exists $before [$inst getName]]} { puts $hold_cells [$inst getName] }
 }
@@ -287,10 +287,10 @@ estimate_parasitics -placement
 report_clock_latency -corner ss_100C_1v60
 report_clock_latency -corner ff_n40C_1v95
 source flow/report_timing.tcl
-report_stage_timing build/bsync/4_1_cts
+report_stage_timing $::build/4_1_cts
 source flow/clock_figures.tcl
-report_clock_figures build/bsync/4_1_cts.clock_figures.txt "4_1_cts, placed wires"
+report_clock_figures $::build/4_1_cts.clock_figures.txt "4_1_cts, placed wires"
 source flow/run_figures.tcl
-report_run_figures build/bsync/4_1_cts "4_1_cts, placed wires" build/bsync/4_1_cts.hold_cells.txt
+report_run_figures $::build/4_1_cts "4_1_cts, placed wires" $::build/4_1_cts.hold_cells.txt
 
 save_stage 4_1_cts

@@ -5,7 +5,7 @@ source flow/setup.tcl
 set mode $::env(ECO_MODE)
 set from [dict get {func 5_1_route shift 5_2_eco} $mode]
 set stage [dict get {func 5_2_eco shift 5_3_eco} $mode]
-read_db build/bsync/$from.odb
+read_db $::build/$from.odb
 set_routing_layers -signal met1-met4 -clock met3-met4
 set block [ord::get_db_block]
 source flow/clock_procs.tcl
@@ -13,11 +13,11 @@ source flow/clock_procs.tcl
 # extracted wires at the slow corner's rules for setup, the fast one's for hold; they are read
 # before the constraints, whose port budgets take the mean clock arrival when they are read
 extract_parasitics -ext_model_file $rc_rule_file(ss_100C_1v60)
-write_spef build/bsync/$stage.ss.spef
-read_spef -corner ss_100C_1v60 build/bsync/$stage.ss.spef
+write_spef $::build/$stage.ss.spef
+read_spef -corner ss_100C_1v60 $::build/$stage.ss.spef
 extract_parasitics -ext_model_file $rc_rule_file(ff_n40C_1v95)
-write_spef build/bsync/$stage.ff.spef
-read_spef -corner ff_n40C_1v95 build/bsync/$stage.ff.spef
+write_spef $::build/$stage.ff.spef
+read_spef -corner ff_n40C_1v95 $::build/$stage.ff.spef
 
 set ::clock_tree_built 1
 if {$mode eq "func"} {
@@ -355,7 +355,7 @@ foreach net [$block getNets] {
 }
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 10
 foreach net $kept_nets { $net setDoNotTouch 1 }
-detailed_route -output_drc build/bsync/$stage.drc.rpt -verbose 1
+detailed_route -output_drc $::build/$stage.drc.rpt -verbose 1
 
 # antennas again on the detailed routes, until a pass adds nothing
 for {set pass 1} {$pass <= 4} {incr pass} {
@@ -365,14 +365,14 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     set new_cells [expr {[llength [$block getInsts]] - $cell_count}]
     foreach net $kept_nets { $net setDoNotTouch 1 }
     puts "eco: antenna pass $pass on the detailed routes, $new_cells diodes and load gates"
-    detailed_route -output_drc build/bsync/$stage.drc.rpt -verbose 1
+    detailed_route -output_drc $::build/$stage.drc.rpt -verbose 1
     if {!$new_cells} break
 }
 if {$new_cells} { error "eco: antennas still over the margin after four passes" }
-check_antennas -report_file build/bsync/$stage.antenna.rpt
+check_antennas -report_file $::build/$stage.antenna.rpt
 
-set hold_cells [open build/bsync/$stage.hold_cells.txt w]
-puts -nonewline $hold_cells [read [open build/bsync/$from.hold_cells.txt]]
+set hold_cells [open $::build/$stage.hold_cells.txt w]
+puts -nonewline $hold_cells [read [open $::build/$from.hold_cells.txt]]
 foreach name $new_hold { puts $hold_cells $name }
 close $hold_cells
 

@@ -1,6 +1,6 @@
 # the checks read the views that handoff-views writes when it runs in the same call
 HANDOFF_BUILD ?= $(BUILD)
-HANDOFF_WORK ?= build/handoff_checks
+HANDOFF_WORK ?= build/handoff_checks$(OUTLINE_TAG)
 HANDOFF_VIEWS ?= $(if $(filter handoff-views,$(MAKECMDGOALS)),$(HANDOFF_WORK)/views,$(HANDOFF_BUILD)/handoff)
 HANDOFF_NETLIST := $(HANDOFF_BUILD)/final/bsync.v
 
@@ -59,7 +59,7 @@ define final_equivalence
 rm -rf $(1) && mkdir -p $(1)/in
 cp $(EQ_FINAL)/reference/ref.v $(EQ_FINAL)/reference/ref.v.boxes $(1)/in/
 cp $(2) $(1)/in/net.v
-cp -r $(HANDOFF_BUILD)/synth/stages $(1)/in/stages
+cp -r $(SYNTH)/stages $(1)/in/stages
 $(call final_equivalence_job,$(1)/job.yaml,$(filter %.lib,$(SRAM_VIEWS)))
 endef
 

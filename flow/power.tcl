@@ -7,7 +7,7 @@ set mode $::env(POWER_MODE)
 set from [dict get {shift 5_3_eco func 5_4_power_shift} $mode]
 set stage [dict get {shift 5_4_power_shift func 5_4_power} $mode]
 set other [dict get {shift func func shift} $mode]
-read_db build/bsync/$from.odb
+read_db $::build/$from.odb
 set_routing_layers -signal met1-met4 -clock met3-met4
 set block [ord::get_db_block]
 source flow/clock_procs.tcl
@@ -27,7 +27,7 @@ foreach corner [dict keys $corner_names] {
 }
 
 set before [all_sizes]
-set earlier_hold [read_names build/bsync/$from.hold_cells.txt]
+set earlier_hold [read_names $::build/$from.hold_cells.txt]
 set hold_names {}
 foreach name $earlier_hold { dict set hold_names $name 1 }
 global_route -start_incremental
@@ -43,7 +43,7 @@ global_route -start_incremental
 # known risks, section Power recovery).
 set keep_hold 0.2
 set other_hold {}
-set survey [open build/bsync/5_4_power.${other}_hold.txt]
+set survey [open $::build/5_4_power.${other}_hold.txt]
 foreach {name slack delay} [read $survey] { dict set other_hold $name $slack }
 close $survey
 set candidates {}
@@ -292,7 +292,7 @@ dict for {name master} $before {
 # timing and power on the new wires
 set power_after [total_power]
 
-set summary [open build/bsync/$stage.power.txt w]
+set summary [open $::build/$stage.power.txt w]
 puts $summary "round $mode"
 puts $summary [format "cells changed %d (hold cells %d new, %d taken back, %d removed in all)" \
     $changed [llength $hold_cells] [llength $taken_back] [llength $removed]]
@@ -309,15 +309,15 @@ dict for {corner short} $corner_names {
     puts $summary [format "%s worst hold at %s: %.3f ns before, %.3f after" $mode $short $hold [worst_slack min $corner]]
 }
 close $summary
-puts [read [open build/bsync/$stage.power.txt]]
+puts [read [open $::build/$stage.power.txt]]
 
-set hold_list [open build/bsync/$stage.hold_cells.txt w]
+set hold_list [open $::build/$stage.hold_cells.txt w]
 foreach name [concat $earlier_hold $hold_cells] {
     if {[$block findInst $name] ne "NULL"} { puts $hold_list $name }
 }
 close $hold_list
 
 # shift hold after this round, for the func round that follows
-if {$mode eq "shift"} { hold_survey [read_names build/bsync/$stage.hold_cells.txt] build/bsync/5_4_power.shift_hold.txt }
+if {$mode eq "shift"} { hold_survey [read_names $::build/$stage.hold_cells.txt] $::build/5_4_power.shift_hold.txt }
 
 save_stage $stage

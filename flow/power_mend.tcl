@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_db build/bsync/5_4_power.odb
+read_db $::build/5_4_power.odb
 set_routing_layers -signal met1-met4 -clock met3-met4
 set block [ord::get_db_block]
 source flow/clock_procs.tcl
@@ -52,7 +52,7 @@ for {set pass 1} {($over || $worst < $hold_margin) && $pass <= 3} {incr pass} {
 }
 puts "mend: [llength $added] hold cells"
 
-set hold_list [open build/bsync/5_4_power.hold_cells.txt a]
+set hold_list [open $::build/5_4_power.hold_cells.txt a]
 foreach name $added { puts $hold_list $name }
 close $hold_list
 

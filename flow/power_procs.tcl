@@ -44,8 +44,8 @@ proc extract_corners {stage} {
     global corner_names rc_rule_file
     dict for {corner short} $corner_names {
         extract_parasitics -ext_model_file $rc_rule_file($corner)
-        write_spef build/bsync/$stage.$short.spef
-        read_spef -corner $corner build/bsync/$stage.$short.spef
+        write_spef $::build/$stage.$short.spef
+        read_spef -corner $corner $::build/$stage.$short.spef
     }
 }
 
@@ -197,7 +197,7 @@ proc route_changes {sizes stage} {
     }
     global_route -end_incremental
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 10
-    detailed_route -output_drc build/bsync/$stage.drc.rpt -verbose 1
+    detailed_route -output_drc $::build/$stage.drc.rpt -verbose 1
 
     # antennas again on the detailed routes, whose met4 runs can come out longer than the global
     # routes that the repair above judged, until a pass adds nothing
@@ -206,11 +206,11 @@ proc route_changes {sizes stage} {
         repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 10
         set new_cells [expr {[llength [$block getInsts]] - $cell_count}]
         puts "$stage: antenna pass $pass on the detailed routes, $new_cells diodes and load gates"
-        detailed_route -output_drc build/bsync/$stage.drc.rpt -verbose 1
+        detailed_route -output_drc $::build/$stage.drc.rpt -verbose 1
         if {!$new_cells} break
     }
     if {$new_cells} { error "$stage: antennas still over the margin after four passes" }
-    check_antennas -report_file build/bsync/$stage.antenna.rpt
+    check_antennas -report_file $::build/$stage.antenna.rpt
     return [llength $changed]
 }
 

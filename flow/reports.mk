@@ -173,14 +173,14 @@ lockup-proof-bad: $(DUMP_DB) tests/cases/lockup_functional.tcl flow/lockup_fanou
 # its only difference from the links.
 scan-reorder-bad: $(dir $(DUMP_DB))5_2_eco.odb tests/cases/scan_reorder_move.tcl tests/cases/scan_reorder_bad.tcl \
     tests/cases/scan_chain_swap.py flow/scan_reorder.tcl flow/clock_procs.tcl | $(REPORTS)
-	@rm -rf $(BAD)/scan_reorder_move && mkdir -p $(BAD)/scan_reorder_move/build/bsync
+	@rm -rf $(BAD)/scan_reorder_move && mkdir -p $(BAD)/scan_reorder_move/$(BUILD)
 	$(call bad_input,scan_reorder_move,-eq 0,$(call LAYOUT_WITH,BAD_DB=$(dir $(DUMP_DB))5_2_eco.odb BAD_DIR=$(BAD)/scan_reorder_move,\
 	    $(BAD)/scan_reorder_move.log,tests/cases/scan_reorder_move.tcl),no longer ends its run,$(BAD)/scan_reorder_move.log)
-	@rm -rf $(BAD)/scan_reorder && mkdir -p $(BAD)/scan_reorder/build/bsync
-	$(PYTHON) tests/cases/scan_chain_swap.py $(BAD)/scan_reorder_move/stitched_chains.txt $(BAD)/scan_reorder/build/bsync/scan_chains.txt
+	@rm -rf $(BAD)/scan_reorder && mkdir -p $(BAD)/scan_reorder/$(BUILD)
+	$(PYTHON) tests/cases/scan_chain_swap.py $(BAD)/scan_reorder_move/stitched_chains.txt $(BAD)/scan_reorder/$(BUILD)/scan_chains.txt
 	$(call bad_input,scan_reorder_swap,-ne 0,$(call LAYOUT_WITH,BAD_DB=$(dir $(DUMP_DB))5_2_eco.odb BAD_DIR=$(BAD)/scan_reorder,\
 	    $(BAD)/scan_reorder.log,tests/cases/scan_reorder_bad.tcl),scan reorder: the link from,$(BAD)/scan_reorder.log)
-	@test ! -e $(BAD)/scan_reorder/build/bsync/5_3_eco.scan_chains.txt
+	@test ! -e $(BAD)/scan_reorder/$(BUILD)/5_3_eco.scan_chains.txt
 
 # the scan_en report on a layout with a scan flop's enable tied low, on a session whose data cells
 # take an eightfold late derate, on its own file cut short and on a netlist with one scan flop

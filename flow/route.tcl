@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_db build/bsync/4_2_shift_hold.odb
+read_db $::build/4_2_shift_hold.odb
 set ::clock_tree_built 1
 read_sdc constraints/bsync_flow.sdc
 read_sdc constraints/bsync_lockups.sdc
@@ -17,7 +17,7 @@ set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 
 set_placement_padding -masters $npc_edge_masters -left 1 -right 1
-global_route -congestion_iterations 100 -congestion_report_file build/bsync/5_1_route.congestion.rpt
+global_route -congestion_iterations 100 -congestion_report_file $::build/5_1_route.congestion.rpt
 
 # repair on the global routes; the constraints are read again on these wires, since their port
 # budgets take the mean clock arrival when they are read, and the hold cells join the list that
@@ -31,8 +31,8 @@ repair_timing -setup -setup_margin 0.0
 set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 8
-set hold_cells [open build/bsync/5_1_route.hold_cells.txt w]
-puts -nonewline $hold_cells [read [open build/bsync/4_2_shift_hold.hold_cells.txt]]
+set hold_cells [open $::build/5_1_route.hold_cells.txt w]
+puts -nonewline $hold_cells [read [open $::build/4_2_shift_hold.hold_cells.txt]]
 foreach inst [$block getInsts] {
     if {![dict exists $before [$inst getName]]} { puts $hold_cells [$inst getName] }
 }
@@ -42,12 +42,12 @@ global_route -end_incremental
 
 estimate_parasitics -global_routing
 source flow/report_timing.tcl
-report_stage_timing build/bsync/5_1_global_route
+report_stage_timing $::build/5_1_global_route
 source flow/clock_procs.tcl
 source flow/clock_figures.tcl
 source flow/run_figures.tcl
-report_run_figures build/bsync/5_1_global_route "5_1_route, global routes" build/bsync/5_1_route.hold_cells.txt
-report_clock_figures build/bsync/5_1_global_route.clock_figures.txt "5_1_route, global routes"
+report_run_figures $::build/5_1_global_route "5_1_route, global routes" $::build/5_1_route.hold_cells.txt
+report_clock_figures $::build/5_1_global_route.clock_figures.txt "5_1_route, global routes"
 read_sdc constraints/bsync_flow.sdc
 read_sdc constraints/bsync_lockups.sdc
 
@@ -61,7 +61,7 @@ global_route -start_incremental
 global_route -end_incremental
 
 # detailed route
-detailed_route -output_drc build/bsync/5_1_route.drc.rpt -verbose 1
+detailed_route -output_drc $::build/5_1_route.drc.rpt -verbose 1
 
 # The detailed routes can carry a net past the margin that its global route kept, so the repair
 # runs again on them until a pass adds nothing. Each pass is routed, since the repair also draws
@@ -71,10 +71,10 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 10
     set new_cells [expr {[llength [$block getInsts]] - $cell_count}]
     puts "route: antenna pass $pass on the detailed routes, $new_cells diodes and load gates"
-    detailed_route -output_drc build/bsync/5_1_route.drc.rpt -verbose 1
+    detailed_route -output_drc $::build/5_1_route.drc.rpt -verbose 1
     if {!$new_cells} break
 }
 if {$new_cells} { error "route: antennas still over the margin after four passes" }
-check_antennas -report_file build/bsync/5_1_route.antenna.rpt
+check_antennas -report_file $::build/5_1_route.antenna.rpt
 
 save_stage 5_1_route

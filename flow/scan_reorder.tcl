@@ -17,7 +17,7 @@
 # that each scan input has stay with it. A link that passes any other cell, or a buffer that also
 # drives a live load, stops the stage.
 #
-# In: $block, build/bsync/scan_chains.txt of the stitch. Out: build/bsync/5_3_eco.scan_chains.txt,
+# In: $block, $::build/scan_chains.txt of the stitch. Out: $::build/5_3_eco.scan_chains.txt,
 # the chains as the layout now has them, and reorder_nets, the nets whose loads changed, whose
 # wires the ECO routes again.
 
@@ -26,7 +26,7 @@ proc reorder_lockup {name} { string match scan_lockup_* $name }
 
 # the chain list, by spaces, since the names hold backslashes that a Tcl list would read
 set reorder_chains {}
-set chain_file [open build/bsync/scan_chains.txt]
+set chain_file [open $::build/scan_chains.txt]
 foreach line [split [string trim [read $chain_file]] "\n"] {
     set fields [split $line " "]
     if {[lindex $fields 0] ne "chain" || [llength $fields] != [lindex $fields 2] + 3} {
@@ -141,7 +141,7 @@ foreach entry $heads {
 }
 set reorder_nets [lsort -unique $reorder_nets]
 
-set chain_file [open build/bsync/5_3_eco.scan_chains.txt w]
+set chain_file [open $::build/5_3_eco.scan_chains.txt w]
 set index 0
 foreach chain $reordered {
     puts $chain_file "chain $index [llength $chain] [join $chain { }]"

@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_db build/bsync/2_2_pdn.odb
+read_db $::build/2_2_pdn.odb
 
 set db [ord::get_db]
 set block [ord::get_db_block]

@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_db build/bsync/3_1_global_place.odb
+read_db $::build/3_1_global_place.odb
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -155,7 +155,7 @@ proc connect_tail {port net} {
 # stitch, with a lockup latch where a chain passes from one tree to the next; the latch opens
 # while the launching clock is low, which gives the later tree half a period of hold
 set lockups 0
-set chain_file [open build/bsync/scan_chains.txt w]
+set chain_file [open $::build/scan_chains.txt w]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set net [head_net scan_in\[$chain\]]
     set previous_tree ""

@@ -2,6 +2,10 @@ set pdk $::env(PDK_ROOT)/sky130A
 set cell_lib $pdk/libs.ref/sky130_fd_sc_hd
 set rc_rules $pdk/libs.tech/openlane
 set views build/views
+# build folder and outline of the run: the block's own die or the compact derivative's slot
+set build [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/bsync"}]
+set outline [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : "block"}]
+if {$outline ni {block compact}} { error "setup: outline $outline is neither block nor compact" }
 set sram_masters {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8}
 
 # corners
@@ -60,6 +64,6 @@ set buffer_master sky130_fd_sc_hd__buf_4
 set fill_masters {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 
 proc save_stage {name} {
-    write_db build/bsync/$name.odb
-    write_def build/bsync/$name.def
+    write_db $::build/$name.odb
+    write_def $::build/$name.def
 }

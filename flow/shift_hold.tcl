@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_db build/bsync/4_1_cts.odb
+read_db $::build/4_1_cts.odb
 set_routing_layers -signal met1-met4 -clock met3-met4
 set block [ord::get_db_block]
 estimate_parasitics -placement
@@ -22,8 +22,8 @@ foreach inst [$block getInsts] {
 }
 repair_timing -hold -hold_margin 0.1 -max_buffer_percent 8
 
-set hold_cells [open build/bsync/4_2_shift_hold.hold_cells.txt w]
-puts -nonewline $hold_cells [read [open build/bsync/4_1_cts.hold_cells.txt]]
+set hold_cells [open $::build/4_2_shift_hold.hold_cells.txt w]
+puts -nonewline $hold_cells [read [open $::build/4_1_cts.hold_cells.txt]]
 set added 0
 foreach inst [$block getInsts] {
     if {![dict exists $before [$inst getName]]} {

@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_db build/bsync/3_3_place.odb
+read_db $::build/3_3_place.odb
 set block [ord::get_db_block]
 source flow/clock_procs.tcl
 

@@ -1,6 +1,6 @@
 set corner $::env(VIEW_CORNER)
 source flow/one_corner.tcl
-set build [expr {[info exists ::env(VIEW_BUILD)] ? $::env(VIEW_BUILD) : "build/bsync"}]
+set build [expr {[info exists ::env(VIEW_BUILD)] ? $::env(VIEW_BUILD) : $::build}]
 read_db $build/6_final.odb
 set mode $::env(VIEW_MODE)
 set handoff [expr {[info exists ::env(VIEW_HANDOFF)] ? $::env(VIEW_HANDOFF) : "$build/handoff"}]

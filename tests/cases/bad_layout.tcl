@@ -1,7 +1,7 @@
 # a placed layout spoiled three ways, for the flow checks: one memory pushed onto its neighbour,
 # one supply pin cut loose, and one flop's clock left open
 source flow/setup.tcl
-read_db build/bsync/3_3_place.odb
+read_db $::build/3_3_place.odb
 
 set block [ord::get_db_block]
 set memory [$block findInst u_start_rate_a.u_macro]
@@ -17,4 +17,4 @@ foreach inst [$block getInsts] {
     break
 }
 
-write_db build/bsync/bad_layout.odb
+write_db $::build/bad_layout.odb

@@ -5,6 +5,7 @@ read_db $::env(BAD_DB)
 set block [ord::get_db_block]
 source flow/clock_procs.tcl
 
-# the reorder reads and writes its lists under build/bsync of the working folder
+# the reorder reads and writes its lists under the build folder, in the working folder
+set build [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/bsync"}]
 cd $::env(BAD_DIR)
 source $root/flow/scan_reorder.tcl

@@ -183,13 +183,14 @@ if {[lsearch -exact [case_ends $case_chains] [list $case_number $case_first $cas
     error "scan reorder move: $case_first does not end its run ahead of $case_latch"
 }
 
-# the round's reorder reads and writes its lists under build/bsync of the working folder
+# the round's reorder reads and writes its lists under the build folder, in the working folder
+set build [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/bsync"}]
 cd $::env(BAD_DIR)
-case_write $case_chains build/bsync/scan_chains.txt
+case_write $case_chains $build/scan_chains.txt
 source $root/flow/scan_reorder.tcl
 
 set case_traced [case_trace]
-if {![case_same $case_traced [case_read build/bsync/5_3_eco.scan_chains.txt]]} {
+if {![case_same $case_traced [case_read $build/5_3_eco.scan_chains.txt]]} {
     error "scan reorder move: the links after the reorder are not the chain list it wrote"
 }
 set case_left [case_ends $case_traced]
