@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_db build/bsync/2_3_scan.odb
+read_db $::build/2_3_scan.odb
 read_sdc constraints/bsync_flow.sdc
 
 set_routing_layers -signal met1-met4 -clock met3-met4
@@ -21,9 +21,13 @@ source flow/clock_procs.tcl
 set core [$block getCoreArea]
 set anchors {}
 
+set row_site [[lindex [$block getRows] 0] getSite]
+set site_w [$row_site getWidth]
+set row_h [$row_site getHeight]
+
 set clk_core_box [[$block findBTerm clk_core] getBBox]
 set root_x [$clk_core_box xMin]
-set root_y [expr {[$core yMin] + 5440}]
+set root_y [expr {[$core yMin] + 2 * $row_h}]
 [clock_mux core] setLocation $root_x $root_y
 lappend anchors [clock_mux core]
 
@@ -33,13 +37,27 @@ set divider_cells [list [clock_mux half] $divider $divider_buffer]
 foreach iterm [[[$divider findITerm D] getNet] getITerms] {
     if {[$iterm isOutputSignal]} { lappend divider_cells [$iterm getInst] }
 }
-foreach inst $divider_cells {
-    $inst setLocation [expr {$root_x + 8000}] [expr {$root_y + 5440}]
-    lappend anchors $inst
+if {$outline eq "block"} {
+    # release 1.6's point, 8 um east and two rows up, on which the legalizer spreads them; kept
+    # so that the block's layout stays that release's
+    foreach inst $divider_cells {
+        $inst setLocation [expr {$root_x + 8000}] [expr {$root_y + 2 * $row_h}]
+        lappend anchors $inst
+    }
+} else {
+    # side by side two rows up, from 18 sites east of the root mux, a site apart, on the rows' grid
+    set core_lx [$core xMin]
+    set x [expr {$core_lx + (($root_x - $core_lx) / $site_w + 18) * $site_w}]
+    foreach inst $divider_cells {
+        $inst setLocation $x [expr {$root_y + 2 * $row_h}]
+        $inst setOrient [expr {(($root_y - [$core yMin]) / $row_h) % 2 ? "MX" : "R0"}]
+        lappend anchors $inst
+        set x [expr {$x + [[$inst getMaster] getWidth] + $site_w}]
+    }
 }
 
 set hclk_box [[$block findBTerm hclk] getBBox]
-[clock_mux hclk] setLocation [$hclk_box xMin] [expr {[$core yMax] - 10880}]
+[clock_mux hclk] setLocation [$hclk_box xMin] [expr {[$core yMax] - 4 * $row_h}]
 lappend anchors [clock_mux hclk]
 
 foreach inst $anchors { $inst setPlacementStatus FIRM }
