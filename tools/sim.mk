@@ -24,10 +24,10 @@ KIT_DEFINES := -DFUNCTIONAL -DUNIT_DELAY=
 VERILATOR_FLAGS := --binary --timing --timescale $(BENCH_TIMESCALE) -Wno-fatal -Wno-lint -Wno-style \
     --build-jobs $(SIM_THREADS) $(KIT_DEFINES)
 
-.PHONY: sim sim-build sim-runs sim-drift sim-reset-bad sim-sram-clock-bad sim-sram-clock-bench-bad sim-fifo sim-fifo-bad sim-sincos \
+.PHONY: sim sim-build sim-runs sim-drift sim-drift-bad sim-reset-bad sim-sram-clock-bad sim-sram-clock-bench-bad sim-fifo sim-fifo-bad sim-sincos \
     sim-sincos-bad sim-xcheck
 
-sim: sim-runs sim-drift sim-reset-bad sim-sram-clock-bad sim-sram-clock-bench-bad sim-fifo sim-fifo-bad sim-sincos sim-sincos-bad \
+sim: sim-runs sim-drift sim-drift-bad sim-reset-bad sim-sram-clock-bad sim-sram-clock-bench-bad sim-fifo sim-fifo-bad sim-sincos sim-sincos-bad \
     sim-xcheck
 
 # top-level bench, one log per run of design.json
@@ -55,16 +55,55 @@ sim-runs: $(SIM_DIR)/bench/V$(BENCH_TOP)
 DRIFT_RUNS := +test=ahb,+seed=3,+hclk_ns=20.1 +test=ahb,+seed=10,+hclk_ns=19.9 \
     +test=workload,+seed=1,+hclk_ns=20.1 +test=workload,+seed=9,+hclk_ns=19.9
 
-sim-drift: $(SIM_DIR)/bench/V$(BENCH_TOP)
-	mkdir -p $(SIM_DIR)/drift
+# the drift runs' bench carries a monitor of the clock periods and of the clk_core phase of the
+# hclk edges at the two FIFO crossings; every one of the bins must be used
+DRIFT_DIR := $(SIM_DIR)/drift
+DRIFT_BENCH := $(DRIFT_DIR)/bench/V$(BENCH_TOP)
+DRIFT_BINS := 20
+DRIFT_MIN_BINS := 20
+DRIFT_CHECK = $(PYTHON) scripts/drift_check.py --core-ns $(PERIOD_NS) --bins $(DRIFT_BINS) --min-bins $(DRIFT_MIN_BINS)
+
+$(DRIFT_BENCH): design.json $(DESIGN_FILES) $(BENCH_FILES) tb/bsync_tb_drift.sv
+	mkdir -p $(@D)
+	$(VERILATOR) $(VERILATOR_FLAGS) --top-module $(BENCH_TOP) -Mdir $(@D) \
+	    $(KIT_MODELS) $(DESIGN_FILES) $(BENCH_FILES) tb/bsync_tb_drift.sv > $(@D)/build.log 2>&1
+
+# one drift run: the run's plusargs with commas, its log
+drift_run = $(DRIFT_BENCH) $$(echo "$(1)" | tr ',' ' ') +period_ns=$(PERIOD_NS) +drift_bins=$(DRIFT_BINS) > $(2) 2>&1
+
+sim-drift: $(DRIFT_BENCH)
 	for run in $(DRIFT_RUNS); do \
 	    name=$$(echo "$$run" | tr -d '+'); \
-	    $(SIM_DIR)/bench/V$(BENCH_TOP) $$(echo "$$run" | tr ',' ' ') +period_ns=$(PERIOD_NS) \
-	        > $(SIM_DIR)/drift/$$name.log 2>&1; \
-	    verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $(SIM_DIR)/drift/$$name.log | tail -1); \
-	    printf '%-36s %s\n' "$$name" "$${verdict:-no verdict}"; \
-	done | tee $(SIM_DIR)/drift/runs.txt
-	! grep -v 'BENCH PASS$$' $(SIM_DIR)/drift/runs.txt
+	    hclk_ns=$$(echo "$$run" | sed -n 's/.*hclk_ns=\([0-9.]*\).*/\1/p'); \
+	    $(call drift_run,$$run,$(DRIFT_DIR)/$$name.log); \
+	    verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $(DRIFT_DIR)/$$name.log | tail -1); \
+	    $(DRIFT_CHECK) --hclk-ns "$$hclk_ns" $(DRIFT_DIR)/$$name.log > $(DRIFT_DIR)/$$name.check 2>&1 \
+	        && drift=PASS || drift=FAIL; \
+	    printf '%-36s %-10s  drift %s\n' "$$name" "$${verdict:-no verdict}" "$$drift"; \
+	    sed 's/^/    /' $(DRIFT_DIR)/$$name.check; \
+	done | tee $(DRIFT_DIR)/runs.txt
+	! grep -E '^test=' $(DRIFT_DIR)/runs.txt | grep -v 'BENCH PASS  drift PASS$$'
+	test $$(grep -cE '^test=' $(DRIFT_DIR)/runs.txt) -eq $(words $(DRIFT_RUNS))
+
+# the bad inputs of the drift check (tests/cases/drift_bad.txt): a run at another hclk period
+# than the check was given, a run locked to clk_core's phase and a log without one monitor line;
+# each check must fail with exactly the given number of FAIL lines, all matching the pattern
+sim-drift-bad: $(DRIFT_BENCH) tests/cases/drift_bad.txt
+	mkdir -p $(DRIFT_DIR)/bad
+	grep -v '^#' tests/cases/drift_bad.txt | while read -r name run hclk_ns cut count pattern; do \
+	    $(call drift_run,$$run,$(DRIFT_DIR)/bad/$$name.log); \
+	    if [ "$$cut" != - ]; then sed -i "/^drift: $$cut /d" $(DRIFT_DIR)/bad/$$name.log; fi; \
+	    $(DRIFT_CHECK) --hclk-ns "$$hclk_ns" $(DRIFT_DIR)/bad/$$name.log > $(DRIFT_DIR)/bad/$$name.check 2>&1 \
+	        && status=0 || status=$$?; \
+	    fails=$$(grep -c '^FAIL' $(DRIFT_DIR)/bad/$$name.check); \
+	    unexpected=$$(grep '^FAIL' $(DRIFT_DIR)/bad/$$name.check | grep -cvE "$$pattern"); \
+	    if [ $$status -eq 1 ] && [ $$fails -eq $$count ] && [ $$unexpected -eq 0 ]; then \
+	        verdict="failed as expected"; else verdict="WRONG"; fi; \
+	    printf '%-8s %-36s exit %s, %s FAIL lines: %s\n' "$$name" "$$run" "$$status" "$$fails" "$$verdict"; \
+	    sed 's/^/    /' $(DRIFT_DIR)/bad/$$name.check; \
+	done | tee $(DRIFT_DIR)/bad/runs.txt
+	! grep -q 'WRONG$$' $(DRIFT_DIR)/bad/runs.txt
+	test $$(grep -c 'failed as expected$$' $(DRIFT_DIR)/bad/runs.txt) -eq $$(grep -vc '^#' tests/cases/drift_bad.txt)
 
 # the bad input: the reset bypass selected outside test mode, so that the core takes core_rst_n
 # without its synchronizer; every release must then fail the count of clk_core edges to clk_half
