@@ -123,11 +123,11 @@ early: $(BUILD)/3_3_place.odb
 	signoff run signoff/bsync.toml --early $(BUILD)/3_3_place.def
 
 # continuous integration
-# the model's own tests, the function checks of sign-off, the bench with hclk drifting, the bench
-# on a bad reset synchronizer and on bad SRAM clock gates (the wrappers' check and the bench's), the
-# unit and four-state simulations, the flow through placement with its checks, equivalence, and the
-# early sign-off
-ci: ci-model ci-function sim-drift sim-reset-bad sim-sram-clock-bad sim-sram-clock-bench-bad sim-fifo sim-fifo-bad sim-sincos sim-sincos-bad sim-xcheck ci-flow ci-equivalence ci-early
+# the model's own tests, the function checks of sign-off, the bench with hclk drifting and its drift
+# check on bad inputs, the bench on a bad reset synchronizer and on bad SRAM clock gates (the
+# wrappers' check and the bench's), the unit and four-state simulations, the flow through placement
+# with its checks, equivalence, and the early sign-off
+ci: ci-model ci-function sim-drift sim-drift-bad sim-reset-bad sim-sram-clock-bad sim-sram-clock-bench-bad sim-fifo sim-fifo-bad sim-sincos sim-sincos-bad sim-xcheck ci-flow ci-equivalence ci-early
 
 ci-model:
 	$(PYTHON) -m pytest -q model/test_model.py
@@ -149,5 +149,5 @@ include flow/backend.mk
 # whatever the others give
 signoff: final
 	signoff run signoff/bsync.toml --out build/signoff/bsync; status=$$?; \
-	    $(MAKE) -k reports reports-bad risk-paths final-checks sim-xcheck sim-drift sim-reset-bad sim-sram-clock-bad sim-sram-clock-bench-bad sim-fifo sim-fifo-bad sim-sincos sim-sincos-bad \
+	    $(MAKE) -k reports reports-bad risk-paths final-checks sim-xcheck sim-drift sim-drift-bad sim-reset-bad sim-sram-clock-bad sim-sram-clock-bench-bad sim-fifo sim-fifo-bad sim-sincos sim-sincos-bad \
 	    sim-scan sim-scan-bad || status=1; exit $$status
