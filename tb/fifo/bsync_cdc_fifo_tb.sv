@@ -120,6 +120,8 @@ module bsync_cdc_fifo_tb;
 
   real core_period = 0.0;
   real bus_period = 20.0;
+  real bus_phase = 0.0;
+  bit bus_phase_drawn = 0;
   logic clk_core = 1'b0;
   logic hclk = 1'b0;
   logic hresetn = 1'b0;
@@ -278,9 +280,16 @@ module bsync_cdc_fifo_tb;
     forever #(core_period / 2.0) clk_core = ~clk_core;
   end
 
+  // The generator waits for the seeded draw of bus_phase, which the run's process makes at time
+  // 0, so that the start does not depend on which process runs first.
   initial begin
-    #(1.0 + real'(Random::range(1, 97)) / 10.0);
-    forever #(bus_period / 2.0) hclk = ~hclk;
+    wait (bus_phase_drawn);
+    #(1.0 + core_period / 2.0 + bus_phase);
+    $display("fifo: first hclk edge at %0.3f ns, %0.3f ns after a clk_core edge", $realtime, bus_phase);
+    forever begin
+      hclk = ~hclk;
+      #(bus_period / 2.0);
+    end
   end
 
   // resets: hresetn asserted at any time and released on an hclk edge, core_reset on clk_core
@@ -317,6 +326,8 @@ module bsync_cdc_fifo_tb;
     void'($value$plusargs("period_ns=%f", core_period));
     Random::seed(seed);
     bus_period = 20.0 + real'(Random::range(-20, 20)) / 10.0;
+    bus_phase = core_period * real'(Random::range(0, 99)) / 100.0;
+    bus_phase_drawn = 1;
     $display("fifo: seed %0d clk_core %0.2f ns hclk %0.2f ns", seed, core_period, bus_period);
 
     // Each side drives 1 ns after a rising edge and samples at the falling edge, so a clk_core
