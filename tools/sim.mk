@@ -196,7 +196,7 @@ sim-sram-clock-bench-bad: $(foreach kind,ungated unclosed inverted,$(SRAM_BENCH_
 	$(call sram_bench_bad_run,inverted,$(SRAM_256_CHECK): clk0 edge at [0-9.]+ ns without an access)
 
 # unit bench of the clock-domain FIFO, with a synchronizer that takes a changing bit a cycle late,
-# clk_core at the grade of design.json and hclk drawn from the seed
+# clk_core at the grade of design.json and hclk's period and start phase drawn from the seed
 FIFO_FILES := tb/fifo/bsync_cdc_fifo_tb.sv tb/fifo/bsync_sync2.sv rtl/bsync_cdc_fifo.sv
 FIFO_SEEDS ?= 1 2 3 4 5 6 7 8
 
@@ -208,7 +208,8 @@ $(SIM_DIR)/fifo/Vbsync_cdc_fifo_tb: $(FIFO_FILES)
 sim-fifo: $(SIM_DIR)/fifo/Vbsync_cdc_fifo_tb
 	for seed in $(FIFO_SEEDS); do \
 	    $(SIM_DIR)/fifo/Vbsync_cdc_fifo_tb +seed=$$seed +period_ns=$(PERIOD_NS) > $(SIM_DIR)/fifo/seed$$seed.log 2>&1; \
-	    echo "fifo seed $$seed ($$(grep -m 1 -oE 'clk_core .* ns hclk .* ns' $(SIM_DIR)/fifo/seed$$seed.log)):" \
+	    echo "fifo seed $$seed ($$(grep -m 1 -oE 'clk_core .* ns hclk .* ns' $(SIM_DIR)/fifo/seed$$seed.log)," \
+	        "first hclk edge $$(grep -m 1 -oE '[0-9.]+ ns after a clk_core edge' $(SIM_DIR)/fifo/seed$$seed.log)):" \
 	        "$$(grep -E '^BENCH (PASS|FAIL)$$' $(SIM_DIR)/fifo/seed$$seed.log)"; \
 	done | tee $(SIM_DIR)/fifo/runs.txt
 	! grep -v 'BENCH PASS$$' $(SIM_DIR)/fifo/runs.txt
