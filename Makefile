@@ -35,7 +35,7 @@ SRAM_VIEWS := $(foreach macro,$(SRAMS),$(VIEWS)/$(macro).lef $(VIEWS)/$(macro)_T
 
 export TMPDIR := /tmp
 
-.PHONY: all synth floorplan place signoff ci ci-model ci-function ci-flow ci-equivalence ci-early early clean FORCE
+.PHONY: all synth floorplan place signoff signoff-outline ci ci-compact ci-model ci-function ci-flow ci-equivalence ci-early early clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -147,8 +147,9 @@ early: $(BUILD)/3_3_place.odb
 # the model's own tests, the function checks of sign-off, the bench with hclk drifting and its drift
 # check on bad inputs, the bench on a bad reset synchronizer and on bad SRAM clock gates (the
 # wrappers' check and the bench's), the unit and four-state simulations, the flow through placement
-# with its checks, equivalence, and the early sign-off
-ci: ci-model ci-function sim-drift sim-drift-bad sim-reset-bad sim-sram-clock-bad sim-sram-clock-bench-bad sim-fifo sim-fifo-bad sim-sincos sim-sincos-bad sim-xcheck ci-flow ci-equivalence ci-early
+# with its checks, equivalence, and the early sign-off, and the compact outline's flow through
+# placement with its checks and early sign-off
+ci: ci-model ci-function sim-drift sim-drift-bad sim-reset-bad sim-sram-clock-bad sim-sram-clock-bench-bad sim-fifo sim-fifo-bad sim-sincos sim-sincos-bad sim-xcheck ci-flow ci-equivalence ci-early ci-compact
 
 ci-model:
 	$(PYTHON) -m pytest -q model/test_model.py
@@ -159,6 +160,9 @@ ci-function: $(SRAM_VIEWS)
 ci-early: $(BUILD)/3_3_place.odb
 	signoff run $(CONFIG) --early $(BUILD)/3_3_place.def --out build/signoff/ci-early$(OUTLINE_TAG)
 
+ci-compact:
+	$(MAKE) ci-flow ci-early OUTLINE=compact
+
 clean:
 	rm -rf $(BUILD) $(VIEWS)
 
@@ -166,9 +170,23 @@ clean:
 include tools/activity.mk
 include flow/backend.mk
 
-# the whole sign-off: the command on the final layout, then the project's own checks, each run
-# whatever the others give
-signoff: final
+# the whole sign-off of one outline: the command on its final layout, then the project's checks
+# on that layout, each run whatever the others give
+OUTLINE_CHECKS := reports reports-bad risk-paths final-checks sim-scan sim-scan-bad
+signoff-outline: final
 	signoff run $(CONFIG) --out build/signoff/bsync$(OUTLINE_TAG); status=$$?; \
-	    $(MAKE) -k reports reports-bad risk-paths final-checks sim-xcheck sim-drift sim-drift-bad sim-reset-bad sim-sram-clock-bad sim-sram-clock-bench-bad sim-fifo sim-fifo-bad sim-sincos sim-sincos-bad \
-	    sim-scan sim-scan-bad || status=1; exit $$status
+	    $(MAKE) -k $(OUTLINE_CHECKS) || status=1; exit $$status
+
+# the whole sign-off: what both outlines share is built first, then the two outlines side by side,
+# each in its own folder with its log, then the simulations that no layout changes
+SHARED_CHECKS := sim-xcheck sim-drift sim-drift-bad sim-reset-bad sim-sram-clock-bad sim-sram-clock-bench-bad sim-fifo \
+    sim-fifo-bad sim-sincos sim-sincos-bad
+signoff:
+	$(MAKE) $(NETLIST) $(SRAM_VIEWS) $(ACTIVITY)
+	mkdir -p build/signoff
+	$(MAKE) signoff-outline OUTLINE=block > build/signoff/block.log 2>&1 & block=$$!; \
+	    $(MAKE) signoff-outline OUTLINE=compact > build/signoff/compact.log 2>&1 & compact=$$!; \
+	    status=0; wait $$block || status=1; wait $$compact || status=1; \
+	    for outline in block compact; do echo "== $$outline"; grep -E '^SIGNOFF (PASS|OPEN|FAIL|ERROR|PARTIAL)' build/signoff/$$outline.log \
+	        || { echo "no verdict"; status=1; }; grep -E '^make.*Error' build/signoff/$$outline.log; done; \
+	    $(MAKE) -k $(SHARED_CHECKS) || status=1; exit $$status
