@@ -220,10 +220,9 @@ rows                    record
 ``clock-trees-1-5-*``   "Clock trees of release 1.5"
 ======================  ===========================================================
 
-The function checks of release 1.5 built no layout and have no row. The table has no written
-mark for an unknown figure, so a field that no record gives is left empty, as in the earlier
-rows. Many rows therefore hold only a name and a stage: the figures that decided those builds
-(power, insertion, skew) have no column and stand in the records' own tables.
+The function checks of release 1.5 built no layout and have no row. Insertion and skew, which
+decided many of these builds, have no column and stand in the records' own tables. A field that
+no record gives reads "not measured" with its reason (run record "Release 1.6", section Run table).
 
 Setup and hold come from the sign-off's slack check where it ran (base, ant1, rc1, the release
 build and its release run), otherwise from the power stage's recheck at func ss (rec1, the

@@ -271,6 +271,34 @@ Run table
 The rows ``placement-1-6-*`` and ``release-1.6-*`` of the run table are the builds above. Setup
 and hold come from the sign-off's slack check where the whole run was made (build a and the
 release build) and otherwise from the power stage's recheck, setup at func ss and hold the worse
-of func and shift at ff. The cell area is the sign-off's or, for the port-register seeds,
-``flow/run_judge.tcl``'s on the final layout; it was not taken for norec and seeds 2 and 3, whose
-fields are empty.
+of func and shift at ff. The cell area is the sign-off's, or that of ``make reports`` on the final
+layout (the port-register seeds and seeds 2 and 3 of the release flow).
+
+Every field of the table holds a figure or the words "not measured" with the reason. "log not
+kept" marks a figure that the flow printed but that neither a record nor a kept log gives, and
+where a record gives a related count it follows in parentheses (the gcell edges over the adjusted
+capacity where the record does not say that they kept free tracks). The figures filled for this
+release come from these sources:
+
+=========================  ==========================================================================
+column                     source
+=========================  ==========================================================================
+power_mw                   the sign-off's workload power from the run records and from the figures
+                           that runs/signoff.csv held at each recorded commit; a value marked
+                           "(estimate)" is the layout tool's workload estimate at tt, given where
+                           the sign-off's power check was not run
+overflow                   the release build's route log (``5_1_route.log``: 2,642 gcell edges over
+                           the adjusted capacity by 3,191 tracks, every one with free tracks); norec
+                           starts from that build's ECO database and shares its routes
+cells                      the release build's final DEF, fill, taps and SRAMs aside (51,335 cells
+                           of 594,596.5 um2, the sign-off's cell area); the release run's DEF is the
+                           same byte for byte
+cell_area_um2              ``make reports`` on seeds 2 and 3 of the release flow (595,869.0 and
+                           602,046.2 um2)
+=========================  ==========================================================================
+
+The power recovery on the 1.1 layout resized 2,233 cells and added or removed none, so its row
+keeps the 52,884 cells of 1.1 and its area is 1.1's less the 5,454 um2 that the resized cells
+lost (run record "Power recovery on the 1.1 layout"). The two trials of the 1.4 RTL at the clock
+stage and the retiming record's build before the change give the worst class of ``make
+setup-classes`` after the tree, and every class there is positive.
