@@ -1,7 +1,4 @@
-# clock figures of a stage: for each tree, the 20 latest sinks with and without the derates, the
-# earliest sink, the skew, the latest sink's path hop by hop, and in func the skew between
-# clk_core's crossing registers and the clk_half sinks; test_mode holds the mode while they are
-# taken, so that in shift each tree carries scan_clk
+# clock figures of a stage
 
 proc figure_arrivals {pins} {
     set result {}
@@ -70,6 +67,7 @@ proc figure_path {pin} {
 
 proc report_clock_figures {file title {mode func}} {
     set block [ord::get_db_block]
+    # in shift every tree carries scan_clk
     set_case_analysis [expr {$mode eq "func" ? 0 : 1}] [get_ports test_mode]
     set out [open $file w]
     puts $out "clock figures, $title"

@@ -1,8 +1,4 @@
 # clock trees built level by level from the sinks up
-# Each level groups the cells below it by location and puts a clock buffer at each group's
-# centroid, sized to its load. Every sink of a tree passes the same number of stages: a gated
-# register a gate copy and a leaf, an ungated one a first-level buffer and a leaf. The hubs above
-# them join the root through trunks of a fixed number of repeaters, shared by the hubs of a region.
 
 # largest load of each size within the stage aim at ss (doc/clocks.rst, Cell sizes)
 set clock_sizes {

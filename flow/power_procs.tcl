@@ -1,5 +1,4 @@
-# procedures of the power stage, sourced by flow/power.tcl, flow/power_survey.tcl and
-# flow/power_check.tcl
+# power stage procedures
 
 # margins
 # The release keeps 0.35 ns of setup at ss in func and 0.10 ns of hold at ff in each mode by the

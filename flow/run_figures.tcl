@@ -1,5 +1,4 @@
-# sourced after flow/clock_procs.tcl and flow/clock_figures.tcl, in a session with the three
-# corners of flow/setup.tcl
+# run figures, after flow/clock_procs.tcl, flow/clock_figures.tcl and the corners of setup.tcl
 
 set run_activity [expr {[info exists ::env(RUN_ACTIVITY)] ? $::env(RUN_ACTIVITY) : "build/sim/activity/workload.saif"}]
 set run_activity_scope bsync_activity/bench/dut

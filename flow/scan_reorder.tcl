@@ -1,25 +1,4 @@
-# Scan reorder on the routed database, sourced by the shift round of the ECO (flow/eco.tcl) after
-# its incremental global route has started.
-#
-# The stitch (flow/scan_stitch.tcl) orders each chain by place, tree by tree, with a lockup latch
-# where a chain passes from one tree to the next. A synchronizer's first stage that ends its
-# tree's run then feeds the lockup latch as well as its second stage, and the sign-off's crossing
-# check refuses a first stage with a second load. Reordering in the stitch itself changes the nets
-# that global placement sees, and with them every clock tree built later (on release 1.4 it took
-# clk_core's skew from 0.515 to 0.680 ns), so the order is mended here, on the routed layout, where
-# only the scan links change: the nearest earlier flop of the same run that is no first stage
-# moves to just after the first stage, between it and the latch.
-#
-# A scan link is the path from a chain member's output to the next member's scan input (SCD of a
-# flop, D of a lockup latch): the pin itself, or the head of a chain of buffers and inverters that
-# serve that link alone (repeaters of the route stage, hold cells of the shift rounds). A member
-# keeps its own link and only the link's head changes driver, so the polarity and the hold cells
-# that each scan input has stay with it. A link that passes any other cell, or a buffer that also
-# drives a live load, stops the stage.
-#
-# In: $block, build/bsync/scan_chains.txt of the stitch. Out: build/bsync/5_3_eco.scan_chains.txt,
-# the chains as the layout now has them, and reorder_nets, the nets whose loads changed, whose
-# wires the ECO routes again.
+# scan reorder on the routed layout, sourced by the shift round of flow/eco.tcl
 
 proc reorder_first_stage {name} { string match *.stage1* $name }
 proc reorder_lockup {name} { string match scan_lockup_* $name }
@@ -38,6 +17,8 @@ close $chain_file
 
 # new order: a first stage right before a lockup latch gets the nearest earlier flop of its run
 # that is no first stage after it
+# A first stage ahead of a latch would load the latch too, which the sign-off's crossing check
+# refuses. The stitch keeps its order because a change there moves every later clock tree.
 set reordered {}
 set moves {}
 foreach chain $reorder_chains {
@@ -86,6 +67,8 @@ proc reorder_live {iterm} {
 }
 
 # the head of the link into a member's scan input, walked back to its predecessor's output net
+# Only the head changes driver, so each scan input keeps its repeaters and hold cells. A link
+# through any other cell, or one that shares a net with a live load, stops the stage.
 proc reorder_link_head {member predecessor} {
     set iterm [reorder_scan_input $member]
     set source [[reorder_output $predecessor] getNet]
@@ -141,6 +124,7 @@ foreach entry $heads {
 }
 set reorder_nets [lsort -unique $reorder_nets]
 
+# chains as the layout now has them
 set chain_file [open build/bsync/5_3_eco.scan_chains.txt w]
 set index 0
 foreach chain $reordered {

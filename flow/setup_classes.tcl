@@ -1,11 +1,10 @@
-# worst setup at ss of every endpoint within 2 ns of failing, in func, for the class table of
-# scripts/setup_classes.py; CLASSES_POINT=placed takes the stitched placement through the
-# placement stage's slew and load repair and stops ahead of its setup repair
+# setup endpoints for the class table
 set corner ss_100C_1v60
 source flow/one_corner.tcl
 read_db $::env(CLASSES_DB)
 set_routing_layers -signal met1-met4 -clock met3-met4
 
+# placed: the placement's slew and load repair, stopped ahead of its setup repair
 if {$::env(CLASSES_POINT) eq "placed"} {
     read_sdc constraints/bsync_flow.sdc
     read_sdc constraints/bsync_lockups.sdc

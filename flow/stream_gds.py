@@ -1,8 +1,4 @@
-"""Stream the final DEF to GDS with the kit's cell layouts and the SRAM layouts merged in.
-
-Run as: klayout -zz -r flow/stream_gds.py -rd def=DEF -rd gds=OUT -rd lyt=TECH.lyt
-        -rd lefs="LEF ..." -rd layouts="GDS ..."
-"""
+"""Final DEF to GDS with the cell and SRAM layouts merged in."""
 
 import sys
 

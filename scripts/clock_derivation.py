@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
-"""Tables of the Clocks page, section Derivation of the flow's figures, from the clock arrivals,
-cells and endpoint slacks that flow/clock_arrivals.tcl writes for each stage of each run."""
+"""Clock derivation tables from the arrival files."""
 
 import argparse
 import collections

@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
-"""Planned clock paths at ss and planned clock power at tt, from the Liberty's tables, with the wire
-model and the wire lengths calibrated on a built layout."""
+"""Planned clock paths and clock power."""
 
 import argparse
 import json

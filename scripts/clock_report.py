@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
-"""Insertion delay and skew of the layout's clocks, and the skew between clk_core and clk_half
-at every register pair of their crossing."""
+"""Insertion and skew of the layout's clocks."""
 
 import argparse
 import sys

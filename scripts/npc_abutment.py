@@ -1,8 +1,5 @@
 #!/usr/bin/env python3
-"""Pairs of cell masters of a placed DEF whose NPC shapes break npc.2 (0.27 um) when abutted.
-
-usage: npc_abutment.py LAYOUT.def   (run with a Python that has the klayout module)
-"""
+"""Master pairs that break npc.2 when abutted (needs the klayout module)."""
 import collections
 import re
 import sys

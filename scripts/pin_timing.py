@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Range of each kind of timing arc of the block's Liberty views, by group of ports and corner.
-
-usage: pin_timing.py HANDOFF_FOLDER
-
-Each table is read at the constraints' output load of 0.020 pF and at the first input transition.
-Exits 1 when a view is missing or no arc is found for a group.
-"""
+"""Timing arc ranges of the hand-off Liberty views."""
 import sys
 
 import check_handoff as liberty

@@ -1,13 +1,5 @@
 #!/usr/bin/env python3
-"""Worst arrival and slew of the scan_en network at every scan enable pin, against one scan_clk
-period less the scan ports' input budget.
-
-usage: scan_enable_report.py --sdc SDC [--sdc SDC...] [--netlist NETLIST] SCAN_ENABLE_PATHS.txt
-
-Reads the file that flow/scan_enable_paths.tcl writes. Exits 1 when a pin arrives after the
-bound or a scan enable pin is off the network or untimed, and 2 when the file is missing, out of
-form, cut short or without pins, or names other scan enable pins than the netlist.
-"""
+"""scan_en arrival and slew at the scan enable pins."""
 import argparse
 import math
 import re

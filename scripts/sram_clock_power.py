@@ -1,7 +1,5 @@
 #!/usr/bin/env python3
-"""Clock power of the SRAM macros over the workload window, from the Liberty's energy per edge
-and the cycles in which each macro is selected, with both ports clocked in every cycle, and with
-port 1 held and port 0 gated to the cycles with an access and the one after each run of them."""
+"""SRAM clock power over the workload window."""
 import argparse
 import json
 import re

@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
-"""Worst setup slack of every path into and out of the SRAM macros at ss, with the macros at the
-late derate of the specification's Memory timing, in each mode."""
+"""Setup of the SRAM paths at the macros' late derate."""
 
 import argparse
 import sys

@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
-"""Worst slew at the SRAM inputs of the routed layout, by pin kind and corner, against the
-transition limits of the run-time SRAM views."""
+"""Slew at the SRAM inputs by pin kind and corner."""
 
 import argparse
 import re

@@ -1,6 +1,4 @@
-// The workload bench with the block's switching activity recorded from traffic_start_ns to
-// traffic_end_ns. The run ends at the window's end, before the bench's own checks, so its
-// verdict comes from a plain run of the same test.
+// workload bench with activity recording
 module bsync_activity;
   bsync_tb bench ();
 
@@ -21,6 +19,7 @@ module bsync_activity;
     #(to_ns - from_ns);
     $dumpflush;
     $display("ACTIVITY to_ns %0.0f", $realtime);
+    // this ends the run before the bench's own checks, so the verdict comes from a plain run
     $finish;
   end
 endmodule
