@@ -1,5 +1,4 @@
-# switching activity of the bench's workload over its traffic window, from a run of the
-# synthesized netlist without cell delays, for the power estimate of flow/run_figures.tcl
+# workload activity of the synthesized netlist, without cell delays
 ACTIVITY_DIR := build/sim/activity
 ACTIVITY := $(ACTIVITY_DIR)/workload.saif
 ACTIVITY_SEED ?= 1

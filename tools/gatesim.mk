@@ -1,5 +1,4 @@
-# gate-level runs of the top bench on a routed netlist: the kit's functional models without
-# delays, and the design's registers and memories from a random two-state start
+# gate-level runs of the top bench on a routed netlist
 GATE_THREADS ?= 4
 GATE_SEED ?= 1
 
