@@ -1,15 +1,6 @@
 Clock trees within the insertion targets
 ========================================
 
-Release 1.0 missed the insertion targets with 5.077 ns for clk_core and 4.947 ns for clk_half at ss
-without the derates (targets 3.5 and 4.0 ns). Its trees were the tree builder's: a binary trunk of
-seven hops from the root mux, three or four levels behind each of the 64 sequence-table clock
-gates, whose 114 registers the placement interleaves over about 1,000 by 600 um, and the divider on
-the east side. The runs below took the three changes of the budget (run record "Clock budget of
-release 1.0", section Budget of the release 1.0 trees) in turn: copies of the clock gates by
-location, trunks that no builder rebuilds, and clk_half from beside the clk_core root. The final
-layout meets every clock target.
-
 .. image:: pictures/clock-trees-final.png
    :width: 600
 
@@ -75,6 +66,13 @@ runs only the figures above and the paths quoted below are kept.
 
 What each change gained
 -----------------------
+
+Release 1.0's trees were the tree builder's: a binary trunk of seven hops from the root mux, three
+or four levels behind each of the 64 sequence-table clock gates, whose 114 registers the placement
+interleaves over about 1,000 by 600 um, and the divider on the east side. The runs took the three
+changes of the budget (run record "Clock budget of release 1.0", section Conclusions) in turn:
+copies of the clock gates by location, trunks that no builder rebuilds, and clk_half from beside
+the clk_core root.
 
 * Clock-gate copies. The tree builder's own copies (run 1) gained 0.65 ns on clk_core, but it made
   only 28 and still built three levels behind most gates. Copies by the flow (run 2) gained

@@ -1,12 +1,6 @@
 Clock trees for power and area (release 1.2)
 ============================================
 
-Release 1.1 met the clock targets at 135.4 mW on the workload and 626,924 um2 of standard cells,
-31.5 mW of it in the clocks: 1,985 clock-gate copies, 54 separate trunks with 96 repeaters, and
-3,359 balance cells from the routed ECO. The runs below rebuilt the clock stage as the 1.2 clock plan
-(section Planned paths and clock power below) describes it (sectors, gating high, sizing by load, balance by size) with the RTL frozen, and the
-final layout meets the power and area goals with every insertion target and the crossing.
-
 .. image:: pictures/clock-trees-1-2-final.png
    :width: 600
 
@@ -97,7 +91,9 @@ What each change gained
 -----------------------
 
 * Sectors. Eight trunks from the root, each shared by the 14 to 18 hubs of its sector through
-  branch repeaters at its centroid, replace the 54 separate trunks and seven fan buffers of 1.1.
+  branch repeaters at its centroid, replace the 54 separate trunks (96 repeaters) and seven fan
+  buffers of 1.1. The RTL stayed frozen, and the stage follows the 1.2 clock plan (section Planned
+  paths and clock power).
   The root mux drives eight trunks and the divider (0.42 ns), so clk_half starts earlier too.
 * Gating high. Gate copies of 24 registers in 400 um, each driving leaves of its own group, cut
   the copies from 1,985 to 623. The sequence table's 1,215 gated leaves sit below the gates and

@@ -1,23 +1,14 @@
 Clock trees of release 1.3
 ==========================
 
-The 1.3 clock work took up five findings of a reading of the 1.2 flow: the crossing branch, clock
-cells found by names, hclk's skew, clock power and the derived figures of the clock stage and the
-ECO. Each run below was built with ``make THREADS=4 final`` in the flow's own build folder from the
+Each run below was built with ``make THREADS=4 final`` in the flow's own build folder from the
 commit named, starting at the clock stage (the placed database is that of 1.2, byte for byte), and
 judged by ``make reports``, ``make run-figures`` and sign-off's power check (``signoff run
 signoff/bsync.toml --only power --out build/signoff/NAME``, with ``slack,clocks`` where named). The
 1.2 figures are those of the layout of ``a539a08``. Skews are the clock report's on derated
 arrivals, insertion is without the derate, and the power estimate is the layout tool's at tt, which
-reads 1.1 to 1.3 mW above sign-off's.
-
-The runs of this record were built without the spare-cell islands, on the clock branch of the work.
-The base of release 1.3 took the clock cells found by query (``477aa47``), the crossing check
-(``a00ab8a``) and the hclk attempt with its reversal (``eab569b``, ``5d98fcc``), and kept release
-1.2's crossing balance, ECO cells and stage figures: with the crossing branch of all 179 registers
-and the changes after it, clk_core's skew stayed at 0.44 to 0.56 ns and the crossing skew at 0.33
-to 0.43 ns at ss, against 0.355 and 0.266 ns in 1.2, which release 1.3 may not give away. The
-crossing check therefore fails on the 1.3 base (run record "Release 1.3 base and ECO layout").
+reads 1.1 to 1.3 mW above sign-off's. The runs were built without the spare-cell islands, on the
+clock branch of the work.
 
 Crossing branch
 ---------------
@@ -120,6 +111,16 @@ The sign-off power of ``d2db8aa`` by class: clock 15.72, sequential 13.42, combi
 macros 74.15 mW. Against 1.2 the clock lost 0.89 mW (ECO cells 0.66 mW against 1.28, tree pads 0.77
 against 0.87, the crossing branch 0.48 mW), and the combinational logic gained 0.52 mW. The clocks
 check passed on ``8bacdba`` and ``d2db8aa`` (register clock slew at tt 141.2 and 139.6 ps).
+
+Taken into the 1.3 base
+-----------------------
+
+The base of release 1.3 took the clock cells found by query (``477aa47``), the crossing check
+(``a00ab8a``) and the hclk attempt with its reversal (``eab569b``, ``5d98fcc``), and kept release
+1.2's crossing balance, ECO cells and stage figures: with the crossing branch of all 179 registers
+and the changes after it, clk_core's skew stayed at 0.44 to 0.56 ns and the crossing skew at 0.33
+to 0.43 ns at ss, against 0.355 and 0.266 ns in 1.2, which release 1.3 may not give away. The
+crossing check therefore fails on the 1.3 base (run record "Release 1.3 base and ECO layout").
 
 Open
 ----

@@ -1,24 +1,6 @@
 Clock trees of release 1.5
 ==========================
 
-The structure recorded here was built on its own branch and is not part of release 1.5. Built
-with the retimed RTL, the data-order placement and the 10.0 ns grade (integration builds int15
-with release 1.4's clock flow and int15b with this structure, both ``make final`` at 8 threads
-before the power stage's changes of the run record "Power recovery at 10.0 ns (release 1.5)"), it raised the
-sign-off's workload power from 110.83 to 113.68 mW, clock power from 27.88 to 31.96 mW, against
-the grade's goal of 104.0 mW, and its crossing branch missed the 0.6 ns target on one placement
-seed. Release 1.5 keeps release 1.4's clock flow. Its post-route balance fell from 2,763 to 469
-cells once the antenna repair stopped loading the clock nets (run record "Power recovery at
-10.0 ns (release 1.5)"), and the spread of three builds of the release flow is in the run record "Release 1.5".
-
-
-Release 1.4 met its clock targets through balance cells rather than through the trees
-themselves: its clock stage padded 634 first-level cells, the ECO's func round added 697 balance
-cells on the routed layout, and clk_core's skew at ss ranged over 0.37 to 0.68 ns among builds
-that differed by a few cells. At 10.0 ns the 0.6 ns skew target is 6% of the period. This record
-gives the cause, the structural fix and two sets of three builds, of which neither keeps every
-skew within 0.5 ns on all three placements: the crossing branch misses on placement seed 2.
-
 Every build ran ``make final`` in a build folder of its own from the commit named, with the
 netlist, floorplan and power grid of one synthesis (the 1.4 RTL at 10.0 ns, commit ``98a31ce``),
 and was read with ``make reports``, ``make clock-figures`` and ``make run-figures``. Skews and
@@ -53,6 +35,11 @@ in its DEF, and the same figures through the ECO, so the thread count spreads no
 
 Cause
 -----
+
+Release 1.4 met its clock targets through balance cells rather than through the trees
+themselves: its clock stage padded 634 first-level cells, the ECO's func round added 697 balance
+cells on the routed layout, and clk_core's skew at ss ranged over 0.37 to 0.68 ns among builds
+that differed by a few cells. At 10.0 ns the 0.6 ns skew target is 6% of the period.
 
 ``flow/clock_arrivals.tcl`` read the clock stage of run base twice, once right after the trees
 were built and once after their balance, and ``scripts/clock_levels.py`` split each sink's
@@ -285,6 +272,19 @@ same round. On s1 and q1 the same step was needed, since the routed crossing reg
 taps: its region repeaters on long wires are its only means to meet clk_half, and they are also
 what the routed wires move. It is the next structure to take up, by a merge of its own within the
 buffer sizes (it may hold no delay cell), after which the ECO would need to move its taps alone.
+Integration builds
+------------------
+
+The structure was built on its own branch with the retimed RTL, the data-order placement and the
+10.0 ns grade (integration builds int15 with release 1.4's clock flow and int15b with this
+structure, both ``make final`` at 8 threads before the power stage's changes of the run record
+"Power recovery at 10.0 ns (release 1.5)"). It raised the sign-off's workload power from 110.83 to
+113.68 mW and clock power from 27.88 to 31.96 mW, against the grade's goal of 104.0 mW, and its
+crossing branch missed the 0.6 ns target on one placement seed. Release 1.5 therefore keeps
+release 1.4's clock flow. Its post-route balance fell from 2,763 to 469 cells once the antenna
+repair stopped loading the clock nets (run record "Power recovery at 10.0 ns (release 1.5)"), and
+the spread of three builds of the release flow is in the run record "Release 1.5".
+
 Not run
 -------
 

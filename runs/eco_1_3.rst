@@ -3,8 +3,7 @@ Release 1.3 ECO on the base with spares
 
 The change of release 1.3 is made by ``make eco-final`` on the final database of the base, which
 ``make final`` builds with the spare islands of stage ``3_4_spares``. The page "Release 1.3
-metal-only change" describes the change. The release build comes first below, and the earlier build of commit ``ee65a1c`` follows
-as history.
+metal-only change" describes the change.
 
 Release build (68f08ec)
 -----------------------

@@ -4,24 +4,14 @@ Data-path power and the power stage (release 1.3)
 Release 1.2 (flow of commit ``a539a08``) spends 119.99 mW on the workload by sign-off's power
 check, 29.23 mW of it in the sequential and combinational groups. The runs below look for that
 power at its cause in the data path, on the 1.2 layout, and change the power recovery stage so
-that it keeps release 1.2's sign-off margins. The clock trees are left as they are.
+that it keeps release 1.2's sign-off margins. The clock trees are left as they are. The runs were
+built without the spare-cell islands, on the power branch of the work.
 
 Each run was built with ``make THREADS=4 final`` from the commit named, on the 1.2 build, so that
 only the stages that the change reaches ran again. It was judged by ``make run-figures`` (the
 workload estimate, about 1.3 mW over sign-off's) and by the sign-off with ``--only
 power,timing,antenna`` on the final layout. The per-instance figures come from the sign-off's
 power table (``power/instances.tsv``), grouped by the name that the flow gives each kind of cell.
-
-The runs were built without the spare-cell islands, on the power branch of the work. The base of
-release 1.3 took the power stage as it stood at ``9a7eeed``, with repeaters every 450 um, since its
-flow was frozen and signed off before the later commits: ``c4e495a`` (hold cells taken back while
-0.17 ns stays) and the candidate ``d1bdabd`` (repeaters every 300 um again, since at 450 um the
-sign-off read the SRAM read paths up to 0.175 ns below the flow on one run, and the cells near each
-recovery step kept at their size). On the 1.3 base the 450 um repeaters left sign-off setup at
-+0.452 ns and the crossing skew at 0.271 ns (run record "Release 1.3 base and ECO layout"). The
-candidate's 119.53 mW was not built with the spares. The third power attempt of the 1.3 base,
-recovery with the paths near the floor kept, is none of the runs below: it was tried by hand on
-int1's routed database with scripts that were not committed, and every trial took its result back.
 
 Where the data path spends its power
 ------------------------------------
@@ -200,3 +190,17 @@ What failed or was left
 * Only the power, timing and antenna checks of the sign-off were run on each candidate. On run 7
   ``make reports``, ``make reports-bad`` and ``make final-checks`` passed (routed netlist proved
   equal, gate-level runs alike); DRC, LVS and IR drop were not run.
+
+Taken into the 1.3 base
+-----------------------
+
+The base of release 1.3 took the power stage as it stood at ``9a7eeed``, with repeaters every 450
+um, since its flow was frozen and signed off before the later commits: ``c4e495a`` (hold cells
+taken back while 0.17 ns stays) and the candidate ``d1bdabd`` (repeaters every 300 um again, since
+at 450 um the sign-off read the SRAM read paths up to 0.175 ns below the flow on one run, and the
+cells near each recovery step kept at their size). On the 1.3 base the 450 um repeaters left
+sign-off setup at +0.452 ns and the crossing skew at 0.271 ns (run record "Release 1.3 base and ECO
+layout"). The candidate's 119.53 mW was not built with the spares. The third power attempt of the
+1.3 base, recovery with the paths near the floor kept, is none of the runs above: it was tried by
+hand on int1's routed database with scripts that were not committed, and every trial took its
+result back.

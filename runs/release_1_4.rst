@@ -4,13 +4,12 @@ Release 1.4
 Release 1.4 rebuilds the layout from a new netlist: release 1.3's restart clear in the RTL, each
 SRAM's port 1 clock tied low and its port 0 clock gated by its select (with the edge after each
 access), the crossing branch of the run record "Crossing by construction in release 1.4", the spare
-islands placed by the units' medians and the power stage's margins derived from committed runs. Its
-layout is run m below: the crossing branch's third form, the scan order mended on the routed layout
-by the ECO's shift round, and a route mend stage after the power stage. Every build below ran
-``make final`` at 8 threads from the commit named, and was read with ``make reports``, ``make
-run-figures`` and ``signoff run signoff/bsync.toml --only slack,electrical,power,clocks``. The
-picture is the final DEF of run m, drawn by ``python3 scripts/placement_picture.py
-build/bsync/final/bsync.def runs/pictures/release-1-4.png`` (cells coloured by unit).
+islands placed by the units' medians and the power stage's margins derived from committed runs.
+Every build below ran ``make final`` at 8 threads from the commit named, and was read with ``make
+reports``, ``make run-figures`` and ``signoff run signoff/bsync.toml --only
+slack,electrical,power,clocks``. The picture is the final DEF of run m, drawn by ``python3
+scripts/placement_picture.py build/bsync/final/bsync.def runs/pictures/release-1-4.png`` (cells
+coloured by unit).
 
 .. image:: pictures/release-1-4.png
    :width: 600

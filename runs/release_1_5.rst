@@ -1,10 +1,6 @@
 Release 1.5
 ===========
 
-Release 1.5 closes the block at the 10.0 ns grade (clk_core 100 MHz, clk_half and east_clk
-50 MHz). This record holds the trial of the 1.4 RTL at the new period, the builds of the release
-and their spread.
-
 Trial of the 1.4 RTL
 --------------------
 

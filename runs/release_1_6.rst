@@ -1,13 +1,6 @@
 Release 1.6
 ===========
 
-Release 1.6 keeps the 10.0 ns grade of release 1.5, its RTL, ports, SRAMs and outline, and
-prepares the block for chip integration: clk_core's duty cycle is timed, the clock roots stand at
-their pins, the release keeps 0.35 ns of setup and 0.10 ns of hold by the sign-off, and the east
-outputs are timed against ``east_clk`` at the pin in shift too. This record holds the builds of
-the release, the duty-cycle listing, the power stage with and without its recovery, the spread
-over placement seeds and the release build's sign-off.
-
 Builds
 ------
 

@@ -8,6 +8,9 @@ The project's checks ran on that layout (``make -k reports reports-bad run-figur
 sim-scan sim-scan-bad``, again after the fixes below), and the sign-off with ``--only
 logic,layout`` and with ``--only timing,power,goals,record``.
 
+Results
+-------
+
 The layout holds 480 spare cells in 15 islands, 4,404.2 um2 and 2.16 nW of leakage at tt. No
 spare is a clock sink, a hold endpoint, a hold cell or a chain member: the clock report finds
 the sinks of 1.2 (9,902 clk_core, 170 clk_half, 275 hclk), the hold report the paths of 1.2
@@ -15,9 +18,6 @@ the sinks of 1.2 (9,902 clk_core, 170 clk_half, 275 hclk), the hold report the p
 ``make spare-islands`` passed, with the farthest unit cell 367 um from its island. The sign-off
 raised nothing on the spares: logic, layout and timing passed, with no entry added to its
 configuration.
-
-Results
--------
 
 The 1.2 figures are those of the same reports run on the 1.2 build (``DUMP_DB`` and ``REPORTS``
 pointed at a copy of it), which gave the release's figures again.
