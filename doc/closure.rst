@@ -53,7 +53,7 @@ SRAM views and input slew
 
 The macros are timed with the kit's typical view at every corner, with the margins of the
 specification (section Memory timing), and their input slew is held to 0.20 ns by the run-time
-Liberty copies (section Input slew of the macros). The kit's tables stop at 0.04 ns, so every
+Liberty copies (specification, section Input slew of the macros). The kit's tables stop at 0.04 ns, so every
 SRAM setup, hold and clock-to-output figure below is extrapolated from flat tables and is an
 estimate.
 
@@ -95,6 +95,11 @@ into the macro inputs, hold at ff                    0.336     ``u_engine.source
 ===================================================  ========  ============================================
 
 The read paths are half-cycle paths, so the 10.0 ns grade leaves them 1.0 ns less than 12.0 ns.
+clk_core may reach its pin with a duty cycle of 48 to 52% (Interface, section Ports), which
+shortens the low phase by up to 0.2 ns. The constraints time that phase at 5.0 ns and add the
+0.2 ns to the setup uncertainty between opposite edges of clk_core, 0.56 ns in all. On this build,
+timed before that uncertainty, the worst read path keeps 0.318 ns at 1.90, which covers a phase
+0.2 ns short by 0.118 ns.
 Every path into and out of the macros keeps positive slack at 1.90, in func and in shift, and
 the report passes. Elsewhere the worst clk_core setup at ss is +0.188 ns at
 ``u_rot_v.in_phase_sin_high_e9[22]`` (``make run-figures``). The worst hold at ff is 0.119 ns in

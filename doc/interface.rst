@@ -44,11 +44,8 @@ scan_out           out  8      scan_clk   chain outputs (low in the RTL)
 clk_core must reach its pin with a duty cycle of 48 to 52%, so that each phase lasts at least
 4.8 ns at the 10.0 ns grade. The SRAMs give their read data after the falling edge of their clock,
 and the engine registers them at the next rising edge, so these paths have one phase of clk_core
-only. The constraints time that phase at 5.0 ns and add the 0.2 ns that a 48% phase loses to the
-setup uncertainty between opposite edges of clk_core, 0.56 ns in all. On the release build of 1.5,
-before that uncertainty, the worst of these paths kept 0.318 ns at ss with the macros' late derate
-of 1.90 (Closure of the known risks, section SRAM views and input slew), which covers a phase
-0.2 ns short by 0.118 ns.
+only. How the block is timed for the shorter phase is given in Closure of the known risks, section
+SRAM views and input slew.
 
 The timing model of the hand-off keeps no internal path, so chip timing cannot see these half-cycle
 paths. Each corner's Liberty therefore states a minimum pulse width of 4.8 ns at ``clk_core``, high
