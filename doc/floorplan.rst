@@ -283,7 +283,7 @@ Mix
 
 The mix is sized by what one change takes from one island. The change of release 1.3 took 12
 spares from the 1.3 islands, which stood about 400 um apart and held 25 gates each, 50 in the
-registers island (run record Release 1.3 ECO on the base with spares, section Release build):
+registers island (run record Release 1.3 ECO on the base with spares, section Release build (68f08ec)):
 
 ==============  ============================================================  =====
 island          spares taken                                                  gates

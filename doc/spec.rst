@@ -359,7 +359,7 @@ three passes), repairs to both margins, and the stage's recheck reads setup at s
 at 1.90 as well as at 1.10.
 
 The read paths are half-cycle paths, launched on the falling edge of ``clk0`` and captured on the
-next rising edge of clk_core, so the 48 to 52% duty cycle of clk_core (Interface, section Clocks)
+next rising edge of clk_core, so the 48 to 52% duty cycle of clk_core (Interface, section Ports)
 can take 2% of the period from them. The constraints add that loss as setup uncertainty between
 opposite edges of clk_core, 0.56 ns in place of 0.36 ns at 10.0 ns.
 
@@ -564,14 +564,15 @@ Crossings
 ---------
 
 Table loads and read-back cross between hclk and clk_core through two Gray-coded
-FIFOs of four words: commands from hclk to clk_core and responses back. Each
-pointer is synchronized in four stages (two-flop synchronizer plus two
-registers). Pointer bits are bounded by ``set_max_delay -ignore_clock_latency``
-of 6 ns, because a 12 ns bound plus launch skew lets two bits of a clk_core
-pointer arrive out of order; the FIFO words they qualify are bounded at 12 ns
-(see "FPGA Debugging from Guesswork to Science", section 2.3, and "FPGA and DSP
-System Bus Interface Design", section 6). The reset copies cross through
-two-flop synchronizers with the same 12 ns bound.
+FIFOs of four words: commands from hclk to clk_core and responses back
+(asynchronous FIFOs with Gray-coded pointers, as in "FPGA Debugging from
+Guesswork to Science", section 2.3, and "FPGA and DSP System Bus Interface
+Design", section 6). Each pointer is synchronized in four stages (two-flop
+synchronizer plus two registers). Pointer bits are bounded by ``set_max_delay
+-ignore_clock_latency`` of 6 ns, because a 12 ns bound plus launch skew lets two
+bits of a clk_core pointer arrive out of order; the FIFO words they qualify are
+bounded at 12 ns. The reset copies cross through two-flop synchronizers with the
+same 12 ns bound.
 
 The only other crossing is the synchronous one between clk_core and clk_half:
 the gearbox's holding registers feed the clk_half output registers, and the
