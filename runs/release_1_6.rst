@@ -282,7 +282,8 @@ power_mw                   the sign-off's workload power from the run records an
                            the sign-off's power check was not run
 overflow                   the release build's route log (``5_1_route.log``: 2,642 gcell edges over
                            the adjusted capacity by 3,191 tracks, every one with free tracks); norec
-                           starts from that build's ECO database and shares its routes
+                           starts from that build's ECO database and shares its routes, and the
+                           release run rebuilt the same layout byte for byte
 cells                      the release build's final DEF, fill, taps and SRAMs aside (51,335 cells
                            of 594,596.5 um2, the sign-off's cell area); the release run's DEF is the
                            same byte for byte
