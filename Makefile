@@ -9,12 +9,14 @@ SEQ_DEPTH ?=
 # outline: the block's own die, or the compact derivative's slot (make ... OUTLINE=compact); each
 # has its own build folder and sign-off configuration, and both start from one synthesis
 OUTLINE ?= block
+# BUILD_SUFFIX=-s2 puts a run beside the outline's own folder, for another placement seed
+BUILD_SUFFIX ?=
 ifeq ($(OUTLINE),block)
-BUILD := build/bsync
+BUILD := build/bsync$(BUILD_SUFFIX)
 CONFIG := signoff/bsync.toml
 OUTLINE_TAG :=
 else ifeq ($(OUTLINE),compact)
-BUILD := build/compact
+BUILD := build/compact$(BUILD_SUFFIX)
 CONFIG := signoff/bsync_compact.toml
 OUTLINE_TAG := -compact
 else

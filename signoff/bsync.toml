@@ -1,10 +1,14 @@
 include = "signoff/bsync.limits.toml"
 design = "design.json"
 
+# the build folder, another for a seed's run: signoff run ... -D build=bsync-s2
+[vars]
+build = "bsync"
+
 [files]
 synth = "build/bsync/synth/bsync.v"
-def = "build/bsync/final/bsync.def"
-gds = "build/bsync/final/bsync.gds"
+def = "build/$build/final/bsync.def"
+gds = "build/$build/final/bsync.gds"
 
 [[mode]]
 name = "func"

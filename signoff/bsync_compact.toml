@@ -1,10 +1,14 @@
 include = "signoff/bsync_compact.limits.toml"
 design = "design.json"
 
+# the build folder, another for a seed's run: signoff run ... -D build=compact-s2
+[vars]
+build = "compact"
+
 [files]
 synth = "build/bsync/synth/bsync.v"
-def = "build/compact/final/bsync.def"
-gds = "build/compact/final/bsync.gds"
+def = "build/$build/final/bsync.def"
+gds = "build/$build/final/bsync.gds"
 
 [[mode]]
 name = "func"
