@@ -2,12 +2,15 @@
 
 # margins
 # The release keeps 0.35 ns of setup at ss in func and 0.10 ns of hold at ff in each mode by the
-# sign-off. Each margin adds the most that the sign-off has read under the stage's own worst slack
-# on the same layout in the committed runs (Closure of the known risks, section Power recovery):
-# 0.06 ns of setup away from the macros, 0.014 ns of hold at ff. The macros' paths keep the older
-# margin of 0.18 ns at their late derate of 1.90, which covers the 0.171 ns once read under the
-# stage on the SRAM read paths. The stage repairs to these, the recovery stops at them and the
-# recheck judges by them.
+# sign-off. The setup margin of 0.41 ns took 0.06 ns for what the sign-off had read under the stage
+# before release 1.6; the 1.6 release build read 0.080 ns under it on the west ports (0.366 against
+# 0.446 ns), all of it from the sign-off's extraction: it reads the west port nets at 0.89 to 1.24
+# times the flow's capacitance (median 1.01) where it reads all nets at a median of 0.92 (Release
+# 1.7 run record, section Setup between the stage and the sign-off). A layout whose west ports sit at the floor would so keep 0.33 ns, and each seed is
+# therefore read by the sign-off's slack check. The macros' paths keep 0.18 ns at their late derate
+# of 1.90, which covers the 0.171 ns once read under the stage on the SRAM read paths; hold keeps
+# 0.12 ns against the 0.014 ns read at ff. The stage repairs to these, the recovery stops at them
+# and the recheck judges by them.
 set setup_margin 0.41
 set memory_setup_margin 0.18
 set hold_margin 0.12
