@@ -305,3 +305,19 @@ setup-classes: $(SETUP_CLASSES)
 duty-paths: $(DUMP_DB) flow/duty_paths.tcl flow/one_corner.tcl $(CONSTRAINTS) | $(REPORTS)
 	$(call LAYOUT_WITH,DUTY_DB=$(DUMP_DB) DUTY_OUT=$(REPORTS)/duty_paths.txt,$(REPORTS)/duty_paths.log,flow/duty_paths.tcl)
 	@grep -E '^(fall|rise) to rise|Startpoint|Endpoint|uncertainty|slack \(' $(REPORTS)/duty_paths.txt
+
+# static IR drop estimate of each rail, on the placed layout unless IR_STAGE names another, and on
+# a copy without the met5 straps of vssd1, where it must stop
+IR_STAGE ?= 3_3_place
+.PHONY: ir-estimate ir-estimate-bad
+ir-estimate: $(BUILD)/$(IR_STAGE).odb flow/ir_estimate.tcl flow/run_figures.tcl $(ACTIVITY) | $(REPORTS)
+	$(call LAYOUT_WITH,IR_DB=$< IR_OUT=$(REPORTS)/ir_$(IR_STAGE).txt,$(REPORTS)/ir_$(IR_STAGE).log,flow/ir_estimate.tcl)
+	@cat $(REPORTS)/ir_$(IR_STAGE).txt
+
+ir-estimate-bad: $(BUILD)/3_3_place.odb flow/ir_estimate.tcl tests/cases/ir_strapless.tcl $(ACTIVITY) | $(REPORTS)
+	@mkdir -p $(BAD)
+	$(call LAYOUT_WITH,BAD_DB=$< BAD_OUT=$(BAD)/ir_strapless.odb,$(BAD)/ir_strapless_make.log,tests/cases/ir_strapless.tcl)
+	$(call bad_input,ir_strapless,-ne 0,$(call LAYOUT_WITH,IR_DB=$(BAD)/ir_strapless.odb IR_OUT=$(BAD)/ir_strapless.txt,\
+	    $(BAD)/ir_strapless.log,flow/ir_estimate.tcl),no met5 strap on vssd1,$(BAD)/ir_strapless.log)
+	@rm -f $(BAD)/ir_strapless.odb
+
