@@ -122,7 +122,7 @@ ci-flow: $(BUILD)/3_3_place.odb
 	$(call CI_CHECKS,$(BUILD)/ci_func.log)
 	CHECK_MODE=shift CHECK_DB=$(BUILD)/3_3_place.odb $(LAYOUT) $(BUILD)/ci_shift.log flow/checks.tcl > /dev/null
 	$(call CI_CHECKS,$(BUILD)/ci_shift.log)
-	$(PYTHON) scripts/check_floorplan.py $(BUILD)/3_3_place.def $(BUILD)/2_1_floorplan.log $(BUILD)/scan_chains.txt
+	$(PYTHON) scripts/check_floorplan.py --outline $(OUTLINE) $(BUILD)/3_3_place.def $(BUILD)/2_1_floorplan.log $(BUILD)/scan_chains.txt
 
 # equivalence of the stitched netlist and the RTL
 EQ := $(BUILD)/eq

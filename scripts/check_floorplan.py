@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
-"""Hold a placed bsync layout and the flow's settings to the floorplan and scan targets.
+"""Hold a placed bsync layout and the flow's settings to the floorplan and scan targets of an outline.
 
-usage: check_floorplan.py PLACED.def FLOORPLAN.log SCAN_CHAINS.txt
+usage: check_floorplan.py [--outline block|compact] PLACED.def FLOORPLAN.log SCAN_CHAINS.txt
 
 Exits 1 on the first run that finds a fault, and also when an input is missing or unreadable.
 """
+import argparse
 import os
 import re
 import sys
@@ -16,10 +17,8 @@ SRAM_LEFS = [
     for name in ("sky130_sram_1kbyte_1rw1r_32x256_8", "sky130_sram_2kbyte_1rw1r_32x512_8")
 ]
 
-UTILIZATION = 46.0
-UTILIZATION_TOLERANCE = 0.5
-ASPECT = 1.6
-ASPECT_TOLERANCE = 0.02
+ROW_HEIGHT = 2.72
+SITE_WIDTH = 0.46
 SRAM_SPACING = 60.0
 HALO_X = 20.0
 HALO_Y = 10.0
@@ -27,21 +26,79 @@ GRID_PITCH = 6.9
 GRID_OFFSET = 0.8
 GRID_TOLERANCE = 1.0
 CHAINS = 8
+WEST_PINS = 66
+EAST_PINS = 139
+# east_clk sits on the met3 track nearest the middle of its window
+CLOCK_PIN_TOLERANCE = 1.0
 ROUTING_LAYERS = {"met1", "met2", "met3", "met4"}
 SUPPLY_LAYERS = {"met1", "met4", "met5"}
 NORTH_ROW = ["u_start_phase_a", "u_run_phase", "u_run_rate", "u_start_phase_b"]
 SOUTH_ROW = ["u_start_rate_a", "u_curv_a", "u_curv_b", "u_start_rate_b"]
-ORIENTATION = {
-    "u_start_phase_a": "N", "u_run_phase": "N", "u_run_rate": "N", "u_start_phase_b": "N",
-    "u_start_rate_a": "FS", "u_curv_a": "FS", "u_curv_b": "FS", "u_start_rate_b": "FS",
+TURNED = {"W", "E", "FW", "FE"}
+
+OUTLINES = {
+    "block": {
+        "settings": [
+            ("flow/floorplan_block.tcl", r"set core_width \[expr \{6466 \* \$site_width\}\]"),
+            ("flow/floorplan_block.tcl", r"set rows 681\b"),
+        ],
+        "sites": 6466,
+        "rows": 681,
+        "utilization": 46.0,
+        "utilization_tolerance": 0.5,
+        "core_aspect": (1.6, 0.02),
+        "slot": None,
+        "orientation": {
+            "u_start_phase_a": "N", "u_run_phase": "N", "u_run_rate": "N", "u_start_phase_b": "N",
+            "u_start_rate_a": "FS", "u_curv_a": "FS", "u_curv_b": "FS", "u_start_rate_b": "FS",
+        },
+        "data_face": {
+            "u_start_phase_a": "south", "u_run_phase": "south", "u_run_rate": "south", "u_start_phase_b": "south",
+            "u_start_rate_a": "north", "u_curv_a": "north", "u_curv_b": "north", "u_start_rate_b": "north",
+        },
+        "columns": {},
+        "control_face": {},
+        "pin_gap": 60.0,
+        "strip": {"west": 0.0, "east": 16.1},
+    },
+    "compact": {
+        "settings": [
+            ("flow/floorplan_compact.tcl", r"set core_width \[expr \{5783 \* \$site_width\}\]"),
+            ("flow/floorplan_compact.tcl", r"set rows 606\b"),
+        ],
+        "sites": 5783,
+        "rows": 606,
+        # 0.4 points either way: the top, 58.7%, is where the floorplan stage stops, so the check
+        # passes nothing that the stage refuses, and 0.4 points of this core (17,500 um2, about 4%
+        # of the cell area) is more than rounding the stated figure to a tenth can hide
+        "utilization": 58.3,
+        "utilization_tolerance": 0.4,
+        "core_aspect": None,
+        # width, height, aspect and its relative tolerance of the die
+        "slot": (2700.0, 1687.5, 1.6, 0.01),
+        "orientation": {
+            "u_start_phase_a": "W", "u_run_phase": "N", "u_run_rate": "N", "u_start_phase_b": "FW",
+            "u_start_rate_a": "FE", "u_curv_a": "FS", "u_curv_b": "FS", "u_start_rate_b": "E",
+        },
+        "data_face": {
+            "u_start_phase_a": "east", "u_run_phase": "south", "u_run_rate": "south", "u_start_phase_b": "west",
+            "u_start_rate_a": "east", "u_curv_a": "north", "u_curv_b": "north", "u_start_rate_b": "west",
+        },
+        # north over south
+        "columns": {"west": ("u_start_phase_a", "u_start_rate_a"), "east": ("u_start_phase_b", "u_start_rate_b")},
+        "control_face": {
+            "u_start_phase_a": "south", "u_start_rate_a": "north", "u_start_phase_b": "south", "u_start_rate_b": "north",
+        },
+        "pin_gap": 200.0,
+        "strip": {"west": 16.1, "east": 16.1},
+    },
 }
+
 BUFFER = re.compile(r"__(buf|bufbuf|clkbuf|dlygate4sd\d|dlymetal6s\d+s|clkdlybuf4s\d+)_\d+$")
 INVERTER = re.compile(r"__(inv|clkinv|clkinvlp|bufinv)_\d+$")
 MUX = re.compile(r"__mux2i?_\d+$")
 REGISTER = re.compile(r"__s?(e)?df\w+_\d+$")
 FLOW_SETTINGS = [
-    ("flow/floorplan.tcl", r"set core_width \[expr \{6466 \* \$site_width\}\]"),
-    ("flow/floorplan.tcl", r"set rows 681\b"),
     ("flow/place.tcl", r"set_routing_layers -signal met1-met4\b"),
     ("flow/detail_place.tcl", r"set_routing_layers -signal met1-met4\b"),
     ("flow/pdn.tcl", r"add_pdn_stripe -grid cells -layer met4\b"),
@@ -58,7 +115,7 @@ def fault(message):
 
 
 def read_lef(paths):
-    """Size and pin directions of each macro in the LEF files."""
+    """Size, pin directions and pin shapes of each macro in the LEF files."""
     masters = {}
     for path in paths:
         text = open(path).read()
@@ -66,10 +123,13 @@ def read_lef(paths):
             name, body = match.group(1), match.group(2)
             size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
             pins = {}
+            shapes = {}
             for pin in re.finditer(r"PIN (\S+)(.*?)END \1", body, re.S):
                 direction = re.search(r"DIRECTION (\w+)", pin.group(2))
                 pins[pin.group(1)] = direction.group(1) if direction else "INOUT"
-            masters[name] = (float(size.group(1)), float(size.group(2)), pins)
+                shapes[pin.group(1)] = [tuple(float(v) for v in rect) for rect in re.findall(
+                    r"RECT\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)", pin.group(2))]
+            masters[name] = (float(size.group(1)), float(size.group(2)), pins, shapes)
     return masters
 
 
@@ -137,46 +197,65 @@ def read_def(path):
             layers.add(words[0])
     design["supply_layers"] = layers
     design["top_vias"] = top_vias
-    core = re.findall(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+)", text, re.M)
-    return design, core
+    rows = [
+        (float(x) / units, float(y) / units, float(count) * float(step) / units)
+        for x, y, count, step in re.findall(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+)", text, re.M)
+    ]
+    return design, rows
 
 
-def check_settings():
-    for path, pattern in FLOW_SETTINGS:
+def check_settings(outline):
+    for path, pattern in FLOW_SETTINGS + outline["settings"]:
         if not os.path.exists(path) or not re.search(pattern, open(path).read(), re.M):
             fault(f"setting '{pattern}' not found in {path}")
 
 
-def check_outline(design, rows, log_path, masters):
-    units = design["units"]
+def check_outline(design, rows, log_path, masters, outline):
     if not rows:
         fault("no rows in the layout")
         return None
     row_height = masters["sky130_fd_sc_hd__tapvpwrvgnd_1"][1]
-    core_lx = min(float(r[0]) for r in rows) / units
-    core_ly = min(float(r[1]) for r in rows) / units
-    core_ux = max(float(r[0]) + float(r[2]) * float(r[3]) for r in rows) / units
-    core_uy = max(float(r[1]) for r in rows) / units + row_height
+    core_lx = min(x for x, y, width in rows)
+    core_ly = min(y for x, y, width in rows)
+    core_ux = max(x + width for x, y, width in rows)
+    core_uy = max(y for x, y, width in rows) + row_height
     width, height = core_ux - core_lx, core_uy - core_ly
     aspect = width / height
-    print(f"core {width:.2f} x {height:.2f} um, aspect {aspect:.3f}")
-    if width <= height or abs(aspect - ASPECT) > ASPECT_TOLERANCE:
-        fault(f"core aspect {aspect:.3f} against {ASPECT} with the long side west to east")
+    sites, row_count = round(width / SITE_WIDTH), round(height / row_height)
+    print(f"core {width:.2f} x {height:.2f} um, {row_count} rows of {sites} sites, aspect {aspect:.3f}")
+    if (row_count, sites) != (outline["rows"], outline["sites"]):
+        fault(f"core of {row_count} rows of {sites} sites, not {outline['rows']} rows of {outline['sites']}")
+
+    if outline["core_aspect"]:
+        wanted, tolerance = outline["core_aspect"]
+        if width <= height or abs(aspect - wanted) > tolerance:
+            fault(f"core aspect {aspect:.3f} against {wanted} with the long side west to east")
+
+    if outline["slot"]:
+        slot_width, slot_height, wanted, tolerance = outline["slot"]
+        die_lx, die_ly, die_ux, die_uy = design["die"]
+        die_width, die_height = die_ux - die_lx, die_uy - die_ly
+        die_aspect = die_width / die_height
+        print(f"die {die_width:.2f} x {die_height:.2f} um, aspect {die_aspect:.4f}")
+        if die_width > slot_width or die_height > slot_height:
+            fault(f"die {die_width:.2f} x {die_height:.2f} um exceeds the {slot_width} x {slot_height} um slot")
+        if die_width <= die_height or abs(die_aspect / wanted - 1.0) > tolerance:
+            fault(f"die aspect {die_aspect:.4f} against {wanted} within {100 * tolerance:.0f}% with the long side west to east")
 
     line = None
     if os.path.exists(log_path):
         for text in open(log_path):
-            if text.startswith("floorplan:"):
+            if text.startswith("floorplan: cells"):
                 line = text
-    if not line:
-        fault(f"no floorplan line in {log_path}")
+    match = line and re.search(r"cells ([\d.]+) um2, srams ([\d.]+) um2, .*core ([\d.]+) x ([\d.]+) um", line)
+    if not match:
+        fault(f"no readable floorplan line in {log_path}")
     else:
-        match = re.search(r"cells ([\d.]+) um2, srams ([\d.]+) um2, .*core ([\d.]+) x ([\d.]+) um", line)
         cells, srams, log_width, log_height = (float(v) for v in match.groups())
         utilization = 100.0 * (cells + srams) / (width * height)
         print(f"utilization of the scan netlist and memories {utilization:.2f}%")
-        if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
-            fault(f"utilization {utilization:.2f}% against {UTILIZATION}%")
+        if abs(utilization - outline["utilization"]) > outline["utilization_tolerance"]:
+            fault(f"utilization {utilization:.2f}% against {outline['utilization']}% +- {outline['utilization_tolerance']}")
         if abs(log_width - width) > 0.5 or abs(log_height - height) > 0.5:
             fault(f"core {width:.2f} x {height:.2f} differs from the floorplan's {log_width} x {log_height}")
 
@@ -193,18 +272,45 @@ def sram_boxes(design, masters):
     for name, (master, x, y, orient, status) in design["components"].items():
         if not master.startswith("sky130_sram_"):
             continue
-        width, height, _ = masters[master]
-        boxes[name.split(".")[0]] = (x, y, x + width, y + height, orient, status)
+        width, height = masters[master][:2]
+        if orient in TURNED:
+            width, height = height, width
+        boxes[name.split(".")[0]] = (x, y, x + width, y + height, orient, status, master)
     return boxes
 
 
-def check_macros(design, core, masters):
+def placed_point(orient, x, y, width, height):
+    """A point of a macro's own frame in the frame of its placed box, lower left at 0, 0."""
+    return {
+        "N": (x, y), "S": (width - x, height - y), "FN": (width - x, y), "FS": (x, height - y),
+        "W": (height - y, x), "E": (y, width - x), "FW": (y, x), "FE": (height - y, width - x),
+    }[orient]
+
+
+def pin_face(box, master, prefix):
+    """The face of a placed macro nearest the centre of its pins PREFIX[n]."""
+    lx, ly, ux, uy, orient = box[:5]
+    width, height, _, shapes = master
+    points = [
+        placed_point(orient, (rect[0] + rect[2]) / 2, (rect[1] + rect[3]) / 2, width, height)
+        for pin, rects in shapes.items() if pin.startswith(prefix + "[") for rect in rects
+    ]
+    if not points or orient not in ("N", "S", "FN", "FS", "W", "E", "FW", "FE"):
+        return None
+    x = sum(point[0] for point in points) / len(points)
+    y = sum(point[1] for point in points) / len(points)
+    distances = {"west": x, "east": ux - lx - x, "south": y, "north": uy - ly - y}
+    return min(distances, key=distances.get)
+
+
+def check_macros(design, core, masters, outline):
     core_lx, core_ly, core_ux, core_uy = core
     boxes = sram_boxes(design, masters)
     if len(boxes) != 8:
         fault(f"{len(boxes)} memories placed, 8 expected")
     rows = {"north": [], "south": []}
-    for name, (lx, ly, ux, uy, orient, status) in sorted(boxes.items()):
+    for name, box in sorted(boxes.items()):
+        lx, ly, ux, uy, orient, status, master = box
         if status not in ("FIXED", "FIRM", "COVER"):
             fault(f"{name} is {status}, not fixed")
         if abs(uy - core_uy) < 0.01:
@@ -217,9 +323,20 @@ def check_macros(design, core, masters):
         allowed = NORTH_ROW if row == "north" else SOUTH_ROW
         if name not in allowed:
             fault(f"{name} stands in the {row} row")
-        wanted = ORIENTATION.get(name)
+        wanted = outline["orientation"].get(name)
         if orient != wanted:
             fault(f"{name} in the {row} row has orientation {orient}, not {wanted}")
+
+        # data toward the band, port 0 address of a column toward its window
+        face = pin_face(box, masters[master], "dout0")
+        wanted = outline["data_face"].get(name)
+        if face != wanted:
+            fault(f"{name} has its data pins on the {face} face, not the {wanted} face toward the band")
+        wanted = outline["control_face"].get(name)
+        face = pin_face(box, masters[master], "addr0")
+        if wanted and face != wanted:
+            fault(f"{name} has its port 0 address on the {face} face, not the {wanted} face toward the window")
+
         if lx < core_lx or ux > core_ux:
             fault(f"{name} leaves the core")
         miss = (uy - GRID_OFFSET) % GRID_PITCH
@@ -228,6 +345,7 @@ def check_macros(design, core, masters):
         if miss > GRID_TOLERANCE:
             print(f"note: {name} top edge is {miss:.2f} um from the grid offset")
         rows[row].append((lx, ux, name))
+
     for row, spans in rows.items():
         spans.sort()
         expected = NORTH_ROW if row == "north" else SOUTH_ROW
@@ -237,7 +355,52 @@ def check_macros(design, core, masters):
         for (_, west_ux, west), (east_lx, _, east) in zip(spans, spans[1:]):
             if east_lx - west_ux < SRAM_SPACING - 0.01:
                 fault(f"{west} and {east} stand {east_lx - west_ux:.2f} um apart, under {SRAM_SPACING}")
+        low, high = pin_gap(spans, core)
+        print(f"{row} pin gap {low:.2f} to {high:.2f} um")
+        if high - low < outline["pin_gap"] - 0.01:
+            fault(f"{row} pin gap of {high - low:.2f} um, under {outline['pin_gap']}")
+
+    # columns: one span, window between the two
+    for side, (north, south) in outline["columns"].items():
+        if north not in boxes or south not in boxes:
+            continue
+        upper, lower = boxes[north], boxes[south]
+        if abs(upper[0] - lower[0]) > 0.01 or abs(upper[2] - lower[2]) > 0.01:
+            fault(f"{north} and {south} do not line up in the {side} column")
+        print(f"{side} column window {lower[3]:.2f} to {upper[1]:.2f} um")
+        if upper[1] - lower[3] < outline["pin_gap"] - 0.01:
+            fault(f"{side} column window of {upper[1] - lower[3]:.2f} um, under {outline['pin_gap']}")
     return boxes, rows
+
+
+def pin_gap(spans, core):
+    """The widest space between neighbours of a row, which takes the row's pins."""
+    widest = max(zip(spans, spans[1:]), key=lambda pair: pair[1][0] - pair[0][1], default=None)
+    return (widest[0][1], widest[1][0]) if widest else (core[0], core[2])
+
+
+def check_strips(rows, core, boxes, sram_rows, outline):
+    core_lx, core_ly, core_ux, core_uy = core
+    row_ys = sorted({y for x, y, width in rows})
+    for side in ("west", "east"):
+        strip = outline["strip"][side]
+        ys = {round(y, 3) for x, y, width in rows if abs(width - strip) < 0.01
+              and abs((x if side == "west" else x + width) - (core_lx if side == "west" else core_ux)) < 0.01}
+        for row, spans in sram_rows.items():
+            if not spans:
+                continue
+            lx, ux, name = sorted(spans)[0 if side == "west" else -1]
+            gap = lx - core_lx if side == "west" else core_ux - ux
+            if abs(gap - HALO_X - strip) > 0.01:
+                fault(f"{name} stands {gap:.2f} um from the {side} core edge, not {HALO_X + strip:.2f}")
+            if not strip:
+                continue
+            ly, uy = boxes[name][1], boxes[name][3]
+            beside = [y for y in row_ys if y > ly - 0.01 and y + ROW_HEIGHT < uy + 0.01]
+            missing = [y for y in beside if round(y, 3) not in ys]
+            print(f"{side} strip beside {name}: {len(beside) - len(missing)} rows of {strip} um")
+            if missing:
+                fault(f"{len(missing)} of {len(beside)} rows beside {name} lack a {strip} um strip at the {side} edge, such as at {missing[0]:.2f}")
 
 
 def check_keepouts(design, boxes, masters):
@@ -246,7 +409,7 @@ def check_keepouts(design, boxes, masters):
     for name, (master, x, y, orient, status) in design["components"].items():
         if master.startswith("sky130_sram_") or x is None or master not in masters:
             continue
-        width, height, _ = masters[master]
+        width, height = masters[master][:2]
         for lx, ly, ux, uy, sram in halos:
             if x < ux and x + width > lx and y < uy and y + height > ly:
                 count += 1
@@ -259,7 +422,7 @@ def check_keepouts(design, boxes, masters):
         fault(f"{len(unplaced)} cells unplaced, such as {unplaced[0]}")
 
 
-def check_pins(design, core, rows):
+def check_pins(design, core, rows, boxes):
     die_lx, die_ly, die_ux, die_uy = design["die"]
     core_lx, core_ly, core_ux, core_uy = core
     pins = design["pins"]
@@ -271,18 +434,22 @@ def check_pins(design, core, rows):
         edges = {"west": x - die_lx, "east": die_ux - x, "south": y - die_ly, "north": die_uy - y}
         return min(edges, key=edges.get)
 
-    def gap(row):
-        spans = sorted(rows[row])
-        widest = max(zip(spans, spans[1:]), key=lambda pair: pair[1][0] - pair[0][1], default=None)
-        return (widest[0][1], widest[1][0]) if widest else (core_lx, core_ux)
+    # west and east windows: between the end macros of the two rows
+    def window(end):
+        if not rows["north"] or not rows["south"]:
+            return core_ly, core_uy
+        north = sorted(rows["north"])[end][2]
+        south = sorted(rows["south"])[end][2]
+        return boxes[south][3], boxes[north][1]
 
-    north_gap, south_gap = gap("north"), gap("south")
-    band = (core_ly + 416.54, core_uy - 416.54)
+    west_window, east_window = window(0), window(-1)
+    print(f"pin windows west {west_window[0]:.2f} to {west_window[1]:.2f} um, east {east_window[0]:.2f} to {east_window[1]:.2f} um")
     groups = [
-        ("west", lambda n: n.startswith("west_"), "west", band),
-        ("east", lambda n: n.startswith("east_"), "east", band),
-        ("ahb", lambda n: n.startswith("h"), "north", north_gap),
-        ("south", lambda n: n.startswith("scan_") or n in ("test_mode", "clk_core", "core_rst_n"), "south", south_gap),
+        ("west", lambda n: n.startswith("west_"), "west", west_window),
+        ("east", lambda n: n.startswith("east_"), "east", east_window),
+        ("ahb", lambda n: n.startswith("h"), "north", pin_gap(sorted(rows["north"]), core)),
+        ("south", lambda n: n.startswith("scan_") or n in ("test_mode", "clk_core", "core_rst_n"), "south",
+         pin_gap(sorted(rows["south"]), core)),
     ]
     for name, (layer, x, y, use) in pins.items():
         if use in ("POWER", "GROUND"):
@@ -302,11 +469,26 @@ def check_pins(design, core, rows):
             break
         else:
             fault(f"pin {name} belongs to no interface")
+
+    for prefix, wanted in (("west_", WEST_PINS), ("east_", EAST_PINS)):
+        count = sum(1 for name in pins if name.startswith(prefix))
+        if count != wanted:
+            fault(f"{count} {prefix}* pins, {wanted} expected")
+
+    # east_clk mid-window with half the data below it
     data = [pins[n][2] for n in pins if n.startswith("east_") and n != "east_clk" and pins[n][2] is not None]
-    if "east_clk" in pins and data:
-        below = sum(1 for y in data if y < pins["east_clk"][2])
+    clock_y = pins.get("east_clk", (None, None, None))[2]
+    if clock_y is None:
+        fault("east_clk is not placed")
+    else:
+        middle = sum(east_window) / 2
+        print(f"east_clk at {clock_y:.2f} um, east window middle {middle:.2f} um")
+        if abs(clock_y - middle) > CLOCK_PIN_TOLERANCE:
+            fault(f"east_clk at {clock_y:.2f} um, not within {CLOCK_PIN_TOLERANCE} um of the east window's middle {middle:.2f}")
+        below = sum(1 for y in data if y < clock_y)
         if abs(2 * below - len(data)) > 2:
             fault(f"east_clk has {below} of its {len(data)} data pins below it, not half")
+
     counts = {}
     for name in pins:
         if pins[name][3] not in ("POWER", "GROUND"):
@@ -478,24 +660,29 @@ def check_chains(design, chain_path, masters):
 
 
 def main():
-    if len(sys.argv) != 4:
-        print(__doc__)
-        return 2
-    def_path, log_path, chain_path = sys.argv[1:]
+    parser = argparse.ArgumentParser(description="Hold a placed layout to the floorplan and scan targets of its outline.")
+    parser.add_argument("--outline", choices=sorted(OUTLINES), default="block")
+    parser.add_argument("placed_def")
+    parser.add_argument("floorplan_log")
+    parser.add_argument("scan_chains")
+    args = parser.parse_args()
+    outline = OUTLINES[args.outline]
+    print(f"outline {args.outline}")
     try:
         masters = read_lef([CELL_LEF] + SRAM_LEFS)
-        design, rows = read_def(def_path)
+        design, rows = read_def(args.placed_def)
     except (OSError, AttributeError) as error:
         print(f"FAIL cannot read the inputs: {error}")
         return 1
-    check_settings()
-    core = check_outline(design, rows, log_path, masters)
+    check_settings(outline)
+    core = check_outline(design, rows, args.floorplan_log, masters, outline)
     if core:
-        boxes, sram_rows = check_macros(design, core, masters)
+        boxes, sram_rows = check_macros(design, core, masters, outline)
+        check_strips(rows, core, boxes, sram_rows, outline)
         check_keepouts(design, boxes, masters)
-        check_pins(design, core, sram_rows)
+        check_pins(design, core, sram_rows, boxes)
         check_grid(design, boxes)
-    check_chains(design, chain_path, masters)
+    check_chains(design, args.scan_chains, masters)
     print(f"{0 if faults else 1} passed, {1 if faults else 0} failed")
     return 1 if faults else 0
 
