@@ -35,7 +35,7 @@ SRAM_VIEWS := $(foreach macro,$(SRAMS),$(VIEWS)/$(macro).lef $(VIEWS)/$(macro)_T
 
 export TMPDIR := /tmp
 
-.PHONY: all synth floorplan place signoff ci ci-model ci-function ci-flow ci-equivalence ci-early early clean FORCE
+.PHONY: all synth floorplan place signoff ci ci-model ci-function ci-flow floorplan-check-bad ci-equivalence ci-early early clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -124,6 +124,24 @@ ci-flow: $(BUILD)/3_3_place.odb
 	$(call CI_CHECKS,$(BUILD)/ci_shift.log)
 	$(PYTHON) scripts/check_floorplan.py --outline $(OUTLINE) $(BUILD)/3_3_place.def $(BUILD)/2_1_floorplan.log $(BUILD)/scan_chains.txt
 
+# floorplan check on a compact layout with u_start_phase_a turned to E and west_data_h[0] moved
+# below its window: it must fail on those two and on nothing else
+FLOORPLAN_BAD_FROM ?= build/compact
+FLOORPLAN_BAD := build/floorplan_bad
+
+$(BUILD)/3_3_place.def: $(BUILD)/3_3_place.odb ;
+
+floorplan-check-bad: $(FLOORPLAN_BAD_FROM)/3_3_place.def scripts/check_floorplan.py tests/cases/floorplan_turned.py
+	mkdir -p $(FLOORPLAN_BAD)
+	$(PYTHON) tests/cases/floorplan_turned.py $< $(FLOORPLAN_BAD)/3_3_place.def
+	$(PYTHON) scripts/check_floorplan.py --outline compact $(FLOORPLAN_BAD)/3_3_place.def \
+	    $(FLOORPLAN_BAD_FROM)/2_1_floorplan.log $(FLOORPLAN_BAD_FROM)/scan_chains.txt > $(FLOORPLAN_BAD)/check.txt; \
+	    status=$$?; cat $(FLOORPLAN_BAD)/check.txt; test $$status -eq 1
+	grep -qxF 'FAIL u_start_phase_a in the north row has orientation E, not W' $(FLOORPLAN_BAD)/check.txt
+	grep -qxF 'FAIL u_start_phase_a has its data pins on the west face, not the east face toward the band' $(FLOORPLAN_BAD)/check.txt
+	grep -qxE 'FAIL pin west_data_h\[0\] at 300\.0 lies outside [0-9.]+ to [0-9.]+ on the west edge' $(FLOORPLAN_BAD)/check.txt
+	! grep '^FAIL' $(FLOORPLAN_BAD)/check.txt | grep -v -e '^FAIL u_start_phase_a ' -e '^FAIL pin west_data_h\[0\] '
+
 # equivalence of the stitched netlist and the RTL
 EQ := $(BUILD)/eq
 
@@ -146,9 +164,10 @@ early: $(BUILD)/3_3_place.odb
 # continuous integration
 # the model's own tests, the function checks of sign-off, the bench with hclk drifting, the bench
 # on a bad reset synchronizer and on bad SRAM clock gates (the wrappers' check and the bench's), the
-# unit and four-state simulations, the flow through placement with its checks, equivalence, and the
-# early sign-off
-ci: ci-model ci-function sim-drift sim-reset-bad sim-sram-clock-bad sim-sram-clock-bench-bad sim-fifo sim-fifo-bad sim-sincos sim-sincos-bad sim-xcheck ci-flow ci-equivalence ci-early
+# unit and four-state simulations, the flow through placement with its checks (and, on the compact
+# outline, the floorplan check on a spoiled copy), equivalence, and the early sign-off
+ci: ci-model ci-function sim-drift sim-reset-bad sim-sram-clock-bad sim-sram-clock-bench-bad sim-fifo sim-fifo-bad sim-sincos sim-sincos-bad sim-xcheck ci-flow \
+    $(if $(filter compact,$(OUTLINE)),floorplan-check-bad) ci-equivalence ci-early
 
 ci-model:
 	$(PYTHON) -m pytest -q model/test_model.py
