@@ -37,7 +37,7 @@ SRAM_VIEWS := $(foreach macro,$(SRAMS),$(VIEWS)/$(macro).lef $(VIEWS)/$(macro)_T
 
 export TMPDIR := /tmp
 
-.PHONY: all synth floorplan place signoff signoff-outline ci ci-compact ci-model ci-function ci-flow ci-equivalence ci-early early clean FORCE
+.PHONY: all synth floorplan place signoff signoff-outline ci ci-compact ci-model ci-function ci-flow floorplan-check-bad ci-equivalence ci-early early clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -124,7 +124,25 @@ ci-flow: $(BUILD)/3_3_place.odb
 	$(call CI_CHECKS,$(BUILD)/ci_func.log)
 	CHECK_MODE=shift CHECK_DB=$(BUILD)/3_3_place.odb $(LAYOUT) $(BUILD)/ci_shift.log flow/checks.tcl > /dev/null
 	$(call CI_CHECKS,$(BUILD)/ci_shift.log)
-	$(PYTHON) scripts/check_floorplan.py $(BUILD)/3_3_place.def $(BUILD)/2_1_floorplan.log $(BUILD)/scan_chains.txt
+	$(PYTHON) scripts/check_floorplan.py --outline $(OUTLINE) $(BUILD)/3_3_place.def $(BUILD)/2_1_floorplan.log $(BUILD)/scan_chains.txt
+
+# floorplan check on a compact layout with u_start_phase_a turned to E and west_data_h[0] moved
+# below its window: it must fail on those two and on nothing else
+FLOORPLAN_BAD_FROM ?= build/compact
+FLOORPLAN_BAD := build/floorplan_bad
+
+$(BUILD)/3_3_place.def: $(BUILD)/3_3_place.odb ;
+
+floorplan-check-bad: $(FLOORPLAN_BAD_FROM)/3_3_place.def scripts/check_floorplan.py tests/cases/floorplan_turned.py
+	mkdir -p $(FLOORPLAN_BAD)
+	$(PYTHON) tests/cases/floorplan_turned.py $< $(FLOORPLAN_BAD)/3_3_place.def
+	$(PYTHON) scripts/check_floorplan.py --outline compact $(FLOORPLAN_BAD)/3_3_place.def \
+	    $(FLOORPLAN_BAD_FROM)/2_1_floorplan.log $(FLOORPLAN_BAD_FROM)/scan_chains.txt > $(FLOORPLAN_BAD)/check.txt; \
+	    status=$$?; cat $(FLOORPLAN_BAD)/check.txt; test $$status -eq 1
+	grep -qxF 'FAIL u_start_phase_a in the north row has orientation E, not W' $(FLOORPLAN_BAD)/check.txt
+	grep -qxF 'FAIL u_start_phase_a has its data pins on the west face, not the east face toward the band' $(FLOORPLAN_BAD)/check.txt
+	grep -qxE 'FAIL pin west_data_h\[0\] at 300\.0 lies outside [0-9.]+ to [0-9.]+ on the west edge' $(FLOORPLAN_BAD)/check.txt
+	! grep '^FAIL' $(FLOORPLAN_BAD)/check.txt | grep -v -e '^FAIL u_start_phase_a ' -e '^FAIL pin west_data_h\[0\] '
 
 # equivalence of the stitched netlist and the RTL
 EQ := $(BUILD)/eq
@@ -150,7 +168,7 @@ early: $(BUILD)/3_3_place.odb
 # check on bad inputs, the bench on a bad reset synchronizer and on bad SRAM clock gates (the
 # wrappers' check and the bench's), the unit and four-state simulations, the flow through placement
 # with its checks, equivalence, and the early sign-off, and the compact outline's flow through
-# placement with its checks and early sign-off
+# placement with its checks, the floorplan check on a spoiled copy and its early sign-off
 ci: ci-model ci-function sim-drift sim-drift-bad sim-reset-bad sim-sram-clock-bad sim-sram-clock-bench-bad sim-fifo sim-fifo-bad sim-sincos sim-sincos-bad sim-xcheck ci-flow ci-equivalence ci-early ci-compact
 
 ci-model:
@@ -163,7 +181,7 @@ ci-early: $(BUILD)/3_3_place.odb
 	signoff run $(CONFIG) --early $(BUILD)/3_3_place.def --out build/signoff/ci-early$(OUTLINE_TAG)
 
 ci-compact:
-	$(MAKE) ci-flow ci-early OUTLINE=compact
+	$(MAKE) ci-flow floorplan-check-bad ci-early OUTLINE=compact
 
 clean:
 	rm -rf $(BUILD) $(VIEWS)
