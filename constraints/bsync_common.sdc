@@ -3,16 +3,17 @@
 # follows it is derived from clk_core_period.
 source constraints/bsync_period.sdc
 create_clock -name clk_core -period $clk_core_period [get_ports clk_core]
-set_clock_uncertainty -setup 0.36 [get_clocks clk_core]
+set clk_core_setup_uncertainty 0.36
+set_clock_uncertainty -setup $clk_core_setup_uncertainty [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 # duty cycle
 # clk_core may reach its pin at 48 to 52% high, so either phase can be 2% of the period short. The
 # SRAMs launch read data on the falling edge of clk0 and the engine captures it on the next rising
 # edge, so a path between opposite edges of clk_core takes that loss as setup uncertainty on top of
-# the 0.36 ns; rising to rising keeps 0.36 ns, and hold keeps 0.05 ns on every edge pair.
+# the base uncertainty; rising to rising keeps the base, and hold keeps 0.05 ns on every edge pair.
 set duty_cycle_loss [expr {0.02 * $clk_core_period}]
-set_clock_uncertainty -setup [expr {0.36 + $duty_cycle_loss}] -fall_from [get_clocks clk_core] -rise_to [get_clocks clk_core]
-set_clock_uncertainty -setup [expr {0.36 + $duty_cycle_loss}] -rise_from [get_clocks clk_core] -fall_to [get_clocks clk_core]
+set_clock_uncertainty -setup [expr {$clk_core_setup_uncertainty + $duty_cycle_loss}] -fall_from [get_clocks clk_core] -rise_to [get_clocks clk_core]
+set_clock_uncertainty -setup [expr {$clk_core_setup_uncertainty + $duty_cycle_loss}] -rise_from [get_clocks clk_core] -fall_to [get_clocks clk_core]
 
 # clk_half
 # the divider's register feeds a buffer, and the clock starts on the buffer's output so that the tree builder sees a plain cell
