@@ -31,16 +31,24 @@ write_sdf {*}$::env(SDF_OPTIONS) $handoff/bsync_$corner.sdf
 
 if {$corner eq "tt_025C_1v80"} {
     write_sdc $handoff/bsync_func.sdc
-    # The timer writes no uncertainty between clock edges, so the duty-cycle loss that the
-    # constraints add between opposite edges of clk_core is written after the rest.
-    if {![info exists ::duty_cycle_loss]} { error "views: the constraints set no duty-cycle loss for clk_core" }
-    set file [open $handoff/bsync_func.sdc a]
-    foreach edges {{-fall_from -rise_to} {-rise_from -fall_to}} {
-        lassign $edges from to
-        puts $file [format "set_clock_uncertainty -setup %.4f %s \[get_clocks clk_core\] %s \[get_clocks clk_core\]" \
-            [expr {0.36 + $::duty_cycle_loss}] $from $to]
+    # The writer keeps the uncertainty between opposite edges of clk_core, as in
+    #   set_clock_uncertainty -fall_from [get_clocks {clk_core}] -rise_to [get_clocks {clk_core}]  -setup 0.5600
+    # so nothing is appended. The session stops if either edge pair is missing or differs from the
+    # constraints.
+    if {![info exists ::clk_core_setup_uncertainty] || ![info exists ::duty_cycle_loss]} {
+        error "views: the constraints state no setup uncertainty or duty-cycle loss for clk_core"
     }
+    set edge_uncertainty [format %.4f [expr {$::clk_core_setup_uncertainty + $::duty_cycle_loss}]]
+    set file [open $handoff/bsync_func.sdc]
+    set written [read $file]
     close $file
+    set clock {\[get_clocks \{?clk_core\}?\]}
+    foreach {from to} {fall_from rise_to rise_from fall_to} {
+        set line "^set_clock_uncertainty .*-$from $clock -$to $clock .*-setup [string map {. \\.} $edge_uncertainty]\$"
+        if {![regexp -line $line $written]} {
+            error "views: $handoff/bsync_func.sdc has no setup uncertainty of $edge_uncertainty ns -$from clk_core -$to clk_core"
+        }
+    }
     write_abstract_lef -bloat_occupied_layers $handoff/bsync.lef
 }
 
