@@ -34,8 +34,8 @@ file                     contents and how it is made                         che
 ``bsync_<corner>.spef``  parasitics of the corner, extracted in its session  ``handoff-check`` (header)
 ``bsync.v``              routed netlist, scan stitched, fill cells removed   ``eq-final``, ``gate-sim``,
                                                                              ``handoff-check`` (ports)
-``bsync_func.sdc``,      the constraints as the views read them (no input    presence only
-``bsync_shift.sdc``      driving cells)
+``bsync_func.sdc``,      the constraints as the views read them (no input    ``duty-paths`` (func, read back at
+``bsync_shift.sdc``      driving cells)                                      ss), presence
 ``scan_chains.txt``      scan order, one line per chain, copied from the     ``handoff-check``
                          chain list that the ECO's shift round leaves
 ``views_<corner>.log``   session log with the clock insertion without        read by ``handoff-check``

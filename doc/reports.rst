@@ -524,6 +524,37 @@ The worst read path is ``u_start_phase_b.u_macro/dout0[18]`` to
 ``u_start_rate_a.u_macro/din0[5]``. The read paths lose half the change of the period and the
 paths into the macros all of it.
 
+Duty-cycle listing
+------------------
+
+The constraints state clk_core's setup uncertainty once (``clk_core_setup_uncertainty``, 0.36 ns)
+and add the duty-cycle loss (``duty_cycle_loss``, 2% of the period) between opposite edges, so a
+path from a falling to a rising edge of clk_core, or from a rising to a falling one, takes 0.56 ns
+at 10.0 ns and a path between rising edges 0.36 ns. ``make duty-paths`` shows that the timer
+applies these figures on the final layout, with the constraints and with the hand-off SDC.
+
+``flow/duty_paths.tcl`` reads the layout at ss_100C_1v60, extracts it with the kit's max RC rules
+and reads the func constraints, or the SDC named by ``DUTY_SDC``. It writes a listing that starts
+with ``duty_paths CORNER SDC`` and the layout, then a line ``stated setup uncertainty BASE
+duty-cycle loss LOSS`` from the constraints' variables where the SDC defines them. Three sections
+follow, each a full path report with the clock paths expanded: the worst read path out of the
+macros (from their ``clk0`` pins), the worst path between rising edges of clk_core, and the worst
+path from a rising to a falling edge. Where the timer finds no path of the last kind, the section
+says ``no path``. The listing ends with ``end``.
+
+``make duty-paths`` writes ``duty_paths.txt`` with the constraints and ``duty_paths_handoff.txt``
+in a session of its own with the hand-off SDC (``HANDOFF_SDC``, by default ``handoff/bsync_func.sdc``
+beside ``DUMP_DB``). ``scripts/duty_report.py`` takes the stated figures from the first listing and
+holds every listing to them. A path must run between the edges that its section names and take
+the base uncertainty between rising edges and base plus loss between opposite ones, to within
+0.0005 ns. A figure that differs gives exit status 1. An unreadable or cut-short listing, a
+missing section, a read path or rising-edge path reported as absent, and a first listing that
+states no figures give exit status 2. The session stops on a layout that is not routed.
+
+The hand-off SDC carries no driving cell on the inputs (Hand-off, section Views), so
+the clk_core port takes a sharper edge there, and the read path keeps 0.015 ns less slack than
+with the constraints on the 1.6 release build. The uncertainty is the same.
+
 Lockup latch loads
 ------------------
 

@@ -5,6 +5,7 @@
 DUMP_DB ?= $(BUILD)/6_final.odb
 HOLD_CELLS ?= $(dir $(DUMP_DB))5_4_power.hold_cells.txt
 REPORT_NETLIST ?= $(dir $(DUMP_DB))final/bsync.v
+HANDOFF_SDC ?= $(dir $(DUMP_DB))handoff/bsync_func.sdc
 
 # clock, hold and Gray pointer reports from the final layout, each mode and corner in its own session
 FIGURES := $(foreach mode,$(MODES),$(foreach corner,$(REPORT_CORNERS),$(REPORTS)/figures_$(mode)_$(corner).txt))
@@ -299,9 +300,33 @@ $(REPORTS)/setup_classes_%.txt: $(REPORTS)/setup_classes_%.ends scripts/setup_cl
 setup-classes: $(SETUP_CLASSES)
 	cat $(SETUP_CLASSES)
 
-# listing of the worst read path out of the macros (falling edge of clk0 to a rising edge of
-# clk_core) and the worst path between rising edges, each with its setup uncertainty, at ss
-.PHONY: duty-paths
-duty-paths: $(DUMP_DB) flow/duty_paths.tcl flow/one_corner.tcl $(CONSTRAINTS) | $(REPORTS)
-	$(call LAYOUT_WITH,DUTY_DB=$(DUMP_DB) DUTY_OUT=$(REPORTS)/duty_paths.txt,$(REPORTS)/duty_paths.log,flow/duty_paths.tcl)
-	@grep -E '^(fall|rise) to rise|Startpoint|Endpoint|uncertainty|slack \(' $(REPORTS)/duty_paths.txt
+# worst read path out of the macros (falling edge of clk0 to a rising edge of clk_core), worst
+# path between rising edges and any from a rising to a falling edge, at ss, each with its setup
+# uncertainty held to the figures that the constraints state; once with the constraints and once,
+# in a session of its own, with the hand-off SDC read back
+.PHONY: duty-paths duty-paths-bad
+DUTY_PATHS := $(REPORTS)/duty_paths.txt $(REPORTS)/duty_paths_handoff.txt
+DUTY_REPORT = $(PYTHON) scripts/duty_report.py
+
+$(REPORTS)/duty_paths.txt: $(DUMP_DB) flow/duty_paths.tcl flow/one_corner.tcl $(CONSTRAINTS) | $(REPORTS)
+	$(call LAYOUT_WITH,DUTY_DB=$(DUMP_DB) DUTY_OUT=$@.new,$(REPORTS)/duty_paths.log,flow/duty_paths.tcl)
+	mv $@.new $@
+
+$(REPORTS)/duty_paths_handoff.txt: $(DUMP_DB) $(HANDOFF_SDC) flow/duty_paths.tcl flow/one_corner.tcl | $(REPORTS)
+	$(call LAYOUT_WITH,DUTY_DB=$(DUMP_DB) DUTY_SDC=$(HANDOFF_SDC) DUTY_OUT=$@.new,$(REPORTS)/duty_paths_handoff.log,flow/duty_paths.tcl)
+	mv $@.new $@
+
+duty-paths: $(DUTY_PATHS) scripts/duty_report.py
+	$(DUTY_REPORT) $(DUTY_PATHS) > $(REPORTS)/duty_report.txt 2>&1; status=$$?; cat $(REPORTS)/duty_report.txt; exit $$status
+
+# the check on constraints without the duty-cycle loss between opposite edges, on a hand-off SDC
+# without its edge pairs, and on a listing cut short
+duty-paths-bad: $(DUMP_DB) $(DUTY_PATHS) $(HANDOFF_SDC) tests/cases/duty_no_loss.sdc flow/duty_paths.tcl scripts/duty_report.py | $(REPORTS)
+	@mkdir -p $(BAD)
+	$(call LAYOUT_WITH,DUTY_DB=$(DUMP_DB) DUTY_SDC=tests/cases/duty_no_loss.sdc DUTY_OUT=$(BAD)/duty_no_loss_paths.txt,$(BAD)/duty_no_loss.log,flow/duty_paths.tcl)
+	$(call bad_input,duty_no_loss,-eq 1,$(DUTY_REPORT) $(BAD)/duty_no_loss_paths.txt,fall to rise setup uncertainty 0.360 ns against 0.560 ns)
+	@grep -v -e '-fall_from.*clk_core.*-rise_to.*clk_core' -e '-rise_from.*clk_core.*-fall_to.*clk_core' $(HANDOFF_SDC) > $(BAD)/duty_handoff_no_loss.sdc
+	$(call LAYOUT_WITH,DUTY_DB=$(DUMP_DB) DUTY_SDC=$(BAD)/duty_handoff_no_loss.sdc DUTY_OUT=$(BAD)/duty_handoff_no_loss_paths.txt,$(BAD)/duty_handoff_no_loss.log,flow/duty_paths.tcl)
+	$(call bad_input,duty_handoff_no_loss,-eq 1,$(DUTY_REPORT) $(REPORTS)/duty_paths.txt $(BAD)/duty_handoff_no_loss_paths.txt,duty_handoff_no_loss.sdc: fall to rise setup uncertainty 0.360 ns)
+	@head -n 40 $(REPORTS)/duty_paths.txt > $(BAD)/duty_paths_cut_short.txt
+	$(call bad_input,duty_cut_short,-eq 2,$(DUTY_REPORT) $(BAD)/duty_paths_cut_short.txt,no end line)
