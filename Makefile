@@ -149,5 +149,5 @@ include flow/backend.mk
 # whatever the others give
 signoff: final
 	signoff run signoff/bsync.toml --out build/signoff/bsync; status=$$?; \
-	    $(MAKE) -k reports reports-bad risk-paths final-checks sim-xcheck sim-drift sim-reset-bad sim-sram-clock-bad sim-sram-clock-bench-bad sim-fifo sim-fifo-bad sim-sincos sim-sincos-bad \
+	    $(MAKE) -k reports reports-bad risk-paths duty-paths duty-paths-bad final-checks sim-xcheck sim-drift sim-reset-bad sim-sram-clock-bad sim-sram-clock-bench-bad sim-fifo sim-fifo-bad sim-sincos sim-sincos-bad \
 	    sim-scan sim-scan-bad || status=1; exit $$status
