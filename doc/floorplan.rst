@@ -173,6 +173,24 @@ drives one short wire. The divider ``u_clk_div``, its buffer, its next-state gat
 root net itself and the clk_half trunks start on a shortest way to their sinks (Clocks, section
 clk_half and east_clk). All of them are found by query and held while the placer runs.
 
+Each cell is given a target in rows and sites, with the row height and site width read from the
+rows, and is set on the free site nearest it, in the row's orientation and clear of the taps,
+the blockages and the cells set before it, so that every one stands legally before global
+placement. The divider's targets count from ``u_clk_mux_core``'s origin:
+
+=====================  ====  =====
+cell                   rows  sites
+=====================  ====  =====
+divider register       1     0
+next-state gate        2     0
+divider buffer         2     4
+``u_clk_mux_half``     2     9
+=====================  ====  =====
+
+On the floorplan of the 1.6 release build ``u_clk_mux_core`` takes site 21 of the south gap's
+rows, 1.08 um west of its pin, because at the pin it would cover the tap on site 30, and
+``u_clk_mux_half`` moves one site east of its target for the tap of its own row.
+
 Spare cells
 -----------
 

@@ -19,27 +19,83 @@ set_placement_padding -masters $npc_edge_masters -left 1 -right 1
 set block [ord::get_db_block]
 source flow/clock_procs.tcl
 set core [$block getCoreArea]
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
 set anchors {}
 
+# cells and blockages already down
+set taken {}
+foreach inst [$block getInsts] {
+    if {[$inst isPlaced]} {
+        set box [$inst getBBox]
+        lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# Each cell goes to the free spot nearest its target within eight rows and a hundred sites: on a
+# site of a row, in the row's orientation, clear of the taps, the blockages and the cells set
+# before it. The spot is legal as it stands, so the legalizer need not move it.
+proc set_beside {inst x y} {
+    global site_width row_height taken
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set reach_x [expr {100 * $site_width + $width}]
+    set reach_y [expr {8 * $row_height + $height}]
+    set near {}
+    foreach box $taken {
+        lassign $box lx ly ux uy
+        if {$ux > $x - $reach_x && $lx < $x + $reach_x && $uy > $y - $reach_y && $ly < $y + $reach_y} { lappend near $box }
+    }
+    set best {}
+    foreach row [[ord::get_db_block] getRows] {
+        lassign [$row getOrigin] row_x row_y
+        set dy [expr {abs($row_y - $y)}]
+        if {$dy > 8 * $row_height} continue
+        set step [$row getSpacing]
+        set first [expr {max(0, ($x - $row_x) / $step - 100)}]
+        set last [expr {min([$row getSiteCount] - ($width + $step - 1) / $step, ($x - $row_x) / $step + 100)}]
+        for {set index $first} {$index <= $last} {incr index} {
+            set lx [expr {$row_x + $index * $step}]
+            set cost [expr {abs($lx - $x) + $dy}]
+            if {$best ne "" && $cost >= [lindex $best 0]} continue
+            set clear 1
+            foreach box $near {
+                lassign $box bx by ux uy
+                if {$lx < $ux && $lx + $width > $bx && $row_y < $uy && $row_y + $height > $by} { set clear 0; break }
+            }
+            if {$clear} { set best [list $cost $lx $row_y [$row getOrient]] }
+        }
+    }
+    if {$best eq ""} { error "clock cells: no free site near [$inst getName] at $x $y" }
+    lassign $best - lx ly orient
+    $inst setOrient $orient
+    $inst setLocation $lx $ly
+    lappend taken [list $lx $ly [expr {$lx + $width}] [expr {$ly + $height}]]
+}
+
 set clk_core_box [[$block findBTerm clk_core] getBBox]
-set root_x [$clk_core_box xMin]
-set root_y [expr {[$core yMin] + 5440}]
-[clock_mux core] setLocation $root_x $root_y
+set_beside [clock_mux core] [$clk_core_box xMin] [expr {[$core yMin] + 2 * $row_height}]
 lappend anchors [clock_mux core]
 
+# divider cells, in rows and sites from the clk_core root mux; the next-state gate too, since its
+# output is the divider's own input
 lassign [clock_divider] divider divider_buffer
-set divider_cells [list [clock_mux half] $divider $divider_buffer]
-# the divider's next-state gate too, since its output is the divider's own input
-foreach iterm [[[$divider findITerm D] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} { lappend divider_cells [$iterm getInst] }
-}
-foreach inst $divider_cells {
-    $inst setLocation [expr {$root_x + 8000}] [expr {$root_y + 5440}]
+set next_state [driver_of [[$divider findITerm D] getNet]]
+if {$next_state eq "NULL"} { error "clock cells: nothing drives the divider's D input" }
+set next_state [$next_state getInst]
+lassign [[clock_mux core] getLocation] root_x root_y
+foreach {inst rows sites} [list $divider 1 0 $next_state 2 0 $divider_buffer 2 4 [clock_mux half] 2 9] {
+    set_beside $inst [expr {$root_x + $sites * $site_width}] [expr {$root_y + $rows * $row_height}]
     lappend anchors $inst
 }
 
 set hclk_box [[$block findBTerm hclk] getBBox]
-[clock_mux hclk] setLocation [$hclk_box xMin] [expr {[$core yMax] - 10880}]
+set_beside [clock_mux hclk] [$hclk_box xMin] [expr {[$core yMax] - 4 * $row_height}]
 lappend anchors [clock_mux hclk]
 
 foreach inst $anchors { $inst setPlacementStatus FIRM }
