@@ -567,4 +567,6 @@ Target                                         Result
 ``make run-figures``                           clock cells, slack, workload power and clock
                                                figures of the final layout
 ``make clock-picture PICTURE_STAGE=4_1_cts``   a stage's clock nets as a picture
+``make placement-picture``                     the final DEF's cells by unit, macros and pins
+                                               as a picture
 =============================================  =================================================

@@ -412,6 +412,17 @@ each driver to its loads, over the die and the macros, into
 ``build/bsync/pictures/STAGE-clock-nets.png``. Macro loads are drawn to the macro's origin.
 ``make run-figures-bad`` shows the procedure stopping on a missing activity file.
 
+``make placement-picture`` draws ``scripts/placement_picture.py`` on the final DEF, or on the DEF
+that ``PICTURE_DEF`` names, into ``build/bsync/pictures/NAME-placement.png``. Standard cells are
+coloured by the units of the unit spans (Floorplan and power grid, section Unit spans), macros are
+drawn as outlines, and each pin is a short bar out from its edge of the die, coloured by
+interface: the west and east pins and the AHB pins in the colour of the unit that serves them,
+the scan pins and the clock and reset pins in colours of their own. The legend below the die names
+every colour and the sides on which each group of pins stands. Die, placements, orientations and
+pins are read from the DEF, and the sizes of cells and macros from the cell LEF and the SRAM views,
+so that another outline or a turned macro is drawn as it stands. A master without a size in the
+LEF stops the script with exit status 2.
+
 Gray pointers
 -------------
 

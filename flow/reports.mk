@@ -268,6 +268,16 @@ clock-picture: $(BUILD)/$(PICTURE_STAGE).def scripts/clock_picture.py $(filter %
 	mkdir -p $(PICTURE_DIR)
 	$(DRAW) scripts/clock_picture.py -rd def=$< -rd png=$(PICTURE_DIR)/$(PICTURE_STAGE)-clock-nets.png
 
+# standard cells coloured by unit, the macros, and the pins coloured by interface on their edges,
+# with a legend, from any placed DEF: make placement-picture PICTURE_DEF=build/bsync/3_3_place.def
+.PHONY: placement-picture
+PICTURE_DEF ?= $(FINAL)/bsync.def
+PICTURE_LEFS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef $(filter %.lef,$(SRAM_VIEWS))
+
+placement-picture: $(PICTURE_DEF) scripts/placement_picture.py scripts/unit_spans.py $(PICTURE_LEFS)
+	mkdir -p $(PICTURE_DIR)
+	$(PYTHON) scripts/placement_picture.py $< $(PICTURE_DIR)/$(notdir $(basename $<))-placement.png $(addprefix --lef ,$(PICTURE_LEFS))
+
 # span of each unit in the placed DEF, with the area traced to it, and the script on a DEF cut short
 # inside its components
 .PHONY: unit-spans unit-spans-bad
