@@ -159,8 +159,7 @@ Release build
 The release build is ``make final`` at 8 threads from ``5ec4fce``, read by the whole ``signoff run
 signoff/bsync.toml --record`` and by ``make reports``, ``make reports-bad``, ``make risk-paths``,
 ``make run-figures``, ``make duty-paths``, ``make final-checks`` and the simulations. The picture is
-its final DEF, drawn by ``$PYTHON_EXE scripts/placement_picture.py build/bsync/final/bsync.def
-runs/pictures/release-1-6.png``.
+its final DEF, drawn by ``make placement-picture`` (cells by unit, pins by interface).
 
 .. image:: pictures/release-1-6.png
    :width: 600

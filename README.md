@@ -8,7 +8,7 @@ the formatter through a 2:1 gearbox on a forwarded half-rate clock. Phase tables
 are loaded over AHB-Lite. The block is one flat hardened partition in sky130
 (sky130_fd_sc_hd) with eight SRAM macros and 64 sequence entries.
 
-![final layout of release 1.6, cells coloured by unit; the legend names the units](runs/pictures/release-1-6.png)
+![final layout of release 1.6, cells coloured by unit and pins by interface; the legend names both](runs/pictures/release-1-6.png)
 
 ## Releases
 
