@@ -79,9 +79,10 @@ report of ``make reports`` times every path into and out of the macros with thei
     every path into and out of the macros keeps zero slack or more
 
 Release 1.5's release build kept 0.318 ns there without the duty-cycle loss. The synthesis reads
-the same constraints, so its netlist changed with them (34,672 cells against 34,680). The timer's
-SDC writer leaves out uncertainty between clock edges, so the hand-off's ``bsync_func.sdc`` gets
-both edge pairs appended (``f1f70c3``), and every corner's Liberty states a minimum pulse width of
+the same constraints, so its netlist changed with them (34,672 cells against 34,680). The hand-off's
+``bsync_func.sdc`` carries both edge pairs as the timer's SDC writer keeps them. The copies that
+``f1f70c3`` appended only repeated them and were dropped later (run record "Duty-cycle listing and
+hand-off SDC, release 1.6"). Every corner's Liberty states a minimum pulse width of
 4.8 ns high and low at ``clk_core`` (``handoff-check``).
 
 Margins and the recovery
