@@ -37,6 +37,12 @@ the four divider cells moved back to the old point on the same copy it fails::
 ``u_clk_mux_half`` lands one site east of its target, since the tap of its row stands on site 30.
 Setting the six cells took about half a second.
 
-Global placement and every later stage were not run with the new sites, so the layout that they
-give, and its timing, clock figures and sign-off, are not known yet. The clock stage starts the
-clk_half tree from the divider's location, which has moved by a few microns.
+``flow/place.tcl`` then ran whole on the same floorplan (global placement 9.9 s). A detailed
+placement of its result, with the stage's padding and nothing else, left the five cells in the
+south gap on their sites and moved ``u_clk_mux_hclk`` three sites east, among cells that the
+placer had set beside it, and ``check_placement`` passed.
+
+The scan stitch, the placement stage's repairs and every later stage were not run with the new
+sites, so the layout that they give, and its timing, clock figures and sign-off, are not known
+yet. The clock stage starts the clk_half tree from the divider's location, which has moved by a
+few microns.
