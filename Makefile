@@ -192,7 +192,7 @@ include flow/backend.mk
 
 # the whole sign-off of one outline: the command on its final layout, then the project's checks
 # on that layout, each run whatever the others give
-OUTLINE_CHECKS := reports reports-bad risk-paths final-checks sim-scan sim-scan-bad
+OUTLINE_CHECKS := reports reports-bad risk-paths duty-paths duty-paths-bad final-checks sim-scan sim-scan-bad
 signoff-outline: final
 	signoff run $(CONFIG) --out build/signoff/bsync$(OUTLINE_TAG); status=$$?; \
 	    $(MAKE) -k $(OUTLINE_CHECKS) || status=1; exit $$status

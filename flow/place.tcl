@@ -21,44 +21,110 @@ source flow/clock_procs.tcl
 set core [$block getCoreArea]
 set anchors {}
 
-set row_site [[lindex [$block getRows] 0] getSite]
-set site_w [$row_site getWidth]
-set row_h [$row_site getHeight]
-
-set clk_core_box [[$block findBTerm clk_core] getBBox]
-set root_x [$clk_core_box xMin]
-set root_y [expr {[$core yMin] + 2 * $row_h}]
-[clock_mux core] setLocation $root_x $root_y
-lappend anchors [clock_mux core]
-
-lassign [clock_divider] divider divider_buffer
-set divider_cells [list [clock_mux half] $divider $divider_buffer]
-# the divider's next-state gate too, since its output is the divider's own input
-foreach iterm [[[$divider findITerm D] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} { lappend divider_cells [$iterm getInst] }
-}
+# The block keeps release 1.6's points, so that its layout stays that release's: the divider's
+# cells on one point 8 um east and two rows up of the root mux, which the legalizer spreads.
+# The compact outline sets each cell on a legal site of its own, in rows and sites from the
+# root mux.
 if {$outline eq "block"} {
-    # release 1.6's point, 8 um east and two rows up, on which the legalizer spreads them; kept
-    # so that the block's layout stays that release's
-    foreach inst $divider_cells {
-        $inst setLocation [expr {$root_x + 8000}] [expr {$root_y + 2 * $row_h}]
-        lappend anchors $inst
-    }
-} else {
-    # side by side two rows up, from 18 sites east of the root mux, a site apart, on the rows' grid
-    set core_lx [$core xMin]
-    set x [expr {$core_lx + (($root_x - $core_lx) / $site_w + 18) * $site_w}]
-    foreach inst $divider_cells {
-        $inst setLocation $x [expr {$root_y + 2 * $row_h}]
-        $inst setOrient [expr {(($root_y - [$core yMin]) / $row_h) % 2 ? "MX" : "R0"}]
-        lappend anchors $inst
-        set x [expr {$x + [[$inst getMaster] getWidth] + $site_w}]
-    }
-}
+    set clk_core_box [[$block findBTerm clk_core] getBBox]
+    set root_x [$clk_core_box xMin]
+    set root_y [expr {[$core yMin] + 5440}]
+    [clock_mux core] setLocation $root_x $root_y
+    lappend anchors [clock_mux core]
 
-set hclk_box [[$block findBTerm hclk] getBBox]
-[clock_mux hclk] setLocation [$hclk_box xMin] [expr {[$core yMax] - 4 * $row_h}]
-lappend anchors [clock_mux hclk]
+    lassign [clock_divider] divider divider_buffer
+    set divider_cells [list [clock_mux half] $divider $divider_buffer]
+    # the divider's next-state gate too, since its output is the divider's own input
+    foreach iterm [[[$divider findITerm D] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { lappend divider_cells [$iterm getInst] }
+    }
+    foreach inst $divider_cells {
+        $inst setLocation [expr {$root_x + 8000}] [expr {$root_y + 5440}]
+        lappend anchors $inst
+    }
+
+    set hclk_box [[$block findBTerm hclk] getBBox]
+    [clock_mux hclk] setLocation [$hclk_box xMin] [expr {[$core yMax] - 10880}]
+    lappend anchors [clock_mux hclk]
+} else {
+    set site [[lindex [$block getRows] 0] getSite]
+    set site_width [$site getWidth]
+    set row_height [$site getHeight]
+
+    # cells and blockages already down
+    set taken {}
+    foreach inst [$block getInsts] {
+        if {[$inst isPlaced]} {
+            set box [$inst getBBox]
+            lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+
+    # Each cell goes to the free spot nearest its target within eight rows and a hundred sites: on a
+    # site of a row, in the row's orientation, clear of the taps, the blockages and the cells set
+    # before it. The spot is legal as it stands, so the legalizer need not move it.
+    proc set_beside {inst x y} {
+        global site_width row_height taken
+        set width [[$inst getMaster] getWidth]
+        set height [[$inst getMaster] getHeight]
+        set reach_x [expr {100 * $site_width + $width}]
+        set reach_y [expr {8 * $row_height + $height}]
+        set near {}
+        foreach box $taken {
+            lassign $box lx ly ux uy
+            if {$ux > $x - $reach_x && $lx < $x + $reach_x && $uy > $y - $reach_y && $ly < $y + $reach_y} { lappend near $box }
+        }
+        set best {}
+        foreach row [[ord::get_db_block] getRows] {
+            lassign [$row getOrigin] row_x row_y
+            set dy [expr {abs($row_y - $y)}]
+            if {$dy > 8 * $row_height} continue
+            set step [$row getSpacing]
+            set first [expr {max(0, ($x - $row_x) / $step - 100)}]
+            set last [expr {min([$row getSiteCount] - ($width + $step - 1) / $step, ($x - $row_x) / $step + 100)}]
+            for {set index $first} {$index <= $last} {incr index} {
+                set lx [expr {$row_x + $index * $step}]
+                set cost [expr {abs($lx - $x) + $dy}]
+                if {$best ne "" && $cost >= [lindex $best 0]} continue
+                set clear 1
+                foreach box $near {
+                    lassign $box bx by ux uy
+                    if {$lx < $ux && $lx + $width > $bx && $row_y < $uy && $row_y + $height > $by} { set clear 0; break }
+                }
+                if {$clear} { set best [list $cost $lx $row_y [$row getOrient]] }
+            }
+        }
+        if {$best eq ""} { error "clock cells: no free site near [$inst getName] at $x $y" }
+        lassign $best - lx ly orient
+        $inst setOrient $orient
+        $inst setLocation $lx $ly
+        lappend taken [list $lx $ly [expr {$lx + $width}] [expr {$ly + $height}]]
+    }
+
+    set clk_core_box [[$block findBTerm clk_core] getBBox]
+    set_beside [clock_mux core] [$clk_core_box xMin] [expr {[$core yMin] + 2 * $row_height}]
+    lappend anchors [clock_mux core]
+
+    # divider cells, in rows and sites from the clk_core root mux; the next-state gate too, since its
+    # output is the divider's own input
+    lassign [clock_divider] divider divider_buffer
+    set next_state [driver_of [[$divider findITerm D] getNet]]
+    if {$next_state eq "NULL"} { error "clock cells: nothing drives the divider's D input" }
+    set next_state [$next_state getInst]
+    lassign [[clock_mux core] getLocation] root_x root_y
+    foreach {inst rows sites} [list $divider 1 0 $next_state 2 0 $divider_buffer 2 4 [clock_mux half] 2 9] {
+        set_beside $inst [expr {$root_x + $sites * $site_width}] [expr {$root_y + $rows * $row_height}]
+        lappend anchors $inst
+    }
+
+    set hclk_box [[$block findBTerm hclk] getBBox]
+    set_beside [clock_mux hclk] [$hclk_box xMin] [expr {[$core yMax] - 4 * $row_height}]
+    lappend anchors [clock_mux hclk]
+}
 
 foreach inst $anchors { $inst setPlacementStatus FIRM }
 
