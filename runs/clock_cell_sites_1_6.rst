@@ -46,3 +46,7 @@ The scan stitch, the placement stage's repairs and every later stage were not ru
 sites, so the layout that they give, and its timing, clock figures and sign-off, are not known
 yet. The clock stage starts the clk_half tree from the divider's location, which has moved by a
 few microns.
+
+Taken for the compact outline only. The block's own outline keeps release 1.6's points, so that
+``make final`` with no setting rebuilds that release's layout; this run on the 1.6 floorplan was
+not built further.
