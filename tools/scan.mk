@@ -12,7 +12,7 @@ SCAN_INPUT := $(SCAN_DIR)/input
 SCAN_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 SCAN_SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog
 SCAN_SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
-SCAN_SRAM_MODELS := $(foreach macro,$(SCAN_SRAMS),$(SCAN_DIR)/kit/$(macro).v)
+SCAN_SRAM_MODELS := $(foreach macro,$(SCAN_SRAMS),build/sim/kit/$(macro).v)
 SCAN_KIT_MODELS := $(SCAN_SRAM_MODELS) $(SCAN_CELLS)/primitives.v $(SCAN_CELLS)/sky130_fd_sc_hd.v
 SCAN_BENCH := tb/scan/bsync_scan_tb.sv
 SCAN_FLOPS := tb/scan/bsync_scan_flops.v
@@ -33,7 +33,7 @@ SCAN_POPPY_FLAGS := --top bsync_scan_tb --timescale 1ns/1ps --threads $(SCAN_THR
 .DELETE_ON_ERROR:
 
 # quiet copies of the memory models: in shift the macros see random selects every cycle
-$(SCAN_DIR)/kit/%.v: $(SCAN_SRAM_KIT)/%.v
+build/sim/kit/%.v: $(SCAN_SRAM_KIT)/%.v
 	mkdir -p $(@D)
 	sed 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' $< > $@
 	grep -q 'parameter VERBOSE = 0 ;' $@
