@@ -54,7 +54,7 @@ $(BUILD)/$(1).sum: $(2) FORCE | $(BUILD)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-FLOW_COMMON := flow/setup.tcl $(CONSTRAINTS) $(SRAM_VIEWS)
+FLOW_COMMON := flow/setup.tcl flow/outline_margin.tcl $(CONSTRAINTS) $(SRAM_VIEWS)
 
 # one layout stage: name, script, the database or netlist it starts from
 define stage

@@ -2,6 +2,7 @@ source flow/setup.tcl
 read_db $::build/3_4_spares.odb
 read_sdc constraints/bsync_flow.sdc
 read_sdc constraints/bsync_lockups.sdc
+read_outline_margin
 
 set_routing_layers -signal met1-met4 -clock met3-met4
 set block [ord::get_db_block]
@@ -230,6 +231,7 @@ set_dont_touch [get_cells [lmap inst [list $core_mux $half_mux $hclk_mux $divide
 set ::clock_tree_built 1
 read_sdc constraints/bsync_flow.sdc
 read_sdc constraints/bsync_lockups.sdc
+read_outline_margin
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

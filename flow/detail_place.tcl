@@ -2,6 +2,7 @@ source flow/setup.tcl
 read_db $::build/3_2_scan_stitch.odb
 read_sdc constraints/bsync_flow.sdc
 read_sdc constraints/bsync_lockups.sdc
+read_outline_margin
 
 set_routing_layers -signal met1-met4 -clock met3-met4
 estimate_parasitics -placement

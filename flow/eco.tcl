@@ -23,6 +23,7 @@ set ::clock_tree_built 1
 if {$mode eq "func"} {
     read_sdc constraints/bsync_flow.sdc
     read_sdc constraints/bsync_lockups.sdc
+    read_outline_margin
 } else {
     read_sdc constraints/bsync_shift.sdc
 }

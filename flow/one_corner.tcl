@@ -2,6 +2,8 @@ set pdk $::env(PDK_ROOT)/sky130A
 set cell_lib $pdk/libs.ref/sky130_fd_sc_hd
 set views build/views
 set build [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/bsync"}]
+set outline [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : "block"}]
+source flow/outline_margin.tcl
 set sram_masters {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8}
 
 # one corner in the session, so that a divided clock and the timing views take this corner's

@@ -17,6 +17,7 @@ read_spef /tmp/power_check_[pid].spef
 file delete /tmp/power_check_[pid].spef
 set ::clock_tree_built 1
 read_sdc constraints/bsync_$mode.sdc
+if {$mode eq "func"} { read_outline_margin }
 if {[info exists ::env(RECHECK_SDC)]} { read_sdc $::env(RECHECK_SDC) }
 set_propagated_clock [all_clocks]
 

@@ -57,6 +57,7 @@ proc extract_corners {stage} {
 proc read_constraints {mode} {
     set ::clock_tree_built 1
     read_sdc constraints/bsync_$mode.sdc
+    if {$mode eq "func"} { read_outline_margin }
     set_propagated_clock [all_clocks]
 }
 

@@ -3,6 +3,7 @@ read_db $::build/4_2_shift_hold.odb
 set ::clock_tree_built 1
 read_sdc constraints/bsync_flow.sdc
 read_sdc constraints/bsync_lockups.sdc
+read_outline_margin
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -25,6 +26,7 @@ global_route -congestion_iterations 100 -congestion_report_file $::build/5_1_rou
 estimate_parasitics -global_routing
 read_sdc constraints/bsync_flow.sdc
 read_sdc constraints/bsync_lockups.sdc
+read_outline_margin
 set_propagated_clock [all_clocks]
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.0
@@ -50,6 +52,7 @@ report_run_figures $::build/5_1_global_route "5_1_route, global routes" $::build
 report_clock_figures $::build/5_1_global_route.clock_figures.txt "5_1_route, global routes"
 read_sdc constraints/bsync_flow.sdc
 read_sdc constraints/bsync_lockups.sdc
+read_outline_margin
 
 # antennas at 90% of the allowed ratios; the layout tool reads the rule's ratios from the platform's
 # cell LEF, and the rest is room for the routes after the last pass (Closure of the known risks,

@@ -6,6 +6,7 @@ set views build/views
 set build [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/bsync"}]
 set outline [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : "block"}]
 if {$outline ni {block compact}} { error "setup: outline $outline is neither block nor compact" }
+source flow/outline_margin.tcl
 set sram_masters {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8}
 
 # corners
