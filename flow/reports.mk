@@ -356,3 +356,14 @@ ir-estimate-bad: $(BUILD)/3_3_place.odb flow/ir_estimate.tcl tests/cases/ir_stra
 	    $(BAD)/ir_strapless.log,flow/ir_estimate.tcl),no met5 strap on vssd1,$(BAD)/ir_strapless.log)
 	@rm -f $(BAD)/ir_strapless.odb
 
+# trial route of the turned memories' pins alone, on the database the route stage starts from, and
+# the same check on that database unrouted, where every pin must be found without wire
+.PHONY: turned-pins-route turned-pins-route-bad
+turned-pins-route: $(BUILD)/4_2_shift_hold.odb flow/turned_pins_route.tcl | $(REPORTS)
+	$(call LAYOUT_WITH,TRIAL_DB=$< TRIAL_OUT=$(REPORTS)/turned_pins.txt,$(REPORTS)/turned_pins.log,flow/turned_pins_route.tcl)
+
+turned-pins-route-bad: $(BUILD)/4_2_shift_hold.odb flow/turned_pins_route.tcl | $(REPORTS)
+	@mkdir -p $(BAD)
+	$(call bad_input,turned_pins_unrouted,-ne 0,$(call LAYOUT_WITH,TRIAL_DB=$< TRIAL_OUT=$(BAD)/turned_pins_unrouted.txt TRIAL_NO_ROUTE=1,\
+	    $(BAD)/turned_pins_unrouted.log,flow/turned_pins_route.tcl),pins without wire,$(BAD)/turned_pins_unrouted.log)
+
