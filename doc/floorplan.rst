@@ -4,8 +4,11 @@ Floorplan and power grid
 The block is a rectangle of 1.6:1 with its long side west to east, following the data from the
 range decimator on the west edge to the formatter on the east edge. The eight SRAMs stand in two
 rows along the north and south core edges, and the logic fills the central band between them in
-data order. ``flow/floorplan.tcl`` finds the macros and ports by name. The outline was fixed at
-RTL freeze and is a constant of the script.
+data order. ``flow/floorplan.tcl`` finds the macros and ports by name and takes the outline as an
+input: ``flow/floorplan_block.tcl`` holds the block's own outline, fixed at RTL freeze, and
+``flow/floorplan_compact.tcl`` the compact derivative's slot (section Compact outline). Both
+outlines build from the same scripts, each in its own folder: ``make final`` builds the block in
+``build/bsync``, and ``make final OUTLINE=compact`` the derivative in ``build/compact``.
 
 Outline
 -------
@@ -516,3 +519,93 @@ each, drawn evenly along a strap of 3012 um fed at both ends. With 0.0285 ohm pe
 has 27 ohm, and the largest drop, in the middle, is the current times the resistance over 8,
 14 mV. The met1 rails between met4 straps add under 0.1 mV, so the estimate is about 0.8% of
 1.80 V, against the 3% limit.
+
+Compact outline
+---------------
+
+A second chip gives the block a slot of at most 2,700.0 x 1,687.5 um, 1.6:1 within 1% with the
+long axis west to east (specification, section Compact outline derivative). The derivative keeps
+the block's RTL, netlist, ports, clocks, modes, constraints and margins; the outline, the macro
+arrangement, the pin windows and the power grid are inputs of ``flow/floorplan_compact.tcl`` and
+``flow/pdn.tcl``.
+
+Sizes. The margins are the block's: 41 sites (18.86 um) west and east, seven rows (19.04 um)
+south, 19.00 um north. The slot's height less the margins leaves 1,649.46 um, or 606.4 rows, so
+the core has 606 rows (1,648.32 um) and the die is 1,686.36 um high. At 1.6:1 the die would be
+2,698.18 um wide; less the margins that is 5,783.6 sites, so the core has 5,783 sites
+(2,660.18 um) and the die is 2,697.90 um wide. The floorplan stage stops if the die leaves the
+slot or its aspect ratio leaves 1.6 by more than 1%.
+
+===========================================  ==================
+Item                                         Value
+===========================================  ==================
+Core (5783 sites x 606 rows)                 2660.18 x 1648.32 um
+Core area                                    4.385 mm2
+Die                                          2697.90 x 1686.36 um (4.550 mm2)
+Aspect ratio                                 1.5998
+Standard cells after scan insertion          0.466 mm2
+SRAMs                                        2.089 mm2 (48% of the core)
+Utilization (block's definition)             58.3%
+Start table columns, each                    416.54 x 1366.20 um
+Column window between the two macros         282.12 um (y 702.14 to 984.26)
+Band between the north and south rows        1754.90 x 834.28 um
+AHB gap (north), scan and clock gap (south)  675.34 um, 268.70 um
+===========================================  ==================
+
+Utilization. By the block's own definition, the scan-inserted netlist's cells (each flop at its
+scan twin's size) and the SRAMs over the core, the derivative fills 58.3% of its core (floorplan
+stage of the compact build). The requirements' 46% cannot hold in this slot, since the SRAMs
+alone take 48% of the core; the derivative states 58.3% as its written deviation from the
+requirements, and its floorplan stage stops outside 56.7 to 58.7%. The specification states the
+same deviation (section Compact outline derivative).
+
+Macros. Two rows of four no longer fit: the south row of four 512x32 macros needs 2,732 um before
+its channels and pin gap. The four start tables, read only at reseed, stand at the ends as
+columns of two, turned 90 degrees and flush with the core's north and south edges:
+``u_start_phase_a`` (R90) over ``u_start_rate_a`` (MYR90) at the west end, ``u_start_phase_b``
+(MXR90) over ``u_start_rate_b`` (R270) at the east end. Each has its port 0 data edge toward the
+band and its port 0 address and control pins toward the window between the two macros of its
+column; the floorplan stage finds the faces from the placed pins and stops on a wrong one. The
+run tables stand in the north row (N) either side of the AHB gap and the curvature tables in the
+south row (FS) either side of the scan and clock gap, 60 um channels from the columns, as in the
+block.
+
+Strips. Port 1 of a turned macro has its clock and two address pins on the die-side face and its
+select on the core edge beside it, about 455 um round the macro from any row of the band. Each
+column therefore has a strip of rows on its die side, 16.1 um of rows beyond the 20 um halo, as
+at the block's east end. The placement stage sets the ties of those pins in the strip at the
+pins' height, legalizes them there and fixes them (``flow/detail_place.tcl``, 16 ties); the
+strips are soft blockages that take only ties, diodes and repair buffers.
+
+Pins. The 66 ``west_*`` pins stand on the west edge within 100 um of the west column window's
+middle, the 138 east data, valid and tag pins on the east edge in the east window, slot 0 below
+and slot 1 above ``east_clk``, which stands at the window's middle. The AHB pins and ``hclk``
+stand north in the AHB gap, the scan pins, ``scan_clk``, ``clk_core`` and the south pins south in
+the scan and clock gap, as in the block.
+
+Placement. The clock root muxes and the divider are fixed beside their pins before global
+placement, as in the block, but each on a legal site of its own: the clk_core root mux on the
+free site nearest its pin two rows up, the divider one row and the next-state gate two rows
+above it, the divider's buffer four sites and the clk_half root mux nine sites east of it, with
+site width and row height read from the rows (``flow/place.tcl``). The block keeps release 1.6's
+single point, 8 um east and two rows up of the root mux, so that its layout stays that release's.
+
+Power grid. The cell grid is the block's: met1 rails, met4 straps every 54.4 um alternating the
+nets, met5 straps every 60 um to the west and east die edges. A turned macro's ring has its met4
+sides running west to east and its met3 sides north to south, parallel to the grid on both
+layers, so the grid alone makes no via to it. Each such met4 side therefore gets a met5 strap of
+1.6 um along it, with a row of via4 over their overlap (a 258-cut array on each side of a
+512x32 ring), run out to both die edges; the two nets' sides at each end of a ring are one pair
+of straps 1.8 um apart, since a strap added alone beside the other net's is dropped by the grid
+builder. Eight such straps serve the four turned macros, since the upper macros of both columns
+share their heights, and so do the lower. Each strip, narrower than the strap pitch, gets one
+met4 strap of each net. The grid's supply check passes on both nets, and the IR estimate of the
+placed layout at tt is 1.006% on vccd1 and 0.572% on vssd1 (``make ir-estimate
+OUTLINE=compact``, first compact build), against 1.250% and 0.711% on the block's placed layout
+by the same estimate.
+
+Trial route. Before the full route, ``make turned-pins-route OUTLINE=compact`` routes the nets on
+the turned macros' pins alone on the database that the route stage starts from: on the first
+compact build all 91 connected pins of each turned macro (75 on met4, 16 on met3) have wire, with
+no routing violation.
+
