@@ -71,8 +71,8 @@ endef
 SRAM_PIN_SLEW := 0.20
 
 $(VIEWS)/sram_views.sum: $(foreach macro,$(SRAMS),$(SRAM_KIT)/lib/$(macro)_TT_1p8V_25C.lib) FORCE | $(VIEWS)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(SRAM_PIN_SLEW)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(SRAM_PIN_SLEW)'; } > $@.new.$$$$; \
+	    if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 $(VIEWS)/%.lef: $(SRAM_KIT)/lef/%.lef | $(VIEWS)
 	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
@@ -85,10 +85,11 @@ $(VIEWS)/%_TT_1p8V_25C.lib: $(SRAM_KIT)/lib/%_TT_1p8V_25C.lib $(VIEWS)/sram_view
 # SEQ_DEPTH=N on the command line overrides the RTL's default, for trials of the table depth.
 PARAMETERS := $(if $(SEQ_DEPTH),SEQ_DEPTH=$(SEQ_DEPTH))
 
-# one synthesis in the block's folder serves both outlines
+# one synthesis in the block's folder serves both outlines; the shared stamps write under the
+# shell's own number, so that runs side by side do not take each other's file
 $(SYNTH).sum: design.json $(SOURCES) tools/synth.tcl $(CONSTRAINTS) $(SRAM_VIEWS) FORCE | $(dir $(SYNTH))
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(PARAMETERS)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(PARAMETERS)'; } > $@.new.$$$$; \
+	    if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 $(NETLIST): $(SYNTH).sum
 	rm -rf $(SYNTH) && mkdir -p $(SYNTH)
