@@ -18,6 +18,9 @@ OUTLINE_TAG :=
 else ifeq ($(OUTLINE),compact)
 BUILD := build/compact$(BUILD_SUFFIX)
 CONFIG := signoff/bsync_compact.toml
+# the compact outline's placement seed, the release build's of three (run record "Release 1.7");
+# PLACE_SEED= gives the placer's own
+PLACE_SEED ?= 2
 OUTLINE_TAG := -compact
 else
 $(error OUTLINE is block or compact, not $(OUTLINE))
