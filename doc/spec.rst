@@ -640,3 +640,22 @@ The RTL is frozen. Its synthesis sizes the outline at 46% utilization to a die
 of 3012.08 x 1890.36 um (5.694 mm2) around a core of 2974.36 x 1852.32 um, so
 the aspect ratio is 1.606 with the long side west to east. A later change of the
 RTL needs a reason from a report, a review or a failing test.
+
+Compact outline derivative
+--------------------------
+
+From release 1.7 the same RTL, netlist, ports, clocks, modes and constraints
+also serve a second chip, whose slot is at most 2,700.0 x 1,687.5 um at 1.6:1
+within 1%, long axis west to east. The derivative's die is 2697.90 x 1686.36 um
+(4.550 mm2) around a core of 2660.18 x 1648.32 um (5783 sites by 606 rows), with
+the block's margins. Its four start tables stand turned in columns at the die's
+ends (Floorplan and power grid, section Compact outline).
+
+Utilization, by the block's own definition (the scan-inserted netlist's cells
+and the SRAMs over the core), is 58.3% in this core. The requirements' 46%
+cannot hold in the slot, since the SRAMs alone take 48% of the core: 58.3% is
+the derivative's written deviation from the requirements, and the floorplan
+stage of the compact outline holds the netlist to 56.7 to 58.7%. Every other
+target of the block holds for the derivative, with its own goals for the slot
+(die area 4,556,250 um2, width 2,700.0 um, height 1,687.5 um, aspect 1.584 to
+1.616) in its sign-off configuration.
