@@ -5,18 +5,21 @@ Nautical-BSYNC is the burst synchronizer of a dual-polarization spaceborne SAR r
 flat hardened block in sky130 (sky130_fd_sc_hd) with eight SRAM macros. A release is a commit of
 the main branch whose file ``VERSION`` gives its number. Releases are made for two speed grades:
 
-=======  =============  =======================================  ===========================
-Grade    Release        Clocks                                   State
-=======  =============  =======================================  ===========================
-12.0 ns  1.4            clk_core 12.0 ns (83.33 MHz), clk_half   signed off, commit
-                        and east_clk 24.0 ns                     ``c1ad74e``
-10.0 ns  1.6            clk_core 10.0 ns (100 MHz), clk_half     signed off, commit
-                        and east_clk 20.0 ns                     ``7aa4cbb``; replaces 1.5
-                                                                 (``c1bd5bf``)
-=======  =============  =======================================  ===========================
+=======  =============  ==============================  ==================  ===================
+Grade    Release        Clocks                          Slot                State
+=======  =============  ==============================  ==================  ===================
+12.0 ns  1.4            clk_core 12.0 ns (83.33 MHz),   block's own die     signed off, commit
+                        clk_half and east_clk 24.0 ns                       ``c1ad74e``
+10.0 ns  1.6            clk_core 10.0 ns (100 MHz),     block's own die     signed off, commit
+                        clk_half and east_clk 20.0 ns                       ``7aa4cbb``
+10.0 ns  1.7            as 1.6                          block's own die     1.6's layout,
+                                                        and compact slot    signed off again;
+                                                                            compact signed off
+=======  =============  ==============================  ==================  ===================
 
 hclk (20.0 ns) and scan_clk (50.0 ns) are the same in both grades. Each release builds from its
-own commit.
+own commit; from 1.7 one commit builds both outlines, ``make final`` the block's own and ``make
+final OUTLINE=compact`` the derivative.
 
 RTL and outline
 ---------------
@@ -27,6 +30,100 @@ releases 1.1 to 1.4 keep. A later RTL change needs a reason from a report, a rev
 test. Release 1.4 changed it for the restart clear of release 1.3 and for the SRAM clock power
 that the sign-off's power breakdown showed, and release 1.5 changes it for the retiming that the
 10.0 ns grade needs.
+
+Release 1.7
+-----------
+
+Nautical-BSYNC 1.7 adds a derivative of release 1.6 for a second chip's smaller slot, signed off
+as its own configuration (``signoff/bsync_compact.toml``), while the block's own outline keeps
+1.6's layout. RTL, netlist, constraints, ports, modes, margins, the latency of 14 cycles and the
+10.0 ns grade are 1.6's. ``VERSION`` says 1.7.
+
+What changed
+~~~~~~~~~~~~
+
+* Outlines. The outline, the macro arrangement, the pin windows and the power grid are inputs of
+  the flow (``OUTLINE=block`` or ``compact``), each built in its own folder from one synthesis.
+  ``make final`` with no setting rebuilds 1.6's final DEF, routed netlists, synthesized netlist
+  and scan chain list byte for byte; the hand-off SDC loses two lines that 1.6 appended twice
+  (the timer's writer already writes clk_core's edge uncertainty, J1), and the GDS differs only
+  in its time stamps (the BGNLIB and BGNSTR records).
+* Compact outline. A die of 2697.90 x 1686.36 um (1.5998:1, 4.550 mm2) in the slot of 2700.0 x
+  1687.5 um, a core of 606 rows; the start tables turned in columns at the ends with strips of
+  rows for their port 1 ties (D1), met5 strap pairs over the turned rings' met4 sides (D2), the
+  west and east pins in the columns' windows, and a utilization of 58.3% by the block's
+  definition as the derivative's written deviation from 46% (D3); the clock roots and the
+  divider on legal sites of their own (J6). Its repairing stages time the west inputs 0.20 ns
+  late, the largest difference read between the flow and the sign-off on the west ports, and it
+  places with seed 2 (run record "Release 1.7").
+* Checks. The duty-cycle listing compares its figures and reads the hand-off SDC back (J1); the
+  drift runs measure hclk's period and where its edges meet clk_core (J5); the FIFO unit bench
+  draws hclk's phase from the seed; an IR estimate per rail, a trial route of the turned macros'
+  pins and the floorplan check of both outlines, each with a bad input; CI places both outlines;
+  ``make signoff`` builds and signs off both.
+* Records. The 0.080 ns that the sign-off read under the stage on 1.6 is traced to the
+  extraction (J2); the run table has every field filled or marked, with a power column (J4);
+  the design review is a table of one line per finding (J7); the closure and hand-off notes are
+  taken from the 1.7 builds (J3).
+
+Figures
+~~~~~~~
+
+The block's figures come from its 1.7 build (``make final`` at 8 threads, the layout of 1.6) and
+the whole ``signoff run --record`` on it (SIGNOFF PASS, 29 checks); the compact's from its
+release build (``make final OUTLINE=compact``, seed 2, 4 threads) and the whole ``signoff run
+--record`` on it, and ``make reports`` on each.
+
+===========================================  ================  ===============  ===============
+Figure                                       Limit             block            compact
+===========================================  ================  ===============  ===============
+die                                          slot              3012.08 x        2697.90 x
+                                                               1890.36 um       1686.36 um
+power, workload                              goal 104.0 mW     102.01 mW        102.66 mW
+clock / sequential / combinational / macro   -                 22.79 / 19.27 /  23.58 / 19.39 /
+power, mW                                                      17.05 / 42.90    16.79 / 42.90
+standard-cell area                           goal 600,000 um2  594,597 um2      596,085 um2
+setup, ss, func                              0.35 ns           +0.366 ns        +0.487 ns
+SRAM paths at ss, macros at 1.90             0 ps              +0.426 ns        +0.242 ns
+hold, ff, func / shift                       0.10 ns           +0.149 /         +0.153 /
+                                                               +0.136 ns        +0.145 ns
+hold buffers                                 8% of cells       3.45%            3.69%
+insertion at ss, clk_core / hclk / clk_half  3.5 / 3.5 / 4.0   3.209 / 1.365 /  3.351 / 1.199 /
+                                             ns                3.175 ns         3.237 ns
+skew at ss, clk_core / clk_half / hclk       0.6 ns            0.363 / 0.336 /  0.427 / 0.255 /
+                                                               0.276 ns         0.190 ns
+crossing skew at ss, to clk_half / back      0.6 ns            0.274 / 0.116    -0.243 / 0.239
+register clock slew                          150 ps            141.9 ps         141.6 ps
+SRAM input slew at ss                        0.20 ns           0.173 ns         0.141 ns
+static IR drop, vccd1 / vssd1                3% per rail       0.382 / 0.318%   0.380 / 0.382%
+LVS                                          clean             195 of 195       C_LVS_RN
+===========================================  ================  ===============  ===============
+
+RELEASE_RUNS
+
+Open items
+~~~~~~~~~~
+
+The pending list of the sign-off is empty. What remains open:
+
+* The compact flow closes on three of four placement seeds: with the placer's own seed (seed 1)
+  the power stage stops at 0.403 ns against its 0.41 ns margin on a multiplier path whose launch
+  clock arrives 0.47 ns after its capture clock, and seed 3 signs off but keeps clk_core skews of
+  0.718 ns and a crossing skew of 0.821 ns at ss, over the 0.6 ns target. Seeds 2 and 4 meet every
+  target; the release builds seed 2.
+* The compact outline's clock trees carry about 330 more delay cells and 175 more gate copies than
+  the block's at global route, and its clock power is 0.8 mW higher; the clock aims kept from
+  release 1.2 are still not derived.
+* The west margin of 0.20 ns is set from the largest difference read so far (0.184 ns); a layout
+  whose west bus reads heavier by the sign-off's extraction would need more.
+* The block keeps 1.6's clock-root points, since its layout must stay 1.6's, so J6's legal sites
+  serve the compact outline only, and 1.6's open items stand for the block: the data order, the
+  setup of 0.016 ns over 0.35 ns, the hold margin's area.
+* The drift monitor counts FIFO pointer steps, not bus transfers (1,619 against 1,656 in one run),
+  and with hclk at exactly 20.0 ns and a start offset of 0 (seed 5904 of the FIFO bench) every hclk
+  edge meets a clk_core edge; no seed of ``make sim-fifo`` lands there.
+* Every SRAM figure rests on the kit's typical-only views, and the abstract LEF obstructs all of
+  met5.
 
 Release 1.6
 -----------
