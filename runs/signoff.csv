@@ -18,6 +18,26 @@ bsync,setup_slack_ns,0.365544
 bsync,synth_cells,34672
 bsync,timed_endpoints,48750
 bsync,wire_length_um,3.89399e+06
+bsync_compact,aspect,1.59984
+bsync_compact,bench_cycles,60308
+bsync_compact,bench_latency_cycles,14
+bsync_compact,bench_latency_spread_cycles,0
+bsync_compact,bench_samples_per_cycle,2
+bsync_compact,bench_traffic_end_ns,595541
+bsync_compact,bench_traffic_start_ns,415676
+bsync_compact,cell_area_um2,596085
+bsync_compact,core_area_um2,4.38483e+06
+bsync_compact,die_area_um2,4.54963e+06
+bsync_compact,excepted_endpoints,11162
+bsync_compact,exceptions,18
+bsync_compact,hold_slack_ns,0.145246
+bsync_compact,max_delays_ns,15
+bsync_compact,period_ns,10
+bsync_compact,power_mw,102.659
+bsync_compact,setup_slack_ns,0.487269
+bsync_compact,synth_cells,34672
+bsync_compact,timed_endpoints,48680
+bsync_compact,wire_length_um,3.74383e+06
 bsync_eco,bench_cycles,56704
 bsync_eco,bench_latency_cycles,14
 bsync_eco,bench_latency_spread_cycles,0
