@@ -14,11 +14,42 @@ reports`` on the final layout, at ss.
 build              flow         what differs                                mW       setup    hold
 =================  ===========  ==========================================  =======  =======  =======
 compact first      ``5eb2a1b``  first compact floorplan, no west margin     104.11   0.285    0.151
-compact default    ``7fc6ead``  west margin, clock roots on legal sites,    -        -        -
-                                the placer's own seed: power stage stopped
+compact seed 1     ``7fc6ead``  west margin, clock roots on legal sites,    -        -        -
+                                the placer's own seed (seed 1): power
+                                stage stopped, built twice alike
 compact seed 2     ``7fc6ead``  ``PLACE_SEED=2``, 4 threads                 102.66   0.487    0.145
 compact seed 3     ``7fc6ead``  ``PLACE_SEED=3``, 4 threads                 102.74   0.590    0.147
+compact seed 4     ``7fc6ead``  ``PLACE_SEED=4``, 4 threads                 102.62   0.577    0.150
+compact release    ``13468f0``  seed 2 as the outline's own, 4 threads      102.66   0.487    0.145
+block              ``7fc6ead``  ``make final``, 8 threads: 1.6's layout     102.01   0.366    0.136
+block seed 2       ``7fc6ead``  ``PLACE_SEED=2``, 4 threads                 102.05   0.490    0.149
+block seed 3       ``7fc6ead``  ``PLACE_SEED=3``, 4 threads                 104.44   0.326    0.142
 =================  ===========  ==========================================  =======  =======  =======
+
+The compact seeds by ``make reports`` (skews with the derates, insertion without them, at ss,
+crossing skew from clk_core to clk_half and back) and the sign-off's register clock slew and
+cell area:
+
+========  =====================  =====================  =============  ========  ============
+seed      skew clk_core / clk_   insertion clk_core /   crossing       slew ps   cell area
+          half / hclk / scan     clk_half / hclk ns                              um2
+========  =====================  =====================  =============  ========  ============
+2         0.427 / 0.255 /        3.351 / 3.237 /        -0.243 /       141.6     596,085
+          0.190 / 0.427          1.199                  0.239
+3         0.718 / 0.279 /        3.231 / 3.367 /        0.821 /        141.6     594,364
+          0.330 / 0.718          1.357                  -0.565
+4         0.381 / 0.407 /        3.222 / 3.339 /        0.351 /        148.0     590,471
+          0.259 / 0.436          1.339                  0.194
+========  =====================  =====================  =============  ========  ============
+
+Seeds 2 and 4 meet every target of the derivative; seed 3 passes the sign-off but its clk_core
+tree keeps 0.718 ns of skew at ss, and 0.821 ns at the crossing from clk_core to clk_half, over
+the 0.6 ns target (``make reports`` fails it). Seed 2 is the release build: the compact outline
+places with it (``PLACE_SEED ?= 2`` for ``OUTLINE=compact``), and ``make final OUTLINE=compact``
+rebuilt seed 2's final DEF, netlists and chain list byte for byte at the same thread count. The
+block's seeds 2 and 3 are 1.6's flow at other seeds, read by the sign-off's slack check: seed 3
+keeps 0.326 ns on ``west_data_h[27]`` (0.095 ns under its stage's 0.421 ns) and 104.44 mW, as it
+did in release 1.6, and since the block must keep 1.6's layout its flow takes no west margin.
 
 The first compact build (the first floorplan, before the west margin) passed the placement, grid,
 macro, antenna, electrical, slack, routing, power and IR checks, and failed three targets::
@@ -36,7 +67,8 @@ legal sites of their own beside the root mux (``flow/place.tcl``), and on seeds 
 register clock pin takes 141.6 ps. The stage's recovery kept no step on this build, since setup
 sat at the floor after the func round (0.201 ns before it, 0.421 after).
 
-The default build, with the placer's own seed, stopped in the power stage: its recheck read
+The default build, with the placer's own seed, stopped in the power stage, and so did seed 1,
+whose logs are the same line for line (the placer's own seed is 1): its recheck read
 0.403 ns at func ss against the margin of 0.41 ns, on ``u_sincos.cos_v_e8[2]`` to
 ``u_rot_v.in_phase_cos_low_e9[22]``, a multiplier path whose launch clock arrives 0.466 ns after
 its capture clock. The stage's last three repair passes found nothing more to gain on it::
@@ -49,6 +81,13 @@ its capture clock. The stage's last three repair passes found nothing more to ga
 
 The compact outline therefore places with seed 2, an input of its configuration in the Makefile,
 as the block keeps the placer's own.
+
+The block's build rebuilt release 1.6's layout: its synthesized netlist, final DEF, routed
+netlists (``bsync.v``, ``bsync.pg.v``) and scan chain list have the same SHA-256 sums as the 1.6
+release build's, and so do its LEF, Liberty, SDF and SPEF views. Two files differ. The hand-off
+SDC lacks the two lines that 1.6 appended after the timer's writer, since the writer writes
+clk_core's edge uncertainty itself (section Duty-cycle listing). The GDS differs in 518 records,
+all of them BGNLIB and BGNSTR records, which hold the time stamps.
 
 Setup between the stage and the sign-off
 ----------------------------------------
@@ -90,3 +129,87 @@ brackets), the others the layout tool's timer on the final layout with each extr
 (``report_checks`` from the west ports, ss, func). The sign-off's whole slack check on seeds 2 and
 3 reads 0.487 and 0.590 ns, both above 0.35 ns, on paths away from the west ports. The power
 stage's margin comment (``flow/power_procs.tcl``) states the 0.080 ns read on 1.6 and its cause.
+
+Duty-cycle listing
+------------------
+
+``make duty-paths`` lists, at ss with the layout tool's extraction, the worst read path out of
+the macros from the falling edge of ``clk0``, the worst path between rising edges of clk_core and
+any path from a rising to a falling edge, once with the constraints and once, in a session of its
+own, with the hand-off SDC read back, and holds each uncertainty to the constraints' own
+figures (``clk_core_setup_uncertainty`` 0.36 ns, ``duty_cycle_loss`` 2% of the period). On the
+1.7 builds::
+
+    constraints/bsync_func.sdc at ss_100C_1v60: clk_core setup uncertainty 0.360 ns, duty-cycle loss 0.200 ns, 0.560 ns between opposite edges
+
+    block    constraints   fall to rise  0.560  0.560  0.772  u_curv_a.u_macro to u_engine.table_read_data[11]
+    block    constraints   rise to rise  0.360  0.360  0.432  west_data_h[26] to u_rot_h.data_e0[26]
+    block    constraints   rise to fall  no path
+    block    hand-off SDC  fall to rise  0.560  0.560  0.757
+    block    hand-off SDC  rise to rise  0.360  0.360  0.440
+    block    hand-off SDC  rise to fall  no path
+    compact  constraints   fall to rise  0.560  0.560  0.589  u_curv_a.u_macro to u_engine.table_read_data[9]
+    compact  constraints   rise to rise  0.360  0.360  0.416  u_engine.angle_e1[2] to u_sincos.angle_e2[17]
+    compact  hand-off SDC  fall to rise  0.560  0.560  0.571
+    compact  hand-off SDC  rise to fall  no path
+
+The hand-off SDC's read path keeps 0.015 to 0.018 ns less, since the views' SDC carries no input
+driving cell and clk_core's edge into the root mux is sharper there. A session that writes only
+``write_sdc`` on the final database writes both edge pairs itself::
+
+    set_clock_uncertainty -rise_from [get_clocks {clk_core}] -fall_to [get_clocks {clk_core}]  -setup 0.5600
+
+so the views session no longer appends them, and checks instead that both stand in the written
+SDC at the constraints' figure. ``make duty-paths-bad`` sees the check fail on constraints
+without the loss (``FAIL tests/cases/duty_no_loss.sdc: fall to rise setup uncertainty 0.360 ns
+against 0.560 ns``), on the hand-off SDC with its edge pairs taken out, and on a listing cut
+short (exit 2, ``no end line``), on both outlines. Both targets run in ``make signoff``.
+
+Drift runs and the FIFO bench
+-----------------------------
+
+``make sim-drift`` builds the top-level bench with ``tb/bsync_tb_drift.sv`` bound into it, which
+measures both clocks' periods and bins the hclk edges at which the command FIFO's write pointer
+steps and the response FIFO's synchronizer takes a new pointer into 20 bins of clk_core's period;
+``scripts/drift_check.py`` passes a run only where every period is within 0.001 ns of the one
+asked, each clock has 1,000 edges and every bin is used::
+
+    test=ahb,seed=3,hclk_ns=20.1         BENCH PASS  drift PASS
+        clk_core 10.0000 ns over 36005 edges, hclk 20.1000 ns over 17913 edges, commands 20/20 bins over 1619 edges, responses 20/20 bins over 1619 edges
+    test=workload,seed=9,hclk_ns=19.9    BENCH PASS  drift PASS
+        clk_core 10.0000 ns over 60214 edges, hclk 19.9000 ns over 30259 edges, commands 20/20 bins over 2092 edges, responses 20/20 bins over 2092 edges
+
+``make sim-drift-bad`` sees it fail on a run judged against another period, on hclk at 20.0 ns,
+where the edges fall in one bin, and on a log without its response line. The FIFO unit bench
+draws hclk's first edge from the seed, 0 to 0.99 of clk_core's period after a clk_core edge, and
+seeds 1 to 8 pass at 10.0 ns with first edges from 0.2 to 9.1 ns; ``make sim-fifo-bad`` still
+fails its three bad FIFOs. No failure was found.
+
+IR drop and the trial route
+---------------------------
+
+The sign-off's IR check, sources at both ends of every met5 strap at the west and east die
+edges: block 0.382% on vccd1 and 0.318% on vssd1, compact 0.380% and 0.382%, against 3% per
+rail. The project's estimate on the placed layouts (``make ir-estimate``) reads 1.250% and 0.711%
+on the block and 1.006% and 0.572% on the compact outline, so the estimate at placement is
+pessimistic by two to three times and the compact grid, with its turned-ring straps, is no
+weaker than the block's. ``make turned-pins-route OUTLINE=compact`` on the release build's
+pre-route database::
+
+    turned u_start_phase_a.u_macro  R90    pins  91 reached  91 (met4 75, met3 16)
+    turned u_start_phase_b.u_macro  MXR90  pins  91 reached  91 (met4 75, met3 16)
+    turned u_start_rate_a.u_macro   MYR90  pins  91 reached  91 (met4 75, met3 16)
+    turned u_start_rate_b.u_macro   R270   pins  91 reached  91 (met4 75, met3 16)
+    turned pins: 0 pins without wire, 0 routing violations
+
+Pictures
+--------
+
+.. image:: pictures/release-1-7-compact.png
+
+The compact release build's final DEF, drawn by ``scripts/placement_picture.py`` as ``make
+placement-picture OUTLINE=compact`` runs it: the
+start tables turned in columns at the ends, the run tables north and the curvature tables south
+of the band, west pins in the west column's window, east pins in the east column's window, AHB
+north and scan, clock and reset south. The block's layout is 1.6's
+(``pictures/release-1-6.png``, redrawn with the same legend and pins).
