@@ -31,8 +31,9 @@ crossing skew from clk_core to clk_half and back) and the sign-off's register cl
 cell area:
 
 ========  =====================  =====================  =============  ========  ============
-seed      skew clk_core / clk_   insertion clk_core /   crossing       slew ps   cell area
-          half / hclk / scan     clk_half / hclk ns                              um2
+seed      skew clk_core /        insertion clk_core /   crossing       slew ps   cell area
+          clk_half / hclk /      clk_half / hclk ns                              um2
+          scan_clk
 ========  =====================  =====================  =============  ========  ============
 2         0.427 / 0.255 /        3.351 / 3.237 /        -0.243 /       141.6     596,085
           0.190 / 0.427          1.199                  0.239
