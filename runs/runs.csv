@@ -109,3 +109,12 @@ release-1.6-release-5ec4fce,final,0.366,0.000,0.136,0,0,594597,51335,102.01
 release-1.6-seed2-5ec4fce,final,0.423,0.000,0.152,not measured: log not kept,not measured: sign-off drc not run,595869,not measured: log not kept,102.06
 release-1.6-seed3-5ec4fce,final,0.421,0.000,0.155,not measured: log not kept,not measured: sign-off drc not run,602046,not measured: log not kept,104.45
 release-1.6-make-signoff-7aa4cbb,final,0.366,0.000,0.136,0,0,594597,51335,102.01
+release-1.7-compact-first-5eb2a1b,final,0.285,0.000,0.151,not measured: build folder reused,not measured: sign-off drc not run,604616,not measured: build folder reused,104.11
+release-1.7-compact-seed2-7fc6ead,final,0.487,0.000,0.145,0,not measured: sign-off drc not run,596085,51634,102.66
+release-1.7-compact-seed3-7fc6ead,final,0.590,0.000,0.147,0,not measured: sign-off drc not run,594364,51292,102.74
+release-1.7-compact-seed4-7fc6ead,final,0.577,0.000,0.150,0,not measured: sign-off drc not run,590471,50651,102.62
+release-1.7-compact-13468f0,final,0.487,0.000,0.145,0,0,596085,51634,102.66
+release-1.7-block-7fc6ead,final,0.366,0.000,0.136,0,0,594597,51335,102.01
+release-1.7-block-seed2-7fc6ead,final,0.490,0.000,0.149,0,not measured: sign-off drc not run,not measured: sign-off placement check not run,51662,102.05
+release-1.7-block-seed3-7fc6ead,final,0.326,0.000,0.142,0,not measured: sign-off drc not run,not measured: sign-off placement check not run,51748,104.44
+release-1.7-compact-seed1-7fc6ead,power,not measured: power stage stopped (recheck 0.403),not measured: power stage stopped,not measured: power stage stopped,0,not measured: sign-off drc not run,not measured: power stage stopped,not measured: power stage stopped,not measured: stopped before the final layout
