@@ -295,3 +295,62 @@ SRAM input slew, ss                          0.150 ns     0.159 ns     a buf_6 i
                                                                        ``addr0[3]``
 standard-cell area                           572,112 um2  573,349 um2  493 more registers
 ===========================================  ===========  ===========  ================================
+
+
+Power stage and antenna repair of releases 1.4 and 1.5
+------------------------------------------------------
+
+The power stage (Closure of the known risks, section Power recovery) and the antenna passes on
+the detailed routes (same document, section Route mend) gave these results on the layouts of
+releases 1.4 and 1.5.
+
+On the first layout of release 1.4 (commit ``70e31df``, ``make final``) the shift round took back
+449 hold cells and added none, and the func round took back 3 and added none. The layout tool
+would not remove 15 more clkbuf_1 hold cells that passed the threshold, which stay. The recovery
+calls at 0.45, 0.40 and 0.35 ns stood and resized 4,542 cells, those at 0.65 and 0.50 ns were
+taken back, and the others found nothing to resize, those below 0.35 ns with the worst path at
+0.354 ns. The new routes of the resized cells then cost the rotator paths 0.17 ns and left
+0.180 ns at ss with the macros at 1.90, which one more repair took to 0.182 ns. The layout ends with 1,658 hold cells of 8,536 um2, 1.53% of the standard-cell area.
+The sign-off's slack check reads +0.449 ns of setup at ss in func and +0.112 ns of hold at ff in
+func, +0.122 ns in shift, and the workload estimate of ``make run-figures`` is 86.5 mW against
+86.8 mW with the stage of 1.3 (run record "Power stage margins (release 1.4)").
+
+On the release build of 1.4 (flow of ``21f9e5f``, ``make final`` at 8 threads, ``5_4_power.log``) the
+shift round took back 619 hold cells and the func round 26, and neither added any. The recovery
+calls at 0.55 and 0.40 ns resized 2,278 and 665 cells. Their new routes left 0.130 ns of setup at
+ss with the macros at 1.90, which one more repair took to 0.242 ns. The mend step found no pin
+over a limit and the shift hold at 0.081 ns, and added nothing. The rechecks read 0.242 ns of
+setup at ss in func, the same with the macros at 1.90, 0.118 ns of hold at ff in both modes and
+0.080 ns at ``east_clk`` in shift. The layout keeps 3,042 hold cells of 14,399 um2, 2.52% of the
+standard-cell area (``make reports``). On the final layout, after the route mend, the sign-off's
+slack check reads +0.420 ns of setup at ss in func and +12.466 ns in shift, and hold of 0.537,
+0.230 and 0.123 ns in func and 0.522, 0.229 and 0.120 ns in shift at ss, tt and ff. Its power
+check gives 87.98 mW on the workload, where ``make run-figures`` estimates 89.4 mW.
+
+On the retimed netlist at 10.0 ns (flow of ``e2b5eb5``, ``make final`` at 8 threads, run record
+"Power recovery at 10.0 ns (release 1.5)"), the shift round took back 607 hold cells and the func
+round 33. With 1,492 cells held on the macros' paths, the recovery calls at 0.25 and 0.20 ns
+resized 2,792 and 1,105 cells, and the others resized none. Their new routes left 0.126 ns of
+setup at ss with the macros at 1.90, which one more repair took to 0.192 ns. The rechecks read
+0.192 ns of setup at ss in func, the same with the macros at 1.90, and 0.119 and 0.097 ns of hold
+at ff in func and shift. The sign-off's power check gives 100.80 mW on the workload, where the
+same flow with the recovery at 1.90 gave 106.82 mW, and the recovery alone, with the antenna margin
+of 80%, 105.51 mW.
+
+On the release build of 1.5 (``make final THREADS=8`` from ``36a76a4``), whose final DEF is that of
+the build of ``e2b5eb5`` byte for byte, the power stage's logs (``5_4_power.log``,
+``5_4_power.shift_round.log``) give the figures above. The mend step found five SRAM address pins
+over their slew limit, buffered them and added no hold cell. At tt with the timer's default activity
+the stage took the power from 132.02 to 125.82 mW (-4.70%). The layout keeps 1,441 hold cells of
+8,250.4 um2, 1.44% of the standard-cell area (``make reports``). The sign-off's slack check reads
++0.237 ns of setup at ss in func and +18.294 ns in shift, and hold of 0.501, 0.216 and 0.114 ns in
+func and 0.387, 0.157 and 0.083 ns in shift at ss, tt and ff. Its power check gives 100.80 mW on the
+workload, under the sign-off's goal of 104 mW, where ``make run-figures`` estimates 101.5 mW.
+
+On the release build of 1.5 (``make final THREADS=8`` from ``36a76a4``), with the platform's cell
+LEF and the margin of 10%, the route stage's first pass on the detailed routes added 17 diodes and
+load gates and its second none, the first ECO round's first pass added 2 and its second none, the
+second round's pass none, and the power stage's shift round none and its func round 4 on its first
+pass. The power stage put 6 buffers beside SRAM inputs at the end of long met4 runs. The final DEF
+holds 119 diodes and 34 antenna load gates, and the whole sign-off run passes its antenna and
+routing checks with no listed remedy.

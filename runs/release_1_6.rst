@@ -296,3 +296,24 @@ keeps the 52,884 cells of 1.1 and its area is 1.1's less the 5,454 um2 that the 
 lost (run record "Power recovery on the 1.1 layout"). The two trials of the 1.4 RTL at the clock
 stage and the retiming record's build before the change give the worst class of ``make
 setup-classes`` after the tree, and every class there is positive.
+
+Power against release 1.5
+-------------------------
+
+The whole sign-off run of the release build gave 102.01 mW in the workload run at the typical
+corner, against 100.80 mW on the release build of 1.5 (flow of ``36a76a4``). The clock draws
+0.81 mW more and the logic 0.34 mW more, and the registers and the SRAMs about the same:
+
+=============  ===========  ===========
+group          1.6 (mW)     1.5 (mW)
+=============  ===========  ===========
+clock          22.79        21.98
+sequential     19.27        19.21
+combinational  17.05        16.71
+SRAMs          42.90        42.90
+total          102.01       100.80
+=============  ===========  ===========
+
+Of the 1.6 total, 35.10 mW is internal, 26.79 mW switching and 0.13 mW leakage power, and 40 mW
+the 5 mW for each SRAM that the limits add to their Liberty. ``make run-figures`` estimates
+102.8 mW on the same layout, 23.0 mW of it in the clock network.
