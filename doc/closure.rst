@@ -1,15 +1,22 @@
 Closure of the known risks
 ==========================
 
-Each risk that the requirements name is answered below by a figure of the final layout. Unless
-a section names another run, the figures are those of the release build of 1.5 at the 10.0 ns
-grade (``make final THREADS=8`` from ``36a76a4``), from ``make reports``, ``make
-risk-paths`` and ``make setup-classes`` on it: the hold, clock, crossing and SRAM reports of
-"Layout reports", and the worst paths of ``flow/closure_paths.tcl``, each mode and corner in a
-session of its own with extracted wires and the constraints' derates. Slacks are in ns. Paths
-that touch an SRAM rest on its typical-only view, derated by 10%, and are estimates. Release 1.4
-put a clock gate ahead of every SRAM clock pin, so the figures that earlier editions took from
-the layouts of ``a539a08`` and release 1.1 no longer describe the block and are replaced.
+Each risk that the requirements name is answered below by figures of the final layouts of
+release 1.7, at the 10.0 ns grade. Two builds give them:
+
+* the block build (``make final THREADS=8`` in ``build/bsync``), which rebuilt the final DEF, the
+  netlists and the scan chain list of the release build of 1.6 byte for byte, and
+* the compact build (``make final OUTLINE=compact THREADS=4`` in ``build/compact``, placement
+  seed 2, Floorplan and power grid, section Compact outline).
+
+Unless a section names another run, the figures come from ``make reports`` on each build (the hold,
+clock, crossing, SRAM slew, SRAM path and lockup reports of "Layout reports"), from ``make
+duty-paths``, ``make clock-figures`` and ``make run-figures`` on each, from each build's power stage
+logs and from each build's whole sign-off run. The reports read each mode and corner in a session of
+their own, with extracted wires and the constraints' derates. ``make risk-paths``, ``make
+setup-classes``, ``make reports-bad``, ``make gate-sim`` and ``make sim-scan`` were not run on the
+1.7 builds, so the figures that only they give are marked as not read on 1.7. Slacks are in ns.
+Paths that touch an SRAM rest on its typical-only view, derated by 10%, and are estimates.
 
 clk_half behind clk_core
 ------------------------
@@ -24,29 +31,49 @@ drives the region's leaves of up to 16 registers within 300 um. A crossing regis
 five cells below the root mux, as a clk_half register passes the divider, its buffer, the clk_half
 root mux, a trunk and a leaf, and the two track over the corners (Clocks, section Crossing
 branch). The branch is sized toward the mean clk_half sink and never gets a delay cell, which the
-crossing check of ``make reports`` holds. The worst hold at ff in each direction
-(``paths_func_ff_n40C_1v95.txt``):
+crossing check of ``make reports`` holds.
 
-==============================  ========  ==========================================  ===============
-direction                       slack ff  path                                        clock arrivals
-==============================  ========  ==========================================  ===============
-clk_core to clk_half, gearbox   0.225     ``beat_data[51]`` to ``east_data[51]``      1.214, 1.250
-clk_core to clk_half, reset     0.320     ``stopped_clear`` to a reset pin            1.113, 1.254
-clk_half to clk_core, count     0.308     ``out_line_count`` to ``response_data``     1.115, 1.135
-==============================  ========  ==========================================  ===============
+The hold report of ``make reports`` gives the worst cross-domain hold of each build at each corner:
 
-Clock arrivals are at the launching and capturing register, at ff. The skew between the two trees
-over every register pair that exchanges data, with the derates, is 0.490 ns at ss from clk_core to
-clk_half and -0.236 ns back, and 0.159 and -0.084 ns at ff, against 0.6 ns (clock report of ``make
-reports``). The 1.4 release build had 0.345 and -0.174 ns at ss. Every skew of the clock report is
-within 0.5 ns at ss and ff in both modes, as on 1.4: clk_core's is 0.423 ns at ss in both modes,
-and scan_clk's over the three trees the same. The branch has four regions, whose repeaters are
-three clkbuf_8 and a clkbuf_2 (``make run-figures``). Without the derates the 180 crossing
-registers end at 2.973 to 3.315 ns at ss and the clk_half sinks at 3.100 to 3.468 ns, a skew bound
-of 0.495 ns (``make clock-figures``). The crossing check finds each of the 180 registers 5 cells
-below the root mux and none behind a delay cell. clk_core's insertion at ss is 3.315 ns without the
-derates and 3.481 ns with them, within the specification's 3.5 ns, and the clock report passes. The
-run record "Crossing by construction in release 1.4" describes the earlier forms of the branch.
+=======  ======  =====  ================================================  ====================
+build    corner  slack  end                                               clocks
+=======  ======  =====  ================================================  ====================
+block    ss      0.792  ``u_gearbox.east_data[93]``, reset pin            clk_core to clk_half
+block    ff      0.174  ``east_data[33]`` port                            clk_half to east_clk
+compact  ss      0.833  ``u_gearbox.east_valid[0]``, reset pin            clk_core to clk_half
+compact  ff      0.169  ``east_data[111]`` port                           clk_half to east_clk
+=======  ======  =====  ================================================  ====================
+
+The worst hold of each direction between the register pairs, with the clock arrivals at both ends,
+is a figure of ``make risk-paths`` and was not read on 1.7.
+
+The clock report gives the skew between the two trees over every register pair that exchanges
+data, with the derates, the skew of largest size with its sign over the 956 pairs from clk_core to
+clk_half and over the 32 pairs back, against 0.6 ns:
+
+===============================  =============  =============  =============  =============
+crossing                         block, ss      block, ff      compact, ss    compact, ff
+===============================  =============  =============  =============  =============
+clk_core to clk_half             0.274          -0.114         -0.243         -0.088
+clk_half to clk_core             0.116          0.086          0.239          0.073
+===============================  =============  =============  =============  =============
+
+Every other skew of the clock report is within 0.5 ns at ss and ff in both modes on both builds.
+At ss clk_core's is 0.363 ns on the block and 0.427 ns on the compact build in both modes, and
+scan_clk's over the three trees 0.431 and 0.427 ns. The crossing check finds each of the 180
+crossing registers 5 cells below the root mux and none behind a delay cell on both builds.
+
+On the block build the branch has three regions, whose repeaters are three clkbuf_16, and its taps
+are a clkbuf_4 and a clkbuf_1 (``make run-figures``). Without the derates the 180 crossing registers
+end at 2.914 to 3.082 ns at ss and the clk_half sinks at 2.855 to 3.175 ns, a skew bound of 0.261 ns
+(``make clock-figures``). On the compact build the branch has four regions, whose repeaters are two
+clkbuf_8, a clkbuf_16 and a clkbuf_4, and both taps are clkbuf_1. There the crossing registers end
+at 2.979 to 3.249 ns at ss without the derates and the clk_half sinks at 2.995 to 3.237 ns, a bound
+of 0.258 ns. clk_core's insertion at ss is 3.209 ns without the derates and 3.370 ns with them on
+the block, and 3.351 and 3.518 ns on the compact build. The specification's 3.5 ns is set without
+the derate, so both are within it, the compact outline by 0.149 ns, and the clock report passes on
+both. The run record "Crossing by construction in release 1.4" describes the earlier forms of the
+branch.
 
 SRAM views and input slew
 -------------------------
@@ -57,54 +84,64 @@ Liberty copies (specification, section Input slew of the macros). The kit's tabl
 SRAM setup, hold and clock-to-output figure below is extrapolated from flat tables and is an
 estimate.
 
-Worst slew at the macro inputs of the extracted final layout, in ns, from the SRAM slew report of
+Worst slew at the macro inputs of the extracted final layouts, in ns, from the SRAM slew report of
 ``make reports`` (``scripts/sram_report.py``, func, ``sram_pins_<corner>.txt``):
 
-================  ============  =============================================  ===========
-corner            worst         pin                                            clock pins
-================  ============  =============================================  ===========
-``ss_100C_1v60``  0.159 (addr)  ``u_start_rate_a.u_macro/addr0[3]``            0.136
-``tt_025C_1v80``  0.095 (addr)  ``u_start_phase_a.u_macro/addr0[8]``           0.081
-``ff_n40C_1v95``  0.069 (addr)  ``u_start_rate_a.u_macro/addr0[8]``            0.057
-================  ============  =============================================  ===========
+=======  ================  ============  =======================================  ==========
+build    corner            worst         pin                                      clock pins
+=======  ================  ============  =======================================  ==========
+block    ``ss_100C_1v60``  0.173 (addr)  ``u_start_rate_a.u_macro/addr0[7]``      0.140
+block    ``tt_025C_1v80``  0.103 (addr)  ``u_start_rate_a.u_macro/addr0[7]``      0.082
+block    ``ff_n40C_1v95``  0.073 (addr)  ``u_start_rate_a.u_macro/addr0[7]``      0.058
+compact  ``ss_100C_1v60``  0.141 (addr)  ``u_curv_b.u_macro/addr0[0]``            0.076
+compact  ``tt_025C_1v80``  0.084 (din)   ``u_run_phase.u_macro/din0[30]``         0.046
+compact  ``ff_n40C_1v95``  0.061 (din)   ``u_run_phase.u_macro/din0[30]``         0.034
+=======  ================  ============  =======================================  ==========
 
-No data or control pin is over 0.20 ns at any corner, and the report passes. Each kind at ss:
-``addr`` 0.159, ``din`` 0.144, ``csb`` 0.128 and ``web`` 0.124 ns; the mask pins are tied. The
-power stage's mend step found five address pins of ``u_start_phase_a`` and ``u_start_rate_a``
-over the limit, up to 0.34 ns at ``u_start_rate_a.u_macro/addr0[3]``, and buffered their nets
-(``5_4_power.mend.log``), and the same stage put 6 buffers beside SRAM inputs at the end of long
-met4 runs (section Route mend).
+No data or control pin is over 0.20 ns at any corner, and the report passes on both builds. Each
+kind at ss is ``addr`` 0.173, ``din`` 0.143, ``csb`` 0.130 and ``web`` 0.136 ns on the block, and
+0.141, 0.141, 0.127 and 0.124 ns on the compact build. The mask pins are tied. On the block the
+power stage's mend step found seven address pins of ``u_start_phase_a`` and ``u_start_rate_a``
+over the limit, up to 0.37 ns at ``u_start_phase_a.u_macro/addr0[2]`` and
+``u_start_rate_a.u_macro/addr0[7]``, and buffered their nets (``5_4_power.mend.log``), and the
+same stage put 7 buffers beside SRAM inputs at the end of long met4 runs (section Route mend). On
+the compact build the mend step found no pin over a limit and the stage put no such buffer.
 
 The worst slacks at the macros, in ns, with the constraints of the specification's margins (the
-SRAM hold uncertainty of 0.075 ns among them). The macros' late derate of 1.90 is that of the
-SRAM path report of ``make reports`` (``sram_paths_func.txt``), which reads every path into and
-out of the macros at ss. The other rows are ``make risk-paths``:
+SRAM hold uncertainty of 0.075 ns among them). The read data rows at the constraints' derate are
+the duty-cycle listing of ``make duty-paths`` (``duty_report.txt``, fall to rise at ss). The rows
+at a late derate of 1.90 on the macros are the SRAM path report of ``make reports``
+(``sram_paths_func.txt``), which reads every path into and out of the macros at ss, and the hold
+row is the hold report's class of macro pins:
 
-===================================================  ========  ============================================
-path                                                 slack     worst path
-===================================================  ========  ============================================
-read data to its register, setup at ss               0.654     ``u_start_rate_b.u_macro/dout0[28]`` to
-                                                               ``u_engine.table_read_data[28]``
-the same with a late derate of 1.90 on the macros    0.318     ``u_start_rate_b.u_macro/dout0[27]`` to
-                                                               ``u_engine.table_read_data[27]``
-into the macro inputs, setup at ss                   1.734     ``u_engine.source_din[19]`` to
-                                                               ``u_start_phase_a.u_macro/din0[19]``
-the same with a late derate of 1.90 on the macros    1.652     into ``u_start_phase_a.u_macro``
-into the macro inputs, hold at ff                    0.336     ``u_engine.source_pin_address[3][1]`` to
-                                                               ``u_curv_b.u_macro/addr0[1]``
-===================================================  ========  ============================================
+==================================================  =====  =======  ============================================
+path                                                block  compact  worst path, block and compact
+==================================================  =====  =======  ============================================
+read data to its register, setup at ss              0.772  0.589    ``u_curv_a.u_macro`` to
+                                                                    ``u_engine.table_read_data[11]`` and ``[9]``
+the same with a late derate of 1.90 on the macros   0.426  0.242    the same paths
+into the macro inputs, setup at ss, macros at 1.90  1.821  2.231    into ``u_start_phase_a.u_macro`` and
+                                                                    ``u_curv_b.u_macro``
+into the macro inputs, hold at ff                   0.299  0.271    ``u_run_rate.u_macro/din0[16]`` and
+                                                                    ``din0[4]``
+==================================================  =====  =======  ============================================
 
 The read paths are half-cycle paths, so the 10.0 ns grade leaves them 1.0 ns less than 12.0 ns.
 clk_core may reach its pin with a duty cycle of 48 to 52% (Interface, section Ports), which
 shortens the low phase by up to 0.2 ns. The constraints time that phase at 5.0 ns and add the
-0.2 ns to the setup uncertainty between opposite edges of clk_core, 0.56 ns in all. On this build,
-timed before that uncertainty, the worst read path keeps 0.318 ns at 1.90, which covers a phase
-0.2 ns short by 0.118 ns.
-Every path into and out of the macros keeps positive slack at 1.90, in func and in shift, and
-the report passes. Elsewhere the worst clk_core setup at ss is +0.188 ns at
-``u_rot_v.in_phase_sin_high_e9[22]`` (``make run-figures``). The worst hold at ff is 0.119 ns in
-func, at ``u_rot_h.sample_delay[4][25]``, and 0.097 ns in shift, and hold cells take 1.44% of the
-standard-cell area, 1,441 cells of 8,250.4 um2 (hold report of ``make reports``).
+0.2 ns to the setup uncertainty between opposite edges of clk_core, 0.56 ns in all, so every
+figure above allows for the short phase. The duty-cycle listing finds that uncertainty on the
+read paths of both builds, in the constraints and in each hand-off SDC, which reads 0.757 ns on
+the block's read path and 0.571 ns on the compact one. Every path into and out of the macros keeps
+positive slack at 1.90, in func and in shift, and the report passes on both builds.
+
+Elsewhere the worst clk_core setup at ss between rising edges is 0.432 ns on the block, from the
+west port ``west_data_h[26]`` to ``u_rot_h.data_e0[26]``, and 0.416 ns on the compact build, at
+``u_sincos.angle_e2[17]`` (duty-cycle listing). The worst hold at ff is 0.150 ns on the block in
+func and in shift, at ``u_rot_v.sample_delay[7][22]``, and 0.154 ns on the compact build in both
+modes, at ``u_rot_v.sample_delay[3][27]``. Hold cells take 3.45% of the standard-cell area on the
+block (4,383 cells of 20,532.2 um2) and 3.69% on the compact build (4,591 cells of 22,017.4 um2),
+against the limit of 8% (hold report).
 
 Line-start notice
 -----------------
@@ -114,44 +151,32 @@ A line start leads its first sample by exactly 8 cycles. The specification's tab
 attributes and the pin registers (T+3), two table reads with their data registered half a cycle
 after the macros' falling edge (T+4 to T+6), the first phase P(0) (T+6) and the slope D(0) (T+8),
 with one cycle to spare before the slope is first used. Every testbench run drives the notice at
-exactly 8 cycles, and ``+test=workload`` does so for every line at full rate. The worst setup slack
-of each stage at ss, on placed wires before the placement's repair and at the clock stage (``make
-setup-classes``, ``setup_classes_placed.txt`` and ``setup_classes_cts.txt``) and on the final layout
-(``make risk-paths``, ``paths_func_ss_100C_1v60.txt``):
+exactly 8 cycles, and ``+test=workload`` does so for every line at full rate.
 
-============================================  ======  ===========  =====
-stage (endpoints)                             placed  clock stage  final
-============================================  ======  ===========  =====
-scheduler decision (``u_sched``)              0.318   0.749        0.318
-pin registers (address, chip select)          0.507   0.555        0.590
-table read data                               1.120   0.354        0.654
-first phase (``node_phase``)                  1.024   0.484        0.599
-slope                                         0.559   0.747        2.156
-============================================  ======  ===========  =====
-
-The two reports group the endpoints by name and agree on every stage but the slope, whose class
-takes the next slope (``next_slope``) where the risk path takes the slope register's enable
-(``slope``). Every stage keeps positive slack at each point. Outside the notice the placement
-missed setup before its repair in one class, the rotator's multiply (-0.193 ns, 2 endpoints). At
-the clock stage every class passes, the least at the rotator's input register from its west port
-(0.301 ns).
+The worst setup slack of each stage at ss, on placed wires before the placement's repair and at
+the clock stage (``make setup-classes``) and on the final layout (``make risk-paths``), was not
+read on 1.7, since neither target was run on the 1.7 builds. Each stage of the notice is a func
+path at ss, so on the final layout it keeps at least the sign-off's worst func setup at ss,
+0.366 ns on the block and 0.487 ns on the compact build (section Power recovery, Results).
 
 Scan chains across three trees
 ------------------------------
 
 In shift mode scan_clk drives all three trees through their root muxes, and a chain passes from
-one tree to another through a lockup latch. Two chains cross trees, with these hold slacks at ff
-(``make risk-paths``, ``paths_shift_ff_n40C_1v95.txt``):
+one tree to another through a lockup latch. Two chains cross trees on both builds, and the stitch,
+which follows the placement, puts different flops ahead of the latches (chain list of the ECO's
+shift round, ``5_3_eco.scan_chains.txt``):
 
-===================  =========================  ============  =============
-latch                crossing                   into it, ff   out of it, ff
-===================  =========================  ============  =============
-``scan_lockup_0_0``  hclk tree to clk_core      1.139         25.110
-``scan_lockup_7_1``  clk_core tree to clk_half  0.897         25.039
-===================  =========================  ============  =============
+===================  =========================  ==============================  ==============================
+latch                crossing                   flop into it, block             flop into it, compact
+===================  =========================  ==============================  ==============================
+``scan_lockup_0_0``  hclk tree to clk_core      ``u_ahb.hrdata[7]``             ``u_ahb.hrdata[21]``
+``scan_lockup_7_1``  clk_core tree to clk_half  ``u_gearbox.beat_data[99]``     ``u_gearbox.slot0_e12[18]``
+===================  =========================  ==============================  ==============================
 
-The path into ``scan_lockup_7_1`` comes from the gearbox register ``u_gearbox.slot0_e12[32]`` and
-has 3.034 ns at ss, and the one into ``scan_lockup_0_0`` from ``u_ahb.hrdata[27]``.
+The hold slacks into and out of the latches are figures of ``make risk-paths`` and were not read on
+1.7. The sign-off's worst shift setup on both builds is the path into ``scan_lockup_0_0``,
+18.580 ns at ss on the block and 18.772 ns on the compact build.
 
 A synchronizer's first stage that ends its tree's run just ahead of a lockup latch would load the
 latch beside its second stage, which the sign-off's crossings check refuses, and the stitch orders
@@ -160,23 +185,21 @@ routed chains (``flow/scan_reorder.tcl``): the nearest earlier flop of the same 
 just after the first stage, between it and the latch, by moving the heads of the scan links
 alone, so that the placement and every clock tree stay as built. On the 1.4 release build it
 moved ``u_rsp_fifo.u_sync_write_pointer.stage2[2]`` after ``stage1[0]``, ahead of
-``scan_lockup_0_0``. On the 1.5 build no first stage ends a run ahead of a latch, and the round
-moved nothing (``5_3_eco.log``).
+``scan_lockup_0_0``. On both 1.7 builds no first stage ends a run ahead of a latch, and the round
+moved nothing (``5_3_eco.log``: ``scan reorder: 0 flops moved``).
 
 ``make scan-reorder-bad`` runs the reorder on the database that the round starts from, in two
 cases. In the first it traces the chains from the links, rewires a copy so that the first stage
 nearest a lockup latch ends its run just ahead of it, and writes a chain list that agrees with the
 copy's links. The case passes only when the reorder has moved a flop in behind that first stage,
-no first stage ends a run ahead of a latch, and the links are the list that the reorder writes. On
-the 1.5 build it moves ``u_rsp_fifo.u_sync_write_pointer.stage1[0]`` from place 258 to 273 of
-chain 0, and the reorder puts ``u_ahb.hrdata[27]`` between it and ``scan_lockup_0_0``. With the
-move taken out of the reorder the case fails, since the first stage ``still ends its run ahead of
-scan_lockup_0_0 in chain 0``, and with the links left as they were it fails with ``the links after
-the reorder are not the chain list it wrote``. In the second case the chain list, made from the
+no first stage ends a run ahead of a latch, and the links are the list that the reorder writes.
+With the move taken out of the reorder the case must fail, since the first stage still ends its
+run ahead of the latch, and with the links left as they were it must fail because the links after
+the reorder are not the chain list it wrote. In the second case the chain list, made from the
 chains as the first case traced them, puts a first stage ahead of a latch where the links do not.
-The reorder must stop on the first link that does not match the list and write no list. On the
-1.5 build it stops at the link from ``u_ahb.hrdata[27]`` to
-``u_cmd_fifo.u_sync_write_peer_reset.stage1``, which passes another flop.
+The reorder must stop on the first link that does not match the list and write no list. The
+target is part of ``make reports-bad`` and was not run on 1.7. Both cases behaved as intended on
+the release build of 1.6 (run record "Release 1.6", section Release build).
 
 In func the paths from the functional clocks into the latches are false
 (``constraints/bsync_lockups.sdc``). A latch is transparent while its clock is low, so a path from
@@ -186,24 +209,33 @@ about 0.9 ns short. On the layout of the run record "Constraints and reports of 
 read at 10.0 ns without the false path, the path from ``u_gearbox.beat_data[37]`` over six repeaters
 reaches the latch 0.481 ns after it opens. The latch's value matters only in shift, since it feeds
 nothing but the scan data input of the next flop, which scan_en at 0 leaves unread. ``make
-lockup-proof`` (``flow/lockup_fanout.tcl``) proves that on the layout: it follows each latch's
-output through buffers and hold cells and fails on any load that is not an SCD pin or a ``scan_out``
-port, which ``make lockup-proof-bad`` shows on a copy with one latch wired to a flop's D input as
-well. On the 1.5 build each latch loads one SCD pin alone (``u_start_rate_a.selected_last`` and
-``u_gearbox.out_line_count[28]``), and the bad copy failed as intended. The equivalence proof with
-scan_en at 0 covers the latches too. The paths out of the latches keep their one-period bound, and
-scan_clk's paths into them stay timed in shift.
+lockup-proof`` (``flow/lockup_fanout.tcl``, run by ``make reports``) proves that on the layout: it
+follows each latch's output through buffers and hold cells and fails on any load that is not an
+SCD pin or a ``scan_out`` port, which ``make lockup-proof-bad`` shows on a copy with one latch
+wired to a flop's D input as well. On both 1.7 builds each latch loads one SCD pin alone:
 
-The worst scan-shift hold of all at ff is 0.097 ns in the hold report, at the scan input of
-``u_seq_table.entries[22].fields[76]``. ``east_clk`` is a clock in shift as in func, so the report
-no longer times the port as an output, where the 1.4 build read 0.080 ns against the late arrival of
-scan_clk's reference register (Layout reports, section Differences from the sign-off). The
-sign-off's worst shift hold at ff is +0.083 ns, at the same scan input. scan_clk's skew over the
-three trees is 0.423 ns at ss, against 0.468 ns on the 1.4 build. ``make sim-scan`` shifts a pattern
-through every chain of the final netlist in the simulator, in the order that the ECO's shift round
-leaves, and compares it at the scan outputs, and ``make sim-scan-bad`` breaks chain 3. On the 1.5
-build all eight chains of 1,355 flops passed in both the two-state and the four-state run, and the
-broken copy failed in both.
+===================  ========================================  ========================================
+latch                load, block                               load, compact
+===================  ========================================  ========================================
+``scan_lockup_0_0``  ``u_curv_a.selected_last``                ``u_seq_table.entries[14].fields[111]``
+``scan_lockup_7_1``  ``u_gearbox.out_line_count[11]``          ``u_gearbox.out_line_count[6]``
+===================  ========================================  ========================================
+
+The bad copy is part of ``make reports-bad`` and was not run on 1.7. The sign-off's equivalence
+proof with scan_en at 0 covers the latches too, on both builds. The paths out of the latches keep
+their one-period bound, and scan_clk's paths into them stay timed in shift.
+
+The worst hold in shift at ff in the hold report is 0.150 ns on the block and 0.154 ns on the
+compact build, in both cases at the D pin of a ``u_rot_v.sample_delay`` register. ``east_clk`` is a
+clock in shift as in func, so the report does not time the port as an output. The sign-off's worst
+shift hold at ff is 0.136 ns on the block, at the scan input of
+``u_seq_table.entries[26].fields[95]``, and 0.145 ns on the compact build, at the scan input of
+``u_seq_table.entries[53].fields[103]``. scan_clk's skew over the three trees is 0.431 ns at ss on
+the block and 0.427 ns on the compact build. ``make sim-scan`` shifts a pattern through every chain
+of the final netlist in the simulator, in the order that the ECO's shift round leaves, and compares
+it at the scan outputs, and ``make sim-scan-bad`` breaks chain 3. Neither was run on the 1.7 builds,
+so no shift was simulated on the compact netlist. The run record "Release 1.6" gives the runs on the
+netlist that the block build repeats byte for byte.
 
 Fixed latency
 -------------
@@ -214,8 +246,11 @@ stage added anywhere costs two cycles, since slot 0 is loaded and launched on cl
 exactly one such pair is spare. The workload run of the testbench measures a latency of 14
 cycles with a spread of 0 over every sample of three bursts (``FIGURE latency_cycles 14``,
 ``FIGURE latency_spread_cycles 0``). The retiming of release 1.5 spreads the converter over seven
-stages and the rotator's multiply over two without adding a cycle, and the gate-level run of the
-routed netlist of the 1.5 build, at 10.0 ns, prints the same figures (``make gate-sim``).
+stages and the rotator's multiply over two without adding a cycle. The sign-off's bench check
+reads the same figures on both 1.7 runs, and its gate-level check passes the workload run, among
+its 12 runs, on the routed netlist of each build at 10.0 ns, from four starting states. ``make
+gate-sim``, which compares the FIGURE lines of the routed netlist with those of the RTL, was not
+run on 1.7.
 
 Power recovery
 --------------
@@ -273,7 +308,9 @@ Margins
 The stage times the layout with the layout tool on its own extraction, and the sign-off with
 OpenROAD on its own, after fill. Their worst slacks on the same layout, each mode and corner, are
 compared below as the sign-off's less the stage's recheck. A negative figure is what the sign-off
-read under the stage, and the stage's margins must cover the largest of those.
+read under the stage, and the stage's margins must cover the largest of those. The tables keep
+the history of the layouts whose readings set or checked the margins, and their last rows are the
+two builds of release 1.7.
 
 .. table:: setup, sign-off less the stage's recheck, ns
 
@@ -290,6 +327,8 @@ read under the stage, and the stage's margins must cover the largest of those.
    1.5 retimed at 10.0 ns (``e2b5eb5``)      +0.045   +0.032   +0.002   +0.003    -0.039    -0.031
    1.5 release build (``36a76a4``)           +0.045   +0.032   +0.002   +0.003    -0.039    -0.031
    1.6 release build (``5ec4fce``)           -0.080   -0.069   -0.038   +0.049    -0.022    -0.017
+   1.7 block build                           -0.080   -0.069   -0.038   +0.049    -0.022    -0.017
+   1.7 compact build, seed 2                 +0.068   +0.015   +0.008   +0.061    -0.002    -0.006
    ========================================  =======  =======  =======  ========  ========  ========
 
 .. table:: hold, sign-off less the stage's recheck, ns
@@ -305,6 +344,8 @@ read under the stage, and the stage's margins must cover the largest of those.
    1.5 retimed at 10.0 ns (``e2b5eb5``)      -0.032   -0.021   -0.005   -0.026    -0.021    -0.014
    1.5 release build (``36a76a4``)           -0.032   -0.021   -0.005   -0.026    -0.021    -0.014
    1.6 release build (``5ec4fce``)           +0.004   -0.002   -0.002   -0.040    -0.027    -0.014
+   1.7 block build                           +0.004   -0.002   -0.002   -0.040    -0.027    -0.014
+   1.7 compact build, seed 2                 +0.001   -0.001   -0.001   -0.034    -0.022    -0.009
    ========================================  =======  =======  =======  ========  ========  ========
 
 The figures come from the run records "Power recovery on the 1.1 layout" (``04ed0da``), "Data-path
@@ -325,11 +366,22 @@ the slack check alone. Both modes' rechecks and the sign-off judge every end the
 included, since ``east_clk`` is a clock in shift too. The sign-off read at most 0.039 ns under the
 stage in setup (shift tt) and 0.032 ns in hold (func ss), within both margins.
 
-On the 1.6 release build (``make final`` at 8 threads from ``5ec4fce``, against its whole
-sign-off) the sign-off read 0.080 ns under the stage at func ss, on the west port
-``west_data_h[24]`` (0.366 ns), more than the 0.06 ns that the setup margin allows for, so the
-release keeps 0.016 ns over its 0.35 ns; the cause was not traced. In hold it read at most 0.014 ns
-under the stage at ff, within the margin.
+On the 1.6 release build (``make final`` at 8 threads from ``5ec4fce``, against its whole sign-off)
+the sign-off read 0.080 ns under the stage at func ss, on the west port ``west_data_h[24]`` (0.366
+ns), more than the 0.06 ns that the setup margin allows for, so the release keeps 0.016 ns over its
+0.35 ns. In hold it read at most 0.014 ns under the stage at ff, within the margin. The 1.7 block
+build, the same layout, read the same figures again, its rechecks from its own power stage logs and
+its sign-off from its own whole run. The run record "Release 1.7", section Setup between the stage
+and the sign-off, traces the 0.080 ns to the sign-off's extraction of the west port wires, which it
+reads with more coupling than the flow's. The compact outline's repairing stages therefore time the
+west inputs 0.20 ns later than the constraints do (``flow/outline_margin.tcl``), and the block takes
+no such margin, so that its layout stays release 1.6's.
+
+On the compact build (``make final OUTLINE=compact THREADS=4``, its rechecks against its whole
+sign-off) the sign-off read at most 0.006 ns under the stage in setup (shift ff) and 0.034 ns in
+hold (shift ss), within both margins. Its least func setup at ss, 0.487 ns, lies on an internal
+path, from ``u_regs.command_data[22]`` to the enable of a ``u_seq_table`` clock gate, 0.068 ns over
+the stage's worst.
 
 Setup margins, 0.41 and 0.18 ns. From release 1.6 the release build keeps 0.35 ns of setup at ss
 in func by the sign-off. Away from the macros the sign-off read at most 0.058 ns under the stage
@@ -393,48 +445,38 @@ not cover the 0.171 ns of ``c4e495a``, nor its 0.015 ns the 0.039 ns of ``68f08e
 Results
 ~~~~~~~
 
-On the first layout of release 1.4 (commit ``70e31df``, ``make final``) the shift round took back
-449 hold cells and added none, and the func round took back 3 and added none. The layout tool
-would not remove 15 more clkbuf_1 hold cells that passed the threshold, which stay. The recovery
-calls at 0.45, 0.40 and 0.35 ns stood and resized 4,542 cells, those at 0.65 and 0.50 ns were
-taken back, and the others found nothing to resize, those below 0.35 ns with the worst path at
-0.354 ns. The new routes of the resized cells then cost the rotator paths 0.17 ns and left
-0.180 ns at ss with the macros at 1.90, which one more repair took to 0.182 ns. The layout ends with 1,658 hold cells of 8,536 um2, 1.53% of the standard-cell area.
-The sign-off's slack check reads +0.449 ns of setup at ss in func and +0.112 ns of hold at ff in
-func, +0.122 ns in shift, and the workload estimate of ``make run-figures`` is 86.5 mW against
-86.8 mW with the stage of 1.3 (run record "Power stage margins (release 1.4)").
+On the 1.7 block build (``make final THREADS=8``, ``5_4_power.shift_round.log``,
+``5_4_power.log`` and ``5_4_power.mend.log``) the shift round took back 1,382 hold cells and the
+func round 7, and neither added any. With 1,503 cells held on the macros' paths, the recovery call
+at 0.50 ns resized 3,085 cells and the others resized none, which left 0.501 ns of setup at ss,
+0.426 ns with the macros at 1.90. The stage put 7 buffers beside SRAM inputs, and the new routes
+left 0.393 ns, which one more repair took to 0.446 ns (0.428 ns with the macros at 1.90). The mend
+step found seven SRAM address pins over their slew limit, buffered them and added no hold cell. At
+tt with the timer's default activity the stage took the power from 138.32 to 132.59 mW (-4.14%).
+The rechecks read 0.446 ns of setup at ss in func, 0.428 ns with the macros at 1.90, and 0.150 ns
+of hold at ff in both modes. The layout keeps 4,383 hold cells of 20,532.2 um2, 3.45% of the
+standard-cell area (``make reports``). The sign-off's slack check reads +0.366 ns of setup at ss
+in func and +18.580 ns in shift, and hold of 0.621, 0.277 and 0.149 ns in func and 0.523, 0.226
+and 0.136 ns in shift at ss, tt and ff. Its power check gives 102.01 mW on the workload, under the
+sign-off's goal of 104 mW, where ``make run-figures`` estimates 102.8 mW. Every figure is that of
+the release build of 1.6, whose final DEF the block build repeats byte for byte.
 
-On the release build (flow of ``21f9e5f``, ``make final`` at 8 threads, ``5_4_power.log``) the
-shift round took back 619 hold cells and the func round 26, and neither added any. The recovery
-calls at 0.55 and 0.40 ns resized 2,278 and 665 cells. Their new routes left 0.130 ns of setup at
-ss with the macros at 1.90, which one more repair took to 0.242 ns. The mend step found no pin
-over a limit and the shift hold at 0.081 ns, and added nothing. The rechecks read 0.242 ns of
-setup at ss in func, the same with the macros at 1.90, 0.118 ns of hold at ff in both modes and
-0.080 ns at ``east_clk`` in shift. The layout keeps 3,042 hold cells of 14,399 um2, 2.52% of the
-standard-cell area (``make reports``). On the final layout, after the route mend, the sign-off's
-slack check reads +0.420 ns of setup at ss in func and +12.466 ns in shift, and hold of 0.537,
-0.230 and 0.123 ns in func and 0.522, 0.229 and 0.120 ns in shift at ss, tt and ff. Its power
-check gives 87.98 mW on the workload, where ``make run-figures`` estimates 89.4 mW.
+On the 1.7 compact build (``make final OUTLINE=compact THREADS=4``, the same logs) the shift round
+took back 1,266 hold cells and added 2, and the func round took back 26 and added none. With 1,424
+cells held on the macros' paths, only the last recovery call, at 0.41 ns, resized any cells
+(2,151), which left 0.411 ns of setup at ss, the same with the macros at 1.90. No SRAM input took a
+buffer beside it, and the new routes left 0.356 ns (0.245 ns with the macros at 1.90), which one
+more repair took to 0.419 ns (0.245 ns at 1.90). The mend step found no pin over a limit and added
+nothing. At tt with the timer's default activity the stage took the power from 129.90 to
+126.68 mW (-2.48%). The rechecks read 0.419 ns of setup at ss in func, 0.245 ns with the macros at
+1.90, and 0.154 ns of hold at ff in both modes. The layout keeps 4,591 hold cells of 22,017.4 um2,
+3.69% of the standard-cell area (``make reports``). The sign-off's slack check reads +0.487 ns of
+setup at ss in func and +18.772 ns in shift, and hold of 0.649, 0.289 and 0.153 ns in func and
+0.561, 0.268 and 0.145 ns in shift at ss, tt and ff. Its power check gives 102.66 mW on the
+workload, under the sign-off's goal of 104 mW, where ``make run-figures`` estimates 103.4 mW.
 
-On the retimed netlist at 10.0 ns (flow of ``e2b5eb5``, ``make final`` at 8 threads, run record
-"Power recovery at 10.0 ns (release 1.5)"), the shift round took back 607 hold cells and the func
-round 33. With 1,492 cells held on the macros' paths, the recovery calls at 0.25 and 0.20 ns
-resized 2,792 and 1,105 cells, and the others resized none. Their new routes left 0.126 ns of
-setup at ss with the macros at 1.90, which one more repair took to 0.192 ns. The rechecks read
-0.192 ns of setup at ss in func, the same with the macros at 1.90, and 0.119 and 0.097 ns of hold
-at ff in func and shift. The sign-off's power check gives 100.80 mW on the workload, where the
-same flow with the recovery at 1.90 gave 106.82 mW, and the recovery alone, with the antenna margin
-of 80%, 105.51 mW.
-
-On the release build of 1.5 (``make final THREADS=8`` from ``36a76a4``), whose final DEF is that of
-the build of ``e2b5eb5`` byte for byte, the power stage's logs (``5_4_power.log``,
-``5_4_power.shift_round.log``) give the figures above. The mend step found five SRAM address pins
-over their slew limit, buffered them and added no hold cell. At tt with the timer's default activity
-the stage took the power from 132.02 to 125.82 mW (-4.70%). The layout keeps 1,441 hold cells of
-8,250.4 um2, 1.44% of the standard-cell area (``make reports``). The sign-off's slack check reads
-+0.237 ns of setup at ss in func and +18.294 ns in shift, and hold of 0.501, 0.216 and 0.114 ns in
-func and 0.387, 0.157 and 0.083 ns in shift at ss, tt and ff. Its power check gives 100.80 mW on the
-workload, under the sign-off's goal of 104 mW, where ``make run-figures`` estimates 101.5 mW.
+The results of the stage on the layouts of releases 1.4 and 1.5 are in the run record "Release
+1.5", section Power stage and antenna repair of releases 1.4 and 1.5.
 
 Route mend
 ~~~~~~~~~~
@@ -492,22 +534,26 @@ merged LEF draws each cell's mcons, and the router keeps its vias clear of them.
 layout of run a1 of the run record "Route mend removed (release 1.5)", 298 cells have two or more
 inputs on one net: the spare gates (xor2, or2, nor2, nand2, and2 and mux2) and spare flops, whose
 inputs share a tie net, and scan flops whose D and SCD share one. The runs of that record, still
-on the kit's LEF, and the release build of 1.5, on the merged LEF, all pass the sign-off's routing
-check, which remains the only check of such a cut.
+on the kit's LEF, and every release build since, on the merged LEF, both 1.7 builds among them,
+pass the sign-off's routing check, which remains the only check of such a cut.
 
-On run b of the run record "Route mend removed (release 1.5)" (commit ``289fdb5``, ``make final``
-at 8 threads, clk_core at 10.0 ns on the 1.4 RTL), the route stage's repair on the global routes
-added 673 diodes, and its first pass on the detailed routes found 5,674 nets over the margin, drew
-7,571 bridges and added 950 cells. The first passes of the ECO rounds added 208 and 13 cells, and
-those of the power stage's rounds 2 and 12, with 4 buffers at SRAM inputs. The final layout holds
-1,130 diodes, 733 antenna load gates and 51 antenna buffers, and the sign-off's antenna and routing
-checks pass on it (``--only antenna,routing``) with no listed remedy. Run a3, commit ``c1b07af`` at
-4 threads, built the same final DEF byte for byte and passed both checks too.
+The run record "Route mend removed (release 1.5)" gives the antenna passes of its runs, on the
+kit's LEF and on the platform's, and the run record "Release 1.5" those of the 1.5 release build.
 
-On the release build of 1.5 (``make final THREADS=8`` from ``36a76a4``), with the platform's cell
-LEF and the margin of 10%, the route stage's first pass on the detailed routes added 17 diodes and
-load gates and its second none, the first ECO round's first pass added 2 and its second none, the
-second round's pass none, and the power stage's shift round none and its func round 4 on its first
-pass. The power stage put 6 buffers beside SRAM inputs at the end of long met4 runs. The final DEF
-holds 119 diodes and 34 antenna load gates, and the whole sign-off run passes its antenna and
-routing checks with no listed remedy.
+On the 1.7 builds, with the platform's cell LEF and the margin of 10%, the passes on the detailed
+routes added these diodes and antenna load gates, each stage repairing until a pass added none:
+
+====================================  ============  ============
+stage, pass on the detailed routes    block         compact
+====================================  ============  ============
+route, first and second pass          24, 0         12, 0
+ECO func round                        0             1, 0
+ECO shift round                       0             1, 0
+power stage, shift round              0             0
+power stage, func round               0             2, 0
+buffers beside SRAM inputs            7             0
+final DEF: diodes, load gates         126, 34       90, 20
+====================================  ============  ============
+
+The counts come from each stage's log (``antenna pass`` lines) and the final DEF. The whole
+sign-off run of each build passes its antenna and routing checks with no listed remedy.
