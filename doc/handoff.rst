@@ -1,19 +1,45 @@
 Nautical-BSYNC hand-off
 =======================
 
-``bsync`` is delivered to the chip as one hard macro of 3012.08 x 1890.36 um with 325 signal
-pins and two supplies. The chip takes the layout of release 1.6, the 10.0 ns grade, whose views
-``make final`` writes into ``build/bsync/handoff``. Each timing corner is written in a layout-tool
-session of its own, with its own extraction, so that no view carries another corner's delays.
+``bsync`` is delivered as one hard macro with 325 signal pins and two supplies, the 10.0 ns grade
+of release 1.7. Two outlines of the same design are built from one set of scripts, one for each
+slot:
 
-Figures on this page come from the release build of 1.6 (``make final THREADS=8`` from
-``5ec4fce``, released as ``7aa4cbb``), from its views, from the reports that ``make reports``, ``make
-run-figures`` and ``make clock-figures`` wrote on it, from its whole sign-off run, which said
-SIGNOFF PASS with 29 checks, and from ``make final-checks`` on it, unless a figure names another
-run.
+=========  ==================  ==========================  ==============================
+outline    die (um)            views                       built by
+=========  ==================  ==========================  ==============================
+block      3012.08 x 1890.36   ``build/bsync/handoff``     ``make final``
+compact    2697.90 x 1686.36   ``build/compact/handoff``   ``make final OUTLINE=compact``
+=========  ==================  ==========================  ==============================
+
+The block outline fills the block's own slot and carries the layout of release 1.6. The compact
+outline fits a second chip's smaller slot of at most 2700.0 x 1687.5 um. It keeps the block's RTL,
+netlist, ports, clocks, modes and constraints, and stands the four start tables as columns at the
+die's west and east ends (Floorplan and power grid, section Compact outline). The views of the two
+outlines carry the same pin names, directions, sides and layers and the same constraints, whose
+hand-off copies differ only in the register that each outline's port budgets take as its mean clock
+arrival (section Timing at the pins) and in the spare flops that they name (section Spare cells).
+The pin positions, the LEF, the GDS, the routed netlist, the timing models, the SDF, the SPEF and
+the scan order differ, so a chip takes every view from the folder of its own slot and never mixes
+the two. Each timing corner is written in a layout-tool session of its own, with its own extraction,
+so that no view carries another corner's delays.
+
+Figures on this page come from the two release builds of 1.7, unless a figure names another run:
+
+* the block build, ``make final THREADS=8`` in ``build/bsync``, which rebuilt the final DEF, both
+  netlists and the scan chain list of the release build of 1.6 byte for byte (its hand-off SDC
+  drops two repeated duty-cycle lines, and its GDS differs only in time stamps), and
+* the compact build, ``make final OUTLINE=compact THREADS=4`` in ``build/compact``, placed with
+  seed 2 (run record "Release 1.7").
+
+Each build was read by ``make reports``, ``make duty-paths``, ``make clock-figures`` and ``make
+run-figures``, by ``make handoff-check handoff-check-bad`` on its own views and by a whole
+sign-off run (section Checks).
 
 Views
 -----
+
+Both views folders hold the same files, each written for its own layout:
 
 =======================  ==================================================  =====================================
 file                     contents and how it is made                         checked by
@@ -55,8 +81,9 @@ timing model carries the clock tree without the on-chip-variation derates of the
 (5% on cells and nets), so the chip applies its own. The model writer leaves out path exceptions
 with ``-through`` or ``-to``, so it times the ports behind them as ordinary synchronous ones: the
 setup and hold of ``core_rst_n`` below stand for a synchronizer input whose hold the constraints
-cut. In the SDF 5,872 IOPATH rows of non-unate cells (such as ``xor2``) repeat the pins of an arc
-of the other sense, and a simulator may take only the later row.
+cut. In the SDF of either outline, at each corner, 5,872 IOPATH rows of non-unate cells (such as
+``xor2``) repeat the pins of an arc of the other sense, and a simulator may take only the later
+row.
 
 SRAM views
 ----------
@@ -80,9 +107,10 @@ Liberty         the kit's ``max_transition`` of 0.04 ns on the address and mask 
 
 The sign-off times the macros with the kit's Liberty, so it excepts the address and mask pins
 from its slew check and holds them to the constraints' design-wide 1.5 ns. The kit's tables
-stop at 0.04 ns of input slew, and the layout reaches up to 0.173 ns at ss (SRAM slew report of
-``make reports``), so every SRAM setup, hold and clock-to-output figure of the block is
-extrapolated from flat typical tables and is an estimate.
+stop at 0.04 ns of input slew, and the layout reaches up to 0.173 ns at ss on the block outline
+and 0.141 ns on the compact one (SRAM slew report of ``make reports``), so every SRAM setup, hold
+and clock-to-output figure of either outline is extrapolated from flat typical tables and is an
+estimate.
 
 Ports
 -----
@@ -111,38 +139,70 @@ which it executes the read and answers one clk_core cycle later, so such a read 
 low one clk_core cycle longer than a write (Nautical-BSYNC interface, section AHB-Lite port).
 ``hburst``, ``hprot`` and ``htrans[0]`` drive nothing, so the timing model gives them no arc.
 
+The sides and layers above hold for both outlines, and each outline's LEF gives its own pin
+positions. The spans below are pin centres in um from the die's lower left corner, read from the
+two LEF files:
+
+======================================  =====  ====================  ====================
+pins                                    side   block                 compact
+======================================  =====  ====================  ====================
+``west_*`` (66)                         west   y 819.06 to 1144.10   y 744.26 to 942.82
+``east_data``, ``east_valid``,          east   y 847.62 to 1044.82   y 737.46 to 940.10
+``east_tag`` (138)
+``east_clk``                            east   y 945.54              y 843.54
+``hclk``, ``hresetn`` and the AHB-Lite  north  x 1281.79 to 1714.19  x 1031.55 to 1666.35
+ports (99)
+``hclk``                                north  x 1503.51             x 1352.63
+south pins (21)                         south  x 1473.15 to 1522.83  x 1222.91 to 1474.99
+``clk_core``                            south  x 1496.15             x 1347.11
+``scan_clk``                            south  x 1500.29             x 1351.25
+======================================  =====  ====================  ====================
+
 Supplies
 --------
 
-``vccd1`` and ``vssd1`` are the met5 straps of the block, 3.20 um wide, horizontal and running the
-whole die width from the west to the east edge, where the chip feeds them at both ends. ``vccd1``
-has 30 straps at y = 79.04 + 60 k um (to 1819.04 um) and ``vssd1`` 31 at y = 49.04 + 60 k um (to
-1849.04 um). The LEF obstructs met5 over the whole block as well, pins included, so the chip's
-supply wires meet the straps at the die edges.
+``vccd1`` and ``vssd1`` are met5 straps, horizontal and running the whole die width from the west
+to the east edge, where the chip feeds them at both ends. The LEF obstructs met5 over the whole
+block as well, pins included, so the chip's supply wires meet the straps at the die edges. Each
+outline's LEF gives its own straps, with centres in um from the die's south edge (k from 0):
+
+=======  =====  ===================================  ======================================
+outline  net    straps of 3.20 um                    straps of 1.60 um
+=======  =====  ===================================  ======================================
+block    vccd1  30 at y = 79.04 + 60 k (to 1819.04)  none
+block    vssd1  31 at y = 49.04 + 60 k (to 1849.04)  none
+compact  vccd1  27 at y = 79.04 + 60 k (to 1639.04)  4 at y = 24.67, 696.51, 989.89, 1661.73
+compact  vssd1  27 at y = 49.04 + 60 k (to 1609.04)  4 at y = 21.27, 699.91, 986.49, 1665.13
+=======  =====  ===================================  ======================================
+
+The compact outline's narrow straps run along the met4 sides of the turned start tables' rings,
+one of each net 1.8 um apart at each side (Floorplan and power grid, section Compact outline).
+``handoff-check`` finds every strap of the final layout among the LEF's power pins, 30 and 31 on
+the block outline and 31 and 31 on the compact one.
 
 The drop analysis of the grid (Floorplan and power grid, section Power grid) takes 190 mW for the
 cells at the typical corner and 5 mW for each of the eight SRAMs, about 127 mA per net. A chip that
-runs the SRAMs harder than 5 mW each must repeat it. The sign-off of the release build of 1.6
-measured a static drop of 0.3821% on ``vccd1`` (6.88 mV, limit 3%) and 0.3175% on ``vssd1``
-(5.71 mV). Its power check gave 102.01 mW in the workload run at the typical corner, under the
-104.0 mW goal (Nautical-BSYNC specification, section Power). Against the 100.80 mW of release 1.5,
-the clock draws 0.81 mW more and the logic 0.34 mW more, and the registers and the SRAMs about the
-same:
+runs the SRAMs harder than 5 mW each must repeat it. The whole sign-off run of each build gives the
+static drop and the power of the workload run at the typical corner, against the limit of 3% and
+the goal of 104.0 mW (Nautical-BSYNC specification, section Power):
 
-=============  ===========  ===========
-group          1.6 (mW)     1.5 (mW)
-=============  ===========  ===========
-clock          22.79        21.98
-sequential     19.27        19.21
-combinational  17.05        16.71
-SRAMs          42.90        42.90
-total          102.01       100.80
-=============  ===========  ===========
+======================================  ================  ================
+figure                                  block             compact
+======================================  ================  ================
+static drop on ``vccd1``                0.3821%, 6.88 mV  0.3796%, 6.83 mV
+static drop on ``vssd1``                0.3175%, 5.71 mV  0.3824%, 6.88 mV
+workload power (mW)                     102.01            102.66
+clock                                   22.79             23.58
+sequential                              19.27             19.39
+combinational                           17.05             16.79
+SRAMs                                   42.90             42.90
+internal, switching, leakage            35.10, 26.79,     35.78, 26.75,
+                                        0.13              0.13
+======================================  ================  ================
 
-Of the 1.6 total, 35.10 mW is internal, 26.79 mW switching and 0.13 mW leakage power, and 40 mW the
-5 mW for each SRAM that the limits add to their Liberty. ``make run-figures`` estimates 102.8 mW on
-the same layout, 23.0 mW of it in the clock network. The 1.5 column is the sign-off of the 1.5
-release build (flow of ``36a76a4``).
+Of each total, 40 mW is the 5 mW for each SRAM that the limits add to their Liberty. ``make
+run-figures`` estimates 102.8 mW on the block outline, 23.0 mW of it in the clock network, and
+103.4 mW on the compact one, 23.7 mW of it in the clock network.
 
 Clocks
 ------
@@ -165,46 +225,68 @@ each run of them, with ``scan_en`` as test enable. Port 1's clock pin (``clk1``)
 port 1 is never clocked. The gates and their leaves are part of the clk_core tree (Clocks, section
 SRAM clock gates).
 
-The chip balances its clock pins to the insertion below. The first table gives what the timing
-model carries: rise edges, without derates, from a clock edge at the pin with no transition, as
-each corner's view session prints them (``views_<corner>.log``). The session prints clk_half
-apart, counted from the clk_core port through the divider. The clk_core pin's clock tree paths
-take in the clk_half registers, but clk_core's latest register comes after clk_half's at every
-corner, so the maximum on that pin is a sequence-table register,
-``u_seq_table.entries[22].fields[73]`` at ss and ``entries[14].fields[63]`` at tt and ff,
-and the minimum the divider register (``u_clk_div.divided$_DFF_P_``). clk_half's latest register
-is ``u_gearbox.east_data[36]`` at ss and ``east_data[4]`` at tt and ff. hclk's maximum is the
-lockup latch ``scan_lockup_0_0``, which has a leaf of its own, at ss and tt, and
-``u_rsp_fifo.read_pointer_gray[0]`` at ff. ``east_clk`` is the arrival at the east port after the
-clk_core edge.
+The chip balances its clock pins to the insertion below, which differs between the outlines. The
+first table gives what the timing model carries: rise edges, without derates, from a clock edge at
+the pin with no transition, as each corner's view session prints them (``views_<corner>.log``).
+The session prints clk_half apart, counted from the clk_core port through the divider. The
+clk_core pin's clock tree paths take in the clk_half registers, but clk_core's latest register
+comes after clk_half's at every corner, so the maximum on that pin is a sequence-table register
+and the minimum the divider register (``u_clk_div.divided$_DFF_P_``). ``east_clk`` is the arrival
+at the east port after the clk_core edge.
 
-================  ========  ========  ========  ========  ========  ========  ========
-corner            clk_core  clk_core  clk_half  clk_half  hclk      hclk      east_clk
-                  min (ns)  max (ns)  min (ns)  max (ns)  min (ns)  max (ns)  (ns)
-================  ========  ========  ========  ========  ========  ========  ========
-``ss_100C_1v60``  0.3965    3.1434    2.7887    3.1089    1.0319    1.2942    3.3349
-``tt_025C_1v80``  0.2271    1.7027    1.4704    1.6718    0.5583    0.7048    1.7835
-``ff_n40C_1v95``  0.1567    1.1272    0.9529    1.0999    0.3706    0.4637    1.1683
-================  ========  ========  ========  ========  ========  ========  ========
+=======  ================  ========  ========  ========  ========  ========  ========  ========
+outline  corner            clk_core  clk_core  clk_half  clk_half  hclk      hclk      east_clk
+                           min (ns)  max (ns)  min (ns)  max (ns)  min (ns)  max (ns)  (ns)
+=======  ================  ========  ========  ========  ========  ========  ========  ========
+block    ``ss_100C_1v60``  0.3965    3.1434    2.7887    3.1089    1.0319    1.2942    3.3349
+block    ``tt_025C_1v80``  0.2271    1.7027    1.4704    1.6718    0.5583    0.7048    1.7835
+block    ``ff_n40C_1v95``  0.1567    1.1272    0.9529    1.0999    0.3706    0.4637    1.1683
+compact  ``ss_100C_1v60``  0.3903    3.2765    2.9205    3.1631    0.9484    1.1294    3.4628
+compact  ``tt_025C_1v80``  0.2236    1.7658    1.5559    1.6920    0.5159    0.6307    1.8523
+compact  ``ff_n40C_1v95``  0.1544    1.1410    1.0101    1.1056    0.3418    0.4215    1.2085
+=======  ================  ========  ========  ========  ========  ========  ========  ========
+
+The latest and earliest registers behind these figures are:
+
+=======  ========================================  ======================================  ====================================
+outline  clk_core maximum                          clk_half earliest and latest            hclk earliest and latest
+=======  ========================================  ======================================  ====================================
+block    ``u_seq_table.entries[22].fields[73]``    ``u_gearbox.out_line_count[1]``,        ``u_ahb.bus_reset``, the lockup
+         at ss, ``entries[14].fields[63]`` at tt   ``u_gearbox.east_data[36]`` at ss and   latch ``scan_lockup_0_0`` at ss and
+         and ff                                    ``east_data[4]`` at tt and ff           tt and ``u_rsp_fifo.read_pointer_gray[0]``
+                                                                                           at ff
+compact  ``u_seq_table.entries[53].fields[96]``    ``u_gearbox.east_tag[1]``,              ``u_cmd_fifo.storage[3][23]``,
+         at ss and tt, ``entries[10].fields[51]``  ``u_gearbox.east_data[8]``              ``scan_lockup_0_0``
+         at ff
+=======  ========================================  ======================================  ====================================
+
+The lockup latch ``scan_lockup_0_0`` has an hclk leaf of its own.
 
 The views carry no driving cell on the clock ports. With the constraints' ``buf_4`` at the port
-each tree's latest sink sees its clock 0.066 to 0.071 ns later at ss, which the second table
-includes. It gives each tree's latest sink in each mode and corner, without the derates and with
-them, from the clk_core port (the hclk port for hclk, the scan_clk port in shift). Every row
-comes from ``make clock-figures`` on the 1.6 release build
+each tree's latest sink sees its clock later at ss, by 0.066 to 0.071 ns on the block outline and
+0.070 to 0.075 ns on the compact one, which the second table includes. It gives each tree's latest
+sink in each mode and corner, without the derates and with them, from the clk_core port (the hclk
+port for hclk, the scan_clk port in shift). The block's rows come from ``make clock-figures``
 (``reports/clock_figures_<mode>_<corner>.txt``), whose func rows at ss and ff equal the clock
-report's.
+report's, and the compact build's from the same target on its own build, whose func rows at ss
+and ff equal its clock report's within 1 ps.
 
-================  =====  ==============  ==============  ==============
-corner            mode   clk_core (ns)   clk_half (ns)   hclk (ns)
-================  =====  ==============  ==============  ==============
-``ss_100C_1v60``  func   3.209 / 3.370   3.175 / 3.334   1.365 / 1.433
-``ss_100C_1v60``  shift  3.523 / 3.699   3.433 / 3.604   3.442 / 3.614
-``ff_n40C_1v95``  func   1.150 / 1.207   1.122 / 1.179   0.488 / 0.512
-``ff_n40C_1v95``  shift  1.263 / 1.326   1.273 / 1.337   1.223 / 1.284
-``tt_025C_1v80``  func   1.738 / 1.824   1.707 / 1.792   0.742 / 0.779
-``tt_025C_1v80``  shift  1.909 / 2.004   1.917 / 2.013   1.873 / 1.966
-================  =====  ==============  ==============  ==============
+=======  ================  =====  ==============  ==============  ==============
+outline  corner            mode   clk_core (ns)   clk_half (ns)   hclk (ns)
+=======  ================  =====  ==============  ==============  ==============
+block    ``ss_100C_1v60``  func   3.209 / 3.370   3.175 / 3.334   1.365 / 1.433
+block    ``ss_100C_1v60``  shift  3.523 / 3.699   3.433 / 3.604   3.442 / 3.614
+block    ``ff_n40C_1v95``  func   1.150 / 1.207   1.122 / 1.179   0.488 / 0.512
+block    ``ff_n40C_1v95``  shift  1.263 / 1.326   1.273 / 1.337   1.223 / 1.284
+block    ``tt_025C_1v80``  func   1.738 / 1.824   1.707 / 1.792   0.742 / 0.779
+block    ``tt_025C_1v80``  shift  1.909 / 2.004   1.917 / 2.013   1.873 / 1.966
+compact  ``ss_100C_1v60``  func   3.351 / 3.518   3.237 / 3.399   1.199 / 1.259
+compact  ``ss_100C_1v60``  shift  3.628 / 3.810   3.497 / 3.672   3.553 / 3.731
+compact  ``ff_n40C_1v95``  func   1.166 / 1.225   1.131 / 1.187   0.445 / 0.468
+compact  ``ff_n40C_1v95``  shift  1.268 / 1.331   1.283 / 1.348   1.317 / 1.383
+compact  ``tt_025C_1v80``  func   1.805 / 1.895   1.731 / 1.818   0.667 / 0.701
+compact  ``tt_025C_1v80``  shift  1.958 / 2.055   1.941 / 2.038   1.992 / 2.092
+=======  ================  =====  ==============  ==============  ==============
 
 The model writer does not carry a clock generated on an output, so ``flow/views.tcl`` adds an arc to
 the ``east_clk`` pin of each Liberty after the model is written. The arc runs from the rising edge
@@ -215,23 +297,25 @@ after the rising one. A clock that the chip generates on the pin therefore takes
 the arc, and none has to be set by hand. The values are scalars taken at the 0.020 pF load of the
 constraints, so they follow neither the chip's load on ``east_clk`` nor the transition of its
 clk_core. The port buffer (``output126``, a buf_4) hangs on a clk_half leaf, so the port leaves
-0.23 ns after the latest clk_half register at ss (3.335 against 2.789 to 3.109 ns in the view
-session). In shift test_mode hands the clk_half root to scan_clk, and the port carries scan_clk
-through the same cells. The shift constraints therefore make ``east_clk`` a clock generated from
-scan_clk at the port, with no output budget, as func makes it one generated from clk_half
-(``bsync_shift.sdc``). Release 1.4 timed the port in shift as a data output and kept its hold
-there with a test mux (``east_clk_select``) and delay cells ahead of the port buffer. Neither is
-built any longer, so the port has the same cells in both modes (Clocks, section clk_half and
+after the latest clk_half register, at ss by 0.23 ns on the block outline (3.335 against 2.789 to
+3.109 ns in the view session) and by 0.30 ns on the compact one (3.463 against 2.921 to 3.163 ns).
+In shift test_mode hands the clk_half root to scan_clk, and the port carries scan_clk through the
+same cells. The shift constraints therefore make ``east_clk`` a clock generated from scan_clk at
+the port, with no output budget, as func makes it one generated from clk_half
+(``bsync_shift.sdc``). The port has the same cells in both modes (Clocks, section clk_half and
 east_clk).
 
-================  ===========  ===========  ===============  ===============
-corner            rise (ns)    fall (ns)    rise transition  fall transition
-                                            (ns)             (ns)
-================  ===========  ===========  ===============  ===============
-``ss_100C_1v60``  3.3349       3.4923       0.1179           0.0829
-``tt_025C_1v80``  1.7835       1.9006       0.0711           0.0460
-``ff_n40C_1v95``  1.1683       1.2307       0.0524           0.0339
-================  ===========  ===========  ===============  ===============
+=======  ================  =========  =========  ===============  ===============
+outline  corner            rise (ns)  fall (ns)  rise transition  fall transition
+                                                 (ns)             (ns)
+=======  ================  =========  =========  ===============  ===============
+block    ``ss_100C_1v60``  3.3349     3.4923     0.1179           0.0829
+block    ``tt_025C_1v80``  1.7835     1.9006     0.0711           0.0460
+block    ``ff_n40C_1v95``  1.1683     1.2307     0.0524           0.0339
+compact  ``ss_100C_1v60``  3.4628     3.5418     0.1186           0.0833
+compact  ``tt_025C_1v80``  1.8523     1.9231     0.0715           0.0461
+compact  ``ff_n40C_1v95``  1.2085     1.2413     0.0530           0.0340
+=======  ================  =========  =========  ===============  ===============
 
 The SRAMs launch their read data at the falling edge of ``clk0``, and the engine captures it at
 the next rising edge of clk_core, so these paths have one phase of clk_core only. clk_core may
@@ -242,9 +326,12 @@ Liberty therefore states a minimum pulse width of 4.8 ns, high and low, at the c
 of the period that design.json gives. ``flow/views.tcl`` writes it as ``min_pulse_width_high``
 and ``min_pulse_width_low`` and as the pin's ``min_pulse_width`` arc, since chip timers differ in
 which of the two they read. The arc replaces the model's own tables, which come from the cells
-alone (0.65 to 1.78 ns over the three corners of the 1.5 layout), and the session stops if one of
-those ever exceeds the stated width. Read by OpenSTA at tt, the view (written on the 1.5 layout)
-fails a clk_core of 10.0 ns with 4.7 ns high, or 4.7 ns low, by 0.10 ns in its pulse width check.
+alone and are far shorter, and the session stops if one of those ever exceeds the stated width.
+Every view session of both 1.7 builds printed ``clk_core pulse width: 4.8000 ns high and low``.
+When the width was first stated, on a view of release 1.5's layout, OpenSTA at tt failed a
+clk_core of 10.0 ns with 4.7 ns high, or 4.7 ns low, by 0.10 ns in its pulse width check. That
+read was not repeated on the 1.7 views, whose attributes and arc ``handoff-check`` reads at every
+corner (section Checks).
 
 Reset sequence
 --------------
@@ -290,19 +377,28 @@ interface, section East port).
 
 The timing model gives the figures below at 0.020 pF and a clock edge of zero transition, from
 the clock edge at the block's pin: the largest setup and hold, and the range of clock to output,
-over each group, as ``python3 scripts/pin_timing.py build/bsync/handoff`` lists them. The last
-row subtracts the rise value of the ``east_clk`` arc.
+over each group, as ``python3 scripts/pin_timing.py build/bsync/handoff`` (or
+``build/compact/handoff``) lists them. The last rows subtract the rise value of each outline's
+``east_clk`` arc. On the compact outline ``core_rst_n`` has a negative setup and a hold of up to
+2.113 ns at ss. Both stand for the synchronizer input whose hold the constraints cut (section
+Views), so the chip need not meet that hold.
 
-==========================================  ==================  ================  ================
-figure                                      ss (ns)             tt (ns)           ff (ns)
-==========================================  ==================  ================  ================
-west setup, hold                            1.281, 1.373        0.535, 0.766      0.296, 0.525
-``core_rst_n`` setup, hold                  0.625, 0.230        0.208, 0.249      0.058, 0.207
-AHB input setup, hold                       2.010, 0.200        1.112, 0.099      0.767, 0.088
-AHB clock to output                         2.316 - 3.043       1.209 - 1.587     0.790 - 1.025
-east clock to output from clk_core          7.236 - 8.784       3.780 - 4.437     2.476 - 2.910
-east outputs after ``east_clk`` leaves      3.901 - 5.449       1.996 - 2.653     1.308 - 1.742
-==========================================  ==================  ================  ================
+=========================================  =======  ==============  ==============  ==============
+figure                                     outline  ss (ns)         tt (ns)         ff (ns)
+=========================================  =======  ==============  ==============  ==============
+west setup, hold                           block    1.281, 1.373    0.535, 0.766    0.296, 0.525
+west setup, hold                           compact  0.997, 1.483    0.397, 0.793    0.156, 0.576
+``core_rst_n`` setup, hold                 block    0.625, 0.230    0.208, 0.249    0.058, 0.207
+``core_rst_n`` setup, hold                 compact  -1.532, 2.113   -0.886, 1.165   -0.585, 0.763
+AHB input setup, hold                      block    2.010, 0.200    1.112, 0.099    0.767, 0.088
+AHB input setup, hold                      compact  2.959, -0.200   1.370, -0.039   0.926, -0.030
+AHB clock to output                        block    2.316 - 3.043   1.209 - 1.587   0.790 - 1.025
+AHB clock to output                        compact  2.110 - 2.682   1.107 - 1.407   0.729 - 0.912
+east clock to output from clk_core         block    7.236 - 8.784   3.780 - 4.437   2.476 - 2.910
+east clock to output from clk_core         compact  7.368 - 9.118   3.849 - 4.703   2.520 - 3.010
+east outputs after ``east_clk`` leaves     block    3.901 - 5.449   1.996 - 2.653   1.308 - 1.742
+east outputs after ``east_clk`` leaves     compact  3.906 - 5.655   1.997 - 2.851   1.312 - 1.801
+=========================================  =======  ==============  ==============  ==============
 
 Test mode and scan
 ------------------
@@ -324,15 +420,22 @@ list into eight chains of equal length, and places a lockup latch where a chain 
 to the next. A synchronizer's first stage must not end its tree's run ahead of a lockup latch, since
 the latch would load its net. The shift round of the ECO (stage ``5_3_eco``) therefore reorders the
 routed chains: the nearest earlier flop of the same run is moved in behind such a first stage by
-moving the heads of the routed scan links, and the stitch and the clock trees stay as placed. On the
-release build of 1.6 no first stage ended a run ahead of a latch, and the round moved nothing
-(``5_3_eco.log``). Chain 0 reaches ``scan_lockup_0_0`` from the AHB output register
-``u_ahb.hrdata[7]``, and chain 7 reaches ``scan_lockup_7_1`` from the gearbox register
-``u_gearbox.beat_data[99]``. On the 1.4 layout the round moved
-``u_rsp_fifo.u_sync_write_pointer.stage2[2]`` in behind ``stage1[0]`` in chain 0.
+moving the heads of the routed scan links, and the stitch and the clock trees stay as placed. On
+both 1.7 builds no first stage ended a run ahead of a latch, and the round moved nothing
+(``5_3_eco.log``: ``scan reorder: 0 flops moved``). The stitch follows the placement, so the
+flops beside the two lockup latches differ between the outlines:
+
+=======  ================================  =========================================
+outline  into ``scan_lockup_0_0``          into ``scan_lockup_7_1``
+=======  ================================  =========================================
+block    ``u_ahb.hrdata[7]`` (chain 0)     ``u_gearbox.beat_data[99]`` (chain 7)
+compact  ``u_ahb.hrdata[21]`` (chain 0)    ``u_gearbox.slot0_e12[18]`` (chain 7)
+=======  ================================  =========================================
+
 ``scan_chains.txt`` is the chain list that the round leaves (``5_3_eco.scan_chains.txt``) and gives
 each chain from ``scan_in[N]`` to ``scan_out[N]`` as ``chain N MEMBERS NAME ...``, lockup latches
-included. The shift length of a chain is its number of flops.
+included. The shift length of a chain is its number of flops. The chains of both outlines have
+the same lengths and trees:
 
 =====  =======  =====  ===================================================================
 chain  members  flops  trees
@@ -347,12 +450,11 @@ chain  members  flops  trees
 7      1356     1355   1,185 clk_core flops, ``scan_lockup_7_1``, then the 170 clk_half flops
 =====  =======  =====  ===================================================================
 
-``make sim-scan`` shifts a pattern through every chain of the final netlist and
-``make sim-scan-bad`` fails on a copy with chain 3 one flop short. On the netlist of the release
-build of 1.6, with the chain list of the ECO's shift round, every chain left its pattern after
-exactly 1,355 cycles in two-state and four-state simulation, and the short copy failed in both as
-intended, its chain 3 pattern leaving after 1,354 cycles (``make sim-scan sim-scan-bad``, run
-with ``make final-checks``).
+``make sim-scan`` shifts a pattern through every chain of the final netlist and ``make
+sim-scan-bad`` fails on a copy with chain 3 one flop short. Neither was run on the 1.7 builds, so
+no shift was simulated on the compact netlist. ``handoff-check`` read the chain lengths above in
+both scan orders. The run record "Release 1.6" gives the shift simulation of the 1.6 release build,
+whose netlist and chain list the 1.7 block build repeats byte for byte.
 
 Spare cells
 -----------
@@ -380,21 +482,26 @@ the origin of a unit's cell, and a unit is served by the island nearest to each 
 and power grid, section Spare cells), and with ``SPARE_DOC=doc/handoff.rst`` writes the text
 between the two comments below again.
 
-The text below is that of the release build of 1.6 (``make final THREADS=8`` from ``5ec4fce``),
-written by ``scripts/spare_islands.py`` on its final DEF as ``make spare-islands`` runs it, which
-found every rule met. The layout has 390 spare cells in 29 islands, against 351 in 26 on the 1.5
-layout, and its farthest unit cell stands 258 um from its island (a ``u_seq_table`` cell, served by
-``seqtable1``), against 259 um on the 1.5 layout. The islands follow the placement of 1.6, which
-sets the divider and the clk_half root mux beside the clk_core root mux in the south pin gap
-(Floorplan and power grid, section Clock roots). The divider's ``stop`` register stands in the gap
-too, 6 um from ``clkdiv1``, the island that the spares stage placed there for it, and
-``u_clk_div``'s other register, ``reset_delay``, is served from the band by ``seqtable10``. The
-divider itself and its buffer are clock cells and are not counted.
+The text below is that of the 1.7 block build, written by ``scripts/spare_islands.py`` on its
+final DEF as ``make spare-islands`` runs it, and every rule was met. The script was run on its own
+on the build's DEF, since ``make spare-islands`` was not run on 1.7. The layout has 390 spare cells
+in 29 islands, and its farthest unit cell stands 258 um from its island (a ``u_seq_table`` cell,
+served by ``seqtable1``). The islands follow the block's placement, which sets the divider and
+the clk_half root mux beside the clk_core root mux in the south pin gap (Floorplan and power grid,
+section Clock roots). The divider's ``stop`` register stands in the gap too, 6 um from
+``clkdiv1``, the island that the spares stage placed there for it, and ``u_clk_div``'s other
+register, ``reset_delay``, is served from the band by ``seqtable10``. The divider itself and its
+buffer are clock cells and are not counted.
+
+The same script on the final DEF of the compact build found every rule met on 351 spare cells in
+26 islands, with the farthest unit cell 236 um from its island (a ``u_seq_table`` cell, served by
+``seqtable8``). There both of ``u_clk_div``'s registers are served by ``clkdiv1`` in the south
+gap, the farther 14 um from it. The compact outline's islands are not listed here.
 
 .. spare islands: generated text begins
 
-Generated by ``scripts/spare_islands.py`` from ``build/bsync/final/bsync.def``, built by the flow of
-commit ``5ec4fce``: 390 spare cells in 29 islands.
+Generated by ``scripts/spare_islands.py`` from ``build/bsync/final/bsync.def``: 390 spare cells in
+29 islands.
 
 ==============  ================  =====  ===========  ===========================================================
 island          centre x, y (um)  cells  spread (um)  units served, farthest cell (um)
@@ -484,18 +591,18 @@ unit                 cells  island nearest the centroid  centroid to it (um)  fa
 
 .. spare islands: generated text ends
 
-No change has taken a spare of the 1.6 layout, so every spare is free. ``make spare-islands``
+No change has taken a spare of either outline, so every spare is free. ``make spare-islands``
 reads the final DEF of the build, and on the DEF of a layout whose change has taken spares it
 fails on every net that joins a taken spare to the design. That failure was seen on the ECO
-layout of release 1.3 (release commit ``68f08ec``, Layout reports, section Spare islands). No
-layout of 1.6 has taken a spare, so no 1.6 run repeats it.
+layout of release 1.3 (release commit ``68f08ec``, Layout reports, section Spare islands), and no
+later layout has taken a spare.
 
 Checks
 ------
 
-``HANDOFF_BUILD`` names the build folder (``build/bsync`` by default), ``HANDOFF_VIEWS`` its views
-(``HANDOFF_BUILD/handoff``) and ``HANDOFF_WORK`` the folder of the results
-(``build/handoff_checks``). ``make handoff-views`` writes the views of another build into
+``HANDOFF_BUILD`` names the build folder (``build/bsync`` by default, ``build/compact`` with
+``OUTLINE=compact``), ``HANDOFF_VIEWS`` its views (``HANDOFF_BUILD/handoff``) and ``HANDOFF_WORK``
+the folder of the results (``build/handoff_checks``, or ``build/handoff_checks-compact``). ``make handoff-views`` writes the views of another build into
 ``HANDOFF_WORK/views`` with ``flow/views.tcl`` (``VIEW_BUILD``, ``VIEW_HANDOFF``) and links its
 GDS, netlist and scan order there. When it runs in the same make call, the checks read those views
 by default. ``make final-checks`` runs every check and its bad input.
@@ -540,96 +647,94 @@ and memory of ``bsync`` starts from a random two-state value (``GATE_SEED``, 1 b
 ahb and core_reset runs print only ``FIGURE cycles``, so for them the bench's own judgement of
 every response and beat carries the comparison. The SDF is not annotated in these runs.
 
-Results of ``make final-checks`` on the release build of 1.6 (``make final THREADS=8`` from
-``5ec4fce``), so on the views that ``make final`` wrote into ``build/bsync/handoff``. Every check
-passed:
+On 1.7, ``make handoff-check handoff-check-bad`` ran on the views of each build, once as is and
+once with ``OUTLINE=compact``. The other targets of ``make final-checks`` (``eq-final``,
+``gate-sim``, ``spare-islands`` and their bad inputs) were not run on the 1.7 builds. The whole
+sign-off run of each build proves the routed netlist equal to the synthesized one and runs the
+testbench on it (below), and the spare rules were read by the script alone (section Spare cells).
 
-==========================  ===================================================================
-target                      result
-==========================  ===================================================================
-``eq-final``                equivalent to the RTL, exit 0, on the netlist with its 1,013
-                            clock-gate copies merged into their 67 gates (8 SRAMs compared at
-                            their pins)
-``gate-sim``                all six runs ``BENCH PASS``, FIGURE lines alike (workload with
-                            2.000 samples per cycle, latency 14 and spread 0, ahb and
-                            core_reset 1 line each)
-``handoff-check``           0 failures, ``east_clk`` among the ports with arcs in each Liberty,
-                            and at clk_core a minimum pulse width of 4.800 ns high and low in
-                            each; the figures report's clk_core insertion at ss lies 0.063 ns
-                            after the Liberty's at the first sink, within the 0.15 ns allowed
-                            for the input driving cell
-``spare-islands``           every rule met, farthest unit cell 258 um from its island
-==========================  ===================================================================
+=====================  ==============================================  ==============================
+target                 block                                           compact
+=====================  ==============================================  ==============================
+``handoff-check``      0 failures, ``east_clk`` among the ports with   the same, with the figures
+                       arcs in each Liberty, and at clk_core a         report 0.070 ns after the
+                       minimum pulse width of 4.800 ns high and low    Liberty at the first sink
+                       in each; the figures report's clk_core
+                       insertion at ss lies 0.063 ns after the
+                       Liberty's at the first sink, within the
+                       0.15 ns allowed for the input driving cell
+``handoff-check-bad``  exactly the two failures on the renamed pin     the same four lines
+                       and exactly the two pulse width failures below
+=====================  ==============================================  ==============================
 
-Each bad input failed as intended, with these lines:
-
-=======================  ========================================================================
-target                   what it printed
-=======================  ========================================================================
-``eq-final-bad``         the checker answered not equivalent with exit 1 and named the output
-                         ``hresp`` as the difference
-``eq-merge-bad``         exit 2 on both copies: ``gate_copy_10_u_rot_h_u_icg_u_cell: SCE from
-                         ('_00952_', False), its gate's from ('scan_en', False)`` (test enable
-                         rewired) and ``gate_copy_10_u_rot_h_u_icg_u_cell: GATE from
-                         ('reshaped_enable', False), its gate's from ('_00952_', False)`` (enable
-                         reshaped)
-``gate-sim-bad``         the ahb run ended ``BENCH FAIL`` after ``TB ERROR 35.0 ns: hreadyout 1
-                         hresp 1 while hresetn is low``
-``handoff-check-bad``    exactly two added failures on the renamed pin, ``LEF signal pins are
-                         the netlist's ports (325 and 325): LEF only hresp_n; netlist only
-                         hresp`` and ``GDS pin labels are the LEF pins (327 and 327): GDS only
-                         hresp; LEF only hresp_n``, and exactly the two pulse width failures
-                         below
-``spare-islands-bad``    ``FAIL  u_far: a cell 2025 um from the nearest island, over 300 um``
-=======================  ========================================================================
-
-The views of release 1.6 carry the pulse width at clk_core. Those of release 1.5 predate it and
-fail ``handoff-check`` on each of their three Liberty files. Each 1.6 view session printed
-``clk_core pulse width: 4.8000 ns high and low``, and the check passed each corner with a line
-such as::
+Each corner of both outlines passed with a line such as::
 
     pass  Liberty ss_100C_1v60: clk_core minimum pulse width 4.800 ns high and low, 0.48 of the 10.0 ns period, in its attributes and its arc
 
-The pulse width bad input added exactly these two failures::
+and the bad input added exactly these four failures on each outline::
 
+    FAIL  GDS pin labels are the LEF pins (327 and 327): GDS only hresp; LEF only hresp_n
+    FAIL  LEF signal pins are the netlist's ports (325 and 325): LEF only hresp_n; netlist only hresp
     FAIL  Liberty ff_n40C_1v95: clk_core minimum pulse width 4.800 ns high and low, 0.48 of the 10.0 ns period, in its attributes and its arc: low attribute 4; low arc 4
     FAIL  Liberty ss_100C_1v60: clk_core minimum pulse width 4.800 ns high and low, 0.48 of the 10.0 ns period, in its attributes and its arc: high attribute missing; low attribute missing
 
-The whole sign-off run of the release build of 1.6 (``signoff run --record``) said SIGNOFF PASS,
-with 29 checks passed and five not applicable (frozen, rebuilt, levels, faults and record). Its
-clocks check passed all 16 items, with a register clock slew at tt (``clock_slew_ps``) of
-141.854 ps against 150 ps at the divider's clock pin (``u_clk_div.divided$_DFF_P_/CLK``) and
-none of the 10,842 pins over (Clocks, section Figures of the layout). The run proved 173 outputs
-and the next states of 10,848 registers equal to the synthesized netlist, and passed LVS (195 of
-195 items), DRC (0 violations), antenna, routing, slack, crossings, power, IR drop and goals. The
-gate-level runs were not repeated with ``GATE_SEED=2`` on this layout.
+The whole sign-off run of the block build (``signoff run --record``) said SIGNOFF PASS, with 29
+checks passed and five not applicable (frozen, rebuilt, levels, faults and record). Its clocks
+check passed all 16 items, with a register clock slew at tt (``clock_slew_ps``) of 141.854 ps
+against 150 ps at the divider's clock pin (``u_clk_div.divided$_DFF_P_/CLK``) and none of the
+10,842 pins over (Clocks, section Figures of the layout). The run proved 173 outputs and the next
+states of 10,848 registers equal to the synthesized netlist, ran 12 of the testbench's runs on the
+synthesized and on the routed netlist from four starting states each (24 of 24 items), and passed
+LVS (195 of
+195 items), DRC (0 violations), antenna, routing, slack, crossings, power, IR drop and goals.
+The whole sign-off run of the compact build (``signoff run signoff/bsync_compact.toml --record``)
+said SIGNOFF PASS with 29 checks passed and the same five not applicable. Its clocks check passed
+all 16 items, with a register clock slew at tt of 141.617 ps at the same divider pin and none of
+the 10,842 pins over. The run proved the same 173 outputs and 10,848 registers' next states equal
+to the synthesized netlist, passed the same 24 gate-level items, and passed LVS (198 of 198
+items), DRC (0 violations), antenna, routing, slack, crossings, power, IR drop and its 11 goals,
+among them the slot's width and height, the aspect ratio within 1% of 1.6 and a standard-cell area
+of 596,085 um2 against 600,000 um2.
 
 Open items
 ----------
 
-The release build of 1.6 is signed off (section Checks). It passes the reports of ``make
-reports``, every bad input of ``make reports-bad`` and every check of ``make final-checks``, and
-``make sim-scan`` and ``make sim-scan-bad`` pass on its netlist. On this
-layout no synchronizer's first stage ends a run ahead of a lockup latch, so the scan reorder's bad
-input makes a stitched copy in which one does and wants the reorder to mend it (Closure of the
+Both 1.7 builds are signed off by their whole sign-off runs and pass the reports of ``make
+reports`` and the hand-off checks with their bad inputs (section Checks). ``make reports-bad``,
+``make risk-paths``, the rest of ``make final-checks`` and ``make sim-scan`` were not run on
+either 1.7 build. They passed on the release build of 1.6, whose layout the block build repeats
+byte for byte (run record "Release 1.6"), and have not been run on the compact layout. On neither
+layout does a synchronizer's first stage end a run ahead of a lockup latch, so the scan reorder's
+bad input makes a stitched copy in which one does and wants the reorder to mend it (Closure of the
 known risks, section Scan chains across three trees).
 
-The skews of the clock report stay within 0.5 ns as in release 1.5. At ss with the late derate
-clk_core has 0.363 ns in both modes, the three trees in shift 0.431 ns, clk_half 0.336 ns and
-hclk 0.276 ns (0.423, 0.423, 0.387 and 0.285 ns in release 1.5). The crossing skew from clk_core
-to clk_half is 0.274 ns at ss, which leaves a chip-level change to the clock ports' drivers or
-loads 0.326 ns of the 0.6 ns target. The sign-off's least setup slack is 0.366 ns at ss in func,
-from the ``west_data_h[24]`` port to ``u_rot_h.data_e0[24]``. Its least hold is 0.136 ns at ff in
-shift, at the scan input of ``u_seq_table.entries[26].fields[95]``, and 0.149 ns at ff in func, at
-``u_rot_v.sample_delay[7][22]``. The SRAMs have a typical view only, so
-every SRAM figure at ss and ff is the typical one derated (section Views).
+The skews of the clock report stay within 0.5 ns on both outlines, at ss with the late derate:
 
-Release 1.4's layout went through a route mend stage (``5_5_mend``, between the power stage and
-``6_final``), which applied two remedies listed for that layout, a diode on one met4 net and an
-mcon keep-out on the tie net of one spare ``xor2_2``, each for a fault that the sign-off found and
-the layout tool's own checks passed. The flows of 1.5 and 1.6 have no such stage and no listed
-remedy. The layout stages read the platform's cell LEF, which the sign-off reads too, so the
-layout tool's antenna ratios are the rule's and the router keeps its vias clear of the cells' own
-cuts (Closure of the known risks, section Route mend). The sign-off's antenna and routing checks
-pass on the 1.6 layout. Wires drawn after a stage's last repair are judged by those checks alone,
-so a metal change must be read by them again.
+=====================================  =======  =======
+figure at ss (ns)                      block    compact
+=====================================  =======  =======
+clk_core skew, func and shift          0.363    0.427
+scan_clk skew over the three trees     0.431    0.427
+clk_half skew                          0.336    0.255
+hclk skew                              0.276    0.190
+crossing skew, clk_core to clk_half    0.274    -0.243
+crossing skew, clk_half to clk_core    0.116    0.239
+clk_core insertion without derates     3.209    3.351
+=====================================  =======  =======
+
+The largest crossing skew leaves a chip-level change to the clock ports' drivers or loads
+0.326 ns of the 0.6 ns target on the block outline and 0.357 ns on the compact one, and the
+compact outline's clk_core insertion keeps 0.149 ns under the specification's 3.5 ns. On the
+block outline the sign-off's least setup slack is 0.366 ns at ss in func, from the
+``west_data_h[24]`` port to ``u_rot_h.data_e0[24]``, and its least hold is 0.136 ns at ff in
+shift, at the scan input of ``u_seq_table.entries[26].fields[95]``, and 0.149 ns at ff in func, at
+``u_rot_v.sample_delay[7][22]``. On the compact outline the least setup slack is 0.487 ns at ss
+in func, from ``u_regs.command_data[22]`` to the enable of a ``u_seq_table`` clock gate, and the
+least hold 0.145 ns at ff in shift, at the scan input of ``u_seq_table.entries[53].fields[103]``,
+and 0.153 ns at ff in func, at ``u_rot_v.sample_delay[3][27]``. The SRAMs have a typical view only, so every
+SRAM figure at ss and ff is the typical one derated (section Views).
+
+Neither outline's flow has a route mend stage or a listed remedy (Closure of the known risks,
+section Route mend). The sign-off's antenna and routing checks pass on both layouts. Wires drawn
+after a stage's last repair are judged by those checks alone, so a metal change must be read by
+them again.
