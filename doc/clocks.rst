@@ -11,12 +11,16 @@ insertion delay at ss_100C_1v60, without the constraints' 5% late derate, at 3.5
 and hclk and at 4.0 ns for clk_half, counted from the clk_core port through the divider. It sets
 the skew at 0.6 ns in each domain and between clk_core and clk_half at every crossing pair.
 
-Every figure of a layout on this page comes from the release build of 1.6 (flow of ``5ec4fce``,
-``make final THREADS=8``), which the whole sign-off run passed with 29 checks, unless it names
-another build. Its stages up to the route (``4_1_cts`` and ``5_1_route`` included) were made by the
-flow of ``5e229fa``, whose placement, clock stage and route ``5ec4fce`` leaves unchanged, and the
-ECO and every stage after it by ``5ec4fce``. The sink counts are those of its clock stage
-(``4_1_cts.log`` and ``4_1_cts.def``), where clk_core's registers leave out the divider.
+Every figure of a layout on this page comes from the block build of release 1.7 (``make final
+THREADS=8`` in ``build/bsync``), unless it names another build. That build ran every stage with
+the flow of 1.7 and rebuilt the final DEF, the netlists and the scan chain list of the release
+build of 1.6 (flow of ``5ec4fce``) byte for byte, and its stage logs print the figures of that
+build. Its whole sign-off run passed with 29 checks. The compact build of 1.7 (``make final
+OUTLINE=compact``, Floorplan and power grid, section Compact outline) has the same trees on
+another placement, and section Figures of the layout gives its clock report beside the block's.
+The sink counts are those of the block build's clock stage (``4_1_cts.log`` and
+``4_1_cts.def``), where clk_core's registers leave out the divider, and the compact build's clock
+report counts the same sinks.
 
 ==========  ==============================  ===============================================  =========
 Clock       Root mux (cell in the netlist)  Sinks                                            Insertion
@@ -46,7 +50,7 @@ within a half-perimeter span, and places a buffer at each group's centroid, size
 (Cell sizes). Every clk_core register and memory pin passes the same number of stages between the
 root and itself: a gated one a gate and a leaf, an ungated one a first-level buffer and a leaf.
 
-The two last columns count the cells of each level in the release build of 1.6: after the balance
+The two last columns count the cells of each level in the block build: after the balance
 at the clock stage (``4_1_cts.def``) and in the final DEF (``final/bsync.def``), where the ECO's
 func round has added its balance cells and resized cells for slew and for the crossing aim. Sizes
 are listed from the largest down.
@@ -108,7 +112,7 @@ counts 4,836 clock cells of 67,211 um2 in all, 11.30% of the standard-cell area,
 and antenna cells included.
 
 Sectors. The hubs are split into eight sectors of equal count by location (16 or 17 hubs each in
-the release build). Each sector has one trunk repeater beside the root mux, whose wire runs to the
+the block build). Each sector has one trunk repeater beside the root mux, whose wire runs to the
 sector's centroid. There one branch repeater for each hub of the sector stands and drives that
 hub's wire. Every hub thus sits two repeaters from the root, and the root mux drives only the
 eight trunk inputs, the first crossing tap and the divider, so that it needs no fan buffers.
@@ -128,7 +132,7 @@ gated register and an ungated one pass the same stages.
 
 clk_half and hclk have leaves of 16 registers in 150 um and one trunk repeater beside their root mux
 for each region of at most 8 leaves in 600 um, whose wire drives the region's leaves (5 regions and
-17 leaves on clk_half, 7 regions and 29 leaves on hclk in the release build). clk_half thus has
+17 leaves on clk_half, 7 regions and 29 leaves on hclk in the block build). clk_half thus has
 three stages fewer than clk_core between its root mux and its registers, which the divider's clock
 to output, its buffer and the clk_half root mux take up.
 
@@ -162,11 +166,11 @@ gate, so that a memory pin passes the same levels as a gated register: the root 
 trunk, a branch repeater, a hub, a first-level pad where the balance adds one, the SRAM gate and
 its leaf.
 
-Every SRAM gate waits on a first-level pad in the release build, since its pin still led the aim
+Every SRAM gate waits on a first-level pad in the block build, since its pin still led the aim
 by more than 0.15 ns after the balance by size. The pad is a clkdlybuf4s15_1 at ``u_curv_b`` and
 ``u_start_rate_b`` and a clkbuf_1 at the other six memories. A memory clock pin directly on the
 clk_core root would get a leaf of its own, but the wrappers leave none there. The placed cells
-below are those of ``4_1_cts.def`` of the release build, and its final DEF holds them at the same
+below are those of ``4_1_cts.def`` of the block build, and its final DEF holds them at the same
 places. Locations are the cells' origins in um, and the distance is Manhattan.
 
 =======================  ===========  ===============  ==================  ==================  ===========
@@ -190,9 +194,9 @@ ECO's func round put two clkbuf_4 between the gate and the leaf of ``u_curv_a``,
 Crossing branch
 ~~~~~~~~~~~~~~~
 
-The crossing registers are the clk_core registers that exchange data with clk_half, 180 in
-release 1.6 by the crossing check of ``make reports``. Their places are those of the release
-build's final DEF:
+The crossing registers are the clk_core registers that exchange data with clk_half, 180 on both
+1.7 builds by the crossing check of ``make reports``. Their places are those of the block build's
+final DEF:
 
 ==================================================  =========  ==============================
 registers                                           count      place
@@ -238,7 +242,7 @@ cell, and ``make crossing-bad`` shows it failing on a layout with two delay cell
 run record "Crossing by construction in release 1.4" gives the branch's three attempts, and its
 section Third attempt the variants tried for this form.
 
-The release build has three regions, each of 8 leaves. The distance is
+The block build has three regions, each of 8 leaves. The distance is
 Manhattan from the trunk to its region's repeater, and the sizes are those of the trunk and the
 repeater (``4_1_cts.def`` and the final DEF):
 
@@ -269,7 +273,7 @@ The divider, its next-state gate, its buffer and the clk_half root mux are place
 clk_core root mux in the south pin gap before global placement, so that the divider's clock pin is
 the clk_core root net itself (an early, unbalanced sink) and the clk_half trunks start on a
 shortest way to their sinks. The divider's output then crosses the band once, on the clk_half
-trunks. In the release build the divider's origin lies 10.9 um above the clk_core root mux's, and
+trunks. In the block build the divider's origin lies 10.9 um above the clk_core root mux's, and
 those of its buffer, its next-state gate and the clk_half root mux within 15.1 um of it in x plus
 y.
 
@@ -290,7 +294,7 @@ scan_clk in shift
 
 In shift scan_clk reaches the three root muxes from its port in the south pin gap. The clk_core
 and clk_half muxes stand beside it, and the hclk mux at the north gap is reached by a trunk of
-clkbuf_16 repeaters at most 1,200 um apart (two in the release build). The clk_half and hclk
+clkbuf_16 repeaters at most 1,200 um apart (two in the block build). The clk_half and hclk
 branches get delay cells beside their muxes, sized to the gap, until the mean arrival of each tree
 lies within 0.12 ns of clk_core's at the clock stage. The ECO's shift round aligns them again
 after the func round has moved the trees, this time by their midpoints, halfway between each
@@ -483,7 +487,7 @@ u_start_rate_b.u_macro   FS           1172        2       1.444            1.762
 Figures of the layout
 ---------------------
 
-The figures are those of the release build of 1.6. Its clock stage writes them on placed wires
+The figures are those of the block build. Its clock stage writes them on placed wires
 (``4_1_cts.clock_figures.txt``), the route stage on global routes
 (``5_1_global_route.clock_figures.txt``), and ``make run-figures`` those of the final layout on
 extracted wires (``reports/6_final.run_figures.txt``, the figures that ``make clock-figures``
@@ -509,23 +513,26 @@ sinks between 2.855 and 3.175 ns. In shift at ss the skew over the three trees r
 earliest sink to clk_core's latest.
 
 The clock report of ``make reports`` on the same build gives the skews on derated arrivals
-(Layout reports, section Clock report). Every skew is within 0.5 ns at ss and ff in both modes:
+(Layout reports, section Clock report), and beside them the same report on the compact build.
+Every skew is within 0.5 ns at ss and ff in both modes on both builds:
 
-==================================  ==========  ==========
-skew, ns                            ss          ff
-==================================  ==========  ==========
-clk_core                            0.363       0.159
-clk_half                            0.336       0.154
-hclk                                0.276       0.098
-scan_clk over the three trees       0.431       0.170
-crossing, clk_core to clk_half      0.274       -0.114
-crossing, clk_half to clk_core      0.116       0.086
-==================================  ==========  ==========
+==================================  ==========  ==========  ============  ============
+skew, ns                            block, ss   block, ff   compact, ss   compact, ff
+==================================  ==========  ==========  ============  ============
+clk_core                            0.363       0.159       0.427         0.157
+clk_half                            0.336       0.154       0.255         0.100
+hclk                                0.276       0.098       0.190         0.084
+scan_clk over the three trees       0.431       0.170       0.427         0.209
+crossing, clk_core to clk_half      0.274       -0.114      -0.243        -0.088
+crossing, clk_half to clk_core      0.116       0.086       0.239         0.073
+==================================  ==========  ==========  ============  ============
 
 Each crossing row gives the skew of largest size, with its sign, over the 956 register pairs
 from clk_core to clk_half or the 32 pairs back. The report's derated insertion at ss is 3.370 ns
-on clk_core, 3.334 ns on clk_half and 1.433 ns on hclk. Its crossing check finds no crossing
-register behind a delay cell, each of the 180 passing 5 cells below the root mux.
+on clk_core, 3.334 ns on clk_half and 1.433 ns on hclk on the block build, and 3.518, 3.399 and
+1.259 ns on the compact build, whose clk_core insertion without the derates is 3.351 ns against
+the specification's 3.5 ns. On both builds the crossing check finds no crossing register behind a
+delay cell, each of the 180 passing 5 cells below the root mux.
 
 The clock stage (``4_1_cts.log``) resized 1,416 clk_core cells, 11 hclk cells, 26 cells of the
 crossing branch and no clk_half cell, put a first-level pad ahead of 642 cells and padded 7
@@ -549,4 +556,8 @@ at the divider's clock pin on the clk_core root, with none of the 10,842 pins ov
 same pin in the release build of 1.4). Its port register skews at ss are 0.126 ns on clk_core (at
 most 0.5), 0.210 ns on clk_half (at most 0.6), 0.163 ns on hclk (at most 0.6) and 0.216 ns on
 scan_clk in shift (at most 1.5). ``make run-figures`` estimates 23.0 mW for the clock network at
-tt on the workload, against 22.79 mW by the sign-off's power check.
+tt on the workload, against 22.79 mW by the sign-off's power check. On the compact build the sign-off's clocks check
+passes all 16 items too, with a register clock slew at tt of 141.617 ps at the same pin and port
+register skews at ss of 0.128 ns on clk_core, 0.148 ns on clk_half, 0.118 ns on hclk and
+0.185 ns on scan_clk in shift. ``make run-figures`` estimates 23.7 mW for its clock network,
+against 23.58 mW by the sign-off's power check.
