@@ -381,7 +381,7 @@ over each group, as ``python3 scripts/pin_timing.py build/bsync/handoff`` (or
 ``build/compact/handoff``) lists them. The last rows subtract the rise value of each outline's
 ``east_clk`` arc. On the compact outline ``core_rst_n`` has a negative setup and a hold of up to
 2.113 ns at ss. Both stand for the synchronizer input whose hold the constraints cut (section
-Views), so the chip need not meet that hold.
+Views).
 
 =========================================  =======  ==============  ==============  ==============
 figure                                     outline  ss (ns)         tt (ns)         ff (ns)
@@ -647,8 +647,8 @@ and memory of ``bsync`` starts from a random two-state value (``GATE_SEED``, 1 b
 ahb and core_reset runs print only ``FIGURE cycles``, so for them the bench's own judgement of
 every response and beat carries the comparison. The SDF is not annotated in these runs.
 
-On 1.7, ``make handoff-check handoff-check-bad`` ran on the views of each build, once as is and
-once with ``OUTLINE=compact``. The other targets of ``make final-checks`` (``eq-final``,
+On 1.7, ``make handoff-check handoff-check-bad`` ran on the views of each build, once for the block
+and once with ``OUTLINE=compact``. The other targets of ``make final-checks`` (``eq-final``,
 ``gate-sim``, ``spare-islands`` and their bad inputs) were not run on the 1.7 builds. The whole
 sign-off run of each build proves the routed netlist equal to the synthesized one and runs the
 testbench on it (below), and the spare rules were read by the script alone (section Spare cells).
@@ -679,14 +679,14 @@ and the bad input added exactly these four failures on each outline::
     FAIL  Liberty ss_100C_1v60: clk_core minimum pulse width 4.800 ns high and low, 0.48 of the 10.0 ns period, in its attributes and its arc: high attribute missing; low attribute missing
 
 The whole sign-off run of the block build (``signoff run --record``) said SIGNOFF PASS, with 29
-checks passed and five not applicable (frozen, rebuilt, levels, faults and record). Its clocks
-check passed all 16 items, with a register clock slew at tt (``clock_slew_ps``) of 141.854 ps
-against 150 ps at the divider's clock pin (``u_clk_div.divided$_DFF_P_/CLK``) and none of the
-10,842 pins over (Clocks, section Figures of the layout). The run proved 173 outputs and the next
-states of 10,848 registers equal to the synthesized netlist, ran 12 of the testbench's runs on the
-synthesized and on the routed netlist from four starting states each (24 of 24 items), and passed
-LVS (195 of
-195 items), DRC (0 violations), antenna, routing, slack, crossings, power, IR drop and goals.
+checks passed and five not applicable (frozen, rebuilt, levels, faults and record). Its clocks check
+passed all 16 items, with a register clock slew at tt (``clock_slew_ps``) of 141.854 ps against 150
+ps at the divider's clock pin (``u_clk_div.divided$_DFF_P_/CLK``) and none of the 10,842 pins over
+(Clocks, section Figures of the layout). The run proved 173 outputs and the next states of 10,848
+registers equal to the synthesized netlist, ran 12 of the testbench's runs on the synthesized and on
+the routed netlist from four starting states each (24 of 24 items), and passed LVS (195 of 195
+items), DRC (0 violations), antenna, routing, slack, crossings, power, IR drop and goals.
+
 The whole sign-off run of the compact build (``signoff run signoff/bsync_compact.toml --record``)
 said SIGNOFF PASS with 29 checks passed and the same five not applicable. Its clocks check passed
 all 16 items, with a register clock slew at tt of 141.617 ps at the same divider pin and none of
