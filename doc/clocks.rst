@@ -19,8 +19,8 @@ build. Its whole sign-off run passed with 29 checks. The compact build of 1.7 (`
 OUTLINE=compact``, Floorplan and power grid, section Compact outline) has the same trees on
 another placement, and section Figures of the layout gives its clock report beside the block's.
 The sink counts are those of the block build's clock stage (``4_1_cts.log`` and
-``4_1_cts.def``), where clk_core's registers leave out the divider, and the compact build's clock
-report counts the same sinks.
+``4_1_cts.def``), where clk_core's registers leave out the divider. The clock reports of both
+builds count 10,404 clock sinks on clk_core, 275 on hclk and 170 on clk_half.
 
 ==========  ==============================  ===============================================  =========
 Clock       Root mux (cell in the netlist)  Sinks                                            Insertion
