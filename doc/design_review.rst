@@ -36,14 +36,19 @@ U6  scan reorder bad input misses a lost move          bad input with a first st
 U7  FIFO unit bench at 12.0 ns only                    clk_core period as a plusarg from design.json   ``make sim-fifo``, ``make sim-fifo-bad``  closed
 U8  hclk starts at one phase for every seed            phase drawn first, drift runs                   ``make sim-drift``                        closed
 U9  east_clk leaves from a clk_half leaf               kept, east outputs get hold cells               east output hold at ff, both modes        kept
-D1  turned macros' port 1 pins on the die side         row strips; port 1 ties fixed there by query    antenna check, whole compact sign-off     open
-D2  turned rings parallel to both grid layers          met5 strap pairs over the met4 sides, via4      supply check, IR per rail, LVS            open
-D3  utilization from final area; core not in rows      58.3% by the block's definition; 606 rows       floorplan stage's check, 56.7 to 58.7%    open
-J1  duty listing's guard cannot fail                   figures compared; hand-off SDC read back        ``make duty-paths``, ``duty-paths-bad``   open
-J2  0.080 ns between stage and sign-off untraced       traced to extraction; compact west margin       sign-off slack check on every seed        open
-J3  notes quote release 1.5's build                    regenerated from the 1.7 builds                 reading against the reports               open
-J4  run table rows without figures                     every field filled or marked, power column      reading of ``runs/runs.csv``              open
-J5  drift runs judged by the verdict alone             hclk period and phase bins measured             ``make sim-drift``, ``sim-drift-bad``     open
-J6  pictures without pins; divider on one point        colours, legend, pins; compact sites            pictures of both outlines                 open
-J7  review table of 490 lines                          one line per finding, detail in runs/           reading                                   open
+D1  turned macros' port 1 pins on the die side         row strips; port 1 ties fixed there by query    antenna check, whole compact sign-off     closed
+D2  turned rings parallel to both grid layers          met5 strap pairs over the met4 sides, via4      supply check, IR per rail, LVS            closed
+D3  utilization from final area; core not in rows      58.3% by the block's definition; 606 rows       floorplan stage's check, 56.7 to 58.7%    closed
+J1  duty listing's guard cannot fail                   figures compared; hand-off SDC read back        ``make duty-paths``, ``duty-paths-bad``   closed
+J2  0.080 ns between stage and sign-off untraced       traced to extraction; compact west margin       sign-off slack check on every seed        closed
+J3  notes quote release 1.5's build                    regenerated from the 1.7 builds                 reading against the reports               closed
+J4  run table rows without figures                     every field filled or marked, power column      reading of ``runs/runs.csv``              closed
+J5  drift runs judged by the verdict alone             hclk period and phase bins measured             ``make sim-drift``, ``sim-drift-bad``     closed
+J6  pictures without pins; divider on one point        colours, legend, pins; compact sites            pictures of both outlines                 closed
+J7  review table of 490 lines                          one line per finding, detail in runs/           reading                                   closed
 ==  =================================================  ==============================================  ========================================  ======
+
+Rows D1 to D3 and J1 to J7 are worked through in the run record "Release 1.7". J6's legal sites
+for the clock roots and the divider serve the compact outline only: the block keeps release 1.6's
+points, since its layout must stay that release's. J2's cause stands traced on both outlines; the
+block's flow, kept as 1.6's, still reads 0.326 ns on its seed 3 (release notes, open items).
