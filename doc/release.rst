@@ -96,10 +96,13 @@ crossing skew at ss, to clk_half / back      0.6 ns            0.274 / 0.116    
 register clock slew                          150 ps            141.9 ps         141.6 ps
 SRAM input slew at ss                        0.20 ns           0.173 ns         0.141 ns
 static IR drop, vccd1 / vssd1                3% per rail       0.382 / 0.318%   0.380 / 0.382%
-LVS                                          clean             195 of 195       C_LVS_RN
+LVS                                          clean             195 of 195       198 of 198
 ===========================================  ================  ===============  ===============
 
-RELEASE_RUNS
+``signoff run --record`` said SIGNOFF PASS with 29 checks on each configuration: the block's run
+left ``runs/signoff.csv`` unchanged from 1.6, the compact one added its rows. The release runs
+(``--release``) and ``make signoff`` in a fresh clone of the release commit are in the run record
+"Release 1.7", section Release runs.
 
 Open items
 ~~~~~~~~~~
@@ -122,6 +125,8 @@ The pending list of the sign-off is empty. What remains open:
 * The drift monitor counts FIFO pointer steps, not bus transfers (1,619 against 1,656 in one run),
   and with hclk at exactly 20.0 ns and a start offset of 0 (seed 5904 of the FIFO bench) every hclk
   edge meets a clk_core edge; no seed of ``make sim-fifo`` lands there.
+* The compact outline's timing model gives ``core_rst_n`` a setup of -1.532 ns and a hold of
+  2.113 ns at ss, which was not traced.
 * Every SRAM figure rests on the kit's typical-only views, and the abstract LEF obstructs all of
   met5.
 
