@@ -214,3 +214,27 @@ start tables turned in columns at the ends, the run tables north and the curvatu
 of the band, west pins in the west column's window, east pins in the east column's window, AHB
 north and scan, clock and reset south. The block's layout is 1.6's
 (``pictures/release-1-6.png``, redrawn with the same legend and pins).
+
+Release runs
+------------
+
+Each configuration was run whole on its release build, first with ``--record`` and then with
+``--release``, each with its own ``--out``:
+
+==========================================  ======================  ==========  =========
+run                                         verdict                 checks      time
+==========================================  ======================  ==========  =========
+``signoff/bsync.toml --record``             SIGNOFF PASS            29 passed   26m32s
+``signoff/bsync_compact.toml --record``     SIGNOFF PASS            29 passed   24m27s
+``signoff/bsync.toml --release``            SIGNOFF PASS            30 passed   31m23s
+``signoff/bsync_compact.toml --release``    SIGNOFF PASS            30 passed   25m30s
+==========================================  ======================  ==========  =========
+
+The release runs compared every recorded figure (record 21 of 21 on each). Excerpts::
+
+    PASS  lvs          195 of 195 items passed, 1483 s        (block)
+    PASS  lvs          198 of 198 items passed, 1459 s        (compact)
+    PASS  ir           2 of 2 items passed                    (compact: vccd1 0.37956 %, vssd1 0.38239 %)
+    PASS  goals        11 of 11 items passed, 0 s             (compact: die, width, height, aspect 1.5998)
+    SIGNOFF PASS bsync: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS bsync_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
