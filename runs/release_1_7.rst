@@ -230,7 +230,8 @@ run                                         verdict                 checks      
 ``signoff/bsync_compact.toml --release``    SIGNOFF PASS            30 passed   25m30s
 ==========================================  ======================  ==========  =========
 
-The release runs compared every recorded figure (record 21 of 21 on each). Excerpts::
+The release runs compared every recorded figure (record 21 of 21 on the block, 22 of 22 on the
+compact configuration, whose aspect goal is recorded too). Excerpts::
 
     PASS  lvs          195 of 195 items passed, 1483 s        (block)
     PASS  lvs          198 of 198 items passed, 1459 s        (compact)
