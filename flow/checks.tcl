@@ -48,7 +48,13 @@ foreach inst [$block getInsts] {
         fail "macro $name lies outside the core"
     }
     if {[$box xMin] % $grid || [$box yMin] % $grid} { fail "macro $name is off the manufacturing grid" }
-    if {[$inst getOrient] ni {R0 MX}} { fail "macro $name has orientation [$inst getOrient]" }
+    # the block's rows take N and FS; the compact outline turns the start tables, which the
+    # macro's R90 symmetry allows
+    set turns [expr {$outline eq "compact" && [string match u_start_* $name] ? {R90 R270 MXR90 MYR90} : {}}]
+    if {[$inst getOrient] ni [concat {R0 MX} $turns]} { fail "macro $name has orientation [$inst getOrient]" }
+    if {[$inst getOrient] in $turns && ![[$inst getMaster] getSymmetryR90]} {
+        fail "macro $name is turned, which its LEF does not allow"
+    }
 }
 for {set i 0} {$i < [llength $macros]} {incr i} {
     set a [[lindex $macros $i] getBBox]
