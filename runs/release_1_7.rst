@@ -239,3 +239,26 @@ compact configuration, whose aspect goal is recorded too). Excerpts::
     PASS  goals        11 of 11 items passed, 0 s             (compact: die, width, height, aspect 1.5998)
     SIGNOFF PASS bsync: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS bsync_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+CI and the release run
+----------------------
+
+CI (``.ci/run`` in a fresh clone with an empty ``HOME``) on ``305bf55`` failed in ``ci-compact``
+after 16m43s, at the flow checks of the compact placed layout::
+
+    CHECK FAIL: macro u_start_phase_a.u_macro has orientation R90
+    CHECK FAIL: macro u_start_phase_b.u_macro has orientation MXR90
+    CHECK FAIL: macro u_start_rate_a.u_macro has orientation MYR90
+    CHECK FAIL: macro u_start_rate_b.u_macro has orientation R270
+    Error: checks.tcl, 81 4 checks failed
+
+The macro check of ``flow/checks.tcl`` allowed N and FS alone. It now allows the four turns for
+the start tables on the compact outline, where the macro's LEF declares R90 symmetry, and still
+fails any other orientation (``7f5dea9``, the release commit). ``make ci-compact`` then passed on
+the compact build. The check runs in CI only, so no layout changed.
+
+``make signoff`` in a fresh clone of ``305bf55`` had by then built both outlines: their final
+DEFs, routed netlists, chain lists, hand-off SDC, LEF and ss Liberty, and the synthesized
+netlist, were byte for byte those of the release builds (the compact one at 8 threads against
+the release build's 4). It was stopped during the sign-off's DRC and LVS, so that the release
+run starts from the release commit.
