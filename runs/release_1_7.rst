@@ -262,3 +262,17 @@ DEFs, routed netlists, chain lists, hand-off SDC, LEF and ss Liberty, and the sy
 netlist, were byte for byte those of the release builds (the compact one at 8 threads against
 the release build's 4). It was stopped during the sign-off's DRC and LVS, so that the release
 run starts from the release commit.
+
+CI on the release commit ``7f5dea9`` (fresh clone, empty ``HOME``) passed in 14m6s, both outlines
+through placement with their flow checks, the floorplan check's spoiled compact layout and the
+early sign-off of each configuration among its steps.
+
+The first ``make signoff`` in a fresh clone of ``7f5dea9`` built both outlines and ran the
+project's checks, but both sign-off runs stopped at once::
+
+    SIGNOFF ERROR: /var/cache/rel17-build/signoff/bsync holds files that signoff did not write; give another --out
+
+The sign-off processes of the stopped run on ``305bf55`` had written a ``report.json`` into the
+new build folder while they were being stopped, after it was made anew. The folders were
+removed and ``make signoff`` was run again in the same clone; make found every build up to date
+and ran both sign-off runs and every check.
