@@ -1,11 +1,4 @@
-include tools/tools.mk
-include tools/sim.mk
-include tools/scan.mk
-include tools/gatesim.mk
-include tools/eqfinal.mk
-
-PYTHON ?= python3
-SEQ_DEPTH ?=
+# the outline comes first, since the included files name its folders in their rules
 # outline: the block's own die, or the compact derivative's slot (make ... OUTLINE=compact); each
 # has its own build folder and sign-off configuration, and both start from one synthesis
 OUTLINE ?= block
@@ -27,6 +20,15 @@ $(error OUTLINE is block or compact, not $(OUTLINE))
 endif
 export OUTLINE
 export BUILD_DIR := $(BUILD)
+
+include tools/tools.mk
+include tools/sim.mk
+include tools/scan.mk
+include tools/gatesim.mk
+include tools/eqfinal.mk
+
+PYTHON ?= python3
+SEQ_DEPTH ?=
 SYNTH := build/bsync/synth
 NETLIST := $(SYNTH)/bsync.v
 VIEWS := build/views
