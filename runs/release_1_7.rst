@@ -254,7 +254,7 @@ after 16m43s, at the flow checks of the compact placed layout::
 
 The macro check of ``flow/checks.tcl`` allowed N and FS alone. It now allows the four turns for
 the start tables on the compact outline, where the macro's LEF declares R90 symmetry, and still
-fails any other orientation (``7f5dea9``, the release commit). ``make ci-compact`` then passed on
+fails any other orientation (``7f5dea9``). ``make ci-compact`` then passed on
 the compact build. The check runs in CI only, so no layout changed.
 
 ``make signoff`` in a fresh clone of ``305bf55`` had by then built both outlines: their final
@@ -274,5 +274,20 @@ project's checks, but both sign-off runs stopped at once::
 
 The sign-off processes of the stopped run on ``305bf55`` had written a ``report.json`` into the
 new build folder while they were being stopped, after it was made anew. The folders were
-removed and ``make signoff`` was run again in the same clone; make found every build up to date
-and ran both sign-off runs and every check.
+removed and ``make signoff`` was run again in the same clone; make found every build up to date,
+and both sign-off runs said SIGNOFF PASS with 30 checks (record 21 of 21 and 22 of 22, LVS 195 and
+198 of 198). Of the project's checks the compact outline's ``sim-scan`` and ``sim-scan-bad``
+failed::
+
+    cat: build/sim/scan-compact/lengths.txt: No such file or directory
+    /bin/sh: 1: cannot create build/sim/scan-compact/good/verilator.log: Directory nonexistent
+    make[2]: *** [tools/scan.mk:86: sim-scan] Error 2
+
+``tools/scan.mk`` is read at the top of the Makefile, before the outline's settings, so the
+targets and prerequisites of its rules (expanded as the file is read) named ``build/sim/scan``
+for both outlines while their recipes named ``build/sim/scan-compact``: the compact run built its
+bench in the block's folder and ran it from its own, and the two outlines' scan runs shared one
+input folder side by side. The outline's settings now come before the includes (``1f65337``, the
+release commit), and ``make -n sim-scan OUTLINE=compact`` names ``build/sim/scan-compact``
+throughout. That run was stopped and ``make signoff`` started anew in a fresh clone of
+``1f65337``.

@@ -14,8 +14,8 @@ are loaded over AHB-Lite. The block is one flat hardened partition in sky130
 
 | release | speed grade | slot | state |
 |---|---|---|---|
-| 1.7, commit `7f5dea9` | clk_core 10.0 ns (100 MHz) | block's own die, 3012.08 x 1890.36 um | the layout of 1.6, rebuilt byte for byte; signed off |
-| 1.7, commit `7f5dea9` | clk_core 10.0 ns (100 MHz) | compact slot, 2697.90 x 1686.36 um | new derivative (`OUTLINE=compact`); signed off |
+| 1.7, commit `1f65337` | clk_core 10.0 ns (100 MHz) | block's own die, 3012.08 x 1890.36 um | the layout of 1.6, rebuilt byte for byte; signed off |
+| 1.7, commit `1f65337` | clk_core 10.0 ns (100 MHz) | compact slot, 2697.90 x 1686.36 um | new derivative (`OUTLINE=compact`); signed off |
 | 1.6, commit `7aa4cbb` | clk_core 10.0 ns (100 MHz), clk_half and east_clk 20.0 ns | block's own die | signed off; 1.7 keeps its layout |
 | 1.4, commit `c1ad74e` | clk_core 12.0 ns (83.33 MHz), clk_half and east_clk 24.0 ns | block's own die | signed off; serves the 12.0 ns grade, builds from its commit |
 
