@@ -263,7 +263,7 @@ netlist, were byte for byte those of the release builds (the compact one at 8 th
 the release build's 4). It was stopped during the sign-off's DRC and LVS, so that the release
 run starts from the release commit.
 
-CI on the release commit ``7f5dea9`` (fresh clone, empty ``HOME``) passed in 14m6s, both outlines
+CI on ``7f5dea9`` (fresh clone, empty ``HOME``) passed in 14m6s, both outlines
 through placement with their flow checks, the floorplan check's spoiled compact layout and the
 early sign-off of each configuration among its steps.
 
