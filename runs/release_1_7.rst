@@ -291,3 +291,6 @@ input folder side by side. The outline's settings now come before the includes (
 release commit), and ``make -n sim-scan OUTLINE=compact`` names ``build/sim/scan-compact``
 throughout. That run was stopped and ``make signoff`` started anew in a fresh clone of
 ``1f65337``.
+
+CI on the release commit ``1f65337`` (fresh clone, empty ``HOME``) passed in 15m19s, beside the
+release run.
