@@ -100,9 +100,11 @@ LVS                                          clean             195 of 195       
 ===========================================  ================  ===============  ===============
 
 ``signoff run --record`` said SIGNOFF PASS with 29 checks on each configuration: the block's run
-left ``runs/signoff.csv`` unchanged from 1.6, the compact one added its rows. The release runs
-(``--release``) and ``make signoff`` in a fresh clone of the release commit are in the run record
-"Release 1.7", section Release runs.
+left ``runs/signoff.csv`` unchanged from 1.6, the compact one added its rows. ``--release`` said
+SIGNOFF PASS with 30 checks on each. ``make signoff`` in a fresh clone of the release commit
+``1f65337`` with an empty ``HOME`` rebuilt both layouts byte for byte, said SIGNOFF PASS for both
+configurations and passed every project check, exit 0 in 69m40s; CI passed on ``1f65337`` in
+15m19s (run record "Release 1.7", section Release runs).
 
 Open items
 ~~~~~~~~~~

@@ -294,3 +294,17 @@ throughout. That run was stopped and ``make signoff`` started anew in a fresh cl
 
 CI on the release commit ``1f65337`` (fresh clone, empty ``HOME``) passed in 15m19s, beside the
 release run.
+
+``make signoff`` in a fresh clone of the release commit ``1f65337`` with an empty ``HOME`` built
+both outlines side by side (final DEFs, routed netlists, chain lists and hand-off SDCs byte for
+byte those of the release builds) and ended with exit 0 after 69m40s::
+
+    == block
+    SIGNOFF PASS bsync: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    == compact
+    SIGNOFF PASS bsync_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Record 21 of 21 and 22 of 22, LVS 195 and 198 of 198. Every project check of each outline
+(reports and their bad inputs, risk paths, duty paths and their bad inputs, equivalence, gate-level
+runs, hand-off checks, scan shift and its bad input) and every shared simulation (four-state,
+drift and its bad inputs, reset and SRAM clock bad inputs, FIFO, converter) passed.

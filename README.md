@@ -38,7 +38,10 @@ PASS, 29 checks) and from `make reports` on it. The compact figures come from
 its release build (`make final OUTLINE=compact`, placement seed 2, 4 threads,
 from `13468f0`), the whole `signoff run --record` on it and `make reports` on
 it. The run record "Release 1.7" gives every build and seed; the last column
-names the check.
+names the check. `make signoff` in a fresh clone of the release commit
+`1f65337` with an empty HOME rebuilt both layouts byte for byte, said SIGNOFF
+PASS for both configurations (30 checks each) and passed every project check,
+exit 0 in 69m40s; CI passed on `1f65337` in 15m19s.
 
 | target | limit | 1.6 block (1.7 build) | 1.7 compact | check |
 |---|---|---|---|---|
