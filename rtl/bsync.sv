@@ -75,6 +75,18 @@ module bsync #(
     .reset     (core_reset)
   );
 
+  // The core reset's assertion also clears the hclk side's synchronizers of the core reset
+  // directly, so that hclk sees the core in reset without clk_core, which need not run while
+  // core_rst_n is low. Held off in test mode, as the synchronizer is bypassed, so that scan never
+  // clears; a kit cell, so that case analysis on test_mode can follow it.
+  logic core_rst_hclk_n;
+
+  sky130_fd_sc_hd__or2_1 u_core_rst_hclk (
+    .A (core_rst_n),
+    .B (test_mode),
+    .X (core_rst_hclk_n)
+  );
+
   bsync_clk_div2 u_clk_div (
     .clk        (clk_core_root),
     .core_reset (core_reset),
@@ -520,6 +532,7 @@ module bsync #(
     .write_arst_n   (hresetn),
     .write_srst     (1'b0),
     .write_peer_rst (core_reset),
+    .write_peer_arst_n (core_rst_hclk_n),
     .push           (cmd_push),
     .write_data     (cmd_write_data),
     .full           (),
@@ -528,6 +541,7 @@ module bsync #(
     .read_arst_n    (1'b1),
     .read_srst      (core_reset),
     .read_peer_rst  (bus_reset),
+    .read_peer_arst_n (1'b1),
     .pop            (cmd_pop),
     .empty          (cmd_empty),
     .read_data      (cmd_data),
@@ -541,6 +555,7 @@ module bsync #(
     .write_arst_n   (1'b1),
     .write_srst     (core_reset),
     .write_peer_rst (bus_reset),
+    .write_peer_arst_n (1'b1),
     .push           (rsp_push),
     .write_data     (rsp_data),
     .full           (rsp_full),
@@ -549,6 +564,7 @@ module bsync #(
     .read_arst_n    (hresetn),
     .read_srst      (1'b0),
     .read_peer_rst  (core_reset),
+    .read_peer_arst_n (core_rst_hclk_n),
     .pop            (rsp_pop),
     .empty          (rsp_empty),
     .read_data      (rsp_read_data),

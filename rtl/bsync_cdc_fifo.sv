@@ -5,6 +5,7 @@ module bsync_cdc_fifo #(
   input  logic             write_arst_n,
   input  logic             write_srst,
   input  logic             write_peer_rst,
+  input  logic             write_peer_arst_n,
   input  logic             push,
   input  logic [WIDTH-1:0] write_data,
   output logic             full,
@@ -14,6 +15,7 @@ module bsync_cdc_fifo #(
   input  logic             read_arst_n,
   input  logic             read_srst,
   input  logic             read_peer_rst,
+  input  logic             read_peer_arst_n,
   input  logic             pop,
   output logic             empty,
   output logic [WIDTH-1:0] read_data,
@@ -40,13 +42,21 @@ module bsync_cdc_fifo #(
   logic       write_clear;
   logic       write_enable;
 
+  // The peer's reset is seen through a two-flop synchronizer of the peer's running level, whose
+  // stages the peer's raw reset clears asynchronously (write_peer_arst_n, tied high where the
+  // peer's reset is seen through the synchronizer alone). The assertion is then seen at once,
+  // also while the peer's clock stands still; the release passes both stages.
+  logic write_peer_running;
+
   bsync_sync2 u_sync_write_peer_reset (
     .clk    (write_clk),
-    .arst_n (1'b1),
+    .arst_n (write_peer_arst_n),
     .srst   (1'b0),
-    .d      (write_peer_rst),
-    .q      (write_peer_reset_seen)
+    .d      (!write_peer_rst),
+    .q      (write_peer_running)
   );
+
+  assign write_peer_reset_seen = !write_peer_running;
 
   // a pointer takes two stages more than the peer reset, so a reset is
   // always seen before the pointer step that it caused
@@ -104,13 +114,18 @@ module bsync_cdc_fifo #(
   logic [2:0] write_pointer_stage4;
   logic [2:0] read_pointer_binary;
 
+  // the peer's reset as on the write side (read_peer_arst_n)
+  logic read_peer_running;
+
   bsync_sync2 u_sync_read_peer_reset (
     .clk    (read_clk),
-    .arst_n (1'b1),
+    .arst_n (read_peer_arst_n),
     .srst   (1'b0),
-    .d      (read_peer_rst),
-    .q      (read_peer_reset_seen)
+    .d      (!read_peer_rst),
+    .q      (read_peer_running)
   );
+
+  assign read_peer_reset_seen = !read_peer_running;
 
   bsync_sync2 #(
     .WIDTH (3)
