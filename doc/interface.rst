@@ -112,7 +112,8 @@ the core and answered with wait states until its response returns; a read then
 completes OKAY with the word on ``hrdata``. IDLE and BUSY transfers complete
 OKAY with no wait state. ``hrdata`` is zero in every cycle except the last cycle
 of an OKAY read. An ERROR response takes two cycles (``hreadyout`` low then high,
-``hresp`` high in both) and changes nothing.
+``hresp`` high in both) and changes nothing, except where the core reset ends a
+transfer that is waiting for the core (below).
 
 A transfer gets ERROR when:
 
@@ -124,7 +125,10 @@ A transfer gets ERROR when:
 * the core is in reset as seen from hclk, which lasts from the assertion of
   ``core_rst_n`` until at most 6 hclk cycles after its release (two
   synchronizers, each of which can resolve one edge late). A transfer that
-  is waiting for the core when the core reset is seen ends with ERROR.
+  is waiting for the core when the core reset is seen ends with ERROR and may
+  or may not have taken effect, since the core can execute it before its
+  synchronized reset asserts and the reset then flushes the response. A
+  transfer whose address phase follows the assertion changes nothing.
 
 Every transfer takes effect in the order in which it completes on the bus. A
 transfer is served within 40 hclk cycles (the two crossings, up to three engine
@@ -184,7 +188,8 @@ offset  name            acc   reset   fields
 
 Unused bits read as zero and are ignored on write. Writing CTRL with RUN at 1
 while RUN is 0 sets the sequence back to entry 0, so that the next accepted
-line start begins a burst with it. SEQ_LEN is read when a burst ends. An ERROR
+line start begins a burst with it. SEQ_LEN is read when the next burst's first
+line start is accepted. An ERROR
 flag that is set by the core in the same cycle as a write of 1 to it stays set.
 The counters move on the cycle of their event; a read returns the value at the
 cycle in which the core executes it.
@@ -232,8 +237,9 @@ word  fields
 3     RATE_OFFSET
 ====  ==========================================================================
 
-A refused write of word 0 leaves the whole entry unchanged. The entries are not
-reset and read back as written.
+Each word takes effect when it is written, and a refused write of word 0
+changes no field. The entries are not reset. Their fields read back as written,
+and unused bits read as zero.
 
 Requests that meet
 ------------------
@@ -247,7 +253,8 @@ load of a start or curvature word that a running     the burst uses the new word
 reseed line has not yet read                         executes before the engine's read, else the old
 entry rewritten during its own burst                 the burst keeps the fields it copied at its
                                                      start; the new fields apply at the next use
-SEQ_LEN written during a burst                       read when the current burst ends
+SEQ_LEN written during a burst                       read when the next burst's first line start
+                                                     is accepted
 line start while a line is in its notice or has      ignored, LINE_START_IGNORED set
 more than 8 samples still to come
 line start while the open line has 8 samples or      accepted; the old line ends at T+8, SHORT_LINE
@@ -271,6 +278,7 @@ in the pipeline                                      counted in OUT_LINE_COUNT i
 restart in the first cycle after the core reset      executed as any restart; the counters are
 ends                                                 already 0 and stay 0 until their next event
 any AHB access while the core is in reset            ERROR, nothing changes
+AHB access in progress when core_rst_n asserts       ERROR; may or may not take effect
 AHB access in the first cycle after hresetn rises    served normally
 AHB access in progress when hresetn asserts          may or may not take effect; its response is
                                                      discarded
