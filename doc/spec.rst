@@ -521,9 +521,9 @@ edges. The clear is held off in test mode, so that scan shift never clears.
 in the hclk domain, asynchronous on assertion and timed for recovery and removal
 on release, so the first transfer after it is served. Only its copy into
 clk_core is synchronized. That copy starts at an hclk register that asserts with
-``hresetn`` and releases on the next hclk edge, so that the crossing's 12 ns
-bound counts from a register and not from the port, whose 10 ns input delay
-would leave it no time.
+``hresetn`` and releases on the next hclk edge, so that the crossing's bound of
+one clk_core period counts from a register and not from the port, whose 10 ns
+input delay would leave it no time.
 
 Each domain's reset enters the other domain through a plain two-flop
 synchronizer, assertion included, and clears that side of both FIFOs
@@ -569,10 +569,11 @@ FIFOs of four words: commands from hclk to clk_core and responses back
 Guesswork to Science", section 2.3, and "FPGA and DSP System Bus Interface
 Design", section 6). Each pointer is synchronized in four stages (two-flop
 synchronizer plus two registers). Pointer bits are bounded by ``set_max_delay
--ignore_clock_latency`` of 6 ns, because a 12 ns bound plus launch skew lets two
-bits of a clk_core pointer arrive out of order; the FIFO words they qualify are
-bounded at 12 ns. The reset copies cross through two-flop synchronizers with the
-same 12 ns bound.
+-ignore_clock_latency`` at half a clk_core period, because a bound of a whole
+period plus launch skew lets two bits of a clk_core pointer arrive out of order.
+The FIFO words they qualify are bounded at one clk_core period, and so are the
+reset copies, which cross through two-flop synchronizers. At the 10.0 ns grade
+the bounds are 5.0 and 10.0 ns.
 
 The only other crossing is the synchronous one between clk_core and clk_half:
 the gearbox's holding registers feed the clk_half output registers, and the
