@@ -10,7 +10,7 @@ id  finding                                            fix                      
 ==  =================================================  ==============================================  ========================================  ======
 R1  divider as a clk_core sink misses clk_half         divider beside the root mux, crossing branch    ``make reports`` clock report             closed
 R2  a second hresetn synchronizer loses a write        hresetn used directly in hclk                   ``test=bus_reset``                        closed
-R3  12 ns bound lets pointer bits arrive out of order  pointer bits bounded at 6 ns                    sign-off slack, Gray pointer report       closed
+R3  12 ns bound lets pointer bits arrive out of order  pointer bits bounded at half a clk_core period  sign-off slack, Gray pointer report       closed
 R4  asynchronous clear of a FIFO side                  synchronized reset, synchronous clear           ``test=reset_length``                     closed
 R5  divider clear gives a short east_clk pulse         reset through clk_core, divider stops low       ``test=core_reset``                       closed
 R6  one blocks-per-line value for three subswaths      blocks per line in each sequence entry          ``test=workload``, ``test=sequence``      closed
