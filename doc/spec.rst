@@ -525,12 +525,30 @@ clk_core is synchronized. That copy starts at an hclk register that asserts with
 one clk_core period counts from a register and not from the port, whose 10 ns
 input delay would leave it no time.
 
-Each domain's reset enters the other domain through a plain two-flop
-synchronizer, assertion included, and clears that side of both FIFOs
-synchronously. Every received Gray pointer passes four register stages, two more
-than the received reset, so the reset is always seen before the pointer that it
-cleared. While a side sees the other side's reset it neither pushes nor pops.
-An asynchronous clear comes only from a domain's own reset (hresetn in hclk).
+Each domain's reset enters the other domain through a two-flop synchronizer
+and clears that side of both FIFOs synchronously. Every received Gray pointer
+passes four register stages, two more than the received reset, so the reset is
+always seen before the pointer that it cleared. While a side sees the other
+side's reset it neither pushes nor pops. A FIFO's pointers clear synchronously,
+or asynchronously from the domain's own reset (hresetn in hclk).
+
+clk_core need not run while ``core_rst_n`` is low, since it comes from a
+reference-locked generator that gives no clock before lock or after a loss of
+lock, and hclk keeps running. The core reset's assertion therefore reaches the
+hclk side without clk_core. ``core_rst_n`` clears both stages of the two hclk
+synchronizers of the core reset (``u_cmd_fifo.u_sync_write_peer_reset``, whose
+output the AHB subordinate reads, and ``u_rsp_fifo.u_sync_read_peer_reset``)
+asynchronously, through a kit OR gate with ``test_mode`` that holds the clear
+off in test mode, as the core's synchronizer is bypassed there. The stages
+carry the core's running level, so the clear means "in reset". From the
+assertion on, the subordinate refuses every transfer and ends a waiting one
+with ERROR, and the response FIFO stays empty with its read pointer at 0,
+whatever the clk_core registers hold, also at power-up. The release passes both
+stages after ``core_reset`` falls, as before. It is safe although asynchronous
+to hclk: ``core_reset`` falls only a clk_core period after the core's
+synchronizer takes the released level, so the stages' data input still holds
+the reset when the clear releases, and an hclk edge that meets the release
+leaves the stage in reset either way.
 A side that sees the other side's reset drops a push rather than holding it,
 so that no word from before the reset is delivered after it. This relies on
 the core answering a popped command within 22 clk_core cycles; the register
@@ -556,9 +574,10 @@ and reads back 3 cycles after its grant).
 Each reset must be held low for at least 300 ns, which is 30 clk_core cycles (25 at 12.0 ns)
 and 15 hclk cycles. That covers the synchronizer on either side (3 cycles), the
 four-stage pointer path (5 cycles of the receiving clock), the gearbox and the
-divider's stop (4 clk_core cycles). The two resets may be asserted and released
-in any order and at any time relative to each other and to transfers between
-the clocks.
+divider's stop (4 clk_core cycles). clk_core must run for at least the last
+300 ns before ``core_rst_n`` is released, since the core clears on its edges.
+The two resets may be asserted and released in any order and at any time
+relative to each other and to transfers between the clocks.
 
 Crossings
 ---------
@@ -573,7 +592,10 @@ synchronizer plus two registers). Pointer bits are bounded by ``set_max_delay
 period plus launch skew lets two bits of a clk_core pointer arrive out of order.
 The FIFO words they qualify are bounded at one clk_core period, and so are the
 reset copies, which cross through two-flop synchronizers. At the 10.0 ns grade
-the bounds are 5.0 and 10.0 ns.
+the bounds are 5.0 and 10.0 ns. ``core_rst_n`` also clears the two hclk
+synchronizers of the core reset asynchronously (Resets). Its release into their
+reset pins is bounded at one clk_core period for recovery, so that it reaches
+both stages before ``core_reset`` falls, and removal is not timed.
 
 The only other crossing is the synchronous one between clk_core and clk_half:
 the gearbox's holding registers feed the clk_half output registers, and the
