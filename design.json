@@ -2,6 +2,7 @@
   "top": "bsync",
   "files": [
     "rtl/bsync_sync2.sv",
+    "rtl/bsync_peer_reset_sync.sv",
     "rtl/bsync_rst_sync.sv",
     "rtl/bsync_icg.sv",
     "rtl/bsync_clk_mux.sv",

@@ -92,12 +92,13 @@ set_max_delay -ignore_clock_latency $clk_core_period -to $reset_capture
 set_false_path -hold -to $reset_capture
 
 # core reset into hclk
-# core_rst_n also clears the two hclk synchronizers of the core reset directly, so that hclk sees
-# the core in reset without clk_core. The clear releases while the stages' data input still holds
-# the reset, because core_reset falls only a clk_core period after the core's synchronizer takes
-# the release. Recovery is bounded at that period, so that the release reaches every stage first,
-# and an hclk edge within the recovery or removal window then leaves the stage in reset either
-# way; removal is therefore not timed.
-set reset_clear [get_pins {u_cmd_fifo.u_sync_write_peer_reset.stage*/RESET_B u_rsp_fifo.u_sync_read_peer_reset.stage*/RESET_B}]
+# core_rst_n also clears the first stage of the two hclk synchronizers of the core reset directly,
+# so that hclk sees the core in reset without clk_core. The clear releases while the stage's data
+# input still holds the reset, because core_reset falls only a clk_core period after the core's
+# synchronizer takes the release. Recovery is bounded at that period, so that the release reaches
+# the stage first, and an hclk edge within the recovery or removal window then leaves the stage in
+# reset either way; removal is therefore not timed. The clear's assertion reaches the second stage
+# as an asynchronous level, which that stage synchronizes.
+set reset_clear [get_pins {u_cmd_fifo.u_sync_write_peer_reset.stage1*/RESET_B u_rsp_fifo.u_sync_read_peer_reset.stage1*/RESET_B}]
 set_max_delay -ignore_clock_latency $clk_core_period -from [get_ports core_rst_n] -to $reset_clear
 set_false_path -hold -from [get_ports core_rst_n] -to $reset_clear

@@ -43,17 +43,16 @@ module bsync_cdc_fifo #(
   logic       write_enable;
 
   // The peer's reset is seen through a two-flop synchronizer of the peer's running level, whose
-  // stages the peer's raw reset clears asynchronously (write_peer_arst_n, tied high where the
-  // peer's reset is seen through the synchronizer alone). The assertion is then seen at once,
-  // also while the peer's clock stands still; the release passes both stages.
+  // first stage the peer's raw reset clears asynchronously (write_peer_arst_n, tied high where the
+  // peer's reset is seen through the synchronizer alone). The assertion is then seen within two
+  // edges, also while the peer's clock stands still; the release passes both stages.
   logic write_peer_running;
 
-  bsync_sync2 u_sync_write_peer_reset (
-    .clk    (write_clk),
-    .arst_n (write_peer_arst_n),
-    .srst   (1'b0),
-    .d      (!write_peer_rst),
-    .q      (write_peer_running)
+  bsync_peer_reset_sync u_sync_write_peer_reset (
+    .clk     (write_clk),
+    .clear_n (write_peer_arst_n),
+    .d       (!write_peer_rst),
+    .q       (write_peer_running)
   );
 
   assign write_peer_reset_seen = !write_peer_running;
@@ -117,12 +116,11 @@ module bsync_cdc_fifo #(
   // the peer's reset as on the write side (read_peer_arst_n)
   logic read_peer_running;
 
-  bsync_sync2 u_sync_read_peer_reset (
-    .clk    (read_clk),
-    .arst_n (read_peer_arst_n),
-    .srst   (1'b0),
-    .d      (!read_peer_rst),
-    .q      (read_peer_running)
+  bsync_peer_reset_sync u_sync_read_peer_reset (
+    .clk     (read_clk),
+    .clear_n (read_peer_arst_n),
+    .d       (!read_peer_rst),
+    .q       (read_peer_running)
   );
 
   assign read_peer_reset_seen = !read_peer_running;
