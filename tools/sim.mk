@@ -25,10 +25,10 @@ VERILATOR_FLAGS := --binary --timing --timescale $(BENCH_TIMESCALE) -Wno-fatal -
     --build-jobs $(SIM_THREADS) $(KIT_DEFINES)
 
 .PHONY: sim sim-build sim-runs sim-drift sim-drift-bad sim-reset-bad sim-sram-clock-bad sim-sram-clock-bench-bad sim-fifo sim-fifo-bad sim-sincos \
-    sim-sincos-bad sim-xcheck
+    sim-sincos-bad sim-xcheck sim-core-clock
 
 sim: sim-runs sim-drift sim-drift-bad sim-reset-bad sim-sram-clock-bad sim-sram-clock-bench-bad sim-fifo sim-fifo-bad sim-sincos sim-sincos-bad \
-    sim-xcheck
+    sim-xcheck sim-core-clock
 
 # top-level bench, one log per run of design.json
 $(SIM_DIR)/bench/V$(BENCH_TOP): design.json $(DESIGN_FILES) $(BENCH_FILES)
@@ -288,3 +288,32 @@ sim-xcheck: design.json $(DESIGN_FILES) $(BENCH_FILES)
 	    $(KIT_MODELS) $(DESIGN_FILES) $(BENCH_FILES) +test=xcheck +period_ns=$(PERIOD_NS) > $(SIM_DIR)/xcheck/run.log 2>&1; \
 	    status=$$?; grep -E 'TB ERROR|^east:|^BENCH' $(SIM_DIR)/xcheck/run.log | head -20; \
 	    test $$status -eq 0 && grep -qx 'BENCH PASS' $(SIM_DIR)/xcheck/run.log && ! grep -q 'BENCH FAIL' $(SIM_DIR)/xcheck/run.log
+
+# core reset without clk_core: three rounds of clk_core stopping in a core reset per stop run, and
+# power-up with clk_core still and the response FIFO's write pointer at 0 and at other values
+CORE_CLOCK_DIR := $(SIM_DIR)/core_clock
+CORE_CLOCK_FILES := tb/bsync_tb_pkg.sv tb/bsync_tb_core_clock.sv
+CORE_CLOCK_RUNS := $(foreach seed,1 2 3 4 5 6 7 8,+test=stop,+seed=$(seed)) \
+    +test=power_up,+seed=1,+pointer=0 +test=power_up,+seed=2,+pointer=1 +test=power_up,+seed=3,+pointer=3 \
+    +test=power_up,+seed=4,+pointer=6
+
+$(CORE_CLOCK_DIR)/bench/Vbsync_tb_core_clock: design.json $(DESIGN_FILES) $(CORE_CLOCK_FILES)
+	mkdir -p $(@D)
+	$(VERILATOR) $(VERILATOR_FLAGS) --top-module bsync_tb_core_clock -Mdir $(@D) \
+	    $(KIT_MODELS) $(DESIGN_FILES) $(CORE_CLOCK_FILES) > $(@D)/build.log 2>&1
+
+# one run: the bench, the run's plusargs with commas, its log
+core_clock_run = $(1) $$(echo "$(2)" | tr ',' ' ') +period_ns=$(PERIOD_NS) > $(3) 2>&1
+
+sim-core-clock: $(CORE_CLOCK_DIR)/bench/Vbsync_tb_core_clock
+	for run in $(CORE_CLOCK_RUNS); do \
+	    name=$$(echo "$$run" | tr -d '+' | tr '=' '-'); \
+	    start=$$(date +%s%N); \
+	    $(call core_clock_run,$<,$$run,$(CORE_CLOCK_DIR)/$$name.log); \
+	    end=$$(date +%s%N); \
+	    verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $(CORE_CLOCK_DIR)/$$name.log | tail -1); \
+	    printf '%-36s %5d ms  %s\n' "$$name" $$(( (end - start) / 1000000 )) "$${verdict:-no verdict}"; \
+	    grep -m 2 'TB ERROR' $(CORE_CLOCK_DIR)/$$name.log | sed 's/^/    /'; \
+	done | tee $(CORE_CLOCK_DIR)/runs.txt
+	! grep -E '^test' $(CORE_CLOCK_DIR)/runs.txt | grep -v 'BENCH PASS$$'
+	test $$(grep -c 'BENCH PASS$$' $(CORE_CLOCK_DIR)/runs.txt) -eq $(words $(CORE_CLOCK_RUNS))
