@@ -365,7 +365,7 @@ module bsync_tb_core_clock;
     extra = random_range(0, 1);
     delay = random_range(0, 10);
     first = random_range(0, 3);
-    $display("round %0d: rising clk_core edges after the fall %0d, first transfer %0d hclk cycles after the stop (%s)",
+    $display("round %0d: rising clk_core edges after the fall %0d, address phase %0d hclk cycles after the first edge after the stop (%s)",
              round, extra, delay, verb(first != 0));
 
     @(posedge clk_core);
@@ -383,6 +383,8 @@ module bsync_tb_core_clock;
     last_edge = $realtime;
     $display("core_clock: clk_core stops low at %0.3f ns", last_edge);
 
+    // Counted from the first hclk edge after the stop rather than by a delay from it: where the
+    // delay ended on an hclk edge, the simulator skipped that edge in the bench's samplers.
     bus_cycles(1 + delay);
     refused_set(first);
     bus_cycles(random_range(20, 60));
@@ -434,8 +436,6 @@ module bsync_tb_core_clock;
     restart_core();
     read_params();
     read_back();
-    loaded = 0;
-    load();
   endtask
 
   // runs
@@ -474,7 +474,10 @@ module bsync_tb_core_clock;
         for (int round = 1; round <= rounds; round++)
           stop_round(round);
       end
-      "power_up": power_up_still();
+      "power_up": begin
+        power_up_still();
+        stop_round(1);
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish();
