@@ -125,6 +125,7 @@ module bsync_cdc_fifo_tb;
   logic clk_core = 1'b0;
   logic hclk = 1'b0;
   logic hresetn = 1'b0;
+  logic core_rst_n = 1'b0;
   logic core_reset = 1'b1;
 
   // command fifo: hclk to clk_core; response fifo: clk_core to hclk, wired as in the block
@@ -152,6 +153,7 @@ module bsync_cdc_fifo_tb;
     .write_arst_n          (hresetn),
     .write_srst            (1'b0),
     .write_peer_rst        (core_reset),
+    .write_peer_arst_n     (core_rst_n),
     .push                  (cmd_push_gated),
     .write_data            (cmd_write_data),
     .full                  (cmd_full),
@@ -160,6 +162,7 @@ module bsync_cdc_fifo_tb;
     .read_arst_n           (1'b1),
     .read_srst             (core_reset),
     .read_peer_rst         (~hresetn),
+    .read_peer_arst_n      (1'b1),
     .pop                   (cmd_pop_gated),
     .empty                 (cmd_empty),
     .read_data             (cmd_read_data),
@@ -173,6 +176,7 @@ module bsync_cdc_fifo_tb;
     .write_arst_n          (1'b1),
     .write_srst            (core_reset),
     .write_peer_rst        (~hresetn),
+    .write_peer_arst_n     (1'b1),
     .push                  (rsp_push_gated),
     .write_data            (rsp_write_data),
     .full                  (rsp_full),
@@ -181,6 +185,7 @@ module bsync_cdc_fifo_tb;
     .read_arst_n           (hresetn),
     .read_srst             (1'b0),
     .read_peer_rst         (core_reset),
+    .read_peer_arst_n      (core_rst_n),
     .pop                   (rsp_pop_gated),
     .empty                 (rsp_empty),
     .read_data             (rsp_read_data),
@@ -292,7 +297,9 @@ module bsync_cdc_fifo_tb;
     end
   end
 
-  // resets: hresetn asserted at any time and released on an hclk edge, core_reset on clk_core
+  // resets: hresetn asserted at any time and released on an hclk edge. core_rst_n, the raw core
+  // reset that clears the hclk sides' synchronizers of it, falls at any time and rises 1 ns after
+  // a clk_core edge, and core_reset follows it by two clk_core edges both ways, as in the block.
   task automatic bus_reset(input realtime length);
     commands.reset_begin();
     responses.reset_begin();
@@ -306,12 +313,16 @@ module bsync_cdc_fifo_tb;
   endtask
 
   task automatic core_reset_cycles(input int cycles);
-    @(posedge clk_core);
-    #1;
     commands.reset_begin();
     responses.reset_begin();
+    core_rst_n = 1'b0;
+    repeat (2) @(posedge clk_core);
+    #1;
     core_reset = 1'b1;
-    repeat (cycles) @(posedge clk_core);
+    repeat (cycles - 2) @(posedge clk_core);
+    #1;
+    core_rst_n = 1'b1;
+    repeat (2) @(posedge clk_core);
     #1;
     core_reset = 1'b0;
     commands.reset_done();
@@ -341,6 +352,9 @@ module bsync_cdc_fifo_tb;
     commands.reset_begin();
     responses.reset_begin();
     #400;
+    core_rst_n = 1'b1;
+    repeat (2) @(posedge clk_core);
+    #1;
     core_reset = 1'b0;
     @(posedge hclk);
     #1;
