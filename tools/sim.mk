@@ -25,10 +25,10 @@ VERILATOR_FLAGS := --binary --timing --timescale $(BENCH_TIMESCALE) -Wno-fatal -
     --build-jobs $(SIM_THREADS) $(KIT_DEFINES)
 
 .PHONY: sim sim-build sim-runs sim-drift sim-drift-bad sim-reset-bad sim-sram-clock-bad sim-sram-clock-bench-bad sim-fifo sim-fifo-bad sim-sincos \
-    sim-sincos-bad sim-xcheck sim-core-clock
+    sim-sincos-bad sim-xcheck sim-core-clock sim-core-clock-bad
 
 sim: sim-runs sim-drift sim-drift-bad sim-reset-bad sim-sram-clock-bad sim-sram-clock-bench-bad sim-fifo sim-fifo-bad sim-sincos sim-sincos-bad \
-    sim-xcheck sim-core-clock
+    sim-xcheck sim-core-clock sim-core-clock-bad
 
 # top-level bench, one log per run of design.json
 $(SIM_DIR)/bench/V$(BENCH_TOP): design.json $(DESIGN_FILES) $(BENCH_FILES)
@@ -317,3 +317,35 @@ sim-core-clock: $(CORE_CLOCK_DIR)/bench/Vbsync_tb_core_clock
 	done | tee $(CORE_CLOCK_DIR)/runs.txt
 	! grep -E '^test' $(CORE_CLOCK_DIR)/runs.txt | grep -v 'BENCH PASS$$'
 	test $$(grep -c 'BENCH PASS$$' $(CORE_CLOCK_DIR)/runs.txt) -eq $(words $(CORE_CLOCK_RUNS))
+
+# the bad input: the top with the FIFOs' peer clears tied high, so that hclk learns of a core
+# reset only through clk_core. Every run must fail, and its first error must be the hang of a
+# transfer past 40 hclk cycles, or at power-up with a non-zero write pointer an OKAY read of the
+# response FIFO's stale word.
+CORE_CLOCK_BAD_DIR := $(SIM_DIR)/core_clock_bad
+CORE_CLOCK_BAD_FILES := $(patsubst rtl/bsync.sv,$(CORE_CLOCK_BAD_DIR)/bsync.sv,$(DESIGN_FILES))
+
+$(CORE_CLOCK_BAD_DIR)/bsync.sv: rtl/bsync.sv tests/cases/core_reset_peer_tied.py
+	mkdir -p $(@D)
+	$(PYTHON) tests/cases/core_reset_peer_tied.py $< $@
+
+$(CORE_CLOCK_BAD_DIR)/bench/Vbsync_tb_core_clock: design.json $(CORE_CLOCK_BAD_FILES) $(CORE_CLOCK_FILES)
+	mkdir -p $(@D)
+	$(VERILATOR) $(VERILATOR_FLAGS) --top-module bsync_tb_core_clock -Mdir $(@D) \
+	    $(KIT_MODELS) $(CORE_CLOCK_BAD_FILES) $(CORE_CLOCK_FILES) > $(@D)/build.log 2>&1
+
+sim-core-clock-bad: $(CORE_CLOCK_BAD_DIR)/bench/Vbsync_tb_core_clock
+	for run in $(CORE_CLOCK_RUNS); do \
+	    name=$$(echo "$$run" | tr -d '+' | tr '=' '-'); \
+	    case "$$run" in \
+	        *pointer=[1-7]*) expected='read PARAMS completed OKAY with hrdata [0-9a-f]{8}, the stale word of the response FIFO';; \
+	        *) expected='(read|write) [A-Za-z_ ]+ \([0-9a-f]{4}\) not served within 40 hclk cycles';; \
+	    esac; \
+	    $(call core_clock_run,$<,$$run,$(CORE_CLOCK_BAD_DIR)/$$name.log); \
+	    first=$$(grep -m 1 'TB ERROR' $(CORE_CLOCK_BAD_DIR)/$$name.log); \
+	    if echo "$$first" | grep -qE "^TB ERROR [0-9.]+ ns: $$expected" && grep -qx 'BENCH FAIL' $(CORE_CLOCK_BAD_DIR)/$$name.log \
+	        && ! grep -qx 'BENCH PASS' $(CORE_CLOCK_BAD_DIR)/$$name.log; then verdict="failed as expected"; else verdict="WRONG"; fi; \
+	    printf '%-36s %s\n    %s\n' "$$name" "$$verdict" "$${first:-no error}"; \
+	done | tee $(CORE_CLOCK_BAD_DIR)/runs.txt
+	! grep -q 'WRONG$$' $(CORE_CLOCK_BAD_DIR)/runs.txt
+	test $$(grep -c 'failed as expected$$' $(CORE_CLOCK_BAD_DIR)/runs.txt) -eq $(words $(CORE_CLOCK_RUNS))
