@@ -366,7 +366,7 @@ module bsync_tb_core_clock;
     delay = random_range(0, 10);
     first = random_range(0, 3);
     $display("round %0d: rising clk_core edges after the fall %0d, address phase %0d hclk cycles after the first edge after the stop (%s)",
-             round, extra, delay, verb(first != 0));
+             round, extra, delay + 1, verb(first != 0));
 
     @(posedge clk_core);
     if (extra == 0)
