@@ -396,11 +396,15 @@ module bsync_tb_core_clock;
     read_back();
   endtask
 
-  // Case 2: power-up with clk_core still. The simulator starts every register at zero, so the
-  // power-up states in which hclk may miss the core reset are laid down here: the core reset
-  // synchronizer at 0, the hclk sides' synchronizers of it at their input's level, and the
-  // response FIFO's write pointer, which has no clear of its own, at the given value.
+  // Case 2: power-up with clk_core still. The simulator starts every register at zero. The
+  // power-up states in which hclk may miss the core reset (the core reset synchronizer at 0, the
+  // hclk sides' synchronizers of it at their input's level, and the response FIFO's write
+  // pointer, which has no clear of its own, at the given value) are laid down by
+  // bsync_tb_core_clock_states where the project's runs bind it in; the sign-off's runs of this
+  // bench leave the zeros, the case in which the read hangs.
   int pointer = -1;
+  bit states_wanted = 0;
+  bit states_laid = 0;
 
   task automatic power_up_still();
     logic [2:0] gray;
@@ -408,19 +412,13 @@ module bsync_tb_core_clock;
       pointer = random_range(0, 7);
     gray = 3'(pointer) ^ (3'(pointer) >> 1);
     stale_word = random32() | 32'h1;
-    stale_set = pointer != 0;
-    dut.u_core_rst_sync.u_sync.stage1 = 1'b0;
-    dut.u_core_rst_sync.u_sync.stage2 = 1'b0;
-    dut.u_rsp_fifo.write_pointer_gray = gray;
-    for (int i = 0; i < 4; i++)
-      dut.u_rsp_fifo.storage[i] = {1'b0, stale_word};
-    // the hclk sides take their input's level once it has settled, before the first hclk edge
-    #0.5;
-    dut.u_cmd_fifo.u_sync_write_peer_reset.stage1 = dut.u_cmd_fifo.u_sync_write_peer_reset.d;
-    dut.u_cmd_fifo.u_sync_write_peer_reset.stage2 = dut.u_cmd_fifo.u_sync_write_peer_reset.d;
-    dut.u_rsp_fifo.u_sync_read_peer_reset.stage1 = dut.u_rsp_fifo.u_sync_read_peer_reset.d;
-    dut.u_rsp_fifo.u_sync_read_peer_reset.stage2 = dut.u_rsp_fifo.u_sync_read_peer_reset.d;
-    $display("power_up: response FIFO write pointer %0d (Gray %b), storage %h", pointer, gray, stale_word);
+    states_wanted = 1;
+    #0.6;
+    stale_set = states_laid && pointer != 0;
+    if (states_laid)
+      $display("power_up: response FIFO write pointer %0d (Gray %b), storage %h", pointer, gray, stale_word);
+    else
+      $display("power_up: power-up states left at the simulator's zeros");
 
     seq_depth = 64;
     entry_address = ENTRY_BASE + 16'(16 * random_range(0, 15) + 4 * random_range(2, 3));
