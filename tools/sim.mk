@@ -197,7 +197,7 @@ sim-sram-clock-bench-bad: $(foreach kind,ungated unclosed inverted,$(SRAM_BENCH_
 
 # unit bench of the clock-domain FIFO, with a synchronizer that takes a changing bit a cycle late,
 # clk_core at the grade of design.json and hclk's period and start phase drawn from the seed
-FIFO_FILES := tb/fifo/bsync_cdc_fifo_tb.sv tb/fifo/bsync_sync2.sv rtl/bsync_cdc_fifo.sv
+FIFO_FILES := tb/fifo/bsync_cdc_fifo_tb.sv tb/fifo/bsync_sync2.sv tb/fifo/bsync_peer_reset_sync.sv rtl/bsync_cdc_fifo.sv
 FIFO_SEEDS ?= 1 2 3 4 5 6 7 8
 
 $(SIM_DIR)/fifo/Vbsync_cdc_fifo_tb: $(FIFO_FILES)
@@ -223,9 +223,10 @@ $(FIFO_BAD_DIR)/%/bsync_cdc_fifo.sv: rtl/bsync_cdc_fifo.sv tests/cases/fifo_full
 	mkdir -p $(@D)
 	$(PYTHON) tests/cases/fifo_full_pointer.py $* $< $@
 
-$(FIFO_BAD_DIR)/%/Vbsync_cdc_fifo_tb: $(FIFO_BAD_DIR)/%/bsync_cdc_fifo.sv tb/fifo/bsync_cdc_fifo_tb.sv tb/fifo/bsync_sync2.sv
+$(FIFO_BAD_DIR)/%/Vbsync_cdc_fifo_tb: $(FIFO_BAD_DIR)/%/bsync_cdc_fifo.sv tb/fifo/bsync_cdc_fifo_tb.sv tb/fifo/bsync_sync2.sv \
+    tb/fifo/bsync_peer_reset_sync.sv
 	$(VERILATOR) $(VERILATOR_FLAGS) --top-module bsync_cdc_fifo_tb -Mdir $(@D) \
-	    tb/fifo/bsync_cdc_fifo_tb.sv tb/fifo/bsync_sync2.sv $< > $(@D)/build.log 2>&1
+	    tb/fifo/bsync_cdc_fifo_tb.sv tb/fifo/bsync_sync2.sv tb/fifo/bsync_peer_reset_sync.sv $< > $(@D)/build.log 2>&1
 
 # one run on a bad copy: KIND, the channel that must fail, the one that must not
 define fifo_bad_run
@@ -292,7 +293,7 @@ sim-xcheck: design.json $(DESIGN_FILES) $(BENCH_FILES)
 # core reset without clk_core: three rounds of clk_core stopping in a core reset per stop run, and
 # power-up with clk_core still and the response FIFO's write pointer at 0 and at other values
 CORE_CLOCK_DIR := $(SIM_DIR)/core_clock
-CORE_CLOCK_FILES := tb/bsync_tb_pkg.sv tb/bsync_tb_core_clock.sv
+CORE_CLOCK_FILES := tb/bsync_tb_pkg.sv tb/bsync_tb_core_clock.sv tb/bsync_tb_core_clock_states.sv
 CORE_CLOCK_RUNS := $(foreach seed,1 2 3 4 5 6 7 8,+test=stop,+seed=$(seed)) \
     +test=power_up,+seed=1,+pointer=0 +test=power_up,+seed=2,+pointer=1 +test=power_up,+seed=3,+pointer=3 \
     +test=power_up,+seed=4,+pointer=6
