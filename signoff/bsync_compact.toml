@@ -42,6 +42,12 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to another"
 
+[[extra_bench]]
+top = "bsync_tb_core_clock"
+files = ["tb/bsync_tb_pkg.sv", "tb/bsync_tb_core_clock.sv"]
+timescale = "1ns/1fs"
+plusargs = ["+test=stop +seed=1", "+test=stop +seed=2", "+test=stop +seed=3", "+test=power_up +seed=1"]
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cmd_fifo.read_pointer_gray", "u_cmd_fifo.write_pointer_gray", "u_rsp_fifo.read_pointer_gray", "u_rsp_fifo.write_pointer_gray"]
