@@ -122,10 +122,10 @@ A transfer gets ERROR when:
 * it writes a read-only register or a run table;
 * it writes a sequence entry with SUBSWATH 3, BLOCKS outside 2 to 256 or LINES 0,
   or SEQ_LEN outside 1 to SEQ_DEPTH;
-* the core is in reset as seen from hclk, which lasts from the assertion of
-  ``core_rst_n``, whether or not clk_core runs, until at most 6 hclk cycles
-  after its release (two synchronizers, each of which can resolve one edge
-  late). A transfer that
+* the core is in reset as seen from hclk, which lasts from the second hclk
+  edge after the assertion of ``core_rst_n`` at the latest, whether or not
+  clk_core runs, until at most 6 hclk cycles after its release (two
+  synchronizers, each of which can resolve one edge late). A transfer that
   is waiting for the core when the core reset is seen ends with ERROR and may
   or may not have taken effect, since the core can execute it before its
   synchronized reset asserts and the reset then flushes the response. A
@@ -291,7 +291,7 @@ core_rst_n and hresetn asserted in any order         each side is flushed; no co
 Reset lengths
 -------------
 
-``core_rst_n`` and ``hresetn`` must each be held low for at least 300 ns. clk_core
-may stop while ``core_rst_n`` is low, and must run for at least the last 300 ns
-before its release. The specification's section on resets says what each
-clears.
+``core_rst_n`` and ``hresetn`` must each be held low for at least 300 ns, and
+no shorter low pulse of ``core_rst_n`` may occur. clk_core may stop while
+``core_rst_n`` is low, and must run for at least the last 300 ns before its
+release. The specification's section on resets says what each clears.

@@ -532,28 +532,33 @@ always seen before the pointer that it cleared. While a side sees the other
 side's reset it neither pushes nor pops. A FIFO's pointers clear synchronously,
 or asynchronously from the domain's own reset (hresetn in hclk).
 
-clk_core need not run while ``core_rst_n`` is low, since it comes from a
-reference-locked generator that gives no clock before lock or after a loss of
-lock, and hclk keeps running. The core reset's assertion therefore reaches the
-hclk side without clk_core. ``core_rst_n`` clears both stages of the two hclk
-synchronizers of the core reset (``u_cmd_fifo.u_sync_write_peer_reset``, whose
-output the AHB subordinate reads, and ``u_rsp_fifo.u_sync_read_peer_reset``)
-asynchronously, through a kit OR gate with ``test_mode`` that holds the clear
-off in test mode, as the core's synchronizer is bypassed there. The stages
-carry the core's running level, so the clear means "in reset". From the
-assertion on, the subordinate refuses every transfer and ends a waiting one
-with ERROR, and the response FIFO stays empty with its read pointer at 0,
-whatever the clk_core registers hold, also at power-up. The release passes both
-stages after ``core_reset`` falls, as before. It is safe although asynchronous
-to hclk: ``core_reset`` falls only a clk_core period after the core's
-synchronizer takes the released level, so the stages' data input still holds
-the reset when the clear releases, and an hclk edge that meets the release
-leaves the stage in reset either way.
 A side that sees the other side's reset drops a push rather than holding it,
 so that no word from before the reset is delivered after it. This relies on
 the core answering a popped command within 22 clk_core cycles; the register
 block answers within 10 (a table access waits at most 3 cycles for the engine
 and reads back 3 cycles after its grant).
+
+clk_core need not run while ``core_rst_n`` is low, since it comes from a
+reference-locked generator that gives no clock before lock or after a loss of
+lock, while hclk keeps running. The core reset's assertion therefore reaches
+the hclk side without clk_core. The two hclk synchronizers of the core reset
+(``u_cmd_fifo.u_sync_write_peer_reset``, whose output the AHB subordinate
+reads, and ``u_rsp_fifo.u_sync_read_peer_reset``) carry the core's running
+level, and ``core_rst_n`` clears their first stage asynchronously, through a
+kit OR gate with ``test_mode`` that holds the clear off in test mode, as the
+core's synchronizer is bypassed there. The second stage takes the clear at the
+next hclk edge, or the one after if it resolves late, so the logic behind it
+sees the reset as a synchronized level. From then on the subordinate refuses
+every transfer and ends a waiting one with ERROR, and the response FIFO stays
+empty with its read pointer at 0, whatever the clk_core registers hold, also at
+power-up. The release passes both stages after ``core_reset`` falls, as before.
+It is safe although asynchronous to hclk: ``core_reset`` falls only a clk_core
+period after the core's synchronizer takes the released level, so the first
+stage's data input still holds the reset when the clear releases, and an hclk
+edge that meets the release leaves the stage in reset either way. A low pulse
+of ``core_rst_n`` that the core misses can still clear the hclk side, after
+which the two sides of the FIFOs disagree until the next reset: the reset
+lengths below exclude it.
 
 .. list-table::
    :header-rows: 1
@@ -592,10 +597,10 @@ synchronizer plus two registers). Pointer bits are bounded by ``set_max_delay
 period plus launch skew lets two bits of a clk_core pointer arrive out of order.
 The FIFO words they qualify are bounded at one clk_core period, and so are the
 reset copies, which cross through two-flop synchronizers. At the 10.0 ns grade
-the bounds are 5.0 and 10.0 ns. ``core_rst_n`` also clears the two hclk
-synchronizers of the core reset asynchronously (Resets). Its release into their
-reset pins is bounded at one clk_core period for recovery, so that it reaches
-both stages before ``core_reset`` falls, and removal is not timed.
+the bounds are 5.0 and 10.0 ns. ``core_rst_n`` also clears the first stage of
+the two hclk synchronizers of the core reset asynchronously (Resets). Its
+release into their reset pins is bounded at one clk_core period for recovery,
+so that it reaches them before ``core_reset`` falls, and removal is not timed.
 
 The only other crossing is the synchronous one between clk_core and clk_half:
 the gearbox's holding registers feed the clk_half output registers, and the
