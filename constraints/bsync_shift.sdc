@@ -31,9 +31,7 @@ source /opt/signoff/sdc.tcl
 source constraints/bsync_scan_ports.sdc
 
 # other ports
-# the tester holds them still while it shifts; a fifth of the period bounds them all the same.
-# core_rst_n reaches no reset pin in this mode, since test_mode holds its clear of the hclk
-# synchronizers of the core reset off.
+# the tester holds them still while it shifts; a fifth of the period bounds them all the same
 set held_inputs [get_ports {core_rst_n hresetn hsel hwrite hready haddr[*] htrans[*] hsize[*] hburst[*] hprot[*] hwdata[*] west_*}]
 set held_outputs [get_ports {hreadyout hresp hrdata[*]}]
 set_input_delay {*}$scan_outside -max 10.0 $held_inputs
