@@ -46,9 +46,13 @@ J4  run table rows without figures                     every field filled or mar
 J5  drift runs judged by the verdict alone             hclk period and phase bins measured             ``make sim-drift``, ``sim-drift-bad``     closed
 J6  pictures without pins; divider on one point        colours, legend, pins; compact sites            pictures of both outlines                 closed
 J7  review table of 490 lines                          one line per finding, detail in runs/           reading                                   closed
+K1  hclk misses a core reset while clk_core stops      core_rst_n clears the hclk synchronizers        ``make sim-core-clock``, ``-bad``         closed
+K2  a cleared second stage reaches logic unclocked     first stage alone cleared, second syncs it      reasoning, recovery bound in the SDC      closed
+K3  a core_rst_n pulse the core misses                 shorter pulses excluded at the interface        statement only                            kept
+K4  FIFO bench leaves the new clear inputs open        driven from a raw core reset, stand-in          ``make sim-fifo``, ``sim-fifo-bad``       closed
 ==  =================================================  ==============================================  ========================================  ======
 
-Rows D1 to D3 and J1 to J7 are worked through in the run record "Release 1.7". J6's legal sites
-for the clock roots and the divider serve the compact outline only: the block keeps release 1.6's
-points, since its layout must stay that release's. J2's cause stands traced on both outlines; the
-block's flow, kept as 1.6's, still reads 0.326 ns on its seed 3 (release notes, open items).
+Rows D1 to D3 and J1 to J7 are worked through in the run record "Release 1.7", rows K1 to K4 in
+the run record "Release 1.8". J6's legal sites for the clock roots and the divider serve the
+compact outline only, and the block's flow keeps release 1.6's points. J2's cause stands traced on
+both outlines.
