@@ -172,10 +172,11 @@ early: $(BUILD)/3_3_place.odb
 # continuous integration
 # the model's own tests, the function checks of sign-off, the bench with hclk drifting and its drift
 # check on bad inputs, the bench on a bad reset synchronizer and on bad SRAM clock gates (the
-# wrappers' check and the bench's), the unit and four-state simulations, the flow through placement
+# wrappers' check and the bench's), the unit and four-state simulations, the bench of the core
+# reset without clk_core and its bad input, the flow through placement
 # with its checks, equivalence, and the early sign-off, and the compact outline's flow through
 # placement with its checks, the floorplan check on a spoiled copy and its early sign-off
-ci: ci-model ci-function sim-drift sim-drift-bad sim-reset-bad sim-sram-clock-bad sim-sram-clock-bench-bad sim-fifo sim-fifo-bad sim-sincos sim-sincos-bad sim-xcheck ci-flow ci-equivalence ci-early ci-compact
+ci: ci-model ci-function sim-drift sim-drift-bad sim-reset-bad sim-sram-clock-bad sim-sram-clock-bench-bad sim-fifo sim-fifo-bad sim-sincos sim-sincos-bad sim-xcheck sim-core-clock sim-core-clock-bad ci-flow ci-equivalence ci-early ci-compact
 
 ci-model:
 	$(PYTHON) -m pytest -q model/test_model.py
@@ -206,7 +207,7 @@ signoff-outline: final
 # the whole sign-off: what both outlines share is built first, then the two outlines side by side,
 # each in its own folder with its log, then the simulations that no layout changes
 SHARED_CHECKS := sim-xcheck sim-drift sim-drift-bad sim-reset-bad sim-sram-clock-bad sim-sram-clock-bench-bad sim-fifo \
-    sim-fifo-bad sim-sincos sim-sincos-bad
+    sim-fifo-bad sim-sincos sim-sincos-bad sim-core-clock sim-core-clock-bad
 signoff:
 	$(MAKE) $(NETLIST) $(SRAM_VIEWS) $(ACTIVITY)
 	mkdir -p build/signoff
