@@ -61,10 +61,25 @@ $(BUILD)/5_4_power.odb: $(BUILD)/5_4_power.sum
 
 power: $(BUILD)/5_4_power.odb
 
+# compact outline: the clk_core trunks beside the root mux, where the channel between the south
+# SRAMs spreads them, and the changes routed; the rechecks of the power stage judge the result
+ifeq ($(OUTLINE),compact)
+FINISH_FROM := 5_5_root
+$(eval $(call stamp,5_5_root,$(BUILD)/5_4_power.odb flow/root_trunks.tcl flow/power_procs.tcl flow/power_check.tcl flow/clock_procs.tcl flow/one_corner.tcl $(FLOW_COMMON)))
+$(BUILD)/5_5_root.odb: $(BUILD)/5_5_root.sum
+	$(LAYOUT) $(BUILD)/5_5_root.log flow/root_trunks.tcl > /dev/null
+	@status=0; for mode in $(MODES); do for corner in $(RECHECK_CORNERS); do \
+	    $(call LAYOUT_WITH,RECHECK_DB=$@ RECHECK_MODE=$$mode RECHECK_CORNER=$$corner,$(BUILD)/5_5_root.$$mode.$$corner.log,flow/power_check.tcl) \
+	        || status=1; grep -h '^recheck' $(BUILD)/5_5_root.$$mode.$$corner.log; \
+	done; done; exit $$status
+else
+FINISH_FROM := 5_4_power
+endif
+
 # fill, final database, DEF and netlists
-$(eval $(call stamp,6_final,$(BUILD)/5_4_power.odb flow/finish.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,6_final,$(BUILD)/$(FINISH_FROM).odb flow/finish.tcl $(FLOW_COMMON),$(FINISH_FROM)))
 $(BUILD)/6_final.odb: $(BUILD)/6_final.sum
-	$(LAYOUT) $(BUILD)/6_final.log flow/finish.tcl > /dev/null
+	$(call LAYOUT_WITH,FINISH_FROM=$(FINISH_FROM),$(BUILD)/6_final.log,flow/finish.tcl)
 
 $(FINAL)/bsync.def $(FINAL)/bsync.v: $(BUILD)/6_final.odb
 

@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_db $::build/5_4_power.odb
+read_db $::build/$::env(FINISH_FROM).odb
 
 # fill and supplies
 filler_placement $fill_masters
