@@ -37,7 +37,7 @@ set root [clock_root core]
 set driver [[driver_of $root] getInst]
 set trunks {}
 foreach iterm [$root getITerms] {
-    if {[$iterm isInputSignal] && [regexp {^clk_core_tree_trunk_\d+$} [[$iterm getInst] getName]]} {
+    if {[$iterm isInputSignal] && [regexp {^clk_core_tree_trunk_\d+_\d+$} [[$iterm getInst] getName]]} {
         lappend trunks [$iterm getInst]
     }
 }
