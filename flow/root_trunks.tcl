@@ -99,8 +99,24 @@ for {set pass 1} {$pass <= 4} {incr pass} {
 if {$new_cells} { error "root: antennas still over the margin after four passes" }
 check_antennas -report_file $::build/5_5_root.antenna.rpt
 
+# setup that the moved trunks took under the stage's margins, repaired on the new wires as the
+# power stage repairs it
 extract_corners 5_5_root
 read_constraints func
+set worst [worst_slack max ss_100C_1v60]
+set memory [memory_worst]
+puts [format "root: setup at ss %.3f ns, %.3f ns with the macros at %.2f" $worst $memory $memory_late_derate]
+if {$worst < $setup_margin || $memory < $memory_setup_margin} {
+    set sizes [all_sizes]
+    global_route -start_incremental
+    repair_setup_margins
+    puts "root: [route_changes $sizes 5_5_root] cells resized or added for setup"
+    extract_corners 5_5_root
+    read_constraints func
+    puts [format "root: setup at ss %.3f ns, %.3f ns with the macros at %.2f" \
+        [worst_slack max ss_100C_1v60] [memory_worst] $memory_late_derate]
+}
+
 set after [register_slew_at $root tt_025C_1v80]
 puts [format "root: register clock slew %.4f ns at tt, limit %.3f" $after $slew_limit]
 if {$after > $slew_limit} { error [format "root: register clock slew %.4f ns at tt over %.3f" $after $slew_limit] }
