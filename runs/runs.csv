@@ -118,3 +118,7 @@ release-1.7-block-7fc6ead,final,0.366,0.000,0.136,0,0,594597,51335,102.01
 release-1.7-block-seed2-7fc6ead,final,0.490,0.000,0.149,0,not measured: sign-off drc not run,not measured: sign-off placement check not run,51662,102.05
 release-1.7-block-seed3-7fc6ead,final,0.326,0.000,0.142,0,not measured: sign-off drc not run,not measured: sign-off placement check not run,51748,104.44
 release-1.7-compact-seed1-7fc6ead,power,not measured: power stage stopped (recheck 0.403),not measured: power stage stopped,not measured: power stage stopped,0,not measured: sign-off drc not run,not measured: power stage stopped,not measured: power stage stopped,not measured: stopped before the final layout
+release-1.8-block-4bad6e1,final,0.469,0.000,0.145,0,0,596933,51263,102.22
+release-1.8-compact-first-4bad6e1,final,0.558,0.000,0.134,0,0,597197,not measured: final DEF replaced by the root trunk stage's,102.69
+release-1.8-compact-root-fb54f89,root trunk stage,0.407,0.000,0.120,0,not measured: stopped by the rechecks,not measured: stopped by the rechecks,not measured: stopped by the rechecks,not measured: stopped before the final layout
+release-1.8-compact-dca6194,final,0.557,0.000,0.118,0,0,597197,50837,102.76
