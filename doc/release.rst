@@ -15,6 +15,9 @@ Grade    Release        Clocks                          Slot                Stat
 10.0 ns  1.7            as 1.6                          block's own die     1.6's layout,
                                                         and compact slot    signed off again;
                                                                             compact signed off
+10.0 ns  1.8            as 1.6                          block's own die     both laid out
+                                                        and compact slot    anew, signed off,
+                                                                            commit ``1eaeb5a``
 =======  =============  ==============================  ==================  ===================
 
 hclk (20.0 ns) and scan_clk (50.0 ns) are the same in both grades. Each release builds from its
@@ -28,8 +31,100 @@ The RTL was frozen at commit ``0eb1baa``. Its synthesis sizes the outline at 46%
 die of 3012.08 x 1890.36 um (5.694 mm2) with a core of 2974.36 x 1852.32 um (1.606:1), which
 releases 1.1 to 1.4 keep. A later RTL change needs a reason from a report, a review or a failing
 test. Release 1.4 changed it for the restart clear of release 1.3 and for the SRAM clock power
-that the sign-off's power breakdown showed, and release 1.5 changes it for the retiming that the
-10.0 ns grade needs.
+that the sign-off's power breakdown showed, release 1.5 changes it for the retiming that the
+10.0 ns grade needs, and release 1.8 for the core reset that hclk missed without clk_core.
+
+Release 1.8
+-----------
+
+Nautical-BSYNC 1.8 mends a fault of the core reset: the hclk side learned of it only through a
+clk_core register, so without clk_core, which need not run while ``core_rst_n`` is low, an AHB
+transfer hung or read a stale word of the response FIFO. Both outlines are laid out anew from
+the mended RTL and signed off. Ports, SEQ_DEPTH, the eight SRAMs, the outlines, the latency of 14
+cycles and the 10.0 ns grade are 1.7's. The release commit is ``1eaeb5a`` and ``VERSION`` says 1.8.
+
+What changed
+~~~~~~~~~~~~
+
+* RTL. ``core_rst_n``, ORed with ``test_mode`` in a kit ``or2_1`` so that scan never clears,
+  clears the first stage of the two hclk synchronizers of the core reset
+  (``bsync_peer_reset_sync``), which carry the core's running level. The AHB subordinate and the
+  response FIFO see the reset by the second hclk edge after the assertion, whether or not clk_core
+  runs, and the release passes both stages as before (specification, section Resets; design
+  review K1 to K4).
+* Constraints. The release into the first stages' reset pins is bounded at one clk_core period
+  for recovery, and removal is excepted with its reason; in shift ``test_mode`` holds the clear
+  off.
+* Bench. ``make sim-core-clock`` stops clk_core in a core reset and powers up without it, and
+  ``make sim-core-clock-bad`` shows every run failing on the top before the mend. The sign-off
+  runs the bench as an extra bench of both configurations. The FIFO unit bench drives the new
+  clears from a raw core reset.
+* Layout. Both outlines were built once from the new RTL with 1.7's flow. The compact outline's
+  flow has a stage after the power stage that sets the clk_core trunks beside the root mux and
+  routes the changes (``flow/root_trunks.tcl``): on the first compact build the sign-off read
+  176.18 ps at tt on the divider's clock pin against 150 ps, with the trunks up to 152.6 um from
+  the root mux in the channel between the south SRAMs (run record "Release 1.8").
+* Interface and specification. A transfer waiting for the core when the core reset is seen may or
+  may not have taken effect; SEQ_LEN is read when the next burst's first line start is accepted;
+  a sequence entry's words take effect when written and its unused bits read as zero; the crossing
+  bounds are stated as the constraints derive them; no low pulse of ``core_rst_n`` shorter than
+  300 ns may occur, and clk_core must run for the last 300 ns of a core reset.
+
+Figures
+~~~~~~~
+
+Every 1.8 figure comes from the release builds (``make final`` at 8 threads for the block, ``make
+final OUTLINE=compact`` at 4 threads with placement seed 2 for the compact outline), the whole
+``signoff run --record`` on each (SIGNOFF PASS, 29 checks) and ``make reports`` on each.
+
+===========================================  ================  ===============  ===============
+Figure                                       Limit             block            compact
+===========================================  ================  ===============  ===============
+die                                          slot              3012.08 x        2697.90 x
+                                                               1890.36 um       1686.36 um
+power, workload                              goal 104.0 mW     102.22 mW        102.76 mW
+clock / sequential / combinational / macro   -                 22.91 / 19.31 /  23.15 / 19.35 /
+power, mW                                                      17.11 / 42.90    17.35 / 42.90
+standard-cell area                           goal 600,000 um2  596,933 um2      597,197 um2
+setup, ss, func                              0.35 ns           +0.469 ns        +0.557 ns
+SRAM paths at ss, macros at 1.90             0 ps              +0.183 ns        +0.301 ns
+hold, ff, func / shift                       0.10 ns           +0.149 /         +0.148 /
+                                                               +0.145 ns        +0.118 ns
+hold buffers                                 8% of cells       3.74%            3.43%
+insertion at ss, clk_core / hclk / clk_half  3.5 / 3.5 / 4.0   3.176 / 1.428 /  3.222 / 1.369 /
+                                             ns                3.057 ns         3.273 ns
+skew at ss, clk_core / clk_half / hclk       0.6 ns            0.387 / 0.286 /  0.408 / 0.304 /
+                                                               0.327 ns         0.260 ns
+crossing skew at ss, to clk_half / back      0.6 ns            -0.251 / 0.312   0.342 / 0.103
+register clock slew                          150 ps            142.3 ps         143.7 ps
+SRAM input slew at ss                        0.20 ns           0.169 ns         0.170 ns
+static IR drop, vccd1 / vssd1                3% per rail       0.399 / 0.315%   0.376 / 0.377%
+LVS                                          clean             207 of 207       214 of 214
+mutants, all / control (extra bench in)      85% / 70%         26/30, 20/20     26/30, 20/20
+===========================================  ================  ===============  ===============
+
+Open items
+~~~~~~~~~~
+
+The pending list of the sign-off is empty. What remains open:
+
+* At a release the sign-off counts the design's own bench alone for mutants, and the locked
+  bench, whose clk_core never stops, catches 25 of 30 (83.3%, under 85%): the new draw inverts
+  ``test_mode`` at the clear's ``or2_1``, which only the core clock bench catches. ``signoff run
+  --release`` therefore fails its mutants check on both configurations, and 1.8 is signed off by
+  the whole run without ``--release``.
+* A low pulse of ``core_rst_n`` that the core misses can still clear the hclk side, after which
+  the FIFO sides disagree until the next reset; the interface excludes such a pulse (K3).
+* The core clock bench does not start a transfer between the fall of ``core_rst_n`` and the stop
+  of clk_core, nor in the 6 hclk cycles after the release, and does not run in four-state
+  simulation (Testbench, section Core reset without clk_core).
+* The compact outline needs its root trunk stage: the clk_core trunks are legalized away from the
+  root mux in the channel between the south SRAMs, and the divider's clock slew stays under
+  150 ps only by setting them back (143.7 ps by the sign-off, 0.1462 ns by the stage's own
+  extraction). The stage's guard stops the build where it cannot.
+* 1.7's open items stand: the compact flow's spread over placement seeds, the block flow's seed 3,
+  the compact timing model's ``core_rst_n`` figures, the drift monitor's count, SRAM typical-only
+  views and the LEF's met5 obstruction.
 
 Release 1.7
 -----------
