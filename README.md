@@ -16,8 +16,8 @@ are loaded over AHB-Lite. The block is one flat hardened partition in sky130
 |---|---|---|---|
 | 1.8, commit `1eaeb5a` | clk_core 10.0 ns (100 MHz) | block's own die, 3012.08 x 1890.36 um | laid out anew; signed off |
 | 1.8, commit `1eaeb5a` | clk_core 10.0 ns (100 MHz) | compact slot, 2697.90 x 1686.36 um | laid out anew; signed off |
-| 1.7, commit `1f65337` | clk_core 10.0 ns | both | signed off; the core reset fault below |
-| 1.4, commit `c1ad74e` | clk_core 12.0 ns (83.33 MHz), clk_half and east_clk 24.0 ns | block's own die | signed off; serves the 12.0 ns grade, builds from its commit |
+| 1.7, commit `1f65337` | clk_core 10.0 ns (100 MHz) | both | signed off; carries the core reset fault |
+| 1.4, commit `c1ad74e` | clk_core 12.0 ns (83.33 MHz), clk_half and east_clk 24.0 ns | block's own die | signed off; serves the 12.0 ns grade, builds from its commit; carries the core reset fault |
 
 hclk (20.0 ns) and scan_clk (50.0 ns) are the same in every grade. Release 1.8
 mends the core reset: the hclk side saw it only through a clk_core register, so
@@ -28,14 +28,18 @@ builds the block's outline in `build/bsync`, `make final OUTLINE=compact` the
 compact derivative in `build/compact`; each has its own sign-off configuration
 (`signoff/bsync.toml`, `signoff/bsync_compact.toml`) and hand-off views
 (doc/handoff.rst). The release notes give each release's changes, figures and
-open items. Releases 1.5 to 1.7 carry the core reset fault.
+open items. Every earlier release, 1.4 for the 12.0 ns grade among them,
+carries the core reset fault.
 
 ## Targets and results
 
 Figures come from the release builds of 1.8 (`make final` at 8 threads for the
 block, `make final OUTLINE=compact` at 4 threads with placement seed 2), from
 the whole `signoff run --record` on each (SIGNOFF PASS, 29 checks) and from
-`make reports` on each; the run record "Release 1.8" gives every run. CI passed on `dd6462c`, whose flow and RTL the release commit keeps, in 35m30s; the release run of `make signoff` in a fresh clone of `1eaeb5a` is recorded in the run record when it ends.
+`make reports` on each; the run record "Release 1.8" gives every run. CI
+passed on `dd6462c`, whose flow and RTL the release commit keeps, in 35m30s.
+The release run of `make signoff` in a fresh clone of `1eaeb5a` was under way
+at this commit.
 
 | target | limit | block | compact | check |
 |---|---|---|---|---|
