@@ -620,8 +620,8 @@ of the first stage beside its second stage. The stitch orders by place before th
 clock trees are built; the second rule is kept on the routed layout by the shift
 round of the ECO, which moves the nearest earlier flop of the same tree in behind
 the first stage (``flow/scan_reorder.tcl``). In shift mode ``test_mode`` and
-``scan_en`` are 1, scan_clk drives every tree, and the reset synchronizers are
-bypassed. In the RTL the scan outputs are driven low.
+``scan_en`` are 1, scan_clk drives every tree, the reset synchronizers are
+bypassed, and ``core_rst_n``'s clear of the hclk synchronizers is held off. In the RTL the scan outputs are driven low.
 
 Scan changes the block's state. In shift ``scan_en`` opens every SRAM clock gate while the
 macros' select, write enable, address and write data come from scan registers that carry chain
