@@ -1,22 +1,23 @@
 Closure of the known risks
 ==========================
 
-Each risk that the requirements name is answered below by figures of the final layouts of
-release 1.7, at the 10.0 ns grade. Two builds give them:
+Each risk that the requirements name is answered below by figures of the final layouts of the
+release builds of 1.8, at the 10.0 ns grade:
 
-* the block build (``make final THREADS=8`` in ``build/bsync``), which rebuilt the final DEF, the
-  netlists and the scan chain list of the release build of 1.6 byte for byte, and
+* the block build (``make final THREADS=8`` in ``build/bsync``, the default placement seed), and
 * the compact build (``make final OUTLINE=compact THREADS=4`` in ``build/compact``, placement
-  seed 2, Floorplan and power grid, section Compact outline).
+  seed 2, Floorplan and power grid, section Compact outline), whose final stage reads the root
+  trunk stage (section Route mend).
 
 Unless a section names another run, the figures come from ``make reports`` on each build (the hold,
 clock, crossing, SRAM slew, SRAM path and lockup reports of "Layout reports"), from ``make
-duty-paths``, ``make clock-figures`` and ``make run-figures`` on each, from each build's power stage
-logs and from each build's whole sign-off run. The reports read each mode and corner in a session of
-their own, with extracted wires and the constraints' derates. ``make risk-paths``, ``make
-setup-classes``, ``make reports-bad``, ``make gate-sim`` and ``make sim-scan`` were not run on the
-1.7 builds, so the figures that only they give are marked as not read on 1.7. Slacks are in ns.
-Paths that touch an SRAM rest on its typical-only view, derated by 10%, and are estimates.
+risk-paths`` (the worst paths of ``flow/closure_paths.tcl``), ``make duty-paths``, ``make
+clock-figures`` and ``make run-figures`` on each, from each build's stage logs and from each
+build's whole sign-off run. The reports read each mode and corner in a session of their own, with
+extracted wires and the constraints' derates. ``make reports-bad``, ``make final-checks`` and
+``make sim-scan`` ran on both builds as well. ``make setup-classes`` was not run on the 1.8 builds,
+so the figures that only it gives are marked as not read on 1.8. Slacks are in ns. Paths that
+touch an SRAM rest on its typical-only view, derated by 10%, and are estimates.
 
 clk_half behind clk_core
 ------------------------
@@ -38,14 +39,26 @@ The hold report of ``make reports`` gives the worst cross-domain hold of each bu
 =======  ======  =====  ================================================  ====================
 build    corner  slack  end                                               clocks
 =======  ======  =====  ================================================  ====================
-block    ss      0.792  ``u_gearbox.east_data[93]``, reset pin            clk_core to clk_half
-block    ff      0.174  ``east_data[33]`` port                            clk_half to east_clk
-compact  ss      0.833  ``u_gearbox.east_valid[0]``, reset pin            clk_core to clk_half
-compact  ff      0.169  ``east_data[111]`` port                           clk_half to east_clk
+block    ss      1.026  ``u_regs.response_data[14]``, data pin            clk_half to clk_core
+block    ff      0.165  ``east_data[10]`` port                            clk_half to east_clk
+compact  ss      0.592  ``u_gearbox.out_line_count[0]``, reset pin        clk_core to clk_half
+compact  ff      0.157  ``east_data[65]`` port                            clk_half to east_clk
 =======  ======  =====  ================================================  ====================
 
-The worst hold of each direction between the register pairs, with the clock arrivals at both ends,
-is a figure of ``make risk-paths`` and was not read on 1.7.
+The worst hold at ff of each direction between the register pairs (``make risk-paths``,
+``paths_func_ff_n40C_1v95.txt``), with the clock arrivals at the launching and the capturing
+register:
+
+==============================  =======  ================================================  ========  ============
+direction                       build    path                                              slack ff  arrivals
+==============================  =======  ================================================  ========  ============
+clk_core to clk_half, gearbox   block    ``beat_data[83]`` to ``east_data[83]``            0.320     1.126, 1.130
+clk_core to clk_half, reset     block    ``stopped_clear`` to a reset pin                  0.396     1.116, 1.088
+clk_half to clk_core, count     block    ``out_line_count[14]`` to ``response_data[14]``   0.227     1.069, 1.131
+clk_core to clk_half, gearbox   compact  ``beat_data[125]`` to ``east_data[125]``          0.196     1.102, 1.196
+clk_core to clk_half, reset     compact  ``stopped_clear`` to a reset pin                  0.220     1.121, 1.091
+clk_half to clk_core, count     compact  ``out_line_count[15]`` to ``response_data[15]``   0.290     1.099, 1.114
+==============================  =======  ================================================  ========  ============
 
 The clock report gives the skew between the two trees over every register pair that exchanges
 data, with the derates, the skew of largest size with its sign over the 956 pairs from clk_core to
@@ -54,26 +67,25 @@ clk_half and over the 32 pairs back, against 0.6 ns:
 ===============================  =============  =============  =============  =============
 crossing                         block, ss      block, ff      compact, ss    compact, ff
 ===============================  =============  =============  =============  =============
-clk_core to clk_half             0.274          -0.114         -0.243         -0.088
-clk_half to clk_core             0.116          0.086          0.239          0.073
+clk_core to clk_half             -0.251         -0.136         0.342          0.105
+clk_half to clk_core             0.312          0.144          0.103          0.021
 ===============================  =============  =============  =============  =============
 
 Every other skew of the clock report is within 0.5 ns at ss and ff in both modes on both builds.
-At ss clk_core's is 0.363 ns on the block and 0.427 ns on the compact build in both modes, and
-scan_clk's over the three trees 0.431 and 0.427 ns. The crossing check finds each of the 180
+At ss clk_core's is 0.387 ns on the block and 0.408 ns on the compact build in both modes, and
+scan_clk's over the three trees 0.475 and 0.414 ns. The crossing check finds each of the 180
 crossing registers 5 cells below the root mux and none behind a delay cell on both builds.
 
-On the block build the branch has three regions, whose repeaters are three clkbuf_16, and its taps
-are a clkbuf_4 and a clkbuf_1 (``make run-figures``). Without the derates the 180 crossing registers
-end at 2.914 to 3.082 ns at ss and the clk_half sinks at 2.855 to 3.175 ns, a skew bound of 0.261 ns
-(``make clock-figures``). On the compact build the branch has four regions, whose repeaters are two
-clkbuf_8, a clkbuf_16 and a clkbuf_4, and both taps are clkbuf_1. There the crossing registers end
-at 2.979 to 3.249 ns at ss without the derates and the clk_half sinks at 2.995 to 3.237 ns, a bound
-of 0.258 ns. clk_core's insertion at ss is 3.209 ns without the derates and 3.370 ns with them on
-the block, and 3.351 and 3.518 ns on the compact build. The specification's 3.5 ns is set without
-the derate, so both are within it, the compact outline by 0.149 ns, and the clock report passes on
-both. The run record "Crossing by construction in release 1.4" describes the earlier forms of the
-branch.
+On the block build the branch has four regions, whose repeaters are four clkbuf_16, and both taps
+are clkbuf_1 (``make run-figures``). Without the derates the 180 crossing registers end at 2.931
+to 3.109 ns at ss and the clk_half sinks at 2.785 to 3.057 ns, a skew bound of 0.324 ns (``make
+clock-figures``). On the compact build the branch has three regions, whose repeaters are two
+clkbuf_8 and a clkbuf_4, and both taps are clkbuf_1. There the crossing registers end at 2.947
+to 3.096 ns at ss without the derates and the clk_half sinks at 2.984 to 3.273 ns, a bound of
+0.327 ns. clk_core's insertion at ss is 3.176 ns without the derates and 3.335 ns with them on the
+block, and 3.222 and 3.383 ns on the compact build. The specification's 3.5 ns is set without the
+derate, so both are within it, by 0.324 and 0.278 ns, and the clock report passes on both. The
+run record "Crossing by construction in release 1.4" describes the earlier forms of the branch.
 
 SRAM views and input slew
 -------------------------
@@ -90,21 +102,21 @@ Worst slew at the macro inputs of the extracted final layouts, in ns, from the S
 =======  ================  ============  =======================================  ==========
 build    corner            worst         pin                                      clock pins
 =======  ================  ============  =======================================  ==========
-block    ``ss_100C_1v60``  0.173 (addr)  ``u_start_rate_a.u_macro/addr0[7]``      0.140
-block    ``tt_025C_1v80``  0.103 (addr)  ``u_start_rate_a.u_macro/addr0[7]``      0.082
-block    ``ff_n40C_1v95``  0.073 (addr)  ``u_start_rate_a.u_macro/addr0[7]``      0.058
-compact  ``ss_100C_1v60``  0.141 (addr)  ``u_curv_b.u_macro/addr0[0]``            0.076
-compact  ``tt_025C_1v80``  0.084 (din)   ``u_run_phase.u_macro/din0[30]``         0.046
-compact  ``ff_n40C_1v95``  0.061 (din)   ``u_run_phase.u_macro/din0[30]``         0.034
+block    ``ss_100C_1v60``  0.169 (addr)  ``u_start_phase_a.u_macro/addr0[8]``     0.126
+block    ``tt_025C_1v80``  0.099 (addr)  ``u_start_phase_a.u_macro/addr0[8]``     0.074
+block    ``ff_n40C_1v95``  0.070 (addr)  ``u_start_phase_a.u_macro/addr0[8]``     0.053
+compact  ``ss_100C_1v60``  0.170 (din)   ``u_start_phase_b.u_macro/din0[15]``     0.099
+compact  ``tt_025C_1v80``  0.097 (din)   ``u_start_phase_b.u_macro/din0[15]``     0.058
+compact  ``ff_n40C_1v95``  0.069 (din)   ``u_start_phase_b.u_macro/din0[15]``     0.041
 =======  ================  ============  =======================================  ==========
 
 No data or control pin is over 0.20 ns at any corner, and the report passes on both builds. Each
-kind at ss is ``addr`` 0.173, ``din`` 0.143, ``csb`` 0.130 and ``web`` 0.136 ns on the block, and
-0.141, 0.141, 0.127 and 0.124 ns on the compact build. The mask pins are tied. On the block the
-power stage's mend step found seven address pins of ``u_start_phase_a`` and ``u_start_rate_a``
-over the limit, up to 0.37 ns at ``u_start_phase_a.u_macro/addr0[2]`` and
-``u_start_rate_a.u_macro/addr0[7]``, and buffered their nets (``5_4_power.mend.log``), and the
-same stage put 7 buffers beside SRAM inputs at the end of long met4 runs (section Route mend). On
+kind at ss is ``addr`` 0.169, ``din`` 0.157, ``csb`` 0.125 and ``web`` 0.118 ns on the block, and
+0.165, 0.170, 0.135 and 0.123 ns on the compact build. The mask pins are tied. On the block the
+power stage's mend step found three address pins of ``u_start_phase_a`` and ``u_start_rate_a``
+over the limit, up to 0.37 ns at ``u_start_phase_a.u_macro/addr0[8]`` and
+``u_start_rate_a.u_macro/addr0[6]``, and buffered their nets (``5_4_power.mend.log``), and the
+same stage put 3 buffers beside SRAM inputs at the end of long met4 runs (section Route mend). On
 the compact build the mend step found no pin over a limit and the stage put no such buffer.
 
 The worst slacks at the macros, in ns, with the constraints of the specification's margins (the
@@ -117,13 +129,14 @@ row is the hold report's class of macro pins:
 ==================================================  =====  =======  ============================================
 path                                                block  compact  worst path, block and compact
 ==================================================  =====  =======  ============================================
-read data to its register, setup at ss              0.772  0.589    ``u_curv_a.u_macro`` to
-                                                                    ``u_engine.table_read_data[11]`` and ``[9]``
-the same with a late derate of 1.90 on the macros   0.426  0.242    the same paths
-into the macro inputs, setup at ss, macros at 1.90  1.821  2.231    into ``u_start_phase_a.u_macro`` and
-                                                                    ``u_curv_b.u_macro``
-into the macro inputs, hold at ff                   0.299  0.271    ``u_run_rate.u_macro/din0[16]`` and
-                                                                    ``din0[4]``
+read data to its register, setup at ss              0.498  0.624    ``u_start_rate_a.u_macro`` to
+                                                                    ``u_engine.table_read_data[11]`` and ``[20]``
+the same with a late derate of 1.90 on the macros   0.183  0.301    ``u_start_rate_a.u_macro`` to
+                                                                    ``table_read_data[11]`` and ``[20]``
+into the macro inputs, setup at ss, macros at 1.90  1.954  3.054    into ``u_start_phase_a.u_macro`` and
+                                                                    ``u_start_rate_b.u_macro``
+into the macro inputs, hold at ff                   0.235  0.240    ``u_run_rate.u_macro/din0[8]`` and
+                                                                    ``din0[9]``
 ==================================================  =====  =======  ============================================
 
 The read paths are half-cycle paths, so the 10.0 ns grade leaves them 1.0 ns less than 12.0 ns.
@@ -131,17 +144,19 @@ clk_core may reach its pin with a duty cycle of 48 to 52% (Interface, section Po
 shortens the low phase by up to 0.2 ns. The constraints time that phase at 5.0 ns and add the
 0.2 ns to the setup uncertainty between opposite edges of clk_core, 0.56 ns in all, so every
 figure above allows for the short phase. The duty-cycle listing finds that uncertainty on the
-read paths of both builds, in the constraints and in each hand-off SDC, which reads 0.757 ns on
-the block's read path and 0.571 ns on the compact one. Every path into and out of the macros keeps
+read paths of both builds, in the constraints and in each hand-off SDC, which reads 0.484 ns on
+the block's read path and 0.609 ns on the compact one. Every path into and out of the macros keeps
 positive slack at 1.90, in func and in shift, and the report passes on both builds.
 
-Elsewhere the worst clk_core setup at ss between rising edges is 0.432 ns on the block, from the
-west port ``west_data_h[26]`` to ``u_rot_h.data_e0[26]``, and 0.416 ns on the compact build, at
-``u_sincos.angle_e2[17]`` (duty-cycle listing). The worst hold at ff is 0.150 ns on the block in
-func and in shift, at ``u_rot_v.sample_delay[7][22]``, and 0.154 ns on the compact build in both
-modes, at ``u_rot_v.sample_delay[3][27]``. Hold cells take 3.45% of the standard-cell area on the
-block (4,383 cells of 20,532.2 um2) and 3.69% on the compact build (4,591 cells of 22,017.4 um2),
-against the limit of 8% (hold report).
+Elsewhere the worst clk_core setup at ss between rising edges is 0.418 ns on the block, from
+``u_engine.angle_e1[13]`` to ``u_sincos.angle_e2[17]``, and 0.412 ns on the compact build, from
+``u_sincos.cos_h_e8[3]`` to ``u_rot_h.in_phase_cos_low_e9[23]`` (duty-cycle listing). The
+worst hold at ff is 0.152 ns on the block in func and in shift, at
+``u_rot_v.sample_delay[3][3]``. On the compact build it is 0.149 ns in func, at
+``u_rot_v.sample_delay[5][13]``, and 0.120 ns in shift, at the data pin of
+``u_gearbox.east_data[125]``. Hold cells take 3.74% of the standard-cell
+area on the block (4,760 cells of 22,326.4 um2) and 3.43% on the compact build (4,340 cells of
+20,504.7 um2), against the limit of 8% (hold report).
 
 Line-start notice
 -----------------
@@ -153,11 +168,22 @@ after the macros' falling edge (T+4 to T+6), the first phase P(0) (T+6) and the 
 with one cycle to spare before the slope is first used. Every testbench run drives the notice at
 exactly 8 cycles, and ``+test=workload`` does so for every line at full rate.
 
-The worst setup slack of each stage at ss, on placed wires before the placement's repair and at
-the clock stage (``make setup-classes``) and on the final layout (``make risk-paths``), was not
-read on 1.7, since neither target was run on the 1.7 builds. Each stage of the notice is a func
-path at ss, so on the final layout it keeps at least the sign-off's worst func setup at ss,
-0.366 ns on the block and 0.487 ns on the compact build (section Power recovery, Results).
+The worst setup slack of each stage at ss on the final layout (``make risk-paths``,
+``paths_func_ss_100C_1v60.txt``):
+
+============================================  =====  =======
+stage (endpoints)                             block  compact
+============================================  =====  =======
+scheduler decision (``u_sched``)              0.982  1.044
+pin registers (address, chip select)          0.981  1.387
+table read data                               0.498  0.624
+first phase (``node_phase``)                  0.999  1.116
+slope                                         2.777  3.818
+============================================  =====  =======
+
+Every stage keeps positive slack. The slope row is the slope register's enable. The same stages on
+placed wires before the placement's repair and at the clock stage are figures of ``make
+setup-classes`` and were not read on 1.8.
 
 Scan chains across three trees
 ------------------------------
@@ -170,13 +196,23 @@ shift round, ``5_3_eco.scan_chains.txt``):
 ===================  =========================  ==============================  ==============================
 latch                crossing                   flop into it, block             flop into it, compact
 ===================  =========================  ==============================  ==============================
-``scan_lockup_0_0``  hclk tree to clk_core      ``u_ahb.hrdata[7]``             ``u_ahb.hrdata[21]``
-``scan_lockup_7_1``  clk_core tree to clk_half  ``u_gearbox.beat_data[99]``     ``u_gearbox.slot0_e12[18]``
+``scan_lockup_0_0``  hclk tree to clk_core      ``u_ahb.hrdata[26]``            ``u_ahb.hrdata[25]``
+``scan_lockup_7_1``  clk_core tree to clk_half  ``u_gearbox.slot0_e12[0]``      ``u_gearbox.slot0_e12[33]``
 ===================  =========================  ==============================  ==============================
 
-The hold slacks into and out of the latches are figures of ``make risk-paths`` and were not read on
-1.7. The sign-off's worst shift setup on both builds is the path into ``scan_lockup_0_0``,
-18.580 ns at ss on the block and 18.772 ns on the compact build.
+The hold slacks into and out of the latches at ff (``make risk-paths``,
+``paths_shift_ff_n40C_1v95.txt``):
+
+===================  ============  =============  ==============  ===============
+latch                into, block   out of, block  into, compact   out of, compact
+===================  ============  =============  ==============  ===============
+``scan_lockup_0_0``  1.110         25.179         0.939           25.240
+``scan_lockup_7_1``  0.949         25.072         0.865           25.089
+===================  ============  =============  ==============  ===============
+
+The sign-off's worst shift setup at ss is a path into a lockup latch on both builds, into
+``scan_lockup_0_0`` on the block (18.755 ns) and into ``scan_lockup_7_1`` on the compact build
+(19.042 ns).
 
 A synchronizer's first stage that ends its tree's run just ahead of a lockup latch would load the
 latch beside its second stage, which the sign-off's crossings check refuses, and the stitch orders
@@ -185,21 +221,27 @@ routed chains (``flow/scan_reorder.tcl``): the nearest earlier flop of the same 
 just after the first stage, between it and the latch, by moving the heads of the scan links
 alone, so that the placement and every clock tree stay as built. On the 1.4 release build it
 moved ``u_rsp_fifo.u_sync_write_pointer.stage2[2]`` after ``stage1[0]``, ahead of
-``scan_lockup_0_0``. On both 1.7 builds no first stage ends a run ahead of a latch, and the round
+``scan_lockup_0_0``. On both 1.8 builds no first stage ends a run ahead of a latch, and the round
 moved nothing (``5_3_eco.log``: ``scan reorder: 0 flops moved``).
 
-``make scan-reorder-bad`` runs the reorder on the database that the round starts from, in two
-cases. In the first it traces the chains from the links, rewires a copy so that the first stage
-nearest a lockup latch ends its run just ahead of it, and writes a chain list that agrees with the
-copy's links. The case passes only when the reorder has moved a flop in behind that first stage,
-no first stage ends a run ahead of a latch, and the links are the list that the reorder writes.
-With the move taken out of the reorder the case must fail, since the first stage still ends its
-run ahead of the latch, and with the links left as they were it must fail because the links after
-the reorder are not the chain list it wrote. In the second case the chain list, made from the
-chains as the first case traced them, puts a first stage ahead of a latch where the links do not.
-The reorder must stop on the first link that does not match the list and write no list. The
-target is part of ``make reports-bad`` and was not run on 1.7. Both cases behaved as intended on
-the release build of 1.6 (run record "Release 1.6", section Release build).
+``make scan-reorder-bad`` runs the reorder on the database that the round starts from, in two cases.
+In the first it traces the chains from the links, rewires a copy so that the first stage nearest a
+lockup latch ends its run just ahead of it, and writes a chain list that agrees with the copy's
+links. The case passes only when the reorder has moved a flop in behind that first stage, no first
+stage ends a run ahead of a latch, and the links are the list that the reorder writes. With the move
+taken out of the reorder the case must fail, since the first stage still ends its run ahead of the
+latch, and with the links left as they were it must fail because the links after the reorder are not
+the chain list it wrote. In the second case the chain list, made from the chains as the first case
+traced them, puts a first stage ahead of a latch where the links do not. The reorder must stop on
+the first link that does not match the list and write no list. The target is part of ``make
+reports-bad``. On the block build the first case moved ``u_rsp_fifo.u_sync_write_pointer.stage1[2]``
+to the end of its run, and the reorder put ``u_ahb.hrdata[26]`` between it and ``scan_lockup_0_0``
+with the links of all eight chains as its list. The second case stopped at the link from
+``u_ahb.hrdata[26]`` to ``u_cmd_fifo.u_sync_read_pointer.stage1[2]``, which passes
+``u_ahb.bus_reset``. On the compact build the first case moved
+``u_cmd_fifo.u_sync_read_pointer.stage1[0]``, and the reorder put ``u_ahb.hrdata[25]`` between it
+and the latch. The second case stopped at the link from ``u_ahb.hrdata[25]`` to
+``u_rsp_fifo.u_sync_write_pointer.stage1[2]``, which passes ``u_cmd_fifo.storage[2][27]``.
 
 In func the paths from the functional clocks into the latches are false
 (``constraints/bsync_lockups.sdc``). A latch is transparent while its clock is low, so a path from
@@ -212,30 +254,34 @@ nothing but the scan data input of the next flop, which scan_en at 0 leaves unre
 lockup-proof`` (``flow/lockup_fanout.tcl``, run by ``make reports``) proves that on the layout: it
 follows each latch's output through buffers and hold cells and fails on any load that is not an
 SCD pin or a ``scan_out`` port, which ``make lockup-proof-bad`` shows on a copy with one latch
-wired to a flop's D input as well. On both 1.7 builds each latch loads one SCD pin alone:
+wired to a flop's D input as well. On both 1.8 builds each latch loads one SCD pin alone:
 
 ===================  ========================================  ========================================
 latch                load, block                               load, compact
 ===================  ========================================  ========================================
-``scan_lockup_0_0``  ``u_curv_a.selected_last``                ``u_seq_table.entries[14].fields[111]``
-``scan_lockup_7_1``  ``u_gearbox.out_line_count[11]``          ``u_gearbox.out_line_count[6]``
+``scan_lockup_0_0``  ``u_curv_a.selected_last``                ``u_seq_table.entries[12].fields[112]``
+``scan_lockup_7_1``  ``u_gearbox.out_line_count[11]``          ``u_gearbox.out_line_count[4]``
 ===================  ========================================  ========================================
 
-The bad copy is part of ``make reports-bad`` and was not run on 1.7. The sign-off's equivalence
-proof with scan_en at 0 covers the latches too, on both builds. The paths out of the latches keep
-their one-period bound, and scan_clk's paths into them stay timed in shift.
+The bad copy is part of ``make reports-bad``. On both builds the copy whose ``scan_lockup_0_0``
+also drives the D input of its load (``u_curv_a.selected_last`` on the block,
+``u_seq_table.entries[12].fields[112]`` on the compact build) failed the proof as intended. The
+sign-off's equivalence proof with scan_en at 0 covers the latches too,
+on both builds. The paths out of the latches keep their one-period bound, and scan_clk's paths
+into them stay timed in shift.
 
-The worst hold in shift at ff in the hold report is 0.150 ns on the block and 0.154 ns on the
-compact build, in both cases at the D pin of a ``u_rot_v.sample_delay`` register. ``east_clk`` is a
-clock in shift as in func, so the report does not time the port as an output. The sign-off's worst
-shift hold at ff is 0.136 ns on the block, at the scan input of
-``u_seq_table.entries[26].fields[95]``, and 0.145 ns on the compact build, at the scan input of
-``u_seq_table.entries[53].fields[103]``. scan_clk's skew over the three trees is 0.431 ns at ss on
-the block and 0.427 ns on the compact build. ``make sim-scan`` shifts a pattern through every chain
-of the final netlist in the simulator, in the order that the ECO's shift round leaves, and compares
-it at the scan outputs, and ``make sim-scan-bad`` breaks chain 3. Neither was run on the 1.7 builds,
-so no shift was simulated on the compact netlist. The run record "Release 1.6" gives the runs on the
-netlist that the block build repeats byte for byte.
+The worst hold in shift at ff in the hold report is 0.152 ns on the block, at the data pin of
+``u_rot_v.sample_delay[3][3]``, and 0.120 ns on the compact build, at the data pin of
+``u_gearbox.east_data[125]``. ``east_clk`` is a clock in shift as in func, so the report does not
+time the port as an output. The sign-off's worst shift hold at ff is 0.145 ns on the block, from
+``u_gearbox.beat_data[83]`` to ``u_gearbox.east_data[83]``, and 0.118 ns on the compact build,
+on the path into the hold report's ``u_gearbox.east_data[125]`` from ``u_gearbox.beat_data[125]``.
+scan_clk's skew over
+the three trees is 0.475 ns at ss on the block and 0.414 ns on the compact build. ``make sim-scan``
+shifts a pattern through every chain of the final netlist in the simulator, in the order that the
+ECO's shift round leaves, and compares it at the scan outputs, and ``make sim-scan-bad`` breaks
+chain 3. On both builds all eight chains of 1,355 flops passed in the two-state and the
+four-state run, and the broken copy failed in both, its chain 3 one cycle short.
 
 Fixed latency
 -------------
@@ -247,10 +293,10 @@ exactly one such pair is spare. The workload run of the testbench measures a lat
 cycles with a spread of 0 over every sample of three bursts (``FIGURE latency_cycles 14``,
 ``FIGURE latency_spread_cycles 0``). The retiming of release 1.5 spreads the converter over seven
 stages and the rotator's multiply over two without adding a cycle. The sign-off's bench check
-reads the same figures on both 1.7 runs, and its gate-level check passes the workload run, among
+reads the same figures on both 1.8 runs, and its gate-level check passes the workload run, among
 its 12 runs, on the routed netlist of each build at 10.0 ns, from four starting states. ``make
-gate-sim``, which compares the FIGURE lines of the routed netlist with those of the RTL, was not
-run on 1.7.
+gate-sim`` runs the workload on the routed netlist of each build and finds its six FIGURE lines
+alike with those of the RTL.
 
 Power recovery
 --------------
@@ -310,7 +356,7 @@ OpenROAD on its own, after fill. Their worst slacks on the same layout, each mod
 compared below as the sign-off's less the stage's recheck. A negative figure is what the sign-off
 read under the stage, and the stage's margins must cover the largest of those. The tables keep
 the history of the layouts whose readings set or checked the margins, and their last rows are the
-two builds of release 1.7.
+two release builds of 1.8.
 
 .. table:: setup, sign-off less the stage's recheck, ns
 
@@ -329,6 +375,8 @@ two builds of release 1.7.
    1.6 release build (``5ec4fce``)           -0.080   -0.069   -0.038   +0.049    -0.022    -0.017
    1.7 block build                           -0.080   -0.069   -0.038   +0.049    -0.022    -0.017
    1.7 compact build, seed 2                 +0.068   +0.015   +0.008   +0.061    -0.002    -0.006
+   1.8 block build                           +0.049   -0.045   -0.029   +0.120    +0.020    +0.006
+   1.8 compact build, root trunk stage       +0.143   -0.060   -0.042   -0.011    -0.059    -0.042
    ========================================  =======  =======  =======  ========  ========  ========
 
 .. table:: hold, sign-off less the stage's recheck, ns
@@ -346,6 +394,8 @@ two builds of release 1.7.
    1.6 release build (``5ec4fce``)           +0.004   -0.002   -0.002   -0.040    -0.027    -0.014
    1.7 block build                           +0.004   -0.002   -0.002   -0.040    -0.027    -0.014
    1.7 compact build, seed 2                 +0.001   -0.001   -0.001   -0.034    -0.022    -0.009
+   1.8 block build                           -0.012   -0.003   -0.003   -0.016    -0.009    -0.007
+   1.8 compact build, root trunk stage       +0.006   -0.010   -0.002   -0.034    -0.011    -0.002
    ========================================  =======  =======  =======  ========  ========  ========
 
 The figures come from the run records "Power recovery on the 1.1 layout" (``04ed0da``), "Data-path
@@ -368,20 +418,25 @@ stage in setup (shift tt) and 0.032 ns in hold (func ss), within both margins.
 
 On the 1.6 release build (``make final`` at 8 threads from ``5ec4fce``, against its whole sign-off)
 the sign-off read 0.080 ns under the stage at func ss, on the west port ``west_data_h[24]`` (0.366
-ns), more than the 0.06 ns that the setup margin allows for, so the release keeps 0.016 ns over its
-0.35 ns. In hold it read at most 0.014 ns under the stage at ff, within the margin. The 1.7 block
-build, the same layout, read the same figures again, its rechecks from its own power stage logs and
-its sign-off from its own whole run. The run record "Release 1.7", section Setup between the stage
-and the sign-off, traces the 0.080 ns to the sign-off's extraction of the west port wires, which it
-reads with more coupling than the flow's. The compact outline's repairing stages therefore time the
-west inputs 0.20 ns later than the constraints do (``flow/outline_margin.tcl``), and the block takes
-no such margin, so that its layout stays release 1.6's.
+ns), more than the 0.06 ns that the setup margin allows for, so that release kept 0.016 ns over its
+0.35 ns. In hold it read at most 0.014 ns under the stage at ff, within the margin. The run record
+"Release 1.7", section Setup between the stage and the sign-off, traces the 0.080 ns to the
+sign-off's extraction of the west port wires, which it reads with more coupling than the flow's.
+The compact outline's repairing stages therefore time the west inputs 0.20 ns later than the
+constraints do (``flow/outline_margin.tcl``). The block outline takes no such margin.
 
-On the compact build (``make final OUTLINE=compact THREADS=4``, its rechecks against its whole
-sign-off) the sign-off read at most 0.006 ns under the stage in setup (shift ff) and 0.034 ns in
-hold (shift ss), within both margins. Its least func setup at ss, 0.487 ns, lies on an internal
-path, from ``u_regs.command_data[22]`` to the enable of a ``u_seq_table`` clock gate, 0.068 ns over
-the stage's worst.
+On the 1.8 block build (its power stage's rechecks against its whole sign-off) the sign-off read
+at most 0.045 ns under the stage in setup (func tt) and 0.016 ns in hold (shift ss), within both
+margins. Its least func setup at ss, 0.469 ns, lies on the read path from ``u_start_rate_a.u_macro``
+to ``u_engine.table_read_data[11]``, 0.049 ns over the stage's worst, 0.420 ns at
+``u_rot_h.quadrature_sin_high_e9[22]``. The west ports are not among the least paths there.
+
+On the 1.8 compact build the final stage reads the root trunk stage, so its rechecks
+(``5_5_root.MODE.CORNER.log``) are set against its whole sign-off. The sign-off read at most 0.060
+ns under the stage in setup (func tt) and 0.034 ns in hold (shift ss), within both margins. Its
+least func setup at ss, 0.557 ns, lies at the stage's worst end,
+``u_rot_h.in_phase_cos_low_e9[23]``, 0.143 ns over the stage's 0.414 ns. At ff in shift, where the
+root trunk stage left hold at the margin, the sign-off reads 0.118 ns, 0.002 ns under the stage.
 
 Setup margins, 0.41 and 0.18 ns. From release 1.6 the release build keeps 0.35 ns of setup at ss
 in func by the sign-off. Away from the macros the sign-off read at most 0.058 ns under the stage
@@ -445,35 +500,42 @@ not cover the 0.171 ns of ``c4e495a``, nor its 0.015 ns the 0.039 ns of ``68f08e
 Results
 ~~~~~~~
 
-On the 1.7 block build (``make final THREADS=8``, ``5_4_power.shift_round.log``,
-``5_4_power.log`` and ``5_4_power.mend.log``) the shift round took back 1,382 hold cells and the
-func round 7, and neither added any. With 1,503 cells held on the macros' paths, the recovery call
-at 0.50 ns resized 3,085 cells and the others resized none, which left 0.501 ns of setup at ss,
-0.426 ns with the macros at 1.90. The stage put 7 buffers beside SRAM inputs, and the new routes
-left 0.393 ns, which one more repair took to 0.446 ns (0.428 ns with the macros at 1.90). The mend
-step found seven SRAM address pins over their slew limit, buffered them and added no hold cell. At
-tt with the timer's default activity the stage took the power from 138.32 to 132.59 mW (-4.14%).
-The rechecks read 0.446 ns of setup at ss in func, 0.428 ns with the macros at 1.90, and 0.150 ns
-of hold at ff in both modes. The layout keeps 4,383 hold cells of 20,532.2 um2, 3.45% of the
-standard-cell area (``make reports``). The sign-off's slack check reads +0.366 ns of setup at ss
-in func and +18.580 ns in shift, and hold of 0.621, 0.277 and 0.149 ns in func and 0.523, 0.226
-and 0.136 ns in shift at ss, tt and ff. Its power check gives 102.01 mW on the workload, under the
-sign-off's goal of 104 mW, where ``make run-figures`` estimates 102.8 mW. Every figure is that of
-the release build of 1.6, whose final DEF the block build repeats byte for byte.
+On the 1.8 block build (``make final THREADS=8``, ``5_4_power.shift_round.log``,
+``5_4_power.log`` and ``5_4_power.mend.log``) the shift round took back 1,083 hold cells and the
+func round 10, and neither added any. The ECO's layout reached the func round with 0.125 ns of
+setup at ss, and the round's repairs took it to 0.409 ns, 0.190 ns with the macros at 1.90. With
+1,400 cells held on the macros' paths, none of the recovery calls resized a cell. The stage
+buffered five nets for their slew, put 3 buffers beside SRAM inputs, and the new routes left
+0.395 ns, which one more repair of 16 cells took to 0.421 ns (0.190 ns with the macros at 1.90).
+The mend step found three SRAM address pins over their slew limit, buffered them and added no hold
+cell. At tt with the timer's default activity the stage took the power from 128.20 to 128.71 mW
+(+0.40%). The rechecks read 0.420 ns of setup at ss in func, 0.190 ns with the macros at 1.90, and
+0.152 ns of hold at ff in both modes. The layout keeps 4,760 hold cells of 22,326.4 um2, 3.74% of
+the standard-cell area (``make reports``). The sign-off's slack check reads +0.469 ns of setup at
+ss in func and +18.755 ns in shift, and hold of 0.631, 0.282 and 0.149 ns in func and 0.584, 0.275
+and 0.145 ns in shift at ss, tt and ff. Its power check gives 102.22 mW on the workload, under the
+sign-off's goal of 104 mW, where ``make run-figures`` estimates 102.9 mW.
 
-On the 1.7 compact build (``make final OUTLINE=compact THREADS=4``, the same logs) the shift round
-took back 1,266 hold cells and added 2, and the func round took back 26 and added none. With 1,424
-cells held on the macros' paths, only the last recovery call, at 0.41 ns, resized any cells
-(2,151), which left 0.411 ns of setup at ss, the same with the macros at 1.90. No SRAM input took a
-buffer beside it, and the new routes left 0.356 ns (0.245 ns with the macros at 1.90), which one
-more repair took to 0.419 ns (0.245 ns at 1.90). The mend step found no pin over a limit and added
-nothing. At tt with the timer's default activity the stage took the power from 129.90 to
-126.68 mW (-2.48%). The rechecks read 0.419 ns of setup at ss in func, 0.245 ns with the macros at
-1.90, and 0.154 ns of hold at ff in both modes. The layout keeps 4,591 hold cells of 22,017.4 um2,
-3.69% of the standard-cell area (``make reports``). The sign-off's slack check reads +0.487 ns of
-setup at ss in func and +18.772 ns in shift, and hold of 0.649, 0.289 and 0.153 ns in func and
-0.561, 0.268 and 0.145 ns in shift at ss, tt and ff. Its power check gives 102.66 mW on the
-workload, under the sign-off's goal of 104 mW, where ``make run-figures`` estimates 103.4 mW.
+On the 1.8 compact build (``make final OUTLINE=compact THREADS=4``, the same logs) the shift round
+took back 1,424 hold cells and the func round 19, and neither added any. The ECO's layout reached
+the func round with 0.398 ns of setup at ss, and its repair took it to 0.414 ns. With 1,443 cells
+held on the macros' paths, none of the recovery calls resized a cell, which left 0.414 ns of setup
+at ss, 0.286 ns with the macros at 1.90. No SRAM input took a buffer beside it, and the new routes
+left the same figures. The mend step found no pin over a limit and shift hold at ff at 0.120 ns,
+and added one hold cell, which took it to 0.137 ns. At tt with the timer's default activity the
+stage took the power from 130.90 to 130.89 mW (-0.01%). The power stage's rechecks read 0.414 ns of
+setup at ss in func, 0.286 ns with the macros at 1.90, and 0.149 ns of hold at ff in func and
+0.137 ns in shift. The root trunk stage (``5_5_root.log``, section Route mend) then set the eight
+sector trunks of clk_core within 23.4 um of the root mux, up to 152.6 um before, which took the
+divider's clock slew at tt from 0.1792 to 0.1462 ns on its own extraction. Its new routes left
+0.407 ns of setup at ss (0.304 ns with the macros at 1.90), and one resized cell took it to
+0.414 ns. Its rechecks read 0.414 ns of setup at ss in func, 0.304 ns with the macros at 1.90, and
+0.149 ns of hold at ff in func and 0.120 ns in shift, which the stage, repairing setup alone,
+leaves exactly at the hold margin. The layout keeps 4,340 hold cells of 20,504.7 um2, 3.43% of the
+standard-cell area (``make reports``). The sign-off's slack check reads +0.557 ns of setup at ss in
+func and +19.042 ns in shift, and hold of 0.597, 0.272 and 0.147 ns in func and 0.557, 0.248 and
+0.118 ns in shift at ss, tt and ff. Its power check gives 102.76 mW on the workload, under the
+sign-off's goal of 104 mW, where ``make run-figures`` estimates 103.5 mW.
 
 The results of the stage on the layouts of releases 1.4 and 1.5 are in the run record "Release
 1.5", section Power stage and antenna repair of releases 1.4 and 1.5.
@@ -481,9 +543,24 @@ The results of the stage on the layouts of releases 1.4 and 1.5 are in the run r
 Route mend
 ~~~~~~~~~~
 
-The final stage reads the power stage's database. Release 1.4 had a route mend stage between the
-two, which applied two remedies listed for its layout, each for a fault that the sign-off's layout
-checks found and the layout tool's own checks passed: a diode on one met4 net and an mcon keep-out
+The final stage reads the database that ``FINISH_FROM`` names: the power stage's on the block
+outline, and on the compact outline that of the root trunk stage ``5_5_root``
+(``flow/root_trunks.tcl``), which follows the power stage there. The divider is the one register
+on the clk_core root net, which the root mux (a mux2_8) drives, so its clock slew follows the
+net's whole load, and the sign-off judges it at tt against 150 ps. The compact outline's placement
+legalizes the eight clkbuf_16 sector trunks of clk_core up to 152.6 um from the root mux, in the
+channel between the south SRAMs, and their wires load the root net, where the block's stand within
+40.5 um. The stage reads the power stage's routed database, locks every other cell, legalizes the
+trunks beside the root mux and routes the root net and the trunks' outputs again, with the antenna
+passes of the other stages. Where the moved trunks leave setup at ss under the power stage's
+margins on its own extraction, it repairs setup as the power stage does and routes the changes.
+It stops where the divider's clock slew at tt is over 150 ps, and the power stage's rechecks then
+judge setup, hold, slew and load in both modes at ss, tt and ff. Section Power recovery, Results,
+gives its figures.
+
+Release 1.4 had a route mend stage between the power stage and the final stage, which applied two
+remedies listed for its layout, each for a fault that the sign-off's layout checks found and the
+layout tool's own checks passed: a diode on one met4 net and an mcon keep-out
 on one spare tie net. The flow now meets both faults at their cause and has no list. Both faults
 came from the cell LEF. Release 1.4's flow read the kit's LEF, while the sign-off's antenna and
 routing checks read the platform's merged LEF, which lists no gate area on ``diode_2`` and draws
@@ -506,22 +583,22 @@ is 1. On the final layout of the build described in the run record "Power recove
 750,033 pin and layer ratios with a non-zero reading alike: the tool's was never under the
 sign-off's, equal on all but 4,755 and higher on those (mostly met1), and the allowed ratios were
 the same on every one. A margin of 0 therefore holds the rule on the routes that a repair judges.
-The repairs of the route, ECO and power stages keep a margin of 10% for the wires drawn after a
-stage's last pass, which only the sign-off's check judges. That figure was not derived from a
-finding. On the same build the final layout held 1,751 diodes and 1,470 antenna load gates with the
-margin at 80% and 119 and 34 with it at 10%, and the sign-off's antenna and routing checks pass on
-the latter.
+The repairs of the route, ECO, power and root trunk stages keep a margin of 10% for the wires drawn
+after a stage's last pass, which only the sign-off's check judges. That figure was not derived from
+a finding. On the same build the final layout held 1,751 diodes and 1,470 antenna load gates with
+the margin at 80% and 119 and 34 with it at 10%, and the sign-off's antenna and routing checks pass
+on the latter.
 
 In release 1.4 each stage judged its last detailed routes by the tool's own check only, after
-repairing on the global routes. Each of the three stages therefore repairs again on its detailed
+repairing on the global routes. Each of the repairing stages therefore repairs again on its detailed
 routes and routes the result, until a pass adds no cell, and stops with an error if the fourth pass
 still adds cells. Every pass is routed, since the repair also draws bridges on detailed routes
-without adding a cell. SRAM inputs are the exception. The run-time views give each input 0.06 um2
-of gate, so the rule allows only about 100 um of met4 behind a small driver and 140 um behind a
-strong one, and each diode raises the allowed ratio by only about 170: an address pin with two
-diodes on about 164 um of met4 read 4624.27 against 4016.96. The power stage therefore puts a buf_2
-beside every SRAM input that more than 90 um of met4 reaches, so that the long run ends at an
-ordinary gate. The sign-off's antenna check judges every build.
+without adding a cell. SRAM inputs are the exception. The run-time views give each input 0.06 um2 of
+gate, so the rule allows only about 100 um of met4 behind a small driver and 140 um behind a strong
+one, and each diode raises the allowed ratio by only about 170: an address pin with two diodes on
+about 164 um of met4 read 4624.27 against 4016.96. The power stage therefore puts a buf_2 beside
+every SRAM input that more than 90 um of met4 reaches, so that the long run ends at an ordinary
+gate. The sign-off's antenna check judges every build.
 
 Cut spacing. The router can keep its vias only off the cuts that the cell LEF draws, and the kit's
 LEF draws none inside a cell: a met1 pin is drawn without the mcons that join it to its li1. Where
@@ -534,25 +611,26 @@ merged LEF draws each cell's mcons, and the router keeps its vias clear of them.
 layout of run a1 of the run record "Route mend removed (release 1.5)", 298 cells have two or more
 inputs on one net: the spare gates (xor2, or2, nor2, nand2, and2 and mux2) and spare flops, whose
 inputs share a tie net, and scan flops whose D and SCD share one. The runs of that record, still
-on the kit's LEF, and every release build since, on the merged LEF, both 1.7 builds among them,
+on the kit's LEF, and every release build since, on the merged LEF, both 1.8 builds among them,
 pass the sign-off's routing check, which remains the only check of such a cut.
 
 The run record "Route mend removed (release 1.5)" gives the antenna passes of its runs, on the
 kit's LEF and on the platform's, and the run record "Release 1.5" those of the 1.5 release build.
 
-On the 1.7 builds, with the platform's cell LEF and the margin of 10%, the passes on the detailed
+On the 1.8 builds, with the platform's cell LEF and the margin of 10%, the passes on the detailed
 routes added these diodes and antenna load gates, each stage repairing until a pass added none:
 
 ====================================  ============  ============
 stage, pass on the detailed routes    block         compact
 ====================================  ============  ============
-route, first and second pass          24, 0         12, 0
-ECO func round                        0             1, 0
-ECO shift round                       0             1, 0
+route, first and second pass          13, 0         16, 0
+ECO func round                        0             0
+ECO shift round                       1, 0          2, 0
 power stage, shift round              0             0
-power stage, func round               0             2, 0
-buffers beside SRAM inputs            7             0
-final DEF: diodes, load gates         126, 34       90, 20
+power stage, func round               0             0
+buffers beside SRAM inputs            3             0
+root trunk stage                      -             0
+final DEF: diodes, load gates         71, 17        60, 14
 ====================================  ============  ============
 
 The counts come from each stage's log (``antenna pass`` lines) and the final DEF. The whole
