@@ -11,16 +11,15 @@ insertion delay at ss_100C_1v60, without the constraints' 5% late derate, at 3.5
 and hclk and at 4.0 ns for clk_half, counted from the clk_core port through the divider. It sets
 the skew at 0.6 ns in each domain and between clk_core and clk_half at every crossing pair.
 
-Every figure of a layout on this page comes from the block build of release 1.7 (``make final
-THREADS=8`` in ``build/bsync``), unless it names another build. That build ran every stage with
-the flow of 1.7 and rebuilt the final DEF, the netlists and the scan chain list of the release
-build of 1.6 (flow of ``5ec4fce``) byte for byte, and its stage logs print the figures of that
-build. Its whole sign-off run passed with 29 checks. The compact build of 1.7 (``make final
-OUTLINE=compact``, Floorplan and power grid, section Compact outline) has the same trees on
-another placement, and section Figures of the layout gives its clock report beside the block's.
-The sink counts are those of the block build's clock stage (``4_1_cts.log`` and
-``4_1_cts.def``), where clk_core's registers leave out the divider. The clock reports of both
-builds count 10,404 clock sinks on clk_core, 275 on hclk and 170 on clk_half.
+Every figure of a layout on this page comes from the block build of the release builds of 1.8
+(``make final THREADS=8`` in ``build/bsync``, the default placement seed), unless it names another
+build. Its whole sign-off run passed with 29 checks. The compact build of 1.8 (``make final
+OUTLINE=compact THREADS=4``, placement seed 2, Floorplan and power grid, section Compact outline)
+has the same trees on another placement, with its sector trunks set beside the root mux once more
+by the root trunk stage (section Structure), and section Figures of the layout gives its clock
+report beside the block's. The sink counts are those of the block build's clock stage
+(``4_1_cts.log`` and ``4_1_cts.def``), where clk_core's registers leave out the divider. The clock
+reports of both builds count 10,404 clock sinks on clk_core, 275 on hclk and 170 on clk_half.
 
 ==========  ==============================  ===============================================  =========
 Clock       Root mux (cell in the netlist)  Sinks                                            Insertion
@@ -36,10 +35,11 @@ Each memory's port 0 clock pin (``clk0``) hangs behind its own clock gate and le
 clock pins (``clk1``) are held low by tie cells and carry no clock.
 
 The trees are built by the flow's clock stage (``flow/cts.tcl`` with ``flow/clock_tree.tcl`` and
-``flow/clock_procs.tcl``) and balanced once more on the routed layout by ``flow/eco.tcl``. The
-records of earlier releases are run records: the 1.0 budget in "Clock budget of release 1.0",
-the 1.2 plan and final figures in "Clock trees for power and area (release 1.2)", and the
-derivation of the stage figures in "Clock trees of release 1.3".
+``flow/clock_procs.tcl``) and balanced once more on the routed layout by ``flow/eco.tcl``. On the
+compact outline the root trunk stage (``flow/root_trunks.tcl``) follows the power stage and moves
+the sector trunks alone. The records of earlier releases are run records: the 1.0 budget in
+"Clock budget of release 1.0", the 1.2 plan and final figures in "Clock trees for power and area
+(release 1.2)", and the derivation of the stage figures in "Clock trees of release 1.3".
 
 Structure
 ---------
@@ -62,60 +62,67 @@ root mux              mux2_8 (resized from    -                       1         
                       the netlist)
 sector trunk          clkbuf_16 beside the    8 sectors of hubs       8 clkbuf_16             8 clkbuf_16
                       root mux
-branch repeater       clkbuf_16, sized by     one for each hub        132 (22 clkbuf_16, 27   132 (23 clkbuf_16, 27
-                      the balance                                     clkbuf_8, 41 clkbuf_4,  clkbuf_8, 42 clkbuf_4,
-                                                                      42 clkbuf_2)            40 clkbuf_2)
-hub                   clkbuf_16, sized by     12 cells in 300 um      132 (40 clkbuf_16, 52   the same
-                      the balance                                     clkbuf_8, 26 clkbuf_4,
-                                                                      14 clkbuf_2)
-first-level pad       clkbuf_1 or             one ahead of an early   642 (2                  the same
-                      clkdlybuf4s by the gap  gate or first-level     clkdlybuf4s25_1, 60
-                                              buffer                  clkdlybuf4s15_1, 580
+branch repeater       clkbuf_16, sized by     one for each hub        130 (9 clkbuf_16, 30    130 (9 clkbuf_16, 30
+                      the balance                                     clkbuf_8, 50 clkbuf_4,  clkbuf_8, 51 clkbuf_4,
+                                                                      41 clkbuf_2)            40 clkbuf_2)
+hub                   clkbuf_16, sized by     12 cells in 300 um      130 (31 clkbuf_16, 57   the same
+                      the balance                                     clkbuf_8, 31 clkbuf_4,
+                                                                      11 clkbuf_2)
+first-level pad       clkbuf_1 or             one ahead of an early   684 (3                  the same
+                      clkdlybuf4s by the gap  gate or first-level     clkdlybuf4s25_1, 73
+                                              buffer                  clkdlybuf4s15_1, 608
                                                                       clkbuf_1)
-register gate and     sdlclkp_2 or sdlclkp_4  24 registers in 400 um  67 netlist gates and    67 and 1,013 (575
-its copies            by load, sized by the                           1,013 copies (522       sdlclkp_4, 421
-                      balance                                         sdlclkp_4, 471          sdlclkp_2, 84
-                                                                      sdlclkp_2, 87           sdlclkp_1)
+register gate and     sdlclkp_2 or sdlclkp_4  24 registers in 400 um  67 netlist gates and    67 and 1,044 (598
+its copies            by load, sized by the                           1,044 copies (585       sdlclkp_4, 420
+                      balance                                         sdlclkp_4, 427          sdlclkp_2, 93
+                                                                      sdlclkp_2, 99           sdlclkp_1)
                                                                       sdlclkp_1)
-SRAM gate             sdlclkp_2 or sdlclkp_4  its one clk0 pin        8 sdlclkp_4             the same
-                      by load, sized by the
+SRAM gate             sdlclkp_2 or sdlclkp_4  its one clk0 pin        8 (6 sdlclkp_4, 2       the same
+                      by load, sized by the                           sdlclkp_1)
                       balance
-first-level buffer    clkbuf_4, 8 or 16 by    8 leaves in 400 um      32 (4 clkbuf_16, 19     32 (4 clkbuf_16, 21
-                      load                                            clkbuf_8, 8 clkbuf_4,   clkbuf_8, 6 clkbuf_4,
-                                                                      1 clkbuf_2)             1 clkbuf_2)
-leaf, gated           clkbuf_4, 8 or 16 by    12 registers in 250 um  1,901 (472 clkbuf_16,   1,901 (512 clkbuf_16,
-                      load                                            893 clkbuf_8, 536       874 clkbuf_8, 515
+first-level buffer    clkbuf_4, 8 or 16 by    8 leaves in 400 um      39 (1 clkbuf_16, 22     39 (1 clkbuf_16, 22
+                      load                                            clkbuf_8, 11 clkbuf_4,  clkbuf_8, 12 clkbuf_4,
+                                                                      5 clkbuf_2)             4 clkbuf_2)
+leaf, gated           clkbuf_4, 8 or 16 by    12 registers in 250 um  1,825 (449 clkbuf_16,   1,825 (465 clkbuf_16,
+                      load                                            642 clkbuf_8, 734       649 clkbuf_8, 711
                                                                       clkbuf_4)               clkbuf_4)
-leaf, SRAM            clkbuf_4, 8 or 16 by    its one clk0 pin        8 (6 clkbuf_16, 2       the same
+leaf, SRAM            clkbuf_4, 8 or 16 by    its one clk0 pin        8 (7 clkbuf_16, 1       the same
                       load                                            clkbuf_4)
-leaf, ungated         clkbuf_4, 8 or 16 by    16 registers in 150 um  197 (12 clkbuf_16, 102  197 (13 clkbuf_16, 102
-                      load                                            clkbuf_8, 83 clkbuf_4)  clkbuf_8, 82 clkbuf_4)
-ECO balance cell      clkbuf_4, 8 or 16 by    ahead of a leaf or of   -                       565 (1 clkbuf_16, 8
-                      the early pins' count   its early pins                                  clkbuf_8, 556
+leaf, ungated         clkbuf_4, 8 or 16 by    16 registers in 150 um  197 (22 clkbuf_16, 91   197 (27 clkbuf_16, 87
+                      load                                            clkbuf_8, 84 clkbuf_4)  clkbuf_8, 83 clkbuf_4)
+ECO balance cell      clkbuf_4, 8 or 16 by    ahead of a leaf or of   -                       647 (3 clkbuf_16, 6
+                      the early pins' count   its early pins                                  clkbuf_8, 638
                                                                                               clkbuf_4)
-crossing tap          clkbuf_1 to clkbuf_16,  one chain of two        2 (1 clkbuf_2, 1        2 (1 clkbuf_4, 1
-                      beside the divider                              clkbuf_1)               clkbuf_1)
-crossing trunk        clkbuf_1 to clkbuf_16,  one region              3 (2 clkbuf_16, 1       the same
-                      beside the last tap                             clkbuf_8)
-crossing region       clkbuf_1 to clkbuf_16,  8 leaves in 1,200 um    3 (2 clkbuf_16, 1       3 clkbuf_16
+crossing tap          clkbuf_1 to clkbuf_16,  one chain of two        2 clkbuf_1              the same
+                      beside the divider
+crossing trunk        clkbuf_1 to clkbuf_16,  one region              4 clkbuf_16             the same
+                      beside the last tap
+crossing region       clkbuf_1 to clkbuf_16,  8 leaves in 1,200 um    4 (3 clkbuf_16, 1       4 clkbuf_16
 repeater              at the region's                                 clkbuf_8)
                       centroid
-crossing leaf         clkbuf_1 to clkbuf_16   16 registers in 300 um  24 (14 clkbuf_16, 4     24 (11 clkbuf_16, 2
-                      by load                                         clkbuf_8, 3 clkbuf_4,   clkbuf_8, 11 clkbuf_4)
-                                                                      3 clkbuf_2)
+crossing leaf         clkbuf_1 to clkbuf_16   16 registers in 300 um  26 (12 clkbuf_16, 8     26 (17 clkbuf_16, 1
+                      by load                                         clkbuf_8, 2 clkbuf_4,   clkbuf_8, 5 clkbuf_4,
+                                                                      4 clkbuf_2)             3 clkbuf_2)
 ====================  ======================  ======================  ======================  ======================
 
-The final DEF also holds 8 antenna load gates (seven buf_1 and one inv_1 without a load of their
-own) and 9 antenna diodes on clk_core's clock nets, which the antenna repairs hang there as on any
+The final DEF also holds 7 antenna load gates (six buf_1 and one inv_1 without a load of their
+own) and 4 antenna diodes on clk_core's clock nets, which the antenna repairs hang there as on any
 other net, 1 load gate (a clkinv_2) on hclk's nets and none on clk_half's. ``make run-figures``
-counts 4,836 clock cells of 67,211 um2 in all, 11.30% of the standard-cell area, scan_clk branches
+counts 4,909 clock cells of 65,779 um2 in all, 11.02% of the standard-cell area, scan_clk branches
 and antenna cells included.
 
 Sectors. The hubs are split into eight sectors of equal count by location (16 or 17 hubs each in
 the block build). Each sector has one trunk repeater beside the root mux, whose wire runs to the
 sector's centroid. There one branch repeater for each hub of the sector stands and drives that
 hub's wire. Every hub thus sits two repeaters from the root, and the root mux drives only the
-eight trunk inputs, the first crossing tap and the divider, so that it needs no fan buffers.
+eight trunk inputs, the first crossing tap and the divider, so that it needs no fan buffers. The
+divider is the one register on that net, so its clock slew follows the net's whole load, and the
+sign-off judges it at tt against 150 ps. On the block the trunks stand within 40.5 um of the root
+mux. On the compact outline the placement's legalization left them up to 152.6 um away, in the
+channel between the south SRAMs, and the root trunk stage ``5_5_root`` legalizes them beside the
+root mux again after the power stage and routes the root net and their outputs anew, which took
+them within 23.4 um and the divider's clock slew at tt from 0.1792 to 0.1462 ns on the stage's own
+extraction (Closure of the known risks, section Route mend).
 
 Register gates. Each register gate of the netlist is copied once per group of at most 24 of its
 registers within 400 um, on the same enable and test enable, and each copy drives leaves of its
@@ -131,8 +138,8 @@ Ungated registers. A hub drives gates and first-level buffers alike, and both dr
 gated register and an ungated one pass the same stages.
 
 clk_half and hclk have leaves of 16 registers in 150 um and one trunk repeater beside their root mux
-for each region of at most 8 leaves in 600 um, whose wire drives the region's leaves (5 regions and
-17 leaves on clk_half, 7 regions and 29 leaves on hclk in the block build). clk_half thus has
+for each region of at most 8 leaves in 600 um, whose wire drives the region's leaves (4 regions and
+18 leaves on clk_half, 6 regions and 22 leaves on hclk in the block build). clk_half thus has
 three stages fewer than clk_core between its root mux and its registers, which the divider's clock
 to output, its buffer and the clk_half root mux take up.
 
@@ -167,8 +174,8 @@ trunk, a branch repeater, a hub, a first-level pad where the balance adds one, t
 its leaf.
 
 Every SRAM gate waits on a first-level pad in the block build, since its pin still led the aim
-by more than 0.15 ns after the balance by size. The pad is a clkdlybuf4s15_1 at ``u_curv_b`` and
-``u_start_rate_b`` and a clkbuf_1 at the other six memories. A memory clock pin directly on the
+by more than 0.15 ns after the balance by size. The pad is a clkdlybuf4s15_1 at ``u_start_phase_a``
+and ``u_start_rate_b`` and a clkbuf_1 at the other six memories. A memory clock pin directly on the
 clk_core root would get a leaf of its own, but the wrappers leave none there. The placed cells
 below are those of ``4_1_cts.def`` of the block build, and its final DEF holds them at the same
 places. Locations are the cells' origins in um, and the distance is Manhattan.
@@ -176,26 +183,27 @@ places. Locations are the cells' origins in um, and the distance is Manhattan.
 =======================  ===========  ===============  ==================  ==================  ===========
 memory                   orientation  clk0 pin         gate at             leaf at             gate to pin
 =======================  ===========  ===============  ==================  ==================  ===========
-u_curv_a.u_macro         FS           782.5, 393.9     753.5, 386.2        752.6, 391.7        36.7
-u_curv_b.u_macro         FS           1531.5, 393.9    1501.0, 394.4       1501.4, 391.7       31.0
-u_run_phase.u_macro      N            811.4, 1474.4    800.9, 1457.9       809.1, 1457.9       27.0
-u_run_rate.u_macro       N            1763.7, 1474.4   1752.6, 1460.6      1763.6, 1460.6      24.8
-u_start_phase_a.u_macro  N            39.4, 1496.5     20.2, 1441.6        28.5, 1441.6        74.0
+u_curv_a.u_macro         FS           782.5, 393.9     752.1, 386.2        752.6, 391.7        38.1
+u_curv_b.u_macro         FS           1531.5, 393.9    1501.4, 353.6       1501.4, 391.7       70.4
+u_run_phase.u_macro      N            811.4, 1474.4    799.9, 1457.9       810.5, 1457.9       27.9
+u_run_rate.u_macro       N            1763.7, 1474.4   1754.9, 1433.4      1754.0, 1460.6      49.8
+u_start_phase_a.u_macro  N            39.4, 1496.5     24.4, 1441.6        29.9, 1438.9        69.9
 u_start_phase_b.u_macro  N            2274.6, 1496.5   2245.7, 1490.6      2244.8, 1496.0      34.8
-u_start_rate_a.u_macro   FS           39.4, 393.9      18.9, 446.1         27.1, 446.1         72.7
+u_start_rate_a.u_macro   FS           39.4, 393.9      35.4, 451.5         36.8, 448.8         61.6
 u_start_rate_b.u_macro   FS           2274.6, 393.9    2245.7, 386.2       2244.8, 391.7       36.5
 =======================  ===========  ===============  ==================  ==================  ===========
 
-Every SRAM gate stays an sdlclkp_4 through the balance and stands within 11 um of its leaf. The
-ECO's func round put two clkbuf_4 between the gate and the leaf of ``u_curv_a``, one at
-``u_run_phase``, ``u_start_phase_a``, ``u_start_phase_b``, ``u_start_rate_a`` and
-``u_start_rate_b``, and none at ``u_curv_b`` and ``u_run_rate``.
+The balance leaves six SRAM gates at sdlclkp_4 and sizes those of ``u_curv_b`` and ``u_run_rate``
+down to sdlclkp_1. Those two stand 38.1 and 28.1 um from their leaves, and the other six within
+11 um. The ECO's func round put one clkbuf_4 between the gate and the leaf of
+``u_curv_a``, ``u_run_phase``, ``u_run_rate``, ``u_start_phase_b`` and ``u_start_rate_a``, and none
+at ``u_curv_b``, ``u_start_phase_a`` and ``u_start_rate_b``.
 
 Crossing branch
 ~~~~~~~~~~~~~~~
 
 The crossing registers are the clk_core registers that exchange data with clk_half, 180 on both
-1.7 builds by the crossing check of ``make reports``. Their places are those of the block build's
+1.8 builds by the crossing check of ``make reports``. Their places are those of the block build's
 final DEF:
 
 ==================================================  =========  ==============================
@@ -205,8 +213,8 @@ gearbox beat data                                   128        east, beside the 
                                                                east data registers
 gearbox beat attributes                             12         gearbox, beside the east tag
                                                                registers
-gearbox ``stopped_clear``                           1          between the beat attributes
-                                                               and the beat data
+gearbox ``stopped_clear``                           1          gearbox, west part, beside
+                                                               ``out_line_count``
 gearbox beat take and first, ``clear_pending``,     6          gearbox, west part
 ``count_clear_request``
 register file ``response_data``                     32         centre, about
@@ -242,29 +250,29 @@ cell, and ``make crossing-bad`` shows it failing on a layout with two delay cell
 run record "Crossing by construction in release 1.4" gives the branch's three attempts, and its
 section Third attempt the variants tried for this form.
 
-The block build has three regions, each of 8 leaves. The distance is
-Manhattan from the trunk to its region's repeater, and the sizes are those of the trunk and the
-repeater (``4_1_cts.def`` and the final DEF):
+The block build has four regions, of 7, 6, 7 and 6 leaves. The distance is Manhattan from the
+trunk to its region's repeater, and the sizes are those of the trunk and the repeater
+(``4_1_cts.def`` and the final DEF):
 
 ======  ================  ========  ==============================  =====================  =====================
 region  repeater at (um)  trunk to  registers                       clock stage            final DEF
                           repeater
 ======  ================  ========  ==============================  =====================  =====================
-0       1559.9, 1123.4    1,148 um  38: register file, gearbox      clkbuf_16, clkbuf_16   the same
-                                    west part
-1       2353.4, 1017.3    1,837 um  22: reset synchronizer, beat    clkbuf_16, clkbuf_8    clkbuf_16, clkbuf_16
-                                    attributes, ``stopped_clear``,
-                                    8 beat data
-2       2837.3, 952.0     2,269 um  120 beat data                   clkbuf_8, clkbuf_16    the same
+0       1340.0, 1215.8    1,317 um  15: register file               clkbuf_16, clkbuf_16   the same
+1       1827.1, 1101.6    1,401 um  30: register file, reset        clkbuf_16, clkbuf_16   the same
+                                    synchronizer, gearbox west
+                                    part, ``stopped_clear``, 5
+                                    beat attributes
+2       2617.9, 992.8     2,079 um  45: 7 beat attributes, 38 beat  clkbuf_16, clkbuf_16   the same
+                                    data
+3       2899.4, 946.6     2,301 um  90 beat data                    clkbuf_16, clkbuf_8    clkbuf_16, clkbuf_16
 ======  ================  ========  ==============================  =====================  =====================
 
-The east region's trunk, on the longest wire, is the only trunk weaker than a clkbuf_16 (a
-clkbuf_8), and the middle region's repeater was a clkbuf_8 at the clock stage. The taps are a
-clkbuf_2 and a clkbuf_1 at the clock stage. The ECO's func round made the middle repeater a
-clkbuf_16 and the first tap a clkbuf_4, the largest size that keeps the divider's clock pin, the
-one register on the tap's input net, within the slew it had before the sizing (0.232 ns at ss,
-``5_2_eco.log``). The final DEF also holds one antenna load gate on the middle region's trunk
-wire.
+Every trunk is a clkbuf_16, and the east region's repeater was a clkbuf_8 at the clock stage. Both
+taps are clkbuf_1 at the clock stage. The ECO's func round made the east repeater a clkbuf_16 and
+left both taps at clkbuf_1, with the divider's clock pin, the one register on the first tap's
+input net, at 0.231 ns of slew at ss against the bound of 0.231 ns that it had before the sizing
+(``5_2_eco.log``). No antenna cell hangs on the branch's nets.
 
 clk_half and east_clk
 ~~~~~~~~~~~~~~~~~~~~~
@@ -273,9 +281,9 @@ The divider, its next-state gate, its buffer and the clk_half root mux are place
 clk_core root mux in the south pin gap before global placement, so that the divider's clock pin is
 the clk_core root net itself (an early, unbalanced sink) and the clk_half trunks start on a
 shortest way to their sinks. The divider's output then crosses the band once, on the clk_half
-trunks. In the block build the divider's origin lies 10.9 um above the clk_core root mux's, and
-those of its buffer, its next-state gate and the clk_half root mux within 15.1 um of it in x plus
-y.
+trunks. In the block build the divider's origin lies 11.5 um east of the clk_core root mux's and
+5.4 um above it, and those of its buffer, its next-state gate and the clk_half root mux within
+14.1 um of it in x plus y.
 
 The forwarded ``east_clk`` port is driven by its port buffer, which hangs on a clk_half leaf as
 the tree gives it, so east_clk leaves with the clk_half registers and the port buffer after them.
@@ -431,9 +439,9 @@ final`` at ``8b37f27``, with the script's stage model and the gate stage added. 
 run needs a sink file of ``flow/clock_sinks.tcl``, which was not made on this layout. The other
 rows are those of the release 1.0 budget (final layout of ``af3474f``, run record "Clock budget of release 1.0")
 and were not recomputed. Their registers have moved since, and the memory macros stand where they
-stood. No floor was recomputed on the release build of 1.6. Its clk0 pins and clk_core port stand
-where the memory rows took them (section SRAM clock gates), and its root mux stands beside the port
-as the model has it.
+stood. No floor was recomputed on the release builds of 1.8. The block build's clk0 pins and
+clk_core port stand where the memory rows took them (section SRAM clock gates), and its root mux
+stands beside the port as the model has it.
 
 ========  =======================  ================================  ========  ======  =====  ======  =========
 clock     class                    sink with the highest floor       distance  trunk   floor  margin  layout
@@ -497,19 +505,19 @@ for hclk, without the derate unless marked.
 ========  ======  ======================  ======  =======  ========  =====
 tree      sinks   point                   latest  derated  earliest  skew
 ========  ======  ======================  ======  =======  ========  =====
-clk_core  10,404  clock stage, placed     3.095   3.250    2.682     0.414
-clk_core  10,404  global route            3.159   3.317    2.655     0.503
-clk_core  10,404  final, extracted        3.209   3.370    2.864     0.346
-clk_half  170     clock stage, placed     3.124   3.280    2.812     0.312
-clk_half  170     global route            3.161   3.319    2.816     0.346
-clk_half  170     final, extracted        3.175   3.334    2.855     0.320
-hclk      275     clock stage, placed     1.400   1.470    1.085     0.315
-hclk      275     global route            1.379   1.448    1.084     0.296
-hclk      275     final, extracted        1.365   1.433    1.103     0.262
+clk_core  10,404  clock stage, placed     3.072   3.225    2.656     0.416
+clk_core  10,404  global route            3.130   3.287    2.613     0.517
+clk_core  10,404  final, extracted        3.176   3.335    2.808     0.368
+clk_half  170     clock stage, placed     3.106   3.262    2.765     0.341
+clk_half  170     global route            3.208   3.368    2.764     0.444
+clk_half  170     final, extracted        3.057   3.210    2.785     0.272
+hclk      275     clock stage, placed     1.423   1.495    1.212     0.212
+hclk      275     global route            1.415   1.486    1.203     0.212
+hclk      275     final, extracted        1.428   1.499    1.116     0.312
 ========  ======  ======================  ======  =======  ========  =====
 
-On the final layout the 180 crossing registers lie between 2.914 and 3.082 ns and the clk_half
-sinks between 2.855 and 3.175 ns. In shift at ss the skew over the three trees runs from clk_half's
+On the final layout the 180 crossing registers lie between 2.931 and 3.109 ns and the clk_half
+sinks between 2.785 and 3.057 ns. In shift at ss the skew over the three trees runs from clk_half's
 earliest sink to clk_core's latest.
 
 The clock report of ``make reports`` on the same build gives the skews on derated arrivals
@@ -519,45 +527,45 @@ Every skew is within 0.5 ns at ss and ff in both modes on both builds:
 ==================================  ==========  ==========  ============  ============
 skew, ns                            block, ss   block, ff   compact, ss   compact, ff
 ==================================  ==========  ==========  ============  ============
-clk_core                            0.363       0.159       0.427         0.157
-clk_half                            0.336       0.154       0.255         0.100
-hclk                                0.276       0.098       0.190         0.084
-scan_clk over the three trees       0.431       0.170       0.427         0.209
-crossing, clk_core to clk_half      0.274       -0.114      -0.243        -0.088
-crossing, clk_half to clk_core      0.116       0.086       0.239         0.073
+clk_core                            0.387       0.149       0.408         0.177
+clk_half                            0.286       0.131       0.304         0.108
+hclk                                0.327       0.114       0.260         0.105
+scan_clk over the three trees       0.475       0.214       0.414         0.221
+crossing, clk_core to clk_half      -0.251      -0.136      0.342         0.105
+crossing, clk_half to clk_core      0.312       0.144       0.103         0.021
 ==================================  ==========  ==========  ============  ============
 
 Each crossing row gives the skew of largest size, with its sign, over the 956 register pairs
-from clk_core to clk_half or the 32 pairs back. The report's derated insertion at ss is 3.370 ns
-on clk_core, 3.334 ns on clk_half and 1.433 ns on hclk on the block build, and 3.518, 3.399 and
-1.259 ns on the compact build, whose clk_core insertion without the derates is 3.351 ns against
+from clk_core to clk_half or the 32 pairs back. The report's derated insertion at ss is 3.335 ns
+on clk_core, 3.210 ns on clk_half and 1.499 ns on hclk on the block build, and 3.383, 3.437 and
+1.437 ns on the compact build, whose clk_core insertion without the derates is 3.222 ns against
 the specification's 3.5 ns. On both builds the crossing check finds no crossing register behind a
 delay cell, each of the 180 passing 5 cells below the root mux.
 
-The clock stage (``4_1_cts.log``) resized 1,416 clk_core cells, 11 hclk cells, 26 cells of the
-crossing branch and no clk_half cell, put a first-level pad ahead of 642 cells and padded 7
-clk_half leaves. The scan_clk branches hold 5 delay cells there. Its summary line, on derated
-arrivals at the end of the balance::
+The clock stage (``4_1_cts.log``) resized 1,631 clk_core cells, 7 hclk cells, 1 clk_half cell and
+22 cells of the crossing branch, put a first-level pad ahead of 684 cells and padded 8 clk_half
+leaves. The scan_clk branches hold 6 delay cells there. Its summary line, on derated arrivals at
+the end of the balance::
 
-    cts: 10404 clk_core sinks 2.812 to 3.243 ns, 170 clk_half 2.939 to 3.273, 275 hclk 1.145 to 1.473, crossing registers 2.937 to 3.120
+    cts: 10404 clk_core sinks 2.781 to 3.222 ns, 170 clk_half 2.883 to 3.231, 275 hclk 1.268 to 1.489, crossing registers 3.030 to 3.161
 
-The ECO's func round (``5_2_eco.log``) first made 198 tree cells stronger for their slew on the
-routed wires. It then added 565 clock cells for the clk_core window in three passes, on 2,243,
-366 and 8 early pins, and took none back. It kept all 7 clk_half pads, found no clk_half leaf past
-3.322 ns to resize, and resized 11 cells of the crossing branch toward 3.192 ns, which left the
-crossing registers at 3.014 to 3.203 ns (derated). The taps ended as a clkbuf_4 and a clkbuf_1,
-with the divider's clock pin at 0.232 ns at ss against a bound of 0.232 ns. The slew check after
-the balance made none of its 536 balance cells stronger. The shift round (``5_3_eco.log``) added
-one clkbuf_1 to the scan_clk branch of hclk.
+The ECO's func round (``5_2_eco.log``) first made 112 tree cells stronger for their slew on the
+routed wires. It then added 647 clock cells for the clk_core window in three passes, on 2,547,
+397 and 36 early pins, and took none back. It kept 6 of the 8 clk_half pads, found no clk_half leaf
+past 3.244 ns to resize, and resized 16 cells of the crossing branch toward 3.114 ns, which left
+the crossing registers at 3.078 to 3.260 ns (derated). The taps stayed clkbuf_1, with the
+divider's clock pin at 0.231 ns at ss against a bound of 0.231 ns. The slew check after the
+balance made no balance cell stronger. The shift round (``5_3_eco.log``) added two clkbuf_1 to the
+scan_clk branch of hclk.
 
 The sign-off's clocks check on the same layout passes all 16 of its items. Its register clock
-slew at tt (``clock_slew_ps`` of the report) is 141.854 ps against 150 ps, in func and in shift,
-at the divider's clock pin on the clk_core root, with none of the 10,842 pins over (142.5 ps at the
-same pin in the release build of 1.4). Its port register skews at ss are 0.126 ns on clk_core (at
-most 0.5), 0.210 ns on clk_half (at most 0.6), 0.163 ns on hclk (at most 0.6) and 0.216 ns on
-scan_clk in shift (at most 1.5). ``make run-figures`` estimates 23.0 mW for the clock network at
-tt on the workload, against 22.79 mW by the sign-off's power check. On the compact build the sign-off's clocks check
-passes all 16 items too, with a register clock slew at tt of 141.617 ps at the same pin and port
-register skews at ss of 0.128 ns on clk_core, 0.148 ns on clk_half, 0.118 ns on hclk and
-0.185 ns on scan_clk in shift. ``make run-figures`` estimates 23.7 mW for its clock network,
-against 23.58 mW by the sign-off's power check.
+slew at tt (``clock_slew_ps`` of the report) is 142.298 ps against 150 ps, in func and in shift,
+at the divider's clock pin on the clk_core root, with none of the 10,842 pins over. Its port
+register skews at ss are 0.119 ns on clk_core (at most 0.5), 0.195 ns on clk_half (at most 0.6),
+0.163 ns on hclk (at most 0.6) and 0.333 ns on scan_clk in shift (at most 1.5). ``make
+run-figures`` estimates 23.0 mW for the clock network at tt on the workload, against 22.91 mW by
+the sign-off's power check. On the compact build the sign-off's clocks check passes all 16 items
+too, with a register clock slew at tt of 143.689 ps at the same pin, and port register skews at ss
+of 0.114 ns on clk_core, 0.188 ns on clk_half, 0.110 ns on hclk and 0.215 ns on scan_clk in
+shift. ``make run-figures`` estimates 23.3 mW for its clock network, against 23.15 mW by the
+sign-off's power check.
