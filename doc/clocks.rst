@@ -118,7 +118,7 @@ hub's wire. Every hub thus sits two repeaters from the root, and the root mux dr
 eight trunk inputs, the first crossing tap and the divider, so that it needs no fan buffers. The
 divider is the one register on that net, so its clock slew follows the net's whole load, and the
 sign-off judges it at tt against 150 ps. On the block the trunks stand within 40.5 um of the root
-mux. On the compact outline the placement's legalization left them up to 152.6 um away, in the
+mux. On the compact outline the power stage's database holds them up to 152.6 um away, in the
 channel between the south SRAMs, and the root trunk stage ``5_5_root`` legalizes them beside the
 root mux again after the power stage and routes the root net and their outputs anew, which took
 them within 23.4 um and the divider's clock slew at tt from 0.1792 to 0.1462 ns on the stage's own

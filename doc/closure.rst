@@ -234,11 +234,11 @@ latch, and with the links left as they were it must fail because the links after
 the chain list it wrote. In the second case the chain list, made from the chains as the first case
 traced them, puts a first stage ahead of a latch where the links do not. The reorder must stop on
 the first link that does not match the list and write no list. The target is part of ``make
-reports-bad``. On the block build the first case moved ``u_rsp_fifo.u_sync_write_pointer.stage1[2]``
-to the end of its run, and the reorder put ``u_ahb.hrdata[26]`` between it and ``scan_lockup_0_0``
-with the links of all eight chains as its list. The second case stopped at the link from
-``u_ahb.hrdata[26]`` to ``u_cmd_fifo.u_sync_read_pointer.stage1[2]``, which passes
-``u_ahb.bus_reset``. On the compact build the first case moved
+reports-bad``. On the block build the first case's copy ended a run with
+``u_rsp_fifo.u_sync_write_pointer.stage1[2]``, and the reorder put ``u_ahb.hrdata[26]`` between it
+and ``scan_lockup_0_0``, with the links of all eight chains as its list. The second case stopped at
+the link from ``u_ahb.hrdata[26]`` to ``u_cmd_fifo.u_sync_read_pointer.stage1[2]``, which passes
+``u_ahb.bus_reset``. On the compact build the copy ended a run with
 ``u_cmd_fifo.u_sync_read_pointer.stage1[0]``, and the reorder put ``u_ahb.hrdata[25]`` between it
 and the latch. The second case stopped at the link from ``u_ahb.hrdata[25]`` to
 ``u_rsp_fifo.u_sync_write_pointer.stage1[2]``, which passes ``u_cmd_fifo.storage[2][27]``.
@@ -263,25 +263,23 @@ latch                load, block                               load, compact
 ``scan_lockup_7_1``  ``u_gearbox.out_line_count[11]``          ``u_gearbox.out_line_count[4]``
 ===================  ========================================  ========================================
 
-The bad copy is part of ``make reports-bad``. On both builds the copy whose ``scan_lockup_0_0``
-also drives the D input of its load (``u_curv_a.selected_last`` on the block,
+The bad copy is part of ``make reports-bad``. On both builds the copy whose ``scan_lockup_0_0`` also
+drives the D input of its load (``u_curv_a.selected_last`` on the block,
 ``u_seq_table.entries[12].fields[112]`` on the compact build) failed the proof as intended. The
-sign-off's equivalence proof with scan_en at 0 covers the latches too,
-on both builds. The paths out of the latches keep their one-period bound, and scan_clk's paths
-into them stay timed in shift.
+sign-off's equivalence proof with scan_en at 0 covers the latches too, on both builds. The paths out
+of the latches keep their one-period bound, and scan_clk's paths into them stay timed in shift.
 
 The worst hold in shift at ff in the hold report is 0.152 ns on the block, at the data pin of
 ``u_rot_v.sample_delay[3][3]``, and 0.120 ns on the compact build, at the data pin of
 ``u_gearbox.east_data[125]``. ``east_clk`` is a clock in shift as in func, so the report does not
 time the port as an output. The sign-off's worst shift hold at ff is 0.145 ns on the block, from
-``u_gearbox.beat_data[83]`` to ``u_gearbox.east_data[83]``, and 0.118 ns on the compact build,
-on the path into the hold report's ``u_gearbox.east_data[125]`` from ``u_gearbox.beat_data[125]``.
-scan_clk's skew over
-the three trees is 0.475 ns at ss on the block and 0.414 ns on the compact build. ``make sim-scan``
-shifts a pattern through every chain of the final netlist in the simulator, in the order that the
-ECO's shift round leaves, and compares it at the scan outputs, and ``make sim-scan-bad`` breaks
-chain 3. On both builds all eight chains of 1,355 flops passed in the two-state and the
-four-state run, and the broken copy failed in both, its chain 3 one cycle short.
+``u_gearbox.beat_data[83]`` to ``u_gearbox.east_data[83]``, and 0.118 ns on the compact build, on
+the path into the hold report's ``u_gearbox.east_data[125]`` from ``u_gearbox.beat_data[125]``.
+scan_clk's skew over the three trees is 0.475 ns at ss on the block and 0.414 ns on the compact
+build. ``make sim-scan`` shifts a pattern through every chain of the final netlist in the simulator,
+in the order that the ECO's shift round leaves, and compares it at the scan outputs, and ``make
+sim-scan-bad`` breaks chain 3. On both builds all eight chains of 1,355 flops passed in the
+two-state and the four-state run, and the broken copy failed in both, its chain 3 one cycle short.
 
 Fixed latency
 -------------
@@ -547,10 +545,10 @@ The final stage reads the database that ``FINISH_FROM`` names: the power stage's
 outline, and on the compact outline that of the root trunk stage ``5_5_root``
 (``flow/root_trunks.tcl``), which follows the power stage there. The divider is the one register
 on the clk_core root net, which the root mux (a mux2_8) drives, so its clock slew follows the
-net's whole load, and the sign-off judges it at tt against 150 ps. The compact outline's placement
-legalizes the eight clkbuf_16 sector trunks of clk_core up to 152.6 um from the root mux, in the
-channel between the south SRAMs, and their wires load the root net, where the block's stand within
-40.5 um. The stage reads the power stage's routed database, locks every other cell, legalizes the
+net's whole load, and the sign-off judges it at tt against 150 ps. On the compact outline the
+power stage's database holds the eight clkbuf_16 sector trunks of clk_core up to 152.6 um from the
+root mux, in the channel between the south SRAMs, and their wires load the root net, where the
+block's stand within 40.5 um. The stage reads the power stage's routed database, locks every other cell, legalizes the
 trunks beside the root mux and routes the root net and the trunks' outputs again, with the antenna
 passes of the other stages. Where the moved trunks leave setup at ss under the power stage's
 margins on its own extraction, it repairs setup as the power stage does and routes the changes.

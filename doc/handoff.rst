@@ -250,14 +250,14 @@ SRAM clock gates).
 
 The chip balances its clock pins to the insertion below, which differs between the outlines. The
 first table gives what the timing model carries: rise edges, without derates, from a clock edge at
-the pin with no transition, as each corner's view session prints them (``views_<corner>.log``).
-The session prints clk_half apart, counted from the clk_core port through the divider. The
-clk_core pin's clock tree paths take in the clk_half registers. On the block outline clk_core's
-latest register comes after clk_half's at every corner, so the maximum on that pin is a
-sequence-table register. On the compact outline it does so at tt and ff, but at ss clk_half's
-latest register comes 0.051 ns after clk_core's, so there the Liberty's maximum on the clk_core pin
-is that register's 3.208 ns. The minimum is the divider register (``u_clk_div.divided$_DFF_P_``) on both. ``east_clk`` is the arrival
-at the east port after the clk_core edge.
+the pin with no transition, as each corner's view session prints them (``views_<corner>.log``). The
+session prints clk_half apart, counted from the clk_core port through the divider. The clk_core
+pin's clock tree paths take in the clk_half registers. On the block outline clk_core's latest
+register comes after clk_half's at every corner, so the maximum on that pin is a sequence-table
+register. On the compact outline it does so at tt and ff, but at ss clk_half's latest register comes
+0.051 ns after clk_core's, so there the Liberty's maximum on the clk_core pin is that register's
+3.208 ns. The minimum is the divider register (``u_clk_div.divided$_DFF_P_``) on both. ``east_clk``
+is the arrival at the east port after the clk_core edge.
 
 =======  ================  ========  ========  ========  ========  ========  ========  ========
 outline  corner            clk_core  clk_core  clk_half  clk_half  hclk      hclk      east_clk
@@ -483,9 +483,9 @@ chain  members  flops  trees
 =====  =======  =====  ===================================================================
 
 ``make sim-scan`` shifts a pattern through every chain of the final netlist and ``make
-sim-scan-bad`` fails on a copy with chain 3 one flop short. On both builds every chain passed in
-the two-state and the four-state run, and the short copy failed in both.
-``handoff-check`` read the chain lengths above in both scan orders.
+sim-scan-bad`` fails on a copy with chain 3 one flop short. On both builds every chain passed in the
+two-state and the four-state run, and the short copy failed in both. ``handoff-check`` read the
+chain lengths above in both scan orders.
 
 Spare cells
 -----------
@@ -754,23 +754,23 @@ crossing skew, clk_half to clk_core    0.312    0.103
 clk_core insertion without derates     3.176    3.222
 =====================================  =======  =======
 
-The largest crossing skew leaves a chip-level change to the clock ports' drivers or loads
-0.288 ns of the 0.6 ns target on the block outline and 0.258 ns on the compact one, and the
-clk_core insertion keeps 0.324 and 0.278 ns under the specification's 3.5 ns. On the block outline
-the sign-off's least setup slack is 0.469 ns at ss in func, on the SRAM read path from
+The largest crossing skew leaves a chip-level change to the clock ports' drivers or loads 0.288 ns
+of the 0.6 ns target on the block outline and 0.258 ns on the compact one, and the clk_core
+insertion keeps 0.324 and 0.278 ns under the specification's 3.5 ns. On the block outline the
+sign-off's least setup slack is 0.469 ns at ss in func, on the SRAM read path from
 ``u_start_rate_a.u_macro/dout0[11]`` to ``u_engine.table_read_data[11]`` (an estimate), and its
 least hold is 0.145 ns at ff in shift, from ``u_gearbox.beat_data[83]`` to
-``u_gearbox.east_data[83]``, and 0.149 ns at ff in func, at ``u_rot_v.sample_delay[5][17]``.
-On the compact outline the least setup slack is 0.557 ns at ss in func, from
-``u_sincos.cos_h_e8[2]`` to ``u_rot_h.in_phase_cos_low_e9[23]``, and the least hold 0.118 ns at ff
-in shift, from ``u_gearbox.beat_data[125]`` to ``u_gearbox.east_data[125]``, and 0.147 ns at ff in
-func, at the ``east_data[18]`` port. The SRAMs have a typical view only, so every SRAM figure at ss and ff is the
+``u_gearbox.east_data[83]``, and 0.149 ns at ff in func, at ``u_rot_v.sample_delay[5][17]``. On the
+compact outline the least setup slack is 0.557 ns at ss in func, from ``u_sincos.cos_h_e8[2]`` to
+``u_rot_h.in_phase_cos_low_e9[23]``, and the least hold 0.118 ns at ff in shift, from
+``u_gearbox.beat_data[125]`` to ``u_gearbox.east_data[125]``, and 0.147 ns at ff in func, at the
+``east_data[18]`` port. The SRAMs have a typical view only, so every SRAM figure at ss and ff is the
 typical one derated (section Views).
 
 Neither outline's flow has a route mend stage or a listed remedy (Closure of the known risks,
 section Route mend). The compact outline's root trunk stage moves the clk_core sector trunks and
 routes their nets after the power stage, and it repairs setup alone: its rechecks read the shift
-hold at ff at 0.120 ns, exactly the stage's hold margin, at ``u_gearbox.east_data[125]``, where the sign-off reads
-0.118 ns.
-The sign-off's antenna and routing checks pass on both layouts. Wires drawn after a stage's last
-repair are judged by those checks alone, so a metal change must be read by them again.
+hold at ff at 0.120 ns, exactly the stage's hold margin, at ``u_gearbox.east_data[125]``, where the
+sign-off reads 0.118 ns. The sign-off's antenna and routing checks pass on both layouts. Wires drawn
+after a stage's last repair are judged by those checks alone, so a metal change must be read by them
+again.
