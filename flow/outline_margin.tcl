@@ -4,8 +4,8 @@
 # flow's: 0.184 ns under the flow's own timing on west_data_v[23] in the first compact build,
 # against 0.080 ns on the block's release build (Release 1.7 run record, section Setup between
 # the stage and the sign-off). The stages that repair or judge setup therefore time the west
-# inputs 0.20 ns later than the constraints do. The block's outline takes no margin, so that its
-# layout stays release 1.6's.
+# inputs 0.20 ns later than the constraints do. The block's outline takes no margin: its flow
+# stays release 1.6's, whose builds keep the setup target by the sign-off.
 set west_port_margin [dict get {block 0.0 compact 0.20} $outline]
 
 proc read_outline_margin {} {
