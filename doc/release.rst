@@ -75,7 +75,10 @@ Figures
 
 Every 1.8 figure comes from the release builds (``make final`` at 8 threads for the block, ``make
 final OUTLINE=compact`` at 4 threads with placement seed 2 for the compact outline), the whole
-``signoff run --record`` on each (SIGNOFF PASS, 29 checks) and ``make reports`` on each.
+``signoff run --record`` on each (SIGNOFF PASS, 29 checks) and ``make reports`` on each. ``make
+signoff`` in a fresh clone of the release commit with an empty ``HOME`` rebuilt both layouts byte
+for byte, said SIGNOFF PASS for both configurations (30 checks, record 21 of 21 and 22 of 22) and
+passed every project check, exit 0 in 107m59s; CI passed on ``dd6462c`` in 35m30s.
 
 ===========================================  ================  ===============  ===============
 Figure                                       Limit             block            compact

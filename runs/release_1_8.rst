@@ -152,6 +152,28 @@ Excerpts::
 ``--release`` was not run on the 1.8 builds: the ``--record`` runs already show that mutants at
 a release count the design's own bench alone, 25 of 30, under its 85%.
 
+CI and the release run
+----------------------
+
+CI (``.ci/run`` in a fresh clone of ``dd6462c`` with an empty ``HOME``) passed in 35m30s, both
+outlines through placement with their flow checks, the early sign-off of each configuration, the
+core clock bench and its bad input among its steps. Later commits up to the release commit add
+records and documents.
+
+``make signoff`` in a fresh clone of the release commit ``1eaeb5a`` with an empty ``HOME`` built
+both outlines at 8 threads: the synthesized netlist, both final DEFs and routed netlists, the
+chain lists, the hand-off SDCs, LEFs and ss Liberty were byte for byte those of the release builds
+(the compact one built at 4 threads). Both sign-off runs said SIGNOFF PASS with 30 checks, the
+record compared 21 of 21 and 22 of 22 figures, and every project check passed, exit 0 in
+107m59s::
+
+    PASS  lvs          207 of 207 items passed, 2649 s        (block)
+    PASS  lvs          214 of 214 items passed, 2429 s        (compact)
+    PASS  record       21 of 21 items passed, 0 s             (block)
+    PASS  record       22 of 22 items passed, 0 s             (compact)
+    SIGNOFF PASS bsync: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS bsync_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 Pictures
 --------
 

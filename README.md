@@ -38,8 +38,11 @@ block, `make final OUTLINE=compact` at 4 threads with placement seed 2), from
 the whole `signoff run --record` on each (SIGNOFF PASS, 29 checks) and from
 `make reports` on each; the run record "Release 1.8" gives every run. CI
 passed on `dd6462c`, whose flow and RTL the release commit keeps, in 35m30s.
-The release run of `make signoff` in a fresh clone of `1eaeb5a` was under way
-at this commit.
+`make signoff` in a fresh clone of the release commit `1eaeb5a` with an empty
+HOME rebuilt both layouts byte for byte, said SIGNOFF PASS for both
+configurations (30 checks each, record 21 of 21 and 22 of 22) and passed every
+project check, exit 0 in 107m59s. Later commits change documents, records and one
+comment of the flow.
 
 | target | limit | block | compact | check |
 |---|---|---|---|---|
