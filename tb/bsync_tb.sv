@@ -923,12 +923,29 @@ module bsync_tb;
     check_run_tables(64);
   endtask
 
-  // core reset alone in mid-traffic, the first access after it, and the clk_half sweep
+  // core reset alone in mid-traffic, the first access after it, the clk_half sweep, and clk_core
+  // stopped in a core reset
   task automatic setup_small();
     load_tables(0, 4);
     load_tables(1, 3);
     load_entry(0, 0, 4, 3, 1, 1, random32(), random32());
     load_entry(1, 1, 3, 2, 0, 1, random32(), random32());
+  endtask
+
+  // Asserts core_rst_n and stops clk_core low before the core's synchronizer has taken it, with no
+  // rising clk_core edge after the fall or with one. east_clk is low when the clock stops, so that
+  // its phases stay whole.
+  task automatic stop_core_clock(input bit one_edge);
+    if (one_edge)
+      @(posedge east_clk);
+    else
+      @(negedge east_clk);
+    #(0.5 + real'(random_range(0, 100)) / 100.0 * (core_period / 2.0 - 1.0));
+    core_rst_n = 1'b0;
+    if (one_edge)
+      @(posedge clk_core);
+    @(negedge clk_core);
+    core_clock_on = 0;
   endtask
 
   task automatic run_core_reset();
@@ -979,6 +996,36 @@ module bsync_tb;
       u_west.plan.schedule.delete();
       bus_cycles(6);
     end
+
+    // clk_core stopped in a core reset: every transfer ends with ERROR and changes nothing
+    for (int n = 0; n < 4; n++) begin
+      wait_quiet();
+      bus_cycles(random_range(0, 6));
+      stop_core_clock(n % 2);
+      bus_cycles(random_range(0, 10));
+      submit(0, PARAMS, '0);
+      submit(1, probe, random32());
+      submit(0, probe, '0);
+      submit(1, CTRL, 32'd1);
+      submit(1, table_address(random_range(0, 1), random_range(0, 1), random_range(0, 2)), random32());
+      submit(1, ENTRY_BASE + 16'd8, random32());
+      submit(0, ENTRY_BASE, '0);
+      collect();
+      bus_cycles(random_range(0, 40));
+
+      // clk_core runs for the last 300 ns of the reset
+      core_clock_on = 1;
+      @(posedge clk_core);
+      #(300.0 + real'(random_range(0, 1000)) / 10.0);
+      core_rst_n = 1'b1;
+      bus_cycles(8);
+      check_registers();
+      check_read(probe);
+      check_entries(0, 2);
+      check_tables(0, 4);
+      check_tables(1, 3);
+    end
+
     start(2);
     u_west.plan.lines_full_rate(3, 32, 0);
     wait_quiet();

@@ -11,12 +11,14 @@ module bsync_tb_east (
 
   realtime phase_length = 12.0;
   realtime settle = 96.0;
+  int settle_edges = 8;
 
   realtime last_rise = -1.0;
   realtime previous_rise = -1.0;
   realtime last_fall = -1.0;
   realtime reset_fall = -1.0e9;
   realtime reset_rise = -1.0e9;
+  int reset_edges = 0;
   bit reset_seen_since_rise = 0;
   realtime change_times[$];
 
@@ -42,6 +44,7 @@ module bsync_tb_east (
 
   always @(negedge core_rst_n) begin
     reset_fall = $realtime;
+    reset_edges = 0;
     reset_seen_since_rise = 1;
     if (counting_release && !test_mode && armed)
       fail($sformatf("core_rst_n fell at %0.3f ns, before the first clk_half edge after its release at %0.3f ns",
@@ -103,6 +106,8 @@ module bsync_tb_east (
     last_clk_edge = $realtime;
     if (counting_release)
       release_edges++;
+    if (!core_rst_n)
+      reset_edges++;
     #1;
     // every change of the east outputs falls on an east_clk rise
     while (change_times.size() != 0) begin
@@ -111,8 +116,10 @@ module bsync_tb_east (
       if (armed && !near(t, last_rise) && !near(t, previous_rise))
         fail($sformatf("east outputs changed at %0.3f ns, away from an east_clk rise", t));
     end
-    // a fall in this very time step may not be recorded yet; the older fall then lies before the last rise
-    if (armed && !core_rst_n && reset_fall > reset_rise && $realtime - reset_fall > settle && !test_mode) begin
+    // a fall in this very time step may not be recorded yet; the older fall then lies before the last rise.
+    // The clear is counted in clk_core edges as well, since clk_core may stop while core_rst_n is low.
+    if (armed && !core_rst_n && reset_fall > reset_rise && $realtime - reset_fall > settle
+        && reset_edges >= settle_edges && !test_mode) begin
       if (east_clk !== 1'b0 || east_valid !== '0 || east_tag !== '0 || east_data !== '0) begin
         if (uncleared_count == 0)
           fail($sformatf("east outputs not cleared in core reset: clk %b valid %b tag %h", east_clk, east_valid, east_tag));
