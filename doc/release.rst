@@ -57,8 +57,10 @@ What changed
   off.
 * Bench. ``make sim-core-clock`` stops clk_core in a core reset and powers up without it, and
   ``make sim-core-clock-bad`` shows every run failing on the top before the mend. The sign-off
-  runs the bench as an extra bench of both configurations. The FIFO unit bench drives the new
-  clears from a raw core reset.
+  runs the bench as an extra bench of both configurations. The top-level bench's ``core_reset``
+  test ends with four core resets in which clk_core stops, each with seven transfers that must
+  end with ERROR (Testbench, section Core reset with clk_core stopped). The FIFO unit bench drives
+  the new clears from a raw core reset.
 * Layout. Both outlines were built once from the new RTL with 1.7's flow. The compact outline's
   flow has a stage after the power stage that sets the clk_core trunks beside the root mux and
   routes the changes (``flow/root_trunks.tcl``): on the first compact build the sign-off read
@@ -78,7 +80,10 @@ final OUTLINE=compact`` at 4 threads with placement seed 2 for the compact outli
 ``signoff run --record`` on each (SIGNOFF PASS, 29 checks) and ``make reports`` on each. ``make
 signoff`` in a fresh clone of the release commit with an empty ``HOME`` rebuilt both layouts byte
 for byte, said SIGNOFF PASS for both configurations (30 checks, record 21 of 21 and 22 of 22) and
-passed every project check, exit 0 in 107m59s; CI passed on ``dd6462c`` in 35m30s.
+passed every project check, exit 0 in 107m59s; CI passed on ``dd6462c`` in 35m30s. At
+``50d1dd5``, which adds the top-level bench's clk_core-stop rounds, the flow rebuilt both layouts
+byte for byte (the GDS but for its time stamps) and ``signoff run --release`` on each said
+SIGNOFF PASS (30 checks, gatesim on the final netlists, mutants 26 of 30 and 20 of 20), with mutants and coverage by the design's own bench alone.
 
 ===========================================  ================  ===============  ===============
 Figure                                       Limit             block            compact
@@ -103,7 +108,7 @@ register clock slew                          150 ps            142.3 ps         
 SRAM input slew at ss                        0.20 ns           0.169 ns         0.170 ns
 static IR drop, vccd1 / vssd1                3% per rail       0.399 / 0.315%   0.376 / 0.377%
 LVS                                          clean             207 of 207       214 of 214
-mutants, all / control (extra bench in)      85% / 70%         26/30, 20/20     26/30, 20/20
+mutants, all / control, own bench alone      85% / 70%         26/30, 20/20     26/30, 20/20
 ===========================================  ================  ===============  ===============
 
 Open items
@@ -111,16 +116,12 @@ Open items
 
 The pending list of the sign-off is empty. What remains open:
 
-* At a release the sign-off counts the design's own bench alone for mutants, and the locked
-  bench, whose clk_core never stops, catches 25 of 30 (83.3%, under 85%): the new draw inverts
-  ``test_mode`` at the clear's ``or2_1``, which only the core clock bench catches. ``signoff run
-  --release`` therefore fails its mutants check on both configurations, and 1.8 is signed off by
-  the whole run without ``--release``.
 * A low pulse of ``core_rst_n`` that the core misses can still clear the hclk side, after which
   the FIFO sides disagree until the next reset; the interface excludes such a pulse (K3).
-* The core clock bench does not start a transfer between the fall of ``core_rst_n`` and the stop
-  of clk_core, nor in the 6 hclk cycles after the release, and does not run in four-state
-  simulation (Testbench, section Core reset without clk_core).
+* Neither the core clock bench nor the top-level bench's clk_core-stop rounds start a transfer
+  between the fall of ``core_rst_n`` and the stop of clk_core, nor in the 6 hclk cycles after the
+  release, and the core clock bench does not run in four-state simulation (Testbench, sections
+  Core reset with clk_core stopped and Core reset without clk_core).
 * The compact outline needs its root trunk stage: the clk_core trunks are legalized away from the
   root mux in the channel between the south SRAMs, and the divider's clock slew stays under
   150 ps only by setting them back (143.7 ps by the sign-off, 0.1462 ns by the stage's own

@@ -149,8 +149,10 @@ Excerpts::
     SIGNOFF PASS bsync: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS bsync_compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-``--release`` was not run on the 1.8 builds: the ``--record`` runs already show that mutants at
-a release count the design's own bench alone, 25 of 30, under its 85%.
+``--release`` was not run on the 1.8 builds then: the ``--record`` runs already showed that
+mutants at a release count the design's own bench alone, 25 of 30, under its 85%. The section
+Release bars below gives the ``--release`` runs after the top-level bench took its clk_core-stop
+rounds.
 
 CI and the release run
 ----------------------
@@ -173,6 +175,70 @@ record compared 21 of 21 and 22 of 22 figures, and every project check passed, e
     PASS  record       22 of 22 items passed, 0 s             (compact)
     SIGNOFF PASS bsync: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS bsync_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Release bars
+------------
+
+Commit ``50d1dd5`` takes ``tb/bsync_tb.sv`` and ``tb/bsync_tb_east.sv`` over unchanged from the
+specification's locked copy: test ``core_reset`` (``+test=core_reset +seed=4``) ends with four core
+resets in which clk_core stops, with no or one rising edge after the fall of ``core_rst_n``, and
+seven transfers that must each end with ERROR (Testbench, section Core reset with clk_core
+stopped). RTL, constraints and flow are the release commit's but for one comment in
+``flow/outline_margin.tcl`` (``d834b36``).
+
+On the release RTL with the new bench:
+
+* ``signoff run signoff/bsync.toml --only lock,bench,mutants,coverage``: lock 3 of 3, the twelve
+  runs pass, mutants 26 of 30 (86.7%) and 20 of 20 by the design's own bench alone, coverage
+  99.4% of lines and 98.9% of branches by it alone. Mutant 14, ``test_mode`` inverted at pin B of
+  ``u_core_rst_hclk``, is caught by ``test=core_reset,seed=4``. The same change made by hand on a
+  copy of the RTL fails that run with ``transfer at 001c not served in 40 cycles``, the first
+  transfer of the first round (a read of PARAMS).
+* ``make sim-runs``: the twelve runs pass, 8.9 s one after another, ``core_reset`` 0.40 s.
+* ``make sim-reset-bad`` fails as expected (``east: 61 releases, 0 with the first clk_half edge at
+  clk_core edge 5``), and ``make sim-xcheck`` passes.
+* The workload activity file, rebuilt because the bench's files are its inputs, is byte for byte
+  the one of the 1.8 builds, so no layout stage takes a new input from it.
+
+The comment change of ``flow/outline_margin.tcl`` after the release builds changed the floorplan
+stage's content stamp, so ``make final`` at ``50d1dd5`` redid every layout stage of both outlines
+(the block at 8 threads, the compact outline at 4 threads with placement seed 2). The final DEFs,
+routed netlists (with and without power pins), hand-off LEFs, Liberty, SDF, SPEF, SDC and chain
+lists are byte for byte those of the release builds; each GDS differs only in its BGNLIB record
+and its BGNSTR records (time stamps), every other record alike.
+
+``signoff run --release`` on each build, with its own ``--out``, both runs side by side:
+
+==========================================  ======================  ==========  =========
+run                                         verdict                 checks      time
+==========================================  ======================  ==========  =========
+``signoff/bsync.toml --release``            SIGNOFF PASS            30 passed   38m
+``signoff/bsync_compact.toml --release``    SIGNOFF PASS            30 passed   31m
+==========================================  ======================  ==========  =========
+
+Excerpts (block, then compact where it differs)::
+
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  bench        17 of 17 items passed, 34 s
+    PASS  coverage     3 of 3 items passed, 42 s
+    PASS  gatesim      24 of 24 items passed, 562 s     (synth and final, each run from seed1,
+                                                         seed2, seed3 and ones)
+    PASS  mutants      2 of 2 items passed, 643 s
+            all 86.667 % (at least 85), 26 of 30 caught
+            control 100 % (at least 70), 20 of 20 caught (3 others proved equivalent)
+            14,all,caught,"test=core_reset,seed=4",rtl/bsync.sv:84: ... inverted at pin B of u_core_rst_hclk
+    PASS  lvs          207 of 207 items passed, 2157 s
+    PASS  lvs          214 of 214 items passed, 1898 s  (compact)
+    PASS  drc          3 of 3 items passed, 2275 s
+    PASS  record       21 of 21 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s       (compact)
+    SIGNOFF PASS bsync: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS bsync_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The figures equal the ``--record`` runs': power 102.22 / 102.76 mW, setup +0.469 / +0.557 ns,
+hold +0.145 / +0.118 ns (the worst of both modes), and the record check compares every recorded
+figure. The four survivors are the four of the top-level bench's list (Testbench,
+section Mutants that the bench does not catch).
 
 Pictures
 --------

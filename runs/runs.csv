@@ -122,3 +122,5 @@ release-1.8-block-4bad6e1,final,0.469,0.000,0.145,0,0,596933,51263,102.22
 release-1.8-compact-first-4bad6e1,final,0.558,0.000,0.134,0,0,597197,not measured: final DEF replaced by the root trunk stage's,102.69
 release-1.8-compact-root-fb54f89,root trunk stage,0.407,0.000,0.120,0,not measured: stopped by the rechecks,not measured: stopped by the rechecks,not measured: stopped by the rechecks,not measured: stopped before the final layout
 release-1.8-compact-dca6194,final,0.557,0.000,0.118,0,0,597197,50837,102.76
+release-1.8-block-rebuild-50d1dd5,final,0.469,0.000,0.145,0,0,596933,51263,102.22
+release-1.8-compact-rebuild-50d1dd5,final,0.557,0.000,0.118,0,0,597197,50837,102.76

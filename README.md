@@ -14,8 +14,8 @@ are loaded over AHB-Lite. The block is one flat hardened partition in sky130
 
 | release | speed grade | slot | state |
 |---|---|---|---|
-| 1.8, commit `1eaeb5a` | clk_core 10.0 ns (100 MHz) | block's own die, 3012.08 x 1890.36 um | laid out anew; signed off |
-| 1.8, commit `1eaeb5a` | clk_core 10.0 ns (100 MHz) | compact slot, 2697.90 x 1686.36 um | laid out anew; signed off |
+| 1.8, commit `1eaeb5a` | clk_core 10.0 ns (100 MHz) | block's own die, 3012.08 x 1890.36 um | laid out anew; signed off, with the release bars at `50d1dd5` |
+| 1.8, commit `1eaeb5a` | clk_core 10.0 ns (100 MHz) | compact slot, 2697.90 x 1686.36 um | laid out anew; signed off, with the release bars at `50d1dd5` |
 | 1.7, commit `1f65337` | clk_core 10.0 ns (100 MHz) | both | signed off; carries the core reset fault |
 | 1.4, commit `c1ad74e` | clk_core 12.0 ns (83.33 MHz), clk_half and east_clk 24.0 ns | block's own die | signed off; serves the 12.0 ns grade, builds from its commit; carries the core reset fault |
 
@@ -41,8 +41,13 @@ passed on `dd6462c`, whose flow and RTL the release commit keeps, in 35m30s.
 `make signoff` in a fresh clone of the release commit `1eaeb5a` with an empty
 HOME rebuilt both layouts byte for byte, said SIGNOFF PASS for both
 configurations (30 checks each, record 21 of 21 and 22 of 22) and passed every
-project check, exit 0 in 107m59s. Later commits change documents, records and one
-comment of the flow.
+project check, exit 0 in 107m59s. Commit `50d1dd5` gives the top-level bench's
+`core_reset` test four core resets with clk_core stopped; its flow, which differs
+from the release commit's by one comment, rebuilt both layouts byte for byte
+(the GDS but for its time stamps), and `signoff run --release` on each said
+SIGNOFF PASS (30 checks each, gatesim on the synthesized and final netlists,
+mutants 26 of 30 and 20 of 20, coverage 99.4 / 98.9%). At a release mutants and
+coverage count the design's own bench alone; the table gives those figures.
 
 | target | limit | block | compact | check |
 |---|---|---|---|---|
@@ -63,7 +68,7 @@ comment of the flow.
 | SRAM input slew at ss | 0.20 ns | 0.169 ns | 0.170 ns | `make reports` |
 | static IR drop, vccd1 / vssd1 | 3% per rail | 0.399 / 0.315% | 0.376 / 0.377% | signoff `ir` |
 | coverage, lines / branches | 90% | 99.4 / 98.9% | 99.4 / 98.9% | signoff `coverage` |
-| mutants, all / control | 26 of 30, 14 of 20 | 26, 20 (25 by the locked bench alone) | 26, 20 (25 by the locked bench alone) | signoff `mutants` |
+| mutants, all / control | 26 of 30, 14 of 20 | 26, 20 | 26, 20 | signoff `mutants` |
 | antenna, DRC, LVS | clean | clean, 207 of 207 | clean, 214 of 214 | signoff `antenna`, `drc`, `lvs` |
 
 Figures that touch the SRAMs (the SRAM paths and input slews, setup on the read
@@ -75,12 +80,11 @@ bench of its own, `make sim-core-clock`, and its bad input on the unmended top);
 the constraints, scan, crossing and equivalence checks follow the change; both
 outlines are laid out once from the new RTL, the compact one with a stage that
 sets the clk_core trunks beside the root mux; five statements of the interface
-and specification corrected. The sign-off's pending list is empty.
+and specification corrected; the release bars pass on both configurations,
+the top-level bench now catching the mutant that inverts `test_mode` at the
+clear. The sign-off's pending list is empty.
 
-Open: `signoff run --release` fails the mutants check on both configurations
-(25 of 30 by the locked bench alone, whose clk_core never stops; the core clock
-bench, an extra bench, catches the 26th), so 1.8 is signed off by the whole run
-without `--release`; a `core_rst_n` pulse shorter than the interface allows can
+Open: a `core_rst_n` pulse shorter than the interface allows can
 leave the FIFO sides disagreeing; the compact outline keeps the divider's clock
 slew under 150 ps only through its root trunk stage; 1.7's open items stand
 (seed spread of both flows, SRAM typical-only views). The release notes list
