@@ -42,6 +42,7 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
+set memory_setup_uncertainty $clk_core_setup_uncertainty
 source constraints/bsync_memories.sdc
 
 source /opt/signoff/sdc.tcl

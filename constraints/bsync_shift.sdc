@@ -4,7 +4,8 @@ set_case_analysis 1 [get_ports scan_en]
 
 # scan_clk
 create_clock -name scan_clk -period 50.0 [get_ports scan_clk]
-set_clock_uncertainty -setup 1.50 [get_clocks scan_clk]
+set scan_clk_setup_uncertainty 1.50
+set_clock_uncertainty -setup $scan_clk_setup_uncertainty [get_clocks scan_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
 
 # east_clk
@@ -12,7 +13,7 @@ set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
 # mode as it carries clk_half in func. It is a clock here too, not data: the tester captures
 # nothing on it while it shifts, and the port takes no output budget.
 create_generated_clock -name east_clk -source [get_ports scan_clk] -master_clock scan_clk -divide_by 1 [get_ports east_clk]
-set_clock_uncertainty -setup 1.50 [get_clocks east_clk]
+set_clock_uncertainty -setup $scan_clk_setup_uncertainty [get_clocks east_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks east_clk]
 
 # drivers and loads
@@ -25,6 +26,7 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
+set memory_setup_uncertainty $scan_clk_setup_uncertainty
 source constraints/bsync_memories.sdc
 
 source /opt/signoff/sdc.tcl
