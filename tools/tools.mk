@@ -12,6 +12,10 @@ SYNTHESIZE = $(GATESYN) tools/synth.tcl
 # one layout stage: LAYOUT LOG SCRIPT
 LAYOUT = $(LAYPNR) -exit -no_splash -threads $(THREADS) -log
 
+# the stand-alone timer, for checks on the constraints alone: TIMING_CHECK SCRIPT
+STA ?= sta
+TIMING_CHECK = $(STA) -no_splash -exit
+
 # the timer's message for a constraint whose objects match nothing
 UNMATCHED_CONSTRAINT = 'WARNING STA-[0-9]+\] .*(not found|does nothing)'
 
