@@ -132,6 +132,38 @@ ci-flow: $(BUILD)/3_3_place.odb
 	$(call CI_CHECKS,$(BUILD)/ci_shift.log)
 	$(PYTHON) scripts/check_floorplan.py --outline $(OUTLINE) $(BUILD)/3_3_place.def $(BUILD)/2_1_floorplan.log $(BUILD)/scan_chains.txt
 
+# clock uncertainty at the SRAMs' clock pins in each mode, on the synthesized netlist, and on the
+# constraints of each mode with the pins' setup uncertainty taken off, where it must fail at the
+# port 0 of each of the eight macros and nowhere else
+MEMORY_UNCERTAINTY := build/memory_uncertainty
+.PHONY: memory-uncertainty memory-uncertainty-bad
+
+memory-uncertainty: $(NETLIST) $(SRAM_VIEWS) flow/memory_uncertainty.tcl $(CONSTRAINTS)
+	mkdir -p $(MEMORY_UNCERTAINTY)
+	for mode in func shift; do \
+	    MEMORY_MODE=$$mode MEMORY_NETLIST=$(NETLIST) MEMORY_OUT=$(MEMORY_UNCERTAINTY)/$$mode.txt \
+	        $(TIMING_CHECK) flow/memory_uncertainty.tcl > $(MEMORY_UNCERTAINTY)/$$mode.log 2>&1 || exit 1; \
+	    tail -n 1 $(MEMORY_UNCERTAINTY)/$$mode.txt | grep -qx end || { echo "$$mode: listing cut short"; exit 1; }; \
+	    grep -E '^checks read (1[6-9]|[2-9][0-9]) failures 0$$' $(MEMORY_UNCERTAINTY)/$$mode.txt || exit 1; \
+	done
+
+memory-uncertainty-bad: $(NETLIST) $(SRAM_VIEWS) flow/memory_uncertainty.tcl $(CONSTRAINTS) \
+    tests/cases/memory_setup_unset.sdc tests/cases/memory_setup_unset_shift.sdc
+	mkdir -p $(MEMORY_UNCERTAINTY)
+	for mode in func shift; do \
+	    case $$mode in func) sdc=tests/cases/memory_setup_unset.sdc wanted=0.360;; \
+	        shift) sdc=tests/cases/memory_setup_unset_shift.sdc wanted=1.500;; esac; \
+	    out=$(MEMORY_UNCERTAINTY)/bad_$$mode.txt; \
+	    MEMORY_MODE=$$mode MEMORY_SDC=$$sdc MEMORY_NETLIST=$(NETLIST) MEMORY_OUT=$$out \
+	        $(TIMING_CHECK) flow/memory_uncertainty.tcl > $(MEMORY_UNCERTAINTY)/bad_$$mode.log 2>&1; \
+	    status=$$?; test $$status -eq 1 || { echo "$$mode: exit $$status, wanted 1"; exit 1; }; \
+	    tail -n 1 $$out | grep -qx end || { echo "$$mode: listing cut short"; exit 1; }; \
+	    found=$$(grep -cE "^FAIL $$mode: u_[a-z_]+\.u_macro/clk0 setup uncertainty 0\.000 ns against $$wanted ns$$" $$out); \
+	    others=$$(grep '^FAIL' $$out | grep -vcE "^FAIL $$mode: u_[a-z_]+\.u_macro/clk0 setup uncertainty "); \
+	    echo "$$mode: exit 1, $$found of 8 ports without setup uncertainty, $$others other failures"; \
+	    test $$found -eq 8 -a $$others -eq 0 || { cat $$out; exit 1; }; \
+	done
+
 # floorplan check on a compact layout with u_start_phase_a turned to E and west_data_h[0] moved
 # below its window: it must fail on those two and on nothing else
 FLOORPLAN_BAD_FROM ?= build/compact
@@ -176,7 +208,7 @@ early: $(BUILD)/3_3_place.odb
 # reset without clk_core and its bad input, the flow through placement
 # with its checks, equivalence, and the early sign-off, and the compact outline's flow through
 # placement with its checks, the floorplan check on a spoiled copy and its early sign-off
-ci: ci-model ci-function sim-drift sim-drift-bad sim-reset-bad sim-sram-clock-bad sim-sram-clock-bench-bad sim-fifo sim-fifo-bad sim-sincos sim-sincos-bad sim-xcheck sim-core-clock sim-core-clock-bad ci-flow ci-equivalence ci-early ci-compact
+ci: ci-model ci-function memory-uncertainty memory-uncertainty-bad sim-drift sim-drift-bad sim-reset-bad sim-sram-clock-bad sim-sram-clock-bench-bad sim-fifo sim-fifo-bad sim-sincos sim-sincos-bad sim-xcheck sim-core-clock sim-core-clock-bad ci-flow ci-equivalence ci-early ci-compact
 
 ci-model:
 	$(PYTHON) -m pytest -q model/test_model.py
@@ -207,7 +239,7 @@ signoff-outline: final
 # the whole sign-off: what both outlines share is built first, then the two outlines side by side,
 # each in its own folder with its log, then the simulations that no layout changes
 SHARED_CHECKS := sim-xcheck sim-drift sim-drift-bad sim-reset-bad sim-sram-clock-bad sim-sram-clock-bench-bad sim-fifo \
-    sim-fifo-bad sim-sincos sim-sincos-bad sim-core-clock sim-core-clock-bad
+    sim-fifo-bad sim-sincos sim-sincos-bad sim-core-clock sim-core-clock-bad memory-uncertainty memory-uncertainty-bad
 signoff:
 	$(MAKE) $(NETLIST) $(SRAM_VIEWS) $(ACTIVITY)
 	mkdir -p build/signoff
