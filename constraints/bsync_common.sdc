@@ -18,18 +18,20 @@ set_clock_uncertainty -setup [expr {$clk_core_setup_uncertainty + $duty_cycle_lo
 # clk_half
 # the divider's register feeds a buffer, and the clock starts on the buffer's output so that the tree builder sees a plain cell
 create_generated_clock -name clk_half -source [get_ports clk_core] -master_clock clk_core -divide_by 2 [get_pins u_clk_div.u_buf/X]
-set_clock_uncertainty -setup 0.72 [get_clocks clk_half]
+set clk_half_setup_uncertainty 0.72
+set_clock_uncertainty -setup $clk_half_setup_uncertainty [get_clocks clk_half]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_half]
 
 # east_clk
 # clk_half forwarded at the east port, so that the formatter's data count from this pin
 create_generated_clock -name east_clk -source [get_pins u_clk_div.u_buf/X] -master_clock clk_half -divide_by 1 [get_ports east_clk]
-set_clock_uncertainty -setup 0.72 [get_clocks east_clk]
+set_clock_uncertainty -setup $clk_half_setup_uncertainty [get_clocks east_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks east_clk]
 
 # hclk
 create_clock -name hclk -period 20.0 [get_ports hclk]
-set_clock_uncertainty -setup 0.60 [get_clocks hclk]
+set hclk_setup_uncertainty 0.60
+set_clock_uncertainty -setup $hclk_setup_uncertainty [get_clocks hclk]
 set_clock_uncertainty -hold 0.05 [get_clocks hclk]
 
 # drivers and loads
@@ -42,7 +44,7 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-set memory_setup_uncertainty $clk_core_setup_uncertainty
+set memory_setup_uncertainty [expr {max($clk_core_setup_uncertainty, $clk_half_setup_uncertainty, $hclk_setup_uncertainty)}]
 source constraints/bsync_memories.sdc
 
 source /opt/signoff/sdc.tcl
