@@ -132,37 +132,38 @@ ci-flow: $(BUILD)/3_3_place.odb
 	$(call CI_CHECKS,$(BUILD)/ci_shift.log)
 	$(PYTHON) scripts/check_floorplan.py --outline $(OUTLINE) $(BUILD)/3_3_place.def $(BUILD)/2_1_floorplan.log $(BUILD)/scan_chains.txt
 
-# clock uncertainty at the SRAMs' clock pins in each mode, on the synthesized netlist, and on the
-# constraints of each mode with the pins' setup uncertainty taken off, where it must fail at the
-# port 0 of each of the eight macros and nowhere else
+# clock uncertainty at the SRAMs' clock pins in each mode, on the synthesized netlist; then on the
+# constraints of each mode with the pins' setup uncertainty taken off, where it must fail at port 0
+# of each of the eight macros and nowhere else, and on func's with the pins at clk_core's 0.36 ns,
+# where it must fail for clk_half's and hclk's larger uncertainty and nowhere else
 MEMORY_UNCERTAINTY := build/memory_uncertainty
+MEMORY_UNCERTAINTY_RUN = MEMORY_MODE=$(1) MEMORY_SDC=$(2) MEMORY_NETLIST=$(NETLIST) MEMORY_OUT=$(MEMORY_UNCERTAINTY)/$(3).txt \
+    $(TIMING_CHECK) flow/memory_uncertainty.tcl > $(MEMORY_UNCERTAINTY)/$(3).log 2>&1
+# a bad input: NAME MODE SDC, then the count and the pattern of the FAIL lines it must give
+define memory_uncertainty_bad
+	@$(call MEMORY_UNCERTAINTY_RUN,$(2),$(3),$(1)); status=$$?; out=$(MEMORY_UNCERTAINTY)/$(1).txt; \
+	    test $$status -eq 1 || { echo "$(1): exit $$status, wanted 1"; exit 1; }; \
+	    tail -n 1 $$out | grep -qx end || { echo "$(1): listing cut short"; exit 1; }; \
+	    found=$$(grep -cE '^FAIL $(5)$$' $$out); others=$$(grep '^FAIL' $$out | grep -vcE '^FAIL $(5)$$'); \
+	    echo "$(1): exit 1, $$found of $(4) failures wanted, $$others others"; \
+	    test $$found -eq $(4) -a $$others -eq 0 || { cat $$out; exit 1; }
+endef
 .PHONY: memory-uncertainty memory-uncertainty-bad
 
 memory-uncertainty: $(NETLIST) $(SRAM_VIEWS) flow/memory_uncertainty.tcl $(CONSTRAINTS)
 	mkdir -p $(MEMORY_UNCERTAINTY)
 	for mode in func shift; do \
-	    MEMORY_MODE=$$mode MEMORY_NETLIST=$(NETLIST) MEMORY_OUT=$(MEMORY_UNCERTAINTY)/$$mode.txt \
-	        $(TIMING_CHECK) flow/memory_uncertainty.tcl > $(MEMORY_UNCERTAINTY)/$$mode.log 2>&1 || exit 1; \
+	    $(call MEMORY_UNCERTAINTY_RUN,$$mode,constraints/bsync_$$mode.sdc,$$mode) || exit 1; \
 	    tail -n 1 $(MEMORY_UNCERTAINTY)/$$mode.txt | grep -qx end || { echo "$$mode: listing cut short"; exit 1; }; \
 	    grep -E '^checks read (1[6-9]|[2-9][0-9]) failures 0$$' $(MEMORY_UNCERTAINTY)/$$mode.txt || exit 1; \
 	done
 
 memory-uncertainty-bad: $(NETLIST) $(SRAM_VIEWS) flow/memory_uncertainty.tcl $(CONSTRAINTS) \
-    tests/cases/memory_setup_unset.sdc tests/cases/memory_setup_unset_shift.sdc
+    tests/cases/memory_setup_unset.sdc tests/cases/memory_setup_unset_shift.sdc tests/cases/memory_setup_core_only.sdc
 	mkdir -p $(MEMORY_UNCERTAINTY)
-	for mode in func shift; do \
-	    case $$mode in func) sdc=tests/cases/memory_setup_unset.sdc wanted=0.360;; \
-	        shift) sdc=tests/cases/memory_setup_unset_shift.sdc wanted=1.500;; esac; \
-	    out=$(MEMORY_UNCERTAINTY)/bad_$$mode.txt; \
-	    MEMORY_MODE=$$mode MEMORY_SDC=$$sdc MEMORY_NETLIST=$(NETLIST) MEMORY_OUT=$$out \
-	        $(TIMING_CHECK) flow/memory_uncertainty.tcl > $(MEMORY_UNCERTAINTY)/bad_$$mode.log 2>&1; \
-	    status=$$?; test $$status -eq 1 || { echo "$$mode: exit $$status, wanted 1"; exit 1; }; \
-	    tail -n 1 $$out | grep -qx end || { echo "$$mode: listing cut short"; exit 1; }; \
-	    found=$$(grep -cE "^FAIL $$mode: u_[a-z_]+\.u_macro/clk0 setup uncertainty 0\.000 ns against $$wanted ns$$" $$out); \
-	    others=$$(grep '^FAIL' $$out | grep -vcE "^FAIL $$mode: u_[a-z_]+\.u_macro/clk0 setup uncertainty "); \
-	    echo "$$mode: exit 1, $$found of 8 ports without setup uncertainty, $$others other failures"; \
-	    test $$found -eq 8 -a $$others -eq 0 || { cat $$out; exit 1; }; \
-	done
+	$(call memory_uncertainty_bad,bad_unset_func,func,tests/cases/memory_setup_unset.sdc,8,func: u_[a-z_]+\.u_macro/clk0 setup uncertainty 0\.000 ns against 0\.720 ns)
+	$(call memory_uncertainty_bad,bad_unset_shift,shift,tests/cases/memory_setup_unset_shift.sdc,8,shift: u_[a-z_]+\.u_macro/clk0 setup uncertainty 0\.000 ns against 1\.500 ns)
+	$(call memory_uncertainty_bad,bad_core_only,func,tests/cases/memory_setup_core_only.sdc,2,func: setup uncertainty at the macros 0\.360 ns under (clk_half_setup_uncertainty 0\.720|hclk_setup_uncertainty 0\.600) ns)
 
 # floorplan check on a compact layout with u_start_phase_a turned to E and west_data_h[0] moved
 # below its window: it must fail on those two and on nothing else

@@ -1,12 +1,14 @@
 # Clock uncertainty at the SRAMs' clock pins, read in the stand-alone timer, which takes a kind of
 # uncertainty that a pin is not given as zero there (the layout tool's timer falls back to the
 # clock's, and so cannot show a pin that lacks one). The constraints give the pins an uncertainty
-# of their own, which replaces the clock's there. The worst setup and hold check into port 0 of
-# each macro must take the mode's clock's setup uncertainty (clk_core's base, or base and
-# duty-cycle loss between opposite edges, in func; scan_clk's in shift) and the memories' hold
-# uncertainty of 0.075 ns (Specification, section Memory timing). Port 1, the second read port,
-# is tied off with its clock held low, so it must have no check; should one appear, it is held to
-# the same figures.
+# of their own, which replaces the clock's there. Its setup value, memory_setup_uncertainty, must
+# be no less than the setup uncertainty of any clock of the mode (clk_core, clk_half and east_clk,
+# hclk in func; scan_clk and east_clk in shift), and the worst setup check into port 0 of each
+# macro must take it (or, between opposite edges of clk_core, base and duty-cycle loss); the worst
+# hold check must take the memories' 0.075 ns (Specification, section Memory timing), and the
+# capturing clock must be the mode's (clk_core in func, scan_clk in shift). Port 1, the second
+# read port, is tied off with its clock held low, so it must have no check; should one appear,
+# it is held to the same figures.
 #   MEMORY_MODE func or shift, MEMORY_NETLIST a netlist of the design, MEMORY_SDC the mode's
 #   constraints unless given, MEMORY_OUT the listing
 set mode $::env(MEMORY_MODE)
@@ -30,16 +32,27 @@ proc fail {message} {
 }
 
 set clock [dict get {func clk_core shift scan_clk} $mode]
-set stated [dict get {func clk_core_setup_uncertainty shift scan_clk_setup_uncertainty} $mode]
+set clocks [dict get {
+    func {clk_core_setup_uncertainty clk_half_setup_uncertainty hclk_setup_uncertainty}
+    shift {scan_clk_setup_uncertainty}
+} $mode]
 set hold 0.075
-if {![info exists ::$stated] || ($mode eq "func" && ![info exists ::duty_cycle_loss])} {
-    fail "$mode: the constraints state no $stated or duty-cycle loss"
-    set macros {}
+set macros {}
+set missing [lmap name [concat memory_setup_uncertainty $clocks] { if {[info exists ::$name]} continue; set name }]
+if {$mode eq "func" && ![info exists ::duty_cycle_loss]} { lappend missing duty_cycle_loss }
+if {[llength $missing]} {
+    fail "$mode: the constraints state no [join $missing {, }]"
 } else {
-    set setup [set ::$stated]
+    set setup $::memory_setup_uncertainty
+    set base [set ::[lindex $clocks 0]]
     set loss [expr {$mode eq "func" ? $::duty_cycle_loss : 0.0}]
-    puts $out [format "stated %s setup uncertainty %.3f duty-cycle loss %.3f hold at the macros %.3f" \
-        $clock $setup $loss $hold]
+    puts $out [format "stated %s setup uncertainty %.3f duty-cycle loss %.3f; at the macros setup %.3f hold %.3f" \
+        $clock $base $loss $setup $hold]
+    foreach name $clocks {
+        if {$setup < [set ::$name] - 0.0005} {
+            fail [format "%s: setup uncertainty at the macros %.3f ns under %s %.3f ns" $mode $setup $name [set ::$name]]
+        }
+    }
     set macros [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*" *]
 }
 if {[llength $macros] != 8} { fail "$mode: [llength $macros] macros in the netlist, not 8" }
@@ -69,7 +82,7 @@ foreach inst $macros {
             set uncertainty 0.0
             regexp -line {^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+(?:inter-clock |clock )?uncertainty$} $text - uncertainty
             set uncertainty [expr {abs($uncertainty)}]
-            set wanted [expr {$kind eq "hold" ? $hold : ($launch_edge ne $capture_edge ? $setup + $loss : $setup)}]
+            set wanted [expr {$kind eq "hold" ? $hold : ($launch_edge ne $capture_edge ? $base + $loss : $setup)}]
             puts $out [format "%s %s %s %s to %s %s uncertainty %.3f wanted %.3f" $where $kind \
                 $launch_clock $launch_edge $capture_clock $capture_edge $uncertainty $wanted]
             if {$capture_clock ne $clock} {
