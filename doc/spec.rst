@@ -346,12 +346,14 @@ of a session.
   read -0.032 ns at ff, 0.024 ns later than the view, which asks for 0.075 ns (0.05 ns and
   0.024 ns, rounded up). The hold cells that this brings onto the data pins are followed by a
   buffer beside any pin whose slew would pass the limit below.
-* Setup uncertainty on the macro clock pins equal to the mode's clock's: 0.36 ns (clk_core) in
-  func and 1.50 ns (scan_clk) in shift. An uncertainty set on a pin takes the place of the
-  clock's there for setup and hold alike, and a timer may count a kind that the pin is not given
-  as zero, so the pins are given both. Between opposite edges of clk_core the 0.56 ns below
-  applies, as elsewhere. ``make memory-uncertainty`` reads the worst setup and hold check into
-  each macro port in both modes and holds them to these figures.
+* Setup uncertainty on the macro clock pins of the largest setup uncertainty of the mode's
+  clocks: 0.72 ns (clk_half's) in func, 1.50 ns (scan_clk's) in shift. An uncertainty set on a
+  pin takes the place of the clock's there for setup and hold alike, and a timer may count a kind
+  that the pin is not given as zero, so the pins are given both. A pin's uncertainty names no
+  clock, so it is no clock's less than its own; in func only clk_core reaches the pins, whose
+  paths into the macros thus take 0.36 ns more than clk_core's elsewhere. Between opposite edges
+  of clk_core the 0.56 ns below applies, as elsewhere. ``make memory-uncertainty`` reads the worst
+  setup and hold check into each macro port in both modes and holds them to these figures.
 
 The power stage keeps the 1.90 margin while it recovers power (Closure of the known risks,
 section Power recovery). It first repairs setup at ss to 0.18 ns with the macros at 1.90, then to
