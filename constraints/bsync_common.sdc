@@ -44,8 +44,6 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-set memory_setup_uncertainty [expr {max($clk_core_setup_uncertainty, $clk_half_setup_uncertainty, $hclk_setup_uncertainty)}]
-source constraints/bsync_memories.sdc
 
 source /opt/signoff/sdc.tcl
 

@@ -8,6 +8,10 @@ set_case_analysis 0 [get_ports {scan_in[*]}]
 
 source constraints/bsync_common.sdc
 
+# memories, with the largest setup uncertainty of the mode's clocks on their clock pins
+set memory_setup_uncertainty [expr {max($clk_core_setup_uncertainty, $clk_half_setup_uncertainty, $hclk_setup_uncertainty)}]
+source constraints/bsync_memories.sdc
+
 # scan inputs
 # The library's hold checks on SCD have no condition on the scan enable, so they stay timed with
 # scan_en held at 0, where the flops take D. They carry nothing here, which the equivalence proof

@@ -13,9 +13,9 @@ set_timing_derate -late 1.10 -cell_check $memories
 # cannot name a clock, so it is the largest setup uncertainty of the mode's clocks, and no clock
 # takes less than its own: memory_setup_uncertainty, which the file that sources this one sets.
 # In func that is clk_half's 0.72 ns, 0.36 ns above clk_core's, the only clock that reaches the
-# pins there; in shift it is scan_clk's 1.50 ns. The flow's constraints take func's value, also
-# for scan_clk's paths at its 50 ns period. On a path between opposite edges of clk_core, the
-# uncertainty between those edges takes the place of the pin's, as of the clock's.
+# pins there; in shift it is scan_clk's 1.50 ns. The flow's constraints take clk_core's
+# (constraints/bsync_flow.sdc). On a path between opposite edges of clk_core, the uncertainty
+# between those edges takes the place of the pin's, as of the clock's.
 set memory_pins [get_pins {*u_macro/clk0 *u_macro/clk1}]
 set_clock_uncertainty -setup $memory_setup_uncertainty $memory_pins
 set_clock_uncertainty -hold 0.075 $memory_pins

@@ -1,14 +1,12 @@
-# west port margin
-# The west bus runs from its pins to the rotators' first registers on long parallel wires, which
-# the sign-off's extraction reads heavier than the flow's. On the compact outline it leaves through
-# the 282 um window between the two turned macros of the west column: 0.184 ns under the flow's
-# own timing on west_data_v[23] in the first compact build (Release 1.7 run record, section Setup
-# between the stage and the sign-off). On the block's first build from the constraints of release
-# 1.9 the sign-off read 0.065 to 0.135 ns under the flow on the five worst west inputs, and
-# 0.327 ns on west_data_v[0] against the 0.35 ns kept (Release 1.9 run record). The stages that
-# repair or judge setup therefore time the west inputs 0.20 ns later than the constraints do, on
-# both outlines.
-set west_port_margin 0.20
+# west port margin of the compact outline
+# There the west bus leaves its pins through the 282 um window between the two turned macros of
+# the west column, and the sign-off's extraction reads its long parallel wires heavier than the
+# flow's: 0.184 ns under the flow's own timing on west_data_v[23] in the first compact build,
+# against 0.080 ns on the block's release build (Release 1.7 run record, section Setup between
+# the stage and the sign-off). The stages that repair or judge setup therefore time the west
+# inputs 0.20 ns later than the constraints do. The block's outline takes no margin: its flow
+# stays release 1.6's, whose builds keep the setup target by the sign-off.
+set west_port_margin [dict get {block 0.0 compact 0.20} $outline]
 
 proc read_outline_margin {} {
     if {$::west_port_margin == 0.0} return
