@@ -120,7 +120,8 @@ same stage put 3 buffers beside SRAM inputs at the end of long met4 runs (sectio
 the compact build the mend step found no pin over a limit and the stage put no such buffer.
 
 The worst slacks at the macros, in ns, with the constraints of the specification's margins (the
-SRAM hold uncertainty of 0.075 ns among them). The read data rows at the constraints' derate are
+SRAM clock pins' setup uncertainty of 0.72 ns and hold uncertainty of 0.075 ns among them), on the
+1.9 release builds, which are 1.8's layouts. The read data rows at the constraints' derate are
 the duty-cycle listing of ``make duty-paths`` (``duty_report.txt``, fall to rise at ss). The rows
 at a late derate of 1.90 on the macros are the SRAM path report of ``make reports``
 (``sram_paths_func.txt``), which reads every path into and out of the macros at ss, and the hold
@@ -133,7 +134,7 @@ read data to its register, setup at ss              0.498  0.624    ``u_start_ra
                                                                     ``u_engine.table_read_data[11]`` and ``[20]``
 the same with a late derate of 1.90 on the macros   0.183  0.301    ``u_start_rate_a.u_macro`` to
                                                                     ``table_read_data[11]`` and ``[20]``
-into the macro inputs, setup at ss, macros at 1.90  1.954  3.054    into ``u_start_phase_a.u_macro`` and
+into the macro inputs, setup at ss, macros at 1.90  1.594  2.694    into ``u_start_phase_a.u_macro`` and
                                                                     ``u_start_rate_b.u_macro``
 into the macro inputs, hold at ff                   0.235  0.240    ``u_run_rate.u_macro/din0[8]`` and
                                                                     ``din0[9]``

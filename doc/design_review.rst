@@ -50,9 +50,10 @@ K1  hclk misses a core reset while clk_core stops      core_rst_n clears the hcl
 K2  a cleared second stage reaches logic unclocked     first stage alone cleared, second syncs it      reasoning, recovery bound in the SDC      closed
 K3  a core_rst_n pulse the core misses                 shorter pulses excluded at the interface        statement only                            kept
 K4  FIFO bench leaves the new clear inputs open        driven from a raw core reset, stand-in          ``make sim-fifo``, ``sim-fifo-bad``       closed
+L1  SRAM clock pins given hold uncertainty alone       setup too, the largest of the mode's clocks     ``make memory-uncertainty``, ``-bad``     closed
 ==  =================================================  ==============================================  ========================================  ======
 
-Rows D1 to D3 and J1 to J7 are worked through in the run record "Release 1.7", rows K1 to K4 in
-the run record "Release 1.8". J6's legal sites for the clock roots and the divider serve the
-compact outline only, and the block's flow keeps release 1.6's points. J2's cause stands traced on
-both outlines.
+Rows D1 to D3 and J1 to J7 are worked through in the run record "Release 1.7", rows K1 to K4 in the
+run record "Release 1.8", row L1 in the run record "Release 1.9". J6's legal sites for the clock
+roots and the divider serve the compact outline only, and the block's flow keeps release 1.6's
+points. J2's cause stands traced on both outlines.

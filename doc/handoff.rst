@@ -399,7 +399,10 @@ scan (shift)      ``scan_in``, ``scan_en``, ``scan_out``        scan_clk        
 ================  ============================================  ========================  ========  ========
 
 The setup uncertainty is 0.36 ns on clk_core, 0.60 ns on hclk, 0.72 ns on clk_half and east_clk
-and 1.50 ns on scan_clk, with 0.05 ns for hold on each. The east outputs change only just after
+and 1.50 ns on scan_clk, with 0.05 ns for hold on each. Inside the block, the SRAMs' clock pins
+take an uncertainty of their own in both hand-off SDCs, with both kinds given: setup 0.72 ns in
+func and 1.50 ns in shift, the largest of the mode's clocks, and hold 0.075 ns (Specification,
+section Memory timing). The east outputs change only just after
 a rising edge of ``east_clk`` and the formatter captures them at the next one (Nautical-BSYNC
 interface, section East port).
 

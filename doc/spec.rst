@@ -351,9 +351,11 @@ of a session.
   pin takes the place of the clock's there for setup and hold alike, and a timer may count a kind
   that the pin is not given as zero, so the pins are given both. A pin's uncertainty names no
   clock, so it is no clock's less than its own; in func only clk_core reaches the pins, whose
-  paths into the macros thus take 0.36 ns more than clk_core's elsewhere. Between opposite edges
-  of clk_core the 0.56 ns below applies, as elsewhere. ``make memory-uncertainty`` reads the worst
-  setup and hold check into each macro port in both modes and holds them to these figures.
+  paths into the macros thus take 0.36 ns more than clk_core's elsewhere. The flow's constraints
+  time the pins with clk_core's 0.36 ns, and the sign-off judges the larger figures on the
+  layout. Between opposite edges of clk_core the 0.56 ns below applies, as elsewhere. ``make
+  memory-uncertainty`` reads the worst setup and hold check into each macro port in both modes
+  and holds them to these figures.
 
 The power stage keeps the 1.90 margin while it recovers power (Closure of the known risks,
 section Power recovery). It first repairs setup at ss to 0.18 ns with the macros at 1.90, then to
