@@ -18,6 +18,10 @@ Grade    Release        Clocks                          Slot                Stat
 10.0 ns  1.8            as 1.6                          block's own die     both laid out
                                                         and compact slot    anew, signed off,
                                                                             commit ``1eaeb5a``
+10.0 ns  1.9            as 1.6                          block's own die     1.8's layouts,
+                                                        and compact slot    new constraints,
+                                                                            signed off with
+                                                                            the release bars
 =======  =============  ==============================  ==================  ===================
 
 hclk (20.0 ns) and scan_clk (50.0 ns) are the same in both grades. Each release builds from its
@@ -33,6 +37,59 @@ releases 1.1 to 1.4 keep. A later RTL change needs a reason from a report, a rev
 test. Release 1.4 changed it for the restart clear of release 1.3 and for the SRAM clock power
 that the sign-off's power breakdown showed, release 1.5 changes it for the retiming that the
 10.0 ns grade needs, and release 1.8 for the core reset that hclk missed without clk_core.
+
+Release 1.9
+-----------
+
+Nautical-BSYNC 1.9 mends the constraints of the SRAMs' clock pins, which took a hold uncertainty
+alone. An uncertainty set on a pin takes the place of the clock's there, and the sign-off's timer
+counts a kind that the pin is not given as zero, so release 1.8's sign-off timed every setup check
+into the macros with no uncertainty (the flow's timer took clk_core's 0.36 ns there). RTL, flow,
+outlines and layouts are 1.8's: both outlines, rebuilt from the new constraints, read 1.8's
+figures, and their placement pictures are 1.8's byte for byte. The release commit gives
+``VERSION`` 1.9.
+
+What changed
+~~~~~~~~~~~~
+
+* Constraints. The SRAMs' clock pins take a setup uncertainty beside their 0.075 ns of hold. A
+  pin's uncertainty names no clock, so in the sign-off's modes it is the largest of the mode's
+  clocks: 0.72 ns in func (clk_half's; clk_core, the only clock that reaches the pins there, has
+  0.36 ns) and 1.50 ns in shift (scan_clk's). The flow's constraints give the pins clk_core's
+  0.36 ns, since the synthesis reads a pin's uncertainty for every clock where it is larger and
+  mapped 49 more cells with 0.72 ns, which moved both layouts (run record "Release 1.9"). The
+  hand-off SDCs carry both kinds on the 16 pins (Specification, section Memory timing; design
+  review L1).
+* Check. ``make memory-uncertainty`` reads the worst setup and hold check into each macro port in
+  both modes in the stand-alone timer and holds them to those figures; ``make
+  memory-uncertainty-bad`` shows it failing on three bad inputs. Both are in CI and in ``make
+  signoff``.
+* The paths into the macros take 0.36 ns more in func: with the macros at a late derate of 1.90
+  they keep 1.594 ns on the block and 2.694 ns on the compact outline (1.954 and 3.054 ns with
+  0.36 ns).
+
+Figures
+~~~~~~~
+
+The 1.9 figures are 1.8's on both outlines (section Release 1.8, Figures), from the release builds
+of 1.9 (``make final`` at 8 threads for the block, ``make final OUTLINE=compact`` at 4 threads with
+placement seed 2, from ``eec87fa``, whose RTL, constraints and flow the release commit keeps) and
+``signoff run --release`` on each: SIGNOFF PASS with 30 checks on both (record 21 of 21 and 22 of
+22, gatesim 24 of 24, mutants 26 of 30 and 20 of 20, coverage 99.4 / 98.9%, LVS 207 of 207 and 214
+of 214). ``make reports`` on each reads 1.8's skews, insertion, crossing skews, hold-buffer share
+and SRAM figures but the paths into the macros above.
+
+Open items
+~~~~~~~~~~
+
+The pending list of the sign-off is empty. 1.8's open items stand (section Release 1.8, Open
+items). The block keeps no west port margin: the sign-off reads its west inputs up to 0.135 ns
+under the flow's timing, and the compact outline's 0.20 ns margin cost the block 4,100 to
+5,000 um2, over its area goal; its release build keeps 0.469 ns of setup, the west inputs not
+among its least paths, but another synthesis of it read 0.327 ns on ``west_data_v[0]`` (run
+record "Release 1.9"). ``make signoff`` was not run in a fresh clone for 1.9; the sign-off's
+release runs, the project's layout checks on both builds and CI were (run record "Release
+1.9").
 
 Release 1.8
 -----------

@@ -124,3 +124,11 @@ release-1.8-compact-root-fb54f89,root trunk stage,0.407,0.000,0.120,0,not measur
 release-1.8-compact-dca6194,final,0.557,0.000,0.118,0,0,597197,50837,102.76
 release-1.8-block-rebuild-50d1dd5,final,0.469,0.000,0.145,0,0,596933,51263,102.22
 release-1.8-compact-rebuild-50d1dd5,final,0.557,0.000,0.118,0,0,597197,50837,102.76
+release-1.9-block-first-3335658,final,0.469,0.000,0.145,0,0,5.9693e+05,not measured: final DEF replaced by the next build,102.22
+release-1.9-compact-first-3335658,final,0.557,0.000,0.118,0,0,5.972e+05,not measured: final DEF replaced by the next build,102.76
+release-1.9-block-second-f9e3a65,final,0.327,0.000,0.138,0,0,597616,not measured: final DEF replaced by the next build,102.11
+release-1.9-compact-second-f9e3a65,final,0.491,0.000,0.122,0,0,594054,51508,102.00
+release-1.9-block-west20-0f386a4,final,0.520,0.000,0.145,0,0,602632,not measured: final DEF replaced by the next build,102.85
+release-1.9-block-west10-uncommitted,final,0.441,0.000,0.136,not measured: slack and power checks alone,not measured: slack and power checks alone,601742,not measured: build folder removed,102.79
+release-1.9-block-eec87fa,final,0.469,0.000,0.145,0,0,596933,51263,102.22
+release-1.9-compact-eec87fa,final,0.557,0.000,0.118,0,0,597197,50837,102.76
